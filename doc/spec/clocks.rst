@@ -1,0 +1,217 @@
+Clocks and resets
+=================
+
+A 25 MHz oscillator on ball A2 drives two PLLs. PLL_SYS sits in the
+upper-left corner and takes the oscillator on its dedicated reference input.
+It makes the solver, SDRAM and output-link clocks from a 600 MHz VCO. PLL_ETH
+sits in the upper-right corner, beside the RGMII pins, and takes the
+oscillator from a primary clock buffer. The receive sides of Ethernet and of
+the input link run on clocks that come in on pins. We treat every pair of
+domains as asynchronous, including the ones that share a VCO.
+
+Clocks
+------
+
+===================  ===============================  =========  =========================================
+Clock                Source                           Frequency  Logic
+===================  ===============================  =========  =========================================
+``clk_solver``       PLL_SYS CLKOS                    75 MHz     lanes, engines, scheduler, breaker logic,
+                                                                 I/O stages, registers
+``clk_sdram``        PLL_SYS CLKOS2                   100 MHz    SDRAM controller, loader read side,
+                                                                 capture and bulk ports
+``clk_sdram_phase``  PLL_SYS CLKOS3                   100 MHz    ``sdram_clk`` pin through an ODDRX1F
+``eclk_tx``          PLL_SYS CLKOP, ECLKSYNCB         200 MHz    ODDRX2F of both output links
+``sclk_tx``          ``eclk_tx`` through CLKDIVF 2.0  100 MHz    both output links
+``clk_eth_tx``       PLL_ETH CLKOP                    125 MHz    MAC transmit, UDP, register bus master
+``clk_eth_tx90``     PLL_ETH CLKOS, 90 degrees        125 MHz    ``eth_txc`` pin through an ODDRX1F
+``clk_eth_rx``       ``eth_rxc`` pin (PCLKT1_1)       125 MHz    MAC receive
+``eclk_rx``          ``ain_clk`` pin (PCLKT6_1)       200 MHz    IDDRX2F of the input link
+``sclk_rx``          ``eclk_rx`` through CLKDIVF 2.0  100 MHz    input link
+===================  ===============================  =========  =========================================
+
+The LPF gives a FREQUENCY constraint on the three clock pins and on every
+named PLL and divider output, so no clock depends on nextpnr deriving it.
+
+PLL settings
+------------
+
+Both PLLs use internal feedback from CLKOP (``FEEDBK_PATH = "INT_OP"``), so
+CLKOP needs no route back to CLKFB and feeds only the edge clock.
+
+=========  ========  =========  ======  ======  ============  ========
+PLL        Output    Divider    CPHASE  FPHASE  Frequency     Phase
+=========  ========  =========  ======  ======  ============  ========
+PLL_SYS    CLKOP     3          2       0       200 MHz       0
+PLL_SYS    CLKOS     8          7       0       75 MHz        0
+PLL_SYS    CLKOS2    6          5       0       100 MHz       0
+PLL_SYS    CLKOS3    6          8       0       100 MHz       180
+PLL_ETH    CLKOP     4          3       0       125 MHz       0
+PLL_ETH    CLKOS     4          4       0       125 MHz       90
+=========  ========  =========  ======  ======  ============  ========
+
+PLL_SYS has ``CLKI_DIV = 1`` and ``CLKFB_DIV = 8``. The phase detector runs
+at 25 MHz and the VCO at 25 x 8 x 3 = 600 MHz. PLL_ETH has ``CLKI_DIV = 1``
+and ``CLKFB_DIV = 5``, so its VCO runs at 25 x 5 x 4 = 500 MHz. Both VCOs are
+inside the EHXPLLL range of 400 to 800 MHz, which nextpnr checks when it
+derives the PLL frequencies, and every divider is within 1 to 128.
+
+An output is at 0 degrees with ``CPHASE = DIV - 1``. Each further step of
+CPHASE delays it by one VCO cycle (360/DIV degrees) and each step of FPHASE
+by an eighth of one. The ``sdram_clk`` phase is the ``SDRAM_CLK_PHASE``
+parameter of ``clocks`` in degrees, rounded to the 7.5 degree steps of a
+divider of 6. Its default of 180 degrees gives the SDRAM half a cycle of
+setup and of hold on commands launched by ``clk_sdram``. The SDRAM interface
+budget may replace it.
+
+nextpnr ignores a LOC attribute on EHXPLLL and places a PLL beside the
+dedicated pin that drives it. We therefore fix both PLLs with the BEL
+attribute, using nextpnr's names for the LFE5U-85F sites
+(``X1/Y4/EHXPLL_UL``, ``X125/Y4/EHXPLL_UR``, ``X2/Y94/EHXPLL_LL``,
+``X124/Y94/EHXPLL_LR``).
+
+Dedicated routes
+----------------
+
+``tests/pins/check_clock_routes.sh`` routes the top level with a post-route
+script that prints the wires of two nets, and checks the nextpnr log. The
+oscillator enters PLL_SYS on a reference input, with no general routing::
+
+    ROUTE clk25$TRELLIS_IO_IN X1/Y4/JREFCLK0_4 X0/Y4/4_-4_JPADDIA_PIO->1_0_JREFCLK0_4
+    ROUTE clk25$TRELLIS_IO_IN X1/Y4/CLKI_PLL X0/Y4/1_0_PLLCSOUT_PLLREFCS->1_0_CLKI_PLL
+
+CLKOP goes from the corner PLL output wire straight into the bank 7 edge
+clock synchronizer::
+
+    ROUTE clocks.clkop_sys X0/Y0/G_JULCPLL0CLKOP X0/Y4/1_0_JCLKOP_PLL->0_-4_G_JULCPLL0CLKOP
+    ROUTE clocks.clkop_sys X0/Y46/ECLKI0 X2/Y46/-2_-46_G_JULCPLL0CLKOP->-2_0_ECLKI0
+    ROUTE clocks.clkop_sys X0/Y46/ECLKI_ECLKSYNC0 X2/Y46/-2_0_ECLKI0->-2_0_ECLKI_ECLKSYNC0
+    Info:     trying dedicated routing for edge clock source eclk_tx
+
+The second branch of the oscillator, to PLL_ETH, leaves the pad on general
+routing to a DCCA, because A2 is not a PCLK pin. That adds routing delay and
+jitter to the PLL_ETH reference, which the PLL tracks.
+
+ECLKSYNCB ``STOP`` and CLKDIVF ``RST`` are tied low. If the output links need
+the stop and reset sequence for gearbox alignment, they drive these pins.
+
+Resets
+------
+
+Every domain has its own active-high reset, asserted asynchronously and
+released on the second edge of its own clock (``reset_sync``). The sources
+are:
+
+* power-up, which is the initial state of every synchronizer, so each domain
+  comes out of configuration in reset;
+* loss of lock of the PLL that the domain depends on;
+* a request bit from the register blocks, one per domain.
+
+Each request bit must come straight from a flip-flop, because it asserts the
+reset without synchronization and a glitch would reset the domain. A domain
+whose clock has stopped stays in reset until the clock runs again.
+
+===============  ================  ==============================  =====================
+Domain           Reset             Lock source                     Request bit
+===============  ================  ==============================  =====================
+``clk_solver``   ``rst_solver``    PLL_SYS                         ``solver_reset_request``
+``clk_sdram``    ``rst_sdram``     PLL_SYS                         ``sdram_reset_request``
+``sclk_tx``      ``rst_sclk_tx``   PLL_SYS                         ``sclk_tx_reset_request``
+``clk_eth_tx``   ``rst_eth_tx``    PLL_ETH                         ``eth_tx_reset_request``
+``clk_eth_rx``   ``rst_eth_rx``    PLL_ETH                         ``eth_rx_reset_request``
+``sclk_rx``      input link        own loss-of-link detection      none
+===============  ================  ==============================  =====================
+
+A reset of either side of a crossing resets the whole crossing cell, and
+neither side leaves reset until both have entered it. The cell refuses every
+transfer while either side is in reset, and for two cycles of its own clock
+after both resets have fallen. A transfer offered in the first cycle after a
+domain's reset falls is therefore refused and must be offered again. One
+offered in the first cycle the cell accepts is delivered. Words in a crossing
+when it is reset are discarded, and no word from before the reset is ever
+delivered after it.
+
+Effect of one domain's reset
+----------------------------
+
+``clk_solver``
+  Lanes, engines, scheduler, breaker logic, I/O stages and registers restart,
+  and the isolated outputs return to 0. The loader and capture FIFOs, both
+  output-sample FIFOs, the input-sample FIFO and the register-bus crossings
+  are reset with it. A load in progress is cut, its standby tag cleared, and
+  it starts again. The output links stop receiving samples and ramp to zero
+  from the last sample sent, in their own domain. The outputs stay at zero
+  until the host re-arms them.
+
+``clk_sdram``
+  The SDRAM controller restarts its initialization. Refresh stops during the
+  reset, so the library is marked invalid until the host reloads it. The
+  loader, capture and bulk FIFOs and the SDRAM register-bus crossing are
+  reset. A load in progress is cut and its standby tag cleared, and capture
+  records offered during the reset are refused.
+
+``sclk_tx``
+  Both output links stop framing, the output-sample FIFOs are reset and the
+  output stages see them full. Each output card misses frames and ramps its
+  own outputs to zero. After the reset the links resume with the next sample
+  that the output stage offers.
+
+``clk_eth_tx``
+  The MAC transmit side, UDP and the register-bus master restart. The MAC
+  receive-to-transmit FIFO, the bulk FIFOs and both register-bus crossings
+  are reset, so a request in flight is dropped. After the reset only a
+  session-open request is accepted.
+
+``clk_eth_rx``
+  The MAC receive side restarts and the receive-to-transmit FIFO is reset.
+  Frames in flight are lost and the host repeats them under the register-bus
+  replay rule.
+
+``sclk_rx``
+  The input link declares loss, resets the input-sample FIFO and retrains by
+  itself.
+
+Crossings
+---------
+
+Gray-coded pointers and handshake data must have a routed delay below one
+period of the destination clock. Every crossing uses one of the cells in
+``rtl/common``.
+
+====================================  ================================  ==================================
+Crossing                              Domains                           Cell
+====================================  ================================  ==================================
+Loader data                           ``clk_sdram`` to ``clk_solver``   ``cdc_async_fifo``
+Capture records                       ``clk_solver`` to ``clk_sdram``   ``cdc_async_fifo``
+Bulk write data                       ``clk_eth_rx`` to ``clk_sdram``   ``cdc_async_fifo``
+Bulk read data                        ``clk_sdram`` to ``clk_eth_tx``   ``cdc_async_fifo``
+Register bus, solver blocks           ``clk_eth_tx`` and                ``cdc_handshake``, one each way
+                                      ``clk_solver``
+Register bus, SDRAM block             ``clk_eth_tx`` and                ``cdc_handshake``, one each way
+                                      ``clk_sdram``
+Input samples                         ``sclk_rx`` to ``clk_solver``     ``cdc_async_fifo``
+Output samples, link 0 and link 1     ``clk_solver`` to ``sclk_tx``     ``cdc_async_fifo``, one per link
+MAC receive to transmit               ``clk_eth_rx`` to ``clk_eth_tx``  ``cdc_async_fifo``
+``fault_latched``                     ``clk_solver`` to ``sclk_tx``     ``cdc_sync2``
+Input link status, clock watchdog     ``sclk_rx`` to ``clk_solver``     ``cdc_sync2``
+PPS                                   pin to ``clk_solver``             ``cdc_sync2``
+Heartbeats                            pins to ``clk_solver``            ``cdc_sync2``
+Isolated inputs                       pins to ``clk_solver``            ``cdc_sync2`` (32 bits)
+PLL lock, reset request bits          to every domain                   ``reset_sync``
+====================================  ================================  ==================================
+
+The FIFOs need ``DEPTH_LOG2`` of at least 2, and their storage is read
+asynchronously, so it maps to distributed RAM. ``cdc_pulse`` clears both of
+its toggles on a reset of either side as well, because a one-sided reset
+would emit a pulse that was never sent.
+
+Tests
+-----
+
+``tests/common/run.sh`` runs the FIFO and handshake testbenches in Icarus at
+two clock ratios, each clock drifting by a few percent. Each run resets one
+side alone at a random point in the traffic, twelve times for the FIFO and
+sixteen for the handshake. Words carry the number of resets so far and their
+order within that epoch, so the testbench catches a lost, duplicated or stale
+word. It also checks that a transfer is refused during a reset and in the
+first cycle after it, and that the first transfer accepted after each reset is
+delivered.

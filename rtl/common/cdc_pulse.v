@@ -1,0 +1,48 @@
+// Toggle synchronizer carrying single-cycle pulses between clock domains.
+module cdc_pulse (
+    input  wire src_clk,
+    input  wire src_rst,
+    input  wire src_pulse,
+    input  wire dst_clk,
+    input  wire dst_rst,
+    output reg  dst_pulse
+);
+
+    // CROSSING RESET
+    // Either reset clears both toggles. A one-sided reset would leave the
+    // toggles unequal and emit a pulse that was never sent.
+    wire crossing_rst = src_rst | dst_rst;
+    wire src_hold;
+    wire dst_hold;
+
+    reset_sync src_reset (.clk(src_clk), .rst_in(crossing_rst), .rst_out(src_hold));
+    reset_sync dst_reset (.clk(dst_clk), .rst_in(crossing_rst), .rst_out(dst_hold));
+
+    // SOURCE
+    reg toggle;
+
+    always @(posedge src_clk or posedge src_hold)
+        if (src_hold)
+            toggle <= 1'b0;
+        else if (src_pulse)
+            toggle <= ~toggle;
+
+    // DESTINATION
+    (* async_reg = "true" *) reg toggle_meta;
+    (* async_reg = "true" *) reg toggle_sync;
+    reg toggle_seen;
+
+    always @(posedge dst_clk or posedge dst_hold)
+        if (dst_hold) begin
+            toggle_meta <= 1'b0;
+            toggle_sync <= 1'b0;
+            toggle_seen <= 1'b0;
+            dst_pulse   <= 1'b0;
+        end else begin
+            toggle_meta <= toggle;
+            toggle_sync <= toggle_meta;
+            toggle_seen <= toggle_sync;
+            dst_pulse   <= toggle_sync ^ toggle_seen;
+        end
+
+endmodule

@@ -1,0 +1,229 @@
+Analog outputs and input demodulator
+====================================
+
+Two output stages turn node voltages and element currents into 16 DAC codes
+each per microsecond, and the input demodulator turns 16 measured currents
+into device-under-test injections once per step. All three units run on
+``clk_solver`` and exchange samples with their LVDS links (see the link
+chapter) through ``cdc_async_fifo`` cells. The arithmetic below is exact, and
+the bit-exact model implements it from the cycle numbers given here.
+
+Shift-frequency phase
+---------------------
+
+Each unit keeps its own copy of ``theta_n = n * PHASE_STEP mod 2^32`` for the
+step number ``n`` on ``step_number``. ``PHASE_STEP`` and ``PHASE_SAMPLE`` are
+inputs from the scheduler's register block. When ``step_number`` moves to
+``n + 1`` the copy is advanced by ``PHASE_STEP`` in the same cycle. After any
+other change of ``step_number`` or of ``PHASE_STEP`` the copy is recomputed by
+a 32-cycle serial multiply, and the phase is invalid until it is done. A unit
+never starts an output sample set or takes an input sample while the phase is
+invalid. This happens only after a scheduler reset or a register write.
+
+A sample taken at a solver cycle in which ``step_number = n`` and
+``step_cycle = c`` uses
+
+``phi = theta_n + m * PHASE_SAMPLE mod 2^32`` with ``m = floor(c / 75)``.
+
+The hardware forms ``m`` as ``(c * 874) >> 16``, which equals ``floor(c/75)``
+for every 11-bit ``c``. ``m`` reaches 25 in the last cycles of a step longer
+than 1,874 cycles, and that phase is used as it is.
+
+The table ``T[k] = round(131071 * sin(2*pi*(k + 0.5)/4096))``, ``k = 0 .. 1023``,
+is read with ``p = phi[31:20]``, ``q = p[11:10]`` and ``k = p[9:0]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``q``
+     - ``S(p)``
+   * - 0
+     - ``T[k]``
+   * - 1
+     - ``T[1023 - k]``
+   * - 2
+     - ``-T[k]``
+   * - 3
+     - ``-T[1023 - k]``
+
+The cosine is ``C(p) = S((p + 1024) mod 4096)``. Both are 18-bit signed.
+
+Output stage
+------------
+
+Each channel holds one complex envelope ``E`` (C18), zero after reset. A
+channel set to a node voltage takes ``vbus_v0`` or ``vbus_v1`` in the cycle
+after the V bus carries its node. A channel set to an element current takes
+``ibus_data`` in the cycle after ``ibus_valid`` with its index. The envelope is
+held until the next update. There is no extrapolation.
+
+A sample set starts at the first cycle ``s`` after a frame request from the
+TX link in which the phase is valid. Channel ``k`` reads its envelope in cycle
+``s + 2 + k``, so it sees every bus update up to cycle ``s + 1 + k``. The whole
+set uses the phase of cycle ``s``. For channel ``k`` with envelope ``(Er, Ei)``,
+gain ``G`` (18-bit signed, 16,384 is unity) and ``p = phi[31:20]``:
+
+``y = Er * C(p) - Ei * S(p)`` (exact, 37 bits)
+
+``w = sat18(rshr(y, 17))``
+
+``code = sat16(rshr(w * G, 14))``
+
+A channel whose stage is disabled sends code 0. The 16 codes go into the TX
+link's FIFO in channel order, one word a cycle (``{k[3:0], code[15:0]}``),
+from cycle ``s + 8`` on.
+
+The model takes the start cycles ``s`` as input.
+
+Sample timing
+-------------
+
+The TX link sends a frame request at beat 50 of every frame (one beat is one
+``sclk_tx`` cycle, 100 beats a frame). It crosses into ``clk_solver`` in a
+``cdc_pulse`` cell and starts a sample set for the following frame. The link
+takes the set into its frame at beat 3. From the request to the last code in
+the link's staging registers takes at most about 40 beats:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (ns)
+   * - Pulse crossing into ``clk_solver``
+     - 50
+   * - 16 channels and the pipeline (22 cycles)
+     - 293
+   * - FIFO pointer crossing and read
+     - 50
+   * - Total, against 530 ns from beat 50 to beat 3
+     - 393
+
+Because the output sample strobe is derived from the TX frame counter, a set
+can never just miss its frame, whatever the phase between the two clocks.
+
+Input demodulator
+-----------------
+
+The RX link writes the 16 samples of every good frame into its FIFO, in
+channel order, as ``{k[3:0], x[15:0]}`` with ``x`` 16-bit signed. The
+demodulator reads one word a cycle whenever the FIFO is not empty and the
+phase is valid. A sample is taken in the cycle in which it is read, and it
+uses the phase of that cycle. With ``p = phi[31:20]`` its products are
+
+``pr = x * C(p)`` and ``pi = -(x * S(p))`` (34 bits).
+
+Each channel has a window that closes at step cycle ``E_k = 1013 + k``. A
+sample of channel ``k`` read in step ``n`` at a cycle below ``E_k`` belongs to
+the window used by step ``n``, and one read at or after ``E_k`` belongs to step
+``n + 1``. A frame's 16 words are read on consecutive cycles, so the frame is
+in the window exactly when its channel 15 is read before cycle 1,028. The
+close is two cycles ahead of the plan's cycle 1,030, because 16 writes of one
+channel a cycle must end before cycle 1,040.
+
+The window sums ``Ar = sum pr``, ``Ai = sum pi`` (40 bits) and the count
+``N``. The 32nd and later samples of a channel in one window are dropped and
+flagged. At the close, with ``R[N] = round(2^20 / N)`` and the channel gain
+``G`` (18-bit signed):
+
+``ur = sat18(rshr(Ar, 20))``, ``ui = sat18(rshr(Ai, 20))``
+
+``ar = sat18(rshr(ur * R[N], 16))``, ``ai = sat18(rshr(ui * R[N], 16))``
+
+``Ir = sat32(rshr(ar * G, 12))``, ``Ii = sat32(rshr(ai * G, 12))``
+
+For a card sample ``x = A cos(phi + alpha)``, ``(ar, ai)`` is close to
+``A e^(j alpha)`` in card codes, so ``G = 4096 * 2^16 * I_fs / 32768`` for a
+card whose full scale is ``I_fs`` per unit. A window with ``N`` below 16 gives
+zero and is flagged. So does a disabled demodulator. Normal windows hold 24 to
+26 samples, because the card's frames are not locked to the step.
+
+Channel ``k`` is written on the device-under-test bus in cycle ``1023 + k``
+(``dut_we``, ``dut_channel = k``, ``dut_current = {Ir, Ii}``), so the last
+write is at cycle 1,038.
+
+The model takes the read cycles of the samples as input.
+
+Registers
+---------
+
+Word offsets within the unit's block (0x8 and 0x9 for the output stages, 0xA
+for the demodulator). Unused bits read zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Bits
+     - Access
+     - Meaning
+   * - 0x000
+     - ``CONTROL``
+     - 0
+     - RW
+     - enable, reset value 0
+   * - 0x001
+     - ``STATUS``
+     - 0, 1
+     - R, write 1 to clear
+     - output stage: late request (0). Demodulator: short window (0),
+       window overflow (1)
+   * - 0x010 + k
+     - ``SELECT_k`` (output stage)
+     - 8:0
+     - RW
+     - index (7:0) and source (8), 0 node voltage, 1 element current
+   * - 0x010 + k
+     - ``COUNT_k`` (demodulator)
+     - 4:0
+     - R
+     - ``N`` of the last closed window
+   * - 0x020 + k
+     - ``GAIN_k``
+     - 17:0
+     - RW
+     - signed gain ``G``
+
+A request acknowledges in the next cycle.
+
+Latency budget
+--------------
+
+The 50 µs limit from a measured current to the output pins is shared with the
+cards. The input card takes 6 µs from sampling to the end of the CRC word of
+its frame, and the output card 8 µs from the end of the CRC word of a frame to
+the analog output. That leaves 36 µs inside the FPGA, from the input CRC word at
+the pins to the output CRC word at the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst case (µs)
+     - Node voltage
+     - Element current
+   * - Input pins to channel 0 read (deserialize, CRC, FIFO)
+     - 0.13
+     - 0.13
+   * - Frame just misses the window, one step of 1,877 cycles
+     - 25.03
+     - 25.03
+   * - Window close (cycle 1,013) to value on the bus
+     - 5.37 (cycle 1,416)
+     - 8.57 (cycle 1,656)
+   * - Wait for the channel's next read
+     - 1.00
+     - 1.00
+   * - Read to the output CRC word at the pins
+     - 0.88
+     - 0.88
+   * - Total
+     - 32.41
+     - 35.61
+   * - Margin against 36 µs
+     - 3.59
+     - 0.39
+
+The read-to-pins figure is the 500 ns from the request at beat 50 to the next
+frame, plus the 380 ns to the end of the CRC word at beat 37. The crossing
+figures are estimates from the cell latencies and are not yet measured. The
+computation figures come from the step schedule.

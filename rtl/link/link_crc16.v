@@ -1,0 +1,19 @@
+// CRC-16/CCITT-FALSE update by one 16-bit word, most significant bit first.
+module link_crc16 (
+    input  wire [15:0] crc_in,
+    input  wire [15:0] data,
+    output reg  [15:0] crc_out
+);
+
+    integer i;
+    reg feedback;
+
+    always @(*) begin
+        crc_out = crc_in;
+        for (i = 15; i >= 0; i = i - 1) begin
+            feedback = crc_out[15] ^ data[i];
+            crc_out  = {crc_out[14:0], 1'b0} ^ (feedback ? 16'h1021 : 16'h0000);
+        end
+    end
+
+endmodule

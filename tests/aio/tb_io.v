@@ -1,0 +1,278 @@
+// Output stage and demodulator against integer references computed in the testbench.
+`timescale 1ns/1ps
+
+module tb_io;
+
+    reg clk = 0;
+    always #6.6667 clk = ~clk;
+    reg rst = 1;
+
+    // STEP STROBES
+    reg  [31:0] step_number = 32'd100;
+    reg  [10:0] step_cycle = 0;
+    integer     step_length = 1875;
+    wire [31:0] PHASE_STEP = 32'd6442451;
+    wire [31:0] PHASE_SAMPLE = 32'd257698;
+
+    always @(posedge clk) begin
+        if (step_cycle == step_length - 1) begin
+            step_cycle  <= 0;
+            step_number <= step_number + 1;
+            step_length <= 1873 + ($random & 3);
+        end else
+            step_cycle <= step_cycle + 1;
+    end
+
+    // REFERENCE ARITHMETIC
+    integer table_q [0:1023];
+    integer n;
+    initial for (n = 0; n < 1024; n = n + 1)
+        table_q[n] = $rtoi($floor(131071.0 * $sin(6.283185307179586 * (n + 0.5) / 4096.0) + 0.5));
+
+    function signed [17:0] sine_of(input [11:0] p);
+        reg [9:0] k;
+        begin
+            k = p[10] ? ~p[9:0] : p[9:0];
+            sine_of = p[11] ? -table_q[k] : table_q[k];
+        end
+    endfunction
+
+    function [31:0] phase_at(input [31:0] number, input [10:0] cycle);
+        phase_at = number * PHASE_STEP + (cycle / 75) * PHASE_SAMPLE;
+    endfunction
+
+    function signed [63:0] rshr(input signed [63:0] x, input integer s);
+        rshr = (x + (64'sd1 <<< (s - 1))) >>> s;
+    endfunction
+
+    function signed [63:0] sat(input signed [63:0] x, input integer bits);
+        if (x > (64'sd1 <<< (bits - 1)) - 1) sat = (64'sd1 <<< (bits - 1)) - 1;
+        else if (x < -(64'sd1 <<< (bits - 1))) sat = -(64'sd1 <<< (bits - 1));
+        else sat = x;
+    endfunction
+
+    // REGISTER BUS
+    reg         reg_req = 0, reg_write = 0;
+    reg  [15:0] reg_addr = 0;
+    reg  [31:0] reg_wdata = 0;
+    wire [31:0] rdata_out, rdata_demod;
+    wire        ack_out, ack_demod;
+
+    task write_reg(input [15:0] address, input [31:0] value);
+        begin
+            @(posedge clk); reg_req <= 1; reg_write <= 1; reg_addr <= address; reg_wdata <= value;
+            @(posedge clk); reg_req <= 0; reg_write <= 0;
+        end
+    endtask
+
+    // OUTPUT STAGE
+    reg         vbus_valid = 0;
+    reg  [6:0]  vbus_node = 0;
+    reg  [35:0] vbus_v0 = 0, vbus_v1 = 0;
+    reg         ibus_valid = 0;
+    reg  [7:0]  ibus_index = 0;
+    reg  [35:0] ibus_data = 0;
+    reg         frame_request = 0;
+    wire        out_we;
+    wire [19:0] out_data;
+
+    io_out_stage #(.BLOCK(4'h8)) out_stage (
+        .clk(clk), .rst(rst), .step_number(step_number), .step_cycle(step_cycle),
+        .phase_step(PHASE_STEP), .phase_sample(PHASE_SAMPLE),
+        .vbus_valid(vbus_valid), .vbus_node(vbus_node), .vbus_v0(vbus_v0), .vbus_v1(vbus_v1),
+        .ibus_valid(ibus_valid), .ibus_index(ibus_index), .ibus_data(ibus_data),
+        .frame_request(frame_request), .sample_we(out_we), .sample_data(out_data), .sample_full(1'b0),
+        .reg_req(reg_req), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
+        .reg_rdata(rdata_out), .reg_ack(ack_out)
+    );
+
+    reg [8:0]  select_ref [0:15];
+    reg [17:0] gain_ref [0:15];
+    reg [35:0] envelope_ref [0:15];
+    integer    errors = 0, codes_checked = 0;
+    integer    k, setup;
+    reg        checking = 0;
+
+    // Bus traffic: nodes on the V bus at 1,356 and random element currents.
+    always @(posedge clk) begin
+        vbus_valid <= step_cycle >= 1356 && step_cycle < 1416;
+        vbus_node  <= (step_cycle - 1356) * 2;
+        vbus_v0    <= {$random, $random};
+        vbus_v1    <= {$random, $random};
+        ibus_valid <= ($random & 7) == 0;
+        ibus_index <= $random & 15;
+        ibus_data  <= {$random, $random};
+        frame_request <= ($random % 75) == 0;
+    end
+
+    always @(posedge clk) if (!rst)
+        for (k = 0; k < 16; k = k + 1) begin
+            if (!select_ref[k][8] && vbus_valid && vbus_node[6:1] == select_ref[k][6:1])
+                envelope_ref[k] <= select_ref[k][0] ? vbus_v1 : vbus_v0;
+            if (select_ref[k][8] && ibus_valid && ibus_index == select_ref[k][7:0])
+                envelope_ref[k] <= ibus_data;
+        end
+
+    // A set started by the unit at cycle s + 2 uses the phase of cycle s.
+    reg [31:0] number_hist [0:3];
+    reg [10:0] cycle_hist [0:3];
+    always @(posedge clk) begin
+        number_hist[0] <= step_number; cycle_hist[0] <= step_cycle;
+        number_hist[1] <= number_hist[0]; cycle_hist[1] <= cycle_hist[0];
+    end
+
+    reg [31:0] set_phase;
+    reg signed [17:0] expect_code [0:15];
+    reg signed [63:0] y, w, code;
+    integer read_index = -1;
+
+    // Sampled at the falling edge to avoid racing the unit's own start.
+    always @(negedge clk) begin
+        if (out_stage.start) begin
+            set_phase = phase_at(number_hist[1], cycle_hist[1]);
+            read_index = 0;
+        end
+        if (read_index >= 0) begin
+            y = $signed(envelope_ref[read_index][35:18]) * sine_of(set_phase[31:20] + 12'd1024)
+              - $signed(envelope_ref[read_index][17:0]) * sine_of(set_phase[31:20]);
+            w = sat(rshr(y, 17), 18);
+            code = sat(rshr(w * $signed(gain_ref[read_index]), 14), 16);
+            expect_code[read_index] = code;
+            read_index = read_index == 15 ? -1 : read_index + 1;
+        end
+        if (out_we) begin
+            if (checking && out_data[15:0] != expect_code[out_data[19:16]][15:0]) begin
+                $display("%t FAIL output channel %0d code %0d expected %0d", $time,
+                         out_data[19:16], $signed(out_data[15:0]), expect_code[out_data[19:16]]);
+                errors = errors + 1;
+            end
+            codes_checked = codes_checked + 1;
+        end
+    end
+
+    // DEMODULATOR
+    reg         card_empty = 1;
+    reg  [19:0] card_data = 0;
+    wire        card_read;
+    wire        dut_we;
+    wire [3:0]  dut_channel;
+    wire [63:0] dut_current;
+    integer     card_period = 75;
+    integer     card_timer = 0;
+    integer     card_channel = 16;
+    integer     card_time = 0;
+    integer     card_value;
+
+    io_demod #(.BLOCK(4'hA)) demod (
+        .clk(clk), .rst(rst), .step_number(step_number), .step_cycle(step_cycle),
+        .phase_step(PHASE_STEP), .phase_sample(PHASE_SAMPLE),
+        .sample_empty(card_empty), .sample_data(card_data), .sample_read(card_read),
+        .dut_we(dut_we), .dut_channel(dut_channel), .dut_current(dut_current),
+        .reg_req(reg_req), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
+        .reg_rdata(rdata_demod), .reg_ack(ack_demod)
+    );
+
+    // Card: a 60 Hz cosine of a different amplitude and angle on each channel.
+    always @(posedge clk) begin
+        card_time = card_time + 1;
+        if (card_read) card_channel = card_channel + 1;
+        if (card_timer == 0) begin
+            card_timer = card_period - 1;
+            card_channel = 0;
+        end else
+            card_timer = card_timer - 1;
+        card_empty <= card_channel >= 16;
+        card_value = $rtoi(1000.0 * (card_channel + 1) *
+                     $cos(6.283185307179586 * 60.0 * card_time * 13.3333e-9 + 0.3 * card_channel));
+        card_data  <= {card_channel[3:0], card_value[15:0]};
+    end
+
+    reg signed [63:0] expect_re [0:15], expect_im [0:15];
+    reg signed [39:0] sum_re [0:31], sum_im [0:31];
+    integer           count [0:31];
+    integer           seen_24 = 0, seen_25 = 0, seen_26 = 0, injections = 0;
+    reg [31:0]        sample_phase;
+    reg               bank;
+    reg signed [63:0] u_re, u_im, a_re, a_im, i_re, i_im, recip;
+    integer           slot;
+
+    initial for (n = 0; n < 32; n = n + 1) begin sum_re[n] = 0; sum_im[n] = 0; count[n] = 0; end
+
+    always @(posedge clk) begin
+        if (card_read) begin
+            sample_phase = phase_at(step_number, step_cycle);
+            bank = step_number[0] ^ (step_cycle >= 1013 + card_data[19:16]);
+            slot = {bank, card_data[19:16]};
+            if (count[slot] < 31) begin
+                sum_re[slot] = sum_re[slot] + $signed(card_data[15:0]) * sine_of(sample_phase[31:20] + 12'd1024);
+                sum_im[slot] = sum_im[slot] - $signed(card_data[15:0]) * sine_of(sample_phase[31:20]);
+                count[slot] = count[slot] + 1;
+            end
+        end
+        if (step_cycle >= 1018 && step_cycle < 1034) begin
+            slot = {step_number[0], step_cycle[3:0] - 4'd10};
+            recip = count[slot] >= 16 ? (64'sd1048576 + count[slot] / 2) / count[slot] : 0;
+            u_re = sat(rshr(sum_re[slot], 20), 18);
+            u_im = sat(rshr(sum_im[slot], 20), 18);
+            a_re = sat(rshr(u_re * recip, 16), 18);
+            a_im = sat(rshr(u_im * recip, 16), 18);
+            i_re = count[slot] >= 16 ? sat(rshr(a_re * 8192, 12), 32) : 0;
+            i_im = count[slot] >= 16 ? sat(rshr(a_im * 8192, 12), 32) : 0;
+            if (checking && count[slot] == 24) seen_24 = seen_24 + 1;
+            if (count[slot] == 25) seen_25 = seen_25 + 1;
+            if (count[slot] == 26) seen_26 = seen_26 + 1;
+            sum_re[slot] = 0; sum_im[slot] = 0; count[slot] = 0;
+            expect_re[step_cycle - 1018] = i_re;
+            expect_im[step_cycle - 1018] = i_im;
+        end
+        if (dut_we) begin
+            if (step_cycle != 1023 + dut_channel || step_cycle >= 1040) begin
+                $display("%t FAIL injection %0d at cycle %0d", $time, dut_channel, step_cycle);
+                errors = errors + 1;
+            end
+            if (checking && $signed(dut_current[63:32]) != expect_re[dut_channel] ||
+                checking && $signed(dut_current[31:0]) != expect_im[dut_channel]) begin
+                $display("%t FAIL injection %0d (%0d, %0d) expected (%0d, %0d)", $time, dut_channel,
+                         $signed(dut_current[63:32]), $signed(dut_current[31:0]),
+                         expect_re[dut_channel], expect_im[dut_channel]);
+                errors = errors + 1;
+            end
+            injections = injections + 1;
+        end
+    end
+
+    // SCENARIO
+    initial begin
+        for (k = 0; k < 16; k = k + 1) begin
+            select_ref[k] = k < 8 ? k * 9 : 9'h100 | (k - 4);
+            gain_ref[k]   = k == 3 ? 18'h1ffff : (k == 5 ? 18'h20000 : 16384 + k * 1000 - 8000);
+            envelope_ref[k] = 0;
+        end
+        #100 rst = 0;
+        write_reg(16'h8000, 1);
+        for (setup = 0; setup < 16; setup = setup + 1) begin
+            write_reg(16'h8010 + setup, select_ref[setup]);
+            write_reg(16'h8020 + setup, gain_ref[setup]);
+            write_reg(16'hA020 + setup, 8192);
+        end
+        write_reg(16'hA000, 1);
+        repeat (2 * 1875) @(posedge clk);
+        checking = 1;
+
+        repeat (6 * 1875) @(posedge clk);
+        card_period = 78;
+        repeat (6 * 1875) @(posedge clk);
+        card_period = 72;
+        repeat (6 * 1875) @(posedge clk);
+
+        $display("output codes checked %0d, injections %0d, windows of 24/25/26: %0d/%0d/%0d",
+                 codes_checked, injections, seen_24, seen_25, seen_26);
+        if (codes_checked < 1000 || injections < 200 || seen_24 == 0 || seen_25 == 0 || seen_26 == 0) begin
+            $display("FAIL coverage");
+            errors = errors + 1;
+        end
+        if (errors == 0) $display("RESULT PASS"); else $display("RESULT FAIL %0d", errors);
+        $finish;
+    end
+
+endmodule

@@ -1,0 +1,73 @@
+#pragma once
+
+#include <cstdint>
+#include <cstring>
+#include <string>
+#include <vector>
+
+#include "verilated.h"
+#include "verilated_syms.h"
+
+// A public signal found by name in the design's scopes. Units are found by
+// the names of their ports, so the harness builds against whatever the top
+// instantiates and reports a missing unit instead of failing to compile.
+struct Signal {
+    const void* data = nullptr;
+    int bits = 0;
+
+    bool present() const { return data != nullptr; }
+
+    uint64_t get() const
+    {
+        if (!data)
+            return 0;
+        if (bits <= 8)
+            return *static_cast<const uint8_t*>(data);
+        if (bits <= 16)
+            return *static_cast<const uint16_t*>(data);
+        if (bits <= 32)
+            return *static_cast<const uint32_t*>(data);
+        return *static_cast<const uint64_t*>(data);
+    }
+};
+
+struct Unit {
+    std::string name;
+    const VerilatedScope* scope = nullptr;
+
+    bool present() const { return scope != nullptr; }
+
+    Signal signal(const char* var) const
+    {
+        Signal s;
+        if (!scope || !scope->varsp())
+            return s;
+        auto it = scope->varsp()->find(var);
+        if (it == scope->varsp()->end())
+            return s;
+        s.data = it->second.datap();
+        s.bits = int(it->second.entBits());
+        return s;
+    }
+};
+
+// Every scope that holds all of the given variables, in name order.
+inline std::vector<Unit> find_units(VerilatedContext* context, const std::vector<const char*>& vars)
+{
+    std::vector<Unit> units;
+    const VerilatedScopeNameMap* scopes = context->scopeNameMap();
+    if (!scopes)
+        return units;
+    for (const auto& entry : *scopes) {
+        const VerilatedVarNameMap* map = entry.second->varsp();
+        if (!map)
+            continue;
+        bool all = true;
+        for (const char* var : vars)
+            if (map->find(var) == map->end())
+                all = false;
+        if (all)
+            units.push_back({entry.first, entry.second});
+    }
+    return units;
+}

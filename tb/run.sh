@@ -1,0 +1,60 @@
+#!/bin/sh
+# Usage: tb/run.sh short|full
+set -u
+
+ROOT=$(cd "$(dirname "$0")/.." && pwd)
+SCENARIO=${1:-}
+case "$SCENARIO" in
+    short|full) ;;
+    *) echo "usage: tb/run.sh short|full" >&2; exit 2 ;;
+esac
+BUILD=${TB_BUILD:-$ROOT/build/tb}
+RTL=${TB_RTL:-$ROOT/rtl}
+mkdir -p "$BUILD"
+BUILD=$(cd "$BUILD" && pwd)
+RTL=$(cd "$RTL" && pwd)
+cd "$ROOT"
+
+for tool in verilator g++ python3 make; do
+    command -v "$tool" >/dev/null || { echo "tb: error: $tool not found"; echo "0 passed, 1 failed"; exit 1; }
+done
+
+# BIT-EXACT MODEL
+MODEL_FLAGS=""
+if make -s -C model BUILD="$BUILD/model" "$BUILD/model/libmrts_model.a" >"$BUILD/model.log" 2>&1; then
+    MODEL_FLAGS="-CFLAGS -DWITH_MODEL -CFLAGS -I$ROOT/model -LDFLAGS $BUILD/model/libmrts_model.a"
+else
+    echo "tb: model library did not build, model checks will not run (see $BUILD/model.log)"
+fi
+
+# COMPILED CASE
+CASE_DIR="$BUILD/case"
+rm -rf "$CASE_DIR"
+if ! python3 -m tools.casecomp tests/cases/reference/case.yaml "$CASE_DIR" >"$BUILD/casecomp.log" 2>&1; then
+    echo "tb: reference case did not compile (see $BUILD/casecomp.log)"
+fi
+
+# VERILATOR BUILD
+# Unit folders are searched as libraries, so only the modules that the top
+# instantiates are read.
+SEARCH=""
+for unit in top common solver engine sdram link io eth; do
+    [ -d "$RTL/$unit" ] && SEARCH="$SEARCH -y $RTL/$unit"
+done
+rm -rf "$BUILD/obj"
+# shellcheck disable=SC2086
+if ! verilator --cc --exe --build --timing --timescale 1ps/1fs -O2 -j 0 \
+        -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND -Wno-UNUSEDSIGNAL -Wno-UNOPTFLAT \
+        --top-module tb_top --Mdir "$BUILD/obj" -o tb_sim \
+        -CFLAGS "-std=c++17 -O2" $MODEL_FLAGS -CFLAGS "-I$ROOT/tb/harness" \
+        tb/probes.vlt tb/tb_top.v tb/ecp5_models.v $SEARCH \
+        tb/harness/main.cpp >"$BUILD/verilator.log" 2>&1; then
+    grep -m 20 -E "%Error|error:" "$BUILD/verilator.log"
+    echo "tb: error: Verilator build failed (see $BUILD/verilator.log)"
+    echo "0 passed, 1 failed"
+    exit 1
+fi
+
+# RUN
+"$BUILD/obj/tb_sim" --scenario "tests/cases/tb/$SCENARIO.txt" --case "$CASE_DIR" \
+    --report "$BUILD/$SCENARIO.report"

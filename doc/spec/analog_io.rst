@@ -59,8 +59,10 @@ held until the next update. There is no extrapolation.
 
 A sample set starts at the first cycle ``s`` after a frame request from the
 TX link in which the phase is valid. Channel ``k`` reads its envelope in cycle
-``s + 2 + k``, so it sees every bus update up to cycle ``s + 1 + k``. The whole
-set uses the phase of cycle ``s``. For channel ``k`` with envelope ``(Er, Ei)``,
+``s + 2 + k``, so it sees every bus update up to cycle ``s + 1 + k``. An update
+carried by the bus in cycle ``s + 1 + k`` is in the sample, and one carried in
+cycle ``s + 2 + k`` waits for the next set. The whole set uses the phase of
+cycle ``s``. For channel ``k`` with envelope ``(Er, Ei)``,
 gain ``G`` (18-bit signed, 16,384 is unity) and ``p = phi[31:20]``:
 
 ``y = Er * C(p) - Ei * S(p)`` (exact, 37 bits)
@@ -70,8 +72,9 @@ gain ``G`` (18-bit signed, 16,384 is unity) and ``p = phi[31:20]``:
 ``code = sat16(rshr(w * G, 14))``
 
 A channel whose stage is disabled sends code 0. The 16 codes go into the TX
-link's FIFO in channel order, one word a cycle (``{k[3:0], code[15:0]}``),
-from cycle ``s + 8`` on.
+link's FIFO in channel order, one word a cycle (``{k[3:0], code[15:0]}``), so
+the code of channel ``k`` is written in cycle ``s + 8 + k`` and a set is
+exactly 16 words.
 
 The model takes the start cycles ``s`` as input.
 
@@ -82,7 +85,7 @@ The TX link sends a frame request at beat 50 of every frame (one beat is one
 ``sclk_tx`` cycle, 100 beats a frame). It crosses into ``clk_solver`` in a
 ``cdc_pulse`` cell and starts a sample set for the following frame. The link
 takes the set into its frame at beat 3. From the request to the last code in
-the link's staging registers takes at most about 40 beats:
+the link's staging registers takes at most about 42 beats:
 
 .. list-table::
    :header-rows: 1
@@ -91,12 +94,12 @@ the link's staging registers takes at most about 40 beats:
      - Time (ns)
    * - Pulse crossing into ``clk_solver``
      - 50
-   * - 16 channels and the pipeline (22 cycles)
-     - 293
+   * - Request to the last code in the FIFO (24 cycles)
+     - 320
    * - FIFO pointer crossing and read
      - 50
    * - Total, against 530 ns from beat 50 to beat 3
-     - 393
+     - 420
 
 Because the output sample strobe is derived from the TX frame counter, a set
 can never just miss its frame, whatever the phase between the two clocks.
@@ -142,6 +145,17 @@ Channel ``k`` is written on the device-under-test bus in cycle ``1023 + k``
 write is at cycle 1,038.
 
 The model takes the read cycles of the samples as input.
+
+Reset
+-----
+
+A ``clk_solver`` reset returns every register to its reset value, so both
+kinds of unit are disabled and every select and gain is zero. Envelopes,
+window sums and counts are cleared, and a set, a sample or a write in the
+pipeline is dropped. While the reset is asserted no unit reads a sample,
+writes a code or an injection, or acknowledges a register request. A request
+in the first cycle after the reset is acknowledged in the next cycle, and a
+frame request in that cycle starts a set as soon as the phase is valid again.
 
 Registers
 ---------
@@ -227,3 +241,15 @@ The read-to-pins figure is the 500 ns from the request at beat 50 to the next
 frame, plus the 380 ns to the end of the CRC word at beat 37. The crossing
 figures are estimates from the cell latencies and are not yet measured. The
 computation figures come from the step schedule.
+
+Tests
+-----
+
+``tb_io`` runs both units against an integer reference written in the
+testbench, with random V-bus and element-current traffic, random frame
+requests, steps of 1,873 to 1,876 cycles and card frames at three periods
+(windows of 24, 25 and 26 samples). The reference follows the register writes
+and the resets. Every code is compared, together with its channel and its
+cycle ``s + 8 + k``, and every injection is compared with its value and its
+cycle. The units are reset twice in mid-traffic, once during the injection
+writes and once during a sample set, with the checks above on every port.

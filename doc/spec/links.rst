@@ -76,3 +76,90 @@ starts afresh when the clock returns. ``rx_link_up`` is synchronized into
 Each output card toggles its heartbeat line once per good frame it receives.
 ``hb_ok`` of a card drops after 225 ``clk_solver`` cycles (3 µs) without an
 edge.
+
+Resets
+------
+
+Each side of a link has its own reset, and the crossing cells between them
+follow the rules of the clocks chapter. A port refuses every transfer while the
+logic behind it is in reset. The sample FIFO of an output link shows full to
+the solver, the input FIFO shows empty, and no frame request leaves a link in
+reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Output links
+     - Input link
+   * - ``sclk_tx``
+     - Framing stops and the lanes send zero. The FIFO and the request
+       crossing are reset, and the last sent codes are cleared. Framing
+       restarts at beat 0 and sends zero until a whole set arrives.
+     - The receiver loses the sync word, searches again and locks on the next
+       frame.
+   * - ``clk_solver``
+     - The FIFO is reset, so the frames that follow carry no set and the
+       ramp runs from the last sent codes. Sets offered after the reset cross
+       the FIFO, and the link goes live with the first whole set after the
+       ramp.
+     - The FIFO is reset. The watchdog restarts with the receive clock
+       counted as stopped, so the receiver is held in reset until it sees the
+       clock and then realigns.
+   * - ``sclk_rx``
+     - none
+     - ``rx_link_up`` falls within two solver cycles. Words in the FIFO are
+       discarded, and the receiver searches again when the reset ends.
+
+Nothing is reconfigured after any of these resets. In the testbench the input
+link is up again 1.65 µs after a 1 µs ``sclk_rx`` reset began.
+
+Timing
+------
+
+The link logic is placed and routed out of context at 133 MHz, a third above
+SCLK, with ``flow/ooc_link.sh``. Two paths were too long in the first version:
+
+* In the frame builder the beat counter was incremented, decoded to a word and
+  a channel, and then selected the staged sample through a 16-way
+  multiplexer, all ahead of the word register. The word and its channel are
+  now decoded two beats early and the staged sample is picked one beat early.
+  The ramp channel and the ramp weight are registered in the same way. The FIFO
+  can write the stage in the beat before a live pick only when no set is
+  ready, so the early pick never sends a different sample.
+* In the receiver the incremented beat was decoded for the word index, and the
+  four 16-bit sync comparisons fed the lock logic directly. The word index is
+  now taken from the beat itself, which is exact because a word completes
+  only after an even beat, and the sync comparisons are registered with the
+  bit history.
+
+The frames are unchanged bit for bit. Both new cores were run in lockstep with
+the first version for a million cycles of random traffic, resets and bit slips,
+and every output matched.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Core
+     - Before (MHz, seed 1)
+     - After (MHz, seed 1)
+     - After (MHz, seeds 2, 3, 4)
+   * - ``link_tx_core``
+     - 100.8
+     - 172.3
+     - 161.6, 166.9, 160.1
+   * - ``link_rx_core``
+     - 131.4
+     - 156.6
+     - 155.0, 158.0, 152.2
+
+Tests
+-----
+
+``tests/aio/run.sh`` lints the link and I/O units, checks the sine table,
+runs the two testbenches and synthesizes both link cores for the ECP5 without
+place and route. ``tb_link`` loops an output link into the input link through
+a board model with a drifting card clock. It checks each set, the ramp on
+every cause, loss and retraining, the heartbeats and a reset of each domain
+alone in mid-traffic. After each reset it offers a transfer in the first cycle,
+expects it to be refused and then delivered, and checks that the link resumes.

@@ -148,7 +148,7 @@ module io_out_stage #(
             end
             if (start) begin
                 running    <= 1'b1;
-                channel    <= 4'd0;
+                channel    <= 4'd1;
                 set_enable <= enable;
             end else if (running) begin
                 channel <= channel + 4'd1;

@@ -13,30 +13,41 @@ module link_rx_core (
     localparam [15:0] SYNC       = 16'hF628;
     localparam [8:0]  LOSS_BEATS = 9'd300;   // three frame slots
 
-    integer i;
+    integer n;
 
     // BIT HISTORY
-    reg [11:0] history0, history1;
-
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
-            history0 <= 12'd0;
-            history1 <= 12'd0;
-        end else begin
-            history0 <= {history0[7:0], nibble0};
-            history1 <= {history1[7:0], nibble1};
-        end
-    end
+    reg  [11:0] history0, history1;
+    wire [11:0] history0_next = {history0[7:0], nibble0};
+    wire [11:0] history1_next = {history1[7:0], nibble1};
 
     // Fabric bit slip. The word ending in the newest nibble is taken at one
-    // of four bit offsets, so the CLKDIVF word-align input is not used.
-    wire [15:0] candidate [0:3];
+    // of four bit offsets, so the CLKDIVF word-align input is not used. The
+    // sync comparison is made on the incoming history and registered with it,
+    // which keeps the 16-bit compares off the lock path.
+    wire [15:0] candidate      [0:3];
+    wire [15:0] candidate_next [0:3];
+    reg  [3:0]  sync_seen;             // candidate[offset] is the sync word
+
     genvar offset;
     generate
         for (offset = 0; offset < 4; offset = offset + 1) begin : slip
-            assign candidate[offset] = {history0[11-offset -: 8], history1[11-offset -: 8]};
+            assign candidate[offset]      = {history0[11-offset -: 8], history1[11-offset -: 8]};
+            assign candidate_next[offset] = {history0_next[11-offset -: 8], history1_next[11-offset -: 8]};
         end
     endgenerate
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            history0  <= 12'd0;
+            history1  <= 12'd0;
+            sync_seen <= 4'd0;
+        end else begin
+            history0  <= history0_next;
+            history1  <= history1_next;
+            sync_seen <= {candidate_next[3] == SYNC, candidate_next[2] == SYNC,
+                          candidate_next[1] == SYNC, candidate_next[0] == SYNC};
+        end
+    end
 
     // ALIGNMENT
     reg        locked;
@@ -45,18 +56,8 @@ module link_rx_core (
 
     wire [15:0] word = candidate[bit_offset];
 
-    reg        hunt_hit;
-    reg [1:0]  hunt_offset;
-
-    always @(*) begin
-        hunt_hit    = 1'b0;
-        hunt_offset = 2'd0;
-        for (i = 3; i >= 0; i = i - 1)
-            if (candidate[i] == SYNC) begin
-                hunt_hit    = 1'b1;
-                hunt_offset = i[1:0];
-            end
-    end
+    wire       hunt_hit    = |sync_seen;
+    wire [1:0] hunt_offset = sync_seen[0] ? 2'd0 : sync_seen[1] ? 2'd1 : sync_seen[2] ? 2'd2 : 2'd3;
 
     // FRAME CHECK
     reg  [15:0] crc;
@@ -65,14 +66,13 @@ module link_rx_core (
     reg  [8:0]  since_good;
     reg  [4:0]  write_count;
 
-    wire next_word_done = beat == 7'd99 ? 1'b0 : ~beat[0];
-    wire [6:0] beat_next = beat == 7'd99 ? 7'd0 : beat + 7'd1;
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [5:0] next_index = beat_next[6:1];
-    /* verilator lint_on UNUSEDSIGNAL */
+    // A word is complete after every even beat. Its index is then beat[6:1],
+    // so no incremented beat is decoded.
+    wire       word_done  = ~beat[0];
+    wire [5:0] word_index = beat[6:1];
 
     link_crc16 frame_crc (
-        .crc_in  (!locked || next_index == 6'd0 ? 16'hFFFF : crc),
+        .crc_in  (!locked || word_index == 6'd0 ? 16'hFFFF : crc),
         .data    (locked ? word : SYNC),
         .crc_out (crc_next)
     );
@@ -89,7 +89,7 @@ module link_rx_core (
             write_count <= 5'd16;
             fifo_write  <= 1'b0;
             fifo_data   <= 20'd0;
-            for (i = 0; i < 16; i = i + 1) samples[i] <= 16'd0;
+            for (n = 0; n < 16; n = n + 1) samples[n] <= 16'd0;
         end else begin
             if (since_good != LOSS_BEATS) since_good <= since_good + 9'd1;
 
@@ -101,14 +101,14 @@ module link_rx_core (
                     crc        <= crc_next;
                 end
             end else begin
-                beat <= beat_next;
-                if (next_word_done) begin
-                    if (next_index <= 6'd17) crc <= crc_next;
-                    if (next_index == 6'd0 && word != SYNC)
+                beat <= beat == 7'd99 ? 7'd0 : beat + 7'd1;
+                if (word_done) begin
+                    if (word_index <= 6'd17) crc <= crc_next;
+                    if (word_index == 6'd0 && !sync_seen[bit_offset])
                         locked <= 1'b0;
-                    if (next_index >= 6'd2 && next_index <= 6'd17)
-                        samples[next_index[3:0] - 4'd2] <= word;
-                    if (next_index == 6'd18 && word == crc) begin
+                    if (word_index >= 6'd2 && word_index <= 6'd17)
+                        samples[word_index[3:0] - 4'd2] <= word;
+                    if (word_index == 6'd18 && word == crc) begin
                         since_good  <= 9'd0;
                         write_count <= 5'd0;
                     end

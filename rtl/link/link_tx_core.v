@@ -84,7 +84,6 @@ module link_tx_core (
                          : mode == MODE_RAMP ? ramp_step + 4'd1 : 4'd10;
     wire [3:0] ramp_weight = 4'd10 - ramp_next;
     reg  [3:0] frame_weight;
-    wire [3:0] weight_now  = beat <= LOAD_BEAT ? ramp_weight : frame_weight;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -107,14 +106,26 @@ module link_tx_core (
 
     // RAMP VALUE
     // Sample k of the ramp is rshr(last * 3277 * (10 - k), 15), built from
-    // shifts and adds five beats ahead of its word.
+    // shifts and adds five beats ahead of its word. The channel and the
+    // weight are registered one beat early to keep the beat decode off the
+    // adder paths.
     reg [15:0] last_sent [0:15];
+    reg [3:0]  prep_channel;           // channel of the word holding beat + 6
+    reg [3:0]  weight_now;
 
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [6:0] prep_beat    = beat >= 7'd94 ? beat - 7'd94 : beat + 7'd6;
-    wire [5:0] prep_word    = prep_beat[6:1];
+    wire [6:0] prep_beat_next = beat >= 7'd93 ? beat - 7'd93 : beat + 7'd7;
     /* verilator lint_on UNUSEDSIGNAL */
-    wire [3:0] prep_channel = prep_word[3:0] - 4'd2;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            prep_channel <= 4'd1;
+            weight_now   <= 4'd0;
+        end else begin
+            prep_channel <= prep_beat_next[4:1] - 4'd2;
+            weight_now   <= beat == 7'd99 || beat <= LOAD_BEAT ? ramp_weight : frame_weight;
+        end
+    end
 
     reg signed [15:0] ramp_last;
     reg signed [27:0] part_a, part_b, part_c;
@@ -140,12 +151,43 @@ module link_tx_core (
     end
 
     // WORD SELECT
+    // The word loaded at odd beat b is decoded at beat b - 2 and its staged
+    // sample is picked at beat b - 1. Only the pick for beat 3 meets a FIFO
+    // read, and a read at beat 2 that leaves a set ready writes channel 15,
+    // so a live pick always sees its final value.
+    reg [3:0]  pick_channel;
+    reg        pick_sync, pick_sequence, pick_sample, pick_crc;
+    reg [15:0] stage_pick;
+    reg        frame_first;            // beat 0
+    reg        crc_beat;               // even beat up to 34
+
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [6:0] next_beat = beat + 7'd1;
+    wire [6:0] pick_beat_next = beat >= 7'd97 ? beat - 7'd97 : beat + 7'd3;
     /* verilator lint_on UNUSEDSIGNAL */
-    wire [5:0] next_word = beat == 7'd99 ? 6'd0 : next_beat[6:1];
-    wire [3:0] next_channel = next_word[3:0] - 4'd2;
-    wire       next_is_sample = next_word >= 6'd2 && next_word <= 6'd17;
+    wire [5:0] pick_word_next = pick_beat_next[6:1];   // word loaded at the next odd beat
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            pick_channel  <= 4'd15;
+            pick_sync     <= 1'b0;
+            pick_sequence <= 1'b1;
+            pick_sample   <= 1'b0;
+            pick_crc      <= 1'b0;
+            frame_first   <= 1'b1;
+            crc_beat      <= 1'b1;
+        end else begin
+            pick_channel  <= pick_word_next[3:0] - 4'd2;
+            pick_sync     <= pick_word_next == 6'd0;
+            pick_sequence <= pick_word_next == 6'd1;
+            pick_sample   <= pick_word_next >= 6'd2 && pick_word_next <= 6'd17;
+            pick_crc      <= pick_word_next == 6'd18;
+            frame_first   <= beat == 7'd99;
+            crc_beat      <= beat[0] && (beat <= 7'd33 || beat == 7'd99);
+        end
+    end
+
+    always @(posedge clk)
+        stage_pick <= stage[pick_channel];
 
     reg  [15:0] crc;
     reg  [15:0] word_out;
@@ -153,13 +195,13 @@ module link_tx_core (
     wire [15:0] crc_next;
 
     always @(*) begin
-        if (next_word == 6'd0)
+        if (pick_sync)
             word_next = SYNC;
-        else if (next_word == 6'd1)
+        else if (pick_sequence)
             word_next = sequence_number;
-        else if (next_is_sample)
-            word_next = live_now ? stage[next_channel] : ramp_value[15:0];
-        else if (next_word == 6'd18)
+        else if (pick_sample)
+            word_next = live_now ? stage_pick : ramp_value[15:0];
+        else if (pick_crc)
             word_next = crc;
         else
             word_next = IDLE;
@@ -167,7 +209,7 @@ module link_tx_core (
 
     // The CRC takes each word from word_out in the first beat it is sent.
     link_crc16 frame_crc (
-        .crc_in  (beat == 7'd0 ? 16'hFFFF : crc),
+        .crc_in  (frame_first ? 16'hFFFF : crc),
         .data    (word_out),
         .crc_out (crc_next)
     );
@@ -182,9 +224,9 @@ module link_tx_core (
         end else begin
             if (beat[0]) begin
                 word_out <= word_next;
-                if (next_is_sample && live_now) last_sent[next_channel] <= word_next;
+                if (pick_sample && live_now) last_sent[pick_channel] <= stage_pick;
             end
-            if (!beat[0] && beat <= 7'd34) crc <= crc_next;
+            if (crc_beat) crc <= crc_next;
             lane0 <= beat[0] ? word_out[11:8] : word_out[15:12];
             lane1 <= beat[0] ? word_out[3:0]  : word_out[7:4];
         end

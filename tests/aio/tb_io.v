@@ -65,6 +65,26 @@ module tb_io;
         end
     endtask
 
+    // Register contents as written, cleared by the unit reset.
+    reg        enable_out_model, enable_demod_model;
+    reg [8:0]  select_model [0:15];
+    reg [17:0] gain_out_model [0:15], gain_demod_model [0:15];
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            enable_out_model   <= 0;
+            enable_demod_model <= 0;
+            for (n = 0; n < 16; n = n + 1) begin
+                select_model[n] <= 0; gain_out_model[n] <= 0; gain_demod_model[n] <= 0;
+            end
+        end else if (reg_req && reg_write) begin
+            if (reg_addr == 16'h8000) enable_out_model <= reg_wdata[0];
+            if (reg_addr == 16'hA000) enable_demod_model <= reg_wdata[0];
+            if (reg_addr[15:4] == 12'h801) select_model[reg_addr[3:0]] <= reg_wdata[8:0];
+            if (reg_addr[15:4] == 12'h802) gain_out_model[reg_addr[3:0]] <= reg_wdata[17:0];
+            if (reg_addr[15:4] == 12'hA02) gain_demod_model[reg_addr[3:0]] <= reg_wdata[17:0];
+        end
+
     // OUTPUT STAGE
     reg         vbus_valid = 0;
     reg  [6:0]  vbus_node = 0;
@@ -73,6 +93,9 @@ module tb_io;
     reg  [7:0]  ibus_index = 0;
     reg  [35:0] ibus_data = 0;
     reg         frame_request = 0;
+    reg         requests_on = 1;
+    reg         request_extra = 0;
+    wire        request_in = frame_request | request_extra;
     wire        out_we;
     wire [19:0] out_data;
 
@@ -81,7 +104,7 @@ module tb_io;
         .phase_step(PHASE_STEP), .phase_sample(PHASE_SAMPLE),
         .vbus_valid(vbus_valid), .vbus_node(vbus_node), .vbus_v0(vbus_v0), .vbus_v1(vbus_v1),
         .ibus_valid(ibus_valid), .ibus_index(ibus_index), .ibus_data(ibus_data),
-        .frame_request(frame_request), .sample_we(out_we), .sample_data(out_data), .sample_full(1'b0),
+        .frame_request(request_in), .sample_we(out_we), .sample_data(out_data), .sample_full(1'b0),
         .reg_req(reg_req), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
         .reg_rdata(rdata_out), .reg_ack(ack_out)
     );
@@ -89,7 +112,7 @@ module tb_io;
     reg [8:0]  select_ref [0:15];
     reg [17:0] gain_ref [0:15];
     reg [35:0] envelope_ref [0:15];
-    integer    errors = 0, codes_checked = 0;
+    integer    errors = 0, codes_checked = 0, resets_done = 0;
     integer    k, setup;
     reg        checking = 0;
 
@@ -102,15 +125,19 @@ module tb_io;
         ibus_valid <= ($random & 7) == 0;
         ibus_index <= $random & 15;
         ibus_data  <= {$random, $random};
-        frame_request <= ($random % 75) == 0;
+        frame_request <= requests_on && ($random % 75) == 0;
     end
 
-    always @(posedge clk) if (!rst)
-        for (k = 0; k < 16; k = k + 1) begin
-            if (!select_ref[k][8] && vbus_valid && vbus_node[6:1] == select_ref[k][6:1])
-                envelope_ref[k] <= select_ref[k][0] ? vbus_v1 : vbus_v0;
-            if (select_ref[k][8] && ibus_valid && ibus_index == select_ref[k][7:0])
-                envelope_ref[k] <= ibus_data;
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            for (k = 0; k < 16; k = k + 1) envelope_ref[k] <= 0;
+        end else begin
+            for (k = 0; k < 16; k = k + 1) begin
+                if (!select_model[k][8] && vbus_valid && vbus_node[6:1] == select_model[k][6:1])
+                    envelope_ref[k] <= select_model[k][0] ? vbus_v1 : vbus_v0;
+                if (select_model[k][8] && ibus_valid && ibus_index == select_model[k][7:0])
+                    envelope_ref[k] <= ibus_data;
+            end
         end
 
     // A set started by the unit at cycle s + 2 uses the phase of cycle s.
@@ -122,30 +149,62 @@ module tb_io;
     end
 
     reg [31:0] set_phase;
+    reg        set_enable_ref;
     reg signed [17:0] expect_code [0:15];
     reg signed [63:0] y, w, code;
     integer read_index = -1;
 
+    // Word k of a set leaves at s + 8 + k, six cycles after the unit's
+    // start, and sets may follow each other before the last word is out.
+    integer cycle_count = 0;
+    integer start_queue [0:3];
+    integer queue_head = 0, queue_tail = 0;
+    integer word_channel = 0, word_set_start = 0;
+
+    always @(posedge clk) cycle_count <= cycle_count + 1;
+
     // Sampled at the falling edge to avoid racing the unit's own start.
     always @(negedge clk) begin
+        if (rst) begin
+            read_index = -1;
+            queue_head = 0; queue_tail = 0; word_channel = 0;
+        end
         if (out_stage.start) begin
             set_phase = phase_at(number_hist[1], cycle_hist[1]);
+            set_enable_ref = enable_out_model;
             read_index = 0;
+            start_queue[queue_tail % 4] = cycle_count;
+            queue_tail = queue_tail + 1;
         end
         if (read_index >= 0) begin
             y = $signed(envelope_ref[read_index][35:18]) * sine_of(set_phase[31:20] + 12'd1024)
               - $signed(envelope_ref[read_index][17:0]) * sine_of(set_phase[31:20]);
             w = sat(rshr(y, 17), 18);
-            code = sat(rshr(w * $signed(gain_ref[read_index]), 14), 16);
-            expect_code[read_index] = code;
+            code = sat(rshr(w * $signed(gain_out_model[read_index]), 14), 16);
+            expect_code[read_index] = set_enable_ref ? code : 0;
             read_index = read_index == 15 ? -1 : read_index + 1;
         end
         if (out_we) begin
+            if (word_channel == 0) begin
+                if (queue_head == queue_tail) begin
+                    $display("%t FAIL output word without a set", $time);
+                    errors = errors + 1;
+                end else begin
+                    word_set_start = start_queue[queue_head % 4];
+                    queue_head = queue_head + 1;
+                end
+            end
+            if (out_data[19:16] != word_channel || cycle_count != word_set_start + 6 + word_channel) begin
+                $display("%t FAIL output word of channel %0d, expected channel %0d at cycle %0d of the set",
+                         $time, out_data[19:16], word_channel, 8 + word_channel);
+                errors = errors + 1;
+            end
             if (checking && out_data[15:0] != expect_code[out_data[19:16]][15:0]) begin
                 $display("%t FAIL output channel %0d code %0d expected %0d", $time,
                          out_data[19:16], $signed(out_data[15:0]), expect_code[out_data[19:16]]);
                 errors = errors + 1;
             end
+            word_channel = (word_channel + 1) % 16;
             codes_checked = codes_checked + 1;
         end
     end
@@ -188,17 +247,20 @@ module tb_io;
     end
 
     reg signed [63:0] expect_re [0:15], expect_im [0:15];
+    reg signed [63:0] level_re [0:15], level_im [0:15];
+    reg               level_zero [0:15];
     reg signed [39:0] sum_re [0:31], sum_im [0:31];
     integer           count [0:31];
     integer           seen_24 = 0, seen_25 = 0, seen_26 = 0, injections = 0;
     reg [31:0]        sample_phase;
     reg               bank;
-    reg signed [63:0] u_re, u_im, a_re, a_im, i_re, i_im, recip;
-    integer           slot;
+    reg signed [63:0] u_re, u_im, recip;
+    integer           slot, channel;
 
-    initial for (n = 0; n < 32; n = n + 1) begin sum_re[n] = 0; sum_im[n] = 0; count[n] = 0; end
-
+    // The window closes at 1018 + k and the gain is taken two cycles later.
     always @(posedge clk) begin
+        if (rst)
+            for (n = 0; n < 32; n = n + 1) begin sum_re[n] = 0; sum_im[n] = 0; count[n] = 0; end
         if (card_read) begin
             sample_phase = phase_at(step_number, step_cycle);
             bank = step_number[0] ^ (step_cycle >= 1013 + card_data[19:16]);
@@ -210,20 +272,25 @@ module tb_io;
             end
         end
         if (step_cycle >= 1018 && step_cycle < 1034) begin
-            slot = {step_number[0], step_cycle[3:0] - 4'd10};
+            channel = step_cycle - 1018;
+            slot = {step_number[0], channel[3:0]};
             recip = count[slot] >= 16 ? (64'sd1048576 + count[slot] / 2) / count[slot] : 0;
             u_re = sat(rshr(sum_re[slot], 20), 18);
             u_im = sat(rshr(sum_im[slot], 20), 18);
-            a_re = sat(rshr(u_re * recip, 16), 18);
-            a_im = sat(rshr(u_im * recip, 16), 18);
-            i_re = count[slot] >= 16 ? sat(rshr(a_re * 8192, 12), 32) : 0;
-            i_im = count[slot] >= 16 ? sat(rshr(a_im * 8192, 12), 32) : 0;
+            level_re[channel] = sat(rshr(u_re * recip, 16), 18);
+            level_im[channel] = sat(rshr(u_im * recip, 16), 18);
+            level_zero[channel] = count[slot] < 16 || !enable_demod_model;
             if (checking && count[slot] == 24) seen_24 = seen_24 + 1;
             if (count[slot] == 25) seen_25 = seen_25 + 1;
             if (count[slot] == 26) seen_26 = seen_26 + 1;
             sum_re[slot] = 0; sum_im[slot] = 0; count[slot] = 0;
-            expect_re[step_cycle - 1018] = i_re;
-            expect_im[step_cycle - 1018] = i_im;
+        end
+        if (step_cycle >= 1020 && step_cycle < 1036) begin
+            channel = step_cycle - 1020;
+            expect_re[channel] = level_zero[channel] ? 0
+                               : sat(rshr(level_re[channel] * $signed(gain_demod_model[channel]), 12), 32);
+            expect_im[channel] = level_zero[channel] ? 0
+                               : sat(rshr(level_im[channel] * $signed(gain_demod_model[channel]), 12), 32);
         end
         if (dut_we) begin
             if (step_cycle != 1023 + dut_channel || step_cycle >= 1040) begin
@@ -241,21 +308,73 @@ module tb_io;
         end
     end
 
+    // RESET
+    // No port of either unit may move while the units are in reset.
+    always @(negedge clk)
+        if (rst && (out_we || dut_we || card_read || ack_out || ack_demod)) begin
+            $display("%t FAIL port active in reset", $time);
+            errors = errors + 1;
+        end
+
+    integer starts_after;
+
+    task configure;
+        begin
+            write_reg(16'h8000, 1);
+            for (setup = 0; setup < 16; setup = setup + 1) begin
+                write_reg(16'h8010 + setup, select_ref[setup]);
+                write_reg(16'h8020 + setup, gain_ref[setup]);
+                write_reg(16'hA020 + setup, 8192 - setup * 300);
+            end
+            write_reg(16'hA000, 1);
+        end
+    endtask
+
+    // Resets both units in mid-traffic. In the first cycle after the reset
+    // a frame request and a register write are offered, while a request
+    // offered during the reset must go unanswered.
+    task unit_reset(input integer hold);
+        begin
+            requests_on = 0;
+            @(posedge clk);
+            rst <= 1;
+            reg_req <= 1; reg_write <= 0; reg_addr <= 16'hA000;
+            repeat (hold) @(posedge clk);
+            rst <= 0;
+            request_extra <= 1;
+            reg_req <= 1; reg_write <= 1; reg_addr <= 16'h8000; reg_wdata <= 1;
+            @(posedge clk);
+            request_extra <= 0;
+            reg_req <= 0; reg_write <= 0;
+            @(negedge clk);
+            if (!ack_out || ack_demod) begin
+                $display("%t FAIL register write in the first cycle after reset not acknowledged", $time);
+                errors = errors + 1;
+            end
+            starts_after = 0;
+            repeat (200) begin
+                @(negedge clk);
+                if (out_stage.start) starts_after = starts_after + 1;
+            end
+            if (starts_after != 1) begin
+                $display("%t FAIL %0d sets after a request in the first cycle after reset", $time, starts_after);
+                errors = errors + 1;
+            end
+            requests_on = 1;
+            configure;
+            resets_done = resets_done + 1;
+        end
+    endtask
+
     // SCENARIO
     initial begin
         for (k = 0; k < 16; k = k + 1) begin
             select_ref[k] = k < 8 ? k * 9 : 9'h100 | (k - 4);
             gain_ref[k]   = k == 3 ? 18'h1ffff : (k == 5 ? 18'h20000 : 16384 + k * 1000 - 8000);
-            envelope_ref[k] = 0;
         end
-        #100 rst = 0;
-        write_reg(16'h8000, 1);
-        for (setup = 0; setup < 16; setup = setup + 1) begin
-            write_reg(16'h8010 + setup, select_ref[setup]);
-            write_reg(16'h8020 + setup, gain_ref[setup]);
-            write_reg(16'hA020 + setup, 8192);
-        end
-        write_reg(16'hA000, 1);
+        repeat (8) @(posedge clk);
+        rst <= 0;
+        configure;
         repeat (2 * 1875) @(posedge clk);
         checking = 1;
 
@@ -265,9 +384,20 @@ module tb_io;
         card_period = 72;
         repeat (6 * 1875) @(posedge clk);
 
-        $display("output codes checked %0d, injections %0d, windows of 24/25/26: %0d/%0d/%0d",
-                 codes_checked, injections, seen_24, seen_25, seen_26);
-        if (codes_checked < 1000 || injections < 200 || seen_24 == 0 || seen_25 == 0 || seen_26 == 0) begin
+        // unit resets during the demodulator's writes and during a sample set
+        wait (step_cycle == 1025);
+        unit_reset(20);
+        repeat (3 * 1875) @(posedge clk);
+        @(negedge clk);
+        wait (out_stage.start);
+        repeat (5) @(posedge clk);
+        unit_reset(3);
+        repeat (3 * 1875) @(posedge clk);
+
+        $display("output codes checked %0d, injections %0d, windows of 24/25/26: %0d/%0d/%0d, resets %0d",
+                 codes_checked, injections, seen_24, seen_25, seen_26, resets_done);
+        if (codes_checked < 1000 || injections < 200 || seen_24 == 0 || seen_25 == 0 || seen_26 == 0 ||
+            resets_done != 2) begin
             $display("FAIL coverage");
             errors = errors + 1;
         end

@@ -23,6 +23,9 @@ module tb_link;
     reset_sync observer_reset (.clk(clk_solver), .rst_in(rst_observer_in), .rst_out(rst_observer));
 
     // SAMPLE SOURCE
+    // A refused word is offered again in the next cycle. A probe set starts
+    // in the first solver cycle after a chosen reset ends, without a request,
+    // and takes the place of the set of the next request.
     reg         deliver = 1;
     reg         fault = 0;
     wire        frame_request;
@@ -34,24 +37,56 @@ module tb_link;
     integer     write_delay = 0;
     wire [3:0]  channel_next = 16 - write_left;
 
+    localparam PROBE_NONE = 0, PROBE_TX = 1, PROBE_SOLVER = 2;
+    integer     probe_after = PROBE_NONE;
+    integer     probe_id = 0;
+    integer     probe_refused = 0;
+    integer     probe_seen = 0;
+    reg         skip_request = 0;
+    wire        solver_release = solver_reset.stage == 2'b10;   // rst_solver falls at this edge
+    wire        probe_now = probe_after == PROBE_TX && !rst_tx ||
+                            probe_after == PROBE_SOLVER && solver_release;
+
     function [15:0] pattern(input integer id, input integer channel);
         pattern = id * 977 + channel * 4099 + 16'h8123;
     endfunction
 
     always @(posedge clk_solver) begin
-        sample_we <= 1'b0;
-        if (frame_request && deliver && !rst_solver) begin
-            write_left  <= 16;
-            write_delay <= 8;
+        if (sample_we && sample_full && sample_data[19:16] == 4'd0 && set_id == probe_id)
+            probe_refused = probe_refused + 1;
+        if (rst_solver && !probe_now) begin
+            sample_we  <= 1'b0;
+            write_left <= 0;
+        end else if (probe_now) begin
+            probe_after = PROBE_NONE;
+            skip_request <= 1'b1;
+            probe_id    = set_id + 1;
             set_id      <= set_id + 1;
-        end else if (write_delay > 0) begin
-            write_delay <= write_delay - 1;
-        end else if (write_left > 0) begin
             sample_we   <= 1'b1;
-            sample_data <= {channel_next, pattern(set_id, 16 - write_left)};
-            write_left  <= write_left - 1;
+            sample_data <= {4'd0, pattern(set_id + 1, 0)};
+            write_left  <= 15;
+            write_delay <= 0;
+        end else if (!sample_we || !sample_full) begin
+            sample_we <= 1'b0;
+            if (frame_request && skip_request) begin
+                skip_request <= 1'b0;
+            end else if (frame_request && deliver) begin
+                write_left  <= 16;
+                write_delay <= 8;
+                set_id      <= set_id + 1;
+            end else if (write_delay > 0) begin
+                write_delay <= write_delay - 1;
+            end else if (write_left > 0) begin
+                sample_we   <= 1'b1;
+                sample_data <= {channel_next, pattern(set_id, 16 - write_left)};
+                write_left  <= write_left - 1;
+            end
         end
     end
+
+    always @(posedge sclk_tx)
+        if (dut_tx.fifo_read && dut_tx.fifo_data == {4'd0, pattern(probe_id, 0)})
+            probe_seen = probe_seen + 1;
 
     // LINKS
     wire       aout_clk;
@@ -79,11 +114,13 @@ module tb_link;
     wire        rx_empty;
     wire [19:0] rx_data;
     wire        rx_link_up;
+    reg         reader_on = 1;
+    wire        rx_read = !rx_empty && reader_on;
 
     link_rx dut_rx (
         .ain_clk(ain_clk), .ain_d(ain_d), .rst_rx(rst_rx),
         .clk_solver(clk_solver), .rst_solver(rst_observer),
-        .sample_empty(rx_empty), .sample_data(rx_data), .sample_read(!rx_empty),
+        .sample_empty(rx_empty), .sample_data(rx_data), .sample_read(rx_read),
         .rx_link_up(rx_link_up)
     );
 
@@ -102,13 +139,15 @@ module tb_link;
     integer sets_live = 0, sets_zero = 0, sets_other = 0;
     integer last_live_id = 0;
     integer frames_since_live = 0;
+    integer probe_live = 0;
+    time    t_live = 0;
     integer ramp_checking = 0;
     integer zero_after = -1;
     integer k, id_match, ramp_ok;
     reg signed [47:0] ramp_expect;
 
     always @(posedge clk_solver) begin
-        if (!rx_empty) begin
+        if (rx_read) begin
             // A link reset can cut a set, after which a new one starts at 0.
             if (rx_data[19:16] != expect_channel[3:0] && rx_data[19:16] == 4'd0) begin
                 $display("%t set cut after channel %0d", $time, expect_channel - 1);
@@ -140,10 +179,14 @@ module tb_link;
                     end
                 for (k = 0; k < 16; k = k + 1) last_live[k] = got[k];
                 last_live_id = id_match;
+                if (id_match == probe_id) probe_live = probe_live + 1;
                 sets_live = sets_live + 1;
                 frames_since_live = 0;
+                t_live = $time;
             end else begin
-                frames_since_live = frames_since_live + 1;
+                // Frames are counted by time, because a solver-domain reset
+                // hides some of them from the reader.
+                frames_since_live = ($time - t_live + 500) / 1000;
                 ramp_ok = 1;
                 for (k = 0; k < 16; k = k + 1) begin
                     ramp_expect = (last_live[k] * 3277 * (10 - (frames_since_live > 10 ? 10 : frames_since_live)) + 16384) >>> 15;
@@ -160,9 +203,35 @@ module tb_link;
         end
     endtask
 
+    // PORTS IN RESET
+    // While the logic behind a port is in reset, and in the first cycle
+    // after, the port refuses every transfer.
+    reg     tx_side_was_reset = 0, rx_side_was_reset = 0;
+    integer refusals_checked = 0;
+
+    always @(posedge clk_solver) begin
+        if ((rst_tx || rst_solver || tx_side_was_reset) && !sample_full) begin
+            $display("%t FAIL sample port open while the output link is in reset", $time);
+            errors = errors + 1;
+        end
+        if ((rst_tx || rst_solver) && frame_request) begin
+            $display("%t FAIL frame request during a reset", $time);
+            errors = errors + 1;
+        end
+        if ((dut_rx.rst_link || rst_observer || rx_side_was_reset) && !rx_empty) begin
+            $display("%t FAIL input samples offered while the input link is in reset", $time);
+            errors = errors + 1;
+        end
+        if (tx_side_was_reset && !rst_tx && !rst_solver) refusals_checked = refusals_checked + 1;
+        if (rx_side_was_reset && !dut_rx.rst_link && !rst_observer) refusals_checked = refusals_checked + 1;
+        tx_side_was_reset = rst_tx || rst_solver;
+        rx_side_was_reset = dut_rx.rst_link || rst_observer;
+    end
+
     // SCENARIO
     time t_mark;
     integer live_before;
+    integer refusals_before;
 
     task expect_ramp(input [8*24-1:0] cause);
         begin
@@ -184,6 +253,23 @@ module tb_link;
                 $display("%t FAIL %0s: link did not resume", $time, cause);
                 errors = errors + 1;
             end
+        end
+    endtask
+
+    // The set offered in the first cycle after a reset must be refused at
+    // first and then cross exactly once. After an sclk_tx reset it must
+    // also be sent, while after a solver reset the ramp discards it.
+    task expect_probe(input [8*24-1:0] cause, input integer live);
+        begin
+            if (probe_refused == 0 || probe_seen != 1 || probe_live != live) begin
+                $display("%t FAIL %0s: first-cycle set refused %0d times, crossed %0d times, sent %0d times",
+                         $time, cause, probe_refused, probe_seen, probe_live);
+                errors = errors + 1;
+            end else
+                $display("%t %0s: first-cycle set refused %0d times, then crossed", $time, cause, probe_refused);
+            probe_refused = 0;
+            probe_seen    = 0;
+            probe_live    = 0;
         end
     endtask
 
@@ -266,9 +352,58 @@ module tb_link;
         expect_live("samples resumed");
 
         rst_solver_in = 1;
-        expect_ramp("solver reset");
+        expect_ramp("output-side solver reset");
         rst_solver_in = 0;
         expect_live("solver reset released");
+
+        // resets of one domain alone in mid-traffic, between two received sets
+        refusals_before = refusals_checked;
+        wait (dut_tx.core.beat == 95);
+        rst_tx_in = 1;
+        for (k = 0; k < 16; k = k + 1) last_live[k] = 0;
+        probe_after = PROBE_TX;
+        #1500 rst_tx_in = 0;
+        wait (rx_link_up);
+        expect_live("sclk_tx reset");
+        expect_probe("sclk_tx reset", 1);
+
+        // Reset after the reader has the last set and before the next one is
+        // staged, so the frame after the reset is the first of the ramp.
+        wait (dut_tx.core.beat == 85);
+        if (dut_tx.core.set_ready || expect_channel != 0) begin
+            $display("%t FAIL solver reset not placed between two sets", $time);
+            errors = errors + 1;
+        end
+        rst_solver_in = 1; rst_observer_in = 1;
+        probe_after = PROBE_SOLVER;
+        #1500 rst_solver_in = 0; rst_observer_in = 0;
+        expect_ramp("solver reset");
+        wait (rx_link_up);
+        expect_live("solver reset");
+        expect_probe("solver reset", 0);
+
+        // The reader stops before a set arrives, so the set is still in the
+        // crossing when the sclk_rx reset comes and must be discarded.
+        wait (dut_tx.core.beat == 20);
+        reader_on = 0;
+        wait (dut_tx.core.beat == 80);
+        if (rx_empty) begin
+            $display("%t FAIL no set waiting in the input crossing", $time);
+            errors = errors + 1;
+        end
+        rst_rx = 1; reader_on = 1; t_mark = $time;
+        #1000 rst_rx = 0;
+        if (rx_link_up) begin
+            $display("%t FAIL link still up after an sclk_rx reset", $time);
+            errors = errors + 1;
+        end
+        wait (rx_link_up);
+        $display("%t input link up %0d ns after the sclk_rx reset began", $time, $time - t_mark);
+        expect_live("sclk_rx reset");
+        if (refusals_checked - refusals_before < 3) begin
+            $display("%t FAIL %0d first-cycle refusals checked", $time, refusals_checked - refusals_before);
+            errors = errors + 1;
+        end
 
         // heartbeat loss
         hb_run = 2'b01; t_mark = $time;
@@ -290,7 +425,7 @@ module tb_link;
     end
 
     initial begin
-        #400000;
+        #600000;
         $display("RESULT FAIL time-out");
         $finish;
     end

@@ -1,0 +1,394 @@
+Ethernet host link
+==================
+
+The host reaches the board over gigabit Ethernet. An RGMII MAC feeds a frame
+parser, which answers ARP and passes IPv4 UDP datagrams for two ports to the
+link controller. The controller forwards register requests to a sequencer in
+the domain that executes them and bulk packets to an executor beside the SDRAM
+bulk port, and it builds every reply. The whole of the MAC, parser and
+controller runs on ``clk_eth_tx``, except the receive MAC on ``clk_eth_rx``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Domain
+     - Content
+   * - ``eth_unit``
+     - all
+     - RGMII pads and the core, instantiated by the top level
+   * - ``eth_rgmii``
+     - ``clk_eth_rx``, ``clk_eth_tx``
+     - IDDRX1F and ODDRX1F for data and control, TXC forwarded from
+       ``clk_eth_tx90``
+   * - ``eth_mac_rx``
+     - ``clk_eth_rx``
+     - preamble and SFD, FCS check, bytes into the receive-to-transmit FIFO
+   * - ``eth_rx_frame``
+     - ``clk_eth_tx``
+     - two 2 KiB frame slots, address, ARP, IPv4 and UDP checks on the fly
+   * - ``eth_engine``
+     - ``clk_eth_tx``
+     - ARP replies, request forwarding, reply frames in a 2 KiB buffer
+   * - ``eth_mac_tx``
+     - ``clk_eth_tx``
+     - preamble, SFD, padding to 60 bytes, FCS, 12-byte gap
+   * - ``eth_reg_agent``
+     - ``clk_solver`` and ``clk_sdram``, one each
+     - sequence check, stored reply, register-bus master
+   * - ``eth_bulk_agent``
+     - ``clk_sdram``
+     - transfer number check, write staging, SDRAM bulk port master
+   * - ``eth_mdio``
+     - ``clk_eth_tx``
+     - PHY reset pin, MDIO polling of the link bit
+
+Addresses and ports are parameters of ``eth_unit``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Default
+   * - ``MAC_ADDRESS``
+     - 02:4D:52:54:00:01 (locally administered)
+   * - ``IP_ADDRESS``
+     - 192.168.10.2
+   * - ``REG_PORT``
+     - 50000
+   * - ``BULK_PORT``
+     - 50001
+   * - ``PHY_ADDRESS``
+     - 1
+
+MAC and frames
+--------------
+
+The PHY is strapped for its receive clock delay (RGMII-ID), so RXC arrives
+about 2 ns after the data and both edges sample mid-eye with no FPGA delay.
+For transmit, TXC comes from the 90 degree output of PLL_ETH through an
+ODDRX1F, which centres it on the data without a PHY transmit delay.
+
+A received frame is kept only if its FCS is right, it holds 64 to 2,047
+bytes and no byte was refused by the crossing FIFO. The parser accepts:
+
+* an ARP request (Ethernet, IPv4, opcode 1) for our IP address, broadcast or
+  to our MAC;
+* an IPv4 datagram to our MAC and IP address with IHL 5, no fragment (MF clear,
+  offset 0), protocol 17, a correct header checksum, a UDP length equal to the
+  total length less 20, a correct UDP checksum unless the field is 0, and
+  destination port ``REG_PORT`` or ``BULK_PORT``.
+
+Everything else is dropped and counted in ``rx_dropped_frames``. Replies go to
+the sender's MAC, IP address and port, with TTL 64, DF set, identification 0
+and a UDP checksum of 0. ICMP is not answered. A frame that arrives while both
+slots are full is dropped, and the host repeats it under the rules below.
+
+Register port
+-------------
+
+All fields are big-endian 32-bit words.
+
+.. list-table:: Register request
+   :header-rows: 1
+
+   * - Word
+     - Content
+   * - 0
+     - sequence number
+   * - 1
+     - op [31:24], zero [23:16], word address [15:0]
+   * - 2
+     - word count (1 to 256) for read and write, opening number for open,
+       transfer number for bulk-open
+   * - 3 on
+     - write data, one word per count
+
+.. list-table:: Register reply
+   :header-rows: 1
+
+   * - Word
+     - Content
+   * - 0
+     - sequence number of the request
+   * - 1
+     - op [31:24], status [23:16], words done [15:0]
+   * - 2
+     - last executed number of the session
+   * - 3
+     - echo: opening number, transfer number or word address
+   * - 4 on
+     - read data, one word per word done
+
+.. list-table:: Operations
+   :header-rows: 1
+
+   * - Op
+     - Name
+     - Effect
+   * - 1
+     - open
+     - opens the session, no other effect
+   * - 2
+     - read
+     - reads count words from consecutive addresses
+   * - 3
+     - write
+     - writes count words to consecutive addresses
+   * - 4
+     - bulk-open
+     - sets the open bulk transfer number (SDRAM session)
+
+.. list-table:: Status
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Meaning
+   * - 0
+     - ok
+     - executed, or the stored reply of the last executed number
+   * - 1
+     - restarted
+     - open after a reset of the executing domain, number taken from word 0
+   * - 2
+     - no session
+     - no open since the last Ethernet-domain or executing-domain reset
+   * - 3
+     - wrong number
+     - neither last nor last + 1, dropped, word 2 gives the last number
+   * - 4
+     - port reset
+     - the executing domain is or went into reset, nothing executed
+   * - 5
+     - no ack
+     - a register did not answer within 255 cycles, words done before it
+   * - 6
+     - bad request
+     - malformed request (length, count, block crossing, op), not sequenced
+   * - 7
+     - refused
+     - the SDRAM bulk port refused the transfer
+   * - 8
+     - overrun
+     - bulk read data was lost in the crossing
+
+Sessions and sequence numbers
+-----------------------------
+
+There are two sessions, one per executing domain, each with its own numbers.
+A request whose address is in block 0xC, and every bulk-open, belongs to the
+SDRAM session. Every other request belongs to the solver session. An open
+selects its session by the same address rule (for example 0x0000 and 0xC000).
+A request must stay inside one block.
+
+Each sequencer keeps its last executed number, the header of its reply and a
+bank of up to 256 read words, in the domain that executes the request. The
+rules of the protocol model hold as follows.
+
+* A request numbered last + 1 executes, and its reply becomes the stored reply.
+* A request numbered last gets the stored reply again and does not execute.
+* Any other number gets the wrong-number reply with the last number.
+* An open has no side effect and its reply gives the last number and echoes the
+  opening number. The host uses only the reply that echoes its own opening
+  number and uses a new opening number for every open.
+* After an Ethernet-domain reset both sessions are closed in the Ethernet
+  domain. Every request except an open then gets the no-session reply from the
+  controller without reaching the sequencer, whose state is kept.
+* A read is sequenced like a write, so a repeated read returns the stored data
+  and never reads twice.
+
+The protocol leaves open what a reset of the executing domain does. We decided:
+
+* The sequencer restarts with no session, and every request but an open gets
+  the no-session reply. The first open then takes the number in its word 0 as
+  the last executed number and answers restarted. The host picks a number that
+  no packet from before the reset carries, so no old packet can execute.
+* A request that meets the reset, before or during execution, gets the
+  port-reset reply from the controller and has not executed in any register
+  that survived, because the whole domain was reset.
+* A malformed request is refused by the controller and uses no number.
+* A register that never acknowledges ends the request with no-ack. The number
+  is used and the reply stored, so a repeat does not access the bus again.
+
+The sequencer collects the whole request into its spare bank before it checks
+the number, so a request cut by an Ethernet-domain reset never executes in
+part. While it executes or replies it drops new request words. The controller
+then waits for its reply timeout (``REPLY_TIMEOUT``, 2.1 ms) and sends nothing,
+and the host repeats.
+
+Bulk port
+---------
+
+.. list-table:: Bulk request and reply
+   :header-rows: 1
+
+   * - Word
+     - Request
+     - Reply
+   * - 0
+     - transfer number
+     - transfer number
+   * - 1
+     - op [31:24] (1 read, 2 write), length in bytes [15:0]
+     - op [31:24], status [23:16], length [15:0]
+   * - 2
+     - SDRAM byte address
+     - SDRAM byte address
+   * - 3 on
+     - write data
+     - read data (ok only)
+
+The length is even, 2 to 1,024 bytes, and the address is even and below
+2^25. The data bytes are in SDRAM byte order, so the 16-bit word at byte
+address ``a`` is sent as byte ``a`` (its low half) and then ``a + 1``. This
+matches the little-endian words of the library slot layout.
+
+A bulk transfer is opened by a bulk-open request on the SDRAM session, which is
+sequenced with the register writes. The executor compares every packet with the
+open transfer number in its own domain:
+
+* a packet of the open transfer executes, and a repeat writes the same data
+  again;
+* a packet of any other transfer, or any packet while no transfer is open, is
+  dropped without a reply;
+* the host writes an address at most once in a transfer.
+
+Write data is staged in the SDRAM domain until the whole packet has arrived,
+then offered to the bulk port. The bulk port refuses library writes while a
+case runs, and out-of-range or malformed requests, and the refusal returns as
+status 7. After an SDRAM-domain reset no transfer is open, so the host must
+open the session and a transfer again.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Domains
+     - Cell
+   * - received bytes, ``{end, good, byte}``
+     - ``clk_eth_rx`` to ``clk_eth_tx``
+     - ``cdc_async_fifo`` 10 x 16
+   * - register requests, ``{first, word}``
+     - ``clk_eth_tx`` to ``clk_solver``, and to ``clk_sdram``
+     - ``cdc_handshake`` 33
+   * - register replies, ``{first, word}``
+     - ``clk_solver`` and ``clk_sdram`` to ``clk_eth_tx``
+     - ``cdc_handshake`` 33
+   * - bulk commands and write data, ``{tag, word}``
+     - ``clk_eth_tx`` to ``clk_sdram``
+     - ``cdc_async_fifo`` 18 x 16
+   * - bulk read data and results, ``{tag, word}``
+     - ``clk_sdram`` to ``clk_eth_tx``
+     - ``cdc_async_fifo`` 18 x 16
+   * - peer reset levels
+     - each of ``rst_solver``, ``rst_sdram`` into ``clk_eth_tx``, and
+       ``rst_eth_tx`` into the other two
+     - ``cdc_sync2``
+   * - host activity
+     - ``clk_eth_tx`` to ``clk_solver``
+     - ``cdc_pulse``
+   * - PHY link
+     - ``clk_eth_tx`` to ``clk_solver``
+     - ``cdc_sync2``
+
+A word leaves a handshake as a single ``dst_valid`` cycle, so the controller
+and the sequencers hold every word as it arrives. A word with the first bit
+set always starts a new request or reply, and a reply whose first word does
+not carry the number of the request in flight, or an open reply without the
+opening number, is ignored. Bulk command headers carry tag 1 and restart the
+executor, results carry tag 2 (status) or tag 3 (dropped).
+
+The executor reads bulk read data into the result FIFO as it comes, at most
+one word per ``clk_sdram`` cycle, and the controller drains it at one word per
+``clk_eth_tx`` cycle, so 16 entries do not fill. A lost word still raises
+status 8.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect on the host link
+   * - ``rst_eth_rx``
+     - receive MAC and the receive FIFO restart, frames in flight are lost
+   * - ``rst_eth_tx``
+     - parser, controller, transmit MAC and all Ethernet-side crossings
+       restart, both sessions close, the sequencers drop any reply in progress
+       and keep their state
+   * - ``rst_solver``
+     - solver sequencer restarts with no session, a request in flight gets
+       port reset
+   * - ``rst_sdram``
+     - SDRAM sequencer and bulk executor restart, no transfer is open, a
+       request or bulk packet in flight gets port reset
+   * - ``rst_phy``
+     - PHY reset pin low for 10 ms, then MDIO polling 50 ms later
+
+``rst_phy`` should follow power-up and PLL_ETH lock only, so that an
+Ethernet-domain reset requested by a register bit neither resets the PHY nor
+drops the link bit that the supervisor watches.
+
+PHY management and supervision
+------------------------------
+
+``eth_mdio`` reads PHY register 1 (basic status) every 1 ms with MDC at
+125/64 MHz (1.95 MHz) and passes bit 2 (link status) out as ``phy_link_up``,
+synchronized to ``clk_solver``. The register latches a loss low until it is
+read, so a short loss is still seen at the next poll. ``host_activity`` is a
+one-cycle ``clk_solver`` pulse for every accepted register-port request, which
+the supervisor uses for its host timeout.
+
+Verification
+------------
+
+``tests/eth/run.sh`` lints ``eth_unit`` and ``eth_host_link`` with Verilator
+and runs ``tests/eth/tb_eth.v`` in Icarus. The testbench drives the RGMII pins
+from a host model (``tests/eth/host_model.vh``) that builds Ethernet, ARP, IPv4
+and UDP frames with their FCS and checksums, with data 2 ns ahead of each RXC
+edge and RXC 100 ppm fast. It decodes the transmit pins, checks preamble, FCS,
+minimum size, gap, addresses and IP checksum of every reply, and uses the SDRAM
+unit's ``sdram_bulk`` behind a memory model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Check
+   * - ARP request
+     - reply with our MAC and IP
+   * - open, 1 and 256-word read and write in each session
+     - data, counts, stored reply without a second bus access
+   * - wrong number, bad FCS, bad IP checksum, bad UDP checksum
+     - wrong-number reply with the last number, damaged frames silent
+   * - bus_delayed_arm
+     - late N gets wrong number, expected N + 2, outputs stay disarmed
+   * - bus_delayed_bulk_write
+     - late D1 dropped without reply, address reads D2
+   * - library write while a case runs
+     - refused
+   * - bus_reset_write_in_flight
+     - request in the first cycle after the reset gets no session, open gives
+       N, the copy of N gets the stored reply, N executes once
+   * - bus_stale_open_reply
+     - held reply with the old opening number ignored, new one gives N
+   * - Ethernet-domain reset in mid-packet
+     - cut bulk packet writes nothing, open in the first cycle after release
+   * - solver-domain reset with a write in flight
+     - port reset, then no session, then restarted
+   * - SDRAM-domain reset with a bulk read in flight
+     - port reset, then bulk packets dropped until a new transfer
+   * - link loss
+     - ``phy_link_up`` falls
+
+The script also builds a copy of ``eth_reg_agent`` in which any number but the
+last executes, and fails unless the testbench catches the late arm.
+
+``flow/ooc_eth.sh`` synthesizes ``eth_host_link`` with ``synth_ecp5
+-nowidelut`` and places and routes it out of context at 166 MHz on every clock,
+a third above the 125 MHz of RGMII.

@@ -1,0 +1,292 @@
+Compiled case image
+===================
+
+The case compiler turns a case file into a folder of plain files that the board
+loader and the bit-exact model both read. Every file is text except the library
+image. Text files hold one record a line, fields separated by single spaces,
+with no comments, no blank lines and a final newline. Integers are decimal
+unless the file is a ``.hex`` memory image. Doubles are written with 17
+significant digits (``%.17g``). A C++ reader can take every file with
+``std::ifstream`` and ``>>``.
+
+The compiler is run from the repository root::
+
+    python3 -m tools.casecomp CASEFILE OUTDIR [--steps N]
+
+``--steps N`` shortens the double-precision reference run, whose peaks set the
+scales, to ``N`` steps. The compiler writes the folder only when every check
+passes. Otherwise it prints one line starting with ``casecomp: error:``, exits
+with status 1 and leaves the folder untouched. The reference case is at
+present compiled with ``--steps 3148`` (see Known limits in the network models
+chapter)::
+
+    python3 -m tools.casecomp tests/cases/reference/case.yaml build/compiler/reference --steps 3148
+
+Node numbers run from 0 to ``N - 1``. Ground is written as ``-1`` in text files
+and as ``127`` in the library header and the engine port maps.
+
+Scalars
+-------
+
+``case.txt`` holds one ``key value`` pair a line, in this order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Key
+     - Meaning
+   * - ``format``
+     - image format version, 1
+   * - ``nodes``
+     - node count ``N``
+   * - ``lanes``
+     - lane count ``L`` (``ceil(N / 10)``)
+   * - ``dut_base``
+     - first device-under-test node, ``N - 16``
+   * - ``solve_shift``
+     - ``S``
+   * - ``port_shift``
+     - ``Sp``
+   * - ``pole_shift``
+     - ``ra``, the shift that gives arcing currents their scale (below)
+   * - ``step_us``
+     - 25
+   * - ``shift_hz``
+     - 60
+   * - ``base_mva``
+     - three-phase power base
+   * - ``engine_start``
+     - step cycle of engine instruction 0 (``ENGINE_START``)
+   * - ``program_length``
+     - instructions up to and including ``END``
+   * - ``end_cycle``
+     - step cycle at which ``END`` issues
+   * - ``slots``
+     - library slots in use
+   * - ``breakers``
+     - breaker count, the fault switch included
+   * - ``poles``
+     - pole count
+   * - ``events``
+     - scheduled events
+   * - ``load_steps``
+     - one matrix load in whole steps (``LOAD_STEPS``)
+   * - ``run_steps``
+     - length of the case's run in steps
+   * - ``checked_steps``
+     - steps of the reference run whose peaks set the scales
+   * - ``elements``
+     - rows of ``elements.txt``
+
+Library image
+-------------
+
+``library.bin`` is the byte image of SDRAM from address 0, exactly
+64 x 131,072 bytes. Slot ``s`` starts at byte ``s * 0x20000``. Unused slots and
+the unused tail of every slot are zero. The matrix and pole sets are packed as
+the data formats chapter lays out (four C18 entries to nine little-endian
+16-bit words).
+
+The matrix occupies ``ceil(N*N / 4)`` groups from word 64. Every pole set
+starts on a group boundary and occupies ``ceil((6*N + 672) / 4)`` groups. Its
+six compensation columns come first, column ``k`` in entries ``k*N`` to
+``k*N + N - 1``, then the 672 port-matrix entries of the 63 subsets in mask
+order, each block row-major. Unused columns and the blocks of subsets that
+contain an unused pole are zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Content
+   * - 0
+     - magic ``0x4D52``
+   * - 1
+     - ``N``
+   * - 2
+     - ``L``
+   * - 3
+     - pole-set count ``M`` (0 to 10)
+   * - ``4 + 6*m + k``
+     - pole ``k`` of set ``m``: bits 6:0 node ``p``, bits 13:7 node ``q``
+       (127 for ground), bit 15 set when the column is used
+   * - 64 to 65,471
+     - matrix and pole sets
+   * - ``65,472 + 3*m + k/2``
+     - pole number of pole ``k`` of set ``m``, bits 7:0 for even ``k`` and
+       bits 15:8 for odd ``k`` (``0xFF`` when unused)
+
+The header has room for ten pole sets because every pole takes one word. The
+pole numbers live in the last 64 words of the slot, which no matrix of up to
+126 nodes reaches.
+
+Engine memories
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Lines
+     - Line format
+   * - ``program.hex``
+     - 512
+     - instruction, 16 hex digits; ``NOP`` after ``END``
+   * - ``param0.hex`` to ``param3.hex``
+     - 512
+     - ``P`` word of engine ``e``, 9 hex digits (``re[35:18]``, ``im[17:0]``)
+   * - ``data0.hex`` to ``data3.hex``
+     - 256
+     - initial ``D`` word, 18 hex digits (``re`` in the upper 36 bits)
+   * - ``portmap0.txt`` to ``portmap3.txt``
+     - 128
+     - node of local port ``k`` (127 when unused)
+
+The initial ``D`` words are the states of one step before the start point,
+because the partial injections are zero after reset and the first solve
+therefore gives zero voltages.
+
+The program reads node voltages and writes injections through local port
+numbers, because one program serves four engines whose machines sit on
+different nodes. Engine ``e`` copies node ``portmap_e[k]`` from the V bus into
+its ``V[k]``, and ``INJ`` to ``dst = k`` adds into the partial injection entry
+of node ``portmap_e[k]``. ``V[k]`` reads zero when the entry is 127, and an
+injection to it is dropped.
+
+Injection assembler
+-------------------
+
+``node_shift.txt`` has 128 lines, ``r_j`` for node ``j`` (0 beyond ``N``).
+``static_source.hex`` has 128 lines, ``Q_j`` as C32 in 16 hex digits.
+
+Breakers and slots
+------------------
+
+``breakers.txt`` describes the switching devices. The fault is a breaker of
+kind ``fault`` that closes on its event and never opens.
+
+::
+
+    breaker B KIND CLOSED OPEN_STEPS CLOSE_STEPS NAME
+    pole P B PHASE NODE_P NODE_Q
+
+``KIND`` is ``breaker`` or ``fault``. ``CLOSED`` is the initial state (1 or
+0). ``OPEN_STEPS`` and ``CLOSE_STEPS`` are the times from command to contact
+movement in steps. Pole ``P`` is phase ``PHASE`` (0 to 2) of breaker ``B``, and
+pole numbers run in breaker order, ``P = 3*B + PHASE``.
+
+``events.txt`` is the host's schedule for the reference run, in step order::
+
+    event E STEP B ACTION
+
+``ACTION`` is ``open`` or ``close``. The command is given at ``STEP`` and the
+contacts move ``OPEN_STEPS`` or ``CLOSE_STEPS`` later.
+
+``slots.txt`` maps every reachable pattern to its slot and lists the pole sets::
+
+    slot S PATTERN
+    poleset S M P0 P1 P2 P3 P4 P5
+    transition FROM B S M ARCING
+    serve E S M FROM
+
+``PATTERN`` has one character per breaker in breaker order, ``1`` closed and
+``0`` open. Slot 0 holds the initial pattern. A pole-set line gives the six
+pole numbers of set ``M`` of slot ``S`` in ascending order, ``-1`` when unused.
+A ``transition`` line says that when the contacts of breaker ``B`` move while
+slot ``FROM`` is active and the breakers marked ``1`` in ``ARCING`` (a string
+like ``PATTERN``) may still be held by compensation, the state becomes slot
+``S``. For an opening move the parted poles are held in ``S`` with its set
+``M`` until their zeros. For a closing move the made poles are held in
+``FROM`` with its set ``M`` until ``S`` is resident. The same move can appear
+with different ``ARCING`` strings and different sets. A ``serve`` line gives
+the same for event ``E`` of the reference run, ``FROM`` being the slot active
+before it.
+
+Most slots have one pole set, which serves every move. A slot gets several
+only when the poles it may hold number more than six.
+
+Outputs and elements
+--------------------
+
+``elements.txt`` lists every machine and element with its engine slot::
+
+    element INDEX KIND ENGINE SLOT NAME NODES...
+
+``INDEX`` is the element-current bus index of its first port current
+(``dst + 64*engine`` of its first ``PUB``), ``-1`` when it publishes nothing.
+The other ports of a three-phase item follow at ``INDEX + 1`` and
+``INDEX + 2``. ``KIND`` is ``machine``, ``coupled3``, ``branch1`` or
+``shunt_c``, ``SLOT``
+is the kind and slot number (``machine2``) and ``NODES`` lists ``p q`` for
+each port (``-1`` for ground, and the internal side of a machine). A line
+with ``Z0 = Z1`` appears as three ``branch1`` items named ``LINE.a`` to
+``LINE.c``.
+
+``outputs.txt`` has 32 lines, one per analog channel (0 to 15 on output stage
+0, 16 to 31 on stage 1)::
+
+    channel C SOURCE INDEX FULL_SCALE
+
+``SOURCE`` is ``node`` or ``current``, ``INDEX`` the node or bus index, and
+``FULL_SCALE`` the envelope magnitude in per unit that maps to DAC code
+32767. Channels the case does not name show the device-under-test nodes and
+then node 0.
+
+Register writes
+---------------
+
+``registers.txt`` lists the writes that configure the board for the case, in
+the order they must be made::
+
+    ADDRESS VALUE NAME
+
+``ADDRESS`` is the 16-bit word address and ``VALUE`` the 32-bit data, both in
+hex, and ``NAME`` is a label that no reader needs. The address map used is in
+the network models chapter, section Register map.
+
+Unquantized values
+------------------
+
+The folder ``double/`` repeats every rounded quantity as a double on the same
+raw scale, before rounding and saturation, so the model can run the same
+algorithm in double precision from the same files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Lines
+     - Content
+   * - ``matrix_S.txt``
+     - ``N*N``
+     - ``re im`` of ``C``, column-major, for slot ``S``
+   * - ``comp_S_M.txt``
+     - ``6*N``
+     - ``re im`` of the compensation columns of set ``M``
+   * - ``portmat_S_M.txt``
+     - 672
+     - ``re im`` of the port-matrix table of set ``M``
+   * - ``param0.txt`` to ``param3.txt``
+     - 512
+     - ``re im`` of each ``P`` word
+   * - ``data0.txt`` to ``data3.txt``
+     - 256
+     - ``re im`` of each initial ``D`` word
+   * - ``static_source.txt``
+     - 128
+     - ``re im`` of ``Q_j`` on the C32 scale
+
+Scales
+------
+
+The rounded words follow these rules, with ``round`` to nearest and ties away
+from zero.
+
+* Matrix, ``C_ij = round(Z_ij * 2^(r_j - 2 + S))``.
+* Arcing currents have the LSB ``2^(ra - 16)`` pu, so compensation columns are
+  ``D_ik = round(-(Z c_k)_i * 2^(ra - 2 + S))`` with ``c_k`` the incidence
+  column of pole ``k``.
+* Port matrices, ``W = round((C^T Z C)^-1 * 2^(2 - ra + Sp))`` for the subset.
+* Static sources, ``Q_j = round(I_j * 2^16)``.
+* Engine parameters carry the exponent chosen for their slot, given in the
+  network models chapter.

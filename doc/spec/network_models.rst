@@ -1,0 +1,429 @@
+Network and machine models
+==========================
+
+The case compiler (``tools/casecomp``) builds every quantity that the lanes,
+the breaker logic and the machine engines need from a case file, and checks
+the ranges on a double-precision reference run of the same algorithm. This
+chapter gives the models, the engine programs and the sizing. The file format
+of the result is in the compiled case image chapter.
+
+Case file
+---------
+
+A case is a YAML mapping. Impedances and powers are per unit on ``base_mva``
+unless the table says otherwise, and every bus has the three nodes
+``BUS.a``, ``BUS.b`` and ``BUS.c``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Key
+     - Content
+   * - ``name``, ``base_mva``, ``run_ms``
+     - case name, power base, length of the reference run
+   * - ``buses``
+     - bus names, numbered in this order
+   * - ``dut_nodes``
+     - the 16 device-under-test nodes, numbered last in this order
+   * - ``leakage``
+     - bus to conductance, on each phase
+   * - ``machines``
+     - ``name``, ``kind`` (``sync`` or ``induction``), ``bus``, ``mva``, ``h``
+       and the step-up transformer ``rt``, ``xt``, all on ``mva``;
+       ``sync``: ``ra``, ``xd1``, ``e``, ``angle`` (degrees), ``damping``;
+       ``induction``: ``rs``, ``xs``, ``xm``, ``rr``, ``xr``, ``slip``
+       (negative for a generator)
+   * - ``elements``
+     - ``line`` or ``transformer`` (``from``, ``to`` buses, ``r1``, ``x1``,
+       ``r0``, ``x0``), ``branch`` (``from``, ``to`` nodes or ``ground``,
+       ``r``, ``x``) and ``capacitor`` (``bus``, susceptance ``b`` a phase)
+   * - ``loads``
+     - ``name``, ``bus``, ``p``, ``q`` at 1 pu voltage
+   * - ``ties``
+     - ``name``, ``from``, ``to``, buses joined for good
+   * - ``breakers``
+     - ``name``, ``from``, ``to``, ``phases`` (default ``abc``),
+       ``opening_ms``, ``closing_ms``, ``closed``; a ``kind: fault`` entry has
+       ``bus``, ``phases`` and ``closing_ms`` and starts open
+   * - ``schedule``
+     - list of groups, each ``at_ms`` with ``open`` and ``close`` lists
+   * - ``scenarios``
+     - further schedules, used only to find reachable patterns
+   * - ``outputs``
+     - up to 32 channels, each ``node`` (``BUS.PHASE``) or ``current``
+       (``NAME.PHASE``) with ``full_scale`` in pu
+
+The breaker logic holds 16 breakers and 32 events, so switches that never
+move are given as ties.
+
+Per-unit system
+---------------
+
+Every quantity is a complex envelope at the 60 Hz shift frequency. A real
+waveform is ``x(t) = Re(X(t) e^(j w0 t))`` with ``w0 = 2 pi 60``, so a steady
+sinusoid has a constant envelope whose magnitude is its peak value.
+
+* The power base ``S`` is the case's ``base_mva`` (three-phase).
+* The voltage base is the nominal peak phase-to-neutral voltage of each
+  level, and the current base is the matching peak phase current, so
+  ``S = 3/2 V I``.
+* Impedances are the usual per-unit values on ``S`` (machine data is given on
+  its own rating and converted).
+* Three-phase power is ``P = sum_k Re(V_k conj(I_k)) / 3``.
+
+A balanced set has phases ``(1, a^2, a) E`` with ``a = e^(j 2 pi / 3)``.
+
+Companion models
+----------------
+
+Every series R-L port group (one port, or three coupled ports) with branch
+voltage ``u = V_p - V_q`` and current ``i`` from ``p`` to ``q`` obeys
+``u = R i + L di/dt + j w0 L i`` in envelope form. The trapezoidal rule with
+``h = 25 us`` gives
+
+* ``G = (R + j w0 L + 2L/h)^-1``, stamped in the nodal matrix,
+* ``M = 2 G (R + j w0 L)`` and ``alpha = (2 - M) G``,
+* ``i_n = G u_n + J_n`` and ``J_(n+1) = alpha u_n + J_n - M J_n``.
+
+The node of ``p`` receives ``-J`` and the node of ``q`` receives ``+J``. We use
+this delta form because ``M`` is small for any inductive branch
+(``|M|`` is near ``w0 h = 0.0094``), so the 18-bit narrowing of ``J`` in the
+``M`` product costs little and the history itself is summed at full width.
+With constant envelopes the companion reproduces ``u = (R + j w0 L) i``
+exactly, which the start point relies on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case item
+     - Engine kind
+     - Model
+   * - ``line``, ``transformer`` with ``Z0 != Z1``
+     - ``coupled3``
+     - three coupled ports, self ``(Z0 + 2 Z1)/3``, mutual ``(Z0 - Z1)/3``
+   * - ``line``, ``transformer`` with ``Z0 = Z1``
+     - ``branch1`` x 3
+     - one port a phase
+   * - ``branch``
+     - ``branch1``
+     - single-phase series R-L between two nodes or to ground
+   * - ``load``
+     - static, and ``branch1`` x 3 when ``q > 0``
+     - ``P`` as a conductance to ground, ``Q`` as a shunt inductor
+   * - ``capacitor``
+     - ``shunt_c`` x 3
+     - capacitor to ground on each phase
+   * - ``leakage``
+     - static
+     - conductance to ground on every phase of a bus
+
+A transformer is a YNyn bank at nominal ratio with its leakage impedance in
+both sequences. The magnetizing branch and off-nominal taps are not modelled.
+A generator step-up transformer is given with its machine (``rt``, ``xt`` on
+the machine rating) and is folded into the stator impedance, which is exact
+for a series connection. Its low-voltage terminal is then not a node.
+A shunt capacitor ``C`` to ground has ``G = 2C/h + j w0 C`` and
+``J_(n+1) = K v_n - J_n`` with ``K = 4C/h``. The engines keep ``-J`` beside
+``J``, because the instruction set cannot negate a data word. Series
+capacitors are not supported.
+
+Machines
+--------
+
+Both machine kinds are an internal voltage ``E`` (phase a, positive sequence)
+behind the stator companion of ``R + jX`` on each phase, grounded-wye, with
+``E_k = (1, a^2, a)_k E``. The machine current is ``i_k = G (E_k - V_k) + J_k``
+out of the machine, so the Norton admittance ``G`` is stamped to ground and the
+injection is ``G E_k + J_k``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - ``R + jX``
+     - States
+     - Update per step
+   * - ``sync`` (classical)
+     - ``ra + j x'd`` (+ transformer)
+     - ``E``, speed deviation ``w``
+     - ``w += h/(2H) (Pm - Pe - D w)``, ``E *= exp(j w0 h w)``
+   * - ``induction`` (single-cage transient)
+     - ``rs + j X'`` (+ transformer)
+     - ``E'``, slip ``s``
+     - ``s += h/(2H) (Tm + Pe)``,
+       ``E' = E' exp(-h/T0' - j w0 h s) - j h (X - X') I1 / T0'``
+
+Here ``X' = xs + xm xr / (xm + xr)``, ``X = xs + xm``,
+``T0' = (xr + xm) / (w0 rr)``, ``I1 = (i_a + a i_b + a^2 i_c) / 3`` and
+``Pe = Re(E conj(I1))``. The rotation ``exp(q)`` is taken as
+``1 + q + q^2/2`` in complex arithmetic, which keeps the magnitude drift of
+``E`` below ``1e-9`` per step for ``|q| < 0.005``. Both kinds run one engine
+program, and only the parameters differ (``q = k_a + k_b x``, the ``I1``
+term ``c`` and the three speed coefficients).
+
+The start point is a phasor solution of the initial pattern with synchronous
+machines as ``E`` behind their impedance and induction machines as their
+impedance at the given slip. ``Pm`` and ``Tm`` are set to the power found
+there, and every history ``J`` is set to ``i - G u``.
+
+The partial injections are zero after an engine reset, so the first solve
+gives zero node voltages. The compiler therefore loads the states of one step
+earlier, found by running one engine step backwards with zero voltages (an
+exact solve for the histories, a short fixed-point iteration for ``E`` and the
+speed). The first engine step then lands on the start point, and every step
+from step 1 on is steady (the reference run drifts by less than ``1e-12`` pu
+over 150 steps).
+
+Breaker states
+--------------
+
+A closed pole ties its two nodes, so the compiler inverts the nodal matrix of
+the merged nodes and copies the rows and columns back (tied nodes share their
+rows, a node tied to ground has zero rows). A fault is a breaker of kind
+``fault`` from a bus to ground. The compiler refuses a pattern whose nodal
+matrix is singular, which happens when an island has no path to ground. We
+give open line ends a small ``leakage`` for that reason.
+
+Reachable patterns come from the schedule and from any extra ``scenarios``.
+Each schedule entry is a group of moves that may happen in any order (for
+example the two ends of a line tripped by one relay), and the compiler walks
+every order of every group. A move opens or closes one breaker.
+
+* A parting breaker's poles are held in the new state until their zeros,
+  and a making breaker's poles in the old state until the new one is
+  resident, as the protocol models chapter decides. The held set of a move is
+  the poles of that breaker and of every breaker of the same group that moved
+  earlier in that order. Breakers of earlier groups are no longer held.
+* A slot keeps the union of the held sets that land in it as its one pole
+  set when the union has at most six poles. Otherwise it keeps one set per
+  held set, and the transition table says which set serves which move and
+  context. With breakers A, B and C, where A is open and B and C trip together
+  in one scenario and B is open and A and C trip together in another, the
+  all-open slot gets the sets (B, C) and (A, C).
+* More than 64 patterns, more than six poles arcing together, or more pole
+  sets than a slot holds (10 at 120 nodes, 9 at 126) is an error.
+* Every opening and closing time must be at least two load times, a load being
+  ``(N^2 + 6N + 672) x 36`` bits at 16 bits, 100 MHz and 70%
+  (0.508 ms at 120 nodes, 0.556 ms at 126).
+
+Commands for two breakers within one load time go in one group of the case.
+With the loader rules of the protocol models chapter such commands load one
+state with both breakers open, while other timings pass through the state of
+either breaker alone. The compiler walks every order of a group, so both kinds
+of state have slots and pole sets. Its own reference run flips the state at
+each parting and holds a made pole for one load time (``LOAD_STEPS``), which
+gives the same circuit in every step because compensation is exact.
+
+Scales
+------
+
+The compiler runs the case in double precision on the raw scales, the engine
+program included, and takes the peaks of the run.
+
+* ``r_j`` is the smallest shift that keeps ``|Re|`` and ``|Im|`` of the node
+  current ``I_j`` within half of the 18-bit range, so ``r_j = ceil(log2 Ipeak_j)``.
+  Device-under-test nodes get 1 pu added to their peak.
+* ``ra`` does the same for the arcing currents.
+* ``S`` is the largest solve shift with every matrix and compensation
+  coefficient within 18 bits, and ``Sp`` the largest port shift with every
+  port-matrix entry within 18 bits.
+* The run must keep node voltages within the +-8 pu of V18, engine data words
+  within half of 36 bits and the engine accumulators within half of 48 bits.
+
+The quantization is exact rounding of the stored doubles (round half away from
+zero).
+
+Engine programs
+---------------
+
+Four engines run one program, so machine slot ``s`` holds the same kind in all
+of them, and the compiler fills each kind's slots four at a time with idle
+padding. Elements next to device-under-test nodes take the first slots of their
+kind. Each slot becomes a small set of accumulator groups (instructions that
+use ``ACC`` back to back), and a list scheduler places the groups in the
+program.
+
+* A group reading ``V`` of a port is placed 10 cycles or more after the V-bus
+  cycle of that port's node in every engine (node ``n`` is on the bus at step
+  cycle ``1356 + n/2``).
+* A group reading a data word written in the same step is placed 10 cycles or
+  more after the write. A group that must see the old value is placed before
+  the writer.
+* Two ``INJ`` to the same partial entry in any engine are 10 cycles or more
+  apart.
+* ``ENGINE_START`` is 1344, so the 512-word program ends by cycle 1855.
+
+The compiler re-reads the encoded program against these rules before it
+writes the case.
+
+Each data word has a fixed number of fraction bits, and each group's
+accumulator scale is the largest that keeps every parameter of every engine in
+18 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Data word
+     - Fraction bits
+     - Range
+   * - branch history ``J``, ``3 I1``
+     - 28
+     - +-128 pu
+   * - coupling term of a coupled port
+     - 30
+     - +-32 pu
+   * - machine ``E``
+     - 32
+     - +-8 pu
+   * - speed deviation or slip
+     - 36
+     - +-0.5 pu
+   * - rotation ``q``
+     - 40
+     - +-0.03
+   * - ``3 Pe``
+     - 24
+     - +-2048 pu
+
+Every element injects ``+J`` into its ``q`` node from the accumulator that
+forms ``J``. The instruction set cannot negate a data word, so the ``p`` node
+gets ``-1.0 x narrow(Jc)``, where ``Jc`` is a copy of ``J`` stored with as
+many fraction bits as twice its peak allows. The compiler runs the case once
+with 28-bit copies, takes each copy's peak and builds the program again, so the
+``p`` injection is within one LSB of ``narrow(Jc)`` of ``-J`` (``2^-16`` pu for
+a history that stays below 1 pu).
+
+The engines need a per-engine port map, which the engine instruction set does
+not give. The program names local ports 0 to 126, and engine ``e`` reads node
+``portmap_e[k]`` into ``V[k]`` and adds ``INJ`` to port ``k`` into the partial
+injection of that node. A port is shared by slots whose nodes agree in all four
+engines. Elements publish their currents only when the case selects them for
+an output.
+
+Register map
+------------
+
+The register list uses the registers of the solver chapter (blocks 0x1 and
+0x3) and of the machine engines chapter (blocks 0x4 to 0x7). It writes, in
+this order:
+
+* ``SOLVE_SHIFT``, ``DUT_BASE``, ``NODE_SHIFT`` and the static source table;
+* ``PORT_SHIFT``, ``LOAD_STEPS`` (``ceil`` of one load time in steps), one
+  ``MAP`` entry for every slot and pole set, ``POLE``, ``BREAKER`` (digital
+  inputs disabled) and the ``EVENT`` table of the reference schedule;
+* for each engine ``P``, the initial ``D`` and the port map, then
+  ``ENGINE_START`` and the program through block 0x4;
+* the output channels at ``0x8000 + 2c`` and ``0x8001 + 2c`` (``0x9000`` for
+  channels 16 to 31), the source (bit 8 set for an element current, bits 7:0
+  the index) and the gain, the DAC code being ``(raw * gain) >> 14`` of the
+  18-bit real part. This layout is assumed until the output stages give
+  theirs.
+
+It does not set ``RUN`` or ``START``, which the host sets when it starts the
+case.
+
+The machine engines chapter has no port map. Every engine there keeps node
+``n`` in ``V[n]`` and adds ``INJ`` to ``dst`` into node ``dst``, so one
+program can only serve four machines on the same nodes. The compiler writes
+``portmap_e[k]`` to offset ``0x100 + k`` of engine block ``e``, which that
+chapter leaves unused, and the engines need the map before a compiled case can
+run on them.
+
+The breaker logic's map gives one pole set per pattern. A slot that needs
+several pole sets (the three-breaker test case) gets one ``MAP`` entry per set
+with the same pattern, and the breaker logic would have to choose among them
+by the arcing poles, as the ``transition`` table does.
+
+Slot sizing
+-----------
+
+The program holds 512 instructions a step for all four engines together, so
+the element slots are what is left after the machines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Instructions a slot
+     - With published currents
+   * - machine
+     - 51
+     - 63
+   * - ``coupled3``
+     - 51
+     - 75
+   * - ``branch1`` (series)
+     - 9
+     - 13
+   * - ``shunt_c``
+     - 9
+     -
+
+Six machine slots (24 machines) take 306 instructions and leave 205 before
+``END``. The reference case uses one ``coupled3`` slot with published currents
+(75) and 13 ``branch1`` slots (117), 498 instructions of work. The scheduler
+needs five idle cycles, so ``END`` is word 502 and issues at step cycle 1846.
+That is 24 machines, four coupled line sections and 17 uncoupled three-phase
+branches. A connected network of 40 buses needs 39 branches, so the reference
+case joins 17 bus sections with ties. A case with more branches is refused
+with the number of instructions it needs.
+
+Reference case
+--------------
+
+The reference case (``tests/cases/reference/case.yaml``) is written for this
+project and follows no published system.
+
+* Twelve generating stations of two units, each unit on its own bus section
+  with its step-up transformer folded in, 16 synchronous machines (300 MVA)
+  and 8 induction generators (150 MVA).
+* Four substations in a ring, the line from S1 to S2 being the faulted line
+  A1 to F1 to B1 in two coupled sections with breakers BK1 and BK2 at its ends.
+* Three load transformers and resistive loads, and a device-under-test point
+  of six buses (nodes 104 to 119) fed by a coupled line.
+* A bolted three-phase fault at F1 closes at 41.25 ms, and BK1 and BK2 are
+  tripped at 45 ms, their contacts parting at 78 ms and 80 ms.
+
+Known limits
+------------
+
+The reference run overflows after the first pole interruption, so the
+compiler refuses the reference case when the run covers the clearing. We see
+that when a pole stops at a zero of its real current, its envelope still
+carries the quadrature part (up to 29 pu here), and the open line section's
+companion must drop it in one step. The node envelopes of the open section
+reach 90 pu in the next steps and spread through the arcing poles and the
+mutual coupling. Compensation itself is exact (the compensated open-state
+matrix equals the closed-state matrix to ``2e-15``). Until the interruption
+rule is changed, a compiled reference case is made with ``--steps 3148``,
+which covers the fault and the first contact parting only.
+
+The 18-bit injection ``X`` limits the accuracy. With trapezoidal companions
+the nodal impedances are about ``2/(w0 h) = 212`` times the physical reactances
+(up to 5.7 pu in the reference case and 64 pu at the open end of the
+single-line-to-ground test line), while the node current is the small
+difference of branch histories of the order of the branch currents. One LSB of
+``X`` (``2^(r_j - 16)`` pu) then moves a node voltage by up to ``|Z| 2^(r_j - 16)``.
+Running the compiled images in integers against the double run gives these
+largest node-voltage errors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Steps
+     - Largest error (pu)
+   * - three breakers (damped, resistive load)
+     - 400
+     - 1.4e-4
+   * - single-line-to-ground line, before the fault
+     - 250
+     - 9.7e-3
+   * - reference, before the fault
+     - 300
+     - 1.3e-1
+
+The reference case takes node shifts up to 7 at the nodes next to the fault
+(peak 90 pu), which costs its pre-fault accuracy. The 0.5% bar is the
+bit-exact model's to measure, and these figures say that the injection width
+or the formulation has to change before it can be met.

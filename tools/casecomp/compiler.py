@@ -1,0 +1,340 @@
+import math
+
+import numpy as np
+
+from .breakers import SLOTS, check_times, enumerate_states, pole_set_capacity
+from .case import GROUND, STEP, CaseError, load_time
+from .image import (C18_MAX, SLOT_BYTES, c36, ceil_log2, doubles, hex36, pack_slot, quantize,
+                    subset_blocks, write_folder)
+from .initial import steady_state
+from .network import build_items, companion_admittance, impedance, incidence
+from .program import ENGINE_START, ENGINES, PROGRAM_WORDS, build_program, check_program
+from .simulate import Run
+
+DUT_ALLOWANCE = 1.0  # pu of device-under-test current added to the peak of its nodes
+
+
+class Compiled:
+    pass
+
+
+def compile_case(case, run_steps=None):
+    check_times(case)
+    items = build_items(case)
+    steady_state(case, items)
+    patterns, pole_sets, transitions, events = enumerate_states(case)
+    y = companion_admittance(case, items)
+    matrices = [impedance(case, y, p, f"slot {s}") for s, p in enumerate(patterns)]
+    shown = [index.rpartition(".")[0] if index[-2:] in (".a", ".b", ".c") else index
+             for source, index, _ in case.outputs if source == "current"]
+    steps = case.run_steps if run_steps is None else run_steps
+
+    # A first run sets the scale of each history copy from its own peak.
+    draft = build_program(case, items, shown)
+    first = Run(case, draft, matrices, pole_sets, events)
+    first.run(steps)
+    peaks = {(slot.kind, slot.index, var.name): first.engines.peak[var.address] / 2.0 ** var.frac
+             for slot in draft.slots for var in slot.vars}
+    program = build_program(case, items, shown, peaks)
+    problems = check_program(program)
+    if problems:
+        raise CaseError(f"engine program breaks a timing rule: {problems[0]}")
+
+    out = Compiled()
+    out.case, out.items, out.program = case, items, program
+    out.patterns, out.pole_sets, out.transitions, out.events = patterns, pole_sets, transitions, events
+    out.matrices = matrices
+    out.channels = output_channels(out)
+
+    run = Run(case, program, matrices, pole_sets, events)
+    out.history = run.run(steps)
+    out.run = run
+    choose_scales(out)
+    return out
+
+
+def pole_pairs(case):
+    pairs = {}
+    for b, breaker in enumerate(case.breakers):
+        for phase, pair in zip(breaker["phases"], breaker["pairs"]):
+            pairs[3 * b + phase] = pair
+    return pairs
+
+
+def choose_scales(out):
+    case = out.case
+    n = case.nodes
+    peak = out.run.peak
+    if peak["voltage"] * 2 ** 14 > C18_MAX:
+        raise CaseError(f"node voltage reaches {peak['voltage']:.2f} pu, beyond the +-8 pu of V18")
+    data_peak = out.run.engines.max_data
+    if data_peak >= 2.0 ** 34:
+        raise CaseError("an engine data word comes within a factor two of 36 bits")
+    if out.run.engines.max_acc >= 2.0 ** 46:
+        raise CaseError("an engine accumulator comes within a factor two of 48 bits")
+
+    injection = peak["injection"].copy()
+    injection[case.dut_nodes] += DUT_ALLOWANCE
+    shifts = np.array([ceil_log2(x) for x in injection])
+    if np.any(shifts > 15):
+        raise CaseError(f"node {int(np.argmax(shifts))} carries {np.max(injection):.1f} pu, "
+                        f"beyond the node current shift of 15")
+    pole_shift = ceil_log2(peak["arcing"]) if peak["arcing"] > 0 else 0
+
+    pairs = pole_pairs(case)
+    columns = []
+    ports = []
+    table, size = subset_blocks()
+    for s, z in enumerate(out.matrices):
+        per_slot = []
+        for poles in out.pole_sets[s]:
+            c = incidence(case, [pairs[p] for p in poles])
+            comp = np.zeros((6, n), dtype=complex)
+            comp[:len(poles)] = (-(z @ c)).T
+            port = np.zeros(size, dtype=complex)
+            for mask, positions, offset in table:
+                if max(positions) >= len(poles):
+                    continue
+                sub = c[:, positions]
+                block = np.linalg.inv(sub.T @ z @ sub)
+                port[offset:offset + len(positions) ** 2] = block.ravel()
+            per_slot.append((comp, port))
+        columns.append(per_slot)
+        ports.append(per_slot)
+
+    # largest solve shift that keeps every coefficient in 18 bits
+    limit = 31.0
+    for s, z in enumerate(out.matrices):
+        part = np.maximum(np.abs(z.real), np.abs(z.imag)) * 2.0 ** (shifts[None, :] - 2)
+        if np.any(part > 0):
+            limit = min(limit, math.log2(C18_MAX / np.max(part)))
+        for comp, _ in columns[s]:
+            part = np.maximum(np.abs(comp.real), np.abs(comp.imag)) * 2.0 ** (pole_shift - 2)
+            if np.any(part > 0):
+                limit = min(limit, math.log2(C18_MAX / np.max(part)))
+    solve_shift = math.floor(limit)
+    if solve_shift < 0:
+        raise CaseError("the nodal impedances are too large for the solve shift")
+
+    port_limit = 31.0
+    for per_slot in ports:
+        for _, port in per_slot:
+            part = np.max(np.maximum(np.abs(port.real), np.abs(port.imag)), initial=0) * 2.0 ** (2 - pole_shift)
+            if part > 0:
+                port_limit = min(port_limit, math.log2(C18_MAX / part))
+    port_shift = math.floor(port_limit)
+    if port_shift < 0:
+        raise CaseError("the port matrices are too large for the port shift")
+
+    out.node_shift = shifts
+    out.solve_shift = solve_shift
+    out.port_shift = port_shift
+    out.pole_shift = pole_shift
+    out.scaled_matrices = [z * 2.0 ** (shifts[None, :] - 2 + solve_shift) for z in out.matrices]
+    out.scaled_sets = [[(comp * 2.0 ** (pole_shift - 2 + solve_shift), port * 2.0 ** (2 - pole_shift + port_shift))
+                        for comp, port in per_slot] for per_slot in columns]
+    out.data_peak = data_peak
+    out.injection_peak = injection
+
+
+# OUTPUT FILES
+
+def output_channels(out):
+    case, program = out.case, out.program
+    names = {}
+    for slot in program.slots:
+        for e, item in enumerate(slot.items):
+            if item is not None and (slot, 0) in program.publish_index:
+                names[item.name] = program.publish_index[(slot, 0)] + 64 * e
+    channels = []
+    for source, index, scale in case.outputs:
+        if source == "node":
+            channels.append(("node", index, scale))
+            continue
+        name, _, phase = index.rpartition(".")
+        if name in names and phase in "abc" and phase:
+            channels.append(("current", names[name] + "abc".index(phase), scale))
+        elif index in names:
+            channels.append(("current", names[index], scale))
+        else:
+            raise CaseError(f"outputs: '{index}' is not a published current (use NAME.PHASE)")
+    for node in case.dut_nodes:
+        if len(channels) >= 32:
+            break
+        channels.append(("node", node, 2.0))
+    while len(channels) < 32:
+        channels.append(("node", 0, 2.0))
+    return channels
+
+
+def register_writes(out, channels):
+    case, program = out.case, out.program
+    writes = []
+
+    # injection assembler
+    writes += [(0x3000, out.solve_shift, "SOLVE_SHIFT"), (0x3001, case.nodes - 16, "DUT_BASE")]
+    for node in range(128):
+        writes.append((0x3080 + node, int(out.node_shift[node]) if node < case.nodes else 0, f"NODE_SHIFT[{node}]"))
+    for node in range(128):
+        writes.append((0x3100 + 2 * node, 0, f"STATIC_RE[{node}]"))
+        writes.append((0x3101 + 2 * node, 0, f"STATIC_IM[{node}]"))
+
+    # breaker logic
+    writes.append((0x1003, out.port_shift, "PORT_SHIFT"))
+    writes.append((0x1008, math.ceil(load_time(case.nodes) / STEP), "LOAD_STEPS"))
+    entry = 0
+    for slot, pattern in enumerate(out.patterns):
+        closed = sum(1 << b for b, c in enumerate(pattern) if c)
+        for m, poles in enumerate(out.pole_sets[slot] or [()]):
+            numbers = list(poles) + [63] * (6 - len(poles))
+            word1 = sum(numbers[k] << (6 * k) for k in range(5))
+            writes.append((0x1100 + 4 * entry, 1 << 31 | m << 24 | slot << 16 | closed, f"MAP[{entry}].0"))
+            writes.append((0x1101 + 4 * entry, word1, f"MAP[{entry}].1"))
+            writes.append((0x1102 + 4 * entry, numbers[5], f"MAP[{entry}].2"))
+            entry += 1
+    if entry > SLOTS:
+        raise CaseError(f"{entry} slot and pole-set pairs, the breaker map holds {SLOTS}")
+    for b, breaker in enumerate(case.breakers):
+        for phase, (p, q) in zip(breaker["phases"], breaker["pairs"]):
+            writes.append((0x1200 + 3 * b + phase, p | (127 if q == GROUND else q) << 7, f"POLE[{3 * b + phase}]"))
+        writes.append((0x1300 + 2 * b, int(breaker["closed"]) << 31 | 1 << 30, f"BREAKER[{b}].0"))
+        writes.append((0x1301 + 2 * b, breaker["closing_steps"] << 16 | breaker["opening_steps"], f"BREAKER[{b}].1"))
+    for v, event in enumerate(out.events):
+        writes.append((0x1400 + 2 * v, event["step"], f"EVENT[{v}].0"))
+        writes.append((0x1401 + 2 * v, 1 << 31 | int(event["action"] == "close") << 8 | event["breaker"],
+                       f"EVENT[{v}].1"))
+
+    # machine engines
+    for e in range(ENGINES):
+        block = (0x4 + e) << 12
+        re, im = quantize(program.params[e], what="engine parameter")
+        for k in range(len(re)):
+            writes.append((block + 0x400 + 2 * k, int(re[k]) & 0xFFFFFFFF, f"engine{e}.P[{k}].re"))
+            writes.append((block + 0x401 + 2 * k, int(im[k]) & 0xFFFFFFFF, f"engine{e}.P[{k}].im"))
+        re, im = quantize(program.data[e], bits=36, what="engine data")
+        for k in range(len(re)):
+            for part, value in (("re", int(re[k])), ("im", int(im[k]))):
+                offset = 0x800 + 4 * k + (0 if part == "re" else 2)
+                writes.append((block + offset, value & 0xFFFFFFFF, f"engine{e}.D[{k}].{part}.low"))
+                writes.append((block + offset + 1, (value >> 32) & 0xFFFFFFFF, f"engine{e}.D[{k}].{part}.high"))
+        for k in range(128):
+            writes.append((block + 0x100 + k, program.portmap[e][k], f"engine{e}.PORTMAP[{k}]"))
+    writes.append((0x4001, ENGINE_START, "ENGINE_START"))
+    for i, word in enumerate(program.words):
+        writes.append((0x4C00 + 2 * i, word & 0xFFFFFFFF, f"program[{i}].low"))
+        writes.append((0x4C01 + 2 * i, word >> 32, f"program[{i}].high"))
+
+    # output stages
+    for c, (source, index, scale) in enumerate(channels):
+        block = 0x8000 if c < 16 else 0x9000
+        code = (1 << 8 if source == "current" else 0) | index
+        # code = (raw * gain) >> 14, raw being V18 (2^-14 pu) or a bus current (2^-12 pu)
+        gain = round(32767 / scale) if source == "node" else round(4 * 32767 / scale)
+        writes.append((block + 2 * (c % 16), code, f"output{c}.source"))
+        writes.append((block + 2 * (c % 16) + 1, gain & 0xFFFFFFFF, f"output{c}.gain"))
+    return writes
+
+
+def files_of(out):
+    case, program = out.case, out.program
+    n = case.nodes
+    lanes = -(-n // 10)
+    pairs = pole_pairs(case)
+    files = {}
+
+    # library
+    library = bytearray(SLOTS * SLOT_BYTES)
+    for s, scaled in enumerate(out.scaled_matrices):
+        sets = []
+        for (comp, port), poles in zip(out.scaled_sets[s], out.pole_sets[s]):
+            entries = quantize(np.concatenate([comp.ravel(), port]), what=f"slot {s} pole set")
+            sets.append((list(poles), [pairs[p] for p in poles], entries))
+        matrix = quantize(scaled.T.ravel(), what=f"slot {s} matrix")
+        library[s * SLOT_BYTES:(s + 1) * SLOT_BYTES] = pack_slot(n, lanes, matrix, sets)
+        files[f"double/matrix_{s}.txt"] = doubles(scaled.T.ravel())
+        for m, (comp, port) in enumerate(out.scaled_sets[s]):
+            files[f"double/comp_{s}_{m}.txt"] = doubles(comp.ravel())
+            files[f"double/portmat_{s}_{m}.txt"] = doubles(port)
+    files["library.bin"] = bytes(library)
+
+    # engines
+    files["program.hex"] = [f"{w:016x}" for w in program.words]
+    for e in range(ENGINES):
+        re, im = quantize(program.params[e], what="engine parameter")
+        files[f"param{e}.hex"] = [f"{c36(r, i):09x}" for r, i in zip(re, im)]
+        files[f"double/param{e}.txt"] = doubles(program.params[e])
+        re, im = quantize(program.data[e], bits=36, what="engine data")
+        files[f"data{e}.hex"] = [hex36(r) + hex36(i) for r, i in zip(re, im)]
+        files[f"double/data{e}.txt"] = doubles(program.data[e])
+        files[f"portmap{e}.txt"] = [str(x) for x in program.portmap[e]]
+
+    # injection assembler
+    files["node_shift.txt"] = [str(int(out.node_shift[j])) if j < n else "0" for j in range(128)]
+    files["static_source.hex"] = ["0" * 16] * 128
+    files["double/static_source.txt"] = doubles(np.zeros(128))
+
+    # breakers and slots
+    lines = []
+    for b, breaker in enumerate(case.breakers):
+        lines.append(f"breaker {b} {breaker['kind']} {int(breaker['closed'])} "
+                     f"{breaker['opening_steps']} {breaker['closing_steps']} {breaker['name']}")
+        for phase, (p, q) in zip(breaker["phases"], breaker["pairs"]):
+            lines.append(f"pole {3 * b + phase} {b} {phase} {p} {q}")
+    files["breakers.txt"] = lines
+    files["events.txt"] = [f"event {i} {e['step']} {e['breaker']} {e['action']}" for i, e in enumerate(out.events)]
+    lines = [f"slot {s} {''.join('1' if c else '0' for c in p)}" for s, p in enumerate(out.patterns)]
+    for s, sets in enumerate(out.pole_sets):
+        for m, poles in enumerate(sets):
+            padded = list(poles) + [-1] * (6 - len(poles))
+            lines.append(f"poleset {s} {m} " + " ".join(str(p) for p in padded))
+    for source, breaker, target, m, arcing in out.transitions:
+        mark = "".join("1" if b in arcing else "0" for b in range(len(case.breakers)))
+        lines.append(f"transition {source} {breaker} {target} {m} {mark}")
+    for i, e in enumerate(out.events):
+        lines.append(f"serve {i} {e['slot']} {e['set']} {e['source']}")
+    files["slots.txt"] = lines
+
+    # elements and outputs
+    lines = []
+    for slot in program.slots:
+        for e, item in enumerate(slot.items):
+            if item is None:
+                continue
+            key = (slot, 0)
+            index = program.publish_index[key] + 64 * e if key in program.publish_index else -1
+            nodes = " ".join(str(n) for pair in item.ports for n in pair)
+            lines.append(f"element {index} {item.kind} {e} {slot.kind}{slot.index} {item.name} {nodes}")
+    files["elements.txt"] = lines
+    channels = out.channels
+    files["outputs.txt"] = [f"channel {c} {s} {i} {scale:.17g}" for c, (s, i, scale) in enumerate(channels)]
+    files["registers.txt"] = [f"{a:04x} {v & 0xFFFFFFFF:08x} {name}" for a, v, name in register_writes(out, channels)]
+
+    files["case.txt"] = [
+        "format 1", f"nodes {n}", f"lanes {lanes}", f"dut_base {n - 16}",
+        f"solve_shift {out.solve_shift}", f"port_shift {out.port_shift}", f"pole_shift {out.pole_shift}",
+        "step_us 25", "shift_hz 60", f"base_mva {case.base_mva:.17g}",
+        f"engine_start {ENGINE_START}", f"program_length {program.end_index + 1}",
+        f"end_cycle {ENGINE_START + program.end_index}", f"slots {len(out.patterns)}",
+        f"breakers {len(case.breakers)}", f"poles {sum(len(b['phases']) for b in case.breakers)}",
+        f"events {len(out.events)}", f"load_steps {math.ceil(load_time(n) / STEP)}",
+        f"run_steps {case.run_steps}", f"checked_steps {len(out.history)}",
+        f"elements {len(files['elements.txt'])}",
+    ]
+    return files
+
+
+def write(out, outdir):
+    write_folder(outdir, files_of(out))
+
+
+def summary(out):
+    p = out.program
+    return [
+        f"nodes {out.case.nodes}, slots {len(out.patterns)}, pole sets "
+        f"{sum(len(s) for s in out.pole_sets)} (at most {pole_set_capacity(out.case.nodes)} a slot)",
+        f"engine program {p.end_index + 1} of {PROGRAM_WORDS} words, END at step cycle {ENGINE_START + p.end_index}",
+        f"solve shift {out.solve_shift}, port shift {out.port_shift}, pole shift {out.pole_shift}, "
+        f"node shifts {int(out.node_shift.min())} to {int(out.node_shift.max())}",
+        f"peaks: injection {out.injection_peak.max():.2f} pu, voltage {out.run.peak['voltage']:.2f} pu, "
+        f"arcing {out.run.peak['arcing']:.2f} pu, {len(out.run.interruptions)} pole interruptions",
+    ]

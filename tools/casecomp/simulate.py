@@ -1,0 +1,110 @@
+import math
+
+import numpy as np
+
+from .case import STEP, load_time
+from .isa import Engines
+from .network import incidence
+from .program import ENGINES, NO_PORT
+
+PHASE_STEP = 6442451
+
+
+def pinj_nodes(program, pinj, nodes):
+    """Sum each engine's port injections into its node-indexed partial RAM."""
+    partial = np.zeros((ENGINES, 128), dtype=complex)
+    for e in range(ENGINES):
+        for port, node in enumerate(program.portmap[e]):
+            if node != NO_PORT:
+                partial[e, node] += pinj[e, port]
+    return partial
+
+
+class Run:
+    """Double-precision reference run of a compiled case on the raw scales."""
+
+    def __init__(self, case, program, matrices, pole_sets, events):
+        self.case = case
+        self.program = program
+        self.matrices = matrices
+        self.pole_sets = pole_sets
+        self.events = events
+        self.engines = Engines(program.words, program.params, program.data, program.portmap)
+        self.partial = np.zeros((ENGINES, 128), dtype=complex)
+        self.nodes = case.nodes
+        poles = {}
+        for b, breaker in enumerate(case.breakers):
+            for phase, pair in zip(breaker["phases"], breaker["pairs"]):
+                poles[3 * b + phase] = pair
+        self.pole_pairs = poles
+
+    def run(self, steps, record=None):
+        case, program = self.case, self.program
+        nodes = self.nodes
+        slot = 0
+        arcing = []            # parted poles held closed until their zero
+        making = []            # made poles held closed until their state is resident
+        flips = {}
+        last_current = {}
+        moves = sorted(self.events, key=lambda e: e["move"])
+        load_steps = math.ceil(load_time(case.nodes) / STEP)
+        peak = {"injection": np.zeros(nodes), "voltage": 0.0, "arcing": 0.0, "pinj": 0.0}
+        volts_raw = np.zeros((ENGINES, 128), dtype=complex)
+        history = []
+        interruptions = []
+        for n in range(steps):
+            if n in flips:
+                slot = flips.pop(n)
+                making = []
+            for event in moves:
+                if event["move"] != n:
+                    continue
+                new = [3 * event["breaker"] + p for p in case.breakers[event["breaker"]]["phases"]]
+                if event["action"] == "open":
+                    slot = event["slot"]
+                    arcing = [p for p in arcing if p in self.pole_sets[slot][event["set"]]] + new
+                else:
+                    making += new
+                    flips[n + load_steps] = event["slot"]
+            current = self.partial.sum(axis=0)[:nodes] / 2.0 ** 16
+            part = np.maximum(np.abs(current.real), np.abs(current.imag))
+            peak["injection"] = np.maximum(peak["injection"], part)
+            z = self.matrices[slot]
+            volts = z @ current
+            held = arcing + making
+            if held:
+                pairs = [self.pole_pairs[p] for p in held]
+                c = incidence(case, pairs)
+                ports = c.T @ z @ c
+                amps = np.linalg.solve(ports, c.T @ volts)
+                volts = volts - z @ c @ amps
+                peak["arcing"] = max(peak["arcing"], np.max(np.abs(np.concatenate([amps.real, amps.imag]))))
+                theta = 2 * np.pi * ((n * PHASE_STEP) % (1 << 32)) / 2.0 ** 32
+                still = []
+                for pole, amp in zip(held, amps):
+                    if pole in making:
+                        continue
+                    now = (amp * np.exp(1j * theta)).real
+                    before = last_current.get(pole)
+                    if now == 0.0 or (before is not None and (now < 0) != (before < 0)):
+                        interruptions.append((n, pole, before, now))
+                        last_current.pop(pole, None)
+                    else:
+                        last_current[pole] = now
+                        still.append(pole)
+                arcing = still
+            peak["voltage"] = max(peak["voltage"], np.max(np.abs(np.concatenate([volts.real, volts.imag]))))
+            for e in range(ENGINES):
+                for port, node in enumerate(program.portmap[e]):
+                    volts_raw[e, port] = 0 if node == NO_PORT else volts[node] * 2.0 ** 14
+            pinj = np.zeros((ENGINES, 128), dtype=complex)
+            published = {}
+            self.engines.run_double(volts_raw, pinj, published)
+            self.partial = pinj_nodes(program, pinj, nodes)
+            peak["pinj"] = max(peak["pinj"], np.max(np.abs(np.concatenate([pinj.real, pinj.imag]))))
+            if record is not None:
+                record(n, volts, published, slot, list(arcing))
+            history.append(volts)
+        self.peak = peak
+        self.interruptions = interruptions
+        return np.array(history)

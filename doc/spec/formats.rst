@@ -25,13 +25,17 @@ part in the upper half.
    * - C32
      - 64
      - re[63:32], im[31:0]
-     - current, 2^-16 pu
+     - current, 2^-24 pu (range ±128 pu)
+   * - X35
+     - 2 x 35
+     - separate re and im
+     - lane injection and arcing current, C32 units shifted by ``r_j``
    * - V18
      - C18
      - as C18
      - node voltage, 2^-14 pu (range ±8 pu)
-   * - ACC48
-     - 2 x 48
+   * - ACC64
+     - 2 x 64
      - separate re and im registers
      - lane accumulator, integer
 
@@ -40,8 +44,8 @@ Rounding is round half up on the arithmetic right shift,
 Saturation ``sat_n(x)`` clamps to ``[-2^(n-1), 2^(n-1)-1]``. Both parts of a
 complex value are rounded and saturated independently.
 
-The complex product of C18 words is exact:
-``re = ar*br - ai*bi`` and ``im = ar*bi + ai*br`` (37 bits).
+The complex product of two words is exact, ``re = ar*br - ai*bi`` and
+``im = ar*bi + ai*br``.
 
 Network solve
 -------------
@@ -51,38 +55,75 @@ For node ``i`` the lanes compute
 ``V_i = sat18(rshr(sum_j C_ij * X_j + sum_k D_ik * A_k, S))``
 
 where ``C_ij`` is the matrix coefficient (C18), ``X_j`` the injection of node
-``j`` (C18), ``D_ik`` the compensation column of arcing pole ``k`` (C18),
-``A_k`` its arcing current (C18) and ``S`` the case's solve shift (register,
-0 to 31). The sum is formed in ACC48 and never wraps for a valid case, which the
-case compiler checks.
+``j`` (X35), ``D_ik`` the compensation column of arcing pole ``k`` (C18),
+``A_k`` its arcing current (X35) and ``S`` the case's solve shift (register,
+0 to 63). A product of C18 and X35 is 53 bits and its complex sum 54 bits. The
+sum is formed in ACC64 and never wraps for a valid case, which the case
+compiler checks.
+
+Each lane forms the product with eight MULT18X18D. ``X`` is split as
+``X = Xh * 2^17 + Xl`` with ``Xh = X >>> 17`` (signed, 18 bits) and ``Xl`` its
+low 17 bits (unsigned, zero-extended to 18 bits), so both halves are signed
+18-bit multiplier operands and the sum is exact.
 
 The injection is formed from the C32 current sum of node ``j``,
 
-``I_j = P0_j + P1_j + P2_j + P3_j + Q_j + U_j``
+``I_j = P0_j + P1_j + P2_j + P3_j + Q_j + U_j + T_j``
 
-(four engine partials, the static source and the device-under-test injection,
-summed in 36 bits per part) as ``X_j = sat18(rshr(I_j, r_j))`` with the node
-current shift ``r_j`` (0 to 15) from the case table. The compiler therefore
-writes ``C_ij = round(Z_ij * 2^(r_j - 2 + S))`` for the nodal impedance
-``Z_ij`` in per unit.
+(four engine partials, the static source, the device-under-test injection and
+the interrupted-pole tails below, summed in 40 bits per part) as
+``X_j = sat35(rshr(I_j, r_j))`` with the node current shift ``r_j`` (0 to 15)
+from the case table. The compiler therefore writes
+``C_ij = round(Z_ij * 2^(r_j - 10 + S))`` for the nodal impedance ``Z_ij`` in
+per unit.
 
 Compensation
 ------------
 
 For each arcing pole ``k`` between nodes ``p_k`` and ``q_k`` (``q_k`` may be
 ground, whose voltage is 0) the open-circuit port voltage is taken from the
-accumulators before any compensation column is added,
+accumulators before any compensation column is added, without the V18 clamp,
+because an open pole's port voltage can exceed 8 pu by far,
 
-``U_k = sat18(Voc[p_k] - Voc[q_k])`` with
-``Voc = sat18(rshr(acc, S))``,
+``U_k = sat25(rshr(acc[p_k], S) - rshr(acc[q_k], S))``,
 
 and the arcing currents are
 
-``A_k = sat18(rshr(sum_m W_km * U_m, Sp))``
+``A_k = sat35(rshr(sum_m W_km * U_m, Sp))``
 
 where ``W`` is the inverse port matrix of the present arcing set (C18) and
-``Sp`` the case's port shift. The arcing set is an ordered list of up to six
-poles, and ``W`` is the block of the slot's port-matrix table for that set.
+``Sp`` the case's port shift. The product sum is 46 bits and is formed exactly.
+``A_k`` is in C32 units, and compensation column ``k`` is scaled as a node
+column with ``r = 0``. The arcing set is an ordered list of up to six poles,
+and ``W`` is the block of the slot's port-matrix table for that set.
+
+Pole current and interruption
+-----------------------------
+
+With ``Ah = A_k >>> 17`` (each part, 18 bits) and ``C``, ``S`` the cosine and
+sine of the step phase ``theta_n``, the real pole current is
+``i_k = re(Ah) * C - im(Ah) * S`` and its quadrature part is
+``q_k = re(Ah) * S + im(Ah) * C`` (exact, 37 bits). A pole interrupts in the
+first step ``n0`` in which ``i_k`` and the previous step's value have opposite
+signs (a value of 0 counts as positive). It leaves the arcing set from step
+``n0 + 1``. In the first step of its arcing a pole only records the sign.
+
+An interrupted pole's envelope current is still of magnitude ``|A|``, nearly
+all of it in quadrature. Removing it in one step would give a trapezoidal
+spike of ``(2L/h) |A|`` at the pole's nodes that rings from step to step. The
+pole therefore keeps a tail: a prescribed current whose real waveform is zero
+and whose quadrature part falls to zero over a quarter cycle,
+
+* ``Q0 = sat35(rshr(q_k(n0), 17) << 17)`` in C32 units, frozen at ``n0``;
+* for ``m = n0 + 1, n0 + 2, ...`` while ``d = (m - n0) * PHASE_STEP mod 2^32``
+  is below ``2^30``, ``t = sat35(rshr(Q0 * C(d), 17))``,
+  ``T_re = sat35(rshr(t * S(theta_m), 17))`` and
+  ``T_im = sat35(rshr(t * C(theta_m), 17))``;
+* the tail is injected as ``T_j -= T`` at ``p_k`` and ``T_j += T`` at ``q_k``
+  (nothing at ground), in step ``m`` only.
+
+``C(d)`` and ``S(theta)`` use the sine table below. A pole that is arcing
+again (a new contact parting) ends its tail.
 
 Shift-frequency phase
 ---------------------

@@ -1,0 +1,561 @@
+SDRAM controller, loader, capture and bulk port
+===============================================
+
+The SDRAM unit owns the board's 256 Mbit x16 SDR SDRAM. It runs on
+``clk_sdram`` (100 MHz) and serves four clients from one command engine:
+refresh, capture writes, the matrix loader and the Ethernet unit's bulk
+transfers, in that order of priority. The loader and capture have their other
+end in ``clk_solver``, and each crosses in one gray-coded ``cdc_async_fifo``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``sdram_ctrl.v``
+     - initialization, refresh, bank and row management, column commands
+   * - ``sdram_phy.v``
+     - pad registers and the forwarded SDRAM clock
+   * - ``sdram_arbiter.v``
+     - fixed-priority choice of the next piece
+   * - ``loader_reader.v``, ``loader_writer.v``
+     - SDRAM side and solver side of the matrix loader
+   * - ``capture_record.v``, ``capture_writer.v``
+     - record builder (solver) and ring writer (SDRAM)
+   * - ``sdram_bulk.v``, ``sdram_regs.v``
+     - bulk port and register block 0xC
+   * - ``sdram_domain.v``, ``sdram_subsystem.v``
+     - the ``clk_sdram`` logic, and the whole unit with its crossings
+
+Controller
+----------
+
+The mode register sets burst length 1 and CAS latency 2. Every word is its own
+READ or WRITE command, one per cycle, so a row stays open and streams at one
+word a cycle for as long as a client has words in it. A word address is split
+as row ``[23:11]``, bank ``[10:9]`` and column ``[8:0]``, so the rows of
+consecutive 1 KiB blocks rotate through the four banks, and the open rows of
+other banks are kept until refresh closes them.
+
+Work reaches the controller as pieces: a start address, a length of 1 to 64
+words and a direction, never across a 512-word row. At each piece boundary the
+controller first runs any refresh that is due, then takes the highest-priority
+piece. A piece that misses its row closes the bank and opens the row, and the
+bank timers enforce tRAS, tRC, tRP, tRCD, tRRD and tWR in cycles. A WRITE
+follows a READ by at least four cycles so that the read data has left the bus
+(see the budget below).
+
+The refresh timer requests one AUTO REFRESH every 780 cycles (7.80 µs), which
+gives 8,205 refreshes in 64 ms. Requests that wait behind a piece are counted,
+so the average rate is kept. Every refresh is preceded by PRECHARGE ALL, which
+also bounds the time a row stays open well under tRAS(max).
+
+Initialization holds NOP with CKE high for 20,000 cycles (200 µs), then issues
+PRECHARGE ALL, eight AUTO REFRESH commands and the mode register load. Clients
+are served once ``init_done`` is set, and the bulk port shows ``bulk_ready``
+low until then.
+
+.. list-table:: Controller timing at 100 MHz (cycles)
+   :header-rows: 1
+
+   * - Parameter
+     - Assumed part value
+     - Cycles used
+   * - tRCD, tRP
+     - 20 ns
+     - 2
+   * - tRAS(min)
+     - 44 ns
+     - 5
+   * - tRC, tRFC
+     - 66 ns
+     - 7
+   * - tWR
+     - 15 ns
+     - 2
+   * - tRRD
+     - 15 ns
+     - 2
+   * - tMRD
+     - 2 clocks
+     - 2
+   * - READ to WRITE
+     - bus turnaround, below
+     - 4
+
+Pads and clock
+~~~~~~~~~~~~~~
+
+Every command, address, DQM and DQ output bit is registered in its I/O tile
+(``OFS1P3IX`` or ``OFS1P3JX``), each DQ bit has its own tristate register, and
+DQ inputs are captured in ``IFS1P3DX``. The pad registers reset synchronously,
+so a domain reset never moves a pin between clock edges. In reset the command
+pins read DESELECT and CKE is low. The SDRAM clock leaves through an
+``ODDRX1F`` clocked by CLKOS3 (``clk_sdram_phase``) with D0 = 1 and D1 = 0.
+The controller registers each command once in the fabric before the pad
+register, so a READ decided in cycle ``d`` reaches the pins at edge ``d + 2``
+and its data is in the fabric in cycle ``d + 6`` (``READ_DELAY``).
+
+Interface timing budget
+~~~~~~~~~~~~~~~~~~~~~~~
+
+All times are referred to the ``clk_sdram`` edge that launches a command from
+its pad register. The SDRAM clock lags it by the CLKOS3 phase ``φ``. Every
+figure below is assumed. The SDRAM figures are those of a generic PC133-class
+256 Mbit x16 SDR SDRAM of the -75 speed grade used at CAS latency 2, which
+that class allows up to 100 MHz. The FPGA figures stand for grade-7 LVCMOS33
+pad registers as described in the ECP5 and ECP5-5G Family Data Sheet, section
+External Switching Characteristics, and must be replaced by the routed timing
+of the pinned design.
+
+.. list-table:: Assumed figures (ns)
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Meaning
+   * - tIS, tIH
+     - 1.5, 0.8
+     - SDRAM input setup and hold (assumed)
+   * - tAC, tOH
+     - 6.0, 3.0
+     - SDRAM access time at CL2 (max), output hold (min) (assumed)
+   * - tHZ
+     - 6.0
+     - SDRAM output turn-off after the last data edge (assumed)
+   * - t_co
+     - 3.5 to 5.0
+     - FPGA pad register clock to pin, clock and commands alike (assumed)
+   * - t_su, t_h
+     - 0.5, 1.0
+     - FPGA input register setup and hold at the pin (assumed)
+   * - t_board
+     - 0.3 to 0.7
+     - trace delay, each signal (assumed)
+
+The clock seen at the SDRAM is ``t_clk = φ + t_co + t_board``, 3.8 to 5.7 ns
+after ``φ``.
+
+.. list-table:: Slack at φ = 5.0 ns (ns)
+   :header-rows: 1
+
+   * - Check
+     - Expression
+     - Slack
+   * - command and write data setup at the SDRAM
+     - φ + 3.8 − 5.7 − tIS
+     - 1.6
+   * - command and write data hold at the SDRAM
+     - T + 3.8 − (φ + 5.7) − tIH
+     - 2.3
+   * - read data setup at the FPGA, captured 3 edges after the READ
+     - 3T − t_su − (φ + 5.7 + T + tAC + 0.7)
+     - 2.1
+   * - read data hold at the FPGA
+     - φ + 3.8 + 2T + tOH + 0.3 − (3T + t_h)
+     - 1.1
+   * - bus free before a WRITE 4 cycles after a READ
+     - 4T + 3.8 − (φ + 5.7 + 2T + tHZ)
+     - 7.1
+
+The four data checks hold for φ from 3.9 to 7.1 ns. With the 600 MHz VCO the
+phase moves in steps of 1.67 ns, and we take 5.0 ns (180°), the step nearest
+the middle of the window. The testbench runs the pads with t_co = 4.0 ns and
+φ = 5.0 ns, and its SDRAM model checks tIS and tIH at its pins.
+
+Load time
+~~~~~~~~~
+
+A load reads the four header words it needs, the matrix and one pole set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nodes
+     - Matrix groups
+     - Pole-set groups
+     - Words
+     - At one word a cycle
+     - Limit (70%)
+   * - 120
+     - 3,600
+     - 348
+     - 35,536
+     - 355.4 µs
+     - 508 µs
+   * - 126
+     - 3,969
+     - 357
+     - 38,938
+     - 389.4 µs
+     - 556 µs
+
+The overheads while capture runs are:
+
+* two cycles per 64-word piece to take it and look up its row, 3.1%,
+* four cycles to change row every 512 words, 0.8%,
+* about 13 cycles per refresh every 780 cycles, 1.7%,
+* about 49 cycles per capture record every 2,500 cycles (row change there and
+  back, 32 writes, turnaround), 2.0%.
+
+That predicts 92.6% and 384 µs at 120 nodes. The testbench measures the time
+from ``load_req`` to ``load_done``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nodes
+     - Capture running
+     - Capture and bulk reads at full rate
+     - Limit
+   * - 120
+     - 378.8 µs (93.8%)
+     - 379.5 µs
+     - 508 µs
+   * - 126
+     - 414.9 µs (93.9%)
+     - 415.3 µs
+     - 556 µs
+
+Arbiter
+-------
+
+The arbiter is a fixed-priority multiplexer: capture, then the loader, then
+bulk. Refresh sits above all three inside the controller. Each client offers a
+registered piece and holds it until taken. Because the loader always has a
+piece ready while a load runs (its buffer drains faster than the SDRAM fills
+it), bulk transfers wait for the whole load, about 0.4 ms. The Ethernet unit
+must tolerate that wait. Capture waits at most one piece and one refresh,
+under 1 µs.
+
+Matrix loader
+-------------
+
+The loader copies the header fields, the matrix and one pole set of slot
+``load_slot`` into the standby bank. The slot layout is that of the data
+formats chapter, with the header words and group alignment of the compiled
+case image chapter (word 0 magic, 1 ``N``, 2 ``L``, 3 pole-set count ``M``,
+every pole set starting on a group boundary).
+
+The SDRAM side reads the four header words, checks them and forms the region
+sizes by shift and add. It then reads the matrix from word 64 and the pole set
+from word ``64 + 9*(ceil(N*N/4) + p*ceil((6N + 672)/4))`` in pieces of up to 64
+words, keeping its 512-word buffer (one EBR) from overflowing. It unpacks nine
+words into four entries, drops the padding entries of a region's last group
+and writes one 38-bit word per entry into the crossing FIFO (16 deep).
+
+.. list-table:: Loader FIFO word
+   :header-rows: 1
+
+   * - Bits 37:36
+     - Kind
+     - Bits 35:0
+   * - 0
+     - matrix entry
+     - C18
+   * - 1
+     - compensation entry
+     - C18
+   * - 2
+     - port-matrix entry
+     - C18
+   * - 3
+     - control
+     - code [35:32] (0 start, 1 end, 2 error), load id [31:30], and for start
+       ``N`` [7:0], ``L`` [11:8], pole set present [12]
+
+The solver side takes one word a cycle and never stalls, so the FIFO fills
+only while the crossing is in reset. It counts rows and columns from the start
+word. Entry (column ``j``, row ``i``) goes to ``coef_lane = i/10`` at
+``coef_addr = j*10 + i mod 10``, and the compensation entries continue the
+count as columns ``N`` to ``N + 5``. Port-matrix entries go to ``pm_addr`` 0 to
+671. At the end word the counts are checked, and ``load_done`` and
+``standby_valid`` are set only if every entry arrived.
+
+A header with the wrong magic, ``N`` outside 1 to ``10L``, ``L`` above 13,
+``M`` above 10 or ``load_poleset`` not below ``M`` ends the load with
+``load_error``. A slot with ``M = 0`` loads its matrix only.
+
+.. list-table:: Load request and status
+   :header-rows: 1
+
+   * - Signal
+     - Rule
+   * - ``load_req``, ``load_slot``, ``load_poleset``
+     - one cycle, taken only while ``load_busy`` is low, clears
+       ``standby_valid`` and sets ``standby_slot``
+   * - ``load_busy``
+     - high from the request to its end, and while the crossing or the SDRAM
+       domain is in reset
+   * - ``load_done``
+     - one cycle when the standby bank holds the whole slot
+   * - ``load_error``
+     - one cycle when a load ends without its data (invalid library, bad
+       header, count mismatch, SDRAM-domain reset)
+   * - ``load_abort``
+     - one cycle, cuts a load in progress and clears ``standby_valid``
+   * - ``bank_flip``
+     - one cycle, clears ``standby_valid`` and cuts a load in progress
+   * - ``library_valid``
+     - the SDRAM-domain library flag, synchronized to ``clk_solver``
+
+The loader follows the rules decided in the protocol models chapter. A load
+cut by ``load_abort``, by a flip or by a reset of either domain resets the
+whole loader crossing (command handshake and data FIFO) and clears the standby
+tag. The breaker logic then asks for its target again. An abort drives the
+solver-side reset input of both crossing cells for one cycle, and the SDRAM
+side sees the same reset through a ``reset_sync``, drops its buffer and any
+reads in flight, and waits for the next command. A load id of two bits, echoed
+in the control words, keeps a start that was sent just before a cut from being
+taken for the next load. After an SDRAM-domain reset the library is invalid,
+a load request ends with ``load_error``, and the breaker logic raises the
+configuration fault.
+
+Capture
+-------
+
+At every ``step_tick`` with capture enabled, the solver side takes a snapshot
+of the status inputs and of its copies of eight selected node voltages and
+sends the 32 words of one record through the capture FIFO (17 bits, 32 deep,
+bit 16 marking word 0). The voltages are those the V bus carried during the
+step that the tick ends. The SDRAM side always drains the FIFO into a
+two-record buffer and writes each complete record in one 32-word piece to
+record ``ring_next`` of the ring at byte address 0x0800000. The ring holds
+320,000 records (8 s) and wraps to record 0.
+
+.. list-table:: Capture record, 16-bit little-endian words
+   :header-rows: 1
+
+   * - Word
+     - Content
+   * - 0, 1
+     - ``step_number`` in the tick cycle
+   * - 2, 3
+     - ``breaker_state``
+   * - 4
+     - ``active_slot`` [5:0], ``arcing_set`` [13:8]
+   * - 5
+     - ``fault_flags``
+   * - 6
+     - ``breaker_events``, breaker operations counted by the breaker logic
+   * - 7
+     - ``late_zero_count``, poles that conducted on to their next zero
+   * - 8
+     - records dropped by the solver side since its reset
+   * - 9 to 12
+     - the eight selected node numbers, one byte each (255 when unused)
+   * - 13
+     - record magic 0xCA01
+   * - 14 to 31
+     - the eight voltages (V18), packed four to nine words like a slot
+
+A record that meets a full FIFO is abandoned and counted, and the SDRAM side
+discards a torn record when the next word 0 arrives. A record that finds both
+buffers full is dropped and counted in block 0xC.
+
+A host read of a record being overwritten returns either the whole old record
+or the whole new one. Capture writes a record as one uninterrupted 32-word
+burst, and the bulk port cuts its reads at 32-word boundaries, so the two
+bursts never interleave inside one record. The rule holds for a record read
+inside one bulk packet. An SDRAM-domain reset in the middle of a capture write
+can leave that record torn, and the ring then restarts at record 0.
+
+Bulk port
+---------
+
+The bulk port serves the Ethernet unit on ``clk_sdram``. A transfer moves 1 to
+512 words (1,024 bytes) at a word address and is cut into pieces that end at
+32-word boundaries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Rule
+   * - ``bulk_ready``
+     - out
+     - high when a request can be taken (controller initialized, no transfer
+       active)
+   * - ``bulk_req``, ``bulk_write``, ``bulk_addr[23:0]``, ``bulk_len[9:0]``
+     - in
+     - held until ``bulk_ack`` or ``bulk_refuse``
+   * - ``bulk_ack``, ``bulk_refuse``
+     - out
+     - one cycle, the transfer is taken or refused
+   * - ``bulk_wr_data[15:0]``, ``bulk_wr_take``
+     - in, out
+     - first-word fall-through, with the next word present in the cycle
+       after ``bulk_wr_take``
+   * - ``bulk_rd_valid``, ``bulk_rd_data[15:0]``
+     - out
+     - one word per pulse, in address order, no back-pressure
+   * - ``bulk_done``
+     - out
+     - one cycle after the last word is taken or delivered
+
+A request is refused when ``bulk_len`` is 0 or above 512, when it runs past
+the top of SDRAM, or when it writes below word 0x400000 (the library) while
+``case_running`` is high. A write is in SDRAM order with every later access
+once ``bulk_done`` has been seen.
+
+Registers
+---------
+
+Block 0xB is on the solver register bus, block 0xC on the register bus of the
+SDRAM domain. Both take a request on the rising edge of ``reg_req`` and
+acknowledge in the next cycle. Unlisted addresses of the block read 0.
+
+.. list-table:: Block 0xB (capture, ``clk_solver``)
+   :header-rows: 1
+
+   * - Address
+     - Access
+     - Content
+   * - 0xB000
+     - read, write
+     - bit 0 capture enable
+   * - 0xB001
+     - read, write
+     - node numbers of voltages 0 to 3, one byte each (128 and above unused)
+   * - 0xB002
+     - read, write
+     - node numbers of voltages 4 to 7
+   * - 0xB003
+     - read
+     - records sent since the solver-domain reset
+   * - 0xB004
+     - read
+     - records dropped by the solver side
+
+.. list-table:: Block 0xC (SDRAM domain)
+   :header-rows: 1
+
+   * - Address
+     - Access
+     - Content
+   * - 0xC000
+     - read
+     - bit 0 ``init_done``, 1 library valid, 2 case running, 3 loader busy
+   * - 0xC001
+     - read, write
+     - bit 0 library valid, cleared by every reset of the domain and set by
+       the host after it has reloaded the library
+   * - 0xC002
+     - write
+     - bit 0 restarts the ring at record 0 and clears the record count
+   * - 0xC003
+     - read
+     - records written since the ring started
+   * - 0xC004
+     - read
+     - ring index of the next record
+   * - 0xC005
+     - read
+     - records dropped on the SDRAM side
+   * - 0xC006
+     - read
+     - bulk requests refused
+   * - 0xC007
+     - read
+     - refreshes since the domain reset
+   * - 0xC008
+     - read
+     - loads failed [31:16], loads completed [15:0] on the SDRAM side
+
+Resets and crossings
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``clk_sdram`` domain alone
+     - command pins DESELECT and CKE low at the next edge, refresh stops, the
+       library is marked invalid, both crossings reset, a load in progress
+       ends with ``load_error``, the ring restarts at record 0, and the bulk
+       port takes no request until initialization ends (200 µs)
+   * - ``clk_solver`` domain alone
+     - both crossings reset, the SDRAM side drops the cut load, capture is
+       disabled until the host enables it, and a partly sent record is
+       discarded. SDRAM contents, refresh and bulk transfers continue.
+
+.. list-table:: Clock crossings
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Cell
+   * - loader command (id, slot, pole set)
+     - solver to SDRAM
+     - ``cdc_handshake`` (12 bits)
+   * - loader entries
+     - SDRAM to solver
+     - ``cdc_async_fifo`` (38 bits, 16 deep)
+   * - capture words
+     - solver to SDRAM
+     - ``cdc_async_fifo`` (17 bits, 32 deep)
+   * - solver side of the loader crossing in reset
+     - solver to SDRAM
+     - ``reset_sync``
+   * - SDRAM domain in reset
+     - SDRAM to solver
+     - ``reset_sync``
+   * - library valid, case running
+     - both ways, quasi-static
+     - ``cdc_sync2``
+
+There is no multicycle or false path inside ``clk_sdram``.
+
+Verification
+------------
+
+``tests/sdram/run.sh`` lints the unit, parses it with yosys, runs both
+testbenches in Icarus and checks that each seeded fault in its table is
+caught (tRCD one cycle short, refresh every 10 µs, READ to WRITE two cycles
+short, a wrong lane boundary in the loader). ``flow/ooc_sdram.sh`` places and
+routes the ``clk_sdram`` logic out of context at 133 MHz, without the pads.
+
+.. list-table:: Out-of-context results, ``SEED=n flow/ooc_sdram.sh``
+   :header-rows: 1
+
+   * - Seed
+     - 1
+     - 2
+     - 3
+     - 4
+   * - Fmax (MHz)
+     - 136.2
+     - 147.0
+     - 138.6
+     - 149.6
+
+The ``clk_sdram`` logic takes 2,565 LUT4 and carry cells, 1,277 flip-flops,
+16 RAM cells of distributed memory and one EBR. The whole unit with both
+domains and the crossings synthesizes to 2,706 LUT4, 433 CCU2C,
+36 ``TRELLIS_DPR16X4``, 2,507 flip-flops, one EBR and no multiplier. The pad
+registers pack into 39 IOLOGIC tiles on a trial placement of the right banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Testbench
+     - Covers
+   * - ``tb_sdram_ctrl``
+     - 3,000 random capture, loader and bulk pieces against a shadow memory,
+       with the SDRAM model checking tRCD, tRP, tRAS, tRC, tRFC, tWR, tRRD,
+       tMRD, the refresh rate (never more than eight behind 7.8125 µs), CAS
+       latency 2 against the clock period, setup and hold at its pins, and bus
+       contention
+   * - ``tb_sdram_subsystem``
+     - slot loads at 120, 126 and 37 nodes compared word for word and timed
+       with capture running and with bulk reads at full rate, a load from an
+       invalid library, a request while busy, an abort, a solver-domain reset
+       and an SDRAM-domain reset in mid-load, resets of each domain in
+       mid-capture, an access in the first cycle after each reset, refused
+       and accepted library writes, the capture ring content, and bulk reads
+       of records being written
+
+The SDRAM model folds the upper address bits into 4 M words, and the tests
+keep their regions apart in that space.

@@ -1,0 +1,95 @@
+#!/bin/sh
+set -u
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+out=$root/build/sdram
+mkdir -p "$out"
+failures=0
+
+for tool in verilator iverilog vvp yosys; do
+    if ! command -v "$tool" >/dev/null 2>&1; then
+        echo "sdram: FAIL, $tool not found"
+        exit 1
+    fi
+done
+
+rtl="$root/rtl/sdram/*.v $root/rtl/common/*.v"
+models="$root/tests/sdram/sdram_model.v $root/tests/sdram/ecp5_models.v"
+
+# LINT AND PARSE
+if verilator --lint-only -Wall --top-module sdram_subsystem $rtl "$root/tests/sdram/ecp5_stubs.v" \
+        > "$out/lint.log" 2>&1; then
+    echo "sdram: lint PASS"
+else
+    echo "sdram: lint FAIL, see $out/lint.log"
+    failures=$((failures + 1))
+fi
+
+if yosys -q -p "read_verilog $root/rtl/sdram/*.v" > "$out/parse.log" 2>&1; then
+    echo "sdram: yosys parse PASS"
+else
+    echo "sdram: yosys parse FAIL, see $out/parse.log"
+    failures=$((failures + 1))
+fi
+
+# run_bench NAME TOP RTL_DIR: a bench passes only with a PASS line and no FAIL line
+run_bench() {
+    bench_log=$out/$1.log
+    if ! iverilog -g2005 -o "$out/$1.vvp" -s "$2" "$root/tests/sdram/$2.v" $models \
+            $3/*.v $root/rtl/common/*.v > "$bench_log" 2>&1; then
+        echo "sdram: $1 FAIL, does not compile"
+        return 1
+    fi
+    timeout 1500 vvp -n "$out/$1.vvp" >> "$bench_log" 2>&1
+    if grep -q "^PASS" "$bench_log" && ! grep -q "FAIL\|MODEL ERROR" "$bench_log"; then
+        return 0
+    fi
+    return 1
+}
+
+# TESTBENCHES
+for bench in tb_sdram_ctrl tb_sdram_subsystem; do
+    if run_bench "$bench" "$bench" "$root/rtl/sdram"; then
+        echo "sdram: $bench PASS"
+        grep "^load\|column efficiency" "$out/$bench.log"
+    else
+        echo "sdram: $bench FAIL, see $out/$bench.log"
+        failures=$((failures + 1))
+    fi
+done
+
+# SEEDED FAULTS
+# Each line: name, file, sed expression, testbench, text the failing log must hold.
+while IFS='|' read -r name file expr bench expect; do
+    [ -z "$name" ] && continue
+    dir=$out/fault_$name
+    rm -rf "$dir"
+    mkdir -p "$dir"
+    cp "$root"/rtl/sdram/*.v "$dir/"
+    sed -i "$expr" "$dir/$file"
+    if cmp -s "$root/rtl/sdram/$file" "$dir/$file"; then
+        echo "sdram: fault $name FAIL, the edit did not apply"
+        failures=$((failures + 1))
+        continue
+    fi
+    if run_bench "fault_$name" "$bench" "$dir"; then
+        echo "sdram: fault $name FAIL, not caught"
+        failures=$((failures + 1))
+    elif grep -q "$expect" "$out/fault_$name.log"; then
+        echo "sdram: fault $name caught ($expect)"
+    else
+        echo "sdram: fault $name FAIL, failed for another reason, see $out/fault_$name.log"
+        failures=$((failures + 1))
+    fi
+done <<'EOF'
+trcd|sdram_ctrl.v|s/parameter T_RCD          = 2,/parameter T_RCD          = 1,/|tb_sdram_ctrl|tRCD
+refresh|sdram_ctrl.v|s/parameter REFRESH_CYCLES = 780, /parameter REFRESH_CYCLES = 1000,/|tb_sdram_ctrl|refresh rate
+turnaround|sdram_ctrl.v|s/turn_wait <= CAS_LATENCY\[3:0\] + 4'd1;/turn_wait <= CAS_LATENCY[3:0] - 4'd1;/|tb_sdram_ctrl|both ends
+lane_row|loader_writer.v|s/if (lane_row == 4'd9) begin/if (lane_row == 4'd10) begin/|tb_sdram_subsystem|coefficient
+EOF
+
+if [ "$failures" -ne 0 ]; then
+    echo "sdram: FAIL ($failures)"
+    exit 1
+fi
+echo "sdram: PASS"

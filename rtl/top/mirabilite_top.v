@@ -68,12 +68,7 @@ module mirabilite_top (
     );
 
     // RESETS
-    // Request bits are driven by the register blocks once they are present.
-    wire solver_reset_request  = 1'b0;
-    wire sdram_reset_request   = 1'b0;
-    wire sclk_tx_reset_request = 1'b0;
-    wire eth_tx_reset_request  = 1'b0;
-    wire eth_rx_reset_request  = 1'b0;
+    wire [5:0] reset_request;
     wire rst_solver;
     wire rst_sdram;
     wire rst_sclk_tx;
@@ -88,11 +83,11 @@ module mirabilite_top (
         .clk_eth_rx            (clk_eth_rx),
         .pll_sys_lock          (pll_sys_lock),
         .pll_eth_lock          (pll_eth_lock),
-        .solver_reset_request  (solver_reset_request),
-        .sdram_reset_request   (sdram_reset_request),
-        .sclk_tx_reset_request (sclk_tx_reset_request),
-        .eth_tx_reset_request  (eth_tx_reset_request),
-        .eth_rx_reset_request  (eth_rx_reset_request),
+        .solver_reset_request  (reset_request[0]),
+        .sdram_reset_request   (reset_request[1]),
+        .sclk_tx_reset_request (reset_request[2]),
+        .eth_tx_reset_request  (reset_request[3]),
+        .eth_rx_reset_request  (reset_request[4]),
         .rst_solver            (rst_solver),
         .rst_sdram             (rst_sdram),
         .rst_sclk_tx           (rst_sclk_tx),
@@ -100,90 +95,490 @@ module mirabilite_top (
         .rst_eth_rx            (rst_eth_rx)
     );
 
-    // SDRAM CLOCK PIN
-    ODDRX1F sdram_clk_forward (
-        .SCLK (clk_sdram_phase),
-        .RST  (1'b0),
-        .D0   (1'b1),
-        .D1   (1'b0),
-        .Q    (sdram_clk)
+    // The reset control block and the PHY reset see only power-up and PLL
+    // lock, so a register request never resets its own requester.
+    wire rst_power_solver;
+    wire rst_phy;
+
+    reset_sync power_solver_reset (
+        .clk(clk_solver), .rst_in(~pll_sys_lock), .rst_out(rst_power_solver));
+
+    reset_sync phy_reset (
+        .clk(clk_eth_tx), .rst_in(~pll_eth_lock), .rst_out(rst_phy));
+
+    // The input link resets asynchronously and is released by its own card
+    // clock inside the link.
+    wire rst_rx = ~pll_sys_lock | reset_request[5];
+
+    // HOST LINK
+    wire        host_req;
+    wire        host_write;
+    wire [15:0] host_addr;
+    wire [31:0] host_wdata;
+    wire [31:0] host_rdata;
+    wire        host_ack;
+    wire        host_activity;
+    wire        phy_link_up;
+
+    wire        sdram_reg_req;
+    wire        sdram_reg_write;
+    wire [15:0] sdram_reg_addr;
+    wire [31:0] sdram_reg_wdata;
+    wire [31:0] sdram_reg_rdata;
+    wire        sdram_reg_ack;
+
+    wire        bulk_ready;
+    wire        bulk_req;
+    wire        bulk_write;
+    wire [23:0] bulk_addr;
+    wire [9:0]  bulk_len;
+    wire        bulk_ack;
+    wire        bulk_refuse;
+    wire [15:0] bulk_wr_data;
+    wire        bulk_wr_take;
+    wire        bulk_rd_valid;
+    wire [15:0] bulk_rd_data;
+    wire        bulk_done;
+    wire [15:0] rx_bad_frames;
+    wire [15:0] rx_dropped_frames;
+
+    eth_unit eth (
+        .clk_eth_rx        (clk_eth_rx),
+        .rst_eth_rx        (rst_eth_rx),
+        .clk_eth_tx        (clk_eth_tx),
+        .clk_eth_tx90      (clk_eth_tx90),
+        .rst_eth_tx        (rst_eth_tx),
+        .rst_phy           (rst_phy),
+        .eth_rx_ctl        (eth_rx_ctl),
+        .eth_rxd           (eth_rxd),
+        .eth_txc           (eth_txc),
+        .eth_tx_ctl        (eth_tx_ctl),
+        .eth_txd           (eth_txd),
+        .eth_mdc           (eth_mdc),
+        .eth_mdio          (eth_mdio),
+        .eth_rst_n         (eth_rst_n),
+        .clk_solver        (clk_solver),
+        .rst_solver        (rst_solver),
+        .reg_req           (host_req),
+        .reg_write         (host_write),
+        .reg_addr          (host_addr),
+        .reg_wdata         (host_wdata),
+        .reg_rdata         (host_rdata),
+        .reg_ack           (host_ack),
+        .host_activity     (host_activity),
+        .phy_link_up       (phy_link_up),
+        .clk_sdram         (clk_sdram),
+        .rst_sdram         (rst_sdram),
+        .sdram_reg_req     (sdram_reg_req),
+        .sdram_reg_write   (sdram_reg_write),
+        .sdram_reg_addr    (sdram_reg_addr),
+        .sdram_reg_wdata   (sdram_reg_wdata),
+        .sdram_reg_rdata   (sdram_reg_rdata),
+        .sdram_reg_ack     (sdram_reg_ack),
+        .bulk_ready        (bulk_ready),
+        .bulk_req          (bulk_req),
+        .bulk_write        (bulk_write),
+        .bulk_addr         (bulk_addr),
+        .bulk_len          (bulk_len),
+        .bulk_ack          (bulk_ack),
+        .bulk_refuse       (bulk_refuse),
+        .bulk_wr_data      (bulk_wr_data),
+        .bulk_wr_take      (bulk_wr_take),
+        .bulk_rd_valid     (bulk_rd_valid),
+        .bulk_rd_data      (bulk_rd_data),
+        .bulk_done         (bulk_done),
+        .rx_bad_frames     (rx_bad_frames),
+        .rx_dropped_frames (rx_dropped_frames)
     );
 
-    // UNITS
-    // Each stand-in below holds its pins in the safe state until the unit
-    // that owns them takes its place.
+    // REGISTER DECODE
+    wire [15:0]  slave_req;
+    wire         reg_write;
+    wire [15:0]  reg_addr;
+    wire [31:0]  reg_wdata;
+    wire [31:0]  solver_rdata,  engine_rdata,  out0_rdata, out1_rdata, demod_rdata, capture_rdata, reset_rdata;
+    wire         solver_ack,    engine_ack,    out0_ack,   out1_ack,   demod_ack,   capture_ack,   reset_ack;
 
-    // Output links: the forwarded clock runs and every data bit is 0, so no
-    // frame is sent and each output card ramps its own outputs to zero.
-    wire [5:0] aout_pins;
-    wire [3:0] aout_clock_pattern [0:5];
-
-    assign aout_clock_pattern[0] = 4'b0000;
-    assign aout_clock_pattern[1] = 4'b0101;
-    assign aout_clock_pattern[2] = 4'b0000;
-    assign aout_clock_pattern[3] = 4'b0000;
-    assign aout_clock_pattern[4] = 4'b0101;
-    assign aout_clock_pattern[5] = 4'b0000;
-
-    genvar pin;
-    generate
-        for (pin = 0; pin < 6; pin = pin + 1) begin : aout_serializer
-            ODDRX2F serializer (
-                .SCLK (sclk_tx),
-                .ECLK (eclk_tx),
-                .RST  (rst_sclk_tx),
-                .D0   (aout_clock_pattern[pin][0]),
-                .D1   (aout_clock_pattern[pin][1]),
-                .D2   (aout_clock_pattern[pin][2]),
-                .D3   (aout_clock_pattern[pin][3]),
-                .Q    (aout_pins[pin])
-            );
-        end
-    endgenerate
-
-    assign aout0_d[0] = aout_pins[0];
-    assign aout0_clk  = aout_pins[1];
-    assign aout0_d[1] = aout_pins[2];
-    assign aout1_d[0] = aout_pins[3];
-    assign aout1_clk  = aout_pins[4];
-    assign aout1_d[1] = aout_pins[5];
-
-    // SDRAM: clock enable low and command inhibit, data bus released.
-    assign sdram_cke   = 1'b0;
-    assign sdram_cs_n  = 1'b1;
-    assign sdram_ras_n = 1'b1;
-    assign sdram_cas_n = 1'b1;
-    assign sdram_we_n  = 1'b1;
-    assign sdram_ba    = 2'b00;
-    assign sdram_a     = 13'd0;
-    assign sdram_dqm   = 2'b11;
-    assign sdram_dq    = 16'bz;
-
-    // Ethernet: PHY held in reset, management data released. The transmit
-    // clock runs so that PLL_ETH and its routes are placed, which the PHY
-    // ignores while in reset.
-    ODDRX1F eth_txc_forward (
-        .SCLK (clk_eth_tx90),
-        .RST  (1'b0),
-        .D0   (1'b1),
-        .D1   (1'b0),
-        .Q    (eth_txc)
+    reg_fabric fabric (
+        .clk           (clk_solver),
+        .rst           (rst_solver),
+        .reg_req       (host_req),
+        .reg_write     (host_write),
+        .reg_addr      (host_addr),
+        .reg_wdata     (host_wdata),
+        .reg_rdata     (host_rdata),
+        .reg_ack       (host_ack),
+        .slave_req     (slave_req),
+        .slave_write   (reg_write),
+        .slave_addr    (reg_addr),
+        .slave_wdata   (reg_wdata),
+        .slave_rdata   ({reset_rdata, 32'd0, 32'd0, 32'd0, capture_rdata, demod_rdata, out1_rdata, out0_rdata,
+                         engine_rdata, engine_rdata, engine_rdata, engine_rdata,
+                         solver_rdata, 32'd0, solver_rdata, solver_rdata}),
+        .slave_ack     ({reset_ack, 1'b0, 1'b0, 1'b0, capture_ack, demod_ack, out1_ack, out0_ack,
+                         {4{engine_ack}}, solver_ack, 1'b0, solver_ack, solver_ack}),
+        .slave_present (16'b1000_1111_1111_1011)
     );
 
-    assign eth_rst_n  = 1'b0;
-    assign eth_tx_ctl = 1'b0;
-    assign eth_txd    = 4'd0;
-    assign eth_mdc    = 1'b0;
-    assign eth_mdio   = 1'bz;
+    reset_control reset_control (
+        .clk           (clk_solver),
+        .rst_power     (rst_power_solver),
+        .reg_req       (slave_req[15]),
+        .reg_write     (reg_write),
+        .reg_addr      (reg_addr),
+        .reg_wdata     (reg_wdata),
+        .reg_rdata     (reset_rdata),
+        .reg_ack       (reset_ack),
+        .reset_request (reset_request)
+    );
 
-    // Isolated outputs de-energized.
-    assign dout = 32'd0;
+    // SOLVER CORE
+    wire        step_tick;
+    wire [10:0] step_cycle;
+    wire [31:0] step_number;
+    wire [31:0] phase_step;
+    wire [31:0] phase_sample;
+    wire        engine_overrun;
+    wire [31:0] step_phase;
+    wire        sample_strobe;
+    wire [4:0]  sample_index;
+    wire        load_error;
+    wire        library_valid;
 
-    // Inputs and domains not yet used by any unit.
+    wire        pinj_rd;
+    wire [6:0]  pinj_addr;
+    wire [63:0] pinj_data0, pinj_data1, pinj_data2, pinj_data3;
+
+    wire        dut_we;
+    wire [3:0]  dut_channel;
+    wire [63:0] dut_current;
+
+    wire        coef_we;
+    wire [3:0]  coef_lane;
+    wire [10:0] coef_addr;
+    wire [35:0] coef_data;
+    wire        pm_we;
+    wire [9:0]  pm_addr;
+    wire [35:0] pm_data;
+
+    wire        load_req;
+    wire [5:0]  load_slot;
+    wire [3:0]  load_poleset;
+    wire        load_abort;
+    wire        load_busy;
+    wire        load_done;
+    wire        standby_valid;
+    wire [5:0]  standby_slot;
+    wire        bank_flip;
+
+    wire        vbus_valid;
+    wire [6:0]  vbus_node;
+    wire [35:0] vbus_v0;
+    wire [35:0] vbus_v1;
+    wire        ibus_valid;
+    wire [7:0]  ibus_index;
+    wire [35:0] ibus_data;
+
+    wire        rx_link_up;
+    wire [1:0]  hb_ok;
+    wire        fault_latched;
+
+    solver_core solver (
+        .clk           (clk_solver),
+        .rst           (rst_solver),
+        .pps           (pps),
+        .din           (din),
+        .dout          (dout),
+        .step_tick     (step_tick),
+        .step_cycle    (step_cycle),
+        .step_number   (step_number),
+        .step_phase    (step_phase),
+        .phase_step    (phase_step),
+        .phase_sample  (phase_sample),
+        .sample_strobe (sample_strobe),
+        .sample_index  (sample_index),
+        .engine_done   ({4{~engine_overrun}}),
+        .pinj_rd       (pinj_rd),
+        .pinj_addr     (pinj_addr),
+        .pinj_data0    (pinj_data0),
+        .pinj_data1    (pinj_data1),
+        .pinj_data2    (pinj_data2),
+        .pinj_data3    (pinj_data3),
+        .dut_we        (dut_we),
+        .dut_channel   (dut_channel),
+        .dut_current   (dut_current),
+        .coef_we       (coef_we),
+        .coef_lane     (coef_lane),
+        .coef_addr     (coef_addr),
+        .coef_data     (coef_data),
+        .pm_we         (pm_we),
+        .pm_addr       (pm_addr),
+        .pm_data       (pm_data),
+        .load_req      (load_req),
+        .load_slot     (load_slot),
+        .load_poleset  (load_poleset),
+        .load_abort    (load_abort),
+        .load_busy     (load_busy),
+        .load_done     (load_done),
+        .standby_valid (standby_valid),
+        .standby_slot  (standby_slot),
+        .bank_flip     (bank_flip),
+        .vbus_valid    (vbus_valid),
+        .vbus_node     (vbus_node),
+        .vbus_v0       (vbus_v0),
+        .vbus_v1       (vbus_v1),
+        .rx_link_up    (rx_link_up),
+        .hb_ok         (hb_ok),
+        .phy_link_up   (phy_link_up),
+        .pll_locked    (pll_sys_lock & pll_eth_lock),
+        .fault_latched (fault_latched),
+        .reg_req       (slave_req[0] | slave_req[1] | slave_req[3]),
+        .reg_write     (reg_write),
+        .reg_addr      (reg_addr),
+        .reg_wdata     (reg_wdata),
+        .reg_rdata     (solver_rdata),
+        .reg_ack       (solver_ack)
+    );
+
+    // MACHINE ENGINES
+    engine_array engines (
+        .clk        (clk_solver),
+        .rst        (rst_solver),
+        .step_tick  (step_tick),
+        .step_cycle (step_cycle),
+        .vbus_valid (vbus_valid),
+        .vbus_node  (vbus_node),
+        .vbus_v0    (vbus_v0),
+        .vbus_v1    (vbus_v1),
+        .pinj_rd    (pinj_rd),
+        .pinj_addr  (pinj_addr),
+        .pinj_data0 (pinj_data0),
+        .pinj_data1 (pinj_data1),
+        .pinj_data2 (pinj_data2),
+        .pinj_data3 (pinj_data3),
+        .ibus_valid (ibus_valid),
+        .ibus_index (ibus_index),
+        .ibus_data  (ibus_data),
+        .reg_req    (|slave_req[7:4]),
+        .reg_write  (reg_write),
+        .reg_addr   (reg_addr),
+        .reg_wdata  (reg_wdata),
+        .reg_rdata  (engine_rdata),
+        .reg_ack    (engine_ack),
+        .overrun    (engine_overrun)
+    );
+
+    // SDRAM, LOADER AND CAPTURE
+    sdram_subsystem sdram (
+        .clk_sdram       (clk_sdram),
+        .clk_sdram_phase (clk_sdram_phase),
+        .rst_sdram       (rst_sdram),
+        .clk_solver      (clk_solver),
+        .rst_solver      (rst_solver),
+        .sdram_clk       (sdram_clk),
+        .sdram_cke       (sdram_cke),
+        .sdram_cs_n      (sdram_cs_n),
+        .sdram_ras_n     (sdram_ras_n),
+        .sdram_cas_n     (sdram_cas_n),
+        .sdram_we_n      (sdram_we_n),
+        .sdram_ba        (sdram_ba),
+        .sdram_a         (sdram_a),
+        .sdram_dqm       (sdram_dqm),
+        .sdram_dq        (sdram_dq),
+        .step_tick       (step_tick),
+        .step_number     (step_number),
+        .vbus_valid      (vbus_valid),
+        .vbus_node       (vbus_node),
+        .vbus_v0         (vbus_v0),
+        .vbus_v1         (vbus_v1),
+        .breaker_state   (32'd0),
+        .active_slot     (6'd0),
+        .arcing_set      (6'd0),
+        .fault_flags     ({15'd0, fault_latched}),
+        .breaker_events  (16'd0),
+        .late_zero_count (16'd0),
+        .case_running    (1'b0),
+        .cap_reg_req     (slave_req[11]),
+        .cap_reg_write   (reg_write),
+        .cap_reg_addr    (reg_addr),
+        .cap_reg_wdata   (reg_wdata),
+        .cap_reg_rdata   (capture_rdata),
+        .cap_reg_ack     (capture_ack),
+        .load_req        (load_req),
+        .load_slot       (load_slot),
+        .load_poleset    (load_poleset),
+        .load_abort      (load_abort),
+        .load_busy       (load_busy),
+        .load_done       (load_done),
+        .load_error      (load_error),
+        .standby_valid   (standby_valid),
+        .standby_slot    (standby_slot),
+        .bank_flip       (bank_flip),
+        .library_valid   (library_valid),
+        .coef_we         (coef_we),
+        .coef_lane       (coef_lane),
+        .coef_addr       (coef_addr),
+        .coef_data       (coef_data),
+        .pm_we           (pm_we),
+        .pm_addr         (pm_addr),
+        .pm_data         (pm_data),
+        .bulk_ready      (bulk_ready),
+        .bulk_req        (bulk_req),
+        .bulk_write      (bulk_write),
+        .bulk_addr       (bulk_addr),
+        .bulk_len        (bulk_len),
+        .bulk_ack        (bulk_ack),
+        .bulk_refuse     (bulk_refuse),
+        .bulk_wr_data    (bulk_wr_data),
+        .bulk_wr_take    (bulk_wr_take),
+        .bulk_rd_valid   (bulk_rd_valid),
+        .bulk_rd_data    (bulk_rd_data),
+        .bulk_done       (bulk_done),
+        .reg_req         (sdram_reg_req),
+        .reg_write       (sdram_reg_write),
+        .reg_addr        (sdram_reg_addr),
+        .reg_wdata       (sdram_reg_wdata),
+        .reg_rdata       (sdram_reg_rdata),
+        .reg_ack         (sdram_reg_ack)
+    );
+
+    // OUTPUT STAGES AND LINKS
+    wire        out0_sample_we, out1_sample_we;
+    wire [19:0] out0_sample_data, out1_sample_data;
+    wire        out0_sample_full, out1_sample_full;
+    wire        out0_frame_request, out1_frame_request;
+
+    io_out_stage #(.BLOCK(4'h8)) out_stage0 (
+        .clk           (clk_solver),
+        .rst           (rst_solver),
+        .step_number   (step_number),
+        .step_cycle    (step_cycle),
+        .phase_step    (phase_step),
+        .phase_sample  (phase_sample),
+        .vbus_valid    (vbus_valid),
+        .vbus_node     (vbus_node),
+        .vbus_v0       (vbus_v0),
+        .vbus_v1       (vbus_v1),
+        .ibus_valid    (ibus_valid),
+        .ibus_index    (ibus_index),
+        .ibus_data     (ibus_data),
+        .frame_request (out0_frame_request),
+        .sample_we     (out0_sample_we),
+        .sample_data   (out0_sample_data),
+        .sample_full   (out0_sample_full),
+        .reg_req       (slave_req[8]),
+        .reg_write     (reg_write),
+        .reg_addr      (reg_addr),
+        .reg_wdata     (reg_wdata),
+        .reg_rdata     (out0_rdata),
+        .reg_ack       (out0_ack)
+    );
+
+    io_out_stage #(.BLOCK(4'h9)) out_stage1 (
+        .clk           (clk_solver),
+        .rst           (rst_solver),
+        .step_number   (step_number),
+        .step_cycle    (step_cycle),
+        .phase_step    (phase_step),
+        .phase_sample  (phase_sample),
+        .vbus_valid    (vbus_valid),
+        .vbus_node     (vbus_node),
+        .vbus_v0       (vbus_v0),
+        .vbus_v1       (vbus_v1),
+        .ibus_valid    (ibus_valid),
+        .ibus_index    (ibus_index),
+        .ibus_data     (ibus_data),
+        .frame_request (out1_frame_request),
+        .sample_we     (out1_sample_we),
+        .sample_data   (out1_sample_data),
+        .sample_full   (out1_sample_full),
+        .reg_req       (slave_req[9]),
+        .reg_write     (reg_write),
+        .reg_addr      (reg_addr),
+        .reg_wdata     (reg_wdata),
+        .reg_rdata     (out1_rdata),
+        .reg_ack       (out1_ack)
+    );
+
+    link_tx out_link0 (
+        .sclk_tx       (sclk_tx),
+        .eclk_tx       (eclk_tx),
+        .rst_tx        (rst_sclk_tx),
+        .clk_solver    (clk_solver),
+        .rst_solver    (rst_solver),
+        .sample_we     (out0_sample_we),
+        .sample_data   (out0_sample_data),
+        .sample_full   (out0_sample_full),
+        .frame_request (out0_frame_request),
+        .fault_latched (fault_latched),
+        .aout_clk      (aout0_clk),
+        .aout_d        (aout0_d)
+    );
+
+    link_tx out_link1 (
+        .sclk_tx       (sclk_tx),
+        .eclk_tx       (eclk_tx),
+        .rst_tx        (rst_sclk_tx),
+        .clk_solver    (clk_solver),
+        .rst_solver    (rst_solver),
+        .sample_we     (out1_sample_we),
+        .sample_data   (out1_sample_data),
+        .sample_full   (out1_sample_full),
+        .frame_request (out1_frame_request),
+        .fault_latched (fault_latched),
+        .aout_clk      (aout1_clk),
+        .aout_d        (aout1_d)
+    );
+
+    link_heartbeat heartbeats (
+        .clk   (clk_solver),
+        .rst   (rst_solver),
+        .hb_in ({aout1_hb, aout0_hb}),
+        .hb_ok (hb_ok)
+    );
+
+    // INPUT LINK AND DEMODULATOR
+    wire        in_sample_empty;
+    wire [19:0] in_sample_data;
+    wire        in_sample_read;
+
+    link_rx in_link (
+        .ain_clk      (ain_clk),
+        .ain_d        (ain_d),
+        .rst_rx       (rst_rx),
+        .clk_solver   (clk_solver),
+        .rst_solver   (rst_solver),
+        .sample_empty (in_sample_empty),
+        .sample_data  (in_sample_data),
+        .sample_read  (in_sample_read),
+        .rx_link_up   (rx_link_up)
+    );
+
+    io_demod #(.BLOCK(4'hA)) demod (
+        .clk          (clk_solver),
+        .rst          (rst_solver),
+        .step_number  (step_number),
+        .step_cycle   (step_cycle),
+        .phase_step   (phase_step),
+        .phase_sample (phase_sample),
+        .sample_empty (in_sample_empty),
+        .sample_data  (in_sample_data),
+        .sample_read  (in_sample_read),
+        .dut_we       (dut_we),
+        .dut_channel  (dut_channel),
+        .dut_current  (dut_current),
+        .reg_req      (slave_req[10]),
+        .reg_write    (reg_write),
+        .reg_addr     (reg_addr),
+        .reg_wdata    (reg_wdata),
+        .reg_rdata    (demod_rdata),
+        .reg_ack      (demod_ack)
+    );
+
+    // STATUS NOT YET CONSUMED
     /* verilator lint_off UNUSED */
-    wire unused = &{1'b0, pps, eth_rx_ctl, eth_rxd, eth_mdio, sdram_dq, aout0_hb, aout1_hb,
-                    ain_clk, ain_d, din, clk_solver, clk_sdram, clk_eth_tx, rst_solver,
-                    rst_sdram, rst_eth_tx, rst_eth_rx};
+    wire unused = &{1'b0, host_activity, rx_bad_frames, rx_dropped_frames, step_phase, sample_strobe,
+                    sample_index, load_error, library_valid, slave_req[14:12], slave_req[2]};
     /* verilator lint_on UNUSED */
 
 endmodule

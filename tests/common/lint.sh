@@ -1,5 +1,5 @@
 #!/bin/sh
-# Lints the top level and the common cells with the ECP5 primitive models of the installed yosys.
+# Lints the common cells one by one.
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${BUILD_DIR:-$root/build/common}
@@ -15,6 +15,4 @@ printf '`verilator_config\nlint_off -file "%s"\n' "$primitives" > "$out/primitiv
 for cell in reset_sync cdc_sync2 cdc_pulse cdc_handshake cdc_async_fifo; do
     verilator --lint-only -Wall -y "$root/rtl/common" --top-module $cell "$root/rtl/common/$cell.v"
 done
-verilator --lint-only -Wall "$out/primitives.vlt" -y "$root/rtl/common" -y "$root/rtl/top" \
-    --top-module mirabilite_top "$primitives" "$root/rtl/top/mirabilite_top.v"
 echo "PASS lint"

@@ -1,33 +1,48 @@
 #!/bin/sh
-# Out-of-context timing of the Ethernet host link core at 166 MHz, a third above 125 MHz.
+# Out-of-context timing of the Ethernet host link core, every clock a third above its own rate.
+# Usage: flow/ooc_eth.sh [seed ...]    (default seeds 1 and 2, placed and routed side by side)
 cd "$(dirname "$0")/.." || exit 1
-out=build/eth
-mkdir -p $out
+out=${BUILD_DIR:-build/eth}
+mkdir -p "$out"
 for tool in yosys nextpnr-ecp5; do
     command -v $tool >/dev/null || { echo "FAIL $tool not found"; exit 1; }
 done
+seeds=${*:-1 2}
 
-yosys -q -l $out/eth_host_link.synth.log -p "read_verilog rtl/common/reset_sync.v rtl/common/cdc_sync2.v \
+# SYNTHESIS
+yosys -q -l "$out/eth_host_link.synth.log" -p "read_verilog rtl/common/reset_sync.v rtl/common/cdc_sync2.v \
     rtl/common/cdc_pulse.v rtl/common/cdc_handshake.v rtl/common/cdc_async_fifo.v \
-    rtl/eth/eth_crc32.v rtl/eth/eth_mac_rx.v rtl/eth/eth_mac_tx.v rtl/eth/eth_rx_frame.v \
+    rtl/eth/eth_ebr.v rtl/eth/eth_crc32.v rtl/eth/eth_mac_rx.v rtl/eth/eth_mac_tx.v rtl/eth/eth_rx_frame.v \
     rtl/eth/eth_engine.v rtl/eth/eth_reg_agent.v rtl/eth/eth_bulk_agent.v rtl/eth/eth_mdio.v \
     rtl/eth/eth_host_link.v; synth_ecp5 -nowidelut -top eth_host_link -json $out/eth_host_link.json; \
     tee -o $out/eth_host_link.stat.txt stat" || { echo "FAIL synthesis"; exit 1; }
 
-# Both RGMII clocks at 166 MHz, the executing domains a third above their own rates.
-printf 'ctx.addClock("clk_solver", 100)\nctx.addClock("clk_sdram", 133)\n' > $out/ooc_eth_clocks.py
-nextpnr-ecp5 -q --85k --package CABGA554 --speed 7 --out-of-context --freq 166 --seed 1 \
-    --pre-pack $out/ooc_eth_clocks.py \
-    --json $out/eth_host_link.json --log $out/eth_host_link.pnr.log \
-    --report $out/eth_host_link.timing.json
+# PLACE AND ROUTE
+# Both RGMII clocks at 166 MHz (--freq), the executing domains at 100 and 133 MHz.
+printf 'ctx.addClock("clk_solver", 100)\nctx.addClock("clk_sdram", 133)\n' > "$out/ooc_eth_clocks.py"
+for seed in $seeds; do
+    nextpnr-ecp5 -q --85k --package CABGA554 --speed 7 --out-of-context --freq 166 --seed "$seed" \
+        --pre-pack "$out/ooc_eth_clocks.py" \
+        --json "$out/eth_host_link.json" --log "$out/eth_host_link.seed$seed.pnr.log" \
+        --report "$out/eth_host_link.seed$seed.timing.json" > /dev/null 2>&1 &
+done
+wait
 
+# RESULTS
+# The last four lines are the figures after routing. A seed passes only with
+# all four clocks reported and none failing.
 status=0
-clocks=$(grep "Max frequency for clock" $out/eth_host_link.pnr.log | tail -4)
-if [ -z "$clocks" ]; then
-    echo "FAIL no timing result"
-    exit 1
-fi
-echo "$clocks"
-echo "$clocks" | grep -q FAIL && status=1
-grep -A12 "Device utilisation" $out/eth_host_link.pnr.log | grep -E "TRELLIS_COMB|TRELLIS_FF|DP16KD|TRELLIS_RAMW"
+for seed in $seeds; do
+    log="$out/eth_host_link.seed$seed.pnr.log"
+    clocks=$(grep "Max frequency for clock" "$log" 2>/dev/null | tail -4)
+    if [ "$(echo "$clocks" | grep -c -E "clk_eth_tx|clk_eth_rx|clk_sdram|clk_solver")" -ne 4 ]; then
+        echo "FAIL seed $seed: no timing result for every clock"
+        status=1
+        continue
+    fi
+    echo "$clocks" | sed "s/^[A-Za-z]*: /seed $seed: /"
+    echo "$clocks" | grep -q FAIL && status=1
+done
+log="$out/eth_host_link.seed$(echo $seeds | cut -d' ' -f1).pnr.log"
+grep -A12 "Device utilisation" "$log" | grep -E "TRELLIS_COMB|TRELLIS_FF|DP16KD|TRELLIS_RAMW"
 exit $status

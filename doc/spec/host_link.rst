@@ -42,6 +42,10 @@ controller runs on ``clk_eth_tx``, except the receive MAC on ``clk_eth_rx``.
    * - ``eth_mdio``
      - ``clk_eth_tx``
      - PHY reset pin, MDIO polling of the link bit
+   * - ``eth_ebr``
+     - ``clk_eth_tx``
+     - DP16KD with its output register, for the frame slots and the reply
+       buffer
 
 Addresses and ports are parameters of ``eth_unit``.
 
@@ -302,6 +306,16 @@ not carry the number of the request in flight, or an open reply without the
 opening number, is ignored. Bulk command headers carry tag 1 and restart the
 executor, results carry tag 2 (status) or tag 3 (dropped).
 
+Every bulk command carries a 4-bit command number in bits [13:10] of its
+third word, and the executor returns it in bits [7:4] of the status or drop
+result. The controller counts the number up for every command it sends and
+takes a result only if the number matches. A result with another number
+belongs to a command whose wait timed out, so the controller ignores it and
+discards the read data it has collected so far, because the executor sends a
+command's read data ahead of its result and finishes commands in order. At
+most five commands can be outstanding (three in the 16-entry command FIFO,
+one executing, one being sent), well inside the 16 numbers.
+
 The executor reads bulk read data into the result FIFO as it comes, at most
 one word per ``clk_sdram`` cycle, and the controller drains it at one word per
 ``clk_eth_tx`` cycle, so 16 entries do not fill. A lost word still raises
@@ -330,9 +344,12 @@ Resets
    * - ``rst_phy``
      - PHY reset pin low for 10 ms, then MDIO polling 50 ms later
 
-``rst_phy`` should follow power-up and PLL_ETH lock only, so that an
-Ethernet-domain reset requested by a register bit neither resets the PHY nor
-drops the link bit that the supervisor watches.
+The top level must drive ``rst_phy`` of ``eth_unit`` from power-up and
+PLL_ETH lock only, asserted while PLL_ETH is unlocked and released
+synchronously to ``clk_eth_tx`` (for example through ``reset_sync``). It must
+not include the register bit that resets the Ethernet domain, so that such a
+reset neither resets the PHY nor drops the link bit that the supervisor
+watches. ``rst_phy`` resets only ``eth_mdio``.
 
 PHY management and supervision
 ------------------------------
@@ -372,6 +389,9 @@ unit's ``sdram_bulk`` behind a memory model.
      - late D1 dropped without reply, address reads D2
    * - library write while a case runs
      - refused
+   * - bus_late_bulk_result
+     - a bulk read held in the SDRAM past the reply timeout finishes while
+       the next read waits, and the reply carries the next read's data
    * - bus_reset_write_in_flight
      - request in the first cycle after the reset gets no session, open gives
        N, the copy of N gets the stored reply, N executes once
@@ -386,9 +406,85 @@ unit's ``sdram_bulk`` behind a memory model.
    * - link loss
      - ``phy_link_up`` falls
 
-The script also builds a copy of ``eth_reg_agent`` in which any number but the
-last executes, and fails unless the testbench catches the late arm.
+The script also builds two faulty copies and fails unless the testbench
+catches each: an ``eth_reg_agent`` in which any number but the last executes
+(caught by the late arm), and an ``eth_engine`` that takes every bulk result
+as its own (caught by the late bulk result). The block RAM model for Icarus
+and for the lint is ``tests/eth/ecp5_ebr_model.v``, because the primitive list
+of the tools has no DP16KD.
+
+
+Timing
+------
 
 ``flow/ooc_eth.sh`` synthesizes ``eth_host_link`` with ``synth_ecp5
--nowidelut`` and places and routes it out of context at 166 MHz on every clock,
-a third above the 125 MHz of RGMII.
+-nowidelut`` and places and routes it out of context on the 85k device,
+CABGA554, speed grade 7, with every clock a third above its own rate:
+166 MHz for both RGMII clocks, 133 MHz for ``clk_sdram`` and 100 MHz for
+``clk_solver``. Its arguments are the seeds, which run side by side (1 and 2
+by default), and it fails unless all four clocks of every seed are reported
+and pass. ``BUILD_DIR`` sets the output folder.
+
+The first version had three causes:
+
+* Every block RAM was read without its output register, so its data came
+  about 5 ns after the clock and went straight into the controller's compare
+  and mux logic. The frame slots and the reply buffer are now ``eth_ebr``
+  instances with ``REGMODE_B`` set to ``OUTREG`` (0.84 ns from the clock).
+  The payload fetch waits one more cycle, the bulk write data runs its
+  address two words ahead, and the transmit MAC drops its own data register.
+* The request checks (lengths, counts, block end, op decode, bulk limits),
+  the reply compares (number, op, echo, end index), the reply timeout and the
+  IP checksum sum were each computed in the cycle that used them. They are
+  now registered one state ahead, and the checksum takes two more states.
+* The sequencers' word store fed their reply register directly. Its output
+  is registered once more, and a reply word waits three cycles after its
+  address. The bulk executor compares the transfer number one cycle ahead.
+
+.. list-table:: Out-of-context maximum frequency (MHz)
+   :header-rows: 1
+
+   * - Clock
+     - Target
+     - First version, seed 1
+     - Now, seed 1
+     - Now, seed 2
+   * - ``clk_eth_tx``
+     - 166
+     - 115.98
+     - 118.50
+     - 110.41
+   * - ``clk_eth_rx``
+     - 166
+     - 162.00
+     - 162.97
+     - 160.64
+   * - ``clk_sdram``
+     - 133
+     - 112.31
+     - 119.59
+     - 120.21
+   * - ``clk_solver``
+     - 100
+     - 106.32
+     - 130.17
+     - 128.57
+
+Only ``clk_solver`` passes. An intermediate run, before the bulk executor's
+compare and the reply-write changes, gave 166.6 and 170.6 MHz for
+``clk_eth_rx`` and 131.5 and 124.7 MHz for ``clk_sdram`` on seeds 1 and 2,
+so both clocks sit close to their targets and move with placement.
+The open causes are:
+
+* ``clk_eth_tx`` fails its target and its own 125 MHz. The worst paths
+  now run through about eight LUT levels into the reply buffer's write
+  registers (``tx_wdata``), with routing about three quarters of the delay.
+  The controller's state is a binary 5-bit code with a register-loaded
+  return state, so yosys does not extract it as a state machine, and every
+  state decode and write-source mux is wide. A one-hot state and a single
+  registered write request per state are the next step.
+* ``clk_eth_rx`` is limited inside ``cdc_async_fifo`` (write enable, pointer
+  increment, gray code and full compare in one cycle), which is shared with
+  other units.
+* ``clk_sdram`` still fails by about 10%. Its worst path ends in the bulk
+  executor's result register.

@@ -50,9 +50,11 @@ module eth_bulk_agent (
     reg  [2:0]  state;
     reg  [2:0]  header_index;
     reg  [31:0] number;
+    reg  [3:0]  serial;             // command number, returned with the result
     reg  [3:0]  status;
     reg         discard;            // Ethernet side was reset, results are dropped
     reg  [9:0]  data_left;
+    reg         transfer_match;     // number is the open transfer, one cycle late
 
     // STAGING
     // Write data is held here until the whole packet has arrived, so a packet
@@ -80,9 +82,11 @@ module eth_bulk_agent (
             state          <= S_HEADER;
             header_index   <= 3'd0;
             number         <= 32'd0;
+            serial         <= 4'd0;
             status         <= ST_OK;
             discard        <= 1'b0;
             data_left      <= 10'd0;
+            transfer_match <= 1'b0;
             fill           <= 10'd0;
             stage_ptr      <= 9'd0;
             bulk_req       <= 1'b0;
@@ -92,7 +96,8 @@ module eth_bulk_agent (
             result_wr_en   <= 1'b0;
             result_wr_data <= 18'd0;
         end else begin
-            result_wr_en <= 1'b0;
+            result_wr_en   <= 1'b0;
+            transfer_match <= transfer_open && number == transfer_number;
             if (peer_reset)
                 discard <= 1'b1;
 
@@ -114,6 +119,7 @@ module eth_bulk_agent (
                         3'd1: number[15:0] <= command_rd_data[15:0];
                         3'd2: begin
                             bulk_write <= command_rd_data[15];
+                            serial     <= command_rd_data[13:10];
                             bulk_len   <= command_rd_data[9:0];
                         end
                         3'd3: bulk_addr[23:16] <= command_rd_data[7:0];
@@ -138,10 +144,10 @@ module eth_bulk_agent (
             S_CHECK: begin
                 stage_ptr <= 9'd0;
                 status    <= ST_OK;
-                if (transfer_open && number == transfer_number) begin
+                if (transfer_match) begin
                     state <= S_OFFER;
                 end else begin
-                    result_wr_data <= {TAG_DROP, 16'd0};
+                    result_wr_data <= {TAG_DROP, 8'd0, serial, 4'd0};
                     state          <= S_RESULT;
                 end
             end
@@ -149,7 +155,7 @@ module eth_bulk_agent (
             S_OFFER:
                 if (bulk_refuse) begin
                     bulk_req       <= 1'b0;
-                    result_wr_data <= {TAG_STATUS, 12'd0, ST_REFUSED};
+                    result_wr_data <= {TAG_STATUS, 8'd0, serial, ST_REFUSED};
                     state          <= S_RESULT;
                 end else if (bulk_ack) begin
                     bulk_req <= 1'b0;
@@ -166,7 +172,7 @@ module eth_bulk_agent (
                         status <= ST_OVERRUN;
                 end
                 if (bulk_done) begin
-                    result_wr_data <= {TAG_STATUS, 12'd0, status};
+                    result_wr_data <= {TAG_STATUS, 8'd0, serial, status};
                     state          <= S_RESULT;
                 end
             end

@@ -43,7 +43,7 @@ module eth_engine #(
     output reg  [10:0] tx_length,
     input  wire        tx_busy,
     input  wire [9:0]  tx_read_addr,
-    output reg  [15:0] tx_read_data,
+    output wire [15:0] tx_read_data,
 
     output reg         host_request,        // one cycle per register-port request
     output reg  [1:0]  session_open
@@ -71,40 +71,45 @@ module eth_engine #(
     localparam TAG_STATUS = 2'd2;
     localparam TAG_DROP   = 2'd3;
 
-    localparam E_IDLE       = 5'd0;
-    localparam E_FETCH_HI   = 5'd1;
-    localparam E_FETCH_LO   = 5'd2;
-    localparam E_FETCH_TAKE = 5'd3;
-    localparam E_FETCH_DONE = 5'd4;
-    localparam E_REG_HEAD   = 5'd5;
-    localparam E_REG_CHECK  = 5'd6;
-    localparam E_REG_SEND   = 5'd7;
-    localparam E_REG_WAIT   = 5'd8;
-    localparam E_BULK_HEAD  = 5'd9;
-    localparam E_BULK_CHECK = 5'd10;
-    localparam E_BULK_CMD   = 5'd11;
-    localparam E_BULK_DATA  = 5'd12;
-    localparam E_BULK_WAIT  = 5'd13;
-    localparam E_LOCAL      = 5'd14;
-    localparam E_SUM        = 5'd15;
-    localparam E_FOLD       = 5'd16;
-    localparam E_HEADER     = 5'd17;
-    localparam E_SEND       = 5'd18;
-    localparam E_DROP       = 5'd19;
+    localparam E_IDLE        = 5'd0;
+    localparam E_FETCH_HI    = 5'd1;
+    localparam E_FETCH_LO    = 5'd2;
+    localparam E_FETCH_TAKE  = 5'd3;
+    localparam E_FETCH_DONE  = 5'd4;
+    localparam E_REG_HEAD    = 5'd5;
+    localparam E_REG_CHECK   = 5'd6;
+    localparam E_REG_SEND    = 5'd7;
+    localparam E_REG_WAIT    = 5'd8;
+    localparam E_BULK_HEAD   = 5'd9;
+    localparam E_BULK_CHECK  = 5'd10;
+    localparam E_BULK_CMD    = 5'd11;
+    localparam E_BULK_DATA   = 5'd12;
+    localparam E_BULK_WAIT   = 5'd13;
+    localparam E_LOCAL       = 5'd14;
+    localparam E_SUM         = 5'd15;
+    localparam E_FOLD        = 5'd16;
+    localparam E_HEADER      = 5'd17;
+    localparam E_SEND        = 5'd18;
+    localparam E_DROP        = 5'd19;
+    localparam E_FETCH_WAIT  = 5'd20;
+    localparam E_BULK_PRIME  = 5'd21;
+    localparam E_SUM_LENGTH  = 5'd22;
+    localparam E_COMPLEMENT  = 5'd23;
+
+    // IP header words that do not depend on the request, summed once
+    localparam [19:0] HEADER_CONSTANT = 20'h04500 + 20'h04000 + 20'h04011 + 20'd28 +
+                                        {4'd0, IP_ADDRESS[31:16]} + {4'd0, IP_ADDRESS[15:0]};
 
     // TRANSMIT BUFFER
     // The whole frame is built here, headers last because the lengths and
     // the IP checksum are known only at the end.
-    reg  [15:0] tx_buffer [0:1023];
     reg         tx_we;
     reg  [9:0]  tx_waddr;
     reg  [15:0] tx_wdata;
 
-    always @(posedge clk) begin
-        if (tx_we)
-            tx_buffer[tx_waddr] <= tx_wdata;
-        tx_read_data <= tx_buffer[tx_read_addr];
-    end
+    eth_ebr #(.WIDTH(16)) tx_buffer (
+        .clk(clk), .write_enable(tx_we), .write_addr({1'b0, tx_waddr}), .write_data(tx_wdata),
+        .read_addr({1'b0, tx_read_addr}), .read_data(tx_read_data));
 
     // REQUEST FIELDS
     reg  [4:0]  state;
@@ -114,7 +119,7 @@ module eth_engine #(
     reg  [47:0] peer_mac;
     reg  [31:0] peer_ip;
     reg  [15:0] peer_port;
-    reg  [15:0] payload_length;
+    reg  [15:0] payload_data_bytes; // payload length less the 12 header bytes
     reg  [9:0]  word_index;        // 32-bit payload word being fetched
     reg  [31:0] fetched;
     reg  [31:0] number;
@@ -125,18 +130,30 @@ module eth_engine #(
     reg         domain;
     reg  [9:0]  sent;
     reg  [7:0]  status;
+    reg         is_open, is_read, is_write, is_bulk_open;
+    reg  [9:0]  send_last;          // index of the last request word
 
-    // 0 to 255 words or 2 to 1,024 even bytes, in one block, with the exact length
-    wire [12:0] block_end   = {1'b0, address[11:0]} + {4'd0, argument[8:0]};
-    wire        count_ok    = argument[15:0] != 16'd0 && argument[15:0] <= 16'd256 && block_end <= 13'h1000;
-    wire [17:0] write_bytes = 18'd12 + {7'd0, argument[8:0], 2'b00};
+    // REQUEST CHECKS
+    // Computed from the fetched word while it is taken, one state ahead of
+    // their use, to keep the adders and compares off the decision path.
+    reg         short_ok;           // no data after the three header words
+    reg         count_ok;           // 1 to 256 words inside one block
+    reg         write_length_ok;
+    reg         bulk_length_ok;
+    reg         bulk_address_ok;
+
+    wire [12:0] block_end = {1'b0, address[11:0]} + {4'd0, fetched[8:0]};
 
     // REPLY CAPTURE
     reg         reply_pending;
     reg  [32:0] reply_word;
     reg  [9:0]  reply_index;
-    reg  [8:0]  reply_data_words;
     reg  [17:0] wait_cycles;
+    reg         wait_over;          // wait_cycles has reached the timeout
+    reg         reply_is_number;
+    reg         reply_is_echo;
+    reg         reply_op_ok;
+    reg  [9:0]  reply_end;
     reg         second_half;
     reg  [15:0] low_half;
 
@@ -147,19 +164,24 @@ module eth_engine #(
     reg  [9:0]  bulk_index;
     reg  [2:0]  command_index;
     reg         bulk_pair;
+    reg  [3:0]  bulk_serial;        // command number carried back by its result
+    reg         result_held;
+    reg  [17:0] result_word;
 
     // Results that arrive outside a bulk wait are stale and are drained.
     assign result_rd_en = !result_rd_empty && state != E_BULK_CMD && state != E_BULK_DATA;
-    wire [1:0]  result_tag = result_rd_data[17:16];
+    wire [1:0]  result_tag     = result_word[17:16];
+    wire        result_current = result_word[7:4] == bulk_serial;
+    wire [10:0] bulk_base      = {slot, 10'd27};
 
     // HEADER
     reg  [4:0]  header_index;
     reg  [10:0] udp_bytes;
     reg  [19:0] checksum_sum;
     reg  [16:0] checksum_fold;
-    wire [15:0] checksum = ~(checksum_fold[15:0] + {15'd0, checksum_fold[16]});
-    wire [15:0] ip_total  = {5'd0, udp_bytes} + 16'd28;
-    wire [15:0] udp_total = {5'd0, udp_bytes} + 16'd8;
+    reg  [15:0] checksum;
+    reg  [15:0] ip_total;
+    reg  [15:0] udp_total;
     wire [15:0] own_port  = (kind == KIND_REG) ? REG_PORT : BULK_PORT;
     reg  [15:0] header_word;
 
@@ -213,7 +235,7 @@ module eth_engine #(
 
     // PAYLOAD FETCH
     // 32-bit word word_index of the UDP payload, which starts at byte 42
-    // (buffer word 21). The buffer answers two cycles after the address.
+    // (buffer word 21). The buffer answers three cycles after the address.
     wire [10:0] payload_word = {slot, 10'd21} + {word_index, 1'b0};
 
     always @(posedge clk or posedge rst)
@@ -225,7 +247,7 @@ module eth_engine #(
             peer_mac         <= 48'd0;
             peer_ip          <= 32'd0;
             peer_port        <= 16'd0;
-            payload_length   <= 16'd0;
+            payload_data_bytes <= 16'd0;
             word_index       <= 10'd0;
             fetched          <= 32'd0;
             number           <= 32'd0;
@@ -236,10 +258,30 @@ module eth_engine #(
             domain           <= 1'b0;
             sent             <= 10'd0;
             status           <= 8'd0;
+            is_open          <= 1'b0;
+            is_read          <= 1'b0;
+            is_write         <= 1'b0;
+            is_bulk_open     <= 1'b0;
+            send_last        <= 10'd0;
+            short_ok         <= 1'b0;
+            count_ok         <= 1'b0;
+            write_length_ok  <= 1'b0;
+            bulk_length_ok   <= 1'b0;
+            bulk_address_ok  <= 1'b0;
+            wait_over        <= 1'b0;
+            reply_is_number  <= 1'b0;
+            reply_is_echo    <= 1'b0;
+            reply_op_ok      <= 1'b0;
+            reply_end        <= 10'd0;
+            bulk_serial      <= 4'd0;
+            result_held      <= 1'b0;
+            result_word      <= 18'd0;
+            checksum         <= 16'd0;
+            ip_total         <= 16'd0;
+            udp_total        <= 16'd0;
             reply_pending    <= 1'b0;
             reply_word       <= 33'd0;
             reply_index      <= 10'd0;
-            reply_data_words <= 9'd0;
             wait_cycles      <= 18'd0;
             second_half      <= 1'b0;
             low_half         <= 16'd0;
@@ -275,10 +317,18 @@ module eth_engine #(
             // REPLY WORDS
             // The crossings deliver a word for one cycle only, so every word
             // is held here, and words that no request waits for are dropped.
-            if (reply_valid[domain])
-                reply_pending <= 1'b1;
-            if (reply_valid[domain])
-                reply_word <= reply_in;
+            if (reply_valid[domain]) begin
+                reply_pending   <= 1'b1;
+                reply_word      <= reply_in;
+                reply_is_number <= reply_in[31:0] == number;
+                reply_is_echo   <= reply_in[31:0] == argument;
+                reply_op_ok     <= reply_in[31:24] == op;
+            end
+
+            // RESULT WORDS
+            result_held <= result_rd_en;
+            if (result_rd_en)
+                result_word <= result_rd_data;
 
             // SECOND HALF
             // 32-bit reply words go to the buffer in two writes.
@@ -302,7 +352,7 @@ module eth_engine #(
                     peer_mac       <= frame_mac;
                     peer_ip        <= frame_ip;
                     peer_port      <= frame_port;
-                    payload_length <= frame_length;
+                    payload_data_bytes <= frame_length - 16'd12;
                     header_index   <= 5'd0;
                     udp_bytes      <= 11'd0;
                     if (frame_kind == KIND_ARP)
@@ -322,8 +372,11 @@ module eth_engine #(
 
             E_FETCH_LO: begin
                 rx_addr <= payload_word + 11'd1;
-                state   <= E_FETCH_TAKE;
+                state   <= E_FETCH_WAIT;
             end
+
+            E_FETCH_WAIT:
+                state <= E_FETCH_TAKE;
 
             E_FETCH_TAKE: begin
                 fetched[31:16] <= rx_data;
@@ -342,30 +395,40 @@ module eth_engine #(
                 case (word_index[1:0])
                 2'd0: number <= fetched;
                 2'd1: begin
-                    op      <= fetched[31:24];
-                    address <= fetched[15:0];
+                    op           <= fetched[31:24];
+                    address      <= fetched[15:0];
+                    is_open      <= fetched[31:24] == OP_OPEN;
+                    is_read      <= fetched[31:24] == OP_READ;
+                    is_write     <= fetched[31:24] == OP_WRITE;
+                    is_bulk_open <= fetched[31:24] == OP_BULK_OPEN;
+                    domain       <= fetched[31:24] == OP_BULK_OPEN || fetched[15:12] == 4'hC;
                 end
                 default: begin
-                    argument <= fetched;
-                    count    <= fetched[8:0];
-                    state    <= E_REG_CHECK;
+                    argument        <= fetched;
+                    count           <= fetched[8:0];
+                    short_ok        <= payload_data_bytes == 16'd0;
+                    count_ok        <= fetched[15:0] != 16'd0 && fetched[15:9] == 7'd0 &&
+                                       (!fetched[8] || fetched[7:0] == 8'd0) &&
+                                       (!block_end[12] || block_end[11:0] == 12'd0);
+                    write_length_ok <= payload_data_bytes == {5'd0, fetched[8:0], 2'b00};
+                    state           <= E_REG_CHECK;
                 end
                 endcase
             end
 
             E_REG_CHECK: begin
-                domain     <= (op == OP_BULK_OPEN) || (address[15:12] == 4'hC);
                 sent       <= 10'd0;
+                send_last  <= is_write ? {1'b0, count} + 10'd2 : 10'd2;
                 word_index <= 10'd3;
-                if (!((op == OP_OPEN || op == OP_BULK_OPEN) && payload_length == 16'd12) &&
-                    !(op == OP_READ && payload_length == 16'd12 && count_ok) &&
-                    !(op == OP_WRITE && {2'd0, payload_length} == write_bytes && count_ok)) begin
+                if (!((is_open || is_bulk_open) && short_ok) &&
+                    !(is_read && short_ok && count_ok) &&
+                    !(is_write && write_length_ok && count_ok)) begin
                     status <= ST_BAD_REQUEST;
                     state  <= E_LOCAL;
-                end else if (port_reset[(op == OP_BULK_OPEN) || (address[15:12] == 4'hC)]) begin
+                end else if (port_reset[domain]) begin
                     status <= ST_PORT_RESET;
                     state  <= E_LOCAL;
-                end else if (op != OP_OPEN && !session_open[(op == OP_BULK_OPEN) || (address[15:12] == 4'hC)]) begin
+                end else if (!is_open && !session_open[domain]) begin
                     status <= ST_NO_SESSION;
                     state  <= E_LOCAL;
                 end else
@@ -386,11 +449,12 @@ module eth_engine #(
                     10'd2:   request_data <= {1'b0, argument};
                     default: request_data <= {1'b0, fetched};
                     endcase
-                    if (sent + 10'd1 == ((op == OP_WRITE) ? {1'b0, count} + 10'd3 : 10'd3)) begin
+                    if (sent == send_last) begin
                         state         <= E_REG_WAIT;
                         reply_index   <= 10'd0;
                         reply_pending <= 1'b0;
                         wait_cycles   <= 18'd0;
+                        wait_over     <= 1'b0;
                     end else if (sent >= 10'd2) begin
                         state        <= E_FETCH_HI;
                         fetch_return <= E_REG_SEND;
@@ -400,44 +464,40 @@ module eth_engine #(
 
             E_REG_WAIT: begin
                 wait_cycles <= wait_cycles + 18'd1;
+                wait_over   <= wait_cycles == REPLY_TIMEOUT[17:0] - 18'd1;
                 if (port_reset[domain]) begin
                     status      <= ST_PORT_RESET;
                     state       <= E_LOCAL;
                     reply_index <= 10'd0;
-                end else if (wait_cycles == REPLY_TIMEOUT[17:0])
+                end else if (wait_over)
                     state <= E_DROP;
                 else if (reply_pending && !second_half && !reply_valid[domain]) begin
+                    // Every word is written at its place, stale ones too, to
+                    // keep the checks off the write path. The reply that is
+                    // sent rewrites every place up to its end afterwards.
                     reply_pending <= 1'b0;
-                    if (reply_word[32]) begin
+                    tx_we         <= 1'b1;
+                    tx_waddr      <= reply_word[32] ? 10'd21 : 10'd21 + {reply_index[8:0], 1'b0};
+                    tx_wdata      <= reply_word[31:16];
+                    low_half      <= reply_word[15:0];
+                    second_half   <= 1'b1;
+                    if (reply_word[32])
                         // a first word that does not carry our number is stale
-                        reply_index <= (reply_word[31:0] == number) ? 10'd1 : 10'd0;
-                        if (reply_word[31:0] == number) begin
-                            tx_we       <= 1'b1;
-                            tx_waddr    <= 10'd21;
-                            tx_wdata    <= reply_word[31:16];
-                            low_half    <= reply_word[15:0];
-                            second_half <= 1'b1;
-                        end
-                    end else if (reply_index != 10'd0) begin
+                        reply_index <= reply_is_number ? 10'd1 : 10'd0;
+                    else if (reply_index != 10'd0) begin
                         reply_index <= reply_index + 10'd1;
-                        tx_we       <= 1'b1;
-                        tx_waddr    <= 10'd21 + {reply_index[8:0], 1'b0};
-                        tx_wdata    <= reply_word[31:16];
-                        low_half    <= reply_word[15:0];
-                        second_half <= 1'b1;
                         if (reply_index == 10'd1) begin
                             status           <= reply_word[23:16];
-                            reply_data_words <= (op == OP_READ) ? reply_word[8:0] : 9'd0;
-                            if (reply_word[31:24] != op)
+                            reply_end        <= is_read ? {1'b0, reply_word[8:0]} + 10'd3 : 10'd3;
+                            if (!reply_op_ok)
                                 reply_index <= 10'd0;
                         end
-                        if (reply_index == 10'd3 && op == OP_OPEN && reply_word[31:0] != argument)
+                        if (reply_index == 10'd3 && is_open && !reply_is_echo)
                             reply_index <= 10'd0;
-                        else if (reply_index >= 10'd3 &&
-                                 reply_index == 10'd3 + {1'b0, reply_data_words}) begin
+                        else if (reply_index == reply_end) begin
                             udp_bytes <= {reply_index[8:0], 2'b00} + 11'd4;
                             state     <= E_SUM;
-                            if (op == OP_OPEN && (status == ST_OK || status == ST_RESTARTED))
+                            if (is_open && (status == ST_OK || status == ST_RESTARTED))
                                 session_open[domain] <= 1'b1;
                         end
                     end
@@ -451,11 +511,21 @@ module eth_engine #(
                 case (word_index[1:0])
                 2'd0: number <= fetched;
                 2'd1: begin
-                    op       <= fetched[31:24];
-                    argument <= fetched;
+                    op             <= fetched[31:24];
+                    argument       <= fetched;
+                    is_open        <= 1'b0;
+                    is_read        <= fetched[31:24] == BULK_READ;
+                    is_write       <= fetched[31:24] == BULK_WRITE;
+                    is_bulk_open   <= 1'b0;
+                    short_ok       <= payload_data_bytes == 16'd0;
+                    write_length_ok <= payload_data_bytes == fetched[15:0];
+                    bulk_length_ok <= fetched[15:0] != 16'd0 && !fetched[0] && fetched[15:11] == 5'd0 &&
+                                      (!fetched[10] || fetched[9:0] == 10'd0);
                 end
-                default:
-                    state <= E_BULK_CHECK;
+                default: begin
+                    bulk_address_ok <= !fetched[0] && fetched[31:25] == 7'd0;
+                    state           <= E_BULK_CHECK;
+                end
                 endcase
             end
 
@@ -464,17 +534,17 @@ module eth_engine #(
                 bulk_index    <= 10'd0;
                 command_index <= 3'd0;
                 domain        <= 1'b1;
-                if (!((op == BULK_READ && payload_length == 16'd12) ||
-                      (op == BULK_WRITE && payload_length == argument[15:0] + 16'd12)) ||
-                    argument[15:0] == 16'd0 || argument[15:0] > 16'd1024 || argument[0] ||
-                    fetched[0] || fetched[31:25] != 7'd0) begin
+                if (!((is_read && short_ok) || (is_write && write_length_ok)) ||
+                    !bulk_length_ok || !bulk_address_ok) begin
                     status <= ST_BAD_REQUEST;
                     state  <= E_LOCAL;
                 end else if (port_reset[1]) begin
                     status <= ST_PORT_RESET;
                     state  <= E_LOCAL;
-                end else
-                    state <= E_BULK_CMD;
+                end else begin
+                    bulk_serial <= bulk_serial + 4'd1;
+                    state       <= E_BULK_CMD;
+                end
             end
 
             E_BULK_CMD:
@@ -484,19 +554,29 @@ module eth_engine #(
                     case (command_index)
                     3'd0: command_wr_data <= {TAG_HEADER, number[31:16]};
                     3'd1: command_wr_data <= {TAG_DATA, number[15:0]};
-                    3'd2: command_wr_data <= {TAG_DATA, op == BULK_WRITE, 5'd0, argument[10:1]};
+                    3'd2: command_wr_data <= {TAG_DATA, is_write, 1'b0, bulk_serial, argument[10:1]};
                     3'd3: command_wr_data <= {TAG_DATA, 8'd0, fetched[24:17]};
                     default: command_wr_data <= {TAG_DATA, fetched[16:1]};
                     endcase
                     if (command_index == 3'd4) begin
-                        state      <= (op == BULK_WRITE) ? E_BULK_DATA : E_BULK_WAIT;
-                        rx_addr    <= {slot, 10'd27};
-                        bulk_pair  <= 1'b0;
+                        state       <= is_write ? E_BULK_PRIME : E_BULK_WAIT;
+                        rx_addr     <= bulk_base;
                         wait_cycles <= 18'd0;
+                        wait_over   <= 1'b0;
                     end
                 end
 
+            // WRITE DATA
             // One 16-bit word every two cycles, little-endian as in the SDRAM.
+            // The buffer answers three cycles after the address, so the address
+            // runs two words ahead of the word taken, and a stall from the
+            // crossing rewinds it and primes again.
+            E_BULK_PRIME: begin
+                rx_addr   <= bulk_base + {1'b0, bulk_index} + 11'd1;
+                bulk_pair <= 1'b0;
+                state     <= E_BULK_DATA;
+            end
+
             E_BULK_DATA: begin
                 bulk_pair <= ~bulk_pair;
                 if (bulk_pair) begin
@@ -504,38 +584,51 @@ module eth_engine #(
                         command_wr_en   <= 1'b1;
                         command_wr_data <= {TAG_DATA, rx_data[7:0], rx_data[15:8]};
                         bulk_index      <= bulk_index + 10'd1;
-                        rx_addr         <= rx_addr + 11'd1;
+                        rx_addr         <= bulk_base + {1'b0, bulk_index} + 11'd2;
                         if (bulk_index + 10'd1 == bulk_words) begin
                             state       <= E_BULK_WAIT;
                             wait_cycles <= 18'd0;
+                            wait_over   <= 1'b0;
                             bulk_index  <= 10'd0;
                         end
-                    end else
-                        bulk_pair <= 1'b1;
+                    end else begin
+                        rx_addr <= bulk_base + {1'b0, bulk_index};
+                        state   <= E_BULK_PRIME;
+                    end
                 end
             end
 
+            // RESULTS
+            // A result of an earlier command, late after its own timeout,
+            // carries another command number. It is ignored together with the
+            // read data ahead of it, which the executor always sends first.
             E_BULK_WAIT: begin
                 wait_cycles <= wait_cycles + 18'd1;
+                wait_over   <= wait_cycles == REPLY_TIMEOUT[17:0] - 18'd1;
                 if (port_reset[1]) begin
                     status <= ST_PORT_RESET;
                     state  <= E_LOCAL;
-                end else if (wait_cycles == REPLY_TIMEOUT[17:0])
+                end else if (wait_over)
                     state <= E_DROP;
-                else if (result_rd_en) begin
+                else if (result_held) begin
                     case (result_tag)
                     TAG_DATA: begin
                         tx_we      <= 1'b1;
                         tx_waddr   <= 10'd27 + bulk_index;
-                        tx_wdata   <= {result_rd_data[7:0], result_rd_data[15:8]};
+                        tx_wdata   <= {result_word[7:0], result_word[15:8]};
                         bulk_index <= bulk_index + 10'd1;
                     end
-                    TAG_STATUS: begin
-                        status <= {4'd0, result_rd_data[3:0]};
-                        state  <= E_LOCAL;
-                    end
+                    TAG_STATUS:
+                        if (result_current) begin
+                            status <= {4'd0, result_word[3:0]};
+                            state  <= E_LOCAL;
+                        end else
+                            bulk_index <= 10'd0;
                     TAG_DROP:
-                        state <= E_DROP;
+                        if (result_current)
+                            state <= E_DROP;
+                        else
+                            bulk_index <= 10'd0;
                     default: ;
                     endcase
                 end
@@ -551,36 +644,47 @@ module eth_engine #(
                     tx_we       <= 1'b1;
                     second_half <= 1'b1;
                     tx_waddr    <= 10'd21 + {reply_index[8:0], 1'b0};
+                    // reply_index runs from 0 to 3 here
                     if (kind == KIND_REG)
-                        case (reply_index)
-                        10'd0: begin tx_wdata <= number[31:16]; low_half <= number[15:0]; end
-                        10'd1: begin tx_wdata <= {op, status}; low_half <= 16'd0; end
-                        10'd2: begin tx_wdata <= 16'd0; low_half <= 16'd0; end
+                        case (reply_index[1:0])
+                        2'd0: begin tx_wdata <= number[31:16]; low_half <= number[15:0]; end
+                        2'd1: begin tx_wdata <= {op, status}; low_half <= 16'd0; end
+                        2'd2: begin tx_wdata <= 16'd0; low_half <= 16'd0; end
                         default: begin tx_wdata <= argument[31:16]; low_half <= argument[15:0]; end
                         endcase
                     else
-                        case (reply_index)
-                        10'd0: begin tx_wdata <= number[31:16]; low_half <= number[15:0]; end
-                        10'd1: begin tx_wdata <= {op, status}; low_half <= argument[15:0]; end
+                        case (reply_index[1:0])
+                        2'd0: begin tx_wdata <= number[31:16]; low_half <= number[15:0]; end
+                        2'd1: begin tx_wdata <= {op, status}; low_half <= argument[15:0]; end
                         default: begin tx_wdata <= fetched[31:16]; low_half <= fetched[15:0]; end
                         endcase
-                    if (reply_index + 10'd1 == ((kind == KIND_REG) ? 10'd4 : 10'd3)) begin
+                    if (reply_index[1:0] == ((kind == KIND_REG) ? 2'd3 : 2'd2)) begin
                         state     <= E_SUM;
                         udp_bytes <= (kind == KIND_REG) ? 11'd16 :
-                                     ((op == BULK_READ && status == ST_OK) ? argument[10:0] + 11'd12 : 11'd12);
+                                     ((is_read && status == ST_OK) ? argument[10:0] + 11'd12 : 11'd12);
                     end
                 end
 
             // IP CHECKSUM
             E_SUM: begin
-                checksum_sum <= {4'd0, ip_total} + 20'h04500 + 20'h04000 + 20'h04011 +
-                                {4'd0, IP_ADDRESS[31:16]} + {4'd0, IP_ADDRESS[15:0]} +
-                                {4'd0, peer_ip[31:16]} + {4'd0, peer_ip[15:0]};
-                state <= E_FOLD;
+                checksum_sum <= HEADER_CONSTANT + {4'd0, peer_ip[31:16]} + {4'd0, peer_ip[15:0]};
+                ip_total     <= {5'd0, udp_bytes} + 16'd28;
+                udp_total    <= {5'd0, udp_bytes} + 16'd8;
+                state        <= E_SUM_LENGTH;
+            end
+
+            E_SUM_LENGTH: begin
+                checksum_sum <= checksum_sum + {9'd0, udp_bytes};
+                state        <= E_FOLD;
             end
 
             E_FOLD: begin
                 checksum_fold <= {1'b0, checksum_sum[15:0]} + {13'd0, checksum_sum[19:16]};
+                state    <= E_COMPLEMENT;
+            end
+
+            E_COMPLEMENT: begin
+                checksum <= ~(checksum_fold[15:0] + {15'd0, checksum_fold[16]});
                 state    <= E_HEADER;
             end
 

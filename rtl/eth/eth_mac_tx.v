@@ -30,15 +30,12 @@ module eth_mac_tx (
     assign busy = (state != S_IDLE) || start;
 
     // BUFFER READ
-    // The RAM output is registered once more before the byte mux and the
-    // CRC, so the word for a byte is addressed two cycles ahead.
-    reg  [15:0] word;
+    // The buffer's output register is ahead of the byte mux and the CRC, so
+    // the word for a byte is addressed two cycles ahead.
+    wire [15:0] word  = buffer_data;
     wire [9:0]  ahead = count[10:1] + 10'd1;
 
     assign buffer_addr = (state == S_DATA) ? ahead : 10'd0;
-
-    always @(posedge clk)
-        word <= buffer_data;
 
     wire   in_payload = count < frame_length;
     assign data_byte  = !in_payload ? 8'h00 : (count[0] ? word[7:0] : word[15:8]);

@@ -57,11 +57,15 @@ module eth_reg_agent #(
     reg  [31:0] store_write_data;
     reg  [8:0]  store_read_addr;
     reg  [31:0] store_read_data;
+    reg  [31:0] store_q;
 
+    // The read word is registered once more because the block RAM output
+    // arrives about 5 ns after the clock.
     always @(posedge clk) begin
         if (store_write)
             store[store_write_addr] <= store_write_data;
         store_read_data <= store[store_read_addr];
+        store_q         <= store_read_data;
     end
 
     // SEQUENCE STATE
@@ -92,7 +96,7 @@ module eth_reg_agent #(
     reg         reply_stored;
     reg  [8:0]  reply_words;
     reg  [9:0]  reply_index;
-    reg         reply_primed;
+    reg  [1:0]  reply_settle;       // cycles since the read address followed reply_index
 
     wire        first_word  = request_valid && request_data[32];
     wire        work_bank   = ~stored_bank;
@@ -123,7 +127,7 @@ module eth_reg_agent #(
             reply_stored     <= 1'b0;
             reply_words      <= 9'd0;
             reply_index      <= 10'd0;
-            reply_primed     <= 1'b0;
+            reply_settle     <= 2'd0;
             reply_valid      <= 1'b0;
             reply_data       <= 33'd0;
             reg_req          <= 1'b0;
@@ -184,7 +188,7 @@ module eth_reg_agent #(
                 waiting      <= 1'b0;
                 fetched      <= 2'd0;
                 reply_index  <= 10'd0;
-                reply_primed <= 1'b0;
+                reply_settle <= 2'd0;
                 reply_stored <= 1'b0;
                 reply_words  <= 9'd0;
                 reply_echo   <= argument;
@@ -231,15 +235,15 @@ module eth_reg_agent #(
                     reply_stored <= 1'b1;
                     state        <= S_REPLY;
                 end else if (!waiting) begin
-                    // the write data word is addressed two cycles before the request
+                    // the write data word is addressed three cycles before the request
                     store_read_addr <= {work_bank, index[7:0]};
-                    if (fetched != 2'd2)
+                    if (fetched != 2'd3)
                         fetched <= fetched + 2'd1;
-                    if (op == OP_READ || fetched == 2'd2) begin
+                    if (op == OP_READ || fetched == 2'd3) begin
                         reg_req     <= 1'b1;
                         reg_write   <= (op == OP_WRITE);
                         reg_addr    <= address + {7'd0, index};
-                        reg_wdata   <= store_read_data;
+                        reg_wdata   <= store_q;
                         waiting     <= 1'b1;
                         wait_cycles <= 8'd0;
                     end
@@ -275,21 +279,21 @@ module eth_reg_agent #(
                 store_read_addr <= {stored_bank, reply_index[7:0] - 8'd4};
                 if (peer_lost || peer_reset)
                     state <= S_IDLE;
-                else if (!reply_busy && !reply_valid && reply_primed) begin
+                else if (!reply_busy && !reply_valid && reply_settle == 2'd3) begin
                     reply_valid  <= 1'b1;
-                    reply_primed <= 1'b0;
+                    reply_settle <= 2'd0;
                     reply_index  <= reply_index + 10'd1;
                     case (reply_index)
                     10'd0:   reply_data <= {1'b1, number};
                     10'd1:   reply_data <= {1'b0, reply_stored ? stored_header : reply_header};
                     10'd2:   reply_data <= {1'b0, last_number};
                     10'd3:   reply_data <= {1'b0, reply_stored ? stored_echo : reply_echo};
-                    default: reply_data <= {1'b0, store_read_data};
+                    default: reply_data <= {1'b0, store_q};
                     endcase
                 end else if (reply_index == reply_total)
                     state <= S_IDLE;
-                else
-                    reply_primed <= 1'b1;
+                else if (reply_settle != 2'd3)
+                    reply_settle <= reply_settle + 2'd1;
             end
 
             default:

@@ -23,9 +23,9 @@ module eth_rx_frame #(
     output wire [15:0] frame_length,    // UDP payload bytes
     input  wire        frame_release,
 
-    // payload read, one cycle latency
+    // payload read, two cycles latency
     input  wire [10:0] read_addr,
-    output reg  [15:0] read_data,
+    output wire [15:0] read_data,
 
     output reg  [15:0] dropped_frames
 );
@@ -52,16 +52,18 @@ module eth_rx_frame #(
     assign frame_length = length_store[oldest];
 
     // BUFFER
-    reg  [15:0] buffer [0:2047];
+    // Two 2,048 x 9 blocks, one per byte of the word.
     reg         write_enable;
     reg  [10:0] write_addr;
     reg  [15:0] write_data;
 
-    always @(posedge clk) begin
-        if (write_enable)
-            buffer[write_addr] <= write_data;
-        read_data <= buffer[read_addr];
-    end
+    eth_ebr #(.WIDTH(8)) buffer_high (
+        .clk(clk), .write_enable(write_enable), .write_addr(write_addr),
+        .write_data(write_data[15:8]), .read_addr(read_addr), .read_data(read_data[15:8]));
+
+    eth_ebr #(.WIDTH(8)) buffer_low (
+        .clk(clk), .write_enable(write_enable), .write_addr(write_addr),
+        .write_data(write_data[7:0]), .read_addr(read_addr), .read_data(read_data[7:0]));
 
     // PARSE STATE
     localparam P_FRAME  = 2'd0;

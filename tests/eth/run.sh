@@ -11,10 +11,14 @@ primitives=$(yosys-config --datdir)/ecp5/cells_bb.v
 status=0
 
 # LINT
-printf '`verilator_config\nlint_off -file "%s"\n' "$primitives" > "$out/primitives.vlt"
+# The block RAM is declared by the testbench model, because the primitive
+# list of the tools carries no DP16KD.
+ebr_model="$root/tests/eth/ecp5_ebr_model.v"
+printf '`verilator_config\nlint_off -file "%s"\nlint_off -file "%s"\n' "$primitives" "$ebr_model" \
+    > "$out/primitives.vlt"
 for top in eth_unit eth_host_link; do
     if verilator --lint-only -Wall "$out/primitives.vlt" -y "$root/rtl/common" -y "$root/rtl/eth" \
-        --top-module $top "$primitives" "$root/rtl/eth/$top.v" > "$out/lint_$top.log" 2>&1; then
+        --top-module $top "$primitives" "$ebr_model" "$root/rtl/eth/$top.v" > "$out/lint_$top.log" 2>&1; then
         echo "PASS lint $top"
     else
         grep "%" "$out/lint_$top.log" | head -10
@@ -24,12 +28,14 @@ for top in eth_unit eth_host_link; do
 done
 
 # TESTBENCH
+# simulate NAME FILE [REPLACED]: FILE stands in for rtl/eth/REPLACED.
 simulate() {
     name=$1
-    agent=$2
+    module=$2
+    replaced=${3:-none}
     iverilog -g2005 -o "$out/$name.vvp" -I "$root/tests/eth" "$root/tests/eth/tb_eth.v" \
-        "$root/tests/eth/ecp5_models.v" "$agent" \
-        $(ls "$root"/rtl/eth/*.v | grep -v eth_reg_agent.v) "$root"/rtl/common/*.v \
+        "$root/tests/eth/ecp5_models.v" "$ebr_model" "$module" \
+        $(ls "$root"/rtl/eth/*.v | grep -v -e "/$replaced\$" -e "$module") "$root"/rtl/common/*.v \
         "$root/rtl/sdram/sdram_bulk.v" > "$out/$name.build.log" 2>&1 || { cat "$out/$name.build.log"; return 2; }
     timeout 900 vvp -n "$out/$name.vvp" > "$out/$name.log" 2>&1
     if grep -q "^PASS tb_eth" "$out/$name.log" && ! grep -q "^FAIL" "$out/$name.log"; then
@@ -46,22 +52,33 @@ else
     status=1
 fi
 
-# SEEDED FAULT
-# Any number but the last one executes (the protocol model's variant 2), so
-# the delayed arm must be caught.
-sed 's/end else if (number == next_number) begin/end else if (number != last_number) begin/' \
-    "$root/rtl/eth/eth_reg_agent.v" > "$out/eth_reg_agent_fault.v"
-if cmp -s "$root/rtl/eth/eth_reg_agent.v" "$out/eth_reg_agent_fault.v"; then
-    echo "FAIL seeded fault not planted"
-    status=1
-else
-    simulate tb_eth_fault "$out/eth_reg_agent_fault.v"
+# SEEDED FAULTS
+# plant NAME FILE SED_SCRIPT MESSAGE: the copy must fail with MESSAGE.
+plant() {
+    sed "$3" "$root/rtl/eth/$2" > "$out/$1.v"
+    if cmp -s "$root/rtl/eth/$2" "$out/$1.v"; then
+        echo "FAIL seeded fault $1 not planted"
+        status=1
+        return
+    fi
+    simulate "tb_$1" "$out/$1.v" "$2"
     result=$?
-    if [ $result -eq 1 ] && grep -q "late arm" "$out/tb_eth_fault.log"; then
-        echo "PASS seeded fault caught: $(grep -m1 'late arm' "$out/tb_eth_fault.log")"
+    if [ $result -eq 1 ] && grep -q "$4" "$out/tb_$1.log"; then
+        echo "PASS seeded fault $1 caught: $(grep -m1 "$4" "$out/tb_$1.log")"
     else
-        echo "FAIL seeded fault not caught"
+        echo "FAIL seeded fault $1 not caught"
         status=1
     fi
-fi
+}
+
+# Any number but the last one executes (the protocol model's variant 2), so
+# the delayed arm must be caught.
+plant replay_fault eth_reg_agent.v \
+    's/end else if (number == next_number) begin/end else if (number != last_number) begin/' "late arm"
+
+# Every bulk result is taken as the present command's, so the late read
+# result must be caught.
+plant bulk_tag_fault eth_engine.v \
+    "s/wire        result_current = result_word\[7:4\] == bulk_serial;/wire        result_current = 1'b1;/" \
+    "late bulk result"
 exit $status

@@ -313,6 +313,7 @@ module tb_eth;
     wire [6:0]  arb_len;
     wire [15:0] arb_wr_data;
     reg         arb_take = 1'b0, arb_wr_take = 1'b0, arb_rd_valid = 1'b0;
+    reg         arb_hold = 1'b0;        // memory serves nothing while set
     reg  [15:0] rd_data = 16'd0;
     reg  [15:0] memory [0:65535];
     reg  [23:0] piece_addr;
@@ -340,7 +341,7 @@ module tb_eth;
         arb_rd_valid <= 1'b0;
         if (rst_sdram)
             piece_left = 0;
-        else if (piece_left == 0 && arb_valid && !arb_take) begin
+        else if (piece_left == 0 && arb_valid && !arb_take && !arb_hold) begin
             arb_take    <= 1'b1;
             piece_addr   = arb_addr;
             piece_left   = arb_len;

@@ -175,6 +175,25 @@ initial begin
     if (!got || rw(46) >> 16 !== {BULK_WRITE, ST_BAD_REQUEST}) fail("odd bulk address not refused");
     $display("bulk done");
 
+    // LATE BULK RESULT (bus_late_bulk_result)
+    // A read held in the SDRAM past the reply timeout completes while the
+    // next read waits, and its data must not answer the next read.
+    for (i = 0; i < 8; i = i + 1) memory[16'h5000 + i] = 16'h5500 + i;
+    arb_hold = 1'b1;
+    build_bulk(2, BULK_READ, 32'h1B88000, 16);
+    transmit_frame;
+    expect_silence(520000);
+    build_bulk(2, BULK_READ, 32'h1B8A000, 16);
+    transmit_frame;
+    #2000 arb_hold = 1'b0;
+    wait_reply(200000);
+    if (!got || rw(46) !== {BULK_READ, ST_OK, 16'd16} || rw(50) !== 32'h1B8A000) fail("late bulk result reply");
+    else
+        for (i = 0; i < 8; i = i + 1)
+            if ({rb(55 + 2*i), rb(54 + 2*i)} !== 16'h5500 + i) fail("late bulk result taken for the next read");
+    expect_silence(40000);
+    $display("late bulk result done");
+
     // RESET WITH A WRITE IN FLIGHT (bus_reset_write_in_flight)
     write_words[0] = 32'h00001234;
     build_register(108, OP_WRITE, 16'h0030, 1, 1);

@@ -32,6 +32,8 @@ module io_demod #(
     localparam [10:0] OUTPUT_BASE = 11'd1018;   // channel k read out at 1018 + k, written 5 later
 
     integer i;
+    integer window;
+    integer channel;
 
     // REGISTERS
     reg        enable;
@@ -171,7 +173,7 @@ module io_demod #(
         if (rst) begin
             fresh         <= 32'hffffffff;
             overflow_seen <= 1'b0;
-            for (i = 0; i < 32; i = i + 1) counts[i] <= 5'd0;
+            for (window = 0; window < 32; window = window + 1) counts[window] <= 5'd0;
         end else begin
             if (valid_5) begin
                 if (sum_full)
@@ -293,7 +295,7 @@ module io_demod #(
             dut_channel <= 4'd0;
             dut_current <= 64'd0;
             short_seen  <= 1'b0;
-            for (i = 0; i < 16; i = i + 1) last_count[i] <= 5'd0;
+            for (channel = 0; channel < 16; channel = channel + 1) last_count[channel] <= 5'd0;
         end else begin
             out_valid_1 <= output_phase;
             out_valid_2 <= out_valid_1;

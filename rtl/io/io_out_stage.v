@@ -85,16 +85,17 @@ module io_out_stage #(
 
     // ENVELOPE HOLD
     reg [35:0] envelope [0:15];
+    integer held;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            for (i = 0; i < 16; i = i + 1) envelope[i] <= 36'd0;
+            for (held = 0; held < 16; held = held + 1) envelope[held] <= 36'd0;
         end else begin
-            for (i = 0; i < 16; i = i + 1) begin
-                if (!select[i][8] && vbus_valid && vbus_node[6:1] == select[i][6:1])
-                    envelope[i] <= select[i][0] ? vbus_v1 : vbus_v0;
-                if (select[i][8] && ibus_valid && ibus_index == select[i][7:0])
-                    envelope[i] <= ibus_data;
+            for (held = 0; held < 16; held = held + 1) begin
+                if (!select[held][8] && vbus_valid && vbus_node[6:1] == select[held][6:1])
+                    envelope[held] <= select[held][0] ? vbus_v1 : vbus_v0;
+                if (select[held][8] && ibus_valid && ibus_index == select[held][7:0])
+                    envelope[held] <= ibus_data;
             end
         end
     end

@@ -41,7 +41,8 @@ Operands
 
 A data word is narrowed to C18 when it is used as a multiplier operand,
 ``narrow(d) = sat18(rshr(d, 18))`` for each part. ``conj`` negates the
-imaginary part of operand B after narrowing, and ``neg`` negates the product.
+imaginary part of operand B after narrowing, and ``neg`` negates the product,
+or the shifted data word of ``LDA`` and ``ADD``.
 
 .. list-table::
    :header-rows: 1
@@ -87,10 +88,10 @@ Instructions
      - ``ACC = ACC ± (A * B)``
    * - ``LDA``
      - 3
-     - ``ACC = D[b] << shift`` (both parts, sign extended)
+     - ``ACC = ±(D[b] << shift)`` (both parts, sign extended)
    * - ``ADD``
      - 4
-     - ``ACC = ACC + (D[b] << shift)``
+     - ``ACC = ACC ± (D[b] << shift)``
    * - ``STD``
      - 5
      - ``D[dst] = sat36(rshr(ACC, shift))``; with ``real`` the stored
@@ -102,6 +103,10 @@ Instructions
      - 7
      - element-current bus gets ``index = dst + 64*engine``,
        ``data = sat18(rshr(ACC, shift))``
+   * - ``STZ``
+     - 8
+     - ``D[dst] = 0`` (both parts) if ``pole_zero[a[4:0]]`` is high in the
+       cycle the instruction issues, otherwise no change
    * - ``END``
      - 15
      - stop until the next step

@@ -68,10 +68,10 @@ low 17 bits (unsigned, zero-extended to 18 bits), so both halves are signed
 
 The injection is formed from the C32 current sum of node ``j``,
 
-``I_j = P0_j + P1_j + P2_j + P3_j + Q_j + U_j + T_j``
+``I_j = P0_j + P1_j + P2_j + P3_j + Q_j + U_j``
 
-(four engine partials, the static source, the device-under-test injection and
-the interrupted-pole tails below, summed in 40 bits per part) as
+(four engine partials, the static source and the device-under-test
+injection, summed in 40 bits per part) as
 ``X_j = sat35(rshr(I_j, r_j))`` with the node current shift ``r_j`` (0 to 15)
 from the case table. The compiler therefore writes
 ``C_ij = round(Z_ij * 2^(r_j - 10 + S))`` for the nodal impedance ``Z_ij`` in
@@ -100,30 +100,23 @@ and ``W`` is the block of the slot's port-matrix table for that set.
 Pole current and interruption
 -----------------------------
 
-With ``Ah = A_k >>> 17`` (each part, 18 bits) and ``C``, ``S`` the cosine and
-sine of the step phase ``theta_n``, the real pole current is
-``i_k = re(Ah) * C - im(Ah) * S`` and its quadrature part is
-``q_k = re(Ah) * S + im(Ah) * C`` (exact, 37 bits). A pole interrupts in the
-first step ``n0`` in which ``i_k`` and the previous step's value have opposite
-signs (a value of 0 counts as positive). It leaves the arcing set from step
-``n0 + 1``. In the first step of its arcing a pole only records the sign.
+With ``C`` and ``S`` the cosine and sine of the step phase ``theta_n``, the
+real pole current is ``i_k = re(A_k) * C - im(A_k) * S`` (exact, 54 bits). A
+pole interrupts in the first step ``n0`` in which ``i_k`` and the previous
+step's value have opposite signs (a value of 0 counts as positive). In the
+first step of its arcing a pole only records the sign. An interrupted pole
+leaves the arcing set from step ``n0 + 1``.
 
 An interrupted pole's envelope current is still of magnitude ``|A|``, nearly
-all of it in quadrature. Removing it in one step would give a trapezoidal
-spike of ``(2L/h) |A|`` at the pole's nodes that rings from step to step. The
-pole therefore keeps a tail: a prescribed current whose real waveform is zero
-and whose quadrature part falls to zero over a quarter cycle,
-
-* ``Q0 = sat35(rshr(q_k(n0), 17) << 17)`` in C32 units, frozen at ``n0``;
-* for ``m = n0 + 1, n0 + 2, ...`` while ``d = (m - n0) * PHASE_STEP mod 2^32``
-  is below ``2^30``, ``t = sat35(rshr(Q0 * C(d), 17))``,
-  ``T_re = sat35(rshr(t * S(theta_m), 17))`` and
-  ``T_im = sat35(rshr(t * C(theta_m), 17))``;
-* the tail is injected as ``T_j -= T`` at ``p_k`` and ``T_j += T`` at ``q_k``
-  (nothing at ground), in step ``m`` only.
-
-``C(d)`` and ``S(theta)`` use the sine table below. A pole that is arcing
-again (a new contact parting) ends its tail.
+all of it in quadrature, and the real voltage across the interrupted path's
+inductance steps from about ``w0 L |A|`` to zero. The trapezoidal companions
+answer either step with a ringing that alternates sign every step. The
+engines therefore clear the histories of the elements in series with the pole
+in step ``n0``: the breaker logic raises bit ``p`` of ``pole_zero[31:0]``
+(``p`` the pole number of the breaker table) from the end of the compensation
+phase of step ``n0`` until the next step tick, and the engine program clears
+the affected data words with ``STZ``. Which words belong to which pole is the
+case compiler's choice.
 
 Shift-frequency phase
 ---------------------

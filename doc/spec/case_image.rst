@@ -17,10 +17,9 @@ The compiler is run from the repository root::
 scales, to ``N`` steps. The compiler writes the folder only when every check
 passes. Otherwise it prints one line starting with ``casecomp: error:``, exits
 with status 1 and leaves the folder untouched. The reference case is at
-present compiled with ``--steps 3148`` (see Known limits in the network models
-chapter)::
+compiled over its whole run, the clearing included::
 
-    python3 -m tools.casecomp tests/cases/reference/case.yaml build/compiler/reference --steps 3148
+    python3 -m tools.casecomp tests/cases/reference/case.yaml build/numerics/reference
 
 Node numbers run from 0 to ``N - 1``. Ground is written as ``-1`` in text files
 and as ``127`` in the library header and the engine port maps.
@@ -47,8 +46,6 @@ Scalars
      - ``S``
    * - ``port_shift``
      - ``Sp``
-   * - ``pole_shift``
-     - ``ra``, the shift that gives arcing currents their scale (below)
    * - ``step_us``
      - 25
    * - ``shift_hz``
@@ -157,7 +154,8 @@ Injection assembler
 -------------------
 
 ``node_shift.txt`` has 128 lines, ``r_j`` for node ``j`` (0 beyond ``N``).
-``static_source.hex`` has 128 lines, ``Q_j`` as C32 in 16 hex digits.
+``static_source.hex`` has 128 lines, ``Q_j`` as C32 in 16 hex digits (LSB
+``2^-24`` pu).
 
 Breakers and slots
 ------------------
@@ -282,11 +280,11 @@ Scales
 The rounded words follow these rules, with ``round`` to nearest and ties away
 from zero.
 
-* Matrix, ``C_ij = round(Z_ij * 2^(r_j - 2 + S))``.
-* Arcing currents have the LSB ``2^(ra - 16)`` pu, so compensation columns are
-  ``D_ik = round(-(Z c_k)_i * 2^(ra - 2 + S))`` with ``c_k`` the incidence
-  column of pole ``k``.
-* Port matrices, ``W = round((C^T Z C)^-1 * 2^(2 - ra + Sp))`` for the subset.
-* Static sources, ``Q_j = round(I_j * 2^16)``.
+* Matrix, ``C_ij = round(Z_ij * 2^(r_j - 10 + S))``.
+* Arcing currents are C32, so compensation columns are scaled as a node
+  column with ``r = 0``, ``D_ik = round(-(Z c_k)_i * 2^(S - 10))`` with
+  ``c_k`` the incidence column of pole ``k``.
+* Port matrices, ``W = round((C^T Z C)^-1 * 2^(10 + Sp))`` for the subset.
+* Static sources, ``Q_j = round(I_j * 2^24)``.
 * Engine parameters carry the exponent chosen for their slot, given in the
   network models chapter.

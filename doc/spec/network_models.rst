@@ -220,15 +220,19 @@ Scales
 The compiler runs the case in double precision on the raw scales, the engine
 program included, and takes the peaks of the run.
 
-* ``r_j`` is the smallest shift that keeps ``|Re|`` and ``|Im|`` of the node
-  current ``I_j`` within half of the 18-bit range, so ``r_j = ceil(log2 Ipeak_j)``.
-  Device-under-test nodes get 1 pu added to their peak.
-* ``ra`` does the same for the arcing currents.
-* ``S`` is the largest solve shift with every matrix and compensation
-  coefficient within 18 bits, and ``Sp`` the largest port shift with every
-  port-matrix entry within 18 bits.
-* The run must keep node voltages within the +-8 pu of V18, engine data words
-  within half of 36 bits and the engine accumulators within half of 48 bits.
+* Every column ``j`` gets the exponent ``e_j`` that puts its largest
+  coefficient over all slots in the top bit of C18, and the compensation
+  columns get one exponent ``e_D`` for all of them.
+* ``S = min(min_j e_j, e_D) + 10``, and ``r_j = min(15, e_j + 10 - S)``. The
+  compensation columns carry no node shift, so a case whose open-pole
+  columns are small gives up bits in ``S``.
+* ``Sp`` is the largest port shift with every port-matrix entry within 18
+  bits (``W = Y 2^(10 + Sp)``).
+* The run must keep node voltages within the +-8 pu of V18, port voltages and
+  arcing currents within half of 25 bits and X35, node currents within half
+  of C32 and of X35 at their ``r_j``, engine data words within 36 bits and
+  the engine accumulators within half of 48 bits. The lane sum is bounded by
+  ``sum_j |C_ij| |X_j|`` at the peaks and must stay below ``2^62``.
 
 The quantization is exact rounding of the stored doubles (round half away from
 zero).
@@ -245,7 +249,7 @@ program.
 
 * A group reading ``V`` of a port is placed 10 cycles or more after the V-bus
   cycle of that port's node in every engine (node ``n`` is on the bus at step
-  cycle ``1356 + n/2``).
+  cycle ``10N + 161 + n/2``, as the solver core chapter gives it).
 * A group reading a data word written in the same step is placed 10 cycles or
   more after the write. A group that must see the old value is placed before
   the writer.
@@ -256,34 +260,38 @@ program.
 The compiler re-reads the encoded program against these rules before it
 writes the case.
 
-Each data word has a fixed number of fraction bits, and each group's
-accumulator scale is the largest that keeps every parameter of every engine in
-18 bits.
+Each data word has a default number of fraction bits. The compiler runs the
+case once with the defaults and then moves the words marked below to
+``34 - ceil(log2 peak)`` fraction bits (at most 12 more), so that a narrowed
+operand keeps 17 bits. A word is moved back one bit at a time while a group
+that uses it has no legal accumulator scale. Each group's scale is then the
+largest that keeps every shift legal, every parameter in 18 bits and the
+accumulator within ``2^45`` of its words. ``INJ`` needs a scale of at least
+24 (the C32 LSB).
 
 .. list-table::
    :header-rows: 1
 
    * - Data word
-     - Fraction bits
-     - Range
-   * - branch history ``J``, ``3 I1``
-     - 28
-     - +-128 pu
-   * - coupling term of a coupled port
-     - 30
-     - +-32 pu
-   * - machine ``E``
-     - 32
-     - +-8 pu
-   * - speed deviation or slip
-     - 36
-     - +-0.5 pu
-   * - rotation ``q``
-     - 40
-     - +-0.03
+     - Default fraction bits
+     - From its peak
+   * - branch history ``J``, coupling term, speed or slip, ``3 I1`` history
+       sum, capacitor histories
+     - 28, 30, 36, 26, 20
+     - yes
+   * - machine ``E``, ``3 I1``
+     - 32, 28
+     - yes, at most 1 and 4 more
    * - ``3 Pe``
      - 24
-     - +-2048 pu
+     - ``f_E + f_I1 - 36``, set by their product
+   * - rotation ``q`` and its square
+     - 40
+     - up to 46, five above the speed word
+
+A shunt capacitor's ``K v`` can't reach the C32 scale in one accumulator, so
+its history is injected by a separate ``LDA``, ``INJ`` group (11
+instructions a slot).
 
 Every element injects ``+J`` into its ``q`` node from the accumulator that
 forms ``J``. The instruction set cannot negate a data word, so the ``p`` node
@@ -356,7 +364,7 @@ the element slots are what is left after the machines.
      - 9
      - 13
    * - ``shunt_c``
-     - 9
+     - 11
      -
 
 Six machine slots (24 machines) take 306 instructions and leave 205 before
@@ -387,43 +395,8 @@ project and follows no published system.
 Known limits
 ------------
 
-The reference run overflows after the first pole interruption, so the
-compiler refuses the reference case when the run covers the clearing. We see
-that when a pole stops at a zero of its real current, its envelope still
-carries the quadrature part (up to 29 pu here), and the open line section's
-companion must drop it in one step. The node envelopes of the open section
-reach 90 pu in the next steps and spread through the arcing poles and the
-mutual coupling. Compensation itself is exact (the compensated open-state
-matrix equals the closed-state matrix to ``2e-15``). Until the interruption
-rule is changed, a compiled reference case is made with ``--steps 3148``,
-which covers the fault and the first contact parting only.
-
-The 18-bit injection ``X`` limits the accuracy. With trapezoidal companions
-the nodal impedances are about ``2/(w0 h) = 212`` times the physical reactances
-(up to 5.7 pu in the reference case and 64 pu at the open end of the
-single-line-to-ground test line), while the node current is the small
-difference of branch histories of the order of the branch currents. One LSB of
-``X`` (``2^(r_j - 16)`` pu) then moves a node voltage by up to ``|Z| 2^(r_j - 16)``.
-Running the compiled images in integers against the double run gives these
-largest node-voltage errors.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Case
-     - Steps
-     - Largest error (pu)
-   * - three breakers (damped, resistive load)
-     - 400
-     - 1.4e-4
-   * - single-line-to-ground line, before the fault
-     - 250
-     - 9.7e-3
-   * - reference, before the fault
-     - 300
-     - 1.3e-1
-
-The reference case takes node shifts up to 7 at the nodes next to the fault
-(peak 90 pu), which costs its pre-fault accuracy. The 0.5% bar is the
-bit-exact model's to measure, and these figures say that the injection width
-or the formulation has to change before it can be met.
+The reference case compiles over its whole run with the interrupted-pole
+tails of the data formats chapter. The accuracy against the bar is recorded
+in the run records. The p side of every series branch is injected as
+``-narrow(Jc)``, 17 bits of the history, while the q side gets the full word,
+which leaves a small current error at every node with many branches.

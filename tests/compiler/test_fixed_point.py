@@ -69,11 +69,16 @@ def fixed_run(image, steps):
     for n in range(steps):
         slot = image["moves"].get(n, slot)
         total = [sum(complex(*pinj[e][j]) for e in range(4)) for j in range(nodes)]
-        x = np.array([complex(sat(rshr(int(c.real), image["shift"][j]), 18), sat(rshr(int(c.imag), image["shift"][j]), 18))
+        x = np.array([complex(sat(rshr(int(c.real), image["shift"][j]), 35), sat(rshr(int(c.imag), image["shift"][j]), 35))
                       for j, c in enumerate(total)])
+        # C18 x X35 products summed exactly, as ACC64 does
         c = image["matrices"][slot]
-        acc_re = c.real.astype(np.int64) @ x.real.astype(np.int64) - c.imag.astype(np.int64) @ x.imag.astype(np.int64)
-        acc_im = c.real.astype(np.int64) @ x.imag.astype(np.int64) + c.imag.astype(np.int64) @ x.real.astype(np.int64)
+        cr = [[int(v) for v in row] for row in c.real]
+        ci = [[int(v) for v in row] for row in c.imag]
+        xr = [int(v) for v in x.real]
+        xi = [int(v) for v in x.imag]
+        acc_re = [sum(a * p - b * q for a, b, p, q in zip(cr[i], ci[i], xr, xi)) for i in range(nodes)]
+        acc_im = [sum(a * q + b * p for a, b, p, q in zip(cr[i], ci[i], xr, xi)) for i in range(nodes)]
         volts = [(sat(rshr(int(r), solve), 18), sat(rshr(int(i), solve), 18)) for r, i in zip(acc_re, acc_im)]
         history.append(np.array([complex(*v) for v in volts]) / 2.0 ** 14)
         local = [[volts[node] if node != 127 else (0, 0) for node in image["portmap"][e]] for e in range(4)]

@@ -4,7 +4,7 @@ import numpy as np
 
 from .breakers import SLOTS, check_times, enumerate_states, pole_set_capacity
 from .case import GROUND, STEP, CaseError, load_time
-from .image import (C18_MAX, SLOT_BYTES, c36, ceil_log2, doubles, hex36, pack_slot, quantize,
+from .image import (C18_MAX, SLOT_BYTES, c36, doubles, hex36, pack_slot, quantize,
                     subset_blocks, write_folder)
 from .initial import steady_state
 from .network import build_items, companion_admittance, impedance, incidence
@@ -67,23 +67,24 @@ def choose_scales(out):
     peak = out.run.peak
     if peak["voltage"] * 2 ** 14 > C18_MAX:
         raise CaseError(f"node voltage reaches {peak['voltage']:.2f} pu, beyond the +-8 pu of V18")
+    if peak["port"] * 2 ** 14 >= 2 ** 23:
+        raise CaseError(f"a port voltage reaches {peak['port']:.1f} pu, within a factor two of the 25-bit U")
+    if peak["arcing"] * 2 ** 24 >= 2 ** 33:
+        raise CaseError(f"an arcing current reaches {peak['arcing']:.1f} pu, within a factor two of X35")
     data_peak = out.run.engines.max_data
-    if data_peak >= 2.0 ** 34:
-        raise CaseError("an engine data word comes within a factor two of 36 bits")
+    if data_peak >= 2.0 ** 35:
+        raise CaseError("an engine data word overflows 36 bits")
     if out.run.engines.max_acc >= 2.0 ** 46:
         raise CaseError("an engine accumulator comes within a factor two of 48 bits")
 
     injection = peak["injection"].copy()
     injection[case.dut_nodes] += DUT_ALLOWANCE
-    shifts = np.array([ceil_log2(x) for x in injection])
-    if np.any(shifts > 15):
-        raise CaseError(f"node {int(np.argmax(shifts))} carries {np.max(injection):.1f} pu, "
-                        f"beyond the node current shift of 15")
-    pole_shift = ceil_log2(peak["arcing"]) if peak["arcing"] > 0 else 0
+    if np.max(injection) * 2 ** 24 >= 2 ** 31:
+        raise CaseError(f"node {int(np.argmax(injection))} carries {np.max(injection):.1f} pu, "
+                        f"within a factor two of the C32 range")
 
     pairs = pole_pairs(case)
     columns = []
-    ports = []
     table, size = subset_blocks()
     for s, z in enumerate(out.matrices):
         per_slot = []
@@ -100,39 +101,46 @@ def choose_scales(out):
                 port[offset:offset + len(positions) ** 2] = block.ravel()
             per_slot.append((comp, port))
         columns.append(per_slot)
-        ports.append(per_slot)
 
-    # largest solve shift that keeps every coefficient in 18 bits
-    limit = 31.0
-    for s, z in enumerate(out.matrices):
-        part = np.maximum(np.abs(z.real), np.abs(z.imag)) * 2.0 ** (shifts[None, :] - 2)
-        if np.any(part > 0):
-            limit = min(limit, math.log2(C18_MAX / np.max(part)))
-        for comp, _ in columns[s]:
-            part = np.maximum(np.abs(comp.real), np.abs(comp.imag)) * 2.0 ** (pole_shift - 2)
-            if np.any(part > 0):
-                limit = min(limit, math.log2(C18_MAX / np.max(part)))
-    solve_shift = math.floor(limit)
+    # Each column's exponent puts its largest coefficient in the top bit of
+    # C18. S follows the coarsest column and the compensation columns, whose
+    # arcing currents carry no node shift, and r_j makes up the rest.
+    def exponent(values):
+        largest = np.max(np.maximum(np.abs(values.real), np.abs(values.imag)), initial=0.0)
+        return 63 if largest == 0 else math.floor(math.log2(C18_MAX / largest))
+
+    column_exponent = np.array([min(exponent(z[:, j]) for z in out.matrices) for j in range(n)])
+    comp_exponent = min((exponent(comp) for per_slot in columns for comp, _ in per_slot), default=63)
+    solve_shift = min(63, int(column_exponent.min()) + 10, comp_exponent + 10)
     if solve_shift < 0:
         raise CaseError("the nodal impedances are too large for the solve shift")
+    shifts = np.clip(column_exponent + 10 - solve_shift, 0, 15).astype(int)
+    reach = 2.0 ** (10 + shifts)
+    if np.any(injection >= reach / 2):
+        j = int(np.argmax(injection / reach))
+        raise CaseError(f"node {j} carries {injection[j]:.1f} pu, within a factor two of X35 at r = {shifts[j]}")
 
-    port_limit = 31.0
-    for per_slot in ports:
-        for _, port in per_slot:
-            part = np.max(np.maximum(np.abs(port.real), np.abs(port.imag)), initial=0) * 2.0 ** (2 - pole_shift)
-            if part > 0:
-                port_limit = min(port_limit, math.log2(C18_MAX / part))
-    port_shift = math.floor(port_limit)
+    port_exponent = min((exponent(port) for per_slot in columns for _, port in per_slot), default=63)
+    port_shift = min(63, port_exponent - 10)
     if port_shift < 0:
         raise CaseError("the port matrices are too large for the port shift")
 
     out.node_shift = shifts
     out.solve_shift = solve_shift
     out.port_shift = port_shift
-    out.pole_shift = pole_shift
-    out.scaled_matrices = [z * 2.0 ** (shifts[None, :] - 2 + solve_shift) for z in out.matrices]
-    out.scaled_sets = [[(comp * 2.0 ** (pole_shift - 2 + solve_shift), port * 2.0 ** (2 - pole_shift + port_shift))
+    out.scaled_matrices = [z * 2.0 ** (shifts[None, :] - 10 + solve_shift) for z in out.matrices]
+    out.scaled_sets = [[(comp * 2.0 ** (solve_shift - 10), port * 2.0 ** (10 + port_shift))
                         for comp, port in per_slot] for per_slot in columns]
+
+    # The lane sum never wraps: every |C X| at its peak, both parts, all columns
+    bound = 0.0
+    for scaled in out.scaled_matrices:
+        x = injection * 2.0 ** (24 - shifts)
+        bound = max(bound, np.max((np.abs(scaled.real) + np.abs(scaled.imag)) @ x))
+    if bound >= 2.0 ** 62:
+        raise CaseError("the lane accumulator could wrap at 64 bits")
+    largest = np.max([np.maximum(np.abs(m.real), np.abs(m.imag)).max(axis=0) for m in out.scaled_matrices], axis=0)
+    out.column_bits = [int(round(x)).bit_length() + 1 for x in largest]
     out.data_peak = data_peak
     out.injection_peak = injection
 
@@ -311,7 +319,7 @@ def files_of(out):
 
     files["case.txt"] = [
         "format 1", f"nodes {n}", f"lanes {lanes}", f"dut_base {n - 16}",
-        f"solve_shift {out.solve_shift}", f"port_shift {out.port_shift}", f"pole_shift {out.pole_shift}",
+        f"solve_shift {out.solve_shift}", f"port_shift {out.port_shift}",
         "step_us 25", "shift_hz 60", f"base_mva {case.base_mva:.17g}",
         f"engine_start {ENGINE_START}", f"program_length {program.end_index + 1}",
         f"end_cycle {ENGINE_START + program.end_index}", f"slots {len(out.patterns)}",
@@ -333,8 +341,10 @@ def summary(out):
         f"nodes {out.case.nodes}, slots {len(out.patterns)}, pole sets "
         f"{sum(len(s) for s in out.pole_sets)} (at most {pole_set_capacity(out.case.nodes)} a slot)",
         f"engine program {p.end_index + 1} of {PROGRAM_WORDS} words, END at step cycle {ENGINE_START + p.end_index}",
-        f"solve shift {out.solve_shift}, port shift {out.port_shift}, pole shift {out.pole_shift}, "
-        f"node shifts {int(out.node_shift.min())} to {int(out.node_shift.max())}",
+        f"solve shift {out.solve_shift}, port shift {out.port_shift}, "
+        f"node shifts {int(out.node_shift.min())} to {int(out.node_shift.max())}, "
+        f"columns use {min(out.column_bits)} to {max(out.column_bits)} of 18 bits",
         f"peaks: injection {out.injection_peak.max():.2f} pu, voltage {out.run.peak['voltage']:.2f} pu, "
-        f"arcing {out.run.peak['arcing']:.2f} pu, {len(out.run.interruptions)} pole interruptions",
+        f"port {out.run.peak['port']:.2f} pu, arcing {out.run.peak['arcing']:.2f} pu, "
+        f"{len(out.run.interruptions)} pole interruptions",
     ]

@@ -13,7 +13,6 @@ PARAM_WORDS = 512
 DATA_WORDS = 256
 PORTS = 128
 NO_PORT = 127
-VBUS_START = 1356
 END_LIMIT = 1856
 ENGINE_START = END_LIMIT - PROGRAM_WORDS
 LATENCY = 10
@@ -28,6 +27,12 @@ FRAC_SPEED = 36     # speed deviation or slip, +-0.5 pu
 FRAC_ROTATION = 40  # per-step rotation exponent
 FRAC_POWER = 24     # three times the air-gap power
 FRAC_V = 14
+C32_FRAC = 24       # partial injections, LSB 2^-24 pu
+
+
+def vbus_cycle(nodes, node):
+    """Step cycle in which node n is on the V bus (solver core chapter)."""
+    return 10 * nodes + 161 + node // 2
 
 
 def encode(op, asel=0, a=0, bsel=0, b=0, conj=0, neg=0, real=0, dst=0, shift=0):
@@ -106,7 +111,7 @@ def frac_ok(group, frac):
         elif op["op"] == "STD":
             if frac - (op["frac"] if op["frac"] is not None else op["var"].frac) < 0:
                 return False
-        elif op["op"] == "INJ" and frac < 16:
+        elif op["op"] == "INJ" and frac < C32_FRAC:
             return False
         elif op["op"] == "PUB" and frac < 12:
             return False
@@ -243,8 +248,13 @@ def capacitor_groups(slot, node):
     g_new.product(("P", gain), ("V", node))
     g_new.load(negative)
     g_new.store(history)
-    g_new.inject(node)
     g_new.before.append(g_old)
+
+    # K v can't reach the C32 scale in one accumulator, so J is injected from its stored word.
+    g_inj = slot.group("injection", (FRAC_CURRENT - 4, FRAC_CURRENT + 4))
+    g_inj.load(history)
+    g_inj.inject(node)
+    g_inj.after.append(g_new)
     g_neg = slot.group("negative history", (frac, frac + 12))
     g_neg.product(("P", gain), ("V", node), neg=True)
     g_neg.load(old)
@@ -385,6 +395,101 @@ def assign_slots(case, items):
     return slots
 
 
+# Words whose fraction bits follow their own peak, so that a narrowed operand
+# keeps 17 bits. The machine EMF, rotation and power words stay fixed, because
+# their products of two data words tie their scales together.
+PEAK_SCALED = {"branch1": ("j", "t"), "coupled3": ("j", "t"), "machine": ("j", "x", "s1h"),
+               "shunt_c": ("j", "nj", "jold")}
+PEAK_BITS = 34      # a data word peaks at half of its 36-bit range
+PEAK_GAIN = 12      # at most this many fraction bits above the default
+
+
+def peak_frac(default, peak):
+    if peak is None or peak <= 0:
+        return default
+    return min(default + PEAK_GAIN, max(default, PEAK_BITS - math.ceil(math.log2(peak))))
+
+
+def derived_range(group):
+    """Accumulator scales that keep every shift legal and ACC within 2^45 of its words."""
+    low, high = 0, 60
+    for op in group.ops:
+        if op["op"] in ("MUL", "MAC") and op["a"][0] != "P" and op["b"][0] != "P":
+            return None
+        if op["op"] in ("LDA", "ADD"):
+            if op["offset"] is not None:
+                return None
+            high = min(high, op["var"].frac + 11)
+        elif op["op"] == "STD":
+            target = op["frac"] if op["frac"] is not None else op["var"].frac
+            low = max(low, target)
+            high = min(high, target + 11)
+        elif op["op"] == "INJ":
+            low = max(low, C32_FRAC)
+        elif op["op"] == "PUB":
+            low = max(low, 12)
+    return (low, high) if low <= high else None
+
+
+def fit_scales(program, peaks):
+    """Raise the peak-scaled words as far as every group that uses them still has a legal scale."""
+    default = {}
+    for slot in program.slots:
+        for var in slot.vars:
+            if var.name.rstrip("0123456789") in PEAK_SCALED.get(slot.kind, ()):
+                default[id(var)] = var.frac
+                var.frac = peak_frac(var.frac, peaks.get((slot.kind, slot.index, var.name)))
+        if slot.kind == "machine":
+            machine_scales(slot, peaks)
+    fixed_ranges = {id(g): g.frac_range for g in program.groups}
+    while True:
+        stuck = None
+        for group in program.groups:
+            if fixed_ranges[id(group)] is None:
+                continue
+            group.frac_range = derived_range(group) or fixed_ranges[id(group)]
+            low, high = group.frac_range
+            if not any(frac_ok(group, frac) for frac in range(high, low - 1, -1)):
+                stuck = group
+                break
+        if stuck is None:
+            return
+        raised = [op[key] for op in stuck.ops for key in ("var", "a", "b")
+                  if key in op and isinstance(op[key], Var) and op[key].frac > default.get(id(op[key]), op[key].frac)]
+        raised += [op[key][1] for op in stuck.ops for key in ("a", "b")
+                   if key in op and op[key][0] == "D" and op[key][1].frac > default.get(id(op[key][1]), op[key][1].frac)]
+        if not raised:
+            return
+        max(raised, key=lambda v: v.frac - default[id(v)]).frac -= 1
+
+
+def machine_scales(slot, peaks):
+    """EMF and sequence current from their peaks; power, rotation and EMF steps follow from the products."""
+    var = {v.name: v for v in slot.vars}
+    group = {g.label: g for g in slot.groups}
+    # The sequence current shares its scale with G V products, which cap it.
+    var["e"].frac = min(FRAC_EMF + 1, peak_frac(FRAC_EMF, peaks.get((slot.kind, slot.index, "e"))))
+    var["s1"].frac = min(FRAC_CURRENT + 4, peak_frac(FRAC_CURRENT, peaks.get((slot.kind, slot.index, "s1"))))
+    var["pe"].frac = var["e"].frac + var["s1"].frac - 36
+    group["air-gap power"].frac_range = (var["pe"].frac, var["pe"].frac)
+
+    # q = r + r^2/2 is formed as (2r + r^2) one bit up, so r enters with a shift of fr - 35.
+    rotation = max(FRAC_ROTATION, min(FRAC_ROTATION + 6, var["x"].frac + 5))
+    var["r"].frac = var["q"].frac = rotation
+    for op in group["rotation"].ops:
+        if op["op"] in ("MUL", "MAC") and op["b"][0] == "K":
+            op["b"] = ("K", 16)  # the constant term k_a needs the finer unit
+    square = group["rotation square"]
+    square.frac_range = (2 * (rotation - 18), 2 * (rotation - 18))
+    for op in square.ops:
+        if op["op"] == "LDA":
+            op["offset"] = rotation - 35
+        if op["op"] == "STD":
+            op["frac"] = rotation - 1
+    emf = var["e"].frac + rotation - 36
+    group["emf"].frac_range = (emf, emf)
+
+
 def copy_frac(peak, limit):
     """Fraction bits of a history copy that holds twice its peak."""
     if peak is None:
@@ -395,6 +500,7 @@ def copy_frac(peak, limit):
 
 def build_program(case, items, publish=(), peaks=None):
     program = Program()
+    program.nodes = case.nodes
     program.slots = assign_slots(case, items)
 
     def port(nodes):
@@ -423,6 +529,8 @@ def build_program(case, items, publish=(), peaks=None):
             branch_groups(slot, lambda k, side, slot=slot: port(port_nodes(slot, k, side)), shown)
         program.groups += slot.groups
 
+    if peaks is not None:
+        fit_scales(program, peaks)
     for group in program.groups:
         if group.frac_range is not None:
             group.frac = choose_frac(group)
@@ -475,11 +583,17 @@ def group_reads(group):
     return reads
 
 
-def schedule(program):
-    vready = {}
+def node_ready(program):
+    """First issue cycle at which every engine may read local port k."""
+    ready = {}
     for local in range(PORTS):
         nodes = [program.portmap[e][local] for e in range(ENGINES) if program.portmap[e][local] != NO_PORT]
-        vready[local] = max((VBUS_START + n // 2 + LATENCY for n in nodes), default=0)
+        ready[local] = max((vbus_cycle(program.nodes, n) + LATENCY for n in nodes), default=0)
+    return ready
+
+
+def schedule(program):
+    vready = node_ready(program)
 
     groups = program.groups
     successors = {id(g): [] for g in groups}
@@ -595,7 +709,7 @@ def encode_op(program, group, op):
         target = op["frac"] if op["frac"] is not None else op["var"].frac
         return encode(name, dst=op["var"].address, shift=frac - target, real=int(op["real"]))
     if name == "INJ":
-        return encode(name, dst=op["port"], shift=frac - 16)
+        return encode(name, dst=op["port"], shift=frac - C32_FRAC)
     if name == "PUB":
         key = op["index"]
         if key not in program.publish_index:
@@ -619,10 +733,7 @@ def check_program(program):
         return ["no END instruction"]
     if ENGINE_START + end >= END_LIMIT:
         problems.append(f"END issues at step cycle {ENGINE_START + end}, the limit is {END_LIMIT - 1}")
-    vready = {}
-    for local in range(PORTS):
-        nodes = [program.portmap[e][local] for e in range(ENGINES) if program.portmap[e][local] != NO_PORT]
-        vready[local] = max((VBUS_START + n // 2 + LATENCY for n in nodes), default=0)
+    vready = node_ready(program)
     last_write = {}
     injections = []
     for i, c in enumerate(code[:end]):

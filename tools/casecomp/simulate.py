@@ -8,6 +8,11 @@ from .network import incidence
 from .program import ENGINES, NO_PORT
 
 PHASE_STEP = 6442451
+QUARTER = 1 << 30
+
+
+def phase(step):
+    return 2 * np.pi * ((step * PHASE_STEP) % (1 << 32)) / 2.0 ** 32
 
 
 def pinj_nodes(program, pinj, nodes):
@@ -48,7 +53,8 @@ class Run:
         last_current = {}
         moves = sorted(self.events, key=lambda e: e["move"])
         load_steps = math.ceil(load_time(case.nodes) / STEP)
-        peak = {"injection": np.zeros(nodes), "voltage": 0.0, "arcing": 0.0, "pinj": 0.0}
+        peak = {"injection": np.zeros(nodes), "voltage": 0.0, "arcing": 0.0, "port": 0.0, "pinj": 0.0}
+        tails = {}             # interrupted pole: (last conducting step, quadrature current)
         volts_raw = np.zeros((ENGINES, 128), dtype=complex)
         history = []
         interruptions = []
@@ -66,7 +72,20 @@ class Run:
                 else:
                     making += new
                     flips[n + load_steps] = event["slot"]
-            current = self.partial.sum(axis=0)[:nodes] / 2.0 ** 16
+            current = self.partial.sum(axis=0)[:nodes] / 2.0 ** 24
+
+            # An interrupted pole's quadrature current falls to zero over a quarter cycle.
+            for pole, (start, quadrature) in list(tails.items()):
+                d = ((n - start) * PHASE_STEP) % (1 << 32)
+                if d >= QUARTER or pole in arcing:
+                    del tails[pole]
+                    continue
+                t = quadrature * math.cos(2 * np.pi * d / 2.0 ** 32)
+                tail = t * (math.sin(phase(n)) + 1j * math.cos(phase(n)))
+                p, q = self.pole_pairs[pole]
+                current[p] -= tail
+                if q >= 0:
+                    current[q] += tail
             part = np.maximum(np.abs(current.real), np.abs(current.imag))
             peak["injection"] = np.maximum(peak["injection"], part)
             z = self.matrices[slot]
@@ -76,10 +95,12 @@ class Run:
                 pairs = [self.pole_pairs[p] for p in held]
                 c = incidence(case, pairs)
                 ports = c.T @ z @ c
-                amps = np.linalg.solve(ports, c.T @ volts)
+                opened = c.T @ volts
+                peak["port"] = max(peak["port"], np.max(np.abs(np.concatenate([opened.real, opened.imag]))))
+                amps = np.linalg.solve(ports, opened)
                 volts = volts - z @ c @ amps
                 peak["arcing"] = max(peak["arcing"], np.max(np.abs(np.concatenate([amps.real, amps.imag]))))
-                theta = 2 * np.pi * ((n * PHASE_STEP) % (1 << 32)) / 2.0 ** 32
+                theta = phase(n)
                 still = []
                 for pole, amp in zip(held, amps):
                     if pole in making:
@@ -89,6 +110,7 @@ class Run:
                     if now == 0.0 or (before is not None and (now < 0) != (before < 0)):
                         interruptions.append((n, pole, before, now))
                         last_current.pop(pole, None)
+                        tails[pole] = (n, (amp * np.exp(1j * theta)).imag)
                     else:
                         last_current[pole] = now
                         still.append(pole)

@@ -1,0 +1,125 @@
+#pragma once
+
+#include <cmath>
+#include <cstdint>
+
+namespace mrts {
+
+// NUMBER TYPES
+
+// Contract integer rules. Clamps and wraps are counted, because a valid case
+// never needs a wrap and a run must be able to report both.
+struct FixedArith {
+    using Value = int64_t;
+    static constexpr bool exact = true;
+
+    static Value rshr(Value x, int shift)
+    {
+        if (shift <= 0)
+            return x;
+        return (x + (int64_t(1) << (shift - 1))) >> shift;
+    }
+
+    static Value sat(Value x, int bits)
+    {
+        const Value high = (int64_t(1) << (bits - 1)) - 1;
+        const Value low = -(int64_t(1) << (bits - 1));
+        if (x > high) {
+            ++saturations;
+            return high;
+        }
+        if (x < low) {
+            ++saturations;
+            return low;
+        }
+        return x;
+    }
+
+    // Two's complement wrap, as the hardware adder does.
+    static Value wrap(Value x, int bits)
+    {
+        const uint64_t mask = (bits >= 64) ? ~uint64_t(0) : ((uint64_t(1) << bits) - 1);
+        uint64_t u = uint64_t(x) & mask;
+        if (bits < 64 && (u >> (bits - 1)) & 1)
+            u |= ~mask;
+        const Value wrapped = Value(u);
+        if (wrapped != x)
+            ++wraps;
+        return wrapped;
+    }
+
+    static Value shl(Value x, int shift) { return x * (int64_t(1) << shift); }
+    static Value asr(Value x, int shift) { return x >> shift; }
+
+    static Value from_double(double x) { return Value(std::llround(x)); }
+    static double to_double(Value x) { return double(x); }
+
+    static inline thread_local uint64_t saturations = 0;
+    static inline thread_local uint64_t wraps = 0;
+};
+
+// Same raw scale, no rounding, no clamping and no wrap.
+struct IdealArith {
+    using Value = double;
+    static constexpr bool exact = false;
+
+    static Value rshr(Value x, int shift) { return std::ldexp(x, -shift); }
+    static Value sat(Value x, int) { return x; }
+    static Value wrap(Value x, int) { return x; }
+    static Value shl(Value x, int shift) { return std::ldexp(x, shift); }
+    static Value asr(Value x, int shift) { return std::ldexp(x, -shift); }
+    static Value from_double(double x) { return x; }
+    static double to_double(Value x) { return x; }
+};
+
+// COMPLEX WORDS
+
+template <class V>
+struct Cx {
+    V re{};
+    V im{};
+};
+
+template <class V>
+inline bool operator==(const Cx<V>& a, const Cx<V>& b) { return a.re == b.re && a.im == b.im; }
+
+template <class A>
+inline Cx<typename A::Value> cmul(const Cx<typename A::Value>& a, const Cx<typename A::Value>& b)
+{
+    return {a.re * b.re - a.im * b.im, a.re * b.im + a.im * b.re};
+}
+
+template <class A>
+inline Cx<typename A::Value> crshr_sat(const Cx<typename A::Value>& x, int shift, int bits)
+{
+    return {A::sat(A::rshr(x.re, shift), bits), A::sat(A::rshr(x.im, shift), bits)};
+}
+
+template <class A>
+inline bool fits(typename A::Value x, int bits)
+{
+    const double limit = std::ldexp(1.0, bits - 1);
+    const double value = A::to_double(x);
+    return value >= -limit && value < limit;
+}
+
+// C18 PACKING
+
+inline uint64_t pack_c18(const Cx<int64_t>& x)
+{
+    return ((uint64_t(x.re) & 0x3FFFF) << 18) | (uint64_t(x.im) & 0x3FFFF);
+}
+
+inline int64_t sign_extend(uint64_t x, int bits)
+{
+    const uint64_t sign = uint64_t(1) << (bits - 1);
+    x &= (sign << 1) - 1;
+    return int64_t(x ^ sign) - int64_t(sign);
+}
+
+inline Cx<int64_t> unpack_c18(uint64_t word)
+{
+    return {sign_extend(word >> 18, 18), sign_extend(word, 18)};
+}
+
+}  // namespace mrts

@@ -1,0 +1,128 @@
+#pragma once
+
+#include <array>
+#include <vector>
+
+#include "arith.h"
+#include "case.h"
+
+namespace mrts {
+
+template <class A>
+struct SolveResult {
+    using V = typename A::Value;
+    std::vector<Cx<V>> voltage;       // V18 per node
+    std::vector<Cx<V>> open_circuit;  // V18 per node, before compensation
+    std::array<Cx<V>, kPolesPerSet> port_voltage{};  // U, 25 bits
+    std::array<Cx<V>, kPolesPerSet> arcing_current{};  // A, X35 by position in the pole set
+    bool accumulator_wrapped = false;
+};
+
+// INJECTION ASSEMBLER
+
+template <class A>
+std::vector<Cx<typename A::Value>> assemble_injections(
+    const CaseData& data,
+    const std::array<std::vector<Cx<typename A::Value>>, kEngines>& partials,
+    const std::vector<Cx<typename A::Value>>& dut, const std::vector<Cx<typename A::Value>>& tail)
+{
+    using V = typename A::Value;
+    const auto& numbers = data.numbers<V>();
+    std::vector<Cx<V>> injection(data.nodes);
+    for (int j = 0; j < data.nodes; ++j) {
+        Cx<V> sum = numbers.static_source[j];
+        for (int e = 0; e < kEngines; ++e) {
+            sum.re += partials[e][j].re;
+            sum.im += partials[e][j].im;
+        }
+        sum.re += dut[j].re + tail[j].re;
+        sum.im += dut[j].im + tail[j].im;
+        sum.re = A::wrap(sum.re, 40);
+        sum.im = A::wrap(sum.im, 40);
+        injection[j] = crshr_sat<A>(sum, data.node_shift[j], 35);
+    }
+    return injection;
+}
+
+// NETWORK SOLVE AND COMPENSATION
+
+template <class A>
+SolveResult<A> solve_network(const CaseData& data, int slot, int pole_set, unsigned arcing_mask,
+                             const std::vector<Cx<typename A::Value>>& injection)
+{
+    using V = typename A::Value;
+    const int n = data.nodes;
+    const auto& numbers = data.numbers<V>().slots.at(slot);
+    SolveResult<A> result;
+    const uint64_t wraps_before = FixedArith::wraps;
+
+    // Column order, as the lanes stream it
+    std::vector<Cx<V>> accumulator(n);
+    for (int j = 0; j < n; ++j) {
+        const Cx<V>* column = &numbers.matrix[size_t(j) * n];
+        for (int i = 0; i < n; ++i) {
+            const Cx<V> product = cmul<A>(column[i], injection[j]);
+            accumulator[i].re = A::wrap(accumulator[i].re + product.re, 64);
+            accumulator[i].im = A::wrap(accumulator[i].im + product.im, 64);
+        }
+    }
+
+    result.open_circuit.resize(n);
+    for (int i = 0; i < n; ++i)
+        result.open_circuit[i] = crshr_sat<A>(accumulator[i], data.solve_shift, 18);
+
+    if (arcing_mask != 0) {
+        const PoleSet& set = data.slots.at(slot).pole_sets.at(pole_set);
+        const PoleSetNumbers<V>& set_numbers = numbers.pole_sets.at(pole_set);
+
+        // Port voltages
+        std::array<int, kPolesPerSet> order{};
+        int count = 0;
+        for (int k = 0; k < kPolesPerSet; ++k) {
+            if (!(arcing_mask >> k & 1))
+                continue;
+            const Pole& pole = data.poles.at(set.poles[k]);
+            // The port path skips the V18 clamp, because an open pole's voltage can exceed 8 pu by far.
+            auto open_voltage = [&](int node) -> Cx<V> {
+                if (node == kNoNode)
+                    return {};
+                return {A::rshr(accumulator[node].re, data.solve_shift), A::rshr(accumulator[node].im, data.solve_shift)};
+            };
+            const Cx<V> p = open_voltage(pole.node_p);
+            const Cx<V> q = open_voltage(pole.node_q);
+            result.port_voltage[k] = {A::sat(p.re - q.re, 25), A::sat(p.im - q.im, 25)};
+            order[count++] = k;
+        }
+
+        // Arcing currents
+        const Cx<V>* block = &set_numbers.ports[port_table_offset(arcing_mask)];
+        for (int row = 0; row < count; ++row) {
+            Cx<V> sum{};
+            for (int col = 0; col < count; ++col) {
+                const Cx<V> product = cmul<A>(block[row * count + col], result.port_voltage[order[col]]);
+                sum.re += product.re;
+                sum.im += product.im;
+            }
+            result.arcing_current[order[row]] = crshr_sat<A>(sum, data.port_shift, 35);
+        }
+
+        // Compensation columns
+        for (int r = 0; r < count; ++r) {
+            const int k = order[r];
+            const Cx<V>* column = &set_numbers.columns[size_t(k) * n];
+            for (int i = 0; i < n; ++i) {
+                const Cx<V> product = cmul<A>(column[i], result.arcing_current[k]);
+                accumulator[i].re = A::wrap(accumulator[i].re + product.re, 64);
+                accumulator[i].im = A::wrap(accumulator[i].im + product.im, 64);
+            }
+        }
+    }
+
+    result.voltage.resize(n);
+    for (int i = 0; i < n; ++i)
+        result.voltage[i] = crshr_sat<A>(accumulator[i], data.solve_shift, 18);
+    result.accumulator_wrapped = FixedArith::wraps != wraps_before;
+    return result;
+}
+
+}  // namespace mrts

@@ -1,0 +1,238 @@
+#include "simulator.h"
+
+#include <algorithm>
+
+namespace mrts {
+
+template <class A>
+void Simulator<A>::reset()
+{
+    step_ = 0;
+    breaker.reset(data_);
+    engines.reset(data_);
+    injection_.assign(data_.nodes, {});
+    solve_ = {};
+    solve_.voltage.assign(data_.nodes, {});
+    solve_.open_circuit.assign(data_.nodes, {});
+    dut_ = {};
+    slot_ = data_.initial_slot;
+    pole_set_ = -1;
+    mask_ = 0;
+    arcing_pole_.fill(-1);
+    pole_current_.fill(V{});
+    pole_quadrature_.fill(V{});
+    tails_.assign(data_.poles.size(), {});
+    tail_injection_.assign(data_.nodes, {});
+    commands_.clear();
+    input_.clear();
+    for (auto& stage : starts_)
+        stage.clear();
+    for (auto& stage : samples_)
+        stage.clear();
+    envelope_ = {};
+    window_count.fill(0);
+    window_flag.fill(false);
+    accumulator_wraps = 0;
+}
+
+template <class A>
+void Simulator<A>::command(long step, int breaker_index, bool close, int event)
+{
+    commands_.insert({step, {breaker_index, {close, event}}});
+}
+
+template <class A>
+void Simulator<A>::schedule_case_events()
+{
+    for (const Event& event : data_.events)
+        command(event.step, event.breaker, event.close, event.id);
+}
+
+// INPUT DEMODULATOR
+
+// Window of step n: samples read in step n before the channel's close cycle,
+// and samples read in step n - 1 at or after it.
+template <class A>
+void Simulator<A>::demodulate(long step)
+{
+    std::array<Window<A>, kDutChannels> window{};
+    std::array<bool, kDutChannels> overflow{};
+    std::vector<InputSample> keep;
+    for (const InputSample& sample : input_) {
+        const int close = kWindowClose + sample.channel;
+        const long owner = sample.cycle < close ? sample.step : sample.step + 1;
+        if (owner > step) {
+            keep.push_back(sample);
+            continue;
+        }
+        if (owner < step)
+            continue;
+        Window<A>& w = window[sample.channel];
+        if (w.count >= kWindowLimit) {
+            overflow[sample.channel] = true;
+            continue;
+        }
+        const auto r = rotation<A>(sample_phase(data_, sample.step, sample.cycle));
+        w.sum_re += V(sample.code) * r.re;
+        w.sum_im += -(V(sample.code) * r.im);
+        ++w.count;
+    }
+    input_.swap(keep);
+
+    for (int k = 0; k < kDutChannels; ++k) {
+        bool flagged = false;
+        window_count[k] = window[k].count;
+        if (data_.demodulator_enable) {
+            dut_[k] = close_window<A>(window[k], data_.dut_gain[k], flagged);
+        } else {
+            dut_[k] = {};
+            flagged = true;
+        }
+        window_flag[k] = flagged || overflow[k];
+    }
+}
+
+// OUTPUT STAGES
+
+template <class A>
+void Simulator<A>::output_samples(long step)
+{
+    std::array<Cx<V>, kOutputChannels> updated = envelope_;
+    std::array<int, kOutputChannels> update_cycle{};
+    update_cycle.fill(1 << 30);
+    for (int c = 0; c < kOutputChannels; ++c) {
+        const OutputChannel& channel = data_.outputs[c];
+        if (channel.source == ChannelSource::Node && channel.index < data_.nodes) {
+            updated[c] = solve_.voltage[channel.index];
+            update_cycle[c] = data_.vbus_cycle(channel.index);
+        } else if (channel.source == ChannelSource::Element && channel.index < kElementCurrents &&
+                   engines.published_valid()[channel.index]) {
+            updated[c] = engines.published()[channel.index];
+            update_cycle[c] = engines.published_cycle()[channel.index];
+        }
+    }
+
+    for (int stage = 0; stage < 2; ++stage) {
+        samples_[stage].clear();
+        std::vector<int> starts;
+        const auto found = starts_[stage].find(step);
+        if (found != starts_[stage].end()) {
+            starts = found->second;
+            starts_[stage].erase(found);
+        } else {
+            for (int m = 0; m < kSamplesPerStep; ++m)
+                starts.push_back(kCyclesPerSample * m);
+        }
+        for (int s : starts) {
+            SampleSet<A> set;
+            set.step = step;
+            set.cycle = s;
+            const uint32_t phase = sample_phase(data_, step, s);
+            for (int k = 0; k < kChannelsPerStage; ++k) {
+                const int c = stage * kChannelsPerStage + k;
+                const Cx<V>& envelope = update_cycle[c] <= s + k - 1 ? updated[c] : envelope_[c];
+                set.code[k] = data_.output_enable[stage] ? output_code<A>(envelope, phase, data_.outputs[c].gain)
+                                                         : V{};
+            }
+            samples_[stage].push_back(set);
+        }
+    }
+    envelope_ = updated;
+}
+
+// INTERRUPTED-POLE TAILS
+
+// Step m injects t = Q0 C(d) in quadrature, -T at p and +T at q, while
+// d = (m - n0) PHASE_STEP is below a quarter turn.
+template <class A>
+void Simulator<A>::form_tails(long step)
+{
+    tail_injection_.assign(data_.nodes, {});
+    for (size_t pole = 0; pole < tails_.size(); ++pole) {
+        Tail& tail = tails_[pole];
+        if (!tail.active || !tails_enabled)
+            continue;
+        const uint32_t d = uint32_t(uint64_t(step - tail.start) * data_.phase_step);
+        if (breaker.pole_state(int(pole)) != PoleState::Open || d >= (uint32_t(1) << 30)) {
+            tail.active = false;
+            continue;
+        }
+        const V t = A::sat(A::rshr(tail.quadrature * rotation<A>(d).re, 17), 35);
+        const auto r = rotation<A>(uint32_t(uint64_t(step) * data_.phase_step));
+        const Cx<V> current{A::sat(A::rshr(t * r.im, 17), 35), A::sat(A::rshr(t * r.re, 17), 35)};
+        const Pole& p = data_.poles[pole];
+        tail_injection_[p.node_p].re -= current.re;
+        tail_injection_[p.node_p].im -= current.im;
+        if (p.node_q != kNoNode) {
+            tail_injection_[p.node_q].re += current.re;
+            tail_injection_[p.node_q].im += current.im;
+        }
+    }
+}
+
+// STEP
+
+template <class A>
+void Simulator<A>::step()
+{
+    const long n = step_;
+
+    const auto range = commands_.equal_range(n);
+    for (auto it = range.first; it != range.second; ++it)
+        breaker.command(n, it->second.first, it->second.second.first, it->second.second.second);
+    commands_.erase(range.first, range.second);
+    breaker.begin_step(n);
+    slot_ = breaker.slot();
+    pole_set_ = breaker.pole_set();
+    mask_ = breaker.arcing_mask();
+    for (int k = 0; k < kPolesPerSet; ++k)
+        arcing_pole_[k] = (mask_ >> k & 1) ? breaker.pole_at(k) : -1;
+
+    demodulate(n);
+
+    // Assembler
+    std::vector<Cx<V>> dut(data_.nodes);
+    for (int k = 0; k < kDutChannels; ++k)
+        if (data_.dut_base + k < data_.nodes)
+            dut[data_.dut_base + k] = dut_[k];
+    const auto partials = engines.take_partials();
+    form_tails(n);
+    injection_ = assemble_injections<A>(data_, partials, dut, tail_injection_);
+
+    // Solve, compensation and pole currents
+    solve_ = solve_network<A>(data_, slot_, pole_set_, mask_, injection_);
+    if (solve_.accumulator_wrapped)
+        ++accumulator_wraps;
+    const uint32_t theta = uint32_t(uint64_t(n) * data_.phase_step);
+    const auto r = rotation<A>(theta);
+    std::array<double, kPolesPerSet> current{};
+    for (int k = 0; k < kPolesPerSet; ++k) {
+        const Cx<V>& a = solve_.arcing_current[k];
+        const Cx<V> high{A::asr(a.re, 17), A::asr(a.im, 17)};
+        const bool member = mask_ >> k & 1;
+        pole_current_[k] = member ? high.re * r.re - high.im * r.im : V{};
+        pole_quadrature_[k] = member ? high.re * r.im + high.im * r.re : V{};
+        current[k] = A::to_double(pole_current_[k]);
+    }
+    const size_t known = breaker.interruptions.size();
+    breaker.end_step(n, current);
+
+    // Tails of the poles that stopped in this step
+    for (size_t i = known; i < breaker.interruptions.size(); ++i) {
+        const int pole = breaker.interruptions[i].pole;
+        for (int k = 0; k < kPolesPerSet; ++k)
+            if (arcing_pole_[k] == pole) {
+                const V q = pole_quadrature_[k];
+                tails_[pole] = {true, n, A::sat(A::shl(A::rshr(q, 17), 17), 35)};
+            }
+    }
+
+    engines.run_step(data_, n, solve_.voltage);
+    output_samples(n);
+    ++step_;
+}
+
+template class Simulator<FixedArith>;
+template class Simulator<IdealArith>;
+
+}  // namespace mrts

@@ -1,0 +1,98 @@
+#pragma once
+
+#include <array>
+#include <map>
+#include <vector>
+
+#include "analog.h"
+#include "arith.h"
+#include "breaker.h"
+#include "case.h"
+#include "engine.h"
+#include "network.h"
+#include "phase.h"
+
+namespace mrts {
+
+// One solver step at a time: breaker tick, demodulator windows, assembler,
+// solve and compensation, pole zeros, engines and the output stages.
+template <class A>
+class Simulator {
+public:
+    using V = typename A::Value;
+
+    explicit Simulator(const CaseData& data) : data_(data) { reset(); }
+
+    void reset();
+
+    // INPUTS
+    void command(long step, int breaker, bool close, int event = -1);
+    void schedule_case_events();
+    void input_sample(const InputSample& sample) { input_.push_back(sample); }
+    void sample_starts(int stage, long step, const std::vector<int>& cycles) { starts_[stage][step] = cycles; }
+
+    void step();
+
+    // RESULTS OF THE LAST STEP
+    long step_number() const { return step_ - 1; }
+    uint32_t theta() const { return uint32_t(uint64_t(step_number()) * data_.phase_step); }
+    const std::vector<Cx<V>>& voltage() const { return solve_.voltage; }
+    const std::vector<Cx<V>>& open_circuit() const { return solve_.open_circuit; }
+    const std::vector<Cx<V>>& injection() const { return injection_; }
+    const std::array<Cx<V>, kDutChannels>& dut_current() const { return dut_; }
+    int slot() const { return slot_; }
+    int pole_set() const { return pole_set_; }
+    unsigned arcing_mask() const { return mask_; }
+    int arcing_pole(int position) const { return arcing_pole_[position]; }
+    const std::array<Cx<V>, kPolesPerSet>& arcing_current() const { return solve_.arcing_current; }
+    const std::array<Cx<V>, kPolesPerSet>& port_voltage() const { return solve_.port_voltage; }
+    const std::array<V, kPolesPerSet>& pole_current() const { return pole_current_; }
+    const std::array<V, kPolesPerSet>& pole_quadrature() const { return pole_quadrature_; }
+    const std::vector<Cx<V>>& tail_injection() const { return tail_injection_; }
+    bool tail_active(int pole) const { return tails_.at(pole).active; }
+    const std::array<Cx<V>, kElementCurrents>& published() const { return engines.published(); }
+    const std::array<bool, kElementCurrents>& published_valid() const { return engines.published_valid(); }
+    const std::vector<SampleSet<A>>& samples(int stage) const { return samples_[stage]; }
+    std::array<int, kDutChannels> window_count{};
+    std::array<bool, kDutChannels> window_flag{};
+
+    BreakerLogic breaker;
+    EngineBank<A> engines;
+    bool tails_enabled = true;  // cleared only to try other interruption rules
+    long accumulator_wraps = 0;
+
+private:
+    struct Tail {
+        bool active = false;
+        long start = 0;  // n0, the last conducting step
+        V quadrature{};  // Q0
+    };
+
+    void demodulate(long step);
+    void output_samples(long step);
+    void form_tails(long step);
+
+    const CaseData& data_;
+    long step_ = 0;
+    std::vector<Cx<V>> injection_;
+    SolveResult<A> solve_;
+    std::array<Cx<V>, kDutChannels> dut_{};
+    int slot_ = 0;
+    int pole_set_ = -1;
+    unsigned mask_ = 0;
+    std::array<int, kPolesPerSet> arcing_pole_{};
+    std::array<V, kPolesPerSet> pole_current_{};
+    std::array<V, kPolesPerSet> pole_quadrature_{};
+    std::vector<Tail> tails_;
+    std::vector<Cx<V>> tail_injection_;
+    std::multimap<long, std::pair<int, std::pair<bool, int>>> commands_;
+    std::vector<InputSample> input_;
+    std::array<std::map<long, std::vector<int>>, 2> starts_;
+    std::array<std::vector<SampleSet<A>>, 2> samples_;
+    std::array<Cx<V>, kOutputChannels> envelope_{};
+};
+
+extern template class Simulator<FixedArith>;
+extern template class Simulator<IdealArith>;
+
+}  // namespace mrts

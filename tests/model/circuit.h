@@ -1,0 +1,290 @@
+#pragma once
+
+#include <algorithm>
+#include <cmath>
+#include <complex>
+#include <vector>
+
+#include "cases.h"
+#include "engine.h"
+
+// Small shifted-frequency circuits built directly into a CaseData: Norton
+// sources, resistive shunts, switched branches and trapezoidal inductors run
+// by a short engine program.
+namespace circuit {
+
+using cases::Complex;
+using cases::Matrix;
+using mrts::CaseData;
+
+constexpr double kStep = 25e-6;
+constexpr double kOmega = 2.0 * M_PI * 60.0;
+constexpr int kSlotsPerEngine = 8;
+constexpr int kHistoryShift = 30;  // D holds H 2^30
+constexpr int kAccShift = 35;      // ACC holds H 2^35
+
+struct Inductor {
+    int p, q;
+    double reactance;  // per unit at 60 Hz
+};
+
+struct Source {
+    int node;
+    Complex voltage;
+    double resistance;
+};
+
+struct Switch {
+    int p, q;               // q may be kNoNode
+    double conductance;     // when closed
+    int breaker;
+};
+
+struct Circuit {
+    int nodes = 0;
+    std::vector<Inductor> inductors;
+    std::vector<Source> sources;
+    std::vector<std::pair<int, double>> shunts;  // node, conductance
+    std::vector<Switch> switches;
+
+    // Trapezoidal companion of an inductor in the rotating frame.
+    static Complex conductance(double reactance)
+    {
+        const double inductance = reactance / kOmega;
+        const Complex z(0.0, kOmega * kStep / 2.0);
+        return (kStep / (2.0 * inductance)) / (1.0 + z);
+    }
+    static Complex alpha()
+    {
+        const Complex z(0.0, kOmega * kStep / 2.0);
+        return (1.0 - z) / (1.0 + z);
+    }
+
+    // Nodal admittance for a breaker pattern (bit b set when breaker b is open).
+    Matrix admittance(uint64_t open, bool phasor) const
+    {
+        Matrix y(nodes, std::vector<Complex>(nodes));
+        auto branch = [&](int p, int q, Complex g) {
+            y[p][p] += g;
+            if (q != mrts::kNoNode) {
+                y[q][q] += g;
+                y[p][q] -= g;
+                y[q][p] -= g;
+            }
+        };
+        for (const Inductor& l : inductors)
+            branch(l.p, l.q, phasor ? 1.0 / Complex(0.0, l.reactance) : conductance(l.reactance));
+        for (const Source& s : sources)
+            branch(s.node, mrts::kNoNode, 1.0 / s.resistance);
+        for (const auto& shunt : shunts)
+            branch(shunt.first, mrts::kNoNode, shunt.second);
+        for (const Switch& s : switches)
+            if (!(open >> s.breaker & 1))
+                branch(s.p, s.q, s.conductance);
+        return y;
+    }
+};
+
+inline double max_abs(const Matrix& m)
+{
+    double worst = 0;
+    for (const auto& row : m)
+        for (const Complex& x : row)
+            worst = std::max({worst, std::fabs(x.real()), std::fabs(x.imag())});
+    return worst;
+}
+
+inline int shift_for(double largest)
+{
+    return std::clamp(int(std::floor(std::log2(120000.0 / largest))), 0, 63);
+}
+
+// Builds the case. Slots are the given patterns, slot 0 first, and each slot
+// gets one pole set holding every pole of its open breakers.
+inline CaseData build(const Circuit& c, const std::vector<uint64_t>& patterns, int breakers)
+{
+    CaseData data = cases::empty_case(c.nodes, 0, 0);
+    for (int b = 0; b < breakers; ++b)
+        data.breakers.push_back({"breaker" + std::to_string(b), {}, 0, 0, !(patterns[0] >> b & 1)});
+    for (const Switch& s : c.switches) {
+        data.breakers[s.breaker].poles.push_back(int(data.poles.size()));
+        data.poles.push_back({s.breaker, s.p, s.q});
+    }
+    std::vector<Matrix> impedance;
+    for (uint64_t pattern : patterns)
+        impedance.push_back(cases::invert(c.admittance(pattern, false)));
+    auto open_poles = [&](size_t s) {
+        std::vector<int> members;
+        for (size_t pole = 0; pole < data.poles.size() && members.size() < 6; ++pole)
+            if (patterns[s] >> data.poles[pole].breaker & 1)
+                members.push_back(int(pole));
+        return members;
+    };
+
+    // Solve and node shifts as the case compiler sets them: every column
+    // near the top of C18, and S no larger than the compensation columns allow
+    std::vector<double> column(c.nodes, 1e-30);
+    double compensation = 1e-30;
+    for (size_t s = 0; s < patterns.size(); ++s) {
+        for (int i = 0; i < c.nodes; ++i)
+            for (int j = 0; j < c.nodes; ++j) {
+                const Complex x = impedance[s][i][j];
+                column[j] = std::max({column[j], std::fabs(x.real()), std::fabs(x.imag())});
+            }
+        for (int pole : open_poles(s))
+            for (int i = 0; i < c.nodes; ++i) {
+                const auto& p = data.poles[pole];
+                const Complex x = impedance[s][i][p.node_p] - (p.node_q == mrts::kNoNode ? 0.0 : impedance[s][i][p.node_q]);
+                compensation = std::max({compensation, std::fabs(x.real()), std::fabs(x.imag())});
+            }
+    }
+    int solve = shift_for(compensation) + 10;
+    for (int j = 0; j < c.nodes; ++j)
+        solve = std::min(solve, shift_for(column[j]) + 10);
+    data.solve_shift = solve;
+    for (int j = 0; j < c.nodes; ++j)
+        data.node_shift[j] = std::clamp(shift_for(column[j]) + 10 - solve, 0, 15);
+
+    data.slots.clear();
+    data.fixed.slots.clear();
+    data.ideal.slots.clear();
+    for (size_t s = 0; s < patterns.size(); ++s) {
+        data.slots.push_back({patterns[s], {}});
+        data.fixed.slots.push_back({});
+        data.ideal.slots.push_back({});
+        cases::set_matrix(data, int(s), impedance[s]);
+    }
+
+    // Port shift from the largest port-matrix entry of any open set
+    double port_largest = 1e-9;
+    for (size_t s = 0; s < patterns.size(); ++s) {
+        const std::vector<int> members = open_poles(s);
+        if (members.empty())
+            continue;
+        Matrix port(members.size(), std::vector<Complex>(members.size()));
+        for (size_t a = 0; a < members.size(); ++a)
+            for (size_t b = 0; b < members.size(); ++b) {
+                const auto& pa = data.poles[members[a]];
+                const auto& pb = data.poles[members[b]];
+                auto z = [&](int i, int j) {
+                    return (i == mrts::kNoNode || j == mrts::kNoNode) ? Complex(0) : impedance[s][i][j];
+                };
+                port[a][b] = z(pa.node_p, pb.node_p) - z(pa.node_p, pb.node_q) - z(pa.node_q, pb.node_p) +
+                             z(pa.node_q, pb.node_q);
+            }
+        // Every subset's inverse is bounded by the single-pole inverses here.
+        for (size_t a = 0; a < members.size(); ++a)
+            port_largest = std::max(port_largest, 1.0 / std::abs(port[a][a]));
+        port_largest = std::max(port_largest, max_abs(cases::invert(port)));
+    }
+    data.port_shift = std::max(0, shift_for(port_largest * 4.0) - 10);
+    for (size_t s = 0; s < patterns.size(); ++s) {
+        std::array<int, mrts::kPolesPerSet> set;
+        set.fill(-1);
+        const std::vector<int> members = open_poles(s);
+        for (size_t k = 0; k < members.size(); ++k)
+            set[k] = members[k];
+        if (!members.empty())
+            cases::add_pole_set(data, int(s), set, impedance[s]);
+    }
+
+    // Static sources
+    for (const Source& s : c.sources) {
+        const Complex current = s.voltage / s.resistance * 16777216.0;
+        data.fixed.static_source[s.node] = cases::quantize(current);
+        data.ideal.static_source[s.node] = {current.real(), current.imag()};
+    }
+
+    // Engine program, one inductor per engine slot. Port 2s is node p, 2s + 1 node q.
+    for (auto& map : data.portmap)
+        map.fill(mrts::kNoPort);
+    const Complex g1_scale = std::ldexp(1.0, kAccShift - 14);
+    const Complex am1_scale = std::ldexp(1.0, kAccShift - 12);
+    for (size_t index = 0; index < c.inductors.size(); ++index) {
+        const Inductor& l = c.inductors[index];
+        const int e = int(index % mrts::kEngines);
+        const int s = int(index / mrts::kEngines);
+        data.portmap[e][2 * s] = l.p;
+        data.portmap[e][2 * s + 1] = l.q == mrts::kNoNode ? mrts::kNoPort : l.q;
+        const Complex g = Circuit::conductance(l.reactance);
+        cases::set_both(data.fixed.parameters[e], data.ideal.parameters[e], 2 * s, (1.0 + Circuit::alpha()) * g * g1_scale);
+        cases::set_both(data.fixed.parameters[e], data.ideal.parameters[e], 2 * s + 1, (Circuit::alpha() - 1.0) * am1_scale);
+    }
+    const int slots = int((c.inductors.size() + mrts::kEngines - 1) / mrts::kEngines);
+    std::vector<uint64_t> program;
+    auto add = [&](unsigned op, unsigned asel, unsigned a, unsigned bsel, unsigned b, unsigned dst, unsigned shift,
+                   bool neg) {
+        mrts::Instruction in;
+        in.op = op;
+        in.asel = asel;
+        in.a = a;
+        in.bsel = bsel;
+        in.b = b;
+        in.dst = dst;
+        in.shift = shift;
+        in.neg = neg;
+        program.push_back(in.encode());
+    };
+    const unsigned store_shift = kAccShift - kHistoryShift;
+    const unsigned inject_shift = kAccShift - 24;
+    for (int s = 0; s < slots; ++s) {
+        const unsigned h = 2 * s, minus_h = 2 * s + 1;
+        add(mrts::OP_MUL, 0, 2 * s, 1, 2 * s, 0, 0, false);
+        add(mrts::OP_MAC, 0, 2 * s, 1, 2 * s + 1, 0, 0, true);
+        add(mrts::OP_MAC, 0, 2 * s + 1, 0, h, 0, 0, false);
+        add(mrts::OP_ADD, 0, 0, 0, h, 0, store_shift, false);
+        add(mrts::OP_STD, 0, 0, 0, 0, h, store_shift, false);
+        add(mrts::OP_INJ, 0, 0, 0, 0, 2 * s + 1, inject_shift, false);
+        add(mrts::OP_MUL, 0, 2 * s, 1, 2 * s, 0, 0, true);
+        add(mrts::OP_MAC, 0, 2 * s, 1, 2 * s + 1, 0, 0, false);
+        add(mrts::OP_MAC, 0, 2 * s + 1, 0, minus_h, 0, 0, false);
+        add(mrts::OP_ADD, 0, 0, 0, minus_h, 0, store_shift, false);
+        add(mrts::OP_STD, 0, 0, 0, 0, minus_h, store_shift, false);
+        add(mrts::OP_INJ, 0, 0, 0, 0, 2 * s, inject_shift, false);
+    }
+    add(mrts::OP_END, 0, 0, 0, 0, 0, 0, false);
+    program.resize(mrts::kProgramWords, 0);
+    data.program = program;
+    data.engine_start = data.vbus_cycle(c.nodes - 1) + 10;
+
+    // Steady state of the initial pattern: i = e / jX, so H = i - G e
+    const Matrix z = cases::invert(c.admittance(patterns[0], true));
+    std::vector<Complex> v(c.nodes);
+    for (int i = 0; i < c.nodes; ++i)
+        for (const Source& s : c.sources)
+            v[i] += z[i][s.node] * s.voltage / s.resistance;
+    for (size_t index = 0; index < c.inductors.size(); ++index) {
+        const Inductor& l = c.inductors[index];
+        const int e = int(index % mrts::kEngines);
+        const int s = int(index / mrts::kEngines);
+        const Complex across = v[l.p] - (l.q == mrts::kNoNode ? Complex(0) : v[l.q]);
+        const Complex history = across / Complex(0.0, l.reactance) - Circuit::conductance(l.reactance) * across;
+        const double scale = std::ldexp(1.0, kHistoryShift);
+        cases::set_both(data.fixed.data[e], data.ideal.data[e], 2 * s, history * scale);
+        cases::set_both(data.fixed.data[e], data.ideal.data[e], 2 * s + 1, -history * scale);
+    }
+    return data;
+}
+
+// The assembler reads the partials of the step before, which a reset clears.
+// Load the steady-state history so that step 0 starts in steady state.
+template <class Sim>
+void prime(Sim& sim, const Circuit& c, const CaseData& data)
+{
+    for (size_t index = 0; index < c.inductors.size(); ++index) {
+        const Inductor& l = c.inductors[index];
+        const int e = int(index % mrts::kEngines);
+        const int s = int(index / mrts::kEngines);
+        const auto& numbers = data.template numbers<typename Sim::V>();
+        const auto h = numbers.data[e][2 * s];
+        const int shift = kHistoryShift - 24;
+        auto& partial = sim.engines.partial[e];
+        using A = std::conditional_t<std::is_same_v<typename Sim::V, int64_t>, mrts::FixedArith, mrts::IdealArith>;
+        const mrts::Cx<typename Sim::V> current{A::rshr(h.re, shift), A::rshr(h.im, shift)};
+        partial[l.p] = {partial[l.p].re - current.re, partial[l.p].im - current.im};
+        if (l.q != mrts::kNoNode)
+            partial[l.q] = {partial[l.q].re + current.re, partial[l.q].im + current.im};
+    }
+}
+
+}  // namespace circuit

@@ -1,0 +1,102 @@
+#!/usr/bin/env python3
+
+import concurrent.futures
+import os
+import shutil
+import subprocess
+import sys
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
+BUILD = os.path.join(ROOT, "build", "model", "mutants")
+
+# ROUNDING AND SATURATION FAULTS
+# Each row is planted alone in a copy of model/, and the unit tests must fail.
+MUTANTS = [
+    ("rshr-truncates", "arith.h", "return (x + (int64_t(1) << (shift - 1))) >> shift;", "return x >> shift;"),
+    ("rshr-half-down", "arith.h", "return (x + (int64_t(1) << (shift - 1))) >> shift;",
+     "return (x + (int64_t(1) << (shift - 1)) - 1) >> shift;"),
+    ("sat-high", "arith.h", "const Value high = (int64_t(1) << (bits - 1)) - 1;",
+     "const Value high = (int64_t(1) << (bits - 1));"),
+    ("sat-low", "arith.h", "const Value low = -(int64_t(1) << (bits - 1));",
+     "const Value low = -(int64_t(1) << (bits - 1)) + 1;"),
+    ("acc-no-wrap", "engine.cpp", "return {A::wrap(value.re, 48), A::wrap(value.im, 48)};", "return value;"),
+    ("narrow-shift", "engine.cpp", "return crshr_sat<A>(word, 18, 18);", "return crshr_sat<A>(word, 17, 18);"),
+    ("narrow-no-sat", "engine.cpp", "return crshr_sat<A>(word, 18, 18);", "return crshr_sat<A>(word, 18, 19);"),
+    ("std-sat36", "engine.cpp", "Cx<V> value = crshr_sat<A>(acc, in.shift, 36);",
+     "Cx<V> value = crshr_sat<A>(acc, in.shift, 37);"),
+    ("inj-term-sat32", "engine.cpp", "const Cx<V> current = crshr_sat<A>(acc, in.shift, 32);",
+     "const Cx<V> current = crshr_sat<A>(acc, in.shift, 36);"),
+    ("inj-sum-sat32", "engine.cpp", "entry = {A::sat(base.re + current.re, 32), A::sat(base.im + current.im, 32)};",
+     "entry = {base.re + current.re, base.im + current.im};"),
+    ("pub-sat18", "engine.cpp", "published_[index] = crshr_sat<A>(acc, in.shift, 18);",
+     "published_[index] = crshr_sat<A>(acc, in.shift, 19);"),
+    ("d-latency", "engine.h", "constexpr int kDataLatency = 10;", "constexpr int kDataLatency = 9;"),
+    ("x-shift", "network.h", "injection[j] = crshr_sat<A>(sum, data.node_shift[j], 35);",
+     "injection[j] = crshr_sat<A>(sum, data.node_shift[j] + 1, 35);"),
+    ("tail-dropped", "network.h", "sum.re += dut[j].re + tail[j].re;", "sum.re += dut[j].re;"),
+    ("v-sat18", "network.h", "result.voltage[i] = crshr_sat<A>(accumulator[i], data.solve_shift, 18);",
+     "result.voltage[i] = crshr_sat<A>(accumulator[i], data.solve_shift, 19);"),
+    ("u-sat25", "network.h", "result.port_voltage[k] = {A::sat(p.re - q.re, 25), A::sat(p.im - q.im, 25)};",
+     "result.port_voltage[k] = {A::sat(p.re - q.re, 26), A::sat(p.im - q.im, 26)};"),
+    ("a-sat35", "network.h", "result.arcing_current[order[row]] = crshr_sat<A>(sum, data.port_shift, 35);",
+     "result.arcing_current[order[row]] = crshr_sat<A>(sum, data.port_shift, 36);"),
+    ("tail-quarter", "simulator.cpp", "d >= (uint32_t(1) << 30)", "d >= (uint32_t(1) << 29)"),
+    ("w-sat18", "analog.h", "const auto w = A::sat(A::rshr(y, 17), 18);", "const auto w = A::rshr(y, 17);"),
+    ("code-sat16", "analog.h", "return A::sat(A::rshr(w * gain, 14), 16);", "return A::sat(A::rshr(w * gain, 14), 17);"),
+    ("window-reciprocal", "analog.h", "reciprocal = (int64_t(1 << 20) + window.count / 2) / window.count;",
+     "reciprocal = int64_t(1 << 20) / window.count;"),
+    ("window-ur-sat18", "analog.h", "const V ur = A::sat(A::rshr(window.sum_re, 20), 18);",
+     "const V ur = A::rshr(window.sum_re, 20);"),
+    ("sine-index", "phase.h", "const uint32_t index = theta >> 20;", "const uint32_t index = (theta + (1u << 19)) >> 20;"),
+]
+
+# Unreachable clamps, kept listed: with N of 16 or more R[N] is at most 2^16,
+# so ar never exceeds ur, and ar G / 2^12 never exceeds 24 bits. Seven C32
+# terms stay below 2^34, so X35 never clamps for any r_j.
+EQUIVALENT = [
+    ("x-sat35", "network.h", "injection[j] = crshr_sat<A>(sum, data.node_shift[j], 35);"),
+    ("window-ar-sat18", "analog.h", "const V ar = A::sat(A::rshr(ur * reciprocal, 16), 18);"),
+    ("window-i-sat32", "analog.h", "return {A::sat(A::rshr(ar * gain, 12), 32), A::sat(A::rshr(ai * gain, 12), 32)};"),
+]
+
+
+def run(command, log):
+    with open(log, "w") as out:
+        return subprocess.run(command, stdout=out, stderr=subprocess.STDOUT).returncode
+
+
+def plant(mutant):
+    name, filename, old, new = mutant
+    copy = os.path.join(BUILD, name)
+    source = os.path.join(copy, "model")
+    shutil.copytree(os.path.join(ROOT, "model"), source)
+    path = os.path.join(source, filename)
+    with open(path) as f:
+        text = f.read()
+    if text.count(old) != 1:
+        return f"{name}: anchor found {text.count(old)} times in {filename}, cannot plant", False
+    with open(path, "w") as f:
+        f.write(text.replace(old, new))
+    make = ["make", "-s", "-C", os.path.join(ROOT, "model"), f"SOURCE={source}", f"BUILD={copy}", "-j4"]
+    if run(make + ["all"], os.path.join(copy, "build.log")) != 0:
+        return f"{name}: does not build, see {copy}/build.log", False
+    caught = run(make + ["test"], os.path.join(copy, "test.log")) != 0
+    return f"{name}: {'caught' if caught else 'SURVIVED'}", caught
+
+
+def main():
+    shutil.rmtree(BUILD, ignore_errors=True)
+    os.makedirs(BUILD)
+    with concurrent.futures.ThreadPoolExecutor(max_workers=4) as pool:
+        results = list(pool.map(plant, MUTANTS))
+    for line, _ in results:
+        print(line)
+    for name, _, _ in EQUIVALENT:
+        print(f"{name}: equivalent, not planted")
+    caught = sum(1 for _, ok in results if ok)
+    print(f"{caught} passed, {len(MUTANTS) - caught} failed")
+    return 0 if caught == len(MUTANTS) else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,89 @@
+#include "cases.h"
+#include "check.h"
+#include "simulator.h"
+
+using namespace mrts;
+using F = FixedArith;
+
+namespace {
+
+// Diagonal impedance of 0.25 pu, so 1 pu of static source gives 0.25 pu.
+CaseData io_case()
+{
+    CaseData data = cases::empty_case(20, 24, 0);
+    cases::Matrix z(20, std::vector<cases::Complex>(20));
+    for (int i = 0; i < 20; ++i)
+        z[i][i] = 0.25;
+    cases::set_matrix(data, 0, z);
+    data.fixed.static_source[2] = {1 << 24, -(1 << 24)};
+    data.ideal.static_source[2] = {16777216.0, -16777216.0};
+    data.dut_base = 4;
+    data.outputs[0] = {ChannelSource::Node, 2, 2.0, 16384};
+    data.outputs[1] = {ChannelSource::Element, 5, 2.0, 16384};
+    data.output_enable = {true, false};
+    for (auto& gain : data.dut_gain)
+        gain = 4096;
+    return data;
+}
+
+}  // namespace
+
+int main()
+{
+    // OUTPUT STAGE TIMING
+    const CaseData data = io_case();
+    Simulator<F> sim(data);
+    const int bus = data.vbus_cycle(2);
+    sim.sample_starts(0, 0, {bus, bus + 1, 75 * 20});
+    sim.sample_starts(1, 0, {bus + 1});
+    sim.step();
+    const auto& sets = sim.samples(0);
+    check::equal(long(sets.size()), 3, "three sample sets in step 0");
+    check::equal(sets[0].code[0], 0, "set starting at the V-bus cycle holds the old envelope");
+    const uint32_t phase = sample_phase(data, 0, bus + 1);
+    const int64_t expected = output_code<F>({4096, -4096}, phase, 16384);
+    check::equal(sets[1].code[0], expected, "set starting one cycle later takes the new envelope");
+    check::expect(expected != 0, "new envelope gives a nonzero code");
+    check::equal(sets[2].code[0], output_code<F>({4096, -4096}, sample_phase(data, 0, 1500), 16384),
+                 "phase of the set is the phase of its start cycle");
+    check::equal(sets[1].code[1], 0, "element channel with no PUB stays at zero");
+    check::equal(sim.samples(1)[0].code[0], 0, "disabled stage sends code 0");
+    sim.step();
+    check::equal(long(sim.samples(0).size()), 25, "default sets at 75 m");
+    check::equal(sim.samples(0)[0].code[0], output_code<F>({4096, -4096}, sample_phase(data, 1, 0), 16384),
+                 "envelope is held into the next step");
+
+    // DEMODULATOR WINDOWS
+    Simulator<F> demod(data);
+    for (int i = 0; i < 24; ++i)
+        demod.input_sample({0, 1015 + i, 0, 1000});
+    demod.input_sample({0, 1014, 0, 1000});
+    demod.input_sample({1, 1014, 0, 1000});
+    for (int i = 0; i < 10; ++i)
+        demod.input_sample({0, 1100 + i, 3, -500});
+    demod.step();
+    check::equal(demod.window_count[0], 1, "sample before the close cycle is in this step's window");
+    check::expect(demod.window_flag[0], "one sample is a short window");
+    check::expect(demod.dut_current()[0] == Cx<int64_t>{0, 0}, "short window gives zero");
+    demod.step();
+    check::equal(demod.window_count[0], 25, "samples at or after the close cycle move to the next window");
+    check::equal(demod.window_count[3], 10, "channel 3 closes one cycle later than channel 0");
+
+    // Window sum by hand: pr = x C(p), pi = -x S(p), at the phase of each read cycle
+    Window<F> window;
+    for (int i = 0; i < 24; ++i) {
+        const uint32_t p = sample_phase(data, 0, 1015 + i);
+        window.sum_re += 1000 * int64_t(sine_table().cosine(p));
+        window.sum_im += -1000 * int64_t(sine_table().sine(p));
+        ++window.count;
+    }
+    const uint32_t p = sample_phase(data, 1, 1014);
+    window.sum_re += 1000 * int64_t(sine_table().cosine(p));
+    window.sum_im += -1000 * int64_t(sine_table().sine(p));
+    ++window.count;
+    bool flagged = false;
+    const auto current = close_window<F>(window, 4096, flagged);
+    check::expect(demod.dut_current()[0] == current, "window value on the device-under-test bus");
+    check::expect(demod.injection()[4].re != 0 || demod.injection()[4].im != 0, "channel 0 feeds node DUT_BASE");
+    return check::summary();
+}

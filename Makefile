@@ -1,0 +1,75 @@
+BUILD ?= build
+SEEDS ?= 1 2 3 4
+
+.PHONY: test lint unit synth pack pnr ooc model release tb-short tb-full mutants \
+        unit-pins unit-common unit-compiler unit-model unit-solver unit-engine unit-sdram unit-aio unit-eth
+
+# CI
+test: lint unit synth pack tb-short mutants
+
+lint:
+	BUILD_DIR=$(BUILD)/lint tests/common/lint.sh
+	python3 tools/check_flow.py
+	tools/lint_all.sh $(BUILD)/lint
+
+unit: unit-pins unit-common unit-compiler unit-model unit-solver unit-engine unit-sdram unit-aio unit-eth
+
+unit-pins:
+	python3 tools/check_pins.py
+	python3 -m pytest -q -p no:cacheprovider tests/pins
+
+unit-common:
+	BUILD_DIR=$(BUILD)/common tests/common/run.sh
+
+unit-compiler:
+	python3 -m pytest -q -p no:cacheprovider tests/compiler
+
+unit-model:
+	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model test
+
+unit-solver:
+	OUT=$(BUILD)/solver/test tests/solver/run.sh
+
+unit-engine:
+	OUT=$(BUILD)/engine/test tests/engine/run_tests.sh
+
+unit-sdram:
+	OUT=$(BUILD)/sdram/test tests/sdram/run.sh
+
+unit-aio:
+	OUT=$(BUILD)/aio/test tests/aio/run.sh
+
+unit-eth:
+	OUT=$(BUILD)/eth/test tests/eth/run.sh
+
+synth:
+	OUT=$(BUILD)/synth flow/synth.sh
+
+pack: synth
+	OUT=$(BUILD)/synth flow/pack.sh
+
+tb-short:
+	BUILD_DIR=$(BUILD)/tb tb/run.sh short
+
+mutants:
+	python3 tools/mutate.py run
+
+# OUTSIDE CI
+pnr: synth
+	for seed in $(SEEDS); do \
+	    SYNTH=$(BUILD)/synth OUT=$(BUILD)/pnr/seed$$seed flow/pnr.sh $$seed > $(BUILD)/pnr-seed$$seed.out 2>&1 & \
+	done; wait; \
+	python3 tools/seed_summary.py $(BUILD)/pnr $(SEEDS)
+
+ooc:
+	flow/ooc_lane.sh
+	flow/ooc_engine.sh
+	flow/ooc_link.sh
+
+model:
+	$(MAKE) -C protocol BUILD=$(abspath $(BUILD))/protocol all
+
+tb-full:
+	BUILD_DIR=$(BUILD)/tb tb/run.sh full
+
+release: test pnr ooc model tb-full

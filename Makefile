@@ -52,7 +52,7 @@ tb-short:
 	BUILD_DIR=$(BUILD)/tb tb/run.sh short
 
 mutants:
-	python3 tools/mutate.py run
+	python3 tools/mutate.py run --timeout 150
 
 # OUTSIDE CI
 pnr: synth

@@ -194,6 +194,15 @@ endmodule
 
 // EDGE CLOCK AND DIVIDER
 // STOP gates the edge clock while it is low, so no runt pulse leaves it.
+module ECLKBRIDGECS (
+    input  wire CLK0,
+    input  wire CLK1,
+    input  wire SEL,
+    output wire ECSOUT
+);
+    assign ECSOUT = SEL ? CLK1 : CLK0;
+endmodule
+
 module ECLKSYNCB (
     input  wire ECLKI,
     input  wire STOP,

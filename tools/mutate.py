@@ -6,6 +6,7 @@ import os
 import random
 import re
 import shutil
+import signal
 import subprocess
 import sys
 import tempfile
@@ -220,19 +221,23 @@ def run(args):
             mutated[index] = indent + row["replacement"] + "\n"
             with open(os.path.join(work, row["file"]), "w") as handle:
                 handle.writelines(mutated)
+            process = subprocess.Popen(row["check"], shell=True, cwd=work, stdout=subprocess.DEVNULL,
+                                       stderr=subprocess.DEVNULL, start_new_session=True)
             try:
-                result = subprocess.run(row["check"], shell=True, cwd=work,
-                                        capture_output=True, timeout=args.timeout)
-                caught = result.returncode != 0
+                result = process.wait(timeout=args.timeout)
+                caught = result != 0
             except subprocess.TimeoutExpired:
-                print("%s ERROR check timed out after %d s" % (row["id"], args.timeout))
-                failures += 1
-                continue
+                # A check that never finishes has not passed on the fault.
+                os.killpg(process.pid, signal.SIGKILL)
+                process.wait()
+                result = None
+                caught = True
         finally:
             shutil.rmtree(work, ignore_errors=True)
         if caught:
             killed += 1
-            print("%s caught by '%s'" % (row["id"], row["check"]))
+            how = "by time-out of" if result is None else "by"
+            print("%s caught %s '%s'" % (row["id"], how, row["check"]))
         else:
             failures += 1
             print("%s SURVIVED '%s' (%s:%d %s)" % (row["id"], row["check"], row["file"], index + 1,

@@ -43,9 +43,9 @@ controller runs on ``clk_eth_tx``, except the receive MAC on ``clk_eth_rx``.
      - ``clk_eth_tx``
      - PHY reset pin, MDIO polling of the link bit
    * - ``eth_ebr``
-     - ``clk_eth_tx``
-     - DP16KD with its output register, for the frame slots and the reply
-       buffer
+     - each user's own
+     - DP16KD with its output register, for the frame slots, the reply
+       buffer and the sequencers' word stores
 
 Addresses and ports are parameters of ``eth_unit``.
 
@@ -425,7 +425,7 @@ CABGA554, speed grade 7, with every clock a third above its own rate:
 by default), and it fails unless all four clocks of every seed are reported
 and pass. ``BUILD_DIR`` sets the output folder.
 
-The first version had three causes:
+The first attempt had three causes:
 
 * Every block RAM was read without its output register, so its data came
   about 5 ns after the clock and went straight into the controller's compare
@@ -441,50 +441,98 @@ The first version had three causes:
   is registered once more, and a reply word waits three cycles after its
   address. The bulk executor compares the transfer number one cycle ahead.
 
+In the third attempt we read the worst path of every clock on each run
+instead of the summary. Several of them were not where the second attempt
+placed them:
+
+* ``clk_eth_rx`` was limited inside ``cdc_async_fifo``, from the accept
+  through the pointer adder and the gray code into the full flag. Each
+  pointer is now kept with its successor, in binary and gray, and the full
+  and empty flags are compared for both outcomes, so the accept only selects.
+  The read data is registered. Two copies of the storage are read, one at the
+  read pointer and one at its successor, and the accept picks one for the
+  register. The cell keeps first-word fall-through and its reset rule.
+* The worst ``clk_eth_tx`` path of seed 1 was in ``eth_mac_tx``, an 11-bit
+  compare of the byte count with the frame length in front of the byte mux
+  and the CRC. The last payload byte and the last byte before the FCS are
+  now derived during the preamble and compared for equality.
+* ``clk_sdram`` ended in the sequencer, not in the bulk executor. The word
+  store was inferred without the output register (5.05 ns from the clock),
+  and the store's write data and the end of a request sat behind the state
+  decode and an adder. The store is now two ``eth_ebr`` instances, its write
+  address and data are loaded every cycle, and ``index + 1`` and its compare
+  with the count are registered a cycle behind ``index``. This adds two block
+  RAMs, eight in all.
+* The controller state is one-hot, with a parallel case on the state bits.
+  The bulk word count compare is registered a cycle ahead, and the parser
+  registers its UDP end position, its minimum frame length and its final
+  accept terms one state ahead.
+
+Each RTL change was followed by ``tests/eth/run.sh`` and
+``tests/common/run.sh``, and both passed every time. The crossing testbench
+catches two faults planted in the new FIFO (the output register always taking
+the held pointer's word, and the full flag ignoring the accept), each as lost
+or repeated words.
+
 .. list-table:: Out-of-context maximum frequency (MHz)
    :header-rows: 1
 
    * - Clock
      - Target
-     - First version, seed 1
-     - Now, seed 1
-     - Now, seed 2
+     - First, seed 1
+     - Second, seed 1
+     - Second, seed 2
+     - Third, seed 1
+     - Third, seed 2
+     - Third, seed 3
    * - ``clk_eth_tx``
      - 166
      - 115.98
      - 118.50
      - 110.41
+     - 127.31
+     - 124.16
+     - 131.20
    * - ``clk_eth_rx``
      - 166
      - 162.00
      - 162.97
      - 160.64
+     - 237.59
+     - 249.00
+     - 247.59
    * - ``clk_sdram``
      - 133
      - 112.31
      - 119.59
      - 120.21
+     - 137.85
+     - 140.63
+     - 152.18
    * - ``clk_solver``
      - 100
      - 106.32
      - 130.17
      - 128.57
+     - 157.55
+     - 130.68
+     - 145.18
 
-Only ``clk_solver`` passes. An intermediate run, before the bulk executor's
-compare and the reply-write changes, gave 166.6 and 170.6 MHz for
-``clk_eth_rx`` and 131.5 and 124.7 MHz for ``clk_sdram`` on seeds 1 and 2,
-so both clocks sit close to their targets and move with placement.
-The open causes are:
+The core now takes 3,245 LUT4, 526 CCU2C, 26 TRELLIS_DPR16X4, 3,165
+flip-flops and 8 DP16KD (against 3,207, 522, 13, 3,181 and 6 before).
 
-* ``clk_eth_tx`` fails its target and its own 125 MHz. The worst paths
-  now run through about eight LUT levels into the reply buffer's write
-  registers (``tx_wdata``), with routing about three quarters of the delay.
-  The controller's state is a binary 5-bit code with a register-loaded
-  return state, so yosys does not extract it as a state machine, and every
-  state decode and write-source mux is wide. A one-hot state and a single
-  registered write request per state are the next step.
-* ``clk_eth_rx`` is limited inside ``cdc_async_fifo`` (write enable, pointer
-  increment, gray code and full compare in one cycle), which is shared with
-  other units.
-* ``clk_sdram`` still fails by about 10%. Its worst path ends in the bulk
-  executor's result register.
+``clk_eth_rx``, ``clk_sdram`` and ``clk_solver`` pass on all three seeds.
+``clk_sdram`` keeps only 3.6% margin on seed 1, so it can still move with
+placement. ``clk_eth_tx`` fails its target on every seed after three
+attempts, although it now meets its own 125 MHz except on seed 2. Its
+best figure is 131.20 MHz (seed 3) and its cause is open:
+
+* The worst paths start at the one-hot state or the transmit buffer and run
+  through six to seven LUT levels. From the controller state, they end in
+  the reply buffer's write registers (``tx_wdata``, ``tx_we``) and in
+  ``rx_addr``. From the transmit buffer, they end in the transmit MAC's CRC.
+  Routing is about three quarters of the delay, with single hops up to
+  2.9 ns, because the controller's logic is spread over a wide area.
+* The next step is one write request per state, registered ahead of
+  ``tx_wdata``, and a register between the byte mux and the CRC in
+  ``eth_mac_tx``. Neither was built or run in this attempt.

@@ -16,6 +16,7 @@ module cdc_async_fifo #(
 );
 
     localparam DEPTH = 1 << DEPTH_LOG2;
+    localparam [DEPTH_LOG2:0] ONE = 1;
 
     // CROSSING RESET
     // Both pointers return to zero together. A one-sided reset would leave
@@ -28,69 +29,103 @@ module cdc_async_fifo #(
     reset_sync rd_reset (.clk(rd_clk), .rst_in(crossing_rst), .rst_out(rd_hold));
 
     // STORAGE
+    // The read side keeps two copies, one addressed by the read pointer and
+    // one by its successor, so the output register never waits on rd_en.
     reg [WIDTH-1:0]     memory [0:DEPTH-1];
+    reg [WIDTH-1:0]     memory_ahead [0:DEPTH-1];
     reg [DEPTH_LOG2:0]  wr_gray;
     reg [DEPTH_LOG2:0]  rd_gray;
 
     // WRITE SIDE
-    reg  [DEPTH_LOG2:0] wr_binary;
+    // Each pointer is kept with its successor, and the full flag is compared
+    // for both outcomes, so the accept decision only selects.
+    reg  [DEPTH_LOG2-1:0] wr_address;
+    reg  [DEPTH_LOG2:0] wr_binary_plus;
+    reg  [DEPTH_LOG2:0] wr_gray_plus;
     reg                 wr_full_flag;
     (* async_reg = "true" *) reg [DEPTH_LOG2:0] rd_gray_meta;
     (* async_reg = "true" *) reg [DEPTH_LOG2:0] rd_gray_sync;
 
-    wire                wr_accept      = wr_en && !wr_full;
-    wire [DEPTH_LOG2:0] wr_binary_next = wr_binary + {{DEPTH_LOG2{1'b0}}, wr_accept};
-    wire [DEPTH_LOG2:0] wr_gray_next   = wr_binary_next ^ (wr_binary_next >> 1);
-    wire [DEPTH_LOG2:0] rd_gray_wrapped =
+    wire                wr_accept        = wr_en && !wr_full;
+    wire [DEPTH_LOG2:0] wr_binary_after  = wr_binary_plus + ONE;
+    wire [DEPTH_LOG2:0] rd_gray_wrapped  =
         {~rd_gray_sync[DEPTH_LOG2:DEPTH_LOG2-1], rd_gray_sync[DEPTH_LOG2-2:0]};
+    wire                full_if_accepted = wr_gray_plus == rd_gray_wrapped;
+    wire                full_if_held     = wr_gray == rd_gray_wrapped;
 
     assign wr_full = wr_hold | wr_full_flag;
 
     always @(posedge wr_clk or posedge wr_hold)
         if (wr_hold) begin
-            wr_binary    <= {(DEPTH_LOG2+1){1'b0}};
-            wr_gray      <= {(DEPTH_LOG2+1){1'b0}};
-            wr_full_flag <= 1'b0;
-            rd_gray_meta <= {(DEPTH_LOG2+1){1'b0}};
-            rd_gray_sync <= {(DEPTH_LOG2+1){1'b0}};
+            wr_address     <= {DEPTH_LOG2{1'b0}};
+            wr_binary_plus <= ONE;
+            wr_gray        <= {(DEPTH_LOG2+1){1'b0}};
+            wr_gray_plus   <= ONE;
+            wr_full_flag   <= 1'b0;
+            rd_gray_meta   <= {(DEPTH_LOG2+1){1'b0}};
+            rd_gray_sync   <= {(DEPTH_LOG2+1){1'b0}};
         end else begin
-            wr_binary    <= wr_binary_next;
-            wr_gray      <= wr_gray_next;
-            wr_full_flag <= (wr_gray_next == rd_gray_wrapped);
+            if (wr_accept) begin
+                wr_address     <= wr_binary_plus[DEPTH_LOG2-1:0];
+                wr_binary_plus <= wr_binary_after;
+                wr_gray        <= wr_gray_plus;
+                wr_gray_plus   <= wr_binary_after ^ (wr_binary_after >> 1);
+            end
+            wr_full_flag <= wr_accept ? full_if_accepted : full_if_held;
             rd_gray_meta <= rd_gray;
             rd_gray_sync <= rd_gray_meta;
         end
 
     always @(posedge wr_clk)
-        if (wr_accept)
-            memory[wr_binary[DEPTH_LOG2-1:0]] <= wr_data;
+        if (wr_accept) begin
+            memory[wr_address]       <= wr_data;
+            memory_ahead[wr_address] <= wr_data;
+        end
 
     // READ SIDE
-    reg  [DEPTH_LOG2:0] rd_binary;
+    reg  [DEPTH_LOG2-1:0] rd_address;
+    reg  [DEPTH_LOG2:0] rd_binary_plus;
+    reg  [DEPTH_LOG2:0] rd_gray_plus;
     reg                 rd_empty_flag;
+    reg  [WIDTH-1:0]    rd_word;
     (* async_reg = "true" *) reg [DEPTH_LOG2:0] wr_gray_meta;
     (* async_reg = "true" *) reg [DEPTH_LOG2:0] wr_gray_sync;
 
-    wire                rd_accept      = rd_en && !rd_empty;
-    wire [DEPTH_LOG2:0] rd_binary_next = rd_binary + {{DEPTH_LOG2{1'b0}}, rd_accept};
-    wire [DEPTH_LOG2:0] rd_gray_next   = rd_binary_next ^ (rd_binary_next >> 1);
+    wire                rd_accept         = rd_en && !rd_empty;
+    wire [DEPTH_LOG2:0] rd_binary_after   = rd_binary_plus + ONE;
+    wire                empty_if_accepted = rd_gray_plus == wr_gray_sync;
+    wire                empty_if_held     = rd_gray == wr_gray_sync;
 
     assign rd_empty = rd_hold | rd_empty_flag;
-    assign rd_data  = memory[rd_binary[DEPTH_LOG2-1:0]];
+    assign rd_data  = rd_word;
 
     always @(posedge rd_clk or posedge rd_hold)
         if (rd_hold) begin
-            rd_binary     <= {(DEPTH_LOG2+1){1'b0}};
-            rd_gray       <= {(DEPTH_LOG2+1){1'b0}};
-            rd_empty_flag <= 1'b1;
-            wr_gray_meta  <= {(DEPTH_LOG2+1){1'b0}};
-            wr_gray_sync  <= {(DEPTH_LOG2+1){1'b0}};
+            rd_address     <= {DEPTH_LOG2{1'b0}};
+            rd_binary_plus <= ONE;
+            rd_gray        <= {(DEPTH_LOG2+1){1'b0}};
+            rd_gray_plus   <= ONE;
+            rd_empty_flag  <= 1'b1;
+            wr_gray_meta   <= {(DEPTH_LOG2+1){1'b0}};
+            wr_gray_sync   <= {(DEPTH_LOG2+1){1'b0}};
         end else begin
-            rd_binary     <= rd_binary_next;
-            rd_gray       <= rd_gray_next;
-            rd_empty_flag <= (rd_gray_next == wr_gray_sync);
+            if (rd_accept) begin
+                rd_address     <= rd_binary_plus[DEPTH_LOG2-1:0];
+                rd_binary_plus <= rd_binary_after;
+                rd_gray        <= rd_gray_plus;
+                rd_gray_plus   <= rd_binary_after ^ (rd_binary_after >> 1);
+            end
+            rd_empty_flag <= rd_accept ? empty_if_accepted : empty_if_held;
             wr_gray_meta  <= wr_gray;
             wr_gray_sync  <= wr_gray_meta;
         end
+
+    // OUTPUT REGISTER
+    // The word at the read pointer is reloaded every cycle. A word becomes
+    // visible two read edges after its write, so the register has already
+    // taken it by the time rd_empty falls.
+    always @(posedge rd_clk)
+        rd_word <= rd_accept ? memory_ahead[rd_binary_plus[DEPTH_LOG2-1:0]]
+                             : memory[rd_address];
 
 endmodule

@@ -71,30 +71,55 @@ module eth_engine #(
     localparam TAG_STATUS = 2'd2;
     localparam TAG_DROP   = 2'd3;
 
-    localparam E_IDLE        = 5'd0;
-    localparam E_FETCH_HI    = 5'd1;
-    localparam E_FETCH_LO    = 5'd2;
-    localparam E_FETCH_TAKE  = 5'd3;
-    localparam E_FETCH_DONE  = 5'd4;
-    localparam E_REG_HEAD    = 5'd5;
-    localparam E_REG_CHECK   = 5'd6;
-    localparam E_REG_SEND    = 5'd7;
-    localparam E_REG_WAIT    = 5'd8;
-    localparam E_BULK_HEAD   = 5'd9;
-    localparam E_BULK_CHECK  = 5'd10;
-    localparam E_BULK_CMD    = 5'd11;
-    localparam E_BULK_DATA   = 5'd12;
-    localparam E_BULK_WAIT   = 5'd13;
-    localparam E_LOCAL       = 5'd14;
-    localparam E_SUM         = 5'd15;
-    localparam E_FOLD        = 5'd16;
-    localparam E_HEADER      = 5'd17;
-    localparam E_SEND        = 5'd18;
-    localparam E_DROP        = 5'd19;
-    localparam E_FETCH_WAIT  = 5'd20;
-    localparam E_BULK_PRIME  = 5'd21;
-    localparam E_SUM_LENGTH  = 5'd22;
-    localparam E_COMPLEMENT  = 5'd23;
+    localparam B_IDLE       = 0;
+    localparam B_FETCH_HI   = 1;
+    localparam B_FETCH_LO   = 2;
+    localparam B_FETCH_TAKE = 3;
+    localparam B_FETCH_DONE = 4;
+    localparam B_REG_HEAD   = 5;
+    localparam B_REG_CHECK  = 6;
+    localparam B_REG_SEND   = 7;
+    localparam B_REG_WAIT   = 8;
+    localparam B_BULK_HEAD  = 9;
+    localparam B_BULK_CHECK = 10;
+    localparam B_BULK_CMD   = 11;
+    localparam B_BULK_DATA  = 12;
+    localparam B_BULK_WAIT  = 13;
+    localparam B_LOCAL      = 14;
+    localparam B_SUM        = 15;
+    localparam B_FOLD       = 16;
+    localparam B_HEADER     = 17;
+    localparam B_SEND       = 18;
+    localparam B_DROP       = 19;
+    localparam B_FETCH_WAIT = 20;
+    localparam B_BULK_PRIME = 21;
+    localparam B_SUM_LENGTH = 22;
+    localparam B_COMPLEMENT = 23;
+
+    localparam [23:0] E_IDLE       = 24'h000001;
+    localparam [23:0] E_FETCH_HI   = 24'h000002;
+    localparam [23:0] E_FETCH_LO   = 24'h000004;
+    localparam [23:0] E_FETCH_TAKE = 24'h000008;
+    localparam [23:0] E_FETCH_DONE = 24'h000010;
+    localparam [23:0] E_REG_HEAD   = 24'h000020;
+    localparam [23:0] E_REG_CHECK  = 24'h000040;
+    localparam [23:0] E_REG_SEND   = 24'h000080;
+    localparam [23:0] E_REG_WAIT   = 24'h000100;
+    localparam [23:0] E_BULK_HEAD  = 24'h000200;
+    localparam [23:0] E_BULK_CHECK = 24'h000400;
+    localparam [23:0] E_BULK_CMD   = 24'h000800;
+    localparam [23:0] E_BULK_DATA  = 24'h001000;
+    localparam [23:0] E_BULK_WAIT  = 24'h002000;
+    localparam [23:0] E_LOCAL      = 24'h004000;
+    localparam [23:0] E_SUM        = 24'h008000;
+    localparam [23:0] E_FOLD       = 24'h010000;
+    localparam [23:0] E_HEADER     = 24'h020000;
+    localparam [23:0] E_SEND       = 24'h040000;
+    localparam [23:0] E_DROP       = 24'h080000;
+    localparam [23:0] E_FETCH_WAIT = 24'h100000;
+    localparam [23:0] E_BULK_PRIME = 24'h200000;
+    localparam [23:0] E_SUM_LENGTH = 24'h400000;
+    localparam [23:0] E_COMPLEMENT = 24'h800000;
 
     // IP header words that do not depend on the request, summed once
     localparam [19:0] HEADER_CONSTANT = 20'h04500 + 20'h04000 + 20'h04011 + 20'd28 +
@@ -112,8 +137,8 @@ module eth_engine #(
         .read_addr({1'b0, tx_read_addr}), .read_data(tx_read_data));
 
     // REQUEST FIELDS
-    reg  [4:0]  state;
-    reg  [4:0]  fetch_return;
+    reg  [23:0] state;              // one-hot
+    reg  [23:0] fetch_return;
     reg  [1:0]  kind;
     reg         slot;
     reg  [47:0] peer_mac;
@@ -162,6 +187,7 @@ module eth_engine #(
     // BULK
     reg  [9:0]  bulk_words;
     reg  [9:0]  bulk_index;
+    reg         bulk_last;          // bulk_index + 1 == bulk_words, one cycle late
     reg  [2:0]  command_index;
     reg         bulk_pair;
     reg  [3:0]  bulk_serial;        // command number carried back by its result
@@ -169,7 +195,7 @@ module eth_engine #(
     reg  [17:0] result_word;
 
     // Results that arrive outside a bulk wait are stale and are drained.
-    assign result_rd_en = !result_rd_empty && state != E_BULK_CMD && state != E_BULK_DATA;
+    assign result_rd_en = !result_rd_empty && !state[B_BULK_CMD] && !state[B_BULK_DATA];
     wire [1:0]  result_tag     = result_word[17:16];
     wire        result_current = result_word[7:4] == bulk_serial;
     wire [10:0] bulk_base      = {slot, 10'd27};
@@ -287,6 +313,7 @@ module eth_engine #(
             low_half         <= 16'd0;
             bulk_words       <= 10'd0;
             bulk_index       <= 10'd0;
+            bulk_last        <= 1'b0;
             command_index    <= 3'd0;
             bulk_pair        <= 1'b0;
             header_index     <= 5'd0;
@@ -325,6 +352,10 @@ module eth_engine #(
                 reply_op_ok     <= reply_in[31:24] == op;
             end
 
+            // A data word is taken every second cycle at most, so the flag
+            // has settled before it is used.
+            bulk_last <= bulk_index + 10'd1 == bulk_words;
+
             // RESULT WORDS
             result_held <= result_rd_en;
             if (result_rd_en)
@@ -339,8 +370,9 @@ module eth_engine #(
                 tx_wdata    <= low_half;
             end
 
-            case (state)
-            E_IDLE: begin
+            (* parallel_case *)
+            case (1'b1)
+            state[B_IDLE]: begin
                 reply_pending <= 1'b0;
                 word_index    <= 10'd0;
                 reply_index   <= 10'd0;
@@ -365,31 +397,31 @@ module eth_engine #(
                 end
             end
 
-            E_FETCH_HI: begin
+            state[B_FETCH_HI]: begin
                 rx_addr <= payload_word;
                 state   <= E_FETCH_LO;
             end
 
-            E_FETCH_LO: begin
+            state[B_FETCH_LO]: begin
                 rx_addr <= payload_word + 11'd1;
                 state   <= E_FETCH_WAIT;
             end
 
-            E_FETCH_WAIT:
+            state[B_FETCH_WAIT]:
                 state <= E_FETCH_TAKE;
 
-            E_FETCH_TAKE: begin
+            state[B_FETCH_TAKE]: begin
                 fetched[31:16] <= rx_data;
                 state          <= E_FETCH_DONE;
             end
 
-            E_FETCH_DONE: begin
+            state[B_FETCH_DONE]: begin
                 fetched[15:0] <= rx_data;
                 state         <= fetch_return;
             end
 
             // REGISTER REQUEST
-            E_REG_HEAD: begin
+            state[B_REG_HEAD]: begin
                 word_index <= word_index + 10'd1;
                 state      <= E_FETCH_HI;
                 case (word_index[1:0])
@@ -416,7 +448,7 @@ module eth_engine #(
                 endcase
             end
 
-            E_REG_CHECK: begin
+            state[B_REG_CHECK]: begin
                 sent       <= 10'd0;
                 send_last  <= is_write ? {1'b0, count} + 10'd2 : 10'd2;
                 word_index <= 10'd3;
@@ -436,7 +468,7 @@ module eth_engine #(
             end
 
             // Header words come from registers, write data from the buffer.
-            E_REG_SEND:
+            state[B_REG_SEND]:
                 if (port_reset[domain]) begin
                     status <= ST_PORT_RESET;
                     state  <= E_LOCAL;
@@ -458,11 +490,12 @@ module eth_engine #(
                     end else if (sent >= 10'd2) begin
                         state        <= E_FETCH_HI;
                         fetch_return <= E_REG_SEND;
-                        word_index   <= word_index + ((sent == 10'd2) ? 10'd0 : 10'd1);
+                        if (sent != 10'd2)
+                            word_index <= word_index + 10'd1;
                     end
                 end
 
-            E_REG_WAIT: begin
+            state[B_REG_WAIT]: begin
                 wait_cycles <= wait_cycles + 18'd1;
                 wait_over   <= wait_cycles == REPLY_TIMEOUT[17:0] - 18'd1;
                 if (port_reset[domain]) begin
@@ -505,7 +538,7 @@ module eth_engine #(
             end
 
             // BULK REQUEST
-            E_BULK_HEAD: begin
+            state[B_BULK_HEAD]: begin
                 word_index <= word_index + 10'd1;
                 state      <= E_FETCH_HI;
                 case (word_index[1:0])
@@ -529,7 +562,7 @@ module eth_engine #(
                 endcase
             end
 
-            E_BULK_CHECK: begin
+            state[B_BULK_CHECK]: begin
                 bulk_words    <= argument[10:1];
                 bulk_index    <= 10'd0;
                 command_index <= 3'd0;
@@ -547,7 +580,7 @@ module eth_engine #(
                 end
             end
 
-            E_BULK_CMD:
+            state[B_BULK_CMD]:
                 if (!command_wr_full && !command_wr_en) begin
                     command_wr_en <= 1'b1;
                     command_index <= command_index + 3'd1;
@@ -571,13 +604,13 @@ module eth_engine #(
             // The buffer answers three cycles after the address, so the address
             // runs two words ahead of the word taken, and a stall from the
             // crossing rewinds it and primes again.
-            E_BULK_PRIME: begin
+            state[B_BULK_PRIME]: begin
                 rx_addr   <= bulk_base + {1'b0, bulk_index} + 11'd1;
                 bulk_pair <= 1'b0;
                 state     <= E_BULK_DATA;
             end
 
-            E_BULK_DATA: begin
+            state[B_BULK_DATA]: begin
                 bulk_pair <= ~bulk_pair;
                 if (bulk_pair) begin
                     if (!command_wr_full) begin
@@ -585,7 +618,7 @@ module eth_engine #(
                         command_wr_data <= {TAG_DATA, rx_data[7:0], rx_data[15:8]};
                         bulk_index      <= bulk_index + 10'd1;
                         rx_addr         <= bulk_base + {1'b0, bulk_index} + 11'd2;
-                        if (bulk_index + 10'd1 == bulk_words) begin
+                        if (bulk_last) begin
                             state       <= E_BULK_WAIT;
                             wait_cycles <= 18'd0;
                             wait_over   <= 1'b0;
@@ -602,7 +635,7 @@ module eth_engine #(
             // A result of an earlier command, late after its own timeout,
             // carries another command number. It is ignored together with the
             // read data ahead of it, which the executor always sends first.
-            E_BULK_WAIT: begin
+            state[B_BULK_WAIT]: begin
                 wait_cycles <= wait_cycles + 18'd1;
                 wait_over   <= wait_cycles == REPLY_TIMEOUT[17:0] - 18'd1;
                 if (port_reset[1]) begin
@@ -638,7 +671,7 @@ module eth_engine #(
             // Register replies carry number, op and status, last executed
             // number (0 when unknown here) and the echo. Bulk replies carry
             // transfer, op, status and length, and the address.
-            E_LOCAL:
+            state[B_LOCAL]:
                 if (!second_half) begin
                     reply_index <= reply_index + 10'd1;
                     tx_we       <= 1'b1;
@@ -666,29 +699,29 @@ module eth_engine #(
                 end
 
             // IP CHECKSUM
-            E_SUM: begin
+            state[B_SUM]: begin
                 checksum_sum <= HEADER_CONSTANT + {4'd0, peer_ip[31:16]} + {4'd0, peer_ip[15:0]};
                 ip_total     <= {5'd0, udp_bytes} + 16'd28;
                 udp_total    <= {5'd0, udp_bytes} + 16'd8;
                 state        <= E_SUM_LENGTH;
             end
 
-            E_SUM_LENGTH: begin
+            state[B_SUM_LENGTH]: begin
                 checksum_sum <= checksum_sum + {9'd0, udp_bytes};
                 state        <= E_FOLD;
             end
 
-            E_FOLD: begin
+            state[B_FOLD]: begin
                 checksum_fold <= {1'b0, checksum_sum[15:0]} + {13'd0, checksum_sum[19:16]};
                 state    <= E_COMPLEMENT;
             end
 
-            E_COMPLEMENT: begin
+            state[B_COMPLEMENT]: begin
                 checksum <= ~(checksum_fold[15:0] + {15'd0, checksum_fold[16]});
                 state    <= E_HEADER;
             end
 
-            E_HEADER:
+            state[B_HEADER]:
                 if (!second_half) begin
                     tx_we        <= 1'b1;
                     tx_waddr     <= {5'd0, header_index};
@@ -698,17 +731,21 @@ module eth_engine #(
                         state <= E_SEND;
                 end
 
-            E_SEND: begin
+            state[B_SEND]: begin
                 tx_start      <= 1'b1;
                 tx_length     <= (kind == KIND_ARP) ? 11'd42 : udp_bytes + 11'd42;
                 frame_release <= 1'b1;
                 state         <= E_IDLE;
             end
 
-            default: begin
+            state[B_DROP]: begin
                 frame_release <= 1'b1;
                 state         <= E_IDLE;
             end
+
+            // an empty state after an upset
+            default:
+                state <= E_IDLE;
             endcase
         end
 

@@ -23,6 +23,9 @@ module eth_mac_tx (
     reg  [2:0]  state;
     reg  [10:0] count;
     reg  [10:0] frame_length;
+    reg  [10:0] payload_last;       // count of the last buffer byte
+    reg  [10:0] data_last;          // count of the last byte before the FCS
+    reg         in_payload;
     reg  [31:0] crc;
     wire [7:0]  data_byte;
     wire [31:0] crc_next;
@@ -37,19 +40,18 @@ module eth_mac_tx (
 
     assign buffer_addr = (state == S_DATA) ? ahead : 10'd0;
 
-    wire   in_payload = count < frame_length;
-    assign data_byte  = !in_payload ? 8'h00 : (count[0] ? word[7:0] : word[15:8]);
+    assign data_byte = !in_payload ? 8'h00 : (count[0] ? word[7:0] : word[15:8]);
 
     eth_crc32 fcs (.crc_in(crc), .data(data_byte), .crc_out(crc_next));
-
-    // Frames are padded to 60 bytes before the FCS.
-    wire [10:0] padded_end = (frame_length < 11'd60) ? 11'd60 : frame_length;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
             state        <= S_IDLE;
             count        <= 11'd0;
             frame_length <= 11'd0;
+            payload_last <= 11'd0;
+            data_last    <= 11'd0;
+            in_payload   <= 1'b0;
             crc          <= 32'hFFFFFFFF;
             tx_data      <= 8'd0;
             tx_valid     <= 1'b0;
@@ -65,7 +67,12 @@ module eth_mac_tx (
                 end
             end
 
+            // The end counts are derived during the preamble, so the data
+            // state compares registers only. Frames are padded to 60 bytes.
             S_PREAMBLE: begin
+                payload_last <= frame_length - 11'd1;
+                data_last    <= ((frame_length < 11'd60) ? 11'd60 : frame_length) - 11'd1;
+                in_payload   <= frame_length != 11'd0;
                 tx_valid <= 1'b1;
                 tx_data  <= (count == 11'd7) ? 8'hD5 : 8'h55;
                 count    <= count + 11'd1;
@@ -81,7 +88,9 @@ module eth_mac_tx (
                 tx_data  <= data_byte;
                 crc      <= crc_next;
                 count    <= count + 11'd1;
-                if (count + 11'd1 == padded_end) begin
+                if (count == payload_last)
+                    in_payload <= 1'b0;
+                if (count == data_last) begin
                     state <= S_FCS;
                     count <= 11'd0;
                 end

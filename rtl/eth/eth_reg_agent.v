@@ -51,22 +51,23 @@ module eth_reg_agent #(
     // WORD STORE
     // Two banks of 256 words. The stored reply keeps its bank while the next
     // request fills the other, so a request cut by a reset cannot spoil it.
-    reg  [31:0] store [0:511];
     reg         store_write;
     reg  [8:0]  store_write_addr;
     reg  [31:0] store_write_data;
     reg  [8:0]  store_read_addr;
-    reg  [31:0] store_read_data;
-    reg  [31:0] store_q;
+    wire [31:0] store_q;
 
-    // The read word is registered once more because the block RAM output
-    // arrives about 5 ns after the clock.
-    always @(posedge clk) begin
-        if (store_write)
-            store[store_write_addr] <= store_write_data;
-        store_read_data <= store[store_read_addr];
-        store_q         <= store_read_data;
-    end
+    // The store uses the block RAM output register, so a word is read two
+    // cycles after its address.
+    eth_ebr #(.WIDTH(16)) store_high (
+        .clk(clk), .write_enable(store_write), .write_addr({2'b00, store_write_addr}),
+        .write_data(store_write_data[31:16]), .read_addr({2'b00, store_read_addr}),
+        .read_data(store_q[31:16]));
+
+    eth_ebr #(.WIDTH(16)) store_low (
+        .clk(clk), .write_enable(store_write), .write_addr({2'b00, store_write_addr}),
+        .write_data(store_write_data[15:0]), .read_addr({2'b00, store_read_addr}),
+        .read_data(store_q[15:0]));
 
     // SEQUENCE STATE
     reg         restarted;          // no session open since this domain's reset
@@ -85,6 +86,8 @@ module eth_reg_agent #(
     reg  [31:0] argument;
     reg  [8:0]  count;
     reg  [8:0]  index;
+    reg  [8:0]  index_plus;         // index + 1, one cycle behind index
+    reg         index_last;         // index + 1 == count, one cycle behind
     reg  [7:0]  wait_cycles;
     reg         waiting;
     reg  [1:0]  fetched;            // cycles since the write word was addressed
@@ -118,6 +121,8 @@ module eth_reg_agent #(
             argument         <= 32'd0;
             count            <= 9'd0;
             index            <= 9'd0;
+            index_plus       <= 9'd1;
+            index_last       <= 1'b0;
             wait_cycles      <= 8'd0;
             waiting          <= 1'b0;
             fetched          <= 2'd0;
@@ -148,6 +153,17 @@ module eth_reg_agent #(
             if (peer_reset)
                 peer_lost <= 1'b1;
 
+            // Request words and bus acknowledges come at least two cycles
+            // after index moves, so these may trail it by one cycle.
+            index_plus <= index + 9'd1;
+            index_last <= index + 9'd1 == count;
+
+            // STORE WRITE
+            // Address and data follow every cycle and matter only with
+            // store_write, which keeps the state decode off the data path.
+            store_write_addr <= {work_bank, index[7:0]};
+            store_write_data <= (state == S_EXECUTE) ? reg_rdata : request_data[31:0];
+
             case (state)
             // COLLECT
             // A first word always starts a new request. Words that arrive
@@ -174,10 +190,8 @@ module eth_reg_agent #(
                     end
                 end else if (request_valid && state == S_DATA) begin
                     store_write      <= 1'b1;
-                    store_write_addr <= {work_bank, index[7:0]};
-                    store_write_data <= request_data[31:0];
-                    index            <= index + 9'd1;
-                    if (index + 9'd1 == count)
+                    index            <= index_plus;
+                    if (index_last)
                         state <= S_DECIDE;
                 end
             end
@@ -252,21 +266,19 @@ module eth_reg_agent #(
                     fetched <= 2'd0;
                     if (reg_ack && op == OP_READ) begin
                         store_write      <= 1'b1;
-                        store_write_addr <= {work_bank, index[7:0]};
-                        store_write_data <= reg_rdata;
                     end
-                    if (!reg_ack || index + 9'd1 == count) begin
+                    if (!reg_ack || index_last) begin
                         stored_header <= {op, reg_ack ? ST_OK : ST_NO_ACK,
-                                          7'd0, reg_ack ? index + 9'd1 : index};
+                                          7'd0, reg_ack ? index_plus : index};
                         stored_echo   <= {16'd0, address};
                         stored_bank   <= work_bank;
                         last_number   <= number;
                         next_number   <= number + 32'd1;
                         reply_stored  <= 1'b1;
-                        reply_words   <= (op == OP_READ) ? (reg_ack ? index + 9'd1 : index) : 9'd0;
+                        reply_words   <= (op == OP_READ) ? (reg_ack ? index_plus : index) : 9'd0;
                         state         <= S_REPLY;
                     end else
-                        index <= index + 9'd1;
+                        index <= index_plus;
                 end else
                     wait_cycles <= wait_cycles + 8'd1;
             end

@@ -98,6 +98,11 @@ module eth_rx_frame #(
     reg         arp_match;
     reg         udp_match;        // addresses, header, lengths and port
     reg         udp_unchecked;    // checksum field 0
+    reg  [16:0] frame_bytes_needed;
+    reg  [15:0] udp_end;          // first position after the UDP datagram
+    reg         keep_arp;
+    reg         keep_udp;         // all but the checksums
+    reg         frame_seen;
     reg         ip_sum_ok;
     reg         udp_sum_ok;
     reg         to_reg_port;
@@ -115,7 +120,6 @@ module eth_rx_frame #(
     wire        crc_good  = fifo_rd_data[8];
     wire [15:0] word     = {previous, data};
     wire [15:0] weighted = position[0] ? {8'd0, data} : {data, 8'd0};
-    wire [16:0] frame_bytes_needed = {1'b0, total_length} + 17'd18;
 
     assign fifo_rd_en = (phase == P_FRAME) && !fifo_rd_empty;
 
@@ -152,6 +156,11 @@ module eth_rx_frame #(
             udp_unchecked  <= 1'b0;
             ip_sum_ok      <= 1'b0;
             udp_sum_ok     <= 1'b0;
+            frame_bytes_needed <= 17'd0;
+            udp_end        <= 16'd0;
+            keep_arp       <= 1'b0;
+            keep_udp       <= 1'b0;
+            frame_seen     <= 1'b0;
             to_reg_port    <= 1'b0;
             write_enable   <= 1'b0;
             write_addr     <= 11'd0;
@@ -164,6 +173,10 @@ module eth_rx_frame #(
                 slot_full[oldest] <= 1'b0;
                 oldest            <= ~oldest;
             end
+
+            // Both follow total_length one cycle late, well before their use.
+            frame_bytes_needed <= {1'b0, total_length} + 17'd18;
+            udp_end            <= total_length + 16'd14;
 
             case (phase)
             P_FRAME:
@@ -240,7 +253,7 @@ module eth_rx_frame #(
                         // UDP
                         if (position >= 11'd26 && position < 11'd34)
                             udp_sum <= udp_sum + {10'd0, weighted};
-                        if (position >= 11'd34 && {5'd0, position} < total_length + 16'd14)
+                        if (position >= 11'd34 && {5'd0, position} < udp_end)
                             udp_sum <= udp_sum + {10'd0, weighted};
                         if (position == 11'd35) source_port  <= word;
                         if (position == 11'd37) dest_port    <= word;
@@ -264,6 +277,9 @@ module eth_rx_frame #(
 
             P_CHECK: begin
                 ip_sum_ok  <= ({1'b0, ip_fold[15:0]} + {16'd0, ip_fold[16]}) == 17'h0FFFF;
+                keep_arp   <= crc_ok && good && slot_ok && position != 11'd0 && arp_match;
+                keep_udp   <= crc_ok && good && slot_ok && udp_match;
+                frame_seen <= position != 11'd0;
                 udp_sum_ok <= udp_unchecked ||
                               ({1'b0, udp_fold[15:0]} + {15'd0, udp_fold[17:16]}) == 17'h0FFFF;
                 phase      <= P_DECIDE;
@@ -272,21 +288,21 @@ module eth_rx_frame #(
             default: begin
                 phase    <= P_FRAME;
                 position <= 11'd0;
-                if (crc_ok && good && slot_ok && position != 11'd0 && arp_match) begin
+                if (keep_arp) begin
                     slot_full[slot]    <= 1'b1;
                     kind_store[slot]   <= KIND_ARP;
                     mac_store[slot]    <= source_mac;
                     ip_store[slot]     <= source_ip;
                     port_store[slot]   <= 16'd0;
                     length_store[slot] <= 16'd0;
-                end else if (crc_ok && good && slot_ok && udp_match && ip_sum_ok && udp_sum_ok) begin
+                end else if (keep_udp && ip_sum_ok && udp_sum_ok) begin
                     slot_full[slot]    <= 1'b1;
                     kind_store[slot]   <= to_reg_port ? KIND_REG : KIND_BULK;
                     mac_store[slot]    <= source_mac;
                     ip_store[slot]     <= source_ip;
                     port_store[slot]   <= source_port;
                     length_store[slot] <= udp_length - 16'd8;
-                end else if (position != 11'd0)
+                end else if (frame_seen)
                     dropped_frames <= dropped_frames + 16'd1;
             end
             endcase

@@ -18,8 +18,20 @@ module link_rx (
     wire eclk_rx;
     wire sclk_rx;
 
+    // The left side has two CLKDIVF, and each serves only the edge clock of
+    // its own index in banks 6 and 7. The output links hold ECLK0, so the card
+    // clock passes the edge clock bridge, which moves it to bank 6 ECLK1.
+    wire bridged_clk;
+
+    ECLKBRIDGECS edge_bridge (
+        .CLK0   (ain_clk),
+        .CLK1   (ain_clk),
+        .SEL    (1'b0),
+        .ECSOUT (bridged_clk)
+    );
+
     ECLKSYNCB edge_sync (
-        .ECLKI (ain_clk),
+        .ECLKI (bridged_clk),
         .STOP  (1'b0),
         .ECLKO (eclk_rx)
     );

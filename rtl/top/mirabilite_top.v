@@ -239,6 +239,8 @@ module mirabilite_top (
     wire [31:0] phase_step;
     wire [31:0] phase_sample;
     wire        engine_overrun;
+    wire        engine_at_end;
+    wire [31:0] pole_zero = 32'd0;
     wire [31:0] step_phase;
     wire        sample_strobe;
     wire [4:0]  sample_index;
@@ -297,7 +299,7 @@ module mirabilite_top (
         .phase_sample  (phase_sample),
         .sample_strobe (sample_strobe),
         .sample_index  (sample_index),
-        .engine_done   ({4{~engine_overrun}}),
+        .engine_done   ({4{engine_at_end}}),
         .pinj_rd       (pinj_rd),
         .pinj_addr     (pinj_addr),
         .pinj_data0    (pinj_data0),
@@ -365,7 +367,9 @@ module mirabilite_top (
         .reg_wdata  (reg_wdata),
         .reg_rdata  (engine_rdata),
         .reg_ack    (engine_ack),
-        .overrun    (engine_overrun)
+        .overrun    (engine_overrun),
+        .pole_zero  (pole_zero),
+        .at_end     (engine_at_end)
     );
 
     // SDRAM, LOADER AND CAPTURE
@@ -578,7 +582,7 @@ module mirabilite_top (
     // STATUS NOT YET CONSUMED
     /* verilator lint_off UNUSED */
     wire unused = &{1'b0, host_activity, rx_bad_frames, rx_dropped_frames, step_phase, sample_strobe,
-                    sample_index, load_error, library_valid, slave_req[14:12], slave_req[2]};
+                    sample_index, load_error, library_valid, engine_overrun, slave_req[14:12], slave_req[2]};
     /* verilator lint_on UNUSED */
 
 endmodule

@@ -1,6 +1,10 @@
 // Behavioural models of the ECP5 gearing and edge-clock primitives for Icarus.
 `timescale 1ns/1ps
 
+module ECLKBRIDGECS (input wire CLK0, input wire CLK1, input wire SEL, output wire ECSOUT);
+    assign ECSOUT = SEL ? CLK1 : CLK0;
+endmodule
+
 module ECLKSYNCB (input wire ECLKI, input wire STOP, output wire ECLKO);
     assign ECLKO = ECLKI & ~STOP;
 endmodule

@@ -5,6 +5,24 @@
 
 namespace mrts {
 
+// ROUNDING POINTS
+// The double run can switch the contract's rounding on at one point at a
+// time, to measure what each one adds to the fixed-point error.
+enum Rounding : unsigned {
+    kRoundX = 1u << 0,            // injection, rshr by r_j
+    kRoundV = 1u << 1,            // V18 and the open-circuit voltage
+    kRoundU = 1u << 2,            // port voltage
+    kRoundA = 1u << 3,            // arcing current, rshr by Sp
+    kRoundNarrow = 1u << 4,       // data word to multiplier operand
+    kRoundStore = 1u << 5,        // STD
+    kRoundInject = 1u << 6,       // INJ
+    kRoundPublish = 1u << 7,      // PUB
+    kRoundPhase = 1u << 8,        // sine table instead of the exact phase
+    kRoundCoefficient = 1u << 9,  // matrix, compensation and port-matrix entries
+    kRoundParameter = 1u << 10,   // engine parameters
+    kRoundData = 1u << 11,        // initial data words and partials
+};
+
 // NUMBER TYPES
 
 // Contract integer rules. Clamps and wraps are counted, because a valid case
@@ -13,7 +31,7 @@ struct FixedArith {
     using Value = int64_t;
     static constexpr bool exact = true;
 
-    static Value rshr(Value x, int shift)
+    static Value rshr(Value x, int shift, unsigned = 0)
     {
         if (shift <= 0)
             return x;
@@ -63,13 +81,19 @@ struct IdealArith {
     using Value = double;
     static constexpr bool exact = false;
 
-    static Value rshr(Value x, int shift) { return std::ldexp(x, -shift); }
+    static Value rshr(Value x, int shift, unsigned point = 0)
+    {
+        const Value scaled = std::ldexp(x, -shift);
+        return (rounding & point) && shift > 0 ? std::floor(scaled + 0.5) : scaled;
+    }
     static Value sat(Value x, int) { return x; }
     static Value wrap(Value x, int) { return x; }
     static Value shl(Value x, int shift) { return std::ldexp(x, shift); }
     static Value asr(Value x, int shift) { return std::ldexp(x, -shift); }
     static Value from_double(double x) { return x; }
     static double to_double(Value x) { return x; }
+
+    static inline thread_local unsigned rounding = 0;
 };
 
 // COMPLEX WORDS
@@ -90,9 +114,9 @@ inline Cx<typename A::Value> cmul(const Cx<typename A::Value>& a, const Cx<typen
 }
 
 template <class A>
-inline Cx<typename A::Value> crshr_sat(const Cx<typename A::Value>& x, int shift, int bits)
+inline Cx<typename A::Value> crshr_sat(const Cx<typename A::Value>& x, int shift, int bits, unsigned point = 0)
 {
-    return {A::sat(A::rshr(x.re, shift), bits), A::sat(A::rshr(x.im, shift), bits)};
+    return {A::sat(A::rshr(x.re, shift, point), bits), A::sat(A::rshr(x.im, shift, point), bits)};
 }
 
 template <class A>

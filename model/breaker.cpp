@@ -266,9 +266,10 @@ void BreakerLogic::end_step(long step, const std::array<double, kPolesPerSet>& p
         if (pole_state_[pole] != PoleState::Arcing)
             continue;
         const double now = pole_current[k];
-        const bool zero = now == 0.0 || (was_arcing_[pole] && (now < 0.0) != (last_current_[pole] < 0.0));
+        // A value of 0 counts as positive, and the first arcing step only records the sign.
+        const bool zero = was_arcing_[pole] && (now < 0.0) != (last_current_[pole] < 0.0);
         if (zero) {
-            interruptions.push_back({step, pole, last_current_[pole], now, !was_arcing_[pole]});
+            interruptions.push_back({step, pole, last_current_[pole], now});
             log.push_back({step, "pole " + std::to_string(pole) + " interrupts"});
             pole_state_[pole] = PoleState::Open;
         } else {

@@ -16,7 +16,6 @@ struct Interruption {
     int pole = 0;
     double before = 0.0;  // i_k of the step before
     double at = 0.0;      // i_k of the last step
-    bool first = false;   // stopped in its first arcing step
 };
 
 struct BreakerEvent {

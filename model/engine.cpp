@@ -78,7 +78,7 @@ void EngineBank<A>::commit_writes(int cycle)
 template <class A>
 Cx<typename A::Value> EngineBank<A>::narrow(const Cx<V>& word) const
 {
-    return crshr_sat<A>(word, 18, 18);
+    return crshr_sat<A>(word, 18, 18, kRoundNarrow);
 }
 
 template <class A>
@@ -92,7 +92,8 @@ Cx<typename A::Value> EngineBank<A>::set_accumulator(long step, int cycle, int e
 // STEP
 
 template <class A>
-void EngineBank<A>::run_step(const CaseData& case_data, long step, const std::vector<Cx<V>>& voltage)
+void EngineBank<A>::run_step(const CaseData& case_data, long step, const std::vector<Cx<V>>& voltage,
+                             uint32_t pole_zero)
 {
     std::array<std::array<Cx<V>, kNodeWords>, kEngines> incoming{};
     for (int e = 0; e < kEngines; ++e)
@@ -185,6 +186,8 @@ void EngineBank<A>::run_step(const CaseData& case_data, long step, const std::ve
                 const Cx<V> d = data_read(e, in.b);
                 const int shift = int(in.shift & 15);
                 Cx<V> value = {A::shl(d.re, shift), A::shl(d.im, shift)};
+                if (in.neg)
+                    value = {-value.re, -value.im};
                 if (in.op == OP_ADD)
                     value = {acc.re + value.re, acc.im + value.im};
                 acc = set_accumulator(step, cycle, e, value);
@@ -195,11 +198,20 @@ void EngineBank<A>::run_step(const CaseData& case_data, long step, const std::ve
                     violate(step, cycle, e, "shift above 47");
                 if (in.dst >= kDataWords)
                     violate(step, cycle, e, "D address out of range");
-                Cx<V> value = crshr_sat<A>(acc, in.shift, 36);
+                Cx<V> value = crshr_sat<A>(acc, in.shift, 36, kRoundStore);
                 if (in.real)
                     value.im = 0;
                 store[e] = value;
                 has_store = true;
+                break;
+            }
+            case OP_STZ: {
+                if (in.dst >= kDataWords)
+                    violate(step, cycle, e, "D address out of range");
+                if (pole_zero >> (in.a & 31) & 1) {
+                    store[e] = {};
+                    has_store = true;
+                }
                 break;
             }
             case OP_INJ: {
@@ -219,7 +231,7 @@ void EngineBank<A>::run_step(const CaseData& case_data, long step, const std::ve
                 const Cx<V> base = cycle - last_inject_[e][n] < kInjectReadWrite ? before_inject_[e][n] : entry;
                 before_inject_[e][n] = entry;
                 last_inject_[e][n] = cycle;
-                const Cx<V> current = crshr_sat<A>(acc, in.shift, 32);
+                const Cx<V> current = crshr_sat<A>(acc, in.shift, 32, kRoundInject);
                 entry = {A::sat(base.re + current.re, 32), A::sat(base.im + current.im, 32)};
                 break;
             }
@@ -229,7 +241,7 @@ void EngineBank<A>::run_step(const CaseData& case_data, long step, const std::ve
                 if (in.dst >= 64)
                     violate(step, cycle, e, "PUB index above 63");
                 const unsigned index = (in.dst + 64 * unsigned(e)) % kElementCurrents;
-                published_[index] = crshr_sat<A>(acc, in.shift, 18);
+                published_[index] = crshr_sat<A>(acc, in.shift, 18, kRoundPublish);
                 published_valid_[index] = true;
                 published_cycle_[index] = publish_slot + e;
                 break;

@@ -21,6 +21,7 @@ enum Opcode : unsigned {
     OP_STD = 5,
     OP_INJ = 6,
     OP_PUB = 7,
+    OP_STZ = 8,
     OP_END = 15,
 };
 
@@ -65,8 +66,9 @@ public:
 
     void reset(const CaseData& data);
 
-    // Runs the program once on the node voltages of this step.
-    void run_step(const CaseData& data, long step, const std::vector<Cx<V>>& voltage);
+    // Runs the program once on the node voltages of this step. Bit p of
+    // pole_zero is the breaker logic's flag of pole p for the whole program.
+    void run_step(const CaseData& data, long step, const std::vector<Cx<V>>& voltage, uint32_t pole_zero = 0);
 
     // Assembler side: reads and clears the partial injections.
     std::array<std::vector<Cx<V>>, kEngines> take_partials();

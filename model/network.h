@@ -24,7 +24,7 @@ template <class A>
 std::vector<Cx<typename A::Value>> assemble_injections(
     const CaseData& data,
     const std::array<std::vector<Cx<typename A::Value>>, kEngines>& partials,
-    const std::vector<Cx<typename A::Value>>& dut, const std::vector<Cx<typename A::Value>>& tail)
+    const std::vector<Cx<typename A::Value>>& dut)
 {
     using V = typename A::Value;
     const auto& numbers = data.numbers<V>();
@@ -35,11 +35,11 @@ std::vector<Cx<typename A::Value>> assemble_injections(
             sum.re += partials[e][j].re;
             sum.im += partials[e][j].im;
         }
-        sum.re += dut[j].re + tail[j].re;
-        sum.im += dut[j].im + tail[j].im;
+        sum.re += dut[j].re;
+        sum.im += dut[j].im;
         sum.re = A::wrap(sum.re, 40);
         sum.im = A::wrap(sum.im, 40);
-        injection[j] = crshr_sat<A>(sum, data.node_shift[j], 35);
+        injection[j] = crshr_sat<A>(sum, data.node_shift[j], 35, kRoundX);
     }
     return injection;
 }
@@ -69,7 +69,7 @@ SolveResult<A> solve_network(const CaseData& data, int slot, int pole_set, unsig
 
     result.open_circuit.resize(n);
     for (int i = 0; i < n; ++i)
-        result.open_circuit[i] = crshr_sat<A>(accumulator[i], data.solve_shift, 18);
+        result.open_circuit[i] = crshr_sat<A>(accumulator[i], data.solve_shift, 18, kRoundV);
 
     if (arcing_mask != 0) {
         const PoleSet& set = data.slots.at(slot).pole_sets.at(pole_set);
@@ -86,7 +86,8 @@ SolveResult<A> solve_network(const CaseData& data, int slot, int pole_set, unsig
             auto open_voltage = [&](int node) -> Cx<V> {
                 if (node == kNoNode)
                     return {};
-                return {A::rshr(accumulator[node].re, data.solve_shift), A::rshr(accumulator[node].im, data.solve_shift)};
+                return {A::rshr(accumulator[node].re, data.solve_shift, kRoundU),
+                        A::rshr(accumulator[node].im, data.solve_shift, kRoundU)};
             };
             const Cx<V> p = open_voltage(pole.node_p);
             const Cx<V> q = open_voltage(pole.node_q);
@@ -103,7 +104,7 @@ SolveResult<A> solve_network(const CaseData& data, int slot, int pole_set, unsig
                 sum.re += product.re;
                 sum.im += product.im;
             }
-            result.arcing_current[order[row]] = crshr_sat<A>(sum, data.port_shift, 35);
+            result.arcing_current[order[row]] = crshr_sat<A>(sum, data.port_shift, 35, kRoundA);
         }
 
         // Compensation columns
@@ -120,7 +121,7 @@ SolveResult<A> solve_network(const CaseData& data, int slot, int pole_set, unsig
 
     result.voltage.resize(n);
     for (int i = 0; i < n; ++i)
-        result.voltage[i] = crshr_sat<A>(accumulator[i], data.solve_shift, 18);
+        result.voltage[i] = crshr_sat<A>(accumulator[i], data.solve_shift, 18, kRoundV);
     result.accumulator_wrapped = FixedArith::wraps != wraps_before;
     return result;
 }

@@ -45,6 +45,8 @@ inline Cx<typename A::Value> rotation(uint32_t theta)
 {
     if constexpr (A::exact) {
         return {sine_table().cosine(theta), sine_table().sine(theta)};
+    } else if (A::rounding & kRoundPhase) {
+        return {double(sine_table().cosine(theta)), double(sine_table().sine(theta))};
     } else {
         const double angle = 2.0 * M_PI * double(theta) / 4294967296.0;
         return {131071.0 * std::cos(angle), 131071.0 * std::sin(angle)};

@@ -1,3 +1,4 @@
+#include <algorithm>
 #include <cmath>
 #include <cstdio>
 #include <cstring>
@@ -15,7 +16,12 @@ void usage()
 {
     std::fprintf(stderr,
                  "usage: mrts_model CASE_DIR [--steps N] [--bar PERCENT] [--csv FILE]\n"
-                 "                  [--event STEP:BREAKER:open|close] [--no-case-events] [--log]\n");
+                 "                  [--event STEP:BREAKER:open|close] [--no-case-events] [--log]\n"
+                 "                  [--round POINT,...] [--shared-zeros] [--against-double]\n"
+                 "POINT is x, v, u, a, narrow, store, inject, publish, phase, coefficient,\n"
+                 "parameter, data or all; each rounds the double run at that point as the\n"
+                 "fixed run does. --against-double replaces the fixed run by a double run\n"
+                 "rounded at those points and compares it with the plain double run.\n");
 }
 
 struct Options {
@@ -25,8 +31,62 @@ struct Options {
     std::string csv;
     bool case_events = true;
     bool log = false;
+    unsigned rounding = 0;
+    bool shared_zeros = false;
+    bool against_double = false;
     std::vector<Event> events;
 };
+
+unsigned rounding_points(const std::string& list)
+{
+    static const std::pair<const char*, unsigned> names[] = {
+        {"x", kRoundX}, {"v", kRoundV}, {"u", kRoundU}, {"a", kRoundA}, {"narrow", kRoundNarrow},
+        {"store", kRoundStore}, {"inject", kRoundInject}, {"publish", kRoundPublish}, {"phase", kRoundPhase},
+        {"coefficient", kRoundCoefficient}, {"parameter", kRoundParameter}, {"data", kRoundData}, {"all", ~0u}};
+    unsigned mask = 0;
+    size_t start = 0;
+    while (start <= list.size()) {
+        const size_t end = std::min(list.find(',', start), list.size());
+        const std::string name = list.substr(start, end - start);
+        bool known = false;
+        for (const auto& entry : names)
+            if (name == entry.first) {
+                mask |= entry.second;
+                known = true;
+            }
+        if (!known)
+            throw std::runtime_error("unknown rounding point " + name);
+        start = end + 1;
+    }
+    return mask;
+}
+
+// Replaces a double number by the fixed run's integer, where the point is rounded.
+void round_numbers(CaseData& data, unsigned mask)
+{
+    auto copy = [](const std::vector<Cx<int64_t>>& from, std::vector<Cx<double>>& to) {
+        for (size_t i = 0; i < from.size() && i < to.size(); ++i)
+            to[i] = {double(from[i].re), double(from[i].im)};
+    };
+    if (mask & kRoundCoefficient)
+        for (size_t s = 0; s < data.fixed.slots.size(); ++s) {
+            copy(data.fixed.slots[s].matrix, data.ideal.slots[s].matrix);
+            for (size_t m = 0; m < data.fixed.slots[s].pole_sets.size(); ++m) {
+                copy(data.fixed.slots[s].pole_sets[m].columns, data.ideal.slots[s].pole_sets[m].columns);
+                copy(data.fixed.slots[s].pole_sets[m].ports, data.ideal.slots[s].pole_sets[m].ports);
+            }
+        }
+    for (int e = 0; e < kEngines; ++e) {
+        if (mask & kRoundParameter)
+            copy(data.fixed.parameters[e], data.ideal.parameters[e]);
+        if (mask & kRoundData) {
+            copy(data.fixed.data[e], data.ideal.data[e]);
+            copy(data.fixed.partials[e], data.ideal.partials[e]);
+        }
+    }
+    if (mask & kRoundData)
+        copy(data.fixed.static_source, data.ideal.static_source);
+}
 
 Options parse(int argc, char** argv)
 {
@@ -48,6 +108,12 @@ Options parse(int argc, char** argv)
             options.case_events = false;
         else if (arg == "--log")
             options.log = true;
+        else if (arg == "--round")
+            options.rounding |= rounding_points(value());
+        else if (arg == "--shared-zeros")
+            options.shared_zeros = true;
+        else if (arg == "--against-double")
+            options.against_double = true;
         else if (arg == "--event") {
             const std::string text = value();
             Event e;
@@ -81,32 +147,32 @@ void report_rules(const char* name, const Simulator<A>& sim)
 
 }  // namespace
 
-int main(int argc, char** argv)
+template <class First>
+int compare(const Options& options, const CaseData& data, long steps)
 {
-    Options options;
-    CaseData data;
-    try {
-        options = parse(argc, argv);
-        data = load_case(options.directory);
-    } catch (const std::exception& error) {
-        std::fprintf(stderr, "mrts_model: error: %s\n", error.what());
-        usage();
-        return 2;
-    }
-    const long steps = options.steps >= 0 ? options.steps : data.run_steps;
-    if (steps <= 0) {
-        std::fprintf(stderr, "mrts_model: error: no steps to run\n");
-        return 2;
-    }
+    // The rounded side is the double run, or with against_double the first run.
+    CaseData rounded = data;
+    round_numbers(rounded, options.rounding);
+    const unsigned first_rounding = options.against_double ? options.rounding : 0;
+    const unsigned second_rounding = options.against_double ? 0 : options.rounding;
+    if (options.rounding)
+        std::printf("%s run rounded at mask 0x%x\n", options.against_double ? "first double" : "double",
+                    options.rounding);
+    const char* name = options.against_double ? "first" : "fixed";
 
-    Simulator<FixedArith> fixed(data);
-    Simulator<IdealArith> ideal(data);
+    Simulator<First> first(options.against_double ? rounded : data);
+    Simulator<IdealArith> ideal(options.against_double ? data : rounded);
+    std::array<double, kPolesPerSet> first_decision{};
+    if (options.shared_zeros) {
+        ideal.zero_source = &first_decision;
+        std::printf("double run takes its pole zeros from the fixed run\n");
+    }
     if (options.case_events) {
-        fixed.schedule_case_events();
+        first.schedule_case_events();
         ideal.schedule_case_events();
     }
     for (const Event& e : options.events) {
-        fixed.command(e.step, e.breaker, e.close);
+        first.command(e.step, e.breaker, e.close);
         ideal.command(e.step, e.breaker, e.close);
     }
 
@@ -130,15 +196,18 @@ int main(int argc, char** argv)
     int worst_node = -1;
     long divergent_steps = 0;
     for (long n = 0; n < steps; ++n) {
-        fixed.step();
+        IdealArith::rounding = first_rounding;
+        first.step();
+        first_decision = first.decided_current();
+        IdealArith::rounding = second_rounding;
         ideal.step();
-        if (fixed.slot() != ideal.slot() || fixed.arcing_mask() != ideal.arcing_mask())
+        if (first.slot() != ideal.slot() || first.arcing_mask() != ideal.arcing_mask())
             ++divergent_steps;
         double step_worst = 0.0;
         int step_node = 0;
         for (int i = 0; i < data.nodes; ++i) {
-            const double dr = double(fixed.voltage()[i].re) - ideal.voltage()[i].re;
-            const double di = double(fixed.voltage()[i].im) - ideal.voltage()[i].im;
+            const double dr = double(first.voltage()[i].re) - double(ideal.voltage()[i].re);
+            const double di = double(first.voltage()[i].im) - double(ideal.voltage()[i].im);
             const double percent = 100.0 * std::hypot(dr, di) / nominal;
             if (percent > step_worst) {
                 step_worst = percent;
@@ -151,26 +220,28 @@ int main(int argc, char** argv)
             worst_node = step_node;
         }
         if (csv) {
-            csv << n << "," << fixed.slot() << "," << fixed.arcing_mask() << "," << step_node << "," << step_worst;
+            csv << n << "," << first.slot() << "," << first.arcing_mask() << "," << step_node << "," << step_worst;
             for (int i = 0; i < data.nodes; ++i)
-                csv << "," << fixed.voltage()[i].re << "," << fixed.voltage()[i].im;
+                csv << "," << first.voltage()[i].re << "," << first.voltage()[i].im;
             csv << "\n";
         }
     }
 
     if (options.log)
-        for (const BreakerEvent& e : fixed.breaker.log)
-            std::printf("fixed: step %ld: %s\n", e.step, e.what.c_str());
-    for (const Interruption& i : fixed.breaker.interruptions)
-        std::printf("fixed: pole %d interrupts after step %ld, i %.0f then %.0f\n", i.pole, i.step, i.before, i.at);
-    report_rules("fixed", fixed);
+        for (const BreakerEvent& e : first.breaker.log)
+            std::printf("%s: step %ld: %s\n", name, e.step, e.what.c_str());
+    for (const Interruption& i : first.breaker.interruptions)
+        std::printf("%s: pole %d interrupts after step %ld, i %.0f then %.0f\n", name, i.pole, i.step, i.before, i.at);
+    for (const Interruption& i : ideal.breaker.interruptions)
+        std::printf("double: pole %d interrupts after step %ld, i %.0f then %.0f\n", i.pole, i.step, i.before, i.at);
+    report_rules(name, first);
     report_rules("double", ideal);
     std::printf("steps %ld, saturations %llu, steps with a different arcing set %ld\n", steps,
                 (unsigned long long)FixedArith::saturations, divergent_steps);
-    std::printf("max |V_fixed - V_double| %.4f %% of nominal at node %d, step %ld\n", worst, worst_node, worst_step);
+    std::printf("max |V_%s - V_double| %.4f %% of nominal at node %d, step %ld\n", name, worst, worst_node, worst_step);
 
-    const bool clean = fixed.engines.violation_count == 0 && fixed.accumulator_wraps == 0 &&
-                       fixed.breaker.faults == 0 && ideal.breaker.faults == 0;
+    const bool clean = first.engines.violation_count == 0 && first.accumulator_wraps == 0 &&
+                       first.breaker.faults == 0 && ideal.breaker.faults == 0;
     if (!clean) {
         std::printf("FAIL: rule violations, wraps or breaker faults\n");
         return 1;
@@ -180,4 +251,26 @@ int main(int argc, char** argv)
         return worst <= options.bar ? 0 : 1;
     }
     return 0;
+}
+
+int main(int argc, char** argv)
+{
+    Options options;
+    CaseData data;
+    try {
+        options = parse(argc, argv);
+        data = load_case(options.directory);
+    } catch (const std::exception& error) {
+        std::fprintf(stderr, "mrts_model: error: %s\n", error.what());
+        usage();
+        return 2;
+    }
+    const long steps = options.steps >= 0 ? options.steps : data.run_steps;
+    if (steps <= 0) {
+        std::fprintf(stderr, "mrts_model: error: no steps to run\n");
+        return 2;
+    }
+    if (options.against_double)
+        return compare<IdealArith>(options, data, steps);
+    return compare<FixedArith>(options, data, steps);
 }

@@ -20,9 +20,7 @@ void Simulator<A>::reset()
     mask_ = 0;
     arcing_pole_.fill(-1);
     pole_current_.fill(V{});
-    pole_quadrature_.fill(V{});
-    tails_.assign(data_.poles.size(), {});
-    tail_injection_.assign(data_.nodes, {});
+    pole_zero_ = 0;
     commands_.clear();
     input_.clear();
     for (auto& stage : starts_)
@@ -140,36 +138,6 @@ void Simulator<A>::output_samples(long step)
     envelope_ = updated;
 }
 
-// INTERRUPTED-POLE TAILS
-
-// Step m injects t = Q0 C(d) in quadrature, -T at p and +T at q, while
-// d = (m - n0) PHASE_STEP is below a quarter turn.
-template <class A>
-void Simulator<A>::form_tails(long step)
-{
-    tail_injection_.assign(data_.nodes, {});
-    for (size_t pole = 0; pole < tails_.size(); ++pole) {
-        Tail& tail = tails_[pole];
-        if (!tail.active || !tails_enabled)
-            continue;
-        const uint32_t d = uint32_t(uint64_t(step - tail.start) * data_.phase_step);
-        if (breaker.pole_state(int(pole)) != PoleState::Open || d >= (uint32_t(1) << 30)) {
-            tail.active = false;
-            continue;
-        }
-        const V t = A::sat(A::rshr(tail.quadrature * rotation<A>(d).re, 17), 35);
-        const auto r = rotation<A>(uint32_t(uint64_t(step) * data_.phase_step));
-        const Cx<V> current{A::sat(A::rshr(t * r.im, 17), 35), A::sat(A::rshr(t * r.re, 17), 35)};
-        const Pole& p = data_.poles[pole];
-        tail_injection_[p.node_p].re -= current.re;
-        tail_injection_[p.node_p].im -= current.im;
-        if (p.node_q != kNoNode) {
-            tail_injection_[p.node_q].re += current.re;
-            tail_injection_[p.node_q].im += current.im;
-        }
-    }
-}
-
 // STEP
 
 template <class A>
@@ -196,8 +164,7 @@ void Simulator<A>::step()
         if (data_.dut_base + k < data_.nodes)
             dut[data_.dut_base + k] = dut_[k];
     const auto partials = engines.take_partials();
-    form_tails(n);
-    injection_ = assemble_injections<A>(data_, partials, dut, tail_injection_);
+    injection_ = assemble_injections<A>(data_, partials, dut);
 
     // Solve, compensation and pole currents
     solve_ = solve_network<A>(data_, slot_, pole_set_, mask_, injection_);
@@ -208,26 +175,21 @@ void Simulator<A>::step()
     std::array<double, kPolesPerSet> current{};
     for (int k = 0; k < kPolesPerSet; ++k) {
         const Cx<V>& a = solve_.arcing_current[k];
-        const Cx<V> high{A::asr(a.re, 17), A::asr(a.im, 17)};
         const bool member = mask_ >> k & 1;
-        pole_current_[k] = member ? high.re * r.re - high.im * r.im : V{};
-        pole_quadrature_[k] = member ? high.re * r.im + high.im * r.re : V{};
+        pole_current_[k] = member ? a.re * r.re - a.im * r.im : V{};
         current[k] = A::to_double(pole_current_[k]);
     }
+    decided_ = zero_source ? *zero_source : current;
     const size_t known = breaker.interruptions.size();
-    breaker.end_step(n, current);
+    breaker.end_step(n, decided_);
 
-    // Tails of the poles that stopped in this step
-    for (size_t i = known; i < breaker.interruptions.size(); ++i) {
-        const int pole = breaker.interruptions[i].pole;
-        for (int k = 0; k < kPolesPerSet; ++k)
-            if (arcing_pole_[k] == pole) {
-                const V q = pole_quadrature_[k];
-                tails_[pole] = {true, n, A::sat(A::shl(A::rshr(q, 17), 17), 35)};
-            }
-    }
+    // Flags of the poles that stopped in this step, for the engines' STZ
+    pole_zero_ = 0;
+    for (size_t i = known; i < breaker.interruptions.size(); ++i)
+        if (breaker.interruptions[i].pole < 32)
+            pole_zero_ |= uint32_t(1) << breaker.interruptions[i].pole;
 
-    engines.run_step(data_, n, solve_.voltage);
+    engines.run_step(data_, n, solve_.voltage, pole_zero_);
     output_samples(n);
     ++step_;
 }

@@ -47,9 +47,7 @@ public:
     const std::array<Cx<V>, kPolesPerSet>& arcing_current() const { return solve_.arcing_current; }
     const std::array<Cx<V>, kPolesPerSet>& port_voltage() const { return solve_.port_voltage; }
     const std::array<V, kPolesPerSet>& pole_current() const { return pole_current_; }
-    const std::array<V, kPolesPerSet>& pole_quadrature() const { return pole_quadrature_; }
-    const std::vector<Cx<V>>& tail_injection() const { return tail_injection_; }
-    bool tail_active(int pole) const { return tails_.at(pole).active; }
+    uint32_t pole_zero() const { return pole_zero_; }
     const std::array<Cx<V>, kElementCurrents>& published() const { return engines.published(); }
     const std::array<bool, kElementCurrents>& published_valid() const { return engines.published_valid(); }
     const std::vector<SampleSet<A>>& samples(int stage) const { return samples_[stage]; }
@@ -58,19 +56,16 @@ public:
 
     BreakerLogic breaker;
     EngineBank<A> engines;
-    bool tails_enabled = true;  // cleared only to try other interruption rules
     long accumulator_wraps = 0;
 
-private:
-    struct Tail {
-        bool active = false;
-        long start = 0;  // n0, the last conducting step
-        V quadrature{};  // Q0
-    };
+    // Pole currents of another run to take the zero decisions from, so that a
+    // comparison can separate width effects from zero-decision effects.
+    const std::array<double, kPolesPerSet>* zero_source = nullptr;
+    const std::array<double, kPolesPerSet>& decided_current() const { return decided_; }
 
+private:
     void demodulate(long step);
     void output_samples(long step);
-    void form_tails(long step);
 
     const CaseData& data_;
     long step_ = 0;
@@ -82,9 +77,8 @@ private:
     unsigned mask_ = 0;
     std::array<int, kPolesPerSet> arcing_pole_{};
     std::array<V, kPolesPerSet> pole_current_{};
-    std::array<V, kPolesPerSet> pole_quadrature_{};
-    std::vector<Tail> tails_;
-    std::vector<Cx<V>> tail_injection_;
+    uint32_t pole_zero_ = 0;
+    std::array<double, kPolesPerSet> decided_{};
     std::multimap<long, std::pair<int, std::pair<bool, int>>> commands_;
     std::vector<InputSample> input_;
     std::array<std::map<long, std::vector<int>>, 2> starts_;

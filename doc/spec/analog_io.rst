@@ -132,11 +132,12 @@ flagged. At the close, with ``R[N] = round(2^20 / N)`` and the channel gain
 
 ``ar = sat18(rshr(ur * R[N], 16))``, ``ai = sat18(rshr(ui * R[N], 16))``
 
-``Ir = sat32(rshr(ar * G, 12))``, ``Ii = sat32(rshr(ai * G, 12))``
+``Ir = sat32(rshr(ar * G, 4))``, ``Ii = sat32(rshr(ai * G, 4))``
 
 For a card sample ``x = A cos(phi + alpha)``, ``(ar, ai)`` is close to
-``A e^(j alpha)`` in card codes, so ``G = 4096 * 2^16 * I_fs / 32768`` for a
-card whose full scale is ``I_fs`` per unit. A window with ``N`` below 16 gives
+``A e^(j alpha)`` in card codes, so ``G = 16 * 2^24 * I_fs / 32768`` (8,192
+``I_fs``) for a card whose full scale is ``I_fs`` per unit, because the
+injection is in C32 units of 2^-24 pu. A window with ``N`` below 16 gives
 zero and is flagged. So does a disabled demodulator. Normal windows hold 24 to
 26 samples, because the card's frames are not locked to the step.
 

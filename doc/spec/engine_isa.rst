@@ -105,8 +105,10 @@ Instructions
        ``data = sat18(rshr(ACC, shift))``
    * - ``STZ``
      - 8
-     - ``D[dst] = 0`` (both parts) if ``pole_zero[a[4:0]]`` is high in the
-       cycle the instruction issues, otherwise no change
+     - with ``k = re(P[b])``, ``D[dst] = 0`` (both parts) if ``k[5]`` is 0
+       and ``pole_zero[k[4:0]]`` is high in the cycle the instruction issues,
+       otherwise no change; the pole number comes from each engine's own
+       parameter memory
    * - ``END``
      - 15
      - stop until the next step

@@ -21,9 +21,9 @@ same raw scale and replaces them as follows.
    * - ``rshr(x, s)``
      - ``(x + 2^(s-1)) >>> s``
      - ``x / 2^s``
-   * - ``sat_n``, ACC48 wrap, ``>>> 17`` of ``Ah``
-     - clamp, wrap, floor
-     - none, none, ``x / 2^17``
+   * - ``sat_n``, ACC48 wrap
+     - clamp, wrap
+     - none, none
    * - C18, C32 and D constants
      - rounded words of the case image
      - unquantized values from ``double/``
@@ -37,6 +37,25 @@ same raw scale and replaces them as follows.
 The 12-bit phase index of the fixed run is therefore part of the measured
 error. Breaker decisions are taken by each run from its own pole
 currents, so the two runs can interrupt a pole one step apart.
+
+To find where an error comes from, the double run can take the contract's
+rounding at one or more points (``--round``). Each point rounds half up as
+the fixed run does, but nothing is clamped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Rounded in the double run
+   * - ``x``, ``v``, ``u``, ``a``
+     - ``X_j``, V18 and the open-circuit voltage, ``U_k``, ``A_k``
+   * - ``narrow``, ``store``, ``inject``, ``publish``
+     - engine operand narrowing, ``STD``, ``INJ``, ``PUB``
+   * - ``phase``
+     - rotation from the sine table
+   * - ``coefficient``, ``parameter``, ``data``
+     - C18 matrix, compensation and port-matrix words, ``P``, initial ``D``
+       and partials
 
 Building and running
 --------------------
@@ -63,7 +82,10 @@ the case's event schedule and prints the largest ``|V_fixed - V_double|`` in
 percent of nominal (1 pu is 16,384 V18 LSB), with its node and step. Options
 are ``--steps N``, ``--bar PERCENT`` (exit status 1 above it), ``--csv FILE``
 (fixed node voltages per step), ``--event STEP:BREAKER:open|close``,
-``--no-case-events`` and ``--log`` (breaker log). Any engine rule violation,
+``--no-case-events``, ``--log`` (breaker log), ``--round POINT,...``,
+``--against-double`` (a double run rounded at the ``--round`` points takes
+the place of the fixed run) and ``--shared-zeros`` (the double run takes its
+pole zeros from the other run). Any engine rule violation,
 lane wrap or breaker configuration fault also gives exit status 1, and a case
 folder that does not load gives status 2.
 
@@ -78,13 +100,15 @@ the step schedule in the solver core chapter.
 #. The demodulator closes the windows of step ``n`` and updates the 16
    device-under-test registers.
 #. The assembler forms ``X_j`` from the engine partials of step ``n - 1``
-   (read and cleared), the static sources, the device-under-test registers
-   and the tails of interrupted poles.
+   (read and cleared), the static sources and the device-under-test
+   registers.
 #. The lanes solve, the compensation unit forms ``U``, ``A`` and the
    compensation sum, and the final ``V`` is drained.
-#. The pole currents ``i_k`` decide which poles leave the set after step ``n``,
-   and each pole that stops keeps ``Q0`` from its ``q_k`` for its tail.
-#. The engines run the program on ``V`` of step ``n``.
+#. The pole currents ``i_k`` decide which poles leave the set after step
+   ``n``, and bit ``p`` of ``pole_zero`` is set for each pole ``p`` that
+   stops.
+#. The engines run the program on ``V`` of step ``n`` with that
+   ``pole_zero``, which is cleared again before the next step.
 #. Both output stages form the sample sets that start in step ``n``.
 
 Testbench interface
@@ -119,15 +143,14 @@ all-closed state after the host starts the case.
      - step just run and its ``theta_n``
    * - ``voltage()``, ``open_circuit()``
      - V18 of every node after and before compensation
-   * - ``injection()``, ``dut_current()``, ``tail_injection()``
-     - ``X_j`` (X35) of the step, the 16 device-under-test C32 values and the
-       tail sum ``T_j`` per node
+   * - ``injection()``, ``dut_current()``
+     - ``X_j`` (X35) of the step and the 16 device-under-test C32 values
    * - ``slot()``, ``pole_set()``, ``arcing_mask()``, ``arcing_pole(k)``
      - active slot, pole set, 6-bit mask and the pole at each position
    * - ``port_voltage()``, ``arcing_current()``
      - ``U_k`` (25 bits) and ``A_k`` (X35) by position
-   * - ``pole_current()``, ``pole_quadrature()``
-     - ``i_k`` and ``q_k`` (37 bits) by position
+   * - ``pole_current()``, ``pole_zero()``
+     - ``i_k`` (54 bits) by position, and the flags the engines saw
    * - ``published()``, ``published_valid()``
      - the 256 element-current bus values of the step
    * - ``samples(stage)``
@@ -197,15 +220,15 @@ must do the same.
   only counts once its contacts have parted.
 * The sign test compares ``i_k(n)`` with the same pole's ``i_k(n-1)`` only if
   the pole was arcing in step ``n - 1``. A pole is followed across a flip even
-  if its position changes. ``i_k(n) = 0`` stops any arcing pole.
+  if its position changes. A value of 0 counts as positive.
+* ``pole_zero`` has no bit for a pole numbered 32 or above, so such a pole
+  can't clear a history.
 * At a flip the pole set is the ``serve`` entry of the moving event if it
   holds every held pole, else a ``transition`` entry from the old slot, else
   the first set that holds them all. A held pole with no position is a
   configuration fault and is taken as open.
 * The conduct-on count goes up once for each parting after which the active
   state still shows that breaker closed.
-* A tail also ends when its pole leaves the open state for any reason, a
-  close included, and not only when the pole arcs again.
 * An output channel sees a bus update of cycle ``b`` in every read at cycle
   ``b + 1`` or later. An element channel with no ``PUB`` in the step keeps
   its envelope.
@@ -215,16 +238,6 @@ Known faults
 
 These were found with the model's own test circuits (``tests/model``).
 
-* Tail ringing. At a current zero the real voltage across the interrupted
-  path's inductance steps from ``w0 L q`` to 0. The trapezoidal companion
-  answers a step with ``u(n + 1) = -u(n)``, so with the contract's tail the
-  node rings by about ``w0 L q`` around the real-valued EMT reference, in the
-  double run as well (1.0 pu against a tolerance of 0.01 pu in
-  ``test_interrupt``). Clearing the histories of the interrupted path in the
-  step after the zero, with no tail, follows the reference to ``1e-7`` pu.
-  The board would need an interruption flag per pole that the engines can
-  read and a conditional store, so that one program can clear the histories
-  the compiler ties to each pole.
 * The demodulator's ``Ir = sat32(rshr(ar G, 12))`` was sized for the C32 LSB
   of ``2^-16`` pu. At ``2^-24`` pu the 18-bit gain reaches only 1/16 pu of
   full scale, so the shift must become 4 (``G = 8192 I_fs`` as before). The

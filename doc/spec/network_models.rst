@@ -123,9 +123,18 @@ A generator step-up transformer is given with its machine (``rt``, ``xt`` on
 the machine rating) and is folded into the stator impedance, which is exact
 for a series connection. Its low-voltage terminal is then not a node.
 A shunt capacitor ``C`` to ground has ``G = 2C/h + j w0 C`` and
-``J_(n+1) = K v_n - J_n`` with ``K = 4C/h``. The engines keep ``-J`` beside
-``J``, because the instruction set cannot negate a data word. Series
-capacitors are not supported.
+``J_(n+1) = K v_n - J_n`` with ``K = 4C/h``, formed with a negated ``ADD``.
+Series capacitors are not supported.
+
+Every ``branch1`` and ``coupled3`` element has a damping conductance
+``G_d = (h / 2k) L^-1`` with ``k = 7`` across its ports. The trapezoidal rule
+leaves the mode that alternates sign every step undamped, and the rounding of
+V18 and of the narrowed engine operands walks it up without bound (0.7% of
+nominal by step 1650 of the reference case). ``G_d`` damps that mode to
+``(1 - k)/(1 + k) = -0.75`` a step and adds ``w0 h / 2k = 0.07%`` of the
+element's admittance at 60 Hz. It needs no history, so it is stamped into the
+matrices with the static admittance and is not part of the published
+current.
 
 Machines
 --------
@@ -290,16 +299,35 @@ accumulator within ``2^45`` of its words. ``INJ`` needs a scale of at least
      - up to 46, five above the speed word
 
 A shunt capacitor's ``K v`` can't reach the C32 scale in one accumulator, so
-its history is injected by a separate ``LDA``, ``INJ`` group (11
+its history is injected by a separate ``LDA``, ``INJ`` group (5
 instructions a slot).
 
 Every element injects ``+J`` into its ``q`` node from the accumulator that
-forms ``J``. The instruction set cannot negate a data word, so the ``p`` node
-gets ``-1.0 x narrow(Jc)``, where ``Jc`` is a copy of ``J`` stored with as
-many fraction bits as twice its peak allows. The compiler runs the case once
-with 28-bit copies, takes each copy's peak and builds the program again, so the
-``p`` injection is within one LSB of ``narrow(Jc)`` of ``-J`` (``2^-16`` pu for
-a history that stays below 1 pu).
+forms ``J``, and its ``p`` node gets ``-J`` from a negated ``LDA`` of the
+stored word, so both sides carry the full 36-bit history.
+
+Interrupted poles
+-----------------
+
+A port is in series with a pole when one end of the pole meets that port and
+no other element or pole, and the static admittance there is at most
+0.01 pu. Ties join their nodes first. In the reference case these are the
+three ports of LF1 (poles 0 to 2) and of LF2 (poles 3 to 5). Machine and
+capacitor ports are never cleared.
+
+In every step the history update of such a port is followed by
+``STZ D[j] if pole_zero[p]``, and both of its injections are read back from
+``D[j]`` at least 10 cycles later. A clear hits ``D[j]`` in all four engines,
+so a series element shares its slot only with elements in series with the
+same poles on the same ports, and the other engines of its slot stay idle.
+The compiler refuses a pole numbered 32 or above that needs a clear. For a
+coupled section only the interrupted port's history is cleared. The share of
+the old current in the other ports' histories is kept, which has not been
+checked against an EMT reference.
+
+A pole whose end meets several elements (the middle pole of the three-breaker
+case, with a dead-end line behind it) has no series element by this rule, and
+its interruption is not cleared.
 
 The engines need a per-engine port map, which the engine instruction set does
 not give. The program names local ports 0 to 126, and engine ``e`` reads node
@@ -358,23 +386,27 @@ the element slots are what is left after the machines.
      - 51
      - 63
    * - ``coupled3``
-     - 51
-     - 75
+     - 48
+     - 72
+   * - ``coupled3`` in series with poles
+     - 54
+     - 78
    * - ``branch1`` (series)
-     - 9
-     - 13
+     - 8
+     - 12
    * - ``shunt_c``
-     - 11
+     - 5
      -
 
 Six machine slots (24 machines) take 306 instructions and leave 205 before
-``END``. The reference case uses one ``coupled3`` slot with published currents
-(75) and 13 ``branch1`` slots (117), 498 instructions of work. The scheduler
-needs five idle cycles, so ``END`` is word 502 and issues at step cycle 1846.
-That is 24 machines, four coupled line sections and 17 uncoupled three-phase
-branches. A connected network of 40 buses needs 39 branches, so the reference
-case joins 17 bus sections with ties. A case with more branches is refused
-with the number of instructions it needs.
+``END``. With the four coupled sections in one slot with published currents
+(72) and 13 ``branch1`` slots (104), the reference case needs 482
+instructions of work, and ``END`` is word 486. Its clears need LF1 and LF2
+in slots of their own, which makes 614 instructions, so the reference case
+does not compile through its clearing (below). A case whose run has no
+interruption compiles with shared slots and no clears, and the summary says
+so. A case with more branches is refused with the number of instructions it
+needs.
 
 Reference case
 --------------
@@ -395,8 +427,11 @@ project and follows no published system.
 Known limits
 ------------
 
-The reference case compiles over its whole run with the interrupted-pole
-tails of the data formats chapter. The accuracy against the bar is recorded
-in the run records. The p side of every series branch is injected as
-``-narrow(Jc)``, 17 bits of the history, while the q side gets the full word,
-which leaves a small current error at every node with many branches.
+* ``STZ`` takes its pole from the instruction, so it clears a word in all
+  four engines at once. The reference case then needs 614 of the 511
+  instructions before ``END``, and the compiler refuses it over a run that
+  interrupts a pole. Without the clears the open line ends ring to 162 pu.
+  A pole number per engine, for example from a parameter word, would let LF1
+  and LF2 share the coupled slot and fit.
+* Only a pole whose end meets one element is cleared (above).
+* The accuracy against the bar is recorded in the run records.

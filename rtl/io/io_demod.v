@@ -253,7 +253,7 @@ module io_demod #(
         input signed [35:0] value;
         reg signed [35:0] rounded;
         begin
-            rounded = (value + 36'sd2048) >>> 12;
+            rounded = (value + 36'sd8) >>> 4;
             if (rounded > 36'sd2147483647)
                 round_sat32 = 32'h7fffffff;
             else if (rounded < -36'sd2147483648)

@@ -288,9 +288,9 @@ module tb_io;
         if (step_cycle >= 1020 && step_cycle < 1036) begin
             channel = step_cycle - 1020;
             expect_re[channel] = level_zero[channel] ? 0
-                               : sat(rshr(level_re[channel] * $signed(gain_demod_model[channel]), 12), 32);
+                               : sat(rshr(level_re[channel] * $signed(gain_demod_model[channel]), 4), 32);
             expect_im[channel] = level_zero[channel] ? 0
-                               : sat(rshr(level_im[channel] * $signed(gain_demod_model[channel]), 12), 32);
+                               : sat(rshr(level_im[channel] * $signed(gain_demod_model[channel]), 4), 32);
         end
         if (dut_we) begin
             if (step_cycle != 1023 + dut_channel || step_cycle >= 1040) begin

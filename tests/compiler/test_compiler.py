@@ -212,3 +212,43 @@ def test_shunt_capacitor_holds_its_phasor_point():
     node = case.node_index["R.a"]
     assert abs(phasor[node]) > 1.1  # the bank lifts the open line end
     assert np.max(np.abs(out.history[1:] - phasor)) < 1e-9
+
+
+# INTERRUPTED POLES
+
+def test_series_line_gets_its_own_slot_and_stz_clears():
+    # Breaker A alone opens, which leaves line LX on a dead end behind it.
+    with open(case_path("compiler", "three_breakers.yaml")) as handle:
+        data = yaml.safe_load(handle)
+    data["schedule"] = [{"at_ms": 1.0, "open": ["A"]}]
+    data.pop("scenarios")
+    out = compile_case(parse(yaml.safe_dump(data)), run_steps=1800)
+    program = out.program
+    assert program.series == {"LX": [0, 1, 2]}
+    slot = next(s for s in program.slots if any(i is not None and i.name == "LX" for i in s.items))
+    assert [i is None for i in slot.items].count(True) == 3
+    history = {v.name: v.address for v in slot.vars}
+    clears = [(w >> 49 & 0x1FF, w >> 26 & 0x1FF) for w in program.words if w >> 60 == 8]
+    assert sorted(clears) == [(k, history[f"j{k}"]) for k in range(3)]
+
+    # Each cleared word is read back after the clear for both of its injections.
+    for pole, address in clears:
+        at = next(i for i, w in enumerate(program.words) if w >> 60 == 8 and (w >> 26 & 0x1FF) == address)
+        reads = [w for w in program.words[at + 10:] if w >> 60 == 3 and (w >> 38 & 0x1FF) == address]
+        assert sorted(w >> 36 & 1 for w in reads) == [0, 1]
+    assert check_program(program) == []
+
+    # Every pole interrupts, and the open line holds no ringing history.
+    assert len(out.run.interruptions) >= 3
+    assert out.run.peak["voltage"] < 2.0
+
+
+def test_series_pole_beyond_the_flag_vector_is_refused():
+    with open(case_path("compiler", "three_breakers.yaml")) as handle:
+        data = yaml.safe_load(handle)
+    spare = [{"name": f"S{k}", "kind": "fault", "bus": "Z", "phases": "a", "closing_ms": 1.25} for k in range(10)]
+    data["breakers"] = spare + data["breakers"]
+    data["schedule"] = [{"at_ms": 1.0, "open": ["A"]}]
+    data.pop("scenarios")
+    with pytest.raises(CaseError, match="pole_zero has 32 bits"):
+        compile_case(parse(yaml.safe_dump(data)), run_steps=2)

@@ -3,6 +3,7 @@
 #include <algorithm>
 #include <cmath>
 #include <complex>
+#include <stdexcept>
 #include <vector>
 
 #include "cases.h"
@@ -58,6 +59,32 @@ struct Circuit {
     {
         const Complex z(0.0, kOmega * kStep / 2.0);
         return (1.0 - z) / (1.0 + z);
+    }
+
+    // Switch (pole) in series with an inductor: both meet at a node that has
+    // nothing else on it. -1 when there is none.
+    int series_switch(int index) const
+    {
+        const Inductor& l = inductors[index];
+        for (int node : {l.p, l.q}) {
+            if (node == mrts::kNoNode)
+                continue;
+            int others = 0, found = -1;
+            for (size_t k = 0; k < inductors.size(); ++k)
+                others += int(k) != index && (inductors[k].p == node || inductors[k].q == node);
+            for (const Source& s : sources)
+                others += s.node == node;
+            for (const auto& shunt : shunts)
+                others += shunt.first == node;
+            for (size_t k = 0; k < switches.size(); ++k)
+                if (switches[k].p == node || switches[k].q == node) {
+                    ++others;
+                    found = int(k);
+                }
+            if (others == 1 && found >= 0)
+                return found;
+        }
+        return -1;
     }
 
     // Nodal admittance for a breaker pattern (bit b set when breaker b is open).
@@ -211,6 +238,18 @@ inline CaseData build(const Circuit& c, const std::vector<uint64_t>& patterns, i
         cases::set_both(data.fixed.parameters[e], data.ideal.parameters[e], 2 * s + 1, (Circuit::alpha() - 1.0) * am1_scale);
     }
     const int slots = int((c.inductors.size() + mrts::kEngines - 1) / mrts::kEngines);
+
+    // Series pole of each slot: every inductor of the slot meets the same
+    // switch at a node with nothing else on it, or the slot has none.
+    std::vector<int> series(slots, -2);
+    for (size_t index = 0; index < c.inductors.size(); ++index) {
+        const int pole = c.series_switch(int(index));
+        int& slot_pole = series[index / mrts::kEngines];
+        if (slot_pole != -2 && slot_pole != pole)
+            throw std::logic_error("inductors of one engine slot differ in their series pole");
+        slot_pole = pole;
+    }
+
     std::vector<uint64_t> program;
     auto add = [&](unsigned op, unsigned asel, unsigned a, unsigned bsel, unsigned b, unsigned dst, unsigned shift,
                    bool neg) {
@@ -225,24 +264,41 @@ inline CaseData build(const Circuit& c, const std::vector<uint64_t>& patterns, i
         in.neg = neg;
         program.push_back(in.encode());
     };
+    auto wait = [&](int count) {
+        for (int i = 0; i < count; ++i)
+            add(mrts::OP_NOP, 0, 0, 0, 0, 0, 0, false);
+    };
     const unsigned store_shift = kAccShift - kHistoryShift;
     const unsigned inject_shift = kAccShift - 24;
+
+    // History updates
     for (int s = 0; s < slots; ++s) {
-        const unsigned h = 2 * s, minus_h = 2 * s + 1;
         add(mrts::OP_MUL, 0, 2 * s, 1, 2 * s, 0, 0, false);
         add(mrts::OP_MAC, 0, 2 * s, 1, 2 * s + 1, 0, 0, true);
-        add(mrts::OP_MAC, 0, 2 * s + 1, 0, h, 0, 0, false);
-        add(mrts::OP_ADD, 0, 0, 0, h, 0, store_shift, false);
-        add(mrts::OP_STD, 0, 0, 0, 0, h, store_shift, false);
+        add(mrts::OP_MAC, 0, 2 * s + 1, 0, s, 0, 0, false);
+        add(mrts::OP_ADD, 0, 0, 0, s, 0, store_shift, false);
+        add(mrts::OP_STD, 0, 0, 0, 0, s, store_shift, false);
+    }
+
+    // Clears at an interruption, after the STD and 10 cycles ahead of the reads
+    wait(mrts::kDataLatency);
+    for (int s = 0; s < slots; ++s)
+        if (series[s] >= 0)
+            add(mrts::OP_STZ, 0, unsigned(series[s]), 0, 0, s, 0, false);
+    wait(mrts::kDataLatency);
+
+    // Injections, +J at q and -J at p, every INJ 10 cycles from the last
+    for (int s = 0; s < slots; ++s) {
+        add(mrts::OP_LDA, 0, 0, 0, s, 0, store_shift, false);
         add(mrts::OP_INJ, 0, 0, 0, 0, 2 * s + 1, inject_shift, false);
-        add(mrts::OP_MUL, 0, 2 * s, 1, 2 * s, 0, 0, true);
-        add(mrts::OP_MAC, 0, 2 * s, 1, 2 * s + 1, 0, 0, false);
-        add(mrts::OP_MAC, 0, 2 * s + 1, 0, minus_h, 0, 0, false);
-        add(mrts::OP_ADD, 0, 0, 0, minus_h, 0, store_shift, false);
-        add(mrts::OP_STD, 0, 0, 0, 0, minus_h, store_shift, false);
+        add(mrts::OP_LDA, 0, 0, 0, s, 0, store_shift, true);
+        wait(mrts::kInjectSpacing - 2);
         add(mrts::OP_INJ, 0, 0, 0, 0, 2 * s, inject_shift, false);
+        wait(mrts::kInjectSpacing - 1);
     }
     add(mrts::OP_END, 0, 0, 0, 0, 0, 0, false);
+    if (program.size() > size_t(mrts::kProgramWords))
+        throw std::logic_error("circuit program longer than the engine program memory");
     program.resize(mrts::kProgramWords, 0);
     data.program = program;
     data.engine_start = data.vbus_cycle(c.nodes - 1) + 10;
@@ -260,8 +316,7 @@ inline CaseData build(const Circuit& c, const std::vector<uint64_t>& patterns, i
         const Complex across = v[l.p] - (l.q == mrts::kNoNode ? Complex(0) : v[l.q]);
         const Complex history = across / Complex(0.0, l.reactance) - Circuit::conductance(l.reactance) * across;
         const double scale = std::ldexp(1.0, kHistoryShift);
-        cases::set_both(data.fixed.data[e], data.ideal.data[e], 2 * s, history * scale);
-        cases::set_both(data.fixed.data[e], data.ideal.data[e], 2 * s + 1, -history * scale);
+        cases::set_both(data.fixed.data[e], data.ideal.data[e], s, history * scale);
     }
     return data;
 }
@@ -276,7 +331,7 @@ void prime(Sim& sim, const Circuit& c, const CaseData& data)
         const int e = int(index % mrts::kEngines);
         const int s = int(index / mrts::kEngines);
         const auto& numbers = data.template numbers<typename Sim::V>();
-        const auto h = numbers.data[e][2 * s];
+        const auto h = numbers.data[e][s];
         const int shift = kHistoryShift - 24;
         auto& partial = sim.engines.partial[e];
         using A = std::conditional_t<std::is_same_v<typename Sim::V, int64_t>, mrts::FixedArith, mrts::IdealArith>;

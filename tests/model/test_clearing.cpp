@@ -67,7 +67,7 @@ Outcome clear(const CaseData& data, const circuit::Circuit& c, long fault_step, 
         for (int k = 0; k < kPolesPerSet; ++k)
             if (sim.arcing_pole(k) >= 0) {
                 const auto& a = sim.arcing_current()[k];
-                magnitude[{n, sim.arcing_pole(k)}] = 131071.0 * std::ldexp(std::hypot(double(a.re), double(a.im)), -17);
+                magnitude[{n, sim.arcing_pole(k)}] = 131071.0 * std::hypot(double(a.re), double(a.im));
             }
     }
     Outcome out;
@@ -79,7 +79,7 @@ Outcome clear(const CaseData& data, const circuit::Circuit& c, long fault_step, 
     for (int pole = 0; pole < 6; ++pole)
         out.all_open = out.all_open && sim.breaker.pole_state(pole) == PoleState::Open;
     for (const Interruption& i : out.interruptions) {
-        out.signs = out.signs && (i.at == 0 || (i.at < 0) != (i.before < 0)) && !i.first;
+        out.signs = out.signs && (i.at < 0) != (i.before < 0);
         out.worst_ratio = std::max(out.worst_ratio, std::fabs(i.at) / std::max(magnitude[{i.step, i.pole}], 1.0));
     }
     return out;
@@ -120,8 +120,35 @@ int run(int load_steps, long second_delay, long expected_conduct_on)
 
 }  // namespace
 
+// Sign rule on a hand sequence: a current of 0 counts as positive, and the
+// first arcing step only records its sign.
+void sign_rule()
+{
+    const circuit::Circuit c = make_circuit();
+    CaseData data = circuit::build(c, {kFault, kOpen0}, 3);
+    data.breakers[0].opening_steps = kOpening;
+    data.load_steps = 21;
+    BreakerLogic logic;
+    logic.reset(data);
+    logic.command(0, 0, false);
+    const std::map<long, double> sequence = {{kOpening, -5.0}, {kOpening + 1, 0.0}, {kOpening + 2, 3.0},
+                                             {kOpening + 3, -2.0}};
+    for (long n = 0; n <= kOpening + 3; ++n) {
+        logic.begin_step(n);
+        std::array<double, kPolesPerSet> current{};
+        const auto found = sequence.find(n);
+        current.fill(found == sequence.end() ? 1.0 : found->second);
+        logic.end_step(n, current);
+    }
+    check::equal(logic.interruptions.size(), 3, "three poles interrupt once each");
+    for (const Interruption& i : logic.interruptions)
+        check::equal(i.step, kOpening + 1, "zero at the step of the 0 after a negative value");
+}
+
 int main()
 {
+    sign_rule();
+
     // Both breakers part within one load time and are served by one state.
     run(21, 8, 0);
 

@@ -60,7 +60,7 @@ struct Run {
         voltage = {{100, 7}, {-3, 4}, {0, 0}, {0, 0}};
         bank.reset(data);
     }
-    void step(long n = 0) { bank.run_step(data, n, voltage); }
+    void step(long n = 0, uint32_t pole_zero = 0) { bank.run_step(data, n, voltage, pole_zero); }
     Cx<int64_t> d(int e, int address) const { return bank.data[e][address]; }
 };
 
@@ -203,6 +203,70 @@ int main()
         check::expect(run.bank.published()[64 * 3 + 6] == Cx<int64_t>{131071, -131072}, "PUB saturates at 18 bits");
         check::expect(run.bank.published_valid()[64 * 2 + 5], "PUB index dst + 64 e");
         check::equal(run.bank.violation_count, 0, "INJ 10 cycles apart is allowed");
+    }
+
+    // NEGATED LDA AND ADD
+    // neg negates the whole shifted word, so -D keeps every bit of D.
+    {
+        Program p;
+        p.add(OP_LDA, 0, 0, 0, 0, 0, 1, false, true);
+        p.add(OP_STD, 0, 0, 0, 0, 40);
+        p.add(OP_LDA, 0, 0, 0, 2, 0, 3);
+        p.add(OP_ADD, 0, 0, 0, 0, 0, 0, false, true);
+        p.add(OP_STD, 0, 0, 0, 0, 41);
+        p.add(OP_LDA, 0, 0, 0, 1, 0, 0, false, true);
+        p.add(OP_STD, 0, 0, 0, 0, 42);
+        p.add(OP_END);
+        Run run(p);
+        run.step();
+        const int64_t d0 = (int64_t(5) << 18) + (int64_t(1) << 17);
+        check::expect(run.d(0, 40) == Cx<int64_t>{-2 * d0, 2 * d0}, "LDA neg loads -(D << shift)");
+        check::expect(run.d(0, 41) == Cx<int64_t>{56 - d0, -72 + d0}, "ADD neg subtracts the full word");
+        check::expect(run.d(0, 42) == Cx<int64_t>{-((int64_t(1) << 35) - 1), (int64_t(1) << 35) - 1},
+                      "LDA neg of the extremes, -(-2^35) clamped by STD");
+    }
+
+    // STZ ON THE POLE FLAG
+    // The clear is a D write with the STD latency, and it follows the STD
+    // before it, so a flagged clear wins over an earlier store.
+    {
+        Program p;
+        p.add(OP_LDA, 0, 0, 0, 2);
+        p.add(OP_STD, 0, 0, 0, 0, 50);
+        p.add(OP_STZ, 0, 5, 0, 0, 50);
+        p.add(OP_STZ, 0, 5 + 32, 0, 0, 51);
+        p.add(OP_STZ, 0, 4, 0, 0, 52);
+        const int early = p.add(OP_LDA, 0, 0, 0, 53);
+        p.add(OP_STD, 0, 0, 0, 0, 54);
+        p.add(OP_STZ, 0, 31, 0, 0, 53);
+        p.pad(9);
+        const int late = p.add(OP_LDA, 0, 0, 0, 53);
+        p.add(OP_STD, 0, 0, 0, 0, 55);
+        p.add(OP_END);
+        check::equal(late - (early + 2), 10, "late read is 10 cycles after the STZ");
+        for (const uint32_t flags : {0u, (1u << 5) | (1u << 31)}) {
+            Run run(p);
+            for (int e = 0; e < kEngines; ++e) {
+                run.data.fixed.data[e][51] = {11, 12};
+                run.data.fixed.data[e][52] = {13, 14};
+                run.data.fixed.data[e][53] = {15, 16};
+            }
+            run.bank.reset(run.data);
+            run.step(0, flags);
+            const bool set = flags != 0;
+            const std::string tag = set ? " (flags 5 and 31)" : " (no flag)";
+            for (int e = 0; e < kEngines; ++e) {
+                check::expect(run.d(e, 50) == (set ? Cx<int64_t>{0, 0} : Cx<int64_t>{7, -9}),
+                              "STZ after STD clears the stored word" + tag);
+                check::expect(run.d(e, 51) == (set ? Cx<int64_t>{0, 0} : Cx<int64_t>{11, 12}),
+                              "STZ uses a[4:0] as the pole number" + tag);
+                check::expect(run.d(e, 52) == Cx<int64_t>{13, 14}, "STZ of an unflagged pole keeps the word" + tag);
+                check::expect(run.d(e, 54) == Cx<int64_t>{15, 16}, "read before the STZ latency sees the old word" + tag);
+                check::expect(run.d(e, 55) == (set ? Cx<int64_t>{0, 0} : Cx<int64_t>{15, 16}),
+                              "read 10 cycles after the STZ sees the clear" + tag);
+            }
+            check::equal(run.bank.violation_count, 0, "STZ breaks no rule" + tag);
+        }
     }
 
     // INJ CLAMPS THE SHIFTED ACC BEFORE THE SUM

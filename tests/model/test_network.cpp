@@ -36,15 +36,13 @@ CaseData three_node_case(Complex scale, int node_shift, int solve_shift)
 }
 
 template <class A>
-std::vector<Cx<typename A::Value>> inject(const CaseData& data, std::vector<Cx<typename A::Value>> current,
-                                          std::vector<Cx<typename A::Value>> tail = {})
+std::vector<Cx<typename A::Value>> inject(const CaseData& data, std::vector<Cx<typename A::Value>> current)
 {
     std::array<std::vector<Cx<typename A::Value>>, kEngines> partials;
     for (auto& p : partials)
         p.assign(data.nodes, {});
     partials[1] = current;
-    tail.resize(data.nodes);
-    return assemble_injections<A>(data, partials, std::vector<Cx<typename A::Value>>(data.nodes), tail);
+    return assemble_injections<A>(data, partials, std::vector<Cx<typename A::Value>>(data.nodes));
 }
 
 }  // namespace
@@ -85,11 +83,20 @@ int main()
             check::near(d.voltage[i].re, double(e.v[i]), 1e-9, "ideal V" + std::to_string(i) + tag);
     }
 
-    // TAIL CURRENTS ENTER THE INJECTION SUM
-    const auto xt = inject<F>(real, {{kPu, 0}, {0, 0}, {0, 0}}, {{-kPu / 4, kPu / 8}, {0, 0}, {kPu / 4, 0}});
-    check::equal(xt[0].re, 3 * kPu / 4, "tail adds into X0 re");
-    check::equal(xt[0].im, kPu / 8, "tail adds into X0 im");
-    check::equal(xt[2].re, kPu / 4, "tail adds into X2");
+    // DEVICE-UNDER-TEST CURRENT ENTERS THE INJECTION SUM
+    {
+        std::array<std::vector<Cx<int64_t>>, kEngines> partials;
+        for (auto& p : partials)
+            p.assign(real.nodes, {});
+        partials[1][0] = {kPu, 0};
+        std::vector<Cx<int64_t>> dut(real.nodes);
+        dut[0] = {-kPu / 4, kPu / 8};
+        dut[2] = {kPu / 4, 0};
+        const auto xt = assemble_injections<F>(real, partials, dut);
+        check::equal(xt[0].re, 3 * kPu / 4, "U adds into X0 re");
+        check::equal(xt[0].im, kPu / 8, "U adds into X0 im");
+        check::equal(xt[2].re, kPu / 4, "U adds into X2");
+    }
 
     // COMPLEX IMPEDANCE, WITHIN TWO LSB OF THE HAND VALUE
     // C, D and W are rounded here, and each rounding moves V by a fraction of an LSB.

@@ -4,6 +4,7 @@ import numpy as np
 
 from .case import GROUND, OMEGA, STEP, CaseError
 from .network import ROTATION, impedance, stamp, static_admittance
+from .network import damping as damping_conductance
 
 
 def induction_impedance(m, scale):
@@ -25,6 +26,8 @@ def steady_state(case, items):
                 y[node, node] += 1 / z
             continue
         stamp(y, item.ports, np.linalg.inv(item.model["z"]))
+        if damping_conductance(item) is not None:
+            stamp(y, item.ports, damping_conductance(item))
         if item.kind == "machine":
             emf = m["e"] * cmath.exp(1j * np.radians(m["angle"]))
             for k, (_, node) in enumerate(item.ports):

@@ -39,7 +39,7 @@ class Engines:
 
     # DOUBLE PRECISION
 
-    def run_double(self, volts, pinj, published):
+    def run_double(self, volts, pinj, published, pole_zero=0):
         """volts[e][port] and pinj[e][port] on the raw scales; published gets (index, value)."""
         acc = np.zeros(ENGINES, dtype=complex)
         params, data = self.params, self.data
@@ -60,9 +60,9 @@ class Engines:
                 acc = product if op == 1 else acc + product
                 self.max_acc = max(self.max_acc, np.max(np.abs(np.concatenate([acc.real, acc.imag]))))
             elif op == 3:
-                acc = data[:, ins["b"]] * 2.0 ** ins["shift"]
+                acc = data[:, ins["b"]] * (-1.0 if ins["neg"] else 1.0) * 2.0 ** ins["shift"]
             elif op == 4:
-                acc = acc + data[:, ins["b"]] * 2.0 ** ins["shift"]
+                acc = acc + data[:, ins["b"]] * (-1.0 if ins["neg"] else 1.0) * 2.0 ** ins["shift"]
                 self.max_acc = max(self.max_acc, np.max(np.abs(np.concatenate([acc.real, acc.imag]))))
             elif op == 5:
                 value = acc / 2.0 ** ins["shift"]
@@ -72,13 +72,16 @@ class Engines:
                 self.peak[ins["dst"]] = max(self.peak[ins["dst"]], worst)
             elif op == 6:
                 pinj[:, ins["dst"]] += acc / 2.0 ** ins["shift"]
+            elif op == 8:
+                if pole_zero >> (ins["a"] & 31) & 1:
+                    data[:, ins["dst"]] = 0
             elif op == 7:
                 for e in range(ENGINES):
                     published[ins["dst"] + 64 * e] = acc[e] / 2.0 ** ins["shift"]
 
     # INTEGER
 
-    def run_exact(self, volts, pinj, published):
+    def run_exact(self, volts, pinj, published, pole_zero=0):
         for e in range(ENGINES):
             ar = ai = 0
             params, data = self.params[e], self.data[e]
@@ -100,8 +103,10 @@ class Engines:
                     ar, ai = (pr, pi) if op == 1 else (wrap48(ar + pr), wrap48(ai + pi))
                 elif op in (3, 4):
                     d = data[ins["b"]]
+                    sign = -1 if ins["neg"] else 1
                     base = (0, 0) if op == 3 else (ar, ai)
-                    ar, ai = wrap48(base[0] + (d[0] << ins["shift"])), wrap48(base[1] + (d[1] << ins["shift"]))
+                    ar = wrap48(base[0] + sign * (d[0] << ins["shift"]))
+                    ai = wrap48(base[1] + sign * (d[1] << ins["shift"]))
                 elif op == 5:
                     s = ins["shift"]
                     data[ins["dst"]] = (sat(rshr(ar, s), 36), 0 if ins["real"] else sat(rshr(ai, s), 36))
@@ -113,6 +118,8 @@ class Engines:
                 elif op == 7:
                     s = ins["shift"]
                     published[ins["dst"] + 64 * e] = (sat(rshr(ar, s), 18), sat(rshr(ai, s), 18))
+                elif op == 8 and pole_zero >> (ins["a"] & 31) & 1:
+                    data[ins["dst"]] = (0, 0)
 
 
 def narrow(d):

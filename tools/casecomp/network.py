@@ -112,6 +112,25 @@ def static_admittance(case):
     return y
 
 
+DAMPING = 7.0  # damping resistance over the companion resistance 2L/h
+
+
+def damping(item):
+    """Conductance in parallel with a series element's ports.
+
+    The trapezoidal rule leaves a mode that alternates sign every step
+    undamped, and rounding in the fixed-point run walks it up without bound.
+    A resistance of DAMPING times 2L/h across each port damps that mode to
+    (1 - DAMPING)/(1 + DAMPING) a step and adds under 0.1% of the admittance
+    at 60 Hz. It is static, so it is stamped into the matrices."""
+    if item.kind not in ("branch1", "coupled3"):
+        return None
+    inductance = item.model["z"].imag / OMEGA
+    if not np.all(np.linalg.eigvalsh(inductance) > 0):
+        return None
+    return STEP / (2 * DAMPING) * np.linalg.inv(inductance)
+
+
 def stamp(y, ports, g):
     for k, (pk, qk) in enumerate(ports):
         for l, (pl, ql) in enumerate(ports):
@@ -125,6 +144,8 @@ def companion_admittance(case, items):
     y = static_admittance(case)
     for item in items:
         stamp(y, item.ports, item.model["g"])
+        if damping(item) is not None:
+            stamp(y, item.ports, damping(item))
     return y
 
 

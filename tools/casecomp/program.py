@@ -18,7 +18,8 @@ ENGINE_START = END_LIMIT - PROGRAM_WORDS
 LATENCY = 10
 C18_MAX = (1 << 17) - 1
 
-OPCODES = {"NOP": 0, "MUL": 1, "MAC": 2, "LDA": 3, "ADD": 4, "STD": 5, "INJ": 6, "PUB": 7, "END": 15}
+OPCODES = {"NOP": 0, "MUL": 1, "MAC": 2, "LDA": 3, "ADD": 4, "STD": 5, "INJ": 6, "PUB": 7, "STZ": 8, "END": 15}
+POLE_FLAGS = 32     # width of pole_zero
 
 # Fractional bits of the data words (narrow() drops 18 of them)
 FRAC_CURRENT = 28   # branch histories and sums, +-128 pu
@@ -60,11 +61,14 @@ class Group:
     def product(self, a, b, neg=False, conj=False):
         self.ops.append({"op": "MAC" if self.ops else "MUL", "a": a, "b": b, "neg": neg, "conj": conj})
 
-    def load(self, var, frac_offset=None):
-        self.ops.append({"op": "ADD" if self.ops else "LDA", "var": var, "offset": frac_offset})
+    def load(self, var, frac_offset=None, neg=False):
+        self.ops.append({"op": "ADD" if self.ops else "LDA", "var": var, "offset": frac_offset, "neg": neg})
 
     def store(self, var, real=False, frac=None):
         self.ops.append({"op": "STD", "var": var, "real": real, "frac": frac})
+
+    def clear(self, var, pole):
+        self.ops.append({"op": "STZ", "var": var, "pole": pole})
 
     def inject(self, port):
         self.ops.append({"op": "INJ", "port": port})
@@ -141,7 +145,7 @@ class Slot:
         self.vars = []
         self.groups = []
         self.dut = False
-        self.copies = []
+        self.series = None            # pole in series with each port, the same in every engine
 
     def var(self, name, frac):
         v = Var(self, name, frac)
@@ -162,8 +166,12 @@ def port_nodes(slot, port, side):
     return tuple(item.ports[port][side] if item is not None else GROUND for item in slot.items)
 
 
-def branch_groups(slot, ports_of, publish):
-    """Trapezoidal history of an RL port group, i = G u + J."""
+def branch_groups(slot, ports_of, publish, series):
+    """Trapezoidal history of an RL port group, i = G u + J.
+
+    series[k] is the pole in series with port k in every engine of the slot,
+    or None. Such a port's J is cleared by STZ in the step of the pole's zero,
+    so both of its injections are read back from the stored word."""
     count = len(next(i for i in slot.items if i).ports)
     history = [slot.var(f"j{k}", FRAC_CURRENT) for k in range(count)]
     for k, v in enumerate(history):
@@ -201,7 +209,6 @@ def branch_groups(slot, ports_of, publish):
                 g.product(("P", coefficient), ("D", history[l]), neg=True)
             g.store(term)
             staged.append((g, term))
-    updates = []
     for k in range(count):
         g = slot.group(f"history {k}", (30 if coupled else FRAC_CURRENT, FRAC_CURRENT + 12))
         voltage_terms(g, "alpha", k)
@@ -212,55 +219,44 @@ def branch_groups(slot, ports_of, publish):
         else:
             g.product(("P", engine_values(slot, lambda item: item.model["m"][0, 0])), ("D", history[k]), neg=True)
         g.store(history[k])
-        if p_side[k] is not None:
-            # The p side takes -J from a finer copy, because the instruction set
-            # cannot negate a data word; its scale follows the slot's own peak.
-            copy = slot.var(f"c{k}", FRAC_CURRENT)
-            g.store(copy)
-            slot.copies.append((copy, g, k))
-        if q_side[k] is not None:
-            g.inject(q_side[k])
         g.before += reads + [t[0] for t in staged]
-        updates.append(g)
-    for copy, update, k in slot.copies:
-        g = slot.group(f"injection {k}", None)
-        g.product(("P", np.ones(ENGINES, dtype=complex)), ("D", copy), neg=True)
-        g.inject(p_side[k])
-        g.after.append(update)
-        g.copy = copy
+        update = g
+        if series[k] is not None:
+            clear = slot.group(f"clear {k}", None)
+            clear.clear(history[k], series[k])
+            clear.before.append(update)
+            update = clear
+        elif q_side[k] is not None:
+            g.inject(q_side[k])
+
+        # The p side takes the negated full word, so both sides inject the same J.
+        sides = [(p_side[k], True)] + ([(q_side[k], False)] if series[k] is not None else [])
+        for node, negate in sides:
+            if node is None:
+                continue
+            injection = slot.group(f"injection {k}{'p' if negate else 'q'}", (FRAC_CURRENT, FRAC_CURRENT + 12))
+            injection.load(history[k], neg=negate)
+            injection.inject(node)
+            injection.after.append(update)
 
 
 def capacitor_groups(slot, node):
-    """Shunt capacitor, J(n+1) = K v(n) - J(n), kept with its negative because
-    the instruction set cannot negate a data word."""
+    """Shunt capacitor, J(n+1) = K v(n) - J(n)."""
     frac = FRAC_CURRENT - 8  # the companion conductance 2C/h is large, and so is J
     history = slot.var("j", frac)
-    negative = slot.var("nj", frac)
-    old = slot.var("jold", frac)
     history.initial = engine_values(slot, lambda item: item.state["start"]["j"][0])
-    negative.initial = engine_values(slot, lambda item: item.state["start"]["nj"][0])
     gain = engine_values(slot, lambda item: item.model["k"])
 
-    g_old = slot.group("history copy", (frac, frac))
-    g_old.load(history)
-    g_old.store(old)
     g_new = slot.group("history", (frac, frac + 12))
     g_new.product(("P", gain), ("V", node))
-    g_new.load(negative)
+    g_new.load(history, neg=True)
     g_new.store(history)
-    g_new.before.append(g_old)
 
     # K v can't reach the C32 scale in one accumulator, so J is injected from its stored word.
     g_inj = slot.group("injection", (FRAC_CURRENT - 4, FRAC_CURRENT + 4))
     g_inj.load(history)
     g_inj.inject(node)
     g_inj.after.append(g_new)
-    g_neg = slot.group("negative history", (frac, frac + 12))
-    g_neg.product(("P", gain), ("V", node), neg=True)
-    g_neg.load(old)
-    g_neg.store(negative)
-    g_neg.after.append(g_old)
-    g_neg.before.append(g_new)
 
 
 def machine_groups(slot, terminals, publish):
@@ -377,7 +373,78 @@ class Program:
         self.groups = []
 
 
-def assign_slots(case, items):
+LEAKAGE_LIMIT = 0.01  # pu of static admittance that still leaves a node in series
+
+
+def series_poles(case, items):
+    """Pole in series with each port of each series element, by item name.
+
+    A port is in series with a pole when one end of the pole meets that port
+    and nothing else but static admittance below LEAKAGE_LIMIT. Ties join
+    their nodes first, as the matrices do."""
+    parent = list(range(case.nodes))
+
+    def find(a):
+        while parent[a] != a:
+            parent[a] = parent[parent[a]]
+            a = parent[a]
+        return a
+
+    for tie in case.ties:
+        for p, q in tie["pairs"]:
+            parent[find(p)] = find(q)
+
+    static = np.zeros(case.nodes)
+    for load in case.loads:
+        for node in case.bus_nodes(load["bus"]):
+            static[find(node)] += abs(load["p"])
+    for bus, g in case.leakage.items():
+        for node in case.bus_nodes(bus):
+            static[find(node)] += g
+
+    touching = {}
+    for item in items:
+        for k, pair in enumerate(item.ports):
+            for node in pair:
+                if node != GROUND:
+                    touching.setdefault(find(node), []).append((item, k))
+    pole_ends = {}
+    for b, breaker in enumerate(case.breakers):
+        for phase, pair in zip(breaker["phases"], breaker["pairs"]):
+            for node in pair:
+                if node != GROUND:
+                    pole_ends.setdefault(find(node), []).append(3 * b + phase)
+
+    series = {}
+    for b, breaker in enumerate(case.breakers):
+        if breaker["kind"] != "breaker":
+            continue
+        for phase, pair in zip(breaker["phases"], breaker["pairs"]):
+            pole = 3 * b + phase
+            for node in pair:
+                if node == GROUND:
+                    continue
+                root = find(node)
+                members = touching.get(root, [])
+                if len(members) != 1 or len(pole_ends[root]) != 1 or static[root] > LEAKAGE_LIMIT:
+                    continue
+                item, k = members[0]
+                if item.kind not in ("branch1", "coupled3"):
+                    continue
+                if pole >= POLE_FLAGS:
+                    raise CaseError(f"pole {pole} of {breaker['name']} needs a history clear, and pole_zero "
+                                    f"has {POLE_FLAGS} bits")
+                ports = series.setdefault(item.name, [None] * len(item.ports))
+                if ports[k] is not None and ports[k] != pole:
+                    raise CaseError(f"{item.name}: port {k} is in series with poles {ports[k]} and {pole}")
+                ports[k] = pole
+    return series
+
+
+def assign_slots(case, items, series):
+    """Four items of one kind a slot. STZ clears a word in every engine, so
+    series elements share a slot only with elements in series with the same
+    poles on the same ports, and never with other elements."""
     dut = set(case.dut_nodes)
     machines = [i for i in items if i.kind == "machine"]
     slots = []
@@ -387,9 +454,20 @@ def assign_slots(case, items):
     for kind in ("coupled3", "branch1", "shunt_c"):
         members = [i for i in items if i.kind == kind]
         members.sort(key=lambda i: not (set(i.nodes) & dut))
-        for index in range(math.ceil(len(members) / ENGINES)):
-            group = members[index * ENGINES:(index + 1) * ENGINES]
-            slots.append(Slot(kind, index, group + [None] * (ENGINES - len(group))))
+        signatures = []
+        for item in members:
+            key = tuple(series.get(item.name, ()))
+            if key not in signatures:
+                signatures.append(key)
+        index = 0
+        for key in signatures:
+            same = [i for i in members if tuple(series.get(i.name, ())) == key]
+            for start in range(0, len(same), ENGINES):
+                group = same[start:start + ENGINES]
+                slot = Slot(kind, index, group + [None] * (ENGINES - len(group)))
+                slot.series = list(key) if key else None
+                slots.append(slot)
+                index += 1
     for slot in slots:
         slot.dut = any(item and set(item.nodes) & dut for item in slot.items)
     return slots
@@ -399,7 +477,7 @@ def assign_slots(case, items):
 # keeps 17 bits. The machine EMF, rotation and power words stay fixed, because
 # their products of two data words tie their scales together.
 PEAK_SCALED = {"branch1": ("j", "t"), "coupled3": ("j", "t"), "machine": ("j", "x", "s1h"),
-               "shunt_c": ("j", "nj", "jold")}
+               "shunt_c": ("j",)}
 PEAK_BITS = 34      # a data word peaks at half of its 36-bit range
 PEAK_GAIN = 12      # at most this many fraction bits above the default
 
@@ -490,18 +568,13 @@ def machine_scales(slot, peaks):
     group["emf"].frac_range = (emf, emf)
 
 
-def copy_frac(peak, limit):
-    """Fraction bits of a history copy that holds twice its peak."""
-    if peak is None:
-        return FRAC_CURRENT
-    wanted = 35 - max(0, math.ceil(math.log2(2 * peak))) if peak > 0 else 46
-    return max(FRAC_CURRENT - 4, min(wanted, limit))
-
-
-def build_program(case, items, publish=(), peaks=None):
+def build_program(case, items, publish=(), peaks=None, clears=True):
+    """With clears False the series elements share slots and keep their
+    histories at an interruption, which needs fewer instructions."""
     program = Program()
     program.nodes = case.nodes
-    program.slots = assign_slots(case, items)
+    program.series = series_poles(case, items) if clears else {}
+    program.slots = assign_slots(case, items, program.series)
 
     def port(nodes):
         mapped = tuple(NO_PORT if n == GROUND else n for n in nodes)
@@ -526,7 +599,9 @@ def build_program(case, items, publish=(), peaks=None):
         elif slot.kind == "shunt_c":
             capacitor_groups(slot, port(port_nodes(slot, 0, 1)))
         else:
-            branch_groups(slot, lambda k, side, slot=slot: port(port_nodes(slot, k, side)), shown)
+            count = len(next(i for i in slot.items if i).ports)
+            branch_groups(slot, lambda k, side, slot=slot: port(port_nodes(slot, k, side)), shown,
+                          slot.series or [None] * count)
         program.groups += slot.groups
 
     if peaks is not None:
@@ -534,13 +609,9 @@ def build_program(case, items, publish=(), peaks=None):
     for group in program.groups:
         if group.frac_range is not None:
             group.frac = choose_frac(group)
-    for slot in program.slots:
-        for copy, update, k in slot.copies:
-            peak = None if peaks is None else peaks.get((slot.kind, slot.index, copy.name))
-            copy.frac = copy_frac(peak, update.frac)
     for group in program.groups:
         if group.frac_range is None:
-            group.frac = group.copy.frac - 2
+            group.frac = 0  # a clear has no accumulator
 
     allocate_data(program)
     schedule(program)
@@ -633,7 +704,7 @@ def schedule(program):
         g = best[1]
         g.start = t
         for offset, op in enumerate(g.ops):
-            if op["op"] == "STD":
+            if op["op"] in ("STD", "STZ"):
                 written[id(op["var"])] = t + offset
             if op["op"] == "INJ":
                 injections.append((t + offset, injection_keys(program, op["port"])))
@@ -704,7 +775,9 @@ def encode_op(program, group, op):
                       conj=int(op["conj"]), neg=int(op["neg"]))
     if name in ("LDA", "ADD"):
         shift = frac - op["var"].frac if op["offset"] is None else op["offset"]
-        return encode(name, b=op["var"].address, shift=shift)
+        return encode(name, b=op["var"].address, shift=shift, neg=int(op["neg"]))
+    if name == "STZ":
+        return encode(name, a=op["pole"], dst=op["var"].address)
     if name == "STD":
         target = op["frac"] if op["frac"] is not None else op["var"].frac
         return encode(name, dst=op["var"].address, shift=frac - target, real=int(op["real"]))
@@ -753,7 +826,7 @@ def check_program(program):
         for address in reads:
             if address in last_write and 0 < i - last_write[address] < LATENCY:
                 problems.append(f"instruction {i} reads D[{address}] {i - last_write[address]} cycles after its write")
-        if op == 5:
+        if op in (5, 8):
             last_write[c["dst"]] = i
         if op == 6:
             keys = injection_keys(program, c["dst"])

@@ -8,7 +8,6 @@ from .network import incidence
 from .program import ENGINES, NO_PORT
 
 PHASE_STEP = 6442451
-QUARTER = 1 << 30
 
 
 def phase(step):
@@ -54,7 +53,6 @@ class Run:
         moves = sorted(self.events, key=lambda e: e["move"])
         load_steps = math.ceil(load_time(case.nodes) / STEP)
         peak = {"injection": np.zeros(nodes), "voltage": 0.0, "arcing": 0.0, "port": 0.0, "pinj": 0.0}
-        tails = {}             # interrupted pole: (last conducting step, quadrature current)
         volts_raw = np.zeros((ENGINES, 128), dtype=complex)
         history = []
         interruptions = []
@@ -73,19 +71,7 @@ class Run:
                     making += new
                     flips[n + load_steps] = event["slot"]
             current = self.partial.sum(axis=0)[:nodes] / 2.0 ** 24
-
-            # An interrupted pole's quadrature current falls to zero over a quarter cycle.
-            for pole, (start, quadrature) in list(tails.items()):
-                d = ((n - start) * PHASE_STEP) % (1 << 32)
-                if d >= QUARTER or pole in arcing:
-                    del tails[pole]
-                    continue
-                t = quadrature * math.cos(2 * np.pi * d / 2.0 ** 32)
-                tail = t * (math.sin(phase(n)) + 1j * math.cos(phase(n)))
-                p, q = self.pole_pairs[pole]
-                current[p] -= tail
-                if q >= 0:
-                    current[q] += tail
+            pole_zero = 0
             part = np.maximum(np.abs(current.real), np.abs(current.imag))
             peak["injection"] = np.maximum(peak["injection"], part)
             z = self.matrices[slot]
@@ -107,10 +93,10 @@ class Run:
                         continue
                     now = (amp * np.exp(1j * theta)).real
                     before = last_current.get(pole)
-                    if now == 0.0 or (before is not None and (now < 0) != (before < 0)):
+                    if before is not None and (now < 0) != (before < 0):
                         interruptions.append((n, pole, before, now))
                         last_current.pop(pole, None)
-                        tails[pole] = (n, (amp * np.exp(1j * theta)).imag)
+                        pole_zero |= 1 << pole if pole < 32 else 0
                     else:
                         last_current[pole] = now
                         still.append(pole)
@@ -121,7 +107,7 @@ class Run:
                     volts_raw[e, port] = 0 if node == NO_PORT else volts[node] * 2.0 ** 14
             pinj = np.zeros((ENGINES, 128), dtype=complex)
             published = {}
-            self.engines.run_double(volts_raw, pinj, published)
+            self.engines.run_double(volts_raw, pinj, published, pole_zero)
             self.partial = pinj_nodes(program, pinj, nodes)
             peak["pinj"] = max(peak["pinj"], np.max(np.abs(np.concatenate([pinj.real, pinj.imag]))))
             if record is not None:

@@ -85,14 +85,16 @@ ground, whose voltage is 0) the open-circuit port voltage is taken from the
 accumulators before any compensation column is added, without the V18 clamp,
 because an open pole's port voltage can exceed 8 pu by far,
 
-``U_k = sat25(rshr(acc[p_k], S) - rshr(acc[q_k], S))``,
+``U_k = sat25(W[p_k] - W[q_k])`` with ``W = sat32(rshr(acc, S))``,
 
 and the arcing currents are
 
 ``A_k = sat35(rshr(sum_m W_km * U_m, Sp))``
 
 where ``W`` is the inverse port matrix of the present arcing set (C18) and
-``Sp`` the case's port shift. The product sum is 46 bits and is formed exactly.
+``Sp`` the case's port shift. The lanes hold ``W`` beside ``V`` for every
+node, so the compensation unit can read the port voltages at 32 bits. The
+product sum is 46 bits and is formed exactly.
 ``A_k`` is in C32 units, and compensation column ``k`` is scaled as a node
 column with ``r = 0``. The arcing set is an ordered list of up to six poles,
 and ``W`` is the block of the slot's port-matrix table for that set.

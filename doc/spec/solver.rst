@@ -1,0 +1,754 @@
+Solver core
+===========
+
+The solver core (``solver_core``) runs in the ``clk_solver`` domain at 75 MHz.
+It contains the network-solve lanes, the injection assembler, the compensation
+unit for arcing breaker poles, the drain onto the V bus, the step scheduler
+with its PPS discipline, the breaker logic, the supervisor and the 64 digital
+lines. The arithmetic is the integer arithmetic of the data formats chapter,
+and a value seen at a unit boundary equals the bit-exact model's value.
+
+The core is built for ``LANES`` lanes and ``NODES`` nodes, 12 and 120 in the
+first release and 13 and 126 after it. The case's node count must equal
+``NODES``, because the solve always streams ``NODES`` columns. Rows of the
+last lane beyond ``NODES`` are computed but do not reach the V bus.
+
+Every phase of the step starts at a fixed step cycle, whatever the arcing set,
+so the schedule below is the worst case.
+
+Lanes
+-----
+
+Lane ``l`` owns rows ``10l`` to ``10l + 9``. Column ``j`` is broadcast with
+its injection ``X_j``, and the lane walks its ten rows in ten cycles, reading
+coefficient ``(j, r)`` from bank address ``10j + r`` of its active bank. Each
+lane has:
+
+* one complex multiplier of four MULT18X18D, with its input and output
+  registers in the fabric beside it;
+* six EBRs as one 3,072 x 36 memory, bank 0 at addresses 0 to 1,535 and bank
+  1 at 1,536 to 3,071;
+* ten accumulators (ACC48, re and im) in a ring of ten registers.
+
+The ring is the accumulate pipeline. The adder takes the ring's last register
+and writes its first, so the sum of row ``r`` returns to the adder ten
+cycles later, when the next product of that row arrives. No forwarding is
+needed. Every pass starts a multiple of ten cycles after the solve, so the
+rows stay aligned. The first column of a step carries a clear flag and its
+products replace the ring contents.
+
+The last column of a pass carries a drain flag. Each row's sum then passes
+through ``sat18(rshr(acc, S))`` into the lane's ten V registers. The drain
+runs after the solve (open-circuit voltages ``Voc``) and after the
+compensation columns (final ``V``). ``rshr`` is formed as
+``(x >>> (S - 1) + 1) >>> 1``, which equals the contract's rule. The result
+is in range exactly when every bit of the sum from bit ``S + 17`` up equals
+its sign, so that test is made on the unshifted sum and the shifter produces
+only the 19 bits that reach the output.
+
+The broadcast and the coefficient write bus are registered once per group of
+four lanes (one multiplier row) and fan out from there. ``coef_addr`` is the
+bank address, and the lane adds the base of its standby bank. ``bank_flip``
+toggles the lane's bank tag.
+
+.. list-table:: Pipeline of column ``j``, read by the assembler in cycle ``c = 10j``
+   :header-rows: 1
+
+   * - Cycle (register output)
+     - Stage
+   * - ``c``
+     - ``pinj_rd``, static source and node shift reads
+   * - ``c + 1``
+     - ``pinj_data`` of the four engines
+   * - ``c + 2`` to ``c + 4``
+     - six-term sum in 36 bits per part
+   * - ``c + 5``, ``c + 6``
+     - shift by ``r_j - 1``
+   * - ``c + 7``
+     - ``X_j = sat18(rshr(I_j, r_j))`` on the broadcast register
+   * - ``c + 8``
+     - row-group register
+   * - ``c + 9 + r``
+     - lane row counter at ``r``
+   * - ``c + 10 + r``
+     - bank address
+   * - ``c + 11 + r``
+     - EBR data
+   * - ``c + 12 + r``
+     - multiplier input registers
+   * - ``c + 13 + r``
+     - multiplier output registers
+   * - ``c + 14 + r``
+     - complex product, 37 bits
+   * - ``c + 15 + r``
+     - ring register (accumulated sum)
+   * - ``c + 16 + r`` to ``c + 18 + r``
+     - drain shift, round and saturate (drain flag only)
+   * - ``c + 19 + r``
+     - V register
+
+Step schedule
+-------------
+
+The table gives the step cycles in which each phase's registers hold their
+results, for ``N`` nodes. The figures were measured in the unit testbench at
+both sizes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Cycles
+     - 120 nodes
+     - 126 nodes
+   * - Assembler reads columns 0 to ``N - 1``
+     - ``0`` to ``10N - 10``
+     - 0 to 1,190
+     - 0 to 1,250
+   * - Solve products in the rings
+     - ``15`` to ``10N + 14``
+     - 15 to 1,214
+     - 15 to 1,274
+   * - ``Voc`` in every V register
+     - ``10N + 18``
+     - 1,218
+     - 1,278
+   * - Port voltage reads (12)
+     - ``10N + 20`` to ``10N + 35``
+     - 1,220 to 1,235
+     - 1,280 to 1,295
+   * - ``U_k`` ready
+     - ``10N + 37``
+     - 1,237
+     - 1,297
+   * - Port-matrix products (up to 36)
+     - ``10N + 38`` to ``10N + 73``
+     - 1,238 to 1,273
+     - 1,298 to 1,333
+   * - Last ``A_k`` ready
+     - ``10N + 82``
+     - 1,282
+     - 1,342
+   * - Pole current signs (``pole_valid``)
+     - ``10N + 94``
+     - 1,294
+     - 1,354
+   * - Compensation columns broadcast
+     - ``10N + 87 + 10k``, ``k = 0 .. 5``
+     - 1,287 to 1,337
+     - 1,347 to 1,397
+   * - Compensation products in the rings
+     - ``10N + 95`` to ``10N + 154``
+     - 1,295 to 1,354
+     - 1,355 to 1,414
+   * - Final ``V`` in every V register
+     - ``10N + 158``
+     - 1,358
+     - 1,418
+   * - V bus, ``N / 2`` cycles
+     - ``10N + 162`` to ``10.5N + 161``
+     - 1,362 to 1,421
+     - 1,422 to 1,484
+
+The plan's step table put the V bus at cycles 1,356 to 1,415. The pipeline
+adds six cycles. The engines start from the first V-bus cycle and need 300
+cycles, so their injections are ready at cycle 1,662 with 120 nodes and 1,722
+with 126 nodes. Against the shortest disciplined step of 1,873 cycles the
+margin is 211 cycles (11.3%) and 151 cycles (8.1%).
+
+The compensation columns wait for the last ``A_k`` with 4 cycles to spare
+(broadcast data taken in cycle ``10N + 86``). The engine instruction set
+requires ``END`` before cycle 1,856, so every partial injection entry is
+complete at cycle 0. The assembler's last read of a step is at cycle
+``10N - 10``, so ``ENGINE_START`` must not let an ``INJ`` reach a partial
+injection RAM before cycle ``10N - 9``. Engines that wait for the V bus meet
+this.
+
+The device-under-test columns ``DUT_BASE`` to ``N - 1`` are read from cycle
+``10 * DUT_BASE`` (1,040 with 120 nodes, 1,100 with 126 nodes). The input
+demodulator must write channel ``k`` before that read. The 16 injection
+registers are cleared by reset and hold their value until written again.
+
+Compensation
+------------
+
+The compensation unit runs in every step. Its inputs are the arcing set ``M``
+(a 6-bit mask over the positions of the active pole set), the node pair of
+each position and ``Sp`` (``PORT_SHIFT``). Positions outside the mask give
+``A_k = 0``, so an empty set leaves ``V = Voc``.
+
+1. Port voltages. For each position ``k`` in ``M`` the unit reads
+   ``Voc[p_k]`` and ``Voc[q_k]`` from the lanes' V registers (node 127 reads
+   0) and forms ``U_k = sat18(Voc[p_k] - Voc[q_k])`` for each part.
+2. Arcing currents. With ``n`` members, member ``i`` is the ``i``-th set bit
+   of ``M`` counted from bit 0, and the block of the port-matrix table starts
+   at entry ``sum of popcount(m)^2 for m = 1 .. M - 1``.
+   ``A`` of member ``i`` is ``sat18(rshr(sum over m of W[i*n + m] * U[m],
+   Sp))``, the sum exact in 48 bits.
+3. Compensation columns. Column ``N + k`` is broadcast with ``X = A_k`` for
+   ``k = 0 .. 5``, and the lanes add ``D_ik * A_k``.
+4. Pole currents. For every position, ``i_k = re(A_k) * C - im(A_k) * S``,
+   exact in 37 bits, from the sine table at the step phase. The unit reports
+   ``i_k < 0`` and ``i_k = 0`` for each position.
+
+The port-matrix RAM (three EBRs) holds two halves of 672 entries at offsets 0
+and 768. ``pm_we`` writes the standby half and ``bank_flip`` swaps the halves
+with the lanes' banks.
+
+The sine table is read with ``t = theta_n[31:20]``, where ``theta_n`` is the
+phase of the step that computes ``A`` (``step_phase``). With the contract's
+quarter-wave table ``T``, ``a = t[9:0]`` and the quadrant ``t[11:10]``,
+``S(t)`` is ``T[a]``, ``T[1023 - a]``, ``-T[a]`` and ``-T[1023 - a]`` in
+quadrants 0 to 3, and ``C(t) = S((t + 1024) mod 4096)``.
+
+Breaker model
+-------------
+
+The breaker logic follows the bank ownership rules of the protocol models
+chapter. It handles up to 16 breakers of three poles (pole ``P = 3B +
+phase``), and its state changes only at one decision per step.
+
+Decision
+~~~~~~~~
+
+The decision for step ``n`` is made in step ``n - 1`` from step cycle 1,600,
+after the pole current signs of step ``n - 1`` are known, and it is done
+within 145 cycles (at most 32 events, two cycles for each of 16 breakers, 64
+map entries). Its
+results take effect with the tick of step ``n``. In this order it:
+
+1. takes the host events whose step is ``n``, in table order;
+2. for each breaker, opens the poles that reached a zero in step ``n - 1``
+   (a breaker whose poles are all open is open), counts down a pending
+   command and moves the contacts when it reaches 0 (a trip parts the
+   contacts, a close makes them), then takes a new command from an event or
+   a rising debounced input;
+3. forms the target pattern (a breaker is closed only while its contacts are
+   closed and no command is pending) and looks up its slot and pole set in the
+   map;
+4. decides the flip;
+5. forms the arcing set of step ``n``;
+6. manages the load.
+
+A trip is accepted only when the contacts are closed and no command is
+pending, and a close only when they are open. The contacts move ``OPEN_STEPS``
+or ``CLOSE_STEPS`` steps after the step in which the command is taken.
+
+Flips and loads
+~~~~~~~~~~~~~~~
+
+* The bank flips with the tick of step ``n`` when the standby is complete
+  (``standby_valid`` with the requested slot), still useful (every breaker it
+  changes against the active state moves towards the target), has no breaker
+  closed whose contacts are open, and the active state is out of date (a
+  breaker closed in it has parted, or a breaker open in it has made with no
+  command pending).
+* Every conducting pole that is open in the active state is held by
+  compensation. A pole whose breaker has parted but whose open state is not
+  yet active is closed in the active matrix and is not compensated. The
+  conduct-on count is incremented once for each breaker that parts without a
+  flip to a state with it open.
+* A load is requested at a decision when no standby is tagged, the loader is
+  not busy and the active state is not the target. The request carries the
+  slot and pole set of the target's map entry.
+* A tagged standby that is not the target is dropped with ``load_abort``
+  when every pending command is more than ``LOAD_STEPS`` steps from its
+  operating instant. The new load is then requested at the next decision, one
+  step later. Otherwise the standby is kept and flips in at its instant.
+* A host stop (``RUN`` clear) drops a tagged standby with ``load_abort``.
+  Loads are asked for again at the first decision after ``RUN`` is set.
+* A case start (``START``) puts every breaker in its initial state, loads the
+  initial pattern and flips it in at the first decision that finds it
+  complete. No command is taken before that flip.
+* A target pattern without a map entry raises a configuration fault and stops
+  the decisions until the next case start.
+
+Arcing poles
+~~~~~~~~~~~~
+
+These rules decide the arcing set. Step ``n`` uses the set ``M_n`` and
+computes ``i_k(n)`` for its positions.
+
+* A position is in ``M_n`` when its pole conducts and its breaker is open in
+  the state active in step ``n``. This covers poles whose contacts have parted
+  and poles of a breaker that is closed (or has a trip pending) but is open in
+  the new state.
+* A pole whose contacts have parted stops conducting after step ``n`` when
+  ``i_k(n) = 0``, or when it was also in ``M_{n-1}`` with its contacts parted
+  and ``i_k(n) < 0`` differs from ``i_k(n-1) < 0``. It carries its last
+  current, of either sign, in step ``n`` and is open from step ``n + 1``.
+* The zeros of a held pole whose contacts are still closed are ignored. The
+  sign history of a pole starts in the step in which its contacts part, so a
+  sign change is first seen in the step after.
+* A held pole without a position in the active pole set raises a
+  configuration fault and is taken as open. At most six poles are held.
+
+The positions of a pole set, and the pole node pairs, come from host tables in
+block 0x1 (below), because the contract gives the loader no path for the slot
+header. The case compiler must give every slot entry the pole set that holds
+every pole that can be compensated in that state.
+
+PPS discipline
+--------------
+
+A step normally has 1,875 cycles. The scheduler sets the length of each step
+at its tick as ``1875 + f + p``, with ``f`` and ``p`` each -1, 0 or +1, so
+steps have 1,873 to 1,877 cycles.
+
+* The PPS input passes a two-flop synchronizer, and its rising edge is taken
+  in the cycle it leaves it. ``P0 = 75,000,000`` is the nominal period and the
+  window is ``P0 - 7,500`` to ``P0 + 7,500`` cycles (100 ppm).
+* Search. The first edge after reset, after ``PPS_ENABLE`` is set or in
+  holdover starts the period counter and sets the phase error. It does not
+  change the frequency trim.
+* Tracking. An edge whose period from the last accepted edge is inside the
+  window is accepted. It sets ``E = period - P0`` and the phase error. An edge
+  outside the window is ignored.
+* Holdover. When no edge is accepted within ``P0 + 7,500`` cycles of the last
+  one, the scheduler returns to search, keeps ``E`` and clears the phase
+  error.
+* Frequency. At each tick ``F = F + E``, with ``E`` as accepted at least three
+  cycles before the tick. When ``F >= 40,000`` then ``f = +1``
+  and ``F = F - 40,000``, when ``F <= -40,000`` then ``f = -1`` and
+  ``F = F + 40,000``, otherwise ``f = 0``. ``F`` starts at 0.
+* Phase. With ``c`` the step cycle in which the edge is taken and ``len`` the
+  length of that step, the phase error is ``c`` when ``c <= 937`` and
+  ``c - len`` otherwise. At each tick ``p`` is the sign of the phase error,
+  and the error moves one step towards 0. A new edge replaces the remaining
+  error, and an edge taken in a tick cycle wins over that tick's count.
+* With ``PPS_ENABLE`` clear, ``f = p = 0``, ``F`` and the phase error are
+  held at 0 and the scheduler stays in search.
+
+The tick is therefore aligned with the cycle in which the synchronized edge is
+taken, three ``clk_solver`` cycles after the edge at the pin.
+
+``sample_strobe`` is asserted in step cycles ``75m`` with ``sample_index =
+m`` for ``m = 0 .. 24``. At a tick, a step whose engines have not all reached
+``END`` (``engine_done`` not all high) is an overrun, which is counted and
+raises the overrun fault one cycle after the tick. The first tick after
+``RUN`` is set is never an overrun.
+
+Digital lines
+-------------
+
+The 32 inputs pass a two-flop synchronizer and are sampled every
+``DEBOUNCE`` microseconds. An input takes a new level at the fourth
+consecutive sample that differs from its present level. The decision takes
+its commands from the rising edges of these levels between two decisions.
+
+The 32 outputs are ``DOUT`` from block 0x1, registered once, and all of them
+are 0 while ``fault_latched`` is asserted.
+
+Supervisor
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Fault
+     - Condition
+   * - 0
+     - input link
+     - ``rx_link_up`` low
+   * - 1, 2
+     - output card heartbeat
+     - ``hb_ok[0]``, ``hb_ok[1]`` low
+   * - 3
+     - host
+     - no register-bus request for ``HOST_TIMEOUT`` microseconds
+   * - 4
+     - PHY link
+     - ``phy_link_up`` low
+   * - 5
+     - PLL lock
+     - ``pll_locked`` low
+   * - 6
+     - overrun
+     - engine not at ``END`` at a tick (event)
+   * - 7
+     - configuration
+     - no slot for the target, or a held pole without a position (event)
+   * - 8
+     - reset
+     - ``clk_solver`` reset (event)
+
+Bits 0 to 5 are conditions and bits 6 to 8 are events. Any of them sets its
+bit in ``FAULT_LATCH`` and asserts ``fault_latched``. A write to ``REARM``
+clears ``FAULT_LATCH`` and releases ``fault_latched`` only when no condition
+is present in that cycle. Otherwise the write is ignored. The request that
+carries the write counts as host activity, so a host timeout never blocks its
+own re-arm. ``fault_latched`` is asserted from reset, so the outputs stay safe
+until the host re-arms them. The host timer starts at reset with
+``HOST_TIMEOUT = 100,000``. ``phy_link_up`` and ``pll_locked`` are
+synchronized inside the supervisor, and ``rx_link_up`` and ``hb_ok`` arrive
+synchronized from the links.
+
+Ports
+-----
+
+The contract's buses are not repeated here. ``solver_core`` adds these ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Use
+   * - ``pps``, ``din``
+     - 1, 32
+     - in
+     - from the pins, synchronized inside
+   * - ``dout``
+     - 32
+     - out
+     - digital outputs
+   * - ``engine_done``
+     - 4
+     - in
+     - engine ``e`` has reached ``END`` in this step
+   * - ``step_phase``
+     - 32
+     - out
+     - ``theta_n`` of the present step
+   * - ``phase_step``, ``phase_sample``
+     - 32, 32
+     - out
+     - ``PHASE_STEP`` and ``PHASE_SAMPLE``
+   * - ``phy_link_up``, ``pll_locked``
+     - 1, 1
+     - in
+     - asynchronous status
+   * - ``rst``
+     - 1
+     - in
+     - ``clk_solver`` reset
+
+A register request is taken in the cycle ``reg_req`` is high, and the block
+that owns the address answers with ``reg_ack`` one cycle later. The core's
+``reg_ack`` and ``reg_rdata`` are the OR of its blocks (0x0, 0x1, 0x3), and
+an address in block 0x0 or 0x1 that no register uses is acknowledged with 0.
+
+Registers
+---------
+
+Addresses are word addresses on the register bus. Reserved bits read 0.
+
+.. list-table:: Block 0x0, scheduler and supervisor
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Content
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x4D525453
+   * - 0x0001
+     - ``SIZE``
+     - RO
+     - bits 7:0 ``LANES``, bits 15:8 ``NODES``
+   * - 0x0002
+     - ``CONTROL``
+     - RW
+     - bit 0 ``RUN``, bit 1 ``PPS_ENABLE``
+   * - 0x0003
+     - ``STATUS``
+     - RO
+     - bit 0 running, bit 1 PPS tracking, bit 2 holdover
+   * - 0x0004
+     - ``STEP_NUMBER``
+     - RO
+     - step number
+   * - 0x0005
+     - ``PPS_PERIOD``
+     - RO
+     - last accepted period in cycles
+   * - 0x0006
+     - ``FREQ_TRIM``
+     - RO
+     - ``E``, signed
+   * - 0x0007
+     - ``PHASE_ERROR``
+     - RO
+     - last measured phase error, signed
+   * - 0x0008
+     - ``PHASE_STEP``
+     - RW
+     - reset 6,442,451
+   * - 0x0009
+     - ``OVERRUNS``
+     - RO
+     - overrun count
+   * - 0x000A
+     - ``PHASE_SAMPLE``
+     - RW
+     - reset 257,698
+   * - 0x0010
+     - ``FAULT_NOW``
+     - RO
+     - present conditions, bits as the supervisor table
+   * - 0x0011
+     - ``FAULT_LATCH``
+     - RO
+     - latched faults, bit 31 ``fault_latched``
+   * - 0x0012
+     - ``REARM``
+     - WO
+     - any write
+   * - 0x0013
+     - ``HOST_TIMEOUT``
+     - RW
+     - microseconds, reset 100,000
+
+With ``RUN`` clear the scheduler issues no tick and holds ``step_cycle``,
+``step_number`` and ``step_phase`` at 0. The first tick (step 0) comes in the
+cycle after ``RUN`` is set.
+
+.. list-table:: Block 0x1, breaker logic and digital I/O
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Content
+   * - 0x1000
+     - ``DIN``
+     - RO
+     - debounced inputs
+   * - 0x1001
+     - ``DOUT``
+     - RW
+     - outputs while no fault is latched
+   * - 0x1002
+     - ``DEBOUNCE``
+     - RW
+     - sample period in microseconds, bits 15:0, reset 250
+   * - 0x1003
+     - ``PORT_SHIFT``
+     - RW
+     - ``Sp``, bits 4:0
+   * - 0x1004
+     - ``ARCING``
+     - RO
+     - bits 5:0 arcing set of the present step
+   * - 0x1005
+     - ``CONDUCT_ON``
+     - RO
+     - conduct-on count, cleared by reset
+   * - 0x1006
+     - ``CASE``
+     - RO
+     - bit 0 started, bit 1 loading the initial state, bit 2 standby tagged,
+       bit 3 configuration fault, bits 21:16 tagged slot
+   * - 0x1007
+     - ``CASE_CONTROL``
+     - WO
+     - bit 0 ``START``, bit 1 ``END`` (every breaker open, standby dropped)
+   * - 0x1008
+     - ``LOAD_STEPS``
+     - RW
+     - load time in steps, reset 23
+   * - 0x1009
+     - ``CONTACTS``
+     - RO
+     - bit ``B`` set while breaker ``B``'s contacts are closed
+   * - 0x100A
+     - ``ACTIVE``
+     - RO
+     - pattern of the active state
+   * - 0x1100 + 4e
+     - ``MAP`` word 0
+     - WO
+     - entry ``e`` (0 to 63): bit 31 valid, bits 27:24 pole set, bits 21:16
+       slot, bits 15:0 pattern (bit ``B`` set when breaker ``B`` is closed)
+   * - 0x1101 + 4e
+     - ``MAP`` word 1
+     - WO
+     - pole numbers of positions 0 to 4, 6 bits each from bit 0 (63 unused)
+   * - 0x1102 + 4e
+     - ``MAP`` word 2
+     - WO
+     - bits 5:0 pole number of position 5, writes the entry
+   * - 0x1200 + P
+     - ``POLE``
+     - WO
+     - pole ``P`` (0 to 47): bits 6:0 node ``p``, bits 13:7 node ``q``
+   * - 0x1300 + 2B
+     - ``BREAKER`` word 0
+     - WO
+     - bit 31 closed at start, bit 30 present, bit 29 close input enable,
+       bit 28 trip input enable, bits 12:8 close input line, bits 4:0 trip
+       input line
+   * - 0x1301 + 2B
+     - ``BREAKER`` word 1
+     - WO
+     - bits 15:0 ``OPEN_STEPS``, bits 31:16 ``CLOSE_STEPS``, each at least 1
+   * - 0x1400 + 2v
+     - ``EVENT`` word 0
+     - WO
+     - event ``v`` (0 to 31): step number of the command
+   * - 0x1401 + 2v
+     - ``EVENT`` word 1
+     - WO
+     - bit 31 valid, bit 8 close (else trip), bits 3:0 breaker
+
+Events are taken in table order, so they must be written in step order, and
+an event whose step has passed holds back every later one. ``START`` rewinds
+the event table.
+
+.. list-table:: Block 0x3, injection assembler
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Content
+   * - 0x3000
+     - ``SOLVE_SHIFT``
+     - RW
+     - ``S``, bits 4:0
+   * - 0x3001
+     - ``DUT_BASE``
+     - RW
+     - bits 6:0, reset ``NODES - 16``
+   * - 0x3080 + j
+     - ``NODE_SHIFT``
+     - RW
+     - ``r_j``, bits 3:0
+   * - 0x3100 + 2j
+     - ``STATIC_RE``
+     - WO
+     - ``re(Q_j)``, held until the ``STATIC_IM`` write
+   * - 0x3101 + 2j
+     - ``STATIC_IM``
+     - WO
+     - ``im(Q_j)``, writes ``Q_j``
+
+The static source table is in an EBR whose one read port belongs to the
+assembler, so it is write-only, and the node shift table has no reset. Tables
+must be written while ``RUN`` is clear, because a write during a step can take
+effect in that step or the next.
+
+Verification
+------------
+
+The testbenches in ``tests/solver`` are self-checking and run with
+``tests/solver/run.sh``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Testbench
+     - Covers
+   * - ``tb_solver_datapath``
+     - assembler, lanes, compensation and V bus against an integer reference
+       in the testbench, eight steps with different arcing sets, bank flips
+       and shifts (``S`` = 0 and 31 among them), at 2 lanes and 20 nodes and
+       at both full sizes
+   * - ``tb_solver_core``
+     - reset values, supervisor latch and re-arm, host timeout, debounce, step
+       lengths, sample strobes, PPS lock from a phase error of -5 cycles and a
+       frequency error of 2 cycles, holdover, overrun, case start and one trip
+       through the real datapath with a stand-in loader, a reset in the middle
+       of the solve with a register read in the first cycle after it
+   * - ``tb_solver_breaker``
+     - two breakers parting within one load time, one replaced load, sign
+       changes, a zero current, ignored zeros of held closed poles, a made
+       close held until its state flips in, a conduct-on with a late load,
+       and a host stop in mid-load
+   * - ``sine_table.py``
+     - the sine table in ``solver_sine.v`` against the contract's formula
+
+Every testbench passes. ``run.sh --full`` adds the datapath testbench at 12
+lanes and 120 nodes and at 13 lanes and 126 nodes (four steps each), which
+also measured the V-bus cycles of the schedule table. Each check was seen to
+fail on a seeded fault: a rounding adder without its carry-in (62 errors), a
+range test one bit off (74 errors), a re-arm without the condition test, an
+inverted sign comparison in the breaker logic, an inverted conduct-on test,
+and one corrupted sine entry.
+
+Not covered yet: a ``clk_solver`` reset in mid-load (the stop case is
+covered), a configuration fault from a held pole without a position, slots with several pole sets for one pattern (the first matching
+map entry is used), and the interaction with the real loader and engines.
+
+Resources and timing
+--------------------
+
+The figures are from ``yosys synth_ecp5 -nowidelut`` of each module alone,
+one carry cell (CCU2C) counting as two LUTs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - LUTs
+     - Flip-flops
+     - EBR
+     - MULT18X18D
+   * - ``solver_lane``, each
+     - 1,156 and 18 RAM cells
+     - 1,789
+     - 6
+     - 4
+   * - ``solver_assembler``
+     - 959 and 32 RAM cells
+     - 924
+     - 2
+     - 0
+   * - ``solver_comp``
+     - 2,605 and 4 RAM cells
+     - 1,903
+     - 4
+     - 4
+   * - ``solver_breaker``
+     - 2,564 and 44 RAM cells
+     - 1,570
+     - 2
+     - 0
+   * - ``solver_sched``
+     - 783
+     - 416
+     - 0
+     - 0
+   * - ``solver_supervisor`` and ``solver_dio``
+     - 406
+     - 416
+     - 0
+     - 0
+   * - ``solver_core``, 12 lanes
+     - 20,978 and 296 RAM cells
+     - 23,893
+     - 80
+     - 52
+   * - ``solver_core``, 13 lanes
+     - 22,144 and 314 RAM cells
+     - 25,463
+     - 86
+     - 56
+
+The twelve lanes take 13,872 LUTs and 216 RAM cells against the
+requirements' estimate of 14,400 LUTs. The V registers are distributed RAM
+(even and odd rows apart), which saved 225 LUTs and 360 flip-flops a lane.
+The breaker logic alone (2,564) is above the estimate of 2,500 for the breaker
+logic, the matrix loader and the digital I/O together, and the compensation
+unit (2,605) has no line of its own in the estimate. The EBR count adds the
+sine table (1) and the static source table (2) to the plan's figures. Yosys maps each lane's memory as three pairs of 1,024 x 18
+blocks, so the read multiplexer is three to one.
+
+One lane placed and routed alone (``flow/ooc_lane.sh SEED``, nextpnr-ecp5
+``--out-of-context`` at 100 MHz) reaches 112.4, 111.7, 112.0 and 112.3 MHz on
+seeds 1 to 4, with 1,302 logic cells, 18 RAM cells and 1,789 flip-flops
+placed. The critical path starts at an EBR output (5.05 ns clock to
+output without the output register), passes the three-to-one read
+multiplexer and ends at the multiplier input register.
+
+The other modules placed alone at 100 MHz on seed 1 reach 103.3 MHz
+(``solver_comp``), 104.8 MHz (``solver_assembler``), 106.1 MHz
+(``solver_breaker``) and 119.8 MHz (``solver_sched``). A first run of the
+whole core out of context at 75 MHz, before the breaker logic's update was
+split over two cycles and its map compare was given a register, reached
+59.6 MHz with the breaker update as the critical path. The whole core has not
+been placed again since, and it has no floorplan yet.

@@ -1,0 +1,109 @@
+// Lane array with one register stage per multiplier row group.
+module solver_array #(
+    parameter LANES = 12
+) (
+    input             clk,
+    input             rst,
+
+    input             bank_flip,
+    input      [4:0]  solve_shift,
+
+    input             inj_valid,
+    input      [7:0]  inj_col,
+    input      [35:0] inj_data,
+    input             inj_first,
+    input             inj_drain,
+
+    input             coef_we,
+    input      [3:0]  coef_lane,
+    input      [10:0] coef_addr,
+    input      [35:0] coef_data,
+
+    input             rd_en,
+    input      [3:0]  rd_lane,
+    input      [2:0]  rd_pair,
+    output reg        rd_valid,
+    output reg [71:0] rd_data
+);
+
+    localparam GROUPS = (LANES + 3) / 4;
+
+    // ROW GROUP REGISTERS
+    // Every bus is registered once per group of four lanes so that the
+    // broadcast to a multiplier row leaves from a flop placed beside it.
+    reg        group_inj_valid [0:GROUPS-1];
+    reg [7:0]  group_inj_col   [0:GROUPS-1];
+    reg [35:0] group_inj_data  [0:GROUPS-1];
+    reg        group_inj_first [0:GROUPS-1];
+    reg        group_inj_drain [0:GROUPS-1];
+    reg        group_coef_we   [0:GROUPS-1];
+    reg [3:0]  group_coef_lane [0:GROUPS-1];
+    reg [10:0] group_coef_addr [0:GROUPS-1];
+    reg [35:0] group_coef_data [0:GROUPS-1];
+    reg        group_flip      [0:GROUPS-1];
+    reg [2:0]  group_rd_pair   [0:GROUPS-1];
+
+    wire [71:0] lane_rd_data [0:15];
+
+    genvar g, l;
+    generate
+        for (g = 0; g < GROUPS; g = g + 1) begin : group
+            always @(posedge clk) begin
+                group_inj_valid[g] <= !rst && inj_valid;
+                group_inj_col[g]   <= inj_col;
+                group_inj_data[g]  <= inj_data;
+                group_inj_first[g] <= inj_first;
+                group_inj_drain[g] <= inj_drain;
+                group_coef_we[g]   <= !rst && coef_we;
+                group_coef_lane[g] <= coef_lane;
+                group_coef_addr[g] <= coef_addr;
+                group_coef_data[g] <= coef_data;
+                group_flip[g]      <= !rst && bank_flip;
+                group_rd_pair[g]   <= rd_pair;
+            end
+        end
+
+        for (l = 0; l < LANES; l = l + 1) begin : lane
+            solver_lane #(.LANE(l)) lane (
+                .clk        (clk),
+                .rst        (rst),
+                .bank_flip  (group_flip[l/4]),
+                .inj_valid  (group_inj_valid[l/4]),
+                .inj_col    (group_inj_col[l/4]),
+                .inj_data   (group_inj_data[l/4]),
+                .inj_first  (group_inj_first[l/4]),
+                .inj_drain  (group_inj_drain[l/4]),
+                .coef_we    (group_coef_we[l/4]),
+                .coef_lane  (group_coef_lane[l/4]),
+                .coef_addr  (group_coef_addr[l/4]),
+                .coef_data  (group_coef_data[l/4]),
+                .solve_shift(solve_shift),
+                .rd_pair    (group_rd_pair[l/4]),
+                .rd_data    (lane_rd_data[l])
+            );
+        end
+        for (l = LANES; l < 16; l = l + 1) begin : pad
+            assign lane_rd_data[l] = 72'd0;
+        end
+    endgenerate
+
+    // READOUT
+    reg [3:0]  rd_lane_1, rd_lane_2;
+    reg        rd_en_1, rd_en_2, rd_en_3;
+    reg [71:0] group_data [0:3];
+    reg [1:0]  rd_group_3;
+    integer k;
+    always @(posedge clk) begin
+        rd_en_1   <= !rst && rd_en;
+        rd_lane_1 <= rd_lane;
+        rd_en_2   <= !rst && rd_en_1;
+        rd_lane_2 <= rd_lane_1;
+        rd_en_3   <= !rst && rd_en_2;
+        rd_group_3 <= rd_lane_2[3:2];
+        for (k = 0; k < 4; k = k + 1)
+            group_data[k] <= lane_rd_data[4*k + {30'd0, rd_lane_2[1:0]}];
+        rd_valid <= !rst && rd_en_3;
+        rd_data  <= group_data[rd_group_3];
+    end
+
+endmodule

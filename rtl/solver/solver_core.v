@@ -1,0 +1,243 @@
+// Solver-domain core joining the lanes, scheduler, breaker logic and supervisor.
+module solver_core #(
+    parameter LANES      = 12,
+    parameter NODES      = 120,
+    parameter PPS_PERIOD = 75000000,
+    parameter PPS_WINDOW = 7500
+) (
+    input             clk,
+    // The common synchronizers clear asynchronously and this unit synchronously.
+    /* verilator lint_off SYNCASYNCNET */
+    input             rst,
+    /* verilator lint_on SYNCASYNCNET */
+
+    input             pps,
+    input      [31:0] din,
+    output     [31:0] dout,
+
+    output            step_tick,
+    output     [10:0] step_cycle,
+    output     [31:0] step_number,
+    output     [31:0] step_phase,
+    output     [31:0] phase_step,
+    output     [31:0] phase_sample,
+    output            sample_strobe,
+    output     [4:0]  sample_index,
+    input      [3:0]  engine_done,
+
+    output            pinj_rd,
+    output     [6:0]  pinj_addr,
+    input      [63:0] pinj_data0,
+    input      [63:0] pinj_data1,
+    input      [63:0] pinj_data2,
+    input      [63:0] pinj_data3,
+
+    input             dut_we,
+    input      [3:0]  dut_channel,
+    input      [63:0] dut_current,
+
+    input             coef_we,
+    input      [3:0]  coef_lane,
+    input      [10:0] coef_addr,
+    input      [35:0] coef_data,
+    input             pm_we,
+    input      [9:0]  pm_addr,
+    input      [35:0] pm_data,
+
+    output            load_req,
+    output     [5:0]  load_slot,
+    output     [3:0]  load_poleset,
+    output            load_abort,
+    input             load_busy,
+    input             load_done,
+    input             standby_valid,
+    input      [5:0]  standby_slot,
+    output            bank_flip,
+
+    output            vbus_valid,
+    output     [6:0]  vbus_node,
+    output     [35:0] vbus_v0,
+    output     [35:0] vbus_v1,
+
+    input             rx_link_up,
+    input      [1:0]  hb_ok,
+    input             phy_link_up,
+    input             pll_locked,
+    output            fault_latched,
+
+    input             reg_req,
+    input             reg_write,
+    input      [15:0] reg_addr,
+    input      [31:0] reg_wdata,
+    output     [31:0] reg_rdata,
+    output            reg_ack
+);
+
+    // PPS
+    wire pps_sync;
+    cdc_sync2 #(.WIDTH(1)) pps_synchronizer (
+        .clk(clk),
+        .rst(rst),
+        .d  (pps),
+        .q  (pps_sync)
+    );
+
+    // SCHEDULER
+    wire        sched_ack, overrun, run;
+    wire [31:0] sched_rdata;
+    solver_sched #(
+        .LANES (LANES),
+        .NODES (NODES),
+        .PERIOD(PPS_PERIOD),
+        .WINDOW(PPS_WINDOW)
+    ) sched (
+        .clk          (clk),
+        .rst          (rst),
+        .pps_sync     (pps_sync),
+        .engine_done  (engine_done),
+        .reg_req      (reg_req),
+        .reg_write    (reg_write),
+        .reg_addr     (reg_addr),
+        .reg_wdata    (reg_wdata),
+        .reg_ack      (sched_ack),
+        .reg_rdata    (sched_rdata),
+        .run          (run),
+        .phase_step   (phase_step),
+        .phase_sample (phase_sample),
+        .step_tick    (step_tick),
+        .step_cycle   (step_cycle),
+        .step_number  (step_number),
+        .step_phase   (step_phase),
+        .sample_strobe(sample_strobe),
+        .sample_index (sample_index),
+        .overrun      (overrun)
+    );
+
+    // BREAKER LOGIC
+    wire [31:0] din_level;
+    wire [5:0]  arc_mask;
+    wire [83:0] pole_nodes;
+    wire [4:0]  port_shift;
+    wire        pole_valid;
+    wire [5:0]  pole_negative, pole_zero;
+    wire        config_fault;
+    wire        breaker_ack;
+    wire [31:0] breaker_rdata;
+    solver_breaker breaker (
+        .clk           (clk),
+        .rst           (rst),
+        .run           (run),
+        .step_tick     (step_tick),
+        .step_cycle    (step_cycle),
+        .step_number   (step_number),
+        .din_level     (din_level),
+        .load_req      (load_req),
+        .load_slot     (load_slot),
+        .load_poleset  (load_poleset),
+        .load_abort    (load_abort),
+        .load_busy     (load_busy),
+        .load_done     (load_done),
+        .standby_valid (standby_valid),
+        .standby_slot  (standby_slot),
+        .bank_flip     (bank_flip),
+        .arc_mask      (arc_mask),
+        .pole_nodes    (pole_nodes),
+        .port_shift    (port_shift),
+        .pole_valid    (pole_valid),
+        .pole_negative (pole_negative),
+        .pole_zero     (pole_zero),
+        .config_fault  (config_fault),
+        .reg_req       (reg_req),
+        .reg_write     (reg_write),
+        .reg_addr      (reg_addr),
+        .reg_wdata     (reg_wdata),
+        .reg_ack       (breaker_ack),
+        .reg_rdata     (breaker_rdata)
+    );
+
+    // SOLVE
+    wire        datapath_ack;
+    wire [31:0] datapath_rdata;
+    solver_datapath #(.LANES(LANES), .NODES(NODES)) datapath (
+        .clk          (clk),
+        .rst          (rst),
+        .step_tick    (step_tick),
+        .step_cycle   (step_cycle),
+        .phase_index  (step_phase[31:20]),
+        .bank_flip    (bank_flip),
+        .pinj_rd      (pinj_rd),
+        .pinj_addr    (pinj_addr),
+        .pinj_data0   (pinj_data0),
+        .pinj_data1   (pinj_data1),
+        .pinj_data2   (pinj_data2),
+        .pinj_data3   (pinj_data3),
+        .dut_we       (dut_we),
+        .dut_channel  (dut_channel),
+        .dut_current  (dut_current),
+        .coef_we      (coef_we),
+        .coef_lane    (coef_lane),
+        .coef_addr    (coef_addr),
+        .coef_data    (coef_data),
+        .pm_we        (pm_we),
+        .pm_addr      (pm_addr),
+        .pm_data      (pm_data),
+        .arc_mask     (arc_mask),
+        .pole_nodes   (pole_nodes),
+        .port_shift   (port_shift),
+        .pole_valid   (pole_valid),
+        .pole_negative(pole_negative),
+        .pole_zero    (pole_zero),
+        .reg_req      (reg_req),
+        .reg_write    (reg_write),
+        .reg_addr     (reg_addr),
+        .reg_wdata    (reg_wdata),
+        .reg_ack      (datapath_ack),
+        .reg_rdata    (datapath_rdata),
+        .vbus_valid   (vbus_valid),
+        .vbus_node    (vbus_node),
+        .vbus_v0      (vbus_v0),
+        .vbus_v1      (vbus_v1)
+    );
+
+    // SUPERVISOR AND DIGITAL LINES
+    wire        supervisor_ack, dio_ack;
+    wire [31:0] supervisor_rdata, dio_rdata;
+    solver_supervisor supervisor (
+        .clk          (clk),
+        .rst          (rst),
+        .rx_link_up   (rx_link_up),
+        .hb_ok        (hb_ok),
+        .phy_link_up  (phy_link_up),
+        .pll_locked   (pll_locked),
+        .overrun      (overrun),
+        .config_fault (config_fault),
+        .reg_req      (reg_req),
+        .reg_write    (reg_write),
+        .reg_addr     (reg_addr),
+        .reg_wdata    (reg_wdata),
+        .reg_ack      (supervisor_ack),
+        .reg_rdata    (supervisor_rdata),
+        .fault_latched(fault_latched)
+    );
+
+    solver_dio dio (
+        .clk          (clk),
+        .rst          (rst),
+        .din          (din),
+        .dout         (dout),
+        .fault_latched(fault_latched),
+        .din_level    (din_level),
+        .reg_req      (reg_req),
+        .reg_write    (reg_write),
+        .reg_addr     (reg_addr),
+        .reg_wdata    (reg_wdata),
+        .reg_ack      (dio_ack),
+        .reg_rdata    (dio_rdata)
+    );
+
+    // REGISTER REPLIES
+    // Each block answers only its own addresses and returns zero otherwise.
+    assign reg_ack   = sched_ack | breaker_ack | datapath_ack | supervisor_ack | dio_ack;
+    assign reg_rdata = sched_rdata | breaker_rdata | datapath_rdata | supervisor_rdata | dio_rdata;
+
+endmodule

@@ -1,0 +1,249 @@
+// Network solve, compensation and V bus sequenced over one step.
+module solver_datapath #(
+    parameter LANES = 12,
+    parameter NODES = 120
+) (
+    input             clk,
+    input             rst,
+
+    input             step_tick,
+    input      [10:0] step_cycle,
+    input      [11:0] phase_index,
+    input             bank_flip,
+
+    output            pinj_rd,
+    output     [6:0]  pinj_addr,
+    input      [63:0] pinj_data0,
+    input      [63:0] pinj_data1,
+    input      [63:0] pinj_data2,
+    input      [63:0] pinj_data3,
+
+    input             dut_we,
+    input      [3:0]  dut_channel,
+    input      [63:0] dut_current,
+
+    input             coef_we,
+    input      [3:0]  coef_lane,
+    input      [10:0] coef_addr,
+    input      [35:0] coef_data,
+
+    input             pm_we,
+    input      [9:0]  pm_addr,
+    input      [35:0] pm_data,
+
+    input      [5:0]  arc_mask,
+    input      [83:0] pole_nodes,
+    input      [4:0]  port_shift,
+    output            pole_valid,
+    output     [5:0]  pole_negative,
+    output     [5:0]  pole_zero,
+
+    input             reg_req,
+    input             reg_write,
+    input      [15:0] reg_addr,
+    input      [31:0] reg_wdata,
+    output            reg_ack,
+    output     [31:0] reg_rdata,
+
+    output            vbus_valid,
+    output     [6:0]  vbus_node,
+    output     [35:0] vbus_v0,
+    output     [35:0] vbus_v1
+);
+
+    // SCHEDULE
+    // Each strobe is set one cycle ahead of its phase. The last V register
+    // of a pass is written 28 cycles after its column is read.
+    localparam VOC_READY   = 10 * NODES + 17;
+    localparam COMP_COLUMN = 10 * NODES + 79;
+    localparam VBUS_START  = 10 * NODES + 157;
+    localparam LAST_COLUMN = NODES - 1;
+    localparam LAST_PAIR   = NODES / 2 - 1;
+
+    // SOLVE COLUMNS
+    reg       solving;
+    reg [6:0] col_index;
+    reg [3:0] col_sub;
+    always @(posedge clk) begin
+        if (rst) begin
+            solving   <= 1'b0;
+            col_index <= 7'd0;
+            col_sub   <= 4'd0;
+        end else if (step_tick) begin
+            solving   <= 1'b1;
+            col_index <= 7'd0;
+            col_sub   <= 4'd1;
+        end else if (solving) begin
+            col_sub <= (col_sub == 4'd9) ? 4'd0 : col_sub + 4'd1;
+            if (col_sub == 4'd9) begin
+                if (col_index == LAST_COLUMN[6:0])
+                    solving <= 1'b0;
+                else
+                    col_index <= col_index + 7'd1;
+            end
+        end
+    end
+    wire       solve_rd = step_tick || (solving && col_sub == 4'd0 && col_index != 7'd0);
+    wire [6:0] solve_col = step_tick ? 7'd0 : col_index;
+
+    // PHASE STROBES
+    reg       comp_start;
+    reg       comp_rd;
+    reg [2:0] comp_position;
+    reg [3:0] comp_wait;
+    reg       comp_columns;
+    reg       vbus_rd;
+    reg [6:0] vbus_pair;
+    reg [3:0] vbus_lane;
+    reg [2:0] vbus_lane_pair;
+    always @(posedge clk) begin
+        if (rst) begin
+            comp_start    <= 1'b0;
+            comp_rd       <= 1'b0;
+            comp_columns  <= 1'b0;
+            comp_position <= 3'd0;
+            comp_wait     <= 4'd0;
+            vbus_rd       <= 1'b0;
+        end else begin
+            comp_start <= step_cycle == VOC_READY[10:0];
+
+            comp_rd <= 1'b0;
+            if (step_cycle == COMP_COLUMN[10:0]) begin
+                comp_rd       <= 1'b1;
+                comp_columns  <= 1'b1;
+                comp_position <= 3'd0;
+                comp_wait     <= 4'd0;
+            end else if (comp_columns) begin
+                comp_wait <= (comp_wait == 4'd9) ? 4'd0 : comp_wait + 4'd1;
+                if (comp_wait == 4'd9) begin
+                    comp_rd       <= 1'b1;
+                    comp_columns  <= comp_position != 3'd4;
+                    comp_position <= comp_position + 3'd1;
+                end
+            end
+
+            if (step_cycle == VBUS_START[10:0]) begin
+                vbus_rd        <= 1'b1;
+                vbus_pair      <= 7'd0;
+                vbus_lane      <= 4'd0;
+                vbus_lane_pair <= 3'd0;
+            end else if (vbus_rd) begin
+                vbus_rd        <= vbus_pair != LAST_PAIR[6:0];
+                vbus_pair      <= vbus_pair + 7'd1;
+                vbus_lane      <= (vbus_lane_pair == 3'd4) ? vbus_lane + 4'd1 : vbus_lane;
+                vbus_lane_pair <= (vbus_lane_pair == 3'd4) ? 3'd0 : vbus_lane_pair + 3'd1;
+            end
+        end
+    end
+
+    // INJECTION ASSEMBLER
+    wire        asm_valid, asm_first, asm_drain;
+    wire [7:0]  asm_col;
+    wire [35:0] asm_data;
+    wire [4:0]  solve_shift;
+    solver_assembler #(.NODES(NODES)) assembler (
+        .clk        (clk),
+        .rst        (rst),
+        .col_rd     (solve_rd),
+        .col_index  (solve_col),
+        .pinj_rd    (pinj_rd),
+        .pinj_addr  (pinj_addr),
+        .pinj_data0 (pinj_data0),
+        .pinj_data1 (pinj_data1),
+        .pinj_data2 (pinj_data2),
+        .pinj_data3 (pinj_data3),
+        .dut_we     (dut_we),
+        .dut_channel(dut_channel),
+        .dut_current(dut_current),
+        .reg_req    (reg_req),
+        .reg_write  (reg_write),
+        .reg_addr   (reg_addr),
+        .reg_wdata  (reg_wdata),
+        .reg_ack    (reg_ack),
+        .reg_rdata  (reg_rdata),
+        .solve_shift(solve_shift),
+        .x_valid    (asm_valid),
+        .x_col      (asm_col),
+        .x_data     (asm_data),
+        .x_first    (asm_first),
+        .x_drain    (asm_drain)
+    );
+
+    // COMPENSATION
+    wire        comp_valid, comp_drain;
+    wire [7:0]  comp_col;
+    wire [35:0] comp_data;
+    wire        comp_rd_en;
+    wire [3:0]  comp_rd_lane;
+    wire [2:0]  comp_rd_pair;
+    wire        array_rd_valid;
+    wire [71:0] array_rd_data;
+    solver_comp #(.NODES(NODES)) comp (
+        .clk          (clk),
+        .rst          (rst),
+        .step_tick    (step_tick),
+        .bank_flip    (bank_flip),
+        .phase_index  (phase_index),
+        .arc_mask     (arc_mask),
+        .pole_nodes   (pole_nodes),
+        .port_shift   (port_shift),
+        .start        (comp_start),
+        .pm_we        (pm_we),
+        .pm_addr      (pm_addr),
+        .pm_data      (pm_data),
+        .rd_en        (comp_rd_en),
+        .rd_lane      (comp_rd_lane),
+        .rd_pair      (comp_rd_pair),
+        .rd_valid     (array_rd_valid),
+        .rd_data      (array_rd_data),
+        .col_rd       (comp_rd),
+        .col_position (comp_position),
+        .x_valid      (comp_valid),
+        .x_col        (comp_col),
+        .x_data       (comp_data),
+        .x_drain      (comp_drain),
+        .pole_valid   (pole_valid),
+        .pole_negative(pole_negative),
+        .pole_zero    (pole_zero)
+    );
+
+    // LANE ARRAY
+    // The assembler and the compensation unit never drive the broadcast in
+    // the same cycle.
+    solver_array #(.LANES(LANES)) array (
+        .clk        (clk),
+        .rst        (rst),
+        .bank_flip  (bank_flip),
+        .solve_shift(solve_shift),
+        .inj_valid  (asm_valid | comp_valid),
+        .inj_col    (asm_valid ? asm_col : comp_col),
+        .inj_data   (asm_valid ? asm_data : comp_data),
+        .inj_first  (asm_valid && asm_first),
+        .inj_drain  (asm_valid ? asm_drain : comp_drain),
+        .coef_we    (coef_we),
+        .coef_lane  (coef_lane),
+        .coef_addr  (coef_addr),
+        .coef_data  (coef_data),
+        .rd_en      (vbus_rd | comp_rd_en),
+        .rd_lane    (vbus_rd ? vbus_lane : comp_rd_lane),
+        .rd_pair    (vbus_rd ? vbus_lane_pair : comp_rd_pair),
+        .rd_valid   (array_rd_valid),
+        .rd_data    (array_rd_data)
+    );
+
+    // V BUS
+    reg [3:0] vbus_flag;
+    reg [6:0] vbus_node_delay [0:3];
+    integer k;
+    always @(posedge clk) begin
+        vbus_flag          <= rst ? 4'd0 : {vbus_flag[2:0], vbus_rd};
+        vbus_node_delay[0] <= {vbus_pair[5:0], 1'b0};
+        for (k = 1; k < 4; k = k + 1)
+            vbus_node_delay[k] <= vbus_node_delay[k-1];
+    end
+    assign vbus_valid = array_rd_valid && vbus_flag[3];
+    assign vbus_node  = vbus_node_delay[3];
+    assign vbus_v0    = array_rd_data[35:0];
+    assign vbus_v1    = array_rd_data[71:36];
+
+endmodule

@@ -1,0 +1,278 @@
+// Self-checking testbench of the breaker logic with driven pole currents.
+`timescale 1ns / 1ps
+module tb_solver_breaker;
+
+    localparam STEP = 1875;
+
+    reg clk = 1'b0;
+    always #6.667 clk = ~clk;
+    reg rst = 1'b1;
+
+    reg         run = 1'b0;
+    reg         step_tick = 1'b0;
+    reg  [10:0] step_cycle = 11'd0;
+    reg  [31:0] step_number = 32'd0;
+    reg  [31:0] din_level = 32'd0;
+    wire        load_req, load_abort, bank_flip;
+    wire [5:0]  load_slot;
+    wire [3:0]  load_poleset;
+    reg         load_busy = 1'b0, load_done = 1'b0, standby_valid = 1'b0;
+    reg  [5:0]  standby_slot = 6'd0;
+    wire [5:0]  arc_mask;
+    wire [83:0] pole_nodes;
+    wire [4:0]  port_shift;
+    reg         pole_valid = 1'b0;
+    reg  [5:0]  pole_negative = 6'd0, pole_zero = 6'd0;
+    wire        config_fault;
+    reg         reg_req = 1'b0, reg_write = 1'b0;
+    reg  [15:0] reg_addr = 16'd0;
+    reg  [31:0] reg_wdata = 32'd0;
+    wire        reg_ack;
+    wire [31:0] reg_rdata;
+
+    solver_breaker dut (
+        .clk(clk), .rst(rst), .run(run), .step_tick(step_tick), .step_cycle(step_cycle),
+        .step_number(step_number), .din_level(din_level),
+        .load_req(load_req), .load_slot(load_slot), .load_poleset(load_poleset),
+        .load_abort(load_abort), .load_busy(load_busy), .load_done(load_done),
+        .standby_valid(standby_valid), .standby_slot(standby_slot), .bank_flip(bank_flip),
+        .arc_mask(arc_mask), .pole_nodes(pole_nodes), .port_shift(port_shift),
+        .pole_valid(pole_valid), .pole_negative(pole_negative), .pole_zero(pole_zero),
+        .config_fault(config_fault),
+        .reg_req(reg_req), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
+        .reg_ack(reg_ack), .reg_rdata(reg_rdata)
+    );
+
+    integer errors = 0;
+    task check;
+        input condition;
+        input [8*64-1:0] what;
+        begin
+            if (!condition) begin
+                errors = errors + 1;
+                $display("FAIL %0s (step %0d)", what, step_number);
+            end
+        end
+    endtask
+
+    reg [31:0] read_value;
+    task register_write;
+        input [15:0] address;
+        input [31:0] value;
+        begin
+            @(posedge clk);
+            reg_req <= 1'b1; reg_write <= 1'b1; reg_addr <= address; reg_wdata <= value;
+            @(posedge clk);
+            reg_req <= 1'b0;
+            while (!reg_ack) @(posedge clk);
+        end
+    endtask
+    task register_read;
+        input [15:0] address;
+        begin
+            @(posedge clk);
+            reg_req <= 1'b1; reg_write <= 1'b0; reg_addr <= address;
+            @(posedge clk);
+            reg_req <= 1'b0;
+            while (!reg_ack) @(posedge clk);
+            read_value = reg_rdata;
+        end
+    endtask
+
+    // LOADER STAND-IN
+    // A load is complete load_delay cycles after its request.
+    integer load_timer = 0, loads = 0, aborts = 0, flips = 0;
+    integer load_delay = 2500;
+    reg [5:0] last_slot;
+    always @(posedge clk) begin
+        load_done <= 1'b0;
+        if (load_abort) begin
+            load_busy <= 1'b0; standby_valid <= 1'b0; load_timer = 0; aborts = aborts + 1;
+        end
+        if (load_req) begin
+            check(!load_busy, "request while busy");
+            load_busy <= 1'b1; standby_valid <= 1'b0; standby_slot <= load_slot;
+            load_timer = load_delay; loads = loads + 1; last_slot = load_slot;
+        end else if (load_timer > 0) begin
+            load_timer = load_timer - 1;
+            if (load_timer == 0) begin
+                load_busy <= 1'b0; load_done <= 1'b1; standby_valid <= 1'b1;
+            end
+        end
+        if (bank_flip) begin
+            check(standby_valid, "flip without a complete standby");
+            standby_valid <= 1'b0;
+            flips = flips + 1;
+        end
+    end
+
+    // POLE CURRENT SCRIPT
+    // Sign of each position's current per step, + for positive, - for
+    // negative and 0 for exactly zero.
+    reg [8*6-1:0] script [0:63];
+    integer n;
+    initial for (n = 0; n < 64; n = n + 1) script[n] = "++++++";
+
+    // STEPS
+    reg [5:0] mask_at [0:63];
+    integer run_started = 0;
+    task run_steps;
+        input integer count;
+        integer s, c, k;
+        reg [7:0] symbol;
+        begin
+            for (s = 0; s < count; s = s + 1) begin
+                @(posedge clk);
+                step_tick  <= 1'b1;
+                step_cycle <= 11'd0;
+                step_number <= step_number + (run_started ? 32'd1 : 32'd0);
+                run_started = 1;
+                for (c = 1; c < STEP; c = c + 1) begin
+                    @(posedge clk);
+                    step_tick  <= 1'b0;
+                    step_cycle <= c;
+                    if (c == 2)
+                        mask_at[step_number] = arc_mask;
+                    pole_valid <= c == 1400;
+                    if (c == 1400)
+                        for (k = 0; k < 6; k = k + 1) begin
+                            symbol = script[step_number][8*(5-k) +: 8];
+                            pole_negative[k] <= symbol == "-";
+                            pole_zero[k]     <= symbol == "0";
+                        end
+                end
+            end
+        end
+    endtask
+
+    integer k;
+    initial begin
+        repeat (4) @(posedge clk);
+        rst <= 1'b0;
+        repeat (2) @(posedge clk);
+
+        // TABLES
+        // Breakers 0 and 1, closed at start, both tripped from inputs 0 and 1
+        // with an opening time of 6 steps. One pole set covers all six poles.
+        register_write(16'h1300, {4'b1111, 15'd0, 5'd0, 3'd0, 5'd0});
+        register_write(16'h1301, {16'd6, 16'd6});
+        register_write(16'h1302, {4'b1111, 15'd0, 5'd1, 3'd0, 5'd1});
+        register_write(16'h1303, {16'd6, 16'd6});
+        for (k = 0; k < 4; k = k + 1) begin
+            register_write(16'h1100 + 4*k, {1'b1, 3'd0, 4'd2, 2'd0, k[5:0] + 6'd10, 14'd0, k[1:0]});
+            register_write(16'h1101 + 4*k, {2'd0, 6'd4, 6'd3, 6'd2, 6'd1, 6'd0});
+            register_write(16'h1102 + 4*k, {26'd0, 6'd5});
+        end
+        for (k = 0; k < 6; k = k + 1)
+            register_write(16'h1200 + k, {7'd127, k[6:0] + 7'd1});
+        register_write(16'h1008, 32'd2);
+        register_write(16'h1007, 32'd1);
+        run <= 1'b1;
+
+        // START
+        run_steps(4);
+        check(flips == 1 && last_slot == 13, "initial state not flipped in");
+        register_read(16'h1006);
+        check(read_value[0], "case not started");
+
+        // TWO BREAKERS WITHIN ONE LOAD TIME
+        // Breaker 0 is commanded for step 5 and breaker 1 for step 6, so
+        // they part at steps 11 and 12, within one load time. One state
+        // with both open is loaded and flips in at step 11, where breaker
+        // 1 is still closed and is held by compensation.
+        din_level[0] <= 1'b1;
+        run_steps(1);
+        din_level[1] <= 1'b1;
+        script[11] = "+0--0+";
+        script[12] = "++-++-";
+        script[13] = "-+-++0";
+        script[14] = "++--++";
+        script[15] = "++++++";
+        script[16] = "++++-+";
+        run_steps(14);
+
+        check(mask_at[10] == 6'b000000, "step 10 set");
+        check(mask_at[11] == 6'b111111, "step 11 set, both breakers held");
+        check(mask_at[12] == 6'b111101, "step 12 set, pole 1 opened at its zero current");
+        check(mask_at[13] == 6'b111101, "step 13 set, closed-contact signs ignored");
+        check(mask_at[14] == 6'b011100, "step 14 set, poles 0 and 5 opened");
+        check(mask_at[15] == 6'b010100, "step 15 set, pole 3 opened");
+        check(mask_at[16] == 6'b010000, "step 16 set, pole 2 opened");
+        check(mask_at[17] == 6'b000000, "step 17 set, pole 4 opened");
+        check(last_slot == 10, "both-open state not loaded");
+        check(flips == 2, "flip count");
+        register_read(16'h1009);
+        check(read_value[1:0] == 2'b00, "breakers not open");
+        register_read(16'h1005);
+        check(read_value == 32'd0, "conduct-on counted with the state resident");
+        for (k = 9; k < 19; k = k + 1)
+            $display("step %0d arcing set %b", k, mask_at[k]);
+        $display("loads %0d aborts %0d flips %0d", loads, aborts, flips);
+
+        // MADE CLOSE HELD BY COMPENSATION
+        // Breaker 0 makes at step 27 and is held until its closed state
+        // flips in at step 29.
+        din_level <= 32'd0;
+        run_steps(1);
+        din_level[0] <= 1'b1;
+        run_steps(10);
+        $display("close: arcing sets %b %b %b %b %b %b", mask_at[25], mask_at[26], mask_at[27], mask_at[28], mask_at[29], mask_at[30]);
+        check(mask_at[26] == 6'b000000, "held before the make");
+        check(mask_at[27] == 6'b000111 && mask_at[28] == 6'b000111,
+              "made close not held by compensation");
+        check(mask_at[29] == 6'b000000, "made close still held after its flip");
+        register_read(16'h100A);
+        check(read_value[1:0] == 2'b01, "closed state not active");
+
+        // CONDUCT-ON
+        // The open state of a second trip loads for 16 steps, so the contacts
+        // part at step 38 with the closed state still active. The poles
+        // conduct on, are held after the flip at step 49 and open at a zero
+        // current.
+        load_delay = 30000;
+        din_level[0] <= 1'b0;
+        run_steps(1);
+        din_level[0] <= 1'b1;
+        for (k = 40; k < 64; k = k + 1)
+            script[k] = "000+++";
+        run_steps(20);
+        register_read(16'h1005);
+        check(read_value == 32'd1, "conduct-on not counted");
+        for (k = 30; k < 56; k = k + 1)
+            if (mask_at[k] != 6'd0)
+                $display("conduct-on: step %0d arcing set %b", k, mask_at[k]);
+        check(mask_at[38] == 6'b000000, "poles compensated before their state is resident");
+        check(mask_at[49] == 6'b000111 && mask_at[50] == 6'b000000,
+              "poles not held after the late flip");
+        register_read(16'h1009);
+        check(read_value[0] == 1'b0, "breaker 0 not open after the conduct-on");
+
+        // HOST STOP IN MID-LOAD
+        // Breaker 1 makes at step 57 and its closed state is loading when the
+        // host clears RUN. The load is dropped, asked for again at step 58
+        // and flips in at step 61.
+        load_delay = 2500;
+        din_level[1] <= 1'b1;
+        run_steps(7);
+        check(load_busy, "no load in progress at the stop");
+        k = aborts;
+        n = loads;
+        run <= 1'b0;
+        repeat (20) @(posedge clk);
+        check(aborts == k + 1 && !standby_valid, "stop did not drop the load");
+        run <= 1'b1;
+        run_steps(6);
+        register_read(16'h100A);
+        check(read_value[1:0] == 2'b10, "closed state not active after the stop");
+        register_read(16'h1009);
+        check(read_value[1:0] == 2'b10, "contacts not closed after the stop");
+        check(loads == n + 1, "load not asked for again after the stop");
+
+        if (errors == 0)
+            $display("PASS tb_solver_breaker");
+        else
+            $display("FAIL tb_solver_breaker: %0d errors", errors);
+        $finish;
+    end
+
+endmodule

@@ -1,0 +1,378 @@
+// Self-checking testbench of the scheduler, PPS discipline, supervisor, digital lines and breaker start.
+`timescale 1ns / 1ps
+module tb_solver_core;
+
+    localparam LANES  = 2;
+    localparam NODES  = 20;
+    localparam PERIOD = 18750;      // ten nominal steps stand for one second
+    localparam PPS_ACTUAL = 18752;
+
+    reg clk = 1'b0;
+    always #6.667 clk = ~clk;
+    reg rst = 1'b1;
+
+    reg         pps = 1'b0;
+    reg  [31:0] din = 32'd0;
+    wire [31:0] dout;
+    wire        step_tick, sample_strobe;
+    wire [10:0] step_cycle;
+    wire [31:0] step_number, step_phase;
+    wire [4:0]  sample_index;
+    reg  [3:0]  engine_done = 4'hF;
+    wire        pinj_rd;
+    wire [6:0]  pinj_addr;
+    wire        load_req, load_abort, bank_flip;
+    wire [5:0]  load_slot;
+    wire [3:0]  load_poleset;
+    reg         load_busy = 1'b0, load_done = 1'b0, standby_valid = 1'b0;
+    reg  [5:0]  standby_slot = 6'd0;
+    reg         coef_we = 1'b0, pm_we = 1'b0;
+    reg  [3:0]  coef_lane = 4'd0;
+    reg  [10:0] coef_addr = 11'd0;
+    reg  [9:0]  pm_addr = 10'd0;
+    wire        vbus_valid;
+    wire [6:0]  vbus_node;
+    wire [35:0] vbus_v0, vbus_v1;
+    reg         rx_link_up = 1'b0, phy_link_up = 1'b0, pll_locked = 1'b0;
+    reg  [1:0]  hb_ok = 2'b00;
+    wire        fault_latched;
+    reg         reg_req = 1'b0, reg_write = 1'b0;
+    reg  [15:0] reg_addr = 16'd0;
+    reg  [31:0] reg_wdata = 32'd0;
+    wire [31:0] reg_rdata;
+    wire        reg_ack;
+
+    solver_core #(.LANES(LANES), .NODES(NODES), .PPS_PERIOD(PERIOD), .PPS_WINDOW(500)) dut (
+        .clk(clk), .rst(rst), .pps(pps), .din(din), .dout(dout),
+        .step_tick(step_tick), .step_cycle(step_cycle), .step_number(step_number),
+        .step_phase(step_phase), .sample_strobe(sample_strobe), .sample_index(sample_index),
+        .engine_done(engine_done),
+        .pinj_rd(pinj_rd), .pinj_addr(pinj_addr),
+        .pinj_data0(64'd0), .pinj_data1(64'd0), .pinj_data2(64'd0), .pinj_data3(64'd0),
+        .dut_we(1'b0), .dut_channel(4'd0), .dut_current(64'd0),
+        .coef_we(coef_we), .coef_lane(coef_lane), .coef_addr(coef_addr), .coef_data(36'd0),
+        .pm_we(pm_we), .pm_addr(pm_addr), .pm_data(36'd0),
+        .load_req(load_req), .load_slot(load_slot), .load_poleset(load_poleset),
+        .load_abort(load_abort), .load_busy(load_busy), .load_done(load_done),
+        .standby_valid(standby_valid), .standby_slot(standby_slot), .bank_flip(bank_flip),
+        .vbus_valid(vbus_valid), .vbus_node(vbus_node), .vbus_v0(vbus_v0), .vbus_v1(vbus_v1),
+        .rx_link_up(rx_link_up), .hb_ok(hb_ok), .phy_link_up(phy_link_up), .pll_locked(pll_locked),
+        .fault_latched(fault_latched),
+        .reg_req(reg_req), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
+        .reg_rdata(reg_rdata), .reg_ack(reg_ack)
+    );
+
+    integer errors = 0;
+    integer arcing_steps = 0, arcing_first = -1;
+    task check;
+        input condition;
+        input [8*64-1:0] what;
+        begin
+            if (!condition) begin
+                errors = errors + 1;
+                $display("FAIL %0s at %0t", what, $time);
+            end
+        end
+    endtask
+
+    // REGISTER BUS
+    reg [31:0] read_value;
+    task register_write;
+        input [15:0] address;
+        input [31:0] value;
+        begin
+            @(posedge clk);
+            reg_req <= 1'b1; reg_write <= 1'b1; reg_addr <= address; reg_wdata <= value;
+            @(posedge clk);
+            reg_req <= 1'b0;
+            while (!reg_ack) @(posedge clk);
+        end
+    endtask
+    task register_read;
+        input [15:0] address;
+        begin
+            @(posedge clk);
+            reg_req <= 1'b1; reg_write <= 1'b0; reg_addr <= address;
+            @(posedge clk);
+            reg_req <= 1'b0;
+            while (!reg_ack) @(posedge clk);
+            read_value = reg_rdata;
+        end
+    endtask
+
+    task wait_us;
+        input integer count;
+        begin
+            repeat (75 * count) @(posedge clk);
+        end
+    endtask
+
+    // LOADER STAND-IN
+    // A load writes an empty matrix and port-matrix table in 1,300 cycles,
+    // and a flip or abort clears the standby.
+    integer load_timer = 0;
+    integer load_word = 0;
+    integer loads = 0, aborts = 0, flips = 0;
+    always @(posedge clk) begin
+        load_done <= 1'b0;
+        coef_we   <= 1'b0;
+        pm_we     <= 1'b0;
+        if (load_abort) begin
+            load_busy     <= 1'b0;
+            standby_valid <= 1'b0;
+            load_timer    = 0;
+            aborts        = aborts + 1;
+        end else if (load_req) begin
+            check(!load_busy, "load request while busy");
+            load_busy     <= 1'b1;
+            standby_valid <= 1'b0;
+            standby_slot  <= load_slot;
+            load_timer    = 1300;
+            load_word     = 0;
+            loads         = loads + 1;
+        end else if (load_timer > 0) begin
+            coef_we   <= load_word < 2 * 260;
+            pm_we     <= load_word >= 2 * 260 && load_word < 2 * 260 + 672;
+            coef_lane <= load_word / 260;
+            coef_addr <= load_word % 260;
+            pm_addr   <= load_word - 2 * 260;
+            load_word  = load_word + 1;
+            load_timer = load_timer - 1;
+            if (load_timer == 0) begin
+                load_busy     <= 1'b0;
+                load_done     <= 1'b1;
+                standby_valid <= 1'b1;
+            end
+        end
+        if (bank_flip) begin
+            check(standby_valid, "flip without a complete standby");
+            standby_valid <= 1'b0;
+            flips = flips + 1;
+        end
+    end
+
+    // STEP MONITOR
+    integer last_tick = -1, cycle_count = 0, ticks = 0, bad_length = 0;
+    integer samples = 0, bad_samples = 0, expected_index = 0;
+    always @(posedge clk) begin
+        cycle_count = cycle_count + 1;
+        if (step_tick) begin
+            if (last_tick >= 0 && (cycle_count - last_tick < 1873 || cycle_count - last_tick > 1877))
+                bad_length = bad_length + 1;
+            if (last_tick >= 0 && expected_index != 25)
+                bad_samples = bad_samples + 1;
+            last_tick = cycle_count;
+            ticks = ticks + 1;
+            expected_index = 0;
+        end
+        if (sample_strobe) begin
+            samples = samples + 1;
+            if (sample_index != expected_index || step_cycle != 75 * expected_index)
+                bad_samples = bad_samples + 1;
+            expected_index = expected_index + 1;
+        end
+    end
+
+    // PPS SOURCE
+    reg     pps_on = 1'b0;
+    integer pps_count = 0;
+    integer phase_seen [0:63];
+    integer edges = 0;
+    always @(posedge clk) begin
+        if (pps_on) begin
+            pps_count = pps_count + 1;
+            if (pps_count == PPS_ACTUAL) pps_count = 0;
+            pps <= pps_count < 100;
+        end else begin
+            pps <= 1'b0;
+        end
+        if (dut.sched.pps_edge && edges < 64) begin
+            phase_seen[edges] = dut.sched.edge_phase;
+            edges = edges + 1;
+        end
+    end
+
+    integer k;
+    initial begin
+        repeat (4) @(posedge clk);
+        check(fault_latched === 1'b1, "fault not latched in reset");
+        rst <= 1'b0;
+        repeat (4) @(posedge clk);
+        check(fault_latched === 1'b1 && dout === 32'd0, "outputs not safe after reset");
+        check(step_tick === 1'b0 && sample_strobe === 1'b0 && load_req === 1'b0 &&
+              load_abort === 1'b0 && bank_flip === 1'b0 && vbus_valid === 1'b0 &&
+              pinj_rd === 1'b0, "unknown or active control output after reset");
+
+        // IDENTIFICATION
+        register_read(16'h0000);
+        check(read_value == 32'h4D525453, "ID");
+        register_read(16'h0001);
+        check(read_value == {16'd0, 8'd20, 8'd2}, "SIZE");
+
+        // SUPERVISOR
+        register_write(16'h0012, 32'd1);
+        check(fault_latched, "re-arm accepted with faults present");
+        rx_link_up <= 1'b1; hb_ok <= 2'b11; phy_link_up <= 1'b1; pll_locked <= 1'b1;
+        repeat (4) @(posedge clk);
+        register_write(16'h0012, 32'd1);
+        repeat (2) @(posedge clk);
+        check(!fault_latched, "re-arm refused with no fault");
+        register_write(16'h1001, 32'hA5A5_0F0F);
+        repeat (3) @(posedge clk);
+        check(dout == 32'hA5A5_0F0F, "DOUT not driven while armed");
+
+        hb_ok <= 2'b01;
+        repeat (2) @(posedge clk);
+        hb_ok <= 2'b11;
+        repeat (2) @(posedge clk);
+        check(fault_latched && dout == 32'd0, "heartbeat loss not latched or outputs not safe");
+        register_read(16'h0011);
+        check(read_value[31] && read_value[2], "FAULT_LATCH heartbeat bit");
+        hb_ok <= 2'b01;
+        register_write(16'h0012, 32'd1);
+        repeat (2) @(posedge clk);
+        check(fault_latched, "re-arm accepted during heartbeat loss");
+        hb_ok <= 2'b11;
+        register_write(16'h0012, 32'd1);
+        repeat (3) @(posedge clk);
+        check(!fault_latched && dout == 32'hA5A5_0F0F, "re-arm after heartbeat recovery");
+
+        register_write(16'h0013, 32'd30);
+        wait_us(40);
+        check(fault_latched, "host timeout not latched");
+        register_write(16'h0012, 32'd1);
+        repeat (2) @(posedge clk);
+        check(!fault_latched, "re-arm after host timeout");
+        register_write(16'h0013, 32'd100000);
+
+        // DIGITAL INPUTS
+        register_write(16'h1002, 32'd1);
+        din[5] <= 1'b1;
+        wait_us(2);
+        din[5] <= 1'b0;
+        wait_us(6);
+        register_read(16'h1000);
+        check(read_value[5] == 1'b0, "2 us pulse passed the debounce");
+        din[5] <= 1'b1;
+        wait_us(7);
+        register_read(16'h1000);
+        check(read_value[5] == 1'b1, "steady input not taken");
+        din[5] <= 1'b0;
+
+        // BREAKER TABLES
+        // One breaker closed at start, tripped by an event, poles 0 to 2 on
+        // nodes 1, 2 and 3 to 4.
+        register_write(16'h1300, 32'hC000_0000);
+        register_write(16'h1301, {16'd4, 16'd6});
+        register_write(16'h1100, {1'b1, 3'd0, 4'd0, 2'd0, 6'd0, 16'h0001});
+        register_write(16'h1101, {2'd0, 6'd63, 6'd63, 6'd2, 6'd1, 6'd0});
+        register_write(16'h1102, {26'd0, 6'd63});
+        register_write(16'h1104, {1'b1, 3'd0, 4'd0, 2'd0, 6'd1, 16'h0000});
+        register_write(16'h1105, {2'd0, 6'd63, 6'd63, 6'd2, 6'd1, 6'd0});
+        register_write(16'h1106, {26'd0, 6'd63});
+        register_write(16'h1200, {7'd127, 7'd1});
+        register_write(16'h1201, {7'd127, 7'd2});
+        register_write(16'h1202, {7'd4, 7'd3});
+        register_write(16'h1008, 32'd2);
+        register_write(16'h1400, 32'd3);
+        register_write(16'h1401, 32'h8000_0000);
+
+        for (k = 0; k < 128; k = k + 1) begin
+            register_write(16'h3080 + k, 32'd0);
+            register_write(16'h3100 + 2*k, 32'd0);
+            register_write(16'h3101 + 2*k, 32'd0);
+        end
+
+        // RUN WITH PPS
+        register_write(16'h1007, 32'd1);
+        register_write(16'h0002, 32'd3);
+        // The first edge is taken five cycles before a tick, which needs the
+        // shortening branch of the phase rule.
+        @(posedge step_tick);
+        repeat (1867) @(posedge clk);
+        pps_on <= 1'b1;
+        repeat (PPS_ACTUAL * 5) @(posedge clk);
+
+        check(bad_length == 0, "step length outside 1,873 to 1,877");
+        check(bad_samples == 0 && samples > 0, "sample strobes");
+        check(edges >= 4, "PPS edges not seen");
+        check(phase_seen[edges-1] >= -1 && phase_seen[edges-1] <= 1, "tick not aligned to PPS");
+        register_read(16'h0003);
+        check(read_value[1] && !read_value[2], "PPS not tracking");
+        register_read(16'h0006);
+        check(read_value == 32'd2, "frequency trim");
+        $display("PPS phase at the edges: %0d %0d %0d %0d, trim %0d", phase_seen[0], phase_seen[1],
+                 phase_seen[2], phase_seen[edges-1], read_value);
+
+        // BREAKER RESULT
+        // The event trips at step 3, the open state loads and flips in at
+        // parting (step 9), and with an empty matrix every pole current is
+        // zero, so the poles open one step later.
+        register_read(16'h1009);
+        check(read_value[0] == 1'b0, "breaker not open");
+        register_read(16'h1004);
+        check(read_value == 32'd0, "poles still arcing");
+        check(arcing_steps == 1 && arcing_first == 9, "arcing steps");
+        register_read(16'h1006);
+        check(read_value[0] && !read_value[3], "case not running or faulted");
+        register_read(16'h1005);
+        check(read_value == 32'd0, "conduct-on counted");
+        check(loads == 2 && flips == 2, "load and flip count");
+        $display("loads %0d flips %0d aborts %0d", loads, flips, aborts);
+
+        // OVERRUN
+        @(posedge step_tick);
+        engine_done <= 4'b1110;
+        @(posedge step_tick);
+        @(posedge clk);
+        engine_done <= 4'hF;
+        repeat (3) @(posedge clk);
+        check(fault_latched, "overrun not latched");
+        register_read(16'h0009);
+        check(read_value == 32'd1, "overrun count");
+
+        // HOLDOVER
+        pps_on <= 1'b0;
+        repeat (PERIOD + 600) @(posedge clk);
+        register_read(16'h0003);
+        check(!read_value[1] && read_value[2], "holdover not entered");
+        repeat (4 * 1875) @(posedge clk);
+        check(bad_length == 0, "step length in holdover");
+
+        // RESET IN MID-STEP
+        // A reset in the middle of the solve, then a register read in the
+        // first cycle after it ends.
+        wait (step_cycle == 11'd700);
+        @(posedge clk);
+        rst <= 1'b1;
+        repeat (10) @(posedge clk);
+        check(fault_latched && dout == 32'd0 && !step_tick && !vbus_valid && !load_req,
+              "outputs during reset");
+        rst <= 1'b0;
+        reg_req <= 1'b1; reg_write <= 1'b0; reg_addr <= 16'h0011;
+        @(posedge clk);
+        reg_req <= 1'b0;
+        @(posedge clk);
+        check(reg_ack && reg_rdata[31] && reg_rdata[8], "first access after reset");
+        register_read(16'h0002);
+        check(read_value == 32'd0, "CONTROL not cleared by reset");
+        repeat (3000) @(posedge clk);
+        check(!step_tick && !vbus_valid && !pinj_rd, "activity after reset with RUN clear");
+
+        if (errors == 0)
+            $display("PASS tb_solver_core");
+        else
+            $display("FAIL tb_solver_core: %0d errors", errors);
+        $finish;
+    end
+
+    // ARCING TRACE
+    always @(posedge clk)
+        if (step_tick && dut.breaker.arc_mask != 6'd0) begin
+            $display("step %0d arcing set %b", step_number, dut.breaker.arc_mask);
+            if (arcing_first < 0)
+                arcing_first = step_number;
+            arcing_steps = arcing_steps + 1;
+        end
+
+endmodule

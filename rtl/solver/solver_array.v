@@ -6,11 +6,11 @@ module solver_array #(
     input             rst,
 
     input             bank_flip,
-    input      [4:0]  solve_shift,
+    input      [5:0]  solve_shift,
 
     input             inj_valid,
     input      [7:0]  inj_col,
-    input      [35:0] inj_data,
+    input      [69:0] inj_data,
     input             inj_first,
     input             inj_drain,
 
@@ -21,7 +21,8 @@ module solver_array #(
 
     input             rd_en,
     input      [3:0]  rd_lane,
-    input      [2:0]  rd_pair,
+    input      [3:0]  rd_row,
+    input             rd_wide,
     output reg        rd_valid,
     output reg [71:0] rd_data
 );
@@ -33,7 +34,7 @@ module solver_array #(
     // broadcast to a multiplier row leaves from a flop placed beside it.
     reg        group_inj_valid [0:GROUPS-1];
     reg [7:0]  group_inj_col   [0:GROUPS-1];
-    reg [35:0] group_inj_data  [0:GROUPS-1];
+    reg [69:0] group_inj_data  [0:GROUPS-1];
     reg        group_inj_first [0:GROUPS-1];
     reg        group_inj_drain [0:GROUPS-1];
     reg        group_coef_we   [0:GROUPS-1];
@@ -41,7 +42,8 @@ module solver_array #(
     reg [10:0] group_coef_addr [0:GROUPS-1];
     reg [35:0] group_coef_data [0:GROUPS-1];
     reg        group_flip      [0:GROUPS-1];
-    reg [2:0]  group_rd_pair   [0:GROUPS-1];
+    reg [3:0]  group_rd_row    [0:GROUPS-1];
+    reg        group_rd_wide   [0:GROUPS-1];
 
     wire [71:0] lane_rd_data [0:15];
 
@@ -59,7 +61,8 @@ module solver_array #(
                 group_coef_addr[g] <= coef_addr;
                 group_coef_data[g] <= coef_data;
                 group_flip[g]      <= !rst && bank_flip;
-                group_rd_pair[g]   <= rd_pair;
+                group_rd_row[g]    <= rd_row;
+                group_rd_wide[g]   <= rd_wide;
             end
         end
 
@@ -78,7 +81,8 @@ module solver_array #(
                 .coef_addr  (group_coef_addr[l/4]),
                 .coef_data  (group_coef_data[l/4]),
                 .solve_shift(solve_shift),
-                .rd_pair    (group_rd_pair[l/4]),
+                .rd_row     (group_rd_row[l/4]),
+                .rd_wide    (group_rd_wide[l/4]),
                 .rd_data    (lane_rd_data[l])
             );
         end

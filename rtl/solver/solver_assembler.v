@@ -26,11 +26,11 @@ module solver_assembler #(
     output reg        reg_ack,
     output reg [31:0] reg_rdata,
 
-    output     [4:0]  solve_shift,
+    output     [5:0]  solve_shift,
 
     output            x_valid,
     output     [7:0]  x_col,
-    output     [35:0] x_data,
+    output     [69:0] x_data,       // re [69:35], im [34:0]
     output            x_first,
     output            x_drain
 );
@@ -42,7 +42,7 @@ module solver_assembler #(
     assign pinj_addr = col_index;
 
     // REGISTERS
-    reg [4:0]  shift_reg;
+    reg [5:0]  shift_reg;
     reg [6:0]  dut_base;
     reg [31:0] static_re_hold;
     reg        static_we;
@@ -51,7 +51,7 @@ module solver_assembler #(
     wire       block_hit = reg_req && reg_addr[15:12] == 4'h3;
     always @(posedge clk) begin
         if (rst) begin
-            shift_reg      <= 5'd0;
+            shift_reg      <= 6'd0;
             dut_base       <= DUT_DEFAULT[6:0];
             static_re_hold <= 32'd0;
             static_we      <= 1'b0;
@@ -63,7 +63,7 @@ module solver_assembler #(
             reg_rdata <= 32'd0;
             if (block_hit && reg_write) begin
                 if (reg_addr[11:0] == 12'h000)
-                    shift_reg <= reg_wdata[4:0];
+                    shift_reg <= reg_wdata[5:0];
                 if (reg_addr[11:0] == 12'h001)
                     dut_base <= reg_wdata[6:0];
                 if (reg_addr[11:8] == 4'h1 && !reg_addr[0])
@@ -73,7 +73,7 @@ module solver_assembler #(
             end
             if (block_hit && !reg_write) begin
                 if (reg_addr[11:0] == 12'h000)
-                    reg_rdata <= {27'd0, shift_reg};
+                    reg_rdata <= {26'd0, shift_reg};
                 if (reg_addr[11:0] == 12'h001)
                     reg_rdata <= {25'd0, dut_base};
                 if (reg_addr[11:7] == 5'b00001)
@@ -134,10 +134,10 @@ module solver_assembler #(
     reg        valid_2, valid_3, valid_4;
     reg [6:0]  col_2, col_3, col_4;
     reg [3:0]  shift_2, shift_3, shift_4;
-    reg signed [35:0] engines_a_re, engines_a_im, engines_b_re, engines_b_im;
-    reg signed [35:0] local_re, local_im;
-    reg signed [35:0] engines_re, engines_im, local_3_re, local_3_im;
-    reg signed [35:0] total_re, total_im;
+    reg signed [39:0] engines_a_re, engines_a_im, engines_b_re, engines_b_im;
+    reg signed [39:0] local_re, local_im;
+    reg signed [39:0] engines_re, engines_im, local_3_re, local_3_im;
+    reg signed [39:0] total_re, total_im;
     always @(posedge clk) begin
         valid_2 <= !rst && valid_1;
         valid_3 <= !rst && valid_2;
@@ -165,26 +165,27 @@ module solver_assembler #(
         total_im <= engines_im + local_3_im;
     end
 
-    function signed [35:0] wide;
+    function signed [39:0] wide;
         input [31:0] value;
         begin
-            wide = {{4{value[31]}}, value};
+            wide = {{8{value[31]}}, value};
         end
     endfunction
 
     // SHIFT AND SATURATE
     wire [7:0] out_col;
-    solver_round #(.WIDTH(36), .TAG(8)) inject_round (
+    solver_round #(.WIDTH(40), .OUT(35), .SHIFT(4), .TAG(8)) inject_round (
         .clk      (clk),
         .rst      (rst),
         .in_valid (valid_4),
         .in_tag   ({1'b0, col_4}),
         .in_re    (total_re),
         .in_im    (total_im),
-        .shift    ({1'b0, shift_4}),
+        .shift    (shift_4),
         .out_valid(x_valid),
         .out_tag  (out_col),
-        .out_v    (x_data)
+        .out_re   (x_data[69:35]),
+        .out_im   (x_data[34:0])
     );
     assign x_col   = out_col;
     assign x_first = out_col == 8'd0;

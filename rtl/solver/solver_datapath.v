@@ -53,10 +53,13 @@ module solver_datapath #(
 
     // SCHEDULE
     // Each strobe is set one cycle ahead of its phase. The last V register
-    // of a pass is written 28 cycles after its column is read.
+    // of a pass is written 31 cycles after its column is read, and a lane
+    // result RAM is read two cycles after the array's read strobe. The
+    // compensation columns must be read a multiple of ten cycles after the
+    // solve columns, or their rows meet the wrong ring registers.
     localparam VOC_READY   = 10 * NODES + 17;
-    localparam COMP_COLUMN = 10 * NODES + 79;
-    localparam VBUS_START  = 10 * NODES + 157;
+    localparam COMP_COLUMN = 10 * NODES + 49;
+    localparam VBUS_START  = 10 * NODES + 129;
     localparam LAST_COLUMN = NODES - 1;
     localparam LAST_PAIR   = NODES / 2 - 1;
 
@@ -139,8 +142,8 @@ module solver_datapath #(
     // INJECTION ASSEMBLER
     wire        asm_valid, asm_first, asm_drain;
     wire [7:0]  asm_col;
-    wire [35:0] asm_data;
-    wire [4:0]  solve_shift;
+    wire [69:0] asm_data;
+    wire [5:0]  solve_shift;
     solver_assembler #(.NODES(NODES)) assembler (
         .clk        (clk),
         .rst        (rst),
@@ -172,10 +175,10 @@ module solver_datapath #(
     // COMPENSATION
     wire        comp_valid, comp_drain;
     wire [7:0]  comp_col;
-    wire [35:0] comp_data;
+    wire [69:0] comp_data;
     wire        comp_rd_en;
     wire [3:0]  comp_rd_lane;
-    wire [2:0]  comp_rd_pair;
+    wire [3:0]  comp_rd_row;
     wire        array_rd_valid;
     wire [71:0] array_rd_data;
     solver_comp #(.NODES(NODES)) comp (
@@ -193,7 +196,7 @@ module solver_datapath #(
         .pm_data      (pm_data),
         .rd_en        (comp_rd_en),
         .rd_lane      (comp_rd_lane),
-        .rd_pair      (comp_rd_pair),
+        .rd_row       (comp_rd_row),
         .rd_valid     (array_rd_valid),
         .rd_data      (array_rd_data),
         .col_rd       (comp_rd),
@@ -226,7 +229,8 @@ module solver_datapath #(
         .coef_data  (coef_data),
         .rd_en      (vbus_rd | comp_rd_en),
         .rd_lane    (vbus_rd ? vbus_lane : comp_rd_lane),
-        .rd_pair    (vbus_rd ? vbus_lane_pair : comp_rd_pair),
+        .rd_row     (vbus_rd ? {vbus_lane_pair, 1'b0} : comp_rd_row),
+        .rd_wide    (!vbus_rd),
         .rd_valid   (array_rd_valid),
         .rd_data    (array_rd_data)
     );

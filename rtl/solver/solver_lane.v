@@ -9,7 +9,7 @@ module solver_lane #(
 
     input             inj_valid,
     input      [7:0]  inj_col,
-    input      [35:0] inj_data,
+    input      [69:0] inj_data,     // re [69:35], im [34:0]
     input             inj_first,
     input             inj_drain,
 
@@ -18,9 +18,10 @@ module solver_lane #(
     input      [10:0] coef_addr,
     input      [35:0] coef_data,
 
-    input      [4:0]  solve_shift,
+    input      [5:0]  solve_shift,
 
-    input      [2:0]  rd_pair,
+    input      [3:0]  rd_row,
+    input             rd_wide,
     output reg [71:0] rd_data
 );
 
@@ -49,7 +50,7 @@ module solver_lane #(
     reg        active;
     reg [3:0]  row;
     reg [11:0] col_base;
-    reg [35:0] x_hold;
+    reg [69:0] x_hold;
     reg        col_first;
     reg        col_drain;
     always @(posedge clk) begin
@@ -73,106 +74,236 @@ module solver_lane #(
     end
 
     // COEFFICIENT READ
+    // The read takes two cycles from the address register, through the EBR
+    // output register, because the unregistered EBR output takes about 5 ns.
+    reg  [11:0] read_addr;
+    wire [35:0] read_q;
+    always @(posedge clk)
+        read_addr <= col_base + {8'd0, row};
+
+`ifdef SYNTHESIS
+    // Six DP16KD in 1,024 x 18 mode, three deep and two wide. The block
+    // select follows the data through both read stages.
+    reg  [1:0]  read_block_1, read_block_2;
+    wire [17:0] block_q [0:5];
+    always @(posedge clk) begin
+        read_block_1 <= read_addr[11:10];
+        read_block_2 <= read_block_1;
+    end
+    assign read_q = (read_block_2 == 2'd0) ? {block_q[1], block_q[0]} :
+                    (read_block_2 == 2'd1) ? {block_q[3], block_q[2]} :
+                                             {block_q[5], block_q[4]};
+
+    genvar b;
+    generate
+        for (b = 0; b < 6; b = b + 1) begin : ebr
+            wire        block_we = write_en && write_addr[11:10] == b / 2;
+            wire [13:0] address_a = {write_addr[9:0], 4'b0011};
+            wire [13:0] address_b = {read_addr[9:0], 4'b0000};
+            wire [17:0] data_a = write_data[18*(b%2) +: 18];
+            wire [17:0] data_b;
+            assign block_q[b] = data_b;
+            DP16KD #(
+                .DATA_WIDTH_A(18), .DATA_WIDTH_B(18),
+                .REGMODE_A("NOREG"), .REGMODE_B("OUTREG"),
+                .WRITEMODE_A("NORMAL"), .WRITEMODE_B("NORMAL"),
+                .CSDECODE_A("0b000"), .CSDECODE_B("0b000"),
+                .RESETMODE("SYNC"), .GSR("DISABLED")
+            ) ram (
+                .CLKA(clk), .CEA(1'b1), .OCEA(1'b1), .WEA(block_we), .RSTA(1'b0),
+                .CSA0(1'b0), .CSA1(1'b0), .CSA2(1'b0),
+                .ADA13(address_a[13]), .ADA12(address_a[12]), .ADA11(address_a[11]),
+                .ADA10(address_a[10]), .ADA9(address_a[9]), .ADA8(address_a[8]),
+                .ADA7(address_a[7]), .ADA6(address_a[6]), .ADA5(address_a[5]),
+                .ADA4(address_a[4]), .ADA3(address_a[3]), .ADA2(address_a[2]),
+                .ADA1(address_a[1]), .ADA0(address_a[0]),
+                .DIA17(data_a[17]), .DIA16(data_a[16]), .DIA15(data_a[15]), .DIA14(data_a[14]),
+                .DIA13(data_a[13]), .DIA12(data_a[12]), .DIA11(data_a[11]), .DIA10(data_a[10]),
+                .DIA9(data_a[9]), .DIA8(data_a[8]), .DIA7(data_a[7]), .DIA6(data_a[6]),
+                .DIA5(data_a[5]), .DIA4(data_a[4]), .DIA3(data_a[3]), .DIA2(data_a[2]),
+                .DIA1(data_a[1]), .DIA0(data_a[0]),
+                .DOA17(), .DOA16(), .DOA15(), .DOA14(), .DOA13(), .DOA12(), .DOA11(),
+                .DOA10(), .DOA9(), .DOA8(), .DOA7(), .DOA6(), .DOA5(), .DOA4(), .DOA3(),
+                .DOA2(), .DOA1(), .DOA0(),
+                .CLKB(clk), .CEB(1'b1), .OCEB(1'b1), .WEB(1'b0), .RSTB(1'b0),
+                .CSB0(1'b0), .CSB1(1'b0), .CSB2(1'b0),
+                .ADB13(address_b[13]), .ADB12(address_b[12]), .ADB11(address_b[11]),
+                .ADB10(address_b[10]), .ADB9(address_b[9]), .ADB8(address_b[8]),
+                .ADB7(address_b[7]), .ADB6(address_b[6]), .ADB5(address_b[5]),
+                .ADB4(address_b[4]), .ADB3(address_b[3]), .ADB2(address_b[2]),
+                .ADB1(address_b[1]), .ADB0(address_b[0]),
+                .DIB17(1'b0), .DIB16(1'b0), .DIB15(1'b0), .DIB14(1'b0), .DIB13(1'b0),
+                .DIB12(1'b0), .DIB11(1'b0), .DIB10(1'b0), .DIB9(1'b0), .DIB8(1'b0),
+                .DIB7(1'b0), .DIB6(1'b0), .DIB5(1'b0), .DIB4(1'b0), .DIB3(1'b0),
+                .DIB2(1'b0), .DIB1(1'b0), .DIB0(1'b0),
+                .DOB17(data_b[17]), .DOB16(data_b[16]), .DOB15(data_b[15]),
+                .DOB14(data_b[14]), .DOB13(data_b[13]), .DOB12(data_b[12]),
+                .DOB11(data_b[11]), .DOB10(data_b[10]), .DOB9(data_b[9]),
+                .DOB8(data_b[8]), .DOB7(data_b[7]), .DOB6(data_b[6]), .DOB5(data_b[5]),
+                .DOB4(data_b[4]), .DOB3(data_b[3]), .DOB2(data_b[2]), .DOB1(data_b[1]),
+                .DOB0(data_b[0])
+            );
+        end
+    endgenerate
+`else
     reg [35:0] coef_mem [0:2*BANK_SIZE-1];
-    reg [11:0] read_addr;
-    reg [35:0] read_data;
+    reg [35:0] read_array, read_out;
     always @(posedge clk) begin
         if (write_en)
             coef_mem[write_addr] <= write_data;
-        read_addr <= col_base + {8'd0, row};
-        read_data <= coef_mem[read_addr];
+        read_array <= coef_mem[read_addr];
+        read_out   <= read_array;
     end
+    assign read_q = read_out;
+`endif
 
     // FLAGS ALONG THE PIPELINE
-    reg [4:0] stage_valid;
-    reg [4:0] stage_first;
-    reg [4:0] stage_drain;
-    reg [3:0] stage_row [0:4];
-    reg [35:0] x_delay [0:1];
+    // Stage k holds the flags of the row whose data sit k + 1 registers
+    // behind the row counter.
+    reg [7:0] stage_valid;
+    reg [7:0] stage_first;
+    reg [7:0] stage_drain;
+    reg [3:0] stage_row [0:7];
     integer k;
-    integer m;
     always @(posedge clk) begin
-        stage_valid <= rst ? 5'd0 : {stage_valid[3:0], active};
-        stage_first <= {stage_first[3:0], col_first};
-        stage_drain <= {stage_drain[3:0], col_drain};
+        stage_valid <= rst ? 8'd0 : {stage_valid[6:0], active};
+        stage_first <= {stage_first[6:0], col_first};
+        stage_drain <= {stage_drain[6:0], col_drain};
         stage_row[0] <= row;
-        for (k = 1; k < 5; k = k + 1)
+        for (k = 1; k < 8; k = k + 1)
             stage_row[k] <= stage_row[k-1];
-        x_delay[0] <= x_hold;
-        x_delay[1] <= x_delay[0];
     end
 
     // COMPLEX MULTIPLIER
-    reg signed [17:0] mul_coef_re, mul_coef_im, mul_x_re, mul_x_im;
-    reg signed [35:0] prod_rr, prod_ii, prod_ri, prod_ir;
-    reg signed [36:0] prod_re, prod_im;
+    // X is split as Xh * 2^17 + Xl with Xl zero-extended, so the eight
+    // 18 x 18 products give the exact C18 x X35 product. X is taken once per
+    // column, with the coefficient of row 0.
+    reg signed [17:0] mul_coef_re, mul_coef_im;
+    reg signed [17:0] mul_xh_re, mul_xl_re, mul_xh_im, mul_xl_im;
+    reg signed [35:0] prod_rr_h, prod_rr_l, prod_ii_h, prod_ii_l;
+    reg signed [35:0] prod_ri_h, prod_ri_l, prod_ir_h, prod_ir_l;
+    reg signed [36:0] part_re_h, part_re_l, part_im_h, part_im_l;
+    reg signed [53:0] prod_re, prod_im;
     always @(posedge clk) begin
-        mul_coef_re <= read_data[35:18];
-        mul_coef_im <= read_data[17:0];
-        mul_x_re    <= x_delay[1][35:18];
-        mul_x_im    <= x_delay[1][17:0];
+        mul_coef_re <= read_q[35:18];
+        mul_coef_im <= read_q[17:0];
+        if (stage_row[2] == 4'd0) begin
+            mul_xh_re <= x_hold[69:52];
+            mul_xl_re <= {1'b0, x_hold[51:35]};
+            mul_xh_im <= x_hold[34:17];
+            mul_xl_im <= {1'b0, x_hold[16:0]};
+        end
 
-        prod_rr <= mul_coef_re * mul_x_re;
-        prod_ii <= mul_coef_im * mul_x_im;
-        prod_ri <= mul_coef_re * mul_x_im;
-        prod_ir <= mul_coef_im * mul_x_re;
+        prod_rr_h <= mul_coef_re * mul_xh_re;
+        prod_rr_l <= mul_coef_re * mul_xl_re;
+        prod_ii_h <= mul_coef_im * mul_xh_im;
+        prod_ii_l <= mul_coef_im * mul_xl_im;
+        prod_ri_h <= mul_coef_re * mul_xh_im;
+        prod_ri_l <= mul_coef_re * mul_xl_im;
+        prod_ir_h <= mul_coef_im * mul_xh_re;
+        prod_ir_l <= mul_coef_im * mul_xl_re;
 
-        prod_re <= {prod_rr[35], prod_rr} - {prod_ii[35], prod_ii};
-        prod_im <= {prod_ri[35], prod_ri} + {prod_ir[35], prod_ir};
+        part_re_h <= {prod_rr_h[35], prod_rr_h} - {prod_ii_h[35], prod_ii_h};
+        part_re_l <= {prod_rr_l[35], prod_rr_l} - {prod_ii_l[35], prod_ii_l};
+        part_im_h <= {prod_ri_h[35], prod_ri_h} + {prod_ir_h[35], prod_ir_h};
+        part_im_l <= {prod_ri_l[35], prod_ri_l} + {prod_ir_l[35], prod_ir_l};
+
+        prod_re <= {part_re_h, 17'd0} + {{17{part_re_l[36]}}, part_re_l};
+        prod_im <= {part_im_h, 17'd0} + {{17{part_im_l[36]}}, part_im_l};
     end
 
     // ACCUMULATOR RING
     // Ten registers form the accumulate loop, so the sum of a row returns to
-    // the adder exactly when the next product of that row arrives.
-    reg signed [47:0] ring_re [0:9];
-    reg signed [47:0] ring_im [0:9];
-    wire signed [47:0] add_re = stage_first[4] ? 48'sd0 : ring_re[9];
-    wire signed [47:0] add_im = stage_first[4] ? 48'sd0 : ring_im[9];
-    wire signed [47:0] term_re = stage_valid[4] ? {{11{prod_re[36]}}, prod_re} : 48'sd0;
-    wire signed [47:0] term_im = stage_valid[4] ? {{11{prod_im[36]}}, prod_im} : 48'sd0;
-    reg       sum_drain;
-    reg [3:0] sum_row;
+    // the adder exactly when the next product of that row arrives. The 64-bit
+    // add is split in two 32-bit halves, and the upper ring runs one cycle
+    // behind the lower one with the carry between them.
+    reg [31:0] ring_lo [0:9];
+    reg [31:0] ring_hi [0:9];
+    reg        carry;
+    reg [21:0] term_hi;
+    wire [31:0] base_lo = stage_first[6] ? 32'd0 : ring_lo[9];
+    wire [31:0] base_hi = stage_first[7] ? 32'd0 : ring_hi[9];
+    wire [31:0] prod_re_lo = stage_valid[6] ? prod_re[31:0] : 32'd0;
+    wire [32:0] sum_lo  = {1'b0, base_lo} + {1'b0, prod_re_lo};
+    reg [31:0] ring_im_lo [0:9];
+    reg [31:0] ring_im_hi [0:9];
+    reg        carry_im;
+    reg [21:0] term_im_hi;
+    wire [31:0] base_im_lo = stage_first[6] ? 32'd0 : ring_im_lo[9];
+    wire [31:0] base_im_hi = stage_first[7] ? 32'd0 : ring_im_hi[9];
+    wire [31:0] prod_im_lo = stage_valid[6] ? prod_im[31:0] : 32'd0;
+    wire [32:0] sum_im_lo  = {1'b0, base_im_lo} + {1'b0, prod_im_lo};
+    reg         sum_drain;
+    reg [3:0]   sum_row;
+    integer m;
     always @(posedge clk) begin
-        ring_re[0] <= stage_valid[4] ? add_re + term_re : ring_re[9];
-        ring_im[0] <= stage_valid[4] ? add_im + term_im : ring_im[9];
+        ring_lo[0]    <= stage_valid[6] ? sum_lo[31:0] : ring_lo[9];
+        ring_im_lo[0] <= stage_valid[6] ? sum_im_lo[31:0] : ring_im_lo[9];
+        carry         <= stage_valid[6] && sum_lo[32];
+        carry_im      <= stage_valid[6] && sum_im_lo[32];
+        term_hi       <= prod_re[53:32];
+        term_im_hi    <= prod_im[53:32];
+
+        ring_hi[0]    <= stage_valid[7] ? base_hi + {{10{term_hi[21]}}, term_hi} + {31'd0, carry} :
+                                          ring_hi[9];
+        ring_im_hi[0] <= stage_valid[7] ? base_im_hi + {{10{term_im_hi[21]}}, term_im_hi} +
+                                          {31'd0, carry_im} : ring_im_hi[9];
         for (m = 1; m < 10; m = m + 1) begin
-            ring_re[m] <= ring_re[m-1];
-            ring_im[m] <= ring_im[m-1];
+            ring_lo[m]    <= ring_lo[m-1];
+            ring_hi[m]    <= ring_hi[m-1];
+            ring_im_lo[m] <= ring_im_lo[m-1];
+            ring_im_hi[m] <= ring_im_hi[m-1];
         end
-        sum_drain <= !rst && stage_valid[4] && stage_drain[4];
-        sum_row   <= stage_row[4];
+        sum_drain <= !rst && stage_valid[7] && stage_drain[7];
+        sum_row   <= stage_row[7];
     end
 
     // DRAIN
-    wire [35:0] drain_v;
     wire        drain_valid;
     wire [3:0]  drain_row;
-    solver_round #(.WIDTH(48), .TAG(4)) drain_round (
+    wire [31:0] drain_re, drain_im;
+    solver_round #(.WIDTH(64), .OUT(32), .SHIFT(6), .TAG(4)) drain_round (
         .clk      (clk),
         .rst      (rst),
         .in_valid (sum_drain),
         .in_tag   (sum_row),
-        .in_re    (ring_re[0]),
-        .in_im    (ring_im[0]),
+        .in_re    ({ring_hi[0], ring_lo[1]}),
+        .in_im    ({ring_im_hi[0], ring_im_lo[1]}),
         .shift    (solve_shift),
         .out_valid(drain_valid),
         .out_tag  (drain_row),
-        .out_v    (drain_v)
+        .out_re   (drain_re),
+        .out_im   (drain_im)
     );
+    wire [35:0] drain_v = {narrow(drain_re), narrow(drain_im)};
 
-    // Even and odd rows are kept in two distributed RAMs, so a node pair is
-    // one address of both and needs no wide read multiplexer.
+    function [17:0] narrow;
+        input [31:0] value;
+        begin
+            if (value[31:17] == {15{value[31]}})
+                narrow = value[17:0];
+            else
+                narrow = value[31] ? 18'h20000 : 18'h1FFFF;
+        end
+    endfunction
+
+    // RESULT RAMS
+    // Even and odd rows of V are kept apart, so a node pair is one address
+    // of both. W is read one row at a time.
     reg [35:0] v_even [0:4];
     reg [35:0] v_odd [0:4];
+    reg [63:0] w_row [0:15];
     always @(posedge clk) begin
         if (drain_valid && !drain_row[0])
             v_even[drain_row[3:1]] <= drain_v;
         if (drain_valid && drain_row[0])
             v_odd[drain_row[3:1]] <= drain_v;
+        if (drain_valid)
+            w_row[drain_row] <= {drain_re, drain_im};
     end
 
     // READOUT
     always @(posedge clk)
-        rd_data <= {v_odd[rd_pair], v_even[rd_pair]};
+        rd_data <= rd_wide ? {8'd0, w_row[rd_row]} : {v_odd[rd_row[3:1]], v_even[rd_row[3:1]]};
 
 endmodule

@@ -77,7 +77,7 @@ module tb_solver_datapath;
     reg signed [31:0] dut_re [0:15];
     reg signed [31:0] dut_im [0:15];
     reg [3:0] node_shift [0:127];
-    reg [4:0] solve_shift;
+    reg [5:0] solve_shift;
     reg [6:0] pole_p [0:5];
     reg [6:0] pole_q [0:5];
     integer active_bank;
@@ -88,8 +88,8 @@ module tb_solver_datapath;
     reg signed [63:0] x_im [0:127];
     reg signed [63:0] acc_re [0:ROWS-1];
     reg signed [63:0] acc_im [0:ROWS-1];
-    reg signed [63:0] voc_re [0:ROWS-1];
-    reg signed [63:0] voc_im [0:ROWS-1];
+    reg signed [63:0] w_re [0:ROWS-1];
+    reg signed [63:0] w_im [0:ROWS-1];
     reg signed [63:0] u_re [0:5];
     reg signed [63:0] u_im [0:5];
     reg signed [63:0] a_re [0:5];
@@ -97,27 +97,36 @@ module tb_solver_datapath;
     reg signed [63:0] v_re [0:ROWS-1];
     reg signed [63:0] v_im [0:ROWS-1];
     reg [5:0] expect_negative, expect_zero;
-    integer saturated, arcing_nonzero;
+    integer saturated, w_saturated, u_saturated, a_saturated, arcing_nonzero, wide_currents;
 
-    function signed [63:0] rshr;
-        input signed [63:0] value;
+    // Shifts are formed in 72 bits, so a 64-bit sum never wraps in the
+    // rounding add.
+    function signed [71:0] rshr;
+        input signed [71:0] value;
         input integer shift;
         begin
             if (shift == 0)
                 rshr = value;
             else
-                rshr = (value + (64'sd1 <<< (shift - 1))) >>> shift;
+                rshr = (value + (72'sd1 <<< (shift - 1))) >>> shift;
         end
     endfunction
 
-    function signed [63:0] sat;
-        input signed [63:0] value;
+    function signed [71:0] sat;
+        input signed [71:0] value;
         input integer bits;
-        reg signed [63:0] high, low;
+        reg signed [71:0] high, low;
         begin
-            high = (64'sd1 <<< (bits - 1)) - 1;
-            low  = -(64'sd1 <<< (bits - 1));
+            high = (72'sd1 <<< (bits - 1)) - 1;
+            low  = -(72'sd1 <<< (bits - 1));
             sat = value > high ? high : (value < low ? low : value);
+        end
+    endfunction
+
+    function signed [71:0] wide;
+        input signed [63:0] value;
+        begin
+            wide = value;
         end
     endfunction
 
@@ -171,8 +180,8 @@ module tb_solver_datapath;
                     sum_re = sum_re + dut_re[j - (NODES - 16)];
                     sum_im = sum_im + dut_im[j - (NODES - 16)];
                 end
-                x_re[j] = sat(rshr(sum_re, node_shift[j]), 18);
-                x_im[j] = sat(rshr(sum_im, node_shift[j]), 18);
+                x_re[j] = sat(rshr(wide(sum_re), node_shift[j]), 35);
+                x_im[j] = sat(rshr(wide(sum_im), node_shift[j]), 35);
             end
             for (i = 0; i < ROWS; i = i + 1) begin
                 acc_re[i] = 0;
@@ -183,12 +192,12 @@ module tb_solver_datapath;
                     acc_im[i] = acc_im[i] + coef_re[active_bank][i*COLS+j] * x_im[j]
                                           + coef_im[active_bank][i*COLS+j] * x_re[j];
                 end
-                voc_re[i] = sat(rshr(acc_re[i], solve_shift), 18);
-                voc_im[i] = sat(rshr(acc_im[i], solve_shift), 18);
+                w_re[i] = sat(rshr(wide(acc_re[i]), solve_shift), 32);
+                w_im[i] = sat(rshr(wide(acc_im[i]), solve_shift), 32);
+                if (w_re[i] != rshr(wide(acc_re[i]), solve_shift))
+                    w_saturated = w_saturated + 1;
             end
             n = 0;
-            saturated = 0;
-            arcing_nonzero = 0;
             for (k = 0; k < 6; k = k + 1) begin
                 u_re[k] = 0;
                 u_im[k] = 0;
@@ -197,10 +206,13 @@ module tb_solver_datapath;
                 if (mask[k]) begin
                     member[n] = k;
                     n = n + 1;
-                    u_re[k] = sat((pole_p[k] == 127 ? 0 : voc_re[pole_p[k]]) -
-                                  (pole_q[k] == 127 ? 0 : voc_re[pole_q[k]]), 18);
-                    u_im[k] = sat((pole_p[k] == 127 ? 0 : voc_im[pole_p[k]]) -
-                                  (pole_q[k] == 127 ? 0 : voc_im[pole_q[k]]), 18);
+                    u_re[k] = sat(wide((pole_p[k] == 127 ? 0 : w_re[pole_p[k]]) -
+                                       (pole_q[k] == 127 ? 0 : w_re[pole_q[k]])), 25);
+                    u_im[k] = sat(wide((pole_p[k] == 127 ? 0 : w_im[pole_p[k]]) -
+                                       (pole_q[k] == 127 ? 0 : w_im[pole_q[k]])), 25);
+                    if (u_re[k] != (pole_p[k] == 127 ? 0 : w_re[pole_p[k]]) -
+                                   (pole_q[k] == 127 ? 0 : w_re[pole_q[k]]))
+                        u_saturated = u_saturated + 1;
                 end
             end
             offset = 0;
@@ -219,8 +231,10 @@ module tb_solver_datapath;
                     sum_im = sum_im + pm_re[active_bank][offset+i*n+m] * u_im[member[m]]
                                     + pm_im[active_bank][offset+i*n+m] * u_re[member[m]];
                 end
-                a_re[member[i]] = sat(rshr(sum_re, port_shift), 18);
-                a_im[member[i]] = sat(rshr(sum_im, port_shift), 18);
+                a_re[member[i]] = sat(rshr(wide(sum_re), port_shift), 35);
+                a_im[member[i]] = sat(rshr(wide(sum_im), port_shift), 35);
+                if (a_re[member[i]] != rshr(wide(sum_re), port_shift))
+                    a_saturated = a_saturated + 1;
                 if (a_re[member[i]] != 0 || a_im[member[i]] != 0)
                     arcing_nonzero = arcing_nonzero + 1;
             end
@@ -233,9 +247,9 @@ module tb_solver_datapath;
                     sum_im = sum_im + coef_re[active_bank][i*COLS+NODES+k] * a_im[k]
                                     + coef_im[active_bank][i*COLS+NODES+k] * a_re[k];
                 end
-                v_re[i] = sat(rshr(sum_re, solve_shift), 18);
-                v_im[i] = sat(rshr(sum_im, solve_shift), 18);
-                if (v_re[i] != rshr(sum_re, solve_shift))
+                v_re[i] = sat(rshr(wide(sum_re), solve_shift), 18);
+                v_im[i] = sat(rshr(wide(sum_im), solve_shift), 18);
+                if (v_re[i] != rshr(wide(sum_re), solve_shift))
                     saturated = saturated + 1;
             end
             sine   = sine_of(phase_index);
@@ -244,6 +258,8 @@ module tb_solver_datapath;
                 sum = a_re[k] * cosine - a_im[k] * sine;
                 expect_negative[k] = sum < 0;
                 expect_zero[k]     = sum == 0;
+                if (sum >= 64'sd68719476736 || sum < -64'sd68719476736)
+                    wide_currents = wide_currents + 1;
             end
         end
     endtask
@@ -351,7 +367,7 @@ module tb_solver_datapath;
 
     // V BUS MONITOR
     integer pairs_seen;
-    integer first_vbus, last_vbus;
+    integer first_vbus, last_vbus, pole_cycle;
     integer poles_seen;
     always @(posedge clk) begin
         if (vbus_valid) begin
@@ -370,6 +386,7 @@ module tb_solver_datapath;
         end
         if (pole_valid) begin
             poles_seen = poles_seen + 1;
+            pole_cycle = step_cycle;
             if (pole_negative !== expect_negative || pole_zero !== expect_zero) begin
                 errors = errors + 1;
                 $display("FAIL pole signs: got %b %b, expected %b %b", pole_negative, pole_zero,
@@ -384,12 +401,19 @@ module tb_solver_datapath;
         input flip;
         integer c;
         begin
-            solve_shift = (mask == 6'b000001) ? 5'd0 :
-                          (mask == 6'b111110) ? 5'd31 : 18 + $unsigned($random(seed)) % 14;
+            solve_shift = (mask == 6'b000001) ? 6'd0 :
+                          (mask == 6'b111110) ? 6'd63 :
+                          (mask == 6'b011010) ? 6'd14 : 14 + $unsigned($random(seed)) % 30;
             register_write(16'h3000, solve_shift);
             arc_mask    = mask;
             phase_index = $random(seed);
-            port_shift  = 10 + $unsigned($random(seed)) % 18;
+            port_shift  = (mask == 6'b011010) ? 5'd0 : 6 + $unsigned($random(seed)) % 22;
+            saturated      = 0;
+            w_saturated    = 0;
+            u_saturated    = 0;
+            a_saturated    = 0;
+            arcing_nonzero = 0;
+            wide_currents  = 0;
             if (flip)
                 active_bank = 1 - active_bank;
             reference(mask);
@@ -414,8 +438,9 @@ module tb_solver_datapath;
                 errors = errors + 1;
                 $display("FAIL step: %0d pole results, expected 1", poles_seen);
             end
-            $display("step mask %b S %0d Sp %0d: V bus cycles %0d to %0d, %0d saturated, %0d arcing currents, errors %0d",
-                     mask, solve_shift, port_shift, first_vbus, last_vbus, saturated, arcing_nonzero, errors);
+            $display("step mask %b S %0d Sp %0d: V bus cycles %0d to %0d, pole signs at %0d, saturated V %0d W %0d U %0d A %0d, %0d arcing currents, %0d beyond 37 bits, errors %0d",
+                     mask, solve_shift, port_shift, first_vbus, last_vbus, pole_cycle, saturated,
+                     w_saturated, u_saturated, a_saturated, arcing_nonzero, wide_currents, errors);
         end
     endtask
 
@@ -428,7 +453,8 @@ module tb_solver_datapath;
         for (e = 0; e < 4; e = e + 1)
             pinj_data[e] = 64'd0;
         for (k = 0; k < 6; k = k + 1) begin
-            pole_p[k] = $unsigned($random(seed)) % NODES;
+            // Pole 0 starts at the last node, one of the last rows to drain.
+            pole_p[k] = (k == 0) ? NODES - 1 : $unsigned($random(seed)) % NODES;
             pole_q[k] = (k % 3 == 2) ? 7'd127 : $unsigned($random(seed)) % NODES;
             pole_nodes[14*k +: 14] = {pole_q[k], pole_p[k]};
         end

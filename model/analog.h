@@ -78,7 +78,7 @@ inline Cx<typename A::Value> close_window(const Window<A>& window, int32_t gain,
     const V ui = A::sat(A::rshr(window.sum_im, 20), 18);
     const V ar = A::sat(A::rshr(ur * reciprocal, 16), 18);
     const V ai = A::sat(A::rshr(ui * reciprocal, 16), 18);
-    return {A::sat(A::rshr(ar * gain, 12), 32), A::sat(A::rshr(ai * gain, 12), 32)};
+    return {A::sat(A::rshr(ar * gain, 4), 32), A::sat(A::rshr(ai * gain, 4), 32)};
 }
 
 }  // namespace mrts

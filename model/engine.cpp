@@ -1,6 +1,7 @@
 #include "engine.h"
 
 #include <algorithm>
+#include <cmath>
 
 namespace mrts {
 
@@ -70,7 +71,8 @@ void EngineBank<A>::commit_writes(int cycle)
     while (!pending_.empty() && pending_.front().visible_cycle <= cycle) {
         const PendingWrite& write = pending_.front();
         for (int e = 0; e < kEngines; ++e)
-            data[e][write.address] = write.value[e];
+            if (write.written[e])
+                data[e][write.address] = write.value[e];
         pending_.pop_front();
     }
 }
@@ -143,6 +145,7 @@ void EngineBank<A>::run_step(const CaseData& case_data, long step, const std::ve
         };
 
         std::array<Cx<V>, kEngines> store{};
+        std::array<bool, kEngines> written{};
         bool has_store = false;
 
         // Element-current queue: four bus words in engine order, one PUB every four cycles
@@ -202,14 +205,17 @@ void EngineBank<A>::run_step(const CaseData& case_data, long step, const std::ve
                 if (in.real)
                     value.im = 0;
                 store[e] = value;
+                written[e] = true;
                 has_store = true;
                 break;
             }
             case OP_STZ: {
                 if (in.dst >= kDataWords)
                     violate(step, cycle, e, "D address out of range");
-                if (pole_zero >> (in.a & 31) & 1) {
+                const int64_t pole = std::llround(A::to_double(parameter[e][in.b].re));
+                if (!(pole >> 5 & 1) && pole_zero >> (pole & 31) & 1) {
                     store[e] = {};
+                    written[e] = true;
                     has_store = true;
                 }
                 break;
@@ -252,7 +258,7 @@ void EngineBank<A>::run_step(const CaseData& case_data, long step, const std::ve
             }
         }
         if (has_store)
-            pending_.push_back({cycle + kDataLatency, in.dst % kDataWords, store});
+            pending_.push_back({cycle + kDataLatency, in.dst % kDataWords, store, written});
     }
 
     if (end_cycle_ < 0)

@@ -92,6 +92,7 @@ private:
         int visible_cycle;
         unsigned address;
         std::array<Cx<V>, kEngines> value;
+        std::array<bool, kEngines> written;  // an STZ clears only in the engines whose pole is flagged
     };
 
     void violate(long step, int cycle, int engine, const std::string& rule);

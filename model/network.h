@@ -67,9 +67,13 @@ SolveResult<A> solve_network(const CaseData& data, int slot, int pole_set, unsig
         }
     }
 
+    // The open-circuit voltage is an observation only, and the contract takes U
+    // unclamped, so its clamps are taken back out of the saturation count.
+    const uint64_t saturations_before = FixedArith::saturations;
     result.open_circuit.resize(n);
     for (int i = 0; i < n; ++i)
         result.open_circuit[i] = crshr_sat<A>(accumulator[i], data.solve_shift, 18, kRoundV);
+    FixedArith::saturations = saturations_before;
 
     if (arcing_mask != 0) {
         const PoleSet& set = data.slots.at(slot).pole_sets.at(pole_set);
@@ -86,8 +90,8 @@ SolveResult<A> solve_network(const CaseData& data, int slot, int pole_set, unsig
             auto open_voltage = [&](int node) -> Cx<V> {
                 if (node == kNoNode)
                     return {};
-                return {A::rshr(accumulator[node].re, data.solve_shift, kRoundU),
-                        A::rshr(accumulator[node].im, data.solve_shift, kRoundU)};
+                return {A::sat(A::rshr(accumulator[node].re, data.solve_shift, kRoundU), 32),
+                        A::sat(A::rshr(accumulator[node].im, data.solve_shift, kRoundU), 32)};
             };
             const Cx<V> p = open_voltage(pole.node_p);
             const Cx<V> q = open_voltage(pole.node_q);

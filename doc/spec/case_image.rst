@@ -76,9 +76,6 @@ Scalars
      - rows of ``elements.txt``
    * - ``cleared_poles``
      - series ports whose history ``STZ`` clears at their pole's zero
-   * - ``uncleared_poles``
-     - series ports left without a clear because their slots do not fit (the
-       run then has no interruption)
 
 Library image
 -------------

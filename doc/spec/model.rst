@@ -222,7 +222,11 @@ must do the same.
   the pole was arcing in step ``n - 1``. A pole is followed across a flip even
   if its position changes. A value of 0 counts as positive.
 * ``pole_zero`` has no bit for a pole numbered 32 or above, so such a pole
-  can't clear a history.
+  can't clear a history. ``STZ`` reads ``re(P[b])`` of each engine, and the
+  clear is a ``D`` write in only those engines whose pole is flagged.
+* The open-circuit voltage before compensation is clamped to V18 for
+  observation only. The contract takes ``U`` unclamped, so that clamp is not
+  counted as a saturation.
 * At a flip the pole set is the ``serve`` entry of the moving event if it
   holds every held pole, else a ``transition`` entry from the old slot, else
   the first set that holds them all. A held pole with no position is a
@@ -236,9 +240,9 @@ must do the same.
 Known faults
 ------------
 
-These were found with the model's own test circuits (``tests/model``).
-
-* The demodulator's ``Ir = sat32(rshr(ar G, 12))`` was sized for the C32 LSB
-  of ``2^-16`` pu. At ``2^-24`` pu the 18-bit gain reaches only 1/16 pu of
-  full scale, so the shift must become 4 (``G = 8192 I_fs`` as before). The
-  model keeps the analog chapter's shift of 12 until that chapter changes.
+* The element-current bus carries C18 at ``2^-12`` pu, so it holds 32 pu.
+  The fault currents of LF1 and LF2 in the reference case reach 51 pu, and
+  their ``PUB`` words clamp (2,354 times before the first pole zero). The
+  output stages then clamp the rotated real part of those channels (19,599
+  times). No node voltage is affected, and these are all the saturations of
+  the fixed run before the first zero.

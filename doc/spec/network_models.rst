@@ -315,19 +315,39 @@ no other element or pole, and the static admittance there is at most
 three ports of LF1 (poles 0 to 2) and of LF2 (poles 3 to 5). Machine and
 capacitor ports are never cleared.
 
-In every step the history update of such a port is followed by
-``STZ D[j] if pole_zero[p]``, and both of its injections are read back from
-``D[j]`` at least 10 cycles later. A clear hits ``D[j]`` in all four engines,
-so a series element shares its slot only with elements in series with the
-same poles on the same ports, and the other engines of its slot stay idle.
-The compiler refuses a pole numbered 32 or above that needs a clear. For a
-coupled section only the interrupted port's history is cleared. The share of
-the old current in the other ports' histories is kept, which has not been
-checked against an EMT reference.
+In every step the history update of such a port is followed by an ``STZ`` of
+its word, and both of its injections are read back from the word at least 10
+cycles later. ``STZ`` takes its pole from ``re(P[b])`` of each engine, so the
+compiler writes one parameter word per clear with the pole of each engine's
+own element, and 32 (bit 5 set, no pole) for an engine whose element has no
+pole on that port. Series elements therefore share slots with any element of
+their kind, and they are packed together so that few slots carry clears. The
+compiler refuses a pole numbered 32 or above that needs a clear.
 
-A pole whose end meets several elements (the middle pole of the three-breaker
-case, with a dead-end line behind it) has no series element by this rule, and
-its interruption is not cleared.
+At its zero the interrupted pole's envelope current is in quadrature, and the
+real current through it is zero. What rings is the cut-set of histories at
+each end of the pole: the sum of the ``J`` of the ports that meet the end
+node alternates sign every step unless something resistive is there. The
+histories that carry the interrupted current are therefore those of every
+port meeting either end, and the right correction takes the interrupted
+current out of them in proportion to their companion conductances, which
+keeps each element's real current continuous and moves only the end node's
+voltage.
+
+* At an end with a single port, the whole current is in that port, and the
+  correction is the clear above. For a coupled section that port is the
+  interrupted phase alone. With ``R`` proportional to ``L`` (as in every
+  section of the reference case) the update of the other phases' histories
+  does not read the interrupted phase's current, so they carry none of it and
+  keep their words.
+* At an end that meets several ports, nothing is cleared yet. The correction
+  needs the interrupted current and every history at that node in one engine,
+  which costs about 40 instructions for the two bus ends of the reference
+  case, and the program has 19 to spare.
+
+The second case is the source side of every pole in the reference case (S1
+behind BK1, S2 behind BK2), where the step of the envelope current into five
+inductive elements rings to about 100 pu in the step after each zero.
 
 The engines need a per-engine port map, which the engine instruction set does
 not give. The program names local ports 0 to 126, and engine ``e`` reads node
@@ -398,15 +418,11 @@ the element slots are what is left after the machines.
      - 5
      -
 
-Six machine slots (24 machines) take 306 instructions and leave 205 before
-``END``. With the four coupled sections in one slot with published currents
-(72) and 13 ``branch1`` slots (104), the reference case needs 482
-instructions of work, and ``END`` is word 486. Its clears need LF1 and LF2
-in slots of their own, which makes 614 instructions, so the reference case
-does not compile through its clearing (below). A case whose run has no
-interruption compiles with shared slots and no clears, and the summary says
-so. A case with more branches is refused with the number of instructions it
-needs.
+Six machine slots (24 machines) take 306 instructions. With LF1 and LF2 in
+the coupled slot of published currents, their six clears and the
+``branch1`` slots, the reference program is 493 words with ``END`` at step
+cycle 1,836, against the limit of 1,856. A case with more branches is refused
+with the number of instructions it needs.
 
 Reference case
 --------------
@@ -427,11 +443,7 @@ project and follows no published system.
 Known limits
 ------------
 
-* ``STZ`` takes its pole from the instruction, so it clears a word in all
-  four engines at once. The reference case then needs 614 of the 511
-  instructions before ``END``, and the compiler refuses it over a run that
-  interrupts a pole. Without the clears the open line ends ring to 162 pu.
-  A pole number per engine, for example from a parameter word, would let LF1
-  and LF2 share the coupled slot and fit.
-* Only a pole whose end meets one element is cleared (above).
+* Only a pole end that meets one port is cleared (above). The source-side
+  ends ring to about 100 pu, so the compiler refuses the reference case over
+  its full run, with a node voltage beyond the 8 pu of V18.
 * The accuracy against the bar is recorded in the run records.

@@ -216,7 +216,7 @@ def test_shunt_capacitor_holds_its_phasor_point():
 
 # INTERRUPTED POLES
 
-def test_series_line_gets_its_own_slot_and_stz_clears():
+def test_series_line_clears_on_its_own_engines_pole_word():
     # Breaker A alone opens, which leaves line LX on a dead end behind it.
     with open(case_path("compiler", "three_breakers.yaml")) as handle:
         data = yaml.safe_load(handle)
@@ -226,10 +226,15 @@ def test_series_line_gets_its_own_slot_and_stz_clears():
     program = out.program
     assert program.series == {"LX": [0, 1, 2]}
     slot = next(s for s in program.slots if any(i is not None and i.name == "LX" for i in s.items))
-    assert [i is None for i in slot.items].count(True) == 3
+    engine = next(e for e, i in enumerate(slot.items) if i is not None and i.name == "LX")
+    assert any(i is not None and i.name == "LY" for i in slot.items)
     history = {v.name: v.address for v in slot.vars}
-    clears = [(w >> 49 & 0x1FF, w >> 26 & 0x1FF) for w in program.words if w >> 60 == 8]
-    assert sorted(clears) == [(k, history[f"j{k}"]) for k in range(3)]
+    clears = [(w >> 38 & 0x1FF, w >> 26 & 0x1FF) for w in program.words if w >> 60 == 8]
+    poles = [[int(program.params[e, b].real) for e in range(4)] for b, _ in clears]
+    expected = [[k if e == engine else 32 for e in range(4)] for k in range(3)]
+    assert sorted(zip(map(tuple, poles), (d for _, d in clears))) == \
+        [(tuple(expected[k]), history[f"j{k}"]) for k in range(3)]
+    clears = [(None, address) for _, address in clears]
 
     # Each cleared word is read back after the clear for both of its injections.
     for pole, address in clears:

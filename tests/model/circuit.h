@@ -239,15 +239,21 @@ inline CaseData build(const Circuit& c, const std::vector<uint64_t>& patterns, i
     }
     const int slots = int((c.inductors.size() + mrts::kEngines - 1) / mrts::kEngines);
 
-    // Series pole of each slot: every inductor of the slot meets the same
-    // switch at a node with nothing else on it, or the slot has none.
-    std::vector<int> series(slots, -2);
+    // Series pole of each inductor, in its engine's parameter word 256 + s.
+    // An engine with no pole in the slot holds 32, which STZ skips.
+    constexpr unsigned kPoleWord = 256;
+    std::vector<bool> cleared(slots, false);
+    for (int e = 0; e < mrts::kEngines; ++e)
+        for (int s = 0; s < slots; ++s)
+            cases::set_both(data.fixed.parameters[e], data.ideal.parameters[e], int(kPoleWord) + s, Complex(32.0));
     for (size_t index = 0; index < c.inductors.size(); ++index) {
         const int pole = c.series_switch(int(index));
-        int& slot_pole = series[index / mrts::kEngines];
-        if (slot_pole != -2 && slot_pole != pole)
-            throw std::logic_error("inductors of one engine slot differ in their series pole");
-        slot_pole = pole;
+        if (pole < 0)
+            continue;
+        const int e = int(index % mrts::kEngines);
+        const int s = int(index / mrts::kEngines);
+        cases::set_both(data.fixed.parameters[e], data.ideal.parameters[e], int(kPoleWord) + s, Complex(double(pole)));
+        cleared[s] = true;
     }
 
     std::vector<uint64_t> program;
@@ -283,8 +289,8 @@ inline CaseData build(const Circuit& c, const std::vector<uint64_t>& patterns, i
     // Clears at an interruption, after the STD and 10 cycles ahead of the reads
     wait(mrts::kDataLatency);
     for (int s = 0; s < slots; ++s)
-        if (series[s] >= 0)
-            add(mrts::OP_STZ, 0, unsigned(series[s]), 0, 0, s, 0, false);
+        if (cleared[s])
+            add(mrts::OP_STZ, 0, 0, 2, kPoleWord + unsigned(s), s, 0, false);
     wait(mrts::kDataLatency);
 
     // Injections, +J at q and -J at p, every INJ 10 cycles from the last

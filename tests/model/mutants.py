@@ -48,9 +48,10 @@ MUTANTS = [
     ("window-ur-sat18", "analog.h", "const V ur = A::sat(A::rshr(window.sum_re, 20), 18);",
      "const V ur = A::rshr(window.sum_re, 20);"),
     ("sine-index", "phase.h", "const uint32_t index = theta >> 20;", "const uint32_t index = (theta + (1u << 19)) >> 20;"),
-    ("stz-ignored", "engine.cpp", "if (pole_zero >> (in.a & 31) & 1) {",
-     "if (pole_zero >> (in.a & 31) & 1 && in.op == OP_NOP) {"),
-    ("stz-pole-bits", "engine.cpp", "if (pole_zero >> (in.a & 31) & 1) {", "if (pole_zero >> (in.a & 15) & 1) {"),
+    ("stz-ignored", "engine.cpp", "if (!(pole >> 5 & 1) && pole_zero >> (pole & 31) & 1) {",
+     "if (!(pole >> 5 & 1) && pole_zero >> (pole & 31) & 1 && in.op == OP_NOP) {"),
+    ("stz-pole-bits", "engine.cpp", "if (!(pole >> 5 & 1) && pole_zero >> (pole & 31) & 1) {",
+     "if (!(pole >> 5 & 1) && pole_zero >> (pole & 15) & 1) {"),
     ("lda-neg-ignored", "engine.cpp", "                if (in.neg)\n                    value = {-value.re, -value.im};\n",
      ""),
     ("add-neg-product-only", "engine.cpp", "                if (in.neg)\n                    value = {-value.re, -value.im};\n",
@@ -59,17 +60,26 @@ MUTANTS = [
      "pole_current_[k] = member ? A::asr(a.re, 17) * r.re - A::asr(a.im, 17) * r.im : V{};"),
     ("pole-flag-late", "simulator.cpp", "engines.run_step(data_, n, solve_.voltage, pole_zero_);",
      "engines.run_step(data_, n, solve_.voltage, 0);"),
+    ("stz-no-pole-bit-ignored", "engine.cpp", "if (!(pole >> 5 & 1) && pole_zero >> (pole & 31) & 1) {",
+     "if (pole_zero >> (pole & 31) & 1) {"),
+    ("stz-pole-from-a", "engine.cpp", "const int64_t pole = std::llround(A::to_double(parameter[e][in.b].re));",
+     "const int64_t pole = in.a;"),
+    ("stz-pole-from-engine-0", "engine.cpp", "const int64_t pole = std::llround(A::to_double(parameter[e][in.b].re));",
+     "const int64_t pole = std::llround(A::to_double(parameter[0][in.b].re));"),
+    ("stz-clears-every-engine", "engine.cpp", "            if (write.written[e])\n", ""),
+    ("demod-gain-shift", "analog.h", "return {A::sat(A::rshr(ar * gain, 4), 32), A::sat(A::rshr(ai * gain, 4), 32)};",
+     "return {A::sat(A::rshr(ar * gain, 12), 32), A::sat(A::rshr(ai * gain, 12), 32)};"),
     ("zero-counts-negative", "breaker.cpp", "(now < 0.0) != (last_current_[pole] < 0.0)",
      "(now <= 0.0) != (last_current_[pole] <= 0.0)"),
 ]
 
 # Unreachable clamps, kept listed: with N of 16 or more R[N] is at most 2^16,
-# so ar never exceeds ur, and ar G / 2^12 never exceeds 24 bits. Seven C32
-# terms stay below 2^34, so X35 never clamps for any r_j.
+# so ar never exceeds ur, and with G of 18 bits ar G / 2^4 never exceeds 31
+# bits. Seven C32 terms stay below 2^34, so X35 never clamps for any r_j.
 EQUIVALENT = [
     ("x-sat35", "network.h", "injection[j] = crshr_sat<A>(sum, data.node_shift[j], 35);"),
     ("window-ar-sat18", "analog.h", "const V ar = A::sat(A::rshr(ur * reciprocal, 16), 18);"),
-    ("window-i-sat32", "analog.h", "return {A::sat(A::rshr(ar * gain, 12), 32), A::sat(A::rshr(ai * gain, 12), 32)};"),
+    ("window-i-sat32", "analog.h", "return {A::sat(A::rshr(ar * gain, 4), 32), A::sat(A::rshr(ai * gain, 4), 32)};"),
 ]
 
 

@@ -93,29 +93,29 @@ int main()
                  "code rounds half up");
 
     // DEMODULATOR WINDOW
-    // R[24] = round(43690.67) = 43691
+    // R[24] = round(43690.67) = 43691, and a gain of 16 passes ar through
     Window<F> window;
     window.count = 24;
     window.sum_re = int64_t(1000) << 20;
     window.sum_im = -(int64_t(1000) << 20) - (int64_t(1) << 19);
     bool flagged = true;
-    const auto current = close_window<F>(window, 4096, flagged);
-    check::equal(current.re, F::rshr(F::rshr(1000 * 43691, 16) * 4096, 12), "window re with R[24] rounded up");
-    check::equal(current.im, F::rshr(F::rshr(-1000 * 43691, 16) * 4096, 12), "window im rounds -1000.5 up");
+    const auto current = close_window<F>(window, 16, flagged);
+    check::equal(current.re, F::rshr(F::rshr(1000 * 43691, 16) * 16, 4), "window re with R[24] rounded up");
+    check::equal(current.im, F::rshr(F::rshr(-1000 * 43691, 16) * 16, 4), "window im rounds -1000.5 up");
     check::expect(!flagged, "24 samples are not flagged");
     window.sum_re = int64_t(65536) << 20;
-    const auto boundary = close_window<F>(window, 4096, flagged);
+    const auto boundary = close_window<F>(window, 16, flagged);
     check::equal(boundary.re, 43691, "ur of 2^16 scales by R[24] exactly");
     window.count = 15;
-    const auto short_window = close_window<F>(window, 4096, flagged);
+    const auto short_window = close_window<F>(window, 16, flagged);
     check::expect(flagged && short_window.re == 0 && short_window.im == 0, "short window gives zero and a flag");
     // ur clamps to 131071 before the scaling by R[31] = 33825
     window.count = 31;
     window.sum_re = int64_t(200000) << 20;
-    const auto clamped = close_window<F>(window, 4096, flagged);
-    check::equal(clamped.re, F::rshr(F::rshr(int64_t(131071) * 33825, 16) * 4096, 12), "ur saturates at 18 bits");
+    const auto clamped = close_window<F>(window, 16, flagged);
+    check::equal(clamped.re, F::rshr(F::rshr(int64_t(131071) * 33825, 16) * 16, 4), "ur saturates at 18 bits");
     window.count = 32;
-    close_window<F>(window, 4096, flagged);
+    close_window<F>(window, 16, flagged);
     check::expect(flagged, "a window above 31 samples is flagged");
 
     return check::summary();

@@ -228,18 +228,20 @@ int main()
 
     // STZ ON THE POLE FLAG
     // The clear is a D write with the STD latency, and it follows the STD
-    // before it, so a flagged clear wins over an earlier store.
+    // before it, so a flagged clear wins over an earlier store. The pole
+    // number is re(P[b]) of each engine, and bit 5 set means no pole.
     {
         Program p;
         p.add(OP_LDA, 0, 0, 0, 2);
         p.add(OP_STD, 0, 0, 0, 0, 50);
-        p.add(OP_STZ, 0, 5, 0, 0, 50);
-        p.add(OP_STZ, 0, 5 + 32, 0, 0, 51);
-        p.add(OP_STZ, 0, 4, 0, 0, 52);
+        p.add(OP_STZ, 0, 0, PB_SEL, 10, 50);
+        p.add(OP_STZ, 0, 0, PB_SEL, 11, 51);
+        p.add(OP_STZ, 0, 0, PB_SEL, 12, 52);
         const int early = p.add(OP_LDA, 0, 0, 0, 53);
         p.add(OP_STD, 0, 0, 0, 0, 54);
-        p.add(OP_STZ, 0, 31, 0, 0, 53);
-        p.pad(9);
+        p.add(OP_STZ, 0, 0, PB_SEL, 13, 53);
+        p.add(OP_STZ, 0, 5, PB_SEL, 14, 56);
+        p.pad(8);
         const int late = p.add(OP_LDA, 0, 0, 0, 53);
         p.add(OP_STD, 0, 0, 0, 0, 55);
         p.add(OP_END);
@@ -247,23 +249,32 @@ int main()
         for (const uint32_t flags : {0u, (1u << 5) | (1u << 31)}) {
             Run run(p);
             for (int e = 0; e < kEngines; ++e) {
+                auto& param = run.data.fixed.parameters[e];
+                param[10] = {5, 0};
+                param[11] = {5 + 32, 0};
+                param[12] = {4, 0};
+                param[13] = {31, -7};
+                param[14] = {e == 2 ? 5 : (e == 1 ? 4 : 5 + 32), 0};
                 run.data.fixed.data[e][51] = {11, 12};
                 run.data.fixed.data[e][52] = {13, 14};
                 run.data.fixed.data[e][53] = {15, 16};
+                run.data.fixed.data[e][56] = {17, 18};
             }
             run.bank.reset(run.data);
             run.step(0, flags);
             const bool set = flags != 0;
             const std::string tag = set ? " (flags 5 and 31)" : " (no flag)";
             for (int e = 0; e < kEngines; ++e) {
+                const std::string engine = tag + ", engine " + std::to_string(e);
                 check::expect(run.d(e, 50) == (set ? Cx<int64_t>{0, 0} : Cx<int64_t>{7, -9}),
-                              "STZ after STD clears the stored word" + tag);
-                check::expect(run.d(e, 51) == (set ? Cx<int64_t>{0, 0} : Cx<int64_t>{11, 12}),
-                              "STZ uses a[4:0] as the pole number" + tag);
-                check::expect(run.d(e, 52) == Cx<int64_t>{13, 14}, "STZ of an unflagged pole keeps the word" + tag);
-                check::expect(run.d(e, 54) == Cx<int64_t>{15, 16}, "read before the STZ latency sees the old word" + tag);
+                              "STZ after STD clears the stored word" + engine);
+                check::expect(run.d(e, 51) == Cx<int64_t>{11, 12}, "STZ with k[5] set keeps the word" + engine);
+                check::expect(run.d(e, 52) == Cx<int64_t>{13, 14}, "STZ of an unflagged pole keeps the word" + engine);
+                check::expect(run.d(e, 54) == Cx<int64_t>{15, 16}, "read before the STZ latency sees the old word" + engine);
                 check::expect(run.d(e, 55) == (set ? Cx<int64_t>{0, 0} : Cx<int64_t>{15, 16}),
-                              "read 10 cycles after the STZ sees the clear" + tag);
+                              "read 10 cycles after the STZ sees the clear" + engine);
+                check::expect(run.d(e, 56) == (set && e == 2 ? Cx<int64_t>{0, 0} : Cx<int64_t>{17, 18}),
+                              "STZ takes the pole of its own engine, not the a field" + engine);
             }
             check::equal(run.bank.violation_count, 0, "STZ breaks no rule" + tag);
         }

@@ -85,5 +85,15 @@ int main()
     const auto current = close_window<F>(window, 4096, flagged);
     check::expect(demod.dut_current()[0] == current, "window value on the device-under-test bus");
     check::expect(demod.injection()[4].re != 0 || demod.injection()[4].im != 0, "channel 0 feeds node DUT_BASE");
+
+    // Gain scale: x = 16384 held at phase 0 for 25 samples is an envelope of
+    // 2x in card codes, so a card of 2 pu full scale (G = 8192 * 2) injects
+    // 2 pu, which is 2^25 in C32 units.
+    Window<F> held;
+    held.sum_re = 25 * int64_t(16384) * 131071;
+    held.count = 25;
+    const auto scaled = close_window<F>(held, 8192 * 2, flagged);
+    check::equal(scaled.re, int64_t(1) << 25, "Ir = rshr(ar G, 4)");
+    check::equal(scaled.im, 0, "Ii of a window at phase 0");
     return check::summary();
 }

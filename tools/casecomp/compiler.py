@@ -8,7 +8,7 @@ from .image import (C18_MAX, SLOT_BYTES, c36, doubles, hex36, pack_slot, quantiz
                     subset_blocks, write_folder)
 from .initial import steady_state
 from .network import build_items, companion_admittance, impedance, incidence
-from .program import ENGINE_START, ENGINES, PROGRAM_WORDS, build_program, check_program, series_poles
+from .program import ENGINE_START, ENGINES, PROGRAM_WORDS, build_program, check_program
 from .simulate import Run
 
 DUT_ALLOWANCE = 1.0  # pu of device-under-test current added to the peak of its nodes
@@ -29,36 +29,20 @@ def compile_case(case, run_steps=None):
              for source, index, _ in case.outputs if source == "current"]
     steps = case.run_steps if run_steps is None else run_steps
 
-    # Series elements get slots of their own for their STZ clears. Without
-    # room for them the case compiles only for a run with no interruption.
-    clears = True
-    try:
-        draft = build_program(case, items, shown)
-    except CaseError as exc:
-        if "instructions before END" not in str(exc) or not series_poles(case, items):
-            raise
-        clears = False
-        dropped = str(exc)
-        draft = build_program(case, items, shown, clears=False)
+    draft = build_program(case, items, shown)
 
     # A first run sets the scale of each peak-scaled word from its own peak.
     first = Run(case, draft, matrices, pole_sets, events)
     first.run(steps)
-    if not clears and first.interruptions:
-        names = ", ".join(sorted(series_poles(case, items)))
-        raise CaseError(f"{names} must be cleared by STZ at their poles' zeros, and STZ clears a word in all "
-                        f"four engines, so they need engine slots of their own: {dropped}")
     peaks = {(slot.kind, slot.index, var.name): first.engines.peak[var.address] / 2.0 ** var.frac
              for slot in draft.slots for var in slot.vars}
-    program = build_program(case, items, shown, peaks, clears=clears)
+    program = build_program(case, items, shown, peaks)
     problems = check_program(program)
     if problems:
         raise CaseError(f"engine program breaks a timing rule: {problems[0]}")
 
     out = Compiled()
     out.case, out.items, out.program = case, items, program
-    out.uncleared = {} if clears else series_poles(case, items)
-    out.dropped = None if clears else dropped
     out.patterns, out.pole_sets, out.transitions, out.events = patterns, pole_sets, transitions, events
     out.matrices = matrices
     out.channels = output_channels(out)
@@ -345,7 +329,6 @@ def files_of(out):
         f"run_steps {case.run_steps}", f"checked_steps {len(out.history)}",
         f"elements {len(files['elements.txt'])}",
         f"cleared_poles {sum(1 for poles in program.series.values() for x in poles if x is not None)}",
-        f"uncleared_poles {sum(1 for poles in out.uncleared.values() for x in poles if x is not None)}",
     ]
     return files
 
@@ -367,6 +350,4 @@ def summary(out):
         f"port {out.run.peak['port']:.2f} pu, arcing {out.run.peak['arcing']:.2f} pu, "
         f"{len(out.run.interruptions)} pole interruptions",
     ] + ([f"history clears: " + ", ".join(f"{name} (poles {', '.join(str(x) for x in poles if x is not None)})"
-                                          for name, poles in sorted(p.series.items()))] if p.series else []) + \
-        ([f"warning: no history clears for " + ", ".join(sorted(out.uncleared)) +
-          f": their own slots do not fit, and the run has no interruption"] if out.uncleared else [])
+                                          for name, poles in sorted(p.series.items()))] if p.series else [])

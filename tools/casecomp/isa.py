@@ -73,8 +73,9 @@ class Engines:
             elif op == 6:
                 pinj[:, ins["dst"]] += acc / 2.0 ** ins["shift"]
             elif op == 8:
-                if pole_zero >> (ins["a"] & 31) & 1:
-                    data[:, ins["dst"]] = 0
+                for e in range(ENGINES):
+                    if stz_flagged(params[e, ins["b"]].real, pole_zero):
+                        data[e, ins["dst"]] = 0
             elif op == 7:
                 for e in range(ENGINES):
                     published[ins["dst"] + 64 * e] = acc[e] / 2.0 ** ins["shift"]
@@ -118,8 +119,14 @@ class Engines:
                 elif op == 7:
                     s = ins["shift"]
                     published[ins["dst"] + 64 * e] = (sat(rshr(ar, s), 18), sat(rshr(ai, s), 18))
-                elif op == 8 and pole_zero >> (ins["a"] & 31) & 1:
+                elif op == 8 and stz_flagged(params[ins["b"]][0], pole_zero):
                     data[ins["dst"]] = (0, 0)
+
+
+def stz_flagged(word, pole_zero):
+    """STZ pole rule on re(P[b]): bit 5 means no pole, bits 4:0 the pole."""
+    k = int(round(word))
+    return not k >> 5 & 1 and bool(pole_zero >> (k & 31) & 1)
 
 
 def narrow(d):

@@ -20,6 +20,7 @@ C18_MAX = (1 << 17) - 1
 
 OPCODES = {"NOP": 0, "MUL": 1, "MAC": 2, "LDA": 3, "ADD": 4, "STD": 5, "INJ": 6, "PUB": 7, "STZ": 8, "END": 15}
 POLE_FLAGS = 32     # width of pole_zero
+NO_POLE = 32        # STZ pole word of an engine with nothing to clear (bit 5 set)
 
 # Fractional bits of the data words (narrow() drops 18 of them)
 FRAC_CURRENT = 28   # branch histories and sums, +-128 pu
@@ -67,8 +68,8 @@ class Group:
     def store(self, var, real=False, frac=None):
         self.ops.append({"op": "STD", "var": var, "real": real, "frac": frac})
 
-    def clear(self, var, pole):
-        self.ops.append({"op": "STZ", "var": var, "pole": pole})
+    def clear(self, var, poles):
+        self.ops.append({"op": "STZ", "var": var, "poles": poles})
 
     def inject(self, port):
         self.ops.append({"op": "INJ", "port": port})
@@ -145,7 +146,7 @@ class Slot:
         self.vars = []
         self.groups = []
         self.dut = False
-        self.series = None            # pole in series with each port, the same in every engine
+        self.series = None            # per port, the pole in series with it in each engine (None for none)
 
     def var(self, name, frac):
         v = Var(self, name, frac)
@@ -169,9 +170,10 @@ def port_nodes(slot, port, side):
 def branch_groups(slot, ports_of, publish, series):
     """Trapezoidal history of an RL port group, i = G u + J.
 
-    series[k] is the pole in series with port k in every engine of the slot,
-    or None. Such a port's J is cleared by STZ in the step of the pole's zero,
-    so both of its injections are read back from the stored word."""
+    series[k] lists the pole in series with port k in each engine, None for
+    an engine without one, or is None when no engine has one. Such a port's J
+    is cleared by STZ in the step of the pole's zero, so both of its
+    injections are read back from the stored word."""
     count = len(next(i for i in slot.items if i).ports)
     history = [slot.var(f"j{k}", FRAC_CURRENT) for k in range(count)]
     for k, v in enumerate(history):
@@ -223,7 +225,7 @@ def branch_groups(slot, ports_of, publish, series):
         update = g
         if series[k] is not None:
             clear = slot.group(f"clear {k}", None)
-            clear.clear(history[k], series[k])
+            clear.clear(history[k], [NO_POLE if pole is None else pole for pole in series[k]])
             clear.before.append(update)
             update = clear
         elif q_side[k] is not None:
@@ -442,9 +444,9 @@ def series_poles(case, items):
 
 
 def assign_slots(case, items, series):
-    """Four items of one kind a slot. STZ clears a word in every engine, so
-    series elements share a slot only with elements in series with the same
-    poles on the same ports, and never with other elements."""
+    """Four items of one kind a slot. STZ takes its pole from each engine's
+    own parameter word, so series elements share slots with any element of
+    their kind. They are packed together to keep the clears few."""
     dut = set(case.dut_nodes)
     machines = [i for i in items if i.kind == "machine"]
     slots = []
@@ -453,21 +455,19 @@ def assign_slots(case, items, series):
         slots.append(Slot("machine", index, group + [None] * (ENGINES - len(group))))
     for kind in ("coupled3", "branch1", "shunt_c"):
         members = [i for i in items if i.kind == kind]
-        members.sort(key=lambda i: not (set(i.nodes) & dut))
-        signatures = []
-        for item in members:
-            key = tuple(series.get(item.name, ()))
-            if key not in signatures:
-                signatures.append(key)
-        index = 0
-        for key in signatures:
-            same = [i for i in members if tuple(series.get(i.name, ())) == key]
-            for start in range(0, len(same), ENGINES):
-                group = same[start:start + ENGINES]
-                slot = Slot(kind, index, group + [None] * (ENGINES - len(group)))
-                slot.series = list(key) if key else None
-                slots.append(slot)
-                index += 1
+        members.sort(key=lambda i: (not (set(i.nodes) & dut), i.name not in series))
+        for index, start in enumerate(range(0, len(members), ENGINES)):
+            group = members[start:start + ENGINES]
+            slot = Slot(kind, index, group + [None] * (ENGINES - len(group)))
+            poles = [series.get(item.name) if item is not None else None for item in slot.items]
+            if any(poles):
+                count = len(group[0].ports)
+                slot.series = [None] * count
+                for k in range(count):
+                    column = [p[k] if p else None for p in poles]
+                    if any(x is not None for x in column):
+                        slot.series[k] = column
+            slots.append(slot)
     for slot in slots:
         slot.dut = any(item and set(item.nodes) & dut for item in slot.items)
     return slots
@@ -568,12 +568,10 @@ def machine_scales(slot, peaks):
     group["emf"].frac_range = (emf, emf)
 
 
-def build_program(case, items, publish=(), peaks=None, clears=True):
-    """With clears False the series elements share slots and keep their
-    histories at an interruption, which needs fewer instructions."""
+def build_program(case, items, publish=(), peaks=None):
     program = Program()
     program.nodes = case.nodes
-    program.series = series_poles(case, items) if clears else {}
+    program.series = series_poles(case, items)
     program.slots = assign_slots(case, items, program.series)
 
     def port(nodes):
@@ -777,7 +775,8 @@ def encode_op(program, group, op):
         shift = frac - op["var"].frac if op["offset"] is None else op["offset"]
         return encode(name, b=op["var"].address, shift=shift, neg=int(op["neg"]))
     if name == "STZ":
-        return encode(name, a=op["pole"], dst=op["var"].address)
+        poles = param_address(program, np.array(op["poles"], dtype=complex), 0)
+        return encode(name, bsel=2, b=poles, dst=op["var"].address)
     if name == "STD":
         target = op["frac"] if op["frac"] is not None else op["var"].frac
         return encode(name, dst=op["var"].address, shift=frac - target, real=int(op["real"]))

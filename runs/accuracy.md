@@ -1,76 +1,76 @@
 # Accuracy of the fixed-point widths
 
-The bar is 0.5% of nominal for max |V_fixed - V_double| over every node and every step, through a bolted fault and its clearing, measured with `mrts_model`. Before the first interruption it is now met with margin: 0.039% before the fault and 0.30% with the fault on. The run through the clearing was not made, because the reference case no longer compiles through it (below). The bar therefore stays open.
+The bar is 0.5% of nominal for max |V_fixed - V_double| over every node and every step, through a bolted fault and its clearing, measured with `mrts_model`. The reference case now compiles with every history clear and runs through both breakers' clearing, with all six poles interrupting at their own zeros. The bar is met before the first zero (0.307%) and again once the clearing has settled (0.034%). It is missed by far in the clearing itself. In the step after each zero the source-side bus of the pole (S1 or S2) rings to about 100 pu in the double run, and the fixed run clamps at the 8 pu of V18. The bar therefore stays open.
 
 ## Run
 
-Working tree on top of d5c4217912131a9f082c036d90f3f4e2d8a9a917, with the revised contract (full-width pole sign test, `STZ` on `pole_zero`, negated `LDA` and `ADD`, no tails).
+Working tree on top of abcd40c1bb3052a7fbf420a1bc54614356d7b7af, with `STZ` taking its pole from `re(P[b])` of each engine and the demodulator's gain shift of 4.
 
 ```
-$ python3 -m tools.casecomp tests/cases/reference/case.yaml build/numerics2/reference
-casecomp: error: LF1, LF2 must be cleared by STZ at their poles' zeros, and STZ clears a word in all
-four engines, so they need engine slots of their own: the engine program needs more than 511
-instructions before END (22 slots, 614 instructions of work); ...
-$ python3 -m tools.casecomp tests/cases/reference/case.yaml build/numerics2/damped --steps 3140
-engine program 487 of 512 words, END at step cycle 1830
+$ python3 -m tools.casecomp tests/cases/reference/case.yaml build/numerics3/reference
+casecomp: error: node voltage reaches 103.14 pu, beyond the +-8 pu of V18
+$ python3 -m tools.casecomp tests/cases/reference/case.yaml build/numerics3/early --steps 3147
+engine program 493 of 512 words, END at step cycle 1836
 solve shift 24, port shift 8, node shifts 0 to 4, columns use 18 to 18 of 18 bits
-warning: no history clears for LF1, LF2: their own slots do not fit, and the run has no interruption
-$ build/model/mrts_model build/numerics2/damped --steps 3140 --csv build/numerics2/d_none.csv
-steps 3140, saturations 25363, steps with a different arcing set 0
-max |V_fixed - V_double| 0.3026 % of nominal at node 12, step 3120
+history clears: LF1 (poles 0, 1, 2), LF2 (poles 3, 4, 5)
+$ build/model/mrts_model build/numerics3/early --csv build/numerics3/full.csv
+fixed: pole 1 interrupts after step 3148, i 113298334314 then -391164234150
+...
+steps 6000, saturations 25323, steps with a different arcing set 3
+max |V_fixed - V_double| 10441.6348 % of nominal at node 72, step 3319
 ```
 
-Step 3140 is the last before the first pole zero (step 3148 in the last full run).
+The image is compiled with its scales checked over the first 3,147 steps, because the compiler refuses the full run. The model then runs all 6,000 steps of the case's schedule on that image. Nodes 72 to 74 are S1.a to S1.c and 75 to 77 are S2.a to S2.c.
 
 | Window (steps) | Worst node | Worst step | Error (% of nominal) |
 |---|---|---|---|
-| before the fault, 0 to 1649 | 67 | 1467 | 0.039 |
-| fault on, 1650 to 3139 | 12 | 3120 | 0.303 |
-| first pole to the last, and after | | | not run |
+| before the fault, 0 to 1649 | 67 | 703 | 0.037 |
+| fault on, to the first zero, 1650 to 3148 | 12 | 3120 | 0.307 |
+| after pole 1 (BK1.b), 3149 to 3290 | 73 | 3149 | 6925 |
+| after pole 3 (BK2.a), 3291 to 3318 | 75 | 3292 | 8639 |
+| pole 0 zero, fixed one step later, 3319 | 72 | 3319 | 10442 |
+| after pole 0 (BK1.a), 3320 to 3436 | 72 | 3320 | 9024 |
+| pole 2 zero, fixed one step earlier, 3437 | 26 | 3437 | 1134 |
+| after pole 2 (BK1.c), 3438 to 3460 | 74 | 3439 | 6743 |
+| after pole 5 (BK2.c), 3461 to 3546 | 77 | 3462 | 8286 |
+| pole 4 zero, fixed one step earlier, 3547 | 55 | 3547 | 1171 |
+| after pole 4 (BK2.b), 3548 to 3699 | 76 | 3549 | 4452 |
+| cleared and settled, 3700 to 5999 | 56 | 3905 | 0.034 |
 
-## Cause of the error before the fault
+## Cause of the error in the clearing
 
-We ran the double model with the contract's rounding switched on at one point at a time (`--round POINT --against-double`), on the case as it compiled before the damping below. Rounding at every point together reproduces the fixed run's figures exactly, so the list is complete.
+In every clearing window the worst node is the source-side bus of the pole that has just interrupted, in the step after its zero. At the zero the pole's envelope current is in quadrature (about 30 pu) and its real current is zero. Removing it from the arcing set steps the envelope current out of S1 (or S2) in one step, and S1 meets five inductive elements and no resistance. Their trapezoidal companions answer with about A / sum(G), 78 to 104 pu, which alternates sign and decays only through the damping conductance (-0.75 a step). The double run follows it. The fixed run clamps V18 at 8 pu, so the difference is the ringing itself, and the error in these windows measures the missing history correction, not the widths.
 
-| Rounding point | 0 to 1649 | 1650 to 3139 | After damping, 0 to 1649 | After damping, 1650 to 3139 |
-|---|---|---|---|---|
-| V18 (`v`) | 0.678 | 0.884 | 0.029 | 0.030 |
-| engine operand narrowing (`narrow`) | 0.622 | 0.641 | 0.010 | 0.006 |
-| C18 coefficients | 0.004 | 1.050 | 0.0004 | 0.301 |
-| X35 injection (`x`) | 0.014 | 0.015 | | |
-| `INJ`, `P`, `U`, `STD`, `A`, initial `D`, sine table | each below 0.004 | each below 0.005 | | |
-| all (the fixed run) | 0.744 | 1.401 | 0.039 | 0.303 |
+The line side of each pole is cleared (one port of LF1 or LF2) and does not ring. The correction for the source side takes the interrupted current out of the histories of every port at S1 in proportion to their conductances, which needs them and LF1 in one engine and about 40 more instructions, and the program has 19 to spare. It is not implemented.
 
-The error at the worst nodes alternated sign every step (its spectrum peaks at 20 kHz in the envelope) and grew with the run. The trapezoidal rule leaves that mode undamped, and the rounding of V18 and of the narrowed operands, each below one LSB, walked it up. No width can bound a random walk, so we damped the mode instead. The compiler now stamps a conductance `(h / 2k) L^-1`, k = 7, across every series element into the matrices, which damps the mode to -0.75 a step and adds 0.07% to each element's admittance at 60 Hz. No contract width changes. What is left with the fault on is the rounding of the C18 coefficients (0.30%), which the matrix size fixes.
+Three zeros are decided one step apart by the fixed and double runs (poles 0, 2 and 4). Each gives one step in which only one run has removed the pole. The cause is the one recorded in the last round: the sine table's 12-bit index moves the phase by up to 0.17% of a step, and the full-width sign test then falls on the other side of a zero that lies close to a step boundary. With the 100 pu ringing in the run, those steps cost 1,134 to 10,442% each. They are reported separately above and not aligned away.
 
-The 6.7% of the last round had a second cause, the p-side injection `-narrow(Jc)`. The negated `LDA` removed it, and that step alone brought the figure to 0.74% before the damping.
+## Saturations
 
-## Interruption against the EMT reference
+We traced the clamps of the fixed run before the first zero in a copy of the model that records the instruction, the width and the first step of every clamp.
 
-`tests/model/test_interrupt.cpp` (single pole behind 0.2 pu, 1 µs real-valued trapezoidal reference, tolerance 0.01 pu) now runs an engine program that clears the inductor history with `STZ`:
+| Site | Rule | Clamps | First step |
+|---|---|---|---|
+| open-circuit voltage before compensation | V18 | 4,446 | 1655 |
+| `PUB` of LF1 and LF2 currents (program words 85, 93, 101) | `sat18` on the element-current bus | 2,354 | 1782 |
+| output stages, rotated real part of those channels | `sat18` of `w` | 19,599 | 1833 |
 
-```
-EMT zero at step 283.72, fixed stops after step 285, double after step 284, double on the sine table after step 285
-  after the zero, histories cleared by STZ: max |v1 - v1 EMT| fixed 9.6e-08 pu, double 9.6e-08 pu
-```
-
-It passes and is no longer a known fault. The full-width sign test does not make fixed and double stop in the same step. The sine table's 12-bit index moves this zero by 0.17% of a step against the exact phase, which puts it one step later in the fixed run, and a step of difference costs 0.9 pu at node 1 for one step. With the table phase in the double's sign test (`--round phase`) the two stop in the same step, with 0.0045 pu of fixed-point error in `i_k` left at that step.
+The open-circuit voltage is an observation, and the contract takes `U` unclamped, so its clamp is no longer counted. The other two come from the element-current bus, whose C18 at 2^-12 pu holds 32 pu, while the faulted line carries 51 pu. That LSB is fixed by the contract, not by a scaling choice, so it stays and is listed as a known fault of the model chapter. No clamp touches a node voltage before the first zero. The count before the first zero is now 21,953.
 
 ## Before and after
 
-| Figure | First run | Second run | This run |
-|---|---|---|---|
-| Reference case with clearing | does not compile (184.88 pu) | compiles, peak 1.77 pu | does not compile (614 of 511 instructions) |
-| Error before the fault | 13% | 6.7% | 0.039% |
-| Error with the fault on | 1094% (fault-only copy) | 11.95% | 0.303% |
-| Error through the clearing | not measured | 307.9% | not run |
-| Single-pole interruption against EMT | not measured | 3.0 pu (tails) | 9.6e-8 pu |
-
-The coupled-line ground fault (`make -C model slg`) still passes with the damping: 2.71261 pu fixed and 2.71262 pu double against 2.71374 pu from the sequence network.
+| Figure | First run | Second run | Third run | This run |
+|---|---|---|---|---|
+| Reference case with clearing | does not compile (184.88 pu) | compiles, peak 1.77 pu | does not compile (614 of 511 instructions) | program fits (493 of 512, END at 1836), scales refused over the full run (103 pu) |
+| Error before the fault | 13% | 6.7% | 0.039% | 0.037% |
+| Error with the fault on | 1094% (fault-only copy) | 11.95% | 0.303% | 0.307% |
+| Error through the clearing | not measured | 307.9% | not run | 10,442% (source-side ringing) |
+| Error after the clearing settles | not measured | not measured | not run | 0.034% |
+| Saturations before the first zero | | | 25,363 | 21,953 |
 
 ## Not run or not checked
 
-- The bar through the clearing. `STZ` clears a word in all four engines, so LF1 and LF2 each need a coupled slot of their own with three idle engines (614 instructions). Sharing the slot without clears lets the open line ends ring to 162 pu. A per-engine pole number for `STZ` would need about 494 instructions. This is a contract change, reported with the unit.
-- A run with `--shared-zeros` through the clearing, for the same reason.
-- The 25,363 saturations of the fixed run before the first zero were not traced to their point.
-- Clearing only the interrupted port of a coupled section was not checked against an EMT reference, nor was a pole whose end meets several elements, which gets no clear.
+- The bar through the clearing is not met. The source-side history correction is designed above but not implemented, and no EMT reference covers a pole end that meets several elements.
+- The coupled-section rule (interrupted port only) rests on the argument in the network models chapter for R proportional to L. It was not run against an EMT reference of a coupled section.
+- The three-breaker case's middle pole still gets no clear.
+- A run with `--shared-zeros` through the clearing was not made.

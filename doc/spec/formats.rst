@@ -205,7 +205,7 @@ The units of the solver domain meet on the following buses, all on
      - two nodes a cycle, nodes ``vbus_node`` and ``vbus_node + 1``
    * - element-current bus
      - ``ibus_valid``, ``ibus_index[7:0]``, ``ibus_data[35:0]`` (C18, LSB
-       2^-12 pu)
+       2^-11 pu, range ±64 pu)
      - engines publish each element current they compute
    * - partial injection read
      - ``pinj_rd``, ``pinj_addr[6:0]``, ``pinj_data[63:0]`` (C32)

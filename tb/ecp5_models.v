@@ -429,3 +429,180 @@ module IFS1P3BX #(parameter GSR = "ENABLED") (
         if (PD) Q <= 1'b1;
         else if (SP) Q <= D;
 endmodule
+
+module OFS1P3IX #(parameter GSR = "ENABLED") (
+    input wire CD, input wire D, input wire SP, input wire SCLK, output reg Q);
+    initial Q = 1'b0;
+    always @(posedge SCLK)
+        if (CD) Q <= 1'b0;
+        else if (SP) Q <= D;
+endmodule
+
+module OFS1P3JX #(parameter GSR = "ENABLED") (
+    input wire PD, input wire D, input wire SP, input wire SCLK, output reg Q);
+    initial Q = 1'b1;
+    always @(posedge SCLK)
+        if (PD) Q <= 1'b1;
+        else if (SP) Q <= D;
+endmodule
+
+// BLOCK RAM
+// Port A writes and port B reads, in the 9 and 18-bit modes that the design
+// uses. With OUTREG the read data leave the output register one clock after
+// the array read.
+module DP16KD #(
+    parameter DATA_WIDTH_A = 18, parameter DATA_WIDTH_B = 18,
+    parameter REGMODE_A = "NOREG", parameter REGMODE_B = "NOREG",
+    parameter WRITEMODE_A = "NORMAL", parameter WRITEMODE_B = "NORMAL",
+    parameter CSDECODE_A = "0b000", parameter CSDECODE_B = "0b000",
+    parameter RESETMODE = "SYNC", parameter GSR = "ENABLED"
+) (
+    input wire CLKA,
+    input wire CEA,
+    input wire OCEA,
+    input wire WEA,
+    input wire RSTA,
+    input wire CSA0,
+    input wire CSA1,
+    input wire CSA2,
+    input wire ADA13,
+    input wire ADA12,
+    input wire ADA11,
+    input wire ADA10,
+    input wire ADA9,
+    input wire ADA8,
+    input wire ADA7,
+    input wire ADA6,
+    input wire ADA5,
+    input wire ADA4,
+    input wire ADA3,
+    input wire ADA2,
+    input wire ADA1,
+    input wire ADA0,
+    input wire DIA17,
+    input wire DIA16,
+    input wire DIA15,
+    input wire DIA14,
+    input wire DIA13,
+    input wire DIA12,
+    input wire DIA11,
+    input wire DIA10,
+    input wire DIA9,
+    input wire DIA8,
+    input wire DIA7,
+    input wire DIA6,
+    input wire DIA5,
+    input wire DIA4,
+    input wire DIA3,
+    input wire DIA2,
+    input wire DIA1,
+    input wire DIA0,
+    output wire DOA17,
+    output wire DOA16,
+    output wire DOA15,
+    output wire DOA14,
+    output wire DOA13,
+    output wire DOA12,
+    output wire DOA11,
+    output wire DOA10,
+    output wire DOA9,
+    output wire DOA8,
+    output wire DOA7,
+    output wire DOA6,
+    output wire DOA5,
+    output wire DOA4,
+    output wire DOA3,
+    output wire DOA2,
+    output wire DOA1,
+    output wire DOA0,
+    input wire CLKB,
+    input wire CEB,
+    input wire OCEB,
+    input wire WEB,
+    input wire RSTB,
+    input wire CSB0,
+    input wire CSB1,
+    input wire CSB2,
+    input wire ADB13,
+    input wire ADB12,
+    input wire ADB11,
+    input wire ADB10,
+    input wire ADB9,
+    input wire ADB8,
+    input wire ADB7,
+    input wire ADB6,
+    input wire ADB5,
+    input wire ADB4,
+    input wire ADB3,
+    input wire ADB2,
+    input wire ADB1,
+    input wire ADB0,
+    input wire DIB17,
+    input wire DIB16,
+    input wire DIB15,
+    input wire DIB14,
+    input wire DIB13,
+    input wire DIB12,
+    input wire DIB11,
+    input wire DIB10,
+    input wire DIB9,
+    input wire DIB8,
+    input wire DIB7,
+    input wire DIB6,
+    input wire DIB5,
+    input wire DIB4,
+    input wire DIB3,
+    input wire DIB2,
+    input wire DIB1,
+    input wire DIB0,
+    output wire DOB17,
+    output wire DOB16,
+    output wire DOB15,
+    output wire DOB14,
+    output wire DOB13,
+    output wire DOB12,
+    output wire DOB11,
+    output wire DOB10,
+    output wire DOB9,
+    output wire DOB8,
+    output wire DOB7,
+    output wire DOB6,
+    output wire DOB5,
+    output wire DOB4,
+    output wire DOB3,
+    output wire DOB2,
+    output wire DOB1,
+    output wire DOB0
+);
+
+    wire [13:0] address_a = {ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7, ADA6, ADA5, ADA4, ADA3, ADA2, ADA1, ADA0};
+    wire [13:0] address_b = {ADB13, ADB12, ADB11, ADB10, ADB9, ADB8, ADB7, ADB6, ADB5, ADB4, ADB3, ADB2, ADB1, ADB0};
+    wire [17:0] data_a = {DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9, DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0};
+    reg  [17:0] memory [0:1023];
+    reg  [8:0]  memory9 [0:2047];
+    reg  [17:0] array_out;
+    reg  [17:0] out_reg;
+    wire [17:0] data_b = (REGMODE_B == "OUTREG") ? out_reg : array_out;
+
+    always @(posedge CLKA)
+        if (CEA && WEA) begin
+            if (DATA_WIDTH_A == 18)
+                memory[address_a[13:4]] <= data_a;
+            else
+                memory9[address_a[13:3]] <= data_a[8:0];
+        end
+
+    always @(posedge CLKB) begin
+        if (CEB)
+            array_out <= (DATA_WIDTH_B == 18) ? memory[address_b[13:4]] : {9'd0, memory9[address_b[13:3]]};
+        if (OCEB)
+            out_reg <= array_out;
+    end
+
+    assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = data_b;
+    assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = 18'd0;
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire unused = &{1'b0, OCEA, RSTA, RSTB, WEB, CLKA, CSA0, CSA1, CSA2, CSB0, CSB1, CSB2, {DIB17, DIB16, DIB15, DIB14, DIB13, DIB12, DIB11, DIB10, DIB9, DIB8, DIB7, DIB6, DIB5, DIB4, DIB3, DIB2, DIB1, DIB0}, address_a[2:0]};
+    /* verilator lint_on UNUSEDSIGNAL */
+endmodule

@@ -5,6 +5,10 @@ public_flat_rd -module "mirabilite_top" -var "clk_*"
 public_flat_rd -module "mirabilite_top" -var "sclk_*"
 public_flat_rd -module "mirabilite_top" -var "rst_*"
 public_flat_rd -module "mirabilite_top" -var "pll_*_lock"
+public_flat_rd -module "mirabilite_top" -var "reset_request"
+public_flat_rd -module "mirabilite_top" -var "phy_link_up"
+public_flat_rd -module "mirabilite_top" -var "library_valid"
+public_flat_rd -module "mirabilite_top" -var "load_error"
 
 // SOLVER CORE
 public_flat_rd -module "solver_core" -var "step_*"
@@ -19,6 +23,9 @@ public_flat_rd -module "solver_core" -var "rx_link_up"
 public_flat_rd -module "solver_core" -var "hb_ok"
 public_flat_rd -module "solver_core" -var "reg_*"
 public_flat_rd -module "solver_core" -var "dout"
+public_flat_rd -module "solver_lane" -var "bank"
+public_flat_rd -module "solver_lane" -var "write_en"
+public_flat_rd -module "solver_lane" -var "write_addr"
 
 // ENGINES AND I/O STAGES
 public_flat_rd -module "engine_array" -var "ibus_*"
@@ -32,3 +39,11 @@ public_flat_rd -module "io_out_stage" -var "frame_request"
 // SDRAM
 public_flat_rd -module "sdram_subsystem" -var "library_valid"
 public_flat_rd -module "sdram_subsystem" -var "load_error"
+public_flat_rd -module "sdram_regs" -var "library_valid"
+public_flat_rd -module "sdram_regs" -var "reg_*"
+
+// PHY MANAGEMENT COUNTERS, ADVANCED BY THE HARNESS
+public_flat_rw -module "eth_mdio" -var "reset_count"
+public_flat_rw -module "eth_mdio" -var "idle_count"
+public_flat_rw -module "eth_mdio" -var "phy_ready"
+public_flat_rw -module "eth_mdio" -var "phy_reset_n"

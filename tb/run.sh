@@ -28,10 +28,20 @@ else
 fi
 
 # COMPILED CASE
-CASE_DIR="$BUILD/case"
-rm -rf "$CASE_DIR"
-if ! python3 -m tools.casecomp tests/cases/reference/case.yaml "$CASE_DIR" >"$BUILD/casecomp.log" 2>&1; then
-    echo "tb: reference case did not compile (see $BUILD/casecomp.log)"
+# The compiled case is kept while the case file and the compiler are
+# unchanged, because the compiler's reference run takes about a minute.
+CASE_DIR=${TB_CASE:-$BUILD/case}
+if [ -z "${TB_CASE:-}" ]; then
+    STAMP=$(cat tests/cases/reference/case.yaml tools/casecomp/*.py | sha1sum | cut -c1-16)
+    if [ "$(cat "$CASE_DIR/.stamp" 2>/dev/null)" != "$STAMP" ]; then
+        rm -rf "$CASE_DIR"
+        if python3 -m tools.casecomp tests/cases/reference/case.yaml "$CASE_DIR" >"$BUILD/casecomp.log" 2>&1; then
+            echo "$STAMP" >"$CASE_DIR/.stamp"
+        else
+            echo "tb: reference case did not compile (see $BUILD/casecomp.log)"
+            grep -m 1 "casecomp: error" "$BUILD/casecomp.log"
+        fi
+    fi
 fi
 
 # VERILATOR BUILD
@@ -43,10 +53,10 @@ for unit in top common solver engine sdram link io eth; do
 done
 rm -rf "$BUILD/obj"
 # shellcheck disable=SC2086
-if ! verilator --cc --exe --build --timing --timescale 1ps/1fs -O2 -j 0 \
-        -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND -Wno-UNUSEDSIGNAL -Wno-UNOPTFLAT \
+if ! verilator --cc --exe --build --timing --timescale 1ps/1fs -O2 -j 0 ${TB_THREADS:+--threads $TB_THREADS} \
+        -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND -Wno-UNUSEDSIGNAL -Wno-UNOPTFLAT -Wno-DEFPARAM \
         --top-module tb_top --Mdir "$BUILD/obj" -o tb_sim \
-        -CFLAGS "-std=c++17 -O2" $MODEL_FLAGS -CFLAGS "-I$ROOT/tb/harness" \
+        -CFLAGS "-std=c++17 -O2" -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1" $MODEL_FLAGS -CFLAGS "-I$ROOT/tb/harness" \
         tb/probes.vlt tb/tb_top.v tb/ecp5_models.v $SEARCH \
         tb/harness/main.cpp >"$BUILD/verilator.log" 2>&1; then
     grep -m 20 -E "%Error|error:" "$BUILD/verilator.log"

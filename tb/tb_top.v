@@ -45,12 +45,7 @@ module tb_top (
 
     // ISOLATED LINES
     input  wire [31:0] din,
-    output wire [31:0] dout,
-
-    // RESET REQUESTS
-    // Bits 0 to 4 stand for the request bits of clk_solver, clk_sdram,
-    // sclk_tx, clk_eth_tx and clk_eth_rx.
-    input  wire [4:0]  reset_request
+    output wire [31:0] dout
 );
 
     // PADS
@@ -96,28 +91,5 @@ module tb_top (
         .din         (din),
         .dout        (dout)
     );
-
-    // DOMAIN RESETS
-    // The register blocks own the request bits, whose addresses are not yet
-    // in the register map, so the harness forces the named top-level wires.
-    always @(reset_request[0])
-        if (reset_request[0]) force dut.solver_reset_request = 1'b1;
-        else release dut.solver_reset_request;
-
-    always @(reset_request[1])
-        if (reset_request[1]) force dut.sdram_reset_request = 1'b1;
-        else release dut.sdram_reset_request;
-
-    always @(reset_request[2])
-        if (reset_request[2]) force dut.sclk_tx_reset_request = 1'b1;
-        else release dut.sclk_tx_reset_request;
-
-    always @(reset_request[3])
-        if (reset_request[3]) force dut.eth_tx_reset_request = 1'b1;
-        else release dut.eth_tx_reset_request;
-
-    always @(reset_request[4])
-        if (reset_request[4]) force dut.eth_rx_reset_request = 1'b1;
-        else release dut.eth_rx_reset_request;
 
 endmodule

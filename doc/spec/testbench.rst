@@ -95,6 +95,12 @@ Board models
    * - PPS
      - 10 µs pulses, the first at 40 µs, with a selectable period error in ppm
 
+The PHY model sends nothing to the board while ``eth_rst_n`` is low. The PHY
+reset of 10 ms, its 50 ms start-up wait and the 1 ms poll interval would not
+fit in a short run, so the harness advances the counters of ``eth_mdio``
+(made writable in ``tb/probes.vlt``) to cut them to 10 µs, 50 µs and 50 µs.
+Nothing else in the design is changed by the harness.
+
 The SDRAM model checks every command against the figures below, which are the
 part values that the SDRAM chapter assumes (the -75 grade at CAS latency 2). It also requires the power-up
 wait, a precharge and two refreshes before the mode register is set, and a
@@ -118,9 +124,78 @@ fresh initialization after the controller drops CKE.
    * - tAC, tOH
      - 6, 3
 
-Domain resets are requested by forcing the request wires of the top level
-(``solver_reset_request`` and the others of the clocks chapter), because the
-register map does not yet give their addresses.
+Host
+----
+
+The host model (``tb/harness/host.h``) sends the UDP requests of the host-link
+chapter through the PHY model and decodes the replies. It keeps one request
+in flight, repeats it after 60 µs of silence, and follows the sequence rule:
+a new request carries last + 1 of its session, an open carries the last
+number and a new opening number, and only the reply that echoes that opening
+number is used. Every reply is checked for its number, op, status, words done
+and last executed number.
+
+The host steps of a scenario are queued and run in order:
+
+* ``open`` waits for the PHY reset and the link bit, opens both sessions,
+  reads ``ID`` and checks ``init_done`` in 0xC000.
+* ``load-case`` marks the library valid (0xC001), writes 1,024 bytes to the
+  spare region with a bulk transfer and reads them back, reads the header of
+  slot 0 back from the library image, writes ``registers.txt`` in runs of up
+  to 256 consecutive words, programs the output stages and reads back the
+  read-write tables of the list.
+* ``start`` writes ``START`` and ``RUN``, waits until no supervisor condition
+  is present, writes ``REARM`` and reads ``FAULT_LATCH``.
+* ``stop-run`` clears and sets ``RUN`` while the first load is running.
+* ``protocol`` runs the register-bus cases below.
+* ``library-write`` sends a bulk write into slot 5 while the case runs.
+
+The library image is preloaded into the SDRAM model, which stands for a bulk
+load of the library before the run. A bulk load of all 8 MiB would take over
+70 ms of simulated time.
+
+The register list gives the output channels as source and gain pairs at
+``0x8000 + 2c``, which is not the output stage's own layout. The host writes
+the same pairs as ``SELECT_k`` and ``GAIN_k`` and sets ``CONTROL``, as the
+analog I/O chapter lays them out.
+
+Domain resets
+-------------
+
+A ``reset`` action writes the domain's bit to 0xF000, the reset control
+register. The host then sends a request that is in flight while the reset is
+asserted and, as soon as the reset has fallen, a request whose reply must
+follow the host-link chapter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain (bit)
+     - Traffic in flight
+     - Access after the release, and the required outcome
+   * - ``solver`` (0)
+     - 128-word read, ok or port reset
+     - read gets no session, open gets restarted
+   * - ``sdram`` (1)
+     - 1,024-byte bulk read, ok, port reset or silence
+     - read gets no session, open gets restarted, the library reads invalid,
+       a bulk packet gets no reply
+   * - ``sclk_tx`` (2)
+     - output frames
+     - frames cut within 20 µs are counted apart, later frames are checked
+   * - ``eth_tx`` (3)
+     - 128-word read, ok, no session or silence
+     - read gets no session, open gets ok with the kept number
+   * - ``eth_rx`` (4)
+     - 128-word read, ok or silence
+     - read gets ok
+   * - ``input`` (5)
+     - input frames
+     - demodulator words still match sent frames
+
+A request cannot reach a port in the very first cycle after its reset from
+the pins. The frame starts at the first PHY clock after the harness sees the
+reset fall, so its first byte reaches the receive FIFO about 70 ns later.
 
 Checks
 ------
@@ -132,47 +207,105 @@ Checks
      - Passes when
    * - clock frequencies
      - the output-link clock pins run at 200 MHz, ``sdram_clk`` at 100 MHz,
-       ``eth_txc`` at 125 MHz, and the internal ``clk_solver``, ``clk_sdram``,
-       ``sclk_tx`` and ``clk_eth_tx`` at 75, 100, 100 and 125 MHz, each
-       within 0.1% over 5 to 7 µs
+       ``eth_txc`` at 125 MHz, and ``clk_solver``, ``clk_sdram``, ``sclk_tx``
+       and ``clk_eth_tx`` at 75, 100, 100 and 125 MHz, within 0.1% over 5 to
+       7 µs
    * - PLL lock
      - both PLLs are locked at the end
    * - domain resets alone
-     - every requested reset asserts its own domain, and no domain reset
-       rises without its request after 10 µs
+     - every request through 0xF000 asserts its own domain and no other, and
+       its reply is ok (port reset is allowed for the solver domain)
    * - output card frames
      - each card decodes at least 10 good frames with no CRC, idle or
-       sequence error; frames cut by an ``sclk_tx`` reset are counted apart
+       sequence error
    * - input link samples
-     - every 16 words read by the demodulator, in channel order, are the
-       samples of a good frame that the input card sent, in sending order
+     - every 16 words read by the demodulator are a good frame that the card
+       sent, in order
    * - SDRAM protocol and timing
      - the device is initialized and refreshed with no timing violation
    * - RGMII frames and MDIO
-     - the board sends frames with a good FCS
-   * - host session and case registers
-     - the host opens a session, writes ``registers.txt`` and starts the case
-   * - matrix load and flip
-     - a load ends with ``load_done`` within 556 µs
+     - every frame from the board has a good FCS
+   * - host sessions and replies
+     - every reply is as expected and the host script finishes
+   * - case register list
+     - every list write is answered ok with all words done, and the
+       read-write tables read back as written
+   * - bulk write and read back
+     - the spare region and the slot 0 header read back as written
+   * - library write refused
+     - a bulk write into the library while the case runs gets status 7
+   * - case start and re-arm
+     - ``RUN`` is taken and ``FAULT_LATCH`` reads 0 after ``REARM``
+   * - first matrix load and flip
+     - the first load ends with ``load_done`` within 556 µs
    * - bank ownership rules
      - ``bank_flip`` only with ``step_tick`` and ``standby_valid``,
-       ``coef_we`` only while ``load_busy``, and no ``load_done`` for a load cut
+       ``coef_we`` only while ``load_busy``, no ``load_done`` for a load cut
        by ``load_abort`` or a solver or SDRAM reset
    * - node voltages against the model
-     - every node on the V bus equals the model's voltage in every step
-   * - output samples against the model
-     - every code written to the link FIFOs equals the model's code
-   * - output frames carry the samples
-     - every live frame at the cards holds a set written by the output stage
+     - every node on the V bus equals the model in every step; model step 0
+       is the step of the first flip, as the model chapter defines
+   * - output codes against the model
+     - every code written by the stages equals the model's code for the
+       same start cycle
+   * - output codes from the design's own envelopes
+     - every code equals the output stage chapter's formula applied to the
+       envelope that the V bus or element-current bus carried by cycle
+       ``s + 1 + k``, with the phase of cycle ``s``
+   * - output frames carry the codes
+     - every frame at a card with a non-zero sample holds a set that its
+       stage wrote, in order
    * - cycles per step
-     - steps are 1,873 to 1,877 cycles and every engine reaches ``END``
-       before cycle 1,873 of its step
-   * - safe state and ramp
-     - ``dout`` is 0 while ``fault_latched`` is asserted, ``hb_ok`` drops
-       within 3.5 µs of a stopped heartbeat
+     - steps are 1,873 to 1,877 cycles and the engines are done before
+       cycle 1,873
+   * - safe state
+     - ``dout`` is 0 while ``fault_latched`` is asserted, and a stopped
+       heartbeat drops ``hb_ok`` and latches the fault within 3.5 µs
    * - access after each reset
-     - a request in the first cycle after each domain reset is refused or
-       served as the clocks chapter states
+     - the outcomes of the reset table above
+
+Directed cases of ``tests/cases/protocol`` that concern the top level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - How it is run
+   * - ``bus_delayed_arm``
+     - N writes 1 to ``DOUT`` and is held back, its retry executes, N + 1
+       writes 0, then the held N arrives and must get wrong number with
+       N + 1 as the last number, and ``DOUT`` reads 0
+   * - ``bus_delayed_bulk``
+     - D1 in transfer 11 is held back and repeated, transfer 12 writes D2,
+       the held D1 must get no reply and the address must read D2
+   * - ``bus_reset_write_in_flight``
+     - N writes the library valid bit on the SDRAM session and its reply is
+       lost, the Ethernet domain is reset, a request after the release must
+       get no session, the SDRAM open must give N, and the copy of N must get
+       the stored reply with the bit written once
+   * - ``bus_stale_open_reply``
+     - the reply of an open before the Ethernet-domain reset is held and
+       delivered ahead of the reply to the next open, which the host must
+       skip, and the new reply gives the kept number
+   * - ``bank_flip_incomplete``
+     - no flip while ``standby_valid`` is low, the first flip at the first
+       tick after ``load_done``
+   * - ``bank_active_write``
+     - every lane write goes to the bank half that the lane is not reading
+   * - ``bank_stop_midload``
+     - ``RUN`` cleared during the first load raises ``load_abort``, the same
+       slot is asked for again, and ``load_done`` comes only after as many
+       coefficient writes as a whole slot
+   * - ``bank_crossing_reset_midload``
+     - after the SDRAM-domain reset the library reads invalid, and no cut
+       load ends with ``load_done``
+
+``bank_overlapping_trips``, ``bank_serial_commands``, ``bank_stale_standby``
+and ``bank_trip_close_overlap`` are not run. Their commands are 16.7 ms
+apart, which the short scenario cannot reach, and their pole zeros need
+``pole_zero``, which the top level ties to 0. ``bus_late_bulk_result`` and the
+malformed-request cases are left to the host-link unit's own testbench,
+because they need a bulk read held inside the SDRAM domain.
 
 The first mismatch of every check is printed with its time, and the
 node-voltage check names the step, the node and both values.
@@ -198,8 +331,8 @@ that does not parse stops the run as a failure.
    * - ``heartbeat``
      - card (0 or 1), ``stop`` or ``start``
    * - ``reset``
-     - domain (``solver``, ``sdram``, ``sclk_tx``, ``eth_tx``, ``eth_rx``),
-       nanoseconds
+     - domain (``solver``, ``sdram``, ``sclk_tx``, ``eth_tx``, ``eth_rx``,
+       ``input``), requested through 0xF000
    * - ``phy-link``
      - ``up`` or ``down``
    * - ``pps-error``
@@ -207,28 +340,72 @@ that does not parse stops the run as a failure.
    * - ``din``
      - isolated inputs in hex
    * - ``host``, ``host-stall``
-     - host step (``open``, ``load-case``, ``start``) or stall in
-       microseconds
+     - host step (``open``, ``load-case``, ``start``, ``stop-run``,
+       ``protocol``, ``library-write``) or stall in microseconds
 
-The short scenario simulates 1.5 ms, enough for the SDRAM power-up, a case
-load, the all-closed load and one flip, with drift, two bad frames, a drop-out,
-a stopped heartbeat, a host stall and a reset of each domain alone. The full
-scenario simulates 125 ms, which is meant to take the reference run through
-its fault and clearing and to reach the host time-out.
+The short scenario simulates 4.3 ms. The host opens its sessions once the
+PHY is out of reset (about 160 µs), the register list takes until about
+2.5 ms, and the case then starts and is stopped and run again in its first
+load. From 3.3 ms it runs the protocol cases, a library write, a stopped
+heartbeat, drift, two bad frames and a drop-out, and then a reset of each
+domain alone, the solver domain last. The full scenario simulates 125 ms,
+which is meant to take the reference run through its fault and clearing and
+to reach the host time-out.
+
+Results
+-------
+
+``tb/run.sh short`` builds in about 35 s (Verilator and the C++ at ``-O2``,
+without ``--threads``) and simulates about 200 µs a second on one core, so a
+run takes about 55 s when the compiled case is cached and about 2.5 minutes
+when the case compiler runs as well. The short scenario ends with 19 checks
+passing and 11 failing. The failures are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Cause
+   * - bulk write and read back, ``bus_delayed_bulk``
+     - every SDRAM read returns 0 at the host, in the spare region and in
+       the preloaded library alike, although the writes reach the SDRAM
+       model; the read capture of the SDRAM path against the model's
+       ``tAC`` and ``tOH`` window is the first suspect
+   * - first matrix load and flip, bank ownership rules, node voltages,
+       output codes against the model, ``bank_flip_incomplete``,
+       ``bank_active_write``
+     - the loader never ends a load (two requests, one abort, no
+       ``load_done``), so no bank flips and the model comparison has no
+       step to start from; once loads complete, the node voltages are still
+       expected to differ because the lanes use the first revision of the
+       solve arithmetic
+   * - library write refused
+     - the top level ties ``case_running`` of the SDRAM subsystem to 0
+   * - case register list
+     - ``PORT_SHIFT`` (0x1003) reads 0 after the list wrote 9
+   * - ``bus_reset_write_in_flight``
+     - after the Ethernet-domain reset the SDRAM session's open gives the
+       number before N, although N was written once and its copy gets the
+       stored reply
+
+The output codes agree with the output stage chapter's formula on every code
+written before the solver reset, so the stages and the link framing are
+exact, although the envelopes they carry come from an unloaded matrix.
+
+A copy of the RTL in which the ``sclk_tx`` request also resets ``clk_eth_rx``
+fails the domain-reset check (``rst_eth_rx asserted by the sclk_tx request``).
 
 What it leaves out
 ------------------
 
-* The host's register-bus packets. The MAC framing, FCS and MDIO are modelled,
-  but the request and reply layout belongs to the host-link chapter, which is
-  not yet written. Every check that needs the host reports ``NOT RUN``.
 * Latency from the input pins to the output pins and the safe-state ramp
-  timing for each loss cause are not yet measured, because they need the case
-  running.
-* The directed bank and register-bus cases of the protocol chapter are covered
-  only by the bank rules above. The timed trip sequences need the host's event
-  schedule.
+  timing for each loss cause are not yet measured, because they need the
+  case running with a loaded matrix.
+* The trip and close sequences of the bank cases listed above.
+* A library load through the bulk port, which is replaced by the preload.
 * Pad delays, jitter and setup and hold at the pins are not modelled. Interface
   timing is left to the timing budgets.
 * The PLL locks in 16 reference cycles, and PPS discipline is not checked in
   the short scenario because its first edge only starts the search.
+* The capture status inputs and ``pole_zero`` are tied off in the top level,
+  so capture contents and pole interruption are not checked.

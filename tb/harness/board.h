@@ -220,12 +220,12 @@ struct OutputCard {
 
     void finish(Time now)
     {
+        // A link-domain reset may cut a frame anywhere, so nothing is
+        // checked until the link has sent whole frames again.
         if (now < excused_until) {
             have_sequence = false;
-            if (crc16_ccitt_false(words.data(), 18) != words[18]) {
-                ++cut_frames;
-                return;
-            }
+            ++cut_frames;
+            return;
         }
         if (crc16_ccitt_false(words.data(), 18) != words[18]) {
             ++crc_errors;
@@ -314,13 +314,15 @@ struct Sdram {
 
     Time next() const { return next_event; }
 
-    void schedule()
+    // Edges already passed are left out, or the next event would lie in
+    // the past and time would stop.
+    void schedule(Time now)
     {
         next_event = kNever;
         for (const Drive& d : drives) {
-            if (d.on < next_event)
+            if (d.on > now && d.on < next_event)
                 next_event = d.on;
-            if (d.off < next_event)
+            if (d.off > now && d.off < next_event)
                 next_event = d.off;
         }
     }
@@ -503,7 +505,7 @@ struct Sdram {
         const Time on = now + period * Time(cas_latency - 1) + Time(t_ac * double(kNs));
         const Time off = now + period * Time(cas_latency) + Time(t_oh * double(kNs));
         drives.push_back({on, off, memory[address(bank, row[bank], column)]});
-        schedule();
+        schedule(now);
     }
 };
 
@@ -512,6 +514,7 @@ struct Sdram {
 // slave whose status register reports the link.
 struct Phy {
     bool link_up = true;
+    bool in_reset = true;  // eth_rst_n low, no traffic
     uint8_t rxc = 0, rx_ctl = 0, rxd = 0;
     Time next_edge = 200 * kNs;
     std::deque<std::vector<uint8_t>> to_board;
@@ -575,7 +578,7 @@ struct Phy {
             if (rising_next && sending.empty()) {
                 if (gap > 0)
                     --gap;
-                else if (!to_board.empty()) {
+                else if (!to_board.empty() && !in_reset) {
                     sending = to_board.front();
                     to_board.pop_front();
                     send_at = 0;

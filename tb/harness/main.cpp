@@ -1,10 +1,12 @@
 #include <algorithm>
+#include <array>
 #include <chrono>
 #include <cstdio>
 #include <cstdlib>
 #include <fstream>
 #include <map>
 #include <memory>
+#include <set>
 #include <sstream>
 #include <stdexcept>
 #include <string>
@@ -12,6 +14,7 @@
 
 #include "Vtb_top.h"
 #include "board.h"
+#include "host.h"
 #include "probe.h"
 #include "verilated.h"
 
@@ -28,24 +31,38 @@ namespace {
 
 // CHECKS
 // A check that never saw what it needs is reported as not run, which counts
-// as a failure.
+// as a failure. An expected failure is still a failure.
 struct Check {
     std::string name;
     bool ran = false;
     long failures = 0;
+    long passes = 0;
     std::string first;
     std::string note;
     std::string missing = "never reached";
 
-    void pass() { ran = true; }
+    void pass()
+    {
+        ran = true;
+        ++passes;
+    }
+    std::vector<std::string> more;  // the next few failures, for the report file
     void fail(Time t, const std::string& what)
     {
         ran = true;
-        if (failures++ == 0) {
-            char at[48];
-            std::snprintf(at, sizeof at, "at %.3f us: ", board::to_us(t));
+        char at[48];
+        std::snprintf(at, sizeof at, "at %.3f us: ", board::to_us(t));
+        if (failures++ == 0)
             first = at + what;
-        }
+        else if (more.size() < 4)
+            more.push_back(at + what);
+    }
+    void expect(bool good, Time t, const std::string& what)
+    {
+        if (good)
+            pass();
+        else
+            fail(t, what);
     }
     void absorb(const board::Findings& findings)
     {
@@ -81,6 +98,16 @@ struct Scenario {
     std::vector<Action> actions;
 };
 
+const char* const kDomains[6] = {"solver", "sdram", "sclk_tx", "eth_tx", "eth_rx", "input"};
+
+int domain_index(const std::string& name)
+{
+    for (int d = 0; d < 6; ++d)
+        if (name == kDomains[d])
+            return d;
+    return -1;
+}
+
 Scenario read_scenario(const std::string& path)
 {
     std::ifstream in(path);
@@ -89,13 +116,17 @@ Scenario read_scenario(const std::string& path)
     Scenario scenario;
     std::string line;
     int number = 0;
+    static const std::set<std::string> host_steps = {"open", "load-case", "start", "stop-run", "protocol",
+                                                     "library-write"};
     while (std::getline(in, line)) {
         ++number;
         std::istringstream words(line);
         std::string key;
         if (!(words >> key))
             continue;
-        const auto bad = [&]() { return std::runtime_error(path + ":" + std::to_string(number) + ": cannot parse '" + line + "'"); };
+        const auto bad = [&]() {
+            return std::runtime_error(path + ":" + std::to_string(number) + ": cannot parse '" + line + "'");
+        };
         if (key == "length") {
             double us;
             if (!(words >> us))
@@ -115,9 +146,14 @@ Scenario read_scenario(const std::string& path)
                 action.args.push_back(arg);
             static const std::map<std::string, size_t> arity = {
                 {"input-drift", 1}, {"input-error", 1}, {"input-dropout", 1}, {"heartbeat", 2},
-                {"pps-error", 1}, {"reset", 2}, {"din", 1}, {"host", 1}, {"host-stall", 1}, {"phy-link", 1}};
+                {"pps-error", 1},   {"reset", 1},       {"din", 1},           {"host", 1},
+                {"host-stall", 1},  {"phy-link", 1}};
             auto it = arity.find(action.verb);
             if (it == arity.end() || it->second != action.args.size())
+                throw bad();
+            if (action.verb == "reset" && domain_index(action.args[0]) < 0)
+                throw bad();
+            if (action.verb == "host" && !host_steps.count(action.args[0]))
                 throw bad();
             scenario.actions.push_back(action);
         } else {
@@ -133,6 +169,41 @@ std::vector<uint8_t> read_bytes(const std::string& path)
 {
     std::ifstream in(path, std::ios::binary);
     return std::vector<uint8_t>((std::istreambuf_iterator<char>(in)), std::istreambuf_iterator<char>());
+}
+
+struct RegisterWrite {
+    uint16_t address;
+    uint32_t value;
+};
+
+std::vector<RegisterWrite> read_registers(const std::string& path, std::string& problem)
+{
+    std::vector<RegisterWrite> writes;
+    std::ifstream in(path);
+    if (!in) {
+        problem = "cannot open " + path;
+        return writes;
+    }
+    std::string line;
+    int number = 0;
+    while (std::getline(in, line)) {
+        ++number;
+        std::istringstream words(line);
+        std::string address, value, name;
+        if (!(words >> address >> value >> name)) {
+            problem = path + ":" + std::to_string(number) + ": cannot parse '" + line + "'";
+            return {};
+        }
+        try {
+            writes.push_back({uint16_t(std::stoul(address, nullptr, 16)), uint32_t(std::stoul(value, nullptr, 16))});
+        } catch (const std::exception&) {
+            problem = path + ":" + std::to_string(number) + ": cannot parse '" + line + "'";
+            return {};
+        }
+    }
+    if (writes.empty())
+        problem = path + " holds no register write";
+    return writes;
 }
 
 // CLOCK METER
@@ -161,7 +232,50 @@ struct Meter {
     }
 };
 
-const char* const kDomains[5] = {"solver", "sdram", "sclk_tx", "eth_tx", "eth_rx"};
+std::string hex(uint32_t value)
+{
+    char text[16];
+    std::snprintf(text, sizeof text, "0x%X", value);
+    return text;
+}
+
+int64_t sign_extend(uint64_t value, int bits) { return int64_t(value << (64 - bits)) >> (64 - bits); }
+
+// One channel's envelope history on the solver clock.
+struct Envelope {
+    struct Update {
+        long cycle;
+        int64_t re, im;
+    };
+    std::deque<Update> updates;
+    void add(long cycle, int64_t re, int64_t im)
+    {
+        updates.push_back({cycle, re, im});
+        if (updates.size() > 8)
+            updates.pop_front();
+    }
+    // Latest update carried by the bus in or before the given cycle.
+    std::array<int64_t, 2> at(long cycle) const
+    {
+        std::array<int64_t, 2> value{0, 0};
+        for (const Update& u : updates)
+            if (u.cycle <= cycle)
+                value = {u.re, u.im};
+        return value;
+    }
+};
+
+struct StageState {
+    bool enabled = false;
+    std::array<int, 16> select{};  // bit 8 element current
+    std::array<int32_t, 16> gain{};
+    long set_start = -1;  // solver cycle s of the set being written
+    int next_channel = 0;
+    std::array<int16_t, 16> codes{};
+    std::deque<std::array<int16_t, 16>> written;  // sets in the link FIFO order
+    std::map<long, std::vector<int>> starts;      // step -> start cycles
+    std::map<long, std::vector<std::array<int16_t, 16>>> codes_by_step;
+};
 
 }  // namespace
 
@@ -200,21 +314,34 @@ int main(int argc, char** argv)
     CheckList list;
     Check& check_clocks = list.add("clock frequencies");
     Check& check_lock = list.add("PLL lock");
-    Check& check_resets = list.add("domain resets alone");
+    Check& check_resets = list.add("domain resets alone through block 0xF");
     Check& check_card0 = list.add("output card 0 frames");
     Check& check_card1 = list.add("output card 1 frames");
     Check& check_input = list.add("input link samples");
     Check& check_sdram = list.add("SDRAM protocol and timing");
     Check& check_phy = list.add("RGMII frames and MDIO");
-    Check& check_host = list.add("host session and case registers");
-    Check& check_load = list.add("matrix load and flip");
+    Check& check_sessions = list.add("host sessions and replies");
+    Check& check_registers = list.add("case register list written and read back");
+    Check& check_bulk = list.add("bulk write and read back");
+    Check& check_library_refused = list.add("library write refused while the case runs");
+    Check& check_start = list.add("case start and re-arm");
+    Check& check_load = list.add("first matrix load and flip");
     Check& check_banks = list.add("bank ownership rules");
     Check& check_vbus = list.add("node voltages against the model");
-    Check& check_samples = list.add("output samples against the model");
-    Check& check_frames_model = list.add("output frames carry the samples");
+    Check& check_model_codes = list.add("output codes against the model");
+    Check& check_codes = list.add("output codes from the design's own envelopes");
+    Check& check_frames = list.add("output frames carry the written codes");
     Check& check_cycles = list.add("cycles per step");
-    Check& check_safe = list.add("safe state and ramp");
+    Check& check_safe = list.add("safe state and heartbeat loss");
     Check& check_after_reset = list.add("access after each reset");
+    Check& case_delayed_arm = list.add("protocol bus_delayed_arm");
+    Check& case_delayed_bulk = list.add("protocol bus_delayed_bulk");
+    Check& case_reset_in_flight = list.add("protocol bus_reset_write_in_flight");
+    Check& case_stale_open = list.add("protocol bus_stale_open_reply");
+    Check& case_flip_incomplete = list.add("protocol bank_flip_incomplete");
+    Check& case_active_write = list.add("protocol bank_active_write");
+    Check& case_stop_midload = list.add("protocol bank_stop_midload");
+    Check& case_reset_midload = list.add("protocol bank_crossing_reset_midload");
 
     // BOARD
     board::InputCard input;
@@ -224,18 +351,23 @@ int main(int argc, char** argv)
     board::Sdram sdram;
     board::Phy phy;
     board::PpsSource pps;
+    host::Host host;
     uint8_t clk25 = 0;
     Time next_clk25 = 20 * kNs;
 
     std::string case_problem;
+    std::vector<uint8_t> library;
+    std::vector<RegisterWrite> case_registers;
     if (case_dir.empty())
         case_problem = "no compiled case given";
     else {
-        const std::vector<uint8_t> library = read_bytes(case_dir + "/library.bin");
+        library = read_bytes(case_dir + "/library.bin");
         if (library.size() != 64u * 131072u)
             case_problem = "library.bin missing or not 64 x 128 KiB in " + case_dir;
         else
             sdram.preload(library);
+        if (case_problem.empty())
+            case_registers = read_registers(case_dir + "/registers.txt", case_problem);
     }
 
 #ifdef WITH_MODEL
@@ -262,24 +394,27 @@ int main(int argc, char** argv)
     };
     top->clk25 = 0;
     top->eval();
-    const Unit top_unit = first_unit({"rst_solver", "rst_sdram", "clk_solver"});
+    const Unit top_unit = first_unit({"rst_solver", "rst_sdram", "clk_solver", "reset_request"});
     const Unit solver = first_unit({"vbus_valid", "step_tick", "bank_flip", "load_req"});
-    const Unit engines = first_unit({"ibus_valid", "overrun"});
     const Unit demod = first_unit({"sample_read", "sample_data", "step_cycle"});
     const std::vector<Unit> stages = find_units(context.get(), {"frame_request", "sample_we", "step_cycle"});
-    const Unit sdram_unit = first_unit({"library_valid"});
+    const std::vector<Unit> lanes = find_units(context.get(), {"bank", "write_en", "write_addr"});
+    const Unit engines = first_unit({"ibus_valid", "ibus_index", "ibus_data", "overrun"});
 
-    std::printf("tb: units found: top %s, solver %s, engines %s, demodulator %s, output stages %zu, sdram %s\n",
-                top_unit.present() ? "yes" : "no", solver.present() ? "yes" : "no",
-                engines.present() ? "yes" : "no", demod.present() ? "yes" : "no", stages.size(),
-                sdram_unit.present() ? "yes" : "no");
+    std::printf("tb: units found: top %s, solver %s, demodulator %s, output stages %zu, lanes %zu\n",
+                top_unit.present() ? "yes" : "no", solver.present() ? "yes" : "no", demod.present() ? "yes" : "no",
+                stages.size(), lanes.size());
 
     const Signal clk_solver = top_unit.signal("clk_solver");
-    Signal domain_reset[5] = {top_unit.signal("rst_solver"), top_unit.signal("rst_sdram"),
-                              top_unit.signal("rst_sclk_tx"), top_unit.signal("rst_eth_tx"),
-                              top_unit.signal("rst_eth_rx")};
+    const Signal domain_reset[6] = {top_unit.signal("rst_solver"),  top_unit.signal("rst_sdram"),
+                                    top_unit.signal("rst_sclk_tx"), top_unit.signal("rst_eth_tx"),
+                                    top_unit.signal("rst_eth_rx"),  top_unit.signal("rst_rx")};
+    const Signal reset_request = top_unit.signal("reset_request");
     const Signal sys_lock = top_unit.signal("pll_sys_lock");
     const Signal eth_lock = top_unit.signal("pll_eth_lock");
+    const Signal phy_link_up = top_unit.signal("phy_link_up");
+    const Signal library_valid = top_unit.signal("library_valid");
+    const Signal load_error = top_unit.signal("load_error");
 
     const Signal step_tick = solver.signal("step_tick");
     const Signal step_cycle = solver.signal("step_cycle");
@@ -289,6 +424,7 @@ int main(int argc, char** argv)
     const Signal vbus_v0 = solver.signal("vbus_v0");
     const Signal vbus_v1 = solver.signal("vbus_v1");
     const Signal load_req = solver.signal("load_req");
+    const Signal load_slot = solver.signal("load_slot");
     const Signal load_abort = solver.signal("load_abort");
     const Signal load_busy = solver.signal("load_busy");
     const Signal load_done = solver.signal("load_done");
@@ -299,10 +435,19 @@ int main(int argc, char** argv)
     const Signal fault_latched = solver.signal("fault_latched");
     const Signal hb_ok = solver.signal("hb_ok");
     const Signal rx_link_up = solver.signal("rx_link_up");
+    const Signal ibus_valid = engines.signal("ibus_valid");
+    const Signal ibus_index = engines.signal("ibus_index");
+    const Signal ibus_data = engines.signal("ibus_data");
     const Signal demod_read = demod.signal("sample_read");
     const Signal demod_data = demod.signal("sample_data");
     const Signal demod_cycle = demod.signal("step_cycle");
     const Signal demod_step = demod.signal("step_number");
+    std::vector<std::array<Signal, 3>> lane_signals;
+    for (const Unit& lane : lanes)
+        lane_signals.push_back({lane.signal("bank"), lane.signal("write_en"), lane.signal("write_addr")});
+    std::vector<std::array<Signal, 2>> stage_signals;
+    for (const Unit& stage : stages)
+        stage_signals.push_back({stage.signal("sample_we"), stage.signal("sample_data")});
 
     Meter meters[] = {
         {"aout0_clk", 200.0, {}, &top->aout0_clk},
@@ -324,31 +469,474 @@ int main(int argc, char** argv)
     long step_length_min = 1 << 30, step_length_max = 0;
     int worst_engine_cycle = -1;
     bool engines_done_seen = false;
-    long loads_started = 0, loads_done = 0, flips = 0, coef_writes = 0, coef_in_load = 0;
-    Time load_start_time = 0, worst_load = 0;
+    long loads_started = 0, loads_done = 0, flips = 0, coef_in_load = 0, lane_writes = 0;
+    Time load_start_time = 0, first_load_time = 0, run_time = 0;
+    long first_flip_step = -1;
     bool load_cut = false;
-    std::map<long, std::vector<std::array<int64_t, 2>>> vbus_steps;
-    std::vector<std::array<int64_t, 2>> vbus_now;
+    bool compare_steps = true;  // until a solver-domain reset
+    long last_load_done_tick = -1;
+    std::map<long, std::vector<uint64_t>> vbus_steps;
+    std::vector<uint64_t> vbus_now;
     long vbus_step = -1;
     long model_steps = 0;
-    uint64_t last_resets = 0;
-    std::array<bool, 5> reset_seen{};
     int frame_reads = 0;
     std::array<int16_t, board::kSamples> read_frame{};
+    std::array<uint8_t, 6> last_reset{};
+    std::array<bool, 6> reset_seen{};
+    std::array<Time, 6> reset_released{};
+    std::array<long, 32> history_step{};  // step number and cycle of the last 32 solver cycles
+    std::array<int, 32> history_cycle{};
+    std::array<Envelope, 32> envelope;
+    std::array<StageState, 2> stage_state;
+    uint32_t phase_step = 6442451, phase_sample = 257698;
+    std::array<long, 2> stage_sets_checked{};
+    long aborts = 0;
+    std::array<Time, 2> heartbeat_stop{};
 
 #ifdef WITH_MODEL
     std::vector<mrts::InputSample> pending_input;
 #endif
 
-    // SCENARIO STATE
-    std::array<Time, 5> reset_end{};
-    std::array<bool, 5> reset_asked{};
-    std::array<Time, 2> heartbeat_stop{};
-    uint32_t din = 0;
-    std::string host_missing =
-        "the register-bus packet format of the host-link chapter is not in the specification yet";
+    // HOST SCRIPT
+    Time now = 0;
+    host.report = [&](Time t, const std::string& what) { check_sessions.fail(t, what); };
+    const auto reply_is = [&](Check& check, std::vector<int> statuses, const std::string& what) {
+        return [&check, statuses, what, &now](const host::Reply& reply) {
+            const bool good = std::find(statuses.begin(), statuses.end(), int(reply.status)) != statuses.end();
+            check.expect(good, now, what + " answered " + host::status_name(reply.status));
+        };
+    };
 
-    const auto apply = [&](Time now, Action& action) {
+    const auto host_open = [&]() {
+        host.wait("the PHY out of reset and the link bit", [&](Time) {
+            return top->eth_rst_n && phy_link_up.get();
+        }, 400 * kUs);
+        for (int session = 0; session < 2; ++session) {
+            host::Request open = host.open_session(session, session ? "SDRAM session open" : "solver session open");
+            open.on_reply = [&check_sessions, &now, session](const host::Reply& reply) {
+                check_sessions.expect(reply.status == host::kOk || reply.status == host::kRestarted, now,
+                                      std::string(session ? "SDRAM" : "solver") + " open answered " +
+                                          host::status_name(reply.status));
+            };
+            host.send(open);
+        }
+        host::Request id = host.read(0x0000, 2, "ID and SIZE read");
+        id.on_reply = [&](const host::Reply& reply) {
+            check_sessions.expect(reply.status == host::kOk && reply.words.size() == 2 &&
+                                      reply.words[0] == 0x4D525453,
+                                  now, "ID read gives " + (reply.words.empty() ? "nothing" : hex(reply.words[0])));
+        };
+        host.send(id);
+        // The SDRAM power-up wait alone is 100 us.
+        host.wait("the SDRAM power-up time", [](Time t) { return t > 260 * kUs; }, 400 * kUs);
+        host::Request status = host.read(0xC000, 1, "SDRAM status read");
+        status.on_reply = [&](const host::Reply& reply) {
+            check_sessions.expect(reply.status == host::kOk && reply.words.size() == 1 && (reply.words[0] & 1), now,
+                                  "SDRAM status does not show init_done");
+        };
+        host.send(status);
+    };
+
+    const auto host_load_case = [&]() {
+        // The library is preloaded into the SDRAM model, which stands for a
+        // bulk load before this run, so the host only marks it valid.
+        host.send(host.write(0xC001, {1}, "library valid"));
+
+        // Bulk transfer into the spare region and back.
+        const uint32_t spare = 0x1B88000;
+        std::vector<uint8_t> pattern(1024);
+        for (size_t i = 0; i < pattern.size(); ++i)
+            pattern[i] = uint8_t(i * 7 + 3);
+        host.run([&](Time) { host.transfer = 1; });
+        host.send(host.bulk_open(1, "bulk-open 1"));
+        host.send(host.bulk(host::kBulkWrite, spare, pattern, 1024, "bulk write of 1,024 bytes"));
+        host::Request back = host.bulk(host::kBulkRead, spare, {}, 1024, "bulk read of 1,024 bytes");
+        back.on_reply = [&, pattern](const host::Reply& reply) {
+            std::string first;
+            for (size_t i = 0; i < 6 && i < reply.bytes.size(); ++i)
+                first += " " + hex(reply.bytes[i]) + "/" + hex(pattern[i]);
+            check_bulk.expect(reply.status == host::kOk && reply.bytes == pattern, now,
+                              std::string("bulk read back ") + host::status_name(reply.status) + ", " +
+                                  std::to_string(reply.bytes.size()) + " bytes" +
+                                  (reply.bytes == pattern ? "" : " that differ from the written ones, read/written" + first));
+        };
+        host.send(back);
+        host::Request library_read = host.bulk(host::kBulkRead, 0, {}, 256, "bulk read of slot 0 header");
+        library_read.on_reply = [&](const host::Reply& reply) {
+            const bool same = reply.bytes.size() == 256 && std::equal(reply.bytes.begin(), reply.bytes.end(),
+                                                                      library.begin());
+            std::string first;
+            for (size_t i = 0; i < 8 && i < reply.bytes.size(); ++i)
+                first += " " + hex(reply.bytes[i]) + "/" + hex(library[i]);
+            check_bulk.expect(reply.status == host::kOk && same, now, "slot 0 header read back differs, read/image" + first);
+        };
+        host.send(library_read);
+
+        if (!case_problem.empty() && case_registers.empty()) {
+            check_registers.fail(now, case_problem);
+            return;
+        }
+
+        // Register list, in runs of consecutive addresses inside one block.
+        size_t at = 0;
+        std::vector<std::pair<uint16_t, std::vector<uint32_t>>> runs;
+        while (at < case_registers.size()) {
+            const uint16_t first = case_registers[at].address;
+            std::vector<uint32_t> data{case_registers[at].value};
+            ++at;
+            while (at < case_registers.size() && data.size() < 256 &&
+                   case_registers[at].address == uint16_t(first + data.size()) &&
+                   (case_registers[at].address >> 12) == (first >> 12)) {
+                data.push_back(case_registers[at].value);
+                ++at;
+            }
+            runs.push_back({first, data});
+        }
+        // The register list gives the output channels as source and gain
+        // pairs at 0x8000 + 2c, which is not the output stage's own layout.
+        // They are written as the stages expect, from the same pairs.
+        std::array<std::vector<uint32_t>, 2> select, gain;
+        for (int s = 0; s < 2; ++s) {
+            select[s].assign(16, 0);
+            gain[s].assign(16, 0);
+        }
+        for (const RegisterWrite& w : case_registers)
+            if ((w.address >> 12) == 0x8 || (w.address >> 12) == 0x9) {
+                const int s = (w.address >> 12) - 8;
+                const int c = (w.address & 0x3F) >> 1;
+                if (c < 16)
+                    (w.address & 1 ? gain[s] : select[s])[size_t(c)] = w.value;
+            }
+        long words = 0;
+        for (const auto& run : runs) {
+            if ((run.first >> 12) == 0x8 || (run.first >> 12) == 0x9)
+                continue;
+            words += long(run.second.size());
+            host::Request r = host.write(run.first, run.second, "register list write at " + hex(run.first));
+            r.on_reply = [&check_registers, &now, first = run.first, count = run.second.size()](
+                             const host::Reply& reply) {
+                check_registers.expect(reply.status == host::kOk && reply.done == count, now,
+                                       "write at " + hex(first) + " answered " + host::status_name(reply.status) +
+                                           " with " + std::to_string(reply.done) + " words done");
+            };
+            host.send(r);
+        }
+        for (int s = 0; s < 2; ++s) {
+            const uint16_t base = uint16_t(0x8000 + 0x1000 * s);
+            host.send(host.write(uint16_t(base + 0x10), select[size_t(s)], "output stage select"));
+            host.send(host.write(uint16_t(base + 0x20), gain[size_t(s)], "output stage gain"));
+            host.send(host.write(base, {1}, "output stage enable"));
+            host.run([&, s, sel = select[size_t(s)], g = gain[size_t(s)]](Time) {
+                stage_state[size_t(s)].enabled = true;
+                for (int k = 0; k < 16; ++k) {
+                    stage_state[size_t(s)].select[size_t(k)] = int(sel[size_t(k)] & 0x1FF);
+                    stage_state[size_t(s)].gain[size_t(k)] = int32_t(sign_extend(g[size_t(k)], 18));
+                }
+            });
+        }
+        host.run([&, words, count = runs.size()](Time) {
+            check_registers.note = std::to_string(words) + " list words in " + std::to_string(count) + " runs";
+        });
+
+        // Read back every read-write table the list wrote.
+        for (const auto& run : runs) {
+            const uint16_t first = run.first;
+            const bool readable = first == 0x3000 || (first >= 0x3080 && first < 0x3100) || first == 0x1003 ||
+                                  first == 0x1008;
+            if (!readable)
+                continue;
+            host::Request r = host.read(first, uint32_t(run.second.size()), "read back at " + hex(first));
+            r.on_reply = [&check_registers, &now, first, data = run.second](const host::Reply& reply) {
+                bool same = reply.status == host::kOk && reply.words.size() == data.size();
+                for (size_t i = 0; same && i < data.size(); ++i)
+                    same = reply.words[i] == data[i];
+                check_registers.expect(same, now, "read back at " + hex(first) + " differs from the list, first word " +
+                                                      (reply.words.empty() ? std::string("missing") : hex(reply.words[0])));
+            };
+            host.send(r);
+        }
+    };
+
+    const auto host_start = [&]() {
+        host.send(host.write(0x1007, {1}, "CASE_CONTROL START"));
+        host::Request run = host.write(0x0002, {1}, "CONTROL RUN");
+        run.on_reply = [&](const host::Reply& reply) {
+            check_start.expect(reply.status == host::kOk, now, "RUN write answered " +
+                                                                   std::string(host::status_name(reply.status)));
+            run_time = now;
+        };
+        host.send(run);
+        host.wait("every supervisor condition clear", [&](Time) {
+            return rx_link_up.get() && hb_ok.get() == 3 && phy_link_up.get() && sys_lock.get() && eth_lock.get();
+        }, 200 * kUs);
+        host.send(host.write(0x0012, {1}, "REARM"));
+        host::Request latch = host.read(0x0011, 1, "FAULT_LATCH read");
+        latch.on_reply = [&](const host::Reply& reply) {
+            check_start.expect(reply.status == host::kOk && reply.words.size() == 1 && reply.words[0] == 0, now,
+                               "FAULT_LATCH after REARM reads " +
+                                   (reply.words.empty() ? std::string("nothing") : hex(reply.words[0])));
+        };
+        host.send(latch);
+    };
+
+    // Host stop in the middle of a load, then RUN again.
+    const auto host_stop_run = [&]() {
+        host.wait("a load in progress", [&](Time) { return load_busy.get() != 0; }, 600 * kUs);
+        host.send(host.write(0x0002, {0}, "CONTROL stop"));
+        host.send(host.write(0x0002, {1}, "CONTROL RUN again"));
+        host.run([&](Time) { case_stop_midload.note = "stop and run at " + std::to_string(board::to_us(now)) + " us"; });
+    };
+
+    const auto host_library_write = [&]() {
+        host.run([&](Time) { host.transfer = 7; });
+        host.send(host.bulk_open(7, "bulk-open 7"));
+        std::vector<uint8_t> bytes(64, 0x5A);
+        host::Request r = host.bulk(host::kBulkWrite, 5 * 0x20000, bytes, 64, "library write while running");
+        r.on_reply = reply_is(check_library_refused, {host::kRefused}, "library write to slot 5 while running");
+        r.on_silence = [&]() { check_library_refused.fail(now, "library write while running got no reply"); };
+        host.send(r);
+    };
+
+    // Directed register-bus cases of the protocol chapter, on DOUT (1 arms,
+    // 0 disarms) and at a spare SDRAM address.
+    long library_writes = 0;
+    const auto host_protocol = [&]() {
+        // bus_delayed_arm
+        host::Request arm = host.write(0x1001, {1}, "arm N, held in the network");
+        arm.hold_copy = true;
+        arm.lost = true;
+        host.send(arm);
+        host::Request retry = host.write(0x1001, {1}, "arm N retry");
+        retry.on_reply = reply_is(case_delayed_arm, {host::kOk}, "arm retry");
+        host.send(retry);
+        host::Request disarm = host.write(0x1001, {0}, "disarm N+1");
+        disarm.on_reply = reply_is(case_delayed_arm, {host::kOk}, "disarm");
+        host.send(disarm);
+        host::Request late = host.write(0x1001, {1}, "late N");
+        late.on_reply = [&](const host::Reply& reply) {
+            case_delayed_arm.expect(reply.status == host::kWrongNumber && reply.last == host.last[0], now,
+                                    std::string("late N answered ") + host::status_name(reply.status) +
+                                        " with last " + std::to_string(reply.last));
+        };
+        host.run([&, index = host.held.size()](Time) { host.steps[1].request.use_held = int(host.held.size()) - 1; });
+        host.send(late);
+        host::Request dout = host.read(0x1001, 1, "DOUT after the late N");
+        dout.on_reply = [&](const host::Reply& reply) {
+            case_delayed_arm.expect(reply.status == host::kOk && reply.words.size() == 1 && reply.words[0] == 0,
+                                    now, "DOUT after the late N reads " +
+                                             (reply.words.empty() ? std::string("nothing") : hex(reply.words[0])));
+        };
+        host.send(dout);
+
+        // bus_delayed_bulk
+        const uint32_t address = 0x1B90000;
+        const std::vector<uint8_t> d1(16, 0xD1), d2(16, 0xD2);
+        host.run([&](Time) { host.transfer = 11; });
+        host.send(host.bulk_open(11, "bulk-open 11"));
+        host::Request first = host.bulk(host::kBulkWrite, address, d1, 16, "D1, held in the network");
+        first.hold_copy = true;
+        first.lost = true;
+        host.send(first);
+        host::Request again = host.bulk(host::kBulkWrite, address, d1, 16, "D1 repeat");
+        again.on_reply = reply_is(case_delayed_bulk, {host::kOk}, "D1 repeat");
+        host.send(again);
+        host.run([&](Time) { host.transfer = 12; });
+        host.send(host.bulk_open(12, "bulk-open 12"));
+        host::Request second = host.bulk(host::kBulkWrite, address, d2, 16, "D2");
+        second.on_reply = reply_is(case_delayed_bulk, {host::kOk}, "D2");
+        host.send(second);
+        host::Request late_d1 = host.bulk(host::kBulkWrite, address, d1, 16, "late D1");
+        late_d1.expect_reply = false;
+        late_d1.silence = 30 * kUs;
+        late_d1.on_reply = [&](const host::Reply&) { case_delayed_bulk.fail(now, "the late D1 got a reply"); };
+        late_d1.on_silence = [&]() { case_delayed_bulk.pass(); };
+        host.run([&](Time) { host.steps[1].request.use_held = int(host.held.size()) - 1; });
+        host.send(late_d1);
+        host::Request readback = host.bulk(host::kBulkRead, address, {}, 16, "read of A");
+        readback.on_reply = [&, d2](const host::Reply& reply) {
+            case_delayed_bulk.expect(reply.status == host::kOk && reply.bytes == d2, now,
+                                     "address A does not read back D2");
+        };
+        host.send(readback);
+    };
+
+    // Domain reset through block 0xF with traffic in flight and an access
+    // as soon as the release lets one through.
+    std::array<Time, 6> reset_asked_at{};
+    std::array<bool, 6> reset_asked{};
+    const auto after = [&](int domain, std::vector<int> allowed, const std::string& what) {
+        return [&, domain, allowed, what](const host::Reply& reply) {
+            const bool good = std::find(allowed.begin(), allowed.end(), int(reply.status)) != allowed.end();
+            check_after_reset.expect(good, now, what + " after the " + std::string(kDomains[domain]) +
+                                                    " reset answered " + host::status_name(reply.status));
+        };
+    };
+    const auto host_reset = [&](int domain) {
+        // bus_reset_write_in_flight and bus_stale_open_reply ride on the
+        // Ethernet-domain reset.
+        // N goes to the SDRAM session, so that the reset request itself,
+        // which is a solver-session write, does not move its number.
+        if (domain == 3) {
+            host::Request open = host.open_session(0, "open whose reply is copied and held");
+            open.keep_reply = true;
+            host.send(open);
+            host.run([&](Time) { library_writes = 0; });
+            host::Request n = host.write(0xC001, {1}, "write N, reply lost");
+            n.lose_reply = true;
+            n.hold_copy = true;
+            host.send(n);
+        }
+        host.run([&, domain](Time) {
+            reset_asked_at[size_t(domain)] = now;
+            reset_asked[size_t(domain)] = true;
+            if (domain == 2)
+                for (board::OutputCard& c : card)
+                    c.excused_until = now + 20 * kUs;
+        });
+        host::Request request = host.write(0xF000, {1u << domain}, std::string("reset request ") + kDomains[domain]);
+        // The solver sequencer is reset a few cycles after it executes the
+        // write, so that reply may be the port-reset one.
+        request.on_reply = reply_is(check_resets, domain == 0 ? std::vector<int>{host::kOk, host::kPortReset}
+                                                              : std::vector<int>{host::kOk},
+                                    std::string("reset request ") + kDomains[domain]);
+        request.repeats = 0;
+        // An Ethernet-domain reset drops the reply in progress.
+        if (domain == 3) {
+            request.expect_reply = false;
+            request.silence = 30 * kUs;
+        }
+        host.send(request);
+
+        // TRAFFIC IN FLIGHT
+        if (domain == 0 || domain == 3 || domain == 4) {
+            host::Request traffic = host.read(0x3080, 128, "node shift read in flight");
+            traffic.expect_reply = false;
+            traffic.silence = 30 * kUs;
+            std::vector<int> allowed = {host::kOk};
+            if (domain == 0)
+                allowed = {host::kOk, host::kPortReset, host::kNoSession};
+            if (domain == 3)
+                allowed = {host::kOk, host::kNoSession};
+            traffic.on_reply = after(domain, allowed, "request in flight");
+            traffic.on_silence = [&, domain]() {
+                // A request cut by an Ethernet-side reset is silent, and the
+                // host repeats it.
+                if (domain == 0)
+                    check_after_reset.fail(now, "request in flight across the solver reset got no reply");
+                else
+                    check_after_reset.pass();
+            };
+            host.send(traffic);
+        } else if (domain == 1) {
+            host::Request traffic = host.bulk(host::kBulkRead, 0x20000, {}, 1024, "bulk read in flight");
+            traffic.expect_reply = false;
+            traffic.silence = 30 * kUs;
+            traffic.on_reply = after(domain, {host::kOk, host::kPortReset}, "bulk read in flight");
+            traffic.on_silence = [&]() { check_after_reset.pass(); };
+            host.send(traffic);
+        }
+        host.wait(std::string("rst_") + kDomains[domain] + " to rise and fall", [&, domain](Time) {
+            return reset_released[size_t(domain)] > reset_asked_at[size_t(domain)];
+        }, 200 * kUs);
+
+        // ACCESS AFTER THE RELEASE
+        if (domain == 0 || domain == 3) {
+            host::Request r = host.read(0x0000, 1, "read right after the release");
+            r.repeats = 0;
+            r.on_reply = after(domain, {host::kNoSession}, "solver read");
+            if (domain == 3)
+                r.on_reply = [&](const host::Reply& reply) {
+                    case_reset_in_flight.expect(reply.status == host::kNoSession, now,
+                                                std::string("request after the eth_tx release answered ") +
+                                                    host::status_name(reply.status));
+                    case_stale_open.expect(reply.status == host::kNoSession, now,
+                                           std::string("request after the eth_tx release answered ") +
+                                               host::status_name(reply.status));
+                    check_after_reset.expect(reply.status == host::kNoSession, now,
+                                             std::string("request after the eth_tx release answered ") +
+                                                 host::status_name(reply.status));
+                };
+            host.send(r);
+            host::Request open = host.open_session(0, "solver open after the reset");
+            if (domain == 0) {
+                open.explicit_number = true;
+                open.on_reply = after(domain, {host::kRestarted}, "solver open");
+                host.run([&](Time) { host.steps[1].request.number = host.last[0] + 1000; });
+            } else {
+                open.on_reply = [&](const host::Reply& reply) {
+                    check_after_reset.expect(reply.status == host::kOk, now,
+                                             std::string("solver open after the eth_tx reset answered ") +
+                                                 host::status_name(reply.status));
+                    case_stale_open.expect(host.stale_ignored > 0 && reply.last == host.last[0], now,
+                                           "held open reply seen " + std::to_string(host.stale_ignored) +
+                                               " times, new reply gives " + std::to_string(reply.last) +
+                                               ", expected " + std::to_string(host.last[0]));
+                };
+                host.run([&](Time) {
+                    if (!host.held_replies.empty())
+                        host.steps[1].request.inject = host.held_replies.back();
+                    host.stale_ignored = 0;
+                });
+            }
+            host.send(open);
+            if (domain == 3) {
+                host::Request sdram_open = host.open_session(1, "SDRAM open after the eth_tx reset");
+                sdram_open.on_reply = [&](const host::Reply& reply) {
+                    const uint32_t expected = host.last[1] + 1;
+                    case_reset_in_flight.expect(reply.status == host::kOk && reply.last == expected, now,
+                                                std::string("SDRAM open after the reset answered ") +
+                                                    host::status_name(reply.status) + " with last " +
+                                                    std::to_string(reply.last) + ", expected " +
+                                                    std::to_string(expected));
+                };
+                host.send(sdram_open);
+                host::Request copy = host.write(0xC001, {1}, "copy of N");
+                copy.on_reply = [&](const host::Reply& reply) {
+                    case_reset_in_flight.expect(reply.status == host::kOk && library_writes == 1, now,
+                                                std::string("copy of N answered ") + host::status_name(reply.status) +
+                                                    ", library valid written " + std::to_string(library_writes) +
+                                                    " times");
+                };
+                host.run([&](Time) { host.steps[1].request.use_held = int(host.held.size()) - 1; });
+                host.send(copy);
+            }
+        } else if (domain == 1) {
+            host::Request r = host.read(0xC000, 1, "SDRAM read right after the release");
+            r.repeats = 0;
+            r.on_reply = after(domain, {host::kNoSession}, "SDRAM read");
+            host.send(r);
+            host::Request open = host.open_session(1, "SDRAM open after the reset");
+            open.explicit_number = true;
+            open.on_reply = after(domain, {host::kRestarted}, "SDRAM open");
+            host.run([&](Time) { host.steps[1].request.number = host.last[1] + 1000; });
+            host.send(open);
+            host::Request valid = host.read(0xC001, 1, "library valid after the reset");
+            valid.on_reply = [&](const host::Reply& reply) {
+                case_reset_midload.expect(reply.status == host::kOk && reply.words.size() == 1 &&
+                                              (reply.words[0] & 1) == 0,
+                                          now, "library not marked invalid after the sdram reset");
+            };
+            host.send(valid);
+            host::Request stale = host.bulk(host::kBulkRead, 0, {}, 16, "bulk read of a closed transfer");
+            stale.expect_reply = false;
+            stale.silence = 20 * kUs;
+            stale.on_reply = [&](const host::Reply&) {
+                check_after_reset.fail(now, "bulk packet answered with no open transfer after the sdram reset");
+            };
+            stale.on_silence = [&]() { check_after_reset.pass(); };
+            host.send(stale);
+        } else if (domain == 4) {
+            host::Request r = host.read(0x0000, 1, "read right after the eth_rx release");
+            r.on_reply = after(domain, {host::kOk}, "solver read");
+            host.send(r);
+        }
+        host.run([&, domain](Time) {
+            if (domain == 0)
+                compare_steps = false;
+        });
+    };
+
+    const auto apply = [&](Time at, Action& action) {
         action.done = true;
         const std::string& verb = action.verb;
         const auto number = [&](size_t i) { return std::stod(action.args.at(i)); };
@@ -357,45 +945,85 @@ int main(int argc, char** argv)
         else if (verb == "input-error")
             input.corrupt_frames += int(number(0));
         else if (verb == "input-dropout")
-            input.dropout_until = now + Time(number(0) * double(kUs));
+            input.dropout_until = at + Time(number(0) * double(kUs));
         else if (verb == "heartbeat") {
             const int which = int(number(0)) & 1;
             card[which].heartbeat_enable = action.args[1] != "stop";
             if (!card[which].heartbeat_enable)
-                heartbeat_stop[which] = now;
+                heartbeat_stop[size_t(which)] = at;
         } else if (verb == "pps-error")
             pps.period_error_ppm = number(0);
-        else if (verb == "reset") {
-            for (int d = 0; d < 5; ++d)
-                if (action.args[0] == kDomains[d]) {
-                    top->reset_request |= uint8_t(1u << d);
-                    reset_end[d] = now + Time(number(1) * double(kNs));
-                    if (d == 2)
-                        for (board::OutputCard& c : card)
-                            c.excused_until = reset_end[d] + 2 * kUs;
-                    reset_asked[d] = true;
-                    return;
-                }
-            check_resets.fail(now, "unknown domain " + action.args[0]);
-        } else if (verb == "din")
-            din = uint32_t(std::stoul(action.args[0], nullptr, 16));
+        else if (verb == "reset")
+            host_reset(domain_index(action.args[0]));
+        else if (verb == "din")
+            top->din = uint32_t(std::stoul(action.args[0], nullptr, 16));
         else if (verb == "phy-link")
             phy.link_up = action.args[0] == "up";
-        // Host steps wait for the register-bus packet format.
+        else if (verb == "host-stall")
+            host.wait("host stall", [until = at + Time(number(0) * double(kUs))](Time t) { return t >= until; },
+                      kNever / 2);
+        else if (verb == "host") {
+            const std::string& what = action.args[0];
+            if (what == "open")
+                host_open();
+            else if (what == "load-case")
+                host_load_case();
+            else if (what == "start")
+                host_start();
+            else if (what == "stop-run")
+                host_stop_run();
+            else if (what == "library-write")
+                host_library_write();
+            else if (what == "protocol")
+                host_protocol();
+        }
     };
 
+    // The PHY reset (10 ms), its start-up wait (50 ms) and the 1 ms poll
+    // interval are cut to 10 us, 50 us and 50 us by advancing the counters
+    // of eth_mdio, so the host can start inside a short run.
+    const Unit mdio = first_unit({"reset_count", "idle_count", "phy_ready"});
+    const Signal mdio_reset_count = mdio.signal("reset_count");
+    const Signal mdio_idle_count = mdio.signal("idle_count");
+    const Signal mdio_ready = mdio.signal("phy_ready");
+    const uint64_t kPhyReset = 1250000, kPhyStart = 6250000, kPoll = 125000;
+    const auto advance_mdio = [&]() {
+        if (!mdio.present())
+            return;
+        const uint64_t count = mdio_reset_count.get();
+        if (!mdio_ready.get()) {
+            if (count > 0 && count < kPhyReset - 1250)
+                mdio_reset_count.set(kPhyReset - 1250);
+            else if (count > kPhyReset && count < kPhyReset + kPhyStart - 6250)
+                mdio_reset_count.set(kPhyReset + kPhyStart - 6250);
+        }
+        const uint64_t idle = mdio_idle_count.get();
+        if (idle > 0 && idle < kPoll - 6250)
+            mdio_idle_count.set(kPoll - 6250);
+    };
+
+    const Unit sdram_regs = first_unit({"library_valid", "reg_req", "reg_write", "reg_addr"});
+    const Signal sdram_reg_req = sdram_regs.signal("reg_req");
+    const Signal sdram_reg_write = sdram_regs.signal("reg_write");
+    const Signal sdram_reg_addr = sdram_regs.signal("reg_addr");
+    uint8_t last_clk_sdram = 0;
+    const Signal clk_sdram = top_unit.signal("clk_sdram");
+    long full_load_words = -1;
+    long loads_aborted = 0;
+    bool stop_seen = false;
+    long flip_after_done_ticks = 0;
+    bool done_waiting_flip = false;
+
     // MAIN LOOP
-    Time now = 0;
     bool timed_out = false;
+    Time next_host_poll = 0;
+    uint64_t loop_count = 0;
     while (now < scenario.length) {
         Time next = next_clk25;
         next = std::min({next, input.next(), phy.next(), pps.next(), sdram.next()});
         for (Action& action : scenario.actions)
             if (!action.done)
                 next = std::min(next, action.at);
-        for (int d = 0; d < 5; ++d)
-            if (reset_end[d])
-                next = std::min(next, reset_end[d]);
         if (top->eventsPending())
             next = std::min(next, Time(top->nextTimeSlot()));
         if (next < now)
@@ -419,11 +1047,6 @@ int main(int argc, char** argv)
         for (Action& action : scenario.actions)
             if (!action.done && action.at <= now)
                 apply(now, action);
-        for (int d = 0; d < 5; ++d)
-            if (reset_end[d] && reset_end[d] <= now) {
-                top->reset_request &= uint8_t(~(1u << d));
-                reset_end[d] = 0;
-            }
 
         top->clk25 = clk25;
         top->pps = pps.level;
@@ -438,7 +1061,6 @@ int main(int argc, char** argv)
         top->sdram_dq_drive_enable = sdram.dq_enable;
         top->aout0_hb = card[0].heartbeat;
         top->aout1_hb = card[1].heartbeat;
-        top->din = din;
         top->eval();
 
         // OBSERVE
@@ -450,22 +1072,31 @@ int main(int argc, char** argv)
                       top->sdram_we_n, top->sdram_ba, top->sdram_a, top->sdram_dqm, top->sdram_dq_seen, 10.0);
         phy.observe(now, top->eth_txc, top->eth_tx_ctl, top->eth_txd);
         phy.observe_mdio(top->eth_mdc, top->eth_mdio_seen);
+        phy.in_reset = !top->eth_rst_n;
+        if (now >= next_host_poll || !phy.from_board.empty()) {
+            advance_mdio();
+            host.poll(now, phy, {});
+            next_host_poll = now + 100 * kNs;
+        }
 
-        // Domain resets: a request must assert its own domain and no other.
+        // Domain resets: each request asserts its own domain and no other.
         if (top_unit.present()) {
-            uint64_t resets = 0;
-            for (int d = 0; d < 5; ++d)
-                resets |= domain_reset[d].get() << d;
-            if (resets != last_resets && now > 10 * kUs) {
-                for (int d = 0; d < 5; ++d) {
-                    const bool rose = ((resets >> d) & 1) && !((last_resets >> d) & 1);
-                    if (rose && !((top->reset_request >> d) & 1) && !reset_end[d])
+            const uint64_t requested = reset_request.get();
+            for (int d = 0; d < 6; ++d) {
+                const uint8_t level = uint8_t(domain_reset[d].get());
+                if (level && !last_reset[size_t(d)] && now > 10 * kUs) {
+                    reset_seen[size_t(d)] = true;
+                    if (!((requested >> d) & 1) && !(d == 5 && ((requested >> 5) & 1)))
                         check_resets.fail(now, std::string("rst_") + kDomains[d] + " asserted without its request");
-                    if (rose)
-                        reset_seen[d] = true;
+                    for (int other = 0; other < 6; ++other)
+                        if (other != d && ((requested >> other) & 1))
+                            check_resets.fail(now, std::string("rst_") + kDomains[d] + " asserted by the " +
+                                                       kDomains[other] + " request");
                 }
+                if (!level && last_reset[size_t(d)])
+                    reset_released[size_t(d)] = now;
+                last_reset[size_t(d)] = level;
             }
-            last_resets = resets;
         }
 
         // Solver domain, once per cycle after the rising edge.
@@ -473,25 +1104,37 @@ int main(int argc, char** argv)
         if (solver_clock && !last_clk_solver && solver.present()) {
             ++solver_cycles;
             const int cycle = int(step_cycle.get());
+            const long step = long(step_number.get());
+            if (domain_reset[0].get())
+                for (StageState& st : stage_state) {
+                    st.enabled = false;
+                    st.select.fill(0);
+                    st.gain.fill(0);
+                }
+            history_step[size_t(solver_cycles & 31)] = step;
+            history_cycle[size_t(solver_cycles & 31)] = cycle;
             if (step_tick.get()) {
-                if (last_tick_cycle >= 0) {
+                // The first tick after RUN is set starts step 0 again.
+                if (last_tick_cycle >= 0 && step > 0 && solver_cycles - last_tick_cycle < 4000) {
                     const long length = solver_cycles - last_tick_cycle;
                     step_length_min = std::min(step_length_min, length);
                     step_length_max = std::max(step_length_max, length);
                 }
+                if (last_tick_cycle >= 0 && !engines_done_seen && ticks > 2 && compare_steps)
+                    check_cycles.fail(now, "step ended without engine_done");
                 last_tick_cycle = solver_cycles;
                 ++ticks;
-                if (!engines_done_seen && ticks > 2)
-                    check_cycles.fail(now, "step ended without engine_done");
                 engines_done_seen = false;
                 if (vbus_step >= 0) {
-                    vbus_steps[vbus_step] = vbus_now;
+                    if (compare_steps && first_flip_step >= 0)
+                        vbus_steps[vbus_step] = vbus_now;
                     vbus_now.clear();
                     vbus_step = -1;
                 }
+                if (done_waiting_flip)
+                    ++flip_after_done_ticks;
             }
-            const uint64_t done_mask = engine_done.get();
-            if (!engines_done_seen && done_mask == 0xF && ticks > 0) {
+            if (!engines_done_seen && engine_done.get() == 0xF && ticks > 0 && cycle > 0) {
                 engines_done_seen = true;
                 worst_engine_cycle = std::max(worst_engine_cycle, cycle);
             }
@@ -499,50 +1142,147 @@ int main(int argc, char** argv)
             // BANK RULES
             if (bank_flip.get()) {
                 ++flips;
-                check_banks.pass();
-                if (!step_tick.get())
-                    check_banks.fail(now, "bank_flip without step_tick");
-                if (!standby_valid.get())
-                    check_banks.fail(now, "bank_flip while standby_valid is low");
+                check_banks.expect(step_tick.get() != 0, now, "bank_flip without step_tick");
+                check_banks.expect(standby_valid.get() != 0, now, "bank_flip while standby_valid is low");
+                case_flip_incomplete.expect(standby_valid.get() != 0, now, "bank_flip while standby_valid is low");
+                if (first_flip_step < 0) {
+                    first_flip_step = step;
+                    case_flip_incomplete.expect(done_waiting_flip && flip_after_done_ticks == 1, now,
+                                                "first flip is not at the first tick after load_done");
+                }
+                done_waiting_flip = false;
             }
             if (coef_we.get()) {
-                ++coef_writes;
                 ++coef_in_load;
                 if (!load_busy.get())
                     check_banks.fail(now, "coef_we while the loader is not busy");
             }
+            for (const auto& lane : lane_signals)
+                if (lane[1].get()) {
+                    ++lane_writes;
+                    const bool upper = lane[2].get() >= 1536;
+                    const bool active_upper = lane[0].get() != 0;
+                    case_active_write.expect(upper != active_upper, now, "coefficient write to the active bank");
+                }
             if (load_req.get()) {
                 ++loads_started;
                 load_start_time = now;
                 coef_in_load = 0;
                 load_cut = false;
+                if (stop_seen)
+                    case_stop_midload.expect(load_slot.get() == 0, now, "the load after the stop is another slot");
             }
-            if (load_abort.get() || domain_reset[0].get() || domain_reset[1].get())
+            if (load_abort.get()) {
+                ++loads_aborted;
+                load_cut = true;
+                stop_seen = true;
+                case_stop_midload.pass();
+            }
+            if (domain_reset[0].get() || domain_reset[1].get())
                 load_cut = true;
             if (load_done.get()) {
                 ++loads_done;
-                check_load.pass();
-                if (load_cut)
+                if (load_cut) {
                     check_banks.fail(now, "load_done for a load cut by a reset or abort");
-                worst_load = std::max(worst_load, now - load_start_time);
+                    case_reset_midload.fail(now, "load_done for a load cut by a reset");
+                }
+                if (full_load_words < 0)
+                    full_load_words = coef_in_load;
+                else if (coef_in_load != full_load_words)
+                    case_stop_midload.fail(now, "load_done after " + std::to_string(coef_in_load) +
+                                                    " coefficient writes, a whole slot is " +
+                                                    std::to_string(full_load_words));
+                if (loads_done == 1) {
+                    first_load_time = now - load_start_time;
+                    check_load.expect(first_load_time <= 556 * kUs, now,
+                                      "first load took " + std::to_string(board::to_us(first_load_time)) + " us");
+                }
+                done_waiting_flip = first_flip_step < 0;
+                flip_after_done_ticks = 0;
             }
+
 
             // SAFE STATE
             if (fault_latched.get() && top->dout != 0)
                 check_safe.fail(now, "dout not 0 while fault_latched");
             for (int c = 0; c < 2; ++c)
-                if (heartbeat_stop[c] && now > heartbeat_stop[c] + 3 * kUs + 500 * kNs &&
-                    ((hb_ok.get() >> c) & 1) && !card[c].heartbeat_enable)
-                    check_safe.fail(now, "hb_ok still high 3 us after heartbeat " + std::to_string(c) + " stopped");
+                if (heartbeat_stop[size_t(c)] && !card[c].heartbeat_enable &&
+                    now > heartbeat_stop[size_t(c)] + 3500 * kNs) {
+                    check_safe.expect(((hb_ok.get() >> c) & 1) == 0 && fault_latched.get(), now,
+                                      "hb_ok still high 3.5 us after heartbeat " + std::to_string(c) + " stopped");
+                    heartbeat_stop[size_t(c)] = 0;
+                }
 
             // V BUS
             if (vbus_valid.get()) {
-                vbus_step = long(step_number.get());
+                vbus_step = step;
                 const size_t node = size_t(vbus_node.get());
                 if (vbus_now.size() < node + 2)
-                    vbus_now.resize(node + 2);
-                vbus_now[node] = {int64_t(vbus_v0.get()), 0};
-                vbus_now[node + 1] = {int64_t(vbus_v1.get()), 0};
+                    vbus_now.resize(node + 2, ~0ull);
+                vbus_now[node] = vbus_v0.get();
+                vbus_now[node + 1] = vbus_v1.get();
+                for (int c = 0; c < 32; ++c) {
+                    const int select = stage_state[size_t(c / 16)].select[size_t(c % 16)];
+                    if (select >= 256)
+                        continue;
+                    if (size_t(select) == node || size_t(select) == node + 1) {
+                        const uint64_t word = size_t(select) == node ? vbus_v0.get() : vbus_v1.get();
+                        envelope[size_t(c)].add(solver_cycles, sign_extend(word >> 18, 18), sign_extend(word, 18));
+                    }
+                }
+            }
+            if (ibus_valid.get()) {
+                const int index = int(ibus_index.get());
+                const uint64_t word = ibus_data.get();
+                for (int c = 0; c < 32; ++c)
+                    if (stage_state[size_t(c / 16)].select[size_t(c % 16)] == 256 + index)
+                        envelope[size_t(c)].add(solver_cycles, sign_extend(word >> 18, 18), sign_extend(word, 18));
+            }
+
+            // OUTPUT CODES
+            for (size_t s = 0; s < stage_signals.size() && s < 2; ++s) {
+                if (!stage_signals[s][0].get())
+                    continue;
+                StageState& st = stage_state[s];
+                const uint32_t word = uint32_t(stage_signals[s][1].get());
+                const int channel = int(word >> 16) & 15;
+                const int16_t code = int16_t(word & 0xFFFF);
+                if (channel == 0) {
+                    st.set_start = solver_cycles - 8;
+                    st.next_channel = 0;
+                }
+                if (channel != st.next_channel)
+                    check_codes.fail(now, "stage " + std::to_string(s) + " wrote channel " +
+                                              std::to_string(channel) + " out of order");
+                st.codes[size_t(channel)] = code;
+                st.next_channel = channel + 1;
+                // Phase and envelope as the output stage chapter gives them.
+                const long start = st.set_start;
+                const long start_step = history_step[size_t(start & 31)];
+                const int start_cycle = history_cycle[size_t(start & 31)];
+                if (st.enabled && solver_cycles - start < 30) {
+                    const uint32_t theta = uint32_t(uint64_t(start_step) * phase_step);
+                    const uint32_t phi = theta + uint32_t((uint32_t(start_cycle) * 874u) >> 16) * phase_sample;
+                    const auto value = envelope[s * 16 + size_t(channel)].at(start + 1 + channel);
+#ifdef WITH_MODEL
+                    const int64_t expected = mrts::output_code<mrts::FixedArith>({value[0], value[1]}, phi,
+                                                                                   st.gain[size_t(channel)]);
+                    check_codes.expect(expected == code, now,
+                                       "stage " + std::to_string(s) + " channel " + std::to_string(channel) +
+                                           " step " + std::to_string(start_step) + " cycle " +
+                                           std::to_string(start_cycle) + ": code " + std::to_string(code) +
+                                           ", expected " + std::to_string(expected));
+#endif
+                }
+                if (channel == 15) {
+                    st.written.push_back(st.codes);
+                    if (st.written.size() > 64)
+                        st.written.pop_front();
+                    if (compare_steps && first_flip_step >= 0) {
+                        st.starts[start_step].push_back(start_cycle);
+                        st.codes_by_step[start_step].push_back(st.codes);
+                    }
+                }
             }
 
             // INPUT SAMPLES
@@ -554,8 +1294,9 @@ int main(int argc, char** argv)
                 read_frame[size_t(frame_reads)] = int16_t(word & 0xFFFF);
                 frame_reads = (channel + 1) & 15;
 #ifdef WITH_MODEL
-                pending_input.push_back({long(demod_step.get()), int(demod_cycle.get()), channel,
-                                         int32_t(int16_t(word & 0xFFFF))});
+                if (first_flip_step >= 0)
+                    pending_input.push_back({long(demod_step.get()) - first_flip_step, int(demod_cycle.get()),
+                                             channel, int32_t(int16_t(word & 0xFFFF))});
 #endif
                 if (frame_reads == 0) {
                     bool found = false;
@@ -567,18 +1308,39 @@ int main(int argc, char** argv)
                             break;
                         }
                     }
-                    if (found)
-                        check_input.pass();
-                    else
-                        check_input.fail(now, "demodulator read a frame the input card never sent");
+                    check_input.expect(found, now, "demodulator read a frame the input card never sent");
                 }
             }
-            (void)demod_cycle;
-            (void)demod_step;
         }
         last_clk_solver = solver_clock;
 
-        if (scenario.wall_limit) {
+        // SDRAM-domain register writes to the library valid bit
+        const uint8_t sdram_clock = uint8_t(clk_sdram.get());
+        if (sdram_clock && !last_clk_sdram && sdram_reg_req.get() && sdram_reg_write.get() &&
+            (sdram_reg_addr.get() & 0xFFFF) == 0xC001)
+            ++library_writes;
+        last_clk_sdram = sdram_clock;
+
+        // OUTPUT FRAMES
+        for (int c = 0; c < 2; ++c)
+            while (size_t(stage_sets_checked[size_t(c)]) < card[c].frames.size()) {
+                const auto& frame = card[c].frames[size_t(stage_sets_checked[size_t(c)])];
+                ++stage_sets_checked[size_t(c)];
+                auto& written = stage_state[size_t(c)].written;
+                bool zero = true;
+                for (int16_t v : frame.samples)
+                    zero = zero && v == 0;
+                auto found = std::find(written.begin(), written.end(), frame.samples);
+                if (found != written.end()) {
+                    written.erase(written.begin(), found + 1);
+                    check_frames.pass();
+                } else if (!zero && !fault_latched.get() && stage_state[size_t(c)].enabled && run_time &&
+                           now > run_time + 50 * kUs && now > card[c].excused_until)
+                    check_frames.fail(now, "card " + std::to_string(c) + " frame " + std::to_string(frame.sequence) +
+                                               " carries a set the stage never wrote");
+            }
+
+        if (scenario.wall_limit && (++loop_count & 0xFFFF) == 0) {
             const double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start).count();
             if (wall > double(scenario.wall_limit)) {
                 timed_out = true;
@@ -586,12 +1348,9 @@ int main(int argc, char** argv)
             }
         }
     }
+    const double wall_loop = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start).count();
 
     // RESULTS
-    const bool have_solver = solver.present();
-    const std::string no_solver = "solver core not instantiated in the top level";
-
-    // Clocks
     for (const Meter& meter : meters) {
         if (!meter.pin && !meter.signal.present()) {
             check_clocks.fail(meter_to, std::string(meter.name) + " not found");
@@ -600,28 +1359,19 @@ int main(int argc, char** argv)
         const double mhz = meter.mhz();
         char text[128];
         std::snprintf(text, sizeof text, "%s %.3f MHz", meter.name, mhz);
-        check_clocks.note += std::string(check_clocks.note.empty() ? "" : ", ") + text;
-        if (std::abs(mhz - meter.expected_mhz) > meter.expected_mhz * 1e-3)
-            check_clocks.fail(meter_to, std::string(text) + ", expected " + std::to_string(int(meter.expected_mhz)));
-        else
-            check_clocks.pass();
+        check_clocks.expect(std::abs(mhz - meter.expected_mhz) <= meter.expected_mhz * 1e-3, meter_to,
+                            std::string(text) + ", expected " + std::to_string(int(meter.expected_mhz)));
     }
 
-    if (sys_lock.present() && eth_lock.present()) {
-        if (sys_lock.get() && eth_lock.get())
-            check_lock.pass();
-        else
-            check_lock.fail(now, "a PLL is not locked at the end of the run");
-    } else
+    if (sys_lock.present() && eth_lock.present())
+        check_lock.expect(sys_lock.get() && eth_lock.get(), now, "a PLL is not locked at the end of the run");
+    else
         check_lock.missing = "PLL lock wires not found";
 
-    for (int d = 0; d < 5; ++d)
-        if (reset_asked[d]) {
-            if (!reset_seen[d])
-                check_resets.fail(now, std::string("rst_") + kDomains[d] + " never asserted by its request");
-            else
-                check_resets.pass();
-        }
+    for (int d = 0; d < 6; ++d)
+        if (reset_asked[size_t(d)])
+            check_resets.expect(reset_seen[size_t(d)], now,
+                                std::string("rst_") + kDomains[d] + " never asserted by its request");
     if (!top_unit.present())
         check_resets.missing = "top-level reset wires not found";
 
@@ -631,8 +1381,8 @@ int main(int argc, char** argv)
                          std::to_string(card[c].crc_errors) + " CRC errors, " +
                          std::to_string(card[c].cut_frames) + " cut by a reset";
         cards[c]->absorb(card[c].findings);
-        if (card[c].frames.size() < 10)
-            cards[c]->fail(now, "fewer than 10 good frames at output card " + std::to_string(c));
+        cards[c]->expect(card[c].frames.size() >= 10, now, "fewer than 10 good frames at output card " +
+                                                              std::to_string(c));
     }
 
     check_input.note = std::to_string(input.frames_sent) + " frames sent, " + std::to_string(input.frames_corrupted) +
@@ -652,94 +1402,121 @@ int main(int argc, char** argv)
     else
         check_sdram.missing = "the SDRAM was never initialized and refreshed";
 
-    check_phy.note = std::to_string(phy.from_board.size()) + " frames from the board, " +
+    check_phy.note = std::to_string(phy.from_board.size() + size_t(host.replies)) + " frames from the board, " +
                      std::to_string(phy.mdio_reads) + " MDIO reads";
     if (phy.findings.count)
         check_phy.absorb(phy.findings);
-    else if (!phy.from_board.empty())
+    else if (host.replies > 0)
         check_phy.pass();
     else
         check_phy.missing = top->eth_rst_n ? "no frame sent by the board" : "the PHY is held in reset";
 
-    check_host.missing = host_missing;
+    check_sessions.note = std::to_string(host.requests) + " requests, " + std::to_string(host.replies) +
+                          " replies, " + std::to_string(host.repeats) + " repeats";
+    if (!host.idle())
+        check_sessions.fail(now, "host script not finished, waiting at '" + host.steps.front().label + "'");
 
-    if (!have_solver) {
-        for (Check* c : {&check_load, &check_banks, &check_vbus, &check_samples, &check_cycles, &check_safe})
-            if (!c->ran)
-                c->missing = no_solver;
-    } else {
-        check_load.note = std::to_string(loads_started) + " loads, " + std::to_string(loads_done) + " done, " +
-                          std::to_string(flips) + " flips, worst load " + std::to_string(board::to_us(worst_load)) +
-                          " us";
-        if (loads_done && worst_load > 556 * kUs)
-            check_load.fail(now, "a load took longer than 556 us");
-        if (ticks > 2) {
-            check_cycles.note = "step length " + std::to_string(step_length_min) + " to " +
-                                std::to_string(step_length_max) + ", latest engine_done at cycle " +
-                                std::to_string(worst_engine_cycle);
-            if (step_length_min < 1873 || step_length_max > 1877)
-                check_cycles.fail(now, "step length outside 1,873 to 1,877");
-            if (worst_engine_cycle < 0 || worst_engine_cycle >= 1873)
-                check_cycles.fail(now, "engines not done before cycle 1,873");
-            else
-                check_cycles.pass();
-        } else
-            check_cycles.missing = "fewer than three step ticks";
-    }
+    check_load.note = std::to_string(loads_started) + " loads, " + std::to_string(loads_done) + " done, " +
+                      std::to_string(loads_aborted) + " aborted, " + std::to_string(flips) + " flips, first load " +
+                      std::to_string(board::to_us(first_load_time)) + " us, first flip at step " +
+                      std::to_string(first_flip_step);
+    if (ticks > 2) {
+        check_cycles.note = "step length " + std::to_string(step_length_min) + " to " +
+                            std::to_string(step_length_max) + ", latest engine_done at cycle " +
+                            std::to_string(worst_engine_cycle);
+        check_cycles.expect(step_length_min >= 1873 && step_length_max <= 1877, now,
+                            "step length outside 1,873 to 1,877");
+        check_cycles.expect(worst_engine_cycle >= 0 && worst_engine_cycle < 1873, now,
+                            "engines not done before cycle 1,873");
+    } else
+        check_cycles.missing = "fewer than three step ticks";
+    case_active_write.note = std::to_string(lane_writes) + " lane writes";
+    if (lanes.empty())
+        case_active_write.missing = "no lane found";
 
 #ifdef WITH_MODEL
-    // Node voltages, step by step against the model.
-    if (model && have_solver) {
+    // Node voltages and output codes, step by step against the model. Model
+    // step 0 is the step of the first flip.
+    long voltage_mismatches = 0, code_mismatches = 0;
+    std::string first_voltage, first_code;
+    if (model && first_flip_step >= 0) {
         for (const auto& entry : vbus_steps) {
+            const long model_step = entry.first - first_flip_step;
+            if (model_step < 0)
+                continue;
+            while (model->step_number() + 1 < model_step)
+                model->step();
             for (const auto& sample : pending_input)
-                model->input_sample(sample);
-            pending_input.clear();
+                if (sample.step == model_step)
+                    model->input_sample(sample);
+            for (int s = 0; s < 2; ++s) {
+                auto found = stage_state[size_t(s)].starts.find(entry.first);
+                if (found != stage_state[size_t(s)].starts.end())
+                    model->sample_starts(s, model_step, found->second);
+            }
             model->step();
             ++model_steps;
-            if (model->step_number() != entry.first) {
-                check_vbus.fail(now, "V bus step " + std::to_string(entry.first) + " against model step " +
-                                         std::to_string(model->step_number()));
-                break;
-            }
             const auto& voltage = model->voltage();
+            bool step_bad = false;
             for (size_t node = 0; node < voltage.size(); ++node) {
-                const uint64_t word = node < entry.second.size() ? uint64_t(entry.second[node][0]) : ~0ull;
-                const int64_t re = int64_t(word << 28) >> 46;
-                const int64_t im = int64_t(word << 46) >> 46;
+                const uint64_t word = node < entry.second.size() ? entry.second[node] : ~0ull;
+                const int64_t re = sign_extend(word >> 18, 18);
+                const int64_t im = sign_extend(word, 18);
                 if (re != int64_t(voltage[node].re) || im != int64_t(voltage[node].im)) {
-                    check_vbus.fail(now, "step " + std::to_string(entry.first) + " node " + std::to_string(node) +
-                                             ": RTL (" + std::to_string(re) + ", " + std::to_string(im) +
-                                             ") model (" + std::to_string(int64_t(voltage[node].re)) + ", " +
-                                             std::to_string(int64_t(voltage[node].im)) + ")");
-                    break;
+                    if (!step_bad && voltage_mismatches == 0)
+                        check_vbus.fail(now, "step " + std::to_string(entry.first) + " node " +
+                                                 std::to_string(node) + ": RTL (" + std::to_string(re) + ", " +
+                                                 std::to_string(im) + ") model (" +
+                                                 std::to_string(int64_t(voltage[node].re)) + ", " +
+                                                 std::to_string(int64_t(voltage[node].im)) + ")");
+                    else
+                        ++check_vbus.failures;
+                    step_bad = true;
+                    ++voltage_mismatches;
                 }
             }
-            if (check_vbus.failures)
-                break;
-            check_vbus.pass();
+            if (!step_bad)
+                check_vbus.pass();
+            for (int s = 0; s < 2; ++s) {
+                const auto found = stage_state[size_t(s)].codes_by_step.find(entry.first);
+                if (found == stage_state[size_t(s)].codes_by_step.end())
+                    continue;
+                const auto& sets = model->samples(s);
+                for (size_t i = 0; i < sets.size() && i < found->second.size(); ++i)
+                    for (int k = 0; k < 16; ++k)
+                        if (int64_t(sets[i].code[size_t(k)]) != found->second[i][size_t(k)]) {
+                            if (code_mismatches++ == 0)
+                                check_model_codes.fail(now, "step " + std::to_string(entry.first) + " stage " +
+                                                                std::to_string(s) + " channel " + std::to_string(k) +
+                                                                ": RTL " + std::to_string(found->second[i][size_t(k)]) +
+                                                                " model " + std::to_string(sets[i].code[size_t(k)]));
+                            else
+                                ++check_model_codes.failures;
+                        } else
+                            check_model_codes.pass();
+            }
         }
-        check_vbus.note = std::to_string(model_steps) + " steps compared";
+        check_vbus.note = std::to_string(model_steps) + " steps compared, " + std::to_string(voltage_mismatches) +
+                          " node mismatches";
+        check_model_codes.note = std::to_string(code_mismatches) + " code mismatches";
         if (!check_vbus.ran)
-            check_vbus.missing = "no V bus traffic";
+            check_vbus.missing = "no V bus traffic after the first flip";
     }
 #endif
     if (!case_problem.empty())
-        for (Check* c : {&check_vbus, &check_samples, &check_frames_model})
+        for (Check* c : {&check_vbus, &check_model_codes, &check_codes})
             if (!c->ran)
                 c->missing = case_problem;
-    if (stages.empty())
-        for (Check* c : {&check_samples, &check_frames_model})
+    if (first_flip_step < 0)
+        for (Check* c : {&check_vbus, &check_model_codes, &check_load})
             if (!c->ran)
-                c->missing = "output stages not instantiated";
-    if (!check_samples.ran && check_samples.missing == "never reached")
-        check_samples.missing = "output-sample comparison waits for the output stages and the host case load";
-    if (!check_frames_model.ran && check_frames_model.missing == "never reached")
-        check_frames_model.missing = "no live frame with samples from the output stages";
-
-    if (!check_after_reset.ran)
-        check_after_reset.missing = host_missing;
-    if (!check_safe.ran && have_solver)
-        check_safe.missing = "no loss cause in the scenario reached the supervisor";
+                c->missing = "no bank flip in the run";
+    if (stages.empty())
+        for (Check* c : {&check_codes, &check_frames, &check_model_codes})
+            if (!c->ran)
+                c->missing = "output stages not found";
+    if (!check_safe.ran)
+        check_safe.missing = "no heartbeat stop in the scenario";
 
     // SUMMARY
     long passed = 0, failed = 0;
@@ -759,20 +1536,24 @@ int main(int argc, char** argv)
         if (!c->note.empty())
             line += " (" + c->note + ")";
         std::printf("%s\n", line.c_str());
-        if (report)
+        if (report) {
             std::fprintf(report, "%s\n", line.c_str());
+            for (const std::string& m : c->more)
+                std::fprintf(report, "        then %s\n", m.c_str());
+        }
     }
     if (timed_out) {
         std::printf("FAIL    wall-time limit of %llu s reached at %.3f us\n", (unsigned long long)scenario.wall_limit,
                     board::to_us(now));
         ++failed;
     }
-    const double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start).count();
-    std::printf("tb: simulated %.1f us in %.1f s, %ld solver cycles, %ld ticks\n", board::to_us(now), wall,
-                solver_cycles, ticks);
+    std::printf("tb: simulated %.1f us in %.1f s (%.1f us a second), %ld solver cycles, %ld ticks\n",
+                board::to_us(now), wall_loop, board::to_us(now) / wall_loop, solver_cycles, ticks);
     std::printf("%ld passed, %ld failed\n", passed, failed);
-    if (report)
+    if (report) {
+        std::fprintf(report, "%ld passed, %ld failed\n", passed, failed);
         std::fclose(report);
+    }
     top->final();
     return failed ? 1 : 0;
 }

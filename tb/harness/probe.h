@@ -29,6 +29,22 @@ struct Signal {
             return *static_cast<const uint32_t*>(data);
         return *static_cast<const uint64_t*>(data);
     }
+
+    // Only for variables that the probe list makes writable.
+    void set(uint64_t value) const
+    {
+        void* target = const_cast<void*>(data);
+        if (!target)
+            return;
+        if (bits <= 8)
+            *static_cast<uint8_t*>(target) = uint8_t(value);
+        else if (bits <= 16)
+            *static_cast<uint16_t*>(target) = uint16_t(value);
+        else if (bits <= 32)
+            *static_cast<uint32_t*>(target) = uint32_t(value);
+        else
+            *static_cast<uint64_t*>(target) = value;
+    }
 };
 
 struct Unit {

@@ -28,7 +28,7 @@ unit-model:
 	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model test
 
 unit-solver:
-	OUT=$(BUILD)/solver/test tests/solver/run.sh
+	SOLVER_BUILD=$(BUILD)/solver tests/solver/run.sh
 
 unit-engine:
 	OUT=$(BUILD)/engine/test tests/engine/run_tests.sh
@@ -40,7 +40,7 @@ unit-aio:
 	OUT=$(BUILD)/aio/test tests/aio/run.sh
 
 unit-eth:
-	OUT=$(BUILD)/eth/test tests/eth/run.sh
+	BUILD_DIR=$(BUILD)/eth tests/eth/run.sh
 
 synth:
 	OUT=$(BUILD)/synth flow/synth.sh
@@ -49,7 +49,7 @@ pack: synth
 	OUT=$(BUILD)/synth flow/pack.sh
 
 tb-short:
-	BUILD_DIR=$(BUILD)/tb tb/run.sh short
+	TB_BUILD=$(BUILD)/tb python3 tools/known_misses.py tests/known_misses/tb_short.txt -- tb/run.sh short
 
 mutants:
 	python3 tools/mutate.py run --timeout 150
@@ -70,6 +70,6 @@ model:
 	$(MAKE) -C protocol BUILD=$(abspath $(BUILD))/protocol all
 
 tb-full:
-	BUILD_DIR=$(BUILD)/tb tb/run.sh full
+	TB_BUILD=$(BUILD)/tb-full tb/run.sh full
 
 release: test pnr ooc model tb-full

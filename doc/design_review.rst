@@ -30,8 +30,10 @@ First review
        during the opening time. Poles still carrying current are held closed
        by compensation until their own zero. A pole whose zero comes before
        its state is resident conducts to its next zero and is counted.
-     - Model: three-pole clearing at several inception angles (open).
-       Top-level testbench comparison through the fault (open).
+     - Model test ``test_clearing`` (eight inception angles, two breakers
+       within one load time, every interruption at a sign change) passes.
+       The reference-case accuracy run through the clearing misses the bar
+       (see A2). The top-level comparison through the fault has not run.
    * - R2
      - A line cleared at both ends reaches all 2^6 pole subsets with the
        fault on, 65 patterns, more than the 64 slots.
@@ -39,7 +41,8 @@ First review
      - The library holds breaker-level states only. The case compiler
        enumerates reachable patterns and refuses a case that needs more than
        64.
-     - Compiler test with 65 reachable patterns (open).
+     - ``test_reachable_patterns_above_64_refused`` and
+       ``..._at_64_accepted`` pass.
    * - R3
      - An SDRAM-domain reset in mid-load resets the write pointer of the
        loader crossing but not the read pointer, and a corrupt matrix is
@@ -48,28 +51,34 @@ First review
      - A reset of either side resets the whole crossing, both sides in reset
        before either leaves. A cut load clears the standby tag and restarts.
        An SDRAM-domain reset marks the library invalid.
-     - Crossing-cell testbenches with one-sided resets in mid-traffic (open).
-       Loader resets in mid-load (open).
+     - ``tests/common/run.sh`` (one-sided resets in mid-traffic, seen to fail
+       on one-sided copies) and ``tb_sdram_subsystem`` (SDRAM and solver
+       resets in mid-load and mid-capture) pass. The top-level case
+       ``bank_crossing_reset_midload`` passes.
    * - R4
      - An unplugged output card goes unseen, because the output links have
        no return path.
      - high
      - Each output card returns a heartbeat on one single-ended line, and
        each card ramps its own outputs when frames stop.
-     - Testbench with a stopped heartbeat (open).
+     - ``tb_link`` heartbeat loss (seen within 2.9 us) and the top-level
+       check "safe state and heartbeat loss" pass.
    * - R5
      - Linear extrapolation of the envelope overshoots a switching step to
        -0.96 pu at the fault and 1.96 pu at clearing.
      - high
      - The outputs hold the envelope. No extrapolation is offered.
-     - Output stage comparison around the fault and clearing (open).
+     - The output stage holds the envelope (``tb_io``). The comparison with
+       the model around the fault and clearing has not run at the top level.
    * - R6
      - Scalar branches make Z0 equal to Z1 on a transposed line, so a
        single-line-to-ground fault current is 67% high.
      - medium
      - The engines hold coupled three-phase RL sections and two-winding
        transformers.
-     - Compiler test against the sequence-network current (open).
+     - ``test_coupled_line_ground_fault`` (2.7127 pu against 2.7137 pu) and
+       ``make -C model slg`` pass; ``test_uncoupled_line_is_caught`` fails
+       a Z0 = Z1 line as it must.
    * - R7
      - A delayed register request re-executes after newer ones and re-arms
        the outputs. An Ethernet-domain reset loses the stored number.
@@ -77,38 +86,47 @@ First review
      - Only last+1 executes, a repeat of last gets its stored reply, any
        other number is dropped with the expected number. After reset only a
        session-open request is accepted.
-     - Register-bus protocol model (open). Testbench replay (open).
+     - Register-bus model ``protocol/register_bus.m`` passes and its three
+       seeded faults are caught. ``tb_eth`` and the top-level case
+       ``bus_delayed_arm`` pass. The top-level case
+       ``bus_reset_write_in_flight`` fails (listed).
    * - R8
      - The safe-state ramp of 20 samples leaves the output card under 1 us,
        and a PLL lock loss stops the ramp.
      - medium
      - The ramp takes 10 samples in each TX link's own domain. The card has
        8 us and ramps by itself when frames stop.
-     - Link testbench measuring last good frame to zero frame (open).
+     - ``tb_link`` measures exactly 10 frames from the last live frame to the
+       zero frame for each loss cause.
    * - R9
      - CLKOS3 cannot drive the left edge clock.
      - medium
      - CLKOP at 200 MHz drives ECLKSYNCB. The 75 and 100 MHz clocks use
        CLKOS, CLKOS2 and CLKOS3.
-     - Routed design's clock report (open).
+     - ``tests/pins/check_clock_routes.sh`` finds CLKOP on the dedicated
+       edge-clock route in the routed skeleton. The full-design run keeps
+       ``eclk_tx`` on bank 7 ECLK0.
    * - R10
      - The latency table leaves out element-current outputs, so the cards
        have 14 us and not 18 us.
      - medium
      - The budget lists both kinds of output. Engines update elements next
        to the device-under-test nodes first.
-     - Full-length latency measurement (open).
+     - The budget is derived in the analog I/O chapter. The full-length
+       measurement has not run.
    * - R11
      - A 64 KiB slot cannot hold the 126-node matrix.
      - medium
      - 128 KiB slots.
-     - Compiler test of a 126-node slot against the pitch (open).
+     - ``test_126_node_slot_fits_pitch_with_its_pole_sets`` passes (nine
+       pole sets fill exactly 128 KiB, a tenth is refused).
    * - R12
      - Capture readback at line rate stretches a load to 37 steps.
      - medium
      - The arbiter serves refresh, capture writes, the loader and bulk
        transfers in that order.
-     - Load time measured with bulk reads at full rate (open).
+     - ``tb_sdram_subsystem``: 379.5 us with capture and bulk reads at full
+       rate against 508 us (120 nodes), 415.3 us against 556 us (126 nodes).
 
 Second review
 -------------
@@ -128,28 +146,88 @@ Second review
        trapezoidal voltage spike of (2L/h) Ipk that rings undamped. The
        double-precision run shares the error.
      - high
-     - Open.
-     - Comparison with an independent real-valued time-domain model (open).
+     - The engines clear the histories of the elements in series with the
+       pole in the step of its zero (``pole_zero`` and ``STZ``). A quadrature
+       tail was tried first and still rang (row A2).
+     - ``test_interrupt`` follows a real-valued EMT reference to 9.6e-8 pu
+       for one series element. Still open where a pole end meets several
+       elements: the reference case's source buses ring after each zero.
    * - S2
      - One set of six compensation columns cannot serve a pattern that two
        events reach with different arcing breakers.
      - high
-     - Open.
-     - Compiler test with three breakers (open).
+     - Each slot holds several pole sets, and the breaker map names the set
+       for each move.
+     - ``test_three_breakers_get_a_pole_set_per_event`` passes. The breaker
+       logic takes the first matching map entry (listed weakness).
    * - S3
      - Two breakers operating within one load time switch late, because the
        second state can load only after the first flip.
      - high
-     - Open.
-     - Bank-ownership protocol model (open).
+     - When commands overlap, the state with all of them completed is
+       loaded, and poles not yet operated are held by compensation.
+     - Bank-ownership model (the plan's rule is a seeded fault it catches),
+       ``tb_solver_breaker`` passes. The top-level case
+       ``bank_overlapping_trips`` has not run.
    * - S4
      - A delayed bulk write overwrites newer library data without error.
      - high
-     - Open.
-     - Register-bus protocol model with bulk writes (open).
+     - Bulk writes carry a transfer number opened by a sequenced request,
+       and packets of other transfers are dropped.
+     - Register-bus model (the plan's rule is a seeded fault it catches) and
+       ``tb_eth`` pass. The top-level case ``bus_delayed_bulk`` fails
+       (listed).
    * - S5
      - The output sample strobe and the frame counter are not aligned, so a
        sample set can wait a whole frame and the two-step budget is missed.
      - medium
-     - Open.
-     - Latency budget and link testbench (open).
+     - The TX frame counter sends a frame request into the solver domain,
+       and the set is complete 110 ns before its frame.
+     - ``tb_io`` checks each word's cycle. The budget in the analog I/O
+       chapter leaves 0.39 us for element currents. Not measured end to end.
+
+Changes after the reviews
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - With 18-bit injections the bit-exact model missed the 0.5% bar by
+       far, because trapezoidal companions make the nodal impedances about
+       212 times the reactances and node voltages come from small
+       differences of large currents.
+     - high
+     - Injections and arcing currents are 35 bits (eight multipliers a
+       lane), currents are kept at 2^-24 pu and the lane accumulators are 64
+       bits. Port voltages lose the V18 clamp.
+     - ``runs/accuracy.md``: 0.037% before the fault and 0.307% with it on.
+       ``tb_solver_datapath`` checks the new arithmetic at full size.
+   * - A2
+     - A quadrature tail on an interrupted pole still rang against an EMT
+       reference, and an undamped trapezoidal mode let sub-LSB rounding
+       grow.
+     - high
+     - History clear at the zero (row S1) and a damping conductance of
+       (h/14) L^-1 across every series element (0.07% of its admittance at
+       60 Hz).
+     - ``test_interrupt``. The clearing windows of the reference case still
+       miss the bar (listed).
+   * - A3
+     - Both LVDS edge clocks took ECLK0 of their banks, so the left side's
+       two CLKDIVF could not both be placed and packing failed.
+     - high
+     - The card clock passes ECLKBRIDGECS and moves to bank 6 ECLK1.
+     - ``runs/pnr-01-eclk-conflict.md`` and the later full runs.
+   * - A4
+     - The element-current bus held 32 pu, below the reference fault
+       current of 51 pu.
+     - medium
+     - Its LSB is 2^-11 pu, for 64 pu.
+     - Model saturation count (``runs/accuracy.md``).

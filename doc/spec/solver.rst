@@ -20,38 +20,142 @@ Lanes
 -----
 
 Lane ``l`` owns rows ``10l`` to ``10l + 9``. Column ``j`` is broadcast with
-its injection ``X_j``, and the lane walks its ten rows in ten cycles, reading
-coefficient ``(j, r)`` from bank address ``10j + r`` of its active bank. Each
-lane has:
+its injection ``X_j`` (X35, re and im), and the lane walks its ten rows in ten
+cycles, reading coefficient ``(j, r)`` from bank address ``10j + r`` of its
+active bank. Each lane has:
 
-* one complex multiplier of four MULT18X18D, with its input and output
+* one complex multiplier of eight MULT18X18D, with its input and output
   registers in the fabric beside it;
-* six EBRs as one 3,072 x 36 memory, bank 0 at addresses 0 to 1,535 and bank
-  1 at 1,536 to 3,071;
-* ten accumulators (ACC48, re and im) in a ring of ten registers.
+* six DP16KD in 1,024 x 18 mode as one 3,072 x 36 memory, bank 0 at
+  addresses 0 to 1,535 and bank 1 at 1,536 to 3,071;
+* ten accumulators (ACC64, re and im) in a ring of ten registers;
+* result RAMs holding ``V`` (V18) and ``W = sat32(rshr(acc, S))`` of every
+  row.
+
+The coefficient memory is instantiated as DP16KD with the port B output
+register (``REGMODE_B = "OUTREG"``), because yosys does not infer that
+register and the unregistered EBR output (5.05 ns) was the lane's critical
+path. The read takes two cycles, and the three-to-one block select sits
+between the output registers and the multiplier input registers. Simulation
+without ``SYNTHESIS`` uses an equivalent two-stage array.
+
+``X`` is split as ``X = Xh * 2^17 + Xl`` (``Xh`` signed, ``Xl`` zero-extended),
+and the eight 18 x 18 products are summed into the exact 54-bit complex
+product in two further stages. ``X`` enters the multiplier input register once
+per column, with the coefficient of row 0.
 
 The ring is the accumulate pipeline. The adder takes the ring's last register
-and writes its first, so the sum of row ``r`` returns to the adder ten
-cycles later, when the next product of that row arrives. No forwarding is
-needed. Every pass starts a multiple of ten cycles after the solve, so the
-rows stay aligned. The first column of a step carries a clear flag and its
+and writes its first, so the sum of row ``r`` returns to the adder ten cycles
+later, when the next product of that row arrives. The 64-bit add is split into
+two 32-bit halves. The lower ring adds bits 31:0 and registers the carry, and
+the upper ring adds bits 63:32 with that carry one cycle later, so the upper
+ring runs one register behind the lower one. No forwarding is needed. Every
+pass must start a multiple of ten cycles after the solve, or its rows meet the
+wrong ring registers. The first column of a step carries a clear flag and its
 products replace the ring contents.
 
 The last column of a pass carries a drain flag. Each row's sum then passes
-through ``sat18(rshr(acc, S))`` into the lane's ten V registers. The drain
-runs after the solve (open-circuit voltages ``Voc``) and after the
+through ``sat32(rshr(acc, S))`` (``S`` 0 to 63) into the W RAM, and
+``sat18`` of that value into the V RAM, which equals ``sat18(rshr(acc, S))``.
+The drain runs after the solve (open-circuit values) and after the
 compensation columns (final ``V``). ``rshr`` is formed as
-``(x >>> (S - 1) + 1) >>> 1``, which equals the contract's rule. The result
-is in range exactly when every bit of the sum from bit ``S + 17`` up equals
-its sign, so that test is made on the unshifted sum and the shifter produces
-only the 19 bits that reach the output.
+``(x >>> (S - 1) + 1) >>> 1``. The result is in range exactly when every bit of
+the sum from bit ``S + 31`` up equals its sign, so that test is made on the
+unshifted sum and the shifters produce only the 33 bits that are kept.
+
+V is kept in two distributed RAMs (even and odd rows), so a V-bus node pair is
+one address of both. W is read one row at a time by the compensation unit. The
+array's read port returns ``{V[2p+1], V[2p]}`` for the V bus and
+``{8'd0, W}`` (re in bits 63:32) when ``rd_wide`` is set. Both reach the
+lane RAMs two cycles after the array's read strobe and the requester four
+cycles after it.
 
 The broadcast and the coefficient write bus are registered once per group of
 four lanes (one multiplier row) and fan out from there. ``coef_addr`` is the
 bank address, and the lane adds the base of its standby bank. ``bank_flip``
-toggles the lane's bank tag.
+toggles the lane's bank tag. The broadcast carries 70 data bits, X35 re in
+bits 69:35 and im in bits 34:0, in place of the 36 bits of the contract's
+unit interface table, which predates the X35 format.
 
 .. list-table:: Pipeline of column ``j``, read by the assembler in cycle ``c = 10j``
+   :header-rows: 1
+
+   * - Cycle (register output)
+     - Stage
+   * - ``c`` to ``c + 7``
+     - injection assembler (below)
+   * - ``c + 8``
+     - row-group register
+   * - ``c + 9 + r``
+     - lane row counter at ``r``
+   * - ``c + 10 + r``
+     - bank address
+   * - ``c + 11 + r``
+     - EBR array read
+   * - ``c + 12 + r``
+     - EBR output register
+   * - ``c + 13 + r``
+     - block select and multiplier input registers
+   * - ``c + 14 + r``
+     - eight products, 36 bits
+   * - ``c + 15 + r``
+     - four partial sums, 37 bits
+   * - ``c + 16 + r``
+     - complex product, 54 bits
+   * - ``c + 17 + r``
+     - lower ring half and carry
+   * - ``c + 18 + r``
+     - upper ring half (sum complete)
+   * - ``c + 19 + r`` to ``c + 21 + r``
+     - drain shift, round and ``sat32`` (drain flag only)
+   * - ``c + 22 + r``
+     - ``V`` and ``W`` in the result RAMs
+
+One lane alone, synthesized with ``yosys synth_ecp5 -nowidelut`` and placed
+out of context at 100 MHz (``flow/ooc_lane.sh SEED``), gives these figures. A
+carry cell (CCU2C) counts as two LUTs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lanes
+     - LUTs
+     - RAM cells
+     - Flip-flops
+     - EBR
+     - MULT18X18D
+   * - 1
+     - 1,811
+     - 34
+     - 2,498
+     - 6
+     - 8
+   * - 12
+     - 21,732
+     - 408
+     - 29,976
+     - 72
+     - 96
+
+Placed and routed alone at 100 MHz, the lane reaches 145.3 MHz on seed 1
+and 144.3 MHz on seed 2 (112.4 and 111.7 MHz before the EBR output register
+was used). The critical path now runs from a multiplier input register through
+a MULT18X18D to a product register, 6.88 ns with 3.50 ns in the multiplier.
+
+The twelve lanes are above the requirements' estimate of 14,400 LUTs and 48
+multipliers. The multipliers double with the X35 format. About 600 LUTs of
+each lane are the 64-bit drain shifter, range test and rounding, so a drain
+shared by several lanes is the first saving if the device fill needs it.
+
+Injection assembler
+-------------------
+
+The assembler forms ``X_j`` just ahead of column ``j`` from the four engine
+partials, the static source table and the device-under-test injections. The
+six-term sum is 40 bits a part and cannot wrap, because six C32 terms need at
+most 35 bits. ``SOLVE_SHIFT`` holds ``S`` in bits 5:0.
+
+.. list-table:: Assembler pipeline of column ``j``
    :header-rows: 1
 
    * - Cycle (register output)
@@ -61,38 +165,27 @@ toggles the lane's bank tag.
    * - ``c + 1``
      - ``pinj_data`` of the four engines
    * - ``c + 2`` to ``c + 4``
-     - six-term sum in 36 bits per part
+     - six-term sum, 40 bits a part
    * - ``c + 5``, ``c + 6``
-     - shift by ``r_j - 1``
+     - range test and shift by ``r_j - 1``
    * - ``c + 7``
-     - ``X_j = sat18(rshr(I_j, r_j))`` on the broadcast register
-   * - ``c + 8``
-     - row-group register
-   * - ``c + 9 + r``
-     - lane row counter at ``r``
-   * - ``c + 10 + r``
-     - bank address
-   * - ``c + 11 + r``
-     - EBR data
-   * - ``c + 12 + r``
-     - multiplier input registers
-   * - ``c + 13 + r``
-     - multiplier output registers
-   * - ``c + 14 + r``
-     - complex product, 37 bits
-   * - ``c + 15 + r``
-     - ring register (accumulated sum)
-   * - ``c + 16 + r`` to ``c + 18 + r``
-     - drain shift, round and saturate (drain flag only)
-   * - ``c + 19 + r``
-     - V register
+     - ``X_j = sat35(rshr(I_j, r_j))`` on the broadcast register
+
+The device-under-test columns ``DUT_BASE`` to ``N - 1`` are read from cycle
+``10 * DUT_BASE`` (1,040 with 120 nodes, 1,100 with 126 nodes). The input
+demodulator must write channel ``k`` before that read. The 16 injection
+registers are cleared by reset and hold their value until written again.
+
+Placed alone at 100 MHz with 126 nodes (``flow/ooc_lane.sh 1
+solver_assembler``), the assembler reaches 107.7 MHz with 1,159 LUTs, 32 RAM
+cells, 1,027 flip-flops and 2 EBR.
 
 Step schedule
 -------------
 
 The table gives the step cycles in which each phase's registers hold their
-results, for ``N`` nodes. The figures were measured in the unit testbench at
-both sizes.
+results, for ``N`` nodes. The V-bus and pole-sign cycles were measured in the
+unit testbench at 20, 120 and 126 nodes.
 
 .. list-table::
    :header-rows: 1
@@ -106,13 +199,13 @@ both sizes.
      - 0 to 1,190
      - 0 to 1,250
    * - Solve products in the rings
-     - ``15`` to ``10N + 14``
-     - 15 to 1,214
-     - 15 to 1,274
-   * - ``Voc`` in every V register
-     - ``10N + 18``
-     - 1,218
-     - 1,278
+     - ``17`` to ``10N + 17``
+     - 17 to 1,217
+     - 17 to 1,277
+   * - Open-circuit ``V`` and ``W`` in every result RAM
+     - ``10N + 21``
+     - 1,221
+     - 1,281
    * - Port voltage reads (12)
      - ``10N + 20`` to ``10N + 35``
      - 1,220 to 1,235
@@ -121,75 +214,86 @@ both sizes.
      - ``10N + 37``
      - 1,237
      - 1,297
-   * - Port-matrix products (up to 36)
+   * - Port-matrix products issued (up to 36)
      - ``10N + 38`` to ``10N + 73``
      - 1,238 to 1,273
      - 1,298 to 1,333
    * - Last ``A_k`` ready
-     - ``10N + 82``
-     - 1,282
-     - 1,342
+     - ``10N + 84``
+     - 1,284
+     - 1,344
    * - Pole current signs (``pole_valid``)
      - ``10N + 94``
      - 1,294
      - 1,354
    * - Compensation columns broadcast
-     - ``10N + 87 + 10k``, ``k = 0 .. 5``
-     - 1,287 to 1,337
-     - 1,347 to 1,397
+     - ``10N + 57 + 10k``, ``k = 0 .. 5``
+     - 1,257 to 1,307
+     - 1,317 to 1,367
    * - Compensation products in the rings
-     - ``10N + 95`` to ``10N + 154``
-     - 1,295 to 1,354
-     - 1,355 to 1,414
-   * - Final ``V`` in every V register
-     - ``10N + 158``
-     - 1,358
-     - 1,418
+     - ``10N + 67`` to ``10N + 127``
+     - 1,267 to 1,327
+     - 1,327 to 1,387
+   * - Final ``V`` in every result RAM
+     - ``10N + 131``
+     - 1,331
+     - 1,391
    * - V bus, ``N / 2`` cycles
-     - ``10N + 162`` to ``10.5N + 161``
-     - 1,362 to 1,421
-     - 1,422 to 1,484
+     - ``10N + 134`` to ``10.5N + 133``
+     - 1,334 to 1,393
+     - 1,394 to 1,456
 
-The plan's step table put the V bus at cycles 1,356 to 1,415. The pipeline
-adds six cycles. The engines start from the first V-bus cycle and need 300
-cycles, so their injections are ready at cycle 1,662 with 120 nodes and 1,722
-with 126 nodes. Against the shortest disciplined step of 1,873 cycles the
-margin is 211 cycles (11.3%) and 151 cycles (8.1%).
+The first port read reaches the result RAMs in the first cycle that holds the
+last open-circuit value (``10N + 21``), with no spare cycle. The compensation columns do
+not wait for the last ``A_k``. Member ``i`` of an ``n``-pole set leaves its
+arcing current at ``10N + 48 + n(i + 1)``, and its column (position ``k >= i``)
+takes its data at ``10N + 56 + 10k``, so every column finds its current ready
+with at least two cycles to spare (``n = 6``, ``i = k = 0``). This puts the V
+bus 28 cycles earlier than the previous pipeline, although the lane and the
+assembler gained three stages each.
 
-The compensation columns wait for the last ``A_k`` with 4 cycles to spare
-(broadcast data taken in cycle ``10N + 86``). The engine instruction set
-requires ``END`` before cycle 1,856, so every partial injection entry is
-complete at cycle 0. The assembler's last read of a step is at cycle
-``10N - 10``, so ``ENGINE_START`` must not let an ``INJ`` reach a partial
-injection RAM before cycle ``10N - 9``. Engines that wait for the V bus meet
-this.
-
-The device-under-test columns ``DUT_BASE`` to ``N - 1`` are read from cycle
-``10 * DUT_BASE`` (1,040 with 120 nodes, 1,100 with 126 nodes). The input
-demodulator must write channel ``k`` before that read. The 16 injection
-registers are cleared by reset and hold their value until written again.
+The engines start from the first V-bus cycle and need 300 cycles, so their
+injections are ready at cycle 1,634 with 120 nodes and 1,694 with 126 nodes.
+Against the shortest disciplined step of 1,873 cycles the margin is 239
+cycles (12.8%) with 12 lanes and 179 cycles (9.6%) with 13 lanes. The engine
+instruction set requires ``END`` before cycle 1,856, so every partial
+injection entry is complete at cycle 0. The assembler's last read of a step is
+at cycle ``10N - 10``, so ``ENGINE_START`` must not let an ``INJ`` reach a
+partial injection RAM before cycle ``10N - 9``. Engines that wait for the V bus
+meet this.
 
 Compensation
 ------------
 
 The compensation unit runs in every step. Its inputs are the arcing set ``M``
 (a 6-bit mask over the positions of the active pole set), the node pair of
-each position and ``Sp`` (``PORT_SHIFT``). Positions outside the mask give
-``A_k = 0``, so an empty set leaves ``V = Voc``.
+each position and ``Sp`` (``PORT_SHIFT``, 0 to 31). Positions outside the mask
+give ``A_k = 0``, so an empty set leaves ``V`` at the open-circuit value.
 
-1. Port voltages. For each position ``k`` in ``M`` the unit reads
-   ``Voc[p_k]`` and ``Voc[q_k]`` from the lanes' V registers (node 127 reads
-   0) and forms ``U_k = sat18(Voc[p_k] - Voc[q_k])`` for each part.
+1. Port voltages. For each position ``k`` in ``M`` the unit reads ``W[p_k]``
+   and ``W[q_k]`` from the lanes' W RAMs (node 127 reads 0) and forms
+   ``U_k = sat25(W[p_k] - W[q_k])`` for each part.
 2. Arcing currents. With ``n`` members, member ``i`` is the ``i``-th set bit
    of ``M`` counted from bit 0, and the block of the port-matrix table starts
-   at entry ``sum of popcount(m)^2 for m = 1 .. M - 1``.
-   ``A`` of member ``i`` is ``sat18(rshr(sum over m of W[i*n + m] * U[m],
-   Sp))``, the sum exact in 48 bits.
+   at entry ``sum of popcount(m)^2 for m = 1 .. M - 1``. ``A`` of member ``i``
+   is ``sat35(rshr(sum over m of W[i*n + m] * U[m], Sp))``. A product is at
+   most 43 bits and the sum 46, which the 48-bit accumulator holds exactly.
 3. Compensation columns. Column ``N + k`` is broadcast with ``X = A_k`` for
    ``k = 0 .. 5``, and the lanes add ``D_ik * A_k``.
 4. Pole currents. For every position, ``i_k = re(A_k) * C - im(A_k) * S``,
-   exact in 37 bits, from the sine table at the step phase. The unit reports
-   ``i_k < 0`` and ``i_k = 0`` for each position.
+   exact in 54 bits, from the sine table at the step phase. The unit reports
+   ``i_k < 0`` (bit 53) and ``i_k = 0`` for each position.
+
+The unit has its own multiplier of eight MULT18X18D, built like a lane's. The
+port products take ``U`` (sign-extended to 35 bits) as ``X`` and the
+port-matrix entry as the coefficient. The pole products take ``A`` as ``X``
+and ``(C, S)`` as the coefficient, so the real part of the product is
+``i_k``. The port-matrix EBR output is registered once in the fabric before
+the operand select. A product issued in cycle ``i`` reaches the accumulator at
+``i + 7``, and its arcing current is stored at ``i + 11``. The six pole
+products are issued at counts 63 to 68 of the unit's timeline, after the last
+possible port product (count 54), and each reads its ``A`` two cycles after
+its issue.
 
 The port-matrix RAM (three EBRs) holds two halves of 672 entries at offsets 0
 and 768. ``pm_we`` writes the standby half and ``bank_flip`` swaps the halves
@@ -200,6 +304,14 @@ phase of the step that computes ``A`` (``step_phase``). With the contract's
 quarter-wave table ``T``, ``a = t[9:0]`` and the quadrant ``t[11:10]``,
 ``S(t)`` is ``T[a]``, ``T[1023 - a]``, ``-T[a]`` and ``-T[1023 - a]`` in
 quadrants 0 to 3, and ``C(t) = S((t + 1024) mod 4096)``.
+
+The breaker logic still receives only ``pole_valid``, ``pole_negative[5:0]``
+and ``pole_zero[5:0]``, so the wider arcing and pole currents change no port
+of ``solver_datapath``.
+
+Placed alone at 100 MHz (``flow/ooc_lane.sh 1 solver_comp``), the unit
+reaches 114.9 MHz with 3,837 LUTs, 3 RAM cells, 3,123 flip-flops, 4 EBR and 8
+MULT18X18D.
 
 Breaker model
 -------------
@@ -212,10 +324,15 @@ Decision
 ~~~~~~~~
 
 The decision for step ``n`` is made in step ``n - 1`` from step cycle 1,600,
-after the pole current signs of step ``n - 1`` are known, and it is done
-within 145 cycles (at most 32 events, two cycles for each of 16 breakers, 64
-map entries). Its
-results take effect with the tick of step ``n``. In this order it:
+after the pole current signs of step ``n - 1`` are known. It takes at most 175
+cycles, so it ends by cycle 1,775 of the shortest step:
+
+* 65 for the host events, two cycles for each event taken and one to stop;
+* 32 for the breakers, two cycles each;
+* 67 for the 64 map entries and the compare pipeline;
+* 11 for the flip, the six positions, the check and the load.
+
+Its results take effect with the tick of step ``n``. In this order it:
 
 1. takes the host events whose step is ``n``, in table order;
 2. for each breaker, opens the poles that reached a zero in step ``n - 1``
@@ -273,10 +390,13 @@ computes ``i_k(n)`` for its positions.
   the state active in step ``n``. This covers poles whose contacts have parted
   and poles of a breaker that is closed (or has a trip pending) but is open in
   the new state.
-* A pole whose contacts have parted stops conducting after step ``n`` when
-  ``i_k(n) = 0``, or when it was also in ``M_{n-1}`` with its contacts parted
-  and ``i_k(n) < 0`` differs from ``i_k(n-1) < 0``. It carries its last
-  current, of either sign, in step ``n`` and is open from step ``n + 1``.
+* A pole whose contacts have parted interrupts in step ``n`` when it was also
+  in ``M_{n-1}`` with its contacts parted and the sign of ``i_k(n)`` differs
+  from that of ``i_k(n-1)``. A current of exactly 0 counts as positive. The
+  pole carries its last current in step ``n`` and is open from step ``n + 1``.
+* The datapath delivers one sign bit per position (``pole_negative``), the
+  sign of the full 54-bit ``i_k``, with ``pole_valid``. Its zero flags are not
+  used.
 * The zeros of a held pole whose contacts are still closed are ignored. The
   sign history of a pole starts in the step in which its contacts part, so a
   sign change is first seen in the step after.
@@ -285,7 +405,64 @@ computes ``i_k(n)`` for its positions.
 
 The positions of a pole set, and the pole node pairs, come from host tables in
 block 0x1 (below), because the contract gives the loader no path for the slot
-header. The case compiler must give every slot entry the pole set that holds
+header.
+
+Pole zero flags
+~~~~~~~~~~~~~~~
+
+Bit ``P`` of ``pole_zero`` is high when pole ``P`` interrupts in the present
+step. Every flag of a step rises in the same cycle, ten cycles after
+``pole_valid`` (step cycle ``10N + 104``, 1,304 with 120 nodes and 1,364 with
+126 nodes), and falls at the end of the next tick cycle, so it is low from
+cycle 1 of the following step. The flags are also cleared by reset,
+``START``, ``END`` and a clear ``RUN``. The engines need them before their
+first ``STZ``, so with 126 nodes ``ENGINE_START`` must be above 1,364.
+
+The bus has 32 bits and pole numbers run to 47, so poles 32 to 47 (breakers
+11 to 15, and pole 32 of breaker 10) interrupt without a flag and cannot
+clear an engine history. The case compiler must number the poles whose
+histories are cleared below 32.
+
+Capture status
+~~~~~~~~~~~~~~
+
+The breaker logic and the supervisor give the capture unit a status vector.
+Every field except ``fault_flags`` and ``case_running`` is taken at each tick
+and then describes the step that starts there. The capture record made at the
+following tick therefore holds the step whose voltages it carries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Content
+   * - ``breaker_state``
+     - 32
+     - bit ``B`` set while breaker ``B``'s contacts are closed, bit ``16 + B``
+       set while they have parted and a pole still conducts
+   * - ``active_slot``
+     - 6
+     - slot of the state active in the step, 0 before the first flip
+   * - ``arcing_set``
+     - 6
+     - ``M_n``, the positions compensated in the step
+   * - ``fault_flags``
+     - 16
+     - bits 8:0 ``FAULT_LATCH``, bit 15 ``fault_latched``, live
+   * - ``breaker_events``
+     - 16
+     - contact movements (partings and makes) since reset, wrapping
+   * - ``late_zero_count``
+     - 16
+     - low half of ``CONDUCT_ON``
+   * - ``case_running``
+     - 1
+     - high from a ``START`` write until an ``END`` write or a reset, live
+
+``late_zero_count`` counts breakers that parted while the active state still
+had them closed, once per parting. Their poles conduct on to a later zero that
+the logic does not see, so the count is per breaker and not per pole. The case compiler must give every slot entry the pole set that holds
 every pole that can be compensated in that state.
 
 PPS discipline
@@ -420,6 +597,15 @@ The contract's buses are not repeated here. ``solver_core`` adds these ports.
      - 1, 1
      - in
      - asynchronous status
+   * - ``pole_zero``
+     - 32
+     - out
+     - pole zero flags to the engines
+   * - ``breaker_state``, ``active_slot``, ``arcing_set``, ``fault_flags``,
+       ``breaker_events``, ``late_zero_count``, ``case_running``
+     - 32, 6, 6, 16, 16, 16, 1
+     - out
+     - capture status
    * - ``rst``
      - 1
      - in
@@ -559,6 +745,14 @@ cycle after ``RUN`` is set.
      - ``ACTIVE``
      - RO
      - pattern of the active state
+   * - 0x100B
+     - ``BREAKER_EVENTS``
+     - RO
+     - bits 15:0 contact movements, cleared by reset
+   * - 0x100C
+     - ``ACTIVE_SLOT``
+     - RO
+     - bits 5:0 slot of the active state
    * - 0x1100 + 4e
      - ``MAP`` word 0
      - WO
@@ -652,13 +846,18 @@ The testbenches in ``tests/solver`` are self-checking and run with
      - reset values, supervisor latch and re-arm, host timeout, debounce, step
        lengths, sample strobes, PPS lock from a phase error of -5 cycles and a
        frequency error of 2 cycles, holdover, overrun, case start and one trip
-       through the real datapath with a stand-in loader, a reset in the middle
-       of the solve with a register read in the first cycle after it
+       through the real datapath with a stand-in loader, whose port matrix
+       turns the three pole currents apart, ``pole_zero`` against the sign rule
+       applied to the datapath's signs in every cycle, the capture status, the
+       registered event lookup, a reset in the middle of the solve with a
+       register read in the first cycle after it
    * - ``tb_solver_breaker``
      - two breakers parting within one load time, one replaced load, sign
-       changes, a zero current, ignored zeros of held closed poles, a made
-       close held until its state flips in, a conduct-on with a late load,
-       and a host stop in mid-load
+       changes, a zero current after either sign, ignored signs of held closed
+       poles, ``pole_zero`` of each step and its window in every cycle, a made
+       close held until its state flips in, a conduct-on with a late load, a
+       host stop in mid-load, the capture status, and the registered decision
+       tests against their live values
    * - ``sine_table.py``
      - the sine table in ``solver_sine.v`` against the contract's formula
 
@@ -668,7 +867,9 @@ also measured the V-bus cycles of the schedule table. Each check was seen to
 fail on a seeded fault: a rounding adder without its carry-in (62 errors), a
 range test one bit off (74 errors), a re-arm without the condition test, an
 inverted sign comparison in the breaker logic, an inverted conduct-on test,
-and one corrupted sine entry.
+one corrupted sine entry, pole zero flags moved to the next pole number,
+flags held past the tick, a sign test without its previous-step condition,
+and a wanted pattern registered only at the tick.
 
 Not covered yet: a ``clk_solver`` reset in mid-load (the stop case is
 covered), a configuration fault from a held pole without a position, slots with several pole sets for one pattern (the first matching
@@ -704,8 +905,8 @@ one carry cell (CCU2C) counting as two LUTs.
      - 4
      - 4
    * - ``solver_breaker``
-     - 2,564 and 44 RAM cells
-     - 1,570
+     - 2,728 and 44 RAM cells
+     - 1,789
      - 2
      - 0
    * - ``solver_sched``
@@ -732,7 +933,7 @@ one carry cell (CCU2C) counting as two LUTs.
 The twelve lanes take 13,872 LUTs and 216 RAM cells against the
 requirements' estimate of 14,400 LUTs. The V registers are distributed RAM
 (even and odd rows apart), which saved 225 LUTs and 360 flip-flops a lane.
-The breaker logic alone (2,564) is above the estimate of 2,500 for the breaker
+The breaker logic alone (2,728) is above the estimate of 2,500 for the breaker
 logic, the matrix loader and the digital I/O together, and the compensation
 unit (2,605) has no line of its own in the estimate. The EBR count adds the
 sine table (1) and the static source table (2) to the plan's figures. Yosys maps each lane's memory as three pairs of 1,024 x 18
@@ -746,9 +947,42 @@ output without the output register), passes the three-to-one read
 multiplexer and ends at the multiplier input register.
 
 The other modules placed alone at 100 MHz on seed 1 reach 103.3 MHz
-(``solver_comp``), 104.8 MHz (``solver_assembler``), 106.1 MHz
-(``solver_breaker``) and 119.8 MHz (``solver_sched``). A first run of the
-whole core out of context at 75 MHz, before the breaker logic's update was
-split over two cycles and its map compare was given a register, reached
-59.6 MHz with the breaker update as the critical path. The whole core has not
-been placed again since, and it has no floorplan yet.
+(``solver_comp``) and 104.8 MHz (``solver_assembler``). The control modules
+were placed alone on seeds 1 and 2 side by side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Seed 1 (MHz)
+     - Seed 2 (MHz)
+   * - ``solver_breaker`` before
+     - 115.8
+     - 100.5
+   * - ``solver_breaker`` after
+     - 113.3
+     - 119.3
+   * - ``solver_sched``
+     - 119.8
+     - 128.0
+   * - ``solver_supervisor``
+     - 227.5
+     - 210.4
+   * - ``solver_dio``
+     - 174.1
+     - 187.2
+
+Before the change the breaker's worst path ran from the contact registers
+through the wanted pattern and its compare with the tagged pattern to the
+load request and the tag enables (7.6 ns of its 9.9 ns in routing). The
+wanted pattern, its two compares and the flip test are now registered every
+cycle. Contacts and commands change only while the breakers are applied,
+more than 64 cycles before the flip and the load read these registers, and
+the breaker testbench asserts that they equal their live values whenever
+they are read. The next paths, the host event compare and the conduct-on
+sum, were treated the same way, and an event taken now costs two cycles.
+
+A first run of the whole core out of context at 75 MHz, before the breaker
+logic's update was split over two cycles and its map compare was given a
+register, reached 59.6 MHz with the breaker update as the critical path. The
+core has no floorplan yet.

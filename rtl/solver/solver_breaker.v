@@ -27,8 +27,15 @@ module solver_breaker #(
     output reg [83:0] pole_nodes,     // driven from the position registers
     output     [4:0]  port_shift,
     input             pole_valid,
-    input      [5:0]  pole_negative,
-    input      [5:0]  pole_zero,
+    input      [5:0]  pole_negative,  // sign of the full pole current, 0 counts as positive
+    output reg [31:0] pole_zero,
+
+    output reg [31:0] breaker_state,
+    output reg [5:0]  active_slot,
+    output reg [5:0]  arcing_set,
+    output reg [15:0] breaker_events,
+    output reg [15:0] late_zero_count,
+    output            case_running,
 
     output reg        config_fault,
 
@@ -121,11 +128,25 @@ module solver_breaker #(
     end
     wire [15:0] target = closed_mask & idle_mask;
 
+    // EVENT LOOKUP
+    // The event at the pointer is compared with the next step number one
+    // cycle ahead of its use in EVENTS.
+    reg        event_hit, event_wait;
+    reg [4:0]  event_act;
+    reg [31:0] step_following;
+    always @(posedge clk) begin
+        step_following <= step_number + 32'd1;
+        event_hit      <= event_valid[event_pointer] && event_step[event_pointer] == step_following;
+        event_act      <= event_action[event_pointer];
+    end
+
     // BANK STATE
     reg        case_started;        // an active state has flipped in
     reg        case_loading;
     reg        faulted;
     reg [15:0] active_pattern;
+    reg [5:0]  active_number;       // slot of the active state
+    reg [15:0] event_count;
     reg [35:0] active_poles;
     reg        tag_valid;
     reg [15:0] tag_pattern;
@@ -248,6 +269,7 @@ module solver_breaker #(
         end
     endgenerate
     wire [15:0] wanted = case_started ? target : initial_closed;
+
     reg [61:0] entry;
     reg [12:0] setting;
     reg [31:0] times;
@@ -256,8 +278,9 @@ module solver_breaker #(
     reg [4:0]  parted_count;
     reg [2:0]  zero_index;
     reg        zero_active;
-    reg [5:0]  zero_mask, zero_negative, zero_current;
-    reg        zero_take, zero_sign, zero_flat;
+    reg [5:0]  zero_mask, zero_negative;
+    reg        zero_take, zero_sign, zero_publish;
+    reg [31:0] zero_build;
     reg [5:0]  zero_held;
     reg [5:0]  position_arcing;     // contacts of the position's breaker have parted
     reg        mask_go;
@@ -268,6 +291,23 @@ module solver_breaker #(
     wire [5:0] zero_pole = active_pole[zero_index];
     reg        parted;
     integer    u;
+
+    // The wanted pattern and the flip tests are registered off the contacts.
+    // Contacts and commands change only in APPLY, more than 64 cycles before
+    // FLIP and LOAD read these registers.
+    reg  [15:0] wanted_q;
+    reg         tag_is_wanted, active_is_wanted, flip_pattern_ok;
+    reg  [4:0]  parted_total;
+    always @(posedge clk) begin
+        wanted_q         <= wanted;
+        parted_total     <= parted_count;
+        tag_is_wanted    <= tag_pattern == wanted_q;
+        active_is_wanted <= active_pattern == wanted_q;
+        flip_pattern_ok  <= useful(tag_pattern, active_pattern, target, 1'b1) &&
+                            (tag_pattern & open_mask) == 16'd0 &&
+                            ((active_pattern & ~closed_mask) != 16'd0 ||
+                             (~active_pattern & closed_mask & idle_mask) != 16'd0);
+    end
 
     // One breaker takes two cycles: its state and tables are registered
     // first, so the table reads stay out of the update path.
@@ -337,8 +377,11 @@ module solver_breaker #(
         load_req     <= 1'b0;
         load_abort   <= 1'b0;
         config_fault <= 1'b0;
-        if (rst)
-            conduct_on <= 32'd0;
+        if (rst) begin
+            conduct_on  <= 32'd0;
+            event_count <= 16'd0;
+            active_number <= 6'd0;
+        end
         if (rst || end_request) begin
             din_last      <= 32'd0;
             state         <= IDLE;
@@ -354,6 +397,8 @@ module solver_breaker #(
             held_build    <= 48'd0;
             zero_active   <= 1'b0;
             zero_take     <= 1'b0;
+            zero_publish  <= 1'b0;
+            zero_build    <= 32'd0;
             mask_go       <= 1'b0;
             search_go     <= 1'b0;
             compare_go    <= 1'b0;
@@ -377,6 +422,8 @@ module solver_breaker #(
             held_build    <= 48'd0;
             zero_active   <= 1'b0;
             zero_take     <= 1'b0;
+            zero_publish  <= 1'b0;
+            zero_build    <= 32'd0;
             mask_go       <= 1'b0;
             search_go     <= 1'b0;
             compare_go    <= 1'b0;
@@ -398,6 +445,7 @@ module solver_breaker #(
                 if (flip_next) begin
                     active_pattern <= next_pattern;
                     active_poles   <= next_poles;
+                    active_number  <= tag_slot;
                     case_started   <= 1'b1;
                     case_loading   <= 1'b0;
                     tag_valid      <= 1'b0;
@@ -412,19 +460,20 @@ module solver_breaker #(
                 zero_active   <= 1'b1;
                 zero_mask     <= arc_mask & position_arcing;
                 zero_negative <= pole_negative;
-                zero_current  <= pole_zero;
             end else if (zero_active) begin
                 zero_index <= zero_index + 3'd1;
                 zero_take  <= zero_index < 3'd6 && zero_mask[zero_index] && zero_pole < 6'd48;
                 zero_held  <= zero_pole;
                 zero_sign  <= zero_negative[zero_index];
-                zero_flat  <= zero_current[zero_index];
                 if (zero_index == 3'd7) begin
                     held_last   <= held_build;
                     held_build  <= 48'd0;
                     zero_active <= 1'b0;
                 end
             end
+            zero_publish <= zero_active && zero_index == 3'd7;
+            if (zero_publish)
+                zero_build <= 32'd0;
             // Each map entry passes two registers ahead of its compare, the
             // first of them inside the block RAM.
             search_go    <= state == SEARCH;
@@ -433,7 +482,7 @@ module solver_breaker #(
             compare_go    <= search_go;
             compare_valid <= search_valid;
             compare_entry <= search_entry;
-            if (compare_go && !found && compare_valid && compare_entry[51:36] == wanted) begin
+            if (compare_go && !found && compare_valid && compare_entry[51:36] == wanted_q) begin
                 found       <= 1'b1;
                 found_slot  <= compare_entry[57:52];
                 found_set   <= compare_entry[61:58];
@@ -453,8 +502,11 @@ module solver_breaker #(
             end
 
             if (zero_take) begin
-                if (zero_flat || (held_last[zero_held] && zero_sign != negative_last[zero_held]))
+                if (held_last[zero_held] && zero_sign != negative_last[zero_held]) begin
                     zero_seen[zero_held] <= 1'b1;
+                    if (zero_held < 6'd32)
+                        zero_build[zero_held[4:0]] <= 1'b1;
+                end
                 negative_last[zero_held] <= zero_sign;
                 held_build[zero_held]    <= 1'b1;
             end
@@ -466,6 +518,7 @@ module solver_breaker #(
                         step_cycle == DECIDE) begin
                         state      <= case_started ? EVENTS : SEARCH;
                         apply_second <= 1'b0;
+                        event_wait   <= 1'b0;
                         event_trip  <= 16'd0;
                         event_close <= 16'd0;
                         parted_now  <= 16'd0;
@@ -474,14 +527,19 @@ module solver_breaker #(
                 end
 
                 // Host events for the next step, in table order.
+                // The lookup of a new pointer is ready one cycle after it
+                // moves, so each event taken costs two cycles.
                 EVENTS: begin
-                    if (event_valid[event_pointer] &&
-                        event_step[event_pointer] == step_number + 32'd1) begin
-                        if (event_action[event_pointer][4])
-                            event_close[event_action[event_pointer][3:0]] <= 1'b1;
+                    event_wait <= 1'b0;
+                    if (event_wait) begin
+                        state <= EVENTS;
+                    end else if (event_hit) begin
+                        if (event_act[4])
+                            event_close[event_act[3:0]] <= 1'b1;
                         else
-                            event_trip[event_action[event_pointer][3:0]] <= 1'b1;
+                            event_trip[event_act[3:0]] <= 1'b1;
                         event_pointer <= event_pointer + 5'd1;
+                        event_wait    <= 1'b1;
                     end else begin
                         state <= APPLY;
                     end
@@ -510,6 +568,8 @@ module solver_breaker #(
                     end else begin
                         if (parted)
                             parted_now[index[3:0]] <= 1'b1;
+                        if (held_command != NONE && held_expire)
+                            event_count <= event_count + 16'd1;
                         check_pending <= next_command != NONE;
                         check_timer   <= next_timer;
                         contact[index[3:0]] <= next_contact;
@@ -550,11 +610,7 @@ module solver_breaker #(
                         state        <= IDLE;
                     end else begin
                         if (tag_valid && standby_valid && standby_slot == tag_slot &&
-                            (!case_started ||
-                             (useful(tag_pattern, active_pattern, target, 1'b1) &&
-                              (tag_pattern & open_mask) == 16'd0 &&
-                              ((active_pattern & ~closed_mask) != 16'd0 ||
-                               (~active_pattern & closed_mask & idle_mask) != 16'd0)))) begin
+                            (!case_started || flip_pattern_ok)) begin
                             flip_next    <= 1'b1;
                             next_pattern <= tag_pattern;
                             next_poles   <= tag_poles;
@@ -581,7 +637,7 @@ module solver_breaker #(
                         config_fault <= 1'b1;
                         conducting   <= conducting & ~(held_next & ~covered);
                     end
-                    conduct_on <= conduct_on + {27'd0, parted_count};
+                    conduct_on <= conduct_on + {27'd0, parted_total};
                     state <= LOAD;
                 end
 
@@ -589,16 +645,16 @@ module solver_breaker #(
                 // replacement can still be resident in time, and the new
                 // load is asked for at the next decision.
                 LOAD: begin
-                    if (tag_valid && !flip_next && tag_pattern != wanted && restart_allowed) begin
+                    if (tag_valid && !flip_next && !tag_is_wanted && restart_allowed) begin
                         load_abort <= 1'b1;
                         tag_valid  <= 1'b0;
                     end else if (!tag_valid && !flip_next && !load_busy &&
-                                 !(case_started && active_pattern == wanted)) begin
+                                 !(case_started && active_is_wanted)) begin
                         load_req     <= 1'b1;
                         load_slot    <= found_slot;
                         load_poleset <= found_set;
                         tag_valid    <= 1'b1;
-                        tag_pattern  <= wanted;
+                        tag_pattern  <= wanted_q;
                         tag_slot     <= found_slot;
                         tag_poles    <= found_poles;
                     end
@@ -610,6 +666,35 @@ module solver_breaker #(
         end
     end
 
+    // POLE ZERO FLAGS
+    // Every flag of a step rises in one cycle, nine cycles after pole_valid,
+    // and falls with the next tick.
+    always @(posedge clk) begin
+        if (rst || end_request || start_request || !run || step_tick)
+            pole_zero <= 32'd0;
+        else if (zero_publish)
+            pole_zero <= zero_build;
+    end
+
+    // CAPTURE STATUS
+    // Taken with each tick, so a record made at the next tick sees the step
+    // whose voltages it carries.
+    assign case_running = case_started || case_loading;
+    always @(posedge clk) begin
+        if (rst) begin
+            breaker_state   <= 32'd0;
+            active_slot     <= 6'd0;
+            arcing_set      <= 6'd0;
+            breaker_events  <= 16'd0;
+            late_zero_count <= 16'd0;
+        end else if (step_tick) begin
+            breaker_state   <= {arcing_mask, closed_mask};
+            active_slot     <= flip_next ? tag_slot : active_number;
+            arcing_set      <= arc_mask;
+            breaker_events  <= event_count;
+            late_zero_count <= conduct_on[15:0];
+        end
+    end
 
     // REGISTERS
     always @(posedge clk) begin
@@ -639,6 +724,8 @@ module solver_breaker #(
                     12'h008: reg_rdata <= {16'd0, load_steps};
                     12'h009: reg_rdata <= {16'd0, closed_mask};
                     12'h00A: reg_rdata <= {16'd0, active_pattern};
+                    12'h00B: reg_rdata <= {16'd0, event_count};
+                    12'h00C: reg_rdata <= {26'd0, active_number};
                     default: reg_rdata <= 32'd0;
                 endcase
         end

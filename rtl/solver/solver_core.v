@@ -65,6 +65,15 @@ module solver_core #(
     input             pll_locked,
     output            fault_latched,
 
+    output     [31:0] pole_zero,
+    output     [31:0] breaker_state,
+    output     [5:0]  active_slot,
+    output     [5:0]  arcing_set,
+    output     [15:0] fault_flags,
+    output     [15:0] breaker_events,
+    output     [15:0] late_zero_count,
+    output            case_running,
+
     input             reg_req,
     input             reg_write,
     input      [15:0] reg_addr,
@@ -119,7 +128,7 @@ module solver_core #(
     wire [83:0] pole_nodes;
     wire [4:0]  port_shift;
     wire        pole_valid;
-    wire [5:0]  pole_negative, pole_zero;
+    wire [5:0]  pole_negative;
     wire        config_fault;
     wire        breaker_ack;
     wire [31:0] breaker_rdata;
@@ -146,6 +155,12 @@ module solver_core #(
         .pole_valid    (pole_valid),
         .pole_negative (pole_negative),
         .pole_zero     (pole_zero),
+        .breaker_state (breaker_state),
+        .active_slot   (active_slot),
+        .arcing_set    (arcing_set),
+        .breaker_events(breaker_events),
+        .late_zero_count(late_zero_count),
+        .case_running  (case_running),
         .config_fault  (config_fault),
         .reg_req       (reg_req),
         .reg_write     (reg_write),
@@ -156,6 +171,11 @@ module solver_core #(
     );
 
     // SOLVE
+    // A zero pole current counts as positive, so the datapath's zero flags
+    // are left unused.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [5:0]  pole_flat;
+    /* verilator lint_on UNUSEDSIGNAL */
     wire        datapath_ack;
     wire [31:0] datapath_rdata;
     solver_datapath #(.LANES(LANES), .NODES(NODES)) datapath (
@@ -186,7 +206,7 @@ module solver_core #(
         .port_shift   (port_shift),
         .pole_valid   (pole_valid),
         .pole_negative(pole_negative),
-        .pole_zero    (pole_zero),
+        .pole_zero    (pole_flat),
         .reg_req      (reg_req),
         .reg_write    (reg_write),
         .reg_addr     (reg_addr),
@@ -217,7 +237,8 @@ module solver_core #(
         .reg_wdata    (reg_wdata),
         .reg_ack      (supervisor_ack),
         .reg_rdata    (supervisor_rdata),
-        .fault_latched(fault_latched)
+        .fault_latched(fault_latched),
+        .fault_flags  (fault_flags)
     );
 
     solver_dio dio (

@@ -20,7 +20,8 @@ module solver_supervisor (
     output reg        reg_ack,
     output reg [31:0] reg_rdata,
 
-    output reg        fault_latched
+    output reg        fault_latched,
+    output     [15:0] fault_flags
 );
 
     // SYNCHRONIZERS
@@ -67,6 +68,7 @@ module solver_supervisor (
     wire       block_hit = reg_req && reg_addr[15:12] == 4'h0 && reg_addr[11:4] == 8'h01;
     wire       rearm = block_hit && reg_write && reg_addr[3:0] == 4'h2 && fault_now == 9'd0;
     reg  [8:0] fault_latch;
+    assign fault_flags = {fault_latched, 6'd0, fault_latch};
     always @(posedge clk) begin
         if (rst) begin
             fault_latch   <= 9'h100;

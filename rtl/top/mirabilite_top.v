@@ -240,7 +240,14 @@ module mirabilite_top (
     wire [31:0] phase_sample;
     wire        engine_overrun;
     wire        engine_at_end;
-    wire [31:0] pole_zero = 32'd0;
+    wire [31:0] pole_zero;
+    wire [31:0] breaker_state;
+    wire [5:0]  active_slot;
+    wire [5:0]  arcing_set;
+    wire [15:0] fault_flags;
+    wire [15:0] breaker_events;
+    wire [15:0] late_zero_count;
+    wire        case_running;
     wire [31:0] step_phase;
     wire        sample_strobe;
     wire [4:0]  sample_index;
@@ -334,6 +341,14 @@ module mirabilite_top (
         .phy_link_up   (phy_link_up),
         .pll_locked    (pll_sys_lock & pll_eth_lock),
         .fault_latched (fault_latched),
+        .pole_zero       (pole_zero),
+        .breaker_state   (breaker_state),
+        .active_slot     (active_slot),
+        .arcing_set      (arcing_set),
+        .fault_flags     (fault_flags),
+        .breaker_events  (breaker_events),
+        .late_zero_count (late_zero_count),
+        .case_running    (case_running),
         .reg_req       (slave_req[0] | slave_req[1] | slave_req[3]),
         .reg_write     (reg_write),
         .reg_addr      (reg_addr),
@@ -395,13 +410,13 @@ module mirabilite_top (
         .vbus_node       (vbus_node),
         .vbus_v0         (vbus_v0),
         .vbus_v1         (vbus_v1),
-        .breaker_state   (32'd0),
-        .active_slot     (6'd0),
-        .arcing_set      (6'd0),
-        .fault_flags     ({15'd0, fault_latched}),
-        .breaker_events  (16'd0),
-        .late_zero_count (16'd0),
-        .case_running    (1'b0),
+        .breaker_state   (breaker_state),
+        .active_slot     (active_slot),
+        .arcing_set      (arcing_set),
+        .fault_flags     (fault_flags),
+        .breaker_events  (breaker_events),
+        .late_zero_count (late_zero_count),
+        .case_running    (case_running),
         .cap_reg_req     (slave_req[11]),
         .cap_reg_write   (reg_write),
         .cap_reg_addr    (reg_addr),

@@ -1,12 +1,16 @@
 #!/bin/sh
 # Usage: tests/solver/run.sh [--full]
-set -e
 cd "$(dirname "$0")/../.."
-out=build/solver/tests
+out=${SOLVER_BUILD:-build/solver}/tests
 mkdir -p "$out"
+passed=0
+failed=0
+
+pass() { passed=$((passed + 1)); echo "PASS $1"; }
+fail() { failed=$((failed + 1)); echo "FAIL $1"; }
 
 for tool in verilator iverilog vvp yosys python3; do
-    command -v "$tool" > /dev/null || { echo "run.sh: $tool not found"; exit 1; }
+    command -v "$tool" > /dev/null || { echo "run.sh: $tool not found"; echo "0 passed, 1 failed"; exit 1; }
 done
 
 rtl="rtl/solver/solver_array.v rtl/solver/solver_assembler.v rtl/solver/solver_breaker.v
@@ -16,33 +20,70 @@ rtl="rtl/solver/solver_array.v rtl/solver/solver_assembler.v rtl/solver/solver_b
      rtl/common/cdc_sync2.v"
 
 # LINT AND PARSE
-verilator --lint-only -Wall $rtl --top-module solver_core
-verilator --lint-only -Wall $rtl --top-module solver_core -GLANES=13 -GNODES=126
-yosys -q -p "read_verilog $(echo $rtl); hierarchy -top solver_core" > "$out/parse.txt" 2>&1 || { tail "$out/parse.txt"; exit 1; }
-python3 tests/solver/sine_table.py
+lint() {
+    name=$1
+    shift
+    if verilator --lint-only -Wall $rtl --top-module solver_core "$@" > "$out/$name.txt" 2>&1; then
+        pass "$name"
+    else
+        fail "$name"
+        grep '^%' "$out/$name.txt" | head -5
+    fi
+}
+lint lint_12
+lint lint_13 -GLANES=13 -GNODES=126
+
+if yosys -q -p "read_verilog -lib +/ecp5/cells_sim.v; read_verilog $(echo $rtl); hierarchy -check -top solver_core" > "$out/parse.txt" 2>&1; then
+    pass parse
+else
+    fail parse
+    tail -3 "$out/parse.txt"
+fi
+
+if python3 tests/solver/sine_table.py > "$out/sine.txt" 2>&1; then
+    pass sine_table
+else
+    fail sine_table
+    tail -3 "$out/sine.txt"
+fi
 
 # TESTBENCHES
-check() {
-    log="$out/$1.log"
-    timeout 3000 vvp -n "$out/$1" > "$log" 2>&1 || { echo "run.sh: $1 did not finish"; tail -5 "$log"; exit 1; }
-    grep -q "^PASS" "$log" || { echo "run.sh: $1 failed"; grep FAIL "$log" | head -10; exit 1; }
-    grep "^PASS" "$log"
+# A bench passes only with a PASS line and no FAIL line in its log.
+bench() {
+    name=$1
+    shift
+    log="$out/$name.log"
+    rm -f "$log"
+    if ! iverilog -g2005 -Wno-timescale -o "$out/$name" "$@" > "$out/$name.build.txt" 2>&1; then
+        fail "$name (build)"
+        head -5 "$out/$name.build.txt"
+        return
+    fi
+    if ! timeout 3000 vvp -n "$out/$name" > "$log" 2>&1; then
+        fail "$name (did not finish)"
+        tail -5 "$log"
+        return
+    fi
+    if grep -q '^PASS' "$log" && ! grep -q 'FAIL' "$log"; then
+        pass "$name"
+    else
+        fail "$name"
+        grep FAIL "$log" | head -10
+    fi
 }
 
-iverilog -g2005 -Wno-timescale -o "$out/datapath_small" $rtl tests/solver/tb_solver_datapath.v
-check datapath_small
-iverilog -g2005 -Wno-timescale -o "$out/core" $rtl tests/solver/tb_solver_core.v
-check core
-iverilog -g2005 -Wno-timescale -o "$out/breaker" rtl/solver/solver_breaker.v tests/solver/tb_solver_breaker.v
-check breaker
+bench datapath_small $rtl tests/solver/tb_solver_datapath.v
+bench core $rtl tests/solver/tb_solver_core.v
+bench breaker rtl/solver/solver_breaker.v tests/solver/tb_solver_breaker.v
 
 if [ "$1" = "--full" ]; then
-    iverilog -g2005 -Wno-timescale -P tb_solver_datapath.LANES=12 -P tb_solver_datapath.NODES=120 \
+    bench datapath_12 -P tb_solver_datapath.LANES=12 -P tb_solver_datapath.NODES=120 \
         -P tb_solver_datapath.STEP=1873 -P tb_solver_datapath.STEPS=4 \
-        -o "$out/datapath_12" $rtl tests/solver/tb_solver_datapath.v
-    check datapath_12
-    iverilog -g2005 -Wno-timescale -P tb_solver_datapath.LANES=13 -P tb_solver_datapath.NODES=126 \
+        $rtl tests/solver/tb_solver_datapath.v
+    bench datapath_13 -P tb_solver_datapath.LANES=13 -P tb_solver_datapath.NODES=126 \
         -P tb_solver_datapath.STEP=1873 -P tb_solver_datapath.STEPS=4 \
-        -o "$out/datapath_13" $rtl tests/solver/tb_solver_datapath.v
-    check datapath_13
+        $rtl tests/solver/tb_solver_datapath.v
 fi
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

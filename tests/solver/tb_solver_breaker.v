@@ -22,7 +22,12 @@ module tb_solver_breaker;
     wire [83:0] pole_nodes;
     wire [4:0]  port_shift;
     reg         pole_valid = 1'b0;
-    reg  [5:0]  pole_negative = 6'd0, pole_zero = 6'd0;
+    reg  [5:0]  pole_negative = 6'd0;
+    wire [31:0] pole_zero;
+    wire [31:0] breaker_state;
+    wire [5:0]  active_slot, arcing_set;
+    wire [15:0] breaker_events, late_zero_count;
+    wire        case_running;
     wire        config_fault;
     reg         reg_req = 1'b0, reg_write = 1'b0;
     reg  [15:0] reg_addr = 16'd0;
@@ -38,7 +43,9 @@ module tb_solver_breaker;
         .standby_valid(standby_valid), .standby_slot(standby_slot), .bank_flip(bank_flip),
         .arc_mask(arc_mask), .pole_nodes(pole_nodes), .port_shift(port_shift),
         .pole_valid(pole_valid), .pole_negative(pole_negative), .pole_zero(pole_zero),
-        .config_fault(config_fault),
+        .breaker_state(breaker_state), .active_slot(active_slot), .arcing_set(arcing_set),
+        .breaker_events(breaker_events), .late_zero_count(late_zero_count),
+        .case_running(case_running), .config_fault(config_fault),
         .reg_req(reg_req), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
         .reg_ack(reg_ack), .reg_rdata(reg_rdata)
     );
@@ -108,14 +115,22 @@ module tb_solver_breaker;
 
     // POLE CURRENT SCRIPT
     // Sign of each position's current per step, + for positive, - for
-    // negative and 0 for exactly zero.
+    // negative and 0 for exactly zero, which counts as positive.
     reg [8*6-1:0] script [0:63];
     integer n;
     initial for (n = 0; n < 64; n = n + 1) script[n] = "++++++";
 
     // STEPS
-    reg [5:0] mask_at [0:63];
+    // The pole zero flags must rise together ten cycles after pole_valid
+    // and stay through the next tick cycle. zero_at keeps each step's flags.
+    localparam POLE_VALID = 1400;
+    localparam ZERO_RISE  = POLE_VALID + 10;
+    reg [5:0]  mask_at [0:63];
+    reg [31:0] zero_at [0:63];
+    reg [31:0] status_at [0:63];
+    reg [5:0]  slot_at [0:63], set_at [0:63];
     integer run_started = 0;
+    integer zero_errors = 0;
     task run_steps;
         input integer count;
         integer s, c, k;
@@ -131,19 +146,56 @@ module tb_solver_breaker;
                     @(posedge clk);
                     step_tick  <= 1'b0;
                     step_cycle <= c;
-                    if (c == 2)
+                    if (c == 2) begin
                         mask_at[step_number] = arc_mask;
-                    pole_valid <= c == 1400;
-                    if (c == 1400)
+                        status_at[step_number] = breaker_state;
+                        slot_at[step_number] = active_slot;
+                        set_at[step_number] = arcing_set;
+                    end
+                    // Values read here are those of step cycle c - 1.
+                    if (c == ZERO_RISE + 1)
+                        zero_at[step_number] = pole_zero;
+                    if ((c == 1 && step_number > 0 && pole_zero != zero_at[step_number - 1]) ||
+                        (c > 1 && c <= ZERO_RISE && pole_zero != 32'd0) ||
+                        (c > ZERO_RISE + 1 && pole_zero != zero_at[step_number])) begin
+                        if (zero_errors < 4)
+                            $display("FAIL pole_zero %h at step %0d cycle %0d", pole_zero, step_number, c);
+                        zero_errors = zero_errors + 1;
+                    end
+                    pole_valid <= c == POLE_VALID;
+                    if (c == POLE_VALID)
                         for (k = 0; k < 6; k = k + 1) begin
                             symbol = script[step_number][8*(5-k) +: 8];
                             pole_negative[k] <= symbol == "-";
-                            pole_zero[k]     <= symbol == "0";
                         end
                 end
             end
         end
     endtask
+
+    // REGISTERED DECISION TESTS
+    // The breaker logic reads its registered wanted pattern and flip tests
+    // one or two cycles after the contacts change. These must equal the
+    // live values wherever they are used.
+    integer stale = 0;
+    always @(posedge clk)
+        if (!rst && (dut.compare_go || dut.state == 4'd1 || dut.state == 4'd5 ||
+                     dut.state == 4'd7 || dut.state == 4'd8) &&
+            (dut.wanted_q != dut.wanted ||
+             dut.tag_is_wanted != (dut.tag_pattern == dut.wanted) ||
+             dut.active_is_wanted != (dut.active_pattern == dut.wanted) ||
+             (dut.state == 4'd7 && dut.parted_total != dut.parted_count) ||
+             (dut.state == 4'd1 && !dut.event_wait &&
+              dut.event_hit != (dut.event_valid[dut.event_pointer] &&
+                                dut.event_step[dut.event_pointer] == dut.step_number + 32'd1)) ||
+             dut.flip_pattern_ok != (dut.useful(dut.tag_pattern, dut.active_pattern, dut.target, 1'b1) &&
+                                     (dut.tag_pattern & dut.open_mask) == 16'd0 &&
+                                     ((dut.active_pattern & ~dut.closed_mask) != 16'd0 ||
+                                      (~dut.active_pattern & dut.closed_mask & dut.idle_mask) != 16'd0)))) begin
+            if (stale < 4)
+                $display("FAIL registered decision test stale in state %0d", dut.state);
+            stale = stale + 1;
+        end
 
     integer k;
     initial begin
@@ -166,6 +218,7 @@ module tb_solver_breaker;
         for (k = 0; k < 6; k = k + 1)
             register_write(16'h1200 + k, {7'd127, k[6:0] + 7'd1});
         register_write(16'h1008, 32'd2);
+        check(!case_running, "case_running before START");
         register_write(16'h1007, 32'd1);
         run <= 1'b1;
 
@@ -183,22 +236,28 @@ module tb_solver_breaker;
         din_level[0] <= 1'b1;
         run_steps(1);
         din_level[1] <= 1'b1;
-        script[11] = "+0--0+";
-        script[12] = "++-++-";
-        script[13] = "-+-++0";
-        script[14] = "++--++";
-        script[15] = "++++++";
-        script[16] = "++++-+";
+        script[11] = "+-+---";
+        script[12] = "0+-+-+";
+        script[13] = "-++0--";
+        script[14] = "+++-0+";
         run_steps(14);
 
         check(mask_at[10] == 6'b000000, "step 10 set");
         check(mask_at[11] == 6'b111111, "step 11 set, both breakers held");
-        check(mask_at[12] == 6'b111101, "step 12 set, pole 1 opened at its zero current");
-        check(mask_at[13] == 6'b111101, "step 13 set, closed-contact signs ignored");
-        check(mask_at[14] == 6'b011100, "step 14 set, poles 0 and 5 opened");
-        check(mask_at[15] == 6'b010100, "step 15 set, pole 3 opened");
-        check(mask_at[16] == 6'b010000, "step 16 set, pole 2 opened");
-        check(mask_at[17] == 6'b000000, "step 17 set, pole 4 opened");
+        check(mask_at[12] == 6'b111111, "step 12 set, first parted step only records");
+        check(mask_at[13] == 6'b111001, "step 13 set, poles 1 and 2 opened, closed-contact signs ignored");
+        check(mask_at[14] == 6'b011000, "step 14 set, poles 0 and 5 opened, zero after positive kept");
+        check(mask_at[15] == 6'b000000, "step 15 set, poles 3 and 4 opened, zero after negative taken");
+        check(zero_at[10] == 32'd0 && zero_at[11] == 32'd0, "pole_zero before the first change");
+        check(zero_at[12] == 32'h06, "pole_zero of step 12, poles 1 and 2");
+        check(zero_at[13] == 32'h21, "pole_zero of step 13, poles 0 and 5");
+        check(zero_at[14] == 32'h18, "pole_zero of step 14, poles 3 and 4");
+        check(zero_at[15] == 32'd0 && zero_at[16] == 32'd0, "pole_zero after the last change");
+        check(slot_at[10] == 6'd13 && slot_at[11] == 6'd10, "active_slot at the flip");
+        check(set_at[13] == mask_at[13] && set_at[14] == mask_at[14], "arcing_set");
+        check(status_at[10] == 32'h0000_0003 && status_at[11] == 32'h0001_0002 &&
+              status_at[12] == 32'h0003_0000 && status_at[14] == 32'h0002_0000 &&
+              status_at[15] == 32'h0000_0000, "breaker_state while the poles arc");
         check(last_slot == 10, "both-open state not loaded");
         check(flips == 2, "flip count");
         register_read(16'h1009);
@@ -234,16 +293,18 @@ module tb_solver_breaker;
         run_steps(1);
         din_level[0] <= 1'b1;
         for (k = 40; k < 64; k = k + 1)
-            script[k] = "000+++";
+            script[k] = k % 2 ? "+++---" : "---+++";
         run_steps(20);
         register_read(16'h1005);
         check(read_value == 32'd1, "conduct-on not counted");
+        check(late_zero_count == 16'd1, "late_zero_count");
         for (k = 30; k < 56; k = k + 1)
             if (mask_at[k] != 6'd0)
                 $display("conduct-on: step %0d arcing set %b", k, mask_at[k]);
         check(mask_at[38] == 6'b000000, "poles compensated before their state is resident");
-        check(mask_at[49] == 6'b000111 && mask_at[50] == 6'b000000,
+        check(mask_at[49] == 6'b000111 && mask_at[50] == 6'b000111 && mask_at[51] == 6'b000000,
               "poles not held after the late flip");
+        check(zero_at[49] == 32'd0 && zero_at[50] == 32'h07, "pole_zero after the late flip");
         register_read(16'h1009);
         check(read_value[0] == 1'b0, "breaker 0 not open after the conduct-on");
 
@@ -267,6 +328,19 @@ module tb_solver_breaker;
         register_read(16'h1009);
         check(read_value[1:0] == 2'b10, "contacts not closed after the stop");
         check(loads == n + 1, "load not asked for again after the stop");
+
+        // CAPTURE STATUS
+        // Four partings and one make, and the case runs from START to END.
+        register_read(16'h100B);
+        check(read_value == 32'd5, "BREAKER_EVENTS");
+        run_steps(1);
+        check(breaker_events == 16'd5, "breaker_events");
+        check(case_running, "case_running low in a case");
+        register_write(16'h1007, 32'd2);
+        repeat (2) @(posedge clk);
+        check(!case_running, "case_running high after END");
+        check(zero_errors == 0, "pole_zero outside its window");
+        check(stale == 0, "registered decision tests");
 
         if (errors == 0)
             $display("PASS tb_solver_breaker");

@@ -36,6 +36,11 @@ module tb_solver_core;
     reg         rx_link_up = 1'b0, phy_link_up = 1'b0, pll_locked = 1'b0;
     reg  [1:0]  hb_ok = 2'b00;
     wire        fault_latched;
+    wire [31:0] pole_zero, breaker_state;
+    wire [5:0]  active_slot, arcing_set;
+    wire [15:0] fault_flags, breaker_events, late_zero_count;
+    wire        case_running;
+    reg  [35:0] coef_data = 36'd0, pm_data = 36'd0;
     reg         reg_req = 1'b0, reg_write = 1'b0;
     reg  [15:0] reg_addr = 16'd0;
     reg  [31:0] reg_wdata = 32'd0;
@@ -50,14 +55,17 @@ module tb_solver_core;
         .pinj_rd(pinj_rd), .pinj_addr(pinj_addr),
         .pinj_data0(64'd0), .pinj_data1(64'd0), .pinj_data2(64'd0), .pinj_data3(64'd0),
         .dut_we(1'b0), .dut_channel(4'd0), .dut_current(64'd0),
-        .coef_we(coef_we), .coef_lane(coef_lane), .coef_addr(coef_addr), .coef_data(36'd0),
-        .pm_we(pm_we), .pm_addr(pm_addr), .pm_data(36'd0),
+        .coef_we(coef_we), .coef_lane(coef_lane), .coef_addr(coef_addr), .coef_data(coef_data),
+        .pm_we(pm_we), .pm_addr(pm_addr), .pm_data(pm_data),
         .load_req(load_req), .load_slot(load_slot), .load_poleset(load_poleset),
         .load_abort(load_abort), .load_busy(load_busy), .load_done(load_done),
         .standby_valid(standby_valid), .standby_slot(standby_slot), .bank_flip(bank_flip),
         .vbus_valid(vbus_valid), .vbus_node(vbus_node), .vbus_v0(vbus_v0), .vbus_v1(vbus_v1),
         .rx_link_up(rx_link_up), .hb_ok(hb_ok), .phy_link_up(phy_link_up), .pll_locked(pll_locked),
         .fault_latched(fault_latched),
+        .pole_zero(pole_zero), .breaker_state(breaker_state), .active_slot(active_slot),
+        .arcing_set(arcing_set), .fault_flags(fault_flags), .breaker_events(breaker_events),
+        .late_zero_count(late_zero_count), .case_running(case_running),
         .reg_req(reg_req), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
         .reg_rdata(reg_rdata), .reg_ack(reg_ack)
     );
@@ -108,8 +116,51 @@ module tb_solver_core;
     endtask
 
     // LOADER STAND-IN
-    // A load writes an empty matrix and port-matrix table in 1,300 cycles,
-    // and a flip or abort clears the standby.
+    // A load writes the matrix and port-matrix table in 1,300 cycles, and a
+    // flip or abort clears the standby. Column 0 feeds nodes 1 to 3, so the
+    // three poles see the same port voltage, and the diagonal of every
+    // port-matrix block turns pole k's current by 90 degrees per position.
+    function [35:0] coef_value;
+        input integer lane;
+        input integer address;
+        begin
+            coef_value = 36'd0;
+            if (address < 10 && lane * 10 + address >= 1 && lane * 10 + address <= 3)
+                coef_value = {18'd256, 18'd0};
+        end
+    endfunction
+
+    function [35:0] pm_value;
+        input integer entry;
+        integer mask, base, count, row, column, b, member;
+        begin
+            pm_value = 36'd0;
+            base = 0;
+            for (mask = 1; mask < 64; mask = mask + 1) begin
+                count = 0;
+                for (b = 0; b < 6; b = b + 1)
+                    count = count + ((mask >> b) & 1);
+                if (entry >= base && entry < base + count * count) begin
+                    row    = (entry - base) / count;
+                    column = (entry - base) % count;
+                    member = -1;
+                    for (b = 0; b < 6; b = b + 1)
+                        if ((mask >> b) & 1) begin
+                            member = member + 1;
+                            if (member == row && row == column)
+                                case (b)
+                                    0: pm_value = {18'd16, 18'd0};
+                                    1: pm_value = {18'd0, 18'd16};
+                                    2: pm_value = {-18'sd16, 18'd0};
+                                    default: pm_value = 36'd0;
+                                endcase
+                        end
+                end
+                base = base + count * count;
+            end
+        end
+    endfunction
+
     integer load_timer = 0;
     integer load_word = 0;
     integer loads = 0, aborts = 0, flips = 0;
@@ -135,7 +186,9 @@ module tb_solver_core;
             pm_we     <= load_word >= 2 * 260 && load_word < 2 * 260 + 672;
             coef_lane <= load_word / 260;
             coef_addr <= load_word % 260;
+            coef_data <= coef_value(load_word / 260, load_word % 260);
             pm_addr   <= load_word - 2 * 260;
+            pm_data   <= pm_value(load_word - 2 * 260);
             load_word  = load_word + 1;
             load_timer = load_timer - 1;
             if (load_timer == 0) begin
@@ -192,6 +245,68 @@ module tb_solver_core;
         end
     end
 
+    // EVENT LOOKUP
+    // The breaker logic compares the event at its pointer one cycle ahead.
+    integer event_errors = 0, events_taken = 0;
+    always @(posedge clk)
+        if (!rst && dut.breaker.state == 4'd1 && !dut.breaker.event_wait) begin
+            if (dut.breaker.event_hit !== (dut.breaker.event_valid[dut.breaker.event_pointer] &&
+                                           dut.breaker.event_step[dut.breaker.event_pointer] ==
+                                           step_number + 32'd1))
+                event_errors = event_errors + 1;
+            if (dut.breaker.event_hit)
+                events_taken = events_taken + 1;
+        end
+
+    // POLE ZERO REFERENCE
+    // The sign rule is applied to the datapath's pole signs. Every pole here
+    // is parted whenever it is in the arcing set, and position k holds pole
+    // k. Values read at an edge are those of the cycle that ends there.
+    reg [5:0]  last_in = 6'd0, last_negative = 6'd0, expected_zero = 6'd0;
+    reg [31:0] zero_bits_seen = 32'd0;
+    integer    zero_rise = -1, zero_checks = 0, zero_errors = 0, status_errors = 0;
+    integer    zero_step [0:2];
+    integer    pole;
+    initial begin
+        zero_step[0] = -1; zero_step[1] = -1; zero_step[2] = -1;
+    end
+    always @(posedge clk) begin
+        if (rst) begin
+            last_in = 6'd0;
+            zero_rise = -1;
+        end else begin
+            if (step_tick) begin
+                if (zero_rise >= 0 && pole_zero !== {26'd0, expected_zero})
+                    zero_errors = zero_errors + 1;
+                zero_rise = -1;
+            end else if (zero_rise >= 0 && step_cycle >= zero_rise) begin
+                zero_checks = zero_checks + 1;
+                if (pole_zero !== {26'd0, expected_zero}) begin
+                    if (zero_errors < 4)
+                        $display("FAIL pole_zero %h, expected %h, step %0d cycle %0d",
+                                 pole_zero, expected_zero, step_number, step_cycle);
+                    zero_errors = zero_errors + 1;
+                end
+            end else if (pole_zero !== 32'd0) begin
+                if (zero_errors < 4)
+                    $display("FAIL pole_zero %h early, step %0d cycle %0d", pole_zero, step_number, step_cycle);
+                zero_errors = zero_errors + 1;
+            end
+            zero_bits_seen = zero_bits_seen | pole_zero;
+            if (step_tick && step_cycle == 11'd0 && (breaker_state[31:16] != 16'd0) != (arcing_set != 6'd0))
+                status_errors = status_errors + 1;
+            if (dut.pole_valid) begin
+                expected_zero = dut.arc_mask & last_in & (dut.pole_negative ^ last_negative);
+                for (pole = 0; pole < 3; pole = pole + 1)
+                    if (expected_zero[pole] && zero_step[pole] < 0)
+                        zero_step[pole] = step_number;
+                last_in       = dut.arc_mask;
+                last_negative = dut.pole_negative;
+                zero_rise     = step_cycle + 10;
+            end
+        end
+    end
+
     integer k;
     initial begin
         repeat (4) @(posedge clk);
@@ -202,6 +317,10 @@ module tb_solver_core;
         check(step_tick === 1'b0 && sample_strobe === 1'b0 && load_req === 1'b0 &&
               load_abort === 1'b0 && bank_flip === 1'b0 && vbus_valid === 1'b0 &&
               pinj_rd === 1'b0, "unknown or active control output after reset");
+        check(pole_zero === 32'd0 && breaker_state === 32'd0 && active_slot === 6'd0 &&
+              arcing_set === 6'd0 && breaker_events === 16'd0 && late_zero_count === 16'd0 &&
+              case_running === 1'b0 && fault_flags[15] === 1'b1 && fault_flags[8] === 1'b1,
+              "capture status after reset");
 
         // IDENTIFICATION
         register_read(16'h0000);
@@ -279,9 +398,12 @@ module tb_solver_core;
 
         for (k = 0; k < 128; k = k + 1) begin
             register_write(16'h3080 + k, 32'd0);
-            register_write(16'h3100 + 2*k, 32'd0);
+            register_write(16'h3100 + 2*k, k == 0 ? 32'd1024 : 32'd0);
             register_write(16'h3101 + 2*k, 32'd0);
         end
+        // A sixteenth of a turn per step moves every pole current through
+        // zero within eight steps.
+        register_write(16'h0008, 32'h1000_0000);
 
         // RUN WITH PPS
         register_write(16'h1007, 32'd1);
@@ -305,14 +427,24 @@ module tb_solver_core;
                  phase_seen[2], phase_seen[edges-1], read_value);
 
         // BREAKER RESULT
-        // The event trips at step 3, the open state loads and flips in at
-        // parting (step 9), and with an empty matrix every pole current is
-        // zero, so the poles open one step later.
+        // The event trips at step 3 and the open state loads and flips in
+        // at parting (step 9). Each pole opens after the first sign change
+        // of its current, which the turning phase brings within eight steps.
         register_read(16'h1009);
         check(read_value[0] == 1'b0, "breaker not open");
         register_read(16'h1004);
         check(read_value == 32'd0, "poles still arcing");
-        check(arcing_steps == 1 && arcing_first == 9, "arcing steps");
+        check(arcing_first == 9 && arcing_steps >= 2 && arcing_steps <= 9, "arcing steps");
+        check(zero_checks > 0 && zero_errors == 0, "pole_zero against the sign rule");
+        check(zero_step[0] > 9 && zero_step[1] > 9 && zero_step[2] > 9, "pole_zero for every pole");
+        check(zero_step[0] != zero_step[1] || zero_step[1] != zero_step[2], "pole zeros in one step only");
+        check(zero_bits_seen == 32'h7, "pole_zero bit outside the poles");
+        check(breaker_state == 32'd0 && arcing_set == 6'd0 && active_slot == 6'd1 && case_running,
+              "capture status after the clearing");
+        check(breaker_events == 16'd1 && late_zero_count == 16'd0, "capture counts");
+        check(status_errors == 0, "arcing_set or breaker_state against the step");
+        check(event_errors == 0 && events_taken == 1, "event lookup");
+        $display("pole zeros at steps %0d %0d %0d", zero_step[0], zero_step[1], zero_step[2]);
         register_read(16'h1006);
         check(read_value[0] && !read_value[3], "case not running or faulted");
         register_read(16'h1005);
@@ -330,6 +462,9 @@ module tb_solver_core;
         check(fault_latched, "overrun not latched");
         register_read(16'h0009);
         check(read_value == 32'd1, "overrun count");
+        register_read(16'h0011);
+        check(fault_flags == {read_value[31], 6'd0, read_value[8:0]} && fault_flags[6],
+              "fault_flags against FAULT_LATCH");
 
         // HOLDOVER
         pps_on <= 1'b0;

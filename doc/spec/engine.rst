@@ -1,0 +1,435 @@
+Machine engines
+===============
+
+The four machine engines (``engine_array``) run the program of the engine
+instruction set in the ``clk_solver`` domain. One sequencer and one program
+memory feed four datapaths (``engine_core``) in lockstep, so the engines
+differ only in their parameter, data and injection memories. Every engine
+keeps its own copy of the 128 node voltages, snooped from the V bus.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Use
+   * - ``clk``, ``rst``
+     - 1, 1
+     - in
+     - ``clk_solver`` and its reset
+   * - ``step_tick``, ``step_cycle``
+     - 1, 11
+     - in
+     - step strobes; ``step_cycle`` is 0 in the ``step_tick`` cycle
+   * - ``pole_zero``
+     - 32
+     - in
+     - interrupted-pole flags from the breaker logic, read by ``STZ``
+   * - ``vbus_valid``, ``vbus_node``, ``vbus_v0``, ``vbus_v1``
+     - 1, 7, 36, 36
+     - in
+     - V bus
+   * - ``pinj_rd``, ``pinj_addr``
+     - 1, 7
+     - in
+     - partial injection read, shared by the four engines
+   * - ``pinj_data0`` to ``pinj_data3``
+     - 64 each
+     - out
+     - C32 partial of engines 0 to 3, one cycle after ``pinj_rd``
+   * - ``ibus_valid``, ``ibus_index``, ``ibus_data``
+     - 1, 8, 36
+     - out
+     - element-current bus
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - 1, 1, 16, 32
+     - in
+     - register bus; ``reg_req`` is a one-cycle strobe
+   * - ``reg_rdata``, ``reg_ack``
+     - 32, 1
+     - out
+     - ``reg_rdata`` is valid in the ``reg_ack`` cycle
+   * - ``overrun``
+     - 1
+     - out
+     - one cycle, the cycle after a ``step_tick`` that found the program
+       unfinished
+   * - ``at_end``
+     - 1
+     - out
+     - the step's ``END`` has issued, high until the next ``step_tick``
+       (below)
+
+The assembler reads the four partials of a node with one ``pinj_rd``, because
+it adds them anyway. Requests outside blocks 0x4 to 0x7 are ignored.
+
+Sequencer
+---------
+
+At every ``step_tick`` the sequencer arms the step if ``RUN`` is set. In an
+armed step, instruction ``i`` is in the issue register in step cycle
+``ENGINE_START + i``, from where it goes to the four engines. The fetch starts
+three cycles ahead, at step cycle ``ENGINE_START - 3``, so ``ENGINE_START``
+must be at least 3. ``END`` stops the fetch, and the two words fetched behind
+it are dropped. Codes 9 to 14 act as ``NOP``.
+
+``at_end`` is registered. With ``END`` at index ``i`` of the program it rises
+in step cycle ``ENGINE_START + i + 1`` and stays high through the next
+``step_tick`` cycle (``step_cycle`` 0), so a check made in the tick cycle sees
+it. It falls in step cycle 1. A program that meets the instruction set's
+``END`` limit of cycle 1,856 therefore raises ``at_end`` by cycle 1,856. In a
+step that is not armed, and in a step that overruns, ``at_end`` stays low.
+All four engines issue the same ``END``, so one output serves them.
+
+``STZ`` samples ``pole_zero[a[4:0]]`` in its issue cycle, the cycle in which
+it is in the issue register. The selected flag is registered once in the
+array and meets the ``STZ`` in stage 0 of the engines, which keeps the flag
+select off the issue fan-out. The flag is common to the four engines. An
+``STZ`` whose flag was low leaves stage 0 as a ``NOP``. Otherwise it goes down
+the pipeline as an ``STD`` of zero, so the cleared word obeys the same
+10-cycle rule and the same bypass as an ``STD``. The breaker logic raises a
+flag at the end of the compensation phase, by step cycle 1,332 in the worst
+case, so every ``STZ`` of a program that starts at the reset
+``ENGINE_START`` of 1,356 sees it.
+
+If ``step_tick`` comes before ``END`` has issued in an armed step, ``overrun``
+is pulsed, the fetch stops, and the instructions already issued complete.
+The new step starts from instruction 0 at its own ``ENGINE_START``. Clearing
+``RUN`` lets the present step finish and arms no further step.
+
+Pipeline
+--------
+
+An instruction takes eleven stages after it issues. There is no stall and no
+forwarding besides the D bypass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - 0
+     - decode, P, D and V read addresses, ``STZ`` flag applied
+   * - 1
+     - memory outputs registered
+   * - 2
+     - D bypass, narrowing of ``D[b]``, operand select
+   * - 3
+     - four 18 x 18 products, ``D[b] << shift`` for ``LDA`` and ``ADD``
+   * - 4
+     - product sums, with ``conj`` as a sign choice
+   * - 5
+     - ``ACC`` update with ``neg`` as a subtraction, ``ACC`` taken by
+       ``STD``, ``INJ`` and ``PUB``, coarse shift by ``shift[5:3]``
+   * - 6
+     - fine shift by ``shift[2:0]``
+   * - 7
+     - rounding increment, ``PINJ`` read address
+   * - 8
+     - saturation to 36, 32 or 18 bits, zero word of ``STZ``, ``PINJ`` data
+       registered
+   * - 9
+     - ``INJ`` sum, narrowed copy of the ``STD`` word
+   * - 10
+     - ``D``, ``PINJ`` and element-current queue written
+
+The rounding uses ``rshr(x, s) = ((2x >>> s) + 1) >>> 1``, which equals the
+format's definition for every ``s`` from 0 to 63. ``conj`` is applied by
+choosing the signs of the ``b_im`` products, so ``b_im = -2^17`` is exact.
+Because ``ACC`` is written and read in stage 5 only, instructions see it in
+program order.
+
+``neg`` acts the same way for ``MUL``, ``MAC``, ``LDA`` and ``ADD``. Stage 5
+adds the inverted addend with a carry in, so the negation is taken over the
+full 48 bits and wraps like the sum. The one case that can't be negated in
+48 bits is ``LDA`` of ``D = -2^35`` at shift 12, which gives ``-2^47`` with or
+without ``neg``.
+
+The resulting latencies, against the instruction set's guarantees:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Hardware
+     - Instruction set
+   * - ``D`` write (``STD``, ``STZ``) to read
+     - seen at an issue distance of exactly 10 or more, older reads get
+       the old word
+     - 10
+   * - ``INJ`` to ``INJ`` on one entry
+     - 4 (read in stage 7, written in stage 10)
+     - 10
+   * - V-bus cycle to ``V`` read
+     - 1 (written on the cycle after the bus)
+     - 10
+   * - ``END`` to last write
+     - 11 cycles
+     - ``END`` before cycle 1,856
+
+The ``D`` read of an instruction issued exactly 10 cycles after a ``STD`` to
+the same word falls on the edge of the write. A bypass then returns the new
+word, because the EBR gives no defined value for that case. The memories are
+marked ``no_rw_check`` so that yosys adds no collision logic of its own, and
+their simulation model returns X on a collision, which the testbench would
+see. A read issued earlier happens before the write, so the hardware keeps the
+instruction set's rule that an earlier read returns the old value.
+
+With ``END`` before cycle 1,856 the last ``PINJ`` write lands by cycle 1,866,
+ahead of the shortest step of 1,873 cycles.
+
+Operand fields wider than their memory use their low bits (``D`` 8, ``V`` 7,
+``PINJ`` 7, ``pole_zero`` 5). ``asel`` or ``bsel`` of 3 gives a zero operand.
+``LDA`` and ``ADD`` use ``shift[3:0]``, and the shifted word wraps at 48 bits.
+
+Element-current bus
+-------------------
+
+All four engines publish in the same cycle, so each ``PUB`` is queued and
+sent as four bus words in engine order on consecutive cycles. The queue is
+kept in the upper 256 entries of each engine's ``PINJ`` EBR, which has room
+for it, and entry ``k`` of all four queues is written by the same ``PUB``.
+A word for engine ``e`` carries ``index = (dst + 64*e) mod 256``.
+
+A queued entry is read when the ``PINJ`` read port is free. With an empty
+queue, the engine 0 word of a ``PUB`` issued in cycle ``c`` is on the bus in
+cycle ``c + 15`` and the engine 3 word in ``c + 18``. The bus carries one
+``PUB`` every four cycles. A program with at most 256 ``PUB`` never fills the
+queue, because the queue drains in well under a step after ``END``. A
+``PUB`` that finds the queue full is dropped and sets ``IBUS_OVERFLOW``.
+
+Partial injection port
+----------------------
+
+The ``PINJ`` read port serves, in order of priority, an ``INJ`` in stage 7,
+a ``pinj_rd`` and the element-current queue. The write port serves the reset
+clear, the zero written behind a ``pinj_rd``, and ``INJ`` or ``PUB`` in stage
+10. The entry read by ``pinj_rd`` is cleared on the next edge. A second read
+of it on that edge returns zero through a bypass.
+
+A ``pinj_rd`` is served only while no instruction is in flight (``BUSY``
+low). A read while busy returns zero, clears nothing and sets
+``PINJ_REFUSED``. In a correct schedule the assembler reads between cycle
+1,867 of one step and cycle 1,200 of the next, and the engines start after
+the V bus, so the flag only shows a misconfigured ``ENGINE_START`` or a late
+program.
+
+Reset
+-----
+
+A reset stops the sequencer, empties the pipeline and the element-current
+queue, clears ``ACC``, ``RUN``, ``at_end`` and the sticky flags, and loads
+``ENGINE_START`` with 1,356. After the reset ends, ``PINJ`` is cleared one
+entry a cycle, which takes 128 cycles (``CLEARING`` high). A ``pinj_rd`` in
+that time returns zero, which is the value of every entry. No step may start
+in that time, and in practice none can, because ``RUN`` is clear until the
+host sets it.
+
+``P``, ``D``, ``V`` and the program keep their contents through a reset, as
+EBR contents can't be cleared without a walk of their own. The host reloads
+``D`` with the initial states before it sets ``RUN`` again. A register
+request during reset is lost, and one in the first cycle after it is served.
+
+Register map
+------------
+
+Blocks 0x4 to 0x7 belong to engines 0 to 3. The word offset within a block is
+``reg_addr[11:0]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Content
+   * - 0x000
+     - ``CONTROL``
+     - RW
+     - bit 0 ``RUN``
+   * - 0x001
+     - ``ENGINE_START``
+     - RW
+     - bits 10:0, 3 to 2,047, reset 1,356
+   * - 0x002
+     - ``STATUS``
+     - R, W1C
+     - bit 0 ``BUSY``, 1 ``CLEARING``, 2 ``OVERRUN``, 3 ``PINJ_REFUSED``,
+       4 ``IBUS_OVERFLOW``; bits 2 to 4 are sticky and cleared by writing 1
+   * - 0x400 + 2k, 0x401 + 2k
+     - ``P[k]``
+     - RW
+     - real, imaginary part, 18 bits sign-extended
+   * - 0x800 + 4k to 0x803 + 4k
+     - ``D[k]``
+     - RW
+     - real bits 31:0, real bits 35:32, imaginary bits 31:0, imaginary bits
+       35:32; the upper words are sign-extended
+   * - 0xC00 + 2k, 0xC01 + 2k
+     - program word ``k``
+     - RW
+     - bits 31:0, bits 63:32
+
+Offsets 0x000 to 0x3FF and the program are common to all four blocks. Other
+offsets read as zero and ignore writes.
+
+An entry of ``P``, ``D`` or the program is written whole by its last word
+(``0x401 + 2k``, ``0x803 + 4k`` or ``0xC01 + 2k``), together with the words
+of the same kind written just before it. The host therefore writes an
+entry's words in increasing order.
+
+Writes to ``P`` and the program are taken while the engines run, because the
+write ports are free. A write lands in the first cycle in which no
+instruction reads that entry, so every instruction sees the entry either
+whole before or whole after the write. A ``P`` write is held while stage 0
+holds an instruction whose ``a`` or ``b`` field equals the entry, and a
+program write while the same word is being fetched. The order against the
+program is the host's. Writes to ``D`` and all reads of ``P``, ``D`` and the
+program wait until ``BUSY`` is low, at most one program length.
+
+Resources
+---------
+
+The instruction set lets both operands of one instruction come from the same
+memory, so ``P``, ``D`` and ``V`` each need two read ports. An EBR in
+512 x 36 mode has one read and one write port, so these memories are held
+twice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Organization
+     - EBRs per engine
+   * - ``P``
+     - two copies of 512 x 36
+     - 2
+   * - ``D``
+     - 256 x 72 for port B, narrowed 256 x 36 for port A
+     - 3
+   * - ``V``
+     - two copies of 64 node pairs x 72
+     - 4
+   * - ``PINJ`` and element-current queue
+     - 512 x 72
+     - 2
+   * - Program, shared
+     - 512 x 64
+     - 2 for all four
+
+This gives 46 EBRs for the four engines. The requirements' estimate of 12
+does not allow for the second read ports, so the device total rises from 113
+to 147 of the 208 EBRs (71%). Storing port A of ``D`` narrowed saves one EBR
+per engine and takes the narrowing out of the port A read path.
+
+Each engine has four MULT18X18D, 16 in all against the estimate of 24. An
+instruction forms one exact complex product of C18 words, which is four real
+18 x 18 products. ``conj`` and ``neg`` are sign choices in the adders, so no
+operand grows past 18 bits, and the shift-frequency rotation is a ``MUL`` of
+the program.
+
+The out-of-context flow (``flow/ooc_engine.sh``) synthesizes the four
+engines with ``synth_ecp5 -nowidelut`` and places and routes them with
+``nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context`` against
+100 MHz, a third above the solver clock. It places and routes the seeds in
+``SEEDS`` (1 and 2 unless set) side by side and fails if any seed misses the
+target or leaves no timing report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Four engines
+     - Requirements' estimate
+   * - LUT4 (CCU2C counted as two)
+     - 11,567 (9,559 + 2 x 1,004)
+     - 14,000
+   * - Flip-flops
+     - 7,980
+     -
+   * - EBR
+     - 46
+     - 12
+   * - MULT18X18D
+     - 16
+     - 24
+
+The slowest paths leave an EBR, whose clock-to-output time is 5.05 ns in the
+speed 7 model, so every EBR output goes straight into a register, except the
+``pinj_data`` outputs that the contract places one cycle after ``pinj_rd``.
+The worst routed path runs from the ``D`` bypass select through the
+narrowing of ``D[b]`` to the operand B register (8.52 ns, of which 1.71 ns is
+logic). The ``STZ`` flag select is registered in the array, so it does not
+add to the issue fan-out. Out of context the clock is routed on fabric, and
+routing took 33 minutes on a loaded host.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - After placement
+     - After routing
+   * - 1
+     - 97.77 MHz
+     - 117.43 MHz, met
+   * - 2
+     - 98.55 MHz
+     - not finished, unverified
+
+The estimate after placement is not a verdict, because nextpnr's placer uses
+a coarse delay model. Only the routed figure decides.
+
+Verification
+------------
+
+``tests/engine/run_tests.sh`` lints the three files, builds the scripts from
+the Python reference interpreter (``engine_ref.py``) and runs them in the
+Icarus testbench side by side. The testbench drives the step strobes, the
+V bus, ``pole_zero`` and the register bus from the script and compares every
+element-current word, ``PINJ`` read, register read, ``at_end`` sample and
+overrun count with the reference. Every engine gets its own random ``P`` and
+``D`` contents, so a lockstep fault shows as a mismatch in one engine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Content
+   * - ``operands``
+     - every ``asel``, ``bsel``, ``conj`` and ``neg``, narrowing edges, shifts
+       above the valid range
+   * - ``arithmetic``
+     - rounding and saturation at every output width, the 48-bit wrap
+   * - ``negate``
+     - ``LDA`` and ``ADD`` with ``neg`` at shifts 0, 1, 11 and 12 from the
+       extreme data words, ``-2^47 - 1`` and ``-2^47 - (-2^47)``
+   * - ``timing``
+     - ``D`` reads at every distance from a write, ``V`` at the first
+       allowed cycle, ``INJ`` 10 apart, a ``PUB`` burst
+   * - ``pole_zero``
+     - ``STZ`` with the flag high and low, ``a[8:5]`` ignored, the flag
+       changing in the issue cycle and one cycle either side, reads 9, 10 and
+       11 instructions later on both ``D`` ports, ``STD`` and ``STZ`` to one
+       word on consecutive instructions, four steps with different flag words
+   * - ``random1`` to ``random3``
+     - random programs of every code, ``STZ`` included, with random flag words
+       changing during the step
+   * - ``live_writes``
+     - ``P`` and program writes while the engines run
+   * - ``control``
+     - overrun, a refused ``pinj_rd``, a reset in mid-run and accesses in the
+       first cycle after it
+
+``at_end`` is checked in the cycle of the ``END`` issue, in the cycle after
+it, in the tick cycle and in step cycle 1 of every step, except in
+``live_writes``, whose held ``P`` write returns only after ``END``.
+
+``tests/engine/run_mutants.sh`` plants 14 faults in copies of the RTL and
+passes only if the tests catch each. Among them are ``neg`` ignored on
+``LDA`` and ``ADD``, the negation without its carry, ``STZ`` ignoring its
+flag, reading the wrong flag bit or the flag one cycle late, ``STZ`` without
+its write, and ``at_end`` rising at the ``END`` issue or falling at the tick.

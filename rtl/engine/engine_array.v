@@ -1,0 +1,451 @@
+// Four machine engines sharing one program and sequencer, with their register block.
+module engine_array (
+    input  wire         clk,
+    input  wire         rst,
+
+    // STEP STROBES
+    input  wire         step_tick,
+    input  wire [10:0]  step_cycle,
+
+    // BREAKER LOGIC
+    input  wire [31:0]  pole_zero,
+
+    // V BUS
+    input  wire         vbus_valid,
+    // The V bus always carries an even node first, so bit 0 is not decoded.
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [6:0]   vbus_node,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  wire [35:0]  vbus_v0,
+    input  wire [35:0]  vbus_v1,
+
+    // PARTIAL INJECTION READ
+    input  wire         pinj_rd,
+    input  wire [6:0]   pinj_addr,
+    output wire [63:0]  pinj_data0,
+    output wire [63:0]  pinj_data1,
+    output wire [63:0]  pinj_data2,
+    output wire [63:0]  pinj_data3,
+
+    // ELEMENT-CURRENT BUS
+    output reg          ibus_valid,
+    output reg  [7:0]   ibus_index,
+    output reg  [35:0]  ibus_data,
+
+    // REGISTER BUS
+    input  wire         reg_req,
+    input  wire         reg_write,
+    input  wire [15:0]  reg_addr,
+    input  wire [31:0]  reg_wdata,
+    output reg  [31:0]  reg_rdata,
+    output reg          reg_ack,
+
+    output reg          overrun,
+    output wire         at_end
+);
+
+    localparam [3:0] OP_INJ = 4'd6;
+    localparam [3:0] OP_PUB = 4'd7;
+    localparam [3:0] OP_STZ = 4'd8;
+    localparam [3:0] OP_END = 4'd15;
+
+    localparam [10:0] ENGINE_START_RESET = 11'd1356;
+
+    // CONTROL REGISTERS
+    reg         run;
+    reg  [10:0] engine_start;
+    reg         sticky_overrun;
+    reg         sticky_refused;
+    reg         sticky_overflow;
+
+    // SEQUENCER
+    reg         armed;
+    reg         done;
+    reg         fetching;
+    reg  [8:0]  pc;
+    reg         read_valid;
+    reg         issue_valid;
+    reg  [63:20] issue_word;         // bits 19:0 are zero
+    reg         walk_active;
+    reg  [8:0]  fifo_count;
+    wire        fifo_full = fifo_count[8];
+
+    wire [63:0] prog_q;
+    wire        issue_end = issue_valid && issue_word[63:60] == OP_END;
+    wire        stop      = issue_end || step_tick;
+    wire        arm_now   = step_tick ? run : armed;
+    wire        start     = arm_now && !walk_active &&
+                            step_cycle == engine_start - 11'd3;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            armed          <= 1'b0;
+            done           <= 1'b0;
+            fetching       <= 1'b0;
+            pc             <= 9'd0;
+            read_valid     <= 1'b0;
+            issue_valid    <= 1'b0;
+            overrun        <= 1'b0;
+        end else begin
+            overrun <= step_tick && armed && !done;
+
+            if (step_tick) begin
+                armed <= run;
+                done  <= 1'b0;
+            end else if (issue_end) begin
+                done  <= 1'b1;
+            end
+
+            if (start) begin
+                fetching <= 1'b1;
+                pc       <= 9'd0;
+            end else begin
+                if (stop)
+                    fetching <= 1'b0;
+                if (fetching)
+                    pc <= pc + 9'd1;
+            end
+
+            // Both words fetched behind END are dropped.
+            read_valid  <= fetching && !stop;
+            issue_valid <= read_valid && !stop;
+        end
+
+    // The program word is registered once before it fans out to the engines.
+    always @(posedge clk)
+        issue_word <= prog_q[63:20];
+
+    // Only MUL to PUB enter the datapath, so NOP, END and the unused codes do nothing.
+    wire issue_exec = issue_valid && issue_word[63:60] != 4'd0 && issue_word[63:60] <= OP_PUB;
+
+    // STZ samples its pole flag at the end of the issue cycle. The flag
+    // meets the STZ in stage 0 of the engines, which keeps the flag select
+    // off the issue fan-out. It is common to the four engines.
+    wire issue_core = issue_exec || (issue_valid && issue_word[63:60] == OP_STZ);
+    reg  stz_flag;
+
+    always @(posedge clk)
+        stz_flag <= pole_zero[issue_word[53:49]];
+
+    assign at_end = done;
+
+    // CONTROL PIPELINE
+    // Mirrors stages 0 to 10 of engine_core for the shared port schedule.
+    reg  [10:0] stage_valid;
+    reg  [3:0]  stage_op  [0:10];
+    reg  [8:0]  stage_dst [0:10];
+    integer     k;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            stage_valid <= 11'd0;
+        else
+            stage_valid <= {stage_valid[9:0], issue_core};
+
+    always @(posedge clk) begin
+        stage_op[0]  <= issue_word[63:60];
+        stage_dst[0] <= issue_word[34:26];
+        for (k = 1; k <= 10; k = k + 1) begin
+            stage_op[k]  <= stage_op[k-1];
+            stage_dst[k] <= stage_dst[k-1];
+        end
+    end
+
+    wire busy = fetching || read_valid || issue_valid || stage_valid != 11'd0;
+
+    // REGISTER ACCESS
+    localparam [1:0] AREA_CONTROL = 2'd0;
+    localparam [1:0] AREA_P       = 2'd1;
+    localparam [1:0] AREA_D       = 2'd2;
+    localparam [1:0] AREA_PROGRAM = 2'd3;
+
+    reg         req_pending;
+    reg         req_write;
+    reg  [1:0]  req_engine;
+    reg  [11:0] req_offset;
+    reg  [31:0] req_wdata;
+    reg  [1:0]  read_phase;
+    reg         host_rd;
+    reg         host_p_we;
+    reg         host_d_we;
+    reg  [31:0] stage_word [0:2];
+
+    wire [1:0]  req_area   = req_offset[11:10];
+    wire [8:0]  p_entry    = req_offset[9:1];
+    wire [7:0]  d_entry    = req_offset[9:2];
+    wire        last_word  = req_area == AREA_D ? req_offset[1:0] == 2'd3 : req_offset[0];
+
+    // The P write lands a cycle after its grant, when the issued word is in stage 0.
+    wire        p_collide  = issue_exec && (issue_word[57:49] == p_entry ||
+                                            issue_word[46:38] == p_entry);
+    wire        pr_collide = fetching && pc == p_entry;
+
+    wire        grant_p_write  = req_pending && req_write && req_area == AREA_P &&
+                                 last_word && !p_collide;
+    wire        grant_pr_write = req_pending && req_write && req_area == AREA_PROGRAM &&
+                                 last_word && !pr_collide;
+    wire        grant_d_write  = req_pending && req_write && req_area == AREA_D &&
+                                 last_word && !busy;
+    wire        grant_read     = req_pending && !req_write && req_area != AREA_CONTROL &&
+                                 read_phase == 2'd0 && !busy;
+    wire        do_stage       = req_pending && req_write && req_area != AREA_CONTROL &&
+                                 !last_word;
+    wire        do_control     = req_pending && req_area == AREA_CONTROL;
+
+    wire [8:0]  host_addr = req_area == AREA_P ? p_entry : {1'b0, d_entry};
+    wire [35:0] host_p_data  = {stage_word[0][17:0], req_wdata[17:0]};
+    wire [71:0] host_d_data  = {stage_word[1][3:0], stage_word[0], req_wdata[3:0], stage_word[2]};
+    wire [63:0] host_pr_data = {req_wdata, stage_word[0]};
+
+    wire [35:0] host_p_q [0:3];
+    wire [71:0] host_d_q [0:3];
+
+    reg  [31:0] control_rdata;
+    always @(*)
+        case (req_offset[1:0])
+            2'd0:    control_rdata = {31'd0, run};
+            2'd1:    control_rdata = {21'd0, engine_start};
+            2'd2:    control_rdata = {27'd0, sticky_overflow, sticky_refused,
+                                      sticky_overrun, walk_active, busy};
+            default: control_rdata = 32'd0;
+        endcase
+
+    reg  [35:0] p_word;
+    reg  [71:0] d_word;
+    reg  [31:0] read_word;
+    reg  [63:0] prog_word;
+
+    always @(*) begin
+        p_word = host_p_q[req_engine];
+        d_word = host_d_q[req_engine];
+        case (req_area)
+            AREA_P:
+                read_word = req_offset[0] ? {{14{p_word[17]}}, p_word[17:0]}
+                                          : {{14{p_word[35]}}, p_word[35:18]};
+            AREA_D:
+                case (req_offset[1:0])
+                    2'd0:    read_word = d_word[67:36];
+                    2'd1:    read_word = {{28{d_word[71]}}, d_word[71:68]};
+                    2'd2:    read_word = d_word[31:0];
+                    default: read_word = {{28{d_word[35]}}, d_word[35:32]};
+                endcase
+            default:
+                read_word = req_offset[0] ? prog_word[63:32] : prog_word[31:0];
+        endcase
+    end
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            req_pending     <= 1'b0;
+            reg_ack         <= 1'b0;
+            read_phase      <= 2'd0;
+            host_rd         <= 1'b0;
+            host_p_we       <= 1'b0;
+            host_d_we       <= 1'b0;
+            run             <= 1'b0;
+            engine_start    <= ENGINE_START_RESET;
+            sticky_overrun  <= 1'b0;
+            sticky_refused  <= 1'b0;
+            sticky_overflow <= 1'b0;
+        end else begin
+            reg_ack   <= 1'b0;
+            host_rd   <= grant_read;
+            host_p_we <= grant_p_write;
+            host_d_we <= grant_d_write;
+
+            if (reg_req && !req_pending && reg_addr[15:14] == 2'b01)
+                req_pending <= 1'b1;
+
+            if (do_control) begin
+                if (req_write)
+                    case (req_offset[1:0])
+                        2'd0: run          <= req_wdata[0];
+                        2'd1: engine_start <= req_wdata[10:0];
+                        2'd2: begin
+                            if (req_wdata[2]) sticky_overrun  <= 1'b0;
+                            if (req_wdata[3]) sticky_refused  <= 1'b0;
+                            if (req_wdata[4]) sticky_overflow <= 1'b0;
+                        end
+                        default: ;
+                    endcase
+                reg_rdata   <= control_rdata;
+                reg_ack     <= 1'b1;
+                req_pending <= 1'b0;
+            end
+
+            if (do_stage || grant_p_write || grant_pr_write || grant_d_write) begin
+                reg_rdata   <= 32'd0;
+                reg_ack     <= 1'b1;
+                req_pending <= 1'b0;
+            end
+
+            if (grant_read)
+                read_phase <= 2'd1;
+            else if (read_phase != 2'd0 && read_phase != 2'd3)
+                read_phase <= read_phase + 2'd1;
+            else if (read_phase == 2'd3) begin
+                read_phase  <= 2'd0;
+                reg_rdata   <= read_word;
+                reg_ack     <= 1'b1;
+                req_pending <= 1'b0;
+            end
+
+            // Stickies set after the clears so a new event is never lost.
+            if (overrun)
+                sticky_overrun <= 1'b1;
+            if (pinj_rd && busy && !walk_active)
+                sticky_refused <= 1'b1;
+            if (stage_valid[10] && stage_op[10] == OP_PUB && fifo_full)
+                sticky_overflow <= 1'b1;
+        end
+
+    always @(posedge clk) begin
+        if (reg_req && !req_pending) begin
+            req_write  <= reg_write;
+            req_engine <= reg_addr[13:12];
+            req_offset <= reg_addr[11:0];
+            req_wdata  <= reg_wdata;
+        end
+        if (do_stage)
+            stage_word[req_area == AREA_D ? req_offset[1:0] : 2'd0] <= req_wdata;
+        if (read_phase == 2'd1)
+            prog_word <= prog_q;
+    end
+
+    // PROGRAM MEMORY
+    // Two halves so the host writes a whole instruction in one cycle.
+    engine_ram #(.WIDTH(64), .DEPTH_LOG2(9)) program_ram (
+        .clk(clk), .we(grant_pr_write), .waddr(p_entry), .wdata(host_pr_data),
+        .raddr(fetching ? pc : p_entry), .q(prog_q));
+
+    // PORT SCHEDULE
+    // INJ owns the port while it is in flight. The assembler is served only
+    // while no instruction is in flight and the ibus queue takes what is left.
+    reg  [6:0]  walk_addr;
+    reg  [7:0]  fifo_wr;
+    reg  [7:0]  fifo_rd;
+    reg         pop_q;
+    reg  [2:0]  words_left;
+    reg         asm_q;
+    reg  [6:0]  asm_addr_q;
+    reg         asm_zero_q;
+
+    wire inj_read  = stage_valid[7] && stage_op[7] == OP_INJ;
+    wire asm_read  = pinj_rd && !busy && !walk_active;
+    wire pop       = fifo_count != 9'd0 && words_left <= 3'd2 && !pop_q &&
+                     !inj_read && !asm_read;
+    wire inj_write = stage_valid[10] && stage_op[10] == OP_INJ;
+    wire pub_write = stage_valid[10] && stage_op[10] == OP_PUB && !fifo_full;
+
+    wire [8:0] port_raddr = inj_read ? {2'b00, stage_dst[7][6:0]} :
+                            asm_read ? {2'b00, pinj_addr} :
+                                       {1'b1, fifo_rd};
+
+    wire       port_clear = walk_active || asm_q;
+    wire       port_we    = port_clear || inj_write || pub_write;
+    wire [8:0] port_waddr = walk_active ? {2'b00, walk_addr} :
+                            asm_q       ? {2'b00, asm_addr_q} :
+                            inj_write   ? {2'b00, stage_dst[10][6:0]} :
+                                          {1'b1, fifo_wr};
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            walk_active <= 1'b1;
+            walk_addr   <= 7'd0;
+            fifo_wr     <= 8'd0;
+            fifo_rd     <= 8'd0;
+            fifo_count  <= 9'd0;
+            pop_q       <= 1'b0;
+            asm_q       <= 1'b0;
+            asm_zero_q  <= 1'b1;
+        end else begin
+            if (walk_active) begin
+                walk_addr <= walk_addr + 7'd1;
+                if (walk_addr == 7'd127)
+                    walk_active <= 1'b0;
+            end
+
+            if (pub_write)
+                fifo_wr <= fifo_wr + 8'd1;
+            if (pop)
+                fifo_rd <= fifo_rd + 8'd1;
+            fifo_count <= fifo_count + {8'd0, pub_write} - {8'd0, pop};
+            pop_q      <= pop;
+
+            // A read on the edge that clears the same entry returns zero.
+            asm_q      <= asm_read;
+            asm_zero_q <= !asm_read || (asm_q && asm_addr_q == pinj_addr);
+        end
+
+    always @(posedge clk)
+        asm_addr_q <= pinj_addr;
+
+    // ENGINES
+    wire [71:0] port_q [0:3];
+
+    genvar e;
+    generate
+        for (e = 0; e < 4; e = e + 1) begin : engine
+            engine_core core (
+                .clk         (clk),
+                .rst         (rst),
+                .issue_valid (issue_core),
+                .issue_word  (issue_word[63:20]),
+                .stz_flag    (stz_flag),
+                .vbus_valid  (vbus_valid),
+                .vbus_pair   (vbus_node[6:1]),
+                .vbus_v0     (vbus_v0),
+                .vbus_v1     (vbus_v1),
+                .host_rd     (host_rd),
+                .host_addr   (host_addr),
+                .host_p_we   (host_p_we && req_engine == e),
+                .host_p_data (host_p_data),
+                .host_d_we   (host_d_we && req_engine == e),
+                .host_d_data (host_d_data),
+                .host_p_q    (host_p_q[e]),
+                .host_d_q    (host_d_q[e]),
+                .port_raddr  (port_raddr),
+                .port_we     (port_we),
+                .port_clear  (port_clear),
+                .port_waddr  (port_waddr),
+                .port_q      (port_q[e])
+            );
+        end
+    endgenerate
+
+    assign pinj_data0 = asm_zero_q ? 64'd0 : port_q[0][63:0];
+    assign pinj_data1 = asm_zero_q ? 64'd0 : port_q[1][63:0];
+    assign pinj_data2 = asm_zero_q ? 64'd0 : port_q[2][63:0];
+    assign pinj_data3 = asm_zero_q ? 64'd0 : port_q[3][63:0];
+
+    // ELEMENT-CURRENT BUS
+    // Each PUB queues one entry per engine, sent in engine order on four cycles.
+    reg  [35:0] hold [0:3];
+    reg  [7:0]  hold_dst;
+    wire [1:0]  send_engine = 2'd0 - words_left[1:0];
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            words_left <= 3'd0;
+            ibus_valid <= 1'b0;
+        end else begin
+            ibus_valid <= words_left != 3'd0;
+            if (pop_q)
+                words_left <= 3'd4;
+            else if (words_left != 3'd0)
+                words_left <= words_left - 3'd1;
+        end
+
+    always @(posedge clk) begin
+        if (pop_q) begin
+            hold[0]  <= port_q[0][35:0];
+            hold[1]  <= port_q[1][35:0];
+            hold[2]  <= port_q[2][35:0];
+            hold[3]  <= port_q[3][35:0];
+            hold_dst <= port_q[0][43:36];
+        end
+        ibus_index <= hold_dst + {send_engine, 6'd0};
+        ibus_data  <= hold[send_engine];
+    end
+
+endmodule

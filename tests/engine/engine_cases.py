@@ -1,0 +1,515 @@
+import random
+import sys
+from pathlib import Path
+
+from engine_ref import Engine, c18, c32, encode, run_program, self_check
+
+STEP = 1875
+V_BUS = 1240            # first V-bus cycle of a step
+START = 1320            # ENGINE_START
+PINJ_READ = 20          # first assembler read in the following step
+
+MAX18 = (1 << 17) - 1
+MIN18 = -(1 << 17)
+MAX36 = (1 << 35) - 1
+MIN36 = -(1 << 35)
+
+
+def block(engine, offset):
+    return (4 + engine) << 12 | offset
+
+
+class Case:
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.lines = []
+        self.start = START
+        self.v_bus = V_BUS
+        self.step = STEP
+        self.program = []
+        self.p = [[self.rand_c18() for _ in range(512)] for _ in range(4)]
+        self.d = [[self.rand_c36() for _ in range(256)] for _ in range(4)]
+        self.overruns = 0
+        self.zero_events = {}           # step -> [(issue index, pole_zero)]
+        self.pole_zero = 0
+        self.check_end = True
+
+    def rand_c18(self):
+        pick = self.rng.random()
+        if pick < 0.05:
+            return self.rng.choice([MAX18, MIN18]), self.rng.choice([MAX18, MIN18])
+        return self.rng.randint(MIN18, MAX18), self.rng.randint(MIN18, MAX18)
+
+    def rand_c36(self):
+        pick = self.rng.random()
+        if pick < 0.05:
+            return self.rng.choice([MAX36, MIN36]), self.rng.choice([MAX36, MIN36])
+        bits = self.rng.choice([20, 30, 36])
+        lim = 1 << (bits - 1)
+        return self.rng.randint(-lim, lim - 1), self.rng.randint(-lim, lim - 1)
+
+    def emit(self, *fields):
+        self.lines.append(" ".join(f if isinstance(f, str) else "%x" % f
+                                   for f in fields))
+
+    def write(self, addr, data):
+        self.emit("w", addr, data & 0xFFFFFFFF)
+
+    def read(self, addr, expect):
+        self.emit("r", addr, expect & 0xFFFFFFFF)
+
+    # LOAD
+    def load(self):
+        self.write(block(0, 1), self.start)
+        for k, word in enumerate(self.program):
+            self.write(block(0, 0xC00 + 2 * k), word & 0xFFFFFFFF)
+            self.write(block(0, 0xC01 + 2 * k), word >> 32)
+        for e in range(4):
+            for k, (re, im) in enumerate(self.p[e]):
+                self.write(block(e, 0x400 + 2 * k), re)
+                self.write(block(e, 0x401 + 2 * k), im)
+            for k, (re, im) in enumerate(self.d[e]):
+                self.write(block(e, 0x800 + 4 * k), re)
+                self.write(block(e, 0x801 + 4 * k), re >> 32)
+                self.write(block(e, 0x802 + 4 * k), im)
+                self.write(block(e, 0x803 + 4 * k), im >> 32)
+        self.engines = [Engine(e, self.p[e], self.d[e]) for e in range(4)]
+
+    # STEPS
+    def read_pinj(self, addr):
+        values = [c32(e.read_pinj(addr)) for e in self.engines]
+        self.emit("p", addr, *values)
+
+    def read_all_pinj(self):
+        # a used entry is read twice on consecutive cycles, and gives zero
+        # the second time
+        used = [a for a in range(128) if any(e.pinj[a] != (0, 0) for e in self.engines)]
+        for addr in range(128):
+            self.read_pinj(addr)
+            if used and addr == used[0]:
+                self.read_pinj(addr)
+        self.read_pinj(127)
+
+    def pole_zero_at(self, events):
+        # flag word in the issue cycle of each instruction of this step
+        level = [self.pole_zero] * (len(self.program) + 1)
+        for issue, value in sorted(events):
+            level[issue:] = [value] * (len(level) - issue)
+        self.pole_zero = level[-1]
+        return lambda issue: level[min(issue, len(level) - 1)]
+
+    def check_tick(self, first):
+        # at_end is still high in the tick cycle and falls one cycle later
+        self.emit("c", 0)
+        self.emit("a", 0 if first else 1)
+        self.emit("c", 1)
+        self.emit("a", 0)
+
+    def run_steps(self, count, before=None, during=None):
+        self.write(block(0, 0), 1)
+        self.emit("L", self.step)
+        for s in range(count):
+            self.check_tick(s == 0)
+            if s:
+                self.emit("c", PINJ_READ)
+                self.read_all_pinj()
+            if before:
+                before(s)
+            v = [self.rand_c18() for _ in range(128)]
+            events = self.zero_events.get(s, [])
+            words, end = run_program(self.engines, self.program, v,
+                                     self.pole_zero_at(events))
+            for index, data in words:
+                self.emit("i", index, c18(data))
+            self.emit("c", self.v_bus)
+            for n in range(0, 128, 2):
+                self.emit("v", n, c18(v[n]), c18(v[n + 1]))
+            for issue, value in sorted(events):
+                assert self.start + issue >= self.v_bus + 64
+                self.emit("c", self.start + issue)
+                self.emit("z", value)
+            if during:
+                during(s)
+            if self.check_end:
+                self.emit("c", self.start + end)
+                self.emit("a", 0)
+                self.emit("c", self.start + end + 1)
+                self.emit("a", 1)
+            if s == count - 1:
+                self.write(block(0, 0), 0)
+        self.check_tick(False)
+        self.emit("c", PINJ_READ)
+        self.read_all_pinj()
+        self.emit("q")
+        self.emit("k", self.overruns)
+
+    def check_memories(self):
+        for e in range(4):
+            for k, (re, im) in enumerate(self.engines[e].d):
+                self.read(block(e, 0x800 + 4 * k), re)
+                self.read(block(e, 0x801 + 4 * k), re >> 32)
+                self.read(block(e, 0x802 + 4 * k), im)
+                self.read(block(e, 0x803 + 4 * k), im >> 32)
+            for k in (0, 1, 255, 510, 511):
+                self.read(block(e, 0x400 + 2 * k), self.p[e][k][0])
+                self.read(block(e, 0x401 + 2 * k), self.p[e][k][1])
+        for k in (0, 1, len(self.program) - 1):
+            self.read(block(3, 0xC00 + 2 * k), self.program[k] & 0xFFFFFFFF)
+            self.read(block(2, 0xC01 + 2 * k), self.program[k] >> 32)
+
+    def save(self, folder):
+        path = Path(folder) / (self.name + ".script")
+        path.write_text("\n".join(self.lines + ["e", ""]))
+        return path
+
+
+# DIRECTED PROGRAMS
+def case_operands():
+    c = Case("operands", 1)
+    prog = []
+    slot = 0
+    for asel in range(3):
+        for bsel in range(3):
+            for conj in range(2):
+                for neg in range(2):
+                    a = slot % 120
+                    b = (slot * 7 + 3) % 120
+                    prog.append(encode("MUL", asel, a, bsel, b, conj, neg))
+                    prog.append(encode("STD", dst=slot, shift=slot % 4))
+                    prog.append(encode("PUB", dst=slot % 64, shift=19))
+                    prog.append(encode("MAC", bsel, b, asel, a, neg, conj))
+                    prog.append(encode("INJ", dst=slot, shift=5))
+                    slot += 1
+    # P times P, V times V and D times D in the same instruction
+    prog += [encode("MUL", 0, 511, 2, 511), encode("STD", dst=200),
+             encode("MUL", 2, 127, 1, 127, 1), encode("STD", dst=201, real=1),
+             encode("MUL", 1, 250, 0, 250, 1, 1), encode("STD", dst=202),
+             encode("MUL", 0, 3, 2, 4), encode("STD", dst=203, shift=48),
+             encode("PUB", dst=4, shift=48), encode("INJ", dst=100, shift=63),
+             encode("STD", dst=204, shift=63), encode("LDA", b=250, shift=15),
+             encode("STD", dst=205, shift=49),
+             encode("NOP"), encode("END"), encode("MUL")]
+    c.program = prog
+    # narrowing edges in D and conj of the most negative imaginary part
+    for e in range(4):
+        c.d[e][250] = (MAX36, MIN36)
+        c.d[e][251] = (3 << 16, -(3 << 16))
+        c.p[e][511] = (MIN18, MIN18)
+    return c
+
+
+def case_arithmetic():
+    c = Case("arithmetic", 2)
+    prog = []
+    # ACC edges built from D words: D[k] = value, LDA with shift 12 reaches 48 bits
+    edges = [(1, -1), (3, -3), (5, 6), (-6, 7), (MAX36, MIN36), (MIN36, MAX36),
+             ((1 << 12) - 1, -((1 << 12) - 1)), (1 << 34, -(1 << 34)),
+             (0x2AAAAAAAA, -0x155555555), (1 << 17, -(1 << 17))]
+    for e in range(4):
+        for k, z in enumerate(edges):
+            c.d[e][k] = (z[0] if e % 2 == 0 else z[1], z[1] if e < 2 else z[0])
+    dst = 100
+    for k in range(len(edges)):
+        for ashift in (0, 12):
+            prog.append(encode("LDA", b=k, shift=ashift))
+            for s in (0, 1, 2, 17, 18, 31, 32, 35, 36, 47):
+                prog.append(encode("STD", dst=dst, shift=s, real=s == 31))
+                prog.append(encode("PUB", dst=dst % 64, shift=s))
+                dst = dst + 1 if dst < 255 else 100
+            prog.append(encode("INJ", dst=k * 2 + ashift % 2, shift=0))
+    # 2^47 - 1 and the wrap past it
+    prog += [encode("LDA", b=4, shift=12), encode("ADD", b=6, shift=0),
+             encode("STD", dst=90, shift=1), encode("PUB", dst=1, shift=47),
+             encode("ADD", b=0, shift=0), encode("STD", dst=91, shift=0),
+             encode("ADD", b=4, shift=12), encode("ADD", b=4, shift=12),
+             encode("STD", dst=92, shift=12), encode("PUB", dst=2, shift=36),
+             encode("MAC", 0, 0, 2, 1, 0, 1), encode("STD", dst=93, shift=0),
+             encode("LDA", b=1, shift=1), encode("STD", dst=94, shift=2),
+             encode("LDA", b=2, shift=11), encode("PUB", dst=3, shift=13)]
+    # INJ saturates the running sum at 32 bits
+    prog += [encode("LDA", b=4, shift=12)]
+    for k in range(3):
+        prog += [encode("INJ", dst=120, shift=16)] + [encode("NOP")] * 9
+    prog.append(encode("END"))
+    c.program = prog
+    for e in range(4):
+        c.p[e][0] = (MIN18, MIN18)
+        c.p[e][1] = (MIN18, MAX18)
+    return c
+
+
+def case_negate():
+    """neg on LDA and ADD at both shift edges, from the most negative data
+    word and through the 48-bit wrap."""
+    c = Case("negate", 6)
+    edges = [MIN36, MAX36, -1, 1, 0, 1 << 34, -(1 << 34) + 1, 0x2AAAAAAAA]
+    for e in range(4):
+        for k in range(len(edges)):
+            c.d[e][k] = (edges[k], edges[(k + e + 1) % len(edges)])
+    prog = []
+    dst = 100
+    for k in range(len(edges)):
+        for shift in (0, 1, 11, 12):
+            prog += [encode("LDA", b=k, neg=1, shift=shift),
+                     encode("STD", dst=dst, shift=0),
+                     encode("STD", dst=dst + 1, shift=12),
+                     encode("PUB", dst=dst % 64, shift=30),
+                     encode("ADD", b=k, neg=1, shift=shift),
+                     encode("STD", dst=dst + 2, shift=12),
+                     encode("ADD", b=k, shift=shift),
+                     encode("STD", dst=dst + 3, shift=1)]
+            dst += 4
+    # -2^47 minus one wraps to 2^47 - 1, and minus -2^47 gives zero
+    prog += [encode("LDA", b=0, shift=12), encode("ADD", b=3, neg=1),
+             encode("PUB", dst=1, shift=47), encode("STD", dst=240, shift=12),
+             encode("LDA", b=0, neg=1, shift=12), encode("ADD", b=0, neg=1, shift=12),
+             encode("STD", dst=241), encode("INJ", dst=5, shift=0),
+             encode("ADD", b=2, neg=1, shift=12), encode("INJ", dst=6, shift=12),
+             encode("END")]
+    c.program = prog
+    return c
+
+
+def case_pole_zero():
+    """STZ with its flag high and low, the flag changing at the issue cycle,
+    reads of the cleared word 9, 10 and 11 instructions later on both D read
+    ports, and STD and STZ to one word on consecutive instructions."""
+    c = Case("pole_zero", 7)
+    for e in range(4):
+        for k in range(200, 232):
+            c.d[e][k] = (c.rng.randint(-(1 << 23), 1 << 23),
+                         c.rng.randint(-(1 << 23), 1 << 23))
+    flags = 0x8000A5A5
+    prog = []
+    edges = []
+
+    def nops(n):
+        return [encode("NOP")] * n
+
+    def reads(word, port_a, entry):
+        # reads 9, 10 and 11 instructions after the STZ, with weights that
+        # tell the three apart
+        if port_a:
+            seq = [encode("MUL", 1, word, 2, 1), encode("MAC", 1, word, 2, 2),
+                   encode("MAC", 1, word, 2, 3)]
+        else:
+            seq = [encode("LDA", b=word), encode("ADD", b=word, shift=1),
+                   encode("ADD", b=word, shift=2)]
+        return seq + [encode("PUB", dst=entry % 64, shift=8),
+                      encode("INJ", dst=entry, shift=0),
+                      encode("STD", dst=entry + 100, shift=0)]
+
+    def test(pole, port_a=False, stz_first=False, edge=None):
+        entry = len(edges)
+        word = 10 + entry
+        prog.append(encode("LDA", b=200 + entry))
+        if stz_first:
+            stz = len(prog)
+            prog.extend([encode("STZ", a=pole, dst=word), encode("STD", dst=word)])
+        else:
+            prog.append(encode("STD", dst=word))
+            stz = len(prog)
+            prog.append(encode("STZ", a=pole, dst=word))
+        prog.extend(nops(stz + 9 - len(prog)))
+        prog.extend(reads(word, port_a, entry))
+        edges.append((stz, edge))
+
+    test(0)
+    test(1)
+    test(34)
+    test(30)
+    test(31)
+    test(0, port_a=True)
+    test(1, port_a=True)
+    test(2, stz_first=True)
+    test(4, stz_first=True)
+    test(3, edge="rise")             # high in the issue cycle only
+    test(6, edge="late")             # rises one cycle after issue
+    test(0, edge="fall")             # low in the issue cycle only
+    test(2, edge="after")            # falls one cycle after issue
+    prog.append(encode("END"))
+    c.program = prog
+
+    events = [(0, flags)]
+    for (stz, edge), pole in zip(edges[9:], (3, 6, 0, 2)):
+        bit = 1 << pole
+        if edge == "rise":
+            events += [(stz, flags | bit), (stz + 1, flags)]
+        elif edge == "late":
+            events += [(stz + 1, flags | bit), (stz + 2, flags)]
+        elif edge == "fall":
+            events += [(stz, flags & ~bit), (stz + 1, flags)]
+        else:
+            events += [(stz + 1, flags & ~bit), (stz + 2, flags)]
+    c.zero_events = {0: events, 1: [(0, 0)], 2: [(0, 0xFFFFFFFF)], 3: [(0, flags)]}
+    return c
+
+
+def case_timing():
+    """D reads on every distance from a write, V reads on the first cycle
+    allowed, INJ to one entry 10 cycles apart and a PUB burst."""
+    c = Case("timing", 3)
+    c.start = c.v_bus + 10
+    prog = []
+    for k in range(32):
+        prog.append(encode("MUL", 2, 2 * k, 1, 2 * k + 1))
+    prog.append(encode("STD", dst=40, shift=3))
+    for k in range(12):
+        prog.append(encode("MUL", 1, 40, 0, 40))
+        prog.append(encode("PUB", dst=k, shift=30))
+    prog.append(encode("LDA", b=7))
+    prog.append(encode("STD", dst=7, shift=1))
+    for k in range(14):
+        prog.append(encode("ADD", b=7))
+    prog.append(encode("STD", dst=41))
+    for k in range(3):
+        prog += [encode("INJ", dst=9, shift=2)] + [encode("NOP")] * 9
+    prog.append(encode("STD", dst=42, shift=5))
+    prog.append(encode("MUL", 1, 42, 2, 0))
+    for k in range(11):
+        prog.append(encode("MAC", 1, 42, 2, 0))
+    prog.append(encode("PUB", dst=63, shift=20))
+    prog.append(encode("STD", dst=43))
+    for k in range(120):
+        prog.append(encode("PUB", dst=k % 64, shift=k % 48))
+    prog.append(encode("END"))
+    c.program = prog
+    return c
+
+
+def case_live_writes():
+    """Host writes during a run. The program write lands at once, and the P
+    write waits while stage 0 reads the entry, so it lands after END."""
+    c = Case("live_writes", 5)
+    prog = []
+    for k in range(300):
+        prog.append(encode("MAC" if k % 5 else "MUL", 0, 7, 2, k % 50, k % 2, k % 3 == 0))
+        if k % 5 == 4:
+            prog.append(encode("PUB", a=7, dst=k % 64, shift=20))
+    prog.append(encode("STD", a=7, dst=3, shift=4))
+    prog.append(encode("END"))
+    c.program = prog
+    # the held P write returns after END, past the at_end edge
+    c.check_end = False
+    new_p = (-12345, 23456)
+    new_word = encode("PUB", a=7, dst=60, shift=7)
+    c.load()
+
+    def before(s):
+        if s == 0:
+            c.program[250] = new_word
+        if s == 1:
+            c.engines[2].p[7] = new_p
+
+    def during(s):
+        if s == 0:
+            c.emit("c", c.start + 20)
+            c.write(block(0, 0xC00 + 500), new_word & 0xFFFFFFFF)
+            c.write(block(0, 0xC01 + 500), new_word >> 32)
+            c.write(block(2, 0x400 + 14), new_p[0])
+            c.write(block(2, 0x400 + 15), new_p[1])
+
+    c.run_steps(3, before, during)
+    c.p[2][7] = new_p
+    c.check_memories()
+    return c
+
+
+def case_random(seed, length, steps):
+    c = Case("random%d" % seed, 100 + seed)
+    rng = c.rng
+    ops = ["MUL"] * 4 + ["MAC"] * 6 + ["LDA"] * 2 + ["ADD"] * 2 + \
+          ["STD"] * 5 + ["INJ"] * 3 + ["PUB"] * 3 + ["STZ"] * 2 + ["NOP"]
+    last_inj = {}
+    prog = []
+    for issue in range(length):
+        op = rng.choice(ops)
+        fields = dict(asel=rng.randint(0, 2), a=rng.randint(0, 511),
+                      bsel=rng.randint(0, 2), b=rng.randint(0, 511),
+                      conj=rng.randint(0, 1), neg=rng.randint(0, 1),
+                      real=rng.randint(0, 1), dst=rng.randint(0, 511))
+        if op in ("LDA", "ADD"):
+            fields["shift"] = rng.randint(0, 12)
+        else:
+            fields["shift"] = rng.choice([0, 1, 47, rng.randint(0, 47)])
+        if op == "INJ":
+            while issue - last_inj.get(fields["dst"] & 127, -99) < 10:
+                fields["dst"] = rng.randint(0, 511)
+            last_inj[fields["dst"] & 127] = issue
+        prog.append(encode(op, **fields))
+    prog.append(encode("END"))
+    c.program = prog
+    c.steps = steps
+    c.zero_events = {s: [(rng.randint(0, length), rng.getrandbits(32))
+                         for _ in range(6)] for s in range(steps)}
+    return c
+
+
+def case_control():
+    """Overrun, a refused assembler read, a reset in mid-run and accesses in
+    the first cycle after it."""
+    c = Case("control", 4)
+    c.program = [encode("LDA", b=k) if k % 2 else encode("INJ", dst=k % 128)
+                 for k in range(400)] + [encode("END")]
+    c.start = 1600
+    c.load()
+    c.write(block(0, 0), 1)
+    c.emit("L", STEP)
+    c.emit("c", 0)
+    c.emit("c", 1700)
+    # the engines are busy, so the read is refused and returns zero
+    c.emit("p", 3, 0, 0, 0, 0)
+    c.read(block(1, 2), 0b01001)
+    c.emit("c", 0)
+    c.emit("a", 0)
+    c.emit("c", 30)
+    c.read(block(2, 2), 0b01100)
+    c.write(block(0, 2), 0b11100)
+    c.read(block(0, 2), 0)
+    c.emit("k", 1)
+    c.emit("c", 1700)
+    c.emit("x")
+    c.emit("a", 0)
+    c.read(block(0, 2), 0b00010)
+    c.emit("p", 0, 0, 0, 0, 0)
+    c.read(block(0, 0), 0)
+    c.read(block(0, 1), 1356)
+    c.emit("t", 140)
+    c.read(block(0, 2), 0)
+    for addr in (0, 64, 127):
+        c.emit("p", addr, 0, 0, 0, 0)
+    c.emit("q")
+    c.emit("k", 1)
+    return c
+
+
+def build(folder):
+    self_check()
+    folder = Path(folder)
+    folder.mkdir(parents=True, exist_ok=True)
+    paths = []
+    for c in (case_operands(), case_arithmetic(), case_negate(), case_timing()):
+        c.load()
+        c.run_steps(2)
+        c.check_memories()
+        paths.append(c.save(folder))
+    for c in (case_pole_zero(),):
+        c.load()
+        c.run_steps(4)
+        c.check_memories()
+        paths.append(c.save(folder))
+    for seed, length, steps in ((1, 511, 3), (2, 480, 3), (3, 300, 4)):
+        c = case_random(seed, length, steps)
+        c.load()
+        c.run_steps(steps)
+        c.check_memories()
+        paths.append(c.save(folder))
+    paths.append(case_live_writes().save(folder))
+    paths.append(case_control().save(folder))
+    return paths
+
+
+if __name__ == "__main__":
+    for p in build(sys.argv[1]):
+        print(p)

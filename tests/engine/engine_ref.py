@@ -1,0 +1,161 @@
+OPS = {"NOP": 0, "MUL": 1, "MAC": 2, "LDA": 3, "ADD": 4, "STD": 5,
+       "INJ": 6, "PUB": 7, "STZ": 8, "END": 15}
+
+D_VISIBLE = 10          # issue distance at which a D write is seen
+
+
+def wrap(x, n):
+    x &= (1 << n) - 1
+    return x - (1 << n) if x >> (n - 1) else x
+
+
+def rshr(x, s):
+    return x if s == 0 else (x + (1 << (s - 1))) >> s
+
+
+def sat(x, n):
+    return max(-(1 << (n - 1)), min((1 << (n - 1)) - 1, x))
+
+
+def narrow(d):
+    return sat(rshr(d, 18), 18)
+
+
+def unsigned(x, n):
+    return x & ((1 << n) - 1)
+
+
+def c18(z):
+    return unsigned(z[0], 18) << 18 | unsigned(z[1], 18)
+
+
+def c32(z):
+    return unsigned(z[0], 32) << 32 | unsigned(z[1], 32)
+
+
+def encode(op, asel=0, a=0, bsel=0, b=0, conj=0, neg=0, real=0, dst=0,
+           shift=0):
+    return (OPS[op] << 60 | asel << 58 | a << 49 | bsel << 47 | b << 38 |
+            conj << 37 | neg << 36 | real << 35 | dst << 26 | shift << 20)
+
+
+def decode(word):
+    return dict(op=word >> 60 & 15, asel=word >> 58 & 3, a=word >> 49 & 511,
+                bsel=word >> 47 & 3, b=word >> 38 & 511, conj=word >> 37 & 1,
+                neg=word >> 36 & 1, real=word >> 35 & 1,
+                dst=word >> 26 & 511, shift=word >> 20 & 63)
+
+
+class Engine:
+    def __init__(self, index, p, d):
+        self.index = index
+        self.p = list(p)                 # 512 x (re, im), 18 bits
+        self.d = list(d)                 # 256 x (re, im), 36 bits
+        self.pinj = [(0, 0)] * 128
+        self.acc = (0, 0)
+
+    def operand_a(self, i, v):
+        if i["asel"] == 0:
+            return self.p[i["a"]]
+        if i["asel"] == 1:
+            re, im = self.d[i["a"] & 255]
+            return narrow(re), narrow(im)
+        if i["asel"] == 2:
+            return v[i["a"] & 127]
+        return 0, 0
+
+    def operand_b(self, i, v):
+        if i["bsel"] == 0:
+            re, im = self.d[i["b"] & 255]
+            z = narrow(re), narrow(im)
+        elif i["bsel"] == 1:
+            z = v[i["b"] & 127]
+        elif i["bsel"] == 2:
+            z = self.p[i["b"]]
+        else:
+            z = 0, 0
+        return (z[0], -z[1]) if i["conj"] else z
+
+    def read_pinj(self, addr):
+        value = self.pinj[addr]
+        self.pinj[addr] = (0, 0)
+        return value
+
+
+def run_program(engines, program, v, pole_zero=lambda issue: 0):
+    """Run one step of the program on every engine. pole_zero(i) is the flag
+    word in the issue cycle of instruction i. Returns the element-current bus
+    words in bus order as (index, data) pairs and the index of END."""
+    published = []
+    end = len(program)
+    pending = []                          # (visible_at, engine, addr, value)
+    for issue, word in enumerate(program):
+        for entry in [w for w in pending if w[0] <= issue]:
+            engines[entry[1]].d[entry[2]] = entry[3]
+            pending.remove(entry)
+        i = decode(word)
+        op = i["op"]
+        if op == OPS["END"]:
+            end = issue
+            break
+        clear = op == OPS["STZ"] and pole_zero(issue) >> (i["a"] & 31) & 1
+        words = []
+        for e in engines:
+            if op in (OPS["MUL"], OPS["MAC"]):
+                ar, ai = e.operand_a(i, v)
+                br, bi = e.operand_b(i, v)
+                pr, pi = ar * br - ai * bi, ar * bi + ai * br
+                if i["neg"]:
+                    pr, pi = -pr, -pi
+                if op == OPS["MAC"]:
+                    pr, pi = pr + e.acc[0], pi + e.acc[1]
+                e.acc = wrap(pr, 48), wrap(pi, 48)
+            elif op in (OPS["LDA"], OPS["ADD"]):
+                dr, di = e.d[i["b"] & 255]
+                s = i["shift"] & 15
+                sign = -1 if i["neg"] else 1
+                base = e.acc if op == OPS["ADD"] else (0, 0)
+                e.acc = (wrap(base[0] + sign * (dr << s), 48),
+                         wrap(base[1] + sign * (di << s), 48))
+            elif op == OPS["STD"]:
+                re = sat(rshr(e.acc[0], i["shift"]), 36)
+                im = 0 if i["real"] else sat(rshr(e.acc[1], i["shift"]), 36)
+                pending.append((issue + D_VISIBLE, e.index, i["dst"] & 255, (re, im)))
+            elif clear:
+                pending.append((issue + D_VISIBLE, e.index, i["dst"] & 255, (0, 0)))
+            elif op == OPS["INJ"]:
+                old = e.pinj[i["dst"] & 127]
+                e.pinj[i["dst"] & 127] = (
+                    sat(old[0] + sat(rshr(e.acc[0], i["shift"]), 32), 32),
+                    sat(old[1] + sat(rshr(e.acc[1], i["shift"]), 32), 32))
+            elif op == OPS["PUB"]:
+                words.append(((i["dst"] + 64 * e.index) & 255,
+                              (sat(rshr(e.acc[0], i["shift"]), 18),
+                               sat(rshr(e.acc[1], i["shift"]), 18))))
+        published.extend(words)
+    for entry in pending:
+        engines[entry[1]].d[entry[2]] = entry[3]
+    return published, end
+
+
+def self_check():
+    """Figures worked by hand from the rounding and saturation rules of the
+    data formats chapter."""
+    assert rshr(1, 1) == 1 and rshr(-1, 1) == 0
+    assert rshr(3, 1) == 2 and rshr(-3, 1) == -1
+    assert rshr(5, 2) == 1 and rshr(6, 2) == 2 and rshr(-6, 2) == -1
+    assert rshr(7, 0) == 7
+    assert rshr((1 << 47) - 1, 1) == 1 << 46
+    assert rshr(-(1 << 47), 47) == -1 and rshr((1 << 46), 47) == 1
+    assert sat(1 << 35, 36) == (1 << 35) - 1 and sat(-(1 << 40), 36) == -(1 << 35)
+    assert narrow((1 << 35) - 1) == (1 << 17) - 1
+    assert narrow(-(1 << 35)) == -(1 << 17)
+    assert narrow(3 << 16) == 1 and narrow(-(3 << 16)) == -1
+    assert wrap(1 << 47, 48) == -(1 << 47)
+    assert wrap(-(-(1 << 35) << 12), 48) == -(1 << 47)
+    assert wrap(-(-(1 << 35) << 11), 48) == 1 << 46
+
+
+if __name__ == "__main__":
+    self_check()
+    print("engine_ref self check passed")

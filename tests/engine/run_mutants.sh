@@ -1,0 +1,64 @@
+#!/bin/sh
+set -eu
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../.." && pwd)
+work=${OUT:-$root/build/engine/mutants}
+missed=0
+
+# plant NAME FILE FROM TO [FROM TO ...] replaces the first match of each pair
+plant() {
+    name=$1 file=$2
+    shift 2
+    rm -rf "$work/$name"
+    mkdir -p "$work/$name"
+    cp "$root"/rtl/engine/*.v "$work/$name/"
+    python3 - "$work/$name/$file" "$@" <<'PY' || { echo "MUTANT $name: line not found"; exit 1; }
+import sys
+path, pairs = sys.argv[1], sys.argv[2:]
+text = open(path).read()
+for old, new in zip(pairs[0::2], pairs[1::2]):
+    if old not in text:
+        sys.exit(1)
+    text = text.replace(old, new, 1)
+open(path, "w").write(text)
+PY
+    if OUT="$work/$name.out" "$here/run_tests.sh" "$work/$name" > "$work/$name.log" 2>&1; then
+        echo "MISSED $name"
+        missed=1
+    else
+        echo "CAUGHT $name"
+    fi
+}
+
+plant round_half_down engine_core.v \
+    "twice_re = {acc_re, 1'b0};" "twice_re = {acc_re, 1'b0} - 49'd1;"
+plant no_d_bypass engine_core.v \
+    "hit_b1         <= d_we10 &&" "hit_b1         <= 1'b0 && d_we10 &&"
+plant no_clear_bypass engine_array.v \
+    "(asm_q && asm_addr_q == pinj_addr)" "(1'b0 && asm_addr_q == pinj_addr)"
+plant conj_sign engine_core.v \
+    "conj4 ? p_ir4 - p_ri4 : p_ir4 + p_ri4" "conj4 ? p_ri4 - p_ir4 : p_ir4 + p_ri4"
+plant no_p_hold engine_array.v \
+    "wire        p_collide  = issue_exec &&" "wire        p_collide  = 1'b0 && issue_exec &&"
+plant load_ignores_neg engine_core.v \
+    "acc_sub5   <= neg4;" "acc_sub5   <= neg4 && product4;"
+plant load_neg_no_carry engine_core.v \
+    "(addend_re5 ^ {48{acc_sub5}}) + {47'd0, acc_sub5}" "(addend_re5 ^ {48{acc_sub5}})"
+plant stz_ignores_flag engine_array.v \
+    "pole_zero[issue_word[53:49]]" "(pole_zero[issue_word[53:49]] || 1'b1)"
+plant stz_wrong_pole engine_array.v \
+    "pole_zero[issue_word[53:49]]" "pole_zero[issue_word[54:50]]"
+plant stz_flag_late engine_array.v \
+    "    reg  stz_flag;" "    reg  stz_flag;
+    reg  [31:0] pole_late;
+    always @(posedge clk) pole_late <= pole_zero;" \
+    "pole_zero[issue_word[53:49]]" "pole_late[issue_word[53:49]]"
+plant stz_no_write engine_core.v \
+    "(op9 == OP_STD || op9 == OP_STZ)" "(op9 == OP_STD)"
+plant stz_keeps_word engine_core.v \
+    "                word_re9 <= 36'd0;" "                word_re9 <= sat36(round_re8);"
+plant at_end_early engine_array.v \
+    "assign at_end = done;" "assign at_end = done || issue_end;"
+plant at_end_drops_at_tick engine_array.v \
+    "assign at_end = done;" "assign at_end = done && !step_tick;"
+exit $missed

@@ -1,0 +1,56 @@
+# Out-of-context timing of the units
+
+Each unit was synthesized alone with `synth_ecp5 -nowidelut` and placed and
+routed with `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context`
+against a clock a third faster than its own (100 MHz for 75 MHz logic,
+133 MHz for 100 MHz logic, 166 MHz for 125 MHz logic). Seeds ran side by
+side. Figures are the routed Fmax unless marked as a placement estimate.
+
+| Unit | Script | Commit | Target | Seeds and Fmax (MHz) | Result |
+|---|---|---|---|---|---|
+| One lane, first arithmetic | `flow/ooc_lane.sh` | abcd40c | 100 | 112.4, 111.7, 112.0, 112.3 | met, 12% margin |
+| One lane, 35-bit injections | `flow/ooc_lane.sh 1 solver_lane` | 20f2752 | 100 | 145.3, 144.3 | met |
+| Injection assembler | `flow/ooc_lane.sh 1 solver_assembler` | 20f2752 | 100 | 107.7 | met, 8% margin |
+| Compensation unit | `flow/ooc_lane.sh 1 solver_comp` | 20f2752 | 100 | 114.9 | met |
+| Breaker logic | scratch script | a74303c | 100 | 113.3, 119.3 | met |
+| Scheduler, supervisor, digital lines | scratch script | abcd40c | 100 | 119.8, 227.5, 174.1 (seed 1) | met |
+| Whole solver core | scratch script | a74303c | 100 | 70.9 (placement estimate, not routed) | missed |
+| Four engines | `flow/ooc_engine.sh` | ed40fcd | 100 | 117.4 (seed 1); seed 2 not routed | met on one seed |
+| Link transmit core | `flow/ooc_link.sh` | b834784 | 133 | 172.3, 161.6, 166.9, 160.1 | met |
+| Link receive core | `flow/ooc_link.sh` | b834784 | 133 | 156.6, 155.0, 158.0, 152.2 | met |
+| SDRAM domain | `flow/ooc_sdram.sh` | 69d180d | 133 | 136.2, 147.0, 138.6, 149.6 | met, seed 1 by 2.4% |
+| Host link, clk_eth_tx | `flow/ooc_eth.sh 1 2 3` | d5c4217 | 166 | 127.3, 124.2, 131.2 | missed after three attempts |
+| Host link, clk_eth_rx | same | d5c4217 | 166 | 237.6, 249.0, 247.6 | met |
+| Host link, clk_sdram | same | d5c4217 | 133 | 137.9, 140.6, 152.2 | met, seed 1 by 3.6% |
+| Host link, clk_solver | same | d5c4217 | 100 | 157.6, 130.7, 145.2 | met |
+
+## Causes and fixes
+
+- The lane's first critical path ran from the EBR output (5.05 ns
+  clock-to-output without the output register) through a 3:1 read mux into
+  the multiplier input register. The coefficient EBRs are now instantiated as
+  DP16KD with REGMODE OUTREG, and the worst path is a register through the
+  MULT18X18D into a register (6.88 ns).
+- The link transmit core decoded the beat, word and channel and ran the
+  16-way stage mux in one cycle (100.8 MHz). The word is now decoded two
+  beats ahead and the sample staged a beat ahead. The receiver's four sync
+  compares are registered with the bit history (131.4 to 156.6 MHz).
+- The host link had unregistered EBR outputs and compares in the cycle that
+  used them (116.0 MHz on clk_eth_tx), then an 11-bit byte-count compare ahead
+  of the CRC in the transmit MAC, and a crossing FIFO that incremented,
+  gray-coded and compared its pointer in one cycle (clk_eth_rx 163.0 MHz).
+  After three attempts clk_eth_tx still misses 166 MHz, and on seed 2 it is
+  just under its real 125 MHz. Its worst paths run six or seven logic levels
+  from the one-hot controller into the reply buffer write registers and from
+  the transmit buffer through the byte mux into the CRC, three quarters of the
+  delay in routing. The next step is one registered write request per state
+  and a register between the byte mux and the CRC.
+- The whole solver core is far below its target. The breaker's wanted
+  pattern and flip test were registered (whole core estimated at 62.3 MHz,
+  then 70.9 MHz after placement), but no routed critical path of the whole
+  core has been read yet.
+
+## Not run
+
+The whole solver core and the second engine seed were not routed to the
+end. No unit was run with a floorplan.

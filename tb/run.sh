@@ -30,12 +30,16 @@ fi
 # COMPILED CASE
 # The compiled case is kept while the case file and the compiler are
 # unchanged, because the compiler's reference run takes about a minute.
-CASE_DIR=${TB_CASE:-$BUILD/case}
+# The short scenario lasts a few milliseconds, so its case is checked over the
+# first 400 steps only.
+CASE_DIR=${TB_CASE:-$BUILD/case-$SCENARIO}
+CASE_STEPS=""
+[ "$SCENARIO" = short ] && CASE_STEPS="--steps 400"
 if [ -z "${TB_CASE:-}" ]; then
-    STAMP=$(cat tests/cases/reference/case.yaml tools/casecomp/*.py | sha1sum | cut -c1-16)
+    STAMP=$( (cat tests/cases/reference/case.yaml tools/casecomp/*.py; echo "$CASE_STEPS") | sha1sum | cut -c1-16)
     if [ "$(cat "$CASE_DIR/.stamp" 2>/dev/null)" != "$STAMP" ]; then
         rm -rf "$CASE_DIR"
-        if python3 -m tools.casecomp tests/cases/reference/case.yaml "$CASE_DIR" >"$BUILD/casecomp.log" 2>&1; then
+        if python3 -m tools.casecomp tests/cases/reference/case.yaml "$CASE_DIR" $CASE_STEPS >"$BUILD/casecomp.log" 2>&1; then
             echo "$STAMP" >"$CASE_DIR/.stamp"
         else
             echo "tb: reference case did not compile (see $BUILD/casecomp.log)"

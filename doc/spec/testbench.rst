@@ -84,7 +84,8 @@ Board models
        toggle the heartbeat once per good frame unless stopped
    * - SDRAM
      - 256 Mbit x16, four banks of 8,192 rows of 512 columns, CAS latency and
-       burst length from the mode register, read data valid from ``tAC`` after
+       burst length from the mode register, clocked ``t_co`` after the
+       ``sdram_clk`` edge at the FPGA pin, read data valid from ``tAC`` after
        clock ``CL - 1`` to ``tOH`` after clock ``CL``, preloaded with
        ``library.bin`` with the SDRAM chapter's word address split (row, bank,
        column)
@@ -101,10 +102,19 @@ fit in a short run, so the harness advances the counters of ``eth_mdio``
 (made writable in ``tb/probes.vlt``) to cut them to 10 µs, 50 µs and 50 µs.
 Nothing else in the design is changed by the harness.
 
-The SDRAM model checks every command against the figures below, which are the
-part values that the SDRAM chapter assumes (the -75 grade at CAS latency 2). It also requires the power-up
-wait, a precharge and two refreshes before the mode register is set, and a
-fresh initialization after the controller drops CKE.
+The SDRAM model checks every command against the figures below, which are
+the part values that the SDRAM chapter assumes (the -75 grade at CAS latency
+2). It also requires the power-up wait, a precharge and two refreshes before
+the mode register is set, and a fresh initialization after the controller
+drops CKE.
+
+The pins are seen without delay, but the interface budget of the SDRAM chapter
+has the clock and the commands leave the FPGA ``t_co`` after their edge. The
+model therefore drives read data ``t_co`` later than the pin edge it decodes.
+The delay is needed. With the CLKOS3 phase of 5.0 ns and no pad delay the CAS
+latency 2 window runs from 21 to 28 ns after the launching ``clk_sdram`` edge,
+and no capture edge falls inside it (the design captures at 30 ns). Every read
+then returns the undriven bus, which is 0 in Verilator.
 
 .. list-table::
    :header-rows: 1
@@ -123,6 +133,8 @@ fresh initialization after the controller drops CKE.
      - 7,812.5 and nine times that
    * - tAC, tOH
      - 6, 3
+   * - t_co, FPGA pad register to pin
+     - 4
 
 Host
 ----
@@ -356,55 +368,68 @@ Results
 -------
 
 ``tb/run.sh short`` builds in about 35 s (Verilator and the C++ at ``-O2``,
-without ``--threads``) and simulates about 200 µs a second on one core, so a
-run takes about 55 s when the compiled case is cached and about 2.5 minutes
-when the case compiler runs as well. The short scenario ends with 19 checks
-passing and 11 failing. The failures are:
+without ``--threads``) and simulates about 180 µs a second on one core, so a
+run takes about 60 s when the compiled case is cached and about 2.5 minutes
+when the case compiler runs as well. The short scenario ends with 27 checks
+passing and 3 failing.
+
+The first load takes 373 µs from its request to ``load_done``, against the
+556 µs limit, and the bank flips at the tick of step 16. The failures are:
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Cause
-   * - bulk write and read back, ``bus_delayed_bulk``
-     - every SDRAM read returns 0 at the host, in the spare region and in
-       the preloaded library alike, although the writes reach the SDRAM
-       model; the read capture of the SDRAM path against the model's
-       ``tAC`` and ``tOH`` window is the first suspect
-   * - first matrix load and flip, bank ownership rules, node voltages,
-       output codes against the model, ``bank_flip_incomplete``,
-       ``bank_active_write``
-     - the loader never ends a load (two requests, one abort, no
-       ``load_done``), so no bank flips and the model comparison has no
-       step to start from; once loads complete, the node voltages are still
-       expected to differ because the lanes use the first revision of the
-       solve arithmetic
-   * - library write refused
-     - the top level ties ``case_running`` of the SDRAM subsystem to 0
    * - case register list
-     - ``PORT_SHIFT`` (0x1003) reads 0 after the list wrote 9
-   * - ``bus_reset_write_in_flight``
-     - after the Ethernet-domain reset the SDRAM session's open gives the
-       number before N, although N was written once and its copy gets the
-       stored reply
+     - ``PORT_SHIFT`` (0x1003) reads 0 after the list wrote 9. The digital
+       I/O block decodes 0x1000 to 0x1003 and answers 0 for 0x1003, while the
+       breaker logic, which holds ``PORT_SHIFT``, decodes only 0x1004 and
+       above. The write never reaches the register, so compensation runs with
+       ``Sp = 0``.
+   * - node voltages against the model, output codes against the model
+     - the first mismatch is step 16 (model step 0), node 0, RTL
+       (131071, 32005) against model (0, 0). From model step 1 every node of
+       the RTL is clamped at ±131072 with a sign that alternates from step to
+       step, while the model stays near 1 pu (node 0 is (16348, 3774) in
+       model step 1).
+
+Two causes of the node-voltage mismatch are known, and neither explains the
+clamped voltages alone:
+
+* The harness hands the model only the input samples read after the first
+  flip is seen, so the model's step 0 has no device-under-test injection while
+  the design's has the samples of step 15.
+* No engine ``CONTROL`` register (0x4000 to 0x7000) is written by the register
+  list or by the host model, so the design's engines never run, while the
+  model runs the engine program in every step.
+
+Before the SDRAM model had its pad delay, every SDRAM read returned 0, so the
+bulk read-back failed and the loader never completed a load (11 checks
+failed or did not run). ``bus_reset_write_in_flight`` also failed, because the
+check read the host's last number after the reply to the open had already
+updated it, and so expected N + 1. The design answers N.
 
 The output codes agree with the output stage chapter's formula on every code
 written before the solver reset, so the stages and the link framing are
-exact, although the envelopes they carry come from an unloaded matrix.
+exact, although the envelopes they carry come from clamped node voltages.
 
 A copy of the RTL in which the ``sclk_tx`` request also resets ``clk_eth_rx``
 fails the domain-reset check (``rst_eth_rx asserted by the sclk_tx request``).
+A copy in which the SDRAM session's open answers N - 1 fails
+``bus_reset_write_in_flight``, and the testbench with ``t_co`` set to 0 fails
+the bulk read-back and the first load.
 
 What it leaves out
 ------------------
 
 * Latency from the input pins to the output pins and the safe-state ramp
-  timing for each loss cause are not yet measured, because they need the
-  case running with a loaded matrix.
+  timing for each loss cause are not yet measured, because they need node
+  voltages that agree with the model.
 * The trip and close sequences of the bank cases listed above.
 * A library load through the bulk port, which is replaced by the preload.
-* Pad delays, jitter and setup and hold at the pins are not modelled. Interface
-  timing is left to the timing budgets.
+* Pad delays other than the SDRAM ``t_co``, jitter and setup and hold at the
+  pins are not modelled. Interface timing is left to the timing budgets.
 * The PLL locks in 16 reference cycles, and PPS discipline is not checked in
   the short scenario because its first edge only starts the search.
 * The capture status inputs and ``pole_zero`` are tied off in the top level,

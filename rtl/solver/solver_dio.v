@@ -81,7 +81,7 @@ module solver_dio (
 
     // OUTPUTS AND REGISTERS
     reg [31:0] dout_reg;
-    wire       block_hit = reg_req && reg_addr[15:12] == 4'h1 && reg_addr[11:2] == 10'd0;
+    wire       block_hit = reg_req && reg_addr[15:12] == 4'h1 && reg_addr[11:2] == 10'd0 && reg_addr[1:0] != 2'd3;
     always @(posedge clk) begin
         if (rst) begin
             dout_reg  <= 32'd0;

@@ -265,6 +265,7 @@ struct Sdram {
     double t_init = 100000.0;  // ns
     double t_rcd = 20.0, t_rp = 20.0, t_ras = 44.0, t_ras_max = 100000.0, t_rc = 66.0, t_rfc = 66.0;
     double t_wr = 15.0, t_rrd = 15.0, t_mrd_cycles = 2, t_refi = 7812.5, t_ac = 6.0, t_oh = 3.0;
+    double t_co = 4.0;  // FPGA pad clock to pin, clock and commands alike
 
     std::vector<uint16_t> memory = std::vector<uint16_t>(size_t(1) << 24, 0);
     Findings findings;
@@ -499,11 +500,17 @@ struct Sdram {
         }
     }
 
+    // The pins are seen without pad delay, but the interface budget has the
+    // clock and commands leave the FPGA t_co after their edges. The device
+    // therefore clocks t_co later than observe() sees it, and so does its
+    // read data. Without this delay the CL2 data window falls between two
+    // capture edges of the FPGA.
     void queue_read(Time now, int bank, int column, double period_ns)
     {
         const Time period = Time(period_ns * double(kNs));
-        const Time on = now + period * Time(cas_latency - 1) + Time(t_ac * double(kNs));
-        const Time off = now + period * Time(cas_latency) + Time(t_oh * double(kNs));
+        const Time clock = now + Time(t_co * double(kNs));
+        const Time on = clock + period * Time(cas_latency - 1) + Time(t_ac * double(kNs));
+        const Time off = clock + period * Time(cas_latency) + Time(t_oh * double(kNs));
         drives.push_back({on, off, memory[address(bank, row[bank], column)]});
         schedule(now);
     }

@@ -881,8 +881,10 @@ int main(int argc, char** argv)
             host.send(open);
             if (domain == 3) {
                 host::Request sdram_open = host.open_session(1, "SDRAM open after the eth_tx reset");
+                // The host has already taken the reply's last number into
+                // its session when this runs, so N is taken from the held copy.
                 sdram_open.on_reply = [&](const host::Reply& reply) {
-                    const uint32_t expected = host.last[1] + 1;
+                    const uint32_t expected = host.held.empty() ? 0 : host.held.back().number;
                     case_reset_in_flight.expect(reply.status == host::kOk && reply.last == expected, now,
                                                 std::string("SDRAM open after the reset answered ") +
                                                     host::status_name(reply.status) + " with last " +

@@ -13,6 +13,8 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
     --textcfg "$out/mirabilite.config" --log "$out/pnr.log" -q
 pnr_status=$?
 
+python3 tools/placement_png.py "$out/placed.svg" "$out/placed.png"
+
 python3 tools/check_timing.py flow/clocks.txt "$out/pnr.log" > "$out/timing_summary.txt"
 timing_status=$?
 cat "$out/timing_summary.txt"

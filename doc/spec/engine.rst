@@ -85,16 +85,19 @@ it. It falls in step cycle 1. A program that meets the instruction set's
 step that is not armed, and in a step that overruns, ``at_end`` stays low.
 All four engines issue the same ``END``, so one output serves them.
 
-``STZ`` samples ``pole_zero[a[4:0]]`` in its issue cycle, the cycle in which
-it is in the issue register. The selected flag is registered once in the
-array and meets the ``STZ`` in stage 0 of the engines, which keeps the flag
-select off the issue fan-out. The flag is common to the four engines. An
-``STZ`` whose flag was low leaves stage 0 as a ``NOP``. Otherwise it goes down
-the pipeline as an ``STD`` of zero, so the cleared word obeys the same
-10-cycle rule and the same bypass as an ``STD``. The breaker logic raises a
-flag at the end of the compensation phase, by step cycle 1,332 in the worst
-case, so every ``STZ`` of a program that starts at the reset
-``ENGINE_START`` of 1,356 sees it.
+``STZ`` samples the whole ``pole_zero`` word in its issue cycle, the cycle in
+which it is in the issue register. The array registers the word there and
+carries it two more stages, once for the four engines. Each engine reads its
+pole number ``k = re(P[b])`` from port B of its own ``P``, which every ``STZ``
+reads whatever its ``bsel``, and selects the flag in stage 2, where that read
+arrives registered. The flag is ``pole_zero[k[4:0]]``, or low if ``k[5]`` is
+set, and bits 17:6 of ``k`` and the ``a`` field are ignored. An ``STZ`` whose
+flag is low leaves stage 2 of that engine as a ``NOP``, while the other
+engines may clear their own words. Otherwise it goes down the pipeline as an
+``STD`` of zero, so the cleared word obeys the same 10-cycle rule and the same
+bypass as an ``STD``. The breaker logic raises a flag at the end of the
+compensation phase, by step cycle 1,332 in the worst case, so every ``STZ`` of
+a program that starts at the reset ``ENGINE_START`` of 1,356 sees it.
 
 If ``step_tick`` comes before ``END`` has issued in an armed step, ``overrun``
 is pulsed, the fetch stops, and the instructions already issued complete.
@@ -113,11 +116,11 @@ forwarding besides the D bypass.
    * - Stage
      - Work
    * - 0
-     - decode, P, D and V read addresses, ``STZ`` flag applied
+     - decode, P, D and V read addresses
    * - 1
      - memory outputs registered
    * - 2
-     - D bypass, narrowing of ``D[b]``, operand select
+     - D bypass, narrowing of ``D[b]``, operand select, ``STZ`` flag select
    * - 3
      - four 18 x 18 products, ``D[b] << shift`` for ``LDA`` and ``ADD``
    * - 4
@@ -183,7 +186,7 @@ With ``END`` before cycle 1,856 the last ``PINJ`` write lands by cycle 1,866,
 ahead of the shortest step of 1,873 cycles.
 
 Operand fields wider than their memory use their low bits (``D`` 8, ``V`` 7,
-``PINJ`` 7, ``pole_zero`` 5). ``asel`` or ``bsel`` of 3 gives a zero operand.
+``PINJ`` 7). ``asel`` or ``bsel`` of 3 gives a zero operand.
 ``LDA`` and ``ADD`` use ``shift[3:0]``, and the shifted word wraps at 48 bits.
 
 Element-current bus
@@ -286,8 +289,8 @@ Writes to ``P`` and the program are taken while the engines run, because the
 write ports are free. A write lands in the first cycle in which no
 instruction reads that entry, so every instruction sees the entry either
 whole before or whole after the write. A ``P`` write is held while stage 0
-holds an instruction whose ``a`` or ``b`` field equals the entry, and a
-program write while the same word is being fetched. The order against the
+holds an instruction, ``STZ`` included, whose ``a`` or ``b`` field equals the
+entry, and a program write while the same word is being fetched. The order against the
 program is the host's. Writes to ``D`` and all reads of ``P``, ``D`` and the
 program wait until ``BUSY`` is low, at most one program length.
 
@@ -346,10 +349,10 @@ target or leaves no timing report.
      - Four engines
      - Requirements' estimate
    * - LUT4 (CCU2C counted as two)
-     - 11,567 (9,559 + 2 x 1,004)
+     - 11,683 (9,675 + 2 x 1,004)
      - 14,000
    * - Flip-flops
-     - 7,980
+     - 8,169
      -
    * - EBR
      - 46
@@ -361,24 +364,37 @@ target or leaves no timing report.
 The slowest paths leave an EBR, whose clock-to-output time is 5.05 ns in the
 speed 7 model, so every EBR output goes straight into a register, except the
 ``pinj_data`` outputs that the contract places one cycle after ``pinj_rd``.
-The worst routed path runs from the ``D`` bypass select through the
-narrowing of ``D[b]`` to the operand B register (8.52 ns, of which 1.71 ns is
-logic). The ``STZ`` flag select is registered in the array, so it does not
-add to the issue fan-out. Out of context the clock is routed on fabric, and
-routing took 33 minutes on a loaded host.
+The worst routed path of the single-flag ``STZ`` design ran from the ``D``
+bypass select through the narrowing of ``D[b]`` to the operand B register
+(8.52 ns, of which 1.71 ns is logic). The per-engine ``STZ`` flag select
+starts from the registered ``P[b]`` word of stage 2 and ends in the stage 3
+operation code, so it stays off the issue fan-out and off the EBR outputs.
+Out of context the clock is routed on fabric, and routing took 33 minutes on
+a loaded host.
 
 .. list-table::
    :header-rows: 1
 
-   * - Seed
+   * - ``STZ`` pole
+     - Seed
      - After placement
      - After routing
-   * - 1
+   * - one flag for all engines
+     - 1
      - 97.77 MHz
      - 117.43 MHz, met
-   * - 2
+   * - one flag for all engines
+     - 2
      - 98.55 MHz
      - not finished, unverified
+   * - per engine, from ``P[b]``
+     - 1
+     - 94.48 MHz
+     - not finished, unverified
+   * - per engine, from ``P[b]``
+     - 2
+     - not run
+     - not run
 
 The estimate after placement is not a verdict, because nextpnr's placer uses
 a coarse delay model. Only the routed figure decides.
@@ -411,15 +427,17 @@ overrun count with the reference. Every engine gets its own random ``P`` and
      - ``D`` reads at every distance from a write, ``V`` at the first
        allowed cycle, ``INJ`` 10 apart, a ``PUB`` burst
    * - ``pole_zero``
-     - ``STZ`` with the flag high and low, ``a[8:5]`` ignored, the flag
-       changing in the issue cycle and one cycle either side, reads 9, 10 and
-       11 instructions later on both ``D`` ports, ``STD`` and ``STZ`` to one
+     - ``STZ`` with a different pole in each engine, ``k[5]`` set in some,
+       bits 17:6 of ``k``, ``a`` and ``bsel`` ignored, the flag changing in
+       the issue cycle and one cycle either side, reads 9, 10 and 11
+       instructions later on both ``D`` ports, ``STD`` and ``STZ`` to one
        word on consecutive instructions, four steps with different flag words
    * - ``random1`` to ``random3``
      - random programs of every code, ``STZ`` included, with random flag words
        changing during the step
    * - ``live_writes``
-     - ``P`` and program writes while the engines run
+     - ``P`` and program writes while the engines run, with ``STZ`` reading
+       the held ``P`` entry through ``b`` only
    * - ``control``
      - overrun, a refused ``pinj_rd``, a reset in mid-run and accesses in the
        first cycle after it
@@ -428,8 +446,11 @@ overrun count with the reference. Every engine gets its own random ``P`` and
 it, in the tick cycle and in step cycle 1 of every step, except in
 ``live_writes``, whose held ``P`` write returns only after ``END``.
 
-``tests/engine/run_mutants.sh`` plants 14 faults in copies of the RTL and
+``tests/engine/run_mutants.sh`` plants 18 faults in copies of the RTL and
 passes only if the tests catch each. Among them are ``neg`` ignored on
 ``LDA`` and ``ADD``, the negation without its carry, ``STZ`` ignoring its
-flag, reading the wrong flag bit or the flag one cycle late, ``STZ`` without
-its write, and ``at_end`` rising at the ``END`` issue or falling at the tick.
+flag or ``k[5]``, taking its pole from the wrong bits or from ``P[a]``, the
+flag word sampled one cycle before or after the issue cycle, ``STZ`` left out
+of the ``P`` write hold, ``STZ`` without its write, and ``at_end`` rising at
+the ``END`` issue or falling at the tick. A fault counts as caught only when
+a testbench case fails, and one that stops the run at lint fails the script.

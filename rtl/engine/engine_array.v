@@ -118,14 +118,17 @@ module engine_array (
     // Only MUL to PUB enter the datapath, so NOP, END and the unused codes do nothing.
     wire issue_exec = issue_valid && issue_word[63:60] != 4'd0 && issue_word[63:60] <= OP_PUB;
 
-    // STZ samples its pole flag at the end of the issue cycle. The flag
-    // meets the STZ in stage 0 of the engines, which keeps the flag select
-    // off the issue fan-out. It is common to the four engines.
+    // STZ samples the whole flag word at the end of its issue cycle. Each
+    // engine picks its own flag in stage 2, where its P[b] arrives, so the
+    // word is carried along with the instruction until then.
     wire issue_core = issue_exec || (issue_valid && issue_word[63:60] == OP_STZ);
-    reg  stz_flag;
+    reg  [31:0] pole_word0, pole_word1, pole_word2;
 
-    always @(posedge clk)
-        stz_flag <= pole_zero[issue_word[53:49]];
+    always @(posedge clk) begin
+        pole_word0 <= pole_zero;
+        pole_word1 <= pole_word0;
+        pole_word2 <= pole_word1;
+    end
 
     assign at_end = done;
 
@@ -175,8 +178,9 @@ module engine_array (
     wire [7:0]  d_entry    = req_offset[9:2];
     wire        last_word  = req_area == AREA_D ? req_offset[1:0] == 2'd3 : req_offset[0];
 
-    // The P write lands a cycle after its grant, when the issued word is in stage 0.
-    wire        p_collide  = issue_exec && (issue_word[57:49] == p_entry ||
+    // The P write lands a cycle after its grant, when the issued word is in
+    // stage 0. STZ counts too, because it reads P[b] for its pole number.
+    wire        p_collide  = issue_core && (issue_word[57:49] == p_entry ||
                                             issue_word[46:38] == p_entry);
     wire        pr_collide = fetching && pc == p_entry;
 
@@ -391,7 +395,7 @@ module engine_array (
                 .rst         (rst),
                 .issue_valid (issue_core),
                 .issue_word  (issue_word[63:20]),
-                .stz_flag    (stz_flag),
+                .pole_word   (pole_word2),
                 .vbus_valid  (vbus_valid),
                 .vbus_pair   (vbus_node[6:1]),
                 .vbus_v0     (vbus_v0),

@@ -6,7 +6,7 @@ module engine_core (
     // ISSUE
     input  wire        issue_valid,
     input  wire [43:0] issue_word,         // instruction bits 63:20
-    input  wire        stz_flag,           // pole flag of the STZ in stage 0
+    input  wire [31:0] pole_word,          // pole_zero of the instruction in stage 2
 
     // V BUS
     input  wire        vbus_valid,
@@ -194,9 +194,8 @@ module engine_core (
         else
             valid1 <= valid0;
 
-    // An STZ whose flag was low goes on as a NOP.
     always @(posedge clk) begin
-        op1            <= op0 == OP_STZ && !stz_flag ? 4'd0 : op0;
+        op1            <= op0;
         asel1          <= asel0;
         bsel1          <= bsel0;
         a_odd1         <= a0[0];
@@ -264,6 +263,12 @@ module engine_core (
     wire [35:0] v_a        = a_odd2 ? va2[71:36] : va2[35:0];
     wire [35:0] v_b        = b_odd2 ? vb2[71:36] : vb2[35:0];
 
+    // STZ POLE SELECT
+    // k = re(P[b]) comes from port B of P whatever bsel says. An STZ whose
+    // pole has no flag, or has bit 5 set, goes on as a NOP.
+    wire [5:0] pole2  = pb2[23:18];
+    wire       clear2 = !pole2[5] && pole_word[pole2[4:0]];
+
     reg        valid3;
     reg [3:0]  op3;
     reg        conj3, neg3, real3;
@@ -279,7 +284,7 @@ module engine_core (
             valid3 <= valid2;
 
     always @(posedge clk) begin
-        op3     <= op2;
+        op3     <= op2 == OP_STZ && !clear2 ? 4'd0 : op2;
         conj3   <= conj2;
         neg3    <= neg2;
         real3   <= real2;

@@ -272,15 +272,17 @@ def case_negate():
 
 
 def case_pole_zero():
-    """STZ with its flag high and low, the flag changing at the issue cycle,
-    reads of the cleared word 9, 10 and 11 instructions later on both D read
-    ports, and STD and STZ to one word on consecutive instructions."""
+    """STZ with its pole taken from each engine's own P[b]: different poles in
+    the four engines, bit 5 set in some, bits above 5 ignored, the flag
+    changing around the issue cycle, reads of the cleared word 9, 10 and 11
+    instructions later on both D read ports, and STD and STZ to one word on
+    consecutive instructions."""
     c = Case("pole_zero", 7)
     for e in range(4):
         for k in range(200, 232):
             c.d[e][k] = (c.rng.randint(-(1 << 23), 1 << 23),
                          c.rng.randint(-(1 << 23), 1 << 23))
-    flags = 0x8000A5A5
+    flags = 0x8000A5A5              # poles 0, 2, 5, 7, 8, 10, 13, 15 and 31
     prog = []
     edges = []
 
@@ -300,34 +302,39 @@ def case_pole_zero():
                       encode("INJ", dst=entry, shift=0),
                       encode("STD", dst=entry + 100, shift=0)]
 
-    def test(pole, port_a=False, stz_first=False, edge=None):
+    def test(poles, a=0, bsel=0, port_a=False, stz_first=False, edge=None):
+        # poles holds re(P[b]) of engines 0 to 3, and a is a decoy pole
         entry = len(edges)
         word = 10 + entry
+        entry_p = 300 + entry
+        for e in range(4):
+            c.p[e][entry_p] = (poles[e], c.rng.randint(MIN18, MAX18))
+        stz_word = encode("STZ", a=a, bsel=bsel, b=entry_p, dst=word)
         prog.append(encode("LDA", b=200 + entry))
         if stz_first:
             stz = len(prog)
-            prog.extend([encode("STZ", a=pole, dst=word), encode("STD", dst=word)])
+            prog.extend([stz_word, encode("STD", dst=word)])
         else:
             prog.append(encode("STD", dst=word))
             stz = len(prog)
-            prog.append(encode("STZ", a=pole, dst=word))
+            prog.append(stz_word)
         prog.extend(nops(stz + 9 - len(prog)))
         prog.extend(reads(word, port_a, entry))
         edges.append((stz, edge))
 
-    test(0)
-    test(1)
-    test(34)
-    test(30)
-    test(31)
-    test(0, port_a=True)
-    test(1, port_a=True)
-    test(2, stz_first=True)
-    test(4, stz_first=True)
-    test(3, edge="rise")             # high in the issue cycle only
-    test(6, edge="late")             # rises one cycle after issue
-    test(0, edge="fall")             # low in the issue cycle only
-    test(2, edge="after")            # falls one cycle after issue
+    test((0, 1, 2, 31))
+    test((1, 0, 3, 5), a=0, bsel=3)
+    test((32, 2, 37, 7), a=2, bsel=1)
+    test((-1, MAX18, -59, 0x1FFCF), a=5, bsel=2)
+    test((4, 6, 9, 30), a=31)
+    test((0, 33, 1, 2), port_a=True)
+    test((10, 42, 13, 14), port_a=True)
+    test((2, 3, 34, 8), stz_first=True)
+    test((4, 5, 15, 47), stz_first=True)
+    test((3, 35, 4, 3), a=6, edge="rise")       # high in the issue cycle only
+    test((6, 6, 38, 1), a=3, edge="late")       # rises one cycle after issue
+    test((0, 32, 2, 0), edge="fall")            # low in the issue cycle only
+    test((2, 0, 34, 2), edge="after")           # falls one cycle after issue
     prog.append(encode("END"))
     c.program = prog
 
@@ -387,12 +394,18 @@ def case_live_writes():
         prog.append(encode("MAC" if k % 5 else "MUL", 0, 7, 2, k % 50, k % 2, k % 3 == 0))
         if k % 5 == 4:
             prog.append(encode("PUB", a=7, dst=k % 64, shift=20))
+        # STZ reads P[7] through its b field only
+        if k % 25 == 12:
+            prog.append(encode("STZ", b=7, dst=20 + k // 25))
     prog.append(encode("STD", a=7, dst=3, shift=4))
     prog.append(encode("END"))
     c.program = prog
     # the held P write returns after END, past the at_end edge
     c.check_end = False
-    new_p = (-12345, 23456)
+    c.zero_events = {0: [(0, 0xFFFFFFFF)]}
+    for e in range(4):
+        c.p[e][7] = (e * 13, c.p[e][7][1])
+    new_p = (-12345 + 32, 23456)
     new_word = encode("PUB", a=7, dst=60, shift=7)
     c.load()
 

@@ -98,9 +98,11 @@ def run_program(engines, program, v, pole_zero=lambda issue: 0):
         if op == OPS["END"]:
             end = issue
             break
-        clear = op == OPS["STZ"] and pole_zero(issue) >> (i["a"] & 31) & 1
         words = []
         for e in engines:
+            pole = e.p[i["b"]][0] & 63            # k[5:0], k = re(P[b])
+            clear = (op == OPS["STZ"] and pole < 32 and
+                     pole_zero(issue) >> pole & 1)
             if op in (OPS["MUL"], OPS["MAC"]):
                 ar, ai = e.operand_a(i, v)
                 br, bi = e.operand_b(i, v)

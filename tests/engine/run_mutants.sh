@@ -22,11 +22,15 @@ for old, new in zip(pairs[0::2], pairs[1::2]):
     text = text.replace(old, new, 1)
 open(path, "w").write(text)
 PY
+    # A mutant stopped by lint or the build is not counted as caught.
     if OUT="$work/$name.out" "$here/run_tests.sh" "$work/$name" > "$work/$name.log" 2>&1; then
         echo "MISSED $name"
         missed=1
-    else
+    elif grep -q "^FAIL " "$work/$name.log"; then
         echo "CAUGHT $name"
+    else
+        echo "NO VERDICT $name (see $work/$name.log)"
+        missed=1
     fi
 }
 
@@ -39,20 +43,28 @@ plant no_clear_bypass engine_array.v \
 plant conj_sign engine_core.v \
     "conj4 ? p_ir4 - p_ri4 : p_ir4 + p_ri4" "conj4 ? p_ri4 - p_ir4 : p_ir4 + p_ri4"
 plant no_p_hold engine_array.v \
-    "wire        p_collide  = issue_exec &&" "wire        p_collide  = 1'b0 && issue_exec &&"
+    "wire        p_collide  = issue_core &&" "wire        p_collide  = 1'b0 && issue_core &&"
 plant load_ignores_neg engine_core.v \
     "acc_sub5   <= neg4;" "acc_sub5   <= neg4 && product4;"
 plant load_neg_no_carry engine_core.v \
     "(addend_re5 ^ {48{acc_sub5}}) + {47'd0, acc_sub5}" "(addend_re5 ^ {48{acc_sub5}})"
-plant stz_ignores_flag engine_array.v \
-    "pole_zero[issue_word[53:49]]" "(pole_zero[issue_word[53:49]] || 1'b1)"
-plant stz_wrong_pole engine_array.v \
-    "pole_zero[issue_word[53:49]]" "pole_zero[issue_word[54:50]]"
+plant stz_ignores_flag engine_core.v \
+    "pole_word[pole2[4:0]]" "(pole_word[pole2[4:0]] || 1'b1)"
+plant stz_wrong_pole engine_core.v \
+    "pole2  = pb2[23:18];" "pole2  = pb2[24:19];"
 plant stz_flag_late engine_array.v \
-    "    reg  stz_flag;" "    reg  stz_flag;
+    "reg  [31:0] pole_word0, pole_word1, pole_word2;" "reg  [31:0] pole_word0, pole_word1, pole_word2;
     reg  [31:0] pole_late;
     always @(posedge clk) pole_late <= pole_zero;" \
-    "pole_zero[issue_word[53:49]]" "pole_late[issue_word[53:49]]"
+    "pole_word0 <= pole_zero;" "pole_word0 <= pole_late;"
+plant stz_flag_after_issue engine_array.v \
+    "pole_word1 <= pole_word0;" "pole_word1 <= pole_zero | (pole_word0 & 32'd0);"
+plant stz_ignores_bit5 engine_core.v \
+    "clear2 = !pole2[5] && " "clear2 = (!pole2[5] || 1'b1) && "
+plant stz_pole_from_a engine_core.v \
+    "pole2  = pb2[23:18];" "pole2  = pa2[23:18];"
+plant stz_no_p_hold engine_array.v \
+    "wire        p_collide  = issue_core &&" "wire        p_collide  = issue_exec &&"
 plant stz_no_write engine_core.v \
     "(op9 == OP_STD || op9 == OP_STZ)" "(op9 == OP_STD)"
 plant stz_keeps_word engine_core.v \

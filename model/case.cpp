@@ -225,7 +225,7 @@ CaseData load_case(const std::string& directory)
     const int n = data.nodes;
     if (n < 1 || n > 126 || data.lanes != (n + 9) / 10)
         fail(dir + "case.txt", "bad node or lane count");
-    data.vbus_start = 10 * n + 161;
+    data.vbus_start = 10 * n + 134;
     data.load_steps = load_steps_for(n);
     data.dut_channels = std::min(kDutChannels, n - data.dut_base);
 
@@ -469,7 +469,7 @@ CaseData load_case(const std::string& directory)
         channel.source = f[2] == "node" ? ChannelSource::Node : ChannelSource::Element;
         channel.index = int(to_long(f[3], where));
         channel.full_scale = to_double(f[4], where);
-        const double lsb = channel.source == ChannelSource::Node ? 16384.0 : 4096.0;
+        const double lsb = channel.source == ChannelSource::Node ? 16384.0 : 2048.0;
         channel.gain = int32_t(std::lround(32767.0 * 16384.0 / (channel.full_scale * lsb)));
     }
 

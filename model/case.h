@@ -124,7 +124,7 @@ struct CaseData {
     uint32_t phase_step = 6442451;
     uint32_t phase_sample = 257698;
     int engine_start = 1356;
-    int vbus_start = 1361;  // 10N + 161
+    int vbus_start = 1334;  // 10N + 134
     int load_steps = 23;
 
     std::vector<uint64_t> program;

@@ -179,7 +179,7 @@ reads ``pinj0.hex`` to ``pinj3.hex`` and ``double/pinj*.txt`` when present, as
 the partial injections of the step before step 0. ``registers.txt`` and
 ``elements.txt`` are not read. Output gains follow from ``PHASE_SCALE`` as
 ``G = round(32767 * 16384 / (PHASE_SCALE * 2^14))`` for a node and with
-``2^12`` for a current. Demodulator gains have no file, so ``dut_gain`` is set
+``2^11`` for a current. Demodulator gains have no file, so ``dut_gain`` is set
 by the testbench.
 
 Rules the model fixes
@@ -188,7 +188,7 @@ Rules the model fixes
 Where the chapters leave a choice, the model takes the following, and the RTL
 must do the same.
 
-* Node ``n`` is on the V bus in cycle ``10N + 161 + n/2``.
+* Node ``n`` is on the V bus in cycle ``10N + 134 + n/2``.
 * A program that breaks a rule of the instruction set gets the engine's
   result, as the machine engine chapter gives it, and the violation is
   reported. A ``V`` read issued less than 10 cycles after the node's V-bus
@@ -240,9 +240,6 @@ must do the same.
 Known faults
 ------------
 
-* The element-current bus carries C18 at ``2^-12`` pu, so it holds 32 pu.
-  The fault currents of LF1 and LF2 in the reference case reach 51 pu, and
-  their ``PUB`` words clamp (2,354 times before the first pole zero). The
-  output stages then clamp the rotated real part of those channels (19,599
-  times). No node voltage is affected, and these are all the saturations of
-  the fixed run before the first zero.
+None is known in the model itself. The element-current bus now carries
+``2^-11`` pu (range 64 pu), which holds the 51 pu of the faulted line's
+current in the reference case.

@@ -52,6 +52,9 @@ unless the table says otherwise, and every bus has the three nodes
    * - ``outputs``
      - up to 32 channels, each ``node`` (``BUS.PHASE``) or ``current``
        (``NAME.PHASE``) with ``full_scale`` in pu
+   * - ``pole_ends``
+     - ``shared`` (default) or ``per_element``, the history rule at a pole
+       end that meets several ports (section Interrupted poles)
 
 The breaker logic holds 16 breakers and 32 events, so switches that never
 move are given as ties.
@@ -258,7 +261,7 @@ program.
 
 * A group reading ``V`` of a port is placed 10 cycles or more after the V-bus
   cycle of that port's node in every engine (node ``n`` is on the bus at step
-  cycle ``10N + 161 + n/2``, as the solver core chapter gives it).
+  cycle ``10N + 134 + n/2``, as the solver core chapter gives it).
 * A group reading a data word written in the same step is placed 10 cycles or
   more after the write. A group that must see the old value is placed before
   the writer.
@@ -340,14 +343,43 @@ voltage.
   section of the reference case) the update of the other phases' histories
   does not read the interrupted phase's current, so they carry none of it and
   keep their words.
-* At an end that meets several ports, nothing is cleared yet. The correction
-  needs the interrupted current and every history at that node in one engine,
-  which costs about 40 instructions for the two bus ends of the reference
-  case, and the program has 19 to spare.
+* At an end that meets several ports (a shared end), every port history
+  takes a share of the interrupted current ``A`` in the step of the zero.
 
-The second case is the source side of every pole in the reference case (S1
-behind BK1, S2 behind BK2), where the step of the envelope current into five
-inductive elements rings to about 100 pu in the step after each zero.
+The share of port ``k`` at a shared end is
+
+``dJ_k = s_k G_k (1 - Y Z) A / sum G``
+
+with ``G_k`` the port's companion conductance, ``Y`` the node's total
+companion and damping admittance, ``Z`` the 60 Hz impedance of the ports in
+parallel and ``s_k`` the sign that turns ``A`` into the port's ``p`` to
+``q`` current. With the share in place the solve of the next step moves the
+shared end by ``Z A``, which is the recovery voltage step of an inductive
+end, and every real current stays continuous. A share of ``A / sum G`` alone
+would hold the end at its closed voltage, and the trapezoidal rule would
+leave the missed step as an undamped alternation.
+
+The engines see ``A`` through the series port at the other end of the pole.
+Its current ``I`` is stored twice, the pole's ``STZ`` clears the copy, and
+``I`` minus the copy, which is zero except in the step of the zero, is kept
+at two bits finer than a current. Each port at the shared end adds its factor
+times that word to its history update. The ports of a shared end must
+therefore sit in the engine of the series element, and the compiler places
+them there in blocks by series port, so that a slot's ports in every engine
+take the same word. A shared end is recognized only where the end meets series
+ports alone, no tie, one pole end, and static admittance at most
+``LEAKAGE_LIMIT``.
+
+A case can choose the per-element rule instead (``pole_ends: per_element``).
+The series ports are then cleared as above and no history takes a share, so
+a shared end rings after the zero as described in the run records. The rule
+costs no program space in that case.
+
+The rule is checked in the model tests against a real-valued backward Euler
+EMT of two and three inductors meeting a pole, whose other end is a fault
+reactance. After the zero the bus voltage stays within 0.007 pu and the
+inductor currents within 0.005 pu of the EMT, and without the share the bus
+rings to 124 to 134 pu.
 
 The engines need a per-engine port map, which the engine instruction set does
 not give. The program names local ports 0 to 126, and engine ``e`` reads node
@@ -360,30 +392,50 @@ Register map
 ------------
 
 The register list uses the registers of the solver chapter (blocks 0x1 and
-0x3) and of the machine engines chapter (blocks 0x4 to 0x7). It writes, in
-this order:
+0x3), of the machine engines chapter (blocks 0x4 to 0x7) and of the output
+stages in the analog I/O chapter (blocks 0x8 and 0x9). It writes, in this
+order:
 
 * ``SOLVE_SHIFT``, ``DUT_BASE``, ``NODE_SHIFT`` and the static source table;
 * ``PORT_SHIFT``, ``LOAD_STEPS`` (``ceil`` of one load time in steps), one
   ``MAP`` entry for every slot and pole set, ``POLE``, ``BREAKER`` (digital
   inputs disabled) and the ``EVENT`` table of the reference schedule;
-* for each engine ``P``, the initial ``D`` and the port map, then
-  ``ENGINE_START`` and the program through block 0x4;
-* the output channels at ``0x8000 + 2c`` and ``0x8001 + 2c`` (``0x9000`` for
-  channels 16 to 31), the source (bit 8 set for an element current, bits 7:0
-  the index) and the gain, the DAC code being ``(raw * gain) >> 14`` of the
-  18-bit real part. This layout is assumed until the output stages give
-  theirs.
+* for each engine ``P``, the initial ``D`` and the port map, then the program
+  through block 0x4;
+* ``ENGINE_START`` and ``CONTROL`` with ``RUN`` set, in each of the blocks 0x4
+  to 0x7;
+* for each output stage ``SELECT_k`` and ``GAIN_k`` of its 16 channels, then
+  ``CONTROL`` with the stage enabled.
 
-It does not set ``RUN`` or ``START``, which the host sets when it starts the
-case.
+A host that writes the list and then the solver's ``START`` and ``RUN`` runs
+the case as the model does, once the engines take the port map (below). The
+engines' ``RUN`` is set in the list, because
+the engines wait for the step tick, which stays off while the solver's
+``RUN`` is clear.
+
+``ENGINE_START`` and ``CONTROL`` follow the port maps because the present
+engine array decodes its offsets 0x000 to 0x3FF by their two low bits, so a
+port map write also lands on one of them. The values written last are the
+ones that hold.
+
+Output channel ``c`` is channel ``k = c mod 16`` of stage ``c / 16``. Its
+``SELECT_k`` has the source in bit 8 (1 for an element current) and the node
+or bus index in bits 7:0, and its gain is
+
+``G = round(32767 * 2^14 * LSB / full_scale)``
+
+with ``LSB`` the unit of the source, ``2^-14`` pu for a node voltage and
+``2^-11`` pu for an element current, so code 32,767 stands for
+``full_scale``. A gain beyond 18 bits is an error.
 
 The machine engines chapter has no port map. Every engine there keeps node
 ``n`` in ``V[n]`` and adds ``INJ`` to ``dst`` into node ``dst``, so one
 program can only serve four machines on the same nodes. The compiler writes
 ``portmap_e[k]`` to offset ``0x100 + k`` of engine block ``e``, which that
 chapter leaves unused, and the engines need the map before a compiled case can
-run on them.
+run on them. Note that the chapter makes offsets 0x000 to 0x3FF common to the
+four blocks, so a map that differs by engine needs its own place in each
+block.
 
 The breaker logic's map gives one pole set per pattern. A slot that needs
 several pole sets (the three-breaker test case) gets one ``MAP`` entry per set
@@ -424,6 +476,23 @@ the coupled slot of published currents, their six clears and the
 cycle 1,836, against the limit of 1,856. A case with more branches is refused
 with the number of instructions it needs.
 
+The shared rule does not fit the reference case. The 15 branch ports at S1
+must sit in the engine of LF1, and the 12 at S2 together with LR1 in the
+engine of LF2. LR1 and LF2 are both coupled sections, so they take two
+coupled slots, and the branch slots grow to 15. The work is then
+
+* 306 for the machines,
+* 96 for the coupled slot of LF1 and LF2 (the stored currents, their
+  copies, clears and differences),
+* 51 for the coupled slot of LR1 with its shares,
+* 135 for 15 ``branch1`` slots of 9 instructions,
+
+588 in all. Moving three-phase elements into the idle coupled lanes and
+balancing the rest still leaves 12 branch slots, because the engine of LF2
+holds 12 branch ports at S2, and the count comes to about 560 instructions
+(that layout was counted, not built). The reference case
+therefore declares the per-element rule.
+
 Reference case
 --------------
 
@@ -443,7 +512,18 @@ project and follows no published system.
 Known limits
 ------------
 
-* Only a pole end that meets one port is cleared (above). The source-side
-  ends ring to about 100 pu, so the compiler refuses the reference case over
-  its full run, with a node voltage beyond the 8 pu of V18.
+* The reference case uses the per-element rule, because the shared rule
+  needs 588 instructions of work against 511 (section Slot sizing). Its
+  source-side buses S1 and S2 therefore ring after each pole zero, and its
+  full run through the clearing is refused at 103 pu. Fitting the rule needs
+  a way to give an engine the interrupted current computed in another one,
+  or about 50 fewer instructions elsewhere.
+* The rule corrects only the histories at the pole end. Part of the
+  interrupted current also flows in the machine companions, whose envelope
+  currents step at the zero. In a double-precision run of the reference case
+  with an oversized program, the generator buses behind S1 and S2 ring to
+  86 pu after the zeros exactly as they do without the rule. The alternation
+  must be damped network-wide after each zero before the bar can be met.
+* The share uses each port's self terms, so the mutual terms of a coupled
+  port at a shared end are not followed.
 * The accuracy against the bar is recorded in the run records.

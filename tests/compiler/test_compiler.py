@@ -10,9 +10,9 @@ import yaml
 from conftest import case_path
 from tools.casecomp.breakers import check_times, enumerate_states, pole_set_capacity
 from tools.casecomp.case import CaseError, load, parse
-from tools.casecomp.compiler import compile_case
+from tools.casecomp.compiler import compile_case, output_gain, register_writes
 from tools.casecomp.image import SLOT_BYTES, pack_slot, quantize
-from tools.casecomp.program import check_program, encode
+from tools.casecomp.program import ENGINE_START, PROGRAM_WORDS, check_program, encode
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 
@@ -126,6 +126,8 @@ BAD_INPUTS = [
     (lambda d: d["outputs"].append({"current": "NOPE", "full_scale": 1.0}), "not a published current"),
     (lambda d: d["leakage"].pop("D6"), "singular"),
     (lambda d: d["elements"][0].update(r1=5.0), "R/X too large"),
+    (lambda d: d.update(pole_ends="shared_only"), "pole_ends must be one of"),
+    (lambda d: d["outputs"].append({"node": "R.a", "full_scale": 0.1}), "beyond the 18-bit GAIN"),
 ]
 
 
@@ -257,3 +259,79 @@ def test_series_pole_beyond_the_flag_vector_is_refused():
     data.pop("scenarios")
     with pytest.raises(CaseError, match="pole_zero has 32 bits"):
         compile_case(parse(yaml.safe_dump(data)), run_steps=2)
+
+
+def shared_end_case():
+    """Breaker A from bus S, where two lines from G meet, to the dead-end line LX."""
+    with open(case_path("compiler", "three_breakers.yaml")) as handle:
+        data = yaml.safe_load(handle)
+    data["buses"].insert(1, "S")
+    data["leakage"]["S"] = 0.001
+    data["elements"] += [{"name": "LS1", "kind": "line", "from": "G", "to": "S", "r1": 0.01, "x1": 0.1,
+                          "r0": 0.01, "x0": 0.1},
+                         {"name": "LS2", "kind": "line", "from": "G", "to": "S", "r1": 0.02, "x1": 0.2,
+                          "r0": 0.02, "x0": 0.2}]
+    data["breakers"][0]["from"] = "S"
+    data["schedule"] = [{"at_ms": 1.0, "open": ["A"]}]
+    data.pop("scenarios")
+    return data
+
+
+def test_pole_end_rule_is_chosen_by_the_case():
+    data = shared_end_case()
+    shared = compile_case(parse(yaml.safe_dump(data)), run_steps=2).program
+    assert sorted(end["pole"] for end in shared.ends) == [0, 1, 2]
+    assert any(g.label.startswith("interrupted") for g in shared.groups)
+
+    data["pole_ends"] = "per_element"
+    single = compile_case(parse(yaml.safe_dump(data)), run_steps=2).program
+    assert single.ends == []
+    assert not any(g.label.startswith(("interrupted", "copy clear")) for g in single.groups)
+    assert single.series == shared.series == {"LX": [0, 1, 2]}
+    assert single.end_index < shared.end_index
+
+
+def test_reference_case_fits_the_program():
+    out = compile_case(load(case_path("reference", "case.yaml")), run_steps=2)
+    assert out.program.end_index <= PROGRAM_WORDS - 1
+    assert check_program(out.program) == []
+
+
+# REGISTER LIST
+
+def test_register_list_starts_the_engines_and_output_stages():
+    out = compile_case(load(case_path("compiler", "three_breakers.yaml")), run_steps=2)
+    writes = register_writes(out, out.channels)
+    addresses = [a for a, _, _ in writes]
+    assert all(0 <= a <= 0xFFFF and 0 <= v <= 0xFFFFFFFF for a, v, _ in writes)
+
+    # Engine control as the contract decodes it, and as the engine array does
+    # (offsets 0x000 to 0x3FF common to the blocks, decoded by their low two bits).
+    program_writes = [i for i, a in enumerate(addresses) if 0x4C00 <= a <= 0x4FFF]
+    assert len(program_writes) == 2 * PROGRAM_WORDS
+    for e in range(4):
+        block = (0x4 + e) << 12
+        control = [i for i, a in enumerate(addresses) if a == block]
+        start = [i for i, a in enumerate(addresses) if a == block + 1]
+        assert control and writes[control[-1]][1] & 1 == 1
+        assert start and writes[start[-1]][1] == ENGINE_START
+        state = [i for i, a in enumerate(addresses) if (a >> 12) == 0x4 + e and (a & 0xFFF) >= 0x400]
+        assert control[-1] > max(state + program_writes)
+    latest = {}
+    for a, v, _ in writes:
+        if 0x4 <= a >> 12 <= 0x7 and (a & 0xFFF) < 0x400:
+            latest[a & 3] = v
+    assert latest[0] & 1 == 1 and latest[1] == ENGINE_START
+
+    # Output stages in their own layout, enabled after their channels
+    for stage in range(2):
+        block = (0x8 + stage) << 12
+        mine = [(a & 0xFFF, v) for a, v, _ in writes if a >> 12 == 0x8 + stage]
+        assert mine[-1] == (0x000, 1)
+        table = dict(mine)
+        assert set(table) == {0x000} | {0x010 + k for k in range(16)} | {0x020 + k for k in range(16)}
+        for k in range(16):
+            source, index, scale = out.channels[16 * stage + k]
+            assert table[0x010 + k] == (0x100 if source == "current" else 0) | index
+            assert table[0x020 + k] == output_gain(source, scale)
+    assert output_gain("node", 2.0) == 16384 and output_gain("current", 40.0) == 6553

@@ -47,7 +47,7 @@ def simulated_fault_current(text):
 
     out.run.__init__(case, program, out.matrices, out.pole_sets, out.events)
     out.run.run(case.run_steps, record)
-    return np.mean(np.array(samples[-CYCLE:])) / 2.0 ** 12, np.mean(healthy[-CYCLE:])
+    return np.mean(np.array(samples[-CYCLE:])) / 2.0 ** 11, np.mean(healthy[-CYCLE:])
 
 
 def test_formula_matches_phase_solution():

@@ -24,7 +24,7 @@ inline CaseData empty_case(int nodes, int solve_shift, int node_shift)
     data.solve_shift = solve_shift;
     data.node_shift.assign(nodes, node_shift);
     data.dut_base = nodes;
-    data.vbus_start = 10 * nodes + 161;
+    data.vbus_start = 10 * nodes + 134;
     data.engine_start = data.vbus_start;
     data.program.assign(mrts::kProgramWords, 0);
     data.program[0] = uint64_t(mrts::OP_END) << 60;

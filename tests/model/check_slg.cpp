@@ -42,8 +42,8 @@ int main(int argc, char** argv)
             sum_ideal += std::complex<double>(ideal.published()[index].re, ideal.published()[index].im);
         }
     }
-    const double current_fixed = std::abs(sum_fixed) / double(cycle) / 4096.0;
-    const double current_ideal = std::abs(sum_ideal) / double(cycle) / 4096.0;
+    const double current_fixed = std::abs(sum_fixed) / double(cycle) / 2048.0;
+    const double current_ideal = std::abs(sum_ideal) / double(cycle) / 2048.0;
     std::printf("sequence network %.5f pu, fixed %.5f pu, double %.5f pu\n", expected, current_fixed, current_ideal);
     check::expect(data.run_steps > cycle, "run covers a cycle after the fault");
     check::near(current_fixed / expected, 1.0, 0.002, "fixed fault current within 0.2%");

@@ -43,6 +43,7 @@ struct Switch {
 
 struct Circuit {
     int nodes = 0;
+    bool share_interrupted = true;  // correct the histories at a shared pole end
     std::vector<Inductor> inductors;
     std::vector<Source> sources;
     std::vector<std::pair<int, double>> shunts;  // node, conductance
@@ -87,6 +88,53 @@ struct Circuit {
         return -1;
     }
 
+    // Pole end where the pole meets several inductors and nothing else, with
+    // its other end in series with one inductor.
+    struct SharedEnd {
+        int pole;
+        int node;
+        int series;                    // inductor at the other end
+        int series_sign;               // +1 when that end is its p side
+        std::vector<int> members;      // inductors at the shared end
+        std::vector<int> member_sign;  // +1 when the shared end is the p side
+    };
+
+    std::vector<SharedEnd> shared_ends() const
+    {
+        std::vector<SharedEnd> ends;
+        for (size_t pole = 0; pole < switches.size(); ++pole) {
+            const Switch& s = switches[pole];
+            if (s.q == mrts::kNoNode)
+                continue;
+            for (int side = 0; side < 2; ++side) {
+                const int node = side ? s.q : s.p;
+                const int far = side ? s.p : s.q;
+                SharedEnd end{int(pole), node, -1, 0, {}, {}};
+                for (size_t k = 0; k < inductors.size(); ++k) {
+                    if (series_switch(int(k)) == int(pole) &&
+                        (inductors[k].p == far || inductors[k].q == far)) {
+                        end.series = int(k);
+                        end.series_sign = inductors[k].p == far ? 1 : -1;
+                    }
+                    if (inductors[k].p == node || inductors[k].q == node) {
+                        end.members.push_back(int(k));
+                        end.member_sign.push_back(inductors[k].p == node ? 1 : -1);
+                    }
+                }
+                bool others = false;
+                for (const Source& source : sources)
+                    others = others || source.node == node;
+                for (const auto& shunt : shunts)
+                    others = others || shunt.first == node;
+                for (size_t k = 0; k < switches.size(); ++k)
+                    others = others || (k != pole && (switches[k].p == node || switches[k].q == node));
+                if (end.series >= 0 && end.members.size() >= 2 && !others)
+                    ends.push_back(end);
+            }
+        }
+        return ends;
+    }
+
     // Nodal admittance for a breaker pattern (bit b set when breaker b is open).
     Matrix admittance(uint64_t open, bool phasor) const
     {
@@ -111,6 +159,11 @@ struct Circuit {
         return y;
     }
 };
+
+inline int engines_for(const Circuit& c)
+{
+    return c.share_interrupted && !c.shared_ends().empty() ? 1 : mrts::kEngines;
+}
 
 inline double max_abs(const Matrix& m)
 {
@@ -223,21 +276,25 @@ inline CaseData build(const Circuit& c, const std::vector<uint64_t>& patterns, i
     }
 
     // Engine program, one inductor per engine slot. Port 2s is node p, 2s + 1 node q.
+    // A shared pole end needs all of its inductors in one engine, so such a
+    // circuit is placed in engine 0 alone.
     for (auto& map : data.portmap)
         map.fill(mrts::kNoPort);
+    const std::vector<Circuit::SharedEnd> shared = c.share_interrupted ? c.shared_ends() : std::vector<Circuit::SharedEnd>{};
+    const int engines = engines_for(c);
     const Complex g1_scale = std::ldexp(1.0, kAccShift - 14);
     const Complex am1_scale = std::ldexp(1.0, kAccShift - 12);
     for (size_t index = 0; index < c.inductors.size(); ++index) {
         const Inductor& l = c.inductors[index];
-        const int e = int(index % mrts::kEngines);
-        const int s = int(index / mrts::kEngines);
+        const int e = int(index % engines);
+        const int s = int(index / engines);
         data.portmap[e][2 * s] = l.p;
         data.portmap[e][2 * s + 1] = l.q == mrts::kNoNode ? mrts::kNoPort : l.q;
         const Complex g = Circuit::conductance(l.reactance);
         cases::set_both(data.fixed.parameters[e], data.ideal.parameters[e], 2 * s, (1.0 + Circuit::alpha()) * g * g1_scale);
         cases::set_both(data.fixed.parameters[e], data.ideal.parameters[e], 2 * s + 1, (Circuit::alpha() - 1.0) * am1_scale);
     }
-    const int slots = int((c.inductors.size() + mrts::kEngines - 1) / mrts::kEngines);
+    const int slots = int((c.inductors.size() + engines - 1) / engines);
 
     // Series pole of each inductor, in its engine's parameter word 256 + s.
     // An engine with no pole in the slot holds 32, which STZ skips.
@@ -250,8 +307,8 @@ inline CaseData build(const Circuit& c, const std::vector<uint64_t>& patterns, i
         const int pole = c.series_switch(int(index));
         if (pole < 0)
             continue;
-        const int e = int(index % mrts::kEngines);
-        const int s = int(index / mrts::kEngines);
+        const int e = int(index % engines);
+        const int s = int(index / engines);
         cases::set_both(data.fixed.parameters[e], data.ideal.parameters[e], int(kPoleWord) + s, Complex(double(pole)));
         cleared[s] = true;
     }
@@ -277,12 +334,66 @@ inline CaseData build(const Circuit& c, const std::vector<uint64_t>& patterns, i
     const unsigned store_shift = kAccShift - kHistoryShift;
     const unsigned inject_shift = kAccShift - 24;
 
+    // Shared pole ends. The series inductor's current I is stored twice and
+    // one copy is cleared by the pole's STZ, so c (I - Z) is the share of the
+    // interrupted current in step n0 and exactly zero in every other step.
+    constexpr unsigned kCurrentWord = 64, kCopyWord = 96, kShareWord = 128;
+    constexpr unsigned kConductanceParam = 320, kShareParam = 384, kCopyPoleParam = 448;
+    constexpr int kShareFrac = 28;
+    std::vector<int> share_of(c.inductors.size(), -1);
+    if (!shared.empty()) {
+        for (const Circuit::SharedEnd& end : shared) {
+            const int q = end.series;
+            const Complex g = Circuit::conductance(c.inductors[q].reactance);
+            cases::set_both(data.fixed.parameters[0], data.ideal.parameters[0], kConductanceParam + q, g * g1_scale);
+            add(mrts::OP_MUL, 0, kConductanceParam + q, 1, 2 * q, 0, 0, false);
+            add(mrts::OP_MAC, 0, kConductanceParam + q, 1, 2 * q + 1, 0, 0, true);
+            add(mrts::OP_ADD, 0, 0, 0, q, 0, store_shift, false);
+            add(mrts::OP_STD, 0, 0, 0, 0, kCurrentWord + q, store_shift, false);
+            add(mrts::OP_STD, 0, 0, 0, 0, kCopyWord + q, store_shift, false);
+        }
+        wait(mrts::kDataLatency);
+        for (const Circuit::SharedEnd& end : shared) {
+            cases::set_both(data.fixed.parameters[0], data.ideal.parameters[0], kCopyPoleParam + end.series,
+                            Complex(double(end.pole)));
+            add(mrts::OP_STZ, 0, 0, 2, kCopyPoleParam + end.series, kCopyWord + end.series, 0, false);
+        }
+        wait(mrts::kDataLatency);
+
+        // Each inductor takes G_k (1 / sum G - Z) of the pole current, Z being
+        // the 60 Hz impedance of the inductors in parallel. The shared end then
+        // steps by Z A, the recovery voltage, and the inductor currents stay
+        // continuous in the real waveform.
+        for (const Circuit::SharedEnd& end : shared) {
+            Complex total = 0, admittance = 0;
+            for (int k : end.members) {
+                total += Circuit::conductance(c.inductors[k].reactance);
+                admittance += 1.0 / Complex(0.0, c.inductors[k].reactance);
+            }
+            for (size_t m = 0; m < end.members.size(); ++m) {
+                const int k = end.members[m];
+                const double sign = double(end.member_sign[m] * end.series_sign);
+                const Complex share =
+                    sign * Circuit::conductance(c.inductors[k].reactance) * (1.0 / total - 1.0 / admittance);
+                const double scale = std::ldexp(1.0, kShareFrac - (kHistoryShift - 18));
+                cases::set_both(data.fixed.parameters[0], data.ideal.parameters[0], kShareParam + k, share * scale);
+                add(mrts::OP_MUL, 0, kShareParam + k, 0, kCurrentWord + end.series, 0, 0, false);
+                add(mrts::OP_MAC, 0, kShareParam + k, 0, kCopyWord + end.series, 0, 0, true);
+                add(mrts::OP_STD, 0, 0, 0, 0, kShareWord + k, 0, false);
+                share_of[k] = int(kShareWord) + k;
+            }
+        }
+        wait(mrts::kDataLatency);
+    }
+
     // History updates
     for (int s = 0; s < slots; ++s) {
         add(mrts::OP_MUL, 0, 2 * s, 1, 2 * s, 0, 0, false);
         add(mrts::OP_MAC, 0, 2 * s, 1, 2 * s + 1, 0, 0, true);
         add(mrts::OP_MAC, 0, 2 * s + 1, 0, s, 0, 0, false);
         add(mrts::OP_ADD, 0, 0, 0, s, 0, store_shift, false);
+        if (engines == 1 && share_of[s] >= 0)
+            add(mrts::OP_ADD, 0, 0, 0, unsigned(share_of[s]), 0, unsigned(kAccShift - kShareFrac), false);
         add(mrts::OP_STD, 0, 0, 0, 0, s, store_shift, false);
     }
 
@@ -317,8 +428,8 @@ inline CaseData build(const Circuit& c, const std::vector<uint64_t>& patterns, i
             v[i] += z[i][s.node] * s.voltage / s.resistance;
     for (size_t index = 0; index < c.inductors.size(); ++index) {
         const Inductor& l = c.inductors[index];
-        const int e = int(index % mrts::kEngines);
-        const int s = int(index / mrts::kEngines);
+        const int e = int(index % engines);
+        const int s = int(index / engines);
         const Complex across = v[l.p] - (l.q == mrts::kNoNode ? Complex(0) : v[l.q]);
         const Complex history = across / Complex(0.0, l.reactance) - Circuit::conductance(l.reactance) * across;
         const double scale = std::ldexp(1.0, kHistoryShift);
@@ -332,10 +443,11 @@ inline CaseData build(const Circuit& c, const std::vector<uint64_t>& patterns, i
 template <class Sim>
 void prime(Sim& sim, const Circuit& c, const CaseData& data)
 {
+    const int engines = engines_for(c);
     for (size_t index = 0; index < c.inductors.size(); ++index) {
         const Inductor& l = c.inductors[index];
-        const int e = int(index % mrts::kEngines);
-        const int s = int(index / mrts::kEngines);
+        const int e = int(index % engines);
+        const int s = int(index / engines);
         const auto& numbers = data.template numbers<typename Sim::V>();
         const auto h = numbers.data[e][s];
         const int shift = kHistoryShift - 24;

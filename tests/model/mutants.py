@@ -73,6 +73,14 @@ MUTANTS = [
      "(now <= 0.0) != (last_current_[pole] <= 0.0)"),
 ]
 
+# SHARED POLE END
+# Planted in a copy of the test circuit builder, whose program carries the rule.
+CIRCUIT_MUTANTS = [
+    ("share-no-recovery-step", "circuit.h",
+     "sign * Circuit::conductance(c.inductors[k].reactance) * (1.0 / total - 1.0 / admittance);",
+     "sign * Circuit::conductance(c.inductors[k].reactance) * (1.0 / total);"),
+]
+
 # Unreachable clamps, kept listed: with N of 16 or more R[N] is at most 2^16,
 # so ar never exceeds ur, and with G of 18 bits ar G / 2^4 never exceeds 31
 # bits. Seven C32 terms stay below 2^34, so X35 never clamps for any r_j.
@@ -88,19 +96,22 @@ def run(command, log):
         return subprocess.run(command, stdout=out, stderr=subprocess.STDOUT).returncode
 
 
-def plant(mutant):
+def plant(mutant, folder="model"):
     name, filename, old, new = mutant
     copy = os.path.join(BUILD, name)
     source = os.path.join(copy, "model")
+    tests = os.path.join(copy, "tests")
     shutil.copytree(os.path.join(ROOT, "model"), source)
-    path = os.path.join(source, filename)
+    shutil.copytree(os.path.join(ROOT, "tests", "model"), tests)
+    path = os.path.join(source if folder == "model" else tests, filename)
     with open(path) as f:
         text = f.read()
     if text.count(old) != 1:
         return f"{name}: anchor found {text.count(old)} times in {filename}, cannot plant", False
     with open(path, "w") as f:
         f.write(text.replace(old, new))
-    make = ["make", "-s", "-C", os.path.join(ROOT, "model"), f"SOURCE={source}", f"BUILD={copy}", "-j4"]
+    make = ["make", "-s", "-C", os.path.join(ROOT, "model"), f"SOURCE={source}", f"TESTS={tests}", f"BUILD={copy}",
+            "-j4"]
     if run(make + ["all"], os.path.join(copy, "build.log")) != 0:
         return f"{name}: does not build, see {copy}/build.log", False
     caught = run(make + ["test"], os.path.join(copy, "test.log")) != 0
@@ -112,13 +123,15 @@ def main():
     os.makedirs(BUILD)
     with concurrent.futures.ThreadPoolExecutor(max_workers=4) as pool:
         results = list(pool.map(plant, MUTANTS))
+        results += list(pool.map(lambda m: plant(m, "tests"), CIRCUIT_MUTANTS))
     for line, _ in results:
         print(line)
     for name, _, _ in EQUIVALENT:
         print(f"{name}: equivalent, not planted")
     caught = sum(1 for _, ok in results if ok)
-    print(f"{caught} passed, {len(MUTANTS) - caught} failed")
-    return 0 if caught == len(MUTANTS) else 1
+    total = len(MUTANTS) + len(CIRCUIT_MUTANTS)
+    print(f"{caught} passed, {total - caught} failed")
+    return 0 if caught == total else 1
 
 
 if __name__ == "__main__":

@@ -11,6 +11,7 @@ MAX_NODES = 126
 DUT_CHANNELS = 16
 MAX_BREAKERS = 16
 MAX_EVENTS = 32
+POLE_END_RULES = ("shared", "per_element")  # history correction where a pole meets several ports
 
 
 class CaseError(Exception):
@@ -76,6 +77,7 @@ class Case:
         self.schedule = []
         self.scenarios = []
         self.outputs = []
+        self.pole_ends = "shared"
 
     @property
     def nodes(self):
@@ -298,7 +300,8 @@ def parse(text, source="case"):
     if not isinstance(data, dict):
         raise CaseError(f"{source}: expected a mapping at the top level")
     _only(data, ["name", "base_mva", "run_ms", "buses", "leakage", "dut_nodes", "machines",
-                 "elements", "loads", "ties", "breakers", "schedule", "scenarios", "outputs"], source)
+                 "elements", "loads", "ties", "breakers", "schedule", "scenarios", "outputs",
+                 "pole_ends"], source)
     case = Case()
     case.name = _name(data, "name", source)
     case.base_mva = _number(data, "base_mva", source, positive=True, allow_zero=False)
@@ -339,6 +342,9 @@ def parse(text, source="case"):
     for index, extra in enumerate(data.get("scenarios") or []):
         case.scenarios.append(_schedule(case, extra, f"scenarios[{index}]"))
     case.outputs = _outputs(case, data.get("outputs") or [])
+    case.pole_ends = data.get("pole_ends", "shared")
+    if case.pole_ends not in POLE_END_RULES:
+        raise CaseError(f"{source}: pole_ends must be one of {', '.join(POLE_END_RULES)}, got {case.pole_ends!r}")
     return case
 
 

@@ -173,7 +173,21 @@ def output_channels(out):
         channels.append(("node", node, 2.0))
     while len(channels) < 32:
         channels.append(("node", 0, 2.0))
+    for source, _, scale in channels:
+        output_gain(source, scale)
     return channels
+
+
+def output_gain(source, scale):
+    """Gain G of an output channel, code 32767 at full scale.
+
+    The rotated envelope keeps the raw units of its source, V18 at 2^-14 pu or
+    the element-current bus at 2^-11 pu, and the code is (w G) >> 14."""
+    lsb = 2.0 ** -14 if source == "node" else 2.0 ** -11
+    gain = math.floor(32767.0 * 2 ** 14 * lsb / scale + 0.5)
+    if gain > C18_MAX:
+        raise CaseError(f"outputs: full scale {scale} pu needs gain {gain}, beyond the 18-bit GAIN")
+    return gain
 
 
 def register_writes(out, channels):
@@ -228,19 +242,28 @@ def register_writes(out, channels):
                 writes.append((block + offset + 1, (value >> 32) & 0xFFFFFFFF, f"engine{e}.D[{k}].{part}.high"))
         for k in range(128):
             writes.append((block + 0x100 + k, program.portmap[e][k], f"engine{e}.PORTMAP[{k}]"))
-    writes.append((0x4001, ENGINE_START, "ENGINE_START"))
     for i, word in enumerate(program.words):
         writes.append((0x4C00 + 2 * i, word & 0xFFFFFFFF, f"program[{i}].low"))
         writes.append((0x4C01 + 2 * i, word >> 32, f"program[{i}].high"))
 
+    # The engine array decodes its control offsets by their two low bits, so the
+    # port map writes above also land on CONTROL and ENGINE_START. Both are
+    # therefore written last, in every block.
+    for e in range(ENGINES):
+        block = (0x4 + e) << 12
+        writes.append((block + 0x001, ENGINE_START, f"engine{e}.ENGINE_START"))
+        writes.append((block + 0x000, 1, f"engine{e}.CONTROL"))
+
     # output stages
-    for c, (source, index, scale) in enumerate(channels):
-        block = 0x8000 if c < 16 else 0x9000
-        code = (1 << 8 if source == "current" else 0) | index
-        # code = (raw * gain) >> 14, raw being V18 (2^-14 pu) or a bus current (2^-12 pu)
-        gain = round(32767 / scale) if source == "node" else round(4 * 32767 / scale)
-        writes.append((block + 2 * (c % 16), code, f"output{c}.source"))
-        writes.append((block + 2 * (c % 16) + 1, gain & 0xFFFFFFFF, f"output{c}.gain"))
+    for stage in range(2):
+        block = (0x8 + stage) << 12
+        mine = channels[16 * stage:16 * stage + 16]
+        for k, (source, index, _) in enumerate(mine):
+            select = (1 << 8 if source == "current" else 0) | index
+            writes.append((block + 0x010 + k, select, f"output{stage}.SELECT_{k}"))
+        for k, (source, _, scale) in enumerate(mine):
+            writes.append((block + 0x020 + k, output_gain(source, scale) & 0xFFFFFFFF, f"output{stage}.GAIN_{k}"))
+        writes.append((block + 0x000, 1, f"output{stage}.CONTROL"))
     return writes
 
 

@@ -1,8 +1,93 @@
 # Accuracy of the fixed-point widths
 
-The bar is 0.5% of nominal for max |V_fixed - V_double| over every node and every step, through a bolted fault and its clearing, measured with `mrts_model`. The reference case now compiles with every history clear and runs through both breakers' clearing, with all six poles interrupting at their own zeros. The bar is met before the first zero (0.307%) and again once the clearing has settled (0.034%). It is missed by far in the clearing itself. In the step after each zero the source-side bus of the pole (S1 or S2) rings to about 100 pu in the double run, and the fixed run clamps at the 8 pu of V18. The bar therefore stays open.
+The bar is 0.5% of nominal for max |V_fixed - V_double| over every node and every step, through a bolted fault and its clearing, measured with `mrts_model`. It is not met. The last complete run (below, sixth run) meets it before the fault (0.037%), with the fault on (0.307%) and once the clearing has settled (0.034%), and misses it in the clearing windows by 4,452 to 10,442%, because the source-side buses and the generator buses behind them ring to about 100 pu after each pole zero.
 
-## Run
+## Sixth run: reference case on the per-element rule
+
+Working tree on top of bec66c56eb536e3a14e0439fb95d8c62d3532ec2.
+
+The shared pole-end rule does not fit the reference program (588 instructions of work against 511). LF2 and LR1 are both coupled sections and both must sit in the engine that computes the interrupted current at S2, so they take two coupled slots, and that engine also holds the 12 branch ports at S2. By our count, filling the idle coupled lanes with three-phase elements and balancing the rest still leaves about 560 instructions (306 for the machines, 96 and 54 for the two coupled slots, 12 branch slots of 9), so no layout of the present program fits. The case file now chooses the rule (`pole_ends: shared` or `per_element`, default `shared`), and the reference case declares `per_element`. The reference case therefore does not use the shared rule, which stays an open item.
+
+```
+$ python3 -m tools.casecomp tests/cases/reference/case.yaml build/numerics5/ref400 --steps 400
+engine program 493 of 512 words, END at step cycle 1836
+$ python3 -m tools.casecomp tests/cases/reference/case.yaml build/numerics5/reffull
+casecomp: error: node voltage reaches 103.14 pu, beyond the +-8 pu of V18
+$ python3 -m tools.casecomp tests/cases/reference/case.yaml build/numerics5/early --steps 3147
+$ build/numerics5/model/mrts_model build/numerics5/early --csv build/numerics5/full.csv
+fixed: engine rule violations 0, lane accumulator wraps 0, breaker faults 0, conduct-on 0, interruptions 6
+steps 6000, saturations 13970, steps with a different arcing set 3
+max |V_fixed - V_double| 10441.6348 % of nominal at node 72, step 3319
+```
+
+As in the fourth run, the image is compiled with its scales checked over the first 3,147 steps, and the model runs all 6,000 steps of the schedule on it. Every window matches the fourth run except the settled one, whose worst node moves. The saturation count fell from 25,323 to 13,970 with the element-current bus at 2^-11 pu.
+
+| Window (steps) | Worst node | Worst step | Error (% of nominal) |
+|---|---|---|---|
+| before the fault, 0 to 1649 | 67 | 703 | 0.037 |
+| fault on, to the first zero, 1650 to 3148 | 12 | 3120 | 0.307 |
+| after pole 1 (BK1.b), 3149 to 3290 | 73 | 3149 | 6925 |
+| after pole 3 (BK2.a), 3291 to 3318 | 75 | 3292 | 8639 |
+| pole 0 zero, fixed one step later, 3319 | 72 | 3319 | 10442 |
+| after pole 0 (BK1.a), 3320 to 3436 | 72 | 3320 | 9024 |
+| pole 2 zero, fixed one step earlier, 3437 | 26 | 3437 | 1134 |
+| after pole 2 (BK1.c), 3438 to 3460 | 74 | 3439 | 6743 |
+| after pole 5 (BK2.c), 3461 to 3546 | 77 | 3462 | 8286 |
+| pole 4 zero, fixed one step earlier, 3547 | 55 | 3547 | 1171 |
+| after pole 4 (BK2.b), 3548 to 3699 | 76 | 3549 | 4452 |
+| cleared and settled, 3700 to 5999 | 1 | 4278 | 0.034 |
+
+### The shared rule on the reference case, double precision only
+
+To see what the rule would give once it fits, we ran the compiler's double-precision reference run of both rules over 6,000 steps with the program limit raised to 1,024 words in a scratch script. That program can't be built, so there is no fixed-point figure. The shared rule works as intended at S1, where the member histories take the interrupted current in the step of the zero (PL01.a goes from 1.16 - 10.56j to -0.29 - 0.43j pu at step 3318). The buses still ring.
+
+| Node, peak \|V\| in steps 3149 to 3699 | Per-element rule (pu) | Shared rule (pu) |
+|---|---|---|
+| S1.a | 104.3 | 66.3 |
+| S1.b | 78.3 | 50.0 |
+| S2.a | 90.2 | 61.6 |
+| S2.c | 85.2 | 58.4 |
+| P05A.a, P09A.a (generator buses behind S1) | 85.7 | 85.7 |
+| P06A.a (generator bus behind S2) | 74.1 | 73.5 |
+
+S1 itself still alternates (the real part of S1.b is -49.0 pu and then +38.3 pu in the two steps after the zero of pole 1). The generator buses ring exactly alike under both rules (P09A.a is 13.0 - 84.7j pu at step 3319 in both runs), so their ringing does not come from the pole end. Part of the interrupted current flows in the machine companions, whose envelope currents must step at the zero, and the trapezoidal rule answers that step with its undamped alternation at every bus that meets only inductive companions. A share at the pole end can't reach those histories. The shared rule alone therefore would not bring the run within V18 or near the bar. The next change has to damp the alternation network-wide after each zero, for example by a backward Euler step of every element and machine companion in the step after a zero, instead of moving the interrupted current between histories. Such a step changes the companion conductances, so it needs its own matrices in the library.
+
+### Register list
+
+The register list now sets `ENGINE_START` and `CONTROL` (`RUN`) in every engine block after the program, and it writes the output channels in the output stages' own layout (`SELECT_k` at 0x010 + k, `GAIN_k` at 0x020 + k, then `CONTROL` enabled, in blocks 0x8 and 0x9). The gain of an element-current channel was four times too small against the 2^-11 pu bus and now equals the model's. The engine array decodes its control offsets 0x000 to 0x3FF by their two low bits, so the port map writes at 0x100 + k also land on `CONTROL` and `ENGINE_START`. The list writes both after the port maps to keep the right values.
+
+## Fifth run: shared pole ends
+
+Working tree on top of 17b13fd975c1a30efd656b3b399f5fc1feaaae00, with the V bus at step cycle 10N + 134 + n/2 and the element-current bus at 2^-11 pu.
+
+A pole end that meets several series ports now takes the interrupted current into every history at that node. Port k takes s_k G_k (1 - Y Z) A / sum G, where Y is the node's companion and damping admittance and Z the 60 Hz impedance of the ports in parallel, so the bus steps by the recovery voltage Z A and the real currents stay continuous. A plain conductance share (A G_k / sum G) was tried first and held the bus at its closed voltage. The missed step was then left as an undamped alternation of 1.5 to 2 pu against the EMT.
+
+```
+$ build/numerics4/model/test_shared_end
+2 branches, shared: EMT zero at step 321.27, fixed after step 323, double after step 322
+  max |v_X - EMT| 0.0067 pu before the zero, 0.0066 pu after (step 639), max |i - EMT| 0.0044 pu after
+2 branches, not shared: ... 133.9837 pu after (step 822), max |i - EMT| 0.2820 pu after
+3 branches, shared: EMT zero at step 319.41, fixed after step 321, double after step 321
+  max |v_X - EMT| 0.0057 pu before the zero, 0.0062 pu after (step 927), max |i - EMT| 0.0021 pu after
+3 branches, not shared: ... 124.3718 pu after (step 820), max |i - EMT| 0.3212 pu after
+14 passed, 0 failed
+```
+
+The EMT reference is real-valued with backward Euler at 0.25 us. A trapezoidal EMT answered the recovery voltage step with its own alternation of 1.3 pu, which hid the model's error.
+
+The case compiler implements the same rule, but the reference case no longer fits the engine program:
+
+```
+$ python3 -m tools.casecomp tests/cases/reference/case.yaml build/numerics4/reference
+casecomp: error: the engine program needs more than 511 instructions before END (23 slots, 588 instructions of work); the case has too many machines and elements for the engines
+```
+
+The ports at S1 (15 branch ports) must sit in the engine of LF1 and those at S2 (12 branch ports and LR1) in the engine of LF2, so the branch slots grow from 13 to 15. With the shares, the stored currents and their clears, the work is 588 instructions. The full reference run through the clearing was therefore not made in this round, and no per-window figure is new. The one-step rows (zeros decided one step apart) are expected to shrink with the rule, because the run that has removed the pole no longer steps by A / sum G, but that is not measured.
+
+Next change: cut the program below 511 words. The two added branch slots and the per-slot cost of the idle engines are the largest items, so the shared-end ports should be packed with the series element's own slot kind where they are coupled sections, or S1 and S2 split so that each engine holds one bus and its three phases in one coupled-section slot.
+
+## Fourth run
+
 
 Working tree on top of abcd40c1bb3052a7fbf420a1bc54614356d7b7af, with `STZ` taking its pole from `re(P[b])` of each engine and the demodulator's gain shift of 4.
 
@@ -59,18 +144,23 @@ The open-circuit voltage is an observation, and the contract takes `U` unclamped
 
 ## Before and after
 
-| Figure | First run | Second run | Third run | This run |
-|---|---|---|---|---|
-| Reference case with clearing | does not compile (184.88 pu) | compiles, peak 1.77 pu | does not compile (614 of 511 instructions) | program fits (493 of 512, END at 1836), scales refused over the full run (103 pu) |
-| Error before the fault | 13% | 6.7% | 0.039% | 0.037% |
-| Error with the fault on | 1094% (fault-only copy) | 11.95% | 0.303% | 0.307% |
-| Error through the clearing | not measured | 307.9% | not run | 10,442% (source-side ringing) |
-| Error after the clearing settles | not measured | not measured | not run | 0.034% |
-| Saturations before the first zero | | | 25,363 | 21,953 |
+| Figure | First run | Second run | Third run | Fourth run | Fifth run | Sixth run |
+|---|---|---|---|---|---|---|
+| Reference case with clearing | does not compile (184.88 pu) | compiles, peak 1.77 pu | does not compile (614 of 511 instructions) | program fits (493 of 512, END at 1836), scales refused over the full run (103 pu) | does not compile (588 of 511 instructions with the shares) | per-element rule declared, program fits (493 of 512), scales refused over the full run (103.14 pu) |
+| Error before the fault | 13% | 6.7% | 0.039% | 0.037% | not run | 0.037% |
+| Error with the fault on | 1094% (fault-only copy) | 11.95% | 0.303% | 0.307% | not run | 0.307% |
+| Error through the clearing | not measured | 307.9% | not run | 10,442% (source-side ringing) | not run (shared-end EMT test 0.0066 pu, 134 pu without the share) | 10,442% (per-element rule); shared rule in double precision only, peak 85.7 pu |
+| Error after the clearing settles | not measured | not measured | not run | 0.034% | not run | 0.034% |
+| Saturations before the first zero | | | 25,363 | 21,953 | not run | not counted |
 
 ## Not run or not checked
 
-- The bar through the clearing is not met. The source-side history correction is designed above but not implemented, and no EMT reference covers a pole end that meets several elements.
+- The bar through the clearing is not met.
+- The reference case uses the per-element rule, because the shared rule needs 588 instructions of work against 511. No fixed-point run of the shared rule on the reference case was made.
+- The shared rule in double precision still leaves 50 to 86 pu of ringing at S1, S2 and the generator buses, so it would not meet the bar even if it fitted.
+- The saturation count of the sixth run (13,970) covers all 6,000 steps and was not split at the first zero.
+- The shared-end share uses the self terms of each port, and no EMT reference of a coupled section at a shared end was run.
 - The coupled-section rule (interrupted port only) rests on the argument in the network models chapter for R proportional to L. It was not run against an EMT reference of a coupled section.
 - The three-breaker case's middle pole still gets no clear.
 - A run with `--shared-zeros` through the clearing was not made.
+- The register list was checked by the compiler tests, not on the top-level testbench.

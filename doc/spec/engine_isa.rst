@@ -36,6 +36,17 @@ Engine state
      - 512 x 64 bits
      - shared by the four engines
 
+Port map
+--------
+
+One program serves four engines whose machines and elements sit on different
+nodes, so node numbers in the program are local port numbers. Each engine has
+a port map of 128 entries of 7 bits, written by the host. A ``V[k]`` operand
+of engine ``e`` reads the node voltage of node ``map_e[k]``, and ``INJ`` with
+``dst = k`` adds into the ``PINJ`` entry of node ``map_e[k]``. An entry of 127
+reads zero and drops the injection. The timing rule for ``V`` applies to the
+V-bus cycle of node ``map_e[k]``.
+
 Operands
 --------
 

@@ -166,10 +166,9 @@ The library image is preloaded into the SDRAM model, which stands for a bulk
 load of the library before the run. A bulk load of all 8 MiB would take over
 70 ms of simulated time.
 
-The register list gives the output channels as source and gain pairs at
-``0x8000 + 2c``, which is not the output stage's own layout. The host writes
-the same pairs as ``SELECT_k`` and ``GAIN_k`` and sets ``CONTROL``, as the
-analog I/O chapter lays them out.
+The register list sets the output stages' own ``SELECT_k``, ``GAIN_k`` and
+``CONTROL`` registers, and the host writes it as it is. The harness keeps a
+copy of the selects and gains for its output-code checks.
 
 Domain resets
 -------------

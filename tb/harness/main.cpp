@@ -592,10 +592,10 @@ int main(int argc, char** argv)
             }
             runs.push_back({first, data});
         }
-        // The register list gives the output channels as source and gain
-        // pairs at 0x8000 + 2c, which is not the output stage's own layout.
-        // They are written as the stages expect, from the same pairs.
+        // The output stages' own registers come from the list as they are;
+        // the harness keeps a copy of the selects and gains for its checks.
         std::array<std::vector<uint32_t>, 2> select, gain;
+        std::array<bool, 2> enabled{};
         for (int s = 0; s < 2; ++s) {
             select[s].assign(16, 0);
             gain[s].assign(16, 0);
@@ -603,14 +603,16 @@ int main(int argc, char** argv)
         for (const RegisterWrite& w : case_registers)
             if ((w.address >> 12) == 0x8 || (w.address >> 12) == 0x9) {
                 const int s = (w.address >> 12) - 8;
-                const int c = (w.address & 0x3F) >> 1;
-                if (c < 16)
-                    (w.address & 1 ? gain[s] : select[s])[size_t(c)] = w.value;
+                const int offset = w.address & 0xFFF;
+                if (offset >= 0x010 && offset < 0x020)
+                    select[s][size_t(offset - 0x010)] = w.value;
+                else if (offset >= 0x020 && offset < 0x030)
+                    gain[s][size_t(offset - 0x020)] = w.value;
+                else if (offset == 0x000)
+                    enabled[s] = (w.value & 1) != 0;
             }
         long words = 0;
         for (const auto& run : runs) {
-            if ((run.first >> 12) == 0x8 || (run.first >> 12) == 0x9)
-                continue;
             words += long(run.second.size());
             host::Request r = host.write(run.first, run.second, "register list write at " + hex(run.first));
             r.on_reply = [&check_registers, &now, first = run.first, count = run.second.size()](
@@ -621,19 +623,14 @@ int main(int argc, char** argv)
             };
             host.send(r);
         }
-        for (int s = 0; s < 2; ++s) {
-            const uint16_t base = uint16_t(0x8000 + 0x1000 * s);
-            host.send(host.write(uint16_t(base + 0x10), select[size_t(s)], "output stage select"));
-            host.send(host.write(uint16_t(base + 0x20), gain[size_t(s)], "output stage gain"));
-            host.send(host.write(base, {1}, "output stage enable"));
-            host.run([&, s, sel = select[size_t(s)], g = gain[size_t(s)]](Time) {
-                stage_state[size_t(s)].enabled = true;
+        for (int s = 0; s < 2; ++s)
+            host.run([&, s, on = enabled[size_t(s)], sel = select[size_t(s)], g = gain[size_t(s)]](Time) {
+                stage_state[size_t(s)].enabled = on;
                 for (int k = 0; k < 16; ++k) {
                     stage_state[size_t(s)].select[size_t(k)] = int(sel[size_t(k)] & 0x1FF);
                     stage_state[size_t(s)].gain[size_t(k)] = int32_t(sign_extend(g[size_t(k)], 18));
                 }
             });
-        }
         host.run([&, words, count = runs.size()](Time) {
             check_registers.note = std::to_string(words) + " list words in " + std::to_string(count) + " runs";
         });

@@ -4,8 +4,9 @@ Machine engines
 The four machine engines (``engine_array``) run the program of the engine
 instruction set in the ``clk_solver`` domain. One sequencer and one program
 memory feed four datapaths (``engine_core``) in lockstep, so the engines
-differ only in their parameter, data and injection memories. Every engine
-keeps its own copy of the 128 node voltages, snooped from the V bus.
+differ only in their parameter, data and injection memories and in their
+port maps. Every engine keeps its own copy of the 128 node voltages, snooped
+from the V bus and indexed by node.
 
 Ports
 -----
@@ -104,6 +105,33 @@ is pulsed, the fetch stops, and the instructions already issued complete.
 The new step starts from instruction 0 at its own ``ENGINE_START``. Clearing
 ``RUN`` lets the present step finish and arms no further step.
 
+Port map
+--------
+
+The program names local ports, and each engine translates them through its
+own port map of 128 entries of 7 bits. The map is held twice in distributed
+RAM, because one instruction can read ``V`` on both operands. Both copies are
+read in the issue cycle from the issue register, so the translation adds no
+stage and the node arrives in stage 0 with the rest of the instruction.
+
+* Copy A translates ``a[6:0]``, or ``dst[6:0]`` when the instruction is an
+  ``INJ``, which reads no operand.
+* Copy B translates ``b[6:0]``, and serves host reads while the array is
+  idle.
+
+The node addresses the ``V`` copy in stage 0. A node of 127 turns the ``V``
+operand into the zero operand (``asel`` or ``bsel`` of 3) in stage 1, so the
+V-bus word of node 127 is never read through the map. An ``INJ`` carries its
+node in the ``dst`` field from stage 1, with bit 7 set when the node is 127.
+Its ``PINJ`` read in stage 7 and its write in stage 10 use that node, and the
+write of an engine whose node is 127 is suppressed. The other engines still
+write their own entries. Two ports mapped to one node share its ``PINJ``
+entry, so the instruction set's 10-cycle ``INJ`` rule applies per node.
+
+The host writes and reads the map only while ``BUSY`` and ``CLEARING`` are
+low, so every instruction of a step sees one map. A request that arrives
+while the engines run waits, at most one program length.
+
 Pipeline
 --------
 
@@ -115,10 +143,13 @@ forwarding besides the D bypass.
 
    * - Stage
      - Work
+   * - issue
+     - port map read
    * - 0
      - decode, P, D and V read addresses
    * - 1
-     - memory outputs registered
+     - memory outputs registered, unmapped ``V`` operand turned to zero,
+       ``INJ`` node into ``dst``
    * - 2
      - D bypass, narrowing of ``D[b]``, operand select, ``STZ`` flag select
    * - 3
@@ -131,7 +162,7 @@ forwarding besides the D bypass.
    * - 6
      - fine shift by ``shift[2:0]``
    * - 7
-     - rounding increment, ``PINJ`` read address
+     - rounding increment, ``PINJ`` read address of each engine's node
    * - 8
      - saturation to 36, 32 or 18 bits, zero word of ``STZ``, ``PINJ`` data
        registered
@@ -167,7 +198,7 @@ The resulting latencies, against the instruction set's guarantees:
    * - ``INJ`` to ``INJ`` on one entry
      - 4 (read in stage 7, written in stage 10)
      - 10
-   * - V-bus cycle to ``V`` read
+   * - V-bus cycle of the mapped node to ``V`` read
      - 1 (written on the cycle after the bus)
      - 10
    * - ``END`` to last write
@@ -185,8 +216,8 @@ instruction set's rule that an earlier read returns the old value.
 With ``END`` before cycle 1,856 the last ``PINJ`` write lands by cycle 1,866,
 ahead of the shortest step of 1,873 cycles.
 
-Operand fields wider than their memory use their low bits (``D`` 8, ``V`` 7,
-``PINJ`` 7). ``asel`` or ``bsel`` of 3 gives a zero operand.
+Operand fields wider than their memory use their low bits (``D`` 8, and 7
+for the ports of ``V`` and ``INJ``). ``asel`` or ``bsel`` of 3 gives a zero operand.
 ``LDA`` and ``ADD`` use ``shift[3:0]``, and the shifted word wraps at 48 bits.
 
 Element-current bus
@@ -209,7 +240,9 @@ Partial injection port
 ----------------------
 
 The ``PINJ`` read port serves, in order of priority, an ``INJ`` in stage 7,
-a ``pinj_rd`` and the element-current queue. The write port serves the reset
+a ``pinj_rd`` and the element-current queue. The port is granted to all four
+engines at once, and each engine puts its own node on the address of an
+``INJ``. The write port serves the reset
 clear, the zero written behind a ``pinj_rd``, and ``INJ`` or ``PUB`` in stage
 10. The entry read by ``pinj_rd`` is cleared on the next edge. A second read
 of it on that edge returns zero through a bypass.
@@ -226,15 +259,17 @@ Reset
 
 A reset stops the sequencer, empties the pipeline and the element-current
 queue, clears ``ACC``, ``RUN``, ``at_end`` and the sticky flags, and loads
-``ENGINE_START`` with 1,356. After the reset ends, ``PINJ`` is cleared one
-entry a cycle, which takes 128 cycles (``CLEARING`` high). A ``pinj_rd`` in
+``ENGINE_START`` with 1,356. After the reset ends, ``PINJ`` is cleared and
+every port map entry is loaded with 127, one entry a cycle, which takes 128
+cycles (``CLEARING`` high). A ``pinj_rd`` in
 that time returns zero, which is the value of every entry. No step may start
 in that time, and in practice none can, because ``RUN`` is clear until the
 host sets it.
 
 ``P``, ``D``, ``V`` and the program keep their contents through a reset, as
 EBR contents can't be cleared without a walk of their own. The host reloads
-``D`` with the initial states before it sets ``RUN`` again. A register
+``D`` with the initial states and the port maps before it sets ``RUN``
+again. A register
 request during reset is lost, and one in the first cycle after it is served.
 
 Register map
@@ -263,6 +298,10 @@ Blocks 0x4 to 0x7 belong to engines 0 to 3. The word offset within a block is
      - R, W1C
      - bit 0 ``BUSY``, 1 ``CLEARING``, 2 ``OVERRUN``, 3 ``PINJ_REFUSED``,
        4 ``IBUS_OVERFLOW``; bits 2 to 4 are sticky and cleared by writing 1
+   * - 0x100 + k
+     - ``PORT_MAP[k]``
+     - RW
+     - bits 6:0, node of local port ``k`` (0 to 127), reset 127
    * - 0x400 + 2k, 0x401 + 2k
      - ``P[k]``
      - RW
@@ -277,8 +316,11 @@ Blocks 0x4 to 0x7 belong to engines 0 to 3. The word offset within a block is
      - RW
      - bits 31:0, bits 63:32
 
-Offsets 0x000 to 0x3FF and the program are common to all four blocks. Other
-offsets read as zero and ignore writes.
+``CONTROL``, ``ENGINE_START``, ``STATUS`` and the program are common to the
+four blocks, so a write through any block reaches the same register. The port
+map, ``P`` and ``D`` belong to the block's own engine. Every other offset,
+0x003 to 0x0FF and 0x180 to 0x3FF included, reads as zero and ignores
+writes.
 
 An entry of ``P``, ``D`` or the program is written whole by its last word
 (``0x401 + 2k``, ``0x803 + 4k`` or ``0xC01 + 2k``), together with the words
@@ -292,7 +334,8 @@ whole before or whole after the write. A ``P`` write is held while stage 0
 holds an instruction, ``STZ`` included, whose ``a`` or ``b`` field equals the
 entry, and a program write while the same word is being fetched. The order against the
 program is the host's. Writes to ``D`` and all reads of ``P``, ``D`` and the
-program wait until ``BUSY`` is low, at most one program length.
+program wait until ``BUSY`` is low, at most one program length. Port map
+accesses wait as well (see Port map).
 
 Resources
 ---------
@@ -320,6 +363,9 @@ twice.
    * - ``PINJ`` and element-current queue
      - 512 x 72
      - 2
+   * - Port map
+     - two copies of 128 x 7 in distributed RAM
+     - 0
    * - Program, shared
      - 512 x 64
      - 2 for all four
@@ -399,6 +445,37 @@ a loaded host.
 The estimate after placement is not a verdict, because nextpnr's placer uses
 a coarse delay model. Only the routed figure decides.
 
+The figures above were taken before the port map was added, and the map has
+not been placed and routed yet. Synthesis of one ``engine_core`` with
+``synth_ecp5 -nowidelut`` gives the cost of the map:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell, one engine
+     - Without map
+     - With map
+   * - LUT4
+     - 2,173
+     - 2,314
+   * - ``TRELLIS_DPR16X4``
+     - 0
+     - 32
+   * - ``TRELLIS_FF``
+     - 2,097
+     - 2,117
+   * - DP16KD, MULT18X18D
+     - 11, 4
+     - 11, 4
+
+Each ``TRELLIS_DPR16X4`` fills three slices, two of storage and the write
+slice, which is six LUT sites. The map therefore costs about 333 LUT sites an
+engine (141 + 32 x 6) and 1,332 for the four. Added to the routed 11,683 that
+gives about 13,000, inside the estimate of 14,000.
+The new paths start at the issue register, which already fans out to the
+four engines, and pass the map's read multiplexer into the stage 0 node
+register. They end in a register, so no EBR output gains logic.
+
 Verification
 ------------
 
@@ -408,7 +485,10 @@ Icarus testbench side by side. The testbench drives the step strobes, the
 V bus, ``pole_zero`` and the register bus from the script and compares every
 element-current word, ``PINJ`` read, register read, ``at_end`` sample and
 overrun count with the reference. Every engine gets its own random ``P`` and
-``D`` contents, so a lockstep fault shows as a mismatch in one engine.
+``D`` contents and its own port map, so a lockstep fault shows as a mismatch
+in one engine. The reference refuses a case that reads ``V`` before its
+mapped node's first allowed cycle or that breaks the 10-cycle ``INJ`` rule on
+a node.
 
 .. list-table::
    :header-rows: 1
@@ -435,22 +515,31 @@ overrun count with the reference. Every engine gets its own random ``P`` and
    * - ``random1`` to ``random3``
      - random programs of every code, ``STZ`` included, with random flag words
        changing during the step
+   * - ``port_map``
+     - a different map in each engine with entries of 127, each ``V`` read at
+       the first cycle its mapped node allows, two ``V`` operands on
+       different nodes, ``INJ`` of two engines into one node and of two ports
+       into one node, map writes between steps, and writes to 0x100 to
+       0x102 and to the unused offsets while ``RUN`` is set
    * - ``live_writes``
      - ``P`` and program writes while the engines run, with ``STZ`` reading
        the held ``P`` entry through ``b`` only
    * - ``control``
      - overrun, a refused ``pinj_rd``, a reset in mid-run and accesses in the
-       first cycle after it
+       first cycle after it, the map loaded with 127 by the reset
 
 ``at_end`` is checked in the cycle of the ``END`` issue, in the cycle after
 it, in the tick cycle and in step cycle 1 of every step, except in
 ``live_writes``, whose held ``P`` write returns only after ``END``.
 
-``tests/engine/run_mutants.sh`` plants 18 faults in copies of the RTL and
+``tests/engine/run_mutants.sh`` plants 23 faults in copies of the RTL and
 passes only if the tests catch each. Among them are ``neg`` ignored on
 ``LDA`` and ``ADD``, the negation without its carry, ``STZ`` ignoring its
 flag or ``k[5]``, taking its pole from the wrong bits or from ``P[a]``, the
 flag word sampled one cycle before or after the issue cycle, ``STZ`` left out
-of the ``P`` write hold, ``STZ`` without its write, and ``at_end`` rising at
-the ``END`` issue or falling at the tick. A fault counts as caught only when
+of the ``P`` write hold, ``STZ`` without its write, ``at_end`` rising at
+the ``END`` issue or falling at the tick, a ``V`` read or an ``INJ`` that
+skips the port map, an entry of 127 that reads node 127 or keeps its
+injection, and the old two-bit decode that let 0x100 to 0x102 reach the
+control registers. A fault counts as caught only when
 a testbench case fails, and one that stops the run at lint fails the script.

@@ -136,7 +136,6 @@ module engine_array (
     // Mirrors stages 0 to 10 of engine_core for the shared port schedule.
     reg  [10:0] stage_valid;
     reg  [3:0]  stage_op  [0:10];
-    reg  [8:0]  stage_dst [0:10];
     integer     k;
 
     always @(posedge clk or posedge rst)
@@ -146,12 +145,9 @@ module engine_array (
             stage_valid <= {stage_valid[9:0], issue_core};
 
     always @(posedge clk) begin
-        stage_op[0]  <= issue_word[63:60];
-        stage_dst[0] <= issue_word[34:26];
-        for (k = 1; k <= 10; k = k + 1) begin
-            stage_op[k]  <= stage_op[k-1];
-            stage_dst[k] <= stage_dst[k-1];
-        end
+        stage_op[0] <= issue_word[63:60];
+        for (k = 1; k <= 10; k = k + 1)
+            stage_op[k] <= stage_op[k-1];
     end
 
     wire busy = fetching || read_valid || issue_valid || stage_valid != 11'd0;
@@ -171,12 +167,19 @@ module engine_array (
     reg         host_rd;
     reg         host_p_we;
     reg         host_d_we;
+    reg         host_map_we;
     reg  [31:0] stage_word [0:2];
 
     wire [1:0]  req_area   = req_offset[11:10];
     wire [8:0]  p_entry    = req_offset[9:1];
     wire [7:0]  d_entry    = req_offset[9:2];
     wire        last_word  = req_area == AREA_D ? req_offset[1:0] == 2'd3 : req_offset[0];
+
+    // Offsets 0x000 to 0x3FF hold the three control registers at 0x000 to
+    // 0x002 and the port map at 0x100 to 0x17F. The rest reads zero.
+    wire        control_hit = req_area == AREA_CONTROL && req_offset[9:2] == 8'd0 &&
+                              req_offset[1:0] != 2'd3;
+    wire        map_hit     = req_area == AREA_CONTROL && req_offset[9:7] == 3'b010;
 
     // The P write lands a cycle after its grant, when the issued word is in
     // stage 0. STZ counts too, because it reads P[b] for its pole number.
@@ -190,23 +193,29 @@ module engine_array (
                                  last_word && !pr_collide;
     wire        grant_d_write  = req_pending && req_write && req_area == AREA_D &&
                                  last_word && !busy;
-    wire        grant_read     = req_pending && !req_write && req_area != AREA_CONTROL &&
-                                 read_phase == 2'd0 && !busy;
+    // The map is read at issue, so the host waits for an idle array, and for
+    // the end of the reset walk that loads every entry with 127.
+    wire        grant_map_write = req_pending && req_write && map_hit && !busy && !walk_active;
+    wire        grant_read     = req_pending && !req_write &&
+                                 (req_area != AREA_CONTROL || map_hit) &&
+                                 read_phase == 2'd0 && !busy && !(map_hit && walk_active);
     wire        do_stage       = req_pending && req_write && req_area != AREA_CONTROL &&
                                  !last_word;
-    wire        do_control     = req_pending && req_area == AREA_CONTROL;
+    wire        do_control     = req_pending && req_area == AREA_CONTROL && !map_hit;
 
-    wire [8:0]  host_addr = req_area == AREA_P ? p_entry : {1'b0, d_entry};
+    wire [8:0]  host_addr = req_area == AREA_P ? p_entry :
+                            req_area == AREA_D ? {1'b0, d_entry} : {2'b00, req_offset[6:0]};
     wire [35:0] host_p_data  = {stage_word[0][17:0], req_wdata[17:0]};
     wire [71:0] host_d_data  = {stage_word[1][3:0], stage_word[0], req_wdata[3:0], stage_word[2]};
     wire [63:0] host_pr_data = {req_wdata, stage_word[0]};
 
     wire [35:0] host_p_q [0:3];
     wire [71:0] host_d_q [0:3];
+    wire [6:0]  host_map_q [0:3];
 
     reg  [31:0] control_rdata;
     always @(*)
-        case (req_offset[1:0])
+        case (control_hit ? req_offset[1:0] : 2'd3)
             2'd0:    control_rdata = {31'd0, run};
             2'd1:    control_rdata = {21'd0, engine_start};
             2'd2:    control_rdata = {27'd0, sticky_overflow, sticky_refused,
@@ -226,6 +235,8 @@ module engine_array (
             AREA_P:
                 read_word = req_offset[0] ? {{14{p_word[17]}}, p_word[17:0]}
                                           : {{14{p_word[35]}}, p_word[35:18]};
+            AREA_CONTROL:
+                read_word = {25'd0, host_map_q[req_engine]};
             AREA_D:
                 case (req_offset[1:0])
                     2'd0:    read_word = d_word[67:36];
@@ -246,6 +257,7 @@ module engine_array (
             host_rd         <= 1'b0;
             host_p_we       <= 1'b0;
             host_d_we       <= 1'b0;
+            host_map_we     <= 1'b0;
             run             <= 1'b0;
             engine_start    <= ENGINE_START_RESET;
             sticky_overrun  <= 1'b0;
@@ -256,12 +268,13 @@ module engine_array (
             host_rd   <= grant_read;
             host_p_we <= grant_p_write;
             host_d_we <= grant_d_write;
+            host_map_we <= grant_map_write;
 
             if (reg_req && !req_pending && reg_addr[15:14] == 2'b01)
                 req_pending <= 1'b1;
 
             if (do_control) begin
-                if (req_write)
+                if (req_write && control_hit)
                     case (req_offset[1:0])
                         2'd0: run          <= req_wdata[0];
                         2'd1: engine_start <= req_wdata[10:0];
@@ -277,7 +290,8 @@ module engine_array (
                 req_pending <= 1'b0;
             end
 
-            if (do_stage || grant_p_write || grant_pr_write || grant_d_write) begin
+            if (do_stage || grant_p_write || grant_pr_write || grant_d_write ||
+                grant_map_write) begin
                 reg_rdata   <= 32'd0;
                 reg_ack     <= 1'b1;
                 req_pending <= 1'b0;
@@ -341,15 +355,13 @@ module engine_array (
     wire inj_write = stage_valid[10] && stage_op[10] == OP_INJ;
     wire pub_write = stage_valid[10] && stage_op[10] == OP_PUB && !fifo_full;
 
-    wire [8:0] port_raddr = inj_read ? {2'b00, stage_dst[7][6:0]} :
-                            asm_read ? {2'b00, pinj_addr} :
-                                       {1'b1, fifo_rd};
+    // Each engine substitutes its own node for an INJ address.
+    wire [8:0] port_raddr = asm_read ? {2'b00, pinj_addr} : {1'b1, fifo_rd};
 
     wire       port_clear = walk_active || asm_q;
     wire       port_we    = port_clear || inj_write || pub_write;
     wire [8:0] port_waddr = walk_active ? {2'b00, walk_addr} :
                             asm_q       ? {2'b00, asm_addr_q} :
-                            inj_write   ? {2'b00, stage_dst[10][6:0]} :
                                           {1'b1, fifo_wr};
 
     always @(posedge clk or posedge rst)
@@ -408,6 +420,12 @@ module engine_array (
                 .host_d_data (host_d_data),
                 .host_p_q    (host_p_q[e]),
                 .host_d_q    (host_d_q[e]),
+                .map_we      (walk_active || (host_map_we && req_engine == e)),
+                .map_waddr   (walk_active ? walk_addr : req_offset[6:0]),
+                .map_wdata   (walk_active ? 7'd127 : req_wdata[6:0]),
+                .host_map_q  (host_map_q[e]),
+                .port_inj_read  (inj_read),
+                .port_inj_write (inj_write),
                 .port_raddr  (port_raddr),
                 .port_we     (port_we),
                 .port_clear  (port_clear),

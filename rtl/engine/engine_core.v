@@ -24,7 +24,15 @@ module engine_core (
     output wire [35:0] host_p_q,
     output wire [71:0] host_d_q,
 
+    // PORT MAP WRITE
+    input  wire        map_we,
+    input  wire [6:0]  map_waddr,
+    input  wire [6:0]  map_wdata,
+    output wire [6:0]  host_map_q,
+
     // INJECTION AND PUBLISH PORT
+    input  wire        port_inj_read,      // INJ in stage 7 owns the read port
+    input  wire        port_inj_write,     // INJ in stage 10 owns the write port
     input  wire [8:0]  port_raddr,
     input  wire        port_we,
     input  wire        port_clear,
@@ -38,6 +46,8 @@ module engine_core (
     localparam [3:0] OP_STD = 4'd5;
     localparam [3:0] OP_INJ = 4'd6;
     localparam [3:0] OP_STZ = 4'd8;
+
+    localparam [6:0] NO_NODE = 7'd127;
 
     // narrow(d) = sat18(rshr(d, 18)) of one 36-bit part; only the positive
     // rounding carry can leave the 18-bit range
@@ -90,6 +100,30 @@ module engine_core (
                 sat32_sum = {x[32], {31{~x[32]}}};
         end
     endfunction
+
+    // PORT MAP
+    // Port A translates a for V reads and dst for INJ, which reads no
+    // operand. Port B translates b and serves host reads while idle.
+    (* ram_style = "distributed" *) reg [6:0] map_a [0:127];
+    (* ram_style = "distributed" *) reg [6:0] map_b [0:127];
+
+    wire       issue_inj   = issue_word[43:40] == OP_INJ;
+    wire [6:0] map_raddr_a = issue_inj ? issue_word[12:6] : issue_word[35:29];
+    wire [6:0] map_raddr_b = host_rd ? host_addr[6:0] : issue_word[24:18];
+    reg  [6:0] node_a0, node_b0;
+    reg  [6:0] node_host1;
+
+    always @(posedge clk) begin
+        if (map_we) begin
+            map_a[map_waddr] <= map_wdata;
+            map_b[map_waddr] <= map_wdata;
+        end
+        node_a0    <= map_a[map_raddr_a];
+        node_b0    <= map_b[map_raddr_b];
+        node_host1 <= node_b0;
+    end
+
+    assign host_map_q = node_host1;
 
     // STAGE 0 DECODE
     reg        valid0;
@@ -168,11 +202,11 @@ module engine_core (
 
     engine_ram #(.WIDTH(72), .DEPTH_LOG2(6)) v_a_ram (
         .clk(clk), .we(v_we), .waddr(v_waddr), .wdata(v_wdata),
-        .raddr(a0[6:1]), .q(va_q));
+        .raddr(node_a0[6:1]), .q(va_q));
 
     engine_ram #(.WIDTH(72), .DEPTH_LOG2(6)) v_b_ram (
         .clk(clk), .we(v_we), .waddr(v_waddr), .wdata(v_wdata),
-        .raddr(b0[6:1]), .q(vb_q));
+        .raddr(node_b0[6:1]), .q(vb_q));
 
     // STAGE 1 READ
     // A D read on the edge of a D write gets the new word through the bypass,
@@ -194,16 +228,18 @@ module engine_core (
         else
             valid1 <= valid0;
 
+    // An unmapped port turns its V operand into the zero operand, and an INJ
+    // carries its node in dst from here on, with bit 7 set to drop it.
     always @(posedge clk) begin
         op1            <= op0;
-        asel1          <= asel0;
-        bsel1          <= bsel0;
-        a_odd1         <= a0[0];
-        b_odd1         <= b0[0];
+        asel1          <= asel0 == 2'd2 && node_a0 == NO_NODE ? 2'd3 : asel0;
+        bsel1          <= bsel0 == 2'd1 && node_b0 == NO_NODE ? 2'd3 : bsel0;
+        a_odd1         <= node_a0[0];
+        b_odd1         <= node_b0[0];
         conj1          <= conj0;
         neg1           <= neg0;
         real1          <= real0;
-        dst1           <= dst0;
+        dst1           <= op0 == OP_INJ ? {1'b0, node_a0 == NO_NODE, node_a0} : dst0;
         shift1         <= shift0;
         hit_a1         <= d_we10 && d_waddr10 == a0[7:0];
         hit_b1         <= d_we10 && d_waddr10 == b0[7:0];
@@ -512,6 +548,7 @@ module engine_core (
     reg [3:0]  op10;
     reg [32:0] inj_re10, inj_im10;
     reg [44:0] pub10;
+    reg [7:0]  inj_node10;              // bit 7 drops the INJ
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -530,6 +567,7 @@ module engine_core (
         inj_re10   <= {pinj_old9[63], pinj_old9[63:32]} + {word_re9[31], word_re9[31:0]};
         inj_im10   <= {pinj_old9[31], pinj_old9[31:0]} + {word_im9[31], word_im9[31:0]};
         pub10      <= {dst9, word_re9[17:0], word_im9[17:0]};
+        inj_node10 <= dst9[7:0];
     end
 
     // STAGE 10 WRITE BACK
@@ -538,8 +576,13 @@ module engine_core (
         (valid10 && op10 == OP_INJ)    ? {8'd0, sat32_sum(inj_re10), sat32_sum(inj_im10)} :
                                          {27'd0, pub10};
 
+    // INJ addresses are this engine's own nodes, the others are shared.
+    wire       inj_drop     = port_inj_write && inj_node10[7];
+    wire [8:0] engine_raddr = port_inj_read  ? {2'b00, dst7[6:0]} : port_raddr;
+    wire [8:0] engine_waddr = port_inj_write ? {2'b00, inj_node10[6:0]} : port_waddr;
+
     engine_ram #(.WIDTH(72), .DEPTH_LOG2(9)) port_ram (
-        .clk(clk), .we(port_we), .waddr(port_waddr), .wdata(port_wdata),
-        .raddr(port_raddr), .q(port_q));
+        .clk(clk), .we(port_we && !inj_drop), .waddr(engine_waddr), .wdata(port_wdata),
+        .raddr(engine_raddr), .q(port_q));
 
 endmodule

@@ -2,7 +2,7 @@ import random
 import sys
 from pathlib import Path
 
-from engine_ref import Engine, c18, c32, encode, run_program, self_check
+from engine_ref import NO_NODE, Engine, c18, c32, encode, run_program, self_check
 
 STEP = 1875
 V_BUS = 1240            # first V-bus cycle of a step
@@ -34,6 +34,13 @@ class Case:
         self.zero_events = {}           # step -> [(issue index, pole_zero)]
         self.pole_zero = 0
         self.check_end = True
+        # own generator, so the maps leave the other random contents alone.
+        # No two ports of an engine share a node unless a case says so.
+        maps = random.Random(seed + 1000)
+        self.maps = []
+        for _ in range(4):
+            nodes = maps.sample(range(NO_NODE), NO_NODE) + [NO_NODE]
+            self.maps.append([NO_NODE if maps.random() < 0.1 else n for n in nodes])
 
     def rand_c18(self):
         pick = self.rng.random()
@@ -74,7 +81,10 @@ class Case:
                 self.write(block(e, 0x801 + 4 * k), re >> 32)
                 self.write(block(e, 0x802 + 4 * k), im)
                 self.write(block(e, 0x803 + 4 * k), im >> 32)
-        self.engines = [Engine(e, self.p[e], self.d[e]) for e in range(4)]
+        for e in range(4):
+            for k, node in enumerate(self.maps[e]):
+                self.write(block(e, 0x100 + k), node)
+        self.engines = [Engine(e, self.p[e], self.d[e], self.maps[e]) for e in range(4)]
 
     # STEPS
     def read_pinj(self, addr):
@@ -117,6 +127,8 @@ class Case:
             if before:
                 before(s)
             v = [self.rand_c18() for _ in range(128)]
+            for e in self.engines:
+                e.v_ready = [self.v_bus + n // 2 + 10 - self.start for n in range(128)]
             events = self.zero_events.get(s, [])
             words, end = run_program(self.engines, self.program, v,
                                      self.pole_zero_at(events))
@@ -154,6 +166,8 @@ class Case:
             for k in (0, 1, 255, 510, 511):
                 self.read(block(e, 0x400 + 2 * k), self.p[e][k][0])
                 self.read(block(e, 0x401 + 2 * k), self.p[e][k][1])
+            for k in (0, 1, 64, 126, 127):
+                self.read(block(e, 0x100 + k), self.engines[e].port_map[k])
         for k in (0, 1, len(self.program) - 1):
             self.read(block(3, 0xC00 + 2 * k), self.program[k] & 0xFFFFFFFF)
             self.read(block(2, 0xC01 + 2 * k), self.program[k] >> 32)
@@ -358,6 +372,11 @@ def case_timing():
     allowed, INJ to one entry 10 cycles apart and a PUB burst."""
     c = Case("timing", 3)
     c.start = c.v_bus + 10
+    # every port reads a node of its own pair or an earlier one
+    c.maps = [list(range(128)),
+              [k ^ 1 for k in range(128)],
+              [NO_NODE if k % 5 == 0 else k for k in range(128)],
+              [max(k - 2, 0) for k in range(128)]]
     prog = []
     for k in range(32):
         prog.append(encode("MUL", 2, 2 * k, 1, 2 * k + 1))
@@ -382,6 +401,80 @@ def case_timing():
         prog.append(encode("PUB", dst=k % 64, shift=k % 48))
     prog.append(encode("END"))
     c.program = prog
+    return c
+
+
+def case_port_map():
+    """Port maps that differ per engine, with unmapped entries, V reads of
+    each mapped node at its first allowed cycle, INJ of several engines and
+    ports into one node, map writes between steps and the offsets around the
+    map that must not reach the control registers."""
+    c = Case("port_map", 8)
+    c.start = c.v_bus + 10
+    # ports 0 to 63 read nodes no later than their own V-bus pair
+    c.maps[0][:64] = [2 * k for k in range(64)]
+    c.maps[1][:64] = [2 * k + 1 for k in range(64)]
+    c.maps[2][:64] = [k for k in range(64)]
+    c.maps[3][:64] = [2 * k if k % 2 == 0 else NO_NODE for k in range(64)]
+    # INJ ports: 100 into one node in engines 0 and 1, 101 and 102 into one
+    # node of the same engine, 103 unmapped in all engines
+    directed = {100: (10, 10, 20, NO_NODE), 101: (30, 31, 32, 33),
+                102: (30, 31, 32, 33), 103: (NO_NODE,) * 4,
+                104: (126, 0, 126, 1), 127: (5, NO_NODE, 126, 0)}
+    for port, nodes in directed.items():
+        for e in range(4):
+            c.maps[e][port] = nodes[e]
+    prog = []
+    for k in range(64):
+        prog.append(encode("MUL" if k % 4 == 0 else "MAC", 2, k, 1, k // 2,
+                           k % 3 == 0, k % 5 == 0))
+        if k % 4 == 3:
+            prog.append(encode("PUB", dst=k // 4, shift=k % 20))
+            prog.append(encode("STD", dst=k, shift=3))
+    for k in range(64, 128):
+        prog.append(encode("MUL", 2, k, 1, 191 - k, k % 2))
+        if k not in directed:
+            prog.append(encode("INJ", dst=k, shift=k % 9))
+    prog += [encode("NOP")] * 9
+    for port in (100, 101, 103, 104, 127):
+        # P on A, so the INJ of an unmapped port carries a nonzero sum
+        prog.append(encode("MUL", 0, port, 1, port ^ 1))
+        prog.append(encode("PUB", dst=port % 64, shift=2))
+        prog += [encode("INJ", dst=port, shift=1)] + [encode("NOP")] * 9
+        prog += [encode("INJ", dst=port if port != 101 else 102, shift=0)]
+        prog += [encode("NOP")] * 9
+    prog.append(encode("END"))
+    c.program = prog
+    c.load()
+
+    def before(s):
+        if s == 1:
+            # map writes while idle, with bits above 6 ignored
+            for e, port, node in ((1, 100, 20), (2, 100, 10), (3, 103, 40),
+                                  (0, 64, NO_NODE), (2, 5, 0)):
+                c.write(block(e, 0x100 + port), node | 0xFFFFFF80)
+                c.engines[e].port_map[port] = node
+            c.read(block(2, 0x100 + 100), 10)
+            c.read(block(1, 0x100 + 100), 20)
+        if s == 2:
+            # RUN is set, so the map writes at 0x100 to 0x102 must not alias
+            # CONTROL, ENGINE_START or STATUS, and the offsets around them
+            # read zero
+            for k, node in ((0, 0), (1, 2), (2, 4)):
+                c.write(block(1, 0x100 + k), node)
+                c.engines[1].port_map[k] = node
+            for offset in (0x003, 0x0FF, 0x180, 0x1FF, 0x200, 0x3FF):
+                c.write(block(2, offset), 0xFFFFFFFE)
+            c.read(block(0, 0), 1)
+            c.read(block(3, 1), c.start)
+            for offset in (0x003, 0x004, 0x0FF, 0x180, 0x1FF, 0x200, 0x3FF):
+                c.read(block(2, offset), 0)
+            c.read(block(1, 0x100), 0)
+            c.read(block(1, 0x101), 2)
+            c.read(block(1, 0x102), 4)
+
+    c.run_steps(3, before)
+    c.check_memories()
     return c
 
 
@@ -435,6 +528,12 @@ def case_random(seed, length, steps):
     ops = ["MUL"] * 4 + ["MAC"] * 6 + ["LDA"] * 2 + ["ADD"] * 2 + \
           ["STD"] * 5 + ["INJ"] * 3 + ["PUB"] * 3 + ["STZ"] * 2 + ["NOP"]
     last_inj = {}
+
+    def nodes(dst):
+        # (engine, node) pairs an INJ to port dst writes
+        return [(e, c.maps[e][dst & 127]) for e in range(4)
+                if c.maps[e][dst & 127] != NO_NODE]
+
     prog = []
     for issue in range(length):
         op = rng.choice(ops)
@@ -447,9 +546,10 @@ def case_random(seed, length, steps):
         else:
             fields["shift"] = rng.choice([0, 1, 47, rng.randint(0, 47)])
         if op == "INJ":
-            while issue - last_inj.get(fields["dst"] & 127, -99) < 10:
+            while any(issue - last_inj.get(n, -99) < 10 for n in nodes(fields["dst"])):
                 fields["dst"] = rng.randint(0, 511)
-            last_inj[fields["dst"] & 127] = issue
+            for n in nodes(fields["dst"]):
+                last_inj[n] = issue
         prog.append(encode(op, **fields))
     prog.append(encode("END"))
     c.program = prog
@@ -485,6 +585,9 @@ def case_control():
     c.emit("x")
     c.emit("a", 0)
     c.read(block(0, 2), 0b00010)
+    # a map read waits for the reset walk, which loads every entry with 127
+    c.read(block(1, 0x105), NO_NODE)
+    c.read(block(3, 0x17F), NO_NODE)
     c.emit("p", 0, 0, 0, 0, 0)
     c.read(block(0, 0), 0)
     c.read(block(0, 1), 1356)
@@ -518,6 +621,7 @@ def build(folder):
         c.run_steps(steps)
         c.check_memories()
         paths.append(c.save(folder))
+    paths.append(case_port_map().save(folder))
     paths.append(case_live_writes().save(folder))
     paths.append(case_control().save(folder))
     return paths

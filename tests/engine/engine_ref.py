@@ -2,6 +2,7 @@ OPS = {"NOP": 0, "MUL": 1, "MAC": 2, "LDA": 3, "ADD": 4, "STD": 5,
        "INJ": 6, "PUB": 7, "STZ": 8, "END": 15}
 
 D_VISIBLE = 10          # issue distance at which a D write is seen
+NO_NODE = 127           # port map entry that reads zero and drops INJ
 
 
 def wrap(x, n):
@@ -47,29 +48,41 @@ def decode(word):
 
 
 class Engine:
-    def __init__(self, index, p, d):
+    def __init__(self, index, p, d, port_map):
         self.index = index
         self.p = list(p)                 # 512 x (re, im), 18 bits
         self.d = list(d)                 # 256 x (re, im), 36 bits
+        self.port_map = list(port_map)   # 128 local ports to nodes
         self.pinj = [(0, 0)] * 128
         self.acc = (0, 0)
+        self.v_ready = None              # node -> first issue index allowed
 
-    def operand_a(self, i, v):
+    def node(self, port, issue=None):
+        n = self.port_map[port & 127]
+        if self.v_ready is not None and issue is not None and n != NO_NODE:
+            assert issue >= self.v_ready[n], "V[%d] of node %d read too early" % (port, n)
+        return n
+
+    def voltage(self, port, v, issue):
+        n = self.node(port, issue)
+        return (0, 0) if n == NO_NODE else v[n]
+
+    def operand_a(self, i, v, issue=None):
         if i["asel"] == 0:
             return self.p[i["a"]]
         if i["asel"] == 1:
             re, im = self.d[i["a"] & 255]
             return narrow(re), narrow(im)
         if i["asel"] == 2:
-            return v[i["a"] & 127]
+            return self.voltage(i["a"], v, issue)
         return 0, 0
 
-    def operand_b(self, i, v):
+    def operand_b(self, i, v, issue=None):
         if i["bsel"] == 0:
             re, im = self.d[i["b"] & 255]
             z = narrow(re), narrow(im)
         elif i["bsel"] == 1:
-            z = v[i["b"] & 127]
+            z = self.voltage(i["b"], v, issue)
         elif i["bsel"] == 2:
             z = self.p[i["b"]]
         else:
@@ -89,6 +102,7 @@ def run_program(engines, program, v, pole_zero=lambda issue: 0):
     published = []
     end = len(program)
     pending = []                          # (visible_at, engine, addr, value)
+    last_inj = {}                         # (engine, node) -> issue
     for issue, word in enumerate(program):
         for entry in [w for w in pending if w[0] <= issue]:
             engines[entry[1]].d[entry[2]] = entry[3]
@@ -104,8 +118,8 @@ def run_program(engines, program, v, pole_zero=lambda issue: 0):
             clear = (op == OPS["STZ"] and pole < 32 and
                      pole_zero(issue) >> pole & 1)
             if op in (OPS["MUL"], OPS["MAC"]):
-                ar, ai = e.operand_a(i, v)
-                br, bi = e.operand_b(i, v)
+                ar, ai = e.operand_a(i, v, issue)
+                br, bi = e.operand_b(i, v, issue)
                 pr, pi = ar * br - ai * bi, ar * bi + ai * br
                 if i["neg"]:
                     pr, pi = -pr, -pi
@@ -125,9 +139,13 @@ def run_program(engines, program, v, pole_zero=lambda issue: 0):
                 pending.append((issue + D_VISIBLE, e.index, i["dst"] & 255, (re, im)))
             elif clear:
                 pending.append((issue + D_VISIBLE, e.index, i["dst"] & 255, (0, 0)))
-            elif op == OPS["INJ"]:
-                old = e.pinj[i["dst"] & 127]
-                e.pinj[i["dst"] & 127] = (
+            elif op == OPS["INJ"] and e.node(i["dst"]) != NO_NODE:
+                n = e.node(i["dst"])
+                assert issue - last_inj.get((e.index, n), -99) >= 10, \
+                    "INJ to node %d of engine %d within 10 cycles" % (n, e.index)
+                last_inj[e.index, n] = issue
+                old = e.pinj[n]
+                e.pinj[n] = (
                     sat(old[0] + sat(rshr(e.acc[0], i["shift"]), 32), 32),
                     sat(old[1] + sat(rshr(e.acc[1], i["shift"]), 32), 32))
             elif op == OPS["PUB"]:

@@ -73,4 +73,18 @@ plant at_end_early engine_array.v \
     "assign at_end = done;" "assign at_end = done || issue_end;"
 plant at_end_drops_at_tick engine_array.v \
     "assign at_end = done;" "assign at_end = done && !step_tick;"
+plant v_port_unmapped engine_core.v \
+    ".raddr(node_b0[6:1]), .q(vb_q));" ".raddr(b0[6:1]), .q(vb_q));"
+plant inj_port_unmapped engine_core.v \
+    "dst1           <= op0 == OP_INJ ? {1'b0, node_a0 == NO_NODE, node_a0} : dst0;" \
+    "dst1           <= dst0;"
+plant unmapped_v_not_zero engine_core.v \
+    "asel1          <= asel0 == 2'd2 && node_a0 == NO_NODE ? 2'd3 : asel0;" \
+    "asel1          <= asel0;"
+plant unmapped_inj_kept engine_core.v \
+    "wire       inj_drop     = port_inj_write && inj_node10[7];" \
+    "wire       inj_drop     = port_inj_write && inj_node10[7] && 1'b0;"
+plant map_aliases_control engine_array.v \
+    "req_area == AREA_CONTROL && req_offset[9:2] == 8'd0 &&" \
+    "req_area == AREA_CONTROL && (1'b1 || req_offset[9:2] == 8'd0) &&"
 exit $missed

@@ -11,7 +11,7 @@ verilator --lint-only -Wall --top-module engine_array \
 
 python3 "$here/engine_ref.py"
 python3 "$here/engine_cases.py" "$out/cases" > "$out/cases.list"
-test "$(wc -l < "$out/cases.list")" -eq 10
+test "$(wc -l < "$out/cases.list")" -eq 11
 
 iverilog -g2005 -Wall -o "$out/tb_engine.vvp" -s tb_engine "$here/tb_engine.v" \
     "$rtl/engine_ram.v" "$rtl/engine_core.v" "$rtl/engine_array.v"

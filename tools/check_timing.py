@@ -56,9 +56,11 @@ for line in log.splitlines():
 # CROSSINGS
 delay_re = re.compile(r"Max delay (posedge|negedge) (\S+) +-> (posedge|negedge) (\S+) *: ([\d.]+) ns")
 print()
-print("crossing delays (bound: the faster clock's period)")
+print("crossing delays after routing (bound: the faster clock's period)")
+crossings = {}
 for match in delay_re.finditer(log):
-    source, sink, delay = match.group(2), match.group(4), float(match.group(5))
+    crossings[(match.group(2), match.group(4))] = float(match.group(5))
+for (source, sink), delay in crossings.items():
     bounds = [periods[clock] for clock in (source, sink) if clock in periods]
     bound = min(bounds) if bounds else None
     verdict = "no bound" if bound is None else ("PASS" if delay <= bound else "FAIL")

@@ -8,7 +8,7 @@ mkdir -p "$out"
 
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
     --json "$synth/mirabilite.json" --lpf constraints/mirabilite.lpf \
-    --placer static --router "${ROUTER:-router1}" --seed "$seed" \
+    --placer "${PLACER:-static}" --router "${ROUTER:-router1}" --seed "$seed" \
     --report "$out/report.json" --placed-svg "$out/placed.svg" \
     --textcfg "$out/mirabilite.config" --log "$out/pnr.log" -q
 pnr_status=$?

@@ -193,8 +193,10 @@ The units of the solver domain meet on the following buses, all on
      - Signals
      - Rule
    * - injection broadcast
-     - ``inj_valid``, ``inj_col[6:0]``, ``inj_data[35:0]`` (C18)
-     - one column each 10 cycles, registered once per multiplier row
+     - ``inj_valid``, ``inj_col[7:0]``, ``inj_data[69:0]`` (X35, re in
+       bits 69:35)
+     - one column each 10 cycles, registered once per multiplier row;
+       columns ``N`` to ``N + 5`` carry the arcing currents
    * - coefficient write
      - ``coef_we``, ``coef_lane[3:0]``, ``coef_addr[10:0]``,
        ``coef_data[35:0]``

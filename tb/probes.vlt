@@ -23,6 +23,12 @@ public_flat_rd -module "solver_core" -var "rx_link_up"
 public_flat_rd -module "solver_core" -var "hb_ok"
 public_flat_rd -module "solver_core" -var "reg_*"
 public_flat_rd -module "solver_core" -var "dout"
+public_flat_rd -module "solver_assembler" -var "x_*"
+public_flat_rd -module "solver_assembler" -var "pinj_*"
+public_flat_rd -module "solver_assembler" -var "valid_1"
+public_flat_rd -module "solver_assembler" -var "col_1"
+public_flat_rd -module "solver_assembler" -var "static_q"
+public_flat_rd -module "solver_assembler" -var "dut_1"
 public_flat_rd -module "solver_lane" -var "bank"
 public_flat_rd -module "solver_lane" -var "write_en"
 public_flat_rd -module "solver_lane" -var "write_addr"

@@ -155,12 +155,42 @@ The host steps of a scenario are queued and run in order:
   spare region with a bulk transfer and reads them back, reads the header of
   slot 0 back from the library image, writes ``registers.txt`` in runs of up
   to 256 consecutive words, programs the output stages and reads back the
-  read-write tables of the list.
-* ``start`` writes ``START`` and ``RUN``, waits until no supervisor condition
-  is present, writes ``REARM`` and reads ``FAULT_LATCH``.
+  read-write tables of the list. The engines' ``CONTROL`` writes of the list
+  are held back for the case alignment below.
+* ``start`` writes ``START`` and ``RUN`` and waits until no supervisor
+  condition is present.
 * ``stop-run`` clears and sets ``RUN`` while the first load is running.
 * ``protocol`` runs the register-bus cases below.
 * ``library-write`` sends a bulk write into slot 5 while the case runs.
+
+Case alignment
+~~~~~~~~~~~~~~
+
+The model's step 0 has the initial state resident, zero partial injections
+and the initial ``D`` words, and its phase ``theta_n`` and event steps count
+from there. The design counts steps from the first tick after ``RUN``, arms
+the engines at every tick while their own ``RUN`` is set, and flips the
+initial state in only after its load, about 16 steps later. We therefore keep
+the engines stopped during the first load and restart the scheduler once the
+initial state is active. When the harness sees the first ``bank_flip`` it
+queues these host steps:
+
+#. read ``CASE`` (0x1006), which must show bit 0 (started);
+#. clear ``RUN`` (0x0002), which keeps the active bank;
+#. write the held-back engine ``CONTROL`` words of the list;
+#. set ``RUN``, so the next tick is step 0 with the initial state active;
+#. write ``REARM`` and read ``FAULT_LATCH``, which must read 0.
+
+The steps before the restart have unarmed engines, so every one of their
+ticks is an overrun, and the re-arm clears the latched fault. Case step 0 is
+the first tick after the last ``RUN`` write, and from there the design's step
+number is the model's. Input samples read while the scheduler is stopped
+carry step 0 and cycle 0, as the design sees them, and go to the model's
+window of step 0.
+
+No chapter gives a start sequence for this, and none lets the engines or the
+step count start at the first flip, so a host without the restart runs the
+machines for 16 steps on zero voltages before the first solve with a matrix.
 
 The library image is preloaded into the SDRAM model, which stands for a bulk
 load of the library before the run. A bulk load of all 8 MiB would take over
@@ -246,7 +276,8 @@ Checks
    * - library write refused
      - a bulk write into the library while the case runs gets status 7
    * - case start and re-arm
-     - ``RUN`` is taken and ``FAULT_LATCH`` reads 0 after ``REARM``
+     - ``RUN`` is taken, ``CASE`` reads started after the first flip, the list
+       arms the engines and ``FAULT_LATCH`` reads 0 after ``REARM``
    * - first matrix load and flip
      - the first load ends with ``load_done`` within 556 µs
    * - bank ownership rules
@@ -254,8 +285,11 @@ Checks
        ``coef_we`` only while ``load_busy``, no ``load_done`` for a load cut
        by ``load_abort`` or a solver or SDRAM reset
    * - node voltages against the model
-     - every node on the V bus equals the model in every step; model step 0
-       is the step of the first flip, as the model chapter defines
+     - every node on the V bus equals the model in every step from case
+       step 0
+   * - injections against the model
+     - every ``X_j`` on the assembler's broadcast register equals the model's
+       ``injection()`` in every step from case step 0
    * - output codes against the model
      - every code written by the stages equals the model's code for the
        same start cycle
@@ -268,7 +302,7 @@ Checks
        stage wrote, in order
    * - cycles per step
      - steps are 1,873 to 1,877 cycles and the engines are done before
-       cycle 1,873
+       cycle 1,873 in every step from case step 0
    * - safe state
      - ``dout`` is 0 while ``fault_latched`` is asserted, and a stopped
        heartbeat drops ``hb_ok`` and latches the fault within 3.5 µs
@@ -319,7 +353,18 @@ malformed-request cases are left to the host-link unit's own testbench,
 because they need a bulk read held inside the SDRAM domain.
 
 The first mismatch of every check is printed with its time, and the
-node-voltage check names the step, the node and both values.
+node-voltage and injection checks name the step, the node and both values.
+
+For the first step whose injections differ, the harness prints ``trace``
+lines after the summary. They count the nodes whose engine partials (one
+count per engine), static source and device-under-test term differ from the
+model's inputs to ``injection()``, count the model partials that the design
+holds at the local port number or at the mapped node of each engine, apply
+the model's assembler rule to the terms that the design read (so a nonzero
+count points at the assembler itself), and list the first six nodes with
+every nonzero term as RTL/model. The terms are taken from the assembler's
+first pipeline stage (``valid_1``, ``col_1``, ``pinj_data0`` to
+``pinj_data3``, ``static_q`` and ``dut_1``) and ``X_j`` from ``x_data``.
 
 Scenarios
 ---------
@@ -357,7 +402,7 @@ that does not parse stops the run as a failure.
 The short scenario simulates 4.3 ms. The host opens its sessions once the
 PHY is out of reset (about 160 µs), the register list takes until about
 2.5 ms, and the case then starts and is stopped and run again in its first
-load. From 3.3 ms it runs the protocol cases, a library write, a stopped
+load. After the first flip at about 2.97 ms the host aligns the case. From 3.3 ms it runs the protocol cases, a library write, a stopped
 heartbeat, drift, two bad frames and a drop-out, and then a reset of each
 domain alone, the solver domain last. The full scenario simulates 125 ms,
 which is meant to take the reference run through its fault and clearing and
@@ -367,51 +412,84 @@ Results
 -------
 
 ``tb/run.sh short`` builds in about 35 s (Verilator and the C++ at ``-O2``,
-without ``--threads``) and simulates about 180 µs a second on one core, so a
-run takes about 60 s when the compiled case is cached and about 2.5 minutes
-when the case compiler runs as well. The short scenario ends with 27 checks
-passing and 3 failing.
-
-The first load takes 373 µs from its request to ``load_done``, against the
-556 µs limit, and the bank flips at the tick of step 16. The failures are:
+without ``--threads``) and simulates 190 to 270 µs a second on one core, so a
+run takes about 40 s when the compiled case is cached and about 65 s when the
+case compiler runs as well. The short scenario ends with all 31 checks
+passing. The first load takes 373 µs from its request to ``load_done``,
+against the 556 µs limit, the bank flips at the tick of step 16, and the
+case then runs 42 steps from case step 0 before the solver-domain reset.
+Every node voltage, injection and output code of those steps equals the
+model. Node voltages reach 16,387 (1 pu is 16,384) and injections 1.8e7, so
+the comparison is not made on zeros.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Cause
-   * - case register list
-     - ``PORT_SHIFT`` (0x1003) reads 0 after the list wrote 9. The digital
-       I/O block decodes 0x1000 to 0x1003 and answers 0 for 0x1003, while the
-       breaker logic, which holds ``PORT_SHIFT``, decodes only 0x1004 and
-       above. The write never reaches the register, so compensation runs with
-       ``Sp = 0``.
-   * - node voltages against the model, output codes against the model
-     - the first mismatch is step 16 (model step 0), node 0, RTL
-       (131071, 32005) against model (0, 0). From model step 1 every node of
-       the RTL is clamped at ±131072 with a sign that alternates from step to
-       step, while the model stays near 1 pu (node 0 is (16348, 3774) in
-       model step 1).
+     - Model step 0 at the first flip
+     - Case alignment
+   * - node voltages against the model
+     - 5,040 mismatches, first at step 16 node 0, RTL (131071, 66465) against
+       model (0, 0)
+     - 0 in 42 steps
+   * - output codes against the model
+     - 32,939 mismatches
+     - 0
+   * - injections against the model
+     - not checked
+     - 0
+   * - whole run
+     - 28 passed, 2 failed
+     - 31 passed, 0 failed
 
-Two causes of the node-voltage mismatch are known, and neither explains the
-clamped voltages alone:
+Node-voltage mismatch
+~~~~~~~~~~~~~~~~~~~~~
 
-* The harness hands the model only the input samples read after the first
-  flip is seen, so the model's step 0 has no device-under-test injection while
-  the design's has the samples of step 15.
-* No engine ``CONTROL`` register (0x4000 to 0x7000) is written by the register
-  list or by the host model, so the design's engines never run, while the
-  model runs the engine program in every step.
+We traced the first mismatching step term by term, and every difference came
+from the harness. In the order of the first step each one touches:
+
+* Step 16, the first flip, was taken as model step 0, but the register list
+  arms the engines before ``RUN``, so they ran steps 0 to 15 on the zero
+  voltages of the empty active bank. At step 16 their states were 16 steps
+  past the initial ``D`` words and their partials of step 15 fed the solve,
+  while the model's step 0 has zero partials and the initial states. The
+  static sources are zero in this case, and so are the device-under-test
+  terms on both sides. The engine chapter (Sequencer) arms the engines at
+  every tick with ``RUN`` set, and the model chapter (Testbench interface)
+  and the compiled case image chapter (Engine memories) start the engines at
+  model step 0, so the design and the model are both right.
+* From the same step every phase was 16 steps apart. The design's
+  ``theta_n`` uses its own step number, which starts at the first tick after
+  ``RUN`` (analog I/O chapter, Shift-frequency phase, and the scheduler's
+  register map in the solver core chapter), while the model's starts at its
+  step 0. Output codes and demodulator rotations would differ even with equal
+  voltages, and the scheduled events would act 16 steps apart.
+* Input samples were handed to the model with the step number less 16. This
+  is hidden here, because the list never enables the demodulator.
+
+The case alignment above removes all three. The compiler's register list is
+right to write the engines' ``CONTROL`` last, and the harness holds those
+writes back. With the engine port map of the present RTL no difference
+remains in the 42 steps, so the active bank's coefficients match the model
+and no coefficient trace was needed.
+
+A copy of the RTL whose engine array decodes its control offsets by their two
+low bits lets the list's port map writes at 0x100 + 4m land on ``CONTROL``.
+Its engines are then armed during the list and read the nodes of their local
+ports. The run fails the injection check from step 1, and the trace reads::
+
+    trace step 1: 102 of 120 X differ; nodes whose term differs: partials 55 69 69 67, static 0, dut 0, terms not seen 0
+    trace step 1: X that differ from the model's rule applied to the RTL's own terms: 0
+
+A list without the engines' ``CONTROL`` writes fails the case start check
+(``the register list arms no engine``), the cycles per step check in 43
+steps, and the voltage and injection checks from step 1.
 
 Before the SDRAM model had its pad delay, every SDRAM read returned 0, so the
 bulk read-back failed and the loader never completed a load (11 checks
 failed or did not run). ``bus_reset_write_in_flight`` also failed, because the
 check read the host's last number after the reply to the open had already
 updated it, and so expected N + 1. The design answers N.
-
-The output codes agree with the output stage chapter's formula on every code
-written before the solver reset, so the stages and the link framing are
-exact, although the envelopes they carry come from clamped node voltages.
 
 A copy of the RTL in which the ``sclk_tx`` request also resets ``clk_eth_rx``
 fails the domain-reset check (``rst_eth_rx asserted by the sclk_tx request``).
@@ -423,8 +501,11 @@ What it leaves out
 ------------------
 
 * Latency from the input pins to the output pins and the safe-state ramp
-  timing for each loss cause are not yet measured, because they need node
-  voltages that agree with the model.
+  timing for each loss cause are not yet measured.
+* The register list neither enables the demodulator nor sets its gains, so
+  the device-under-test injections are zero on both sides and that path of
+  the assembler is compared only at zero.
+* The full scenario was not run with the case alignment.
 * The trip and close sequences of the bank cases listed above.
 * A library load through the bulk port, which is replaced by the preload.
 * Pad delays other than the SDRAM ``t_co``, jitter and setup and hold at the

@@ -265,6 +265,16 @@ struct Envelope {
     }
 };
 
+// What the assembler read and formed for every node in one step.
+struct InjectionTrace {
+    std::array<std::array<int64_t, 2>, 128> x{};
+    std::array<std::array<uint64_t, 128>, 4> partial{};
+    std::array<uint64_t, 128> static_source{}, dut{};
+    std::array<bool, 128> x_seen{}, terms_seen{};
+};
+
+std::array<int64_t, 2> c32(uint64_t word) { return {int64_t(int32_t(word >> 32)), int64_t(int32_t(word))}; }
+
 struct StageState {
     bool enabled = false;
     std::array<int, 16> select{};  // bit 8 element current
@@ -329,6 +339,7 @@ int main(int argc, char** argv)
     Check& check_banks = list.add("bank ownership rules");
     Check& check_vbus = list.add("node voltages against the model");
     Check& check_model_codes = list.add("output codes against the model");
+    Check& check_injections = list.add("injections against the model");
     Check& check_codes = list.add("output codes from the design's own envelopes");
     Check& check_frames = list.add("output frames carry the written codes");
     Check& check_cycles = list.add("cycles per step");
@@ -400,6 +411,7 @@ int main(int argc, char** argv)
     const std::vector<Unit> stages = find_units(context.get(), {"frame_request", "sample_we", "step_cycle"});
     const std::vector<Unit> lanes = find_units(context.get(), {"bank", "write_en", "write_addr"});
     const Unit engines = first_unit({"ibus_valid", "ibus_index", "ibus_data", "overrun"});
+    const Unit assembler = first_unit({"x_valid", "x_col", "x_data", "pinj_data0", "col_1", "static_q"});
 
     std::printf("tb: units found: top %s, solver %s, demodulator %s, output stages %zu, lanes %zu\n",
                 top_unit.present() ? "yes" : "no", solver.present() ? "yes" : "no", demod.present() ? "yes" : "no",
@@ -442,6 +454,15 @@ int main(int argc, char** argv)
     const Signal demod_data = demod.signal("sample_data");
     const Signal demod_cycle = demod.signal("step_cycle");
     const Signal demod_step = demod.signal("step_number");
+    const Signal x_valid = assembler.signal("x_valid");
+    const Signal x_col = assembler.signal("x_col");
+    const Signal x_data = assembler.signal("x_data");
+    const Signal column_valid = assembler.signal("valid_1");
+    const Signal column = assembler.signal("col_1");
+    const Signal static_word = assembler.signal("static_q");
+    const Signal dut_word = assembler.signal("dut_1");
+    const Signal pinj_data[4] = {assembler.signal("pinj_data0"), assembler.signal("pinj_data1"),
+                                 assembler.signal("pinj_data2"), assembler.signal("pinj_data3")};
     std::vector<std::array<Signal, 3>> lane_signals;
     for (const Unit& lane : lanes)
         lane_signals.push_back({lane.signal("bank"), lane.signal("write_en"), lane.signal("write_addr")});
@@ -472,10 +493,14 @@ int main(int argc, char** argv)
     long loads_started = 0, loads_done = 0, flips = 0, coef_in_load = 0, lane_writes = 0;
     Time load_start_time = 0, first_load_time = 0, run_time = 0;
     long first_flip_step = -1;
+    bool stop_sent = false, restart_sent = false;
+    bool aligned = false;        // from the tick of case step 0
+    bool engines_armed = false;  // in the step that the last tick started
     bool load_cut = false;
     bool compare_steps = true;  // until a solver-domain reset
     long last_load_done_tick = -1;
     std::map<long, std::vector<uint64_t>> vbus_steps;
+    std::map<long, InjectionTrace> injection_steps;
     std::vector<uint64_t> vbus_now;
     long vbus_step = -1;
     long model_steps = 0;
@@ -537,6 +562,7 @@ int main(int argc, char** argv)
         host.send(status);
     };
 
+    std::vector<RegisterWrite> engine_run_writes;
     const auto host_load_case = [&]() {
         // The library is preloaded into the SDRAM model, which stands for a
         // bulk load before this run, so the host only marks it valid.
@@ -577,17 +603,27 @@ int main(int argc, char** argv)
             return;
         }
 
+        // The engines' CONTROL writes are held back until the case is
+        // aligned, because an armed engine would step its machines on the
+        // zero voltages of every step before the first flip.
+        std::vector<RegisterWrite> listed;
+        for (const RegisterWrite& w : case_registers)
+            if ((w.address >> 12) >= 0x4 && (w.address >> 12) <= 0x7 && (w.address & 0xFFF) == 0)
+                engine_run_writes.push_back(w);
+            else
+                listed.push_back(w);
+
         // Register list, in runs of consecutive addresses inside one block.
         size_t at = 0;
         std::vector<std::pair<uint16_t, std::vector<uint32_t>>> runs;
-        while (at < case_registers.size()) {
-            const uint16_t first = case_registers[at].address;
-            std::vector<uint32_t> data{case_registers[at].value};
+        while (at < listed.size()) {
+            const uint16_t first = listed[at].address;
+            std::vector<uint32_t> data{listed[at].value};
             ++at;
-            while (at < case_registers.size() && data.size() < 256 &&
-                   case_registers[at].address == uint16_t(first + data.size()) &&
-                   (case_registers[at].address >> 12) == (first >> 12)) {
-                data.push_back(case_registers[at].value);
+            while (at < listed.size() && data.size() < 256 &&
+                   listed[at].address == uint16_t(first + data.size()) &&
+                   (listed[at].address >> 12) == (first >> 12)) {
+                data.push_back(listed[at].value);
                 ++at;
             }
             runs.push_back({first, data});
@@ -666,6 +702,36 @@ int main(int argc, char** argv)
         host.wait("every supervisor condition clear", [&](Time) {
             return rx_link_up.get() && hb_ok.get() == 3 && phy_link_up.get() && sys_lock.get() && eth_lock.get();
         }, 200 * kUs);
+    };
+
+    // CASE ALIGNMENT
+    // The model's step 0 has the initial state resident, zero partial
+    // injections and the initial engine states, and its phase and event steps
+    // count from there. The design counts steps from RUN and flips the
+    // initial state in only after its load, so the host stops the scheduler
+    // after the first flip, arms the engines and sets RUN again. The steps
+    // before that are overruns, which the re-arm clears.
+    const auto host_align = [&]() {
+        host::Request state = host.read(0x1006, 1, "CASE read after the first flip");
+        state.on_reply = [&](const host::Reply& reply) {
+            check_start.expect(reply.status == host::kOk && reply.words.size() == 1 && (reply.words[0] & 1),
+                               now, "CASE does not read started after the first flip");
+        };
+        host.send(state);
+        host.send(host.write(0x0002, {0}, "CONTROL stop after the first flip"));
+        host.run([&](Time) { stop_sent = true; });
+        if (engine_run_writes.empty())
+            check_start.fail(now, "the register list arms no engine");
+        for (const RegisterWrite& w : engine_run_writes)
+            host.send(host.write(w.address, {w.value}, "engine CONTROL at " + hex(w.address)));
+        host.run([&](Time) { restart_sent = true; });
+        host::Request run = host.write(0x0002, {1}, "CONTROL RUN for case step 0");
+        run.on_reply = [&](const host::Reply& reply) {
+            check_start.expect(reply.status == host::kOk, now, "RUN for case step 0 answered " +
+                                                                   std::string(host::status_name(reply.status)));
+            run_time = now;
+        };
+        host.send(run);
         host.send(host.write(0x0012, {1}, "REARM"));
         host::Request latch = host.read(0x0011, 1, "FAULT_LATCH read");
         latch.on_reply = [&](const host::Reply& reply) {
@@ -1119,17 +1185,20 @@ int main(int argc, char** argv)
                     step_length_min = std::min(step_length_min, length);
                     step_length_max = std::max(step_length_max, length);
                 }
-                if (last_tick_cycle >= 0 && !engines_done_seen && ticks > 2 && compare_steps)
+                if (last_tick_cycle >= 0 && !engines_done_seen && engines_armed && compare_steps)
                     check_cycles.fail(now, "step ended without engine_done");
                 last_tick_cycle = solver_cycles;
                 ++ticks;
                 engines_done_seen = false;
                 if (vbus_step >= 0) {
-                    if (compare_steps && first_flip_step >= 0)
+                    if (compare_steps && aligned)
                         vbus_steps[vbus_step] = vbus_now;
                     vbus_now.clear();
                     vbus_step = -1;
                 }
+                if (restart_sent && !aligned && step == 0)
+                    aligned = true;
+                engines_armed = aligned;
                 if (done_waiting_flip)
                     ++flip_after_done_ticks;
             }
@@ -1146,6 +1215,7 @@ int main(int argc, char** argv)
                 case_flip_incomplete.expect(standby_valid.get() != 0, now, "bank_flip while standby_valid is low");
                 if (first_flip_step < 0) {
                     first_flip_step = step;
+                    host_align();
                     case_flip_incomplete.expect(done_waiting_flip && flip_after_done_ticks == 1, now,
                                                 "first flip is not at the first tick after load_done");
                 }
@@ -1238,6 +1308,25 @@ int main(int argc, char** argv)
                         envelope[size_t(c)].add(solver_cycles, sign_extend(word >> 18, 18), sign_extend(word, 18));
             }
 
+            // ASSEMBLER
+            if (aligned && compare_steps && assembler.present()) {
+                if (column_valid.get() && column.get() < 128) {
+                    InjectionTrace& trace = injection_steps[step];
+                    const size_t j = size_t(column.get());
+                    for (int e = 0; e < 4; ++e)
+                        trace.partial[size_t(e)][j] = pinj_data[e].get();
+                    trace.static_source[j] = static_word.get();
+                    trace.dut[j] = dut_word.get();
+                    trace.terms_seen[j] = true;
+                }
+                if (x_valid.get() && x_col.get() < 128) {
+                    InjectionTrace& trace = injection_steps[step];
+                    const size_t j = size_t(x_col.get());
+                    trace.x[j] = {sign_extend(x_data.field(35, 35), 35), sign_extend(x_data.field(0, 35), 35)};
+                    trace.x_seen[j] = true;
+                }
+            }
+
             // OUTPUT CODES
             for (size_t s = 0; s < stage_signals.size() && s < 2; ++s) {
                 if (!stage_signals[s][0].get())
@@ -1277,7 +1366,7 @@ int main(int argc, char** argv)
                     st.written.push_back(st.codes);
                     if (st.written.size() > 64)
                         st.written.pop_front();
-                    if (compare_steps && first_flip_step >= 0) {
+                    if (compare_steps && aligned) {
                         st.starts[start_step].push_back(start_cycle);
                         st.codes_by_step[start_step].push_back(st.codes);
                     }
@@ -1293,9 +1382,11 @@ int main(int argc, char** argv)
                 read_frame[size_t(frame_reads)] = int16_t(word & 0xFFFF);
                 frame_reads = (channel + 1) & 15;
 #ifdef WITH_MODEL
-                if (first_flip_step >= 0)
-                    pending_input.push_back({long(demod_step.get()) - first_flip_step, int(demod_cycle.get()),
-                                             channel, int32_t(int16_t(word & 0xFFFF))});
+                // Samples read while the scheduler is stopped belong to the
+                // window of step 0.
+                if (stop_sent && (aligned || demod_step.get() == 0))
+                    pending_input.push_back({long(demod_step.get()), int(demod_cycle.get()), channel,
+                                             int32_t(int16_t(word & 0xFFFF))});
 #endif
                 if (frame_reads == 0) {
                     bool found = false;
@@ -1434,17 +1525,25 @@ int main(int argc, char** argv)
         case_active_write.missing = "no lane found";
 
 #ifdef WITH_MODEL
-    // Node voltages and output codes, step by step against the model. Model
-    // step 0 is the step of the first flip.
-    long voltage_mismatches = 0, code_mismatches = 0;
+    // Node voltages, injections and output codes, step by step against the
+    // model. Model step 0 is case step 0 of the alignment above.
+    long voltage_mismatches = 0, code_mismatches = 0, injection_mismatches = 0;
+    int64_t largest_voltage = 0, largest_injection = 0;
     std::string first_voltage, first_code;
-    if (model && first_flip_step >= 0) {
+    std::vector<std::string> trace_lines;
+    std::array<std::vector<int>, 4> port_map;
+    for (int e = 0; e < 4 && !case_dir.empty(); ++e) {
+        std::ifstream in(case_dir + "/portmap" + std::to_string(e) + ".txt");
+        int node = 0;
+        while (in >> node)
+            port_map[size_t(e)].push_back(node);
+    }
+    if (model && aligned) {
         for (const auto& entry : vbus_steps) {
-            const long model_step = entry.first - first_flip_step;
-            if (model_step < 0)
-                continue;
+            const long model_step = entry.first;
             while (model->step_number() + 1 < model_step)
                 model->step();
+            const auto model_partial = model->engines.partial;
             for (const auto& sample : pending_input)
                 if (sample.step == model_step)
                     model->input_sample(sample);
@@ -1455,12 +1554,148 @@ int main(int argc, char** argv)
             }
             model->step();
             ++model_steps;
+
+            // INJECTION TRACE
+            const auto found_trace = injection_steps.find(entry.first);
+            const int nodes = int(model->injection().size());
+            if (found_trace == injection_steps.end()) {
+                check_injections.fail(now, "step " + std::to_string(entry.first) + ": assembler not seen");
+            } else {
+                const InjectionTrace& trace = found_trace->second;
+                const auto& injection = model->injection();
+                std::vector<mrts::Cx<int64_t>> dut(static_cast<size_t>(nodes));
+                for (int k = 0; k < 16; ++k)
+                    if (case_data->dut_base + k < nodes)
+                        dut[size_t(case_data->dut_base + k)] = model->dut_current()[size_t(k)];
+                const auto& static_source = case_data->fixed.static_source;
+                const auto pair = [](int64_t re, int64_t im) {
+                    return "(" + std::to_string(re) + ", " + std::to_string(im) + ")";
+                };
+                std::vector<int> bad;
+                for (int j = 0; j < nodes; ++j) {
+                    const bool same = trace.x_seen[size_t(j)] && trace.x[size_t(j)][0] == int64_t(injection[size_t(j)].re) &&
+                                      trace.x[size_t(j)][1] == int64_t(injection[size_t(j)].im);
+                    if (!same)
+                        bad.push_back(j);
+                }
+                for (int j = 0; j < nodes; ++j)
+                    largest_injection = std::max({largest_injection, std::abs(trace.x[size_t(j)][0]),
+                                                  std::abs(trace.x[size_t(j)][1])});
+                if (bad.empty())
+                    check_injections.pass();
+                else {
+                    if (injection_mismatches == 0)
+                        check_injections.fail(now, "step " + std::to_string(entry.first) + " node " +
+                                                       std::to_string(bad[0]) + ": RTL X " +
+                                                       pair(trace.x[size_t(bad[0])][0], trace.x[size_t(bad[0])][1]) +
+                                                       " model " + pair(int64_t(injection[size_t(bad[0])].re),
+                                                                        int64_t(injection[size_t(bad[0])].im)));
+                    else
+                        ++check_injections.failures;
+                    injection_mismatches += long(bad.size());
+                }
+
+                // Term by term for the first step with a difference.
+                if (!bad.empty() && trace_lines.empty()) {
+                    const std::string at = "trace step " + std::to_string(entry.first) + ": ";
+                    std::array<int, 4> partial_bad{}, at_port{}, at_node{};
+                    int static_bad = 0, dut_bad = 0, unseen = 0;
+                    for (int j = 0; j < nodes; ++j) {
+                        if (!trace.terms_seen[size_t(j)])
+                            ++unseen;
+                        for (int e = 0; e < 4; ++e) {
+                            const auto rtl = c32(trace.partial[size_t(e)][size_t(j)]);
+                            const auto& m = model_partial[size_t(e)][size_t(j)];
+                            if (rtl[0] != m.re || rtl[1] != m.im)
+                                ++partial_bad[size_t(e)];
+                        }
+                        const auto rtl_static = c32(trace.static_source[size_t(j)]);
+                        if (rtl_static[0] != static_source[size_t(j)].re || rtl_static[1] != static_source[size_t(j)].im)
+                            ++static_bad;
+                        const auto rtl_dut = c32(trace.dut[size_t(j)]);
+                        if (rtl_dut[0] != dut[size_t(j)].re || rtl_dut[1] != dut[size_t(j)].im)
+                            ++dut_bad;
+                    }
+                    // Where each engine put the injections of its local ports.
+                    for (int e = 0; e < 4; ++e)
+                        for (size_t k = 0; k < port_map[size_t(e)].size() && k < 128; ++k) {
+                            const int node = port_map[size_t(e)][k];
+                            if (node < 0 || node >= nodes)
+                                continue;
+                            const auto& m = model_partial[size_t(e)][size_t(node)];
+                            if (m.re == 0 && m.im == 0)
+                                continue;
+                            const auto local = c32(trace.partial[size_t(e)][k]);
+                            const auto mapped = c32(trace.partial[size_t(e)][size_t(node)]);
+                            if (int(k) != node && local[0] == m.re && local[1] == m.im)
+                                ++at_port[size_t(e)];
+                            if (mapped[0] == m.re && mapped[1] == m.im)
+                                ++at_node[size_t(e)];
+                        }
+                    std::string line = at + std::to_string(bad.size()) + " of " + std::to_string(nodes) +
+                                       " X differ; nodes whose term differs: partials";
+                    for (int e = 0; e < 4; ++e)
+                        line += " " + std::to_string(partial_bad[size_t(e)]);
+                    line += ", static " + std::to_string(static_bad) + ", dut " + std::to_string(dut_bad) +
+                            ", terms not seen " + std::to_string(unseen);
+                    trace_lines.push_back(line);
+                    line = at + "model partials found at the local port number (RTL)";
+                    for (int e = 0; e < 4; ++e)
+                        line += " " + std::to_string(at_port[size_t(e)]);
+                    line += ", at the mapped node";
+                    for (int e = 0; e < 4; ++e)
+                        line += " " + std::to_string(at_node[size_t(e)]);
+                    trace_lines.push_back(line);
+
+                    // The assembler's own sum of the terms it read.
+                    std::array<std::vector<mrts::Cx<int64_t>>, 4> rtl_partials;
+                    std::vector<mrts::Cx<int64_t>> rtl_dut(static_cast<size_t>(nodes));
+                    int own_bad = 0;
+                    for (int e = 0; e < 4; ++e) {
+                        rtl_partials[size_t(e)].resize(size_t(nodes));
+                        for (int j = 0; j < nodes; ++j) {
+                            const auto v = c32(trace.partial[size_t(e)][size_t(j)]);
+                            rtl_partials[size_t(e)][size_t(j)] = {v[0], v[1]};
+                        }
+                    }
+                    for (int j = 0; j < nodes; ++j) {
+                        const auto d = c32(trace.dut[size_t(j)]);
+                        const auto q = c32(trace.static_source[size_t(j)]);
+                        rtl_dut[size_t(j)] = {d[0] + q[0] - static_source[size_t(j)].re,
+                                              d[1] + q[1] - static_source[size_t(j)].im};
+                    }
+                    const auto own = mrts::assemble_injections<mrts::FixedArith>(*case_data, rtl_partials, rtl_dut);
+                    for (int j = 0; j < nodes; ++j)
+                        if (own[size_t(j)].re != trace.x[size_t(j)][0] || own[size_t(j)].im != trace.x[size_t(j)][1])
+                            ++own_bad;
+                    trace_lines.push_back(at + "X that differ from the model's rule applied to the RTL's own terms: " +
+                                          std::to_string(own_bad));
+                    for (size_t i = 0; i < bad.size() && i < 6; ++i) {
+                        const size_t j = size_t(bad[i]);
+                        line = at + "node " + std::to_string(j) + " X " + pair(trace.x[j][0], trace.x[j][1]) + "/" +
+                               pair(int64_t(injection[j].re), int64_t(injection[j].im));
+                        for (int e = 0; e < 4; ++e) {
+                            const auto rtl = c32(trace.partial[size_t(e)][j]);
+                            const auto& m = model_partial[size_t(e)][j];
+                            if (rtl[0] || rtl[1] || m.re || m.im)
+                                line += " P" + std::to_string(e) + " " + pair(rtl[0], rtl[1]) + "/" +
+                                        pair(int64_t(m.re), int64_t(m.im));
+                        }
+                        const auto d = c32(trace.dut[j]);
+                        if (d[0] || d[1] || dut[j].re || dut[j].im)
+                            line += " dut " + pair(d[0], d[1]) + "/" + pair(int64_t(dut[j].re), int64_t(dut[j].im));
+                        trace_lines.push_back(line + " (RTL/model)");
+                    }
+                }
+            }
+
             const auto& voltage = model->voltage();
             bool step_bad = false;
             for (size_t node = 0; node < voltage.size(); ++node) {
                 const uint64_t word = node < entry.second.size() ? entry.second[node] : ~0ull;
                 const int64_t re = sign_extend(word >> 18, 18);
                 const int64_t im = sign_extend(word, 18);
+                largest_voltage = std::max({largest_voltage, std::abs(re), std::abs(im)});
                 if (re != int64_t(voltage[node].re) || im != int64_t(voltage[node].im)) {
                     if (!step_bad && voltage_mismatches == 0)
                         check_vbus.fail(now, "step " + std::to_string(entry.first) + " node " +
@@ -1495,19 +1730,28 @@ int main(int argc, char** argv)
                             check_model_codes.pass();
             }
         }
-        check_vbus.note = std::to_string(model_steps) + " steps compared, " + std::to_string(voltage_mismatches) +
+        check_vbus.note = std::to_string(model_steps) + " steps compared, largest part " +
+                          std::to_string(largest_voltage) + ", " + std::to_string(voltage_mismatches) +
                           " node mismatches";
         check_model_codes.note = std::to_string(code_mismatches) + " code mismatches";
+        check_injections.note = "largest part " + std::to_string(largest_injection) + ", " +
+                                std::to_string(injection_mismatches) + " node mismatches";
         if (!check_vbus.ran)
-            check_vbus.missing = "no V bus traffic after the first flip";
+            check_vbus.missing = "no V bus traffic after case step 0";
     }
+    if (!assembler.present())
+        check_injections.missing = "assembler not found";
+    else if (!aligned)
+        for (Check* c : {&check_vbus, &check_model_codes, &check_injections})
+            if (!c->ran)
+                c->missing = "the case never reached step 0 after the first flip";
 #endif
     if (!case_problem.empty())
-        for (Check* c : {&check_vbus, &check_model_codes, &check_codes})
+        for (Check* c : {&check_vbus, &check_model_codes, &check_codes, &check_injections})
             if (!c->ran)
                 c->missing = case_problem;
     if (first_flip_step < 0)
-        for (Check* c : {&check_vbus, &check_model_codes, &check_load})
+        for (Check* c : {&check_vbus, &check_model_codes, &check_load, &check_injections})
             if (!c->ran)
                 c->missing = "no bank flip in the run";
     if (stages.empty())
@@ -1541,6 +1785,13 @@ int main(int argc, char** argv)
                 std::fprintf(report, "        then %s\n", m.c_str());
         }
     }
+#ifdef WITH_MODEL
+    for (const std::string& line : trace_lines) {
+        std::printf("%s\n", line.c_str());
+        if (report)
+            std::fprintf(report, "%s\n", line.c_str());
+    }
+#endif
     if (timed_out) {
         std::printf("FAIL    wall-time limit of %llu s reached at %.3f us\n", (unsigned long long)scenario.wall_limit,
                     board::to_us(now));

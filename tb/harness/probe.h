@@ -30,6 +30,23 @@ struct Signal {
         return *static_cast<const uint64_t*>(data);
     }
 
+    // Bits lsb + width - 1 to lsb, also of a signal wider than 64 bits, which
+    // Verilator keeps as 32-bit words, least significant first.
+    uint64_t field(int lsb, int width) const
+    {
+        if (!data)
+            return 0;
+        if (bits <= 64)
+            return (get() >> lsb) & (width >= 64 ? ~0ull : (1ull << width) - 1);
+        const uint32_t* words = static_cast<const uint32_t*>(data);
+        uint64_t value = 0;
+        for (int i = 0; i < width; ++i) {
+            const int bit = lsb + i;
+            value |= uint64_t((words[bit / 32] >> (bit % 32)) & 1u) << i;
+        }
+        return value;
+    }
+
     // Only for variables that the probe list makes writable.
     void set(uint64_t value) const
     {

@@ -36,4 +36,38 @@ placement picture.
 
 ## Status
 
-See the status table at the end of this file.
+The image is built end to end at full size (12 lanes, 120 nodes, 24
+machines) and lands with the misses listed below. Figures name the commit
+or working tree and the run record they come from.
+
+### Met
+
+| Item | Figure | Source |
+|---|---|---|
+| Pin and bank plan | 140 pins checked against the Trellis database, dedicated PLL input and edge-clock route confirmed | `tools/check_pins.py`, `tests/pins/check_clock_routes.sh` at f1c3faf |
+| Protocol models | bank ownership (403,401 states) and register bus (416,499 states) pass, 7 seeded faults caught | `make model` at 62345fc, protocols chapter |
+| Review findings in the model and compiler | 65 patterns refused (R2), 126-node slot with 9 pole sets fits (R11), SLG fault 2.7127 pu against 2.7137 pu (R6), pole sets per event (S2) | `tests/compiler` |
+| Matrix load time | 379.5 µs at 120 nodes and 415.3 µs at 126 nodes with capture and bulk reads at full rate (limits 508 and 556 µs); 373 µs in the top-level testbench | `tb_sdram_subsystem` at 69d180d, `tb/run.sh short` |
+| Step schedule | V bus at cycles 1,334 to 1,393, injections ready at 1,634, margin 239 cycles (12.8%) to 1,873; 179 cycles (9.6%) at 126 nodes | `tb_solver_datapath` at 20f2752 |
+| Accuracy outside the clearing | 0.037% before the fault, 0.307% with it on, 0.034% once settled (bar 0.5%) | `runs/accuracy.md`, fourth and sixth runs |
+| Unit timing out of context | lane 145.3/144.3 MHz, engines 117.4 MHz (before STZ and the port map), link cores 160 to 172 and 152 to 158 MHz, SDRAM domain 136 to 150 MHz | `runs/ooc-units.md` |
+| Top-level testbench | 28 of 30 checks pass: clocks, resets of each domain alone with an access after each, link frames, host rules, first load and flip, bank rules, safe state | `tb/run.sh short` |
+
+### Open
+
+| Item | State | Source |
+|---|---|---|
+| Accuracy through the clearing | missed: 4,452 to 10,442% of nominal in the clearing windows, because buses where a pole meets several elements ring after each zero; the shared pole-end rule that fixes it against an EMT reference does not fit the 511-word program, and machine companions ring as well | `runs/accuracy.md` |
+| clk_solver at 75 MHz | missed: 60.57 MHz routed (seed 2), critical path in the breaker timer, registered since; whole core 70.9 MHz placement estimate | `runs/pnr-02-first-full-route.md`, `runs/ooc-units.md` |
+| clk_eth_tx at 125 MHz | missed after three attempts: 103.43 MHz routed, best out of context 131.2 MHz against 166 MHz | same |
+| Size | 68,081 TRELLIS_COMB (81%), 135 MULT18X18D, 138 EBR against the 50,600-LUT estimate; the 35-bit injections doubled the lane multipliers | run 03 packing log, bec66c5 |
+| Full route of the current design | run 03 (bec66c5) was still placing when this was written; only run 02 has routed, on one seed of four | `runs/` |
+| Bit-exact top-level comparison | node voltages and output codes differ from the model from the first flipped step; listed in `tests/known_misses/tb_short.txt` | `doc/spec/testbench.rst` |
+| Thirteenth lane | not built or closed | |
+| Release checks | coverage, the Icarus four-state run, the post-synthesis smoke test, the full-length testbench, latency and ramp measurements and a four-seed full route have not been run | |
+| Interface budgets | SDRAM and RGMII budgets rest on assumed figures, not checked against a routed, pinned design | SDRAM and host link chapters |
+| Engine timing after STZ and the port map | not routed | `doc/spec/engine.rst` |
+
+The 32-bit `pole_zero` vector serves poles 0 to 31 only, and the compiler
+refuses a case that clears a higher pole. Planted faults are drawn into
+`tests/mutants/table.csv` and run in CI.

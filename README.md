@@ -60,7 +60,7 @@ or working tree and the run record they come from.
 | Accuracy through the clearing | missed: 4,452 to 10,442% of nominal in the clearing windows, because buses where a pole meets several elements ring after each zero; the shared pole-end rule that fixes it against an EMT reference does not fit the 511-word program, and machine companions ring as well | `runs/accuracy.md` |
 | clk_solver at 75 MHz | missed: 60.57 MHz routed (seed 2), critical path in the breaker timer, registered since; whole core 70.9 MHz placement estimate | `runs/pnr-02-first-full-route.md`, `runs/ooc-units.md` |
 | clk_eth_tx at 125 MHz | missed after three attempts: 103.43 MHz routed, best out of context 131.2 MHz against 166 MHz | same |
-| Size | 68,081 TRELLIS_COMB (81%), 135 MULT18X18D, 138 EBR against the 50,600-LUT estimate; the 35-bit injections doubled the lane multipliers | run 03 packing log, bec66c5 |
+| Size | 69,631 TRELLIS_COMB (83%) and 56,767 flip-flops after packing at a9134f4 (68,081 at bec66c5, run 03), 135 MULT18X18D, 138 EBR, against the 50,600-LUT estimate; the 35-bit injections doubled the lane multipliers and twelve lanes take 21.7k LUTs against 14.4k | `make pack` log, `runs/ooc-units.md` |
 | Full route of the current design | run 03 (bec66c5) was still placing when this was written; only run 02 has routed, on one seed of four | `runs/` |
 | Case start | no chapter gives the host's start sequence; the testbench arms the engines at the first flip, and the solver and engine chapters should make the image do so itself | `doc/spec/testbench.rst` |
 | Demodulator in the case | the register list neither enables the demodulator nor sets its gains, so device-under-test injections are zero on both sides of the comparison | `doc/spec/testbench.rst` |

@@ -18,16 +18,16 @@ Pins
      - Defined in
    * - RGMII and PHY management
      - 15
-     - host link chapter, "MAC" and "PHY management"
+     - host link chapter, "MAC and frames" and "PHY management and supervision"
    * - SDRAM
      - 39
-     - SDRAM chapter, "Controller" and "Interface timing"
+     - SDRAM chapter, "Controller" and "Interface timing budget"
    * - Output links (two) and input link
      - 18
-     - links chapter, "Frame" and "Forwarded clock"
+     - links chapter, "Frame", "Output link" and "Input link"
    * - Output card heartbeats
      - 2
-     - links chapter, "Heartbeats"
+     - links chapter, "Input link"
    * - Isolated lines
      - 64
      - solver chapter, "Digital lines"
@@ -76,11 +76,11 @@ word address select a block.
    * - 0x0
      - identification, scheduler, PPS discipline, supervisor
      - solver
-     - solver chapter, "Block 0x0"
+     - solver chapter, "Registers"
    * - 0x1
      - breaker logic and digital I/O
      - solver
-     - solver chapter, "Block 0x1"
+     - solver chapter, "Registers"
    * - 0x2
      - unused, reads 0
      - solver
@@ -88,11 +88,11 @@ word address select a block.
    * - 0x3
      - injection assembler
      - solver
-     - solver chapter, "Block 0x3"
+     - solver chapter, "Registers"
    * - 0x4 to 0x7
      - machine engines
      - solver
-     - engine chapter, "Registers"
+     - engine chapter, "Register map"
    * - 0x8, 0x9
      - output stages 0 and 1
      - solver
@@ -138,7 +138,7 @@ A request bit holds its domain in reset for 256 solver cycles (3.4 us),
 starting 8 cycles after the write is acknowledged, so the reply leaves the
 device before an Ethernet or solver reset begins. The block itself is reset
 only by power-up and PLL_SYS lock. The effect of each domain's reset is given
-in the clocks chapter, "Resets".
+in the clocks chapter, "Effect of one domain's reset".
 
 Data formats
 ------------
@@ -153,7 +153,7 @@ Data formats
    * - Library slot layout and SDRAM map
      - data formats chapter and compiled case chapter
    * - Capture record
-     - SDRAM chapter, "Capture record"
+     - SDRAM chapter, "Capture"
    * - Link frame
      - links chapter, "Frame"
    * - Output sample code and demodulator injection
@@ -172,7 +172,7 @@ Contention
    * - A library write from the host while a case runs
      - The bulk port refuses it and the reply carries status 7 (refused).
        Nothing is written.
-     - host link chapter, "Bulk transfers"
+     - host link chapter, "Bulk port"
    * - A host read of a capture record while it is being overwritten
      - The read returns the whole old record or the whole new one, never a
        mix. Which one is free. An SDRAM-domain reset in mid-write can leave
@@ -187,18 +187,18 @@ Contention
      - The load in progress is replaced only if the new target can still be
        resident at every pending operating instant. Otherwise it completes,
        flips in at its instant, and the new target loads after the flip.
-     - protocols chapter, "Rules decided"
+     - protocols chapter, "Bank ownership", "Rules decided"
    * - A host stop in mid-load
      - The whole loader crossing resets, the standby tag is cleared and the
        breaker logic requests its target again when the case resumes.
-     - protocols chapter, "Rules decided"
+     - protocols chapter, "Bank ownership", "Rules decided"
    * - Two breakers parting within one load time
      - One state with both breakers open is loaded, and every pole still
        carrying current is held by compensation until its own zero.
-     - protocols chapter, "Rules decided"
+     - protocols chapter, "Bank ownership", "Rules decided"
    * - A bulk packet of an earlier transfer arriving late
      - It is dropped without a reply, so newer data is never overwritten.
-     - host link chapter, "Bulk transfers"
+     - host link chapter, "Bulk port"
    * - Two engines publishing element currents in the same cycle
      - Each word is queued and sent in engine order, engine 0 first.
      - engine chapter, "Element-current bus"

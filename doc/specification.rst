@@ -26,6 +26,8 @@ collected in the interface description.
    spec/sdram
    spec/links
    spec/analog_io
+   spec/host_link
    spec/clocks
    spec/pins
    spec/protocols
+   spec/testbench

@@ -1,12 +1,12 @@
 #!/bin/sh
-# Usage: tb/run.sh short|full
+# Usage: tb/run.sh short|fault|full
 set -u
 
 ROOT=$(cd "$(dirname "$0")/.." && pwd)
 SCENARIO=${1:-}
 case "$SCENARIO" in
-    short|full) ;;
-    *) echo "usage: tb/run.sh short|full" >&2; exit 2 ;;
+    short|fault|full) ;;
+    *) echo "usage: tb/run.sh short|fault|full" >&2; exit 2 ;;
 esac
 BUILD=${TB_BUILD:-$ROOT/build/tb}
 RTL=${TB_RTL:-$ROOT/rtl}
@@ -31,10 +31,11 @@ fi
 # The compiled case is kept while the case file and the compiler are
 # unchanged, because the compiler's reference run takes about a minute.
 # The short scenario lasts a few milliseconds, so its case is checked over the
-# first 400 steps only.
+# first 400 steps only, and the fault scenario over the first 1,900.
 CASE_DIR=${TB_CASE:-$BUILD/case-$SCENARIO}
 CASE_STEPS=""
 [ "$SCENARIO" = short ] && CASE_STEPS="--steps 400"
+[ "$SCENARIO" = fault ] && CASE_STEPS="--steps 1900"
 if [ -z "${TB_CASE:-}" ]; then
     STAMP=$( (cat tests/cases/reference/case.yaml tools/casecomp/*.py; echo "$CASE_STEPS") | sha1sum | cut -c1-16)
     if [ "$(cat "$CASE_DIR/.stamp" 2>/dev/null)" != "$STAMP" ]; then

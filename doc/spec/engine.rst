@@ -527,12 +527,25 @@ a node.
    * - ``control``
      - overrun, a refused ``pinj_rd``, a reset in mid-run and accesses in the
        first cycle after it, the map loaded with 127 by the reset
+   * - ``reset``
+     - three resets one instruction apart while ``STD``, ``STZ`` and ``INJ``
+       fill the issue register and every stage, each followed by a read of
+       every ``D`` word and every ``PINJ`` entry
 
 ``at_end`` is checked in the cycle of the ``END`` issue, in the cycle after
 it, in the tick cycle and in step cycle 1 of every step, except in
-``live_writes``, whose held ``P`` write returns only after ``END``.
+``live_writes``, whose held ``P`` write returns only after ``END``, and in
+``reset``, whose steps never reach ``END``.
 
-``tests/engine/run_mutants.sh`` plants 23 faults in copies of the RTL and
+The ``reset`` case takes an instruction as written once it has left stage 10
+before the cycle in which the reset rises. The reset clears the write strobes
+of stage 10 at once, so the instruction in stage 10 in that cycle does not
+write, and neither does any younger one. The reference runs the program up to
+the last instruction that left stage 10 and then applies the reset. Moving
+that boundary one instruction either way makes the case fail on the RTL. ``PINJ`` reads zero
+after the reset whatever was in flight, because the clear walk follows it.
+
+``tests/engine/run_mutants.sh`` plants 24 faults in copies of the RTL and
 passes only if the tests catch each. Among them are ``neg`` ignored on
 ``LDA`` and ``ADD``, the negation without its carry, ``STZ`` ignoring its
 flag or ``k[5]``, taking its pole from the wrong bits or from ``P[a]``, the
@@ -540,6 +553,7 @@ flag word sampled one cycle before or after the issue cycle, ``STZ`` left out
 of the ``P`` write hold, ``STZ`` without its write, ``at_end`` rising at
 the ``END`` issue or falling at the tick, a ``V`` read or an ``INJ`` that
 skips the port map, an entry of 127 that reads node 127 or keeps its
-injection, and the old two-bit decode that let 0x100 to 0x102 reach the
-control registers. A fault counts as caught only when
+injection, the old two-bit decode that let 0x100 to 0x102 reach the
+control registers, and a stage 1 valid bit set by the reset, which lets a
+stale instruction write ``D`` after it. A fault counts as caught only when
 a testbench case fails, and one that stops the run at lint fails the script.

@@ -14,6 +14,7 @@ Running it
 ::
 
     tb/run.sh short     # CI scenario
+    tb/run.sh fault     # through the fault inception, outside CI
     tb/run.sh full      # full-length scenario, outside CI
 
 The script builds the model library, compiles the reference case with the case
@@ -339,8 +340,9 @@ Directed cases of ``tests/cases/protocol`` that concern the top level:
      - every lane write goes to the bank half that the lane is not reading
    * - ``bank_stop_midload``
      - ``RUN`` cleared during the first load raises ``load_abort``, the same
-       slot is asked for again, and ``load_done`` comes only after as many
-       coefficient writes as a whole slot
+       slot is asked for again, and every ``load_done`` comes after exactly
+       the coefficient writes of its slot, ``N^2 + 6N`` for a slot with pole
+       sets and ``N^2`` for a slot without (SDRAM chapter, Matrix loader)
    * - ``bank_crossing_reset_midload``
      - after the SDRAM-domain reset the library reads invalid, and no cut
        load ends with ``load_done``
@@ -365,6 +367,13 @@ count points at the assembler itself), and list the first six nodes with
 every nonzero term as RTL/model. The terms are taken from the assembler's
 first pipeline stage (``valid_1``, ``col_1``, ``pinj_data0`` to
 ``pinj_data3``, ``static_q`` and ``dut_1``) and ``X_j`` from ``x_data``.
+
+For the first step whose node voltages differ, two more ``trace`` lines give
+the bank timeline of the 80 steps before it. One lists the design's
+``load_req`` (with ``load_slot``), ``load_done`` and ``bank_flip`` by the
+step in which each pulse is seen. A request made by the decision for step
+``n`` is seen in step ``n - 1``. The other lists every step in which the
+model's ``slot()``, ``pole_set()`` or ``arcing_mask()`` changes.
 
 Scenarios
 ---------
@@ -406,7 +415,9 @@ load. After the first flip at about 2.97 ms the host aligns the case. From 3.3 m
 heartbeat, drift, two bad frames and a drop-out, and then a reset of each
 domain alone, the solver domain last. The full scenario simulates 125 ms,
 which is meant to take the reference run through its fault and clearing and
-to reach the host time-out.
+to reach the host time-out. The fault scenario is the start of the full one
+without the host stall, cut at 47 ms, so it ends about 80 steps after the
+fault makes. Its case is compiled for 1,900 steps.
 
 Results
 -------
@@ -497,6 +508,77 @@ A copy in which the SDRAM session's open answers N - 1 fails
 ``bus_reset_write_in_flight``, and the testbench with ``t_co`` set to 0 fails
 the bulk read-back and the first load.
 
+Fault inception
+~~~~~~~~~~~~~~~
+
+The full scenario matched the model through the pre-fault steady state and
+differed from step 1,664 on, by a few units in V18 (node 0 RTL (9664, 2239)
+against model (9660, 2236)). The fault scenario shows the same first
+difference in about 5 minutes. The fault is commanded at step 1,600 and makes
+50 steps later, so from step 1,650 both sides hold the three fault poles by
+compensation in slot 0 and load slot 1, which has the fault on. The new trace
+lines give the cause::
+
+    trace step 1664: RTL loads and flips at step 1649 load of slot 1 requested, 1663 load_done, 1664 flip
+    trace step 1664: model slot, pole set and arcing mask from step 1650 slot 0 pole set 0 mask 7, 1671 slot 1 pole set -1 mask 0
+
+The load takes 14 steps in the design, which flips at the first tick after
+``load_done``. The model flips at the tick of step ``r + LOAD_STEPS``
+(1,650 + 21) and holds the poles by compensation until then. Both give the
+same circuit, but compensation is exact only in real arithmetic, so the
+fixed-point voltages of steps 1,664 to 1,670 differ in their low bits. The
+engines integrate these voltages, so the injections differ from step 1,665 in
+every engine, which is what the injection trace showed (static sources and
+device-under-test terms equal).
+
+The harness is not at fault. The model chapter (Rules the model fixes) lets
+a load requested at the tick of step ``r`` flip in at step ``r`` plus the
+load count at the earliest, and it says that the RTL must do the same. The
+solver core chapter (Flips and loads) only asks for a complete standby, and
+the design follows that text. A load time taken from the SDRAM arbiter
+cannot be matched by the model, so the design must wait for ``LOAD_STEPS``
+ticks after each request before a flip, except for the initial flip of a
+case. A copy of the RTL with that change (a tick counter cleared by
+``load_req`` and the flip test extended by ``tag_age >= load_steps``) runs
+the fault scenario with every voltage and injection equal to the model's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check, fault scenario
+     - RTL as it is
+     - Flip held for ``LOAD_STEPS``
+   * - node voltages against the model
+     - 9,962 mismatches from step 1,664
+     - 0 in 1,761 steps
+   * - injections against the model
+     - 9,791 mismatches from step 1,665
+     - 0
+   * - output codes against the model
+     - 50,481 mismatches
+     - 4,027 mismatches
+   * - ``bank_stop_midload``
+     - 14,400 writes against 15,120
+     - not run (no stop in the scenario)
+
+The ``bank_stop_midload`` failure was the check's own. It compared every load
+with the first, which is slot 0 with its pole set (15,120 writes), while
+slot 1 has no pole set and loads its matrix only (14,400 writes). The check
+now takes ``N^2`` or ``N^2 + 6N`` from the slot's pole sets. A copy of the
+RTL whose loader takes every slot as one without pole sets fails it in the
+short scenario (``load_done after 14400 coefficient writes, slot 0 is
+15120``).
+
+The output codes still differ from step 1 in the fault scenario (stage 1
+channel 0, RTL -4371 against model 0) with the flip held, while the short
+scenario passes the same check. The codes equal the stage formula applied to
+the design's own envelopes, so the difference is in an envelope that the
+stage holds and not in its arithmetic. It has not been traced. With the flip
+held, the fault scenario ends with 21 checks passed and 10 failed, the output
+codes and nine checks that its timeline never reaches (the domain resets and
+the accesses after them, the library write, the four register-bus cases,
+``bank_stop_midload`` and ``bank_crossing_reset_midload``).
+
 What it leaves out
 ------------------
 
@@ -505,7 +587,9 @@ What it leaves out
 * The register list neither enables the demodulator nor sets its gains, so
   the device-under-test injections are zero on both sides and that path of
   the assembler is compared only at zero.
-* The full scenario was not run with the case alignment.
+* The full scenario was run with the case alignment only before the flip and
+  check changes above. Its domain resets, library write and register-bus cases
+  are never reached in it.
 * The trip and close sequences of the bank cases listed above.
 * A library load through the bulk port, which is replaced by the preload.
 * Pad delays other than the SDRAM ``t_co``, jitter and setup and hold at the

@@ -1073,11 +1073,34 @@ int main(int argc, char** argv)
     const Signal sdram_reg_addr = sdram_regs.signal("reg_addr");
     uint8_t last_clk_sdram = 0;
     const Signal clk_sdram = top_unit.signal("clk_sdram");
-    long full_load_words = -1;
+    // COEFFICIENT WRITES PER SLOT
+    // A slot with a pole set loads six compensation columns after its matrix,
+    // and a slot without one loads the matrix only.
+    long case_nodes = -1;
+    std::set<long> slots_with_pole_set;
+    if (!case_dir.empty()) {
+        std::ifstream case_text(case_dir + "/case.txt");
+        std::string key, line;
+        while (std::getline(case_text, line)) {
+            std::istringstream words(line);
+            long value = 0;
+            if (words >> key >> value && key == "nodes")
+                case_nodes = value;
+        }
+        std::ifstream slot_text(case_dir + "/slots.txt");
+        while (std::getline(slot_text, line)) {
+            std::istringstream words(line);
+            long slot = -1;
+            if (words >> key >> slot && key == "poleset")
+                slots_with_pole_set.insert(slot);
+        }
+    }
+    long loading_slot = -1;
     long loads_aborted = 0;
     bool stop_seen = false;
     long flip_after_done_ticks = 0;
     bool done_waiting_flip = false;
+    std::vector<std::pair<long, std::string>> bank_events;  // RTL, by case step
 
     // MAIN LOOP
     bool timed_out = false;
@@ -1210,6 +1233,8 @@ int main(int argc, char** argv)
             // BANK RULES
             if (bank_flip.get()) {
                 ++flips;
+                if (aligned)
+                    bank_events.push_back({step, "flip"});
                 check_banks.expect(step_tick.get() != 0, now, "bank_flip without step_tick");
                 check_banks.expect(standby_valid.get() != 0, now, "bank_flip while standby_valid is low");
                 case_flip_incomplete.expect(standby_valid.get() != 0, now, "bank_flip while standby_valid is low");
@@ -1238,6 +1263,9 @@ int main(int argc, char** argv)
                 load_start_time = now;
                 coef_in_load = 0;
                 load_cut = false;
+                loading_slot = long(load_slot.get());
+                if (aligned)
+                    bank_events.push_back({step, "load of slot " + std::to_string(loading_slot) + " requested"});
                 if (stop_seen)
                     case_stop_midload.expect(load_slot.get() == 0, now, "the load after the stop is another slot");
             }
@@ -1255,12 +1283,16 @@ int main(int argc, char** argv)
                     check_banks.fail(now, "load_done for a load cut by a reset or abort");
                     case_reset_midload.fail(now, "load_done for a load cut by a reset");
                 }
-                if (full_load_words < 0)
-                    full_load_words = coef_in_load;
-                else if (coef_in_load != full_load_words)
+                if (aligned)
+                    bank_events.push_back({step, "load_done"});
+                const long whole_slot =
+                    case_nodes * case_nodes + (slots_with_pole_set.count(loading_slot) ? 6 * case_nodes : 0);
+                if (case_nodes <= 0)
+                    case_stop_midload.fail(now, "no node count in case.txt");
+                else if (coef_in_load != whole_slot)
                     case_stop_midload.fail(now, "load_done after " + std::to_string(coef_in_load) +
-                                                    " coefficient writes, a whole slot is " +
-                                                    std::to_string(full_load_words));
+                                                    " coefficient writes, slot " + std::to_string(loading_slot) +
+                                                    " is " + std::to_string(whole_slot));
                 if (loads_done == 1) {
                     first_load_time = now - load_start_time;
                     check_load.expect(first_load_time <= 556 * kUs, now,
@@ -1538,6 +1570,9 @@ int main(int argc, char** argv)
         while (in >> node)
             port_map[size_t(e)].push_back(node);
     }
+    std::vector<std::pair<long, std::string>> model_events;
+    int model_slot = -1, model_pole_set = -2, model_mask = -1;
+    long first_voltage_step = -1;
     if (model && aligned) {
         for (const auto& entry : vbus_steps) {
             const long model_step = entry.first;
@@ -1554,6 +1589,15 @@ int main(int argc, char** argv)
             }
             model->step();
             ++model_steps;
+            if (model->slot() != model_slot || model->pole_set() != model_pole_set ||
+                int(model->arcing_mask()) != model_mask) {
+                model_slot = model->slot();
+                model_pole_set = model->pole_set();
+                model_mask = int(model->arcing_mask());
+                model_events.push_back({model_step, "slot " + std::to_string(model_slot) + " pole set " +
+                                                        std::to_string(model_pole_set) + " mask " +
+                                                        std::to_string(model_mask)});
+            }
 
             // INJECTION TRACE
             const auto found_trace = injection_steps.find(entry.first);
@@ -1697,6 +1741,8 @@ int main(int argc, char** argv)
                 const int64_t im = sign_extend(word, 18);
                 largest_voltage = std::max({largest_voltage, std::abs(re), std::abs(im)});
                 if (re != int64_t(voltage[node].re) || im != int64_t(voltage[node].im)) {
+                    if (first_voltage_step < 0)
+                        first_voltage_step = entry.first;
                     if (!step_bad && voltage_mismatches == 0)
                         check_vbus.fail(now, "step " + std::to_string(entry.first) + " node " +
                                                  std::to_string(node) + ": RTL (" + std::to_string(re) + ", " +
@@ -1729,6 +1775,23 @@ int main(int argc, char** argv)
                         } else
                             check_model_codes.pass();
             }
+        }
+        // Bank and compensation timeline before the first voltage difference.
+        if (first_voltage_step >= 0) {
+            const std::string at = "trace step " + std::to_string(first_voltage_step) + ": ";
+            const auto near = [&](const std::vector<std::pair<long, std::string>>& events, const std::string& who) {
+                std::string line = at + who;
+                int count = 0;
+                for (const auto& event : events)
+                    if (event.first >= first_voltage_step - 80 && event.first <= first_voltage_step + 10) {
+                        line += (count++ ? ", " : " ") + std::to_string(event.first) + " " + event.second;
+                    }
+                if (count == 0)
+                    line += " none within 80 steps";
+                trace_lines.insert(trace_lines.begin(), line);
+            };
+            near(model_events, "model slot, pole set and arcing mask from step");
+            near(bank_events, "RTL loads and flips at step");
         }
         check_vbus.note = std::to_string(model_steps) + " steps compared, largest part " +
                           std::to_string(largest_voltage) + ", " + std::to_string(voltage_mismatches) +

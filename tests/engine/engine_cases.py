@@ -600,6 +600,59 @@ def case_control():
     return c
 
 
+def case_reset():
+    """Resets in mid-run with STD, STZ and INJ in the issue register and in
+    every stage. An instruction has written only if it left stage 10 before
+    the cycle in which the reset rises, so the reset drops the one in stage
+    10 as well. Every D word and PINJ entry is read back after each reset."""
+    c = Case("reset", 9)
+    prog = [encode("LDA", b=0, shift=12), encode("ADD", b=1, neg=1)]
+    for k in range(40):
+        prog += [encode("STD", dst=k, shift=k % 16, real=k % 5 == 0),
+                 encode("STZ", b=300 + k, dst=100 + k),
+                 encode("INJ", dst=k, shift=k % 13)]
+    prog.append(encode("END"))
+    c.program = prog
+    for e in range(4):
+        c.d[e][0] = (MAX36 - e, MIN36 + e)
+        for k in range(40):
+            # poles 0 to 31 clear, and a few with bit 5 set keep their word
+            c.p[e][300 + k] = ((k + e) % 32 + (32 if k % 7 == 3 else 0),
+                               c.p[e][300 + k][1])
+    c.load()
+    flags = 0xFFFFFFFF
+    c.emit("z", flags)
+    c.emit("L", STEP)
+    # three resets one instruction apart, so each kind of instruction is
+    # caught in the issue register and in every stage
+    for cut in (60, 61, 62):
+        c.write(block(0, 1), c.start)
+        for e in range(4):
+            for k, node in enumerate(c.maps[e]):
+                c.write(block(e, 0x100 + k), node)
+            c.engines[e].port_map = list(c.maps[e])
+        c.write(block(0, 0), 1)
+        c.emit("c", 0)
+        c.emit("c", c.start + cut)
+        c.emit("x")
+        # the reset rises in step cycle START + cut, when the instruction
+        # issued in START + cut - 11 is in stage 10
+        run_program(c.engines, c.program, None, lambda issue: flags,
+                    written=cut - 11)
+        for e in c.engines:
+            e.reset()
+        c.emit("a", 0)
+        c.emit("t", 140)
+        c.read(block(0, 2), 0)
+        c.read(block(0, 0), 0)
+        for addr in range(128):
+            c.read_pinj(addr)
+        c.check_memories()
+    c.emit("q")
+    c.emit("k", 0)
+    return c
+
+
 def build(folder):
     self_check()
     folder = Path(folder)
@@ -624,6 +677,7 @@ def build(folder):
     paths.append(case_port_map().save(folder))
     paths.append(case_live_writes().save(folder))
     paths.append(case_control().save(folder))
+    paths.append(case_reset().save(folder))
     return paths
 
 

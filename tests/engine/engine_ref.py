@@ -94,11 +94,19 @@ class Engine:
         self.pinj[addr] = (0, 0)
         return value
 
+    def reset(self):
+        # P, D and the program are kept
+        self.acc = (0, 0)
+        self.pinj = [(0, 0)] * 128
+        self.port_map = [NO_NODE] * 128
 
-def run_program(engines, program, v, pole_zero=lambda issue: 0):
+
+def run_program(engines, program, v, pole_zero=lambda issue: 0, written=None):
     """Run one step of the program on every engine. pole_zero(i) is the flag
-    word in the issue cycle of instruction i. Returns the element-current bus
-    words in bus order as (index, data) pairs and the index of END."""
+    word in the issue cycle of instruction i. With written set, a reset stops
+    the step and only the first written instructions take effect. Returns the
+    element-current bus words in bus order as (index, data) pairs and the
+    index of END."""
     published = []
     end = len(program)
     pending = []                          # (visible_at, engine, addr, value)
@@ -107,6 +115,8 @@ def run_program(engines, program, v, pole_zero=lambda issue: 0):
         for entry in [w for w in pending if w[0] <= issue]:
             engines[entry[1]].d[entry[2]] = entry[3]
             pending.remove(entry)
+        if issue == written:
+            break
         i = decode(word)
         op = i["op"]
         if op == OPS["END"]:

@@ -87,4 +87,6 @@ plant unmapped_inj_kept engine_core.v \
 plant map_aliases_control engine_array.v \
     "req_area == AREA_CONTROL && req_offset[9:2] == 8'd0 &&" \
     "req_area == AREA_CONTROL && (1'b1 || req_offset[9:2] == 8'd0) &&"
+plant reset_keeps_stage1 engine_core.v \
+    "            valid1 <= 1'b0;" "            valid1 <= 1'b1;"
 exit $missed

@@ -5,13 +5,14 @@ root=$(cd "$here/../.." && pwd)
 rtl=${1:-$root/rtl/engine}
 out=${OUT:-$root/build/engine/test}
 mkdir -p "$out"
+export PYTHONDONTWRITEBYTECODE=1
 
 verilator --lint-only -Wall --top-module engine_array \
     "$rtl/engine_ram.v" "$rtl/engine_core.v" "$rtl/engine_array.v"
 
 python3 "$here/engine_ref.py"
 python3 "$here/engine_cases.py" "$out/cases" > "$out/cases.list"
-test "$(wc -l < "$out/cases.list")" -eq 11
+test "$(wc -l < "$out/cases.list")" -eq 12
 
 iverilog -g2005 -Wall -o "$out/tb_engine.vvp" -s tb_engine "$here/tb_engine.v" \
     "$rtl/engine_ram.v" "$rtl/engine_core.v" "$rtl/engine_array.v"

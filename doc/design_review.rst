@@ -33,9 +33,9 @@ First review
      - Model test ``test_clearing`` (eight inception angles, two breakers
        within one load time, every interruption at a sign change) passes.
        The reference-case accuracy run through the clearing misses the bar
-       (see A2). The top-level full scenario matches the model until 14
-       steps after the fault is applied and differs from then on
-       (``runs/tb-full-01.md``).
+       (see A2). The top-level fault scenario matches the model at every
+       node for 1,761 steps through the fault and its flip
+       (``runs/tb-fault-02.md``); the clearing itself is not reached.
    * - R2
      - A line cleared at both ends reaches all 2^6 pole subsets with the
        fault on, 65 patterns, more than the 64 slots.

@@ -357,9 +357,12 @@ Flips and loads
 * The bank flips with the tick of step ``n`` when the standby is complete
   (``standby_valid`` with the requested slot), still useful (every breaker it
   changes against the active state moves towards the target), has no breaker
-  closed whose contacts are open, and the active state is out of date (a
+  closed whose contacts are open, the active state is out of date (a
   breaker closed in it has parted, or a breaker open in it has made with no
-  command pending).
+  command pending), and at least ``LOAD_STEPS`` ticks have passed since the
+  load was requested. The last condition keeps the flip on the step the
+  bit-exact model uses, because compensation gives the same circuit only in
+  exact arithmetic. The first flip of a case is not delayed.
 * Every conducting pole that is open in the active state is held by
   compensation. A pole whose breaker has parted but whose open state is not
   yet active is closed in the active matrix and is not compensated. The

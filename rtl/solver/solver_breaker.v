@@ -149,6 +149,7 @@ module solver_breaker #(
     reg [15:0] event_count;
     reg [35:0] active_poles;
     reg        tag_valid;
+    reg [15:0] tag_age;             // ticks since the standby load was asked for
     reg [15:0] tag_pattern;
     reg [5:0]  tag_slot;
     reg [35:0] tag_poles;
@@ -389,6 +390,7 @@ module solver_breaker #(
             case_loading  <= 1'b0;
             faulted       <= 1'b0;
             tag_valid     <= 1'b0;
+            tag_age       <= 16'd0;
             flip_next     <= 1'b0;
             arc_mask      <= 6'd0;
             conducting    <= 48'd0;
@@ -415,6 +417,7 @@ module solver_breaker #(
             case_loading  <= 1'b1;
             faulted       <= 1'b0;
             tag_valid     <= 1'b0;
+            tag_age       <= 16'd0;
             flip_next     <= 1'b0;
             arc_mask      <= 6'd0;
             zero_seen     <= 48'd0;
@@ -441,6 +444,8 @@ module solver_breaker #(
             load_abort <= 1'b1;
             tag_valid  <= 1'b0;
         end else begin
+            if (step_tick && tag_age != 16'hFFFF)
+                tag_age <= tag_age + 16'd1;
             if (step_tick) begin
                 if (flip_next) begin
                     active_pattern <= next_pattern;
@@ -610,7 +615,7 @@ module solver_breaker #(
                         state        <= IDLE;
                     end else begin
                         if (tag_valid && standby_valid && standby_slot == tag_slot &&
-                            (!case_started || flip_pattern_ok)) begin
+                            (!case_started || (flip_pattern_ok && tag_age >= load_steps))) begin
                             flip_next    <= 1'b1;
                             next_pattern <= tag_pattern;
                             next_poles   <= tag_poles;
@@ -651,6 +656,7 @@ module solver_breaker #(
                     end else if (!tag_valid && !flip_next && !load_busy &&
                                  !(case_started && active_is_wanted)) begin
                         load_req     <= 1'b1;
+                        tag_age      <= 16'd0;
                         load_slot    <= found_slot;
                         load_poleset <= found_set;
                         tag_valid    <= 1'b1;

@@ -61,7 +61,7 @@ or working tree and the run record they come from.
 | clk_solver at 75 MHz | missed: 60.57 MHz routed (seed 2), critical path in the breaker timer, registered since; whole core 70.9 MHz placement estimate | `runs/pnr-02-first-full-route.md`, `runs/ooc-units.md` |
 | clk_eth_tx at 125 MHz | missed after three attempts: 103.43 MHz routed, best out of context 131.2 MHz against 166 MHz | same |
 | Size | 69,631 TRELLIS_COMB (83%) and 56,767 flip-flops after packing at a9134f4 (68,081 at bec66c5, run 03), 135 MULT18X18D, 138 EBR, against the 50,600-LUT estimate; the 35-bit injections doubled the lane multipliers and twelve lanes take 21.7k LUTs against 14.4k | `make pack` log, `runs/ooc-units.md` |
-| Full route of the current design | run 03 (bec66c5) was still placing when this was written; only run 02 has routed, on one seed of four | `runs/` |
+| Full route of the widened design | run 03 (bec66c5, 81% fill) did not route in time: the static placer did not converge, and HeAP with router2 was still resolving about 84,000 overused wires; placement estimates clk_solver 50.6 MHz, clk_eth_tx 68.2 MHz; only run 02 (one seed of four) has routed | `runs/pnr-02-first-full-route.md`, `runs/pnr-03-widened-solver.md` |
 | Bit-exact comparison through the clearing | the fault scenario now matches the model at every node and injection for 1,761 steps, through the fault and its first flip, after the flip was held to the model's LOAD_STEPS rule; output codes of one channel still differ and are not traced; the full scenario was not rerun | `runs/tb-full-01.md`, `runs/tb-fault-02.md` |
 | Case start | no chapter gives the host's start sequence; the testbench arms the engines at the first flip, and the solver and engine chapters should make the image do so itself | `doc/spec/testbench.rst` |
 | Demodulator in the case | the register list neither enables the demodulator nor sets its gains, so device-under-test injections are zero on both sides of the comparison | `doc/spec/testbench.rst` |

@@ -71,5 +71,12 @@ or working tree and the run record they come from.
 | Engine timing after STZ and the port map | not routed | `doc/spec/engine.rst` |
 
 The 32-bit `pole_zero` vector serves poles 0 to 31 only, and the compiler
-refuses a case that clears a higher pole. Planted faults are drawn into
-`tests/mutants/table.csv` and run in CI.
+refuses a case that clears a higher pole.
+
+Planted faults are drawn by `tools/mutate.py` into `tests/mutants/table.csv`
+before their first run and are run in CI: seven rows, one in the pin table
+and one in the pack step's device settings. M006 (a stage-1 valid register
+set by reset in the engine core) survived its first run, because the engine
+bench never reset the engines with instructions in flight; the bench now has
+that case and catches it. M001 is caught by a time-out of the link bench,
+since its loop never ends.

@@ -128,7 +128,7 @@ void Simulator<A>::output_samples(long step)
             const uint32_t phase = sample_phase(data_, step, s);
             for (int k = 0; k < kChannelsPerStage; ++k) {
                 const int c = stage * kChannelsPerStage + k;
-                const Cx<V>& envelope = update_cycle[c] <= s + k - 1 ? updated[c] : envelope_[c];
+                const Cx<V>& envelope = update_cycle[c] <= s + k + 1 ? updated[c] : envelope_[c];
                 set.code[k] = data_.output_enable[stage] ? output_code<A>(envelope, phase, data_.outputs[c].gain)
                                                          : V{};
             }

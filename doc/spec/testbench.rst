@@ -368,6 +368,11 @@ every nonzero term as RTL/model. The terms are taken from the assembler's
 first pipeline stage (``valid_1``, ``col_1``, ``pinj_data0`` to
 ``pinj_data3``, ``static_q`` and ``dut_1``) and ``X_j`` from ``x_data``.
 
+For the first output code that differs from the model, a ``trace code`` line
+gives the set's start cycle, the envelope that the channel held with the step
+and cycle of the bus update it came from, and the model's value for the
+channel's source in that step and the one before, with its bus cycle.
+
 For the first step whose node voltages differ, two more ``trace`` lines give
 the bank timeline of the 80 steps before it. One lists the design's
 ``load_req`` (with ``load_slot``), ``load_done`` and ``bank_flip`` by the
@@ -569,15 +574,54 @@ RTL whose loader takes every slot as one without pole sets fails it in the
 short scenario (``load_done after 14400 coefficient writes, slot 0 is
 15120``).
 
-The output codes still differ from step 1 in the fault scenario (stage 1
-channel 0, RTL -4371 against model 0) with the flip held, while the short
-scenario passes the same check. The codes equal the stage formula applied to
-the design's own envelopes, so the difference is in an envelope that the
-stage holds and not in its arithmetic. It has not been traced. With the flip
-held, the fault scenario ends with 21 checks passed and 10 failed, the output
-codes and nine checks that its timeline never reaches (the domain resets and
-the accesses after them, the library write, the four register-bus cases,
-``bank_stop_midload`` and ``bank_crossing_reset_midload``).
+The output codes still differed from step 1 in the fault scenario with the
+flip held (stage 1 channel 0, RTL -4371 against model 0), while the short
+scenario passed the same check. The codes equal the stage formula applied to
+the design's own envelopes, so the difference was in the envelope, and a
+``trace code`` line now gives the envelope behind the first mismatching code::
+
+    trace code step 1 stage 1 channel 0 set 18 cycle 1385: RTL envelope (-4627, -15845) from bus step 1 cycle 1386; model node 105 at cycle 1386, V (-4627, -15845), previous (0, 0)
+
+``SELECT_0`` of stage 1 is 0x069, node 105, whose V-bus cycle is 1,386 on both
+sides. The set starts at cycle 1,385, so channel 0 reads in cycle 1,387 and,
+by the output stage chapter, takes the update of cycle 1,386. The design does
+so. The model's ``output_samples`` takes an update of cycle ``b`` only when
+``b <= s + k - 1`` and so uses the value of step 0, which is zero at that
+node. The model chapter (Rules the model fixes) has a channel see an update
+of cycle ``b`` in every read at ``b + 1`` or later, and the output stage
+chapter reads in cycle ``s + 2 + k``, so the condition must be
+``b <= s + k + 1``. The same test decides the element channels. The harness
+and the design are right. In the set at cycle 1,385, channels 0 to 3 of
+stage 1 (nodes 105 to 108, bus cycles 1,386 to 1,388) have their update in
+cycle ``s + k`` or ``s + k + 1``, where the two rules part, and they differ
+whenever their voltages change from one step to the next. In the fault run the sets start
+35 cycles into each 75-cycle frame. The short run passes with either rule, so
+no channel there had a changed envelope arrive in those two cycles.
+
+The model test ``tests/model/test_io.cpp`` states the same wrong rule. Its
+set that starts at the V-bus cycle must take the new envelope, and the set
+that still holds the old one starts two cycles earlier. A copy of the model
+with the condition changed runs both scenarios with every code equal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output codes against the model
+     - Model as it is
+     - Model taking updates up to ``s + 1 + k``
+   * - fault scenario, flip held
+     - 4,027 mismatches from step 1
+     - 0 in 1,761 steps
+   * - short scenario
+     - 0
+     - 0
+
+With the flip held and the model as it is, the fault scenario ends with 21
+checks passed and 10 failed, the output codes and nine checks that its
+timeline never reaches (the domain resets and the accesses after them, the
+library write, the four register-bus cases, ``bank_stop_midload`` and
+``bank_crossing_reset_midload``). With the model's condition changed, it ends
+with 22 passed and those 9 failed.
 
 What it leaves out
 ------------------

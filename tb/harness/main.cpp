@@ -246,22 +246,29 @@ struct Envelope {
     struct Update {
         long cycle;
         int64_t re, im;
+        long step = -1;  // design step and cycle of the update
+        int step_cycle = 0;
     };
     std::deque<Update> updates;
-    void add(long cycle, int64_t re, int64_t im)
+    void add(long cycle, int64_t re, int64_t im, long step, int step_cycle)
     {
-        updates.push_back({cycle, re, im});
+        updates.push_back({cycle, re, im, step, step_cycle});
         if (updates.size() > 8)
             updates.pop_front();
     }
     // Latest update carried by the bus in or before the given cycle.
-    std::array<int64_t, 2> at(long cycle) const
+    Update latest(long cycle) const
     {
-        std::array<int64_t, 2> value{0, 0};
+        Update value{-1, 0, 0};
         for (const Update& u : updates)
             if (u.cycle <= cycle)
-                value = {u.re, u.im};
+                value = u;
         return value;
+    }
+    std::array<int64_t, 2> at(long cycle) const
+    {
+        const Update u = latest(cycle);
+        return {u.re, u.im};
     }
 };
 
@@ -285,6 +292,8 @@ struct StageState {
     std::deque<std::array<int16_t, 16>> written;  // sets in the link FIFO order
     std::map<long, std::vector<int>> starts;      // step -> start cycles
     std::map<long, std::vector<std::array<int16_t, 16>>> codes_by_step;
+    std::array<Envelope::Update, 16> used{};  // envelope behind each code
+    std::map<long, std::vector<std::array<Envelope::Update, 16>>> used_by_step;
 };
 
 }  // namespace
@@ -1328,7 +1337,7 @@ int main(int argc, char** argv)
                         continue;
                     if (size_t(select) == node || size_t(select) == node + 1) {
                         const uint64_t word = size_t(select) == node ? vbus_v0.get() : vbus_v1.get();
-                        envelope[size_t(c)].add(solver_cycles, sign_extend(word >> 18, 18), sign_extend(word, 18));
+                        envelope[size_t(c)].add(solver_cycles, sign_extend(word >> 18, 18), sign_extend(word, 18), step, cycle);
                     }
                 }
             }
@@ -1337,7 +1346,7 @@ int main(int argc, char** argv)
                 const uint64_t word = ibus_data.get();
                 for (int c = 0; c < 32; ++c)
                     if (stage_state[size_t(c / 16)].select[size_t(c % 16)] == 256 + index)
-                        envelope[size_t(c)].add(solver_cycles, sign_extend(word >> 18, 18), sign_extend(word, 18));
+                        envelope[size_t(c)].add(solver_cycles, sign_extend(word >> 18, 18), sign_extend(word, 18), step, cycle);
             }
 
             // ASSEMBLER
@@ -1384,6 +1393,7 @@ int main(int argc, char** argv)
                     const uint32_t theta = uint32_t(uint64_t(start_step) * phase_step);
                     const uint32_t phi = theta + uint32_t((uint32_t(start_cycle) * 874u) >> 16) * phase_sample;
                     const auto value = envelope[s * 16 + size_t(channel)].at(start + 1 + channel);
+                    st.used[size_t(channel)] = envelope[s * 16 + size_t(channel)].latest(start + 1 + channel);
 #ifdef WITH_MODEL
                     const int64_t expected = mrts::output_code<mrts::FixedArith>({value[0], value[1]}, phi,
                                                                                    st.gain[size_t(channel)]);
@@ -1401,6 +1411,7 @@ int main(int argc, char** argv)
                     if (compare_steps && aligned) {
                         st.starts[start_step].push_back(start_cycle);
                         st.codes_by_step[start_step].push_back(st.codes);
+                        st.used_by_step[start_step].push_back(st.used);
                     }
                 }
             }
@@ -1573,12 +1584,15 @@ int main(int argc, char** argv)
     std::vector<std::pair<long, std::string>> model_events;
     int model_slot = -1, model_pole_set = -2, model_mask = -1;
     long first_voltage_step = -1;
+    std::vector<mrts::Cx<mrts::FixedArith::Value>> previous_voltage;
     if (model && aligned) {
         for (const auto& entry : vbus_steps) {
             const long model_step = entry.first;
             while (model->step_number() + 1 < model_step)
                 model->step();
             const auto model_partial = model->engines.partial;
+            previous_voltage = model->voltage();
+            previous_voltage.resize(size_t(case_data->nodes));
             for (const auto& sample : pending_input)
                 if (sample.step == model_step)
                     model->input_sample(sample);
@@ -1762,9 +1776,40 @@ int main(int argc, char** argv)
                 if (found == stage_state[size_t(s)].codes_by_step.end())
                     continue;
                 const auto& sets = model->samples(s);
+                const auto found_used = stage_state[size_t(s)].used_by_step.find(entry.first);
+                const auto code_trace = [&](int stage, size_t set, int k, int start_cycle, const Envelope::Update& u) {
+                    const mrts::OutputChannel& channel = case_data->outputs[size_t(stage * 16 + k)];
+                    const int index = channel.index;
+                    std::string line = "trace code step " + std::to_string(entry.first) + " stage " +
+                                       std::to_string(stage) + " channel " + std::to_string(k) + " set " +
+                                       std::to_string(set) + " cycle " + std::to_string(start_cycle) + ": RTL envelope (" +
+                                       std::to_string(u.re) + ", " + std::to_string(u.im) + ") from bus step " +
+                                       std::to_string(u.step) + " cycle " + std::to_string(u.step_cycle) + "; model ";
+                    if (channel.source == mrts::ChannelSource::Node && index >= 0 && index < case_data->nodes) {
+                        const auto& v = model->voltage();
+                        line += "node " + std::to_string(index) + " at cycle " +
+                                std::to_string(case_data->vbus_cycle(index)) + ", V (" +
+                                std::to_string(int64_t(v[size_t(index)].re)) + ", " +
+                                std::to_string(int64_t(v[size_t(index)].im)) + "), previous (" +
+                                std::to_string(int64_t(previous_voltage[size_t(index)].re)) + ", " +
+                                std::to_string(int64_t(previous_voltage[size_t(index)].im)) + ")";
+                    } else if (channel.source == mrts::ChannelSource::Element && index >= 0 &&
+                               index < mrts::kElementCurrents) {
+                        const auto& e = model->engines;
+                        line += "element " + std::to_string(index) + " at cycle " +
+                                std::to_string(e.published_cycle()[size_t(index)]) + " valid " +
+                                std::to_string(int(e.published_valid()[size_t(index)])) + ", I (" +
+                                std::to_string(int64_t(e.published()[size_t(index)].re)) + ", " +
+                                std::to_string(int64_t(e.published()[size_t(index)].im)) + ")";
+                    } else
+                        line += "source index " + std::to_string(index) + " out of range";
+                    return line;
+                };
                 for (size_t i = 0; i < sets.size() && i < found->second.size(); ++i)
                     for (int k = 0; k < 16; ++k)
                         if (int64_t(sets[i].code[size_t(k)]) != found->second[i][size_t(k)]) {
+                            if (code_mismatches == 0)
+                                trace_lines.push_back(code_trace(s, i, k, sets[i].cycle, found_used->second[i][size_t(k)]));
                             if (code_mismatches++ == 0)
                                 check_model_codes.fail(now, "step " + std::to_string(entry.first) + " stage " +
                                                                 std::to_string(s) + " channel " + std::to_string(k) +

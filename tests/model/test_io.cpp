@@ -34,15 +34,15 @@ int main()
     const CaseData data = io_case();
     Simulator<F> sim(data);
     const int bus = data.vbus_cycle(2);
-    sim.sample_starts(0, 0, {bus, bus + 1, 75 * 20});
-    sim.sample_starts(1, 0, {bus + 1});
+    sim.sample_starts(0, 0, {bus - 2, bus - 1, 75 * 20});
+    sim.sample_starts(1, 0, {bus - 1});
     sim.step();
     const auto& sets = sim.samples(0);
     check::equal(long(sets.size()), 3, "three sample sets in step 0");
-    check::equal(sets[0].code[0], 0, "set starting at the V-bus cycle holds the old envelope");
-    const uint32_t phase = sample_phase(data, 0, bus + 1);
+    check::equal(sets[0].code[0], 0, "set whose channel 0 reads in the V-bus cycle holds the old envelope");
+    const uint32_t phase = sample_phase(data, 0, bus - 1);
     const int64_t expected = output_code<F>({4096, -4096}, phase, 16384);
-    check::equal(sets[1].code[0], expected, "set starting one cycle later takes the new envelope");
+    check::equal(sets[1].code[0], expected, "set whose channel 0 reads one cycle after the V bus takes the new envelope");
     check::expect(expected != 0, "new envelope gives a nonzero code");
     check::equal(sets[2].code[0], output_code<F>({4096, -4096}, sample_phase(data, 0, 1500), 16384),
                  "phase of the set is the phase of its start cycle");

@@ -50,7 +50,7 @@ or working tree and the run record they come from.
 | Matrix load time | 379.5 µs at 120 nodes and 415.3 µs at 126 nodes with capture and bulk reads at full rate (limits 508 and 556 µs); 373 µs in the top-level testbench | `tb_sdram_subsystem` at 69d180d, `tb/run.sh short` |
 | Step schedule | V bus at cycles 1,334 to 1,393, injections ready at 1,634, margin 239 cycles (12.8%) to 1,873; 179 cycles (9.6%) at 126 nodes | `tb_solver_datapath` at 20f2752 |
 | Accuracy outside the clearing | 0.037% before the fault, 0.307% with it on, 0.034% once settled (bar 0.5%) | `runs/accuracy.md`, fourth and sixth runs |
-| Unit timing out of context | lane 145.3/144.3 MHz, engines 117.4 MHz (before STZ and the port map), link cores 160 to 172 and 152 to 158 MHz, SDRAM domain 136 to 150 MHz | `runs/ooc-units.md` |
+| Unit timing out of context | lane 145.3/144.3 MHz, engines 103.2 MHz on one seed, link cores 160 to 172 and 152 to 158 MHz, SDRAM domain 136 to 150 MHz | `runs/ooc-units.md` |
 | Top-level testbench | 31 of 31 checks pass; every injection, node voltage and output code equals the bit-exact model over the 42 steps compared, with clocks, resets of each domain alone and an access after each, link frames, host rules, the first load and flip, bank rules and the safe state | `tb/run.sh short`, `doc/spec/testbench.rst` |
 
 ### Open
@@ -62,13 +62,12 @@ or working tree and the run record they come from.
 | clk_eth_tx at 125 MHz | missed after three attempts: 103.43 MHz routed, best out of context 131.2 MHz against 166 MHz | same |
 | Size | 69,631 TRELLIS_COMB (83%) and 56,767 flip-flops after packing at a9134f4 (68,081 at bec66c5, run 03), 135 MULT18X18D, 138 EBR, against the 50,600-LUT estimate; the 35-bit injections doubled the lane multipliers and twelve lanes take 21.7k LUTs against 14.4k | `make pack` log, `runs/ooc-units.md` |
 | Full route of the widened design | run 03 (bec66c5, 81% fill) did not route in time: the static placer did not converge, and HeAP with router2 was still resolving about 84,000 overused wires; placement estimates clk_solver 50.6 MHz, clk_eth_tx 68.2 MHz; only run 02 (one seed of four) has routed | `runs/pnr-02-first-full-route.md`, `runs/pnr-03-widened-solver.md` |
-| Bit-exact comparison through the clearing | the fault scenario now matches the model at every node and injection for 1,761 steps, through the fault and its first flip, after the flip was held to the model's LOAD_STEPS rule; output codes of one channel still differ and are not traced; the full scenario was not rerun | `runs/tb-full-01.md`, `runs/tb-fault-02.md` |
+| Bit-exact comparison through the clearing | the fault scenario matches the model at every node, injection and output code for 1,761 steps, through the fault and its first flip; the clearing lies beyond it, because the compiler refuses the full run (see accuracy), and the full scenario was not rerun | `runs/tb-full-01.md`, `runs/tb-fault-02.md` |
 | Case start | no chapter gives the host's start sequence; the testbench arms the engines at the first flip, and the solver and engine chapters should make the image do so itself | `doc/spec/testbench.rst` |
 | Demodulator in the case | the register list neither enables the demodulator nor sets its gains, so device-under-test injections are zero on both sides of the comparison | `doc/spec/testbench.rst` |
 | Thirteenth lane | not built or closed | |
 | Release checks | coverage, the Icarus four-state run, the post-synthesis smoke test, the full-length testbench, latency and ramp measurements and a four-seed full route have not been run | |
 | Interface budgets | SDRAM and RGMII budgets rest on assumed figures, not checked against a routed, pinned design | SDRAM and host link chapters |
-| Engine timing after STZ and the port map | not routed | `doc/spec/engine.rst` |
 
 The 32-bit `pole_zero` vector serves poles 0 to 31 only, and the compiler
 refuses a case that clears a higher pole.

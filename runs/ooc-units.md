@@ -16,6 +16,7 @@ side. Figures are the routed Fmax unless marked as a placement estimate.
 | Scheduler, supervisor, digital lines | scratch script | abcd40c | 100 | 119.8, 227.5, 174.1 (seed 1) | met |
 | Whole solver core | scratch script | a74303c | 100 | 70.9 (placement estimate, not routed) | missed |
 | Four engines | `flow/ooc_engine.sh` | ed40fcd | 100 | 117.4 (seed 1); seed 2 not routed | met on one seed |
+| Four engines with STZ per engine and the port map | `SEEDS=1 flow/ooc_engine.sh` | 9daa612 | 100 | 103.2 (seed 1) | met, 3% margin |
 | Link transmit core | `flow/ooc_link.sh` | b834784 | 133 | 172.3, 161.6, 166.9, 160.1 | met |
 | Link receive core | `flow/ooc_link.sh` | b834784 | 133 | 156.6, 155.0, 158.0, 152.2 | met |
 | SDRAM domain | `flow/ooc_sdram.sh` | 69d180d | 133 | 136.2, 147.0, 138.6, 149.6 | met, seed 1 by 2.4% |
@@ -52,5 +53,4 @@ side. Figures are the routed Fmax unless marked as a placement estimate.
 
 ## Not run
 
-The whole solver core and the second engine seed were not routed to the
-end. No unit was run with a floorplan.
+The whole solver core and a second engine seed were not routed to the end. No unit was run with a floorplan.

@@ -30,9 +30,27 @@ The solver chapter's "Flips and loads" rule says so.
 | injections against the model | 9,791 mismatches from step 1,665 | 0 |
 | output codes against the model | 50,481 mismatches | 4,027, from step 1 on stage 1 channel 0 |
 
+## Output codes
+
+The remaining code differences were in the model. Channel ``k`` of a set
+starting at cycle ``s`` reads its envelope at ``s + 2 + k``, and a V-bus
+update at cycle ``b`` is seen by a read at ``b + 1`` or later, but the model
+took the update only when ``b <= s + k - 1``. In the fault scenario sets start
+35 cycles into each frame, which puts nodes 105 to 108 (stage 1, channels 0
+to 3) in exactly the two cycles where the rules differ:
+
+    trace code step 1 stage 1 channel 0 set 18 cycle 1385: RTL envelope (-4627, -15845) from bus step 1 cycle 1386; model node 105 at cycle 1386, V (-4627, -15845), previous (0, 0)
+
+The model now takes the update when ``b <= s + k + 1``, and its output-stage
+test, which had encoded the old rule, was corrected and seen to fail on it.
+
+| Check | Model before | Model after |
+|---|---|---|
+| output codes against the model, fault scenario | 4,027 mismatches | 0 |
+| node voltages and injections, fault scenario | 0 in 1,761 steps | 0 in 1,761 steps |
+| short scenario | 31 of 31 | 31 of 31 |
+
 ## Open
 
-The output codes of stage 1 channel 0 differ from step 1 although the node
-voltages and the codes computed from the stage's own envelopes agree, so the
-difference is in an envelope the stage holds. It has not been traced. Nine
-checks are not reached by this scenario's timeline.
+Nine checks are not reached by this scenario's timeline, and the clearing
+itself lies beyond it.

@@ -20,11 +20,13 @@ TRELLIS_COMB (83%).
 |---|---|---|
 | 1, 2 | static, router1 | still legalising after 65 minutes, stopped |
 | 3 | static, router2 | still legalising after 40 minutes, stopped |
-| 4 | HeAP, router2 | placed in 1,523 s (HeAP 402 s, then annealing 1,121 s); router2 still had about 84,000 overused wires after five iterations when this record was written |
-| 1, 2 | HeAP, router2 | placed in about 12 minutes, then annealing; not routed when this record was written |
+| 4 | HeAP, router2 | placed in 1,523 s (HeAP 402 s, then annealing 1,121 s); 92,212 overused wires after seven router2 iterations, stopped |
+| 1, 2 | HeAP, router2 | placed (HeAP 750 s and 705 s, then annealing); 83,067 and 85,440 overused wires after six and four iterations, stopped |
 
 The static placer converged at 68% fill in run 02 but kept cycling between
 spreading and chain updates at 81%, so HeAP was started on the other seeds.
+router2 did not reduce the overuse from one iteration to the next, so the
+design does not route at this fill without a floorplan or fewer cells.
 After placement, seed 4 estimates:
 
 | Clock | Target (MHz) | Placement estimate (MHz) |

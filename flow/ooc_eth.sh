@@ -4,7 +4,7 @@
 cd "$(dirname "$0")/.." || exit 1
 out=${BUILD_DIR:-build/eth}
 mkdir -p "$out"
-for tool in yosys nextpnr-ecp5; do
+for tool in yosys nextpnr-ecp5 python3; do
     command -v $tool >/dev/null || { echo "FAIL $tool not found"; exit 1; }
 done
 seeds=${*:-1 2}
@@ -29,8 +29,12 @@ done
 wait
 
 # RESULTS
-# The last four lines are the figures after routing. A seed passes only with
-# all four clocks reported and none failing.
+# The last four lines are the figures after routing. tools/check_timing.py
+# then checks the same figures, hold and the crossing delays against the
+# faster clock of each pair. A seed passes only with all four clocks
+# reported and met and every crossing within its bound.
+printf 'clk_eth_tx clk_eth_tx$ 166\nclk_eth_rx clk_eth_rx$ 166\nclk_sdram clk_sdram$ 133.01\nclk_solver clk_solver$ 100\n' \
+    > "$out/ooc_eth_targets.txt"
 status=0
 for seed in $seeds; do
     log="$out/eth_host_link.seed$seed.pnr.log"
@@ -41,8 +45,10 @@ for seed in $seeds; do
         continue
     fi
     echo "$clocks" | sed "s/^[A-Za-z]*: /seed $seed: /"
-    echo "$clocks" | grep -q FAIL && status=1
+    python3 tools/check_timing.py "$out/ooc_eth_targets.txt" "$log" > "$out/eth_host_link.seed$seed.check.txt"
+    result=$?
+    sed -n 's/^  \(.* -> .*\)/seed '"$seed"': crossing \1/p; s/^FAIL /seed '"$seed"': FAIL /p' "$out/eth_host_link.seed$seed.check.txt"
+    [ $result -eq 0 ] || status=1
 done
-log="$out/eth_host_link.seed$(echo $seeds | cut -d' ' -f1).pnr.log"
-grep -A12 "Device utilisation" "$log" | grep -E "TRELLIS_COMB|TRELLIS_FF|DP16KD|TRELLIS_RAMW"
+grep -E " (LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|DP16KD)$" "$out/eth_host_link.stat.txt"
 exit $status

@@ -22,17 +22,24 @@ module eth_mdio #(
     // from a register bit neither resets the PHY nor drops the link bit.
     reg  [23:0] reset_count;
     reg         phy_ready;
+    reg         reset_end;           // reset_count == RESET_CYCLES
+    reg         start_end;           // reset_count == RESET_CYCLES + START_CYCLES
 
     always @(posedge clk or posedge rst_phy)
         if (rst_phy) begin
             reset_count <= 24'd0;
             phy_reset_n <= 1'b0;
             phy_ready   <= 1'b0;
+            reset_end   <= 1'b0;
+            start_end   <= 1'b0;
         end else if (!phy_ready) begin
+            // The compares look one count ahead and are registered.
             reset_count <= reset_count + 24'd1;
-            if (reset_count == RESET_CYCLES[23:0])
+            reset_end   <= reset_count == RESET_CYCLES[23:0] - 24'd1;
+            start_end   <= reset_count == RESET_CYCLES[23:0] + START_CYCLES[23:0] - 24'd1;
+            if (reset_end)
                 phy_reset_n <= 1'b1;
-            if (reset_count == RESET_CYCLES[23:0] + START_CYCLES[23:0])
+            if (start_end)
                 phy_ready <= 1'b1;
         end
 
@@ -48,7 +55,10 @@ module eth_mdio #(
     reg  [6:0]  bit_index;         // 0 to 31 preamble, 32 to 63 command and data
     reg  [2:0]  status;             // last three data bits, bit 2 is the link
     reg  [16:0] idle_count;
+    reg         idle_end;            // idle_count == POLL_CYCLES
     reg         active;
+    reg         mdc_fall;            // divider == MDC_HALF_CYCLES - 1
+    reg         mdc_rise;            // divider == 2 MDC_HALF_CYCLES - 1
 
     always @(posedge clk or posedge rst_phy)
         if (rst_phy) begin
@@ -56,7 +66,10 @@ module eth_mdio #(
             bit_index  <= 7'd0;
             status     <= 3'd0;
             idle_count <= 17'd0;
+            idle_end   <= 1'b0;
             active     <= 1'b0;
+            mdc_fall   <= 1'b0;
+            mdc_rise   <= 1'b0;
             mdc        <= 1'b0;
             mdio_out   <= 1'b1;
             mdio_oe    <= 1'b0;
@@ -65,21 +78,27 @@ module eth_mdio #(
             mdc      <= 1'b0;
             mdio_oe  <= 1'b0;
             mdio_out <= 1'b1;
-            if (idle_count == POLL_CYCLES[16:0]) begin
+            mdc_fall <= 1'b0;
+            mdc_rise <= 1'b0;
+            idle_end <= idle_count == POLL_CYCLES[16:0] - 17'd1;
+            if (idle_end) begin
                 idle_count <= 17'd0;
+                idle_end   <= 1'b0;
                 active     <= phy_ready;
                 bit_index  <= 7'd0;
                 divider    <= 8'd0;
             end else
                 idle_count <= idle_count + 17'd1;
         end else begin
-            divider <= divider + 8'd1;
-            if (divider == MDC_HALF_CYCLES[7:0] - 8'd1) begin
+            divider  <= divider + 8'd1;
+            mdc_fall <= divider == MDC_HALF_CYCLES[7:0] - 8'd2;
+            mdc_rise <= divider == 8'd2 * MDC_HALF_CYCLES[7:0] - 8'd2;
+            if (mdc_fall) begin
                 // falling edge: present the next bit
                 mdc      <= 1'b0;
                 mdio_oe  <= bit_index < 7'd46;
                 mdio_out <= (bit_index < 7'd32) ? 1'b1 : command[5'd31 - bit_index[4:0]];
-            end else if (divider == 8'd2 * MDC_HALF_CYCLES[7:0] - 8'd1) begin
+            end else if (mdc_rise) begin
                 // rising edge: the PHY's data bit has settled since the last rise
                 divider   <= 8'd0;
                 mdc       <= 1'b1;

@@ -24,6 +24,10 @@ side. Figures are the routed Fmax unless marked as a placement estimate.
 | Host link, clk_eth_rx | same | d5c4217 | 166 | 237.6, 249.0, 247.6 | met |
 | Host link, clk_sdram | same | d5c4217 | 133 | 137.9, 140.6, 152.2 | met, seed 1 by 3.6% |
 | Host link, clk_solver | same | d5c4217 | 100 | 157.6, 130.7, 145.2 | met |
+| Host link, clk_eth_tx, fourth attempt | `flow/ooc_eth.sh 1 2 3` | working tree on a2255c6, `rtl/eth` as committed next | 166 | 187.3, 186.5, 188.3 (seeds 4 to 6: 188.6, 191.0, 198.4) | met, 12% margin |
+| Host link, clk_eth_rx, fourth attempt | same | same | 166 | 240.0, 223.1, 225.8 | met |
+| Host link, clk_sdram, fourth attempt | same | same | 133 | 151.0, 149.9, 138.2 | met, seed 3 by 3.9% |
+| Host link, clk_solver, fourth attempt | same | same | 100 | 143.8, 138.4, 160.8 | met |
 
 ## Causes and fixes
 
@@ -50,6 +54,20 @@ side. Figures are the routed Fmax unless marked as a placement estimate.
   pattern and flip test were registered (whole core estimated at 62.3 MHz,
   then 70.9 MHz after placement), but no routed critical path of the whole
   core has been read yet.
+
+- The fourth attempt on the host link registered what the third pass had
+  named: each controller state loads its own write request and the write port
+  merges them a cycle later, the header mux is decoded from a one-hot index in
+  two stages, replies are compared in 16-bit halves over three stages,
+  request fields are decoded as each word arrives, crossing busy flags only
+  set a valid flag, the transmit MAC has a byte register ahead of a CRC split
+  into its own step and a precomputed byte share, and the parser's position
+  compares became one-hot flags. Replies and requests take one to three
+  clk_eth_tx cycles longer, and no protocol rule or time-out changed. The
+  worst remaining paths (5.31 to 5.36 ns) run from the parser's frame
+  descriptor and the header write request into the controller's state enable,
+  and from the transmit buffer into the CRC byte share, about 70% routing.
+  Flip-flops rose from 3,165 to 3,960.
 
 ## Not run
 

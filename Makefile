@@ -1,7 +1,7 @@
 BUILD ?= build
 SEEDS ?= 1 2 3 4
 
-.PHONY: test lint unit synth pack pnr ooc model release tb-short tb-full mutants \
+.PHONY: test lint unit synth pack pnr ooc model release tb-short tb-full mutants coverage four-state gate-smoke \
         unit-pins unit-common unit-compiler unit-model unit-solver unit-engine unit-sdram unit-aio unit-eth
 
 # CI
@@ -72,4 +72,16 @@ model:
 tb-full:
 	TB_BUILD=$(BUILD)/tb-full tb/run.sh full
 
-release: test pnr ooc model tb-full
+release: test pnr ooc model tb-full coverage four-state gate-smoke
+
+# RELEASE CHECKS
+COVERAGE_SCENARIOS ?= short fault
+
+coverage:
+	COVERAGE_BUILD=$(BUILD)/release_checks/coverage tests/release/coverage.sh $(COVERAGE_SCENARIOS)
+
+four-state:
+	FOUR_STATE_BUILD=$(BUILD)/release_checks/four_state tests/release/four_state.sh +length_us=300
+
+gate-smoke:
+	GATE_BUILD=$(BUILD)/release_checks/gate tests/release/gate_smoke.sh

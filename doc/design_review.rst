@@ -120,15 +120,17 @@ First review
      - A 64 KiB slot cannot hold the 126-node matrix.
      - medium
      - 128 KiB slots.
-     - ``test_126_node_slot_fits_pitch_with_its_pole_sets`` passes (nine
-       pole sets fill exactly 128 KiB, a tenth is refused).
+     - ``test_126_node_slot_fits_pitch_with_its_pole_sets`` passes (six
+       pole sets fit 128 KiB at 126 nodes and seven at 120 nodes with the
+       35-bit port matrices of row A7, one more is refused).
    * - R12
      - Capture readback at line rate stretches a load to 37 steps.
      - medium
      - The arbiter serves refresh, capture writes, the loader and bulk
        transfers in that order.
-     - ``tb_sdram_subsystem``: 379.5 us with capture and bulk reads at full
-       rate against 508 us (120 nodes), 415.3 us against 556 us (126 nodes).
+     - ``tb_sdram_subsystem``: 395.6 us with capture and bulk reads at full
+       rate against 529 us (120 nodes), 431.4 us against 578 us (126 nodes),
+       with the 1,344-entry port-matrix tables of row A7.
 
 Second review
 -------------
@@ -148,12 +150,15 @@ Second review
        trapezoidal voltage spike of (2L/h) Ipk that rings undamped. The
        double-precision run shares the error.
      - high
-     - The engines clear the histories of the elements in series with the
-       pole in the step of its zero (``pole_zero`` and ``STZ``). A quadrature
-       tail was tried first and still rang (row A2).
-     - ``test_interrupt`` follows a real-valued EMT reference to 9.6e-8 pu
-       for one series element. Still open where a pole end meets several
-       elements: the reference case's source buses ring after each zero.
+     - The engines clear the history of the series port at the line side of
+       the pole in the step of its zero (``pole_zero`` and ``STZ``), and
+       every other pole end keeps a tail that continues the envelope current
+       and falls to zero over 256 steps (rows A2 and A5).
+     - ``test_interrupt`` (history clear against a real-valued EMT reference)
+       and ``test_tail`` (tails against a real-valued EMT reference, 100 of
+       103 checks pass, three listed misses). The reference case's peak node
+       voltage after the zeros falls from 104 pu to 1.69 pu
+       (``runs/accuracy.md``, tenth run).
    * - S2
      - One set of six compensation columns cannot serve a pattern that two
        events reach with different arcing breakers.
@@ -218,9 +223,9 @@ Changes after the reviews
      - high
      - History clear at the zero (row S1) and a damping conductance of
        (h/14) L^-1 across every series element (0.07% of its admittance at
-       60 Hz).
-     - ``test_interrupt``. The clearing windows of the reference case still
-       miss the bar (listed).
+       60 Hz). The clear alone left buses where a pole meets several elements
+       ringing (row A5).
+     - ``test_interrupt``.
    * - A3
      - Both LVDS edge clocks took ECLK0 of their banks, so the left side's
        two CLKDIVF could not both be placed and packing failed.
@@ -233,3 +238,47 @@ Changes after the reviews
      - medium
      - Its LSB is 2^-11 pu, for 64 pu.
      - Model saturation count (``runs/accuracy.md``).
+   * - A5
+     - With the line side's history cleared at the zero, the source buses
+       S1 and S2 of the reference case and the generator buses behind them
+       still rang to 104 pu, because the envelope current of every element
+       and machine companion that fed the pole stepped at the zero. The run
+       was refused beyond the 8 pu of V18.
+     - high
+     - Every pole end without a cleared series port keeps a tail: the
+       pole's envelope current continues as a prescribed current, its
+       quadrature part falling over 256 steps and its real part, the
+       current of the last conducting step, over 16 steps. The solve
+       spreads it over the whole network. The shared pole-end rule is
+       removed.
+     - ``test_tail``, ``test_interrupt``, ``test_clearing``,
+       ``tb_solver_datapath`` (tail products and table against the contract
+       formulas), ``runs/accuracy.md`` seventh to tenth runs.
+   * - A6
+     - A tail rotated with the 18-bit sine table carries a real current of
+       up to 0.02 pu that changes every step (12-bit phase index), which
+       the companions turn into 0.1 to 0.2 pu at the pole end. The same
+       phase error puts a zero near a step boundary into different steps of
+       the fixed and double-precision runs.
+     - high
+     - A fine rotation (35-bit quarter-wave table with a second-order
+       correction, phase error below 2e-8 rad) for the pole currents and
+       the tails.
+     - ``test_interrupt`` (rotation against the contract formulas),
+       ``tests/solver/sine_table.py``, ``tb_solver_datapath``,
+       ``runs/accuracy.md`` eighth run.
+   * - A7
+     - With 18-bit port-matrix entries (15 to 16 bits used under one port
+       shift) each arcing pole kept a small residual impedance, the fixed
+       and double-precision arcing currents parted by up to 0.16 pu over an
+       arc, and the clearing windows missed the bar by up to 2.51% with
+       aligned zero decisions.
+     - high
+     - Port-matrix entries have 35-bit parts, stored as two C18 entries, so
+       a pole set's table has 1,344 entries, a load grows by 4% and a slot
+       holds 7 pole sets at 120 nodes (6 at 126).
+     - ``runs/accuracy.md`` tenth run (0.451% worst with aligned zero
+       decisions), ``tb_sdram_subsystem`` (1,344 entries in load order),
+       compiler capacity tests. With independent zero decisions one zero of
+       the reference case falls a step apart and that window misses
+       (listed).

@@ -14,8 +14,12 @@ LIBRARY_SOURCES := $(wildcard $(SOURCE)/*.cpp)
 LIBRARY_SOURCES := $(filter-out $(SOURCE)/runner.cpp,$(LIBRARY_SOURCES))
 LIBRARY_OBJECTS := $(patsubst $(SOURCE)/%.cpp,$(BUILD)/obj/%.o,$(LIBRARY_SOURCES))
 HEADERS := $(wildcard $(SOURCE)/*.h) $(wildcard $(TESTS)/*.h)
-TEST_SOURCES := $(wildcard $(TESTS)/test_*.cpp)
-TEST_BINARIES := $(patsubst $(TESTS)/%.cpp,$(BUILD)/%,$(TEST_SOURCES))
+# A listed test whose source is missing, or a test file left off the list, fails the test target.
+TEST_NAMES := arith clearing engine interrupt io network tail
+TEST_SOURCES := $(TEST_NAMES:%=$(TESTS)/test_%.cpp)
+MISSING_TESTS := $(filter-out $(wildcard $(TEST_SOURCES)),$(TEST_SOURCES))
+UNLISTED_TESTS := $(filter-out $(TEST_SOURCES),$(wildcard $(TESTS)/test_*.cpp))
+TEST_BINARIES := $(patsubst $(TESTS)/%.cpp,$(BUILD)/%,$(filter-out $(MISSING_TESTS),$(TEST_SOURCES)))
 
 .PHONY: all test clean mutants slg
 
@@ -44,7 +48,10 @@ $(BUILD)/test_%: $(TESTS)/test_%.cpp $(BUILD)/libmrts_model.a $(HEADERS)
 
 # Every runner prints its own summary and fails on any failed check.
 test: $(TEST_BINARIES)
-	@status=0; for t in $(TEST_BINARIES); do echo "== $$(basename $$t)"; $$t || status=1; done; exit $$status
+	@status=0; for t in $(TEST_BINARIES); do echo "== $$(basename $$t)"; $$t || status=1; done; \
+	for t in $(MISSING_TESTS); do echo "FAIL $$t is listed but missing"; status=1; done; \
+	for t in $(UNLISTED_TESTS); do echo "FAIL $$t is not in TEST_NAMES"; status=1; done; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

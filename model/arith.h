@@ -21,6 +21,7 @@ enum Rounding : unsigned {
     kRoundCoefficient = 1u << 9,  // matrix, compensation and port-matrix entries
     kRoundParameter = 1u << 10,   // engine parameters
     kRoundData = 1u << 11,        // initial data words and partials
+    kRoundTail = 1u << 12,        // I, Q, a, t and T of a tail
 };
 
 // NUMBER TYPES
@@ -29,6 +30,7 @@ enum Rounding : unsigned {
 // never needs a wrap and a run must be able to report both.
 struct FixedArith {
     using Value = int64_t;
+    using Wide = __int128;  // products of two 35-bit words
     static constexpr bool exact = true;
 
     static Value rshr(Value x, int shift, unsigned = 0)
@@ -69,8 +71,19 @@ struct FixedArith {
     static Value shl(Value x, int shift) { return x * (int64_t(1) << shift); }
     static Value asr(Value x, int shift) { return x >> shift; }
 
+    static Wide mul(Value a, Value b) { return Wide(a) * b; }
+
+    // rshr of a wide value whose result fits 64 bits
+    static Value narrow(Wide x, int shift, unsigned = 0)
+    {
+        if (shift <= 0)
+            return Value(x);
+        return Value((x + (Wide(1) << (shift - 1))) >> shift);
+    }
+
     static Value from_double(double x) { return Value(std::llround(x)); }
     static double to_double(Value x) { return double(x); }
+    static double to_double(Wide x) { return double(x); }
 
     static inline thread_local uint64_t saturations = 0;
     static inline thread_local uint64_t wraps = 0;
@@ -79,6 +92,7 @@ struct FixedArith {
 // Same raw scale, no rounding, no clamping and no wrap.
 struct IdealArith {
     using Value = double;
+    using Wide = double;
     static constexpr bool exact = false;
 
     static Value rshr(Value x, int shift, unsigned point = 0)
@@ -90,6 +104,8 @@ struct IdealArith {
     static Value wrap(Value x, int) { return x; }
     static Value shl(Value x, int shift) { return std::ldexp(x, shift); }
     static Value asr(Value x, int shift) { return std::ldexp(x, -shift); }
+    static Wide mul(Value a, Value b) { return a * b; }
+    static Value narrow(Wide x, int shift, unsigned point = 0) { return rshr(x, shift, point); }
     static Value from_double(double x) { return x; }
     static double to_double(Value x) { return x; }
 
@@ -144,6 +160,12 @@ inline int64_t sign_extend(uint64_t x, int bits)
 inline Cx<int64_t> unpack_c18(uint64_t word)
 {
     return {sign_extend(word >> 18, 18), sign_extend(word, 18)};
+}
+
+// Port-matrix entry W = Wh 2^17 + Wl from its two C18 entries, Wl unsigned
+inline Cx<int64_t> join_port_entry(const Cx<int64_t>& high, const Cx<int64_t>& low)
+{
+    return {high.re * 131072 + low.re, high.im * 131072 + low.im};
 }
 
 }  // namespace mrts

@@ -34,7 +34,7 @@ public:
 
     void begin_step(long step);
 
-    // i_k = re(A_k) C - im(A_k) S of every position of the active pole set.
+    // i_k = re(A_k) Rc - im(A_k) Rs of every position of the active pole set.
     void end_step(long step, const std::array<double, kPolesPerSet>& pole_current);
 
     int slot() const { return active_slot_; }

@@ -25,7 +25,7 @@ int CaseData::slot_of_pattern(uint64_t pattern) const
 
 int load_steps_for(int nodes)
 {
-    const double bits = double(nodes * nodes + 6 * nodes + 672) * 36.0;
+    const double bits = double(nodes * nodes + 6 * nodes + kPortTableEntries) * 36.0;
     return int(std::ceil(bits / (16 * 100e6 * 0.7) / 25e-6));
 }
 
@@ -220,6 +220,8 @@ CaseData load_case(const std::string& directory)
     data.dut_base = int(need("dut_base"));
     data.solve_shift = int(need("solve_shift"));
     data.port_shift = int(need("port_shift"));
+    if (data.port_shift < 0 || data.port_shift > kPortShiftMax)
+        fail(dir + "case.txt", "port_shift out of range 0 to 63");
     data.engine_start = int(need("engine_start"));
     data.run_steps = need("run_steps");
     const int n = data.nodes;
@@ -279,6 +281,7 @@ CaseData load_case(const std::string& directory)
     }
 
     // Breakers
+    long tail_ends = 0;
     for (const auto& line : read_lines(dir + "breakers.txt")) {
         const auto f = fields(line);
         const std::string where = dir + "breakers.txt: " + line;
@@ -292,7 +295,7 @@ CaseData load_case(const std::string& directory)
             b.closing_steps = int(to_long(f[5], where));
             b.name = f[6];
             data.breakers.push_back(b);
-        } else if (f.size() == 6 && f[0] == "pole") {
+        } else if (f.size() == 8 && f[0] == "pole") {
             Pole p;
             const long number = to_long(f[1], where);
             p.breaker = int(to_long(f[2], where));
@@ -304,13 +307,22 @@ CaseData load_case(const std::string& directory)
                 fail(where, "pole numbering");
             if (p.node_p < 0 || p.node_p >= n || p.node_q < kNoNode || p.node_q >= n)
                 fail(where, "pole node out of range");
+            const long tail_p = to_long(f[6], where), tail_q = to_long(f[7], where);
+            if ((tail_p != 0 && tail_p != 1) || (tail_q != 0 && tail_q != 1))
+                fail(where, "tail flag is not 0 or 1");
+            if (tail_q && p.node_q == kNoNode)
+                fail(where, "tail at the ground end");
+            p.tail_p = tail_p != 0;
+            p.tail_q = tail_q != 0;
+            tail_ends += tail_p + tail_q;
             data.breakers[p.breaker].poles.push_back(int(number));
             data.poles.push_back(p);
         } else {
             fail(where, "unparsed line");
         }
     }
-    if (long(data.breakers.size()) != need("breakers") || long(data.poles.size()) != need("poles"))
+    if (long(data.breakers.size()) != need("breakers") || long(data.poles.size()) != need("poles") ||
+        tail_ends != need("tail_ends"))
         fail(dir + "breakers.txt", "counts differ from case.txt");
 
     for (const auto& line : read_lines(dir + "events.txt")) {
@@ -425,12 +437,19 @@ CaseData load_case(const std::string& directory)
             const auto entries = library.entries(slot, start, size_t(6) * n + kPortTableEntries);
             PoleSetNumbers<int64_t> f;
             f.columns.assign(entries.begin(), entries.begin() + 6 * n);
-            f.ports.assign(entries.begin() + 6 * n, entries.end());
+            for (int e = 0; e < kPortEntries; ++e) {
+                const Cx<int64_t>& high = entries[6 * n + 2 * e];
+                const Cx<int64_t>& low = entries[6 * n + 2 * e + 1];
+                if (low.re < 0 || low.im < 0)
+                    fail(where, "set " + std::to_string(m) + " port-matrix entry " + std::to_string(e) +
+                                    ": Wl has bit 17 set");
+                f.ports.push_back(join_port_entry(high, low));
+            }
             fixed.pole_sets.push_back(f);
             const std::string suffix = std::to_string(s) + "_" + std::to_string(m) + ".txt";
             PoleSetNumbers<double> d;
             d.columns = read_pairs(dir + "double/comp_" + suffix, size_t(6) * n);
-            d.ports = read_pairs(dir + "double/portmat_" + suffix, kPortTableEntries);
+            d.ports = read_pairs(dir + "double/portmat_" + suffix, kPortEntries);
             ideal.pole_sets.push_back(d);
         }
         data.fixed.slots.push_back(fixed);
@@ -446,7 +465,7 @@ CaseData load_case(const std::string& directory)
             const auto& d = data.ideal.slots[s].pole_sets[m];
             const std::string set = slot + " set " + std::to_string(m);
             check_pair(f.columns, d.columns, 18, dir + "library.bin compensation columns of " + set);
-            check_pair(f.ports, d.ports, 18, dir + "library.bin port matrices of " + set);
+            check_pair(f.ports, d.ports, 35, dir + "library.bin port matrices of " + set);
         }
     }
     for (int e = 0; e < kEngines; ++e) {

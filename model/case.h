@@ -19,7 +19,9 @@ constexpr int kDataWords = 256;
 constexpr int kNodeWords = 128;
 constexpr int kProgramWords = 512;
 constexpr int kPolesPerSet = 6;
-constexpr int kPortTableEntries = 672;
+constexpr int kPortEntries = 672;        // W entries of the 63 subsets
+constexpr int kPortTableEntries = 1344;  // C18 entries in a slot, Wh and Wl of each W
+constexpr int kPortShiftMax = 63;
 constexpr int kElementCurrents = 256;
 constexpr int kDutChannels = 16;
 constexpr int kSamplesPerStep = 25;
@@ -27,17 +29,17 @@ constexpr int kOutputChannels = 32;
 constexpr int kNoNode = -1;    // ground side of a pole
 constexpr int kNoPort = 127;   // unused engine port
 
-// Offset of the k x k block of a pole mask in the port-matrix table.
+// Offset in W entries of the k x k block of a pole mask in the port-matrix table.
 int port_table_offset(unsigned mask);
 
 // NUMBERS
 
-// The compiled case carries every C18 and C32 quantity twice: rounded to the
+// The compiled case carries every rounded quantity twice: rounded to the
 // contract's integer, and unquantized on the same raw scale.
 template <class V>
 struct PoleSetNumbers {
     std::vector<Cx<V>> columns;  // six columns of N rows, column k at k*N
-    std::vector<Cx<V>> ports;    // port-matrix table, 672 entries
+    std::vector<Cx<V>> ports;    // port-matrix table, 672 W entries of 35-bit parts
 };
 
 template <class V>
@@ -61,6 +63,8 @@ struct Pole {
     int breaker = 0;
     int node_p = 0;
     int node_q = kNoNode;
+    bool tail_p = false;  // a tail leaves node p after the pole's zero
+    bool tail_q = false;
 };
 
 struct PoleSet {

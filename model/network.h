@@ -5,6 +5,7 @@
 
 #include "arith.h"
 #include "case.h"
+#include "phase.h"
 
 namespace mrts {
 
@@ -18,13 +19,60 @@ struct SolveResult {
     bool accumulator_wrapped = false;
 };
 
+// POLE CURRENT AND TAILS
+
+constexpr int kTailSteps = 256;  // the window reaches 0 at d = 256
+
+// Real and quadrature parts of A e^{j theta}, exact before any shift.
+template <class A>
+Cx<typename A::Wide> pole_rotation(const Cx<typename A::Value>& arcing, uint32_t theta)
+{
+    const auto r = fine_rotation<A>(theta);
+    return {A::mul(arcing.re, r.re) - A::mul(arcing.im, r.im), A::mul(arcing.re, r.im) + A::mul(arcing.im, r.re)};
+}
+
+// I or Q of a pole at its zero, in C32 units.
+template <class A>
+typename A::Value tail_part(const typename A::Wide& part)
+{
+    return A::sat(A::narrow(part, kFineShift, kRoundTail), 35);
+}
+
+// Smoothstep windows 2^24 (1 - 3 x^2 + 2 x^3), G_d with x = d / 256 for the
+// quadrature part and H_d with x = d / 16 for the real part.
+constexpr int kRealTailSteps = 16;
+
+inline int64_t tail_window(long d)
+{
+    return (int64_t(1) << 24) - 768 * d * d + 2 * d * d * d;
+}
+
+inline int64_t real_window(long d)
+{
+    return d < kRealTailSteps ? (int64_t(1) << 24) - 196608 * d * d + 8192 * d * d * d : 0;
+}
+
+// T = (a + j t) e^(-j theta) of a tail d steps after its zero, in the step of phase theta.
+template <class A>
+Cx<typename A::Value> tail_current(typename A::Value real, typename A::Value quadrature, long d, uint32_t theta)
+{
+    using V = typename A::Value;
+    const V a = A::sat(A::rshr(real * V(real_window(d)), 24, kRoundTail), 35);
+    const V t = A::sat(A::rshr(quadrature * V(tail_window(d)), 24, kRoundTail), 35);
+    const auto r = fine_rotation<A>(theta);
+    return {A::sat(A::narrow(A::mul(a, r.re) + A::mul(t, r.im), kFineShift, kRoundTail), 35),
+            A::sat(A::narrow(A::mul(t, r.re) - A::mul(a, r.im), kFineShift, kRoundTail), 35)};
+}
+
 // INJECTION ASSEMBLER
 
+// tails holds the tail table by node, or is empty when no tail runs.
 template <class A>
 std::vector<Cx<typename A::Value>> assemble_injections(
     const CaseData& data,
     const std::array<std::vector<Cx<typename A::Value>>, kEngines>& partials,
-    const std::vector<Cx<typename A::Value>>& dut)
+    const std::vector<Cx<typename A::Value>>& dut,
+    const std::vector<Cx<typename A::Value>>& tails = {})
 {
     using V = typename A::Value;
     const auto& numbers = data.numbers<V>();
@@ -37,6 +85,10 @@ std::vector<Cx<typename A::Value>> assemble_injections(
         }
         sum.re += dut[j].re;
         sum.im += dut[j].im;
+        if (!tails.empty()) {
+            sum.re += tails[j].re;
+            sum.im += tails[j].im;
+        }
         sum.re = A::wrap(sum.re, 40);
         sum.im = A::wrap(sum.im, 40);
         injection[j] = crshr_sat<A>(sum, data.node_shift[j], 35, kRoundX);
@@ -100,6 +152,7 @@ SolveResult<A> solve_network(const CaseData& data, int slot, int pole_set, unsig
         }
 
         // Arcing currents
+        // W has 35-bit parts and U 25, so the sum of six products is 63 bits and fits int64.
         const Cx<V>* block = &set_numbers.ports[port_table_offset(arcing_mask)];
         for (int row = 0; row < count; ++row) {
             Cx<V> sum{};

@@ -8,4 +8,10 @@ const SineTable& sine_table()
     return table;
 }
 
+const FineTable& fine_table()
+{
+    static const FineTable table;
+    return table;
+}
+
 }  // namespace mrts

@@ -10,6 +10,17 @@ namespace mrts {
 
 // SINE TABLE
 
+// Quarter-wave read by theta[31:20], the quadrant in the top two bits
+template <class T>
+inline T quarter_wave(const std::array<T, 1024>& quarter, uint32_t theta)
+{
+    const uint32_t index = theta >> 20;
+    const uint32_t quadrant = index >> 10;
+    const uint32_t offset = index & 1023;
+    const T magnitude = (quadrant & 1) ? quarter[1023 - offset] : quarter[offset];
+    return (quadrant & 2) ? -magnitude : magnitude;
+}
+
 class SineTable {
 public:
     SineTable()
@@ -19,16 +30,7 @@ public:
     }
 
     int32_t entry(int k) const { return quarter_[k]; }
-
-    int32_t sine(uint32_t theta) const
-    {
-        const uint32_t index = theta >> 20;
-        const uint32_t quadrant = index >> 10;
-        const uint32_t offset = index & 1023;
-        const int32_t magnitude = (quadrant & 1) ? quarter_[1023 - offset] : quarter_[offset];
-        return (quadrant & 2) ? -magnitude : magnitude;
-    }
-
+    int32_t sine(uint32_t theta) const { return quarter_wave(quarter_, theta); }
     int32_t cosine(uint32_t theta) const { return sine(theta + 0x40000000u); }
 
 private:
@@ -50,6 +52,57 @@ inline Cx<typename A::Value> rotation(uint32_t theta)
     } else {
         const double angle = 2.0 * M_PI * double(theta) / 4294967296.0;
         return {131071.0 * std::cos(angle), 131071.0 * std::sin(angle)};
+    }
+}
+
+// FINE ROTATION
+
+class FineTable {
+public:
+    FineTable()
+    {
+        for (int k = 0; k < 1024; ++k)
+            quarter_[k] = std::llround(8589934592.0 * std::sin(2.0 * M_PI * (k + 0.5) / 4096.0));
+    }
+
+    int64_t entry(int k) const { return quarter_[k]; }
+    int64_t sine(uint32_t theta) const { return quarter_wave(quarter_, theta); }
+    int64_t cosine(uint32_t theta) const { return sine(theta + 0x40000000u); }
+
+private:
+    std::array<int64_t, 1024> quarter_{};
+};
+
+const FineTable& fine_table();
+
+constexpr int kFineShift = 33;
+
+// e^{j theta} at 2^33 from the table entry and a second-order correction for
+// the offset of theta from the entry's centre.
+inline Cx<int64_t> fine_rotation_fixed(uint32_t theta)
+{
+    using F = FixedArith;
+    const int64_t fc = fine_table().cosine(theta);
+    const int64_t fs = fine_table().sine(theta);
+    const int64_t v = 2 * int64_t((theta >> 3) & 0x1FFFF) + 1 - (int64_t(1) << 17);
+    const int64_t d = F::rshr(v * 102944, 17);
+    const int64_t e = F::rshr(d * d, 28);
+    return {F::sat(fc + F::rshr(-fc * e - fs * d, 27), 35), F::sat(fs + F::rshr(fc * d - fs * e, 27), 35)};
+}
+
+// The ideal run takes the exact phase, so the rotation's own error is part of
+// the measured error.
+template <class A>
+inline Cx<typename A::Value> fine_rotation(uint32_t theta)
+{
+    if constexpr (A::exact) {
+        return fine_rotation_fixed(theta);
+    } else if (A::rounding & kRoundPhase) {
+        const Cx<int64_t> r = fine_rotation_fixed(theta);
+        return {double(r.re), double(r.im)};
+    } else {
+        const double angle = 2.0 * M_PI * double(theta) / 4294967296.0;
+        return {std::ldexp(std::cos(angle), kFineShift), std::ldexp(std::sin(angle), kFineShift)};
     }
 }
 

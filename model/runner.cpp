@@ -19,7 +19,7 @@ void usage()
                  "                  [--event STEP:BREAKER:open|close] [--no-case-events] [--log]\n"
                  "                  [--round POINT,...] [--shared-zeros] [--against-double]\n"
                  "POINT is x, v, u, a, narrow, store, inject, publish, phase, coefficient,\n"
-                 "parameter, data or all; each rounds the double run at that point as the\n"
+                 "parameter, data, tail or all; each rounds the double run at that point as the\n"
                  "fixed run does. --against-double replaces the fixed run by a double run\n"
                  "rounded at those points and compares it with the plain double run.\n");
 }
@@ -42,7 +42,8 @@ unsigned rounding_points(const std::string& list)
     static const std::pair<const char*, unsigned> names[] = {
         {"x", kRoundX}, {"v", kRoundV}, {"u", kRoundU}, {"a", kRoundA}, {"narrow", kRoundNarrow},
         {"store", kRoundStore}, {"inject", kRoundInject}, {"publish", kRoundPublish}, {"phase", kRoundPhase},
-        {"coefficient", kRoundCoefficient}, {"parameter", kRoundParameter}, {"data", kRoundData}, {"all", ~0u}};
+        {"coefficient", kRoundCoefficient}, {"parameter", kRoundParameter}, {"data", kRoundData}, {"tail", kRoundTail},
+        {"all", ~0u}};
     unsigned mask = 0;
     size_t start = 0;
     while (start <= list.size()) {
@@ -138,9 +139,9 @@ template <class A>
 void report_rules(const char* name, const Simulator<A>& sim)
 {
     std::printf("%s: engine rule violations %ld, lane accumulator wraps %ld, breaker faults %ld, "
-                "conduct-on %ld, interruptions %zu\n",
+                "conduct-on %ld, interruptions %zu, tails cut %d\n",
                 name, sim.engines.violation_count, sim.accumulator_wraps, sim.breaker.faults,
-                sim.breaker.conduct_on, sim.breaker.interruptions.size());
+                sim.breaker.conduct_on, sim.breaker.interruptions.size(), sim.tails_cut());
     for (const RuleViolation& v : sim.engines.violations)
         std::printf("%s: step %ld cycle %d engine %d: %s\n", name, v.step, v.cycle, v.engine, v.rule.c_str());
 }

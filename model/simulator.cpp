@@ -19,8 +19,14 @@ void Simulator<A>::reset()
     pole_set_ = -1;
     mask_ = 0;
     arcing_pole_.fill(-1);
-    pole_current_.fill(V{});
+    pole_current_.fill(W{});
+    pole_quadrature_.fill(W{});
     pole_zero_ = 0;
+    tails_.fill({});
+    tail_current_.fill({});
+    tail_table_.clear();
+    tail_mask_ = 0;
+    tails_cut_ = 0;
     commands_.clear();
     input_.clear();
     for (auto& stage : starts_)
@@ -88,6 +94,52 @@ void Simulator<A>::demodulate(long step)
         }
         window_flag[k] = flagged || overflow[k];
     }
+}
+
+// TAILS
+
+// Tail table of the step by node. A pole arcing again at a tail's position
+// ends that tail before it adds anything to the step.
+template <class A>
+void Simulator<A>::run_tails(long step)
+{
+    std::vector<Cx<V>>& table = tail_table_;
+    table.clear();
+    tail_current_.fill({});
+    tail_mask_ = 0;
+    const uint32_t theta = uint32_t(uint64_t(step) * data_.phase_step);
+    for (int k = 0; k < kPolesPerSet; ++k) {
+        Tail& tail = tails_[k];
+        if (!tail.running)
+            continue;
+        if (mask_ >> k & 1) {
+            tail.running = false;
+            tails_cut_ = std::min(tails_cut_ + 1, 255);
+            continue;
+        }
+        const Cx<V> current = mrts::tail_current<A>(tail.real, tail.quadrature, step - tail.start, theta);
+        tail_current_[k] = current;
+        tail_mask_ |= 1u << k;
+        if (table.empty())
+            table.assign(data_.nodes, {});
+        const Pole& pole = data_.poles[tail.pole];
+        if (pole.tail_p) {
+            table[pole.node_p].re -= current.re;
+            table[pole.node_p].im -= current.im;
+        }
+        if (pole.tail_q && pole.node_q != kNoNode) {
+            table[pole.node_q].re += current.re;
+            table[pole.node_q].im += current.im;
+        }
+    }
+}
+
+template <class A>
+void Simulator<A>::start_tail(long step, int pole)
+{
+    for (int k = 0; k < kPolesPerSet; ++k)
+        if (arcing_pole_[k] == pole)
+            tails_[k] = {true, pole, step, tail_part<A>(pole_current_[k]), tail_part<A>(pole_quadrature_[k])};
 }
 
 // OUTPUT STAGES
@@ -164,30 +216,37 @@ void Simulator<A>::step()
         if (data_.dut_base + k < data_.nodes)
             dut[data_.dut_base + k] = dut_[k];
     const auto partials = engines.take_partials();
-    injection_ = assemble_injections<A>(data_, partials, dut);
+    run_tails(n);
+    injection_ = assemble_injections<A>(data_, partials, dut, tail_table_);
 
     // Solve, compensation and pole currents
     solve_ = solve_network<A>(data_, slot_, pole_set_, mask_, injection_);
     if (solve_.accumulator_wrapped)
         ++accumulator_wraps;
     const uint32_t theta = uint32_t(uint64_t(n) * data_.phase_step);
-    const auto r = rotation<A>(theta);
     std::array<double, kPolesPerSet> current{};
     for (int k = 0; k < kPolesPerSet; ++k) {
-        const Cx<V>& a = solve_.arcing_current[k];
-        const bool member = mask_ >> k & 1;
-        pole_current_[k] = member ? a.re * r.re - a.im * r.im : V{};
+        const Cx<W> rotated = mask_ >> k & 1 ? pole_rotation<A>(solve_.arcing_current[k], theta) : Cx<W>{};
+        pole_current_[k] = rotated.re;
+        pole_quadrature_[k] = rotated.im;
         current[k] = A::to_double(pole_current_[k]);
     }
     decided_ = zero_source ? *zero_source : current;
     const size_t known = breaker.interruptions.size();
     breaker.end_step(n, decided_);
 
-    // Flags of the poles that stopped in this step, for the engines' STZ
+    // Flags of the poles that stopped in this step, for the engines' STZ, and their tails
     pole_zero_ = 0;
-    for (size_t i = known; i < breaker.interruptions.size(); ++i)
+    for (size_t i = known; i < breaker.interruptions.size(); ++i) {
         if (breaker.interruptions[i].pole < 32)
             pole_zero_ |= uint32_t(1) << breaker.interruptions[i].pole;
+        start_tail(n, breaker.interruptions[i].pole);
+    }
+
+    // A tail runs in steps n0 + 1 to n0 + 255.
+    for (Tail& tail : tails_)
+        if (tail.running && n + 1 - tail.start >= kTailSteps)
+            tail.running = false;
 
     engines.run_step(data_, n, solve_.voltage, pole_zero_);
     output_samples(n);

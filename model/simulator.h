@@ -20,6 +20,7 @@ template <class A>
 class Simulator {
 public:
     using V = typename A::Value;
+    using W = typename A::Wide;
 
     explicit Simulator(const CaseData& data) : data_(data) { reset(); }
 
@@ -46,8 +47,21 @@ public:
     int arcing_pole(int position) const { return arcing_pole_[position]; }
     const std::array<Cx<V>, kPolesPerSet>& arcing_current() const { return solve_.arcing_current; }
     const std::array<Cx<V>, kPolesPerSet>& port_voltage() const { return solve_.port_voltage; }
-    const std::array<V, kPolesPerSet>& pole_current() const { return pole_current_; }
+    // i_k and q_k by position, exact 71-bit values in the fixed run
+    const std::array<W, kPolesPerSet>& pole_current() const { return pole_current_; }
+    const std::array<W, kPolesPerSet>& pole_quadrature() const { return pole_quadrature_; }
     uint32_t pole_zero() const { return pole_zero_; }
+
+    // Tails by position of the active pole set, as they entered the
+    // injections of this step
+    unsigned tail_mask() const { return tail_mask_; }
+    int tail_pole(int position) const { return tail_mask_ >> position & 1 ? tails_[position].pole : -1; }
+    V tail_real(int position) const { return tails_[position].real; }
+    V tail_quadrature(int position) const { return tails_[position].quadrature; }
+    const std::array<Cx<V>, kPolesPerSet>& tail_current() const { return tail_current_; }
+    const std::vector<Cx<V>>& tail_table() const { return tail_table_; }  // by node, empty when no tail ran
+    int tails_cut() const { return tails_cut_; }
+    uint32_t tails_register() const { return tail_mask() | uint32_t(tails_cut_) << 8; }
     const std::array<Cx<V>, kElementCurrents>& published() const { return engines.published(); }
     const std::array<bool, kElementCurrents>& published_valid() const { return engines.published_valid(); }
     const std::vector<SampleSet<A>>& samples(int stage) const { return samples_[stage]; }
@@ -64,7 +78,17 @@ public:
     const std::array<double, kPolesPerSet>& decided_current() const { return decided_; }
 
 private:
+    struct Tail {
+        bool running = false;
+        int pole = -1;
+        long start = 0;  // step of the pole's zero
+        V real{};        // I_k
+        V quadrature{};  // Q_k
+    };
+
     void demodulate(long step);
+    void run_tails(long step);
+    void start_tail(long step, int pole);
     void output_samples(long step);
 
     const CaseData& data_;
@@ -76,8 +100,14 @@ private:
     int pole_set_ = -1;
     unsigned mask_ = 0;
     std::array<int, kPolesPerSet> arcing_pole_{};
-    std::array<V, kPolesPerSet> pole_current_{};
+    std::array<W, kPolesPerSet> pole_current_{};
+    std::array<W, kPolesPerSet> pole_quadrature_{};
     uint32_t pole_zero_ = 0;
+    std::array<Tail, kPolesPerSet> tails_{};
+    std::array<Cx<V>, kPolesPerSet> tail_current_{};
+    std::vector<Cx<V>> tail_table_;
+    unsigned tail_mask_ = 0;  // TAILS bits 5:0
+    int tails_cut_ = 0;       // TAILS bits 15:8
     std::array<double, kPolesPerSet> decided_{};
     std::multimap<long, std::pair<int, std::pair<bool, int>>> commands_;
     std::vector<InputSample> input_;

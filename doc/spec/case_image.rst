@@ -16,7 +16,7 @@ The compiler is run from the repository root::
 ``--steps N`` shortens the double-precision reference run, whose peaks set the
 scales, to ``N`` steps. The compiler writes the folder only when every check
 passes. Otherwise it prints one line starting with ``casecomp: error:``, exits
-with status 1 and leaves the folder untouched. The reference case is at
+with status 1 and leaves the folder untouched. The reference case is
 compiled over its whole run, the clearing included::
 
     python3 -m tools.casecomp tests/cases/reference/case.yaml build/numerics/reference
@@ -76,6 +76,8 @@ Scalars
      - rows of ``elements.txt``
    * - ``cleared_poles``
      - series ports whose history ``STZ`` clears at their pole's zero
+   * - ``tail_ends``
+     - pole ends with a tail flag, the count of 1s in ``breakers.txt``
 
 Library image
 -------------
@@ -87,11 +89,13 @@ the data formats chapter lays out (four C18 entries to nine little-endian
 16-bit words).
 
 The matrix occupies ``ceil(N*N / 4)`` groups from word 64. Every pole set
-starts on a group boundary and occupies ``ceil((6*N + 672) / 4)`` groups. Its
+starts on a group boundary and occupies ``ceil((6*N + 1344) / 4)`` groups. Its
 six compensation columns come first, column ``k`` in entries ``k*N`` to
-``k*N + N - 1``, then the 672 port-matrix entries of the 63 subsets in mask
-order, each block row-major. Unused columns and the blocks of subsets that
-contain an unused pole are zero.
+``k*N + N - 1``, then the port-matrix table. The table holds the 672 entries
+``W`` of the 63 subsets in mask order, each block row-major, and each ``W``
+takes two entries, ``Wh`` and then ``Wl``, as the data formats chapter splits
+it. Unused columns and the blocks of subsets that contain an unused pole are
+zero.
 
 .. list-table::
    :header-rows: 1
@@ -168,12 +172,15 @@ kind ``fault`` that closes on its event and never opens.
 ::
 
     breaker B KIND CLOSED OPEN_STEPS CLOSE_STEPS NAME
-    pole P B PHASE NODE_P NODE_Q
+    pole P B PHASE NODE_P NODE_Q TAIL_P TAIL_Q
 
 ``KIND`` is ``breaker`` or ``fault``. ``CLOSED`` is the initial state (1 or
 0). ``OPEN_STEPS`` and ``CLOSE_STEPS`` are the times from command to contact
 movement in steps. Pole ``P`` is phase ``PHASE`` (0 to 2) of breaker ``B``, and
-pole numbers run in breaker order, ``P = 3*B + PHASE``.
+pole numbers run in breaker order, ``P = 3*B + PHASE``. ``TAIL_P`` and
+``TAIL_Q`` are the pole's tail flags at each end (1 or 0, bits 14 and 15 of
+its ``POLE`` register), set as the network models chapter gives them in
+section Interrupted poles. A ground end never has one.
 
 ``events.txt`` is the host's schedule for the reference run, in step order::
 
@@ -265,7 +272,8 @@ algorithm in double precision from the same files.
      - ``re im`` of the compensation columns of set ``M``
    * - ``portmat_S_M.txt``
      - 672
-     - ``re im`` of the port-matrix table of set ``M``
+     - ``re im`` of each ``W`` of the port-matrix table of set ``M``, one
+       line per ``W`` (not per ``Wh`` and ``Wl``)
    * - ``param0.txt`` to ``param3.txt``
      - 512
      - ``re im`` of each ``P`` word
@@ -286,7 +294,8 @@ from zero.
 * Arcing currents are C32, so compensation columns are scaled as a node
   column with ``r = 0``, ``D_ik = round(-(Z c_k)_i * 2^(S - 10))`` with
   ``c_k`` the incidence column of pole ``k``.
-* Port matrices, ``W = round((C^T Z C)^-1 * 2^(10 + Sp))`` for the subset.
+* Port matrices, ``W = round((C^T Z C)^-1 * 2^(10 + Sp))`` for the subset,
+  with 35-bit parts.
 * Static sources, ``Q_j = round(I_j * 2^24)``.
 * Engine parameters carry the exponent chosen for their slot, given in the
   network models chapter.

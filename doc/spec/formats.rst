@@ -68,10 +68,10 @@ low 17 bits (unsigned, zero-extended to 18 bits), so both halves are signed
 
 The injection is formed from the C32 current sum of node ``j``,
 
-``I_j = P0_j + P1_j + P2_j + P3_j + Q_j + U_j``
+``I_j = P0_j + P1_j + P2_j + P3_j + Q_j + U_j + T_j``
 
-(four engine partials, the static source and the device-under-test
-injection, summed in 40 bits per part) as
+(four engine partials, the static source, the device-under-test injection and
+the tails of interrupted poles below, summed in 40 bits per part) as
 ``X_j = sat35(rshr(I_j, r_j))`` with the node current shift ``r_j`` (0 to 15)
 from the case table. The compiler therefore writes
 ``C_ij = round(Z_ij * 2^(r_j - 10 + S))`` for the nodal impedance ``Z_ij`` in
@@ -91,10 +91,18 @@ and the arcing currents are
 
 ``A_k = sat35(rshr(sum_m W_km * U_m, Sp))``
 
-where ``W`` is the inverse port matrix of the present arcing set (C18) and
-``Sp`` the case's port shift. The lanes hold ``W`` beside ``V`` for every
-node, so the compensation unit can read the port voltages at 32 bits. The
-product sum is 46 bits and is formed exactly.
+where ``W_km`` is the inverse port matrix of the present arcing set and
+``Sp`` the case's port shift (0 to 63). The lanes hold ``W`` beside ``V`` for
+every node, so the compensation unit can read the port voltages at 32 bits.
+
+The port-matrix entries have 35-bit parts. With 18-bit parts the rounding
+left each arcing pole with a small residual impedance, which moved the
+reference case's arcing currents by up to 0.16 pu from the double-precision
+run after a long arc, and each zero turned that into 2.5% of nominal at the
+pole ends. An entry is split like an injection, ``W = Wh * 2^17 + Wl`` with
+``Wh = W >>> 17`` (signed, 18 bits) and ``Wl`` its low 17 bits (unsigned),
+and is stored as two C18 entries, ``Wh`` first. A product ``W_km * U_m`` is
+60 bits and the sum of six is 63 bits, formed exactly.
 ``A_k`` is in C32 units, and compensation column ``k`` is scaled as a node
 column with ``r = 0``. The arcing set is an ordered list of up to six poles,
 and ``W`` is the block of the slot's port-matrix table for that set.
@@ -102,23 +110,95 @@ and ``W`` is the block of the slot's port-matrix table for that set.
 Pole current and interruption
 -----------------------------
 
-With ``C`` and ``S`` the cosine and sine of the step phase ``theta_n``, the
-real pole current is ``i_k = re(A_k) * C - im(A_k) * S`` (exact, 54 bits). A
-pole interrupts in the first step ``n0`` in which ``i_k`` and the previous
-step's value have opposite signs (a value of 0 counts as positive). In the
-first step of its arcing a pole only records the sign. An interrupted pole
-leaves the arcing set from step ``n0 + 1``.
+With ``Rc`` and ``Rs`` the fine rotation of the step phase ``theta_n``
+(below), the real and quadrature pole currents are the two parts of
+``A_k e^(j theta_n)``,
+
+* ``i_k = re(A_k) * Rc - im(A_k) * Rs``,
+* ``q_k = re(A_k) * Rs + im(A_k) * Rc``,
+
+both exact in 71 bits. The sign test uses the fine rotation because a zero
+that falls within the 18-bit table's phase error of a step boundary (up to 8%
+of a step) would otherwise be decided in different steps by the fixed and
+double-precision runs. A pole interrupts in the first step ``n0`` in which
+``i_k`` and the previous step's value have opposite signs (a value of 0
+counts as positive). In the first step of its arcing a pole only records the
+sign. An interrupted pole leaves the arcing set from step ``n0 + 1``.
 
 An interrupted pole's envelope current is still of magnitude ``|A|``, nearly
-all of it in quadrature, and the real voltage across the interrupted path's
-inductance steps from about ``w0 L |A|`` to zero. The trapezoidal companions
-answer either step with a ringing that alternates sign every step. The
-engines therefore clear the histories of the elements in series with the pole
-in step ``n0``: the breaker logic raises bit ``p`` of ``pole_zero[31:0]``
-(``p`` the pole number of the breaker table) from the end of the compensation
-phase of step ``n0`` until the next step tick, and the engine program clears
-the affected data words with ``STZ``. Which words belong to which pole is the
-case compiler's choice.
+all of it in quadrature. Dropping it in one step would step the envelope
+current of every element that fed the pole, and the trapezoidal companions
+answer such a step with a voltage of about ``(2L/h) |A|`` that alternates
+sign every step (80 to 100 pu at the source buses of the reference case).
+The interrupted current is therefore handed over in two ways.
+
+* The end of the pole that meets only one series port (the line side) has
+  that port's history cleared in step ``n0``: the breaker logic raises bit
+  ``p`` of ``pole_zero[31:0]`` (``p`` the pole number of the breaker table)
+  from the end of the compensation phase of step ``n0`` until the next step
+  tick, and the engine program clears the port's data words with ``STZ``.
+  Which words belong to which pole is the case compiler's choice.
+* Every other end keeps a tail, a prescribed current that continues the
+  pole's envelope current and falls smoothly to zero over 256 steps
+  (6.4 ms), with no real current after its first 16 steps.
+
+The tail is formed with the fine rotation, never with the 18-bit sine table.
+The table's 12-bit index puts a phase error of up to 7.7e-4 rad on a
+rotation, and on a 30 pu tail that is a real current of 0.02 pu that changes
+from step to step, which the companions turn into 0.1 to 0.2 pu of envelope
+noise at the pole end. The 18-bit amplitude alone still gives 0.002 pu.
+
+A position whose pole interrupts in step ``n0`` keeps both parts of its
+current in C32 units, ``I_k = sat35(rshr(i_k, 33))`` and
+``Q_k = sat35(rshr(q_k, 33))``. The tail runs in the steps ``m = n0 + d`` for
+``d = 1 .. 255``. The quadrature part falls with the smoothstep window
+``G_d = 2^24 - 768 d^2 + 2 d^3`` (exact, ``2^24`` at ``d = 0`` and 0 at
+``d = 256``, flat at both ends), and the real part, which is what the pole
+still conducted in step ``n0``, falls with the 16-step window
+``H_d = 2^24 - 196608 d^2 + 8192 d^3`` for ``d < 16`` and 0 after. In step
+``m``
+
+* ``a = sat35(rshr(I_k * H_d, 24))`` and ``t = sat35(rshr(Q_k * G_d, 24))``,
+* ``T_k = sat35(rshr(a * Rc(theta_m) + t * Rs(theta_m), 33))
+  + j sat35(rshr(t * Rc(theta_m) - a * Rs(theta_m), 33))``,
+
+that is ``T_k = (a + j t) e^(-j theta_m)``. ``T_k`` is the tail current from
+``p_k`` to ``q_k``, so it enters the current sums of step ``m`` as
+``I_j -= T_k`` at ``j = p_k`` and ``I_j += T_k`` at ``j = q_k``, each only
+where the pole's tail flag for that end is set and the end is not ground.
+Every product is exact before its ``rshr``.
+
+The envelope of the tail starts at ``A_k`` of step ``n0``, so no element sees
+a step of its envelope current. Its real waveform is ``a``, the small current
+of the last conducting step (at most ``|A| w0 h``, 0.28 pu on a 30 pu arc),
+which falls to zero within 16 steps (0.4 ms) instead of being cut. Cutting it
+made the pole ends ring by about six times the cut current, so the fixed and
+double-precision runs, whose arcing currents differ by up to 0.16 pu after a
+long arc, parted by that much after each zero. After ``H_d`` ends the tail
+carries no real current.
+
+Fine rotation
+~~~~~~~~~~~~~
+
+``R(theta) = Rc + j Rs`` is ``e^(j theta)`` at a scale of ``2^33`` in 35 bits,
+with a phase error below 2e-8 rad. It uses a quarter-wave table of 1,024
+entries ``F[k] = round(2^33 * sin(2*pi*(k + 0.5)/4096))`` read exactly like
+the 18-bit table (index ``theta[31:20]``, the same quadrant rule, ``Fc`` and
+``Fs`` for the cosine and sine), and a second-order correction for the
+offset of ``theta`` from the entry's centre:
+
+* ``v = 2 * theta[19:3] + 1 - 2^17`` (18 bits, signed),
+* ``x = rshr(v * 102944, 17)``, the offset in radians times ``2^27``,
+* ``y = rshr(x * x, 28)``, half its square on the same scale (0 to 40),
+* ``Rc = sat35(Fc + rshr(-Fc * y - Fs * x, 27))``,
+* ``Rs = sat35(Fs + rshr(Fc * x - Fs * y, 27))``.
+
+The constant 102944 is ``round(2^17 * pi / 4)``. The cubic term of the
+correction is below 8e-11 rad and is left out.
+
+A tail belongs to the position of its pole. It ends early when a pole arcs
+again at that position, and that event is counted (``TAILS`` register).
+Reset, ``START`` and a clear ``RUN`` end every tail.
 
 Shift-frequency phase
 ---------------------
@@ -149,7 +229,7 @@ word ``w`` holding bits ``[16w+15 : 16w]``.
      - matrix, ``N`` columns of ``N`` rows, column-major
    * - after the matrix
      - pole sets, each six compensation columns of ``N`` rows followed by the
-       672-entry port-matrix table
+       port-matrix table of 1,344 entries
 
 The header holds the slot magic ``0x4D52``, the node count ``N``, the lane
 count ``L``, the number of pole sets, and for each pole set the six pole
@@ -159,7 +239,8 @@ bank address ``j*10 + i mod 10``. Compensation column ``k`` is stored as column
 ``N + k``.
 
 The port-matrix table lists every non-empty subset of the six poles in the
-order of its bit mask (1 to 63), each as a row-major ``k x k`` block.
+order of its bit mask (1 to 63), each as a row-major ``k x k`` block of 672
+entries in all, and each entry as its ``Wh`` and ``Wl`` entries.
 
 SDRAM map
 ---------
@@ -232,7 +313,7 @@ The units of the solver domain meet on the following buses, all on
      - breaker logic to lanes and loader, one cycle with ``step_tick``; the
        standby bank becomes active and its tag is cleared
    * - port-matrix write
-     - ``pm_we``, ``pm_addr[9:0]``, ``pm_data[35:0]``
+     - ``pm_we``, ``pm_addr[10:0]``, ``pm_data[35:0]``
      - loader to breaker logic, standby half only
    * - supervision
      - ``fault_latched``, ``rx_link_up``, ``hb_ok[1:0]``

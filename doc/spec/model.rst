@@ -24,7 +24,7 @@ same raw scale and replaces them as follows.
    * - ``sat_n``, ACC48 wrap
      - clamp, wrap
      - none, none
-   * - C18, C32 and D constants
+   * - C18, C32 and D constants, port-matrix entries
      - rounded words of the case image
      - unquantized values from ``double/``
    * - rotation ``C(p)``, ``S(p)``
@@ -54,7 +54,7 @@ the fixed run does, but nothing is clamped.
    * - ``phase``
      - rotation from the sine table
    * - ``coefficient``, ``parameter``, ``data``
-     - C18 matrix, compensation and port-matrix words, ``P``, initial ``D``
+     - C18 matrix and compensation words, 35-bit port-matrix entries, ``P``, initial ``D``
        and partials
 
 Building and running
@@ -174,7 +174,9 @@ Case image
 The model reads the folder described in the compiled case image chapter. It
 checks every count against ``case.txt``, every library header against
 ``breakers.txt`` and ``slots.txt``, and every rounded word against its double,
-which must round (half away from zero) and clamp to exactly that word. It also
+which must round (half away from zero) and clamp to exactly that word. A
+port-matrix entry is joined from its ``Wh`` and ``Wl`` entries before that
+check, and a ``Wl`` with bit 17 set is an error. It also
 reads ``pinj0.hex`` to ``pinj3.hex`` and ``double/pinj*.txt`` when present, as
 the partial injections of the step before step 0. ``registers.txt`` and
 ``elements.txt`` are not read. Output gains follow from ``PHASE_SCALE`` as
@@ -205,8 +207,8 @@ must do the same.
   ``INJ`` reads on the same RAM port are not modelled.
 * ``INJ`` spacing is checked per engine and per node entry after the port
   map, because two ports of one engine can map to one node.
-* A load takes ``ceil(36 (N^2 + 6N + 672) / (16 x 100 MHz x 0.7) / 25 us)``
-  steps (21 at 120 nodes, 23 at 126). A load requested at the tick of step
+* A load takes ``ceil(36 (N^2 + 6N + 1344) / (16 x 100 MHz x 0.7) / 25 us)``
+  steps (22 at 120 nodes, 24 at 126). A load requested at the tick of step
   ``r`` can flip in at the tick of step ``r`` plus that count.
 * Targets, restarts, usefulness and the flip condition follow the bank
   ownership chapter, which is model-checked. A close therefore loads after

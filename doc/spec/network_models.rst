@@ -52,9 +52,6 @@ unless the table says otherwise, and every bus has the three nodes
    * - ``outputs``
      - up to 32 channels, each ``node`` (``BUS.PHASE``) or ``current``
        (``NAME.PHASE``) with ``full_scale`` in pu
-   * - ``pole_ends``
-     - ``shared`` (default) or ``per_element``, the history rule at a pole
-       end that meets several ports (section Interrupted poles)
 
 The breaker logic holds 16 breakers and 32 events, so switches that never
 move are given as ties.
@@ -213,10 +210,12 @@ every order of every group. A move opens or closes one breaker.
   in one scenario and B is open and A and C trip together in another, the
   all-open slot gets the sets (B, C) and (A, C).
 * More than 64 patterns, more than six poles arcing together, or more pole
-  sets than a slot holds (10 at 120 nodes, 9 at 126) is an error.
+  sets than a slot holds is an error. A slot holds
+  ``floor((65,408 - 9 ceil(N^2 / 4)) / (9 ceil((6N + 1344) / 4)))`` pole sets
+  and at most ten, which is 7 at 120 nodes and 6 at 126.
 * Every opening and closing time must be at least two load times, a load being
-  ``(N^2 + 6N + 672) x 36`` bits at 16 bits, 100 MHz and 70%
-  (0.508 ms at 120 nodes, 0.556 ms at 126).
+  ``(N^2 + 6N + 1344) x 36`` bits at 16 bits, 100 MHz and 70%
+  (0.529 ms at 120 nodes, 0.578 ms at 126).
 
 Commands for two breakers within one load time go in one group of the case.
 With the loader rules of the protocol models chapter such commands load one
@@ -238,8 +237,8 @@ program included, and takes the peaks of the run.
 * ``S = min(min_j e_j, e_D) + 10``, and ``r_j = min(15, e_j + 10 - S)``. The
   compensation columns carry no node shift, so a case whose open-pole
   columns are small gives up bits in ``S``.
-* ``Sp`` is the largest port shift with every port-matrix entry within 18
-  bits (``W = Y 2^(10 + Sp)``).
+* ``Sp`` is the largest port shift, at most 63, with every port-matrix entry
+  within 35 bits (``W = Y 2^(10 + Sp)``).
 * The run must keep node voltages within the +-8 pu of V18, port voltages and
   arcing currents within half of 25 bits and X35, node currents within half
   of C32 and of X35 at their ``r_j``, engine data words within 36 bits and
@@ -318,68 +317,39 @@ no other element or pole, and the static admittance there is at most
 three ports of LF1 (poles 0 to 2) and of LF2 (poles 3 to 5). Machine and
 capacitor ports are never cleared.
 
-In every step the history update of such a port is followed by an ``STZ`` of
-its word, and both of its injections are read back from the word at least 10
-cycles later. ``STZ`` takes its pole from ``re(P[b])`` of each engine, so the
-compiler writes one parameter word per clear with the pole of each engine's
-own element, and 32 (bit 5 set, no pole) for an engine whose element has no
-pole on that port. Series elements therefore share slots with any element of
-their kind, and they are packed together so that few slots carry clears. The
+At its zero the interrupted pole's envelope current is in quadrature, and the
+real current through it is zero. Every element that fed the pole carries a
+share of that envelope current, and a trapezoidal companion answers a step of
+its envelope current with a voltage that alternates sign every step. The two
+ends of the pole are handled as the contract gives.
+
+* An end with a series port has that port's history cleared in the step of
+  the zero. The history update of the port is followed by an ``STZ`` of its
+  word, and both of its injections are read back from the word at least 10
+  cycles later. For a coupled section only the interrupted phase is cleared.
+  With ``R`` proportional to ``L`` (as in every section of the reference
+  case) the update of the other phases' histories does not read the
+  interrupted phase's current, so they carry none of it.
+* Every other end that is not ground gets the pole's tail flag (``POLE`` bits
+  14 and 15). The tail keeps the envelope current flowing out of that end for
+  half a cycle while its real waveform is zero, so the solve spreads it over
+  every element and machine companion that fed the pole, and each of them
+  sees its envelope current fall smoothly.
+
+``STZ`` takes its pole from ``re(P[b])`` of each engine, so the compiler
+writes one parameter word per clear with the pole of each engine's own
+element, and 32 (bit 5 set, no pole) for an engine whose element has no pole
+on that port. Series elements therefore share slots with any element of their
+kind, and they are packed together so that few slots carry clears. The
 compiler refuses a pole numbered 32 or above that needs a clear.
 
-At its zero the interrupted pole's envelope current is in quadrature, and the
-real current through it is zero. What rings is the cut-set of histories at
-each end of the pole: the sum of the ``J`` of the ports that meet the end
-node alternates sign every step unless something resistive is there. The
-histories that carry the interrupted current are therefore those of every
-port meeting either end, and the right correction takes the interrupted
-current out of them in proportion to their companion conductances, which
-keeps each element's real current continuous and moves only the end node's
-voltage.
-
-* At an end with a single port, the whole current is in that port, and the
-  correction is the clear above. For a coupled section that port is the
-  interrupted phase alone. With ``R`` proportional to ``L`` (as in every
-  section of the reference case) the update of the other phases' histories
-  does not read the interrupted phase's current, so they carry none of it and
-  keep their words.
-* At an end that meets several ports (a shared end), every port history
-  takes a share of the interrupted current ``A`` in the step of the zero.
-
-The share of port ``k`` at a shared end is
-
-``dJ_k = s_k G_k (1 - Y Z) A / sum G``
-
-with ``G_k`` the port's companion conductance, ``Y`` the node's total
-companion and damping admittance, ``Z`` the 60 Hz impedance of the ports in
-parallel and ``s_k`` the sign that turns ``A`` into the port's ``p`` to
-``q`` current. With the share in place the solve of the next step moves the
-shared end by ``Z A``, which is the recovery voltage step of an inductive
-end, and every real current stays continuous. A share of ``A / sum G`` alone
-would hold the end at its closed voltage, and the trapezoidal rule would
-leave the missed step as an undamped alternation.
-
-The engines see ``A`` through the series port at the other end of the pole.
-Its current ``I`` is stored twice, the pole's ``STZ`` clears the copy, and
-``I`` minus the copy, which is zero except in the step of the zero, is kept
-at two bits finer than a current. Each port at the shared end adds its factor
-times that word to its history update. The ports of a shared end must
-therefore sit in the engine of the series element, and the compiler places
-them there in blocks by series port, so that a slot's ports in every engine
-take the same word. A shared end is recognized only where the end meets series
-ports alone, no tie, one pole end, and static admittance at most
-``LEAKAGE_LIMIT``.
-
-A case can choose the per-element rule instead (``pole_ends: per_element``).
-The series ports are then cleared as above and no history takes a share, so
-a shared end rings after the zero as described in the run records. The rule
-costs no program space in that case.
+The reference run of the compiler carries the tails in double precision, so
+their currents count in the node current peaks that set the scales.
 
 The rule is checked in the model tests against a real-valued backward Euler
-EMT of two and three inductors meeting a pole, whose other end is a fault
-reactance. After the zero the bus voltage stays within 0.007 pu and the
-inductor currents within 0.005 pu of the EMT, and without the share the bus
-rings to 124 to 134 pu.
+EMT at 0.25 us of two and three inductive sources meeting a pole whose other
+end is a faulted series reactance (``test_tail``), with the figures given
+there.
 
 The engines need a per-engine port map, which the engine instruction set does
 not give. The program names local ports 0 to 126, and engine ``e`` reads node
@@ -476,23 +446,6 @@ the coupled slot of published currents, their six clears and the
 cycle 1,836, against the limit of 1,856. A case with more branches is refused
 with the number of instructions it needs.
 
-The shared rule does not fit the reference case. The 15 branch ports at S1
-must sit in the engine of LF1, and the 12 at S2 together with LR1 in the
-engine of LF2. LR1 and LF2 are both coupled sections, so they take two
-coupled slots, and the branch slots grow to 15. The work is then
-
-* 306 for the machines,
-* 96 for the coupled slot of LF1 and LF2 (the stored currents, their
-  copies, clears and differences),
-* 51 for the coupled slot of LR1 with its shares,
-* 135 for 15 ``branch1`` slots of 9 instructions,
-
-588 in all. Moving three-phase elements into the idle coupled lanes and
-balancing the rest still leaves 12 branch slots, because the engine of LF2
-holds 12 branch ports at S2, and the count comes to about 560 instructions
-(that layout was counted, not built). The reference case
-therefore declares the per-element rule.
-
 Reference case
 --------------
 
@@ -512,18 +465,11 @@ project and follows no published system.
 Known limits
 ------------
 
-* The reference case uses the per-element rule, because the shared rule
-  needs 588 instructions of work against 511 (section Slot sizing). Its
-  source-side buses S1 and S2 therefore ring after each pole zero, and its
-  full run through the clearing is refused at 103 pu. Fitting the rule needs
-  a way to give an engine the interrupted current computed in another one,
-  or about 50 fewer instructions elsewhere.
-* The rule corrects only the histories at the pole end. Part of the
-  interrupted current also flows in the machine companions, whose envelope
-  currents step at the zero. In a double-precision run of the reference case
-  with an oversized program, the generator buses behind S1 and S2 ring to
-  86 pu after the zeros exactly as they do without the rule. The alternation
-  must be damped network-wide after each zero before the bar can be met.
-* The share uses each port's self terms, so the mutual terms of a coupled
-  port at a shared end are not followed.
+* A tail lasts half a cycle, and at most six run at once, one per position of
+  the pole set. A third breaker clearing within half a cycle of two others
+  can end a tail early, which the ``TAILS`` register counts.
+* The real voltage at a pole end steps at the zero (the recovery voltage of
+  an inductive end), and the trapezoidal companions answer that step with an
+  alternation that the damping conductance takes down by 0.75 a step. The
+  model tests give its size against the EMT reference.
 * The accuracy against the bar is recorded in the run records.

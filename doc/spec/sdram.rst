@@ -167,6 +167,8 @@ Load time
 ~~~~~~~~~
 
 A load reads the four header words it needs, the matrix and one pole set.
+The limit is the word count at 70% of one word a cycle, the efficiency the
+specification assumes for a matrix load.
 
 .. list-table::
    :header-rows: 1
@@ -179,16 +181,16 @@ A load reads the four header words it needs, the matrix and one pole set.
      - Limit (70%)
    * - 120
      - 3,600
-     - 348
-     - 35,536
-     - 355.4 µs
-     - 508 µs
+     - 516
+     - 37,048
+     - 370.5 µs
+     - 529 µs
    * - 126
      - 3,969
-     - 357
-     - 38,938
-     - 389.4 µs
-     - 556 µs
+     - 525
+     - 40,450
+     - 404.5 µs
+     - 578 µs
 
 The overheads while capture runs are:
 
@@ -198,8 +200,9 @@ The overheads while capture runs are:
 * about 49 cycles per capture record every 2,500 cycles (row change there and
   back, 32 writes, turnaround), 2.0%.
 
-That predicts 92.6% and 384 µs at 120 nodes. The testbench measures the time
-from ``load_req`` to ``load_done``.
+That predicts 92.6% and 400 µs at 120 nodes. The testbench measures the time
+from ``load_req`` to ``load_done`` (``make unit-sdram``, working tree on
+a2255c6). Both sizes also load within the specification's half millisecond.
 
 .. list-table::
    :header-rows: 1
@@ -209,13 +212,13 @@ from ``load_req`` to ``load_done``.
      - Capture and bulk reads at full rate
      - Limit
    * - 120
-     - 378.8 µs (93.8%)
-     - 379.5 µs
-     - 508 µs
+     - 394.7 µs (93.9%)
+     - 395.6 µs
+     - 529 µs
    * - 126
-     - 414.9 µs (93.9%)
-     - 415.3 µs
-     - 556 µs
+     - 431.1 µs (93.8%)
+     - 431.4 µs
+     - 578 µs
 
 Arbiter
 -------
@@ -239,7 +242,7 @@ every pole set starting on a group boundary).
 
 The SDRAM side reads the four header words, checks them and forms the region
 sizes by shift and add. It then reads the matrix from word 64 and the pole set
-from word ``64 + 9*(ceil(N*N/4) + p*ceil((6N + 672)/4))`` in pieces of up to 64
+from word ``64 + 9*(ceil(N*N/4) + p*ceil((6N + 1344)/4))`` in pieces of up to 64
 words, keeping its 512-word buffer (one EBR) from overflowing. It unpacks nine
 words into four entries, drops the padding entries of a region's last group
 and writes one 38-bit word per entry into the crossing FIFO (16 deep).
@@ -257,7 +260,7 @@ and writes one 38-bit word per entry into the crossing FIFO (16 deep).
      - compensation entry
      - C18
    * - 2
-     - port-matrix entry
+     - port-matrix entry (``Wh`` or ``Wl``)
      - C18
    * - 3
      - control
@@ -269,7 +272,8 @@ only while the crossing is in reset. It counts rows and columns from the start
 word. Entry (column ``j``, row ``i``) goes to ``coef_lane = i/10`` at
 ``coef_addr = j*10 + i mod 10``, and the compensation entries continue the
 count as columns ``N`` to ``N + 5``. Port-matrix entries go to ``pm_addr`` 0 to
-671. At the end word the counts are checked, and ``load_done`` and
+1,343 in load order, so each ``Wh`` is at an even address and its ``Wl``
+follows it. At the end word the counts are checked, and ``load_done`` and
 ``standby_valid`` are set only if every entry arrived.
 
 A header with the wrong magic, ``N`` outside 1 to ``10L``, ``L`` above 13,
@@ -514,8 +518,9 @@ Verification
 ``tests/sdram/run.sh`` lints the unit, parses it with yosys, runs both
 testbenches in Icarus and checks that each seeded fault in its table is
 caught (tRCD one cycle short, refresh every 10 µs, READ to WRITE two cycles
-short, a wrong lane boundary in the loader). ``flow/ooc_sdram.sh`` places and
-routes the ``clk_sdram`` logic out of context at 133 MHz, without the pads.
+short, a wrong lane boundary in the loader, a pole-set stride one group
+long). ``flow/ooc_sdram.sh`` places and routes the ``clk_sdram`` logic out of
+context at 133 MHz, without the pads.
 
 .. list-table:: Out-of-context results, ``SEED=n flow/ooc_sdram.sh``
    :header-rows: 1
@@ -549,13 +554,14 @@ registers pack into 39 IOLOGIC tiles on a trial placement of the right banks.
        latency 2 against the clock period, setup and hold at its pins, and bus
        contention
    * - ``tb_sdram_subsystem``
-     - slot loads at 120, 126 and 37 nodes compared word for word and timed
-       with capture running and with bulk reads at full rate, a load from an
-       invalid library, a request while busy, an abort, a solver-domain reset
-       and an SDRAM-domain reset in mid-load, resets of each domain in
-       mid-capture, an access in the first cycle after each reset, refused
-       and accepted library writes, the capture ring content, and bulk reads
-       of records being written
+     - slot loads at 120, 126 and 37 nodes compared word for word, every
+       port-matrix entry checked for its address and load order in pole sets
+       0, 1 and 2, the loads timed with capture running and with bulk reads
+       at full rate, a load from an invalid library, a request while busy, an
+       abort, a solver-domain reset and an SDRAM-domain reset in mid-load,
+       resets of each domain in mid-capture, an access in the first cycle
+       after each reset, refused and accepted library writes, the capture
+       ring content, and bulk reads of records being written
 
 The SDRAM model folds the upper address bits into 4 M words, and the tests
 keep their regions apart in that space.

@@ -151,9 +151,11 @@ Injection assembler
 -------------------
 
 The assembler forms ``X_j`` just ahead of column ``j`` from the four engine
-partials, the static source table and the device-under-test injections. The
-six-term sum is 40 bits a part and cannot wrap, because six C32 terms need at
-most 35 bits. ``SOLVE_SHIFT`` holds ``S`` in bits 5:0.
+partials, the static source table, the device-under-test injections and the
+tail table of the compensation unit. The seven-term sum is 40 bits a part and
+cannot wrap. The six C32 terms take at most 35 bits, and the tail entry of a
+node (six tails of 35 bits at most) takes 38, so the sum needs 39.
+``SOLVE_SHIFT`` holds ``S`` in bits 5:0.
 
 .. list-table:: Assembler pipeline of column ``j``
    :header-rows: 1
@@ -161,11 +163,14 @@ most 35 bits. ``SOLVE_SHIFT`` holds ``S`` in bits 5:0.
    * - Cycle (register output)
      - Stage
    * - ``c``
-     - ``pinj_rd``, static source and node shift reads
+     - ``pinj_rd``, static source, node shift and tail table reads
    * - ``c + 1``
      - ``pinj_data`` of the four engines
+   * - ``c + 2``
+     - tail entry of node ``j`` (``tail_data``, 38 bits a part)
    * - ``c + 2`` to ``c + 4``
-     - six-term sum, 40 bits a part
+     - seven-term sum, 40 bits a part, the tail entry joining the static
+       source and device-under-test term at ``c + 3``
    * - ``c + 5``, ``c + 6``
      - range test and shift by ``r_j - 1``
    * - ``c + 7``
@@ -176,16 +181,20 @@ The device-under-test columns ``DUT_BASE`` to ``N - 1`` are read from cycle
 demodulator must write channel ``k`` before that read. The 16 injection
 registers are cleared by reset and hold their value until written again.
 
-Placed alone at 100 MHz with 126 nodes (``flow/ooc_lane.sh 1
-solver_assembler``), the assembler reaches 107.7 MHz with 1,159 LUTs, 32 RAM
-cells, 1,027 flip-flops and 2 EBR.
+Placed alone at 100 MHz with 126 nodes (``flow/ooc_lane.sh SEED
+solver_assembler``, working tree with the tails), the assembler reaches 104.7
+MHz on seed 1 and 102.8 MHz on seed 2 with 1,418 logic cells
+(``TRELLIS_COMB``), 32 RAM write cells, 1,042 flip-flops and 2 EBR, against
+108.7 MHz on seed 1, 1,330 logic cells and 1,030 flip-flops before the tail
+term. The worst path runs from the static source EBR through the first
+adder, as before.
 
 Step schedule
 -------------
 
 The table gives the step cycles in which each phase's registers hold their
-results, for ``N`` nodes. The V-bus and pole-sign cycles were measured in the
-unit testbench at 20, 120 and 126 nodes.
+results, for ``N`` nodes. The V-bus, pole-sign, last ``T_k`` and tail table
+cycles were measured in the unit testbench at 20, 120 and 126 nodes.
 
 .. list-table::
    :header-rows: 1
@@ -218,14 +227,30 @@ unit testbench at 20, 120 and 126 nodes.
      - ``10N + 38`` to ``10N + 73``
      - 1,238 to 1,273
      - 1,298 to 1,333
+   * - Fine rotations of ``theta_n`` and ``theta_(n+1)`` ready
+     - 35 and 37
+     - 35 and 37
+     - 35 and 37
    * - Last ``A_k`` ready
-     - ``10N + 84``
-     - 1,284
-     - 1,344
+     - ``10N + 85``
+     - 1,285
+     - 1,345
+   * - Pole products issued (six pairs)
+     - ``10N + 74`` to ``10N + 85``
+     - 1,274 to 1,285
+     - 1,334 to 1,345
    * - Pole current signs (``pole_valid``)
-     - ``10N + 94``
-     - 1,294
-     - 1,354
+     - ``10N + 93``
+     - 1,293
+     - 1,353
+   * - Tail products issued (eighteen pairs)
+     - ``10N + 86`` to ``10N + 121``
+     - 1,286 to 1,321
+     - 1,346 to 1,381
+   * - Last ``T_k`` ready
+     - ``10N + 130``
+     - 1,330
+     - 1,390
    * - Compensation columns broadcast
      - ``10N + 57 + 10k``, ``k = 0 .. 5``
      - 1,257 to 1,307
@@ -242,15 +267,25 @@ unit testbench at 20, 120 and 126 nodes.
      - ``10N + 134`` to ``10.5N + 133``
      - 1,334 to 1,393
      - 1,394 to 1,456
+   * - Tail table cleared
+     - ``10N + 20`` to ``10N + 147``
+     - 1,220 to 1,347
+     - 1,280 to 1,407
+   * - Tail decision and table writes
+     - 1,776, then 1,781 to 1,825
+     - 1,776 to 1,825
+     - 1,776 to 1,825
 
 The first port read reaches the result RAMs in the first cycle that holds the
 last open-circuit value (``10N + 21``), with no spare cycle. The compensation columns do
 not wait for the last ``A_k``. Member ``i`` of an ``n``-pole set leaves its
-arcing current at ``10N + 48 + n(i + 1)``, and its column (position ``k >= i``)
+arcing current at ``10N + 49 + n(i + 1)``, and its column (position ``k >= i``)
 takes its data at ``10N + 56 + 10k``, so every column finds its current ready
-with at least two cycles to spare (``n = 6``, ``i = k = 0``). This puts the V
+with at least one cycle to spare (``n = 6``, ``i = k = 0``). This puts the V
 bus 28 cycles earlier than the previous pipeline, although the lane and the
-assembler gained three stages each.
+assembler gained three stages each. The 35-bit port-matrix entries added one
+stage to the port products, which took one of the two spare cycles, so the V
+bus and the pole signs did not move.
 
 The engines start from the first V-bus cycle and need 300 cycles, so their
 injections are ready at cycle 1,634 with 120 nodes and 1,694 with 126 nodes.
@@ -262,12 +297,19 @@ at cycle ``10N - 10``, so ``ENGINE_START`` must not let an ``INJ`` reach a
 partial injection RAM before cycle ``10N - 9``. Engines that wait for the V bus
 meet this.
 
+The tail decision at cycle 1,776 needs the arcing set of the next step, which
+the breaker decision fixes by cycle 1,775 (section Decision). The last
+``T_k`` is stored at cycle 1,390 with 126 nodes, 386 cycles before the
+decision. The last tail table write is at cycle 1,825, 48 cycles before the
+shortest step ends, and the assembler reads the table from cycle 0 of the
+next step.
+
 Compensation
 ------------
 
 The compensation unit runs in every step. Its inputs are the arcing set ``M``
 (a 6-bit mask over the positions of the active pole set), the node pair of
-each position and ``Sp`` (``PORT_SHIFT``, 0 to 31). Positions outside the mask
+each position and ``Sp`` (``PORT_SHIFT``, 0 to 63). Positions outside the mask
 give ``A_k = 0``, so an empty set leaves ``V`` at the open-circuit value.
 
 1. Port voltages. For each position ``k`` in ``M`` the unit reads ``W[p_k]``
@@ -276,42 +318,267 @@ give ``A_k = 0``, so an empty set leaves ``V`` at the open-circuit value.
 2. Arcing currents. With ``n`` members, member ``i`` is the ``i``-th set bit
    of ``M`` counted from bit 0, and the block of the port-matrix table starts
    at entry ``sum of popcount(m)^2 for m = 1 .. M - 1``. ``A`` of member ``i``
-   is ``sat35(rshr(sum over m of W[i*n + m] * U[m], Sp))``. A product is at
-   most 43 bits and the sum 46, which the 48-bit accumulator holds exactly.
+   is ``sat35(rshr(sum over m of W[i*n + m] * U[m], Sp))``. ``W`` has 35-bit
+   parts, so a product is at most 60 bits and the sum 63, which the 63-bit
+   accumulator holds exactly.
 3. Compensation columns. Column ``N + k`` is broadcast with ``X = A_k`` for
    ``k = 0 .. 5``, and the lanes add ``D_ik * A_k``.
-4. Pole currents. For every position, ``i_k = re(A_k) * C - im(A_k) * S``,
-   exact in 54 bits, from the sine table at the step phase. The unit reports
-   ``i_k < 0`` (bit 53) and ``i_k = 0`` for each position.
+4. Pole currents. For every position, ``i_k`` and ``q_k`` are the two parts
+   of ``A_k R(theta_n)``, with ``R`` the contract's fine rotation, exact in 71
+   bits. The unit reports ``i_k < 0`` and ``i_k = 0`` for each position, and
+   a position without a running tail keeps ``I_k`` and ``Q_k`` in case its
+   pole interrupts in this step.
+5. Tails. For every position the unit forms ``a``, ``t`` and ``T_k`` of the
+   next step with ``R(theta_(n+1))``, from the kept ``I_k``, ``Q_k`` and
+   ``d + 1`` for a running tail and from the new ones and ``d = 1``
+   otherwise. At step
+   cycle 1,776 it decides which tails run in the next step and writes
+   ``-T_k`` to node ``p_k`` and ``+T_k`` to node ``q_k`` of the tail table,
+   each where the pole's tail flag is set and the node is not 127. The
+   assembler adds the entry of node ``j`` to ``I_j`` in the next step.
 
-The unit has its own multiplier of eight MULT18X18D, built like a lane's. The
-port products take ``U`` (sign-extended to 35 bits) as ``X`` and the
-port-matrix entry as the coefficient. The pole products take ``A`` as ``X``
-and ``(C, S)`` as the coefficient, so the real part of the product is
-``i_k``. The port-matrix EBR output is registered once in the fabric before
-the operand select. A product issued in cycle ``i`` reaches the accumulator at
-``i + 7``, and its arcing current is stored at ``i + 11``. The six pole
-products are issued at counts 63 to 68 of the unit's timeline, after the last
-possible port product (count 54), and each reads its ``A`` two cycles after
-its issue.
+The unit has two multiplier banks of eight MULT18X18D, each built like a
+lane's multiplier. A port product takes ``U`` (sign-extended to 35 bits) as
+``X`` in both banks, ``Wh`` as the coefficient of the first bank and ``Wl``
+(zero-extended) as that of the second. One further stage forms
+``W U = (Wh U) 2^17 + Wl U`` from the two 54-bit results, so a port product
+takes one pass. A product issued in cycle ``i`` reaches the accumulator at
+``i + 8``, and its arcing current is stored at ``i + 12``. The rotation
+products use the first bank alone. With one bank and two passes per port
+product, the arcing currents of a six-pole set would have come 6 to 36
+cycles later, each after its compensation column. The V bus would then have
+moved by at least 15 cycles and the pole signs by about 36.
 
-The port-matrix RAM (three EBRs) holds two halves of 672 entries at offsets 0
-and 768. ``pm_we`` writes the standby half and ``bank_flip`` swaps the halves
-with the lanes' banks.
+The port-matrix RAM holds two halves of 1,344 table entries. ``Wh`` and
+``Wl`` of ``W`` entry ``e`` (``pm_addr`` ``2e`` and ``2e + 1``) are kept at
+address ``e`` of two memories, so one read gives the whole entry. Each memory
+is three EBRs in 512 x 36 mode with the halves at offsets 0 and 768, six EBRs
+in all. ``pm_we`` writes the standby half and ``bank_flip`` swaps the halves
+with the lanes' banks. Each EBR output is registered in the fabric on its
+own, and the three-to-one block select sits between those registers and the
+multiplier input registers, so no logic follows the EBR clock-to-output
+delay. The arcing-set scan after the tick registers its tests on each scan
+value before the block offset and member sums, and the port-read count
+(``PORTS_READY``) is decoded one count ahead.
 
-The sine table is read with ``t = theta_n[31:20]``, where ``theta_n`` is the
-phase of the step that computes ``A`` (``step_phase``). With the contract's
-quarter-wave table ``T``, ``a = t[9:0]`` and the quadrant ``t[11:10]``,
-``S(t)`` is ``T[a]``, ``T[1023 - a]``, ``-T[a]`` and ``-T[1023 - a]`` in
-quadrants 0 to 3, and ``C(t) = S((t + 1024) mod 4096)``.
+Rotation products
+~~~~~~~~~~~~~~~~~
 
-The breaker logic still receives only ``pole_valid``, ``pole_negative[5:0]``
-and ``pole_zero[5:0]``, so the wider arcing and pole currents change no port
-of ``solver_datapath``.
+Every product of the pole currents and the tails has a 35-bit coefficient,
+which the 18-bit multiplier takes in a pair of passes: ``c >>> 17`` (signed)
+first and ``c[16:0]`` (zero-extended) next. The first pass is held, and the
+second is added to it shifted by 17, which gives the exact sum of up to 71
+bits. Every kind is scaled so that the result is ``rshr(x, 33)`` of that sum.
+A pair issued at count ``i`` leaves its result at ``i + 10``.
 
-Placed alone at 100 MHz (``flow/ooc_lane.sh 1 solver_comp``), the unit
-reaches 114.9 MHz with 3,837 LUTs, 3 RAM cells, 3,123 flip-flops, 4 EBR and 8
-MULT18X18D.
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Coefficient
+     - ``X``
+     - Result
+   * - offset
+     - 102,944
+     - ``v * 2^16``
+     - ``d``
+   * - square
+     - ``d``
+     - ``d * 2^5``
+     - ``e``
+   * - correction
+     - ``(2^27 - e) * 2^6 + j d * 2^6``
+     - ``Fc + j Fs``
+     - ``Rc + j Rs``
+   * - pole
+     - ``Rc + j Rs`` of ``theta_n``
+     - ``A_k``
+     - ``i_k`` (sign), ``I_k + j Q_k``
+   * - window
+     - ``G_d * 2^9``
+     - ``Q_k``
+     - ``t``
+   * - fade
+     - ``H_d * 2^9``
+     - ``I_k``
+     - ``a``
+   * - turn
+     - ``Rc + j Rs`` of ``theta_(n+1)``
+     - ``t + j a``
+     - ``im(T_k) + j re(T_k)``
+
+The correction folds ``F`` into the product, because
+``F + rshr(y, 27) = rshr(y + F * 2^27, 27)``. The turn product
+``(t + j a)(Rc + j Rs)`` has ``t Rc - a Rs`` as its real part and
+``a Rc + t Rs`` as its imaginary part, which are the two parts of ``T_k``
+crosswise, so no operand is negated and the parts are swapped when they are
+stored. ``I_k``, ``Q_k`` and both parts of ``T_k`` are clamped to 35 bits.
+For ``d >= 1``, ``G_d`` and ``H_d`` are below ``2^24 - 2^9``, so ``a`` and
+``t`` stay below ``2^34 - 2^19`` and the contract's ``sat35`` of them never
+acts. ``T_k`` can pass ``2^34`` when ``a`` and ``t`` are both near full
+scale. The sign of a pole current is the sign of the held-and-added part,
+because the low 17 bits of the sum are not negative.
+
+The fine rotations of ``theta_n`` and ``theta_(n+1)`` are formed from the
+step tick, while the multiplier is idle during the solve: the table reads at
+cycles 1 to 4, the offsets, squares and corrections at cycles 5 to 28, both
+rotations ready at cycles 35 and 37. ``theta_(n+1)`` is ``step_phase +
+phase_step`` taken at the tick. The pole pair of position ``k`` is issued at
+count ``55 + 2k`` of the unit's timeline (count ``c`` is step cycle
+``10N + 19 + c``) and reads ``A_k`` two cycles after its issue. Position
+``k`` is member ``k`` or lower, whose arcing current is ready by count
+``36 + 6k`` even after the last possible port product (count 54). The window
+pairs follow at counts 67 to 78, the fade pairs at 79 to 90 and the turn
+pairs at 91 to 102, and the last ``T_k`` is stored at count 111. The kind of
+each pair is decoded one count ahead and registered.
+
+The fine table (``solver_sine``, 1,024 entries of 33 bits in two EBRs) is
+read with ``t = theta[31:20]`` and the contract's quadrant rule, ``a =
+t[9:0]``: ``F[a]``, ``F[1023 - a]``, ``-F[a]`` and ``-F[1023 - a]`` in
+quadrants 0 to 3, and the cosine at ``(t + 1024) mod 4096``. The window
+table of 256 entries of 24 bits (one EBR) is built from its formula at
+elaboration. ``H_d`` is a multiple of ``2^13``, so its table holds
+``H_d / 2^13`` (11 bits) for ``d = 1`` to 15 in LUTs and gives 0 from
+``d = 16``.
+
+Tails
+~~~~~
+
+A tail belongs to a position. When the position has no running tail, it
+takes the node pair and tail flags of its pole at step cycle ``10N + 18``,
+so a running tail keeps the nodes and flags of the pole that stopped while
+the pole set changes. The breaker logic gives the positions whose pole
+interrupts in the step on ``tail_start`` from step cycle ``10N + 103``.
+
+At step cycle 1,776 a position's tail is alive for the next step when it
+runs now with ``d`` below 255, or when its pole interrupts now. An alive
+tail runs in the next step unless the next arcing set holds its position, in
+which case it ends early. The running set and the early ends take effect
+with the next tick, so ``tail_running`` always shows the tails in the sums of
+the present step, and ``tail_ended`` is high for one cycle after the tick of
+the step that ends them. Reset, ``START`` and a clear ``RUN``
+(``tail_clear``) end every tail at once and keep the table from the sums
+until the next update.
+
+The tail table holds 128 entries of 76 bits (38 bits a part, three EBRs),
+enough for six tails at one node. The whole table is cleared at step cycles
+``10N + 20`` to ``10N + 147``, after the assembler's last read. From cycle
+1,776 each of the twelve ends (position ``k``, ``p`` end then ``q`` end)
+takes four cycles: the entry is read through the assembler's read port,
+``T_k`` is added (the ``p`` end adds its complement with a carry), and the
+sum is written back, so tails that meet at one node sum. Outside a complete
+update the read returns 0, so a table left from before a reset or a clear
+never reaches the sums.
+
+.. list-table:: Tail signals of ``solver_datapath``
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Direction
+     - Use
+   * - ``step_phase``, ``phase_step``
+     - 32, 32
+     - in
+     - ``theta_n`` and ``PHASE_STEP`` for ``theta_(n+1)``
+   * - ``pole_tails``
+     - 12
+     - in
+     - position ``k``: tail at ``p`` in bit ``2k``, at ``q`` in bit ``2k + 1``
+   * - ``tail_start``
+     - 6
+     - in
+     - positions whose pole interrupts in the present step
+   * - ``tail_clear``
+     - 1
+     - in
+     - ``START`` or a clear ``RUN``
+   * - ``tail_running``, ``tail_ended``
+     - 6, 6
+     - out
+     - to the ``TAILS`` register
+
+The unit was placed alone at 100 MHz (``flow/ooc_lane.sh SEED solver_comp``)
+on seeds 1 and 2 side by side. The runs before the 35-bit port-matrix
+entries have 8 MULT18X18D, the last two 16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Working tree
+     - Seed 1 (MHz)
+     - Seed 2 (MHz)
+     - Logic cells
+     - RAM write cells
+     - Flip-flops
+     - EBR
+   * - before the tails
+     - 114.3
+     -
+     - 3,947
+     - 3
+     - 3,128
+     - 4
+   * - tails without a real part
+     - 109.2
+     - 109.4
+     - 5,744
+     - 59
+     - 4,341
+     - 9
+   * - real part added
+     - 108.6
+     - 110.1
+     - 6,042
+     - 71
+     - 4,355
+     - 9
+   * - pair kind decoded ahead
+     - 107.7
+     - 108.2
+     - 5,993
+     - 71
+     - 4,363
+     - 9
+   * - port-matrix blocks registered apart, scan tests registered
+     - 121.7
+     - 124.5
+     - 6,070
+     - 71
+     - 4,446
+     - 9
+   * - 35-bit port-matrix entries, second multiplier bank
+     - 112.8
+     - 104.5
+     - 6,796
+     - 71
+     - 5,283
+     - 12
+   * - port-read count decoded ahead
+     - 122.4
+     - 117.6
+     - 6,802
+     - 71
+     - 5,284
+     - 12
+
+With the real part the worst path on seed 1 ran from the timeline count
+through the pair-kind decode into the issue registers (9.2 ns). With the
+decode registered, the worst paths were older ones again: the port-matrix
+EBR output through the block select (9.28 ns, 5.05 ns of it in the EBR) and
+the arcing-set scan into the member count (9.24 ns). Both were then given a
+register, as described above. The worst paths were then the tail age through
+the window-table address (8.22 ns) and the timeline count into the issue
+registers (8.03 ns).
+
+With the second multiplier bank and the wider port-matrix RAM the unit
+spread out, and on both seeds the worst path ran from the timeline count
+through the compare with the port-read count to the arcing-current enables
+(8.87 ns, seed 1) and the issue registers (9.57 ns, seed 2), three quarters
+of it routing. That compare is now registered a count ahead
+(``ports_ready``). The worst paths are again older ones: the tail age
+through the window-table address (8.17 ns, seed 1) and the scan node into
+the port row RAM (8.50 ns, seed 2).
 
 Breaker model
 -------------
@@ -415,16 +682,24 @@ Pole zero flags
 
 Bit ``P`` of ``pole_zero`` is high when pole ``P`` interrupts in the present
 step. Every flag of a step rises in the same cycle, ten cycles after
-``pole_valid`` (step cycle ``10N + 104``, 1,304 with 120 nodes and 1,364 with
+``pole_valid`` (step cycle ``10N + 103``, 1,303 with 120 nodes and 1,363 with
 126 nodes), and falls at the end of the next tick cycle, so it is low from
 cycle 1 of the following step. The flags are also cleared by reset,
 ``START``, ``END`` and a clear ``RUN``. The engines need them before their
-first ``STZ``, so with 126 nodes ``ENGINE_START`` must be above 1,364.
+first ``STZ``, so with 126 nodes ``ENGINE_START`` must be above 1,363.
+``tail_start`` carries the same interruptions by position, in the same
+window, for poles of every number.
 
 The bus has 32 bits and pole numbers run to 47, so poles 32 to 47 (breakers
 11 to 15, and pole 32 of breaker 10) interrupt without a flag and cannot
 clear an engine history. The case compiler must number the poles whose
 histories are cleared below 32.
+
+The position registers also hold the two tail flags of each position's pole
+(``POLE`` bits 14 and 15) for ``pole_tails``. ``TAILS`` shows
+``tail_running`` of the compensation unit and counts ``tail_ended``, up to
+255. ``tail_clear`` is ``START`` or a clear ``RUN``, and ``END`` leaves the
+tails running.
 
 Capture status
 ~~~~~~~~~~~~~~
@@ -718,7 +993,7 @@ cycle after ``RUN`` is set.
    * - 0x1003
      - ``PORT_SHIFT``
      - RW
-     - ``Sp``, bits 4:0
+     - ``Sp``, bits 5:0
    * - 0x1004
      - ``ARCING``
      - RO
@@ -756,6 +1031,12 @@ cycle after ``RUN`` is set.
      - ``ACTIVE_SLOT``
      - RO
      - bits 5:0 slot of the active state
+   * - 0x100D
+     - ``TAILS``
+     - RO
+     - bits 5:0 positions whose tail is in the current sums of the present
+       step, bits 15:8 tails ended early (saturating, cleared by reset and
+       ``START``)
    * - 0x1100 + 4e
      - ``MAP`` word 0
      - WO
@@ -772,7 +1053,8 @@ cycle after ``RUN`` is set.
    * - 0x1200 + P
      - ``POLE``
      - WO
-     - pole ``P`` (0 to 47): bits 6:0 node ``p``, bits 13:7 node ``q``
+     - pole ``P`` (0 to 47): bits 6:0 node ``p``, bits 13:7 node ``q``,
+       bit 14 tail at ``p``, bit 15 tail at ``q``
    * - 0x1300 + 2B
      - ``BREAKER`` word 0
      - WO
@@ -806,7 +1088,7 @@ the event table.
    * - 0x3000
      - ``SOLVE_SHIFT``
      - RW
-     - ``S``, bits 4:0
+     - ``S``, bits 5:0
    * - 0x3001
      - ``DUT_BASE``
      - RW
@@ -844,39 +1126,171 @@ The testbenches in ``tests/solver`` are self-checking and run with
      - assembler, lanes, compensation and V bus against an integer reference
        in the testbench, eight steps with different arcing sets, bank flips
        and shifts (``S`` = 0 and 31 among them), at 2 lanes and 20 nodes and
-       at both full sizes
+       at both full sizes. Every ``X_j`` of the broadcast, both fine rotations
+       of every step (phases at the ends of a table entry and of a quadrant
+       among them) and pole currents turned to within a few LSB of zero.
+       Port-matrix entries of 35 bits are loaded as ``Wh`` and ``Wl`` table
+       entries with ``Wl`` over its whole unsigned range, and the testbench
+       fails unless entries with ``Wh < 0`` and bit 16 of ``Wl`` set are
+       used. ``Sp`` takes 0, 63 and values on both sides of 32. Every
+       compensation column and pole product must read an ``A_k`` already
+       stored, and the least spare cycles are reported.
+       Then 265 steps of tails written from the contract's formulas: six
+       interruptions, three of them with a saturated ``A_k``, ``I_k`` and
+       ``Q_k`` and every ``T_k`` of every running tail, the real part through
+       ``d = 1`` to 15 and zero from ``d = 16``, ``I_k`` clamped at both ends,
+       ``Q_k`` at the upper end and ``im(T_k)`` saturated (the testbench
+       fails if one of these is not reached), the injection at both ends with
+       the flags, two tails meeting at a node, a ground end with its flag set
+       (entry 127 stays 0), a pole set change under a running tail, two early
+       ends (one in the step after the zero), the natural end after ``d =
+       255``, ``tail_running`` and ``tail_ended``, a ``tail_clear``, every
+       ``T_k`` stored before the tail decision and the table update over
+       before the tick
    * - ``tb_solver_core``
      - reset values, supervisor latch and re-arm, host timeout, debounce, step
        lengths, sample strobes, PPS lock from a phase error of -5 cycles and a
        frequency error of 2 cycles, holdover, overrun, case start and one trip
-       through the real datapath with a stand-in loader, whose port matrix
-       turns the three pole currents apart, ``pole_zero`` against the sign rule
+       through the real datapath with a stand-in loader, whose 1,344-entry
+       port-matrix table turns the three pole currents apart (one ``W`` with
+       ``Wh < 0`` and bit 16 of ``Wl`` set), every arcing current against
+       ``rshr(W U, 17)`` with ``PORT_SHIFT`` 17, ``pole_zero`` against the sign rule
        applied to the datapath's signs in every cycle, the capture status, the
        registered event lookup, a reset in the middle of the solve with a
-       register read in the first cycle after it
+       register read in the first cycle after it, the running tails of the
+       trip against its pole zeros in every step and ``TAILS`` after the
+       clearing and after the reset
    * - ``tb_solver_breaker``
      - two breakers parting within one load time, one replaced load, sign
        changes, a zero current after either sign, ignored signs of held closed
        poles, ``pole_zero`` of each step and its window in every cycle, a made
        close held until its state flips in, a conduct-on with a late load, a
-       host stop in mid-load, the capture status, and the registered decision
-       tests against their live values
+       host stop in mid-load, the capture status, the registered decision
+       tests against their live values, ``tail_start`` and the tail flags of
+       the positions, the ``TAILS`` count to its saturation and its clear by
+       ``START`` (not ``END``), ``tail_clear``, no change of the arcing
+       set after step cycle 1,775, and the six bits of ``PORT_SHIFT``
    * - ``sine_table.py``
-     - the sine table in ``solver_sine.v`` against the contract's formula
+     - the fine table in ``solver_sine.v`` against the contract's formula
 
-Every testbench passes. ``run.sh --full`` adds the datapath testbench at 12
-lanes and 120 nodes and at 13 lanes and 126 nodes (four steps each), which
-also measured the V-bus cycles of the schedule table. Each check was seen to
-fail on a seeded fault: a rounding adder without its carry-in (62 errors), a
-range test one bit off (74 errors), a re-arm without the condition test, an
-inverted sign comparison in the breaker logic, an inverted conduct-on test,
-one corrupted sine entry, pole zero flags moved to the next pole number,
-flags held past the tick, a sign test without its previous-step condition,
-and a wanted pattern registered only at the tick.
+Every testbench passes. The default run of ``tb_solver_datapath`` gives its
+tail steps 460 cycles and moves the tail decision to cycle 400 (a
+``defparam`` of ``COMMIT``), which keeps it near one minute. ``run.sh --full``
+adds the datapath testbench at 12 lanes and 120 nodes and at 13 lanes and
+126 nodes (four steps and 45 tail steps each), and the 265 tail steps at 20
+nodes, all with 1,873-cycle steps and the decision at cycle 1,776. These runs
+also measured the V-bus, pole-sign and tail cycles of the schedule table.
+They were repeated with the 35-bit port-matrix entries (working tree) and
+gave the same cycles, with one spare cycle before the first compensation
+column and the last pole product read their ``A_k``.
+Each check was seen to fail on a seeded fault: a rounding adder without its
+carry-in (62 errors), a range test one bit off (74 errors), a re-arm without
+the condition test, an inverted sign comparison in the breaker logic, an
+inverted conduct-on test, one corrupted sine entry, pole zero flags moved to
+the next pole number, flags held past the tick, a sign test without its
+previous-step condition, and a wanted pattern registered only at the tick.
+The tails were checked the same way, each fault in a copy of the design: the
+``p`` end added instead of subtracted (514 errors), the tail term subtracted
+in the assembler (3,285), no early end (2,894), no natural end (45), ``Q``
+from the real part (2,087), a ground end written (256), the two tail flags
+swapped (2,475), a running tail taking the new pole's nodes (741), the
+positive clamp of ``Q`` one LSB low (371), the window with 767 for 768
+(1,546), the correction with ``+e`` (1,881), the offset without its ``+1``
+(1,734), a pole sign taken from the upper pass alone (1, seen only with the
+pole current turned near zero), tails kept through ``tail_clear`` (4), the
+table read without its guard (33), ``tail_start`` by pole index instead of
+position (breaker 1, core 2), the ``TAILS`` count wrapping (2) and the tail
+flags read from the wrong bits (1). These counts are from the tree before the
+real part of the tails.
+
+With the real part, the default run of ``tb_solver_datapath`` was repeated
+with one fault each in a copy of the compensation unit or of the testbench
+(working tree). Every fault below was caught.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Errors
+   * - ``H_d`` one step late (table read at ``d - 1``)
+     - 187
+   * - ``H_d`` without its end at ``d = 16`` (table index taken mod 16)
+     - 3,542
+   * - ``a`` negated in the turn product (sign of ``a Rs`` and ``a Rc``)
+     - 3,752
+   * - ``I_k`` taken from the quadrature part
+     - 3,993
+   * - ``I_k`` overwritten while its tail runs
+     - 3,977
+   * - ``Q_k`` taken from the real part
+     - 4,206
+   * - parts of ``T_k`` stored straight, not crosswise
+     - 3,965
+   * - no clamp on ``im(T_k)``
+     - 112
+   * - negative clamp one LSB high
+     - 212
+   * - positive clamp one LSB low
+     - 620
+   * - window with 767 for 768
+     - 1,758
+   * - ``p`` end adding ``re(T_k)`` instead of subtracting it
+     - 3,150
+   * - testbench: the decision moved ahead of the last ``T_k``
+     - 3,540
+   * - testbench: the decision moved so that the update runs past the step
+     - 264
+   * - testbench: no zero in step 50, so ``I_k`` is never clamped low
+     - 1
+
+A fault that drops the clamp on ``re(T_k)`` passes, because no tail of the
+plan drives ``re(T_k)`` past 35 bits. That needs a saturated ``A_k`` with
+parts of the same sign and a quadrature axis near the real axis, which the
+six interruptions do not give.
+
+The 35-bit port-matrix entries were checked the same way, one fault at a
+time in a copy of the compensation unit, the breaker logic or the testbench
+(working tree). Each was caught.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Testbench
+     - Errors
+   * - ``Wl`` taken as signed (bit 16 extended)
+     - datapath, core
+     - 801, 12 of 16 arcing currents
+   * - ``Wh`` and ``Wl`` table entries swapped
+     - datapath, core
+     - 3,108, 16 of 16 arcing currents
+   * - ``Wl U`` joined one bit too high
+     - datapath
+     - 775
+   * - accumulator cut to 48 bits
+     - datapath
+     - 4,226
+   * - bit 5 of ``Sp`` dropped at the rounding stage
+     - datapath
+     - 21
+   * - ``PORT_SHIFT`` register kept to 5 bits
+     - breaker
+     - 1
+   * - testbench: reference with ``Wl`` signed
+     - datapath
+     - 802
 
 Not covered yet: a ``clk_solver`` reset in mid-load (the stop case is
 covered), a configuration fault from a held pole without a position, slots with several pole sets for one pattern (the first matching
 map entry is used), and the interaction with the real loader and engines.
+For the tails: the clamp on ``re(T_k)`` (above), the ``Q_k`` clamp at its
+lower end, the 255-step window at full size (45 steps only), a decision
+with 32 events that ends at cycle 1,773, a ``START`` or a clear ``RUN`` in
+the middle of the assembler's reads, a ``PHASE_STEP`` written while the
+case runs, and the tails against the bit-exact model at the top level.
+``theta_(n+1)`` is formed with the ``PHASE_STEP`` of the tick of step ``n``,
+so a write during a running case gives the tails of one step a phase other
+than the scheduler's.
 
 Resources and timing
 --------------------
@@ -897,19 +1311,19 @@ one carry cell (CCU2C) counting as two LUTs.
      - 1,789
      - 6
      - 4
-   * - ``solver_assembler``
-     - 959 and 32 RAM cells
-     - 924
+   * - ``solver_assembler``, 126 nodes
+     - 1,160 and 32 RAM cells
+     - 1,042
      - 2
      - 0
-   * - ``solver_comp``
-     - 2,605 and 4 RAM cells
-     - 1,903
-     - 4
-     - 4
+   * - ``solver_comp``, 126 nodes
+     - 6,082 and 71 RAM cells
+     - 5,284
+     - 12
+     - 16
    * - ``solver_breaker``
-     - 2,728 and 44 RAM cells
-     - 1,789
+     - 2,852 and 44 RAM cells
+     - 1,840
      - 2
      - 0
    * - ``solver_sched``
@@ -936,10 +1350,21 @@ one carry cell (CCU2C) counting as two LUTs.
 The twelve lanes take 13,872 LUTs and 216 RAM cells against the
 requirements' estimate of 14,400 LUTs. The V registers are distributed RAM
 (even and odd rows apart), which saved 225 LUTs and 360 flip-flops a lane.
-The breaker logic alone (2,728) is above the estimate of 2,500 for the breaker
+The breaker logic alone (2,852) is above the estimate of 2,500 for the breaker
 logic, the matrix loader and the digital I/O together, and the compensation
-unit (2,605) has no line of its own in the estimate. The EBR count adds the
-sine table (1) and the static source table (2) to the plan's figures. Yosys maps each lane's memory as three pairs of 1,024 x 18
+unit (6,082) has no line of its own in the estimate. The tails take about
+1,600 of its LUTs, 1,200 of its flip-flops and five of its EBRs (the tail
+table three, the window table one, and the fine table one more than the
+18-bit table it replaces). Of these, the real part of the tails takes 189
+LUTs, 12 RAM cells and 22 flip-flops. The port-matrix and scan registers
+take 77 LUTs and 83 flip-flops more. The 35-bit port-matrix entries take
+700 LUTs, 838 flip-flops, three EBRs and eight MULT18X18D, most of it in the
+second multiplier bank and the 63-bit product and accumulator. The
+assembler, compensation and breaker rows are from the working tree with the
+tails, the compensation row with their real part and the 35-bit entries.
+The core rows predate them, and their
+EBR count adds the sine table (1) and the static source table (2) to the
+plan's figures. Yosys maps each lane's memory as three pairs of 1,024 x 18
 blocks, so the read multiplexer is three to one.
 
 One lane placed and routed alone (``flow/ooc_lane.sh SEED``, nextpnr-ecp5
@@ -949,8 +1374,8 @@ placed. The critical path starts at an EBR output (5.05 ns clock to
 output without the output register), passes the three-to-one read
 multiplexer and ends at the multiplier input register.
 
-The other modules placed alone at 100 MHz on seed 1 reach 103.3 MHz
-(``solver_comp``) and 104.8 MHz (``solver_assembler``). The control modules
+The compensation unit and the assembler placed alone are given in their
+sections. The control modules
 were placed alone on seeds 1 and 2 side by side.
 
 .. list-table::

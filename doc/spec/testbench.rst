@@ -280,7 +280,7 @@ Checks
      - ``RUN`` is taken, ``CASE`` reads started after the first flip, the list
        arms the engines and ``FAULT_LATCH`` reads 0 after ``REARM``
    * - first matrix load and flip
-     - the first load ends with ``load_done`` within 556 µs
+     - the first load ends with ``load_done`` within 529 µs (the load-time limit at 120 nodes)
    * - bank ownership rules
      - ``bank_flip`` only with ``step_tick`` and ``standby_valid``,
        ``coef_we`` only while ``load_busy``, no ``load_done`` for a load cut
@@ -432,7 +432,7 @@ without ``--threads``) and simulates 190 to 270 µs a second on one core, so a
 run takes about 40 s when the compiled case is cached and about 65 s when the
 case compiler runs as well. The short scenario ends with all 31 checks
 passing. The first load takes 373 µs from its request to ``load_done``,
-against the 556 µs limit, the bank flips at the tick of step 16, and the
+against the 529 µs limit, the bank flips at the tick of step 16, and the
 case then runs 42 steps from case step 0 before the solver-domain reset.
 Every node voltage, injection and output code of those steps equals the
 model. Node voltages reach 16,387 (1 pu is 16,384) and injections 1.8e7, so

@@ -305,7 +305,7 @@ module loader_reader (
                     comp_entries <= {1'b0, nodes, 2'b00} + {2'b00, nodes, 1'b0};
                     lane_rows    <= {1'b0, lanes, 3'b000} + {3'b000, lanes, 1'b0};
                 end
-                4'd1: poleset_entries <= {1'b0, comp_entries} + 12'd672;
+                4'd1: poleset_entries <= {1'b0, comp_entries} + 12'd1344;
                 4'd2: poleset_groups  <= poleset_entries[11:2] + {9'd0, poleset_entries[1:0] != 2'b00};
                 4'd3, 4'd4, 4'd5, 4'd6:
                     if (poleset[poleset_bit])

@@ -33,7 +33,7 @@ module loader_writer (
     output reg [10:0] coef_addr,
     output reg [35:0] coef_data,
     output reg        pm_we,
-    output reg [9:0]  pm_addr,
+    output reg [10:0] pm_addr,
     output reg [35:0] pm_data
 );
 
@@ -65,7 +65,7 @@ module loader_writer (
     reg  [3:0]  lane_row;
     reg  [7:0]  column;
     reg  [10:0] column_base;
-    reg  [9:0]  port_count;
+    reg  [10:0] port_count;
 
     assign fifo_rd_en = !fifo_rd_empty;
 
@@ -78,7 +78,7 @@ module loader_writer (
     wire        entry_in   = word_in && busy && started && !cut && kind != KIND_CONTROL;
     wire [7:0]  columns_expected = nodes + (with_poleset ? 8'd6 : 8'd0);
     wire        counts_ok  = (column == columns_expected) && (row == 8'd0)
-                             && (port_count == (with_poleset ? 10'd672 : 10'd0));
+                             && (port_count == (with_poleset ? 11'd1344 : 11'd0));
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -99,13 +99,13 @@ module loader_writer (
             lane_row      <= 4'd0;
             column        <= 8'd0;
             column_base   <= 11'd0;
-            port_count    <= 10'd0;
+            port_count    <= 11'd0;
             coef_we       <= 1'b0;
             coef_lane     <= 4'd0;
             coef_addr     <= 11'd0;
             coef_data     <= 36'd0;
             pm_we         <= 1'b0;
-            pm_addr       <= 10'd0;
+            pm_addr       <= 11'd0;
             pm_data       <= 36'd0;
         end else begin
             load_done  <= 1'b0;
@@ -143,7 +143,7 @@ module loader_writer (
                 pm_we      <= 1'b1;
                 pm_addr    <= port_count;
                 pm_data    <= fifo_rd_data[35:0];
-                port_count <= port_count + 10'd1;
+                port_count <= port_count + 11'd1;
             end
 
             // CONTROL WORDS
@@ -157,7 +157,7 @@ module loader_writer (
                     lane_row     <= 4'd0;
                     column       <= 8'd0;
                     column_base  <= 11'd0;
-                    port_count   <= 10'd0;
+                    port_count   <= 11'd0;
                 end else if (code == CTRL_END && started && counts_ok) begin
                     busy          <= 1'b0;
                     standby_valid <= 1'b1;

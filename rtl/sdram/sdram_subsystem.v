@@ -64,7 +64,7 @@ module sdram_subsystem #(
     output [10:0] coef_addr,
     output [35:0] coef_data,
     output        pm_we,
-    output [9:0]  pm_addr,
+    output [10:0] pm_addr,
     output [35:0] pm_data,
 
     // bulk port, SDRAM domain

@@ -15,6 +15,8 @@ module solver_assembler #(
     input      [63:0] pinj_data2,
     input      [63:0] pinj_data3,
 
+    input      [75:0] tail_data,    // re [75:38], im [37:0], two cycles after col_rd
+
     input             dut_we,
     input      [3:0]  dut_channel,
     input      [63:0] dut_current,
@@ -130,7 +132,8 @@ module solver_assembler #(
                    dut_mem[dut_offset[3:0]] : 64'd0;
     end
 
-    // SIX-TERM SUM
+    // SEVEN-TERM SUM
+    // The tail sum of a node is at most six tails of 35 bits, 38 bits a part.
     reg        valid_2, valid_3, valid_4;
     reg [6:0]  col_2, col_3, col_4;
     reg [3:0]  shift_2, shift_3, shift_4;
@@ -158,8 +161,8 @@ module solver_assembler #(
 
         engines_re <= engines_a_re + engines_b_re;
         engines_im <= engines_a_im + engines_b_im;
-        local_3_re <= local_re;
-        local_3_im <= local_im;
+        local_3_re <= local_re + {{2{tail_data[75]}}, tail_data[75:38]};
+        local_3_im <= local_im + {{2{tail_data[37]}}, tail_data[37:0]};
 
         total_re <= engines_re + local_3_re;
         total_im <= engines_im + local_3_im;

@@ -25,10 +25,15 @@ module solver_breaker #(
 
     output reg [5:0]  arc_mask,
     output reg [83:0] pole_nodes,     // driven from the position registers
-    output     [4:0]  port_shift,
+    output reg [11:0] pole_tails,     // position k: tail at p in bit 2k, at q in bit 2k+1
+    output     [5:0]  port_shift,
     input             pole_valid,
     input      [5:0]  pole_negative,  // sign of the full pole current, 0 counts as positive
     output reg [31:0] pole_zero,
+    output reg [5:0]  tail_start,     // positions whose pole interrupts in this step
+    output            tail_clear,
+    input      [5:0]  tail_running,
+    input      [5:0]  tail_ended,
 
     output reg [31:0] breaker_state,
     output reg [5:0]  active_slot,
@@ -52,13 +57,13 @@ module solver_breaker #(
 
     // HOST TABLES
     reg [61:0] map_entry [0:63];    // poleset, slot, pattern, six pole numbers
-    reg [13:0] pole_table [0:47];   // q, p
+    reg [15:0] pole_table [0:47];   // tail flags, q, p
     reg [13:0] breaker_config [0:15]; // closed, exists, close and trip enables and lines
     reg [31:0] breaker_times [0:15];
     reg [31:0] event_step [0:31];
     reg [4:0]  event_action [0:31]; // close, breaker
     reg [31:0] event_valid;
-    reg [4:0]  shift_reg;
+    reg [5:0]  shift_reg;
     reg [15:0] load_steps;
     reg [31:0] conduct_on;
     reg        start_request, end_request;
@@ -94,7 +99,7 @@ module solver_breaker #(
             map_entry[reg_addr[7:2]] <= {map_low[25:0],
                                          reg_wdata[5:0], map_poles};
         if (table_write && reg_addr[11:8] == 4'h2 && reg_addr[7:0] < 8'd48)
-            pole_table[reg_addr[5:0]] <= reg_wdata[13:0];
+            pole_table[reg_addr[5:0]] <= reg_wdata[15:0];
         if (table_write && reg_addr[11:8] == 4'h3 && reg_addr[0])
             breaker_times[reg_addr[4:1]] <= reg_wdata;
         if (table_write && reg_addr[11:8] == 4'h4 && !reg_addr[0])
@@ -256,6 +261,7 @@ module solver_breaker #(
     reg [47:0] covered;
     reg        restart_allowed;
     reg [13:0] position_nodes [0:5];
+    reg [1:0]  position_tails [0:5];
     wire [5:0] next_pole [0:7];
     wire [5:0] active_pole [0:7];
     genvar g;
@@ -265,8 +271,10 @@ module solver_breaker #(
             assign active_pole[g] = (g < 6) ? active_poles[6*(g%6) +: 6] : 6'd63;
         end
         for (g = 0; g < 6; g = g + 1) begin : nodes
-            always @(*)
+            always @(*) begin
                 pole_nodes[14*g +: 14] = position_nodes[g];
+                pole_tails[2*g +: 2]   = position_tails[g];
+            end
         end
     endgenerate
     wire [15:0] wanted = case_started ? target : initial_closed;
@@ -277,11 +285,12 @@ module solver_breaker #(
     integer k;
 
     reg [4:0]  parted_count;
-    reg [2:0]  zero_index;
+    reg [2:0]  zero_index, zero_position;
     reg        zero_active;
     reg [5:0]  zero_mask, zero_negative;
     reg        zero_take, zero_sign, zero_publish;
     reg [31:0] zero_build;
+    reg [5:0]  tail_build;
     reg [5:0]  zero_held;
     reg [5:0]  position_arcing;     // contacts of the position's breaker have parted
     reg        mask_go;
@@ -401,6 +410,7 @@ module solver_breaker #(
             zero_take     <= 1'b0;
             zero_publish  <= 1'b0;
             zero_build    <= 32'd0;
+            tail_build    <= 6'd0;
             mask_go       <= 1'b0;
             search_go     <= 1'b0;
             compare_go    <= 1'b0;
@@ -427,6 +437,7 @@ module solver_breaker #(
             zero_take     <= 1'b0;
             zero_publish  <= 1'b0;
             zero_build    <= 32'd0;
+            tail_build    <= 6'd0;
             mask_go       <= 1'b0;
             search_go     <= 1'b0;
             compare_go    <= 1'b0;
@@ -466,10 +477,11 @@ module solver_breaker #(
                 zero_mask     <= arc_mask & position_arcing;
                 zero_negative <= pole_negative;
             end else if (zero_active) begin
-                zero_index <= zero_index + 3'd1;
-                zero_take  <= zero_index < 3'd6 && zero_mask[zero_index] && zero_pole < 6'd48;
-                zero_held  <= zero_pole;
-                zero_sign  <= zero_negative[zero_index];
+                zero_index    <= zero_index + 3'd1;
+                zero_position <= zero_index;
+                zero_take     <= zero_index < 3'd6 && zero_mask[zero_index] && zero_pole < 6'd48;
+                zero_held     <= zero_pole;
+                zero_sign     <= zero_negative[zero_index];
                 if (zero_index == 3'd7) begin
                     held_last   <= held_build;
                     held_build  <= 48'd0;
@@ -477,8 +489,10 @@ module solver_breaker #(
                 end
             end
             zero_publish <= zero_active && zero_index == 3'd7;
-            if (zero_publish)
+            if (zero_publish) begin
                 zero_build <= 32'd0;
+                tail_build <= 6'd0;
+            end
             // Each map entry passes two registers ahead of its compare, the
             // first of them inside the block RAM.
             search_go    <= state == SEARCH;
@@ -501,14 +515,16 @@ module solver_breaker #(
             if (mask_go) begin
                 arc_mask[mask_slot]        <= case_started && mask_pole < 6'd48 && held_next[mask_pole];
                 position_arcing[mask_slot] <= arcing_mask[breaker_of(mask_pole)];
-                position_nodes[mask_slot]  <= (mask_pole < 6'd48) ? pole_table[mask_pole] : 14'h3FFF;
+                position_nodes[mask_slot]  <= (mask_pole < 6'd48) ? pole_table[mask_pole][13:0] : 14'h3FFF;
+                position_tails[mask_slot]  <= (mask_pole < 6'd48) ? pole_table[mask_pole][15:14] : 2'b00;
                 if (mask_pole < 6'd48)
                     covered[mask_pole] <= 1'b1;
             end
 
             if (zero_take) begin
                 if (held_last[zero_held] && zero_sign != negative_last[zero_held]) begin
-                    zero_seen[zero_held] <= 1'b1;
+                    zero_seen[zero_held]      <= 1'b1;
+                    tail_build[zero_position] <= 1'b1;
                     if (zero_held < 6'd32)
                         zero_build[zero_held[4:0]] <= 1'b1;
                 end
@@ -676,10 +692,34 @@ module solver_breaker #(
     // Every flag of a step rises in one cycle, nine cycles after pole_valid,
     // and falls with the next tick.
     always @(posedge clk) begin
-        if (rst || end_request || start_request || !run || step_tick)
-            pole_zero <= 32'd0;
-        else if (zero_publish)
-            pole_zero <= zero_build;
+        if (rst || end_request || start_request || !run || step_tick) begin
+            pole_zero  <= 32'd0;
+            tail_start <= 6'd0;
+        end else if (zero_publish) begin
+            pole_zero  <= zero_build;
+            tail_start <= tail_build;
+        end
+    end
+
+    // TAILS
+    // The tails live in the compensation unit. A case start or a host stop
+    // ends them, and only reset and START clear the count.
+    reg [7:0] tails_cut;
+    reg [2:0] cut_now;
+    reg [8:0] cut_sum;
+    integer   e;
+    assign tail_clear = start_request || !run;
+    always @(*) begin
+        cut_now = 3'd0;
+        for (e = 0; e < 6; e = e + 1)
+            cut_now = cut_now + {2'd0, tail_ended[e]};
+        cut_sum = {1'b0, tails_cut} + {6'd0, cut_now};
+    end
+    always @(posedge clk) begin
+        if (rst || start_request)
+            tails_cut <= 8'd0;
+        else
+            tails_cut <= cut_sum[8] ? 8'hFF : cut_sum[7:0];
     end
 
     // CAPTURE STATUS
@@ -705,7 +745,7 @@ module solver_breaker #(
     // REGISTERS
     always @(posedge clk) begin
         if (rst) begin
-            shift_reg     <= 5'd0;
+            shift_reg     <= 6'd0;
             load_steps    <= 16'd23;
             start_request <= 1'b0;
             end_request   <= 1'b0;
@@ -715,14 +755,14 @@ module solver_breaker #(
             start_request <= table_write && reg_addr[11:0] == 12'h007 && reg_wdata[0];
             end_request   <= table_write && reg_addr[11:0] == 12'h007 && reg_wdata[1];
             if (table_write && reg_addr[11:0] == 12'h003)
-                shift_reg <= reg_wdata[4:0];
+                shift_reg <= reg_wdata[5:0];
             if (table_write && reg_addr[11:0] == 12'h008)
                 load_steps <= reg_wdata[15:0];
             reg_ack   <= block_hit;
             reg_rdata <= 32'd0;
             if (block_hit && !reg_write)
                 case (reg_addr[11:0])
-                    12'h003: reg_rdata <= {27'd0, shift_reg};
+                    12'h003: reg_rdata <= {26'd0, shift_reg};
                     12'h004: reg_rdata <= {26'd0, arc_mask};
                     12'h005: reg_rdata <= conduct_on;
                     12'h006: reg_rdata <= {10'd0, tag_slot, 12'd0, faulted, tag_valid,
@@ -732,6 +772,7 @@ module solver_breaker #(
                     12'h00A: reg_rdata <= {16'd0, active_pattern};
                     12'h00B: reg_rdata <= {16'd0, event_count};
                     12'h00C: reg_rdata <= {26'd0, active_number};
+                    12'h00D: reg_rdata <= {16'd0, tails_cut, 2'd0, tail_running};
                     default: reg_rdata <= 32'd0;
                 endcase
         end

@@ -1,20 +1,32 @@
 // Compensation of arcing breaker poles through the port matrix.
 module solver_comp #(
-    parameter NODES = 120
+    parameter NODES  = 120,
+    parameter COMMIT = 1776         // step cycle of the tail table update
 ) (
     input             clk,
     input             rst,
 
     input             step_tick,
+    input      [10:0] step_cycle,
     input             bank_flip,
     input      [11:0] phase_index,
+    input      [31:0] step_phase,
+    input      [31:0] phase_step,
     input      [5:0]  arc_mask,
     input      [83:0] pole_nodes,   // position k: p in [14k+6:14k], q in [14k+13:14k+7]
-    input      [4:0]  port_shift,
+    input      [11:0] pole_tails,   // position k: tail at p in bit 2k, at q in bit 2k+1
+    input      [5:0]  port_shift,
     input             start,
 
+    input      [5:0]  tail_start,   // positions whose pole interrupts in this step
+    input             tail_clear,
+    input      [6:0]  tail_addr,
+    output reg [75:0] tail_data,    // re [75:38], im [37:0], two cycles after tail_addr
+    output reg [5:0]  tail_running,
+    output reg [5:0]  tail_ended,
+
     input             pm_we,
-    input      [9:0]  pm_addr,
+    input      [10:0] pm_addr,     // Wh of entry e at 2e, Wl at 2e + 1
     input      [35:0] pm_data,
 
     output reg        rd_en,
@@ -42,18 +54,36 @@ module solver_comp #(
 
     // TIMELINE COUNTS
     // The last port read returns at count 16. A MAC issued at count i leaves
-    // its arcing current at count i + 11, and a pole issue needs it at count
-    // i + 2, so the pole products follow the last possible MAC at count 54.
+    // its arcing current at count i + 12, so the last possible MAC (count 54)
+    // leaves A at 66, and position k, member k or lower, has A by 36 + 6k.
+    // The pole products read A two counts after their issue, at 57 + 2k.
     localparam PORTS_READY = 7'd17;
-    localparam POLE_ISSUE  = 7'd62;
-    localparam LAST_COUNT  = 7'd80;
+    localparam LAST_COUNT  = 7'd112;
+    localparam LAST_EARLY  = 6'd40;
+
+    // ROTATION PRODUCT KINDS
+    // Every rotation product is a pair of passes, the coefficient's upper
+    // part first, and leaves rshr(x, 33) of the exact 71-bit sum ten counts
+    // after its first pass. The operands are scaled so that 33 is the shift
+    // of every kind, and F + rshr(y, 27) is taken as rshr(y + F * 2^27, 27).
+    localparam OFFSET  = 3'd0;      // d = rshr(v * 102944, 17)
+    localparam SQUARE  = 3'd1;      // e = rshr(d * d, 28)
+    localparam CORRECT = 3'd2;      // R = rshr(F * (2^27 - e + jd), 27)
+    localparam POLE    = 3'd3;      // i + jq = A * R(theta_n)
+    localparam WINDOW  = 3'd4;      // t = rshr(Q * G, 24)
+    localparam FADE    = 3'd6;      // a = rshr(I * H, 24)
+    localparam TURN    = 3'd5;      // T_im + j T_re = (t + ja) * R(theta_(n+1))
 
     // ARCING SET
     // The block offset and the member list are worked out serially after the
-    // tick, which is far ahead of the port voltages.
+    // tick, which is far ahead of the port voltages. The tests on each scan
+    // value are registered before the sums.
     reg [5:0]  set_mask;
     reg [5:0]  scan;
     reg        scanning;
+    reg        scan_valid, scan_member;
+    reg [2:0]  scan_position;
+    reg [5:0]  scan_square;
     reg [9:0]  block_offset;
     reg [2:0]  members;
     reg [2:0]  member [0:5];
@@ -62,21 +92,28 @@ module solver_comp #(
             scanning <= 1'b0;
             set_mask <= 6'd0;
         end else if (step_tick) begin
-            set_mask     <= arc_mask;
-            scan         <= 6'd0;
-            scanning     <= 1'b1;
-            block_offset <= 10'd0;
-            members      <= 3'd0;
+            set_mask <= arc_mask;
+            scan     <= 6'd0;
+            scanning <= 1'b1;
         end else if (scanning) begin
             scan <= scan + 6'd1;
-            if (scan != 6'd0 && scan < set_mask)
-                block_offset <= block_offset + square(ones(scan));
-            if (scan < 6'd6 && set_mask[scan[2:0]]) begin
-                member[members] <= scan[2:0];
-                members         <= members + 3'd1;
-            end
             if (scan == 6'd63)
                 scanning <= 1'b0;
+        end
+
+        scan_valid    <= !rst && !step_tick && scanning;
+        scan_member   <= scan < 6'd6 && set_mask[scan[2:0]];
+        scan_position <= scan[2:0];
+        scan_square   <= (scan != 6'd0 && scan < set_mask) ? square(ones(scan)) : 6'd0;
+        if (step_tick) begin
+            block_offset <= 10'd0;
+            members      <= 3'd0;
+        end else if (scan_valid) begin
+            block_offset <= block_offset + {4'd0, scan_square};
+            if (scan_member) begin
+                member[members] <= scan_position;
+                members         <= members + 3'd1;
+            end
         end
     end
 
@@ -90,24 +127,28 @@ module solver_comp #(
         end
     endfunction
 
-    function [9:0] square;
+    function [5:0] square;
         input [2:0] value;
         begin
             case (value)
-                3'd1:    square = 10'd1;
-                3'd2:    square = 10'd4;
-                3'd3:    square = 10'd9;
-                3'd4:    square = 10'd16;
-                3'd5:    square = 10'd25;
-                3'd6:    square = 10'd36;
-                default: square = 10'd0;
+                3'd1:    square = 6'd1;
+                3'd2:    square = 6'd4;
+                3'd3:    square = 6'd9;
+                3'd4:    square = 6'd16;
+                3'd5:    square = 6'd25;
+                3'd6:    square = 6'd36;
+                default: square = 6'd0;
             endcase
         end
     endfunction
 
     // TIMELINE
+    // ports_ready is high at count PORTS_READY. It is decoded a count ahead,
+    // because the compare fanned out to the port, issue and arcing-current
+    // registers was the unit's worst path.
     reg [6:0] count;
     reg       running;
+    reg       ports_ready;
     always @(posedge clk) begin
         if (rst) begin
             running <= 1'b0;
@@ -119,6 +160,7 @@ module solver_comp #(
             count   <= count + 7'd1;
             running <= count != LAST_COUNT;
         end
+        ports_ready <= !rst && !start && running && count == PORTS_READY - 7'd1;
     end
 
     // PORT VOLTAGE READS
@@ -193,7 +235,7 @@ module solver_comp #(
     reg [24:0] port_im [0:5];
     integer p;
     always @(posedge clk) begin
-        if (running && count == PORTS_READY)
+        if (ports_ready)
             for (p = 0; p < 6; p = p + 1) begin
                 port_re[p] <= difference(open_voltage[2*p][63:32], open_voltage[2*p+1][63:32]);
                 port_im[p] <= difference(open_voltage[2*p][31:0],  open_voltage[2*p+1][31:0]);
@@ -214,43 +256,124 @@ module solver_comp #(
     endfunction
 
     // PORT MATRIX RAM
-    // The EBR output is taken into a fabric register before the operand
-    // multiplexer, because the unregistered output takes about 5 ns.
+    // Wh and Wl of an entry are kept at the same address of two memories,
+    // each three blocks of 512 entries, so one read gives the whole entry.
+    // Each EBR output is taken into a fabric register of its own, and the
+    // block is selected behind it, because the unregistered output takes
+    // about 5 ns.
     reg        half;
     reg [10:0] pm_write_addr;
-    reg        pm_write_en;
+    reg        pm_write_en, pm_write_low;
     reg [35:0] pm_write_data;
-    reg [35:0] pm_mem [0:2*HALF-1];
     reg [10:0] pm_read_addr;
-    reg [35:0] pm_q, pm_word;
+    reg [1:0]  pm_q_block, pm_word_block;
+    wire [71:0] pm_block_word [0:2];
     always @(posedge clk) begin
         if (rst)
             half <= 1'b0;
         else if (bank_flip)
             half <= ~half;
         pm_write_en   <= !rst && pm_we;
-        pm_write_addr <= {1'b0, pm_addr} + (half ? 11'd0 : HALF[10:0]);
+        pm_write_low  <= pm_addr[0];
+        pm_write_addr <= {1'b0, pm_addr[10:1]} + (half ? 11'd0 : HALF[10:0]);
         pm_write_data <= pm_data;
-        if (pm_write_en)
-            pm_mem[pm_write_addr] <= pm_write_data;
-        pm_q    <= pm_mem[pm_read_addr];
-        pm_word <= pm_q;
+        pm_q_block    <= pm_read_addr[10:9];
+        pm_word_block <= pm_q_block;
+    end
+
+    genvar b;
+    generate
+        for (b = 0; b < 3; b = b + 1) begin : pm_block
+            reg [35:0] high [0:511];
+            reg [35:0] low [0:511];
+            reg [71:0] q, word;
+            always @(posedge clk) begin
+                if (pm_write_en && !pm_write_low && pm_write_addr[10:9] == b)
+                    high[pm_write_addr[8:0]] <= pm_write_data;
+                if (pm_write_en && pm_write_low && pm_write_addr[10:9] == b)
+                    low[pm_write_addr[8:0]] <= pm_write_data;
+                q    <= {high[pm_read_addr[8:0]], low[pm_read_addr[8:0]]};
+                word <= q;
+            end
+            assign pm_block_word[b] = word;
+        end
+    endgenerate
+    // Bits 35 and 17 of a Wl entry are 0 and are not read.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [71:0] pm_word = pm_word_block[1] ? pm_block_word[2] :
+                          pm_word_block[0] ? pm_block_word[1] : pm_block_word[0];
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // EARLY TIMELINE
+    // The fine rotations of theta_n and theta_(n+1) are formed from the
+    // tick, while the multiplier is idle during the solve.
+    reg [5:0] early;
+    reg       early_running;
+    always @(posedge clk) begin
+        if (rst) begin
+            early_running <= 1'b0;
+            early         <= 6'd0;
+        end else if (step_tick) begin
+            early_running <= 1'b1;
+            early         <= 6'd0;
+        end else if (early_running) begin
+            early         <= early + 6'd1;
+            early_running <= early != LAST_EARLY;
+        end
+    end
+
+    // ROTATION ISSUE
+    // Pair p of a kind goes out at two consecutive counts, p selecting the
+    // rotation (0 for theta_n) or the position. The kind is decoded one count
+    // ahead and registered, which keeps the count compares off the issue path.
+    reg       rotation_go;
+    reg [2:0] rotation_kind;
+    reg [3:0] rotation_pass;
+    wire      early_ahead = !rst && !step_tick && early_running;
+    wire      count_ahead = !rst && !start && running;
+    always @(posedge clk) begin
+        rotation_go   <= 1'b1;
+        rotation_kind <= OFFSET;
+        rotation_pass <= early[3:0] - 4'd2;
+        if (early_ahead && early >= 6'd2 && early < 6'd6) begin
+            rotation_kind <= OFFSET;
+        end else if (early_ahead && early >= 6'd12 && early < 6'd16) begin
+            rotation_kind <= SQUARE;
+            rotation_pass <= early[3:0] - 4'd12;
+        end else if (early_ahead && early >= 6'd22 && early < 6'd26) begin
+            rotation_kind <= CORRECT;
+            rotation_pass <= early[3:0] - 4'd6;
+        end else if (count_ahead && count >= 7'd53 && count < 7'd65) begin
+            rotation_kind <= POLE;
+            rotation_pass <= count[3:0] - 4'd5;
+        end else if (count_ahead && count >= 7'd65 && count < 7'd77) begin
+            rotation_kind <= WINDOW;
+            rotation_pass <= count[3:0] - 4'd1;
+        end else if (count_ahead && count >= 7'd77 && count < 7'd89) begin
+            rotation_kind <= FADE;
+            rotation_pass <= count[3:0] - 4'd13;
+        end else if (count_ahead && count >= 7'd89 && count < 7'd101) begin
+            rotation_kind <= TURN;
+            rotation_pass <= count[3:0] - 4'd9;
+        end else begin
+            rotation_go <= 1'b0;
+        end
     end
 
     // PRODUCT ISSUE
-    // Rows of the set's block are issued back to back, then the six pole
-    // currents A_k * (C + jS) reuse the same multiplier.
+    // Rows of the set's block are issued back to back, then the rotation
+    // products reuse the same multiplier.
     reg        mac_active;
     reg [2:0]  mac_row, mac_column;
     reg [9:0]  mac_entry;
-    reg        issue_valid, issue_pole, issue_first, issue_last;
-    reg [2:0]  issue_source, issue_target;
+    reg        issue_valid, issue_rotation, issue_high, issue_first, issue_last;
+    reg [2:0]  issue_source, issue_target, issue_kind;
     always @(posedge clk) begin
-        issue_valid <= 1'b0;
-        issue_pole  <= 1'b0;
+        issue_valid    <= 1'b0;
+        issue_rotation <= 1'b0;
         if (rst) begin
             mac_active <= 1'b0;
-        end else if (running && count == PORTS_READY) begin
+        end else if (ports_ready) begin
             mac_active <= members != 3'd0;
             mac_row    <= 3'd0;
             mac_column <= 3'd0;
@@ -270,64 +393,216 @@ module solver_comp #(
             end else begin
                 mac_column <= mac_column + 3'd1;
             end
-        end else if (running && count >= POLE_ISSUE && count < POLE_ISSUE + 7'd6) begin
-            issue_valid  <= 1'b1;
-            issue_pole   <= 1'b1;
-            issue_source <= count[2:0] - POLE_ISSUE[2:0];
+        end else if (rotation_go) begin
+            issue_valid    <= 1'b1;
+            issue_rotation <= 1'b1;
+            issue_kind     <= rotation_kind;
+            issue_high     <= !rotation_pass[0];
+            issue_source   <= rotation_pass[3:1];
         end
     end
 
-    // PHASE ROTATION
-    wire [11:0] sine_index = phase_index;
-    wire [11:0] cosine_index = sine_index + 12'd1024;
-    wire [11:0] rom_index = (count == 7'd0) ? sine_index : cosine_index;
-    wire [9:0]  rom_addr = rom_index[10] ? ~rom_index[9:0] : rom_index[9:0];
-    wire [17:0] rom_data;
-    reg         rom_sign;
-    reg  [17:0] sine_value, cosine_value;
-    solver_sine sine_rom (
-        .clk (clk),
-        .addr(rom_addr),
-        .data(rom_data)
-    );
+    // TAIL SETUP
+    // A position without a running tail takes its pole's nodes and flags,
+    // so that a tail keeps them while the pole set changes. d counts the
+    // steps since the zero, 1 in the first step of a tail.
+    reg  [31:3] next_phase;
+    // The three lowest bits of a phase take no part in the rotation.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [31:0] phase_sum = step_phase + phase_step;
+    /* verilator lint_on UNUSEDSIGNAL */
+    reg  [6:0]  tail_p [0:5];
+    reg  [6:0]  tail_q [0:5];
+    reg  [1:0]  tail_flags [0:5];
+    reg  [7:0]  tail_age [0:5];
+    reg  [7:0]  age_next [0:5];
+    integer h, n;
+    always @(*)
+        for (n = 0; n < 6; n = n + 1)
+            age_next[n] = tail_running[n] ? tail_age[n] + 8'd1 : 8'd1;
     always @(posedge clk) begin
-        rom_sign <= rom_index[11];
-        if (running && count == 7'd1)
-            sine_value <= rom_sign ? -rom_data : rom_data;
-        if (running && count == 7'd2)
-            cosine_value <= rom_sign ? -rom_data : rom_data;
+        if (step_tick)
+            next_phase <= phase_sum[31:3];
+        if (start) begin
+            for (h = 0; h < 6; h = h + 1)
+                if (!tail_running[h]) begin
+                    tail_p[h]     <= pole_nodes[14*h +: 7];
+                    tail_q[h]     <= pole_nodes[14*h+7 +: 7];
+                    tail_flags[h] <= pole_tails[2*h +: 2];
+                end
+        end
+        if (step_tick)
+            for (h = 0; h < 6; h = h + 1)
+                tail_age[h] <= age_next[h];
     end
 
+    // FINE TABLE
+    // Early counts 0 to 3 read the sine and cosine entries of theta_n and
+    // theta_(n+1), with the quadrant rule of the 18-bit table. The EBR
+    // output is registered before the sign is applied, because the
+    // unregistered output and the 35-bit negation missed 100 MHz.
+    wire [11:0] fine_base  = early[1] ? next_phase[31:20] : phase_index;
+    wire [11:0] fine_index = {fine_base[11:10] + {1'b0, early[0]}, fine_base[9:0]};
+    wire [32:0] fine_data;
+    reg  [32:0] fine_q;
+    reg  [1:0]  fine_sign;
+    reg  [34:0] fine_sine [0:1];
+    reg  [34:0] fine_cosine [0:1];
+    wire [34:0] fine_value = fine_sign[1] ? -{2'b00, fine_q} : {2'b00, fine_q};
+    always @(posedge clk) begin
+        fine_sign <= {fine_sign[0], fine_index[11]};
+        fine_q    <= fine_data;
+        if (early_running && early >= 6'd2 && early < 6'd6) begin
+            if (early[0])
+                fine_cosine[early[2]] <= fine_value;
+            else
+                fine_sine[early[2]] <= fine_value;
+        end
+    end
+
+    // WINDOW TABLES
+    // G_d = 2^24 - 768 d^2 + 2 d^3 for d = 1 to 255 and H_d = 2^24 -
+    // 196608 d^2 + 8192 d^3 for d = 1 to 15, read for each position at early
+    // counts 5 to 10. Entry 0 is never used. H_d is a multiple of 2^13, so
+    // its table holds H_d / 2^13 in 11 bits, and H_d is 0 from d = 16.
+    reg [23:0] window_rom [0:255];
+    reg [23:0] window_q;
+    reg [23:0] tail_gain [0:7];
+    reg [10:0] fade_rom [0:15];
+    reg [10:0] fade_q;
+    reg [10:0] fade_gain [0:7];
+    integer    entry;
+    /* verilator lint_off UNUSEDSIGNAL */
+    integer    window_value;
+    /* verilator lint_on UNUSEDSIGNAL */
+    initial begin
+        window_rom[0] = 24'd0;
+        for (entry = 1; entry < 256; entry = entry + 1) begin
+            window_value      = 16777216 - 768 * entry * entry + 2 * entry * entry * entry;
+            window_rom[entry] = window_value[23:0];
+        end
+        fade_rom[0] = 11'd0;
+        for (entry = 1; entry < 16; entry = entry + 1) begin
+            window_value    = 2048 - 24 * entry * entry + entry * entry * entry;
+            fade_rom[entry] = window_value[10:0];
+        end
+    end
+    wire [2:0] window_slot = early[2:0] - 3'd6;
+    wire [7:0] window_age = age_next[early[2:0] - 3'd5];
+    always @(posedge clk) begin
+        window_q <= window_rom[window_age];
+        fade_q   <= (window_age[7:4] == 4'd0) ? fade_rom[window_age[3:0]] : 11'd0;
+        if (early_running && early >= 6'd6 && early < 6'd12) begin
+            tail_gain[window_slot] <= window_q;
+            fade_gain[window_slot] <= fade_q;
+        end
+    end
+
+    solver_sine sine_rom (
+        .clk (clk),
+        .addr(fine_index[10] ? ~fine_index[9:0] : fine_index[9:0]),
+        .data(fine_data)
+    );
+
     // OPERAND SELECT
-    // The pole products take (C, S) as the coefficient and A as X, so the
-    // real part of the product is the pole current.
-    reg [2:0]  valid_d, pole_d, first_d, last_d;
+    // A pole product takes R(theta_n) as the coefficient and A as X, so its
+    // parts are the pole current and the quadrature current. The rotation
+    // operands are picked one cycle ahead, with the upper or lower part of
+    // the coefficient (c >>> 17, or c[16:0]).
+    reg [2:0]  valid_d, rotation_d, high_d, first_d, last_d;
+    reg [1:0]  pole_d;
+    reg [2:0]  kind_d [0:2];
     reg [2:0]  source_d [0:1];
     reg [2:0]  target_d [0:2];
     reg [34:0] arc_re [0:5];
     reg [34:0] arc_im [0:5];
-    reg signed [17:0] mul_coef_re, mul_coef_im;
+    reg [34:0] quadrature_operand [0:15]; // Q of position k at k, t at 8 + k
+    reg [34:0] real_operand [0:15];       // I of position k at k, a at 8 + k
+    reg [17:0] rotation_offset [0:1]; // d of each rotation
+    reg [6:0]  rotation_square [0:1]; // e
+    reg [34:0] rotation_re [0:1];   // Rc
+    reg [34:0] rotation_im [0:1];   // Rs
+    reg [34:0] rotation_x_re, rotation_x_im, rotation_x_reg_re, rotation_x_reg_im;
+    reg [17:0] rotation_coef_re, rotation_coef_im;
+    reg signed [17:0] mul_coef_re, mul_coef_im, mul_low_re, mul_low_im;
     reg signed [17:0] mul_xh_re, mul_xl_re, mul_xh_im, mul_xl_im;
     reg [34:0] operand_re, operand_im;
+    reg [34:0] whole_re, whole_im;
+    wire       pick = source_d[0][0];
+    wire [17:0] pick_offset = rotation_offset[pick];
+    wire [34:0] theta_offset = {{17{pick_offset[17]}}, pick_offset};
+    wire [16:0] pick_phase = pick ? next_phase[19:3] : step_phase[19:3];
+    wire [3:0]  operand_address = {kind_d[0] == TURN, source_d[0]};
+    wire [34:0] quadrature_read = quadrature_operand[operand_address];
+    wire [34:0] real_read = real_operand[operand_address];
     always @(*) begin
+        whole_re  = 35'd102944;
+        whole_im  = 35'd0;
+        rotation_x_re = 35'd0;
+        rotation_x_im = 35'd0;
+        case (kind_d[0])
+            OFFSET: rotation_x_re = {{2{~pick_phase[16]}}, pick_phase[15:0], 1'b1, 16'd0};
+            SQUARE: begin
+                whole_re  = theta_offset;
+                rotation_x_re = {theta_offset[29:0], 5'd0};
+            end
+            CORRECT: begin
+                whole_re  = 35'h200000000 - {22'd0, rotation_square[pick], 6'd0};
+                whole_im  = {theta_offset[28:0], 6'd0};
+                rotation_x_re = fine_cosine[pick];
+                rotation_x_im = fine_sine[pick];
+            end
+            POLE: begin
+                whole_re = rotation_re[0];
+                whole_im = rotation_im[0];
+            end
+            WINDOW: begin
+                whole_re  = {2'd0, tail_gain[source_d[0]], 9'd0};
+                rotation_x_re = quadrature_read;
+            end
+            FADE: begin
+                whole_re  = {2'd0, fade_gain[source_d[0]], 22'd0};
+                rotation_x_re = real_read;
+            end
+            default: begin
+                whole_re  = rotation_re[1];
+                whole_im  = rotation_im[1];
+                rotation_x_re = quadrature_read;
+                rotation_x_im = real_read;
+            end
+        endcase
         operand_re = pole_d[1] ? arc_re[source_d[1]] :
+                     rotation_d[1] ? rotation_x_reg_re :
                      {{10{port_re[source_d[1]][24]}}, port_re[source_d[1]]};
         operand_im = pole_d[1] ? arc_im[source_d[1]] :
+                     rotation_d[1] ? rotation_x_reg_im :
                      {{10{port_im[source_d[1]][24]}}, port_im[source_d[1]]};
     end
     always @(posedge clk) begin
         valid_d     <= rst ? 3'd0 : {valid_d[1:0], issue_valid};
-        pole_d      <= {pole_d[1:0], issue_pole};
+        rotation_d  <= {rotation_d[1:0], issue_rotation};
+        pole_d      <= {pole_d[0], issue_rotation && issue_kind == POLE};
+        high_d      <= {high_d[1:0], issue_high};
+        kind_d[0]   <= issue_kind;
+        kind_d[1]   <= kind_d[0];
+        kind_d[2]   <= kind_d[1];
         first_d     <= {first_d[1:0], issue_first};
         last_d      <= {last_d[1:0], issue_last};
         source_d[0] <= issue_source;
         source_d[1] <= source_d[0];
-        target_d[0] <= issue_pole ? issue_source : issue_target;
+        target_d[0] <= issue_rotation ? issue_source : issue_target;
         target_d[1] <= target_d[0];
         target_d[2] <= target_d[1];
 
-        mul_coef_re <= pole_d[1] ? cosine_value : pm_word[35:18];
-        mul_coef_im <= pole_d[1] ? sine_value : pm_word[17:0];
+        rotation_x_reg_re <= rotation_x_re;
+        rotation_x_reg_im <= rotation_x_im;
+        rotation_coef_re  <= high_d[0] ? whole_re[34:17] : {1'b0, whole_re[16:0]};
+        rotation_coef_im  <= high_d[0] ? whole_im[34:17] : {1'b0, whole_im[16:0]};
+
+        mul_coef_re <= rotation_d[1] ? rotation_coef_re : pm_word[71:54];
+        mul_coef_im <= rotation_d[1] ? rotation_coef_im : pm_word[53:36];
+        mul_low_re  <= {1'b0, pm_word[34:18]};
+        mul_low_im  <= {1'b0, pm_word[16:0]};
         mul_xh_re   <= operand_re[34:17];
         mul_xl_re   <= {1'b0, operand_re[16:0]};
         mul_xh_im   <= operand_im[34:17];
@@ -335,20 +610,28 @@ module solver_comp #(
     end
 
     // COMPLEX MULTIPLIER
-    reg [2:0]  valid_m, pole_m, first_m, last_m;
+    // The second bank takes Wl of a port-matrix entry beside Wh in the
+    // first, so a port product needs one pass. Its results are not used by
+    // the rotation products.
+    reg [2:0]  valid_m, rotation_m, high_m, first_m, last_m;
+    reg [2:0]  kind_m [0:2];
     reg [2:0]  target_m [0:2];
     reg signed [35:0] prod_rr_h, prod_rr_l, prod_ii_h, prod_ii_l;
     reg signed [35:0] prod_ri_h, prod_ri_l, prod_ir_h, prod_ir_l;
     reg signed [36:0] part_re_h, part_re_l, part_im_h, part_im_l;
-    reg signed [53:0] prod_re;
-    // The imaginary part is used only by the port products, which fit 48 bits.
-    /* verilator lint_off UNUSEDSIGNAL */
-    reg signed [53:0] prod_im;
-    /* verilator lint_on UNUSEDSIGNAL */
+    reg signed [53:0] prod_re, prod_im;
+    reg signed [35:0] low_rr_h, low_rr_l, low_ii_h, low_ii_l;
+    reg signed [35:0] low_ri_h, low_ri_l, low_ir_h, low_ir_l;
+    reg signed [36:0] low_re_h, low_re_l, low_im_h, low_im_l;
+    reg signed [53:0] low_re, low_im;
     integer t;
     always @(posedge clk) begin
         valid_m     <= rst ? 3'd0 : {valid_m[1:0], valid_d[2]};
-        pole_m      <= {pole_m[1:0], pole_d[2]};
+        rotation_m  <= {rotation_m[1:0], rotation_d[2]};
+        high_m      <= {high_m[1:0], high_d[2]};
+        kind_m[0]   <= kind_d[2];
+        kind_m[1]   <= kind_m[0];
+        kind_m[2]   <= kind_m[1];
         first_m     <= {first_m[1:0], first_d[2]};
         last_m      <= {last_m[1:0], last_d[2]};
         target_m[0] <= target_d[2];
@@ -371,44 +654,145 @@ module solver_comp #(
 
         prod_re <= {part_re_h, 17'd0} + {{17{part_re_l[36]}}, part_re_l};
         prod_im <= {part_im_h, 17'd0} + {{17{part_im_l[36]}}, part_im_l};
+
+        low_rr_h <= mul_low_re * mul_xh_re;
+        low_rr_l <= mul_low_re * mul_xl_re;
+        low_ii_h <= mul_low_im * mul_xh_im;
+        low_ii_l <= mul_low_im * mul_xl_im;
+        low_ri_h <= mul_low_re * mul_xh_im;
+        low_ri_l <= mul_low_re * mul_xl_im;
+        low_ir_h <= mul_low_im * mul_xh_re;
+        low_ir_l <= mul_low_im * mul_xl_re;
+
+        low_re_h <= {low_rr_h[35], low_rr_h} - {low_ii_h[35], low_ii_h};
+        low_re_l <= {low_rr_l[35], low_rr_l} - {low_ii_l[35], low_ii_l};
+        low_im_h <= {low_ri_h[35], low_ri_h} + {low_ir_h[35], low_ir_h};
+        low_im_l <= {low_ri_l[35], low_ri_l} + {low_ir_l[35], low_ir_l};
+
+        low_re <= {low_re_h, 17'd0} + {{17{low_re_l[36]}}, low_re_l};
+        low_im <= {low_im_h, 17'd0} + {{17{low_im_l[36]}}, low_im_l};
+    end
+
+    // PORT PRODUCTS
+    // W U = (Wh U) 2^17 + Wl U is at most 60 bits and the sum of six 63
+    // bits, both exact here.
+    reg signed [62:0] product_re, product_im;
+    reg               product_valid, product_first, product_last;
+    reg [2:0]         product_target;
+    always @(posedge clk) begin
+        product_valid  <= !rst && valid_m[2] && !rotation_m[2];
+        product_first  <= first_m[2];
+        product_last   <= last_m[2];
+        product_target <= target_m[2];
+        product_re     <= {prod_re[45:0], 17'd0} + {{9{low_re[53]}}, low_re};
+        product_im     <= {prod_im[45:0], 17'd0} + {{9{low_im[53]}}, low_im};
     end
 
     // ACCUMULATE
-    // A port product is at most 43 bits and six of them 46, so 48 bits hold
-    // the exact sum.
-    reg signed [47:0] acc_re, acc_im;
+    reg signed [62:0] acc_re, acc_im;
     reg               acc_push;
     reg [2:0]         acc_target;
     always @(posedge clk) begin
-        acc_push   <= !rst && valid_m[2] && !pole_m[2] && last_m[2];
-        acc_target <= target_m[2];
-        if (valid_m[2] && !pole_m[2]) begin
-            acc_re <= (first_m[2] ? 48'sd0 : acc_re) + prod_re[47:0];
-            acc_im <= (first_m[2] ? 48'sd0 : acc_im) + prod_im[47:0];
+        acc_push   <= !rst && product_valid && product_last;
+        acc_target <= product_target;
+        if (product_valid) begin
+            acc_re <= (product_first ? 63'sd0 : acc_re) + product_re;
+            acc_im <= (product_first ? 63'sd0 : acc_im) + product_im;
+        end
+    end
+
+    // ROTATION RESULTS
+    // The upper pass is held and the lower one added to it shifted by 17,
+    // which gives the exact 71-bit sum. Its low 17 bits are those of the
+    // lower pass and do not reach rshr(x, 33), so only bits 70:17 are added.
+    // I, Q and T are clamped to 35 bits. G and H are below 2^24 - 2^9 for
+    // d >= 1, so t and a stay below 2^34 - 2^19 and their sat35 never acts.
+    // The turn product is (t + ja) R = T_im + j T_re, stored crosswise.
+    reg signed [53:0] hold_re, hold_im;
+    reg               wide_low_zero;
+    reg               wide_valid, round_valid;
+    reg [2:0]         wide_kind, round_kind;
+    reg [2:0]         wide_target, round_target;
+    /* verilator lint_off UNUSEDSIGNAL */
+    reg signed [53:0] wide_re, wide_im;     // bits 70:17 of the sum
+    reg signed [37:0] round_re, round_im;
+    /* verilator lint_on UNUSEDSIGNAL */
+    reg [34:0]        tail_re [0:7];
+    reg [34:0]        tail_im [0:7];
+    always @(posedge clk) begin
+        if (valid_m[2] && rotation_m[2] && high_m[2]) begin
+            hold_re <= prod_re;
+            hold_im <= prod_im;
+        end
+        wide_valid    <= !rst && valid_m[2] && rotation_m[2] && !high_m[2];
+        wide_kind     <= kind_m[2];
+        wide_target   <= target_m[2];
+        wide_re       <= hold_re + {{17{prod_re[53]}}, prod_re[53:17]};
+        wide_im       <= hold_im + {{17{prod_im[53]}}, prod_im[53:17]};
+        wide_low_zero <= prod_re[16:0] == 17'd0;
+
+        round_valid  <= !rst && wide_valid;
+        round_kind   <= wide_kind;
+        round_target <= wide_target;
+        round_re     <= wide_re[53:16] + {37'd0, wide_re[15]};
+        round_im     <= wide_im[53:16] + {37'd0, wide_im[15]};
+
+        if (round_valid) begin
+            case (round_kind)
+                OFFSET:  rotation_offset[round_target[0]] <= round_re[17:0];
+                SQUARE:  rotation_square[round_target[0]] <= round_re[6:0];
+                CORRECT: begin
+                    rotation_re[round_target[0]] <= round_re[34:0];
+                    rotation_im[round_target[0]] <= round_im[34:0];
+                end
+                TURN: begin
+                    tail_re[round_target] <= clamp(round_im);
+                    tail_im[round_target] <= clamp(round_re);
+                end
+                default: ;
+            endcase
+            // A running tail keeps its I and Q, and its arcing current is 0 anyway.
+            if ((round_kind == POLE && !tail_running[round_target]) || round_kind == WINDOW)
+                quadrature_operand[{round_kind == WINDOW, round_target}] <=
+                    (round_kind == WINDOW) ? round_re[34:0] : clamp(round_im);
+            if ((round_kind == POLE && !tail_running[round_target]) || round_kind == FADE)
+                real_operand[{round_kind == FADE, round_target}] <=
+                    (round_kind == FADE) ? round_re[34:0] : clamp(round_re);
         end
     end
 
     // POLE CURRENT SIGNS
-    // The sign is taken from the full 54-bit pole current.
+    // The sign is that of the full 71-bit pole current, whose low 17 bits
+    // are not negative.
     always @(posedge clk) begin
         if (rst) begin
             pole_valid    <= 1'b0;
             pole_negative <= 6'd0;
             pole_zero     <= 6'd0;
         end else begin
-            pole_valid <= valid_m[2] && pole_m[2] && target_m[2] == 3'd5;
-            if (valid_m[2] && pole_m[2]) begin
-                pole_negative[target_m[2]] <= prod_re[53];
-                pole_zero[target_m[2]]     <= prod_re == 54'sd0;
+            pole_valid <= wide_valid && wide_kind == POLE && wide_target == 3'd5;
+            if (wide_valid && wide_kind == POLE) begin
+                pole_negative[wide_target] <= wide_re[53];
+                pole_zero[wide_target]     <= wide_re == 54'sd0 && wide_low_zero;
             end
         end
     end
+
+    function [34:0] clamp;
+        input [37:0] value;
+        begin
+            if (value[37:34] == {4{value[37]}})
+                clamp = value[34:0];
+            else
+                clamp = value[37] ? 35'h400000000 : 35'h3FFFFFFFF;
+        end
+    endfunction
 
     // ARCING CURRENTS
     wire        arc_valid;
     wire [2:0]  arc_target;
     wire [34:0] arc_value_re, arc_value_im;
-    solver_round #(.WIDTH(48), .OUT(35), .SHIFT(5), .TAG(3)) arc_round (
+    solver_round #(.WIDTH(63), .OUT(35), .SHIFT(6), .TAG(3)) arc_round (
         .clk      (clk),
         .rst      (rst),
         .in_valid (acc_push),
@@ -424,7 +808,7 @@ module solver_comp #(
 
     integer a;
     always @(posedge clk) begin
-        if (running && count == PORTS_READY) begin
+        if (ports_ready) begin
             for (a = 0; a < 6; a = a + 1) begin
                 arc_re[a] <= 35'd0;
                 arc_im[a] <= 35'd0;
@@ -453,5 +837,120 @@ module solver_comp #(
         x_data  <= {arc_re[column_position[5]], arc_im[column_position[5]]};
         x_drain <= column_position[5] == 3'd5;
     end
+
+    // TAIL DECISIONS
+    // The arcing set of the next step is final by COMMIT, so a tail whose
+    // position arcs again ends before it reaches the table. A tail runs for
+    // d = 1 to 255.
+    reg [5:0] alive, running_next, ended_next;
+    integer   w;
+    always @(*)
+        for (w = 0; w < 6; w = w + 1)
+            alive[w] = (tail_running[w] && tail_age[w] != 8'd255) || tail_start[w];
+
+    always @(posedge clk) begin
+        if (rst || tail_clear) begin
+            tail_running <= 6'd0;
+            tail_ended   <= 6'd0;
+            running_next <= 6'd0;
+            ended_next   <= 6'd0;
+        end else begin
+            tail_ended <= 6'd0;
+            if (step_cycle == COMMIT[10:0]) begin
+                running_next <= alive & ~arc_mask;
+                ended_next   <= alive & arc_mask;
+            end
+            if (step_tick) begin
+                tail_running <= running_next;
+                tail_ended   <= ended_next;
+                running_next <= 6'd0;
+                ended_next   <= 6'd0;
+            end
+        end
+    end
+
+    // TAIL TABLE
+    // The whole table is cleared after the assembler's last read of a step.
+    // From COMMIT each end adds -T at p or +T at q to its node, read, added
+    // and written back in four cycles, so tails that meet at a node sum.
+    reg  [75:0] tail_table [0:127];
+    reg         table_we;
+    reg  [6:0]  table_waddr;
+    reg  [75:0] table_wdata;
+    reg  [75:0] table_q;
+    reg         table_ready;
+    reg         clearing;
+    reg  [6:0]  clear_addr;
+    reg         committing;
+    reg  [3:0]  item;
+    reg  [1:0]  item_phase;
+    reg  [6:0]  item_node;
+    reg         item_enable, item_negate;
+    reg  [37:0] item_re, item_im;
+    wire [6:0]  table_raddr = committing ? item_node : tail_addr;
+    always @(posedge clk) begin
+        if (table_we)
+            tail_table[table_waddr] <= table_wdata;
+        table_q <= tail_table[table_raddr];
+    end
+
+    // The p end subtracts T as the sum with its complement and a carry.
+    wire [3:0]  item_next = item + 4'd1;
+    wire [2:0]  item_position = item_next[3:1];
+    wire        item_at_q = item_next[0];
+    wire [6:0]  next_node = item_at_q ? tail_q[item_position] : tail_p[item_position];
+    wire [37:0] next_re = {{3{tail_re[item_position][34]}}, tail_re[item_position]};
+    wire [37:0] next_im = {{3{tail_im[item_position][34]}}, tail_im[item_position]};
+    wire [37:0] sum_re = tail_data[75:38] + item_re + {37'd0, item_negate};
+    wire [37:0] sum_im = tail_data[37:0] + item_im + {37'd0, item_negate};
+    always @(posedge clk) begin
+        table_we    <= !rst && (clearing || (committing && item_phase == 2'd2 && item_enable));
+        table_waddr <= clearing ? clear_addr : item_node;
+        table_wdata <= clearing ? 76'd0 : {sum_re, sum_im};
+
+        if (rst) begin
+            clearing    <= 1'b0;
+            committing  <= 1'b0;
+            table_ready <= 1'b0;
+        end else begin
+            if (start) begin
+                clearing    <= 1'b1;
+                clear_addr  <= 7'd0;
+                table_ready <= 1'b0;
+            end else if (clearing) begin
+                clear_addr <= clear_addr + 7'd1;
+                clearing   <= clear_addr != 7'd127;
+            end
+
+            if (tail_clear) begin
+                committing  <= 1'b0;
+                table_ready <= 1'b0;
+            end else if (step_cycle == COMMIT[10:0]) begin
+                committing <= 1'b1;
+                item       <= 4'hF;
+                item_phase <= 2'd3;
+            end else if (committing) begin
+                item_phase <= item_phase + 2'd1;
+                if (item_phase == 2'd3) begin
+                    item        <= item_next;
+                    item_node   <= next_node;
+                    item_enable <= running_next[item_position] && tail_flags[item_position][item_at_q] &&
+                                   next_node != GROUND;
+                    item_negate <= !item_at_q;
+                    item_re     <= next_re ^ {38{!item_at_q}};
+                    item_im     <= next_im ^ {38{!item_at_q}};
+                    if (item == 4'd11) begin
+                        committing  <= 1'b0;
+                        table_ready <= 1'b1;
+                    end
+                end
+            end
+        end
+    end
+
+    // The read is zero outside a ready table, so a cleared tail or a table
+    // left from before a reset never reaches the sums.
+    always @(posedge clk)
+        tail_data <= (table_ready || committing) ? table_q : 76'd0;
 
 endmodule

@@ -41,7 +41,7 @@ module solver_core #(
     input      [10:0] coef_addr,
     input      [35:0] coef_data,
     input             pm_we,
-    input      [9:0]  pm_addr,
+    input      [10:0] pm_addr,
     input      [35:0] pm_data,
 
     output            load_req,
@@ -126,9 +126,12 @@ module solver_core #(
     wire [31:0] din_level;
     wire [5:0]  arc_mask;
     wire [83:0] pole_nodes;
-    wire [4:0]  port_shift;
+    wire [11:0] pole_tails;
+    wire [5:0]  port_shift;
     wire        pole_valid;
     wire [5:0]  pole_negative;
+    wire [5:0]  tail_start, tail_running, tail_ended;
+    wire        tail_clear;
     wire        config_fault;
     wire        breaker_ack;
     wire [31:0] breaker_rdata;
@@ -151,10 +154,15 @@ module solver_core #(
         .bank_flip     (bank_flip),
         .arc_mask      (arc_mask),
         .pole_nodes    (pole_nodes),
+        .pole_tails    (pole_tails),
         .port_shift    (port_shift),
         .pole_valid    (pole_valid),
         .pole_negative (pole_negative),
         .pole_zero     (pole_zero),
+        .tail_start    (tail_start),
+        .tail_clear    (tail_clear),
+        .tail_running  (tail_running),
+        .tail_ended    (tail_ended),
         .breaker_state (breaker_state),
         .active_slot   (active_slot),
         .arcing_set    (arcing_set),
@@ -184,6 +192,8 @@ module solver_core #(
         .step_tick    (step_tick),
         .step_cycle   (step_cycle),
         .phase_index  (step_phase[31:20]),
+        .step_phase   (step_phase),
+        .phase_step   (phase_step),
         .bank_flip    (bank_flip),
         .pinj_rd      (pinj_rd),
         .pinj_addr    (pinj_addr),
@@ -207,6 +217,11 @@ module solver_core #(
         .pole_valid   (pole_valid),
         .pole_negative(pole_negative),
         .pole_zero    (pole_flat),
+        .pole_tails   (pole_tails),
+        .tail_start   (tail_start),
+        .tail_clear   (tail_clear),
+        .tail_running (tail_running),
+        .tail_ended   (tail_ended),
         .reg_req      (reg_req),
         .reg_write    (reg_write),
         .reg_addr     (reg_addr),

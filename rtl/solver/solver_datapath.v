@@ -9,6 +9,8 @@ module solver_datapath #(
     input             step_tick,
     input      [10:0] step_cycle,
     input      [11:0] phase_index,
+    input      [31:0] step_phase,
+    input      [31:0] phase_step,
     input             bank_flip,
 
     output            pinj_rd,
@@ -28,15 +30,20 @@ module solver_datapath #(
     input      [35:0] coef_data,
 
     input             pm_we,
-    input      [9:0]  pm_addr,
+    input      [10:0] pm_addr,
     input      [35:0] pm_data,
 
     input      [5:0]  arc_mask,
     input      [83:0] pole_nodes,
-    input      [4:0]  port_shift,
+    input      [5:0]  port_shift,
     output            pole_valid,
     output     [5:0]  pole_negative,
     output     [5:0]  pole_zero,
+    input      [11:0] pole_tails,
+    input      [5:0]  tail_start,
+    input             tail_clear,
+    output     [5:0]  tail_running,
+    output     [5:0]  tail_ended,
 
     input             reg_req,
     input             reg_write,
@@ -140,6 +147,7 @@ module solver_datapath #(
     end
 
     // INJECTION ASSEMBLER
+    wire [75:0] tail_data;
     wire        asm_valid, asm_first, asm_drain;
     wire [7:0]  asm_col;
     wire [69:0] asm_data;
@@ -155,6 +163,7 @@ module solver_datapath #(
         .pinj_data1 (pinj_data1),
         .pinj_data2 (pinj_data2),
         .pinj_data3 (pinj_data3),
+        .tail_data  (tail_data),
         .dut_we     (dut_we),
         .dut_channel(dut_channel),
         .dut_current(dut_current),
@@ -185,12 +194,22 @@ module solver_datapath #(
         .clk          (clk),
         .rst          (rst),
         .step_tick    (step_tick),
+        .step_cycle   (step_cycle),
         .bank_flip    (bank_flip),
         .phase_index  (phase_index),
+        .step_phase   (step_phase),
+        .phase_step   (phase_step),
         .arc_mask     (arc_mask),
         .pole_nodes   (pole_nodes),
+        .pole_tails   (pole_tails),
         .port_shift   (port_shift),
         .start        (comp_start),
+        .tail_start   (tail_start),
+        .tail_clear   (tail_clear),
+        .tail_addr    (solve_col),
+        .tail_data    (tail_data),
+        .tail_running (tail_running),
+        .tail_ended   (tail_ended),
         .pm_we        (pm_we),
         .pm_addr      (pm_addr),
         .pm_data      (pm_data),

@@ -267,7 +267,7 @@ module mirabilite_top (
     wire [10:0] coef_addr;
     wire [35:0] coef_data;
     wire        pm_we;
-    wire [9:0]  pm_addr;
+    wire [10:0] pm_addr;
     wire [35:0] pm_data;
 
     wire        load_req;

@@ -1304,7 +1304,7 @@ int main(int argc, char** argv)
                                                     " is " + std::to_string(whole_slot));
                 if (loads_done == 1) {
                     first_load_time = now - load_start_time;
-                    check_load.expect(first_load_time <= 556 * kUs, now,
+                    check_load.expect(first_load_time <= 529 * kUs, now,
                                       "first load took " + std::to_string(board::to_us(first_load_time)) + " us");
                 }
                 done_waiting_flip = first_flip_step < 0;
@@ -1705,7 +1705,8 @@ int main(int argc, char** argv)
                         line += " " + std::to_string(at_node[size_t(e)]);
                     trace_lines.push_back(line);
 
-                    // The assembler's own sum of the terms it read.
+                    // The assembler's own sum of the terms it read. The tail term is
+                    // not probed, so the model's tail table of the step stands in for it.
                     std::array<std::vector<mrts::Cx<int64_t>>, 4> rtl_partials;
                     std::vector<mrts::Cx<int64_t>> rtl_dut(static_cast<size_t>(nodes));
                     int own_bad = 0;
@@ -1722,7 +1723,8 @@ int main(int argc, char** argv)
                         rtl_dut[size_t(j)] = {d[0] + q[0] - static_source[size_t(j)].re,
                                               d[1] + q[1] - static_source[size_t(j)].im};
                     }
-                    const auto own = mrts::assemble_injections<mrts::FixedArith>(*case_data, rtl_partials, rtl_dut);
+                    const auto own = mrts::assemble_injections<mrts::FixedArith>(*case_data, rtl_partials, rtl_dut,
+                                                                                  model->tail_table());
                     for (int j = 0; j < nodes; ++j)
                         if (own[size_t(j)].re != trace.x[size_t(j)][0] || own[size_t(j)].im != trace.x[size_t(j)][1])
                             ++own_bad;

@@ -10,9 +10,10 @@ import yaml
 from conftest import case_path
 from tools.casecomp.breakers import check_times, enumerate_states, pole_set_capacity
 from tools.casecomp.case import CaseError, load, parse
-from tools.casecomp.compiler import compile_case, output_gain, register_writes
+from tools.casecomp.compiler import compile_case, files_of, output_gain, register_writes
 from tools.casecomp.image import SLOT_BYTES, pack_slot, quantize
 from tools.casecomp.program import ENGINE_START, PROGRAM_WORDS, check_program, encode
+from tools.casecomp.simulate import REAL_TAIL_STEPS, TAIL_STEPS, Run, phase, real_window, tail_current, tail_window
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 
@@ -47,7 +48,9 @@ def test_reachable_patterns_at_64_accepted():
     assert len(patterns) == 64
 
 
-@pytest.mark.parametrize("buses, bad_ms, good_ms", [(40, 1.0, 1.05), (42, 1.1, 1.125)])
+# A load is (N^2 + 6N + 1344) x 36 bits at 1.12 Gb/s: 0.5292 ms at 120 nodes and
+# 0.5778 ms at 126, so two loads are 1.0584 ms (42.3 steps) and 1.1556 ms (46.2 steps).
+@pytest.mark.parametrize("buses, bad_ms, good_ms", [(40, 1.05, 1.075), (42, 1.15, 1.175)])
 def test_opening_and_closing_times_against_two_loads(buses, bad_ms, good_ms):
     for key in ("opening_ms", "closing_ms"):
         data = grid_case(buses)
@@ -72,24 +75,51 @@ def unpack(words, count, start):
 
 
 def test_126_node_slot_fits_pitch_with_its_pole_sets():
+    # The slot has 65,536 words less 64 of header and 64 of pole numbers. A
+    # matrix takes 9 ceil(N^2 / 4) words and a pole set 9 ceil((6N + 1344) / 4):
+    # at 126 nodes 35,721 and 4,725, so (65,408 - 35,721) // 4,725 = 6 sets,
+    # and at 120 nodes 32,400 and 4,644, so 33,008 // 4,644 = 7.
     nodes, lanes = 126, 13
     sets = pole_set_capacity(nodes)
-    assert sets == 9 and pole_set_capacity(120) == 10
+    assert sets == 6 and pole_set_capacity(120) == 7
     rng = np.random.default_rng(1)
     matrix = [rng.integers(-(1 << 17), 1 << 17, nodes * nodes) for _ in range(2)]
     pole_sets = [([6 * m + k for k in range(6)], [(k, 127) for k in range(6)],
-                  [rng.integers(-(1 << 17), 1 << 17, 6 * nodes + 672) for _ in range(2)]) for m in range(sets)]
+                  [rng.integers(-(1 << 17), 1 << 17, 6 * nodes + 1344) for _ in range(2)]) for m in range(sets)]
     image = pack_slot(nodes, lanes, matrix, pole_sets)
     assert len(image) == SLOT_BYTES
     words = np.frombuffer(image, dtype="<u2")
     assert list(words[:4]) == [0x4D52, nodes, lanes, sets]
     assert unpack(words, nodes * nodes, 64) == list(zip(matrix[0], matrix[1]))
-    start = 64 + 9 * -(-nodes * nodes // 4) + (sets - 1) * 9 * -(-(6 * nodes + 672) // 4)
+    start = 64 + 9 * -(-nodes * nodes // 4) + (sets - 1) * 9 * -(-(6 * nodes + 1344) // 4)
     last = pole_sets[-1][2]
-    assert unpack(words, 6 * nodes + 672, start) == list(zip(last[0], last[1]))
+    assert unpack(words, 6 * nodes + 1344, start) == list(zip(last[0], last[1]))
     assert words[65472 + 3 * (sets - 1)] == (6 * (sets - 1) + 1) << 8 | 6 * (sets - 1)
     with pytest.raises(CaseError):
         pack_slot(nodes, lanes, matrix, pole_sets + pole_sets[:1])
+
+
+def separate_pole_sets(buses, sets):
+    """A case whose all-open slot holds one pole set per two-pole breaker.
+
+    Scenario k opens every other breaker one at a time and breaker k last, so
+    each lands in the all-open slot holding its own two poles, and four or more
+    such sets have more than six poles together."""
+    data = grid_case(buses)
+    data["breakers"] = [{"name": f"P{k}", "from": f"N{k}", "to": f"N{k + 1}", "phases": "ab",
+                         "opening_ms": 33.0, "closing_ms": 80.0} for k in range(sets)]
+    orders = [[j for j in range(sets) if j != k] + [k] for k in range(sets)]
+    data["schedule"] = [{"at_ms": 1.0 + i, "open": [f"P{j}"]} for i, j in enumerate(orders[0])]
+    data["scenarios"] = [[{"at_ms": 1.0 + i, "open": [f"P{j}"]} for i, j in enumerate(order)] for order in orders[1:]]
+    return parse(yaml.safe_dump(data))
+
+
+@pytest.mark.parametrize("buses, capacity", [(40, 7), (42, 6)])
+def test_pole_sets_beyond_the_slot_capacity_refused(buses, capacity):
+    patterns, pole_sets, _, _ = enumerate_states(separate_pole_sets(buses, capacity))
+    assert max(len(sets) for sets in pole_sets) == capacity
+    with pytest.raises(CaseError, match=f"needs {capacity + 1} pole sets, a 128 KiB slot holds {capacity}"):
+        enumerate_states(separate_pole_sets(buses, capacity + 1))
 
 
 def test_three_breakers_get_a_pole_set_per_event():
@@ -126,7 +156,7 @@ BAD_INPUTS = [
     (lambda d: d["outputs"].append({"current": "NOPE", "full_scale": 1.0}), "not a published current"),
     (lambda d: d["leakage"].pop("D6"), "singular"),
     (lambda d: d["elements"][0].update(r1=5.0), "R/X too large"),
-    (lambda d: d.update(pole_ends="shared_only"), "pole_ends must be one of"),
+    (lambda d: d.update(pole_ends="shared"), "unsupported key 'pole_ends'"),
     (lambda d: d["outputs"].append({"node": "R.a", "full_scale": 0.1}), "beyond the 18-bit GAIN"),
 ]
 
@@ -203,6 +233,28 @@ def test_compiled_folder(tmp_path):
         address, value, _ = line.split()
         assert len(address) == 4 and len(value) == 8
 
+    # Port-matrix tables: Wh then Wl of each W, W the 35-bit round of the double
+    # file, and Sp takes the largest part of any table to the top bit of 35.
+    port_shift = int(scalars["port_shift"])
+    registers = {int(f[0], 16): int(f[1], 16) for f in (line.split() for line in lines["registers.txt"])}
+    assert registers[0x1003] == port_shift and 0 <= port_shift <= 63
+    sets = [line.split() for line in lines["slots.txt"] if line.startswith("poleset ")]
+    assert sets
+    largest = 0
+    for _, s, m, *_ in sets:
+        s, m = int(s), int(m)
+        slot = np.frombuffer(library[s * SLOT_BYTES:(s + 1) * SLOT_BYTES], dtype="<u2")
+        start = 64 + 9 * (-(-nodes * nodes // 4) + m * -(-(6 * nodes + 1344) // 4))
+        table = unpack(slot, 6 * nodes + 1344, start)[6 * nodes:]
+        assert all(0 <= low[0] < 1 << 17 and 0 <= low[1] < 1 << 17 for low in table[1::2])
+        w = [(h[0] * (1 << 17) + l[0], h[1] * (1 << 17) + l[1]) for h, l in zip(table[0::2], table[1::2])]
+        ideal = np.loadtxt(out / "double" / f"portmat_{s}_{m}.txt")
+        assert ideal.shape == (672, 2)
+        re, im = quantize(ideal[:, 0] + 1j * ideal[:, 1], bits=35)
+        assert w == list(zip(re, im))
+        largest = max(largest, int(np.max(np.abs(re))), int(np.max(np.abs(im))))
+    assert 1 << 33 <= largest < 1 << 34
+
 
 def test_shunt_capacitor_holds_its_phasor_point():
     from tools.casecomp.initial import steady_state
@@ -261,8 +313,27 @@ def test_series_pole_beyond_the_flag_vector_is_refused():
         compile_case(parse(yaml.safe_dump(data)), run_steps=2)
 
 
-def shared_end_case():
-    """Breaker A from bus S, where two lines from G meet, to the dead-end line LX."""
+def test_reference_tails_on_the_source_side():
+    case = load(case_path("reference", "case.yaml"))
+    out = compile_case(case, run_steps=2)
+    source = set(case.bus_nodes("S1") + case.bus_nodes("S2"))
+    line = set(case.bus_nodes("A1") + case.bus_nodes("B1"))
+    pairs = {3 * b + phase: pair for b, breaker in enumerate(case.breakers)
+             for phase, pair in zip(breaker["phases"], breaker["pairs"])}
+    for pole in range(6):
+        p, q = pairs[pole]
+        assert {p, q} & source and {p, q} & line
+        assert out.program.tails[pole] == (p in source, q in source)
+    poles = {a - 0x1200: v for a, v, _ in register_writes(out, out.channels) if 0x1200 <= a < 0x1230}
+    for pole in range(6):
+        at_p, at_q = out.program.tails[pole]
+        assert poles[pole] >> 14 == int(at_p) | int(at_q) << 1
+    lines = [line.split() for line in files_of(out)["breakers.txt"] if line.startswith("pole ")]
+    assert [tuple(int(x) for x in f[6:]) for f in lines[:6]] == [tuple(map(int, out.program.tails[k])) for k in range(6)]
+
+
+def test_tails_hold_the_source_side_after_a_zero():
+    # Breaker A from bus S, where two lines from G meet, to line LX, faulted at its far end Y.
     with open(case_path("compiler", "three_breakers.yaml")) as handle:
         data = yaml.safe_load(handle)
     data["buses"].insert(1, "S")
@@ -271,24 +342,47 @@ def shared_end_case():
                           "r0": 0.01, "x0": 0.1},
                          {"name": "LS2", "kind": "line", "from": "G", "to": "S", "r1": 0.02, "x1": 0.2,
                           "r0": 0.02, "x0": 0.2}]
-    data["breakers"][0]["from"] = "S"
-    data["schedule"] = [{"at_ms": 1.0, "open": ["A"]}]
+    data["breakers"] = [dict(data["breakers"][0], **{"from": "S"}),
+                        {"name": "F", "kind": "fault", "bus": "Y", "phases": "abc", "closing_ms": 1.25}]
+    data["schedule"] = [{"at_ms": 0.5, "close": ["F"]}, {"at_ms": 2.0, "open": ["A"]}]
     data.pop("scenarios")
-    return data
+    case = parse(yaml.safe_dump(data))
+    out = compile_case(case, run_steps=1920)
+    assert out.program.series == {"LX": [0, 1, 2]}
+    assert [out.program.tails[k] for k in range(3)] == [(True, False)] * 3
+    assert len(out.run.interruptions) == 3 and out.run.tails_cut == 0
+    assert out.run.tail_steps == 3 * (TAIL_STEPS - 1)
+    # Each tail starts from I and Q of its pole's zero step, the real part being i_k of the sign test
+    assert [start[:3] for start in out.run.tail_starts] == [(pole, n, now) for n, pole, _, now in out.run.interruptions]
+    assert all(abs(real) > 1e-3 and abs(quadrature) > 1.0 for _, _, real, quadrature in out.run.tail_starts)
+    # S still answers the recovery voltage step of each zero, at about 2.3 pu.
+    assert out.run.peak["voltage"] < 3.0
+
+    # Without the tails it rings to about 150 pu.
+    bare = Run(case, out.program, out.matrices, out.pole_sets, out.events)
+    bare.tails = {pole: (False, False) for pole in out.program.tails}
+    bare.run(1800)
+    assert len(bare.interruptions) == 3
+    assert bare.peak["voltage"] > 50.0
 
 
-def test_pole_end_rule_is_chosen_by_the_case():
-    data = shared_end_case()
-    shared = compile_case(parse(yaml.safe_dump(data)), run_steps=2).program
-    assert sorted(end["pole"] for end in shared.ends) == [0, 1, 2]
-    assert any(g.label.startswith("interrupted") for g in shared.groups)
+def test_tail_real_current_ends_with_its_window():
+    # Re(T e^(j theta)) = I H_d and Im(T e^(j theta)) = Q G_d, so the real part ends at d = 16
+    for age, step in ((1, 3148), (8, 3155), (15, 3162), (16, 3163), (100, 3249), (255, 3402)):
+        amount = tail_current(0.25, 30.0, age, step) * np.exp(1j * phase(step))
+        assert amount.real == pytest.approx(0.25 * real_window(age), abs=1e-12)
+        assert amount.imag == pytest.approx(30.0 * tail_window(age), abs=1e-12)
+        assert (amount.real > 1e-9) == (age < REAL_TAIL_STEPS)
 
-    data["pole_ends"] = "per_element"
-    single = compile_case(parse(yaml.safe_dump(data)), run_steps=2).program
-    assert single.ends == []
-    assert not any(g.label.startswith(("interrupted", "copy clear")) for g in single.groups)
-    assert single.series == shared.series == {"LX": [0, 1, 2]}
-    assert single.end_index < shared.end_index
+
+def test_tail_windows_are_the_integer_smoothsteps():
+    # G_d = 2^24 - 768 d^2 + 2 d^3, flat at d = 0 and reaching 0 at d = 256
+    for age, window in ((0, 16777216), (1, 16776450), (128, 8388608), (255, 766), (256, 0)):
+        assert tail_window(age) * 2 ** 24 == window
+    # H_d = 2^24 - 196608 d^2 + 8192 d^3 for d < 16, and 0 from d = 16
+    for age, window in ((0, 16777216), (1, 16588800), (8, 8388608), (15, 188416), (16, 0), (17, 0), (255, 0)):
+        assert real_window(age) * 2 ** 24 == window
+    assert TAIL_STEPS == 256 and REAL_TAIL_STEPS == 16
 
 
 def test_reference_case_fits_the_program():

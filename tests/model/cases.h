@@ -108,7 +108,7 @@ inline void set_matrix(CaseData& data, int slot, const Matrix& z)
 
 // Compensation columns and port matrices of a pole set, on the open-state
 // impedance z. Arcing currents are C32, so a column is scaled as a node
-// column with r = 0 and W = Y 2^(10 + Sp).
+// column with r = 0 and W = Y 2^(10 + Sp), 35 bits a part.
 inline void add_pole_set(CaseData& data, int slot, const std::array<int, mrts::kPolesPerSet>& poles, const Matrix& z)
 {
     const int n = data.nodes;
@@ -117,8 +117,8 @@ inline void add_pole_set(CaseData& data, int slot, const std::array<int, mrts::k
     mrts::PoleSetNumbers<double> ideal;
     fixed.columns.assign(size_t(6) * n, {});
     ideal.columns.assign(size_t(6) * n, {});
-    fixed.ports.assign(mrts::kPortTableEntries, {});
-    ideal.ports.assign(mrts::kPortTableEntries, {});
+    fixed.ports.assign(mrts::kPortEntries, {});
+    ideal.ports.assign(mrts::kPortEntries, {});
 
     auto incidence = [&](int k) {
         std::vector<Complex> c(n);

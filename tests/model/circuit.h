@@ -23,6 +23,8 @@ constexpr double kOmega = 2.0 * M_PI * 60.0;
 constexpr int kSlotsPerEngine = 8;
 constexpr int kHistoryShift = 30;  // D holds H 2^30
 constexpr int kAccShift = 35;      // ACC holds H 2^35
+constexpr double kDampingRatio = 7.0;  // G_d = (h / 2k) L^-1 with k = 7
+constexpr double kPortMax = 17179869183.0;  // 2^34 - 1, a 35-bit port-matrix part
 
 struct Inductor {
     int p, q;
@@ -43,11 +45,17 @@ struct Switch {
 
 struct Circuit {
     int nodes = 0;
-    bool share_interrupted = true;  // correct the histories at a shared pole end
     std::vector<Inductor> inductors;
     std::vector<Source> sources;
     std::vector<std::pair<int, double>> shunts;  // node, conductance
     std::vector<Switch> switches;
+
+    // Damping conductance across an inductor, stamped with the static admittance
+    static double damping(double reactance)
+    {
+        const double inductance = reactance / kOmega;
+        return kStep / (2.0 * kDampingRatio * inductance);
+    }
 
     // Trapezoidal companion of an inductor in the rotating frame.
     static Complex conductance(double reactance)
@@ -64,7 +72,10 @@ struct Circuit {
 
     // Switch (pole) in series with an inductor: both meet at a node that has
     // nothing else on it. -1 when there is none.
-    int series_switch(int index) const
+    int series_switch(int index) const { return series_end(index).first; }
+
+    // That switch and the node where it meets the inductor, whose history STZ clears.
+    std::pair<int, int> series_end(int index) const
     {
         const Inductor& l = inductors[index];
         for (int node : {l.p, l.q}) {
@@ -83,56 +94,20 @@ struct Circuit {
                     found = int(k);
                 }
             if (others == 1 && found >= 0)
-                return found;
+                return {found, node};
         }
-        return -1;
+        return {-1, mrts::kNoNode};
     }
 
-    // Pole end where the pole meets several inductors and nothing else, with
-    // its other end in series with one inductor.
-    struct SharedEnd {
-        int pole;
-        int node;
-        int series;                    // inductor at the other end
-        int series_sign;               // +1 when that end is its p side
-        std::vector<int> members;      // inductors at the shared end
-        std::vector<int> member_sign;  // +1 when the shared end is the p side
-    };
-
-    std::vector<SharedEnd> shared_ends() const
+    // An end keeps a tail unless it is ground or a cleared series end.
+    bool tail_at(int pole, int node) const
     {
-        std::vector<SharedEnd> ends;
-        for (size_t pole = 0; pole < switches.size(); ++pole) {
-            const Switch& s = switches[pole];
-            if (s.q == mrts::kNoNode)
-                continue;
-            for (int side = 0; side < 2; ++side) {
-                const int node = side ? s.q : s.p;
-                const int far = side ? s.p : s.q;
-                SharedEnd end{int(pole), node, -1, 0, {}, {}};
-                for (size_t k = 0; k < inductors.size(); ++k) {
-                    if (series_switch(int(k)) == int(pole) &&
-                        (inductors[k].p == far || inductors[k].q == far)) {
-                        end.series = int(k);
-                        end.series_sign = inductors[k].p == far ? 1 : -1;
-                    }
-                    if (inductors[k].p == node || inductors[k].q == node) {
-                        end.members.push_back(int(k));
-                        end.member_sign.push_back(inductors[k].p == node ? 1 : -1);
-                    }
-                }
-                bool others = false;
-                for (const Source& source : sources)
-                    others = others || source.node == node;
-                for (const auto& shunt : shunts)
-                    others = others || shunt.first == node;
-                for (size_t k = 0; k < switches.size(); ++k)
-                    others = others || (k != pole && (switches[k].p == node || switches[k].q == node));
-                if (end.series >= 0 && end.members.size() >= 2 && !others)
-                    ends.push_back(end);
-            }
-        }
-        return ends;
+        if (node == mrts::kNoNode)
+            return false;
+        for (size_t k = 0; k < inductors.size(); ++k)
+            if (series_end(int(k)) == std::make_pair(pole, node))
+                return false;
+        return true;
     }
 
     // Nodal admittance for a breaker pattern (bit b set when breaker b is open).
@@ -148,7 +123,7 @@ struct Circuit {
             }
         };
         for (const Inductor& l : inductors)
-            branch(l.p, l.q, phasor ? 1.0 / Complex(0.0, l.reactance) : conductance(l.reactance));
+            branch(l.p, l.q, (phasor ? 1.0 / Complex(0.0, l.reactance) : conductance(l.reactance)) + damping(l.reactance));
         for (const Source& s : sources)
             branch(s.node, mrts::kNoNode, 1.0 / s.resistance);
         for (const auto& shunt : shunts)
@@ -159,11 +134,6 @@ struct Circuit {
         return y;
     }
 };
-
-inline int engines_for(const Circuit& c)
-{
-    return c.share_interrupted && !c.shared_ends().empty() ? 1 : mrts::kEngines;
-}
 
 inline double max_abs(const Matrix& m)
 {
@@ -187,8 +157,9 @@ inline CaseData build(const Circuit& c, const std::vector<uint64_t>& patterns, i
     for (int b = 0; b < breakers; ++b)
         data.breakers.push_back({"breaker" + std::to_string(b), {}, 0, 0, !(patterns[0] >> b & 1)});
     for (const Switch& s : c.switches) {
-        data.breakers[s.breaker].poles.push_back(int(data.poles.size()));
-        data.poles.push_back({s.breaker, s.p, s.q});
+        const int pole = int(data.poles.size());
+        data.breakers[s.breaker].poles.push_back(pole);
+        data.poles.push_back({s.breaker, s.p, s.q, c.tail_at(pole, s.p), c.tail_at(pole, s.q)});
     }
     std::vector<Matrix> impedance;
     for (uint64_t pattern : patterns)
@@ -235,29 +206,36 @@ inline CaseData build(const Circuit& c, const std::vector<uint64_t>& patterns, i
         cases::set_matrix(data, int(s), impedance[s]);
     }
 
-    // Port shift from the largest port-matrix entry of any open set
-    double port_largest = 1e-9;
+    // Port shift as the case compiler sets it: the largest that keeps every
+    // entry of every subset's inverse port matrix within 35 bits
+    double port_largest = 0;
     for (size_t s = 0; s < patterns.size(); ++s) {
         const std::vector<int> members = open_poles(s);
-        if (members.empty())
-            continue;
-        Matrix port(members.size(), std::vector<Complex>(members.size()));
-        for (size_t a = 0; a < members.size(); ++a)
-            for (size_t b = 0; b < members.size(); ++b) {
-                const auto& pa = data.poles[members[a]];
-                const auto& pb = data.poles[members[b]];
-                auto z = [&](int i, int j) {
-                    return (i == mrts::kNoNode || j == mrts::kNoNode) ? Complex(0) : impedance[s][i][j];
-                };
-                port[a][b] = z(pa.node_p, pb.node_p) - z(pa.node_p, pb.node_q) - z(pa.node_q, pb.node_p) +
-                             z(pa.node_q, pb.node_q);
-            }
-        // Every subset's inverse is bounded by the single-pole inverses here.
-        for (size_t a = 0; a < members.size(); ++a)
-            port_largest = std::max(port_largest, 1.0 / std::abs(port[a][a]));
-        port_largest = std::max(port_largest, max_abs(cases::invert(port)));
+        auto z = [&](int i, int j) {
+            return (i == mrts::kNoNode || j == mrts::kNoNode) ? Complex(0) : impedance[s][i][j];
+        };
+        for (unsigned mask = 1; mask < (1u << members.size()); ++mask) {
+            std::vector<int> subset;
+            for (size_t k = 0; k < members.size(); ++k)
+                if (mask >> k & 1)
+                    subset.push_back(members[k]);
+            Matrix port(subset.size(), std::vector<Complex>(subset.size()));
+            for (size_t a = 0; a < subset.size(); ++a)
+                for (size_t b = 0; b < subset.size(); ++b) {
+                    const auto& pa = data.poles[subset[a]];
+                    const auto& pb = data.poles[subset[b]];
+                    port[a][b] = z(pa.node_p, pb.node_p) - z(pa.node_p, pb.node_q) - z(pa.node_q, pb.node_p) +
+                                 z(pa.node_q, pb.node_q);
+                }
+            port_largest = std::max(port_largest, max_abs(cases::invert(port)));
+        }
     }
-    data.port_shift = std::max(0, shift_for(port_largest * 4.0) - 10);
+    if (port_largest > 0) {
+        const int exponent = int(std::floor(std::log2(kPortMax / port_largest)));
+        if (exponent < 10)
+            throw std::logic_error("port matrices too large for the port shift");
+        data.port_shift = std::min(63, exponent - 10);
+    }
     for (size_t s = 0; s < patterns.size(); ++s) {
         std::array<int, mrts::kPolesPerSet> set;
         set.fill(-1);
@@ -276,12 +254,9 @@ inline CaseData build(const Circuit& c, const std::vector<uint64_t>& patterns, i
     }
 
     // Engine program, one inductor per engine slot. Port 2s is node p, 2s + 1 node q.
-    // A shared pole end needs all of its inductors in one engine, so such a
-    // circuit is placed in engine 0 alone.
     for (auto& map : data.portmap)
         map.fill(mrts::kNoPort);
-    const std::vector<Circuit::SharedEnd> shared = c.share_interrupted ? c.shared_ends() : std::vector<Circuit::SharedEnd>{};
-    const int engines = engines_for(c);
+    const int engines = mrts::kEngines;
     const Complex g1_scale = std::ldexp(1.0, kAccShift - 14);
     const Complex am1_scale = std::ldexp(1.0, kAccShift - 12);
     for (size_t index = 0; index < c.inductors.size(); ++index) {
@@ -334,66 +309,12 @@ inline CaseData build(const Circuit& c, const std::vector<uint64_t>& patterns, i
     const unsigned store_shift = kAccShift - kHistoryShift;
     const unsigned inject_shift = kAccShift - 24;
 
-    // Shared pole ends. The series inductor's current I is stored twice and
-    // one copy is cleared by the pole's STZ, so c (I - Z) is the share of the
-    // interrupted current in step n0 and exactly zero in every other step.
-    constexpr unsigned kCurrentWord = 64, kCopyWord = 96, kShareWord = 128;
-    constexpr unsigned kConductanceParam = 320, kShareParam = 384, kCopyPoleParam = 448;
-    constexpr int kShareFrac = 28;
-    std::vector<int> share_of(c.inductors.size(), -1);
-    if (!shared.empty()) {
-        for (const Circuit::SharedEnd& end : shared) {
-            const int q = end.series;
-            const Complex g = Circuit::conductance(c.inductors[q].reactance);
-            cases::set_both(data.fixed.parameters[0], data.ideal.parameters[0], kConductanceParam + q, g * g1_scale);
-            add(mrts::OP_MUL, 0, kConductanceParam + q, 1, 2 * q, 0, 0, false);
-            add(mrts::OP_MAC, 0, kConductanceParam + q, 1, 2 * q + 1, 0, 0, true);
-            add(mrts::OP_ADD, 0, 0, 0, q, 0, store_shift, false);
-            add(mrts::OP_STD, 0, 0, 0, 0, kCurrentWord + q, store_shift, false);
-            add(mrts::OP_STD, 0, 0, 0, 0, kCopyWord + q, store_shift, false);
-        }
-        wait(mrts::kDataLatency);
-        for (const Circuit::SharedEnd& end : shared) {
-            cases::set_both(data.fixed.parameters[0], data.ideal.parameters[0], kCopyPoleParam + end.series,
-                            Complex(double(end.pole)));
-            add(mrts::OP_STZ, 0, 0, 2, kCopyPoleParam + end.series, kCopyWord + end.series, 0, false);
-        }
-        wait(mrts::kDataLatency);
-
-        // Each inductor takes G_k (1 / sum G - Z) of the pole current, Z being
-        // the 60 Hz impedance of the inductors in parallel. The shared end then
-        // steps by Z A, the recovery voltage, and the inductor currents stay
-        // continuous in the real waveform.
-        for (const Circuit::SharedEnd& end : shared) {
-            Complex total = 0, admittance = 0;
-            for (int k : end.members) {
-                total += Circuit::conductance(c.inductors[k].reactance);
-                admittance += 1.0 / Complex(0.0, c.inductors[k].reactance);
-            }
-            for (size_t m = 0; m < end.members.size(); ++m) {
-                const int k = end.members[m];
-                const double sign = double(end.member_sign[m] * end.series_sign);
-                const Complex share =
-                    sign * Circuit::conductance(c.inductors[k].reactance) * (1.0 / total - 1.0 / admittance);
-                const double scale = std::ldexp(1.0, kShareFrac - (kHistoryShift - 18));
-                cases::set_both(data.fixed.parameters[0], data.ideal.parameters[0], kShareParam + k, share * scale);
-                add(mrts::OP_MUL, 0, kShareParam + k, 0, kCurrentWord + end.series, 0, 0, false);
-                add(mrts::OP_MAC, 0, kShareParam + k, 0, kCopyWord + end.series, 0, 0, true);
-                add(mrts::OP_STD, 0, 0, 0, 0, kShareWord + k, 0, false);
-                share_of[k] = int(kShareWord) + k;
-            }
-        }
-        wait(mrts::kDataLatency);
-    }
-
     // History updates
     for (int s = 0; s < slots; ++s) {
         add(mrts::OP_MUL, 0, 2 * s, 1, 2 * s, 0, 0, false);
         add(mrts::OP_MAC, 0, 2 * s, 1, 2 * s + 1, 0, 0, true);
         add(mrts::OP_MAC, 0, 2 * s + 1, 0, s, 0, 0, false);
         add(mrts::OP_ADD, 0, 0, 0, s, 0, store_shift, false);
-        if (engines == 1 && share_of[s] >= 0)
-            add(mrts::OP_ADD, 0, 0, 0, unsigned(share_of[s]), 0, unsigned(kAccShift - kShareFrac), false);
         add(mrts::OP_STD, 0, 0, 0, 0, s, store_shift, false);
     }
 
@@ -443,7 +364,7 @@ inline CaseData build(const Circuit& c, const std::vector<uint64_t>& patterns, i
 template <class Sim>
 void prime(Sim& sim, const Circuit& c, const CaseData& data)
 {
-    const int engines = engines_for(c);
+    const int engines = mrts::kEngines;
     for (size_t index = 0; index < c.inductors.size(); ++index) {
         const Inductor& l = c.inductors[index];
         const int e = int(index % engines);
@@ -461,3 +382,72 @@ void prime(Sim& sim, const Circuit& c, const CaseData& data)
 }
 
 }  // namespace circuit
+
+// CONTRACT ARITHMETIC
+// Written from the formats chapter, apart from the model's own code.
+namespace contract {
+
+using Wide = __int128;
+
+inline int64_t rshr(Wide x, int shift)
+{
+    return int64_t((x + (Wide(1) << (shift - 1))) >> shift);
+}
+
+inline int64_t sat(int64_t x, int bits)
+{
+    const int64_t limit = int64_t(1) << (bits - 1);
+    return std::clamp(x, -limit, limit - 1);
+}
+
+// Fine rotation Rc + j Rs at 2^33
+inline mrts::Cx<int64_t> rotation(uint32_t theta)
+{
+    static const std::vector<int64_t> quarter = [] {
+        std::vector<int64_t> table(1024);
+        for (int k = 0; k < 1024; ++k)
+            table[k] = std::llround(std::ldexp(std::sin(2.0 * M_PI * (k + 0.5) / 4096.0), 33));
+        return table;
+    }();
+    auto entry = [&](uint32_t index) {
+        const uint32_t quadrant = (index >> 10) & 3, offset = index & 1023;
+        const int64_t magnitude = quadrant & 1 ? quarter[1023 - offset] : quarter[offset];
+        return quadrant & 2 ? -magnitude : magnitude;
+    };
+    const int64_t fs = entry(theta >> 20);
+    const int64_t fc = entry((theta >> 20) + 1024);
+    const int64_t v = 2 * int64_t((theta >> 3) & 0x1FFFF) + 1 - (int64_t(1) << 17);
+    const int64_t x = rshr(v * 102944, 17);
+    const int64_t y = rshr(x * x, 28);
+    return {sat(fc + rshr(-fc * y - fs * x, 27), 35), sat(fs + rshr(fc * x - fs * y, 27), 35)};
+}
+
+// Tail windows G_d and H_d
+inline int64_t smoothstep_g(long d)
+{
+    return (int64_t(1) << 24) - 768 * d * d + 2 * d * d * d;
+}
+
+inline int64_t smoothstep_h(long d)
+{
+    return d < 16 ? (int64_t(1) << 24) - 196608 * d * d + 8192 * d * d * d : 0;
+}
+
+// I_k and Q_k from A_k in the step of the zero
+inline mrts::Cx<int64_t> tail_start(const mrts::Cx<int64_t>& arcing, uint32_t theta)
+{
+    const mrts::Cx<int64_t> r = rotation(theta);
+    return {sat(rshr(Wide(arcing.re) * r.re - Wide(arcing.im) * r.im, 33), 35),
+            sat(rshr(Wide(arcing.re) * r.im + Wide(arcing.im) * r.re, 33), 35)};
+}
+
+// T_k in step n0 + d
+inline mrts::Cx<int64_t> tail(int64_t real, int64_t quadrature, long d, uint32_t theta)
+{
+    const mrts::Cx<int64_t> r = rotation(theta);
+    const int64_t a = sat(rshr(Wide(real) * smoothstep_h(d), 24), 35);
+    const int64_t t = sat(rshr(Wide(quadrature) * smoothstep_g(d), 24), 35);
+    return {sat(rshr(Wide(a) * r.re + Wide(t) * r.im, 33), 35), sat(rshr(Wide(t) * r.re - Wide(a) * r.im, 33), 35)};
+}
+
+}  // namespace contract

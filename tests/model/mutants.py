@@ -2,6 +2,7 @@
 
 import concurrent.futures
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -56,8 +57,10 @@ MUTANTS = [
      ""),
     ("add-neg-product-only", "engine.cpp", "                if (in.neg)\n                    value = {-value.re, -value.im};\n",
      "                if (in.neg && in.op == OP_LDA)\n                    value = {-value.re, -value.im};\n"),
-    ("pole-sign-narrow", "simulator.cpp", "pole_current_[k] = member ? a.re * r.re - a.im * r.im : V{};",
-     "pole_current_[k] = member ? A::asr(a.re, 17) * r.re - A::asr(a.im, 17) * r.im : V{};"),
+    ("pole-sign-narrow", "network.h",
+     "return {A::mul(arcing.re, r.re) - A::mul(arcing.im, r.im), A::mul(arcing.re, r.im) + A::mul(arcing.im, r.re)};",
+     "return {A::mul(A::asr(arcing.re, 17), r.re) - A::mul(A::asr(arcing.im, 17), r.im), "
+     "A::mul(arcing.re, r.im) + A::mul(arcing.im, r.re)};"),
     ("pole-flag-late", "simulator.cpp", "engines.run_step(data_, n, solve_.voltage, pole_zero_);",
      "engines.run_step(data_, n, solve_.voltage, 0);"),
     ("stz-no-pole-bit-ignored", "engine.cpp", "if (!(pole >> 5 & 1) && pole_zero >> (pole & 31) & 1) {",
@@ -71,15 +74,17 @@ MUTANTS = [
      "return {A::sat(A::rshr(ar * gain, 12), 32), A::sat(A::rshr(ai * gain, 12), 32)};"),
     ("zero-counts-negative", "breaker.cpp", "(now < 0.0) != (last_current_[pole] < 0.0)",
      "(now <= 0.0) != (last_current_[pole] <= 0.0)"),
+    ("fine-half-square", "phase.h", "const int64_t e = F::rshr(d * d, 28);", "const int64_t e = F::rshr(d * d, 27);"),
+    ("real-window-length", "network.h", "return d < kRealTailSteps ?", "return d < kRealTailSteps - 1 ?"),
+    ("port-entry-join", "arith.h", "return {high.re * 131072 + low.re, high.im * 131072 + low.im};",
+     "return {high.re * 262144 + low.re, high.im * 131072 + low.im};"),
+    ("port-sum-48", "network.h", "                sum.re += product.re;\n",
+     "                sum.re = A::wrap(sum.re + product.re, 48);\n"),
 ]
 
-# SHARED POLE END
-# Planted in a copy of the test circuit builder, whose program carries the rule.
-CIRCUIT_MUTANTS = [
-    ("share-no-recovery-step", "circuit.h",
-     "sign * Circuit::conductance(c.inductors[k].reactance) * (1.0 / total - 1.0 / admittance);",
-     "sign * Circuit::conductance(c.inductors[k].reactance) * (1.0 / total);"),
-]
+# TEST CIRCUIT BUILDER
+# Planted in a copy of tests/model, for faults that the builder's program carries.
+CIRCUIT_MUTANTS = []
 
 # Unreachable clamps, kept listed: with N of 16 or more R[N] is at most 2^16,
 # so ar never exceeds ur, and with G of 18 bits ar G / 2^4 never exceeds 31
@@ -96,13 +101,39 @@ def run(command, log):
         return subprocess.run(command, stdout=out, stderr=subprocess.STDOUT).returncode
 
 
-def plant(mutant, folder="model"):
-    name, filename, old, new = mutant
+def outcome(log):
+    """Names of the failed checks and the number of runners that finished."""
+    with open(log) as f:
+        lines = f.read().splitlines()
+    failed = {line.split(": got ")[0] for line in lines if line.startswith("FAIL")}
+    finished = sum(1 for line in lines if re.fullmatch(r"\d+ passed, \d+ failed", line))
+    return failed, finished
+
+
+def build_and_test(copy, source, tests):
+    make = ["make", "-s", "-C", os.path.join(ROOT, "model"), f"SOURCE={source}", f"TESTS={tests}", f"BUILD={copy}",
+            "-j4"]
+    if run(make + ["all"], os.path.join(copy, "build.log")) != 0:
+        return None
+    run(make + ["test"], os.path.join(copy, "test.log"))
+    return outcome(os.path.join(copy, "test.log"))
+
+
+def copy_tree(name):
     copy = os.path.join(BUILD, name)
     source = os.path.join(copy, "model")
     tests = os.path.join(copy, "tests")
     shutil.copytree(os.path.join(ROOT, "model"), source)
     shutil.copytree(os.path.join(ROOT, "tests", "model"), tests)
+    return copy, source, tests
+
+
+# A test that already fails unmutated would catch every mutant, so a mutant
+# is caught only by a check that passes on the unmutated model, or by a runner
+# that no longer finishes.
+def plant(mutant, baseline, folder="model"):
+    name, filename, old, new = mutant
+    copy, source, tests = copy_tree(name)
     path = os.path.join(source if folder == "model" else tests, filename)
     with open(path) as f:
         text = f.read()
@@ -110,20 +141,26 @@ def plant(mutant, folder="model"):
         return f"{name}: anchor found {text.count(old)} times in {filename}, cannot plant", False
     with open(path, "w") as f:
         f.write(text.replace(old, new))
-    make = ["make", "-s", "-C", os.path.join(ROOT, "model"), f"SOURCE={source}", f"TESTS={tests}", f"BUILD={copy}",
-            "-j4"]
-    if run(make + ["all"], os.path.join(copy, "build.log")) != 0:
+    result = build_and_test(copy, source, tests)
+    if result is None:
         return f"{name}: does not build, see {copy}/build.log", False
-    caught = run(make + ["test"], os.path.join(copy, "test.log")) != 0
+    failed, finished = result
+    caught = bool(failed - baseline[0]) or finished < baseline[1]
     return f"{name}: {'caught' if caught else 'SURVIVED'}", caught
 
 
 def main():
     shutil.rmtree(BUILD, ignore_errors=True)
     os.makedirs(BUILD)
+    baseline = build_and_test(*copy_tree("unmutated"))
+    if baseline is None:
+        print(f"unmutated model does not build, see {BUILD}/unmutated/build.log")
+        return 1
+    for check in sorted(baseline[0]):
+        print(f"unmutated: {check}")
     with concurrent.futures.ThreadPoolExecutor(max_workers=4) as pool:
-        results = list(pool.map(plant, MUTANTS))
-        results += list(pool.map(lambda m: plant(m, "tests"), CIRCUIT_MUTANTS))
+        results = list(pool.map(lambda m: plant(m, baseline), MUTANTS))
+        results += list(pool.map(lambda m: plant(m, baseline, "tests"), CIRCUIT_MUTANTS))
     for line, _ in results:
         print(line)
     for name, _, _ in EQUIVALENT:

@@ -1,5 +1,7 @@
+#include <algorithm>
 #include <cmath>
 #include <cstdio>
+#include <vector>
 
 #include "check.h"
 #include "circuit.h"
@@ -29,6 +31,50 @@ circuit::Circuit make_circuit()
     c.inductors.push_back({0, 1, kReactance});
     c.switches.push_back({1, kNoNode, kClosed, 0});
     return c;
+}
+
+using contract::rshr;
+using contract::sat;
+using contract::smoothstep_g;
+using contract::smoothstep_h;
+using contract::Wide;
+
+double angle_of(uint32_t theta) { return 2.0 * M_PI * double(theta) / 4294967296.0; }
+
+// The fine rotation against the contract's integers, and its accuracy
+void fine_rotation_rule()
+{
+    std::vector<uint32_t> angles = {0u, 1u, 7u, 8u, 0xFFFFFu, 0x100000u, 0x3FFFFFFFu, 0x40000000u, 0x7FFFFFF8u,
+                                    0x80000000u, 0xBFFFFFFFu, 0xC0000004u, 0xFFFFFFFFu};
+    for (uint64_t t = 12345; t < (uint64_t(1) << 32); t += 2654435u)
+        angles.push_back(uint32_t(t));
+    long differ = 0, rounded = 0;
+    double phase_error = 0, magnitude_error = 0, ideal_error = 0;
+    for (uint32_t theta : angles) {
+        const Cx<int64_t> model = fine_rotation<FixedArith>(theta);
+        const Cx<int64_t> expected = contract::rotation(theta);
+        differ += !(model == expected);
+        const double angle = angle_of(theta);
+        phase_error = std::max(phase_error, std::fabs(std::remainder(
+                                                std::atan2(double(model.im), double(model.re)) - angle, 2.0 * M_PI)));
+        magnitude_error = std::max(magnitude_error,
+                                   std::fabs(std::hypot(double(model.re), double(model.im)) / std::ldexp(1.0, 33) - 1));
+        const Cx<double> ideal = fine_rotation<IdealArith>(theta);
+        ideal_error = std::max({ideal_error, std::fabs(ideal.re - std::ldexp(std::cos(angle), 33)),
+                                std::fabs(ideal.im - std::ldexp(std::sin(angle), 33))});
+        rounded += ideal.re == std::floor(ideal.re) && ideal.im == std::floor(ideal.im);
+        IdealArith::rounding = kRoundPhase;
+        const Cx<double> table = fine_rotation<IdealArith>(theta);
+        IdealArith::rounding = 0;
+        differ += table.re != double(expected.re) || table.im != double(expected.im);
+    }
+    std::printf("fine rotation: %zu phases, phase error %.3g rad, magnitude error %.3g\n", angles.size(), phase_error,
+                magnitude_error);
+    check::equal(differ, 0, "fine rotation equals the contract's Rc and Rs, fixed and double on the table");
+    check::expect(phase_error < 2e-8, "fine rotation phase error below 2e-8 rad");
+    check::expect(magnitude_error < 1e-8, "fine rotation magnitude within 1e-8 of 2^33");
+    check::expect(ideal_error < 1e-3 && rounded < long(angles.size()) / 100,
+                  "double run takes the exact e^(j theta) times 2^33, unrounded");
 }
 
 double real_part(double re, double im, long step)
@@ -95,10 +141,22 @@ Trace<A> run_model(const CaseData& data, const circuit::Circuit& c)
     bool full_width = true;
     for (long n = 0; n < kSteps; ++n) {
         sim.step();
-        const auto r = rotation<A>(sim.theta());
         const auto& a = sim.arcing_current()[0];
-        const auto expected = sim.arcing_mask() & 1 ? a.re * r.re - a.im * r.im : 0;
-        full_width = full_width && sim.pole_current()[0] == expected;
+        const bool member = sim.arcing_mask() & 1;
+        if constexpr (A::exact) {
+            const Cx<int64_t> r = contract::rotation(sim.theta());
+            const Wide i = member ? Wide(a.re) * r.re - Wide(a.im) * r.im : 0;
+            const Wide q = member ? Wide(a.re) * r.im + Wide(a.im) * r.re : 0;
+            full_width = full_width && sim.pole_current()[0] == i && sim.pole_quadrature()[0] == q;
+        } else if (!(IdealArith::rounding & kRoundPhase)) {
+            const double angle = angle_of(sim.theta());
+            const double scale = std::ldexp(1.0, 33);
+            const double i = member ? a.re * scale * std::cos(angle) - a.im * scale * std::sin(angle) : 0;
+            const double q = member ? a.re * scale * std::sin(angle) + a.im * scale * std::cos(angle) : 0;
+            const double size = std::hypot(a.re, a.im) * scale;
+            full_width = full_width && std::fabs(sim.pole_current()[0] - i) <= 1e-12 * size &&
+                         std::fabs(sim.pole_quadrature()[0] - q) <= 1e-12 * size;
+        }
         const auto& v = sim.voltage()[1];
         trace.v1.push_back(real_part(double(v.re), double(v.im), n) / 16384.0);
         trace.pole.push_back(double(sim.pole_current()[0]));
@@ -106,7 +164,7 @@ Trace<A> run_model(const CaseData& data, const circuit::Circuit& c)
     }
     trace.interruptions = sim.breaker.interruptions;
     check::equal(sim.engines.violation_count, 0, "engine program keeps the rules");
-    check::expect(full_width, "i_k = re(A) C - im(A) S from the full A in every step");
+    check::expect(full_width, "i_k = re(A) Rc - im(A) Rs and q_k = re(A) Rs + im(A) Rc from the full A in every step");
     return trace;
 }
 
@@ -117,7 +175,7 @@ struct Figures {
     long worst_step = -1;    // step of the largest departure after the zero, double
     long cut = -1;           // last conducting step, fixed
     long cut_ideal = -1;
-    long cut_table = -1;     // double on the sine table's phase
+    long cut_table = -1;     // double on the fine rotation's table
     bool at_sign_change = false;
     double removed = 1;      // |i| at removal over the peak
     double peak = 0;         // arcing current peak, pu
@@ -158,7 +216,7 @@ Figures measure()
     double peak = 0;
     for (long n = kTrip + kOpening; n <= f.cut_ideal; ++n)
         peak = std::max(peak, std::fabs(ideal.pole[n]));
-    f.peak = peak / 131071.0 * std::ldexp(1.0, -24);
+    f.peak = std::ldexp(peak, -57);
     f.at_sign_change = (cut.before < 0) != (cut.at < 0);
     f.removed = std::fabs(cut.at) / peak;
     for (long n = std::max(f.cut, f.cut_ideal) + 1; n < kSteps; ++n) {
@@ -171,30 +229,145 @@ Figures measure()
     }
 
     std::printf("EMT zero at step %.2f, fixed stops after step %ld, double after step %ld, "
-                "double on the sine table after step %ld\n", f.emt_zero, f.cut, f.cut_ideal, f.cut_table);
+                "double on the fine rotation's table after step %ld\n", f.emt_zero, f.cut, f.cut_ideal, f.cut_table);
     std::printf("  up to the zero: max |v1 - v1 EMT| %.5f pu; |i| at removal %.4f of a peak of %.3f pu\n", f.before,
                 f.removed, f.peak);
     std::printf("  after the zero, histories cleared by STZ: max |v1 - v1 EMT| fixed %.2g pu, double %.2g pu "
                 "at step %ld\n", f.after, f.after_ideal, f.worst_step);
     for (long n = f.cut_ideal - 1; n <= f.cut_ideal + 3; ++n)
         std::printf("  step %ld: v1 fixed %+9.4f double %+9.4f EMT %+7.4f, i fixed %+.4g double %+.4g pu\n", n,
-                    fixed.v1[n], ideal.v1[n], emt.v1[n], fixed.pole[n] / 131071.0 / 16777216.0,
-                    ideal.pole[n] / 131071.0 / 16777216.0);
+                    fixed.v1[n], ideal.v1[n], emt.v1[n], std::ldexp(fixed.pole[n], -57),
+                    std::ldexp(ideal.pole[n], -57));
     return f;
+}
+
+// TAIL STATE
+// The pole meets a cleared series end and ground, so its tail runs without a
+// flag and adds nothing, and its state is checked against the contract here.
+
+constexpr long kTailLength = 255;      // steps n0 + 1 to n0 + 255
+constexpr long kRealTailLength = 15;   // H_d is 0 from d = 16
+
+CaseData tail_case()
+{
+    const circuit::Circuit c = make_circuit();
+    CaseData data = circuit::build(c, {0, 1}, 1);
+    data.breakers[0].opening_steps = kOpening;
+    data.load_steps = 21;
+    return data;
+}
+
+void tail_state()
+{
+    const circuit::Circuit c = make_circuit();
+    const CaseData data = tail_case();
+    check::expect(!data.poles[0].tail_p && !data.poles[0].tail_q, "no tail flag at the cleared end or at ground");
+
+    Simulator<FixedArith> sim(data);
+    circuit::prime(sim, c, data);
+    sim.command(kTrip, 0, false);
+    long zero = -1;
+    int64_t real = 0, quadrature = 0;
+    long running = 0, wrong_real = 0, wrong_quadrature = 0, wrong_current = 0, stray_current = 0, injected = 0;
+    long real_steps = 0, late_real = 0;
+    for (long n = 0; n < kSteps; ++n) {
+        sim.step();
+        const uint32_t theta = sim.theta();
+        const Cx<int64_t> r = contract::rotation(theta);
+        if (zero < 0 && !sim.breaker.interruptions.empty()) {
+            zero = n;
+            const auto& a = sim.arcing_current()[0];
+            real = sat(rshr(Wide(a.re) * r.re - Wide(a.im) * r.im, 33), 35);
+            quadrature = sat(rshr(Wide(a.re) * r.im + Wide(a.im) * r.re, 33), 35);
+        }
+        running += sim.tail_mask() & 1;
+        if (sim.tail_mask() & 1) {
+            wrong_real += sim.tail_real(0) != real;
+            wrong_quadrature += sim.tail_quadrature(0) != quadrature;
+        }
+        Cx<int64_t> expected{};
+        if (zero >= 0 && n > zero && n <= zero + kTailLength) {
+            const int64_t a = sat(rshr(Wide(real) * smoothstep_h(n - zero), 24), 35);
+            const int64_t t = sat(rshr(Wide(quadrature) * smoothstep_g(n - zero), 24), 35);
+            expected = {sat(rshr(Wide(a) * r.re + Wide(t) * r.im, 33), 35),
+                        sat(rshr(Wide(t) * r.re - Wide(a) * r.im, 33), 35)};
+        }
+
+        // Real waveform of the model's T, re(T e^(j theta)), against the LSBs of its rounding
+        const Cx<int64_t>& tail = sim.tail_current()[0];
+        const int64_t waveform = rshr(Wide(tail.re) * r.re - Wide(tail.im) * r.im, 33);
+        if (zero >= 0 && n > zero && n <= zero + kTailLength) {
+            real_steps += std::llabs(waveform) > 2 && n - zero <= kRealTailLength;
+            late_real += std::llabs(waveform) > 2 && n - zero > kRealTailLength;
+        }
+        wrong_current += !(sim.tail_current()[0] == expected);
+        for (int k = 1; k < kPolesPerSet; ++k)
+            stray_current += !(sim.tail_current()[k] == Cx<int64_t>{});
+        injected += sim.tail_current()[0].re != 0 || sim.tail_current()[0].im != 0;
+    }
+    std::printf("tail at the zero after step %ld: I %lld, Q %lld (C32 units)\n", zero, (long long)real,
+                (long long)quadrature);
+    check::expect(zero > 0, "the pole interrupts");
+    check::equal(running, kTailLength, "tail runs on for 255 steps after the zero");
+    check::equal(wrong_real, 0, "I = sat35(rshr(re(A) Rc - im(A) Rs, 33)) at the zero");
+    check::equal(wrong_quadrature, 0, "Q = sat35(rshr(re(A) Rs + im(A) Rc, 33)) at the zero");
+    check::equal(wrong_current, 0, "T of every step as the contract forms it from a and t");
+    check::equal(real_steps, kRealTailLength, "T has a real waveform in the 15 steps of H_d");
+    check::equal(late_real, 0, "T has no real waveform after H_d ends");
+    check::expect(injected > 200, "tail current is not zero");
+    check::equal(stray_current, 0, "no tail at the unused positions");
+    check::equal(sim.tails_register(), 0, "TAILS reads 0 once the tail has ended");
+}
+
+// The double run's tail is (I H_d + j Q G_d) / 2^24 e^(-j theta), with no rounding.
+void ideal_tail()
+{
+    const circuit::Circuit c = make_circuit();
+    const CaseData data = tail_case();
+    Simulator<IdealArith> sim(data);
+    circuit::prime(sim, c, data);
+    sim.command(kTrip, 0, false);
+    long zero = -1, running = 0, wrong = 0;
+    double real = 0, quadrature = 0;
+    for (long n = 0; n < kSteps; ++n) {
+        sim.step();
+        if (zero < 0 && !sim.breaker.interruptions.empty()) {
+            zero = n;
+            real = std::ldexp(sim.pole_current()[0], -33);
+            quadrature = std::ldexp(sim.pole_quadrature()[0], -33);
+        }
+        if (!(sim.tail_mask() & 1))
+            continue;
+        ++running;
+        wrong += sim.tail_real(0) != real || sim.tail_quadrature(0) != quadrature;
+        const double angle = angle_of(sim.theta());
+        const Complex tail(sim.tail_current()[0].re, sim.tail_current()[0].im);
+        const Complex expected = Complex(real * std::ldexp(double(smoothstep_h(n - zero)), -24),
+                                         quadrature * std::ldexp(double(smoothstep_g(n - zero)), -24)) *
+                                 std::polar(1.0, -angle);
+        wrong += std::abs(tail - expected) > 1e-9 * std::fabs(quadrature);
+    }
+    check::expect(zero > 0 && std::fabs(quadrature) > 1e6, "the pole interrupts in the double run with a quadrature current");
+    check::expect(std::fabs(real) > 1e3, "the double run's pole conducts in the step of its zero");
+    check::equal(running, kTailLength, "double run's tail runs on for 255 steps");
+    check::equal(wrong, 0, "double run's tail is the exact windows and rotation of its unrounded I and Q");
 }
 
 }  // namespace
 
 int main()
 {
+    fine_rotation_rule();
+    tail_state();
+    ideal_tail();
     const Figures f = measure();
     check::expect(f.before < 0.01, "model follows the EMT reference up to the zero");
     check::expect(f.at_sign_change, "interruption at a sign change");
     check::expect(f.removed < 0.02, "current under 2% of its peak when removed");
-    // The table's phase error moves this zero by 0.17% of a step against the
-    // exact phase, which is enough to put it in the next step.
+    // The fixed A differs from the double one by about a tenth of a step's
+    // change of i_k here, which can still move a zero near a step boundary.
     check::expect(std::labs(f.cut - f.cut_ideal) <= 1, "fixed and double interrupt within one step");
-    check::equal(f.cut, f.cut_table, "fixed and double on the sine table interrupt in the same step");
+    check::equal(f.cut, f.cut_table, "fixed and double on the fine rotation's table interrupt in the same step");
     check::equal(f.flag_steps, 1, "pole_zero raised in exactly one step");
     check::expect(f.flag_at_cut, "pole_zero bit 0 raised in step n0");
 

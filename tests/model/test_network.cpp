@@ -150,5 +150,44 @@ int main()
     const auto rsn = solve_network<F>(strong, 0, 0, 1, inject<F>(wide, {{-100 * kPu, 0}, {0, 0}, {100 * kPu, 0}}));
     check::equal(rsn.arcing_current[0].re, -(int64_t(1) << 34), "A saturates low at 35 bits");
 
+    // 35-BIT PORT-MATRIX ENTRIES
+    // Both poles arcing with every W at the edge of 35 bits and both U clamped
+    // at 25 bits: the sum of two full products is about 2^59, formed exactly.
+    CaseData full = wide;
+    full.port_shift = 30;
+    const int64_t top = (int64_t(1) << 34) - 1;
+    for (int e = 0; e < 4; ++e)
+        full.fixed.slots[0].pole_sets[0].ports[port_table_offset(3) + e] = {top, -top};
+    const auto rf = solve_network<F>(full, 0, 0, 3, inject<F>(wide, {{100 * kPu, 0}, {100 * kPu, 0}, {-100 * kPu, 0}}));
+    check::equal(rf.port_voltage[0].re, (int64_t(1) << 24) - 1, "U0 at the top of 25 bits");
+    check::equal(rf.port_voltage[1].re, (int64_t(1) << 24) - 1, "U1 at the top of 25 bits");
+    __int128 sum_re = 0, sum_im = 0;
+    for (int m = 0; m < 2; ++m) {
+        const Cx<int64_t> u = rf.port_voltage[m];
+        sum_re += __int128(top) * u.re + __int128(top) * u.im;
+        sum_im += __int128(top) * u.im - __int128(top) * u.re;
+    }
+    const __int128 round_half = __int128(1) << 29;
+    check::equal(rf.arcing_current[0].re, F::sat(int64_t((sum_re + round_half) >> 30), 35),
+                 "A of full-width W and U is rshr of the exact sum");
+    check::equal(rf.arcing_current[1].im, F::sat(int64_t((sum_im + round_half) >> 30), 35),
+                 "A im of full-width W and U is rshr of the exact sum");
+
+    // A W below 2^17 and one above it give A to the last LSB at Sp = 20.
+    CaseData fine = real;
+    fine.port_shift = 20;
+    fine.fixed.slots[0].pole_sets[0].ports[0] = {(int64_t(5) << 17) + 12345, -77};
+    const auto rp = solve_network<F>(fine, 0, 0, 1, x);
+    const int64_t u = rp.port_voltage[0].re;
+    check::equal(u, 8192, "U of pole 0-2 is 0.5 pu");
+    check::equal(rp.arcing_current[0].re, F::rshr(((int64_t(5) << 17) + 12345) * u, 20), "A re from a W of 21 bits");
+    check::equal(rp.arcing_current[0].im, F::rshr(-77 * u, 20), "A im from a W of 7 bits");
+
+    // Library pairs Wh Wl join to W = Wh 2^17 + Wl, Wl unsigned
+    check::equal(join_port_entry({-1, 0}, {131071, 0}).re, -1, "W = -1 from Wh -1, Wl 131071");
+    check::equal(join_port_entry({-131072, 131071}, {0, 131071}).re, -(int64_t(1) << 34), "W = -2^34");
+    check::equal(join_port_entry({-131072, 131071}, {0, 131071}).im, (int64_t(1) << 34) - 1, "W = 2^34 - 1");
+    check::equal(join_port_entry({2, -3}, {5, 7}).im, -3 * 131072 + 7, "W im joins its own parts");
+
     return check::summary();
 }

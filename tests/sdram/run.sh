@@ -2,7 +2,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out=$root/build/sdram
+out=${OUT:-$root/build/sdram}
 mkdir -p "$out"
 failures=0
 
@@ -86,6 +86,7 @@ trcd|sdram_ctrl.v|s/parameter T_RCD          = 2,/parameter T_RCD          = 1,/
 refresh|sdram_ctrl.v|s/parameter REFRESH_CYCLES = 780, /parameter REFRESH_CYCLES = 1000,/|tb_sdram_ctrl|refresh rate
 turnaround|sdram_ctrl.v|s/turn_wait <= CAS_LATENCY\[3:0\] + 4'd1;/turn_wait <= CAS_LATENCY[3:0] - 4'd1;/|tb_sdram_ctrl|both ends
 lane_row|loader_writer.v|s/if (lane_row == 4'd9) begin/if (lane_row == 4'd10) begin/|tb_sdram_subsystem|coefficient
+stride|loader_reader.v|s/poleset_groups  <= poleset_entries\[11:2\] +/poleset_groups  <= 10'd1 + poleset_entries[11:2] +/|tb_sdram_subsystem|port-matrix writes ([1-9]
 EOF
 
 if [ "$failures" -ne 0 ]; then

@@ -5,8 +5,8 @@ module tb_sdram_subsystem;
 
     parameter real CLOCK_PHASE = 5.0;
     parameter real PAD_DELAY   = 4.0;
-    parameter real LOAD_LIMIT_120 = 508000.0;   // ns
-    parameter real LOAD_LIMIT_126 = 556000.0;
+    parameter real LOAD_LIMIT_120 = 529000.0;   // ns
+    parameter real LOAD_LIMIT_126 = 578000.0;
 
     // CLOCKS AND RESETS
     reg clk_sdram = 1'b0;
@@ -40,7 +40,7 @@ module tb_sdram_subsystem;
     wire [3:0]  coef_lane;
     wire [10:0] coef_addr;
     wire [35:0] coef_data, pm_data;
-    wire [9:0]  pm_addr;
+    wire [10:0] pm_addr;
 
     // SDRAM-SIDE STIMULUS
     reg         bulk_req = 1'b0, bulk_write = 1'b0;
@@ -158,19 +158,19 @@ module tb_sdram_subsystem;
             model.mem[{slot, 16'd0} + 2] = (nodes + 9) / 10;
             model.mem[{slot, 16'd0} + 3] = polesets;
             matrix_groups  = (nodes * nodes + 3) / 4;
-            poleset_groups = (6 * nodes + 672 + 3) / 4;
+            poleset_groups = (6 * nodes + 1344 + 3) / 4;
             write_entries(slot, 4'd0, 17'd64, nodes * nodes);
             for (p = 0; p < polesets; p = p + 1)
-                write_entries(slot, p + 1, 64 + 9 * (matrix_groups + p * poleset_groups), 6 * nodes + 672);
+                write_entries(slot, p + 1, 64 + 9 * (matrix_groups + p * poleset_groups), 6 * nodes + 1344);
         end
     endtask
 
     // EXPECTED BANK CONTENT
     reg  [35:0] expect_coef [0:13*2048-1];
     reg  [1:0]  coef_seen   [0:13*2048-1];    // 2 where an entry is expected, 3 once written
-    reg  [35:0] expect_pm   [0:1023];
-    reg  [1:0]  pm_seen     [0:1023];
-    integer     coef_writes = 0, pm_writes = 0;
+    reg  [35:0] expect_pm   [0:2047];
+    reg  [1:0]  pm_seen     [0:2047];
+    integer     coef_writes = 0, pm_writes = 0, pm_wrong = 0;
 
     task expect_load;
         input [5:0] slot;
@@ -180,7 +180,7 @@ module tb_sdram_subsystem;
         integer i, j, k;
         begin
             for (i = 0; i < 13*2048; i = i + 1) coef_seen[i] = 2'd0;
-            for (i = 0; i < 1024; i = i + 1) pm_seen[i] = 2'd0;
+            for (i = 0; i < 2048; i = i + 1) pm_seen[i] = 2'd0;
             for (j = 0; j < nodes; j = j + 1)
                 for (i = 0; i < nodes; i = i + 1) begin
                     expect_coef[(i / 10) * 2048 + j * 10 + i % 10] = entry_value(slot, 4'd0, j * nodes + i);
@@ -193,13 +193,14 @@ module tb_sdram_subsystem;
                             entry_value(slot, poleset + 1, k * nodes + i);
                         coef_seen[(i / 10) * 2048 + (nodes + k) * 10 + i % 10] = 2'd2;
                     end
-                for (i = 0; i < 672; i = i + 1) begin
+                for (i = 0; i < 1344; i = i + 1) begin
                     expect_pm[i] = entry_value(slot, poleset + 1, 6 * nodes + i);
                     pm_seen[i] = 2'd2;
                 end
             end
             coef_writes = 0;
             pm_writes = 0;
+            pm_wrong = 0;
         end
     endtask
 
@@ -213,11 +214,18 @@ module tb_sdram_subsystem;
             coef_seen[coef_lane * 2048 + coef_addr] = 2'd3;
         end
         if (pm_we) begin
+            if (pm_addr !== pm_writes) begin
+                pm_wrong = pm_wrong + 1;
+                fail("port-matrix entry out of load order");
+            end
             pm_writes = pm_writes + 1;
-            if (pm_seen[pm_addr] != 2'd2)
+            if (pm_seen[pm_addr] != 2'd2) begin
+                pm_wrong = pm_wrong + 1;
                 fail("port-matrix entry written where none is due, or twice");
-            else if (pm_data !== expect_pm[pm_addr])
+            end else if (pm_data !== expect_pm[pm_addr]) begin
+                pm_wrong = pm_wrong + 1;
                 fail("port-matrix data mismatch");
+            end
             pm_seen[pm_addr] = 2'd3;
         end
     end
@@ -227,7 +235,7 @@ module tb_sdram_subsystem;
         begin
             missing = 0;
             for (i = 0; i < 13*2048; i = i + 1) if (coef_seen[i] == 2'd2) missing = missing + 1;
-            for (i = 0; i < 1024; i = i + 1) if (pm_seen[i] == 2'd2) missing = missing + 1;
+            for (i = 0; i < 2048; i = i + 1) if (pm_seen[i] == 2'd2) missing = missing + 1;
             if (missing != 0) fail("entries missing from the standby bank");
         end
     endtask
@@ -280,8 +288,8 @@ module tb_sdram_subsystem;
             if (!done_seen) fail("load did not complete");
             check_bank_complete;
             if (!standby_valid || standby_slot != slot) fail("standby tag not set after the load");
-            $display("load %0s: slot %0d, %0d nodes, %0d coefficient and %0d port-matrix writes, %0.1f us (limit %0.1f us)",
-                     label, slot, nodes, coef_writes, pm_writes, load_time / 1000.0, limit / 1000.0);
+            $display("load %0s: slot %0d, %0d nodes, %0d coefficient and %0d port-matrix writes (%0d wrong), %0.1f us (limit %0.1f us)",
+                     label, slot, nodes, coef_writes, pm_writes, pm_wrong, load_time / 1000.0, limit / 1000.0);
             if (load_time > limit) fail("load slower than its limit");
         end
     endtask

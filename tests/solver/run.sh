@@ -79,9 +79,13 @@ bench breaker rtl/solver/solver_breaker.v tests/solver/tb_solver_breaker.v
 if [ "$1" = "--full" ]; then
     bench datapath_12 -P tb_solver_datapath.LANES=12 -P tb_solver_datapath.NODES=120 \
         -P tb_solver_datapath.STEP=1873 -P tb_solver_datapath.STEPS=4 \
+        -P tb_solver_datapath.TAIL_STEP=1873 -P tb_solver_datapath.TAIL_STEPS=45 \
         $rtl tests/solver/tb_solver_datapath.v
     bench datapath_13 -P tb_solver_datapath.LANES=13 -P tb_solver_datapath.NODES=126 \
         -P tb_solver_datapath.STEP=1873 -P tb_solver_datapath.STEPS=4 \
+        -P tb_solver_datapath.TAIL_STEP=1873 -P tb_solver_datapath.TAIL_STEPS=45 \
+        $rtl tests/solver/tb_solver_datapath.v
+    bench datapath_tails -P tb_solver_datapath.TAIL_STEP=1873 \
         $rtl tests/solver/tb_solver_datapath.v
 fi
 

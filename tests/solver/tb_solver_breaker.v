@@ -20,10 +20,14 @@ module tb_solver_breaker;
     reg  [5:0]  standby_slot = 6'd0;
     wire [5:0]  arc_mask;
     wire [83:0] pole_nodes;
-    wire [4:0]  port_shift;
+    wire [5:0]  port_shift;
     reg         pole_valid = 1'b0;
     reg  [5:0]  pole_negative = 6'd0;
     wire [31:0] pole_zero;
+    wire [11:0] pole_tails;
+    wire [5:0]  tail_start;
+    wire        tail_clear;
+    reg  [5:0]  tail_running = 6'd0, tail_ended = 6'd0;
     wire [31:0] breaker_state;
     wire [5:0]  active_slot, arcing_set;
     wire [15:0] breaker_events, late_zero_count;
@@ -43,6 +47,8 @@ module tb_solver_breaker;
         .standby_valid(standby_valid), .standby_slot(standby_slot), .bank_flip(bank_flip),
         .arc_mask(arc_mask), .pole_nodes(pole_nodes), .port_shift(port_shift),
         .pole_valid(pole_valid), .pole_negative(pole_negative), .pole_zero(pole_zero),
+        .pole_tails(pole_tails), .tail_start(tail_start), .tail_clear(tail_clear),
+        .tail_running(tail_running), .tail_ended(tail_ended),
         .breaker_state(breaker_state), .active_slot(active_slot), .arcing_set(arcing_set),
         .breaker_events(breaker_events), .late_zero_count(late_zero_count),
         .case_running(case_running), .config_fault(config_fault),
@@ -127,10 +133,15 @@ module tb_solver_breaker;
     localparam ZERO_RISE  = POLE_VALID + 10;
     reg [5:0]  mask_at [0:63];
     reg [31:0] zero_at [0:63];
+    reg [5:0]  tail_at [0:63];
+    reg [11:0] tails_at [0:63];
     reg [31:0] status_at [0:63];
     reg [5:0]  slot_at [0:63], set_at [0:63];
     integer run_started = 0;
     integer zero_errors = 0;
+    // The compensation unit takes the next arcing set at step cycle 1,776.
+    integer mask_late = 0, mask_last_change = 0;
+    reg [5:0] mask_seen;
     task run_steps;
         input integer count;
         integer s, c, k;
@@ -151,10 +162,13 @@ module tb_solver_breaker;
                         status_at[step_number] = breaker_state;
                         slot_at[step_number] = active_slot;
                         set_at[step_number] = arcing_set;
+                        tails_at[step_number] = pole_tails;
                     end
                     // Values read here are those of step cycle c - 1.
-                    if (c == ZERO_RISE + 1)
+                    if (c == ZERO_RISE + 1) begin
                         zero_at[step_number] = pole_zero;
+                        tail_at[step_number] = tail_start;
+                    end
                     if ((c == 1 && step_number > 0 && pole_zero != zero_at[step_number - 1]) ||
                         (c > 1 && c <= ZERO_RISE && pole_zero != 32'd0) ||
                         (c > ZERO_RISE + 1 && pole_zero != zero_at[step_number])) begin
@@ -162,6 +176,18 @@ module tb_solver_breaker;
                             $display("FAIL pole_zero %h at step %0d cycle %0d", pole_zero, step_number, c);
                         zero_errors = zero_errors + 1;
                     end
+                    if ((c == 1 && step_number > 0 && tail_start != tail_at[step_number - 1]) ||
+                        (c > 1 && c <= ZERO_RISE && tail_start != 6'd0) ||
+                        (c > ZERO_RISE + 1 && tail_start != tail_at[step_number])) begin
+                        if (zero_errors < 4)
+                            $display("FAIL tail_start %b at step %0d cycle %0d", tail_start, step_number, c);
+                        zero_errors = zero_errors + 1;
+                    end
+                    if (c > 1 && arc_mask !== mask_seen && c - 1 > mask_last_change)
+                        mask_last_change = c - 1;
+                    if (c > 1776 && arc_mask !== mask_seen)
+                        mask_late = mask_late + 1;
+                    mask_seen = arc_mask;
                     pole_valid <= c == POLE_VALID;
                     if (c == POLE_VALID)
                         for (k = 0; k < 6; k = k + 1) begin
@@ -215,9 +241,14 @@ module tb_solver_breaker;
             register_write(16'h1101 + 4*k, {2'd0, 6'd4, 6'd3, 6'd2, 6'd1, 6'd0});
             register_write(16'h1102 + 4*k, {26'd0, 6'd5});
         end
+        // Pole k has its tail flags set as the two low bits of k + 1.
         for (k = 0; k < 6; k = k + 1)
-            register_write(16'h1200 + k, {7'd127, k[6:0] + 7'd1});
+            register_write(16'h1200 + k, {k[1:0] + 2'd1, 7'd127, k[6:0] + 7'd1});
         register_write(16'h1008, 32'd2);
+        // PORT_SHIFT keeps bits 5:0.
+        register_write(16'h1003, 32'hFFFF_FFE9);
+        register_read(16'h1003);
+        check(read_value == 32'd41 && port_shift == 6'd41, "PORT_SHIFT not 6 bits");
         check(!case_running, "case_running before START");
         register_write(16'h1007, 32'd1);
         run <= 1'b1;
@@ -253,6 +284,10 @@ module tb_solver_breaker;
         check(zero_at[13] == 32'h21, "pole_zero of step 13, poles 0 and 5");
         check(zero_at[14] == 32'h18, "pole_zero of step 14, poles 3 and 4");
         check(zero_at[15] == 32'd0 && zero_at[16] == 32'd0, "pole_zero after the last change");
+        check(tail_at[11] == 6'd0 && tail_at[12] == 6'b000110 && tail_at[13] == 6'b100001 &&
+              tail_at[14] == 6'b011000 && tail_at[15] == 6'd0, "tail_start by position");
+        check(tails_at[11] == 12'b10_01_00_11_10_01 && tails_at[12] == tails_at[11],
+              "tail flags of the positions");
         check(slot_at[10] == 6'd13 && slot_at[11] == 6'd10, "active_slot at the flip");
         check(set_at[13] == mask_at[13] && set_at[14] == mask_at[14], "arcing_set");
         check(status_at[10] == 32'h0000_0003 && status_at[11] == 32'h0001_0002 &&
@@ -329,6 +364,33 @@ module tb_solver_breaker;
         check(read_value[1:0] == 2'b10, "contacts not closed after the stop");
         check(loads == n + 1, "load not asked for again after the stop");
 
+        // TAILS
+        // Bits 5:0 follow tail_running, and the early ends count to 255.
+        tail_running <= 6'b101010;
+        @(posedge clk);
+        tail_ended <= 6'b000101;
+        @(posedge clk);
+        tail_ended <= 6'd0;
+        register_read(16'h100D);
+        check(read_value == 32'h0000_022A, "TAILS after two early ends");
+        for (k = 0; k < 43; k = k + 1) begin
+            @(posedge clk);
+            tail_ended <= 6'b111111;
+        end
+        @(posedge clk);
+        tail_ended <= 6'd0;
+        register_read(16'h100D);
+        check(read_value == 32'h0000_FF2A, "TAILS count not saturated at 255");
+        k = 0;
+        run <= 1'b0;
+        @(posedge clk);
+        @(posedge clk);
+        check(tail_clear, "tail_clear low with RUN clear");
+        run <= 1'b1;
+        @(posedge clk);
+        @(posedge clk);
+        check(!tail_clear, "tail_clear high with RUN set");
+
         // CAPTURE STATUS
         // Four partings and one make, and the case runs from START to END.
         register_read(16'h100B);
@@ -339,7 +401,22 @@ module tb_solver_breaker;
         register_write(16'h1007, 32'd2);
         repeat (2) @(posedge clk);
         check(!case_running, "case_running high after END");
+        register_read(16'h100D);
+        check(read_value == 32'h0000_FF2A, "TAILS count cleared by END");
+        fork
+            register_write(16'h1007, 32'd1);
+            begin
+                @(posedge clk) #1;
+                while (!dut.start_request) @(posedge clk) #1;
+                check(tail_clear, "tail_clear low at START");
+            end
+        join
+        register_read(16'h100D);
+        check(read_value == 32'h0000_002A, "TAILS count not cleared by START");
+        register_write(16'h1007, 32'd2);
         check(zero_errors == 0, "pole_zero outside its window");
+        check(mask_late == 0, "arcing set changed after step cycle 1,775");
+        $display("last arcing set change at step cycle %0d", mask_last_change);
         check(stale == 0, "registered decision tests");
 
         if (errors == 0)

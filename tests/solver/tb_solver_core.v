@@ -29,7 +29,7 @@ module tb_solver_core;
     reg         coef_we = 1'b0, pm_we = 1'b0;
     reg  [3:0]  coef_lane = 4'd0;
     reg  [10:0] coef_addr = 11'd0;
-    reg  [9:0]  pm_addr = 10'd0;
+    reg  [10:0] pm_addr = 11'd0;
     wire        vbus_valid;
     wire [6:0]  vbus_node;
     wire [35:0] vbus_v0, vbus_v1;
@@ -116,7 +116,8 @@ module tb_solver_core;
     endtask
 
     // LOADER STAND-IN
-    // A load writes the matrix and port-matrix table in 1,300 cycles, and a
+    // A load writes the matrix and, on its own bus at the same time, the
+    // port-matrix table, 1,350 cycles in all, so it ends within a step. A
     // flip or abort clears the standby. Column 0 feeds nodes 1 to 3, so the
     // three poles see the same port voltage, and the diagonal of every
     // port-matrix block turns pole k's current by 90 degrees per position.
@@ -130,11 +131,17 @@ module tb_solver_core;
         end
     endfunction
 
+    // Table entry 2e holds Wh of W entry e and 2e + 1 its Wl. With
+    // PORT_SHIFT 17 the diagonal W of poles 0 to 2 is 16, 16.8j and -15.5,
+    // the last with Wh < 0 and bit 16 of Wl set.
     function [35:0] pm_value;
-        input integer entry;
-        integer mask, base, count, row, column, b, member;
+        input integer index;
+        integer entry, mask, base, count, row, column, b, member;
+        reg signed [34:0] w_re, w_im;
         begin
-            pm_value = 36'd0;
+            entry = index / 2;
+            w_re = 35'sd0;
+            w_im = 35'sd0;
             base = 0;
             for (mask = 1; mask < 64; mask = mask + 1) begin
                 count = 0;
@@ -149,15 +156,16 @@ module tb_solver_core;
                             member = member + 1;
                             if (member == row && row == column)
                                 case (b)
-                                    0: pm_value = {18'd16, 18'd0};
-                                    1: pm_value = {18'd0, 18'd16};
-                                    2: pm_value = {-18'sd16, 18'd0};
-                                    default: pm_value = 36'd0;
+                                    0: w_re = 35'sd2097152;
+                                    1: w_im = 35'sd2097152 + 35'sd109517;
+                                    2: w_re = -35'sd2097152 + 35'sd65536;
+                                    default: ;
                                 endcase
                         end
                 end
                 base = base + count * count;
             end
+            pm_value = (index % 2 == 0) ? {w_re[34:17], w_im[34:17]} : {1'b0, w_re[16:0], 1'b0, w_im[16:0]};
         end
     endfunction
 
@@ -178,17 +186,17 @@ module tb_solver_core;
             load_busy     <= 1'b1;
             standby_valid <= 1'b0;
             standby_slot  <= load_slot;
-            load_timer    = 1300;
+            load_timer    = 1350;
             load_word     = 0;
             loads         = loads + 1;
         end else if (load_timer > 0) begin
             coef_we   <= load_word < 2 * 260;
-            pm_we     <= load_word >= 2 * 260 && load_word < 2 * 260 + 672;
+            pm_we     <= load_word < 1344;
             coef_lane <= load_word / 260;
             coef_addr <= load_word % 260;
             coef_data <= coef_value(load_word / 260, load_word % 260);
-            pm_addr   <= load_word - 2 * 260;
-            pm_data   <= pm_value(load_word - 2 * 260);
+            pm_addr   <= load_word;
+            pm_data   <= pm_value(load_word);
             load_word  = load_word + 1;
             load_timer = load_timer - 1;
             if (load_timer == 0) begin
@@ -307,6 +315,56 @@ module tb_solver_core;
         end
     end
 
+    // ARCING CURRENTS
+    // Every block of the stand-in table is diagonal, so A of position k is
+    // rshr(W_kk U_k, 17), taken here with the unit's own port voltage.
+    integer arc_checks = 0, arc_errors = 0;
+    reg signed [63:0] diagonal_re, diagonal_im, voltage_re, voltage_im, expected_re, expected_im;
+    always @(posedge clk)
+        if (!rst && dut.datapath.comp.arc_valid) begin
+            case (dut.datapath.comp.arc_target)
+                3'd0:    begin diagonal_re = 2097152;          diagonal_im = 0; end
+                3'd1:    begin diagonal_re = 0;                diagonal_im = 2097152 + 109517; end
+                default: begin diagonal_re = -2097152 + 65536; diagonal_im = 0; end
+            endcase
+            voltage_re  = $signed(dut.datapath.comp.port_re[dut.datapath.comp.arc_target]);
+            voltage_im  = $signed(dut.datapath.comp.port_im[dut.datapath.comp.arc_target]);
+            expected_re = (diagonal_re * voltage_re - diagonal_im * voltage_im + 65536) >>> 17;
+            expected_im = (diagonal_re * voltage_im + diagonal_im * voltage_re + 65536) >>> 17;
+            arc_checks  = arc_checks + 1;
+            if (dut.datapath.comp.arc_target > 3'd2 ||
+                dut.datapath.comp.arc_value_re !== expected_re[34:0] ||
+                dut.datapath.comp.arc_value_im !== expected_im[34:0]) begin
+                if (arc_errors < 4)
+                    $display("FAIL arcing current of position %0d: %h %h, expected %h %h",
+                             dut.datapath.comp.arc_target, dut.datapath.comp.arc_value_re,
+                             dut.datapath.comp.arc_value_im, expected_re[34:0], expected_im[34:0]);
+                arc_errors = arc_errors + 1;
+            end
+        end
+
+    // TAIL MONITOR
+    // The tail of a pole that stops in step n0 runs in steps n0 + 1 to
+    // n0 + 255, longer than this testbench runs after the clearing.
+    integer tail_errors = 0, tail_steps = 0, position;
+    reg [5:0] tail_expected;
+    always @(posedge clk)
+        if (!rst && step_cycle == 11'd2) begin
+            tail_expected = 6'd0;
+            for (position = 0; position < 3; position = position + 1)
+                if (zero_step[position] >= 0 && step_number > zero_step[position] &&
+                    step_number <= zero_step[position] + 255)
+                    tail_expected[position] = 1'b1;
+            if (dut.tail_running !== tail_expected) begin
+                if (tail_errors < 4)
+                    $display("FAIL running tails %b, expected %b, step %0d", dut.tail_running,
+                             tail_expected, step_number);
+                tail_errors = tail_errors + 1;
+            end
+            if (tail_expected != 6'd0)
+                tail_steps = tail_steps + 1;
+        end
+
     integer k;
     initial begin
         repeat (4) @(posedge clk);
@@ -389,10 +447,13 @@ module tb_solver_core;
         register_write(16'h1104, {1'b1, 3'd0, 4'd0, 2'd0, 6'd1, 16'h0000});
         register_write(16'h1105, {2'd0, 6'd63, 6'd63, 6'd2, 6'd1, 6'd0});
         register_write(16'h1106, {26'd0, 6'd63});
-        register_write(16'h1200, {7'd127, 7'd1});
-        register_write(16'h1201, {7'd127, 7'd2});
-        register_write(16'h1202, {7'd4, 7'd3});
+        register_write(16'h1200, {2'b01, 7'd127, 7'd1});
+        register_write(16'h1201, {2'b00, 7'd127, 7'd2});
+        register_write(16'h1202, {2'b11, 7'd4, 7'd3});
         register_write(16'h1008, 32'd2);
+        register_write(16'h1003, 32'd17);
+        register_read(16'h1003);
+        check(read_value == 32'd17, "PORT_SHIFT");
         register_write(16'h1400, 32'd3);
         register_write(16'h1401, 32'h8000_0000);
 
@@ -436,6 +497,8 @@ module tb_solver_core;
         check(read_value == 32'd0, "poles still arcing");
         check(arcing_first == 9 && arcing_steps >= 2 && arcing_steps <= 9, "arcing steps");
         check(zero_checks > 0 && zero_errors == 0, "pole_zero against the sign rule");
+        check(arc_checks > 0 && arc_errors == 0, "arcing currents against the port matrix");
+        $display("arcing currents checked %0d, mismatches %0d", arc_checks, arc_errors);
         check(zero_step[0] > 9 && zero_step[1] > 9 && zero_step[2] > 9, "pole_zero for every pole");
         check(zero_step[0] != zero_step[1] || zero_step[1] != zero_step[2], "pole zeros in one step only");
         check(zero_bits_seen == 32'h7, "pole_zero bit outside the poles");
@@ -450,6 +513,10 @@ module tb_solver_core;
         register_read(16'h1005);
         check(read_value == 32'd0, "conduct-on counted");
         check(loads == 2 && flips == 2, "load and flip count");
+        check(tail_errors == 0 && tail_steps >= 7, "running tails against the pole zeros");
+        register_read(16'h100D);
+        check(read_value == 32'h0000_0007, "TAILS after the clearing");
+        $display("tails ran in %0d steps", tail_steps);
         $display("loads %0d flips %0d aborts %0d", loads, flips, aborts);
 
         // OVERRUN
@@ -481,8 +548,8 @@ module tb_solver_core;
         @(posedge clk);
         rst <= 1'b1;
         repeat (10) @(posedge clk);
-        check(fault_latched && dout == 32'd0 && !step_tick && !vbus_valid && !load_req,
-              "outputs during reset");
+        check(fault_latched && dout == 32'd0 && !step_tick && !vbus_valid && !load_req &&
+              dut.tail_running === 6'd0, "outputs during reset");
         rst <= 1'b0;
         reg_req <= 1'b1; reg_write <= 1'b0; reg_addr <= 16'h0011;
         @(posedge clk);
@@ -491,6 +558,8 @@ module tb_solver_core;
         check(reg_ack && reg_rdata[31] && reg_rdata[8], "first access after reset");
         register_read(16'h0002);
         check(read_value == 32'd0, "CONTROL not cleared by reset");
+        register_read(16'h100D);
+        check(read_value == 32'd0, "TAILS not cleared by reset");
         repeat (3000) @(posedge clk);
         check(!step_tick && !vbus_valid && !pinj_rd, "activity after reset with RUN clear");
 

@@ -1,6 +1,6 @@
 import itertools
 
-from .case import STEP, CaseError, load_time
+from .case import PORT_TABLE_ENTRIES, STEP, CaseError, load_time
 
 SLOTS = 64
 POLES_PER_SET = 6
@@ -17,7 +17,7 @@ def groups_of(entries):
 def pole_set_capacity(nodes):
     """Pole sets that fit one slot beside the matrix, header and pole-number table."""
     free = SLOT_WORDS - HEADER_WORDS - TAIL_WORDS - 9 * groups_of(nodes * nodes)
-    return max(0, min(MAX_SETS, free // (9 * groups_of(6 * nodes + 672))))
+    return max(0, min(MAX_SETS, free // (9 * groups_of(6 * nodes + PORT_TABLE_ENTRIES))))
 
 
 def pole_number(breaker, phase):

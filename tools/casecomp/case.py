@@ -11,7 +11,7 @@ MAX_NODES = 126
 DUT_CHANNELS = 16
 MAX_BREAKERS = 16
 MAX_EVENTS = 32
-POLE_END_RULES = ("shared", "per_element")  # history correction where a pole meets several ports
+PORT_TABLE_ENTRIES = 1344  # Wh and Wl of the 672 W entries of a pole set
 
 
 class CaseError(Exception):
@@ -20,7 +20,7 @@ class CaseError(Exception):
 
 def load_time(nodes):
     """Time to copy a matrix and one pole set at 16 bits, 100 MHz and 70%."""
-    bits = (nodes * nodes + 6 * nodes + 672) * 36
+    bits = (nodes * nodes + 6 * nodes + PORT_TABLE_ENTRIES) * 36
     return bits / (16 * 100e6 * 0.7)
 
 
@@ -77,7 +77,6 @@ class Case:
         self.schedule = []
         self.scenarios = []
         self.outputs = []
-        self.pole_ends = "shared"
 
     @property
     def nodes(self):
@@ -300,8 +299,7 @@ def parse(text, source="case"):
     if not isinstance(data, dict):
         raise CaseError(f"{source}: expected a mapping at the top level")
     _only(data, ["name", "base_mva", "run_ms", "buses", "leakage", "dut_nodes", "machines",
-                 "elements", "loads", "ties", "breakers", "schedule", "scenarios", "outputs",
-                 "pole_ends"], source)
+                 "elements", "loads", "ties", "breakers", "schedule", "scenarios", "outputs"], source)
     case = Case()
     case.name = _name(data, "name", source)
     case.base_mva = _number(data, "base_mva", source, positive=True, allow_zero=False)
@@ -342,9 +340,6 @@ def parse(text, source="case"):
     for index, extra in enumerate(data.get("scenarios") or []):
         case.scenarios.append(_schedule(case, extra, f"scenarios[{index}]"))
     case.outputs = _outputs(case, data.get("outputs") or [])
-    case.pole_ends = data.get("pole_ends", "shared")
-    if case.pole_ends not in POLE_END_RULES:
-        raise CaseError(f"{source}: pole_ends must be one of {', '.join(POLE_END_RULES)}, got {case.pole_ends!r}")
     return case
 
 

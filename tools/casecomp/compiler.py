@@ -4,8 +4,8 @@ import numpy as np
 
 from .breakers import SLOTS, check_times, enumerate_states, pole_set_capacity
 from .case import GROUND, STEP, CaseError, load_time
-from .image import (C18_MAX, SLOT_BYTES, c36, doubles, hex36, pack_slot, quantize,
-                    subset_blocks, write_folder)
+from .image import (C18_MAX, PORT_BITS, PORT_MAX, SLOT_BYTES, c36, doubles, hex36, pack_slot, quantize,
+                    split_ports, subset_blocks, write_folder)
 from .initial import steady_state
 from .network import build_items, companion_admittance, impedance, incidence
 from .program import ENGINE_START, ENGINES, PROGRAM_WORDS, build_program, check_program
@@ -106,9 +106,9 @@ def choose_scales(out):
     # Each column's exponent puts its largest coefficient in the top bit of
     # C18. S follows the coarsest column and the compensation columns, whose
     # arcing currents carry no node shift, and r_j makes up the rest.
-    def exponent(values):
+    def exponent(values, top=C18_MAX):
         largest = np.max(np.maximum(np.abs(values.real), np.abs(values.imag)), initial=0.0)
-        return 63 if largest == 0 else math.floor(math.log2(C18_MAX / largest))
+        return 63 if largest == 0 else math.floor(math.log2(top / largest))
 
     column_exponent = np.array([min(exponent(z[:, j]) for z in out.matrices) for j in range(n)])
     comp_exponent = min((exponent(comp) for per_slot in columns for comp, _ in per_slot), default=63)
@@ -121,7 +121,8 @@ def choose_scales(out):
         j = int(np.argmax(injection / reach))
         raise CaseError(f"node {j} carries {injection[j]:.1f} pu, within a factor two of X35 at r = {shifts[j]}")
 
-    port_exponent = min((exponent(port) for per_slot in columns for _, port in per_slot), default=63)
+    # W has 35-bit parts, so Sp takes the largest entry to the top bit of 35.
+    port_exponent = min((exponent(port, PORT_MAX) for per_slot in columns for _, port in per_slot), default=63)
     port_shift = min(63, port_exponent - 10)
     if port_shift < 0:
         raise CaseError("the port matrices are too large for the port shift")
@@ -219,7 +220,10 @@ def register_writes(out, channels):
         raise CaseError(f"{entry} slot and pole-set pairs, the breaker map holds {SLOTS}")
     for b, breaker in enumerate(case.breakers):
         for phase, (p, q) in zip(breaker["phases"], breaker["pairs"]):
-            writes.append((0x1200 + 3 * b + phase, p | (127 if q == GROUND else q) << 7, f"POLE[{3 * b + phase}]"))
+            pole = 3 * b + phase
+            at_p, at_q = program.tails[pole]
+            value = p | (127 if q == GROUND else q) << 7 | int(at_p) << 14 | int(at_q) << 15
+            writes.append((0x1200 + pole, value, f"POLE[{pole}]"))
         writes.append((0x1300 + 2 * b, int(breaker["closed"]) << 31 | 1 << 30, f"BREAKER[{b}].0"))
         writes.append((0x1301 + 2 * b, breaker["closing_steps"] << 16 | breaker["opening_steps"], f"BREAKER[{b}].1"))
     for v, event in enumerate(out.events):
@@ -278,8 +282,10 @@ def files_of(out):
     library = bytearray(SLOTS * SLOT_BYTES)
     for s, scaled in enumerate(out.scaled_matrices):
         sets = []
-        for (comp, port), poles in zip(out.scaled_sets[s], out.pole_sets[s]):
-            entries = quantize(np.concatenate([comp.ravel(), port]), what=f"slot {s} pole set")
+        for m, ((comp, port), poles) in enumerate(zip(out.scaled_sets[s], out.pole_sets[s])):
+            comp_re, comp_im = quantize(comp.ravel(), what=f"slot {s} pole set {m} compensation column")
+            port_re, port_im = split_ports(*quantize(port, bits=PORT_BITS, what=f"slot {s} pole set {m} port matrix"))
+            entries = (np.concatenate([comp_re, port_re]), np.concatenate([comp_im, port_im]))
             sets.append((list(poles), [pairs[p] for p in poles], entries))
         matrix = quantize(scaled.T.ravel(), what=f"slot {s} matrix")
         library[s * SLOT_BYTES:(s + 1) * SLOT_BYTES] = pack_slot(n, lanes, matrix, sets)
@@ -311,7 +317,8 @@ def files_of(out):
         lines.append(f"breaker {b} {breaker['kind']} {int(breaker['closed'])} "
                      f"{breaker['opening_steps']} {breaker['closing_steps']} {breaker['name']}")
         for phase, (p, q) in zip(breaker["phases"], breaker["pairs"]):
-            lines.append(f"pole {3 * b + phase} {b} {phase} {p} {q}")
+            at_p, at_q = program.tails[3 * b + phase]
+            lines.append(f"pole {3 * b + phase} {b} {phase} {p} {q} {int(at_p)} {int(at_q)}")
     files["breakers.txt"] = lines
     files["events.txt"] = [f"event {i} {e['step']} {e['breaker']} {e['action']}" for i, e in enumerate(out.events)]
     lines = [f"slot {s} {''.join('1' if c else '0' for c in p)}" for s, p in enumerate(out.patterns)]
@@ -352,6 +359,7 @@ def files_of(out):
         f"run_steps {case.run_steps}", f"checked_steps {len(out.history)}",
         f"elements {len(files['elements.txt'])}",
         f"cleared_poles {sum(1 for poles in program.series.values() for x in poles if x is not None)}",
+        f"tail_ends {sum(map(sum, program.tails.values()))}",
     ]
     return files
 
@@ -371,6 +379,17 @@ def summary(out):
         f"columns use {min(out.column_bits)} to {max(out.column_bits)} of 18 bits",
         f"peaks: injection {out.injection_peak.max():.2f} pu, voltage {out.run.peak['voltage']:.2f} pu, "
         f"port {out.run.peak['port']:.2f} pu, arcing {out.run.peak['arcing']:.2f} pu, "
-        f"{len(out.run.interruptions)} pole interruptions",
+        f"{len(out.run.interruptions)} pole interruptions, {out.run.tails_cut} tails cut",
     ] + ([f"history clears: " + ", ".join(f"{name} (poles {', '.join(str(x) for x in poles if x is not None)})"
-                                          for name, poles in sorted(p.series.items()))] if p.series else [])
+                                          for name, poles in sorted(p.series.items()))] if p.series else []) + \
+        [tail_summary(out)]
+
+
+def tail_summary(out):
+    names = out.case.node_names
+    pairs = pole_pairs(out.case)
+    ends = []
+    for pole, (at_p, at_q) in sorted(out.program.tails.items()):
+        p, q = pairs[pole]
+        ends += [f"{pole} at {names[node]}" for node, flag in ((p, at_p), (q, at_q)) if flag]
+    return "tails: " + (", ".join(ends) if ends else "none")

@@ -10,6 +10,8 @@ from .case import GROUND, CaseError
 
 MAGIC = 0x4D52
 C18_MAX = (1 << 17) - 1
+PORT_BITS = 35
+PORT_MAX = (1 << (PORT_BITS - 1)) - 1
 SLOT_BYTES = 2 * SLOT_WORDS
 NO_NODE = 127
 
@@ -26,6 +28,16 @@ def quantize(values, bits=18, what="value"):
     if worst > limit:
         raise CaseError(f"{what} overflows {bits} bits ({int(worst)} > {limit})")
     return re.astype(np.int64), im.astype(np.int64)
+
+
+def split_ports(re, im):
+    """35-bit W to its table entries, Wh = W >>> 17 then Wl = W[16:0] for each W."""
+    re, im = np.asarray(re, dtype=np.int64), np.asarray(im, dtype=np.int64)
+    table_re = np.empty(2 * len(re), dtype=np.int64)
+    table_im = np.empty(2 * len(im), dtype=np.int64)
+    table_re[0::2], table_re[1::2] = re >> 17, re & 0x1FFFF
+    table_im[0::2], table_im[1::2] = im >> 17, im & 0x1FFFF
+    return table_re, table_im
 
 
 def subset_blocks():

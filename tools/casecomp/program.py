@@ -168,19 +168,13 @@ def port_nodes(slot, port, side):
     return tuple(item.ports[port][side] if item is not None else GROUND for item in slot.items)
 
 
-def branch_groups(slot, ports_of, publish, series, interrupted=None, shares=None):
+def branch_groups(slot, ports_of, publish, series):
     """Trapezoidal history of an RL port group, i = G u + J.
 
     series[k] lists the pole in series with port k in each engine, None for
     an engine without one, or is None when no engine has one. Such a port's J
     is cleared by STZ in the step of the pole's zero, so both of its
-    injections are read back from the stored word.
-
-    interrupted[k] lists, per engine, the pole whose current port k carries
-    to a shared pole end. Its current I is stored with a copy that the pole's
-    STZ clears, and I minus the copy, nonzero only in the step of the zero,
-    is returned by port. shares[k] is (difference word, its group, factor by
-    engine) for a port at a shared end, whose history takes that product."""
+    injections are read back from the stored word."""
     count = len(next(i for i in slot.items if i).ports)
     history = [slot.var(f"j{k}", FRAC_CURRENT) for k in range(count)]
     for k, v in enumerate(history):
@@ -199,36 +193,12 @@ def branch_groups(slot, ports_of, publish, series, interrupted=None, shares=None
                 group.product(("P", sign * coefficient), ("V", q_side[l]), neg=True)
 
     reads = []
-    differences = {}
-    interrupted = interrupted or {}
-    shares = shares or {}
-    for k in range(count):
-        if not publish and k not in interrupted:
-            continue
+    for k in range(count if publish else 0):
         g = slot.group(f"current {k}", (FRAC_CURRENT, FRAC_CURRENT + 12))
         voltage_terms(g, "g", k)
         g.load(history[k])
-        if publish:
-            g.publish((slot, k))
+        g.publish((slot, k))
         reads.append(g)
-        if k in interrupted:
-            current = slot.var(f"i{k}", FRAC_CURRENT)
-            copy = slot.var(f"z{k}", FRAC_CURRENT)
-            # Two bits finer than a current keep the share factors within 18 bits
-            # in the coupled history step (scale 30). The difference is zero but
-            # in the step of the zero, where it is the envelope current (+-32 pu).
-            difference = slot.var(f"d{k}", FRAC_CURRENT + 2)
-            g.store(current)
-            g.store(copy)
-            clear = slot.group(f"copy clear {k}", None)
-            clear.clear(copy, [NO_POLE if pole is None else pole for pole in interrupted[k]])
-            clear.after.append(g)
-            d = slot.group(f"interrupted {k}", (FRAC_CURRENT + 2, FRAC_CURRENT + 12))
-            d.load(current)
-            d.load(copy, neg=True)
-            d.store(difference)
-            d.after += [g, clear]
-            differences[k] = (difference, d)
     # Coupled ports read each other's old history, so the M terms are taken first.
     coupled = count > 1
     staged = []
@@ -250,10 +220,6 @@ def branch_groups(slot, ports_of, publish, series, interrupted=None, shares=None
             g.after.append(staged[k][0])
         else:
             g.product(("P", engine_values(slot, lambda item: item.model["m"][0, 0])), ("D", history[k]), neg=True)
-        if k in shares:
-            difference, source, factor = shares[k]
-            g.product(("P", factor), ("D", difference))
-            g.after.append(source)
         g.store(history[k])
         g.before += reads + [t[0] for t in staged]
         update = g
@@ -274,7 +240,6 @@ def branch_groups(slot, ports_of, publish, series, interrupted=None, shares=None
             injection.load(history[k], neg=negate)
             injection.inject(node)
             injection.after.append(update)
-    return differences
 
 
 def capacitor_groups(slot, node):
@@ -413,12 +378,15 @@ class Program:
 LEAKAGE_LIMIT = 0.01  # pu of static admittance that still leaves a node in series
 
 
-def series_poles(case, items):
-    """Pole in series with each port of each series element, by item name.
+def pole_ends(case, items):
+    """Series ports and tail flags of every pole.
 
     A port is in series with a pole when one end of the pole meets that port
     and nothing else but static admittance below LEAKAGE_LIMIT. Ties join
-    their nodes first, as the matrices do."""
+    their nodes first, as the matrices do. That end is cleared by STZ in the
+    step of the pole's zero, and every other end that is not ground keeps a
+    tail. Returns the pole in series with each port by item name, and the
+    tail flags (p end, q end) by pole."""
     parent = list(range(case.nodes))
 
     def find(a):
@@ -445,29 +413,31 @@ def series_poles(case, items):
             for node in pair:
                 if node != GROUND:
                     touching.setdefault(find(node), []).append((item, k))
-    pole_ends = {}
+    ends_at = {}
     for b, breaker in enumerate(case.breakers):
         for phase, pair in zip(breaker["phases"], breaker["pairs"]):
             for node in pair:
                 if node != GROUND:
-                    pole_ends.setdefault(find(node), []).append(3 * b + phase)
+                    ends_at.setdefault(find(node), []).append(3 * b + phase)
 
     series = {}
+    tails = {}
     for b, breaker in enumerate(case.breakers):
-        if breaker["kind"] != "breaker":
-            continue
         for phase, pair in zip(breaker["phases"], breaker["pairs"]):
             pole = 3 * b + phase
+            flags = []
             for node in pair:
                 if node == GROUND:
+                    flags.append(False)
                     continue
                 root = find(node)
                 members = touching.get(root, [])
-                if len(members) != 1 or len(pole_ends[root]) != 1 or static[root] > LEAKAGE_LIMIT:
+                cleared = (breaker["kind"] == "breaker" and len(members) == 1 and len(ends_at[root]) == 1
+                           and static[root] <= LEAKAGE_LIMIT and members[0][0].kind in ("branch1", "coupled3"))
+                flags.append(not cleared)
+                if not cleared:
                     continue
                 item, k = members[0]
-                if item.kind not in ("branch1", "coupled3"):
-                    continue
                 if pole >= POLE_FLAGS:
                     raise CaseError(f"pole {pole} of {breaker['name']} needs a history clear, and pole_zero "
                                     f"has {POLE_FLAGS} bits")
@@ -475,104 +445,15 @@ def series_poles(case, items):
                 if ports[k] is not None and ports[k] != pole:
                     raise CaseError(f"{item.name}: port {k} is in series with poles {ports[k]} and {pole}")
                 ports[k] = pole
-    return series
+            tails[pole] = tuple(flags)
+    return series, tails
 
 
-def shared_ends(case, items, series):
-    """Pole ends that meet several series ports, with the other end in series.
-
-    Each entry gives the pole, its series item and port, the sign of the pole
-    current in that port's current (+1 when the far end is the port's p side),
-    and every port at the shared end with +1 when the end is its p side. The
-    tests are those of series_poles, and ties are not followed."""
-    by_name = {item.name: item for item in items}
-    touching = {}
-    for item in items:
-        for k, pair in enumerate(item.ports):
-            for side, node in enumerate(pair):
-                if node != GROUND:
-                    touching.setdefault(node, []).append((item, k, 1 if side == 0 else -1))
-    static = np.zeros(case.nodes)
-    for load in case.loads:
-        for node in case.bus_nodes(load["bus"]):
-            static[node] += abs(load["p"])
-    for bus, g in case.leakage.items():
-        for node in case.bus_nodes(bus):
-            static[node] += g
-    tied = {node for tie in case.ties for pair in tie["pairs"] for node in pair}
-    pole_ends = {}
-    for breaker in case.breakers:
-        for pair in breaker["pairs"]:
-            for node in pair:
-                pole_ends[node] = pole_ends.get(node, 0) + 1
-
-    ends = []
-    for b, breaker in enumerate(case.breakers):
-        if breaker["kind"] != "breaker":
-            continue
-        for phase, (p, q) in zip(breaker["phases"], breaker["pairs"]):
-            pole = 3 * b + phase
-            for near, far in ((p, q), (q, p)):
-                if near == GROUND or far == GROUND or near in tied or far in tied:
-                    continue
-                members = touching.get(near, [])
-                if len(members) < 2 or pole_ends[near] != 1 or static[near] > LEAKAGE_LIMIT:
-                    continue
-                if any(item.kind not in ("branch1", "coupled3") for item, _, _ in members):
-                    continue
-                owner = [(by_name[name], k) for name, ports in series.items()
-                         for k, other in enumerate(ports) if other == pole]
-                owner = [(item, k) for item, k in owner if far in item.ports[k]]
-                if len(owner) != 1:
-                    continue
-                item, k = owner[0]
-                ends.append({"pole": pole, "node": near, "series": item, "port": k,
-                             "sign": 1 if item.ports[k][0] == far else -1, "members": members})
-    return ends
-
-
-def share_factors(end):
-    """Share of the interrupted current in each history at a shared end.
-
-    The port histories take G_k (1 - Y Z) / sum G of the pole current, G_k
-    being the companion conductance of port k, Y the node's total companion
-    and damping admittance and Z the 60 Hz impedance of the ports in parallel.
-    The node then steps by Z A, the recovery voltage, while the real currents
-    stay continuous."""
-    from .network import damping
-    conductance = [item.model["g"][k, k] for item, k, _ in end["members"]]
-    total = sum(conductance)
-    admittance = total + sum((damping(item)[k, k] if damping(item) is not None else 0.0)
-                             for item, k, _ in end["members"])
-    parallel = 1.0 / sum(np.linalg.inv(item.model["z"])[k, k] for item, k, _ in end["members"])
-    return [sign * end["sign"] * g * (1.0 - admittance * parallel) / total
-            for g, (_, _, sign) in zip(conductance, end["members"])]
-
-
-def assign_slots(case, items, series, ends=()):
+def assign_slots(case, items, series):
     """Four items of one kind a slot. STZ takes its pole from each engine's
     own parameter word, so series elements share slots with any element of
-    their kind. They are packed together to keep the clears few.
-
-    The ports of a shared pole end must sit in the engine of the series item,
-    which computes the interrupted current. Each series item with shared ends
-    takes one engine, and its members are placed there in blocks by series
-    port, so that a slot's members in every engine take the same port."""
+    their kind. They are packed together to keep the clears few."""
     dut = set(case.dut_nodes)
-    owners = []
-    for end in ends:
-        if end["series"] not in owners:
-            owners.append(end["series"])
-    if len(owners) > ENGINES:
-        raise CaseError(f"{len(owners)} series elements have shared pole ends, and the engines are {ENGINES}")
-    engine_of = {id(item): e for e, item in enumerate(owners)}
-    placed_kind = {}
-    for end in ends:
-        e = engine_of[id(end["series"])]
-        for item, _, _ in end["members"]:
-            if id(item) in placed_kind and placed_kind[id(item)][0] != e:
-                raise CaseError(f"{item.name} meets the shared ends of two series elements")
-            placed_kind[id(item)] = (e, end["port"])
     machines = [i for i in items if i.kind == "machine"]
     slots = []
     for index in range(math.ceil(len(machines) / ENGINES)):
@@ -581,13 +462,12 @@ def assign_slots(case, items, series, ends=()):
     for kind in ("coupled3", "branch1", "shunt_c"):
         members = [i for i in items if i.kind == kind]
         members.sort(key=lambda i: (not (set(i.nodes) & dut), i.name not in series))
-        rows = arrange(members, owners, engine_of, placed_kind)
-        for index, row in enumerate(rows):
-            group = [i for i in row if i is not None]
-            slot = Slot(kind, index, row)
+        for index, start in enumerate(range(0, len(members), ENGINES)):
+            row = members[start:start + ENGINES]
+            slot = Slot(kind, index, row + [None] * (ENGINES - len(row)))
             poles = [series.get(item.name) if item is not None else None for item in slot.items]
             if any(poles):
-                count = len(group[0].ports)
+                count = len(row[0].ports)
                 slot.series = [None] * count
                 for k in range(count):
                     column = [p[k] if p else None for p in poles]
@@ -597,40 +477,6 @@ def assign_slots(case, items, series, ends=()):
     for slot in slots:
         slot.dut = any(item and set(item.nodes) & dut for item in slot.items)
     return slots
-
-
-def arrange(members, owners, engine_of, placed_kind):
-    """Slot rows of one kind: series owners first, shared-end ports in port blocks, then the rest."""
-    if not owners:
-        return [members[start:start + ENGINES] + [None] * (ENGINES - len(members[start:start + ENGINES]))
-                for start in range(0, len(members), ENGINES)]
-    columns = [[] for _ in range(ENGINES)]
-    fixed = set()
-    for item in members:
-        if id(item) in engine_of:
-            columns[engine_of[id(item)]].append(item)
-            fixed.add(id(item))
-    height = max(len(c) for c in columns)
-    for c in columns:
-        c += [None] * (height - len(c))
-    ports = sorted({port for e, port in placed_kind.values()})
-    for port in ports:
-        block = [[item for item in members if placed_kind.get(id(item)) == (e, port)] for e in range(ENGINES)]
-        size = max(len(b) for b in block)
-        for e in range(ENGINES):
-            columns[e] += block[e] + [None] * (size - len(block[e]))
-            fixed.update(id(item) for item in block[e])
-    rest = [item for item in members if id(item) not in fixed]
-    holes = [(r, e) for r in range(len(columns[0])) for e in range(ENGINES) if columns[e][r] is None]
-    for (r, e), item in zip(holes, rest):
-        columns[e][r] = item
-    rest = rest[len(holes):]
-    for start in range(0, len(rest), ENGINES):
-        row = rest[start:start + ENGINES]
-        for e in range(ENGINES):
-            columns[e].append(row[e] if e < len(row) else None)
-    rows = [[columns[e][r] for e in range(ENGINES)] for r in range(len(columns[0]))]
-    return [row for row in rows if any(row)]
 
 
 # Words whose fraction bits follow their own peak, so that a narrowed operand
@@ -731,16 +577,8 @@ def machine_scales(slot, peaks):
 def build_program(case, items, publish=(), peaks=None):
     program = Program()
     program.nodes = case.nodes
-    program.series = series_poles(case, items)
-    # Under the per-element rule only the series ports are cleared, and no history takes a share.
-    program.ends = shared_ends(case, items, program.series) if case.pole_ends == "shared" else []
-    program.slots = assign_slots(case, items, program.series, program.ends)
-    share_of = {}
-    for end in program.ends:
-        for (item, k, _), factor in zip(end["members"], share_factors(end)):
-            share_of[(id(item), k)] = (end, factor)
-    carriers = {(id(end["series"]), end["port"]): end["pole"] for end in program.ends}
-    differences = {}
+    program.series, program.tails = pole_ends(case, items)
+    program.slots = assign_slots(case, items, program.series)
 
     def port(nodes):
         mapped = tuple(NO_PORT if n == GROUND else n for n in nodes)
@@ -766,26 +604,8 @@ def build_program(case, items, publish=(), peaks=None):
             capacitor_groups(slot, port(port_nodes(slot, 0, 1)))
         else:
             count = len(next(i for i in slot.items if i).ports)
-            interrupted = {}
-            shares = {}
-            for k in range(count):
-                poles = [carriers.get((id(item), k)) if item is not None else None for item in slot.items]
-                if any(pole is not None for pole in poles):
-                    interrupted[k] = poles
-                found = [share_of.get((id(item), k)) if item is not None else None for item in slot.items]
-                if any(found):
-                    sources = {differences_key(program, f[0]) for f in found if f}
-                    if len(sources) != 1:
-                        raise CaseError(f"{slot.label}: port {k} meets shared pole ends of different series ports")
-                    key = next(iter(sources))
-                    if key not in differences:
-                        raise CaseError(f"{slot.label}: the interrupted current of port {k} is not computed first")
-                    factor = np.array([f[1] if f else 0.0 for f in found], dtype=complex)
-                    shares[k] = differences[key] + (factor,)
-            made = branch_groups(slot, lambda k, side, slot=slot: port(port_nodes(slot, k, side)), shown,
-                                 slot.series or [None] * count, interrupted, shares)
-            for k, value in made.items():
-                differences[(slot.kind, slot.index, k)] = value
+            branch_groups(slot, lambda k, side, slot=slot: port(port_nodes(slot, k, side)), shown,
+                          slot.series or [None] * count)
         program.groups += slot.groups
 
     if peaks is not None:
@@ -801,14 +621,6 @@ def build_program(case, items, publish=(), peaks=None):
     schedule(program)
     encode_program(program)
     return program
-
-
-def differences_key(program, end):
-    """Slot and port whose difference word carries the end's interrupted current."""
-    for slot in program.slots:
-        if end["series"] in slot.items:
-            return (slot.kind, slot.index, end["port"])
-    raise CaseError(f"{end['series'].name} has no slot")
 
 
 def allocate_data(program):

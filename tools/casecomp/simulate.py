@@ -2,16 +2,38 @@ import math
 
 import numpy as np
 
-from .case import STEP, load_time
+from .case import GROUND, STEP, CaseError, load_time
 from .isa import Engines
 from .network import incidence
 from .program import ENGINES, NO_PORT
 
 PHASE_STEP = 6442451
+TAIL_STEPS = 256
+REAL_TAIL_STEPS = 16
 
 
 def phase(step):
     return 2 * np.pi * ((step * PHASE_STEP) % (1 << 32)) / 2.0 ** 32
+
+
+def tail_window(age):
+    return (2 ** 24 - 768 * age ** 2 + 2 * age ** 3) / 2 ** 24
+
+
+def real_window(age):
+    if age >= REAL_TAIL_STEPS:
+        return 0.0
+    return (2 ** 24 - 196608 * age ** 2 + 8192 * age ** 3) / 2 ** 24
+
+
+def tail_current(real, quadrature, age, step):
+    """Envelope of a tail in pu, age steps after its pole's zero.
+
+    The windows and the rotation e^(-j theta) are exact, as in the model's
+    double run."""
+    theta = phase(step)
+    rotation = complex(math.cos(theta), -math.sin(theta))
+    return complex(real * real_window(age), quadrature * tail_window(age)) * rotation
 
 
 def pinj_nodes(program, pinj, nodes):
@@ -41,6 +63,7 @@ class Run:
             for phase, pair in zip(breaker["phases"], breaker["pairs"]):
                 poles[3 * b + phase] = pair
         self.pole_pairs = poles
+        self.tails = program.tails
 
     def run(self, steps, record=None):
         case, program = self.case, self.program
@@ -56,6 +79,11 @@ class Run:
         volts_raw = np.zeros((ENGINES, 128), dtype=complex)
         history = []
         interruptions = []
+        members = ()           # pole set of the held poles, whose positions the tails keep
+        tails = {}             # position: pole, step of its zero, real and quadrature current in pu
+        tails_cut = 0
+        tail_steps = 0
+        tail_starts = []
         for n in range(steps):
             if n in flips:
                 slot = flips.pop(n)
@@ -66,11 +94,27 @@ class Run:
                 new = [3 * event["breaker"] + p for p in case.breakers[event["breaker"]]["phases"]]
                 if event["action"] == "open":
                     slot = event["slot"]
-                    arcing = [p for p in arcing if p in self.pole_sets[slot][event["set"]]] + new
+                    members = self.pole_sets[slot][event["set"]]
+                    arcing = [p for p in arcing if p in members] + new
                 else:
+                    members = self.pole_sets[slot][event["set"]]
                     making += new
                     flips[n + load_steps] = event["slot"]
             current = self.partial.sum(axis=0)[:nodes] / 2.0 ** 24
+
+            # Tails, cut where a pole arcs again at their position
+            for pole in arcing + making:
+                if pole in members and members.index(pole) in tails:
+                    del tails[members.index(pole)]
+                    tails_cut += 1
+            for pole, start, real, quadrature in tails.values():
+                tail_steps += 1
+                amount = tail_current(real, quadrature, n - start, n)
+                (p, q), (at_p, at_q) = self.pole_pairs[pole], self.tails[pole]
+                if at_p:
+                    current[p] -= amount
+                if at_q and q != GROUND:
+                    current[q] += amount
             pole_zero = 0
             part = np.maximum(np.abs(current.real), np.abs(current.imag))
             peak["injection"] = np.maximum(peak["injection"], part)
@@ -97,6 +141,11 @@ class Run:
                         interruptions.append((n, pole, before, now))
                         last_current.pop(pole, None)
                         pole_zero |= 1 << pole if pole < 32 else 0
+                        if pole not in members:
+                            raise CaseError(f"pole {pole} interrupts outside its pole set")
+                        rotated = amp * np.exp(1j * theta)
+                        tails[members.index(pole)] = (pole, n, rotated.real, rotated.imag)
+                        tail_starts.append(tails[members.index(pole)])
                     else:
                         last_current[pole] = now
                         still.append(pole)
@@ -113,6 +162,10 @@ class Run:
             if record is not None:
                 record(n, volts, published, slot, list(arcing))
             history.append(volts)
+            tails = {k: tail for k, tail in tails.items() if n + 1 - tail[1] < TAIL_STEPS}
         self.peak = peak
         self.interruptions = interruptions
+        self.tails_cut = tails_cut
+        self.tail_steps = tail_steps
+        self.tail_starts = tail_starts
         return np.array(history)

@@ -1,6 +1,72 @@
 # Accuracy of the fixed-point widths
 
-The bar is 0.5% of nominal for max |V_fixed - V_double| over every node and every step, through a bolted fault and its clearing, measured with `mrts_model`. It is not met. The last complete run (below, sixth run) meets it before the fault (0.037%), with the fault on (0.307%) and once the clearing has settled (0.034%), and misses it in the clearing windows by 4,452 to 10,442%, because the source-side buses and the generator buses behind them ring to about 100 pu after each pole zero.
+The bar is 0.5% of nominal for max |V_fixed - V_double| over every node and every step, through a bolted fault and its clearing, measured with `mrts_model`. With the double run taking the fixed run's zero decisions, the last complete run (tenth run, below) meets it at every step: 0.037% before the fault, 0.331% with the fault on, at most 0.451% through the clearing and 0.035% once it has settled. With independent zero decisions one of the six zeros falls one step apart, and the bar is missed from that step on (64.0% in the step, up to 0.70% in the later clearing windows).
+
+## Seventh to ninth runs: interrupted-pole tails
+
+Working trees on top of a2255c6. The history clear of the series port stays, and every other pole end now keeps a tail, a prescribed current that continues the pole's envelope current after its zero and falls smoothly to zero (data formats chapter, Pole current and interruption). The shared pole-end rule and the case file's `pole_ends` key are gone.
+
+A double-precision prototype of the compiler's reference run with a quadrature tail at S1 and S2 took the peak node voltage after the zeros from 104.3 pu to 1.73 pu, and the reference case now compiles over its whole run (peak 1.69 pu). Three rounds then moved the fixed run towards the double run.
+
+| Round | Tail | Independent zero decisions, worst clearing window | Aligned zero decisions, worst clearing window | Settled |
+|---|---|---|---|---|
+| sixth run (before) | none, histories cleared | 10,442% | not run | 0.034% |
+| seventh | quadrature part, 18-bit table rotation and window, 333 steps | 98.69% (S2.b, step 3548) | not run | 5.81% |
+| eighth | fine rotation for the tail and the sign test, smoothstep over 255 steps | 98.99% (S2.b, step 3548) | 41.21% | 0.263% |
+| ninth | as eighth, plus the real part of the last conducting step over 16 steps | 64.89% (B1.b, step 3547) | 2.51% (S1.c, step 3444) | 0.267% (aligned 0.077%) |
+
+Before the fault (0.037%) and with the fault on (0.307%) nothing changed in any round.
+
+- Seventh round. The 12-bit index of the sine table puts up to 7.7e-4 rad of phase error on the tail's rotation, a real current of about 0.02 pu that changes every step (T1 at step 3250 was -16.613+16.639j pu fixed against -16.630+16.630j double). The fine rotation of the eighth round, a 35-bit quarter-wave table with a second-order correction, removed it (-13.749+13.749j against -13.754+13.754j).
+- Eighth round. Poles 2 and 4 are decided one step earlier by the fixed run, as in every earlier run, and after each zero the dropped real current of the last conducting step (up to 0.28 pu) makes the pole ends ring at about six times its size. The fixed and double arcing currents differ by up to 0.16 pu after a long arc (A4 at step 3546 is 13.117-5.988j fixed against 13.026-6.055j double), so the two runs rang apart.
+- Ninth round. Carrying that real current into the tail and letting it fall over 16 steps cut the ringing. What remains is the difference of the arcing currents itself. With the double run on the fixed run's coefficients every window is within 0.037% and all six zeros align, and rounding only the port-matrix table in the double run accounts for most of the gap. Its entries used 15 to 16 of their 18 bits under one `PORT_SHIFT`, which leaves each arcing pole with a small residual impedance. A scratch run with 25-bit port-matrix entries gave 0.43%.
+
+With independent zero decisions, poles 2 and 4 stay a step apart in every variant (fixed 3436 and 3546, double 3437 and 3547). At step 3546 pole 4's real current is -0.076 pu fixed and +0.023 pu double. A zero that close to a step boundary is moved by any width error, so in those two windows the runs compare an interrupted pole with a conducting one, and only the aligned figure measures the widths.
+
+## Tenth run: 35-bit port-matrix entries
+
+Working tree on top of fa90415. The port-matrix entries get 35-bit parts, split like an injection into two C18 entries each (data formats chapter, Compensation), so a pole set's table has 1,344 entries and a 120-node slot holds 7 pole sets (6 at 126 nodes). The port shift of the reference case goes from 8 to 25 and `LOAD_STEPS` from 21 to 22.
+
+```
+$ python3 -m tools.casecomp tests/cases/reference/case.yaml build/model_w35/ref
+engine program 493 of 512 words, END at step cycle 1836
+solve shift 24, port shift 25, node shifts 0 to 4
+$ build/model_w35/model/mrts_model build/model_w35/ref --csv full.csv
+$ build/model_w35/model/mrts_model build/model_w35/ref --shared-zeros --csv shared.csv
+```
+
+| Window (steps) | Aligned zero decisions: node, step, % | Independent: node, step, % |
+|---|---|---|
+| before the fault, 0 to 1649 | 67, 703, 0.037 | 0.037 |
+| fault on, to the first zero, 1650 to 3148 | 14, 3120, 0.331 | 0.331 |
+| after pole 1 (BK1.b), 3149 to 3290 | 68, 3150, 0.198 | 0.198 |
+| after pole 3 (BK2.a), 3291 to 3318 | 50, 3292, 0.144 | 0.144 |
+| pole 0 zero, fixed one step earlier, 3319 | in the next row | 72, 3319, 63.996 |
+| after pole 0 (BK1.a), to 3437 | 72, 3326, 0.451 | 72, 3320, 50.077 |
+| after pole 2 (BK1.c), 3438 to 3460 | 74, 3445, 0.352 | 74, 3446, 0.492 |
+| after pole 5 (BK2.c), 3461 to 3547 | 77, 3469, 0.403 | 72, 3546, 0.551 |
+| after pole 4 (BK2.b), 3548 to 3699 | 76, 3556, 0.337 | 72, 3574, 0.701 |
+| cleared and settled, 3700 to 5999 | 68, 5254, 0.035 | 0.036 |
+
+With the fixed run's zero decisions the double run stays within the bar at every node and step, worst 0.451% at S1.a in step 3326. Five of the six zeros now fall in the same step in both runs, against three before. Pole 0's zero lies about 3% of a step past tick 3318, and the rounding of the 18-bit compensation columns alone moves it by a step, so with independent decisions that step and the following ones miss (64.0% in the step, 50.1% after, and 0.49 to 0.70% in the later windows because the difference is still decaying).
+
+Rounding one coefficient source at a time in the double run: the 35-bit port matrix adds nothing measurable, the compensation columns alone give 0.464% after the zeros, and the matrix alone gives 0.303% with the fault on. The margin to the bar in the clearing is therefore about 10%, and it is the compensation columns' C18 that sets it.
+
+There are 10,712 saturations in both runs, all of them 16-bit output codes, from step 1827. No node voltage, port voltage, arcing current, injection or engine word clamps.
+
+The model test `test_tail` compares small circuits with a real-valued EMT reference and with the double run. Three of its 103 checks miss (listed in `tests/known_misses/model.txt`): in one circuit the fixed run ends 1.2% of nominal from the double one after the zero, and in the circuit whose zero lies 0.02 step past a tick the two runs interrupt one step apart. With the double run on the rounded compensation columns all 103 pass.
+
+## Before and after the tails
+
+| Figure | Sixth run | Tenth run |
+|---|---|---|
+| Reference case with clearing | scales refused over the full run (103.14 pu) | compiles over the full run, peak 1.69 pu |
+| Error before the fault | 0.037% | 0.037% |
+| Error with the fault on | 0.307% | 0.331% |
+| Error through the clearing, aligned zero decisions | not run | 0.451% |
+| Error through the clearing, independent zero decisions | 10,442% | 64.0% (one zero a step apart) |
+| Error after the clearing settles | 0.034% | 0.035% |
+| Zeros in the same step | 3 of 6 | 5 of 6 |
 
 ## Sixth run: reference case on the per-element rule
 

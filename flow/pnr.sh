@@ -8,9 +8,10 @@ mkdir -p "$out"
 
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
     --json "$synth/mirabilite.json" --lpf constraints/mirabilite.lpf \
-    --placer "${PLACER:-static}" --router "${ROUTER:-router1}" --seed "$seed" \
+    --placer "${PLACER:-static}" --router "${ROUTER:-router2}" --seed "$seed" \
+    --pre-place flow/floorplan.py --post-route tests/pins/clock_routes.py --threads 1 \
     --report "$out/report.json" --placed-svg "$out/placed.svg" \
-    --textcfg "$out/mirabilite.config" --log "$out/pnr.log" -q
+    --textcfg "$out/mirabilite.config" --log "$out/pnr.log" -q > "$out/clock_routes.txt"
 pnr_status=$?
 
 python3 tools/placement_png.py "$out/placed.svg" "$out/placed.png"

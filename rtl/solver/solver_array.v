@@ -42,10 +42,10 @@ module solver_array #(
     reg [10:0] group_coef_addr [0:GROUPS-1];
     reg [35:0] group_coef_data [0:GROUPS-1];
     reg        group_flip      [0:GROUPS-1];
-    reg [3:0]  group_rd_row    [0:GROUPS-1];
-    reg        group_rd_wide   [0:GROUPS-1];
+    reg [3:0]  group_rd_lane   [0:GROUPS-1];
+    reg [2:0]  group_rd_pair   [0:GROUPS-1];
 
-    wire [71:0] lane_rd_data [0:15];
+    wire [127:0] lane_rd_data [0:15];
 
     genvar g, l;
     generate
@@ -61,8 +61,8 @@ module solver_array #(
                 group_coef_addr[g] <= coef_addr;
                 group_coef_data[g] <= coef_data;
                 group_flip[g]      <= !rst && bank_flip;
-                group_rd_row[g]    <= rd_row;
-                group_rd_wide[g]   <= rd_wide;
+                group_rd_lane[g]   <= rd_lane;
+                group_rd_pair[g]   <= rd_row[3:1];
             end
         end
 
@@ -81,33 +81,54 @@ module solver_array #(
                 .coef_addr  (group_coef_addr[l/4]),
                 .coef_data  (group_coef_data[l/4]),
                 .solve_shift(solve_shift),
-                .rd_row     (group_rd_row[l/4]),
-                .rd_wide    (group_rd_wide[l/4]),
+                .rd_lane    (group_rd_lane[l/4]),
+                .rd_pair    (group_rd_pair[l/4]),
                 .rd_data    (lane_rd_data[l])
             );
         end
         for (l = LANES; l < 16; l = l + 1) begin : pad
-            assign lane_rd_data[l] = 72'd0;
+            assign lane_rd_data[l] = 128'd0;
         end
     endgenerate
 
     // READOUT
-    reg [3:0]  rd_lane_1, rd_lane_2;
-    reg        rd_en_1, rd_en_2, rd_en_3;
-    reg [71:0] group_data [0:3];
-    reg [1:0]  rd_group_3;
+    // The lanes return a pair of W rows. A wide read takes one of them, and
+    // a V read narrows both, after the lanes are merged.
+    reg         rd_en_1, rd_en_2, rd_en_3;
+    reg         rd_wide_1, rd_wide_2, rd_wide_3;
+    reg         rd_odd_1, rd_odd_2, rd_odd_3;
+    reg [127:0] group_data [0:3];
+    wire [127:0] pair_data = group_data[0] | group_data[1] | group_data[2] | group_data[3];
     integer k;
     always @(posedge clk) begin
         rd_en_1   <= !rst && rd_en;
-        rd_lane_1 <= rd_lane;
         rd_en_2   <= !rst && rd_en_1;
-        rd_lane_2 <= rd_lane_1;
         rd_en_3   <= !rst && rd_en_2;
-        rd_group_3 <= rd_lane_2[3:2];
+        rd_wide_1 <= rd_wide;
+        rd_wide_2 <= rd_wide_1;
+        rd_wide_3 <= rd_wide_2;
+        rd_odd_1  <= rd_row[0];
+        rd_odd_2  <= rd_odd_1;
+        rd_odd_3  <= rd_odd_2;
         for (k = 0; k < 4; k = k + 1)
-            group_data[k] <= lane_rd_data[4*k + {30'd0, rd_lane_2[1:0]}];
+            group_data[k] <= lane_rd_data[4*k] | lane_rd_data[4*k+1] |
+                             lane_rd_data[4*k+2] | lane_rd_data[4*k+3];
         rd_valid <= !rst && rd_en_3;
-        rd_data  <= group_data[rd_group_3];
+        if (rd_wide_3)
+            rd_data <= {8'd0, rd_odd_3 ? pair_data[127:64] : pair_data[63:0]};
+        else
+            rd_data <= {narrow(pair_data[127:96]), narrow(pair_data[95:64]),
+                        narrow(pair_data[63:32]), narrow(pair_data[31:0])};
     end
+
+    function [17:0] narrow;
+        input [31:0] value;
+        begin
+            if (value[31:17] == {15{value[31]}})
+                narrow = value[17:0];
+            else
+                narrow = value[31] ? 18'h20000 : 18'h1FFFF;
+        end
+    endfunction
 
 endmodule

@@ -20,9 +20,9 @@ module solver_lane #(
 
     input      [5:0]  solve_shift,
 
-    input      [3:0]  rd_row,
-    input             rd_wide,
-    output reg [71:0] rd_data
+    input      [3:0]  rd_lane,
+    input      [2:0]  rd_pair,
+    output reg [127:0] rd_data
 );
 
     localparam BANK_SIZE = 1536;
@@ -161,13 +161,13 @@ module solver_lane #(
     // Stage k holds the flags of the row whose data sit k + 1 registers
     // behind the row counter.
     reg [7:0] stage_valid;
-    reg [7:0] stage_first;
+    reg [6:0] stage_first;
     reg [7:0] stage_drain;
     reg [3:0] stage_row [0:7];
     integer k;
     always @(posedge clk) begin
         stage_valid <= rst ? 8'd0 : {stage_valid[6:0], active};
-        stage_first <= {stage_first[6:0], col_first};
+        stage_first <= {stage_first[5:0], col_first};
         stage_drain <= {stage_drain[6:0], col_drain};
         stage_row[0] <= row;
         for (k = 1; k < 8; k = k + 1)
@@ -208,52 +208,61 @@ module solver_lane #(
         part_im_h <= {prod_ri_h[35], prod_ri_h} + {prod_ir_h[35], prod_ir_h};
         part_im_l <= {prod_ri_l[35], prod_ri_l} + {prod_ir_l[35], prod_ir_l};
 
-        prod_re <= {part_re_h, 17'd0} + {{17{part_re_l[36]}}, part_re_l};
-        prod_im <= {part_im_h, 17'd0} + {{17{part_im_l[36]}}, part_im_l};
+        if (stage_valid[5]) begin
+            prod_re <= {part_re_h, 17'd0} + {{17{part_re_l[36]}}, part_re_l};
+            prod_im <= {part_im_h, 17'd0} + {{17{part_im_l[36]}}, part_im_l};
+        end else begin
+            prod_re <= 54'd0;
+            prod_im <= 54'd0;
+        end
     end
 
     // ACCUMULATOR RING
     // Ten registers form the accumulate loop, so the sum of a row returns to
     // the adder exactly when the next product of that row arrives. The 64-bit
     // add is split in two 32-bit halves, and the upper ring runs one cycle
-    // behind the lower one with the carry between them.
+    // behind the lower one with the carry between them. An idle slot adds a
+    // zero product, and the clear of a first column is the synchronous reset
+    // of the ring register ahead of the adder, so the adders need no muxes.
     reg [31:0] ring_lo [0:9];
     reg [31:0] ring_hi [0:9];
-    reg        carry;
-    reg [21:0] term_hi;
-    wire [31:0] base_lo = stage_first[6] ? 32'd0 : ring_lo[9];
-    wire [31:0] base_hi = stage_first[7] ? 32'd0 : ring_hi[9];
-    wire [31:0] prod_re_lo = stage_valid[6] ? prod_re[31:0] : 32'd0;
-    wire [32:0] sum_lo  = {1'b0, base_lo} + {1'b0, prod_re_lo};
     reg [31:0] ring_im_lo [0:9];
     reg [31:0] ring_im_hi [0:9];
-    reg        carry_im;
-    reg [21:0] term_im_hi;
-    wire [31:0] base_im_lo = stage_first[6] ? 32'd0 : ring_im_lo[9];
-    wire [31:0] base_im_hi = stage_first[7] ? 32'd0 : ring_im_hi[9];
-    wire [31:0] prod_im_lo = stage_valid[6] ? prod_im[31:0] : 32'd0;
-    wire [32:0] sum_im_lo  = {1'b0, base_im_lo} + {1'b0, prod_im_lo};
+    reg        carry, carry_im;
+    reg [21:0] term_hi, term_im_hi;
+    wire        clear_lo = stage_valid[5] && stage_first[5];
+    wire        clear_hi = stage_valid[6] && stage_first[6];
+    wire [32:0] sum_lo    = {1'b0, ring_lo[9]} + {1'b0, prod_re[31:0]};
+    wire [32:0] sum_im_lo = {1'b0, ring_im_lo[9]} + {1'b0, prod_im[31:0]};
+    // The carry enters as the carry-in of the upper add, below bit 0.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [32:0] sum_hi    = {ring_hi[9], 1'b1} + {{10{term_hi[21]}}, term_hi, carry};
+    wire [32:0] sum_im_hi = {ring_im_hi[9], 1'b1} + {{10{term_im_hi[21]}}, term_im_hi, carry_im};
+    /* verilator lint_on UNUSEDSIGNAL */
     reg         sum_drain;
     reg [3:0]   sum_row;
     integer m;
     always @(posedge clk) begin
-        ring_lo[0]    <= stage_valid[6] ? sum_lo[31:0] : ring_lo[9];
-        ring_im_lo[0] <= stage_valid[6] ? sum_im_lo[31:0] : ring_im_lo[9];
-        carry         <= stage_valid[6] && sum_lo[32];
-        carry_im      <= stage_valid[6] && sum_im_lo[32];
+        ring_lo[0]    <= sum_lo[31:0];
+        ring_im_lo[0] <= sum_im_lo[31:0];
+        carry         <= sum_lo[32];
+        carry_im      <= sum_im_lo[32];
         term_hi       <= prod_re[53:32];
         term_im_hi    <= prod_im[53:32];
+        ring_hi[0]    <= sum_hi[32:1];
+        ring_im_hi[0] <= sum_im_hi[32:1];
 
-        ring_hi[0]    <= stage_valid[7] ? base_hi + {{10{term_hi[21]}}, term_hi} + {31'd0, carry} :
-                                          ring_hi[9];
-        ring_im_hi[0] <= stage_valid[7] ? base_im_hi + {{10{term_im_hi[21]}}, term_im_hi} +
-                                          {31'd0, carry_im} : ring_im_hi[9];
-        for (m = 1; m < 10; m = m + 1) begin
+        for (m = 1; m < 9; m = m + 1) begin
             ring_lo[m]    <= ring_lo[m-1];
             ring_hi[m]    <= ring_hi[m-1];
             ring_im_lo[m] <= ring_im_lo[m-1];
             ring_im_hi[m] <= ring_im_hi[m-1];
         end
+        ring_lo[9]    <= clear_lo ? 32'd0 : ring_lo[8];
+        ring_im_lo[9] <= clear_lo ? 32'd0 : ring_im_lo[8];
+        ring_hi[9]    <= clear_hi ? 32'd0 : ring_hi[8];
+        ring_im_hi[9] <= clear_hi ? 32'd0 : ring_im_hi[8];
+
         sum_drain <= !rst && stage_valid[7] && stage_drain[7];
         sum_row   <= stage_row[7];
     end
@@ -275,35 +284,26 @@ module solver_lane #(
         .out_re   (drain_re),
         .out_im   (drain_im)
     );
-    wire [35:0] drain_v = {narrow(drain_re), narrow(drain_im)};
-
-    function [17:0] narrow;
-        input [31:0] value;
-        begin
-            if (value[31:17] == {15{value[31]}})
-                narrow = value[17:0];
-            else
-                narrow = value[31] ? 18'h20000 : 18'h1FFFF;
-        end
-    endfunction
 
     // RESULT RAMS
-    // Even and odd rows of V are kept apart, so a node pair is one address
-    // of both. W is read one row at a time.
-    reg [35:0] v_even [0:4];
-    reg [35:0] v_odd [0:4];
-    reg [63:0] w_row [0:15];
+    // Even and odd rows are kept apart, so a node pair is one address of
+    // both. The array narrows W to V after merging the lanes.
+    reg [63:0] w_even [0:4];
+    reg [63:0] w_odd [0:4];
     always @(posedge clk) begin
         if (drain_valid && !drain_row[0])
-            v_even[drain_row[3:1]] <= drain_v;
+            w_even[drain_row[3:1]] <= {drain_re, drain_im};
         if (drain_valid && drain_row[0])
-            v_odd[drain_row[3:1]] <= drain_v;
-        if (drain_valid)
-            w_row[drain_row] <= {drain_re, drain_im};
+            w_odd[drain_row[3:1]] <= {drain_re, drain_im};
     end
 
     // READOUT
+    // A lane that is not addressed holds its read register at zero, so the
+    // array merges the lanes with an OR.
     always @(posedge clk)
-        rd_data <= rd_wide ? {8'd0, w_row[rd_row]} : {v_odd[rd_row[3:1]], v_even[rd_row[3:1]]};
+        if (rd_lane != LANE[3:0])
+            rd_data <= 128'd0;
+        else
+            rd_data <= {w_odd[rd_pair], w_even[rd_pair]};
 
 endmodule

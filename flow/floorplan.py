@@ -1,0 +1,55 @@
+import re
+
+# LANE SITES
+# Lanes 0-3 take multiplier row 10 and EBR row 22, lanes 4-7 rows 34 and 46,
+# lanes 8-11 rows 58 and 70. Each lane owns a quarter of its rows, with its
+# multipliers and coefficient RAMs in the sites nearest the quarter's centre.
+# The sites are bound before placement, so the static placer treats them as
+# fixed and its RAM group has nothing left to spread.
+MULT_ROWS = (10, 34, 58)
+EBR_ROWS = (22, 46, 70)
+LANE_CELL = re.compile(r"(?:^|\.)array\.lane\[(\d+)\]\.lane\.")
+
+
+rows = {}
+for bel in ctx.getBels():
+    bel_type = ctx.getBelType(bel)
+    if bel_type in ("MULT18X18D", "DP16KD"):
+        rows.setdefault((bel_type, ctx.getBelLocation(bel).y), []).append(bel)
+
+
+def row_sites(bel_type, row):
+    return sorted(rows[(bel_type, row)], key=lambda bel: ctx.getBelLocation(bel).x)
+
+
+def centre_sites(sites, quarter, count):
+    size = len(sites) // 4
+    part = sites[quarter * size:(quarter + 1) * size]
+    start = (len(part) - count) // 2
+    return part[start:start + count]
+
+
+lane_cells = {}
+for item in ctx.cells:
+    name, cell = item.first, item.second
+    match = LANE_CELL.search(name)
+    if match and cell.type in ("MULT18X18D", "DP16KD"):
+        lane_cells.setdefault((int(match.group(1)), cell.type), []).append(cell)
+
+bound = 0
+for (lane, cell_type), cells in sorted(lane_cells.items(), key=lambda entry: entry[0]):
+    group, quarter = divmod(lane, 4)
+    if group >= len(MULT_ROWS):
+        continue
+    row = MULT_ROWS[group] if cell_type == "MULT18X18D" else EBR_ROWS[group]
+    sites = centre_sites(row_sites(cell_type, row), quarter, len(cells))
+    for cell, bel in zip(sorted(cells, key=lambda cell: cell.name), sites):
+        if not ctx.checkBelAvail(bel):
+            continue
+        ctx.bindBel(bel, cell, STRENGTH_USER)
+        if ctx.isBelLocationValid(bel, False):
+            bound += 1
+        else:
+            ctx.unbindBel(bel)
+
+print("floorplan: %d lane cells bound" % bound)

@@ -48,7 +48,7 @@ struct InputSample {
     int32_t code = 0;  // x, 16-bit signed
 };
 
-constexpr int kWindowClose = 1015;  // channel k closes at 1015 + k
+constexpr int kWindowClose = 1013;  // channel k closes at 1013 + k
 constexpr int kWindowLimit = 31;
 constexpr int kWindowMinimum = 16;
 

@@ -135,17 +135,40 @@ flagged. At the close, with ``R[N] = round(2^20 / N)`` and the channel gain
 ``Ir = sat32(rshr(ar * G, 4))``, ``Ii = sat32(rshr(ai * G, 4))``
 
 For a card sample ``x = A cos(phi + alpha)``, ``(ar, ai)`` is close to
-``A e^(j alpha)`` in card codes, so ``G = 16 * 2^24 * I_fs / 32768`` (8,192
-``I_fs``) for a card whose full scale is ``I_fs`` per unit, because the
-injection is in C32 units of 2^-24 pu. A window with ``N`` below 16 gives
-zero and is flagged. So does a disabled demodulator. Normal windows hold 24 to
-26 samples, because the card's frames are not locked to the step.
+``A e^(j alpha) + A e^(-j(2 phi + alpha))`` in card codes, with ``phi`` at the
+middle of the window. The second term turns at twice the shift frequency
+(0.019 rad across a 25 µs window), and the demodulator has no filter for it.
+It is the negative-frequency half of the real current. Linear elements answer
+it with the conjugate of their answer to the first term, so the real waveforms
+at the outputs are those of ``x`` once the envelope's real waveform,
+``Re((ar + j ai) e^(j phi)) = 2x``, is scaled to the card current. The gain
+therefore maps code 32,768 to half of the card's full scale. For a card whose
+full scale is ``I_fs`` per unit, with the injection in C32 units of 2^-24 pu,
+
+``G = 8 * 2^24 * I_fs / 32768 = 4096 I_fs``.
+
+A window with ``N`` below 16 gives zero and is flagged. So does a disabled
+demodulator. Normal windows hold 24 to 26 samples, because the card's frames
+are not locked to the step.
 
 Channel ``k`` is written on the device-under-test bus in cycle ``1023 + k``
 (``dut_we``, ``dut_channel = k``, ``dut_current = {Ir, Ii}``), so the last
 write is at cycle 1,038.
 
-The model takes the read cycles of the samples as input.
+A window holds only samples read in its own step and the one before, in one
+unbroken run of cycles. The demodulator compares ``step_number`` and
+``step_cycle`` with their values in the cycle before. A cycle follows when
+the step number is the same and the cycle one higher, or the step number is
+one higher and the cycle 0. In any other cycle both windows of every channel
+are emptied, and neither a sample read in that cycle nor one read earlier is
+in any later window. With ``RUN`` clear the scheduler holds step 0 at cycle 0,
+and its first tick repeats that cycle, so the samples read during a stop and
+in cycle 0 of step 0 are dropped. The window of step 0 then holds the 13 or 14
+samples of cycles 1 to ``E_k - 1`` and is short, so step 0 injects zero. A
+scheduler reset and any other jump of ``step_number`` are handled alike.
+
+The model takes the read cycles of the samples as input, and only the samples
+that a window keeps by the rule above.
 
 Reset
 -----
@@ -249,8 +272,12 @@ Tests
 ``tb_io`` runs both units against an integer reference written in the
 testbench, with random V-bus and element-current traffic, random frame
 requests, steps of 1,873 to 1,876 cycles and card frames at three periods
-(windows of 24, 25 and 26 samples). The reference follows the register writes
-and the resets. Every code is compared, together with its channel and its
-cycle ``s + 8 + k``, and every injection is compared with its value and its
-cycle. The units are reset twice in mid-traffic, once during the injection
-writes and once during a sample set, with the checks above on every port.
+(windows of 24, 25 and 26 samples). The reference follows the register writes,
+the resets and the step rule above. Every code is compared, together with its
+channel and its cycle ``s + 8 + k``, and every injection is compared with its
+value and its cycle. The step strobes stop in cycle 300 of an odd step for 600
+cycles and run again from step 0, as the scheduler does, and later skip 5
+steps at a tick. ``COUNT_0`` must then read 12 to 15 in the first step and 24
+to 26 in the next. The units are reset twice in mid-traffic, once during the
+injection writes and once during a sample set, with the checks above on every
+port.

@@ -25,6 +25,9 @@ unless the table says otherwise, and every bus has the three nodes
      - bus names, numbered in this order
    * - ``dut_nodes``
      - the 16 device-under-test nodes, numbered last in this order
+   * - ``dut_full_scale``
+     - input card full scale in pu, one number for all 16 channels or a list
+       in ``dut_nodes`` order (default 1)
    * - ``leakage``
      - bus to conductance, on each phase
    * - ``machines``
@@ -244,6 +247,8 @@ program included, and takes the peaks of the run.
   of C32 and of X35 at their ``r_j``, engine data words within 36 bits and
   the engine accumulators within half of 48 bits. The lane sum is bounded by
   ``sum_j |C_ij| |X_j|`` at the peaks and must stay below ``2^62``.
+* The node current peak of a device-under-test node is raised by its
+  ``dut_full_scale`` before these checks, because the run has no card input.
 
 The quantization is exact rounding of the stored doubles (round half away from
 zero).
@@ -363,8 +368,8 @@ Register map
 
 The register list uses the registers of the solver chapter (blocks 0x1 and
 0x3), of the machine engines chapter (blocks 0x4 to 0x7) and of the output
-stages in the analog I/O chapter (blocks 0x8 and 0x9). It writes, in this
-order:
+stages and the input demodulator in the analog I/O chapter (blocks 0x8, 0x9
+and 0xA). It writes, in this order:
 
 * ``SOLVE_SHIFT``, ``DUT_BASE``, ``NODE_SHIFT`` and the static source table;
 * ``PORT_SHIFT``, ``LOAD_STEPS`` (``ceil`` of one load time in steps), one
@@ -375,7 +380,9 @@ order:
 * ``ENGINE_START`` and ``CONTROL`` with ``RUN`` set, in each of the blocks 0x4
   to 0x7;
 * for each output stage ``SELECT_k`` and ``GAIN_k`` of its 16 channels, then
-  ``CONTROL`` with the stage enabled.
+  ``CONTROL`` with the stage enabled;
+* the demodulator's ``GAIN_k`` of its 16 channels, then its ``CONTROL`` with
+  the demodulator enabled.
 
 A host that writes the list and then the solver's ``START`` and ``RUN`` runs
 the case as the model does, once the engines take the port map (below). The
@@ -397,6 +404,14 @@ or bus index in bits 7:0, and its gain is
 with ``LSB`` the unit of the source, ``2^-14`` pu for a node voltage and
 ``2^-11`` pu for an element current, so code 32,767 stands for
 ``full_scale``. A gain beyond 18 bits is an error.
+
+Input card channel ``k`` feeds node ``DUT_BASE + k``, the ``k``-th entry of
+``dut_nodes``. Its gain follows the analog I/O chapter's rule for a card whose
+full scale is ``F`` pu (``dut_full_scale``):
+
+``G = round(8 * 2^24 * F / 32768) = round(4096 F)``
+
+so ``F`` of 32 pu or more is an error.
 
 The machine engines chapter has no port map. Every engine there keeps node
 ``n`` in ``V[n]`` and adds ``INJ`` to ``dst`` into node ``dst``, so one

@@ -180,14 +180,22 @@ queues these host steps:
 #. clear ``RUN`` (0x0002), which keeps the active bank;
 #. write the held-back engine ``CONTROL`` words of the list;
 #. set ``RUN``, so the next tick is step 0 with the initial state active;
-#. write ``REARM`` and read ``FAULT_LATCH``, which must read 0.
+#. wait until no supervisor condition is present, because ``REARM`` is
+   ignored while one is, then write ``REARM`` and read ``FAULT_LATCH``. It
+   must read 0, or hold only the bits (and bit 31) of conditions that the
+   harness saw after sending ``REARM``. In the fault and full scenarios the
+   three bad input frames at 3,000 µs take the input link down just after it.
 
 The steps before the restart have unarmed engines, so every one of their
 ticks is an overrun, and the re-arm clears the latched fault. Case step 0 is
 the first tick after the last ``RUN`` write, and from there the design's step
-number is the model's. Input samples read while the scheduler is stopped
-carry step 0 and cycle 0, as the design sees them, and go to the model's
-window of step 0.
+number is the model's. The harness hands the model the samples that the
+demodulator keeps (analog I/O chapter, Input demodulator), with the design's
+own step number and cycle. These are the samples read from the tick of case
+step 0 until the first solver-domain reset after it, in cycles that follow
+the cycle before. Samples read while the scheduler is stopped and in cycle 0
+of case step 0 are dropped on both sides, and those read after the case ends
+are not compared.
 
 No chapter gives a start sequence for this, and none lets the engines or the
 step count start at the first flip, so a host without the restart runs the
@@ -198,8 +206,12 @@ load of the library before the run. A bulk load of all 8 MiB would take over
 70 ms of simulated time.
 
 The register list sets the output stages' own ``SELECT_k``, ``GAIN_k`` and
-``CONTROL`` registers, and the host writes it as it is. The harness keeps a
-copy of the selects and gains for its output-code checks.
+``CONTROL`` registers and the demodulator's ``GAIN_k`` and ``CONTROL``, and the
+host writes it as it is. The harness keeps a copy of the selects and gains for its
+output-code checks. The model reads no file for the demodulator, so the
+harness sets its ``dut_gain`` and ``demodulator_enable`` from the list's writes
+to block 0xA, with the reset values (zero gains, disabled) where the list
+writes nothing.
 
 Domain resets
 -------------
@@ -278,7 +290,8 @@ Checks
      - a bulk write into the library while the case runs gets status 7
    * - case start and re-arm
      - ``RUN`` is taken, ``CASE`` reads started after the first flip, the list
-       arms the engines and ``FAULT_LATCH`` reads 0 after ``REARM``
+       arms the engines and ``FAULT_LATCH`` reads 0 after ``REARM``, apart
+       from the bits of conditions seen after ``REARM`` was sent
    * - first matrix load and flip
      - the first load ends with ``load_done`` within 529 µs (the load-time limit at 120 nodes)
    * - bank ownership rules
@@ -623,14 +636,124 @@ library write, the four register-bus cases, ``bank_stop_midload`` and
 ``bank_crossing_reset_midload``). With the model's condition changed, it ends
 with 22 passed and those 9 failed.
 
+Demodulator in the case
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The compiled list enables the demodulator with ``G = round(4096 F)`` for the
+reference case's card full scale ``F`` of 0.25 pu, so the device-under-test
+terms are compared live on both sides. A list that first enabled it, with the
+gain of the earlier rule (8,192 at 1 pu), failed the short scenario from case
+step 0::
+
+    FAIL    injections against the model: 41 failures, first at 4300.000 us: step 0 node 104: RTL X (2564608, -4096) model (2118144, -3584)
+
+We replayed the samples that the demodulator read through the analog I/O
+chapter's window rule and through the design's two banks a channel. The
+design's values equal the bank replay in all 656 windows, and the model's
+equal the chapter's rule. Four faults explain every difference:
+
+* The harness marked the stop that the host sends after the first flip only
+  when the host moved past that write, so the frame read at 3,012.75 µs, after
+  the design had stopped, was missing from the model's window of case step 0.
+* The solver-domain reset at 4,050 µs leaves the scheduler at step 0, and the
+  harness handed those samples to the model's window of step 0 as well (31
+  samples against the design's 26).
+* The stop came at about cycle 300 of the design's step 17. The design kept
+  the open window of step 17 in bank 1 and added it to the window of case
+  step 1, which then held 15 old and 16 new samples (channel 0 RTL (2546688,
+  -209408) against model (2510848, -24576)). The chapter did not say what a
+  stop does to an open window.
+* The model closed its windows at ``1015 + k`` (``kWindowClose``), against
+  ``1013 + k`` in the chapter and the design. Once the other three were
+  fixed, the fault scenario differed from step 351, where channel 0 was read
+  in cycle 1,014 (``N`` of 26 against 25).
+
+The design now empties both banks in every cycle that does not follow the one
+before (analog I/O chapter, Input demodulator), the model closes at
+``1013 + k``, and the harness hands the model the samples given under Case
+alignment. A rule on ``step_number`` alone is not enough. The stop sets step 0
+and ``RUN`` keeps it, so the samples read during the stop would fill the
+window of case step 0. A copy of the RTL with that rule fails ``tb_io`` with
+17 errors, the first ``injection 0 (1002496, -2048) expected (0, 0)`` in step 0
+after the stop, and the RTL before the change fails it with 51.
+
+The injections were also twice the card's current. Channel 14 sends 18,600
+codes (0.57 pu at a 1 pu full scale), and its terms reached 19,033,088
+(1.13 pu), because the window keeps the image term. The gain rule now takes
+half (analog I/O chapter, Input demodulator). With the old rule and a 1 pu
+full scale, node voltages reached 77,532 (4.7 pu) in the short scenario and
+saturated V18 in the fault scenario.
+
+We ran a scratch copy of ``mrts_model`` that feeds the card's samples to both
+runs of the full reference case. The steady rise at the device-under-test
+buses is small there (0.005 pu at 0.25 pu), but a step of the injections
+rings. The card's channels, at angles 0.37 rad apart, add up mostly to zero
+sequence (0.11 pu of about 0.12 pu a phase at 0.25 pu), and the companions
+behind LD1 answer a step of it with an alternation of about 6 pu per pu that
+decays over some ten steps. Such steps come at case step 1, whose window
+follows the short one of step 0, and wherever the scenario's input-link
+faults cut a window short. With ``--shared-zeros`` the worst error over the
+6,000 steps is 0.461% (S1.a, step 3326), against 0.451% without the card.
+
+Results on the working tree on top of 1e97267 (``tb/run.sh``, node voltage
+parts in units of 2^-14 pu, device-under-test parts in units of 2^-24 pu):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario, ``F``
+     - Checks
+     - Steps compared
+     - Node, injection, code mismatches
+     - Largest device-under-test part
+     - Largest node voltage part
+   * - short, 0.5 pu
+     - 31 passed
+     - 41
+     - 0, 0, 0
+     - 4,756,096 (0.28 pu)
+     - 35,606 (2.17 pu)
+   * - short, 0.25 pu
+     - 31 passed
+     - 41
+     - 0, 0, 0
+     - 2,378,048 (0.14 pu)
+     - 25,821 (1.58 pu)
+   * - fault, 0.5 pu
+     - 21 passed, 1 failed (``REARM``), 9 not reached
+     - 1,760
+     - 0, 0, 0
+     - 4,805,120 (0.29 pu)
+     - 55,276 (3.37 pu)
+   * - fault, 0.25 pu
+     - 22 passed, 9 not reached
+     - 1,760
+     - 0, 0, 0
+     - 2,402,560 (0.14 pu)
+     - 35,657 (2.18 pu)
+   * - full, 0.25 pu
+     - 22 passed, 9 not reached
+     - 4,880
+     - 0, 0, 0
+     - 2,402,560 (0.14 pu)
+     - 35,658 (2.18 pu)
+
+The failed check of the fault scenario at 0.5 pu is the case start. The list
+now has one more write, so ``REARM`` came at 3,003.97 µs, just before the three
+bad input frames of 3,000 µs took the input link down, and ``FAULT_LATCH``
+read 0x80000001. The harness now waits for every condition to clear before
+``REARM`` and accepts the bits of conditions that come up after it (Case
+alignment). With the old check, the run at 0.25 pu fails in the same way.
+
 What it leaves out
 ------------------
 
 * Latency from the input pins to the output pins and the safe-state ramp
   timing for each loss cause are not yet measured.
-* The register list neither enables the demodulator nor sets its gains, so
-  the device-under-test injections are zero on both sides and that path of
-  the assembler is compared only at zero.
+* The device-under-test path is compared only with the testbench card's
+  fixed pattern at one full scale, and never across a stop or reset in the
+  middle of a case, because the case ends at the first solver-domain reset.
+  The unit testbench ``tb_io`` covers the stop and the step jumps.
 * The full scenario was run with the case alignment only before the flip and
   check changes above. Its domain resets, library write and register-bus cases
   are never reached in it.

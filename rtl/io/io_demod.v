@@ -105,6 +105,27 @@ module io_demod #(
         .sine_b  (sine)
     );
 
+    // STEP CONTINUITY
+    // A cycle that does not follow the one before (a scheduler stop or reset,
+    // step 0 held before RUN, a jump of the step number) empties both banks and
+    // drops the samples in flight and the one read in it, so that no window
+    // keeps samples of an earlier run.
+    reg [31:0] last_number;
+    reg [10:0] last_cycle;
+
+    wire step_jump = !((step_number == last_number && step_cycle == last_cycle + 11'd1) ||
+                       (step_number == last_number + 32'd1 && step_cycle == 11'd0));
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            last_number <= 32'd0;
+            last_cycle  <= 11'd0;
+        end else begin
+            last_number <= step_number;
+            last_cycle  <= step_cycle;
+        end
+    end
+
     // SAMPLE INTAKE
     assign sample_read = !sample_empty && cycle_valid;
 
@@ -122,11 +143,11 @@ module io_demod #(
             valid_1 <= 1'b0; valid_2 <= 1'b0; valid_3 <= 1'b0;
             valid_4 <= 1'b0; valid_5 <= 1'b0;
         end else begin
-            valid_1 <= sample_read;
-            valid_2 <= valid_1;
-            valid_3 <= valid_2;
-            valid_4 <= valid_3;
-            valid_5 <= valid_4;
+            valid_1 <= sample_read && !step_jump;
+            valid_2 <= valid_1 && !step_jump;
+            valid_3 <= valid_2 && !step_jump;
+            valid_4 <= valid_3 && !step_jump;
+            valid_5 <= valid_4 && !step_jump;
         end
     end
 
@@ -185,6 +206,8 @@ module io_demod #(
             end
             if (output_phase)
                 fresh[output_slot] <= 1'b1;
+            if (step_jump)
+                fresh <= 32'hffffffff;
             if (status_clear && reg_wdata[1]) overflow_seen <= 1'b0;
         end
     end

@@ -396,6 +396,19 @@ int main(int argc, char** argv)
     if (case_problem.empty()) {
         try {
             case_data = std::make_unique<mrts::CaseData>(mrts::load_case(case_dir));
+            // The demodulator's gains and enable have no case file, so the model
+            // takes them from the list, which the host writes before case step 0.
+            case_data->demodulator_enable = false;
+            case_data->dut_gain.fill(0);
+            for (const RegisterWrite& w : case_registers) {
+                const int offset = w.address & 0xFFF;
+                if ((w.address >> 12) != 0xA)
+                    continue;
+                if (offset == 0x000)
+                    case_data->demodulator_enable = (w.value & 1) != 0;
+                else if (offset >= 0x020 && offset < 0x030)
+                    case_data->dut_gain[size_t(offset - 0x020)] = int32_t(sign_extend(w.value, 18));
+            }
             model = std::make_unique<mrts::Simulator<mrts::FixedArith>>(*case_data);
             model->schedule_case_events();
         } catch (const std::exception& e) {
@@ -502,7 +515,9 @@ int main(int argc, char** argv)
     long loads_started = 0, loads_done = 0, flips = 0, coef_in_load = 0, lane_writes = 0;
     Time load_start_time = 0, first_load_time = 0, run_time = 0;
     long first_flip_step = -1;
-    bool stop_sent = false, restart_sent = false;
+    bool restart_sent = false;
+    bool watch_conditions = false;  // from REARM to the FAULT_LATCH reply
+    uint32_t conditions_seen = 0;   // supervisor bits of the conditions seen meanwhile
     bool aligned = false;        // from the tick of case step 0
     bool engines_armed = false;  // in the step that the last tick started
     bool load_cut = false;
@@ -529,6 +544,9 @@ int main(int argc, char** argv)
 
 #ifdef WITH_MODEL
     std::vector<mrts::InputSample> pending_input;
+    long read_step_before = -1;     // demodulator's step number and cycle one cycle back
+    int read_cycle_before = -1;
+    bool case_ended = false;        // by the first solver-domain reset after case step 0
 #endif
 
     // HOST SCRIPT
@@ -728,7 +746,6 @@ int main(int argc, char** argv)
         };
         host.send(state);
         host.send(host.write(0x0002, {0}, "CONTROL stop after the first flip"));
-        host.run([&](Time) { stop_sent = true; });
         if (engine_run_writes.empty())
             check_start.fail(now, "the register list arms no engine");
         for (const RegisterWrite& w : engine_run_writes)
@@ -741,12 +758,29 @@ int main(int argc, char** argv)
             run_time = now;
         };
         host.send(run);
+        // REARM is ignored while a condition is present.
+        host.wait("every supervisor condition clear before REARM", [&](Time) {
+            return rx_link_up.get() && hb_ok.get() == 3 && phy_link_up.get() && sys_lock.get() && eth_lock.get();
+        }, 200 * kUs);
+        // A condition that comes up after REARM latches again, as the bad
+        // input frames of the fault scenario do, so its bits may read back set.
+        host.run([&](Time) {
+            watch_conditions = true;
+            conditions_seen = 0;
+        });
         host.send(host.write(0x0012, {1}, "REARM"));
         host::Request latch = host.read(0x0011, 1, "FAULT_LATCH read");
         latch.on_reply = [&](const host::Reply& reply) {
-            check_start.expect(reply.status == host::kOk && reply.words.size() == 1 && reply.words[0] == 0, now,
+            watch_conditions = false;
+            const uint32_t latched = reply.words.empty() ? ~0u : reply.words[0];
+            const bool explained = (latched & 0x7FFFFE00) == 0 && (latched & 0x1FF & ~conditions_seen) == 0 &&
+                                   ((latched & 0x1FF) != 0) == ((latched >> 31) != 0);
+            check_start.expect(reply.status == host::kOk && reply.words.size() == 1 && explained, now,
                                "FAULT_LATCH after REARM reads " +
-                                   (reply.words.empty() ? std::string("nothing") : hex(reply.words[0])));
+                                   (reply.words.empty() ? std::string("nothing") : hex(latched)) +
+                                   " with conditions " + hex(conditions_seen) + " seen since REARM");
+            if (explained && latched != 0)
+                check_start.note = "FAULT_LATCH " + hex(latched) + " from conditions that came up after REARM";
         };
         host.send(latch);
     };
@@ -1425,11 +1459,15 @@ int main(int argc, char** argv)
                 read_frame[size_t(frame_reads)] = int16_t(word & 0xFFFF);
                 frame_reads = (channel + 1) & 15;
 #ifdef WITH_MODEL
-                // Samples read while the scheduler is stopped belong to the
-                // window of step 0.
-                if (stop_sent && (aligned || demod_step.get() == 0))
-                    pending_input.push_back({long(demod_step.get()), int(demod_cycle.get()), channel,
-                                             int32_t(int16_t(word & 0xFFFF))});
+                // The demodulator drops a sample read in a cycle that does not
+                // follow the one before, as in a stop or in the held cycle 0
+                // before step 0, and the model gets only samples of the case.
+                const long read_step = long(demod_step.get());
+                const int read_cycle = int(demod_cycle.get());
+                const bool follows = (read_step == read_step_before && read_cycle == read_cycle_before + 1) ||
+                                     (read_step == read_step_before + 1 && read_cycle == 0);
+                if (aligned && !case_ended && follows)
+                    pending_input.push_back({read_step, read_cycle, channel, int32_t(int16_t(word & 0xFFFF))});
 #endif
                 if (frame_reads == 0) {
                     bool found = false;
@@ -1444,6 +1482,20 @@ int main(int argc, char** argv)
                     check_input.expect(found, now, "demodulator read a frame the input card never sent");
                 }
             }
+            if (watch_conditions) {
+                const uint32_t heartbeats = uint32_t(hb_ok.get());
+                conditions_seen |= (rx_link_up.get() ? 0u : 1u) | ((heartbeats & 1) ? 0u : 2u) |
+                                   ((heartbeats & 2) ? 0u : 4u) | (phy_link_up.get() ? 0u : 16u) |
+                                   (sys_lock.get() && eth_lock.get() ? 0u : 32u);
+            }
+#ifdef WITH_MODEL
+            if (demod.present()) {
+                read_step_before = long(demod_step.get());
+                read_cycle_before = int(demod_cycle.get());
+            }
+            if (aligned && domain_reset[0].get())
+                case_ended = true;
+#endif
         }
         last_clk_solver = solver_clock;
 
@@ -1571,7 +1623,7 @@ int main(int argc, char** argv)
     // Node voltages, injections and output codes, step by step against the
     // model. Model step 0 is case step 0 of the alignment above.
     long voltage_mismatches = 0, code_mismatches = 0, injection_mismatches = 0;
-    int64_t largest_voltage = 0, largest_injection = 0;
+    int64_t largest_voltage = 0, largest_injection = 0, largest_dut = 0;
     std::string first_voltage, first_code;
     std::vector<std::string> trace_lines;
     std::array<std::vector<int>, 4> port_map;
@@ -1636,9 +1688,12 @@ int main(int argc, char** argv)
                     if (!same)
                         bad.push_back(j);
                 }
-                for (int j = 0; j < nodes; ++j)
+                for (int j = 0; j < nodes; ++j) {
                     largest_injection = std::max({largest_injection, std::abs(trace.x[size_t(j)][0]),
                                                   std::abs(trace.x[size_t(j)][1])});
+                    const auto d = c32(trace.dut[size_t(j)]);
+                    largest_dut = std::max({largest_dut, std::abs(d[0]), std::abs(d[1])});
+                }
                 if (bad.empty())
                     check_injections.pass();
                 else {
@@ -1844,8 +1899,9 @@ int main(int argc, char** argv)
                           std::to_string(largest_voltage) + ", " + std::to_string(voltage_mismatches) +
                           " node mismatches";
         check_model_codes.note = std::to_string(code_mismatches) + " code mismatches";
-        check_injections.note = "largest part " + std::to_string(largest_injection) + ", " +
-                                std::to_string(injection_mismatches) + " node mismatches";
+        check_injections.note = "largest part " + std::to_string(largest_injection) + ", device under test " +
+                                std::to_string(largest_dut) + ", " + std::to_string(injection_mismatches) +
+                                " node mismatches";
         if (!check_vbus.ran)
             check_vbus.missing = "no V bus traffic after case step 0";
     }

@@ -8,16 +8,24 @@ module tb_io;
     reg rst = 1;
 
     // STEP STROBES
+    // As the scheduler does, a stop holds step 0 at cycle 0, and RUN starts
+    // step 0 again from there. A skip moves the step number by 5 at a tick.
     reg  [31:0] step_number = 32'd100;
     reg  [10:0] step_cycle = 0;
     integer     step_length = 1875;
+    reg         run = 1, running = 1, skip = 0;
     wire [31:0] PHASE_STEP = 32'd6442451;
     wire [31:0] PHASE_SAMPLE = 32'd257698;
 
     always @(posedge clk) begin
-        if (step_cycle == step_length - 1) begin
+        if (!run) begin
+            running     <= 0;
             step_cycle  <= 0;
-            step_number <= step_number + 1;
+            step_number <= 0;
+        end else if (!running || step_cycle == step_length - 1) begin
+            running     <= 1;
+            step_cycle  <= 0;
+            step_number <= !running ? 0 : step_number + (skip ? 5 : 1);
             step_length <= 1873 + ($random & 3);
         end else
             step_cycle <= step_cycle + 1;
@@ -62,6 +70,14 @@ module tb_io;
         begin
             @(posedge clk); reg_req <= 1; reg_write <= 1; reg_addr <= address; reg_wdata <= value;
             @(posedge clk); reg_req <= 0; reg_write <= 0;
+        end
+    endtask
+
+    task read_demod(input [15:0] address, output [31:0] value);
+        begin
+            @(posedge clk); reg_req <= 1; reg_write <= 0; reg_addr <= address;
+            @(posedge clk); reg_req <= 0;
+            @(negedge clk); value = rdata_demod;
         end
     endtask
 
@@ -256,12 +272,31 @@ module tb_io;
     reg               bank;
     reg signed [63:0] u_re, u_im, recip;
     integer           slot, channel;
+    reg [31:0]        last_number;
+    reg [10:0]        last_cycle;
+    reg               jump;
+    integer           jumps = 0, jump_drops = 0;
+    integer           closed_count [0:15];
 
-    // The window closes at 1018 + k and the gain is taken two cycles later.
+    // A cycle that does not follow the one before empties every window and
+    // drops its own sample. The window closes at 1018 + k and the gain is
+    // taken two cycles later.
     always @(posedge clk) begin
-        if (rst)
+        if (rst) begin
             for (n = 0; n < 32; n = n + 1) begin sum_re[n] = 0; sum_im[n] = 0; count[n] = 0; end
-        if (card_read) begin
+            last_number = 0;
+            last_cycle  = 0;
+        end
+        jump = !(step_number == last_number && step_cycle == last_cycle + 11'd1 ||
+                 step_number == last_number + 1 && step_cycle == 0);
+        if (!rst && jump) begin
+            for (n = 0; n < 32; n = n + 1) begin sum_re[n] = 0; sum_im[n] = 0; count[n] = 0; end
+            jumps = jumps + 1;
+            if (card_read) jump_drops = jump_drops + 1;
+        end
+        last_number = rst ? 0 : step_number;
+        last_cycle  = rst ? 0 : step_cycle;
+        if (card_read && !jump) begin
             sample_phase = phase_at(step_number, step_cycle);
             bank = step_number[0] ^ (step_cycle >= 1013 + card_data[19:16]);
             slot = {bank, card_data[19:16]};
@@ -280,6 +315,7 @@ module tb_io;
             level_re[channel] = sat(rshr(u_re * recip, 16), 18);
             level_im[channel] = sat(rshr(u_im * recip, 16), 18);
             level_zero[channel] = count[slot] < 16 || !enable_demod_model;
+            closed_count[channel] = count[slot];
             if (checking && count[slot] == 24) seen_24 = seen_24 + 1;
             if (count[slot] == 25) seen_25 = seen_25 + 1;
             if (count[slot] == 26) seen_26 = seen_26 + 1;
@@ -317,6 +353,23 @@ module tb_io;
         end
 
     integer starts_after;
+
+    // The window count of channel 0 read from COUNT_0 after the writes of
+    // the step in which the task is called.
+    reg [31:0] count_read;
+    integer    counts_checked = 0;
+    task check_count(input integer low, input integer high, input [8*24-1:0] what);
+        begin
+            wait (step_cycle == 1100);
+            read_demod(16'hA010, count_read);
+            if (count_read != closed_count[0] || count_read < low || count_read > high) begin
+                $display("%t FAIL COUNT_0 %0d %0s, reference %0d, expected %0d to %0d", $time, count_read,
+                         what, closed_count[0], low, high);
+                errors = errors + 1;
+            end
+            counts_checked = counts_checked + 1;
+        end
+    endtask
 
     task configure;
         begin
@@ -384,6 +437,31 @@ module tb_io;
         card_period = 72;
         repeat (6 * 1875) @(posedge clk);
 
+        // scheduler stop in an odd step, with bank 1 holding an open window
+        wait (step_number[0] && step_cycle == 300);
+        run <= 0;
+        repeat (600) @(posedge clk);
+        run <= 1;
+        @(posedge clk);
+        wait (step_number == 0 && step_cycle == 2);
+        check_count(12, 15, "after RUN, step 0");
+        wait (step_number == 1 && step_cycle == 2);
+        check_count(24, 26, "after RUN, step 1");
+        repeat (3 * 1875) @(posedge clk);
+
+        // step number skipping by 5 at a tick
+        wait (step_cycle == 10);
+        skip <= 1;
+        wait (step_cycle == 0);
+        skip <= 0;
+        @(posedge clk);
+        check_count(12, 15, "after a skip");
+        repeat (2) begin
+            wait (step_cycle == 2);
+            check_count(24, 26, "after a skip, next step");
+        end
+        repeat (2 * 1875) @(posedge clk);
+
         // unit resets during the demodulator's writes and during a sample set
         wait (step_cycle == 1025);
         unit_reset(20);
@@ -396,8 +474,10 @@ module tb_io;
 
         $display("output codes checked %0d, injections %0d, windows of 24/25/26: %0d/%0d/%0d, resets %0d",
                  codes_checked, injections, seen_24, seen_25, seen_26, resets_done);
+        $display("jump cycles %0d, samples dropped in them %0d, COUNT_0 checks %0d", jumps, jump_drops,
+                 counts_checked);
         if (codes_checked < 1000 || injections < 200 || seen_24 == 0 || seen_25 == 0 || seen_26 == 0 ||
-            resets_done != 2) begin
+            resets_done != 2 || jump_drops < 100 || counts_checked != 5) begin
             $display("FAIL coverage");
             errors = errors + 1;
         end

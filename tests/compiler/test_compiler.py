@@ -158,6 +158,9 @@ BAD_INPUTS = [
     (lambda d: d["elements"][0].update(r1=5.0), "R/X too large"),
     (lambda d: d.update(pole_ends="shared"), "unsupported key 'pole_ends'"),
     (lambda d: d["outputs"].append({"node": "R.a", "full_scale": 0.1}), "beyond the 18-bit GAIN"),
+    (lambda d: d.update(dut_full_scale=32.0), "32.0 pu needs gain 131072, beyond the 18-bit GAIN"),
+    (lambda d: d.update(dut_full_scale=[1.0] * 15), "15 values given, the input stage has 16"),
+    (lambda d: d.update(dut_full_scale=[1.0] * 15 + [0.0]), r"dut_full_scale\[15\].*must be positive"),
 ]
 
 
@@ -429,3 +432,25 @@ def test_register_list_starts_the_engines_and_output_stages():
             assert table[0x010 + k] == (0x100 if source == "current" else 0) | index
             assert table[0x020 + k] == output_gain(source, scale)
     assert output_gain("node", 2.0) == 16384 and output_gain("current", 40.0) == 6553
+
+
+def test_register_list_sets_the_demodulator_gains():
+    # A card channel of full scale F pu: (a_r, a_i) is twice the envelope of
+    # the card current, so code 32768 must give F / 2 2^24 in C32 after
+    # (a G) >> 4, and G = 16 2^24 F / (2 32768) = 4096 F. CONTROL comes last.
+    with open(case_path("compiler", "three_breakers.yaml")) as handle:
+        data = yaml.safe_load(handle)
+    scales = [0.5 + 0.375 * k for k in range(16)]
+    data["dut_full_scale"] = scales
+    out = compile_case(parse(yaml.safe_dump(data)), run_steps=2)
+    writes = register_writes(out, out.channels)
+    mine = [(a & 0xFFF, v) for a, v, _ in writes if a >> 12 == 0xA]
+    assert [a for a, _ in mine] == [0x020 + k for k in range(16)] + [0x000]
+    assert [v for _, v in mine] == [2048 + 1536 * k for k in range(16)] + [1]
+    assert writes[-1][:2] == (0xA000, 1)
+    dut = out.case.dut_nodes
+    assert all(out.injection_peak[node] >= scale for node, scale in zip(dut, scales))
+
+    default = compile_case(load(case_path("compiler", "three_breakers.yaml")), run_steps=2)
+    table = {a: v for a, v, _ in register_writes(default, default.channels) if a >> 12 == 0xA}
+    assert table == {0xA000: 1} | {0xA020 + k: 4096 for k in range(16)}

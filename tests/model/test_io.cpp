@@ -1,3 +1,5 @@
+#include <cmath>
+
 #include "cases.h"
 #include "check.h"
 #include "simulator.h"
@@ -56,28 +58,30 @@ int main()
     // DEMODULATOR WINDOWS
     Simulator<F> demod(data);
     for (int i = 0; i < 24; ++i)
-        demod.input_sample({0, 1015 + i, 0, 1000});
-    demod.input_sample({0, 1014, 0, 1000});
-    demod.input_sample({1, 1014, 0, 1000});
+        demod.input_sample({0, 1013 + i, 0, 1000});
+    demod.input_sample({0, 1012, 0, 1000});
+    demod.input_sample({1, 1012, 0, 1000});
+    demod.input_sample({0, 1015, 3, -500});
     for (int i = 0; i < 10; ++i)
-        demod.input_sample({0, 1100 + i, 3, -500});
+        demod.input_sample({0, 1016 + i, 3, -500});
     demod.step();
     check::equal(demod.window_count[0], 1, "sample before the close cycle is in this step's window");
+    check::equal(demod.window_count[3], 1, "channel 3 keeps cycle 1015, two cycles before its close");
     check::expect(demod.window_flag[0], "one sample is a short window");
     check::expect(demod.dut_current()[0] == Cx<int64_t>{0, 0}, "short window gives zero");
     demod.step();
     check::equal(demod.window_count[0], 25, "samples at or after the close cycle move to the next window");
-    check::equal(demod.window_count[3], 10, "channel 3 closes one cycle later than channel 0");
+    check::equal(demod.window_count[3], 10, "channel 3 closes at cycle 1016");
 
     // Window sum by hand: pr = x C(p), pi = -x S(p), at the phase of each read cycle
     Window<F> window;
     for (int i = 0; i < 24; ++i) {
-        const uint32_t p = sample_phase(data, 0, 1015 + i);
+        const uint32_t p = sample_phase(data, 0, 1013 + i);
         window.sum_re += 1000 * int64_t(sine_table().cosine(p));
         window.sum_im += -1000 * int64_t(sine_table().sine(p));
         ++window.count;
     }
-    const uint32_t p = sample_phase(data, 1, 1014);
+    const uint32_t p = sample_phase(data, 1, 1012);
     window.sum_re += 1000 * int64_t(sine_table().cosine(p));
     window.sum_im += -1000 * int64_t(sine_table().sine(p));
     ++window.count;
@@ -86,14 +90,36 @@ int main()
     check::expect(demod.dut_current()[0] == current, "window value on the device-under-test bus");
     check::expect(demod.injection()[4].re != 0 || demod.injection()[4].im != 0, "channel 0 feeds node DUT_BASE");
 
-    // Gain scale: x = 16384 held at phase 0 for 25 samples is an envelope of
-    // 2x in card codes, so a card of 2 pu full scale (G = 8192 * 2) injects
-    // 2 pu, which is 2^25 in C32 units.
+    // Gain scale: x = 16384 held at phase 0 for 25 samples gives (ar, ai) of
+    // 2x in card codes. On a card of 2 pu full scale x is 1 pu, and with
+    // G = 4096 * 2 the envelope is 1 pu (2^24 in C32 units), whose real part
+    // at phase 0 is the card's current.
     Window<F> held;
     held.sum_re = 25 * int64_t(16384) * 131071;
     held.count = 25;
-    const auto scaled = close_window<F>(held, 8192 * 2, flagged);
-    check::equal(scaled.re, int64_t(1) << 25, "Ir = rshr(ar G, 4)");
+    const auto scaled = close_window<F>(held, 4096 * 2, flagged);
+    check::equal(scaled.re, int64_t(1) << 24, "Ir = rshr(ar G, 4)");
     check::equal(scaled.im, 0, "Ii of a window at phase 0");
+
+    // A 60 Hz current of amplitude A and angle alpha, read once a microsecond
+    // through a window of step 40: the envelope's real waveform at the window's
+    // middle is the current there, to within the window's own spread.
+    Window<F> wave;
+    const double amplitude = 12000.0, alpha = 0.7;
+    for (int i = 0; i < 25; ++i) {
+        const int cycle = 75 * i;
+        const uint32_t p = sample_phase(data, 40, cycle);
+        const double phi = 2.0 * M_PI * double(p) / 4294967296.0;
+        const int64_t x = std::lround(amplitude * std::cos(phi + alpha));
+        wave.sum_re += x * int64_t(sine_table().cosine(p));
+        wave.sum_im += -x * int64_t(sine_table().sine(p));
+        ++wave.count;
+    }
+    const auto envelope = close_window<F>(wave, 4096, flagged);
+    const double middle = 2.0 * M_PI * double(sample_phase(data, 40, 75 * 12)) / 4294967296.0;
+    const double real = (double(envelope.re) * std::cos(middle) - double(envelope.im) * std::sin(middle)) / 16777216.0;
+    const double measured = amplitude / 32768.0 * std::cos(middle + alpha);
+    check::expect(std::abs(real - measured) < 0.01 * amplitude / 32768.0,
+                  "real waveform of the envelope equals the card current (G = 4096 for 1 pu full scale)");
     return check::summary();
 }

@@ -69,6 +69,7 @@ class Case:
         self.node_names = []
         self.node_index = {}
         self.dut_nodes = []
+        self.dut_full_scale = [1.0] * DUT_CHANNELS
         self.machines = []
         self.elements = []
         self.loads = []
@@ -291,6 +292,16 @@ def _outputs(case, entries):
     return out
 
 
+def _dut_full_scale(value):
+    where = "dut_full_scale"
+    if isinstance(value, list):
+        if len(value) != DUT_CHANNELS:
+            raise CaseError(f"{where}: {len(value)} values given, the input stage has {DUT_CHANNELS}")
+        return [_number({where: v}, where, f"{where}[{k}]", positive=True, allow_zero=False)
+                for k, v in enumerate(value)]
+    return [_number({where: value}, where, where, positive=True, allow_zero=False)] * DUT_CHANNELS
+
+
 def parse(text, source="case"):
     try:
         data = yaml.safe_load(text)
@@ -298,7 +309,7 @@ def parse(text, source="case"):
         raise CaseError(f"{source}: not valid YAML ({str(exc).splitlines()[0]})") from None
     if not isinstance(data, dict):
         raise CaseError(f"{source}: expected a mapping at the top level")
-    _only(data, ["name", "base_mva", "run_ms", "buses", "leakage", "dut_nodes", "machines",
+    _only(data, ["name", "base_mva", "run_ms", "buses", "leakage", "dut_nodes", "dut_full_scale", "machines",
                  "elements", "loads", "ties", "breakers", "schedule", "scenarios", "outputs"], source)
     case = Case()
     case.name = _name(data, "name", source)
@@ -312,6 +323,8 @@ def parse(text, source="case"):
         raise CaseError(f"{source}: a bus is listed twice")
     case.buses = list(buses)
     _number_nodes(case, data.get("dut_nodes") or [])
+    if "dut_full_scale" in data:
+        case.dut_full_scale = _dut_full_scale(data["dut_full_scale"])
 
     leakage = data.get("leakage") or {}
     if not isinstance(leakage, dict):

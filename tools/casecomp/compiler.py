@@ -11,8 +11,6 @@ from .network import build_items, companion_admittance, impedance, incidence
 from .program import ENGINE_START, ENGINES, PROGRAM_WORDS, build_program, check_program
 from .simulate import Run
 
-DUT_ALLOWANCE = 1.0  # pu of device-under-test current added to the peak of its nodes
-
 
 class Compiled:
     pass
@@ -46,6 +44,7 @@ def compile_case(case, run_steps=None):
     out.patterns, out.pole_sets, out.transitions, out.events = patterns, pole_sets, transitions, events
     out.matrices = matrices
     out.channels = output_channels(out)
+    out.input_gains = [input_gain(scale) for scale in case.dut_full_scale]
 
     run = Run(case, program, matrices, pole_sets, events)
     out.history = run.run(steps)
@@ -78,8 +77,9 @@ def choose_scales(out):
     if out.run.engines.max_acc >= 2.0 ** 46:
         raise CaseError("an engine accumulator comes within a factor two of 48 bits")
 
+    # A device-under-test node can take its card's full scale on top of the run's peak.
     injection = peak["injection"].copy()
-    injection[case.dut_nodes] += DUT_ALLOWANCE
+    injection[case.dut_nodes] += case.dut_full_scale
     if np.max(injection) * 2 ** 24 >= 2 ** 31:
         raise CaseError(f"node {int(np.argmax(injection))} carries {np.max(injection):.1f} pu, "
                         f"within a factor two of the C32 range")
@@ -191,6 +191,18 @@ def output_gain(source, scale):
     return gain
 
 
+def input_gain(scale):
+    """Demodulator gain G of a card channel whose full scale is scale pu.
+
+    The window's (a_r, a_i) keeps the image term at twice the shift
+    frequency, so its real waveform is twice the card current. Code 32768
+    therefore maps to scale / 2 in C32 units of 2^-24 pu after (a G) >> 4."""
+    gain = math.floor(2 ** 24 * 16 / 32768 * scale / 2 + 0.5)
+    if gain > C18_MAX:
+        raise CaseError(f"dut_full_scale: {scale} pu needs gain {gain}, beyond the 18-bit GAIN")
+    return gain
+
+
 def register_writes(out, channels):
     case, program = out.case, out.program
     writes = []
@@ -268,6 +280,11 @@ def register_writes(out, channels):
         for k, (source, _, scale) in enumerate(mine):
             writes.append((block + 0x020 + k, output_gain(source, scale) & 0xFFFFFFFF, f"output{stage}.GAIN_{k}"))
         writes.append((block + 0x000, 1, f"output{stage}.CONTROL"))
+
+    # input demodulator
+    for k, gain in enumerate(out.input_gains):
+        writes.append((0xA020 + k, gain, f"demod.GAIN_{k}"))
+    writes.append((0xA000, 1, "demod.CONTROL"))
     return writes
 
 

@@ -32,10 +32,11 @@ First review
        its state is resident conducts to its next zero and is counted.
      - Model test ``test_clearing`` (eight inception angles, two breakers
        within one load time, every interruption at a sign change) passes.
-       The reference-case accuracy run through the clearing misses the bar
-       (see A2). The top-level fault scenario matches the model at every
-       node for 1,761 steps through the fault and its flip
-       (``runs/tb-fault-02.md``); the clearing itself is not reached.
+       The reference case meets the accuracy bar through the clearing with
+       aligned zero decisions and misses it where one zero falls a step
+       apart (rows A5 to A7). The top-level full scenario equals the model at
+       every node, injection and output code for 4,880 steps through the
+       fault, its flips and all six pole zeros (``runs/tb-full-02.md``).
    * - R2
      - A line cleared at both ends reaches all 2^6 pole subsets with the
        fault on, 65 patterns, more than the 64 slots.

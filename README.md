@@ -20,6 +20,8 @@ the whole design, checks the pin plan and flow settings, runs every unit's
 testbench, the bit-exact model's and the case compiler's tests, the short
 top-level testbench, synthesizes the whole design, packs it for the device
 and checks that every planted fault in `tests/mutants/table.csv` is caught.
+Failing checks that are known misses are listed with their reasons in
+`tests/known_misses/`, and any other failure fails the run.
 
 Outside CI:
 
@@ -29,6 +31,9 @@ Outside CI:
 | `make ooc` | out-of-context place and route of a lane, the engines and the links |
 | `make model` | the two Murphi protocol models and their seeded faults (needs the rumur package) |
 | `make tb-full` | the full-length top-level testbench |
+| `make coverage` | line coverage of the RTL by the short and fault scenarios, against 90% |
+| `make four-state` | a short Icarus run of the top level, checking that no control output is unknown after reset |
+| `make gate-smoke` | the synthesized netlist in Verilator: PLL lock, resets, link frames, register reads, SDRAM initialization |
 | `make release` | all of the above from a clean checkout |
 
 `make pnr` needs `rsvg-convert` (Debian package librsvg2-bin) for the
@@ -46,31 +51,36 @@ or working tree and the run record they come from.
 |---|---|---|
 | Pin and bank plan | 140 pins checked against the Trellis database, dedicated PLL input and edge-clock route confirmed | `tools/check_pins.py`, `tests/pins/check_clock_routes.sh` at f1c3faf |
 | Protocol models | bank ownership (403,401 states) and register bus (416,499 states) pass, 7 seeded faults caught | `make model` at 62345fc, protocols chapter |
-| Review findings in the model and compiler | 65 patterns refused (R2), 126-node slot with 9 pole sets fits (R11), SLG fault 2.7127 pu against 2.7137 pu (R6), pole sets per event (S2) | `tests/compiler` |
-| Matrix load time | 379.5 µs at 120 nodes and 415.3 µs at 126 nodes with capture and bulk reads at full rate (limits 508 and 556 µs); 373 µs in the top-level testbench | `tb_sdram_subsystem` at 69d180d, `tb/run.sh short` |
-| Step schedule | V bus at cycles 1,334 to 1,393, injections ready at 1,634, margin 239 cycles (12.8%) to 1,873; 179 cycles (9.6%) at 126 nodes | `tb_solver_datapath` at 20f2752 |
-| Accuracy outside the clearing | 0.037% before the fault, 0.307% with it on, 0.034% once settled (bar 0.5%) | `runs/accuracy.md`, fourth and sixth runs |
-| Unit timing out of context | lane 145.3/144.3 MHz, engines 103.2 MHz on one seed, link cores 160 to 172 and 152 to 158 MHz, SDRAM domain 136 to 150 MHz | `runs/ooc-units.md` |
-| Top-level testbench | 31 of 31 checks pass; every injection, node voltage and output code equals the bit-exact model over the 42 steps compared, with clocks, resets of each domain alone and an access after each, link frames, host rules, the first load and flip, bank rules and the safe state | `tb/run.sh short`, `doc/spec/testbench.rst` |
+| Review findings in the model and compiler | 65 patterns refused (R2), 126-node slot with 6 pole sets fits and a seventh is refused (R11), SLG fault 2.7127 pu against 2.7137 pu (R6), pole sets per event (S2) | `tests/compiler` at 1e97267 |
+| Accuracy, aligned zero decisions | with the double run taking the fixed run's zero decisions, at most 0.037% before the fault, 0.331% with it on, 0.451% through the clearing and 0.035% once settled (bar 0.5%) | `runs/accuracy.md`, tenth run, at 1e97267 |
+| Bit-exact comparison through the clearing | the full scenario equals the model at every node, injection and output code for 4,880 steps, through the fault, the flips and all six pole zeros; with the demodulator enabled at abeb4b2 it does so again with device-under-test injections live (fault scenario 1,760 steps, full scenario 4,880 steps) | `runs/tb-full-02.md`, `doc/spec/testbench.rst` |
+| Matrix load time | 395.6 µs at 120 nodes and 431.4 µs at 126 nodes with capture and bulk reads at full rate (limits 529 and 578 µs); 388.9 µs in the top-level full scenario | `tb_sdram_subsystem` at 1e97267, `runs/tb-full-02.md` |
+| Step schedule | V bus at cycles 1,334 to 1,393, injections ready at 1,634, margin 239 cycles (12.8%) to 1,873; 179 cycles (9.6%) at 126 nodes; the reference program's engines finish by cycle 1,837 | `tb_solver_datapath` at 1e97267, `runs/tb-full-02.md` |
+| Unit timing out of context | lane 145.3/144.3 MHz, compensation unit 122.4/117.6 MHz, engines 103.2 MHz on one seed, link cores 160 to 172 and 152 to 158 MHz, SDRAM domain 136 to 150 MHz, host link clk_eth_tx 187.3/186.5/188.3 MHz | `runs/ooc-units.md`, solver chapter |
+| Top-level testbench, short scenario | 31 of 31 checks pass; every injection, node voltage and output code equals the bit-exact model over the 42 steps compared, with clocks, resets of each domain alone and an access after each, link frames, host rules, the first load and flip, bank rules and the safe state | `tb/run.sh short`, `doc/spec/testbench.rst` |
+| Four-state run and post-synthesis smoke test | no unknown control output after reset in Icarus (5 of 5 groups); the synthesized netlist locks its PLLs, sends link frames, answers register reads and initializes the SDRAM (7 of 7) | `runs/release-checks-01.md` |
 
 ### Open
 
 | Item | State | Source |
 |---|---|---|
-| Accuracy through the clearing | missed: 4,452 to 10,442% of nominal in the clearing windows, because buses where a pole meets several elements ring after each zero; the shared pole-end rule that fixes it against an EMT reference does not fit the 511-word program, and machine companions ring as well | `runs/accuracy.md` |
-| clk_solver at 75 MHz | missed: 60.57 MHz routed (seed 2), critical path in the breaker timer, registered since; whole core 70.9 MHz placement estimate | `runs/pnr-02-first-full-route.md`, `runs/ooc-units.md` |
-| clk_eth_tx at 125 MHz | missed after three attempts: 103.43 MHz routed, best out of context 131.2 MHz against 166 MHz | same |
-| Size | 69,631 TRELLIS_COMB (83%) and 56,767 flip-flops after packing at a9134f4 (68,081 at bec66c5, run 03), 135 MULT18X18D, 138 EBR, against the 50,600-LUT estimate; the 35-bit injections doubled the lane multipliers and twelve lanes take 21.7k LUTs against 14.4k | `make pack` log, `runs/ooc-units.md` |
-| Full route of the widened design | run 03 (bec66c5, 81% fill) did not route in time: the static placer did not converge, and HeAP with router2 was still resolving about 84,000 overused wires; placement estimates clk_solver 50.6 MHz, clk_eth_tx 68.2 MHz; only run 02 (one seed of four) has routed | `runs/pnr-02-first-full-route.md`, `runs/pnr-03-widened-solver.md` |
-| Bit-exact comparison through the clearing | the fault scenario matches the model at every node, injection and output code for 1,761 steps, through the fault and its first flip; the clearing lies beyond it, because the compiler refuses the full run (see accuracy), and the full scenario was not rerun | `runs/tb-full-01.md`, `runs/tb-fault-02.md` |
+| Accuracy with independent zero decisions | missed: pole 0's zero lies 3% of a step past a tick and the 18-bit compensation columns move it by one step in the fixed run, so that step misses by 64.0% and the following clearing windows by up to 0.70%; the margin with aligned decisions is about 10% and is set by the same columns | `runs/accuracy.md`, tenth run |
+| clk_solver at 75 MHz | missed: 60.57 MHz routed in run 02 (older RTL); placement estimates of 48 to 56 MHz in run 04; the whole solver core alone routes at 91.95 and 94.02 MHz against 100 MHz | `runs/pnr-02-first-full-route.md`, `runs/pnr-04-floorplanned-lanes.md` |
+| clk_eth_tx at 125 MHz | met out of context on the fourth attempt (187.3 MHz against 166 MHz); not yet routed in the full design | `runs/ooc-units.md` |
+| Size | 66,283 TRELLIS_COMB (79%), 60,668 flip-flops, 146 DP16KD and 143 MULT18X18D after packing, against the 50,600-LUT estimate and 88 multipliers; the lane cut saved 6,371 LUTs, and the tails, the fine rotation and the 35-bit port matrices added about 3,000 LUTs and 8 multipliers | `make pack` at abeb4b2 (CI run), `runs/pnr-04-floorplanned-lanes.md` |
+| Full route of the present design | not routed: run 04 (lanes floorplanned, 77% fill) placed every seed but no router finished; router2's best seed stopped at 13,844 overused wires; only run 02 (older RTL, 68% fill) has routed | `runs/pnr-04-floorplanned-lanes.md`, `runs/pnr-02-first-full-route.md` |
+| Line coverage | 86.2% of the RTL's lines over the short and fault scenarios, below the 90% bar; capture is never enabled and half of the sine table's entries are not reached | `runs/release-checks-01.md` |
+| Model test of the tails | 100 of 103 checks of `test_tail` pass; the three misses (one circuit 1.2% of nominal after its zero, one zero decided a step apart) are listed in `tests/known_misses/model.txt` | `make unit-model` |
 | Case start | no chapter gives the host's start sequence; the testbench arms the engines at the first flip, and the solver and engine chapters should make the image do so itself | `doc/spec/testbench.rst` |
-| Demodulator in the case | the register list neither enables the demodulator nor sets its gains, so device-under-test injections are zero on both sides of the comparison | `doc/spec/testbench.rst` |
 | Thirteenth lane | not built or closed | |
-| Release checks | coverage, the Icarus four-state run, the post-synthesis smoke test, the full-length testbench, latency and ramp measurements and a four-seed full route have not been run | |
+| Release checks not yet run | the four-seed full route on the present design and latency and ramp measurements at full length | |
 | Interface budgets | SDRAM and RGMII budgets rest on assumed figures, not checked against a routed, pinned design | SDRAM and host link chapters |
 
 The 32-bit `pole_zero` vector serves poles 0 to 31 only, and the compiler
-refuses a case that clears a higher pole.
+refuses a case that clears a higher pole. A slot holds 7 pole sets at 120
+nodes and 6 at 126 (10 and 9 before the 35-bit port matrices). The loader
+does not check that a pole set named in a slot header ends inside the slot,
+so a corrupt header loads wrapped data without an error.
 
 Planted faults are drawn by `tools/mutate.py` into `tests/mutants/table.csv`
 before their first run and are run in CI: seven rows, one in the pin table

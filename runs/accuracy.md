@@ -56,6 +56,8 @@ There are 10,712 saturations in both runs, all of them 16-bit output codes, from
 
 The model test `test_tail` compares small circuits with a real-valued EMT reference and with the double run. Three of its 103 checks miss (listed in `tests/known_misses/model.txt`): in one circuit the fixed run ends 1.2% of nominal from the double one after the zero, and in the circuit whose zero lies 0.02 step past a tick the two runs interrupt one step apart. With the double run on the rounded compensation columns all 103 pass.
 
+The model runs above have no input-card samples, so the device-under-test injections are zero in them. A scratch copy of the model fed with the top-level testbench's card samples at the reference case's input full scale of 0.25 pu (working tree of abeb4b2) gave 0.461% at S1.a in step 3326 with aligned zero decisions.
+
 ## Before and after the tails
 
 | Figure | Sixth run | Tenth run |

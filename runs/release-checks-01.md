@@ -13,7 +13,12 @@ Working tree on top of fa90415, with the tails, the fine rotation and the
 
 ## Coverage
 
-The short scenario alone covers 79.0%. The least-covered files:
+The short scenario alone covers 79.0%. With the full scenario added
+(`make coverage COVERAGE_SCENARIOS="short fault full"` at e8af3c9, 11
+minutes) the figure is 5,645 of 6,495 lines, 86.9%, with the same files
+least covered, so a longer run does not reach the bar and the capture path
+and the fine-rotation table need scenarios of their own. The least-covered
+files of the first run:
 
 | File | Lines hit | Coverage |
 |---|---|---|

@@ -69,7 +69,7 @@ or working tree and the run record they come from.
 | clk_eth_tx at 125 MHz | met out of context on the fourth attempt (187.3 MHz against 166 MHz); not yet routed in the full design | `runs/ooc-units.md` |
 | Size | 66,283 TRELLIS_COMB (79%), 60,668 flip-flops, 146 DP16KD and 143 MULT18X18D after packing, against the 50,600-LUT estimate and 88 multipliers; the lane cut saved 6,371 LUTs, and the tails, the fine rotation and the 35-bit port matrices added about 3,000 LUTs and 8 multipliers | `make pack` at abeb4b2 (CI run), `runs/pnr-04-floorplanned-lanes.md` |
 | Full route of the present design | not routed: run 04 (lanes floorplanned, 77% fill) placed every seed but no router finished; router2's best seed stopped at 13,844 overused wires; only run 02 (older RTL, 68% fill) has routed | `runs/pnr-04-floorplanned-lanes.md`, `runs/pnr-02-first-full-route.md` |
-| Line coverage | 86.2% of the RTL's lines over the short and fault scenarios, below the 90% bar; capture is never enabled and half of the sine table's entries are not reached | `runs/release-checks-01.md` |
+| Line coverage | 86.2% of the RTL's lines over the short and fault scenarios and 86.9% with the full scenario added, below the 90% bar; capture is never enabled and half of the fine-rotation table's entries are not reached | `runs/release-checks-01.md` |
 | Model test of the tails | 100 of 103 checks of `test_tail` pass; the three misses (one circuit 1.2% of nominal after its zero, one zero decided a step apart) are listed in `tests/known_misses/model.txt` | `make unit-model` |
 | Case start | no chapter gives the host's start sequence; the testbench arms the engines at the first flip, and the solver and engine chapters should make the image do so itself | `doc/spec/testbench.rst` |
 | Thirteenth lane | not built or closed | |

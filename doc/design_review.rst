@@ -283,3 +283,15 @@ Changes after the reviews
        compiler capacity tests. With independent zero decisions one zero of
        the reference case falls a step apart and that window misses
        (listed).
+   * - A8
+     - With the demodulator enabled, a channel's envelope had twice the
+       measured current, because the window keeps the image term at twice
+       the shift frequency (no Hilbert filter, by design) and the gain rule
+       also doubled it. A window left open by a scheduler stop was added to
+       the next run's first step.
+     - medium
+     - The gain is 4096 F for a card full scale of F pu. The demodulator
+       empties both banks whenever a cycle does not follow the one before.
+     - ``test_io`` (real waveform of a demodulated current), compiler gain
+       test, ``tb_io`` (stop, RUN again and a step jump), and the fault and
+       full scenarios with live device-under-test injections.

@@ -65,10 +65,10 @@ or working tree and the run record they come from.
 | Item | State | Source |
 |---|---|---|
 | Accuracy with independent zero decisions | missed: pole 0's zero lies 3% of a step past a tick and the 18-bit compensation columns move it by one step in the fixed run, so that step misses by 64.0% and the following clearing windows by up to 0.70%; the margin with aligned decisions is about 10% and is set by the same columns | `runs/accuracy.md`, tenth run |
-| clk_solver at 75 MHz | missed: 60.57 MHz routed in run 02 (older RTL); placement estimates of 48 to 56 MHz in run 04; the whole solver core alone routes at 91.95 and 94.02 MHz against 100 MHz | `runs/pnr-02-first-full-route.md`, `runs/pnr-04-floorplanned-lanes.md` |
+| clk_solver at 75 MHz | missed: 60.57 MHz routed in run 02 (older RTL); placement estimates of 48 to 56 MHz in run 04 and 47.6 to 53.9 MHz in run 05; the whole solver core alone routes at 91.95 and 94.02 MHz against 100 MHz | `runs/pnr-02-first-full-route.md`, `runs/pnr-04-floorplanned-lanes.md` |
 | clk_eth_tx at 125 MHz | met out of context on the fourth attempt (187.3 MHz against 166 MHz); not yet routed in the full design | `runs/ooc-units.md` |
 | Size | 66,283 TRELLIS_COMB (79%), 60,668 flip-flops, 146 DP16KD and 143 MULT18X18D after packing, against the 50,600-LUT estimate and 88 multipliers; the lane cut saved 6,371 LUTs, and the tails, the fine rotation and the 35-bit port matrices added about 3,000 LUTs and 8 multipliers | `make pack` at abeb4b2 (CI run), `runs/pnr-04-floorplanned-lanes.md` |
-| Full route of the present design | not routed: run 04 (lanes floorplanned, 77% fill) placed every seed but no router finished; router2's best seed stopped at 13,844 overused wires; only run 02 (older RTL, 68% fill) has routed | `runs/pnr-04-floorplanned-lanes.md`, `runs/pnr-02-first-full-route.md` |
+| Full route of the present design | not routed: run 05 (e8af3c9, 79% fill) placed all four seeds, and router2 turned back up after 22,682 to 26,451 overused wires; run 04 (lanes floorplanned, 77% fill) stopped at 13,844 at best; only run 02 (older RTL, 68% fill) has routed | `runs/pnr-05-present-design.md`, `runs/pnr-04-floorplanned-lanes.md`, `runs/pnr-02-first-full-route.md` |
 | Line coverage | 86.2% of the RTL's lines over the short and fault scenarios and 86.9% with the full scenario added, below the 90% bar; capture is never enabled and half of the fine-rotation table's entries are not reached | `runs/release-checks-01.md` |
 | Model test of the tails | 100 of 103 checks of `test_tail` pass; the three misses (one circuit 1.2% of nominal after its zero, one zero decided a step apart) are listed in `tests/known_misses/model.txt` | `make unit-model` |
 | Case start | no chapter gives the host's start sequence; the testbench arms the engines at the first flip, and the solver and engine chapters should make the image do so itself | `doc/spec/testbench.rst` |

@@ -24,7 +24,7 @@ were stopped at iteration 17 or 18, about 25 minutes into routing.
 | 4 | 22,682 (10) | 34,899 |
 
     Info: 	        TRELLIS_COMB:   66283/  83640    79%
-    Info:     iter=10 wires=... overused=22682 ...
+    Info:     iter=10 wires=1534940 overused=22682 overuse=22965 archfail=NA
     Info:     iter=18 wires=1603048 overused=34899 overuse=35472 archfail=NA
 
 Placement estimates:

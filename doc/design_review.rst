@@ -33,8 +33,8 @@ First review
      - Model test ``test_clearing`` (eight inception angles, two breakers
        within one load time, every interruption at a sign change) passes.
        The reference case meets the accuracy bar through the clearing with
-       aligned zero decisions and misses it where one zero falls a step
-       apart (rows A5 to A7). The top-level full scenario equals the model at
+       each run deciding its own zeros, all six in the same step (rows A5
+       to A9). The top-level full scenario equals the model at
        every node, injection and output code for 4,880 steps through the
        fault, its flips and all six pole zeros (``runs/tb-full-02.md``).
    * - R2
@@ -280,9 +280,8 @@ Changes after the reviews
        holds 7 pole sets at 120 nodes (6 at 126).
      - ``runs/accuracy.md`` tenth run (0.451% worst with aligned zero
        decisions), ``tb_sdram_subsystem`` (1,344 entries in load order),
-       compiler capacity tests. With independent zero decisions one zero of
-       the reference case falls a step apart and that window misses
-       (listed).
+       compiler capacity tests. The zero that still fell a step apart with
+       independent decisions is row A9.
    * - A8
      - With the demodulator enabled, a channel's envelope had twice the
        measured current, because the window keeps the image term at twice
@@ -295,3 +294,18 @@ Changes after the reviews
      - ``test_io`` (real waveform of a demodulated current), compiler gain
        test, ``tb_io`` (stop, RUN again and a step jump), and the fault and
        full scenarios with live device-under-test injections.
+   * - A9
+     - The port matrix inverted the exact port impedance while the lanes
+       applied rounded compensation columns, so the fixed run's compensated
+       port voltage was not zero and each arcing pole kept a residual
+       impedance. Pole 0 of the reference case, whose zero lies 3% of a step
+       past its tick, was decided a step early (64% of nominal in that
+       step, up to 0.70% in the later clearing windows).
+     - high
+     - The compiler inverts the port impedance seen through the rounded
+       columns and stores that W. The double-precision run keeps the exact
+       columns and W.
+     - ``runs/accuracy.md`` eleventh run (0.339% worst, all six zeros in the
+       same step with independent decisions, pole 0 decided with 11 times
+       its fixed-to-double difference), ``test_compiled_folder``,
+       ``test_tail`` 103 of 103.

@@ -404,6 +404,7 @@ CaseData load_case(const std::string& directory)
     const Library library(dir + "library.bin");
     const long matrix_groups = (long(n) * n + 3) / 4;
     const long set_groups = (6L * n + kPortTableEntries + 3) / 4;
+    std::vector<std::vector<std::vector<Cx<double>>>> stored_ports(data.slots.size());
     for (size_t s = 0; s < data.slots.size(); ++s) {
         const int slot = int(s);
         const std::string where = dir + "library.bin slot " + std::to_string(s);
@@ -451,6 +452,7 @@ CaseData load_case(const std::string& directory)
             d.columns = read_pairs(dir + "double/comp_" + suffix, size_t(6) * n);
             d.ports = read_pairs(dir + "double/portmat_" + suffix, kPortEntries);
             ideal.pole_sets.push_back(d);
+            stored_ports[s].push_back(read_pairs(dir + "double/portstored_" + suffix, kPortEntries));
         }
         data.fixed.slots.push_back(fixed);
         data.ideal.slots.push_back(ideal);
@@ -465,7 +467,9 @@ CaseData load_case(const std::string& directory)
             const auto& d = data.ideal.slots[s].pole_sets[m];
             const std::string set = slot + " set " + std::to_string(m);
             check_pair(f.columns, d.columns, 18, dir + "library.bin compensation columns of " + set);
-            check_pair(f.ports, d.ports, 35, dir + "library.bin port matrices of " + set);
+            // The library's W inverts the port impedance of the rounded columns, so it
+            // is checked against its own file, and the double run keeps the exact W.
+            check_pair(f.ports, stored_ports[s][m], 35, dir + "library.bin port matrices of " + set);
         }
     }
     for (int e = 0; e < kEngines; ++e) {

@@ -35,7 +35,9 @@ int port_table_offset(unsigned mask);
 // NUMBERS
 
 // The compiled case carries every rounded quantity twice: rounded to the
-// contract's integer, and unquantized on the same raw scale.
+// contract's integer, and unquantized on the same raw scale. The port matrices
+// differ, because the library's W inverts the port impedance seen through the
+// rounded columns while the double run's W is the exact inverse.
 template <class V>
 struct PoleSetNumbers {
     std::vector<Cx<V>> columns;  // six columns of N rows, column k at k*N

@@ -256,7 +256,9 @@ Unquantized values
 
 The folder ``double/`` repeats every rounded quantity as a double on the same
 raw scale, before rounding and saturation, so the model can run the same
-algorithm in double precision from the same files.
+algorithm in double precision from the same files. The port-matrix table has
+two files, because the library's ``W`` inverts the port impedance of the
+rounded compensation columns while the double run takes the exact inverse.
 
 .. list-table::
    :header-rows: 1
@@ -272,8 +274,12 @@ algorithm in double precision from the same files.
      - ``re im`` of the compensation columns of set ``M``
    * - ``portmat_S_M.txt``
      - 672
-     - ``re im`` of each ``W`` of the port-matrix table of set ``M``, one
-       line per ``W`` (not per ``Wh`` and ``Wl``)
+     - ``re im`` of each exact ``W`` of the port-matrix table of set ``M``,
+       one line per ``W`` (not per ``Wh`` and ``Wl``), for the double run
+   * - ``portstored_S_M.txt``
+     - 672
+     - ``re im`` of each ``W`` as stored in the library before rounding, in
+       the same layout
    * - ``param0.txt`` to ``param3.txt``
      - 512
      - ``re im`` of each ``P`` word
@@ -294,8 +300,10 @@ from zero.
 * Arcing currents are C32, so compensation columns are scaled as a node
   column with ``r = 0``, ``D_ik = round(-(Z c_k)_i * 2^(S - 10))`` with
   ``c_k`` the incidence column of pole ``k``.
-* Port matrices, ``W = round((C^T Z C)^-1 * 2^(10 + Sp))`` for the subset,
-  with 35-bit parts.
+* Port matrices, ``W = round(Zp^-1 * 2^(10 + Sp))`` for the subset, with
+  35-bit parts, where ``Zp`` is the port impedance formed from the rounded
+  compensation columns (data formats chapter, Compensation). The double run's
+  file holds ``(C^T Z C)^-1 * 2^(10 + Sp)``.
 * Static sources, ``Q_j = round(I_j * 2^24)``.
 * Engine parameters carry the exponent chosen for their slot, given in the
   network models chapter.

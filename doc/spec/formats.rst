@@ -107,6 +107,22 @@ and is stored as two C18 entries, ``Wh`` first. A product ``W_km * U_m`` is
 column with ``r = 0``. The arcing set is an ordered list of up to six poles,
 and ``W`` is the block of the slot's port-matrix table for that set.
 
+The port matrices are inverted from the rounded compensation columns, not
+from the nodal impedance. With ``d_k = D_k * 2^(10 - S)`` the stored column
+``k`` read back in per unit, the port impedance of a set is
+
+``Zp_km = d_m[q_k] - d_m[p_k]``
+
+(with ``d_m`` 0 at ground), and each subset's block of the table is
+``W = round(Zp^-1 * 2^(10 + Sp))`` over the poles of the subset. Adding the
+columns changes the port voltages by ``-Zp A``, so the compensated port
+voltage of the fixed run is zero up to the rounding of ``W`` and an arcing
+pole sees no residual impedance. When ``W`` was the exact ``(C^T Z C)^-1``,
+the column rounding left that residual, and in the reference case it moved a
+zero that lies 3% of a step past a tick into the next step (tenth run of the
+accuracy record). The double-precision run keeps the exact columns and the
+exact inverse.
+
 Pole current and interruption
 -----------------------------
 

@@ -26,7 +26,7 @@ same raw scale and replaces them as follows.
      - none, none
    * - C18, C32 and D constants, port-matrix entries
      - rounded words of the case image
-     - unquantized values from ``double/``
+     - unquantized values from ``double/``, the exact ``W`` for the port matrices
    * - rotation ``C(p)``, ``S(p)``
      - quarter-wave table at ``theta[31:20]``
      - ``131071 cos``, ``131071 sin`` of the full 32-bit phase
@@ -176,10 +176,12 @@ checks every count against ``case.txt``, every library header against
 ``breakers.txt`` and ``slots.txt``, and every rounded word against its double,
 which must round (half away from zero) and clamp to exactly that word. A
 port-matrix entry is joined from its ``Wh`` and ``Wl`` entries before that
-check, and a ``Wl`` with bit 17 set is an error. It also
-reads ``pinj0.hex`` to ``pinj3.hex`` and ``double/pinj*.txt`` when present, as
-the partial injections of the step before step 0. ``registers.txt`` and
-``elements.txt`` are not read. Output gains follow from ``PHASE_SCALE`` as
+check, and a ``Wl`` with bit 17 set is an error. Its double is the stored
+value of ``portstored_S_M.txt``, not the exact ``W`` that the double run
+takes. It also reads ``pinj0.hex`` to ``pinj3.hex`` and ``double/pinj*.txt``
+when present, as the partial injections of the step before step 0.
+``registers.txt`` and ``elements.txt`` are not read. Output gains follow from
+``PHASE_SCALE`` as
 ``G = round(32767 * 16384 / (PHASE_SCALE * 2^14))`` for a node and with
 ``2^11`` for a current. Demodulator gains have no file, so ``dut_gain`` is set
 by the testbench.

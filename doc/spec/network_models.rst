@@ -240,8 +240,10 @@ program included, and takes the peaks of the run.
 * ``S = min(min_j e_j, e_D) + 10``, and ``r_j = min(15, e_j + 10 - S)``. The
   compensation columns carry no node shift, so a case whose open-pole
   columns are small gives up bits in ``S``.
-* ``Sp`` is the largest port shift, at most 63, with every port-matrix entry
-  within 35 bits (``W = Y 2^(10 + Sp)``).
+* ``Sp`` is the largest port shift, at most 63, with every stored
+  port-matrix entry within 35 bits (``W = Y 2^(10 + Sp)``). The stored ``Y``
+  inverts the port impedance of the rounded compensation columns, so ``Sp`` is
+  taken after ``S`` has fixed their rounding.
 * The run must keep node voltages within the +-8 pu of V18, port voltages and
   arcing currents within half of 25 bits and X35, node currents within half
   of C32 and of X35 at their ``r_j``, engine data words within 36 bits and

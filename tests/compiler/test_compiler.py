@@ -11,7 +11,7 @@ from conftest import case_path
 from tools.casecomp.breakers import check_times, enumerate_states, pole_set_capacity
 from tools.casecomp.case import CaseError, load, parse
 from tools.casecomp.compiler import compile_case, files_of, output_gain, register_writes
-from tools.casecomp.image import SLOT_BYTES, pack_slot, quantize
+from tools.casecomp.image import SLOT_BYTES, pack_slot, quantize, subset_blocks
 from tools.casecomp.program import ENGINE_START, PROGRAM_WORDS, check_program, encode
 from tools.casecomp.simulate import REAL_TAIL_STEPS, TAIL_STEPS, Run, phase, real_window, tail_current, tail_window
 
@@ -236,26 +236,58 @@ def test_compiled_folder(tmp_path):
         address, value, _ = line.split()
         assert len(address) == 4 and len(value) == 8
 
-    # Port-matrix tables: Wh then Wl of each W, W the 35-bit round of the double
-    # file, and Sp takes the largest part of any table to the top bit of 35.
+    # Port-matrix tables: Wh then Wl of each W, W the 35-bit round of the stored
+    # double file, and Sp takes the largest part of any table to the top bit of 35.
+    # The stored W inverts the port impedance seen through the library's rounded
+    # columns, and the double run's file keeps the exact inverse of C^T Z C.
     port_shift = int(scalars["port_shift"])
+    solve_shift = int(scalars["solve_shift"])
+    shifts = np.array([int(x) for x in lines["node_shift.txt"][:nodes]])
     registers = {int(f[0], 16): int(f[1], 16) for f in (line.split() for line in lines["registers.txt"])}
     assert registers[0x1003] == port_shift and 0 <= port_shift <= 63
+    pole_nodes = {int(f[1]): (int(f[4]), int(f[5])) for f in (line.split() for line in lines["breakers.txt"])
+                  if f[0] == "pole"}
     sets = [line.split() for line in lines["slots.txt"] if line.startswith("poleset ")]
     assert sets
     largest = 0
-    for _, s, m, *_ in sets:
+    for _, s, m, *members in sets:
         s, m = int(s), int(m)
         slot = np.frombuffer(library[s * SLOT_BYTES:(s + 1) * SLOT_BYTES], dtype="<u2")
         start = 64 + 9 * (-(-nodes * nodes // 4) + m * -(-(6 * nodes + 1344) // 4))
-        table = unpack(slot, 6 * nodes + 1344, start)[6 * nodes:]
+        entries = unpack(slot, 6 * nodes + 1344, start)
+        table = entries[6 * nodes:]
         assert all(0 <= low[0] < 1 << 17 and 0 <= low[1] < 1 << 17 for low in table[1::2])
         w = [(h[0] * (1 << 17) + l[0], h[1] * (1 << 17) + l[1]) for h, l in zip(table[0::2], table[1::2])]
-        ideal = np.loadtxt(out / "double" / f"portmat_{s}_{m}.txt")
-        assert ideal.shape == (672, 2)
-        re, im = quantize(ideal[:, 0] + 1j * ideal[:, 1], bits=35)
+        stored = np.loadtxt(out / "double" / f"portstored_{s}_{m}.txt")
+        assert stored.shape == (672, 2)
+        re, im = quantize(stored[:, 0] + 1j * stored[:, 1], bits=35)
         assert w == list(zip(re, im))
         largest = max(largest, int(np.max(np.abs(re))), int(np.max(np.abs(im))))
+
+        members = [int(p) for p in members if int(p) >= 0]
+        incidence = np.zeros((nodes, len(members)))
+        for k, pole in enumerate(members):
+            p, q = pole_nodes[pole]
+            incidence[p, k] = 1.0
+            if q >= 0:
+                incidence[q, k] = -1.0
+        columns = np.array([complex(*x) for x in entries[:6 * nodes]]).reshape(6, nodes)[:len(members)]
+        rounded = -(incidence.T @ columns.T) / 2.0 ** (solve_shift - 10)
+        scaled = np.loadtxt(out / "double" / f"matrix_{s}.txt")
+        z = (scaled[:, 0] + 1j * scaled[:, 1]).reshape(nodes, nodes).T / 2.0 ** (shifts[None, :] - 10 + solve_shift)
+        exact_port = incidence.T @ z @ incidence
+        exact = np.loadtxt(out / "double" / f"portmat_{s}_{m}.txt")
+        assert exact.shape == (672, 2)
+        for mask, positions, offset in subset_blocks()[0]:
+            size = len(positions) ** 2
+            if max(positions) >= len(members):
+                assert not np.any(stored[offset:offset + size]) and not np.any(exact[offset:offset + size])
+                continue
+            block = np.ix_(positions, positions)
+            for values, port in ((stored, rounded), (exact, exact_port)):
+                expected = np.linalg.inv(port[block]).ravel() * 2.0 ** (10 + port_shift)
+                found = values[offset:offset + size, 0] + 1j * values[offset:offset + size, 1]
+                assert np.max(np.abs(found - expected)) <= 1e-9 * np.max(np.abs(expected))
     assert 1 << 33 <= largest < 1 << 34
 
 

@@ -206,36 +206,9 @@ inline CaseData build(const Circuit& c, const std::vector<uint64_t>& patterns, i
         cases::set_matrix(data, int(s), impedance[s]);
     }
 
-    // Port shift as the case compiler sets it: the largest that keeps every
-    // entry of every subset's inverse port matrix within 35 bits
-    double port_largest = 0;
-    for (size_t s = 0; s < patterns.size(); ++s) {
-        const std::vector<int> members = open_poles(s);
-        auto z = [&](int i, int j) {
-            return (i == mrts::kNoNode || j == mrts::kNoNode) ? Complex(0) : impedance[s][i][j];
-        };
-        for (unsigned mask = 1; mask < (1u << members.size()); ++mask) {
-            std::vector<int> subset;
-            for (size_t k = 0; k < members.size(); ++k)
-                if (mask >> k & 1)
-                    subset.push_back(members[k]);
-            Matrix port(subset.size(), std::vector<Complex>(subset.size()));
-            for (size_t a = 0; a < subset.size(); ++a)
-                for (size_t b = 0; b < subset.size(); ++b) {
-                    const auto& pa = data.poles[subset[a]];
-                    const auto& pb = data.poles[subset[b]];
-                    port[a][b] = z(pa.node_p, pb.node_p) - z(pa.node_p, pb.node_q) - z(pa.node_q, pb.node_p) +
-                                 z(pa.node_q, pb.node_q);
-                }
-            port_largest = std::max(port_largest, max_abs(cases::invert(port)));
-        }
-    }
-    if (port_largest > 0) {
-        const int exponent = int(std::floor(std::log2(kPortMax / port_largest)));
-        if (exponent < 10)
-            throw std::logic_error("port matrices too large for the port shift");
-        data.port_shift = std::min(63, exponent - 10);
-    }
+    // Pole sets. The columns do not depend on the port shift, so they are set
+    // first with Sp = 0 and the port matrices are scaled once Sp is known.
+    data.port_shift = 0;
     for (size_t s = 0; s < patterns.size(); ++s) {
         std::array<int, mrts::kPolesPerSet> set;
         set.fill(-1);
@@ -244,6 +217,63 @@ inline CaseData build(const Circuit& c, const std::vector<uint64_t>& patterns, i
             set[k] = members[k];
         if (!members.empty())
             cases::add_pole_set(data, int(s), set, impedance[s]);
+    }
+
+    // Stored port matrices as the case compiler forms them: each subset's W
+    // inverts the port impedance seen through the rounded columns, and Sp is
+    // the largest shift that keeps every stored entry within 35 bits
+    const double column_scale = std::ldexp(1.0, data.solve_shift - 10);
+    std::vector<std::vector<std::pair<int, Matrix>>> stored(patterns.size());
+    double port_largest = 0;
+    for (size_t s = 0; s < patterns.size(); ++s) {
+        if (data.slots[s].pole_sets.empty())
+            continue;
+        const auto& set = data.slots[s].pole_sets[0].poles;
+        const auto& columns = data.fixed.slots[s].pole_sets[0].columns;
+        auto rounded = [&](int k, int node) {
+            if (node == mrts::kNoNode)
+                return Complex(0);
+            const auto& d = columns[size_t(k) * c.nodes + node];
+            return Complex(double(d.re), double(d.im)) / column_scale;
+        };
+        for (unsigned mask = 1; mask < 64; ++mask) {
+            std::vector<int> subset;
+            bool usable = true;
+            for (int k = 0; k < mrts::kPolesPerSet; ++k)
+                if (mask >> k & 1) {
+                    subset.push_back(k);
+                    usable = usable && set[k] >= 0;
+                }
+            if (!usable)
+                continue;
+            Matrix port(subset.size(), std::vector<Complex>(subset.size()));
+            for (size_t a = 0; a < subset.size(); ++a)
+                for (size_t b = 0; b < subset.size(); ++b) {
+                    const auto& pa = data.poles[set[subset[a]]];
+                    port[a][b] = rounded(subset[b], pa.node_q) - rounded(subset[b], pa.node_p);
+                }
+            const Matrix w = cases::invert(port);
+            port_largest = std::max(port_largest, max_abs(w));
+            stored[s].push_back({mrts::port_table_offset(mask), w});
+        }
+    }
+    if (port_largest > 0) {
+        const int exponent = int(std::floor(std::log2(kPortMax / port_largest)));
+        if (exponent < 10)
+            throw std::logic_error("port matrices too large for the port shift");
+        data.port_shift = std::min(63, exponent - 10);
+    }
+    const double port_scale = std::ldexp(1.0, 10 + data.port_shift);
+    for (size_t s = 0; s < patterns.size(); ++s) {
+        if (data.slots[s].pole_sets.empty())
+            continue;
+        for (auto& w : data.ideal.slots[s].pole_sets[0].ports)
+            w = {std::ldexp(w.re, data.port_shift), std::ldexp(w.im, data.port_shift)};
+        auto& ports = data.fixed.slots[s].pole_sets[0].ports;
+        for (const auto& [offset, w] : stored[s])
+            for (size_t a = 0; a < w.size(); ++a)
+                for (size_t b = 0; b < w.size(); ++b)
+                    ports[offset + a * w.size() + b] = cases::quantize(w[a][b] * port_scale);
     }
 
     // Static sources

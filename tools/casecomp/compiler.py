@@ -86,21 +86,13 @@ def choose_scales(out):
 
     pairs = pole_pairs(case)
     columns = []
-    table, size = subset_blocks()
     for s, z in enumerate(out.matrices):
         per_slot = []
         for poles in out.pole_sets[s]:
             c = incidence(case, [pairs[p] for p in poles])
             comp = np.zeros((6, n), dtype=complex)
             comp[:len(poles)] = (-(z @ c)).T
-            port = np.zeros(size, dtype=complex)
-            for mask, positions, offset in table:
-                if max(positions) >= len(poles):
-                    continue
-                sub = c[:, positions]
-                block = np.linalg.inv(sub.T @ z @ sub)
-                port[offset:offset + len(positions) ** 2] = block.ravel()
-            per_slot.append((comp, port))
+            per_slot.append((c, comp, port_table(c.T @ z @ c)))
         columns.append(per_slot)
 
     # Each column's exponent puts its largest coefficient in the top bit of
@@ -111,7 +103,7 @@ def choose_scales(out):
         return 63 if largest == 0 else math.floor(math.log2(top / largest))
 
     column_exponent = np.array([min(exponent(z[:, j]) for z in out.matrices) for j in range(n)])
-    comp_exponent = min((exponent(comp) for per_slot in columns for comp, _ in per_slot), default=63)
+    comp_exponent = min((exponent(comp) for per_slot in columns for _, comp, _ in per_slot), default=63)
     solve_shift = min(63, int(column_exponent.min()) + 10, comp_exponent + 10)
     if solve_shift < 0:
         raise CaseError("the nodal impedances are too large for the solve shift")
@@ -121,8 +113,20 @@ def choose_scales(out):
         j = int(np.argmax(injection / reach))
         raise CaseError(f"node {j} carries {injection[j]:.1f} pu, within a factor two of X35 at r = {shifts[j]}")
 
-    # W has 35-bit parts, so Sp takes the largest entry to the top bit of 35.
-    port_exponent = min((exponent(port, PORT_MAX) for per_slot in columns for _, port in per_slot), default=63)
+    # The stored W inverts the port impedance seen through the rounded columns,
+    # so the fixed run's compensated port voltage is zero up to the rounding of
+    # W. The double run keeps the exact inverse.
+    comp_scale = 2.0 ** (solve_shift - 10)
+    stored = []
+    for s, per_slot in enumerate(columns):
+        stored.append([])
+        for m, (c, comp, _) in enumerate(per_slot):
+            re, im = quantize(comp.ravel() * comp_scale, what=f"slot {s} pole set {m} compensation column")
+            rounded = (re + 1j * im).reshape(comp.shape)[:c.shape[1]] / comp_scale
+            stored[s].append(port_table(-(c.T @ rounded.T)))
+
+    # W has 35-bit parts, so Sp takes the largest stored entry to the top bit of 35.
+    port_exponent = min((exponent(port, PORT_MAX) for per_slot in stored for port in per_slot), default=63)
     port_shift = min(63, port_exponent - 10)
     if port_shift < 0:
         raise CaseError("the port matrices are too large for the port shift")
@@ -131,8 +135,10 @@ def choose_scales(out):
     out.solve_shift = solve_shift
     out.port_shift = port_shift
     out.scaled_matrices = [z * 2.0 ** (shifts[None, :] - 10 + solve_shift) for z in out.matrices]
-    out.scaled_sets = [[(comp * 2.0 ** (solve_shift - 10), port * 2.0 ** (10 + port_shift))
-                        for comp, port in per_slot] for per_slot in columns]
+    port_scale = 2.0 ** (10 + port_shift)
+    out.scaled_sets = [[(comp * comp_scale, port * port_scale, stored_port * port_scale)
+                        for (_, comp, port), stored_port in zip(per_slot, stored_slot)]
+                       for per_slot, stored_slot in zip(columns, stored)]
 
     # The lane sum never wraps: every |C X| at its peak, both parts, all columns
     bound = 0.0
@@ -145,6 +151,18 @@ def choose_scales(out):
     out.column_bits = [int(round(x)).bit_length() + 1 for x in largest]
     out.data_peak = data_peak
     out.injection_peak = injection
+
+
+def port_table(impedance):
+    """Inverse of each subset's block of a pole set's port impedance, in table layout."""
+    table, size = subset_blocks()
+    port = np.zeros(size, dtype=complex)
+    for mask, positions, offset in table:
+        if max(positions) >= len(impedance):
+            continue
+        block = np.linalg.inv(impedance[np.ix_(positions, positions)])
+        port[offset:offset + len(positions) ** 2] = block.ravel()
+    return port
 
 
 # OUTPUT FILES
@@ -299,17 +317,18 @@ def files_of(out):
     library = bytearray(SLOTS * SLOT_BYTES)
     for s, scaled in enumerate(out.scaled_matrices):
         sets = []
-        for m, ((comp, port), poles) in enumerate(zip(out.scaled_sets[s], out.pole_sets[s])):
+        for m, ((comp, _, stored), poles) in enumerate(zip(out.scaled_sets[s], out.pole_sets[s])):
             comp_re, comp_im = quantize(comp.ravel(), what=f"slot {s} pole set {m} compensation column")
-            port_re, port_im = split_ports(*quantize(port, bits=PORT_BITS, what=f"slot {s} pole set {m} port matrix"))
+            port_re, port_im = split_ports(*quantize(stored, bits=PORT_BITS, what=f"slot {s} pole set {m} port matrix"))
             entries = (np.concatenate([comp_re, port_re]), np.concatenate([comp_im, port_im]))
             sets.append((list(poles), [pairs[p] for p in poles], entries))
         matrix = quantize(scaled.T.ravel(), what=f"slot {s} matrix")
         library[s * SLOT_BYTES:(s + 1) * SLOT_BYTES] = pack_slot(n, lanes, matrix, sets)
         files[f"double/matrix_{s}.txt"] = doubles(scaled.T.ravel())
-        for m, (comp, port) in enumerate(out.scaled_sets[s]):
+        for m, (comp, port, stored) in enumerate(out.scaled_sets[s]):
             files[f"double/comp_{s}_{m}.txt"] = doubles(comp.ravel())
             files[f"double/portmat_{s}_{m}.txt"] = doubles(port)
+            files[f"double/portstored_{s}_{m}.txt"] = doubles(stored)
     files["library.bin"] = bytes(library)
 
     # engines

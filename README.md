@@ -52,7 +52,7 @@ or working tree and the run record they come from.
 | Pin and bank plan | 140 pins checked against the Trellis database, dedicated PLL input and edge-clock route confirmed | `tools/check_pins.py`, `tests/pins/check_clock_routes.sh` at f1c3faf |
 | Protocol models | bank ownership (403,401 states) and register bus (416,499 states) pass, 7 seeded faults caught | `make model` at 62345fc, protocols chapter |
 | Review findings in the model and compiler | 65 patterns refused (R2), 126-node slot with 6 pole sets fits and a seventh is refused (R11), SLG fault 2.7127 pu against 2.7137 pu (R6), pole sets per event (S2) | `tests/compiler` at 1e97267 |
-| Accuracy, aligned zero decisions | with the double run taking the fixed run's zero decisions, at most 0.037% before the fault, 0.331% with it on, 0.451% through the clearing and 0.035% once settled (bar 0.5%) | `runs/accuracy.md`, tenth run, at 1e97267 |
+| Accuracy through the clearing | with each run deciding its own zeros all six fall in the same step, and the error is at most 0.037% before the fault, 0.339% with it on, 0.258% through the clearing and 0.035% once settled (bar 0.5%), the same as with aligned decisions; the narrowest decision (pole 0, 3.3% of a step past its tick) is 11 times its fixed-to-double difference; `test_tail` passes 103 of 103 | `runs/accuracy.md`, eleventh run, working tree on 48e2f71; `make unit-model` |
 | Bit-exact comparison through the clearing | the full scenario equals the model at every node, injection and output code for 4,880 steps, through the fault, the flips and all six pole zeros; with the demodulator enabled at abeb4b2 it does so again with device-under-test injections live (fault scenario 1,760 steps, full scenario 4,880 steps) | `runs/tb-full-02.md`, `doc/spec/testbench.rst` |
 | Matrix load time | 395.6 µs at 120 nodes and 431.4 µs at 126 nodes with capture and bulk reads at full rate (limits 529 and 578 µs); 388.9 µs in the top-level full scenario | `tb_sdram_subsystem` at 1e97267, `runs/tb-full-02.md` |
 | Step schedule | V bus at cycles 1,334 to 1,393, injections ready at 1,634, margin 239 cycles (12.8%) to 1,873; 179 cycles (9.6%) at 126 nodes; the reference program's engines finish by cycle 1,837 | `tb_solver_datapath` at 1e97267, `runs/tb-full-02.md` |
@@ -64,13 +64,11 @@ or working tree and the run record they come from.
 
 | Item | State | Source |
 |---|---|---|
-| Accuracy with independent zero decisions | missed: pole 0's zero lies 3% of a step past a tick and the 18-bit compensation columns move it by one step in the fixed run, so that step misses by 64.0% and the following clearing windows by up to 0.70%; the margin with aligned decisions is about 10% and is set by the same columns | `runs/accuracy.md`, tenth run |
 | clk_solver at 75 MHz | missed: 60.57 MHz routed in run 02 (older RTL); placement estimates of 48 to 56 MHz in run 04 and 47.6 to 53.9 MHz in run 05; the whole solver core alone routes at 91.95 and 94.02 MHz against 100 MHz | `runs/pnr-02-first-full-route.md`, `runs/pnr-04-floorplanned-lanes.md` |
 | clk_eth_tx at 125 MHz | met out of context on the fourth attempt (187.3 MHz against 166 MHz); not yet routed in the full design | `runs/ooc-units.md` |
 | Size | 66,283 TRELLIS_COMB (79%), 60,668 flip-flops, 146 DP16KD and 143 MULT18X18D after packing, against the 50,600-LUT estimate and 88 multipliers; the lane cut saved 6,371 LUTs, and the tails, the fine rotation and the 35-bit port matrices added about 3,000 LUTs and 8 multipliers | `make pack` at abeb4b2 (CI run), `runs/pnr-04-floorplanned-lanes.md` |
 | Full route of the present design | not routed: run 05 (e8af3c9, 79% fill) placed all four seeds, and router2 turned back up after 22,682 to 26,451 overused wires; run 04 (lanes floorplanned, 77% fill) stopped at 13,844 at best; only run 02 (older RTL, 68% fill) has routed | `runs/pnr-05-present-design.md`, `runs/pnr-04-floorplanned-lanes.md`, `runs/pnr-02-first-full-route.md` |
 | Line coverage | 86.2% of the RTL's lines over the short and fault scenarios and 86.9% with the full scenario added, below the 90% bar; capture is never enabled and half of the fine-rotation table's entries are not reached | `runs/release-checks-01.md` |
-| Model test of the tails | 100 of 103 checks of `test_tail` pass; the three misses (one circuit 1.2% of nominal after its zero, one zero decided a step apart) are listed in `tests/known_misses/model.txt` | `make unit-model` |
 | Case start | no chapter gives the host's start sequence; the testbench arms the engines at the first flip, and the solver and engine chapters should make the image do so itself | `doc/spec/testbench.rst` |
 | Thirteenth lane | not built or closed | |
 | Release checks not yet run | the four-seed full route on the present design and latency and ramp measurements at full length | |

@@ -1,6 +1,81 @@
 # Accuracy of the fixed-point widths
 
-The bar is 0.5% of nominal for max |V_fixed - V_double| over every node and every step, through a bolted fault and its clearing, measured with `mrts_model`. With the double run taking the fixed run's zero decisions, the last complete run (tenth run, below) meets it at every step: 0.037% before the fault, 0.331% with the fault on, at most 0.451% through the clearing and 0.035% once it has settled. With independent zero decisions one of the six zeros falls one step apart, and the bar is missed from that step on (64.0% in the step, up to 0.70% in the later clearing windows).
+The bar is 0.5% of nominal for max |V_fixed - V_double| over every node and every step, through a bolted fault and its clearing, measured with `mrts_model`. The last complete run (eleventh run, below) meets it at every step with each run deciding its own zeros. All six zeros fall in the same step in both runs, and the error is at most 0.037% before the fault, 0.339% with the fault on, 0.258% through the clearing and 0.035% once it has settled. Aligned zero decisions give the same figures.
+
+## Eleventh run: port matrices from the rounded columns
+
+Working tree on top of 48e2f71.
+
+In the tenth run the compiler rounded the compensation columns `D = -(Z c)` to C18 and the port matrices `W = (c^T Z c)^-1` to 35 bits, each from its exact value. `W` was then not the inverse of the port impedance that the fixed run sees through its rounded columns, so the compensated port voltage of an arcing pole was not zero and each pole kept a small residual impedance. At tick 3318 this put pole 0's fixed current 10.6% of a step-to-step change away from the double run's, while its zero lies 3.0% of a step past that tick by the double run's currents, and the fixed run interrupted it in step 3318 instead of 3319.
+
+The compiler now forms each pole set's port impedance from the stored columns, `Zp = -c^T D 2^(10 - S)`, writes `W = round(Zp^-1 2^(10 + Sp))` for every subset and takes `Sp` from these stored matrices (data formats chapter, Compensation). The double run keeps the exact columns and the exact inverse in `double/portmat_S_M.txt`, and the model checks the library's `W` against the new `double/portstored_S_M.txt`. The model tests' circuit builder forms its port matrices by the same rule. The reference case keeps `S` = 24 and `Sp` = 25.
+
+```
+$ python3 -m tools.casecomp tests/cases/reference/case.yaml build/acc11/ref
+nodes 120, slots 5, pole sets 4 (at most 7 a slot)
+engine program 493 of 512 words, END at step cycle 1836
+solve shift 24, port shift 25, node shifts 0 to 4, columns use 18 to 18 of 18 bits
+$ make -C model BUILD=$PWD/build/acc11/model all
+$ build/acc11/model/mrts_model build/acc11/ref --csv full.csv
+fixed: pole 0 interrupts after step 3319, i -1177067672289777 then 34253571522674324
+double: pole 0 interrupts after step 3319, i -1068458614674432 then 34361946631134080
+steps 6000, saturations 10712, steps with a different arcing set 0
+max |V_fixed - V_double| 0.3390 % of nominal at node 14, step 3120
+$ build/acc11/model/mrts_model build/acc11/ref --shared-zeros --csv shared.csv
+max |V_fixed - V_double| 0.3390 % of nominal at node 14, step 3120
+```
+
+Both runs take every zero in the same step, so the two CSV files are identical and the aligned column below repeats the independent one.
+
+| Window (steps) | Independent zero decisions: node, step, % | Aligned zero decisions | Tenth run, aligned | Tenth run, independent |
+|---|---|---|---|---|
+| before the fault, 0 to 1649 | 67, 703, 0.037 | 0.037 | 0.037 | 0.037 |
+| fault on, to the first zero, 1650 to 3148 | 14, 3120, 0.339 | 0.339 | 0.331 | 0.331 |
+| after pole 1 (BK1.b), 3149 to 3290 | 42, 3150, 0.194 | 0.194 | 0.198 | 0.198 |
+| after pole 3 (BK2.a), 3291 to 3318 | 60, 3291, 0.132 | 0.132 | 0.144 | 0.144 |
+| after pole 0 (BK1.a), 3319 to 3437 | 18, 3321, 0.258 | 0.258 | 0.451 | 63.996 |
+| after pole 2 (BK1.c), 3438 to 3460 | 66, 3439, 0.183 | 0.183 | 0.352 | 0.492 |
+| after pole 5 (BK2.c), 3461 to 3547 | 103, 3461, 0.124 | 0.124 | 0.403 | 0.551 |
+| after pole 4 (BK2.b), 3548 to 3699 | 14, 3548, 0.074 | 0.074 | 0.337 | 0.701 |
+| cleared and settled, 3700 to 5999 | 68, 5509, 0.035 | 0.035 | 0.035 | 0.036 |
+
+The worst step is 3120, where BK1 parts, at P03A.c. It rose from 0.331% to 0.339%, while every clearing window fell, the worst of them from 0.451% to 0.258% (P04A.a, step 3321).
+
+Each zero decision has the margin below, taken from the `interrupts` lines of the independent run. The place of the zero is interpolated from the fixed run's currents either side of it, and the difference is taken at the tick nearest the zero, as a fraction of the fixed run's step-to-step change.
+
+| Pole | Zero in step, fixed and double | Place of the zero | Nearest tick | Fixed minus double there | Margin over the difference |
+|---|---|---|---|---|---|
+| 1 (BK1.b) | 3148, 3148 | 20.9% past tick 3147 | 3147 | +0.15% | 138 times |
+| 3 (BK2.a) | 3290, 3290 | 39.6% past tick 3289 | 3289 | -0.39% | 102 times |
+| 0 (BK1.a) | 3319, 3319 | 3.3% past tick 3318 | 3318 | -0.31% | 11 times |
+| 2 (BK1.c) | 3437, 3437 | 44.1% past tick 3436 | 3436 | +0.28% | 157 times |
+| 5 (BK2.c) | 3460, 3460 | 61.5% past tick 3459 | 3460 | +0.29% | 134 times |
+| 4 (BK2.b) | 3547, 3547 | 15.9% past tick 3546 | 3546 | +0.09% | 183 times |
+
+We rebuilt the tenth run's image in a scratch copy with the compiler of 48e2f71, writing its exact `W` as the stored file as well so that the present model loads it, and it gives every figure of the tenth run again. The same measure on it gives +0.94% for pole 1, -0.44% for pole 3 and +10.6% for pole 0. The later poles followed a run that had already parted, so their figures are not comparable.
+
+We then rounded one source at a time in the double run (`--round POINT --against-double`). To split `coefficient` into its sources we made scratch copies of the case folder whose double files already hold the rounded values of the other sources, so that only one is left for `--round coefficient` to round. These copies are not part of the repository.
+
+| Rounded in the double run | Worst, node, step, % | Worst after the first zero, % | Pole 0 at tick 3318 |
+|---|---|---|---|
+| all | 14, 3120, 0.339 | 0.258 | -0.31% |
+| coefficient | 62, 3120, 0.321 | 0.256 | -0.08% |
+| matrix words alone | 19, 3121, 0.303 | 0.098 | -0.26% |
+| compensation columns with their stored `W` | 18, 3121, 0.238 | 0.203 | +0.18% |
+| 35-bit rounding of the stored `W` alone | 0.000 | 0.000 | 0.00% |
+| parameter | 75, 3298, 0.008 | 0.008 | -0.19% |
+| narrow | 32, 793, 0.010 | 0.007 | -0.04% |
+| v | 18, 4232, 0.033 | 0.033 | -0.01% |
+| u | 92, 3145, 0.005 | 0.005 | 0.00% |
+| x, a, store, inject, publish, phase, tail, data | at most 0.0003 | at most 0.0003 | 0.00% |
+
+A copy that pairs the exact columns with the stored `W`, which is the tenth run's mismatch the other way round, gives 0.462% at S1.a in step 3327 and moves pole 0's current at tick 3318 by 11.2% of a step. The mismatch alone therefore accounts for the tenth run's miss. With `--round coefficient` on the tenth run's image, pole 0 is again decided in step 3318 and step 3319 misses by 63.99%.
+
+The remaining margin to the bar is 0.161 points (32%). With the fault on it is set by the C18 matrix words (0.303% of the 0.339%). Through the clearing the compensation columns give most of it (0.203% of the 0.258%). The narrowest zero decision, pole 0, is set by the matrix words and the C18 engine parameters, partly offset by the columns. The 35-bit `W` adds nothing measurable.
+
+There are 10,712 saturations in both runs, the same count as in the tenth run. We did not break them down by kind again.
+
+The model tests now pass in full (`make unit-model`, `test_tail` 103 of 103). The three misses that were listed for `test_tail` came from the same mismatch, and they are off the list. These runs have no input-card samples, so the device-under-test injections are zero, and we did not repeat the run with the testbench's card samples.
 
 ## Seventh to ninth runs: interrupted-pole tails
 

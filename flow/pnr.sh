@@ -6,10 +6,17 @@ synth=${SYNTH:-build/synth}
 out=${OUT:-build/pnr/seed$seed}
 mkdir -p "$out"
 
-nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
+# Router2's alternate weights took run 04 to 13,844 overused wires where the
+# default turned back up above 19,000. HEATMAP=1 writes its congestion maps
+# for tools/congestion.py.
+heatmap=""
+[ "${HEATMAP:-0}" = 1 ] && heatmap="--router2-heatmap $out/heat_"
+
+PLACEMENT_DUMP="$out/placement.tsv" nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
     --json "$synth/mirabilite.json" --lpf constraints/mirabilite.lpf \
-    --placer "${PLACER:-static}" --router "${ROUTER:-router2}" --seed "$seed" \
-    --pre-place flow/floorplan.py --post-route tests/pins/clock_routes.py --threads 1 \
+    --placer "${PLACER:-static}" --router "${ROUTER:-router2}" --router2-alt-weights $heatmap --seed "$seed" \
+    --pre-place flow/floorplan.py --pre-route flow/dump_placement.py \
+    --post-route tests/pins/clock_routes.py --threads 1 \
     --report "$out/report.json" --placed-svg "$out/placed.svg" \
     --textcfg "$out/mirabilite.config" --log "$out/pnr.log" -q > "$out/clock_routes.txt"
 pnr_status=$?

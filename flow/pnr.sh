@@ -12,7 +12,8 @@ mkdir -p "$out"
 heatmap=""
 [ "${HEATMAP:-0}" = 1 ] && heatmap="--router2-heatmap $out/heat_"
 
-PLACEMENT_DUMP="$out/placement.tsv" nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
+export PLACEMENT_DUMP="$out/placement.tsv"
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
     --json "$synth/mirabilite.json" --lpf constraints/mirabilite.lpf \
     --placer "${PLACER:-static}" --router "${ROUTER:-router2}" --router2-alt-weights $heatmap --seed "$seed" \
     --pre-place flow/floorplan.py --pre-route flow/dump_placement.py \

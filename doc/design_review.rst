@@ -309,3 +309,16 @@ Changes after the reviews
        same step with independent decisions, pole 0 decided with 11 times
        its fixed-to-double difference), ``test_compiled_folder``,
        ``test_tail`` 103 of 103.
+   * - A10
+     - The twelve per-lane rounders held 60% of the lanes' LUTs and were
+       busy 10 cycles a drain, and the design did not route at 79% fill.
+     - medium
+     - Lanes l and l + 2 of a group share one rounder. The second lane
+       drains one ring revolution later, so ``VOC_READY``, ``COMP_COLUMN``
+       and ``VBUS_START`` move by 10 cycles and the V bus starts at
+       ``10N + 144``. The floorplan puts a pair in neighbouring quarters.
+     - ``tb_solver_datapath`` result-RAM monitor (every port and V-bus read
+       after its drain, two writes a row a step, no product in a late lane
+       before its late drain), the ``datapath_group`` bench with four lanes,
+       ``tb/run.sh full`` bit-exact, ``make pack``: 62,506 TRELLIS_COMB
+       against 66,283.

@@ -10,6 +10,10 @@ MULT_ROWS = (10, 34, 58)
 EBR_ROWS = (22, 46, 70)
 LANE_CELL = re.compile(r"(?:^|\.)array\.lane\[(\d+)\]\.lane\.")
 
+# Lanes l and l + 2 of a group share a rounder, so they take neighbouring
+# quarters (lanes 0, 2, 1, 3 from left to right) to keep the raw sums short.
+QUARTER = (0, 2, 1, 3)
+
 
 rows = {}
 for bel in ctx.getBels():
@@ -38,11 +42,11 @@ for item in ctx.cells:
 
 bound = 0
 for (lane, cell_type), cells in sorted(lane_cells.items(), key=lambda entry: entry[0]):
-    group, quarter = divmod(lane, 4)
+    group, position = divmod(lane, 4)
     if group >= len(MULT_ROWS):
         continue
     row = MULT_ROWS[group] if cell_type == "MULT18X18D" else EBR_ROWS[group]
-    sites = centre_sites(row_sites(cell_type, row), quarter, len(cells))
+    sites = centre_sites(row_sites(cell_type, row), QUARTER[position], len(cells))
     for cell, bel in zip(sorted(cells, key=lambda cell: cell.name), sites):
         if not ctx.checkBelAvail(bel):
             continue

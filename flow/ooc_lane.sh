@@ -1,5 +1,5 @@
 #!/bin/sh
-# Usage: flow/ooc_lane.sh [SEED] [MODULE]    (MODULE solver_lane, solver_assembler or solver_comp)
+# Usage: flow/ooc_lane.sh [SEED] [MODULE]    (MODULE solver_lane, solver_array, solver_assembler or solver_comp)
 set -e
 cd "$(dirname "$0")/.."
 seed=${1:-1}
@@ -11,8 +11,10 @@ for tool in yosys nextpnr-ecp5 python3; do
 done
 
 case $module in
-    solver_lane)      files="rtl/solver/solver_lane.v rtl/solver/solver_round.v"
+    solver_lane)      files="rtl/solver/solver_lane.v"
                       params="chparam -set LANE 11 solver_lane" ;;
+    solver_array)     files="rtl/solver/solver_array.v rtl/solver/solver_lane.v rtl/solver/solver_round.v"
+                      params="chparam -set LANES 4 solver_array" ;;
     solver_assembler) files="rtl/solver/solver_assembler.v rtl/solver/solver_round.v"
                       params="chparam -set NODES 126 solver_assembler" ;;
     solver_comp)      files="rtl/solver/solver_comp.v rtl/solver/solver_round.v rtl/solver/solver_sine.v"

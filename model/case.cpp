@@ -227,7 +227,7 @@ CaseData load_case(const std::string& directory)
     const int n = data.nodes;
     if (n < 1 || n > 126 || data.lanes != (n + 9) / 10)
         fail(dir + "case.txt", "bad node or lane count");
-    data.vbus_start = 10 * n + 134;
+    data.vbus_start = 10 * n + 144;
     data.load_steps = load_steps_for(n);
     data.dut_channels = std::min(kDutChannels, n - data.dut_base);
 

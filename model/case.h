@@ -130,7 +130,7 @@ struct CaseData {
     uint32_t phase_step = 6442451;
     uint32_t phase_sample = 257698;
     int engine_start = 1356;
-    int vbus_start = 1334;  // 10N + 134
+    int vbus_start = 1344;  // 10N + 144
     int load_steps = 23;
 
     std::vector<uint64_t> program;

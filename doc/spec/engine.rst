@@ -97,8 +97,10 @@ flag is low leaves stage 2 of that engine as a ``NOP``, while the other
 engines may clear their own words. Otherwise it goes down the pipeline as an
 ``STD`` of zero, so the cleared word obeys the same 10-cycle rule and the same
 bypass as an ``STD``. The breaker logic raises a flag at the end of the
-compensation phase, by step cycle 1,332 in the worst case, so every ``STZ`` of
-a program that starts at the reset ``ENGINE_START`` of 1,356 sees it.
+compensation phase, at step cycle 1,313 with 120 nodes, so every ``STZ`` of
+a program that starts at the reset ``ENGINE_START`` of 1,356 sees it. With
+126 nodes the flags rise at cycle 1,373, and ``ENGINE_START`` must be set
+above it.
 
 If ``step_tick`` comes before ``END`` has issued in an armed step, ``overrun``
 is pulsed, the fetch stops, and the instructions already issued complete.

@@ -192,7 +192,7 @@ Rules the model fixes
 Where the chapters leave a choice, the model takes the following, and the RTL
 must do the same.
 
-* Node ``n`` is on the V bus in cycle ``10N + 134 + n/2``.
+* Node ``n`` is on the V bus in cycle ``10N + 144 + n/2``.
 * A program that breaks a rule of the instruction set gets the engine's
   result, as the machine engine chapter gives it, and the violation is
   reported. A ``V`` read issued less than 10 cycles after the node's V-bus

@@ -267,7 +267,7 @@ program.
 
 * A group reading ``V`` of a port is placed 10 cycles or more after the V-bus
   cycle of that port's node in every engine (node ``n`` is on the bus at step
-  cycle ``10N + 134 + n/2``, as the solver core chapter gives it).
+  cycle ``10N + 144 + n/2``, as the solver core chapter gives it).
 * A group reading a data word written in the same step is placed 10 cycles or
   more after the write. A group that must see the old value is placed before
   the writer.

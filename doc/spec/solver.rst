@@ -63,6 +63,27 @@ compensation columns (final ``V``). ``rshr`` is formed as
 the sum from bit ``S + 31`` up equals its sign, so that test is made on the
 unshifted sum and the shifters produce only the 33 bits that are kept.
 
+Lanes ``l`` and ``l + 2`` of a group of four (0 and 2, 1 and 3, 4 and 6, and
+so on) share one drain rounder, which is busy for only ten cycles of a drain.
+Lane ``l`` drains in the revolution that completes its sums, as a lane with
+its own rounder would. Lane ``l + 2`` drains the same rows one revolution
+(ten cycles) later from its own ring, because the ring keeps circulating the
+finished sums with zero products until the next column arrives. The rounder
+takes the sums of whichever lane is draining and carries a tag of the lane
+and row, so each result is written into the W RAM of its own lane. The
+results are the same, bit for bit, as with a rounder per lane. The rounder
+keeps a registered copy of ``S``, so a ``SOLVE_SHIFT`` write reaches it one
+cycle after the register.
+
+Two rules follow, and ``tb_solver_datapath`` asserts both. No product of the
+next column may reach a row of lane ``l + 2`` between its drain column and
+its late drain. The first compensation products reach the rings 50 cycles
+after the late drain of the solve ends, so this holds with margin. A W row
+must also be written before any read of it. The first port read meets the
+last open-circuit row of a late lane with no spare cycle, and the V bus reads
+every row at least four cycles after its final write (lane 0 in the first
+V-bus cycle, each further lane five cycles after the one before).
+
 V is kept in two distributed RAMs (even and odd rows), so a V-bus node pair is
 one address of both. W is read one row at a time by the compensation unit. The
 array's read port returns ``{V[2p+1], V[2p]}`` for the V bus and
@@ -107,45 +128,80 @@ unit interface table, which predates the X35 format.
    * - ``c + 18 + r``
      - upper ring half (sum complete)
    * - ``c + 19 + r`` to ``c + 21 + r``
-     - drain shift, round and ``sat32`` (drain flag only)
+     - drain shift, round and ``sat32`` (drain flag only), lanes 0 and 1
+       of a group
    * - ``c + 22 + r``
-     - ``V`` and ``W`` in the result RAMs
+     - ``V`` and ``W`` in the result RAMs, lanes 0 and 1 of a group
+   * - ``c + 29 + r`` to ``c + 31 + r``
+     - drain of lanes 2 and 3 of a group, one revolution later
+   * - ``c + 32 + r``
+     - ``V`` and ``W`` in the result RAMs, lanes 2 and 3 of a group
 
-One lane alone, synthesized with ``yosys synth_ecp5 -nowidelut`` and placed
-out of context at 100 MHz (``flow/ooc_lane.sh SEED``), gives these figures. A
-carry cell (CCU2C) counts as two LUTs.
+One lane alone and one group of four lanes with its two shared rounders,
+synthesized with ``yosys synth_ecp5 -nowidelut`` and placed out of context at
+100 MHz (``flow/ooc_lane.sh SEED`` and ``flow/ooc_lane.sh SEED solver_array``,
+the latter at ``LANES = 4``), give these figures. A carry cell (CCU2C) counts
+as two LUTs. The rows marked 48e2f71 were synthesized from that commit, with
+a rounder in every lane, and the others from the working tree.
 
 .. list-table::
    :header-rows: 1
 
-   * - Lanes
+   * - Unit
      - LUTs
      - RAM cells
      - Flip-flops
      - EBR
      - MULT18X18D
-   * - 1
-     - 1,811
-     - 34
-     - 2,498
+   * - Lane, 48e2f71
+     - 1,246
+     - 32
+     - 2,558
      - 6
      - 8
-   * - 12
-     - 21,732
-     - 408
-     - 29,976
+   * - Lane
+     - 484
+     - 32
+     - 2,319
+     - 6
+     - 8
+   * - Group of four lanes, 48e2f71
+     - 5,324
+     - 128
+     - 10,125
+     - 24
+     - 32
+   * - Group of four lanes
+     - 4,041
+     - 128
+     - 9,697
+     - 24
+     - 32
+   * - 12 lanes (three groups)
+     - 12,123
+     - 384
+     - 29,091
      - 72
      - 96
 
-Placed and routed alone at 100 MHz, the lane reaches 145.3 MHz on seed 1
-and 144.3 MHz on seed 2 (112.4 and 111.7 MHz before the EBR output register
-was used). The critical path now runs from a multiplier input register through
-a MULT18X18D to a product register, 6.88 ns with 3.50 ns in the multiplier.
+Placed and routed alone at 100 MHz, the lane with its own rounder reached
+145.3 MHz on seed 1 and 144.3 MHz on seed 2 (112.4 and 111.7 MHz before the
+EBR output register was used). The lane without a rounder reaches 147.5 MHz
+on seed 1, and the group of four reaches 122.3 MHz on seed 1 and 129.6 MHz
+on seed 2 (working tree). In every run the critical path runs from a
+multiplier input register through a MULT18X18D to a product register (8.18
+ns in the group on seed 1, 4.22 ns of it in routing), so the select in front
+of a shared rounder is not the worst path.
 
-The twelve lanes are above the requirements' estimate of 14,400 LUTs and 48
-multipliers. The multipliers double with the X35 format. About 600 LUTs of
-each lane are the 64-bit drain shifter, range test and rounding, so a drain
-shared by several lanes is the first saving if the device fill needs it.
+The twelve lanes take 12,123 LUTs against the requirements' estimate of
+14,400, and 96 multipliers against 48, because the multipliers double with
+the X35 format. The drain rounder
+(64-bit shifter, range test and rounding) took 695 LUT4, 32 carry cells and
+243 flip-flops of each lane in a hierarchical synthesis of 48e2f71, about 60%
+of the lane's LUTs, for ten busy cycles a drain. Sharing it between two lanes
+removes six of the twelve rounders, and packing the whole design gives 3,777
+fewer logic cells (``TRELLIS_COMB``) and 1,296 fewer flip-flops than at
+48e2f71.
 
 Injection assembler
 -------------------
@@ -212,85 +268,87 @@ cycles were measured in the unit testbench at 20, 120 and 126 nodes.
      - 17 to 1,217
      - 17 to 1,277
    * - Open-circuit ``V`` and ``W`` in every result RAM
-     - ``10N + 21``
-     - 1,221
-     - 1,281
+     - ``10N + 31``
+     - 1,231
+     - 1,291
    * - Port voltage reads (12)
-     - ``10N + 20`` to ``10N + 35``
-     - 1,220 to 1,235
-     - 1,280 to 1,295
+     - ``10N + 30`` to ``10N + 45``
+     - 1,230 to 1,245
+     - 1,290 to 1,305
    * - ``U_k`` ready
-     - ``10N + 37``
-     - 1,237
-     - 1,297
+     - ``10N + 47``
+     - 1,247
+     - 1,307
    * - Port-matrix products issued (up to 36)
-     - ``10N + 38`` to ``10N + 73``
-     - 1,238 to 1,273
-     - 1,298 to 1,333
+     - ``10N + 48`` to ``10N + 83``
+     - 1,248 to 1,283
+     - 1,308 to 1,343
    * - Fine rotations of ``theta_n`` and ``theta_(n+1)`` ready
      - 35 and 37
      - 35 and 37
      - 35 and 37
    * - Last ``A_k`` ready
-     - ``10N + 85``
-     - 1,285
-     - 1,345
+     - ``10N + 95``
+     - 1,295
+     - 1,355
    * - Pole products issued (six pairs)
-     - ``10N + 74`` to ``10N + 85``
-     - 1,274 to 1,285
-     - 1,334 to 1,345
+     - ``10N + 84`` to ``10N + 95``
+     - 1,284 to 1,295
+     - 1,344 to 1,355
    * - Pole current signs (``pole_valid``)
-     - ``10N + 93``
-     - 1,293
-     - 1,353
+     - ``10N + 103``
+     - 1,303
+     - 1,363
    * - Tail products issued (eighteen pairs)
-     - ``10N + 86`` to ``10N + 121``
-     - 1,286 to 1,321
-     - 1,346 to 1,381
+     - ``10N + 96`` to ``10N + 131``
+     - 1,296 to 1,331
+     - 1,356 to 1,391
    * - Last ``T_k`` ready
-     - ``10N + 130``
-     - 1,330
-     - 1,390
+     - ``10N + 140``
+     - 1,340
+     - 1,400
    * - Compensation columns broadcast
-     - ``10N + 57 + 10k``, ``k = 0 .. 5``
-     - 1,257 to 1,307
-     - 1,317 to 1,367
+     - ``10N + 67 + 10k``, ``k = 0 .. 5``
+     - 1,267 to 1,317
+     - 1,327 to 1,377
    * - Compensation products in the rings
-     - ``10N + 67`` to ``10N + 127``
-     - 1,267 to 1,327
-     - 1,327 to 1,387
+     - ``10N + 77`` to ``10N + 137``
+     - 1,277 to 1,337
+     - 1,337 to 1,397
    * - Final ``V`` in every result RAM
-     - ``10N + 131``
-     - 1,331
-     - 1,391
+     - ``10N + 151``
+     - 1,351
+     - 1,411
    * - V bus, ``N / 2`` cycles
-     - ``10N + 134`` to ``10.5N + 133``
-     - 1,334 to 1,393
-     - 1,394 to 1,456
+     - ``10N + 144`` to ``10.5N + 143``
+     - 1,344 to 1,403
+     - 1,404 to 1,466
    * - Tail table cleared
-     - ``10N + 20`` to ``10N + 147``
-     - 1,220 to 1,347
-     - 1,280 to 1,407
+     - ``10N + 30`` to ``10N + 157``
+     - 1,230 to 1,357
+     - 1,290 to 1,417
    * - Tail decision and table writes
      - 1,776, then 1,781 to 1,825
      - 1,776 to 1,825
      - 1,776 to 1,825
 
 The first port read reaches the result RAMs in the first cycle that holds the
-last open-circuit value (``10N + 21``), with no spare cycle. The compensation columns do
+last open-circuit value (``10N + 31``, written by a late lane), with no spare
+cycle. The compensation columns do
 not wait for the last ``A_k``. Member ``i`` of an ``n``-pole set leaves its
-arcing current at ``10N + 49 + n(i + 1)``, and its column (position ``k >= i``)
-takes its data at ``10N + 56 + 10k``, so every column finds its current ready
+arcing current at ``10N + 59 + n(i + 1)``, and its column (position ``k >= i``)
+takes its data at ``10N + 66 + 10k``, so every column finds its current ready
 with at least one cycle to spare (``n = 6``, ``i = k = 0``). This puts the V
 bus 28 cycles earlier than the previous pipeline, although the lane and the
 assembler gained three stages each. The 35-bit port-matrix entries added one
 stage to the port products, which took one of the two spare cycles, so the V
-bus and the pole signs did not move.
+bus and the pole signs did not move. The shared drain rounders moved the port
+reads, and with them every later phase, by ten cycles.
 
 The engines start from the first V-bus cycle and need 300 cycles, so their
-injections are ready at cycle 1,634 with 120 nodes and 1,694 with 126 nodes.
-Against the shortest disciplined step of 1,873 cycles the margin is 239
-cycles (12.8%) with 12 lanes and 179 cycles (9.6%) with 13 lanes. The engine
+injections are ready at cycle 1,644 with 120 nodes and 1,704 with 126 nodes.
+Against the shortest disciplined step of 1,873 cycles the margin is 229
+cycles (12.2%) with 12 lanes and 169 cycles (9.0%) with 13 lanes. The engine
 instruction set requires ``END`` before cycle 1,856, so every partial
 injection entry is complete at cycle 0. The assembler's last read of a step is
 at cycle ``10N - 10``, so ``ENGINE_START`` must not let an ``INJ`` reach a
@@ -299,7 +357,7 @@ meet this.
 
 The tail decision at cycle 1,776 needs the arcing set of the next step, which
 the breaker decision fixes by cycle 1,775 (section Decision). The last
-``T_k`` is stored at cycle 1,390 with 126 nodes, 386 cycles before the
+``T_k`` is stored at cycle 1,400 with 126 nodes, 376 cycles before the
 decision. The last tail table write is at cycle 1,825, 48 cycles before the
 shortest step ends, and the assembler reads the table from cycle 0 of the
 next step.
@@ -425,7 +483,7 @@ cycles 1 to 4, the offsets, squares and corrections at cycles 5 to 28, both
 rotations ready at cycles 35 and 37. ``theta_(n+1)`` is ``step_phase +
 phase_step`` taken at the tick. The pole pair of position ``k`` is issued at
 count ``55 + 2k`` of the unit's timeline (count ``c`` is step cycle
-``10N + 19 + c``) and reads ``A_k`` two cycles after its issue. Position
+``10N + 29 + c``) and reads ``A_k`` two cycles after its issue. Position
 ``k`` is member ``k`` or lower, whose arcing current is ready by count
 ``36 + 6k`` even after the last possible port product (count 54). The window
 pairs follow at counts 67 to 78, the fade pairs at 79 to 90 and the turn
@@ -445,10 +503,10 @@ Tails
 ~~~~~
 
 A tail belongs to a position. When the position has no running tail, it
-takes the node pair and tail flags of its pole at step cycle ``10N + 18``,
+takes the node pair and tail flags of its pole at step cycle ``10N + 28``,
 so a running tail keeps the nodes and flags of the pole that stopped while
 the pole set changes. The breaker logic gives the positions whose pole
-interrupts in the step on ``tail_start`` from step cycle ``10N + 103``.
+interrupts in the step on ``tail_start`` from step cycle ``10N + 113``.
 
 At step cycle 1,776 a position's tail is alive for the next step when it
 runs now with ``d`` below 255, or when its pole interrupts now. An alive
@@ -462,7 +520,7 @@ until the next update.
 
 The tail table holds 128 entries of 76 bits (38 bits a part, three EBRs),
 enough for six tails at one node. The whole table is cleared at step cycles
-``10N + 20`` to ``10N + 147``, after the assembler's last read. From cycle
+``10N + 30`` to ``10N + 157``, after the assembler's last read. From cycle
 1,776 each of the twelve ends (position ``k``, ``p`` end then ``q`` end)
 takes four cycles: the entry is read through the assembler's read port,
 ``T_k`` is added (the ``p`` end adds its complement with a carry), and the
@@ -682,11 +740,11 @@ Pole zero flags
 
 Bit ``P`` of ``pole_zero`` is high when pole ``P`` interrupts in the present
 step. Every flag of a step rises in the same cycle, ten cycles after
-``pole_valid`` (step cycle ``10N + 103``, 1,303 with 120 nodes and 1,363 with
+``pole_valid`` (step cycle ``10N + 113``, 1,313 with 120 nodes and 1,373 with
 126 nodes), and falls at the end of the next tick cycle, so it is low from
 cycle 1 of the following step. The flags are also cleared by reset,
 ``START``, ``END`` and a clear ``RUN``. The engines need them before their
-first ``STZ``, so with 126 nodes ``ENGINE_START`` must be above 1,363.
+first ``STZ``, so with 126 nodes ``ENGINE_START`` must be above 1,373.
 ``tail_start`` carries the same interruptions by position, in the same
 window, for poles of every number.
 
@@ -1125,8 +1183,13 @@ The testbenches in ``tests/solver`` are self-checking and run with
    * - ``tb_solver_datapath``
      - assembler, lanes, compensation and V bus against an integer reference
        in the testbench, eight steps with different arcing sets, bank flips
-       and shifts (``S`` = 0 and 31 among them), at 2 lanes and 20 nodes and
-       at both full sizes. Every ``X_j`` of the broadcast, both fine rotations
+       and shifts (``S`` = 0 and 31 among them), at 2 lanes and 20 nodes, at
+       4 lanes and 40 nodes (one group, both rounders shared) and at both
+       full sizes. Every port and V-bus read must find its W row written by
+       the drain of its pass, every row must be written twice a step, and no
+       product may reach a row of a late lane between its drain column and
+       its late drain. The least spare cycles between a W write and its read
+       are reported. Every ``X_j`` of the broadcast, both fine rotations
        of every step (phases at the ends of a table entry and of a quadrant
        among them) and pole currents turned to within a few LSB of zero.
        Port-matrix entries of 35 bits are loaded as ``Wh`` and ``Wl`` table
@@ -1175,7 +1238,9 @@ The testbenches in ``tests/solver`` are self-checking and run with
 
 Every testbench passes. The default run of ``tb_solver_datapath`` gives its
 tail steps 460 cycles and moves the tail decision to cycle 400 (a
-``defparam`` of ``COMMIT``), which keeps it near one minute. ``run.sh --full``
+``defparam`` of ``COMMIT``), which keeps it near one minute. The run at 4
+lanes uses steps of 620 cycles and 45 tail steps of 680 cycles, so the
+breaker decision of the testbench falls after the last tail product. ``run.sh --full``
 adds the datapath testbench at 12 lanes and 120 nodes and at 13 lanes and
 126 nodes (four steps and 45 tail steps each), and the 265 tail steps at 20
 nodes, all with 1,873-cycle steps and the decision at cycle 1,776. These runs
@@ -1183,6 +1248,12 @@ also measured the V-bus, pole-sign and tail cycles of the schedule table.
 They were repeated with the 35-bit port-matrix entries (working tree) and
 gave the same cycles, with one spare cycle before the first compensation
 column and the last pole product read their ``A_k``.
+With the shared drain rounders the runs at 12 and 13 lanes were repeated
+(working tree) and gave the cycles of the schedule table, again with one
+spare cycle before ``A_k`` is read. A port read met the last open-circuit W
+write with no spare cycle at 12 lanes (4 at 13 lanes, whose port nodes
+missed the last rows), and every V-bus read came four cycles or more after
+its final write. The 265 tail steps at 1,873 cycles were not repeated.
 Each check was seen to fail on a seeded fault: a rounding adder without its
 carry-in (62 errors), a range test one bit off (74 errors), a re-arm without
 the condition test, an inverted sign comparison in the breaker logic, an
@@ -1280,6 +1351,33 @@ time in a copy of the compensation unit, the breaker logic or the testbench
      - datapath
      - 802
 
+The shared drain rounders were checked the same way, one fault at a time in
+a copy of the datapath, the array or the lane, with the run at 4 lanes and 40
+nodes cut to two tail steps (working tree). Each was caught by the check
+named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Check
+     - Errors
+   * - ``VBUS_START`` ten cycles early (``10N + 129``)
+     - V-bus read before the final drain
+     - 220
+   * - ``VOC_READY`` ten cycles early (``10N + 17``)
+     - port read before the open-circuit drain
+     - 11
+   * - ``COMP_COLUMN`` at ``10N - 1``, ten cycles behind the solve
+     - product in a late lane's ring before its late drain
+     - 220
+   * - late drain started by row 9 of every column, not of the drain column
+     - late drain without a drain column
+     - 8,800
+   * - every lane draining in the drain revolution
+     - rows written fewer than twice, product before the late drain
+     - 200, 8,438
+
 Not covered yet: a ``clk_solver`` reset in mid-load (the stop case is
 covered), a configuration fault from a held pole without a position, slots with several pole sets for one pattern (the first matching
 map entry is used), and the interaction with the real loader and engines.
@@ -1306,11 +1404,11 @@ one carry cell (CCU2C) counting as two LUTs.
      - Flip-flops
      - EBR
      - MULT18X18D
-   * - ``solver_lane``, each
-     - 1,156 and 18 RAM cells
-     - 1,789
+   * - ``solver_lane``, each, with half a shared rounder
+     - 1,010 and 32 RAM cells
+     - 2,424
      - 6
-     - 4
+     - 8
    * - ``solver_assembler``, 126 nodes
      - 1,160 and 32 RAM cells
      - 1,042
@@ -1347,8 +1445,9 @@ one carry cell (CCU2C) counting as two LUTs.
      - 86
      - 56
 
-The twelve lanes take 13,872 LUTs and 216 RAM cells against the
-requirements' estimate of 14,400 LUTs. The V registers are distributed RAM
+The twelve lanes take 12,123 LUTs and 384 RAM cells against the
+requirements' estimate of 14,400 LUTs (a quarter of the group of four above,
+working tree). The V registers are distributed RAM
 (even and odd rows apart), which saved 225 LUTs and 360 flip-flops a lane.
 The breaker logic alone (2,852) is above the estimate of 2,500 for the breaker
 logic, the matrix loader and the digital I/O together, and the compensation

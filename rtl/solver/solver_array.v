@@ -28,6 +28,7 @@ module solver_array #(
 );
 
     localparam GROUPS = (LANES + 3) / 4;
+    localparam PAIRS  = 2 * (LANES / 4) + ((LANES % 4 > 2) ? 2 : LANES % 4);
 
     // ROW GROUP REGISTERS
     // Every bus is registered once per group of four lanes so that the
@@ -46,8 +47,15 @@ module solver_array #(
     reg [2:0]  group_rd_pair   [0:GROUPS-1];
 
     wire [127:0] lane_rd_data [0:15];
+    wire         lane_drain_valid [0:15];
+    wire [3:0]   lane_drain_row [0:15];
+    wire [63:0]  lane_drain_re [0:15];
+    wire [63:0]  lane_drain_im [0:15];
+    wire         lane_result_we [0:15];
+    wire [3:0]   lane_result_row [0:15];
+    wire [63:0]  lane_result_data [0:15];
 
-    genvar g, l;
+    genvar g, l, p;
     generate
         for (g = 0; g < GROUPS; g = g + 1) begin : group
             always @(posedge clk) begin
@@ -67,7 +75,7 @@ module solver_array #(
         end
 
         for (l = 0; l < LANES; l = l + 1) begin : lane
-            solver_lane #(.LANE(l)) lane (
+            solver_lane #(.LANE(l), .LATE(l % 4 >= 2)) lane (
                 .clk        (clk),
                 .rst        (rst),
                 .bank_flip  (group_flip[l/4]),
@@ -80,14 +88,64 @@ module solver_array #(
                 .coef_lane  (group_coef_lane[l/4]),
                 .coef_addr  (group_coef_addr[l/4]),
                 .coef_data  (group_coef_data[l/4]),
-                .solve_shift(solve_shift),
+                .drain_valid(lane_drain_valid[l]),
+                .drain_row  (lane_drain_row[l]),
+                .drain_re   (lane_drain_re[l]),
+                .drain_im   (lane_drain_im[l]),
+                .result_we  (lane_result_we[l]),
+                .result_row (lane_result_row[l]),
+                .result_data(lane_result_data[l]),
                 .rd_lane    (group_rd_lane[l/4]),
                 .rd_pair    (group_rd_pair[l/4]),
                 .rd_data    (lane_rd_data[l])
             );
         end
         for (l = LANES; l < 16; l = l + 1) begin : pad
-            assign lane_rd_data[l] = 128'd0;
+            assign lane_rd_data[l]     = 128'd0;
+            assign lane_drain_valid[l] = 1'b0;
+            assign lane_drain_row[l]   = 4'd0;
+            assign lane_drain_re[l]    = 64'd0;
+            assign lane_drain_im[l]    = 64'd0;
+        end
+
+        // SHARED ROUNDERS
+        // Lanes l and l + 2 of a group share one rounder. The second lane
+        // drains one ring revolution after the first, so their sums never
+        // meet, and the tag takes each result back to its own W RAM. The
+        // rounder keeps its own copy of the shift, so the case register does
+        // not fan out across the array.
+        for (p = 0; p < PAIRS; p = p + 1) begin : pair
+            localparam FIRST  = 4 * (p / 2) + p % 2;
+            localparam SECOND = FIRST + 2;
+
+            reg [5:0] shift;
+            always @(posedge clk)
+                shift <= solve_shift;
+
+            wire        second = lane_drain_valid[SECOND];
+            wire        out_valid;
+            wire [4:0]  out_tag;
+            wire [31:0] out_re, out_im;
+            solver_round #(.WIDTH(64), .OUT(32), .SHIFT(6), .TAG(5)) round (
+                .clk      (clk),
+                .rst      (rst),
+                .in_valid (lane_drain_valid[FIRST] || second),
+                .in_tag   (second ? {1'b1, lane_drain_row[SECOND]} : {1'b0, lane_drain_row[FIRST]}),
+                .in_re    (second ? lane_drain_re[SECOND] : lane_drain_re[FIRST]),
+                .in_im    (second ? lane_drain_im[SECOND] : lane_drain_im[FIRST]),
+                .shift    (shift),
+                .out_valid(out_valid),
+                .out_tag  (out_tag),
+                .out_re   (out_re),
+                .out_im   (out_im)
+            );
+
+            assign lane_result_we[FIRST]    = out_valid && !out_tag[4];
+            assign lane_result_we[SECOND]   = out_valid && out_tag[4];
+            assign lane_result_row[FIRST]   = out_tag[3:0];
+            assign lane_result_row[SECOND]  = out_tag[3:0];
+            assign lane_result_data[FIRST]  = {out_re, out_im};
+            assign lane_result_data[SECOND] = {out_re, out_im};
         end
     endgenerate
 

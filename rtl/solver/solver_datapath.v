@@ -59,14 +59,15 @@ module solver_datapath #(
 );
 
     // SCHEDULE
-    // Each strobe is set one cycle ahead of its phase. The last V register
-    // of a pass is written 31 cycles after its column is read, and a lane
-    // result RAM is read two cycles after the array's read strobe. The
+    // Each strobe is set one cycle ahead of its phase. The last W register
+    // of a pass is written 41 cycles after its column is read, because lanes
+    // 2 and 3 of a group drain one ring revolution after lanes 0 and 1, and a
+    // lane result RAM is read two cycles after the array's read strobe. The
     // compensation columns must be read a multiple of ten cycles after the
     // solve columns, or their rows meet the wrong ring registers.
-    localparam VOC_READY   = 10 * NODES + 17;
-    localparam COMP_COLUMN = 10 * NODES + 49;
-    localparam VBUS_START  = 10 * NODES + 129;
+    localparam VOC_READY   = 10 * NODES + 27;
+    localparam COMP_COLUMN = 10 * NODES + 59;
+    localparam VBUS_START  = 10 * NODES + 139;
     localparam LAST_COLUMN = NODES - 1;
     localparam LAST_PAIR   = NODES / 2 - 1;
 

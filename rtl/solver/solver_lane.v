@@ -1,6 +1,7 @@
 // One complex network-solve lane owning ten matrix rows.
 module solver_lane #(
-    parameter LANE = 0
+    parameter LANE = 0,
+    parameter LATE = 0
 ) (
     input             clk,
     input             rst,
@@ -18,7 +19,14 @@ module solver_lane #(
     input      [10:0] coef_addr,
     input      [35:0] coef_data,
 
-    input      [5:0]  solve_shift,
+    output            drain_valid,
+    output     [3:0]  drain_row,
+    output     [63:0] drain_re,
+    output     [63:0] drain_im,
+
+    input             result_we,
+    input      [3:0]  result_row,
+    input      [63:0] result_data,  // re [63:32], im [31:0]
 
     input      [3:0]  rd_lane,
     input      [2:0]  rd_pair,
@@ -268,22 +276,33 @@ module solver_lane #(
     end
 
     // DRAIN
-    wire        drain_valid;
-    wire [3:0]  drain_row;
-    wire [31:0] drain_re, drain_im;
-    solver_round #(.WIDTH(64), .OUT(32), .SHIFT(6), .TAG(4)) drain_round (
-        .clk      (clk),
-        .rst      (rst),
-        .in_valid (sum_drain),
-        .in_tag   (sum_row),
-        .in_re    ({ring_hi[0], ring_lo[1]}),
-        .in_im    ({ring_im_hi[0], ring_im_lo[1]}),
-        .shift    (solve_shift),
-        .out_valid(drain_valid),
-        .out_tag  (drain_row),
-        .out_re   (drain_re),
-        .out_im   (drain_im)
-    );
+    // A late lane presents its sums one revolution after the drain column,
+    // because it shares the rounder with the lane two places below. The ring
+    // holds the sums unchanged until the next column's products arrive.
+    generate
+        if (LATE) begin : late
+            wire      drain_start = sum_drain && sum_row == 4'd9;
+            reg       pass;
+            reg [3:0] pass_row;
+            always @(posedge clk) begin
+                if (rst)
+                    pass <= 1'b0;
+                else if (drain_start)
+                    pass <= 1'b1;
+                else if (pass_row == 4'd9)
+                    pass <= 1'b0;
+                pass_row <= drain_start ? 4'd0 : pass_row + 4'd1;
+            end
+            assign drain_valid = pass;
+            assign drain_row   = pass_row;
+        end else begin : early
+            assign drain_valid = sum_drain;
+            assign drain_row   = sum_row;
+        end
+    endgenerate
+
+    assign drain_re = {ring_hi[0], ring_lo[1]};
+    assign drain_im = {ring_im_hi[0], ring_im_lo[1]};
 
     // RESULT RAMS
     // Even and odd rows are kept apart, so a node pair is one address of
@@ -291,10 +310,10 @@ module solver_lane #(
     reg [63:0] w_even [0:4];
     reg [63:0] w_odd [0:4];
     always @(posedge clk) begin
-        if (drain_valid && !drain_row[0])
-            w_even[drain_row[3:1]] <= {drain_re, drain_im};
-        if (drain_valid && drain_row[0])
-            w_odd[drain_row[3:1]] <= {drain_re, drain_im};
+        if (result_we && !result_row[0])
+            w_even[result_row[3:1]] <= result_data;
+        if (result_we && result_row[0])
+            w_odd[result_row[3:1]] <= result_data;
     end
 
     // READOUT

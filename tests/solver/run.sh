@@ -73,6 +73,10 @@ bench() {
 }
 
 bench datapath_small $rtl tests/solver/tb_solver_datapath.v
+# One full group of four lanes, so both rounders serve a late lane
+bench datapath_group -P tb_solver_datapath.LANES=4 -P tb_solver_datapath.NODES=40 \
+    -P tb_solver_datapath.STEP=620 -P tb_solver_datapath.TAIL_STEP=680 \
+    -P tb_solver_datapath.TAIL_STEPS=45 $rtl tests/solver/tb_solver_datapath.v
 bench core $rtl tests/solver/tb_solver_core.v
 bench breaker rtl/solver/solver_breaker.v tests/solver/tb_solver_breaker.v
 

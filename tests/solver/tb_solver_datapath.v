@@ -14,7 +14,7 @@ module tb_solver_datapath;
     localparam ROWS = 10 * LANES;
     localparam PHASE_STEP  = 32'd6442451;
     localparam FIRST_STEP  = 1000;
-    localparam ZERO_CYCLE  = 10 * NODES + 110;
+    localparam ZERO_CYCLE  = 10 * NODES + 120;
     localparam COMMIT      = (TAIL_STEP >= 1873) ? 1776 : TAIL_STEP - 60;
     localparam DECIDED     = COMMIT - 76;
     localparam CLEAR_STEP  = (TAIL_STEPS > 262) ? 262 : TAIL_STEPS - 2;
@@ -627,6 +627,110 @@ module tb_solver_datapath;
             last_commit = step_cycle;
     end
 
+    // RESULT RAM MONITOR
+    // A port read must find its row written by the open-circuit drain of the
+    // step, and a V-bus read both rows written by the final drain. Lanes 2
+    // and 3 of a group drain their rings one revolution after the drain
+    // column, so no product may reach one of their rows between the drain
+    // column and that late drain. The least spare cycles between a write and
+    // its read are reported.
+    wire [LANES-1:0]   probe_we, probe_drain, probe_late, probe_lo, probe_hi;
+    wire [4*LANES-1:0] probe_we_row, probe_drain_row, probe_late_row, probe_lo_row, probe_hi_row;
+    genvar gl;
+    generate
+        for (gl = 0; gl < LANES; gl = gl + 1) begin : probe
+            assign probe_we[gl]                = dut.array.lane[gl].lane.result_we;
+            assign probe_we_row[4*gl +: 4]     = dut.array.lane[gl].lane.result_row;
+            assign probe_drain[gl]             = dut.array.lane[gl].lane.sum_drain;
+            assign probe_drain_row[4*gl +: 4]  = dut.array.lane[gl].lane.sum_row;
+            assign probe_late[gl]              = gl % 4 >= 2 && dut.array.lane[gl].lane.drain_valid;
+            assign probe_late_row[4*gl +: 4]   = dut.array.lane[gl].lane.drain_row;
+            assign probe_lo[gl]                = dut.array.lane[gl].lane.stage_valid[6];
+            assign probe_lo_row[4*gl +: 4]     = dut.array.lane[gl].lane.stage_row[6];
+            assign probe_hi[gl]                = dut.array.lane[gl].lane.stage_valid[7];
+            assign probe_hi_row[4*gl +: 4]     = dut.array.lane[gl].lane.stage_row[7];
+        end
+    endgenerate
+
+    integer drains [0:ROWS-1];          // W writes of each row in this step
+    integer written_at [0:ROWS-1];
+    reg     late_pending [0:ROWS-1];
+    integer port_spare, vbus_spare, read_spare, ticks_seen;
+    integer ml, mr, read_row;
+    task check_drains;
+        begin
+            for (mr = 0; mr < ROWS; mr = mr + 1)
+                if (drains[mr] != 2) begin
+                    errors = errors + 1;
+                    $display("FAIL lane %0d row %0d: %0d W writes in the step, expected 2", mr / 10,
+                             mr % 10, drains[mr]);
+                end
+        end
+    endtask
+
+    task check_read;
+        input integer row;
+        input integer passes;
+        begin
+            read_spare = step_cycle - written_at[row] - 1;
+            if (drains[row] != passes) begin
+                errors = errors + 1;
+                if (passes == 1)
+                    $display("FAIL port read of lane %0d row %0d at cycle %0d before its drain", row / 10,
+                             row % 10, step_cycle);
+                else
+                    $display("FAIL V-bus read of lane %0d row %0d at cycle %0d after %0d of 2 drains", row / 10,
+                             row % 10, step_cycle, drains[row]);
+            end else if (passes == 1 && read_spare < port_spare)
+                port_spare = read_spare;
+            else if (passes == 2 && read_spare < vbus_spare)
+                vbus_spare = read_spare;
+        end
+    endtask
+
+    always @(posedge clk) begin
+        if (step_tick) begin
+            if (ticks_seen > 0)
+                check_drains;
+            ticks_seen = ticks_seen + 1;
+            for (mr = 0; mr < ROWS; mr = mr + 1)
+                drains[mr] = 0;
+        end
+
+        // Reads in the cycle in which the lanes take them
+        if (dut.array.rd_en_1) begin
+            read_row = 10 * dut.array.group_rd_lane[0] + 2 * dut.array.group_rd_pair[0];
+            if (dut.array.rd_wide_1 && !dut.comp.return_ground[1])
+                check_read(read_row + dut.array.rd_odd_1, 1);
+            if (!dut.array.rd_wide_1) begin
+                check_read(read_row, 2);
+                check_read(read_row + 1, 2);
+            end
+        end
+
+        for (ml = 0; ml < LANES; ml = ml + 1) begin
+            if (probe_lo[ml] && late_pending[10 * ml + probe_lo_row[4*ml +: 4]] ||
+                probe_hi[ml] && late_pending[10 * ml + probe_hi_row[4*ml +: 4]]) begin
+                errors = errors + 1;
+                $display("FAIL lane %0d: a product reaches the ring at cycle %0d before the late drain",
+                         ml, step_cycle);
+            end
+            if (probe_late[ml] && !late_pending[10 * ml + probe_late_row[4*ml +: 4]]) begin
+                errors = errors + 1;
+                $display("FAIL lane %0d row %0d: late drain at cycle %0d without a drain column", ml,
+                         probe_late_row[4*ml +: 4], step_cycle);
+            end
+            if (probe_late[ml])
+                late_pending[10 * ml + probe_late_row[4*ml +: 4]] = 1'b0;
+            if (probe_drain[ml] && ml % 4 >= 2)
+                late_pending[10 * ml + probe_drain_row[4*ml +: 4]] = 1'b1;
+            if (probe_we[ml]) begin
+                drains[10 * ml + probe_we_row[4*ml +: 4]] = drains[10 * ml + probe_we_row[4*ml +: 4]] + 1;
+                written_at[10 * ml + probe_we_row[4*ml +: 4]] = step_cycle;
+            end
+        end
+    end
+
     // INJECTION MONITOR
     // Every column of the assembler against the reference X, tails included.
     integer columns_seen, ended_seen;
@@ -936,6 +1040,14 @@ module tb_solver_datapath;
         split_entries = 0;
         column_spare = 1000;
         pole_spare = 1000;
+        port_spare = 1000;
+        vbus_spare = 1000;
+        ticks_seen = 0;
+        for (k = 0; k < ROWS; k = k + 1) begin
+            drains[k]       = 0;
+            written_at[k]   = 0;
+            late_pending[k] = 1'b0;
+        end
         errors = 0;
         active_bank = 0;
         for (e = 0; e < 4; e = e + 1)
@@ -1014,6 +1126,15 @@ module tb_solver_datapath;
         if (split_entries == 0) begin
             errors = errors + 1;
             $display("FAIL no port-matrix entry with Wh < 0 and Wl[16] set was used");
+        end
+
+        @(posedge clk);
+        check_drains;
+        $display("spare cycles between a W write and its read: port reads %0d, V bus %0d",
+                 port_spare, vbus_spare);
+        if (port_spare == 1000 || vbus_spare == 1000) begin
+            errors = errors + 1;
+            $display("FAIL no port or V-bus read was checked");
         end
 
         if (errors == 0)

@@ -35,7 +35,7 @@ PUB_FRAC = 11       # element-current bus, LSB 2^-11 pu
 
 def vbus_cycle(nodes, node):
     """Step cycle in which node n is on the V bus (solver core chapter)."""
-    return 10 * nodes + 134 + node // 2
+    return 10 * nodes + 144 + node // 2
 
 
 def encode(op, asel=0, a=0, bsel=0, b=0, conj=0, neg=0, real=0, dst=0, shift=0):

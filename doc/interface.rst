@@ -140,6 +140,42 @@ device before an Ethernet or solver reset begins. The block itself is reset
 only by power-up and PLL_SYS lock. The effect of each domain's reset is given
 in the clocks chapter, "Effect of one domain's reset".
 
+Case start
+----------
+
+The host starts a case with the requests below and never restarts it. The
+steps of the wait for the initial state are numbered 0 and have idle engines
+and safe outputs, and the tick that flips the initial state in is case step
+0, the model's step 0. The rules are in the solver chapter, "Breaker model",
+"Case start".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Order
+     - Host request
+     - Outcome
+   * - 1
+     - the compiled case's register list, engine ``CONTROL`` words with
+       ``RUN`` included, while the solver's ``RUN`` (0x0002 bit 0) is clear
+     - tables written, no step runs
+   * - 2
+     - ``START``, 0x1007 bit 0
+     - breakers in their initial state, ``CASE`` bit 1 set, outputs safe
+   * - 3
+     - ``RUN``, 0x0002 bit 0, with ``PPS_ENABLE`` as needed
+     - ticks start and the initial state loads, ``STEP_NUMBER`` reads 0 and
+       ``STATUS`` bit 3 is set until the flip
+   * - 4
+     - ``REARM`` (0x0012) once ``FAULT_NOW`` (0x0010) reads 0, then a read
+       of ``FAULT_LATCH`` (0x0011)
+     - ``FAULT_LATCH`` reads 0, because the wait counts no overrun
+   * - 5
+     - reads of ``CASE`` (0x1006) until bit 0 is set
+     - case step 0 has begun, ``OVERRUNS`` reads 0 and the outputs follow
+       the supervisor alone
+
 Data formats
 ------------
 
@@ -192,6 +228,10 @@ Contention
      - The whole loader crossing resets, the standby tag is cleared and the
        breaker logic requests its target again when the case resumes.
      - protocols chapter, "Bank ownership", "Rules decided"
+   * - A host stop while a case waits for its initial state
+     - The load is cut and asked for again once ``RUN`` is set. The steps stay
+       at 0, and case step 0 is still the tick of the first flip.
+     - solver chapter, "Breaker model", "Case start"
    * - Two breakers parting within one load time
      - One state with both breakers open is loaded, and every pole still
        carrying current is held by compensation until its own zero.

@@ -26,6 +26,11 @@ Ports
      - 1, 11
      - in
      - step strobes; ``step_cycle`` is 0 in the ``step_tick`` cycle
+   * - ``step_wait``
+     - 1
+     - in
+     - the step waits for the case's initial state (solver core chapter,
+       Case start)
    * - ``pole_zero``
      - 32
      - in
@@ -71,12 +76,14 @@ it adds them anyway. Requests outside blocks 0x4 to 0x7 are ignored.
 Sequencer
 ---------
 
-At every ``step_tick`` the sequencer arms the step if ``RUN`` is set. In an
-armed step, instruction ``i`` is in the issue register in step cycle
-``ENGINE_START + i``, from where it goes to the four engines. The fetch starts
-three cycles ahead, at step cycle ``ENGINE_START - 3``, so ``ENGINE_START``
-must be at least 3. ``END`` stops the fetch, and the two words fetched behind
-it are dropped. Codes 9 to 14 act as ``NOP``.
+At every ``step_tick`` the sequencer arms the step if ``RUN`` is set and
+``step_wait`` is low, so ``RUN`` written with the case's register list takes
+effect at case step 0. In an armed step, instruction ``i`` is in the issue
+register in step cycle ``ENGINE_START + i``, from where it goes to the four
+engines. The fetch starts three cycles ahead, at step cycle
+``ENGINE_START - 3``, so ``ENGINE_START`` must be at least 3. ``END`` stops
+the fetch, and the two words fetched behind it are dropped. Codes 9 to 14 act
+as ``NOP``.
 
 ``at_end`` is registered. With ``END`` at index ``i`` of the program it rises
 in step cycle ``ENGINE_START + i + 1`` and stays high through the next

@@ -704,9 +704,63 @@ Flips and loads
   Loads are asked for again at the first decision after ``RUN`` is set.
 * A case start (``START``) puts every breaker in its initial state, loads the
   initial pattern and flips it in at the first decision that finds it
-  complete. No command is taken before that flip.
+  complete. No command is taken before that flip, and the flip tick is step 0
+  of the case (Case start, below).
 * A target pattern without a map entry raises a configuration fault and stops
   the decisions until the next case start.
+
+Case start
+~~~~~~~~~~
+
+A case waits for its initial state from the ``START`` write to the tick that
+flips that state in, and it counts its steps from that tick. The wait lasts
+one load time (about 16 steps, longer if ``RUN`` is cleared during it). In
+every step of the wait:
+
+* the scheduler ticks at its PPS-disciplined length, with ``step_cycle`` and
+  the sample strobes as in any step, and holds ``step_number`` and
+  ``step_phase`` at 0, so the output stages, the demodulator and capture see
+  step 0 throughout;
+* ``step_wait`` is high from the tick, and the engines arm no step whatever
+  their own ``RUN``, so they add no partial injection, publish no element
+  current and raise no overrun, and the scheduler counts no overrun at the
+  tick that ends the step;
+* the decision only looks up the initial pattern, asks for its load and
+  flips it in;
+* every tick repeats step 0 at cycle 0, which the demodulator takes as a jump,
+  so every window is short and the device-under-test injections are zero;
+* the solve runs on the bank that was active at ``START``, and its V bus is
+  not part of the case. Its reads clear the partials that the engines left
+  from an earlier case;
+* ``outputs_safe`` is held high, so the output links ramp to zero and the
+  digital outputs are 0, as for a latched fault, though nothing is latched.
+
+The flip tick is step 0. ``step_number`` and ``step_phase`` are still 0,
+``step_wait`` is low, the engines arm the step if their ``RUN`` is set, and
+the solve uses the initial state with the zero partials that the idle engines
+left. ``outputs_safe`` follows ``fault_latched`` again two cycles after the
+tick. From there on the case runs as the rest of this chapter gives it, with
+event steps and ``theta_n`` counted from step 0, and the tick that ends step 0
+is the first one that can be an overrun.
+
+A host read of ``STEP_NUMBER`` gives 0 during the wait and in step 0.
+``STATUS`` bit 3 and ``CASE`` bit 1 tell the wait from step 0, and ``CASE``
+bit 0 is set from the cycle after the flip tick. The host starts a case in this order:
+
+#. with ``RUN`` clear, write the compiled case's register list, the engines'
+   ``CONTROL`` words with ``RUN`` set among them;
+#. write ``START`` (``CASE_CONTROL`` bit 0);
+#. write ``CONTROL`` with ``RUN`` set, and ``PPS_ENABLE`` as needed;
+#. once ``FAULT_NOW`` reads 0, write ``REARM`` and read ``FAULT_LATCH``,
+   which must read 0;
+#. poll ``CASE`` until bit 0 is set.
+
+``START`` and ``RUN`` can also come in the other order, but then the steps
+between them run without a case, numbered from the first tick. A host stop
+during the wait cuts the load, which is asked for again once ``RUN`` is set,
+and step 0 is still the flip tick. Without ``START`` the scheduler numbers
+its steps from the first tick after ``RUN``, and the engines arm at every
+tick with their ``RUN`` set, as after a host stop of a running case.
 
 Arcing poles
 ~~~~~~~~~~~~
@@ -839,7 +893,8 @@ taken, three ``clk_solver`` cycles after the edge at the pin.
 m`` for ``m = 0 .. 24``. At a tick, a step whose engines have not all reached
 ``END`` (``engine_done`` not all high) is an overrun, which is counted and
 raises the overrun fault one cycle after the tick. The first tick after
-``RUN`` is set is never an overrun.
+``RUN`` is set is never an overrun, and neither is a tick that ends a step
+of the wait for the initial state (Case start).
 
 Digital lines
 -------------
@@ -850,7 +905,7 @@ consecutive sample that differs from its present level. The decision takes
 its commands from the rising edges of these levels between two decisions.
 
 The 32 outputs are ``DOUT`` from block 0x1, registered once, and all of them
-are 0 while ``fault_latched`` is asserted.
+are 0 while ``outputs_safe`` is asserted.
 
 Supervisor
 ----------
@@ -895,7 +950,12 @@ own re-arm. ``fault_latched`` is asserted from reset, so the outputs stay safe
 until the host re-arms them. The host timer starts at reset with
 ``HOST_TIMEOUT = 100,000``. ``phy_link_up`` and ``pll_locked`` are
 synchronized inside the supervisor, and ``rx_link_up`` and ``hb_ok`` arrive
-synchronized from the links.
+synchronized from the links. The links and the digital outputs take
+``outputs_safe``, which is high while ``fault_latched`` is and while a case
+waits for its initial state. It is registered, because the links synchronize
+it into ``sclk_tx``. The two synchronizers read low for two cycles after a
+``clk_solver`` reset, so the PHY link and PLL lock bits are latched by every
+such reset, next to bit 8.
 
 Ports
 -----
@@ -942,6 +1002,15 @@ The contract's buses are not repeated here. ``solver_core`` adds these ports.
      - 32, 6, 6, 16, 16, 16, 1
      - out
      - capture status
+   * - ``step_wait``
+     - 1
+     - out
+     - the present step waits for the case's initial state, set at its tick
+   * - ``outputs_safe``
+     - 1
+     - out
+     - ``fault_latched`` or a case waiting for its initial state, registered,
+       to the output links and the digital outputs
    * - ``rst``
      - 1
      - in
@@ -979,7 +1048,8 @@ Addresses are word addresses on the register bus. Reserved bits read 0.
    * - 0x0003
      - ``STATUS``
      - RO
-     - bit 0 running, bit 1 PPS tracking, bit 2 holdover
+     - bit 0 running, bit 1 PPS tracking, bit 2 holdover, bit 3
+       ``step_wait``
    * - 0x0004
      - ``STEP_NUMBER``
      - RO
@@ -1027,7 +1097,8 @@ Addresses are word addresses on the register bus. Reserved bits read 0.
 
 With ``RUN`` clear the scheduler issues no tick and holds ``step_cycle``,
 ``step_number`` and ``step_phase`` at 0. The first tick (step 0) comes in the
-cycle after ``RUN`` is set.
+cycle after ``RUN`` is set. While a case waits for its initial state every
+tick is step 0 (Case start).
 
 .. list-table:: Block 0x1, breaker logic and digital I/O
    :header-rows: 1

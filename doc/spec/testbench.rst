@@ -156,50 +156,55 @@ The host steps of a scenario are queued and run in order:
   spare region with a bulk transfer and reads them back, reads the header of
   slot 0 back from the library image, writes ``registers.txt`` in runs of up
   to 256 consecutive words, programs the output stages and reads back the
-  read-write tables of the list. The engines' ``CONTROL`` writes of the list
-  are held back for the case alignment below.
-* ``start`` writes ``START`` and ``RUN`` and waits until no supervisor
-  condition is present.
+  read-write tables of the list. The list is written whole, the engines'
+  ``CONTROL`` words with ``RUN`` among them.
+* ``start`` writes ``DOUT`` with 0xA55A, ``START`` and ``RUN``, waits until
+  no supervisor condition is present, reads ``FAULT_LATCH``, writes ``REARM``,
+  reads ``FAULT_LATCH`` again and reads ``STATUS`` and ``STEP_NUMBER``.
 * ``stop-run`` clears and sets ``RUN`` while the first load is running.
 * ``protocol`` runs the register-bus cases below.
 * ``library-write`` sends a bulk write into slot 5 while the case runs.
 
-Case alignment
-~~~~~~~~~~~~~~
+Case start
+~~~~~~~~~~
 
 The model's step 0 has the initial state resident, zero partial injections
 and the initial ``D`` words, and its phase ``theta_n`` and event steps count
-from there. The design counts steps from the first tick after ``RUN``, arms
-the engines at every tick while their own ``RUN`` is set, and flips the
-initial state in only after its load, about 16 steps later. We therefore keep
-the engines stopped during the first load and restart the scheduler once the
-initial state is active. When the harness sees the first ``bank_flip`` it
-queues these host steps:
+from there. The design starts the case in the same way by itself (solver core
+chapter, Case start). Every tick from ``START`` to the first flip is step 0
+with unarmed engines and safe outputs, and the flip tick is case step 0, so
+the host sends the sequence of that chapter and never stops the scheduler to
+align the case. From the cycle in which the solver core takes ``START`` off
+the register bus, the harness checks that:
 
-#. read ``CASE`` (0x1006), which must show bit 0 (started);
-#. clear ``RUN`` (0x0002), which keeps the active bank;
-#. write the held-back engine ``CONTROL`` words of the list;
-#. set ``RUN``, so the next tick is step 0 with the initial state active;
-#. wait until no supervisor condition is present, because ``REARM`` is
-   ignored while one is, then write ``REARM`` and read ``FAULT_LATCH``. It
-   must read 0, or hold only the bits (and bit 31) of conditions that the
-   harness saw after sending ``REARM``. In the fault and full scenarios the
-   three bad input frames at 3,000 µs take the input link down just after it.
+* every tick before the first flip carries step 0, the first flip comes at a
+  tick of step 0, and the next tick carries step 1;
+* before the first flip no ``engine_done``, no element-current word and no
+  engine ``overrun`` is seen, ``dout`` is 0 from 8 cycles after ``START``,
+  and every frame that reaches a card more than 15 µs after ``START`` is
+  zero;
+* the engines reach ``END`` in case step 0, and ``dout`` carries the
+  ``DOUT`` pattern at the tick of step 1 unless a fault is latched;
+* ``FAULT_LATCH`` read before ``REARM`` holds bit 8 and otherwise only the
+  bits of conditions seen since the run began. The supervisor's synchronizers
+  read the PHY link and PLL lock low for two cycles after a solver-domain
+  reset, so bits 4 and 5 count as seen in those cycles;
+* ``FAULT_LATCH`` read after ``REARM`` and again after the first flip holds
+  only the bits of conditions seen since ``REARM`` was sent, never bit 6
+  (overrun), 7 or 8. In the fault and full scenarios the three bad input
+  frames at 3,000 µs take the input link down after the flip;
+* ``STATUS`` bit 3 is set and ``STEP_NUMBER`` reads 0 in the wait, and after
+  the first flip ``CASE`` reads bit 0 without bit 1, ``STATUS`` bit 3 is
+  clear and ``OVERRUNS`` reads 0.
 
-The steps before the restart have unarmed engines, so every one of their
-ticks is an overrun, and the re-arm clears the latched fault. Case step 0 is
-the first tick after the last ``RUN`` write, and from there the design's step
-number is the model's. The harness hands the model the samples that the
-demodulator keeps (analog I/O chapter, Input demodulator), with the design's
-own step number and cycle. These are the samples read from the tick of case
-step 0 until the first solver-domain reset after it, in cycles that follow
-the cycle before. Samples read while the scheduler is stopped and in cycle 0
-of case step 0 are dropped on both sides, and those read after the case ends
-are not compared.
-
-No chapter gives a start sequence for this, and none lets the engines or the
-step count start at the first flip, so a host without the restart runs the
-machines for 16 steps on zero voltages before the first solve with a matrix.
+From case step 0 the design's step number is the model's. The harness hands
+the model the samples that the demodulator keeps (analog I/O chapter, Input
+demodulator), with the design's own step number and cycle. These are the
+samples read from the tick of case step 0 until the first solver-domain reset
+after it, in cycles that follow the cycle before. Samples read in the wait
+and in cycle 0 of case step 0 are dropped on both sides, and those read
+after the case ends are not compared. An output sample set begun before the
+flip tick is not compared either.
 
 The library image is preloaded into the SDRAM model, which stands for a bulk
 load of the library before the run. A bulk load of all 8 MiB would take over
@@ -288,10 +293,9 @@ Checks
      - the spare region and the slot 0 header read back as written
    * - library write refused
      - a bulk write into the library while the case runs gets status 7
-   * - case start and re-arm
-     - ``RUN`` is taken, ``CASE`` reads started after the first flip, the list
-       arms the engines and ``FAULT_LATCH`` reads 0 after ``REARM``, apart
-       from the bits of conditions seen after ``REARM`` was sent
+   * - case start at the first flip
+     - ``RUN`` is taken, the list arms the engines, and the case starts as
+       given under Case start
    * - first matrix load and flip
      - the first load ends with ``load_done`` within 529 µs (the load-time limit at 120 nodes)
    * - bank ownership rules
@@ -318,8 +322,9 @@ Checks
      - steps are 1,873 to 1,877 cycles and the engines are done before
        cycle 1,873 in every step from case step 0
    * - safe state
-     - ``dout`` is 0 while ``fault_latched`` is asserted, and a stopped
-       heartbeat drops ``hb_ok`` and latches the fault within 3.5 µs
+     - ``dout`` is 0 in every cycle after one with ``fault_latched``
+       asserted (it is registered once), and a stopped heartbeat drops
+       ``hb_ok`` and latches the fault within 3.5 µs
    * - access after each reset
      - the outcomes of the reset table above
 
@@ -429,7 +434,9 @@ that does not parse stops the run as a failure.
 The short scenario simulates 4.3 ms. The host opens its sessions once the
 PHY is out of reset (about 160 µs), the register list takes until about
 2.5 ms, and the case then starts and is stopped and run again in its first
-load. After the first flip at about 2.97 ms the host aligns the case. From 3.3 ms it runs the protocol cases, a library write, a stopped
+load. ``START`` reaches the solver core at 2,567.1 µs and the first flip,
+case step 0, comes 18 ticks later at 3,020.5 µs. From 3.3 ms the host runs
+the protocol cases, a library write, a stopped
 heartbeat, drift, two bad frames and a drop-out, and then a reset of each
 domain alone, the solver domain last. The full scenario simulates 125 ms,
 which is meant to take the reference run through its fault and clearing and
@@ -444,19 +451,33 @@ Results
 without ``--threads``) and simulates 190 to 270 µs a second on one core, so a
 run takes about 40 s when the compiled case is cached and about 65 s when the
 case compiler runs as well. The short scenario ends with all 31 checks
-passing. The first load takes 373 µs from its request to ``load_done``,
-against the 529 µs limit, the bank flips at the tick of step 16, and the
-case then runs 42 steps from case step 0 before the solver-domain reset.
-Every node voltage, injection and output code of those steps equals the
-model. Node voltages reach 16,387 (1 pu is 16,384) and injections 1.8e7, so
-the comparison is not made on zeros.
+passing (working tree on 9cac102, ``make tb-short BUILD=build/start``). The
+first load after the stop takes 388.9 µs from its request to ``load_done``,
+against the 529 µs limit, the bank flips at the 18th tick after ``START``,
+which is case step 0, and the case then runs 41 steps before the
+solver-domain reset. Every node voltage, injection and output code of those
+steps equals the model. Node voltages reach 25,806 (1 pu is 16,384) and
+injections 1.8e7, so the comparison is not made on zeros.
+
+The same harness on the RTL before the case start (the scheduler,
+supervisor, breaker logic, solver core, engine array and top level of
+17e1224) fails the case start check 34,915 times, first with ``dout 0xA55A
+before the first flip``, and the first flip comes at step 17. The voltage,
+code and injection checks then fail from step 17, because the engines ran
+from the first tick. A copy of the present RTL whose digital outputs ignore
+``outputs_safe`` fails both the case start check (``dout 0xA55A before the
+first flip``) and the safe-state check in the fault scenario.
+
+On that RTL, before the harness stopped and restarted the case after the
+first flip, taking the first flip as model step 0 gave the first column
+below, and the restart gave the second.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Model step 0 at the first flip
-     - Case alignment
+     - Restart after the first flip
    * - node voltages against the model
      - 5,040 mismatches, first at step 16 node 0, RTL (131071, 66465) against
        model (0, 0)
@@ -496,11 +517,12 @@ from the harness. In the order of the first step each one touches:
 * Input samples were handed to the model with the step number less 16. This
   is hidden here, because the list never enables the demodulator.
 
-The case alignment above removes all three. The compiler's register list is
-right to write the engines' ``CONTROL`` last, and the harness holds those
-writes back. With the engine port map of the present RTL no difference
-remains in the 42 steps, so the active bank's coefficients match the model
-and no coefficient trace was needed.
+The harness first removed all three by stopping the scheduler after the
+first flip, arming the engines and setting ``RUN`` again. The design now
+starts the case at the first flip by itself (Case start above), so the list
+is written whole and nothing is held back. With the engine port map of the
+present RTL no difference remains, so the active bank's coefficients match
+the model and no coefficient trace was needed.
 
 A copy of the RTL whose engine array decodes its control offsets by their two
 low bits lets the list's port map writes at 0x100 + 4m land on ``CONTROL``.
@@ -671,7 +693,7 @@ equal the chapter's rule. Four faults explain every difference:
 The design now empties both banks in every cycle that does not follow the one
 before (analog I/O chapter, Input demodulator), the model closes at
 ``1013 + k``, and the harness hands the model the samples given under Case
-alignment. A rule on ``step_number`` alone is not enough. The stop sets step 0
+start. A rule on ``step_number`` alone is not enough. The stop sets step 0
 and ``RUN`` keeps it, so the samples read during the stop would fill the
 window of case step 0. A copy of the RTL with that rule fails ``tb_io`` with
 17 errors, the first ``injection 0 (1002496, -2048) expected (0, 0)`` in step 0
@@ -743,7 +765,7 @@ now has one more write, so ``REARM`` came at 3,003.97 µs, just before the three
 bad input frames of 3,000 µs took the input link down, and ``FAULT_LATCH``
 read 0x80000001. The harness now waits for every condition to clear before
 ``REARM`` and accepts the bits of conditions that come up after it (Case
-alignment). With the old check, the run at 0.25 pu fails in the same way.
+start). With the old check, the run at 0.25 pu fails in the same way.
 
 What it leaves out
 ------------------
@@ -754,9 +776,12 @@ What it leaves out
   fixed pattern at one full scale, and never across a stop or reset in the
   middle of a case, because the case ends at the first solver-domain reset.
   The unit testbench ``tb_io`` covers the stop and the step jumps.
-* The full scenario was run with the case alignment only before the flip and
-  check changes above. Its domain resets, library write and register-bus cases
-  are never reached in it.
+* The full scenario was last run with the design's own case start (working
+  tree on 9cac102, ``make tb-full BUILD=build/start``). It passed 22 checks,
+  first flip at step 0 17 ticks after ``START``, and matched the model in
+  4,880 steps with 0 node, injection and code mismatches. Its domain resets,
+  library write and register-bus cases are never reached in it, which leaves
+  9 checks not run.
 * The trip and close sequences of the bank cases listed above.
 * A library load through the bulk port, which is replaced by the preload.
 * Pad delays other than the SDRAM ``t_co``, jitter and setup and hold at the

@@ -6,6 +6,7 @@ module engine_array (
     // STEP STROBES
     input  wire         step_tick,
     input  wire [10:0]  step_cycle,
+    input  wire         step_wait,      // step of a case waiting for its initial state
 
     // BREAKER LOGIC
     input  wire [31:0]  pole_zero,
@@ -73,7 +74,9 @@ module engine_array (
     wire [63:0] prog_q;
     wire        issue_end = issue_valid && issue_word[63:60] == OP_END;
     wire        stop      = issue_end || step_tick;
-    wire        arm_now   = step_tick ? run : armed;
+    // A step that waits for the case's initial state is never armed, so
+    // RUN set before the case start takes effect at the tick of step 0.
+    wire        arm_now   = step_tick ? run && !step_wait : armed;
     wire        start     = arm_now && !walk_active &&
                             step_cycle == engine_start - 11'd3;
 
@@ -90,7 +93,7 @@ module engine_array (
             overrun <= step_tick && armed && !done;
 
             if (step_tick) begin
-                armed <= run;
+                armed <= arm_now;
                 done  <= 1'b0;
             end else if (issue_end) begin
                 done  <= 1'b1;

@@ -41,6 +41,8 @@ module solver_breaker #(
     output reg [15:0] breaker_events,
     output reg [15:0] late_zero_count,
     output            case_running,
+    output            initial_wait,     // START taken, initial state not yet active
+    output            wait_next,        // the next tick starts a step of that wait
 
     output reg        config_fault,
 
@@ -726,6 +728,8 @@ module solver_breaker #(
     // Taken with each tick, so a record made at the next tick sees the step
     // whose voltages it carries.
     assign case_running = case_started || case_loading;
+    assign initial_wait = case_loading;
+    assign wait_next    = case_loading && !flip_next;
     always @(posedge clk) begin
         if (rst) begin
             breaker_state   <= 32'd0;

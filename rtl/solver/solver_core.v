@@ -19,6 +19,7 @@ module solver_core #(
     output     [10:0] step_cycle,
     output     [31:0] step_number,
     output     [31:0] step_phase,
+    output            step_wait,
     output     [31:0] phase_step,
     output     [31:0] phase_sample,
     output            sample_strobe,
@@ -64,6 +65,7 @@ module solver_core #(
     input             phy_link_up,
     input             pll_locked,
     output            fault_latched,
+    output            outputs_safe,
 
     output     [31:0] pole_zero,
     output     [31:0] breaker_state,
@@ -93,6 +95,7 @@ module solver_core #(
 
     // SCHEDULER
     wire        sched_ack, overrun, run;
+    wire        initial_wait, wait_next;
     wire [31:0] sched_rdata;
     solver_sched #(
         .LANES (LANES),
@@ -104,6 +107,7 @@ module solver_core #(
         .rst          (rst),
         .pps_sync     (pps_sync),
         .engine_done  (engine_done),
+        .wait_next    (wait_next),
         .reg_req      (reg_req),
         .reg_write    (reg_write),
         .reg_addr     (reg_addr),
@@ -117,6 +121,7 @@ module solver_core #(
         .step_cycle   (step_cycle),
         .step_number  (step_number),
         .step_phase   (step_phase),
+        .step_wait    (step_wait),
         .sample_strobe(sample_strobe),
         .sample_index (sample_index),
         .overrun      (overrun)
@@ -169,6 +174,8 @@ module solver_core #(
         .breaker_events(breaker_events),
         .late_zero_count(late_zero_count),
         .case_running  (case_running),
+        .initial_wait  (initial_wait),
+        .wait_next     (wait_next),
         .config_fault  (config_fault),
         .reg_req       (reg_req),
         .reg_write     (reg_write),
@@ -246,6 +253,7 @@ module solver_core #(
         .pll_locked   (pll_locked),
         .overrun      (overrun),
         .config_fault (config_fault),
+        .initial_wait (initial_wait),
         .reg_req      (reg_req),
         .reg_write    (reg_write),
         .reg_addr     (reg_addr),
@@ -253,6 +261,7 @@ module solver_core #(
         .reg_ack      (supervisor_ack),
         .reg_rdata    (supervisor_rdata),
         .fault_latched(fault_latched),
+        .outputs_safe (outputs_safe),
         .fault_flags  (fault_flags)
     );
 
@@ -261,7 +270,7 @@ module solver_core #(
         .rst          (rst),
         .din          (din),
         .dout         (dout),
-        .fault_latched(fault_latched),
+        .fault_latched(outputs_safe),
         .din_level    (din_level),
         .reg_req      (reg_req),
         .reg_write    (reg_write),

@@ -10,6 +10,7 @@ module solver_sched #(
 
     input             pps_sync,       // already synchronized
     input      [3:0]  engine_done,
+    input             wait_next,      // the next tick starts a wait for the initial state
 
     input             reg_req,
     input             reg_write,
@@ -25,6 +26,7 @@ module solver_sched #(
     output reg [10:0] step_cycle,
     output reg [31:0] step_number,
     output reg [31:0] step_phase,
+    output reg        step_wait,      // the present step waits for the initial state
     output reg        sample_strobe,
     output reg [4:0]  sample_index,
     output reg        overrun
@@ -69,7 +71,7 @@ module solver_sched #(
                     12'h000: reg_rdata <= 32'h4D525453;
                     12'h001: reg_rdata <= {16'd0, NODES[7:0], LANES[7:0]};
                     12'h002: reg_rdata <= {30'd0, pps_enable, run_bit};
-                    12'h003: reg_rdata <= {29'd0, holdover, tracking, running};
+                    12'h003: reg_rdata <= {28'd0, step_wait, holdover, tracking, running};
                     12'h004: reg_rdata <= step_number;
                     12'h005: reg_rdata <= pps_period;
                     12'h006: reg_rdata <= freq_trim;
@@ -150,7 +152,10 @@ module solver_sched #(
             phase_adjust = 2'sd0;
     end
 
+    // A case counts its steps from the tick that flips its initial state in,
+    // so every step of the wait before it, and that tick, are step 0.
     wire start_step = run && (!running || step_cycle == step_length - 11'd1);
+    wire count_on   = running && !step_wait && !wait_next;
     always @(posedge clk) begin
         if (rst || !run) begin
             running       <= 1'b0;
@@ -158,6 +163,7 @@ module solver_sched #(
             step_cycle    <= 11'd0;
             step_number   <= 32'd0;
             step_phase    <= 32'd0;
+            step_wait     <= 1'b0;
             step_length   <= NOMINAL;
             freq_acc      <= 32'sd0;
             phase_pending <= 12'sd0;
@@ -166,8 +172,9 @@ module solver_sched #(
             if (start_step) begin
                 running     <= 1'b1;
                 step_cycle  <= 11'd0;
-                step_number <= running ? step_number + 32'd1 : 32'd0;
-                step_phase  <= running ? step_phase + phase_step : 32'd0;
+                step_wait   <= wait_next;
+                step_number <= count_on ? step_number + 32'd1 : 32'd0;
+                step_phase  <= count_on ? step_phase + phase_step : 32'd0;
                 if (pps_enable) begin
                     freq_acc    <= (freq_adjust == 2'sd1)  ? freq_next - STEPS_PER_SECOND :
                                    (freq_adjust == -2'sd1) ? freq_next + STEPS_PER_SECOND : freq_next;
@@ -210,12 +217,14 @@ module solver_sched #(
     end
 
     // OVERRUN
+    // The engines are not armed while a case waits for its initial state, so
+    // the tick that ends a step of the wait is never an overrun.
     always @(posedge clk) begin
         if (rst) begin
             overrun  <= 1'b0;
             overruns <= 32'd0;
         end else begin
-            overrun <= run && running && start_step && engine_done != 4'hF;
+            overrun <= run && running && start_step && !step_wait && engine_done != 4'hF;
             if (overrun)
                 overruns <= overruns + 32'd1;
         end

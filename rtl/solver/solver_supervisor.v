@@ -12,6 +12,7 @@ module solver_supervisor (
     input             pll_locked,      // asynchronous
     input             overrun,
     input             config_fault,
+    input             initial_wait,    // a case waits for its initial state
 
     input             reg_req,
     input             reg_write,
@@ -21,6 +22,7 @@ module solver_supervisor (
     output reg [31:0] reg_rdata,
 
     output reg        fault_latched,
+    output reg        outputs_safe,    // to the links and the digital outputs
     output     [15:0] fault_flags
 );
 
@@ -68,22 +70,23 @@ module solver_supervisor (
     wire       block_hit = reg_req && reg_addr[15:12] == 4'h0 && reg_addr[11:4] == 8'h01;
     wire       rearm = block_hit && reg_write && reg_addr[3:0] == 4'h2 && fault_now == 9'd0;
     reg  [8:0] fault_latch;
+    wire       latched_next = rearm ? events != 9'd0
+                                    : fault_latched || fault_now != 9'd0 || events != 9'd0;
     assign fault_flags = {fault_latched, 6'd0, fault_latch};
     always @(posedge clk) begin
         if (rst) begin
             fault_latch   <= 9'h100;
             fault_latched <= 1'b1;
+            outputs_safe  <= 1'b1;
             host_timeout  <= 32'd100000;
             reg_ack       <= 1'b0;
             reg_rdata     <= 32'd0;
         end else begin
-            if (rearm) begin
-                fault_latch   <= events;
-                fault_latched <= events != 9'd0;
-            end else begin
-                fault_latch   <= fault_latch | fault_now | events;
-                fault_latched <= fault_latched || fault_now != 9'd0 || events != 9'd0;
-            end
+            fault_latch   <= rearm ? events : fault_latch | fault_now | events;
+            fault_latched <= latched_next;
+            // The outputs also stay safe while a case waits for its initial
+            // state. The OR is registered because the links synchronize it.
+            outputs_safe  <= latched_next || initial_wait;
             if (block_hit && reg_write && reg_addr[3:0] == 4'h3)
                 host_timeout <= reg_wdata;
             reg_ack   <= block_hit;

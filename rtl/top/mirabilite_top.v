@@ -236,6 +236,7 @@ module mirabilite_top (
     wire        step_tick;
     wire [10:0] step_cycle;
     wire [31:0] step_number;
+    wire        step_wait;
     wire [31:0] phase_step;
     wire [31:0] phase_sample;
     wire        engine_overrun;
@@ -291,6 +292,7 @@ module mirabilite_top (
     wire        rx_link_up;
     wire [1:0]  hb_ok;
     wire        fault_latched;
+    wire        outputs_safe;
 
     solver_core solver (
         .clk           (clk_solver),
@@ -302,6 +304,7 @@ module mirabilite_top (
         .step_cycle    (step_cycle),
         .step_number   (step_number),
         .step_phase    (step_phase),
+        .step_wait     (step_wait),
         .phase_step    (phase_step),
         .phase_sample  (phase_sample),
         .sample_strobe (sample_strobe),
@@ -341,6 +344,7 @@ module mirabilite_top (
         .phy_link_up   (phy_link_up),
         .pll_locked    (pll_sys_lock & pll_eth_lock),
         .fault_latched (fault_latched),
+        .outputs_safe  (outputs_safe),
         .pole_zero       (pole_zero),
         .breaker_state   (breaker_state),
         .active_slot     (active_slot),
@@ -363,6 +367,7 @@ module mirabilite_top (
         .rst        (rst_solver),
         .step_tick  (step_tick),
         .step_cycle (step_cycle),
+        .step_wait  (step_wait),
         .vbus_valid (vbus_valid),
         .vbus_node  (vbus_node),
         .vbus_v0    (vbus_v0),
@@ -529,7 +534,7 @@ module mirabilite_top (
         .sample_data   (out0_sample_data),
         .sample_full   (out0_sample_full),
         .frame_request (out0_frame_request),
-        .fault_latched (fault_latched),
+        .fault_latched (outputs_safe),
         .aout_clk      (aout0_clk),
         .aout_d        (aout0_d)
     );
@@ -544,7 +549,7 @@ module mirabilite_top (
         .sample_data   (out1_sample_data),
         .sample_full   (out1_sample_full),
         .frame_request (out1_frame_request),
-        .fault_latched (fault_latched),
+        .fault_latched (outputs_safe),
         .aout_clk      (aout1_clk),
         .aout_d        (aout1_d)
     );
@@ -597,7 +602,8 @@ module mirabilite_top (
     // STATUS NOT YET CONSUMED
     /* verilator lint_off UNUSED */
     wire unused = &{1'b0, host_activity, rx_bad_frames, rx_dropped_frames, step_phase, sample_strobe,
-                    sample_index, load_error, library_valid, engine_overrun, slave_req[14:12], slave_req[2]};
+                    sample_index, load_error, library_valid, engine_overrun, fault_latched,
+                    slave_req[14:12], slave_req[2]};
     /* verilator lint_on UNUSED */
 
 endmodule

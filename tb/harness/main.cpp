@@ -343,7 +343,7 @@ int main(int argc, char** argv)
     Check& check_registers = list.add("case register list written and read back");
     Check& check_bulk = list.add("bulk write and read back");
     Check& check_library_refused = list.add("library write refused while the case runs");
-    Check& check_start = list.add("case start and re-arm");
+    Check& check_start = list.add("case start at the first flip");
     Check& check_load = list.add("first matrix load and flip");
     Check& check_banks = list.add("bank ownership rules");
     Check& check_vbus = list.add("node voltages against the model");
@@ -469,6 +469,11 @@ int main(int argc, char** argv)
     const Signal fault_latched = solver.signal("fault_latched");
     const Signal hb_ok = solver.signal("hb_ok");
     const Signal rx_link_up = solver.signal("rx_link_up");
+    const Signal solver_req = solver.signal("reg_req");
+    const Signal solver_write = solver.signal("reg_write");
+    const Signal solver_addr = solver.signal("reg_addr");
+    const Signal solver_wdata = solver.signal("reg_wdata");
+    const Signal engine_overrun = engines.signal("overrun");
     const Signal ibus_valid = engines.signal("ibus_valid");
     const Signal ibus_index = engines.signal("ibus_index");
     const Signal ibus_data = engines.signal("ibus_data");
@@ -515,10 +520,19 @@ int main(int argc, char** argv)
     long loads_started = 0, loads_done = 0, flips = 0, coef_in_load = 0, lane_writes = 0;
     Time load_start_time = 0, first_load_time = 0, run_time = 0;
     long first_flip_step = -1;
-    bool restart_sent = false;
-    bool watch_conditions = false;  // from REARM to the FAULT_LATCH reply
-    uint32_t conditions_seen = 0;   // supervisor bits of the conditions seen meanwhile
+    bool watch_conditions = false;  // from REARM on
+    uint32_t conditions_seen = 0;   // supervisor bits of the conditions seen since REARM
+    uint32_t conditions_ever = 0;   // and since the start of the run
     bool aligned = false;        // from the tick of case step 0
+    // Case start: from the START write to the tick that flips the initial
+    // state in, and the step after that tick.
+    bool case_waiting = false;
+    long start_cycle = -1, wait_ticks = 0, flip_cycle = -1;
+    Time start_time = 0, flip_time = 0;
+    bool step0_done = false, step1_seen = false;
+    std::string latch_note;
+    long cycles_since_solver_reset = 0;
+    bool fault_latched_before = false;
     bool engines_armed = false;  // in the step that the last tick started
     bool load_cut = false;
     bool compare_steps = true;  // until a solver-domain reset
@@ -589,7 +603,8 @@ int main(int argc, char** argv)
         host.send(status);
     };
 
-    std::vector<RegisterWrite> engine_run_writes;
+    long engines_armed_by_list = 0;
+    const uint32_t kDoutPattern = 0x0000A55A;  // live digital outputs, to see the safe state in the wait
     const auto host_load_case = [&]() {
         // The library is preloaded into the SDRAM model, which stands for a
         // bulk load before this run, so the host only marks it valid.
@@ -630,15 +645,12 @@ int main(int argc, char** argv)
             return;
         }
 
-        // The engines' CONTROL writes are held back until the case is
-        // aligned, because an armed engine would step its machines on the
-        // zero voltages of every step before the first flip.
-        std::vector<RegisterWrite> listed;
+        // The whole list is written, the engines' CONTROL words with RUN
+        // among them, because the engines take no step until case step 0.
+        const std::vector<RegisterWrite>& listed = case_registers;
         for (const RegisterWrite& w : case_registers)
-            if ((w.address >> 12) >= 0x4 && (w.address >> 12) <= 0x7 && (w.address & 0xFFF) == 0)
-                engine_run_writes.push_back(w);
-            else
-                listed.push_back(w);
+            if ((w.address >> 12) >= 0x4 && (w.address >> 12) <= 0x7 && (w.address & 0xFFF) == 0 && (w.value & 1))
+                ++engines_armed_by_list;
 
         // Register list, in runs of consecutive addresses inside one block.
         size_t at = 0;
@@ -717,7 +729,24 @@ int main(int argc, char** argv)
         }
     };
 
+    // A FAULT_LATCH reply is explained when it holds no overrun and no
+    // configuration fault, the reset bit only where allowed, and every other
+    // bit belongs to a condition that the harness saw in the given set.
+    const auto latch_explained = [](uint32_t latched, uint32_t seen, bool reset_allowed) {
+        const uint32_t allowed = (seen & 0x3F) | (reset_allowed ? 0x100u : 0u);
+        return (latched & 0x7FFFFE00) == 0 && (latched & 0x1FF & ~allowed) == 0 &&
+               ((latched & 0x1FF) != 0) == ((latched >> 31) != 0);
+    };
+
+    // CASE START
+    // The host writes START and RUN once the whole list is in, and re-arms
+    // the supervisor for what latched since reset: the reset itself and the
+    // links and PHY coming up. The first flip of the initial state is case
+    // step 0, which the harness checks from the design's own signals.
     const auto host_start = [&]() {
+        if (engines_armed_by_list == 0)
+            host.run([&](Time) { check_start.fail(now, "the register list arms no engine"); });
+        host.send(host.write(0x1001, {kDoutPattern}, "DOUT before the case start"));
         host.send(host.write(0x1007, {1}, "CASE_CONTROL START"));
         host::Request run = host.write(0x0002, {1}, "CONTROL RUN");
         run.on_reply = [&](const host::Reply& reply) {
@@ -729,39 +758,15 @@ int main(int argc, char** argv)
         host.wait("every supervisor condition clear", [&](Time) {
             return rx_link_up.get() && hb_ok.get() == 3 && phy_link_up.get() && sys_lock.get() && eth_lock.get();
         }, 200 * kUs);
-    };
-
-    // CASE ALIGNMENT
-    // The model's step 0 has the initial state resident, zero partial
-    // injections and the initial engine states, and its phase and event steps
-    // count from there. The design counts steps from RUN and flips the
-    // initial state in only after its load, so the host stops the scheduler
-    // after the first flip, arms the engines and sets RUN again. The steps
-    // before that are overruns, which the re-arm clears.
-    const auto host_align = [&]() {
-        host::Request state = host.read(0x1006, 1, "CASE read after the first flip");
-        state.on_reply = [&](const host::Reply& reply) {
-            check_start.expect(reply.status == host::kOk && reply.words.size() == 1 && (reply.words[0] & 1),
-                               now, "CASE does not read started after the first flip");
+        host::Request before = host.read(0x0011, 1, "FAULT_LATCH before REARM");
+        before.on_reply = [&](const host::Reply& reply) {
+            const uint32_t latched = reply.words.empty() ? ~0u : reply.words[0];
+            check_start.expect(reply.status == host::kOk && reply.words.size() == 1 && (latched & 0x100) &&
+                                   latch_explained(latched, conditions_ever, true),
+                               now, "FAULT_LATCH before REARM reads " + hex(latched) + " with conditions " +
+                                        hex(conditions_ever) + " seen since the run began");
         };
-        host.send(state);
-        host.send(host.write(0x0002, {0}, "CONTROL stop after the first flip"));
-        if (engine_run_writes.empty())
-            check_start.fail(now, "the register list arms no engine");
-        for (const RegisterWrite& w : engine_run_writes)
-            host.send(host.write(w.address, {w.value}, "engine CONTROL at " + hex(w.address)));
-        host.run([&](Time) { restart_sent = true; });
-        host::Request run = host.write(0x0002, {1}, "CONTROL RUN for case step 0");
-        run.on_reply = [&](const host::Reply& reply) {
-            check_start.expect(reply.status == host::kOk, now, "RUN for case step 0 answered " +
-                                                                   std::string(host::status_name(reply.status)));
-            run_time = now;
-        };
-        host.send(run);
-        // REARM is ignored while a condition is present.
-        host.wait("every supervisor condition clear before REARM", [&](Time) {
-            return rx_link_up.get() && hb_ok.get() == 3 && phy_link_up.get() && sys_lock.get() && eth_lock.get();
-        }, 200 * kUs);
+        host.send(before);
         // A condition that comes up after REARM latches again, as the bad
         // input frames of the fault scenario do, so its bits may read back set.
         host.run([&](Time) {
@@ -769,18 +774,62 @@ int main(int argc, char** argv)
             conditions_seen = 0;
         });
         host.send(host.write(0x0012, {1}, "REARM"));
-        host::Request latch = host.read(0x0011, 1, "FAULT_LATCH read");
+        host::Request latch = host.read(0x0011, 1, "FAULT_LATCH after REARM");
         latch.on_reply = [&](const host::Reply& reply) {
-            watch_conditions = false;
             const uint32_t latched = reply.words.empty() ? ~0u : reply.words[0];
-            const bool explained = (latched & 0x7FFFFE00) == 0 && (latched & 0x1FF & ~conditions_seen) == 0 &&
-                                   ((latched & 0x1FF) != 0) == ((latched >> 31) != 0);
+            check_start.expect(reply.status == host::kOk && reply.words.size() == 1 &&
+                                   latch_explained(latched, conditions_seen, false),
+                               now, "FAULT_LATCH after REARM reads " + hex(latched) + " with conditions " +
+                                        hex(conditions_seen) + " seen since REARM");
+        };
+        host.send(latch);
+        host::Request status = host.read(0x0003, 2, "STATUS and STEP_NUMBER in the wait");
+        status.on_reply = [&](const host::Reply& reply) {
+            if (first_flip_step >= 0)
+                return;
+            check_start.expect(reply.status == host::kOk && reply.words.size() == 2 && (reply.words[0] & 9) == 9 &&
+                                   reply.words[1] == 0,
+                               now, "STATUS " + (reply.words.empty() ? std::string("nothing") : hex(reply.words[0])) +
+                                        " and STEP_NUMBER " +
+                                        (reply.words.size() < 2 ? std::string("nothing") : hex(reply.words[1])) +
+                                        " before the first flip");
+        };
+        host.send(status);
+    };
+
+    // After the first flip no overrun is counted, and nothing but a
+    // condition seen since REARM is latched.
+    const auto host_first_flip = [&]() {
+        host::Request state = host.read(0x1006, 1, "CASE read after the first flip");
+        state.on_reply = [&](const host::Reply& reply) {
+            check_start.expect(reply.status == host::kOk && reply.words.size() == 1 && (reply.words[0] & 3) == 1,
+                               now, "CASE reads " + (reply.words.empty() ? std::string("nothing") : hex(reply.words[0])) +
+                                        " after the first flip");
+        };
+        host.send(state);
+        host::Request status = host.read(0x0003, 1, "STATUS after the first flip");
+        status.on_reply = [&](const host::Reply& reply) {
+            check_start.expect(reply.status == host::kOk && reply.words.size() == 1 && (reply.words[0] & 9) == 1,
+                               now, "STATUS reads " + (reply.words.empty() ? std::string("nothing") : hex(reply.words[0])) +
+                                        " after the first flip");
+        };
+        host.send(status);
+        host::Request overruns = host.read(0x0009, 1, "OVERRUNS after the first flip");
+        overruns.on_reply = [&](const host::Reply& reply) {
+            check_start.expect(reply.status == host::kOk && reply.words.size() == 1 && reply.words[0] == 0, now,
+                               "OVERRUNS reads " + (reply.words.empty() ? std::string("nothing") : hex(reply.words[0])) +
+                                   " after the first flip");
+        };
+        host.send(overruns);
+        host::Request latch = host.read(0x0011, 1, "FAULT_LATCH after the first flip");
+        latch.on_reply = [&](const host::Reply& reply) {
+            const uint32_t latched = reply.words.empty() ? ~0u : reply.words[0];
+            const bool explained = latch_explained(latched, conditions_seen, false);
             check_start.expect(reply.status == host::kOk && reply.words.size() == 1 && explained, now,
-                               "FAULT_LATCH after REARM reads " +
-                                   (reply.words.empty() ? std::string("nothing") : hex(latched)) +
-                                   " with conditions " + hex(conditions_seen) + " seen since REARM");
+                               "FAULT_LATCH after the first flip reads " + hex(latched) + " with conditions " +
+                                   hex(conditions_seen) + " seen since REARM");
             if (explained && latched != 0)
-                check_start.note = "FAULT_LATCH " + hex(latched) + " from conditions that came up after REARM";
+                latch_note = ", FAULT_LATCH " + hex(latched) + " from conditions that came up after REARM";
         };
         host.send(latch);
     };
@@ -1262,12 +1311,49 @@ int main(int argc, char** argv)
                     vbus_now.clear();
                     vbus_step = -1;
                 }
-                if (restart_sent && !aligned && step == 0)
-                    aligned = true;
+                if (case_waiting) {
+                    if (step != 0)
+                        check_start.fail(now, "tick " + std::to_string(wait_ticks) + " after START carries step " +
+                                                  std::to_string(step) + " before the first flip");
+                    if (bank_flip.get()) {
+                        case_waiting = false;
+                        flip_cycle = solver_cycles;
+                        flip_time = now;
+                        aligned = true;
+                    } else
+                        ++wait_ticks;
+                } else if (flip_cycle >= 0 && !step1_seen) {
+                    step1_seen = true;
+                    check_start.expect(step == 1, now, "the tick after the first flip carries step " +
+                                                           std::to_string(step));
+                    check_start.expect(step0_done, now, "the engines did not reach END in case step 0");
+                    check_start.expect(fault_latched.get() || top->dout == kDoutPattern, now,
+                                       "dout " + hex(uint32_t(top->dout)) + " in case step 1, DOUT " +
+                                           hex(kDoutPattern));
+                }
                 engines_armed = aligned;
                 if (done_waiting_flip)
                     ++flip_after_done_ticks;
             }
+            // START as the solver core takes it from the register bus.
+            if (solver_req.get() && solver_write.get() && solver_addr.get() == 0x1007 && (solver_wdata.get() & 1) &&
+                first_flip_step < 0 && !case_waiting) {
+                case_waiting = true;
+                start_cycle = solver_cycles;
+                start_time = now;
+            }
+            if (case_waiting) {
+                if (engine_done.get() == 0xF)
+                    check_start.fail(now, "engine_done in a step before the first flip");
+                if (ibus_valid.get())
+                    check_start.fail(now, "element-current word before the first flip");
+                if (engine_overrun.get())
+                    check_start.fail(now, "engine overrun before the first flip");
+                if (solver_cycles > start_cycle + 8 && top->dout != 0)
+                    check_start.fail(now, "dout " + hex(uint32_t(top->dout)) + " before the first flip");
+            }
+            if (flip_cycle >= 0 && !step1_seen && engine_done.get() == 0xF)
+                step0_done = true;
             if (!engines_done_seen && engine_done.get() == 0xF && ticks > 0 && cycle > 0) {
                 engines_done_seen = true;
                 worst_engine_cycle = std::max(worst_engine_cycle, cycle);
@@ -1283,7 +1369,8 @@ int main(int argc, char** argv)
                 case_flip_incomplete.expect(standby_valid.get() != 0, now, "bank_flip while standby_valid is low");
                 if (first_flip_step < 0) {
                     first_flip_step = step;
-                    host_align();
+                    check_start.expect(step == 0, now, "the first flip is at step " + std::to_string(step));
+                    host_first_flip();
                     case_flip_incomplete.expect(done_waiting_flip && flip_after_done_ticks == 1, now,
                                                 "first flip is not at the first tick after load_done");
                 }
@@ -1347,8 +1434,10 @@ int main(int argc, char** argv)
 
 
             // SAFE STATE
-            if (fault_latched.get() && top->dout != 0)
-                check_safe.fail(now, "dout not 0 while fault_latched");
+            // dout is registered once behind the supervisor.
+            if (fault_latched_before && top->dout != 0)
+                check_safe.fail(now, "dout not 0 in the cycle after one with fault_latched");
+            fault_latched_before = fault_latched.get() != 0;
             for (int c = 0; c < 2; ++c)
                 if (heartbeat_stop[size_t(c)] && !card[c].heartbeat_enable &&
                     now > heartbeat_stop[size_t(c)] + 3500 * kNs) {
@@ -1442,7 +1531,8 @@ int main(int argc, char** argv)
                     st.written.push_back(st.codes);
                     if (st.written.size() > 64)
                         st.written.pop_front();
-                    if (compare_steps && aligned) {
+                    // A set begun in the last step of the wait belongs to no case step.
+                    if (compare_steps && aligned && start >= flip_cycle) {
                         st.starts[start_step].push_back(start_cycle);
                         st.codes_by_step[start_step].push_back(st.codes);
                         st.used_by_step[start_step].push_back(st.used);
@@ -1482,11 +1572,20 @@ int main(int argc, char** argv)
                     check_input.expect(found, now, "demodulator read a frame the input card never sent");
                 }
             }
-            if (watch_conditions) {
+            {
                 const uint32_t heartbeats = uint32_t(hb_ok.get());
-                conditions_seen |= (rx_link_up.get() ? 0u : 1u) | ((heartbeats & 1) ? 0u : 2u) |
-                                   ((heartbeats & 2) ? 0u : 4u) | (phy_link_up.get() ? 0u : 16u) |
-                                   (sys_lock.get() && eth_lock.get() ? 0u : 32u);
+                const uint32_t conditions = (rx_link_up.get() ? 0u : 1u) | ((heartbeats & 1) ? 0u : 2u) |
+                                            ((heartbeats & 2) ? 0u : 4u) | (phy_link_up.get() ? 0u : 16u) |
+                                            (sys_lock.get() && eth_lock.get() ? 0u : 32u);
+                // The supervisor's synchronizers hold the PHY link and PLL
+                // lock low from a solver-domain reset until two cycles after it.
+                if (domain_reset[0].get())
+                    cycles_since_solver_reset = 0;
+                else
+                    ++cycles_since_solver_reset;
+                conditions_ever |= conditions | (cycles_since_solver_reset <= 3 ? 0x30u : 0u);
+                if (watch_conditions)
+                    conditions_seen |= conditions;
             }
 #ifdef WITH_MODEL
             if (demod.present()) {
@@ -1515,6 +1614,9 @@ int main(int argc, char** argv)
                 bool zero = true;
                 for (int16_t v : frame.samples)
                     zero = zero && v == 0;
+                if (start_time && frame.end > start_time + 15 * kUs && (!flip_time || frame.end < flip_time) && !zero)
+                    check_start.fail(frame.end, "card " + std::to_string(c) + " frame " +
+                                                    std::to_string(frame.sequence) + " is not zero before the first flip");
                 auto found = std::find(written.begin(), written.end(), frame.samples);
                 if (found != written.end()) {
                     written.erase(written.begin(), found + 1);
@@ -1601,6 +1703,20 @@ int main(int argc, char** argv)
     if (!host.idle())
         check_sessions.fail(now, "host script not finished, waiting at '" + host.steps.front().label + "'");
 
+    if (start_cycle < 0)
+        check_start.missing = "START never reached the solver core";
+    else if (flip_cycle < 0)
+        check_start.fail(now, "no first flip after START");
+    else if (!step1_seen)
+        check_start.fail(now, "no tick after the first flip");
+    if (!solver_req.present() || !engine_overrun.present())
+        check_start.fail(now, "register bus or engine overrun probe not found");
+    if (flip_cycle >= 0) {
+        char text[96];
+        std::snprintf(text, sizeof text, "START at %.1f us, %ld ticks of step 0 in the wait, first flip at %.1f us",
+                      board::to_us(start_time), wait_ticks, board::to_us(flip_time));
+        check_start.note = text + latch_note;
+    }
     check_load.note = std::to_string(loads_started) + " loads, " + std::to_string(loads_done) + " done, " +
                       std::to_string(loads_aborted) + " aborted, " + std::to_string(flips) + " flips, first load " +
                       std::to_string(board::to_us(first_load_time)) + " us, first flip at step " +

@@ -560,16 +560,28 @@ def case_random(seed, length, steps):
 
 
 def case_control():
-    """Overrun, a refused assembler read, a reset in mid-run and accesses in
-    the first cycle after it."""
+    """Steps of a case waiting for its initial state, an overrun, a refused
+    assembler read, a reset in mid-run and accesses in the first cycle after
+    it."""
     c = Case("control", 4)
     c.program = [encode("LDA", b=k) if k % 2 else encode("INJ", dst=k % 128)
                  for k in range(400)] + [encode("END")]
     c.start = 1600
     c.load()
     c.write(block(0, 0), 1)
+    # RUN is set, but no step of the wait is armed: the array stays idle,
+    # serves the assembler and counts no overrun at the tick that ends it
+    c.emit("h", 1)
     c.emit("L", STEP)
+    for _ in range(2):
+        c.emit("c", 0)
+        c.emit("c", 1700)
+        c.emit("a", 0)
+        c.emit("p", 3, 0, 0, 0, 0)
+        c.read(block(1, 2), 0)
+    c.emit("h", 0)
     c.emit("c", 0)
+    c.emit("k", 0)
     c.emit("c", 1700)
     # the engines are busy, so the read is refused and returns zero
     c.emit("p", 3, 0, 0, 0, 0)

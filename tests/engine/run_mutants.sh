@@ -89,4 +89,7 @@ plant map_aliases_control engine_array.v \
     "req_area == AREA_CONTROL && (1'b1 || req_offset[9:2] == 8'd0) &&"
 plant reset_keeps_stage1 engine_core.v \
     "            valid1 <= 1'b0;" "            valid1 <= 1'b1;"
+plant armed_while_waiting engine_array.v \
+    "wire        arm_now   = step_tick ? run && !step_wait : armed;" \
+    "wire        arm_now   = step_tick ? run && (!step_wait || run) : armed;"
 exit $missed

@@ -5,6 +5,7 @@ module tb_engine;
     reg          rst = 1'b1;
     reg          step_tick = 1'b0;
     reg  [10:0]  step_cycle = 11'd0;
+    reg          step_wait = 1'b0;
     reg  [31:0]  pole_zero = 32'd0;
     reg          vbus_valid = 1'b0;
     reg  [6:0]   vbus_node = 7'd0;
@@ -27,7 +28,7 @@ module tb_engine;
 
     engine_array dut (
         .clk(clk), .rst(rst),
-        .step_tick(step_tick), .step_cycle(step_cycle),
+        .step_tick(step_tick), .step_cycle(step_cycle), .step_wait(step_wait),
         .pole_zero(pole_zero),
         .vbus_valid(vbus_valid), .vbus_node(vbus_node),
         .vbus_v0(vbus_v0), .vbus_v1(vbus_v1),
@@ -215,6 +216,11 @@ module tb_engine;
                                  pinj_data3, a2, a3, a4, a5);
                         errors = errors + 1;
                     end
+                end
+                "h": begin
+                    n = $fscanf(fd, "%h", a1);
+                    if (n != 1) fail("bad h line");
+                    step_wait = a1[0];
                 end
                 "z": begin
                     n = $fscanf(fd, "%h", a1);

@@ -234,6 +234,43 @@ module tb_solver_core;
         end
     end
 
+    // CASE START
+    // From START to the tick that flips the initial state in, every tick is
+    // step 0 and starts an unarmed step, so the engines never report done
+    // and the outputs stay safe. The flip tick is step 0 of the case.
+    reg     waiting = 1'b0, after_flip = 1'b0;
+    integer wait_ticks = 0, wait_errors = 0, flip_checks = 0;
+    always @(posedge clk)
+        if (waiting) begin
+            if (dout !== 32'd0) begin
+                if (wait_errors < 4)
+                    $display("FAIL dout %h while the case waits", dout);
+                wait_errors = wait_errors + 1;
+            end
+            if (step_tick && (step_number !== 32'd0 || dut.step_wait !== !bank_flip)) begin
+                if (wait_errors < 4)
+                    $display("FAIL tick of step %0d, step_wait %b, bank_flip %b while the case waits",
+                             step_number, dut.step_wait, bank_flip);
+                wait_errors = wait_errors + 1;
+            end
+            if (step_tick && !bank_flip)
+                wait_ticks = wait_ticks + 1;
+            if (step_tick && bank_flip) begin
+                waiting     <= 1'b0;
+                after_flip  <= 1'b1;
+                engine_done <= 4'hF;
+                flip_checks = flip_checks + 1;
+            end
+        end else if (after_flip && step_tick) begin
+            after_flip <= 1'b0;
+            if (step_number !== 32'd1 || dut.step_wait !== 1'b0 || dout !== 32'hA5A5_0F0F) begin
+                $display("FAIL step %0d, step_wait %b, dout %h at the tick after the first flip",
+                         step_number, dut.step_wait, dout);
+                wait_errors = wait_errors + 1;
+            end
+            flip_checks = flip_checks + 1;
+        end
+
     // PPS SOURCE
     reg     pps_on = 1'b0;
     integer pps_count = 0;
@@ -467,8 +504,17 @@ module tb_solver_core;
         register_write(16'h0008, 32'h1000_0000);
 
         // RUN WITH PPS
+        engine_done <= 4'h0;
         register_write(16'h1007, 32'd1);
+        repeat (4) @(posedge clk);
+        waiting <= 1'b1;
         register_write(16'h0002, 32'd3);
+        @(posedge step_tick);
+        repeat (20) @(posedge clk);
+        register_read(16'h0004);
+        check(read_value == 32'd0, "STEP_NUMBER while the case waits");
+        register_read(16'h0003);
+        check(read_value[3] && read_value[0], "STATUS while the case waits");
         // The first edge is taken five cycles before a tick, which needs the
         // shortening branch of the phase rule.
         @(posedge step_tick);
@@ -507,6 +553,8 @@ module tb_solver_core;
         check(breaker_events == 16'd1 && late_zero_count == 16'd0, "capture counts");
         check(status_errors == 0, "arcing_set or breaker_state against the step");
         check(event_errors == 0 && events_taken == 1, "event lookup");
+        check(wait_errors == 0 && wait_ticks >= 2 && flip_checks == 2, "case start");
+        $display("case start: %0d ticks of the wait, then step 0 at the flip", wait_ticks);
         $display("pole zeros at steps %0d %0d %0d", zero_step[0], zero_step[1], zero_step[2]);
         register_read(16'h1006);
         check(read_value[0] && !read_value[3], "case not running or faulted");

@@ -57,7 +57,7 @@ or working tree and the run record they come from.
 | Matrix load time | 395.6 µs at 120 nodes and 431.4 µs at 126 nodes with capture and bulk reads at full rate (limits 529 and 578 µs); 388.9 µs in the top-level full scenario | `tb_sdram_subsystem` at 1e97267, `runs/tb-full-02.md` |
 | Step schedule | V bus at cycles 1,344 to 1,403, injections ready at 1,644, margin 229 cycles (12.2%) to 1,873; 169 cycles (9.0%) at 126 nodes; the reference program's END issues at cycle 1,836 (limit 1,856) and the engines finish by cycle 1,837 in the full scenario | `tb_solver_datapath` (12 lanes, 120 and 126 nodes) and `tb/run.sh full` on the working tree of the shared rounders; `runs/tb-full-02.md` for the earlier schedule |
 | Unit timing out of context | lane 145.3/144.3 MHz, compensation unit 122.4/117.6 MHz, engines 103.2 MHz on one seed, link cores 160 to 172 and 152 to 158 MHz, SDRAM domain 136 to 150 MHz, host link clk_eth_tx 187.3/186.5/188.3 MHz | `runs/ooc-units.md`, solver chapter |
-| Top-level testbench, short scenario | 31 of 31 checks pass; every injection, node voltage and output code equals the bit-exact model over the 42 steps compared, with clocks, resets of each domain alone and an access after each, link frames, host rules, the first load and flip, bank rules and the safe state | `tb/run.sh short`, `doc/spec/testbench.rst` |
+| Top-level testbench, short scenario | 31 of 31 checks pass; every injection, node voltage and output code equals the bit-exact model over the 41 steps compared, with the case started by the image itself at the first flip, clocks, resets of each domain alone and an access after each, link frames, host rules, the first load and flip, bank rules and the safe state | `tb/run.sh short`, `doc/spec/testbench.rst` |
 | Four-state run and post-synthesis smoke test | no unknown control output after reset in Icarus (5 of 5 groups); the synthesized netlist locks its PLLs, sends link frames, answers register reads and initializes the SDRAM (7 of 7) | `runs/release-checks-01.md` |
 
 ### Open
@@ -69,7 +69,7 @@ or working tree and the run record they come from.
 | Size | 66,283 TRELLIS_COMB (79%), 60,668 flip-flops, 146 DP16KD and 143 MULT18X18D after packing, against the 50,600-LUT estimate and 88 multipliers; the lane cut saved 6,371 LUTs, and the tails, the fine rotation and the 35-bit port matrices added about 3,000 LUTs and 8 multipliers | `make pack` at abeb4b2 (CI run), `runs/pnr-04-floorplanned-lanes.md` |
 | Full route of the present design | not routed: run 05 (e8af3c9, 79% fill) placed all four seeds, and router2 turned back up after 22,682 to 26,451 overused wires; run 04 (lanes floorplanned, 77% fill) stopped at 13,844 at best; only run 02 (older RTL, 68% fill) has routed | `runs/pnr-05-present-design.md`, `runs/pnr-04-floorplanned-lanes.md`, `runs/pnr-02-first-full-route.md` |
 | Line coverage | 86.2% of the RTL's lines over the short and fault scenarios and 86.9% with the full scenario added, below the 90% bar; capture is never enabled and half of the fine-rotation table's entries are not reached | `runs/release-checks-01.md` |
-| Case start | no chapter gives the host's start sequence; the testbench arms the engines at the first flip, and the solver and engine chapters should make the image do so itself | `doc/spec/testbench.rst` |
+| Case start | the image starts a case itself, with case step 0 at the tick that flips the initial state in; the waiting steps solve on whichever bank was active at START with the static sources injected, so after an END and a new START, or in a case with static sources, the output stages hold the last waiting step's envelope until step 0's V bus, which no test covers | solver chapter, Case start; `doc/spec/testbench.rst` |
 | Thirteenth lane | not built or closed | |
 | Release checks not yet run | the four-seed full route on the present design and latency and ramp measurements at full length | |
 | Interface budgets | SDRAM and RGMII budgets rest on assumed figures, not checked against a routed, pinned design | SDRAM and host link chapters |

@@ -51,18 +51,23 @@ The cosine is ``C(p) = S((p + 1024) mod 4096)``. Both are 18-bit signed.
 Output stage
 ------------
 
-Each channel holds one complex envelope ``E`` (C18), zero after reset. A
-channel set to a node voltage takes ``vbus_v0`` or ``vbus_v1`` in the cycle
-after the V bus carries its node. A channel set to an element current takes
-``ibus_data`` in the cycle after ``ibus_valid`` with its index. The envelope is
-held until the next update. There is no extrapolation.
+Each stage keeps a snapshot of both buses: the latest value carried for every
+node (``vbus_v0`` for node ``vbus_node`` and ``vbus_v1`` for the node after
+it, while ``vbus_valid`` is set) and for every element current (``ibus_data``
+for ``ibus_index``, in the ``ibus_valid`` cycle). The envelope ``E`` (C18) of a
+channel is the snapshot entry that its ``SELECT`` register names. An entry that
+has not been carried since the reset reads as zero. The envelope is held until
+its source is carried again, and there is no extrapolation.
 
 A sample set starts at the first cycle ``s`` after a frame request from the
 TX link in which the phase is valid. Channel ``k`` reads its envelope in cycle
-``s + 2 + k``, so it sees every bus update up to cycle ``s + 1 + k``. An update
-carried by the bus in cycle ``s + 1 + k`` is in the sample, and one carried in
-cycle ``s + 2 + k`` waits for the next set. The whole set uses the phase of
-cycle ``s``. For channel ``k`` with envelope ``(Er, Ei)``,
+``s + 2 + k``, from the source that ``SELECT_k`` names in cycle ``s + k``, and
+sees every update of that source carried up to cycle ``s + 1 + k``. An update
+carried in cycle ``s + 1 + k`` is in the sample, and one carried in cycle
+``s + 2 + k`` waits for the next set. Any number of channels can select the
+same source. A new ``SELECT_k`` value shows the latest value of its own source
+at the next read, not the envelope that the channel showed before. The whole
+set uses the phase of cycle ``s``. For channel ``k`` with envelope ``(Er, Ei)``,
 gain ``G`` (18-bit signed, 16,384 is unity) and ``p = phi[31:20]``:
 
 ``y = Er * C(p) - Ei * S(p)`` (exact, 37 bits)
@@ -77,6 +82,64 @@ the code of channel ``k`` is written in cycle ``s + 8 + k`` and a set is
 exactly 16 words.
 
 The model takes the start cycles ``s`` as input.
+
+Snapshot memories
+-----------------
+
+The bus inputs are registered once, and the snapshot is written one cycle
+after the bus carries it. Node pairs go into a 64 x 72 memory (two EBRs) and
+element currents into a 256 x 36 memory (one EBR). Each bus has its own
+memory, so both can be carried in the same cycle. Only the input registers
+load from the buses, so every bus bit has a fanout of one in each stage.
+
+The set sequencer runs two cycles ahead of the reads. In cycle ``s + k`` it
+registers ``SELECT_k`` as the read address of both memories. The memory
+output is registered once more in the fabric, because the EBR's own output is
+slow. The memory then holds the bus cycles up to ``s + k - 1``, and the writes
+of bus cycles ``s + k`` and ``s + 1 + k`` are compared with the address and
+forwarded, the later one first. A read of an entry in the cycle in which it is
+written is undefined in the EBR, and it is always one of the forwarded cases.
+
+A memory cannot be reset, so every entry has a seen flag that its first write
+sets, and an entry whose flag is clear reads as zero. The 320 flags sit in LUT
+RAM words of 16 bits (4 words for the node pairs, 16 for the elements), which
+are not reset either. Each word therefore has a valid bit, which the reset
+clears. A word without its valid bit reads as zero, and its first write after
+the reset stores only its own flag and sets the valid bit.
+
+We synthesized the stage alone (``synth_ecp5 -nowidelut`` on
+``io_out_stage`` with ``io_phase`` and ``io_sine_rom``) and placed and routed
+it with ``nextpnr-ecp5 --out-of-context --freq 100`` on seeds 1 and 2, a
+third above ``clk_solver``. The first row is dd6a42d and the second its
+working tree with the snapshot memories:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Envelope hold
+     - LUT4
+     - CCU2C
+     - FF
+     - DPR16X4
+     - EBR
+     - MULT18X18D
+     - Routed
+   * - One register per channel
+     - 2,974
+     - 140
+     - 1,669
+     - 0
+     - 1
+     - 6
+     - 110.75, 108.55 MHz
+   * - Snapshot memories
+     - 1,757
+     - 143
+     - 1,415
+     - 16
+     - 4
+     - 6
+     - 106.61, 114.68 MHz
 
 Sample timing
 -------------
@@ -174,8 +237,8 @@ Reset
 -----
 
 A ``clk_solver`` reset returns every register to its reset value, so both
-kinds of unit are disabled and every select and gain is zero. Envelopes,
-window sums and counts are cleared, and a set, a sample or a write in the
+kinds of unit are disabled and every select and gain is zero. Every snapshot
+entry reads as zero, window sums and counts are cleared, and a set, a sample or a write in the
 pipeline is dropped. While the reset is asserted no unit reads a sample,
 writes a code or an injection, or acknowledges a register request. A request
 in the first cycle after the reset is acknowledged in the next cycle, and a
@@ -246,7 +309,7 @@ the pins to the output CRC word at the pins.
      - 25.03
      - 25.03
    * - Window close (cycle 1,013) to value on the bus
-     - 5.37 (cycle 1,416)
+     - 5.51 (cycle 1,426)
      - 8.57 (cycle 1,656)
    * - Wait for the channel's next read
      - 1.00
@@ -255,10 +318,10 @@ the pins to the output CRC word at the pins.
      - 0.88
      - 0.88
    * - Total
-     - 32.41
+     - 32.55
      - 35.61
    * - Margin against 36 µs
-     - 3.59
+     - 3.45
      - 0.39
 
 The read-to-pins figure is the 500 ns from the request at beat 50 to the next
@@ -281,3 +344,17 @@ steps at a tick. ``COUNT_0`` must then read 12 to 15 in the first step and 24
 to 26 in the next. The units are reset twice in mid-traffic, once during the
 injection writes and once during a sample set, with the checks above on every
 port.
+
+Directed sets then drive the buses cycle by cycle. Each checked channel must
+show one envelope where a wrong rule would show another, and the two must give
+different codes:
+
+- node 10 carried in cycles ``s + 3`` and ``s + 4`` and read by channels 2 and
+  3, so channel 2 takes the first value and channel 3 the second
+- element 7 carried in ``s + 6``, in the same cycle as a node pair, and again
+  in ``s + 7``, read by channel 5, and both late values in the next set
+- ``SELECT_6`` changed between sets to a node carried before the change, and
+  ``SELECT_7`` to a node not carried since the reset
+- a unit reset with nothing carried after it, and then one node carried
+- ``SELECT_9`` written so that it is held from ``s + 9``, which is used, and
+  ``SELECT_10`` held from ``s + 11``, which is not

@@ -83,28 +83,11 @@ module io_out_stage #(
 
     wire status_clear = reg_hit && reg_write && reg_addr[11:0] == 12'h001;
 
-    // ENVELOPE HOLD
-    reg [35:0] envelope [0:15];
-    integer held;
-
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
-            for (held = 0; held < 16; held = held + 1) envelope[held] <= 36'd0;
-        end else begin
-            for (held = 0; held < 16; held = held + 1) begin
-                if (!select[held][8] && vbus_valid && vbus_node[6:1] == select[held][6:1])
-                    envelope[held] <= select[held][0] ? vbus_v1 : vbus_v0;
-                if (select[held][8] && ibus_valid && ibus_index == select[held][7:0])
-                    envelope[held] <= ibus_data;
-            end
-        end
-    end
-
     // PHASE
     /* verilator lint_off UNUSEDSIGNAL */
     wire [31:0] phase;                 // table index is bits 31:20
     /* verilator lint_on UNUSEDSIGNAL */
-    wire        phase_valid;
+    wire        cycle_valid;           // phase_valid two cycles ahead
 
     /* verilator lint_off PINCONNECTEMPTY */
     io_phase phase_track (
@@ -115,52 +98,201 @@ module io_out_stage #(
         .phase_step   (phase_step),
         .phase_sample (phase_sample),
         .phase        (phase),
-        .phase_valid  (phase_valid),
-        .cycle_valid  ()
+        .phase_valid  (),
+        .cycle_valid  (cycle_valid)
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
     // SET START
-    // The request is delayed with the phase pipeline, so a set that starts
-    // now uses the phase of the cycle two back, in which it was pending.
+    // The start is decided in cycle s, two cycles before the set reads its
+    // first channel, so that the snapshot reads can be issued ahead of the
+    // set. The ahead_* registers run two cycles in front of the set. Channel 0
+    // is addressed whenever no set runs, which keeps the start decision, a
+    // long path through the phase tracker, off the memory address.
     reg        pending;
-    reg [1:0]  pending_delay;
-    reg        running;
-    reg [3:0]  channel;
+    reg        ahead_running;
+    reg [3:0]  ahead_channel;
+    reg [1:0]  start_delay;
+    reg [1:0]  running_delay;
+    reg [1:0]  reading_delay;
+    reg [3:0]  channel_delay [0:1];
     reg        set_enable;
 
-    wire start = pending_delay[1] && phase_valid && !running;
+    wire       ahead_start        = pending && cycle_valid && !ahead_running;
+    wire       ahead_reading      = ahead_start || ahead_running;
+    wire [3:0] ahead_read_channel = ahead_running ? ahead_channel : 4'd0;
+
+    wire       start        = start_delay[1];
+    wire       running      = running_delay[1];
+    wire       reading      = reading_delay[1];
+    wire [3:0] read_channel = channel_delay[1];
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            pending       <= 1'b0;
-            pending_delay <= 2'b00;
-            running       <= 1'b0;
-            channel       <= 4'd0;
-            set_enable    <= 1'b0;
-            late_seen     <= 1'b0;
+            pending          <= 1'b0;
+            ahead_running    <= 1'b0;
+            ahead_channel    <= 4'd0;
+            start_delay      <= 2'b00;
+            running_delay    <= 2'b00;
+            reading_delay    <= 2'b00;
+            channel_delay[0] <= 4'd0;
+            channel_delay[1] <= 4'd0;
+            set_enable       <= 1'b0;
+            late_seen        <= 1'b0;
         end else begin
-            pending_delay <= {pending_delay[0], pending};
             if (start)
                 pending <= 1'b0;
             if (frame_request) begin
                 pending <= 1'b1;
                 if (pending || running) late_seen <= 1'b1;
             end
-            if (start) begin
-                running    <= 1'b1;
-                channel    <= 4'd1;
-                set_enable <= enable;
-            end else if (running) begin
-                channel <= channel + 4'd1;
-                if (channel == 4'd15) running <= 1'b0;
+            if (ahead_start) begin
+                ahead_running <= 1'b1;
+                ahead_channel <= 4'd1;
+            end else if (ahead_running) begin
+                ahead_channel <= ahead_channel + 4'd1;
+                if (ahead_channel == 4'd15) ahead_running <= 1'b0;
             end
+            start_delay      <= {start_delay[0], ahead_start};
+            running_delay    <= {running_delay[0], ahead_running};
+            reading_delay    <= {reading_delay[0], ahead_reading};
+            channel_delay[0] <= ahead_read_channel;
+            channel_delay[1] <= channel_delay[0];
+            if (start)
+                set_enable <= enable;
             if (status_clear && reg_wdata[0]) late_seen <= 1'b0;
         end
     end
 
-    wire        reading      = start || running;
-    wire [3:0]  read_channel = start ? 4'd0 : channel;
+    // BUS INPUT REGISTERS
+    reg        node_write;
+    reg [5:0]  node_pair;
+    reg [35:0] node_even, node_odd;
+    reg        element_write;
+    reg [7:0]  element_index;
+    reg [35:0] element_value;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            node_write    <= 1'b0;
+            element_write <= 1'b0;
+        end else begin
+            node_write    <= vbus_valid;
+            element_write <= ibus_valid;
+        end
+
+    always @(posedge clk) begin
+        node_pair     <= vbus_node[6:1];
+        node_even     <= vbus_v0;
+        node_odd      <= vbus_v1;
+        element_index <= ibus_index;
+        element_value <= ibus_data;
+    end
+
+    // SNAPSHOT MEMORIES
+    // A read of the entry written in the same cycle is undefined in the EBR
+    // and is replaced by the forwarded write below. The simulation returns X
+    // for it, so a missed forward shows in the codes.
+    (* ram_style = "block", no_rw_check *)
+    reg [71:0]  node_memory [0:63];
+    (* ram_style = "block", no_rw_check *)
+    reg [35:0]  element_memory [0:255];
+    reg [8:0]   read_select;
+    reg [71:0]  node_read;
+    reg [35:0]  element_read;
+
+    always @(posedge clk) begin
+        read_select <= select[ahead_read_channel];
+        if (node_write)
+            node_memory[node_pair] <= {node_odd, node_even};
+        if (element_write)
+            element_memory[element_index] <= element_value;
+        node_read    <= node_memory[read_select[6:1]];
+        element_read <= element_memory[read_select[7:0]];
+`ifndef SYNTHESIS
+        if (node_write && node_pair == read_select[6:1])
+            node_read <= {72{1'bx}};
+        if (element_write && element_index == read_select[7:0])
+            element_read <= {36{1'bx}};
+`endif
+    end
+
+    // SEEN FLAGS
+    // A memory entry reads as zero until a write sets its seen flag. The flags
+    // sit in LUT RAM words of 16, which the reset cannot clear either, so each
+    // word has a valid bit that the reset clears and without which the word
+    // reads as zero.
+    reg [15:0] node_seen [0:3];
+    reg [3:0]  node_word_valid;
+    reg [15:0] element_seen [0:15];
+    reg [15:0] element_word_valid;
+
+    wire [15:0] node_word    = node_word_valid[node_pair[5:4]] ? node_seen[node_pair[5:4]] : 16'd0;
+    wire [15:0] element_word = element_word_valid[element_index[7:4]] ?
+                               element_seen[element_index[7:4]] : 16'd0;
+
+    always @(posedge clk) begin
+        if (node_write)
+            node_seen[node_pair[5:4]] <= node_word | (16'd1 << node_pair[3:0]);
+        if (element_write)
+            element_seen[element_index[7:4]] <= element_word | (16'd1 << element_index[3:0]);
+    end
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            node_word_valid    <= 4'd0;
+            element_word_valid <= 16'd0;
+        end else begin
+            if (node_write)
+                node_word_valid[node_pair[5:4]] <= 1'b1;
+            if (element_write)
+                element_word_valid[element_index[7:4]] <= 1'b1;
+        end
+
+    wire [15:0] node_seen_read    = node_seen[read_select[6:5]];
+    wire [15:0] element_seen_read = element_seen[read_select[7:4]];
+    wire        entry_seen = read_select[8] ?
+        element_word_valid[read_select[7:4]] && element_seen_read[read_select[3:0]] :
+        node_word_valid[read_select[6:5]] && node_seen_read[read_select[4:1]];
+
+    // FORWARDING
+    // The memory holds the writes up to the cycle before its read. The
+    // writes of the read cycle and of the next one are forwarded, which
+    // brings the sample up to the bus cycle s + 1 + k.
+    function write_hit(input [8:0] source);
+        write_hit = source[8] ? element_write && element_index == source[7:0]
+                              : node_write && node_pair == source[6:1];
+    endfunction
+
+    function [35:0] write_value(input element, input odd);
+        write_value = element ? element_value : (odd ? node_odd : node_even);
+    endfunction
+
+    reg [8:0]  select_1;
+    reg        hit_1, hit_2, seen_1, seen_2;
+    reg [1:0]  source_2;               // element, odd node
+    reg [35:0] forward_1, forward_2;
+    reg [71:0] node_data;
+    reg [35:0] element_data;
+
+    always @(posedge clk) begin
+        select_1  <= read_select;
+        hit_1     <= write_hit(read_select);
+        forward_1 <= write_value(read_select[8], read_select[0]);
+        seen_1    <= entry_seen;
+
+        hit_2     <= hit_1 || write_hit(select_1);
+        forward_2 <= write_hit(select_1) ? write_value(select_1[8], select_1[0]) : forward_1;
+        seen_2    <= seen_1;
+        source_2  <= {select_1[8], select_1[0]};
+
+        node_data    <= node_read;
+        element_data <= element_read;
+    end
+
+    wire [35:0] held_value = source_2[1] ? element_data :
+                             source_2[0] ? node_data[71:36] : node_data[35:0];
+    wire [35:0] env_read   = hit_2 ? forward_2 : (seen_2 ? held_value : 36'd0);
 
     // SINE AND COSINE
     wire signed [17:0] cosine, sine;
@@ -190,13 +322,12 @@ module io_out_stage #(
     // ROTATE AND SCALE
     reg               valid_1, valid_2, valid_3, valid_4, valid_5;
     reg [3:0]         channel_1, channel_2, channel_3, channel_4, channel_5;
-    reg signed [17:0] real_1, imag_1, real_2, imag_2;
+    reg signed [17:0] real_2, imag_2;
     reg signed [17:0] gain_1, gain_2, gain_3, gain_4;
     reg signed [35:0] product_re, product_im;
     reg signed [17:0] wave;
     reg signed [35:0] scaled;
 
-    wire signed [35:0] env_read = envelope[read_channel];
     wire signed [36:0] rotated  = {product_re[35], product_re} - {product_im[35], product_im};
     /* verilator lint_off UNUSEDSIGNAL */
     wire signed [37:0] rotated_round = {rotated[36], rotated} + 38'sd65536;
@@ -236,13 +367,11 @@ module io_out_stage #(
 
     always @(posedge clk) begin
         channel_1 <= read_channel;
-        real_1    <= env_read[35:18];
-        imag_1    <= env_read[17:0];
         gain_1    <= gain[read_channel];
 
         channel_2 <= channel_1;
-        real_2    <= real_1;
-        imag_2    <= imag_1;
+        real_2    <= env_read[35:18];
+        imag_2    <= env_read[17:0];
         gain_2    <= gain_1;
 
         channel_3  <= channel_2;

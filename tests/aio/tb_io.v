@@ -127,34 +127,64 @@ module tb_io;
 
     reg [8:0]  select_ref [0:15];
     reg [17:0] gain_ref [0:15];
-    reg [35:0] envelope_ref [0:15];
     integer    errors = 0, codes_checked = 0, resets_done = 0;
     integer    k, setup;
     reg        checking = 0;
+    reg        directed = 0;
 
     // Bus traffic: nodes on the V bus at 1,356 and random element currents.
+    // The directed checks drive the buses themselves.
     always @(posedge clk) begin
-        vbus_valid <= step_cycle >= 1356 && step_cycle < 1416;
-        vbus_node  <= (step_cycle - 1356) * 2;
-        vbus_v0    <= {$random, $random};
-        vbus_v1    <= {$random, $random};
-        ibus_valid <= ($random & 7) == 0;
-        ibus_index <= $random & 15;
-        ibus_data  <= {$random, $random};
+        if (!directed) begin
+            vbus_valid <= step_cycle >= 1356 && step_cycle < 1416;
+            vbus_node  <= (step_cycle - 1356) * 2;
+            vbus_v0    <= {$random, $random};
+            vbus_v1    <= {$random, $random};
+            ibus_valid <= ($random & 7) == 0;
+            ibus_index <= $random & 15;
+            ibus_data  <= {$random, $random};
+        end
         frame_request <= requests_on && ($random % 75) == 0;
     end
 
+    // Latest value carried for every node and element since the reset.
+    reg [35:0] node_ref [0:127];
+    reg [35:0] element_ref [0:255];
+    reg        node_ref_seen [0:127];
+    reg        element_ref_seen [0:255];
+
     always @(posedge clk or posedge rst)
         if (rst) begin
-            for (k = 0; k < 16; k = k + 1) envelope_ref[k] <= 0;
+            for (k = 0; k < 128; k = k + 1) node_ref_seen[k] <= 0;
+            for (k = 0; k < 256; k = k + 1) element_ref_seen[k] <= 0;
         end else begin
-            for (k = 0; k < 16; k = k + 1) begin
-                if (!select_model[k][8] && vbus_valid && vbus_node[6:1] == select_model[k][6:1])
-                    envelope_ref[k] <= select_model[k][0] ? vbus_v1 : vbus_v0;
-                if (select_model[k][8] && ibus_valid && ibus_index == select_model[k][7:0])
-                    envelope_ref[k] <= ibus_data;
+            if (vbus_valid) begin
+                node_ref[vbus_node & 7'h7e] <= vbus_v0;
+                node_ref[vbus_node | 7'h01] <= vbus_v1;
+                node_ref_seen[vbus_node & 7'h7e] <= 1;
+                node_ref_seen[vbus_node | 7'h01] <= 1;
+            end
+            if (ibus_valid) begin
+                element_ref[ibus_index] <= ibus_data;
+                element_ref_seen[ibus_index] <= 1;
             end
         end
+
+    // SELECT_k as held two cycles back, in cycle s + k of a read at s + 2 + k.
+    reg [8:0] select_back_1 [0:15];
+    reg [8:0] select_back_2 [0:15];
+    always @(posedge clk)
+        for (k = 0; k < 16; k = k + 1) begin
+            select_back_1[k] <= select_model[k];
+            select_back_2[k] <= select_back_1[k];
+        end
+
+    function [35:0] source_value(input [8:0] source);
+        if (source[8])
+            source_value = element_ref_seen[source[7:0]] ? element_ref[source[7:0]] : 36'd0;
+        else
+            source_value = node_ref_seen[source[6:0]] ? node_ref[source[6:0]] : 36'd0;
+    endfunction
 
     // A set started by the unit at cycle s + 2 uses the phase of cycle s.
     reg [31:0] number_hist [0:3];
@@ -167,7 +197,17 @@ module tb_io;
     reg [31:0] set_phase;
     reg        set_enable_ref;
     reg signed [17:0] expect_code [0:15];
-    reg signed [63:0] y, w, code;
+
+    function signed [17:0] code_of(input [35:0] envelope, input [31:0] phase, input [17:0] gain,
+                                   input enabled);
+        reg signed [63:0] y, w;
+        begin
+            y = $signed(envelope[35:18]) * sine_of(phase[31:20] + 12'd1024)
+              - $signed(envelope[17:0]) * sine_of(phase[31:20]);
+            w = sat(rshr(y, 17), 18);
+            code_of = enabled ? sat(rshr(w * $signed(gain), 14), 16) : 0;
+        end
+    endfunction
     integer read_index = -1;
 
     // Word k of a set leaves at s + 8 + k, six cycles after the unit's
@@ -176,6 +216,16 @@ module tb_io;
     integer start_queue [0:3];
     integer queue_head = 0, queue_tail = 0;
     integer word_channel = 0, word_set_start = 0;
+
+    // Directed sets: the envelope each armed channel must show and the
+    // envelope that a wrong boundary or rule would show instead.
+    reg         directed_armed = 0, directed_set = 0, word_directed = 0;
+    reg         directed_queue [0:3];
+    integer     directed_start = 0, directed_passed = 0;
+    reg [35:0]  want [0:15], other [0:15];
+    reg         want_on [0:15];
+    reg [8*40-1:0] want_name [0:15];
+    reg signed [17:0] want_code [0:15];
 
     always @(posedge clk) cycle_count <= cycle_count + 1;
 
@@ -190,14 +240,29 @@ module tb_io;
             set_enable_ref = enable_out_model;
             read_index = 0;
             start_queue[queue_tail % 4] = cycle_count;
+            directed_queue[queue_tail % 4] = directed_armed;
+            directed_set = directed_armed;
+            if (directed_armed && cycle_count != directed_start) begin
+                $display("%t FAIL directed set started at cycle %0d, expected %0d", $time, cycle_count,
+                         directed_start);
+                errors = errors + 1;
+            end
+            directed_armed = 0;
             queue_tail = queue_tail + 1;
         end
         if (read_index >= 0) begin
-            y = $signed(envelope_ref[read_index][35:18]) * sine_of(set_phase[31:20] + 12'd1024)
-              - $signed(envelope_ref[read_index][17:0]) * sine_of(set_phase[31:20]);
-            w = sat(rshr(y, 17), 18);
-            code = sat(rshr(w * $signed(gain_out_model[read_index]), 14), 16);
-            expect_code[read_index] = set_enable_ref ? code : 0;
+            expect_code[read_index] = code_of(source_value(select_back_2[read_index]), set_phase,
+                                              gain_out_model[read_index], set_enable_ref);
+            if (directed_set && want_on[read_index]) begin
+                want_code[read_index] = code_of(want[read_index], set_phase, gain_out_model[read_index],
+                                                set_enable_ref);
+                if (want_code[read_index] == code_of(other[read_index], set_phase, gain_out_model[read_index],
+                                                     set_enable_ref)) begin
+                    $display("%t FAIL directed case %0s: both envelopes give code %0d", $time,
+                             want_name[read_index], want_code[read_index]);
+                    errors = errors + 1;
+                end
+            end
             read_index = read_index == 15 ? -1 : read_index + 1;
         end
         if (out_we) begin
@@ -207,6 +272,7 @@ module tb_io;
                     errors = errors + 1;
                 end else begin
                     word_set_start = start_queue[queue_head % 4];
+                    word_directed = directed_queue[queue_head % 4];
                     queue_head = queue_head + 1;
                 end
             end
@@ -219,6 +285,15 @@ module tb_io;
                 $display("%t FAIL output channel %0d code %0d expected %0d", $time,
                          out_data[19:16], $signed(out_data[15:0]), expect_code[out_data[19:16]]);
                 errors = errors + 1;
+            end
+            if (word_directed && want_on[out_data[19:16]]) begin
+                if (out_data[15:0] != want_code[out_data[19:16]][15:0]) begin
+                    $display("%t FAIL directed case %0s: channel %0d code %0d expected %0d", $time,
+                             want_name[out_data[19:16]], out_data[19:16], $signed(out_data[15:0]),
+                             want_code[out_data[19:16]]);
+                    errors = errors + 1;
+                end else
+                    directed_passed = directed_passed + 1;
             end
             word_channel = (word_channel + 1) % 16;
             codes_checked = codes_checked + 1;
@@ -419,6 +494,156 @@ module tb_io;
         end
     endtask
 
+
+    // DIRECTED CHECKS
+    task bus_idle;
+        begin
+            vbus_valid <= 0;
+            ibus_valid <= 0;
+        end
+    endtask
+
+    task carry_node(input [6:0] pair, input [35:0] even, input [35:0] odd);
+        begin
+            vbus_valid <= 1; vbus_node <= pair; vbus_v0 <= even; vbus_v1 <= odd;
+        end
+    endtask
+
+    task carry_element(input [7:0] index, input [35:0] value);
+        begin
+            ibus_valid <= 1; ibus_index <= index; ibus_data <= value;
+        end
+    endtask
+
+    task expect_channel(input integer channel, input [35:0] value, input [35:0] wrong,
+                        input [8*40-1:0] name);
+        begin
+            want[channel] = value; other[channel] = wrong; want_name[channel] = name;
+            want_on[channel] = 1;
+        end
+    endtask
+
+    // Arms the next set, requested in the cycle after the call, so that
+    // s = f + 1 and channel k takes bus cycles up to f + 2 + k.
+    task directed_request;
+        begin
+            @(posedge clk);
+            bus_idle;
+            request_extra <= 1;
+            @(negedge clk);
+            directed_armed = 1;
+            directed_start = cycle_count + 3;
+            @(posedge clk);
+            request_extra <= 0;
+        end
+    endtask
+
+    task wait_set;
+        begin
+            repeat (40) @(posedge clk);
+            for (k = 0; k < 16; k = k + 1) want_on[k] = 0;
+        end
+    endtask
+
+    function [35:0] pack(input integer re, input integer im);
+        pack = {re[17:0], im[17:0]};
+    endfunction
+
+    reg [35:0] value_a, value_b, value_c, value_d, value_e, value_f, value_old;
+
+    task directed_checks;
+        begin
+            value_a = pack(1500, -700);
+            value_b = pack(-1200, 900);
+            value_c = pack(2000, 1800);
+            value_d = pack(800, -2100);
+            value_e = pack(-1900, -600);
+            value_f = pack(2200, 100);
+            value_old = pack(-300, 2500);
+            for (k = 0; k < 16; k = k + 1) want_on[k] = 0;
+            requests_on = 0;
+            directed = 1;
+            @(posedge clk);
+            bus_idle;
+            wait (step_cycle == 100);
+            write_reg(16'h8012, 10);
+            write_reg(16'h8013, 10);
+            write_reg(16'h8015, 9'h107);
+            write_reg(16'h8016, 21);
+            write_reg(16'h8017, 63);
+            @(posedge clk); carry_node(10, value_old, value_old); carry_element(7, value_old);
+            @(posedge clk); bus_idle; carry_node(20, value_old, value_old);
+            @(posedge clk); bus_idle;
+            repeat (30) @(posedge clk);
+
+            // Boundaries, two channels on node 10, both buses in one cycle
+            expect_channel(2, value_a, value_b, "update at s+3 in channel 2");
+            expect_channel(3, value_b, value_a, "update at s+4 in channel 3");
+            expect_channel(5, value_c, value_e, "element at s+6 in channel 5");
+            expect_channel(6, value_d, value_old, "node with element at s+6");
+            directed_request;                                       // f + 1
+            @(posedge clk);                                         // f + 2
+            @(posedge clk);                                         // f + 3
+            @(posedge clk); carry_node(10, value_a, value_f);       // f + 4
+            @(posedge clk); carry_node(10, value_b, value_f);       // f + 5
+            @(posedge clk); bus_idle;                               // f + 6
+            @(posedge clk); carry_element(7, value_c); carry_node(20, value_f, value_d);
+            @(posedge clk); bus_idle; carry_element(7, value_e);    // f + 8
+            @(posedge clk); bus_idle;
+            wait_set;
+
+            // The late updates in the next set, and new selects
+            write_reg(16'h8016, 11);
+            write_reg(16'h8017, 124);
+            expect_channel(2, value_b, value_a, "update at s+4 in the next set");
+            expect_channel(5, value_e, value_c, "element at s+7 in the next set");
+            expect_channel(6, value_f, value_d, "select changed to node 11");
+            expect_channel(7, 36'd0, node_ref[63], "select changed to node 124");
+            directed_request;
+            wait_set;
+
+            // Reset, then nothing carried
+            @(posedge clk); rst <= 1;
+            repeat (3) @(posedge clk);
+            rst <= 0;
+            @(posedge clk);
+            write_reg(16'h8000, 1);
+            write_reg(16'h8012, 10);
+            write_reg(16'h8015, 9'h107);
+            write_reg(16'h8022, gain_ref[2]);
+            write_reg(16'h8025, gain_ref[5]);
+            repeat (60) @(posedge clk);
+            expect_channel(2, 36'd0, value_b, "node 10 after reset");
+            expect_channel(5, 36'd0, value_e, "element 7 after reset");
+            directed_request;
+            wait_set;
+            @(posedge clk); carry_node(10, value_f, value_a);
+            @(posedge clk); bus_idle;
+            repeat (10) @(posedge clk);
+            expect_channel(2, value_f, 36'd0, "node 10 carried after reset");
+            expect_channel(5, 36'd0, value_e, "element 7 still not carried");
+            directed_request;
+            wait_set;
+
+            // SELECT_9 held from s+9 is used, SELECT_10 held from s+11 is not
+            write_reg(16'h8029, gain_ref[9]);
+            write_reg(16'h802A, gain_ref[10]);
+            expect_channel(9, value_f, 36'd0, "select held from s+k");
+            expect_channel(10, 36'd0, value_f, "select held from s+k+1");
+            directed_request;                                       // f + 1
+            repeat (7) @(posedge clk);                              // f + 8
+            @(posedge clk); reg_req <= 1; reg_write <= 1; reg_addr <= 16'h8019; reg_wdata <= 10;
+            @(posedge clk); reg_req <= 0; reg_write <= 0;           // f + 10
+            @(posedge clk); reg_req <= 1; reg_write <= 1; reg_addr <= 16'h801A; reg_wdata <= 10;
+            @(posedge clk); reg_req <= 0; reg_write <= 0;
+            wait_set;
+
+            directed = 0;
+            requests_on = 1;
+            configure;
+        end
+    endtask
+
     // SCENARIO
     initial begin
         for (k = 0; k < 16; k = k + 1) begin
@@ -472,12 +697,15 @@ module tb_io;
         unit_reset(3);
         repeat (3 * 1875) @(posedge clk);
 
+        directed_checks;
+        repeat (2 * 1875) @(posedge clk);
+
         $display("output codes checked %0d, injections %0d, windows of 24/25/26: %0d/%0d/%0d, resets %0d",
                  codes_checked, injections, seen_24, seen_25, seen_26, resets_done);
-        $display("jump cycles %0d, samples dropped in them %0d, COUNT_0 checks %0d", jumps, jump_drops,
-                 counts_checked);
+        $display("jump cycles %0d, samples dropped in them %0d, COUNT_0 checks %0d, directed codes %0d",
+                 jumps, jump_drops, counts_checked, directed_passed);
         if (codes_checked < 1000 || injections < 200 || seen_24 == 0 || seen_25 == 0 || seen_26 == 0 ||
-            resets_done != 2 || jump_drops < 100 || counts_checked != 5) begin
+            resets_done != 2 || jump_drops < 100 || counts_checked != 5 || directed_passed != 14) begin
             $display("FAIL coverage");
             errors = errors + 1;
         end

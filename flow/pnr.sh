@@ -10,7 +10,7 @@ mkdir -p "$out"
 # default turned back up above 19,000. HEATMAP=1 writes its congestion maps
 # for tools/congestion.py.
 heatmap=""
-[ "${HEATMAP:-0}" = 1 ] && heatmap="--router2-heatmap $out/heat_"
+[ "${HEATMAP:-0}" = 1 ] && heatmap="--router2-heatmap $out/heat"
 
 export PLACEMENT_DUMP="$out/placement.tsv"
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 \

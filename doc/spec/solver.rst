@@ -28,7 +28,7 @@ active bank. Each lane has:
   registers in the fabric beside it;
 * six DP16KD in 1,024 x 18 mode as one 3,072 x 36 memory, bank 0 at
   addresses 0 to 1,535 and bank 1 at 1,536 to 3,071;
-* ten accumulators (ACC64, re and im) in a ring of ten registers;
+* ten accumulators (ACC64, re and im) in four 16 x 32 distributed RAMs;
 * result RAMs holding ``V`` (V18) and ``W = sat32(rshr(acc, S))`` of every
   row.
 
@@ -44,15 +44,26 @@ and the eight 18 x 18 products are summed into the exact 54-bit complex
 product in two further stages. ``X`` enters the multiplier input register once
 per column, with the coefficient of row 0.
 
-The ring is the accumulate pipeline. The adder takes the ring's last register
-and writes its first, so the sum of row ``r`` returns to the adder ten cycles
-later, when the next product of that row arrives. The 64-bit add is split into
-two 32-bit halves. The lower ring adds bits 31:0 and registers the carry, and
-the upper ring adds bits 63:32 with that carry one cycle later, so the upper
-ring runs one register behind the lower one. No forwarding is needed. Every
-pass must start a multiple of ten cycles after the solve, or its rows meet the
-wrong ring registers. The first column of a step carries a clear flag and its
-products replace the ring contents.
+The accumulators hold the lower and upper halves of the real and imaginary
+sums in four distributed RAMs (TRELLIS_DPR16X4). A slot counter steps through
+entries 0 to 9. Every cycle each half reads the sum at the present slot
+through the asynchronous port, adds its product and writes the result back to
+the same slot, so the sum of row ``r`` returns to the adder ten cycles later,
+when the next product of that row arrives. An idle slot adds a zero product.
+The 64-bit add is split into two 32-bit halves. The lower half adds bits 31:0
+and registers the carry, and the upper half adds bits 63:32 with that carry
+one cycle later. No forwarding is needed. Every pass must start a multiple of
+ten cycles after the solve, or its rows meet the wrong slots.
+
+The first column of a step carries a clear flag and its products replace the
+stored sums. A cleared row is read from entry 15, which is never written and
+holds zero from configuration, so no gate sits between the RAM and the adder.
+The slot counter is never reset, so a solver reset leaves every sum in its
+slot. The drain takes the lower half two cycles and the upper half one cycle
+after its add, from 192 tap flip-flops. The accumulators then give the same
+values in every cycle as the ten-register rings they replace (a424a52), and
+``tb_solver_lane_ram`` checks this against that form of the lane, kept in the
+tests, over random products, clears, drains and resets.
 
 The last column of a pass carries a drain flag. Each row's sum then passes
 through ``sat32(rshr(acc, S))`` (``S`` 0 to 63) into the W RAM, and
@@ -67,8 +78,8 @@ Lanes ``l`` and ``l + 2`` of a group of four (0 and 2, 1 and 3, 4 and 6, and
 so on) share one drain rounder, which is busy for only ten cycles of a drain.
 Lane ``l`` drains in the revolution that completes its sums, as a lane with
 its own rounder would. Lane ``l + 2`` drains the same rows one revolution
-(ten cycles) later from its own ring, because the ring keeps circulating the
-finished sums with zero products until the next column arrives. The rounder
+(ten cycles) later from its own accumulators, because they keep adding zero
+products to the finished sums until the next column arrives. The rounder
 takes the sums of whichever lane is draining and carries a tag of the lane
 and row, so each result is written into the W RAM of its own lane. The
 results are the same, bit for bit, as with a rounder per lane. The rounder
@@ -77,8 +88,8 @@ cycle after the register.
 
 Two rules follow, and ``tb_solver_datapath`` asserts both. No product of the
 next column may reach a row of lane ``l + 2`` between its drain column and
-its late drain. The first compensation products reach the rings 50 cycles
-after the late drain of the solve ends, so this holds with margin. A W row
+its late drain. The first compensation products reach the accumulators 50
+cycles after the late drain of the solve ends, so this holds with margin. A W row
 must also be written before any read of it. The first port read meets the
 last open-circuit row of a late lane with no spare cycle, and the V bus reads
 every row at least four cycles after its final write (lane 0 in the first
@@ -124,9 +135,9 @@ unit interface table, which predates the X35 format.
    * - ``c + 16 + r``
      - complex product, 54 bits
    * - ``c + 17 + r``
-     - lower ring half and carry
+     - lower half written back, carry
    * - ``c + 18 + r``
-     - upper ring half (sum complete)
+     - upper half written back (sum complete)
    * - ``c + 19 + r`` to ``c + 21 + r``
      - drain shift, round and ``sat32`` (drain flag only), lanes 0 and 1
        of a group
@@ -142,7 +153,8 @@ synthesized with ``yosys synth_ecp5 -nowidelut`` and placed out of context at
 100 MHz (``flow/ooc_lane.sh SEED`` and ``flow/ooc_lane.sh SEED solver_array``,
 the latter at ``LANES = 4``), give these figures. A carry cell (CCU2C) counts
 as two LUTs. The rows marked 48e2f71 were synthesized from that commit, with
-a rounder in every lane, and the others from the working tree.
+a rounder in every lane, the rows marked a424a52 from that commit, with the
+sums in flip-flop rings, and the others from the working tree.
 
 .. list-table::
    :header-rows: 1
@@ -159,10 +171,16 @@ a rounder in every lane, and the others from the working tree.
      - 2,558
      - 6
      - 8
-   * - Lane
+   * - Lane, a424a52
      - 484
      - 32
      - 2,319
+     - 6
+     - 8
+   * - Lane
+     - 488
+     - 64
+     - 1,243
      - 6
      - 8
    * - Group of four lanes, 48e2f71
@@ -171,29 +189,42 @@ a rounder in every lane, and the others from the working tree.
      - 10,125
      - 24
      - 32
-   * - Group of four lanes
+   * - Group of four lanes, a424a52
      - 4,041
      - 128
      - 9,697
      - 24
      - 32
+   * - Group of four lanes
+     - 4,055
+     - 256
+     - 5,393
+     - 24
+     - 32
    * - 12 lanes (three groups)
-     - 12,123
-     - 384
-     - 29,091
+     - 12,165
+     - 768
+     - 16,179
      - 72
      - 96
 
 Placed and routed alone at 100 MHz, the lane with its own rounder reached
 145.3 MHz on seed 1 and 144.3 MHz on seed 2 (112.4 and 111.7 MHz before the
-EBR output register was used). The lane without a rounder reaches 147.5 MHz
-on seed 1, and the group of four reaches 122.3 MHz on seed 1 and 129.6 MHz
-on seed 2 (working tree). In every run the critical path runs from a
-multiplier input register through a MULT18X18D to a product register (8.18
-ns in the group on seed 1, 4.22 ns of it in routing), so the select in front
-of a shared rounder is not the worst path.
+EBR output register was used). The lane without a rounder reached 147.5 MHz
+on seed 1, and the group of four 122.3 MHz on seed 1 and 129.6 MHz on seed 2
+(a424a52). With the accumulators in distributed RAM the lane reaches 147.0
+and 144.4 MHz on seeds 1 and 2, and the group 121.9 and 131.7 MHz (working
+tree). In every run the critical path runs from a multiplier input register
+through a MULT18X18D to a product register (8.20 ns in the group on seed 1,
+4.25 ns of it in routing), so neither the select in front of a shared rounder
+nor the accumulator loop is the worst path. The accumulator section alone,
+extracted into a module of its own and placed out of context at 100 MHz
+(outside the flow scripts), reaches 177.2 and 181.1 MHz on seeds 1 and 2.
+Its worst path runs from a read address register through the RAM read and
+the 32-bit carry chain to the RAM's write data (5.52 ns, 3.35 ns of it in
+routing).
 
-The twelve lanes take 12,123 LUTs against the requirements' estimate of
+The twelve lanes take 12,165 LUTs against the requirements' estimate of
 14,400, and 96 multipliers against 48, because the multipliers double with
 the X35 format. The drain rounder
 (64-bit shifter, range test and rounding) took 695 LUT4, 32 carry cells and
@@ -202,6 +233,28 @@ of the lane's LUTs, for ten busy cycles a drain. Sharing it between two lanes
 removes six of the twelve rounders, and packing the whole design gives 3,777
 fewer logic cells (``TRELLIS_COMB``) and 1,296 fewer flip-flops than at
 48e2f71.
+
+The accumulator RAMs save 1,076 flip-flops a lane for 4 LUTs and 32 RAM cells.
+A RAM cell fills six logic cells when packed, four in RAM mode and two under
+its write slice, so the saving in flip-flops costs about 194 logic cells a
+lane. Packing the whole design (``flow/synth.sh`` and ``flow/pack.sh``) gives
+these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - ``TRELLIS_COMB``
+     - ``TRELLIS_FF``
+     - ``TRELLIS_RAMW``
+   * - a424a52, flip-flop rings
+     - 60,149 (71%)
+     - 58,663 (70%)
+     - 897
+   * - Working tree, accumulator RAMs
+     - 62,477 (74%)
+     - 45,751 (54%)
+     - 1,281
 
 Injection assembler
 -------------------
@@ -1476,8 +1529,8 @@ one carry cell (CCU2C) counting as two LUTs.
      - EBR
      - MULT18X18D
    * - ``solver_lane``, each, with half a shared rounder
-     - 1,010 and 32 RAM cells
-     - 2,424
+     - 1,014 and 64 RAM cells
+     - 1,348
      - 6
      - 8
    * - ``solver_assembler``, 126 nodes
@@ -1516,10 +1569,11 @@ one carry cell (CCU2C) counting as two LUTs.
      - 86
      - 56
 
-The twelve lanes take 12,123 LUTs and 384 RAM cells against the
+The twelve lanes take 12,165 LUTs and 768 RAM cells against the
 requirements' estimate of 14,400 LUTs (a quarter of the group of four above,
 working tree). The V registers are distributed RAM
-(even and odd rows apart), which saved 225 LUTs and 360 flip-flops a lane.
+(even and odd rows apart), which saved 225 LUTs and 360 flip-flops a lane,
+and so are the accumulators.
 The breaker logic alone (2,852) is above the estimate of 2,500 for the breaker
 logic, the matrix loader and the digital I/O together, and the compensation
 unit (6,082) has no line of its own in the estimate. The tails take about

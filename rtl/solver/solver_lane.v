@@ -225,51 +225,79 @@ module solver_lane #(
         end
     end
 
-    // ACCUMULATOR RING
-    // Ten registers form the accumulate loop, so the sum of a row returns to
-    // the adder exactly when the next product of that row arrives. The 64-bit
-    // add is split in two 32-bit halves, and the upper ring runs one cycle
-    // behind the lower one with the carry between them. An idle slot adds a
-    // zero product, and the clear of a first column is the synchronous reset
-    // of the ring register ahead of the adder, so the adders need no muxes.
-    reg [31:0] ring_lo [0:9];
-    reg [31:0] ring_hi [0:9];
-    reg [31:0] ring_im_lo [0:9];
-    reg [31:0] ring_im_hi [0:9];
-    reg        carry, carry_im;
-    reg [21:0] term_hi, term_im_hi;
+    // ACCUMULATOR RAMS
+    // Each half keeps its ten row sums in a 16 x 32 distributed RAM that is
+    // read, added to and written back at the same slot every cycle, so a sum
+    // returns to the adder exactly when the next product of its row arrives.
+    // The 64-bit add is split in two 32-bit halves, and the upper half runs
+    // one cycle behind the lower one with the carry between them. An idle
+    // slot adds a zero product.
+    localparam ZERO_SLOT = 4'd15;
+
+    // The slot counter is never reset, so a solver reset leaves every sum in
+    // its slot. The initial value is the configuration value of its flops,
+    // and a value above 9 returns to 0 in one cycle, so entry 15 is never
+    // written.
+    /* verilator lint_off PROCASSINIT */
+    reg  [3:0] slot = 4'd0;
+    /* verilator lint_on PROCASSINIT */
+    wire [3:0] slot_next = (slot >= 4'd9) ? 4'd0 : slot + 4'd1;
+
+    // A first column reads its old sum from entry 15, which is never written
+    // and holds zero from configuration, so the clear needs no gate ahead of
+    // the adder.
+    reg  [31:0] acc_lo [0:15];
+    reg  [31:0] acc_hi [0:15];
+    reg  [31:0] acc_im_lo [0:15];
+    reg  [31:0] acc_im_hi [0:15];
+    initial begin
+        acc_lo[ZERO_SLOT]    = 32'd0;
+        acc_hi[ZERO_SLOT]    = 32'd0;
+        acc_im_lo[ZERO_SLOT] = 32'd0;
+        acc_im_hi[ZERO_SLOT] = 32'd0;
+    end
+
+    reg  [3:0]  read_lo, read_hi;
+    reg         carry, carry_im;
+    reg  [21:0] term_hi, term_im_hi;
     wire        clear_lo = stage_valid[5] && stage_first[5];
     wire        clear_hi = stage_valid[6] && stage_first[6];
-    wire [32:0] sum_lo    = {1'b0, ring_lo[9]} + {1'b0, prod_re[31:0]};
-    wire [32:0] sum_im_lo = {1'b0, ring_im_lo[9]} + {1'b0, prod_im[31:0]};
+    wire [32:0] sum_lo    = {1'b0, acc_lo[read_lo]} + {1'b0, prod_re[31:0]};
+    wire [32:0] sum_im_lo = {1'b0, acc_im_lo[read_lo]} + {1'b0, prod_im[31:0]};
     // The carry enters as the carry-in of the upper add, below bit 0.
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [32:0] sum_hi    = {ring_hi[9], 1'b1} + {{10{term_hi[21]}}, term_hi, carry};
-    wire [32:0] sum_im_hi = {ring_im_hi[9], 1'b1} + {{10{term_im_hi[21]}}, term_im_hi, carry_im};
+    wire [32:0] sum_hi    = {acc_hi[read_hi], 1'b1} + {{10{term_hi[21]}}, term_hi, carry};
+    wire [32:0] sum_im_hi = {acc_im_hi[read_hi], 1'b1} + {{10{term_im_hi[21]}}, term_im_hi, carry_im};
     /* verilator lint_on UNUSEDSIGNAL */
-    reg         sum_drain;
-    reg [3:0]   sum_row;
-    integer m;
     always @(posedge clk) begin
-        ring_lo[0]    <= sum_lo[31:0];
-        ring_im_lo[0] <= sum_im_lo[31:0];
-        carry         <= sum_lo[32];
-        carry_im      <= sum_im_lo[32];
-        term_hi       <= prod_re[53:32];
-        term_im_hi    <= prod_im[53:32];
-        ring_hi[0]    <= sum_hi[32:1];
-        ring_im_hi[0] <= sum_im_hi[32:1];
+        slot    <= slot_next;
+        read_lo <= clear_lo ? ZERO_SLOT : slot_next;
+        read_hi <= clear_hi ? ZERO_SLOT : slot_next;
 
-        for (m = 1; m < 9; m = m + 1) begin
-            ring_lo[m]    <= ring_lo[m-1];
-            ring_hi[m]    <= ring_hi[m-1];
-            ring_im_lo[m] <= ring_im_lo[m-1];
-            ring_im_hi[m] <= ring_im_hi[m-1];
-        end
-        ring_lo[9]    <= clear_lo ? 32'd0 : ring_lo[8];
-        ring_im_lo[9] <= clear_lo ? 32'd0 : ring_im_lo[8];
-        ring_hi[9]    <= clear_hi ? 32'd0 : ring_hi[8];
-        ring_im_hi[9] <= clear_hi ? 32'd0 : ring_im_hi[8];
+        acc_lo[slot]    <= sum_lo[31:0];
+        acc_im_lo[slot] <= sum_im_lo[31:0];
+        carry           <= sum_lo[32];
+        carry_im        <= sum_im_lo[32];
+        term_hi         <= prod_re[53:32];
+        term_im_hi      <= prod_im[53:32];
+        acc_hi[slot]    <= sum_hi[32:1];
+        acc_im_hi[slot] <= sum_im_hi[32:1];
+    end
+
+    // DRAIN TAPS
+    // The drain takes the lower half two cycles and the upper half one cycle
+    // after their adds, the timing of the rounder and the late replay.
+    reg [31:0] tap_lo_1, tap_lo_2, tap_im_lo_1, tap_im_lo_2;
+    reg [31:0] tap_hi, tap_im_hi;
+    reg        sum_drain;
+    reg [3:0]  sum_row;
+    always @(posedge clk) begin
+        tap_lo_1    <= sum_lo[31:0];
+        tap_lo_2    <= tap_lo_1;
+        tap_im_lo_1 <= sum_im_lo[31:0];
+        tap_im_lo_2 <= tap_im_lo_1;
+        tap_hi      <= sum_hi[32:1];
+        tap_im_hi   <= sum_im_hi[32:1];
 
         sum_drain <= !rst && stage_valid[7] && stage_drain[7];
         sum_row   <= stage_row[7];
@@ -277,8 +305,8 @@ module solver_lane #(
 
     // DRAIN
     // A late lane presents its sums one revolution after the drain column,
-    // because it shares the rounder with the lane two places below. The ring
-    // holds the sums unchanged until the next column's products arrive.
+    // because it shares the rounder with the lane two places below. The RAMs
+    // hold the sums unchanged until the next column's products arrive.
     generate
         if (LATE) begin : late
             wire      drain_start = sum_drain && sum_row == 4'd9;
@@ -301,8 +329,8 @@ module solver_lane #(
         end
     endgenerate
 
-    assign drain_re = {ring_hi[0], ring_lo[1]};
-    assign drain_im = {ring_im_hi[0], ring_im_lo[1]};
+    assign drain_re = {tap_hi, tap_lo_2};
+    assign drain_im = {tap_im_hi, tap_im_lo_2};
 
     // RESULT RAMS
     // Even and odd rows are kept apart, so a node pair is one address of

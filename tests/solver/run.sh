@@ -78,6 +78,8 @@ bench datapath_group -P tb_solver_datapath.LANES=4 -P tb_solver_datapath.NODES=4
     -P tb_solver_datapath.STEP=620 -P tb_solver_datapath.TAIL_STEP=680 \
     -P tb_solver_datapath.TAIL_STEPS=45 $rtl tests/solver/tb_solver_datapath.v
 bench core $rtl tests/solver/tb_solver_core.v
+# Against the flip-flop ring form of the lane, every output every cycle
+bench lane_ram rtl/solver/solver_lane.v tests/solver/solver_lane_ring.v tests/solver/tb_solver_lane_ram.v
 bench breaker rtl/solver/solver_breaker.v tests/solver/tb_solver_breaker.v
 
 if [ "$1" = "--full" ]; then

@@ -322,3 +322,41 @@ Changes after the reviews
        before its late drain), the ``datapath_group`` bench with four lanes,
        ``tb/run.sh full`` bit-exact, ``make pack``: 62,506 TRELLIS_COMB
        against 66,283.
+   * - A11
+     - Each output stage kept 16 channel registers that compared and muxed
+       the 72-bit V bus and the 36-bit element bus, so those buses fanned
+       out to 32 registers and the stages carried 18% of the router's
+       overuse on 8% of the cells (run 06).
+     - medium
+     - The buses are registered once per stage and written into snapshot
+       memories. Channel ``k`` reads the source its ``SELECT`` names in
+       cycle ``s + k``, with the writes of the two cycles before forwarded.
+       A changed ``SELECT`` shows the latest value of its new source at
+       once.
+     - ``tb_io`` directed sets (update in ``s + 1 + k`` taken, in
+       ``s + 2 + k`` not, two channels on one node, both buses in one
+       cycle, reset, select changed), each seen failing on a wrong copy;
+       ``runs/pnr-07-shared-rounders.md`` and the run that followed it.
+   * - A12
+     - The lanes' accumulator rings held about 15,000 flip-flops.
+     - medium
+     - The row sums are kept in LUT RAM read, added to and written back
+       each cycle, with a first column read from an entry that holds zero
+       from configuration.
+     - ``tb_solver_lane_ram`` (both forms side by side, 406,242 random
+       cycles, seen failing on four wrong copies), ``make pack``: 45,751
+       flip-flops against 58,663.
+   * - A13
+     - The image counted steps from ``RUN`` and flipped the initial state in
+       only after its first load, so armed engines stepped their machines on
+       zero voltages for about 16 steps, and the testbench had to stop and
+       restart the case after the first flip.
+     - medium
+     - From ``START`` to the first flip the step number holds at 0, the
+       engines stay idle, no overrun is counted and the outputs are held
+       safe. Case step 0 is the flip tick.
+     - Top-level check "case start at the first flip" (fails 34,915 times
+       on the old RTL), ``tb_solver_core``, ``tb_engine`` and the
+       ``armed_while_waiting`` mutant. The waiting steps solve on whichever
+       bank was active at ``START``, which no test covers.
+

@@ -107,11 +107,33 @@ are not reset either. Each word therefore has a valid bit, which the reset
 clears. A word without its valid bit reads as zero, and its first write after
 the reset stores only its own flag and sets the valid bit.
 
-We synthesized the stage alone (``synth_ecp5 -nowidelut`` on
-``io_out_stage`` with ``io_phase`` and ``io_sine_rom``) and placed and routed
-it with ``nextpnr-ecp5 --out-of-context --freq 100`` on seeds 1 and 2, a
-third above ``clk_solver``. The first row is dd6a42d and the second its
-working tree with the snapshot memories:
+Register files
+--------------
+
+The ``SELECT_k`` and ``GAIN_k`` files of an output stage, and the ``GAIN_k``
+and ``COUNT_k`` files of the demodulator, are held in LUT RAM
+(``TRELLIS_DPR16X4``, one synchronous write and one asynchronous read). A file
+read by both the host and the sample pipeline has two copies, written
+together. As flip-flops every read was a 16:1 multiplexer per bit, and these
+were among the hottest nets in the router's congestion map.
+
+An asynchronous read returns the word as it was before a write in the same
+cycle, exactly as the flip-flops did, so the read-back of a register that is
+written by the same request is still its old value, and the pipeline sees a
+write from the cycle after it is made. Because the RAM cannot be reset, each
+file has a 16-bit written flag vector. The reset clears it, a write sets the
+word's flag, and a word whose flag is clear reads as zero, to the host and to
+the pipeline alike. The demodulator's 32 window counts need no flags of their
+own, since a count is read only while its window's ``fresh`` flag is clear,
+and only a count write clears it. The ``fresh`` flags stay in flip-flops
+because a step jump sets all 32 in one cycle.
+
+We synthesized each unit alone (``synth_ecp5 -nowidelut`` on the unit with
+``io_phase`` and ``io_sine_rom``) and placed and routed it with
+``nextpnr-ecp5 --out-of-context --freq 100``, a third above ``clk_solver``.
+For the output stage the first row is dd6a42d, the second its working tree
+with the snapshot memories (seeds 1 and 2), and the third the working tree on
+99a403d with the register files in LUT RAM (seed 1):
 
 .. list-table::
    :header-rows: 1
@@ -140,6 +162,50 @@ working tree with the snapshot memories:
      - 4
      - 6
      - 106.61, 114.68 MHz
+   * - Register files in LUT RAM
+     - 1,169
+     - 146
+     - 1,015
+     - 32
+     - 4
+     - 6
+     - 108.28 MHz
+
+For the demodulator both rows are seed 1, 99a403d and its working tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register files
+     - LUT4
+     - CCU2C
+     - FF
+     - DPR16X4
+     - EBR
+     - MULT18X18D
+     - Routed
+   * - Flip-flops
+     - 1,846
+     - 291
+     - 1,382
+     - 64
+     - 1
+     - 9
+     - 89.09 MHz
+   * - LUT RAM
+     - 1,136
+     - 275
+     - 886
+     - 84
+     - 1
+     - 9
+     - 100.53 MHz
+
+Packed for the device with the whole design (``flow/synth.sh`` and
+``flow/pack.sh``), the working tree on 99a403d takes 61,026 TRELLIS_COMB and
+44,455 TRELLIS_FF, against 62,423 and 45,751 at 99a403d. The 1,296
+flip-flops saved are the 1,392 file bits of the three units less their 96
+written flags.
 
 Sample timing
 -------------
@@ -237,9 +303,9 @@ Reset
 -----
 
 A ``clk_solver`` reset returns every register to its reset value, so both
-kinds of unit are disabled and every select and gain is zero. Every snapshot
-entry reads as zero, window sums and counts are cleared, and a set, a sample or a write in the
-pipeline is dropped. While the reset is asserted no unit reads a sample,
+kinds of unit are disabled and every select, gain and count reads zero. Every
+snapshot entry reads as zero, every window is empty, and a set, a sample or a
+write in the pipeline is dropped. While the reset is asserted no unit reads a sample,
 writes a code or an injection, or acknowledges a register request. A request
 in the first cycle after the reset is acknowledged in the next cycle, and a
 frame request in that cycle starts a set as soon as the phase is valid again.
@@ -358,3 +424,17 @@ different codes:
 - a unit reset with nothing carried after it, and then one node carried
 - ``SELECT_9`` written so that it is held from ``s + 9``, which is used, and
   ``SELECT_10`` held from ``s + 11``, which is not
+- ``GAIN_9`` written so that it is held from ``s + 11``, which is used, and
+  ``GAIN_10`` held from ``s + 13``, which is not
+
+Further directed checks cover the register files:
+
+- every ``SELECT_k``, ``GAIN_k`` and ``COUNT_k`` reads zero after a unit
+  reset, with nonzero values held before it
+- a write acknowledges with the value that it replaces (sign-extended for a
+  gain), and a read then returns the new value
+- ``COUNT_3`` read in its close cycle 1,021 gives the count of the window
+  before, and in cycle 1,022 the new one, in the step after a restart where
+  the two differ
+- the demodulator's ``GAIN_4`` written in cycle 1,023 is used for injection
+  4, and ``GAIN_6`` written in cycle 1,026 is not used for injection 6

@@ -31,30 +31,43 @@ module io_demod #(
     localparam [10:0] CLOSE_BASE  = 11'd1013;   // window of channel k closes at 1013 + k
     localparam [10:0] OUTPUT_BASE = 11'd1018;   // channel k read out at 1018 + k, written 5 later
 
-    integer i;
-    integer window;
-    integer channel;
-
     // REGISTERS
+    // GAIN_k and COUNT_k sit in LUT RAM, which the reset cannot clear, so
+    // each word has a written flag that the reset clears and without which
+    // the word reads as zero.
     reg        enable;
     reg        short_seen;
     reg        overflow_seen;
+    (* ram_style = "distributed" *)
     reg [17:0] gain       [0:15];
+    (* ram_style = "distributed" *)
     reg [4:0]  last_count [0:15];
+    reg [15:0] gain_written;
+    reg [15:0] count_written;
 
-    wire       reg_hit     = reg_req && reg_addr[15:12] == BLOCK;
-    wire [3:0] reg_channel = reg_addr[3:0];
+    wire       reg_hit      = reg_req && reg_addr[15:12] == BLOCK;
+    wire [3:0] reg_channel  = reg_addr[3:0];
     wire       status_clear = reg_hit && reg_write && reg_addr[11:0] == 12'h001;
+    wire       gain_write   = reg_hit && reg_write && reg_addr[11:4] == 8'h02;
+
+    wire [17:0] gain_host  = gain_written[reg_channel] ? gain[reg_channel] : 18'd0;
+    wire [4:0]  count_host = count_written[reg_channel] ? last_count[reg_channel] : 5'd0;
+
+    always @(posedge clk)
+        if (gain_write)
+            gain[reg_channel] <= reg_wdata[17:0];
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            enable    <= 1'b0;
-            reg_ack   <= 1'b0;
-            reg_rdata <= 32'd0;
-            for (i = 0; i < 16; i = i + 1) gain[i] <= 18'd0;
+            enable       <= 1'b0;
+            reg_ack      <= 1'b0;
+            reg_rdata    <= 32'd0;
+            gain_written <= 16'd0;
         end else begin
             reg_ack   <= reg_hit;
             reg_rdata <= 32'd0;
+            if (gain_write)
+                gain_written[reg_channel] <= 1'b1;
             if (reg_hit) begin
                 case (reg_addr[11:4])
                     8'h00: begin
@@ -65,11 +78,8 @@ module io_demod #(
                             reg_rdata <= {30'd0, overflow_seen, short_seen};
                         end
                     end
-                    8'h01: reg_rdata <= {27'd0, last_count[reg_channel]};
-                    8'h02: begin
-                        reg_rdata <= {{14{gain[reg_channel][17]}}, gain[reg_channel]};
-                        if (reg_write) gain[reg_channel] <= reg_wdata[17:0];
-                    end
+                    8'h01: reg_rdata <= {27'd0, count_host};
+                    8'h02: reg_rdata <= {{14{gain_host[17]}}, gain_host};
                     default: ;
                 endcase
             end
@@ -167,8 +177,11 @@ module io_demod #(
 
     // WINDOW SUMS
     // Samples of one channel are 16 reads apart, so the read-modify-write
-    // below never meets its own write in flight.
+    // below never meets its own write in flight. The counts sit in LUT RAM
+    // without a reset, because a window is read only while its fresh flag is
+    // clear, and only a count write clears it.
     reg [79:0] sums   [0:31];          // {re, im}, 40 bits each
+    (* ram_style = "distributed" *)
     reg [4:0]  counts [0:31];
     reg [31:0] fresh;
 
@@ -182,27 +195,27 @@ module io_demod #(
     wire        sum_fresh  = fresh[slot_5];
     wire [39:0] add_re     = sum_fresh ? 40'd0 : sum_old[79:40];
     wire [39:0] add_im     = sum_fresh ? 40'd0 : sum_old[39:0];
-    wire        sum_full   = !sum_fresh && counts[slot_5] == 5'd31;
+    wire [4:0]  count_old  = counts[slot_5];
+    wire        sum_full   = !sum_fresh && count_old == 5'd31;
 
     always @(posedge clk) begin
-        if (valid_5 && !sum_full)
-            sums[slot_5] <= {add_re + {{6{product_re[33]}}, product_re},
-                             add_im + {{6{product_im[33]}}, product_im}};
+        if (valid_5 && !sum_full) begin
+            sums[slot_5]   <= {add_re + {{6{product_re[33]}}, product_re},
+                               add_im + {{6{product_im[33]}}, product_im}};
+            counts[slot_5] <= sum_fresh ? 5'd1 : count_old + 5'd1;
+        end
     end
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             fresh         <= 32'hffffffff;
             overflow_seen <= 1'b0;
-            for (window = 0; window < 32; window = window + 1) counts[window] <= 5'd0;
         end else begin
             if (valid_5) begin
                 if (sum_full)
                     overflow_seen <= 1'b1;
-                else begin
-                    counts[slot_5] <= sum_fresh ? 5'd1 : counts[slot_5] + 5'd1;
-                    fresh[slot_5]  <= 1'b0;
-                end
+                else
+                    fresh[slot_5] <= 1'b0;
             end
             if (output_phase)
                 fresh[output_slot] <= 1'b1;
@@ -302,7 +315,7 @@ module io_demod #(
         out_zero_3    <= out_zero_2;
         level_re      <= round_sat18({{4{mean_re_bits[35]}}, mean_re_bits}, 16);
         level_im      <= round_sat18({{4{mean_im_bits[35]}}, mean_im_bits}, 16);
-        gain_3        <= gain[out_channel_2];
+        gain_3        <= gain_written[out_channel_2] ? gain[out_channel_2] : 18'd0;
 
         out_channel_4 <= out_channel_3;
         out_zero_4    <= out_zero_3;
@@ -310,15 +323,19 @@ module io_demod #(
         scaled_im     <= level_im * gain_3;
     end
 
+    always @(posedge clk)
+        if (output_phase)
+            last_count[output_offset[3:0]] <= close_count;
+
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             out_valid_1 <= 1'b0; out_valid_2 <= 1'b0;
             out_valid_3 <= 1'b0; out_valid_4 <= 1'b0;
-            dut_we      <= 1'b0;
-            dut_channel <= 4'd0;
-            dut_current <= 64'd0;
-            short_seen  <= 1'b0;
-            for (channel = 0; channel < 16; channel = channel + 1) last_count[channel] <= 5'd0;
+            dut_we        <= 1'b0;
+            dut_channel   <= 4'd0;
+            dut_current   <= 64'd0;
+            short_seen    <= 1'b0;
+            count_written <= 16'd0;
         end else begin
             out_valid_1 <= output_phase;
             out_valid_2 <= out_valid_1;
@@ -331,7 +348,7 @@ module io_demod #(
                              : {round_sat32(scaled_re), round_sat32(scaled_im)};
             end
             if (output_phase) begin
-                last_count[output_offset[3:0]] <= close_count;
+                count_written[output_offset[3:0]] <= 1'b1;
                 if (close_count < 5'd16) short_seen <= 1'b1;
             end
             if (status_clear && reg_wdata[0]) short_seen <= 1'b0;

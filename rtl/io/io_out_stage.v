@@ -34,29 +34,48 @@ module io_out_stage #(
 );
 
     // REGISTERS
+    // SELECT_k and GAIN_k sit in LUT RAM, which the reset cannot clear, so
+    // each word has a written flag that the reset clears and without which
+    // the word reads as zero. The host and the set read their own copy.
     reg        enable;
     reg        late_seen;
     reg        full_seen;
+    (* ram_style = "distributed" *)
     reg [8:0]  select [0:15];
+    (* ram_style = "distributed" *)
     reg [17:0] gain   [0:15];
+    reg [15:0] select_written;
+    reg [15:0] gain_written;
 
-    wire       reg_hit = reg_req && reg_addr[15:12] == BLOCK;
-    wire [3:0] reg_channel = reg_addr[3:0];
+    wire       reg_hit      = reg_req && reg_addr[15:12] == BLOCK;
+    wire [3:0] reg_channel  = reg_addr[3:0];
+    wire       select_write = reg_hit && reg_write && reg_addr[11:4] == 8'h01;
+    wire       gain_write   = reg_hit && reg_write && reg_addr[11:4] == 8'h02;
 
-    integer i;
+    wire [8:0]  select_host = select_written[reg_channel] ? select[reg_channel] : 9'd0;
+    wire [17:0] gain_host   = gain_written[reg_channel] ? gain[reg_channel] : 18'd0;
+
+    always @(posedge clk) begin
+        if (select_write)
+            select[reg_channel] <= reg_wdata[8:0];
+        if (gain_write)
+            gain[reg_channel] <= reg_wdata[17:0];
+    end
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            enable    <= 1'b0;
-            reg_ack   <= 1'b0;
-            reg_rdata <= 32'd0;
-            for (i = 0; i < 16; i = i + 1) begin
-                select[i] <= 9'd0;
-                gain[i]   <= 18'd0;
-            end
+            enable         <= 1'b0;
+            reg_ack        <= 1'b0;
+            reg_rdata      <= 32'd0;
+            select_written <= 16'd0;
+            gain_written   <= 16'd0;
         end else begin
             reg_ack   <= reg_hit;
             reg_rdata <= 32'd0;
+            if (select_write)
+                select_written[reg_channel] <= 1'b1;
+            if (gain_write)
+                gain_written[reg_channel] <= 1'b1;
             if (reg_hit) begin
                 case (reg_addr[11:4])
                     8'h00: begin
@@ -67,14 +86,8 @@ module io_out_stage #(
                             reg_rdata <= {30'd0, full_seen, late_seen};
                         end
                     end
-                    8'h01: begin
-                        reg_rdata <= {23'd0, select[reg_channel]};
-                        if (reg_write) select[reg_channel] <= reg_wdata[8:0];
-                    end
-                    8'h02: begin
-                        reg_rdata <= {{14{gain[reg_channel][17]}}, gain[reg_channel]};
-                        if (reg_write) gain[reg_channel] <= reg_wdata[17:0];
-                    end
+                    8'h01: reg_rdata <= {23'd0, select_host};
+                    8'h02: reg_rdata <= {{14{gain_host[17]}}, gain_host};
                     default: ;
                 endcase
             end
@@ -202,7 +215,7 @@ module io_out_stage #(
     reg [35:0]  element_read;
 
     always @(posedge clk) begin
-        read_select <= select[ahead_read_channel];
+        read_select <= select_written[ahead_read_channel] ? select[ahead_read_channel] : 9'd0;
         if (node_write)
             node_memory[node_pair] <= {node_odd, node_even};
         if (element_write)
@@ -367,7 +380,7 @@ module io_out_stage #(
 
     always @(posedge clk) begin
         channel_1 <= read_channel;
-        gain_1    <= gain[read_channel];
+        gain_1    <= gain_written[read_channel] ? gain[read_channel] : 18'd0;
 
         channel_2 <= channel_1;
         real_2    <= env_read[35:18];

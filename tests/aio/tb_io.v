@@ -81,6 +81,15 @@ module tb_io;
         end
     endtask
 
+    // One request of either unit, returning the data of its acknowledge.
+    task access(input write, input [15:0] address, input [31:0] wdata, output [31:0] value);
+        begin
+            @(posedge clk); reg_req <= 1; reg_write <= write; reg_addr <= address; reg_wdata <= wdata;
+            @(posedge clk); reg_req <= 0; reg_write <= 0;
+            @(negedge clk); value = address[15:12] == 4'hA ? rdata_demod : rdata_out;
+        end
+    endtask
+
     // Register contents as written, cleared by the unit reset.
     reg        enable_out_model, enable_demod_model;
     reg [8:0]  select_model [0:15];
@@ -224,6 +233,8 @@ module tb_io;
     integer     directed_start = 0, directed_passed = 0;
     reg [35:0]  want [0:15], other [0:15];
     reg         want_on [0:15];
+    reg         other_gain_on [0:15];
+    reg [17:0]  other_gain [0:15];
     reg [8*40-1:0] want_name [0:15];
     reg signed [17:0] want_code [0:15];
 
@@ -256,8 +267,9 @@ module tb_io;
             if (directed_set && want_on[read_index]) begin
                 want_code[read_index] = code_of(want[read_index], set_phase, gain_out_model[read_index],
                                                 set_enable_ref);
-                if (want_code[read_index] == code_of(other[read_index], set_phase, gain_out_model[read_index],
-                                                     set_enable_ref)) begin
+                if (want_code[read_index] == code_of(other[read_index], set_phase,
+                                                     other_gain_on[read_index] ? other_gain[read_index] :
+                                                     gain_out_model[read_index], set_enable_ref)) begin
                     $display("%t FAIL directed case %0s: both envelopes give code %0d", $time,
                              want_name[read_index], want_code[read_index]);
                     errors = errors + 1;
@@ -352,6 +364,11 @@ module tb_io;
     reg               jump;
     integer           jumps = 0, jump_drops = 0;
     integer           closed_count [0:15];
+    reg               demod_other_on [0:15];
+    reg [17:0]        demod_other_gain [0:15];
+    reg signed [63:0] other_re, other_im;
+    integer           demod_gain_checks = 0;
+    initial for (n = 0; n < 16; n = n + 1) demod_other_on[n] = 0;
 
     // A cycle that does not follow the one before empties every window and
     // drops its own sample. The window closes at 1018 + k and the gain is
@@ -402,6 +419,17 @@ module tb_io;
                                : sat(rshr(level_re[channel] * $signed(gain_demod_model[channel]), 4), 32);
             expect_im[channel] = level_zero[channel] ? 0
                                : sat(rshr(level_im[channel] * $signed(gain_demod_model[channel]), 4), 32);
+            if (demod_other_on[channel]) begin
+                other_re = level_zero[channel] ? 0
+                         : sat(rshr(level_re[channel] * $signed(demod_other_gain[channel]), 4), 32);
+                other_im = level_zero[channel] ? 0
+                         : sat(rshr(level_im[channel] * $signed(demod_other_gain[channel]), 4), 32);
+                if (other_re == expect_re[channel] && other_im == expect_im[channel]) begin
+                    $display("%t FAIL directed gain of injection %0d: both gains give (%0d, %0d)", $time,
+                             channel, other_re, other_im);
+                    errors = errors + 1;
+                end
+            end
         end
         if (dut_we) begin
             if (step_cycle != 1023 + dut_channel || step_cycle >= 1040) begin
@@ -414,6 +442,12 @@ module tb_io;
                          $signed(dut_current[63:32]), $signed(dut_current[31:0]),
                          expect_re[dut_channel], expect_im[dut_channel]);
                 errors = errors + 1;
+            end
+            if (demod_other_on[dut_channel]) begin
+                if ($signed(dut_current[63:32]) == expect_re[dut_channel] &&
+                    $signed(dut_current[31:0]) == expect_im[dut_channel])
+                    demod_gain_checks = demod_gain_checks + 1;
+                demod_other_on[dut_channel] = 0;
             end
             injections = injections + 1;
         end
@@ -443,6 +477,105 @@ module tb_io;
                 errors = errors + 1;
             end
             counts_checked = counts_checked + 1;
+        end
+    endtask
+
+    // REGISTER FILES
+    reg [31:0] read_value, first_value, second_value;
+    integer    register_checks = 0, boundary_checks = 0, previous_count;
+
+    task check_read(input write, input [15:0] address, input [31:0] wdata, input [31:0] expected,
+                    input [8*32-1:0] what);
+        begin
+            access(write, address, wdata, read_value);
+            if (read_value !== expected) begin
+                $display("%t FAIL %0s: register %h reads %h, expected %h", $time, what, address, read_value,
+                         expected);
+                errors = errors + 1;
+            end
+            register_checks = register_checks + 1;
+        end
+    endtask
+
+    task check_nonzero(input [15:0] address);
+        begin
+            access(0, address, 0, read_value);
+            if (read_value == 0) begin
+                $display("%t FAIL register %h is zero before the reset, so its reset value is not shown", $time,
+                         address);
+                errors = errors + 1;
+            end
+        end
+    endtask
+
+    // A request in cycle c, with the step strobes as the time base.
+    task write_at(input [10:0] cycle, input [15:0] address, input [31:0] value);
+        begin
+            @(negedge clk);
+            while (step_cycle != cycle - 1) @(negedge clk);
+            @(posedge clk); reg_req <= 1; reg_write <= 1; reg_addr <= address; reg_wdata <= value;
+            @(posedge clk); reg_req <= 0; reg_write <= 0;
+        end
+    endtask
+
+    // Every word reads zero after a reset, although it held a value before,
+    // and a write acknowledges with the value that it replaces.
+    task register_reset_checks;
+        begin
+            for (setup = 0; setup < 16; setup = setup + 1) begin
+                check_read(0, 16'h8010 + setup, 0, 0, "SELECT after reset");
+                check_read(0, 16'h8020 + setup, 0, 0, "GAIN after reset");
+                check_read(0, 16'hA010 + setup, 0, 0, "COUNT after reset");
+                check_read(0, 16'hA020 + setup, 0, 0, "demodulator GAIN after reset");
+            end
+            if (step_cycle >= 1018) begin
+                $display("%t FAIL reset read-back ran into the window close", $time);
+                errors = errors + 1;
+            end
+            check_read(1, 16'h8024, 18'h2abcd, 0, "GAIN write after reset");
+            check_read(1, 16'h8024, 18'h01234, 32'hfffeabcd, "GAIN written twice");
+            check_read(0, 16'h8024, 0, 32'h00001234, "GAIN read back");
+            check_read(1, 16'h8014, 9'h1a5, 0, "SELECT write after reset");
+            check_read(1, 16'h8014, 9'h0c3, 9'h1a5, "SELECT written twice");
+            check_read(0, 16'h8014, 0, 9'h0c3, "SELECT read back");
+            check_read(0, 16'h8013, 0, 0, "SELECT next to a written one");
+            check_read(1, 16'hA024, 18'h3f00f, 0, "demodulator GAIN write after reset");
+            check_read(1, 16'hA024, 18'h00ff0, 32'hfffff00f, "demodulator GAIN written twice");
+            check_read(0, 16'hA024, 0, 32'h00000ff0, "demodulator GAIN read back");
+        end
+    endtask
+
+    // COUNT_k read in the cycle of its window close gives the count before
+    // the close, and read in the next cycle the new one.
+    task count_boundary(input integer channel);
+        begin
+            @(negedge clk);
+            while (step_cycle != 1017 + channel) @(negedge clk);
+            previous_count = closed_count[channel];
+            @(posedge clk); reg_req <= 1; reg_write <= 0; reg_addr <= 16'hA010 + channel;
+            @(posedge clk);
+            @(negedge clk); first_value = rdata_demod;
+            @(posedge clk); reg_req <= 0;
+            @(negedge clk); second_value = rdata_demod;
+            if (first_value != previous_count || second_value != closed_count[channel] ||
+                previous_count == closed_count[channel]) begin
+                $display("%t FAIL COUNT_%0d at its close reads %0d then %0d, reference %0d then %0d", $time,
+                         channel, first_value, second_value, previous_count, closed_count[channel]);
+                errors = errors + 1;
+            end
+            boundary_checks = boundary_checks + 1;
+        end
+    endtask
+
+    // GAIN_4 written in cycle 1023 is used for the injection of channel 4,
+    // and GAIN_6 written in cycle 1026 is not used until the next window.
+    task demod_gain_boundary;
+        begin
+            wait (step_cycle == 500);
+            demod_other_on[4] = 1; demod_other_gain[4] = gain_demod_model[4];
+            demod_other_on[6] = 1; demod_other_gain[6] = -18'sd6000;
+            write_at(1023, 16'hA024, -18'sd5000);
+            write_at(1026, 16'hA026, -18'sd6000);
         end
     endtask
 
@@ -519,7 +652,16 @@ module tb_io;
                         input [8*40-1:0] name);
         begin
             want[channel] = value; other[channel] = wrong; want_name[channel] = name;
-            want_on[channel] = 1;
+            want_on[channel] = 1; other_gain_on[channel] = 0;
+        end
+    endtask
+
+    // The envelope is the same, and a wrong rule would use another gain.
+    task expect_gain(input integer channel, input [35:0] value, input [17:0] wrong,
+                     input [8*40-1:0] name);
+        begin
+            want[channel] = value; other[channel] = value; want_name[channel] = name;
+            want_on[channel] = 1; other_gain_on[channel] = 1; other_gain[channel] = wrong;
         end
     endtask
 
@@ -541,7 +683,7 @@ module tb_io;
     task wait_set;
         begin
             repeat (40) @(posedge clk);
-            for (k = 0; k < 16; k = k + 1) want_on[k] = 0;
+            for (k = 0; k < 16; k = k + 1) begin want_on[k] = 0; other_gain_on[k] = 0; end
         end
     endtask
 
@@ -560,7 +702,7 @@ module tb_io;
             value_e = pack(-1900, -600);
             value_f = pack(2200, 100);
             value_old = pack(-300, 2500);
-            for (k = 0; k < 16; k = k + 1) want_on[k] = 0;
+            for (k = 0; k < 16; k = k + 1) begin want_on[k] = 0; other_gain_on[k] = 0; end
             requests_on = 0;
             directed = 1;
             @(posedge clk);
@@ -603,10 +745,15 @@ module tb_io;
             wait_set;
 
             // Reset, then nothing carried
+            check_nonzero(16'h801F);
+            check_nonzero(16'h802F);
+            check_nonzero(16'hA01F);
+            check_nonzero(16'hA02F);
             @(posedge clk); rst <= 1;
             repeat (3) @(posedge clk);
             rst <= 0;
             @(posedge clk);
+            register_reset_checks;
             write_reg(16'h8000, 1);
             write_reg(16'h8012, 10);
             write_reg(16'h8015, 9'h107);
@@ -638,6 +785,17 @@ module tb_io;
             @(posedge clk); reg_req <= 0; reg_write <= 0;
             wait_set;
 
+            // GAIN_9 held from s+11 is used, GAIN_10 held from s+13 is not
+            expect_gain(9, value_f, gain_ref[9], "gain held from s+k+2");
+            expect_gain(10, value_f, -18'sd9000, "gain held from s+k+3");
+            directed_request;                                       // f + 1
+            repeat (9) @(posedge clk);                              // f + 10
+            @(posedge clk); reg_req <= 1; reg_write <= 1; reg_addr <= 16'h8029; reg_wdata <= -18'sd12000;
+            @(posedge clk); reg_req <= 0; reg_write <= 0;           // f + 12
+            @(posedge clk); reg_req <= 1; reg_write <= 1; reg_addr <= 16'h802A; reg_wdata <= -18'sd9000;
+            @(posedge clk); reg_req <= 0; reg_write <= 0;
+            wait_set;
+
             directed = 0;
             requests_on = 1;
             configure;
@@ -661,6 +819,8 @@ module tb_io;
         repeat (6 * 1875) @(posedge clk);
         card_period = 72;
         repeat (6 * 1875) @(posedge clk);
+        demod_gain_boundary;
+        repeat (1875) @(posedge clk);
 
         // scheduler stop in an odd step, with bank 1 holding an open window
         wait (step_number[0] && step_cycle == 300);
@@ -671,6 +831,7 @@ module tb_io;
         wait (step_number == 0 && step_cycle == 2);
         check_count(12, 15, "after RUN, step 0");
         wait (step_number == 1 && step_cycle == 2);
+        count_boundary(3);
         check_count(24, 26, "after RUN, step 1");
         repeat (3 * 1875) @(posedge clk);
 
@@ -704,8 +865,11 @@ module tb_io;
                  codes_checked, injections, seen_24, seen_25, seen_26, resets_done);
         $display("jump cycles %0d, samples dropped in them %0d, COUNT_0 checks %0d, directed codes %0d",
                  jumps, jump_drops, counts_checked, directed_passed);
+        $display("register reads %0d, COUNT boundary reads %0d, demodulator gain injections %0d",
+                 register_checks, boundary_checks, demod_gain_checks);
         if (codes_checked < 1000 || injections < 200 || seen_24 == 0 || seen_25 == 0 || seen_26 == 0 ||
-            resets_done != 2 || jump_drops < 100 || counts_checked != 5 || directed_passed != 14) begin
+            resets_done != 2 || jump_drops < 100 || counts_checked != 5 || directed_passed != 16 ||
+            register_checks != 74 || boundary_checks != 1 || demod_gain_checks != 2) begin
             $display("FAIL coverage");
             errors = errors + 1;
         end

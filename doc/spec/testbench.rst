@@ -158,12 +158,20 @@ The host steps of a scenario are queued and run in order:
   to 256 consecutive words, programs the output stages and reads back the
   read-write tables of the list. The list is written whole, the engines'
   ``CONTROL`` words with ``RUN`` among them.
+* ``capture`` writes 0xC002 to restart the capture ring, selects nodes 0,
+  1, 18, 57, 104, 105 and 119 and one unused select (255) in 0xB001 and
+  0xB002, enables capture in 0xB000 and reads the three registers back. The
+  scenarios run it before ``start``, so ring record ``k`` is made at tick
+  ``k`` after ``RUN``.
 * ``start`` writes ``DOUT`` with 0xA55A, ``START`` and ``RUN``, waits until
   no supervisor condition is present, reads ``FAULT_LATCH``, writes ``REARM``,
   reads ``FAULT_LATCH`` again and reads ``STATUS`` and ``STEP_NUMBER``.
 * ``stop-run`` clears and sets ``RUN`` while the first load is running.
 * ``protocol`` runs the register-bus cases below.
 * ``library-write`` sends a bulk write into slot 5 while the case runs.
+* ``capture-read`` reads 0xB003 and 0xB004, then 0xC003 to 0xC005, opens
+  transfer 3 and reads the first 32 records of the ring and the last 128
+  below the count from 0xC003, 16 records to a bulk packet.
 
 Case start
 ~~~~~~~~~~
@@ -205,6 +213,54 @@ after it, in cycles that follow the cycle before. Samples read in the wait
 and in cycle 0 of case step 0 are dropped on both sides, and those read
 after the case ends are not compared. An output sample set begun before the
 flip tick is not compared either.
+
+Capture records
+~~~~~~~~~~~~~~~
+
+For every tick after the enable the harness keeps what the record made at
+that tick must hold (SDRAM chapter, Capture, and solver core chapter, Capture
+status). A record's step number is ``step_number`` in the tick cycle, which
+is the step that the tick starts, while its status and voltages belong to the
+step that the tick ends. That is the step begun at the previous tick since
+the solver-domain reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Words
+     - Expected
+   * - 0, 1
+     - ``step_number`` seen in the tick cycle
+   * - 2 to 4, 6, 7
+     - for a record that ends case step ``s``, the model's state of step
+       ``s``: bit ``B`` while every pole of breaker ``B`` is closed, bit
+       ``16 + B`` while one of its poles arcs at the start of the step (a
+       pole whose zero falls in the step included), ``slot()``,
+       ``arcing_mask()``, the contact movements in the model's breaker log
+       and ``conduct_on``; for a step of the wait, the breakers that the case
+       starts closed and zeros; for the first tick after a reset, zeros
+   * - 5
+     - bits 14 to 9 clear, bit 15 equal to ``fault_latched`` in the tick
+       cycle, and bits 8 to 0 holding every bit that the harness's latch held
+       in all of the five cycles before the tick and no bit that it held in
+       none of them
+   * - 8
+     - 0
+   * - 9 to 13
+     - the eight selects as written, and 0xCA01
+   * - 14 to 31
+     - for a record that ends case step ``s``, the model's V of the selected
+       nodes in step ``s``, otherwise the last value of each node on the V
+       bus since the solver-domain reset (0 for the unused select)
+
+The harness's latch sets the bits of the conditions it sees (as under Case
+start), holds 0x100 through a solver-domain reset and clears when a
+``REARM`` write reaches the solver core with no condition present. The
+counters must agree with the ticks. 0xB003 lies between the ticks counted
+when its read was sent, less one, and those counted at its reply. 0xC003
+lies in the same range with two less at its low end, 0xC004 equals 0xC003
+or one more, and 0xB004, 0xC005 and word 8 are 0. A record at or above the count read from 0xC003
+is not compared, since it may still be on its way to the SDRAM.
 
 The library image is preloaded into the SDRAM model, which stands for a bulk
 load of the library before the run. A bulk load of all 8 MiB would take over
@@ -291,6 +347,10 @@ Checks
        read-write tables read back as written
    * - bulk write and read back
      - the spare region and the slot 0 header read back as written
+   * - capture records read back
+     - the capture registers read back as written, the counters agree with
+       the ticks, and every record read back holds what is given under
+       Capture records
    * - library write refused
      - a bulk write into the library while the case runs gets status 7
    * - case start at the first flip
@@ -367,8 +427,8 @@ Directed cases of ``tests/cases/protocol`` that concern the top level:
 
 ``bank_overlapping_trips``, ``bank_serial_commands``, ``bank_stale_standby``
 and ``bank_trip_close_overlap`` are not run. Their commands are 16.7 ms
-apart, which the short scenario cannot reach, and their pole zeros need
-``pole_zero``, which the top level ties to 0. ``bus_late_bulk_result`` and the
+apart, which the short scenario cannot reach, and the full scenario has one
+trip of its own. ``bus_late_bulk_result`` and the
 malformed-request cases are left to the host-link unit's own testbench,
 because they need a bulk read held inside the SDRAM domain.
 
@@ -428,21 +488,27 @@ that does not parse stops the run as a failure.
    * - ``din``
      - isolated inputs in hex
    * - ``host``, ``host-stall``
-     - host step (``open``, ``load-case``, ``start``, ``stop-run``,
-       ``protocol``, ``library-write``) or stall in microseconds
+     - host step (``open``, ``load-case``, ``capture``, ``start``,
+       ``stop-run``, ``capture-read``, ``protocol``, ``library-write``) or
+       stall in microseconds
 
 The short scenario simulates 4.3 ms. The host opens its sessions once the
 PHY is out of reset (about 160 µs), the register list takes until about
 2.5 ms, and the case then starts and is stopped and run again in its first
 load. ``START`` reaches the solver core at 2,567.1 µs and the first flip,
-case step 0, comes 18 ticks later at 3,020.5 µs. From 3.3 ms the host runs
+case step 0, comes 18 ticks later at 3,020.5 µs. Capture is enabled before
+``START``, and at 3.2 ms the host reads the ring back, whose records then
+reach case step 5. From 3.3 ms the host runs
 the protocol cases, a library write, a stopped
 heartbeat, drift, two bad frames and a drop-out, and then a reset of each
 domain alone, the solver domain last. The full scenario simulates 125 ms,
 which is meant to take the reference run through its fault and clearing and
 to reach the host time-out. The fault scenario is the start of the full one
 without the host stall, cut at 47 ms, so it ends about 80 steps after the
-fault makes. Its case is compiled for 1,900 steps.
+fault makes. Its case is compiled for 1,900 steps. Both read the capture
+ring, the full scenario at 7.8 ms before its host stall and the fault
+scenario at 46.5 ms, where the last 128 records hold case steps 1,611 to
+1,738 with the fault making at step 1,650 and the flip to slot 1.
 
 Results
 -------
@@ -767,6 +833,29 @@ read 0x80000001. The harness now waits for every condition to clear before
 ``REARM`` and accepts the bits of conditions that come up after it (Case
 start). With the old check, the run at 0.25 pu fails in the same way.
 
+Capture
+~~~~~~~
+
+With capture enabled (working tree on f284798 with the output-stage and
+demodulator edits of 441e975 in progress, ``make tb-short BUILD=build/cov3``) the short scenario ends with all 32 checks passing and
+compares 25 records, 6 of them ending case steps. The fault scenario passes
+23 checks, with the same 9 not reached, and compares 160 records, 142 of
+them ending case steps. The full scenario (``make tb-full BUILD=build/cov3``,
+7.5 min) passes 23 checks with the same 9 not reached, compares 160 of the
+209 records written by 7.8 ms and matches the model in 4,879 steps with 0
+node, injection and code mismatches. Copies of ``capture_record.v`` fail the
+check:
+
+* v0 and v1 of the V bus swapped in the node copies fail the short scenario
+  in 5 records, first ``record 20 of step 2: node 0 re -4959 expected
+  16580``;
+* a snapshot of ``step_number - 1`` fails it in all 25, first ``record 0 of
+  step 0: step 4294967295 expected 0``;
+* ``active_slot`` and ``arcing_set`` swapped in word 4 cannot fail the short
+  scenario, where both are 0, and fail the fault scenario in 89 records,
+  first ``record 1668 of step 1651: active_slot 7 expected 0; arcing_set 0
+  expected 7``.
+
 What it leaves out
 ------------------
 
@@ -776,10 +865,10 @@ What it leaves out
   fixed pattern at one full scale, and never across a stop or reset in the
   middle of a case, because the case ends at the first solver-domain reset.
   The unit testbench ``tb_io`` covers the stop and the step jumps.
-* The full scenario was last run with the design's own case start (working
-  tree on 9cac102, ``make tb-full BUILD=build/start``). It passed 22 checks,
-  first flip at step 0 17 ticks after ``START``, and matched the model in
-  4,880 steps with 0 node, injection and code mismatches. Its domain resets,
+* The full scenario was last run with capture enabled (the working tree
+  given under Capture above, ``make tb-full BUILD=build/cov3``). It passed 23 checks, first
+  flip at step 0 17 ticks after ``START``, and matched the model in 4,879
+  steps with 0 node, injection and code mismatches. Its domain resets,
   library write and register-bus cases are never reached in it, which leaves
   9 checks not run.
 * The trip and close sequences of the bank cases listed above.
@@ -788,5 +877,10 @@ What it leaves out
   pins are not modelled. Interface timing is left to the timing budgets.
 * The PLL locks in 16 reference cycles, and PPS discipline is not checked in
   the short scenario because its first edge only starts the search.
-* The capture status inputs and ``pole_zero`` are tied off in the top level,
-  so capture contents and pole interruption are not checked.
+* Capture is read only before any reset and before any breaker parts, so the
+  arcing bits of ``breaker_state``, a nonzero ``late_zero_count``, a ring
+  that wraps, a record dropped on either side, a torn record after an
+  SDRAM-domain reset and a read of a record while it is overwritten are not
+  checked at the top level. In the short scenario the status words keep
+  their wait and case step 0 values (slot 0, no arcing set), so only the
+  fault scenario tells those fields apart.

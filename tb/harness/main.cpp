@@ -116,8 +116,8 @@ Scenario read_scenario(const std::string& path)
     Scenario scenario;
     std::string line;
     int number = 0;
-    static const std::set<std::string> host_steps = {"open", "load-case", "start", "stop-run", "protocol",
-                                                     "library-write"};
+    static const std::set<std::string> host_steps = {"open",     "load-case",    "capture",  "start",
+                                                     "stop-run", "capture-read", "protocol", "library-write"};
     while (std::getline(in, line)) {
         ++number;
         std::istringstream words(line);
@@ -280,6 +280,29 @@ struct InjectionTrace {
     std::array<bool, 128> x_seen{}, terms_seen{};
 };
 
+// What the harness expects of the capture record made at one tick. The
+// status and voltages belong to the step that the tick ends, which is the
+// step begun at the previous tick since the solver-domain reset.
+struct CaptureTick {
+    enum Carries { kNothing, kWait, kCase };
+    Time at = 0;
+    long step = 0;  // step_number in the tick cycle
+    Carries carries = kNothing;
+    long case_step = -1;
+    std::array<uint64_t, 8> voltage{};  // V bus copies at the tick
+    uint32_t flags_required = 0, flags_allowed = 0;  // FAULT_LATCH bits over the last cycles
+    bool fault_latched = false;
+};
+
+// Status of one case step as the model has it.
+struct CaptureStatus {
+    uint32_t breakers = 0;  // bit B closed, bit 16 + B parted and conducting
+    int slot = 0;
+    unsigned arcing = 0;
+    long events = 0, late_zeros = 0;
+    std::array<int64_t, 16> voltage{};  // re, im of the selected nodes
+};
+
 std::array<int64_t, 2> c32(uint64_t word) { return {int64_t(int32_t(word >> 32)), int64_t(int32_t(word))}; }
 
 struct StageState {
@@ -342,6 +365,7 @@ int main(int argc, char** argv)
     Check& check_sessions = list.add("host sessions and replies");
     Check& check_registers = list.add("case register list written and read back");
     Check& check_bulk = list.add("bulk write and read back");
+    Check& check_capture = list.add("capture records read back");
     Check& check_library_refused = list.add("library write refused while the case runs");
     Check& check_start = list.add("case start at the first flip");
     Check& check_load = list.add("first matrix load and flip");
@@ -852,6 +876,117 @@ int main(int argc, char** argv)
         host.send(r);
     };
 
+    // CAPTURE
+    // The host restarts the ring, selects eight nodes and enables capture
+    // before RUN, so that ring record k is made at tick k after RUN.
+    const std::array<uint8_t, 8> kCaptureNodes = {0, 1, 18, 57, 104, 105, 119, 255};
+    const uint32_t kRingByte = 0x0800000;
+    bool capture_asked = false, capture_on = false;
+    std::vector<CaptureTick> capture_ticks;
+    std::map<long, std::vector<uint8_t>> capture_records;  // ring index, 64 bytes
+    long ring_written = -1;
+    size_t ticks_at_send = 0;
+    std::array<uint64_t, 128> vbus_last{};  // the design's copies, from the V bus since the solver reset
+    uint32_t latch_model = 0x100;           // FAULT_LATCH bits as the harness sees the conditions
+    std::array<uint32_t, 5> latch_history{};
+    CaptureTick::Carries capture_carries = CaptureTick::kNothing;  // begun at the last tick
+    long capture_case_step = -1;
+    const auto select_word = [&](size_t first) {
+        uint32_t word = 0;
+        for (size_t v = 0; v < 4; ++v)
+            word |= uint32_t(kCaptureNodes[first + v]) << (8 * v);
+        return word;
+    };
+    const auto words_text = [](const host::Reply& reply) {
+        std::string text;
+        for (uint32_t word : reply.words)
+            text += " " + hex(word);
+        return text.empty() ? std::string(" nothing") : text;
+    };
+    const auto host_capture = [&]() {
+        host.send(host.write(0xC002, {1}, "capture ring restart"));
+        host.send(host.write(0xB001, {select_word(0), select_word(4)}, "capture node selects"));
+        host.run([&](Time) { capture_asked = true; });
+        host::Request enable = host.write(0xB000, {1}, "capture enable");
+        enable.on_reply = [&](const host::Reply& reply) {
+            check_capture.expect(reply.status == host::kOk, now,
+                                 std::string("capture enable answered ") + host::status_name(reply.status));
+            capture_asked = false;
+            capture_on = reply.status == host::kOk;
+        };
+        host.send(enable);
+        host::Request back = host.read(0xB000, 3, "capture registers read back");
+        back.on_reply = [&](const host::Reply& reply) {
+            check_capture.expect(reply.status == host::kOk && reply.words.size() == 3 && reply.words[0] == 1 &&
+                                     reply.words[1] == select_word(0) && reply.words[2] == select_word(4),
+                                 now, "capture registers read back" + words_text(reply));
+        };
+        host.send(back);
+    };
+
+    // Counters first, then the first 32 records and the last 128 written,
+    // 16 records to a bulk packet. Records at or above the count read here
+    // may still be in flight and are not compared.
+    const auto host_capture_read = [&]() {
+        host.run([&](Time) { ticks_at_send = capture_ticks.size(); });
+        host::Request sent = host.read(0xB003, 2, "capture records sent and dropped");
+        sent.on_reply = [&](const host::Reply& reply) {
+            const long count = reply.words.size() == 2 ? long(reply.words[0]) : -1;
+            check_capture.expect(reply.status == host::kOk && reply.words.size() == 2 &&
+                                     count + 1 >= long(ticks_at_send) && count <= long(capture_ticks.size()) &&
+                                     reply.words[1] == 0,
+                                 now, "records sent and dropped read" + words_text(reply) + " with " +
+                                          std::to_string(ticks_at_send) + " to " +
+                                          std::to_string(capture_ticks.size()) + " ticks since the enable");
+        };
+        host.send(sent);
+        host.run([&](Time) { ticks_at_send = capture_ticks.size(); });
+        host::Request ring = host.read(0xC003, 3, "ring count, next record and SDRAM-side drops");
+        ring.on_reply = [&](const host::Reply& reply) {
+            const bool good = reply.status == host::kOk && reply.words.size() == 3;
+            const long count = good ? long(reply.words[0]) : -1;
+            check_capture.expect(good && count + 2 >= long(ticks_at_send) && count <= long(capture_ticks.size()) &&
+                                     (reply.words[1] == reply.words[0] || reply.words[1] == reply.words[0] + 1) &&
+                                     reply.words[2] == 0,
+                                 now, "ring count, next record and drops read" + words_text(reply) + " with " +
+                                          std::to_string(ticks_at_send) + " to " +
+                                          std::to_string(capture_ticks.size()) + " ticks since the enable");
+            ring_written = count;
+        };
+        host.send(ring);
+        host.run([&](Time) { host.transfer = 3; });
+        host.send(host.bulk_open(3, "bulk-open 3"));
+        for (long packet = 0; packet < 10; ++packet) {
+            host.run([&, packet](Time) {
+                host::Request& r = host.steps[1].request;
+                const long first = packet < 2 ? 16 * packet : std::max(32L, ring_written - 128) + 16 * (packet - 2);
+                const long count = std::min(16L, ring_written - first);
+                if (count <= 0) {
+                    r.lost = true;
+                    return;
+                }
+                r.byte_address = kRingByte + uint32_t(first) * 64;
+                r.count = uint32_t(count) * 64;
+            });
+            host::Request r = host.bulk(host::kBulkRead, kRingByte, {}, 64, "capture ring read");
+            r.on_reply = [&](const host::Reply& reply) {
+                const long first = (long(reply.last) - long(kRingByte)) / 64;
+                const bool good = reply.status == host::kOk && reply.bytes.size() == reply.done &&
+                                  reply.done % 64 == 0 && reply.done > 0 && first >= 0;
+                if (!good) {
+                    check_capture.fail(now, "ring read at " + hex(reply.last) + " answered " +
+                                                host::status_name(reply.status) + " with " +
+                                                std::to_string(reply.bytes.size()) + " bytes");
+                    return;
+                }
+                for (size_t k = 0; k < reply.bytes.size() / 64; ++k)
+                    capture_records[first + long(k)].assign(reply.bytes.begin() + long(64 * k),
+                                                            reply.bytes.begin() + long(64 * k + 64));
+            };
+            host.send(r);
+        }
+    };
+
     // Directed register-bus cases of the protocol chapter, on DOUT (1 arms,
     // 0 disarms) and at a spare SDRAM address.
     long library_writes = 0;
@@ -1131,6 +1266,10 @@ int main(int argc, char** argv)
                 host_stop_run();
             else if (what == "library-write")
                 host_library_write();
+            else if (what == "capture")
+                host_capture();
+            else if (what == "capture-read")
+                host_capture_read();
             else if (what == "protocol")
                 host_protocol();
         }
@@ -1285,12 +1424,16 @@ int main(int argc, char** argv)
             ++solver_cycles;
             const int cycle = int(step_cycle.get());
             const long step = long(step_number.get());
-            if (domain_reset[0].get())
+            if (domain_reset[0].get()) {
                 for (StageState& st : stage_state) {
                     st.enabled = false;
                     st.select.fill(0);
                     st.gain.fill(0);
                 }
+                vbus_last.fill(0);
+                capture_on = false;
+                capture_carries = CaptureTick::kNothing;
+            }
             history_step[size_t(solver_cycles & 31)] = step;
             history_cycle[size_t(solver_cycles & 31)] = cycle;
             if (step_tick.get()) {
@@ -1332,6 +1475,29 @@ int main(int argc, char** argv)
                                            hex(kDoutPattern));
                 }
                 engines_armed = aligned;
+
+                // CAPTURE TICKS
+                if (capture_asked)
+                    check_capture.fail(now, "a tick came while the capture enable was in flight");
+                if (capture_on) {
+                    CaptureTick tick;
+                    tick.at = now;
+                    tick.step = step;
+                    tick.carries = capture_carries;
+                    tick.case_step = capture_case_step;
+                    for (size_t v = 0; v < 8; ++v)
+                        tick.voltage[v] = kCaptureNodes[v] < 128 ? vbus_last[kCaptureNodes[v]] : 0;
+                    tick.flags_required = 0x1FF;
+                    for (uint32_t latch : latch_history) {
+                        tick.flags_required &= latch;
+                        tick.flags_allowed |= latch;
+                    }
+                    tick.fault_latched = fault_latched.get() != 0;
+                    capture_ticks.push_back(tick);
+                }
+                capture_carries = aligned ? CaptureTick::kCase
+                                          : start_cycle >= 0 ? CaptureTick::kWait : CaptureTick::kNothing;
+                capture_case_step = aligned ? step : -1;
                 if (done_waiting_flip)
                     ++flip_after_done_ticks;
             }
@@ -1454,6 +1620,10 @@ int main(int argc, char** argv)
                     vbus_now.resize(node + 2, ~0ull);
                 vbus_now[node] = vbus_v0.get();
                 vbus_now[node + 1] = vbus_v1.get();
+                if (node + 1 < vbus_last.size()) {
+                    vbus_last[node] = vbus_v0.get();
+                    vbus_last[node + 1] = vbus_v1.get();
+                }
                 for (int c = 0; c < 32; ++c) {
                     const int select = stage_state[size_t(c / 16)].select[size_t(c % 16)];
                     if (select >= 256)
@@ -1586,6 +1756,16 @@ int main(int argc, char** argv)
                 conditions_ever |= conditions | (cycles_since_solver_reset <= 3 ? 0x30u : 0u);
                 if (watch_conditions)
                     conditions_seen |= conditions;
+
+                // FAULT_LATCH as it will read in the next cycle
+                const bool rearm = solver_req.get() && solver_write.get() && solver_addr.get() == 0x0012;
+                if (domain_reset[0].get())
+                    latch_model = 0x100;
+                else if (rearm && conditions == 0)
+                    latch_model = 0;
+                else
+                    latch_model |= conditions | (cycles_since_solver_reset <= 3 ? 0x30u : 0u);
+                latch_history[size_t(solver_cycles % 5)] = latch_model;
             }
 #ifdef WITH_MODEL
             if (demod.present()) {
@@ -1753,11 +1933,51 @@ int main(int argc, char** argv)
     int model_slot = -1, model_pole_set = -2, model_mask = -1;
     long first_voltage_step = -1;
     std::vector<mrts::Cx<mrts::FixedArith::Value>> previous_voltage;
+
+    // CAPTURE STATUS BY CASE STEP
+    // A breaker's contacts are closed while all its poles are, and it is
+    // parted and conducting while a pole arcs at the start of the step,
+    // which includes a pole whose zero falls in the step.
+    std::map<long, CaptureStatus> model_status;
+    size_t log_seen = 0;
+    long contact_moves = 0;
+    const auto note_status = [&]() {
+        if (capture_records.empty())
+            return;
+        const long n = model->step_number();
+        CaptureStatus status;
+        status.slot = model->slot();
+        status.arcing = model->arcing_mask();
+        for (size_t b = 0; b < case_data->breakers.size() && b < 16; ++b) {
+            bool closed = true, arcing = false;
+            for (int pole : case_data->breakers[b].poles) {
+                closed = closed && model->breaker.pole_state(pole) == mrts::PoleState::Closed;
+                arcing = arcing || model->breaker.pole_state(pole) == mrts::PoleState::Arcing;
+            }
+            for (const mrts::Interruption& stop : model->breaker.interruptions)
+                arcing = arcing || (stop.step == n && size_t(case_data->poles[size_t(stop.pole)].breaker) == b);
+            status.breakers |= (closed ? 1u : 0u) << b | (arcing ? 1u : 0u) << (16 + b);
+        }
+        for (; log_seen < model->breaker.log.size(); ++log_seen)
+            if (model->breaker.log[log_seen].what.rfind("contacts ", 0) == 0)
+                ++contact_moves;
+        status.events = contact_moves;
+        status.late_zeros = model->breaker.conduct_on;
+        for (size_t v = 0; v < 8; ++v)
+            if (kCaptureNodes[v] < case_data->nodes) {
+                status.voltage[2 * v] = int64_t(model->voltage()[kCaptureNodes[v]].re);
+                status.voltage[2 * v + 1] = int64_t(model->voltage()[kCaptureNodes[v]].im);
+            }
+        model_status[n] = status;
+    };
+
     if (model && aligned) {
         for (const auto& entry : vbus_steps) {
             const long model_step = entry.first;
-            while (model->step_number() + 1 < model_step)
+            while (model->step_number() + 1 < model_step) {
                 model->step();
+                note_status();
+            }
             const auto model_partial = model->engines.partial;
             previous_voltage = model->voltage();
             previous_voltage.resize(size_t(case_data->nodes));
@@ -1770,6 +1990,7 @@ int main(int argc, char** argv)
                     model->sample_starts(s, model_step, found->second);
             }
             model->step();
+            note_status();
             ++model_steps;
             if (model->slot() != model_slot || model->pole_set() != model_pole_set ||
                 int(model->arcing_mask()) != model_mask) {
@@ -2021,6 +2242,101 @@ int main(int argc, char** argv)
         if (!check_vbus.ran)
             check_vbus.missing = "no V bus traffic after case step 0";
     }
+
+    // CAPTURE RECORDS
+    // Each record read back is compared field by field with the tick that
+    // made it: the step number of the tick cycle, the status and voltages of
+    // the step that the tick ends, the live fault flags and the counters.
+    long records_compared = 0;
+    if (!case_data && !capture_records.empty())
+        check_capture.fail(now, "records read back, but the model has no case to compare them with");
+    for (const auto& entry : capture_records) {
+        if (!case_data)
+            break;
+        const long index = entry.first;
+        const std::vector<uint8_t>& bytes = entry.second;
+        if (index >= ring_written)
+            continue;
+        if (index >= long(capture_ticks.size())) {
+            check_capture.fail(now, "record " + std::to_string(index) + " has no tick after the enable");
+            continue;
+        }
+        const CaptureTick& tick = capture_ticks[size_t(index)];
+        const auto word = [&](size_t w) { return uint32_t(bytes[2 * w]) | uint32_t(bytes[2 * w + 1]) << 8; };
+        const auto packed = [&](size_t v) {
+            uint64_t value = 0;
+            for (size_t bit = 0; bit < 36; ++bit) {
+                const size_t at = 36 * v + bit;
+                value |= uint64_t(word(14 + at / 16) >> (at % 16) & 1) << bit;
+            }
+            return value;
+        };
+        CaptureStatus expected;
+        if (tick.carries == CaptureTick::kWait)
+            for (size_t b = 0; b < case_data->breakers.size() && b < 16; ++b)
+                expected.breakers |= (case_data->breakers[b].closed ? 1u : 0u) << b;
+        for (size_t v = 0; v < 8; ++v) {
+            expected.voltage[2 * v] = sign_extend(tick.voltage[v] >> 18, 18);
+            expected.voltage[2 * v + 1] = sign_extend(tick.voltage[v], 18);
+        }
+        if (tick.carries == CaptureTick::kCase) {
+            const auto found = model_status.find(tick.case_step);
+            if (found == model_status.end()) {
+                check_capture.fail(tick.at, "record " + std::to_string(index) + ": the model never ran case step " +
+                                                std::to_string(tick.case_step));
+                continue;
+            }
+            expected = found->second;
+        }
+
+        std::string wrong;
+        const auto field = [&](const std::string& name, int64_t got, int64_t want) {
+            if (got != want && wrong.size() < 400)
+                wrong += " " + name + " " + std::to_string(got) + " expected " + std::to_string(want) + ";";
+        };
+        field("step", int64_t(word(0) | word(1) << 16), tick.step);
+        field("breaker_state", int64_t(word(2) | word(3) << 16), int64_t(expected.breakers));
+        field("active_slot", int64_t(word(4) & 0xFF), expected.slot);
+        field("arcing_set", int64_t(word(4) >> 8), int64_t(expected.arcing));
+        const uint32_t flags = word(5);
+        if ((flags & 0x7E00) || ((flags >> 15) != 0) != tick.fault_latched ||
+            (flags & tick.flags_required) != tick.flags_required || (flags & 0x1FF & ~tick.flags_allowed))
+            wrong += " fault_flags " + hex(flags) + " with fault_latched " + std::to_string(int(tick.fault_latched)) +
+                     ", latch bits " + hex(tick.flags_required) + " to " + hex(tick.flags_allowed) + ";";
+        field("breaker_events", word(6), expected.events & 0xFFFF);
+        field("late_zero_count", word(7), expected.late_zeros & 0xFFFF);
+        field("records dropped", word(8), 0);
+        for (size_t w = 0; w < 4; ++w)
+            field("node bytes " + std::to_string(2 * w) + " and " + std::to_string(2 * w + 1), word(9 + w),
+                  kCaptureNodes[2 * w] | kCaptureNodes[2 * w + 1] << 8);
+        field("magic", word(13), 0xCA01);
+        for (size_t v = 0; v < 8; ++v) {
+            const uint64_t value = packed(v);
+            field("node " + std::to_string(kCaptureNodes[v]) + " re", sign_extend(value >> 18, 18),
+                  expected.voltage[2 * v]);
+            field("node " + std::to_string(kCaptureNodes[v]) + " im", sign_extend(value, 18),
+                  expected.voltage[2 * v + 1]);
+        }
+        ++records_compared;
+        if (wrong.empty())
+            check_capture.pass();
+        else
+            check_capture.fail(tick.at, "record " + std::to_string(index) + " of step " + std::to_string(tick.step) +
+                                            ":" + wrong);
+    }
+    if (records_compared == 0 && !check_capture.failures)
+        check_capture.missing = capture_ticks.empty() ? "capture never enabled before a tick" : "no record read back";
+    else {
+        long case_records = 0;
+        for (const auto& entry : capture_records)
+            if (entry.first < ring_written && entry.first < long(capture_ticks.size()) &&
+                capture_ticks[size_t(entry.first)].carries == CaptureTick::kCase)
+                ++case_records;
+        check_capture.note = std::to_string(records_compared) + " of " + std::to_string(ring_written) +
+                             " records compared, " + std::to_string(case_records) + " of them case steps";
+        if (records_compared == 0)
+            check_capture.ran = true;
+    }
     if (!assembler.present())
         check_injections.missing = "assembler not found";
     else if (!aligned)
@@ -2028,8 +2344,12 @@ int main(int argc, char** argv)
             if (!c->ran)
                 c->missing = "the case never reached step 0 after the first flip";
 #endif
+#ifndef WITH_MODEL
+    if (!capture_records.empty())
+        check_capture.fail(now, "harness built without the bit-exact model, records not compared");
+#endif
     if (!case_problem.empty())
-        for (Check* c : {&check_vbus, &check_model_codes, &check_codes, &check_injections})
+        for (Check* c : {&check_vbus, &check_model_codes, &check_codes, &check_injections, &check_capture})
             if (!c->ran)
                 c->missing = case_problem;
     if (first_flip_step < 0)

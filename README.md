@@ -68,7 +68,7 @@ or working tree and the run record they come from.
 | clk_eth_tx at 125 MHz | met out of context on the fourth attempt (187.3 MHz against 166 MHz); not yet routed in the full design | `runs/ooc-units.md` |
 | Size | 66,283 TRELLIS_COMB (79%), 60,668 flip-flops, 146 DP16KD and 143 MULT18X18D after packing, against the 50,600-LUT estimate and 88 multipliers; the lane cut saved 6,371 LUTs, and the tails, the fine rotation and the 35-bit port matrices added about 3,000 LUTs and 8 multipliers | `make pack` at abeb4b2 (CI run), `runs/pnr-04-floorplanned-lanes.md` |
 | Full route of the present design | not routed: run 05 (e8af3c9, 79% fill) placed all four seeds, and router2 turned back up after 22,682 to 26,451 overused wires; run 04 (lanes floorplanned, 77% fill) stopped at 13,844 at best; only run 02 (older RTL, 68% fill) has routed | `runs/pnr-05-present-design.md`, `runs/pnr-04-floorplanned-lanes.md`, `runs/pnr-02-first-full-route.md` |
-| Line coverage | 86.2% of the RTL's lines over the short and fault scenarios and 86.9% with the full scenario added, below the 90% bar; capture is never enabled and half of the fine-rotation table's entries are not reached | `runs/release-checks-01.md` |
+| Line coverage | 88.1% of the RTL's lines (5,794 of 6,577) over the short and fault scenarios, below the 90% bar; the capture records are now read back and checked (capture files 97%), and the fine-rotation table stays at 49% because a 60 Hz case reads only 504 of its 1,024 entries | `runs/release-checks-02.md` |
 | Case start | the image starts a case itself, with case step 0 at the tick that flips the initial state in; the waiting steps solve on whichever bank was active at START with the static sources injected, so after an END and a new START, or in a case with static sources, the output stages hold the last waiting step's envelope until step 0's V bus, which no test covers | solver chapter, Case start; `doc/spec/testbench.rst` |
 | Thirteenth lane | not built or closed | |
 | Release checks not yet run | the four-seed full route on the present design and latency and ramp measurements at full length | |

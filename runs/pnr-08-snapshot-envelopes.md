@@ -27,10 +27,10 @@ against 21,581 for run 07's best seed.
 
 ## Cause and next step
 
-The snapshot memories removed the output stages' bus fan-out, and the
-overuse at iteration 16 of seed 1 fell from 37,168 on the old stages (run 07
-at a similar iteration) with the output stages at 510 and 599 overused
-wire-uses per 1,000 cells (854 and 962 before). The lanes (25.6%) and the
+The snapshot memories removed the output stages' bus fan-out. The heatmap
+of seed 1 counts 37,168 overused wire-uses at iteration 16, against 48,951
+for run 07 at iteration 21, with the output stages at 510 and 599 overused
+wire-uses per 1,000 cells (854 and 962 in run 07). The lanes (25.6%) and the
 engine cores (20.7%) now carry most of it, and the demodulator is the
 hottest unit per cell (626). Seed 3 reached 6,394 and then rose again, so
 router2 was still not converging.

@@ -53,8 +53,8 @@ or working tree and the run record they come from.
 | Protocol models | bank ownership (403,401 states) and register bus (416,499 states) pass, 7 seeded faults caught | `make model` at 62345fc, protocols chapter |
 | Review findings in the model and compiler | 65 patterns refused (R2), 126-node slot with 6 pole sets fits and a seventh is refused (R11), SLG fault 2.7127 pu against 2.7137 pu (R6), pole sets per event (S2) | `tests/compiler` at 1e97267 |
 | Accuracy through the clearing | with each run deciding its own zeros all six fall in the same step, and the error is at most 0.037% before the fault, 0.339% with it on, 0.258% through the clearing and 0.035% once settled (bar 0.5%), the same as with aligned decisions; the narrowest decision (pole 0, 3.3% of a step past its tick) is 11 times its fixed-to-double difference; `test_tail` passes 103 of 103 | `runs/accuracy.md`, eleventh run, working tree on 48e2f71; `make unit-model` |
-| Bit-exact comparison through the clearing | the full scenario equals the model at every node, injection and output code for 4,880 steps, through the fault, the flips and all six pole zeros, with device-under-test injections live and the case started by the image at its first flip | `runs/tb-full-03.md` at 7a58518, `doc/spec/testbench.rst` |
-| Matrix load time | 395.6 µs at 120 nodes and 431.4 µs at 126 nodes with capture and bulk reads at full rate (limits 529 and 578 µs); 388.9 µs in the top-level full scenario | `tb_sdram_subsystem` at 1e97267, `runs/tb-full-02.md` |
+| Bit-exact comparison through the clearing | the full scenario equals the model at every node, injection and output code for 4,880 steps, through the fault, the flips and all six pole zeros, with device-under-test injections live and the case started by the image at its first flip | `runs/tb-full-03.md` at 7a58518, `runs/tb-full-04.md` at ca4430e (4,879 steps, capture records checked), `doc/spec/testbench.rst` |
+| Matrix load time | 395.6 µs at 120 nodes and 431.4 µs at 126 nodes with capture and bulk reads at full rate (limits 529 and 578 µs); 395.2 µs in the top-level full scenario with capture on (`runs/tb-full-04.md`) | `tb_sdram_subsystem` at 1e97267, `runs/tb-full-02.md` |
 | Step schedule | V bus at cycles 1,344 to 1,403, injections ready at 1,644, margin 229 cycles (12.2%) to 1,873; 169 cycles (9.0%) at 126 nodes; the reference program's END issues at cycle 1,836 (limit 1,856) and the engines finish by cycle 1,837 in the full scenario | `tb_solver_datapath` (12 lanes, 120 and 126 nodes) and `tb/run.sh full` on the working tree of the shared rounders; `runs/tb-full-02.md` for the earlier schedule |
 | Unit timing out of context | lane 145.3/144.3 MHz, compensation unit 122.4/117.6 MHz, engines 103.2 MHz on one seed, link cores 160 to 172 and 152 to 158 MHz, SDRAM domain 136 to 150 MHz, host link clk_eth_tx 187.3/186.5/188.3 MHz | `runs/ooc-units.md`, solver chapter |
 | Top-level testbench, short scenario | 31 of 31 checks pass; every injection, node voltage and output code equals the bit-exact model over the 41 steps compared, with the case started by the image itself at the first flip, clocks, resets of each domain alone and an access after each, link frames, host rules, the first load and flip, bank rules and the safe state | `tb/run.sh short`, `doc/spec/testbench.rst` |

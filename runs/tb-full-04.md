@@ -16,5 +16,5 @@ the bulk port. Command: `make tb-full BUILD=build`, 9.6 minutes of wall time.
 The run ends 23 passed and 9 not run, the same nine checks as in runs 02 and
 03, which the short scenario covers. The first load is 6 µs longer than in
 run 03 because capture writes now share the SDRAM with it (limit 529 µs).
-One step fewer is compared because capture is armed before `START`, which
-moves the case start by one tick within the same scenario length.
+One step fewer is compared because the capture set-up before `START` moves
+the first flip 10 µs later within the same scenario length.

@@ -347,7 +347,9 @@ record ``ring_next`` of the ring at byte address 0x0800000. The ring holds
    * - 8
      - records dropped by the solver side since its reset
    * - 9 to 12
-     - the eight selected node numbers, one byte each (255 when unused)
+     - the eight node-select bytes as written (255 after reset); a byte of
+       128 or above selects no node, and its voltage keeps its last value
+       (0 after reset)
    * - 13
      - record magic 0xCA01
    * - 14 to 31

@@ -321,8 +321,9 @@ Capture
 At every ``step_tick`` with capture enabled, the solver side takes a snapshot
 of the status inputs and of its copies of eight selected node voltages and
 sends the 32 words of one record through the capture FIFO (17 bits, 32 deep,
-bit 16 marking word 0). The voltages are those the V bus carried during the
-step that the tick ends. The SDRAM side always drains the FIFO into a
+bit 16 marking word 0). The voltages and the status words belong to the
+step that the tick ends, while the step word is the number of the step the
+tick starts, one higher. The SDRAM side always drains the FIFO into a
 two-record buffer and writes each complete record in one 32-word piece to
 record ``ring_next`` of the ring at byte address 0x0800000. The ring holds
 320,000 records (8 s) and wraps to record 0.

@@ -57,3 +57,49 @@ for (lane, cell_type), cells in sorted(lane_cells.items(), key=lambda entry: ent
             ctx.unbindBel(bel)
 
 print("floorplan: %d lane cells bound" % bound)
+
+
+# UNIT SITES
+# Left to the placer, the engines' and other units' multipliers landed up to
+# 70 rows from their logic (run 09), which filled the vertical wires. Each
+# engine core takes the free multiplier sites of one quarter of row 58 and
+# EBR sites in the same quarter of row 82, the compensation unit the free
+# multiplier sites of row 34 from the right, and the output stages and the
+# demodulator those of row 10 from the left, next to their links.
+UNIT_SITES = (
+    (r"^engines\.engine\[0\]\.", (("MULT18X18D", 58, (0,)), ("DP16KD", 82, (0,)))),
+    (r"^engines\.engine\[1\]\.", (("MULT18X18D", 58, (1,)), ("DP16KD", 82, (1,)))),
+    (r"^engines\.engine\[2\]\.", (("MULT18X18D", 58, (2,)), ("DP16KD", 82, (2,)))),
+    (r"^engines\.engine\[3\]\.", (("MULT18X18D", 58, (3,)), ("DP16KD", 82, (3,)))),
+    (r"^solver\.datapath\.comp\.", (("MULT18X18D", 34, (3, 2, 1, 0)),)),
+    (r"^out_stage0\.", (("MULT18X18D", 10, (0, 1, 2, 3)),)),
+    (r"^out_stage1\.", (("MULT18X18D", 10, (0, 1, 2, 3)),)),
+    (r"^demod\.", (("MULT18X18D", 10, (0, 1, 2, 3)),)),
+)
+
+
+def free_sites(bel_type, row, quarters):
+    sites = row_sites(bel_type, row)
+    size = len(sites) // 4
+    return [bel for quarter in quarters for bel in sites[quarter * size:(quarter + 1) * size]
+            if ctx.checkBelAvail(bel)]
+
+
+unit_bound = 0
+for pattern, placements in UNIT_SITES:
+    matcher = re.compile(pattern)
+    for cell_type, row, quarters in placements:
+        cells = sorted((item.second for item in ctx.cells
+                        if matcher.search(item.first) and item.second.type == cell_type),
+                       key=lambda cell: cell.name)
+        sites = free_sites(cell_type, row, quarters)
+        for cell in cells:
+            while sites:
+                bel = sites.pop(0)
+                ctx.bindBel(bel, cell, STRENGTH_USER)
+                if ctx.isBelLocationValid(bel, False):
+                    unit_bound += 1
+                    break
+                ctx.unbindBel(bel)
+
+print("floorplan: %d unit cells bound" % unit_bound)

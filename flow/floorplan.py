@@ -85,12 +85,16 @@ def free_sites(bel_type, row, quarters):
             if ctx.checkBelAvail(bel)]
 
 
+# The cell map's iterator works only in a plain for statement.
+all_cells = []
+for item in ctx.cells:
+    all_cells.append((item.first, item.second))
+
 unit_bound = 0
 for pattern, placements in UNIT_SITES:
     matcher = re.compile(pattern)
     for cell_type, row, quarters in placements:
-        cells = sorted((item.second for item in ctx.cells
-                        if matcher.search(item.first) and item.second.type == cell_type),
+        cells = sorted((cell for name, cell in all_cells if matcher.search(name) and cell.type == cell_type),
                        key=lambda cell: cell.name)
         sites = free_sites(cell_type, row, quarters)
         for cell in cells:

@@ -56,9 +56,9 @@ or working tree and the run record they come from.
 | Bit-exact comparison through the clearing | the full scenario equals the model at every node, injection and output code for 4,880 steps, through the fault, the flips and all six pole zeros, with device-under-test injections live and the case started by the image at its first flip | `runs/tb-full-03.md` at 7a58518, `runs/tb-full-04.md` at ca4430e (4,879 steps, capture records checked), `doc/spec/testbench.rst` |
 | Matrix load time | 395.6 µs at 120 nodes and 431.4 µs at 126 nodes with capture and bulk reads at full rate (limits 529 and 578 µs); 395.2 µs in the top-level full scenario with capture on (`runs/tb-full-04.md`) | `tb_sdram_subsystem` at 1e97267, `runs/tb-full-02.md` |
 | Step schedule | V bus at cycles 1,344 to 1,403, injections ready at 1,644, margin 229 cycles (12.2%) to 1,873; 169 cycles (9.0%) at 126 nodes; the reference program's END issues at cycle 1,836 (limit 1,856) and the engines finish by cycle 1,837 in the full scenario | `tb_solver_datapath` (12 lanes, 120 and 126 nodes) and `tb/run.sh full` on the working tree of the shared rounders; `runs/tb-full-02.md` for the earlier schedule |
-| Unit timing out of context | lane 145.3/144.3 MHz, compensation unit 122.4/117.6 MHz, engines 103.2 MHz on one seed, link cores 160 to 172 and 152 to 158 MHz, SDRAM domain 136 to 150 MHz, host link clk_eth_tx 187.3/186.5/188.3 MHz | `runs/ooc-units.md`, solver chapter |
-| Top-level testbench, short scenario | 31 of 31 checks pass; every injection, node voltage and output code equals the bit-exact model over the 41 steps compared, with the case started by the image itself at the first flip, clocks, resets of each domain alone and an access after each, link frames, host rules, the first load and flip, bank rules and the safe state | `tb/run.sh short`, `doc/spec/testbench.rst` |
-| Four-state run and post-synthesis smoke test | no unknown control output after reset in Icarus (5 of 5 groups); the synthesized netlist locks its PLLs, sends link frames, answers register reads and initializes the SDRAM (7 of 7) | `runs/release-checks-01.md` |
+| Unit timing out of context | lane 147.0/144.4 MHz and a group of four lanes with its two shared rounders 121.9/131.7 MHz, compensation unit 122.4/117.6 MHz, engines 103.2 MHz on one seed, output stage 108.3 MHz and demodulator 100.5 MHz on one seed, link cores 160 to 172 and 152 to 158 MHz, SDRAM domain 136 to 150 MHz, host link clk_eth_tx 187.3/186.5/188.3 MHz, all against a clock a third faster than their own | `runs/ooc-units.md`, solver and analog I/O chapters |
+| Top-level testbench, short scenario | 32 of 32 checks pass; every injection, node voltage and output code equals the bit-exact model over the 40 steps compared, with the case started by the image itself at the first flip, capture records read back and checked, clocks, resets of each domain alone and an access after each, link frames, host rules, the first load and flip, bank rules and the safe state | `tb/run.sh short` in the CI run at ca4430e, `doc/spec/testbench.rst` |
+| Four-state run and post-synthesis smoke test | no unknown control output after reset in Icarus (5 of 5 groups); the synthesized netlist locks its PLLs, sends link frames, answers register reads and initializes the SDRAM (7 of 7); both at fa90415 and not re-run on the present design | `runs/release-checks-01.md` |
 
 ### Open
 
@@ -66,7 +66,7 @@ or working tree and the run record they come from.
 |---|---|---|
 | clk_solver at 75 MHz | missed: 60.57 MHz routed in run 02 (older RTL); placement estimates of 48 to 56 MHz in run 04 and 47.6 to 53.9 MHz in run 05; the whole solver core alone routes at 91.95 and 94.02 MHz against 100 MHz | `runs/pnr-02-first-full-route.md`, `runs/pnr-04-floorplanned-lanes.md` |
 | clk_eth_tx at 125 MHz | met out of context on the fourth attempt (187.3 MHz against 166 MHz); not yet routed in the full design | `runs/ooc-units.md` |
-| Size | 66,283 TRELLIS_COMB (79%), 60,668 flip-flops, 146 DP16KD and 143 MULT18X18D after packing, against the 50,600-LUT estimate and 88 multipliers; the lane cut saved 6,371 LUTs, and the tails, the fine rotation and the 35-bit port matrices added about 3,000 LUTs and 8 multipliers | `make pack` at abeb4b2 (CI run), `runs/pnr-04-floorplanned-lanes.md` |
+| Size | 61,026 TRELLIS_COMB (72%), 44,455 flip-flops (53%), 152 DP16KD and 143 MULT18X18D after packing, against the 50,600-LUT estimate and 88 multipliers; since abeb4b2 (66,283 and 60,668) the shared rounders saved 3,800 logic cells, the snapshot envelopes and LUT-RAM register files about 3,800, and the accumulator RAMs 12,900 flip-flops for 2,300 logic cells | `flow/pack.sh` at 441e975 (run 10), runs 07 to 10 |
 | Full route of the present design | not routed: run 05 (e8af3c9, 79% fill) placed all four seeds, and router2 turned back up after 22,682 to 26,451 overused wires; run 04 (lanes floorplanned, 77% fill) stopped at 13,844 at best; only run 02 (older RTL, 68% fill) has routed | `runs/pnr-05-present-design.md`, `runs/pnr-04-floorplanned-lanes.md`, `runs/pnr-02-first-full-route.md` |
 | Line coverage | 88.1% of the RTL's lines (5,794 of 6,577) over the short and fault scenarios, below the 90% bar; the capture records are now read back and checked (capture files 97%), and the fine-rotation table stays at 49% because a 60 Hz case reads only 504 of its 1,024 entries | `runs/release-checks-02.md` |
 | Case start | the image starts a case itself, with case step 0 at the tick that flips the initial state in; the waiting steps solve on whichever bank was active at START with the static sources injected, so after an END and a new START, or in a case with static sources, the output stages hold the last waiting step's envelope until step 0's V bus, which no test covers | solver chapter, Case start; `doc/spec/testbench.rst` |

@@ -58,7 +58,7 @@ or working tree and the run record they come from.
 | Step schedule | V bus at cycles 1,344 to 1,403, injections ready at 1,644, margin 229 cycles (12.2%) to 1,873; 169 cycles (9.0%) at 126 nodes; the reference program's END issues at cycle 1,836 (limit 1,856) and the engines finish by cycle 1,837 in the full scenario | `tb_solver_datapath` (12 lanes, 120 and 126 nodes) and `tb/run.sh full` on the working tree of the shared rounders; `runs/tb-full-02.md` for the earlier schedule |
 | Unit timing out of context | lane 147.0/144.4 MHz and a group of four lanes with its two shared rounders 121.9/131.7 MHz, compensation unit 122.4/117.6 MHz, engines 103.2 MHz on one seed, output stage 108.3 MHz and demodulator 100.5 MHz on one seed, link cores 160 to 172 and 152 to 158 MHz, SDRAM domain 136 to 150 MHz, host link clk_eth_tx 187.3/186.5/188.3 MHz, all against a clock a third faster than their own | `runs/ooc-units.md`, solver and analog I/O chapters |
 | Top-level testbench, short scenario | 32 of 32 checks pass; every injection, node voltage and output code equals the bit-exact model over the 40 steps compared, with the case started by the image itself at the first flip, capture records read back and checked, clocks, resets of each domain alone and an access after each, link frames, host rules, the first load and flip, bank rules and the safe state | `tb/run.sh short` in the CI run at ca4430e, `doc/spec/testbench.rst` |
-| Four-state run and post-synthesis smoke test | no unknown control output after reset in Icarus (5 of 5 groups); the synthesized netlist locks its PLLs, sends link frames, answers register reads and initializes the SDRAM (7 of 7); both at fa90415 and not re-run on the present design | `runs/release-checks-01.md` |
+| Four-state run and post-synthesis smoke test | no unknown control output after reset in Icarus (5 of 5 groups); the synthesized netlist locks its PLLs, sends link frames, answers register reads and initializes the SDRAM (7 of 7) | `make four-state` (64 s) and `make gate-smoke` (18 min) at 8057246; `runs/release-checks-01.md` for the method |
 
 ### Open
 

@@ -36,3 +36,5 @@ for the lanes, and the worst 8 x 8 tile blocks sat in the left half between
 the output links, the output stages, the demodulator and lanes 4 to 10. The
 output-stage change of the next commit (snapshot memories) is therefore
 what run 08 tests.
+
+`pnr-07-placement.png` shows seed 4's placement (cells per tile).

@@ -38,3 +38,5 @@ router2 was still not converging.
 The next two changes are the lane accumulators in LUT RAM (run 09), which
 take about 13,000 flip-flops out of the dense lane rows, and the register
 files of the output stages and the demodulator in LUT RAM (run 10).
+
+`pnr-08-placement.png` shows seed 3's placement (cells per tile).

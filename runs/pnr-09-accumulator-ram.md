@@ -39,3 +39,5 @@ while its logic sat near row 24, and the four engine cores together in the
 bottom-left quarter. Run 10 takes the output-stage and demodulator register
 files into LUT RAM, and run 11 binds every unit's multipliers near its logic
 and spreads the engine cores over the four quarters of the bottom rows.
+
+`pnr-09-placement.png` shows seed 3's placement (cells per tile).

@@ -28,3 +28,5 @@ Seed 4 had 10,074 overused wires at iteration 25, against 12,815 for run 09's
 best seed. From about 2,000 the count rose and fell by several hundred from
 one iteration to the next, so no seed was converging, and the runs were
 stopped for run 11, which was lower at equal iterations.
+
+`pnr-10-placement.png` shows seed 4's placement (cells per tile).

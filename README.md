@@ -64,10 +64,10 @@ or working tree and the run record they come from.
 
 | Item | State | Source |
 |---|---|---|
-| clk_solver at 75 MHz | missed: 60.57 MHz routed in run 02 (older RTL); placement estimates of 48 to 56 MHz in run 04 and 47.6 to 53.9 MHz in run 05; the whole solver core alone routes at 91.95 and 94.02 MHz against 100 MHz | `runs/pnr-02-first-full-route.md`, `runs/pnr-04-floorplanned-lanes.md` |
-| clk_eth_tx at 125 MHz | met out of context on the fourth attempt (187.3 MHz against 166 MHz); not yet routed in the full design | `runs/ooc-units.md` |
+| clk_solver at 75 MHz | missed: 60.57 MHz routed in run 02 (older RTL); placement estimates of 45.6 to 58.8 MHz in runs 07 to 11; the whole solver core alone routes at 91.95 and 94.02 MHz against 100 MHz, so the loss is in the paths between units, which no routed run of the present design has shown yet | `runs/pnr-02-first-full-route.md`, `runs/pnr-11-unit-sites.md` |
+| clk_eth_tx and clk_sdram | clk_eth_tx meets 166 MHz out of context (187.3 MHz) but is estimated at 108.8 to 115.1 MHz against 125 MHz after placement in run 11; clk_sdram is estimated at 69.7 to 92.0 MHz against 100 MHz there (94 to 104 MHz in run 08) | `runs/ooc-units.md`, `runs/pnr-11-unit-sites.md` |
 | Size | 61,026 TRELLIS_COMB (72%), 44,455 flip-flops (53%), 152 DP16KD and 143 MULT18X18D after packing, against the 50,600-LUT estimate and 88 multipliers; since abeb4b2 (66,283 and 60,668) the shared rounders saved 3,800 logic cells, the snapshot envelopes and LUT-RAM register files about 3,800, and the accumulator RAMs 12,900 flip-flops for 2,300 logic cells | `flow/pack.sh` at 441e975 (run 10), runs 07 to 10 |
-| Full route of the present design | not routed: run 05 (e8af3c9, 79% fill) placed all four seeds, and router2 turned back up after 22,682 to 26,451 overused wires; run 04 (lanes floorplanned, 77% fill) stopped at 13,844 at best; only run 02 (older RTL, 68% fill) has routed | `runs/pnr-05-present-design.md`, `runs/pnr-04-floorplanned-lanes.md`, `runs/pnr-02-first-full-route.md` |
+| Full route of the present design | not routed: with the shared rounders, snapshot envelopes, LUT-RAM accumulators and register files and the unit floorplan (run 11, 06b3e41, 72% of the logic cells), router2 reached 600 overused wires on seed 4 and then swung between about 650 and 1,700; runs 07 to 10 traced the steps from 17,484 down; only run 02 (older RTL, 68% fill) has routed | `runs/pnr-06-congestion-map.md` to `runs/pnr-11-unit-sites.md`, `runs/pnr-02-first-full-route.md` |
 | Line coverage | 88.1% of the RTL's lines (5,794 of 6,577) over the short and fault scenarios, below the 90% bar; the capture records are now read back and checked (capture files 97%), and the fine-rotation table stays at 49% because a 60 Hz case reads only 504 of its 1,024 entries | `runs/release-checks-02.md` |
 | Case start | the image starts a case itself, with case step 0 at the tick that flips the initial state in; the waiting steps solve on whichever bank was active at START with the static sources injected, so after an END and a new START, or in a case with static sources, the output stages hold the last waiting step's envelope until step 0's V bus, which no test covers | solver chapter, Case start; `doc/spec/testbench.rst` |
 | Thirteenth lane | not built or closed | |

@@ -33,3 +33,10 @@ of seed 1 at iteration 236 spreads the remaining 5,083 overused wire-uses
 evenly: no unit is above 125 per 1,000 cells, against 292 for the engine
 cores in run 09. Seed 4 reached 600 and then swung between about 650 and
 1,700 overused wires, so router2 did not finish on any seed.
+
+Router1 on the same placements of seeds 1 to 4 was stopped after about 17
+minutes of routing with 231,523 to 266,934 arcs still unrouted and falling by
+only a few thousand a minute.
+
+    Info:     143000 |    33049     109950 |  482   518 |    231523|      20.17    1004.89|
+

@@ -1,4 +1,4 @@
-# Full place and route 11: every unit's multipliers next to its logic
+# Full place and route 11: every unit's multipliers next to its logic, routed
 
 Commit 06b3e41, the netlist of run 10 with `flow/floorplan.py` now binding the
 engines', compensation unit's, output stages' and demodulator's multipliers
@@ -31,8 +31,65 @@ At iteration 25 seed 4 had 9,512 overused wires (run 10: 10,074), and by
 iteration 100 every seed of 1 to 4 was 25 to 30% below run 10. The heatmap
 of seed 1 at iteration 236 spreads the remaining 5,083 overused wire-uses
 evenly: no unit is above 125 per 1,000 cells, against 292 for the engine
-cores in run 09. Seed 4 reached 600 and then swung between about 650 and
-1,700 overused wires, so router2 did not finish on any seed.
+cores in run 09. Seed 4 swung between about 650 and 1,700 overused wires
+from iteration 250 to 600 and then came down, and routed at iteration 1,195
+after 98 minutes of router2. Seeds 1 to 3 still had 541 to 1,402 overused
+wires when they were stopped.
+
+    Info:     iter=1195 wires=1298510 overused=0 overuse=0 archfail=0
+    Info: Router2 time 5863.45s
+    Info: Routing complete.
+
+## Routed timing, seed 4
+
+`tools/check_timing.py flow/clocks.txt` on the routed log:
+
+| Clock | Target (MHz) | Achieved (MHz) | Result |
+|---|---|---|---|
+| clk_solver | 75 | 42.38 | fail |
+| clk_sdram | 100 | 97.01 | fail |
+| sclk_tx | 100 | 93.34 | fail |
+| clk_eth_tx | 125 | 129.33 | pass |
+| clk_eth_rx (eth_rxc) | 125 | 163.35 | pass |
+| sclk_rx | 100 | 100.99 | pass |
+
+Three crossings exceed the period of the faster clock: clk_solver to
+clk_sdram 13.91 ns (bound 10 ns), clk_solver to clk_eth_tx 9.93 ns and
+clk_sdram to clk_eth_tx 8.24 ns (bound 8 ns). Each is a crossing cell's reset
+path, which starts at a domain reset on one side of the device
+(`rst_solver` routed 11.10 ns to the loader's command crossing). nextpnr
+printed no hold violation. It stops on a failed clock, so no bitstream was
+packed.
+
+The clk_solver critical path (23.60 ns, 2.06 ns of logic) runs from the host
+link's register address (`host_addr[0]`, 12.30 ns of routing across the
+device) through the block decodes of the digital I/O, scheduler and breaker
+register blocks into the breaker's read-data register:
+
+    Info:   clk-to-q  0.46  0.46 Source eth.core.solver_agent.reg_addr_TRELLIS_FF_Q_2.Q
+    Info:    routing  12.30  12.76 Net host_addr[0] (80,73) -> (52,18)
+    Info:      setup  0.36  23.60 Source solver.breaker.reg_rdata_TRELLIS_FF_Q_31.LSR
+    Info: 2.06 ns logic, 21.53 ns routing
+
+sclk_tx's worst path is the link's own reset (`rst_sclk_tx`, 9.90 ns of
+routing) and clk_sdram's is inside the host link's SDRAM agent.
+
+The PLL input and the edge clocks take their dedicated routes
+(`flow/pnr.sh` writes them with `tests/pins/clock_routes.py`):
+
+    ROUTE clk25$TRELLIS_IO_IN X1/Y4/JREFCLK0_4 X0/Y4/4_-4_JPADDIA_PIO->1_0_JREFCLK0_4
+    ROUTE clocks.clkop_sys X0/Y46/ECLKI_ECLKSYNC0 X2/Y46/-2_0_ECLKI0->-2_0_ECLKI_ECLKSYNC0
+    Info:     trying dedicated routing for edge clock source eclk_tx
+
+## Next steps
+
+The host register bus and the reset nets are the first limits, and neither
+needs to be fast: a register stage for the bus at each register block, and a
+registered copy of each domain reset near every crossing cell, would take
+the longest routes off the timed paths. The paths inside the units are not
+yet seen, because these two come first.
+
+`pnr-11-placement.png` shows seed 4's placement (cells per tile).
 
 Router1 on the same placements of seeds 1 to 4 was stopped after about 17
 minutes of routing with 231,523 to 266,934 arcs still unrouted and falling by

@@ -55,9 +55,10 @@ wires when they were stopped.
 
 Three crossings exceed the period of the faster clock: clk_solver to
 clk_sdram 13.91 ns (bound 10 ns), clk_solver to clk_eth_tx 9.93 ns and
-clk_sdram to clk_eth_tx 8.24 ns (bound 8 ns). Each is a crossing cell's reset
-path, which starts at a domain reset on one side of the device
-(`rst_solver` routed 11.10 ns to the loader's command crossing). nextpnr
+clk_sdram to clk_eth_tx 8.24 ns (bound 8 ns). Each starts at a domain reset
+routed across the device into a crossing cell's reset or a reset
+synchronizer (`rst_solver` routed 11.10 ns to the loader's command crossing
+and 9.47 ns to the host link's solver-reset synchronizer). nextpnr
 printed no hold violation. It stops on a failed clock, so no bitstream was
 packed.
 

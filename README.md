@@ -56,7 +56,7 @@ or working tree and the run record they come from.
 | Bit-exact comparison through the clearing | the full scenario equals the model at every node, injection and output code for 4,880 steps, through the fault, the flips and all six pole zeros, with device-under-test injections live and the case started by the image at its first flip | `runs/tb-full-03.md` at 7a58518, `runs/tb-full-04.md` at ca4430e (4,879 steps, capture records checked), `doc/spec/testbench.rst` |
 | Matrix load time | 395.6 µs at 120 nodes and 431.4 µs at 126 nodes with capture and bulk reads at full rate (limits 529 and 578 µs); 395.2 µs in the top-level full scenario with capture on (`runs/tb-full-04.md`) | `tb_sdram_subsystem` at 1e97267, `runs/tb-full-02.md` |
 | Step schedule | V bus at cycles 1,344 to 1,403, injections ready at 1,644, margin 229 cycles (12.2%) to 1,873; 169 cycles (9.0%) at 126 nodes; the reference program's END issues at cycle 1,836 (limit 1,856) and the engines finish by cycle 1,837 in the full scenario | `tb_solver_datapath` (12 lanes, 120 and 126 nodes) and `tb/run.sh full` on the working tree of the shared rounders; `runs/tb-full-02.md` for the earlier schedule |
-| Full place and route | the whole present design routes: run 11 (06b3e41, netlist of 441e975) seed 4 with router2 in 98 minutes, 61,026 TRELLIS_COMB (72%), 44,455 FF, 152 DP16KD, 143 MULT18X18D; the PLL input and edge clocks take their dedicated routes; seeds 1 to 3 stopped at 541 to 1,402 overused wires; runs 06 to 10 record the steps from 22,682 overused wires | `runs/pnr-11-unit-sites.md`, `runs/pnr-06-congestion-map.md` to `runs/pnr-10-register-file-ram.md` |
+| Full place and route | the whole present design routes: run 11 (06b3e41, netlist of 441e975) seeds 4 and 3 with router2 in 98 and 120 minutes, 61,026 TRELLIS_COMB (72%), 44,455 FF, 152 DP16KD, 143 MULT18X18D; the PLL input and edge clocks take their dedicated routes; seeds 1 and 2 were stopped at 1,008 and 381 overused wires; runs 06 to 10 record the steps from 22,682 overused wires | `runs/pnr-11-unit-sites.md`, `runs/pnr-06-congestion-map.md` to `runs/pnr-10-register-file-ram.md` |
 | Unit timing out of context | lane 147.0/144.4 MHz and a group of four lanes with its two shared rounders 121.9/131.7 MHz, compensation unit 122.4/117.6 MHz, engines 103.2 MHz on one seed, output stage 108.3 MHz and demodulator 100.5 MHz on one seed, link cores 160 to 172 and 152 to 158 MHz, SDRAM domain 136 to 150 MHz, host link clk_eth_tx 187.3/186.5/188.3 MHz, all against a clock a third faster than their own | `runs/ooc-units.md`, solver and analog I/O chapters |
 | Top-level testbench, short scenario | 32 of 32 checks pass; every injection, node voltage and output code equals the bit-exact model over the 40 steps compared, with the case started by the image itself at the first flip, capture records read back and checked, clocks, resets of each domain alone and an access after each, link frames, host rules, the first load and flip, bank rules and the safe state | `tb/run.sh short` in the CI run at ca4430e, `doc/spec/testbench.rst` |
 | Four-state run and post-synthesis smoke test | no unknown control output after reset in Icarus (5 of 5 groups); the synthesized netlist locks its PLLs, sends link frames, answers register reads and initializes the SDRAM (7 of 7) | `make four-state` (64 s) and `make gate-smoke` (18 min) at 8057246; `runs/release-checks-01.md` for the method |
@@ -65,8 +65,8 @@ or working tree and the run record they come from.
 
 | Item | State | Source |
 |---|---|---|
-| clk_solver at 75 MHz | missed: 42.38 MHz routed in run 11 (06b3e41, seed 4); the worst path runs from the host register address across the device through the register-block decodes (23.60 ns, 21.53 ns of it routing); the whole solver core alone routes at 91.95 and 94.02 MHz against 100 MHz | `runs/pnr-11-unit-sites.md` |
-| Other clocks and crossings | routed in run 11: clk_sdram 97.01 MHz and sclk_tx 93.34 MHz against 100 MHz (missed); clk_eth_tx 129.33 against 125, eth_rxc 163.35 against 125 and sclk_rx 100.99 against 100 (met); three crossings exceed the faster clock's period (13.91 ns against 10 ns, 9.93 and 8.24 ns against 8 ns), each a domain reset routed across the device; no hold violation printed; no bitstream, because nextpnr stops on a failed clock | `runs/pnr-11-unit-sites.md` |
+| clk_solver at 75 MHz | missed: 42.38 and 45.35 MHz routed in run 11 (06b3e41, seeds 4 and 3); the worst paths run from the host register address across the device through the register-block decodes (23.60 ns, 21.53 ns of it routing) and from the solve-shift copy, which synthesis merged over all six rounder pairs (22.05 ns); the whole solver core alone routes at 91.95 and 94.02 MHz against 100 MHz | `runs/pnr-11-unit-sites.md` |
+| Other clocks and crossings | routed in run 11 (seeds 4 and 3): clk_sdram 97.01 and 80.65 MHz and sclk_tx 93.34 and 95.60 MHz against 100 MHz (missed); sclk_rx 100.99 and 88.71 against 100; clk_eth_tx 129.33 and 127.67 against 125 and eth_rxc 163.35 and 166.47 against 125 (met); on seed 4 three crossings exceed the faster clock's period (13.91 ns against 10 ns, 9.93 and 8.24 ns against 8 ns), each a domain reset routed across the device, and on seed 3 one (14.12 ns); no hold violation printed; no bitstream, because nextpnr stops on a failed clock | `runs/pnr-11-unit-sites.md` |
 | Size | 61,026 TRELLIS_COMB (72%), 44,455 flip-flops (53%), 152 DP16KD and 143 MULT18X18D after packing, against the 50,600-LUT estimate and 88 multipliers; since abeb4b2 (66,283 and 60,668) the shared rounders saved 3,800 logic cells, the snapshot envelopes and LUT-RAM register files about 3,800, and the accumulator RAMs 12,900 flip-flops for 2,300 logic cells | `flow/pack.sh` at 441e975 (run 10), runs 07 to 10 |
 | Release checks not yet run | a bitstream and a four-seed route that meets timing on the routed design, and latency and ramp measurements at full length | |
 | Line coverage | 88.1% of the RTL's lines (5,794 of 6,577) over the short and fault scenarios, below the 90% bar; the capture records are now read back and checked (capture files 97%), and the fine-rotation table stays at 49% because a 60 Hz case reads only 504 of its 1,024 entries | `runs/release-checks-02.md` |

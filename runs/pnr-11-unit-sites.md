@@ -33,25 +33,26 @@ of seed 1 at iteration 236 spreads the remaining 5,083 overused wire-uses
 evenly: no unit is above 125 per 1,000 cells, against 292 for the engine
 cores in run 09. Seed 4 swung between about 650 and 1,700 overused wires
 from iteration 250 to 600 and then came down, and routed at iteration 1,195
-after 98 minutes of router2. Seeds 1 to 3 still had 541 to 1,402 overused
-wires when they were stopped.
+after 98 minutes of router2. Seed 3 routed at iteration 1,491 after 120
+minutes. Seeds 1 and 2 were stopped at iterations 928 and 918 with 1,008 and
+381 overused wires (lowest 86 and 351).
 
     Info:     iter=1195 wires=1298510 overused=0 overuse=0 archfail=0
     Info: Router2 time 5863.45s
     Info: Routing complete.
 
-## Routed timing, seed 4
+## Routed timing, seeds 4 and 3
 
 `tools/check_timing.py flow/clocks.txt` on the routed log:
 
-| Clock | Target (MHz) | Achieved (MHz) | Result |
+| Clock | Target (MHz) | Seed 4 (MHz) | Seed 3 (MHz) |
 |---|---|---|---|
-| clk_solver | 75 | 42.38 | fail |
-| clk_sdram | 100 | 97.01 | fail |
-| sclk_tx | 100 | 93.34 | fail |
-| clk_eth_tx | 125 | 129.33 | pass |
-| clk_eth_rx (eth_rxc) | 125 | 163.35 | pass |
-| sclk_rx | 100 | 100.99 | pass |
+| clk_solver | 75 | 42.38 fail | 45.35 fail |
+| clk_sdram | 100 | 97.01 fail | 80.65 fail |
+| sclk_tx | 100 | 93.34 fail | 95.60 fail |
+| clk_eth_tx | 125 | 129.33 pass | 127.67 pass |
+| clk_eth_rx (eth_rxc) | 125 | 163.35 pass | 166.47 pass |
+| sclk_rx | 100 | 100.99 pass | 88.71 fail |
 
 Three crossings exceed the period of the faster clock: clk_solver to
 clk_sdram 13.91 ns (bound 10 ns), clk_solver to clk_eth_tx 9.93 ns and
@@ -75,6 +76,16 @@ register blocks into the breaker's read-data register:
 sclk_tx's worst path is the link's own reset (`rst_sclk_tx`, 9.90 ns of
 routing) and clk_sdram's is inside the host link's SDRAM agent.
 
+On seed 3 the clk_solver critical path (22.05 ns, 1.29 ns of logic) starts
+at the solve-shift copy of rounder pair 5, which drives pair 0's shifter
+11.91 ns away, and continues through pair 1's coarse-shift decode into pair
+4's rounder. Synthesis merged the six registered copies of the solve shift
+into one and shared their decode between pairs, so the copies need to be
+kept apart, and the shift, which changes only while `RUN` is clear, is a
+multicycle path that needs its proof or assertion before it can be relaxed.
+On that seed only clk_solver to clk_sdram fails among the crossings (14.12
+ns against 10 ns).
+
 The PLL input and the edge clocks take their dedicated routes
 (`flow/pnr.sh` writes them with `tests/pins/clock_routes.py`):
 
@@ -90,7 +101,10 @@ registered copy of each domain reset near every crossing cell, would take
 the longest routes off the timed paths. The paths inside the units are not
 yet seen, because these two come first.
 
-`pnr-11-placement.png` shows seed 4's placement (cells per tile).
+`pnr-11-placement.png` shows seed 4's placement (cells per tile). Run 12
+(ab40939, the engines' EBRs from rows 82 and 70 in turn) was stopped at
+iterations 98 to 113 with 3,269 to 3,517 overused wires at best, no better
+than run 11 at the same iterations, and is not recorded further.
 
 Router1 on the same placements of seeds 1 to 4 was stopped after about 17
 minutes of routing with 231,523 to 266,934 arcs still unrouted and falling by

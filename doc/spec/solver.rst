@@ -84,7 +84,10 @@ takes the sums of whichever lane is draining and carries a tag of the lane
 and row, so each result is written into the W RAM of its own lane. The
 results are the same, bit for bit, as with a rounder per lane. The rounder
 keeps a registered copy of ``S``, so a ``SOLVE_SHIFT`` write reaches it one
-cycle after the register.
+cycle after the register. Synthesis merges the six copies into one and
+shares their decode between pairs, which put the copy on the worst
+clk_solver path of a routed run (run 11, seed 3), so the copies still have
+to be kept apart.
 
 Two rules follow, and ``tb_solver_datapath`` asserts both. No product of the
 next column may reach a row of lane ``l + 2`` between its drain column and

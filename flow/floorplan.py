@@ -63,20 +63,18 @@ print("floorplan: %d lane cells bound" % bound)
 # Left to the placer, the engines' and other units' multipliers landed up to
 # 70 rows from their logic (run 09), which filled the vertical wires. Each
 # engine core takes the free multiplier sites of one quarter of row 58 and
-# EBR sites in the same quarter of rows 82 and 70, taken in turn, the
-# compensation unit the free multiplier sites of row 34 from the right, and
-# the output stages and the demodulator those of row 10 from the left, next
-# to their links. With all eleven EBRs of a core in row 82 (run 11) the last
-# overused wires gathered along that row.
+# EBR sites in the same quarter of row 82, the compensation unit the free
+# multiplier sites of row 34 from the right, and the output stages and the
+# demodulator those of row 10 from the left, next to their links.
 UNIT_SITES = (
-    (r"^engines\.engine\[0\]\.", (("MULT18X18D", (58,), (0,)), ("DP16KD", (82, 70), (0,)))),
-    (r"^engines\.engine\[1\]\.", (("MULT18X18D", (58,), (1,)), ("DP16KD", (82, 70), (1,)))),
-    (r"^engines\.engine\[2\]\.", (("MULT18X18D", (58,), (2,)), ("DP16KD", (82, 70), (2,)))),
-    (r"^engines\.engine\[3\]\.", (("MULT18X18D", (58,), (3,)), ("DP16KD", (82, 70), (3,)))),
-    (r"^solver\.datapath\.comp\.", (("MULT18X18D", (34,), (3, 2, 1, 0)),)),
-    (r"^out_stage0\.", (("MULT18X18D", (10,), (0, 1, 2, 3)),)),
-    (r"^out_stage1\.", (("MULT18X18D", (10,), (0, 1, 2, 3)),)),
-    (r"^demod\.", (("MULT18X18D", (10,), (0, 1, 2, 3)),)),
+    (r"^engines\.engine\[0\]\.", (("MULT18X18D", 58, (0,)), ("DP16KD", 82, (0,)))),
+    (r"^engines\.engine\[1\]\.", (("MULT18X18D", 58, (1,)), ("DP16KD", 82, (1,)))),
+    (r"^engines\.engine\[2\]\.", (("MULT18X18D", 58, (2,)), ("DP16KD", 82, (2,)))),
+    (r"^engines\.engine\[3\]\.", (("MULT18X18D", 58, (3,)), ("DP16KD", 82, (3,)))),
+    (r"^solver\.datapath\.comp\.", (("MULT18X18D", 34, (3, 2, 1, 0)),)),
+    (r"^out_stage0\.", (("MULT18X18D", 10, (0, 1, 2, 3)),)),
+    (r"^out_stage1\.", (("MULT18X18D", 10, (0, 1, 2, 3)),)),
+    (r"^demod\.", (("MULT18X18D", 10, (0, 1, 2, 3)),)),
 )
 
 
@@ -95,12 +93,10 @@ for item in ctx.cells:
 unit_bound = 0
 for pattern, placements in UNIT_SITES:
     matcher = re.compile(pattern)
-    for cell_type, site_rows, quarters in placements:
+    for cell_type, row, quarters in placements:
         cells = sorted((cell for name, cell in all_cells if matcher.search(name) and cell.type == cell_type),
                        key=lambda cell: cell.name)
-        per_row = [free_sites(cell_type, row, quarters) for row in site_rows]
-        sites = [bel for turn in range(max(map(len, per_row))) for row in per_row if turn < len(row)
-                 for bel in row[turn:turn + 1]]
+        sites = free_sites(cell_type, row, quarters)
         for cell in cells:
             while sites:
                 bel = sites.pop(0)

@@ -104,7 +104,8 @@ yet seen, because these two come first.
 `pnr-11-placement.png` shows seed 4's placement (cells per tile). Run 12
 (ab40939, the engines' EBRs from rows 82 and 70 in turn) was stopped at
 iterations 98 to 113 with 3,269 to 3,517 overused wires at best, no better
-than run 11 at the same iterations, and is not recorded further.
+than run 11 at the same iterations; its floorplan change was reverted, so
+`make pnr` uses the floorplan of this run.
 
 Router1 on the same placements of seeds 1 to 4 was stopped after about 17
 minutes of routing with 231,523 to 266,934 arcs still unrouted and falling by

@@ -16,7 +16,7 @@ unit: unit-pins unit-common unit-compiler unit-model unit-solver unit-engine uni
 
 unit-pins:
 	python3 tools/check_pins.py
-	python3 -m pytest -q -p no:cacheprovider tests/pins
+	python3 -m pytest -q -p no:cacheprovider tests/pins tests/flow
 
 unit-common:
 	BUILD_DIR=$(BUILD)/common tests/common/run.sh

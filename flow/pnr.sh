@@ -18,15 +18,22 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
     --placer "${PLACER:-static}" --router "${ROUTER:-router2}" --router2-alt-weights $heatmap --seed "$seed" \
     --pre-place flow/floorplan.py --pre-route flow/dump_placement.py \
     --post-route tests/pins/clock_routes.py --threads 1 \
-    --report "$out/report.json" --placed-svg "$out/placed.svg" \
+    --report "$out/report.json" --detailed-timing-report --placed-svg "$out/placed.svg" \
     --textcfg "$out/mirabilite.config" --log "$out/pnr.log" -q > "$out/clock_routes.txt"
 pnr_status=$?
 
 python3 tools/placement_png.py "$out/placed.svg" "$out/placed.png"
 
-python3 tools/check_timing.py flow/clocks.txt "$out/pnr.log" > "$out/timing_summary.txt"
-timing_status=$?
+python3 tools/check_timing.py flow/clocks.txt "$out/pnr.log" > "$out/clock_summary.txt"
+clock_status=$?
+python3 tools/check_crossings.py flow/clocks.txt flow/crossings.txt "$synth/mirabilite.json" "$out/report.json" \
+    > "$out/crossing_summary.txt"
+crossing_status=$?
+verdict=PASS
+[ $pnr_status -eq 0 ] && [ $clock_status -eq 0 ] && [ $crossing_status -eq 0 ] || verdict=FAIL
+cat "$out/clock_summary.txt" "$out/crossing_summary.txt" > "$out/timing_summary.txt"
+echo "timing $verdict" >> "$out/timing_summary.txt"
 cat "$out/timing_summary.txt"
-[ $pnr_status -eq 0 ] && [ $timing_status -eq 0 ] || exit 1
+[ $verdict = PASS ] || exit 1
 
 ecppack --compress "$out/mirabilite.config" "$out/mirabilite.bit"

@@ -49,26 +49,37 @@ for net in results:
         failures.append("unlisted clock in the log: %s" % net)
 
 # HOLD
-for line in log.splitlines():
-    if re.search(r"[Hh]old(/min)? time violation", line):
-        failures.append("hold: " + line.strip())
+# nextpnr runs its hold analysis on the routed design and prints a path only
+# when it violates, so a clock's hold result is the absence of a violation in
+# a log that reached the routed timing report for that clock.
+routed = log.rfind("Routing complete")
+if routed < 0:
+    failures.append("the log has no 'Routing complete', so there is no routed hold analysis")
+final = log[routed:] if routed >= 0 else ""
+hold_lines = [line.strip() for line in final.splitlines() if re.search(r"Hold/min time violation", line)]
+print()
+print("hold after routing (nextpnr reports violations only)")
+for name, (pattern, _) in expected.items():
+    reported = [net for net in re.findall(r"Critical path report for clock '([^']+)'", final) if pattern.search(net)]
+    violations = [line for line in hold_lines
+                  if any(pattern.search(clock.split(" ")[-1])
+                         for clock in re.findall(r"'([^']+)'", line))]
+    if not reported:
+        failures.append("hold: no routed timing report for %s" % name)
+        print("  %-12s no routed report" % name)
+    else:
+        print("  %-12s %s" % (name, "%d violations" % len(violations) if violations else "no violation"))
+for line in hold_lines:
+    failures.append("hold: " + line)
 
 # CROSSINGS
-delay_re = re.compile(r"Max delay (posedge|negedge) (\S+) +-> (posedge|negedge) (\S+) *: ([\d.]+) ns")
+# The worst path of each pair of clocks, for information. Every crossing is
+# bounded arc by arc by tools/check_crossings.py from the detailed report.
+delay_re = re.compile(r"Max delay (posedge|negedge|<async>) ?(\S*) +-> (posedge|negedge|<async>) ?(\S*) *: ([\d.]+) ns")
 print()
-print("crossing delays after routing (bound: the faster clock's period)")
-crossings = {}
-for match in delay_re.finditer(log):
-    crossings[(match.group(2), match.group(4))] = float(match.group(5))
-for (source, sink), delay in crossings.items():
-    bounds = [periods[clock] for clock in (source, sink) if clock in periods]
-    bound = min(bounds) if bounds else None
-    verdict = "no bound" if bound is None else ("PASS" if delay <= bound else "FAIL")
-    print("  %s -> %s: %.2f ns %s" % (source, sink, delay, verdict))
-    if verdict == "FAIL":
-        failures.append("crossing %s -> %s: %.2f ns over %.2f ns" % (source, sink, delay, bound))
-    if bound is None:
-        failures.append("crossing %s -> %s has no listed clock" % (source, sink))
+print("worst path per pair of clocks after routing")
+for match in delay_re.finditer(final):
+    print("  %s %s -> %s %s: %s ns" % match.group(1, 2, 3, 4, 5))
 
 print()
 for failure in failures:

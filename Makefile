@@ -1,7 +1,7 @@
 BUILD ?= build
 SEEDS ?= 1 2 3 4
 
-.PHONY: test lint unit synth pack pnr ooc model release tb-short tb-full mutants coverage four-state gate-smoke \
+.PHONY: test lint unit synth pack pnr sizes ooc model release tb-short tb-full mutants coverage four-state gate-smoke \
         unit-pins unit-common unit-compiler unit-model unit-solver unit-engine unit-sdram unit-aio unit-eth
 
 # CI
@@ -61,6 +61,9 @@ pnr: synth
 	done; wait; \
 	python3 tools/seed_summary.py $(BUILD)/pnr $(SEEDS)
 
+sizes:
+	OUT=$(BUILD)/sizes flow/unit_sizes.sh
+
 ooc:
 	flow/ooc_lane.sh
 	flow/ooc_engine.sh
@@ -72,7 +75,7 @@ model:
 tb-full:
 	TB_BUILD=$(BUILD)/tb-full tb/run.sh full
 
-release: test pnr ooc model tb-full coverage four-state gate-smoke
+release: test pnr sizes ooc model tb-full coverage four-state gate-smoke
 
 # RELEASE CHECKS
 COVERAGE_SCENARIOS ?= short fault

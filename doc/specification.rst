@@ -29,5 +29,6 @@ collected in the interface description.
    spec/host_link
    spec/clocks
    spec/pins
+   spec/floorplan
    spec/protocols
    spec/testbench

@@ -143,38 +143,68 @@ in the clocks chapter, "Effect of one domain's reset".
 Case start
 ----------
 
-The host starts a case with the requests below and never restarts it. The
-steps of the wait for the initial state are numbered 0 and have idle engines
-and safe outputs, and the tick that flips the initial state in is case step
-0, the model's step 0. The rules are in the solver chapter, "Breaker model",
-"Case start".
+The host starts a case with the requests below, in this order, and never
+restarts it. Requests to other blocks (capture, output stages, ``DOUT``) may
+come between them. The image holds the case in a wait from ``START`` until the
+tick that flips the initial state in. That tick is case step 0, the model's
+step 0, and only from it are the engines armed and the steps counted. The
+rules are in the solver chapter, "Breaker model", "Case start", and a load
+that the SDRAM side refuses is in the SDRAM chapter, "Matrix loader".
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 40 52
+   :widths: 6 34 24 36
 
    * - Order
      - Host request
-     - Outcome
+     - Waits for
+     - Image
    * - 1
-     - the compiled case's register list, engine ``CONTROL`` words with
-       ``RUN`` included, while the solver's ``RUN`` (0x0002 bit 0) is clear
-     - tables written, no step runs
+     - open on each session (0x0000 and 0xC000), then reads of 0xC000
+     - 0xC000 bit 0 (``init_done``) set
+     - SDRAM initialized, bulk port ready
    * - 2
-     - ``START``, 0x1007 bit 0
-     - breakers in their initial state, ``CASE`` bit 1 set, outputs safe
+     - with no case running, the library by bulk writes, then 0xC001 bit 0
+       (library valid)
+     - every bulk reply ok
+     - 0xC000 bit 1 set, loads are served
    * - 3
-     - ``RUN``, 0x0002 bit 0, with ``PPS_ENABLE`` as needed
-     - ticks start and the initial state loads, ``STEP_NUMBER`` reads 0 and
-       ``STATUS`` bit 3 is set until the flip
+     - the compiled case's register list, the engines' ``CONTROL`` words
+       with ``RUN`` among them, while ``CONTROL`` (0x0002) bit 0 is clear
+     - every write reply ok
+     - tables written, no tick and no step
    * - 4
-     - ``REARM`` (0x0012) once ``FAULT_NOW`` (0x0010) reads 0, then a read
-       of ``FAULT_LATCH`` (0x0011)
-     - ``FAULT_LATCH`` reads 0, because the wait counts no overrun
+     - ``CASE_CONTROL`` (0x1007) bit 0, ``START``
+     - reply ok
+     - breakers in their initial state, event table rewound, tails ended,
+       ``CASE`` bit 1 set, outputs safe, library writes refused from here
    * - 5
-     - reads of ``CASE`` (0x1006) until bit 0 is set
-     - case step 0 has begun, ``OVERRUNS`` reads 0 and the outputs follow
-       the supervisor alone
+     - ``CONTROL`` (0x0002) bit 0 ``RUN``, with bit 1 ``PPS_ENABLE`` as
+       needed
+     - reply ok
+     - ticks from the next cycle, the initial state asked for at the first
+       decision and loading for about 16 steps, ``STEP_NUMBER`` 0,
+       ``STATUS`` bit 3 set, engines idle, no overrun counted
+   * - 6
+     - reads of ``FAULT_NOW`` (0x0010), then ``REARM`` (0x0012), then a
+       read of ``FAULT_LATCH`` (0x0011)
+     - ``FAULT_NOW`` reads 0 before ``REARM``
+     - ``FAULT_LATCH`` reads 0, ``fault_latched`` released, outputs still
+       safe for the wait
+   * - 7
+     - reads of ``CASE`` (0x1006)
+     - ``CASE`` bit 0 set
+     - at the flip tick: case step 0 begins, the engines arm it if their
+       ``RUN`` is set, ``STEP_NUMBER`` and the phase count from 0, ``CASE``
+       bit 1 and ``STATUS`` bit 3 clear, and two cycles later the outputs
+       follow the supervisor alone
+
+The host may stop the case (``RUN`` clear) at any point of the wait, and the
+load is asked for again when ``RUN`` is set. If ``CASE`` bit 0 stays clear
+for more than a few load times while bit 2 (standby tagged) is set, the
+load was refused, and 0xC008 and 0xC009 give the count and the cause. The
+case must then be ended (``RUN`` clear and ``CASE_CONTROL`` bit 1), the
+library rewritten and the sequence taken up at order 2.
 
 Data formats
 ------------

@@ -246,6 +246,12 @@ word ``w`` holding bits ``[16w+15 : 16w]``.
    * - after the matrix
      - pole sets, each six compensation columns of ``N`` rows followed by the
        port-matrix table of 1,344 entries
+   * - 65,472
+     - pole numbers, 64 words (compiled case image chapter)
+
+Every pole set named in the header must end before word 65,472. The loader
+refuses a load from a header that breaks this rule (SDRAM chapter, "Matrix
+loader").
 
 The header holds the slot magic ``0x4D52``, the node count ``N``, the lane
 count ``L``, the number of pole sets, and for each pole set the six pole

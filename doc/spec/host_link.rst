@@ -74,7 +74,13 @@ For transmit, TXC comes from the 90 degree output of PLL_ETH through an
 ODDRX1F, which centres it on the data without a PHY transmit delay.
 
 A received frame is kept only if its FCS is right, it holds 64 to 2,047
-bytes and no byte was refused by the crossing FIFO. The parser accepts:
+bytes and no byte was refused by the crossing FIFO. The receive MAC registers
+each byte before the FIFO takes it, so it judges the byte by the full flag at
+the edge that writes it, and a refused last byte spoils its frame like any
+other. A spoiled frame is dropped and counted in ``rx_bad_frames``, and the
+host repeats it. No new frame is started before the end marker of the last
+one has been taken, so the frames after the FIFO drains are received whole.
+The parser accepts:
 
 * an ARP request (Ethernet, IPv4, opcode 1) for our IP address, broadcast or
   to our MAC;
@@ -383,6 +389,11 @@ unit's ``sdram_bulk`` behind a memory model.
      - data, counts, stored reply without a second bus access
    * - wrong number, bad FCS, bad IP checksum, bad UDP checksum
      - wrong-number reply with the last number, damaged frames silent
+   * - receive FIFO filled while the parser stalls, from 6 to 24 bytes
+       before the end of a write frame
+     - a frame with a refused byte, at least one of them its last byte, is
+       silent and counted in ``rx_bad_frames``, and its copy after the stall
+       executes once; a frame that fits executes
    * - bus_delayed_arm
      - late N gets wrong number, expected N + 2, outputs stay disarmed
    * - bus_delayed_bulk_write
@@ -406,10 +417,11 @@ unit's ``sdram_bulk`` behind a memory model.
    * - link loss
      - ``phy_link_up`` falls
 
-The script also builds two faulty copies and fails unless the testbench
+The script also builds three faulty copies and fails unless the testbench
 catches each: an ``eth_reg_agent`` in which any number but the last executes
-(caught by the late arm), and an ``eth_engine`` that takes every bulk result
-as its own (caught by the late bulk result). The block RAM model for Icarus
+(caught by the late arm), an ``eth_engine`` that takes every bulk result as
+its own (caught by the late bulk result), and an ``eth_mac_rx`` in which a
+refused last byte leaves its frame good (caught by the stalled parser). The block RAM model for Icarus
 and for the lint is ``tests/eth/ecp5_ebr_model.v``, because the primitive list
 of the tools has no DP16KD.
 

@@ -264,8 +264,9 @@ and writes one 38-bit word per entry into the crossing FIFO (16 deep).
      - C18
    * - 3
      - control
-     - code [35:32] (0 start, 1 end, 2 error), load id [31:30], and for start
-       ``N`` [7:0], ``L`` [11:8], pole set present [12]
+     - code [35:32] (0 start, 1 end, 2 error), load id [31:30], for start
+       ``N`` [7:0], ``L`` [11:8], pole set present [12], and for error the
+       cause [18:16], slot [9:4] and pole set [3:0] as in 0xC009
 
 The solver side takes one word a cycle and never stalls, so the FIFO fills
 only while the crossing is in reset. It counts rows and columns from the start
@@ -278,7 +279,31 @@ follows it. At the end word the counts are checked, and ``load_done`` and
 
 A header with the wrong magic, ``N`` outside 1 to ``10L``, ``L`` above 13,
 ``M`` above 10 or ``load_poleset`` not below ``M`` ends the load with
-``load_error``. A slot with ``M = 0`` loads its matrix only.
+``load_error``. So does a header whose ``M`` pole sets do not all end before
+the pole numbers at word 65,472, which is
+
+``ceil(N*N/4) + M*ceil((6N + 1344)/4) > 7,267``
+
+in groups after the header. The reader forms slot addresses from a 16-bit
+word offset, so such a set would otherwise wrap to the start of the slot and
+load the header and the matrix as its columns. The check takes the whole
+header and not only the requested set, because a header that names a set past
+the end is corrupt. At 120 nodes a slot holds seven sets (7,212 groups) and
+at 126 nodes six (7,119 groups). A slot with ``M = 0`` loads its matrix only.
+
+A refused load (invalid library, a header field, or pole sets past the end)
+reads at most the four header words and sends its error word instead of a
+start word:
+
+* no entry reaches the standby bank, whose content is left as it was, and
+  ``standby_valid`` stays low from the request, with ``standby_slot`` naming
+  the refused slot;
+* ``load_error`` is high for one cycle and ``load_busy`` falls with it;
+* 0xC008 counts the load as failed and 0xC009 gives its cause, slot and pole
+  set until the next refusal or an SDRAM-domain reset.
+
+What the breaker logic then does (no flip, and no supervisor fault) is in the
+solver chapter, "Flips and loads".
 
 .. list-table:: Load request and status
    :header-rows: 1
@@ -290,7 +315,8 @@ A header with the wrong magic, ``N`` outside 1 to ``10L``, ``L`` above 13,
        ``standby_valid`` and sets ``standby_slot``
    * - ``load_busy``
      - high from the request to its end, and while the crossing or the SDRAM
-       domain is in reset
+       domain is in reset; after a solver-domain reset also in the first two
+       cycles after ``rst_solver`` falls (below)
    * - ``load_done``
      - one cycle when the standby bank holds the whole slot
    * - ``load_error``
@@ -312,8 +338,17 @@ side sees the same reset through a ``reset_sync``, drops its buffer and any
 reads in flight, and waits for the next command. A load id of two bits, echoed
 in the control words, keeps a start that was sent just before a cut from being
 taken for the next load. After an SDRAM-domain reset the library is invalid,
-a load request ends with ``load_error``, and the breaker logic raises the
-configuration fault.
+a load request ends with ``load_error``.
+
+After a solver-domain reset the command crossing leaves its own reset two
+``clk_solver`` edges after ``rst_solver`` falls, and ``load_busy`` is high
+until then. A request in the first or second cycle after the reset is not
+taken. It starts no load, sets no tag and raises neither ``load_done`` nor
+``load_error``, and nothing of it is kept for later. From the third cycle
+``load_busy`` is low, unless the SDRAM domain is still in reset, and a
+request is taken as at any other time. The breaker logic leaves reset with
+the loader and makes no request before its first decision, so it never meets
+these two cycles.
 
 Capture
 -------
@@ -469,6 +504,16 @@ acknowledge in the next cycle. Unlisted addresses of the block read 0.
    * - 0xC008
      - read
      - loads failed [31:16], loads completed [15:0] on the SDRAM side
+   * - 0xC009
+     - read
+     - last refused load: slot [5:0], pole set [11:8], cause bit 16 library
+       invalid, bit 17 header field (magic, ``N``, ``L``, ``M`` or pole set
+       number), bit 18 pole sets past the slot end; 0 until the first refusal
+       after an SDRAM-domain reset
+
+``sdram_subsystem`` keeps 0xC009 from the error words that enter the loader
+crossing and ORs it into the reply of ``sdram_regs``, which answers that
+address with 0.
 
 Resets and crossings
 --------------------
@@ -522,8 +567,9 @@ Verification
 testbenches in Icarus and checks that each seeded fault in its table is
 caught (tRCD one cycle short, refresh every 10 µs, READ to WRITE two cycles
 short, a wrong lane boundary in the loader, a pole-set stride one group
-long). ``flow/ooc_sdram.sh`` places and routes the ``clk_sdram`` logic out of
-context at 133 MHz, without the pads.
+long, pole sets past the slot end accepted). ``flow/ooc_sdram.sh`` places
+and routes the ``clk_sdram`` logic out of context at 133 MHz, without the
+pads.
 
 .. list-table:: Out-of-context results, ``SEED=n flow/ooc_sdram.sh``
    :header-rows: 1
@@ -563,8 +609,13 @@ registers pack into 39 IOLOGIC tiles on a trial placement of the right banks.
        at full rate, a load from an invalid library, a request while busy, an
        abort, a solver-domain reset and an SDRAM-domain reset in mid-load,
        resets of each domain in mid-capture, an access in the first cycle
-       after each reset, refused and accepted library writes, the capture
-       ring content, and bulk reads of records being written
+       after each reset, load requests in the first three cycles after a
+       solver-domain reset (the first two not taken, the third taken and
+       loaded whole), the last of seven pole sets at 120 nodes, the same
+       header naming an eighth set refused for its eighth and its first set
+       with nothing written and 0xC008 and 0xC009 read, refused and accepted
+       library writes, the capture ring content, and bulk reads of records
+       being written
 
 The SDRAM model folds the upper address bits into 4 M words, and the tests
 keep their regions apart in that space.

@@ -764,6 +764,20 @@ Flips and loads
   of the case (Case start, below).
 * A target pattern without a map entry raises a configuration fault and stops
   the decisions until the next case start.
+* A load that ends with ``load_error`` leaves the standby untagged in the
+  loader, so no flip follows. Such a load was refused by the SDRAM side (an
+  invalid library, a bad header field, or pole sets past the slot end, SDRAM
+  chapter, "Matrix loader") or cut by an SDRAM-domain reset. The breaker
+  logic has no ``load_error`` input. It keeps its own tag (``CASE`` bit 2 and
+  the tagged slot stay set), asks for no other load while the target is
+  unchanged, and raises no fault, so ``FAULT_LATCH`` bit 7 stays clear. In
+  the wait of a case start the wait goes on, with ``CASE`` bit 1 set,
+  ``STEP_NUMBER`` at 0 and the outputs safe. In a running case the active
+  state stays in use, and a breaker that parts meanwhile conducts on and is
+  counted in ``CONDUCT_ON``. A host stop drops the tag, and ``RUN`` asks for
+  the same load again. The host reads the refusal in 0xC008 and 0xC009. The
+  configuration fault that the bank-ownership rules give a load from an
+  invalid library is not built.
 
 Case start
 ~~~~~~~~~~
@@ -860,8 +874,24 @@ window, for poles of every number.
 
 The bus has 32 bits and pole numbers run to 47, so poles 32 to 47 (breakers
 11 to 15, and pole 32 of breaker 10) interrupt without a flag and cannot
-clear an engine history. The case compiler must number the poles whose
-histories are cleared below 32.
+clear an engine history. A case can have at most 48 poles, those of the 16
+breakers that the breaker logic holds, and neither the library nor the
+pole-set rules lower that figure:
+
+* along a scenario each move of a breaker adds at most one breaker-level
+  pattern, so a case whose 16 three-pole breakers trip one after another,
+  each once its predecessor has cleared, reaches 17 patterns of the 64
+  slots;
+* the pole-set rules limit the poles held at once to six, and that case
+  holds the three of one breaker at a time.
+
+Only poles 0 to 31 (breakers 0 to 9, and phases 0 and 1 of breaker 10) can
+have the history of their series port cleared, and the case compiler
+refuses a case in which a higher pole needs a clear. Pole numbers follow
+breaker order, so the case lists the breakers with a cleared line side
+first. We keep the 32-bit bus, because a wider one would change the ``STZ``
+pole field (``k[4:0]``, with ``k[5]`` for no pole) of every engine as well as
+the breaker logic, the model and the compiler.
 
 The position registers also hold the two tail flags of each position's pole
 (``POLE`` bits 14 and 15) for ``pole_tails``. ``TAILS`` shows

@@ -163,9 +163,12 @@ The host steps of a scenario are queued and run in order:
   0xB002, enables capture in 0xB000 and reads the three registers back. The
   scenarios run it before ``start``, so ring record ``k`` is made at tick
   ``k`` after ``RUN``.
-* ``start`` writes ``DOUT`` with 0xA55A, ``START`` and ``RUN``, waits until
-  no supervisor condition is present, reads ``FAULT_LATCH``, writes ``REARM``,
-  reads ``FAULT_LATCH`` again and reads ``STATUS`` and ``STEP_NUMBER``.
+* ``start`` writes ``DOUT`` with 0xA55A, ``START`` and ``RUN``, reads
+  ``FAULT_NOW`` every 2 µs until it reads 0 (at most 200 times), reads
+  ``FAULT_LATCH``, writes ``REARM``, reads ``FAULT_LATCH`` again and reads
+  ``STATUS`` and ``STEP_NUMBER``. The harness reads ``CASE`` once, when it
+  sees the first flip, in place of the host's poll of ``CASE`` (interface
+  description, Case start).
 * ``stop-run`` clears and sets ``RUN`` while the first load is running.
 * ``protocol`` runs the register-bus cases below.
 * ``library-write`` sends a bulk write into slot 5 while the case runs.

@@ -33,6 +33,14 @@ module eth_mac_rx (
     // A frame shorter than 64 bytes or longer than 2,047 is never passed on.
     wire length_ok = (length >= 12'd64) && (length != 12'hFFF);
 
+    // The FIFO takes the registered word at the edge after it was decided,
+    // so a word is refused when the full flag is high at that edge. A refused
+    // byte spoils its frame, and a refused end marker is sent again.
+    wire refused      = fifo_wr_en && fifo_wr_full;
+    wire byte_refused = refused && !fifo_wr_data[9];
+    wire marker_owed  = end_pending || (refused && fifo_wr_data[9]);
+    wire frame_good   = !damaged && !byte_refused && length_ok && (crc == CRC_RESIDUE);
+
     always @(posedge clk or posedge rst)
         if (rst) begin
             state        <= S_IDLE;
@@ -49,7 +57,7 @@ module eth_mac_rx (
 
             case (state)
             S_IDLE:
-                if (rx_valid && !end_pending)
+                if (rx_valid && !marker_owed)
                     state <= (rx_data == 8'h55) ? S_PREAMBLE : S_DISCARD;
 
             S_PREAMBLE:
@@ -78,7 +86,9 @@ module eth_mac_rx (
                 end else begin
                     state       <= S_IDLE;
                     end_pending <= 1'b1;
-                    end_good    <= !damaged && length_ok && (crc == CRC_RESIDUE);
+                    end_good    <= frame_good;
+                    if (!frame_good)
+                        bad_frames <= bad_frames + 16'd1;
                 end
 
             default:
@@ -87,12 +97,13 @@ module eth_mac_rx (
             endcase
 
             // END MARKER
-            if (end_pending && !fifo_wr_full && !(state == S_DATA && rx_valid)) begin
-                fifo_wr_en   <= 1'b1;
-                fifo_wr_data <= {1'b1, end_good, 8'd0};
-                end_pending  <= 1'b0;
-                if (!end_good)
-                    bad_frames <= bad_frames + 16'd1;
+            if (marker_owed) begin
+                if (!fifo_wr_full && !(state == S_DATA && rx_valid)) begin
+                    fifo_wr_en   <= 1'b1;
+                    fifo_wr_data <= {1'b1, end_good, 8'd0};
+                    end_pending  <= 1'b0;
+                end else
+                    end_pending <= 1'b1;
             end
         end
 

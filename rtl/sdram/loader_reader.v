@@ -38,6 +38,15 @@ module loader_reader (
 
     localparam [15:0] SLOT_MAGIC  = 16'h4D52;
 
+    // Words 64 to 65,471 of a slot hold the matrix and the pole sets, 7,267
+    // whole groups. The pole numbers take the last 64 words.
+    localparam [14:0] SLOT_GROUPS = 15'd7267;
+
+    // REFUSAL CAUSES
+    localparam [2:0] CAUSE_LIBRARY = 3'b001;
+    localparam [2:0] CAUSE_FIELDS  = 3'b010;
+    localparam [2:0] CAUSE_LAYOUT  = 3'b100;
+
     localparam [2:0] S_IDLE   = 3'd0;
     localparam [2:0] S_HEADER = 3'd1;
     localparam [2:0] S_CHECK  = 3'd2;
@@ -68,9 +77,12 @@ module loader_reader (
     reg  [11:0] poleset_entries;
     reg  [9:0]  poleset_groups;
     reg  [13:0] poleset_offset;
+    reg  [13:0] sets_offset;         // groups of all M pole sets
+    reg  [14:0] sets_end;            // group after the last pole set
     reg  [11:0] lane_rows;
     reg  [16:0] poleset_start;
     reg         header_ok;
+    reg         layout_ok;
     wire        with_poleset = (poleset_count != 8'd0);
     wire [1:0]  poleset_bit  = size_step[1:0] + 2'd1;      // steps 3 to 6 take bits 0 to 3
 
@@ -165,9 +177,12 @@ module loader_reader (
             poleset_entries  <= 12'd0;
             poleset_groups   <= 10'd0;
             poleset_offset   <= 14'd0;
+            sets_offset      <= 14'd0;
+            sets_end         <= 15'd0;
             lane_rows        <= 12'd0;
             poleset_start    <= 17'd0;
             header_ok        <= 1'b0;
+            layout_ok        <= 1'b0;
             region           <= 1'b0;
             read_word        <= 17'd0;
             region_left      <= 17'd0;
@@ -268,7 +283,8 @@ module loader_reader (
                     poleset <= start_data[3:0];
                     if (!library_valid || peer_reset) begin
                         control_pending <= 1'b1;
-                        control_word    <= {KIND_CONTROL, CTRL_ERROR, start_data[11:10], 30'd0};
+                        control_word    <= {KIND_CONTROL, CTRL_ERROR, start_data[11:10], 11'd0,
+                                            library_valid ? 3'd0 : CAUSE_LIBRARY, 6'd0, start_data[9:0]};
                         loads_failed    <= loads_failed + 16'd1;
                     end else begin
                         state        <= S_HEADER;
@@ -291,6 +307,7 @@ module loader_reader (
                         size_step     <= 4'd0;
                         matrix_entries <= 16'd0;
                         poleset_offset <= 14'd0;
+                        sets_offset    <= 14'd0;
                     end
                     endcase
                 end
@@ -307,17 +324,26 @@ module loader_reader (
                 end
                 4'd1: poleset_entries <= {1'b0, comp_entries} + 12'd1344;
                 4'd2: poleset_groups  <= poleset_entries[11:2] + {9'd0, poleset_entries[1:0] != 2'b00};
-                4'd3, 4'd4, 4'd5, 4'd6:
+                4'd3, 4'd4, 4'd5, 4'd6: begin
                     if (poleset[poleset_bit])
                         poleset_offset <= poleset_offset + ({4'd0, poleset_groups} << poleset_bit);
+                    if (poleset_count[{1'b0, poleset_bit}])
+                        sets_offset <= sets_offset + ({4'd0, poleset_groups} << poleset_bit);
+                end
                 4'd8: matrix_groups <= matrix_entries[15:2] + {13'd0, matrix_entries[1:0] != 2'b00};
-                4'd9: poleset_start <= {3'd0, matrix_groups + poleset_offset};
+                4'd9: begin
+                    poleset_start <= {3'd0, matrix_groups + poleset_offset};
+                    sets_end      <= {1'b0, matrix_groups} + {1'b0, sets_offset};
+                end
                 4'd10: begin
                     poleset_start <= 17'd64 + {poleset_start[13:0], 3'b000} + poleset_start;
                     header_ok <= (magic == SLOT_MAGIC) && (nodes != 8'd0) && (lanes <= 8'd13)
                                  && ({4'd0, nodes} <= lane_rows) && ({4'd0, nodes} + 12'd10 > lane_rows)
                                  && (poleset_count <= 8'd10)
                                  && ({4'd0, poleset} < poleset_count || !with_poleset);
+                    // Every pole set that the header names must end before the
+                    // pole numbers, or its reads would wrap inside the slot.
+                    layout_ok <= sets_end <= SLOT_GROUPS;
                     state <= S_CHECK;
                 end
                 default: ;
@@ -325,9 +351,11 @@ module loader_reader (
             end
 
             S_CHECK: begin
-                if (!header_ok) begin
+                if (!header_ok || !layout_ok) begin
                     control_pending <= 1'b1;
-                    control_word    <= {KIND_CONTROL, CTRL_ERROR, load_id, 30'd0};
+                    control_word    <= {KIND_CONTROL, CTRL_ERROR, load_id, 11'd0,
+                                        (header_ok ? 3'd0 : CAUSE_FIELDS) | (layout_ok ? 3'd0 : CAUSE_LAYOUT),
+                                        6'd0, slot, poleset};
                     loads_failed    <= loads_failed + 16'd1;
                     state           <= S_IDLE;
                 end else begin

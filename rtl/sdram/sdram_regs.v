@@ -70,6 +70,7 @@ module sdram_regs (
                 4'h6: reg_rdata <= {16'd0, bulk_refused};
                 4'h7: reg_rdata <= refresh_count;
                 4'h8: reg_rdata <= {loads_failed, loads_done};
+                4'h9: reg_rdata <= 32'd0;       // load refusal, ORed in by sdram_subsystem
                 default: reg_rdata <= 32'd0;
                 endcase
             end

@@ -170,6 +170,33 @@ module sdram_subsystem #(
         .rd_clk(clk_sdram), .rd_rst(rst_sdram), .rd_en(cap_rd_en), .rd_data(cap_rd_data),
         .rd_empty(cap_rd_empty));
 
+    // LOAD REFUSAL
+    // Each error word of the loader carries the cause, slot and pole set of a
+    // load that the SDRAM side refused. The core answers 0xC009 with 0, and
+    // the last refusal is ORed into that reply here.
+    localparam [5:0] LOAD_ERROR = 6'b11_0010;   // control kind, error code
+
+    wire [31:0] core_rdata;
+    reg  [31:0] refusal;
+    reg         refusal_asked;
+    reg         request_seen;
+    wire        refusal_word = load_wr_en && load_wr_data[37:32] == LOAD_ERROR && load_wr_data[18:16] != 3'd0;
+
+    always @(posedge clk_sdram or posedge rst_sdram)
+        if (rst_sdram) begin
+            refusal       <= 32'd0;
+            refusal_asked <= 1'b0;
+            request_seen  <= 1'b0;
+        end else begin
+            if (refusal_word)
+                refusal <= {13'd0, load_wr_data[18:16], 4'd0, load_wr_data[3:0], 2'd0, load_wr_data[9:4]};
+            request_seen <= reg_req;
+            if (reg_req && !request_seen)
+                refusal_asked <= reg_addr == 16'hC009;
+        end
+
+    assign reg_rdata = core_rdata | (refusal_asked ? refusal : 32'd0);
+
     // SDRAM DOMAIN
     sdram_domain #(.INIT_CYCLES(INIT_CYCLES)) core (
         .clk(clk_sdram), .rst(rst_sdram),
@@ -184,7 +211,7 @@ module sdram_subsystem #(
         .bulk_wr_data(bulk_wr_data), .bulk_wr_take(bulk_wr_take),
         .bulk_rd_valid(bulk_rd_valid), .bulk_rd_data(bulk_rd_data), .bulk_done(bulk_done),
         .reg_req(reg_req), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
-        .reg_rdata(reg_rdata), .reg_ack(reg_ack),
+        .reg_rdata(core_rdata), .reg_ack(reg_ack),
         .library_valid(library_valid_sdram));
 
 endmodule

@@ -150,6 +150,12 @@ struct Request {
     std::vector<uint8_t> inject;  // a held reply delivered ahead of the real one
     std::function<void(const Reply&)> on_reply;
     std::function<void()> on_silence;
+    // A poll: while an ok reply satisfies again, the read is sent once more
+    // after interval, up to polls times, and only the last reply is handed on.
+    std::function<bool(const Reply&)> again;
+    Time interval = 2 * kUs;
+    int polls = 200;
+    Time not_before = 0;
 };
 
 struct Host {
@@ -350,6 +356,8 @@ struct Host {
             if (ready && !ready(now))
                 break;
             Request& r = step.request;
+            if (now < r.not_before)
+                break;
             if (r.op == kOpen && !r.bulk)
                 r.count = ++opening;
             frame = build(r);
@@ -436,6 +444,12 @@ struct Host {
                 if (r.op == kWrite)
                     words_written += reply.done;
             }
+        }
+        if (r.again && reply.status == kOk && r.polls > 0 && r.again(reply)) {
+            --r.polls;
+            r.not_before = now + r.interval;
+            busy = false;
+            return;
         }
         if (r.on_reply)
             r.on_reply(reply);

@@ -779,9 +779,14 @@ int main(int argc, char** argv)
             run_time = now;
         };
         host.send(run);
-        host.wait("every supervisor condition clear", [&](Time) {
-            return rx_link_up.get() && hb_ok.get() == 3 && phy_link_up.get() && sys_lock.get() && eth_lock.get();
-        }, 200 * kUs);
+        host::Request fault_now = host.read(0x0010, 1, "FAULT_NOW until every condition is clear");
+        fault_now.again = [](const host::Reply& reply) { return reply.words.size() == 1 && reply.words[0] != 0; };
+        fault_now.on_reply = [&](const host::Reply& reply) {
+            check_start.expect(reply.status == host::kOk && reply.words.size() == 1 && reply.words[0] == 0, now,
+                               "FAULT_NOW reads " + (reply.words.empty() ? std::string("nothing") : hex(reply.words[0])) +
+                                   " before REARM");
+        };
+        host.send(fault_now);
         host::Request before = host.read(0x0011, 1, "FAULT_LATCH before REARM");
         before.on_reply = [&](const host::Reply& reply) {
             const uint32_t latched = reply.words.empty() ? ~0u : reply.words[0];

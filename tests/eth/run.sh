@@ -81,4 +81,9 @@ plant replay_fault eth_reg_agent.v \
 plant bulk_tag_fault eth_engine.v \
     "s/wire        result_current = result_word\[7:4\] == bulk_serial;/wire        result_current = 1'b1;/" \
     "late bulk result"
+
+# A last byte refused by the receive FIFO leaves its frame good, so the
+# stalled reader case must be caught.
+plant refused_last_byte eth_mac_rx.v \
+    's/wire frame_good   = !damaged \&\& !byte_refused \&\&/wire frame_good   = !damaged \&\&/' "refused by the receive FIFO was kept"
 exit $status

@@ -386,6 +386,16 @@ module tb_eth;
     integer activity = 0;
     always @(posedge clk_solver) if (host_activity) activity = activity + 1;
 
+    // RECEIVE FIFO REFUSALS
+    // Counts the bytes that the receive crossing refuses, sampled between
+    // edges, and those refused after the last byte time of their frame.
+    integer refused_bytes = 0, last_byte_refusals = 0;
+    always @(negedge eth_rxc)
+        if (dut.core.rx_crossing.wr_en && dut.core.rx_crossing.wr_full && !dut.core.rx_crossing.wr_data[9]) begin
+            refused_bytes = refused_bytes + 1;
+            if (!dut.core.mac_rx.rx_valid) last_byte_refusals = last_byte_refusals + 1;
+        end
+
     // BUS CONTROL OUTPUTS AFTER RESET
     always @(posedge clk_solver)
         if (!rst_solver && (reg_req === 1'bx || reg_write === 1'bx)) fail("unknown solver bus control");

@@ -1,5 +1,6 @@
 // TEST SEQUENCE
-integer    i, accesses, stale;
+integer    i, accesses, stale, left, stall_from, bad_before, kept, dropped;
+reg [31:0] number;
 reg [31:0] expected;
 reg        inject_stale = 1'b0;
 
@@ -283,6 +284,52 @@ initial begin
     if (memory[16'h4000] !== 16'h2000) fail("bulk write without an open transfer");
     open_session(16'hC000, 700, 8, ST_RESTARTED);
     $display("SDRAM reset done");
+
+    // RECEIVE FIFO FILLED WHILE THE READER STALLS
+    // The parser stops reading when a frame has a given number of bytes left,
+    // so the FIFO fills at a different byte of each frame. A frame with a
+    // refused byte is dropped and counted, and its copy after the stall is
+    // kept.
+    number  = 1002;
+    kept    = 0;
+    dropped = 0;
+    for (left = 6; left <= 24; left = left + 1) begin
+        write_words[0] = 32'h5AF00000 + left;
+        build_register(number, OP_WRITE, 16'h0060, 1, 1);
+        save_frame;
+        bad_before    = rx_bad_frames;
+        accesses      = solver_accesses;
+        refused_bytes = 0;
+        stall_from    = phy_write + 8 + frame_length + 4 - left;
+        transmit_frame;
+        while (phy_read <= stall_from) @(negedge eth_rxc);
+        force dut.core.parser.fifo_rd_en = 1'b0;
+        while (phy_read < phy_write) @(negedge eth_rxc);
+        repeat (4) @(posedge clk_eth_tx);
+        if (dut.core.rx_crossing.rd_en !== 1'b0) fail("receive FIFO read during the stall");
+        release dut.core.parser.fifo_rd_en;
+        wait_reply(30000);
+        if (refused_bytes == 0) begin
+            kept = kept + 1;
+            if (!got || rw(42) !== number || rw(46) >> 16 !== {OP_WRITE, ST_OK}) fail("frame that fit the stalled FIFO");
+            if (solver_mem[16'h0060] !== write_words[0]) fail("frame that fit the stalled FIFO did not write");
+        end else begin
+            dropped = dropped + 1;
+            if (got) begin
+                fail("frame with a byte refused by the receive FIFO was kept");
+                $display("     %0d bytes left at the stall, %0d refused", left, refused_bytes);
+            end
+            if (rx_bad_frames !== bad_before + 16'd1) fail("frame with a refused byte not counted");
+            send_saved;
+            expect_reply(number, OP_WRITE, ST_OK);
+            if (solver_mem[16'h0060] !== write_words[0] || solver_accesses !== accesses + 1)
+                fail("copy after the stall did not write exactly once");
+        end
+        number = number + 1;
+    end
+    if (last_byte_refusals == 0) fail("no stall refused the last byte of a frame");
+    $display("receive FIFO stall done, %0d frames kept, %0d dropped, %0d with the last byte refused",
+             kept, dropped, last_byte_refusals);
 
     // LINK LOSS
     if (phy_link_up !== 1'b1) fail("link not up from MDIO");

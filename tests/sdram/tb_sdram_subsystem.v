@@ -274,6 +274,22 @@ module tb_sdram_subsystem;
         end
     endtask
 
+    task finish_load;
+        input [5:0] slot;
+        input [7:0] nodes;
+        input real  limit;
+        input [8*40-1:0] label;
+        begin
+            wait_load;
+            if (!done_seen) fail("load did not complete");
+            check_bank_complete;
+            if (!standby_valid || standby_slot != slot) fail("standby tag not set after the load");
+            $display("load %0s: slot %0d, %0d nodes, %0d coefficient and %0d port-matrix writes (%0d wrong), %0.1f us (limit %0.1f us)",
+                     label, slot, nodes, coef_writes, pm_writes, pm_wrong, load_time / 1000.0, limit / 1000.0);
+            if (load_time > limit) fail("load slower than its limit");
+        end
+    endtask
+
     task run_load;
         input [5:0] slot;
         input [7:0] nodes;
@@ -284,13 +300,7 @@ module tb_sdram_subsystem;
         begin
             expect_load(slot, nodes, poleset, with_poleset);
             request_load(slot, poleset);
-            wait_load;
-            if (!done_seen) fail("load did not complete");
-            check_bank_complete;
-            if (!standby_valid || standby_slot != slot) fail("standby tag not set after the load");
-            $display("load %0s: slot %0d, %0d nodes, %0d coefficient and %0d port-matrix writes (%0d wrong), %0.1f us (limit %0.1f us)",
-                     label, slot, nodes, coef_writes, pm_writes, pm_wrong, load_time / 1000.0, limit / 1000.0);
-            if (load_time > limit) fail("load slower than its limit");
+            finish_load(slot, nodes, limit, label);
         end
     endtask
 
@@ -413,6 +423,35 @@ module tb_sdram_subsystem;
         end
     endtask
 
+    // A refused load writes nothing, leaves the tag clear and names its cause,
+    // slot and pole set in 0xC009.
+    task refuse_load;
+        input [5:0] slot;
+        input [3:0] poleset;
+        input [2:0] cause;
+        input [8*48-1:0] label;
+        begin
+            expect_load(slot, 8'd0, 4'd0, 1'b0);
+            request_load(slot, poleset);
+            wait_load;
+            $display("%0s: load_done %0d, load_error %0d, %0d coefficient and %0d port-matrix writes",
+                     label, done_seen, error_seen, coef_writes, pm_writes);
+            // Printed past the error limit too, because a load that was not
+            // refused has already failed every entry it wrote.
+            if (!error_seen || done_seen) begin
+                errors = errors + 1;
+                $display("%t FAIL: %0s not refused", $realtime, label);
+            end
+            if (standby_valid) fail({label, " left the standby tag set"});
+            if (coef_writes != 0 || pm_writes != 0) fail({label, " wrote the standby bank"});
+            sdram_reg(1'b0, 16'hC009, 32'd0);
+            if (reg_value !== {13'd0, cause, 4'd0, poleset, 2'd0, slot}) begin
+                $display("0xC009 reads %h", reg_value);
+                fail({label, ": refusal register"});
+            end
+        end
+    endtask
+
     task solver_reg;
         input        write;
         input [15:0] address;
@@ -504,6 +543,7 @@ module tb_sdram_subsystem;
         build_slot(6'd3, 8'd120, 4'd3);
         build_slot(6'd5, 8'd126, 4'd2);
         build_slot(6'd7, 8'd37, 4'd0);
+        build_slot(6'd9, 8'd120, 4'd7);
 
         #100 rst_solver = 1'b0;
         #200 rst_sdram = 1'b0;
@@ -511,9 +551,7 @@ module tb_sdram_subsystem;
         $display("%t controller initialized", $realtime);
 
         // library invalid after reset: a load must fail
-        request_load(6'd3, 4'd1);
-        wait_load;
-        if (!error_seen || standby_valid) fail("load from an invalid library did not fail");
+        refuse_load(6'd3, 4'd1, 3'b001, "load from an invalid library");
         sdram_reg(1'b1, 16'hC001, 32'd1);
         repeat (4) @(posedge clk_solver);
         if (!library_valid) fail("library valid not seen in the solver domain");
@@ -570,18 +608,47 @@ module tb_sdram_subsystem;
         if (standby_valid) fail("abort left the standby tag set");
         run_load(6'd3, 8'd120, 4'd2, 1'b1, LOAD_LIMIT_120, "after an abort");
 
+        // POLE SETS PAST THE SLOT END
+        // Slot 9 holds seven pole sets at 120 nodes, the most that end before
+        // the pole numbers, and its last one loads. With an eighth named in
+        // its header, the last set would wrap to the slot start, so a load of
+        // any pole set of the slot is refused.
+        run_load(6'd9, 8'd120, 4'd6, 1'b1, LOAD_LIMIT_120, "last of seven pole sets");
+        sdram_reg(1'b0, 16'hC008, 32'd0);
+        r = reg_value[31:16];
+        model.mem[{6'd9, 16'd0} + 3] = 16'd8;
+        refuse_load(6'd9, 4'd7, 3'b100, "load of a pole set past the slot end");
+        refuse_load(6'd9, 4'd0, 3'b100, "load from a header with a set past the slot end");
+        sdram_reg(1'b0, 16'hC008, 32'd0);
+        if (reg_value[31:16] != r + 2) fail("refused loads not counted in 0xC008");
+
         // SOLVER RESET IN MID-LOAD
+        // The command crossing leaves its reset two edges after rst_solver
+        // falls, so a request in the first two cycles is not taken and one in
+        // the third cycle is.
         expect_load(6'd5, 8'd126, 4'd1, 1'b1);
         request_load(6'd5, 4'd1);
         repeat (12000) @(posedge clk_solver);
         pulse_solver_reset;
+        expect_load(6'd5, 8'd126, 4'd1, 1'b1);
+        done_seen  = 1'b0;
+        error_seen = 1'b0;
         @(negedge clk_solver);
+        if (!load_busy) fail("load_busy low in the first cycle after the solver reset");
         load_req = 1'b1; load_slot = 6'd3; load_poleset = 4'd1;     // first cycle after the reset
         @(negedge clk_solver);
+        if (!load_busy) fail("load_busy low in the second cycle after the solver reset");
+        @(negedge clk_solver);
         load_req = 1'b0;
+        if (load_busy) fail("load_busy high in the third cycle after the solver reset");
         if (standby_valid) fail("solver reset left the standby tag set");
-        if (!load_busy) $display("note: load_busy low in the first cycle after the solver reset");
-        run_load(6'd5, 8'd126, 4'd1, 1'b1, LOAD_LIMIT_126, "after a solver reset in mid-load");
+        load_req = 1'b1; load_slot = 6'd5; load_poleset = 4'd1;     // third cycle
+        load_start = $realtime;
+        @(negedge clk_solver);
+        load_req = 1'b0;
+        if (!load_busy) fail("request in the third cycle after the solver reset not taken");
+        finish_load(6'd5, 8'd126, LOAD_LIMIT_126, "after a solver reset in mid-load");
+        if (coef_writes != 126 * 132) fail("a request of the first two cycles after the solver reset was taken");
         solver_reg(1'b1, 16'hB001, {selected[3], selected[2], selected[1], selected[0]});
         solver_reg(1'b1, 16'hB002, {selected[7], selected[6], selected[5], selected[4]});
         solver_reg(1'b1, 16'hB000, 32'd1);

@@ -75,10 +75,13 @@ or working tree and the run record they come from.
 | Interface budgets | SDRAM and RGMII budgets rest on assumed figures, not checked against a routed, pinned design | SDRAM and host link chapters |
 
 The 32-bit `pole_zero` vector serves poles 0 to 31 only, and the compiler
-refuses a case that clears a higher pole. A slot holds 7 pole sets at 120
-nodes and 6 at 126 (10 and 9 before the 35-bit port matrices). The loader
-does not check that a pole set named in a slot header ends inside the slot,
-so a corrupt header loads wrapped data without an error.
+refuses a case that clears a higher pole. A case can have 48 poles, so this
+is a limit of its own (solver chapter, Pole zero flags). A slot holds 7 pole
+sets at 120 nodes and 6 at 126 (10 and 9 before the 35-bit port matrices).
+The loader refuses a header whose pole sets do not all end inside the slot
+and gives the cause in 0xC009, but the breaker logic does not take
+`load_error`, so a refused load raises no configuration fault and its state
+never flips in.
 
 Planted faults are drawn by `tools/mutate.py` into `tests/mutants/table.csv`
 before their first run and are run in CI: seven rows, one in the pin table

@@ -1,7 +1,7 @@
 BUILD ?= build
 SEEDS ?= 1 2 3 4
 
-.PHONY: test lint unit synth pack pnr ooc model release tb-short tb-full mutants coverage four-state gate-smoke \
+.PHONY: test lint unit synth pack pnr ooc model release tb-short tb-full mutants coverage four-state gate-smoke emt \
         unit-pins unit-common unit-compiler unit-model unit-solver unit-engine unit-sdram unit-aio unit-eth
 
 # CI
@@ -22,7 +22,7 @@ unit-common:
 	BUILD_DIR=$(BUILD)/common tests/common/run.sh
 
 unit-compiler:
-	python3 -m pytest -q -p no:cacheprovider tests/compiler
+	python3 tools/known_misses.py tests/known_misses/compiler.txt -- python3 -m pytest -q -p no:cacheprovider tests/compiler
 
 unit-model:
 	python3 tools/known_misses.py tests/known_misses/model.txt -- $(MAKE) -s -C model BUILD=$(abspath $(BUILD))/model test
@@ -72,7 +72,10 @@ model:
 tb-full:
 	TB_BUILD=$(BUILD)/tb-full tb/run.sh full
 
-release: test pnr ooc model tb-full coverage four-state gate-smoke
+emt:
+	EMT_BUILD=$(BUILD)/emt python3 tools/known_misses.py tests/known_misses/emt.txt -- tests/compiler/emt_run.sh
+
+release: test pnr ooc model tb-full emt coverage four-state gate-smoke
 
 # RELEASE CHECKS
 COVERAGE_SCENARIOS ?= short fault

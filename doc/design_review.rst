@@ -360,3 +360,72 @@ Changes after the reviews
        ``armed_while_waiting`` mutant. The waiting steps solve on whichever
        bank was active at ``START``, which no test covers.
 
+
+Review of the first build
+-------------------------
+
+The changes of rows A1 to A13 were read once more against the requirements
+and the specification as built, and each row below is a fault shown on a
+concrete case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A breaker at the S4 end of a line to a bus S1 that stays energized.
+       The line side's history is cleared at the zero, the line's envelope
+       current (about 10 pu, nearly all in quadrature) falls to zero in one
+       step, and S1 alternates at 26 to 35 pu for about 31 steps, where an
+       EMT run shows the line current simply reaching zero. The reference
+       case and the tail test have the fault at the far end, so neither
+       showed it.
+     - high
+     - A series port's history is cleared only where its far end is quiet:
+       ground, tied to ground in every reachable pattern with the pole open
+       (a bolted fault), or meeting no other element. Every other line side
+       keeps a tail, so a pole at a live line end has tails at both ends.
+       The case compiler and the model tests' circuit builder take the rule.
+       No RTL changes, since the tail flags of both ends are in ``POLE`` and
+       such a pole simply gets no ``STZ``.
+     - ``test_live_end`` (EMT at 0.25 us of a line opened under load with a
+       live far end): with the clear, 8 of 28 checks failed (23.9 pu at the
+       far end against the 8 pu of V18, the fixed run 1.63 pu from the EMT,
+       the outputs of both line ends 2.66 times the EMT limit, fixed against
+       double 19.6 pu); now 28 of 28 pass. ``tests/cases/compiler/live_end.yaml``
+       was refused at 37.7 pu and now compiles with a 1.22 pu peak, and
+       ``make emt`` passes it 6 of 6. The compiler tests
+       ``test_live_far_end_gets_tails_and_no_clear`` and
+       ``test_live_far_end_is_not_cleared`` fail on the old rule and pass.
+       ``test_live_far_end_against_emt`` misses at the open line end by 1.17
+       times the limit, from the cause of row C4 (listed).
+   * - C4
+     - After a zero the open pole still carries up to 0.28 pu of real
+       current for 0.4 ms, and the output stages turn the held quadrature
+       tail into a sawtooth within each step for 6.4 ms. The EMT test
+       allowed 0.5 pu at the ticks only, and the 0.5% bar compares two runs
+       of the same method.
+     - medium
+     - A limit against an independent EMT run at the 1 us output samples,
+       derived in the analog I/O chapter (Accuracy against an EMT run): 2%
+       of the peak within half a cycle plus 0.1% of full scale, after a
+       two-step average taken twice, outside seven steps after each
+       switching instant. The reference case's line currents get 64 pu of
+       full scale, because 40 pu clipped the fault current. The remaining
+       departure comes from the tail's real part falling over 16 steps.
+       Ending it at the zero (``H_d = 0`` from ``d = 1``) meets the limit on
+       a scratch copy of the model, but it changes the compensation unit and
+       the contract, and it is not made.
+     - ``make emt``: the reference case failed 6 of 30 checks, LF1.b and
+       LF1.c at 8.8 and 7.4 times the limit in the fixed run (clipped) and
+       S1.a and S1.b at 1.40 and 1.11 in both runs; now 26 of 30 pass, and
+       S1.a and S1.b are listed.
+       ``test_tail`` at the output samples: 4 of 12 miss (1.89 and 1.40,
+       listed). With the real part ended at the zero, 30 of 30, every
+       ``test_tail`` check and 0.3408% against the bar. ``runs/accuracy.md``
+       twelfth run: 0.3390%, unchanged.

@@ -15,7 +15,7 @@ namespace {
 void usage()
 {
     std::fprintf(stderr,
-                 "usage: mrts_model CASE_DIR [--steps N] [--bar PERCENT] [--csv FILE]\n"
+                 "usage: mrts_model CASE_DIR [--steps N] [--bar PERCENT] [--csv FILE] [--samples FILE]\n"
                  "                  [--event STEP:BREAKER:open|close] [--no-case-events] [--log]\n"
                  "                  [--round POINT,...] [--shared-zeros] [--against-double]\n"
                  "POINT is x, v, u, a, narrow, store, inject, publish, phase, coefficient,\n"
@@ -29,6 +29,7 @@ struct Options {
     long steps = -1;
     double bar = -1.0;
     std::string csv;
+    std::string samples;
     bool case_events = true;
     bool log = false;
     unsigned rounding = 0;
@@ -105,6 +106,8 @@ Options parse(int argc, char** argv)
             options.bar = std::stod(value());
         else if (arg == "--csv")
             options.csv = value();
+        else if (arg == "--samples")
+            options.samples = value();
         else if (arg == "--no-case-events")
             options.case_events = false;
         else if (arg == "--log")
@@ -190,6 +193,22 @@ int compare(const Options& options, const CaseData& data, long steps)
         csv << "\n";
     }
 
+    // Output codes of both runs, one line a sample set
+    std::ofstream samples;
+    if (!options.samples.empty()) {
+        samples.open(options.samples);
+        if (!samples) {
+            std::fprintf(stderr, "mrts_model: error: cannot write %s\n", options.samples.c_str());
+            return 2;
+        }
+        samples.precision(10);
+        samples << "step,cycle";
+        for (const char* run : {"f", "d"})
+            for (int c = 0; c < kOutputChannels; ++c)
+                samples << "," << run << c;
+        samples << "\n";
+    }
+
     // Accuracy against the ideal run
     const double nominal = 16384.0;
     double worst = 0.0;
@@ -219,6 +238,19 @@ int compare(const Options& options, const CaseData& data, long steps)
             worst = step_worst;
             worst_step = n;
             worst_node = step_node;
+        }
+        if (samples) {
+            const auto& first_sets = first.samples(0);
+            for (size_t set = 0; set < first_sets.size(); ++set) {
+                samples << n << "," << first_sets[set].cycle;
+                for (int stage = 0; stage < 2; ++stage)
+                    for (int k = 0; k < kChannelsPerStage; ++k)
+                        samples << "," << double(first.samples(stage).at(set).code[k]);
+                for (int stage = 0; stage < 2; ++stage)
+                    for (int k = 0; k < kChannelsPerStage; ++k)
+                        samples << "," << ideal.samples(stage).at(set).code[k];
+                samples << "\n";
+            }
         }
         if (csv) {
             csv << n << "," << first.slot() << "," << first.arcing_mask() << "," << step_node << "," << step_worst;

@@ -395,6 +395,137 @@ frame, plus the 380 ns to the end of the CRC word at beat 37. The crossing
 figures are estimates from the cell latencies and are not yet measured. The
 computation figures come from the step schedule.
 
+Accuracy against an EMT run
+---------------------------
+
+The accuracy bar of the requirements compares the fixed-point model with a
+double-precision run of the same method, so it cannot see what the method
+itself does to a waveform. A relay under test sees the output waveforms, and
+we compare them with an independent real-valued EMT run of the same circuit.
+
+The EMT run solves the case's circuit in real phase quantities by backward
+Euler at 1 µs (0.25 µs in the model tests), which has no alternating mode of
+its own. It starts from the phasor operating point of the initial pattern, and
+each parted pole opens exactly at the zero of its own current. It is written
+from the network models chapter and shares no code with the model or the case
+compiler. The damping conductances are part of the compiled circuit, so the
+EMT run has them too. The output code of sample ``m`` of step ``n`` is scaled
+by full scale over 32,767 and compared with the EMT value at
+``n * 25 µs + m µs``.
+
+What a relay uses sets the comparison:
+
+* A relay samples its inputs at a few kHz behind an anti-aliasing filter, and
+  it decides on values taken over half a cycle or a cycle: fundamental
+  magnitudes and angles, instantaneous values against a threshold, and after
+  a trip whether current still flows.
+* A 25 µs step carries nothing at or above half the step rate. The
+  trapezoidal alternation lies at 20 kHz, and the held envelope leaves a
+  ripple at the step rate of 40 kHz and its harmonics. We therefore pass the
+  difference through a two-step (50-sample) moving average twice. That filter
+  has zeros at exactly those frequencies and loses at most 0.8% up to 1 kHz,
+  the 16th harmonic. Both waveforms see the same filter, so its passband is
+  not a departure.
+* A switching event reaches the outputs up to 2.8 steps late. A zero is
+  decided at the tick after it, the pole leaves the solve one step later, and
+  that step's V bus reaches the output stage by cycle 1,466. With the four
+  steps of the filter, the seven steps (175 µs) after each switching instant
+  of the EMT run (a make, or a pole's zero) are left out. Relays state their
+  operating times in milliseconds, so such a delay lies below their timing
+  tolerance.
+* Relays state the accuracy of their protection elements as a percentage of
+  the measured value, commonly 2.5 to 5% for pickup values and reaches. A
+  method departure of 2% of the value keeps the simulator, together with the
+  widths' bar of 0.5% of nominal, inside the finer of those tolerances. The
+  value is the largest EMT magnitude within half a cycle of the sample,
+  because a relay judges the waveform over at least that window. After a zero the limit
+  therefore holds at 2% of the interrupted current for half a cycle before it
+  falls to the floor.
+* The floor is 0.1% of the channel's full scale (33 codes). It covers the
+  output's own rounding and the 18-bit phase table, whose phase error of up to
+  7.7e-4 rad is up to 0.08% of full scale. A channel's full scale spans many
+  times the rated current of the relay behind it, so a residual of that size
+  after a zero stays well below a current detector set at a few percent of
+  that rating.
+
+The limit is then: outside the switching windows, the filtered departure of
+every channel stays within 2% of the channel's peak EMT magnitude within half
+a cycle of the sample, plus 0.1% of its full scale. Both the fixed and the
+double run are checked, the fixed one being what the outputs carry.
+
+``make emt`` runs the reference case and ``tests/cases/compiler/live_end.yaml``
+through the model and compares every declared channel
+(``tests/compiler/emt_compare.py``, listed misses in
+``tests/known_misses/emt.txt``). ``test_tail`` and ``test_live_end`` in the
+model tests apply the same limit to small circuits at 1 µs, and
+``tests/compiler/test_live_end.py`` applies it at the ticks to the compiler's
+run. The working tree on 6ec61b2 gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case, channels
+     - Worst, of the limit
+     - Where
+   * - reference, S1.a to S1.c
+     - 1.40 (S1.a, +0.0302 pu against 0.0215 pu)
+     - step 3331.88, 13.7 steps after pole 0's zero
+   * - reference, S2.a to S2.c
+     - 0.76
+     - step 3301.40, after pole 3's zero
+   * - reference, F1.a to F1.c
+     - 0.005
+     - before the fault
+   * - reference, LF1 and LF2 currents
+     - 0.68 (LF1.a, +0.383 pu against 0.563 pu)
+     - step 1656.52, after the fault
+   * - live end, S1.a, S4.a and the line current LN.a
+     - 0.77 (LN.a)
+     - step 1852.28, after the last zero
+   * - ``test_tail``, the bus X on the source side
+     - 1.89 (a shunt at X), 1.40, then 0.55 and below
+     - 7 to 11 steps after the zero
+   * - ``test_live_end``, X, Y, Z and the line current
+     - 0.95 (Y, the open line end)
+     - 11 steps after the zero
+
+Two causes make up nearly all of the departure.
+
+* After its zero a pole still carries the real current of its last
+  conducting step, up to ``|A| w0 h`` (0.94% of the arc), because the zero is
+  decided at the tick after it. The tail lets that current fall over 16 steps
+  (data formats chapter, Pole current and interruption). In the EMT run the
+  current stops at the zero, and the recovery voltage at the source-side bus
+  rises at once, while in the model it builds up over the 16 steps. That
+  leaves a low-frequency departure of about ``1.5 (1 - f) / 16`` of the
+  recovery voltage step for about 0.3 ms, where ``f`` is the place of the zero
+  within its step. Every miss in the table comes from it. A scratch copy of
+  the model with the real part ended at the zero (``H_d = 0`` from ``d = 1``)
+  gives 0.46 at worst at S1 and S2 of the reference case (LF1.a stays at
+  0.68), 0.14 at the open line end of ``test_live_end``, every ``test_tail``
+  and live-end check within the limit, and 0.3408% against the widths' bar.
+  The 16-step window was chosen while the port matrices still left each
+  arcing pole a residual impedance (data formats chapter, Compensation), and
+  the bar has not needed it since.
+  Ending the real part is a change of the compensation unit's fade table and
+  of the contract, and it is not made yet.
+* An envelope component away from the shift frequency, such as the DC mode
+  of a fault current or a tail's quadrature part, has an imaginary part that
+  does not show at the ticks. The output stage rotates the held envelope to
+  the sample instant, 18 to 43 µs after its tick for a node and 22 to 47 µs
+  for an element current, and that turns such a part ``Q`` into about 1.1 to
+  1.3% of ``Q``. It gives the 0.68 of LF1.a during the fault and most of the
+  live-end line current after its zero. Rotating to a fixed
+  delay instead would remove it at the cost of about 30 µs of latency, which
+  the latency budget above does not have.
+
+Unfiltered, the departure reaches 0.15 to 0.18 pu at S1 and S2 after the
+zeros (the alternation) and 0.52 pu on LF1.a after the fault. The comparison
+first showed LF1.b and LF1.c at 8.8 and 7.4 times the limit in the fixed run,
+because their 40 pu full scale clipped the 49 pu of the asymmetric fault
+current. The reference case now gives its line currents the element-current
+bus's 64 pu.
+
 Tests
 -----
 

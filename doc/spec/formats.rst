@@ -148,12 +148,14 @@ answer such a step with a voltage of about ``(2L/h) |A|`` that alternates
 sign every step (80 to 100 pu at the source buses of the reference case).
 The interrupted current is therefore handed over in two ways.
 
-* The end of the pole that meets only one series port (the line side) has
-  that port's history cleared in step ``n0``: the breaker logic raises bit
-  ``p`` of ``pole_zero[31:0]`` (``p`` the pole number of the breaker table)
-  from the end of the compensation phase of step ``n0`` until the next step
-  tick, and the engine program clears the port's data words with ``STZ``.
-  Which words belong to which pole is the case compiler's choice.
+* An end of the pole that meets only one series port (the line side), where
+  that port's far end is quiet (ground, a bolted fault or a node with no other
+  element), has the port's history cleared in step ``n0``: the breaker logic
+  raises bit ``p`` of ``pole_zero[31:0]`` (``p`` the pole number of the
+  breaker table) from the end of the compensation phase of step ``n0`` until
+  the next step tick, and the engine program clears the port's data words with
+  ``STZ``. Which words belong to which pole is the case compiler's choice
+  (network models chapter, Interrupted poles).
 * Every other end keeps a tail, a prescribed current that continues the
   pole's envelope current and falls smoothly to zero over 256 steps
   (6.4 ms), with no real current after its first 16 steps.

@@ -81,7 +81,9 @@ goes to ``build/model``.
 the case's event schedule and prints the largest ``|V_fixed - V_double|`` in
 percent of nominal (1 pu is 16,384 V18 LSB), with its node and step. Options
 are ``--steps N``, ``--bar PERCENT`` (exit status 1 above it), ``--csv FILE``
-(fixed node voltages per step), ``--event STEP:BREAKER:open|close``,
+(fixed node voltages per step), ``--samples FILE`` (the 32 output codes of
+the fixed run, then of the double run, one line a sample set with its step
+and start cycle), ``--event STEP:BREAKER:open|close``,
 ``--no-case-events``, ``--log`` (breaker log), ``--round POINT,...``,
 ``--against-double`` (a double run rounded at the ``--round`` points takes
 the place of the fixed run) and ``--shared-zeros`` (the double run takes its

@@ -319,9 +319,13 @@ Interrupted poles
 -----------------
 
 A port is in series with a pole when one end of the pole meets that port and
-no other element or pole, and the static admittance there is at most
-0.01 pu. Ties join their nodes first. In the reference case these are the
-three ports of LF1 (poles 0 to 2) and of LF2 (poles 3 to 5). Machine and
+no other element or pole, the static admittance there is at most 0.01 pu,
+and the port's far end is quiet. Ties join their nodes first. A far end is
+quiet when it is ground, or when in every reachable pattern with the pole's
+breaker open it is tied to ground (a bolted fault, through ties and closed
+poles) or meets no element other than the port. In the reference case the
+series ports are the three ports of LF1 (poles 0 to 2) and of LF2 (poles 3 to
+5), whose far end F1 is faulted whenever BK1 or BK2 is open. Machine and
 capacitor ports are never cleared.
 
 At its zero the interrupted pole's envelope current is in quadrature, and the
@@ -343,6 +347,18 @@ ends of the pole are handled as the contract gives.
   every element and machine companion that fed the pole, and each of them
   sees its envelope current fall smoothly.
 
+The far-end condition keeps the clear where the envelope step it causes does
+no harm. A cleared port's envelope current falls to zero in one step, and so
+does the current that the port drew from its far end. A grounded far end, or
+one with nothing but static admittance, takes that step without ringing. Any
+other element there answers it with the alternation above. With a clear at
+the line side, the line opened under load in
+``tests/cases/compiler/live_end.yaml``, whose far end S1 is kept alive by a
+machine, rang to 37.7 pu in the compiler's run, and the case was refused by
+the V18 check. Such a line side therefore keeps a tail
+like the source side, the pole has tails at both ends, and the line carries
+the tail current to its far end.
+
 ``STZ`` takes its pole from ``re(P[b])`` of each engine, so the compiler
 writes one parameter word per clear with the pole of each engine's own
 element, and 32 (bit 5 set, no pole) for an engine whose element has no pole
@@ -355,8 +371,13 @@ their currents count in the node current peaks that set the scales.
 
 The rule is checked in the model tests against a real-valued backward Euler
 EMT at 0.25 us of two and three inductive sources meeting a pole whose other
-end is a faulted series reactance (``test_tail``), with the figures given
-there.
+end is a faulted series reactance (``test_tail``), and of a line opened under
+load with a live far end (``test_live_end``). The compiler's tests check the
+far-end rule on the three-breaker case and compare the compiler's run of the
+live-end case with a real-valued EMT of its case file
+(``tests/compiler/test_live_end.py``). The output samples of both cases are
+compared with an EMT run by ``make emt`` (analog I/O chapter, Accuracy
+against an EMT run).
 
 The engines need a per-engine port map, which the engine instruction set does
 not give. The program names local ports 0 to 126, and engine ``e`` reads node
@@ -487,6 +508,11 @@ Known limits
   can end a tail early, which the ``TAILS`` register counts.
 * The real voltage at a pole end steps at the zero (the recovery voltage of
   an inductive end), and the trapezoidal companions answer that step with an
-  alternation that the damping conductance takes down by 0.75 a step. The
-  model tests give its size against the EMT reference.
+  alternation that the damping conductance takes down by 0.75 a step. A
+  machine companion has no damping conductance, so at a machine's own bus the
+  alternation lasts about 100 steps (the live-end case). It is at half the
+  step rate, outside what a relay sees (analog I/O chapter, Accuracy against
+  an EMT run).
+* The tail's real part spreads the recovery voltage step over 16 steps, which
+  is the largest departure from an EMT run after a zero (analog I/O chapter).
 * The accuracy against the bar is recorded in the run records.

@@ -305,11 +305,43 @@ def test_shunt_capacitor_holds_its_phasor_point():
 
 # INTERRUPTED POLES
 
-def test_series_line_clears_on_its_own_engines_pole_word():
-    # Breaker A alone opens, which leaves line LX on a dead end behind it.
+def test_live_far_end_is_not_cleared():
+    # Breaker A alone opens, and Y stays tied to G through B, so LX keeps its
+    # history and both ends of each pole of A keep a tail.
     with open(case_path("compiler", "three_breakers.yaml")) as handle:
         data = yaml.safe_load(handle)
     data["schedule"] = [{"at_ms": 1.0, "open": ["A"]}]
+    data.pop("scenarios")
+    out = compile_case(parse(yaml.safe_dump(data)), run_steps=2)
+    assert out.program.series == {}
+    assert [out.program.tails[pole] for pole in range(3)] == [(True, True)] * 3
+    assert not [w for w in out.program.words if w >> 60 == 8]
+
+    # With B open in every state where A is, Y meets LY alone, which is live
+    # through LY to Z and C, so LX is still not cleared.
+    data["schedule"] = [{"at_ms": 1.0, "open": ["A", "B"]}]
+    out = compile_case(parse(yaml.safe_dump(data)), run_steps=2)
+    assert out.program.series == {}
+
+    # A load alone at the far end takes the envelope step without ringing.
+    data["elements"] = [e for e in data["elements"] if e["name"] != "LY"]
+    data["breakers"] = data["breakers"][:1]
+    data["loads"] = [{"name": "LOADY", "bus": "Y", "p": 0.5, "q": 0.0}, data["loads"][0]]
+    data["leakage"]["Z"] = 1.0
+    data["schedule"] = [{"at_ms": 1.0, "open": ["A"]}]
+    out = compile_case(parse(yaml.safe_dump(data)), run_steps=2)
+    assert out.program.series == {"LX": [0, 1, 2]}
+    assert [out.program.tails[pole] for pole in range(3)] == [(True, False)] * 3
+
+
+def test_series_line_clears_on_its_own_engines_pole_word():
+    # Breaker A opens on a bolted fault at Y, which leaves line LX with a
+    # grounded far end behind it.
+    with open(case_path("compiler", "three_breakers.yaml")) as handle:
+        data = yaml.safe_load(handle)
+    data["breakers"] = [data["breakers"][0], {"name": "F", "kind": "fault", "bus": "Y", "phases": "abc",
+                                              "closing_ms": 1.25}]
+    data["schedule"] = [{"at_ms": 0.5, "close": ["F"]}, {"at_ms": 1.0, "open": ["A"]}]
     data.pop("scenarios")
     out = compile_case(parse(yaml.safe_dump(data)), run_steps=1800)
     program = out.program
@@ -340,9 +372,10 @@ def test_series_line_clears_on_its_own_engines_pole_word():
 def test_series_pole_beyond_the_flag_vector_is_refused():
     with open(case_path("compiler", "three_breakers.yaml")) as handle:
         data = yaml.safe_load(handle)
-    spare = [{"name": f"S{k}", "kind": "fault", "bus": "Z", "phases": "a", "closing_ms": 1.25} for k in range(10)]
-    data["breakers"] = spare + data["breakers"]
-    data["schedule"] = [{"at_ms": 1.0, "open": ["A"]}]
+    spare = [{"name": f"S{k}", "kind": "fault", "bus": "Z", "phases": "a", "closing_ms": 1.25} for k in range(9)]
+    fault = {"name": "F", "kind": "fault", "bus": "Y", "phases": "abc", "closing_ms": 1.25}
+    data["breakers"] = spare + [fault, data["breakers"][0]]
+    data["schedule"] = [{"at_ms": 0.5, "close": ["F"]}, {"at_ms": 1.0, "open": ["A"]}]
     data.pop("scenarios")
     with pytest.raises(CaseError, match="pole_zero has 32 bits"):
         compile_case(parse(yaml.safe_dump(data)), run_steps=2)

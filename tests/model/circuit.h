@@ -43,12 +43,23 @@ struct Switch {
     int breaker;
 };
 
+// An output channel: a node voltage, or the current of an inductor from p to q
+struct Output {
+    bool current;
+    int index;
+    double full_scale;  // per unit at code 32767
+};
+
 struct Circuit {
     int nodes = 0;
     std::vector<Inductor> inductors;
     std::vector<Source> sources;
     std::vector<std::pair<int, double>> shunts;  // node, conductance
     std::vector<Switch> switches;
+    std::vector<Output> outputs;
+    bool clear_live_ends = false;  // the rule before live far ends got tails, for the negative checks
+
+    static constexpr double kTie = 1000.0;  // a closed switch of at least this conductance joins its nodes
 
     // Damping conductance across an inductor, stamped with the static admittance
     static double damping(double reactance)
@@ -70,12 +81,19 @@ struct Circuit {
         return (1.0 - z) / (1.0 + z);
     }
 
-    // Switch (pole) in series with an inductor: both meet at a node that has
-    // nothing else on it. -1 when there is none.
-    int series_switch(int index) const { return series_end(index).first; }
+    // Switch (pole) in series with an inductor whose history STZ clears: both
+    // meet at a node that has nothing else on it, and the inductor's far end is
+    // ground, tied to ground in every pattern with the pole open, or a node
+    // that meets no other inductor. A live far end would see the inductor's
+    // envelope current step at the clear and ring, so that end keeps a tail
+    // instead. -1 when there is none.
+    int series_switch(int index, const std::vector<uint64_t>& patterns) const
+    {
+        return series_end(index, patterns).first;
+    }
 
-    // That switch and the node where it meets the inductor, whose history STZ clears.
-    std::pair<int, int> series_end(int index) const
+    // That switch and the node where it meets the inductor.
+    std::pair<int, int> series_end(int index, const std::vector<uint64_t>& patterns) const
     {
         const Inductor& l = inductors[index];
         for (int node : {l.p, l.q}) {
@@ -93,19 +111,51 @@ struct Circuit {
                     ++others;
                     found = int(k);
                 }
-            if (others == 1 && found >= 0)
+            if (others == 1 && found >= 0 && (clear_live_ends || quiet_far_end(index, node == l.p ? l.q : l.p,
+                                                                                switches[found].breaker, patterns)))
                 return {found, node};
         }
         return {-1, mrts::kNoNode};
     }
 
+    // The far end of an inductor in every pattern with the breaker open: on
+    // ground through closed ties, or meeting no other inductor.
+    bool quiet_far_end(int index, int far, int breaker, const std::vector<uint64_t>& patterns) const
+    {
+        if (far == mrts::kNoNode)
+            return true;
+        for (uint64_t open : patterns) {
+            if (!(open >> breaker & 1))
+                continue;
+            std::vector<int> group(nodes + 1);
+            for (int k = 0; k <= nodes; ++k)
+                group[k] = k;
+            auto find = [&](int a) {
+                while (group[a] != a)
+                    a = group[a];
+                return a;
+            };
+            for (const Switch& s : switches)
+                if (!(open >> s.breaker & 1) && s.conductance >= kTie)
+                    group[find(s.p)] = find(s.q == mrts::kNoNode ? nodes : s.q);
+            const int root = find(far);
+            if (root == find(nodes))
+                continue;
+            for (size_t k = 0; k < inductors.size(); ++k)
+                for (int end : {inductors[k].p, inductors[k].q})
+                    if (int(k) != index && end != mrts::kNoNode && find(end) == root)
+                        return false;
+        }
+        return true;
+    }
+
     // An end keeps a tail unless it is ground or a cleared series end.
-    bool tail_at(int pole, int node) const
+    bool tail_at(int pole, int node, const std::vector<uint64_t>& patterns) const
     {
         if (node == mrts::kNoNode)
             return false;
         for (size_t k = 0; k < inductors.size(); ++k)
-            if (series_end(int(k)) == std::make_pair(pole, node))
+            if (series_end(int(k), patterns) == std::make_pair(pole, node))
                 return false;
         return true;
     }
@@ -159,7 +209,7 @@ inline CaseData build(const Circuit& c, const std::vector<uint64_t>& patterns, i
     for (const Switch& s : c.switches) {
         const int pole = int(data.poles.size());
         data.breakers[s.breaker].poles.push_back(pole);
-        data.poles.push_back({s.breaker, s.p, s.q, c.tail_at(pole, s.p), c.tail_at(pole, s.q)});
+        data.poles.push_back({s.breaker, s.p, s.q, c.tail_at(pole, s.p, patterns), c.tail_at(pole, s.q, patterns)});
     }
     std::vector<Matrix> impedance;
     for (uint64_t pattern : patterns)
@@ -309,7 +359,7 @@ inline CaseData build(const Circuit& c, const std::vector<uint64_t>& patterns, i
         for (int s = 0; s < slots; ++s)
             cases::set_both(data.fixed.parameters[e], data.ideal.parameters[e], int(kPoleWord) + s, Complex(32.0));
     for (size_t index = 0; index < c.inductors.size(); ++index) {
-        const int pole = c.series_switch(int(index));
+        const int pole = c.series_switch(int(index), patterns);
         if (pole < 0)
             continue;
         const int e = int(index % engines);
@@ -338,6 +388,36 @@ inline CaseData build(const Circuit& c, const std::vector<uint64_t>& patterns, i
     };
     const unsigned store_shift = kAccShift - kHistoryShift;
     const unsigned inject_shift = kAccShift - 24;
+
+    // Output channels. A published current is G u + J of the step, read
+    // before the history update overwrites J, on the 2^-11 pu bus.
+    constexpr unsigned kConductanceWord = 384;
+    constexpr unsigned kPublishShift = kAccShift - 11;
+    if (c.outputs.size() > size_t(mrts::kOutputChannels))
+        throw std::logic_error("more outputs than channels");
+    std::vector<bool> publishing(slots, false);
+    for (size_t k = 0; k < c.outputs.size(); ++k) {
+        const Output& o = c.outputs[k];
+        mrts::OutputChannel& channel = data.outputs[k];
+        channel.source = o.current ? mrts::ChannelSource::Element : mrts::ChannelSource::Node;
+        channel.index = o.current ? int(o.index % engines) * 64 + o.index / engines : o.index;
+        channel.full_scale = o.full_scale;
+        channel.gain = int32_t(std::lround(32767.0 * (o.current ? 8.0 : 1.0) / o.full_scale));
+        if (!o.current)
+            continue;
+        const Inductor& l = c.inductors[o.index];
+        cases::set_both(data.fixed.parameters[o.index % engines], data.ideal.parameters[o.index % engines],
+                        int(kConductanceWord) + o.index / engines, Circuit::conductance(l.reactance) * g1_scale);
+        publishing[o.index / engines] = true;
+    }
+    for (int s = 0; s < slots; ++s) {
+        if (!publishing[s])
+            continue;
+        add(mrts::OP_MUL, 0, kConductanceWord + s, 1, 2 * s, 0, 0, false);
+        add(mrts::OP_MAC, 0, kConductanceWord + s, 1, 2 * s + 1, 0, 0, true);
+        add(mrts::OP_ADD, 0, 0, 0, s, 0, store_shift, false);
+        add(mrts::OP_PUB, 0, 0, 0, 0, s, kPublishShift, false);
+    }
 
     // History updates
     for (int s = 0; s < slots; ++s) {

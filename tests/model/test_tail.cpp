@@ -6,6 +6,7 @@
 
 #include "check.h"
 #include "circuit.h"
+#include "emt.h"
 #include "simulator.h"
 
 using namespace mrts;
@@ -31,6 +32,7 @@ constexpr long kRelay = 40;        // fault made to trip command
 constexpr long kSteps = 1400;
 constexpr int kSubsteps = 100;     // EMT steps of 0.25 us a model step
 constexpr double kBoundaryOffset = 0.02;  // EMT zero past a tick, so the model arcs on for most of a step
+constexpr double kOutputScale = 2.0;      // full scale of the output channel on X, pu
 
 // TOLERANCES
 constexpr double kArcingTolerance = 0.01;   // trapezoidal at 25 us against the EMT while the pole arcs
@@ -73,6 +75,7 @@ circuit::Circuit make_circuit(const Scenario& s, double rotation)
         c.shunts.push_back({kX, kShunt});
     c.switches.push_back({kX, kY, kClosed, 0});
     c.switches.push_back({kF, kNoNode, kClosed, 1});
+    c.outputs.push_back({false, kX, kOutputScale});
 
     // The builder has no damping conductance, so each source reactance gets
     // one as a tie. The fault reactance gets none, because a tie at Y would
@@ -235,6 +238,7 @@ double phase_of(long step)
 
 struct Trace {
     std::vector<std::vector<Complex>> envelope;  // pu, every node and step
+    std::vector<double> output;                  // pu, the channel on X at every microsecond
     long cut = -1;                               // last conducting step
     long saturations = 0;
 };
@@ -248,12 +252,15 @@ Trace run_model(const CaseData& data, const circuit::Circuit& c, const Scenario&
     sim.command(s.fault_step, 1, true);
     sim.command(s.fault_step + kClosing + kRelay, 0, false);
     Trace trace;
+    trace.output.assign(kSteps * kSamplesPerStep, 0.0);
     for (long n = 0; n < kSteps; ++n) {
         sim.step();
         std::vector<Complex> volts;
         for (const auto& v : sim.voltage())
             volts.emplace_back(A::to_double(v.re) / 16384.0, A::to_double(v.im) / 16384.0);
         trace.envelope.push_back(volts);
+        for (const auto& set : sim.samples(0))
+            trace.output[n * kSamplesPerStep + set.cycle / 75] = A::to_double(set.code[0]) * kOutputScale / 32767.0;
     }
     if (sim.breaker.interruptions.size() == 1 && sim.breaker.interruptions[0].pole == 0)
         trace.cut = sim.breaker.interruptions[0].step;
@@ -365,9 +372,24 @@ void check_scenario(Scenario s, bool negative)
             }
         }
 
+    // Output samples on X against a second EMT run recorded at every microsecond
+    emt::Simulation simulation(c, kPreFault);
+    const emt::Result fine = simulation.run({{(make_step(s) - 0.5) * circuit::kStep, 1, true},
+                                             {part_step(s) * circuit::kStep, 0, false}},
+                                            kSteps * circuit::kStep, circuit::kStep / kSubsteps, kSubsteps / 25);
+    std::vector<double> expected;
+    for (const auto& volts : fine.volts)
+        expected.push_back(volts[kX]);
+    const std::vector<double> switching = {make_step(s) - 0.5, emt.zero};
+    const emt::Departure fixed_view = emt::relay_departure(fixed.output, expected, kOutputScale, switching);
+    const emt::Departure ideal_view = emt::relay_departure(ideal.output, expected, kOutputScale, switching);
+
     std::printf("%s: fault made at step %ld, parting at %ld, rotation %+.5f rad; EMT zero at step %.3f, "
                 "fixed cut after %ld, double after %ld\n", s.name.c_str(), make_step(s), part_step(s), rotation,
                 emt.zero, fixed.cut, ideal.cut);
+    for (const auto& [label, view] : {std::pair{"fixed:", fixed_view}, {"double:", ideal_view}})
+        std::printf("  %-8s output on X, two-step average %.4f pu against %.4f pu (%.2f of the limit) at %.2f "
+                    "steps\n", label, view.departure, view.limit, view.worst, view.sample / 25.0);
     print_errors("fixed:", fixed_errors);
     print_errors("double:", ideal_errors);
     std::printf("  fixed vs double: max |dV| %.5f pu (node %d, step %ld), %ld V18 saturations\n", width, width_node,
@@ -375,6 +397,8 @@ void check_scenario(Scenario s, bool negative)
 
     check_run(s.name + ", fixed", fixed, fixed_errors, emt);
     check_run(s.name + ", double", ideal, ideal_errors, emt);
+    check::expect(fixed_view.worst <= 1.0, s.name + ", fixed: output on X within the EMT limit");
+    check::expect(ideal_view.worst <= 1.0, s.name + ", double: output on X within the EMT limit");
     check::equal(fixed.cut, ideal.cut, s.name + ": fixed and double interrupt in the same step");
     check::expect(width < kWidthTolerance, s.name + ": fixed within 0.5% of nominal of double at every node and step");
 

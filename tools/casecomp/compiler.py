@@ -27,14 +27,14 @@ def compile_case(case, run_steps=None):
              for source, index, _ in case.outputs if source == "current"]
     steps = case.run_steps if run_steps is None else run_steps
 
-    draft = build_program(case, items, shown)
+    draft = build_program(case, items, shown, patterns=patterns)
 
     # A first run sets the scale of each peak-scaled word from its own peak.
     first = Run(case, draft, matrices, pole_sets, events)
     first.run(steps)
     peaks = {(slot.kind, slot.index, var.name): first.engines.peak[var.address] / 2.0 ** var.frac
              for slot in draft.slots for var in slot.vars}
-    program = build_program(case, items, shown, peaks)
+    program = build_program(case, items, shown, peaks, patterns)
     problems = check_program(program)
     if problems:
         raise CaseError(f"engine program breaks a timing rule: {problems[0]}")

@@ -3,6 +3,7 @@ import sys
 
 import numpy as np
 
+from .breakers import enumerate_states
 from .case import GROUND, CaseError
 from .network import ROTATION
 
@@ -378,15 +379,20 @@ class Program:
 LEAKAGE_LIMIT = 0.01  # pu of static admittance that still leaves a node in series
 
 
-def pole_ends(case, items):
+def pole_ends(case, items, patterns=None):
     """Series ports and tail flags of every pole.
 
     A port is in series with a pole when one end of the pole meets that port
-    and nothing else but static admittance below LEAKAGE_LIMIT. Ties join
-    their nodes first, as the matrices do. That end is cleared by STZ in the
-    step of the pole's zero, and every other end that is not ground keeps a
-    tail. Returns the pole in series with each port by item name, and the
-    tail flags (p end, q end) by pole."""
+    and nothing else but static admittance below LEAKAGE_LIMIT, and the port's
+    far end is quiet: ground, on ground through ties and closed poles (a bolted
+    fault) in every reachable pattern with the pole's breaker open, or meeting
+    no other item there. Ties join their nodes first, as the matrices do. That
+    end is cleared by STZ in the step of the pole's zero, and every other end
+    that is not ground keeps a tail. A clear at a live far end would step the
+    envelope current of everything there and ring. Returns the pole in series
+    with each port by item name, and the tail flags (p end, q end) by pole."""
+    if patterns is None:
+        patterns = enumerate_states(case)[0]
     parent = list(range(case.nodes))
 
     def find(a):
@@ -420,6 +426,29 @@ def pole_ends(case, items):
                 if node != GROUND:
                     ends_at.setdefault(find(node), []).append(3 * b + phase)
 
+    def quiet(far, port, breaker):
+        if far == GROUND:
+            return True
+        for pattern in patterns:
+            if pattern[breaker]:
+                continue
+            group = list(range(case.nodes + 1))  # the last entry stands for ground
+
+            def root(a):
+                while group[a] != a:
+                    a = group[a]
+                return a
+            for other, closed in zip(case.breakers, pattern):
+                if closed:
+                    for p, q in other["pairs"]:
+                        group[root(find(p))] = root(case.nodes if q == GROUND else find(q))
+            here = root(find(far))
+            if here == root(case.nodes):
+                continue
+            if any(root(node) == here for node, entries in touching.items() for entry in entries if entry != port):
+                return False
+        return True
+
     series = {}
     tails = {}
     for b, breaker in enumerate(case.breakers):
@@ -434,10 +463,13 @@ def pole_ends(case, items):
                 members = touching.get(root, [])
                 cleared = (breaker["kind"] == "breaker" and len(members) == 1 and len(ends_at[root]) == 1
                            and static[root] <= LEAKAGE_LIMIT and members[0][0].kind in ("branch1", "coupled3"))
+                if cleared:
+                    item, k = members[0]
+                    far = [n for n in item.ports[k] if n == GROUND or find(n) != root]
+                    cleared = len(far) == 1 and quiet(far[0], members[0], b)
                 flags.append(not cleared)
                 if not cleared:
                     continue
-                item, k = members[0]
                 if pole >= POLE_FLAGS:
                     raise CaseError(f"pole {pole} of {breaker['name']} needs a history clear, and pole_zero "
                                     f"has {POLE_FLAGS} bits")
@@ -574,10 +606,10 @@ def machine_scales(slot, peaks):
     group["emf"].frac_range = (emf, emf)
 
 
-def build_program(case, items, publish=(), peaks=None):
+def build_program(case, items, publish=(), peaks=None, patterns=None):
     program = Program()
     program.nodes = case.nodes
-    program.series, program.tails = pole_ends(case, items)
+    program.series, program.tails = pole_ends(case, items, patterns)
     program.slots = assign_slots(case, items, program.series)
 
     def port(nodes):

@@ -31,6 +31,7 @@ Outside CI:
 | `make ooc` | out-of-context place and route of a lane, the engines and the links |
 | `make model` | the two Murphi protocol models and their seeded faults (needs the rumur package) |
 | `make tb-full` | the full-length top-level testbench |
+| `make emt` | the output samples of the reference and live-end cases against an EMT run of their case files |
 | `make coverage` | line coverage of the RTL by the short and fault scenarios, against 90% |
 | `make four-state` | a short Icarus run of the top level, checking that no control output is unknown after reset |
 | `make gate-smoke` | the synthesized netlist in Verilator: PLL lock, resets, link frames, register reads, SDRAM initialization |
@@ -51,7 +52,7 @@ or working tree and the run record they come from.
 |---|---|---|
 | Pin and bank plan | 140 pins checked against the Trellis database, dedicated PLL input and edge-clock route confirmed | `tools/check_pins.py`, `tests/pins/check_clock_routes.sh` at f1c3faf |
 | Protocol models | bank ownership (403,401 states) and register bus (416,499 states) pass, 7 seeded faults caught | `make model` at 62345fc, protocols chapter |
-| Review findings in the model and compiler | 65 patterns refused (R2), 126-node slot with 6 pole sets fits and a seventh is refused (R11), SLG fault 2.7127 pu against 2.7137 pu (R6), pole sets per event (S2) | `tests/compiler` at 1e97267 |
+| Review findings in the model and compiler | 65 patterns refused (R2), 126-node slot with 6 pole sets fits and a seventh is refused (R11), SLG fault 2.7127 pu against 2.7137 pu (R6), pole sets per event (S2); a line opened under load with a live far end keeps tails at both ends, compiles with a 1.22 pu peak instead of ringing to 37.7 pu, and meets the EMT limit at its outputs (C1) | `tests/compiler` at 1e97267, C1 on the working tree of 6ec61b2 (`test_live_end`, `make emt`) |
 | Accuracy through the clearing | with each run deciding its own zeros all six fall in the same step, and the error is at most 0.037% before the fault, 0.339% with it on, 0.258% through the clearing and 0.035% once settled (bar 0.5%), the same as with aligned decisions; the narrowest decision (pole 0, 3.3% of a step past its tick) is 11 times its fixed-to-double difference; `test_tail` passes 103 of 103 | `runs/accuracy.md`, eleventh run, working tree on 48e2f71; `make unit-model` |
 | Bit-exact comparison through the clearing | the full scenario equals the model at every node, injection and output code for 4,880 steps, through the fault, the flips and all six pole zeros, with device-under-test injections live and the case started by the image at its first flip | `runs/tb-full-03.md` at 7a58518, `runs/tb-full-04.md` at ca4430e (4,879 steps, capture records checked), `doc/spec/testbench.rst` |
 | Matrix load time | 395.6 µs at 120 nodes and 431.4 µs at 126 nodes with capture and bulk reads at full rate (limits 529 and 578 µs); 395.2 µs in the top-level full scenario with capture on (`runs/tb-full-04.md`) | `tb_sdram_subsystem` at 1e97267, `runs/tb-full-02.md` |
@@ -71,6 +72,7 @@ or working tree and the run record they come from.
 | Release checks not yet run | a bitstream and a four-seed route that meets timing on the routed design, and latency and ramp measurements at full length | |
 | Line coverage | 88.1% of the RTL's lines (5,794 of 6,577) over the short and fault scenarios, below the 90% bar; the capture records are now read back and checked (capture files 97%), and the fine-rotation table stays at 49% because a 60 Hz case reads only 504 of its 1,024 entries | `runs/release-checks-02.md` |
 | Case start | the image starts a case itself, with case step 0 at the tick that flips the initial state in; the waiting steps solve on whichever bank was active at START with the static sources injected, so after an END and a new START, or in a case with static sources, the output stages hold the last waiting step's envelope until step 0's V bus, which no test covers | solver chapter, Case start; `doc/spec/testbench.rst` |
+| Accuracy against an EMT run | missed: S1.a and S1.b of the reference case at 1.40 and 1.11 times the limit after the zeros, and two of the six tail circuits at 1.89 and 1.40, because the tail's real part falls over 16 steps; ending it at the zero, a change of the compensation unit, meets the limit on a scratch copy of the model | `make emt` and `make unit-model` on the working tree of 6ec61b2, analog I/O chapter |
 | Thirteenth lane | not built or closed | |
 | Interface budgets | SDRAM and RGMII budgets rest on assumed figures, not checked against a routed, pinned design | SDRAM and host link chapters |
 

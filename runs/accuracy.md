@@ -1,6 +1,25 @@
 # Accuracy of the fixed-point widths
 
-The bar is 0.5% of nominal for max |V_fixed - V_double| over every node and every step, through a bolted fault and its clearing, measured with `mrts_model`. The last complete run (eleventh run, below) meets it at every step with each run deciding its own zeros. All six zeros fall in the same step in both runs, and the error is at most 0.037% before the fault, 0.339% with the fault on, 0.258% through the clearing and 0.035% once it has settled. Aligned zero decisions give the same figures.
+The bar is 0.5% of nominal for max |V_fixed - V_double| over every node and every step, through a bolted fault and its clearing, measured with `mrts_model`. The last complete run (twelfth run, below, with the figures of the eleventh) meets it at every step with each run deciding its own zeros. All six zeros fall in the same step in both runs, and the error is at most 0.037% before the fault, 0.339% with the fault on, 0.258% through the clearing and 0.035% once it has settled. Aligned zero decisions give the same figures.
+
+## Twelfth run: line-current outputs at 64 pu, far-end rule for history clears
+
+Working tree on top of 6ec61b2.
+
+The reference case's LF1 and LF2 current channels now have a full scale of 64 pu, the element-current bus's range, instead of 40 pu, below the 49 pu of the asymmetric fault current (analog I/O chapter, Accuracy against an EMT run). The compiler now clears a series port's history only where its far end is quiet (network models chapter, Interrupted poles), which leaves the reference case's clears of LF1 and LF2 as they were, since F1 is faulted in every state with BK1 or BK2 open. Only the output gains of the compiled case changed.
+
+```
+$ python3 -m tools.casecomp tests/cases/reference/case.yaml build/emt/reference
+history clears: LF1 (poles 0, 1, 2), LF2 (poles 3, 4, 5)
+$ build/model/mrts_model build/emt/reference --bar 0.5 --csv v_new.csv
+steps 6000, saturations 0, steps with a different arcing set 0
+max |V_fixed - V_double| 0.3390 % of nominal at node 14, step 3120
+PASS: bar 0.500 %
+$ build/model/mrts_model build/emt/reference --shared-zeros --csv v_shared.csv
+max |V_fixed - V_double| 0.3390 % of nominal at node 14, step 3120
+```
+
+The node voltages of both runs are the same, to the last bit, as those of the case compiled before the change (`cmp` of the two CSV files), so every window of the eleventh run's table holds. The saturation count fell from 10,707 in the same run before the change to 0, because those were all 16-bit output codes of the clipped channels.
 
 ## Eleventh run: port matrices from the rounded columns
 

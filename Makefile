@@ -2,7 +2,8 @@ BUILD ?= build
 SEEDS ?= 1 2 3 4
 
 .PHONY: test lint unit synth pack pnr ooc model release tb-short tb-full mutants coverage four-state gate-smoke \
-        unit-pins unit-common unit-compiler unit-model unit-solver unit-engine unit-sdram unit-aio unit-eth
+        unit-pins unit-common unit-compiler unit-model unit-solver unit-engine unit-sdram unit-aio unit-eth \
+        unit-top
 
 # CI
 test: lint unit synth pack tb-short mutants
@@ -12,7 +13,7 @@ lint:
 	python3 tools/check_flow.py
 	tools/lint_all.sh $(BUILD)/lint
 
-unit: unit-pins unit-common unit-compiler unit-model unit-solver unit-engine unit-sdram unit-aio unit-eth
+unit: unit-pins unit-common unit-compiler unit-model unit-solver unit-engine unit-sdram unit-aio unit-eth unit-top
 
 unit-pins:
 	python3 tools/check_pins.py
@@ -41,6 +42,9 @@ unit-aio:
 
 unit-eth:
 	BUILD_DIR=$(BUILD)/eth tests/eth/run.sh
+
+unit-top:
+	BUILD_DIR=$(BUILD)/top tests/top/run.sh
 
 synth:
 	OUT=$(BUILD)/synth flow/synth.sh

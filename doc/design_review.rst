@@ -359,4 +359,23 @@ Changes after the reviews
        on the old RTL), ``tb_solver_core``, ``tb_engine`` and the
        ``armed_while_waiting`` mutant. The waiting steps solve on whichever
        bank was active at ``START``, which no test covers.
+   * - A14
+     - In the routed design of run 11 the worst ``clk_solver`` path ran from
+       the host link's register address across the device into the block
+       decodes of the register units, 23.60 ns with 21.53 ns of routing
+       against 13.33 ns.
+     - high
+     - The register fabric registers the request at its root, decodes the
+       block there and gives each unit its own copy of the bus through two
+       register stages, kept apart in synthesis by a load enable per copy.
+       Replies return through two stages per unit that pass read data only
+       with its acknowledge, and the root ORs them. An access takes 5 cycles
+       more, and a reset through block 0xF starts 6 cycles after the
+       acknowledge reaches the sequencer.
+     - ``tests/top/run.sh`` (every block, order, unused blocks, the time-out,
+       a solver reset in each cycle of an access, block 0xF's lead, the
+       copies after ``synth_ecp5``, four seeded faults caught) and
+       ``tb/run.sh short`` pass. In the whole netlist no copy shares a
+       flip-flop with another unit's (``tools/check_fabric_copies.py``).
+       Routed timing has not been run.
 

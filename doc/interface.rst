@@ -118,7 +118,8 @@ word address select a block.
      - solver
      - below
 
-A request to an unused block is acknowledged at once and reads 0.
+A request to an unused block is acknowledged by the register fabric and
+reads 0.
 
 .. list-table:: Block 0xF, reset control
    :header-rows: 1
@@ -134,11 +135,142 @@ A request to an unused block is acknowledged at once and reads 0.
        2 output links (``sclk_tx``), 3 Ethernet transmit, 4 Ethernet receive,
        5 input link
 
-A request bit holds its domain in reset for 256 solver cycles (3.4 us),
-starting 8 cycles after the write is acknowledged, so the reply leaves the
-device before an Ethernet or solver reset begins. The block itself is reset
-only by power-up and PLL_SYS lock. The effect of each domain's reset is given
-in the clocks chapter, "Effect of one domain's reset".
+A request bit holds its domain in reset for 256 solver cycles (3.4 us). It
+rises 10 cycles after block 0xF sees the write, which is 6 cycles after the
+acknowledge reaches the host link's sequencer (8 cycles before the register
+fabric was pipelined). The sequencer has therefore taken the acknowledge and
+recorded the write as executed before a solver or Ethernet-domain reset
+begins. The reply is sent after that and takes longer than the lead, so such
+a reset cuts it. For a solver-domain reset the controller answers port reset.
+For an Ethernet transmit reset the reply is lost, and a repeat of the request
+gets no session and, after an open, the stored reply, without a second reset.
+The block itself is reset only by power-up and PLL_SYS lock. The effect of
+each domain's reset is given in the clocks chapter, "Effect of one domain's
+reset".
+
+Register bus timing
+-------------------
+
+The host link's solver sequencer issues one register access at a time. The
+register fabric registers the request at its root and decodes the block
+there. Each unit then gets its own copy of the request, write bit, address
+and write data through two register stages, and returns its acknowledge and
+read data through two stages of its own. A reply stage passes read data only
+beside an acknowledge, so an idle unit returns zero, and the root ORs the
+replies of all units into a registered reply. No timed path runs from the
+sequencer into a unit's decode or from a unit's read data into the
+sequencer. A unit that serves several blocks has one copy, whose request is
+set for any of them.
+
+.. list-table:: One access, request in cycle 0
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - 0
+     - ``reg_req`` at the sequencer
+   * - 1
+     - request at the fabric root, block decoded
+   * - 2
+     - first stage of the unit's copy
+   * - 3
+     - ``reg_req`` at the unit
+   * - 3 + L
+     - ``reg_ack`` at the unit, L being the unit's own latency
+   * - 4 + L, 5 + L
+     - reply stages
+   * - 6 + L
+     - ``reg_ack`` and ``reg_rdata`` at the sequencer
+   * - 2
+     - ``reg_ack`` at the sequencer for a block with no unit, read data 0
+
+The fabric adds 5 cycles to every access of a unit and 1 to an access of an
+unused block. The sequencer takes an acknowledge up to cycle 255
+(``ACK_TIMEOUT``) and otherwise ends the request with no ack. The table
+gives each access's acknowledge with the direct decode used before and with
+the pipeline.
+
+.. list-table:: Acknowledge at the sequencer, cycles after the request
+   :header-rows: 1
+   :widths: 16 40 10 17 17
+
+   * - Block
+     - Access
+     - L
+     - Direct
+     - Pipelined
+   * - 0x0, 0x1, 0x3
+     - every register
+     - 1
+     - 2
+     - 7
+   * - 0x4 to 0x7
+     - ``CONTROL``, ``ENGINE_START``, ``STATUS``, offsets that read zero,
+       and every word of an entry before its last one
+     - 2
+     - 3
+     - 8
+   * - 0x4 to 0x7
+     - last word of a ``P`` or program entry
+     - 2 + hold
+     - 3 + hold
+     - 8 + hold
+   * - 0x4 to 0x7
+     - last word of a ``D`` entry, port map write
+     - 2 + wait
+     - 3 + wait
+     - 8 + wait
+   * - 0x4 to 0x7
+     - read of the port map, ``P``, ``D`` or the program
+     - 5 + wait
+     - 6 + wait
+     - 11 + wait
+   * - 0x8, 0x9, 0xA, 0xB, 0xF
+     - every register
+     - 1
+     - 2
+     - 7
+   * - 0x2, 0xD, 0xE
+     - unused (0xC never reaches this bus)
+     -
+     - 1
+     - 2
+
+Without a hold or a wait every access is acknowledged by cycle 11, 244
+cycles inside the time-out. The hold and the wait are the engines' (engine
+chapter, "Register map"). The wait for ``BUSY`` low lasts up to the program's
+length plus its 11-stage drain, about 500 cycles with the reference program,
+whose ``END`` issues at step cycle 1,836, so such an access made while the
+engines run can end with no ack, with either decode. The access still
+completes in the engines, and a later access issued before its acknowledge
+arrives would take that acknowledge as its own. The host therefore makes
+these accesses only while ``RUN`` is clear and ``STATUS`` reads ``BUSY`` low.
+
+The order of accesses is the sequencer's, as before. It issues an access only
+after the previous one has been acknowledged or has timed out, and a write
+has taken effect in its unit when its acknowledge reaches the sequencer. A
+read issued after a write therefore returns the written value, in the same
+request or a later one.
+
+The fabric is in the solver domain. A solver-domain reset clears every
+request and acknowledge in it, so an access in flight is dropped wherever it
+is. Its unit executes it only if the reset comes after cycle 3, and no
+acknowledge from before the reset reaches the sequencer. The sequencer is
+reset with the fabric, so the access is ended neither by an acknowledge nor
+by the time-out, and the controller answers the request with port reset
+(host link chapter, "Resets"). An access in the first cycle after the reset
+is served with the latencies above.
+
+``tests/top/run.sh`` (``make unit-top``) checks these figures on the fabric
+with stand-in units and the reset control block: a write and a read back of
+a word of every block, write-then-read order across units, every unused
+block, a unit at the time-out and one past it, a solver-domain reset in each
+of cycles 0 to 9 of a write with an access in the first cycle after each
+release, and the reset lead and pulse of block 0xF. It also synthesizes the
+fabric with ``synth_ecp5`` and checks with ``tools/check_fabric_copies.py``
+that every unit keeps its own copy of the bus, and it fails unless four
+faulty copies are caught (one request stage removed, read data not gated,
+requests kept through a reset, and copies that synthesis merges).
 
 Case start
 ----------

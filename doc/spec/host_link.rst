@@ -210,7 +210,10 @@ The protocol leaves open what a reset of the executing domain does. We decided:
   no packet from before the reset carries, so no old packet can execute.
 * A request that meets the reset, before or during execution, gets the
   port-reset reply from the controller and has not executed in any register
-  that survived, because the whole domain was reset.
+  that survived, because the whole domain was reset. Block 0xF survives a
+  solver-domain reset that it requested itself. That reset begins only after
+  its write has been acknowledged, and the later words of the same request
+  that it can cut (0xF001 on) have no effect.
 * A malformed request is refused by the controller and uses no number.
 * A register that never acknowledges ends the request with no-ack. The number
   is used and the reply stored, so a repeat does not access the bus again.
@@ -220,6 +223,52 @@ the number, so a request cut by an Ethernet-domain reset never executes in
 part. While it executes or replies it drops new request words. The controller
 then waits for its reply timeout (``REPLY_TIMEOUT``, 2.1 ms) and sends nothing,
 and the host repeats.
+
+Register bus access
+-------------------
+
+Each sequencer is the master of its domain's register bus. It issues one
+access at a time, a one-cycle ``reg_req`` with the address, write bit and
+data, and waits for ``reg_ack``. It takes an acknowledge up to
+``ACK_TIMEOUT`` (255) cycles after the request cycle and otherwise ends the
+request with no ack. The next read is issued one cycle after an acknowledge,
+and the next write four cycles after, once its data has been read from the
+word store.
+
+On the solver bus the register fabric adds 5 cycles to every access of a unit
+and 1 to an access of a block with no unit behind it, so a one-cycle register
+is acknowledged 7 cycles after its request instead of 2 (interface
+description, "Register bus timing"). The SDRAM-domain bus of block 0xC has no
+fabric and is unchanged. A solver-session request takes 17.1 us longer per
+256 words.
+
+.. list-table:: Solver-session timing, one-cycle registers
+   :header-rows: 1
+
+   * - Item
+     - Direct decode
+     - Pipelined fabric
+   * - read word, request to request
+     - 4 cycles
+     - 9 cycles
+   * - write word, request to request
+     - 7 cycles
+     - 12 cycles
+   * - 256-word write, first request byte to last reply byte
+     - 49.7 us
+     - 66.8 us
+   * - 256-word read, first request byte to last reply byte
+     - 41.2 us
+     - 58.3 us
+
+The request times were measured with ``tests/eth/tb_eth.v`` on a copy whose
+solver slave answers 2 or 7 cycles after the request. A host that repeats a
+request before its reply is due gets the stored reply of the first one, so a
+short repeat interval costs traffic but never a second execution.
+
+The sequencer issues an access only after the previous one has been
+acknowledged or has timed out, so a write and a later read keep their order
+at every register, within one request and across requests, as before.
 
 Bulk port
 ---------
@@ -336,8 +385,8 @@ Resets
        restart, both sessions close, the sequencers drop any reply in progress
        and keep their state
    * - ``rst_solver``
-     - solver sequencer restarts with no session, a request in flight gets
-       port reset
+     - solver sequencer restarts with no session, the register fabric drops
+       the access in flight, a request in flight gets port reset
    * - ``rst_sdram``
      - SDRAM sequencer and bulk executor restart, no transfer is open, a
        request or bulk packet in flight gets port reset

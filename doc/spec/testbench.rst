@@ -492,13 +492,19 @@ that does not parse stops the run as a failure.
        ``stop-run``, ``capture-read``, ``protocol``, ``library-write``) or
        stall in microseconds
 
-The short scenario simulates 4.3 ms. The host opens its sessions once the
+The short scenario simulates 5.4 ms. The host opens its sessions once the
 PHY is out of reset (about 160 µs), the register list takes until about
-2.5 ms, and the case then starts and is stopped and run again in its first
-load. ``START`` reaches the solver core at 2,567.1 µs and the first flip,
-case step 0, comes 18 ticks later at 3,020.5 µs. Capture is enabled before
-``START``, and at 3.2 ms the host reads the ring back, whose records then
-reach case step 5. From 3.3 ms the host runs
+3.6 ms, and the case then starts and is stopped and run again in its first
+load. ``START`` reaches the solver core at 3,616.3 µs and the first flip,
+case step 0, comes 18 ticks later at 4,069.9 µs (working tree on 6ec61b2
+with the pipelined register fabric, ``make tb-short BUILD=build``). The
+fabric adds 5 cycles to every register access, which made the list about
+1.04 ms longer than with the direct decode, so every later step of the
+scenario moved by 1.1 ms. The longest list requests now take more than the
+host's 60 µs, and the host repeats them and takes the stored reply (37
+repeats in that run, none before). Capture is enabled before ``START``, and
+at 4.3 ms the host reads the ring back, whose records then reach case step
+8. From 4.4 ms the host runs
 the protocol cases, a library write, a stopped
 heartbeat, drift, two bad frames and a drop-out, and then a reset of each
 domain alone, the solver domain last. The full scenario simulates 125 ms,

@@ -192,41 +192,51 @@ module mirabilite_top (
     );
 
     // REGISTER DECODE
-    wire [15:0]  slave_req;
-    wire         reg_write;
-    wire [15:0]  reg_addr;
-    wire [31:0]  reg_wdata;
+    // One copy of the bus per unit. The solver core serves blocks 0x0, 0x1
+    // and 0x3, the engines 0x4 to 0x7, and block 0xC is the SDRAM session's.
+    localparam UNITS         = 7;
+    localparam UNIT_SOLVER   = 0;
+    localparam UNIT_ENGINES  = 1;
+    localparam UNIT_OUT0     = 2;
+    localparam UNIT_OUT1     = 3;
+    localparam UNIT_DEMOD    = 4;
+    localparam UNIT_CAPTURE  = 5;
+    localparam UNIT_RESET    = 6;
+
+    wire [UNITS-1:0]    unit_req;
+    wire [UNITS-1:0]    unit_write;
+    wire [16*UNITS-1:0] unit_addr;
+    wire [32*UNITS-1:0] unit_wdata;
     wire [31:0]  solver_rdata,  engine_rdata,  out0_rdata, out1_rdata, demod_rdata, capture_rdata, reset_rdata;
     wire         solver_ack,    engine_ack,    out0_ack,   out1_ack,   demod_ack,   capture_ack,   reset_ack;
 
-    reg_fabric fabric (
-        .clk           (clk_solver),
-        .rst           (rst_solver),
-        .reg_req       (host_req),
-        .reg_write     (host_write),
-        .reg_addr      (host_addr),
-        .reg_wdata     (host_wdata),
-        .reg_rdata     (host_rdata),
-        .reg_ack       (host_ack),
-        .slave_req     (slave_req),
-        .slave_write   (reg_write),
-        .slave_addr    (reg_addr),
-        .slave_wdata   (reg_wdata),
-        .slave_rdata   ({reset_rdata, 32'd0, 32'd0, 32'd0, capture_rdata, demod_rdata, out1_rdata, out0_rdata,
-                         engine_rdata, engine_rdata, engine_rdata, engine_rdata,
-                         solver_rdata, 32'd0, solver_rdata, solver_rdata}),
-        .slave_ack     ({reset_ack, 1'b0, 1'b0, 1'b0, capture_ack, demod_ack, out1_ack, out0_ack,
-                         {4{engine_ack}}, solver_ack, 1'b0, solver_ack, solver_ack}),
-        .slave_present (16'b1000_1111_1111_1011)
+    reg_fabric #(
+        .UNITS       (UNITS),
+        .UNIT_BLOCKS ({16'h8000, 16'h0800, 16'h0400, 16'h0200, 16'h0100, 16'h00F0, 16'h000B})
+    ) fabric (
+        .clk        (clk_solver),
+        .rst        (rst_solver),
+        .reg_req    (host_req),
+        .reg_write  (host_write),
+        .reg_addr   (host_addr),
+        .reg_wdata  (host_wdata),
+        .reg_rdata  (host_rdata),
+        .reg_ack    (host_ack),
+        .unit_req   (unit_req),
+        .unit_write (unit_write),
+        .unit_addr  (unit_addr),
+        .unit_wdata (unit_wdata),
+        .unit_rdata ({reset_rdata, capture_rdata, demod_rdata, out1_rdata, out0_rdata, engine_rdata, solver_rdata}),
+        .unit_ack   ({reset_ack, capture_ack, demod_ack, out1_ack, out0_ack, engine_ack, solver_ack})
     );
 
     reset_control reset_control (
         .clk           (clk_solver),
         .rst_power     (rst_power_solver),
-        .reg_req       (slave_req[15]),
-        .reg_write     (reg_write),
-        .reg_addr      (reg_addr),
-        .reg_wdata     (reg_wdata),
+        .reg_req       (unit_req[UNIT_RESET]),
+        .reg_write     (unit_write[UNIT_RESET]),
+        .reg_addr      (unit_addr[16*UNIT_RESET +: 16]),
+        .reg_wdata     (unit_wdata[32*UNIT_RESET +: 32]),
         .reg_rdata     (reset_rdata),
         .reg_ack       (reset_ack),
         .reset_request (reset_request)
@@ -353,10 +363,10 @@ module mirabilite_top (
         .breaker_events  (breaker_events),
         .late_zero_count (late_zero_count),
         .case_running    (case_running),
-        .reg_req       (slave_req[0] | slave_req[1] | slave_req[3]),
-        .reg_write     (reg_write),
-        .reg_addr      (reg_addr),
-        .reg_wdata     (reg_wdata),
+        .reg_req       (unit_req[UNIT_SOLVER]),
+        .reg_write     (unit_write[UNIT_SOLVER]),
+        .reg_addr      (unit_addr[16*UNIT_SOLVER +: 16]),
+        .reg_wdata     (unit_wdata[32*UNIT_SOLVER +: 32]),
         .reg_rdata     (solver_rdata),
         .reg_ack       (solver_ack)
     );
@@ -381,10 +391,10 @@ module mirabilite_top (
         .ibus_valid (ibus_valid),
         .ibus_index (ibus_index),
         .ibus_data  (ibus_data),
-        .reg_req    (|slave_req[7:4]),
-        .reg_write  (reg_write),
-        .reg_addr   (reg_addr),
-        .reg_wdata  (reg_wdata),
+        .reg_req    (unit_req[UNIT_ENGINES]),
+        .reg_write  (unit_write[UNIT_ENGINES]),
+        .reg_addr   (unit_addr[16*UNIT_ENGINES +: 16]),
+        .reg_wdata  (unit_wdata[32*UNIT_ENGINES +: 32]),
         .reg_rdata  (engine_rdata),
         .reg_ack    (engine_ack),
         .overrun    (engine_overrun),
@@ -422,10 +432,10 @@ module mirabilite_top (
         .breaker_events  (breaker_events),
         .late_zero_count (late_zero_count),
         .case_running    (case_running),
-        .cap_reg_req     (slave_req[11]),
-        .cap_reg_write   (reg_write),
-        .cap_reg_addr    (reg_addr),
-        .cap_reg_wdata   (reg_wdata),
+        .cap_reg_req     (unit_req[UNIT_CAPTURE]),
+        .cap_reg_write   (unit_write[UNIT_CAPTURE]),
+        .cap_reg_addr    (unit_addr[16*UNIT_CAPTURE +: 16]),
+        .cap_reg_wdata   (unit_wdata[32*UNIT_CAPTURE +: 32]),
         .cap_reg_rdata   (capture_rdata),
         .cap_reg_ack     (capture_ack),
         .load_req        (load_req),
@@ -490,10 +500,10 @@ module mirabilite_top (
         .sample_we     (out0_sample_we),
         .sample_data   (out0_sample_data),
         .sample_full   (out0_sample_full),
-        .reg_req       (slave_req[8]),
-        .reg_write     (reg_write),
-        .reg_addr      (reg_addr),
-        .reg_wdata     (reg_wdata),
+        .reg_req       (unit_req[UNIT_OUT0]),
+        .reg_write     (unit_write[UNIT_OUT0]),
+        .reg_addr      (unit_addr[16*UNIT_OUT0 +: 16]),
+        .reg_wdata     (unit_wdata[32*UNIT_OUT0 +: 32]),
         .reg_rdata     (out0_rdata),
         .reg_ack       (out0_ack)
     );
@@ -516,10 +526,10 @@ module mirabilite_top (
         .sample_we     (out1_sample_we),
         .sample_data   (out1_sample_data),
         .sample_full   (out1_sample_full),
-        .reg_req       (slave_req[9]),
-        .reg_write     (reg_write),
-        .reg_addr      (reg_addr),
-        .reg_wdata     (reg_wdata),
+        .reg_req       (unit_req[UNIT_OUT1]),
+        .reg_write     (unit_write[UNIT_OUT1]),
+        .reg_addr      (unit_addr[16*UNIT_OUT1 +: 16]),
+        .reg_wdata     (unit_wdata[32*UNIT_OUT1 +: 32]),
         .reg_rdata     (out1_rdata),
         .reg_ack       (out1_ack)
     );
@@ -591,10 +601,10 @@ module mirabilite_top (
         .dut_we       (dut_we),
         .dut_channel  (dut_channel),
         .dut_current  (dut_current),
-        .reg_req      (slave_req[10]),
-        .reg_write    (reg_write),
-        .reg_addr     (reg_addr),
-        .reg_wdata    (reg_wdata),
+        .reg_req      (unit_req[UNIT_DEMOD]),
+        .reg_write    (unit_write[UNIT_DEMOD]),
+        .reg_addr     (unit_addr[16*UNIT_DEMOD +: 16]),
+        .reg_wdata    (unit_wdata[32*UNIT_DEMOD +: 32]),
         .reg_rdata    (demod_rdata),
         .reg_ack      (demod_ack)
     );
@@ -602,8 +612,7 @@ module mirabilite_top (
     // STATUS NOT YET CONSUMED
     /* verilator lint_off UNUSED */
     wire unused = &{1'b0, host_activity, rx_bad_frames, rx_dropped_frames, step_phase, sample_strobe,
-                    sample_index, load_error, library_valid, engine_overrun, fault_latched,
-                    slave_req[14:12], slave_req[2]};
+                    sample_index, load_error, library_valid, engine_overrun, fault_latched};
     /* verilator lint_on UNUSED */
 
 endmodule

@@ -1,7 +1,7 @@
 BUILD ?= build
 SEEDS ?= 1 2 3 4
 
-.PHONY: test lint unit synth pack pnr ooc model release tb-short tb-full mutants coverage four-state gate-smoke \
+.PHONY: test lint unit synth pack pnr ooc model release tb-short tb-full tb-separate-trips mutants coverage four-state gate-smoke \
         unit-pins unit-common unit-compiler unit-model unit-solver unit-engine unit-sdram unit-aio unit-eth
 
 # CI
@@ -49,7 +49,7 @@ pack: synth
 	OUT=$(BUILD)/synth flow/pack.sh
 
 tb-short:
-	TB_BUILD=$(BUILD)/tb python3 tools/known_misses.py tests/known_misses/tb_short.txt -- tb/run.sh short
+	TB_BUILD=$(BUILD)/tb python3 tools/known_misses.py tests/known_misses/tb_short.txt -- tb/run.sh short first_step
 
 mutants:
 	python3 tools/mutate.py run --timeout 150
@@ -72,10 +72,13 @@ model:
 tb-full:
 	TB_BUILD=$(BUILD)/tb-full tb/run.sh full
 
-release: test pnr ooc model tb-full coverage four-state gate-smoke
+tb-separate-trips:
+	TB_BUILD=$(BUILD)/tb-separate-trips tb/run.sh separate_trips
+
+release: test pnr ooc model tb-full tb-separate-trips coverage four-state gate-smoke
 
 # RELEASE CHECKS
-COVERAGE_SCENARIOS ?= short fault
+COVERAGE_SCENARIOS ?= short fault fault_50hz
 
 coverage:
 	COVERAGE_BUILD=$(BUILD)/release_checks/coverage tests/release/coverage.sh $(COVERAGE_SCENARIOS)

@@ -360,3 +360,66 @@ Changes after the reviews
        ``armed_while_waiting`` mutant. The waiting steps solve on whichever
        bank was active at ``START``, which no test covers.
 
+
+Review of the changes
+---------------------
+
+A reading of the specification as built, against rows A1 to A13, showed the
+faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C2
+     - The reference case with BK2's trip in its own schedule entry 6.5 ms
+       after BK1's. The compiler walked every order of each entry with the
+       breakers of earlier entries no longer held, so the both-open slot got
+       only BK2's pole set. Its own run flipped at each parting through
+       BK1-open, so it accepted the case over 3,400 steps. Over the whole
+       case it refused it with a node voltage beyond V18, because that run
+       put BK2's poles on BK1's tail positions. The image drops the standby
+       BK1-open at BK2's command, loads both-open, flips it in when BK1 parts
+       and has no position for BK1's three arcing poles.
+     - high
+     - The compiler steps every schedule through the breaker logic's rules
+       with each zero as late as the breaker's ``arcing_ms`` allows. Each
+       state gets a pole set that holds every pole it holds while active, a
+       pole that arcs across a flip keeps its position, and no other held
+       pole takes a tail's position for its 256 steps. Its reference run
+       steps the same rules with its own zeros, must flip where the walk
+       does and refuses a held pole without a position, a cut tail or a pole
+       that arcs past ``arcing_ms``. The bit-exact model now decides the
+       load once a step after the flip, as the breaker logic does.
+     - ``test_separate_trips_flip_in_a_set_with_both_breakers``,
+       ``test_standby_kept_when_a_command_comes_within_a_load_of_an_instant``
+       and ``test_a_set_that_would_hold_nine_poles_is_refused`` fail on the
+       earlier compiler and pass, and ``test_run_refuses_a_set_that_cuts_a_tail``
+       passes. The earlier compiler's image of ``tests/cases/separate_trips``
+       leaves BK1's poles without a position in the model (3 breaker faults).
+       ``tb/run.sh separate_trips`` passes 23 checks, the full scenario's 9
+       not reached, and equals the model in 4,879 steps through both
+       partings and all six zeros (``runs/tb-separate-trips-01.md``).
+   * - C5
+     - An event at 0 ms (anything under half a step) is scheduled for step
+       0, whose decision falls in the last step of the wait, which takes no
+       command. The event pointer then never moves, so every later event is
+       lost without an error, while the model executes them all.
+     - medium
+     - The compiler refuses a schedule entry that rounds to step 0 and names
+       0.025 ms (step 1) as the earliest. The model refuses an event for
+       step 0 in a case folder and a command for step 0. The solver chapter
+       gives step 1 as the first that an event can take. The RTL is
+       unchanged.
+     - ``test_event_in_step_0_is_refused`` and
+       ``test_event_in_step_1_is_kept`` (the first fails on the earlier
+       compiler), the model test ``first_command``. An image with events at
+       steps 0 and 1 on the earlier model: the RTL takes neither and the
+       node voltages differ from step 51. The CI scenario ``first_step``
+       (events at steps 1 and 2) passes 32 of 32 checks, equal to the model
+       in 122 steps (``runs/tb-first-step-01.md``).

@@ -43,7 +43,6 @@ void BreakerLogic::command(long step, int breaker, bool close, int event)
     std::stable_sort(pending_.begin(), pending_.end(),
                      [](const Operation& x, const Operation& y) { return x.move_step < y.move_step; });
     log.push_back({step, (close ? "close command " : "trip command ") + b.name});
-    request_load(step);
 }
 
 // STATE RULES
@@ -116,26 +115,32 @@ bool BreakerLogic::flip_due() const
 
 // LOADER
 
-// A load is replaced only if the new one can still be resident at every
-// pending contact movement.
+// A standby is dropped only if its replacement, asked for at the next
+// decision, can still be resident at every pending contact movement.
 bool BreakerLogic::restart_allowed(long step) const
 {
     if (standby_slot_ < 0)
         return true;
     for (const Operation& operation : pending_)
-        if (operation.move_step - step < data_->load_steps)
+        if (operation.move_step - step <= data_->load_steps)
             return false;
     return true;
 }
 
+// One load decision a step, after the flip: a standby that is not the target
+// is dropped when a restart is allowed, and a new load is asked for only with
+// no standby and no flip in the step.
 void BreakerLogic::request_load(long step)
 {
-    if (standby_slot_ >= 0 && !useful(standby_open_) && restart_allowed(step)) {
-        log.push_back({step, "standby slot " + std::to_string(standby_slot_) + " dropped"});
-        standby_slot_ = -1;
-    }
     const uint64_t goal = target();
-    if (goal == active_open_ || (standby_slot_ >= 0 && goal == standby_open_) || !restart_allowed(step))
+    if (standby_slot_ >= 0) {
+        if (goal != standby_open_ && restart_allowed(step)) {
+            log.push_back({step, "standby slot " + std::to_string(standby_slot_) + " dropped"});
+            standby_slot_ = -1;
+        }
+        return;
+    }
+    if (goal == active_open_)
         return;
     const int slot = data_->slot_of_pattern(goal);
     if (slot < 0) {
@@ -253,7 +258,8 @@ void BreakerLogic::begin_step(long step)
         }
 
     update_mask(step, from, flipped, event);
-    request_load(step);
+    if (!flipped)
+        request_load(step);
 }
 
 void BreakerLogic::end_step(long step, const std::array<double, kPolesPerSet>& pole_current)

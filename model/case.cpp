@@ -223,6 +223,13 @@ CaseData load_case(const std::string& directory)
     if (data.port_shift < 0 || data.port_shift > kPortShiftMax)
         fail(dir + "case.txt", "port_shift out of range 0 to 63");
     data.engine_start = int(need("engine_start"));
+    data.phase_step = uint32_t(need("phase_step"));
+    data.phase_sample = uint32_t(need("phase_sample"));
+    const long shift_hz = need("shift_hz");
+    if ((shift_hz != 50 && shift_hz != 60) ||
+        data.phase_step != uint32_t(std::llround(4294967296.0 * double(shift_hz) * 25e-6)) ||
+        data.phase_sample != uint32_t(std::llround(4294967296.0 * double(shift_hz) * 1e-6)))
+        fail(dir + "case.txt", "shift_hz, phase_step and phase_sample disagree");
     data.run_steps = need("run_steps");
     const int n = data.nodes;
     if (n < 1 || n > 126 || data.lanes != (n + 9) / 10)
@@ -337,6 +344,11 @@ CaseData load_case(const std::string& directory)
         e.close = f[4] == "close";
         if (e.breaker < 0 || e.breaker >= int(data.breakers.size()))
             fail(where, "breaker out of range");
+        // The breaker logic takes no command in step 0 and walks its table in order.
+        if (e.step < 1)
+            fail(where, "step 0 falls in the wait for the initial state, so the image never takes it");
+        if (!data.events.empty() && e.step < data.events.back().step)
+            fail(where, "events out of step order");
         data.events.push_back(e);
     }
     if (long(data.events.size()) != need("events"))

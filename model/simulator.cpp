@@ -1,6 +1,8 @@
 #include "simulator.h"
 
 #include <algorithm>
+#include <stdexcept>
+#include <string>
 
 namespace mrts {
 
@@ -42,6 +44,9 @@ void Simulator<A>::reset()
 template <class A>
 void Simulator<A>::command(long step, int breaker_index, bool close, int event)
 {
+    // Step 0's decision falls in the wait for the initial state, where the image takes no command.
+    if (step < 1)
+        throw std::invalid_argument("a command for step " + std::to_string(step) + " is never taken");
     commands_.insert({step, {breaker_index, {close, event}}});
 }
 

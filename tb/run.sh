@@ -1,13 +1,18 @@
 #!/bin/sh
-# Usage: tb/run.sh short|fault|full
+# Usage: tb/run.sh SCENARIO..., each one of tests/cases/tb/*.txt (short, fault, full, ...)
 set -u
 
 ROOT=$(cd "$(dirname "$0")/.." && pwd)
-SCENARIO=${1:-}
-case "$SCENARIO" in
-    short|fault|full) ;;
-    *) echo "usage: tb/run.sh short|fault|full" >&2; exit 2 ;;
-esac
+if [ $# -eq 0 ]; then
+    echo "usage: tb/run.sh SCENARIO..., each with tests/cases/tb/SCENARIO.txt" >&2
+    exit 2
+fi
+for SCENARIO in "$@"; do
+    if [ ! -f "$ROOT/tests/cases/tb/$SCENARIO.txt" ]; then
+        echo "usage: tb/run.sh SCENARIO..., each with tests/cases/tb/SCENARIO.txt" >&2
+        exit 2
+    fi
+done
 BUILD=${TB_BUILD:-$ROOT/build/tb}
 RTL=${TB_RTL:-$ROOT/rtl}
 mkdir -p "$BUILD"
@@ -27,27 +32,32 @@ else
     echo "tb: model library did not build, model checks will not run (see $BUILD/model.log)"
 fi
 
-# COMPILED CASE
-# The compiled case is kept while the case file and the compiler are
-# unchanged, because the compiler's reference run takes about a minute.
-# The short scenario lasts a few milliseconds, so its case is checked over the
-# first 400 steps only, and the fault scenario over the first 1,900.
-CASE_DIR=${TB_CASE:-$BUILD/case-$SCENARIO}
-CASE_STEPS=""
-[ "$SCENARIO" = short ] && CASE_STEPS="--steps 400"
-[ "$SCENARIO" = fault ] && CASE_STEPS="--steps 1900"
-if [ -z "${TB_CASE:-}" ]; then
-    STAMP=$( (cat tests/cases/reference/case.yaml tools/casecomp/*.py; echo "$CASE_STEPS") | sha1sum | cut -c1-16)
+# COMPILED CASES
+# A scenario names its case file and how many steps the compiler's reference
+# run checks (case and case-steps lines, default the reference case over its
+# whole run). The compiled case is kept while the case file, the steps and the
+# compiler are unchanged, because the compiler's reference run takes about a
+# minute. TB_CASE replaces the compiled case of every scenario.
+for SCENARIO in "$@"; do
+    [ -n "${TB_CASE:-}" ] && break
+    SCENARIO_FILE=tests/cases/tb/$SCENARIO.txt
+    CASE_FILE=$(sed -n 's/^case[[:space:]]\{1,\}//p' "$SCENARIO_FILE" | head -n 1)
+    CASE_FILE=${CASE_FILE:-tests/cases/reference/case.yaml}
+    CASE_STEPS=$(sed -n 's/^case-steps[[:space:]]\{1,\}//p' "$SCENARIO_FILE" | head -n 1)
+    CASE_STEPS=${CASE_STEPS:+--steps $CASE_STEPS}
+    CASE_DIR=$BUILD/case-$SCENARIO
+    STAMP=$( (cat "$CASE_FILE" tools/casecomp/*.py; echo "$CASE_STEPS") | sha1sum | cut -c1-16)
     if [ "$(cat "$CASE_DIR/.stamp" 2>/dev/null)" != "$STAMP" ]; then
         rm -rf "$CASE_DIR"
-        if python3 -m tools.casecomp tests/cases/reference/case.yaml "$CASE_DIR" $CASE_STEPS >"$BUILD/casecomp.log" 2>&1; then
+        # shellcheck disable=SC2086
+        if python3 -m tools.casecomp "$CASE_FILE" "$CASE_DIR" $CASE_STEPS >"$BUILD/casecomp-$SCENARIO.log" 2>&1; then
             echo "$STAMP" >"$CASE_DIR/.stamp"
         else
-            echo "tb: reference case did not compile (see $BUILD/casecomp.log)"
-            grep -m 1 "casecomp: error" "$BUILD/casecomp.log"
+            echo "tb: $CASE_FILE did not compile (see $BUILD/casecomp-$SCENARIO.log)"
+            grep -m 1 "casecomp: error" "$BUILD/casecomp-$SCENARIO.log"
         fi
     fi
-fi
+done
 
 # VERILATOR BUILD
 # Unit folders are searched as libraries, so only the modules that the top
@@ -58,7 +68,7 @@ for unit in top common solver engine sdram link io eth; do
 done
 rm -rf "$BUILD/obj"
 # shellcheck disable=SC2086
-if ! verilator --cc --exe --build --timing --timescale 1ps/1fs -O2 -j 0 ${TB_THREADS:+--threads $TB_THREADS} \
+if ! verilator --cc --exe --build --timing --timescale 1ps/1fs -O2 -j "${TB_JOBS:-0}" ${TB_THREADS:+--threads $TB_THREADS} \
         -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND -Wno-UNUSEDSIGNAL -Wno-UNOPTFLAT -Wno-DEFPARAM \
         --top-module tb_top --Mdir "$BUILD/obj" -o tb_sim \
         -CFLAGS "-std=c++17 -O2" -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1" $MODEL_FLAGS -CFLAGS "-I$ROOT/tb/harness" \
@@ -70,6 +80,11 @@ if ! verilator --cc --exe --build --timing --timescale 1ps/1fs -O2 -j 0 ${TB_THR
     exit 1
 fi
 
-# RUN
-"$BUILD/obj/tb_sim" --scenario "tests/cases/tb/$SCENARIO.txt" --case "$CASE_DIR" \
-    --report "$BUILD/$SCENARIO.report"
+# RUNS
+STATUS=0
+for SCENARIO in "$@"; do
+    [ $# -gt 1 ] && echo "tb: scenario $SCENARIO"
+    "$BUILD/obj/tb_sim" --scenario "tests/cases/tb/$SCENARIO.txt" --case "${TB_CASE:-$BUILD/case-$SCENARIO}" \
+        --report "$BUILD/$SCENARIO.report" || STATUS=1
+done
+exit $STATUS

@@ -49,7 +49,13 @@ Scalars
    * - ``step_us``
      - 25
    * - ``shift_hz``
-     - 60
+     - shift frequency, the case's ``frequency_hz`` (50 or 60)
+   * - ``phase_step``
+     - ``PHASE_STEP``, ``round(2^32 f0 x 25 us)`` (6,442,451 at 60 Hz,
+       5,368,709 at 50 Hz)
+   * - ``phase_sample``
+     - ``PHASE_SAMPLE``, ``round(2^32 f0 x 1 us)`` (257,698 at 60 Hz,
+       214,748 at 50 Hz)
    * - ``base_mva``
      - three-phase power base
    * - ``engine_start``
@@ -187,7 +193,9 @@ section Interrupted poles. A ground end never has one.
     event E STEP B ACTION
 
 ``ACTION`` is ``open`` or ``close``. The command is given at ``STEP`` and the
-contacts move ``OPEN_STEPS`` or ``CLOSE_STEPS`` later.
+contacts move ``OPEN_STEPS`` or ``CLOSE_STEPS`` later. ``STEP`` is at least 1
+and never falls, because the breaker logic takes no command for step 0 and
+walks its event table in order (solver core chapter, Registers).
 
 ``slots.txt`` maps every reachable pattern to its slot and lists the pole sets::
 
@@ -197,20 +205,28 @@ contacts move ``OPEN_STEPS`` or ``CLOSE_STEPS`` later.
     serve E S M FROM
 
 ``PATTERN`` has one character per breaker in breaker order, ``1`` closed and
-``0`` open. Slot 0 holds the initial pattern. A pole-set line gives the six
-pole numbers of set ``M`` of slot ``S`` in ascending order, ``-1`` when unused.
+``0`` open. Slot 0 holds the initial pattern. A pole-set line gives the pole
+numbers of set ``M`` of slot ``S`` by position, ``-1`` at an unused position.
+An unused position can lie between used ones, where a tail of an earlier
+state keeps its position free (network models chapter, Breaker states).
 A ``transition`` line says that when the contacts of breaker ``B`` move while
 slot ``FROM`` is active and the breakers marked ``1`` in ``ARCING`` (a string
 like ``PATTERN``) may still be held by compensation, the state becomes slot
 ``S``. For an opening move the parted poles are held in ``S`` with its set
 ``M`` until their zeros. For a closing move the made poles are held in
 ``FROM`` with its set ``M`` until ``S`` is resident. The same move can appear
-with different ``ARCING`` strings and different sets. A ``serve`` line gives
-the same for event ``E`` of the reference run, ``FROM`` being the slot active
-before it.
+with different ``ARCING`` strings and different sets. The transitions come
+from the walk of every order of each schedule entry. A ``serve`` line gives,
+for event ``E`` of the schedule, the slot ``S`` that is active when its
+contacts move, the set ``M`` that holds the poles there, and ``FROM``, the slot
+active before that step. These come from the walk with the breaker logic's
+rules, so ``S`` is the state the image flips in, which need not be the state
+with only that breaker moved.
 
 Most slots have one pole set, which serves every move. A slot gets several
-only when the poles it may hold number more than six.
+only when the poles that it holds at different times do not fit six
+positions together. The breaker logic loads the set of the first map entry of
+a slot, so only set 0 is used by the image.
 
 Outputs and elements
 --------------------
@@ -248,7 +264,8 @@ the order they must be made::
     ADDRESS VALUE NAME
 
 ``ADDRESS`` is the 16-bit word address and ``VALUE`` the 32-bit data, both in
-hex, and ``NAME`` is a label that no reader needs. The address map used is in
+hex, and ``NAME`` is a label that no reader needs. The list starts with
+``PHASE_STEP`` and ``PHASE_SAMPLE`` of the case's shift frequency. The address map used is in
 the network models chapter, section Register map.
 
 Unquantized values

@@ -222,7 +222,9 @@ Shift-frequency phase
 The shift-frequency phase is a 32-bit unsigned turn count. At step ``n`` it is
 ``theta_n = n * PHASE_STEP mod 2^32``, and the output sample ``m`` of the step
 (``m = 0 .. 24``) uses ``theta_n + m * PHASE_SAMPLE``. For 60 Hz the registers
-hold ``PHASE_STEP = 6,442,451`` and ``PHASE_SAMPLE = 257,698``. The cosine and
+hold ``PHASE_STEP = 6,442,451`` and ``PHASE_SAMPLE = 257,698`` (their reset
+values), and for 50 Hz ``5,368,709`` and ``214,748``. The case's register list
+writes both. The cosine and
 sine are read from a quarter-wave table of 1,024 18-bit entries,
 ``round(131071 * sin(2*pi*(k + 0.5)/4096))``, indexed by ``theta[31:20]``.
 

@@ -131,7 +131,9 @@ all-closed state after the host starts the case.
    * - ``schedule_case_events()``
      - registers ``events.txt`` as host commands
    * - ``command(step, breaker, close)``
-     - trip or close seen at the tick of ``step``, from a digital input or the host
+     - trip or close seen at the tick of ``step``, from a digital input or the
+       host; a ``step`` below 1 throws ``std::invalid_argument``, because the
+       image takes no command for step 0
    * - ``input_sample({step, cycle, channel, code})``
      - input card sample ``x`` read by the demodulator in that cycle
    * - ``sample_starts(stage, step, cycles)``
@@ -174,7 +176,10 @@ Case image
 The model reads the folder described in the compiled case image chapter. It
 checks every count against ``case.txt``, every library header against
 ``breakers.txt`` and ``slots.txt``, and every rounded word against its double,
-which must round (half away from zero) and clamp to exactly that word. A
+which must round (half away from zero) and clamp to exactly that word. It
+takes ``PHASE_STEP`` and ``PHASE_SAMPLE`` from ``case.txt`` and refuses them
+unless they are those of ``shift_hz``, and it refuses an event for step 0 or
+events out of step order. A
 port-matrix entry is joined from its ``Wh`` and ``Wl`` entries before that
 check, and a ``Wl`` with bit 17 set is an error. Its double is the stored
 value of ``portstored_S_M.txt``, not the exact ``W`` that the double run
@@ -213,7 +218,12 @@ must do the same.
   steps (22 at 120 nodes, 24 at 126). A load requested at the tick of step
   ``r`` can flip in at the tick of step ``r`` plus that count.
 * Targets, restarts, usefulness and the flip condition follow the bank
-  ownership chapter, which is model-checked. A close therefore loads after
+  ownership chapter, which is model-checked. The load is decided once a step,
+  after the flip, as the solver core chapter's decision does it. A standby
+  that is not the target is dropped when every pending contact movement is
+  more than ``LOAD_STEPS`` steps away, and a load is asked for only in a step
+  without a standby and without a flip. After a flip or a drop the next load
+  is therefore asked for one step later. A close therefore loads after
   its contacts make, and compensation holds the made poles until the flip,
   which needs positions for them in the pole set of the state they make in.
   The solver core chapter's text that loads a close with its command is not

@@ -21,6 +21,9 @@ unless the table says otherwise, and every bus has the three nodes
      - Content
    * - ``name``, ``base_mva``, ``run_ms``
      - case name, power base, length of the reference run
+   * - ``frequency_hz``
+     - system frequency, 50 or 60 (default 60), which is also the shift
+       frequency
    * - ``buses``
      - bus names, numbered in this order
    * - ``dut_nodes``
@@ -46,10 +49,13 @@ unless the table says otherwise, and every bus has the three nodes
      - ``name``, ``from``, ``to``, buses joined for good
    * - ``breakers``
      - ``name``, ``from``, ``to``, ``phases`` (default ``abc``),
-       ``opening_ms``, ``closing_ms``, ``closed``; a ``kind: fault`` entry has
-       ``bus``, ``phases`` and ``closing_ms`` and starts open
+       ``opening_ms``, ``closing_ms``, ``closed``, and ``arcing_ms``, the
+       longest time a parted pole may conduct before its current zero
+       (default one cycle); a ``kind: fault`` entry has ``bus``, ``phases``
+       and ``closing_ms`` and starts open
    * - ``schedule``
-     - list of groups, each ``at_ms`` with ``open`` and ``close`` lists
+     - list of groups, each ``at_ms`` with ``open`` and ``close`` lists, in
+       time order and from 0.025 ms (step 1)
    * - ``scenarios``
      - further schedules, used only to find reachable patterns
    * - ``outputs``
@@ -57,14 +63,21 @@ unless the table says otherwise, and every bus has the three nodes
        (``NAME.PHASE``) with ``full_scale`` in pu
 
 The breaker logic holds 16 breakers and 32 events, so switches that never
-move are given as ties.
+move are given as ties. A group's ``at_ms`` is rounded to a step. A group that
+lands in step 0 is refused, because the decision for step 0 is made in the
+last step of the wait for the initial state, which takes no command (solver
+core chapter, Case start). The image would never take such an event, and the
+event table would hold back every later one.
 
 Per-unit system
 ---------------
 
-Every quantity is a complex envelope at the 60 Hz shift frequency. A real
-waveform is ``x(t) = Re(X(t) e^(j w0 t))`` with ``w0 = 2 pi 60``, so a steady
-sinusoid has a constant envelope whose magnitude is its peak value.
+Every quantity is a complex envelope at the shift frequency ``f0``, the
+case's ``frequency_hz``. A real waveform is ``x(t) = Re(X(t) e^(j w0 t))``
+with ``w0 = 2 pi f0``, so a steady sinusoid has a constant envelope whose
+magnitude is its peak value. The compiler writes ``PHASE_STEP`` and
+``PHASE_SAMPLE`` for ``f0`` into the register list (data formats chapter,
+Shift-frequency phase).
 
 * The power base ``S`` is the case's ``base_mva`` (three-phase).
 * The voltage base is the nominal peak phase-to-neutral voltage of each
@@ -196,37 +209,71 @@ rows, a node tied to ground has zero rows). A fault is a breaker of kind
 matrix is singular, which happens when an island has no path to ground. We
 give open line ends a small ``leakage`` for that reason.
 
-Reachable patterns come from the schedule and from any extra ``scenarios``.
-Each schedule entry is a group of moves that may happen in any order (for
-example the two ends of a line tripped by one relay), and the compiler walks
-every order of every group. A move opens or closes one breaker.
+The compiler steps the schedule, and every extra scenario, through the breaker
+logic's own rules (solver core chapter, Breaker model, and the bank ownership
+rules of the protocol models chapter). The commands of a group are taken in
+its step, the contacts move their opening or closing time later, and the
+target, the standby load, its replacement and the flip follow those rules step
+by step. This timed walk gives every state that the image asks for and, for
+each stretch in which a state is active, the poles that it holds: every pole
+that conducts while its breaker is open in that state. These include the
+parted poles that still arc, the made poles of a close whose state is not yet
+resident, and the poles of a breaker with a trip pending whose open state has
+already flipped in. With BK1 tripped at 45 ms and BK2 at 51.5 ms in separate
+entries of the reference case, both commands are pending together more than a
+load time ahead of both instants, so the standby BK1-open is replaced by the
+state with both open. That state flips in when BK1 parts, and it holds BK1's
+three arcing poles and BK2's three closed ones.
 
-* A parting breaker's poles are held in the new state until their zeros,
-  and a making breaker's poles in the old state until the new one is
-  resident, as the protocol models chapter decides. The held set of a move is
-  the poles of that breaker and of every breaker of the same group that moved
-  earlier in that order. Breakers of earlier groups are no longer held.
-* A slot keeps the union of the held sets that land in it as its one pole
-  set when the union has at most six poles. Otherwise it keeps one set per
-  held set, and the transition table says which set serves which move and
-  context. With breakers A, B and C, where A is open and B and C trip together
-  in one scenario and B is open and A and C trip together in another, the
-  all-open slot gets the sets (B, C) and (A, C).
-* More than 64 patterns, more than six poles arcing together, or more pole
-  sets than a slot holds is an error. A slot holds
-  ``floor((65,408 - 9 ceil(N^2 / 4)) / (9 ceil((6N + 1344) / 4)))`` pole sets
-  and at most ten, which is 7 at 120 nodes and 6 at 126.
+The walk does not know when a parted pole reaches its zero, so it takes every
+zero as late as the breaker's ``arcing_ms`` allows, counted from the first step
+in which the pole is held with its contacts parted. The pole sets then cover
+any earlier zero. The reference run must find every zero within that time,
+and its flips must be the walk's, or the case is refused.
+
+Each stretch gives its state a requirement, and the sets are built from the
+requirements in time order, the schedule first:
+
+* every pole held in the stretch has a position in the set, which holds for
+  the whole stretch because the breaker logic takes the set with the load;
+* a pole that arcs across a flip keeps its position, so its tail has one
+  position whatever step its zero falls in;
+* a tail keeps its position for its 256 steps, so while it runs no other pole
+  held in the stretch may take that position. The compiler counts the tail
+  from the latest zero;
+* a requirement goes into the first set of the state that already serves it,
+  then into the first set with room for it, and otherwise into a new set.
+  Positions that a set does not use are marked unused (pole ``-1``).
+
+Each schedule entry is also walked in every order of its moves, as a relay's
+outputs could move in any order, and the held sets of that walk (the poles of
+the moving breaker and of every breaker of its group that moved before it)
+are added to their states as requirements without a time. The transition table
+of the compiled image lists them, and the bit-exact model falls back on it for
+a move that no schedule entry times.
+
+* More than 64 patterns, more than six poles held together, a held pole or a
+  tail without a position, or more pole sets than a slot holds is an error. A
+  slot holds ``floor((65,408 - 9 ceil(N^2 / 4)) / (9 ceil((6N + 1344) / 4)))``
+  pole sets and at most ten, which is 7 at 120 nodes and 6 at 126.
+* A command that the breaker logic would ignore is an error: a trip while the
+  contacts are not closed or a command is pending, and a close while a command
+  is pending or the contacts are not open, which includes a pole that may
+  still arc.
 * Every opening and closing time must be at least two load times, a load being
   ``(N^2 + 6N + 1344) x 36`` bits at 16 bits, 100 MHz and 70%
   (0.529 ms at 120 nodes, 0.578 ms at 126).
 
-Commands for two breakers within one load time go in one group of the case.
-With the loader rules of the protocol models chapter such commands load one
-state with both breakers open, while other timings pass through the state of
-either breaker alone. The compiler walks every order of a group, so both kinds
-of state have slots and pole sets. Its own reference run flips the state at
-each parting and holds a made pole for one load time (``LOAD_STEPS``), which
-gives the same circuit in every step because compensation is exact.
+With breakers A, B and C, where A is open and B and C trip together in one
+scenario and B is open and A and C trip together in another, the all-open slot
+gets the sets (B, C) and (A, C). Three breakers of three poles each that are
+pending together when the first of them parts are refused, since nine poles
+would be held.
+
+The reference run steps the same breaker logic, with the zeros decided from
+its own pole currents, and takes the pole set at each flip as the bit-exact
+model does (model chapter, Rules the model fixes). It therefore holds and
+compensates the same poles as the image in every step.
 
 Scales
 ------

@@ -1261,7 +1261,12 @@ tick is step 0 (Case start).
 
 Events are taken in table order, so they must be written in step order, and
 an event whose step has passed holds back every later one. ``START`` rewinds
-the event table.
+the event table. Step 0 has always passed, because its decision is made in
+the last step of the wait for the initial state, which takes no command (Case
+start). The first event can therefore be for step 1 at the earliest, and an
+event for step 0 would hold back the whole table. The case compiler refuses a
+schedule entry that rounds to step 0, and the bit-exact model refuses to load
+one.
 
 .. list-table:: Block 0x3, injection assembler
    :header-rows: 1

@@ -13,14 +13,17 @@ Running it
 
 ::
 
-    tb/run.sh short     # CI scenario
-    tb/run.sh fault     # through the fault inception, outside CI
-    tb/run.sh full      # full-length scenario, outside CI
+    tb/run.sh short first_step   # CI scenarios
+    tb/run.sh fault              # through the fault inception, outside CI
+    tb/run.sh full               # full-length scenario, outside CI
+    tb/run.sh separate_trips     # full length, BK2's trip in its own entry
+    tb/run.sh fault_50hz         # the fault scenario on the 50 Hz case
 
-The script builds the model library, compiles the reference case with the case
-compiler, builds the testbench with ``verilator --timing`` and runs the
-scenario from ``tests/cases/tb/``. Everything is written under
-``build/tb/``. ``TB_RTL`` and ``TB_BUILD`` point the script at a copy of the
+The script builds the model library, compiles the case that each scenario
+names with the case compiler, builds the testbench once with
+``verilator --timing`` and runs each scenario from ``tests/cases/tb/`` in
+turn. Everything is written under ``build/tb/``, and ``TB_JOBS`` limits the
+build's jobs. ``TB_RTL`` and ``TB_BUILD`` point the script at a copy of the
 RTL and a separate build folder, which is how a deliberately broken unit is
 tried. The run ends with one line per check and ``N passed, N failed``, and
 exits non-zero on any failure.
@@ -78,7 +81,8 @@ Board models
      - one frame a microsecond of its own clock on ``ain_clk`` and ``ain_d``,
        clock centred in the data eye, programmable drift in ppm, frames with a
        bad CRC and drop-outs of clock and data on request; samples are
-       sinusoids at 60 Hz with a different amplitude and phase per channel
+       sinusoids at the case's shift frequency (from its ``PHASE_STEP``
+       write) with a different amplitude and phase per channel
    * - output cards
      - take one bit per pair at every edge of the forwarded clock, find the
        sync word at any bit offset, check CRC, idle words and sequence, and
@@ -418,7 +422,9 @@ Directed cases of ``tests/cases/protocol`` that concern the top level:
      - every lane write goes to the bank half that the lane is not reading
    * - ``bank_stop_midload``
      - ``RUN`` cleared during the first load raises ``load_abort``, the same
-       slot is asked for again, and every ``load_done`` comes after exactly
+       slot is asked for again by the next load request (a standby dropped
+       for a new target also raises ``load_abort``, so only the first abort
+       after the host's stop counts), and every ``load_done`` comes after exactly
        the coefficient writes of its slot, ``N^2 + 6N`` for a slot with pole
        sets and ``N^2`` for a slot without (SDRAM chapter, Matrix loader)
    * - ``bank_crossing_reset_midload``
@@ -428,7 +434,11 @@ Directed cases of ``tests/cases/protocol`` that concern the top level:
 ``bank_overlapping_trips``, ``bank_serial_commands``, ``bank_stale_standby``
 and ``bank_trip_close_overlap`` are not run. Their commands are 16.7 ms
 apart, which the short scenario cannot reach, and the full scenario has one
-trip of its own. ``bus_late_bulk_result`` and the
+trip of its own. The separate_trips scenario takes the rule of
+``bank_overlapping_trips`` with other times: the resident standby BK1-open is
+aborted at BK2's command and both-open flips in when BK1 parts, with all six
+poles held. It is compared with the model but has no check of that name, and
+none of its zeros comes right after a parting. ``bus_late_bulk_result`` and the
 malformed-request cases are left to the host-link unit's own testbench,
 because they need a bulk read held inside the SDRAM domain.
 
@@ -462,8 +472,11 @@ Scenarios
 ---------
 
 A scenario file has a ``length`` line in microseconds, an optional ``wall``
-limit in seconds, and ``at`` lines that act at a given microsecond. A line
-that does not parse stops the run as a failure.
+limit in seconds, a ``case`` line with the case file (default
+``tests/cases/reference/case.yaml``), an optional ``case-steps`` line with the
+length of the compiler's reference run (default the case's ``run_ms``), and
+``at`` lines that act at a given microsecond. A line that does not parse stops
+the run as a failure.
 
 .. list-table::
    :header-rows: 1
@@ -510,8 +523,29 @@ ring, the full scenario at 7.8 ms before its host stall and the fault
 scenario at 46.5 ms, where the last 128 records hold case steps 1,611 to
 1,738 with the fault making at step 1,650 and the flip to slot 1.
 
+Three more scenarios run other cases. ``first_step`` runs the short
+scenario's host steps on ``tests/cases/first_step``, whose events are at
+steps 1 and 2, the earliest that the breaker logic takes. The fault makes at
+step 52 and flips in BK2-open with BK2 and the fault poles held, and the state
+with the fault on follows at step 75. The ring is read at 5.1 ms and the
+resets come from 5.6 ms, so the case is compared up to step 122. It runs in
+CI after the short scenario. ``separate_trips`` is the full scenario on
+``tests/cases/separate_trips``, with BK2's trip in its own schedule entry 6.5
+ms after BK1's, and ``fault_50hz`` is the fault scenario on the 50 Hz
+reference case, which the coverage target runs.
+
 Results
 -------
+
+On the working tree on 6ec61b2, ``make tb-short BUILD=build`` passes 32 of 32
+checks in each of the short and first-step scenarios, with 0 node, injection
+and code mismatches in 40 and 122 steps (``runs/tb-first-step-01.md``).
+``make tb-separate-trips BUILD=build`` (9.4 minutes) passes 23 checks with the
+full scenario's 9 not reached and equals the model in 4,879 steps through both
+partings, all six zeros and their tails (``runs/tb-separate-trips-01.md``).
+The fault_50hz scenario, run by ``make coverage``, equals the model in 1,759
+steps (``runs/release-checks-03.md``), and the full scenario on the same tree
+again equals it in 4,879 steps.
 
 ``tb/run.sh short`` builds in about 35 s (Verilator and the C++ at ``-O2``,
 without ``--threads``) and simulates 190 to 270 µs a second on one core, so a

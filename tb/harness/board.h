@@ -99,11 +99,13 @@ struct InputCard {
 
     Time next() const { return next_bit < next_edge ? next_bit : next_edge; }
 
-    static int16_t sample_value(int channel, double t_us)
+    double frequency_hz = 60.0;
+
+    int16_t sample_value(int channel, double t_us) const
     {
         const double amplitude = 6000.0 + 900.0 * channel;
         const double phase = 0.37 * channel;
-        return int16_t(std::lround(amplitude * std::cos(2.0 * M_PI * 60.0e-6 * t_us + phase)));
+        return int16_t(std::lround(amplitude * std::cos(2.0 * M_PI * (frequency_hz / 1e6) * t_us + phase)));
     }
 
     void start_frame(Time now)

@@ -135,6 +135,11 @@ Scenario read_scenario(const std::string& path)
         } else if (key == "wall") {
             if (!(words >> scenario.wall_limit))
                 throw bad();
+        } else if (key == "case" || key == "case-steps") {
+            // read by tb/run.sh, which compiles the case
+            std::string value;
+            if (!(words >> value))
+                throw bad();
         } else if (key == "at") {
             double us;
             Action action;
@@ -576,6 +581,14 @@ int main(int argc, char** argv)
     std::array<Envelope, 32> envelope;
     std::array<StageState, 2> stage_state;
     uint32_t phase_step = 6442451, phase_sample = 257698;
+    for (const RegisterWrite& w : case_registers) {
+        if (w.address == 0x0008)
+            phase_step = w.value;
+        if (w.address == 0x000A)
+            phase_sample = w.value;
+    }
+    // The card's currents are at the case's shift frequency, 50 or 60 Hz.
+    input.frequency_hz = std::round(phase_step / (4294967296.0 * 25e-6));
     std::array<long, 2> stage_sets_checked{};
     long aborts = 0;
     std::array<Time, 2> heartbeat_stop{};
@@ -859,8 +872,10 @@ int main(int argc, char** argv)
     };
 
     // Host stop in the middle of a load, then RUN again.
+    bool stop_sent = false;
     const auto host_stop_run = [&]() {
         host.wait("a load in progress", [&](Time) { return load_busy.get() != 0; }, 600 * kUs);
+        host.run([&](Time) { stop_sent = true; });
         host.send(host.write(0x0002, {0}, "CONTROL stop"));
         host.send(host.write(0x0002, {1}, "CONTROL RUN again"));
         host.run([&](Time) { case_stop_midload.note = "stop and run at " + std::to_string(board::to_us(now)) + " us"; });
@@ -1328,7 +1343,7 @@ int main(int argc, char** argv)
     }
     long loading_slot = -1;
     long loads_aborted = 0;
-    bool stop_seen = false;
+    bool stop_seen = false, reload_seen = false;
     long flip_after_done_ticks = 0;
     bool done_waiting_flip = false;
     std::vector<std::pair<long, std::string>> bank_events;  // RTL, by case step
@@ -1562,14 +1577,19 @@ int main(int argc, char** argv)
                 loading_slot = long(load_slot.get());
                 if (aligned)
                     bank_events.push_back({step, "load of slot " + std::to_string(loading_slot) + " requested"});
-                if (stop_seen)
+                if (stop_seen && !reload_seen)
                     case_stop_midload.expect(load_slot.get() == 0, now, "the load after the stop is another slot");
+                reload_seen = stop_seen;
             }
             if (load_abort.get()) {
                 ++loads_aborted;
                 load_cut = true;
-                stop_seen = true;
-                case_stop_midload.pass();
+                // A standby replaced by a new target is also aborted, and only
+                // the first abort after the host's stop is the stop's.
+                if (stop_sent && !stop_seen) {
+                    stop_seen = true;
+                    case_stop_midload.pass();
+                }
             }
             if (domain_reset[0].get() || domain_reset[1].get())
                 load_cut = true;

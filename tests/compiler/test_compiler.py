@@ -1,4 +1,5 @@
 import copy
+import itertools
 import os
 import subprocess
 import sys
@@ -100,17 +101,22 @@ def test_126_node_slot_fits_pitch_with_its_pole_sets():
 
 
 def separate_pole_sets(buses, sets):
-    """A case whose all-open slot holds one pole set per two-pole breaker.
+    """A case whose all-open slot holds one pole set per pair of breakers.
 
-    Scenario k opens every other breaker one at a time and breaker k last, so
-    each lands in the all-open slot holding its own two poles, and four or more
-    such sets have more than six poles together."""
+    Scenario k trips the three other breakers one at a time and then the k-th
+    pair together, so the pair's six poles are held in the all-open slot. No
+    two pairs fit one set. The trips are 60 ms apart, so each breaker's
+    arcing time and tails have ended before the next parts."""
     data = grid_case(buses)
-    data["breakers"] = [{"name": f"P{k}", "from": f"N{k}", "to": f"N{k + 1}", "phases": "ab",
-                         "opening_ms": 33.0, "closing_ms": 80.0} for k in range(sets)]
-    orders = [[j for j in range(sets) if j != k] + [k] for k in range(sets)]
-    data["schedule"] = [{"at_ms": 1.0 + i, "open": [f"P{j}"]} for i, j in enumerate(orders[0])]
-    data["scenarios"] = [[{"at_ms": 1.0 + i, "open": [f"P{j}"]} for i, j in enumerate(order)] for order in orders[1:]]
+    data["breakers"] = [{"name": f"P{k}", "from": f"N{k}", "to": f"N{k + 1}", "opening_ms": 33.0,
+                         "closing_ms": 80.0} for k in range(5)]
+    schedules = []
+    for pair in list(itertools.combinations(range(5), 2))[:sets]:
+        others = [k for k in range(5) if k not in pair]
+        schedule = [{"at_ms": 1.0 + 60 * i, "open": [f"P{k}"]} for i, k in enumerate(others)]
+        schedule.append({"at_ms": 181.0, "open": [f"P{k}" for k in pair]})
+        schedules.append(schedule)
+    data["schedule"], data["scenarios"] = schedules[0], schedules[1:]
     return parse(yaml.safe_dump(data))
 
 
@@ -142,6 +148,135 @@ def test_three_breakers_get_a_pole_set_per_event():
     assert last["slot"] == all_open and set(pole_sets[all_open][last["set"]]) == {3, 4, 5, 6, 7, 8}
 
 
+# PENDING COMMANDS
+
+def reference_with(schedule, **breakers):
+    with open(case_path("reference", "case.yaml")) as handle:
+        data = yaml.safe_load(handle)
+    data["schedule"] = schedule
+    for b in data["breakers"]:
+        b.update(breakers.get(b["name"], {}))
+    return parse(yaml.safe_dump(data))
+
+
+def serving(events, breaker):
+    return next(e for e in events if e["breaker"] == breaker)
+
+
+def test_separate_trips_flip_in_a_set_with_both_breakers():
+    # BK1 trips at 45 ms (parts at 78 ms) and BK2 at 51.5 ms (parts at 86.5 ms).
+    # At BK2's command both instants are more than a load ahead, so the standby
+    # BK1-open is replaced by both-open, which flips in when BK1 parts. Its set
+    # then holds BK1's three arcing poles and BK2's three, closed but open in
+    # the state.
+    case = load(case_path("separate_trips", "case.yaml"))
+    patterns, pole_sets, _, events = enumerate_states(case)
+    both = patterns.index((False, False, True))
+    first = serving(events, 0)
+    assert first["move"] == 3120 and first["slot"] == both
+    assert sorted(pole_sets[both][first["set"]]) == [0, 1, 2, 3, 4, 5]
+    second = serving(events, 1)
+    assert second["slot"] == both and second["set"] == first["set"]
+
+
+def test_standby_kept_when_a_command_comes_within_a_load_of_an_instant():
+    # BK2 parts at step 3200. BK1's command at step 3190 is 10 steps before
+    # that, less than LOAD_STEPS (22), so BK2-open is kept and flips in first.
+    # Both-open loads after it and flips in when BK1 parts at step 3270, while
+    # BK2's poles may still arc or tail, so they keep their positions.
+    case = reference_with([{"at_ms": 40.0, "close": ["FLT"]}, {"at_ms": 45.0, "open": ["BK2"]},
+                           {"at_ms": 79.75, "open": ["BK1"]}], BK1={"opening_ms": 2.0})
+    patterns, pole_sets, _, events = enumerate_states(case)
+    bk2, bk1 = serving(events, 1), serving(events, 0)
+    assert patterns[bk2["slot"]] == (True, False, True) and bk2["move"] == 3200
+    assert patterns[bk1["slot"]] == (False, False, True) and bk1["move"] == 3270
+    before = pole_sets[bk2["slot"]][bk2["set"]]
+    after = pole_sets[bk1["slot"]][bk1["set"]]
+    assert sorted(before) == [3, 4, 5] and sorted(after) == [0, 1, 2, 3, 4, 5]
+    assert all(after.index(pole) == before.index(pole) for pole in (3, 4, 5))
+
+
+def test_run_refuses_a_set_that_cuts_a_tail():
+    # B parts at step 1360. A's command at step 1358 is within a load (4 steps
+    # at 30 nodes) of it, so B-open flips in first, and A parts at step 1438
+    # while B's poles arc or tail. The compiled both-open set keeps B's
+    # positions, and a copy with A and B swapped cuts B's tails.
+    with open(case_path("compiler", "three_breakers.yaml")) as handle:
+        data = yaml.safe_load(handle)
+    data["schedule"] = [{"at_ms": 1.0, "open": ["B"]}, {"at_ms": 33.95, "open": ["A"]}]
+    data.pop("scenarios")
+    data["breakers"][0]["opening_ms"] = 2.0
+    case = parse(yaml.safe_dump(data))
+    out = compile_case(case, run_steps=1800)
+    b_open = out.patterns.index((True, False, True))
+    both = out.patterns.index((False, False, True))
+    assert [f[0] for f in out.run.flips] == [1360, 1438] and len(out.run.interruptions) == 6
+    assert out.pole_sets[b_open] == [(3, 4, 5)] and out.pole_sets[both] == [(3, 4, 5, 0, 1, 2)]
+    out.states.pole_sets[both] = [(0, 1, 2, 3, 4, 5)]
+    with pytest.raises(CaseError, match="cuts the tail of pole [345]"):
+        Run(case, out.program, out.matrices, out.states).run(1800)
+
+
+def test_a_set_that_would_hold_nine_poles_is_refused():
+    # BK1's standby is replaced by both-open as above, and a third breaker's
+    # trip joins them, so three breakers are held at BK1's parting.
+    with open(case_path("reference", "case.yaml")) as handle:
+        data = yaml.safe_load(handle)
+    data["breakers"].insert(2, {"name": "BK3", "from": "S3", "to": "L3", "opening_ms": 33.0, "closing_ms": 80.0})
+    data["schedule"] = [{"at_ms": 45.0, "open": ["BK1"]}, {"at_ms": 47.0, "open": ["BK2"]},
+                        {"at_ms": 49.0, "open": ["BK3"]}]
+    with pytest.raises(CaseError, match="BK1, BK2, BK3 .* 9 poles"):
+        enumerate_states(parse(yaml.safe_dump(data)))
+
+
+def test_run_refuses_a_pole_that_arcs_past_its_arcing_time():
+    # A parts at step 1360. With 'arcing_ms' at two steps the walk takes its
+    # zeros by step 1361, and the run finds none that early.
+    with open(case_path("compiler", "three_breakers.yaml")) as handle:
+        data = yaml.safe_load(handle)
+    data["schedule"] = [{"at_ms": 1.0, "open": ["A"]}]
+    data.pop("scenarios")
+    data["breakers"][0]["arcing_ms"] = 0.05
+    with pytest.raises(CaseError, match=r"pole \d of A has no current zero within 0.05 ms"):
+        compile_case(parse(yaml.safe_dump(data)), run_steps=1400)
+
+
+def test_run_refuses_flips_other_than_the_walks():
+    # The fault makes at step 250 and its state, three steps of load away at
+    # 24 nodes, flips in at step 253.
+    data = base_case()
+    case = parse(yaml.safe_dump(data))
+    out = compile_case(case, run_steps=300)
+    assert out.states.flips == [(253, 1)] and out.run.flips == [(253, 1)]
+    out.states.flips = [(254, 1)]
+    with pytest.raises(CaseError, match="flips to slot 1 at 6.325 ms where the walk .* flips to slot 1 at 6.35 ms"):
+        Run(case, out.program, out.matrices, out.states).run(300)
+
+
+# EVENT AT STEP 0
+
+@pytest.mark.parametrize("at_ms", [0.0, 0.01, 0.0125])
+def test_event_in_step_0_is_refused(at_ms):
+    # Step 0's decision falls in the last step of the wait for the initial
+    # state, which takes no command, so the image would never take the event.
+    data = base_case()
+    data["schedule"] = [{"at_ms": at_ms, "close": ["FLT"]}]
+    with pytest.raises(CaseError, match=r"schedule\[0\]: at_ms .* falls in step 0\b.* at least 0\.025 ms"):
+        compile_case(parse(yaml.safe_dump(data)), run_steps=2)
+    data["scenarios"] = [[{"at_ms": at_ms, "close": ["FLT"]}]]
+    data["schedule"] = [{"at_ms": 1.0, "close": ["FLT"]}]
+    with pytest.raises(CaseError, match=r"scenarios\[0\]\[0\]: at_ms .* falls in step 0\b"):
+        compile_case(parse(yaml.safe_dump(data)), run_steps=2)
+
+
+def test_event_in_step_1_is_kept():
+    data = base_case()
+    data["schedule"] = [{"at_ms": 0.025, "close": ["FLT"]}]
+    out = compile_case(parse(yaml.safe_dump(data)), run_steps=2)
+    assert [(e["step"], e["move"]) for e in out.events] == [(1, 51)]
+    assert "event 0 1 0 close" in files_of(out)["events.txt"]
+
+
 # INPUT ERRORS
 
 BAD_INPUTS = [
@@ -161,6 +296,7 @@ BAD_INPUTS = [
     (lambda d: d.update(dut_full_scale=32.0), "32.0 pu needs gain 131072, beyond the 18-bit GAIN"),
     (lambda d: d.update(dut_full_scale=[1.0] * 15), "15 values given, the input stage has 16"),
     (lambda d: d.update(dut_full_scale=[1.0] * 15 + [0.0]), r"dut_full_scale\[15\].*must be positive"),
+    (lambda d: d.update(frequency_hz=55), "frequency_hz must be 50 or 60, got 55"),
 ]
 
 
@@ -394,7 +530,7 @@ def test_tails_hold_the_source_side_after_a_zero():
     assert out.run.peak["voltage"] < 3.0
 
     # Without the tails it rings to about 150 pu.
-    bare = Run(case, out.program, out.matrices, out.pole_sets, out.events)
+    bare = Run(case, out.program, out.matrices, out.states)
     bare.tails = {pole: (False, False) for pole in out.program.tails}
     bare.run(1800)
     assert len(bare.interruptions) == 3
@@ -424,6 +560,31 @@ def test_reference_case_fits_the_program():
     out = compile_case(load(case_path("reference", "case.yaml")), run_steps=2)
     assert out.program.end_index <= PROGRAM_WORDS - 1
     assert check_program(out.program) == []
+
+
+# SHIFT FREQUENCY
+
+@pytest.mark.parametrize("frequency, phase_step, phase_sample", [(60, 6442451, 257698), (50, 5368709, 214748)])
+def test_shift_frequency_sets_the_phase_and_the_companions(frequency, phase_step, phase_sample):
+    # PHASE_STEP = round(2^32 f0 25 us), PHASE_SAMPLE = round(2^32 f0 1 us), and
+    # G = (R + j w0 L + 2L/h)^-1 with L = x / w0 for the line LINE (Z0 = 3 Z1).
+    data = base_case()
+    data["frequency_hz"] = frequency
+    out = compile_case(parse(yaml.safe_dump(data)), run_steps=2)
+    files = files_of(out)
+    scalars = dict(line.split() for line in files["case.txt"])
+    assert (scalars["shift_hz"], scalars["phase_step"], scalars["phase_sample"]) == \
+        (str(frequency), str(phase_step), str(phase_sample))
+    writes = register_writes(out, out.channels)
+    assert writes[:2] == [(0x0008, phase_step, "PHASE_STEP"), (0x000A, phase_sample, "PHASE_SAMPLE")]
+    line = next(i for i in out.items if i.name == "LINE")
+    w0 = 2 * np.pi * frequency
+    self_r, mutual_r = (0.03 + 2 * 0.01) / 3, (0.03 - 0.01) / 3
+    self_x, mutual_x = (0.3 + 2 * 0.1) / 3, (0.3 - 0.1) / 3
+    r = np.full((3, 3), mutual_r) + np.eye(3) * (self_r - mutual_r)
+    inductance = (np.full((3, 3), mutual_x) + np.eye(3) * (self_x - mutual_x)) / w0
+    expected = np.linalg.inv(r + 1j * w0 * inductance + 2 * inductance / 25e-6)
+    assert np.max(np.abs(line.model["g"] - expected)) < 1e-9 * np.max(np.abs(expected))
 
 
 # REGISTER LIST

@@ -12,7 +12,7 @@ from tools.casecomp.compiler import compile_case
 # grounded source. With no load current the sequence networks are in series,
 # so I_f = 3E / (Z1 + Z2 + Z0) with every impedance taken to the fault.
 TOLERANCE = 0.002
-CYCLE = 667  # steps in one 60 Hz period, near enough for an average
+CYCLE = 667  # steps in one 60 Hz period, near enough for an average (800 at 50 Hz)
 
 
 def sequence_current(source, z1, z0, emf):
@@ -45,9 +45,10 @@ def simulated_fault_current(text):
         samples.append(published[index])
         healthy.append(volts[node])
 
-    out.run.__init__(case, program, out.matrices, out.pole_sets, out.events)
+    out.run.__init__(case, program, out.matrices, out.states)
     out.run.run(case.run_steps, record)
-    return np.mean(np.array(samples[-CYCLE:])) / 2.0 ** 11, np.mean(healthy[-CYCLE:])
+    cycle = CYCLE if case.frequency == 60 else 800
+    return np.mean(np.array(samples[-cycle:])) / 2.0 ** 11, np.mean(healthy[-cycle:])
 
 
 def test_formula_matches_phase_solution():
@@ -56,10 +57,12 @@ def test_formula_matches_phase_solution():
     assert abs(phase_current(source, 0.01 + 0.1j, 0.03 + 0.3j, 1.0) - expected) < 1e-12
 
 
-def test_coupled_line_ground_fault():
+@pytest.mark.parametrize("frequency", [60, 50])
+def test_coupled_line_ground_fault(frequency):
     with open(case_path("compiler", "slg_line.yaml")) as handle:
-        text = handle.read()
-    data = yaml.safe_load(text)
+        data = yaml.safe_load(handle)
+    data["frequency_hz"] = frequency
+    text = yaml.safe_dump(data)
     line = data["elements"][0]
     machine = data["machines"][0]
     source = machine["ra"] + 1j * machine["xd1"]

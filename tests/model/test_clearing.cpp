@@ -2,6 +2,7 @@
 #include <cmath>
 #include <cstdio>
 #include <map>
+#include <stdexcept>
 
 #include "check.h"
 #include "circuit.h"
@@ -273,6 +274,33 @@ void tail_injections()
     check::equal(wrong_tail, 0, "I, Q and T of every tail as the contract forms them");
 }
 
+// Step 0's decision falls in the wait for the initial state, where the image
+// takes no command, so a command for it is refused. One for step 1 is taken.
+void first_command()
+{
+    const circuit::Circuit c = make_circuit();
+    CaseData data = circuit::build(c, {kPreFault, kFault}, 3);
+    data.breakers[2].closing_steps = kClosing;
+    data.load_steps = 21;
+    Simulator<FixedArith> sim(data);
+    circuit::prime(sim, c, data);
+    bool refused = false;
+    try {
+        sim.command(0, 2, true);
+    } catch (const std::invalid_argument&) {
+        refused = true;
+    }
+    check::expect(refused, "a command for step 0 is refused");
+    sim.command(1, 2, true);
+    long made = -1;
+    for (long n = 0; n < kClosing + 30 && made < 0; ++n) {
+        sim.step();
+        if (sim.breaker.pole_state(6) == PoleState::Closed)
+            made = n;
+    }
+    check::equal(made, 1 + kClosing, "a command for step 1 makes its contacts CLOSE_STEPS later");
+}
+
 // The builder picks the port shift as the case compiler does, so the
 // largest port-matrix entry sits in the top bit of a 35-bit part.
 void port_scale()
@@ -293,6 +321,7 @@ int main()
 {
     port_scale();
     sign_rule();
+    first_command();
     tail_cut();
     tail_injections();
 

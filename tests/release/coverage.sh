@@ -1,5 +1,5 @@
 #!/bin/sh
-# Usage: tests/release/coverage.sh [short] [fault] [full]
+# Usage: tests/release/coverage.sh [SCENARIO...], scenarios of tests/cases/tb (default short)
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -31,23 +31,26 @@ make -s -C model BUILD="$out/model" "$out/model/libmrts_model.a" >"$out/model.lo
     fail "model library did not build (see $out/model.log)"
 
 # COMPILED CASES
-# COVERAGE_CASES names a folder of ready case-<scenario> folders, which
-# stands in for the case compiler while it is being changed.
+# Each scenario names its case file and reference-run steps as tb/run.sh
+# reads them. COVERAGE_CASES names a folder of ready case-<scenario>
+# folders, which stands in for the case compiler while it is being changed.
 for scenario in $scenarios; do
     if [ -n "${COVERAGE_CASES:-}" ]; then
         [ -f "$COVERAGE_CASES/case-$scenario/library.bin" ] || fail "no compiled case in $COVERAGE_CASES/case-$scenario"
         continue
     fi
-    steps=""
-    [ "$scenario" = short ] && steps="--steps 400"
-    [ "$scenario" = fault ] && steps="--steps 1900"
+    file=tests/cases/tb/$scenario.txt
+    case_file=$(sed -n 's/^case[[:space:]]\{1,\}//p' "$file" | head -n 1)
+    case_file=${case_file:-tests/cases/reference/case.yaml}
+    steps=$(sed -n 's/^case-steps[[:space:]]\{1,\}//p' "$file" | head -n 1)
+    steps=${steps:+--steps $steps}
     case_dir="$out/case-$scenario"
-    stamp=$( (cat tests/cases/reference/case.yaml tools/casecomp/*.py; echo "$steps") | sha1sum | cut -c1-16)
+    stamp=$( (cat "$case_file" tools/casecomp/*.py; echo "$steps") | sha1sum | cut -c1-16)
     if [ "$(cat "$case_dir/.stamp" 2>/dev/null)" != "$stamp" ]; then
         rm -rf "$case_dir"
         # shellcheck disable=SC2086
-        python3 -m tools.casecomp tests/cases/reference/case.yaml "$case_dir" $steps >"$out/casecomp-$scenario.log" 2>&1 ||
-            fail "reference case did not compile (see $out/casecomp-$scenario.log)"
+        python3 -m tools.casecomp "$case_file" "$case_dir" $steps >"$out/casecomp-$scenario.log" 2>&1 ||
+            fail "$case_file did not compile (see $out/casecomp-$scenario.log)"
         echo "$stamp" >"$case_dir/.stamp"
     fi
 done

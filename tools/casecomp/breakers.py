@@ -1,4 +1,5 @@
 import itertools
+import math
 
 from .case import PORT_TABLE_ENTRIES, STEP, CaseError, load_time
 
@@ -8,6 +9,10 @@ SLOT_WORDS = 65536
 HEADER_WORDS = 64
 TAIL_WORDS = 64
 MAX_SETS = 10
+TAIL_STEPS = 256
+UNUSED = -1
+
+CLOSED, ARCING, OPEN = "closed", "arcing", "open"
 
 
 def groups_of(entries):
@@ -22,6 +27,10 @@ def pole_set_capacity(nodes):
 
 def pole_number(breaker, phase):
     return 3 * breaker + phase
+
+
+def load_steps(case):
+    return math.ceil(load_time(case.nodes) / STEP)
 
 
 def check_times(case):
@@ -39,27 +48,295 @@ def check_times(case):
                     f"two matrix loads ({limit * 1e3:.3f} ms at {case.nodes} nodes)")
 
 
-def enumerate_states(case):
-    """Walk every scenario through every order of each group of moves.
+def ms(step):
+    return f"{step * STEP * 1e3:g} ms"
 
-    Returns the patterns in slot order, the transitions and the serve table of
-    the reference schedule. A transition is keyed by the slot it leaves, the
-    moving breaker and the breakers that may still arc, and gives the pole set.
-    """
+
+# BREAKER LOGIC
+
+class BreakerLogic:
+    """Contacts, pending commands, the standby state and the flip.
+
+    The rules are the solver core chapter's and the bank ownership model's, in
+    the order of one decision: the commands of a step, then its contact
+    movements and flip, then the held poles and the load. Zeros are given by
+    the caller with interrupt()."""
+
+    def __init__(self, case, slot_of):
+        self.case = case
+        self.slot_of = slot_of
+        self.load_steps = load_steps(case)
+        self.poles = [[pole_number(b, p) for p in breaker["phases"]] for b, breaker in enumerate(case.breakers)]
+        self.breaker_of = {pole: b for b, poles in enumerate(self.poles) for pole in poles}
+        self.active = tuple(b["closed"] for b in case.breakers)
+        self.active_slot = slot_of(self.active)
+        self.state = {pole: CLOSED if self.active[b] else OPEN for b, poles in enumerate(self.poles) for pole in poles}
+        self.held_since = {}        # parted pole: first step it was held
+        self.pending = []           # (move step, breaker, close, event)
+        self.standby = None         # (slot, pattern, ready step)
+        self.conduct_on = 0
+        self.missing = []           # patterns asked for without a slot
+
+    def contacts_closed(self, b):
+        return all(self.state[p] == CLOSED for p in self.poles[b])
+
+    def conducting(self, b):
+        return any(self.state[p] != OPEN for p in self.poles[b])
+
+    def commanded(self, b):
+        return any(op[1] == b for op in self.pending)
+
+    def target(self):
+        return tuple(self.contacts_closed(b) and not self.commanded(b) for b in range(len(self.poles)))
+
+    def useful(self, pattern):
+        goal = self.target()
+        return pattern != self.active and all(pattern[b] in (self.active[b], goal[b]) for b in range(len(pattern)))
+
+    def realizable(self, pattern):
+        return not any(closed and not self.conducting(b) for b, closed in enumerate(pattern))
+
+    def flip_due(self):
+        for b in range(len(self.poles)):
+            if self.active[b] and not self.contacts_closed(b):
+                return True
+            if not self.active[b] and self.contacts_closed(b) and not self.commanded(b):
+                return True
+        return False
+
+    def restart_allowed(self, step):
+        return self.standby is None or all(op[0] - step > self.load_steps for op in self.pending)
+
+    def request_load(self, step):
+        """The load decision of a step without a flip.
+
+        A standby that is not the target is dropped when its replacement, asked
+        for at the next decision, can still be resident at every pending
+        contact movement, and a load is asked for only with no standby."""
+        goal = self.target()
+        if self.standby is not None:
+            if goal != self.standby[1] and self.restart_allowed(step):
+                self.standby = None
+            return
+        if goal == self.active:
+            return
+        slot = self.slot_of(goal)
+        if slot is None:
+            self.missing.append((step, goal))
+            return
+        self.standby = (slot, goal, step + self.load_steps)
+
+    def refusal(self, breaker, close):
+        """Why the breaker logic would not take this command now, or None."""
+        if self.commanded(breaker):
+            return "a command for it is still pending"
+        if close and not all(self.state[p] == OPEN for p in self.poles[breaker]):
+            return "its contacts are not open" if self.contacts_closed(breaker) else "its poles may still arc"
+        if not close and not self.contacts_closed(breaker):
+            return "its contacts are not closed"
+        return None
+
+    def command(self, step, breaker, close, event):
+        b = self.case.breakers[breaker]
+        move = step + (b["closing_steps"] if close else b["opening_steps"])
+        self.pending.append((move, breaker, close, event))
+        self.pending.sort(key=lambda op: op[0])
+
+    def begin_step(self, step):
+        """Contact movements and the flip. Returns (flipped, event, parted, held)."""
+        event, parted = None, []
+        while self.pending and self.pending[0][0] <= step:
+            _, breaker, close, event = self.pending.pop(0)
+            for pole in self.poles[breaker]:
+                if close:
+                    self.state[pole] = CLOSED
+                elif self.state[pole] == CLOSED:
+                    self.state[pole] = ARCING
+            if not close:
+                parted.append(breaker)
+        flipped = False
+        if self.standby is not None and step >= self.standby[2] and self.useful(self.standby[1]) \
+                and self.realizable(self.standby[1]) and self.flip_due():
+            self.active_slot, self.active, _ = self.standby
+            self.standby = None
+            flipped = True
+        self.conduct_on += sum(1 for b in parted if self.active[b])
+        held = self.held()
+        for pole in held:
+            if self.state[pole] == ARCING:
+                self.held_since.setdefault(pole, step)
+        if not flipped:
+            self.request_load(step)
+        return flipped, event, parted, held
+
+    def held(self):
+        return [pole for pole, state in sorted(self.state.items())
+                if state != OPEN and not self.active[self.breaker_of[pole]]]
+
+    def interrupt(self, pole):
+        self.state[pole] = OPEN
+        self.held_since.pop(pole, None)
+
+
+# TIMED WALK
+
+class Period:
+    """A stretch in which one state is active, and the poles it holds."""
+
+    def __init__(self, slot, start, pinned):
+        self.slot = slot
+        self.start = start
+        self.pinned = pinned    # poles that arc into the period from the one before
+        self.held = set()
+        self.zeros = {}         # pole: latest step of its zero
+        self.set = None
+
+
+def commands_of(schedule):
+    table = {}
+    for group in schedule:
+        for breaker, action in group["moves"]:
+            table.setdefault(group["step"], []).append((breaker, action == "close"))
+    return table
+
+
+def walk(case, schedule, slot_of, where):
+    """Step the breaker logic through a schedule with every zero as late as allowed.
+
+    A parted pole is taken to conduct while held until its breaker's arcing
+    time has passed, so the held sets and the tails' positions cover any
+    earlier zero."""
+    logic = BreakerLogic(case, slot_of)
+    commands = commands_of(schedule)
+    arcing = [b.get("arcing_steps", 0) for b in case.breakers]
+    last = max((move_step(case, step, breaker, "close" if close else "open")
+                for step, moves in commands.items() for breaker, close in moves), default=0)
+    periods = [Period(logic.active_slot, 0, {})]
+    flips = []
+    event = 0
+    group_of = {}
+    for index, group in enumerate(schedule):
+        for _ in group["moves"]:
+            group_of[len(group_of)] = index
+    n = 0
+    end = last + max(arcing, default=0) + TAIL_STEPS + 2 * logic.load_steps + 2
+    while n <= end:
+        for breaker, close in commands.get(n, []):
+            problem = logic.refusal(breaker, close)
+            if problem:
+                name = case.breakers[breaker]["name"]
+                raise CaseError(f"{where}[{group_of[event]}]: {name} is told to {'close' if close else 'open'} "
+                                f"at {ms(n)}, when {problem}, and the breaker logic would ignore it")
+            logic.command(n, breaker, close, event)
+            event += 1
+        held_before = [p for p in logic.held() if logic.state[p] == ARCING]
+        flipped, _, _, held = logic.begin_step(n)
+        if logic.missing:
+            raise CaseError(f"{where}: the breaker logic asks for a pattern without a slot at {ms(n)}")
+        if flipped:
+            flips.append((n, logic.active_slot))
+            periods.append(Period(logic.active_slot, n, {p for p in held_before if p in held}))
+        period = periods[-1]
+        period.held |= set(held)
+        for pole in held:
+            b = logic.breaker_of[pole]
+            if logic.state[pole] == ARCING and n >= logic.held_since[pole] + arcing[b] - 1:
+                period.zeros[pole] = n
+                logic.interrupt(pole)
+        if n > last and not logic.pending and logic.standby is None and not held:
+            end = min(end, n + TAIL_STEPS)
+        n += 1
+    return periods, flips, logic
+
+
+# POLE SETS
+
+def place(existing, fixed, free, blocked):
+    """Fit a requirement into a set, or None.
+
+    fixed maps positions to poles that must sit there, free poles may take any
+    position that blocked does not name, and blocked positions may hold only
+    a pole outside the requirement or their own tail's pole."""
+    positions = list(existing) + [UNUSED] * (POLES_PER_SET - len(existing))
+    wanted = set(fixed.values()) | set(free)
+    for k, pole in fixed.items():
+        if positions[k] not in (UNUSED, pole):
+            return None
+        if pole in positions and positions.index(pole) != k:
+            return None
+        positions[k] = pole
+    for k, pole in blocked.items():
+        if positions[k] in wanted and positions[k] != pole:
+            return None
+    for pole in sorted(free):
+        if pole in positions:
+            if positions.index(pole) in blocked and blocked[positions.index(pole)] != pole:
+                return None
+            continue
+        room = [k for k in range(POLES_PER_SET) if positions[k] == UNUSED and k not in blocked]
+        if not room:
+            return None
+        positions[room[0]] = pole
+    while positions and positions[-1] == UNUSED:
+        positions.pop()
+    return tuple(positions)
+
+
+def add_requirement(sets, fixed, free, blocked):
+    """Index of the set of a slot that serves the requirement, extending or adding one."""
+    for m, existing in enumerate(sets):
+        if place(existing, fixed, free, blocked) == existing:
+            return m
+    for m, existing in enumerate(sets):
+        placed = place(existing, fixed, free, blocked)
+        if placed is not None:
+            sets[m] = placed
+            return m
+    placed = place((), fixed, free, blocked)
+    if placed is None:
+        return None
+    sets.append(placed)
+    return len(sets) - 1
+
+
+def assign_sets(case, periods, poles_of, where):
+    """Pole sets for the periods of one walk, in time order.
+
+    A pole that arcs across a flip keeps its position, and a tail keeps its
+    position free of other held poles until it ends."""
+    tails = {}                  # position: (pole, last step of the tail)
+    previous = ()
+    for period in periods:
+        tails = {k: tail for k, tail in tails.items() if tail[1] >= period.start}
+        fixed = {previous.index(p): p for p in period.pinned}
+        blocked = {k: pole for k, (pole, _) in tails.items()}
+        free = period.held - set(fixed.values())
+        if len(period.held) > POLES_PER_SET:
+            names = ", ".join(case.breakers[b]["name"] for b in sorted({p // 3 for p in period.held}))
+            raise CaseError(f"{where}: breakers {names} are held in slot {period.slot} from {ms(period.start)}, "
+                            f"{len(period.held)} poles in all, and a pole set has {POLES_PER_SET} positions")
+        sets = poles_of.setdefault(period.slot, [])
+        m = add_requirement(sets, fixed, free, blocked) if period.held else None
+        if period.held and m is None:
+            raise CaseError(f"{where}: slot {period.slot} from {ms(period.start)} has no room for the poles "
+                            f"{sorted(period.held)} beside the tails at positions {sorted(blocked)}")
+        period.set = m
+        previous = sets[m] if m is not None else ()
+        for pole, step in period.zeros.items():
+            tails[previous.index(pole)] = (pole, step + TAIL_STEPS - 1)
+
+
+# ENUMERATION
+
+def permutation_walk(case, slot_of):
+    """Every order of the moves of each schedule entry, as the plan first had it.
+
+    Returns the held sets by slot and the transition table that the model
+    falls back on for moves that no schedule times."""
     initial = tuple(b["closed"] for b in case.breakers)
-    patterns = [initial]
-    index = {initial: 0}
-    poles_of = {}
+    held = {}
     transitions = {}
-    serve = []
-
-    def slot_of(pattern):
-        if pattern not in index:
-            index[pattern] = len(patterns)
-            patterns.append(pattern)
-        return index[pattern]
-
-    for scenario_number, scenario in enumerate(case.scenarios):
+    for scenario in case.scenarios:
         state = initial
         for group in scenario:
             for order in itertools.permutations(group["moves"]):
@@ -83,25 +360,57 @@ def enumerate_states(case):
                         names = ", ".join(case.breakers[b]["name"] for b in members)
                         raise CaseError(f"breakers {names} may be held together with {len(poles)} poles, "
                                         f"at most {POLES_PER_SET} can be compensated at once")
-                    poles_of.setdefault(holder, [])
-                    if poles not in poles_of[holder]:
-                        poles_of[holder].append(poles)
+                    held.setdefault(holder, [])
+                    if poles not in held[holder]:
+                        held[holder].append(poles)
                     transitions[(source, breaker, arcing_now)] = (target, holder, poles)
                     arcing.append(breaker)
                     current = after
                 final = current
-            if len(patterns) > SLOTS:
-                raise CaseError(f"the case reaches more than {SLOTS} breaker-level patterns "
-                                f"(at least {len(patterns)}), the library holds {SLOTS}")
-            if scenario_number == 0:
-                serve.append((group, state))
             state = final
+    return held, transitions
 
-    # One set per slot serves every move when the union of its sets fits.
-    for slot, sets in poles_of.items():
-        union = tuple(sorted(set().union(*sets)))
-        if len(union) <= POLES_PER_SET:
-            poles_of[slot] = [union]
+
+def enumerate_states(case, flips=None):
+    """Slots, pole sets, transitions and the served events of the schedule.
+
+    The slots are the patterns of every order of each schedule entry and those
+    that the breaker logic asks for in each timed scenario. The pole sets hold
+    every set of poles that a walk of a scenario with the breaker logic's rules
+    holds in a state, placed so that no tail is cut, and then the held sets of
+    every order."""
+    initial = tuple(b["closed"] for b in case.breakers)
+    patterns = [initial]
+    index = {initial: 0}
+
+    def slot_of(pattern):
+        if pattern not in index:
+            index[pattern] = len(patterns)
+            patterns.append(pattern)
+        return index[pattern]
+
+    def too_many():
+        if len(patterns) > SLOTS:
+            raise CaseError(f"the case reaches more than {SLOTS} breaker-level patterns "
+                            f"(at least {len(patterns)}), the library holds {SLOTS}")
+
+    ordered, transitions = permutation_walk(case, slot_of)
+    too_many()
+    walks = []
+    for number, scenario in enumerate(case.scenarios):
+        where = "schedule" if number == 0 else f"scenarios[{number - 1}]"
+        walks.append(walk(case, scenario, slot_of, where) + (where,))
+        too_many()
+
+    poles_of = {}
+    for periods, _, _, where in walks:
+        assign_sets(case, periods, poles_of, where)
+    for slot, sets in ordered.items():
+        for poles in sets:
+            sets_here = poles_of.setdefault(slot, [])
+            if add_requirement(sets_here, {}, set(poles), {}) is None:
+                raise CaseError(f"slot {slot} cannot place the poles {list(poles)}")
+
     capacity = pole_set_capacity(case.nodes)
     for slot, sets in poles_of.items():
         if len(sets) > capacity:
@@ -115,20 +424,25 @@ def enumerate_states(case):
     table = []
     for (source, breaker, arcing), (target, holder, poles) in sorted(transitions.items()):
         table.append((source, breaker, target, set_of(holder, poles), arcing))
+
+    # Served events of the schedule: the state and set in which each event's
+    # contacts move, and the state active before.
+    periods = walks[0][0]
+    moves = []
+    for group in case.schedule:
+        for breaker, action in group["moves"]:
+            moves.append({"step": group["step"], "breaker": breaker, "action": action,
+                          "move": move_step(case, group["step"], breaker, action)})
     events = []
-    for group, state in serve:
-        # Moves of a group are taken in the order their contacts move.
-        timed = sorted(group["moves"], key=lambda m: move_step(case, group["step"], *m))
-        arcing = []
-        for breaker, action in timed:
-            source = index[state]
-            target, holder, poles = transitions[(source, breaker, tuple(sorted(arcing)))]
-            arcing.append(breaker)
-            state = patterns[target]
-            events.append({"step": group["step"], "breaker": breaker, "action": action,
-                           "move": move_step(case, group["step"], breaker, action),
-                           "source": source, "slot": target, "set": set_of(holder, poles)})
+    for move in moves:
+        at = max((p for p in periods if p.start <= move["move"]), key=lambda p: p.start)
+        before = max((p for p in periods if p.start < move["move"]), key=lambda p: p.start, default=periods[0])
+        served = at.set if at.set is not None else next((m for m, held in enumerate(pole_sets[at.slot])), -1)
+        events.append(dict(move, source=before.slot if at.start == move["move"] else at.slot,
+                           slot=at.slot, set=served))
     events.sort(key=lambda e: (e["step"], e["move"]))
+    if flips is not None:
+        flips[:] = walks[0][1]
     return patterns, pole_sets, table, events
 
 

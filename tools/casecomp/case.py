@@ -3,8 +3,7 @@ import math
 import yaml
 
 STEP = 25e-6
-SHIFT_HZ = 60.0
-OMEGA = 2 * math.pi * SHIFT_HZ
+FREQUENCIES = (50.0, 60.0)
 PHASES = "abc"
 GROUND = -1
 MAX_NODES = 126
@@ -62,6 +61,7 @@ def _only(record, keys, where):
 class Case:
     def __init__(self):
         self.name = ""
+        self.frequency = 60.0
         self.base_mva = 0.0
         self.run_steps = 0
         self.buses = []
@@ -78,6 +78,20 @@ class Case:
         self.schedule = []
         self.scenarios = []
         self.outputs = []
+
+    @property
+    def omega(self):
+        return 2 * math.pi * self.frequency
+
+    @property
+    def phase_step(self):
+        """PHASE_STEP, the shift-frequency phase advance of a step in 2^-32 turns."""
+        return round(2 ** 32 * self.frequency * STEP)
+
+    @property
+    def phase_sample(self):
+        """PHASE_SAMPLE, the advance of one output sample (1 us)."""
+        return round(2 ** 32 * self.frequency * 1e-6)
 
     @property
     def nodes(self):
@@ -199,7 +213,8 @@ def _breaker(case, record, index):
     where = f"breakers[{index}]"
     kind = record.get("kind", "breaker") if isinstance(record, dict) else None
     if kind == "breaker":
-        _only(record, ["name", "kind", "from", "to", "phases", "opening_ms", "closing_ms", "closed"], where)
+        _only(record, ["name", "kind", "from", "to", "phases", "opening_ms", "closing_ms", "arcing_ms", "closed"],
+              where)
     elif kind == "fault":
         _only(record, ["name", "kind", "bus", "phases", "closing_ms"], where)
     else:
@@ -218,12 +233,19 @@ def _breaker(case, record, index):
         b["closed"] = bool(record.get("closed", True))
         b["opening_ms"] = _number(record, "opening_ms", where, positive=True, allow_zero=False)
         b["closing_ms"] = _number(record, "closing_ms", where, positive=True, allow_zero=False)
+        # A parted pole must reach its zero within one cycle unless the case gives longer.
+        b["arcing_ms"] = _number(record, "arcing_ms", where, default=1e3 / case.frequency, positive=True,
+                                 allow_zero=False)
+        b["arcing_steps"] = round(b["arcing_ms"] * 1e-3 / STEP)
+        if b["arcing_steps"] < 1:
+            raise CaseError(f"{where}: 'arcing_ms' is shorter than a step")
         b["pairs"] = [(case.node(b["from"], PHASES[p]), case.node(b["to"], PHASES[p])) for p in b["phases"]]
     else:
         b["bus"] = _bus(case, _name(record, "bus", where), where)
         b["closed"] = False
         b["opening_ms"] = math.inf
         b["closing_ms"] = _number(record, "closing_ms", where, positive=True, allow_zero=False)
+        b["arcing_steps"] = 0
         b["pairs"] = [(case.node(b["bus"], PHASES[p]), GROUND) for p in b["phases"]]
     # A fault never opens, and the breaker logic wants a 16-bit time of at least one step.
     b["opening_steps"] = round(b["opening_ms"] * 1e-3 / STEP) if kind == "breaker" else 0xFFFF
@@ -267,9 +289,14 @@ def _schedule(case, entries, where):
                 moves.append((names[name], action))
         if not moves:
             raise CaseError(f"{here}: no breaker moves")
+        step = round(at * 1e-3 / STEP)
+        if step == 0:
+            raise CaseError(f"{here}: at_ms {at:g} falls in step 0, whose decision is made while the case "
+                            f"waits for its initial state, so the breaker logic would never take it; "
+                            f"give at least 0.025 ms (step 1)")
         if len({m[0] for m in moves}) != len(moves):
             raise CaseError(f"{here}: a breaker moves twice in one group")
-        groups.append({"step": round(at * 1e-3 / STEP), "moves": moves})
+        groups.append({"step": step, "moves": moves})
     if sum(len(g["moves"]) for g in groups) > MAX_EVENTS:
         raise CaseError(f"{where}: more than {MAX_EVENTS} breaker moves, the event table holds {MAX_EVENTS}")
     return groups
@@ -309,10 +336,13 @@ def parse(text, source="case"):
         raise CaseError(f"{source}: not valid YAML ({str(exc).splitlines()[0]})") from None
     if not isinstance(data, dict):
         raise CaseError(f"{source}: expected a mapping at the top level")
-    _only(data, ["name", "base_mva", "run_ms", "buses", "leakage", "dut_nodes", "dut_full_scale", "machines",
-                 "elements", "loads", "ties", "breakers", "schedule", "scenarios", "outputs"], source)
+    _only(data, ["name", "frequency_hz", "base_mva", "run_ms", "buses", "leakage", "dut_nodes", "dut_full_scale",
+                 "machines", "elements", "loads", "ties", "breakers", "schedule", "scenarios", "outputs"], source)
     case = Case()
     case.name = _name(data, "name", source)
+    case.frequency = _number(data, "frequency_hz", source, default=60.0)
+    if case.frequency not in FREQUENCIES:
+        raise CaseError(f"{source}: frequency_hz must be 50 or 60, got {case.frequency:g}")
     case.base_mva = _number(data, "base_mva", source, positive=True, allow_zero=False)
     case.run_steps = round(_number(data, "run_ms", source, positive=True, allow_zero=False) * 1e-3 / STEP)
 

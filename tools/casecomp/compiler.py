@@ -2,14 +2,14 @@ import math
 
 import numpy as np
 
-from .breakers import SLOTS, check_times, enumerate_states, pole_set_capacity
+from .breakers import SLOTS, UNUSED, check_times, enumerate_states, pole_set_capacity
 from .case import GROUND, STEP, CaseError, load_time
 from .image import (C18_MAX, PORT_BITS, PORT_MAX, SLOT_BYTES, c36, doubles, hex36, pack_slot, quantize,
                     split_ports, subset_blocks, write_folder)
 from .initial import steady_state
 from .network import build_items, companion_admittance, impedance, incidence
 from .program import ENGINE_START, ENGINES, PROGRAM_WORDS, build_program, check_program
-from .simulate import Run
+from .simulate import Run, States
 
 
 class Compiled:
@@ -20,7 +20,9 @@ def compile_case(case, run_steps=None):
     check_times(case)
     items = build_items(case)
     steady_state(case, items)
-    patterns, pole_sets, transitions, events = enumerate_states(case)
+    flips = []
+    patterns, pole_sets, transitions, events = enumerate_states(case, flips)
+    states = States(patterns, pole_sets, transitions, events, flips)
     y = companion_admittance(case, items)
     matrices = [impedance(case, y, p, f"slot {s}") for s, p in enumerate(patterns)]
     shown = [index.rpartition(".")[0] if index[-2:] in (".a", ".b", ".c") else index
@@ -30,7 +32,7 @@ def compile_case(case, run_steps=None):
     draft = build_program(case, items, shown)
 
     # A first run sets the scale of each peak-scaled word from its own peak.
-    first = Run(case, draft, matrices, pole_sets, events)
+    first = Run(case, draft, matrices, states)
     first.run(steps)
     peaks = {(slot.kind, slot.index, var.name): first.engines.peak[var.address] / 2.0 ** var.frac
              for slot in draft.slots for var in slot.vars}
@@ -42,11 +44,12 @@ def compile_case(case, run_steps=None):
     out = Compiled()
     out.case, out.items, out.program = case, items, program
     out.patterns, out.pole_sets, out.transitions, out.events = patterns, pole_sets, transitions, events
+    out.states = states
     out.matrices = matrices
     out.channels = output_channels(out)
     out.input_gains = [input_gain(scale) for scale in case.dut_full_scale]
 
-    run = Run(case, program, matrices, pole_sets, events)
+    run = Run(case, program, matrices, states)
     out.history = run.run(steps)
     out.run = run
     choose_scales(out)
@@ -89,10 +92,10 @@ def choose_scales(out):
     for s, z in enumerate(out.matrices):
         per_slot = []
         for poles in out.pole_sets[s]:
-            c = incidence(case, [pairs[p] for p in poles])
+            c = position_incidence(case, poles, pairs)
             comp = np.zeros((6, n), dtype=complex)
             comp[:len(poles)] = (-(z @ c)).T
-            per_slot.append((c, comp, port_table(c.T @ z @ c)))
+            per_slot.append((c, comp, port_table(c.T @ z @ c, poles)))
         columns.append(per_slot)
 
     # Each column's exponent puts its largest coefficient in the top bit of
@@ -123,7 +126,7 @@ def choose_scales(out):
         for m, (c, comp, _) in enumerate(per_slot):
             re, im = quantize(comp.ravel() * comp_scale, what=f"slot {s} pole set {m} compensation column")
             rounded = (re + 1j * im).reshape(comp.shape)[:c.shape[1]] / comp_scale
-            stored[s].append(port_table(-(c.T @ rounded.T)))
+            stored[s].append(port_table(-(c.T @ rounded.T), out.pole_sets[s][m]))
 
     # W has 35-bit parts, so Sp takes the largest stored entry to the top bit of 35.
     port_exponent = min((exponent(port, PORT_MAX) for per_slot in stored for port in per_slot), default=63)
@@ -153,12 +156,21 @@ def choose_scales(out):
     out.injection_peak = injection
 
 
-def port_table(impedance):
+def position_incidence(case, poles, pairs):
+    """Incidence columns of a pole set by position, zero at an unused position."""
+    c = np.zeros((case.nodes, len(poles)))
+    for k, pole in enumerate(poles):
+        if pole != UNUSED:
+            c[:, k] = incidence(case, [pairs[pole]])[:, 0]
+    return c
+
+
+def port_table(impedance, poles):
     """Inverse of each subset's block of a pole set's port impedance, in table layout."""
     table, size = subset_blocks()
     port = np.zeros(size, dtype=complex)
     for mask, positions, offset in table:
-        if max(positions) >= len(impedance):
+        if max(positions) >= len(poles) or any(poles[k] == UNUSED for k in positions):
             continue
         block = np.linalg.inv(impedance[np.ix_(positions, positions)])
         port[offset:offset + len(positions) ** 2] = block.ravel()
@@ -225,6 +237,9 @@ def register_writes(out, channels):
     case, program = out.case, out.program
     writes = []
 
+    # scheduler
+    writes += [(0x0008, case.phase_step, "PHASE_STEP"), (0x000A, case.phase_sample, "PHASE_SAMPLE")]
+
     # injection assembler
     writes += [(0x3000, out.solve_shift, "SOLVE_SHIFT"), (0x3001, case.nodes - 16, "DUT_BASE")]
     for node in range(128):
@@ -240,7 +255,7 @@ def register_writes(out, channels):
     for slot, pattern in enumerate(out.patterns):
         closed = sum(1 << b for b, c in enumerate(pattern) if c)
         for m, poles in enumerate(out.pole_sets[slot] or [()]):
-            numbers = list(poles) + [63] * (6 - len(poles))
+            numbers = [63 if p == UNUSED else p for p in poles] + [63] * (6 - len(poles))
             word1 = sum(numbers[k] << (6 * k) for k in range(5))
             writes.append((0x1100 + 4 * entry, 1 << 31 | m << 24 | slot << 16 | closed, f"MAP[{entry}].0"))
             writes.append((0x1101 + 4 * entry, word1, f"MAP[{entry}].1"))
@@ -321,7 +336,7 @@ def files_of(out):
             comp_re, comp_im = quantize(comp.ravel(), what=f"slot {s} pole set {m} compensation column")
             port_re, port_im = split_ports(*quantize(stored, bits=PORT_BITS, what=f"slot {s} pole set {m} port matrix"))
             entries = (np.concatenate([comp_re, port_re]), np.concatenate([comp_im, port_im]))
-            sets.append((list(poles), [pairs[p] for p in poles], entries))
+            sets.append((list(poles), [pairs.get(p) for p in poles], entries))
         matrix = quantize(scaled.T.ravel(), what=f"slot {s} matrix")
         library[s * SLOT_BYTES:(s + 1) * SLOT_BYTES] = pack_slot(n, lanes, matrix, sets)
         files[f"double/matrix_{s}.txt"] = doubles(scaled.T.ravel())
@@ -387,7 +402,8 @@ def files_of(out):
     files["case.txt"] = [
         "format 1", f"nodes {n}", f"lanes {lanes}", f"dut_base {n - 16}",
         f"solve_shift {out.solve_shift}", f"port_shift {out.port_shift}",
-        "step_us 25", "shift_hz 60", f"base_mva {case.base_mva:.17g}",
+        "step_us 25", f"shift_hz {case.frequency:g}", f"phase_step {case.phase_step}",
+        f"phase_sample {case.phase_sample}", f"base_mva {case.base_mva:.17g}",
         f"engine_start {ENGINE_START}", f"program_length {program.end_index + 1}",
         f"end_cycle {ENGINE_START + program.end_index}", f"slots {len(out.patterns)}",
         f"breakers {len(case.breakers)}", f"poles {sum(len(b['phases']) for b in case.breakers)}",
@@ -415,7 +431,8 @@ def summary(out):
         f"columns use {min(out.column_bits)} to {max(out.column_bits)} of 18 bits",
         f"peaks: injection {out.injection_peak.max():.2f} pu, voltage {out.run.peak['voltage']:.2f} pu, "
         f"port {out.run.peak['port']:.2f} pu, arcing {out.run.peak['arcing']:.2f} pu, "
-        f"{len(out.run.interruptions)} pole interruptions, {out.run.tails_cut} tails cut",
+        f"{len(out.run.interruptions)} pole interruptions, flips at steps "
+        f"{', '.join(str(step) for step, _ in out.run.flips) or 'none'}",
     ] + ([f"history clears: " + ", ".join(f"{name} (poles {', '.join(str(x) for x in poles if x is not None)})"
                                           for name, poles in sorted(p.series.items()))] if p.series else []) + \
         [tail_summary(out)]

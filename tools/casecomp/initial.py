@@ -2,7 +2,7 @@ import cmath
 
 import numpy as np
 
-from .case import GROUND, OMEGA, STEP, CaseError
+from .case import GROUND, STEP, CaseError
 from .network import ROTATION, impedance, stamp, static_admittance
 from .network import damping as damping_conductance
 
@@ -61,16 +61,17 @@ def steady_state(case, items):
         state = {"j": current - item.model["g"][0, 0] * u, "e": emf, "power": power}
         if m["kind"] == "sync":
             damping = m["damping"] * m["mva"] / case.base_mva
-            state.update(x=0.0, k_a=0.0, k_b=1j * OMEGA * STEP, c=0.0,
+            state.update(x=0.0, k_a=0.0, k_b=1j * case.omega * STEP, c=0.0,
                          k1=-STEP / (6 * h_sys), k2=STEP * power / (2 * h_sys), k3=-STEP * damping / (2 * h_sys))
         else:
-            open_circuit = (m["xr"] + m["xm"]) / (OMEGA * m["rr"])
+            open_circuit = (m["xr"] + m["xm"]) / (case.omega * m["rr"])
             synchronous = (m["xs"] + m["xm"]) * scale
             transient = item.model["z"][0, 0].imag - m["xt"] * scale
-            state.update(x=m["slip"], k_a=-STEP / open_circuit, k_b=-1j * OMEGA * STEP,
+            state.update(x=m["slip"], k_a=-STEP / open_circuit, k_b=-1j * case.omega * STEP,
                          c=-1j * STEP * (synchronous - transient) / (3 * open_circuit),
                          k1=STEP / (6 * h_sys), k2=-STEP * power / (2 * h_sys), k3=0.0)
-            balance = emf * (1 + 1j * OMEGA * m["slip"] * open_circuit) + 1j * (synchronous - transient) * current[0]
+            balance = emf * (1 + 1j * case.omega * m["slip"] * open_circuit) \
+                + 1j * (synchronous - transient) * current[0]
             if abs(balance) > 1e-6 * max(1.0, abs(emf)):
                 raise CaseError(f"{item.name}: induction machine start point does not balance")
         if abs(emf) > 4:

@@ -2,7 +2,7 @@ import cmath
 
 import numpy as np
 
-from .case import GROUND, OMEGA, STEP, CaseError
+from .case import GROUND, STEP, CaseError
 
 A = cmath.exp(2j * cmath.pi / 3)
 ROTATION = np.array([1, A * A, A])  # phase b lags a by 120 degrees
@@ -10,15 +10,15 @@ ROTATION = np.array([1, A * A, A])  # phase b lags a by 120 degrees
 
 # COMPANION MODEL
 
-def companion(r, x):
+def companion(r, x, omega):
     """Trapezoidal envelope companion of a series R-L port group (pu matrices)."""
     r = np.atleast_2d(np.asarray(r, dtype=complex))
-    inductance = np.atleast_2d(np.asarray(x, dtype=complex)) / OMEGA
-    impedance = r + 1j * OMEGA * inductance
+    inductance = np.atleast_2d(np.asarray(x, dtype=complex)) / omega
+    impedance = r + 1j * omega * inductance
     g = np.linalg.inv(impedance + 2 * inductance / STEP)
     m = 2 * g @ impedance
     alpha = (2 * np.eye(len(g)) - m) @ g
-    return {"g": g, "m": m, "alpha": alpha, "z": impedance}
+    return {"g": g, "m": m, "alpha": alpha, "z": impedance, "inductance": inductance}
 
 
 def sequence_matrix(z1, z0):
@@ -32,11 +32,11 @@ def sequence_matrix(z1, z0):
 class Item:
     """A machine or element as the engines see it: port pairs and a companion."""
 
-    def __init__(self, name, kind, ports, r=None, x=None, source=None, model=None):
+    def __init__(self, name, kind, ports, r=None, x=None, source=None, model=None, omega=None):
         self.name = name
         self.kind = kind          # machine, coupled3, branch1, shunt_c
         self.ports = ports        # list of (node_p, node_q), GROUND allowed
-        self.model = companion(r, x) if model is None else model
+        self.model = companion(r, x, omega) if model is None else model
         self.source = source      # machine record for machines
         self.publish = False
         self.state = None
@@ -49,6 +49,7 @@ class Item:
 def build_items(case):
     items = []
     base = case.base_mva
+    w = case.omega
     for m in case.machines:
         terminals = case.bus_nodes(m["bus"])
         scale = base / m["mva"]
@@ -58,26 +59,26 @@ def build_items(case):
             transient = m["xs"] + m["xm"] * m["xr"] / (m["xm"] + m["xr"])
             r, x = (m["rs"] + m["rt"]) * scale, (transient + m["xt"]) * scale
         item = Item(m["name"], "machine", [(GROUND, t) for t in terminals],
-                    np.eye(3) * r, np.eye(3) * x, source=m)
+                    np.eye(3) * r, np.eye(3) * x, source=m, omega=w)
         items.append(item)
     for e in case.elements:
         if e["kind"] == "capacitor":
             continue
         if e["kind"] == "branch":
-            items.append(Item(e["name"], "branch1", [(e["from"], e["to"])], [[e["r"]]], [[e["x"]]]))
+            items.append(Item(e["name"], "branch1", [(e["from"], e["to"])], [[e["r"]]], [[e["x"]]], omega=w))
             continue
         pairs = list(zip(case.bus_nodes(e["from"]), case.bus_nodes(e["to"])))
         if e["r0"] == e["r1"] and e["x0"] == e["x1"]:
             for phase, pair in enumerate(pairs):
                 items.append(Item(f"{e['name']}.{'abc'[phase]}", "branch1", [pair],
-                                  [[e["r1"]]], [[e["x1"]]]))
+                                  [[e["r1"]]], [[e["x1"]]], omega=w))
         else:
             items.append(Item(e["name"], "coupled3", pairs,
-                              sequence_matrix(e["r1"], e["r0"]), sequence_matrix(e["x1"], e["x0"])))
+                              sequence_matrix(e["r1"], e["r0"]), sequence_matrix(e["x1"], e["x0"]), omega=w))
     for e in case.elements:
         if e["kind"] != "capacitor":
             continue
-        capacitance = e["b"] / OMEGA
+        capacitance = e["b"] / w
         model = {"g": np.array([[2 * capacitance / STEP + 1j * e["b"]]]), "k": 4 * capacitance / STEP,
                  "z": np.array([[1 / (1j * e["b"])]])}
         for phase, node in enumerate(case.bus_nodes(e["bus"])):
@@ -86,7 +87,7 @@ def build_items(case):
         if load["q"] > 0:
             for phase, node in enumerate(case.bus_nodes(load["bus"])):
                 items.append(Item(f"{load['name']}.{'abc'[phase]}", "branch1", [(GROUND, node)],
-                                  [[0.0]], [[1.0 / load["q"]]]))
+                                  [[0.0]], [[1.0 / load["q"]]], omega=w))
     for item in items:
         if "m" not in item.model:
             continue
@@ -122,10 +123,10 @@ def damping(item):
     undamped, and rounding in the fixed-point run walks it up without bound.
     A resistance of DAMPING times 2L/h across each port damps that mode to
     (1 - DAMPING)/(1 + DAMPING) a step and adds under 0.1% of the admittance
-    at 60 Hz. It is static, so it is stamped into the matrices."""
+    at the shift frequency. It is static, so it is stamped into the matrices."""
     if item.kind not in ("branch1", "coupled3"):
         return None
-    inductance = item.model["z"].imag / OMEGA
+    inductance = item.model["inductance"].real
     if not np.all(np.linalg.eigvalsh(inductance) > 0):
         return None
     return STEP / (2 * DAMPING) * np.linalg.inv(inductance)

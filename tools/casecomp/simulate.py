@@ -2,18 +2,18 @@ import math
 
 import numpy as np
 
-from .case import GROUND, STEP, CaseError, load_time
+from .breakers import ARCING, TAIL_STEPS, BreakerLogic, ms
+from .case import GROUND, CaseError
 from .isa import Engines
 from .network import incidence
 from .program import ENGINES, NO_PORT
 
-PHASE_STEP = 6442451
-TAIL_STEPS = 256
+PHASE_STEP = 6442451  # 60 Hz
 REAL_TAIL_STEPS = 16
 
 
-def phase(step):
-    return 2 * np.pi * ((step * PHASE_STEP) % (1 << 32)) / 2.0 ** 32
+def phase(step, phase_step=PHASE_STEP):
+    return 2 * np.pi * ((step * phase_step) % (1 << 32)) / 2.0 ** 32
 
 
 def tail_window(age):
@@ -26,12 +26,12 @@ def real_window(age):
     return (2 ** 24 - 196608 * age ** 2 + 8192 * age ** 3) / 2 ** 24
 
 
-def tail_current(real, quadrature, age, step):
+def tail_current(real, quadrature, age, step, phase_step=PHASE_STEP):
     """Envelope of a tail in pu, age steps after its pole's zero.
 
     The windows and the rotation e^(-j theta) are exact, as in the model's
     double run."""
-    theta = phase(step)
+    theta = phase(step, phase_step)
     rotation = complex(math.cos(theta), -math.sin(theta))
     return complex(real * real_window(age), quadrature * tail_window(age)) * rotation
 
@@ -46,15 +46,29 @@ def pinj_nodes(program, pinj, nodes):
     return partial
 
 
-class Run:
-    """Double-precision reference run of a compiled case on the raw scales."""
+class States:
+    """Slots, pole sets and served events of a case, and the flips of its schedule."""
 
-    def __init__(self, case, program, matrices, pole_sets, events):
+    def __init__(self, patterns, pole_sets, transitions, events, flips):
+        self.patterns = patterns
+        self.pole_sets = pole_sets
+        self.transitions = transitions
+        self.events = events
+        self.flips = flips
+
+
+class Run:
+    """Double-precision reference run of a compiled case on the raw scales.
+
+    The breaker logic runs with the image's rules and decides the zeros from
+    this run's own pole currents."""
+
+    def __init__(self, case, program, matrices, states):
         self.case = case
         self.program = program
         self.matrices = matrices
-        self.pole_sets = pole_sets
-        self.events = events
+        self.states = states
+        self.pole_sets = states.pole_sets
         self.engines = Engines(program.words, program.params, program.data, program.portmap)
         self.partial = np.zeros((ENGINES, 128), dtype=complex)
         self.nodes = case.nodes
@@ -65,51 +79,66 @@ class Run:
         self.pole_pairs = poles
         self.tails = program.tails
 
+    def choose_set(self, source, slot, held, event):
+        """The bit-exact model's choice: the served event's set, a transition's, or the first that fits."""
+        sets = self.pole_sets[slot]
+
+        def usable(m):
+            return 0 <= m < len(sets) and set(held) <= set(sets[m])
+
+        if event is not None:
+            served = self.states.events[event]
+            if slot in (served["slot"], served["source"]) and usable(served["set"]):
+                return served["set"]
+        for before, _, after, m, _ in self.states.transitions:
+            if before == source and slot in (after, before) and usable(m):
+                return m
+        return next((m for m in range(len(sets)) if usable(m)), 0 if sets else -1)
+
     def run(self, steps, record=None):
         case, program = self.case, self.program
         nodes = self.nodes
-        slot = 0
-        arcing = []            # parted poles held closed until their zero
-        making = []            # made poles held closed until their state is resident
-        flips = {}
-        last_current = {}
-        moves = sorted(self.events, key=lambda e: e["move"])
-        load_steps = math.ceil(load_time(case.nodes) / STEP)
+        index = {pattern: s for s, pattern in enumerate(self.states.patterns)}
+        logic = BreakerLogic(case, index.get)
+        commands = {}
+        for number, event in enumerate(self.states.events):
+            commands.setdefault(event["step"], []).append((event["breaker"], event["action"] == "close", number))
+        pole_set = 0 if self.pole_sets[logic.active_slot] else -1
+        was_arcing, last_current = set(), {}
+        flips = []
         peak = {"injection": np.zeros(nodes), "voltage": 0.0, "arcing": 0.0, "port": 0.0, "pinj": 0.0}
         volts_raw = np.zeros((ENGINES, 128), dtype=complex)
         history = []
         interruptions = []
-        members = ()           # pole set of the held poles, whose positions the tails keep
         tails = {}             # position: pole, step of its zero, real and quadrature current in pu
-        tails_cut = 0
         tail_steps = 0
         tail_starts = []
         for n in range(steps):
-            if n in flips:
-                slot = flips.pop(n)
-                making = []
-            for event in moves:
-                if event["move"] != n:
-                    continue
-                new = [3 * event["breaker"] + p for p in case.breakers[event["breaker"]]["phases"]]
-                if event["action"] == "open":
-                    slot = event["slot"]
-                    members = self.pole_sets[slot][event["set"]]
-                    arcing = [p for p in arcing if p in members] + new
-                else:
-                    members = self.pole_sets[slot][event["set"]]
-                    making += new
-                    flips[n + load_steps] = event["slot"]
+            for breaker, close, number in commands.get(n, []):
+                logic.command(n, breaker, close, number)
+            source = logic.active_slot
+            flipped, event, _, held = logic.begin_step(n)
+            slot = logic.active_slot
+            if logic.missing:
+                raise CaseError(f"the breaker logic asks for a pattern without a slot at {ms(n)}")
+            if flipped:
+                flips.append((n, slot))
+            members = self.pole_sets[slot][pole_set] if pole_set >= 0 and not flipped else ()
+            if flipped or not set(held) <= set(members):
+                pole_set = self.choose_set(source, slot, held, event)
+                members = self.pole_sets[slot][pole_set] if pole_set >= 0 else ()
+            for pole in held:
+                if pole not in members:
+                    raise CaseError(f"pole {pole} is held in slot {slot} at {ms(n)} without a position in its pole set")
+                if members.index(pole) in tails:
+                    raise CaseError(f"pole {pole} arcs at position {members.index(pole)} at {ms(n)}, "
+                                    f"which cuts the tail of pole {tails[members.index(pole)][0]}")
             current = self.partial.sum(axis=0)[:nodes] / 2.0 ** 24
 
-            # Tails, cut where a pole arcs again at their position
-            for pole in arcing + making:
-                if pole in members and members.index(pole) in tails:
-                    del tails[members.index(pole)]
-                    tails_cut += 1
+            # Tails
             for pole, start, real, quadrature in tails.values():
                 tail_steps += 1
-                amount = tail_current(real, quadrature, n - start, n)
+                amount = tail_current(real, quadrature, n - start, n, case.phase_step)
                 (p, q), (at_p, at_q) = self.pole_pairs[pole], self.tails[pole]
                 if at_p:
                     current[p] -= amount
@@ -120,7 +149,7 @@ class Run:
             peak["injection"] = np.maximum(peak["injection"], part)
             z = self.matrices[slot]
             volts = z @ current
-            held = arcing + making
+            arcing_now = set()
             if held:
                 pairs = [self.pole_pairs[p] for p in held]
                 c = incidence(case, pairs)
@@ -130,26 +159,30 @@ class Run:
                 amps = np.linalg.solve(ports, opened)
                 volts = volts - z @ c @ amps
                 peak["arcing"] = max(peak["arcing"], np.max(np.abs(np.concatenate([amps.real, amps.imag]))))
-                theta = phase(n)
-                still = []
+                theta = phase(n, case.phase_step)
+
+                # Zeros of the parted poles, a sign change from the step before
                 for pole, amp in zip(held, amps):
-                    if pole in making:
+                    if logic.state[pole] != ARCING:
                         continue
-                    now = (amp * np.exp(1j * theta)).real
-                    before = last_current.get(pole)
-                    if before is not None and (now < 0) != (before < 0):
-                        interruptions.append((n, pole, before, now))
-                        last_current.pop(pole, None)
+                    rotated = amp * np.exp(1j * theta)
+                    now = rotated.real
+                    if pole in was_arcing and (now < 0) != (last_current[pole] < 0):
+                        interruptions.append((n, pole, last_current[pole], now))
+                        logic.interrupt(pole)
                         pole_zero |= 1 << pole if pole < 32 else 0
-                        if pole not in members:
-                            raise CaseError(f"pole {pole} interrupts outside its pole set")
-                        rotated = amp * np.exp(1j * theta)
-                        tails[members.index(pole)] = (pole, n, rotated.real, rotated.imag)
-                        tail_starts.append(tails[members.index(pole)])
+                        position = members.index(pole)
+                        tails[position] = (pole, n, rotated.real, rotated.imag)
+                        tail_starts.append(tails[position])
                     else:
-                        last_current[pole] = now
-                        still.append(pole)
-                arcing = still
+                        arcing_now.add(pole)
+                        breaker = case.breakers[pole // 3]
+                        if n >= logic.held_since[pole] + breaker["arcing_steps"] - 1:
+                            raise CaseError(f"pole {pole} of {breaker['name']} has no current zero within "
+                                            f"{breaker['arcing_ms']:g} ms of its first held step at "
+                                            f"{ms(logic.held_since[pole])} (its arcing time, 'arcing_ms')")
+                    last_current[pole] = now
+            was_arcing = arcing_now
             peak["voltage"] = max(peak["voltage"], np.max(np.abs(np.concatenate([volts.real, volts.imag]))))
             for e in range(ENGINES):
                 for port, node in enumerate(program.portmap[e]):
@@ -160,12 +193,23 @@ class Run:
             self.partial = pinj_nodes(program, pinj, nodes)
             peak["pinj"] = max(peak["pinj"], np.max(np.abs(np.concatenate([pinj.real, pinj.imag]))))
             if record is not None:
-                record(n, volts, published, slot, list(arcing))
+                record(n, volts, published, slot, sorted(arcing_now))
             history.append(volts)
             tails = {k: tail for k, tail in tails.items() if n + 1 - tail[1] < TAIL_STEPS}
+
+        expected = [flip for flip in self.states.flips if flip[0] < steps]
+        if flips != expected:
+            k = next(k for k in range(len(flips) + 1) if k == len(flips) or k == len(expected)
+                     or flips[k] != expected[k])
+            ran = f"to slot {flips[k][1]} at {ms(flips[k][0])}" if k < len(flips) else "no more"
+            walked = f"to slot {expected[k][1]} at {ms(expected[k][0])}" if k < len(expected) else "no more"
+            raise CaseError(f"the reference run flips {ran} where the walk with the latest zeros flips {walked}, "
+                            f"so the flips depend on when the poles reach their zeros")
         self.peak = peak
         self.interruptions = interruptions
-        self.tails_cut = tails_cut
+        self.tails_cut = 0
         self.tail_steps = tail_steps
         self.tail_starts = tail_starts
+        self.conduct_on = logic.conduct_on
+        self.flips = flips
         return np.array(history)

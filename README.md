@@ -18,7 +18,7 @@ records are in `runs/`.
 This is what CI runs (`.ci/run`, which first installs what it uses). It lints
 the whole design, checks the pin plan and flow settings, runs every unit's
 testbench, the bit-exact model's and the case compiler's tests, the short
-top-level testbench, synthesizes the whole design, packs it for the device
+top-level scenarios, synthesizes the whole design, packs it for the device
 and checks that every planted fault in `tests/mutants/table.csv` is caught.
 Failing checks that are known misses are listed with their reasons in
 `tests/known_misses/`, and any other failure fails the run.
@@ -31,7 +31,8 @@ Outside CI:
 | `make ooc` | out-of-context place and route of a lane, the engines and the links |
 | `make model` | the two Murphi protocol models and their seeded faults (needs the rumur package) |
 | `make tb-full` | the full-length top-level testbench |
-| `make coverage` | line coverage of the RTL by the short and fault scenarios, against 90% |
+| `make tb-separate-trips` | the full-length testbench on the reference case with BK2's trip in its own schedule entry |
+| `make coverage` | line coverage of the RTL by the short, fault and 50 Hz fault scenarios, against 90% |
 | `make four-state` | a short Icarus run of the top level, checking that no control output is unknown after reset |
 | `make gate-smoke` | the synthesized netlist in Verilator: PLL lock, resets, link frames, register reads, SDRAM initialization |
 | `make release` | all of the above from a clean checkout |
@@ -51,14 +52,14 @@ or working tree and the run record they come from.
 |---|---|---|
 | Pin and bank plan | 140 pins checked against the Trellis database, dedicated PLL input and edge-clock route confirmed | `tools/check_pins.py`, `tests/pins/check_clock_routes.sh` at f1c3faf |
 | Protocol models | bank ownership (403,401 states) and register bus (416,499 states) pass, 7 seeded faults caught | `make model` at 62345fc, protocols chapter |
-| Review findings in the model and compiler | 65 patterns refused (R2), 126-node slot with 6 pole sets fits and a seventh is refused (R11), SLG fault 2.7127 pu against 2.7137 pu (R6), pole sets per event (S2) | `tests/compiler` at 1e97267 |
+| Review findings in the model and compiler | 65 patterns refused (R2), 126-node slot with 6 pole sets fits and a seventh is refused (R11), SLG fault 2.7127 pu against 2.7137 pu (R6), pole sets per event (S2), pole sets from the breaker logic's rules with tail positions kept (C2), an event at step 0 refused (C5) | `tests/compiler` at 1e97267, C2 and C5 on the working tree on 6ec61b2 |
 | Accuracy through the clearing | with each run deciding its own zeros all six fall in the same step, and the error is at most 0.037% before the fault, 0.339% with it on, 0.258% through the clearing and 0.035% once settled (bar 0.5%), the same as with aligned decisions; the narrowest decision (pole 0, 3.3% of a step past its tick) is 11 times its fixed-to-double difference; `test_tail` passes 103 of 103 | `runs/accuracy.md`, eleventh run, working tree on 48e2f71; `make unit-model` |
-| Bit-exact comparison through the clearing | the full scenario equals the model at every node, injection and output code for 4,880 steps, through the fault, the flips and all six pole zeros, with device-under-test injections live and the case started by the image at its first flip | `runs/tb-full-03.md` at 7a58518, `runs/tb-full-04.md` at ca4430e (4,879 steps, capture records checked), `doc/spec/testbench.rst` |
+| Bit-exact comparison through the clearing | the full scenario equals the model at every node, injection and output code for 4,880 steps, through the fault, the flips and all six pole zeros, with device-under-test injections live and the case started by the image at its first flip; with BK2's trip in its own entry 6.5 ms after BK1's, 4,879 steps with 0 mismatches through both partings, all six zeros and their tails | `runs/tb-full-03.md` at 7a58518, `runs/tb-full-04.md` at ca4430e (4,879 steps, capture records checked), `runs/tb-separate-trips-01.md` on the working tree on 6ec61b2, `doc/spec/testbench.rst` |
 | Matrix load time | 395.6 µs at 120 nodes and 431.4 µs at 126 nodes with capture and bulk reads at full rate (limits 529 and 578 µs); 395.2 µs in the top-level full scenario with capture on (`runs/tb-full-04.md`) | `tb_sdram_subsystem` at 1e97267, `runs/tb-full-02.md` |
 | Step schedule | V bus at cycles 1,344 to 1,403, injections ready at 1,644, margin 229 cycles (12.2%) to 1,873; 169 cycles (9.0%) at 126 nodes; the reference program's END issues at cycle 1,836 (limit 1,856) and the engines finish by cycle 1,837 in the full scenario | `tb_solver_datapath` (12 lanes, 120 and 126 nodes) and `tb/run.sh full` on the working tree of the shared rounders; `runs/tb-full-02.md` for the earlier schedule |
 | Full place and route | the whole present design routes: run 11 (06b3e41, netlist of 441e975) seeds 4 and 3 with router2 in 98 and 120 minutes, 61,026 TRELLIS_COMB (72%), 44,455 FF, 152 DP16KD, 143 MULT18X18D; the PLL input and edge clocks take their dedicated routes; seeds 1 and 2 were stopped at 1,008 and 381 overused wires; runs 06 to 10 record the steps from 22,682 overused wires | `runs/pnr-11-unit-sites.md`, `runs/pnr-06-congestion-map.md` to `runs/pnr-10-register-file-ram.md` |
 | Unit timing out of context | lane 147.0/144.4 MHz and a group of four lanes with its two shared rounders 121.9/131.7 MHz, compensation unit 122.4/117.6 MHz, engines 103.2 MHz on one seed, output stage 108.3 MHz and demodulator 100.5 MHz on one seed, link cores 160 to 172 and 152 to 158 MHz, SDRAM domain 136 to 150 MHz, host link clk_eth_tx 187.3/186.5/188.3 MHz, all against a clock a third faster than their own | `runs/ooc-units.md`, solver and analog I/O chapters |
-| Top-level testbench, short scenario | 32 of 32 checks pass; every injection, node voltage and output code equals the bit-exact model over the 40 steps compared, with the case started by the image itself at the first flip, capture records read back and checked, clocks, resets of each domain alone and an access after each, link frames, host rules, the first load and flip, bank rules and the safe state | `tb/run.sh short` in the CI run at ca4430e, `doc/spec/testbench.rst` |
+| Top-level testbench, short scenarios | 32 of 32 checks pass; every injection, node voltage and output code equals the bit-exact model over the 40 steps compared, with the case started by the image itself at the first flip, capture records read back and checked, clocks, resets of each domain alone and an access after each, link frames, host rules, the first load and flip, bank rules and the safe state; the first-step scenario (events at steps 1 and 2) passes 32 of 32 and equals the model in 122 steps | `tb/run.sh short` in the CI run at ca4430e, `make tb-short` on the working tree on 6ec61b2 (`runs/tb-first-step-01.md`), `doc/spec/testbench.rst` |
 | Four-state run and post-synthesis smoke test | no unknown control output after reset in Icarus (5 of 5 groups); the synthesized netlist locks its PLLs, sends link frames, answers register reads and initializes the SDRAM (7 of 7) | `make four-state` (64 s) and `make gate-smoke` (18 min) at 8057246; `runs/release-checks-01.md` for the method |
 
 ### Open
@@ -69,7 +70,8 @@ or working tree and the run record they come from.
 | Other clocks and crossings | routed in run 11 (seeds 4 and 3): clk_sdram 97.01 and 80.65 MHz and sclk_tx 93.34 and 95.60 MHz against 100 MHz (missed); sclk_rx 100.99 and 88.71 against 100; clk_eth_tx 129.33 and 127.67 against 125 and eth_rxc 163.35 and 166.47 against 125 (met); on seed 4 three crossings exceed the faster clock's period (13.91 ns against 10 ns, 9.93 and 8.24 ns against 8 ns), each a domain reset routed across the device, and on seed 3 one (14.12 ns); no hold violation printed; no bitstream, because nextpnr stops on a failed clock | `runs/pnr-11-unit-sites.md` |
 | Size | 61,026 TRELLIS_COMB (72%), 44,455 flip-flops (53%), 152 DP16KD and 143 MULT18X18D after packing, against the 50,600-LUT estimate and 88 multipliers; since abeb4b2 (66,283 and 60,668) the shared rounders saved 3,800 logic cells, the snapshot envelopes and LUT-RAM register files about 3,800, and the accumulator RAMs 12,900 flip-flops for 2,300 logic cells | `flow/pack.sh` at 441e975 (run 10), runs 07 to 10 |
 | Release checks not yet run | a bitstream and a four-seed route that meets timing on the routed design, and latency and ramp measurements at full length | |
-| Line coverage | 88.1% of the RTL's lines (5,794 of 6,577) over the short and fault scenarios, below the 90% bar; the capture records are now read back and checked (capture files 97%), and the fine-rotation table stays at 49% because a 60 Hz case reads only 504 of its 1,024 entries | `runs/release-checks-02.md` |
+| Line coverage | 89.7% of the RTL's lines (5,911 of 6,589) over the short, fault and 50 Hz fault scenarios, below the 90% bar by 20 lines; the 50 Hz case takes the fine-rotation table from 49% to 59%, and no scenario drives the digital inputs | `runs/release-checks-03.md` on the working tree on 6ec61b2, `runs/release-checks-02.md` |
+| Accuracy of the 50 Hz case | with each run deciding its own zeros the 50 Hz reference case misses the 0.5% bar (54.37% at node 85, step 3,372), because pole 1's zero lies within 0.1% of a step of a tick and the fixed and double runs decide it a step apart; with shared zeros 0.362% | `runs/release-checks-03.md` on the working tree on 6ec61b2 |
 | Case start | the image starts a case itself, with case step 0 at the tick that flips the initial state in; the waiting steps solve on whichever bank was active at START with the static sources injected, so after an END and a new START, or in a case with static sources, the output stages hold the last waiting step's envelope until step 0's V bus, which no test covers | solver chapter, Case start; `doc/spec/testbench.rst` |
 | Thirteenth lane | not built or closed | |
 | Interface budgets | SDRAM and RGMII budgets rest on assumed figures, not checked against a routed, pinned design | SDRAM and host link chapters |

@@ -7,7 +7,7 @@ non-zero when a check fails or cannot run. Outputs go to
 
 | Target | Script | Takes |
 |---|---|---|
-| `make coverage` | `coverage.sh short fault` | about 5 minutes, the build on 4 cores |
+| `make coverage` | `coverage.sh short fault fault_50hz` | about 9 minutes, the build on 2 to 4 cores |
 | `make four-state` | `four_state.sh +length_us=300` | about 1 minute on one core |
 | `make gate-smoke` | `gate_smoke.sh` (300 µs) | 4 minutes of synthesis, 12 minutes of build on 3 or 4 cores, 30 s of run |
 
@@ -15,7 +15,8 @@ non-zero when a check fails or cannot run. Outputs go to
 
 `coverage.sh` builds the top-level testbench with the same sources and options
 as `tb/run.sh`, adds `--coverage-line`, and runs the named scenarios (`short`
-by default, `make coverage` runs `short fault`). The harness has no coverage
+by default, `make coverage` runs `short fault fault_50hz`), each on the case
+its scenario file names. The harness has no coverage
 call of its own, so `coverage_dump.v` is bound into `tb_top` and writes the
 counters from a final block through `coverage_dump.cpp`. The data of all runs
 are merged by `verilator_coverage` into an lcov file, and `line_coverage.py`
@@ -28,7 +29,7 @@ level never reads fails the check, since the testbench cannot cover it. The
 testbench's own verdicts are printed but do not decide this check, because
 the fault scenario ends before nine of its checks are reached.
 `COVERAGE_CASES` points at ready `case-<scenario>` folders instead of
-compiling the reference case again.
+compiling the cases again.
 
 ## Four-state run
 

@@ -1,7 +1,8 @@
 BUILD ?= build
 SEEDS ?= 1 2 3 4
 
-.PHONY: test lint unit synth pack pnr sizes ooc model release tb-short tb-full mutants coverage four-state gate-smoke emt \
+.PHONY: test lint unit synth pack pnr sizes ooc model release tb-short tb-full tb-separate-trips mutants coverage \
+        four-state gate-smoke emt \
         unit-pins unit-common unit-compiler unit-model unit-solver unit-engine unit-sdram unit-aio unit-eth \
         unit-top
 
@@ -53,7 +54,7 @@ pack: synth
 	OUT=$(BUILD)/synth flow/pack.sh
 
 tb-short:
-	TB_BUILD=$(BUILD)/tb python3 tools/known_misses.py tests/known_misses/tb_short.txt -- tb/run.sh short
+	TB_BUILD=$(BUILD)/tb python3 tools/known_misses.py tests/known_misses/tb_short.txt -- tb/run.sh short first_step
 
 mutants:
 	python3 tools/mutate.py run --timeout 150
@@ -79,13 +80,16 @@ model:
 tb-full:
 	TB_BUILD=$(BUILD)/tb-full tb/run.sh full
 
+tb-separate-trips:
+	TB_BUILD=$(BUILD)/tb-separate-trips tb/run.sh separate_trips
+
 emt:
 	EMT_BUILD=$(BUILD)/emt python3 tools/known_misses.py tests/known_misses/emt.txt -- tests/compiler/emt_run.sh
 
-release: test pnr sizes ooc model tb-full emt coverage four-state gate-smoke
+release: test pnr sizes ooc model tb-full tb-separate-trips emt coverage four-state gate-smoke
 
 # RELEASE CHECKS
-COVERAGE_SCENARIOS ?= short fault
+COVERAGE_SCENARIOS ?= short fault fault_50hz
 
 coverage:
 	COVERAGE_BUILD=$(BUILD)/release_checks/coverage tests/release/coverage.sh $(COVERAGE_SCENARIOS)

@@ -5,7 +5,7 @@ out=${OUT:-build/engine/ooc}
 mkdir -p "$out"
 
 yosys -q -l "$out/synth.log" -p "
-    read_verilog rtl/engine/engine_ram.v rtl/engine/engine_core.v rtl/engine/engine_array.v
+    read_verilog rtl/common/reset_local.v rtl/engine/engine_ram.v rtl/engine/engine_core.v rtl/engine/engine_array.v
     synth_ecp5 -nowidelut -top engine_array -json $out/engine_array.json
     tee -o $out/utilization.txt stat"
 

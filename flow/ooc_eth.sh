@@ -10,7 +10,7 @@ done
 seeds=${*:-1 2}
 
 # SYNTHESIS
-yosys -q -l "$out/eth_host_link.synth.log" -p "read_verilog rtl/common/reset_sync.v rtl/common/cdc_sync2.v \
+yosys -q -l "$out/eth_host_link.synth.log" -p "read_verilog rtl/common/reset_local.v rtl/common/reset_sync.v rtl/common/cdc_sync2.v \
     rtl/common/cdc_pulse.v rtl/common/cdc_handshake.v rtl/common/cdc_async_fifo.v \
     rtl/eth/eth_ebr.v rtl/eth/eth_crc32.v rtl/eth/eth_mac_rx.v rtl/eth/eth_mac_tx.v rtl/eth/eth_rx_frame.v \
     rtl/eth/eth_engine.v rtl/eth/eth_reg_agent.v rtl/eth/eth_bulk_agent.v rtl/eth/eth_mdio.v \

@@ -13,7 +13,7 @@ done
 case $module in
     solver_lane)      files="rtl/solver/solver_lane.v"
                       params="chparam -set LANE 11 solver_lane" ;;
-    solver_array)     files="rtl/solver/solver_array.v rtl/solver/solver_lane.v rtl/solver/solver_round.v"
+    solver_array)     files="rtl/solver/solver_array.v rtl/solver/solver_lane.v rtl/solver/solver_round.v rtl/common/reset_local.v"
                       params="chparam -set LANES 4 solver_array" ;;
     solver_assembler) files="rtl/solver/solver_assembler.v rtl/solver/solver_round.v"
                       params="chparam -set NODES 126 solver_assembler" ;;

@@ -5,7 +5,7 @@ out=${OUT:-build/solver/ooc/solver_core}
 mkdir -p "$out"
 
 yosys -q -l "$out/synth.log" -p "
-    read_verilog -DSYNTHESIS rtl/common/cdc_sync2.v rtl/solver/solver_round.v
+    read_verilog -DSYNTHESIS rtl/common/cdc_sync2.v rtl/common/reset_local.v rtl/solver/solver_round.v
     read_verilog -DSYNTHESIS rtl/solver/solver_lane.v rtl/solver/solver_array.v
     read_verilog -DSYNTHESIS rtl/solver/solver_assembler.v rtl/solver/solver_sine.v
     read_verilog -DSYNTHESIS rtl/solver/solver_comp.v rtl/solver/solver_datapath.v

@@ -306,9 +306,11 @@ A ``clk_solver`` reset returns every register to its reset value, so both
 kinds of unit are disabled and every select, gain and count reads zero. Every
 snapshot entry reads as zero, every window is empty, and a set, a sample or a
 write in the pipeline is dropped. While the reset is asserted no unit reads a sample,
-writes a code or an injection, or acknowledges a register request. A request
-in the first cycle after the reset is acknowledged in the next cycle, and a
-frame request in that cycle starts a set as soon as the phase is valid again.
+writes a code or an injection, or acknowledges a register request. Each unit
+leaves reset on the second edge after the domain reset falls, through its own
+copy of it. A request in the first cycle after that is acknowledged in the
+next cycle, and a frame request in that cycle starts a set as soon as the
+phase is valid again.
 
 Registers
 ---------

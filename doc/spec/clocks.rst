@@ -121,14 +121,119 @@ Domain           Reset             Lock source                     Request bit
 ``sclk_rx``      input link        own loss-of-link detection      none
 ===============  ================  ==============================  =====================
 
+Reset distribution
+------------------
+
+The domain resets drive registered copies only. Every unit takes its own
+copy of each domain reset that it uses, at its top (``reset_local``), and
+its logic and the near side of its crossings are reset from that copy. A copy
+is asserted asynchronously with the domain reset and released on the second
+edge of the domain clock after it, so the domain reset net has a few loads
+and a whole period of its own clock, and each copy's net stays inside its
+unit. Synthesis keeps the copies apart, because merged copies would fan out
+across the device again. A unit spread over the device takes one copy per
+part (a row group of lanes, an engine core). The units and parts with their
+own copy are:
+
+===============  =================================================================
+Domain           Units with their own copy
+===============  =================================================================
+``clk_solver``   scheduler, breaker logic, supervisor, digital lines, solve
+                 sequencing, injection assembler, compensation unit, each row
+                 group of lanes with its rounders, lane readout, engine sequencer,
+                 each engine core, output stages, demodulator, register decode,
+                 heartbeat monitors, the solver side of the SDRAM subsystem, of
+                 each link and of the host link
+``clk_sdram``    SDRAM subsystem, the SDRAM side of the host link
+``sclk_tx``      each output link
+``clk_eth_tx``   host link transmit side
+``clk_eth_rx``   host link receive side
+===============  =================================================================
+
+Every copy is taken from the domain reset itself and never from another
+copy, so every unit of a domain leaves reset on the same edge, the second
+after the domain reset falls. The input link is released by its own
+``reset_sync`` on the card clock, as before. The reset control block and the
+PHY reset see only power-up and PLL lock, through synchronizers of their own
+that serve one unit each, and take no copy.
+
 A reset of either side of a crossing resets the whole crossing cell, and
-neither side leaves reset until both have entered it. The cell refuses every
-transfer while either side is in reset, and for two cycles of its own clock
-after both resets have fallen. A transfer offered in the first cycle after a
-domain's reset falls is therefore refused and must be offered again. One
-offered in the first cycle the cell accepts is delivered. Words in a crossing
-when it is reset are discarded, and no word from before the reset is ever
-delivered after it.
+neither side leaves reset until both have entered it. Each side of the cell
+is held by a ``reset_sync`` on its own clock, set by its own unit's reset or
+by a registered copy of the other side's reset. That copy is a
+``reset_local`` on the other side's clock, placed in the cell, so the timed
+path from the other domain is a short route inside the cell and not the
+other unit's reset net. The same holds for the synchronizers that show one
+domain's reset to another (the host link's peer resets, and the SDRAM
+subsystem's loader cut and SDRAM reset). The copy and both synchronizers are
+set asynchronously, so either reset puts both sides in reset at once,
+without a clock edge. A side leaves reset only on an edge of its own clock
+after its own reset and the copy have both fallen. The copies therefore add
+release delay only, and the order holds: no side can leave before both have
+entered, since entering takes no edge.
+
+A crossing refuses every transfer while either side is in reset. After a
+reset of one side alone, that side opens on the third edge of its own clock
+after its unit's reset falls. The other side opens on the third edge of its
+own clock after the cell's copy falls, which is on the second edge of the
+reset side's clock. A transfer offered in
+the first cycle after a unit leaves reset is therefore refused and must be
+offered again. One offered in the first cycle the cell accepts is delivered.
+Words in a crossing when it is reset are discarded, and no word from before
+the reset is ever delivered after it.
+
+Every reset is asserted without a clock edge, within the routed delay of its
+net. The release is counted in edges after the source falls (request bit or
+PLL lock), for a reset of domain D whose crossings have their other side on
+clock E:
+
+====================================  ==========================================  =======================
+Reset                                 Released on                                 At most, D = 75 MHz
+====================================  ==========================================  =======================
+domain reset (``rst_solver`` and so   2nd edge of D                               26.7 ns
+on)
+unit copy, a unit's logic             2nd edge of D after the domain reset        53.3 ns
+crossing side on D                    2nd edge of D after the unit copy           80.0 ns
+crossing side on E, peer-reset level  2nd edge of D after the unit copy (the      80.0 ns and two
+                                      cell's copy), then 2nd edge of E            periods of E
+====================================  ==========================================  =======================
+
+Two edges take 20 ns at 100 MHz and 16 ns at 125 MHz.
+
+Registers without a reset
+-------------------------
+
+Datapath registers that are loaded before every use carry no reset, which
+frees their set/reset routing and lets the packer place them with flops of
+any reset net. Control state, valid bits, counters and every register whose
+reset value can be seen at a port or register keep their reset, so the
+effect of each domain's reset below is unchanged.
+
+=========================  ============================================  ==============================================
+Unit                       Registers without a reset                     Why none is needed
+=========================  ============================================  ==============================================
+output link core           16 staged samples, 16 last samples sent       a set goes out only once all 16 channels are
+                                                                         staged in order, and the ramp starts only from
+                                                                         a live frame, which has written every last
+                                                                         sample
+input link core            16 frame samples, FIFO word                   samples leave only after their frame's CRC has
+                                                                         passed, with all 16 written, and the word only
+                                                                         with its write
+phase tracker              held step number, phase and ``PHASE_STEP``,   loaded by the multiply before ``held_ok`` is
+                           multiplier, phase outputs                     set, and the phase is used only in the cycles
+                                                                         that ``cycle_valid`` announces
+output stage               sample word                                   written to the FIFO only with ``sample_we``
+capture record             status and voltage snapshot                   loaded at the start of every record and read
+                                                                         only while it is sent
+register-bus sequencers    request fields, reply words, bus address      loaded in the states that use them
+                           and data, store addresses and data
+host-link controller       frame fields, request and reply words,        loaded in the states that use them, or every
+                           header words and sums, buffer write port      cycle where a registered strobe qualifies them
+receive parser             header fields, checksums, buffer write        the sums are cleared by the first byte of each
+                           port, slot descriptor words                   frame, and the fields are loaded as their bytes
+                                                                         pass
+transmit MAC               buffer words, their CRC shares, frame length  read only in the states after their loads
+=========================  ============================================  ==============================================
 
 Effect of one domain's reset
 ----------------------------
@@ -174,8 +279,12 @@ Crossings
 ---------
 
 Gray-coded pointers and handshake data must have a routed delay below one
-period of the destination clock. Every crossing uses one of the cells in
-``rtl/common``.
+period of the destination clock, and so must the route from a cell's reset
+copy to the other side's synchronizer. nextpnr times a flip-flop's set/reset
+input like a data input and reports only the worst path of each clock pair,
+so a long reset route between two domains hides every data path behind it.
+The timing check bounds the worst path of each pair by the faster clock's
+period. Every crossing uses one of the cells in ``rtl/common``.
 
 ====================================  ================================  ==================================
 Crossing                              Domains                           Cell
@@ -197,6 +306,8 @@ PPS                                   pin to ``clk_solver``             ``cdc_sy
 Heartbeats                            pins to ``clk_solver``            ``cdc_sync2``
 Isolated inputs                       pins to ``clk_solver``            ``cdc_sync2`` (32 bits)
 PLL lock, reset request bits          to every domain                   ``reset_sync``
+Other side's reset in every cell      each pair of the cells above      ``reset_local`` in the cell, then
+above, peer-reset levels                                                ``reset_sync`` or ``cdc_sync2``
 ====================================  ================================  ==================================
 
 The FIFOs need ``DEPTH_LOG2`` of at least 2, and their storage is read
@@ -210,8 +321,14 @@ Tests
 ``tests/common/run.sh`` runs the FIFO and handshake testbenches in Icarus at
 two clock ratios, each clock drifting by a few percent. Each run resets one
 side alone at a random point in the traffic, twelve times for the FIFO and
-sixteen for the handshake. Words carry the number of resets so far and their
-order within that epoch, so the testbench catches a lost, duplicated or stale
-word. It also checks that a transfer is refused during a reset and in the
-first cycle after it, and that the first transfer accepted after each reset is
-delivered.
+sixteen for the handshake, for one to four cycles of its clock (one to three
+for the handshake). Words carry the number of resets so far and their order
+within that epoch, so the testbench
+catches a lost, duplicated or stale word. It also checks that both sides
+enter reset at once, that a transfer is refused during a reset and until the
+release edges above, and that each side's first access in its first open
+cycle is delivered. After a reset of the read side (of the destination) the
+write side (the source) must stay closed until the copy has fallen and two of
+its own edges have passed. After a reset of the FIFO's write side the read
+side asks for a word in every cycle from the copy's fall, and its first word
+must be the first one written after the reset.

@@ -278,8 +278,10 @@ host sets it.
 ``P``, ``D``, ``V`` and the program keep their contents through a reset, as
 EBR contents can't be cleared without a walk of their own. The host reloads
 ``D`` with the initial states and the port maps before it sets ``RUN``
-again. A register
-request during reset is lost, and one in the first cycle after it is served.
+again. The array and each engine leave reset on the second edge after the
+domain reset falls, through their own copies of it. A register request during
+reset is lost, and one in the first cycle after the array leaves reset is
+served.
 
 Register map
 ------------
@@ -535,7 +537,8 @@ a node.
        the held ``P`` entry through ``b`` only
    * - ``control``
      - overrun, a refused ``pinj_rd``, a reset in mid-run and accesses in the
-       first cycle after it, the map loaded with 127 by the reset
+       first cycle after the array leaves it, the map loaded with 127 by the
+       reset
    * - ``reset``
      - three resets one instruction apart while ``STD``, ``STZ`` and ``INJ``
        fill the issue register and every stage, each followed by a read of

@@ -454,6 +454,11 @@ active high, asserted asynchronously and released synchronously.
    * - ``reset_sync``
      - ``clk``, ``rst_in``, ``rst_out``
      - asynchronous assertion, release after two ``clk`` edges
+   * - ``reset_local``
+     - ``clk``, ``rst_in``, ``rst_out``
+     - registered copy of a reset of the ``clk`` domain, asynchronous
+       assertion, release after two ``clk`` edges, kept apart from other
+       copies by synthesis
    * - ``cdc_sync2 #(WIDTH)``
      - ``clk``, ``rst``, ``d``, ``q``
      - two-flop synchronizer for quasi-static bits
@@ -474,5 +479,7 @@ active high, asserted asynchronously and released synchronously.
 
 A reset of either side of ``cdc_async_fifo`` or ``cdc_handshake`` resets the
 whole cell, and neither side leaves reset until both sides have entered it.
-While either side is in reset the cell shows ``wr_full`` (``src_busy``) and
-``rd_empty`` (no ``dst_valid``), so no transfer is accepted.
+Each side sees the other side's reset through a ``reset_local`` copy inside
+the cell. While either side is in reset the cell shows ``wr_full``
+(``src_busy``) and ``rd_empty`` (no ``dst_valid``), so no transfer is
+accepted. The release edges are given in the clock chapter.

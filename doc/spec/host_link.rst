@@ -291,7 +291,7 @@ Crossings
    * - peer reset levels
      - each of ``rst_solver``, ``rst_sdram`` into ``clk_eth_tx``, and
        ``rst_eth_tx`` into the other two
-     - ``cdc_sync2``
+     - ``reset_local`` on the reset's own clock, then ``cdc_sync2``
    * - host activity
      - ``clk_eth_tx`` to ``clk_solver``
      - ``cdc_pulse``

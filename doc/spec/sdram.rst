@@ -308,7 +308,8 @@ cut by ``load_abort``, by a flip or by a reset of either domain resets the
 whole loader crossing (command handshake and data FIFO) and clears the standby
 tag. The breaker logic then asks for its target again. An abort drives the
 solver-side reset input of both crossing cells for one cycle, and the SDRAM
-side sees the same reset through a ``reset_sync``, drops its buffer and any
+side sees the same reset through a registered copy and a ``reset_sync``,
+drops its buffer and any
 reads in flight, and waits for the next command. A load id of two bits, echoed
 in the control words, keeps a start that was sent just before a cut from being
 taken for the next load. After an SDRAM-domain reset the library is invalid,
@@ -505,10 +506,10 @@ Resets and crossings
      - ``cdc_async_fifo`` (17 bits, 32 deep)
    * - solver side of the loader crossing in reset
      - solver to SDRAM
-     - ``reset_sync``
+     - ``reset_local`` on ``clk_solver``, then ``reset_sync``
    * - SDRAM domain in reset
      - SDRAM to solver
-     - ``reset_sync``
+     - ``reset_local`` on ``clk_sdram``, then ``reset_sync``
    * - library valid, case running
      - both ways, quasi-static
      - ``cdc_sync2``
@@ -563,7 +564,8 @@ registers pack into 39 IOLOGIC tiles on a trial placement of the right banks.
        at full rate, a load from an invalid library, a request while busy, an
        abort, a solver-domain reset and an SDRAM-domain reset in mid-load,
        resets of each domain in mid-capture, an access in the first cycle
-       after each reset, refused and accepted library writes, the capture
+       after the subsystem leaves each reset (the second edge after the
+       domain reset falls), refused and accepted library writes, the capture
        ring content, and bulk reads of records being written
 
 The SDRAM model folds the upper address bits into 4 M words, and the tests

@@ -1347,7 +1347,8 @@ The testbenches in ``tests/solver`` are self-checking and run with
        ``rshr(W U, 17)`` with ``PORT_SHIFT`` 17, ``pole_zero`` against the sign rule
        applied to the datapath's signs in every cycle, the capture status, the
        registered event lookup, a reset in the middle of the solve with a
-       register read in the first cycle after it, the running tails of the
+       register read in the first cycle after the blocks leave reset, the
+       running tails of the
        trip against its pole zeros in every step and ``TAILS`` after the
        clearing and after the reset
    * - ``tb_solver_breaker``

@@ -20,13 +20,20 @@ module cdc_async_fifo #(
 
     // CROSSING RESET
     // Both pointers return to zero together. A one-sided reset would leave
-    // the other pointer in place and expose stale words.
-    wire crossing_rst = wr_rst | rd_rst;
+    // the other pointer in place and expose stale words. Each side sees the
+    // other side's reset through a registered copy kept in this cell, which
+    // keeps the path between the domains short. The copy is set without a
+    // clock, so both sides still enter reset at once.
+    wire wr_rst_copy;
+    wire rd_rst_copy;
     wire wr_hold;
     wire rd_hold;
 
-    reset_sync wr_reset (.clk(wr_clk), .rst_in(crossing_rst), .rst_out(wr_hold));
-    reset_sync rd_reset (.clk(rd_clk), .rst_in(crossing_rst), .rst_out(rd_hold));
+    reset_local wr_copy (.clk(wr_clk), .rst_in(wr_rst), .rst_out(wr_rst_copy));
+    reset_local rd_copy (.clk(rd_clk), .rst_in(rd_rst), .rst_out(rd_rst_copy));
+
+    reset_sync wr_reset (.clk(wr_clk), .rst_in(wr_rst | rd_rst_copy), .rst_out(wr_hold));
+    reset_sync rd_reset (.clk(rd_clk), .rst_in(rd_rst | wr_rst_copy), .rst_out(rd_hold));
 
     // STORAGE
     // The read side keeps two copies, one addressed by the read pointer and

@@ -14,14 +14,19 @@ module cdc_handshake #(
 );
 
     // CROSSING RESET
-    // The OR puts both sides in reset at once, without a clock, and each side
-    // leaves it two of its own edges after the last reset falls.
-    wire crossing_rst = src_rst | dst_rst;
+    // Either reset puts both sides in reset at once, without a clock. Each
+    // side sees the other side's reset through a registered copy kept in this
+    // cell, which keeps the path between the domains short.
+    wire src_rst_copy;
+    wire dst_rst_copy;
     wire src_hold;
     wire dst_hold;
 
-    reset_sync src_reset (.clk(src_clk), .rst_in(crossing_rst), .rst_out(src_hold));
-    reset_sync dst_reset (.clk(dst_clk), .rst_in(crossing_rst), .rst_out(dst_hold));
+    reset_local src_copy (.clk(src_clk), .rst_in(src_rst), .rst_out(src_rst_copy));
+    reset_local dst_copy (.clk(dst_clk), .rst_in(dst_rst), .rst_out(dst_rst_copy));
+
+    reset_sync src_reset (.clk(src_clk), .rst_in(src_rst | dst_rst_copy), .rst_out(src_hold));
+    reset_sync dst_reset (.clk(dst_clk), .rst_in(dst_rst | src_rst_copy), .rst_out(dst_hold));
 
     // SOURCE
     reg             request;

@@ -10,13 +10,18 @@ module cdc_pulse (
 
     // CROSSING RESET
     // Either reset clears both toggles. A one-sided reset would leave the
-    // toggles unequal and emit a pulse that was never sent.
-    wire crossing_rst = src_rst | dst_rst;
+    // toggles unequal and emit a pulse that was never sent. The other side's
+    // reset comes from a registered copy kept in this cell.
+    wire src_rst_copy;
+    wire dst_rst_copy;
     wire src_hold;
     wire dst_hold;
 
-    reset_sync src_reset (.clk(src_clk), .rst_in(crossing_rst), .rst_out(src_hold));
-    reset_sync dst_reset (.clk(dst_clk), .rst_in(crossing_rst), .rst_out(dst_hold));
+    reset_local src_copy (.clk(src_clk), .rst_in(src_rst), .rst_out(src_rst_copy));
+    reset_local dst_copy (.clk(dst_clk), .rst_in(dst_rst), .rst_out(dst_rst_copy));
+
+    reset_sync src_reset (.clk(src_clk), .rst_in(src_rst | dst_rst_copy), .rst_out(src_hold));
+    reset_sync dst_reset (.clk(dst_clk), .rst_in(dst_rst | src_rst_copy), .rst_out(dst_hold));
 
     // SOURCE
     reg toggle;

@@ -52,6 +52,14 @@ module engine_array (
 
     localparam [10:0] ENGINE_START_RESET = 11'd1356;
 
+    // RESETS
+    // The sequencer and each engine take their own copy of the domain reset,
+    // so an engine's reset net stays inside its quarter of the row.
+    wire       rst_sequencer;
+    wire [3:0] rst_engine;
+
+    reset_local sequencer_reset (.clk(clk), .rst_in(rst), .rst_out(rst_sequencer));
+
     // CONTROL REGISTERS
     reg         run;
     reg  [10:0] engine_start;
@@ -80,8 +88,8 @@ module engine_array (
     wire        start     = arm_now && !walk_active &&
                             step_cycle == engine_start - 11'd3;
 
-    always @(posedge clk or posedge rst)
-        if (rst) begin
+    always @(posedge clk or posedge rst_sequencer)
+        if (rst_sequencer) begin
             armed          <= 1'b0;
             done           <= 1'b0;
             fetching       <= 1'b0;
@@ -141,8 +149,8 @@ module engine_array (
     reg  [3:0]  stage_op  [0:10];
     integer     k;
 
-    always @(posedge clk or posedge rst)
-        if (rst)
+    always @(posedge clk or posedge rst_sequencer)
+        if (rst_sequencer)
             stage_valid <= 11'd0;
         else
             stage_valid <= {stage_valid[9:0], issue_core};
@@ -252,8 +260,8 @@ module engine_array (
         endcase
     end
 
-    always @(posedge clk or posedge rst)
-        if (rst) begin
+    always @(posedge clk or posedge rst_sequencer)
+        if (rst_sequencer) begin
             req_pending     <= 1'b0;
             reg_ack         <= 1'b0;
             read_phase      <= 2'd0;
@@ -367,8 +375,8 @@ module engine_array (
                             asm_q       ? {2'b00, asm_addr_q} :
                                           {1'b1, fifo_wr};
 
-    always @(posedge clk or posedge rst)
-        if (rst) begin
+    always @(posedge clk or posedge rst_sequencer)
+        if (rst_sequencer) begin
             walk_active <= 1'b1;
             walk_addr   <= 7'd0;
             fifo_wr     <= 8'd0;
@@ -405,9 +413,11 @@ module engine_array (
     genvar e;
     generate
         for (e = 0; e < 4; e = e + 1) begin : engine
+            reset_local engine_reset (.clk(clk), .rst_in(rst), .rst_out(rst_engine[e]));
+
             engine_core core (
                 .clk         (clk),
-                .rst         (rst),
+                .rst         (rst_engine[e]),
                 .issue_valid (issue_core),
                 .issue_word  (issue_word[63:20]),
                 .pole_word   (pole_word2),
@@ -449,8 +459,8 @@ module engine_array (
     reg  [7:0]  hold_dst;
     wire [1:0]  send_engine = 2'd0 - words_left[1:0];
 
-    always @(posedge clk or posedge rst)
-        if (rst) begin
+    always @(posedge clk or posedge rst_sequencer)
+        if (rst_sequencer) begin
             words_left <= 3'd0;
             ibus_valid <= 1'b0;
         end else begin

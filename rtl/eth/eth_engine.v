@@ -368,15 +368,9 @@ module eth_engine #(
             take_frame         <= 1'b0;
             kind               <= 2'd0;
             arp                <= 1'b0;
-            own_port           <= 16'd0;
             slot               <= 1'b0;
-            peer_mac           <= 48'd0;
-            peer_ip            <= 32'd0;
-            peer_port          <= 16'd0;
-            payload_data_bytes <= 16'd0;
             word_index         <= 10'd0;
             fetch_addr         <= 11'd0;
-            fetched            <= 32'd0;
             word_open          <= 1'b0;
             word_read          <= 1'b0;
             word_write         <= 1'b0;
@@ -390,10 +384,6 @@ module eth_engine #(
             word_length_ok     <= 2'b00;
             word_address_ok    <= 1'b0;
             payload_empty      <= 1'b0;
-            number             <= 32'd0;
-            op                 <= 8'd0;
-            address            <= 16'd0;
-            argument           <= 32'd0;
             count              <= 9'd0;
             domain             <= 1'b0;
             domain_reset       <= 1'b0;
@@ -433,7 +423,6 @@ module eth_engine #(
             echo_halves        <= 2'b00;
             reply_op_ok        <= 1'b0;
             reply_end          <= 10'd0;
-            reply_slot         <= 10'd21;
             reply_started      <= 1'b0;
             reply_at_header    <= 1'b0;
             reply_at_echo      <= 1'b0;
@@ -443,17 +432,10 @@ module eth_engine #(
             bulk_serial        <= 4'd0;
             result_held        <= 1'b0;
             draining           <= 1'b1;
-            result_word        <= 18'd0;
             result_data        <= 1'b0;
             result_status      <= 1'b0;
             result_drop        <= 1'b0;
             result_stale       <= 1'b0;
-            result_value       <= 16'd0;
-            bulk_reply_bytes   <= 11'd0;
-            checksum           <= 16'd0;
-            ip_total           <= 16'd0;
-            udp_total          <= 16'd0;
-            reply_word         <= 33'd0;
             reply_index        <= 10'd0;
             wait_cycles        <= 18'd0;
             bulk_final         <= 10'd0;
@@ -464,41 +446,18 @@ module eth_engine #(
             header_index       <= 5'd0;
             header_at          <= 21'd1;
             udp_bytes          <= 11'd0;
-            checksum_sum       <= 20'd0;
-            checksum_fold      <= 17'd0;
             frame_release      <= 1'b0;
             rx_addr            <= 11'd0;
             request_valid      <= 2'b00;
-            request_data       <= 33'd0;
             command_wr_en      <= 1'b0;
-            command_wr_data    <= 18'd0;
             tx_start           <= 1'b0;
-            tx_length          <= 11'd0;
             put_reply          <= 1'b0;
-            reply_put_addr     <= 10'd0;
-            reply_put_high     <= 16'd0;
-            reply_put_low      <= 16'd0;
             put_local          <= 1'b0;
-            local_put_addr     <= 10'd0;
-            local_put_high     <= 16'd0;
-            local_put_low      <= 16'd0;
             put_bulk           <= 1'b0;
-            bulk_put_addr      <= 10'd0;
-            bulk_put_data      <= 16'd0;
             put_header         <= 1'b0;
-            header_put_addr    <= 5'd0;
             put_header_late    <= 1'b0;
-            header_late_addr   <= 5'd0;
-            header_peer        <= 16'd0;
-            header_fields      <= 16'd0;
-            header_fixed       <= 16'd0;
-            header_data        <= 16'd0;
-            peer_ip_sum        <= 17'd0;
             second_half        <= 1'b0;
-            low_half           <= 16'd0;
             tx_we              <= 1'b0;
-            tx_waddr           <= 10'd0;
-            tx_wdata           <= 16'd0;
             host_request       <= 1'b0;
             session_open       <= 2'b00;
         end else begin
@@ -524,7 +483,6 @@ module eth_engine #(
             // until the next, so reply_word is loaded every cycle and the
             // pipeline follows reply_valid. Words that arrive outside the
             // wait are dropped.
-            reply_word        <= reply_in;
             reply_fresh       <= reply_valid[domain] && state[B_REG_WAIT];
             reply_checked     <= reply_fresh;
             reply_ready       <= reply_checked;
@@ -540,7 +498,6 @@ module eth_engine #(
             reply_finish      <= !reply_word[32] && reply_started && !echo_wrong && reply_at_end;
 
             // INDEX AND STATUS FLAGS
-            reply_slot      <= 10'd21 + {reply_index[8:0], 1'b0};
             reply_started   <= reply_index != 10'd0;
             reply_at_header <= reply_index == 10'd1;
             reply_at_echo   <= reply_index == 10'd3;
@@ -586,15 +543,10 @@ module eth_engine #(
 
             // REQUEST WORDS
             send_final   <= sent == send_last;
-            request_data <= send_number   ? {1'b1, number} :
-                            send_header   ? {1'b0, op, 8'd0, address} :
-                            send_argument ? {1'b0, argument} : {1'b0, fetched};
 
             // A data word is taken every second cycle at most, so the flag
             // has settled before it is used.
             bulk_last        <= bulk_index == bulk_final;
-            bulk_reply_bytes <= argument[10:0] + 11'd12;
-            command_wr_data  <= state[B_BULK_DATA] ? {TAG_DATA, rx_data[7:0], rx_data[15:8]} : command_word;
 
             // RESULT WORDS
             // The FIFO shows its head until the read, so result_word is
@@ -602,40 +554,15 @@ module eth_engine #(
             // held.
             draining      <= !state[B_BULK_CMD] && !state[B_BULK_DATA];
             result_held   <= result_rd_en;
-            result_word   <= result_rd_data;
             result_data   <= result_held && result_tag == TAG_DATA;
             result_status <= result_held && result_tag == TAG_STATUS && result_current;
             result_drop   <= result_held && result_tag == TAG_DROP && result_current;
             result_stale  <= result_held && result_tag[1] && !result_current;
-            result_value  <= {result_word[7:0], result_word[15:8]};
 
-            // HEADER WORDS
-            peer_ip_sum      <= {1'b0, peer_ip[31:16]} + {1'b0, peer_ip[15:0]};
-            header_peer      <= ({16{header_at[0] | (arp & header_at[16])}} & peer_mac[47:32]) |
-                                ({16{header_at[1] | (arp & header_at[17])}} & peer_mac[31:16]) |
-                                ({16{header_at[2] | (arp & header_at[18])}} & peer_mac[15:0]) |
-                                ({16{arp ? header_at[19] : header_at[15]}} & peer_ip[31:16]) |
-                                ({16{arp ? header_at[20] : header_at[16]}} & peer_ip[15:0]);
-            header_fields    <= ({16{!arp & header_at[8]}}  & ip_total) |
-                                ({16{!arp & header_at[12]}} & checksum) |
-                                ({16{!arp & header_at[17]}} & own_port) |
-                                ({16{!arp & header_at[18]}} & peer_port) |
-                                ({16{!arp & header_at[19]}} & udp_total);
-            header_fixed     <= header_constant_word;
-            header_data      <= header_peer | header_fields | header_fixed;
-            put_header_late  <= put_header;
-            header_late_addr <= header_put_addr;
-
-            // WRITE PORT
-            second_half <= pair_busy;
-            low_half    <= put_reply ? reply_put_low : local_put_low;
-            tx_we       <= second_half | put_reply | put_local | put_bulk | put_header_late;
-            tx_waddr    <= second_half ? tx_waddr + 10'd1 :
-                           ({10{put_reply}} & reply_put_addr) | ({10{put_local}} & local_put_addr) |
-                           ({10{put_bulk}} & bulk_put_addr) | {5'd0, {5{put_header_late}} & header_late_addr};
-            tx_wdata    <= ({16{second_half}} & low_half) | ({16{put_reply}} & reply_put_high) |
-                           ({16{put_local}} & local_put_high) | ({16{put_bulk}} & bulk_put_data) |
-                           ({16{put_header_late}} & header_data);
+            // WRITE STROBES
+            put_header_late <= put_header;
+            second_half     <= pair_busy;
+            tx_we           <= second_half | put_reply | put_local | put_bulk | put_header_late;
 
             (* parallel_case *)
             case (1'b1)
@@ -645,12 +572,7 @@ module eth_engine #(
                 reply_index        <= 10'd0;
                 kind               <= frame_kind;
                 arp                <= frame_kind == KIND_ARP;
-                own_port           <= (frame_kind == KIND_REG) ? REG_PORT : BULK_PORT;
                 slot               <= frame_slot;
-                peer_mac           <= frame_mac;
-                peer_ip            <= frame_ip;
-                peer_port          <= frame_port;
-                payload_data_bytes <= frame_length - 16'd12;
                 header_index       <= 5'd0;
                 header_at          <= 21'd1;
                 udp_bytes          <= 11'd0;
@@ -678,13 +600,10 @@ module eth_engine #(
             state[B_FETCH_WAIT]:
                 state <= E_FETCH_TAKE;
 
-            state[B_FETCH_TAKE]: begin
-                fetched[15:0] <= rx_data;
-                state         <= E_FETCH_DONE;
-            end
+            state[B_FETCH_TAKE]:
+                state <= E_FETCH_DONE;
 
             state[B_FETCH_DONE]: begin
-                fetched[31:16] <= rx_data;
                 fetch_addr     <= fetch_addr + 11'd2;
                 state          <= fetch_return;
             end
@@ -694,10 +613,8 @@ module eth_engine #(
                 word_index <= word_index + 10'd1;
                 state      <= E_FETCH_LOW;
                 case (word_index[1:0])
-                2'd0: number <= fetched;
+                2'd0: ;
                 2'd1: begin
-                    op           <= fetched[31:24];
-                    address      <= fetched[15:0];
                     is_open      <= word_open;
                     is_read      <= word_read;
                     is_write     <= word_write;
@@ -705,7 +622,6 @@ module eth_engine #(
                     domain       <= word_bulk_open || word_in_block_c;
                 end
                 default: begin
-                    argument        <= fetched;
                     count           <= fetched[8:0];
                     short_ok        <= payload_empty;
                     count_range_ok  <= &word_count_ok;
@@ -771,9 +687,6 @@ module eth_engine #(
                     // keep the checks off the write path. The reply that is
                     // sent rewrites every place up to its end afterwards.
                     put_reply      <= 1'b1;
-                    reply_put_addr <= reply_first ? 10'd21 : reply_slot;
-                    reply_put_high <= reply_word[31:16];
-                    reply_put_low  <= reply_word[15:0];
                     if (reply_begin)
                         reply_index <= 10'd1;
                     else if (reply_restart)
@@ -798,10 +711,8 @@ module eth_engine #(
                 word_index <= word_index + 10'd1;
                 state      <= E_FETCH_LOW;
                 case (word_index[1:0])
-                2'd0: number <= fetched;
+                2'd0: ;
                 2'd1: begin
-                    op              <= fetched[31:24];
-                    argument        <= fetched;
                     is_open         <= 1'b0;
                     is_read         <= word_bulk_read;
                     is_write        <= word_bulk_write;
@@ -887,8 +798,6 @@ module eth_engine #(
                     state <= E_DROP;
                 else if (result_data) begin
                     put_bulk      <= 1'b1;
-                    bulk_put_addr <= 10'd27 + bulk_index;
-                    bulk_put_data <= result_value;
                     bulk_index    <= bulk_index + 10'd1;
                 end else if (result_status) begin
                     status <= {4'd0, result_value[11:8]};
@@ -910,21 +819,6 @@ module eth_engine #(
                 if (local_ready && !pair_busy) begin
                     reply_index    <= reply_index + 10'd1;
                     put_local      <= 1'b1;
-                    // reply_index runs from 0 to 3 here
-                    local_put_addr <= 10'd21 + {7'd0, reply_index[1:0], 1'b0};
-                    if (kind == KIND_REG)
-                        case (reply_index[1:0])
-                        2'd0: begin local_put_high <= number[31:16]; local_put_low <= number[15:0]; end
-                        2'd1: begin local_put_high <= {op, status}; local_put_low <= 16'd0; end
-                        2'd2: begin local_put_high <= 16'd0; local_put_low <= 16'd0; end
-                        default: begin local_put_high <= argument[31:16]; local_put_low <= argument[15:0]; end
-                        endcase
-                    else
-                        case (reply_index[1:0])
-                        2'd0: begin local_put_high <= number[31:16]; local_put_low <= number[15:0]; end
-                        2'd1: begin local_put_high <= {op, status}; local_put_low <= argument[15:0]; end
-                        default: begin local_put_high <= fetched[31:16]; local_put_low <= fetched[15:0]; end
-                        endcase
                     if (local_last) begin
                         state     <= E_SUM;
                         udp_bytes <= (kind == KIND_REG) ? 11'd16 :
@@ -933,33 +827,22 @@ module eth_engine #(
                 end
 
             // IP CHECKSUM
-            state[B_SUM]: begin
-                checksum_sum <= HEADER_CONSTANT + {3'd0, peer_ip_sum};
-                ip_total     <= {5'd0, udp_bytes} + 16'd28;
-                udp_total    <= {5'd0, udp_bytes} + 16'd8;
-                state        <= E_SUM_LENGTH;
-            end
+            state[B_SUM]:
+                state <= E_SUM_LENGTH;
 
-            state[B_SUM_LENGTH]: begin
-                checksum_sum <= checksum_sum + {9'd0, udp_bytes};
-                state        <= E_FOLD;
-            end
+            state[B_SUM_LENGTH]:
+                state <= E_FOLD;
 
-            state[B_FOLD]: begin
-                checksum_fold <= {1'b0, checksum_sum[15:0]} + {13'd0, checksum_sum[19:16]};
-                state    <= E_COMPLEMENT;
-            end
+            state[B_FOLD]:
+                state <= E_COMPLEMENT;
 
-            state[B_COMPLEMENT]: begin
-                checksum <= ~(checksum_fold[15:0] + {15'd0, checksum_fold[16]});
-                state    <= E_HEADER;
-            end
+            state[B_COMPLEMENT]:
+                state <= E_HEADER;
 
             // header_data is the word of this cycle's index two cycles on.
             state[B_HEADER]:
                 if (!pair_busy) begin
                     put_header      <= 1'b1;
-                    header_put_addr <= header_index;
                     header_index    <= header_index + 5'd1;
                     header_at       <= {header_at[19:0], 1'b0};
                     if (header_at[20])
@@ -968,7 +851,6 @@ module eth_engine #(
 
             state[B_SEND]: begin
                 tx_start      <= 1'b1;
-                tx_length     <= (kind == KIND_ARP) ? 11'd42 : udp_bytes + 11'd42;
                 frame_release <= 1'b1;
                 state         <= E_IDLE;
             end
@@ -983,6 +865,141 @@ module eth_engine #(
                 state <= E_IDLE;
             endcase
         end
+
+    // FRAME AND REPLY DATA
+    // Fields, words and sums are loaded in the states that use them, under
+    // the same conditions as in the controller above, or every cycle where
+    // only a registered strobe reads them, so none of them has a reset.
+    always @(posedge clk) begin
+        reply_word       <= reply_in;
+        reply_slot       <= 10'd21 + {reply_index[8:0], 1'b0};
+        request_data     <= send_number   ? {1'b1, number} :
+                            send_header   ? {1'b0, op, 8'd0, address} :
+                            send_argument ? {1'b0, argument} : {1'b0, fetched};
+        bulk_reply_bytes <= argument[10:0] + 11'd12;
+        command_wr_data  <= state[B_BULK_DATA] ? {TAG_DATA, rx_data[7:0], rx_data[15:8]} : command_word;
+        result_word      <= result_rd_data;
+        result_value     <= {result_word[7:0], result_word[15:8]};
+
+        // HEADER WORDS
+        peer_ip_sum      <= {1'b0, peer_ip[31:16]} + {1'b0, peer_ip[15:0]};
+        header_peer      <= ({16{header_at[0] | (arp & header_at[16])}} & peer_mac[47:32]) |
+                            ({16{header_at[1] | (arp & header_at[17])}} & peer_mac[31:16]) |
+                            ({16{header_at[2] | (arp & header_at[18])}} & peer_mac[15:0]) |
+                            ({16{arp ? header_at[19] : header_at[15]}} & peer_ip[31:16]) |
+                            ({16{arp ? header_at[20] : header_at[16]}} & peer_ip[15:0]);
+        header_fields    <= ({16{!arp & header_at[8]}}  & ip_total) |
+                            ({16{!arp & header_at[12]}} & checksum) |
+                            ({16{!arp & header_at[17]}} & own_port) |
+                            ({16{!arp & header_at[18]}} & peer_port) |
+                            ({16{!arp & header_at[19]}} & udp_total);
+        header_fixed     <= header_constant_word;
+        header_data      <= header_peer | header_fields | header_fixed;
+        header_late_addr <= header_put_addr;
+
+        // WRITE PORT
+        low_half <= put_reply ? reply_put_low : local_put_low;
+        tx_waddr <= second_half ? tx_waddr + 10'd1 :
+                    ({10{put_reply}} & reply_put_addr) | ({10{put_local}} & local_put_addr) |
+                    ({10{put_bulk}} & bulk_put_addr) | {5'd0, {5{put_header_late}} & header_late_addr};
+        tx_wdata <= ({16{second_half}} & low_half) | ({16{put_reply}} & reply_put_high) |
+                    ({16{put_local}} & local_put_high) | ({16{put_bulk}} & bulk_put_data) |
+                    ({16{put_header_late}} & header_data);
+
+        (* parallel_case *)
+        case (1'b1)
+        state[B_IDLE]: begin
+            own_port           <= (frame_kind == KIND_REG) ? REG_PORT : BULK_PORT;
+            peer_mac           <= frame_mac;
+            peer_ip            <= frame_ip;
+            peer_port          <= frame_port;
+            payload_data_bytes <= frame_length - 16'd12;
+        end
+
+        state[B_FETCH_TAKE]:
+            fetched[15:0] <= rx_data;
+
+        state[B_FETCH_DONE]:
+            fetched[31:16] <= rx_data;
+
+        state[B_REG_HEAD]:
+            case (word_index[1:0])
+            2'd0: number <= fetched;
+            2'd1: begin
+                op      <= fetched[31:24];
+                address <= fetched[15:0];
+            end
+            default: argument <= fetched;
+            endcase
+
+        state[B_REG_WAIT]:
+            if (!domain_reset && !wait_over && reply_ready) begin
+                reply_put_addr <= reply_first ? 10'd21 : reply_slot;
+                reply_put_high <= reply_word[31:16];
+                reply_put_low  <= reply_word[15:0];
+            end
+
+        state[B_BULK_HEAD]:
+            case (word_index[1:0])
+            2'd0: number <= fetched;
+            2'd1: begin
+                op       <= fetched[31:24];
+                argument <= fetched;
+            end
+            default: ;
+            endcase
+
+        state[B_BULK_WAIT]:
+            if (!port_reset[1] && !wait_over && result_data) begin
+                bulk_put_addr <= 10'd27 + bulk_index;
+                bulk_put_data <= result_value;
+            end
+
+        // reply_index runs from 0 to 3 here
+        state[B_LOCAL]:
+            if (local_ready && !pair_busy) begin
+                local_put_addr <= 10'd21 + {7'd0, reply_index[1:0], 1'b0};
+                if (kind == KIND_REG)
+                    case (reply_index[1:0])
+                    2'd0: begin local_put_high <= number[31:16]; local_put_low <= number[15:0]; end
+                    2'd1: begin local_put_high <= {op, status}; local_put_low <= 16'd0; end
+                    2'd2: begin local_put_high <= 16'd0; local_put_low <= 16'd0; end
+                    default: begin local_put_high <= argument[31:16]; local_put_low <= argument[15:0]; end
+                    endcase
+                else
+                    case (reply_index[1:0])
+                    2'd0: begin local_put_high <= number[31:16]; local_put_low <= number[15:0]; end
+                    2'd1: begin local_put_high <= {op, status}; local_put_low <= argument[15:0]; end
+                    default: begin local_put_high <= fetched[31:16]; local_put_low <= fetched[15:0]; end
+                    endcase
+            end
+
+        // IP CHECKSUM
+        state[B_SUM]: begin
+            checksum_sum <= HEADER_CONSTANT + {3'd0, peer_ip_sum};
+            ip_total     <= {5'd0, udp_bytes} + 16'd28;
+            udp_total    <= {5'd0, udp_bytes} + 16'd8;
+        end
+
+        state[B_SUM_LENGTH]:
+            checksum_sum <= checksum_sum + {9'd0, udp_bytes};
+
+        state[B_FOLD]:
+            checksum_fold <= {1'b0, checksum_sum[15:0]} + {13'd0, checksum_sum[19:16]};
+
+        state[B_COMPLEMENT]:
+            checksum <= ~(checksum_fold[15:0] + {15'd0, checksum_fold[16]});
+
+        state[B_HEADER]:
+            if (!pair_busy)
+                header_put_addr <= header_index;
+
+        state[B_SEND]:
+            tx_length <= (kind == KIND_ARP) ? 11'd42 : udp_bytes + 11'd42;
+
+        default: ;
+        endcase
+    end
 
 `ifndef SYNTHESIS
     // Two write requests in one cycle would lose one of them.

@@ -19,8 +19,7 @@ module eth_host_link #(
 
     // TRANSMIT
     input  wire        clk_eth_tx,
-    // The reset inputs of the transmit, solver and SDRAM domains are also
-    // sampled as data by the peer-reset synchronizers.
+    // The controller's simulation checks also sample the transmit reset.
     /* verilator lint_off SYNCASYNCNET */
     input  wire        rst_eth_tx,
     /* verilator lint_on SYNCASYNCNET */
@@ -37,9 +36,7 @@ module eth_host_link #(
 
     // SOLVER DOMAIN
     input  wire        clk_solver,
-    /* verilator lint_off SYNCASYNCNET */
     input  wire        rst_solver,
-    /* verilator lint_on SYNCASYNCNET */
     output wire        reg_req,
     output wire        reg_write,
     output wire [15:0] reg_addr,
@@ -51,9 +48,7 @@ module eth_host_link #(
 
     // SDRAM DOMAIN
     input  wire        clk_sdram,
-    /* verilator lint_off SYNCASYNCNET */
     input  wire        rst_sdram,
-    /* verilator lint_on SYNCASYNCNET */
     output wire        sdram_reg_req,
     output wire        sdram_reg_write,
     output wire [15:0] sdram_reg_addr,
@@ -113,14 +108,25 @@ module eth_host_link #(
 
     // PEER RESETS
     // Each side sees the other's reset as a synchronized level, which lets it
-    // answer for a port in reset and drop a reply that nobody waits for.
+    // answer for a port in reset and drop a reply that nobody waits for. The
+    // level is a registered copy of the other side's reset, kept beside its
+    // synchronizer so that the path between the domains stays short.
     wire [1:0]  port_reset;
     wire        eth_reset_solver, eth_reset_sdram;
+    wire        solver_reset_copy, sdram_reset_copy;
+    wire        eth_reset_copy_solver, eth_reset_copy_sdram;
 
-    cdc_sync2 solver_reset_seen (.clk(clk_eth_tx), .rst(rst_eth_tx), .d(rst_solver), .q(port_reset[0]));
-    cdc_sync2 sdram_reset_seen  (.clk(clk_eth_tx), .rst(rst_eth_tx), .d(rst_sdram),  .q(port_reset[1]));
-    cdc_sync2 eth_reset_in_solver (.clk(clk_solver), .rst(rst_solver), .d(rst_eth_tx), .q(eth_reset_solver));
-    cdc_sync2 eth_reset_in_sdram  (.clk(clk_sdram),  .rst(rst_sdram),  .d(rst_eth_tx), .q(eth_reset_sdram));
+    reset_local solver_copy (.clk(clk_solver), .rst_in(rst_solver), .rst_out(solver_reset_copy));
+    reset_local sdram_copy  (.clk(clk_sdram),  .rst_in(rst_sdram),  .rst_out(sdram_reset_copy));
+    reset_local eth_copy_solver (.clk(clk_eth_tx), .rst_in(rst_eth_tx), .rst_out(eth_reset_copy_solver));
+    reset_local eth_copy_sdram  (.clk(clk_eth_tx), .rst_in(rst_eth_tx), .rst_out(eth_reset_copy_sdram));
+
+    cdc_sync2 solver_reset_seen (.clk(clk_eth_tx), .rst(rst_eth_tx), .d(solver_reset_copy), .q(port_reset[0]));
+    cdc_sync2 sdram_reset_seen  (.clk(clk_eth_tx), .rst(rst_eth_tx), .d(sdram_reset_copy),  .q(port_reset[1]));
+    cdc_sync2 eth_reset_in_solver (.clk(clk_solver), .rst(rst_solver), .d(eth_reset_copy_solver),
+                                   .q(eth_reset_solver));
+    cdc_sync2 eth_reset_in_sdram  (.clk(clk_sdram),  .rst(rst_sdram),  .d(eth_reset_copy_sdram),
+                                   .q(eth_reset_sdram));
 
     // CONTROLLER
     wire [1:0]  request_valid, request_busy, reply_valid;

@@ -75,7 +75,6 @@ module eth_mac_tx (
             state              <= S_IDLE;
             count              <= 11'd0;
             last_step          <= 1'b0;
-            frame_length       <= 11'd0;
             short_frame        <= 1'b0;
             payload_last       <= 11'd0;
             data_last          <= 11'd0;
@@ -86,21 +85,13 @@ module eth_mac_tx (
             data_near          <= 1'b0;
             in_payload         <= 1'b0;
             read_word          <= 10'd0;
-            word               <= 16'd0;
-            word_term_high     <= 32'd0;
-            word_term_low      <= 32'd0;
             byte_valid         <= 1'b0;
             byte_value         <= 8'd0;
-            byte_term          <= 32'd0;
             byte_data          <= 1'b0;
             byte_fcs           <= 1'b0;
         end else begin
             count          <= last_step ? 11'd0 : count + 11'd1;
             read_word      <= 10'd0;
-            word           <= buffer_data;
-            word_term_high <= buffer_term_high;
-            word_term_low  <= buffer_term_low;
-            byte_term      <= next_term;
             byte_data      <= state == S_DATA;
             byte_fcs       <= state == S_FCS;
 
@@ -110,10 +101,8 @@ module eth_mac_tx (
                 byte_value <= 8'd0;
                 count      <= 11'd0;
                 last_step  <= 1'b0;
-                if (start) begin
-                    state        <= S_PREAMBLE;
-                    frame_length <= length;
-                end
+                if (start)
+                    state <= S_PREAMBLE;
             end
 
             // The end counts settle over the first preamble cycles, so the
@@ -176,6 +165,17 @@ module eth_mac_tx (
             end
             endcase
         end
+
+    // The buffer words, their CRC shares and the frame length are read only
+    // in the states that follow their loads, so they have no reset.
+    always @(posedge clk) begin
+        word           <= buffer_data;
+        word_term_high <= buffer_term_high;
+        word_term_low  <= buffer_term_low;
+        byte_term      <= next_term;
+        if (state == S_IDLE && start)
+            frame_length <= length;
+    end
 
     // OUTPUT STAGE
     always @(posedge clk or posedge rst)

@@ -104,6 +104,8 @@ module eth_reg_agent #(
     wire        first_word  = request_valid && request_data[32];
     wire        work_bank   = ~stored_bank;
     wire [9:0]  reply_total = 10'd4 + {1'b0, reply_words};
+    wire        reply_send  = !reply_busy && !reply_valid && reply_settle == 2'd3;
+    wire        bus_access  = !(op == OP_BULK_OPEN || (op != OP_READ && op != OP_WRITE) || count == 9'd0);
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -115,10 +117,6 @@ module eth_reg_agent #(
             stored_header    <= 32'd0;
             stored_echo      <= 32'd0;
             header_index     <= 2'd0;
-            number           <= 32'd0;
-            op               <= 8'd0;
-            address          <= 16'd0;
-            argument         <= 32'd0;
             count            <= 9'd0;
             index            <= 9'd0;
             index_plus       <= 9'd1;
@@ -127,22 +125,14 @@ module eth_reg_agent #(
             waiting          <= 1'b0;
             fetched          <= 2'd0;
             peer_lost        <= 1'b0;
-            reply_header     <= 32'd0;
-            reply_echo       <= 32'd0;
             reply_stored     <= 1'b0;
             reply_words      <= 9'd0;
             reply_index      <= 10'd0;
             reply_settle     <= 2'd0;
             reply_valid      <= 1'b0;
-            reply_data       <= 33'd0;
             reg_req          <= 1'b0;
             reg_write        <= 1'b0;
-            reg_addr         <= 16'd0;
-            reg_wdata        <= 32'd0;
             store_write      <= 1'b0;
-            store_write_addr <= 9'd0;
-            store_write_data <= 32'd0;
-            store_read_addr  <= 9'd0;
             transfer_open    <= 1'b0;
             transfer_number  <= 32'd0;
         end else begin
@@ -158,12 +148,6 @@ module eth_reg_agent #(
             index_plus <= index + 9'd1;
             index_last <= index + 9'd1 == count;
 
-            // STORE WRITE
-            // Address and data follow every cycle and matter only with
-            // store_write, which keeps the state decode off the data path.
-            store_write_addr <= {work_bank, index[7:0]};
-            store_write_data <= (state == S_EXECUTE) ? reg_rdata : request_data[31:0];
-
             case (state)
             // COLLECT
             // A first word always starts a new request. Words that arrive
@@ -172,18 +156,13 @@ module eth_reg_agent #(
             S_IDLE, S_HEADER, S_DATA: begin
                 if (first_word) begin
                     state        <= S_HEADER;
-                    number       <= request_data[31:0];
                     header_index <= 2'd1;
                     peer_lost    <= peer_reset;
                 end else if (peer_reset)
                     state <= S_IDLE;
                 else if (request_valid && state == S_HEADER) begin
                     header_index <= header_index + 2'd1;
-                    if (header_index == 2'd1) begin
-                        op      <= request_data[31:24];
-                        address <= request_data[15:0];
-                    end else begin
-                        argument <= request_data[31:0];
+                    if (header_index != 2'd1) begin
                         count    <= request_data[8:0];
                         index    <= 9'd0;
                         state    <= (op == OP_WRITE) ? S_DATA : S_DECIDE;
@@ -205,7 +184,6 @@ module eth_reg_agent #(
                 reply_settle <= 2'd0;
                 reply_stored <= 1'b0;
                 reply_words  <= 9'd0;
-                reply_echo   <= argument;
                 if (op == OP_OPEN) begin
                     // An open after this domain's reset takes the host's number
                     // as the last executed one, so no packet from before the
@@ -214,12 +192,9 @@ module eth_reg_agent #(
                         last_number  <= number;
                         next_number  <= number + 32'd1;
                         restarted    <= 1'b0;
-                        reply_header <= {op, ST_RESTARTED, 16'd0};
-                    end else
-                        reply_header <= {op, ST_OK, 16'd0};
+                    end
                     state <= S_REPLY;
                 end else if (restarted) begin
-                    reply_header <= {op, ST_NO_SESSION, 16'd0};
                     state        <= S_REPLY;
                 end else if (number == last_number) begin
                     reply_stored <= 1'b1;
@@ -228,14 +203,13 @@ module eth_reg_agent #(
                 end else if (number == next_number) begin
                     state <= S_EXECUTE;
                 end else begin
-                    reply_header <= {op, ST_WRONG_NUMBER, 16'd0};
                     state        <= S_REPLY;
                 end
             end
 
             // EXECUTE
             S_EXECUTE: begin
-                if (op == OP_BULK_OPEN || (op != OP_READ && op != OP_WRITE) || count == 9'd0) begin
+                if (!bus_access) begin
                     if (op == OP_BULK_OPEN && HAS_BULK != 0) begin
                         transfer_open   <= 1'b1;
                         transfer_number <= argument;
@@ -249,15 +223,11 @@ module eth_reg_agent #(
                     reply_stored <= 1'b1;
                     state        <= S_REPLY;
                 end else if (!waiting) begin
-                    // the write data word is addressed three cycles before the request
-                    store_read_addr <= {work_bank, index[7:0]};
                     if (fetched != 2'd3)
                         fetched <= fetched + 2'd1;
                     if (op == OP_READ || fetched == 2'd3) begin
                         reg_req     <= 1'b1;
                         reg_write   <= (op == OP_WRITE);
-                        reg_addr    <= address + {7'd0, index};
-                        reg_wdata   <= store_q;
                         waiting     <= 1'b1;
                         wait_cycles <= 8'd0;
                     end
@@ -288,20 +258,12 @@ module eth_reg_agent #(
             // read data of the stored bank. A reset of the Ethernet side drops
             // the reply and leaves the stored one in place.
             S_REPLY: begin
-                store_read_addr <= {stored_bank, reply_index[7:0] - 8'd4};
                 if (peer_lost || peer_reset)
                     state <= S_IDLE;
-                else if (!reply_busy && !reply_valid && reply_settle == 2'd3) begin
+                else if (reply_send) begin
                     reply_valid  <= 1'b1;
                     reply_settle <= 2'd0;
                     reply_index  <= reply_index + 10'd1;
-                    case (reply_index)
-                    10'd0:   reply_data <= {1'b1, number};
-                    10'd1:   reply_data <= {1'b0, reply_stored ? stored_header : reply_header};
-                    10'd2:   reply_data <= {1'b0, last_number};
-                    10'd3:   reply_data <= {1'b0, reply_stored ? stored_echo : reply_echo};
-                    default: reply_data <= {1'b0, store_q};
-                    endcase
                 end else if (reply_index == reply_total)
                     state <= S_IDLE;
                 else if (reply_settle != 2'd3)
@@ -312,5 +274,62 @@ module eth_reg_agent #(
                 state <= S_IDLE;
             endcase
         end
+
+    // REQUEST AND REPLY DATA
+    // Each of these registers is loaded before it is used, under the same
+    // conditions as in the sequencer above, so none of them has a reset. The
+    // store address and data follow every cycle and matter only with
+    // store_write, which keeps the state decode off the data path.
+    always @(posedge clk) begin
+        store_write_addr <= {work_bank, index[7:0]};
+        store_write_data <= (state == S_EXECUTE) ? reg_rdata : request_data[31:0];
+
+        case (state)
+        S_IDLE, S_HEADER, S_DATA:
+            if (first_word)
+                number <= request_data[31:0];
+            else if (!peer_reset && request_valid && state == S_HEADER) begin
+                if (header_index == 2'd1) begin
+                    op      <= request_data[31:24];
+                    address <= request_data[15:0];
+                end else
+                    argument <= request_data[31:0];
+            end
+
+        S_DECIDE: begin
+            reply_echo <= argument;
+            if (op == OP_OPEN)
+                reply_header <= {op, restarted ? ST_RESTARTED : ST_OK, 16'd0};
+            else if (restarted)
+                reply_header <= {op, ST_NO_SESSION, 16'd0};
+            else if (number != last_number && number != next_number)
+                reply_header <= {op, ST_WRONG_NUMBER, 16'd0};
+        end
+
+        // the write data word is addressed three cycles before the request
+        S_EXECUTE:
+            if (bus_access && !waiting) begin
+                store_read_addr <= {work_bank, index[7:0]};
+                if (op == OP_READ || fetched == 2'd3) begin
+                    reg_addr  <= address + {7'd0, index};
+                    reg_wdata <= store_q;
+                end
+            end
+
+        S_REPLY: begin
+            store_read_addr <= {stored_bank, reply_index[7:0] - 8'd4};
+            if (!peer_lost && !peer_reset && reply_send)
+                case (reply_index)
+                10'd0:   reply_data <= {1'b1, number};
+                10'd1:   reply_data <= {1'b0, reply_stored ? stored_header : reply_header};
+                10'd2:   reply_data <= {1'b0, last_number};
+                10'd3:   reply_data <= {1'b0, reply_stored ? stored_echo : reply_echo};
+                default: reply_data <= {1'b0, store_q};
+                endcase
+        end
+
+        default: ;
+        endcase
+    end
 
 endmodule

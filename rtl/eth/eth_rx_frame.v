@@ -179,15 +179,9 @@ module eth_rx_frame #(
             slot_full          <= 2'b00;
             oldest             <= 1'b0;
             frame_kind         <= 2'd0;
-            frame_mac          <= 48'd0;
-            frame_ip           <= 32'd0;
-            frame_port         <= 16'd0;
-            frame_length       <= 16'd0;
             byte_valid         <= 1'b0;
             byte_end           <= 1'b0;
             byte_good          <= 1'b0;
-            data               <= 8'd0;
-            weighted           <= 16'd0;
             byte_is_mac        <= 6'd0;
             byte_is_ip         <= 4'd0;
             byte_is_ones       <= 1'b0;
@@ -218,17 +212,12 @@ module eth_rx_frame #(
             slot_ok            <= 1'b0;
             position           <= 11'd0;
             position_full      <= 1'b0;
-            previous           <= 8'd0;
             good               <= 1'b0;
             crc_ok             <= 1'b0;
             for_us             <= 1'b0;
             broadcast          <= 1'b0;
-            ethertype          <= 16'd0;
             is_arp             <= 1'b0;
             is_ip              <= 1'b0;
-            source_mac         <= 48'd0;
-            source_ip          <= 32'd0;
-            target_ip          <= 32'd0;
             arp_hardware_ok    <= 1'b0;
             arp_protocol_ok    <= 1'b0;
             arp_sizes_ok       <= 1'b0;
@@ -237,29 +226,13 @@ module eth_rx_frame #(
             ip_fragment_ok     <= 1'b0;
             ip_protocol_ok     <= 1'b0;
             ip_target_ok       <= 1'b0;
-            total_length       <= 16'd0;
             total_ok           <= 1'b0;
-            source_port        <= 16'd0;
-            dest_port          <= 16'd0;
-            udp_length         <= 16'd0;
-            ip_payload         <= 16'd0;
             udp_length_ok      <= 1'b0;
-            udp_extra          <= 17'd0;
-            udp_checksum       <= 16'd0;
-            ip_sum             <= 20'd0;
-            udp_sum            <= 26'd0;
-            ip_fold            <= 17'd0;
-            ip_folded          <= 17'd0;
-            udp_partial        <= 17'd0;
-            udp_fold           <= 18'd0;
-            udp_folded         <= 17'd0;
             arp_match          <= 1'b0;
             udp_match          <= 1'b0;
             udp_unchecked      <= 1'b0;
             ip_sum_ok          <= 1'b0;
-            frame_bytes_needed <= 17'd0;
             long_enough        <= 1'b0;
-            udp_left           <= 17'd0;
             keep_arp           <= 1'b0;
             keep_udp           <= 1'b0;
             accept_arp         <= 1'b0;
@@ -269,8 +242,6 @@ module eth_rx_frame #(
             frame_seen         <= 1'b0;
             to_reg_port        <= 1'b0;
             write_enable       <= 1'b0;
-            write_addr         <= 11'd0;
-            write_data         <= 16'd0;
             dropped_frames     <= 16'd0;
         end else begin
             write_enable <= 1'b0;
@@ -278,8 +249,6 @@ module eth_rx_frame #(
             byte_valid   <= fifo_rd_en;
             byte_end     <= fifo_rd_data[9];
             byte_good    <= fifo_rd_data[8];
-            data         <= fifo_rd_data[7:0];
-            weighted     <= next_odd ? {8'd0, fifo_rd_data[7:0]} : {fifo_rd_data[7:0], 8'd0};
             byte_is_mac  <= {fifo_rd_data[7:0] == MAC_ADDRESS[7:0],   fifo_rd_data[7:0] == MAC_ADDRESS[15:8],
                              fifo_rd_data[7:0] == MAC_ADDRESS[23:16], fifo_rd_data[7:0] == MAC_ADDRESS[31:24],
                              fifo_rd_data[7:0] == MAC_ADDRESS[39:32], fifo_rd_data[7:0] == MAC_ADDRESS[47:40]};
@@ -296,10 +265,6 @@ module eth_rx_frame #(
             byte_low_zero <= fifo_rd_data[5:0] == 6'd0;
 
             frame_kind   <= kind_store[oldest];
-            frame_mac    <= mac_store[oldest];
-            frame_ip     <= ip_store[oldest];
-            frame_port   <= port_store[oldest];
-            frame_length <= length_store[oldest];
 
             if (frame_release) begin
                 slot_full[oldest] <= 1'b0;
@@ -308,17 +273,10 @@ module eth_rx_frame #(
 
             // These follow their header fields a cycle or more late, well
             // before their use.
-            frame_bytes_needed <= {1'b0, total_length} + 17'd18;
-            total_ok           <= total_length >= 16'd28;
-            ip_payload         <= total_length - 16'd20;
-            udp_length_ok      <= udp_length == ip_payload;
-            udp_extra          <= {1'b0, udp_length} + 17'd17;
-            is_arp             <= ethertype == 16'h0806;
-            is_ip              <= ethertype == 16'h0800;
-            if (!past_header)
-                udp_left <= {1'b0, total_length} - 17'd21;
-            else if (advance)
-                udp_left <= udp_left - 17'd1;
+            total_ok      <= total_length >= 16'd28;
+            udp_length_ok <= udp_length == ip_payload;
+            is_arp        <= ethertype == 16'h0806;
+            is_ip         <= ethertype == 16'h0800;
 
             if (advance) begin
                 position      <= position + 11'd1;
@@ -339,7 +297,6 @@ module eth_rx_frame #(
             // FRAME BYTES
             // A byte in the input stage implies the frame phase.
             if (take) begin
-                previous          <= data;
                 previous_is_00    <= byte_is_00;
                 previous_is_06    <= byte_is_06;
                 previous_is_08    <= byte_is_08;
@@ -360,16 +317,11 @@ module eth_rx_frame #(
                     ip_fragment_ok  <= 1'b1;
                     ip_protocol_ok  <= 1'b1;
                     ip_target_ok    <= 1'b1;
-                    ip_sum    <= 20'd0;
-                    udp_sum   <= 26'd0;
                 end
 
                 // STORE
-                if (position[0]) begin
+                if (position[0])
                     write_enable <= 1'b1;
-                    write_addr   <= {slot, position[10:1]};
-                    write_data   <= word;
-                end
                 if (position_full)
                     good <= 1'b0;
 
@@ -380,43 +332,20 @@ module eth_rx_frame #(
                     if (!byte_is_ones)
                         broadcast <= 1'b0;
                 end
-                if (in_src_mac)
-                    source_mac <= {source_mac[39:0], data};
-                if (at[13])
-                    ethertype <= word;
 
                 // ARP
                 if (at[15] && !(previous_is_00 && byte_is_01)) arp_hardware_ok <= 1'b0;
                 if (at[17] && !(previous_is_08 && byte_is_00)) arp_protocol_ok <= 1'b0;
                 if (at[19] && !(previous_is_06 && byte_is_04)) arp_sizes_ok <= 1'b0;
                 if (at[21] && !(previous_is_00 && byte_is_01)) arp_op_ok <= 1'b0;
-                if (in_arp_mac && is_arp)
-                    source_mac <= {source_mac[39:0], data};
-                if (in_arp_ip && is_arp)
-                    source_ip <= {source_ip[23:0], data};
-                if (in_target)
-                    target_ip <= {target_ip[23:0], data};
 
                 // IPV4
-                if (in_ip_header)
-                    ip_sum <= ip_sum + {4'd0, weighted};
                 if (at[14] && !byte_is_45) ip_version_ok <= 1'b0;
-                if (at[17]) total_length <= word;
                 // No fragments: MF clear and offset zero, DF ignored.
                 if (at[21] && !(previous_low_zero && byte_is_00)) ip_fragment_ok <= 1'b0;
                 if (at[23] && !byte_is_11) ip_protocol_ok <= 1'b0;
-                if (in_ip_src && is_ip)
-                    source_ip <= {source_ip[23:0], data};
                 if (in_ip_dst && !ip_match)
                     ip_target_ok <= 1'b0;
-
-                // UDP
-                if (in_pseudo || in_udp)
-                    udp_sum <= udp_sum + {10'd0, weighted};
-                if (at[35]) source_port  <= word;
-                if (at[37]) dest_port    <= word;
-                if (at[39]) udp_length   <= word;
-                if (at[41]) udp_checksum <= word;
             end
 
             case (phase)
@@ -427,8 +356,6 @@ module eth_rx_frame #(
                 end
 
             P_FOLD: begin
-                ip_fold     <= {1'b0, ip_sum[15:0]} + {13'd0, ip_sum[19:16]};
-                udp_partial <= {1'b0, udp_sum[15:0]} + {7'd0, udp_sum[25:16]};
                 arp_match   <= (for_us | broadcast) && is_arp && arp_hardware_ok && arp_protocol_ok &&
                                arp_sizes_ok && arp_op_ok && target_ip == IP_ADDRESS;
                 udp_match   <= for_us && is_ip && ip_version_ok && ip_fragment_ok && ip_protocol_ok &&
@@ -441,8 +368,6 @@ module eth_rx_frame #(
             end
 
             P_SUM: begin
-                ip_folded <= {1'b0, ip_fold[15:0]} + {16'd0, ip_fold[16]};
-                udp_fold  <= {1'b0, udp_partial} + {1'b0, udp_extra};
                 keep_arp  <= crc_ok && good && slot_ok && !at[0] && arp_match;
                 keep_udp  <= crc_ok && good && slot_ok && udp_match && long_enough;
                 phase     <= P_CHECK;
@@ -450,7 +375,6 @@ module eth_rx_frame #(
 
             P_CHECK: begin
                 ip_sum_ok  <= ip_folded == 17'h0FFFF;
-                udp_folded <= {1'b0, udp_fold[15:0]} + {15'd0, udp_fold[17:16]};
                 frame_seen <= !at[0];
                 phase      <= P_ACCEPT;
             end
@@ -502,5 +426,81 @@ module eth_rx_frame #(
                     length_store[slot_index] <= accept_arp ? 16'd0 : udp_length - 16'd8;
                 end
         end
+
+    // FRAME DATA
+    // Header fields and buffer words are loaded as their bytes pass, the sums
+    // are cleared by the first byte of every frame, and the descriptor words
+    // are read only while a slot is ready, so none of them has a reset.
+    always @(posedge clk) begin
+        data     <= fifo_rd_data[7:0];
+        weighted <= next_odd ? {8'd0, fifo_rd_data[7:0]} : {fifo_rd_data[7:0], 8'd0};
+
+        frame_mac    <= mac_store[oldest];
+        frame_ip     <= ip_store[oldest];
+        frame_port   <= port_store[oldest];
+        frame_length <= length_store[oldest];
+
+        frame_bytes_needed <= {1'b0, total_length} + 17'd18;
+        ip_payload         <= total_length - 16'd20;
+        udp_extra          <= {1'b0, udp_length} + 17'd17;
+        if (!past_header)
+            udp_left <= {1'b0, total_length} - 17'd21;
+        else if (advance)
+            udp_left <= udp_left - 17'd1;
+
+        if (take) begin
+            previous <= data;
+            if (at[0]) begin
+                ip_sum  <= 20'd0;
+                udp_sum <= 26'd0;
+            end
+            if (position[0]) begin
+                write_addr <= {slot, position[10:1]};
+                write_data <= word;
+            end
+
+            // ETHERNET AND ARP
+            if (in_src_mac)
+                source_mac <= {source_mac[39:0], data};
+            if (at[13])
+                ethertype <= word;
+            if (in_arp_mac && is_arp)
+                source_mac <= {source_mac[39:0], data};
+            if (in_arp_ip && is_arp)
+                source_ip <= {source_ip[23:0], data};
+            if (in_target)
+                target_ip <= {target_ip[23:0], data};
+
+            // IPV4
+            if (in_ip_header)
+                ip_sum <= ip_sum + {4'd0, weighted};
+            if (at[17]) total_length <= word;
+            if (in_ip_src && is_ip)
+                source_ip <= {source_ip[23:0], data};
+
+            // UDP
+            if (in_pseudo || in_udp)
+                udp_sum <= udp_sum + {10'd0, weighted};
+            if (at[35]) source_port  <= word;
+            if (at[37]) dest_port    <= word;
+            if (at[39]) udp_length   <= word;
+            if (at[41]) udp_checksum <= word;
+        end
+
+        // CHECKSUM FOLDS
+        case (phase)
+        P_FOLD: begin
+            ip_fold     <= {1'b0, ip_sum[15:0]} + {13'd0, ip_sum[19:16]};
+            udp_partial <= {1'b0, udp_sum[15:0]} + {7'd0, udp_sum[25:16]};
+        end
+        P_SUM: begin
+            ip_folded <= {1'b0, ip_fold[15:0]} + {16'd0, ip_fold[16]};
+            udp_fold  <= {1'b0, udp_partial} + {1'b0, udp_extra};
+        end
+        P_CHECK:
+            udp_folded <= {1'b0, udp_fold[15:0]} + {15'd0, udp_fold[17:16]};
+        default: ;
+        endcase
+    end
 
 endmodule

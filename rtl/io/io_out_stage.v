@@ -33,6 +33,11 @@ module io_out_stage #(
     output reg         reg_ack
 );
 
+    // RESET
+    wire rst_unit;
+
+    reset_local stage_reset (.clk(clk), .rst_in(rst), .rst_out(rst_unit));
+
     // REGISTERS
     // SELECT_k and GAIN_k sit in LUT RAM, which the reset cannot clear, so
     // each word has a written flag that the reset clears and without which
@@ -62,8 +67,8 @@ module io_out_stage #(
             gain[reg_channel] <= reg_wdata[17:0];
     end
 
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always @(posedge clk or posedge rst_unit) begin
+        if (rst_unit) begin
             enable         <= 1'b0;
             reg_ack        <= 1'b0;
             reg_rdata      <= 32'd0;
@@ -105,7 +110,7 @@ module io_out_stage #(
     /* verilator lint_off PINCONNECTEMPTY */
     io_phase phase_track (
         .clk          (clk),
-        .rst          (rst),
+        .rst          (rst_unit),
         .step_number  (step_number),
         .step_cycle   (step_cycle),
         .phase_step   (phase_step),
@@ -140,8 +145,8 @@ module io_out_stage #(
     wire       reading      = reading_delay[1];
     wire [3:0] read_channel = channel_delay[1];
 
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always @(posedge clk or posedge rst_unit) begin
+        if (rst_unit) begin
             pending          <= 1'b0;
             ahead_running    <= 1'b0;
             ahead_channel    <= 4'd0;
@@ -185,8 +190,8 @@ module io_out_stage #(
     reg [7:0]  element_index;
     reg [35:0] element_value;
 
-    always @(posedge clk or posedge rst)
-        if (rst) begin
+    always @(posedge clk or posedge rst_unit)
+        if (rst_unit) begin
             node_write    <= 1'b0;
             element_write <= 1'b0;
         end else begin
@@ -251,8 +256,8 @@ module io_out_stage #(
             element_seen[element_index[7:4]] <= element_word | (16'd1 << element_index[3:0]);
     end
 
-    always @(posedge clk or posedge rst)
-        if (rst) begin
+    always @(posedge clk or posedge rst_unit)
+        if (rst_unit) begin
             node_word_valid    <= 4'd0;
             element_word_valid <= 16'd0;
         end else begin
@@ -349,12 +354,11 @@ module io_out_stage #(
     wire signed [21:0] scaled_shift  = scaled_round[35:14];
     /* verilator lint_on UNUSEDSIGNAL */
 
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always @(posedge clk or posedge rst_unit) begin
+        if (rst_unit) begin
             valid_1 <= 1'b0; valid_2 <= 1'b0; valid_3 <= 1'b0;
             valid_4 <= 1'b0; valid_5 <= 1'b0;
             sample_we   <= 1'b0;
-            sample_data <= 20'd0;
             full_seen   <= 1'b0;
         end else begin
             valid_1 <= reading;
@@ -363,22 +367,23 @@ module io_out_stage #(
             valid_4 <= valid_3;
             valid_5 <= valid_4;
             sample_we <= valid_5;
-            if (valid_5) begin
-                if (!set_enable)
-                    sample_data <= {channel_5, 16'd0};
-                else if (scaled_shift > 22'sd32767)
-                    sample_data <= {channel_5, 16'h7fff};
-                else if (scaled_shift < -22'sd32768)
-                    sample_data <= {channel_5, 16'h8000};
-                else
-                    sample_data <= {channel_5, scaled_shift[15:0]};
-                if (sample_full) full_seen <= 1'b1;
-            end
+            if (valid_5 && sample_full) full_seen <= 1'b1;
             if (status_clear && reg_wdata[1]) full_seen <= 1'b0;
         end
     end
 
     always @(posedge clk) begin
+        if (valid_5) begin
+            if (!set_enable)
+                sample_data <= {channel_5, 16'd0};
+            else if (scaled_shift > 22'sd32767)
+                sample_data <= {channel_5, 16'h7fff};
+            else if (scaled_shift < -22'sd32768)
+                sample_data <= {channel_5, 16'h8000};
+            else
+                sample_data <= {channel_5, scaled_shift[15:0]};
+        end
+
         channel_1 <= read_channel;
         gain_1    <= gain_written[read_channel] ? gain[read_channel] : 18'd0;
 

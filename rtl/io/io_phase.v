@@ -39,62 +39,65 @@ module io_phase (
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            held_number <= 32'd0;
-            held_theta  <= 32'd0;
-            held_step   <= 32'd0;
-            held_ok     <= 1'b0;
-            busy        <= 1'b0;
-            mul_count   <= 6'd0;
-            mul_number  <= 32'd0;
-            mul_addend  <= 32'd0;
-            mul_sum     <= 32'd0;
-            theta_now   <= 32'd0;
-            sample_now  <= 6'd0;
-            valid_now   <= 1'b0;
+            held_ok   <= 1'b0;
+            busy      <= 1'b0;
+            mul_count <= 6'd0;
+            valid_now <= 1'b0;
         end else begin
-            if (advance) begin
-                held_number <= step_number;
-                held_theta  <= held_theta + phase_step;
-            end
-
             // Serial multiply after a jump of the step number or a new
             // PHASE_STEP, one bit a cycle.
             if (busy) begin
-                if (mul_number[0]) mul_sum <= mul_sum + mul_addend;
-                mul_number <= mul_number >> 1;
-                mul_addend <= mul_addend << 1;
-                mul_count  <= mul_count + 6'd1;
+                mul_count <= mul_count + 6'd1;
                 if (mul_count == 6'd32) begin
                     busy    <= 1'b0;
                     held_ok <= 1'b1;
-                    held_theta <= mul_sum;
                 end
             end else if (!stay && !advance) begin
-                busy        <= 1'b1;
-                held_ok     <= 1'b0;
-                held_number <= step_number;
-                held_step   <= phase_step;
-                mul_number  <= step_number;
-                mul_addend  <= phase_step;
-                mul_sum     <= 32'd0;
-                mul_count   <= 6'd0;
+                busy      <= 1'b1;
+                held_ok   <= 1'b0;
+                mul_count <= 6'd0;
             end
 
-            theta_now  <= advance ? held_theta + phase_step : held_theta;
-            valid_now  <= stay || advance;
-            sample_now <= {1'b0, cycle_scaled[20:16]};
+            valid_now <= stay || advance;
         end
+    end
+
+    // PHASE DATA
+    // The held phase is loaded by the multiply before held_ok is set, and the
+    // phase is used only in the cycles that cycle_valid announces, so the
+    // data registers have no reset.
+    always @(posedge clk) begin
+        if (advance) begin
+            held_number <= step_number;
+            held_theta  <= held_theta + phase_step;
+        end
+
+        if (busy) begin
+            if (mul_number[0]) mul_sum <= mul_sum + mul_addend;
+            mul_number <= mul_number >> 1;
+            mul_addend <= mul_addend << 1;
+            if (mul_count == 6'd32)
+                held_theta <= mul_sum;
+        end else if (!stay && !advance) begin
+            held_number <= step_number;
+            held_step   <= phase_step;
+            mul_number  <= step_number;
+            mul_addend  <= phase_step;
+            mul_sum     <= 32'd0;
+        end
+
+        theta_now  <= advance ? held_theta + phase_step : held_theta;
+        sample_now <= {1'b0, cycle_scaled[20:16]};
     end
 
     // SAMPLE OFFSET
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
-            phase       <= 32'd0;
+    always @(posedge clk)
+        phase <= theta_now + {26'd0, sample_now} * phase_sample;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
             phase_valid <= 1'b0;
-        end else begin
-            phase       <= theta_now + {26'd0, sample_now} * phase_sample;
+        else
             phase_valid <= valid_now;
-        end
-    end
 
 endmodule

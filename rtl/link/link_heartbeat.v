@@ -8,21 +8,24 @@ module link_heartbeat (
 
     localparam [7:0] TIMEOUT = 8'd225;   // 3 us without an edge
 
+    wire       rst_unit;
     wire [1:0] hb_sync;
     reg  [1:0] hb_last;
     reg  [7:0] quiet [0:1];
 
+    reset_local monitor_reset (.clk(clk), .rst_in(rst), .rst_out(rst_unit));
+
     cdc_sync2 #(.WIDTH(2)) line_crossing (
         .clk (clk),
-        .rst (rst),
+        .rst (rst_unit),
         .d   (hb_in),
         .q   (hb_sync)
     );
 
     integer i;
 
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always @(posedge clk or posedge rst_unit) begin
+        if (rst_unit) begin
             hb_last  <= 2'b00;
             quiet[0] <= TIMEOUT;
             quiet[1] <= TIMEOUT;

@@ -50,6 +50,9 @@ module link_rx (
     reg  clock_stopped;
     wire rst_base;
     wire rst_link;
+    wire rst_solver_unit;
+
+    reset_local solver_reset (.clk(clk_solver), .rst_in(rst_solver), .rst_out(rst_solver_unit));
 
     reset_sync base_reset (
         .clk     (sclk_rx),
@@ -105,7 +108,7 @@ module link_rx (
         .wr_data  (fifo_data),
         .wr_full  (),
         .rd_clk   (clk_solver),
-        .rd_rst   (rst_solver),
+        .rd_rst   (rst_solver_unit),
         .rd_en    (sample_read),
         .rd_data  (sample_data),
         .rd_empty (sample_empty)
@@ -125,13 +128,13 @@ module link_rx (
 
     cdc_sync2 #(.WIDTH(2)) status_crossing (
         .clk (clk_solver),
-        .rst (rst_solver),
+        .rst (rst_solver_unit),
         .d   ({activity[2], link_up}),
         .q   ({activity_solver, link_up_solver})
     );
 
-    always @(posedge clk_solver or posedge rst_solver) begin
-        if (rst_solver) begin
+    always @(posedge clk_solver or posedge rst_solver_unit) begin
+        if (rst_solver_unit) begin
             activity_last <= 1'b0;
             quiet_cycles  <= STOP_CYCLES;
             clock_stopped <= 1'b1;

@@ -13,8 +13,6 @@ module link_rx_core (
     localparam [15:0] SYNC       = 16'hF628;
     localparam [8:0]  LOSS_BEATS = 9'd300;   // three frame slots
 
-    integer n;
-
     // BIT HISTORY
     reg  [11:0] history0, history1;
     wire [11:0] history0_next = {history0[7:0], nibble0};
@@ -88,8 +86,6 @@ module link_rx_core (
             since_good  <= LOSS_BEATS;
             write_count <= 5'd16;
             fifo_write  <= 1'b0;
-            fifo_data   <= 20'd0;
-            for (n = 0; n < 16; n = n + 1) samples[n] <= 16'd0;
         end else begin
             if (since_good != LOSS_BEATS) since_good <= since_good + 9'd1;
 
@@ -106,8 +102,6 @@ module link_rx_core (
                     if (word_index <= 6'd17) crc <= crc_next;
                     if (word_index == 6'd0 && !sync_seen[bit_offset])
                         locked <= 1'b0;
-                    if (word_index >= 6'd2 && word_index <= 6'd17)
-                        samples[word_index[3:0] - 4'd2] <= word;
                     if (word_index == 6'd18 && word == crc) begin
                         since_good  <= 9'd0;
                         write_count <= 5'd0;
@@ -117,11 +111,19 @@ module link_rx_core (
 
             // Samples leave only after the CRC has passed.
             fifo_write <= !write_count[4];
-            if (!write_count[4]) begin
-                fifo_data   <= {write_count[3:0], samples[write_count[3:0]]};
+            if (!write_count[4])
                 write_count <= write_count + 5'd1;
-            end
         end
+    end
+
+    // SAMPLES
+    // A frame's samples leave only after its CRC has passed, and by then all
+    // 16 have been written, so the sample registers have no reset.
+    always @(posedge clk) begin
+        if (locked && word_done && word_index >= 6'd2 && word_index <= 6'd17)
+            samples[word_index[3:0] - 4'd2] <= word;
+        if (!write_count[4])
+            fifo_data <= {write_count[3:0], samples[write_count[3:0]]};
     end
 
 endmodule

@@ -23,8 +23,6 @@ module link_tx_core (
     localparam [6:0] REQUEST_BEAT = 7'd50;
     localparam [6:0] LOAD_BEAT    = 7'd3;
 
-    integer i, j;
-
     // FRAME COUNTER
     reg [6:0]  beat;
     reg [15:0] sequence_number;
@@ -54,15 +52,19 @@ module link_tx_core (
     wire [3:0] fifo_channel = fifo_data[19:16];
     wire       load = beat == LOAD_BEAT;
 
+    // A set is sent only after all 16 channels have been staged in order, so
+    // the staging registers have no reset.
+    always @(posedge clk)
+        if (fifo_read)
+            stage[fifo_channel] <= fifo_data[15:0];
+
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             expect_channel <= 4'd0;
             set_ready      <= 1'b0;
-            for (j = 0; j < 16; j = j + 1) stage[j] <= 16'd0;
         end else begin
             if (load) set_ready <= 1'b0;
             if (fifo_read) begin
-                stage[fifo_channel] <= fifo_data[15:0];
                 if (fifo_channel == expect_channel) begin
                     expect_channel <= expect_channel + 4'd1;
                     if (fifo_channel == 4'd15) set_ready <= 1'b1;
@@ -214,18 +216,21 @@ module link_tx_core (
         .crc_out (crc_next)
     );
 
+    // The ramp starts only from a live frame, which has written every
+    // channel's last sample, so these registers have no reset.
+    always @(posedge clk)
+        if (beat[0] && pick_sample && live_now)
+            last_sent[pick_channel] <= stage_pick;
+
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             word_out <= IDLE;
             crc      <= 16'hFFFF;
             lane0    <= 4'd0;
             lane1    <= 4'd0;
-            for (i = 0; i < 16; i = i + 1) last_sent[i] <= 16'd0;
         end else begin
-            if (beat[0]) begin
+            if (beat[0])
                 word_out <= word_next;
-                if (pick_sample && live_now) last_sent[pick_channel] <= stage_pick;
-            end
             if (crc_beat) crc <= crc_next;
             lane0 <= beat[0] ? word_out[11:8] : word_out[15:12];
             lane1 <= beat[0] ? word_out[3:0]  : word_out[7:4];

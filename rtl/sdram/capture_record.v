@@ -107,17 +107,10 @@ module capture_record (
 
     wire        start = step_tick && capture_enable && !sending;
 
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
-            snap_step     <= 32'd0;
-            snap_breakers <= 32'd0;
-            snap_slot     <= 6'd0;
-            snap_arcing   <= 6'd0;
-            snap_faults   <= 16'd0;
-            snap_events   <= 16'd0;
-            snap_late     <= 16'd0;
-            snap_voltages <= 288'd0;
-        end else if (start) begin
+    // The snapshot is read only while a record is sent, and every record
+    // starts by loading it, so it has no reset.
+    always @(posedge clk) begin
+        if (start) begin
             snap_step     <= step_number;
             snap_breakers <= breaker_state;
             snap_slot     <= active_slot;

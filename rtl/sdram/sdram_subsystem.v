@@ -90,6 +90,13 @@ module sdram_subsystem #(
     output        reg_ack
 );
 
+    // RESETS
+    wire        rst_sdram_unit;
+    wire        rst_solver_unit;
+
+    reset_local sdram_reset (.clk(clk_sdram), .rst_in(rst_sdram), .rst_out(rst_sdram_unit));
+    reset_local solver_reset (.clk(clk_solver), .rst_in(rst_solver), .rst_out(rst_solver_unit));
+
     // PADS
     wire        pad_cke, pad_dq_oe;
     wire [3:0]  pad_cmd;
@@ -98,7 +105,7 @@ module sdram_subsystem #(
     wire [15:0] pad_dq_out, pad_dq_in;
 
     sdram_phy phy (
-        .clk(clk_sdram), .clk_phase(clk_sdram_phase), .rst(rst_sdram),
+        .clk(clk_sdram), .clk_phase(clk_sdram_phase), .rst(rst_sdram_unit),
         .pad_cke(pad_cke), .pad_cmd(pad_cmd), .pad_ba(pad_ba), .pad_a(pad_a),
         .pad_dq_out(pad_dq_out), .pad_dq_oe(pad_dq_oe), .pad_dq_in(pad_dq_in),
         .sdram_clk(sdram_clk), .sdram_cke(sdram_cke), .sdram_cs_n(sdram_cs_n),
@@ -107,21 +114,28 @@ module sdram_subsystem #(
 
     // RESETS SEEN ACROSS
     // An abort or a flip in mid-load resets the loader crossing from the solver
-    // side, exactly as a solver-domain reset does.
+    // side, exactly as a solver-domain reset does. Each synchronizer takes the
+    // other side's reset from a registered copy beside it, which keeps the
+    // path between the domains short.
     wire        crossing_cut;
-    wire        loader_solver_rst = rst_solver | crossing_cut;
+    wire        loader_solver_rst = rst_solver_unit | crossing_cut;
+    wire        loader_solver_copy;
+    wire        sdram_reset_copy;
     wire        solver_cut_sdram;
     wire        sdram_reset_solver;
 
-    reset_sync solver_cut_sync (.clk(clk_sdram), .rst_in(loader_solver_rst), .rst_out(solver_cut_sdram));
-    reset_sync sdram_reset_seen (.clk(clk_solver), .rst_in(rst_sdram), .rst_out(sdram_reset_solver));
+    reset_local solver_cut_copy (.clk(clk_solver), .rst_in(loader_solver_rst), .rst_out(loader_solver_copy));
+    reset_local sdram_copy (.clk(clk_sdram), .rst_in(rst_sdram_unit), .rst_out(sdram_reset_copy));
+
+    reset_sync solver_cut_sync (.clk(clk_sdram), .rst_in(loader_solver_copy), .rst_out(solver_cut_sdram));
+    reset_sync sdram_reset_seen (.clk(clk_solver), .rst_in(sdram_reset_copy), .rst_out(sdram_reset_solver));
 
     // QUASI-STATIC BITS
     wire        library_valid_sdram;
     wire        case_running_sdram;
 
-    cdc_sync2 library_sync (.clk(clk_solver), .rst(rst_solver), .d(library_valid_sdram), .q(library_valid));
-    cdc_sync2 running_sync (.clk(clk_sdram), .rst(rst_sdram), .d(case_running), .q(case_running_sdram));
+    cdc_sync2 library_sync (.clk(clk_solver), .rst(rst_solver_unit), .d(library_valid_sdram), .q(library_valid));
+    cdc_sync2 running_sync (.clk(clk_sdram), .rst(rst_sdram_unit), .d(case_running), .q(case_running_sdram));
 
     // LOADER CROSSING
     wire        cmd_valid, cmd_busy, cmd_dst_valid;
@@ -132,16 +146,16 @@ module sdram_subsystem #(
     cdc_handshake #(.WIDTH(12)) load_command (
         .src_clk(clk_solver), .src_rst(loader_solver_rst), .src_valid(cmd_valid), .src_data(cmd_data),
         .src_busy(cmd_busy),
-        .dst_clk(clk_sdram), .dst_rst(rst_sdram), .dst_valid(cmd_dst_valid), .dst_data(cmd_dst_data));
+        .dst_clk(clk_sdram), .dst_rst(rst_sdram_unit), .dst_valid(cmd_dst_valid), .dst_data(cmd_dst_data));
 
     cdc_async_fifo #(.WIDTH(38), .DEPTH_LOG2(4)) load_data (
-        .wr_clk(clk_sdram), .wr_rst(rst_sdram), .wr_en(load_wr_en), .wr_data(load_wr_data),
+        .wr_clk(clk_sdram), .wr_rst(rst_sdram_unit), .wr_en(load_wr_en), .wr_data(load_wr_data),
         .wr_full(load_wr_full),
         .rd_clk(clk_solver), .rd_rst(loader_solver_rst), .rd_en(load_rd_en), .rd_data(load_rd_data),
         .rd_empty(load_rd_empty));
 
     loader_writer writer (
-        .clk(clk_solver), .rst(rst_solver), .peer_reset(sdram_reset_solver), .crossing_cut(crossing_cut),
+        .clk(clk_solver), .rst(rst_solver_unit), .peer_reset(sdram_reset_solver), .crossing_cut(crossing_cut),
         .load_req(load_req), .load_slot(load_slot), .load_poleset(load_poleset), .load_abort(load_abort),
         .load_busy(load_busy), .load_done(load_done), .load_error(load_error),
         .standby_valid(standby_valid), .standby_slot(standby_slot), .bank_flip(bank_flip),
@@ -155,7 +169,7 @@ module sdram_subsystem #(
     wire [16:0] cap_wr_data, cap_rd_data;
 
     capture_record record (
-        .clk(clk_solver), .rst(rst_solver),
+        .clk(clk_solver), .rst(rst_solver_unit),
         .step_tick(step_tick), .step_number(step_number),
         .vbus_valid(vbus_valid), .vbus_node(vbus_node), .vbus_v0(vbus_v0), .vbus_v1(vbus_v1),
         .breaker_state(breaker_state), .active_slot(active_slot), .arcing_set(arcing_set),
@@ -165,14 +179,14 @@ module sdram_subsystem #(
         .fifo_wr_en(cap_wr_en), .fifo_wr_data(cap_wr_data), .fifo_wr_full(cap_wr_full));
 
     cdc_async_fifo #(.WIDTH(17), .DEPTH_LOG2(5)) capture_data (
-        .wr_clk(clk_solver), .wr_rst(rst_solver), .wr_en(cap_wr_en), .wr_data(cap_wr_data),
+        .wr_clk(clk_solver), .wr_rst(rst_solver_unit), .wr_en(cap_wr_en), .wr_data(cap_wr_data),
         .wr_full(cap_wr_full),
-        .rd_clk(clk_sdram), .rd_rst(rst_sdram), .rd_en(cap_rd_en), .rd_data(cap_rd_data),
+        .rd_clk(clk_sdram), .rd_rst(rst_sdram_unit), .rd_en(cap_rd_en), .rd_data(cap_rd_data),
         .rd_empty(cap_rd_empty));
 
     // SDRAM DOMAIN
     sdram_domain #(.INIT_CYCLES(INIT_CYCLES)) core (
-        .clk(clk_sdram), .rst(rst_sdram),
+        .clk(clk_sdram), .rst(rst_sdram_unit),
         .pad_cke(pad_cke), .pad_cmd(pad_cmd), .pad_ba(pad_ba), .pad_a(pad_a),
         .pad_dq_out(pad_dq_out), .pad_dq_oe(pad_dq_oe), .pad_dq_in(pad_dq_in),
         .solver_cut(solver_cut_sdram), .load_cmd_valid(cmd_dst_valid), .load_cmd_data(cmd_dst_data),

@@ -55,20 +55,30 @@ module solver_array #(
     wire [3:0]   lane_result_row [0:15];
     wire [63:0]  lane_result_data [0:15];
 
+    // RESETS
+    // Each row group takes its own copy of the domain reset for its bus
+    // registers, lanes and rounders, and the readout takes another.
+    wire [GROUPS-1:0] rst_group;
+    wire              rst_readout;
+
+    reset_local readout_reset (.clk(clk), .rst_in(rst), .rst_out(rst_readout));
+
     genvar g, l, p;
     generate
         for (g = 0; g < GROUPS; g = g + 1) begin : group
+            reset_local group_reset (.clk(clk), .rst_in(rst), .rst_out(rst_group[g]));
+
             always @(posedge clk) begin
-                group_inj_valid[g] <= !rst && inj_valid;
+                group_inj_valid[g] <= !rst_group[g] && inj_valid;
                 group_inj_col[g]   <= inj_col;
                 group_inj_data[g]  <= inj_data;
                 group_inj_first[g] <= inj_first;
                 group_inj_drain[g] <= inj_drain;
-                group_coef_we[g]   <= !rst && coef_we;
+                group_coef_we[g]   <= !rst_group[g] && coef_we;
                 group_coef_lane[g] <= coef_lane;
                 group_coef_addr[g] <= coef_addr;
                 group_coef_data[g] <= coef_data;
-                group_flip[g]      <= !rst && bank_flip;
+                group_flip[g]      <= !rst_group[g] && bank_flip;
                 group_rd_lane[g]   <= rd_lane;
                 group_rd_pair[g]   <= rd_row[3:1];
             end
@@ -77,7 +87,7 @@ module solver_array #(
         for (l = 0; l < LANES; l = l + 1) begin : lane
             solver_lane #(.LANE(l), .LATE(l % 4 >= 2)) lane (
                 .clk        (clk),
-                .rst        (rst),
+                .rst        (rst_group[l/4]),
                 .bank_flip  (group_flip[l/4]),
                 .inj_valid  (group_inj_valid[l/4]),
                 .inj_col    (group_inj_col[l/4]),
@@ -128,7 +138,7 @@ module solver_array #(
             wire [31:0] out_re, out_im;
             solver_round #(.WIDTH(64), .OUT(32), .SHIFT(6), .TAG(5)) round (
                 .clk      (clk),
-                .rst      (rst),
+                .rst      (rst_group[p/2]),
                 .in_valid (lane_drain_valid[FIRST] || second),
                 .in_tag   (second ? {1'b1, lane_drain_row[SECOND]} : {1'b0, lane_drain_row[FIRST]}),
                 .in_re    (second ? lane_drain_re[SECOND] : lane_drain_re[FIRST]),
@@ -159,9 +169,9 @@ module solver_array #(
     wire [127:0] pair_data = group_data[0] | group_data[1] | group_data[2] | group_data[3];
     integer k;
     always @(posedge clk) begin
-        rd_en_1   <= !rst && rd_en;
-        rd_en_2   <= !rst && rd_en_1;
-        rd_en_3   <= !rst && rd_en_2;
+        rd_en_1   <= !rst_readout && rd_en;
+        rd_en_2   <= !rst_readout && rd_en_1;
+        rd_en_3   <= !rst_readout && rd_en_2;
         rd_wide_1 <= rd_wide;
         rd_wide_2 <= rd_wide_1;
         rd_wide_3 <= rd_wide_2;
@@ -171,7 +181,7 @@ module solver_array #(
         for (k = 0; k < 4; k = k + 1)
             group_data[k] <= lane_rd_data[4*k] | lane_rd_data[4*k+1] |
                              lane_rd_data[4*k+2] | lane_rd_data[4*k+3];
-        rd_valid <= !rst && rd_en_3;
+        rd_valid <= !rst_readout && rd_en_3;
         if (rd_wide_3)
             rd_data <= {8'd0, rd_odd_3 ? pair_data[127:64] : pair_data[63:0]};
         else

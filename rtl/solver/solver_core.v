@@ -6,10 +6,7 @@ module solver_core #(
     parameter PPS_WINDOW = 7500
 ) (
     input             clk,
-    // The common synchronizers clear asynchronously and this unit synchronously.
-    /* verilator lint_off SYNCASYNCNET */
     input             rst,
-    /* verilator lint_on SYNCASYNCNET */
 
     input             pps,
     input      [31:0] din,
@@ -84,11 +81,24 @@ module solver_core #(
     output            reg_ack
 );
 
+    // RESETS
+    // Each block takes its own copy of the domain reset. The datapath takes
+    // the domain reset itself and copies it for each of its blocks.
+    wire rst_sched;
+    wire rst_breaker;
+    wire rst_supervisor;
+    wire rst_dio;
+
+    reset_local sched_reset (.clk(clk), .rst_in(rst), .rst_out(rst_sched));
+    reset_local breaker_reset (.clk(clk), .rst_in(rst), .rst_out(rst_breaker));
+    reset_local supervisor_reset (.clk(clk), .rst_in(rst), .rst_out(rst_supervisor));
+    reset_local dio_reset (.clk(clk), .rst_in(rst), .rst_out(rst_dio));
+
     // PPS
     wire pps_sync;
     cdc_sync2 #(.WIDTH(1)) pps_synchronizer (
         .clk(clk),
-        .rst(rst),
+        .rst(rst_sched),
         .d  (pps),
         .q  (pps_sync)
     );
@@ -104,7 +114,7 @@ module solver_core #(
         .WINDOW(PPS_WINDOW)
     ) sched (
         .clk          (clk),
-        .rst          (rst),
+        .rst          (rst_sched),
         .pps_sync     (pps_sync),
         .engine_done  (engine_done),
         .wait_next    (wait_next),
@@ -142,7 +152,7 @@ module solver_core #(
     wire [31:0] breaker_rdata;
     solver_breaker breaker (
         .clk           (clk),
-        .rst           (rst),
+        .rst           (rst_breaker),
         .run           (run),
         .step_tick     (step_tick),
         .step_cycle    (step_cycle),
@@ -246,7 +256,7 @@ module solver_core #(
     wire [31:0] supervisor_rdata, dio_rdata;
     solver_supervisor supervisor (
         .clk          (clk),
-        .rst          (rst),
+        .rst          (rst_supervisor),
         .rx_link_up   (rx_link_up),
         .hb_ok        (hb_ok),
         .phy_link_up  (phy_link_up),
@@ -267,7 +277,7 @@ module solver_core #(
 
     solver_dio dio (
         .clk          (clk),
-        .rst          (rst),
+        .rst          (rst_dio),
         .din          (din),
         .dout         (dout),
         .fault_latched(outputs_safe),

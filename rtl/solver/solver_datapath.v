@@ -71,12 +71,24 @@ module solver_datapath #(
     localparam LAST_COLUMN = NODES - 1;
     localparam LAST_PAIR   = NODES / 2 - 1;
 
+    // RESETS
+    // The sequencing below, the assembler and the compensation unit take
+    // their own copies of the domain reset. The lane array copies it per row
+    // group.
+    wire rst_sequence;
+    wire rst_assembler;
+    wire rst_comp;
+
+    reset_local sequence_reset (.clk(clk), .rst_in(rst), .rst_out(rst_sequence));
+    reset_local assembler_reset (.clk(clk), .rst_in(rst), .rst_out(rst_assembler));
+    reset_local comp_reset (.clk(clk), .rst_in(rst), .rst_out(rst_comp));
+
     // SOLVE COLUMNS
     reg       solving;
     reg [6:0] col_index;
     reg [3:0] col_sub;
     always @(posedge clk) begin
-        if (rst) begin
+        if (rst_sequence) begin
             solving   <= 1'b0;
             col_index <= 7'd0;
             col_sub   <= 4'd0;
@@ -108,7 +120,7 @@ module solver_datapath #(
     reg [3:0] vbus_lane;
     reg [2:0] vbus_lane_pair;
     always @(posedge clk) begin
-        if (rst) begin
+        if (rst_sequence) begin
             comp_start    <= 1'b0;
             comp_rd       <= 1'b0;
             comp_columns  <= 1'b0;
@@ -155,7 +167,7 @@ module solver_datapath #(
     wire [5:0]  solve_shift;
     solver_assembler #(.NODES(NODES)) assembler (
         .clk        (clk),
-        .rst        (rst),
+        .rst        (rst_assembler),
         .col_rd     (solve_rd),
         .col_index  (solve_col),
         .pinj_rd    (pinj_rd),
@@ -193,7 +205,7 @@ module solver_datapath #(
     wire [71:0] array_rd_data;
     solver_comp #(.NODES(NODES)) comp (
         .clk          (clk),
-        .rst          (rst),
+        .rst          (rst_comp),
         .step_tick    (step_tick),
         .step_cycle   (step_cycle),
         .bank_flip    (bank_flip),
@@ -260,7 +272,7 @@ module solver_datapath #(
     reg [6:0] vbus_node_delay [0:3];
     integer k;
     always @(posedge clk) begin
-        vbus_flag          <= rst ? 4'd0 : {vbus_flag[2:0], vbus_rd};
+        vbus_flag          <= rst_sequence ? 4'd0 : {vbus_flag[2:0], vbus_rd};
         vbus_node_delay[0] <= {vbus_pair[5:0], 1'b0};
         for (k = 1; k < 4; k = k + 1)
             vbus_node_delay[k] <= vbus_node_delay[k-1];

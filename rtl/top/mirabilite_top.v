@@ -110,6 +110,14 @@ module mirabilite_top (
     // clock inside the link.
     wire rst_rx = ~pll_sys_lock | reset_request[5];
 
+    // Every other unit takes its own copies of the domain resets at its top.
+    // The register decode and the demodulator take theirs here.
+    wire rst_fabric;
+    wire rst_demod;
+
+    reset_local fabric_reset (.clk(clk_solver), .rst_in(rst_solver), .rst_out(rst_fabric));
+    reset_local demod_reset (.clk(clk_solver), .rst_in(rst_solver), .rst_out(rst_demod));
+
     // HOST LINK
     wire        host_req;
     wire        host_write;
@@ -201,7 +209,7 @@ module mirabilite_top (
 
     reg_fabric fabric (
         .clk           (clk_solver),
-        .rst           (rst_solver),
+        .rst           (rst_fabric),
         .reg_req       (host_req),
         .reg_write     (host_write),
         .reg_addr      (host_addr),
@@ -580,7 +588,7 @@ module mirabilite_top (
 
     io_demod #(.BLOCK(4'hA)) demod (
         .clk          (clk_solver),
-        .rst          (rst_solver),
+        .rst          (rst_demod),
         .step_number  (step_number),
         .step_cycle   (step_cycle),
         .phase_step   (phase_step),

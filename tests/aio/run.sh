@@ -26,9 +26,9 @@ if [ -n "$missing" ]; then
     finish
 fi
 
-common="rtl/common/reset_sync.v rtl/common/cdc_sync2.v rtl/common/cdc_pulse.v rtl/common/cdc_handshake.v rtl/common/cdc_async_fifo.v"
+common="rtl/common/reset_local.v rtl/common/reset_sync.v rtl/common/cdc_sync2.v rtl/common/cdc_pulse.v rtl/common/cdc_handshake.v rtl/common/cdc_async_fifo.v"
 link="rtl/link/link_crc16.v rtl/link/link_heartbeat.v rtl/link/link_tx_core.v rtl/link/link_tx.v rtl/link/link_rx_core.v rtl/link/link_rx.v"
-io="rtl/io/io_phase.v rtl/io/io_sine_rom.v rtl/io/io_out_stage.v rtl/io/io_demod.v"
+io="rtl/common/reset_local.v rtl/io/io_phase.v rtl/io/io_sine_rom.v rtl/io/io_out_stage.v rtl/io/io_demod.v"
 for file in $common $link $io; do
     [ -f "$file" ] || { fail "sources" "$file missing"; finish; }
 done

@@ -593,7 +593,8 @@ module tb_io;
 
     // Resets both units in mid-traffic. In the first cycle after the reset
     // a frame request and a register write are offered, while a request
-    // offered during the reset must go unanswered.
+    // offered during the reset must go unanswered. The output stage takes
+    // its own copy of the reset, which falls on the second edge after rst.
     task unit_reset(input integer hold);
         begin
             requests_on = 0;
@@ -602,6 +603,8 @@ module tb_io;
             reg_req <= 1; reg_write <= 0; reg_addr <= 16'hA000;
             repeat (hold) @(posedge clk);
             rst <= 0;
+            reg_req <= 0;
+            repeat (2) @(posedge clk);
             request_extra <= 1;
             reg_req <= 1; reg_write <= 1; reg_addr <= 16'h8000; reg_wdata <= 1;
             @(posedge clk);
@@ -752,7 +755,7 @@ module tb_io;
             @(posedge clk); rst <= 1;
             repeat (3) @(posedge clk);
             rst <= 0;
-            @(posedge clk);
+            repeat (3) @(posedge clk);
             register_reset_checks;
             write_reg(16'h8000, 1);
             write_reg(16'h8012, 10);
@@ -810,6 +813,7 @@ module tb_io;
         end
         repeat (8) @(posedge clk);
         rst <= 0;
+        repeat (2) @(posedge clk);
         configure;
         repeat (2 * 1875) @(posedge clk);
         checking = 1;

@@ -12,7 +12,7 @@ primitives=$(yosys-config --datdir)/ecp5/cells_bb.v
 # The primitive models are not ours, so their own warnings are waived.
 printf '`verilator_config\nlint_off -file "%s"\n' "$primitives" > "$out/primitives.vlt"
 
-for cell in reset_sync cdc_sync2 cdc_pulse cdc_handshake cdc_async_fifo; do
+for cell in reset_local reset_sync cdc_sync2 cdc_pulse cdc_handshake cdc_async_fifo; do
     verilator --lint-only -Wall -y "$root/rtl/common" --top-module $cell "$root/rtl/common/$cell.v"
 done
 echo "PASS lint"

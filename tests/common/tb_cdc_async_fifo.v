@@ -61,6 +61,7 @@ module tb_cdc_async_fifo;
     integer total_read = 0;
     integer full_refusals = 0;
     reg     writing = 1'b1;
+    reg     reading_first = 1'b0;   // read in every cycle until a word arrives
     integer wr_rate = 60;
     integer rd_rate = 60;
     integer k;
@@ -115,12 +116,16 @@ module tb_cdc_async_fifo;
             total_read = total_read + 1;
         end
         #0.1;
-        rd_en = ($random & 127) < rd_rate;
+        rd_en = reading_first || (($random & 127) < rd_rate);
     end
 
     // RESET CHECKS
-    // Both sides must enter reset together. Each side stays in reset for two
-    // of its own edges after the last reset falls, and is open on the third.
+    // Both sides must enter reset together. The side that was reset stays
+    // closed for two of its own edges after its reset falls and is open on
+    // the third. The other side sees that reset through the cell's copy,
+    // which falls on the second edge of the reset side's clock, and opens on
+    // its own third edge after that. Each side makes its first access in its
+    // first open cycle.
     always @(posedge wr_rst or posedge rd_rst) begin
         epoch = epoch + 1;
         #0.01;
@@ -153,12 +158,53 @@ module tb_cdc_async_fifo;
         end
     endtask
 
+    // An edge of the other clock in the same time step as the copy's fall
+    // still sees the copy high, so only later edges count.
+    real copy_fall;
+
+    task check_write_after_read_reset;
+        integer edges;
+        begin
+            @(posedge rd_clk);
+            @(posedge rd_clk);
+            copy_fall = $realtime;
+            edges = 0;
+            while (edges < 2) begin
+                @(posedge wr_clk);
+                if ($realtime > copy_fall)
+                    edges = edges + 1;
+                #0.2;
+                if (edges < 2 && !wr_full)
+                    fail("write side open before the copy's fall and two write edges");
+            end
+            if (wr_full) fail("write side still closed two edges after the copy's fall");
+            // First-cycle access of the other side: stored and delivered.
+            wr_en = 1'b1;
+            wr_data = {wr_epoch[7:0], wr_seq[23:0]};
+        end
+    endtask
+
+    // The read side shows no word until the write side has written one in
+    // its first open cycle, so its release is judged by what it reads. It
+    // asks for a word in every cycle from the copy's fall until the first
+    // word arrives, and that word must be the first of the new epoch.
+    task read_after_write_reset;
+        begin
+            @(posedge wr_clk);
+            @(posedge wr_clk);
+            reading_first = 1'b1;
+            @(posedge rd_clk);
+            while (rd_empty) @(posedge rd_clk);
+            reading_first = 1'b0;
+        end
+    endtask
+
     task pulse_wr_reset(input integer cycles);
         begin
             @(posedge wr_clk); #0.3 wr_rst = 1'b1;
             repeat (cycles) @(posedge wr_clk);
             #0.3 wr_rst = 1'b0;
-            fork check_release; check_read_release; join
+            fork check_release; check_read_release; read_after_write_reset; join
         end
     endtask
 
@@ -167,7 +213,7 @@ module tb_cdc_async_fifo;
             @(posedge rd_clk); #0.3 rd_rst = 1'b1;
             repeat (cycles) @(posedge rd_clk);
             #0.3 rd_rst = 1'b0;
-            fork check_release; check_read_release; join
+            fork check_write_after_read_reset; check_read_release; join
         end
     endtask
 
@@ -178,7 +224,7 @@ module tb_cdc_async_fifo;
         repeat (5) @(posedge wr_clk);
         #0.3 wr_rst = 1'b0;
         rd_rst = 1'b0;
-        fork check_release; check_read_release; join
+        fork check_write_after_read_reset; check_read_release; join
         for (round = 0; round < RESETS; round = round + 1) begin
             wr_rate = (round % 3 == 0) ? 120 : 50;
             rd_rate = (round % 3 == 1) ? 120 : 40;

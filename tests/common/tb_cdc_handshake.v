@@ -122,6 +122,34 @@ module tb_cdc_handshake;
         if (dst_valid && (src_rst || dst_rst))
             fail("destination valid while a side is in reset");
 
+    // After a destination reset alone the source sees it through the cell's
+    // copy, which falls on the second destination edge, and opens on its own
+    // third edge after that. A source edge in the same time step as the
+    // copy's fall still sees the copy high, so only later edges count.
+    real copy_fall;
+
+    task check_release_after_destination;
+        integer edges;
+        begin
+            @(posedge dst_clk);
+            @(posedge dst_clk);
+            copy_fall = $realtime;
+            edges = 0;
+            while (edges < 2) begin
+                @(posedge src_clk);
+                if ($realtime > copy_fall)
+                    edges = edges + 1;
+                #0.2;
+                if (edges < 2 && !src_busy)
+                    fail("source open before the copy's fall and two source edges");
+            end
+            if (src_busy) fail("source still busy two edges after the copy's fall");
+            // First-cycle access of the other side: this word must be delivered.
+            src_valid = 1'b1;
+            src_data = {src_epoch[7:0], src_seq[23:0]};
+        end
+    endtask
+
     task check_release;
         begin
             @(posedge src_clk);
@@ -149,7 +177,7 @@ module tb_cdc_handshake;
             @(posedge dst_clk); #0.3 dst_rst = 1'b1;
             repeat (cycles) @(posedge dst_clk);
             #0.3 dst_rst = 1'b0;
-            check_release;
+            check_release_after_destination;
         end
     endtask
 
@@ -162,7 +190,7 @@ module tb_cdc_handshake;
         repeat (5) @(posedge src_clk);
         #0.3 src_rst = 1'b0;
         dst_rst = 1'b0;
-        check_release;
+        check_release_after_destination;
         for (round = 0; round < RESETS; round = round + 1) begin
             rate = (round % 3 == 0) ? 128 : 30;
             repeat (150 + ($random & 127)) @(posedge src_clk);

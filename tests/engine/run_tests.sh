@@ -8,14 +8,14 @@ mkdir -p "$out"
 export PYTHONDONTWRITEBYTECODE=1
 
 verilator --lint-only -Wall --top-module engine_array \
-    "$rtl/engine_ram.v" "$rtl/engine_core.v" "$rtl/engine_array.v"
+    "$root/rtl/common/reset_local.v" "$rtl/engine_ram.v" "$rtl/engine_core.v" "$rtl/engine_array.v"
 
 python3 "$here/engine_ref.py"
 python3 "$here/engine_cases.py" "$out/cases" > "$out/cases.list"
 test "$(wc -l < "$out/cases.list")" -eq 12
 
 iverilog -g2005 -Wall -o "$out/tb_engine.vvp" -s tb_engine "$here/tb_engine.v" \
-    "$rtl/engine_ram.v" "$rtl/engine_core.v" "$rtl/engine_array.v"
+    "$root/rtl/common/reset_local.v" "$rtl/engine_ram.v" "$rtl/engine_core.v" "$rtl/engine_array.v"
 
 # Cases run side by side, and each leaves its verdict beside its log.
 while read -r script; do

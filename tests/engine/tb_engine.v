@@ -145,8 +145,12 @@ module tb_engine;
             $finish_and_return(1);
         end
 
+        // The array and each engine leave reset on the second edge after
+        // their reset input falls, through their own copies of it.
         repeat (3) @(posedge clk);
         #2 rst = 1'b0;
+        repeat (2) @(posedge clk);
+        #2;
 
         while (1) begin
             status = $fscanf(fd, "%s", cmd);
@@ -268,6 +272,8 @@ module tb_engine;
                     vbus_valid = 1'b0;
                     pinj_rd    = 1'b0;
                     reg_req    = 1'b0;
+                    repeat (2) @(posedge clk);
+                    #2;
                 end
                 "e": begin
                     if (checks == 0)

@@ -8,7 +8,7 @@ for tool in yosys nextpnr-ecp5; do
     command -v $tool >/dev/null || { echo "FAIL $tool not found"; exit 1; }
 done
 
-yosys -q -l "$out/yosys.log" -p "read_verilog $root/rtl/common/reset_sync.v $root/rtl/top/resets.v \
+yosys -q -l "$out/yosys.log" -p "read_verilog $root/rtl/common/reset_local.v $root/rtl/common/reset_sync.v $root/rtl/top/resets.v \
     $root/rtl/top/clocks.v $root/rtl/top/mirabilite_top.v; synth_ecp5 -top mirabilite_top -json $out/top.json" \
     || { echo "FAIL synthesis"; exit 1; }
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json "$out/top.json" --lpf "$lpf" \

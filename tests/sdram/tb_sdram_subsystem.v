@@ -476,11 +476,14 @@ module tb_sdram_subsystem;
     end
 
     // RESET HELPERS
+    // Each side of the subsystem leaves reset on the second edge after its
+    // domain reset falls, so the first cycle after a reset follows that edge.
     task pulse_sdram_reset;
         begin
             #3.1 rst_sdram = 1'b1;
             repeat (5) @(posedge clk_sdram);
             rst_sdram <= 1'b0;
+            repeat (2) @(posedge clk_sdram);
         end
     endtask
 
@@ -489,6 +492,7 @@ module tb_sdram_subsystem;
             #2.3 rst_solver = 1'b1;
             repeat (5) @(posedge clk_solver);
             rst_solver <= 1'b0;
+            repeat (2) @(posedge clk_solver);
         end
     endtask
 

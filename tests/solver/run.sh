@@ -17,7 +17,7 @@ rtl="rtl/solver/solver_array.v rtl/solver/solver_assembler.v rtl/solver/solver_b
      rtl/solver/solver_comp.v rtl/solver/solver_core.v rtl/solver/solver_datapath.v
      rtl/solver/solver_dio.v rtl/solver/solver_lane.v rtl/solver/solver_round.v
      rtl/solver/solver_sched.v rtl/solver/solver_sine.v rtl/solver/solver_supervisor.v
-     rtl/common/cdc_sync2.v"
+     rtl/common/cdc_sync2.v rtl/common/reset_local.v"
 
 # LINT AND PARSE
 lint() {

@@ -591,7 +591,8 @@ module tb_solver_core;
 
         // RESET IN MID-STEP
         // A reset in the middle of the solve, then a register read in the
-        // first cycle after it ends.
+        // first cycle after it ends. Each block leaves reset on the second
+        // edge after the domain reset falls.
         wait (step_cycle == 11'd700);
         @(posedge clk);
         rst <= 1'b1;
@@ -599,6 +600,7 @@ module tb_solver_core;
         check(fault_latched && dout == 32'd0 && !step_tick && !vbus_valid && !load_req &&
               dut.tail_running === 6'd0, "outputs during reset");
         rst <= 1'b0;
+        repeat (2) @(posedge clk);
         reg_req <= 1'b1; reg_write <= 1'b0; reg_addr <= 16'h0011;
         @(posedge clk);
         reg_req <= 1'b0;

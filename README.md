@@ -81,9 +81,9 @@ does not check that a pole set named in a slot header ends inside the slot,
 so a corrupt header loads wrapped data without an error.
 
 Planted faults are drawn by `tools/mutate.py` into `tests/mutants/table.csv`
-before their first run and are run in CI: seven rows, one in the pin table
+before their first run and are run in CI: six rows, one in the pin table
 and one in the pack step's device settings. M006 (a stage-1 valid register
 set by reset in the engine core) survived its first run, because the engine
 bench never reset the engines with instructions in flight; the bench now has
-that case and catches it. M001 is caught by a time-out of the link bench,
-since its loop never ends.
+that case and catches it. M001 left the table when the reset loop that it
+planted its fault in was taken off the output link's staging registers.

@@ -65,6 +65,8 @@ ooc:
 	flow/ooc_lane.sh
 	flow/ooc_engine.sh
 	flow/ooc_link.sh
+	flow/ooc_io.sh io_demod 1 2 3
+	flow/ooc_io.sh io_out_stage 1 2 3
 
 model:
 	$(MAKE) -C protocol BUILD=$(abspath $(BUILD))/protocol all

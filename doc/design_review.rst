@@ -360,3 +360,41 @@ Changes after the reviews
        ``armed_while_waiting`` mutant. The waiting steps solve on whichever
        bank was active at ``START``, which no test covers.
 
+
+Review of the first build
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C3
+     - Balanced device currents demodulated by rotation and a 25-sample
+       window give a positive-sequence set at half size and an image turning
+       at minus twice the shift frequency. A machine's air-gap power takes
+       only the positive sequence, so a 0.25 pu device injection moves the
+       rotors as 0.125 pu would.
+     - high
+     - Card channels on phases a, b and c of one bus form a three-phase set
+       (``SETS``, set by the case compiler), whose envelopes are
+       ``L_k + j (L_P - L_M) / sqrt(3)``, the space vector and zero sequence of
+       the three windows. A balanced set gives its positive sequence at full
+       size, and the real waveforms stay those of the card currents. The
+       window closes and the latency budget are unchanged, and the
+       injections are written in cycles 1,030 + k. A channel outside a set
+       keeps the image.
+     - ``test_machine`` (air-gap power and speed against a real-valued EMT
+       with 0.25 pu ramped into a machine bus, 1% bar): 0.501 of the EMT's
+       power and speed change for a balanced current and 0.500 on one phase
+       before, 1.000 and 1.000 (speed 0.999 on one phase) after, with the
+       120 Hz ripple within 5%. ``test_io`` (set arithmetic, no image in a
+       balanced set), ``tb_io`` (sets against the bench reference, ``SETS``
+       boundary, seen failing on eight of nine wrong copies, the ninth being
+       equivalent), the compiler's set tests
+       and ``make tb-short``, whose injections equal the model with the
+       reference case's five sets and fail when the RTL ignores ``SETS``.

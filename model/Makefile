@@ -15,7 +15,7 @@ LIBRARY_SOURCES := $(filter-out $(SOURCE)/runner.cpp,$(LIBRARY_SOURCES))
 LIBRARY_OBJECTS := $(patsubst $(SOURCE)/%.cpp,$(BUILD)/obj/%.o,$(LIBRARY_SOURCES))
 HEADERS := $(wildcard $(SOURCE)/*.h) $(wildcard $(TESTS)/*.h)
 # A listed test whose source is missing, or a test file left off the list, fails the test target.
-TEST_NAMES := arith clearing engine interrupt io network tail
+TEST_NAMES := arith clearing engine interrupt io machine network tail
 TEST_SOURCES := $(TEST_NAMES:%=$(TESTS)/test_%.cpp)
 MISSING_TESTS := $(filter-out $(wildcard $(TEST_SOURCES)),$(TEST_SOURCES))
 UNLISTED_TESTS := $(filter-out $(TEST_SOURCES),$(wildcard $(TESTS)/test_*.cpp))
@@ -45,6 +45,14 @@ $(BUILD)/mrts_model: $(SOURCE)/runner.cpp $(BUILD)/libmrts_model.a $(HEADERS)
 
 $(BUILD)/test_%: $(TESTS)/test_%.cpp $(BUILD)/libmrts_model.a $(HEADERS)
 	$(CXX) $(CPPFLAGS) -I$(TESTS) $(CXXFLAGS) $< $(BUILD)/libmrts_model.a -o $@
+
+# The machine test reads a case compiled by the case compiler, with the
+# addresses of the machine's states beside it.
+MACHINE_CASE := $(BUILD)/machine_case
+$(MACHINE_CASE)/machines.txt: $(ROOT)/tests/cases/model/dut_machine.yaml $(TESTS)/machine_case.py $(wildcard $(ROOT)/tools/casecomp/*.py)
+	cd $(ROOT) && python3 tests/model/machine_case.py tests/cases/model/dut_machine.yaml $(MACHINE_CASE)
+$(BUILD)/test_machine: CPPFLAGS += -DMACHINE_CASE='"$(MACHINE_CASE)"'
+$(BUILD)/test_machine: $(MACHINE_CASE)/machines.txt
 
 # Every runner prints its own summary and fails on any failed check.
 test: $(TEST_BINARIES)

@@ -1,6 +1,8 @@
 #pragma once
 
 #include <array>
+#include <cmath>
+#include <utility>
 #include <vector>
 
 #include "arith.h"
@@ -60,8 +62,9 @@ struct Window {
     int count = 0;
 };
 
+// Window level (ar, ai) in card codes, zero for a short window
 template <class A>
-inline Cx<typename A::Value> close_window(const Window<A>& window, int32_t gain, bool& flagged)
+inline Cx<typename A::Value> window_level(const Window<A>& window, bool& flagged)
 {
     using V = typename A::Value;
     flagged = window.count > kWindowLimit;
@@ -76,9 +79,75 @@ inline Cx<typename A::Value> close_window(const Window<A>& window, int32_t gain,
         reciprocal = 1048576.0 / window.count;
     const V ur = A::sat(A::rshr(window.sum_re, 20), 18);
     const V ui = A::sat(A::rshr(window.sum_im, 20), 18);
-    const V ar = A::sat(A::rshr(ur * reciprocal, 16), 18);
-    const V ai = A::sat(A::rshr(ui * reciprocal, 16), 18);
-    return {A::sat(A::rshr(ar * gain, 4), 32), A::sat(A::rshr(ai * gain, 4), 32)};
+    return {A::sat(A::rshr(ur * reciprocal, 16), 18), A::sat(A::rshr(ui * reciprocal, 16), 18)};
+}
+
+// THREE-PHASE SETS
+// SETS holds two bits a channel, the channel's phase in its set (0 alone,
+// 1 a, 2 b, 3 c). A set's envelopes are E_k = L_k + j (L_P - L_M) / sqrt(3),
+// with P and M the channels of the next and the previous phase, formed from
+// the floored half difference d and K = round(2^17 / sqrt(3)).
+constexpr int kQuadratureShift = 16;
+
+inline int set_phase(uint32_t sets, int channel) { return int(sets >> (2 * channel) & 3); }
+
+// The channels whose levels enter E_k as L_P and L_M, -1 for none
+inline std::pair<int, int> set_neighbours(uint32_t sets, int channel)
+{
+    int plus = -1, minus = -1;
+    switch (set_phase(sets, channel)) {
+    case 1: plus = channel + 1; minus = channel + 2; break;
+    case 2: plus = channel + 1; minus = channel - 1; break;
+    case 3: plus = channel - 2; minus = channel - 1; break;
+    default: return {-1, -1};
+    }
+    auto inside = [](int k) { return k >= 0 && k < kDutChannels ? k : -1; };
+    return {inside(plus), inside(minus)};
+}
+
+template <class A>
+inline typename A::Value quadrature_factor()
+{
+    if constexpr (A::exact)
+        return 75675;
+    else
+        return 131072.0 / std::sqrt(3.0);
+}
+
+template <class A>
+inline std::array<Cx<typename A::Value>, kDutChannels> set_envelopes(
+    const std::array<Cx<typename A::Value>, kDutChannels>& level, uint32_t sets)
+{
+    using V = typename A::Value;
+    std::array<Cx<V>, kDutChannels> envelope = level;
+    const V factor = quadrature_factor<A>();
+    for (int k = 0; k < kDutChannels; ++k) {
+        if (set_phase(sets, k) == 0)
+            continue;
+        const auto [plus, minus] = set_neighbours(sets, k);
+        const Cx<V> p = plus < 0 ? Cx<V>{} : level[plus];
+        const Cx<V> m = minus < 0 ? Cx<V>{} : level[minus];
+        const Cx<V> half{A::asr(p.re - m.re, 1), A::asr(p.im - m.im, 1)};
+        envelope[k] = {A::sat(level[k].re - A::rshr(half.im * factor, kQuadratureShift), 18),
+                       A::sat(level[k].im + A::rshr(half.re * factor, kQuadratureShift), 18)};
+    }
+    return envelope;
+}
+
+template <class A>
+inline Cx<typename A::Value> scale_injection(const Cx<typename A::Value>& envelope, int32_t gain)
+{
+    return {A::sat(A::rshr(envelope.re * gain, 4), 32), A::sat(A::rshr(envelope.im * gain, 4), 32)};
+}
+
+// Injection of a channel alone (SETS 0)
+template <class A>
+inline Cx<typename A::Value> close_window(const Window<A>& window, int32_t gain, bool& flagged)
+{
+    const auto level = window_level<A>(window, flagged);
+    if (window.count < kWindowMinimum)
+        return {};
+    return scale_injection<A>(level, gain);
 }
 
 }  // namespace mrts

@@ -496,6 +496,26 @@ CaseData load_case(const std::string& directory)
         channel.gain = int32_t(std::lround(32767.0 * 16384.0 / (channel.full_scale * lsb)));
     }
 
+    // Demodulator registers, which the host writes from the list before case step 0
+    data.demodulator_enable = false;
+    for (const auto& line : read_lines(dir + "registers.txt")) {
+        const auto f = fields(line);
+        const std::string where = dir + "registers.txt: " + line;
+        if (f.size() != 3)
+            fail(where, "expected ADDRESS VALUE NAME");
+        const uint64_t address = hex_field(f[0], 4, where);
+        const uint64_t value = hex_field(f[1], 8, where);
+        if (address >> 12 != 0xA)
+            continue;
+        const unsigned offset = unsigned(address & 0xFFF);
+        if (offset == 0x000)
+            data.demodulator_enable = (value & 1) != 0;
+        else if (offset == 0x002)
+            data.dut_sets = uint32_t(value);
+        else if (offset >= 0x020 && offset < 0x030)
+            data.dut_gain[offset - 0x020] = int32_t(sign_extend(value, 18));
+    }
+
     return data;
 }
 

@@ -146,6 +146,7 @@ struct CaseData {
     std::array<OutputChannel, kOutputChannels> outputs{};
     std::array<bool, 2> output_enable{{true, true}};
     std::array<int32_t, kDutChannels> dut_gain{};
+    uint32_t dut_sets = 0;  // SETS, two bits a channel
     bool demodulator_enable = true;
 
     CaseNumbers<int64_t> fixed;

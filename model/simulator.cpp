@@ -55,7 +55,8 @@ void Simulator<A>::schedule_case_events()
 // INPUT DEMODULATOR
 
 // Window of step n: samples read in step n before the channel's close cycle,
-// and samples read in step n - 1 at or after it.
+// and samples read in step n - 1 at or after it. A short window has a zero
+// level in its set and injects zero.
 template <class A>
 void Simulator<A>::demodulate(long step)
 {
@@ -83,17 +84,18 @@ void Simulator<A>::demodulate(long step)
     }
     input_.swap(keep);
 
+    std::array<Cx<V>, kDutChannels> level{};
     for (int k = 0; k < kDutChannels; ++k) {
         bool flagged = false;
         window_count[k] = window[k].count;
-        if (data_.demodulator_enable) {
-            dut_[k] = close_window<A>(window[k], data_.dut_gain[k], flagged);
-        } else {
-            dut_[k] = {};
-            flagged = true;
-        }
-        window_flag[k] = flagged || overflow[k];
+        level[k] = window_level<A>(window[k], flagged);
+        window_flag[k] = flagged || overflow[k] || !data_.demodulator_enable;
     }
+    const auto envelope = set_envelopes<A>(level, data_.dut_sets);
+    for (int k = 0; k < kDutChannels; ++k)
+        dut_[k] = data_.demodulator_enable && window[k].count >= kWindowMinimum
+                      ? scale_injection<A>(envelope[k], data_.dut_gain[k])
+                      : Cx<V>{};
 }
 
 // TAILS

@@ -171,7 +171,11 @@ with the snapshot memories (seeds 1 and 2), and the third the working tree on
      - 6
      - 108.28 MHz
 
-For the demodulator both rows are seed 1, 99a403d and its working tree:
+For the demodulator the first two rows are seed 1, 99a403d and its working
+tree. The third is the working tree on 6ec61b2 with the three-phase sets and
+the window sums read a stage ahead of their write (``flow/ooc_io.sh io_demod
+SEED...``, seeds 1 to 6), against 100.53, 95.19, 99.02, 94.70, 90.03 and
+95.94 MHz for 6ec61b2 itself:
 
 .. list-table::
    :header-rows: 1
@@ -200,12 +204,33 @@ For the demodulator both rows are seed 1, 99a403d and its working tree:
      - 1
      - 9
      - 100.53 MHz
+   * - Three-phase sets, sums read ahead
+     - 1,496
+     - 381
+     - 1,365
+     - 84
+     - 1
+     - 11
+     - 109.96, 106.48, 108.39, 108.83, 107.50, 105.86 MHz
+
+The window sum was read, added to and written back in one cycle, through the
+32-entry LUT RAM read, the fresh-flag select and the 40-bit adder (10.51 ns
+on seed 2, three quarters of it routing). The sum, count and fresh flag of a
+slot are now read in stage 4 and written back in stage 5, which is safe
+because samples of one channel are 16 reads apart, and the read-out of a
+window is registered before its rounding. The slowest paths left are in the
+shared phase and sine units, the sample offset product of ``io_phase`` and the
+sine table's EBR output (5.05 ns) into its sign change, 9.09 to 9.45 ns with
+two thirds of it logic. The sets and the two added stages take 360 LUT4,
+106 CCU2C, 479 flip-flops and the two MULT18X18D of ``K d`` more.
 
 Packed for the device with the whole design (``flow/synth.sh`` and
 ``flow/pack.sh``), the working tree on 99a403d takes 61,026 TRELLIS_COMB and
 44,455 TRELLIS_FF, against 62,423 and 45,751 at 99a403d. The 1,296
 flip-flops saved are the 1,392 file bits of the three units less their 96
-written flags.
+written flags. With the three-phase sets (``make pack``, working tree on
+6ec61b2) the whole design takes 61,385 TRELLIS_COMB, 44,934 TRELLIS_FF and
+145 of the 156 MULT18X18D.
 
 Sample timing
 -------------
@@ -249,19 +274,18 @@ sample of channel ``k`` read in step ``n`` at a cycle below ``E_k`` belongs to
 the window used by step ``n``, and one read at or after ``E_k`` belongs to step
 ``n + 1``. A frame's 16 words are read on consecutive cycles, so the frame is
 in the window exactly when its channel 15 is read before cycle 1,028. The
-close is two cycles ahead of the plan's cycle 1,030, because 16 writes of one
-channel a cycle must end before cycle 1,040.
+close is two cycles ahead of the plan's cycle 1,030.
 
 The window sums ``Ar = sum pr``, ``Ai = sum pi`` (40 bits) and the count
 ``N``. The 32nd and later samples of a channel in one window are dropped and
-flagged. At the close, with ``R[N] = round(2^20 / N)`` and the channel gain
-``G`` (18-bit signed):
+flagged. At the close, with ``R[N] = round(2^20 / N)``, the level
+``L = (ar, ai)`` of the channel in card codes is
 
 ``ur = sat18(rshr(Ar, 20))``, ``ui = sat18(rshr(Ai, 20))``
 
 ``ar = sat18(rshr(ur * R[N], 16))``, ``ai = sat18(rshr(ui * R[N], 16))``
 
-``Ir = sat32(rshr(ar * G, 4))``, ``Ii = sat32(rshr(ai * G, 4))``
+and ``R[N]`` is zero for ``N`` below 16.
 
 For a card sample ``x = A cos(phi + alpha)``, ``(ar, ai)`` is close to
 ``A e^(j alpha) + A e^(-j(2 phi + alpha))`` in card codes, with ``phi`` at the
@@ -270,19 +294,124 @@ middle of the window. The second term turns at twice the shift frequency
 It is the negative-frequency half of the real current. Linear elements answer
 it with the conjugate of their answer to the first term, so the real waveforms
 at the outputs are those of ``x`` once the envelope's real waveform,
-``Re((ar + j ai) e^(j phi)) = 2x``, is scaled to the card current. The gain
-therefore maps code 32,768 to half of the card's full scale. For a card whose
-full scale is ``I_fs`` per unit, with the injection in C32 units of 2^-24 pu,
+``Re((ar + j ai) e^(j phi)) = 2x``, is scaled to the card current. A machine
+does not answer it that way, because its air-gap power ``Re(E conj(I1))`` takes
+only the positive-sequence current. For a balanced set on three channels the
+second terms form a negative-sequence set and drop out of ``I1``, so a
+machine would see half of the power that the device delivers.
+
+Three-phase sets
+~~~~~~~~~~~~~~~~
+
+Three channels that measure phases a, b and c of one bus are therefore
+combined into a set. ``SETS`` gives each channel's phase in its set, and a
+set's envelopes are
+
+``E_k = L_k + j (L_P - L_M) / sqrt(3)``
+
+where ``P`` and ``M`` are the channels of the next and the previous phase:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``SETS`` bits ``2k+1:2k``
+     - Phase of channel ``k``
+     - ``P``
+     - ``M``
+   * - 0
+     - alone, ``E_k = L_k``
+     -
+     -
+   * - 1
+     - a
+     - ``k + 1``
+     - ``k + 2``
+   * - 2
+     - b
+     - ``k + 1``
+     - ``k - 1``
+   * - 3
+     - c
+     - ``k - 2``
+     - ``k - 1``
+
+A neighbour outside channels 0 to 15 reads as a zero level, and so does a
+channel with a short window. The phases of the neighbours themselves are not
+checked. With ``K = round(2^17 / sqrt(3)) = 75,675`` and the floored half
+difference ``d = (L_P - L_M) >>> 1``, which fits 18 bits for any levels,
+
+``Er = sat18(ar - rshr(K * di, 16))``, ``Ei = sat18(ai + rshr(K * dr, 16))``.
+
+In terms of the windowed envelopes ``W_k = L_k / 2`` this is the space vector
+``S = (2/3)(W_a + a W_b + a^2 W_c)`` plus the zero sequence
+``W_0 = (W_a + W_b + W_c)/3``, with ``E_a = 2(S + W_0)``,
+``E_b = 2(a^2 S + W_0)`` and ``E_c = 2(a S + W_0)``. For phasors ``X_1``,
+``X_2`` and ``X_0`` of the card currents, ``S = X_1 + conj(X_2) e^(-j 2 phi)``
+and ``W_0 = (X_0 + conj(X_0) e^(-j 2 phi))/2``.
+
+* A balanced set gives its positive sequence at full size and no second
+  term, so a machine takes the device's whole power.
+* An unbalanced set gives the machines ``I1 = X_1 + conj(X_2) e^(-j 2 phi)``,
+  whose air-gap power is the real three-phase power, its double-frequency
+  part included.
+* The real waveform of every ``E_k`` is still ``2x`` of its own channel, so
+  linear elements see the same currents as before.
+
+A channel alone keeps the second term, and a machine near it sees half of
+its power. The case compiler forms a set from every three consecutive
+channels on phases a, b and c of one bus with one full scale (network models
+chapter, section Register map). When the three windows hold the same
+frames, card samples within 16 bits keep ``|E_k|`` below 100,300, so only
+windows of different frames can reach the saturation.
+
+The injection of channel ``k`` is
+
+``Ir = sat32(rshr(Er * G, 4))``, ``Ii = sat32(rshr(Ei * G, 4))``
+
+with the channel gain ``G`` (18-bit signed). The gain therefore maps code
+32,768 to half of the card's full scale, for channels in a set and alone.
+For a card whose full scale is ``I_fs`` per unit, with the injection in C32
+units of 2^-24 pu,
 
 ``G = 8 * 2^24 * I_fs / 32768 = 4096 I_fs``.
 
-A window with ``N`` below 16 gives zero and is flagged. So does a disabled
-demodulator. Normal windows hold 24 to 26 samples, because the card's frames
-are not locked to the step.
+A window with ``N`` below 16 injects zero and is flagged. So does every
+channel of a disabled demodulator. Normal windows hold 24 to 26 samples,
+because the card's frames are not locked to the step.
 
-Channel ``k`` is written on the device-under-test bus in cycle ``1023 + k``
-(``dut_we``, ``dut_channel = k``, ``dut_current = {Ir, Ii}``), so the last
-write is at cycle 1,038.
+The channels are processed one a cycle in this pipeline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle of channel ``k``
+     - Step
+   * - ``1018 + k``
+     - read address registered
+   * - ``1019 + k``
+     - window read, ``COUNT_k`` written, ``CONTROL`` enable taken, window
+       emptied at the end of the cycle
+   * - ``1020 + k`` to ``1022 + k``
+     - ``u``, ``R[N]`` product, level ``L_k``
+   * - ``1025 + k``
+     - ``SETS`` taken, ``d`` of channel ``k``, when ``L_(k+2)`` is ready
+   * - ``1026 + k``
+     - ``K d``
+   * - ``1027 + k``
+     - ``GAIN_k`` taken, ``E_k``
+   * - ``1028 + k``, ``1029 + k``
+     - ``E G``, rounding
+   * - ``1030 + k``
+     - written on the device-under-test bus
+
+A step that takes a register in cycle ``c`` sees a write requested in cycle
+``c - 1`` or earlier. Channel ``k`` is written on the device-under-test bus in
+cycle ``1030 + k`` (``dut_we``, ``dut_channel = k``, ``dut_current = {Ir, Ii}``),
+and the assembler reads it for column ``DUT_BASE + k`` in cycle
+``10 (DUT_BASE + k)``, 1,040 + 10k with 120 nodes. Channel 0 therefore has
+nine spare cycles and each later channel nine more. With 119 nodes or fewer
+some device-under-test columns are read before their channel is written and
+take the injection of the step before, which the model does not follow.
 
 A window holds only samples read in its own step and the one before, in one
 unbroken run of cycles. The demodulator compares ``step_number`` and
@@ -303,8 +432,8 @@ Reset
 -----
 
 A ``clk_solver`` reset returns every register to its reset value, so both
-kinds of unit are disabled and every select, gain and count reads zero. Every
-snapshot entry reads as zero, every window is empty, and a set, a sample or a
+kinds of unit are disabled and every select, gain, count and ``SETS`` reads
+zero. Every snapshot entry reads as zero, every window is empty, and a set, a sample or a
 write in the pipeline is dropped. While the reset is asserted no unit reads a sample,
 writes a code or an injection, or acknowledges a register request. A request
 in the first cycle after the reset is acknowledged in the next cycle, and a
@@ -335,6 +464,12 @@ for the demodulator). Unused bits read zero.
      - R, write 1 to clear
      - output stage: late request (0). Demodulator: short window (0),
        window overflow (1)
+   * - 0x002
+     - ``SETS`` (demodulator)
+     - 31:0
+     - RW
+     - phase of channel ``k`` in its three-phase set in bits ``2k+1:2k``,
+       reset value 0 (every channel alone)
    * - 0x010 + k
      - ``SELECT_k`` (output stage)
      - 8:0
@@ -391,9 +526,13 @@ the pins to the output CRC word at the pins.
      - 0.39
 
 The read-to-pins figure is the 500 ns from the request at beat 50 to the next
-frame, plus the 380 ns to the end of the CRC word at beat 37. The crossing
-figures are estimates from the cell latencies and are not yet measured. The
-computation figures come from the step schedule.
+frame, plus the 380 ns to the end of the CRC word at beat 37. The window
+closes and the V bus are where they were before the three-phase sets, so
+the budget is unchanged. The sets and the registered window read move the
+injection writes from cycles 1,023 + k to 1,030 + k, still ahead of the column
+reads at 1,040 + 10k. The crossing figures are estimates from the cell
+latencies and are not yet measured. The computation figures come from the
+step schedule.
 
 Tests
 -----
@@ -401,8 +540,11 @@ Tests
 ``tb_io`` runs both units against an integer reference written in the
 testbench, with random V-bus and element-current traffic, random frame
 requests, steps of 1,873 to 1,876 cycles and card frames at three periods
-(windows of 24, 25 and 26 samples). The reference follows the register writes,
-the resets and the step rule above. Every code is compared, together with its
+(windows of 24, 25 and 26 samples). Every card channel carries its own
+amplitude and angle, so the three-phase sets are unbalanced, and two ``SETS``
+values place phases a, b and c at channels 0, 1, 14 and 15, whose neighbours
+lie outside the card. The reference follows the register writes, the resets
+and the step rule above. Every code is compared, together with its
 channel and its cycle ``s + 8 + k``, and every injection is compared with its
 value and its cycle. The step strobes stop in cycle 300 of an odd step for 600
 cycles and run again from step 0, as the scheduler does, and later skip 5
@@ -433,8 +575,47 @@ Further directed checks cover the register files:
   reset, with nonzero values held before it
 - a write acknowledges with the value that it replaces (sign-extended for a
   gain), and a read then returns the new value
-- ``COUNT_3`` read in its close cycle 1,021 gives the count of the window
-  before, and in cycle 1,022 the new one, in the step after a restart where
+- ``COUNT_3`` read in its read-out cycle 1,022 gives the count of the window
+  before, and in cycle 1,023 the new one, in the step after a restart where
   the two differ
-- the demodulator's ``GAIN_4`` written in cycle 1,023 is used for injection
-  4, and ``GAIN_6`` written in cycle 1,026 is not used for injection 6
+- the demodulator's ``GAIN_4`` written in cycle 1,030 is used for injection
+  4, and ``GAIN_6`` written in cycle 1,033 is not used for injection 6
+- ``SETS`` written in cycle 1,028 is used for injection 4 and not for
+  injection 3, each of which the two values give differently
+- ``SETS`` reads zero after a unit reset and returns what was written
+
+The model tests give the set arithmetic by hand (the floored half difference,
+neighbours outside the card, saturation), and check that a balanced set
+carries its positive sequence at full size without the second term and that
+an unbalanced set rebuilds every card current (``test_io``). ``test_machine``
+compiles a case of one synchronous machine and a resistive load on a bus whose
+three phases are card channels 0 to 2, ramps a card current of 0.25 pu into
+it, and compares the machine's air-gap power and speed over 35 ms with a
+real-valued EMT of the same circuit (backward Euler at 0.25 µs, the machine's
+EMF behind its stator R and L, and ``2H dw/dt = Pm - Pe - D w``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Card current, model run
+     - Power change against the EMT
+     - Speed change against the EMT
+   * - balanced, in phase with the bus, every channel alone
+     - 0.501
+     - 0.501
+   * - on phase a only, every channel alone
+     - 0.500
+     - 0.500
+   * - balanced, in phase with the bus, channels 0 to 2 a set
+     - 1.000 (-0.2248 pu)
+     - 1.000 (+0.00353 pu, 60.212 Hz)
+   * - on phase a only, channels 0 to 2 a set
+     - 1.000 (-0.0752 pu)
+     - 0.999 (+0.00120 pu)
+
+The bar is 1% of the EMT's change, and 5% of its 120 Hz power ripple
+(0.176 pu) for the current on one phase. The fixed and double-precision runs
+give the same ratios. The figures are from ``make unit-model`` on the
+working tree on 6ec61b2. The rows with every channel alone come from the same
+test with ``SETS`` written as zero in its compiled case, and the model gave
+the same ratios before the sets.

@@ -249,7 +249,8 @@ the order they must be made::
 
 ``ADDRESS`` is the 16-bit word address and ``VALUE`` the 32-bit data, both in
 hex, and ``NAME`` is a label that no reader needs. The address map used is in
-the network models chapter, section Register map.
+the network models chapter, section Register map. The model takes the
+demodulator's ``CONTROL``, ``SETS`` and ``GAIN_k`` from this list.
 
 Unquantized values
 ------------------

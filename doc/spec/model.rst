@@ -33,6 +33,9 @@ same raw scale and replaces them as follows.
    * - demodulator ``R[N]``
      - ``round(2^20 / N)``
      - ``2^20 / N``
+   * - three-phase set ``K``, half difference ``d``
+     - 75,675, floored
+     - ``2^17 / sqrt(3)``, exact
 
 The 12-bit phase index of the fixed run is therefore part of the measured
 error. Breaker decisions are taken by each run from its own pole
@@ -180,11 +183,11 @@ check, and a ``Wl`` with bit 17 set is an error. Its double is the stored
 value of ``portstored_S_M.txt``, not the exact ``W`` that the double run
 takes. It also reads ``pinj0.hex`` to ``pinj3.hex`` and ``double/pinj*.txt``
 when present, as the partial injections of the step before step 0.
-``registers.txt`` and ``elements.txt`` are not read. Output gains follow from
+``elements.txt`` is not read, and of ``registers.txt`` only the
+demodulator's ``CONTROL``, ``SETS`` and ``GAIN_k``, which have no other file. Output gains follow from
 ``PHASE_SCALE`` as
 ``G = round(32767 * 16384 / (PHASE_SCALE * 2^14))`` for a node and with
-``2^11`` for a current. Demodulator gains have no file, so ``dut_gain`` is set
-by the testbench.
+``2^11`` for a current.
 
 Rules the model fixes
 ---------------------

@@ -383,8 +383,8 @@ and 0xA). It writes, in this order:
   to 0x7;
 * for each output stage ``SELECT_k`` and ``GAIN_k`` of its 16 channels, then
   ``CONTROL`` with the stage enabled;
-* the demodulator's ``GAIN_k`` of its 16 channels, then its ``CONTROL`` with
-  the demodulator enabled.
+* the demodulator's ``GAIN_k`` of its 16 channels and ``SETS``, then its
+  ``CONTROL`` with the demodulator enabled.
 
 A host that writes the list and then the solver's ``START`` and ``RUN`` runs
 the case as the model does, once the engines take the port map (below). The
@@ -414,6 +414,15 @@ full scale is ``F`` pu (``dut_full_scale``):
 ``G = round(8 * 2^24 * F / 32768) = round(4096 F)``
 
 so ``F`` of 32 pu or more is an error.
+
+Three consecutive channels that measure phases a, b and c of one bus, in that
+order and with one full scale, form a three-phase set, whose envelopes carry
+the positive sequence at full size (analog I/O chapter, section Three-phase
+sets). The compiler scans the channels from 0, and a channel that starts no
+set moves the scan on by one. Every other channel stays alone, and the
+summary lists the sets and the channels alone. A machine near a channel
+alone sees half of its power, so a case should give the three phases of a
+device-under-test bus on consecutive channels.
 
 The machine engines chapter has no port map. Every engine there keeps node
 ``n`` in ``V[n]`` and adds ``INJ`` to ``dst`` into node ``dst``, so one

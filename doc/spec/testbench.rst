@@ -267,12 +267,13 @@ load of the library before the run. A bulk load of all 8 MiB would take over
 70 ms of simulated time.
 
 The register list sets the output stages' own ``SELECT_k``, ``GAIN_k`` and
-``CONTROL`` registers and the demodulator's ``GAIN_k`` and ``CONTROL``, and the
-host writes it as it is. The harness keeps a copy of the selects and gains for its
-output-code checks. The model reads no file for the demodulator, so the
-harness sets its ``dut_gain`` and ``demodulator_enable`` from the list's writes
-to block 0xA, with the reset values (zero gains, disabled) where the list
-writes nothing.
+``CONTROL`` registers and the demodulator's ``GAIN_k``, ``SETS`` and
+``CONTROL``, and the host writes it as it is. The harness keeps a copy of the
+selects and gains for its output-code checks. The model takes the
+demodulator's registers from the list itself, and the harness sets
+``dut_gain`` and ``demodulator_enable`` again from the list's writes to block
+0xA, with the reset values (zero gains, disabled) where the list writes
+nothing.
 
 Domain resets
 -------------

@@ -21,21 +21,21 @@ module io_demod #(
     input  wire        reg_req,
     input  wire        reg_write,
     input  wire [15:0] reg_addr,
-    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [31:0] reg_wdata,
-    /* verilator lint_on UNUSEDSIGNAL */
     output reg  [31:0] reg_rdata,
     output reg         reg_ack
 );
 
     localparam [10:0] CLOSE_BASE  = 11'd1013;   // window of channel k closes at 1013 + k
-    localparam [10:0] OUTPUT_BASE = 11'd1018;   // channel k read out at 1018 + k, written 5 later
+    localparam [10:0] OUTPUT_BASE = 11'd1018;   // channel k addressed at 1018 + k, written 12 later
+    localparam [17:0] QUADRATURE  = 18'd75675;  // round(2^17 / sqrt(3))
 
     // REGISTERS
     // GAIN_k and COUNT_k sit in LUT RAM, which the reset cannot clear, so
     // each word has a written flag that the reset clears and without which
     // the word reads as zero.
     reg        enable;
+    reg [31:0] sets;                   // phase of channel k in its set, bits 2k+1:2k
     reg        short_seen;
     reg        overflow_seen;
     (* ram_style = "distributed" *)
@@ -60,6 +60,7 @@ module io_demod #(
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             enable       <= 1'b0;
+            sets         <= 32'd0;
             reg_ack      <= 1'b0;
             reg_rdata    <= 32'd0;
             gain_written <= 16'd0;
@@ -76,6 +77,9 @@ module io_demod #(
                             if (reg_write) enable <= reg_wdata[0];
                         end else if (reg_addr[3:0] == 4'd1) begin
                             reg_rdata <= {30'd0, overflow_seen, short_seen};
+                        end else if (reg_addr[3:0] == 4'd2) begin
+                            reg_rdata <= sets;
+                            if (reg_write) sets <= reg_wdata;
                         end
                     end
                     8'h01: reg_rdata <= {27'd0, count_host};
@@ -176,34 +180,59 @@ module io_demod #(
     end
 
     // WINDOW SUMS
-    // Samples of one channel are 16 reads apart, so the read-modify-write
-    // below never meets its own write in flight. The counts sit in LUT RAM
-    // without a reset, because a window is read only while its fresh flag is
-    // clear, and only a count write clears it.
+    // The slot's sum, count and fresh flag are read in stage 4 and written
+    // back in stage 5. Samples of one channel are 16 reads apart, so the
+    // write in stage 5 is never to the slot that stage 4 reads in the same
+    // cycle. The counts sit in LUT RAM without a reset, because a window is
+    // read only while its fresh flag is clear, and only a count write clears it.
     reg [79:0] sums   [0:31];          // {re, im}, 40 bits each
     (* ram_style = "distributed" *)
     reg [4:0]  counts [0:31];
     reg [31:0] fresh;
 
-    wire        output_phase   = step_cycle >= OUTPUT_BASE && step_cycle < OUTPUT_BASE + 11'd16;
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [10:0] output_offset  = step_cycle - OUTPUT_BASE;
-    /* verilator lint_on UNUSEDSIGNAL */
-    wire [4:0]  output_slot    = {step_number[0], output_offset[3:0]};
+    reg [79:0] sum_5;
+    reg [4:0]  count_5;
+    reg        fresh_5;
 
-    wire [79:0] sum_old    = sums[slot_5];
-    wire        sum_fresh  = fresh[slot_5];
-    wire [39:0] add_re     = sum_fresh ? 40'd0 : sum_old[79:40];
-    wire [39:0] add_im     = sum_fresh ? 40'd0 : sum_old[39:0];
-    wire [4:0]  count_old  = counts[slot_5];
-    wire        sum_full   = !sum_fresh && count_old == 5'd31;
+    always @(posedge clk) begin
+        sum_5   <= sums[slot_4];
+        count_5 <= counts[slot_4];
+        fresh_5 <= fresh[slot_4];
+    end
+
+    wire        read_phase   = step_cycle >= OUTPUT_BASE && step_cycle < OUTPUT_BASE + 11'd16;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [10:0] read_offset  = step_cycle - OUTPUT_BASE;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    wire [39:0] add_re     = fresh_5 ? 40'd0 : sum_5[79:40];
+    wire [39:0] add_im     = fresh_5 ? 40'd0 : sum_5[39:0];
+    wire        sum_full   = !fresh_5 && count_5 == 5'd31;
 
     always @(posedge clk) begin
         if (valid_5 && !sum_full) begin
             sums[slot_5]   <= {add_re + {{6{product_re[33]}}, product_re},
                                add_im + {{6{product_im[33]}}, product_im}};
-            counts[slot_5] <= sum_fresh ? 5'd1 : count_old + 5'd1;
+            counts[slot_5] <= fresh_5 ? 5'd1 : count_5 + 5'd1;
         end
+    end
+
+    // The readout address is registered, so channel k is read in cycle
+    // 1019 + k and its fresh flag set at the end of that cycle.
+    reg        output_phase;
+    reg [3:0]  output_channel;
+    reg [4:0]  output_slot;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            output_phase <= 1'b0;
+        else
+            output_phase <= read_phase;
+    end
+
+    always @(posedge clk) begin
+        output_channel <= read_offset[3:0];
+        output_slot    <= {step_number[0], read_offset[3:0]};
     end
 
     always @(posedge clk or posedge rst) begin
@@ -225,7 +254,7 @@ module io_demod #(
         end
     end
 
-    // SCALE AND WRITE
+    // LEVELS
     wire [79:0]  close_sum   = sums[output_slot];
     wire         close_fresh = fresh[output_slot];
     wire [4:0]   close_count = close_fresh ? 5'd0 : counts[output_slot];
@@ -272,18 +301,163 @@ module io_demod #(
         end
     endfunction
 
-    reg               out_valid_1, out_valid_2, out_valid_3, out_valid_4;
-    reg [3:0]         out_channel_1, out_channel_2, out_channel_3, out_channel_4;
-    reg               out_zero_1, out_zero_2, out_zero_3, out_zero_4;
+    // The sums are registered as they leave the LUT RAM and rounded in the
+    // next stage, because the read and the 40-bit rounding do not fit one
+    // cycle. A short window has a reciprocal of zero, so its level is zero in
+    // its set as well.
+    reg [3:0]         channel_a, channel_b, channel_c, channel_d;
+    reg               zero_a, zero_b, zero_c, zero_d;
+    reg [39:0]        raw_re, raw_im;
+    reg [4:0]         count_a;
     reg signed [17:0] unit_re, unit_im, recip;
     reg signed [35:0] mean_re, mean_im;
-    reg signed [17:0] level_re, level_im, gain_3;
-    reg signed [35:0] scaled_re, scaled_im;
+    reg signed [17:0] level_re, level_im;
 
     /* verilator lint_off UNUSEDSIGNAL */
     wire [35:0] mean_re_bits = mean_re;
     wire [35:0] mean_im_bits = mean_im;
     /* verilator lint_on UNUSEDSIGNAL */
+
+    always @(posedge clk) begin
+        channel_a <= output_channel;
+        zero_a    <= !enable || close_count < 5'd16;
+        raw_re    <= close_re;
+        raw_im    <= close_im;
+        count_a   <= close_count;
+
+        channel_b <= channel_a;
+        zero_b    <= zero_a;
+        unit_re   <= round_sat18(raw_re, 20);
+        unit_im   <= round_sat18(raw_im, 20);
+        recip     <= reciprocal(count_a);
+
+        channel_c <= channel_b;
+        zero_c    <= zero_b;
+        mean_re   <= unit_re * recip;
+        mean_im   <= unit_im * recip;
+
+        channel_d <= channel_c;
+        zero_d    <= zero_c;
+        level_re  <= round_sat18({{4{mean_re_bits[35]}}, mean_re_bits}, 16);
+        level_im  <= round_sat18({{4{mean_im_bits[35]}}, mean_im_bits}, 16);
+    end
+
+    always @(posedge clk)
+        if (output_phase)
+            last_count[output_channel] <= close_count;
+
+    // THREE-PHASE SETS
+    // Channel k is combined two cycles after its level, when the levels of
+    // channels k - 2 to k + 2 sit in level and its four delays.
+    reg signed [17:0] level_1_re, level_2_re, level_3_re, level_4_re;
+    reg signed [17:0] level_1_im, level_2_im, level_3_im, level_4_im;
+    reg [3:0]         channel_e, channel_f;
+    reg               zero_e, zero_f;
+
+    always @(posedge clk) begin
+        level_1_re <= level_re;   level_1_im <= level_im;
+        level_2_re <= level_1_re; level_2_im <= level_1_im;
+        level_3_re <= level_2_re; level_3_im <= level_2_im;
+        level_4_re <= level_3_re; level_4_im <= level_3_im;
+        channel_e <= channel_d; channel_f <= channel_e;
+        zero_e    <= zero_d;    zero_f    <= zero_e;
+    end
+
+    wire [1:0] set_phase = sets[{channel_f, 1'b0} +: 2];
+    wire       first_1   = channel_f == 4'd0;
+    wire       first_2   = channel_f <= 4'd1;
+    wire       last_1    = channel_f == 4'd15;
+    wire       last_2    = channel_f >= 4'd14;
+
+    reg signed [17:0] plus_re, plus_im, minus_re, minus_im;
+
+    always @(*) begin
+        plus_re = 18'sd0; plus_im = 18'sd0; minus_re = 18'sd0; minus_im = 18'sd0;
+        case (set_phase)
+            2'd1: begin
+                if (!last_1) begin plus_re = level_1_re; plus_im = level_1_im; end
+                if (!last_2) begin minus_re = level_re; minus_im = level_im; end
+            end
+            2'd2: begin
+                if (!last_1) begin plus_re = level_1_re; plus_im = level_1_im; end
+                if (!first_1) begin minus_re = level_3_re; minus_im = level_3_im; end
+            end
+            2'd3: begin
+                if (!first_2) begin plus_re = level_4_re; plus_im = level_4_im; end
+                if (!first_1) begin minus_re = level_3_re; minus_im = level_3_im; end
+            end
+            default: ;
+        endcase
+    end
+
+    // The halved difference is floored, so it fits 18 bits for any levels.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire signed [18:0] full_re = {plus_re[17], plus_re} - {minus_re[17], minus_re};
+    wire signed [18:0] full_im = {plus_im[17], plus_im} - {minus_im[17], minus_im};
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    reg signed [17:0] half_re, half_im, level_g_re, level_g_im, level_h_re, level_h_im;
+    reg signed [35:0] quad_re, quad_im;
+    reg [3:0]         channel_g, channel_h;
+    reg               zero_g, zero_h;
+
+    always @(posedge clk) begin
+        half_re    <= full_re[18:1];
+        half_im    <= full_im[18:1];
+        level_g_re <= level_2_re;
+        level_g_im <= level_2_im;
+        channel_g  <= channel_f;
+        zero_g     <= zero_f;
+
+        quad_re    <= half_re * $signed(QUADRATURE);
+        quad_im    <= half_im * $signed(QUADRATURE);
+        level_h_re <= level_g_re;
+        level_h_im <= level_g_im;
+        channel_h  <= channel_g;
+        zero_h     <= zero_g;
+    end
+
+    function [17:0] add_sat18;
+        input signed [17:0] level;
+        input signed [35:0] product;
+        input               negate;
+        /* verilator lint_off UNUSEDSIGNAL */
+        reg signed [35:0]   shifted;
+        /* verilator lint_on UNUSEDSIGNAL */
+        reg signed [19:0]   term, total;
+        begin
+            shifted = (product + 36'sd32768) >>> 16;
+            term    = shifted[19:0];
+            total   = negate ? {{2{level[17]}}, level} - term : {{2{level[17]}}, level} + term;
+            if (total > 20'sd131071)
+                add_sat18 = 18'h1ffff;
+            else if (total < -20'sd131072)
+                add_sat18 = 18'h20000;
+            else
+                add_sat18 = total[17:0];
+        end
+    endfunction
+
+    // SCALE AND WRITE
+    reg               out_valid_a, out_valid_b, out_valid_c, out_valid_d, out_valid_e, out_valid_f;
+    reg               out_valid_g, out_valid_h, out_valid_i, out_valid_j;
+    reg signed [17:0] envelope_re, envelope_im, gain_i;
+    reg [3:0]         channel_i, channel_j;
+    reg               zero_i, zero_j;
+    reg signed [35:0] scaled_re, scaled_im;
+
+    always @(posedge clk) begin
+        envelope_re <= add_sat18(level_h_re, quad_im, 1'b1);
+        envelope_im <= add_sat18(level_h_im, quad_re, 1'b0);
+        gain_i      <= gain_written[channel_h] ? gain[channel_h] : 18'd0;
+        channel_i   <= channel_h;
+        zero_i      <= zero_h;
+
+        scaled_re <= envelope_re * gain_i;
+        scaled_im <= envelope_im * gain_i;
+        channel_j <= channel_i;
+        zero_j    <= zero_i;
+    end
 
     function [31:0] round_sat32;
         input signed [35:0] value;
@@ -299,56 +473,34 @@ module io_demod #(
         end
     endfunction
 
-    always @(posedge clk) begin
-        out_channel_1 <= output_offset[3:0];
-        out_zero_1    <= !enable || close_count < 5'd16;
-        unit_re       <= round_sat18(close_re, 20);
-        unit_im       <= round_sat18(close_im, 20);
-        recip         <= reciprocal(close_count);
-
-        out_channel_2 <= out_channel_1;
-        out_zero_2    <= out_zero_1;
-        mean_re       <= unit_re * recip;
-        mean_im       <= unit_im * recip;
-
-        out_channel_3 <= out_channel_2;
-        out_zero_3    <= out_zero_2;
-        level_re      <= round_sat18({{4{mean_re_bits[35]}}, mean_re_bits}, 16);
-        level_im      <= round_sat18({{4{mean_im_bits[35]}}, mean_im_bits}, 16);
-        gain_3        <= gain_written[out_channel_2] ? gain[out_channel_2] : 18'd0;
-
-        out_channel_4 <= out_channel_3;
-        out_zero_4    <= out_zero_3;
-        scaled_re     <= level_re * gain_3;
-        scaled_im     <= level_im * gain_3;
-    end
-
-    always @(posedge clk)
-        if (output_phase)
-            last_count[output_offset[3:0]] <= close_count;
-
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            out_valid_1 <= 1'b0; out_valid_2 <= 1'b0;
-            out_valid_3 <= 1'b0; out_valid_4 <= 1'b0;
+            out_valid_a <= 1'b0; out_valid_b <= 1'b0; out_valid_c <= 1'b0; out_valid_d <= 1'b0;
+            out_valid_e <= 1'b0; out_valid_f <= 1'b0; out_valid_g <= 1'b0;
+            out_valid_h <= 1'b0; out_valid_i <= 1'b0; out_valid_j <= 1'b0;
             dut_we        <= 1'b0;
             dut_channel   <= 4'd0;
             dut_current   <= 64'd0;
             short_seen    <= 1'b0;
             count_written <= 16'd0;
         end else begin
-            out_valid_1 <= output_phase;
-            out_valid_2 <= out_valid_1;
-            out_valid_3 <= out_valid_2;
-            out_valid_4 <= out_valid_3;
-            dut_we      <= out_valid_4;
-            if (out_valid_4) begin
-                dut_channel <= out_channel_4;
-                dut_current <= out_zero_4 ? 64'd0
-                             : {round_sat32(scaled_re), round_sat32(scaled_im)};
+            out_valid_a <= output_phase;
+            out_valid_b <= out_valid_a;
+            out_valid_c <= out_valid_b;
+            out_valid_d <= out_valid_c;
+            out_valid_e <= out_valid_d;
+            out_valid_f <= out_valid_e;
+            out_valid_g <= out_valid_f;
+            out_valid_h <= out_valid_g;
+            out_valid_i <= out_valid_h;
+            out_valid_j <= out_valid_i;
+            dut_we      <= out_valid_j;
+            if (out_valid_j) begin
+                dut_channel <= channel_j;
+                dut_current <= zero_j ? 64'd0 : {round_sat32(scaled_re), round_sat32(scaled_im)};
             end
             if (output_phase) begin
-                count_written[output_offset[3:0]] <= 1'b1;
+                count_written[output_channel] <= 1'b1;
                 if (close_count < 5'd16) short_seen <= 1'b1;
             end
             if (status_clear && reg_wdata[0]) short_seen <= 1'b0;

@@ -90,8 +90,14 @@ module tb_io;
         end
     endtask
 
+    // Two SETS values, each with the edge channels in a phase whose
+    // neighbours lie outside 0 to 15
+    localparam [31:0] SETS_A = 32'he43b9039;
+    localparam [31:0] SETS_B = 32'h60e41e4b;
+
     // Register contents as written, cleared by the unit reset.
     reg        enable_out_model, enable_demod_model;
+    reg [31:0] sets_model;
     reg [8:0]  select_model [0:15];
     reg [17:0] gain_out_model [0:15], gain_demod_model [0:15];
 
@@ -99,12 +105,14 @@ module tb_io;
         if (rst) begin
             enable_out_model   <= 0;
             enable_demod_model <= 0;
+            sets_model         <= 0;
             for (n = 0; n < 16; n = n + 1) begin
                 select_model[n] <= 0; gain_out_model[n] <= 0; gain_demod_model[n] <= 0;
             end
         end else if (reg_req && reg_write) begin
             if (reg_addr == 16'h8000) enable_out_model <= reg_wdata[0];
             if (reg_addr == 16'hA000) enable_demod_model <= reg_wdata[0];
+            if (reg_addr == 16'hA002) sets_model <= reg_wdata;
             if (reg_addr[15:4] == 12'h801) select_model[reg_addr[3:0]] <= reg_wdata[8:0];
             if (reg_addr[15:4] == 12'h802) gain_out_model[reg_addr[3:0]] <= reg_wdata[17:0];
             if (reg_addr[15:4] == 12'hA02) gain_demod_model[reg_addr[3:0]] <= reg_wdata[17:0];
@@ -352,9 +360,10 @@ module tb_io;
     reg signed [63:0] expect_re [0:15], expect_im [0:15];
     reg signed [63:0] level_re [0:15], level_im [0:15];
     reg               level_zero [0:15];
+    reg [1:0]         phase_used [0:15];
     reg signed [39:0] sum_re [0:31], sum_im [0:31];
     integer           count [0:31];
-    integer           seen_24 = 0, seen_25 = 0, seen_26 = 0, injections = 0;
+    integer           seen_24 = 0, seen_25 = 0, seen_26 = 0, injections = 0, set_injections = 0;
     reg [31:0]        sample_phase;
     reg               bank;
     reg signed [63:0] u_re, u_im, recip;
@@ -366,13 +375,40 @@ module tb_io;
     integer           closed_count [0:15];
     reg               demod_other_on [0:15];
     reg [17:0]        demod_other_gain [0:15];
-    reg signed [63:0] other_re, other_im;
-    integer           demod_gain_checks = 0;
-    initial for (n = 0; n < 16; n = n + 1) demod_other_on[n] = 0;
+    reg               sets_other_on [0:15];
+    reg [1:0]         sets_other_phase [0:15];
+    reg signed [63:0] other_re, other_im, envelope_re, envelope_im;
+    integer           demod_gain_checks = 0, sets_checks = 0;
+    initial for (n = 0; n < 16; n = n + 1) begin demod_other_on[n] = 0; sets_other_on[n] = 0; end
+
+    // Envelope of channel k in its set, E = L + j K d / 2^16 with the
+    // floored half difference d = (L_P - L_M) >> 1 and K = round(2^17 / sqrt(3)),
+    // from the phase of k (0 alone, 1 a, 2 b, 3 c).
+    function signed [63:0] level_of(input integer k, input part);
+        level_of = k < 0 || k > 15 ? 0 : (part ? level_im[k] : level_re[k]);
+    endfunction
+
+    function signed [63:0] set_part(input integer k, input [1:0] phase, input part);
+        integer plus, minus;
+        reg signed [63:0] half;
+        begin
+            plus  = phase == 3 ? k - 2 : k + 1;
+            minus = phase == 1 ? k + 2 : k - 1;
+            // the real part takes the imaginary difference and the other way round
+            half = (level_of(plus, !part) - level_of(minus, !part)) >>> 1;
+            if (phase == 0)
+                set_part = part ? level_im[k] : level_re[k];
+            else if (part)
+                set_part = sat(level_im[k] + rshr(64'sd75675 * half, 16), 18);
+            else
+                set_part = sat(level_re[k] - rshr(64'sd75675 * half, 16), 18);
+        end
+    endfunction
 
     // A cycle that does not follow the one before empties every window and
-    // drops its own sample. The window closes at 1018 + k and the gain is
-    // taken two cycles later.
+    // drops its own sample. The window of channel k is taken as it stands at
+    // the end of cycle 1018 + k, the enable in 1019 + k, SETS in 1025 + k and
+    // the gain in 1027 + k, and the injection is written in 1030 + k.
     always @(posedge clk) begin
         if (rst) begin
             for (n = 0; n < 32; n = n + 1) begin sum_re[n] = 0; sum_im[n] = 0; count[n] = 0; end
@@ -406,33 +442,51 @@ module tb_io;
             u_im = sat(rshr(sum_im[slot], 20), 18);
             level_re[channel] = sat(rshr(u_re * recip, 16), 18);
             level_im[channel] = sat(rshr(u_im * recip, 16), 18);
-            level_zero[channel] = count[slot] < 16 || !enable_demod_model;
             closed_count[channel] = count[slot];
             if (checking && count[slot] == 24) seen_24 = seen_24 + 1;
             if (count[slot] == 25) seen_25 = seen_25 + 1;
             if (count[slot] == 26) seen_26 = seen_26 + 1;
             sum_re[slot] = 0; sum_im[slot] = 0; count[slot] = 0;
         end
-        if (step_cycle >= 1020 && step_cycle < 1036) begin
-            channel = step_cycle - 1020;
+        if (step_cycle >= 1019 && step_cycle < 1035) begin
+            channel = step_cycle - 1019;
+            level_zero[channel] = closed_count[channel] < 16 || !enable_demod_model;
+        end
+        if (step_cycle >= 1025 && step_cycle < 1041) begin
+            channel = step_cycle - 1025;
+            phase_used[channel] = sets_model[2 * channel +: 2];
+        end
+        if (step_cycle >= 1027 && step_cycle < 1043) begin
+            channel = step_cycle - 1027;
+            envelope_re = set_part(channel, phase_used[channel], 0);
+            envelope_im = set_part(channel, phase_used[channel], 1);
             expect_re[channel] = level_zero[channel] ? 0
-                               : sat(rshr(level_re[channel] * $signed(gain_demod_model[channel]), 4), 32);
+                               : sat(rshr(envelope_re * $signed(gain_demod_model[channel]), 4), 32);
             expect_im[channel] = level_zero[channel] ? 0
-                               : sat(rshr(level_im[channel] * $signed(gain_demod_model[channel]), 4), 32);
+                               : sat(rshr(envelope_im * $signed(gain_demod_model[channel]), 4), 32);
             if (demod_other_on[channel]) begin
                 other_re = level_zero[channel] ? 0
-                         : sat(rshr(level_re[channel] * $signed(demod_other_gain[channel]), 4), 32);
+                         : sat(rshr(envelope_re * $signed(demod_other_gain[channel]), 4), 32);
                 other_im = level_zero[channel] ? 0
-                         : sat(rshr(level_im[channel] * $signed(demod_other_gain[channel]), 4), 32);
+                         : sat(rshr(envelope_im * $signed(demod_other_gain[channel]), 4), 32);
                 if (other_re == expect_re[channel] && other_im == expect_im[channel]) begin
                     $display("%t FAIL directed gain of injection %0d: both gains give (%0d, %0d)", $time,
                              channel, other_re, other_im);
                     errors = errors + 1;
                 end
             end
+            if (sets_other_on[channel]) begin
+                other_re = set_part(channel, sets_other_phase[channel], 0);
+                other_im = set_part(channel, sets_other_phase[channel], 1);
+                if (level_zero[channel] || other_re == envelope_re && other_im == envelope_im) begin
+                    $display("%t FAIL directed SETS of injection %0d: both phases give (%0d, %0d)", $time,
+                             channel, other_re, other_im);
+                    errors = errors + 1;
+                end
+            end
         end
         if (dut_we) begin
-            if (step_cycle != 1023 + dut_channel || step_cycle >= 1040) begin
+            if (step_cycle != 1030 + dut_channel || step_cycle >= 1040 + 10 * dut_channel) begin
                 $display("%t FAIL injection %0d at cycle %0d", $time, dut_channel, step_cycle);
                 errors = errors + 1;
             end
@@ -449,6 +503,14 @@ module tb_io;
                     demod_gain_checks = demod_gain_checks + 1;
                 demod_other_on[dut_channel] = 0;
             end
+            if (sets_other_on[dut_channel]) begin
+                if ($signed(dut_current[63:32]) == expect_re[dut_channel] &&
+                    $signed(dut_current[31:0]) == expect_im[dut_channel])
+                    sets_checks = sets_checks + 1;
+                sets_other_on[dut_channel] = 0;
+            end
+            if (checking && phase_used[dut_channel] != 0 && !level_zero[dut_channel])
+                set_injections = set_injections + 1;
             injections = injections + 1;
         end
     end
@@ -539,18 +601,22 @@ module tb_io;
             check_read(1, 16'h8014, 9'h0c3, 9'h1a5, "SELECT written twice");
             check_read(0, 16'h8014, 0, 9'h0c3, "SELECT read back");
             check_read(0, 16'h8013, 0, 0, "SELECT next to a written one");
+            check_read(0, 16'hA002, 0, 0, "SETS after reset");
+            check_read(1, 16'hA002, SETS_B, 0, "SETS write after reset");
+            check_read(1, 16'hA002, SETS_A, SETS_B, "SETS written twice");
+            check_read(0, 16'hA002, 0, SETS_A, "SETS read back");
             check_read(1, 16'hA024, 18'h3f00f, 0, "demodulator GAIN write after reset");
             check_read(1, 16'hA024, 18'h00ff0, 32'hfffff00f, "demodulator GAIN written twice");
             check_read(0, 16'hA024, 0, 32'h00000ff0, "demodulator GAIN read back");
         end
     endtask
 
-    // COUNT_k read in the cycle of its window close gives the count before
-    // the close, and read in the next cycle the new one.
+    // COUNT_k read in the cycle in which its window is read out gives the
+    // count before, and read in the next cycle the new one.
     task count_boundary(input integer channel);
         begin
             @(negedge clk);
-            while (step_cycle != 1017 + channel) @(negedge clk);
+            while (step_cycle != 1018 + channel) @(negedge clk);
             previous_count = closed_count[channel];
             @(posedge clk); reg_req <= 1; reg_write <= 0; reg_addr <= 16'hA010 + channel;
             @(posedge clk);
@@ -567,15 +633,26 @@ module tb_io;
         end
     endtask
 
-    // GAIN_4 written in cycle 1023 is used for the injection of channel 4,
-    // and GAIN_6 written in cycle 1026 is not used until the next window.
+    // GAIN_4 written in cycle 1030 is used for the injection of channel 4,
+    // and GAIN_6 written in cycle 1033 is not used until the next window.
     task demod_gain_boundary;
         begin
             wait (step_cycle == 500);
             demod_other_on[4] = 1; demod_other_gain[4] = gain_demod_model[4];
             demod_other_on[6] = 1; demod_other_gain[6] = -18'sd6000;
-            write_at(1023, 16'hA024, -18'sd5000);
-            write_at(1026, 16'hA026, -18'sd6000);
+            write_at(1030, 16'hA024, -18'sd5000);
+            write_at(1033, 16'hA026, -18'sd6000);
+        end
+    endtask
+
+    // SETS written in cycle 1028 is used for channel 4 and not for channel 3,
+    // which are alone in SETS_A and phases a and b in SETS_B.
+    task sets_boundary;
+        begin
+            wait (step_cycle == 500);
+            sets_other_on[3] = 1; sets_other_phase[3] = SETS_B[7:6];
+            sets_other_on[4] = 1; sets_other_phase[4] = SETS_A[9:8];
+            write_at(1028, 16'hA002, SETS_B);
         end
     endtask
 
@@ -587,6 +664,7 @@ module tb_io;
                 write_reg(16'h8020 + setup, gain_ref[setup]);
                 write_reg(16'hA020 + setup, 8192 - setup * 300);
             end
+            write_reg(16'hA002, SETS_A);
             write_reg(16'hA000, 1);
         end
     endtask
@@ -749,6 +827,7 @@ module tb_io;
             check_nonzero(16'h802F);
             check_nonzero(16'hA01F);
             check_nonzero(16'hA02F);
+            check_nonzero(16'hA002);
             @(posedge clk); rst <= 1;
             repeat (3) @(posedge clk);
             rst <= 0;
@@ -860,6 +939,8 @@ module tb_io;
 
         directed_checks;
         repeat (2 * 1875) @(posedge clk);
+        sets_boundary;
+        repeat (2 * 1875) @(posedge clk);
 
         $display("output codes checked %0d, injections %0d, windows of 24/25/26: %0d/%0d/%0d, resets %0d",
                  codes_checked, injections, seen_24, seen_25, seen_26, resets_done);
@@ -867,9 +948,11 @@ module tb_io;
                  jumps, jump_drops, counts_checked, directed_passed);
         $display("register reads %0d, COUNT boundary reads %0d, demodulator gain injections %0d",
                  register_checks, boundary_checks, demod_gain_checks);
+        $display("injections of set channels %0d, SETS boundary injections %0d", set_injections, sets_checks);
         if (codes_checked < 1000 || injections < 200 || seen_24 == 0 || seen_25 == 0 || seen_26 == 0 ||
             resets_done != 2 || jump_drops < 100 || counts_checked != 5 || directed_passed != 16 ||
-            register_checks != 74 || boundary_checks != 1 || demod_gain_checks != 2) begin
+            register_checks != 78 || boundary_checks != 1 || demod_gain_checks != 2 ||
+            set_injections < 200 || sets_checks != 2) begin
             $display("FAIL coverage");
             errors = errors + 1;
         end

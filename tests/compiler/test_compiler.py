@@ -469,7 +469,8 @@ def test_register_list_starts_the_engines_and_output_stages():
 def test_register_list_sets_the_demodulator_gains():
     # A card channel of full scale F pu: (a_r, a_i) is twice the envelope of
     # the card current, so code 32768 must give F / 2 2^24 in C32 after
-    # (a G) >> 4, and G = 16 2^24 F / (2 32768) = 4096 F. CONTROL comes last.
+    # (a G) >> 4, and G = 16 2^24 F / (2 32768) = 4096 F. SETS and CONTROL
+    # come last, and no set forms because every channel has its own full scale.
     with open(case_path("compiler", "three_breakers.yaml")) as handle:
         data = yaml.safe_load(handle)
     scales = [0.5 + 0.375 * k for k in range(16)]
@@ -477,12 +478,49 @@ def test_register_list_sets_the_demodulator_gains():
     out = compile_case(parse(yaml.safe_dump(data)), run_steps=2)
     writes = register_writes(out, out.channels)
     mine = [(a & 0xFFF, v) for a, v, _ in writes if a >> 12 == 0xA]
-    assert [a for a, _ in mine] == [0x020 + k for k in range(16)] + [0x000]
-    assert [v for _, v in mine] == [2048 + 1536 * k for k in range(16)] + [1]
+    assert [a for a, _ in mine] == [0x020 + k for k in range(16)] + [0x002, 0x000]
+    assert [v for _, v in mine] == [2048 + 1536 * k for k in range(16)] + [0, 1]
     assert writes[-1][:2] == (0xA000, 1)
     dut = out.case.dut_nodes
     assert all(out.injection_peak[node] >= scale for node, scale in zip(dut, scales))
 
     default = compile_case(load(case_path("compiler", "three_breakers.yaml")), run_steps=2)
     table = {a: v for a, v, _ in register_writes(default, default.channels) if a >> 12 == 0xA}
-    assert table == {0xA000: 1} | {0xA020 + k: 4096 for k in range(16)}
+    assert table == {0xA000: 1, 0xA002: 0x39E79E79} | {0xA020 + k: 4096 for k in range(16)}
+
+
+ABC = 1 | 2 << 2 | 3 << 4
+
+
+def sets_of(dut_nodes, scales=1.0):
+    data = base_case()
+    data["dut_nodes"] = dut_nodes
+    data["dut_full_scale"] = scales
+    out = compile_case(parse(yaml.safe_dump(data)), run_steps=2)
+    table = {a: v for a, v, _ in register_writes(out, out.channels)}
+    assert table[0xA002] == out.input_sets
+    return out.input_sets
+
+
+DUT = [f"D{i}.{p}" for i in range(1, 6) for p in "abc"] + ["D6.a"]
+
+
+def test_demodulator_sets_are_the_three_phases_of_one_bus():
+    # Five aligned buses with one full scale are five sets, and channel 15 is alone.
+    assert sets_of(DUT) == sum(ABC << 6 * m for m in range(5))
+
+    # Sets need not start on a multiple of three.
+    shifted = ["D6.a"] + DUT[:15]
+    assert sets_of(shifted) == sum(ABC << (2 + 6 * m) for m in range(5))
+
+    # Phases out of order, a bus split across a set, or two full scales in
+    # one set leave the channels alone.
+    swapped = DUT[:]
+    swapped[0], swapped[1] = swapped[1], swapped[0]
+    assert sets_of(swapped) & 0x3F == 0
+    split = ["D1.a", "D1.b", "D2.c", "D2.a", "D2.b", "D1.c"] + DUT[6:] + ["D6.b"]
+    split = split[:16]
+    assert sets_of(split) & 0xFFF == 0
+    scales = [1.0] * 16
+    scales[4] = 2.0
+    assert sets_of(DUT, scales) == sum(ABC << 6 * m for m in (0, 2, 3, 4))

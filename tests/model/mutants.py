@@ -70,8 +70,18 @@ MUTANTS = [
     ("stz-pole-from-engine-0", "engine.cpp", "const int64_t pole = std::llround(A::to_double(parameter[e][in.b].re));",
      "const int64_t pole = std::llround(A::to_double(parameter[0][in.b].re));"),
     ("stz-clears-every-engine", "engine.cpp", "            if (write.written[e])\n", ""),
-    ("demod-gain-shift", "analog.h", "return {A::sat(A::rshr(ar * gain, 4), 32), A::sat(A::rshr(ai * gain, 4), 32)};",
-     "return {A::sat(A::rshr(ar * gain, 12), 32), A::sat(A::rshr(ai * gain, 12), 32)};"),
+    ("demod-gain-shift", "analog.h",
+     "return {A::sat(A::rshr(envelope.re * gain, 4), 32), A::sat(A::rshr(envelope.im * gain, 4), 32)};",
+     "return {A::sat(A::rshr(envelope.re * gain, 12), 32), A::sat(A::rshr(envelope.im * gain, 12), 32)};"),
+    ("set-shift", "analog.h", "constexpr int kQuadratureShift = 16;", "constexpr int kQuadratureShift = 15;"),
+    ("set-factor", "analog.h", "        return 75675;", "        return 75674;"),
+    ("set-half-rounded", "analog.h", "const Cx<V> half{A::asr(p.re - m.re, 1), A::asr(p.im - m.im, 1)};",
+     "const Cx<V> half{A::rshr(p.re - m.re, 1), A::rshr(p.im - m.im, 1)};"),
+    ("set-e-sat18", "analog.h", "A::sat(level[k].im + A::rshr(half.re * factor, kQuadratureShift), 18)};",
+     "A::sat(level[k].im + A::rshr(half.re * factor, kQuadratureShift), 19)};"),
+    ("set-ignored", "simulator.cpp", "const auto envelope = set_envelopes<A>(level, data_.dut_sets);",
+     "const auto envelope = set_envelopes<A>(level, 0);"),
+    ("sets-register-ignored", "case.cpp", "            data.dut_sets = uint32_t(value);", "            ;"),
     ("zero-counts-negative", "breaker.cpp", "(now < 0.0) != (last_current_[pole] < 0.0)",
      "(now <= 0.0) != (last_current_[pole] <= 0.0)"),
     ("fine-half-square", "phase.h", "const int64_t e = F::rshr(d * d, 28);", "const int64_t e = F::rshr(d * d, 27);"),
@@ -87,12 +97,14 @@ MUTANTS = [
 CIRCUIT_MUTANTS = []
 
 # Unreachable clamps, kept listed: with N of 16 or more R[N] is at most 2^16,
-# so ar never exceeds ur, and with G of 18 bits ar G / 2^4 never exceeds 31
-# bits. Seven C32 terms stay below 2^34, so X35 never clamps for any r_j.
+# so ar never exceeds ur, and with E and G of 18 bits E G / 2^4 never exceeds
+# 31 bits. Seven C32 terms stay below 2^34, so X35 never clamps for any r_j.
 EQUIVALENT = [
     ("x-sat35", "network.h", "injection[j] = crshr_sat<A>(sum, data.node_shift[j], 35);"),
-    ("window-ar-sat18", "analog.h", "const V ar = A::sat(A::rshr(ur * reciprocal, 16), 18);"),
-    ("window-i-sat32", "analog.h", "return {A::sat(A::rshr(ar * gain, 4), 32), A::sat(A::rshr(ai * gain, 4), 32)};"),
+    ("window-ar-sat18", "analog.h",
+     "return {A::sat(A::rshr(ur * reciprocal, 16), 18), A::sat(A::rshr(ui * reciprocal, 16), 18)};"),
+    ("window-i-sat32", "analog.h",
+     "return {A::sat(A::rshr(envelope.re * gain, 4), 32), A::sat(A::rshr(envelope.im * gain, 4), 32)};"),
 ]
 
 

@@ -1,4 +1,6 @@
 #include <cmath>
+#include <cstdio>
+#include <utility>
 
 #include "cases.h"
 #include "check.h"
@@ -121,5 +123,112 @@ int main()
     const double measured = amplitude / 32768.0 * std::cos(middle + alpha);
     check::expect(std::abs(real - measured) < 0.01 * amplitude / 32768.0,
                   "real waveform of the envelope equals the card current (G = 4096 for 1 pu full scale)");
+
+    // THREE-PHASE SETS
+    // Arithmetic by hand, K = 75675, d = (L_P - L_M) >> 1 floored
+    {
+        std::array<Cx<int64_t>, kDutChannels> level{};
+        level[0] = {-100, 50};
+        level[1] = {1000, -500};
+        level[2] = {300, 200};
+        const uint32_t b_at_1 = 2u << 2;
+        const auto e = set_envelopes<F>(level, b_at_1);
+        check::equal(e[1].re, 913, "phase b: E_re = L_re - rshr(K d_im, 16), d from channels 2 and 0");
+        check::equal(e[1].im, -269, "phase b: E_im = L_im + rshr(K d_re, 16)");
+        check::expect(e[0] == level[0] && e[2] == level[2], "channels alone keep their levels");
+
+        std::array<Cx<int64_t>, kDutChannels> odd{};
+        odd[14] = {0, -3};
+        const auto floored = set_envelopes<F>(odd, 1u << 26);  // channel 13 phase a, P = 14, M = 15
+        check::equal(floored[13].re, 2, "the half difference is floored (-3 >> 1 = -2)");
+
+        std::array<Cx<int64_t>, kDutChannels> extreme{};
+        extreme[3] = {131071, -131072};
+        extreme[4] = {-131072, 131071};
+        extreme[5] = {131071, -131072};
+        const auto clamped = set_envelopes<F>(extreme, 2u << 6);  // channel 3 phase b, P = 4, M = 2
+        check::equal(clamped[3].re, 131071 - 75674, "extreme levels: the half difference fits 18 bits");
+        check::equal(clamped[3].im, -131072, "extreme levels: E saturates at 18 bits");
+    }
+
+    // Neighbours outside 0 to 15 read as zero
+    check::expect(set_neighbours(2u, 0) == std::make_pair(1, -1), "phase b at channel 0 has no previous phase");
+    check::expect(set_neighbours(3u << 2, 1) == std::make_pair(-1, 0), "phase c at channel 1 has no phase a");
+    check::expect(set_neighbours(1u << 30, 15) == std::make_pair(-1, -1), "phase a at channel 15 has no b or c");
+    check::expect(set_neighbours(1u << 28, 14) == std::make_pair(15, -1), "phase a at channel 14 has no c");
+
+    // A balanced 60 Hz set through the windows of steps 40 to 44: in a set the
+    // envelope of phase a is the phasor at full size in every step, and alone
+    // it carries half of it and the image, whose angle moves with the step.
+    {
+        const double amplitude = 12000.0, alpha = 0.7;
+        const uint32_t abc = 1 | 2 << 2 | 3 << 4;
+        double set_spread = 0, alone_spread = 0, set_size = 0;
+        Cx<int64_t> first_set{}, first_alone{};
+        for (long step = 40; step < 45; ++step) {
+            std::array<Window<F>, kDutChannels> windows{};
+            for (int i = 0; i < 25; ++i) {
+                const uint32_t p = sample_phase(data, step, 75 * i);
+                const double phi = 2.0 * M_PI * double(p) / 4294967296.0;
+                for (int k = 0; k < 3; ++k) {
+                    const int64_t x = std::lround(amplitude * std::cos(phi + alpha - 2.0 * M_PI * k / 3.0));
+                    windows[k].sum_re += x * int64_t(sine_table().cosine(p));
+                    windows[k].sum_im += -x * int64_t(sine_table().sine(p));
+                    ++windows[k].count;
+                }
+            }
+            std::array<Cx<int64_t>, kDutChannels> level{};
+            for (int k = 0; k < 3; ++k)
+                level[k] = window_level<F>(windows[k], flagged);
+            const auto in_set = set_envelopes<F>(level, abc)[0];
+            const auto alone = set_envelopes<F>(level, 0)[0];
+            if (step == 40) {
+                first_set = in_set;
+                first_alone = alone;
+            }
+            set_spread = std::max(set_spread, std::hypot(double(in_set.re - first_set.re), double(in_set.im - first_set.im)));
+            alone_spread = std::max(alone_spread,
+                                    std::hypot(double(alone.re - first_alone.re), double(alone.im - first_alone.im)));
+            set_size = std::hypot(double(in_set.re), double(in_set.im));
+        }
+        // The real waveform of a level is twice the card current, so a phasor
+        // of A in card codes reads 2A.
+        std::printf("balanced set: |E_a| %.1f against 2A = %.1f, moves by %.1f over five steps, %.1f alone\n",
+                    set_size, 2 * amplitude, set_spread, alone_spread);
+        check::near(set_size, 2 * amplitude, 0.002 * 2 * amplitude, "a balanced set gives phase a at full size");
+        check::expect(set_spread < 0.001 * 2 * amplitude, "a balanced set carries no image");
+        check::expect(alone_spread > 0.01 * 2 * amplitude, "a channel alone carries the image");
+    }
+
+    // An unbalanced set: the real waveform of every envelope at the window's
+    // middle is its card current.
+    {
+        const double amplitude[3] = {12000.0, 3000.0, -7000.0};
+        const double angle[3] = {0.7, -1.9, 2.4};
+        std::array<Window<F>, kDutChannels> windows{};
+        for (int i = 0; i < 25; ++i) {
+            const uint32_t p = sample_phase(data, 40, 75 * i);
+            const double phi = 2.0 * M_PI * double(p) / 4294967296.0;
+            for (int k = 0; k < 3; ++k) {
+                const int64_t x = std::lround(amplitude[k] * std::cos(phi + angle[k]));
+                windows[k + 6].sum_re += x * int64_t(sine_table().cosine(p));
+                windows[k + 6].sum_im += -x * int64_t(sine_table().sine(p));
+                ++windows[k + 6].count;
+            }
+        }
+        std::array<Cx<int64_t>, kDutChannels> level{};
+        for (int k = 6; k < 9; ++k)
+            level[k] = window_level<F>(windows[k], flagged);
+        const auto envelope = set_envelopes<F>(level, (1u | 2u << 2 | 3u << 4) << 12);
+        const double middle = 2.0 * M_PI * double(sample_phase(data, 40, 75 * 12)) / 4294967296.0;
+        double worst = 0;
+        for (int k = 0; k < 3; ++k) {
+            const double real = (double(envelope[k + 6].re) * std::cos(middle) -
+                                  double(envelope[k + 6].im) * std::sin(middle)) / 2;
+            worst = std::max(worst, std::fabs(real - amplitude[k] * std::cos(middle + angle[k])));
+        }
+        check::expect(worst < 0.01 * 12000.0, "an unbalanced set rebuilds every card current");
+    }
+
     return check::summary();
 }

@@ -45,6 +45,7 @@ def compile_case(case, run_steps=None):
     out.matrices = matrices
     out.channels = output_channels(out)
     out.input_gains = [input_gain(scale) for scale in case.dut_full_scale]
+    out.input_sets = input_sets(case)
 
     run = Run(case, program, matrices, pole_sets, events)
     out.history = run.run(steps)
@@ -221,6 +222,28 @@ def input_gain(scale):
     return gain
 
 
+def input_sets(case):
+    """SETS of the demodulator: the phase of each card channel in its set.
+
+    Three consecutive channels that measure phases a, b and c of one bus,
+    in that order and on one full scale, form a set, whose envelopes carry
+    the positive sequence at full size. Every other channel stays alone
+    (phase 0) and keeps the image term."""
+    names = [case.node_names[n] for n in case.dut_nodes]
+    sets = 0
+    k = 0
+    while k + 2 < len(names):
+        buses = [name.rpartition(".")[0] for name in names[k:k + 3]]
+        phases = [name.rpartition(".")[2] for name in names[k:k + 3]]
+        scales = case.dut_full_scale[k:k + 3]
+        if len(set(buses)) == 1 and phases == ["a", "b", "c"] and len(set(scales)) == 1:
+            sets |= (1 | 2 << 2 | 3 << 4) << (2 * k)
+            k += 3
+        else:
+            k += 1
+    return sets
+
+
 def register_writes(out, channels):
     case, program = out.case, out.program
     writes = []
@@ -302,6 +325,7 @@ def register_writes(out, channels):
     # input demodulator
     for k, gain in enumerate(out.input_gains):
         writes.append((0xA020 + k, gain, f"demod.GAIN_{k}"))
+    writes.append((0xA002, out.input_sets, "demod.SETS"))
     writes.append((0xA000, 1, "demod.CONTROL"))
     return writes
 
@@ -416,9 +440,17 @@ def summary(out):
         f"peaks: injection {out.injection_peak.max():.2f} pu, voltage {out.run.peak['voltage']:.2f} pu, "
         f"port {out.run.peak['port']:.2f} pu, arcing {out.run.peak['arcing']:.2f} pu, "
         f"{len(out.run.interruptions)} pole interruptions, {out.run.tails_cut} tails cut",
+        set_summary(out),
     ] + ([f"history clears: " + ", ".join(f"{name} (poles {', '.join(str(x) for x in poles if x is not None)})"
                                           for name, poles in sorted(p.series.items()))] if p.series else []) + \
         [tail_summary(out)]
+
+
+def set_summary(out):
+    sets = [k for k in range(0, 16) if out.input_sets >> (2 * k) & 3 == 1]
+    alone = [k for k in range(16) if out.input_sets >> (2 * k) & 3 == 0]
+    first = ", ".join(f"{k} to {k + 2}" for k in sets) or "none"
+    return f"card channel sets: {first}; alone: " + (", ".join(str(k) for k in alone) or "none")
 
 
 def tail_summary(out):

@@ -28,7 +28,7 @@ Outside CI:
 | Target | What it runs |
 |---|---|
 | `make pnr` | full place and route on seeds 1 to 4 side by side, timing check per seed, bitstream |
-| `make ooc` | out-of-context place and route of a lane, the engines and the links |
+| `make ooc` | out-of-context place and route of a lane, the engines, the links and the analog I/O units |
 | `make model` | the two Murphi protocol models and their seeded faults (needs the rumur package) |
 | `make tb-full` | the full-length top-level testbench |
 | `make coverage` | line coverage of the RTL by the short and fault scenarios, against 90% |
@@ -51,13 +51,13 @@ or working tree and the run record they come from.
 |---|---|---|
 | Pin and bank plan | 140 pins checked against the Trellis database, dedicated PLL input and edge-clock route confirmed | `tools/check_pins.py`, `tests/pins/check_clock_routes.sh` at f1c3faf |
 | Protocol models | bank ownership (403,401 states) and register bus (416,499 states) pass, 7 seeded faults caught | `make model` at 62345fc, protocols chapter |
-| Review findings in the model and compiler | 65 patterns refused (R2), 126-node slot with 6 pole sets fits and a seventh is refused (R11), SLG fault 2.7127 pu against 2.7137 pu (R6), pole sets per event (S2) | `tests/compiler` at 1e97267 |
+| Review findings in the model and compiler | 65 patterns refused (R2), 126-node slot with 6 pole sets fits and a seventh is refused (R11), SLG fault 2.7127 pu against 2.7137 pu (R6), pole sets per event (S2); a machine's power and speed change with a 0.25 pu device current within 0.1% of a real-valued EMT with three-phase sets, 0.50 of it before (C3) | `tests/compiler` at 1e97267; `test_machine` in `make unit-model` on the working tree on 6ec61b2 |
 | Accuracy through the clearing | with each run deciding its own zeros all six fall in the same step, and the error is at most 0.037% before the fault, 0.339% with it on, 0.258% through the clearing and 0.035% once settled (bar 0.5%), the same as with aligned decisions; the narrowest decision (pole 0, 3.3% of a step past its tick) is 11 times its fixed-to-double difference; `test_tail` passes 103 of 103 | `runs/accuracy.md`, eleventh run, working tree on 48e2f71; `make unit-model` |
 | Bit-exact comparison through the clearing | the full scenario equals the model at every node, injection and output code for 4,880 steps, through the fault, the flips and all six pole zeros, with device-under-test injections live and the case started by the image at its first flip | `runs/tb-full-03.md` at 7a58518, `runs/tb-full-04.md` at ca4430e (4,879 steps, capture records checked), `doc/spec/testbench.rst` |
 | Matrix load time | 395.6 µs at 120 nodes and 431.4 µs at 126 nodes with capture and bulk reads at full rate (limits 529 and 578 µs); 395.2 µs in the top-level full scenario with capture on (`runs/tb-full-04.md`) | `tb_sdram_subsystem` at 1e97267, `runs/tb-full-02.md` |
 | Step schedule | V bus at cycles 1,344 to 1,403, injections ready at 1,644, margin 229 cycles (12.2%) to 1,873; 169 cycles (9.0%) at 126 nodes; the reference program's END issues at cycle 1,836 (limit 1,856) and the engines finish by cycle 1,837 in the full scenario | `tb_solver_datapath` (12 lanes, 120 and 126 nodes) and `tb/run.sh full` on the working tree of the shared rounders; `runs/tb-full-02.md` for the earlier schedule |
 | Full place and route | the whole present design routes: run 11 (06b3e41, netlist of 441e975) seeds 4 and 3 with router2 in 98 and 120 minutes, 61,026 TRELLIS_COMB (72%), 44,455 FF, 152 DP16KD, 143 MULT18X18D; the PLL input and edge clocks take their dedicated routes; seeds 1 and 2 were stopped at 1,008 and 381 overused wires; runs 06 to 10 record the steps from 22,682 overused wires | `runs/pnr-11-unit-sites.md`, `runs/pnr-06-congestion-map.md` to `runs/pnr-10-register-file-ram.md` |
-| Unit timing out of context | lane 147.0/144.4 MHz and a group of four lanes with its two shared rounders 121.9/131.7 MHz, compensation unit 122.4/117.6 MHz, engines 103.2 MHz on one seed, output stage 108.3 MHz and demodulator 100.5 MHz on one seed, link cores 160 to 172 and 152 to 158 MHz, SDRAM domain 136 to 150 MHz, host link clk_eth_tx 187.3/186.5/188.3 MHz, all against a clock a third faster than their own | `runs/ooc-units.md`, solver and analog I/O chapters |
+| Unit timing out of context | lane 147.0/144.4 MHz and a group of four lanes with its two shared rounders 121.9/131.7 MHz, compensation unit 122.4/117.6 MHz, engines 103.2 MHz on one seed, output stage 108.3 to 114.1 MHz on three seeds and demodulator 105.9 to 110.0 MHz on six, link cores 160 to 172 and 152 to 158 MHz, SDRAM domain 136 to 150 MHz, host link clk_eth_tx 187.3/186.5/188.3 MHz, all against a clock a third faster than their own | `runs/ooc-units.md`, solver and analog I/O chapters |
 | Top-level testbench, short scenario | 32 of 32 checks pass; every injection, node voltage and output code equals the bit-exact model over the 40 steps compared, with the case started by the image itself at the first flip, capture records read back and checked, clocks, resets of each domain alone and an access after each, link frames, host rules, the first load and flip, bank rules and the safe state | `tb/run.sh short` in the CI run at ca4430e, `doc/spec/testbench.rst` |
 | Four-state run and post-synthesis smoke test | no unknown control output after reset in Icarus (5 of 5 groups); the synthesized netlist locks its PLLs, sends link frames, answers register reads and initializes the SDRAM (7 of 7) | `make four-state` (64 s) and `make gate-smoke` (18 min) at 8057246; `runs/release-checks-01.md` for the method |
 

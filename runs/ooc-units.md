@@ -28,6 +28,9 @@ side. Figures are the routed Fmax unless marked as a placement estimate.
 | Host link, clk_eth_rx, fourth attempt | same | same | 166 | 240.0, 223.1, 225.8 | met |
 | Host link, clk_sdram, fourth attempt | same | same | 133 | 151.0, 149.9, 138.2 | met, seed 3 by 3.9% |
 | Host link, clk_solver, fourth attempt | same | same | 100 | 143.8, 138.4, 160.8 | met |
+| Input demodulator, register files in LUT RAM | `flow/ooc_io.sh io_demod 1 2 3`, then seeds 4 to 6 | 6ec61b2 | 100 | 100.5, 95.2, 99.0, 94.7, 90.0, 95.9 | missed on five of six seeds |
+| Input demodulator with three-phase sets, window sums read ahead | same | working tree on 6ec61b2 | 100 | 110.0, 106.5, 108.4, 108.8, 107.5, 105.9 | met, 5.9% margin |
+| Output stage | `flow/ooc_io.sh io_out_stage 1 2 3` | working tree on 6ec61b2 | 100 | 108.3, 109.2, 114.1 | met |
 
 ## Causes and fixes
 
@@ -69,6 +72,36 @@ side. Figures are the routed Fmax unless marked as a placement estimate.
   and from the transmit buffer into the CRC byte share, about 70% routing.
   Flip-flops rose from 3,165 to 3,960.
 
+- The input demodulator read its window sum from LUT RAM, added the
+  sample's product and wrote it back in one cycle. On seed 2 that path ran
+  from the slot register through the 32-entry read tree, the fresh-flag
+  select and the 40-bit carry chain into the RAM's write data:
+
+      Info:   clk-to-q  0.46  0.46 Source slot_5_TRELLIS_FF_Q_2.Q
+      Info:      setup  0.00  10.51 Source sums.1.19$DPRAM_COMB3.WD
+      Info: 2.67 ns logic, 7.84 ns routing
+
+  The sum, count and fresh flag are now read in stage 4 and written back in
+  stage 5. Samples of one channel are 16 reads apart, so the stage 5 write
+  never goes to the slot that stage 4 reads. With that, and a first form of
+  the sets, seeds 1 to 3 reached 111.3, 103.1 and 109.4 MHz, seed 2 limited
+  by the window read-out into the 40-bit rounding, which now has a register
+  between them. The three-phase sets of the same change
+  (analog I/O chapter) add their own stages and move the injection writes
+  from cycles 1,023 + k to 1,030 + k, ahead of the column reads at
+  1,040 + 10k, and the window closes and the latency budget stay as they were.
+  The worst paths left are in the phase and sine units that the output stage
+  shares, the sample offset product of `io_phase` and the sine table's EBR
+  output (5.05 ns) into its sign change, 9.09 to 9.45 ns with two thirds of
+  it logic:
+
+      Info: 6.45 ns logic, 3.00 ns routing    (seed 6, sine_table DOB1 to sine_b)
+
+  The demodulator grows from 2,300 to 2,912 logic cells, from 886 to 1,365
+  flip-flops and from 9 to 11 MULT18X18D, with 84 RAM cells and one EBR as
+  before. `flow/ooc_io.sh` is the first committed flow for the analog I/O
+  units, and its output stage figure on seed 1 equals the chapter's 108.28 MHz.
+
 ## Not run
 
-The whole solver core and a second engine seed were not routed to the end. No unit was run with a floorplan.
+The whole solver core and a second engine seed were not routed to the end. No unit was run with a floorplan. The demodulator with the three-phase sets has not been placed and routed with the whole design.

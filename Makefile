@@ -1,7 +1,7 @@
 BUILD ?= build
 SEEDS ?= 1 2 3 4
 
-.PHONY: test lint unit synth pack pnr ooc model release tb-short tb-full mutants coverage four-state gate-smoke \
+.PHONY: test lint unit synth pack pnr ooc model release tb-short tb-full tb-pins mutants coverage four-state gate-smoke \
         unit-pins unit-common unit-compiler unit-model unit-solver unit-engine unit-sdram unit-aio unit-eth
 
 # CI
@@ -72,7 +72,11 @@ model:
 tb-full:
 	TB_BUILD=$(BUILD)/tb-full tb/run.sh full
 
-release: test pnr ooc model tb-full coverage four-state gate-smoke
+tb-pins:
+	TB_BUILD=$(BUILD)/tb-pins python3 tools/known_misses.py tests/known_misses/tb_pins.txt -- tb/run.sh latency loss
+	PPS_BUILD=$(BUILD)/pps tests/solver/run_pps.sh
+
+release: test pnr ooc model tb-full tb-pins coverage four-state gate-smoke
 
 # RELEASE CHECKS
 COVERAGE_SCENARIOS ?= short fault

@@ -65,7 +65,8 @@ First review
      - Each output card returns a heartbeat on one single-ended line, and
        each card ramps its own outputs when frames stop.
      - ``tb_link`` heartbeat loss (seen within 2.9 us) and the top-level
-       check "safe state and heartbeat loss" pass.
+       check "safe state and heartbeat loss" pass. The loss checks of each
+       card's heartbeat pass at five heartbeat delays (``runs/tb-loss-01.md``).
    * - R5
      - Linear extrapolation of the envelope overshoots a switching step to
        -0.96 pu at the fault and 1.96 pu at clearing.
@@ -100,7 +101,10 @@ First review
      - The ramp takes 10 samples in each TX link's own domain. The card has
        8 us and ramps by itself when frames stop.
      - ``tb_link`` measures exactly 10 frames from the last live frame to the
-       zero frame for each loss cause.
+       zero frame for each loss cause. At the top level every loss cause
+       brings both cards' channels to zero within one step of the loss,
+       with the card's 8 us, and the link and outputs recover after
+       ``REARM`` without a reset (``runs/tb-loss-01.md``).
    * - R9
      - CLKOS3 cannot drive the left edge clock.
      - medium
@@ -115,8 +119,11 @@ First review
      - medium
      - The budget lists both kinds of output. Engines update elements next
        to the device-under-test nodes first.
-     - The budget is derived in the analog I/O chapter. The full-length
-       measurement has not run.
+     - The budget is derived in the analog I/O chapter. The latency scenario
+       measures 46.15 us for a node voltage and 46.67 us for an element
+       current with the cards (``runs/tb-latency-01.md``). An element current
+       must be published by step cycle 1,691, which the case compiler does
+       not check.
    * - R11
      - A 64 KiB slot cannot hold the 126-node matrix.
      - medium
@@ -191,8 +198,9 @@ Second review
      - medium
      - The TX frame counter sends a frame request into the solver domain,
        and the set is complete 110 ns before its frame.
-     - ``tb_io`` checks each word's cycle. The budget in the analog I/O
-       chapter leaves 0.39 us for element currents. Not measured end to end.
+     - ``tb_io`` checks each word's cycle. Measured end to end, a channel's
+       update waits at most 75 cycles for its read and the read reaches the
+       output pins within 0.83 us (``runs/tb-latency-01.md``).
 
 Changes after the reviews
 -------------------------

@@ -53,3 +53,20 @@ public_flat_rw -module "eth_mdio" -var "reset_count"
 public_flat_rw -module "eth_mdio" -var "idle_count"
 public_flat_rw -module "eth_mdio" -var "phy_ready"
 public_flat_rw -module "eth_mdio" -var "phy_reset_n"
+
+// AT THE PINS
+public_flat_rd -module "mirabilite_top" -var "host_activity"
+public_flat_rd -module "solver_supervisor" -var "fault_now"
+public_flat_rd -module "solver_supervisor" -var "fault_latch"
+public_flat_rd -module "solver_supervisor" -var "host_idle"
+public_flat_rd -module "solver_supervisor" -var "host_timeout"
+public_flat_rd -module "link_rx" -var "sclk_rx"
+public_flat_rd -module "link_rx" -var "rx_link_up"
+public_flat_rd -module "link_rx" -var "sample_empty"
+public_flat_rd -module "link_rx_core" -var "fifo_write"
+public_flat_rd -module "link_rx_core" -var "fifo_data"
+public_flat_rd -module "link_rx_core" -var "link_up"
+public_flat_rd -module "link_rx_core" -var "since_good"
+public_flat_rd -module "link_tx_core" -var "beat"
+public_flat_rd -module "link_tx_core" -var "lane0"
+public_flat_rd -module "link_tx_core" -var "lane1"

@@ -1,13 +1,15 @@
 #!/bin/sh
-# Usage: tb/run.sh short|fault|full
+# Usage: tb/run.sh SCENARIO... (short, fault, full, latency, loss)
 set -u
 
 ROOT=$(cd "$(dirname "$0")/.." && pwd)
-SCENARIO=${1:-}
-case "$SCENARIO" in
-    short|fault|full) ;;
-    *) echo "usage: tb/run.sh short|fault|full" >&2; exit 2 ;;
-esac
+[ $# -gt 0 ] || { echo "usage: tb/run.sh short|fault|full|latency|loss ..." >&2; exit 2; }
+for SCENARIO in "$@"; do
+    case "$SCENARIO" in
+        short|fault|full|latency|loss) ;;
+        *) echo "usage: tb/run.sh short|fault|full|latency|loss ..." >&2; exit 2 ;;
+    esac
+done
 BUILD=${TB_BUILD:-$ROOT/build/tb}
 RTL=${TB_RTL:-$ROOT/rtl}
 mkdir -p "$BUILD"
@@ -30,13 +32,16 @@ fi
 # COMPILED CASE
 # The compiled case is kept while the case file and the compiler are
 # unchanged, because the compiler's reference run takes about a minute.
-# The short scenario lasts a few milliseconds, so its case is checked over the
-# first 400 steps only, and the fault scenario over the first 1,900.
-CASE_DIR=${TB_CASE:-$BUILD/case-$SCENARIO}
-CASE_STEPS=""
-[ "$SCENARIO" = short ] && CASE_STEPS="--steps 400"
-[ "$SCENARIO" = fault ] && CASE_STEPS="--steps 1900"
-if [ -z "${TB_CASE:-}" ]; then
+# The short scenarios last a few milliseconds, so their case is checked over
+# the first 400 steps only, and the fault, latency and loss scenarios over the
+# first 1,900.
+compile_case() {
+    CASE_NAME=$1
+    CASE_DIR=${TB_CASE:-$BUILD/case-$CASE_NAME}
+    CASE_STEPS=""
+    [ "$CASE_NAME" = short ] && CASE_STEPS="--steps 400"
+    [ "$CASE_NAME" = fault ] && CASE_STEPS="--steps 1900"
+    [ -n "${TB_CASE:-}" ] && return
     STAMP=$( (cat tests/cases/reference/case.yaml tools/casecomp/*.py; echo "$CASE_STEPS") | sha1sum | cut -c1-16)
     if [ "$(cat "$CASE_DIR/.stamp" 2>/dev/null)" != "$STAMP" ]; then
         rm -rf "$CASE_DIR"
@@ -47,7 +52,7 @@ if [ -z "${TB_CASE:-}" ]; then
             grep -m 1 "casecomp: error" "$BUILD/casecomp.log"
         fi
     fi
-fi
+}
 
 # VERILATOR BUILD
 # Unit folders are searched as libraries, so only the modules that the top
@@ -71,5 +76,15 @@ if ! verilator --cc --exe --build --timing --timescale 1ps/1fs -O2 -j 0 ${TB_THR
 fi
 
 # RUN
-"$BUILD/obj/tb_sim" --scenario "tests/cases/tb/$SCENARIO.txt" --case "$CASE_DIR" \
-    --report "$BUILD/$SCENARIO.report"
+status=0
+for SCENARIO in "$@"; do
+    case "$SCENARIO" in
+        short) compile_case short ;;
+        fault|latency|loss) compile_case fault ;;
+        *) compile_case full ;;
+    esac
+    [ $# -gt 1 ] && echo "tb: scenario $SCENARIO"
+    "$BUILD/obj/tb_sim" --scenario "tests/cases/tb/$SCENARIO.txt" --case "$CASE_DIR" \
+        --report "$BUILD/$SCENARIO.report" || status=1
+done
+exit $status

@@ -359,7 +359,9 @@ PHY management and supervision
 synchronized to ``clk_solver``. The register latches a loss low until it is
 read, so a short loss is still seen at the next poll. ``host_activity`` is a
 one-cycle ``clk_solver`` pulse for every accepted register-port request, which
-the supervisor uses for its host timeout.
+the supervisor uses for its host timeout. How soon each kind of host loss is
+declared, and the present design's departure from this rule, are given in the
+solver core chapter (Supervisor, Host loss).
 
 Verification
 ------------

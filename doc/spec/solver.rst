@@ -943,7 +943,19 @@ steps have 1,873 to 1,877 cycles.
   held at 0 and the scheduler stays in search.
 
 The tick is therefore aligned with the cycle in which the synchronized edge is
-taken, three ``clk_solver`` cycles after the edge at the pin.
+taken. That cycle begins at the second ``clk_solver`` edge after the edge at
+the pin, one to two cycles after it, and once the phase error has run out
+every tick begins a whole number of steps after that edge.
+
+The specification states no tolerance for the 25 MHz oscillator. The design
+assumes that the oscillator stays within 100 ppm of its nominal frequency over
+temperature and ageing, which is the window. The window must also hold the
+one-cycle sampling of the edge and the PPS source's own jitter, so an
+oscillator at exactly 100 ppm can have an edge ignored now and then. ``F``
+spreads ``E`` over the ticks of one second, so a locked second holds exactly
+40,000 ticks. ``E`` is an integer, so in holdover the tick moves against
+the lost PPS by at most the fraction of a cycle per second that ``E`` leaves
+out.
 
 ``sample_strobe`` is asserted in step cycles ``75m`` with ``sample_index =
 m`` for ``m = 0 .. 24``. At a tick, a step whose engines have not all reached
@@ -980,7 +992,7 @@ Supervisor
      - ``hb_ok[0]``, ``hb_ok[1]`` low
    * - 3
      - host
-     - no register-bus request for ``HOST_TIMEOUT`` microseconds
+     - no register-port request for ``HOST_TIMEOUT`` microseconds
    * - 4
      - PHY link
      - ``phy_link_up`` low
@@ -1012,6 +1024,41 @@ waits for its initial state. It is registered, because the links synchronize
 it into ``sclk_tx``. The two synchronizers read low for two cycles after a
 ``clk_solver`` reset, so the PHY link and PLL lock bits are latched by every
 such reset, next to bit 8.
+
+Host loss
+~~~~~~~~~
+
+The board cannot see a host stop talking, only the silence that follows, so a
+host loss counts from the moment the supervisor declares it. There are two
+kinds:
+
+* Session time-out (bit 3). The host timer restarts at every accepted
+  register-port request of either session, which the host link signals with
+  ``host_activity``, and it counts whole microseconds of a free-running
+  prescaler. The loss is therefore declared between ``HOST_TIMEOUT - 1`` and
+  ``HOST_TIMEOUT`` microseconds after the last request, 99.999 to 100 ms
+  with the reset value. The present design restarts the timer only on
+  requests to blocks 0x0, 0x1 and 0x3 of the solver core and leaves
+  ``host_activity`` unconnected, so a host that talks only to the SDRAM
+  session, the engines, the I/O stages or capture for longer than
+  ``HOST_TIMEOUT`` is declared lost. This is a listed miss of the top-level
+  testbench.
+* PHY link down (bit 4). ``eth_mdio`` reads the PHY's basic status every
+  poll interval (host link chapter, PHY management), and the loss is declared
+  when a read finds the link bit low. The PHY latches the bit low until it is
+  read, so a loss shorter than the interval is still seen. The declaration
+  comes at most one poll period (1 ms of idle and a 33.3 us read) and three
+  MDC periods after the PHY clears its link bit, 1.035 ms in all, plus four
+  ``clk_solver`` cycles of synchronizers. The condition clears at the first
+  read that finds the link up. That can be the second read after the link
+  returns, because the read made while the link is down leaves the latch
+  low. The time a PHY takes to clear its link bit after the cable fails is
+  its own and is not part of these figures.
+
+From the declaration on, a host loss takes the safe state like any other
+condition. In the top-level testbench the zero frame leaves the pins 9.5 to
+10.4 us after the declaration and the digital outputs are 0 two cycles after
+it (``runs/tb-loss-01.md``).
 
 Ports
 -----
@@ -1362,6 +1409,8 @@ The testbenches in ``tests/solver`` are self-checking and run with
        set after step cycle 1,775, and the six bits of ``PORT_SHIFT``
    * - ``sine_table.py``
      - the fine table in ``solver_sine.v`` against the contract's formula
+   * - ``tb_pps`` (outside CI)
+     - the PPS discipline at full length, below
 
 Every testbench passes. The default run of ``tb_solver_datapath`` gives its
 tail steps 460 cycles and moves the tail decision to cycle 400 (a
@@ -1504,6 +1553,68 @@ named.
    * - every lane draining in the drain revolution
      - rows written fewer than twice, product before the late drain
      - 200, 8,438
+
+PPS discipline at full length
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tb_solver_core`` runs the discipline with ten steps to a second and a
+window of 500 cycles, at which the 40,000-tick second and the 100 ppm window
+do not hold. ``tests/solver/run_pps.sh`` therefore runs the scheduler unscaled:
+``pps_bench`` holds the core's PPS synchronizer and ``solver_sched`` with
+their default parameters, built by Verilator and driven by ``tb_pps.cpp``
+with one unit of time a solver cycle and the PPS edges at fractional cycles.
+Each case enables the discipline, sends edges at a period error, stops them
+for a holdover and sends them again with their phase moved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Period error
+     - Edges, holdover, returning edges
+     - Phase moved by (cycles)
+   * - ``fast``
+     - +99.97 ppm (+7,497.75 cycles)
+     - 6, 3 s, 4
+     - 101,234.5
+   * - ``slow``
+     - -99.97 ppm
+     - 6, 3 s, 4
+     - -47,321.25
+   * - ``nominal``
+     - 0
+     - 4, 2 s, 3
+     - 900.5
+
+The errors sit two cycles inside the window. The bench reads ``STATUS``,
+``FREQ_TRIM`` and ``PHASE_ERROR`` 100 cycles after each edge, and a case
+passes when:
+
+* every step has 1,873 to 1,877 cycles;
+* ``PHASE_ERROR`` after the first edge and after the first returning edge
+  follows the phase rule above, with ``len`` taken from the ticks around the
+  edge;
+* after every edge ``STATUS`` shows tracking without holdover, ``FREQ_TRIM``
+  from the second edge on is within one cycle of the period error, the
+  nearest tick is within one cycle of the edge's cycle from the third edge on,
+  and every second from the second edge holds 40,000 ticks, counted from half
+  a step before one edge to half a step before the next;
+* ``STATUS`` shows tracking 20 cycles before ``P0 + 7,500`` cycles after the
+  last edge and holdover 20 cycles after it, ``FREQ_TRIM`` keeps its value,
+  the tick stays within ``k + 3`` cycles of where the ``k``-th lost edge would
+  have come, and every lost second holds 40,000 ticks;
+* ``STATUS`` shows tracking after every returning edge, and from the second
+  returning edge the tick is within one cycle of the edge and every second
+  holds 40,000 ticks.
+
+All three cases pass (working tree, ``tests/solver/run_pps.sh``, 3.4 minutes
+on one core, ``runs/pps-01.md``). The tick lies within one cycle of every
+locked edge and of every lost edge through the three seconds of holdover,
+and within one cycle of the returning edges after the first, whose phase
+pull takes 27 cycles at +99.97 ppm and 449 at -99.97 ppm. ``FREQ_TRIM``
+reads 7,498 and -7,498. ``PPS_RTL`` points the script at a copy of the RTL,
+and each check was seen to fail on a faulty copy of ``solver_sched.v``
+(``runs/pps-01.md``).
 
 Not covered yet: a ``clk_solver`` reset in mid-load (the stop case is
 covered), a configuration fault from a held pole without a position, slots with several pole sets for one pattern (the first matching

@@ -13,16 +13,19 @@ Running it
 
 ::
 
-    tb/run.sh short     # CI scenario
-    tb/run.sh fault     # through the fault inception, outside CI
-    tb/run.sh full      # full-length scenario, outside CI
+    tb/run.sh short          # CI scenario
+    tb/run.sh fault          # through the fault inception, outside CI
+    tb/run.sh full           # full-length scenario, outside CI
+    tb/run.sh latency loss   # full-length measurements at the pins, outside CI
 
 The script builds the model library, compiles the reference case with the case
-compiler, builds the testbench with ``verilator --timing`` and runs the
-scenario from ``tests/cases/tb/``. Everything is written under
-``build/tb/``. ``TB_RTL`` and ``TB_BUILD`` point the script at a copy of the
-RTL and a separate build folder, which is how a deliberately broken unit is
-tried. The run ends with one line per check and ``N passed, N failed``, and
+compiler, builds the testbench with ``verilator --timing`` and runs each
+scenario named from ``tests/cases/tb/`` in turn with the same build.
+``make tb-pins`` runs the latency and loss scenarios and the full-length PPS
+bench (``tests/solver/run_pps.sh``, solver core chapter, Verification).
+Everything is written under ``build/tb/``. ``TB_RTL`` and ``TB_BUILD`` point
+the script at a copy of the RTL and a separate build folder, which is how a
+deliberately broken unit is tried. The run ends with one line per check and ``N passed, N failed``, and
 exits non-zero on any failure.
 
 Unit folders are read as Verilator libraries (``-y``), so only the modules that
@@ -77,12 +80,15 @@ Board models
    * - input card
      - one frame a microsecond of its own clock on ``ain_clk`` and ``ain_d``,
        clock centred in the data eye, programmable drift in ppm, frames with a
-       bad CRC and drop-outs of clock and data on request; samples are
-       sinusoids at 60 Hz with a different amplitude and phase per channel
+       bad CRC and drop-outs of clock and data on request, and for the loss
+       cases a data drop-out with the clock running or a stopped clock with
+       the data running; samples are sinusoids at 60 Hz with a different
+       amplitude and phase per channel
    * - output cards
      - take one bit per pair at every edge of the forwarded clock, find the
-       sync word at any bit offset, check CRC, idle words and sequence, and
-       toggle the heartbeat once per good frame unless stopped
+       sync word at any bit offset, check CRC, idle words and sequence, note
+       when the last bit of the CRC word ends at the pins, and toggle the
+       heartbeat once per good frame, after a set delay, unless stopped
    * - SDRAM
      - 256 Mbit x16, four banks of 8,192 rows of 512 columns, CAS latency and
        burst length from the mode register, clocked ``t_co`` after the
@@ -93,9 +99,11 @@ Board models
    * - PHY
      - RGMII at 1 Gb/s with the receive clock centred in the data, preamble,
        SFD and FCS on both sides, and a Clause 22 MDIO slave whose status
-       register reports the link
+       register reports the link, its bit 2 latched low from every receive
+       clock edge without link until the register is read
    * - PPS
-     - 10 µs pulses, the first at 40 µs, with a selectable period error in ppm
+     - 10 µs pulses, the first at 40 µs, with a selectable period error in ppm,
+       or one edge placed to be taken at a chosen step cycle
 
 The PHY model sends nothing to the board while ``eth_rst_n`` is low. The PHY
 reset of 10 ms, its 50 ms start-up wait and the 1 ms poll interval would not
@@ -312,6 +320,142 @@ A request cannot reach a port in the very first cycle after its reset from
 the pins. The frame starts at the first PHY clock after the harness sees the
 reset fall, so its first byte reaches the receive FIFO about 70 ns later.
 
+At the pins
+-----------
+
+The latency, loss and PPS-edge checks are made only in scenarios that ask for
+them (Scenarios, below). They are timed at the pins of the board models. The
+design's own signals only split a figure into its parts.
+
+Current to output latency
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For every input frame that the demodulator reads inside the measurement, the
+harness keeps the end of its CRC word at the input pins and the window that
+takes it, which is the window of step ``n`` when channel 0 is read before
+cycle 1,013 of step ``n`` and the window of step ``n + 1`` otherwise. For every
+output channel it finds the first frame at its card whose code was made from
+an update of the channel's source carried in step ``n``, on the V bus or the
+element-current bus, and keeps the end of that frame's CRC word at the output
+pins. The time between the two is one event. The input card's 6 µs and the
+output card's 8 µs are added for the bar of 50 µs. An event splits into five
+parts that add up to it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - From
+     - To
+   * - input
+     - end of the CRC word at the input pins
+     - demodulator read of channel 0
+   * - window wait
+     - that read
+     - cycle 1,013 of step ``n``
+   * - computation
+     - cycle 1,013
+     - the bus cycle of the update
+   * - set wait
+     - the bus cycle
+     - the channel's read in cycle ``s + 2 + k``
+   * - output
+     - that read
+     - end of the CRC word at the output pins
+
+The worst case takes the input and output parts at their largest over the
+run, the window wait of a 1,877-cycle step, the latest cycle in which the run
+carried any node (or element current) on its bus, and a set wait of 75
+cycles. A check passes when every event and the worst case are within 50 µs
+with the cards. It fails as measured away from the worst offsets unless some
+frame was read in cycle 1,013 itself, just missing its window, and some update
+waited the whole 75 cycles for its read. Node voltages and element currents
+are two checks, told apart by bit 8 of ``SELECT``. The scenarios reach both
+offsets with a PPS edge taken late in a step. The phase pull then lengthens
+every step by one cycle, so the step slides by a cycle a step against the
+input card's frames and against the TX frame counter.
+
+Loss and recovery
+~~~~~~~~~~~~~~~~~
+
+A loss case stops one thing at the pins and restores it after a given time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - What stops
+     - Loss instant
+   * - ``input-data``
+     - input data held low, clock running
+     - end of the CRC word of the last frame sent whole
+   * - ``input-clock``
+     - input clock held, data running
+     - the stop
+   * - ``input-clock-write``
+     - input clock held from 80 ns after the end of the next CRC word at the
+       pins, while the receiver writes that frame into its FIFO
+     - the stop
+   * - ``heartbeat-0``, ``heartbeat-1``
+     - the card's heartbeat line
+     - the card's last toggle
+   * - ``host``
+     - the host writes ``HOST_TIMEOUT``, reads ``ID`` and sends nothing for
+       ``HOST_TIMEOUT`` and 100 µs
+     - the declaration (solver core chapter, Host loss)
+   * - ``phy``
+     - the PHY's link
+     - the declaration
+
+After the restore the host waits until the loss has been declared, which for
+a PHY loss shorter than the poll comes after the restore, and then until
+``FAULT_NOW`` shows no condition (in the host case none but the host
+condition, which its own next request clears). It then reads ``FAULT_LATCH``,
+puts ``HOST_TIMEOUT`` back to 100,000 in the host case, writes ``REARM`` and
+reads ``FAULT_LATCH`` again. A case passes when:
+
+* ``fault_latched`` is asserted, ``FAULT_LATCH`` reads bit 31 and the cause's
+  bit alone before ``REARM`` and 0 after it;
+* each card decodes an all-zero frame whose CRC end plus the output card's
+  8 µs lies within 25 µs of the loss instant, the ten frames before it are the
+  ramp of the link chapter from the frame before them, which is live (frame
+  ``j`` carries ``rshr(L * 3277 * (10 - j), 15)``), and every later frame is
+  zero until the card is live again;
+* ``dout`` is 0 within 25 µs of the loss instant;
+* the cause's condition clears within 2.5 µs of the restore for the input
+  link, 1.1 µs and the card's heartbeat delay for a heartbeat, 30 µs for the
+  host and two poll periods of the harness (83.28 µs each) for the PHY;
+* each card is live again, with the first frame that carries a set its stage
+  wrote, after the ramp's zero frame and no later than 1.5 µs after
+  ``REARM`` or 1.05 µs after the zero frame, whichever is later, and ``dout``
+  is back to ``DOUT`` within 100 ns of ``REARM``;
+* no domain reset is asserted and neither PLL loses lock from the start of
+  the case until both cards are live.
+
+"host session time-out declared on time" passes when the host condition
+rises no earlier than ``HOST_TIMEOUT - 1`` µs after the earlier, and no later
+than ``HOST_TIMEOUT`` µs and four cycles after the later, of the last
+``host_activity`` pulse and the last request on the solver core's register
+bus. "PHY link loss declared on time" passes when the PHY condition rises
+within one poll period, three MDC periods and six ``clk_solver`` cycles
+(85.4 µs) of the link falling. "host kept alive by requests of either session"
+writes ``HOST_TIMEOUT`` on the solver session and then sends only
+SDRAM-session reads, one every quarter of the time-out for three time-outs,
+and passes when no host condition is seen.
+
+PPS edge at the pin
+~~~~~~~~~~~~~~~~~~~
+
+``pps-edge c`` waits for a tick and drives one PPS edge 1.5 cycles before the
+cycle in which ``step_cycle`` reads ``c``, so the synchronized edge is taken
+in that cycle. The check passes when the edge is taken at cycle ``c``, the next
+``|e|`` steps have ``1875 + sign(e)`` cycles, with ``e`` the phase error by
+the rule of the solver core chapter's PPS section, and every later tick
+begins a whole number of 1,875-cycle steps after the second ``clk_solver``
+edge that follows the edge at the pin. A PPS second is 75 million cycles,
+too long for the top level, so lock, holdover and re-lock are run at full
+length on the scheduler alone (solver core chapter, Verification).
+
 Checks
 ------
 
@@ -387,6 +531,16 @@ Checks
        ``hb_ok`` and latches the fault within 3.5 µs
    * - access after each reset
      - the outcomes of the reset table above
+   * - current to output latency, node voltage and element current
+     - every event and the worst case within 50 µs with the cards, at the
+       worst offsets (At the pins)
+   * - loss and recovery, one check per cause
+     - every case of the cause as given under Loss and recovery
+   * - host session time-out and PHY link loss declared on time, host kept
+       alive by requests of either session
+     - as given under Loss and recovery
+   * - PPS edge at the pin and the tick
+     - as given under PPS edge at the pin
 
 Directed cases of ``tests/cases/protocol`` that concern the top level:
 
@@ -489,19 +643,48 @@ that does not parse stops the run as a failure.
      - isolated inputs in hex
    * - ``host``, ``host-stall``
      - host step (``open``, ``load-case``, ``capture``, ``start``,
-       ``stop-run``, ``capture-read``, ``protocol``, ``library-write``) or
-       stall in microseconds
+       ``stop-run``, ``capture-read``, ``protocol``, ``library-write``,
+       ``pps-enable``, which writes ``CONTROL`` with ``RUN`` and
+       ``PPS_ENABLE``) or stall in microseconds
+   * - ``latency``
+     - microseconds of latency measurement from the line's time
+   * - ``loss``
+     - cause (``input-data``, ``input-clock``, ``input-clock-write``,
+       ``heartbeat-0``, ``heartbeat-1``, ``host``, ``phy``) and microseconds
+       until the restore, or ``HOST_TIMEOUT`` for the host
+   * - ``heartbeat-delay``
+     - card (0 or 1) and nanoseconds from the end of a good frame to the
+       card's heartbeat toggle
+   * - ``pps-edge``
+     - step cycle in which the edge is taken
+   * - ``host-keepalive``
+     - ``HOST_TIMEOUT`` in microseconds
 
-The short scenario simulates 4.3 ms. The host opens its sessions once the
+The short scenario simulates 8 ms. The host opens its sessions once the
 PHY is out of reset (about 160 µs), the register list takes until about
 2.5 ms, and the case then starts and is stopped and run again in its first
-load. ``START`` reaches the solver core at 2,567.1 µs and the first flip,
-case step 0, comes 18 ticks later at 3,020.5 µs. Capture is enabled before
-``START``, and at 3.2 ms the host reads the ring back, whose records then
-reach case step 5. From 3.3 ms the host runs
-the protocol cases, a library write, a stopped
-heartbeat, drift, two bad frames and a drop-out, and then a reset of each
-domain alone, the solver domain last. The full scenario simulates 125 ms,
+load. ``START`` reaches the solver core at 2,577.0 µs and the first flip,
+case step 0, comes 18 ticks later at 3,030.5 µs. Capture is enabled before
+``START``, and at 3.2 ms the host reads the ring back. At 3.1 ms the host
+enables the PPS discipline and an edge is taken at step cycle 75, so the 75
+steps that follow are 1,876 cycles long while the latency is measured, from
+3.15 to 5.15 ms. From 5.2 ms one loss case of each cause runs, then the
+keep-alive case, and from 7.0 ms the host runs the protocol cases, a library
+write, a stopped heartbeat, drift, two bad frames and a drop-out, and then a
+reset of each domain alone, the solver domain last.
+
+The latency scenario (29 ms) runs the input card 100 ppm slow from 2 ms,
+takes its PPS edge at step cycle 900 at 3.12 ms, so the pull lasts 900
+steps, and measures from 3.15 ms for 23.6 ms. The loss scenario (17.1 ms)
+runs the input card 1,000 ppm slow from 3.3 ms and five cases of each cause,
+placed 0, 0.2, 0.4, 0.6 and 0.8 µs into a microsecond, with losses of 8 to
+200 µs (30 to 300 µs for the PHY, a ``HOST_TIMEOUT`` of 500 µs for the host)
+and heartbeat delays of 0 to 800 ns, so that the declarations fall at
+different points of the output frame. One more case stops the input clock in
+the FIFO writes, and a keep-alive of 500 µs follows. Both
+end with the short scenario's protocol cases, drift, bad frames, drop-out and
+resets, so every check of the list runs. Their case is compiled for 1,900
+steps. The full scenario simulates 125 ms,
 which is meant to take the reference run through its fault and clearing and
 to reach the host time-out. The fault scenario is the start of the full one
 without the host stall, cut at 47 ms, so it ends about 80 steps after the
@@ -524,6 +707,47 @@ which is case step 0, and the case then runs 41 steps before the
 solver-domain reset. Every node voltage, injection and output code of those
 steps equals the model. Node voltages reach 25,806 (1 pu is 16,384) and
 injections 1.8e7, so the comparison is not made on zeros.
+
+With the measurements at the pins (working tree on 6ec61b2, ``make tb-short
+BUILD=build``, 66 s with the build) the short scenario simulates 8 ms and
+ends with 43 of 44 checks passing. The one that fails is the listed miss
+"host kept alive by requests of either session" (solver core chapter, Host
+loss). ``make tb-pins`` takes 8 minutes. Its latency scenario passes all 35
+checks (``runs/tb-latency-01.md``), its loss scenario passes 40 of 42 with
+two listed misses (``runs/tb-loss-01.md``), and the PPS bench passes 15 of 15
+(``runs/pps-01.md``).
+
+Each check at the pins was seen to fail, in the short scenario unless noted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Checks that fail
+   * - demodulator windows closing at cycle 13
+     - both latency checks (windows whose injections differ from the model)
+   * - no PPS edge in the scenario
+     - both latency checks (no frame read in the close cycle)
+   * - supervisor ignoring both heartbeats and the PHY link
+     - both heartbeat loss checks, the PHY loss check, PHY declaration not
+       run
+   * - host timer ticking every 22 cycles
+     - host time-out declared on time (58.4 us for 200 us)
+   * - input loss after 1,900 beats, watchdog that neither resets the
+       receiver nor gates ``rx_link_up``
+     - input link drop-out (analog zero at 36.7 us), input clock stop (no
+       loss declared)
+   * - ramp starting at full weight
+     - every loss check (ramp rule)
+   * - a domain reset in the middle of a case
+     - that loss check
+   * - MDIO link bit updated on every second read (loss scenario)
+     - PHY link loss declared on time (98.97 us against 85.41 us)
+   * - phase error one cycle late in the scheduler
+     - PPS edge at the pin and the tick
+   * - the present RTL
+     - host kept alive by requests of either session, which passes with
+       ``host_activity`` taken into the supervisor
 
 The same harness on the RTL before the case start (the scheduler,
 supervisor, breaker logic, solver core, engine array and top level of
@@ -859,8 +1083,15 @@ check:
 What it leaves out
 ------------------
 
-* Latency from the input pins to the output pins and the safe-state ramp
-  timing for each loss cause are not yet measured.
+* The latency is measured for the reference case's own output selects and
+  at 120 nodes only, and the window wait of a 1,877-cycle step is taken from
+  the schedule, since no run has two trims in one step. The cards' 6 and 8 µs
+  are the link specification's and are not modelled.
+* The loss cases run with the harness's shortened PHY poll (83.28 µs) and a
+  ``HOST_TIMEOUT`` of 200 or 500 µs, not the design's 1 ms poll and 100 ms
+  time-out, whose declaration times are derived in the solver core chapter
+  (Host loss). A PLL lock loss and a stopped solver domain, which also take
+  the outputs safe, are not among them.
 * The device-under-test path is compared only with the testbench card's
   fixed pattern at one full scale, and never across a stop or reset in the
   middle of a case, because the case ends at the first solver-domain reset.
@@ -875,8 +1106,9 @@ What it leaves out
 * A library load through the bulk port, which is replaced by the preload.
 * Pad delays other than the SDRAM ``t_co``, jitter and setup and hold at the
   pins are not modelled. Interface timing is left to the timing budgets.
-* The PLL locks in 16 reference cycles, and PPS discipline is not checked in
-  the short scenario because its first edge only starts the search.
+* The PLL locks in 16 reference cycles. At the top level the PPS discipline
+  is checked only through the phase pull of one edge. Lock, holdover and
+  re-lock are run on the scheduler alone.
 * Capture is read only before any reset and before any breaker parts, so the
   arcing bits of ``breaker_state``, a nonzero ``late_zero_count``, a ring
   that wraps, a record dropped on either side, a torn record after an

@@ -75,12 +75,18 @@ struct InputCard {
     double drift_ppm = 0.0;
     int corrupt_frames = 0;   // frames still to send with a bad CRC
     Time dropout_until = 0;   // clock and data held low until then
+    Time data_loss_until = 0; // data held low, clock running
+    Time clock_stop_from = 0;  // clock held from then, data running
+    Time clock_stop_until = 0;
 
     struct SentFrame {
         uint16_t sequence;
         std::array<int16_t, kSamples> samples;
         Time start;
+        Time crc_end;  // last bit of the CRC word leaves the card
     };
+    bool frame_lost = false;   // the data loss cut the present frame before its CRC
+    Time last_good_crc = 0;    // end of the CRC word of the last frame sent whole
     std::deque<SentFrame> good;  // good frames not yet matched at the demodulator
     long frames_sent = 0;
     long frames_corrupted = 0;
@@ -117,10 +123,11 @@ struct InputCard {
             ++frames_corrupted;
             words[7] ^= 0x0100;
         } else {
-            good.push_back({sequence, samples, now});
+            good.push_back({sequence, samples, now, now + Time(std::llround(152.0 * bit_period()))});
             if (good.size() > 4096)
                 good.pop_front();
         }
+        frame_lost = false;
         ++frames_sent;
         ++sequence;
         card_time_us += 400.0 * bit_period() / double(kUs);
@@ -129,7 +136,8 @@ struct InputCard {
     void drive(Time now)
     {
         if (now == next_edge) {
-            clock = dropout_until > now ? 0 : clock ^ 1;
+            if (now < clock_stop_from || clock_stop_until <= now)
+                clock = dropout_until > now ? 0 : clock ^ 1;
             next_edge = kNever;
         }
         if (now == next_bit) {
@@ -142,9 +150,21 @@ struct InputCard {
             }
             if (bit == 0)
                 start_frame(now);
+            if (bit == 152 && !frame_lost && words[18] == crc16_ccitt_false(words.data(), 18))
+                last_good_crc = now;
             const int word = bit / 8;
             const int offset = 7 - bit % 8;
             data = uint8_t(((words[word] >> (8 + offset)) & 1) | (((words[word] >> offset) & 1) << 1));
+            // A frame cut by the data loss before the end of its CRC word
+            // never reaches the demodulator.
+            if (data_loss_until > now) {
+                data = 0;
+                if (bit < 152 && !frame_lost && !good.empty() && good.back().sequence == uint16_t(sequence - 1)) {
+                    good.pop_back();
+                    ++frames_corrupted;
+                }
+                frame_lost = frame_lost || bit < 152;
+            }
             bit = (bit + 1) % 400;
             const Time period = Time(std::llround(bit_period()));
             next_edge = now + period / 2;
@@ -165,7 +185,12 @@ struct OutputCard {
         uint16_t sequence;
         std::array<int16_t, kSamples> samples;
         Time end;
+        Time crc_end;  // end of the last bit of the CRC word at the pins
     };
+    Time crc_seen = 0;
+    Time last_toggle = 0;
+    Time heartbeat_delay = 0;  // after the end of each good frame
+    Time toggle_at = kNever;
     std::vector<Frame> frames;
     long crc_errors = 0;
     long idle_errors = 0;
@@ -188,6 +213,14 @@ struct OutputCard {
 
     void observe(Time now, uint8_t clock, uint8_t d0, uint8_t d1)
     {
+        // A stop also drops a toggle still waiting for its delay.
+        if (now >= toggle_at) {
+            if (heartbeat_enable) {
+                heartbeat ^= 1;
+                last_toggle = now;
+            }
+            toggle_at = kNever;
+        }
         if (clock == last_clock)
             return;
         last_clock = clock;
@@ -207,6 +240,10 @@ struct OutputCard {
             return;
         bits = 0;
         words[word++] = candidate;
+        // The last bit is taken at its first edge, and it ends one bit
+        // period (2.5 ns) later.
+        if (word == 19)
+            crc_seen = now + 2500000;
         if (word < kFrameWords) {
             if (word == 1 && candidate != kSync) {
                 locked = false;
@@ -245,13 +282,16 @@ struct OutputCard {
         }
         have_sequence = true;
         last_sequence = words[1];
-        Frame frame{words[1], {}, now};
+        Frame frame{words[1], {}, now, crc_seen};
         for (int k = 0; k < kSamples; ++k)
             frame.samples[k] = int16_t(words[2 + k]);
         frames.push_back(frame);
         last_good = now;
-        if (heartbeat_enable)
+        if (heartbeat_enable && heartbeat_delay == 0) {
             heartbeat ^= 1;
+            last_toggle = now;
+        } else if (heartbeat_enable)
+            toggle_at = now + heartbeat_delay;
         // Words after the CRC never hold the sync word, so the next frame is
         // expected right after word 49.
         words[0] = 0;
@@ -521,6 +561,7 @@ struct Sdram {
 // slave whose status register reports the link.
 struct Phy {
     bool link_up = true;
+    bool link_lost = false;  // basic status bit 2 latched low until read
     bool in_reset = true;  // eth_rst_n low, no traffic
     uint8_t rxc = 0, rx_ctl = 0, rxd = 0;
     Time next_edge = 200 * kNs;
@@ -606,6 +647,8 @@ struct Phy {
         }
         if (now == next_edge) {
             next_edge = now + 4 * kNs;
+            if (!link_up)
+                link_lost = true;
             if (!link_up) {
                 rxc = 0;
                 rx_ctl = 0;
@@ -671,7 +714,10 @@ struct Phy {
             if (mdio_bits >= 14 && ((mdio_shift >> 12) & 3) == 1 && ((mdio_shift >> 10) & 3) == 2 &&
                 (((mdio_shift >> 14) & 0xFFFFFFFFull) == 0xFFFFFFFFull)) {
                 const int reg = int(mdio_shift & 31);
-                mdio_out = reg == 1 ? uint16_t(0x7949 | (link_up ? 4 : 0)) : reg == 2 ? 0x0022 : reg == 3 ? 0x1622 : 0;
+                mdio_out = reg == 1 ? uint16_t(0x7949 | (link_up && !link_lost ? 4 : 0))
+                         : reg == 2 ? 0x0022 : reg == 3 ? 0x1622 : 0;
+                if (reg == 1)
+                    link_lost = false;
                 mdio_out_bits = 18;
                 mdio_bits = 0;
                 mdio_shift = 0;

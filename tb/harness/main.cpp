@@ -14,7 +14,9 @@
 
 #include "Vtb_top.h"
 #include "board.h"
+#include "check.h"
 #include "host.h"
+#include "pins.h"
 #include "probe.h"
 #include "verilated.h"
 
@@ -28,60 +30,6 @@ using board::kUs;
 using board::Time;
 
 namespace {
-
-// CHECKS
-// A check that never saw what it needs is reported as not run, which counts
-// as a failure. An expected failure is still a failure.
-struct Check {
-    std::string name;
-    bool ran = false;
-    long failures = 0;
-    long passes = 0;
-    std::string first;
-    std::string note;
-    std::string missing = "never reached";
-
-    void pass()
-    {
-        ran = true;
-        ++passes;
-    }
-    std::vector<std::string> more;  // the next few failures, for the report file
-    void fail(Time t, const std::string& what)
-    {
-        ran = true;
-        char at[48];
-        std::snprintf(at, sizeof at, "at %.3f us: ", board::to_us(t));
-        if (failures++ == 0)
-            first = at + what;
-        else if (more.size() < 4)
-            more.push_back(at + what);
-    }
-    void expect(bool good, Time t, const std::string& what)
-    {
-        if (good)
-            pass();
-        else
-            fail(t, what);
-    }
-    void absorb(const board::Findings& findings)
-    {
-        ran = true;
-        if (findings.count && !failures)
-            first = findings.first;
-        failures += findings.count;
-    }
-};
-
-struct CheckList {
-    std::vector<std::unique_ptr<Check>> checks;
-    Check& add(const std::string& name)
-    {
-        checks.push_back(std::make_unique<Check>());
-        checks.back()->name = name;
-        return *checks.back();
-    }
-};
 
 // SCENARIO
 
@@ -117,7 +65,8 @@ Scenario read_scenario(const std::string& path)
     std::string line;
     int number = 0;
     static const std::set<std::string> host_steps = {"open",     "load-case",    "capture",  "start",
-                                                     "stop-run", "capture-read", "protocol", "library-write"};
+                                                     "stop-run", "capture-read", "protocol", "library-write",
+                                                     "pps-enable"};
     while (std::getline(in, line)) {
         ++number;
         std::istringstream words(line);
@@ -149,7 +98,11 @@ Scenario read_scenario(const std::string& path)
                 {"pps-error", 1},   {"reset", 1},       {"din", 1},           {"host", 1},
                 {"host-stall", 1},  {"phy-link", 1}};
             auto it = arity.find(action.verb);
-            if (it == arity.end() || it->second != action.args.size())
+            const auto pins_verb = pins::Pins::verbs().find(action.verb);
+            if (pins_verb != pins::Pins::verbs().end()) {
+                if (pins_verb->second != action.args.size() || !pins::Pins::valid(action.verb, action.args))
+                    throw bad();
+            } else if (it == arity.end() || it->second != action.args.size())
                 throw bad();
             if (action.verb == "reset" && domain_index(action.args[0]) < 0)
                 throw bad();
@@ -387,6 +340,12 @@ int main(int argc, char** argv)
     Check& case_stop_midload = list.add("protocol bank_stop_midload");
     Check& case_reset_midload = list.add("protocol bank_crossing_reset_midload");
 
+    // Checks at the pins, made only for the scenarios that ask for them
+    pins::Pins at_pins;
+    for (const Action& action : scenario.actions)
+        at_pins.request(action.verb, action.args);
+    at_pins.add_checks(list);
+
     // BOARD
     board::InputCard input;
     board::OutputCard card[2];
@@ -557,6 +516,7 @@ int main(int argc, char** argv)
     std::string latch_note;
     long cycles_since_solver_reset = 0;
     bool fault_latched_before = false;
+    Time last_latched = 0;  // a ramp begun by a fault runs on after the re-arm
     bool engines_armed = false;  // in the step that the last tick started
     bool load_cut = false;
     bool compare_steps = true;  // until a solver-domain reset
@@ -1272,6 +1232,12 @@ int main(int argc, char** argv)
                 host_capture_read();
             else if (what == "protocol")
                 host_protocol();
+            else if (what == "pps-enable")
+                host.send(host.write(0x0002, {3}, "CONTROL RUN and PPS_ENABLE"));
+        } else if (pins::Pins::verbs().count(verb)) {
+            at_pins.act(at, verb, action.args);
+            if (verb == "loss" && action.args[0].rfind("heartbeat-", 0) == 0)
+                heartbeat_stop[size_t(action.args[0].back() - '0') & 1] = at;
         }
     };
 
@@ -1332,6 +1298,9 @@ int main(int argc, char** argv)
     long flip_after_done_ticks = 0;
     bool done_waiting_flip = false;
     std::vector<std::pair<long, std::string>> bank_events;  // RTL, by case step
+    std::set<long> injections_equal;  // steps whose every X_j equals the model's
+
+    at_pins.attach(context.get(), {&input, card, &phy, &pps, &host}, kDoutPattern);
 
     // MAIN LOOP
     bool timed_out = false;
@@ -1339,7 +1308,7 @@ int main(int argc, char** argv)
     uint64_t loop_count = 0;
     while (now < scenario.length) {
         Time next = next_clk25;
-        next = std::min({next, input.next(), phy.next(), pps.next(), sdram.next()});
+        next = std::min({next, input.next(), phy.next(), pps.next(), sdram.next(), at_pins.next()});
         for (Action& action : scenario.actions)
             if (!action.done)
                 next = std::min(next, action.at);
@@ -1390,6 +1359,7 @@ int main(int argc, char** argv)
         sdram.observe(now, top->sdram_clk, top->sdram_cke, top->sdram_cs_n, top->sdram_ras_n, top->sdram_cas_n,
                       top->sdram_we_n, top->sdram_ba, top->sdram_a, top->sdram_dqm, top->sdram_dq_seen, 10.0);
         phy.observe(now, top->eth_txc, top->eth_tx_ctl, top->eth_txd);
+        at_pins.observe(now);
         phy.observe_mdio(top->eth_mdc, top->eth_mdio_seen);
         phy.in_reset = !top->eth_rst_n;
         if (now >= next_host_poll || !phy.from_board.empty()) {
@@ -1604,6 +1574,8 @@ int main(int argc, char** argv)
             if (fault_latched_before && top->dout != 0)
                 check_safe.fail(now, "dout not 0 in the cycle after one with fault_latched");
             fault_latched_before = fault_latched.get() != 0;
+            if (fault_latched_before)
+                last_latched = now;
             for (int c = 0; c < 2; ++c)
                 if (heartbeat_stop[size_t(c)] && !card[c].heartbeat_enable &&
                     now > heartbeat_stop[size_t(c)] + 3500 * kNs) {
@@ -1698,6 +1670,7 @@ int main(int argc, char** argv)
 #endif
                 }
                 if (channel == 15) {
+                    at_pins.set_written(int(s), st.codes, st.used, st.set_start, st.select);
                     st.written.push_back(st.codes);
                     if (st.written.size() > 64)
                         st.written.pop_front();
@@ -1736,6 +1709,7 @@ int main(int argc, char** argv)
                         input.good.pop_front();
                         if (sent.samples == read_frame) {
                             found = true;
+                            at_pins.frame_read(sent);
                             break;
                         }
                     }
@@ -1775,6 +1749,7 @@ int main(int argc, char** argv)
             if (aligned && domain_reset[0].get())
                 case_ended = true;
 #endif
+            at_pins.solver_cycle(now, solver_cycles, step, cycle, step_tick.get() != 0, aligned);
         }
         last_clk_solver = solver_clock;
 
@@ -1801,7 +1776,8 @@ int main(int argc, char** argv)
                 if (found != written.end()) {
                     written.erase(written.begin(), found + 1);
                     check_frames.pass();
-                } else if (!zero && !fault_latched.get() && stage_state[size_t(c)].enabled && run_time &&
+                } else if (!zero && !fault_latched.get() && frame.end > last_latched + 11500 * kNs &&
+                           stage_state[size_t(c)].enabled && run_time &&
                            now > run_time + 50 * kUs && now > card[c].excused_until)
                     check_frames.fail(now, "card " + std::to_string(c) + " frame " + std::to_string(frame.sequence) +
                                                " carries a set the stage never wrote");
@@ -2031,9 +2007,10 @@ int main(int argc, char** argv)
                     const auto d = c32(trace.dut[size_t(j)]);
                     largest_dut = std::max({largest_dut, std::abs(d[0]), std::abs(d[1])});
                 }
-                if (bad.empty())
+                if (bad.empty()) {
                     check_injections.pass();
-                else {
+                    injections_equal.insert(entry.first);
+                } else {
                     if (injection_mismatches == 0)
                         check_injections.fail(now, "step " + std::to_string(entry.first) + " node " +
                                                        std::to_string(bad[0]) + ": RTL X " +
@@ -2363,6 +2340,9 @@ int main(int argc, char** argv)
     if (!check_safe.ran)
         check_safe.missing = "no heartbeat stop in the scenario";
 
+    std::vector<std::string> pin_lines;
+    at_pins.finish(now, pin_lines, injections_equal);
+
     // SUMMARY
     long passed = 0, failed = 0;
     std::FILE* report = report_path.empty() ? nullptr : std::fopen(report_path.c_str(), "w");
@@ -2394,6 +2374,11 @@ int main(int argc, char** argv)
             std::fprintf(report, "%s\n", line.c_str());
     }
 #endif
+    for (const std::string& line : pin_lines) {
+        std::printf("%s\n", line.c_str());
+        if (report)
+            std::fprintf(report, "%s\n", line.c_str());
+    }
     if (timed_out) {
         std::printf("FAIL    wall-time limit of %llu s reached at %.3f us\n", (unsigned long long)scenario.wall_limit,
                     board::to_us(now));

@@ -31,6 +31,7 @@ Outside CI:
 | `make ooc` | out-of-context place and route of a lane, the engines and the links |
 | `make model` | the two Murphi protocol models and their seeded faults (needs the rumur package) |
 | `make tb-full` | the full-length top-level testbench |
+| `make tb-pins` | the latency and loss scenarios of the top-level testbench and the full-length PPS bench |
 | `make coverage` | line coverage of the RTL by the short and fault scenarios, against 90% |
 | `make four-state` | a short Icarus run of the top level, checking that no control output is unknown after reset |
 | `make gate-smoke` | the synthesized netlist in Verilator: PLL lock, resets, link frames, register reads, SDRAM initialization |
@@ -58,7 +59,10 @@ or working tree and the run record they come from.
 | Step schedule | V bus at cycles 1,344 to 1,403, injections ready at 1,644, margin 229 cycles (12.2%) to 1,873; 169 cycles (9.0%) at 126 nodes; the reference program's END issues at cycle 1,836 (limit 1,856) and the engines finish by cycle 1,837 in the full scenario | `tb_solver_datapath` (12 lanes, 120 and 126 nodes) and `tb/run.sh full` on the working tree of the shared rounders; `runs/tb-full-02.md` for the earlier schedule |
 | Full place and route | the whole present design routes: run 11 (06b3e41, netlist of 441e975) seeds 4 and 3 with router2 in 98 and 120 minutes, 61,026 TRELLIS_COMB (72%), 44,455 FF, 152 DP16KD, 143 MULT18X18D; the PLL input and edge clocks take their dedicated routes; seeds 1 and 2 were stopped at 1,008 and 381 overused wires; runs 06 to 10 record the steps from 22,682 overused wires | `runs/pnr-11-unit-sites.md`, `runs/pnr-06-congestion-map.md` to `runs/pnr-10-register-file-ram.md` |
 | Unit timing out of context | lane 147.0/144.4 MHz and a group of four lanes with its two shared rounders 121.9/131.7 MHz, compensation unit 122.4/117.6 MHz, engines 103.2 MHz on one seed, output stage 108.3 MHz and demodulator 100.5 MHz on one seed, link cores 160 to 172 and 152 to 158 MHz, SDRAM domain 136 to 150 MHz, host link clk_eth_tx 187.3/186.5/188.3 MHz, all against a clock a third faster than their own | `runs/ooc-units.md`, solver and analog I/O chapters |
-| Top-level testbench, short scenario | 32 of 32 checks pass; every injection, node voltage and output code equals the bit-exact model over the 40 steps compared, with the case started by the image itself at the first flip, capture records read back and checked, clocks, resets of each domain alone and an access after each, link frames, host rules, the first load and flip, bank rules and the safe state | `tb/run.sh short` in the CI run at ca4430e, `doc/spec/testbench.rst` |
+| Top-level testbench, short scenario | 32 of 32 checks pass (43 of 44 with the checks at the pins on the working tree on 6ec61b2, the one failing being the listed host keep-alive miss); every injection, node voltage and output code equals the bit-exact model over the 40 steps compared, with the case started by the image itself at the first flip, capture records read back and checked, clocks, resets of each domain alone and an access after each, link frames, host rules, the first load and flip, bank rules and the safe state | `tb/run.sh short` in the CI run at ca4430e, `doc/spec/testbench.rst` |
+| Current to output latency | worst case 32.15 us for a node voltage and 32.67 us for an element current from pin to pin, 46.15 and 46.67 us with the cards' 6 and 8 us (bar 50 us), each part measured at its worst offset over 23,597 frames | `runs/tb-latency-01.md`, analog I/O chapter, Latency budget |
+| Loss and recovery | every output channel of both cards decoded at zero and the digital outputs at 0 within one step of the loss for each card link, the host time-out and the PHY link (analog zero by 21.4 us at worst against 25 us), the fault latched, and the link back and the outputs live after `REARM` without a reset or PLL re-lock | `runs/tb-loss-01.md` |
+| PPS discipline | lock at +-99.97 ppm with steps of 1,873 to 1,877 cycles and 40,000 ticks in every locked second, holdover and re-lock, unscaled | `runs/pps-01.md` |
 | Four-state run and post-synthesis smoke test | no unknown control output after reset in Icarus (5 of 5 groups); the synthesized netlist locks its PLLs, sends link frames, answers register reads and initializes the SDRAM (7 of 7) | `make four-state` (64 s) and `make gate-smoke` (18 min) at 8057246; `runs/release-checks-01.md` for the method |
 
 ### Open
@@ -68,7 +72,10 @@ or working tree and the run record they come from.
 | clk_solver at 75 MHz | missed: 42.38 and 45.35 MHz routed in run 11 (06b3e41, seeds 4 and 3); the worst paths run from the host register address across the device through the register-block decodes (23.60 ns, 21.53 ns of it routing) and from the solve-shift copy, which synthesis merged over all six rounder pairs (22.05 ns); the whole solver core alone routes at 91.95 and 94.02 MHz against 100 MHz | `runs/pnr-11-unit-sites.md` |
 | Other clocks and crossings | routed in run 11 (seeds 4 and 3): clk_sdram 97.01 and 80.65 MHz and sclk_tx 93.34 and 95.60 MHz against 100 MHz (missed); sclk_rx 100.99 and 88.71 against 100; clk_eth_tx 129.33 and 127.67 against 125 and eth_rxc 163.35 and 166.47 against 125 (met); on seed 4 three crossings exceed the faster clock's period (13.91 ns against 10 ns, 9.93 and 8.24 ns against 8 ns), each a domain reset routed across the device, and on seed 3 one (14.12 ns); no hold violation printed; no bitstream, because nextpnr stops on a failed clock | `runs/pnr-11-unit-sites.md` |
 | Size | 61,026 TRELLIS_COMB (72%), 44,455 flip-flops (53%), 152 DP16KD and 143 MULT18X18D after packing, against the 50,600-LUT estimate and 88 multipliers; since abeb4b2 (66,283 and 60,668) the shared rounders saved 3,800 logic cells, the snapshot envelopes and LUT-RAM register files about 3,800, and the accumulator RAMs 12,900 flip-flops for 2,300 logic cells | `flow/pack.sh` at 441e975 (run 10), runs 07 to 10 |
-| Release checks not yet run | a bitstream and a four-seed route that meets timing on the routed design, and latency and ramp measurements at full length | |
+| Release checks not yet run | a bitstream and a four-seed route that meets timing on the routed design | |
+| Host time-out | the supervisor restarts its host timer only on requests to the solver core's blocks 0x0, 0x1 and 0x3, and `host_activity` is left unconnected, so a host that uses only the SDRAM session for longer than `HOST_TIMEOUT` is declared lost (listed miss) | solver core chapter, Host loss; `runs/tb-loss-01.md` |
+| Partial input frame | an input clock that stops during the receiver's 16 FIFO writes after a good CRC leaves a partial frame for the demodulator (listed miss of `make tb-pins`) | `runs/tb-loss-01.md` |
+| Element-current latency | an element current meets the 50 us bar only if its engine publishes it by step cycle 1,691, which the case compiler does not check; the reference case publishes by cycle 1,451 | analog I/O chapter, Latency budget |
 | Line coverage | 88.1% of the RTL's lines (5,794 of 6,577) over the short and fault scenarios, below the 90% bar; the capture records are now read back and checked (capture files 97%), and the fine-rotation table stays at 49% because a 60 Hz case reads only 504 of its 1,024 entries | `runs/release-checks-02.md` |
 | Case start | the image starts a case itself, with case step 0 at the tick that flips the initial state in; the waiting steps solve on whichever bank was active at START with the static sources injected, so after an END and a new START, or in a case with static sources, the output stages hold the last waiting step's envelope until step 0's V bus, which no test covers | solver chapter, Case start; `doc/spec/testbench.rst` |
 | Thirteenth lane | not built or closed | |

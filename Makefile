@@ -1,7 +1,7 @@
 BUILD ?= build
 SEEDS ?= 1 2 3 4
 
-.PHONY: test lint unit synth pack pnr sizes ooc model release tb-short tb-full tb-separate-trips mutants coverage \
+.PHONY: test lint unit synth pack pnr sizes ooc model release tb-short tb-full tb-separate-trips tb-pins mutants coverage \
         four-state gate-smoke emt \
         unit-pins unit-common unit-compiler unit-model unit-solver unit-engine unit-sdram unit-aio unit-eth \
         unit-top
@@ -85,10 +85,14 @@ tb-full:
 tb-separate-trips:
 	TB_BUILD=$(BUILD)/tb-separate-trips tb/run.sh separate_trips
 
+tb-pins:
+	TB_BUILD=$(BUILD)/tb-pins python3 tools/known_misses.py tests/known_misses/tb_pins.txt -- tb/run.sh latency loss
+	PPS_BUILD=$(BUILD)/pps tests/solver/run_pps.sh
+
 emt:
 	EMT_BUILD=$(BUILD)/emt python3 tools/known_misses.py tests/known_misses/emt.txt -- tests/compiler/emt_run.sh
 
-release: test pnr sizes ooc model tb-full tb-separate-trips emt coverage four-state gate-smoke
+release: test pnr sizes ooc model tb-full tb-separate-trips tb-pins emt coverage four-state gate-smoke
 
 # RELEASE CHECKS
 COVERAGE_SCENARIOS ?= short fault fault_50hz

@@ -32,6 +32,7 @@ Outside CI:
 | `make model` | the two Murphi protocol models and their seeded faults (needs the rumur package) |
 | `make tb-full` | the full-length top-level testbench |
 | `make tb-separate-trips` | the full-length testbench on the reference case with BK2's trip in its own schedule entry |
+| `make tb-pins` | the latency and loss scenarios of the top-level testbench and the full-length PPS bench |
 | `make emt` | the output samples of the reference and live-end cases against an EMT run of their case files |
 | `make coverage` | line coverage of the RTL by the short, fault and 50 Hz fault scenarios, against 90% |
 | `make four-state` | a short Icarus run of the top level, checking that no control output is unknown after reset |
@@ -61,6 +62,9 @@ or working tree and the run record they come from.
 | Full place and route | the whole present design routes: run 11 (06b3e41, netlist of 441e975) seeds 4 and 3 with router2 in 98 and 120 minutes, 61,026 TRELLIS_COMB (72%), 44,455 FF, 152 DP16KD, 143 MULT18X18D; the PLL input and edge clocks take their dedicated routes; seeds 1 and 2 were stopped at 1,008 and 381 overused wires; runs 06 to 10 record the steps from 22,682 overused wires | `runs/pnr-11-unit-sites.md`, `runs/pnr-06-congestion-map.md` to `runs/pnr-10-register-file-ram.md` |
 | Unit timing out of context | lane 147.0/144.4 MHz and a group of four lanes with its two shared rounders 121.9/131.7 MHz, compensation unit 122.4/117.6 MHz, engines 103.2 MHz on one seed, output stage 108.3 to 114.1 MHz on three seeds and demodulator 105.9 to 110.0 MHz on six, link cores 160 to 172 and 152 to 158 MHz, SDRAM domain 136 to 150 MHz, host link clk_eth_tx 187.3/186.5/188.3 MHz, all against a clock a third faster than their own | `runs/ooc-units.md`, solver and analog I/O chapters |
 | Top-level testbench, short scenarios | 32 of 32 checks pass; every injection, node voltage and output code equals the bit-exact model over the 40 steps compared, with the case started by the image itself at the first flip, capture records read back and checked, clocks, resets of each domain alone and an access after each, link frames, host rules, the first load and flip, bank rules and the safe state; the first-step scenario (events at steps 1 and 2) passes 32 of 32 and equals the model in 122 steps | `tb/run.sh short` in the CI run at ca4430e, `make tb-short` on the working tree on 6ec61b2 (`runs/tb-first-step-01.md`), `doc/spec/testbench.rst` |
+| Current to output latency | worst case 32.15 us for a node voltage and 32.67 us for an element current from pin to pin, 46.15 and 46.67 us with the cards' 6 and 8 us (bar 50 us), each part measured at its worst offset over 23,597 frames | `runs/tb-latency-01.md`, analog I/O chapter, Latency budget |
+| Loss and recovery | every output channel of both cards decoded at zero and the digital outputs at 0 within one step of the loss for each card link, the host time-out and the PHY link (analog zero by 21.4 us at worst against 25 us), the fault latched, and the link back and the outputs live after `REARM` without a reset or PLL re-lock | `runs/tb-loss-01.md` |
+| PPS discipline | lock at +-99.97 ppm with steps of 1,873 to 1,877 cycles and 40,000 ticks in every locked second, holdover and re-lock, unscaled | `runs/pps-01.md` |
 | Four-state run and post-synthesis smoke test | no unknown control output after reset in Icarus (5 of 5 groups); the synthesized netlist locks its PLLs, sends link frames, answers register reads and initializes the SDRAM (7 of 7) | `make four-state` (64 s) and `make gate-smoke` (18 min) at 8057246; `runs/release-checks-01.md` for the method |
 
 ### Open
@@ -70,9 +74,12 @@ or working tree and the run record they come from.
 | clk_solver at 75 MHz | missed: 42.38 and 45.35 MHz routed in run 11 (06b3e41, seeds 4 and 3); the worst paths run from the host register address across the device through the register-block decodes (23.60 ns, 21.53 ns of it routing) and from the solve-shift copy, which synthesis merged over all six rounder pairs (22.05 ns); the whole solver core alone routes at 91.95 and 94.02 MHz against 100 MHz | `runs/pnr-11-unit-sites.md` |
 | Other clocks and crossings | routed in run 11 (seeds 4 and 3): clk_sdram 97.01 and 80.65 MHz and sclk_tx 93.34 and 95.60 MHz against 100 MHz (missed); sclk_rx 100.99 and 88.71 against 100; clk_eth_tx 129.33 and 127.67 against 125 and eth_rxc 163.35 and 166.47 against 125 (met); on seed 4 three crossings exceed the faster clock's period (13.91 ns against 10 ns, 9.93 and 8.24 ns against 8 ns), each a domain reset routed across the device, and on seed 3 one (14.12 ns); no hold violation printed; no bitstream, because nextpnr stops on a failed clock | `runs/pnr-11-unit-sites.md` |
 | Size | 61,026 TRELLIS_COMB (72%), 44,455 flip-flops (53%), 152 DP16KD and 143 MULT18X18D after packing, against the 50,600-LUT estimate and 88 multipliers; since abeb4b2 (66,283 and 60,668) the shared rounders saved 3,800 logic cells, the snapshot envelopes and LUT-RAM register files about 3,800, and the accumulator RAMs 12,900 flip-flops for 2,300 logic cells | `flow/pack.sh` at 441e975 (run 10), runs 07 to 10 |
-| Release checks not yet run | a bitstream and a four-seed route that meets timing on the routed design, and latency and ramp measurements at full length | |
+| Release checks not yet run | a bitstream and a four-seed route that meets timing on the routed design | |
 | Line coverage | 89.7% of the RTL's lines (5,911 of 6,589) over the short, fault and 50 Hz fault scenarios, below the 90% bar by 20 lines; the 50 Hz case takes the fine-rotation table from 49% to 59%, and no scenario drives the digital inputs | `runs/release-checks-03.md` on the working tree on 6ec61b2, `runs/release-checks-02.md` |
 | Accuracy of the 50 Hz case | with each run deciding its own zeros the 50 Hz reference case misses the 0.5% bar (54.37% at node 85, step 3,372), because pole 1's zero lies within 0.1% of a step of a tick and the fixed and double runs decide it a step apart; with shared zeros 0.362% | `runs/release-checks-03.md` on the working tree on 6ec61b2 |
+| Host time-out | the supervisor restarts its host timer only on requests to the solver core's blocks 0x0, 0x1 and 0x3, and `host_activity` is left unconnected, so a host that uses only the SDRAM session for longer than `HOST_TIMEOUT` is declared lost (listed miss) | solver core chapter, Host loss; `runs/tb-loss-01.md` |
+| Partial input frame | an input clock that stops during the receiver's 16 FIFO writes after a good CRC leaves a partial frame for the demodulator (listed miss of `make tb-pins`) | `runs/tb-loss-01.md` |
+| Element-current latency | an element current meets the 50 us bar only if its engine publishes it by step cycle 1,691, which the case compiler does not check; the reference case publishes by cycle 1,451 | analog I/O chapter, Latency budget |
 | Case start | the image starts a case itself, with case step 0 at the tick that flips the initial state in; the waiting steps solve on whichever bank was active at START with the static sources injected, so after an END and a new START, or in a case with static sources, the output stages hold the last waiting step's envelope until step 0's V bus, which no test covers | solver chapter, Case start; `doc/spec/testbench.rst` |
 | Accuracy against an EMT run | missed: S1.a and S1.b of the reference case at 1.40 and 1.11 times the limit after the zeros, and two of the six tail circuits at 1.89 and 1.40, because the tail's real part falls over 16 steps; ending it at the zero, a change of the compensation unit, meets the limit on a scratch copy of the model | `make emt` and `make unit-model` on the working tree of 6ec61b2, analog I/O chapter |
 | Thirteenth lane | not built or closed | |

@@ -7,12 +7,12 @@ module reset_local (
 
     // The initial value keeps the copy in reset from configuration. Synthesis
     // must not merge copies that share an input, or the one left would fan
-    // out across the device again, so the flops are kept.
+    // out across the device again. An attribute here does not reach the
+    // flop cells, so flow/synth.sh sets keep on them.
     /* verilator lint_off PROCASSINIT */
     reg [1:0] stage = 2'b11;
     /* verilator lint_on PROCASSINIT */
 
-    (* keep *)
     always @(posedge clk or posedge rst_in)
         if (rst_in)
             stage <= 2'b11;

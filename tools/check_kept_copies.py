@@ -1,0 +1,60 @@
+#!/usr/bin/env python3
+"""Fail unless every per-unit register copy kept by flow/synth.sh has flops of its own."""
+import json
+import sys
+
+
+def flop_cells(top):
+    return {name: cell for name, cell in top['cells'].items() if cell['type'].startswith('TRELLIS_FF')}
+
+
+def copies_named(top, suffix, source):
+    return [name for name, net in top['netnames'].items()
+            if name.endswith(suffix) and source in net['attributes'].get('src', '')]
+
+
+def check_resets(top, flops):
+    # A copy's second flop is often named after its output net, so the copies
+    # are counted by source rather than by name.
+    copies = copies_named(top, '.stage', 'reset_local.v')
+    found = sum('reset_local.v' in cell['attributes'].get('src', '') for cell in flops.values())
+    print(f'reset copies: {found} flops for {len(copies)} copies of 2')
+    if not copies:
+        print('FAIL no reset copy in the netlist')
+        return False
+    if found != 2 * len(copies):
+        print('FAIL reset copies merged or lost')
+        return False
+    return True
+
+
+def check_lanes(top, flops):
+    copies = copies_named(top, '.lane.write_addr', 'solver_lane.v')
+    if not copies:
+        print('FAIL no lane write address in the netlist')
+        return False
+    counts = {name: sum(f.startswith(name + '_TRELLIS_FF') for f in flops) for name in copies}
+    full = max(counts.values())
+    merged = [name for name in copies if counts[name] < full]
+    for name in merged:
+        print(f'FAIL {name} keeps {counts[name]} of {full} flops (merged with another lane)')
+    print(f'lane write addresses: {len(copies) - len(merged)} of {len(copies)} keep all {full} flops')
+    return not merged
+
+
+def main():
+    if len(sys.argv) != 2:
+        sys.exit('usage: check_kept_copies.py mirabilite.json')
+    design = json.load(open(sys.argv[1]))
+    top = design['modules'].get('mirabilite_top')
+    if top is None:
+        print('FAIL no module mirabilite_top in the netlist')
+        return 1
+    flops = flop_cells(top)
+    passed = check_resets(top, flops) & check_lanes(top, flops)
+    print('kept copies PASS' if passed else 'kept copies FAIL')
+    return 0 if passed else 1
+
+
+if __name__ == '__main__':
+    sys.exit(main())

@@ -45,9 +45,7 @@ still fail, so no bitstream was packed.
 
 ## Worst paths
 
-Every failing clock's worst path is a register that synthesis merged with
-its twins in other units, so that one flop drives loads across the device.
-The routing is 90 to 95% of each path.
+The routing is 90 to 95% of each failing clock's worst path.
 
     clk_solver seed 1:  lane[0].lane.write_addr -> lane[2].lane.ebr[5].ram.ADA6
                         0.69 ns logic, 16.92 ns routing
@@ -60,19 +58,22 @@ The routing is 90 to 95% of each path.
     clk_eth_tx seed 3:  activity.src_copy.rst_in -> eth_reset_in_solver.d LSR
                         0.82 ns logic, 9.94 ns routing
 
-The local reset copies were meant to be kept apart by a `keep` attribute on
-their `always` block, which yosys does not carry to the flop cells, so
-`opt_merge` left one copy per domain. The twelve lanes' coefficient write
-addresses are identical and merged the same way, as are the six rounders'
-solve-shift copies. Seed 3's clk_sdram path (12.46 ns) is the only one of
-its own: the controller's port select into the request address.
+Synthesis merged the twelve lanes' coefficient write addresses, which are
+equal, into lane 0's flops (lanes 1 to 11 kept 3 or 4 of 12 bits), and the
+six rounders' solve-shift copies the same way. The reset copies were not
+merged (136 flops for 68 copies), but the SDRAM unit's and the host link's
+single copy drives loads across the whole unit, into the controller's and the
+parser's enables and resets. Seed 3's clk_sdram path (12.46 ns) is the
+controller's port select into the request address.
 
 ## Fix for the next run
 
-`flow/synth.sh` now sets `keep` on the flops of every `reset_local` and on
-each lane's `write_addr` before `synth_ecp5`, so no pass merges them, and the
-rounders keep their own shift copies. The SDRAM controller's port select is
-the next path to register once the merged resets are gone.
+`flow/synth.sh` now sets `keep` on each lane's `write_addr` flops and on the
+reset copies before `synth_ecp5`, and `tools/check_kept_copies.py` fails the
+synthesis when a lane keeps fewer flops than the others (it fails on run 13's
+netlist and passes on the new one). Still to do: a reset copy per block of the
+SDRAM unit and the host link, the rounders' own shift copies, and a register
+on the SDRAM controller's port select.
 
 ## Crossing check
 

@@ -42,7 +42,7 @@ unit-aio:
 	OUT=$(BUILD)/aio/test tests/aio/run.sh
 
 unit-eth:
-	BUILD_DIR=$(BUILD)/eth tests/eth/run.sh
+	mkdir -p $(BUILD) && python3 tools/known_misses.py tests/known_misses/eth.txt -- sh -c 'BUILD_DIR=$(BUILD)/eth tests/eth/run.sh > $(BUILD)/eth.out 2>&1; status=$$?; cat $(BUILD)/eth.out; echo "$$(grep -c "^PASS" $(BUILD)/eth.out) passed, $$(grep -c "^FAIL" $(BUILD)/eth.out) failed"; exit $$status'
 
 unit-top:
 	BUILD_DIR=$(BUILD)/top tests/top/run.sh
@@ -57,7 +57,7 @@ tb-short:
 	TB_BUILD=$(BUILD)/tb python3 tools/known_misses.py tests/known_misses/tb_short.txt -- tb/run.sh short first_step
 
 mutants:
-	python3 tools/mutate.py run --timeout 150
+	python3 tools/known_misses.py tests/known_misses/mutants.txt -- python3 tools/mutate.py run --timeout 150
 
 # OUTSIDE CI
 pnr: synth

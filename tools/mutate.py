@@ -237,10 +237,10 @@ def run(args):
         if caught:
             killed += 1
             how = "by time-out of" if result is None else "by"
-            print("%s caught %s '%s'" % (row["id"], how, row["check"]))
+            print("PASS %s caught %s '%s'" % (row["id"], how, row["check"]))
         else:
             failures += 1
-            print("%s SURVIVED '%s' (%s:%d %s)" % (row["id"], row["check"], row["file"], index + 1,
+            print("FAIL %s survived: '%s' (%s:%d %s)" % (row["id"], row["check"], row["file"], index + 1,
                                                   row["operator"]))
     print("%d passed, %d failed" % (killed, failures))
     sys.exit(1 if failures else 0)

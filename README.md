@@ -59,7 +59,7 @@ or working tree and the run record they come from.
 | Bit-exact comparison through the clearing | the full scenario equals the model at every node, injection and output code for 4,880 steps, through the fault, the flips and all six pole zeros, with device-under-test injections live and the case started by the image at its first flip; with BK2's trip in its own entry 6.5 ms after BK1's, 4,879 steps with 0 mismatches through both partings, all six zeros and their tails | `runs/tb-full-03.md` at 7a58518, `runs/tb-full-04.md` at ca4430e (4,879 steps, capture records checked), `runs/tb-separate-trips-01.md` on the working tree on 6ec61b2, `doc/spec/testbench.rst` |
 | Matrix load time | 395.6 µs at 120 nodes and 431.4 µs at 126 nodes with capture and bulk reads at full rate (limits 529 and 578 µs); 395.2 µs in the top-level full scenario with capture on (`runs/tb-full-04.md`) | `tb_sdram_subsystem` at 1e97267, `runs/tb-full-02.md` |
 | Step schedule | V bus at cycles 1,344 to 1,403, injections ready at 1,644, margin 229 cycles (12.2%) to 1,873; 169 cycles (9.0%) at 126 nodes; the reference program's END issues at cycle 1,836 (limit 1,856) and the engines finish by cycle 1,837 in the full scenario | `tb_solver_datapath` (12 lanes, 120 and 126 nodes) and `tb/run.sh full` on the working tree of the shared rounders; `runs/tb-full-02.md` for the earlier schedule |
-| Full place and route | the whole present design routes: run 11 (06b3e41, netlist of 441e975) seeds 4 and 3 with router2 in 98 and 120 minutes, 61,026 TRELLIS_COMB (72%), 44,455 FF, 152 DP16KD, 143 MULT18X18D; the PLL input and edge clocks take their dedicated routes; seeds 1 and 2 were stopped at 1,008 and 381 overused wires; runs 06 to 10 record the steps from 22,682 overused wires | `runs/pnr-11-unit-sites.md`, `runs/pnr-06-congestion-map.md` to `runs/pnr-10-register-file-ram.md` |
+| Full place and route | every seed of four routes with unchanged settings: run 13 (480ec37) seeds 1 to 4 with router2 in 127, 156, 75 and 83 minutes, 60,469 TRELLIS_COMB (72%), 45,153 FF, 152 DP16KD, 145 MULT18X18D; run 11 routed two seeds of four | `runs/pnr-13-bus-and-resets.md`, `runs/pnr-11-unit-sites.md` |
 | Unit timing out of context | lane 147.0/144.4 MHz and a group of four lanes with its two shared rounders 121.9/131.7 MHz, compensation unit 122.4/117.6 MHz, engines 103.2 MHz on one seed, output stage 108.3 to 114.1 MHz on three seeds and demodulator 105.9 to 110.0 MHz on six, link cores 160 to 172 and 152 to 158 MHz, SDRAM domain 136 to 150 MHz, host link clk_eth_tx 187.3/186.5/188.3 MHz, all against a clock a third faster than their own | `runs/ooc-units.md`, solver and analog I/O chapters |
 | Top-level testbench, short scenarios | 32 of 32 checks pass; every injection, node voltage and output code equals the bit-exact model over the 40 steps compared, with the case started by the image itself at the first flip, capture records read back and checked, clocks, resets of each domain alone and an access after each, link frames, host rules, the first load and flip, bank rules and the safe state; the first-step scenario (events at steps 1 and 2) passes 32 of 32 and equals the model in 122 steps | `tb/run.sh short` in the CI run at ca4430e, `make tb-short` on the working tree on 6ec61b2 (`runs/tb-first-step-01.md`), `doc/spec/testbench.rst` |
 | Current to output latency | worst case 32.15 us for a node voltage and 32.67 us for an element current from pin to pin, 46.15 and 46.67 us with the cards' 6 and 8 us (bar 50 us), each part measured at its worst offset over 23,597 frames | `runs/tb-latency-01.md`, analog I/O chapter, Latency budget |
@@ -71,8 +71,8 @@ or working tree and the run record they come from.
 
 | Item | State | Source |
 |---|---|---|
-| clk_solver at 75 MHz | missed: 42.38 and 45.35 MHz routed in run 11 (06b3e41, seeds 4 and 3); the worst paths run from the host register address across the device through the register-block decodes (23.60 ns, 21.53 ns of it routing) and from the solve-shift copy, which synthesis merged over all six rounder pairs (22.05 ns); the whole solver core alone routes at 91.95 and 94.02 MHz against 100 MHz | `runs/pnr-11-unit-sites.md` |
-| Other clocks and crossings | routed in run 11 (seeds 4 and 3): clk_sdram 97.01 and 80.65 MHz and sclk_tx 93.34 and 95.60 MHz against 100 MHz (missed); sclk_rx 100.99 and 88.71 against 100; clk_eth_tx 129.33 and 127.67 against 125 and eth_rxc 163.35 and 166.47 against 125 (met); on seed 4 three crossings exceed the faster clock's period (13.91 ns against 10 ns, 9.93 and 8.24 ns against 8 ns), each a domain reset routed across the device, and on seed 3 one (14.12 ns); no hold violation printed; no bitstream, because nextpnr stops on a failed clock | `runs/pnr-11-unit-sites.md` |
+| clk_solver at 75 MHz | missed: 56.79, 38.93, 55.66 and 49.11 MHz routed in run 13 (480ec37, seeds 1 to 4), up from 42.38 and 45.35 in run 11; the worst paths run from lane 0's coefficient write address into other lanes' EBRs and from one rounder pair's solve-shift copy into the others, both merged by synthesis. The lane addresses are kept apart from 9281294 on (checked by `tools/check_kept_copies.py`, not yet placed and routed); the rounders' own shift copies are not yet built | `runs/pnr-13-bus-and-resets.md` |
+| Other clocks and crossings | run 13 (480ec37, seeds 1 to 4): sclk_tx 114.50 to 134.43 and sclk_rx 113.75 to 131.16 MHz against 100 and eth_rxc 173.76 to 188.89 against 125 (met on every seed); clk_sdram 70.02 to 86.81 MHz against 100 and clk_eth_tx 93.01 to 123.55 against 125 (missed), their worst paths a unit's one reset copy driving loads across the unit and the SDRAM controller's port select; no hold violation printed on any seed; `tools/check_crossings.py` could not map the crossings of this netlist (reset crossings not yet listed, names changed, local reset copies and bus holding registers not recognized), so no crossing is shown bounded; no bitstream, because nextpnr stops on a failed clock | `runs/pnr-13-bus-and-resets.md` |
 | Size | 61,026 TRELLIS_COMB (72%), 44,455 flip-flops (53%), 152 DP16KD and 143 MULT18X18D after packing, against the 50,600-LUT estimate and 88 multipliers; since abeb4b2 (66,283 and 60,668) the shared rounders saved 3,800 logic cells, the snapshot envelopes and LUT-RAM register files about 3,800, and the accumulator RAMs 12,900 flip-flops for 2,300 logic cells | `flow/pack.sh` at 441e975 (run 10), runs 07 to 10 |
 | Release checks not yet run | a bitstream and a four-seed route that meets timing on the routed design | |
 | Line coverage | 89.7% of the RTL's lines (5,911 of 6,589) over the short, fault and 50 Hz fault scenarios, below the 90% bar by 20 lines; the 50 Hz case takes the fine-rotation table from 49% to 59%, and no scenario drives the digital inputs | `runs/release-checks-03.md` on the working tree on 6ec61b2, `runs/release-checks-02.md` |
@@ -84,6 +84,10 @@ or working tree and the run record they come from.
 | Accuracy against an EMT run | missed: S1.a and S1.b of the reference case at 1.40 and 1.11 times the limit after the zeros, and two of the six tail circuits at 1.89 and 1.40, because the tail's real part falls over 16 steps; ending it at the zero, a change of the compensation unit, meets the limit on a scratch copy of the model | `make emt` and `make unit-model` on the working tree of 6ec61b2, analog I/O chapter |
 | Thirteenth lane | not built or closed | |
 | Interface budgets | SDRAM and RGMII budgets rest on assumed figures, not checked against a routed, pinned design | SDRAM and host link chapters |
+| Host link stalled receive FIFO | the bench's stalled-FIFO cases fail since the reset change and the planted refused-last-byte fault is no longer caught; cause not yet found; listed in `tests/known_misses/eth.txt` | `make unit-eth` on cf3664d |
+| Engine reset mutant | M006 (first engine stage valid out of reset) survives the engine bench since the registered reset copies; listed in `tests/known_misses/mutants.txt` | `make mutants` |
+| Series clear with a grounded far end | two compiler cases get no series clear under the quiet-far-end rule although the fault grounds the far end; cause not yet found; listed in `tests/known_misses/compiler.txt` | `make unit-compiler` |
+| Units out of context | the engines (103.2 MHz) and the demodulator (105.9 to 110.0 MHz) keep under a third of headroom over 100 MHz | `runs/ooc-units.md` |
 
 The 32-bit `pole_zero` vector serves poles 0 to 31 only, and the compiler
 refuses a case that clears a higher pole. A case can have 48 poles, so this

@@ -368,9 +368,13 @@ Interrupted poles
 A port is in series with a pole when one end of the pole meets that port and
 no other element or pole, the static admittance there is at most 0.01 pu,
 and the port's far end is quiet. Ties join their nodes first. A far end is
-quiet when it is ground, or when in every reachable pattern with the pole's
-breaker open it is tied to ground (a bolted fault, through ties and closed
-poles) or meets no element other than the port. In the reference case the
+quiet when it is ground, or when in every state that can be active while the
+pole is open it is tied to ground (a bolted fault, through ties and closed
+poles) or meets no element other than the port. The states counted are every
+order's patterns and every state that a timed walk of the breaker logic flips
+in, and in such a state a pole held by compensation counts as closed unless
+its zero falls there. A standby that the logic loads and replaces before it
+becomes active does not count. In the reference case the
 series ports are the three ports of LF1 (poles 0 to 2) and of LF2 (poles 3 to
 5), whose far end F1 is faulted whenever BK1 or BK2 is open. Machine and
 capacitor ports are never cleared.

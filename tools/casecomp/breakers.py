@@ -371,14 +371,16 @@ def permutation_walk(case, slot_of):
     return held, transitions
 
 
-def enumerate_states(case, flips=None):
+def enumerate_states(case, flips=None, active=None):
     """Slots, pole sets, transitions and the served events of the schedule.
 
     The slots are the patterns of every order of each schedule entry and those
     that the breaker logic asks for in each timed scenario. The pole sets hold
     every set of poles that a walk of a scenario with the breaker logic's rules
     holds in a state, placed so that no tail is cut, and then the held sets of
-    every order."""
+    every order. A list given as active receives each state that can be active,
+    as (pattern, held poles, poles with a zero there): every order's patterns
+    with none held, and every period of the timed walks."""
     initial = tuple(b["closed"] for b in case.breakers)
     patterns = [initial]
     index = {initial: 0}
@@ -396,6 +398,7 @@ def enumerate_states(case, flips=None):
 
     ordered, transitions = permutation_walk(case, slot_of)
     too_many()
+    ever_active = [(pattern, frozenset(), frozenset()) for pattern in patterns]
     walks = []
     for number, scenario in enumerate(case.scenarios):
         where = "schedule" if number == 0 else f"scenarios[{number - 1}]"
@@ -404,7 +407,11 @@ def enumerate_states(case, flips=None):
 
     poles_of = {}
     for periods, _, _, where in walks:
+        ever_active.extend((patterns[period.slot], frozenset(period.held), frozenset(period.zeros))
+                           for period in periods)
         assign_sets(case, periods, poles_of, where)
+    if active is not None:
+        active[:] = sorted(set(ever_active), key=lambda entry: (entry[0], sorted(entry[1]), sorted(entry[2])))
     for slot, sets in ordered.items():
         for poles in sets:
             sets_here = poles_of.setdefault(slot, [])

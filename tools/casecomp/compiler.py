@@ -21,7 +21,8 @@ def compile_case(case, run_steps=None):
     items = build_items(case)
     steady_state(case, items)
     flips = []
-    patterns, pole_sets, transitions, events = enumerate_states(case, flips)
+    active = []
+    patterns, pole_sets, transitions, events = enumerate_states(case, flips, active)
     states = States(patterns, pole_sets, transitions, events, flips)
     y = companion_admittance(case, items)
     matrices = [impedance(case, y, p, f"slot {s}") for s, p in enumerate(patterns)]
@@ -29,14 +30,14 @@ def compile_case(case, run_steps=None):
              for source, index, _ in case.outputs if source == "current"]
     steps = case.run_steps if run_steps is None else run_steps
 
-    draft = build_program(case, items, shown, patterns=patterns)
+    draft = build_program(case, items, shown, patterns=active)
 
     # A first run sets the scale of each peak-scaled word from its own peak.
     first = Run(case, draft, matrices, states)
     first.run(steps)
     peaks = {(slot.kind, slot.index, var.name): first.engines.peak[var.address] / 2.0 ** var.frac
              for slot in draft.slots for var in slot.vars}
-    program = build_program(case, items, shown, peaks, patterns)
+    program = build_program(case, items, shown, peaks, active)
     problems = check_program(program)
     if problems:
         raise CaseError(f"engine program breaks a timing rule: {problems[0]}")

@@ -385,14 +385,15 @@ def pole_ends(case, items, patterns=None):
     A port is in series with a pole when one end of the pole meets that port
     and nothing else but static admittance below LEAKAGE_LIMIT, and the port's
     far end is quiet: ground, on ground through ties and closed poles (a bolted
-    fault) in every reachable pattern with the pole's breaker open, or meeting
+    fault) in every state that can be active while the pole is open, or meeting
     no other item there. Ties join their nodes first, as the matrices do. That
     end is cleared by STZ in the step of the pole's zero, and every other end
     that is not ground keeps a tail. A clear at a live far end would step the
     envelope current of everything there and ring. Returns the pole in series
     with each port by item name, and the tail flags (p end, q end) by pole."""
     if patterns is None:
-        patterns = enumerate_states(case)[0]
+        patterns = []
+        enumerate_states(case, active=patterns)
     parent = list(range(case.nodes))
 
     def find(a):
@@ -426,11 +427,12 @@ def pole_ends(case, items, patterns=None):
                 if node != GROUND:
                     ends_at.setdefault(find(node), []).append(3 * b + phase)
 
-    def quiet(far, port, breaker):
+    def quiet(far, port, breaker, pole):
         if far == GROUND:
             return True
-        for pattern in patterns:
-            if pattern[breaker]:
+        for pattern, held, zeros in patterns:
+            # A held pole conducts, unless its zero falls in this state.
+            if pattern[breaker] or (pole in held and pole not in zeros):
                 continue
             group = list(range(case.nodes + 1))  # the last entry stands for ground
 
@@ -438,9 +440,10 @@ def pole_ends(case, items, patterns=None):
                 while group[a] != a:
                     a = group[a]
                 return a
-            for other, closed in zip(case.breakers, pattern):
-                if closed:
-                    for p, q in other["pairs"]:
+            for b, other in enumerate(case.breakers):
+                for phase, (p, q) in zip(other["phases"], other["pairs"]):
+                    number = 3 * b + phase
+                    if pattern[b] or (number in held and number not in zeros):
                         group[root(find(p))] = root(case.nodes if q == GROUND else find(q))
             here = root(find(far))
             if here == root(case.nodes):
@@ -466,7 +469,7 @@ def pole_ends(case, items, patterns=None):
                 if cleared:
                     item, k = members[0]
                     far = [n for n in item.ports[k] if n == GROUND or find(n) != root]
-                    cleared = len(far) == 1 and quiet(far[0], members[0], b)
+                    cleared = len(far) == 1 and quiet(far[0], members[0], b, pole)
                 flags.append(not cleared)
                 if not cleared:
                     continue

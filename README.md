@@ -86,7 +86,6 @@ or working tree and the run record they come from.
 | Interface budgets | SDRAM and RGMII budgets rest on assumed figures, not checked against a routed, pinned design | SDRAM and host link chapters |
 | Host link stalled receive FIFO | the bench's stalled-FIFO cases fail since the reset change and the planted refused-last-byte fault is no longer caught; cause not yet found; listed in `tests/known_misses/eth.txt` | `make unit-eth` on cf3664d |
 | Engine reset mutant | M006 (first engine stage valid out of reset) survives the engine bench since the registered reset copies; listed in `tests/known_misses/mutants.txt` | `make mutants` |
-| Series clear with a grounded far end | two compiler cases get no series clear under the quiet-far-end rule although the fault grounds the far end; cause not yet found; listed in `tests/known_misses/compiler.txt` | `make unit-compiler` |
 | Units out of context | the engines (103.2 MHz) and the demodulator (105.9 to 110.0 MHz) keep under a third of headroom over 100 MHz | `runs/ooc-units.md` |
 
 The 32-bit `pole_zero` vector serves poles 0 to 31 only, and the compiler

@@ -507,11 +507,11 @@ the pins to the output CRC word at the pins.
      - Node voltage, measured
      - Element current, budget
      - Element current, measured
-   * - Input pins to channel 0 read (deserialize, CRC, FIFO)
-     - 0.13
-     - 0.09
-     - 0.13
-     - 0.09
+   * - Input pins to channel 0 read (deserialize, CRC, whole frame in the FIFO)
+     - 0.28
+     - 0.24
+     - 0.28
+     - 0.24
    * - Frame just misses the window, one step of 1,877 cycles
      - 25.03
      - 25.03
@@ -533,15 +533,15 @@ the pins to the output CRC word at the pins.
      - 0.88
      - 0.71
    * - Total
-     - 32.55
-     - 32.15
-     - 35.61
-     - 32.67
+     - 32.70
+     - 32.29
+     - 35.76
+     - 32.81
    * - Margin against 36 µs
-     - 3.45
-     - 3.85
-     - 0.39
-     - 3.33
+     - 3.30
+     - 3.71
+     - 0.24
+     - 3.19
 
 The budget's read-to-pins figure is the 500 ns from the request at beat 50 to
 the next frame, plus the 380 ns to the end of the CRC word at beat 37. Its
@@ -549,25 +549,26 @@ crossing figures were estimates from the cell latencies, and its computation
 figures come from the step schedule.
 
 The measured columns come from the latency scenario of the top-level
-testbench (``runs/tb-latency-01.md``), which follows every input frame at the
+testbench (``runs/tb-pins-02-whole-input-frames.md``, method in
+``runs/tb-latency-01.md``), which follows every input frame at the
 pins to the first output frame that carries a value of its window. Each part
 is taken at its own worst over the run, and the window wait at a step of
 1,877 cycles, which the run does not reach (its longest steps have 1,876).
-The largest latency seen in one event is 32.02 us for a node voltage and
-32.56 us for an element current, both at the pins of the FPGA. Cycle by
+The largest latency seen in one event is 32.12 us for a node voltage and
+32.66 us for an element current, both at the pins of the FPGA. Cycle by
 cycle:
 
 * the end of the input CRC word at the pins to the FIFO write of channel 0 is
-  4.1 ``sclk_rx`` cycles, and the crossing and the demodulator's read take
-  3.4 to 3.7 ``clk_solver`` cycles more;
+  4.1 ``sclk_rx`` cycles, and the rest of the frame's 16 writes, the crossing
+  and the demodulator's read take 15 ``clk_solver`` cycles more;
 * the last node is on the V bus at cycle 1,403, and the last element current
   of the reference case at cycle 1,451;
 * the frame request at beat 50 starts a sample set 3.8 to 4.8 ``clk_solver``
   cycles later, and the CRC word of the frame loaded at beat 3 ends at the
   pins 38 ``sclk_tx`` cycles after that beat.
 
-The bar holds for any output whose value is on its bus by cycle 1,691 of the
-step, because the other parts take 26.95 us of the 36. Every node meets it.
+The bar holds for any output whose value is on its bus by cycle 1,680 of the
+step, because the other parts take 27.10 us of the 36. Every node meets it.
 An element current meets it only if its engine publishes it in time. The
 case compiler orders the engine program by device-under-test slots and
 height, not by published elements, and it does not check the publishing

@@ -65,7 +65,11 @@ word every beat, so the CLKDIVF word-align input is not used. The first match
 locks the offset and the frame position. A locked receiver drops back to the
 search when word 0 of a frame is not the sync word. A frame whose CRC matches
 is good, and its 16 samples are written to the crossing FIFO after the CRC
-word.
+word. The FIFO shows the solver side whole frames only. Its write side passes
+a gray-coded count of complete frames, which moves after the 16th word, so a
+receive clock that stops among the 16 writes leaves no part of that frame for
+the demodulator, because the watchdog's reset clears both sides first. This
+costs at most 15 ``sclk_rx`` cycles (150 ns) of the latency budget.
 
 The link is down after 300 beats (three frame slots) without a good frame, or
 while a watchdog in ``clk_solver`` sees no edge of an ``sclk_rx`` divider for

@@ -1,7 +1,8 @@
 // Asynchronous FIFO with gray-coded pointers, first-word fall-through and a whole-crossing reset.
 module cdc_async_fifo #(
     parameter WIDTH      = 32,
-    parameter DEPTH_LOG2 = 4
+    parameter DEPTH_LOG2 = 4,
+    parameter FRAME_LOG2 = 0           // words shown to the reader in whole frames of 2**FRAME_LOG2
 ) (
     input  wire             wr_clk,
     input  wire             wr_rst,
@@ -95,13 +96,16 @@ module cdc_async_fifo #(
     reg  [DEPTH_LOG2:0] rd_gray_plus;
     reg                 rd_empty_flag;
     reg  [WIDTH-1:0]    rd_word;
+    // A FIFO that shows whole frames leaves these two unused.
+    /* verilator lint_off UNUSEDSIGNAL */
     (* async_reg = "true" *) reg [DEPTH_LOG2:0] wr_gray_meta;
     (* async_reg = "true" *) reg [DEPTH_LOG2:0] wr_gray_sync;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     wire                rd_accept         = rd_en && !rd_empty;
     wire [DEPTH_LOG2:0] rd_binary_after   = rd_binary_plus + ONE;
-    wire                empty_if_accepted = rd_gray_plus == wr_gray_sync;
-    wire                empty_if_held     = rd_gray == wr_gray_sync;
+    wire                empty_if_accepted;
+    wire                empty_if_held;
 
     assign rd_empty = rd_hold | rd_empty_flag;
     assign rd_data  = rd_word;
@@ -126,6 +130,62 @@ module cdc_async_fifo #(
             wr_gray_meta  <= wr_gray;
             wr_gray_sync  <= wr_gray_meta;
         end
+
+    // FRAME PUBLICATION
+    // With frames, the reader sees a gray-coded count of whole frames, which
+    // moves after the last word of each frame. Words of a frame cut by a reset
+    // are never shown, because the reset clears both sides first.
+    generate
+        if (FRAME_LOG2 == 0) begin : by_word
+            assign empty_if_accepted = rd_gray_plus == wr_gray_sync;
+            assign empty_if_held     = rd_gray == wr_gray_sync;
+        end else begin : by_frame
+            localparam FRAMES_LOG2 = DEPTH_LOG2 - FRAME_LOG2;
+
+            reg  [FRAMES_LOG2:0] frame_binary;
+            reg  [FRAMES_LOG2:0] frame_gray;
+            (* async_reg = "true" *) reg [FRAMES_LOG2:0] frame_gray_meta;
+            (* async_reg = "true" *) reg [FRAMES_LOG2:0] frame_gray_sync;
+            reg  [DEPTH_LOG2:0]  rd_binary;
+            reg  [FRAMES_LOG2:0] frames_seen;
+            integer              k;
+
+            wire [FRAMES_LOG2:0] frame_after = frame_binary + 1'b1;
+            wire                 frame_last  = wr_accept && &wr_address[FRAME_LOG2-1:0];
+
+            always @(posedge wr_clk or posedge wr_hold)
+                if (wr_hold) begin
+                    frame_binary <= {(FRAMES_LOG2+1){1'b0}};
+                    frame_gray   <= {(FRAMES_LOG2+1){1'b0}};
+                end else if (frame_last) begin
+                    frame_binary <= frame_after;
+                    frame_gray   <= frame_after ^ (frame_after >> 1);
+                end
+
+            always @(posedge rd_clk or posedge rd_hold)
+                if (rd_hold) begin
+                    frame_gray_meta <= {(FRAMES_LOG2+1){1'b0}};
+                    frame_gray_sync <= {(FRAMES_LOG2+1){1'b0}};
+                    rd_binary       <= {(DEPTH_LOG2+1){1'b0}};
+                end else begin
+                    frame_gray_meta <= frame_gray;
+                    frame_gray_sync <= frame_gray_meta;
+                    if (rd_accept)
+                        rd_binary <= rd_binary_plus;
+                end
+
+            always @* begin
+                frames_seen[FRAMES_LOG2] = frame_gray_sync[FRAMES_LOG2];
+                for (k = FRAMES_LOG2 - 1; k >= 0; k = k - 1)
+                    frames_seen[k] = frames_seen[k+1] ^ frame_gray_sync[k];
+            end
+
+            wire [DEPTH_LOG2:0] words_shown = {frames_seen, {FRAME_LOG2{1'b0}}};
+
+            assign empty_if_accepted = rd_binary_plus == words_shown;
+            assign empty_if_held     = rd_binary == words_shown;
+        end
+    endgenerate
 
     // OUTPUT REGISTER
     // The word at the read pointer is reloaded every cycle. A word becomes

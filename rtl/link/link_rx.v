@@ -101,7 +101,7 @@ module link_rx (
     );
 
     /* verilator lint_off PINCONNECTEMPTY */
-    cdc_async_fifo #(.WIDTH(20), .DEPTH_LOG2(5)) sample_fifo (
+    cdc_async_fifo #(.WIDTH(20), .DEPTH_LOG2(5), .FRAME_LOG2(4)) sample_fifo (
         .wr_clk   (sclk_rx),
         .wr_rst   (rst_link),
         .wr_en    (fifo_write),

@@ -369,7 +369,10 @@ module tb_link;
 
         // Reset after the reader has the last set and before the next one is
         // staged, so the frame after the reset is the first of the ramp.
+        // The input FIFO shows a set only once all 16 words are in, so the
+        // reader may still be inside it at this beat.
         wait (dut_tx.core.beat == 85);
+        wait (expect_channel == 0);
         if (dut_tx.core.set_ready || expect_channel != 0) begin
             $display("%t FAIL solver reset not placed between two sets", $time);
             errors = errors + 1;

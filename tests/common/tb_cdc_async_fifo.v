@@ -1,7 +1,10 @@
 // Testbench for cdc_async_fifo on drifting clocks with one-sided resets in mid-traffic.
 `timescale 1ns/1ps
-module tb_cdc_async_fifo;
+module tb_cdc_async_fifo #(
+    parameter FRAME_LOG2 = 0
+);
 
+    localparam FRAME      = 1 << FRAME_LOG2;
     localparam WIDTH      = 32;
     localparam DEPTH_LOG2 = 3;
     localparam RESETS     = 12;
@@ -41,7 +44,7 @@ module tb_cdc_async_fifo;
     wire [WIDTH-1:0] rd_data;
     wire             rd_empty;
 
-    cdc_async_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2)) dut (
+    cdc_async_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2), .FRAME_LOG2(FRAME_LOG2)) dut (
         .wr_clk(wr_clk), .wr_rst(wr_rst), .wr_en(wr_en), .wr_data(wr_data), .wr_full(wr_full),
         .rd_clk(rd_clk), .rd_rst(rd_rst), .rd_en(rd_en), .rd_data(rd_data), .rd_empty(rd_empty)
     );
@@ -110,6 +113,8 @@ module tb_cdc_async_fifo;
                 fail("word lost or duplicated within an epoch");
             else if (rd_data[31:24] != last_epoch[7:0] && rd_data[23:0] != 0)
                 fail("first words of an epoch lost");
+            else if (written[epoch] < (rd_data[23:0] / FRAME + 1) * FRAME)
+                fail("word read before its whole frame was written");
             last_epoch = rd_data[31:24];
             last_seq = rd_data[23:0];
             read_count[epoch] = read_count[epoch] + 1;
@@ -238,8 +243,8 @@ module tb_cdc_async_fifo;
         writing = 1'b0;
         rd_rate = 128;
         repeat (200) @(posedge rd_clk);
-        if (read_count[epoch] != written[epoch])
-            fail("words of the final epoch not all delivered");
+        if (read_count[epoch] != written[epoch] / FRAME * FRAME)
+            fail("whole frames of the final epoch not all delivered");
         if (total_read < 1000 || full_refusals == 0)
             fail("too little traffic, or the FIFO never filled");
         for (k = 0; k <= epoch; k = k + 1)

@@ -62,8 +62,8 @@ or working tree and the run record they come from.
 | Full place and route | every seed of four routes with unchanged settings: run 13 (480ec37) seeds 1 to 4 with router2 in 127, 156, 75 and 83 minutes, 60,469 TRELLIS_COMB (72%), 45,153 FF, 152 DP16KD, 145 MULT18X18D; run 11 routed two seeds of four | `runs/pnr-13-bus-and-resets.md`, `runs/pnr-11-unit-sites.md` |
 | Unit timing out of context | lane 147.0/144.4 MHz and a group of four lanes with its two shared rounders 121.9/131.7 MHz, compensation unit 122.4/117.6 MHz, engines 103.2 MHz on one seed, output stage 108.3 to 114.1 MHz on three seeds and demodulator 105.9 to 110.0 MHz on six, link cores 160 to 172 and 152 to 158 MHz, SDRAM domain 136 to 150 MHz, host link clk_eth_tx 187.3/186.5/188.3 MHz, all against a clock a third faster than their own | `runs/ooc-units.md`, solver and analog I/O chapters |
 | Top-level testbench, short scenarios | 32 of 32 checks pass; every injection, node voltage and output code equals the bit-exact model over the 40 steps compared, with the case started by the image itself at the first flip, capture records read back and checked, clocks, resets of each domain alone and an access after each, link frames, host rules, the first load and flip, bank rules and the safe state; the first-step scenario (events at steps 1 and 2) passes 32 of 32 and equals the model in 122 steps | `tb/run.sh short` in the CI run at ca4430e, `make tb-short` on the working tree on 6ec61b2 (`runs/tb-first-step-01.md`), `doc/spec/testbench.rst` |
-| Current to output latency | worst case 32.15 us for a node voltage and 32.67 us for an element current from pin to pin, 46.15 and 46.67 us with the cards' 6 and 8 us (bar 50 us), each part measured at its worst offset over 23,597 frames | `runs/tb-latency-01.md`, analog I/O chapter, Latency budget |
-| Loss and recovery | every output channel of both cards decoded at zero and the digital outputs at 0 within one step of the loss for each card link, the host time-out and the PHY link (analog zero by 21.4 us at worst against 25 us), the fault latched, and the link back and the outputs live after `REARM` without a reset or PLL re-lock | `runs/tb-loss-01.md` |
+| Current to output latency | worst case 32.29 us for a node voltage and 32.81 us for an element current from pin to pin, 46.29 and 46.81 us with the cards' 6 and 8 us (bar 50 us), each part measured at its worst offset over 23,597 frames, with the input FIFO showing whole frames | `runs/tb-pins-02-whole-input-frames.md` (working tree of 22ffe37), `runs/tb-latency-01.md` for the method |
+| Loss and recovery | every output channel of both cards decoded at zero and the digital outputs at 0 within one step of the loss for each card link, the host time-out and the PHY link (analog zero by 21.4 us at worst against 25 us), the fault latched, and the link back and the outputs live after `REARM` without a reset or PLL re-lock | `runs/tb-loss-01.md`; a clock stop among the input FIFO writes leaves no partial frame (`runs/tb-pins-02-whole-input-frames.md`) |
 | PPS discipline | lock at +-99.97 ppm with steps of 1,873 to 1,877 cycles and 40,000 ticks in every locked second, holdover and re-lock, unscaled | `runs/pps-01.md` |
 | Four-state run and post-synthesis smoke test | no unknown control output after reset in Icarus (5 of 5 groups); the synthesized netlist locks its PLLs, sends link frames, answers register reads and initializes the SDRAM (7 of 7) | `make four-state` (64 s) and `make gate-smoke` (18 min) at 8057246; `runs/release-checks-01.md` for the method |
 
@@ -78,8 +78,7 @@ or working tree and the run record they come from.
 | Line coverage | 89.7% of the RTL's lines (5,911 of 6,589) over the short, fault and 50 Hz fault scenarios, below the 90% bar by 20 lines; the 50 Hz case takes the fine-rotation table from 49% to 59%, and no scenario drives the digital inputs | `runs/release-checks-03.md` on the working tree on 6ec61b2, `runs/release-checks-02.md` |
 | Accuracy of the 50 Hz case | with each run deciding its own zeros the 50 Hz reference case misses the 0.5% bar (54.37% at node 85, step 3,372), because pole 1's zero lies within 0.1% of a step of a tick and the fixed and double runs decide it a step apart; with shared zeros 0.362% | `runs/release-checks-03.md` on the working tree on 6ec61b2 |
 | Host time-out | the supervisor restarts its host timer only on requests to the solver core's blocks 0x0, 0x1 and 0x3, and `host_activity` is left unconnected, so a host that uses only the SDRAM session for longer than `HOST_TIMEOUT` is declared lost (listed miss) | solver core chapter, Host loss; `runs/tb-loss-01.md` |
-| Partial input frame | an input clock that stops during the receiver's 16 FIFO writes after a good CRC leaves a partial frame for the demodulator (listed miss of `make tb-pins`) | `runs/tb-loss-01.md` |
-| Element-current latency | an element current meets the 50 us bar only if its engine publishes it by step cycle 1,691, which the case compiler does not check; the reference case publishes by cycle 1,451 | analog I/O chapter, Latency budget |
+| Element-current latency | an element current meets the 50 us bar only if its engine publishes it by step cycle 1,680, which the case compiler does not check; the reference case publishes by cycle 1,451 | analog I/O chapter, Latency budget |
 | Case start | the image starts a case itself, with case step 0 at the tick that flips the initial state in; the waiting steps solve on whichever bank was active at START with the static sources injected, so after an END and a new START, or in a case with static sources, the output stages hold the last waiting step's envelope until step 0's V bus, which no test covers | solver chapter, Case start; `doc/spec/testbench.rst` |
 | Accuracy against an EMT run | missed: S1.a and S1.b of the reference case at 1.40 and 1.11 times the limit after the zeros, and two of the six tail circuits at 1.89 and 1.40, because the tail's real part falls over 16 steps; ending it at the zero, a change of the compensation unit, meets the limit on a scratch copy of the model | `make emt` and `make unit-model` on the working tree of 6ec61b2, analog I/O chapter |
 | Thirteenth lane | not built or closed | |

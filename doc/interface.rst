@@ -376,6 +376,10 @@ Contention
        mix. Which one is free. An SDRAM-domain reset in mid-write can leave
        one record torn, and the ring then restarts at record 0.
      - SDRAM chapter, "Capture"
+   * - A ``SOLVE_SHIFT`` or ``PORT_SHIFT`` write while ``RUN`` is set
+     - The write is refused and the register keeps its value. The reply
+       carries status ok, and ``SHIFT_REFUSED`` (0x3002) records the refusal.
+     - solver chapter, "Registers", "Shift writes while running"
    * - A register access while the logic behind it is in reset
      - The crossing refuses it and the reply carries status "port reset".
        After that domain's reset only a session open is accepted in its

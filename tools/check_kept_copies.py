@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Fail unless every per-unit register copy kept by flow/synth.sh has flops of its own."""
 import json
+import re
 import sys
 
 
@@ -42,6 +43,48 @@ def check_lanes(top, flops):
     return not merged
 
 
+def check_shifts(top, flops):
+    # Every copy must be driven by six flops that no other copy shares. A
+    # merged copy keeps its net name as an alias of the surviving one.
+    driver = {}
+    for name, cell in flops.items():
+        for bit in cell['connections'].get('Q', []):
+            driver[bit] = name
+    kinds = [('group', re.compile(r'\.array\.group\[(\d+)\]\.shift$')),
+             ('pair', re.compile(r'\.array\.pair\[(\d+)\]\.shift$')),
+             ('port', re.compile(r'\.datapath\.port_shift_copy$'))]
+    owner = {}
+    passed = True
+    for kind, pattern in kinds:
+        copies = sorted(name for name in top['netnames'] if pattern.search(name))
+        if not copies:
+            print(f'FAIL no {kind} shift copy in the netlist')
+            passed = False
+            continue
+        numbers = sorted(int(m.group(1)) for m in map(pattern.search, copies) if m.groups())
+        if numbers != list(range(len(numbers))):
+            print(f'FAIL {kind} shift copies {numbers} are not numbered from 0 without a gap')
+            passed = False
+        own = 0
+        for name in copies:
+            bits = top['netnames'][name]['bits']
+            cells = [driver.get(bit) for bit in bits]
+            shared = sorted({owner[cell] for cell in cells if cell in owner})
+            if len(bits) != 6 or None in cells or len(set(cells)) != 6:
+                print(f'FAIL {name} is not driven by six flops of its own')
+                passed = False
+            elif shared:
+                print(f'FAIL {name} shares its flops with {", ".join(shared)}')
+                passed = False
+            else:
+                own += 1
+            for cell in cells:
+                if cell is not None:
+                    owner.setdefault(cell, name)
+        print(f'{kind} shift copies: {own} of {len(copies)} keep six flops of their own')
+    return passed
+
+
 def main():
     if len(sys.argv) != 2:
         sys.exit('usage: check_kept_copies.py mirabilite.json')
@@ -51,7 +94,7 @@ def main():
         print('FAIL no module mirabilite_top in the netlist')
         return 1
     flops = flop_cells(top)
-    passed = check_resets(top, flops) & check_lanes(top, flops)
+    passed = check_resets(top, flops) & check_lanes(top, flops) & check_shifts(top, flops)
     print('kept copies PASS' if passed else 'kept copies FAIL')
     return 0 if passed else 1
 

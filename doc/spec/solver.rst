@@ -82,12 +82,25 @@ its own rounder would. Lane ``l + 2`` drains the same rows one revolution
 products to the finished sums until the next column arrives. The rounder
 takes the sums of whichever lane is draining and carries a tag of the lane
 and row, so each result is written into the W RAM of its own lane. The
-results are the same, bit for bit, as with a rounder per lane. The rounder
-keeps a registered copy of ``S``, so a ``SOLVE_SHIFT`` write reaches it one
-cycle after the register. Synthesis merges the six copies into one and
-shares their decode between pairs, which put the copy on the worst
-clk_solver path of a routed run (run 11, seed 3), so the copies still have
-to be kept apart.
+results are the same, bit for bit, as with a rounder per lane.
+
+Every rounder keeps its own registered copy of its shift, placed beside it.
+``SOLVE_SHIFT`` reaches the drain rounders through a short tree: one copy per
+row group, registered with the group's bus registers, feeds one copy per
+rounder, so a write reaches the rounders two cycles after the register. The
+arcing-current rounder of the compensation unit takes its own copy of
+``PORT_SHIFT`` one cycle after the breaker logic's register. The copies are
+equal, and synthesis merged the drain rounders' copies into one and shared
+their decode between pairs, which put that copy on the worst clk_solver path
+of routed runs 11 and 13. ``flow/synth.sh`` therefore keeps every copy, and
+``tools/check_kept_copies.py`` fails the synthesis unless each copy is driven
+by six flops that no other copy shares.
+
+Neither shift register can change while ``RUN`` is set (Registers, "Shift
+writes while running"), so the copies are static during steps and no step
+uses two shifts. A write made with ``RUN`` clear reaches the copies well
+before ``RUN`` can be set, because the next register access reaches the
+scheduler at least seven cycles after it.
 
 Two rules follow, and ``tb_solver_datapath`` asserts both. No product of the
 next column may reach a row of lane ``l + 2`` between its drain column and
@@ -1255,7 +1268,7 @@ tick is step 0 (Case start).
    * - 0x1003
      - ``PORT_SHIFT``
      - RW
-     - ``Sp``, bits 5:0
+     - ``Sp``, bits 5:0, written only while ``RUN`` is clear
    * - 0x1004
      - ``ARCING``
      - RO
@@ -1355,11 +1368,16 @@ one.
    * - 0x3000
      - ``SOLVE_SHIFT``
      - RW
-     - ``S``, bits 5:0
+     - ``S``, bits 5:0, written only while ``RUN`` is clear
    * - 0x3001
      - ``DUT_BASE``
      - RW
      - bits 6:0, reset ``NODES - 16``
+   * - 0x3002
+     - ``SHIFT_REFUSED``
+     - RW1C
+     - bit 0 a ``SOLVE_SHIFT`` write was refused, bit 1 a ``PORT_SHIFT``
+       write was refused, reset 0
    * - 0x3080 + j
      - ``NODE_SHIFT``
      - RW
@@ -1377,6 +1395,20 @@ The static source table is in an EBR whose one read port belongs to the
 assembler, so it is write-only, and the node shift table has no reset. Tables
 must be written while ``RUN`` is clear, because a write during a step can take
 effect in that step or the next.
+
+Shift writes while running
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write to ``SOLVE_SHIFT`` or ``PORT_SHIFT`` while ``RUN`` is set is refused.
+The register keeps its value and the rounders' copies do not change. The
+write is acknowledged like any other, so the host's reply carries status ok,
+and the refusal sets the register's bit in ``SHIFT_REFUSED``. A write to
+``SHIFT_REFUSED`` clears the bits that are set in its data. The decode of the
+solver core makes the refusal, in the cycle in which the write reaches it, by
+passing the write on to its unit as a read. A write made with ``RUN`` clear
+lands as before. The host loads both shifts with the case's register list
+while ``RUN`` is clear (interface, "Case start") and reads ``SHIFT_REFUSED``
+if it has to write them later.
 
 Verification
 ------------
@@ -1432,7 +1464,11 @@ The testbenches in ``tests/solver`` are self-checking and run with
        register read in the first cycle after the blocks leave reset, the
        running tails of the
        trip against its pole zeros in every step and ``TAILS`` after the
-       clearing and after the reset
+       clearing and after the reset, ``SOLVE_SHIFT`` and ``PORT_SHIFT``
+       writes refused while ``RUN`` is set and landing while it is clear,
+       ``SHIFT_REFUSED`` and its clear bit by bit, and an assertion in every
+       cycle that no rounder's shift copy (group, pair and arcing copies)
+       changes while ``RUN`` is set
    * - ``tb_solver_breaker``
      - two breakers parting within one load time, one replaced load, sign
        changes, a zero current after either sign, ignored signs of held closed

@@ -45,6 +45,7 @@ module solver_array #(
     reg        group_flip      [0:GROUPS-1];
     reg [3:0]  group_rd_lane   [0:GROUPS-1];
     reg [2:0]  group_rd_pair   [0:GROUPS-1];
+    wire [6*GROUPS-1:0] group_shift;
 
     wire [127:0] lane_rd_data [0:15];
     wire         lane_drain_valid [0:15];
@@ -82,6 +83,13 @@ module solver_array #(
                 group_rd_lane[g]   <= rd_lane;
                 group_rd_pair[g]   <= rd_row[3:1];
             end
+
+            // The group's own copy of the solve shift feeds the copies of its
+            // two rounders. flow/synth.sh keeps every copy.
+            reg [5:0] shift;
+            always @(posedge clk)
+                shift <= solve_shift;
+            assign group_shift[6*g +: 6] = shift;
         end
 
         for (l = 0; l < LANES; l = l + 1) begin : lane
@@ -122,15 +130,17 @@ module solver_array #(
         // Lanes l and l + 2 of a group share one rounder. The second lane
         // drains one ring revolution after the first, so their sums never
         // meet, and the tag takes each result back to its own W RAM. The
-        // rounder keeps its own copy of the shift, so the case register does
-        // not fan out across the array.
+        // rounder keeps its own copy of the shift, taken from its group's
+        // copy, so no shift register fans out across the array. The host
+        // cannot change SOLVE_SHIFT while RUN is set, so the two stages
+        // only add latency to a write made while stopped.
         for (p = 0; p < PAIRS; p = p + 1) begin : pair
             localparam FIRST  = 4 * (p / 2) + p % 2;
             localparam SECOND = FIRST + 2;
 
             reg [5:0] shift;
             always @(posedge clk)
-                shift <= solve_shift;
+                shift <= group_shift[6*(p/2) +: 6];
 
             wire        second = lane_drain_valid[SECOND];
             wire        out_valid;

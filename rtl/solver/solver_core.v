@@ -137,6 +137,31 @@ module solver_core #(
         .overrun      (overrun)
     );
 
+    // SHIFT WRITES WHILE RUNNING
+    // SOLVE_SHIFT and PORT_SHIFT feed the rounders' copies without a
+    // handshake, so a write to either while RUN is set is passed on as a read.
+    // It is acknowledged as usual, the register keeps its value and the
+    // refusal is recorded in SHIFT_REFUSED (0x3002), which a write clears
+    // bit by bit.
+    wire       solve_shift_hit = reg_req && reg_write && reg_addr == 16'h3000;
+    wire       port_shift_hit  = reg_req && reg_write && reg_addr == 16'h1003;
+    wire       shift_refused   = run && (solve_shift_hit || port_shift_hit);
+    wire       unit_write      = reg_write && !shift_refused;
+    reg  [1:0] refused;
+    reg  [1:0] refused_rdata;
+    always @(posedge clk) begin
+        if (rst_sched) begin
+            refused       <= 2'b00;
+            refused_rdata <= 2'b00;
+        end else begin
+            if (reg_req && reg_write && reg_addr == 16'h3002)
+                refused <= refused & ~reg_wdata[1:0];
+            else if (run)
+                refused <= refused | {port_shift_hit, solve_shift_hit};
+            refused_rdata <= (reg_req && !reg_write && reg_addr == 16'h3002) ? refused : 2'b00;
+        end
+    end
+
     // BREAKER LOGIC
     wire [31:0] din_level;
     wire [5:0]  arc_mask;
@@ -188,7 +213,7 @@ module solver_core #(
         .wait_next     (wait_next),
         .config_fault  (config_fault),
         .reg_req       (reg_req),
-        .reg_write     (reg_write),
+        .reg_write     (unit_write),
         .reg_addr      (reg_addr),
         .reg_wdata     (reg_wdata),
         .reg_ack       (breaker_ack),
@@ -240,7 +265,7 @@ module solver_core #(
         .tail_running (tail_running),
         .tail_ended   (tail_ended),
         .reg_req      (reg_req),
-        .reg_write    (reg_write),
+        .reg_write    (unit_write),
         .reg_addr     (reg_addr),
         .reg_wdata    (reg_wdata),
         .reg_ack      (datapath_ack),
@@ -293,6 +318,7 @@ module solver_core #(
     // REGISTER REPLIES
     // Each block answers only its own addresses and returns zero otherwise.
     assign reg_ack   = sched_ack | breaker_ack | datapath_ack | supervisor_ack | dio_ack;
-    assign reg_rdata = sched_rdata | breaker_rdata | datapath_rdata | supervisor_rdata | dio_rdata;
+    assign reg_rdata = sched_rdata | breaker_rdata | datapath_rdata | supervisor_rdata | dio_rdata |
+                       {30'd0, refused_rdata};
 
 endmodule

@@ -195,6 +195,12 @@ module solver_datapath #(
     );
 
     // COMPENSATION
+    // The arcing-current rounder takes its own copy of the port shift, so
+    // the breaker logic's register does not drive its decode directly.
+    reg [5:0] port_shift_copy;
+    always @(posedge clk)
+        port_shift_copy <= port_shift;
+
     wire        comp_valid, comp_drain;
     wire [7:0]  comp_col;
     wire [69:0] comp_data;
@@ -215,7 +221,7 @@ module solver_datapath #(
         .arc_mask     (arc_mask),
         .pole_nodes   (pole_nodes),
         .pole_tails   (pole_tails),
-        .port_shift   (port_shift),
+        .port_shift   (port_shift_copy),
         .start        (comp_start),
         .tail_start   (tail_start),
         .tail_clear   (tail_clear),

@@ -402,6 +402,24 @@ module tb_solver_core;
                 tail_steps = tail_steps + 1;
         end
 
+    // SHIFT COPIES
+    // The rounders' copies of SOLVE_SHIFT and PORT_SHIFT, with the group
+    // copy between them, must hold while RUN is set. Two lanes make one group
+    // and two rounder pairs.
+    wire [23:0] shift_copies = {dut.datapath.array.group[0].shift, dut.datapath.array.pair[0].shift,
+                                dut.datapath.array.pair[1].shift, dut.datapath.port_shift_copy};
+    reg  [23:0] shift_copies_last;
+    integer shift_changes = 0;
+    always @(posedge clk) begin
+        if (dut.run === 1'b1 && shift_copies !== shift_copies_last) begin
+            if (shift_changes < 4)
+                $display("FAIL shift copies %h to %h while RUN is set at %0t", shift_copies_last,
+                         shift_copies, $time);
+            shift_changes = shift_changes + 1;
+        end
+        shift_copies_last <= shift_copies;
+    end
+
     integer k;
     initial begin
         repeat (4) @(posedge clk);
@@ -515,6 +533,22 @@ module tb_solver_core;
         check(read_value == 32'd0, "STEP_NUMBER while the case waits");
         register_read(16'h0003);
         check(read_value[3] && read_value[0], "STATUS while the case waits");
+
+        // SHIFT WRITES WHILE RUNNING
+        register_write(16'h3000, 32'd9);
+        register_write(16'h1003, 32'd5);
+        register_read(16'h3000);
+        check(read_value == 32'd0, "SOLVE_SHIFT written while RUN is set");
+        register_read(16'h1003);
+        check(read_value == 32'd17, "PORT_SHIFT written while RUN is set");
+        register_read(16'h3002);
+        check(read_value == 32'd3, "SHIFT_REFUSED after two refused writes");
+        register_write(16'h3002, 32'd1);
+        register_read(16'h3002);
+        check(read_value == 32'd2, "SHIFT_REFUSED bit 0 not cleared alone");
+        register_write(16'h3002, 32'd2);
+        register_read(16'h3002);
+        check(read_value == 32'd0, "SHIFT_REFUSED not cleared");
         // The first edge is taken five cycles before a tick, which needs the
         // shortening branch of the phase rule.
         @(posedge step_tick);
@@ -612,6 +646,18 @@ module tb_solver_core;
         check(read_value == 32'd0, "TAILS not cleared by reset");
         repeat (3000) @(posedge clk);
         check(!step_tick && !vbus_valid && !pinj_rd, "activity after reset with RUN clear");
+
+        // SHIFT WRITES WHILE STOPPED
+        register_write(16'h3000, 32'd21);
+        register_write(16'h1003, 32'd33);
+        register_read(16'h3000);
+        check(read_value == 32'd21, "SOLVE_SHIFT write refused while stopped");
+        register_read(16'h1003);
+        check(read_value == 32'd33, "PORT_SHIFT write refused while stopped");
+        register_read(16'h3002);
+        check(read_value == 32'd0, "SHIFT_REFUSED set while stopped");
+        check(shift_copies == {6'd21, 6'd21, 6'd21, 6'd33}, "shift copies not loaded while stopped");
+        check(shift_changes == 0, "shift copies changed while RUN is set");
 
         if (errors == 0)
             $display("PASS tb_solver_core");

@@ -59,6 +59,12 @@ them.
 * A bulk transfer is opened by a sequenced request with a transfer number.
   A bulk packet writes only if it carries the open transfer number, and
   packets of other transfers are dropped without a reply.
+* The host is declared lost, and the outputs go to their safe state, when no
+  register-port request of either session has been accepted for
+  ``HOST_TIMEOUT`` microseconds (0x0013, 100,000 after a solver-domain reset).
+  Every request that passes the frame checks counts, whatever its number or
+  status, so a host that talks only to the SDRAM session stays alive. Bulk
+  packets do not count (solver chapter, "Host loss").
 
 Register map
 ------------

@@ -14,8 +14,21 @@ yosys -q -l "$out/eth_host_link.synth.log" -p "read_verilog rtl/common/reset_loc
     rtl/common/cdc_pulse.v rtl/common/cdc_handshake.v rtl/common/cdc_async_fifo.v \
     rtl/eth/eth_ebr.v rtl/eth/eth_crc32.v rtl/eth/eth_mac_rx.v rtl/eth/eth_mac_tx.v rtl/eth/eth_rx_frame.v \
     rtl/eth/eth_engine.v rtl/eth/eth_reg_agent.v rtl/eth/eth_bulk_agent.v rtl/eth/eth_mdio.v \
-    rtl/eth/eth_host_link.v; synth_ecp5 -nowidelut -top eth_host_link -json $out/eth_host_link.json; \
+    rtl/eth/eth_host_link.v; hierarchy -top eth_host_link; proc; setattr -set keep 1 *reset_local*/t:\$adff; \
+    synth_ecp5 -nowidelut -top eth_host_link -json $out/eth_host_link.json; \
     tee -o $out/eth_host_link.stat.txt stat" || { echo "FAIL synthesis"; exit 1; }
+
+# Every reset copy must keep its two flops, as in the full flow.
+python3 - "$out/eth_host_link.json" <<'EOF' || exit 1
+import json, sys
+top = json.load(open(sys.argv[1]))['modules']['eth_host_link']
+copies = [name for name, net in top['netnames'].items()
+          if name.endswith('.stage') and 'reset_local.v' in net['attributes'].get('src', '')]
+flops = sum(cell['type'].startswith('TRELLIS_FF') and 'reset_local.v' in cell['attributes'].get('src', '')
+            for cell in top['cells'].values())
+print(f'reset copies: {flops} flops for {len(copies)} copies of 2')
+sys.exit(0 if copies and flops == 2 * len(copies) else 'FAIL reset copies merged or lost')
+EOF
 
 # PLACE AND ROUTE
 # Both RGMII clocks at 166 MHz (--freq), the executing domains at 100 and 133 MHz.

@@ -399,6 +399,53 @@ Resets
    * - ``rst_phy``
      - PHY reset pin low for 10 ms, then MDIO polling 50 ms later
 
+Each block takes its own ``reset_local`` copy straight from its domain reset,
+and the near side of each crossing is reset with the block it serves. No
+reset net then spans the unit, and every copy of a domain is released on the
+same edge, as the single copy per unit was.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Domain
+     - Resets
+   * - ``mac_rx_reset``
+     - ``clk_eth_rx``
+     - receive MAC, write side of the receive FIFO
+   * - ``parser_reset``
+     - ``clk_eth_tx``
+     - parser, read side of the receive FIFO
+   * - ``engine_reset``
+     - ``clk_eth_tx``
+     - controller
+   * - ``mac_tx_reset``
+     - ``clk_eth_tx``
+     - transmit MAC
+   * - ``solver_port_reset``
+     - ``clk_eth_tx``
+     - Ethernet side of the solver request and reply crossings, the host
+       activity pulse and both solver peer-reset levels
+   * - ``sdram_port_reset``
+     - ``clk_eth_tx``
+     - Ethernet side of the SDRAM request and reply crossings, of both bulk
+       FIFOs and of both SDRAM peer-reset levels
+   * - ``solver_agent_reset``
+     - ``clk_solver``
+     - solver sequencer, the solver side of its crossings and of the host
+       activity pulse, the PHY link synchronizer
+   * - ``sdram_agent_reset``
+     - ``clk_sdram``
+     - SDRAM sequencer and the SDRAM side of its crossings
+   * - ``bulk_agent_reset``
+     - ``clk_sdram``
+     - bulk executor and the SDRAM side of both bulk FIFOs
+
+``eth_unit`` keeps one copy per direction for the RGMII pad registers. The
+descriptor words of the parser's two frame slots are written in a block
+without a reset, enabled by the registered slot select alone, so their enables
+carry no reset term.
+
 The top level must drive ``rst_phy`` of ``eth_unit`` from power-up and
 PLL_ETH lock only, asserted while PLL_ETH is unlocked and released
 synchronously to ``clk_eth_tx`` (for example through ``reset_sync``). It must
@@ -413,10 +460,10 @@ PHY management and supervision
 125/64 MHz (1.95 MHz) and passes bit 2 (link status) out as ``phy_link_up``,
 synchronized to ``clk_solver``. The register latches a loss low until it is
 read, so a short loss is still seen at the next poll. ``host_activity`` is a
-one-cycle ``clk_solver`` pulse for every accepted register-port request, which
-the supervisor uses for its host timeout. How soon each kind of host loss is
-declared, and the present design's departure from this rule, are given in the
-solver core chapter (Supervisor, Host loss).
+one-cycle ``clk_solver`` pulse for every register-port request of either
+session that the parser accepts, which restarts the supervisor's host timer.
+How soon each kind of host loss is declared is given in the solver core
+chapter (Supervisor, Host loss).
 
 Verification
 ------------
@@ -468,13 +515,28 @@ unit's ``sdram_bulk`` behind a memory model.
    * - link loss
      - ``phy_link_up`` falls
 
+``tests/eth/tb_mac_rx.v`` drives 5,000 random frames with a correct FCS into
+``eth_mac_rx`` alone, against a full flag that changes between edges in one
+of five patterns per frame (never, at random, in long runs, every cycle, and
+rising at one of the last bytes). Whenever the FIFO would have refused a data
+byte of a frame, the end marker it takes for that frame must not call it
+good. The run covers about 2,400 frames with a refused byte, about 140 of
+them the last byte, and fails if any kind is missing.
+
+The stalled-FIFO case forces the parser's FIFO read enable low and releases
+it between edges of ``clk_eth_tx``. Released at an edge, the parser and the
+FIFO could sample the enable on different sides of the change, and the
+parser then took the head byte twice and spoiled the UDP checksum of a frame
+that fitted.
+
 The script also builds three faulty copies and fails unless the testbench
 catches each: an ``eth_reg_agent`` in which any number but the last executes
 (caught by the late arm), an ``eth_engine`` that takes every bulk result as
 its own (caught by the late bulk result), and an ``eth_mac_rx`` in which a
-refused last byte leaves its frame good (caught by the stalled parser). The block RAM model for Icarus
-and for the lint is ``tests/eth/ecp5_ebr_model.v``, because the primitive list
-of the tools has no DP16KD.
+refused last byte leaves its frame good (caught by the stalled parser and by
+``tb_mac_rx``). The block RAM model for Icarus and for the lint is
+``tests/eth/ecp5_ebr_model.v``, because the primitive list of the tools has no
+DP16KD.
 
 
 Timing
@@ -486,7 +548,8 @@ CABGA554, speed grade 7, with every clock a third above its own rate:
 166 MHz for both RGMII clocks, 133 MHz for ``clk_sdram`` and 100 MHz for
 ``clk_solver``. Its arguments are the seeds, which run side by side (1 and 2
 by default), and it fails unless all four clocks of every seed are reported
-and pass. ``BUILD_DIR`` sets the output folder.
+and pass. It keeps the reset copies' flops as the full flow does and fails
+unless every copy keeps both. ``BUILD_DIR`` sets the output folder.
 
 The first attempt had three causes:
 
@@ -599,3 +662,69 @@ best figure is 131.20 MHz (seed 3) and its cause is open:
 * The next step is one write request per state, registered ahead of
   ``tx_wdata``, and a register between the byte mux and the CRC in
   ``eth_mac_tx``. Neither was built or run in this attempt.
+
+Reset copies in the full image
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the full image (run 13) ``clk_eth_tx`` reached only 93.01 to 123.55 MHz
+on four seeds, although the core met 166 MHz out of context. Both worst
+paths started at the unit's single ``clk_eth_tx`` reset copy, which drove
+583 cell inputs across the unit:
+
+* into the enables of the parser's slot descriptors (``ip_store``), 0.67 ns
+  of logic and 8.86 ns of routing;
+* into the set input of the copy that carries the Ethernet reset to the
+  solver side (``eth_reset_in_solver``), 9.94 ns of routing.
+
+The descriptor words were loaded in the parser's reset block without a reset
+value, so synthesis gave each of their 228 flip-flops an enable that
+contained the reset. They are now written in the block without a reset, and
+no flip-flop of the parser, the controller or the transmit MAC has a reset in
+its enable cone. Each block now takes its own copy (Resets, above). After
+synthesis of the whole design the largest ``clk_eth_tx`` copy drives 290
+inputs (the controller), the parser's 134 and the two port copies 10 and 16.
+Synthesis keeps all 75 copies of the design (150 flip-flops, 68 copies
+before).
+
+Out of context the unit is compact and its reset inputs are ports, so these
+runs cannot show the spread that caused the misses. They show that the split
+costs no frequency. Only a full place and route can show whether
+``clk_eth_tx`` now meets 125 MHz in the image.
+
+.. list-table:: Out-of-context maximum frequency (MHz), before and after the per-block copies
+   :header-rows: 1
+
+   * - Clock
+     - Target
+     - Before, seed 1
+     - Before, seed 2
+     - After, seed 1
+     - After, seed 2
+   * - ``clk_eth_tx``
+     - 166
+     - 175.44
+     - 175.32
+     - 175.04
+     - 170.47
+   * - ``clk_eth_rx``
+     - 166
+     - 164.64
+     - 173.52
+     - 190.55
+     - 180.67
+   * - ``clk_sdram``
+     - 133
+     - 136.57
+     - 156.15
+     - 155.91
+     - 159.06
+   * - ``clk_solver``
+     - 100
+     - 153.19
+     - 147.41
+     - 155.69
+     - 148.57
+
+``clk_eth_rx`` failed on seed 1 before the change, from the receive FIFO's
+write hold through the receive MAC's frame verdict into its state, and passes
+after it. Every crossing stays within 2.3 ns on both seeds.

@@ -1062,17 +1062,16 @@ The board cannot see a host stop talking, only the silence that follows, so a
 host loss counts from the moment the supervisor declares it. There are two
 kinds:
 
-* Session time-out (bit 3). The host timer restarts at every accepted
-  register-port request of either session, which the host link signals with
-  ``host_activity``, and it counts whole microseconds of a free-running
-  prescaler. The loss is therefore declared between ``HOST_TIMEOUT - 1`` and
-  ``HOST_TIMEOUT`` microseconds after the last request, 99.999 to 100 ms
-  with the reset value. The present design restarts the timer only on
-  requests to blocks 0x0, 0x1 and 0x3 of the solver core and leaves
-  ``host_activity`` unconnected, so a host that talks only to the SDRAM
-  session, the engines, the I/O stages or capture for longer than
-  ``HOST_TIMEOUT`` is declared lost. This is a listed miss of the top-level
-  testbench.
+* Session time-out (bit 3). The host timer restarts at every register-port
+  request that the host link's parser accepts, in either session and
+  whatever its number or status, and it counts whole microseconds of a
+  free-running prescaler. The host link signals each such request with a
+  one-cycle ``host_activity`` pulse when its controller takes the frame, and
+  a request on the solver core's own register bus restarts the timer as
+  well, so the request that carries ``REARM`` is always counted. Bulk packets
+  do not restart it. The loss is therefore declared between
+  ``HOST_TIMEOUT - 1`` and ``HOST_TIMEOUT`` microseconds after the last
+  request, 99.999 to 100 ms with the reset value.
 * PHY link down (bit 4). ``eth_mdio`` reads the PHY's basic status every
   poll interval (host link chapter, PHY management), and the loss is declared
   when a read finds the link bit low. The PHY latches the bit low until it is

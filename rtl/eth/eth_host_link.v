@@ -19,10 +19,7 @@ module eth_host_link #(
 
     // TRANSMIT
     input  wire        clk_eth_tx,
-    // The controller's simulation checks also sample the transmit reset.
-    /* verilator lint_off SYNCASYNCNET */
     input  wire        rst_eth_tx,
-    /* verilator lint_on SYNCASYNCNET */
     input  wire        rst_phy,
     output wire [7:0]  tx_data,
     output wire        tx_valid,
@@ -72,20 +69,48 @@ module eth_host_link #(
     output wire [15:0] rx_dropped_frames  // clk_eth_tx
 );
 
+    // BLOCK RESETS
+    // Every block takes its own copy straight from the domain reset, so no
+    // reset net spans the unit and all blocks of a domain leave reset on the
+    // same edge. The near side of each crossing is reset with the block that
+    // uses it.
+    wire rst_mac_rx;                // clk_eth_rx
+    wire rst_parser;                // clk_eth_tx
+    // The controller's simulation checks also sample its reset.
+    /* verilator lint_off SYNCASYNCNET */
+    wire rst_engine;
+    /* verilator lint_on SYNCASYNCNET */
+    wire rst_mac_tx;
+    wire rst_solver_port;
+    wire rst_sdram_port;
+    wire rst_solver_agent;          // clk_solver
+    wire rst_sdram_agent;           // clk_sdram
+    wire rst_bulk_agent;
+
+    reset_local mac_rx_reset       (.clk(clk_eth_rx), .rst_in(rst_eth_rx), .rst_out(rst_mac_rx));
+    reset_local parser_reset       (.clk(clk_eth_tx), .rst_in(rst_eth_tx), .rst_out(rst_parser));
+    reset_local engine_reset       (.clk(clk_eth_tx), .rst_in(rst_eth_tx), .rst_out(rst_engine));
+    reset_local mac_tx_reset       (.clk(clk_eth_tx), .rst_in(rst_eth_tx), .rst_out(rst_mac_tx));
+    reset_local solver_port_reset  (.clk(clk_eth_tx), .rst_in(rst_eth_tx), .rst_out(rst_solver_port));
+    reset_local sdram_port_reset   (.clk(clk_eth_tx), .rst_in(rst_eth_tx), .rst_out(rst_sdram_port));
+    reset_local solver_agent_reset (.clk(clk_solver), .rst_in(rst_solver), .rst_out(rst_solver_agent));
+    reset_local sdram_agent_reset  (.clk(clk_sdram),  .rst_in(rst_sdram),  .rst_out(rst_sdram_agent));
+    reset_local bulk_agent_reset   (.clk(clk_sdram),  .rst_in(rst_sdram),  .rst_out(rst_bulk_agent));
+
     // RECEIVE MAC AND CROSSING
     wire        rx_fifo_wr_en, rx_fifo_wr_full, rx_fifo_rd_en, rx_fifo_rd_empty;
     wire [9:0]  rx_fifo_wr_data, rx_fifo_rd_data;
 
     eth_mac_rx mac_rx (
-        .clk(clk_eth_rx), .rst(rst_eth_rx),
+        .clk(clk_eth_rx), .rst(rst_mac_rx),
         .rx_data(rx_data), .rx_valid(rx_valid), .rx_error(rx_error),
         .fifo_wr_en(rx_fifo_wr_en), .fifo_wr_data(rx_fifo_wr_data), .fifo_wr_full(rx_fifo_wr_full),
         .bad_frames(rx_bad_frames));
 
     cdc_async_fifo #(.WIDTH(10), .DEPTH_LOG2(4)) rx_crossing (
-        .wr_clk(clk_eth_rx), .wr_rst(rst_eth_rx), .wr_en(rx_fifo_wr_en), .wr_data(rx_fifo_wr_data),
+        .wr_clk(clk_eth_rx), .wr_rst(rst_mac_rx), .wr_en(rx_fifo_wr_en), .wr_data(rx_fifo_wr_data),
         .wr_full(rx_fifo_wr_full),
-        .rd_clk(clk_eth_tx), .rd_rst(rst_eth_tx), .rd_en(rx_fifo_rd_en), .rd_data(rx_fifo_rd_data),
+        .rd_clk(clk_eth_tx), .rd_rst(rst_parser), .rd_en(rx_fifo_rd_en), .rd_data(rx_fifo_rd_data),
         .rd_empty(rx_fifo_rd_empty));
 
     // PARSER
@@ -98,7 +123,7 @@ module eth_host_link #(
 
     eth_rx_frame #(.MAC_ADDRESS(MAC_ADDRESS), .IP_ADDRESS(IP_ADDRESS),
                    .REG_PORT(REG_PORT), .BULK_PORT(BULK_PORT)) parser (
-        .clk(clk_eth_tx), .rst(rst_eth_tx),
+        .clk(clk_eth_tx), .rst(rst_parser),
         .fifo_rd_en(rx_fifo_rd_en), .fifo_rd_data(rx_fifo_rd_data), .fifo_rd_empty(rx_fifo_rd_empty),
         .frame_ready(frame_ready), .frame_slot(frame_slot), .frame_kind(frame_kind),
         .frame_mac(frame_mac), .frame_ip(frame_ip), .frame_port(frame_port),
@@ -116,16 +141,16 @@ module eth_host_link #(
     wire        solver_reset_copy, sdram_reset_copy;
     wire        eth_reset_copy_solver, eth_reset_copy_sdram;
 
-    reset_local solver_copy (.clk(clk_solver), .rst_in(rst_solver), .rst_out(solver_reset_copy));
-    reset_local sdram_copy  (.clk(clk_sdram),  .rst_in(rst_sdram),  .rst_out(sdram_reset_copy));
-    reset_local eth_copy_solver (.clk(clk_eth_tx), .rst_in(rst_eth_tx), .rst_out(eth_reset_copy_solver));
-    reset_local eth_copy_sdram  (.clk(clk_eth_tx), .rst_in(rst_eth_tx), .rst_out(eth_reset_copy_sdram));
+    reset_local solver_copy (.clk(clk_solver), .rst_in(rst_solver_agent), .rst_out(solver_reset_copy));
+    reset_local sdram_copy  (.clk(clk_sdram),  .rst_in(rst_sdram_agent), .rst_out(sdram_reset_copy));
+    reset_local eth_copy_solver (.clk(clk_eth_tx), .rst_in(rst_solver_port), .rst_out(eth_reset_copy_solver));
+    reset_local eth_copy_sdram  (.clk(clk_eth_tx), .rst_in(rst_sdram_port), .rst_out(eth_reset_copy_sdram));
 
-    cdc_sync2 solver_reset_seen (.clk(clk_eth_tx), .rst(rst_eth_tx), .d(solver_reset_copy), .q(port_reset[0]));
-    cdc_sync2 sdram_reset_seen  (.clk(clk_eth_tx), .rst(rst_eth_tx), .d(sdram_reset_copy),  .q(port_reset[1]));
-    cdc_sync2 eth_reset_in_solver (.clk(clk_solver), .rst(rst_solver), .d(eth_reset_copy_solver),
+    cdc_sync2 solver_reset_seen (.clk(clk_eth_tx), .rst(rst_solver_port), .d(solver_reset_copy), .q(port_reset[0]));
+    cdc_sync2 sdram_reset_seen  (.clk(clk_eth_tx), .rst(rst_sdram_port), .d(sdram_reset_copy),  .q(port_reset[1]));
+    cdc_sync2 eth_reset_in_solver (.clk(clk_solver), .rst(rst_solver_agent), .d(eth_reset_copy_solver),
                                    .q(eth_reset_solver));
-    cdc_sync2 eth_reset_in_sdram  (.clk(clk_sdram),  .rst(rst_sdram),  .d(eth_reset_copy_sdram),
+    cdc_sync2 eth_reset_in_sdram  (.clk(clk_sdram),  .rst(rst_sdram_agent),  .d(eth_reset_copy_sdram),
                                    .q(eth_reset_sdram));
 
     // CONTROLLER
@@ -142,7 +167,7 @@ module eth_host_link #(
 
     eth_engine #(.MAC_ADDRESS(MAC_ADDRESS), .IP_ADDRESS(IP_ADDRESS), .REG_PORT(REG_PORT),
                  .BULK_PORT(BULK_PORT), .REPLY_TIMEOUT(REPLY_TIMEOUT)) engine (
-        .clk(clk_eth_tx), .rst(rst_eth_tx),
+        .clk(clk_eth_tx), .rst(rst_engine),
         .frame_ready(frame_ready), .frame_slot(frame_slot), .frame_kind(frame_kind),
         .frame_mac(frame_mac), .frame_ip(frame_ip), .frame_port(frame_port),
         .frame_length(frame_length), .frame_release(frame_release),
@@ -159,7 +184,7 @@ module eth_host_link #(
 
     // TRANSMIT MAC
     eth_mac_tx mac_tx (
-        .clk(clk_eth_tx), .rst(rst_eth_tx),
+        .clk(clk_eth_tx), .rst(rst_mac_tx),
         .start(tx_start), .length(tx_length), .busy(tx_busy),
         .buffer_addr(tx_read_addr), .buffer_data(tx_read_data),
         .tx_data(tx_data), .tx_valid(tx_valid));
@@ -169,20 +194,20 @@ module eth_host_link #(
     wire [32:0] solver_request_data, solver_reply_data;
 
     cdc_handshake #(.WIDTH(33)) solver_request (
-        .src_clk(clk_eth_tx), .src_rst(rst_eth_tx), .src_valid(request_valid[0]), .src_data(request_data),
+        .src_clk(clk_eth_tx), .src_rst(rst_solver_port), .src_valid(request_valid[0]), .src_data(request_data),
         .src_busy(request_busy[0]),
-        .dst_clk(clk_solver), .dst_rst(rst_solver), .dst_valid(solver_request_valid),
+        .dst_clk(clk_solver), .dst_rst(rst_solver_agent), .dst_valid(solver_request_valid),
         .dst_data(solver_request_data));
 
     cdc_handshake #(.WIDTH(33)) solver_reply (
-        .src_clk(clk_solver), .src_rst(rst_solver), .src_valid(solver_reply_valid),
+        .src_clk(clk_solver), .src_rst(rst_solver_agent), .src_valid(solver_reply_valid),
         .src_data(solver_reply_data), .src_busy(solver_reply_busy),
-        .dst_clk(clk_eth_tx), .dst_rst(rst_eth_tx), .dst_valid(reply_valid[0]),
+        .dst_clk(clk_eth_tx), .dst_rst(rst_solver_port), .dst_valid(reply_valid[0]),
         .dst_data(reply_data_solver));
 
     /* verilator lint_off PINCONNECTEMPTY */
     eth_reg_agent #(.HAS_BULK(0)) solver_agent (
-        .clk(clk_solver), .rst(rst_solver), .peer_reset(eth_reset_solver),
+        .clk(clk_solver), .rst(rst_solver_agent), .peer_reset(eth_reset_solver),
         .request_valid(solver_request_valid), .request_data(solver_request_data),
         .reply_valid(solver_reply_valid), .reply_data(solver_reply_data), .reply_busy(solver_reply_busy),
         .reg_req(reg_req), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
@@ -197,19 +222,19 @@ module eth_host_link #(
     wire [31:0] transfer_number;
 
     cdc_handshake #(.WIDTH(33)) sdram_request (
-        .src_clk(clk_eth_tx), .src_rst(rst_eth_tx), .src_valid(request_valid[1]), .src_data(request_data),
+        .src_clk(clk_eth_tx), .src_rst(rst_sdram_port), .src_valid(request_valid[1]), .src_data(request_data),
         .src_busy(request_busy[1]),
-        .dst_clk(clk_sdram), .dst_rst(rst_sdram), .dst_valid(sdram_request_valid),
+        .dst_clk(clk_sdram), .dst_rst(rst_sdram_agent), .dst_valid(sdram_request_valid),
         .dst_data(sdram_request_data));
 
     cdc_handshake #(.WIDTH(33)) sdram_reply (
-        .src_clk(clk_sdram), .src_rst(rst_sdram), .src_valid(sdram_reply_valid),
+        .src_clk(clk_sdram), .src_rst(rst_sdram_agent), .src_valid(sdram_reply_valid),
         .src_data(sdram_reply_data), .src_busy(sdram_reply_busy),
-        .dst_clk(clk_eth_tx), .dst_rst(rst_eth_tx), .dst_valid(reply_valid[1]),
+        .dst_clk(clk_eth_tx), .dst_rst(rst_sdram_port), .dst_valid(reply_valid[1]),
         .dst_data(reply_data_sdram));
 
     eth_reg_agent #(.HAS_BULK(1)) sdram_agent (
-        .clk(clk_sdram), .rst(rst_sdram), .peer_reset(eth_reset_sdram),
+        .clk(clk_sdram), .rst(rst_sdram_agent), .peer_reset(eth_reset_sdram),
         .request_valid(sdram_request_valid), .request_data(sdram_request_data),
         .reply_valid(sdram_reply_valid), .reply_data(sdram_reply_data), .reply_busy(sdram_reply_busy),
         .reg_req(sdram_reg_req), .reg_write(sdram_reg_write), .reg_addr(sdram_reg_addr),
@@ -221,19 +246,19 @@ module eth_host_link #(
     wire [17:0] command_rd_data, result_wr_data;
 
     cdc_async_fifo #(.WIDTH(18), .DEPTH_LOG2(4)) bulk_command (
-        .wr_clk(clk_eth_tx), .wr_rst(rst_eth_tx), .wr_en(command_wr_en), .wr_data(command_wr_data),
+        .wr_clk(clk_eth_tx), .wr_rst(rst_sdram_port), .wr_en(command_wr_en), .wr_data(command_wr_data),
         .wr_full(command_wr_full),
-        .rd_clk(clk_sdram), .rd_rst(rst_sdram), .rd_en(command_rd_en), .rd_data(command_rd_data),
+        .rd_clk(clk_sdram), .rd_rst(rst_bulk_agent), .rd_en(command_rd_en), .rd_data(command_rd_data),
         .rd_empty(command_rd_empty));
 
     cdc_async_fifo #(.WIDTH(18), .DEPTH_LOG2(4)) bulk_result (
-        .wr_clk(clk_sdram), .wr_rst(rst_sdram), .wr_en(result_wr_en), .wr_data(result_wr_data),
+        .wr_clk(clk_sdram), .wr_rst(rst_bulk_agent), .wr_en(result_wr_en), .wr_data(result_wr_data),
         .wr_full(result_wr_full),
-        .rd_clk(clk_eth_tx), .rd_rst(rst_eth_tx), .rd_en(result_rd_en), .rd_data(result_rd_data),
+        .rd_clk(clk_eth_tx), .rd_rst(rst_sdram_port), .rd_en(result_rd_en), .rd_data(result_rd_data),
         .rd_empty(result_rd_empty));
 
     eth_bulk_agent bulk_agent (
-        .clk(clk_sdram), .rst(rst_sdram), .peer_reset(eth_reset_sdram),
+        .clk(clk_sdram), .rst(rst_bulk_agent), .peer_reset(eth_reset_sdram),
         .transfer_open(transfer_open), .transfer_number(transfer_number),
         .command_rd_en(command_rd_en), .command_rd_data(command_rd_data), .command_rd_empty(command_rd_empty),
         .result_wr_en(result_wr_en), .result_wr_data(result_wr_data), .result_wr_full(result_wr_full),
@@ -252,11 +277,11 @@ module eth_host_link #(
         .mdio_in(mdio_in), .link_up(link_up));
 
     // SUPERVISOR SIGNALS
-    cdc_sync2 link_sync (.clk(clk_solver), .rst(rst_solver), .d(link_up), .q(phy_link_up));
+    cdc_sync2 link_sync (.clk(clk_solver), .rst(rst_solver_agent), .d(link_up), .q(phy_link_up));
 
     cdc_pulse activity (
-        .src_clk(clk_eth_tx), .src_rst(rst_eth_tx), .src_pulse(host_request),
-        .dst_clk(clk_solver), .dst_rst(rst_solver), .dst_pulse(host_activity));
+        .src_clk(clk_eth_tx), .src_rst(rst_solver_port), .src_pulse(host_request),
+        .dst_clk(clk_solver), .dst_rst(rst_solver_agent), .dst_pulse(host_activity));
 
     /* verilator lint_off UNUSEDSIGNAL */
     wire unused = &{1'b0, session_open};

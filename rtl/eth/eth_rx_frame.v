@@ -169,6 +169,7 @@ module eth_rx_frame #(
     wire        next_odd = advance ? !position[0] : position[0];
 
     integer     slot_index;
+    integer     descriptor_index;
 
     // The byte with the end marker stops the reads until the frame is decided.
     assign fifo_rd_en = (phase == P_FRAME) && !fifo_rd_empty && !(byte_valid && byte_end);
@@ -414,17 +415,11 @@ module eth_rx_frame #(
             end
             endcase
 
-            // DESCRIPTOR
+            // SLOT TAKEN
             // store_to is a one-cycle pulse, in the decide cycle.
             for (slot_index = 0; slot_index < 2; slot_index = slot_index + 1)
-                if (store_to[slot_index]) begin
-                    slot_full[slot_index]    <= 1'b1;
-                    kind_store[slot_index]   <= accept_arp ? KIND_ARP : to_reg_port ? KIND_REG : KIND_BULK;
-                    mac_store[slot_index]    <= source_mac;
-                    ip_store[slot_index]     <= source_ip;
-                    port_store[slot_index]   <= accept_arp ? 16'd0 : source_port;
-                    length_store[slot_index] <= accept_arp ? 16'd0 : udp_length - 16'd8;
-                end
+                if (store_to[slot_index])
+                    slot_full[slot_index] <= 1'b1;
         end
 
     // FRAME DATA
@@ -486,6 +481,18 @@ module eth_rx_frame #(
             if (at[39]) udp_length   <= word;
             if (at[41]) udp_checksum <= word;
         end
+
+        // DESCRIPTOR
+        // Enabled by the registered store_to alone, which the reset clears,
+        // so the wide slot words carry no reset term in their enables.
+        for (descriptor_index = 0; descriptor_index < 2; descriptor_index = descriptor_index + 1)
+            if (store_to[descriptor_index]) begin
+                kind_store[descriptor_index]   <= accept_arp ? KIND_ARP : to_reg_port ? KIND_REG : KIND_BULK;
+                mac_store[descriptor_index]    <= source_mac;
+                ip_store[descriptor_index]     <= source_ip;
+                port_store[descriptor_index]   <= accept_arp ? 16'd0 : source_port;
+                length_store[descriptor_index] <= accept_arp ? 16'd0 : udp_length - 16'd8;
+            end
 
         // CHECKSUM FOLDS
         case (phase)

@@ -66,16 +66,14 @@ module eth_unit #(
     output wire [15:0] rx_dropped_frames
 );
 
-    // RESETS
-    wire rst_eth_rx_unit;
-    wire rst_eth_tx_unit;
-    wire rst_solver_unit;
-    wire rst_sdram_unit;
+    // PAD RESETS
+    // The core takes its own copies per block, so only the pad registers
+    // are reset from these.
+    wire rst_pads_rx;
+    wire rst_pads_tx;
 
-    reset_local eth_rx_reset (.clk(clk_eth_rx), .rst_in(rst_eth_rx), .rst_out(rst_eth_rx_unit));
-    reset_local eth_tx_reset (.clk(clk_eth_tx), .rst_in(rst_eth_tx), .rst_out(rst_eth_tx_unit));
-    reset_local solver_reset (.clk(clk_solver), .rst_in(rst_solver), .rst_out(rst_solver_unit));
-    reset_local sdram_reset (.clk(clk_sdram), .rst_in(rst_sdram), .rst_out(rst_sdram_unit));
+    reset_local pads_rx_reset (.clk(clk_eth_rx), .rst_in(rst_eth_rx), .rst_out(rst_pads_rx));
+    reset_local pads_tx_reset (.clk(clk_eth_tx), .rst_in(rst_eth_tx), .rst_out(rst_pads_tx));
 
     // PADS
     wire [7:0] rx_data, tx_data;
@@ -83,9 +81,9 @@ module eth_unit #(
     wire       mdio_out, mdio_oe;
 
     eth_rgmii pads (
-        .clk_eth_rx(clk_eth_rx), .rst_eth_rx(rst_eth_rx_unit), .eth_rx_ctl(eth_rx_ctl), .eth_rxd(eth_rxd),
+        .clk_eth_rx(clk_eth_rx), .rst_eth_rx(rst_pads_rx), .eth_rx_ctl(eth_rx_ctl), .eth_rxd(eth_rxd),
         .rx_data(rx_data), .rx_valid(rx_valid), .rx_error(rx_error),
-        .clk_eth_tx(clk_eth_tx), .clk_eth_tx90(clk_eth_tx90), .rst_eth_tx(rst_eth_tx_unit),
+        .clk_eth_tx(clk_eth_tx), .clk_eth_tx90(clk_eth_tx90), .rst_eth_tx(rst_pads_tx),
         .tx_data(tx_data), .tx_valid(tx_valid),
         .eth_txc(eth_txc), .eth_tx_ctl(eth_tx_ctl), .eth_txd(eth_txd));
 
@@ -96,16 +94,16 @@ module eth_unit #(
                     .BULK_PORT(BULK_PORT), .PHY_ADDRESS(PHY_ADDRESS),
                     .PHY_RESET_CYCLES(PHY_RESET_CYCLES), .PHY_START_CYCLES(PHY_START_CYCLES),
                     .POLL_CYCLES(POLL_CYCLES), .REPLY_TIMEOUT(REPLY_TIMEOUT)) core (
-        .clk_eth_rx(clk_eth_rx), .rst_eth_rx(rst_eth_rx_unit),
+        .clk_eth_rx(clk_eth_rx), .rst_eth_rx(rst_eth_rx),
         .rx_data(rx_data), .rx_valid(rx_valid), .rx_error(rx_error),
-        .clk_eth_tx(clk_eth_tx), .rst_eth_tx(rst_eth_tx_unit), .rst_phy(rst_phy),
+        .clk_eth_tx(clk_eth_tx), .rst_eth_tx(rst_eth_tx), .rst_phy(rst_phy),
         .tx_data(tx_data), .tx_valid(tx_valid),
         .eth_rst_n(eth_rst_n), .eth_mdc(eth_mdc), .mdio_out(mdio_out), .mdio_oe(mdio_oe),
         .mdio_in(eth_mdio),
-        .clk_solver(clk_solver), .rst_solver(rst_solver_unit),
+        .clk_solver(clk_solver), .rst_solver(rst_solver),
         .reg_req(reg_req), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
         .reg_rdata(reg_rdata), .reg_ack(reg_ack), .host_activity(host_activity), .phy_link_up(phy_link_up),
-        .clk_sdram(clk_sdram), .rst_sdram(rst_sdram_unit),
+        .clk_sdram(clk_sdram), .rst_sdram(rst_sdram),
         .sdram_reg_req(sdram_reg_req), .sdram_reg_write(sdram_reg_write), .sdram_reg_addr(sdram_reg_addr),
         .sdram_reg_wdata(sdram_reg_wdata), .sdram_reg_rdata(sdram_reg_rdata), .sdram_reg_ack(sdram_reg_ack),
         .bulk_ready(bulk_ready), .bulk_req(bulk_req), .bulk_write(bulk_write), .bulk_addr(bulk_addr),

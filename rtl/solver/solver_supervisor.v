@@ -9,6 +9,7 @@ module solver_supervisor (
     input             rx_link_up,
     input      [1:0]  hb_ok,
     input             phy_link_up,     // from another domain
+    input             host_activity,   // a register-port request of either session
     input             pll_locked,      // asynchronous
     input             overrun,
     input             config_fault,
@@ -51,11 +52,12 @@ module solver_supervisor (
     // HOST TIMER
     reg [31:0] host_timeout;
     reg [31:0] host_idle;
-    wire       host_lost = host_idle >= host_timeout && !reg_req;
+    wire       host_request = reg_req || host_activity;
+    wire       host_lost = host_idle >= host_timeout && !host_request;
     always @(posedge clk) begin
         if (rst)
             host_idle <= 32'd0;
-        else if (reg_req)
+        else if (host_request)
             host_idle <= 32'd0;
         else if (microsecond && host_idle != 32'hFFFFFFFF)
             host_idle <= host_idle + 32'd1;

@@ -360,6 +360,7 @@ module mirabilite_top (
         .rx_link_up    (rx_link_up),
         .hb_ok         (hb_ok),
         .phy_link_up   (phy_link_up),
+        .host_activity (host_activity),
         .pll_locked    (pll_sys_lock & pll_eth_lock),
         .fault_latched (fault_latched),
         .outputs_safe  (outputs_safe),
@@ -619,7 +620,7 @@ module mirabilite_top (
 
     // STATUS NOT YET CONSUMED
     /* verilator lint_off UNUSED */
-    wire unused = &{1'b0, host_activity, rx_bad_frames, rx_dropped_frames, step_phase, sample_strobe,
+    wire unused = &{1'b0, rx_bad_frames, rx_dropped_frames, step_phase, sample_strobe,
                     sample_index, load_error, library_valid, engine_overrun, fault_latched};
     /* verilator lint_on UNUSED */
 

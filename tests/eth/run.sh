@@ -52,6 +52,26 @@ else
     status=1
 fi
 
+# RECEIVE MAC
+# mac_bench NAME FILE: random frames into FILE, standing in for rtl/eth/eth_mac_rx.v.
+mac_bench() {
+    iverilog -g2005 -o "$out/$1.vvp" "$root/tests/eth/tb_mac_rx.v" "$2" "$root/rtl/eth/eth_crc32.v" \
+        > "$out/$1.build.log" 2>&1 || { cat "$out/$1.build.log"; return 2; }
+    timeout 300 vvp -n "$out/$1.vvp" > "$out/$1.log" 2>&1
+    if grep -q "^PASS tb_mac_rx" "$out/$1.log" && ! grep -q "^FAIL" "$out/$1.log"; then
+        return 0
+    fi
+    return 1
+}
+
+if mac_bench tb_mac_rx "$root/rtl/eth/eth_mac_rx.v"; then
+    echo "PASS tb_mac_rx ($(grep -m1 "frames," "$out/tb_mac_rx.log"))"
+else
+    grep "FAIL" "$out/tb_mac_rx.log" | head -5
+    echo "FAIL tb_mac_rx"
+    status=1
+fi
+
 # SEEDED FAULTS
 # plant NAME FILE SED_SCRIPT MESSAGE: the copy must fail with MESSAGE.
 plant() {
@@ -86,4 +106,18 @@ plant bulk_tag_fault eth_engine.v \
 # stalled reader case must be caught.
 plant refused_last_byte eth_mac_rx.v \
     's/wire frame_good   = !damaged \&\& !byte_refused \&\&/wire frame_good   = !damaged \&\&/' "refused by the receive FIFO was kept"
+
+# The same fault must fail the receive MAC's own bench.
+if [ -f "$out/refused_last_byte.v" ]; then
+    mac_bench tb_mac_rx_refused_last_byte "$out/refused_last_byte.v"
+    result=$?
+else
+    result=2
+fi
+if [ $result -eq 1 ] && grep -q "refused byte passed as good" "$out/tb_mac_rx_refused_last_byte.log"; then
+    echo "PASS seeded fault refused_last_byte caught by tb_mac_rx: $(grep -m1 "^FAIL tb_mac_rx" "$out/tb_mac_rx_refused_last_byte.log")"
+else
+    echo "FAIL seeded fault refused_last_byte not caught by tb_mac_rx"
+    status=1
+fi
 exit $status

@@ -302,11 +302,17 @@ initial begin
         refused_bytes = 0;
         stall_from    = phy_write + 8 + frame_length + 4 - left;
         transmit_frame;
+        // The read enable is forced and released between edges of the
+        // reader's clock. At an edge the parser and the FIFO could otherwise
+        // sample it on different sides of the change, and the parser would
+        // take the head byte twice.
         while (phy_read <= stall_from) @(negedge eth_rxc);
+        @(negedge clk_eth_tx);
         force dut.core.parser.fifo_rd_en = 1'b0;
         while (phy_read < phy_write) @(negedge eth_rxc);
         repeat (4) @(posedge clk_eth_tx);
         if (dut.core.rx_crossing.rd_en !== 1'b0) fail("receive FIFO read during the stall");
+        @(negedge clk_eth_tx);
         release dut.core.parser.fifo_rd_en;
         wait_reply(30000);
         if (refused_bytes == 0) begin

@@ -77,13 +77,11 @@ or working tree and the run record they come from.
 | Release checks not yet run | a bitstream and a four-seed route that meets timing on the routed design | |
 | Line coverage | 89.7% of the RTL's lines (5,911 of 6,589) over the short, fault and 50 Hz fault scenarios, below the 90% bar by 20 lines; the 50 Hz case takes the fine-rotation table from 49% to 59%, and no scenario drives the digital inputs | `runs/release-checks-03.md` on the working tree on 6ec61b2, `runs/release-checks-02.md` |
 | Accuracy of the 50 Hz case | with each run deciding its own zeros the 50 Hz reference case misses the 0.5% bar (54.37% at node 85, step 3,372), because pole 1's zero lies within 0.1% of a step of a tick and the fixed and double runs decide it a step apart; with shared zeros 0.362% | `runs/release-checks-03.md` on the working tree on 6ec61b2 |
-| Host time-out | the supervisor restarts its host timer only on requests to the solver core's blocks 0x0, 0x1 and 0x3, and `host_activity` is left unconnected, so a host that uses only the SDRAM session for longer than `HOST_TIMEOUT` is declared lost (listed miss) | solver core chapter, Host loss; `runs/tb-loss-01.md` |
 | Element-current latency | an element current meets the 50 us bar only if its engine publishes it by step cycle 1,680, which the case compiler does not check; the reference case publishes by cycle 1,451 | analog I/O chapter, Latency budget |
 | Case start | the image starts a case itself, with case step 0 at the tick that flips the initial state in; the waiting steps solve on whichever bank was active at START with the static sources injected, so after an END and a new START, or in a case with static sources, the output stages hold the last waiting step's envelope until step 0's V bus, which no test covers | solver chapter, Case start; `doc/spec/testbench.rst` |
 | Accuracy against an EMT run | missed: S1.a and S1.b of the reference case at 1.40 and 1.11 times the limit after the zeros, and two of the six tail circuits at 1.89 and 1.40, because the tail's real part falls over 16 steps; ending it at the zero, a change of the compensation unit, meets the limit on a scratch copy of the model | `make emt` and `make unit-model` on the working tree of 6ec61b2, analog I/O chapter |
 | Thirteenth lane | not built or closed | |
 | Interface budgets | SDRAM and RGMII budgets rest on assumed figures, not checked against a routed, pinned design | SDRAM and host link chapters |
-| Host link stalled receive FIFO | the bench's stalled-FIFO cases fail since the reset change and the planted refused-last-byte fault is no longer caught; cause not yet found; listed in `tests/known_misses/eth.txt` | `make unit-eth` on cf3664d |
 | Engine reset mutant | M006 (first engine stage valid out of reset) survives the engine bench since the registered reset copies; listed in `tests/known_misses/mutants.txt` | `make mutants` |
 | Units out of context | the engines (103.2 MHz) and the demodulator (105.9 to 110.0 MHz) keep under a third of headroom over 100 MHz | `runs/ooc-units.md` |
 

@@ -332,11 +332,14 @@ that the SDRAM side refuses is in the SDRAM chapter, "Matrix loader".
        follow the supervisor alone
 
 The host may stop the case (``RUN`` clear) at any point of the wait, and the
-load is asked for again when ``RUN`` is set. If ``CASE`` bit 0 stays clear
-for more than a few load times while bit 2 (standby tagged) is set, the
-load was refused, and 0xC008 and 0xC009 give the count and the cause. The
-case must then be ended (``RUN`` clear and ``CASE_CONTROL`` bit 1), the
-library rewritten and the sequence taken up at order 2.
+load is asked for again when ``RUN`` is set. A load that the SDRAM side
+refuses, or that an SDRAM-domain reset cuts, is a configuration fault at any
+time: ``FAULT_LATCH`` (0x0011) bit 7 and bit 31 are set in the cycle after
+``load_error``, the outputs are safe, and ``CASE`` bit 0 stays clear in the
+wait. 0xC008 and 0xC009 give the count and the cause. The case must then be
+ended (``RUN`` clear and ``CASE_CONTROL`` bit 1), the library rewritten and
+the sequence taken up at order 2. The ``REARM`` of order 6 clears the
+fault.
 
 Data formats
 ------------

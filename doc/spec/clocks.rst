@@ -142,9 +142,13 @@ Domain           Units with their own copy
                  sequencing, injection assembler, compensation unit, each row
                  group of lanes with its rounders, lane readout, engine sequencer,
                  each engine core, output stages, demodulator, register decode,
-                 heartbeat monitors, the solver side of the SDRAM subsystem, of
-                 each link and of the host link
-``clk_sdram``    SDRAM subsystem, the SDRAM side of the host link
+                 heartbeat monitors, the loader writer and the capture record
+                 of the SDRAM subsystem, the solver side of each link and of the
+                 host link
+``clk_sdram``    each block of the SDRAM subsystem (controller, arbiter, loader
+                 reader, capture writer, bulk port, register block, pads, the
+                 SDRAM side of the loader and of the capture crossing), the
+                 SDRAM side of the host link
 ``sclk_tx``      each output link
 ``clk_eth_tx``   host link transmit side
 ``clk_eth_rx``   host link receive side
@@ -225,6 +229,10 @@ phase tracker              held step number, phase and ``PHASE_STEP``,   loaded 
 output stage               sample word                                   written to the FIFO only with ``sample_we``
 capture record             status and voltage snapshot                   loaded at the start of every record and read
                                                                          only while it is sent
+loader reader              word group and held group, FIFO word, piece   a group is shifted in whole before it is held,
+                           address and length                            held entries and the FIFO word leave only with
+                                                                         their count or write enable, and the piece is
+                                                                         reloaded every cycle and offered a cycle later
 register-bus sequencers    request fields, reply words, bus address      loaded in the states that use them
                            and data, store addresses and data
 host-link controller       frame fields, request and reply words,        loaded in the states that use them, or every

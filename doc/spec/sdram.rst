@@ -202,7 +202,7 @@ The overheads while capture runs are:
 
 That predicts 92.6% and 400 µs at 120 nodes. The testbench measures the time
 from ``load_req`` to ``load_done`` (``make unit-sdram``, working tree on
-a2255c6). Both sizes also load within the specification's half millisecond.
+0115f8d, with the registered port select). Both sizes also load within the specification's half millisecond.
 
 .. list-table::
    :header-rows: 1
@@ -213,7 +213,7 @@ a2255c6). Both sizes also load within the specification's half millisecond.
      - Limit
    * - 120
      - 394.7 µs (93.9%)
-     - 395.6 µs
+     - 395.7 µs
      - 529 µs
    * - 126
      - 431.1 µs (93.8%)
@@ -223,9 +223,22 @@ a2255c6). Both sizes also load within the specification's half millisecond.
 Arbiter
 -------
 
-The arbiter is a fixed-priority multiplexer: capture, then the loader, then
-bulk. Refresh sits above all three inside the controller. Each client offers a
-registered piece and holds it until taken. Because the loader always has a
+The arbiter is a fixed-priority choice: capture, then the loader, then bulk.
+Refresh sits above all three inside the controller. Each client offers a
+registered piece and holds it until taken.
+
+The winner among the clients that ask is registered in every cycle, and the
+address, length, direction and port of the request are selected by that
+register, so the clients' valid bits stay off the address path into the
+controller. A piece is passed on only while the registered winner is still the
+highest client asking, which keeps the order exact. When the winner changes
+while the controller waits at its arbitration point, the piece is taken one
+cycle later than a combinational choice would take it. After every take the
+controller is busy for at least three cycles, which is longer than the
+register needs to settle, so pieces that follow each other lose nothing and
+the load times above are unchanged.
+
+Because the loader always has a
 piece ready while a load runs (its buffer drains faster than the SDRAM fills
 it), bulk transfers wait for the whole load, about 0.4 ms. The Ethernet unit
 must tolerate that wait. Capture waits at most one piece and one refresh,
@@ -300,10 +313,15 @@ start word:
   the refused slot;
 * ``load_error`` is high for one cycle and ``load_busy`` falls with it;
 * 0xC008 counts the load as failed and 0xC009 gives its cause, slot and pole
-  set until the next refusal or an SDRAM-domain reset.
+  set until the next refusal or an SDRAM-domain reset;
+* the supervisor latches a configuration fault (``FAULT_LATCH`` bit 7), so
+  ``fault_latched`` is asserted and the outputs go to their safe state until
+  the host re-arms them.
 
-What the breaker logic then does (no flip, and no supervisor fault) is in the
-solver chapter, "Flips and loads".
+Every ``load_error`` raises this fault, including a load cut by an
+SDRAM-domain reset, because the library is then invalid and the state that
+was loading cannot flip in. The breaker logic itself does not take
+``load_error`` and keeps its tag (solver chapter, "Flips and loads").
 
 .. list-table:: Load request and status
    :header-rows: 1
@@ -321,7 +339,8 @@ solver chapter, "Flips and loads".
      - one cycle when the standby bank holds the whole slot
    * - ``load_error``
      - one cycle when a load ends without its data (invalid library, bad
-       header, count mismatch, SDRAM-domain reset)
+       header, count mismatch, SDRAM-domain reset), a configuration fault of
+       the supervisor
    * - ``load_abort``
      - one cycle, cuts a load in progress and clears ``standby_valid``
    * - ``bank_flip``
@@ -519,6 +538,23 @@ address with 0.
 Resets and crossings
 --------------------
 
+Every block of the unit takes its own copy of its domain reset
+(``reset_local``), so no reset net spans the unit:
+
+* in ``sdram_domain`` the controller, the arbiter, the loader reader, the
+  capture writer, the bulk port and the register block;
+* in ``sdram_subsystem`` the pad registers, the SDRAM side of the loader
+  crossing (with the copy that shows an SDRAM reset to the solver side), the
+  SDRAM side of the capture crossing, and the 0xC009 register with the
+  case-running synchronizer;
+* on ``clk_solver`` the loader writer with the solver side of the loader
+  crossing, and the capture record with the solver side of the capture
+  crossing.
+
+Each copy is taken from the domain reset, so every block leaves reset on the
+second edge after it falls, as in the clocks chapter, and the effects below
+hold for the unit as a whole.
+
 .. list-table::
    :header-rows: 1
 
@@ -568,29 +604,47 @@ Verification
 testbenches in Icarus and checks that each seeded fault in its table is
 caught (tRCD one cycle short, refresh every 10 µs, READ to WRITE two cycles
 short, a wrong lane boundary in the loader, a pole-set stride one group
-long, pole sets past the slot end accepted). ``flow/ooc_sdram.sh`` places
+long, pole sets past the slot end accepted, a loader piece taken while
+capture asks, a load request taken in the first cycle after a solver-domain
+reset). ``flow/ooc_sdram.sh`` places
 and routes the ``clk_sdram`` logic out of context at 133 MHz, without the
 pads.
 
-.. list-table:: Out-of-context results, ``SEED=n flow/ooc_sdram.sh``
+.. list-table:: Out-of-context Fmax, ``SEED=n flow/ooc_sdram.sh`` (MHz)
    :header-rows: 1
 
-   * - Seed
-     - 1
-     - 2
-     - 3
-     - 4
-   * - Fmax (MHz)
-     - 136.2
-     - 147.0
-     - 138.6
-     - 149.6
+   * - Tree
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+   * - 0115f8d, one reset copy, combinational port select
+     - 139.0
+     - 145.0
+     - 139.2
+     - 144.3
+   * - a copy per block and a registered port select
+     - 142.4
+     - 140.4
+     - 138.2
+     - 143.1
+   * - the same, with the loader reader's data registers without a reset
+     - 131.7 (missed)
+     - 145.1
+     - 143.8
+     - 148.3
 
-The ``clk_sdram`` logic takes 2,565 LUT4 and carry cells, 1,277 flip-flops,
-16 RAM cells of distributed memory and one EBR. The whole unit with both
-domains and the crossings synthesizes to 2,706 LUT4, 433 CCU2C,
-36 ``TRELLIS_DPR16X4``, 2,507 flip-flops, one EBR and no multiplier. The pad
-registers pack into 39 IOLOGIC tiles on a trial placement of the right banks.
+The last row is the present design. Seed 1 misses 133 MHz by 0.07 ns on a
+path from the controller's column decision through ``wr_take`` into the
+capture writer's drain enables, 1.85 ns of logic and 5.74 ns of routing. The
+out-of-context run keeps the unit compact, so it shows little of the reset
+fan-out that limits the full image, and its spread between seeds is larger
+than the change. The script keeps the reset copies as ``flow/synth.sh``
+does.
+
+The ``clk_sdram`` logic takes 2,694 LUT4 and carry cells, 1,325 flip-flops,
+16 RAM cells of distributed memory and one EBR. The pad registers pack into
+39 IOLOGIC tiles on a trial placement of the right banks.
 
 .. list-table::
    :header-rows: 1
@@ -602,7 +656,8 @@ registers pack into 39 IOLOGIC tiles on a trial placement of the right banks.
        with the SDRAM model checking tRCD, tRP, tRAS, tRC, tRFC, tWR, tRRD,
        tMRD, the refresh rate (never more than eight behind 7.8125 µs), CAS
        latency 2 against the clock period, setup and hold at its pins, and bus
-       contention
+       contention, and at every take that no refresh is due and no higher
+       client asks
    * - ``tb_sdram_subsystem``
      - slot loads at 120, 126 and 37 nodes compared word for word, every
        port-matrix entry checked for its address and load order in pole sets
@@ -616,8 +671,8 @@ registers pack into 39 IOLOGIC tiles on a trial placement of the right banks.
        loaded whole), the last of seven pole sets at 120 nodes, the same
        header naming an eighth set refused for its eighth and its first set
        with nothing written and 0xC008 and 0xC009 read, refused and accepted
-       library writes, the capture ring content, and bulk reads of records
-       being written
+       library writes, the capture ring content, bulk reads of records
+       being written, and the arbiter's order at every take
 
 The SDRAM model folds the upper address bits into 4 M words, and the tests
 keep their regions apart in that space.

@@ -769,15 +769,14 @@ Flips and loads
   invalid library, a bad header field, or pole sets past the slot end, SDRAM
   chapter, "Matrix loader") or cut by an SDRAM-domain reset. The breaker
   logic has no ``load_error`` input. It keeps its own tag (``CASE`` bit 2 and
-  the tagged slot stay set), asks for no other load while the target is
-  unchanged, and raises no fault, so ``FAULT_LATCH`` bit 7 stays clear. In
+  the tagged slot stay set) and asks for no other load while the target is
+  unchanged. The supervisor takes ``load_error`` as a configuration fault
+  (SDRAM chapter, "Matrix loader"), so ``FAULT_LATCH`` bit 7 is set. In
   the wait of a case start the wait goes on, with ``CASE`` bit 1 set,
   ``STEP_NUMBER`` at 0 and the outputs safe. In a running case the active
   state stays in use, and a breaker that parts meanwhile conducts on and is
   counted in ``CONDUCT_ON``. A host stop drops the tag, and ``RUN`` asks for
-  the same load again. The host reads the refusal in 0xC008 and 0xC009. The
-  configuration fault that the bank-ownership rules give a load from an
-  invalid library is not built.
+  the same load again. The host reads the refusal in 0xC008 and 0xC009.
 
 Case start
 ~~~~~~~~~~
@@ -1034,7 +1033,8 @@ Supervisor
      - engine not at ``END`` at a tick (event)
    * - 7
      - configuration
-     - no slot for the target, or a held pole without a position (event)
+     - no slot for the target, a held pole without a position, or
+       ``load_error`` from the loader (event)
    * - 8
      - reset
      - ``clk_solver`` reset (event)

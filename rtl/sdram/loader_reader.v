@@ -159,6 +159,25 @@ module loader_reader (
     wire         start_cmd  = cmd_valid || cmd_pending;
     wire [11:0]  start_data = cmd_pending ? cmd_held : cmd_data;
 
+    // DATA WITHOUT A RESET
+    // A group is shifted in whole before it is held, the held entries and
+    // the FIFO word leave only with their count or write enable, and the
+    // piece is reloaded every cycle and offered only a cycle later.
+    always @(posedge clk) begin
+        load_addr <= {2'b00, slot, read_word[15:0]};
+        load_len  <= (state == S_HEADER) ? 7'd4 : piece;
+        if (unpack_take)
+            group <= {buffer_out, group[143:16]};
+        if (group_words == 4'd9 && hold_free)
+            hold <= group;
+        if (control_pending) begin
+            if (!fifo_wr_full)
+                fifo_wr_data <= control_word;
+        end else if (emit) begin
+            fifo_wr_data <= {entry_kind, entry_data};
+        end
+    end
+
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             state            <= S_IDLE;
@@ -193,9 +212,7 @@ module loader_reader (
             buffer_tail      <= 9'd0;
             buffer_count     <= 10'd0;
             buffer_out_valid <= 1'b0;
-            group            <= 144'd0;
             group_words      <= 4'd0;
-            hold             <= 144'd0;
             hold_left        <= 3'd0;
             hold_entry       <= 2'd0;
             group_index      <= 14'd0;
@@ -205,20 +222,15 @@ module loader_reader (
             control_pending  <= 1'b0;
             control_word     <= 38'd0;
             fifo_wr_en       <= 1'b0;
-            fifo_wr_data     <= 38'd0;
             loads_done       <= 16'd0;
             loads_failed     <= 16'd0;
             load_offer       <= 1'b0;
             taken            <= 1'b0;
-            load_addr        <= 24'd0;
-            load_len         <= 7'd0;
         end else begin
             fifo_wr_en <= 1'b0;
 
             load_offer <= offer_now && !load_take && !taken;
             taken      <= load_take;
-            load_addr  <= {2'b00, slot, read_word[15:0]};
-            load_len   <= (state == S_HEADER) ? 7'd4 : piece;
 
             // read requests and returns
             in_flight <= in_flight + (taken ? {3'd0, load_len} : 10'd0) - {9'd0, load_rd_valid};
@@ -240,10 +252,7 @@ module loader_reader (
             // assemble groups of nine words
             // a full group moves to the hold register in the same cycle as the
             // next word arrives, so unpacking keeps up with one word a cycle
-            if (unpack_take)
-                group <= {buffer_out, group[143:16]};
             if (group_words == 4'd9 && hold_free) begin
-                hold        <= group;
                 hold_left   <= 3'd4;
                 hold_entry  <= 2'd0;
                 group_words <= unpack_take ? 4'd1 : 4'd0;
@@ -259,12 +268,10 @@ module loader_reader (
             if (control_pending) begin
                 if (!fifo_wr_full) begin
                     fifo_wr_en      <= 1'b1;
-                    fifo_wr_data    <= control_word;
                     control_pending <= 1'b0;
                 end
             end else if (emit) begin
                 fifo_wr_en   <= entry_real;
-                fifo_wr_data <= {entry_kind, entry_data};
                 hold_entry   <= hold_entry + 2'd1;
                 hold_left    <= hold_left - 3'd1;
                 if (entry_real)

@@ -1,5 +1,8 @@
 // Fixed-priority choice of the next SDRAM piece: capture, then loader, then bulk.
 module sdram_arbiter (
+    input         clk,
+    input         rst,
+
     // capture writes
     input         cap_valid,
     input  [23:0] cap_addr,
@@ -43,16 +46,38 @@ module sdram_arbiter (
     localparam [1:0] PORT_LOADER  = 2'd1;
     localparam [1:0] PORT_BULK    = 2'd2;
 
-    // REQUEST
-    assign req_valid = cap_valid || load_valid || bulk_valid;
-    assign req_port  = cap_valid ? PORT_CAPTURE : load_valid ? PORT_LOADER : PORT_BULK;
-    assign req_write = cap_valid ? 1'b1 : load_valid ? 1'b0 : bulk_write;
-    assign req_addr  = cap_valid ? cap_addr : load_valid ? load_addr : bulk_addr;
-    assign req_len   = cap_valid ? cap_len : load_valid ? load_len : bulk_len;
+    // PORT SELECT
+    // The winner is registered, so the request fields are chosen by a flop
+    // and not by the ports' valid bits. A request is passed on only while
+    // the registered winner is still the highest port asking, which keeps the
+    // order exact and costs one cycle when the winner changes at an idle
+    // controller.
+    reg  [2:0] select;                  // one-hot: bulk, loader, capture
 
-    assign cap_take  = req_take && (req_port == PORT_CAPTURE);
-    assign load_take = req_take && (req_port == PORT_LOADER);
-    assign bulk_take = req_take && (req_port == PORT_BULK);
+    always @(posedge clk or posedge rst)
+        if (rst)
+            select <= 3'b001;
+        else if (cap_valid)
+            select <= 3'b001;
+        else if (load_valid)
+            select <= 3'b010;
+        else if (bulk_valid)
+            select <= 3'b100;
+
+    // REQUEST
+    assign req_valid = (select[0] && cap_valid)
+                    || (select[1] && load_valid && !cap_valid)
+                    || (select[2] && bulk_valid && !cap_valid && !load_valid);
+    assign req_port  = select[2] ? PORT_BULK : select[1] ? PORT_LOADER : PORT_CAPTURE;
+    assign req_write = select[0] || (select[2] && bulk_write);
+    assign req_addr  = ({24{select[0]}} & cap_addr) | ({24{select[1]}} & load_addr)
+                     | ({24{select[2]}} & bulk_addr);
+    assign req_len   = ({7{select[0]}} & cap_len) | ({7{select[1]}} & load_len)
+                     | ({7{select[2]}} & bulk_len);
+
+    assign cap_take  = req_take && select[0];
+    assign load_take = req_take && select[1];
+    assign bulk_take = req_take && select[2];
 
     // WRITE DATA
     assign wr_data      = (cur_port == PORT_CAPTURE) ? cap_wr_data : bulk_wr_data;

@@ -3,7 +3,7 @@ module sdram_domain #(
     parameter INIT_CYCLES = 20000
 ) (
     input         clk,
-    input         rst,
+    input         rst,                 // domain reset, copied per block here
 
     // pads
     output        pad_cke,
@@ -53,6 +53,18 @@ module sdram_domain #(
     output        library_valid
 );
 
+    // RESETS
+    // Every block takes its own copy of the domain reset, so no reset net
+    // spans the unit and each copy is placed among its loads.
+    wire        rst_ctrl, rst_arbiter, rst_reader, rst_capture, rst_bulk, rst_regs;
+
+    reset_local ctrl_reset    (.clk(clk), .rst_in(rst), .rst_out(rst_ctrl));
+    reset_local arbiter_reset (.clk(clk), .rst_in(rst), .rst_out(rst_arbiter));
+    reset_local reader_reset  (.clk(clk), .rst_in(rst), .rst_out(rst_reader));
+    reset_local capture_reset (.clk(clk), .rst_in(rst), .rst_out(rst_capture));
+    reset_local bulk_reset    (.clk(clk), .rst_in(rst), .rst_out(rst_bulk));
+    reset_local regs_reset    (.clk(clk), .rst_in(rst), .rst_out(rst_regs));
+
     // CONTROLLER
     wire        req_valid, req_write, req_take, wr_take, rd_valid;
     wire [23:0] req_addr;
@@ -62,7 +74,7 @@ module sdram_domain #(
     wire        init_done, refresh_pulse;
 
     sdram_ctrl #(.INIT_CYCLES(INIT_CYCLES)) ctrl (
-        .clk(clk), .rst(rst),
+        .clk(clk), .rst(rst_ctrl),
         .req_valid(req_valid), .req_write(req_write), .req_addr(req_addr), .req_len(req_len),
         .req_port(req_port), .req_take(req_take), .cur_port(cur_port),
         .wr_take(wr_take), .wr_data(wr_data),
@@ -85,6 +97,7 @@ module sdram_domain #(
     wire [15:0] arb_bulk_wr_data;
 
     sdram_arbiter arbiter (
+        .clk(clk), .rst(rst_arbiter),
         .cap_valid(cap_valid), .cap_addr(cap_addr), .cap_len(cap_len), .cap_take(cap_take),
         .cap_wr_take(cap_wr_take), .cap_wr_data(cap_wr_data),
         .load_valid(load_valid), .load_addr(load_addr), .load_len(load_len), .load_take(load_take),
@@ -101,7 +114,7 @@ module sdram_domain #(
     wire [15:0] loads_done, loads_failed;
 
     loader_reader reader (
-        .clk(clk), .rst(rst), .library_valid(library_valid), .peer_reset(solver_cut),
+        .clk(clk), .rst(rst_reader), .library_valid(library_valid), .peer_reset(solver_cut),
         .cmd_valid(load_cmd_valid), .cmd_data(load_cmd_data),
         .load_valid(load_valid), .load_addr(load_addr), .load_len(load_len), .load_take(load_take),
         .load_rd_valid(load_rd_valid), .rd_data(rd_data),
@@ -115,7 +128,7 @@ module sdram_domain #(
     wire [15:0] records_dropped;
 
     capture_writer capture (
-        .clk(clk), .rst(rst),
+        .clk(clk), .rst(rst_capture),
         .fifo_rd_en(cap_fifo_rd_en), .fifo_rd_data(cap_fifo_rd_data), .fifo_rd_empty(cap_fifo_rd_empty),
         .cap_valid(cap_valid), .cap_addr(cap_addr), .cap_len(cap_len), .cap_take(cap_take),
         .cap_wr_take(cap_wr_take), .cap_wr_data(cap_wr_data),
@@ -126,7 +139,7 @@ module sdram_domain #(
     wire [15:0] bulk_refused;
 
     sdram_bulk bulk (
-        .clk(clk), .rst(rst), .ctrl_ready(init_done), .case_running(case_running),
+        .clk(clk), .rst(rst_bulk), .ctrl_ready(init_done), .case_running(case_running),
         .bulk_ready(bulk_ready), .bulk_req(bulk_req), .bulk_write(bulk_write), .bulk_addr(bulk_addr),
         .bulk_len(bulk_len), .bulk_ack(bulk_ack), .bulk_refuse(bulk_refuse),
         .bulk_wr_data(bulk_wr_data), .bulk_wr_take(bulk_wr_take),
@@ -138,7 +151,7 @@ module sdram_domain #(
 
     // REGISTERS
     sdram_regs regs (
-        .clk(clk), .rst(rst),
+        .clk(clk), .rst(rst_regs),
         .reg_req(reg_req), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
         .reg_rdata(reg_rdata), .reg_ack(reg_ack),
         .init_done(init_done), .case_running(case_running), .loader_busy(loader_busy),

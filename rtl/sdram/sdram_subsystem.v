@@ -91,11 +91,17 @@ module sdram_subsystem #(
 );
 
     // RESETS
-    wire        rst_sdram_unit;
-    wire        rst_solver_unit;
+    // Each block and each crossing side takes its own copy of its domain
+    // reset. The SDRAM domain's blocks take theirs inside sdram_domain.
+    wire        rst_phy, rst_loader_crossing, rst_capture_crossing, rst_registers;
+    wire        rst_writer, rst_record;
 
-    reset_local sdram_reset (.clk(clk_sdram), .rst_in(rst_sdram), .rst_out(rst_sdram_unit));
-    reset_local solver_reset (.clk(clk_solver), .rst_in(rst_solver), .rst_out(rst_solver_unit));
+    reset_local phy_reset              (.clk(clk_sdram),  .rst_in(rst_sdram),  .rst_out(rst_phy));
+    reset_local loader_crossing_reset  (.clk(clk_sdram),  .rst_in(rst_sdram),  .rst_out(rst_loader_crossing));
+    reset_local capture_crossing_reset (.clk(clk_sdram),  .rst_in(rst_sdram),  .rst_out(rst_capture_crossing));
+    reset_local registers_reset        (.clk(clk_sdram),  .rst_in(rst_sdram),  .rst_out(rst_registers));
+    reset_local writer_reset           (.clk(clk_solver), .rst_in(rst_solver), .rst_out(rst_writer));
+    reset_local record_reset           (.clk(clk_solver), .rst_in(rst_solver), .rst_out(rst_record));
 
     // PADS
     wire        pad_cke, pad_dq_oe;
@@ -105,7 +111,7 @@ module sdram_subsystem #(
     wire [15:0] pad_dq_out, pad_dq_in;
 
     sdram_phy phy (
-        .clk(clk_sdram), .clk_phase(clk_sdram_phase), .rst(rst_sdram_unit),
+        .clk(clk_sdram), .clk_phase(clk_sdram_phase), .rst(rst_phy),
         .pad_cke(pad_cke), .pad_cmd(pad_cmd), .pad_ba(pad_ba), .pad_a(pad_a),
         .pad_dq_out(pad_dq_out), .pad_dq_oe(pad_dq_oe), .pad_dq_in(pad_dq_in),
         .sdram_clk(sdram_clk), .sdram_cke(sdram_cke), .sdram_cs_n(sdram_cs_n),
@@ -118,14 +124,14 @@ module sdram_subsystem #(
     // other side's reset from a registered copy beside it, which keeps the
     // path between the domains short.
     wire        crossing_cut;
-    wire        loader_solver_rst = rst_solver_unit | crossing_cut;
+    wire        loader_solver_rst = rst_writer | crossing_cut;
     wire        loader_solver_copy;
     wire        sdram_reset_copy;
     wire        solver_cut_sdram;
     wire        sdram_reset_solver;
 
     reset_local solver_cut_copy (.clk(clk_solver), .rst_in(loader_solver_rst), .rst_out(loader_solver_copy));
-    reset_local sdram_copy (.clk(clk_sdram), .rst_in(rst_sdram_unit), .rst_out(sdram_reset_copy));
+    reset_local sdram_copy (.clk(clk_sdram), .rst_in(rst_loader_crossing), .rst_out(sdram_reset_copy));
 
     reset_sync solver_cut_sync (.clk(clk_sdram), .rst_in(loader_solver_copy), .rst_out(solver_cut_sdram));
     reset_sync sdram_reset_seen (.clk(clk_solver), .rst_in(sdram_reset_copy), .rst_out(sdram_reset_solver));
@@ -134,8 +140,8 @@ module sdram_subsystem #(
     wire        library_valid_sdram;
     wire        case_running_sdram;
 
-    cdc_sync2 library_sync (.clk(clk_solver), .rst(rst_solver_unit), .d(library_valid_sdram), .q(library_valid));
-    cdc_sync2 running_sync (.clk(clk_sdram), .rst(rst_sdram_unit), .d(case_running), .q(case_running_sdram));
+    cdc_sync2 library_sync (.clk(clk_solver), .rst(rst_writer), .d(library_valid_sdram), .q(library_valid));
+    cdc_sync2 running_sync (.clk(clk_sdram), .rst(rst_registers), .d(case_running), .q(case_running_sdram));
 
     // LOADER CROSSING
     wire        cmd_valid, cmd_busy, cmd_dst_valid;
@@ -146,16 +152,16 @@ module sdram_subsystem #(
     cdc_handshake #(.WIDTH(12)) load_command (
         .src_clk(clk_solver), .src_rst(loader_solver_rst), .src_valid(cmd_valid), .src_data(cmd_data),
         .src_busy(cmd_busy),
-        .dst_clk(clk_sdram), .dst_rst(rst_sdram_unit), .dst_valid(cmd_dst_valid), .dst_data(cmd_dst_data));
+        .dst_clk(clk_sdram), .dst_rst(rst_loader_crossing), .dst_valid(cmd_dst_valid), .dst_data(cmd_dst_data));
 
     cdc_async_fifo #(.WIDTH(38), .DEPTH_LOG2(4)) load_data (
-        .wr_clk(clk_sdram), .wr_rst(rst_sdram_unit), .wr_en(load_wr_en), .wr_data(load_wr_data),
+        .wr_clk(clk_sdram), .wr_rst(rst_loader_crossing), .wr_en(load_wr_en), .wr_data(load_wr_data),
         .wr_full(load_wr_full),
         .rd_clk(clk_solver), .rd_rst(loader_solver_rst), .rd_en(load_rd_en), .rd_data(load_rd_data),
         .rd_empty(load_rd_empty));
 
     loader_writer writer (
-        .clk(clk_solver), .rst(rst_solver_unit), .peer_reset(sdram_reset_solver), .crossing_cut(crossing_cut),
+        .clk(clk_solver), .rst(rst_writer), .peer_reset(sdram_reset_solver), .crossing_cut(crossing_cut),
         .load_req(load_req), .load_slot(load_slot), .load_poleset(load_poleset), .load_abort(load_abort),
         .load_busy(load_busy), .load_done(load_done), .load_error(load_error),
         .standby_valid(standby_valid), .standby_slot(standby_slot), .bank_flip(bank_flip),
@@ -169,7 +175,7 @@ module sdram_subsystem #(
     wire [16:0] cap_wr_data, cap_rd_data;
 
     capture_record record (
-        .clk(clk_solver), .rst(rst_solver_unit),
+        .clk(clk_solver), .rst(rst_record),
         .step_tick(step_tick), .step_number(step_number),
         .vbus_valid(vbus_valid), .vbus_node(vbus_node), .vbus_v0(vbus_v0), .vbus_v1(vbus_v1),
         .breaker_state(breaker_state), .active_slot(active_slot), .arcing_set(arcing_set),
@@ -179,9 +185,9 @@ module sdram_subsystem #(
         .fifo_wr_en(cap_wr_en), .fifo_wr_data(cap_wr_data), .fifo_wr_full(cap_wr_full));
 
     cdc_async_fifo #(.WIDTH(17), .DEPTH_LOG2(5)) capture_data (
-        .wr_clk(clk_solver), .wr_rst(rst_solver_unit), .wr_en(cap_wr_en), .wr_data(cap_wr_data),
+        .wr_clk(clk_solver), .wr_rst(rst_record), .wr_en(cap_wr_en), .wr_data(cap_wr_data),
         .wr_full(cap_wr_full),
-        .rd_clk(clk_sdram), .rd_rst(rst_sdram_unit), .rd_en(cap_rd_en), .rd_data(cap_rd_data),
+        .rd_clk(clk_sdram), .rd_rst(rst_capture_crossing), .rd_en(cap_rd_en), .rd_data(cap_rd_data),
         .rd_empty(cap_rd_empty));
 
     // LOAD REFUSAL
@@ -196,8 +202,8 @@ module sdram_subsystem #(
     reg         request_seen;
     wire        refusal_word = load_wr_en && load_wr_data[37:32] == LOAD_ERROR && load_wr_data[18:16] != 3'd0;
 
-    always @(posedge clk_sdram or posedge rst_sdram)
-        if (rst_sdram) begin
+    always @(posedge clk_sdram or posedge rst_registers)
+        if (rst_registers) begin
             refusal       <= 32'd0;
             refusal_asked <= 1'b0;
             request_seen  <= 1'b0;
@@ -213,7 +219,7 @@ module sdram_subsystem #(
 
     // SDRAM DOMAIN
     sdram_domain #(.INIT_CYCLES(INIT_CYCLES)) core (
-        .clk(clk_sdram), .rst(rst_sdram_unit),
+        .clk(clk_sdram), .rst(rst_sdram),
         .pad_cke(pad_cke), .pad_cmd(pad_cmd), .pad_ba(pad_ba), .pad_a(pad_a),
         .pad_dq_out(pad_dq_out), .pad_dq_oe(pad_dq_oe), .pad_dq_in(pad_dq_in),
         .solver_cut(solver_cut_sdram), .load_cmd_valid(cmd_dst_valid), .load_cmd_data(cmd_dst_data),

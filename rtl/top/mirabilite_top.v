@@ -350,6 +350,7 @@ module mirabilite_top (
         .load_abort    (load_abort),
         .load_busy     (load_busy),
         .load_done     (load_done),
+        .load_error    (load_error),
         .standby_valid (standby_valid),
         .standby_slot  (standby_slot),
         .bank_flip     (bank_flip),
@@ -620,7 +621,7 @@ module mirabilite_top (
     // STATUS NOT YET CONSUMED
     /* verilator lint_off UNUSED */
     wire unused = &{1'b0, host_activity, rx_bad_frames, rx_dropped_frames, step_phase, sample_strobe,
-                    sample_index, load_error, library_valid, engine_overrun, fault_latched};
+                    sample_index, library_valid, engine_overrun, fault_latched};
     /* verilator lint_on UNUSED */
 
 endmodule

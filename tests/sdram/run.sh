@@ -87,6 +87,8 @@ refresh|sdram_ctrl.v|s/parameter REFRESH_CYCLES = 780, /parameter REFRESH_CYCLES
 turnaround|sdram_ctrl.v|s/turn_wait <= CAS_LATENCY\[3:0\] + 4'd1;/turn_wait <= CAS_LATENCY[3:0] - 4'd1;/|tb_sdram_ctrl|both ends
 lane_row|loader_writer.v|s/if (lane_row == 4'd9) begin/if (lane_row == 4'd10) begin/|tb_sdram_subsystem|coefficient
 stride|loader_reader.v|s/poleset_groups  <= poleset_entries\[11:2\] +/poleset_groups  <= 10'd1 + poleset_entries[11:2] +/|tb_sdram_subsystem|port-matrix writes ([1-9]
+priority|sdram_arbiter.v|s/(select\[1\] \&\& load_valid \&\& !cap_valid)/(select[1] \&\& load_valid)/|tb_sdram_ctrl|priority
+first_cycle|loader_writer.v|s/crossing_cut .. cmd_busy;/crossing_cut;/|tb_sdram_subsystem|first cycle after the solver reset
 layout|loader_reader.v|s/layout_ok <= sets_end <= SLOT_GROUPS;/layout_ok <= 1'b1;/|tb_sdram_subsystem|past the slot end not refused
 EOF
 

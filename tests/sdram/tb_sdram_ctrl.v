@@ -35,6 +35,7 @@ module tb_sdram_ctrl;
     reg  [15:0] cap_wr_data = 0, bulk_wr_data = 0;
 
     sdram_arbiter arbiter (
+        .clk(clk), .rst(rst),
         .cap_valid(cap_valid), .cap_addr(cap_addr), .cap_len(cap_len), .cap_take(cap_take),
         .cap_wr_take(cap_wr_take), .cap_wr_data(cap_wr_data),
         .load_valid(load_valid), .load_addr(load_addr), .load_len(load_len), .load_take(load_take),
@@ -158,12 +159,32 @@ module tb_sdram_ctrl;
                 bulk_addr <= piece_address(7'd32);
             end
         end
-        if (init_done && req_valid) begin
+        if (init_done && (cap_valid || load_valid || bulk_valid)) begin
             busy_cycles <= busy_cycles + 1;
             if (ctrl.issue_col)
                 data_cycles <= data_cycles + 1;
         end
     end
+
+    // PRIORITY
+    // Refresh comes first, then capture, loader and bulk. A piece is taken
+    // only with no refresh due and no higher port asking in that cycle.
+    integer contested = 0;
+
+    always @(posedge clk)
+        if (req_take) begin
+            if (ctrl.refresh_due != 4'd0) begin
+                errors = errors + 1;
+                $display("%0t priority: piece taken with a refresh due", $time);
+            end
+            if ((load_take && cap_valid) || (bulk_take && (cap_valid || load_valid))) begin
+                errors = errors + 1;
+                if (errors < 10)
+                    $display("%0t priority: port %0d taken ahead of a higher port", $time, req_port);
+            end
+            if ((cap_take && (load_valid || bulk_valid)) || (load_take && bulk_valid))
+                contested = contested + 1;
+        end
 
     // RUN
     initial begin
@@ -178,6 +199,11 @@ module tb_sdram_ctrl;
         repeat (20) @(posedge clk);
         $display("pieces %0d, reads checked %0d, refreshes %0d, column efficiency under load %0d%%",
                  pieces, checked, model.refresh_count, (100 * data_cycles) / busy_cycles);
+        $display("priority: %0d pieces taken over a lower port that was asking", contested);
+        if (contested < 100) begin
+            errors = errors + 1;
+            $display("too few contested pieces");
+        end
         if (checked < 1000) begin
             errors = errors + 1;
             $display("too few reads checked");

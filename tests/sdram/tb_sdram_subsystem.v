@@ -758,6 +758,18 @@ module tb_sdram_subsystem;
         $finish;
     end
 
+    // ARBITER PRIORITY
+    // Capture, loader and bulk pieces are taken in that order, never past a
+    // refresh that is due.
+    always @(posedge clk_sdram)
+        if (dut.core.req_take) begin
+            if (dut.core.ctrl.refresh_due != 4'd0)
+                fail("piece taken with a refresh due");
+            if ((dut.core.load_take && dut.core.cap_valid)
+                    || (dut.core.arb_bulk_take && (dut.core.cap_valid || dut.core.load_valid)))
+                fail("priority: piece taken ahead of a higher port");
+        end
+
     // LOADER CROSSING NEVER FULL OUTSIDE A RESET
     always @(posedge clk_sdram)
         if (dut.load_wr_full && !dut.solver_cut_sdram && !rst_sdram && !dut.load_data.wr_hold)

@@ -24,7 +24,7 @@ module tb_solver_core;
     wire        load_req, load_abort, bank_flip;
     wire [5:0]  load_slot;
     wire [3:0]  load_poleset;
-    reg         load_busy = 1'b0, load_done = 1'b0, standby_valid = 1'b0;
+    reg         load_busy = 1'b0, load_done = 1'b0, load_error = 1'b0, standby_valid = 1'b0;
     reg  [5:0]  standby_slot = 6'd0;
     reg         coef_we = 1'b0, pm_we = 1'b0;
     reg  [3:0]  coef_lane = 4'd0;
@@ -58,7 +58,7 @@ module tb_solver_core;
         .coef_we(coef_we), .coef_lane(coef_lane), .coef_addr(coef_addr), .coef_data(coef_data),
         .pm_we(pm_we), .pm_addr(pm_addr), .pm_data(pm_data),
         .load_req(load_req), .load_slot(load_slot), .load_poleset(load_poleset),
-        .load_abort(load_abort), .load_busy(load_busy), .load_done(load_done),
+        .load_abort(load_abort), .load_busy(load_busy), .load_done(load_done), .load_error(load_error),
         .standby_valid(standby_valid), .standby_slot(standby_slot), .bank_flip(bank_flip),
         .vbus_valid(vbus_valid), .vbus_node(vbus_node), .vbus_v0(vbus_v0), .vbus_v1(vbus_v1),
         .rx_link_up(rx_link_up), .hb_ok(hb_ok), .phy_link_up(phy_link_up), .pll_locked(pll_locked),
@@ -448,6 +448,19 @@ module tb_solver_core;
         check(fault_latched, "re-arm accepted during heartbeat loss");
         hb_ok <= 2'b11;
         register_write(16'h0012, 32'd1);
+
+        // REFUSED LOAD
+        repeat (2) @(posedge clk);
+        check(!fault_latched, "re-arm after the heartbeat loss refused");
+        @(posedge clk) load_error <= 1'b1;
+        @(posedge clk) load_error <= 1'b0;
+        repeat (2) @(posedge clk);
+        check(fault_latched && dout == 32'd0, "refused load not latched as a configuration fault");
+        register_read(16'h0011);
+        check(read_value[31] && read_value[7], "FAULT_LATCH configuration bit after a refused load");
+        register_write(16'h0012, 32'd1);
+        repeat (2) @(posedge clk);
+        check(!fault_latched, "re-arm refused after a refused load");
         repeat (3) @(posedge clk);
         check(!fault_latched && dout == 32'hA5A5_0F0F, "re-arm after heartbeat recovery");
 

@@ -45,7 +45,7 @@ unit-eth:
 	mkdir -p $(BUILD) && python3 tools/known_misses.py tests/known_misses/eth.txt -- sh -c 'BUILD_DIR=$(BUILD)/eth tests/eth/run.sh > $(BUILD)/eth.out 2>&1; status=$$?; cat $(BUILD)/eth.out; echo "$$(grep -c "^PASS" $(BUILD)/eth.out) passed, $$(grep -c "^FAIL" $(BUILD)/eth.out) failed"; exit $$status'
 
 unit-top:
-	BUILD_DIR=$(BUILD)/top tests/top/run.sh
+	BUILD_DIR=$(BUILD)/top python3 tools/known_misses.py tests/known_misses/top.txt -- tests/top/run.sh
 
 synth:
 	OUT=$(BUILD)/synth flow/synth.sh

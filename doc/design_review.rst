@@ -528,3 +528,134 @@ concrete case.
        equivalent), the compiler's set tests
        and ``make tb-short``, whose injections equal the model with the
        reference case's five sets and fail when the RTL ignores ``SETS``.
+
+Review of the register fabric and reset copies
+----------------------------------------------
+
+The pipelined register fabric (row A14) and the registered reset copy of each
+unit were read against the requirements, the interface chapter and the clocks
+chapter, and the cases below were worked through the design and then run. The
+checks are in ``tests/top/tb_top_bus.v``, which runs the whole image in Icarus
+with host requests sent as frames through the RGMII pins, so the solver
+sequencer's own acknowledge time-out (255 cycles) applies. It is part of
+``make unit-top``. Each check was seen to fail once on a copy of the RTL with
+the fault named in its row, and F7 fails on the design as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The program reads ``P[5]`` in 500 instructions from step cycle 3. A
+       ``P[5]`` write of engine 0 reaches the array at cycle 28 and is held
+       until cycle 504, so the sequencer times out and replies no-ack
+       (status 5), yet the write lands. The host's next access, a read of
+       ``ENGINE_START`` at cycle 405, arrives while the write is still
+       pending and is dropped, and the late acknowledge of the write would
+       be taken as the read's.
+     - high
+     - A ``P`` write that can't land at once is acknowledged and parked in a
+       64-place queue in the engine array, and parked writes land in order,
+       each in the first cycle in which no instruction reads its entry.
+       Reads and ``D`` writes wait until the queue is empty, but a program
+       write does not, so while the engines run a program write can take
+       effect before an earlier parked ``P`` write. The program reads ``P``
+       for at most 511 cycles of a step and the sequencer takes 13 cycles or
+       more an access, so at most 40 writes are ever parked.
+       The queue has no reset, so an acknowledged write still lands after a
+       solver-domain reset. The engine chapter's register map and the
+       interface chapter's acknowledge table still give a held acknowledge
+       for a ``P`` write and must follow this change.
+     - ``F1 P write held by the running program is acknowledged within the
+       sequencer's time-out``, ``F1 access after a held P write in the same
+       step gets its own acknowledge and data`` (both fail on the earlier
+       array), ``F1 held P write lands once the program no longer reads
+       the entry`` (fails when parked writes are dropped) and ``F1 P write
+       parked at a solver-domain reset still lands`` (fails on the earlier
+       array, which drops the pending write) pass.
+       ``tb_engine`` passes 12 of 12 cases, and ``run_mutants.sh`` catches
+       23 of its 24 faults, ``no_p_hold`` and ``stz_no_p_hold`` among them.
+       ``reset_keeps_stage1`` is missed with the earlier array as well
+       (the listed miss M006).
+   * - F2
+     - A solver-domain reset through block 0xF leaves ``NODE_SHIFT[5]``,
+       ``P[7]`` of engine 1, ``D[3]`` of engine 2 and program word 510 as
+       written, which the clocks chapter's effect of a solver-domain reset
+       did not say, so a host could take them as cleared.
+     - medium
+     - The clocks chapter lists the memories that keep their contents (the
+       engines' ``P``, ``D``, ``V`` and program, the assembler's
+       ``NODE_SHIFT`` and static source tables), which the host writes
+       again before it sets ``RUN``. The RTL is unchanged.
+     - ``F2 NODE_SHIFT, P, D and the program keep their values through a
+       solver-domain reset`` passes (fails when the reset clears one
+       ``NODE_SHIFT`` entry).
+   * - F3
+     - The links chapter said that after a solver-domain reset an output
+       link goes live with the first whole set after its ramp. The reset
+       latches a fault, so the link sends zero until ``REARM``, as the
+       clocks chapter says.
+     - low
+     - The links chapter now gives the ramp to zero and the wait for the
+       re-arm. The RTL is unchanged.
+     - ``F3 output link stays at zero after a solver-domain reset until
+       REARM`` passes (fails when the link ignores ``fault_latched``).
+   * - F4
+     - Block 0xF bit 5 holds the input link in reset (``rst_rx``, also the
+       receive CLKDIVF), which the clocks chapter's reset table gave as
+       having no request bit.
+     - low
+     - The table row of ``sclk_rx`` names ``rst_rx``, PLL_SYS and block 0xF
+       bit 5.
+     - ``F4 block 0xF bit 5 holds the input link in reset and no other
+       domain`` passes (fails when bit 5 is not wired to ``rst_rx``).
+   * - F5
+     - The interface chapter served "an access in the first cycle after the
+       reset" without saying which reset. An access presented in the first
+       cycle after ``rst_solver`` falls is lost, because the fabric's copy
+       falls two edges later. One in the first cycle after the copy falls is
+       acknowledged in cycle 7.
+     - low
+     - The interface chapter names the fabric's copy and says that the
+       sequencer leaves reset on the same edge, so it cannot present the
+       lost access.
+     - ``F5 access in the first cycle after rst_solver falls is lost`` and
+       ``F5 access in the first cycle after the fabric's reset copy falls is
+       served in 7 cycles`` pass (the first fails when the fabric takes
+       ``rst_solver`` itself).
+   * - F6
+     - The analog I/O chapter said the read-back of a register "written by
+       the same request" returns its old value. A bus access either reads
+       or writes, so the clause has no case, and a host could read it as a
+       read after a write of the same UDP request returning stale data.
+     - low
+     - The chapter now says that the pipeline sees a write a cycle later and
+       that a read issued once the write's acknowledge has arrived returns
+       the new value.
+     - ``F6 output stage GAIN read issued as its write is acknowledged
+       returns the new value`` passes (fails when the write is not taken).
+   * - F7
+     - ``SOLVE_SHIFT`` written while ``RUN`` is set, in the cycle the first
+       drain rounder starts: the rounders of one step use shifts 0 and 7.
+       ``PORT_SHIFT`` is taken in any cycle as well and feeds the
+       arcing-current rounder directly.
+     - medium
+     - None yet. Both registers are to be refused while ``RUN`` is set.
+     - ``F7 SOLVE_SHIFT write during RUN does not change the solve within
+       the step`` fails and is listed in ``tests/known_misses/top.txt``.
+       ``PORT_SHIFT`` needs an arcing pole and is not covered.
+   * - F8
+     - A host that goes silent for ``HOST_TIMEOUT`` (20 us in the bench)
+       latches the host fault. ``REARM`` as its first request afterwards must
+       not be blocked by the fault it clears, with the request now reaching
+       the supervisor three cycles after the sequencer.
+     - none
+     - Works as specified, since the supervisor masks the time-out in the
+       cycle of any request to its block.
+     - ``F8 REARM as the first request after a host time-out re-arms``
+       passes (fails when the mask is taken out).

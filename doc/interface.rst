@@ -258,8 +258,13 @@ is. Its unit executes it only if the reset comes after cycle 3, and no
 acknowledge from before the reset reaches the sequencer. The sequencer is
 reset with the fabric, so the access is ended neither by an acknowledge nor
 by the time-out, and the controller answers the request with port reset
-(host link chapter, "Resets"). An access in the first cycle after the reset
-is served with the latencies above.
+(host link chapter, "Resets"). The fabric and the sequencer each take their
+own copy of ``rst_solver``, which falls on the second edge after
+``rst_solver`` itself. The first cycle after the reset is the first cycle
+after the fabric's copy falls, and an access in it is served with the
+latencies above. An access presented while only ``rst_solver`` has fallen is
+lost without an acknowledge, which the sequencer cannot do because it leaves
+reset on the same edge as the fabric.
 
 ``tests/top/run.sh`` (``make unit-top``) checks these figures on the fabric
 with stand-in units and the reset control block: a write and a read back of

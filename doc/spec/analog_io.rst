@@ -118,15 +118,16 @@ together. As flip-flops every read was a 16:1 multiplexer per bit, and these
 were among the hottest nets in the router's congestion map.
 
 An asynchronous read returns the word as it was before a write in the same
-cycle, exactly as the flip-flops did, so the read-back of a register that is
-written by the same request is still its old value, and the pipeline sees a
-write from the cycle after it is made. Because the RAM cannot be reset, each
-file has a 16-bit written flag vector. The reset clears it, a write sets the
-word's flag, and a word whose flag is clear reads as zero, to the host and to
-the pipeline alike. The demodulator's 32 window counts need no flags of their
-own, since a count is read only while its window's ``fresh`` flag is clear,
-and only a count write clears it. The ``fresh`` flags stay in flip-flops
-because a step jump sets all 32 in one cycle.
+cycle, exactly as the flip-flops did, so the pipeline sees a write from the
+cycle after it is made. The host never sees the old value after a write,
+because a bus access either reads or writes, and a read issued once the
+write's acknowledge has arrived returns the new value. Because the RAM cannot
+be reset, each file has a 16-bit written flag vector. The reset clears it, a
+write sets the word's flag, and a word whose flag is clear reads as zero, to
+the host and to the pipeline alike. The demodulator's 32 window counts need no
+flags of their own, since a count is read only while its window's ``fresh``
+flag is clear, and only a count write clears it. The ``fresh`` flags stay in
+flip-flops because a step jump sets all 32 in one cycle.
 
 We synthesized each unit alone (``synth_ecp5 -nowidelut`` on the unit with
 ``io_phase`` and ``io_sine_rom``) and placed and routed it with

@@ -118,7 +118,7 @@ Domain           Reset             Lock source                     Request bit
 ``sclk_tx``      ``rst_sclk_tx``   PLL_SYS                         ``sclk_tx_reset_request``
 ``clk_eth_tx``   ``rst_eth_tx``    PLL_ETH                         ``eth_tx_reset_request``
 ``clk_eth_rx``   ``rst_eth_rx``    PLL_ETH                         ``eth_rx_reset_request``
-``sclk_rx``      input link        own loss-of-link detection      none
+``sclk_rx``      ``rst_rx``        PLL_SYS                         block 0xF bit 5
 ===============  ================  ==============================  =====================
 
 Reset distribution
@@ -240,9 +240,12 @@ Effect of one domain's reset
 
 ``clk_solver``
   Lanes, engines, scheduler, breaker logic, I/O stages and registers restart,
-  and the isolated outputs return to 0. The loader and capture FIFOs, both
-  output-sample FIFOs, the input-sample FIFO and the register-bus crossings
-  are reset with it. A load in progress is cut, its standby tag cleared, and
+  and the isolated outputs return to 0. Memories without a reset keep their
+  contents: the engines' ``P``, ``D``, ``V`` and program memories and the
+  injection assembler's ``NODE_SHIFT`` and static source tables. The host
+  writes them again, as far as the case needs, before it sets ``RUN``. The
+  loader and capture FIFOs, both output-sample FIFOs, the input-sample FIFO
+  and the register-bus crossings are reset with it. A load in progress is cut, its standby tag cleared, and
   it starts again. The output links stop receiving samples and ramp to zero
   from the last sample sent, in their own domain. The outputs stay at zero
   until the host re-arms them.

@@ -100,9 +100,10 @@ reset.
        frame.
    * - ``clk_solver``
      - The FIFO is reset, so the frames that follow carry no set and the
-       ramp runs from the last sent codes. Sets offered after the reset cross
-       the FIFO, and the link goes live with the first whole set after the
-       ramp.
+       ramp runs from the last sent codes to zero. The reset latches a fault
+       in the supervisor, so ``fault_latched`` stays high and the link sends
+       zero until the host re-arms the outputs. It goes live with the first
+       whole set after the re-arm.
      - The FIFO is reset. The watchdog restarts with the receive clock
        counted as stopped, so the receiver is held in reset until it sees the
        clock and then realigns.

@@ -176,7 +176,9 @@ module engine_array (
     reg  [31:0] req_wdata;
     reg  [1:0]  read_phase;
     reg         host_rd;
-    reg         host_p_we;
+    /* verilator lint_off PROCASSINIT */
+    reg         host_p_we = 1'b0;
+    /* verilator lint_on PROCASSINIT */
     reg         host_d_we;
     reg         host_map_we;
     reg  [31:0] stage_word [0:2];
@@ -192,31 +194,75 @@ module engine_array (
                               req_offset[1:0] != 2'd3;
     wire        map_hit     = req_area == AREA_CONTROL && req_offset[9:7] == 3'b010;
 
-    // The P write lands a cycle after its grant, when the issued word is in
+    // PARKED P WRITES
+    // The program can read one P entry for longer than the sequencer waits
+    // for an acknowledge, so a P write that can't land at once is
+    // acknowledged and parked. Parked writes land in order, each in the first
+    // cycle in which no instruction reads its entry, and a new write lands
+    // directly only when none is parked. Entries are read only while the
+    // program runs, at most 511 cycles of a step, and the sequencer takes at
+    // least 13 cycles an access, so no more than 40 writes are ever parked.
+    // The queue has no reset, so a write acknowledged before a solver-domain
+    // reset still lands.
+    localparam PARK_LOG2 = 6;
+
+    wire [35:0] req_p_data = {stage_word[0][17:0], req_wdata[17:0]};
+
+    reg  [46:0] park_word [0:(1 << PARK_LOG2) - 1];     // engine, entry, data
+    /* verilator lint_off PROCASSINIT */
+    reg  [PARK_LOG2:0] park_head = {(PARK_LOG2 + 1){1'b0}};
+    reg  [PARK_LOG2:0] park_tail = {(PARK_LOG2 + 1){1'b0}};
+    /* verilator lint_on PROCASSINIT */
+    reg  [1:0]  land_engine;
+    reg  [8:0]  land_entry;
+    reg  [35:0] land_data;
+
+    wire        parked     = park_head != park_tail;
+    wire        park_full  = park_tail - park_head == 7'd64;
+    wire [46:0] park_first = park_word[park_head[PARK_LOG2-1:0]];
+    wire [8:0]  land_next  = parked ? park_first[44:36] : p_entry;
+
+    // A write lands a cycle after its grant, when the issued word is in
     // stage 0. STZ counts too, because it reads P[b] for its pole number.
-    wire        p_collide  = issue_core && (issue_word[57:49] == p_entry ||
-                                            issue_word[46:38] == p_entry);
+    wire        p_collide  = issue_core && (issue_word[57:49] == land_next ||
+                                            issue_word[46:38] == land_next);
     wire        pr_collide = fetching && pc == p_entry;
 
-    wire        grant_p_write  = req_pending && req_write && req_area == AREA_P &&
-                                 last_word && !p_collide;
+    wire        p_write_last = req_pending && req_write && req_area == AREA_P && last_word;
+    wire        land_parked  = parked && !p_collide;
+    wire        land_request = !parked && p_write_last && !p_collide;
+    wire        park_request = p_write_last && !land_request && !park_full;
+    wire        take_p_write = land_request || park_request;
+
+    always @(posedge clk) begin
+        host_p_we <= land_parked || land_request;
+        {land_engine, land_entry, land_data} <= parked ? park_first : {req_engine, p_entry, req_p_data};
+
+        if (park_request) begin
+            park_word[park_tail[PARK_LOG2-1:0]] <= {req_engine, p_entry, req_p_data};
+            park_tail <= park_tail + 1'b1;
+        end
+        if (land_parked)
+            park_head <= park_head + 1'b1;
+    end
+
     wire        grant_pr_write = req_pending && req_write && req_area == AREA_PROGRAM &&
                                  last_word && !pr_collide;
     wire        grant_d_write  = req_pending && req_write && req_area == AREA_D &&
-                                 last_word && !busy;
+                                 last_word && !busy && !parked;
     // The map is read at issue, so the host waits for an idle array, and for
     // the end of the reset walk that loads every entry with 127.
     wire        grant_map_write = req_pending && req_write && map_hit && !busy && !walk_active;
     wire        grant_read     = req_pending && !req_write &&
                                  (req_area != AREA_CONTROL || map_hit) &&
-                                 read_phase == 2'd0 && !busy && !(map_hit && walk_active);
+                                 read_phase == 2'd0 && !busy && !parked && !(map_hit && walk_active);
     wire        do_stage       = req_pending && req_write && req_area != AREA_CONTROL &&
                                  !last_word;
     wire        do_control     = req_pending && req_area == AREA_CONTROL && !map_hit;
 
-    wire [8:0]  host_addr = req_area == AREA_P ? p_entry :
+    wire [8:0]  host_addr = host_p_we ? land_entry :
+                            req_area == AREA_P ? p_entry :
                             req_area == AREA_D ? {1'b0, d_entry} : {2'b00, req_offset[6:0]};
-    wire [35:0] host_p_data  = {stage_word[0][17:0], req_wdata[17:0]};
     wire [71:0] host_d_data  = {stage_word[1][3:0], stage_word[0], req_wdata[3:0], stage_word[2]};
     wire [63:0] host_pr_data = {req_wdata, stage_word[0]};
 
@@ -266,7 +312,6 @@ module engine_array (
             reg_ack         <= 1'b0;
             read_phase      <= 2'd0;
             host_rd         <= 1'b0;
-            host_p_we       <= 1'b0;
             host_d_we       <= 1'b0;
             host_map_we     <= 1'b0;
             run             <= 1'b0;
@@ -277,7 +322,6 @@ module engine_array (
         end else begin
             reg_ack   <= 1'b0;
             host_rd   <= grant_read;
-            host_p_we <= grant_p_write;
             host_d_we <= grant_d_write;
             host_map_we <= grant_map_write;
 
@@ -301,7 +345,7 @@ module engine_array (
                 req_pending <= 1'b0;
             end
 
-            if (do_stage || grant_p_write || grant_pr_write || grant_d_write ||
+            if (do_stage || take_p_write || grant_pr_write || grant_d_write ||
                 grant_map_write) begin
                 reg_rdata   <= 32'd0;
                 reg_ack     <= 1'b1;
@@ -427,8 +471,8 @@ module engine_array (
                 .vbus_v1     (vbus_v1),
                 .host_rd     (host_rd),
                 .host_addr   (host_addr),
-                .host_p_we   (host_p_we && req_engine == e),
-                .host_p_data (host_p_data),
+                .host_p_we   (host_p_we && land_engine == e),
+                .host_p_data (land_data),
                 .host_d_we   (host_d_we && req_engine == e),
                 .host_d_data (host_d_data),
                 .host_p_q    (host_p_q[e]),

@@ -1,5 +1,6 @@
 #!/bin/sh
-# Lints the register fabric, runs its testbench, checks its unit copies after synthesis and catches seeded faults.
+# Lints the register fabric, runs its testbench, checks its unit copies after synthesis and catches seeded faults,
+# then runs the top-level bus and reset checks.
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${BUILD_DIR:-$root/build/top}
 mkdir -p "$out"
@@ -105,5 +106,32 @@ plant request_kept_in_reset 's/request <= {REQUEST_STAGES{1.b0}};/request <= req
 # Every copy loads each cycle, so synthesis merges the units' copies into one.
 plant merged_copies 's/^\( *\)if (root_hit\[u\])$/\1if (1)/; s/^\( *\)if (request\[bus_stage-1\])$/\1if (1)/' \
     copies "shares a flip-flop"
+
+# TOP LEVEL
+# The whole image in Icarus, with host requests sent as frames through the
+# host link. TOP_RTL points at a copy of rtl/, which is how a broken design is
+# tried.
+rtl=${TOP_RTL:-$root/rtl}
+search=""
+for unit in top common solver engine sdram link io eth; do
+    search="$search -y $rtl/$unit"
+done
+# shellcheck disable=SC2086
+if iverilog -g2012 -Y .v $search -s tb_top_bus -o "$out/tb_top_bus.vvp" \
+        "$root/tests/top/tb_top_bus.v" "$root/tb/ecp5_models.v" > "$out/tb_top_bus.build.log" 2>&1; then
+    timeout 900 vvp -n "$out/tb_top_bus.vvp" > "$out/tb_top_bus.log" 2>&1
+    grep -q "^[0-9]* passed, [0-9]* failed" "$out/tb_top_bus.log" ||
+        fail "tb_top_bus" "no closing count, see $out/tb_top_bus.log"
+    grep -E "^(PASS|FAIL) " "$out/tb_top_bus.log" | grep -v "^PASS tb_top_bus$" > "$out/tb_top_bus.results"
+    while read -r verdict name; do
+        case "$verdict" in
+            PASS) pass "$name" ;;
+            FAIL) fail "$name" ;;
+        esac
+    done < "$out/tb_top_bus.results"
+else
+    head -10 "$out/tb_top_bus.build.log"
+    fail "tb_top_bus" "Icarus build failed, see $out/tb_top_bus.build.log"
+fi
 
 finish

@@ -539,7 +539,8 @@ checks are in ``tests/top/tb_top_bus.v``, which runs the whole image in Icarus
 with host requests sent as frames through the RGMII pins, so the solver
 sequencer's own acknowledge time-out (255 cycles) applies. It is part of
 ``make unit-top``. Each check was seen to fail once on a copy of the RTL with
-the fault named in its row, and F7 fails on the design as it stands.
+the fault named in its row. F7 failed until both shift registers were refused
+while ``RUN`` is set.
 
 .. list-table::
    :header-rows: 1
@@ -645,10 +646,15 @@ the fault named in its row, and F7 fails on the design as it stands.
        ``PORT_SHIFT`` is taken in any cycle as well and feeds the
        arcing-current rounder directly.
      - medium
-     - None yet. Both registers are to be refused while ``RUN`` is set.
+     - A write to either register while ``RUN`` is set is acknowledged,
+       leaves the register as it was and sets ``SHIFT_REFUSED`` (solver
+       chapter, Shift writes while running). Each rounder pair and the
+       arcing-current rounder keep their own copy.
      - ``F7 SOLVE_SHIFT write during RUN does not change the solve within
-       the step`` fails and is listed in ``tests/known_misses/top.txt``.
-       ``PORT_SHIFT`` needs an arcing pole and is not covered.
+       the step`` passes (``make unit-top``). The solver core bench asserts
+       in every cycle that no copy changes while ``RUN`` is set, for both
+       registers. ``PORT_SHIFT`` at the top level needs an arcing pole and
+       is not covered there.
    * - F8
      - A host that goes silent for ``HOST_TIMEOUT`` (20 us in the bench)
        latches the host fault. ``REARM`` as its first request afterwards must

@@ -217,7 +217,12 @@ the pipeline.
      - 3
      - 8
    * - 0x4 to 0x7
-     - last word of a ``P`` or program entry
+     - last word of a ``P`` entry, parked while its entry is read
+     - 2
+     - 3
+     - 8
+   * - 0x4 to 0x7
+     - last word of a program entry
      - 2 + hold
      - 3 + hold
      - 8 + hold

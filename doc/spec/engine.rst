@@ -341,11 +341,16 @@ entry's words in increasing order.
 Writes to ``P`` and the program are taken while the engines run, because the
 write ports are free. A write lands in the first cycle in which no
 instruction reads that entry, so every instruction sees the entry either
-whole before or whole after the write. A ``P`` write is held while stage 0
-holds an instruction, ``STZ`` included, whose ``a`` or ``b`` field equals the
-entry, and a program write while the same word is being fetched. The order against the
-program is the host's. Writes to ``D`` and all reads of ``P``, ``D`` and the
-program wait until ``BUSY`` is low, at most one program length. Port map
+whole before or whole after the write. A ``P`` write that cannot land at once,
+because stage 0 holds an instruction (``STZ`` included) whose ``a`` or ``b``
+field equals the entry, is acknowledged at once and parked in a queue of 64
+writes without a reset. Parked writes land in order, each in the first cycle
+in which no instruction reads its entry. The program reads ``P`` for at most
+511 cycles of a step and the host link needs at least 13 cycles an access, so
+at most 40 writes can be waiting. A program write is held while the same word
+is being fetched. The order against the program is the host's, so a program
+write can land ahead of a parked ``P`` write. Writes to ``D`` and all reads of ``P``, ``D`` and the
+program wait until ``BUSY`` is low, at most one program length, and until the ``P`` queue is empty. Port map
 accesses wait as well (see Port map).
 
 Resources

@@ -65,6 +65,7 @@ or working tree and the run record they come from.
 | Current to output latency | worst case 32.29 us for a node voltage and 32.81 us for an element current from pin to pin, 46.29 and 46.81 us with the cards' 6 and 8 us (bar 50 us), each part measured at its worst offset over 23,597 frames, with the input FIFO showing whole frames | `runs/tb-pins-02-whole-input-frames.md` (working tree of 22ffe37), `runs/tb-latency-01.md` for the method |
 | Loss and recovery | every output channel of both cards decoded at zero and the digital outputs at 0 within one step of the loss for each card link, the host time-out and the PHY link (analog zero by 21.4 us at worst against 25 us), the fault latched, and the link back and the outputs live after `REARM` without a reset or PLL re-lock | `runs/tb-loss-01.md`; a clock stop among the input FIFO writes leaves no partial frame (`runs/tb-pins-02-whole-input-frames.md`) |
 | PPS discipline | lock at +-99.97 ppm with steps of 1,873 to 1,877 cycles and 40,000 ticks in every locked second, holdover and re-lock, unscaled | `runs/pps-01.md` |
+| Review of the register fabric and reset copies | eight findings built as top-level checks on the whole image with host requests through the Ethernet pins (`tests/top/tb_top_bus.v`); the held P write (F1) is now acknowledged and queued, F7 passes since shift writes are refused while RUN is set, F2 to F6 corrected in the specification, F8 works as specified; `make unit-top` 20 of 20 | design review, Review of the register fabric and reset copies; `make unit-top` on the working tree of ef16600 |
 | Four-state run and post-synthesis smoke test | no unknown control output after reset in Icarus (5 of 5 groups); the synthesized netlist locks its PLLs, sends link frames, answers register reads and initializes the SDRAM (7 of 7) | `make four-state` (64 s) and `make gate-smoke` (18 min) at 8057246; `runs/release-checks-01.md` for the method |
 
 ### Open

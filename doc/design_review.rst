@@ -257,7 +257,8 @@ Changes after the reviews
      - Every pole end without a cleared series port keeps a tail: the
        pole's envelope current continues as a prescribed current, its
        quadrature part falling over 256 steps and its real part, the
-       current of the last conducting step, over 16 steps. The solve
+       current of the last conducting step, over 16 steps (within one step
+       since row C4). The solve
        spreads it over the whole network. The shared pole-end rule is
        removed.
      - ``test_tail``, ``test_interrupt``, ``test_clearing``,
@@ -429,8 +430,8 @@ concrete case.
        ``make emt`` passes it 6 of 6. The compiler tests
        ``test_live_far_end_gets_tails_and_no_clear`` and
        ``test_live_far_end_is_not_cleared`` fail on the old rule and pass.
-       ``test_live_far_end_against_emt`` misses at the open line end by 1.17
-       times the limit, from the cause of row C4 (listed).
+       ``test_live_far_end_against_emt`` missed at the open line end by 1.17
+       times the limit, from the cause of row C4, and passes since its fix.
    * - C4
      - After a zero the open pole still carries up to 0.28 pu of real
        current for 0.4 ms, and the output stages turn the held quadrature
@@ -444,18 +445,28 @@ concrete case.
        two-step average taken twice, outside seven steps after each
        switching instant. The reference case's line currents get 64 pu of
        full scale, because 40 pu clipped the fault current. The remaining
-       departure comes from the tail's real part falling over 16 steps.
-       Ending it at the zero (``H_d = 0`` from ``d = 1``) meets the limit on
-       a scratch copy of the model, but it changes the compensation unit and
-       the contract, and it is not made.
+       departure came from the tail's real part falling over 16 steps. It
+       now ends within one step, half of it in the first tail step, which
+       cancels the trapezoidal alternation that a cut at the zero starts
+       (data formats chapter, Pole current and interruption). The
+       compensation unit's fade table became one flag a position, and the
+       model and the compiler's run take the same ``H_d``. ``make emt``
+       reports the held quadrature tail's sawtooth within each hold.
      - ``make emt``: the reference case failed 6 of 30 checks, LF1.b and
        LF1.c at 8.8 and 7.4 times the limit in the fixed run (clipped) and
-       S1.a and S1.b at 1.40 and 1.11 in both runs; now 26 of 30 pass, and
-       S1.a and S1.b are listed.
-       ``test_tail`` at the output samples: 4 of 12 miss (1.89 and 1.40,
-       listed). With the real part ended at the zero, 30 of 30, every
-       ``test_tail`` check and 0.3408% against the bar. ``runs/accuracy.md``
-       twelfth run: 0.3390%, unchanged.
+       S1.a and S1.b at 1.40 and 1.11 in both runs. With the real part
+       ended, 30 of 30 and 6 of 6 pass, S1 and S2 at 0.58 at worst.
+       ``test_tail`` at the output samples: 4 of 12 missed (1.89 and 1.40),
+       now 12 of 12 (0.90 at worst), and
+       ``test_live_far_end_against_emt`` passes. The sawtooth swings by
+       0.041 pu on the live-end line current and 0.08 to 0.11 pu on three
+       currents at S1 in a scratch copy of the reference case, within 0.75
+       of the limit after the filter. The reference case stays at 0.3390%
+       against the bar, and ``tb-full`` is bit-exact over 4,837 steps.
+       Open: at an open line end that keeps a tail, fixed and double
+       differ by 0.57% of nominal in the live-end case and 1.4% in
+       ``test_live_end`` (listed), from 0.07% and 0.17%
+       (``runs/emt-02-real-tail.md``).
    * - C2
      - The reference case with BK2's trip in its own schedule entry 6.5 ms
        after BK1's. The compiler walked every order of each entry with the

@@ -38,18 +38,19 @@ typename A::Value tail_part(const typename A::Wide& part)
     return A::sat(A::narrow(part, kFineShift, kRoundTail), 35);
 }
 
-// Smoothstep windows 2^24 (1 - 3 x^2 + 2 x^3), G_d with x = d / 256 for the
-// quadrature part and H_d with x = d / 16 for the real part.
-constexpr int kRealTailSteps = 16;
-
+// Smoothstep window G_d = 2^24 (1 - 3 x^2 + 2 x^3) with x = d / 256 for the
+// quadrature part
 inline int64_t tail_window(long d)
 {
     return (int64_t(1) << 24) - 768 * d * d + 2 * d * d * d;
 }
 
+// H_d of the real part: half in the first step after the zero, then none.
+// The two equal steps of the real current cancel the alternation of the
+// trapezoidal companions that a single step would start.
 inline int64_t real_window(long d)
 {
-    return d < kRealTailSteps ? (int64_t(1) << 24) - 196608 * d * d + 8192 * d * d * d : 0;
+    return d == 1 ? int64_t(1) << 23 : 0;
 }
 
 // T = (a + j t) e^(-j theta) of a tail d steps after its zero, in the step of phase theta.

@@ -643,7 +643,7 @@ through the model and compares every declared channel
 ``tests/known_misses/emt.txt``). ``test_tail`` and ``test_live_end`` in the
 model tests apply the same limit to small circuits at 1 µs, and
 ``tests/compiler/test_live_end.py`` applies it at the ticks to the compiler's
-run. The working tree on 6ec61b2 gives:
+run. The working tree on 0115f8d gives:
 
 .. list-table::
    :header-rows: 1
@@ -652,11 +652,11 @@ run. The working tree on 6ec61b2 gives:
      - Worst, of the limit
      - Where
    * - reference, S1.a to S1.c
-     - 1.40 (S1.a, +0.0302 pu against 0.0215 pu)
-     - step 3331.88, 13.7 steps after pole 0's zero
+     - 0.35 (S1.c, +0.0076 pu against 0.0216 pu)
+     - step 3443.64, 7.3 steps after pole 2's zero
    * - reference, S2.a to S2.c
-     - 0.76
-     - step 3301.40, after pole 3's zero
+     - 0.58 (S2.b)
+     - step 3552.92, 7.0 steps after pole 4's zero
    * - reference, F1.a to F1.c
      - 0.005
      - before the fault
@@ -664,35 +664,22 @@ run. The working tree on 6ec61b2 gives:
      - 0.68 (LF1.a, +0.383 pu against 0.563 pu)
      - step 1656.52, after the fault
    * - live end, S1.a, S4.a and the line current LN.a
-     - 0.77 (LN.a)
+     - 0.53 (LN.a)
      - step 1852.28, after the last zero
    * - ``test_tail``, the bus X on the source side
-     - 1.89 (a shunt at X), 1.40, then 0.55 and below
-     - 7 to 11 steps after the zero
+     - 0.90 (a shunt at X), then 0.12 and below
+     - 7 steps after the zero
    * - ``test_live_end``, X, Y, Z and the line current
-     - 0.95 (Y, the open line end)
-     - 11 steps after the zero
+     - 0.26 (the line current)
+     - 7 to 12 steps after the zero
 
-Two causes make up nearly all of the departure.
+The real current that a pole still conducts in the step of its zero ends
+within one step (data formats chapter, Pole current and interruption). While
+it fell over 16 steps, the recovery voltage at the source-side bus built up
+over those steps, and S1.a and S1.b of the reference case departed by 1.40
+and 1.11 times the limit, and two of the ``test_tail`` circuits by 1.89 and
+1.40. What remains comes from the envelope's rotation within a step.
 
-* After its zero a pole still carries the real current of its last
-  conducting step, up to ``|A| w0 h`` (0.94% of the arc), because the zero is
-  decided at the tick after it. The tail lets that current fall over 16 steps
-  (data formats chapter, Pole current and interruption). In the EMT run the
-  current stops at the zero, and the recovery voltage at the source-side bus
-  rises at once, while in the model it builds up over the 16 steps. That
-  leaves a low-frequency departure of about ``1.5 (1 - f) / 16`` of the
-  recovery voltage step for about 0.3 ms, where ``f`` is the place of the zero
-  within its step. Every miss in the table comes from it. A scratch copy of
-  the model with the real part ended at the zero (``H_d = 0`` from ``d = 1``)
-  gives 0.46 at worst at S1 and S2 of the reference case (LF1.a stays at
-  0.68), 0.14 at the open line end of ``test_live_end``, every ``test_tail``
-  and live-end check within the limit, and 0.3408% against the widths' bar.
-  The 16-step window was chosen while the port matrices still left each
-  arcing pole a residual impedance (data formats chapter, Compensation), and
-  the bar has not needed it since.
-  Ending the real part is a change of the compensation unit's fade table and
-  of the contract, and it is not made yet.
 * An envelope component away from the shift frequency, such as the DC mode
   of a fault current or a tail's quadrature part, has an imaginary part that
   does not show at the ticks. The output stage rotates the held envelope to
@@ -702,9 +689,20 @@ Two causes make up nearly all of the departure.
   live-end line current after its zero. Rotating to a fixed
   delay instead would remove it at the cost of about 30 µs of latency, which
   the latency budget above does not have.
+* Within one hold the same rotation turns a held quadrature tail into a
+  sawtooth, about ``w0 h`` of ``Q`` from one end of the hold to the other.
+  ``make emt`` reports it for every channel from seven steps after each zero
+  to the tail's end (``TAIL`` lines): the swing of the departure within a
+  hold, the largest single sample and the filtered departure. The live-end
+  line current swings by 0.041 pu in a hold and stays within 0.53 of the
+  limit. The reference case has no output on an element that carries a
+  tail, so a scratch copy with PL01.a, LR3.a and LR3.b as extra outputs was
+  run: they swing by 0.08 to 0.11 pu and stay within 0.75 of the limit.
 
-Unfiltered, the departure reaches 0.15 to 0.18 pu at S1 and S2 after the
-zeros (the alternation) and 0.52 pu on LF1.a after the fault. The comparison
+Unfiltered, the departure from seven steps after each zero to the tail's end
+reaches 0.09 to 0.14 pu at S1 and S2 (the alternation, 0.11 to 0.18 pu while
+the real part fell over 16 steps) and 0.33 pu on LF1.a, which reaches
+0.52 pu after the fault as before. The comparison
 first showed LF1.b and LF1.c at 8.8 and 7.4 times the limit in the fixed run,
 because their 40 pu full scale clipped the 49 pu of the asymmetric fault
 current. The reference case now gives its line currents the element-current

@@ -158,7 +158,7 @@ The interrupted current is therefore handed over in two ways.
   (network models chapter, Interrupted poles).
 * Every other end keeps a tail, a prescribed current that continues the
   pole's envelope current and falls smoothly to zero over 256 steps
-  (6.4 ms), with no real current after its first 16 steps.
+  (6.4 ms), with no real current after its first step.
 
 The tail is formed with the fine rotation, never with the 18-bit sine table.
 The table's 12-bit index puts a phase error of up to 7.7e-4 rad on a
@@ -171,10 +171,9 @@ current in C32 units, ``I_k = sat35(rshr(i_k, 33))`` and
 ``Q_k = sat35(rshr(q_k, 33))``. The tail runs in the steps ``m = n0 + d`` for
 ``d = 1 .. 255``. The quadrature part falls with the smoothstep window
 ``G_d = 2^24 - 768 d^2 + 2 d^3`` (exact, ``2^24`` at ``d = 0`` and 0 at
-``d = 256``, flat at both ends), and the real part, which is what the pole
-still conducted in step ``n0``, falls with the 16-step window
-``H_d = 2^24 - 196608 d^2 + 8192 d^3`` for ``d < 16`` and 0 after. In step
-``m``
+``d = 256``, flat at both ends). The real part, which is what the pole
+still conducted in step ``n0``, takes ``H_1 = 2^23`` and ``H_d = 0`` for
+``d >= 2``. In step ``m``
 
 * ``a = sat35(rshr(I_k * H_d, 24))`` and ``t = sat35(rshr(Q_k * G_d, 24))``,
 * ``T_k = sat35(rshr(a * Rc(theta_m) + t * Rs(theta_m), 33))
@@ -186,14 +185,30 @@ that is ``T_k = (a + j t) e^(-j theta_m)``. ``T_k`` is the tail current from
 where the pole's tail flag for that end is set and the end is not ground.
 Every product is exact before its ``rshr``.
 
-The envelope of the tail starts at ``A_k`` of step ``n0``, so no element sees
-a step of its envelope current. Its real waveform is ``a``, the small current
-of the last conducting step (at most ``|A| w0 h``, 0.28 pu on a 30 pu arc),
-which falls to zero within 16 steps (0.4 ms) instead of being cut. Cutting it
-made the pole ends ring by about six times the cut current, so the fixed and
-double-precision runs, whose arcing currents differ by up to 0.16 pu after a
-long arc, parted by that much after each zero. After ``H_d`` ends the tail
-carries no real current.
+The envelope of the tail starts at ``A_k`` of step ``n0``, so its quadrature
+part reaches no element as a step. Its real waveform is ``a``, the small
+current of the last conducting step (at most ``|A| w0 h``, 0.28 pu on a
+30 pu arc), which the zero decision at the tick after the zero leaves
+behind. In an EMT run the current stops at the zero. The real part is
+therefore ended within one step, in two equal steps of the envelope current:
+half of it at ``n0 + 1`` and the rest at ``n0 + 2``. The trapezoidal
+companions answer a single step of their current with a voltage that
+alternates every step, and two equal steps one step apart start that
+alternation with opposite signs, so it cancels.
+
+* Letting the real current fall over 16 steps, as first built, held the
+  recovery voltage at the source-side bus back by as long. The outputs
+  departed from an EMT run by up to 1.89 times the limit of the analog I/O
+  chapter (Accuracy against an EMT run), 7 to 14 steps after a zero.
+* Cutting it at the zero (no real part from ``n0 + 1``) meets that limit,
+  but the alternation it starts reached 0.42 pu unfiltered at the source
+  buses of the reference case, where the 16-step window gave 0.18 pu and
+  the half step gives 0.14 pu.
+* At an open line end that keeps a tail, the line's ``2L/h`` turns the
+  difference between the fixed and double-precision real currents at the
+  zero into a voltage difference in the first tail step. The half step
+  halves it against a cut, but it stays above the 16-step window's figure
+  (network models chapter, Known limits).
 
 Fine rotation
 ~~~~~~~~~~~~~

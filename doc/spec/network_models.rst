@@ -569,6 +569,11 @@ Known limits
   alternation lasts about 100 steps (the live-end case). It is at half the
   step rate, outside what a relay sees (analog I/O chapter, Accuracy against
   an EMT run).
-* The tail's real part spreads the recovery voltage step over 16 steps, which
-  is the largest departure from an EMT run after a zero (analog I/O chapter).
+* The real current that a pole still conducts in the step of its zero ends
+  within one step (data formats chapter, Pole current and interruption). At
+  an open line end that keeps a tail, the line's ``2L/h`` turns the
+  difference between the fixed and double-precision runs' real currents at
+  the zero into a voltage difference in the first tail step. The live-end
+  case reaches 0.57% of nominal at L4.a and ``test_live_end`` 1.4% at its
+  open line end, above the 0.5% bar that the reference case meets.
 * The accuracy against the bar is recorded in the run records.

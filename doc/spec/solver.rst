@@ -551,9 +551,9 @@ read with ``t = theta[31:20]`` and the contract's quadrant rule, ``a =
 t[9:0]``: ``F[a]``, ``F[1023 - a]``, ``-F[a]`` and ``-F[1023 - a]`` in
 quadrants 0 to 3, and the cosine at ``(t + 1024) mod 4096``. The window
 table of 256 entries of 24 bits (one EBR) is built from its formula at
-elaboration. ``H_d`` is a multiple of ``2^13``, so its table holds
-``H_d / 2^13`` (11 bits) for ``d = 1`` to 15 in LUTs and gives 0 from
-``d = 16``.
+elaboration. ``H_d`` is ``2^23`` at ``d = 1`` and 0 after, so each position
+keeps one flag, set when its next ``d`` is 1, and the fade coefficient is
+``2^32`` or 0.
 
 Tails
 ~~~~~
@@ -1409,10 +1409,10 @@ The testbenches in ``tests/solver`` are self-checking and run with
        stored, and the least spare cycles are reported.
        Then 265 steps of tails written from the contract's formulas: six
        interruptions, three of them with a saturated ``A_k``, ``I_k`` and
-       ``Q_k`` and every ``T_k`` of every running tail, the real part through
-       ``d = 1`` to 15 and zero from ``d = 16``, ``I_k`` clamped at both ends,
-       ``Q_k`` at the upper end and ``im(T_k)`` saturated (the testbench
-       fails if one of these is not reached), the injection at both ends with
+       ``Q_k`` and every ``T_k`` of every running tail, the real part at
+       ``d = 1`` and zero from ``d = 2``, ``I_k`` clamped at the upper end and
+       ``Q_k`` at both ends (the testbench fails if one of these is not
+       reached), the injection at both ends with
        the flags, two tails meeting at a node, a ground end with its flag set
        (entry 127 stays 0), a pole set change under a running tail, two early
        ends (one in the step after the zero), the natural end after ``d =
@@ -1526,10 +1526,40 @@ with one fault each in a copy of the compensation unit or of the testbench
    * - testbench: no zero in step 50, so ``I_k`` is never clamped low
      - 1
 
+With the real part ended after one step (working tree on 0115f8d), the
+default run was repeated with one fault each in a copy of the compensation
+unit or of the testbench. Every fault below was caught.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Errors
+   * - ``H_d`` at ``d = 2`` instead of ``d = 1``
+     - 44
+   * - ``H_1 = 2^24`` (the whole real current in the first tail step)
+     - 25
+   * - ``H_d`` without its end (the flag set for every ``d``)
+     - 3,482
+   * - ``a`` negated in the turn product
+     - 35
+   * - ``I_k`` overwritten while its tail runs
+     - 972
+   * - parts of ``T_k`` stored straight, not crosswise
+     - 3,723
+   * - positive clamp one LSB low
+     - 583
+   * - negative clamp one LSB high
+     - 356
+   * - testbench: no zero in step 50, so ``I_k`` is never clamped
+     - 1
+
 A fault that drops the clamp on ``re(T_k)`` passes, because no tail of the
 plan drives ``re(T_k)`` past 35 bits. That needs a saturated ``A_k`` with
 parts of the same sign and a quadrature axis near the real axis, which the
-six interruptions do not give.
+six interruptions do not give. Since the real part lasts one step, the plan
+no longer saturates ``im(T_k)`` either, and it clamps ``I_k`` only at its
+upper end.
 
 The 35-bit port-matrix entries were checked the same way, one fault at a
 time in a copy of the compensation unit, the breaker logic or the testbench
@@ -1655,9 +1685,9 @@ and each check was seen to fail on a faulty copy of ``solver_sched.v``
 Not covered yet: a ``clk_solver`` reset in mid-load (the stop case is
 covered), a configuration fault from a held pole without a position, slots with several pole sets for one pattern (the first matching
 map entry is used), and the interaction with the real loader and engines.
-For the tails: the clamp on ``re(T_k)`` (above), the ``Q_k`` clamp at its
-lower end, the 255-step window at full size (45 steps only), a decision
-with 32 events that ends at cycle 1,773, a ``START`` or a clear ``RUN`` in
+For the tails: the clamps on both parts of ``T_k`` and the ``I_k`` clamp at
+its lower end (above), the 255-step window at full size (45 steps only), a
+decision with 32 events that ends at cycle 1,773, a ``START`` or a clear ``RUN`` in
 the middle of the assembler's reads, a ``PHASE_STEP`` written while the
 case runs, and the tails against the bit-exact model at the top level.
 ``theta_(n+1)`` is formed with the ``PHASE_STEP`` of the tick of step ``n``,
@@ -1729,9 +1759,12 @@ logic, the matrix loader and the digital I/O together, and the compensation
 unit (6,082) has no line of its own in the estimate. The tails take about
 1,600 of its LUTs, 1,200 of its flip-flops and five of its EBRs (the tail
 table three, the window table one, and the fine table one more than the
-18-bit table it replaces). Of these, the real part of the tails takes 189
-LUTs, 12 RAM cells and 22 flip-flops. The port-matrix and scan registers
-take 77 LUTs and 83 flip-flops more. The 35-bit port-matrix entries take
+18-bit table it replaces). Of these, the real part of the tails took 189
+LUTs, 12 RAM cells and 22 flip-flops with its 16-step window. Ending it
+after one step left one flag a position for the fade table and saved 17
+LUT4, 3 RAM cells and 2 flip-flops in a synthesis of the unit alone (4,372
+LUT4, 68 RAM cells and 5,277 flip-flops, working tree on 0115f8d). The
+port-matrix and scan registers take 77 LUTs and 83 flip-flops more. The 35-bit port-matrix entries take
 700 LUTs, 838 flip-flops, three EBRs and eight MULT18X18D, most of it in the
 second multiplier bank and the 63-bit product and accumulator. The
 assembler, compensation and breaker rows are from the working tree with the

@@ -460,17 +460,15 @@ module solver_comp #(
         end
     end
 
-    // WINDOW TABLES
-    // G_d = 2^24 - 768 d^2 + 2 d^3 for d = 1 to 255 and H_d = 2^24 -
-    // 196608 d^2 + 8192 d^3 for d = 1 to 15, read for each position at early
-    // counts 5 to 10. Entry 0 is never used. H_d is a multiple of 2^13, so
-    // its table holds H_d / 2^13 in 11 bits, and H_d is 0 from d = 16.
+    // WINDOWS
+    // G_d = 2^24 - 768 d^2 + 2 d^3 for d = 1 to 255 is read for each
+    // position at early counts 5 to 10, and entry 0 is never used. H_d is
+    // 2^23 for d = 1 and 0 after, so one flag a position gives it.
     reg [23:0] window_rom [0:255];
     reg [23:0] window_q;
     reg [23:0] tail_gain [0:7];
-    reg [10:0] fade_rom [0:15];
-    reg [10:0] fade_q;
-    reg [10:0] fade_gain [0:7];
+    reg        fade_q;
+    reg        fade_first [0:7];
     integer    entry;
     /* verilator lint_off UNUSEDSIGNAL */
     integer    window_value;
@@ -481,20 +479,15 @@ module solver_comp #(
             window_value      = 16777216 - 768 * entry * entry + 2 * entry * entry * entry;
             window_rom[entry] = window_value[23:0];
         end
-        fade_rom[0] = 11'd0;
-        for (entry = 1; entry < 16; entry = entry + 1) begin
-            window_value    = 2048 - 24 * entry * entry + entry * entry * entry;
-            fade_rom[entry] = window_value[10:0];
-        end
     end
     wire [2:0] window_slot = early[2:0] - 3'd6;
     wire [7:0] window_age = age_next[early[2:0] - 3'd5];
     always @(posedge clk) begin
         window_q <= window_rom[window_age];
-        fade_q   <= (window_age[7:4] == 4'd0) ? fade_rom[window_age[3:0]] : 11'd0;
+        fade_q   <= window_age == 8'd1;
         if (early_running && early >= 6'd6 && early < 6'd12) begin
-            tail_gain[window_slot] <= window_q;
-            fade_gain[window_slot] <= fade_q;
+            tail_gain[window_slot]  <= window_q;
+            fade_first[window_slot] <= fade_q;
         end
     end
 
@@ -561,7 +554,7 @@ module solver_comp #(
                 rotation_x_re = quadrature_read;
             end
             FADE: begin
-                whole_re  = {2'd0, fade_gain[source_d[0]], 22'd0};
+                whole_re  = {2'd0, fade_first[source_d[0]], 32'd0};
                 rotation_x_re = real_read;
             end
             default: begin

@@ -14,6 +14,7 @@ HALF_CYCLE = 8333       # samples
 READING = 0.02          # of the peak within half a cycle
 RANGE = 0.001           # of the channel's full scale
 SETTLE = 7              # steps left out after a switching instant
+TAIL_STEPS = 256        # a tail runs for 255 steps after its pole's zero
 
 
 def case_moves(case):
@@ -79,9 +80,9 @@ def running_peak(values, half):
     return np.maximum(suffix[start], prefix[start + width - 1])
 
 
-def departure(model, reference, full_scale, switching):
-    """Largest two-step averaged departure over its limit, with the departure,
-    the limit and the sample. switching holds instants in seconds."""
+def compared(model, reference, full_scale, switching):
+    """Departure per sample, its two-step average taken twice, the limit, and
+    the samples left out after each switching instant (in seconds)."""
     count = min(len(model), len(reference))
     d = model[:count] - reference[:count]
     kernel = np.ones(AVERAGE) / AVERAGE
@@ -94,9 +95,42 @@ def departure(model, reference, full_scale, switching):
     for instant in switching:
         s = instant / MODEL_STEP
         excluded |= (steps >= s) & (steps < s + SETTLE)
+    return d, averaged, limit, excluded
+
+
+def departure(model, reference, full_scale, switching):
+    """Largest two-step averaged departure over its limit, with the departure,
+    the limit and the sample."""
+    _, averaged, limit, excluded = compared(model, reference, full_scale, switching)
     ratio = np.where(excluded, 0.0, np.abs(averaged) / limit)
     k = int(np.argmax(ratio))
     return ratio[k], averaged[k], limit[k], k
+
+
+def tail_departure(model, reference, full_scale, switching, zeros):
+    """Over the tails, from SETTLE steps after each EMT zero to the tail's
+    end: the largest departure of a single sample, the largest swing of the
+    departure while one envelope is held (the sawtooth), and the largest
+    averaged departure over its limit with its sample. A hold lasts one step
+    from the envelope's arrival, so the swing is taken over steps at every
+    offset, and the offset with the smallest swing is the one that holds no
+    update."""
+    d, averaged, limit, excluded = compared(model, reference, full_scale, switching)
+    steps = np.arange(len(d)) / SAMPLES_PER_STEP
+    inside = np.zeros(len(d), dtype=bool)
+    for instant in zeros:
+        s = instant / MODEL_STEP
+        inside |= (steps >= s + SETTLE) & (steps < s + TAIL_STEPS)
+    inside &= ~excluded
+    swing = np.inf
+    for offset in range(SAMPLES_PER_STEP):
+        whole = (len(d) - offset) // SAMPLES_PER_STEP * SAMPLES_PER_STEP
+        held = d[offset:offset + whole].reshape(-1, SAMPLES_PER_STEP)
+        kept = inside[offset:offset + whole].reshape(-1, SAMPLES_PER_STEP).all(axis=1)
+        swing = min(swing, np.max(np.ptp(held[kept], axis=1), initial=0.0))
+    ratio = np.where(inside, np.abs(averaged) / limit, 0.0)
+    k = int(np.argmax(ratio))
+    return np.max(np.abs(d[inside]), initial=0.0), swing, ratio[k], k
 
 
 def windows(switching, steps):
@@ -144,6 +178,15 @@ def main():
             failed += verdict == "FAIL"
             print(f"{verdict} {case['name']} {name} {run}: {ratio:.3f} of the limit, {value:+.4f} pu against "
                   f"{limit:.4f} pu at step {sample / SAMPLES_PER_STEP:.2f}")
+
+    # The held tails, each sample against the EMT run and after the filter
+    for k, output in enumerate(outputs):
+        name = output.get("node") or output.get("current")
+        for run, samples in (("fixed", fixed), ("double", double)):
+            worst, swing, ratio, sample = tail_departure(samples[:, k], reference[:, k], output["full_scale"],
+                                                         switching, [t for t, _ in zeros])
+            print(f"TAIL {case['name']} {name} {run}: sample departure {worst:.4f} pu, sawtooth {swing:.4f} pu, "
+                  f"averaged {ratio:.3f} of the limit at step {sample / SAMPLES_PER_STEP:.2f}")
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 

@@ -571,8 +571,8 @@ def test_tails_hold_the_source_side_after_a_zero():
 
 
 def test_tail_real_current_ends_with_its_window():
-    # Re(T e^(j theta)) = I H_d and Im(T e^(j theta)) = Q G_d, so the real part ends at d = 16
-    for age, step in ((1, 3148), (8, 3155), (15, 3162), (16, 3163), (100, 3249), (255, 3402)):
+    # Re(T e^(j theta)) = I H_d and Im(T e^(j theta)) = Q G_d, so the real part ends at d = 2
+    for age, step in ((1, 3148), (2, 3149), (8, 3155), (16, 3163), (100, 3249), (255, 3402)):
         amount = tail_current(0.25, 30.0, age, step) * np.exp(1j * phase(step))
         assert amount.real == pytest.approx(0.25 * real_window(age), abs=1e-12)
         assert amount.imag == pytest.approx(30.0 * tail_window(age), abs=1e-12)
@@ -583,10 +583,10 @@ def test_tail_windows_are_the_integer_smoothsteps():
     # G_d = 2^24 - 768 d^2 + 2 d^3, flat at d = 0 and reaching 0 at d = 256
     for age, window in ((0, 16777216), (1, 16776450), (128, 8388608), (255, 766), (256, 0)):
         assert tail_window(age) * 2 ** 24 == window
-    # H_d = 2^24 - 196608 d^2 + 8192 d^3 for d < 16, and 0 from d = 16
-    for age, window in ((0, 16777216), (1, 16588800), (8, 8388608), (15, 188416), (16, 0), (17, 0), (255, 0)):
+    # H_1 = 2^23 and H_d = 0 for every other d of a tail
+    for age, window in ((1, 8388608), (2, 0), (3, 0), (16, 0), (255, 0)):
         assert real_window(age) * 2 ** 24 == window
-    assert TAIL_STEPS == 256 and REAL_TAIL_STEPS == 16
+    assert TAIL_STEPS == 256 and REAL_TAIL_STEPS == 2
 
 
 def test_reference_case_fits_the_program():

@@ -538,9 +538,9 @@ inline int64_t smoothstep_g(long d)
     return (int64_t(1) << 24) - 768 * d * d + 2 * d * d * d;
 }
 
-inline int64_t smoothstep_h(long d)
+inline int64_t window_h(long d)
 {
-    return d < 16 ? (int64_t(1) << 24) - 196608 * d * d + 8192 * d * d * d : 0;
+    return d == 1 ? int64_t(1) << 23 : 0;
 }
 
 // I_k and Q_k from A_k in the step of the zero
@@ -555,7 +555,7 @@ inline mrts::Cx<int64_t> tail_start(const mrts::Cx<int64_t>& arcing, uint32_t th
 inline mrts::Cx<int64_t> tail(int64_t real, int64_t quadrature, long d, uint32_t theta)
 {
     const mrts::Cx<int64_t> r = rotation(theta);
-    const int64_t a = sat(rshr(Wide(real) * smoothstep_h(d), 24), 35);
+    const int64_t a = sat(rshr(Wide(real) * window_h(d), 24), 35);
     const int64_t t = sat(rshr(Wide(quadrature) * smoothstep_g(d), 24), 35);
     return {sat(rshr(Wide(a) * r.re + Wide(t) * r.im, 33), 35), sat(rshr(Wide(t) * r.re - Wide(a) * r.im, 33), 35)};
 }

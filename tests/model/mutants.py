@@ -85,7 +85,7 @@ MUTANTS = [
     ("zero-counts-negative", "breaker.cpp", "(now < 0.0) != (last_current_[pole] < 0.0)",
      "(now <= 0.0) != (last_current_[pole] <= 0.0)"),
     ("fine-half-square", "phase.h", "const int64_t e = F::rshr(d * d, 28);", "const int64_t e = F::rshr(d * d, 27);"),
-    ("real-window-length", "network.h", "return d < kRealTailSteps ?", "return d < kRealTailSteps - 1 ?"),
+    ("real-window-late", "network.h", "return d == 1 ? int64_t(1) << 23 : 0;", "return d == 2 ? int64_t(1) << 23 : 0;"),
     ("port-entry-join", "arith.h", "return {high.re * 131072 + low.re, high.im * 131072 + low.im};",
      "return {high.re * 262144 + low.re, high.im * 131072 + low.im};"),
     ("port-sum-48", "network.h", "                sum.re += product.re;\n",

@@ -36,7 +36,7 @@ circuit::Circuit make_circuit()
 using contract::rshr;
 using contract::sat;
 using contract::smoothstep_g;
-using contract::smoothstep_h;
+using contract::window_h;
 using contract::Wide;
 
 double angle_of(uint32_t theta) { return 2.0 * M_PI * double(theta) / 4294967296.0; }
@@ -246,7 +246,7 @@ Figures measure()
 // flag and adds nothing, and its state is checked against the contract here.
 
 constexpr long kTailLength = 255;      // steps n0 + 1 to n0 + 255
-constexpr long kRealTailLength = 15;   // H_d is 0 from d = 16
+constexpr long kRealTailLength = 1;    // H_d is 0 from d = 2
 
 CaseData tail_case()
 {
@@ -287,7 +287,7 @@ void tail_state()
         }
         Cx<int64_t> expected{};
         if (zero >= 0 && n > zero && n <= zero + kTailLength) {
-            const int64_t a = sat(rshr(Wide(real) * smoothstep_h(n - zero), 24), 35);
+            const int64_t a = sat(rshr(Wide(real) * window_h(n - zero), 24), 35);
             const int64_t t = sat(rshr(Wide(quadrature) * smoothstep_g(n - zero), 24), 35);
             expected = {sat(rshr(Wide(a) * r.re + Wide(t) * r.im, 33), 35),
                         sat(rshr(Wide(t) * r.re - Wide(a) * r.im, 33), 35)};
@@ -312,8 +312,8 @@ void tail_state()
     check::equal(wrong_real, 0, "I = sat35(rshr(re(A) Rc - im(A) Rs, 33)) at the zero");
     check::equal(wrong_quadrature, 0, "Q = sat35(rshr(re(A) Rs + im(A) Rc, 33)) at the zero");
     check::equal(wrong_current, 0, "T of every step as the contract forms it from a and t");
-    check::equal(real_steps, kRealTailLength, "T has a real waveform in the 15 steps of H_d");
-    check::equal(late_real, 0, "T has no real waveform after H_d ends");
+    check::equal(real_steps, kRealTailLength, "T has a real waveform in the first step after the zero");
+    check::equal(late_real, 0, "T has no real waveform from the second step after the zero");
     check::expect(injected > 200, "tail current is not zero");
     check::equal(stray_current, 0, "no tail at the unused positions");
     check::equal(sim.tails_register(), 0, "TAILS reads 0 once the tail has ended");
@@ -342,7 +342,7 @@ void ideal_tail()
         wrong += sim.tail_real(0) != real || sim.tail_quadrature(0) != quadrature;
         const double angle = angle_of(sim.theta());
         const Complex tail(sim.tail_current()[0].re, sim.tail_current()[0].im);
-        const Complex expected = Complex(real * std::ldexp(double(smoothstep_h(n - zero)), -24),
+        const Complex expected = Complex(real * std::ldexp(double(window_h(n - zero)), -24),
                                          quadrature * std::ldexp(double(smoothstep_g(n - zero)), -24)) *
                                  std::polar(1.0, -angle);
         wrong += std::abs(tail - expected) > 1e-9 * std::fabs(quadrature);

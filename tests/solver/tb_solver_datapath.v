@@ -20,7 +20,7 @@ module tb_solver_datapath;
     localparam CLEAR_STEP  = (TAIL_STEPS > 262) ? 262 : TAIL_STEPS - 2;
     localparam EARLY_ENDS  = (TAIL_STEPS > 20 && CLEAR_STEP >= 20) + (TAIL_STEPS > 41 && CLEAR_STEP >= 41);
     // Clamps that the tail plan reaches with the default case (2 lanes, 20 nodes)
-    localparam CLAMPS      = {TAIL_STEPS > 4, 2'b00, TAIL_STEPS > 25, TAIL_STEPS > 50, TAIL_STEPS > 3} &
+    localparam CLAMPS      = {2'b00, TAIL_STEPS > 25, TAIL_STEPS > 3, 1'b0, TAIL_STEPS > 50} &
                              {6{LANES == 2 && NODES == 20}};
 
     reg clk = 1'b0;
@@ -374,7 +374,7 @@ module tb_solver_datapath;
                 if (tail_alive[k]) begin
                     j      = m - tail_birth[k];
                     window = 16777216 - 768 * j * j + 2 * j * j * j;
-                    fade   = (j < 16) ? 16777216 - 196608 * j * j + 8192 * j * j * j : 0;
+                    fade   = (j == 1) ? 8388608 : 0;
                     charge = tail_charge[k];
                     level  = sat(rshr(charge * window, 24), 35);
                     charge = tail_real[k];
@@ -389,7 +389,7 @@ module tb_solver_datapath;
                         clamps_seen[5] = 1'b1;
                     if (real_level != 0)
                         fading_tails = fading_tails + 1;
-                    if (j >= 16 && tail_real[k] != 0)
+                    if (j >= 2 && tail_real[k] != 0)
                         faded_tails = faded_tails + 1;
                     if (tail_flag[k][0] && tail_node_p[k] != 127) begin
                         tail_sum_re[tail_node_p[k]] = tail_sum_re[tail_node_p[k]] - tail_t_re[k];
@@ -1111,7 +1111,7 @@ module tb_solver_datapath;
             errors = errors + 1;
             $display("FAIL %0d tails ended early in %0d steps", tails_cut, TAIL_STEPS);
         end
-        // The real part must be seen inside and after its 16-step window,
+        // The real part must be seen in the first step of a tail and after it,
         // and the clamps of the plan must act.
         $display("tails with a real part %0d, after its window %0d, clamps seen %b (T_im T_re Q- Q+ I- I+)",
                  fading_tails, faded_tails, clamps_seen);

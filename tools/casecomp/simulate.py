@@ -9,7 +9,7 @@ from .network import incidence
 from .program import ENGINES, NO_PORT
 
 PHASE_STEP = 6442451  # 60 Hz
-REAL_TAIL_STEPS = 16
+REAL_TAIL_STEPS = 2   # the real part runs in the first step after the zero only
 
 
 def phase(step, phase_step=PHASE_STEP):
@@ -21,9 +21,9 @@ def tail_window(age):
 
 
 def real_window(age):
-    if age >= REAL_TAIL_STEPS:
-        return 0.0
-    return (2 ** 24 - 196608 * age ** 2 + 8192 * age ** 3) / 2 ** 24
+    """H_d / 2^24. Two equal steps of the real current, at the zero and one
+    step later, cancel the trapezoidal alternation that a single step starts."""
+    return 0.5 if 0 < age < REAL_TAIL_STEPS else 0.0
 
 
 def tail_current(real, quadrature, age, step, phase_step=PHASE_STEP):

@@ -55,8 +55,9 @@ or working tree and the run record they come from.
 | Pin and bank plan | 140 pins checked against the Trellis database, dedicated PLL input and edge-clock route confirmed | `tools/check_pins.py`, `tests/pins/check_clock_routes.sh` at f1c3faf |
 | Protocol models | bank ownership (403,401 states) and register bus (416,499 states) pass, 7 seeded faults caught | `make model` at 62345fc, protocols chapter |
 | Review findings in the model and compiler | 65 patterns refused (R2), 126-node slot with 6 pole sets fits and a seventh is refused (R11), SLG fault 2.7127 pu against 2.7137 pu (R6), pole sets per event (S2), pole sets from the breaker logic's rules with tail positions kept (C2), an event at step 0 refused (C5); a line opened under load with a live far end keeps tails at both ends, compiles with a 1.22 pu peak instead of ringing to 37.7 pu, and meets the EMT limit at its outputs (C1); a machine's power and speed change with a 0.25 pu device current within 0.1% of a real-valued EMT with three-phase sets, 0.50 of it before (C3) | `tests/compiler` at 1e97267, C1, C2 and C5 on working trees of 6ec61b2 (`test_live_end`, `make emt`, `test_machine`) |
-| Accuracy through the clearing | with each run deciding its own zeros all six fall in the same step, and the error is at most 0.037% before the fault, 0.339% with it on, 0.258% through the clearing and 0.035% once settled (bar 0.5%), the same as with aligned decisions; the narrowest decision (pole 0, 3.3% of a step past its tick) is 11 times its fixed-to-double difference; `test_tail` passes 103 of 103 | `runs/accuracy.md`, eleventh run, working tree on 48e2f71; `make unit-model` |
-| Bit-exact comparison through the clearing | the full scenario equals the model at every node, injection and output code for 4,880 steps, through the fault, the flips and all six pole zeros, with device-under-test injections live and the case started by the image at its first flip; with BK2's trip in its own entry 6.5 ms after BK1's, 4,879 steps with 0 mismatches through both partings, all six zeros and their tails | `runs/tb-full-03.md` at 7a58518, `runs/tb-full-04.md` at ca4430e (4,879 steps, capture records checked), `runs/tb-separate-trips-01.md` on the working tree on 6ec61b2, `doc/spec/testbench.rst` |
+| Accuracy through the clearing | with each run deciding its own zeros all six fall in the same step, so aligned decisions give the same figures, and the error is at most 0.037% before the fault, 0.339% with it on, 0.253% through the clearing and 0.033% once settled (bar 0.5%); the narrowest decision (pole 0, 3.3% of a step past its tick) is 10 times its fixed-to-double difference; `test_tail` passes 115 of 115 | `runs/accuracy.md`, thirteenth run, working tree on 0115f8d; `make unit-model` |
+| Bit-exact comparison through the clearing | the full scenario equals the model at every node, injection and output code for 4,880 steps, through the fault, the flips and all six pole zeros, with device-under-test injections live and the case started by the image at its first flip; with BK2's trip in its own entry 6.5 ms after BK1's, 4,879 steps with 0 mismatches through both partings, all six zeros and their tails; with the tails' real part ended after one step, 4,837 steps and 4,838 steps with BK2's separate trip, 0 mismatches | `runs/emt-02-real-tail.md` on the working tree on 0115f8d, `runs/tb-full-03.md` at 7a58518, `runs/tb-full-04.md` at ca4430e (4,879 steps, capture records checked), `runs/tb-separate-trips-01.md` on the working tree on 6ec61b2, `doc/spec/testbench.rst` |
+| Accuracy against an EMT run | every output of the reference and live-end cases within the limit at the 1 MS/s samples, fixed and double (36 of 36): 0.68 at worst (LF1.a after the fault), S1 and S2 after the zeros at 0.58 (1.40 before); the six `test_tail` circuits at 0.90 at worst (1.89 before) and `test_live_far_end_against_emt` passes; the held quadrature tail swings by up to 0.108 pu within a hold and stays within 0.75 of the limit after the filter | `make emt`, `make unit-model` and `make unit-compiler` on the working tree on 0115f8d, `runs/emt-02-real-tail.md`, analog I/O chapter |
 | Matrix load time | 395.6 µs at 120 nodes and 431.4 µs at 126 nodes with capture and bulk reads at full rate (limits 529 and 578 µs); 395.2 µs in the top-level full scenario with capture on (`runs/tb-full-04.md`) | `tb_sdram_subsystem` at 1e97267, `runs/tb-full-02.md` |
 | Step schedule | V bus at cycles 1,344 to 1,403, injections ready at 1,644, margin 229 cycles (12.2%) to 1,873; 169 cycles (9.0%) at 126 nodes; the reference program's END issues at cycle 1,836 (limit 1,856) and the engines finish by cycle 1,837 in the full scenario | `tb_solver_datapath` (12 lanes, 120 and 126 nodes) and `tb/run.sh full` on the working tree of the shared rounders; `runs/tb-full-02.md` for the earlier schedule |
 | Full place and route | every seed of four routes with unchanged settings: run 13 (480ec37) seeds 1 to 4 with router2 in 127, 156, 75 and 83 minutes, 60,469 TRELLIS_COMB (72%), 45,153 FF, 152 DP16KD, 145 MULT18X18D; run 11 routed two seeds of four | `runs/pnr-13-bus-and-resets.md`, `runs/pnr-11-unit-sites.md` |
@@ -81,7 +82,7 @@ or working tree and the run record they come from.
 | Partial input frame | an input clock that stops during the receiver's 16 FIFO writes after a good CRC leaves a partial frame for the demodulator (listed miss of `make tb-pins`) | `runs/tb-loss-01.md` |
 | Element-current latency | an element current meets the 50 us bar only if its engine publishes it by step cycle 1,691, which the case compiler does not check; the reference case publishes by cycle 1,451 | analog I/O chapter, Latency budget |
 | Case start | the image starts a case itself, with case step 0 at the tick that flips the initial state in; the waiting steps solve on whichever bank was active at START with the static sources injected, so after an END and a new START, or in a case with static sources, the output stages hold the last waiting step's envelope until step 0's V bus, which no test covers | solver chapter, Case start; `doc/spec/testbench.rst` |
-| Accuracy against an EMT run | missed: S1.a and S1.b of the reference case at 1.40 and 1.11 times the limit after the zeros, and two of the six tail circuits at 1.89 and 1.40, because the tail's real part falls over 16 steps; ending it at the zero, a change of the compensation unit, meets the limit on a scratch copy of the model | `make emt` and `make unit-model` on the working tree of 6ec61b2, analog I/O chapter |
+| Widths' bar at an open line end with a tail | the tail's real part now ends after one step, and at an open line end that keeps a tail the line's 2L/h turns the difference between the fixed and double runs' real currents at the zero into a voltage difference: 0.567% of nominal at L4.a of the live-end case (0.069% before) and 1.42% in `test_live_end` (0.17% before, listed miss); the reference case clears its line sides and stays at 0.339% | `runs/emt-02-real-tail.md` on the working tree on 0115f8d, network models chapter, Known limits |
 | Thirteenth lane | not built or closed | |
 | Interface budgets | SDRAM and RGMII budgets rest on assumed figures, not checked against a routed, pinned design | SDRAM and host link chapters |
 | Host link stalled receive FIFO | the bench's stalled-FIFO cases fail since the reset change and the planted refused-last-byte fault is no longer caught; cause not yet found; listed in `tests/known_misses/eth.txt` | `make unit-eth` on cf3664d |

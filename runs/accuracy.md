@@ -1,6 +1,35 @@
 # Accuracy of the fixed-point widths
 
-The bar is 0.5% of nominal for max |V_fixed - V_double| over every node and every step, through a bolted fault and its clearing, measured with `mrts_model`. The last complete run (twelfth run, below, with the figures of the eleventh) meets it at every step with each run deciding its own zeros. All six zeros fall in the same step in both runs, and the error is at most 0.037% before the fault, 0.339% with the fault on, 0.258% through the clearing and 0.035% once it has settled. Aligned zero decisions give the same figures.
+The bar is 0.5% of nominal for max |V_fixed - V_double| over every node and every step, through a bolted fault and its clearing, measured with `mrts_model`. The last complete run (thirteenth run, below) meets it at every step with each run deciding its own zeros. All six zeros fall in the same step in both runs, and the error is at most 0.037% before the fault, 0.339% with the fault on, 0.253% through the clearing and 0.033% once it has settled.
+
+## Thirteenth run: the tails' real part ended after one step
+
+Working tree on 0115f8d. A tail's real part, the current that the pole still conducted in the step of its zero, now takes half of that current in the first tail step and none after, where it fell over 16 steps (data formats chapter, Pole current and interruption; `runs/emt-02-real-tail.md`). The compiled reference case is the same to the last bit, so only the model's run changes.
+
+```
+$ build/emt/model/mrts_model build/emt/reference --bar 0.5 --csv full.csv
+fixed: pole 0 interrupts after step 3319, i -1163142742170196 then 34264604795271172
+double: pole 0 interrupts after step 3319, i -1043887854668160 then 34385613432755328
+steps 6000, saturations 0, steps with a different arcing set 0
+max |V_fixed - V_double| 0.3390 % of nominal at node 14, step 3120
+PASS: bar 0.500 %
+```
+
+The windows below are the worst step of each, from the CSV of this run and of the model before the change on the same case.
+
+| Window (steps) | Real part ended after one step: node, step, % | 16-step real part (twelfth run) |
+|---|---|---|
+| before the fault, 0 to 1649 | 67, 703, 0.037 | 0.037 |
+| fault on, to the first zero, 1650 to 3148 | 14, 3120, 0.339 | 0.339 |
+| after pole 1 (BK1.b), 3149 to 3290 | 42, 3150, 0.192 | 0.194 |
+| after pole 3 (BK2.a), 3291 to 3318 | 78, 3291, 0.146 | 0.132 |
+| after pole 0 (BK1.a), 3319 to 3437 | 44, 3321, 0.253 | 0.258 |
+| after pole 2 (BK1.c), 3438 to 3460 | 67, 3439, 0.188 | 0.183 |
+| after pole 5 (BK2.c), 3461 to 3547 | 80, 3461, 0.141 | 0.124 |
+| after pole 4 (BK2.b), 3548 to 3699 | 14, 3548, 0.083 | 0.074 |
+| cleared and settled, 3700 to 5999 | 18, 4939, 0.033 | 0.035 |
+
+A cut of the real part at the zero gave 0.3408% at node 72, step 3321, on a scratch copy of the model. The live-end case, whose open line end L4 keeps a tail, went from 0.069% to 0.567% (1.132% with the cut), above the bar. The reference case clears its line sides and does not show it. `make unit-model` passes `test_tail` 115 of 115. The 50 Hz reference case was not run again.
 
 ## Twelfth run: line-current outputs at 64 pu, far-end rule for history clears
 

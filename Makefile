@@ -1,7 +1,7 @@
 BUILD ?= build
 SEEDS ?= 1 2 3 4
 
-.PHONY: test lint unit synth pack pnr sizes ooc model release tb-short tb-full tb-separate-trips tb-pins mutants coverage \
+.PHONY: test lint unit synth pack pnr sizes ooc model release tb-short tb-full tb-separate-trips tb-pins tb-din mutants coverage \
         four-state gate-smoke emt \
         unit-pins unit-common unit-compiler unit-model unit-solver unit-engine unit-sdram unit-aio unit-eth \
         unit-top
@@ -85,6 +85,9 @@ tb-full:
 tb-separate-trips:
 	TB_BUILD=$(BUILD)/tb-separate-trips tb/run.sh separate_trips
 
+tb-din:
+	TB_BUILD=$(BUILD)/tb-din python3 tools/known_misses.py tests/known_misses/tb_din.txt -- tb/run.sh din
+
 tb-pins:
 	TB_BUILD=$(BUILD)/tb-pins python3 tools/known_misses.py tests/known_misses/tb_pins.txt -- tb/run.sh latency loss
 	PPS_BUILD=$(BUILD)/pps tests/solver/run_pps.sh
@@ -92,10 +95,10 @@ tb-pins:
 emt:
 	EMT_BUILD=$(BUILD)/emt python3 tools/known_misses.py tests/known_misses/emt.txt -- tests/compiler/emt_run.sh
 
-release: test pnr sizes ooc model tb-full tb-separate-trips tb-pins emt coverage four-state gate-smoke
+release: test pnr sizes ooc model tb-full tb-separate-trips tb-pins tb-din emt coverage four-state gate-smoke
 
 # RELEASE CHECKS
-COVERAGE_SCENARIOS ?= short fault fault_50hz
+COVERAGE_SCENARIOS ?= short fault fault_50hz din
 
 coverage:
 	COVERAGE_BUILD=$(BUILD)/release_checks/coverage tests/release/coverage.sh $(COVERAGE_SCENARIOS)

@@ -15,7 +15,7 @@ LIBRARY_SOURCES := $(filter-out $(SOURCE)/runner.cpp,$(LIBRARY_SOURCES))
 LIBRARY_OBJECTS := $(patsubst $(SOURCE)/%.cpp,$(BUILD)/obj/%.o,$(LIBRARY_SOURCES))
 HEADERS := $(wildcard $(SOURCE)/*.h) $(wildcard $(TESTS)/*.h)
 # A listed test whose source is missing, or a test file left off the list, fails the test target.
-TEST_NAMES := arith clearing engine interrupt io live_end machine network tail
+TEST_NAMES := arith clearing engine input interrupt io live_end machine network tail
 TEST_SOURCES := $(TEST_NAMES:%=$(TESTS)/test_%.cpp)
 MISSING_TESTS := $(filter-out $(wildcard $(TEST_SOURCES)),$(TEST_SOURCES))
 UNLISTED_TESTS := $(filter-out $(TEST_SOURCES),$(wildcard $(TESTS)/test_*.cpp))

@@ -13,6 +13,7 @@ void BreakerLogic::reset(const CaseData& data)
             for (int pole : data.breakers[b].poles)
                 pole_state_[pole] = PoleState::Open;
     pending_.clear();
+    inputs_.clear();
     active_slot_ = data.initial_slot;
     active_open_ = data.slots.at(active_slot_).pattern;
     pole_set_ = data.slots[active_slot_].pole_sets.empty() ? -1 : 0;
@@ -26,6 +27,7 @@ void BreakerLogic::reset(const CaseData& data)
     log.clear();
     conduct_on = 0;
     faults = 0;
+    inputs_ignored = 0;
 }
 
 int BreakerLogic::pole_at(int position) const
@@ -43,6 +45,29 @@ void BreakerLogic::command(long step, int breaker, bool close, int event)
     std::stable_sort(pending_.begin(), pending_.end(),
                      [](const Operation& x, const Operation& y) { return x.move_step < y.move_step; });
     log.push_back({step, (close ? "close command " : "trip command ") + b.name});
+}
+
+// A trip is taken only while every contact is closed and a close only while
+// every pole is open, and neither while a command for the breaker is pending.
+void BreakerLogic::take_inputs(long step)
+{
+    for (const auto& [breaker, close] : inputs_) {
+        bool closed = true, open = true, pending = false;
+        for (int pole : data_->breakers.at(breaker).poles) {
+            closed = closed && pole_state_[pole] == PoleState::Closed;
+            open = open && pole_state_[pole] == PoleState::Open;
+        }
+        for (const Operation& operation : pending_)
+            pending = pending || operation.breaker == breaker;
+        if (!pending && (close ? open : closed)) {
+            command(step, breaker, close);
+        } else {
+            ++inputs_ignored;
+            log.push_back({step, std::string(close ? "close input ignored " : "trip input ignored ") +
+                                     data_->breakers[breaker].name});
+        }
+    }
+    inputs_.clear();
 }
 
 // STATE RULES
@@ -240,6 +265,8 @@ void BreakerLogic::begin_step(long step)
         log.push_back({step, std::string(operation.close ? "contacts close " : "contacts part ") +
                                  data_->breakers[operation.breaker].name});
     }
+
+    take_inputs(step);
 
     bool flipped = false;
     const int from = active_slot_;

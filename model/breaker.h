@@ -32,6 +32,10 @@ public:
     // Command seen at the tick of the given step.
     void command(long step, int breaker, bool close, int event = -1);
 
+    // Command from a rising debounced input, weighed at the next begin_step
+    // after the contacts have moved, as the decision weighs it.
+    void input(int breaker, bool close) { inputs_.push_back({breaker, close}); }
+
     void begin_step(long step);
 
     // i_k = re(A_k) Rc - im(A_k) Rs of every position of the active pole set.
@@ -48,6 +52,7 @@ public:
     std::vector<BreakerEvent> log;
     long conduct_on = 0;
     long faults = 0;
+    long inputs_ignored = 0;
 
 private:
     struct Operation {
@@ -67,10 +72,12 @@ private:
     void request_load(long step);
     int choose_pole_set(int from, int slot, const std::vector<int>& poles, int event) const;
     void update_mask(long step, int from, bool flipped, int event);
+    void take_inputs(long step);
 
     const CaseData* data_ = nullptr;
     std::vector<PoleState> pole_state_;
     std::vector<Operation> pending_;
+    std::vector<std::pair<int, bool>> inputs_;  // breaker, close
     uint64_t active_open_ = 0;  // breaker pattern of the active slot, bit set when open
     int active_slot_ = 0;
     int pole_set_ = -1;

@@ -30,6 +30,7 @@ void Simulator<A>::reset()
     tail_mask_ = 0;
     tails_cut_ = 0;
     commands_.clear();
+    input_commands_.clear();
     input_.clear();
     for (auto& stage : starts_)
         stage.clear();
@@ -48,6 +49,18 @@ void Simulator<A>::command(long step, int breaker_index, bool close, int event)
     if (step < 1)
         throw std::invalid_argument("a command for step " + std::to_string(step) + " is never taken");
     commands_.insert({step, {breaker_index, {close, event}}});
+}
+
+// A rising debounced input, for the step whose decision takes it.
+template <class A>
+void Simulator<A>::input_command(long step, int breaker_index, bool close)
+{
+    if (step < 1)
+        throw std::invalid_argument("an input command for step " + std::to_string(step) + " is never taken");
+    if (breaker_index < 0 || size_t(breaker_index) >= data_.breakers.size())
+        throw std::invalid_argument("an input command for breaker " + std::to_string(breaker_index) +
+                                    ", which the case does not have");
+    input_commands_.insert({step, {breaker_index, close}});
 }
 
 template <class A>
@@ -208,6 +221,10 @@ void Simulator<A>::step()
     for (auto it = range.first; it != range.second; ++it)
         breaker.command(n, it->second.first, it->second.second.first, it->second.second.second);
     commands_.erase(range.first, range.second);
+    const auto inputs = input_commands_.equal_range(n);
+    for (auto it = inputs.first; it != inputs.second; ++it)
+        breaker.input(it->second.first, it->second.second);
+    input_commands_.erase(inputs.first, inputs.second);
     breaker.begin_step(n);
     slot_ = breaker.slot();
     pole_set_ = breaker.pole_set();

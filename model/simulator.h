@@ -28,6 +28,7 @@ public:
 
     // INPUTS
     void command(long step, int breaker, bool close, int event = -1);
+    void input_command(long step, int breaker, bool close);
     void schedule_case_events();
     void input_sample(const InputSample& sample) { input_.push_back(sample); }
     void sample_starts(int stage, long step, const std::vector<int>& cycles) { starts_[stage][step] = cycles; }
@@ -110,6 +111,7 @@ private:
     int tails_cut_ = 0;       // TAILS bits 15:8
     std::array<double, kPolesPerSet> decided_{};
     std::multimap<long, std::pair<int, std::pair<bool, int>>> commands_;
+    std::multimap<long, std::pair<int, bool>> input_commands_;
     std::vector<InputSample> input_;
     std::array<std::map<long, std::vector<int>>, 2> starts_;
     std::array<std::vector<SampleSet<A>>, 2> samples_;

@@ -23,6 +23,9 @@ public_flat_rd -module "solver_core" -var "rx_link_up"
 public_flat_rd -module "solver_core" -var "hb_ok"
 public_flat_rd -module "solver_core" -var "reg_*"
 public_flat_rd -module "solver_core" -var "dout"
+public_flat_rd -module "solver_core" -var "outputs_safe"
+public_flat_rd -module "solver_core" -var "breaker_state"
+public_flat_rd -module "solver_dio" -var "din_level"
 public_flat_rd -module "solver_assembler" -var "x_*"
 public_flat_rd -module "solver_assembler" -var "pinj_*"
 public_flat_rd -module "solver_assembler" -var "valid_1"

@@ -19,6 +19,7 @@ Running it
     tb/run.sh separate_trips     # full length, BK2's trip in its own entry
     tb/run.sh fault_50hz         # the fault scenario on the 50 Hz case
     tb/run.sh latency loss       # full-length measurements at the pins, outside CI
+    tb/run.sh din                # digital inputs and outputs, outside CI (make tb-din)
 
 The script builds the model library, compiles the case that each scenario
 names with the case compiler, builds the testbench once with
@@ -464,6 +465,119 @@ edge that follows the edge at the pin. A PPS second is 75 million cycles,
 too long for the top level, so lock, holdover and re-lock are run at full
 length on the scheduler alone (solver core chapter, Verification).
 
+Digital lines
+-------------
+
+The ``din`` scenario (``make tb-din``, outside CI) trips and closes a breaker
+through the isolated inputs and checks the debounce, the commands and the
+outputs at the pins. Its case, ``tests/cases/din``, is the reference network
+with BK1 opening and closing in 1.25 ms (50 steps) and BK2 opening in 1.25 ms.
+The compiler does not see the inputs. The case's schedule therefore holds one
+BK2 trip at 140 ms, past the run, and an extra ``scenarios`` entry with a BK1
+trip and close gives the BK1-open slot and the pole sets of both moves.
+
+The compiled list writes each ``BREAKER`` word 0 with its closed and present
+bits only. ``din-setup`` has the host write ``DEBOUNCE``, read it back and
+write word 0 of every breaker named by a ``din-map`` or ``din-name`` line,
+keeping the list's two top bits, all before ``START``. ``din-step c x`` drives
+the pins to ``x`` half a cycle after cycle ``c`` counted from the first tick
+after its ``at`` time, so the lines of one sequence keep their timing against
+the step.
+
+The harness follows the debounced levels (``din_level`` of ``solver_dio``)
+and the pins. For the model it turns every rising level on an enabled line
+into a command of the breaker that names the line, by the rule of the solver
+core chapter (Digital lines, Decision): a level that rises before cycle 1,600
+of step ``n`` is taken by the decision for step ``n + 1``, and one that rises
+after cycle 1,775 by the decision for ``n + 2``. The chapter does not say
+which decision takes a level that rises inside a decision, so such an edge
+fails the debounce check and a scenario must avoid it. An edge in the wait
+for the initial state is taken for step 1. The model takes these commands
+through ``input_command(step, breaker, close)`` and weighs each of them at
+that step after the contacts have moved, as the decision does: a trip only on
+closed contacts, a close only with every pole open, and neither while a
+command for the breaker is pending. A refused command is logged as ignored.
+``tests/model/test_input.cpp`` checks these rules on a one-breaker case.
+
+The host's ``dout-status`` drives the outputs as a host would with breaker
+status and trip contacts: bit ``B`` while breaker ``B``'s contacts are closed
+and bit ``16 + B`` while a present breaker's are not. The outputs are ``DOUT``
+and nothing else (solver core chapter, Digital lines), so their status lags
+the breaker by the host's round trip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Time (µs)
+     - Action
+   * - 4,500
+     - a heartbeat loss case, outputs safe and re-armed with ``DOUT`` 0xA55A
+   * - 4,700
+     - ``dout-status``, 0x40003 (BK1 and BK2 closed, FLT open)
+   * - 4,800
+     - lines 5 (BK2's close field, enable clear) and 6 (named by no breaker)
+       high for 400 µs, with ``DIN`` read in between
+   * - 5,000
+     - line 7 chatters for 150 µs, 3 µs high and 2 µs low, so no four
+       samples in a row read high, and ``DIN`` is read three times meanwhile
+   * - 5,300
+     - BK2's trip line: three 3 µs pulses 2 µs apart, each shorter than three
+       periods of the 2 µs ``DEBOUNCE``
+   * - 5,500
+     - BK1's trip line: a 1 µs pulse, then 24 µs high, taken for step 60;
+       high again 56 µs later, a second rise that the pending trip ignores
+   * - 6,000
+     - BK1's close line while the trip is pending, ignored
+   * - 7,100
+     - BK1's close line while its poles arc after the parting at step 110,
+       ignored
+   * - 15,600
+     - BK1's close line with a 1 µs bounce, taken for step 464; the contacts
+       make at step 514 and slot 0 flips back in
+   * - 17,600 to 18,500
+     - ``dout-status``, capture read, protocol cases, library write, heartbeat
+       1 stopped (latched to the end), drift, bad frames, drop-out, a reset of
+       each domain but the solver's
+   * - 18,600
+     - BK1's trip line high for 11 µs from cycle 75 of step 583, so the level
+       rises and falls before the decision
+   * - 18,700
+     - ``dout-status`` with the fault latched
+   * - 18,850
+     - solver-domain reset, which ends the comparison after step 592
+
+On the working tree on 9d8dfdf the scenario passes 37 of 38 checks, with
+19.1 ms simulated in 128 s, about three minutes with the build. Every node voltage, injection and
+output code equals the model in 592 steps, through the trip, the three zeros,
+the close and the flip back. The harness derived 6 input commands, of which
+the model refused 3 (the second trip, the close during the pending trip and
+the close while arcing), and ``breaker_state`` equals the model in every
+step. The levels changed 16 times, each within the window, and 10 ``DIN`` and
+10 ``CONTACTS`` reads matched. The pins carried 0, 0x1 (a protocol case),
+0xA55A, 0x40003 and 0x50002, and were 0 after every cycle with
+``outputs_safe``.
+
+The failing check is "load requests against the model", a listed miss. The
+pulse of step 583 makes the model ask for slot 2 at the decision for step 584,
+and the design takes no command. ``solver_breaker`` compares the level at the
+decision with ``din_last``, the level at the decision before, so a level that
+rises and falls between two decisions is lost. The chapter takes commands
+from the rising edges between two decisions. The same comparison also drops
+an edge that comes while the decision walks the breakers, for every breaker
+already walked, because ``din_last`` is taken after the last breaker. The
+solver-domain reset ends the comparison before the model's BK1 would part, so
+the other model checks are not touched by this miss.
+
+A copy of the RTL with four faults fails the check that each touches: the
+level taken at the third differing sample (debounce), ``DIN`` reading the
+synchronizer instead of the levels (registers, in the chatter), ``dout`` not
+forced to 0 by ``outputs_safe`` (digital outputs) and a trip taken again while
+one is pending (breaker status and the model checks). A copy of the harness
+that hands the model every command one step late fails the breaker status,
+the load requests and the model checks from the first trip on
+(``runs/release-checks-04.md``).
+
 Checks
 ------
 
@@ -549,6 +663,25 @@ Checks
      - as given under Loss and recovery
    * - PPS edge at the pin and the tick
      - as given under PPS edge at the pin
+   * - digital inputs debounced at the pins
+     - every debounced level changes 3 to 4 sample periods (and six cycles)
+       after its pin took the new level and held it, and no pin differs from
+       its level for longer (Digital lines)
+   * - digital I/O registers
+     - the ``DEBOUNCE`` and ``BREAKER`` writes are answered ok, ``DEBOUNCE``
+       reads back, every ``DIN`` read equals the levels in the cycle in which
+       the solver core took it, and every ``CONTACTS`` read equals the model's
+       contacts of the step whose decision it follows
+   * - breaker status against the model, every step
+     - ``breaker_state`` of every compared step equals the model's status of
+       that step, as given for capture words 2 to 4
+   * - load requests against the model
+     - every ``load_req`` of the compared steps is a request of the model for
+       the same slot at the same decision, and the other way round
+   * - digital outputs at the pins
+     - in every cycle ``dout`` is 0 after a cycle with ``outputs_safe``
+       asserted and otherwise ``DOUT`` of the cycle before, and the run shows
+       the safe state and at least two live words
 
 Directed cases of ``tests/cases/protocol`` that concern the top level:
 
@@ -676,6 +809,18 @@ the run as a failure.
      - step cycle in which the edge is taken
    * - ``host-keepalive``
      - ``HOST_TIMEOUT`` in microseconds
+   * - ``din-map``, ``din-name``
+     - breaker, ``trip`` or ``close``, input line: the line with its enable
+       set, or written into the field with the enable clear (Digital lines)
+   * - ``din-setup``
+     - ``DEBOUNCE`` in microseconds, then the breakers' input fields
+   * - ``din-step``
+     - solver cycles after the next tick, and the 32 input pins in hex
+   * - ``din-chatter``
+     - solver cycles after the next tick, two pin words in hex, the cycles of
+       each and the number of repeats
+   * - ``dout-status``
+     - none: the host reads ``DIN`` and ``CONTACTS`` and writes ``DOUT``
 
 The short scenario simulates 9.1 ms. The host opens its sessions once the
 PHY is out of reset (about 160 µs), the register list takes until about
@@ -723,7 +868,9 @@ resets come from 5.6 ms, so the case is compared up to step 122. It runs in
 CI after the short scenario. ``separate_trips`` is the full scenario on
 ``tests/cases/separate_trips``, with BK2's trip in its own schedule entry 6.5
 ms after BK1's, and ``fault_50hz`` is the fault scenario on the 50 Hz
-reference case, which the coverage target runs.
+reference case, which the coverage target runs. The ``din`` scenario, on
+``tests/cases/din``, is given under Digital lines, and the coverage target
+runs it as well.
 
 Results
 -------
@@ -1145,6 +1292,10 @@ What it leaves out
   library write and register-bus cases are never reached in it, which leaves
   9 checks not run.
 * The trip and close sequences of the bank cases listed above.
+* The din scenario drives lines 0, 1, 2 and 5 to 7 with a ``DEBOUNCE`` of
+  2 µs only. The reset value of 250 µs, a line enabled for two breakers, an
+  input and a host event for one breaker in one step, an edge during the wait
+  for the initial state and an edge inside a decision are not driven.
 * A library load through the bulk port, which is replaced by the preload.
 * Pad delays other than the SDRAM ``t_co``, jitter and setup and hold at the
   pins are not modelled. Interface timing is left to the timing budgets.

@@ -16,6 +16,7 @@
 #include "board.h"
 #include "check.h"
 #include "host.h"
+#include "inputs.h"
 #include "pins.h"
 #include "probe.h"
 #include "verilated.h"
@@ -104,8 +105,12 @@ Scenario read_scenario(const std::string& path)
                 {"host-stall", 1},  {"phy-link", 1}};
             auto it = arity.find(action.verb);
             const auto pins_verb = pins::Pins::verbs().find(action.verb);
+            const auto inputs_verb = inputs::Inputs::verbs().find(action.verb);
             if (pins_verb != pins::Pins::verbs().end()) {
                 if (pins_verb->second != action.args.size() || !pins::Pins::valid(action.verb, action.args))
+                    throw bad();
+            } else if (inputs_verb != inputs::Inputs::verbs().end()) {
+                if (inputs_verb->second != action.args.size() || !inputs::Inputs::valid(action.verb, action.args))
                     throw bad();
             } else if (it == arity.end() || it->second != action.args.size())
                 throw bad();
@@ -350,6 +355,12 @@ int main(int argc, char** argv)
     for (const Action& action : scenario.actions)
         at_pins.request(action.verb, action.args);
     at_pins.add_checks(list);
+
+    // Digital inputs and outputs, for the scenarios that drive them
+    inputs::Inputs digital;
+    for (const Action& action : scenario.actions)
+        digital.request(action.verb, action.args);
+    digital.add_checks(list);
 
     // BOARD
     board::InputCard input;
@@ -1258,7 +1269,8 @@ int main(int argc, char** argv)
             at_pins.act(at, verb, action.args);
             if (verb == "loss" && action.args[0].rfind("heartbeat-", 0) == 0)
                 heartbeat_stop[size_t(action.args[0].back() - '0') & 1] = at;
-        }
+        } else if (inputs::Inputs::verbs().count(verb))
+            digital.act(verb, action.args);
     };
 
     // The PHY reset (10 ms), its start-up wait (50 ms) and the 1 ms poll
@@ -1321,6 +1333,12 @@ int main(int argc, char** argv)
     std::set<long> injections_equal;  // steps whose every X_j equals the model's
 
     at_pins.attach(context.get(), {&input, card, &phy, &pps, &host}, kDoutPattern);
+    {
+        std::vector<std::pair<uint16_t, uint32_t>> listed;
+        for (const RegisterWrite& w : case_registers)
+            listed.push_back({w.address, w.value});
+        digital.attach(context.get(), &host, listed);
+    }
 
     // MAIN LOOP
     bool timed_out = false;
@@ -1328,7 +1346,7 @@ int main(int argc, char** argv)
     uint64_t loop_count = 0;
     while (now < scenario.length) {
         Time next = next_clk25;
-        next = std::min({next, input.next(), phy.next(), pps.next(), sdram.next(), at_pins.next()});
+        next = std::min({next, input.next(), phy.next(), pps.next(), sdram.next(), at_pins.next(), digital.next()});
         for (Action& action : scenario.actions)
             if (!action.done)
                 next = std::min(next, action.at);
@@ -1355,6 +1373,7 @@ int main(int argc, char** argv)
         for (Action& action : scenario.actions)
             if (!action.done && action.at <= now)
                 apply(now, action);
+        digital.drive(now, top->din);
 
         top->clk25 = clk25;
         top->pps = pps.level;
@@ -1775,6 +1794,8 @@ int main(int argc, char** argv)
                 case_ended = true;
 #endif
             at_pins.solver_cycle(now, solver_cycles, step, cycle, step_tick.get() != 0, aligned);
+            digital.solver_cycle(now, step, cycle, step_tick.get() != 0, aligned, aligned && compare_steps,
+                                 case_waiting, domain_reset[0].get() != 0, top->din, top->dout);
         }
         last_clk_solver = solver_clock;
 
@@ -1943,6 +1964,7 @@ int main(int argc, char** argv)
     size_t log_seen = 0;
     long contact_moves = 0;
     const auto note_status = [&]() {
+        digital.model_step(*model, *case_data);
         if (capture_records.empty())
             return;
         const long n = model->step_number();
@@ -1973,6 +1995,7 @@ int main(int argc, char** argv)
     };
 
     if (model && aligned) {
+        digital.give_model(*model);
         for (const auto& entry : vbus_steps) {
             const long model_step = entry.first;
             while (model->step_number() + 1 < model_step) {
@@ -2367,6 +2390,7 @@ int main(int argc, char** argv)
 
     std::vector<std::string> pin_lines;
     at_pins.finish(now, pin_lines, injections_equal);
+    digital.finish(now, pin_lines);
 
     // SUMMARY
     long passed = 0, failed = 0;

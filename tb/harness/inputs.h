@@ -1,0 +1,590 @@
+#pragma once
+
+#include <algorithm>
+#include <array>
+#include <cstdint>
+#include <cstdio>
+#include <deque>
+#include <map>
+#include <set>
+#include <stdexcept>
+#include <string>
+#include <vector>
+
+#include "board.h"
+#include "check.h"
+#include "host.h"
+#include "probe.h"
+
+#ifdef WITH_MODEL
+#include "simulator.h"
+#endif
+
+namespace inputs {
+
+using board::kNever;
+using board::kUs;
+using board::Time;
+
+constexpr Time kSolverPeriod = 13333333;  // fs, nominal
+constexpr int kDecide = 1600;     // step cycle at which the decision for the next step begins
+constexpr int kDecideEnd = 1775;  // latest end of that decision
+constexpr int kLines = 32;
+
+inline std::string hex(uint32_t value)
+{
+    char text[16];
+    std::snprintf(text, sizeof text, "0x%X", value);
+    return text;
+}
+
+inline std::string microseconds(Time t)
+{
+    char text[32];
+    std::snprintf(text, sizeof text, "%.3f us", double(t) / double(kUs));
+    return text;
+}
+
+class Inputs {
+public:
+    // SCENARIO
+    static const std::map<std::string, size_t>& verbs()
+    {
+        static const std::map<std::string, size_t> table = {
+            {"din-map", 3},  {"din-name", 3},    {"din-setup", 1},
+            {"din-step", 2}, {"din-chatter", 6}, {"dout-status", 0}};
+        return table;
+    }
+
+    // din-map B trip|close LINE enables the line for breaker B, din-name
+    // writes the line into the field with the enable clear, din-setup gives
+    // DEBOUNCE in microseconds, din-step CYCLE HEX drives the pins CYCLE
+    // solver cycles after the next tick, and din-chatter CYCLE HIGH LOW
+    // HIGH_CYCLES LOW_CYCLES COUNT alternates two pin words from there.
+    static bool valid(const std::string& verb, const std::vector<std::string>& args)
+    {
+        try {
+            if (verb == "din-map" || verb == "din-name")
+                return std::stoi(args.at(0)) >= 0 && std::stoi(args.at(0)) < 16 &&
+                       (args.at(1) == "trip" || args.at(1) == "close") && std::stoi(args.at(2)) >= 0 &&
+                       std::stoi(args.at(2)) < kLines;
+            if (verb == "din-setup")
+                return std::stol(args.at(0)) >= 1 && std::stol(args.at(0)) <= 0xFFFF;
+            const auto word = [&](size_t i) {
+                size_t used = 0;
+                std::stoul(args.at(i), &used, 16);
+                return used == args.at(i).size();
+            };
+            if (verb == "din-step")
+                return std::stol(args.at(0)) >= 0 && std::stol(args.at(0)) < 200000 && word(1);
+            if (verb == "din-chatter")
+                return std::stol(args.at(0)) >= 0 && word(1) && word(2) && std::stol(args.at(3)) > 0 &&
+                       std::stol(args.at(4)) > 0 && std::stol(args.at(5)) > 0 && std::stol(args.at(5)) <= 10000;
+            return args.empty();
+        } catch (const std::exception&) {
+            return false;
+        }
+    }
+
+    void request(const std::string& verb, const std::vector<std::string>& args)
+    {
+        if (!verbs().count(verb))
+            return;
+        asked = true;
+        if (verb == "din-map" || verb == "din-name") {
+            Field& field = fields[std::stoi(args.at(0))][args.at(1) == "close" ? 1 : 0];
+            field.line = std::stoi(args.at(2));
+            field.enabled = verb == "din-map";
+        }
+    }
+
+    bool active() const { return asked; }
+
+    void add_checks(CheckList& list)
+    {
+        if (!asked)
+            return;
+        check_debounce = &list.add("digital inputs debounced at the pins");
+        check_registers = &list.add("digital I/O registers");
+        check_status = &list.add("breaker status against the model, every step");
+        check_loads = &list.add("load requests against the model");
+        check_outputs = &list.add("digital outputs at the pins");
+    }
+
+    // PROBES
+    void attach(VerilatedContext* context, host::Host* h, const std::vector<std::pair<uint16_t, uint32_t>>& list)
+    {
+        host_ = h;
+        listed = list;
+        const auto first = [&](std::vector<const char*> vars) {
+            auto units = find_units(context, vars);
+            return units.empty() ? Unit{} : units.front();
+        };
+        const Unit solver = first({"vbus_valid", "step_tick", "bank_flip", "load_req"});
+        outputs_safe = solver.signal("outputs_safe");
+        breaker_state = solver.signal("breaker_state");
+        load_req = solver.signal("load_req");
+        load_slot = solver.signal("load_slot");
+        solver_req = solver.signal("reg_req");
+        solver_write = solver.signal("reg_write");
+        solver_addr = solver.signal("reg_addr");
+        solver_wdata = solver.signal("reg_wdata");
+        const Unit dio = first({"din_level"});
+        din_level = dio.signal("din_level");
+        probes_found = outputs_safe.present() && breaker_state.present() && load_req.present() &&
+                       din_level.present() && solver_req.present();
+    }
+
+    // PINS
+    Time next() const { return changes.empty() ? kNever : changes.front().first; }
+
+    void drive(Time now, uint32_t& pins)
+    {
+        while (!changes.empty() && changes.front().first <= now) {
+            pins = changes.front().second;
+            changes.pop_front();
+        }
+    }
+
+    // ACTIONS
+    void act(const std::string& verb, const std::vector<std::string>& args)
+    {
+        if (verb == "din-step") {
+            waiting.push_back({std::stol(args.at(0)), uint32_t(std::stoul(args.at(1), nullptr, 16))});
+        } else if (verb == "din-chatter") {
+            long at = std::stol(args.at(0));
+            const uint32_t high = uint32_t(std::stoul(args.at(1), nullptr, 16));
+            const uint32_t low = uint32_t(std::stoul(args.at(2), nullptr, 16));
+            for (long k = 0; k < std::stol(args.at(5)); ++k) {
+                waiting.push_back({at, high});
+                at += std::stol(args.at(3));
+                waiting.push_back({at, low});
+                at += std::stol(args.at(4));
+            }
+        } else if (verb == "din-setup") {
+            setup(uint32_t(std::stol(args.at(0))));
+        } else if (verb == "dout-status") {
+            status_outputs();
+        }
+    }
+
+    // Once per solver cycle, after the harness's own checks of the cycle.
+    // The pins are those driven into this cycle and those seen after it.
+    void solver_cycle(Time now, long step, int cycle, bool tick, bool aligned, bool compared, bool waiting_case,
+                      bool solver_reset, uint32_t din_pins, uint32_t dout_pins)
+    {
+        if (!asked)
+            return;
+        if (aligned && solver_reset)
+            ended = true;
+        compared = compared && !ended;
+
+        // PIN CHANGES, TIMED FROM A TICK
+        if (tick && !waiting.empty()) {
+            for (const auto& [offset, value] : waiting)
+                changes.push_back({now + Time((double(offset) + 0.5) * double(kSolverPeriod)), value});
+            std::stable_sort(changes.begin(), changes.end(),
+                             [](const auto& x, const auto& y) { return x.first < y.first; });
+            waiting.clear();
+        }
+        for (int line = 0; line < kLines; ++line) {
+            const bool level = (din_pins >> line) & 1;
+            if (level != pin_value[size_t(line)]) {
+                pin_value[size_t(line)] = level;
+                pin_since[size_t(line)] = now;
+            }
+        }
+
+        // DEBOUNCE
+        // A new level needs four samples DEBOUNCE microseconds apart, taken
+        // after the two-flop synchronizer, so it follows a pin held for 3 to
+        // 4 periods, and a pin held for less than 3 never moves it.
+        const uint32_t level = uint32_t(din_level.get());
+        if (solver_reset)
+            debounced = 0;
+        const Time period = Time(debounce_us) * kUs;
+        const Time early = 3 * period, late = 4 * period + 6 * kSolverPeriod;
+        for (int line = 0; line < kLines && period > 0 && !solver_reset; ++line) {
+            const bool now_level = (level >> line) & 1;
+            const bool last_level = (debounced >> line) & 1;
+            const Time held = now - pin_since[size_t(line)];
+            if (now_level != last_level) {
+                ++level_changes;
+                check_debounce->expect(now_level == pin_value[size_t(line)] && held >= early && held <= late, now,
+                                       "line " + std::to_string(line) + " took level " + std::to_string(now_level) +
+                                           " with the pin at " + std::to_string(pin_value[size_t(line)]) + " for " +
+                                           microseconds(held) + ", DEBOUNCE " + std::to_string(debounce_us) + " us");
+                if (now_level && !last_level)
+                    rising(now, line, step, cycle, aligned, waiting_case);
+            } else if (now_level != pin_value[size_t(line)] && held > late && !late_reported[size_t(line)]) {
+                late_reported[size_t(line)] = true;
+                check_debounce->fail(now, "line " + std::to_string(line) + " held at " +
+                                              std::to_string(pin_value[size_t(line)]) + " for " +
+                                              microseconds(held) + " and its level did not follow");
+            }
+            if (now_level == pin_value[size_t(line)])
+                late_reported[size_t(line)] = false;
+        }
+        debounced = level;
+
+        // REGISTER ACCESSES AT THE SOLVER CORE
+        const bool request = solver_req.get() != 0;
+        const bool write = solver_write.get() != 0;
+        const uint32_t address = uint32_t(solver_addr.get());
+        if (request && !write && address == 0x1000)
+            din_reads.push_back({step, cycle, level});
+        if (request && !write && address == 0x1009)
+            contact_reads.push_back({step, cycle, 0});
+
+        // DIGITAL OUTPUTS
+        // dout is DOUT registered once, and 0 in every cycle after one with
+        // outputs_safe asserted.
+        if (dout_write_pending)
+            dout_register = dout_write_value;
+        dout_write_pending = request && write && address == 0x1001;
+        dout_write_value = uint32_t(solver_wdata.get());
+        if (solver_reset) {
+            dout_register = 0;
+            dout_write_pending = false;
+        }
+        if (have_last && !solver_reset && !last_reset) {
+            const uint32_t expected = last_safe ? 0 : last_register;
+            if (dout_pins != expected)
+                check_outputs->fail(now, "dout " + hex(dout_pins) + ", expected " + hex(expected) +
+                                             (last_safe ? " with outputs_safe" : " from DOUT"));
+            else
+                ++output_cycles;
+            pin_words.insert(dout_pins);
+            safe_cycles += last_safe;
+        }
+        have_last = true;
+        last_safe = outputs_safe.get() != 0;
+        last_register = dout_register;
+        last_reset = solver_reset;
+
+        // STATUS AND LOAD REQUESTS
+        // The status of step s is registered at its tick and read in the tick
+        // that ends it. A request seen in step n - 1 is made by the decision
+        // for step n.
+        if (tick && compared && step >= 1)
+            rtl_status[step - 1] = uint32_t(breaker_state.get());
+        if (load_req.get() && compared)
+            rtl_loads.insert({step + 1, int(load_slot.get())});
+        if (compared)
+            last_compared = std::max(last_compared, step);
+    }
+
+    // A register reply seen by the host, in the order of the requests.
+    void reply_contacts(const host::Reply& reply)
+    {
+        if (contact_reads.empty())
+            return;
+        Read read = contact_reads.front();
+        contact_reads.pop_front();
+        read.value = reply.words.empty() ? ~0u : reply.words[0];
+        contacts.push_back(read);
+    }
+
+#ifdef WITH_MODEL
+    // Commands for the model, from the rising edges of the debounced levels.
+    void give_model(mrts::Simulator<mrts::FixedArith>& model)
+    {
+        for (const Command& command : commands) {
+            try {
+                model.input_command(command.step, command.breaker, command.close);
+            } catch (const std::exception& e) {
+                check_status->fail(command.at, std::string("model refused an input command: ") + e.what());
+            }
+        }
+    }
+
+    // After every step that the model runs.
+    void model_step(const mrts::Simulator<mrts::FixedArith>& model, const mrts::CaseData& data)
+    {
+        if (!asked)
+            return;
+        const long n = model.step_number();
+        uint32_t status = 0;
+        for (size_t b = 0; b < data.breakers.size() && b < 16; ++b) {
+            bool closed = true, arcing = false;
+            for (int pole : data.breakers[b].poles) {
+                closed = closed && model.breaker.pole_state(pole) == mrts::PoleState::Closed;
+                arcing = arcing || model.breaker.pole_state(pole) == mrts::PoleState::Arcing;
+            }
+            for (const mrts::Interruption& stop : model.breaker.interruptions)
+                arcing = arcing || (stop.step == n && size_t(data.poles[size_t(stop.pole)].breaker) == b);
+            status |= (closed ? 1u : 0u) << b | (arcing ? 1u : 0u) << (16 + b);
+        }
+        model_status[n] = status;
+        for (; log_seen < model.breaker.log.size(); ++log_seen) {
+            const mrts::BreakerEvent& event = model.breaker.log[log_seen];
+            if (event.what.rfind("load slot ", 0) == 0 && event.step >= 1)
+                model_loads.insert({event.step, std::stoi(event.what.substr(10))});
+            if (event.what.find("input ignored") != std::string::npos)
+                ignored.push_back(std::to_string(event.step) + " " + event.what);
+        }
+        model_last = n;
+    }
+#endif
+
+    void finish(Time now, std::vector<std::string>& lines)
+    {
+        if (!asked)
+            return;
+
+        // Status by step, and the CONTACTS reads against the steps around them
+        long compared = 0;
+        for (const auto& [step, rtl] : rtl_status) {
+            const auto found = model_status.find(step);
+            if (found == model_status.end())
+                continue;
+            ++compared;
+            check_status->expect(rtl == found->second, now,
+                                 "step " + std::to_string(step) + ": breaker_state " + hex(rtl) + ", model " +
+                                     hex(found->second));
+        }
+        if (compared == 0)
+            check_status->missing = "no step compared with the model";
+        check_status->note = std::to_string(compared) + " steps, " + std::to_string(commands.size()) +
+                             " input commands, " + std::to_string(ignored.size()) + " of them ignored";
+        for (const std::string& text : ignored)
+            lines.push_back("inputs: model ignored at step " + text);
+        for (const Command& command : commands)
+            lines.push_back("inputs: line " + std::to_string(command.line) + " rose in step " +
+                            std::to_string(command.seen_step) + " cycle " + std::to_string(command.seen_cycle) +
+                            ", " + (command.close ? "close" : "trip") + " of breaker " +
+                            std::to_string(command.breaker) + " for step " + std::to_string(command.step));
+        long reads = 0;
+        for (const Read& read : contacts) {
+            // Before the decision the contacts are those of step s, after it those of s + 1.
+            std::vector<long> candidates;
+            if (read.cycle < kDecide)
+                candidates = {read.step};
+            else if (read.cycle > kDecideEnd)
+                candidates = {read.step + 1};
+            else
+                candidates = {read.step, read.step + 1};
+            bool known = false, good = false;
+            for (long s : candidates) {
+                const auto found = model_status.find(s);
+                if (found == model_status.end())
+                    continue;
+                known = true;
+                good = good || (found->second & 0xFFFF) == read.value;
+            }
+            if (!known)
+                continue;
+            ++reads;
+            check_registers->expect(good, now, "CONTACTS read in step " + std::to_string(read.step) + " cycle " +
+                                                   std::to_string(read.cycle) + " gives " + hex(read.value) +
+                                                   " against the model's contacts");
+        }
+
+        // Load requests over the steps that both sides ran
+        long matched = 0;
+        for (const auto& [step, slot] : rtl_loads) {
+            if (step > model_last)
+                continue;
+            if (model_loads.count({step, slot}))
+                ++matched;
+            else
+                check_loads->fail(now, "RTL asks for slot " + std::to_string(slot) + " at the decision for step " +
+                                           std::to_string(step) + ", the model does not");
+        }
+        for (const auto& [step, slot] : model_loads)
+            if (step <= last_compared + 1 && step <= model_last && !rtl_loads.count({step, slot}))
+                check_loads->fail(now, "model asks for slot " + std::to_string(slot) + " at step " +
+                                           std::to_string(step) + ", the RTL's decision does not");
+        if (model_last < 0)
+            check_loads->missing = "the model ran no step";
+        else if (!check_loads->failures)
+            check_loads->pass();
+        check_loads->note = std::to_string(matched) + " requests equal";
+
+        check_debounce->note = std::to_string(level_changes) + " level changes";
+        if (level_changes == 0 && !check_debounce->failures)
+            check_debounce->missing = "no debounced level changed";
+        check_registers->note = std::to_string(din_checked) + " DIN reads, " + std::to_string(reads) +
+                                " CONTACTS reads compared";
+        if (!setup_done)
+            check_registers->missing = "din-setup never ran";
+        check_outputs->note = std::to_string(output_cycles) + " cycles, " + std::to_string(safe_cycles) +
+                              " after one with outputs_safe";
+        if (output_cycles == 0 || safe_cycles == 0 || pin_words.size() < 3)
+            check_outputs->fail(now, "the run shows no safe digital outputs or fewer than two live words");
+        else if (!check_outputs->failures)
+            check_outputs->pass();
+        std::string words;
+        for (uint32_t word : pin_words)
+            words += " " + hex(word);
+        lines.push_back("inputs: words at the dout pins" + words);
+        if (!probes_found)
+            for (Check* c : {check_debounce, check_registers, check_status, check_loads, check_outputs})
+                if (!c->ran)
+                    c->missing = "a probe of the digital I/O or the breaker logic was not found";
+    }
+
+private:
+    struct Field {
+        int line = 0;
+        bool enabled = false;
+    };
+    struct Command {
+        Time at;
+        int line, breaker;
+        bool close;
+        long step, seen_step;
+        int seen_cycle;
+    };
+    struct Read {
+        long step;
+        int cycle;
+        uint32_t value;
+    };
+
+    // The decision for step s + 1 begins at cycle 1,600 of step s, so a
+    // level that rises before it is taken for s + 1 and one that rises after
+    // its end for s + 2. An edge in the wait is taken by the decision in case
+    // step 0, for step 1.
+    void rising(Time now, int line, long step, int cycle, bool aligned, bool waiting_case)
+    {
+        if (!aligned && !waiting_case)
+            return;
+        long command_step = 0;
+        if (!aligned)
+            command_step = 1;
+        else if (cycle < kDecide)
+            command_step = step + 1;
+        else if (cycle > kDecideEnd)
+            command_step = step + 2;
+        else {
+            check_debounce->fail(now, "line " + std::to_string(line) + " rose at step cycle " +
+                                          std::to_string(cycle) + ", inside the decision, which the scenario must avoid");
+            return;
+        }
+        for (const auto& [breaker, pair] : fields)
+            for (int kind = 0; kind < 2; ++kind)
+                if (pair[size_t(kind)].enabled && pair[size_t(kind)].line == line)
+                    commands.push_back({now, line, breaker, kind == 1, command_step, step, cycle});
+    }
+
+    // DEBOUNCE and the breakers' input fields, each BREAKER word 0 from the
+    // list's own value, before the case starts.
+    void setup(uint32_t debounce)
+    {
+        host::Host& h = *host_;
+        h.run([this, debounce](Time) { debounce_us = debounce; });
+        host::Request write = h.write(0x1002, {debounce}, "DEBOUNCE");
+        write.on_reply = [this](const host::Reply& reply) {
+            check_registers->expect(reply.status == host::kOk, reply.at, "DEBOUNCE write answered " +
+                                                                              std::string(host::status_name(reply.status)));
+        };
+        h.send(write);
+        host::Request back = h.read(0x1002, 1, "DEBOUNCE read back");
+        back.on_reply = [this, debounce](const host::Reply& reply) {
+            check_registers->expect(reply.status == host::kOk && reply.words.size() == 1 && reply.words[0] == debounce,
+                                    reply.at, "DEBOUNCE reads back " +
+                                                  (reply.words.empty() ? std::string("nothing") : hex(reply.words[0])));
+        };
+        h.send(back);
+        for (const auto& [breaker, pair] : fields) {
+            const uint16_t address = uint16_t(0x1300 + 2 * breaker);
+            uint32_t word = 0;
+            bool found = false;
+            for (const auto& [at, value] : listed)
+                if (at == address) {
+                    word = value;
+                    found = true;
+                }
+            if (!found) {
+                h.run([this, breaker = breaker](Time t) {
+                    check_registers->fail(t, "the register list has no BREAKER word 0 for breaker " +
+                                                 std::to_string(breaker));
+                });
+                continue;
+            }
+            word &= 0xC0000000u;
+            word |= uint32_t(pair[1].enabled) << 29 | uint32_t(pair[0].enabled) << 28 | uint32_t(pair[1].line) << 8 |
+                    uint32_t(pair[0].line);
+            host::Request map = h.write(address, {word}, "BREAKER word 0 with input lines");
+            map.on_reply = [this, address](const host::Reply& reply) {
+                check_registers->expect(reply.status == host::kOk, reply.at,
+                                        "write at " + hex(address) + " answered " + host::status_name(reply.status));
+            };
+            h.send(map);
+        }
+        h.run([this](Time) { setup_done = true; });
+    }
+
+    // The host reads DIN and CONTACTS and drives the outputs from them:
+    // bit B while breaker B's contacts are closed and bit 16 + B while they
+    // are not (its trip contact).
+    void status_outputs()
+    {
+        host::Host& h = *host_;
+        host::Request din = h.read(0x1000, 1, "DIN");
+        din.on_reply = [this](const host::Reply& reply) {
+            if (din_reads.empty())
+                return;
+            const Read read = din_reads.front();
+            din_reads.pop_front();
+            ++din_checked;
+            check_registers->expect(reply.status == host::kOk && reply.words.size() == 1 && reply.words[0] == read.value,
+                                    reply.at, "DIN reads " +
+                                                  (reply.words.empty() ? std::string("nothing") : hex(reply.words[0])) +
+                                                  ", debounced levels " + hex(read.value) + " when the read was taken");
+        };
+        h.send(din);
+        host::Request state = h.read(0x1009, 1, "CONTACTS");
+        state.on_reply = [this](const host::Reply& reply) {
+            reply_contacts(reply);
+            uint32_t present = 0;
+            for (const auto& entry : listed)
+                if (entry.first >= 0x1300 && entry.first < 0x1320 && !(entry.first & 1) && (entry.second >> 30 & 1))
+                    present |= 1u << ((entry.first - 0x1300) / 2);
+            const uint32_t closed = reply.words.empty() ? 0 : reply.words[0] & 0xFFFF;
+            // The write is already queued behind this read, so its data is set here.
+            for (host::Host::Step& step : host_->steps)
+                if (step.kind == host::Host::Step::kSend && step.label == "DOUT from CONTACTS") {
+                    step.request.data = {closed | (present & ~closed) << 16};
+                    break;
+                }
+        };
+        h.send(state);
+        h.send(h.write(0x1001, {0}, "DOUT from CONTACTS"));
+    }
+
+    bool asked = false, probes_found = false, setup_done = false, ended = false;
+    host::Host* host_ = nullptr;
+    std::vector<std::pair<uint16_t, uint32_t>> listed;
+    std::map<int, std::array<Field, 2>> fields;  // by breaker: trip, close
+    Check *check_debounce = nullptr, *check_registers = nullptr, *check_status = nullptr, *check_loads = nullptr,
+          *check_outputs = nullptr;
+    Signal outputs_safe, breaker_state, load_req, load_slot, solver_req, solver_write, solver_addr, solver_wdata,
+        din_level;
+
+    std::vector<std::pair<long, uint32_t>> waiting;  // cycles after the next tick, pins
+    std::deque<std::pair<Time, uint32_t>> changes;
+    std::array<bool, kLines> pin_value{}, late_reported{};
+    std::array<Time, kLines> pin_since{};
+    uint32_t debounced = 0, debounce_us = 250;
+    long level_changes = 0;
+    std::vector<Command> commands;
+
+    std::deque<Read> din_reads, contact_reads;
+    std::vector<Read> contacts;
+    long din_checked = 0;
+
+    bool dout_write_pending = false, have_last = false, last_safe = false, last_reset = false;
+    uint32_t dout_write_value = 0, dout_register = 0, last_register = 0;
+    long output_cycles = 0, safe_cycles = 0;
+    std::set<uint32_t> pin_words;
+
+    std::map<long, uint32_t> rtl_status, model_status;
+    std::set<std::pair<long, int>> rtl_loads, model_loads;
+    long last_compared = -1, model_last = -1;
+    size_t log_seen = 0;
+    std::vector<std::string> ignored;
+};
+
+}  // namespace inputs

@@ -34,7 +34,8 @@ Outside CI:
 | `make tb-separate-trips` | the full-length testbench on the reference case with BK2's trip in its own schedule entry |
 | `make tb-pins` | the latency and loss scenarios of the top-level testbench and the full-length PPS bench |
 | `make emt` | the output samples of the reference and live-end cases against an EMT run of their case files |
-| `make coverage` | line coverage of the RTL by the short, fault and 50 Hz fault scenarios, against 90% |
+| `make tb-din` | the digital-input scenario: a breaker tripped and closed through its inputs, debounce, registers and outputs at the pins |
+| `make coverage` | line coverage of the RTL by the short, fault, 50 Hz fault and digital-input scenarios, against 90% |
 | `make four-state` | a short Icarus run of the top level, checking that no control output is unknown after reset |
 | `make gate-smoke` | the synthesized netlist in Verilator: PLL lock, resets, link frames, register reads, SDRAM initialization |
 | `make release` | all of the above from a clean checkout |
@@ -65,6 +66,7 @@ or working tree and the run record they come from.
 | Current to output latency | worst case 32.29 us for a node voltage and 32.81 us for an element current from pin to pin, 46.29 and 46.81 us with the cards' 6 and 8 us (bar 50 us), each part measured at its worst offset over 23,597 frames, with the input FIFO showing whole frames | `runs/tb-pins-02-whole-input-frames.md` (working tree of 22ffe37), `runs/tb-latency-01.md` for the method |
 | Loss and recovery | every output channel of both cards decoded at zero and the digital outputs at 0 within one step of the loss for each card link, the host time-out and the PHY link (analog zero by 21.4 us at worst against 25 us), the fault latched, and the link back and the outputs live after `REARM` without a reset or PLL re-lock | `runs/tb-loss-01.md`; a clock stop among the input FIFO writes leaves no partial frame (`runs/tb-pins-02-whole-input-frames.md`) |
 | PPS discipline | lock at +-99.97 ppm with steps of 1,873 to 1,877 cycles and 40,000 ticks in every locked second, holdover and re-lock, unscaled | `runs/pps-01.md` |
+| Line coverage | 90.5% of the RTL's lines (6,083 of 6,721) over the short, fault, 50 Hz fault and digital-input scenarios (bar 90%); the first three alone give 90.1% on this tree, the din scenario adds 26 lines of `solver_dio.v` and `solver_breaker.v`, and `solver_sine.v` holds 417 of the 638 lines not hit | `make coverage` on the working tree on 9d8dfdf, `runs/release-checks-04.md` |
 | Four-state run and post-synthesis smoke test | no unknown control output after reset in Icarus (5 of 5 groups); the synthesized netlist locks its PLLs, sends link frames, answers register reads and initializes the SDRAM (7 of 7) | `make four-state` (64 s) and `make gate-smoke` (18 min) at 8057246; `runs/release-checks-01.md` for the method |
 
 ### Open
@@ -75,7 +77,6 @@ or working tree and the run record they come from.
 | Other clocks and crossings | run 13 (480ec37, seeds 1 to 4): sclk_tx 114.50 to 134.43 and sclk_rx 113.75 to 131.16 MHz against 100 and eth_rxc 173.76 to 188.89 against 125 (met on every seed); clk_sdram 70.02 to 86.81 MHz against 100 and clk_eth_tx 93.01 to 123.55 against 125 (missed), their worst paths a unit's one reset copy driving loads across the unit and the SDRAM controller's port select; no hold violation printed on any seed; `tools/check_crossings.py` could not map the crossings of this netlist (reset crossings not yet listed, names changed, local reset copies and bus holding registers not recognized), so no crossing is shown bounded; no bitstream, because nextpnr stops on a failed clock | `runs/pnr-13-bus-and-resets.md` |
 | Size | 61,026 TRELLIS_COMB (72%), 44,455 flip-flops (53%), 152 DP16KD and 143 MULT18X18D after packing, against the 50,600-LUT estimate and 88 multipliers; since abeb4b2 (66,283 and 60,668) the shared rounders saved 3,800 logic cells, the snapshot envelopes and LUT-RAM register files about 3,800, and the accumulator RAMs 12,900 flip-flops for 2,300 logic cells | `flow/pack.sh` at 441e975 (run 10), runs 07 to 10 |
 | Release checks not yet run | a bitstream and a four-seed route that meets timing on the routed design | |
-| Line coverage | 89.7% of the RTL's lines (5,911 of 6,589) over the short, fault and 50 Hz fault scenarios, below the 90% bar by 20 lines; the 50 Hz case takes the fine-rotation table from 49% to 59%, and no scenario drives the digital inputs | `runs/release-checks-03.md` on the working tree on 6ec61b2, `runs/release-checks-02.md` |
 | Accuracy of the 50 Hz case | with each run deciding its own zeros the 50 Hz reference case misses the 0.5% bar (54.37% at node 85, step 3,372), because pole 1's zero lies within 0.1% of a step of a tick and the fixed and double runs decide it a step apart; with shared zeros 0.362% | `runs/release-checks-03.md` on the working tree on 6ec61b2 |
 | Host time-out | the supervisor restarts its host timer only on requests to the solver core's blocks 0x0, 0x1 and 0x3, and `host_activity` is left unconnected, so a host that uses only the SDRAM session for longer than `HOST_TIMEOUT` is declared lost (listed miss) | solver core chapter, Host loss; `runs/tb-loss-01.md` |
 | Element-current latency | an element current meets the 50 us bar only if its engine publishes it by step cycle 1,680, which the case compiler does not check; the reference case publishes by cycle 1,451 | analog I/O chapter, Latency budget |

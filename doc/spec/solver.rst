@@ -1013,6 +1013,10 @@ The 32 inputs pass a two-flop synchronizer and are sampled every
 ``DEBOUNCE`` microseconds. An input takes a new level at the fourth
 consecutive sample that differs from its present level. The decision takes
 its commands from the rising edges of these levels between two decisions.
+Each edge is latched per line in the cycle it comes, and the decision takes
+the latch as it enters its breaker walk. An edge during the walk goes to the
+next decision, and a pulse that rises and falls between two decisions still
+gives its command.
 
 The 32 outputs are ``DOUT`` from block 0x1, registered once, and all of them
 are 0 while ``outputs_safe`` is asserted.

@@ -118,7 +118,9 @@ module solver_breaker #(
     reg [47:0] held_build;
     reg [47:0] negative_last;
     reg [15:0] parted_now;
-    reg [31:0] din_last;
+    reg [31:0] din_last;            // level one cycle ago
+    reg [31:0] din_rose;            // rising edges since the last decision took them
+    reg [31:0] din_taken;           // edges this decision works on
     reg [15:0] event_trip, event_close;
     reg [4:0]  event_pointer;
 
@@ -321,6 +323,25 @@ module solver_breaker #(
                              (~active_pattern & closed_mask & idle_mask) != 16'd0);
     end
 
+    // INPUT EDGES
+    // A rising edge of a debounced level is kept until a decision takes it,
+    // so a pulse between two decisions, or one during the breaker walk, still
+    // gives its command. The decision takes the edges as it enters APPLY.
+    wire din_take = state == EVENTS && !event_wait && !event_hit;
+
+    always @(posedge clk) begin
+        din_last <= din_level;
+        if (rst || end_request) begin
+            din_rose  <= 32'd0;
+            din_taken <= 32'd0;
+        end else if (din_take) begin
+            din_taken <= din_rose | (din_level & ~din_last);
+            din_rose  <= 32'd0;
+        end else begin
+            din_rose  <= din_rose | (din_level & ~din_last);
+        end
+    end
+
     // One breaker takes two cycles: its state and tables are registered
     // first, so the table reads stay out of the update path.
     reg        apply_second;
@@ -336,10 +357,8 @@ module solver_breaker #(
     always @(*) begin
         setting = breaker_config[index[3:0]][12:0];
         times   = breaker_times[index[3:0]];
-        trip_request  = event_trip[index[3:0]] ||
-                        (setting[10] && din_level[setting[4:0]] && !din_last[setting[4:0]]);
-        close_request = event_close[index[3:0]] ||
-                        (setting[11] && din_level[setting[9:5]] && !din_last[setting[9:5]]);
+        trip_request  = event_trip[index[3:0]] || (setting[10] && din_taken[setting[4:0]]);
+        close_request = event_close[index[3:0]] || (setting[11] && din_taken[setting[9:5]]);
 
         next_contact    = held_contact;
         next_command    = held_command;
@@ -395,7 +414,6 @@ module solver_breaker #(
             active_number <= 6'd0;
         end
         if (rst || end_request) begin
-            din_last      <= 32'd0;
             state         <= IDLE;
             case_started  <= 1'b0;
             case_loading  <= 1'b0;
@@ -444,7 +462,6 @@ module solver_breaker #(
             search_go     <= 1'b0;
             compare_go    <= 1'b0;
             event_pointer <= 5'd0;
-            din_last      <= din_level;
             load_abort    <= tag_valid;
             for (k = 0; k < 16; k = k + 1) begin
                 contact[k] <= initial_closed[k] ? CLOSED : OPEN;
@@ -607,7 +624,6 @@ module solver_breaker #(
                         if (index == 6'd15) begin
                             state    <= SEARCH;
                             index    <= 6'd0;
-                            din_last <= din_level;
                         end
                     end
                 end

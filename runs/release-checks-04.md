@@ -62,6 +62,11 @@ decision takes it, would follow the chapter. The solver-domain reset at
 18,850 µs ends the comparison before the model's BK1 would part, so the other
 model checks are not touched by the miss.
 
+The breaker logic now keeps every rising edge in a latch per line, set in any
+cycle and handed to the decision as it enters its breaker walk, which clears
+it. With that change `make tb-din` passes 38 of 38 and the row leaves the
+known-miss list; `make unit-solver` passes 9 of 9.
+
 ## Line coverage
 
 `COVERAGE_JOBS=2 COVERAGE_BUILD=build/cov tests/release/coverage.sh short fault

@@ -1,7 +1,8 @@
 BUILD ?= build
 SEEDS ?= 1 2 3 4
 
-.PHONY: test lint unit synth pack pnr sizes ooc model release tb-short tb-full tb-separate-trips tb-pins mutants coverage \
+.PHONY: test lint unit synth pack pnr sizes ooc model release tb-short tb-full tb-separate-trips tb-pins tb-breakers \
+        mutants coverage \
         four-state gate-smoke emt \
         unit-pins unit-common unit-compiler unit-model unit-solver unit-engine unit-sdram unit-aio unit-eth \
         unit-top
@@ -53,8 +54,10 @@ synth:
 pack: synth
 	OUT=$(BUILD)/synth flow/pack.sh
 
+TB_SHORT ?= short first_step bank_overlapping_trips_short line_closes_short select_change
+
 tb-short:
-	TB_BUILD=$(BUILD)/tb python3 tools/known_misses.py tests/known_misses/tb_short.txt -- tb/run.sh short first_step
+	TB_BUILD=$(BUILD)/tb python3 tools/known_misses.py tests/known_misses/tb_short.txt -- tb/run.sh $(TB_SHORT)
 
 mutants:
 	python3 tools/known_misses.py tests/known_misses/mutants.txt -- python3 tools/mutate.py run --timeout 150
@@ -89,10 +92,17 @@ tb-pins:
 	TB_BUILD=$(BUILD)/tb-pins python3 tools/known_misses.py tests/known_misses/tb_pins.txt -- tb/run.sh latency loss
 	PPS_BUILD=$(BUILD)/pps tests/solver/run_pps.sh
 
+TB_BREAKERS ?= bank_overlapping_trips bank_serial_commands bank_stale_standby bank_trip_close_overlap line_closes \
+               restart restart_static
+
+tb-breakers:
+	TB_BUILD=$(BUILD)/tb-breakers python3 tools/known_misses.py tests/known_misses/tb_breakers.txt -- \
+	    tb/run.sh $(TB_BREAKERS)
+
 emt:
 	EMT_BUILD=$(BUILD)/emt python3 tools/known_misses.py tests/known_misses/emt.txt -- tests/compiler/emt_run.sh
 
-release: test pnr sizes ooc model tb-full tb-separate-trips tb-pins emt coverage four-state gate-smoke
+release: test pnr sizes ooc model tb-full tb-separate-trips tb-pins tb-breakers emt coverage four-state gate-smoke
 
 # RELEASE CHECKS
 COVERAGE_SCENARIOS ?= short fault fault_50hz

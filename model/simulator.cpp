@@ -35,7 +35,11 @@ void Simulator<A>::reset()
         stage.clear();
     for (auto& stage : samples_)
         stage.clear();
-    envelope_ = {};
+    selects_.clear();
+    for (int c = 0; c < kOutputChannels; ++c)
+        channel_source_[c] = {data_.outputs[c].source, data_.outputs[c].index};
+    node_snapshot_.assign(data_.nodes, {});
+    element_snapshot_ = {};
     window_count.fill(0);
     window_flag.fill(false);
     accumulator_wraps = 0;
@@ -152,22 +156,37 @@ void Simulator<A>::start_tail(long step, int pole)
 // OUTPUT STAGES
 
 template <class A>
+void Simulator<A>::select_channel(int stage, int channel, long step, int cycle, ChannelSource source, int index)
+{
+    selects_.push_back({step, cycle, stage * kChannelsPerStage + channel, source, index});
+}
+
+// Each stage keeps the latest value carried for every source. A channel
+// reads the source that its SELECT names in cycle s + k, with the updates
+// carried up to cycle s + k + 1.
+template <class A>
 void Simulator<A>::output_samples(long step)
 {
-    std::array<Cx<V>, kOutputChannels> updated = envelope_;
-    std::array<int, kOutputChannels> update_cycle{};
-    update_cycle.fill(1 << 30);
-    for (int c = 0; c < kOutputChannels; ++c) {
-        const OutputChannel& channel = data_.outputs[c];
-        if (channel.source == ChannelSource::Node && channel.index < data_.nodes) {
-            updated[c] = solve_.voltage[channel.index];
-            update_cycle[c] = data_.vbus_cycle(channel.index);
-        } else if (channel.source == ChannelSource::Element && channel.index < kElementCurrents &&
-                   engines.published_valid()[channel.index]) {
-            updated[c] = engines.published()[channel.index];
-            update_cycle[c] = engines.published_cycle()[channel.index];
+    const auto value_at = [&](const std::pair<ChannelSource, int>& source, int cycle) {
+        const int index = source.second;
+        if (source.first == ChannelSource::Node) {
+            if (index < 0 || index >= data_.nodes)
+                return Cx<V>{};
+            return data_.vbus_cycle(index) <= cycle ? solve_.voltage[index] : node_snapshot_[index];
         }
-    }
+        if (index < 0 || index >= kElementCurrents)
+            return Cx<V>{};
+        return engines.published_valid()[index] && engines.published_cycle()[index] <= cycle
+                   ? engines.published()[index]
+                   : element_snapshot_[index];
+    };
+    const auto source_at = [&](int c, int cycle) {
+        std::pair<ChannelSource, int> source = channel_source_[c];
+        for (const SelectChange& change : selects_)
+            if (change.channel == c && change.step == step && change.cycle <= cycle)
+                source = {change.source, change.index};
+        return source;
+    };
 
     for (int stage = 0; stage < 2; ++stage) {
         samples_[stage].clear();
@@ -187,14 +206,28 @@ void Simulator<A>::output_samples(long step)
             const uint32_t phase = sample_phase(data_, step, s);
             for (int k = 0; k < kChannelsPerStage; ++k) {
                 const int c = stage * kChannelsPerStage + k;
-                const Cx<V>& envelope = update_cycle[c] <= s + k + 1 ? updated[c] : envelope_[c];
+                const Cx<V> envelope = value_at(source_at(c, s + k), s + k + 1);
                 set.code[k] = data_.output_enable[stage] ? output_code<A>(envelope, phase, data_.outputs[c].gain)
                                                          : V{};
             }
             samples_[stage].push_back(set);
         }
     }
-    envelope_ = updated;
+
+    // Snapshots and selects for the next step
+    for (int j = 0; j < data_.nodes; ++j)
+        node_snapshot_[j] = solve_.voltage[j];
+    for (int i = 0; i < kElementCurrents; ++i)
+        if (engines.published_valid()[i])
+            element_snapshot_[i] = engines.published()[i];
+    std::vector<SelectChange> later;
+    for (const SelectChange& change : selects_) {
+        if (change.step <= step)
+            channel_source_[change.channel] = {change.source, change.index};
+        else
+            later.push_back(change);
+    }
+    selects_.swap(later);
 }
 
 // STEP

@@ -31,6 +31,17 @@ public:
     void schedule_case_events();
     void input_sample(const InputSample& sample) { input_.push_back(sample); }
     void sample_starts(int stage, long step, const std::vector<int>& cycles) { starts_[stage][step] = cycles; }
+    // SELECT_k written so that the stage names the new source from the given
+    // step and cycle on.
+    void select_channel(int stage, int channel, long step, int cycle, ChannelSource source, int index);
+    // Values that the stages hold from before step 0 (a source never carried
+    // since their reset is zero), for a case started after another.
+    void hold_sources(const std::vector<Cx<V>>& nodes, const std::array<Cx<V>, kElementCurrents>& elements)
+    {
+        for (size_t j = 0; j < node_snapshot_.size() && j < nodes.size(); ++j)
+            node_snapshot_[j] = nodes[j];
+        element_snapshot_ = elements;
+    }
 
     void step();
 
@@ -113,7 +124,17 @@ private:
     std::vector<InputSample> input_;
     std::array<std::map<long, std::vector<int>>, 2> starts_;
     std::array<std::vector<SampleSet<A>>, 2> samples_;
-    std::array<Cx<V>, kOutputChannels> envelope_{};
+    struct SelectChange {
+        long step;
+        int cycle;
+        int channel;
+        ChannelSource source;
+        int index;
+    };
+    std::vector<SelectChange> selects_;
+    std::array<std::pair<ChannelSource, int>, kOutputChannels> channel_source_{};
+    std::vector<Cx<V>> node_snapshot_;  // every source as last carried, zero until then
+    std::array<Cx<V>, kElementCurrents> element_snapshot_{};
 };
 
 extern template class Simulator<FixedArith>;

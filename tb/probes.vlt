@@ -23,6 +23,11 @@ public_flat_rd -module "solver_core" -var "rx_link_up"
 public_flat_rd -module "solver_core" -var "hb_ok"
 public_flat_rd -module "solver_core" -var "reg_*"
 public_flat_rd -module "solver_core" -var "dout"
+public_flat_rd -module "solver_core" -var "breaker_*"
+public_flat_rd -module "solver_core" -var "active_slot"
+public_flat_rd -module "solver_core" -var "arcing_set"
+public_flat_rd -module "solver_core" -var "late_zero_count"
+public_flat_rd -module "solver_core" -var "pole_zero"
 public_flat_rd -module "solver_assembler" -var "x_*"
 public_flat_rd -module "solver_assembler" -var "pinj_*"
 public_flat_rd -module "solver_assembler" -var "valid_1"
@@ -41,6 +46,7 @@ public_flat_rd -module "io_demod" -var "step_*"
 public_flat_rd -module "io_out_stage" -var "sample_*"
 public_flat_rd -module "io_out_stage" -var "step_*"
 public_flat_rd -module "io_out_stage" -var "frame_request"
+public_flat_rd -module "io_out_stage" -var "reg_*"
 
 // SDRAM
 public_flat_rd -module "sdram_subsystem" -var "library_valid"

@@ -144,6 +144,12 @@ all-closed state after the host starts the case.
    * - ``sample_starts(stage, step, cycles)``
      - start cycles ``s`` of the sample sets of one stage in one step
        (``75m`` for ``m = 0 .. 24`` when none are given)
+   * - ``select_channel(stage, k, step, cycle, source, index)``
+     - ``SELECT_k`` written so that the stage names the new source from
+       ``cycle`` of ``step`` on
+   * - ``hold_sources(nodes, elements)``
+     - what the output stages hold before step 0, for a case started after
+       another (zero for a source not carried since their reset)
    * - ``step()``
      - runs the next step
    * - ``step_number()``, ``theta()``

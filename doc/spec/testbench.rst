@@ -13,12 +13,14 @@ Running it
 
 ::
 
-    tb/run.sh short first_step   # CI scenarios
+    tb/run.sh short first_step   # CI scenarios, with the three below
+    tb/run.sh bank_overlapping_trips_short line_closes_short select_change
     tb/run.sh fault              # through the fault inception, outside CI
     tb/run.sh full               # full-length scenario, outside CI
     tb/run.sh separate_trips     # full length, BK2's trip in its own entry
     tb/run.sh fault_50hz         # the fault scenario on the 50 Hz case
     tb/run.sh latency loss       # full-length measurements at the pins, outside CI
+    make tb-breakers             # breaker operations and case restarts, outside CI
 
 The script builds the model library, compiles the case that each scenario
 names with the case compiler, builds the testbench once with
@@ -182,6 +184,9 @@ The host steps of a scenario are queued and run in order:
   sees the first flip, in place of the host's poll of ``CASE`` (interface
   description, Case start).
 * ``stop-run`` clears and sets ``RUN`` while the first load is running.
+* ``end`` clears ``RUN`` and writes ``END`` (``CASE_CONTROL`` bit 1). A
+  scenario that starts the case again follows it with ``load-case`` and
+  ``start``, so the engines' memories are written afresh.
 * ``protocol`` runs the register-bus cases below.
 * ``library-write`` sends a bulk write into slot 5 while the case runs.
 * ``capture-read`` reads 0xB003 and 0xB004, then 0xC003 to 0xC005, opens
@@ -228,6 +233,27 @@ after it, in cycles that follow the cycle before. Samples read in the wait
 and in cycle 0 of case step 0 are dropped on both sides, and those read
 after the case ends are not compared. An output sample set begun before the
 flip tick is not compared either.
+
+The case ends at the first solver-domain reset after case step 0. The
+scheduler then holds step 0 and cycle 0 with ``RUN`` clear, and the sets that
+the stages still start there belong to no case step. A ``START`` after an
+earlier case's first flip begins a new case, and the harness compares only
+that one, from its own step 0, with a fresh model. For the new wait it drops
+what it kept of the earlier case, takes the next tick's capture record as the
+earlier case's, excuses the frames of the safe ramp that ``START`` begins
+(11.5 µs, as after a fault), and lets the engines' done flags of the earlier
+case's last step stand until the first tick after ``RUN``. Bit 8 of
+``FAULT_LATCH`` is not required before the second ``REARM``, because no reset
+lies behind it.
+
+The stages keep their snapshots across ``END`` and ``START``. Until step 0
+carries a source on its bus, a channel shows what the stage held at the flip
+tick: the earlier case's last element current, and for a node the V bus of
+the last step of the wait, which solves the bank active at ``START`` with the
+static sources and whatever partials the earlier case left. The harness hands
+the model these values from the buses it watched (``hold_sources``), as it
+hands it the sample starts. After a first ``START`` since power-up they are
+zero, because the wait solves an empty bank.
 
 Capture records
 ~~~~~~~~~~~~~~~
@@ -525,8 +551,10 @@ Checks
        same start cycle
    * - output codes from the design's own envelopes
      - every code equals the output stage chapter's formula applied to the
-       envelope that the V bus or element-current bus carried by cycle
-       ``s + 1 + k``, with the phase of cycle ``s``
+       latest value of the source that ``SELECT_k`` names in cycle ``s + k``,
+       as the V bus or element-current bus carried it by cycle ``s + 1 + k``
+       (zero if not carried since the solver-domain reset), with ``GAIN_k``
+       as held in cycle ``s + 2 + k`` and the phase of cycle ``s``
    * - output frames carry the codes
      - every frame at a card with a non-zero sample holds a set that its
        stage wrote, in order
@@ -549,6 +577,14 @@ Checks
      - as given under Loss and recovery
    * - PPS edge at the pin and the tick
      - as given under PPS edge at the pin
+   * - breaker logic against the model
+     - in every compared step, ``breaker_state``, ``active_slot``,
+       ``arcing_set``, ``breaker_events`` and ``late_zero_count`` taken at the
+       tick, and ``pole_zero``, equal the model's, and the loads, aborts and
+       flips come at the model's steps with its slots (Breaker operations)
+   * - ``protocol NAME`` of a scenario
+     - every ``expect`` line of the scenario holds on the RTL and on the model
+       within the steps compared (Breaker operations)
 
 Directed cases of ``tests/cases/protocol`` that concern the top level:
 
@@ -589,14 +625,10 @@ Directed cases of ``tests/cases/protocol`` that concern the top level:
      - after the SDRAM-domain reset the library reads invalid, and no cut
        load ends with ``load_done``
 
-``bank_overlapping_trips``, ``bank_serial_commands``, ``bank_stale_standby``
-and ``bank_trip_close_overlap`` are not run. Their commands are 16.7 ms
-apart, which the short scenario cannot reach, and the full scenario has one
-trip of its own. The separate_trips scenario takes the rule of
-``bank_overlapping_trips`` with other times: the resident standby BK1-open is
-aborted at BK2's command and both-open flips in when BK1 parts, with all six
-poles held. It is compared with the model but has no check of that name, and
-none of its zeros comes right after a parting. ``bus_late_bulk_result`` and the
+The four breaker cases of ``tests/cases/protocol`` that need trip and close
+commands (``bank_overlapping_trips``, ``bank_serial_commands``,
+``bank_stale_standby`` and ``bank_trip_close_overlap``) run as scenarios of
+their own, given under Breaker operations below. ``bus_late_bulk_result`` and the
 malformed-request cases are left to the host-link unit's own testbench,
 because they need a bulk read held inside the SDRAM domain.
 
@@ -634,7 +666,8 @@ limit in seconds, a ``case`` line with the case file (default
 ``tests/cases/reference/case.yaml``), an optional ``case-steps`` line with the
 length of the compiler's reference run (default the case's ``run_ms``), and
 ``at`` lines that act at a given microsecond. A line that does not parse stops
-the run as a failure.
+the run as a failure. A scenario of a breaker case adds a ``protocol`` line with
+the name of its check and ``expect`` lines (Breaker operations).
 
 .. list-table::
    :header-rows: 1
@@ -662,7 +695,7 @@ the run as a failure.
      - host step (``open``, ``load-case``, ``capture``, ``start``,
        ``stop-run``, ``capture-read``, ``protocol``, ``library-write``,
        ``pps-enable``, which writes ``CONTROL`` with ``RUN`` and
-       ``PPS_ENABLE``) or stall in microseconds
+       ``PPS_ENABLE``, ``end``) or stall in microseconds
    * - ``latency``
      - microseconds of latency measurement from the line's time
    * - ``loss``
@@ -676,6 +709,9 @@ the run as a failure.
      - step cycle in which the edge is taken
    * - ``host-keepalive``
      - ``HOST_TIMEOUT`` in microseconds
+   * - ``select``
+     - stage (0 or 1), channel and value written to ``SELECT_k`` while the
+       case runs
 
 The short scenario simulates 9.1 ms. The host opens its sessions once the
 PHY is out of reset (about 160 µs), the register list takes until about
@@ -724,6 +760,117 @@ CI after the short scenario. ``separate_trips`` is the full scenario on
 ``tests/cases/separate_trips``, with BK2's trip in its own schedule entry 6.5
 ms after BK1's, and ``fault_50hz`` is the fault scenario on the 50 Hz
 reference case, which the coverage target runs.
+
+Breaker operations
+~~~~~~~~~~~~~~~~~~
+
+The breaker cases of the bank-ownership model and review row S3 run on cases
+of their own in ``tests/cases``. Each is the reference network without its
+fault, with BK1 (S1 to A1) and BK2 (B1 to S2) opening and closing in 1.1 ms
+(44 steps). The compiler refuses an operating time below two loads, 1,058.4
+µs at 120 nodes with ``LOAD_STEPS`` 22, so 44 steps is the shortest it takes,
+against 16.7 ms in the model's cases. The first command comes at 0.5 ms
+(step 20), so every sequence and its zeros fall within 16 ms of case step 0.
+Where both ends of the line open, a 0.5 pu load at F1 takes the tails, which
+would otherwise flow into the 0.001 pu leakage (the compiler refuses that case
+with 11.4 pu at the line nodes).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 54
+
+   * - Scenario
+     - Commands (case step)
+     - Expected of the breaker logic
+   * - ``bank_overlapping_trips``
+     - BK1 trip 20, BK2 trip 28
+     - BK1-open (slot 1) asked for at 20 and dropped at 28, both-open (slot
+       2) asked for at 29 and flipped in at BK1's parting (64) with all six
+       poles held, BK2's poles stopping at their own zeros (127, 256, 367),
+       conduct-on 0
+   * - ``bank_serial_commands``
+     - BK1 trip 20, BK2 trip 52, 12 steps before BK1 parts
+     - no abort, slot 1 flipped in at 64, both-open asked for at 65 and
+       flipped in at BK2's parting (96) with six poles held, conduct-on 0
+   * - ``bank_stale_standby``
+     - BK1 (open) close 20, trip 65
+     - BK1-closed asked for at its make (64) and dropped at 65, slot 0 not
+       asked for again, no flip, BK1 held from 64 through its parting (109)
+       to its three zeros, conduct-on 0
+   * - ``bank_trip_close_overlap``
+     - BK1 trip 20, BK2 (open) close 28
+     - both-open flipped in at 64 with BK1's three poles held, BK2-closed
+       asked for at BK2's make (72) with six held and BK1's pole 1
+       stopping in that step, flipped in at 94, conduct-on 0
+   * - ``line_closes`` (row S3)
+     - BK1 and BK2 (both open) close at 1,956 and 1,964
+     - no pole held at 1,999, three from BK1's make at 2,000 (50.0 ms), six
+       from BK2's make at 2,008 (50.2 ms), BK1-closed asked for at 2,000 and
+       dropped at 2,008, both-closed asked for at 2,009 and flipped in at
+       2,031
+   * - ``line_closes_short``
+     - as ``line_closes`` at 20 and 28
+     - makes at 64 and 72, flip at 95
+
+Each long scenario also reads the capture ring after the first partings, so
+records with arcing bits and nonzero arcing sets are compared. The
+``_short`` variants run in CI. ``bank_overlapping_trips_short`` is cut after
+step 140, with BK2's first zero.
+
+A scenario names its check with ``protocol NAME`` and gives what it expects
+in lines of this form, in case steps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Holds when
+   * - ``expect N load S``, ``expect N abort``
+     - the decision for step ``N`` (made late in step ``N - 1``) asks for
+       slot ``S``, or drops the standby with ``load_abort``
+   * - ``expect N flip S``
+     - the bank flips at the tick of step ``N`` to slot ``S``
+   * - ``expect N held K``
+     - the arcing set of step ``N`` has ``K`` positions
+   * - ``expect N zero P``, ``expect any zero P``
+     - pole ``P`` interrupts in step ``N``, or in any step compared
+   * - ``expect never load S``, ``never flip S``, ``never abort``
+     - no such event in the steps compared
+   * - ``expect end conduct-on K``
+     - ``late_zero_count`` reads ``K`` in the last step compared
+
+The expected events are those of the model's protocol case, put into steps.
+A zero follows the waveform, and the card's device-under-test currents move
+some zeros by one or two steps against a run of the model without them (BK1's
+pole 1 from step 283 to 284 in ``bank_stale_standby``). Those of BK1 in
+``bank_stale_standby`` and ``bank_trip_close_overlap`` are therefore expected
+in any step compared, and the others at the step of the model's run at the
+top level. The comparison with the model checks the step of every zero. An expectation must hold
+on the design's own signals and on the model, and one past the last step
+compared fails.
+
+Case restart and static sources
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``restart`` runs the reference case for about 1 ms from its first flip, ends
+it with ``RUN`` clear and ``END``, writes the whole list again and starts it
+again (Case start). ``restart_static`` does the same on
+``tests/cases/static_sources``, the reference case with a balanced 0.1 pu set
+at S4 and 0.05 - j0.02 pu at L2.a in the assembler's static source table
+(``static_sources`` in the case file). Both compare the second case from its
+step 0 and read the ring after it.
+
+SELECT while the case runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``select_change`` is the first-step scenario's timeline on the reference
+case, with four ``SELECT`` writes 21 to 33 steps into the case: stage 0
+channel 0 from S1.a (node 72) to node 87, channel 9 from element 64 (LF1.a) to
+element 129, stage 1 channel 0 to node 16, each a source carried in every
+step, and stage 0 channel 15 to node 127, which is never carried and reads
+zero. The harness takes every write from the stage's own register port and
+gives it to the model (``select_channel``), which reads each set from the
+stage's snapshot rule.
 
 Results
 -------
@@ -1122,6 +1269,70 @@ check:
   first ``record 1668 of step 1651: active_slot 7 expected 0; arcing_set 0
   expected 7``.
 
+Breaker operations, restarts and SELECT
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the working tree on 0115f8d (``runs/tb-breakers-01.md``), ``make
+tb-short`` passes every check of its five scenarios but the listed miss of the
+short scenario, and ``make tb-breakers`` passes every check of its seven.
+Every compared step has 0 node, injection and code mismatches, the breaker
+status of the model, and ``CONDUCT_ON`` 0. With the same harness ``make tb-pins``
+passes as before with the new check (latency 36 of 36, loss 41 of 43 with
+its two listed misses), and the fault scenario passes 24 checks with its 9
+not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario
+     - Checks
+     - Steps compared
+     - Loads, aborts and flips (case steps)
+   * - ``bank_overlapping_trips``
+     - 34 of 34
+     - 421
+     - 20 load 1, 28 abort, 29 load 2, 64 flip 2, six zeros
+   * - ``bank_serial_commands``
+     - 34 of 34
+     - 421
+     - 20 load 1, 64 flip 1, 65 load 2, 96 flip 2, six zeros
+   * - ``bank_stale_standby``
+     - 34 of 34
+     - 679
+     - 64 load 1, 65 abort, three zeros
+   * - ``bank_trip_close_overlap``
+     - 34 of 34
+     - 681
+     - 20 load 1, 64 flip 1, 72 load 2, 94 flip 2, three zeros
+   * - ``line_closes``
+     - 34 of 34
+     - 2,107
+     - 2000 load 1, 2008 abort, 2009 load 2, 2031 flip 2
+   * - ``restart``, ``restart_static``
+     - 33 of 33 each
+     - 95 each
+     - 117 and 610 codes of step 0 from values held before the flip
+   * - ``bank_overlapping_trips_short``, ``line_closes_short``,
+       ``select_change``
+     - 34, 34 and 33
+     - 141, 139 and 122
+     - as their long forms, and 4 ``SELECT`` writes
+
+The first runs failed in the harness only. It expected zeros where a run of
+the model without the input card has them, filed the sets started after the
+solver-domain reset under case step 0, checked a case started after another
+as a first one, and kept the earlier SELECT rule. Each is given in the run
+record with its fix. The checks were seen to fail on these bad inputs:
+
+* a breaker logic that never drops a standby (the plan's rule) fails the
+  breaker logic and ``protocol bank_overlapping_trips`` checks (``'28 abort'
+  not met by the RTL``), the voltages from step 64 and the capture records;
+* the harness with the earlier SELECT rule fails the own-envelope check 2,306
+  times on ``select_change``, from the first write;
+* a model without the SELECT writes fails the codes 9,458 times on
+  ``select_change``, and one without the held values 596 times in step 0 of
+  ``restart_static``.
+
 What it leaves out
 ------------------
 
@@ -1144,17 +1355,25 @@ What it leaves out
   steps with 0 node, injection and code mismatches. Its domain resets,
   library write and register-bus cases are never reached in it, which leaves
   9 checks not run.
-* The trip and close sequences of the bank cases listed above.
+* The breaker scenarios operate BK1 and BK2 of one line in 1.1 ms, the
+  shortest time the compiler takes, not the 16.7 ms of the model's cases,
+  and their commands come from the event table only, never from a digital
+  input. No scenario lets a breaker part before its state is resident, so a
+  nonzero ``CONDUCT_ON`` is seen only with a faulty breaker logic (Results).
+* After a restart the stages' held values are taken from the buses, so the
+  wait's V bus is checked only by the design's own rule, not against a model
+  of the wait. ``GAIN_k`` written in a case is followed by the own-envelope
+  check but not given to the model.
 * A library load through the bulk port, which is replaced by the preload.
 * Pad delays other than the SDRAM ``t_co``, jitter and setup and hold at the
   pins are not modelled. Interface timing is left to the timing budgets.
 * The PLL locks in 16 reference cycles. At the top level the PPS discipline
   is checked only through the phase pull of one edge. Lock, holdover and
   re-lock are run on the scheduler alone.
-* Capture is read only before any reset and before any breaker parts, so the
-  arcing bits of ``breaker_state``, a nonzero ``late_zero_count``, a ring
-  that wraps, a record dropped on either side, a torn record after an
+* Capture is read only before any reset. The breaker scenarios read it
+  through their partings, so the arcing bits of ``breaker_state`` and the
+  arcing sets are compared, but a nonzero ``late_zero_count``, a ring that
+  wraps, a record dropped on either side, a torn record after an
   SDRAM-domain reset and a read of a record while it is overwritten are not
   checked at the top level. In the short scenario the status words keep
-  their wait and case step 0 values (slot 0, no arcing set), so only the
-  fault scenario tells those fields apart.
+  their wait and case step 0 values (slot 0, no arcing set).

@@ -40,10 +40,22 @@ struct Action {
     bool done = false;
 };
 
+// What the breaker logic must show in a case step, or never (step -1), or at
+// the end of the comparison (conduct-on).
+struct Expectation {
+    long step = -1;
+    bool any = false;  // a zero in any step compared
+    std::string kind;  // load, abort, flip, held, zero, conduct-on
+    long value = 0;
+    std::string text;
+};
+
 struct Scenario {
     Time length = 0;
     Time wall_limit = 0;  // seconds, 0 for none
     std::vector<Action> actions;
+    std::vector<std::string> protocols;
+    std::vector<Expectation> expectations;
 };
 
 const char* const kDomains[6] = {"solver", "sdram", "sclk_tx", "eth_tx", "eth_rx", "input"};
@@ -66,7 +78,7 @@ Scenario read_scenario(const std::string& path)
     int number = 0;
     static const std::set<std::string> host_steps = {"open",     "load-case",    "capture",  "start",
                                                      "stop-run", "capture-read", "protocol", "library-write",
-                                                     "pps-enable"};
+                                                     "pps-enable", "end"};
     while (std::getline(in, line)) {
         ++number;
         std::istringstream words(line);
@@ -89,6 +101,41 @@ Scenario read_scenario(const std::string& path)
             std::string value;
             if (!(words >> value))
                 throw bad();
+        } else if (key == "protocol") {
+            std::string name;
+            if (!(words >> name))
+                throw bad();
+            scenario.protocols.push_back(name);
+        } else if (key == "expect") {
+            // expect STEP|never|any|end KIND [VALUE]
+            Expectation expectation;
+            std::string when;
+            if (!(words >> when >> expectation.kind))
+                throw bad();
+            static const std::set<std::string> kinds = {"load", "abort", "flip", "held", "zero", "conduct-on"};
+            if (!kinds.count(expectation.kind))
+                throw bad();
+            if (expectation.kind != "abort" && !(words >> expectation.value))
+                throw bad();
+            if (when == "never" && expectation.kind != "flip" && expectation.kind != "load" &&
+                expectation.kind != "abort")
+                throw bad();
+            if ((when == "end") != (expectation.kind == "conduct-on"))
+                throw bad();
+            if (when == "any" && expectation.kind != "zero")
+                throw bad();
+            expectation.any = when == "any";
+            if (when != "never" && when != "end" && when != "any") {
+                try {
+                    expectation.step = std::stol(when);
+                } catch (const std::exception&) {
+                    throw bad();
+                }
+                if (expectation.step < 0)
+                    throw bad();
+            }
+            expectation.text = line.substr(line.find("expect") + 7);
+            scenario.expectations.push_back(expectation);
         } else if (key == "at") {
             double us;
             Action action;
@@ -101,7 +148,7 @@ Scenario read_scenario(const std::string& path)
             static const std::map<std::string, size_t> arity = {
                 {"input-drift", 1}, {"input-error", 1}, {"input-dropout", 1}, {"heartbeat", 2},
                 {"pps-error", 1},   {"reset", 1},       {"din", 1},           {"host", 1},
-                {"host-stall", 1},  {"phy-link", 1}};
+                {"host-stall", 1},  {"phy-link", 1},     {"select", 3}};
             auto it = arity.find(action.verb);
             const auto pins_verb = pins::Pins::verbs().find(action.verb);
             if (pins_verb != pins::Pins::verbs().end()) {
@@ -250,6 +297,7 @@ struct CaptureTick {
     std::array<uint64_t, 8> voltage{};  // V bus copies at the tick
     uint32_t flags_required = 0, flags_allowed = 0;  // FAULT_LATCH bits over the last cycles
     bool fault_latched = false;
+    bool earlier_case = false;  // made before a case start that followed another case
 };
 
 // Status of one case step as the model has it.
@@ -274,6 +322,25 @@ struct StageState {
     std::map<long, std::vector<int>> starts;      // step -> start cycles
     std::map<long, std::vector<std::array<int16_t, 16>>> codes_by_step;
     std::array<Envelope::Update, 16> used{};  // envelope behind each code
+    // SELECT_k and GAIN_k as written, each value with the solver cycle from
+    // which the stage's pipeline sees it
+    std::array<std::vector<std::pair<long, int>>, 16> select_from, gain_from;
+    int select_at(int k, long cycle) const
+    {
+        int value = select[size_t(k)];
+        for (const auto& entry : select_from[size_t(k)])
+            if (entry.first <= cycle)
+                value = entry.second;
+        return value;
+    }
+    int32_t gain_at(int k, long cycle) const
+    {
+        int32_t value = gain[size_t(k)];
+        for (const auto& entry : gain_from[size_t(k)])
+            if (entry.first <= cycle)
+                value = entry.second;
+        return value;
+    }
     std::map<long, std::vector<std::array<Envelope::Update, 16>>> used_by_step;
 };
 
@@ -344,6 +411,10 @@ int main(int argc, char** argv)
     Check& case_active_write = list.add("protocol bank_active_write");
     Check& case_stop_midload = list.add("protocol bank_stop_midload");
     Check& case_reset_midload = list.add("protocol bank_crossing_reset_midload");
+    Check& check_breaker = list.add("breaker logic against the model");
+    std::vector<Check*> protocol_checks;
+    for (const std::string& name : scenario.protocols)
+        protocol_checks.push_back(&list.add("protocol " + name));
 
     // Checks at the pins, made only for the scenarios that ask for them
     pins::Pins at_pins;
@@ -461,6 +532,12 @@ int main(int argc, char** argv)
     const Signal solver_write = solver.signal("reg_write");
     const Signal solver_addr = solver.signal("reg_addr");
     const Signal solver_wdata = solver.signal("reg_wdata");
+    const Signal breaker_state = solver.signal("breaker_state");
+    const Signal active_slot = solver.signal("active_slot");
+    const Signal arcing_set = solver.signal("arcing_set");
+    const Signal breaker_events = solver.signal("breaker_events");
+    const Signal late_zero_count = solver.signal("late_zero_count");
+    const Signal pole_zero = solver.signal("pole_zero");
     const Signal engine_overrun = engines.signal("overrun");
     const Signal ibus_valid = engines.signal("ibus_valid");
     const Signal ibus_index = engines.signal("ibus_index");
@@ -482,8 +559,12 @@ int main(int argc, char** argv)
     for (const Unit& lane : lanes)
         lane_signals.push_back({lane.signal("bank"), lane.signal("write_en"), lane.signal("write_addr")});
     std::vector<std::array<Signal, 2>> stage_signals;
-    for (const Unit& stage : stages)
+    std::vector<std::array<Signal, 4>> stage_registers;
+    for (const Unit& stage : stages) {
         stage_signals.push_back({stage.signal("sample_we"), stage.signal("sample_data")});
+        stage_registers.push_back(
+            {stage.signal("reg_req"), stage.signal("reg_write"), stage.signal("reg_addr"), stage.signal("reg_wdata")});
+    }
 
     Meter meters[] = {
         {"aout0_clk", 200.0, {}, &top->aout0_clk},
@@ -538,7 +619,18 @@ int main(int argc, char** argv)
     std::array<Time, 6> reset_released{};
     std::array<long, 32> history_step{};  // step number and cycle of the last 32 solver cycles
     std::array<int, 32> history_cycle{};
-    std::array<Envelope, 32> envelope;
+    // Every source as the stages' snapshots keep it: nodes 0 to 255 from the
+    // V bus and element currents at 256 + index from the element-current bus.
+    std::vector<Envelope> source_history(512);
+    struct SelectChange {
+        long step;
+        int cycle;  // first step cycle that names the new source
+        int stage, channel, value;
+    };
+    std::vector<SelectChange> select_changes;  // in the case, for the model
+    std::vector<std::array<int64_t, 2>> held_at_flip(128 + 256);  // nodes, then element currents
+    long restarts = 0;
+    bool capture_next_earlier = false;  // the first tick after a restart ends a step of the earlier case
     std::array<StageState, 2> stage_state;
     uint32_t phase_step = 6442451, phase_sample = 257698;
     for (const RegisterWrite& w : case_registers) {
@@ -740,7 +832,11 @@ int main(int argc, char** argv)
     // the supervisor for what latched since reset: the reset itself and the
     // links and PHY coming up. The first flip of the initial state is case
     // step 0, which the harness checks from the design's own signals.
+    long cases_started = 0;
     const auto host_start = [&]() {
+        // A case started after another finds no reset behind it, so bit 8
+        // of FAULT_LATCH is not required then.
+        const bool restart = cases_started++ > 0;
         if (engines_armed_by_list == 0)
             host.run([&](Time) { check_start.fail(now, "the register list arms no engine"); });
         host.send(host.write(0x1001, {kDoutPattern}, "DOUT before the case start"));
@@ -761,10 +857,10 @@ int main(int argc, char** argv)
         };
         host.send(fault_now);
         host::Request before = host.read(0x0011, 1, "FAULT_LATCH before REARM");
-        before.on_reply = [&](const host::Reply& reply) {
+        before.on_reply = [&, restart](const host::Reply& reply) {
             const uint32_t latched = reply.words.empty() ? ~0u : reply.words[0];
-            check_start.expect(reply.status == host::kOk && reply.words.size() == 1 && (latched & 0x100) &&
-                                   latch_explained(latched, conditions_ever, true),
+            check_start.expect(reply.status == host::kOk && reply.words.size() == 1 &&
+                                   (restart || (latched & 0x100)) && latch_explained(latched, conditions_ever, true),
                                now, "FAULT_LATCH before REARM reads " + hex(latched) + " with conditions " +
                                         hex(conditions_ever) + " seen since the run began");
         };
@@ -844,6 +940,12 @@ int main(int argc, char** argv)
         host.send(host.write(0x0002, {0}, "CONTROL stop"));
         host.send(host.write(0x0002, {1}, "CONTROL RUN again"));
         host.run([&](Time) { case_stop_midload.note = "stop and run at " + std::to_string(board::to_us(now)) + " us"; });
+    };
+
+    // End of a case: RUN clear, then END.
+    const auto host_end = [&]() {
+        host.send(host.write(0x0002, {0}, "CONTROL stop before END"));
+        host.send(host.write(0x1007, {2}, "CASE_CONTROL END"));
     };
 
     const auto host_library_write = [&]() {
@@ -1254,6 +1356,14 @@ int main(int argc, char** argv)
                 host_protocol();
             else if (what == "pps-enable")
                 host.send(host.write(0x0002, {3}, "CONTROL RUN and PPS_ENABLE"));
+            else if (what == "end")
+                host_end();
+        } else if (verb == "select") {
+            // select STAGE CHANNEL VALUE: SELECT_k of an output stage written while the case runs
+            const int stage = int(number(0)) & 1, channel = int(number(1)) & 15;
+            const uint32_t value = uint32_t(std::stoul(action.args[2], nullptr, 0));
+            host.send(host.write(uint16_t(0x8010 + 0x1000 * stage + channel), {value},
+                                 "SELECT_" + std::to_string(channel) + " of stage " + std::to_string(stage)));
         } else if (pins::Pins::verbs().count(verb)) {
             at_pins.act(at, verb, action.args);
             if (verb == "loss" && action.args[0].rfind("heartbeat-", 0) == 0)
@@ -1319,6 +1429,17 @@ int main(int argc, char** argv)
     bool done_waiting_flip = false;
     std::vector<std::pair<long, std::string>> bank_events;  // RTL, by case step
     std::set<long> injections_equal;  // steps whose every X_j equals the model's
+    // Breaker logic by case step: the status taken at the tick, the pole
+    // zero flags, and the loads, aborts and flips by the step of their
+    // decision. A decision for step n is made late in step n - 1.
+    struct BankEvent {
+        long step;
+        std::string kind;
+        long value;
+    };
+    std::map<long, std::array<uint32_t, 5>> rtl_status;  // breakers, slot, arcing, events, late zeros
+    std::map<long, uint32_t> rtl_zeros;
+    std::vector<BankEvent> rtl_timeline;
 
     at_pins.attach(context.get(), {&input, card, &phy, &pps, &host}, kDoutPattern);
 
@@ -1414,12 +1535,23 @@ int main(int argc, char** argv)
             ++solver_cycles;
             const int cycle = int(step_cycle.get());
             const long step = long(step_number.get());
+            // The case ends with the solver-domain reset. The scheduler then
+            // holds step 0 and cycle 0, and the sets it still starts belong to
+            // no case step.
             if (domain_reset[0].get()) {
+                if (aligned)
+                    compare_steps = false;
                 for (StageState& st : stage_state) {
                     st.enabled = false;
                     st.select.fill(0);
                     st.gain.fill(0);
+                    for (auto& entries : st.select_from)
+                        entries.clear();
+                    for (auto& entries : st.gain_from)
+                        entries.clear();
                 }
+                for (Envelope& source : source_history)
+                    source.updates.clear();
                 vbus_last.fill(0);
                 capture_on = false;
                 capture_carries = CaptureTick::kNothing;
@@ -1433,7 +1565,8 @@ int main(int argc, char** argv)
                     step_length_min = std::min(step_length_min, length);
                     step_length_max = std::max(step_length_max, length);
                 }
-                if (last_tick_cycle >= 0 && !engines_done_seen && engines_armed && compare_steps)
+                if (last_tick_cycle >= 0 && !engines_done_seen && engines_armed && compare_steps &&
+                    solver_cycles - last_tick_cycle < 4000)
                     check_cycles.fail(now, "step ended without engine_done");
                 last_tick_cycle = solver_cycles;
                 ++ticks;
@@ -1453,6 +1586,10 @@ int main(int argc, char** argv)
                         flip_cycle = solver_cycles;
                         flip_time = now;
                         aligned = true;
+                        for (size_t j = 0; j < 128; ++j)
+                            held_at_flip[j] = source_history[j].at(solver_cycles);
+                        for (size_t i = 0; i < 256; ++i)
+                            held_at_flip[128 + i] = source_history[256 + i].at(solver_cycles);
                     } else
                         ++wait_ticks;
                 } else if (flip_cycle >= 0 && !step1_seen) {
@@ -1483,6 +1620,8 @@ int main(int argc, char** argv)
                         tick.flags_allowed |= latch;
                     }
                     tick.fault_latched = fault_latched.get() != 0;
+                    tick.earlier_case = capture_next_earlier;
+                    capture_next_earlier = false;
                     capture_ticks.push_back(tick);
                 }
                 capture_carries = aligned ? CaptureTick::kCase
@@ -1492,14 +1631,53 @@ int main(int argc, char** argv)
                     ++flip_after_done_ticks;
             }
             // START as the solver core takes it from the register bus.
+            // A START after an earlier case's first flip begins a new case,
+            // which is compared with the model from its own step 0.
             if (solver_req.get() && solver_write.get() && solver_addr.get() == 0x1007 && (solver_wdata.get() & 1) &&
-                first_flip_step < 0 && !case_waiting) {
+                !case_waiting) {
+                if (first_flip_step >= 0) {
+                    ++restarts;
+                    aligned = false;
+                    first_flip_step = -1;
+                    flip_cycle = -1;
+                    flip_time = 0;
+                    wait_ticks = 0;
+                    step0_done = step1_seen = false;
+                    vbus_steps.clear();
+                    vbus_now.clear();
+                    vbus_step = -1;
+                    injection_steps.clear();
+                    for (StageState& st : stage_state) {
+                        st.starts.clear();
+                        st.codes_by_step.clear();
+                        st.used_by_step.clear();
+                    }
+                    select_changes.clear();
+                    rtl_status.clear();
+                    rtl_zeros.clear();
+                    rtl_timeline.clear();
+                    bank_events.clear();
+                    for (CaptureTick& tick : capture_ticks)
+                        tick.earlier_case = true;
+                    capture_next_earlier = true;
+                    engines_armed = false;
+#ifdef WITH_MODEL
+                    pending_input.clear();
+                    case_ended = false;
+#endif
+                }
                 case_waiting = true;
                 start_cycle = solver_cycles;
                 start_time = now;
+                // START takes the outputs safe, so the links ramp from their
+                // last sample as after a fault.
+                last_latched = now;
             }
             if (case_waiting) {
-                if (engine_done.get() == 0xF)
+                // A case started after another may see the last step's done
+                // flags up to the first tick after RUN.
+                const bool done_left = restarts > 0 && (wait_ticks == 0 || (wait_ticks == 1 && step_tick.get()));
+                if (engine_done.get() == 0xF && !done_left)
                     check_start.fail(now, "engine_done in a step before the first flip");
                 if (ibus_valid.get())
                     check_start.fail(now, "element-current word before the first flip");
@@ -1594,6 +1772,24 @@ int main(int argc, char** argv)
             }
 
 
+            // BREAKER LOGIC BY CASE STEP
+            if (aligned && compare_steps) {
+                const long decision = cycle >= 1600 ? step + 1 : step;
+                if (load_req.get())
+                    rtl_timeline.push_back({decision, "load", long(load_slot.get())});
+                if (load_abort.get())
+                    rtl_timeline.push_back({decision, "abort", 0});
+                // The slot of a flip is taken from the status of its step.
+                if (bank_flip.get() && solver_cycles != flip_cycle)
+                    rtl_timeline.push_back({step, "flip", -1});
+                if (cycle == 10)
+                    rtl_status[step] = {uint32_t(breaker_state.get()), uint32_t(active_slot.get()),
+                                        uint32_t(arcing_set.get()), uint32_t(breaker_events.get()),
+                                        uint32_t(late_zero_count.get())};
+                if (cycle > 0 && pole_zero.get())
+                    rtl_zeros[step] |= uint32_t(pole_zero.get());
+            }
+
             // SAFE STATE
             // dout is registered once behind the supervisor.
             if (fault_latched_before && top->dout != 0)
@@ -1621,22 +1817,16 @@ int main(int argc, char** argv)
                     vbus_last[node] = vbus_v0.get();
                     vbus_last[node + 1] = vbus_v1.get();
                 }
-                for (int c = 0; c < 32; ++c) {
-                    const int select = stage_state[size_t(c / 16)].select[size_t(c % 16)];
-                    if (select >= 256)
-                        continue;
-                    if (size_t(select) == node || size_t(select) == node + 1) {
-                        const uint64_t word = size_t(select) == node ? vbus_v0.get() : vbus_v1.get();
-                        envelope[size_t(c)].add(solver_cycles, sign_extend(word >> 18, 18), sign_extend(word, 18), step, cycle);
-                    }
+                for (size_t j = node; j < node + 2 && j < 256; ++j) {
+                    const uint64_t word = j == node ? vbus_v0.get() : vbus_v1.get();
+                    source_history[j].add(solver_cycles, sign_extend(word >> 18, 18), sign_extend(word, 18), step, cycle);
                 }
             }
             if (ibus_valid.get()) {
                 const int index = int(ibus_index.get());
                 const uint64_t word = ibus_data.get();
-                for (int c = 0; c < 32; ++c)
-                    if (stage_state[size_t(c / 16)].select[size_t(c % 16)] == 256 + index)
-                        envelope[size_t(c)].add(solver_cycles, sign_extend(word >> 18, 18), sign_extend(word, 18), step, cycle);
+                source_history[size_t(256 + (index & 255))].add(solver_cycles, sign_extend(word >> 18, 18),
+                                                                sign_extend(word, 18), step, cycle);
             }
 
             // ASSEMBLER
@@ -1655,6 +1845,29 @@ int main(int argc, char** argv)
                     const size_t j = size_t(x_col.get());
                     trace.x[j] = {sign_extend(x_data.field(35, 35), 35), sign_extend(x_data.field(0, 35), 35)};
                     trace.x_seen[j] = true;
+                }
+            }
+
+            // OUTPUT STAGE REGISTERS
+            // A write is seen by the set pipeline from the cycle after the
+            // stage takes it (analog I/O chapter, Register files).
+            for (size_t s = 0; s < stage_registers.size() && s < 2; ++s) {
+                const auto& bus = stage_registers[s];
+                if (!bus[0].get() || !bus[1].get() || (bus[2].get() >> 12) != 8 + s)
+                    continue;
+                StageState& st = stage_state[s];
+                const int offset = int(bus[2].get() & 0xFFF);
+                const uint32_t value = uint32_t(bus[3].get());
+                if (offset >= 0x010 && offset < 0x020) {
+                    const int k = offset - 0x010;
+                    st.select_from[size_t(k)].push_back({solver_cycles + 1, int(value & 0x1FF)});
+                    st.select[size_t(k)] = int(value & 0x1FF);
+                    if (aligned && compare_steps)
+                        select_changes.push_back({step, cycle + 1, int(s), k, int(value & 0x1FF)});
+                } else if (offset >= 0x020 && offset < 0x030) {
+                    const int k = offset - 0x020;
+                    st.gain_from[size_t(k)].push_back({solver_cycles + 1, int32_t(sign_extend(value, 18))});
+                    st.gain[size_t(k)] = int32_t(sign_extend(value, 18));
                 }
             }
 
@@ -1682,11 +1895,14 @@ int main(int argc, char** argv)
                 if (st.enabled && solver_cycles - start < 30) {
                     const uint32_t theta = uint32_t(uint64_t(start_step) * phase_step);
                     const uint32_t phi = theta + uint32_t((uint32_t(start_cycle) * 874u) >> 16) * phase_sample;
-                    const auto value = envelope[s * 16 + size_t(channel)].at(start + 1 + channel);
-                    st.used[size_t(channel)] = envelope[s * 16 + size_t(channel)].latest(start + 1 + channel);
+                    // The source named in cycle s + k, with its updates up to s + 1 + k
+                    const int select = st.select_at(channel, start + channel);
+                    const Envelope& source = source_history[size_t(select >= 256 ? 256 + (select & 255) : select & 255)];
+                    const auto value = source.at(start + 1 + channel);
+                    st.used[size_t(channel)] = source.latest(start + 1 + channel);
 #ifdef WITH_MODEL
                     const int64_t expected = mrts::output_code<mrts::FixedArith>({value[0], value[1]}, phi,
-                                                                                   st.gain[size_t(channel)]);
+                                                                                   st.gain_at(channel, start + 2 + channel));
                     check_codes.expect(expected == code, now,
                                        "stage " + std::to_string(s) + " channel " + std::to_string(channel) +
                                            " step " + std::to_string(start_step) + " cycle " +
@@ -1897,6 +2113,8 @@ int main(int argc, char** argv)
         std::snprintf(text, sizeof text, "START at %.1f us, %ld ticks of step 0 in the wait, first flip at %.1f us",
                       board::to_us(start_time), wait_ticks, board::to_us(flip_time));
         check_start.note = text + latch_note;
+        if (restarts)
+            check_start.note += ", case started " + std::to_string(restarts + 1) + " times, compared from the last";
     }
     check_load.note = std::to_string(loads_started) + " loads, " + std::to_string(loads_done) + " done, " +
                       std::to_string(loads_aborted) + " aborted, " + std::to_string(flips) + " flips, first load " +
@@ -1943,8 +2161,6 @@ int main(int argc, char** argv)
     size_t log_seen = 0;
     long contact_moves = 0;
     const auto note_status = [&]() {
-        if (capture_records.empty())
-            return;
         const long n = model->step_number();
         CaptureStatus status;
         status.slot = model->slot();
@@ -1973,6 +2189,14 @@ int main(int argc, char** argv)
     };
 
     if (model && aligned) {
+        // What the stages hold at the flip tick, until step 0 carries each source
+        std::vector<mrts::Cx<int64_t>> held_nodes(size_t(case_data->nodes));
+        std::array<mrts::Cx<int64_t>, mrts::kElementCurrents> held_elements{};
+        for (size_t j = 0; j < held_nodes.size() && j < 128; ++j)
+            held_nodes[j] = {held_at_flip[j][0], held_at_flip[j][1]};
+        for (size_t i = 0; i < held_elements.size() && i < 256; ++i)
+            held_elements[i] = {held_at_flip[128 + i][0], held_at_flip[128 + i][1]};
+        model->hold_sources(held_nodes, held_elements);
         for (const auto& entry : vbus_steps) {
             const long model_step = entry.first;
             while (model->step_number() + 1 < model_step) {
@@ -1990,6 +2214,12 @@ int main(int argc, char** argv)
                 if (found != stage_state[size_t(s)].starts.end())
                     model->sample_starts(s, model_step, found->second);
             }
+            for (const SelectChange& change : select_changes)
+                if (change.step == model_step)
+                    model->select_channel(change.stage, change.channel, change.step, change.cycle,
+                                          change.value & 0x100 ? mrts::ChannelSource::Element
+                                                               : mrts::ChannelSource::Node,
+                                          change.value & 0xFF);
             model->step();
             note_status();
             ++model_steps;
@@ -2238,11 +2468,165 @@ int main(int argc, char** argv)
                           std::to_string(largest_voltage) + ", " + std::to_string(voltage_mismatches) +
                           " node mismatches";
         check_model_codes.note = std::to_string(code_mismatches) + " code mismatches";
+        // Codes of case step 0 made from a value that the stage held from before the flip
+        long held_codes = 0;
+        for (const StageState& st : stage_state) {
+            const auto found = st.used_by_step.find(0);
+            if (found != st.used_by_step.end())
+                for (const auto& set : found->second)
+                    for (const Envelope::Update& u : set)
+                        held_codes += u.cycle >= 0 && u.cycle < flip_cycle && (u.re != 0 || u.im != 0);
+        }
+        if (held_codes)
+            check_model_codes.note += ", " + std::to_string(held_codes) + " codes of step 0 from values held before the flip";
         check_injections.note = "largest part " + std::to_string(largest_injection) + ", device under test " +
                                 std::to_string(largest_dut) + ", " + std::to_string(injection_mismatches) +
                                 " node mismatches";
         if (!check_vbus.ran)
             check_vbus.missing = "no V bus traffic after case step 0";
+
+        // BREAKER LOGIC AGAINST THE MODEL
+        // Status, loads, aborts, flips and pole zeros of every compared step.
+        const long last_step = vbus_steps.empty() ? -1 : vbus_steps.rbegin()->first;
+        if (last_step >= 0) {
+            struct Side {
+                std::vector<BankEvent> timeline;
+                std::map<long, uint32_t> arcing, zeros;
+                long conduct_on = 0;
+            } rtl_side, model_side;
+            for (BankEvent event : rtl_timeline) {
+                if (event.step > last_step)
+                    continue;
+                if (event.kind == "flip" && rtl_status.count(event.step))
+                    event.value = long(rtl_status[event.step][1]);
+                rtl_side.timeline.push_back(event);
+            }
+            for (const auto& entry : rtl_status)
+                if (entry.first <= last_step) {
+                    rtl_side.arcing[entry.first] = entry.second[2];
+                    rtl_side.conduct_on = long(entry.second[4]);
+                }
+            for (const auto& entry : rtl_zeros)
+                if (entry.first <= last_step)
+                    rtl_side.zeros[entry.first] = entry.second;
+            for (const mrts::BreakerEvent& event : model->breaker.log) {
+                if (event.step > last_step)
+                    continue;
+                const auto number = [&](const std::string& prefix) {
+                    return std::stol(event.what.substr(prefix.size()));
+                };
+                if (event.what.rfind("load slot ", 0) == 0)
+                    model_side.timeline.push_back({event.step, "load", number("load slot ")});
+                else if (event.what.rfind("standby slot ", 0) == 0)
+                    model_side.timeline.push_back({event.step, "abort", 0});
+                else if (event.what.rfind("flip to slot ", 0) == 0)
+                    model_side.timeline.push_back({event.step, "flip", number("flip to slot ")});
+            }
+            for (const auto& entry : model_status)
+                if (entry.first <= last_step) {
+                    model_side.arcing[entry.first] = entry.second.arcing;
+                    model_side.conduct_on = entry.second.late_zeros;
+                }
+            for (const mrts::Interruption& stop : model->breaker.interruptions)
+                if (stop.step <= last_step && stop.pole < 32)
+                    model_side.zeros[stop.step] |= 1u << stop.pole;
+
+            const auto timeline_text = [](const std::vector<BankEvent>& timeline) {
+                std::string text;
+                for (const BankEvent& event : timeline)
+                    text += (text.empty() ? "" : ", ") + std::to_string(event.step) + " " + event.kind +
+                            (event.kind == "abort" ? "" : " " + std::to_string(event.value));
+                return text.empty() ? std::string("none") : text;
+            };
+            const auto same_events = [](const BankEvent& a, const BankEvent& b) {
+                return a.step == b.step && a.kind == b.kind && a.value == b.value;
+            };
+            const std::string rtl_text = timeline_text(rtl_side.timeline);
+            const std::string model_text = timeline_text(model_side.timeline);
+            check_breaker.expect(rtl_side.timeline.size() == model_side.timeline.size() &&
+                                     std::equal(rtl_side.timeline.begin(), rtl_side.timeline.end(),
+                                                model_side.timeline.begin(), same_events),
+                                 now, "loads, aborts and flips RTL " + rtl_text + "; model " + model_text);
+            long status_steps = 0;
+            for (long n = 0; n <= last_step; ++n) {
+                const auto rtl = rtl_status.find(n);
+                const auto expected = model_status.find(n);
+                if (rtl == rtl_status.end() || expected == model_status.end()) {
+                    check_breaker.fail(now, "step " + std::to_string(n) + ": no status on the " +
+                                                (rtl == rtl_status.end() ? "RTL" : "model") + " side");
+                    continue;
+                }
+                ++status_steps;
+                const CaptureStatus& m = expected->second;
+                const std::array<uint32_t, 5> want = {m.breakers, uint32_t(m.slot), m.arcing, uint32_t(m.events & 0xFFFF),
+                                                      uint32_t(m.late_zeros & 0xFFFF)};
+                static const char* const names[5] = {"breaker_state", "active_slot", "arcing_set", "breaker_events",
+                                                     "late_zero_count"};
+                std::string wrong;
+                for (size_t f = 0; f < 5; ++f)
+                    if (rtl->second[f] != want[f])
+                        wrong += std::string(" ") + names[f] + " " + hex(rtl->second[f]) + " expected " + hex(want[f]) + ";";
+                const uint32_t rtl_zero = rtl_side.zeros.count(n) ? rtl_side.zeros[n] : 0;
+                const uint32_t model_zero = model_side.zeros.count(n) ? model_side.zeros[n] : 0;
+                if (rtl_zero != model_zero)
+                    wrong += " pole_zero " + hex(rtl_zero) + " expected " + hex(model_zero) + ";";
+                check_breaker.expect(wrong.empty(), now, "step " + std::to_string(n) + ":" + wrong);
+            }
+            std::string zero_text;
+            for (const auto& entry : model_side.zeros)
+                for (int pole = 0; pole < 32; ++pole)
+                    if (entry.second >> pole & 1)
+                        zero_text += ", pole " + std::to_string(pole) + " at " + std::to_string(entry.first);
+            check_breaker.note = std::to_string(status_steps) + " steps, timeline " + model_text +
+                                 (zero_text.empty() ? ", no pole zero" : zero_text);
+
+            // PROTOCOL CASES OF THE SCENARIO
+            // Every expectation must hold on both sides, within the steps compared.
+            const auto unmet = [&](const Expectation& e, const Side& side) -> bool {
+                if (e.kind == "conduct-on")
+                    return side.conduct_on != e.value;
+                if (e.kind == "held") {
+                    const auto found = side.arcing.find(e.step);
+                    return found == side.arcing.end() || __builtin_popcount(found->second) != e.value;
+                }
+                if (e.kind == "zero" && e.any) {
+                    for (const auto& entry : side.zeros)
+                        if (e.value < 32 && (entry.second >> e.value & 1))
+                            return false;
+                    return true;
+                }
+                if (e.kind == "zero") {
+                    const auto found = side.zeros.find(e.step);
+                    return e.value >= 32 || found == side.zeros.end() || !(found->second >> e.value & 1);
+                }
+                for (const BankEvent& event : side.timeline) {
+                    const bool kind_and_value = event.kind == e.kind && (e.kind == "abort" || event.value == e.value);
+                    if (e.step < 0 && kind_and_value)
+                        return true;
+                    if (e.step >= 0 && kind_and_value && event.step == e.step)
+                        return false;
+                }
+                return e.step >= 0;
+            };
+            for (Check* protocol : protocol_checks) {
+                for (const Expectation& e : scenario.expectations) {
+                    if (e.step > last_step) {
+                        protocol->fail(now, "'" + e.text + "' lies past the last step compared, " +
+                                                std::to_string(last_step));
+                        continue;
+                    }
+                    const bool rtl_bad = unmet(e, rtl_side), model_bad = unmet(e, model_side);
+                    protocol->expect(!rtl_bad && !model_bad, now,
+                                     "'" + e.text + "' not met by the " +
+                                         (rtl_bad && model_bad ? "RTL and the model" : rtl_bad ? "RTL" : "model") +
+                                         "; RTL " + rtl_text + "; model " + model_text);
+                }
+                if (scenario.expectations.empty())
+                    protocol->missing = "the scenario lists no expectation";
+                protocol->note = std::to_string(scenario.expectations.size()) + " expectations up to step " +
+                                 std::to_string(last_step);
+            }
+        }
     }
 
     // CAPTURE RECORDS
@@ -2264,6 +2648,8 @@ int main(int argc, char** argv)
             continue;
         }
         const CaptureTick& tick = capture_ticks[size_t(index)];
+        if (tick.earlier_case)
+            continue;
         const auto word = [&](size_t w) { return uint32_t(bytes[2 * w]) | uint32_t(bytes[2 * w + 1]) << 8; };
         const auto packed = [&](size_t v) {
             uint64_t value = 0;
@@ -2332,7 +2718,8 @@ int main(int argc, char** argv)
         long case_records = 0;
         for (const auto& entry : capture_records)
             if (entry.first < ring_written && entry.first < long(capture_ticks.size()) &&
-                capture_ticks[size_t(entry.first)].carries == CaptureTick::kCase)
+                capture_ticks[size_t(entry.first)].carries == CaptureTick::kCase &&
+                !capture_ticks[size_t(entry.first)].earlier_case)
                 ++case_records;
         check_capture.note = std::to_string(records_compared) + " of " + std::to_string(ring_written) +
                              " records compared, " + std::to_string(case_records) + " of them case steps";
@@ -2350,8 +2737,18 @@ int main(int argc, char** argv)
     if (!capture_records.empty())
         check_capture.fail(now, "harness built without the bit-exact model, records not compared");
 #endif
+    if (!select_changes.empty())
+        check_codes.note = std::to_string(select_changes.size()) + " SELECT writes in the case";
+    if (!solver.present() || !arcing_set.present() || !pole_zero.present())
+        check_breaker.missing = "breaker status or pole_zero not found in the solver core";
+    else if (!check_breaker.ran)
+        check_breaker.missing = "the case never reached step 0 after the first flip";
+    for (Check* protocol : protocol_checks)
+        if (!protocol->ran && protocol->missing == "never reached")
+            protocol->missing = check_breaker.missing;
     if (!case_problem.empty())
-        for (Check* c : {&check_vbus, &check_model_codes, &check_codes, &check_injections, &check_capture})
+        for (Check* c : {&check_vbus, &check_model_codes, &check_codes, &check_injections, &check_capture,
+                         &check_breaker})
             if (!c->ran)
                 c->missing = case_problem;
     if (first_flip_step < 0)

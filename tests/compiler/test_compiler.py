@@ -297,6 +297,8 @@ BAD_INPUTS = [
     (lambda d: d.update(dut_full_scale=[1.0] * 15), "15 values given, the input stage has 16"),
     (lambda d: d.update(dut_full_scale=[1.0] * 15 + [0.0]), r"dut_full_scale\[15\].*must be positive"),
     (lambda d: d.update(frequency_hz=55), "frequency_hz must be 50 or 60, got 55"),
+    (lambda d: d.update(static_sources=[{"node": "ground", "re": 0.1}]), "a source needs a node, not ground"),
+    (lambda d: d.update(static_sources=[{"node": "R.a", "re": 64.0}]), "beyond the \\+-64 pu"),
 ]
 
 
@@ -319,6 +321,34 @@ def test_unparsable_file_is_refused_and_output_left_alone(tmp_path):
     assert result.returncode == 1
     assert result.stderr.startswith("casecomp: error:") and "not valid YAML" in result.stderr
     assert sorted(p.name for p in out.iterdir()) == ["keep.txt"]
+
+
+# STATIC SOURCES
+
+def test_static_sources_reach_the_list_the_files_and_the_run(tmp_path):
+    data = base_case()
+    data["static_sources"] = [{"node": "R.a", "re": 0.002, "im": -0.001}, {"node": "R.a", "re": 0.001}]
+    out = tmp_path / "static"
+    case_file = tmp_path / "static.yaml"
+    case_file.write_text(yaml.safe_dump(data))
+    result = subprocess.run([sys.executable, "-m", "tools.casecomp", str(case_file), str(out), "--steps", "4"],
+                            cwd=ROOT, capture_output=True, text=True)
+    assert result.returncode == 0, result.stderr
+    case = parse(yaml.safe_dump(data))
+    node = case.node_index["R.a"]
+    re, im = round(0.003 * 2 ** 24), round(-0.001 * 2 ** 24)
+    words = (out / "static_source.hex").read_text().split()
+    assert words[node] == f"{re & 0xFFFFFFFF:08x}{im & 0xFFFFFFFF:08x}"
+    assert all(word == "0" * 16 for j, word in enumerate(words) if j != node)
+    listed = {line.split()[2]: int(line.split()[1], 16) for line in (out / "registers.txt").read_text().splitlines()}
+    assert listed[f"STATIC_RE[{node}]"] == re & 0xFFFFFFFF and listed[f"STATIC_IM[{node}]"] == im & 0xFFFFFFFF
+    assert listed[f"STATIC_RE[{node + 1}]"] == 0
+
+    # The source moves the first solve, which otherwise sees zero injections.
+    quiet = compile_case(parse(yaml.safe_dump(base_case())), run_steps=2)
+    driven = compile_case(case, run_steps=2)
+    assert np.max(np.abs(quiet.history[0])) == 0
+    assert np.max(np.abs(driven.history[0])) > 0
 
 
 # ENGINE PROGRAM

@@ -57,6 +57,45 @@ int main()
     check::equal(sim.samples(0)[0].code[0], output_code<F>({4096, -4096}, sample_phase(data, 1, 0), 16384),
                  "envelope is held into the next step");
 
+    // SELECT WRITTEN IN A STEP
+    // Node 7 carries 0.125 + j0.125 pu from step 0, node 2 0.25 - j0.25 pu.
+    CaseData two = io_case();
+    two.fixed.static_source[7] = {1 << 23, 1 << 23};
+    Simulator<F> select(two);
+    select.step();
+    select.select_channel(0, 0, 1, 300, ChannelSource::Node, 7);
+    select.select_channel(0, 0, 1, 900, ChannelSource::Node, 100);
+    select.sample_starts(0, 1, {299, 300, 899, 900});
+    select.step();
+    const auto& changed = select.samples(0);
+    check::equal(changed[0].code[0], output_code<F>({4096, -4096}, sample_phase(two, 1, 299), 16384),
+                 "set read before the SELECT write shows the old source");
+    check::equal(changed[1].code[0], output_code<F>({2048, 2048}, sample_phase(two, 1, 300), 16384),
+                 "new SELECT shows the latest value of its own source, carried in the step before");
+    check::expect(changed[1].code[0] != output_code<F>({4096, -4096}, sample_phase(two, 1, 300), 16384),
+                  "the old envelope would give another code");
+    check::equal(changed[2].code[0], output_code<F>({2048, 2048}, sample_phase(two, 1, 899), 16384),
+                 "a write from cycle 900 is not named in cycle 899");
+    check::equal(changed[3].code[0], 0, "a source never carried reads zero");
+    select.step();
+    check::equal(select.samples(0)[0].code[0], 0, "the last SELECT holds into the next step");
+
+    // VALUES HELD FROM BEFORE STEP 0
+    Simulator<F> stage(data);
+    std::vector<Cx<int64_t>> nodes(20);
+    nodes[2] = {1000, 2000};
+    std::array<Cx<int64_t>, kElementCurrents> elements{};
+    elements[5] = {-3000, 500};
+    stage.hold_sources(nodes, elements);
+    stage.sample_starts(0, 0, {bus - 2, bus - 1});
+    stage.step();
+    check::equal(stage.samples(0)[0].code[0], output_code<F>({1000, 2000}, sample_phase(data, 0, bus - 2), 16384),
+                 "a node held from before step 0 shows until step 0 carries it");
+    check::equal(stage.samples(0)[1].code[0], output_code<F>({4096, -4096}, sample_phase(data, 0, bus - 1), 16384),
+                 "step 0's V bus replaces the held node");
+    check::equal(stage.samples(0)[0].code[1], output_code<F>({-3000, 500}, sample_phase(data, 0, bus - 2), 16384),
+                 "an element current held from before step 0 shows until it is published");
+
     // DEMODULATOR WINDOWS
     Simulator<F> demod(data);
     for (int i = 0; i < 24; ++i)

@@ -78,6 +78,7 @@ class Case:
         self.schedule = []
         self.scenarios = []
         self.outputs = []
+        self.static_sources = {}    # node: injected current in pu, a constant envelope
 
     @property
     def omega(self):
@@ -319,6 +320,24 @@ def _outputs(case, entries):
     return out
 
 
+def _static_sources(case, entries):
+    if not isinstance(entries, list):
+        raise CaseError("static_sources: expected a list")
+    sources = {}
+    for index, record in enumerate(entries):
+        where = f"static_sources[{index}]"
+        _only(record, ["node", "re", "im"], where)
+        node = _node_ref(case, record.get("node"), where)
+        if node == GROUND:
+            raise CaseError(f"{where}: a source needs a node, not ground")
+        value = complex(_number(record, "re", where, default=0.0), _number(record, "im", where, default=0.0))
+        # The assembler adds a 32-bit word in units of 2^-24 pu.
+        if max(abs(value.real), abs(value.imag)) >= 64.0:
+            raise CaseError(f"{where}: {abs(value):g} pu is beyond the +-64 pu kept for a static source")
+        sources[node] = sources.get(node, 0j) + value
+    return sources
+
+
 def _dut_full_scale(value):
     where = "dut_full_scale"
     if isinstance(value, list):
@@ -337,7 +356,8 @@ def parse(text, source="case"):
     if not isinstance(data, dict):
         raise CaseError(f"{source}: expected a mapping at the top level")
     _only(data, ["name", "frequency_hz", "base_mva", "run_ms", "buses", "leakage", "dut_nodes", "dut_full_scale",
-                 "machines", "elements", "loads", "ties", "breakers", "schedule", "scenarios", "outputs"], source)
+                 "machines", "elements", "loads", "ties", "breakers", "schedule", "scenarios", "outputs",
+                 "static_sources"], source)
     case = Case()
     case.name = _name(data, "name", source)
     case.frequency = _number(data, "frequency_hz", source, default=60.0)
@@ -383,6 +403,7 @@ def parse(text, source="case"):
     for index, extra in enumerate(data.get("scenarios") or []):
         case.scenarios.append(_schedule(case, extra, f"scenarios[{index}]"))
     case.outputs = _outputs(case, data.get("outputs") or [])
+    case.static_sources = _static_sources(case, data.get("static_sources") or [])
     return case
 
 

@@ -57,6 +57,14 @@ def compile_case(case, run_steps=None):
     return out
 
 
+def static_words(case):
+    """Static source of each of the 128 nodes in units of 2^-24 pu, real and imaginary."""
+    words = [(0, 0)] * 128
+    for node, value in case.static_sources.items():
+        words[node] = (round(value.real * 2 ** 24), round(value.imag * 2 ** 24))
+    return words
+
+
 def pole_pairs(case):
     pairs = {}
     for b, breaker in enumerate(case.breakers):
@@ -267,9 +275,10 @@ def register_writes(out, channels):
     writes += [(0x3000, out.solve_shift, "SOLVE_SHIFT"), (0x3001, case.nodes - 16, "DUT_BASE")]
     for node in range(128):
         writes.append((0x3080 + node, int(out.node_shift[node]) if node < case.nodes else 0, f"NODE_SHIFT[{node}]"))
+    source = static_words(case)
     for node in range(128):
-        writes.append((0x3100 + 2 * node, 0, f"STATIC_RE[{node}]"))
-        writes.append((0x3101 + 2 * node, 0, f"STATIC_IM[{node}]"))
+        writes.append((0x3100 + 2 * node, source[node][0] & 0xFFFFFFFF, f"STATIC_RE[{node}]"))
+        writes.append((0x3101 + 2 * node, source[node][1] & 0xFFFFFFFF, f"STATIC_IM[{node}]"))
 
     # breaker logic
     writes.append((0x1003, out.port_shift, "PORT_SHIFT"))
@@ -383,8 +392,9 @@ def files_of(out):
 
     # injection assembler
     files["node_shift.txt"] = [str(int(out.node_shift[j])) if j < n else "0" for j in range(128)]
-    files["static_source.hex"] = ["0" * 16] * 128
-    files["double/static_source.txt"] = doubles(np.zeros(128))
+    source = static_words(case)
+    files["static_source.hex"] = [f"{re & 0xFFFFFFFF:08x}{im & 0xFFFFFFFF:08x}" for re, im in source]
+    files["double/static_source.txt"] = doubles([complex(re, im) for re, im in source])
 
     # breakers and slots
     lines = []

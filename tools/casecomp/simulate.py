@@ -78,6 +78,9 @@ class Run:
                 poles[3 * b + phase] = pair
         self.pole_pairs = poles
         self.tails = program.tails
+        self.static = np.zeros(case.nodes, dtype=complex)
+        for node, value in case.static_sources.items():
+            self.static[node] = round(value.real * 2 ** 24) / 2.0 ** 24 + 1j * round(value.imag * 2 ** 24) / 2.0 ** 24
 
     def choose_set(self, source, slot, held, event):
         """The bit-exact model's choice: the served event's set, a transition's, or the first that fits."""
@@ -133,7 +136,7 @@ class Run:
                 if members.index(pole) in tails:
                     raise CaseError(f"pole {pole} arcs at position {members.index(pole)} at {ms(n)}, "
                                     f"which cuts the tail of pole {tails[members.index(pole)][0]}")
-            current = self.partial.sum(axis=0)[:nodes] / 2.0 ** 24
+            current = self.partial.sum(axis=0)[:nodes] / 2.0 ** 24 + self.static
 
             # Tails
             for pole, start, real, quadrature in tails.values():

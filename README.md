@@ -33,6 +33,7 @@ Outside CI:
 | `make tb-full` | the full-length top-level testbench |
 | `make tb-separate-trips` | the full-length testbench on the reference case with BK2's trip in its own schedule entry |
 | `make tb-pins` | the latency and loss scenarios of the top-level testbench and the full-length PPS bench |
+| `make tb-breakers` | the top-level testbench on the breaker cases of the bank-ownership model, two line breakers making at 50.0 and 50.2 ms, and a case ended and started again, with and without static sources |
 | `make emt` | the output samples of the reference and live-end cases against an EMT run of their case files |
 | `make coverage` | line coverage of the RTL by the short, fault and 50 Hz fault scenarios, against 90% |
 | `make four-state` | a short Icarus run of the top level, checking that no control output is unknown after reset |

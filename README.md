@@ -64,12 +64,14 @@ or working tree and the run record they come from.
 | Step schedule | V bus at cycles 1,344 to 1,403, injections ready at 1,644, margin 229 cycles (12.2%) to 1,873; 169 cycles (9.0%) at 126 nodes; the reference program's END issues at cycle 1,836 (limit 1,856) and the engines finish by cycle 1,837 in the full scenario | `tb_solver_datapath` (12 lanes, 120 and 126 nodes) and `tb/run.sh full` on the working tree of the shared rounders; `runs/tb-full-02.md` for the earlier schedule |
 | Full place and route | every seed of four routes with unchanged settings: run 13 (480ec37) seeds 1 to 4 with router2 in 127, 156, 75 and 83 minutes, 60,469 TRELLIS_COMB (72%), 45,153 FF, 152 DP16KD, 145 MULT18X18D; run 11 routed two seeds of four | `runs/pnr-13-bus-and-resets.md`, `runs/pnr-11-unit-sites.md` |
 | Unit timing out of context | lane 147.0/144.4 MHz and a group of four lanes with its two shared rounders 121.9/131.7 MHz, compensation unit 122.4/117.6 MHz, engines 103.2 MHz on one seed, output stage 108.3 to 114.1 MHz on three seeds and demodulator 105.9 to 110.0 MHz on six, link cores 160 to 172 and 152 to 158 MHz, SDRAM domain 136 to 150 MHz, host link clk_eth_tx 187.3/186.5/188.3 MHz, all against a clock a third faster than their own | `runs/ooc-units.md`, solver and analog I/O chapters |
-| Top-level testbench, short scenarios | 32 of 32 checks pass; every injection, node voltage and output code equals the bit-exact model over the 40 steps compared, with the case started by the image itself at the first flip, capture records read back and checked, clocks, resets of each domain alone and an access after each, link frames, host rules, the first load and flip, bank rules and the safe state; the first-step scenario (events at steps 1 and 2) passes 32 of 32 and equals the model in 122 steps | `tb/run.sh short` in the CI run at ca4430e, `make tb-short` on the working tree on 6ec61b2 (`runs/tb-first-step-01.md`), `doc/spec/testbench.rst` |
+| Top-level testbench, short scenarios | five scenarios, 45, 33, 34, 34 and 33 checks, all passing: `short` (every injection, node voltage and output code equal to the bit-exact model, capture records, clocks, resets of each domain alone and an access after each, link frames, host rules, the first load and flip, bank rules, the safe state, a host kept alive by either session), `first_step` (events at steps 1 and 2), `bank_overlapping_trips_short`, `line_closes_short` and `select_change` (a SELECT changed to a source already carried), each equal to the model in every compared step | `make tb-short` at 2695315, `doc/spec/testbench.rst` |
 | Current to output latency | worst case 32.29 us for a node voltage and 32.81 us for an element current from pin to pin, 46.29 and 46.81 us with the cards' 6 and 8 us (bar 50 us), each part measured at its worst offset over 23,597 frames, with the input FIFO showing whole frames | `runs/tb-pins-02-whole-input-frames.md` (working tree of 22ffe37), `runs/tb-latency-01.md` for the method |
 | Loss and recovery | every output channel of both cards decoded at zero and the digital outputs at 0 within one step of the loss for each card link, the host time-out and the PHY link (analog zero by 21.4 us at worst against 25 us), the fault latched, and the link back and the outputs live after `REARM` without a reset or PLL re-lock | `runs/tb-loss-01.md`; a clock stop among the input FIFO writes leaves no partial frame (`runs/tb-pins-02-whole-input-frames.md`) |
 | PPS discipline | lock at +-99.97 ppm with steps of 1,873 to 1,877 cycles and 40,000 ticks in every locked second, holdover and re-lock, unscaled | `runs/pps-01.md` |
 | Review of the register fabric and reset copies | eight findings built as top-level checks on the whole image with host requests through the Ethernet pins (`tests/top/tb_top_bus.v`); the held P write (F1) is now acknowledged and queued, F7 passes since shift writes are refused while RUN is set, F2 to F6 corrected in the specification, F8 works as specified; `make unit-top` 20 of 20 | design review, Review of the register fabric and reset copies; `make unit-top` on the working tree of ef16600 |
 | Line coverage | 90.5% of the RTL's lines (6,083 of 6,721) over the short, fault, 50 Hz fault and digital-input scenarios (bar 90%); the first three alone give 90.1% on this tree, the din scenario adds 26 lines of `solver_dio.v` and `solver_breaker.v`, and `solver_sine.v` holds 417 of the 638 lines not hit | `make coverage` on the working tree on 9d8dfdf, `runs/release-checks-04.md` |
+| Breaker operations and case restart | `bank_overlapping_trips`, `bank_serial_commands`, `bank_stale_standby` and `bank_trip_close_overlap` (1.1 ms operating times), two line breakers making at 50.0 and 50.2 ms (review row S3), a case ended with END and started again, and one with static sources, each equal to the model in node voltages, injections, output codes and breaker state in every compared step (421 to 2,107 steps); after a restart 117 and 610 codes of step 0 come from values the stages held before the flip, as the solver chapter gives | `make tb-breakers` on the working tree of 0115f8d, `runs/tb-breakers-01.md` |
+| Digital inputs | a breaker tripped and closed through its inputs, with bounces shorter and longer than the debounce time, a chattering line, unmapped lines and refused commands, DIN, CONTACTS and the outputs at the pins with their safe state, equal to the model over 592 steps; 38 of 38 after the edge latch | `make tb-din` at 2942434, `runs/release-checks-04.md` |
 | Four-state run and post-synthesis smoke test | no unknown control output after reset in Icarus (5 of 5 groups); the synthesized netlist locks its PLLs, sends link frames, answers register reads and initializes the SDRAM (7 of 7) | `make four-state` (64 s) and `make gate-smoke` (18 min) at 8057246; `runs/release-checks-01.md` for the method |
 
 ### Open
@@ -82,7 +84,6 @@ or working tree and the run record they come from.
 | Release checks not yet run | a bitstream and a four-seed route that meets timing on the routed design | |
 | Accuracy of the 50 Hz case | with each run deciding its own zeros the 50 Hz reference case misses the 0.5% bar (54.37% at node 85, step 3,372), because pole 1's zero lies within 0.1% of a step of a tick and the fixed and double runs decide it a step apart; with shared zeros 0.362% | `runs/release-checks-03.md` on the working tree on 6ec61b2 |
 | Element-current latency | an element current meets the 50 us bar only if its engine publishes it by step cycle 1,680, which the case compiler does not check; the reference case publishes by cycle 1,451 | analog I/O chapter, Latency budget |
-| Case start | the image starts a case itself, with case step 0 at the tick that flips the initial state in; the waiting steps solve on whichever bank was active at START with the static sources injected, so after an END and a new START, or in a case with static sources, the output stages hold the last waiting step's envelope until step 0's V bus, which no test covers | solver chapter, Case start; `doc/spec/testbench.rst` |
 | Widths' bar at an open line end with a tail | the tail's real part now ends after one step, and at an open line end that keeps a tail the line's 2L/h turns the difference between the fixed and double runs' real currents at the zero into a voltage difference: 0.567% of nominal at L4.a of the live-end case (0.069% before) and 1.42% in `test_live_end` (0.17% before, listed miss); the reference case clears its line sides and stays at 0.339% | `runs/emt-02-real-tail.md` on the working tree on 0115f8d, network models chapter, Known limits |
 | Thirteenth lane | not built or closed | |
 | Interface budgets | SDRAM and RGMII budgets rest on assumed figures, not checked against a routed, pinned design | SDRAM and host link chapters |

@@ -20,6 +20,13 @@ so this run does not show four seeds routing.
     seed 2 stopped:  iter=1794 wires=1302484 overused=354
     seed 3 stopped:  iter=1348 wires=1303151 overused=702
 
+`tools/congestion.py` on seed 2's last heatmap (iteration 1,794, 708
+overused wire-uses) spreads the overuse over the solver array: the lanes
+hold 36% of it (10 per thousand cells), the breaker logic 15% (22 per
+thousand, the densest unit) and the rounder pairs 11%. The largest nets are
+the lanes' read-pair bus (54), drain valid (27) and coefficient write data
+(27), each a few wires over capacity, so no single net or unit causes it.
+
 ## Routed timing
 
 | Clock | Target (MHz) | Run 13 seed 1 / 4 | Run 14 seed 1 | Run 14 seed 4 |

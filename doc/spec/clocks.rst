@@ -278,37 +278,138 @@ Effect of one domain's reset
 Crossings
 ---------
 
-Gray-coded pointers and handshake data must have a routed delay below one
-period of the destination clock, and so must the route from a cell's reset
-copy to the other side's synchronizer. nextpnr times a flip-flop's set/reset
-input like a data input and reports only the worst path of each clock pair,
-so a long reset route between two domains hides every data path behind it.
-The timing check bounds the worst path of each pair by the faster clock's
-period. Every crossing uses one of the cells in ``rtl/common``.
+Every crossing uses one of the cells in ``rtl/common``, and every crossing
+register of a cell is fed straight from a register of the other domain, with
+no logic between. The instance names below are those of
+``flow/crossings.txt``, which lists every crossing with its kind and
+direction.
 
-====================================  ================================  ==================================
-Crossing                              Domains                           Cell
-====================================  ================================  ==================================
-Loader data                           ``clk_sdram`` to ``clk_solver``   ``cdc_async_fifo``
-Capture records                       ``clk_solver`` to ``clk_sdram``   ``cdc_async_fifo``
-Bulk write data                       ``clk_eth_rx`` to ``clk_sdram``   ``cdc_async_fifo``
-Bulk read data                        ``clk_sdram`` to ``clk_eth_tx``   ``cdc_async_fifo``
-Register bus, solver blocks           ``clk_eth_tx`` and                ``cdc_handshake``, one each way
-                                      ``clk_solver``
-Register bus, SDRAM block             ``clk_eth_tx`` and                ``cdc_handshake``, one each way
-                                      ``clk_sdram``
-Input samples                         ``sclk_rx`` to ``clk_solver``     ``cdc_async_fifo``
-Output samples, link 0 and link 1     ``clk_solver`` to ``sclk_tx``     ``cdc_async_fifo``, one per link
-MAC receive to transmit               ``clk_eth_rx`` to ``clk_eth_tx``  ``cdc_async_fifo``
-``fault_latched``                     ``clk_solver`` to ``sclk_tx``     ``cdc_sync2``
-Input link status, clock watchdog     ``sclk_rx`` to ``clk_solver``     ``cdc_sync2``
-PPS                                   pin to ``clk_solver``             ``cdc_sync2``
-Heartbeats                            pins to ``clk_solver``            ``cdc_sync2``
-Isolated inputs                       pins to ``clk_solver``            ``cdc_sync2`` (32 bits)
-PLL lock, reset request bits          to every domain                   ``reset_sync``
-Other side's reset in every cell      each pair of the cells above      ``reset_local`` in the cell, then
-above, peer-reset levels                                                ``reset_sync`` or ``cdc_sync2``
-====================================  ================================  ==================================
+============================  =================================  =========================  =================================
+Crossing                      Domains                            Cell                       Instance
+============================  =================================  =========================  =================================
+Loader data                   ``clk_sdram`` to ``clk_solver``    ``cdc_async_fifo``         ``sdram.load_data``
+Load command                  ``clk_solver`` to ``clk_sdram``    ``cdc_handshake``          ``sdram.load_command``
+Capture records               ``clk_solver`` to ``clk_sdram``    ``cdc_async_fifo``         ``sdram.capture_data``
+Case running                  ``clk_solver`` to ``clk_sdram``    ``cdc_sync2``              ``sdram.running_sync``
+Library valid                 ``clk_sdram`` to ``clk_solver``    ``cdc_sync2``              ``sdram.library_sync``
+MAC receive to transmit       ``clk_eth_rx`` to ``clk_eth_tx``   ``cdc_async_fifo``         ``eth.core.rx_crossing``
+Register bus, solver blocks   ``clk_eth_tx`` and ``clk_solver``  ``cdc_handshake``, one     ``eth.core.solver_request``,
+                                                                 each way                   ``eth.core.solver_reply``
+Register bus, SDRAM block     ``clk_eth_tx`` and ``clk_sdram``   ``cdc_handshake``, one     ``eth.core.sdram_request``,
+                                                                 each way                   ``eth.core.sdram_reply``
+Bulk commands and write data  ``clk_eth_tx`` to ``clk_sdram``    ``cdc_async_fifo``         ``eth.core.bulk_command``
+Bulk results and read data    ``clk_sdram`` to ``clk_eth_tx``    ``cdc_async_fifo``         ``eth.core.bulk_result``
+Host requests seen            ``clk_eth_tx`` to ``clk_solver``   ``cdc_pulse``              ``eth.core.activity``
+PHY link                      ``clk_eth_tx`` to ``clk_solver``   ``cdc_sync2``              ``eth.core.link_sync``
+Input samples                 ``sclk_rx`` to ``clk_solver``      ``cdc_async_fifo``         ``in_link.sample_fifo``
+Input link status, watchdog   ``sclk_rx`` to ``clk_solver``      ``cdc_sync2`` (2 bits)     ``in_link.status_crossing``
+Output samples                ``clk_solver`` to ``sclk_tx``      ``cdc_async_fifo``, one    ``out_link0.sample_fifo``,
+                                                                 per link                   ``out_link1.sample_fifo``
+Frame requests                ``sclk_tx`` to ``clk_solver``      ``cdc_pulse``, one per     ``out_link0.request_crossing``,
+                                                                 link                       ``out_link1.request_crossing``
+``fault_latched``             ``clk_solver`` to ``sclk_tx``      ``cdc_sync2``, one per     ``out_link0.fault_crossing``,
+                                                                 link                       ``out_link1.fault_crossing``
+Reset request bits            ``clk_solver`` to the other        ``reset_sync``             ``resets.sdram_reset`` and the
+                              domains and the input link                                    other domains' synchronizers,
+                                                                                            ``in_link.base_reset``,
+                                                                                            ``in_link.link_reset``
+Loader cut, SDRAM reset       ``clk_solver`` and ``clk_sdram``   ``reset_local``, then      ``sdram.solver_cut_sync``,
+                                                                 ``reset_sync``             ``sdram.sdram_reset_seen``
+Peer resets of the host link  ``clk_eth_tx`` and the solver      ``reset_local``, then      ``eth.core.solver_reset_seen``,
+                              and SDRAM domains                  ``cdc_sync2``              ``eth.core.sdram_reset_seen``,
+                                                                                            ``eth.core.eth_reset_in_solver``,
+                                                                                            ``eth.core.eth_reset_in_sdram``
+Other side's reset in a cell  both domains of the cell           ``reset_local`` in the     ``rd_reset`` and ``wr_reset`` of
+                                                                 cell, then ``reset_sync``  a FIFO, ``src_reset`` and
+                                                                                            ``dst_reset`` of a handshake or
+                                                                                            pulse
+PPS                           pin to ``clk_solver``              ``cdc_sync2``
+Heartbeats                    pins to ``clk_solver``             ``cdc_sync2``
+Isolated inputs               pins to ``clk_solver``             ``cdc_sync2`` (32 bits)
+============================  =================================  =========================  =================================
+
+Two crossings do not meet the rule yet, and the check fails on both. The
+input link's ``link_up`` is a compare of the 9-bit ``since_good`` counter
+(``link_rx_core``), and ``case_running`` is the OR of ``case_started`` and
+``case_loading`` (``solver_breaker``). Either can glitch as its inputs
+change, and the synchronizer can catch the glitch. Each must be registered
+in its own domain before it enters ``cdc_sync2``.
+
+Synthesis removes ``sdram.library_sync`` and ``eth.core.activity``, because
+``library_valid`` and ``host_activity`` drive nothing at the top level, so
+they are not in the list. The inputs from pins have no launching clock and
+are not bounded.
+
+Routed bounds
+~~~~~~~~~~~~~
+
+The routed delay of a crossing is its arrival at the destination register,
+from the launching clock edge and with the clock-to-output delay, plus the
+register's setup time. The bounds are:
+
+* every crossing arrives within one period of the destination clock;
+* the bits of a handshake bus arrive within one destination period of each
+  other;
+* the bits of a gray-coded pointer arrive within the shorter of the two
+  periods of each other, because the pointer can change once in every
+  source period;
+* a reset reaches the asynchronous set of its own synchronizer within one
+  destination period, through nothing but an OR of reset sources, and is
+  released by that synchronizer on the destination clock.
+
+nextpnr times a flip-flop's set/reset input like a data input and reports only
+the worst path of each clock pair, so a long reset route between two domains
+hides every data path behind it. ``tools/check_timing.py`` prints that worst
+path for information only.
+
+Crossing check
+~~~~~~~~~~~~~~
+
+``tools/check_crossings.py`` runs after every routed seed in
+``flow/pnr.sh``. It finds the crossings in the synthesized netlist and takes
+their delays from nextpnr's detailed timing report. A register input is a
+crossing when a register of another clock reaches it through logic only, and
+it is accepted only in one of these forms:
+
+=====================  ======================================================================
+Kind                   Structure in the netlist
+=====================  ======================================================================
+``gray``, ``toggle``   first stage of a synchronizer in ``cdc_async_fifo``, ``cdc_handshake``
+                       or ``cdc_pulse``, fed straight from a register of the same cell,
+                       whose output goes only to flop data inputs on its own clock
+``bit``                first stage of a ``cdc_sync2``, fed straight from a register
+``bus``                holding register of a ``cdc_handshake``, fed straight from the
+                       cell's source register and enabled by logic of destination
+                       registers only, one of them the second stage of a synchronizer
+``reset``              asynchronous set of a two-flop chain set without a clock
+                       (``reset_sync`` or ``reset_local``), whose first flop loads a
+                       constant
+=====================  ======================================================================
+
+Any other crossing fails, and so does an asynchronous reset from another
+clock on a register that is not a reset synchronizer, or one that reaches the
+synchronizer through logic other than an OR. An asynchronous reset that only
+registers of the register's own clock reach, such as a unit's
+``reset_local`` copy, is not a crossing, whatever the copy is named. The netlist gives the structure, and the cell's source file and
+the names of the nets on its pins give the instance, because synthesis names
+a flop after whichever net it keeps and can drop the name of its output.
+
+The check fails on a report without its detailed timing or critical paths,
+on a report line that it cannot parse, on a register that it cannot find in
+the netlist, on a clock that ``flow/clocks.txt`` does not name, on a crossing
+without a routed delay, and on a critical path whose sum differs from the
+arrival that the detailed report gives for its endpoint. A report entry
+carries the launching clock of the first endpoint of its net only, so a pin
+reached from two clocks (a synchronizer set by either side's reset) gets the
+later of its arrivals, or the worst path that the report gives for that pair
+of clocks where that is earlier, because no endpoint of the pair arrives
+later. The summary marks such figures with an asterisk. The list must hold
+every crossing found, and every row of the list must be found.
+
+``tests/flow/test_check_crossings.py`` builds a netlist and report with one
+crossing of each kind and breaks each rule in turn. It also synthesizes and
+routes ``tests/cases/crossings/two_clocks.v`` out of context, so the check
+meets the formats that yosys and nextpnr write.
 
 The FIFOs need ``DEPTH_LOG2`` of at least 2, and their storage is read
 asynchronously, so it maps to distributed RAM. ``cdc_pulse`` clears both of

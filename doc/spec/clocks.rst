@@ -339,16 +339,14 @@ Heartbeats                    pins to ``clk_solver``             ``cdc_sync2``
 Isolated inputs               pins to ``clk_solver``             ``cdc_sync2`` (32 bits)
 ============================  =================================  =========================  =================================
 
-Two crossings do not meet the rule yet, and the check fails on both. The
-input link's ``link_up`` is a compare of the 9-bit ``since_good`` counter
-(``link_rx_core``), and ``case_running`` is the OR of ``case_started`` and
-``case_loading`` (``solver_breaker``). Either can glitch as its inputs
-change, and the synchronizer can catch the glitch. Each must be registered
-in its own domain before it enters ``cdc_sync2``.
+The input link's ``link_up`` and ``case_running`` are registered in their
+own domains before they enter ``cdc_sync2``. Run 14's check found both
+reached their synchronizers through logic (a compare of the 9-bit
+``since_good`` counter, and the OR of ``case_started`` and
+``case_loading``), where a glitch could be caught.
 
-Synthesis removes ``sdram.library_sync`` and ``eth.core.activity``, because
-``library_valid`` and ``host_activity`` drive nothing at the top level, so
-they are not in the list. The inputs from pins have no launching clock and
+Synthesis removes ``sdram.library_sync``, because ``library_valid`` drives
+nothing at the top level, so it is not in the list. The inputs from pins have no launching clock and
 are not bounded.
 
 Routed bounds

@@ -7,7 +7,7 @@ module link_rx_core (
 
     output reg         fifo_write,
     output reg  [19:0] fifo_data,      // {channel, current}
-    output wire        link_up
+    output reg         link_up
 );
 
     localparam [15:0] SYNC       = 16'hF628;
@@ -75,7 +75,6 @@ module link_rx_core (
         .crc_out (crc_next)
     );
 
-    assign link_up = since_good < LOSS_BEATS;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -84,10 +83,13 @@ module link_rx_core (
             beat        <= 7'd0;
             crc         <= 16'hFFFF;
             since_good  <= LOSS_BEATS;
+            link_up     <= 1'b0;
             write_count <= 5'd16;
             fifo_write  <= 1'b0;
         end else begin
+            // link_up is a flop, because it crosses to the solver domain.
             if (since_good != LOSS_BEATS) since_good <= since_good + 9'd1;
+            if (since_good == LOSS_BEATS - 9'd1) link_up <= 1'b0;
 
             if (!locked) begin
                 if (hunt_hit) begin
@@ -104,6 +106,7 @@ module link_rx_core (
                         locked <= 1'b0;
                     if (word_index == 6'd18 && word == crc) begin
                         since_good  <= 9'd0;
+                        link_up     <= 1'b1;
                         write_count <= 5'd0;
                     end
                 end

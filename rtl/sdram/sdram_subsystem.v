@@ -141,7 +141,14 @@ module sdram_subsystem #(
     wire        case_running_sdram;
 
     cdc_sync2 library_sync (.clk(clk_solver), .rst(rst_writer), .d(library_valid_sdram), .q(library_valid));
-    cdc_sync2 running_sync (.clk(clk_sdram), .rst(rst_registers), .d(case_running), .q(case_running_sdram));
+    // case_running is an OR of two breaker-logic flops, so it is registered
+    // here to keep a glitch out of the synchronizer.
+    reg case_running_solver;
+
+    always @(posedge clk_solver)
+        case_running_solver <= case_running;
+
+    cdc_sync2 running_sync (.clk(clk_sdram), .rst(rst_registers), .d(case_running_solver), .q(case_running_sdram));
 
     // LOADER CROSSING
     wire        cmd_valid, cmd_busy, cmd_dst_valid;

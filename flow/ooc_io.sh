@@ -16,22 +16,35 @@ case $module in
 esac
 
 # SYNTHESIS
+# The output stage takes a local copy of its reset, kept as in flow/synth.sh.
 yosys -q -l "$out/synth.log" -p "
-    read_verilog rtl/io/io_phase.v rtl/io/io_sine_rom.v rtl/io/$module.v
+    read_verilog rtl/common/reset_local.v rtl/io/io_phase.v rtl/io/io_sine_rom.v rtl/io/$module.v
+    hierarchy -top $module
+    proc
+    setattr -set keep 1 *reset_local*/t:\$adff
     synth_ecp5 -nowidelut -top $module -json $out/netlist.json
     tee -o $out/utilization.txt stat"
 
 # PLACE AND ROUTE
-# Seeds are placed and routed side by side, one core each.
+# Two seeds at a time are placed and routed side by side, one core each.
+status=0
 pids=
+running=0
 for seed in $seeds; do
     rm -f "$out/report$seed.json"
     nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context \
         --json "$out/netlist.json" --freq 100 --seed "$seed" \
         --report "$out/report$seed.json" --log "$out/pnr$seed.log" -q &
     pids="$pids $!"
+    running=$((running + 1))
+    if [ "$running" -eq 2 ]; then
+        for pid in $pids; do
+            wait "$pid" || status=1
+        done
+        pids=
+        running=0
+    fi
 done
-status=0
 for pid in $pids; do
     wait "$pid" || status=1
 done

@@ -132,8 +132,9 @@ We synthesized each unit alone (``synth_ecp5 -nowidelut`` on the unit with
 ``io_phase`` and ``io_sine_rom``) and placed and routed it with
 ``nextpnr-ecp5 --out-of-context --freq 100``, a third above ``clk_solver``.
 For the output stage the first row is dd6a42d, the second its working tree
-with the snapshot memories (seeds 1 and 2), and the third the working tree on
-99a403d with the register files in LUT RAM (seed 1):
+with the snapshot memories (seeds 1 and 2), and the third 0115f8d with the
+register files in LUT RAM and the local reset copy (``flow/ooc_io.sh
+io_out_stage 1 2 3``):
 
 .. list-table::
    :header-rows: 1
@@ -163,19 +164,20 @@ with the snapshot memories (seeds 1 and 2), and the third the working tree on
      - 6
      - 106.61, 114.68 MHz
    * - Register files in LUT RAM
-     - 1,169
-     - 146
-     - 1,015
+     - 1,148
+     - 137
+     - 1,017
      - 32
      - 4
      - 6
-     - 108.28 MHz
+     - 107.68, 109.51, 111.14 MHz
 
 For the demodulator the first two rows are seed 1, 99a403d and its working
-tree. The third is the working tree on 6ec61b2 with the three-phase sets and
-the window sums read a stage ahead of their write (``flow/ooc_io.sh io_demod
-SEED...``, seeds 1 to 6), against 100.53, 95.19, 99.02, 94.70, 90.03 and
-95.94 MHz for 6ec61b2 itself:
+tree. The third is 0115f8d with the three-phase sets and the window sums read
+a stage ahead of their write (``flow/ooc_io.sh io_demod 1 2 3``). As a working
+tree on 6ec61b2, before the reset change of ``io_phase``, it gave 109.96,
+106.48, 108.39, 108.83, 107.50 and 105.86 MHz on seeds 1 to 6, against
+100.53, 95.19, 99.02, 94.70, 90.03 and 95.94 MHz for 6ec61b2 itself:
 
 .. list-table::
    :header-rows: 1
@@ -205,13 +207,13 @@ SEED...``, seeds 1 to 6), against 100.53, 95.19, 99.02, 94.70, 90.03 and
      - 9
      - 100.53 MHz
    * - Three-phase sets, sums read ahead
-     - 1,496
+     - 1,471
      - 381
      - 1,365
      - 84
      - 1
      - 11
-     - 109.96, 106.48, 108.39, 108.83, 107.50, 105.86 MHz
+     - 109.54, 112.10, 110.14 MHz
 
 The window sum was read, added to and written back in one cycle, through the
 32-entry LUT RAM read, the fresh-flag select and the 40-bit adder (10.51 ns

@@ -155,12 +155,13 @@ forwarding besides the D bypass.
    * - issue
      - port map read
    * - 0
-     - decode, P, D and V read addresses
+     - decode, P, D and V read addresses, D bypass compare
    * - 1
      - memory outputs registered, unmapped ``V`` operand turned to zero,
-       ``INJ`` node into ``dst``
+       ``INJ`` node into ``dst``, operand sources decoded one-hot
    * - 2
-     - D bypass, narrowing of ``D[b]``, operand select, ``STZ`` flag select
+     - narrowing of the ``D[b]`` memory word (the bypass word arrives
+       narrowed), operand select, ``STZ`` flag select
    * - 3
      - four 18 x 18 products, ``D[b] << shift`` for ``LDA`` and ``ADD``
    * - 4
@@ -393,23 +394,27 @@ operand grows past 18 bits, and the shift-frequency rotation is a ``MUL`` of
 the program.
 
 The out-of-context flow (``flow/ooc_engine.sh``) synthesizes the four
-engines with ``synth_ecp5 -nowidelut`` and places and routes them with
+engines with ``synth_ecp5 -nowidelut``, keeping the five reset copies apart
+as the full flow does, and places and routes them with
 ``nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context`` against
 100 MHz, a third above the solver clock. It places and routes the seeds in
-``SEEDS`` (1 and 2 unless set) side by side and fails if any seed misses the
-target or leaves no timing report.
+``SEEDS`` (1 and 2 unless set), two at a time, and fails if any seed misses
+the target or leaves no timing report.
 
 .. list-table::
    :header-rows: 1
 
-   * - Resource
+   * - Resource (synthesis, working tree on 0115f8d)
      - Four engines
      - Requirements' estimate
    * - LUT4 (CCU2C counted as two)
-     - 11,683 (9,675 + 2 x 1,004)
+     - 12,357 (10,313 + 2 x 1,022)
      - 14,000
+   * - ``TRELLIS_DPR16X4`` (port maps, six LUT sites each)
+     - 128
+     -
    * - Flip-flops
-     - 8,169
+     - 8,599
      -
    * - EBR
      - 46
@@ -418,74 +423,47 @@ target or leaves no timing report.
      - 16
      - 24
 
+With the port maps' 768 LUT sites the engines take about 13,100 LUT sites,
+inside the estimate of 14,000.
+
 The slowest paths leave an EBR, whose clock-to-output time is 5.05 ns in the
 speed 7 model, so every EBR output goes straight into a register, except the
 ``pinj_data`` outputs that the contract places one cycle after ``pinj_rd``.
-The worst routed path of the single-flag ``STZ`` design ran from the ``D``
-bypass select through the narrowing of ``D[b]`` to the operand B register
-(8.52 ns, of which 1.71 ns is logic). The per-engine ``STZ`` flag select
-starts from the registered ``P[b]`` word of stage 2 and ends in the stage 3
-operation code, so it stays off the issue fan-out and off the EBR outputs.
-Out of context the clock is routed on fabric, and routing took 33 minutes on
-a loaded host.
+Most signals that the array fans out to the four engines leave a register
+of their own: the issued word with its ``INJ`` decode for the port map read,
+``BUSY``, the host's entry address, which is decoded when the request is
+taken, the ``P`` and ``D`` write enables of each engine, and the ``PINJ``
+port decodes of stages 7 and 10, registered from stages 6 and 9. The issue
+valid, the port map write and the ``PINJ`` port addresses and write strobe
+still pass a gate or a multiplexer in the array. ``BUSY`` is
+registered from the next state of each of its terms (fetch, program read,
+issue and stages 0 to 9), so it equals their OR in every cycle. Stage 1
+decodes each operand's source one-hot, and the bypass word of a ``D`` write
+arrives narrowed from stage 9, so stage 2 narrows only the word read from
+``D`` and ends in an AND-OR select. Stage 9 narrows the host's ``D`` word and
+the stored word separately and selects between them afterwards. None of
+this moves an instruction, a host access or a port slot.
 
 .. list-table::
    :header-rows: 1
 
-   * - ``STZ`` pole
-     - Seed
-     - After placement
-     - After routing
-   * - one flag for all engines
-     - 1
-     - 97.77 MHz
-     - 117.43 MHz, met
-   * - one flag for all engines
-     - 2
-     - 98.55 MHz
-     - not finished, unverified
-   * - per engine, from ``P[b]``
-     - 1
-     - 94.48 MHz
-     - not finished, unverified
-   * - per engine, from ``P[b]``
-     - 2
-     - not run
-     - not run
+   * - Design
+     - Routed, seeds 1 to 3
+     - Worst path
+   * - 0115f8d, reset copies merged by synthesis
+     - 103.72, 101.33, 104.19 MHz
+     - ``D`` bypass select through the 72-bit bypass multiplexer and the
+       narrowing of ``D[b]`` into ``opb3`` (9.60 to 9.87 ns, 1.50 to 1.71 ns logic)
+   * - working tree on 0115f8d
+     - not routed (stopped after 110 minutes in the router), 116.50,
+       116.33 MHz
+     - stage 8 saturation into the stored word (8.58 ns), host read
+       multiplexer from ``req_engine`` into ``reg_rdata`` (8.60 ns)
 
-The estimate after placement is not a verdict, because nextpnr's placer uses
-a coarse delay model. Only the routed figure decides.
-
-The figures above were taken before the port map was added, and the map has
-not been placed and routed yet. Synthesis of one ``engine_core`` with
-``synth_ecp5 -nowidelut`` gives the cost of the map:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cell, one engine
-     - Without map
-     - With map
-   * - LUT4
-     - 2,173
-     - 2,314
-   * - ``TRELLIS_DPR16X4``
-     - 0
-     - 32
-   * - ``TRELLIS_FF``
-     - 2,097
-     - 2,117
-   * - DP16KD, MULT18X18D
-     - 11, 4
-     - 11, 4
-
-Each ``TRELLIS_DPR16X4`` fills three slices, two of storage and the write
-slice, which is six LUT sites. The map therefore costs about 333 LUT sites an
-engine (141 + 32 x 6) and 1,332 for the four. Added to the routed 11,683 that
-gives about 13,000, inside the estimate of 14,000.
-The new paths start at the issue register, which already fans out to the
-four engines, and pass the map's read multiplexer into the stage 0 node
-register. They end in a register, so no EBR output gains logic.
+Out of context the clock is routed on fabric. On a loaded host one seed
+takes 15 minutes to well over an hour, most of it in the router. The estimate after
+placement is not a verdict, because nextpnr's placer uses a coarse delay
+model. Only the routed figure decides.
 
 Verification
 ------------
@@ -542,7 +520,8 @@ a node.
    * - ``reset``
      - three resets one instruction apart while ``STD``, ``STZ`` and ``INJ``
        fill the issue register and every stage, each followed by a read of
-       every ``D`` word and every ``PINJ`` entry
+       every ``D`` word and every ``PINJ`` entry and by a step that publishes
+       and stores ``ACC`` before writing it
 
 ``at_end`` is checked in the cycle of the ``END`` issue, in the cycle after
 it, in the tick cycle and in step cycle 1 of every step, except in
@@ -556,6 +535,17 @@ write, and neither does any younger one. The reference runs the program up to
 the last instruction that left stage 10 and then applies the reset. Moving
 that boundary one instruction either way makes the case fail on the RTL. ``PINJ`` reads zero
 after the reset whatever was in flight, because the clear walk follows it.
+
+The engines leave reset two edges after the domain reset falls. By then the
+fetch has been stopped for several cycles, and the stage registers hold the
+program word at the address of the host's last access, not an instruction of
+the cut step. A stage whose valid bit came out of reset set would send that
+word down the pipeline once. The host's last access before the three resets
+therefore addresses an ``LDA`` (the ``RUN`` write), an ``STD`` and an ``STZ``
+(a ``P`` entry rewritten with its own value while the engines run), and the
+step after each reset publishes and stores ``ACC`` before any instruction
+writes it. A stray word then shows as a changed ``ACC`` or as a ``D`` word
+cleared to zero.
 
 ``tests/engine/run_mutants.sh`` plants 24 faults in copies of the RTL and
 passes only if the tests catch each. Among them are ``neg`` ignored on

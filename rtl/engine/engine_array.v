@@ -75,6 +75,7 @@ module engine_array (
     reg         read_valid;
     reg         issue_valid;
     reg  [63:20] issue_word;         // bits 19:0 are zero
+    reg         issue_inj;
     reg         walk_active;
     reg  [8:0]  fifo_count;
     wire        fifo_full = fifo_count[8];
@@ -122,9 +123,12 @@ module engine_array (
             issue_valid <= read_valid && !stop;
         end
 
-    // The program word is registered once before it fans out to the engines.
-    always @(posedge clk)
+    // The program word is registered once before it fans out to the engines,
+    // with the INJ decode that steers their port map reads.
+    always @(posedge clk) begin
         issue_word <= prog_q[63:20];
+        issue_inj  <= prog_q[63:60] == OP_INJ;
+    end
 
     // Only MUL to PUB enter the datapath, so NOP, END and the unused codes do nothing.
     wire issue_exec = issue_valid && issue_word[63:60] != 4'd0 && issue_word[63:60] <= OP_PUB;
@@ -161,7 +165,16 @@ module engine_array (
             stage_op[k] <= stage_op[k-1];
     end
 
-    wire busy = fetching || read_valid || issue_valid || stage_valid != 11'd0;
+    // BUSY is registered from the next state of each of its terms, so it
+    // equals their OR in every cycle without the OR in the host paths.
+    reg  busy;
+
+    always @(posedge clk or posedge rst_sequencer)
+        if (rst_sequencer)
+            busy <= 1'b0;
+        else
+            busy <= start || ((fetching || read_valid) && !stop) || issue_core ||
+                    stage_valid[9:0] != 10'd0;
 
     // REGISTER ACCESS
     localparam [1:0] AREA_CONTROL = 2'd0;
@@ -176,14 +189,14 @@ module engine_array (
     reg  [31:0] req_wdata;
     reg  [1:0]  read_phase;
     reg         host_rd;
-    reg         host_p_we;
-    reg         host_d_we;
+    reg  [3:0]  host_p_we;          // one per engine
+    reg  [3:0]  host_d_we;
+    reg  [8:0]  host_addr;
     reg         host_map_we;
     reg  [31:0] stage_word [0:2];
 
     wire [1:0]  req_area   = req_offset[11:10];
     wire [8:0]  p_entry    = req_offset[9:1];
-    wire [7:0]  d_entry    = req_offset[9:2];
     wire        last_word  = req_area == AREA_D ? req_offset[1:0] == 2'd3 : req_offset[0];
 
     // Offsets 0x000 to 0x3FF hold the three control registers at 0x000 to
@@ -214,8 +227,6 @@ module engine_array (
                                  !last_word;
     wire        do_control     = req_pending && req_area == AREA_CONTROL && !map_hit;
 
-    wire [8:0]  host_addr = req_area == AREA_P ? p_entry :
-                            req_area == AREA_D ? {1'b0, d_entry} : {2'b00, req_offset[6:0]};
     wire [35:0] host_p_data  = {stage_word[0][17:0], req_wdata[17:0]};
     wire [71:0] host_d_data  = {stage_word[1][3:0], stage_word[0], req_wdata[3:0], stage_word[2]};
     wire [63:0] host_pr_data = {req_wdata, stage_word[0]};
@@ -266,8 +277,8 @@ module engine_array (
             reg_ack         <= 1'b0;
             read_phase      <= 2'd0;
             host_rd         <= 1'b0;
-            host_p_we       <= 1'b0;
-            host_d_we       <= 1'b0;
+            host_p_we       <= 4'd0;
+            host_d_we       <= 4'd0;
             host_map_we     <= 1'b0;
             run             <= 1'b0;
             engine_start    <= ENGINE_START_RESET;
@@ -277,8 +288,8 @@ module engine_array (
         end else begin
             reg_ack   <= 1'b0;
             host_rd   <= grant_read;
-            host_p_we <= grant_p_write;
-            host_d_we <= grant_d_write;
+            host_p_we <= {4{grant_p_write}} & (4'd1 << req_engine);
+            host_d_we <= {4{grant_d_write}} & (4'd1 << req_engine);
             host_map_we <= grant_map_write;
 
             if (reg_req && !req_pending && reg_addr[15:14] == 2'b01)
@@ -334,6 +345,12 @@ module engine_array (
             req_engine <= reg_addr[13:12];
             req_offset <= reg_addr[11:0];
             req_wdata  <= reg_wdata;
+            // memory entry of the request, decoded with its offset
+            case (reg_addr[11:10])
+                AREA_P:  host_addr <= reg_addr[9:1];
+                AREA_D:  host_addr <= {1'b0, reg_addr[9:2]};
+                default: host_addr <= {2'b00, reg_addr[6:0]};
+            endcase
         end
         if (do_stage)
             stage_word[req_area == AREA_D ? req_offset[1:0] : 2'd0] <= req_wdata;
@@ -359,12 +376,25 @@ module engine_array (
     reg  [6:0]  asm_addr_q;
     reg         asm_zero_q;
 
-    wire inj_read  = stage_valid[7] && stage_op[7] == OP_INJ;
+    // Stage 7 and 10 decodes are registered from stages 6 and 9 because
+    // they steer the port addresses of all four engines.
+    reg  inj_read, inj_write, pub_ready;
+
+    always @(posedge clk or posedge rst_sequencer)
+        if (rst_sequencer) begin
+            inj_read  <= 1'b0;
+            inj_write <= 1'b0;
+            pub_ready <= 1'b0;
+        end else begin
+            inj_read  <= stage_valid[6] && stage_op[6] == OP_INJ;
+            inj_write <= stage_valid[9] && stage_op[9] == OP_INJ;
+            pub_ready <= stage_valid[9] && stage_op[9] == OP_PUB;
+        end
+
     wire asm_read  = pinj_rd && !busy && !walk_active;
     wire pop       = fifo_count != 9'd0 && words_left <= 3'd2 && !pop_q &&
                      !inj_read && !asm_read;
-    wire inj_write = stage_valid[10] && stage_op[10] == OP_INJ;
-    wire pub_write = stage_valid[10] && stage_op[10] == OP_PUB && !fifo_full;
+    wire pub_write = pub_ready && !fifo_full;
 
     // Each engine substitutes its own node for an INJ address.
     wire [8:0] port_raddr = asm_read ? {2'b00, pinj_addr} : {1'b1, fifo_rd};
@@ -420,6 +450,7 @@ module engine_array (
                 .rst         (rst_engine[e]),
                 .issue_valid (issue_core),
                 .issue_word  (issue_word[63:20]),
+                .issue_inj   (issue_inj),
                 .pole_word   (pole_word2),
                 .vbus_valid  (vbus_valid),
                 .vbus_pair   (vbus_node[6:1]),
@@ -427,9 +458,9 @@ module engine_array (
                 .vbus_v1     (vbus_v1),
                 .host_rd     (host_rd),
                 .host_addr   (host_addr),
-                .host_p_we   (host_p_we && req_engine == e),
+                .host_p_we   (host_p_we[e]),
                 .host_p_data (host_p_data),
-                .host_d_we   (host_d_we && req_engine == e),
+                .host_d_we   (host_d_we[e]),
                 .host_d_data (host_d_data),
                 .host_p_q    (host_p_q[e]),
                 .host_d_q    (host_d_q[e]),

@@ -6,6 +6,7 @@ module engine_core (
     // ISSUE
     input  wire        issue_valid,
     input  wire [43:0] issue_word,         // instruction bits 63:20
+    input  wire        issue_inj,          // the issued word is an INJ
     input  wire [31:0] pole_word,          // pole_zero of the instruction in stage 2
 
     // V BUS
@@ -107,7 +108,6 @@ module engine_core (
     (* ram_style = "distributed" *) reg [6:0] map_a [0:127];
     (* ram_style = "distributed" *) reg [6:0] map_b [0:127];
 
-    wire       issue_inj   = issue_word[43:40] == OP_INJ;
     wire [6:0] map_raddr_a = issue_inj ? issue_word[12:6] : issue_word[35:29];
     wire [6:0] map_raddr_b = host_rd ? host_addr[6:0] : issue_word[24:18];
     reg  [6:0] node_a0, node_b0;
@@ -250,12 +250,11 @@ module engine_core (
     // STAGE 2 OPERANDS
     reg        valid2;
     reg [3:0]  op2;
-    reg [1:0]  asel2, bsel2;
-    reg        a_odd2, b_odd2;
     reg        conj2, neg2, real2;
     reg [8:0]  dst2;
     reg [5:0]  shift2;
-    reg        hit_a2, hit_b2;
+    reg        hit_b2;
+    reg [4:0]  a_pick2, b_pick2;        // one-hot operand sources
     reg [71:0] bypass_full2;
     reg [35:0] bypass_narrow2;
     reg [35:0] pa2, pb2, da2;
@@ -269,17 +268,18 @@ module engine_core (
 
     always @(posedge clk) begin
         op2            <= op1;
-        asel2          <= asel1;
-        bsel2          <= bsel1;
-        a_odd2         <= a_odd1;
-        b_odd2         <= b_odd1;
         conj2          <= conj1;
         neg2           <= neg1;
         real2          <= real1;
         dst2           <= dst1;
         shift2         <= shift1;
-        hit_a2         <= hit_a1;
         hit_b2         <= hit_b1;
+        a_pick2        <= {asel1 == 2'd2 &&  a_odd1, asel1 == 2'd2 && !a_odd1,
+                           asel1 == 2'd1 &&  hit_a1, asel1 == 2'd1 && !hit_a1,
+                           asel1 == 2'd0};
+        b_pick2        <= {bsel1 == 2'd1 &&  b_odd1, bsel1 == 2'd1 && !b_odd1,
+                           bsel1 == 2'd0 &&  hit_b1, bsel1 == 2'd0 && !hit_b1,
+                           bsel1 == 2'd2};
         bypass_full2   <= bypass_full1;
         bypass_narrow2 <= bypass_narrow1;
         pa2            <= pa_q;
@@ -293,11 +293,25 @@ module engine_core (
     assign host_p_q = pa2;
     assign host_d_q = db2;
 
-    wire [35:0] d_narrow_a = hit_a2 ? bypass_narrow2 : da2;
+    // OPERAND SELECT
+    // The bypass word is narrowed already, so only a D word read from the
+    // memory passes the narrowing ahead of the AND-OR select.
     wire [71:0] d_full_b   = hit_b2 ? bypass_full2 : db2;
-    wire [35:0] d_narrow_b = {narrow(d_full_b[71:53]), narrow(d_full_b[35:17])};
-    wire [35:0] v_a        = a_odd2 ? va2[71:36] : va2[35:0];
-    wire [35:0] v_b        = b_odd2 ? vb2[71:36] : vb2[35:0];
+    wire [35:0] d_narrow_b = {narrow(db2[71:53]), narrow(db2[35:17])};
+
+    wire [35:0] operand_a =
+        ({36{a_pick2[0]}} & pa2) |
+        ({36{a_pick2[1]}} & da2) |
+        ({36{a_pick2[2]}} & bypass_narrow2) |
+        ({36{a_pick2[3]}} & va2[35:0]) |
+        ({36{a_pick2[4]}} & va2[71:36]);
+
+    wire [35:0] operand_b =
+        ({36{b_pick2[0]}} & pb2) |
+        ({36{b_pick2[1]}} & d_narrow_b) |
+        ({36{b_pick2[2]}} & bypass_narrow2) |
+        ({36{b_pick2[3]}} & vb2[35:0]) |
+        ({36{b_pick2[4]}} & vb2[71:36]);
 
     // STZ POLE SELECT
     // k = re(P[b]) comes from port B of P whatever bsel says. An STZ whose
@@ -327,20 +341,8 @@ module engine_core (
         dst3    <= dst2;
         shift3  <= shift2;
         d_full3 <= d_full_b;
-
-        case (asel2)
-            2'd0:    opa3 <= pa2;
-            2'd1:    opa3 <= d_narrow_a;
-            2'd2:    opa3 <= v_a;
-            default: opa3 <= 36'd0;
-        endcase
-
-        case (bsel2)
-            2'd0:    opb3 <= d_narrow_b;
-            2'd1:    opb3 <= v_b;
-            2'd2:    opb3 <= pb2;
-            default: opb3 <= 36'd0;
-        endcase
+        opa3    <= operand_a;
+        opb3    <= operand_b;
     end
 
     // STAGE 3 MULTIPLY
@@ -544,26 +546,25 @@ module engine_core (
     // STAGE 9 INJECTION SUM AND D NARROW
     wire [71:0] d_word9 = host_d_we ? host_d_data : {word_re9, word_im9};
 
-    reg        valid10;
-    reg [3:0]  op10;
+    reg        inj10;
     reg [32:0] inj_re10, inj_im10;
     reg [44:0] pub10;
     reg [7:0]  inj_node10;              // bit 7 drops the INJ
 
     always @(posedge clk or posedge rst)
         if (rst) begin
-            valid10 <= 1'b0;
+            inj10   <= 1'b0;
             d_we10  <= 1'b0;
         end else begin
-            valid10 <= valid9;
+            inj10   <= valid9 && op9 == OP_INJ;
             d_we10  <= host_d_we || (valid9 && (op9 == OP_STD || op9 == OP_STZ));
         end
 
     always @(posedge clk) begin
-        op10       <= op9;
         d_waddr10  <= host_d_we ? host_addr[7:0] : dst9[7:0];
         d_full10   <= d_word9;
-        d_narrow10 <= {narrow(d_word9[71:53]), narrow(d_word9[35:17])};
+        d_narrow10 <= host_d_we ? {narrow(host_d_data[71:53]), narrow(host_d_data[35:17])} :
+                                  {narrow(word_re9[35:17]), narrow(word_im9[35:17])};
         inj_re10   <= {pinj_old9[63], pinj_old9[63:32]} + {word_re9[31], word_re9[31:0]};
         inj_im10   <= {pinj_old9[31], pinj_old9[31:0]} + {word_im9[31], word_im9[31:0]};
         pub10      <= {dst9, word_re9[17:0], word_im9[17:0]};
@@ -573,7 +574,7 @@ module engine_core (
     // STAGE 10 WRITE BACK
     wire [71:0] port_wdata =
         port_clear                     ? 72'd0 :
-        (valid10 && op10 == OP_INJ)    ? {8'd0, sat32_sum(inj_re10), sat32_sum(inj_im10)} :
+        inj10                          ? {8'd0, sat32_sum(inj_re10), sat32_sum(inj_im10)} :
                                          {27'd0, pub10};
 
     // INJ addresses are this engine's own nodes, the others are shared.

@@ -616,7 +616,11 @@ def case_reset():
     """Resets in mid-run with STD, STZ and INJ in the issue register and in
     every stage. An instruction has written only if it left stage 10 before
     the cycle in which the reset rises, so the reset drops the one in stage
-    10 as well. Every D word and PINJ entry is read back after each reset."""
+    10 as well. Every D word and PINJ entry is read back after each reset,
+    and a short step then shows that ACC came out of it cleared. The host's
+    last access before each reset addresses a different program word (LDA,
+    STD and STZ), so a stage that leaves reset valid and picks up a stale
+    word either changes ACC or writes a D word."""
     c = Case("reset", 9)
     prog = [encode("LDA", b=0, shift=12), encode("ADD", b=1, neg=1)]
     for k in range(40):
@@ -635,9 +639,19 @@ def case_reset():
     flags = 0xFFFFFFFF
     c.emit("z", flags)
     c.emit("L", STEP)
+    program = list(prog)
+    probe = [encode("PUB", dst=5, shift=0), encode("PUB", dst=6, shift=40),
+             encode("STD", dst=250, shift=0), encode("END")]
+
+    def load_program(words):
+        c.program = list(words)
+        for k, word in enumerate(words):
+            c.write(block(0, 0xC00 + 2 * k), word & 0xFFFFFFFF)
+            c.write(block(0, 0xC01 + 2 * k), word >> 32)
+
     # three resets one instruction apart, so each kind of instruction is
     # caught in the issue register and in every stage
-    for cut in (60, 61, 62):
+    for cut, last in ((60, None), (61, 2 + 3 * 30), (62, 3 + 3 * 30)):
         c.write(block(0, 1), c.start)
         for e in range(4):
             for k, node in enumerate(c.maps[e]):
@@ -645,6 +659,12 @@ def case_reset():
             c.engines[e].port_map = list(c.maps[e])
         c.write(block(0, 0), 1)
         c.emit("c", 0)
+        if last is not None:
+            # P entry rewritten with its own value while the engines run,
+            # which no instruction reads through a or b
+            c.emit("c", c.start + cut - 20)
+            c.write(block(1, 0x400 + 2 * last), c.p[1][last][0])
+            c.write(block(1, 0x401 + 2 * last), c.p[1][last][1])
         c.emit("c", c.start + cut)
         c.emit("x")
         # the reset rises in step cycle START + cut, when the instruction
@@ -660,6 +680,15 @@ def case_reset():
         for addr in range(128):
             c.read_pinj(addr)
         c.check_memories()
+        # ACC read before any write, then the program put back
+        load_program(probe)
+        c.write(block(0, 1), c.start)
+        c.run_steps(1)
+        for e in range(4):
+            re, im = c.engines[e].d[250]
+            c.read(block(e, 0x800 + 4 * 250), re)
+            c.read(block(e, 0x802 + 4 * 250), im)
+        load_program(program)
     c.emit("q")
     c.emit("k", 0)
     return c

@@ -17,6 +17,8 @@ side. Figures are the routed Fmax unless marked as a placement estimate.
 | Whole solver core | scratch script | a74303c | 100 | 70.9 (placement estimate, not routed) | missed |
 | Four engines | `flow/ooc_engine.sh` | ed40fcd | 100 | 117.4 (seed 1); seed 2 not routed | met on one seed |
 | Four engines with STZ per engine and the port map | `SEEDS=1 flow/ooc_engine.sh` | 9daa612 | 100 | 103.2 (seed 1) | met, 3% margin |
+| Four engines, script as committed (reset copies merged) | `SEEDS="1 2" flow/ooc_engine.sh`, seed 3 by its nextpnr command on the same netlist | 0115f8d | 100 | 103.7, 101.3, 104.2 | met, 1.3% margin on seed 2 |
+| Four engines, operand select and host paths registered, reset copies kept | commands of `flow/ooc_engine.sh` | working tree on 0115f8d | 100 | seed 1 not routed, 116.5, 116.3 (seed 4 not routed) | met on both routed seeds, 16.3% margin |
 | Link transmit core | `flow/ooc_link.sh` | b834784 | 133 | 172.3, 161.6, 166.9, 160.1 | met |
 | Link receive core | `flow/ooc_link.sh` | b834784 | 133 | 156.6, 155.0, 158.0, 152.2 | met |
 | SDRAM domain | `flow/ooc_sdram.sh` | 69d180d | 133 | 136.2, 147.0, 138.6, 149.6 | met, seed 1 by 2.4% |
@@ -31,6 +33,8 @@ side. Figures are the routed Fmax unless marked as a placement estimate.
 | Input demodulator, register files in LUT RAM | `flow/ooc_io.sh io_demod 1 2 3`, then seeds 4 to 6 | 6ec61b2 | 100 | 100.5, 95.2, 99.0, 94.7, 90.0, 95.9 | missed on five of six seeds |
 | Input demodulator with three-phase sets, window sums read ahead | same | working tree on 6ec61b2 | 100 | 110.0, 106.5, 108.4, 108.8, 107.5, 105.9 | met, 5.9% margin |
 | Output stage | `flow/ooc_io.sh io_out_stage 1 2 3` | working tree on 6ec61b2 | 100 | 108.3, 109.2, 114.1 | met |
+| Output stage with its local reset copy | `flow/ooc_io.sh io_out_stage 1 2 3` as corrected, one seed a run | 0115f8d (script: working tree on 0115f8d) | 100 | 107.7, 109.5, 111.1 | met, 7.7% margin |
+| Input demodulator | `flow/ooc_io.sh io_demod 1 2 3` as corrected, one seed a run | 0115f8d (script: working tree on 0115f8d) | 100 | 109.5, 112.1, 110.1 | met, 9.5% margin |
 
 ## Causes and fixes
 
@@ -102,6 +106,74 @@ side. Figures are the routed Fmax unless marked as a placement estimate.
   before. `flow/ooc_io.sh` is the first committed flow for the analog I/O
   units, and its output stage figure on seed 1 equals the chapter's 108.28 MHz.
 
+- The engines had one routed seed (103.2 MHz at 9daa612). At 0115f8d the
+  committed script routes seeds 1 to 3 at 103.72, 101.33 and 104.19 MHz, and
+  all three have the same worst path, from the `D` bypass select of stage 2
+  through the 72-bit bypass multiplexer, the narrowing of `D[b]` and the
+  operand B select into `opb3`:
+
+      Info:   clk-to-q  0.46  0.46 Source engine[2].core.hit_b2_TRELLIS_FF_Q.Q
+      Info:    routing  3.52  5.44 Net engine[2].core.d_full_b[58] (54,19) -> (40,11)
+      Info:      setup  0.00  9.87 Source engine[2].core.opb3_TRELLIS_FF_Q_4.DI
+      Info: 1.71 ns logic, 8.16 ns routing    (seed 2)
+
+  The bypass word of a `D` write is narrowed in stage 9 already (port A
+  uses it), so stage 2 now narrows only the word read from the memory, and
+  stage 1 decodes each operand's source one-hot, which leaves an AND-OR
+  select between the narrowing and `opb3`. Several other signals that the
+  array fans out to the four engines were registered at the same time:
+  `BUSY` is registered from the next state of its terms, the host's entry
+  address is decoded when the request is taken, the `P` and `D` write
+  enables are registered per engine, the `INJ` decode that steers the port
+  map read is registered with the issued word, and the stage 7 and stage 10
+  port decodes are registered from stages 6 and 9. Stage 9 narrows the host
+  word and the stored word separately ahead of their select. Every new
+  register equals the logic it replaces in every cycle, so no instruction,
+  host access or port slot moved, and the engine bench and `make tb-short`
+  are unchanged (bit-exact).
+- With these changes seeds 2 and 3 route at 116.50 and 116.33 MHz. Seed 1
+  was stopped after 110 minutes of routing with 2,032 arcs still in the
+  router's queue (92.63 MHz after placement, against 82.79 MHz for the same
+  seed before the change), and seed 4, started as a replacement, was stopped
+  as well. The
+  bypass path is gone from the top, and the worst paths are now elsewhere:
+
+      Info:   clk-to-q  0.46  0.46 Source engine[0].core.round_im8_TRELLIS_FF_Q_28.Q
+      Info:      setup  0.00  8.58 Source engine[0].core.word_im9_TRELLIS_FF_Q_19.DI
+      Info: 1.71 ns logic, 6.88 ns routing    (seed 2)
+
+      Info:   clk-to-q  0.46  0.46 Source req_engine_TRELLIS_FF_Q_1.Q
+      Info:      setup  0.00  8.60 Source reg_rdata_TRELLIS_FF_Q_24.DI
+      Info: 1.71 ns logic, 6.89 ns routing    (seed 3)
+
+  The first is the stage 8 saturation into the stored word. Its select
+  cells carry the names of engine 3, because the op, real, dst and shift
+  registers of the four engines have the same inputs and synthesis merges
+  them, so one copy of each control stage drives all four datapaths. The
+  second is the host read multiplexer, which picks one engine's `P`, `D` or
+  map word by `req_engine` and the area in the cycle that loads
+  `reg_rdata`. Both would take one more register each (a control copy per
+  engine held apart like the reset copies, and the engine choice made a
+  cycle earlier), which we have not done.
+- Out-of-context synthesis had merged the five reset copies of the array,
+  because the keep attribute that holds them apart is set in
+  `flow/synth.sh` only. `flow/ooc_engine.sh` and `flow/ooc_io.sh` now set
+  it too, read `rtl/common/reset_local.v` (the output stage's synthesis
+  stopped without it), and place and route at most two seeds at a time.
+
+- `make ooc` stopped at the output stage, because `flow/ooc_io.sh` did not
+  read `rtl/common/reset_local.v`, which the output stage has instantiated
+  since its local reset copy:
+
+      ERROR: Module `\reset_local' referenced in module `\io_out_stage' in cell `\stage_reset' is not part of the design.
+
+  With the file read, both units meet 100 MHz on seeds 1 to 3 at 0115f8d.
+  Their worst paths are in the shared phase unit (`phase_track.sample_now`
+  into `phase_track.phase` on four of the six runs), the sine table's EBR
+  output into `sine_b`, and the held sample number into the read-ahead
+  enable of the output stage. The target of the script and of the analog I/O
+  chapter is 100 MHz, a third above `clk_solver`, as it should be.
+
 ## Not run
 
-The whole solver core and a second engine seed were not routed to the end. No unit was run with a floorplan. The demodulator with the three-phase sets has not been placed and routed with the whole design.
+The whole solver core was not routed to the end. No unit was run with a floorplan. The demodulator with the three-phase sets has not been placed and routed with the whole design. The engine runs before and after the change differ in two ways at once, the registered paths and the kept reset copies, and neither was routed alone. The engine runs after the change, and seed 3 before it, were made with the script's synthesis and nextpnr commands, one seed at a time, so the script's own summary was not printed for them; the analog I/O runs went through the script itself.

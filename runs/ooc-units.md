@@ -177,3 +177,23 @@ side. Figures are the routed Fmax unless marked as a placement estimate.
 ## Not run
 
 The whole solver core was not routed to the end. No unit was run with a floorplan. The demodulator with the three-phase sets has not been placed and routed with the whole design. The engine runs before and after the change differ in two ways at once, the registered paths and the kept reset copies, and neither was routed alone. The engine runs after the change, and seed 3 before it, were made with the script's synthesis and nextpnr commands, one seed at a time, so the script's own summary was not printed for them; the analog I/O runs went through the script itself.
+
+## SDRAM unit and host link after their per-block reset copies
+
+`flow/ooc_sdram.sh` and `flow/ooc_eth.sh` on the working tree of 0115f8d with
+the reset copies per block (both scripts now keep the copies as
+`flow/synth.sh` does), one nextpnr at a time on a loaded machine.
+
+| Unit and clock | Target | Before, seeds 1 to 4 | After, seeds 1 to 4 |
+|---|---|---|---|
+| SDRAM domain, clk_sdram | 133 | 139.0, 145.0, 139.2, 144.3 | 131.7, 145.1, 143.8, 148.3 |
+| Host link, clk_eth_tx | 166 | 175.44, 175.32 (seeds 1, 2) | 175.04, 170.47 |
+| Host link, clk_eth_rx | 166 | 164.64, 173.52 | 190.55, 180.67 |
+
+The SDRAM after-column also has the registered port select and the loader
+reader's data without a reset. Its seed 1 misses 133 MHz by 0.07 ns on the
+controller's column decision through `wr_take` into the capture writer's
+drain enables, not a reset path; moving the ring-address update a cycle later
+gained nothing and was left out. Out of context both units sit compact, so
+these runs cannot show the fan-out across the device that limited the full
+image; the full runs decide that.

@@ -395,6 +395,22 @@ Contention
        mix. Which one is free. An SDRAM-domain reset in mid-write can leave
        one record torn, and the ring then restarts at record 0.
      - SDRAM chapter, "Capture"
+   * - A capture record written while the host reads 0xC003 and 0xC004
+     - Both move together when the record's last word is taken, so one read
+       gives them for the same record. A bulk read sent after that read
+       returns the record below 0xC004 whole.
+     - SDRAM chapter, "Capture"
+   * - A domain reset while a capture record is sent or written
+     - The record is lost, and the ring carries no mark of it. After a
+       solver-domain reset the ring runs on and no counter shows the loss.
+       After an SDRAM-domain reset the ring restarts at record 0, and records
+       lost in the crossing or during initialization are counted in 0xB004
+       and 0xC005.
+     - SDRAM chapter, "Capture"
+   * - A node-select write (0xB001, 0xB002) while a capture record is sent
+     - The record keeps the selects that its voltages were taken with, and
+       the next record carries the new ones.
+     - SDRAM chapter, "Capture"
    * - A ``SOLVE_SHIFT`` or ``PORT_SHIFT`` write while ``RUN`` is set
      - The write is refused and the register keeps its value. The reply
        carries status ok, and ``SHIFT_REFUSED`` (0x3002) records the refusal.

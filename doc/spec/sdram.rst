@@ -383,6 +383,13 @@ two-record buffer and writes each complete record in one 32-word piece to
 record ``ring_next`` of the ring at byte address 0x0800000. The ring holds
 320,000 records (8 s) and wraps to record 0.
 
+The writer advances ``ring_next`` (0xC004) and the count in 0xC003 together,
+when the controller takes the last word of a record. After record 319,999 the
+next record goes to record 0, and the wrap leaves 0xC003 counting on. Once the
+count has reached 320,000 the ring is full, the record at 0xC004 is the oldest
+and the one below it (modulo 320,000) the newest. A bulk read that the host
+sends after reading 0xC004 gets the record below that index whole.
+
 .. list-table:: Capture record, 16-bit little-endian words
    :header-rows: 1
 
@@ -403,7 +410,7 @@ record ``ring_next`` of the ring at byte address 0x0800000. The ring holds
    * - 8
      - records dropped by the solver side since its reset
    * - 9 to 12
-     - the eight node-select bytes as written (255 after reset); a byte of
+     - the eight node-select bytes at the tick (255 after reset); a byte of
        128 or above selects no node, and its voltage keeps its last value
        (0 after reset)
    * - 13
@@ -411,9 +418,11 @@ record ``ring_next`` of the ring at byte address 0x0800000. The ring holds
    * - 14 to 31
      - the eight voltages (V18), packed four to nine words like a slot
 
-A record that meets a full FIFO is abandoned and counted, and the SDRAM side
-discards a torn record when the next word 0 arrives. A record that finds both
-buffers full is dropped and counted in block 0xC.
+The selects are taken into the snapshot with the voltages, so a select written
+while a record is sent shows first in the next record. A record that meets a
+full FIFO is abandoned and counted, and the SDRAM side discards a torn record
+when the next word 0 arrives. A record that finds both buffers full is
+dropped and counted in block 0xC.
 
 A host read of a record being overwritten returns either the whole old record
 or the whole new one. Capture writes a record as one uninterrupted 32-word
@@ -421,6 +430,23 @@ burst, and the bulk port cuts its reads at 32-word boundaries, so the two
 bursts never interleave inside one record. The rule holds for a record read
 inside one bulk packet. An SDRAM-domain reset in the middle of a capture write
 can leave that record torn, and the ring then restarts at record 0.
+
+A domain reset loses records. None is marked in the ring, so the host finds
+the gap from the step numbers and the counters:
+
+* A solver-domain reset cuts the record being sent, and no counter shows it.
+  The ring position and 0xC003 run on, so the first record after the host
+  enables capture again follows the last whole one. 0xB003, 0xB004 and word 8
+  start again from 0.
+* An SDRAM-domain reset clears 0xC003 to 0xC005 and restarts the ring at
+  record 0. A record that meets the crossing in reset is abandoned and
+  counted in 0xB004, so word 8 of the later records shows it. During the
+  200 µs of initialization the writer keeps the first two records that arrive
+  and drops the rest, counted in 0xC005, and writes the two once
+  initialization ends. A record that was already whole in the writer's
+  buffer at the reset is lost without a count. Otherwise every tick from the
+  reset on is either in the ring or counted in 0xB004 or 0xC005.
+* A reset of an Ethernet domain or of a link domain does not touch capture.
 
 Bulk port
 ---------
@@ -606,7 +632,9 @@ caught (tRCD one cycle short, refresh every 10 µs, READ to WRITE two cycles
 short, a wrong lane boundary in the loader, a pole-set stride one group
 long, pole sets past the slot end accepted, a loader piece taken while
 capture asks, a load request taken in the first cycle after a solver-domain
-reset). ``flow/ooc_sdram.sh`` places
+reset, the ring wrapped one record late, bulk pieces cut at 16-word
+boundaries, a torn record kept by the capture writer, and a record's selects
+read as it is sent). ``flow/ooc_sdram.sh`` places
 and routes the ``clk_sdram`` logic out of context at 133 MHz, without the
 pads.
 
@@ -673,6 +701,21 @@ The ``clk_sdram`` logic takes 2,694 LUT4 and carry cells, 1,325 flip-flops,
        with nothing written and 0xC008 and 0xC009 read, refused and accepted
        library writes, the capture ring content, bulk reads of records
        being written, and the arbiter's order at every take
+   * - ``tb_sdram_subsystem``, capture
+     - a solver-domain reset in mid-record (the cut record missing without a
+       count, the ring running on, the first record after the enable whole,
+       0xB003 and 0xB004), an SDRAM-domain reset in mid-record (every tick in
+       the restarted ring or counted in 0xB004 or 0xC005, and word 8), a
+       select written just after a tick (that record with the old selects and
+       the next with the new), and the ring wrap with the writer moved by the
+       testbench to eight records before the ring end: sixteen records
+       consecutive across the wrap,
+       0xC004 and 0xC003 after each, nothing written outside the ring, and a
+       read of each record started 0 to 60 cycles after its first word
+       reaches the writer, which must return the whole old or the whole new
+       record (10 old and 6 new)
 
 The SDRAM model folds the upper address bits into 4 M words, and the tests
-keep their regions apart in that space.
+keep their regions apart in that space. The one exception is the bulk-read
+region at word 0xE00000, which folds onto the start of the capture ring, so
+its reads are compared with the model's memory as it is at the time.

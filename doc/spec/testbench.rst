@@ -192,7 +192,10 @@ The host steps of a scenario are queued and run in order:
 * ``library-write`` sends a bulk write into slot 5 while the case runs.
 * ``capture-read`` reads 0xB003 and 0xB004, then 0xC003 to 0xC005, opens
   transfer 3 and reads the first 32 records of the ring and the last 128
-  below the count from 0xC003, 16 records to a bulk packet.
+  below the count from 0xC003, 16 records to a bulk packet. After an
+  SDRAM-domain reset it instead reads 0xC000 every 10 µs until
+  ``init_done`` is set, then 0xC003 to 0xC005 and the first 16 records of
+  the restarted ring.
 
 Case start
 ~~~~~~~~~~
@@ -297,12 +300,26 @@ the solver-domain reset.
 
 The harness's latch sets the bits of the conditions it sees (as under Case
 start), holds 0x100 through a solver-domain reset and clears when a
-``REARM`` write reaches the solver core with no condition present. The
+``REARM`` write reaches the solver core with no condition present. The host
+time-out (bit 3) is the supervisor's own timer, so the latch takes that bit
+from the supervisor's ``fault_now``, and the loss checks time the
+declaration at the pins. The
 counters must agree with the ticks. 0xB003 lies between the ticks counted
 when its read was sent, less one, and those counted at its reply. 0xC003
 lies in the same range with two less at its low end, 0xC004 equals 0xC003
 or one more, and 0xB004, 0xC005 and word 8 are 0. A record at or above the count read from 0xC003
 is not compared, since it may still be on its way to the SDRAM.
+
+An SDRAM-domain reset restarts the ring at record 0 (SDRAM chapter,
+Capture), so a read after it matches each record to its tick by the step
+number. The ticks that count from the reset are those from 1 µs before
+``rst_sdram`` rises to the solver-domain reset. The first record must be of
+one of the ticks up to 1 µs after ``rst_sdram`` falls, the records must
+follow the ticks' order, and each is compared as above, with word 8 at most
+the number of ticks up to that point. Every counted tick must be in the ring
+or counted in 0xC005 or in word 8 of the last record read, except one cut
+in the 1 µs before a solver-domain reset and those up to 1 µs after
+``rst_sdram`` falls, which may be lost without a count.
 
 The library image is preloaded into the SDRAM model, which stands for a bulk
 load of the library before the run. A bulk load of all 8 MiB would take over
@@ -867,7 +884,10 @@ fabric adds 5 cycles to every register access, which made the list about
 1.04 ms longer than with the direct decode, so every later step of the
 scenario moved by 1.1 ms. The longest list requests now take more than the
 host's 60 µs, and the host repeats them and takes the stored reply. Capture
-is enabled before ``START``, and at 4.3 ms the host reads the ring back. At
+is enabled before ``START``, and at 4.3 ms the host reads the ring back. It
+reads it again at 8.6 ms, after the resets of the link and Ethernet
+domains, and at 8.96 ms, after the SDRAM-domain and solver-domain resets
+(the other CI scenarios read it 110 µs after their solver-domain reset). At
 4.2 ms the host enables the PPS discipline and an edge is taken at step cycle
 75, so the 75 steps that follow are 1,876 cycles long while the latency is
 measured, from 4.25 to 6.25 ms. From 6.3 ms one loss case of each cause runs,
@@ -1416,6 +1436,22 @@ check:
   first ``record 1668 of step 1651: active_slot 7 expected 0; arcing_set 0
   expected 7``.
 
+Capture across the domain resets (``runs/capture-01.md``): the short scenario
+reads the ring again at 8.6 ms and compares 160 of 200 records, 141 of them
+case steps, which reach past the loss cases and the link and Ethernet
+resets. After the SDRAM-domain and solver-domain resets it compares the 2
+records of the restarted ring, with 3 ticks counted from the SDRAM reset and
+1 record dropped in 0xC005. The other four CI scenarios read the ring after
+their last reset as well, each comparing 2 records with 6 ticks and 3 or 4
+records dropped in 0xC005. In ``bank_overlapping_trips_short`` the
+SDRAM-domain reset falls while BK2's poles arc. The first read after
+the link and Ethernet resets failed 4 records (steps 122 to 125) on
+``fault_flags 0x8008``, because the harness's latch did not set the host
+time-out bit that the host loss case latches. A copy of
+``capture_writer.v`` that does not count its drops fails the short
+scenario with ``3 ticks from the SDRAM reset, 2 records in the restarted
+ring, 0 counted in 0xC005 and 0 in word 8``.
+
 Breaker operations, restarts and SELECT
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1521,10 +1557,15 @@ What it leaves out
 * The PLL locks in 16 reference cycles. At the top level the PPS discipline
   is checked only through the phase pull of one edge. Lock, holdover and
   re-lock are run on the scheduler alone.
-* Capture is read only before any reset. The breaker scenarios read it
-  through their partings, so the arcing bits of ``breaker_state`` and the
-  arcing sets are compared, but a nonzero ``late_zero_count``, a ring that
-  wraps, a record dropped on either side, a torn record after an
-  SDRAM-domain reset and a read of a record while it is overwritten are not
-  checked at the top level. In the short scenario the status words keep
-  their wait and case step 0 values (slot 0, no arcing set).
+* Capture is read after the link and Ethernet resets and after an
+  SDRAM-domain reset, but no record follows a solver-domain reset, because
+  the scheduler stops with ``RUN`` clear and no scenario sets it again. The
+  records after the SDRAM-domain reset are made while it initializes, so the
+  ring written after initialization ends is not read. The breaker scenarios
+  read the ring through their partings, so the arcing bits of
+  ``breaker_state`` and the arcing sets are compared, but a nonzero
+  ``late_zero_count``, a ring that wraps, a record dropped on the solver
+  side, a torn record after an SDRAM-domain reset and a read of a record
+  while it is overwritten are not checked at the top level (the SDRAM unit
+  testbench checks the last four). In the short scenario the status words
+  keep their wait and case step 0 values (slot 0, no arcing set).

@@ -102,6 +102,7 @@ module capture_record (
     reg  [15:0] snap_events;
     reg  [15:0] snap_late;
     reg  [287:0] snap_voltages;
+    reg  [63:0] snap_select;
     reg         sending;
     reg  [4:0]  word_index;
 
@@ -118,6 +119,7 @@ module capture_record (
             snap_faults   <= fault_flags;
             snap_events   <= breaker_events;
             snap_late     <= late_zero_count;
+            snap_select   <= node_select;
             snap_voltages <= {voltage[7], voltage[6], voltage[5], voltage[4],
                               voltage[3], voltage[2], voltage[1], voltage[0]};
         end
@@ -137,10 +139,10 @@ module capture_record (
         5'd6:  record_word = snap_events;
         5'd7:  record_word = snap_late;
         5'd8:  record_word = records_dropped;
-        5'd9:  record_word = node_select[15:0];
-        5'd10: record_word = node_select[31:16];
-        5'd11: record_word = node_select[47:32];
-        5'd12: record_word = node_select[63:48];
+        5'd9:  record_word = snap_select[15:0];
+        5'd10: record_word = snap_select[31:16];
+        5'd11: record_word = snap_select[47:32];
+        5'd12: record_word = snap_select[63:48];
         5'd13: record_word = RECORD_MAGIC;
         default: record_word = snap_voltages[16*(word_index - 5'd14) +: 16];
         endcase

@@ -538,6 +538,7 @@ int main(int argc, char** argv)
     const Signal engine_done = solver.signal("engine_done");
     const Signal fault_latched = solver.signal("fault_latched");
     const Signal hb_ok = solver.signal("hb_ok");
+    const Signal supervisor_now = first_unit({"fault_now", "fault_latch", "host_idle", "host_timeout"}).signal("fault_now");
     const Signal rx_link_up = solver.signal("rx_link_up");
     const Signal solver_req = solver.signal("reg_req");
     const Signal solver_write = solver.signal("reg_write");
@@ -979,6 +980,13 @@ int main(int argc, char** argv)
     std::map<long, std::vector<uint8_t>> capture_records;  // ring index, 64 bytes
     long ring_written = -1;
     size_t ticks_at_send = 0;
+    // After an SDRAM-domain reset the ring starts again at record 0.
+    long ring_restart_tick = -1;            // first tick after rst_sdram falls
+    Time sdram_reset_rose = 0, sdram_reset_fell = 0;
+    bool capture_cut = false;               // a tick less than 1 us before a solver-domain reset
+    bool restart_read = false;              // a capture-read after the SDRAM reset
+    long restart_count = -1, restart_dropped = -1;
+    std::map<long, std::vector<uint8_t>> restart_records;
     std::array<uint64_t, 128> vbus_last{};  // the design's copies, from the V bus since the solver reset
     uint32_t latch_model = 0x100;           // FAULT_LATCH bits as the harness sees the conditions
     std::array<uint32_t, 5> latch_history{};
@@ -1017,10 +1025,66 @@ int main(int argc, char** argv)
         host.send(back);
     };
 
+    // After an SDRAM-domain reset: the counters and the first 16 records of
+    // the restarted ring, each matched later to its tick by the step number.
+    const auto host_capture_read_restarted = [&]() {
+        restart_read = true;
+        // The records kept during initialization are written once it ends.
+        host::Request ready = host.read(0xC000, 1, "SDRAM status until initialized");
+        ready.again = [](const host::Reply& reply) { return reply.words.size() == 1 && !(reply.words[0] & 1); };
+        ready.interval = 10 * kUs;
+        ready.polls = 40;
+        ready.on_reply = [&](const host::Reply& reply) {
+            check_capture.expect(reply.status == host::kOk && reply.words.size() == 1 && (reply.words[0] & 1), now,
+                                 "SDRAM not initialized for the ring read after its reset:" + words_text(reply));
+        };
+        host.send(ready);
+        host::Request ring = host.read(0xC003, 3, "ring count, next record and SDRAM-side drops");
+        ring.on_reply = [&](const host::Reply& reply) {
+            const bool good = reply.status == host::kOk && reply.words.size() == 3;
+            check_capture.expect(good && (reply.words[1] == reply.words[0] || reply.words[1] == reply.words[0] + 1),
+                                 now, "ring count, next record and drops after the SDRAM reset read" +
+                                          words_text(reply));
+            restart_count = good ? long(reply.words[0]) : -1;
+            restart_dropped = good ? long(reply.words[2]) : -1;
+        };
+        host.send(ring);
+        host.run([&](Time) { host.transfer = 3; });
+        host.send(host.bulk_open(3, "bulk-open 3"));
+        host.run([&](Time) {
+            host::Request& r = host.steps[1].request;
+            const long count = std::min(16L, restart_count);
+            if (count <= 0) {
+                r.lost = true;
+                return;
+            }
+            r.byte_address = kRingByte;
+            r.count = uint32_t(count) * 64;
+        });
+        host::Request r = host.bulk(host::kBulkRead, kRingByte, {}, 64, "capture ring read after the SDRAM reset");
+        r.on_reply = [&](const host::Reply& reply) {
+            if (reply.status != host::kOk || reply.bytes.size() != reply.done || reply.done % 64 != 0 ||
+                reply.done == 0 || reply.last != kRingByte) {
+                check_capture.fail(now, "ring read after the SDRAM reset at " + hex(reply.last) + " answered " +
+                                            host::status_name(reply.status) + " with " +
+                                            std::to_string(reply.bytes.size()) + " bytes");
+                return;
+            }
+            for (size_t k = 0; k < reply.bytes.size() / 64; ++k)
+                restart_records[long(k)].assign(reply.bytes.begin() + long(64 * k),
+                                                reply.bytes.begin() + long(64 * k + 64));
+        };
+        host.send(r);
+    };
+
     // Counters first, then the first 32 records and the last 128 written,
     // 16 records to a bulk packet. Records at or above the count read here
     // may still be in flight and are not compared.
     const auto host_capture_read = [&]() {
+        if (ring_restart_tick >= 0) {
+            host_capture_read_restarted();
+            return;
+        }
         host.run([&](Time) { ticks_at_send = capture_ticks.size(); });
         host::Request sent = host.read(0xB003, 2, "capture records sent and dropped");
         sent.on_reply = [&](const host::Reply& reply) {
@@ -1544,6 +1608,15 @@ int main(int argc, char** argv)
                 }
                 if (!level && last_reset[size_t(d)])
                     reset_released[size_t(d)] = now;
+                if (d == 1 && level && !last_reset[1] && capture_on)
+                    sdram_reset_rose = now;
+                if (d == 1 && !level && last_reset[1] && capture_on) {
+                    sdram_reset_fell = now;
+                    ring_restart_tick = long(capture_ticks.size());
+                }
+                if (d == 0 && level && !last_reset[0] && capture_on && !capture_ticks.empty() &&
+                    now - capture_ticks.back().at < 1 * kUs)
+                    capture_cut = true;
                 last_reset[size_t(d)] = level;
             }
         }
@@ -1991,14 +2064,17 @@ int main(int argc, char** argv)
                 if (watch_conditions)
                     conditions_seen |= conditions;
 
-                // FAULT_LATCH as it will read in the next cycle
+                // FAULT_LATCH as it will read in the next cycle. The host
+                // time-out is the supervisor's own timer, so its bit is taken
+                // from the supervisor; the loss checks time it at the pins.
+                const uint32_t latch_conditions = conditions | (supervisor_now.get() & 8u);
                 const bool rearm = solver_req.get() && solver_write.get() && solver_addr.get() == 0x0012;
                 if (domain_reset[0].get())
                     latch_model = 0x100;
-                else if (rearm && conditions == 0)
+                else if (rearm && latch_conditions == 0)
                     latch_model = 0;
                 else
-                    latch_model |= conditions | (cycles_since_solver_reset <= 3 ? 0x30u : 0u);
+                    latch_model |= latch_conditions | (cycles_since_solver_reset <= 3 ? 0x30u : 0u);
                 latch_history[size_t(solver_cycles % 5)] = latch_model;
             }
 #ifdef WITH_MODEL
@@ -2659,21 +2735,12 @@ int main(int argc, char** argv)
     long records_compared = 0;
     if (!case_data && !capture_records.empty())
         check_capture.fail(now, "records read back, but the model has no case to compare them with");
-    for (const auto& entry : capture_records) {
-        if (!case_data)
-            break;
-        const long index = entry.first;
-        const std::vector<uint8_t>& bytes = entry.second;
-        if (index >= ring_written)
-            continue;
-        if (index >= long(capture_ticks.size())) {
-            check_capture.fail(now, "record " + std::to_string(index) + " has no tick after the enable");
-            continue;
-        }
-        const CaptureTick& tick = capture_ticks[size_t(index)];
-        if (tick.earlier_case)
-            continue;
-        const auto word = [&](size_t w) { return uint32_t(bytes[2 * w]) | uint32_t(bytes[2 * w + 1]) << 8; };
+    const auto record_word = [](const std::vector<uint8_t>& bytes, size_t w) {
+        return uint32_t(bytes[2 * w]) | uint32_t(bytes[2 * w + 1]) << 8;
+    };
+    const auto compare_record = [&](const std::string& name, const std::vector<uint8_t>& bytes,
+                                    const CaptureTick& tick, uint32_t dropped) {
+        const auto word = [&](size_t w) { return record_word(bytes, w); };
         const auto packed = [&](size_t v) {
             uint64_t value = 0;
             for (size_t bit = 0; bit < 36; ++bit) {
@@ -2693,17 +2760,17 @@ int main(int argc, char** argv)
         if (tick.carries == CaptureTick::kCase) {
             const auto found = model_status.find(tick.case_step);
             if (found == model_status.end()) {
-                check_capture.fail(tick.at, "record " + std::to_string(index) + ": the model never ran case step " +
+                check_capture.fail(tick.at, name + ": the model never ran case step " +
                                                 std::to_string(tick.case_step));
-                continue;
+                return;
             }
             expected = found->second;
         }
 
         std::string wrong;
-        const auto field = [&](const std::string& name, int64_t got, int64_t want) {
+        const auto field = [&](const std::string& what, int64_t got, int64_t want) {
             if (got != want && wrong.size() < 400)
-                wrong += " " + name + " " + std::to_string(got) + " expected " + std::to_string(want) + ";";
+                wrong += " " + what + " " + std::to_string(got) + " expected " + std::to_string(want) + ";";
         };
         field("step", int64_t(word(0) | word(1) << 16), tick.step);
         field("breaker_state", int64_t(word(2) | word(3) << 16), int64_t(expected.breakers));
@@ -2716,7 +2783,7 @@ int main(int argc, char** argv)
                      ", latch bits " + hex(tick.flags_required) + " to " + hex(tick.flags_allowed) + ";";
         field("breaker_events", word(6), expected.events & 0xFFFF);
         field("late_zero_count", word(7), expected.late_zeros & 0xFFFF);
-        field("records dropped", word(8), 0);
+        field("records dropped", word(8), dropped);
         for (size_t w = 0; w < 4; ++w)
             field("node bytes " + std::to_string(2 * w) + " and " + std::to_string(2 * w + 1), word(9 + w),
                   kCaptureNodes[2 * w] | kCaptureNodes[2 * w + 1] << 8);
@@ -2732,8 +2799,76 @@ int main(int argc, char** argv)
         if (wrong.empty())
             check_capture.pass();
         else
-            check_capture.fail(tick.at, "record " + std::to_string(index) + " of step " + std::to_string(tick.step) +
-                                            ":" + wrong);
+            check_capture.fail(tick.at, name + " of step " + std::to_string(tick.step) + ":" + wrong);
+    };
+    for (const auto& entry : capture_records) {
+        if (!case_data)
+            break;
+        const long index = entry.first;
+        if (index >= ring_written)
+            continue;
+        if (index >= long(capture_ticks.size())) {
+            check_capture.fail(now, "record " + std::to_string(index) + " has no tick after the enable");
+            continue;
+        }
+        const CaptureTick& tick = capture_ticks[size_t(index)];
+        if (tick.earlier_case)
+            continue;
+        compare_record("record " + std::to_string(index), entry.second, tick, 0);
+    }
+
+    // RECORDS AFTER THE SDRAM RESET
+    // The restarted ring holds records of ticks after the reset, in order.
+    // A tick near the reset may be cut (counted in word 8 when the crossing
+    // abandons it), the rest are in the ring or counted in 0xC005, and one
+    // cut by a later solver-domain reset has no count.
+    long restart_compared = 0, restart_ticks = 0;
+    if (case_data && restart_read && restart_count < 0)
+        check_capture.fail(now, "ring not read after the SDRAM reset");
+    if (case_data && restart_read && restart_count >= 0) {
+        long near_reset = 0, first_tick = ring_restart_tick;
+        while (first_tick > 0 && capture_ticks[size_t(first_tick - 1)].at + 1 * kUs > sdram_reset_rose)
+            --first_tick;
+        for (size_t t = size_t(first_tick); t < capture_ticks.size(); ++t)
+            if (capture_ticks[t].at < sdram_reset_fell + 1 * kUs)
+                ++near_reset;
+        restart_ticks = long(capture_ticks.size()) - first_tick;
+        long previous = first_tick - 1;
+        uint32_t last_dropped = 0;
+        for (long k = 0; k < std::min(16L, restart_count); ++k) {
+            const auto found = restart_records.find(k);
+            if (found == restart_records.end()) {
+                check_capture.fail(now, "ring record " + std::to_string(k) + " after the SDRAM reset not read");
+                continue;
+            }
+            const long step = long(record_word(found->second, 0) | record_word(found->second, 1) << 16);
+            long t = previous + 1;
+            while (t < long(capture_ticks.size()) && capture_ticks[size_t(t)].step != step)
+                ++t;
+            if (t >= long(capture_ticks.size())) {
+                check_capture.fail(now, "ring record " + std::to_string(k) + " after the SDRAM reset holds step " +
+                                            std::to_string(step) + ", which no later tick has");
+                continue;
+            }
+            if (k == 0 && t > first_tick + near_reset)
+                check_capture.fail(now, "ring record 0 after the SDRAM reset is of step " + std::to_string(step) +
+                                            ", not of the first tick after the reset");
+            last_dropped = record_word(found->second, 8);
+            if (last_dropped > uint32_t(near_reset))
+                check_capture.fail(now, "ring record " + std::to_string(k) + " after the SDRAM reset counts " +
+                                            std::to_string(last_dropped) + " solver-side drops");
+            if (!capture_ticks[size_t(t)].earlier_case)
+                compare_record("ring record " + std::to_string(k) + " after the SDRAM reset", found->second,
+                               capture_ticks[size_t(t)], last_dropped);
+            ++restart_compared;
+            previous = t;
+        }
+        const long counted = restart_count + restart_dropped + long(last_dropped);
+        check_capture.expect(counted <= restart_ticks && restart_ticks <= counted + near_reset + (capture_cut ? 1 : 0),
+                             now, std::to_string(restart_ticks) + " ticks from the SDRAM reset, " +
+                                      std::to_string(restart_count) + " records in the restarted ring, " +
+                                      std::to_string(restart_dropped) + " counted in 0xC005 and " +
+                                      std::to_string(last_dropped) + " in word 8");
     }
     if (records_compared == 0 && !check_capture.failures)
         check_capture.missing = capture_ticks.empty() ? "capture never enabled before a tick" : "no record read back";
@@ -2744,8 +2879,14 @@ int main(int argc, char** argv)
                 capture_ticks[size_t(entry.first)].carries == CaptureTick::kCase &&
                 !capture_ticks[size_t(entry.first)].earlier_case)
                 ++case_records;
-        check_capture.note = std::to_string(records_compared) + " of " + std::to_string(ring_written) +
-                             " records compared, " + std::to_string(case_records) + " of them case steps";
+        check_capture.note = std::to_string(records_compared - restart_compared) + " of " +
+                             std::to_string(ring_written) + " records compared, " + std::to_string(case_records) +
+                             " of them case steps";
+        if (restart_read)
+            check_capture.note += "; after the SDRAM reset " + std::to_string(restart_compared) + " of " +
+                                  std::to_string(restart_count) + " records compared, " +
+                                  std::to_string(restart_dropped) + " dropped in 0xC005, " +
+                                  std::to_string(restart_ticks) + " ticks";
         if (records_compared == 0)
             check_capture.ran = true;
     }

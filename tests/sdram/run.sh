@@ -90,6 +90,10 @@ stride|loader_reader.v|s/poleset_groups  <= poleset_entries\[11:2\] +/poleset_gr
 priority|sdram_arbiter.v|s/(select\[1\] \&\& load_valid \&\& !cap_valid)/(select[1] \&\& load_valid)/|tb_sdram_ctrl|priority
 first_cycle|loader_writer.v|s/crossing_cut .. cmd_busy;/crossing_cut;/|tb_sdram_subsystem|first cycle after the solver reset
 layout|loader_reader.v|s/layout_ok <= sets_end <= SLOT_GROUPS;/layout_ok <= 1'b1;/|tb_sdram_subsystem|past the slot end not refused
+wrap_index|capture_writer.v|s/if (ring_next == RING_RECORDS - 19'd1) begin/if (ring_next == RING_RECORDS) begin/|tb_sdram_subsystem|ring wrap
+bulk_tear|sdram_bulk.v|s/6'd32 - {1'b0, address\[4:0\]}/6'd16 - {2'b0, address[3:0]}/|tb_sdram_subsystem|neither the old nor the new
+torn_record|capture_writer.v|s/wire        first     = fifo_rd_data\[16\];/wire        first     = fifo_rd_data[16] \&\& !fill_active;/|tb_sdram_subsystem|first record after the solver reset
+select_snapshot|capture_record.v|s/record_word = snap_select\[47:32\]/record_word = node_select[47:32]/|tb_sdram_subsystem|during a select write
 EOF
 
 if [ "$failures" -ne 0 ]; then

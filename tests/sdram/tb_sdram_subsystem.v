@@ -342,16 +342,29 @@ module tb_sdram_subsystem;
         selected[4] = 8'd103; selected[5] = 8'd119; selected[6] = 8'd120; selected[7] = 8'hFF;
     end
 
+    function [63:0] select_bytes;
+        input dummy;
+        integer v;
+        begin
+            for (v = 0; v < 8; v = v + 1)
+                select_bytes[8*v +: 8] = selected[v];
+        end
+    endfunction
+
     // The record of step n is taken at the tick that starts step n+1, with the
     // voltages that the V bus carried during step n.
     function [15:0] record_word;
         input [31:0] step;
         input [4:0]  index;
+        input [63:0] selects;
         reg   [287:0] volts;
+        reg   [7:0]   node;
         integer v;
         begin
-            for (v = 0; v < 8; v = v + 1)
-                volts[36*v +: 36] = (selected[v] < 8'd120) ? node_voltage(step - 1, selected[v][6:0]) : 36'd0;
+            for (v = 0; v < 8; v = v + 1) begin
+                node = selects[8*v +: 8];
+                volts[36*v +: 36] = (node < 8'd120) ? node_voltage(step - 1, node[6:0]) : 36'd0;
+            end
             case (index)
             5'd0:  record_word = step[15:0];
             5'd1:  record_word = step[31:16];
@@ -362,10 +375,10 @@ module tb_sdram_subsystem;
             5'd6:  record_word = step[31:16];
             5'd7:  record_word = ~step[15:0];
             5'd8:  record_word = 16'd0;
-            5'd9:  record_word = {selected[1], selected[0]};
-            5'd10: record_word = {selected[3], selected[2]};
-            5'd11: record_word = {selected[5], selected[4]};
-            5'd12: record_word = {selected[7], selected[6]};
+            5'd9:  record_word = selects[15:0];
+            5'd10: record_word = selects[31:16];
+            5'd11: record_word = selects[47:32];
+            5'd12: record_word = selects[63:48];
             5'd13: record_word = 16'hCA01;
             default: record_word = volts[16*(index - 14) +: 16];
             endcase
@@ -380,17 +393,25 @@ module tb_sdram_subsystem;
         end
     endfunction
 
+    // The selects are taken from the record itself, and must be the set
+    // written now or the one before it.
+    reg [63:0] selects_before = 64'd0;
+
     task check_record;
         input [511:0] image;
         input [8*40-1:0] label;
         reg   [31:0] step;
+        reg   [63:0] selects;
         integer w, bad;
         begin
             step = image[31:0];
+            selects = image[16*9 +: 64];
             bad = 0;
             if (!record_blank(image)) begin
+                if (selects !== select_bytes(1'b0) && selects !== selects_before)
+                    bad = bad + 4;
                 for (w = 0; w < 32; w = w + 1)
-                    if (image[16*w +: 16] !== record_word(step, w[4:0]) && !(w == 8))
+                    if (image[16*w +: 16] !== record_word(step, w[4:0], selects) && !(w == 8))
                         bad = bad + 1;
                 if (bad != 0) begin
                     $display("record of step %0d (%0s): %0d words differ", step, label, bad);
@@ -514,6 +535,46 @@ module tb_sdram_subsystem;
         if (bulk_done) bulk_packets <= bulk_packets + 1;
     end
 
+    // RING WRAP
+    localparam integer RING_RECORDS = 320000;
+    localparam [23:0]  RING_BASE    = 24'h400000;
+    localparam integer WRAP_LEAD    = 8;       // records before the end of the ring
+    localparam integer WRAP_TICKS   = 16;
+
+    function integer ring_slot;
+        input integer offset;
+        begin
+            ring_slot = (RING_RECORDS - WRAP_LEAD + offset) % RING_RECORDS;
+        end
+    endfunction
+
+    function [23:0] ring_address;
+        input integer index;
+        begin
+            ring_address = RING_BASE + 24'd32 * index[18:0];
+        end
+    endfunction
+
+    task ring_record;
+        input  integer index;
+        output [511:0] image;
+        integer w;
+        begin
+            for (w = 0; w < 32; w = w + 1)
+                image[16*w +: 16] = model.mem[mem_index(ring_address(index) + w)];
+        end
+    endtask
+
+    reg         race_collect = 1'b0;
+    reg [511:0] race_image;
+    integer     race_fill = 0;
+
+    always @(posedge clk_sdram)
+        if (race_collect && bulk_rd_valid) begin
+            race_image[16*race_fill +: 16] = bulk_rd_data;
+            race_fill = race_fill + 1;
+        end
+
     // RESET HELPERS
     // Each side of the subsystem leaves reset on the second edge after its
     // domain reset falls, so the first cycle after a reset follows that edge.
@@ -539,6 +600,11 @@ module tb_sdram_subsystem;
     integer i, r;
     reg [511:0] image;
     integer records_before;
+    reg [511:0] wrap_old [0:WRAP_TICKS];
+    reg [511:0] race_read [0:WRAP_TICKS-1];
+    integer race_old, race_new, wrap_drops;
+    reg [31:0] wrap_step, cut_step, last_step;
+    integer ring_before, dropped_sdram, dropped_solver;
 
     initial begin
         $timeformat(-6, 2, " us", 12);
@@ -715,26 +781,71 @@ module tb_sdram_subsystem;
         $display("capture: %0d records written since the last SDRAM reset, ring next %0d",
                  dut.core.capture.records_written, dut.core.capture.ring_next);
 
-        // SOLVER RESET IN MID-RECORD AND SDRAM RESET IN MID-CAPTURE
+        // SOLVER RESET IN MID-RECORD
+        // The record cut by the reset is discarded without a count, and the
+        // ring runs on, so the first record after the enable follows the last
+        // whole one and the step number shows the gap.
+        wait (step_cycle == 1000);
+        sdram_reg(1'b0, 16'hC004, 32'd0);
+        ring_before = reg_value;
+        sdram_reg(1'b0, 16'hC003, 32'd0);
+        records_before = reg_value;
+        ring_record(ring_before - 1, image);
         wait (step_cycle == 1874);
         repeat (12) @(posedge clk_solver);
+        cut_step = step_number;
+        if (image[31:0] != cut_step - 1) fail("last record before the solver reset is not of the tick before");
         pulse_solver_reset;
         solver_reg(1'b1, 16'hB001, {selected[3], selected[2], selected[1], selected[0]});
         solver_reg(1'b1, 16'hB002, {selected[7], selected[6], selected[5], selected[4]});
         solver_reg(1'b1, 16'hB000, 32'd1);
         wait (step_cycle == 1874);
+        wait (step_cycle == 1000);
+        sdram_reg(1'b0, 16'hC004, 32'd0);
+        if (reg_value != ring_before + 1) fail("ring index after the solver reset not one past the last whole record");
+        sdram_reg(1'b0, 16'hC003, 32'd0);
+        if (reg_value != records_before + 1) fail("record count after the solver reset");
+        ring_record(ring_before, image);
+        check_record(image, "first record after the solver reset");
+        if (image[31:0] != cut_step + 1 || image[16*8 +: 16] != 16'd0)
+            fail("first record after the solver reset not of the first tick, or counts a drop");
+        solver_reg(1'b0, 16'hB003, 32'd0);
+        if (cap_reg_rdata != 32'd1) fail("0xB003 after the solver reset and one tick");
+        solver_reg(1'b0, 16'hB004, 32'd0);
+        if (cap_reg_rdata != 32'd0) fail("0xB004 counts the record cut by the solver reset");
+
+        // SDRAM RESET IN MID-CAPTURE
+        // The record in flight is cut. The writer keeps the first two records
+        // that arrive during initialization and drops the rest, so every tick
+        // from the cut one on is either in the restarted ring or counted in
+        // 0xB004 or 0xC005.
+        wait (step_cycle == 1874);
         repeat (40) @(posedge clk_sdram);
+        cut_step = step_number;
         pulse_sdram_reset;
         sdram_reg(1'b0, 16'hC003, 32'd0);                             // first cycle after the reset
         if (reg_value != 32'd0) fail("record count not cleared by the SDRAM reset");
         wait (dut.core.ctrl.init_done);
         repeat (4 * 1875) @(posedge clk_solver);
         if (dut.core.capture.records_written < 3) fail("capture did not resume after the resets");
+        wait (step_cycle == 1000);
+        sdram_reg(1'b0, 16'hC003, 32'd0);
+        records_before = reg_value;
+        sdram_reg(1'b0, 16'hC005, 32'd0);
+        dropped_sdram = reg_value;
+        solver_reg(1'b0, 16'hB004, 32'd0);
+        dropped_solver = cap_reg_rdata;
         for (r = 0; r < dut.core.capture.ring_next; r = r + 1) begin
-            for (i = 0; i < 32; i = i + 1)
-                image[16*i +: 16] = model.mem[mem_index(24'h400000 + 32 * r + i)];
+            ring_record(r, image);
             check_record(image, "ring after resets");
+            if (r > 0 && image[31:0] <= last_step) fail("records after the SDRAM reset out of step order");
+            if (image[16*8 +: 16] != dropped_solver) fail("word 8 of a record after the SDRAM reset");
+            last_step = image[31:0];
         end
+        $display("SDRAM reset at the record of step %0d: ring holds %0d records, first of step %0d, last of step %0d, %0d dropped on the solver side and %0d on the SDRAM side",
+                 cut_step, records_before, model.mem[mem_index(RING_BASE)], last_step, dropped_solver, dropped_sdram);
+        if (last_step - cut_step + 1 != records_before + dropped_solver + dropped_sdram)
+            fail("a tick after the SDRAM reset neither in the ring nor counted");
 
         // BULK READS OF RECORDS BEING WRITTEN
         bulk_first = 24'h400000;
@@ -748,6 +859,122 @@ module tb_sdram_subsystem;
         wait (!bulk_req && !dut.core.bulk.active);
         $display("ring read back in %0d packets while capture wrote records 0 to %0d",
                  bulk_packets - i, dut.core.capture.ring_next - 1);
+
+        // RING WRAP AND OVERWRITE
+        // The writer is moved to eight records before the end of the ring
+        // while it holds no record, so the wrap comes within eight ticks and
+        // the records after it overwrite those of the run above. Each of the
+        // next sixteen records is read back 4r cycles after its first word
+        // reaches the writer, so the reads sweep across its capture write.
+        wait (step_cycle == 200);
+        selects_before = select_bytes(1'b0);
+        selected[6] = 8'd37;
+        selected[7] = 8'd88;
+        solver_reg(1'b1, 16'hB002, {selected[7], selected[6], selected[5], selected[4]});
+        for (r = 0; r <= WRAP_TICKS; r = r + 1)
+            ring_record(ring_slot(r), wrap_old[r]);
+        ring_record(ring_slot(-1), image);
+        if (!record_blank(image)) fail("ring wrap: record before the moved position not blank");
+        for (i = 0; i < 32; i = i + 1) begin
+            model.mem[mem_index(ring_address(RING_RECORDS) + i)] = 16'hC0DE ^ i;
+            model.mem[mem_index(RING_BASE - 24'd32 + i)] = 16'hC0DE ^ i;
+        end
+
+        wait (step_cycle == 1000);
+        @(negedge clk_sdram);
+        if (dut.core.capture.draining || dut.core.capture.slot_ready != 2'b00 || dut.core.capture.fill_active)
+            fail("ring wrap: writer not idle where its position is moved");
+        dut.core.capture.ring_next = ring_slot(0);
+        dut.core.capture.cap_addr  = ring_address(ring_slot(0));
+        sdram_reg(1'b0, 16'hC003, 32'd0);
+        records_before = reg_value;
+        sdram_reg(1'b0, 16'hC005, 32'd0);
+        wrap_drops = reg_value;
+        sdram_reg(1'b0, 16'hC004, 32'd0);
+        if (reg_value != ring_slot(0)) fail("ring wrap: 0xC004 does not show the moved position");
+
+        bulk_check = 1'b0;
+        race_old = 0;
+        race_new = 0;
+        for (r = 0; r < WRAP_TICKS; r = r + 1) begin
+            @(posedge dut.core.capture.fill_active);
+            if (dut.core.capture.ring_next != ring_slot(r)) fail("ring wrap: record not headed for the next ring position");
+            repeat (4 * r) @(posedge clk_sdram);
+            @(negedge clk_sdram);
+            race_fill = 0;
+            race_collect = 1'b1;
+            bulk_req = 1'b1; bulk_write = 1'b0; bulk_addr = ring_address(ring_slot(r)); bulk_len = 10'd32;
+            wait (bulk_done);
+            @(negedge clk_sdram);
+            race_collect = 1'b0;
+            if (race_fill != 32) fail("ring wrap: read of a record did not return 32 words");
+            race_read[r] = race_image;
+            check_record(race_image, "read racing its overwrite");
+
+            wait (step_cycle == 1000);
+            sdram_reg(1'b0, 16'hC004, 32'd0);
+            if (reg_value != ring_slot(r + 1)) begin
+                $display("0xC004 reads %0d after record %0d, expected %0d", reg_value, ring_slot(r), ring_slot(r + 1));
+                fail("ring wrap: 0xC004 after a record");
+            end
+            sdram_reg(1'b0, 16'hC003, 32'd0);
+            if (reg_value != records_before + r + 1) fail("ring wrap: 0xC003 not counting on across the wrap");
+        end
+        sdram_reg(1'b0, 16'hC005, 32'd0);
+        if (reg_value != wrap_drops) fail("ring wrap: records dropped");
+
+        // The new records run on from the ring end to its start, each read
+        // gave the whole old or the whole new record, and nothing outside the
+        // sixteen positions changed.
+        ring_record(ring_slot(0), image);
+        wrap_step = image[31:0];
+        for (r = 0; r < WRAP_TICKS; r = r + 1) begin
+            ring_record(ring_slot(r), image);
+            check_record(image, "ring across the wrap");
+            if (record_blank(image) || image[31:0] != wrap_step + r) begin
+                $display("ring record %0d holds step %0d, expected %0d", ring_slot(r), image[31:0], wrap_step + r);
+                fail("ring wrap: records not consecutive across the wrap");
+            end
+            if (race_read[r] === wrap_old[r] && race_read[r] !== image)
+                race_old = race_old + 1;
+            else if (race_read[r] === image)
+                race_new = race_new + 1;
+            else
+                fail("ring wrap: a read racing its overwrite is neither the old nor the new record");
+        end
+        ring_record(ring_slot(WRAP_TICKS), image);
+        if (image !== wrap_old[WRAP_TICKS]) fail("ring wrap: record after the newest one changed");
+        ring_record(ring_slot(-1), image);
+        if (!record_blank(image)) fail("ring wrap: record before the moved position written");
+        for (i = 0; i < 32; i = i + 1)
+            if (model.mem[mem_index(ring_address(RING_RECORDS) + i)] !== (16'hC0DE ^ i)
+                    || model.mem[mem_index(RING_BASE - 24'd32 + i)] !== (16'hC0DE ^ i)) begin
+                fail("ring wrap: word written outside the ring");
+                i = 32;
+            end
+        $display("ring wrap: records %0d to %0d hold steps %0d to %0d, reads racing their overwrite gave %0d old and %0d new records",
+                 ring_slot(0), ring_slot(WRAP_TICKS - 1), wrap_step, wrap_step + WRAP_TICKS - 1, race_old, race_new);
+        if (race_old == 0 || race_new == 0) fail("ring wrap: the reads did not sweep across the capture writes");
+
+        // SELECT WRITE WHILE A RECORD IS SENT
+        // A select written just after a tick lands while that tick's record
+        // is on its way. The record must keep the selects that its voltages
+        // were taken with, and the next one carries the new selects.
+        wait (step_cycle == 1874);
+        wait (step_cycle == 0);
+        selects_before = select_bytes(1'b0);
+        selected[4] = 8'd50;
+        solver_reg(1'b1, 16'hB002, {selected[7], selected[6], selected[5], selected[4]});
+        wait (step_cycle == 1874);
+        wait (step_cycle == 1000);
+        sdram_reg(1'b0, 16'hC004, 32'd0);
+        ring_before = reg_value;
+        ring_record(ring_before - 2, image);
+        check_record(image, "select written while it was sent");
+        if (image[16*9 +: 64] !== selects_before) fail("record sent during a select write carries the new selects");
+        ring_record(ring_before - 1, image);
+        check_record(image, "record after a select write");
+        if (image[16*9 +: 64] !== select_bytes(1'b0)) fail("record after a select write lacks the new selects");
 
         repeat (100) @(posedge clk_sdram);
         if (model.errors != 0) fail("SDRAM model flagged a violation");

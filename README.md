@@ -72,6 +72,7 @@ or working tree and the run record they come from.
 | Line coverage | 90.5% of the RTL's lines (6,083 of 6,721) over the short, fault, 50 Hz fault and digital-input scenarios (bar 90%); the first three alone give 90.1% on this tree, the din scenario adds 26 lines of `solver_dio.v` and `solver_breaker.v`, and `solver_sine.v` holds 417 of the 638 lines not hit | `make coverage` on the working tree on 9d8dfdf, `runs/release-checks-04.md` |
 | Breaker operations and case restart | `bank_overlapping_trips`, `bank_serial_commands`, `bank_stale_standby` and `bank_trip_close_overlap` (1.1 ms operating times), two line breakers making at 50.0 and 50.2 ms (review row S3), a case ended with END and started again, and one with static sources, each equal to the model in node voltages, injections, output codes and breaker state in every compared step (421 to 2,107 steps); after a restart 117 and 610 codes of step 0 come from values the stages held before the flip, as the solver chapter gives | `make tb-breakers` on the working tree of 0115f8d, `runs/tb-breakers-01.md` |
 | Digital inputs | a breaker tripped and closed through its inputs, with bounces shorter and longer than the debounce time, a chattering line, unmapped lines and refused commands, DIN, CONTACTS and the outputs at the pins with their safe state, equal to the model over 592 steps; 38 of 38 after the edge latch | `make tb-din` at 2942434, `runs/release-checks-04.md` |
+| Capture ring | 16 records consecutive across the wrap at record 319,999 with 0xC003 and 0xC004 right after each; reads racing their overwrite return the whole old or new record (10 and 6); every tick after an SDRAM-domain reset is in the ring or counted; records compared after each domain reset in the five CI scenarios, one reset while poles arc; a SELECT written during a record shows first in the next one | `make unit-sdram` and `make tb-short` on the working tree of d9c6760, `runs/capture-01.md` |
 | Four-state run and post-synthesis smoke test | no unknown control output after reset in Icarus (5 of 5 groups); the synthesized netlist locks its PLLs, sends link frames, answers register reads and initializes the SDRAM (7 of 7) | `make four-state` (64 s) and `make gate-smoke` (18 min) at 8057246; `runs/release-checks-01.md` for the method |
 
 ### Open
@@ -86,6 +87,7 @@ or working tree and the run record they come from.
 | Element-current latency | an element current meets the 50 us bar only if its engine publishes it by step cycle 1,680, which the case compiler does not check; the reference case publishes by cycle 1,451 | analog I/O chapter, Latency budget |
 | Widths' bar at an open line end with a tail | the tail's real part now ends after one step, and at an open line end that keeps a tail the line's 2L/h turns the difference between the fixed and double runs' real currents at the zero into a voltage difference: 0.567% of nominal at L4.a of the live-end case (0.069% before) and 1.42% in `test_live_end` (0.17% before, listed miss); the reference case clears its line sides and stays at 0.339% | `runs/emt-02-real-tail.md` on the working tree on 0115f8d, network models chapter, Known limits |
 | Digital outputs | the 32 outputs are `DOUT`, written by the host, so breaker status and trip contacts reach the pins a host round trip after a breaker moves, and the interface bounds no such lag; the din scenario leaves the 250 us reset `DEBOUNCE`, a line enabled for two breakers and an edge during the wait for the initial state undriven | `runs/release-checks-04.md`, interface chapter |
+| SDRAM reset with a row open | an SDRAM-domain reset that drops CKE while a row is open leaves it open through the 200 us initialization, past tRAS max, until the initialization's PRECHARGE ALL; seen in the top-level SDRAM model, not fixed | `runs/capture-01.md` |
 | Thirteenth lane | not built or closed | |
 | Interface budgets | SDRAM and RGMII budgets rest on assumed figures, not checked against a routed, pinned design | SDRAM and host link chapters |
 

@@ -62,7 +62,7 @@ or working tree and the run record they come from.
 | Accuracy against an EMT run | every output of the reference and live-end cases within the limit at the 1 MS/s samples, fixed and double (36 of 36): 0.68 at worst (LF1.a after the fault), S1 and S2 after the zeros at 0.58 (1.40 before); the six `test_tail` circuits at 0.90 at worst (1.89 before) and `test_live_far_end_against_emt` passes; the held quadrature tail swings by up to 0.108 pu within a hold and stays within 0.75 of the limit after the filter | `make emt`, `make unit-model` and `make unit-compiler` on the working tree on 0115f8d, `runs/emt-02-real-tail.md`, analog I/O chapter |
 | Matrix load time | 395.6 µs at 120 nodes and 431.4 µs at 126 nodes with capture and bulk reads at full rate (limits 529 and 578 µs); 395.2 µs in the top-level full scenario with capture on (`runs/tb-full-04.md`) | `tb_sdram_subsystem` at 1e97267, `runs/tb-full-02.md` |
 | Step schedule | V bus at cycles 1,344 to 1,403, injections ready at 1,644, margin 229 cycles (12.2%) to 1,873; 169 cycles (9.0%) at 126 nodes; the reference program's END issues at cycle 1,836 (limit 1,856) and the engines finish by cycle 1,837 in the full scenario | `tb_solver_datapath` (12 lanes, 120 and 126 nodes) and `tb/run.sh full` on the working tree of the shared rounders; `runs/tb-full-02.md` for the earlier schedule |
-| Full place and route | every seed of four routes with unchanged settings: run 13 (480ec37) seeds 1 to 4 with router2 in 127, 156, 75 and 83 minutes, 60,469 TRELLIS_COMB (72%), 45,153 FF, 152 DP16KD, 145 MULT18X18D; run 11 routed two seeds of four | `runs/pnr-13-bus-and-resets.md`, `runs/pnr-11-unit-sites.md` |
+| Full place and route | run 13 (480ec37) routed every seed of four with unchanged settings, router2 in 75 to 156 minutes; runs 14 and 15 did not repeat it (below) | `runs/pnr-13-bus-and-resets.md` |
 | Unit timing out of context | lane 147.0/144.4 MHz and a group of four lanes with its two shared rounders 121.9/131.7 MHz, compensation unit 122.4/117.6 MHz, engines 116.5 and 116.3 MHz on seeds 2 and 3 after the operand-select pipelining (seeds 1 and 4 stopped unrouted under load), output stage 107.7 to 111.1 MHz and demodulator 109.5 to 112.1 MHz on three seeds each (clk_solver units, against 100 MHz), link cores 160 to 172 and 152 to 158 MHz, SDRAM domain 131.7 to 148.3 MHz on four seeds after its per-block reset copies (seed 1 below 133 by 0.07 ns), host link clk_eth_tx 175.0/170.5 MHz after its reset copies, each against a clock a third faster than its own | `runs/ooc-units.md` (engines and analog I/O on the working tree of 0115f8d), SDRAM and host link figures from their out-of-context scripts on the same tree, solver and analog I/O chapters |
 | Top-level testbench, short scenarios | five scenarios, 45, 33, 34, 34 and 33 checks, all passing: `short` (every injection, node voltage and output code equal to the bit-exact model, capture records, clocks, resets of each domain alone and an access after each, link frames, host rules, the first load and flip, bank rules, the safe state, a host kept alive by either session), `first_step` (events at steps 1 and 2), `bank_overlapping_trips_short`, `line_closes_short` and `select_change` (a SELECT changed to a source already carried), each equal to the model in every compared step | `make tb-short` at 2695315, `doc/spec/testbench.rst` |
 | Current to output latency | worst case 32.29 us for a node voltage and 32.81 us for an element current from pin to pin, 46.29 and 46.81 us with the cards' 6 and 8 us (bar 50 us), each part measured at its worst offset over 23,597 frames, with the input FIFO showing whole frames | `runs/tb-pins-02-whole-input-frames.md` (working tree of 22ffe37), `runs/tb-latency-01.md` for the method |
@@ -79,9 +79,10 @@ or working tree and the run record they come from.
 
 | Item | State | Source |
 |---|---|---|
-| clk_solver at 75 MHz | missed: 56.79, 38.93, 55.66 and 49.11 MHz routed in run 13 (480ec37, seeds 1 to 4), up from 42.38 and 45.35 in run 11; the worst paths run from lane 0's coefficient write address into other lanes' EBRs and from one rounder pair's solve-shift copy into the others, both merged by synthesis. The lane addresses are kept apart from 9281294 on (checked by `tools/check_kept_copies.py`, not yet placed and routed); the rounders' own shift copies are not yet built | `runs/pnr-13-bus-and-resets.md` |
-| Other clocks and crossings | run 13 (480ec37, seeds 1 to 4): sclk_tx 114.50 to 134.43 and sclk_rx 113.75 to 131.16 MHz against 100 and eth_rxc 173.76 to 188.89 against 125 (met on every seed); clk_sdram 70.02 to 86.81 MHz against 100 and clk_eth_tx 93.01 to 123.55 against 125 (missed), their worst paths a unit's one reset copy driving loads across the unit and the SDRAM controller's port select; no hold violation printed on any seed; `tools/check_crossings.py` could not map the crossings of this netlist (reset crossings not yet listed, names changed, local reset copies and bus holding registers not recognized), so no crossing is shown bounded; no bitstream, because nextpnr stops on a failed clock | `runs/pnr-13-bus-and-resets.md` |
-| Size | 61,026 TRELLIS_COMB (72%), 44,455 flip-flops (53%), 152 DP16KD and 143 MULT18X18D after packing, against the 50,600-LUT estimate and 88 multipliers; since abeb4b2 (66,283 and 60,668) the shared rounders saved 3,800 logic cells, the snapshot envelopes and LUT-RAM register files about 3,800, and the accumulator RAMs 12,900 flip-flops for 2,300 logic cells | `flow/pack.sh` at 441e975 (run 10), runs 07 to 10 |
+| clk_solver at 75 MHz | missed: run 15 (ef16600) 55.75 MHz on seed 2, the one seed routed by the landing (seeds 1, 3 and 4 still routing after 2,676, 1,629 and 1,337 router2 iterations when this was written); run 14 (0115f8d) 46.84 and 58.62 MHz on seeds 1 and 4; run 13 (480ec37) 38.93 to 56.79 on four seeds. The merged lane write addresses and solve-shift copies are gone from the worst paths; run 15's worst path is the solver block's copy of the register bus into the breaker logic's map-table write enables (1.92 ns logic, 16.02 ns routing) in the device's most congested area, to be registered inside the breaker logic next | `runs/pnr-15-shift-copies-and-block-resets.md`, `runs/pnr-14-kept-lane-addresses.md` |
+| Other clocks and crossings | run 15 (ef16600) seed 2: clk_sdram 92.33 MHz against 100 (missed, from 70.02 in run 13 on the same seed), clk_eth_tx 125.49 against 125 (met), sclk_tx 126.98, sclk_rx 116.33 and eth_rxc 180.90 (met); no hold violation reported on any routed seed of runs 13 to 15. The present `tools/check_crossings.py` maps all 82 crossings of run 15's netlist and finds each within its bound on seed 2 (and 79 of 79 on run 14's seeds 1 and 4); it fails on `link_up` and `case_running`, which reached their synchronizers through logic and are registered from ca91f2d on, checked in that tree's netlist but not yet routed; no bitstream, because nextpnr stops on a failed clock | `runs/pnr-15-shift-copies-and-block-resets.md`, clocks chapter |
+| Routability | run 13 routed four seeds of four; run 14 (0115f8d) routed seeds 1 and 4 in 906 and 1,060 router2 iterations, and seeds 2 and 3 were stopped unconverged after 2 h 20 min; run 15 (ef16600) routed seed 2 after 1,792 iterations (130 min), and its other seeds had 100 to 1,100 overused wires after 1,300 to 2,700 iterations; the overuse is densest in the solver core's supervisor, scheduler and breaker logic (67 to 75 per thousand cells), so the settings-independent four-seed bar is not shown | `runs/pnr-15-shift-copies-and-block-resets.md`, `runs/pnr-14-kept-lane-addresses.md` |
+| Size | 60,533 TRELLIS_COMB (72%), 45,407 flip-flops (54%), 152 DP16KD and 145 MULT18X18D after packing at ef16600, against the 50,600-LUT estimate and 88 multipliers; LUT4 per unit from synthesis in `runs/unit-sizes.md` | `flow/pack.sh` in run 15, `runs/unit-sizes.md` |
 | Release checks not yet run | a bitstream and a four-seed route that meets timing on the routed design | |
 | Accuracy of the 50 Hz case | with each run deciding its own zeros the 50 Hz reference case misses the 0.5% bar (54.37% at node 85, step 3,372), because pole 1's zero lies within 0.1% of a step of a tick and the fixed and double runs decide it a step apart; with shared zeros 0.362% | `runs/release-checks-03.md` on the working tree on 6ec61b2 |
 | Element-current latency | an element current meets the 50 us bar only if its engine publishes it by step cycle 1,680, which the case compiler does not check; the reference case publishes by cycle 1,451 | analog I/O chapter, Latency budget |

@@ -11,6 +11,7 @@ yosys -l "$out/yosys.log" -q -p "
     proc
     setattr -set keep 1 *reset_local*/t:\$adff
     setattr -set keep 1 *solver_lane*/w:write_addr %ci1 *solver_lane*/t:\$dff %i
+    setattr -set keep 1 *solver_lane*/w:write_data %ci1 *solver_lane*/t:\$dff %i
     setattr -set keep 1 *solver_array*/w:*.shift %ci1 *solver_array*/t:\$dff %i
     setattr -set keep 1 *solver_datapath*/w:port_shift_copy %ci1 *solver_datapath*/t:\$dff %i
     synth_ecp5 -nowidelut -top mirabilite_top -json $out/mirabilite.json

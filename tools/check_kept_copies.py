@@ -29,17 +29,17 @@ def check_resets(top, flops):
     return True
 
 
-def check_lanes(top, flops):
-    copies = copies_named(top, '.lane.write_addr', 'solver_lane.v')
+def check_lanes(top, flops, signal, label):
+    copies = copies_named(top, '.lane.' + signal, 'solver_lane.v')
     if not copies:
-        print('FAIL no lane write address in the netlist')
+        print(f'FAIL no lane {label} in the netlist')
         return False
     counts = {name: sum(f.startswith(name + '_TRELLIS_FF') for f in flops) for name in copies}
     full = max(counts.values())
     merged = [name for name in copies if counts[name] < full]
     for name in merged:
         print(f'FAIL {name} keeps {counts[name]} of {full} flops (merged with another lane)')
-    print(f'lane write addresses: {len(copies) - len(merged)} of {len(copies)} keep all {full} flops')
+    print(f'lane {label}: {len(copies) - len(merged)} of {len(copies)} keep all {full} flops')
     return not merged
 
 
@@ -94,7 +94,8 @@ def main():
         print('FAIL no module mirabilite_top in the netlist')
         return 1
     flops = flop_cells(top)
-    passed = check_resets(top, flops) & check_lanes(top, flops) & check_shifts(top, flops)
+    passed = (check_resets(top, flops) & check_lanes(top, flops, 'write_addr', 'write addresses') &
+              check_lanes(top, flops, 'write_data', 'write data') & check_shifts(top, flops))
     print('kept copies PASS' if passed else 'kept copies FAIL')
     return 0 if passed else 1
 

@@ -17,10 +17,10 @@ Commands as in run 13, seeds 1 to 4 side by side with `HEATMAP=1`.
 
 | Seed | Router2 iterations | State |
 |---|---|---|
-| 1 | 2,676 | routing at 00:13 UTC, 127 overused wires |
+| 1 | 3,042 | routed, router2 187 min |
 | 2 | 1,792 | routed, router2 130 min |
-| 3 | 1,629 | routing at 00:13 UTC, 798 overused wires |
-| 4 | 1,337 | routing at 00:13 UTC, 1,136 overused wires |
+| 3 | 1,795 | routing at 00:34 UTC, 692 overused wires |
+| 4 | 1,539 | routing at 00:34 UTC, 836 overused wires |
 
     seed 2: Info:     iter=1792 wires=1302000 overused=0 overuse=0 archfail=0
     seed 2: Info: Router2 time 7780.21s
@@ -33,14 +33,14 @@ the times are longer than the iterations alone would give.
 
 ## Routed timing
 
-| Clock | Target (MHz) | Run 13 seed 2 | Run 14 seed 1 / 4 | Run 15 seed 2 |
+| Clock | Target (MHz) | Run 13 seed 1 / 2 | Run 14 seed 1 / 4 | Run 15 seed 1 / 2 |
 |---|---|---|---|---|
-| clk_solver | 75 | 38.93 | 46.84 / 58.62 | 55.75 |
-| clk_sdram | 100 | 70.02 | 66.93 / 86.85 | 92.33 |
-| sclk_tx | 100 | 134.43 | 132.21 / 124.50 | 126.98 |
-| clk_eth_tx | 125 | 118.40 | 114.80 / 145.79 | 125.49 |
-| clk_eth_rx | 125 | 184.74 | 157.85 / 154.80 | 180.90 |
-| sclk_rx | 100 | 131.16 | 129.22 / 134.32 | 116.33 |
+| clk_solver | 75 | 56.79 / 38.93 | 46.84 / 58.62 | 56.15 / 55.75 |
+| clk_sdram | 100 | 74.79 / 70.02 | 66.93 / 86.85 | 99.79 / 92.33 |
+| sclk_tx | 100 | 120.96 / 134.43 | 132.21 / 124.50 | 133.07 / 126.98 |
+| clk_eth_tx | 125 | 104.95 / 118.40 | 114.80 / 145.79 | 119.60 / 125.49 |
+| clk_eth_rx | 125 | 173.76 / 184.74 | 157.85 / 154.80 | 160.88 / 180.90 |
+| sclk_rx | 100 | 127.47 / 131.16 | 129.22 / 134.32 | 111.04 / 116.33 |
 
 No hold violation was reported on any routed seed.
 
@@ -52,6 +52,19 @@ fan-out are gone from the worst paths. What is left:
     clk_solver seed 2: fabric.unit[0].bus -> solver.breaker.map_valid CE   1.92 ns logic, 16.02 ns routing
     clk_sdram seed 2:  ctrl.pad_ba -> a register-block write enable          1.92 ns logic,  8.91 ns routing
     clk_eth_tx seed 2: rx_crossing.rd_word -> parser.byte_is_06             1.29 ns logic,  6.68 ns routing (met)
+    clk_solver seed 1: lane[0].write_data -> lane[2].ebr[5] DIA8            0.66 ns logic, 17.15 ns routing
+    clk_sdram seed 1:  bulk_agent.bulk_write -> sdram.core.bulk.address CE  2.52 ns logic,  7.50 ns routing
+    clk_eth_tx seed 1: solver_reset_seen sync -> engine.reply_put_addr LSR  1.44 ns logic,  6.92 ns routing
+
+On seed 1 synthesis has merged the lanes' coefficient write data the way it
+merged their write addresses before run 14: lane 0's flops drive lane 2's
+EBR data inputs across the device (lanes 1 to 11 kept none of their 36
+flops). `flow/synth.sh` now keeps each lane's `write_data` as it keeps
+`write_addr`, and `tools/check_kept_copies.py` checks both: it fails on this
+run's netlist and passes on the next synthesis (12 of 12 lanes keep 36
+flops). That change has not been placed and routed.
+The host link's `solver_reset_seen` synchronizer output still resets the
+engine's reply pointer across the unit, and should take a local copy.
 
 The solver core's register block copy of the bus drives the breaker logic's
 map-table write enables across the core, which sits in the most congested
@@ -71,7 +84,7 @@ two routed seeds.
 ## Crossing check
 
 The check in the run's own tree is the earlier one and fails. The present
-`tools/check_crossings.py` (from 9493705 on) on seed 2's report maps all 82
+`tools/check_crossings.py` (from 9493705 on) on seed 1's and seed 2's reports maps all 82
 crossings on 329 pins and parses 53,127 of 53,127 report nets. Every crossing
 is inside its bound; it fails on two that reach their synchronizer through
 logic, the input link's `link_up` and `case_running`. Both are registered
@@ -83,4 +96,4 @@ host-activity crossing were added to `flow/crossings.txt` after this run.
 
 ## Placement
 
-`runs/pnr-15-placement.png` is seed 2.
+`runs/pnr-15-placement.png` is seed 2, the first to route.

@@ -79,7 +79,7 @@ or working tree and the run record they come from.
 
 | Item | State | Source |
 |---|---|---|
-| clk_solver at 75 MHz | missed: run 15 (ef16600) 56.15 and 55.75 MHz on seeds 1 and 2 (seeds 3 and 4 still routing at the landing); run 14 (0115f8d) 46.84 and 58.62 MHz on seeds 1 and 4; run 13 (480ec37) 38.93 to 56.79 on four seeds. The merged lane write addresses and solve-shift copies are gone from the worst paths; run 15's worst paths are the solver block's copy of the register bus into the breaker logic's map-table write enables (seed 2, 16.02 ns of routing, in the device's most congested area; to be registered inside the breaker logic, not done) and lane 0's coefficient write data into other lanes' EBRs (seed 1, 17.15 ns), merged by synthesis; the lane write data is kept apart and checked from the commit after d734872, not yet placed and routed | `runs/pnr-15-shift-copies-and-block-resets.md`, `runs/pnr-14-kept-lane-addresses.md` |
+| clk_solver at 75 MHz | missed: run 15 (ef16600) 56.15 and 55.75 MHz on seeds 1 and 2 (seeds 3 and 4 still routing at the landing); run 14 (0115f8d) 46.84 and 58.62 MHz on seeds 1 and 4; run 13 (480ec37) 38.93 to 56.79 on four seeds. The merged lane write addresses and solve-shift copies are gone from the worst paths; run 15's worst paths are the solver block's copy of the register bus into the breaker logic's map-table write enables (seed 2, 16.02 ns of routing, in the device's most congested area; to be registered inside the breaker logic, not done) and lane 0's coefficient write data into other lanes' EBRs (seed 1, 17.15 ns), merged by synthesis; the lane write data is kept apart and checked from 02702b6 on, not yet placed and routed | `runs/pnr-15-shift-copies-and-block-resets.md`, `runs/pnr-14-kept-lane-addresses.md` |
 | Other clocks and crossings | run 15 (ef16600) seeds 1 and 2: clk_sdram 99.79 and 92.33 MHz against 100 (missed, from 74.79 and 70.02 in run 13), clk_eth_tx 119.60 and 125.49 against 125 (missed on seed 1, met on seed 2), sclk_tx 133.07/126.98, sclk_rx 111.04/116.33 and eth_rxc 160.88/180.90 (met); no hold violation reported on any routed seed of runs 13 to 15. The present `tools/check_crossings.py` maps all 82 crossings of run 15's netlist and finds each within its bound on seeds 1 and 2 (and 79 of 79 on run 14's seeds 1 and 4); it fails on `link_up` and `case_running`, which reached their synchronizers through logic and are registered from ca91f2d on, checked in that tree's netlist but not yet routed; no bitstream, because nextpnr stops on a failed clock | `runs/pnr-15-shift-copies-and-block-resets.md`, clocks chapter |
 | Routability | run 13 routed four seeds of four; run 14 (0115f8d) routed seeds 1 and 4 in 906 and 1,060 router2 iterations, and seeds 2 and 3 were stopped unconverged after 2 h 20 min; run 15 (ef16600) routed seeds 2 and 1 after 1,792 and 3,042 iterations (130 and 187 min), and seeds 3 and 4 still had about 700 and 800 overused wires after 1,800 and 1,500 iterations at the landing; the overuse is densest in the solver core's supervisor, scheduler and breaker logic (67 to 75 per thousand cells), so the settings-independent four-seed bar is not shown | `runs/pnr-15-shift-copies-and-block-resets.md`, `runs/pnr-14-kept-lane-addresses.md` |
 | Size | 60,533 TRELLIS_COMB (72%), 45,407 flip-flops (54%), 152 DP16KD and 145 MULT18X18D after packing at ef16600, against the 50,600-LUT estimate and 88 multipliers; LUT4 per unit from synthesis in `runs/unit-sizes.md` | `flow/pack.sh` in run 15, `runs/unit-sizes.md` |

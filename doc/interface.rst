@@ -191,7 +191,9 @@ set for any of them.
      - ``reg_ack`` at the sequencer for a block with no unit, read data 0
 
 The fabric adds 5 cycles to every access of a unit and 1 to an access of an
-unused block. The sequencer takes an acknowledge up to cycle 255
+unused block. Inside the solver core the scheduler, the supervisor and the
+breaker logic decode a registered copy of the bus of their own, which is
+included in their L of 2. Their direct decode answered in 2 cycles. The sequencer takes an acknowledge up to cycle 255
 (``ACK_TIMEOUT``) and otherwise ends the request with no ack. The table
 gives each access's acknowledge with the direct decode used before and with
 the pipeline.
@@ -205,7 +207,22 @@ the pipeline.
      - L
      - Direct
      - Pipelined
-   * - 0x0, 0x1, 0x3
+   * - 0x0
+     - every register
+     - 2
+     - 2
+     - 8
+   * - 0x1
+     - words 0x000 to 0x002 (digital I/O)
+     - 1
+     - 2
+     - 7
+   * - 0x1
+     - every other word (breaker logic)
+     - 2
+     - 2
+     - 8
+   * - 0x3
      - every register
      - 1
      - 2

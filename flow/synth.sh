@@ -14,6 +14,7 @@ yosys -l "$out/yosys.log" -q -p "
     setattr -set keep 1 *solver_lane*/w:write_data %ci1 *solver_lane*/t:\$dff %i
     setattr -set keep 1 *solver_array*/w:*.shift %ci1 *solver_array*/t:\$dff %i
     setattr -set keep 1 *solver_datapath*/w:port_shift_copy %ci1 *solver_datapath*/t:\$dff %i
+    setattr -set keep 1 *solver_core*/w:*_bus %ci1 *solver_core*/t:\$dff %i
     synth_ecp5 -nowidelut -top mirabilite_top -json $out/mirabilite.json
     tee -o $out/utilization.txt stat"
 

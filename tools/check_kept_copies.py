@@ -43,18 +43,41 @@ def check_lanes(top, flops, signal, label):
     return not merged
 
 
-def check_shifts(top, flops):
-    # Every copy must be driven by six flops that no other copy shares. A
-    # merged copy keeps its net name as an alias of the surviving one.
+def check_owned(flops, copies_by_kind, width, label):
+    # Every copy must be driven by flops that no other copy shares. A merged
+    # copy keeps its net name as an alias of the surviving one.
     driver = {}
     for name, cell in flops.items():
         for bit in cell['connections'].get('Q', []):
             driver[bit] = name
+    owner = {}
+    passed = True
+    for kind, copies in copies_by_kind:
+        own = 0
+        for name, bits in copies:
+            cells = [driver.get(bit) for bit in bits]
+            shared = sorted({owner[cell] for cell in cells if cell in owner})
+            if len(bits) != width or None in cells or len(set(cells)) != width:
+                print(f'FAIL {name} is not driven by {width} flops of its own')
+                passed = False
+            elif shared:
+                print(f'FAIL {name} shares its flops with {", ".join(shared)}')
+                passed = False
+            else:
+                own += 1
+            for cell in cells:
+                if cell is not None:
+                    owner.setdefault(cell, name)
+        print(f'{kind} {label}: {own} of {len(copies)} keep {width} flops of their own')
+    return passed
+
+
+def check_shifts(top, flops):
     kinds = [('group', re.compile(r'\.array\.group\[(\d+)\]\.shift$')),
              ('pair', re.compile(r'\.array\.pair\[(\d+)\]\.shift$')),
              ('port', re.compile(r'\.datapath\.port_shift_copy$'))]
-    owner = {}
     passed = True
+    found = []
     for kind, pattern in kinds:
         copies = sorted(name for name in top['netnames'] if pattern.search(name))
         if not copies:
@@ -65,24 +88,22 @@ def check_shifts(top, flops):
         if numbers != list(range(len(numbers))):
             print(f'FAIL {kind} shift copies {numbers} are not numbered from 0 without a gap')
             passed = False
-        own = 0
-        for name in copies:
-            bits = top['netnames'][name]['bits']
-            cells = [driver.get(bit) for bit in bits]
-            shared = sorted({owner[cell] for cell in cells if cell in owner})
-            if len(bits) != 6 or None in cells or len(set(cells)) != 6:
-                print(f'FAIL {name} is not driven by six flops of its own')
-                passed = False
-            elif shared:
-                print(f'FAIL {name} shares its flops with {", ".join(shared)}')
-                passed = False
-            else:
-                own += 1
-            for cell in cells:
-                if cell is not None:
-                    owner.setdefault(cell, name)
-        print(f'{kind} shift copies: {own} of {len(copies)} keep six flops of their own')
-    return passed
+        found.append((kind, [(name, top['netnames'][name]['bits']) for name in copies]))
+    return check_owned(flops, found, 6, 'shift copies') and passed
+
+
+def check_buses(top, flops):
+    found = []
+    passed = True
+    for block in ('sched', 'supervisor', 'breaker'):
+        pattern = re.compile(r'(^|\.)solver\.' + block + r'_bus$')
+        copies = sorted(name for name in top['netnames'] if pattern.search(name))
+        if len(copies) != 1:
+            print(f'FAIL {len(copies)} nets named solver.{block}_bus in the netlist, expected 1')
+            passed = False
+            continue
+        found.append((block, [(copies[0], top['netnames'][copies[0]]['bits'])]))
+    return check_owned(flops, found, 50, 'bus copy') and passed
 
 
 def main():
@@ -95,7 +116,8 @@ def main():
         return 1
     flops = flop_cells(top)
     passed = (check_resets(top, flops) & check_lanes(top, flops, 'write_addr', 'write addresses') &
-              check_lanes(top, flops, 'write_data', 'write data') & check_shifts(top, flops))
+              check_lanes(top, flops, 'write_data', 'write data') & check_shifts(top, flops) &
+              check_buses(top, flops))
     print('kept copies PASS' if passed else 'kept copies FAIL')
     return 0 if passed else 1
 

@@ -470,7 +470,8 @@ The bulk port serves the Ethernet unit on ``clk_sdram``. A transfer moves 1 to
      - held until ``bulk_ack`` or ``bulk_refuse``
    * - ``bulk_ack``, ``bulk_refuse``
      - out
-     - one cycle, the transfer is taken or refused
+     - one cycle, the transfer is taken or refused, two cycles after
+       ``bulk_req`` is first seen with ``bulk_ready`` high
    * - ``bulk_wr_data[15:0]``, ``bulk_wr_take``
      - in, out
      - first-word fall-through, with the next word present in the cycle
@@ -484,15 +485,18 @@ The bulk port serves the Ethernet unit on ``clk_sdram``. A transfer moves 1 to
 
 A request is refused when ``bulk_len`` is 0 or above 512, when it runs past
 the top of SDRAM, or when it writes below word 0x400000 (the library) while
-``case_running`` is high. A write is in SDRAM order with every later access
+``case_running`` is high. The checks are registered, so a request is decided
+from its fields and ``case_running`` a cycle before. A write is in SDRAM order with every later access
 once ``bulk_done`` has been seen.
 
 Registers
 ---------
 
 Block 0xB is on the solver register bus, block 0xC on the register bus of the
-SDRAM domain. Both take a request on the rising edge of ``reg_req`` and
-acknowledge in the next cycle. Unlisted addresses of the block read 0.
+SDRAM domain. Both take a request on the rising edge of ``reg_req``. Block 0xB
+acknowledges in the next cycle. Block 0xC registers the bus once at the
+subsystem's edge and acknowledges two cycles after the request, and a request
+in the last cycle of its reset is not taken. Unlisted addresses of the block read 0.
 
 .. list-table:: Block 0xB (capture, ``clk_solver``)
    :header-rows: 1

@@ -1165,8 +1165,11 @@ The contract's buses are not repeated here. ``solver_core`` adds these ports.
      - in
      - ``clk_solver`` reset
 
-A register request is taken in the cycle ``reg_req`` is high, and the block
-that owns the address answers with ``reg_ack`` one cycle later. The core's
+A register request is taken in the cycle ``reg_req`` is high. The digital
+I/O and the datapath answer with ``reg_ack`` one cycle later. The scheduler,
+the supervisor and the breaker logic answer two cycles later, because each
+takes a registered copy of the bus to keep the bus's routes out of its decode.
+A request in the last cycle of a block's reset is not taken. The core's
 ``reg_ack`` and ``reg_rdata`` are the OR of its blocks (0x0, 0x1, 0x3), and
 an address in block 0x0 or 0x1 that no register uses is acknowledged with 0.
 

@@ -187,9 +187,18 @@ module eth_engine #(
     reg  [8:0]  count;
     reg         domain;
     reg         domain_reset;       // port_reset of the domain, one cycle on
+    reg  [1:0]  port_reset_local;
     reg         domain_open;        // session_open of the domain, one cycle on
     reg  [7:0]  status;
     reg         is_open, is_read, is_write, is_bulk_open;
+
+    // PEER RESET COPY
+    // The synchronized peer resets come from eth_host_link, across the unit,
+    // and gate several enables here. A local copy keeps that route between
+    // two flops. The cycle it adds is within the synchronizer's own
+    // uncertainty of a cycle.
+    always @(posedge clk)
+        port_reset_local <= port_reset;
 
     // FIELD DECODE
     // The fetched word is decoded as its high half arrives from rx_data, so
@@ -506,7 +515,7 @@ module eth_engine #(
             local_last      <= reply_index[1:0] == ((kind == KIND_REG) ? 2'd3 : 2'd2);
             status_ok       <= status == ST_OK;
             status_opened   <= status == ST_OK || status == ST_RESTARTED;
-            domain_reset    <= port_reset[domain];
+            domain_reset    <= port_reset_local[domain];
             domain_open     <= session_open[domain];
             request_ok      <= (((is_open || is_bulk_open) && short_ok) ||
                                 (((is_read && short_ok) || (is_write && write_length_ok)) &&
@@ -737,7 +746,7 @@ module eth_engine #(
                 if (!bulk_request_ok) begin
                     status <= ST_BAD_REQUEST;
                     state  <= E_LOCAL;
-                end else if (port_reset[1]) begin
+                end else if (port_reset_local[1]) begin
                     status <= ST_PORT_RESET;
                     state  <= E_LOCAL;
                 end else begin
@@ -791,7 +800,7 @@ module eth_engine #(
             // carries another command number. It is ignored together with the
             // read data ahead of it, which the executor always sends first.
             state[B_BULK_WAIT]: begin
-                if (port_reset[1]) begin
+                if (port_reset_local[1]) begin
                     status <= ST_PORT_RESET;
                     state  <= E_LOCAL;
                 end else if (wait_over)
@@ -950,7 +959,7 @@ module eth_engine #(
             endcase
 
         state[B_BULK_WAIT]:
-            if (!port_reset[1] && !wait_over && result_data) begin
+            if (!port_reset_local[1] && !wait_over && result_data) begin
                 bulk_put_addr <= 10'd27 + bulk_index;
                 bulk_put_data <= result_value;
             end

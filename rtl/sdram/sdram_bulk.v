@@ -45,11 +45,18 @@ module sdram_bulk #(
     assign bulk_ready = ctrl_ready && !active;
 
     // CHECKS
+    // A request's fields are held with bulk_req, so the checks are registered
+    // and the request is decided in its second cycle. This keeps the adder and
+    // comparators off the enables of the address and counters.
     wire [24:0] end_address  = {1'b0, bulk_addr} + {15'd0, bulk_len};
     wire        bad_length   = (bulk_len == 10'd0) || (bulk_len > 10'd512);
     wire        past_top     = end_address > 25'h1000000;
     wire        hits_library = bulk_write && case_running && (bulk_addr < LIBRARY_END);
-    wire        refuse       = bad_length || past_top || hits_library;
+    reg         refuse;
+    reg         request_seen;
+
+    always @(posedge clk)
+        refuse <= bad_length || past_top || hits_library;
 
     // PIECES
     // A piece never crosses a 32-word record boundary, so a whole capture record
@@ -78,7 +85,9 @@ module sdram_bulk #(
             taken         <= 1'b0;
             arb_addr      <= 24'd0;
             arb_len       <= 7'd0;
+            request_seen  <= 1'b0;
         end else begin
+            request_seen <= bulk_req && bulk_ready && !bulk_ack && !bulk_refuse;
             arb_valid   <= active && (issue_left != 10'd0) && !arb_take && !taken;
             taken       <= arb_take;
             arb_addr    <= address;
@@ -87,7 +96,7 @@ module sdram_bulk #(
             bulk_refuse <= 1'b0;
             bulk_done   <= 1'b0;
 
-            if (bulk_req && bulk_ready && !bulk_ack && !bulk_refuse) begin
+            if (bulk_req && bulk_ready && request_seen && !bulk_ack && !bulk_refuse) begin
                 if (refuse) begin
                     bulk_refuse   <= 1'b1;
                     refused_count <= refused_count + 16'd1;

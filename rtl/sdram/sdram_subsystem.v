@@ -197,6 +197,26 @@ module sdram_subsystem #(
         .rd_clk(clk_sdram), .rd_rst(rst_capture_crossing), .rd_en(cap_rd_en), .rd_data(cap_rd_data),
         .rd_empty(cap_rd_empty));
 
+    // REGISTER BUS STAGE
+    // The domain's sequencer sits in the host link, across the device from
+    // the SDRAM side, so the bus is registered once here before any decode.
+    // A request in the last cycle of the registers' reset is not taken.
+    reg        bus_req, bus_write;
+    reg [15:0] bus_addr;
+    reg [31:0] bus_wdata;
+
+    always @(posedge clk_sdram or posedge rst_registers)
+        if (rst_registers)
+            bus_req <= 1'b0;
+        else
+            bus_req <= reg_req;
+
+    always @(posedge clk_sdram) begin
+        bus_write <= reg_write;
+        bus_addr  <= reg_addr;
+        bus_wdata <= reg_wdata;
+    end
+
     // LOAD REFUSAL
     // Each error word of the loader carries the cause, slot and pole set of a
     // load that the SDRAM side refused. The core answers 0xC009 with 0, and
@@ -217,9 +237,9 @@ module sdram_subsystem #(
         end else begin
             if (refusal_word)
                 refusal <= {13'd0, load_wr_data[18:16], 4'd0, load_wr_data[3:0], 2'd0, load_wr_data[9:4]};
-            request_seen <= reg_req;
-            if (reg_req && !request_seen)
-                refusal_asked <= reg_addr == 16'hC009;
+            request_seen <= bus_req;
+            if (bus_req && !request_seen)
+                refusal_asked <= bus_addr == 16'hC009;
         end
 
     assign reg_rdata = core_rdata | (refusal_asked ? refusal : 32'd0);
@@ -237,7 +257,7 @@ module sdram_subsystem #(
         .bulk_len(bulk_len), .bulk_ack(bulk_ack), .bulk_refuse(bulk_refuse),
         .bulk_wr_data(bulk_wr_data), .bulk_wr_take(bulk_wr_take),
         .bulk_rd_valid(bulk_rd_valid), .bulk_rd_data(bulk_rd_data), .bulk_done(bulk_done),
-        .reg_req(reg_req), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
+        .reg_req(bus_req), .reg_write(bus_write), .reg_addr(bus_addr), .reg_wdata(bus_wdata),
         .reg_rdata(core_rdata), .reg_ack(reg_ack),
         .library_valid(library_valid_sdram));
 

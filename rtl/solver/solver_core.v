@@ -105,6 +105,20 @@ module solver_core #(
         .q  (pps_sync)
     );
 
+    // BUS COPIES
+    // The scheduler, supervisor and breaker logic sit in the most congested
+    // part of the core, so each decodes its own registered copy of the bus
+    // and answers a cycle later. flow/synth.sh keeps the copies apart. The
+    // breaker's copy takes the write after the shift refusal below, so both
+    // see the same RUN.
+    reg [49:0] sched_bus, supervisor_bus, breaker_bus;   // request, write, address, data
+    wire       unit_write;
+    always @(posedge clk) begin
+        sched_bus      <= {reg_req && !rst_sched, reg_write, reg_addr, reg_wdata};
+        supervisor_bus <= {reg_req && !rst_supervisor, reg_write, reg_addr, reg_wdata};
+        breaker_bus    <= {reg_req && !rst_breaker, unit_write, reg_addr, reg_wdata};
+    end
+
     // SCHEDULER
     wire        sched_ack, overrun, run;
     wire        initial_wait, wait_next;
@@ -120,10 +134,10 @@ module solver_core #(
         .pps_sync     (pps_sync),
         .engine_done  (engine_done),
         .wait_next    (wait_next),
-        .reg_req      (reg_req),
-        .reg_write    (reg_write),
-        .reg_addr     (reg_addr),
-        .reg_wdata    (reg_wdata),
+        .reg_req      (sched_bus[49]),
+        .reg_write    (sched_bus[48]),
+        .reg_addr     (sched_bus[47:32]),
+        .reg_wdata    (sched_bus[31:0]),
         .reg_ack      (sched_ack),
         .reg_rdata    (sched_rdata),
         .run          (run),
@@ -148,7 +162,7 @@ module solver_core #(
     wire       solve_shift_hit = reg_req && reg_write && reg_addr == 16'h3000;
     wire       port_shift_hit  = reg_req && reg_write && reg_addr == 16'h1003;
     wire       shift_refused   = run && (solve_shift_hit || port_shift_hit);
-    wire       unit_write      = reg_write && !shift_refused;
+    assign     unit_write      = reg_write && !shift_refused;
     reg  [1:0] refused;
     reg  [1:0] refused_rdata;
     always @(posedge clk) begin
@@ -214,10 +228,10 @@ module solver_core #(
         .initial_wait  (initial_wait),
         .wait_next     (wait_next),
         .config_fault  (config_fault),
-        .reg_req       (reg_req),
-        .reg_write     (unit_write),
-        .reg_addr      (reg_addr),
-        .reg_wdata     (reg_wdata),
+        .reg_req       (breaker_bus[49]),
+        .reg_write     (breaker_bus[48]),
+        .reg_addr      (breaker_bus[47:32]),
+        .reg_wdata     (breaker_bus[31:0]),
         .reg_ack       (breaker_ack),
         .reg_rdata     (breaker_rdata)
     );
@@ -292,10 +306,10 @@ module solver_core #(
         .overrun      (overrun),
         .config_fault (config_fault || load_error),
         .initial_wait (initial_wait),
-        .reg_req      (reg_req),
-        .reg_write    (reg_write),
-        .reg_addr     (reg_addr),
-        .reg_wdata    (reg_wdata),
+        .reg_req      (supervisor_bus[49]),
+        .reg_write    (supervisor_bus[48]),
+        .reg_addr     (supervisor_bus[47:32]),
+        .reg_wdata    (supervisor_bus[31:0]),
         .reg_ack      (supervisor_ack),
         .reg_rdata    (supervisor_rdata),
         .fault_latched(fault_latched),

@@ -735,6 +735,7 @@ module tb_sdram_subsystem;
         bulk_req = 1'b1; bulk_write = 1'b1; bulk_addr = 24'h200000; bulk_len = 10'd8;
         @(negedge clk_sdram);
         reg_req = 1'b0;
+        @(negedge clk_sdram);
         if (!reg_ack || reg_rdata[1:0] != 2'b00) fail("status after the SDRAM reset not ready and invalid");
         if (bulk_ack || bulk_ready) fail("bulk port took a transfer during initialization");
         wait (bulk_ack || bulk_refuse);

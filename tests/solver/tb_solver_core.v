@@ -652,7 +652,7 @@ module tb_solver_core;
         reg_req <= 1'b1; reg_write <= 1'b0; reg_addr <= 16'h0011;
         @(posedge clk);
         reg_req <= 1'b0;
-        @(posedge clk);
+        repeat (2) @(posedge clk);
         check(reg_ack && reg_rdata[31] && reg_rdata[8], "first access after reset");
         register_read(16'h0002);
         check(read_value == 32'd0, "CONTROL not cleared by reset");

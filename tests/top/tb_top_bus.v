@@ -633,9 +633,9 @@ module tb_top_bus;
         @(negedge dut.rst_fabric);
         #1000;
         direct_request(1'b0, 16'h0000, 32'd0);
-        check(direct_acked && direct_latency == 7 && direct_rdata == id_value,
-              "F5 access in the first cycle after the fabric's reset copy falls is served in 7 cycles",
-              "not acknowledged in cycle 7 with the ID word");
+        check(direct_acked && direct_latency == 8 && direct_rdata == id_value,
+              "F5 access in the first cycle after the fabric's reset copy falls is served in 8 cycles",
+              "not acknowledged in cycle 8 with the ID word");
 
         // F2: the tables after those solver-domain resets.
         repeat (300) @(posedge dut.clk_solver);

@@ -156,7 +156,11 @@ Domain           Units with their own copy
 
 Every copy is taken from the domain reset itself and never from another
 copy, so every unit of a domain leaves reset on the same edge, the second
-after the domain reset falls. The input link is released by its own
+after the domain reset falls. The one exception is the breaker logic's
+decision state machine, which folds its reset into its enables and takes a
+registered copy of the breaker logic's copy, so it leaves reset one edge
+later. No register request can reach it before then. The input link is
+released by its own
 ``reset_sync`` on the card clock, as before. The reset control block and the
 PHY reset see only power-up and PLL lock, through synchronizers of their own
 that serve one unit each, and take no copy.

@@ -404,16 +404,24 @@ module solver_breaker #(
             parted_count = parted_count + {4'd0, parted_now[u] && next_pattern[u]};
     end
 
+    // DECISION RESET
+    // The decision logic spreads over much of the core and folds its reset
+    // into its enables, so it takes a registered copy of its own, released a
+    // cycle after the tables. No request reaches it in that cycle.
+    reg rst_decide;
+    always @(posedge clk)
+        rst_decide <= rst;
+
     always @(posedge clk) begin
         load_req     <= 1'b0;
         load_abort   <= 1'b0;
         config_fault <= 1'b0;
-        if (rst) begin
+        if (rst_decide) begin
             conduct_on  <= 32'd0;
             event_count <= 16'd0;
             active_number <= 6'd0;
         end
-        if (rst || end_request) begin
+        if (rst_decide || end_request) begin
             state         <= IDLE;
             case_started  <= 1'b0;
             case_loading  <= 1'b0;
@@ -435,7 +443,7 @@ module solver_breaker #(
             search_go     <= 1'b0;
             compare_go    <= 1'b0;
             event_pointer <= 5'd0;
-            load_abort    <= !rst && tag_valid;
+            load_abort    <= !rst_decide && tag_valid;
             for (k = 0; k < 16; k = k + 1) begin
                 contact[k] <= OPEN;
                 command[k] <= NONE;
@@ -710,7 +718,7 @@ module solver_breaker #(
     // Every flag of a step rises in one cycle, nine cycles after pole_valid,
     // and falls with the next tick.
     always @(posedge clk) begin
-        if (rst || end_request || start_request || !run || step_tick) begin
+        if (rst_decide || end_request || start_request || !run || step_tick) begin
             pole_zero  <= 32'd0;
             tail_start <= 6'd0;
         end else if (zero_publish) begin

@@ -89,7 +89,7 @@ tb-separate-trips:
 	TB_BUILD=$(BUILD)/tb-separate-trips tb/run.sh separate_trips
 
 tb-din:
-	TB_BUILD=$(BUILD)/tb-din python3 tools/known_misses.py tests/known_misses/tb_din.txt -- tb/run.sh din
+	TB_BUILD=$(BUILD)/tb-din python3 tools/known_misses.py tests/known_misses/tb_din.txt -- tb/run.sh din din_clearing
 
 tb-pins:
 	TB_BUILD=$(BUILD)/tb-pins python3 tools/known_misses.py tests/known_misses/tb_pins.txt -- tb/run.sh latency loss

@@ -433,6 +433,15 @@ Contention
      - The load is cut and asked for again once ``RUN`` is set. The steps stay
        at 0, and case step 0 is still the tick of the first flip.
      - solver chapter, "Breaker model", "Case start"
+   * - An input line enabled in the trip or close fields of two breakers
+     - Both breakers weigh the command in the decision that takes the edge,
+       each by its own rules, so one can take it while the other refuses it.
+       Breakers with equal operating times move in the same step.
+     - solver chapter, "Digital lines"
+   * - An input edge while a case waits for its initial state
+     - The edge stays latched and is taken by the decision for step 1, made
+       in case step 0. The contacts move the operating time after step 1.
+     - solver chapter, "Digital lines" and "Case start"
    * - Two breakers parting within one load time
      - One state with both breakers open is loaded, and every pole still
        carrying current is held by compensation until its own zero.

@@ -808,7 +808,8 @@ every step of the wait:
   current and raise no overrun, and the scheduler counts no overrun at the
   tick that ends the step;
 * the decision only looks up the initial pattern, asks for its load and
-  flips it in;
+  flips it in, and leaves the input edges latched for the decision for step
+  1;
 * every tick repeats step 0 at cycle 0, which the demodulator takes as a jump,
   so every window is short and the device-under-test injections are zero;
 * the solve runs on the bank that was active at ``START``, and its V bus is
@@ -1011,12 +1012,29 @@ Digital lines
 
 The 32 inputs pass a two-flop synchronizer and are sampled every
 ``DEBOUNCE`` microseconds. An input takes a new level at the fourth
-consecutive sample that differs from its present level. The decision takes
-its commands from the rising edges of these levels between two decisions.
-Each edge is latched per line in the cycle it comes, and the decision takes
-the latch as it enters its breaker walk. An edge during the walk goes to the
-next decision, and a pulse that rises and falls between two decisions still
-gives its command.
+consecutive sample that differs from its present level. ``DEBOUNCE`` is
+therefore a sample period and not the filter time. A pulse shorter than three
+periods never moves the level, and one longer than four always does, so at
+the reset value of 250 a pulse under 750 µs is ignored and one over 1,000 µs is
+taken.
+
+The decision takes its commands from the rising edges of these levels
+between two decisions. Each edge is latched per line in the cycle it comes,
+and the decision takes the latch as it enters its breaker walk. An edge
+during the walk goes to the next decision, and a pulse that rises and falls
+between two decisions still gives its command.
+
+A line can be enabled in the trip or close fields of several breakers. Every
+breaker of the walk whose enabled field names the line sees the same latched
+edge, so each of them weighs the command in that one decision by its own
+rules (Decision). Breakers with equal operating times then move in the same
+step.
+
+The decisions of the wait for the initial state take no latch (Case start).
+An edge that comes between ``START`` and the flip tick therefore stays
+latched and is taken by the decision for step 1, which is made in case step
+0. An edge before ``START`` is latched in the same way and is also taken for
+step 1, unless a reset or ``END`` clears the latch first.
 
 The 32 outputs are ``DOUT`` from block 0x1, registered once, and all of them
 are 0 while ``outputs_safe`` is asserted.

@@ -20,7 +20,7 @@ Running it
     tb/run.sh separate_trips     # full length, BK2's trip in its own entry
     tb/run.sh fault_50hz         # the fault scenario on the 50 Hz case
     tb/run.sh latency loss       # full-length measurements at the pins, outside CI
-    tb/run.sh din                # digital inputs and outputs, outside CI (make tb-din)
+    tb/run.sh din din_clearing   # digital inputs and outputs, outside CI (make tb-din)
     make tb-breakers             # breaker operations and case restarts, outside CI
 
 The script builds the model library, compiles the case that each scenario
@@ -511,36 +511,48 @@ length on the scheduler alone (solver core chapter, Verification).
 Digital lines
 -------------
 
-The ``din`` scenario (``make tb-din``, outside CI) trips and closes a breaker
-through the isolated inputs and checks the debounce, the commands and the
-outputs at the pins. Its case, ``tests/cases/din``, is the reference network
-with BK1 opening and closing in 1.25 ms (50 steps) and BK2 opening in 1.25 ms.
-The compiler does not see the inputs. The case's schedule therefore holds one
+Two scenarios drive the isolated inputs, both outside CI and both run by
+``make tb-din``. ``din`` trips and closes a breaker through its inputs and
+checks the debounce, the commands and the outputs at the pins. ``din_clearing``
+closes the fault breaker with an edge in the wait for the initial state and
+clears the fault with one input line that trips both line breakers.
+
+The case of ``din``, ``tests/cases/din``, is the reference network with BK1
+opening and closing in 1.25 ms (50 steps) and BK2 opening in 1.25 ms. The
+compiler does not see the inputs. The case's schedule therefore holds one
 BK2 trip at 140 ms, past the run, and an extra ``scenarios`` entry with a BK1
 trip and close gives the BK1-open slot and the pole sets of both moves.
+``tests/cases/din_clearing`` is the same network with FLT closing and BK1 and
+BK2 opening in 1.25 ms, and its extra entry closes FLT and then opens BK1 and
+BK2 together.
 
 The compiled list writes each ``BREAKER`` word 0 with its closed and present
-bits only. ``din-setup`` has the host write ``DEBOUNCE``, read it back and
-write word 0 of every breaker named by a ``din-map`` or ``din-name`` line,
+bits only. ``din-setup`` has the host read ``DEBOUNCE`` (it must read 250 when
+nothing has written it since the solver-domain reset), write it, read it back
+and write word 0 of every breaker named by a ``din-map`` or ``din-name`` line,
 keeping the list's two top bits, all before ``START``. ``din-step c x`` drives
 the pins to ``x`` half a cycle after cycle ``c`` counted from the first tick
 after its ``at`` time, so the lines of one sequence keep their timing against
-the step.
+the step. ``din-wait`` counts from the first tick after ``START`` instead, and
+``din-pulse`` raises one line at its ``at`` time, which needs no tick.
 
 The harness follows the debounced levels (``din_level`` of ``solver_dio``)
-and the pins. For the model it turns every rising level on an enabled line
-into a command of the breaker that names the line, by the rule of the solver
-core chapter (Digital lines, Decision): a level that rises before cycle 1,600
-of step ``n`` is taken by the decision for step ``n + 1``, and one that rises
-after cycle 1,775 by the decision for ``n + 2``. The chapter does not say
-which decision takes a level that rises inside a decision, so such an edge
-fails the debounce check and a scenario must avoid it. An edge in the wait
-for the initial state is taken for step 1. The model takes these commands
-through ``input_command(step, breaker, close)`` and weighs each of them at
-that step after the contacts have moved, as the decision does: a trip only on
-closed contacts, a close only with every pole open, and neither while a
-command for the breaker is pending. A refused command is logged as ignored.
-``tests/model/test_input.cpp`` checks these rules on a one-breaker case.
+and the pins, and takes the sample period from the ``DEBOUNCE`` writes that
+reach the solver core (250 µs after a solver-domain reset). For the model it
+turns every rising level on an enabled line into a command of each breaker
+that enables the line, by the rules of the solver core chapter (Digital
+lines, Decision): a level that rises before cycle 1,600 of step ``n`` is
+taken by the decision for step ``n + 1``, and one that rises after cycle
+1,775 by the decision for ``n + 2``. An edge in the wait for the initial
+state is taken for step 1. The chapter does not say which decision takes a
+level that rises inside a decision, so such an edge fails the debounce check
+and a scenario must avoid it. A level that rises before ``START`` gives no
+command. The model takes these commands through ``input_command(step,
+breaker, close)`` and weighs each of them at that step after the contacts
+have moved, as the decision does: a trip only on closed contacts, a close
+only with every pole open, and neither while a command for the breaker is
+pending. A refused command is logged as ignored. ``tests/model/test_input.cpp``
+checks these rules on a one-breaker case.
 
 The host's ``dout-status`` drives the outputs as a host would with breaker
 status and trip contacts: bit ``B`` while breaker ``B``'s contacts are closed
@@ -548,12 +560,17 @@ and bit ``16 + B`` while a present breaker's are not. The outputs are ``DOUT``
 and nothing else (solver core chapter, Digital lines), so their status lags
 the breaker by the host's round trip.
 
-.. list-table::
+.. list-table:: ``din``
    :header-rows: 1
    :widths: 14 86
 
    * - Time (µs)
      - Action
+   * - 200
+     - lines 8 to 11 (named by no breaker) high for 249, 251, 749 and
+       1,001 µs with ``DEBOUNCE`` at its reset value: the first three stay
+       under three sample periods and are ignored, the last is over four and
+       is taken
    * - 4,500
      - a heartbeat loss case, outputs safe and re-armed with ``DOUT`` 0xA55A
    * - 4,700
@@ -590,36 +607,105 @@ the breaker by the host's round trip.
    * - 18,850
      - solver-domain reset, which ends the comparison after step 592
 
-On the working tree on 9d8dfdf the scenario passes 37 of 38 checks, with
-19.1 ms simulated in 128 s, about three minutes with the build. Every node voltage, injection and
-output code equals the model in 592 steps, through the trip, the three zeros,
-the close and the flip back. The harness derived 6 input commands, of which
-the model refused 3 (the second trip, the close during the pending trip and
-the close while arcing), and ``breaker_state`` equals the model in every
-step. The levels changed 16 times, each within the window, and 10 ``DIN`` and
-10 ``CONTACTS`` reads matched. The pins carried 0, 0x1 (a protocol case),
-0xA55A, 0x40003 and 0x50002, and were 0 after every cycle with
-``outputs_safe``.
+In ``din_clearing`` line 3 is FLT's close line and line 4 is the trip line
+of both BK1 and BK2, with ``DEBOUNCE`` at 2 µs. Its ``protocol din_clearing``
+lines expect FLT's make to load slot 2 at step 51, which holds only if the
+edge of the wait is taken for step 1, the both-open slot 4 to be asked for by
+the decision for step 90 and flipped in at 140 with six poles held, and
+neither one-breaker slot (3 and 5) ever to be asked for.
 
-The failing check is "load requests against the model", a listed miss. The
-pulse of step 583 makes the model ask for slot 2 at the decision for step 584,
-and the design takes no command. ``solver_breaker`` compares the level at the
-decision with ``din_last``, the level at the decision before, so a level that
-rises and falls between two decisions is lost. The chapter takes commands
-from the rising edges between two decisions. The same comparison also drops
-an edge that comes while the decision walks the breakers, for every breaker
-already walked, because ``din_last`` is taken after the last breaker. The
-solver-domain reset ends the comparison before the model's BK1 would part, so
-the other model checks are not touched by this miss.
+.. list-table:: ``din_clearing``
+   :header-rows: 1
+   :widths: 14 86
 
-A copy of the RTL with four faults fails the check that each touches: the
-level taken at the third differing sample (debounce), ``DIN`` reading the
-synchronizer instead of the levels (registers, in the chatter), ``dout`` not
-forced to 0 by ``outputs_safe`` (digital outputs) and a trip taken again while
-one is pending (breaker status and the model checks). A copy of the harness
-that hands the model every command one step late fails the breaker status,
-the load requests and the model checks from the first trip on
-(``runs/release-checks-04.md``).
+   * - Time (µs)
+     - Action
+   * - 0
+     - the short scenario's host steps with the stop and run in the first
+       load, and line 3 high for 40 µs from 120 µs after the first tick of
+       the wait, which rises in the wait and is taken for step 1; FLT makes
+       at step 51 and its slot flips in at step 73
+   * - 5,600
+     - ``dout-status``
+   * - 6,300
+     - line 4 high for 26 µs in step 89, taken by both line breakers for
+       step 90, then again 26 µs later, which both pending trips ignore
+   * - 6,500, 8,000
+     - ``dout-status`` before and after the partings at step 140
+   * - 9,000
+     - line 4 again while the poles arc, ignored by both
+   * - 9,800 to 11,050
+     - ``dout-status``, capture read, protocol cases, library write, heartbeat
+       1 stopped, drift, bad frames, drop-out and a reset of each domain, the
+       solver's last, which ends the comparison after step 277
+
+On the working tree on 553c1ed (``TB_JOBS=2 make tb-din``,
+``runs/tb-din-01.md``) ``din`` passes 40 of 40 checks with 19.1 ms simulated
+in 119 s, and ``din_clearing`` passes 41 of 41 with 11.3 ms in 68 s, about
+four minutes with the build. No miss is listed.
+
+In ``din`` every node voltage, injection and output code equals the model in
+592 steps, through the trip, the three zeros, the close and the flip back.
+``DEBOUNCE`` read 250 before its write. The pulses of 249, 251 and 749 µs left
+their levels low, and the 1,001 µs pulse raised line 11 800.8 µs after its
+pin. The harness derived 6 input commands, of which the model refused 3 (the
+second trip, the close during the pending trip and the close while arcing),
+and ``breaker_state`` equals the model in every step. The levels changed 18
+times, each within the window, and 10 ``DIN`` and 10 ``CONTACTS`` reads
+matched. The pins carried 0, 0x1 (a protocol case), 0xA55A, 0x40003 and
+0x50002, and were 0 after every cycle with ``outputs_safe``. The pulse of
+step 583 was a listed miss until the breaker logic latched each edge
+(``runs/release-checks-04.md``), and both sides now ask for slot 2 at step
+584.
+
+In ``din_clearing`` line 3 rose in cycle 114 of a step of the wait, and FLT
+made at step 51 on both sides, with slot 2 asked for at 51 and flipped in at
+73. Line 4's rise in step 89 gave both BK1 and BK2 a trip for step 90, the
+decision for step 90 asked for slot 4, and both breakers parted at step 140
+with all six poles held. Poles 0 and 3 reached their zeros at steps 226 and
+227 before the comparison ended. The model refused both breakers' trips for
+steps 92 and 198, and the RTL moved neither. Every node voltage, injection
+and output code equals the model in 278 steps, and 160 capture records read
+back match.
+
+Each new check was seen to fail on a copy of the RTL with one fault, and
+``protocol din_clearing`` also fails with a wrong expected step (``91 load
+4``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Fault (scenario)
+     - Checks that fail
+   * - ``solver_dio`` takes no sample before the first ``DEBOUNCE`` write
+       (``din``)
+     - debounce at the reset value (the 1,001 µs pulse ignored), digital
+       inputs debounced at the pins; 38 passed, 2 failed
+   * - ``DEBOUNCE`` reset value 200 (``din``)
+     - digital I/O registers (0xC8 before the write), debounce at the reset
+       value (the 749 µs pulse taken after 600.8 µs), digital inputs debounced
+       at the pins; 37 passed, 3 failed
+   * - an edge cleared by the first breaker that trips on it
+       (``din_clearing``)
+     - one input line enabled for two breakers (BK2 never parts), breaker
+       status, load requests (slot 3 at step 90), breaker logic, protocol
+       ``din_clearing``, registers, node voltages, injections, output codes
+       and capture records; 31 passed, 10 failed
+   * - the decisions of the wait take the latches (``din_clearing``)
+     - input edge in the wait (FLT never makes) and the same model checks.
+       The trip at step 90 then asks for a pattern with FLT open that has no
+       slot, which raises a configuration fault, so the shared-line check
+       fails as well; 30 passed, 11 failed
+
+An earlier copy of the RTL with four faults failed the check that each
+touches: the level taken at the third differing sample (debounce), ``DIN``
+reading the synchronizer instead of the levels (registers, in the chatter),
+``dout`` not forced to 0 by ``outputs_safe`` (digital outputs) and a trip
+taken again while one is pending (breaker status and the model checks). A
+copy of the harness that hands the model every command one step late fails
+the breaker status, the load requests and the model checks from the first
+trip on (``runs/release-checks-04.md``).
 
 Checks
 ------
@@ -727,6 +813,20 @@ Checks
      - in every cycle ``dout`` is 0 after a cycle with ``outputs_safe``
        asserted and otherwise ``DOUT`` of the cycle before, and the run shows
        the safe state and at least two live words
+   * - debounce at the reset value of ``DEBOUNCE``
+     - every ``din-pulse`` comes before any ``DEBOUNCE`` write, each one
+       shorter than three periods of 250 µs leaves its level low, each one
+       longer than four raises it 3 to 4 periods (and six cycles) after the
+       pin, and the scenario has pulses of both kinds
+   * - input edge in the wait for the initial state
+     - at least one enabled line rises between ``START`` and the first flip,
+       the model takes its command for step 1, and the RTL's contacts move
+       exactly the breaker's ``OPEN_STEPS`` or ``CLOSE_STEPS`` after step 1
+   * - one input line enabled for two breakers
+     - for every rise of a line that several breakers enable, the contacts
+       of each breaker whose command the model takes move exactly its
+       operating time after the command's step in the RTL, and at least one
+       rise moves two breakers
    * - breaker logic against the model
      - in every compared step, ``breaker_state``, ``active_slot``,
        ``arcing_set``, ``breaker_events`` and ``late_zero_count`` taken at the
@@ -866,6 +966,10 @@ the name of its check and ``expect`` lines (Breaker operations).
      - ``DEBOUNCE`` in microseconds, then the breakers' input fields
    * - ``din-step``
      - solver cycles after the next tick, and the 32 input pins in hex
+   * - ``din-wait``
+     - as ``din-step``, counted from the first tick after ``START``
+   * - ``din-pulse``
+     - input line and microseconds, the line high from the line's time
    * - ``din-chatter``
      - solver cycles after the next tick, two pin words in hex, the cycles of
        each and the number of repeats
@@ -924,9 +1028,9 @@ resets come from 5.6 ms, so the case is compared up to step 122. It runs in
 CI after the short scenario. ``separate_trips`` is the full scenario on
 ``tests/cases/separate_trips``, with BK2's trip in its own schedule entry 6.5
 ms after BK1's, and ``fault_50hz`` is the fault scenario on the 50 Hz
-reference case, which the coverage target runs. The ``din`` scenario, on
-``tests/cases/din``, is given under Digital lines, and the coverage target
-runs it as well.
+reference case, which the coverage target runs. The ``din`` and
+``din_clearing`` scenarios are given under Digital lines, and the coverage
+target runs ``din`` as well.
 
 Breaker operations
 ~~~~~~~~~~~~~~~~~~
@@ -1538,10 +1642,13 @@ What it leaves out
   steps with 0 node, injection and code mismatches. Its domain resets,
   library write and register-bus cases are never reached in it, which leaves
   9 checks not run.
-* The din scenario drives lines 0, 1, 2 and 5 to 7 with a ``DEBOUNCE`` of
-  2 µs only. The reset value of 250 µs, a line enabled for two breakers, an
-  input and a host event for one breaker in one step, an edge during the wait
-  for the initial state and an edge inside a decision are not driven.
+* The digital-input scenarios drive lines 0 to 11. Only lines 8 to 11 are
+  driven at the reset value of ``DEBOUNCE``, before the case starts, so no
+  command is taken at 250 µs. An input and a host event for one breaker in
+  one step, an edge inside a decision, a ``DEBOUNCE`` write while a line is
+  being filtered and a line enabled for two breakers with different
+  operating times are not driven. Neither is an edge before ``START`` on an
+  enabled line, which the solver core chapter gives to step 1.
 * The breaker scenarios operate BK1 and BK2 of one line in 1.1 ms, the
   shortest time the compiler takes, not the 16.7 ms of the model's cases,
   and their commands come from the event table only, never from a digital

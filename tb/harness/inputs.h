@@ -9,6 +9,7 @@
 #include <set>
 #include <stdexcept>
 #include <string>
+#include <tuple>
 #include <vector>
 
 #include "board.h"
@@ -30,6 +31,7 @@ constexpr Time kSolverPeriod = 13333333;  // fs, nominal
 constexpr int kDecide = 1600;     // step cycle at which the decision for the next step begins
 constexpr int kDecideEnd = 1775;  // latest end of that decision
 constexpr int kLines = 32;
+constexpr uint32_t kDebounceReset = 250;  // DEBOUNCE after a solver-domain reset, microseconds
 
 inline std::string hex(uint32_t value)
 {
@@ -51,16 +53,18 @@ public:
     static const std::map<std::string, size_t>& verbs()
     {
         static const std::map<std::string, size_t> table = {
-            {"din-map", 3},  {"din-name", 3},    {"din-setup", 1},
-            {"din-step", 2}, {"din-chatter", 6}, {"dout-status", 0}};
+            {"din-map", 3},  {"din-name", 3},    {"din-setup", 1},   {"din-step", 2},
+            {"din-wait", 2}, {"din-chatter", 6}, {"din-pulse", 2},   {"dout-status", 0}};
         return table;
     }
 
     // din-map B trip|close LINE enables the line for breaker B, din-name
     // writes the line into the field with the enable clear, din-setup gives
     // DEBOUNCE in microseconds, din-step CYCLE HEX drives the pins CYCLE
-    // solver cycles after the next tick, and din-chatter CYCLE HIGH LOW
-    // HIGH_CYCLES LOW_CYCLES COUNT alternates two pin words from there.
+    // solver cycles after the next tick, din-wait does the same from the
+    // first tick of the wait for the initial state, din-chatter CYCLE HIGH
+    // LOW HIGH_CYCLES LOW_CYCLES COUNT alternates two pin words from there,
+    // and din-pulse LINE MICROSECONDS raises one line at once for that long.
     static bool valid(const std::string& verb, const std::vector<std::string>& args)
     {
         try {
@@ -75,8 +79,11 @@ public:
                 std::stoul(args.at(i), &used, 16);
                 return used == args.at(i).size();
             };
-            if (verb == "din-step")
+            if (verb == "din-step" || verb == "din-wait")
                 return std::stol(args.at(0)) >= 0 && std::stol(args.at(0)) < 200000 && word(1);
+            if (verb == "din-pulse")
+                return std::stoi(args.at(0)) >= 0 && std::stoi(args.at(0)) < kLines && std::stod(args.at(1)) > 0 &&
+                       std::stod(args.at(1)) < 100000;
             if (verb == "din-chatter")
                 return std::stol(args.at(0)) >= 0 && word(1) && word(2) && std::stol(args.at(3)) > 0 &&
                        std::stol(args.at(4)) > 0 && std::stol(args.at(5)) > 0 && std::stol(args.at(5)) <= 10000;
@@ -96,6 +103,8 @@ public:
             field.line = std::stoi(args.at(2));
             field.enabled = verb == "din-map";
         }
+        pulses_asked = pulses_asked || verb == "din-pulse";
+        wait_asked = wait_asked || verb == "din-wait";
     }
 
     bool active() const { return asked; }
@@ -109,6 +118,20 @@ public:
         check_status = &list.add("breaker status against the model, every step");
         check_loads = &list.add("load requests against the model");
         check_outputs = &list.add("digital outputs at the pins");
+        if (pulses_asked)
+            check_reset_value = &list.add("debounce at the reset value of DEBOUNCE");
+        if (wait_asked)
+            check_wait = &list.add("input edge in the wait for the initial state");
+        std::map<int, std::set<int>> users;
+        for (const auto& [breaker, pair] : fields)
+            for (const Field& field : pair)
+                if (field.enabled)
+                    users[field.line].insert(breaker);
+        for (const auto& [line, breakers] : users)
+            if (breakers.size() >= 2)
+                shared_lines.insert(line);
+        if (!shared_lines.empty())
+            check_shared = &list.add("one input line enabled for two breakers");
     }
 
     // PROBES
@@ -136,21 +159,29 @@ public:
     }
 
     // PINS
-    Time next() const { return changes.empty() ? kNever : changes.front().first; }
+    Time next() const { return changes.empty() ? kNever : changes.front().at; }
 
     void drive(Time now, uint32_t& pins)
     {
-        while (!changes.empty() && changes.front().first <= now) {
-            pins = changes.front().second;
+        while (!changes.empty() && changes.front().at <= now) {
+            pins = (pins & ~changes.front().mask) | (changes.front().value & changes.front().mask);
             changes.pop_front();
         }
     }
 
     // ACTIONS
-    void act(const std::string& verb, const std::vector<std::string>& args)
+    void act(Time now, const std::string& verb, const std::vector<std::string>& args)
     {
         if (verb == "din-step") {
             waiting.push_back({std::stol(args.at(0)), uint32_t(std::stoul(args.at(1), nullptr, 16))});
+        } else if (verb == "din-wait") {
+            waiting_start.push_back({std::stol(args.at(0)), uint32_t(std::stoul(args.at(1), nullptr, 16))});
+        } else if (verb == "din-pulse") {
+            const int line = std::stoi(args.at(0));
+            const Time length = Time(std::stod(args.at(1)) * double(kUs));
+            pulses.push_back({line, now, now + length, 0, false});
+            add_change({now, 1u << line, ~0u});
+            add_change({now + length, 1u << line, 0});
         } else if (verb == "din-chatter") {
             long at = std::stol(args.at(0));
             const uint32_t high = uint32_t(std::stoul(args.at(1), nullptr, 16));
@@ -180,13 +211,15 @@ public:
         compared = compared && !ended;
 
         // PIN CHANGES, TIMED FROM A TICK
-        if (tick && !waiting.empty()) {
-            for (const auto& [offset, value] : waiting)
-                changes.push_back({now + Time((double(offset) + 0.5) * double(kSolverPeriod)), value});
-            std::stable_sort(changes.begin(), changes.end(),
-                             [](const auto& x, const auto& y) { return x.first < y.first; });
-            waiting.clear();
-        }
+        const auto release = [&](std::vector<std::pair<long, uint32_t>>& queue) {
+            for (const auto& [offset, value] : queue)
+                add_change({now + Time((double(offset) + 0.5) * double(kSolverPeriod)), ~0u, value});
+            queue.clear();
+        };
+        if (tick)
+            release(waiting);
+        if (tick && waiting_case)
+            release(waiting_start);
         for (int line = 0; line < kLines; ++line) {
             const bool level = (din_pins >> line) & 1;
             if (level != pin_value[size_t(line)]) {
@@ -200,8 +233,11 @@ public:
         // after the two-flop synchronizer, so it follows a pin held for 3 to
         // 4 periods, and a pin held for less than 3 never moves it.
         const uint32_t level = uint32_t(din_level.get());
-        if (solver_reset)
+        if (solver_reset) {
             debounced = 0;
+            debounce_us = kDebounceReset;
+            debounce_written = false;
+        }
         const Time period = Time(debounce_us) * kUs;
         const Time early = 3 * period, late = 4 * period + 6 * kSolverPeriod;
         for (int line = 0; line < kLines && period > 0 && !solver_reset; ++line) {
@@ -210,6 +246,7 @@ public:
             const Time held = now - pin_since[size_t(line)];
             if (now_level != last_level) {
                 ++level_changes;
+                level_moves.push_back({now, line, now_level});
                 check_debounce->expect(now_level == pin_value[size_t(line)] && held >= early && held <= late, now,
                                        "line " + std::to_string(line) + " took level " + std::to_string(now_level) +
                                            " with the pin at " + std::to_string(pin_value[size_t(line)]) + " for " +
@@ -231,6 +268,15 @@ public:
         const bool request = solver_req.get() != 0;
         const bool write = solver_write.get() != 0;
         const uint32_t address = uint32_t(solver_addr.get());
+        if (request && write && address == 0x1002 && !solver_reset) {
+            debounce_us = uint32_t(solver_wdata.get()) & 0xFFFF;
+            debounce_written = true;
+        }
+        for (Pulse& pulse : pulses)
+            if (!pulse.period && now >= pulse.start) {
+                pulse.period = debounce_us;
+                pulse.after_write = debounce_written;
+            }
         if (request && !write && address == 0x1000)
             din_reads.push_back({step, cycle, level});
         if (request && !write && address == 0x1009)
@@ -322,6 +368,10 @@ public:
                 model_loads.insert({event.step, std::stoi(event.what.substr(10))});
             if (event.what.find("input ignored") != std::string::npos)
                 ignored.push_back(std::to_string(event.step) + " " + event.what);
+            for (size_t b = 0; b < data.breakers.size(); ++b)
+                for (const char* kind : {"trip command ", "close command "})
+                    if (event.what == kind + data.breakers[b].name)
+                        model_taken.insert({event.step, int(b), kind[0] == 'c'});
         }
         model_last = n;
     }
@@ -401,6 +451,9 @@ public:
             check_loads->pass();
         check_loads->note = std::to_string(matched) + " requests equal";
 
+        finish_pulses(now);
+        finish_moves(now);
+
         check_debounce->note = std::to_string(level_changes) + " level changes";
         if (level_changes == 0 && !check_debounce->failures)
             check_debounce->missing = "no debounced level changed";
@@ -419,12 +472,164 @@ public:
             words += " " + hex(word);
         lines.push_back("inputs: words at the dout pins" + words);
         if (!probes_found)
-            for (Check* c : {check_debounce, check_registers, check_status, check_loads, check_outputs})
-                if (!c->ran)
+            for (Check* c : {check_debounce, check_registers, check_status, check_loads, check_outputs,
+                             check_reset_value, check_wait, check_shared})
+                if (c && !c->ran)
                     c->missing = "a probe of the digital I/O or the breaker logic was not found";
     }
 
 private:
+    // A pulse on a line held low is ignored when it is shorter than three
+    // sample periods, because four samples cannot fit in it, and is taken
+    // when it is longer than four, whatever the sampling phase.
+    void finish_pulses(Time now)
+    {
+        if (!check_reset_value)
+            return;
+        long ignored_pulses = 0, taken_pulses = 0;
+        std::string lengths;
+        for (const Pulse& pulse : pulses) {
+            const Time period = Time(pulse.period) * kUs;
+            const Time length = pulse.end - pulse.start;
+            const std::string name = "line " + std::to_string(pulse.line) + " pulse of " + microseconds(length) +
+                                     " from " + microseconds(pulse.start);
+            if (!pulse.period) {
+                check_reset_value->fail(now, name + " was never driven");
+                continue;
+            }
+            if (pulse.after_write || pulse.period != kDebounceReset) {
+                check_reset_value->fail(pulse.start, name + " came with DEBOUNCE at " + std::to_string(pulse.period) +
+                                                         " us after a write, not at its reset value");
+                continue;
+            }
+            const Time window = pulse.end + 4 * period + 6 * kSolverPeriod;
+            if (window > now) {
+                check_reset_value->fail(now, name + " ends too close to the end of the run to be judged");
+                continue;
+            }
+            bool rose = false, before = false;
+            Time rise = 0;
+            for (const Move& move : level_moves) {
+                if (move.line != pulse.line)
+                    continue;
+                before = move.at < pulse.start ? move.level : before;
+                if (!rose && move.level && move.at >= pulse.start && move.at <= window) {
+                    rose = true;
+                    rise = move.at - pulse.start;
+                }
+            }
+            if (before) {
+                check_reset_value->fail(pulse.start, name + " began with the level already high");
+                continue;
+            }
+            lengths += (lengths.empty() ? "" : ", ") + microseconds(length) +
+                       (rose ? " taken after " + microseconds(rise) : std::string(" ignored"));
+            if (length < 3 * period) {
+                ++ignored_pulses;
+                check_reset_value->expect(!rose, pulse.start, name + " moved the level, shorter than three periods");
+            } else if (length > 4 * period) {
+                ++taken_pulses;
+                check_reset_value->expect(rose, pulse.start, name + " left the level low, longer than four periods");
+                if (rose)
+                    check_reset_value->expect(rise >= 3 * period && rise <= 4 * period + 6 * kSolverPeriod, pulse.start,
+                                              name + " raised the level after " + microseconds(rise) +
+                                                  ", not 3 to 4 periods");
+            }
+        }
+        if (!ignored_pulses || !taken_pulses)
+            check_reset_value->fail(now, "the scenario drives no pulse at the reset value shorter than three "
+                                         "periods, or none longer than four");
+        check_reset_value->note = "DEBOUNCE " + std::to_string(kDebounceReset) + " us, " + lengths;
+    }
+
+    // The step in which the RTL's contacts of a breaker move, from the status
+    // taken at each tick, and the steps that a breaker's command takes.
+    long rtl_move(int breaker, long from, bool close) const
+    {
+        for (auto it = rtl_status.lower_bound(from); it != rtl_status.end(); ++it)
+            if (((it->second >> breaker) & 1) == uint32_t(close))
+                return it->first;
+        return -1;
+    }
+
+    long operating_steps(int breaker, bool close) const
+    {
+        for (const auto& [address, value] : listed)
+            if (address == 0x1301 + 2 * breaker)
+                return close ? long(value >> 16) : long(value & 0xFFFF);
+        return -1;
+    }
+
+    // An edge in the wait is a command for step 1, and an edge on a line that
+    // two breakers enable is a command of both in the same decision. Each
+    // command that the model takes must move the RTL's contacts exactly its
+    // operating time after its step.
+    void finish_moves(Time now)
+    {
+        const auto judge = [&](Check* check, const Command& command) {
+            const long delay = operating_steps(command.breaker, command.close);
+            const std::string name = std::string(command.close ? "close" : "trip") + " of breaker " +
+                                     std::to_string(command.breaker) + " from line " + std::to_string(command.line) +
+                                     " for step " + std::to_string(command.step);
+            if (delay < 1) {
+                check->fail(now, name + ": the register list gives no operating time");
+                return false;
+            }
+            const long due = command.step + delay;
+            if (due >= last_compared) {
+                check->fail(now, name + ": its contacts move at step " + std::to_string(due) +
+                                     ", past the last step compared, " + std::to_string(last_compared));
+                return false;
+            }
+            const long moved = rtl_move(command.breaker, command.step, command.close);
+            check->expect(moved == due, command.at,
+                          name + ": RTL contacts " + (command.close ? "made" : "parted") + " at step " +
+                              (moved < 0 ? std::string("none") : std::to_string(moved)) + ", due at " +
+                              std::to_string(due));
+            return moved == due;
+        };
+        const auto taken = [&](const Command& command) {
+            return model_taken.count({command.step, command.breaker, command.close}) != 0;
+        };
+
+        if (check_wait) {
+            long edges = 0;
+            for (const Command& command : commands) {
+                if (!command.in_wait)
+                    continue;
+                ++edges;
+                if (!taken(command))
+                    check_wait->fail(command.at, "the model refused the command of an edge in the wait, so the "
+                                                 "scenario shows nothing");
+                else
+                    judge(check_wait, command);
+            }
+            if (!edges)
+                check_wait->fail(now, "no enabled line rose in the wait");
+            check_wait->note = std::to_string(edges) + " commands from edges in the wait";
+        }
+
+        if (check_shared) {
+            long together = 0;
+            for (size_t i = 0; i < commands.size();) {
+                size_t j = i;
+                while (j < commands.size() && commands[j].at == commands[i].at && commands[j].line == commands[i].line)
+                    ++j;
+                if (shared_lines.count(commands[i].line)) {
+                    long moved = 0;
+                    for (size_t k = i; k < j; ++k)
+                        if (taken(commands[k]))
+                            moved += judge(check_shared, commands[k]);
+                    together += moved >= 2;
+                }
+                i = j;
+            }
+            if (!together)
+                check_shared->fail(now, "no rise of a shared line moved two breakers");
+            check_shared->note = std::to_string(together) + " rises that moved two breakers";
+        }
+    }
+
     struct Field {
         int line = 0;
         bool enabled = false;
@@ -435,7 +640,24 @@ private:
         bool close;
         long step, seen_step;
         int seen_cycle;
+        bool in_wait;
     };
+    struct Pulse {
+        int line;
+        Time start, end;
+        uint32_t period;  // DEBOUNCE in microseconds as the pulse began
+        bool after_write;
+    };
+    struct Change {
+        Time at;
+        uint32_t mask, value;
+    };
+
+    void add_change(const Change& change)
+    {
+        changes.push_back(change);
+        std::stable_sort(changes.begin(), changes.end(), [](const Change& x, const Change& y) { return x.at < y.at; });
+    }
     struct Read {
         long step;
         int cycle;
@@ -465,7 +687,7 @@ private:
         for (const auto& [breaker, pair] : fields)
             for (int kind = 0; kind < 2; ++kind)
                 if (pair[size_t(kind)].enabled && pair[size_t(kind)].line == line)
-                    commands.push_back({now, line, breaker, kind == 1, command_step, step, cycle});
+                    commands.push_back({now, line, breaker, kind == 1, command_step, step, cycle, !aligned});
     }
 
     // DEBOUNCE and the breakers' input fields, each BREAKER word 0 from the
@@ -473,7 +695,15 @@ private:
     void setup(uint32_t debounce)
     {
         host::Host& h = *host_;
-        h.run([this, debounce](Time) { debounce_us = debounce; });
+        host::Request before = h.read(0x1002, 1, "DEBOUNCE before its write");
+        before.on_reply = [this](const host::Reply& reply) {
+            const uint32_t expected = debounce_written ? debounce_us : kDebounceReset;
+            check_registers->expect(reply.status == host::kOk && reply.words.size() == 1 && reply.words[0] == expected,
+                                    reply.at, "DEBOUNCE reads " +
+                                                  (reply.words.empty() ? std::string("nothing") : hex(reply.words[0])) +
+                                                  " before the write, expected " + std::to_string(expected));
+        };
+        h.send(before);
         host::Request write = h.write(0x1002, {debounce}, "DEBOUNCE");
         write.on_reply = [this](const host::Reply& reply) {
             check_registers->expect(reply.status == host::kOk, reply.at, "DEBOUNCE write answered " +
@@ -559,15 +789,26 @@ private:
     std::vector<std::pair<uint16_t, uint32_t>> listed;
     std::map<int, std::array<Field, 2>> fields;  // by breaker: trip, close
     Check *check_debounce = nullptr, *check_registers = nullptr, *check_status = nullptr, *check_loads = nullptr,
-          *check_outputs = nullptr;
+          *check_outputs = nullptr, *check_reset_value = nullptr, *check_wait = nullptr, *check_shared = nullptr;
+    bool pulses_asked = false, wait_asked = false;
+    std::set<int> shared_lines;
     Signal outputs_safe, breaker_state, load_req, load_slot, solver_req, solver_write, solver_addr, solver_wdata,
         din_level;
 
-    std::vector<std::pair<long, uint32_t>> waiting;  // cycles after the next tick, pins
-    std::deque<std::pair<Time, uint32_t>> changes;
+    std::vector<std::pair<long, uint32_t>> waiting, waiting_start;  // cycles after the next tick, pins
+    std::deque<Change> changes;
+    std::vector<Pulse> pulses;
+    struct Move {
+        Time at;
+        int line;
+        bool level;
+    };
+    std::vector<Move> level_moves;
+    bool debounce_written = false;
+    std::set<std::tuple<long, int, bool>> model_taken;  // step, breaker, close
     std::array<bool, kLines> pin_value{}, late_reported{};
     std::array<Time, kLines> pin_since{};
-    uint32_t debounced = 0, debounce_us = 250;
+    uint32_t debounced = 0, debounce_us = kDebounceReset;
     long level_changes = 0;
     std::vector<Command> commands;
 

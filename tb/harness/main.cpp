@@ -1444,7 +1444,7 @@ int main(int argc, char** argv)
             if (verb == "loss" && action.args[0].rfind("heartbeat-", 0) == 0)
                 heartbeat_stop[size_t(action.args[0].back() - '0') & 1] = at;
         } else if (inputs::Inputs::verbs().count(verb))
-            digital.act(verb, action.args);
+            digital.act(at, verb, action.args);
     };
 
     // The PHY reset (10 ms), its start-up wait (50 ms) and the 1 ms poll

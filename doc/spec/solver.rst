@@ -1036,8 +1036,16 @@ latched and is taken by the decision for step 1, which is made in case step
 0. An edge before ``START`` is latched in the same way and is also taken for
 step 1, unless a reset or ``END`` clears the latch first.
 
-The 32 outputs are ``DOUT`` from block 0x1, registered once, and all of them
-are 0 while ``outputs_safe`` is asserted.
+Each of the 32 outputs carries either its ``DOUT`` bit or the contact state
+of one breaker, as ``DOUT_SOURCE`` of the line selects. A status output acts as
+an auxiliary contact of its breaker. With the closed sense it is 1 while the
+breaker's contacts are closed (a type a contact), with the open sense it is 1
+from the step in which they part until the step in which they close again
+(a type b contact). The contact state is the one taken at each tick with
+``breaker_state``, so a status output follows its breaker's contacts in the
+step they move, without a host access, and reaches ``dout`` 2 cycles after
+the tick. Every output is registered once and is 0 while ``outputs_safe`` is
+asserted, whatever its source.
 
 Supervisor
 ----------
@@ -1372,6 +1380,11 @@ tick is step 0 (Case start).
      - ``EVENT`` word 1
      - WO
      - bit 31 valid, bit 8 close (else trip), bits 3:0 breaker
+   * - 0x1500 + n
+     - ``DOUT_SOURCE``
+     - RW
+     - output ``n`` (0 to 31): bit 5 contact status (else ``DOUT`` bit ``n``),
+       bit 4 open sense (else closed), bits 3:0 breaker, reset 0
 
 Events are taken in table order, so they must be written in step order, and
 an event whose step has passed holds back every later one. ``START`` rewinds

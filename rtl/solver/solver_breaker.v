@@ -73,7 +73,8 @@ module solver_breaker #(
     reg [29:0] map_poles;
     assign port_shift = shift_reg;
 
-    wire block_hit = reg_req && reg_addr[15:12] == 4'h1 && (reg_addr[11:2] != 10'd0 || reg_addr[1:0] == 2'd3);
+    wire block_hit = reg_req && reg_addr[15:12] == 4'h1 && reg_addr[11:5] != 7'h28 &&
+                     (reg_addr[11:2] != 10'd0 || reg_addr[1:0] == 2'd3);
     wire table_write = block_hit && reg_write;
     reg  [63:0] map_valid;
     integer t;

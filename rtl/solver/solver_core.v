@@ -323,6 +323,7 @@ module solver_core #(
         .din          (din),
         .dout         (dout),
         .fault_latched(outputs_safe),
+        .contacts_closed(breaker_state[15:0]),
         .din_level    (din_level),
         .reg_req      (reg_req),
         .reg_write    (reg_write),

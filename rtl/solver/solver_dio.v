@@ -9,6 +9,7 @@ module solver_dio (
     input      [31:0] din,
     output reg [31:0] dout,
     input             fault_latched,
+    input      [15:0] contacts_closed,  // taken at each tick
     output     [31:0] din_level,
 
     input             reg_req,
@@ -79,9 +80,21 @@ module solver_dio (
 
     assign din_level = level;
 
+    // OUTPUT SOURCES
+    // An output carries its DOUT bit or the contact state of one breaker, as
+    // an auxiliary contact that is closed with the breaker or open with it.
+    reg  [5:0]  source [0:31];      // status, open sense, breaker
+    reg  [31:0] dout_reg;
+    reg  [31:0] dout_next;
+    integer o;
+    always @(*)
+        for (o = 0; o < 32; o = o + 1)
+            dout_next[o] = source[o][5] ? contacts_closed[source[o][3:0]] ^ source[o][4] : dout_reg[o];
+
     // OUTPUTS AND REGISTERS
-    reg [31:0] dout_reg;
-    wire       block_hit = reg_req && reg_addr[15:12] == 4'h1 && reg_addr[11:2] == 10'd0 && reg_addr[1:0] != 2'd3;
+    wire       word_hit   = reg_addr[11:2] == 10'd0 && reg_addr[1:0] != 2'd3;
+    wire       source_hit = reg_addr[11:5] == 7'h28;
+    wire       block_hit  = reg_req && reg_addr[15:12] == 4'h1 && (word_hit || source_hit);
     always @(posedge clk) begin
         if (rst) begin
             dout_reg  <= 32'd0;
@@ -89,15 +102,21 @@ module solver_dio (
             dout      <= 32'd0;
             reg_ack   <= 1'b0;
             reg_rdata <= 32'd0;
+            for (o = 0; o < 32; o = o + 1)
+                source[o] <= 6'd0;
         end else begin
-            if (block_hit && reg_write && reg_addr[1:0] == 2'd1)
+            if (block_hit && reg_write && word_hit && reg_addr[1:0] == 2'd1)
                 dout_reg <= reg_wdata;
-            if (block_hit && reg_write && reg_addr[1:0] == 2'd2)
+            if (block_hit && reg_write && word_hit && reg_addr[1:0] == 2'd2)
                 debounce <= reg_wdata[15:0];
-            dout      <= fault_latched ? 32'd0 : dout_reg;
+            if (block_hit && reg_write && source_hit)
+                source[reg_addr[4:0]] <= reg_wdata[5:0];
+            dout      <= fault_latched ? 32'd0 : dout_next;
             reg_ack   <= block_hit;
             reg_rdata <= 32'd0;
-            if (block_hit && !reg_write)
+            if (block_hit && !reg_write && source_hit)
+                reg_rdata <= {26'd0, source[reg_addr[4:0]]};
+            else if (block_hit && !reg_write)
                 case (reg_addr[1:0])
                     2'd0:    reg_rdata <= level;
                     2'd1:    reg_rdata <= dout_reg;

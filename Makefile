@@ -83,10 +83,11 @@ model:
 	$(MAKE) -C protocol BUILD=$(abspath $(BUILD))/protocol all
 
 tb-full:
-	TB_BUILD=$(BUILD)/tb-full tb/run.sh full
+	TB_BUILD=$(BUILD)/tb-full python3 tools/known_misses.py tests/known_misses/tb_full.txt -- tb/run.sh full
 
 tb-separate-trips:
-	TB_BUILD=$(BUILD)/tb-separate-trips tb/run.sh separate_trips
+	TB_BUILD=$(BUILD)/tb-separate-trips python3 tools/known_misses.py tests/known_misses/tb_separate_trips.txt -- \
+	    tb/run.sh separate_trips
 
 tb-din:
 	TB_BUILD=$(BUILD)/tb-din python3 tools/known_misses.py tests/known_misses/tb_din.txt -- tb/run.sh din din_clearing

@@ -225,13 +225,20 @@ public:
             if (level != pin_value[size_t(line)]) {
                 pin_value[size_t(line)] = level;
                 pin_since[size_t(line)] = now;
+                auto& history = pin_history[size_t(line)];
+                history.push_back({now, level});
+                if (history.size() > 64)
+                    history.pop_front();
             }
         }
 
         // DEBOUNCE
-        // A new level needs four samples DEBOUNCE microseconds apart, taken
-        // after the two-flop synchronizer, so it follows a pin held for 3 to
-        // 4 periods, and a pin held for less than 3 never moves it.
+        // A new level needs four consecutive samples DEBOUNCE microseconds
+        // apart, taken after the two-flop synchronizer. A bounce shorter than
+        // a period can fall between two samples, so the check looks for four
+        // instants a period apart, a few cycles before the change, with the
+        // pin at the new level, rather than for a pin held 3 periods. A pin
+        // held for 4 periods must have moved the level.
         const uint32_t level = uint32_t(din_level.get());
         if (solver_reset) {
             debounced = 0;
@@ -239,7 +246,7 @@ public:
             debounce_written = false;
         }
         const Time period = Time(debounce_us) * kUs;
-        const Time early = 3 * period, late = 4 * period + 6 * kSolverPeriod;
+        const Time late = 4 * period + 6 * kSolverPeriod;
         for (int line = 0; line < kLines && period > 0 && !solver_reset; ++line) {
             const bool now_level = (level >> line) & 1;
             const bool last_level = (debounced >> line) & 1;
@@ -247,7 +254,7 @@ public:
             if (now_level != last_level) {
                 ++level_changes;
                 level_moves.push_back({now, line, now_level});
-                check_debounce->expect(now_level == pin_value[size_t(line)] && held >= early && held <= late, now,
+                check_debounce->expect(sampled(line, now, period, now_level) && held <= late, now,
                                        "line " + std::to_string(line) + " took level " + std::to_string(now_level) +
                                            " with the pin at " + std::to_string(pin_value[size_t(line)]) + " for " +
                                            microseconds(held) + ", DEBOUNCE " + std::to_string(debounce_us) + " us");
@@ -808,6 +815,31 @@ private:
     std::set<std::tuple<long, int, bool>> model_taken;  // step, breaker, close
     std::array<bool, kLines> pin_value{}, late_reported{};
     std::array<Time, kLines> pin_since{};
+    std::array<std::deque<std::pair<Time, bool>>, kLines> pin_history{};  // changes, newest last
+
+    bool pin_at(int line, Time at) const
+    {
+        const auto& history = pin_history[size_t(line)];
+        for (auto change = history.rbegin(); change != history.rend(); ++change)
+            if (change->first <= at)
+                return change->second;
+        return history.empty() ? pin_value[size_t(line)] : !history.front().second;
+    }
+
+    // Four samples a period apart, the last 2 to 6 cycles before the level
+    // moved, all at the new level.
+    bool sampled(int line, Time moved, Time period, bool level) const
+    {
+        for (int latency = 2; latency <= 6; ++latency) {
+            bool all = true;
+            for (int sample = 0; sample < 4 && all; ++sample)
+                all = pin_at(line, moved - Time(sample) * period - Time(latency) * kSolverPeriod) == level;
+            if (all)
+                return true;
+        }
+        return false;
+    }
+
     uint32_t debounced = 0, debounce_us = kDebounceReset;
     long level_changes = 0;
     std::vector<Command> commands;

@@ -600,6 +600,7 @@ int main(int argc, char** argv)
     bool engines_done_seen = false;
     long loads_started = 0, loads_done = 0, flips = 0, coef_in_load = 0, lane_writes = 0;
     Time load_start_time = 0, first_load_time = 0, run_time = 0;
+    Time stop_ramp_until = 0;  // output frames of a host stop's ramp
     long first_flip_step = -1;
     bool watch_conditions = false;  // from REARM on
     uint32_t conditions_seen = 0;   // supervisor bits of the conditions seen since REARM
@@ -1722,6 +1723,10 @@ int main(int argc, char** argv)
                 if (done_waiting_flip)
                     ++flip_after_done_ticks;
             }
+            // A host stop leaves the output links without whole sets, so
+            // they ramp to zero as after a fault (links chapter).
+            if (solver_req.get() && solver_write.get() && solver_addr.get() == 0x0002 && !(solver_wdata.get() & 1))
+                stop_ramp_until = now + 20 * kUs;
             // START as the solver core takes it from the register bus.
             // A START after an earlier case's first flip begins a new case,
             // which is compared with the model from its own step 0.
@@ -2116,7 +2121,7 @@ int main(int argc, char** argv)
                     check_frames.pass();
                 } else if (!zero && !fault_latched.get() && frame.end > last_latched + 11500 * kNs &&
                            stage_state[size_t(c)].enabled && run_time &&
-                           now > run_time + 50 * kUs && now > card[c].excused_until)
+                           now > run_time + 50 * kUs && now > card[c].excused_until && now > stop_ramp_until)
                     check_frames.fail(now, "card " + std::to_string(c) + " frame " + std::to_string(frame.sequence) +
                                                " carries a set the stage never wrote");
             }

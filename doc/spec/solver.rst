@@ -1505,7 +1505,14 @@ The testbenches in ``tests/solver`` are self-checking and run with
        writes refused while ``RUN`` is set and landing while it is clear,
        ``SHIFT_REFUSED`` and its clear bit by bit, and an assertion in every
        cycle that no rounder's shift copy (group, pair and arcing copies)
-       changes while ``RUN`` is set
+       changes while ``RUN`` is set. ``DOUT_SOURCE`` at reset and after a
+       reset that follows writes, its read-back, one acknowledge at each of
+       0x1500 to 0x151F and at 0x1520, which reads 0, and ``dout`` in every
+       cycle against ``DOUT``, ``DOUT_SOURCE`` and ``breaker_state``, through
+       a second case that trips the breaker and closes it again: outputs in
+       both senses move exactly 2 cycles after the tick, ``DOUT`` and one
+       entry change while it runs, and the outputs are 0 through a latched
+       fault and return after the re-arm
    * - ``tb_solver_breaker``
      - two breakers parting within one load time, one replaced load, sign
        changes, a zero current after either sign, ignored signs of held closed
@@ -1558,6 +1565,18 @@ table read without its guard (33), ``tail_start`` by pole index instead of
 position (breaker 1, core 2), the ``TAILS`` count wrapping (2) and the tail
 flags read from the wrong bits (1). These counts are from the tree before the
 real part of the tails.
+
+The ``DOUT_SOURCE`` checks of ``tb_solver_core`` were seen to fail on eleven
+copies of the RTL, one fault each (working tree on 3718e18,
+``runs/tb-din-02.md``): the sense bit ignored, the contact state one cycle
+late, contact outputs kept through ``outputs_safe``, the breaker logic
+acknowledging 0x1500 to 0x151F as well (two acknowledges), no reset of the
+entries (X, and with a zero initial value the written entries after a
+reset), the breaker field ignored, bit 5 dropped from the read-back, the
+entries decoded up to 0x153F (0x1520 acknowledged twice), a write to an
+entry at ``n mod 4 = 1`` landing in ``DOUT`` as well, and entry writes taken
+only while the fault is latched. A copy of the testbench without the
+heartbeat loss of the second case fails the safe-state checks.
 
 With the real part, the default run of ``tb_solver_datapath`` was repeated
 with one fault each in a copy of the compensation unit or of the testbench

@@ -513,7 +513,8 @@ Digital lines
 
 Two scenarios drive the isolated inputs, both outside CI and both run by
 ``make tb-din``. ``din`` trips and closes a breaker through its inputs and
-checks the debounce, the commands and the outputs at the pins. ``din_clearing``
+checks the debounce, the commands and the outputs at the pins, three of which
+carry breaker contacts. ``din_clearing``
 closes the fault breaker with an edge in the wait for the initial state and
 clears the fault with one input line that trips both line breakers.
 
@@ -556,9 +557,24 @@ checks these rules on a one-breaker case.
 
 The host's ``dout-status`` drives the outputs as a host would with breaker
 status and trip contacts: bit ``B`` while breaker ``B``'s contacts are closed
-and bit ``16 + B`` while a present breaker's are not. The outputs are ``DOUT``
-and nothing else (solver core chapter, Digital lines), so their status lags
-the breaker by the host's round trip.
+and bit ``16 + B`` while a present breaker's are not. Such status lags the
+breaker by the host's round trip. ``dout-source n B closed|open`` instead has
+the host write ``DOUT_SOURCE`` of output ``n`` (bit 5, the sense in bit 4 and
+breaker ``B``) and read the entry back, after which the output follows the
+breaker's contacts by itself (solver core chapter, Digital lines).
+
+The harness keeps its own ``DOUT`` and 32 ``DOUT_SOURCE`` entries from the
+writes that reach the solver core. A write lands in the cycle after its
+request, and a solver-domain reset clears both. The expected word takes each
+output from its ``DOUT`` bit or, for a contact source, from bit ``B`` of
+``breaker_state`` in the cycle before, inverted for the open sense, and it is
+0 after a cycle with ``outputs_safe`` asserted. ``breaker_state`` takes the
+contacts of a step in the cycle after its tick, so a contact output must
+move exactly 2 cycles after the tick. Each such move with the outputs live is
+recorded with its step and judged at the end against the model's contacts,
+the same status that the breaker status check compares with
+``breaker_state``. The case start and loss checks compare only the outputs
+that carry ``DOUT`` with their pattern.
 
 .. list-table:: ``din``
    :header-rows: 1
@@ -573,6 +589,9 @@ the breaker by the host's round trip.
        is taken
    * - 4,500
      - a heartbeat loss case, outputs safe and re-armed with ``DOUT`` 0xA55A
+   * - 4,600
+     - ``dout-source``: output 4 follows BK1 in the closed sense, output 24
+       BK1 in the open sense and output 26 BK2 in the closed sense
    * - 4,700
      - ``dout-status``, 0x40003 (BK1 and BK2 closed, FLT open)
    * - 4,800
@@ -707,6 +726,53 @@ copy of the harness that hands the model every command one step late fails
 the breaker status, the load requests and the model checks from the first
 trip on (``runs/release-checks-04.md``).
 
+With the contact outputs (working tree on 3718e18, ``TB_JOBS=2 make tb-din``,
+``runs/tb-din-02.md``) ``din`` passes 41 of 41 checks and ``din_clearing`` 41
+of 41, in under five minutes with the build. Outputs 4 and 24 moved in cycle
+2 of step 110, where BK1 parts, and of step 514, where it makes, each to the
+model's contacts of that step in its sense, and output 26 stayed at 1 with
+BK2 closed. The pins carried 0x400A55A once the entries were written, and
+0x5040003 from the parting to the next ``dout-status``, with output 24 set
+and output 4 clear while the host's word 0x40003 still showed BK1 closed.
+
+The entries are written after the heartbeat loss case, because host accesses
+before ``START`` move the case. Written at 0 µs they moved ``START`` from
+3,629.6 to 3,644.2 µs, and two checks that do not concern the outputs
+failed:
+
+* SDRAM protocol and timing, a row open past tRAS max at the SDRAM-domain
+  reset. A row open when that domain enters reset stays open through the
+  initialization wait (``runs/capture-01.md``).
+* Digital inputs debounced at the pins, line 0 taking its level 5.013 µs
+  after its pin settled, against at least three periods of the 2 µs
+  ``DEBOUNCE``. The 1 µs low bounce of BK1's trip line fell between two
+  samples, so four samples in a row read high. The design follows the solver
+  core chapter here, and the harness's window, counted from the last pin
+  change, is stricter than the chapter whenever a bounce is shorter than a
+  sample period.
+
+Each contact-output check was seen to fail in ``din`` on a copy of the RTL
+with one fault:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Fault in ``solver_dio``
+     - Checks that fail
+   * - contact state registered once more, one cycle late
+     - digital outputs at the pins (``dout 0x4040013, expected 0x5040003``
+       at 6,783.2 µs), breaker contacts at the digital outputs (outputs 4
+       and 24 moved 3 cycles after the tick in steps 110 and 514); 39
+       passed, 2 failed
+   * - breaker field ignored, every contact output following breaker 0
+     - digital outputs at the pins (757,500 cycles), breaker contacts at the
+       digital outputs (output 26 moved in steps 110 and 514 with BK2's
+       contacts unchanged); 39 passed, 2 failed
+   * - ``DOUT_SOURCE`` read back without bit 5
+     - breaker contacts at the digital outputs (``DOUT_SOURCE at 0x1504 reads
+       back 0x0, written 0x20``); 40 passed, 1 failed
+
 Checks
 ------
 
@@ -811,8 +877,16 @@ Checks
        the same slot at the same decision, and the other way round
    * - digital outputs at the pins
      - in every cycle ``dout`` is 0 after a cycle with ``outputs_safe``
-       asserted and otherwise ``DOUT`` of the cycle before, and the run shows
-       the safe state and at least two live words
+       asserted and otherwise the word that ``DOUT``, ``DOUT_SOURCE`` and
+       ``breaker_state`` of the cycle before give (Digital lines), and the run
+       shows the safe state and at least two live words
+   * - breaker contacts at the digital outputs
+     - every ``DOUT_SOURCE`` write of the scenario is answered ok and reads
+       back, every move of a contact output comes exactly 2 cycles after a
+       tick and takes the model's contacts of that step in its sense, every
+       move of a selected breaker's contacts in a compared step shows at its
+       outputs while they are live, and an output of each sense follows both
+       a trip and a close
    * - debounce at the reset value of ``DEBOUNCE``
      - every ``din-pulse`` comes before any ``DEBOUNCE`` write, each one
        shorter than three periods of 250 µs leaves its level low, each one
@@ -975,6 +1049,9 @@ the name of its check and ``expect`` lines (Breaker operations).
        each and the number of repeats
    * - ``dout-status``
      - none: the host reads ``DIN`` and ``CONTACTS`` and writes ``DOUT``
+   * - ``dout-source``
+     - output, breaker, ``closed`` or ``open``: the host writes the output's
+       ``DOUT_SOURCE`` with the contact status bit and reads it back
    * - ``select``
      - stage (0 or 1), channel and value written to ``SELECT_k`` while the
        case runs
@@ -1649,6 +1726,11 @@ What it leaves out
   being filtered and a line enabled for two breakers with different
   operating times are not driven. Neither is an edge before ``START`` on an
   enabled line, which the solver core chapter gives to step 1.
+* The contact outputs are driven in ``din`` only, from BK1 and BK2, and
+  their entries are written once. An entry naming a breaker that is not
+  present, an entry changed back to ``DOUT`` and the entries' clearing by a
+  solver-domain reset are checked in the solver core testbench only, because
+  the outputs at the pins stay safe after that reset.
 * The breaker scenarios operate BK1 and BK2 of one line in 1.1 ms, the
   shortest time the compiler takes, not the 16.7 ms of the model's cases,
   and their commands come from the event table only, never from a digital

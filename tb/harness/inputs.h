@@ -54,7 +54,8 @@ public:
     {
         static const std::map<std::string, size_t> table = {
             {"din-map", 3},  {"din-name", 3},    {"din-setup", 1},   {"din-step", 2},
-            {"din-wait", 2}, {"din-chatter", 6}, {"din-pulse", 2},   {"dout-status", 0}};
+            {"din-wait", 2}, {"din-chatter", 6}, {"din-pulse", 2},   {"dout-status", 0},
+            {"dout-source", 3}};
         return table;
     }
 
@@ -65,6 +66,8 @@ public:
     // first tick of the wait for the initial state, din-chatter CYCLE HIGH
     // LOW HIGH_CYCLES LOW_CYCLES COUNT alternates two pin words from there,
     // and din-pulse LINE MICROSECONDS raises one line at once for that long.
+    // dout-source LINE B closed|open has the host give output LINE breaker
+    // B's contacts in that sense through DOUT_SOURCE and read it back.
     static bool valid(const std::string& verb, const std::vector<std::string>& args)
     {
         try {
@@ -72,6 +75,9 @@ public:
                 return std::stoi(args.at(0)) >= 0 && std::stoi(args.at(0)) < 16 &&
                        (args.at(1) == "trip" || args.at(1) == "close") && std::stoi(args.at(2)) >= 0 &&
                        std::stoi(args.at(2)) < kLines;
+            if (verb == "dout-source")
+                return std::stoi(args.at(0)) >= 0 && std::stoi(args.at(0)) < kLines && std::stoi(args.at(1)) >= 0 &&
+                       std::stoi(args.at(1)) < 16 && (args.at(2) == "closed" || args.at(2) == "open");
             if (verb == "din-setup")
                 return std::stol(args.at(0)) >= 1 && std::stol(args.at(0)) <= 0xFFFF;
             const auto word = [&](size_t i) {
@@ -103,11 +109,23 @@ public:
             field.line = std::stoi(args.at(2));
             field.enabled = verb == "din-map";
         }
+        if (verb == "dout-source")
+            contact_sources[std::stoi(args.at(0))] = uint8_t(0x20 | (args.at(2) == "open" ? 0x10 : 0) |
+                                                             std::stoi(args.at(1)));
         pulses_asked = pulses_asked || verb == "din-pulse";
         wait_asked = wait_asked || verb == "din-wait";
     }
 
     bool active() const { return asked; }
+
+    // Outputs that the scenario gives a breaker's contacts
+    uint32_t contact_lines() const
+    {
+        uint32_t lines = 0;
+        for (const auto& [line, entry] : contact_sources)
+            lines |= 1u << line;
+        return lines;
+    }
 
     void add_checks(CheckList& list)
     {
@@ -118,6 +136,8 @@ public:
         check_status = &list.add("breaker status against the model, every step");
         check_loads = &list.add("load requests against the model");
         check_outputs = &list.add("digital outputs at the pins");
+        if (!contact_sources.empty())
+            check_contacts = &list.add("breaker contacts at the digital outputs");
         if (pulses_asked)
             check_reset_value = &list.add("debounce at the reset value of DEBOUNCE");
         if (wait_asked)
@@ -196,6 +216,8 @@ public:
             setup(uint32_t(std::stol(args.at(0))));
         } else if (verb == "dout-status") {
             status_outputs();
+        } else if (verb == "dout-source") {
+            contact_output(std::stoi(args.at(0)));
         }
     }
 
@@ -283,30 +305,49 @@ public:
             contact_reads.push_back({step, cycle, 0});
 
         // DIGITAL OUTPUTS
-        // dout is DOUT registered once, and 0 in every cycle after one with
-        // outputs_safe asserted.
+        // dout is registered once from DOUT, or for an output whose
+        // DOUT_SOURCE asks for it from bit B of breaker_state in its sense,
+        // and is 0 in every cycle after one with outputs_safe asserted. A
+        // write lands in the cycle after its request.
         if (dout_write_pending)
             dout_register = dout_write_value;
+        if (source_write_pending)
+            source_register[size_t(source_write_line)] = uint8_t(source_write_value & 0x3F);
         dout_write_pending = request && write && address == 0x1001;
         dout_write_value = uint32_t(solver_wdata.get());
+        source_write_pending = request && write && (address & 0xFFE0) == 0x1500;
+        source_write_line = int(address & 31);
+        source_write_value = uint32_t(solver_wdata.get());
         if (solver_reset) {
             dout_register = 0;
             dout_write_pending = false;
+            source_register.fill(0);
+            source_write_pending = false;
         }
+        ++cycles_seen;
         if (have_last && !solver_reset && !last_reset) {
             const uint32_t expected = last_safe ? 0 : last_register;
             if (dout_pins != expected)
                 check_outputs->fail(now, "dout " + hex(dout_pins) + ", expected " + hex(expected) +
-                                             (last_safe ? " with outputs_safe" : " from DOUT"));
+                                             (last_safe ? " with outputs_safe" : " from DOUT and DOUT_SOURCE"));
             else
                 ++output_cycles;
             pin_words.insert(dout_pins);
             safe_cycles += last_safe;
+            contact_cycle(step, cycle, compared, dout_pins);
         }
+        if (tick)
+            tick_cycle = cycles_seen;
         have_last = true;
+        safe_before_last = last_safe || last_reset;
         last_safe = outputs_safe.get() != 0;
-        last_register = dout_register;
+        last_register = dout_word(dout_register, uint32_t(breaker_state.get()));
         last_reset = solver_reset;
+        last_pins = dout_pins;
+        for (int line = 0; line < kLines; ++line) {
+            source_before_last[size_t(line)] = source_last[size_t(line)];
+            source_last[size_t(line)] = source_register[size_t(line)];
+        }
 
         // STATUS AND LOAD REQUESTS
         // The status of step s is registered at its tick and read in the tick
@@ -453,6 +494,7 @@ public:
 
         finish_pulses(now);
         finish_moves(now);
+        finish_contacts(now, lines);
 
         check_debounce->note = std::to_string(level_changes) + " level changes";
         if (level_changes == 0 && !check_debounce->failures)
@@ -473,12 +515,73 @@ public:
         lines.push_back("inputs: words at the dout pins" + words);
         if (!probes_found)
             for (Check* c : {check_debounce, check_registers, check_status, check_loads, check_outputs,
-                             check_reset_value, check_wait, check_shared})
+                             check_reset_value, check_wait, check_shared, check_contacts})
                 if (c && !c->ran)
                     c->missing = "a probe of the digital I/O or the breaker logic was not found";
     }
 
 private:
+    // Every move of an output with a contact source comes two cycles after a
+    // tick, to the model's contacts of that step in its sense, and every move
+    // of the model's contacts in a compared step with the outputs live shows
+    // at each output that follows the breaker. Each sense must be seen to
+    // follow a trip and a close.
+    void finish_contacts(Time now, std::vector<std::string>& lines)
+    {
+        if (!check_contacts)
+            return;
+        const auto contact = [&](long s, int breaker) { return int(model_status.at(s) >> breaker & 1); };
+        std::set<std::tuple<long, int>> seen;  // step, line
+        std::map<int, std::set<int>> directions;  // sense: 1 rise, 0 fall, of the output
+        long judged = 0;
+        for (const ContactMove& move : contact_moves) {
+            const int breaker = move.entry & 15, sense = move.entry >> 4 & 1;
+            const std::string name = "output " + std::to_string(move.line) + " (breaker " + std::to_string(breaker) +
+                                     (sense ? ", open" : ", closed") + ") moved to " + std::to_string(move.level) +
+                                     " in step " + std::to_string(move.step) + " cycle " + std::to_string(move.cycle);
+            check_contacts->expect(move.after_tick == 2, now,
+                                   name + ", " + std::to_string(move.after_tick) + " cycles after the tick");
+            lines.push_back("inputs: " + name + ", " + std::to_string(move.after_tick) + " cycles after the tick");
+            seen.insert({move.step, move.line});
+            if (!move.compared || !model_status.count(move.step) || !model_status.count(move.step - 1))
+                continue;
+            ++judged;
+            const bool follows = (contact(move.step, breaker) ^ sense) == int(move.level) &&
+                                 contact(move.step - 1, breaker) != contact(move.step, breaker);
+            check_contacts->expect(follows, now, name + ", model contacts " +
+                                                     std::to_string(contact(move.step - 1, breaker)) + " then " +
+                                                     std::to_string(contact(move.step, breaker)));
+            if (follows)
+                directions[sense].insert(int(move.level));
+        }
+        long model_moves = 0;
+        for (const auto& [s, status] : model_status) {
+            if (s < 1 || s > last_compared || !model_status.count(s - 1) || !live_steps.count(s) || !live_steps.at(s))
+                continue;
+            for (const auto& [line, entry] : contact_sources) {
+                const int breaker = entry & 15;
+                if (contact(s, breaker) == contact(s - 1, breaker))
+                    continue;
+                ++model_moves;
+                check_contacts->expect(seen.count({s, line}) != 0, now,
+                                       "the model's breaker " + std::to_string(breaker) + " moved in step " +
+                                           std::to_string(s) + ", output " + std::to_string(line) + " did not");
+            }
+        }
+        for (int sense = 0; sense < 2; ++sense)
+            if (directions[sense].size() < 2)
+                check_contacts->fail(now, std::string("no output in ") + (sense ? "open" : "closed") +
+                                              " sense followed both a trip and a close");
+        if (sources_read < long(contact_sources.size()))
+            check_contacts->fail(now, "a DOUT_SOURCE entry was never read back");
+        if (contact_checks == 0)
+            check_contacts->fail(now, "no live cycle of an output with a contact source");
+        check_contacts->note = std::to_string(contact_sources.size()) + " outputs, " +
+                               std::to_string(contact_checks) + " live output cycles, " +
+                               std::to_string(contact_moves.size()) + " moves, " + std::to_string(judged) +
+                               " against the model, " + std::to_string(model_moves) + " contact moves of the model";
+    }
+
     // A pulse on a line held low is ignored when it is shorter than three
     // sample periods, because four samples cannot fit in it, and is taken
     // when it is longer than four, whatever the sampling phase.
@@ -784,6 +887,63 @@ private:
         h.send(h.write(0x1001, {0}, "DOUT from CONTACTS"));
     }
 
+    // The host gives an output its breaker's contacts and reads the entry back.
+    void contact_output(int line)
+    {
+        host::Host& h = *host_;
+        const uint16_t address = uint16_t(0x1500 + line);
+        const uint32_t entry = contact_sources.at(line);
+        host::Request write = h.write(address, {entry}, "DOUT_SOURCE");
+        write.on_reply = [this, address](const host::Reply& reply) {
+            check_contacts->expect(reply.status == host::kOk, reply.at,
+                                   "DOUT_SOURCE write at " + hex(address) + " answered " +
+                                       host::status_name(reply.status));
+        };
+        h.send(write);
+        host::Request back = h.read(address, 1, "DOUT_SOURCE read back");
+        back.on_reply = [this, address, entry](const host::Reply& reply) {
+            ++sources_read;
+            check_contacts->expect(reply.status == host::kOk && reply.words.size() == 1 && reply.words[0] == entry,
+                                   reply.at, "DOUT_SOURCE at " + hex(address) + " reads back " +
+                                                 (reply.words.empty() ? std::string("nothing") : hex(reply.words[0])) +
+                                                 ", written " + hex(entry));
+        };
+        h.send(back);
+    }
+
+    // The word that dout takes in the next cycle, outputs_safe aside
+    uint32_t dout_word(uint32_t host_word, uint32_t state) const
+    {
+        uint32_t word = 0;
+        for (int line = 0; line < kLines; ++line) {
+            const uint8_t entry = source_register[size_t(line)];
+            const uint32_t bit = (entry & 0x20) ? ((state >> (entry & 15)) ^ (entry >> 4)) & 1
+                                                : (host_word >> line) & 1;
+            word |= bit << line;
+        }
+        return word;
+    }
+
+    // An output with a contact source moves only two cycles after a tick,
+    // when breaker_state has taken the step's contacts, and the move is
+    // judged against the model's contacts of that step at the end.
+    void contact_cycle(long step, int cycle, bool compared, uint32_t dout_pins)
+    {
+        const bool live = !last_safe && !safe_before_last;
+        if (cycles_seen - tick_cycle == 2 && compared)
+            live_steps[step] = live;
+        for (int line = 0; line < kLines && live; ++line) {
+            const uint8_t entry = source_last[size_t(line)];
+            if (!(entry & 0x20) || entry != source_before_last[size_t(line)])
+                continue;
+            ++contact_checks;
+            if (((dout_pins ^ last_pins) >> line & 1) == 0)
+                continue;
+            contact_moves.push_back({step, cycle, line, entry, bool(dout_pins >> line & 1),
+                                     cycles_seen - tick_cycle, compared});
+        }
+    }
+
     bool asked = false, probes_found = false, setup_done = false, ended = false;
     host::Host* host_ = nullptr;
     std::vector<std::pair<uint16_t, uint32_t>> listed;
@@ -818,6 +978,24 @@ private:
 
     bool dout_write_pending = false, have_last = false, last_safe = false, last_reset = false;
     uint32_t dout_write_value = 0, dout_register = 0, last_register = 0;
+
+    struct ContactMove {
+        long step;
+        int cycle, line;
+        uint8_t entry;
+        bool level;
+        long after_tick;
+        bool compared;
+    };
+    std::map<int, uint8_t> contact_sources;  // by output, from the scenario
+    Check* check_contacts = nullptr;
+    std::array<uint8_t, kLines> source_register{}, source_last{}, source_before_last{};
+    bool source_write_pending = false, safe_before_last = true;
+    int source_write_line = 0;
+    uint32_t source_write_value = 0, last_pins = 0;
+    long cycles_seen = 0, tick_cycle = -100, contact_checks = 0, sources_read = 0;
+    std::map<long, bool> live_steps;
+    std::vector<ContactMove> contact_moves;
     long output_cycles = 0, safe_cycles = 0;
     std::set<uint32_t> pin_words;
 

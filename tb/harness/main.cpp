@@ -1517,7 +1517,7 @@ int main(int argc, char** argv)
     std::map<long, uint32_t> rtl_zeros;
     std::vector<BankEvent> rtl_timeline;
 
-    at_pins.attach(context.get(), {&input, card, &phy, &pps, &host}, kDoutPattern);
+    at_pins.attach(context.get(), {&input, card, &phy, &pps, &host}, kDoutPattern, ~digital.contact_lines());
     {
         std::vector<std::pair<uint16_t, uint32_t>> listed;
         for (const RegisterWrite& w : case_registers)
@@ -1689,9 +1689,11 @@ int main(int argc, char** argv)
                     check_start.expect(step == 1, now, "the tick after the first flip carries step " +
                                                            std::to_string(step));
                     check_start.expect(step0_done, now, "the engines did not reach END in case step 0");
-                    check_start.expect(fault_latched.get() || top->dout == kDoutPattern, now,
-                                       "dout " + hex(uint32_t(top->dout)) + " in case step 1, DOUT " +
-                                           hex(kDoutPattern));
+                    // Outputs that carry a breaker's contacts are left to the digital I/O checks.
+                    const uint32_t host_lines = ~digital.contact_lines();
+                    check_start.expect(fault_latched.get() || (top->dout & host_lines) == (kDoutPattern & host_lines),
+                                       now, "dout " + hex(uint32_t(top->dout)) + " in case step 1, DOUT " +
+                                                hex(kDoutPattern));
                 }
                 engines_armed = aligned;
 

@@ -137,10 +137,11 @@ public:
     }
 
     // PROBES
-    void attach(VerilatedContext* context, const Board& b, uint32_t dout_pattern)
+    void attach(VerilatedContext* context, const Board& b, uint32_t dout_pattern, uint32_t dout_lines)
     {
         board_ = b;
         pattern = dout_pattern;
+        pattern_lines = dout_lines;
         const auto first = [&](std::vector<const char*> vars) {
             auto units = find_units(context, vars);
             return units.empty() ? Unit{} : units.front();
@@ -786,7 +787,7 @@ private:
             loss.dout_safe = now;
         if (loss.restored_done && loss.declared && !loss.cleared && !(conditions & bit))
             loss.cleared = now;
-        if (loss.rearm && !loss.dout_live && dout == pattern && now > loss.rearm)
+        if (loss.rearm && !loss.dout_live && (dout & pattern_lines) == (pattern & pattern_lines) && now > loss.rearm)
             loss.dout_live = now;
         if (loss.rearm && loss.live[0] && loss.live[1] && loss.dout_live)
             loss.finished = true;
@@ -1057,6 +1058,7 @@ private:
     // PROBES AND STATE
     Board board_{};
     uint32_t pattern = 0;
+    uint32_t pattern_lines = ~0u;  // outputs that carry DOUT
     bool probes_found = false;
     bool latency_asked = false, pps_asked = false, keepalive_asked = false;
     std::set<std::string> causes_asked;

@@ -304,6 +304,10 @@ module tb_solver_core;
                 events_taken = events_taken + 1;
         end
 
+    // The second case closes the breaker again, which the pole zero and tail
+    // references below do not follow, so they stop for it.
+    reg second_case = 1'b0;
+
     // POLE ZERO REFERENCE
     // The sign rule is applied to the datapath's pole signs. Every pole here
     // is parted whenever it is in the arcing set, and position k holds pole
@@ -320,7 +324,7 @@ module tb_solver_core;
         if (rst) begin
             last_in = 6'd0;
             zero_rise = -1;
-        end else begin
+        end else if (!second_case) begin
             if (step_tick) begin
                 if (zero_rise >= 0 && pole_zero !== {26'd0, expected_zero})
                     zero_errors = zero_errors + 1;
@@ -387,7 +391,7 @@ module tb_solver_core;
     integer tail_errors = 0, tail_steps = 0, position;
     reg [5:0] tail_expected;
     always @(posedge clk)
-        if (!rst && step_cycle == 11'd2) begin
+        if (!rst && !second_case && step_cycle == 11'd2) begin
             tail_expected = 6'd0;
             for (position = 0; position < 3; position = position + 1)
                 if (zero_step[position] >= 0 && step_number > zero_step[position] &&
@@ -421,6 +425,159 @@ module tb_solver_core;
         shift_copies_last <= shift_copies;
     end
 
+    // DIGITAL OUTPUTS
+    // Every output is DOUT bit n or the contact state of the breaker that
+    // DOUT_SOURCE n names, bit B of breaker_state, in either sense. A write
+    // lands in the cycle after its request, and dout is registered once from
+    // the cycle before, 0 after a cycle with outputs_safe asserted. DOUT has
+    // no reset value, so only the safe state is judged until it is written.
+    reg  [31:0] dout_register = 32'd0;
+    reg  [5:0]  source [0:31];
+    reg         dout_valid = 1'b0, write_pending = 1'b0, expected_known = 1'b0, expected_safe = 1'b0;
+    reg  [15:0] write_address = 16'd0;
+    reg  [31:0] write_data = 32'd0, expected_dout = 32'd0, dout_last = 32'd0, mixed = 32'd0;
+    reg  [31:0] source_moved = 32'd0, source_moved_last = 32'd0;
+    reg  [1:0]  safe_history = 2'b11;
+    integer     dout_checks = 0, dout_errors = 0, latched_high = 0, cycle_index = 0, tick_cycle = -100;
+    integer     line, status_moves = 0, move_errors = 0;
+    integer     line_rises [0:31];
+    integer     line_falls [0:31];
+    initial
+        for (line = 0; line < 32; line = line + 1) begin
+            source[line]     = 6'd0;
+            line_rises[line] = 0;
+            line_falls[line] = 0;
+        end
+
+    reg  [31:0] status_lines = 32'd0, open_lines = 32'd0, contact_word = 32'd0, state_last = 32'd0;
+    reg         sources_changed = 1'b1;
+
+    always @(posedge clk) begin
+        cycle_index = cycle_index + 1;
+
+        // dout of this cycle against the cycle before
+        if (expected_known && !rst) begin
+            dout_checks = dout_checks + 1;
+            if (dout !== expected_dout) begin
+                if (dout_errors < 6)
+                    $display("FAIL dout %h, expected %h%0s, step %0d cycle %0d", dout, expected_dout,
+                             expected_safe ? " with outputs_safe" : "", step_number, step_cycle);
+                dout_errors = dout_errors + 1;
+            end
+        end
+
+        // Status lines move two cycles after a tick
+        if (((dout ^ dout_last) & status_lines & ~source_moved & ~source_moved_last) != 32'd0 &&
+            safe_history == 2'b00 && !rst)
+            for (line = 0; line < 32; line = line + 1)
+                if (status_lines[line] && !source_moved[line] && !source_moved_last[line] &&
+                    dout[line] !== dout_last[line]) begin
+                    status_moves = status_moves + 1;
+                    if (dout[line])
+                        line_rises[line] = line_rises[line] + 1;
+                    else
+                        line_falls[line] = line_falls[line] + 1;
+                    if (cycle_index - tick_cycle != 2) begin
+                        if (move_errors < 4)
+                            $display("FAIL output %0d moved %0d cycles after the tick, step %0d", line,
+                                     cycle_index - tick_cycle, step_number);
+                        move_errors = move_errors + 1;
+                    end
+                end
+        dout_last = dout;
+        if (step_tick)
+            tick_cycle = cycle_index;
+
+        // Registers as they stand in this cycle
+        source_moved_last = source_moved;
+        source_moved = 32'd0;
+        if (rst) begin
+            dout_valid = 1'b0;
+            for (line = 0; line < 32; line = line + 1)
+                source[line] = 6'd0;
+            sources_changed = 1'b1;
+        end else if (write_pending && write_address == 16'h1001) begin
+            dout_register = write_data;
+            dout_valid    = 1'b1;
+        end else if (write_pending && write_address[15:5] == 11'h0A8) begin
+            source[write_address[4:0]] = write_data[5:0];
+            source_moved[write_address[4:0]] = 1'b1;
+            sources_changed = 1'b1;
+        end
+        write_pending = reg_req === 1'b1 && reg_write === 1'b1 && !rst;
+        write_address = reg_addr;
+        write_data    = reg_wdata;
+
+        // dout of the next cycle. The contact word is formed again only when
+        // an entry or breaker_state changes, because a loop over the outputs
+        // in every cycle doubles the run time of this bench.
+        if (sources_changed || breaker_state !== state_last)
+            for (line = 0; line < 32; line = line + 1) begin
+                status_lines[line] = source[line][5];
+                open_lines[line]   = source[line][4];
+                contact_word[line] = breaker_state[source[line][3:0]];
+            end
+        sources_changed = 1'b0;
+        state_last      = breaker_state;
+        mixed           = status_lines & (contact_word ^ open_lines) | ~status_lines & dout_register;
+        expected_safe   = dut.outputs_safe === 1'b1;
+        expected_known  = !rst && (expected_safe || dout_valid);
+        expected_dout   = expected_safe ? 32'd0 : mixed;
+        if (second_case && fault_latched && (status_lines & mixed) != 32'd0)
+            latched_high = latched_high + 1;
+        safe_history = {safe_history[0], expected_safe || rst};
+    end
+
+    // One access alone, its acknowledges counted over the six cycles after
+    // the request, with the data and delay of the first.
+    integer     acks = 0, ack_delay = -1;
+    reg  [31:0] ack_data = 32'd0;
+    task access_alone;
+        input        write;
+        input [15:0] address;
+        input [31:0] value;
+        integer      c;
+        begin
+            @(posedge clk);
+            reg_req <= 1'b1; reg_write <= write; reg_addr <= address; reg_wdata <= value;
+            @(posedge clk);
+            reg_req <= 1'b0;
+            acks = 0;
+            ack_delay = -1;
+            for (c = 1; c <= 6; c = c + 1) begin
+                @(posedge clk);
+                if (reg_ack !== 1'b0) begin
+                    acks = acks + 1;
+                    if (ack_delay < 0) begin
+                        ack_delay = c;
+                        ack_data  = reg_rdata;
+                    end
+                end
+            end
+        end
+    endtask
+
+    integer source_errors = 0;
+    task check_sources;
+        input [8*40-1:0] what;
+        input [5:0]      salt;
+        input            reset_value;
+        integer n;
+        reg [5:0] want;
+        begin
+            for (n = 0; n < 32; n = n + 1) begin
+                want = reset_value ? 6'd0 : n[5:0] ^ salt;
+                access_alone(1'b0, 16'h1500 + n, 32'd0);
+                if (acks != 1 || ack_data !== {26'd0, want}) begin
+                    if (source_errors < 4)
+                        $display("FAIL DOUT_SOURCE %0d %0s: %0d acknowledges, first after %0d cycles, read %h, expected %h",
+                                 n, what, acks, ack_delay, ack_data, want);
+                    source_errors = source_errors + 1;
+                end
+            end
+        end
+    endtask
+
     integer k;
     initial begin
         repeat (4) @(posedge clk);
@@ -441,6 +598,7 @@ module tb_solver_core;
         check(read_value == 32'h4D525453, "ID");
         register_read(16'h0001);
         check(read_value == {16'd0, 8'd20, 8'd2}, "SIZE");
+        check_sources("after reset", 6'd0, 1'b1);
 
         // SUPERVISOR
         register_write(16'h0012, 32'd1);
@@ -672,6 +830,107 @@ module tb_solver_core;
         check(read_value == 32'd0, "SHIFT_REFUSED set while stopped");
         check(shift_copies == {6'd21, 6'd21, 6'd21, 6'd33}, "shift copies not loaded while stopped");
         check(shift_changes == 0, "shift copies changed while RUN is set");
+
+        // DIGITAL OUTPUT SOURCES
+        // Every entry is acknowledged once by the digital I/O alone and reads
+        // back its six bits, 0x1520 stays unused, and a reset clears them.
+        for (k = 0; k < 32; k = k + 1) begin
+            access_alone(1'b1, 16'h1500 + k, 32'hFFFF_FFC0 | (k ^ 6'h2A));
+            if (acks != 1) begin
+                $display("FAIL DOUT_SOURCE %0d write: %0d acknowledges", k, acks);
+                source_errors = source_errors + 1;
+            end
+        end
+        check_sources("read back", 6'h2A, 1'b0);
+        access_alone(1'b1, 16'h1520, 32'h0000_003F);
+        check(acks == 1, "write at 0x1520 not acknowledged once");
+        access_alone(1'b0, 16'h1520, 32'd0);
+        check(acks == 1 && ack_data == 32'd0, "0x1520 not acknowledged once with 0");
+        @(posedge clk);
+        rst <= 1'b1;
+        repeat (10) @(posedge clk);
+        rst <= 1'b0;
+        repeat (4) @(posedge clk);
+        check_sources("after a reset", 6'd0, 1'b1);
+        check(source_errors == 0, "DOUT_SOURCE reset value, read-back and acknowledge");
+
+        // A second case closes the breaker again. The breaker logic's tables
+        // are written anew after the reset, with operating times of one step,
+        // the trip for step 1 and the close for step 10, after every pole has
+        // stopped. The node tables have no reset and are kept.
+        second_case <= 1'b1;
+        register_write(16'h1300, 32'hC000_0000);
+        register_write(16'h1301, {16'd1, 16'd1});
+        register_write(16'h1100, {1'b1, 3'd0, 4'd0, 2'd0, 6'd0, 16'h0001});
+        register_write(16'h1101, {2'd0, 6'd63, 6'd63, 6'd2, 6'd1, 6'd0});
+        register_write(16'h1102, {26'd0, 6'd63});
+        register_write(16'h1104, {1'b1, 3'd0, 4'd0, 2'd0, 6'd1, 16'h0000});
+        register_write(16'h1105, {2'd0, 6'd63, 6'd63, 6'd2, 6'd1, 6'd0});
+        register_write(16'h1106, {26'd0, 6'd63});
+        register_write(16'h1200, {2'b01, 7'd127, 7'd1});
+        register_write(16'h1201, {2'b00, 7'd127, 7'd2});
+        register_write(16'h1202, {2'b11, 7'd4, 7'd3});
+        register_write(16'h1008, 32'd2);
+        register_write(16'h1003, 32'd17);
+        register_write(16'h3000, 32'd0);
+        register_write(16'h1400, 32'd1);
+        register_write(16'h1401, 32'h8000_0000);
+        register_write(16'h1402, 32'd10);
+        register_write(16'h1403, 32'h8000_0100);
+        register_write(16'h0008, 32'h1000_0000);
+
+        // Outputs 3 and 17 follow the breaker closed and open, 30 and 8 name
+        // breakers 5 and 15, which are never present, and 0 and 5 keep DOUT
+        // with other bits of their entries set.
+        register_write(16'h1001, 32'hA5A5_0F0F);
+        register_write(16'h1503, 32'h20);
+        register_write(16'h1511, 32'h30);
+        register_write(16'h151E, 32'h35);
+        register_write(16'h1508, 32'h2F);
+        register_write(16'h1500, 32'h0F);
+        register_write(16'h1505, 32'h10);
+        repeat (4) @(posedge clk);
+        register_write(16'h0012, 32'd1);
+        repeat (6) @(posedge clk);
+        check(!fault_latched && dout == 32'hE5A7_0E07, "status outputs before the case");
+
+        register_write(16'h1007, 32'd1);
+        register_write(16'h0002, 32'd1);
+        wait (step_number == 32'd1);
+        check(dout == 32'hE5A5_0E0F, "status outputs with the breaker closed");
+        wait (step_number == 32'd4);
+        check(dout == 32'hE5A7_0E07 && breaker_state[0] == 1'b0, "status outputs after the parting");
+
+        // The host word and one entry change while the case runs.
+        register_write(16'h1001, 32'h5A5A_F0F0);
+        register_write(16'h1505, 32'h20);
+        repeat (20) @(posedge clk);
+        check(dout[5] == 1'b0, "output 5 not following the open breaker");
+        register_write(16'h1505, 32'h10);
+
+        // Safe state with status outputs high, then re-armed
+        repeat (20) @(posedge clk);
+        hb_ok <= 2'b10;
+        repeat (4) @(posedge clk);
+        hb_ok <= 2'b11;
+        repeat (200) @(posedge clk);
+        check(fault_latched && dout == 32'd0, "status outputs not 0 with the fault latched");
+        register_write(16'h0012, 32'd1);
+        repeat (6) @(posedge clk);
+        check(!fault_latched && dout == 32'h5A5A_F0F0, "status outputs after the re-arm");
+
+        wait (step_number == 32'd13);
+        check(dout == 32'h5A58_F0F8 && breaker_state[0] == 1'b1, "status outputs after the close");
+
+        $display("digital outputs: %0d cycles compared, %0d errors, %0d latched cycles with a status output high, %0d status moves",
+                 dout_checks, dout_errors, latched_high, status_moves);
+        $display("output 3 rose %0d fell %0d, output 17 rose %0d fell %0d", line_rises[3], line_falls[3],
+                 line_rises[17], line_falls[17]);
+        check(dout_errors == 0 && dout_checks > 100000, "dout against DOUT, DOUT_SOURCE and breaker_state");
+        check(move_errors == 0, "status outputs two cycles after the tick");
+        check(line_rises[3] == 1 && line_falls[3] == 1 && line_rises[17] == 1 && line_falls[17] == 1 &&
+              status_moves == 4, "status outputs through the trip and the close");
+        check(latched_high > 100, "latched fault not seen with a status output high");
 
         if (errors == 0)
             $display("PASS tb_solver_core");

@@ -1044,7 +1044,9 @@ from the step in which they part until the step in which they close again
 (a type b contact). The contact state is the one taken at each tick with
 ``breaker_state``, so a status output follows its breaker's contacts in the
 step they move, without a host access, and reaches ``dout`` 2 cycles after
-the tick. Every output is registered once and is 0 while ``outputs_safe`` is
+the tick. A breaker that is not present counts as open. A write to ``DOUT`` or
+``DOUT_SOURCE`` takes effect at ``dout`` 2 cycles after the core takes the
+request, and both registers are 0 after a reset. Every output is registered once and is 0 while ``outputs_safe`` is
 asserted, whatever its source.
 
 Supervisor

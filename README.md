@@ -35,7 +35,7 @@ Outside CI:
 | `make tb-pins` | the latency and loss scenarios of the top-level testbench and the full-length PPS bench |
 | `make tb-breakers` | the top-level testbench on the breaker cases of the bank-ownership model, two line breakers making at 50.0 and 50.2 ms, and a case ended and started again, with and without static sources |
 | `make emt` | the output samples of the reference and live-end cases against an EMT run of their case files |
-| `make tb-din` | the digital-input scenario: a breaker tripped and closed through its inputs, debounce, registers and outputs at the pins |
+| `make tb-din` | the digital-line scenarios `din` and `din_clearing`: breakers tripped and closed through their inputs, debounce at the reset value, one line for two breakers, an edge in the wait for the initial state, the registers, the contact outputs and the outputs at the pins |
 | `make coverage` | line coverage of the RTL by the short, fault, 50 Hz fault and digital-input scenarios, against 90% |
 | `make four-state` | a short Icarus run of the top level, checking that no control output is unknown after reset |
 | `make gate-smoke` | the synthesized netlist in Verilator: PLL lock, resets, link frames, register reads, SDRAM initialization |
@@ -58,36 +58,35 @@ or working tree and the run record they come from.
 | Protocol models | bank ownership (403,401 states) and register bus (416,499 states) pass, 7 seeded faults caught | `make model` at 62345fc, protocols chapter |
 | Review findings in the model and compiler | 65 patterns refused (R2), 126-node slot with 6 pole sets fits and a seventh is refused (R11), SLG fault 2.7127 pu against 2.7137 pu (R6), pole sets per event (S2), pole sets from the breaker logic's rules with tail positions kept (C2), an event at step 0 refused (C5); a line opened under load with a live far end keeps tails at both ends, compiles with a 1.22 pu peak instead of ringing to 37.7 pu, and meets the EMT limit at its outputs (C1); a machine's power and speed change with a 0.25 pu device current within 0.1% of a real-valued EMT with three-phase sets, 0.50 of it before (C3) | `tests/compiler` at 1e97267, C1, C2 and C5 on working trees of 6ec61b2 (`test_live_end`, `make emt`, `test_machine`) |
 | Accuracy through the clearing | with each run deciding its own zeros all six fall in the same step, so aligned decisions give the same figures, and the error is at most 0.037% before the fault, 0.339% with it on, 0.253% through the clearing and 0.033% once settled (bar 0.5%); the narrowest decision (pole 0, 3.3% of a step past its tick) is 10 times its fixed-to-double difference; `test_tail` passes 115 of 115 | `runs/accuracy.md`, thirteenth run, working tree on 0115f8d; `make unit-model` |
-| Bit-exact comparison through the clearing | the full scenario equals the model at every node, injection and output code for 4,880 steps, through the fault, the flips and all six pole zeros, with device-under-test injections live and the case started by the image at its first flip; with BK2's trip in its own entry 6.5 ms after BK1's, 4,879 steps with 0 mismatches through both partings, all six zeros and their tails; with the tails' real part ended after one step, 4,837 steps and 4,838 steps with BK2's separate trip, 0 mismatches | `runs/emt-02-real-tail.md` on the working tree on 0115f8d, `runs/tb-full-03.md` at 7a58518, `runs/tb-full-04.md` at ca4430e (4,879 steps, capture records checked), `runs/tb-separate-trips-01.md` on the working tree on 6ec61b2, `doc/spec/testbench.rst` |
-| Accuracy against an EMT run | every output of the reference and live-end cases within the limit at the 1 MS/s samples, fixed and double (36 of 36): 0.68 at worst (LF1.a after the fault), S1 and S2 after the zeros at 0.58 (1.40 before); the six `test_tail` circuits at 0.90 at worst (1.89 before) and `test_live_far_end_against_emt` passes; the held quadrature tail swings by up to 0.108 pu within a hold and stays within 0.75 of the limit after the filter | `make emt`, `make unit-model` and `make unit-compiler` on the working tree on 0115f8d, `runs/emt-02-real-tail.md`, analog I/O chapter |
+| Bit-exact comparison through the clearing | the full scenario equals the model at every node, injection and output code for 4,880 steps, through the fault, the flips and all six pole zeros, with device-under-test injections live and the case started by the image at its first flip; with BK2's trip in its own entry 6.5 ms after BK1's, 4,879 steps with 0 mismatches through both partings, all six zeros and their tails; with the tails' real part ended after one step, 4,837 steps and 4,838 steps with BK2's separate trip, 0 mismatches, again at d7bf326 | `runs/release-checks-05.md` at d7bf326, `runs/emt-02-real-tail.md` on the working tree on 0115f8d, `runs/tb-full-03.md` at 7a58518, `runs/tb-full-04.md` at ca4430e (4,879 steps, capture records checked), `runs/tb-separate-trips-01.md` on the working tree on 6ec61b2, `doc/spec/testbench.rst` |
+| Accuracy against an EMT run | every output of the reference and live-end cases within the limit at the 1 MS/s samples, fixed and double (36 of 36): 0.68 at worst (LF1.a after the fault), S1 and S2 after the zeros at 0.58 (1.40 before); the six `test_tail` circuits at 0.90 at worst (1.89 before) and `test_live_far_end_against_emt` passes; the held quadrature tail swings by up to 0.108 pu within a hold and stays within 0.75 of the limit after the filter | `make emt` at d7bf326 (36 of 36, 0.681 at worst, `runs/release-checks-05.md`), `make unit-model` and `make unit-compiler` on the working tree on 0115f8d, `runs/emt-02-real-tail.md`, analog I/O chapter |
 | Matrix load time | 395.6 µs at 120 nodes and 431.4 µs at 126 nodes with capture and bulk reads at full rate (limits 529 and 578 µs); 395.2 µs in the top-level full scenario with capture on (`runs/tb-full-04.md`) | `tb_sdram_subsystem` at 1e97267, `runs/tb-full-02.md` |
 | Step schedule | V bus at cycles 1,344 to 1,403, injections ready at 1,644, margin 229 cycles (12.2%) to 1,873; 169 cycles (9.0%) at 126 nodes; the reference program's END issues at cycle 1,836 (limit 1,856) and the engines finish by cycle 1,837 in the full scenario | `tb_solver_datapath` (12 lanes, 120 and 126 nodes) and `tb/run.sh full` on the working tree of the shared rounders; `runs/tb-full-02.md` for the earlier schedule |
-| Full place and route | run 13 (480ec37) routed every seed of four with unchanged settings, router2 in 75 to 156 minutes; runs 14 and 15 did not repeat it (below) | `runs/pnr-13-bus-and-resets.md` |
+| Full place and route | run 13 (480ec37) routed every seed of four with unchanged settings, router2 in 75 to 156 minutes; runs 14, 15, 17 and 18 did not repeat it (below) | `runs/pnr-13-bus-and-resets.md` |
 | Unit timing out of context | lane 147.0/144.4 MHz and a group of four lanes with its two shared rounders 121.9/131.7 MHz, compensation unit 122.4/117.6 MHz, engines 116.5 and 116.3 MHz on seeds 2 and 3 after the operand-select pipelining (seeds 1 and 4 stopped unrouted under load), output stage 107.7 to 111.1 MHz and demodulator 109.5 to 112.1 MHz on three seeds each (clk_solver units, against 100 MHz), link cores 160 to 172 and 152 to 158 MHz, SDRAM domain 131.7 to 148.3 MHz on four seeds after its per-block reset copies (seed 1 below 133 by 0.07 ns), host link clk_eth_tx 175.0/170.5 MHz after its reset copies, each against a clock a third faster than its own | `runs/ooc-units.md` (engines and analog I/O on the working tree of 0115f8d), SDRAM and host link figures from their out-of-context scripts on the same tree, solver and analog I/O chapters |
-| Top-level testbench, short scenarios | five scenarios, 45, 33, 34, 34 and 33 checks, all passing: `short` (every injection, node voltage and output code equal to the bit-exact model, capture records, clocks, resets of each domain alone and an access after each, link frames, host rules, the first load and flip, bank rules, the safe state, a host kept alive by either session), `first_step` (events at steps 1 and 2), `bank_overlapping_trips_short`, `line_closes_short` and `select_change` (a SELECT changed to a source already carried), each equal to the model in every compared step | `make tb-short` at 2695315, `doc/spec/testbench.rst` |
-| Current to output latency | worst case 32.29 us for a node voltage and 32.81 us for an element current from pin to pin, 46.29 and 46.81 us with the cards' 6 and 8 us (bar 50 us), each part measured at its worst offset over 23,597 frames, with the input FIFO showing whole frames | `runs/tb-pins-02-whole-input-frames.md` (working tree of 22ffe37), `runs/tb-latency-01.md` for the method |
-| Loss and recovery | every output channel of both cards decoded at zero and the digital outputs at 0 within one step of the loss for each card link, the host time-out and the PHY link (analog zero by 21.4 us at worst against 25 us), the fault latched, and the link back and the outputs live after `REARM` without a reset or PLL re-lock | `runs/tb-loss-01.md`; a clock stop among the input FIFO writes leaves no partial frame (`runs/tb-pins-02-whole-input-frames.md`) |
-| PPS discipline | lock at +-99.97 ppm with steps of 1,873 to 1,877 cycles and 40,000 ticks in every locked second, holdover and re-lock, unscaled | `runs/pps-01.md` |
+| Top-level testbench, short scenarios | five scenarios, 45, 33, 34, 34 and 33 checks, all passing: `short` (every injection, node voltage and output code equal to the bit-exact model, capture records, clocks, resets of each domain alone and an access after each, link frames, host rules, the first load and flip, bank rules, the safe state, a host kept alive by either session), `first_step` (events at steps 1 and 2), `bank_overlapping_trips_short`, `line_closes_short` and `select_change` (a SELECT changed to a source already carried), each equal to the model in every compared step | `make tb-short` at 8559f62 (45, 33, 34, 34 and 33), `doc/spec/testbench.rst` |
+| Current to output latency | worst case 32.29 us for a node voltage and 32.81 us for an element current from pin to pin, 46.29 and 46.81 us with the cards' 6 and 8 us (bar 50 us), each part measured at its worst offset over 23,597 frames, with the input FIFO showing whole frames | the same figures at d7bf326 (`runs/release-checks-05.md`), `runs/tb-pins-02-whole-input-frames.md` (working tree of 22ffe37), `runs/tb-latency-01.md` for the method |
+| Loss and recovery | every output channel of both cards decoded at zero and the digital outputs at 0 within one step of the loss for each card link, the host time-out and the PHY link (analog zero by 21.38 us at worst against 25 us at d7bf326), the fault latched, and the link back and the outputs live after `REARM` without a reset or PLL re-lock | `runs/release-checks-05.md` at d7bf326, `runs/tb-loss-01.md`; a clock stop among the input FIFO writes leaves no partial frame (`runs/tb-pins-02-whole-input-frames.md`) |
+| PPS discipline | lock at +-99.97 ppm with steps of 1,873 to 1,877 cycles and 40,000 ticks in every locked second, holdover and re-lock, unscaled | `runs/pps-01.md`, again at d7bf326 (+-99.970 ppm, `runs/release-checks-05.md`) |
 | Review of the register fabric and reset copies | eight findings built as top-level checks on the whole image with host requests through the Ethernet pins (`tests/top/tb_top_bus.v`); the held P write (F1) is now acknowledged and queued, F7 passes since shift writes are refused while RUN is set, F2 to F6 corrected in the specification, F8 works as specified; `make unit-top` 20 of 20 | design review, Review of the register fabric and reset copies; `make unit-top` on the working tree of ef16600 |
-| Line coverage | 90.5% of the RTL's lines (6,083 of 6,721) over the short, fault, 50 Hz fault and digital-input scenarios (bar 90%); the first three alone give 90.1% on this tree, the din scenario adds 26 lines of `solver_dio.v` and `solver_breaker.v`, and `solver_sine.v` holds 417 of the 638 lines not hit | `make coverage` on the working tree on 9d8dfdf, `runs/release-checks-04.md` |
-| Breaker operations and case restart | `bank_overlapping_trips`, `bank_serial_commands`, `bank_stale_standby` and `bank_trip_close_overlap` (1.1 ms operating times), two line breakers making at 50.0 and 50.2 ms (review row S3), a case ended with END and started again, and one with static sources, each equal to the model in node voltages, injections, output codes and breaker state in every compared step (421 to 2,107 steps); after a restart 117 and 610 codes of step 0 come from values the stages held before the flip, as the solver chapter gives | `make tb-breakers` on the working tree of 0115f8d, `runs/tb-breakers-01.md` |
-| Digital inputs | a breaker tripped and closed through its inputs, with bounces shorter and longer than the debounce time, a chattering line, unmapped lines and refused commands, DIN, CONTACTS and the outputs at the pins with their safe state, equal to the model over 592 steps; 38 of 38 after the edge latch | `make tb-din` at 2942434, `runs/release-checks-04.md` |
+| Line coverage | 90.7% of the RTL's lines (6,139 of 6,772) over the short, fault, 50 Hz fault and din scenarios (bar 90%); `din_clearing` is not among the coverage scenarios | `make coverage` at d7bf326, `runs/release-checks-05.md`; 90.5% in `runs/release-checks-04.md` |
+| Breaker operations and case restart | `bank_overlapping_trips`, `bank_serial_commands`, `bank_stale_standby` and `bank_trip_close_overlap` (1.1 ms operating times), two line breakers making at 50.0 and 50.2 ms (review row S3), a case ended with END and started again, and one with static sources, each equal to the model in node voltages, injections, output codes and breaker state in every compared step (421 to 2,107 steps, at d7bf326 too); after a restart 114 and 604 codes of step 0 come from values the stages held before the flip, as the solver chapter gives | `make tb-breakers` at d7bf326, where `restart` and `restart_static` failed the frame check on a host stop's ramp, which the link chapter specifies; with the check brought to it both pass 33 of 33 at b6505aa (`runs/release-checks-05.md`); `runs/tb-breakers-01.md` |
+| Digital lines | breakers tripped and closed through their inputs, with bounces shorter and longer than the debounce time, a chattering line, unmapped lines and refused commands; pulses of 249, 251 and 749 us ignored and 1,001 us taken at the reset `DEBOUNCE`; one line tripping BK1 and BK2 in one decision; an edge during the wait for the initial state taken for step 1; outputs carrying BK1's closed and open contacts 2 cycles after each tick of a move, equal to the model, and 0 with the safe state; `din` 41 of 41 over 592 steps and `din_clearing` 41 of 41 over 278 steps | `make tb-din` at 8559f62, `runs/tb-din-01.md`, `runs/tb-din-02.md`; `make unit-solver` for the output sources |
 | Capture ring | 16 records consecutive across the wrap at record 319,999 with 0xC003 and 0xC004 right after each; reads racing their overwrite return the whole old or new record (10 and 6); every tick after an SDRAM-domain reset is in the ring or counted; records compared after each domain reset in the five CI scenarios, one reset while poles arc; a SELECT written during a record shows first in the next one | `make unit-sdram` and `make tb-short` on the working tree of d9c6760, `runs/capture-01.md` |
-| Four-state run and post-synthesis smoke test | no unknown control output after reset in Icarus (5 of 5 groups); the synthesized netlist locks its PLLs, sends link frames, answers register reads and initializes the SDRAM (7 of 7) | `make four-state` (64 s) and `make gate-smoke` (18 min) at 8057246; `runs/release-checks-01.md` for the method |
+| Four-state run and post-synthesis smoke test | no unknown control output after reset in Icarus (5 of 5 groups); the synthesized netlist locks its PLLs, sends link frames, answers register reads and initializes the SDRAM (7 of 7) | `make four-state` and `make gate-smoke` at d7bf326 (`runs/release-checks-05.md`) and at 8057246; `runs/release-checks-01.md` for the method |
 
 ### Open
 
 | Item | State | Source |
 |---|---|---|
-| clk_solver at 75 MHz | missed: run 15 (ef16600) 56.15 and 55.75 MHz on seeds 1 and 2 (seeds 3 and 4 still routing at the landing); run 14 (0115f8d) 46.84 and 58.62 MHz on seeds 1 and 4; run 13 (480ec37) 38.93 to 56.79 on four seeds. The merged lane write addresses and solve-shift copies are gone from the worst paths; run 15's worst paths are the solver block's copy of the register bus into the breaker logic's map-table write enables (seed 2, 16.02 ns of routing, in the device's most congested area; to be registered inside the breaker logic, not done) and lane 0's coefficient write data into other lanes' EBRs (seed 1, 17.15 ns), merged by synthesis; the lane write data is kept apart and checked from 02702b6 on, not yet placed and routed | `runs/pnr-15-shift-copies-and-block-resets.md`, `runs/pnr-14-kept-lane-addresses.md` |
-| Other clocks and crossings | run 15 (ef16600) seeds 1 and 2: clk_sdram 99.79 and 92.33 MHz against 100 (missed, from 74.79 and 70.02 in run 13), clk_eth_tx 119.60 and 125.49 against 125 (missed on seed 1, met on seed 2), sclk_tx 133.07/126.98, sclk_rx 111.04/116.33 and eth_rxc 160.88/180.90 (met); no hold violation reported on any routed seed of runs 13 to 15. The present `tools/check_crossings.py` maps all 82 crossings of run 15's netlist and finds each within its bound on seeds 1 and 2 (and 79 of 79 on run 14's seeds 1 and 4); it fails on `link_up` and `case_running`, which reached their synchronizers through logic and are registered from ca91f2d on, checked in that tree's netlist but not yet routed; no bitstream, because nextpnr stops on a failed clock | `runs/pnr-15-shift-copies-and-block-resets.md`, clocks chapter |
-| Routability | run 13 routed four seeds of four; run 14 (0115f8d) routed seeds 1 and 4 in 906 and 1,060 router2 iterations, and seeds 2 and 3 were stopped unconverged after 2 h 20 min; run 15 (ef16600) routed seeds 2 and 1 after 1,792 and 3,042 iterations (130 and 187 min), and seeds 3 and 4 still had about 700 and 800 overused wires after 1,800 and 1,500 iterations at the landing; the overuse is densest in the solver core's supervisor, scheduler and breaker logic (67 to 75 per thousand cells), so the settings-independent four-seed bar is not shown | `runs/pnr-15-shift-copies-and-block-resets.md`, `runs/pnr-14-kept-lane-addresses.md` |
-| Size | 60,533 TRELLIS_COMB (72%), 45,407 flip-flops (54%), 152 DP16KD and 145 MULT18X18D after packing at ef16600, against the 50,600-LUT estimate and 88 multipliers; LUT4 per unit from synthesis in `runs/unit-sizes.md` | `flow/pack.sh` in run 15, `runs/unit-sizes.md` |
-| Release checks not yet run | a bitstream and a four-seed route that meets timing on the routed design | |
+| clk_solver at 75 MHz | missed: the last routed figures are run 15 (ef16600), 56.15 and 55.75 MHz on seeds 1 and 2; runs 17 (553c1ed) and 18 (d7bf326) routed no seed by the landing, and their placement estimates are 61.85 to 64.69 and 59.67 to 61.85 MHz. Run 15's worst paths, the register bus into the breaker logic's map-table enables and lane 0's write data into other lanes' RAMs, are now registered in the breaker logic and kept per lane, not yet routed. The whole solver core out of context reaches 99.03 and 90.49 MHz against 100 at a43d256 (97.77 before the decision logic's reset copy), limited by the injection assembler's unregistered RAM output and the compensation unit's multiplier placement | `runs/pnr-17-bus-copies.md`, `runs/pnr-15-shift-copies-and-block-resets.md` |
+| Other clocks and crossings | run 15 (ef16600) seeds 1 and 2: clk_sdram 99.79 and 92.33 MHz against 100 (missed), clk_eth_tx 119.60 and 125.49 against 125 (missed on seed 1, met on seed 2), sclk_tx 133.07/126.98, sclk_rx 111.04/116.33 and eth_rxc 160.88/180.90 (met); no hold violation reported on any routed seed of runs 13 to 15. Run 18's placement estimates are 98.31 to 102.13 MHz for clk_sdram and 114.19 to 115.13 for clk_eth_tx. The present `tools/check_crossings.py` maps all 82 crossings of run 15's netlist and finds each within its bound on seeds 1 and 2; it fails there on `link_up` and `case_running`, registered from ca91f2d on and not yet routed; no bitstream, because nextpnr stops on a failed clock | `runs/pnr-17-bus-copies.md`, `runs/pnr-15-shift-copies-and-block-resets.md`, clocks chapter |
+| Routability | run 13 routed four seeds of four; runs 14 and 15 routed two of four after 906 to 3,042 router2 iterations; runs 17 and 18, routed side by side, converged on no seed: after 831 to 1,602 and 671 to 1,005 iterations 918 to 1,777 and 1,179 to 2,051 wires stayed overused, the overuse falling to as low as 120 and rising again. The densest units are the breaker logic (51 to 67 overused wire-uses per thousand cells), whose host tables sit in LUTs and flops, and the engines' sequencer (52 to 64); the engine cores and lanes hold the most in total. The settings-independent four-seed bar is not shown | `runs/pnr-17-bus-copies.md` |
+| Size | 61,201 TRELLIS_COMB (73%), 46,178 flip-flops (55%), 152 DP16KD and 145 MULT18X18D after packing at d7bf326, against the 50,600-LUT estimate and 88 multipliers; LUT4 per unit from synthesis in `runs/unit-sizes.md` | `flow/pack.sh` in run 18, `runs/unit-sizes.md` |
+| Release checks not yet run | a bitstream and a four-seed route that meets timing; the full-length runs of `runs/release-checks-05.md` are at d7bf326, before the decision logic's reset copy, the output sources and the harness fixes, which only the CI checks and `make tb-din`, `make unit-solver` and the two restart scenarios cover | |
 | Accuracy of the 50 Hz case | with each run deciding its own zeros the 50 Hz reference case misses the 0.5% bar (54.37% at node 85, step 3,372), because pole 1's zero lies within 0.1% of a step of a tick and the fixed and double runs decide it a step apart; with shared zeros 0.362% | `runs/release-checks-03.md` on the working tree on 6ec61b2 |
 | Element-current latency | an element current meets the 50 us bar only if its engine publishes it by step cycle 1,680, which the case compiler does not check; the reference case publishes by cycle 1,451 | analog I/O chapter, Latency budget |
 | Widths' bar at an open line end with a tail | the tail's real part now ends after one step, and at an open line end that keeps a tail the line's 2L/h turns the difference between the fixed and double runs' real currents at the zero into a voltage difference: 0.567% of nominal at L4.a of the live-end case (0.069% before) and 1.42% in `test_live_end` (0.17% before, listed miss); the reference case clears its line sides and stays at 0.339% | `runs/emt-02-real-tail.md` on the working tree on 0115f8d, network models chapter, Known limits |
-| Digital outputs | the 32 outputs are `DOUT`, written by the host, so breaker status and trip contacts reach the pins a host round trip after a breaker moves, and the interface bounds no such lag; the din scenario leaves the 250 us reset `DEBOUNCE`, a line enabled for two breakers and an edge during the wait for the initial state undriven | `runs/release-checks-04.md`, interface chapter |
 | SDRAM reset with a row open | an SDRAM-domain reset that drops CKE while a row is open leaves it open through the 200 us initialization, past tRAS max, until the initialization's PRECHARGE ALL; seen in the top-level SDRAM model, not fixed | `runs/capture-01.md` |
 | Thirteenth lane | not built or closed | |
 | Interface budgets | SDRAM and RGMII budgets rest on assumed figures, not checked against a routed, pinned design | SDRAM and host link chapters |

@@ -21,7 +21,8 @@ Pins
      - host link chapter, "MAC and frames" and "PHY management and supervision"
    * - SDRAM
      - 39
-     - SDRAM chapter, "Controller" and "Interface timing budget"
+     - SDRAM chapter, "Controller", "Domain reset at the pins" and
+       "Interface timing budget"
    * - Output links (two) and input link
      - 18
      - links chapter, "Frame", "Output link" and "Input link"

@@ -10,7 +10,8 @@ mkdir -p "$out"
 yosys -q -l "$out/synth.log" -p "
     read_verilog $root/rtl/sdram/sdram_ctrl.v $root/rtl/sdram/sdram_arbiter.v
     read_verilog $root/rtl/sdram/loader_reader.v $root/rtl/sdram/capture_writer.v
-    read_verilog $root/rtl/sdram/sdram_bulk.v $root/rtl/sdram/sdram_regs.v $root/rtl/sdram/sdram_domain.v
+    read_verilog $root/rtl/sdram/sdram_bulk.v $root/rtl/sdram/sdram_regs.v $root/rtl/sdram/sdram_row_guard.v
+    read_verilog $root/rtl/sdram/sdram_domain.v
     read_verilog $root/rtl/common/reset_local.v
     hierarchy -top sdram_domain
     proc

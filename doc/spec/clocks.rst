@@ -146,9 +146,9 @@ Domain           Units with their own copy
                  of the SDRAM subsystem, the solver side of each link and of the
                  host link
 ``clk_sdram``    each block of the SDRAM subsystem (controller, arbiter, loader
-                 reader, capture writer, bulk port, register block, pads, the
-                 SDRAM side of the loader and of the capture crossing), the
-                 SDRAM side of the host link
+                 reader, capture writer, bulk port, register block, the SDRAM
+                 side of the loader and of the capture crossing), the SDRAM
+                 side of the host link
 ``sclk_tx``      each output link
 ``clk_eth_tx``   host link transmit side
 ``clk_eth_rx``   host link receive side
@@ -159,7 +159,12 @@ copy, so every unit of a domain leaves reset on the same edge, the second
 after the domain reset falls. The input link is released by its own
 ``reset_sync`` on the card clock, as before. The reset control block and the
 PHY reset see only power-up and PLL lock, through synchronizers of their own
-that serve one unit each, and take no copy.
+that serve one unit each, and take no copy. The SDRAM row guard takes no
+reset at all. It samples ``rst_sdram`` as data, resets the SDRAM pad
+registers itself and holds the controller's copy for up to 10 edges while it
+closes the open banks, so after a reset shorter than that the controller
+leaves reset later than the rest of ``clk_sdram`` (SDRAM chapter, "Domain
+reset at the pins").
 
 A reset of either side of a crossing resets the whole crossing cell, and
 neither side leaves reset until both have entered it. Each side of the cell
@@ -259,8 +264,9 @@ Effect of one domain's reset
   until the host re-arms them.
 
 ``clk_sdram``
-  The SDRAM controller restarts its initialization. Refresh stops during the
-  reset, so the library is marked invalid until the host reloads it. The
+  The row guard closes every SDRAM bank with PRECHARGE ALL before CKE falls,
+  and the SDRAM controller restarts its initialization. Refresh stops during
+  the reset, so the library is marked invalid until the host reloads it. The
   loader, capture and bulk FIFOs and the SDRAM register-bus crossing are
   reset. A load in progress is cut and its standby tag cleared, and capture
   records offered during the reset are refused.

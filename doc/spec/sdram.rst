@@ -16,6 +16,8 @@ end in ``clk_solver``, and each crosses in one gray-coded ``cdc_async_fifo``.
      - initialization, refresh, bank and row management, column commands
    * - ``sdram_phy.v``
      - pad registers and the forwarded SDRAM clock
+   * - ``sdram_row_guard.v``
+     - PRECHARGE ALL on a domain reset, and the reset of the pad registers
    * - ``sdram_arbiter.v``
      - fixed-priority choice of the next piece
    * - ``loader_reader.v``, ``loader_writer.v``
@@ -53,7 +55,8 @@ also bounds the time a row stays open well under tRAS(max).
 Initialization holds NOP with CKE high for 20,000 cycles (200 µs), then issues
 PRECHARGE ALL, eight AUTO REFRESH commands and the mode register load. Clients
 are served once ``init_done`` is set, and the bulk port shows ``bulk_ready``
-low until then.
+low until then. Every domain reset runs the whole initialization again, once
+the row guard has closed the banks (Domain reset at the pins, below).
 
 .. list-table:: Controller timing at 100 MHz (cycles)
    :header-rows: 1
@@ -67,6 +70,9 @@ low until then.
    * - tRAS(min)
      - 44 ns
      - 5
+   * - tRAS(max)
+     - 100 µs
+     - rows closed at every refresh, and on edge 8 after a domain reset
    * - tRC, tRFC
      - 66 ns
      - 7
@@ -89,12 +95,90 @@ Pads and clock
 Every command, address, DQM and DQ output bit is registered in its I/O tile
 (``OFS1P3IX`` or ``OFS1P3JX``), each DQ bit has its own tristate register, and
 DQ inputs are captured in ``IFS1P3DX``. The pad registers reset synchronously,
-so a domain reset never moves a pin between clock edges. In reset the command
-pins read DESELECT and CKE is low. The SDRAM clock leaves through an
+so a domain reset never moves a pin between clock edges. Their reset comes
+from the row guard (below), and in it the command pins read DESELECT and CKE
+is low. The SDRAM clock leaves through an
 ``ODDRX1F`` clocked by CLKOS3 (``clk_sdram_phase``) with D0 = 1 and D1 = 0.
 The controller registers each command once in the fabric before the pad
 register, so a READ decided in cycle ``d`` reaches the pins at edge ``d + 2``
 and its data is in the fabric in cycle ``d + 6`` (``READ_DELAY``).
+
+Domain reset at the pins
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A domain reset stops the controller without a clock edge. If nothing else
+closed it, a row open at that moment would stay open through the 200 µs wait
+of the next initialization until its PRECHARGE ALL, past tRAS(max), because
+CKE low with a row open is active power-down and refresh stops with the
+reset.
+
+``sdram_row_guard`` sits between the controller's command registers and the
+pad registers. It takes no reset, so it also acts on a reset from a PLL_SYS
+lock loss, and its registers start from their initial values at
+configuration. It samples ``rst_sdram`` in two flip-flops. Once the
+controller has sent its first PRECHARGE ALL after a power-up wait
+(``powered``), the guard answers every domain reset in the same way. It
+holds CKE high and the controller in reset, turns the controller's NOP into
+PRECHARGE ALL by driving RAS# and WE# low and A10 high, and then lets CKE
+fall. Edges are counted from the first ``clk_sdram`` edge that samples the
+reset.
+
+.. list-table:: Pins after a domain reset, once the power-up wait is over
+   :header-rows: 1
+
+   * - Edges
+     - CKE
+     - Command
+   * - up to 1
+     - high
+     - the controller's last command
+   * - 2 to 7
+     - high
+     - NOP
+   * - 8
+     - high
+     - PRECHARGE ALL
+   * - 9, 10
+     - high
+     - NOP
+   * - 11
+     - low
+     - NOP
+   * - 12 until the controller leaves reset
+     - low
+     - DESELECT while the domain reset lasts, otherwise NOP
+
+The controller's reset copy stops it at once, so its last command reaches the
+pins no later than edge 1, allowing for the skew between the two reset
+routes. PRECHARGE ALL therefore comes at least 7 cycles after it, which
+covers tRAS(min), tWR and tRFC, and CKE falls 3 cycles after PRECHARGE ALL,
+which covers tRP. A row can have been open for at most one refresh interval
+before the reset, so it is closed well inside tRAS(max) however long the
+reset lasts. PRECHARGE ALL is sent whether or not a row is open, because it is
+legal on closed banks once the SDRAM is powered up.
+
+The guard keeps the controller's reset copy set until edge 10, so the
+controller leaves reset on the second edge after both the domain reset and
+the hold have ended. After a reset longer than 10 edges that is the same edge
+as for every other block. After a shorter one the controller is up to 10 edges
+late, CKE is low for at least 3 cycles, and the controller's 20,000 cycles of
+NOP with CKE high begin only after the hold. No port sees the difference,
+because ``init_done`` stays low for the 200 µs of the initialization in
+either case.
+
+Before ``powered`` is set, at power-up or in the power-up wait after an
+earlier reset, no command has reached the SDRAM since CKE rose and every bank
+is closed. A reset then sends nothing, CKE falls at edge 1 and the command
+pins read DESELECT from edge 4, so the first command after power-up
+is still the initialization's PRECHARGE ALL 200 µs after CKE rose.
+
+The guard needs ``clk_sdram``. If PLL_SYS stops, the SDRAM clock stops with
+it and no command can be sent, so a row open at that moment stays open until
+the clock runs again and the guard closes it.
+
+The guard adds 12 flip-flops. Every one of its logic terms, and the gates it
+puts in the CKE, RAS#, WE# and A10 paths to the pad registers, is one LUT of
+flip-flop outputs.
 
 Interface timing budget
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -569,17 +653,19 @@ Every block of the unit takes its own copy of its domain reset
 
 * in ``sdram_domain`` the controller, the arbiter, the loader reader, the
   capture writer, the bulk port and the register block;
-* in ``sdram_subsystem`` the pad registers, the SDRAM side of the loader
-  crossing (with the copy that shows an SDRAM reset to the solver side), the
-  SDRAM side of the capture crossing, and the 0xC009 register with the
-  case-running synchronizer;
+* in ``sdram_subsystem`` the SDRAM side of the loader crossing (with the copy
+  that shows an SDRAM reset to the solver side), the SDRAM side of the capture
+  crossing, and the 0xC009 register with the case-running synchronizer;
 * on ``clk_solver`` the loader writer with the solver side of the loader
   crossing, and the capture record with the solver side of the capture
   crossing.
 
 Each copy is taken from the domain reset, so every block leaves reset on the
 second edge after it falls, as in the clocks chapter, and the effects below
-hold for the unit as a whole.
+hold for the unit as a whole. The row guard takes no reset. It resets the pad
+registers itself and also holds the controller's copy while it closes the
+banks, so after a reset shorter than 10 cycles the controller alone leaves
+reset up to 10 edges later.
 
 .. list-table::
    :header-rows: 1
@@ -587,7 +673,8 @@ hold for the unit as a whole.
    * - Reset
      - Effect
    * - ``clk_sdram`` domain alone
-     - command pins DESELECT and CKE low at the next edge, refresh stops, the
+     - PRECHARGE ALL with CKE high on edge 8 once the SDRAM is powered up,
+       then CKE low from edge 11 and DESELECT from edge 12, refresh stops, the
        library is marked invalid, both crossings reset, a load in progress
        ends with ``load_error``, the ring restarts at record 0, and the bulk
        port takes no request until initialization ends (200 µs)
@@ -626,15 +713,17 @@ There is no multicycle or false path inside ``clk_sdram``.
 Verification
 ------------
 
-``tests/sdram/run.sh`` lints the unit, parses it with yosys, runs both
+``tests/sdram/run.sh`` lints the unit, parses it with yosys, runs its three
 testbenches in Icarus and checks that each seeded fault in its table is
 caught (tRCD one cycle short, refresh every 10 µs, READ to WRITE two cycles
 short, a wrong lane boundary in the loader, a pole-set stride one group
 long, pole sets past the slot end accepted, a loader piece taken while
 capture asks, a load request taken in the first cycle after a solver-domain
 reset, the ring wrapped one record late, bulk pieces cut at 16-word
-boundaries, a torn record kept by the capture writer, and a record's selects
-read as it is sent). ``flow/ooc_sdram.sh`` places
+boundaries, a torn record kept by the capture writer, a record's selects
+read as it is sent, a row guard that never sends PRECHARGE ALL, one that
+lets CKE fall one cycle after it, and one that is armed from configuration).
+``flow/ooc_sdram.sh`` places
 and routes the ``clk_sdram`` logic out of context at 133 MHz, without the
 pads.
 
@@ -661,17 +750,25 @@ pads.
      - 145.1
      - 143.8
      - 148.3
+   * - the same, with the row guard
+     - 148.7
+     - 146.8
+     - 132.3 (missed)
+     - 138.4
 
-The last row is the present design. Seed 1 misses 133 MHz by 0.07 ns on a
-path from the controller's column decision through ``wr_take`` into the
-capture writer's drain enables, 1.85 ns of logic and 5.74 ns of routing. The
-out-of-context run keeps the unit compact, so it shows little of the reset
-fan-out that limits the full image, and its spread between seeds is larger
-than the change. The script keeps the reset copies as ``flow/synth.sh``
-does.
+The last row is the present design (working tree on 553c1ed,
+``runs/sdram-reset-01.md``). Seed 3 misses 133 MHz by 0.04 ns on a path
+inside the loader reader with 5.23 ns of routing, which the row guard is not
+on. Seeds 5 to 8 give 147.6, 143.5, 146.5 and 148.6 MHz without the guard
+and 133.1, 132.2 (missed), 138.1 and 140.9 MHz with it. The out-of-context
+run keeps the unit compact, so it shows little of the reset fan-out that
+limits the full image, and its spread between netlists of nearly the same
+logic is as large as this change (the run record gives the controls). The
+script keeps the reset copies as ``flow/synth.sh`` does.
 
-The ``clk_sdram`` logic takes 2,694 LUT4 and carry cells, 1,325 flip-flops,
-16 RAM cells of distributed memory and one EBR. The pad registers pack into
+The ``clk_sdram`` logic takes 2,695 LUT4 and carry cells, 1,338 flip-flops,
+16 RAM cells of distributed memory and one EBR in this run, of which the row
+guard is 10 LUT4 and 12 flip-flops. The pad registers pack into
 39 IOLOGIC tiles on a trial placement of the right banks.
 
 .. list-table::
@@ -682,7 +779,8 @@ The ``clk_sdram`` logic takes 2,694 LUT4 and carry cells, 1,325 flip-flops,
    * - ``tb_sdram_ctrl``
      - 3,000 random capture, loader and bulk pieces against a shadow memory,
        with the SDRAM model checking tRCD, tRP, tRAS, tRC, tRFC, tWR, tRRD,
-       tMRD, the refresh rate (never more than eight behind 7.8125 µs), CAS
+       tMRD, tRAS(max) at every clock edge, CKE falling inside tRP or tRFC,
+       the refresh rate (never more than eight behind 7.8125 µs), CAS
        latency 2 against the clock period, setup and hold at its pins, and bus
        contention, and at every take that no refresh is due and no higher
        client asks
@@ -714,6 +812,22 @@ The ``clk_sdram`` logic takes 2,694 LUT4 and carry cells, 1,325 flip-flops,
        read of each record started 0 to 60 cycles after its first word
        reaches the writer, which must return the whole old or the whole new
        record (10 old and 6 new)
+   * - ``tb_sdram_reset``
+     - SDRAM-domain resets seen at the SDRAM pins: one in the first power-up
+       wait (no command sent, the wait starting again), a five-cycle one in
+       the middle of a loader burst, and one of 150 µs, longer than
+       tRAS(max), in the cycle after the ACTIVE of a capture record. After
+       each reset with a row open the only command before CKE falls must be
+       one PRECHARGE ALL within 1 µs, no earlier than tRAS(min) after the
+       ACTIVE, with CKE high for tRP after it, and after every rise of CKE
+       the first command must be PRECHARGE ALL 200 µs later. In the first
+       cycle after the mid-load reset 0xC000 reads uninitialized and invalid,
+       and a bulk read is neither taken nor refused until initialization
+       ends, then taken with its data from the SDRAM. In the first cycle
+       after the capture reset 0xC003 reads 0 and ``bulk_ready`` is low. The
+       cut load must end with ``load_error``, the library must read invalid,
+       capture must resume, and the controller must take no piece in reset
+       or before ``init_done``
 
 The SDRAM model folds the upper address bits into 4 M words, and the tests
 keep their regions apart in that space. The one exception is the bulk-read

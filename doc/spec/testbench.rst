@@ -122,7 +122,9 @@ The SDRAM model checks every command against the figures below, which are
 the part values that the SDRAM chapter assumes (the -75 grade at CAS latency
 2). It also requires the power-up wait, a precharge and two refreshes before
 the mode register is set, and a fresh initialization after the controller
-drops CKE.
+drops CKE. At every clock edge it checks that no row has been open for longer
+than tRAS(max), and that CKE does not fall inside tRP of a precharge or tRFC
+of a refresh.
 
 The pins are seen without delay, but the interface budget of the SDRAM chapter
 has the clock and the commands leave the FPGA ``t_co`` after their edge. The
@@ -143,6 +145,8 @@ then returns the undriven bus, which is 0 in Verilator.
      - 20
    * - tRAS, tRC, tRFC
      - 44, 66, 66
+   * - tRAS(max)
+     - 100,000
    * - tWR, tRRD
      - 15, 15
    * - refresh, average and longest gap
@@ -367,6 +371,14 @@ follow the host-link chapter.
    * - ``input`` (5)
      - input frames
      - demodulator words still match sent frames
+
+``reset sdram open-row`` first waits until the SDRAM model has a row open
+and its last refresh is less than 3 µs old. The request reaches ``rst_sdram``
+about 2 µs after it is sent, so the reset finds the row still open, which the
+check "SDRAM reset with a row open" requires. That check also requires every
+row open at the reset to be closed within 1 µs of it, and the SDRAM model
+flags a row open past tRAS(max) at every clock edge and not only at its
+precharge. The ``short`` scenario resets the SDRAM domain this way.
 
 A request cannot reach a port in the very first cycle after its reset from
 the pins. The frame starts at the first PHY clock after the harness sees the

@@ -35,6 +35,7 @@ module sdram_ctrl #(
 
     output reg        init_done,
     output reg        refresh_pulse,
+    output reg        powered,         // power-up wait over, the SDRAM takes commands
 
     // pad side
     output reg        pad_cke,
@@ -147,6 +148,7 @@ module sdram_ctrl #(
             init_refreshes <= 4'd0;
             init_done      <= 1'b0;
             refresh_pulse  <= 1'b0;
+            powered        <= 1'b0;
             pad_cke        <= 1'b0;
             pad_cmd        <= CMD_NOP;
             pad_ba         <= 2'd0;
@@ -196,6 +198,7 @@ module sdram_ctrl #(
             S_INIT_PRE: begin
                 pad_cmd   <= CMD_PRE;
                 pad_a[10] <= 1'b1;
+                powered   <= 1'b1;
                 for (i = 0; i < 4; i = i + 1)
                     act_wait[i] <= T_RP[3:0] - 4'd1;
                 state <= S_INIT_REF;

@@ -6,6 +6,7 @@ module sdram_domain #(
     input         rst,                 // domain reset, copied per block here
 
     // pads
+    output        pad_quiet,           // pad registers in reset
     output        pad_cke,
     output [3:0]  pad_cmd,
     output [1:0]  pad_ba,
@@ -55,10 +56,13 @@ module sdram_domain #(
 
     // RESETS
     // Every block takes its own copy of the domain reset, so no reset net
-    // spans the unit and each copy is placed among its loads.
+    // spans the unit and each copy is placed among its loads. The row guard
+    // has none, and it also holds the controller's copy while it closes the
+    // banks.
     wire        rst_ctrl, rst_arbiter, rst_reader, rst_capture, rst_bulk, rst_regs;
+    wire        ctrl_held;
 
-    reset_local ctrl_reset    (.clk(clk), .rst_in(rst), .rst_out(rst_ctrl));
+    reset_local ctrl_reset    (.clk(clk), .rst_in(rst | ctrl_held), .rst_out(rst_ctrl));
     reset_local arbiter_reset (.clk(clk), .rst_in(rst), .rst_out(rst_arbiter));
     reset_local reader_reset  (.clk(clk), .rst_in(rst), .rst_out(rst_reader));
     reset_local capture_reset (.clk(clk), .rst_in(rst), .rst_out(rst_capture));
@@ -71,7 +75,10 @@ module sdram_domain #(
     wire [6:0]  req_len;
     wire [1:0]  req_port, cur_port, rd_port;
     wire [15:0] wr_data, rd_data;
-    wire        init_done, refresh_pulse;
+    wire        init_done, refresh_pulse, powered;
+    wire        ctrl_cke;
+    wire [3:0]  ctrl_cmd;
+    wire [12:0] ctrl_a;
 
     sdram_ctrl #(.INIT_CYCLES(INIT_CYCLES)) ctrl (
         .clk(clk), .rst(rst_ctrl),
@@ -79,9 +86,18 @@ module sdram_domain #(
         .req_port(req_port), .req_take(req_take), .cur_port(cur_port),
         .wr_take(wr_take), .wr_data(wr_data),
         .rd_valid(rd_valid), .rd_port(rd_port), .rd_data(rd_data),
-        .init_done(init_done), .refresh_pulse(refresh_pulse),
-        .pad_cke(pad_cke), .pad_cmd(pad_cmd), .pad_ba(pad_ba), .pad_a(pad_a),
+        .init_done(init_done), .refresh_pulse(refresh_pulse), .powered(powered),
+        .pad_cke(ctrl_cke), .pad_cmd(ctrl_cmd), .pad_ba(pad_ba), .pad_a(ctrl_a),
         .pad_dq_out(pad_dq_out), .pad_dq_oe(pad_dq_oe), .pad_dq_in(pad_dq_in));
+
+    // ROW GUARD
+    // Without it a domain reset drops CKE with a row open and leaves the row
+    // open through the 200 us power-up wait, past tRAS(max).
+    sdram_row_guard guard (
+        .clk(clk), .rst(rst), .powered(powered),
+        .ctrl_cke(ctrl_cke), .ctrl_cmd(ctrl_cmd), .ctrl_a(ctrl_a),
+        .pad_cke(pad_cke), .pad_cmd(pad_cmd), .pad_a(pad_a),
+        .held(ctrl_held), .quiet(pad_quiet));
 
     // ARBITER
     wire        cap_valid, cap_take, cap_wr_take;

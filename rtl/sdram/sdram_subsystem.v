@@ -93,10 +93,9 @@ module sdram_subsystem #(
     // RESETS
     // Each block and each crossing side takes its own copy of its domain
     // reset. The SDRAM domain's blocks take theirs inside sdram_domain.
-    wire        rst_phy, rst_loader_crossing, rst_capture_crossing, rst_registers;
+    wire        rst_loader_crossing, rst_capture_crossing, rst_registers;
     wire        rst_writer, rst_record;
 
-    reset_local phy_reset              (.clk(clk_sdram),  .rst_in(rst_sdram),  .rst_out(rst_phy));
     reset_local loader_crossing_reset  (.clk(clk_sdram),  .rst_in(rst_sdram),  .rst_out(rst_loader_crossing));
     reset_local capture_crossing_reset (.clk(clk_sdram),  .rst_in(rst_sdram),  .rst_out(rst_capture_crossing));
     reset_local registers_reset        (.clk(clk_sdram),  .rst_in(rst_sdram),  .rst_out(rst_registers));
@@ -104,14 +103,16 @@ module sdram_subsystem #(
     reset_local record_reset           (.clk(clk_solver), .rst_in(rst_solver), .rst_out(rst_record));
 
     // PADS
-    wire        pad_cke, pad_dq_oe;
+    // The pad registers take their reset from the row guard, which lets them
+    // go quiet only once every bank is closed.
+    wire        pad_quiet, pad_cke, pad_dq_oe;
     wire [3:0]  pad_cmd;
     wire [1:0]  pad_ba;
     wire [12:0] pad_a;
     wire [15:0] pad_dq_out, pad_dq_in;
 
     sdram_phy phy (
-        .clk(clk_sdram), .clk_phase(clk_sdram_phase), .rst(rst_phy),
+        .clk(clk_sdram), .clk_phase(clk_sdram_phase), .rst(pad_quiet),
         .pad_cke(pad_cke), .pad_cmd(pad_cmd), .pad_ba(pad_ba), .pad_a(pad_a),
         .pad_dq_out(pad_dq_out), .pad_dq_oe(pad_dq_oe), .pad_dq_in(pad_dq_in),
         .sdram_clk(sdram_clk), .sdram_cke(sdram_cke), .sdram_cs_n(sdram_cs_n),
@@ -227,7 +228,7 @@ module sdram_subsystem #(
     // SDRAM DOMAIN
     sdram_domain #(.INIT_CYCLES(INIT_CYCLES)) core (
         .clk(clk_sdram), .rst(rst_sdram),
-        .pad_cke(pad_cke), .pad_cmd(pad_cmd), .pad_ba(pad_ba), .pad_a(pad_a),
+        .pad_quiet(pad_quiet), .pad_cke(pad_cke), .pad_cmd(pad_cmd), .pad_ba(pad_ba), .pad_a(pad_a),
         .pad_dq_out(pad_dq_out), .pad_dq_oe(pad_dq_oe), .pad_dq_in(pad_dq_in),
         .solver_cut(solver_cut_sdram), .load_cmd_valid(cmd_dst_valid), .load_cmd_data(cmd_dst_data),
         .load_fifo_wr_en(load_wr_en), .load_fifo_wr_data(load_wr_data), .load_fifo_wr_full(load_wr_full),

@@ -323,12 +323,20 @@ struct Sdram {
     int burst_length = 1;
     int init_precharges = 0, init_refreshes = 0;
     std::array<bool, 4> open{};
+    std::array<bool, 4> overdue{};
     std::array<int, 4> row{};
     std::array<double, 4> t_act{}, t_pre{}, t_write{};
     double t_last_act = -1e9, t_last_ref = -1e9, t_mode = -1e9;
     long refreshes = 0, reads = 0, writes = 0, commands = 0;
     double t_mode_time = 0.0;
     bool library_lost = false;
+    uint8_t last_cke = 0;
+
+    // Rows open when the controller's domain reset rises, and how long
+    // after it the last of them is closed.
+    long resets = 0, resets_with_open_row = 0;
+    std::array<bool, 4> open_at_reset{};
+    double t_reset = 0.0, worst_close = -1.0;
 
     struct Burst {
         bool write;
@@ -392,6 +400,17 @@ struct Sdram {
 
     void violation(Time now, const std::string& what) { findings.add(now, "SDRAM: " + what); }
 
+    bool any_open() const { return open[0] || open[1] || open[2] || open[3]; }
+
+    void domain_reset(Time now)
+    {
+        ++resets;
+        open_at_reset = open;
+        t_reset = double(now) / double(kNs);
+        if (any_open())
+            ++resets_with_open_row;
+    }
+
     void observe(Time now, uint8_t clock, uint8_t cke, uint8_t cs_n, uint8_t ras_n, uint8_t cas_n, uint8_t we_n,
                  int ba, int a, int dqm, uint16_t dq, double period_ns)
     {
@@ -411,6 +430,22 @@ struct Sdram {
             init_refreshes = 0;
             library_lost = true;
         }
+
+        // A row must be closed within tRAS max whatever CKE does, and
+        // power-down is entered only once a precharge or refresh has ended.
+        for (int b = 0; b < 4; ++b)
+            if (open[b] && !overdue[b] && t - t_act[b] > t_ras_max) {
+                violation(now, "row open past tRAS max");
+                overdue[b] = true;
+            }
+        if (last_cke && !cke) {
+            for (int b = 0; b < 4; ++b)
+                if (t - t_pre[b] < t_rp - 0.01)
+                    violation(now, "power-down entry inside tRP");
+            if (t - t_last_ref < t_rfc - 0.01)
+                violation(now, "power-down entry inside tRFC");
+        }
+        last_cke = cke;
 
         // BURST DATA
         if (burst.left > 0) {
@@ -453,6 +488,7 @@ struct Sdram {
             if (!mode_set)
                 violation(now, "ACTIVE before the mode register is set");
             open[ba] = true;
+            overdue[ba] = false;
             row[ba] = a;
             t_act[ba] = t_last_act = t;
             break;
@@ -489,10 +525,13 @@ struct Sdram {
                     continue;
                 if (t - t_act[b] < t_ras - 0.01)
                     violation(now, "tRAS");
-                if (t - t_act[b] > t_ras_max)
+                if (t - t_act[b] > t_ras_max && !overdue[b])
                     violation(now, "row open past tRAS max");
                 if (t - t_write[b] < t_wr - 0.01)
                     violation(now, "tWR");
+                if (open_at_reset[b] && t - t_reset > worst_close)
+                    worst_close = t - t_reset;
+                open_at_reset[b] = false;
                 open[b] = false;
                 t_pre[b] = t;
             }

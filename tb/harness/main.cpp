@@ -159,6 +159,10 @@ Scenario read_scenario(const std::string& path)
             } else if (inputs_verb != inputs::Inputs::verbs().end()) {
                 if (inputs_verb->second != action.args.size() || !inputs::Inputs::valid(action.verb, action.args))
                     throw bad();
+            } else if (action.verb == "reset" && action.args.size() == 2) {
+                // reset sdram open-row: the request waits for a row open in the SDRAM
+                if (action.args[0] != "sdram" || action.args[1] != "open-row")
+                    throw bad();
             } else if (it == arity.end() || it->second != action.args.size())
                 throw bad();
             if (action.verb == "reset" && domain_index(action.args[0]) < 0)
@@ -417,6 +421,10 @@ int main(int argc, char** argv)
     Check& case_stop_midload = list.add("protocol bank_stop_midload");
     Check& case_reset_midload = list.add("protocol bank_crossing_reset_midload");
     Check& check_breaker = list.add("breaker logic against the model");
+    Check* check_open_row = nullptr;
+    for (const Action& action : scenario.actions)
+        if (action.verb == "reset" && action.args.size() == 2 && !check_open_row)
+            check_open_row = &list.add("SDRAM reset with a row open");
     std::vector<Check*> protocol_checks;
     for (const std::string& name : scenario.protocols)
         protocol_checks.push_back(&list.add("protocol " + name));
@@ -1218,7 +1226,7 @@ int main(int argc, char** argv)
                                                     " reset answered " + host::status_name(reply.status));
         };
     };
-    const auto host_reset = [&](int domain) {
+    const auto host_reset = [&](int domain, bool open_row) {
         // bus_reset_write_in_flight and bus_stale_open_reply ride on the
         // Ethernet-domain reset.
         // N goes to the SDRAM session, so that the reset request itself,
@@ -1233,6 +1241,13 @@ int main(int argc, char** argv)
             n.hold_copy = true;
             host.send(n);
         }
+        // A row stays open from an access to the next refresh, 7.8 us later.
+        // The request takes about 2 us to reach rst_sdram, so it is sent
+        // while a row is open and the last refresh is recent.
+        if (open_row)
+            host.wait("a row open in the SDRAM", [&](Time t) {
+                return sdram.any_open() && double(t) / double(kNs) - sdram.t_last_ref < 3000.0;
+            }, 2000 * kUs);
         host.run([&, domain](Time) {
             reset_asked_at[size_t(domain)] = now;
             reset_asked[size_t(domain)] = true;
@@ -1403,7 +1418,7 @@ int main(int argc, char** argv)
         } else if (verb == "pps-error")
             pps.period_error_ppm = number(0);
         else if (verb == "reset")
-            host_reset(domain_index(action.args[0]));
+            host_reset(domain_index(action.args[0]), action.args.size() == 2);
         else if (verb == "din")
             top->din = uint32_t(std::stoul(action.args[0], nullptr, 16));
         else if (verb == "phy-link")
@@ -1608,6 +1623,8 @@ int main(int argc, char** argv)
                 }
                 if (!level && last_reset[size_t(d)])
                     reset_released[size_t(d)] = now;
+                if (d == 1 && level && !last_reset[1] && now > 10 * kUs)
+                    sdram.domain_reset(now);
                 if (d == 1 && level && !last_reset[1] && capture_on)
                     sdram_reset_rose = now;
                 if (d == 1 && !level && last_reset[1] && capture_on) {
@@ -2175,7 +2192,22 @@ int main(int argc, char** argv)
 
     check_sdram.note = std::to_string(sdram.commands) + " commands, " + std::to_string(sdram.refreshes) +
                        " refreshes, " + std::to_string(sdram.reads) + " reads, " + std::to_string(sdram.writes) +
-                       " writes";
+                       " writes, " + std::to_string(sdram.resets_with_open_row) + " of " +
+                       std::to_string(sdram.resets) + " domain resets with a row open";
+    if (check_open_row) {
+        // The rows open at the reset must be closed before the initialization
+        // restarts, and the SDRAM check covers tRAS and tRP.
+        if (sdram.resets_with_open_row == 0)
+            check_open_row->missing = "no SDRAM-domain reset found a row open";
+        else
+            check_open_row->expect(sdram.worst_close >= 0.0 && sdram.worst_close < 1000.0, now,
+                                   "rows open at an SDRAM-domain reset not closed within 1 us");
+    }
+    if (sdram.worst_close >= 0.0) {
+        char closed[64];
+        std::snprintf(closed, sizeof closed, ", closed %.1f ns after the reset at worst", sdram.worst_close);
+        check_sdram.note += closed;
+    }
     if (sdram.findings.count)
         check_sdram.absorb(sdram.findings);
     else if (sdram.mode_set && sdram.refreshes > 0)

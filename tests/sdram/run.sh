@@ -48,10 +48,10 @@ run_bench() {
 }
 
 # TESTBENCHES
-for bench in tb_sdram_ctrl tb_sdram_subsystem; do
+for bench in tb_sdram_ctrl tb_sdram_subsystem tb_sdram_reset; do
     if run_bench "$bench" "$bench" "$root/rtl/sdram"; then
         echo "sdram: $bench PASS"
-        grep "^load\|column efficiency" "$out/$bench.log"
+        grep "^load\|column efficiency\|^SDRAM reset" "$out/$bench.log"
     else
         echo "sdram: $bench FAIL, see $out/$bench.log"
         failures=$((failures + 1))
@@ -94,6 +94,9 @@ wrap_index|capture_writer.v|s/if (ring_next == RING_RECORDS - 19'd1) begin/if (r
 bulk_tear|sdram_bulk.v|s/6'd32 - {1'b0, address\[4:0\]}/6'd16 - {2'b0, address[3:0]}/|tb_sdram_subsystem|neither the old nor the new
 torn_record|capture_writer.v|s/wire        first     = fifo_rd_data\[16\];/wire        first     = fifo_rd_data[16] \&\& !fill_active;/|tb_sdram_subsystem|first record after the solver reset
 select_snapshot|capture_record.v|s/record_word = snap_select\[47:32\]/record_word = node_select[47:32]/|tb_sdram_subsystem|during a select write
+guard_precharge|sdram_row_guard.v|s/wire precharge = progress\[PRECHARGE_STEP\];/wire precharge = 1'b0;/|tb_sdram_reset|not closed before the pins went quiet
+guard_hold|sdram_row_guard.v|s/parameter LAST_STEP      = 6 /parameter LAST_STEP      = 4 /|tb_sdram_reset|inside tRP
+guard_armed|sdram_row_guard.v|s/reg                armed = 1'b0;/reg                armed = 1'b1;/|tb_sdram_reset|power-up wait
 EOF
 
 if [ "$failures" -ne 0 ]; then

@@ -6,6 +6,7 @@ module sdram_model #(
     parameter real T_RCD   = 20.0,
     parameter real T_RP    = 20.0,
     parameter real T_RAS   = 44.0,
+    parameter real T_RAS_MAX = 100000.0,
     parameter real T_RC    = 66.0,
     parameter real T_RFC   = 66.0,
     parameter real T_WR    = 15.0,
@@ -47,6 +48,8 @@ module sdram_model #(
     integer     init_refreshes = 0;
     reg  [2:0]  cas_latency = 3'd2;
     reg  [3:0]  bank_open = 4'b0000;
+    reg  [3:0]  overdue = 4'b0000;
+    reg         last_cke = 1'b0;
     reg  [12:0] bank_row [0:3];
     real        t_act  [0:3];
     real        t_pre  [0:3];
@@ -148,6 +151,20 @@ module sdram_model #(
         if (initialized && !lapsed && check_enable && refresh_count + 8 < $rtoi((now - t_ready) / T_REFI))
             fail("refresh rate below 8,192 per 64 ms");
 
+        // A row must be closed within tRAS(max) whatever CKE does, and
+        // power-down is entered only once a precharge or refresh has ended.
+        for (k = 0; k < 4; k = k + 1)
+            if (bank_open[k] && !overdue[k] && now - t_act[k] > T_RAS_MAX) begin
+                fail("row open past tRAS max");
+                overdue[k] = 1'b1;
+            end
+        if (last_cke && !cke) begin
+            for (k = 0; k < 4; k = k + 1)
+                if (now - t_pre[k] < T_RP - 0.01) fail("power-down entry inside tRP");
+            if (now - t_ref < T_RFC - 0.01) fail("power-down entry inside tRFC");
+        end
+        last_cke = cke;
+
         // read data pipeline, one slot per clock
         read_pipe = {read_pipe[2:0], 1'b0};
         for (k = 3; k > 0; k = k - 1)
@@ -172,6 +189,7 @@ module sdram_model #(
                 if (now - t_any_act < T_RRD - 0.01) fail("tRRD");
                 if (now - t_mrs < 2.0 * T_CK_CL2 - 0.01) fail("tMRD");
                 bank_open[ba] = 1'b1;
+                overdue[ba] = 1'b0;
                 bank_row[ba] = a;
                 t_act[ba] = now;
                 t_any_act = now;

@@ -631,15 +631,17 @@ while ``RUN`` is set.
        reset" without saying which reset. An access presented in the first
        cycle after ``rst_solver`` falls is lost, because the fabric's copy
        falls two edges later. One in the first cycle after the copy falls is
-       acknowledged in cycle 7.
+       acknowledged in cycle 7 (8 from d7bf326).
      - low
      - The interface chapter names the fabric's copy and says that the
        sequencer leaves reset on the same edge, so it cannot present the
        lost access.
      - ``F5 access in the first cycle after rst_solver falls is lost`` and
        ``F5 access in the first cycle after the fabric's reset copy falls is
-       served in 7 cycles`` pass (the first fails when the fabric takes
-       ``rst_solver`` itself).
+       served in 8 cycles`` pass (the first fails when the fabric takes
+       ``rst_solver`` itself). The second was 7 cycles until the scheduler
+       took its own registered copy of the bus at d7bf326, and failed there
+       before it was brought to 8.
    * - F6
      - The analog I/O chapter said the read-back of a register "written by
        the same request" returns its old value. A bus access either reads
@@ -676,3 +678,73 @@ while ``RUN`` is set.
        cycle of any request to its block.
      - ``F8 REARM as the first request after a host time-out re-arms``
        passes (fails when the mask is taken out).
+
+Review of the SDRAM row guard
+-----------------------------
+
+The guard that closes an open row before an SDRAM-domain reset drops CKE was
+read against the requirements, the SDRAM chapter's "Domain reset at the pins"
+and the clocks chapter, without the RTL, and each case was then confirmed in
+the RTL and in a small Icarus bench of the guard with per-bit route delays.
+Edge 1 is the first ``clk_sdram`` edge at which the guard samples the reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Check
+   * - G1
+     - The controller's reset copy clears its command, address, CKE and
+       ``powered`` registers at any point of a cycle, and the pads and the
+       guard sample them at edge 1. A refresh's PRECHARGE ALL caught half
+       cleared reaches the pins as ACTIVE to bank 0 with rows open, and with
+       the initialization's PRECHARGE ALL in flight CKE can fall 10 ns after
+       it, inside tRP. The controller had the torn command before the guard.
+     - high
+     - Open: the controller's reset is to be asserted on a clock edge from
+       the guard's synchronized reset.
+     - Not yet in ``tb_sdram_reset``; shown by the review's bench of the
+       guard with route delays of 0.6 to 3.0 ns.
+   * - G2
+     - REF to PRECHARGE ALL is 7 cycles, which meets tRFC (66 ns) only up to
+       106 MHz, and a PLL lock loss does not guarantee 100 MHz.
+     - medium
+     - Open: one spare cycle, and the clock range stated in the SDRAM
+       chapter.
+     - None yet.
+   * - G3
+     - The sequence assumes the controller's last command comes no later
+       than edge 1, which needs the two reset routes to differ by less than
+       a period. No check bounds the sum.
+     - medium
+     - Removed by the fix of G1.
+     - None yet.
+   * - G4
+     - The clocks chapter says the guard closes every bank on any reset. It
+       sends nothing before the controller's first PRECHARGE ALL.
+     - low
+     - Open.
+     - Reading.
+   * - G5
+     - The SDRAM chapter says CKE falls at edge 1 for a reset before power-up
+       ends. It falls at edge 2 when the controller's clear comes after edge 1.
+     - low
+     - Open, with G1.
+     - Reading.
+   * - G6
+     - The SDRAM chapter says every refresh is preceded by PRECHARGE ALL. The
+       controller skips it when no bank is open.
+     - low
+     - Open.
+     - Reading.
+
+Cases that were worked through and hold: the last command at edge 1 against
+tRAS min, tWR, tRFC, tMRD and tRP; resets during the power-up wait and
+during initialization; a one-cycle reset request; back-to-back resets and a
+reset during the guard's own sequence; the release of the controller's reset;
+power-up before the clock runs; and a clock stop, where the row stays open
+as the SDRAM chapter states.

@@ -145,10 +145,10 @@ Domain           Units with their own copy
                  heartbeat monitors, the loader writer and the capture record
                  of the SDRAM subsystem, the solver side of each link and of the
                  host link
-``clk_sdram``    each block of the SDRAM subsystem (controller, arbiter, loader
-                 reader, capture writer, bulk port, register block, the SDRAM
-                 side of the loader and of the capture crossing), the SDRAM
-                 side of the host link
+``clk_sdram``    each block of the SDRAM subsystem (arbiter, loader reader,
+                 capture writer, bulk port, register block, the SDRAM side of
+                 the loader and of the capture crossing), the SDRAM side of
+                 the host link, and the SDRAM controller from the row guard
 ``sclk_tx``      each output link
 ``clk_eth_tx``   host link transmit side
 ``clk_eth_rx``   host link receive side
@@ -156,19 +156,32 @@ Domain           Units with their own copy
 
 Every copy is taken from the domain reset itself and never from another
 copy, so every unit of a domain leaves reset on the same edge, the second
-after the domain reset falls. The one exception is the breaker logic's
-decision state machine, which folds its reset into its enables and takes a
+after the domain reset falls. There are two exceptions. The breaker logic's
+decision state machine folds its reset into its enables and takes a
 registered copy of the breaker logic's copy, so it leaves reset one edge
-later. No register request can reach it before then. The input link is
+later. No register request can reach it before then. The SDRAM controller's
+copy is described below. The input link is
 released by its own
 ``reset_sync`` on the card clock, as before. The reset control block and the
 PHY reset see only power-up and PLL lock, through synchronizers of their own
 that serve one unit each, and take no copy. The SDRAM row guard takes no
-reset at all. It samples ``rst_sdram`` as data, resets the SDRAM pad
-registers itself and holds the controller's copy for up to 10 edges while it
-closes the open banks, so after a reset shorter than that the controller
-leaves reset later than the rest of ``clk_sdram`` (SDRAM chapter, "Domain
-reset at the pins").
+reset at all. It samples ``rst_sdram`` as data in two flip-flops and resets
+the SDRAM pad registers itself.
+
+The SDRAM controller's copy is a flip-flop of the row guard, set on the edge
+after the guard's second flip-flop takes the reset and released on the edge
+after both that flip-flop and the guard's close of the open banks have
+ended. A copy taken from ``rst_sdram`` would clear the controller at any
+point in the cycle, while the pad registers and the guard sample the
+controller's command, CKE and ``powered`` at the next edge. An edge inside
+the spread of the copy's route delays would then land a command with some
+bits cleared and some not, or arm the guard differently from what the pads
+sent. Set on an edge, the copy has the whole cycle to clear the controller
+before the pads and the guard sample it again, which is the whole period
+that every copy's fan-out is given. The controller therefore runs on to the third edge after
+the guard first samples the reset, while the rest of ``clk_sdram`` stops at
+once, and it leaves reset one edge after the rest, or on the fourteenth edge
+after a short reset (SDRAM chapter, "Domain reset at the pins").
 
 A reset of either side of a crossing resets the whole crossing cell, and
 neither side leaves reset until both have entered it. Each side of the cell
@@ -268,8 +281,9 @@ Effect of one domain's reset
   until the host re-arms them.
 
 ``clk_sdram``
-  The row guard closes every SDRAM bank with PRECHARGE ALL before CKE falls,
-  and the SDRAM controller restarts its initialization. Refresh stops during
+  Once the SDRAM is powered up, the row guard closes every SDRAM bank with
+  PRECHARGE ALL before CKE falls, and the SDRAM controller restarts its
+  initialization. Refresh stops during
   the reset, so the library is marked invalid until the host reloads it. The
   loader, capture and bulk FIFOs and the SDRAM register-bus crossing are
   reset. A load in progress is cut and its standby tag cleared, and capture

@@ -17,7 +17,8 @@ end in ``clk_solver``, and each crosses in one gray-coded ``cdc_async_fifo``.
    * - ``sdram_phy.v``
      - pad registers and the forwarded SDRAM clock
    * - ``sdram_row_guard.v``
-     - PRECHARGE ALL on a domain reset, and the reset of the pad registers
+     - PRECHARGE ALL on a domain reset, the controller's reset copy and the
+       reset of the pad registers
    * - ``sdram_arbiter.v``
      - fixed-priority choice of the next piece
    * - ``loader_reader.v``, ``loader_writer.v``
@@ -49,8 +50,9 @@ follows a READ by at least four cycles so that the read data has left the bus
 
 The refresh timer requests one AUTO REFRESH every 780 cycles (7.80 µs), which
 gives 8,205 refreshes in 64 ms. Requests that wait behind a piece are counted,
-so the average rate is kept. Every refresh is preceded by PRECHARGE ALL, which
-also bounds the time a row stays open well under tRAS(max).
+so the average rate is kept. A refresh first closes any open bank with
+PRECHARGE ALL, which also bounds the time a row stays open well under
+tRAS(max).
 
 Initialization holds NOP with CKE high for 20,000 cycles (200 µs), then issues
 PRECHARGE ALL, eight AUTO REFRESH commands and the mode register load. Clients
@@ -72,7 +74,7 @@ the row guard has closed the banks (Domain reset at the pins, below).
      - 5
    * - tRAS(max)
      - 100 µs
-     - rows closed at every refresh, and on edge 8 after a domain reset
+     - rows closed at every refresh, and on edge 11 after a domain reset
    * - tRC, tRFC
      - 66 ns
      - 7
@@ -106,21 +108,21 @@ and its data is in the fabric in cycle ``d + 6`` (``READ_DELAY``).
 Domain reset at the pins
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A domain reset stops the controller without a clock edge. If nothing else
-closed it, a row open at that moment would stay open through the 200 µs wait
-of the next initialization until its PRECHARGE ALL, past tRAS(max), because
-CKE low with a row open is active power-down and refresh stops with the
-reset.
+A domain reset clears the controller. If nothing else closed it, a row open
+at that moment would stay open through the 200 µs wait of the next
+initialization until its PRECHARGE ALL, past tRAS(max), because CKE low with
+a row open is active power-down and refresh stops with the reset.
 
 ``sdram_row_guard`` sits between the controller's command registers and the
 pad registers. It takes no reset, so it also acts on a reset from a PLL_SYS
 lock loss, and its registers start from their initial values at
-configuration. It samples ``rst_sdram`` in two flip-flops. Once the
-controller has sent its first PRECHARGE ALL after a power-up wait
-(``powered``), the guard answers every domain reset in the same way. It
-holds CKE high and the controller in reset, turns the controller's NOP into
-PRECHARGE ALL by driving RAS# and WE# low and A10 high, and then lets CKE
-fall. Edges are counted from the first ``clk_sdram`` edge that samples the
+configuration. It samples ``rst_sdram`` in two flip-flops and sets the
+controller's reset copy from the second, so the controller stops on a clock
+edge. Once the controller has sent its first PRECHARGE ALL after a power-up
+wait (``powered``), the guard answers every domain reset in the same way. It
+holds CKE high, turns the controller's NOP into PRECHARGE ALL by driving RAS#
+and WE# low and A10 high, and then lets CKE fall. Edges are counted from the
+first ``clk_sdram`` edge on which the guard's first flip-flop holds the
 reset.
 
 .. list-table:: Pins after a domain reset, once the power-up wait is over
@@ -129,56 +131,80 @@ reset.
    * - Edges
      - CKE
      - Command
-   * - up to 1
+   * - up to 3
      - high
-     - the controller's last command
-   * - 2 to 7
-     - high
-     - NOP
-   * - 8
-     - high
-     - PRECHARGE ALL
-   * - 9, 10
+     - the controller's commands
+   * - 4 to 10
      - high
      - NOP
    * - 11
+     - high
+     - PRECHARGE ALL
+   * - 12, 13
+     - high
+     - NOP
+   * - 14
      - low
      - NOP
-   * - 12 until the controller leaves reset
+   * - 15 to the first edge after the controller leaves reset
      - low
-     - DESELECT while the domain reset lasts, otherwise NOP
+     - DESELECT
 
-The controller's reset copy stops it at once, so its last command reaches the
-pins no later than edge 1, allowing for the skew between the two reset
-routes. PRECHARGE ALL therefore comes at least 7 cycles after it, which
-covers tRAS(min), tWR and tRFC, and CKE falls 3 cycles after PRECHARGE ALL,
-which covers tRP. A row can have been open for at most one refresh interval
-before the reset, so it is closed well inside tRAS(max) however long the
-reset lasts. PRECHARGE ALL is sent whether or not a row is open, because it is
-legal on closed banks once the SDRAM is powered up.
+The controller's reset copy is set on edge 3. The controller registers its
+commands as usual up to that edge, and the copy then clears its command,
+CKE and ``powered`` flip-flops within the cycle, so the pads take its last
+command on edge 3 and its reset NOP on edge 4. A route of the copy's fan-out
+that is slower than another therefore never tears a command, because every
+route has the whole cycle. The guard takes ``powered`` on the same edges as
+the pads take the controller's commands, up to edge 3, so it is armed
+exactly when a PRECHARGE ALL of an initialization has reached the SDRAM.
 
-The guard keeps the controller's reset copy set until edge 10, so the
-controller leaves reset on the second edge after both the domain reset and
-the hold have ended. After a reset longer than 10 edges that is the same edge
-as for every other block. After a shorter one the controller is up to 10 edges
-late, CKE is low for at least 3 cycles, and the controller's 20,000 cycles of
-NOP with CKE high begin only after the hold. No port sees the difference,
-because ``init_done`` stays low for the 200 µs of the initialization in
-either case.
+PRECHARGE ALL on edge 11 comes 8 cycles after the controller's last command,
+which covers tRAS(min), tWR and tRFC (66 ns) with one cycle to spare, and
+CKE falls 3 cycles after it, which covers tRP. The sequence holds for any
+``clk_sdram`` period of 8.25 ns or more (121 MHz and below), so it also holds
+with a clock that a PLL_SYS lock loss has left fast by up to a fifth. Above
+that only the initialization that follows the reset is relied on. A row can
+have been open for at most one refresh interval before the reset, so it is
+closed well inside tRAS(max) however long the reset lasts. PRECHARGE ALL is
+sent whether or not a row is open, because it is legal on closed banks once
+the SDRAM is powered up.
+
+Up to edge 3 the controller goes on while the other blocks of the domain are
+already in reset. A piece that it takes in those cycles is cleared before
+its first command reaches the pads. A burst in progress can write words
+whose data comes from a block in reset, so those words are undefined. They
+fall inside the piece of a transfer that the reset cuts (a load, a capture
+record or a bulk write), and the reset also marks the library invalid and
+restarts the capture ring, so nothing that is valid after the reset is
+changed. Read data returning in those cycles is dropped by its block.
+``rst_sdram`` spans at least two edges, because ``reset_sync`` releases it on
+the second edge after its source falls. Even when the guard's first
+flip-flop misses the first of them, the controller's copy is therefore set
+no later than the edge on which the other blocks' copies are released, and
+no block out of reset sees the controller running.
+
+The controller leaves reset on the edge after both the guard's synchronized
+reset and the sequence have ended. After a reset longer than 13 edges that
+is the third edge after ``rst_sdram`` falls, one edge after the other blocks.
+After a shorter one it is edge 14. CKE is low for at least 2 cycles, and the
+controller's 20,000 cycles of NOP with CKE high begin only after that. No
+port sees the difference, because ``init_done`` stays low for the 200 µs of
+the initialization in either case.
 
 Before ``powered`` is set, at power-up or in the power-up wait after an
 earlier reset, no command has reached the SDRAM since CKE rose and every bank
-is closed. A reset then sends nothing, CKE falls at edge 1 and the command
-pins read DESELECT from edge 4, so the first command after power-up
-is still the initialization's PRECHARGE ALL 200 µs after CKE rose.
+is closed. A reset then sends nothing, CKE falls at edge 4 and the command
+pins read DESELECT from edge 5, so the first command after power-up is still
+the initialization's PRECHARGE ALL 200 µs after CKE rose.
 
 The guard needs ``clk_sdram``. If PLL_SYS stops, the SDRAM clock stops with
 it and no command can be sent, so a row open at that moment stays open until
 the clock runs again and the guard closes it.
 
-The guard adds 12 flip-flops. Every one of its logic terms, and the gates it
-puts in the CKE, RAS#, WE# and A10 paths to the pad registers, is one LUT of
-flip-flop outputs.
+The guard has 16 flip-flops, one of them the controller's reset copy. Every
+one of its logic terms, and the gates it puts in the CKE, RAS#, CAS#, WE#
+and A10 paths to the pad registers, is one LUT of flip-flop outputs.
 
 Interface timing budget
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -655,8 +681,9 @@ Resets and crossings
 Every block of the unit takes its own copy of its domain reset
 (``reset_local``), so no reset net spans the unit:
 
-* in ``sdram_domain`` the controller, the arbiter, the loader reader, the
-  capture writer, the bulk port and the register block;
+* in ``sdram_domain`` the arbiter, the loader reader, the capture writer, the
+  bulk port and the register block, and the controller's copy in the row
+  guard;
 * in ``sdram_subsystem`` the SDRAM side of the loader crossing (with the copy
   that shows an SDRAM reset to the solver side), the SDRAM side of the capture
   crossing, and the 0xC009 register with the case-running synchronizer;
@@ -664,12 +691,14 @@ Every block of the unit takes its own copy of its domain reset
   crossing, and the capture record with the solver side of the capture
   crossing.
 
-Each copy is taken from the domain reset, so every block leaves reset on the
-second edge after it falls, as in the clocks chapter, and the effects below
-hold for the unit as a whole. The row guard takes no reset. It resets the pad
-registers itself and also holds the controller's copy while it closes the
-banks, so after a reset shorter than 10 cycles the controller alone leaves
-reset up to 10 edges later.
+Every copy but the controller's is taken from the domain reset, so those
+blocks leave reset on the second edge after it falls, as in the clocks
+chapter, and the effects below hold for the unit as a whole. The row guard
+takes no reset. It resets the pad registers itself and keeps the
+controller's copy as one of its own flip-flops, set from its synchronized
+reset on edge 3 and held while it closes the banks, so the controller leaves
+reset one edge after the other blocks, or on edge 14 after a shorter reset
+(Domain reset at the pins, above).
 
 .. list-table::
    :header-rows: 1
@@ -677,8 +706,8 @@ reset up to 10 edges later.
    * - Reset
      - Effect
    * - ``clk_sdram`` domain alone
-     - PRECHARGE ALL with CKE high on edge 8 once the SDRAM is powered up,
-       then CKE low from edge 11 and DESELECT from edge 12, refresh stops, the
+     - PRECHARGE ALL with CKE high on edge 11 once the SDRAM is powered up,
+       then CKE low from edge 14 and DESELECT from edge 15, refresh stops, the
        library is marked invalid, both crossings reset, a load in progress
        ends with ``load_error``, the ring restarts at record 0, and the bulk
        port takes no request until initialization ends (200 µs)
@@ -726,7 +755,16 @@ capture asks, a load request taken in the first cycle after a solver-domain
 reset, the ring wrapped one record late, bulk pieces cut at 16-word
 boundaries, a torn record kept by the capture writer, a record's selects
 read as it is sent, a row guard that never sends PRECHARGE ALL, one that
-lets CKE fall one cycle after it, and one that is armed from configuration).
+lets CKE fall one cycle after it, one that is armed from configuration, one
+that takes ``powered`` by its synchronized reset instead of the controller's
+copy, and one that sends PRECHARGE ALL one edge early, and a controller
+reset that leaves CS# and RAS# as they were). ``tb_sdram_reset`` also places
+resets at 2.5 ns steps around the initialization's PRECHARGE ALL and AUTO
+REFRESH and around a refresh with a row open, and once at 120 MHz with the
+controller's last command an AUTO REFRESH. It checks that every command at
+the pins is the one the controller registered on the edge before or the
+guard's PRECHARGE ALL, that CKE never falls inside tRP of a precharge, and
+that no precharge comes inside tRFC of a refresh.
 ``flow/ooc_sdram.sh`` places
 and routes the ``clk_sdram`` logic out of context at 133 MHz, without the
 pads.
@@ -760,8 +798,12 @@ pads.
      - 132.3 (missed)
      - 138.4
 
-The last row is the present design (working tree on 553c1ed,
-``runs/sdram-reset-01.md``). Seed 3 misses 133 MHz by 0.04 ns on a path
+The last row is the first version of the row guard (working tree on
+553c1ed, ``runs/sdram-reset-01.md``). The present guard, which also keeps the
+controller's reset copy, gives 137.9, 135.1, 132.0 (missed), 137.9, 134.3,
+142.5, 138.6 and 131.1 (missed) MHz on seeds 1 to 8 (working tree on
+01b65b1, same record), and both misses are paths from the controller's
+state through its column decision, which do not pass through the guard. Seed 3 misses 133 MHz by 0.04 ns on a path
 inside the loader reader with 5.23 ns of routing, which the row guard is not
 on. Seeds 5 to 8 give 147.6, 143.5, 146.5 and 148.6 MHz without the guard
 and 133.1, 132.2 (missed), 138.1 and 140.9 MHz with it. The out-of-context

@@ -57,12 +57,15 @@ module sdram_domain #(
     // RESETS
     // Every block takes its own copy of the domain reset, so no reset net
     // spans the unit and each copy is placed among its loads. The row guard
-    // has none, and it also holds the controller's copy while it closes the
-    // banks.
-    wire        rst_ctrl, rst_arbiter, rst_reader, rst_capture, rst_bulk, rst_regs;
-    wire        ctrl_held;
+    // has none. The controller's copy is a flop of the guard, set on a clock
+    // edge and held while the guard closes the banks, so the pads never take
+    // a command torn by the reset.
+    // The guard also reads the controller's copy as the edge it stops on.
+    /* verilator lint_off SYNCASYNCNET */
+    wire        rst_ctrl;
+    /* verilator lint_on SYNCASYNCNET */
+    wire        rst_arbiter, rst_reader, rst_capture, rst_bulk, rst_regs;
 
-    reset_local ctrl_reset    (.clk(clk), .rst_in(rst | ctrl_held), .rst_out(rst_ctrl));
     reset_local arbiter_reset (.clk(clk), .rst_in(rst), .rst_out(rst_arbiter));
     reset_local reader_reset  (.clk(clk), .rst_in(rst), .rst_out(rst_reader));
     reset_local capture_reset (.clk(clk), .rst_in(rst), .rst_out(rst_capture));
@@ -96,8 +99,8 @@ module sdram_domain #(
     sdram_row_guard guard (
         .clk(clk), .rst(rst), .powered(powered),
         .ctrl_cke(ctrl_cke), .ctrl_cmd(ctrl_cmd), .ctrl_a(ctrl_a),
-        .pad_cke(pad_cke), .pad_cmd(pad_cmd), .pad_a(pad_a),
-        .held(ctrl_held), .quiet(pad_quiet));
+        .ctrl_reset(rst_ctrl),
+        .pad_cke(pad_cke), .pad_cmd(pad_cmd), .pad_a(pad_a), .quiet(pad_quiet));
 
     // ARBITER
     wire        cap_valid, cap_take, cap_wr_take;

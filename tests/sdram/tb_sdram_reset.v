@@ -7,15 +7,19 @@ module tb_sdram_reset;
     parameter real PAD_DELAY   = 4.0;
     parameter real T_RAS       = 44.0;       // as in the SDRAM model
     parameter real T_RP        = 20.0;
+    parameter real T_RFC       = 66.0;
     parameter real T_RAS_MAX   = 100000.0;
     parameter real INIT_WAIT   = 200000.0;   // CKE high before the first command of an initialization
     parameter real CLOSE_LIMIT = 1000.0;     // reset to the PRECHARGE ALL that closes the open rows
 
     // CLOCKS AND RESETS
+    // A PLL_SYS lock loss can leave clk_sdram at another frequency, so the
+    // half period can be changed for one case.
+    real half_period = 5.0;
     reg clk_sdram = 1'b0;
     reg clk_phase = 1'b0;
     reg clk_solver = 1'b0;
-    always #5.0 clk_sdram = ~clk_sdram;
+    always #(half_period) clk_sdram = ~clk_sdram;
     always @(clk_sdram) clk_phase <= #(CLOCK_PHASE) clk_sdram;
     always #6.667 clk_solver = ~clk_solver;
 
@@ -96,7 +100,8 @@ module tb_sdram_reset;
     assign #(PAD_DELAY) {m_cke, m_cs_n, m_ras_n, m_cas_n, m_we_n, m_ba, m_dqm, m_a} =
         {sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_dqm, sdram_a};
 
-    sdram_model #(.T_RAS(T_RAS), .T_RP(T_RP), .T_RAS_MAX(T_RAS_MAX)) model (
+    // The 120 MHz case runs no read, so the CAS latency 2 limit is eased.
+    sdram_model #(.T_RAS(T_RAS), .T_RP(T_RP), .T_RFC(T_RFC), .T_RAS_MAX(T_RAS_MAX), .T_CK_CL2(8.0)) model (
         .clk(m_clk), .cke(m_cke), .cs_n(m_cs_n), .ras_n(m_ras_n), .cas_n(m_cas_n), .we_n(m_we_n),
         .ba(m_ba), .a(m_a), .dqm(m_dqm), .dq(sdram_dq));
 
@@ -216,38 +221,108 @@ module tb_sdram_reset;
             bulk_words <= bulk_words + 1;
         end
 
-    // PIN MONITOR
-    // Every command as the SDRAM model sees it. After every rise of CKE the
-    // first command must be PRECHARGE ALL, 200 us later. After a reset the
-    // only command before CKE falls is the PRECHARGE ALL that closes the
-    // rows open at the reset, no earlier than tRAS(min) after their ACTIVE,
-    // and CKE stays high for tRP after it.
+    // CONTROLLER DECISIONS
+    // The command the controller registered on each of the last four edges,
+    // taken just after the edge, and whether its reset copy was set by then.
     localparam [3:0] CMD_NOP = 4'b0111;
     localparam [3:0] CMD_PRE = 4'b0010;
+    localparam [3:0] CMD_REF = 4'b0001;
 
+    real       decided_at [0:3];
+    reg  [3:0] decided_cmd [0:3];
+    reg  [1:0] decided_ba [0:3];
+    reg  [12:0] decided_a [0:3];
+    reg        decided_in_reset [0:3];
+    real       edge_at = -1.0;
+    integer    d;
+
+    initial
+        for (d = 0; d < 4; d = d + 1)
+            decided_at[d] = -1.0e9;
+
+    always @(posedge clk_sdram) begin
+        edge_at = $realtime;
+        #0.05;
+        for (d = 3; d > 0; d = d - 1) begin
+            decided_at[d] = decided_at[d-1];
+            decided_cmd[d] = decided_cmd[d-1];
+            decided_ba[d] = decided_ba[d-1];
+            decided_a[d] = decided_a[d-1];
+            decided_in_reset[d] = decided_in_reset[d-1];
+        end
+        decided_at[0] = $realtime - 0.05;
+        decided_cmd[0] = dut.core.ctrl_cmd;
+        decided_ba[0] = dut.core.pad_ba;
+        decided_a[0] = dut.core.ctrl_a;
+        decided_in_reset[0] = dut.core.rst_ctrl;
+    end
+
+    // PIN MONITOR
+    // Every command as the SDRAM model sees it. Each must be the one the
+    // controller registered on the edge before, or PRECHARGE ALL from the
+    // guard while the controller is in reset. CKE never falls inside tRP of
+    // a precharge, and no precharge comes inside tRFC of a refresh. After
+    // every rise of CKE the first command must be PRECHARGE ALL, 200 us
+    // later. After a reset the only command that follows the controller's
+    // last one before CKE falls is the PRECHARGE ALL that closes the rows,
+    // no earlier than tRAS(min) after their ACTIVE.
     wire [3:0] pin_cmd = {m_cs_n, m_ras_n, m_cas_n, m_we_n};
     reg        pin_cke_before = 1'b0;
     real       cke_rise_at = -1.0;
     reg        init_pending = 1'b0;
     real       reset_at = -1.0;
+    real       stop_at = -1.0;           // edge of the controller's last command
     reg        watching = 1'b0;
     reg  [3:0] open_at_reset = 4'd0;
     real       act_at_reset [0:3];
     real       close_at = -1.0;
     real       cke_low_at = -1.0;
+    real       last_pre_at = -1.0e9;
+    real       last_ref_at = -1.0e9;
+    real       last_ctrl_at = -1.0e9;    // launch of the controller's latest command
+    reg  [3:0] last_ctrl_cmd = 4'd0;
+    real       ctrl_before_close = -1.0e9;
+    reg  [3:0] ctrl_cmd_before_close = 4'd0;
     integer    commands_after_reset = 0;
     real       now;
     reg        after_reset;
+    reg        matched;
     integer    b;
 
     // Times are those of the clk_sdram edge that launched the pins.
     always @(posedge m_clk) begin
         now = $realtime - CLOCK_PHASE - PAD_DELAY;
-        after_reset = watching && now > reset_at;
+        after_reset = watching && stop_at >= 0.0 && now > stop_at + 0.01;
         if (m_cke && !pin_cke_before) begin
             cke_rise_at = now;
             init_pending = 1'b1;
         end
+
+        if (!m_cs_n && pin_cmd != CMD_NOP) begin
+            matched = 1'b0;
+            d = 0;
+            while (d < 3 && decided_at[d] > now - 0.01)
+                d = d + 1;
+            if (!decided_in_reset[d] && pin_cmd == decided_cmd[d] && m_ba == decided_ba[d] && m_a == decided_a[d]) begin
+                matched = 1'b1;
+                last_ctrl_at = now;
+                last_ctrl_cmd = pin_cmd;
+            end
+            if (decided_in_reset[d] && decided_cmd[d] == CMD_NOP && pin_cmd == CMD_PRE && m_a[10])
+                matched = 1'b1;
+            if (!matched)
+                fail("pins show a command that is neither the controller's last one nor the guard's");
+        end
+
+        if (m_cke && !m_cs_n && pin_cmd == CMD_PRE) begin
+            if (now - last_ref_at < T_RFC - 0.01)
+                fail("PRECHARGE inside tRFC of a REFRESH");
+            last_pre_at = now;
+        end
+        if (m_cke && !m_cs_n && pin_cmd == CMD_REF)
+            last_ref_at = now;
+        if (pin_cke_before && !m_cke && now - last_pre_at < T_RP - 0.01)
+            fail("CKE fell inside tRP of a PRECHARGE");
 
         if (m_cke && !m_cs_n && pin_cmd != CMD_NOP) begin
             if (init_pending) begin
@@ -261,14 +336,17 @@ module tb_sdram_reset;
             end
             if (after_reset && cke_low_at < 0.0) begin
                 commands_after_reset = commands_after_reset + 1;
-                if (pin_cmd == CMD_PRE && m_a[10] && close_at < 0.0)
+                if (pin_cmd == CMD_PRE && m_a[10] && close_at < 0.0) begin
                     close_at = now;
-                else
+                    ctrl_before_close = last_ctrl_at;
+                    ctrl_cmd_before_close = last_ctrl_cmd;
+                end else begin
                     fail("command other than one PRECHARGE ALL between the reset and CKE low");
+                end
             end
         end
 
-        if (after_reset && !m_cke && cke_low_at < 0.0) begin
+        if (watching && stop_at >= 0.0 && now > stop_at - 0.01 && !m_cke && cke_low_at < 0.0) begin
             cke_low_at = now;
             if (open_at_reset != 4'd0 && close_at < 0.0)
                 fail("CKE low with the rows of the reset still open");
@@ -276,25 +354,42 @@ module tb_sdram_reset;
         pin_cke_before = m_cke;
     end
 
+    // The controller's last command is the one the pads take on the edge at
+    // or after its reset copy rises. The rows open once it has reached the
+    // model are the rows of the reset.
+    always @(posedge dut.core.rst_ctrl)
+        if (watching && stop_at < 0.0) begin
+            if (edge_at != $realtime)
+                @(posedge clk_sdram);
+            stop_at = $realtime;
+            #(CLOCK_PHASE + PAD_DELAY + 0.5);
+            open_at_reset = model.bank_open;
+            for (b = 0; b < 4; b = b + 1)
+                act_at_reset[b] = model.t_act[b] - CLOCK_PHASE - PAD_DELAY;
+        end
+
     // RESET
-    // The reset is asserted off the clock edge. The model's state is taken
-    // once it has seen the last edge before the reset at its pins. The
-    // subsystem leaves reset on the second edge after rst_sdram falls, so the
-    // task returns in the first cycle after the reset.
-    task reset_sdram;
-        input integer hold;
+    // The reset is asserted off the clock edge. The subsystem leaves reset
+    // on the second edge after rst_sdram falls, so the task returns in the
+    // first cycle after the reset.
+    task assert_reset;
         begin
-            #3.1;
             close_at = -1.0;
             cke_low_at = -1.0;
+            stop_at = -1.0;
+            open_at_reset = 4'd0;
             commands_after_reset = 0;
             reset_at = $realtime;
             watching = 1'b1;
             rst_sdram = 1'b1;
-            #(CLOCK_PHASE + PAD_DELAY - 3.0);
-            open_at_reset = model.bank_open;
-            for (b = 0; b < 4; b = b + 1)
-                act_at_reset[b] = model.t_act[b] - CLOCK_PHASE - PAD_DELAY;
+        end
+    endtask
+
+    task reset_sdram;
+        input integer hold;
+        begin
+            #3.1;
+            assert_reset;
             repeat (hold) @(posedge clk_sdram);
             rst_sdram <= 1'b0;
             repeat (2) @(posedge clk_sdram);
@@ -342,6 +437,100 @@ module tb_sdram_reset;
                     latest_act = act_at_reset[k];
         end
     endfunction
+
+    // SUB-CYCLE SWEEPS
+    // Each sweep places 24 resets at 2.5 ns steps over six cycles near a
+    // detection edge. At the initialization the window holds its PRECHARGE
+    // ALL and first AUTO REFRESH, and in service a refresh's PRECHARGE ALL
+    // with a row open and its AUTO REFRESH. A refresh is detected five
+    // cycles before its timer expires, and the window starts 3 cycles later.
+    localparam [3:0] S_POWERUP = 4'd0;
+    localparam [3:0] S_IDLE    = 4'd4;
+    integer swept, swept_closed, swept_open, swept_after_ref;
+    real    gap_min, ref_gap_min, cke_gap_min;
+
+    localparam DETECT_INIT       = 0;
+    localparam DETECT_OPEN_ROW   = 1;
+    localparam DETECT_CLOSED_REF = 2;
+
+    task detect;
+        input integer mode;
+        real started;
+        reg  found;
+        begin
+            found = 1'b0;
+            started = $realtime;
+            while (!found && $realtime - started < 400000.0) begin
+                @(posedge clk_sdram);
+                #0.01;
+                case (mode)
+                DETECT_INIT:
+                    found = dut.core.ctrl.state == S_POWERUP && dut.core.ctrl.wait_count == 15'd1
+                            && !dut.core.rst_ctrl;
+                DETECT_OPEN_ROW:
+                    found = dut.core.ctrl.state == S_IDLE && dut.core.ctrl.refresh_timer == 10'd5
+                            && dut.core.ctrl.refresh_due == 4'd0 && dut.core.ctrl.bank_open != 4'd0
+                            && dut.core.ctrl.init_done;
+                default:
+                    found = dut.core.ctrl.state == S_IDLE && dut.core.ctrl.start_ref
+                            && dut.core.ctrl.bank_open == 4'd0 && dut.core.ctrl.init_done;
+                endcase
+            end
+            if (!found) fail("sweep found no detection edge");
+        end
+    endtask
+
+    task settle_reset;
+        begin
+            repeat (4) @(posedge clk_sdram);
+            rst_sdram <= 1'b0;
+            repeat (30) @(posedge clk_sdram);
+            watching = 1'b0;
+            if (cke_low_at < 0.0)
+                fail("CKE did not fall after the reset");
+            if (open_at_reset != 4'd0 && close_at < 0.0)
+                fail("rows open at the SDRAM reset not closed before the pins went quiet");
+        end
+    endtask
+
+    task sweep;
+        input in_service;
+        input [8*24-1:0] label;
+        integer k;
+        begin
+            swept = 0; swept_closed = 0; swept_open = 0; swept_after_ref = 0;
+            gap_min = 1.0e9; ref_gap_min = 1.0e9; cke_gap_min = 1.0e9;
+            for (k = 1; k <= 24; k = k + 1) begin
+                detect(in_service ? DETECT_OPEN_ROW : DETECT_INIT);
+                #((in_service ? 30.0 : 0.0) + 2.5 * k - 0.01);
+                assert_reset;
+                settle_reset;
+                swept = swept + 1;
+                if (open_at_reset != 4'd0)
+                    swept_open = swept_open + 1;
+                if (close_at >= 0.0) begin
+                    swept_closed = swept_closed + 1;
+                    if (close_at - ctrl_before_close < gap_min)
+                        gap_min = close_at - ctrl_before_close;
+                    if (ctrl_cmd_before_close == CMD_REF && ctrl_before_close > stop_at - 25.0) begin
+                        swept_after_ref = swept_after_ref + 1;
+                        if (close_at - ctrl_before_close < ref_gap_min)
+                            ref_gap_min = close_at - ctrl_before_close;
+                    end
+                    if (cke_low_at - close_at < cke_gap_min)
+                        cke_gap_min = cke_low_at - close_at;
+                end
+            end
+            $display("SDRAM reset sweep %0s: %0d resets, %0d with a row open, %0d closed by the guard, %0d of them just after a REFRESH",
+                     label, swept, swept_open, swept_closed, swept_after_ref);
+            $display("SDRAM reset sweep %0s: PRECHARGE ALL at least %0.1f ns after the controller's last command, %0.1f ns after a REFRESH, CKE low at least %0.1f ns after it",
+                     label, gap_min, ref_gap_min, cke_gap_min);
+            if (in_service && (swept_open == 0 || swept_after_ref == 0))
+                fail("sweep in service did not reach an open row and a REFRESH");
+            if (!in_service && swept_closed == 0)
+                fail("sweep at the initialization did not reach its PRECHARGE ALL");
+        end
+    endtask
 
     // SEQUENCE
     localparam [3:0] S_BURST = 4'd8;
@@ -447,6 +636,31 @@ module tb_sdram_reset;
         if (dut.core.capture.records_written == 0) fail("capture did not resume after the SDRAM reset");
         $display("%t capture resumed, %0d records written", $realtime, dut.core.capture.records_written);
 
+        // RESETS AT SUB-CYCLE OFFSETS
+        sweep(1'b1, "in service");
+        sweep(1'b0, "at the initialization");
+
+        // RESET AFTER A REFRESH AT 120 MHZ
+        // The reset is placed so that the controller registers the AUTO
+        // REFRESH of a refresh with no row open on the second edge, and
+        // clk_sdram runs at 120 MHz from that edge until CKE has fallen.
+        wait (dut.core.ctrl.init_done);
+        detect(DETECT_CLOSED_REF);
+        #14.99;
+        assert_reset;
+        @(negedge clk_sdram);
+        half_period = 1000.0 / 240.0;
+        repeat (20) @(posedge clk_sdram);
+        half_period = 5.0;
+        settle_reset;
+        if (close_at < 0.0 || ctrl_cmd_before_close != CMD_REF || ctrl_before_close < stop_at - 0.01) begin
+            fail("the 120 MHz case did not end the controller's commands with AUTO REFRESH");
+        end else begin
+            $display("SDRAM reset at 120 MHz one edge after a REFRESH: PRECHARGE ALL %0.1f ns after the REFRESH, CKE low %0.1f ns after it",
+                     close_at - ctrl_before_close, cke_low_at - close_at);
+        end
+        wait (dut.core.ctrl.init_done);
+
         repeat (100) @(posedge clk_sdram);
         if (model.errors != 0) fail("SDRAM model flagged a violation");
         if (errors == 0)
@@ -457,7 +671,7 @@ module tb_sdram_reset;
     end
 
     initial begin
-        #2_000_000;
+        #16_000_000;
         $display("FAIL: time-out");
         $finish;
     end

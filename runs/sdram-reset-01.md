@@ -210,3 +210,88 @@ CKE low 3 cycles later) gave no finding and a close 80.0 ns after the reset.
   cannot act without the clock.
 - The capture read at 7.3 ms in `bank_overlapping_trips_short`, taken out in
   capture-01, was not put back.
+
+## Reset on a clock edge
+
+Working tree on 01b65b1. The first guard left the controller's reset copy
+on `rst_sdram`, so the controller's command, CKE and `powered` flops cleared
+at any point in the cycle while the pad registers and `armed` sampled them
+at the next edge. An edge inside the spread of that copy's route delays can
+land a command with some bits cleared (a refresh's PRECHARGE ALL as ACTIVE to
+bank 0 with rows open, a REFRESH as a READ), or let the pads take the
+initialization's PRECHARGE ALL while `armed` sees `powered` cleared, so CKE
+falls one cycle later, inside tRP. The count of 7 cycles from the
+controller's last command also met tRFC (66 ns) only up to 106 MHz, and it
+relied on the controller's copy never lagging the guard's first flip-flop.
+
+The controller's copy is now a flip-flop of the guard (`ctrl_reset`), set on
+the edge after the guard's second synchronizer flip-flop takes the reset, so
+the controller stops on edge 3 and its flops clear with the whole cycle
+left before the pads sample them again. `armed` takes `powered` only while
+that copy is low, which are the edges on which the pads take the
+controller's commands. PRECHARGE ALL moves to edge 11, 8 cycles after the
+last command, so the sequence holds up to 121 MHz, CKE falls on edge 14 and
+the pads take DESELECT from edge 15. Before `powered` a reset sends nothing
+and CKE falls on edge 4. The guard grows to 16 flip-flops, one of them the
+copy, and the `reset_local` that fed the controller is gone. Every new term
+is one LUT of flip-flop outputs.
+
+`tb_sdram_reset` now checks at the pins that every command is the one the
+controller registered on the edge before, or the guard's PRECHARGE ALL while
+the controller is in reset, that CKE never falls inside tRP of a precharge
+and that no precharge comes inside tRFC of a refresh. It adds 24 resets at
+2.5 ns steps around the initialization's PRECHARGE ALL and first AUTO
+REFRESH, 24 around a refresh with a row open, and one at 120 MHz whose last
+controller command is an AUTO REFRESH:
+
+    SDRAM reset sweep in service: 24 resets, 12 with a row open, 24 closed by the guard, 4 of them just after a REFRESH
+    SDRAM reset sweep in service: PRECHARGE ALL at least 80.0 ns after the controller's last command, 80.0 ns after a REFRESH, CKE low at least 30.0 ns after it
+    SDRAM reset sweep at the initialization: 24 resets, 0 with a row open, 20 closed by the guard, 12 of them just after a REFRESH
+    SDRAM reset at 120 MHz one edge after a REFRESH: PRECHARGE ALL 66.7 ns after the REFRESH, CKE low 25.0 ns after it
+
+A simulation has no route delays, so it cannot tear a command, and the RTL
+of 01b65b1 passes every new pin check. Its controller stops at once and
+never ends on a REFRESH, so the one failure there is the sweep's own
+`sweep in service did not reach an open row and a REFRESH`, and it shows
+the old count (`PRECHARGE ALL at least 70.0 ns after the controller's last
+command`). Each new check was seen to fail on a planted fault, and the three
+are in the seeded-fault table of `tests/sdram/run.sh`:
+
+| Planted fault | Failing check |
+|---|---|
+| controller reset keeps CS# and RAS# (`guard_torn`), a torn command | `pins show a command that is neither the controller's last one nor the guard's`, model `ACTIVE to an open bank` |
+| `armed` takes `powered` by the guard's synchronized reset (`guard_powered`) | `CKE fell inside tRP of a PRECHARGE`, 4 of the 24 initialization resets |
+| PRECHARGE ALL one edge early, the old count (`guard_count`) | `PRECHARGE inside tRFC of a REFRESH` at 120 MHz (58.3 ns), model `command inside tRFC` |
+
+The SDRAM model sets no tRP after a PRECHARGE ALL on closed banks, so it
+misses the `guard_powered` case, and only the new testbench check sees it.
+The rows `guard_precharge` and `guard_hold` follow their lines to the new
+`precharge` term and to `LAST_STEP = 7`.
+
+| Check, working tree on 01b65b1 | Result |
+|---|---|
+| `tb_sdram_reset` | PASS (the RTL of 01b65b1 fails only the sweep's reach check) |
+| `make unit-sdram` | PASS, 18 seeded faults caught (21 min, beside other runs) |
+| `make unit-top` | 20 passed, 0 failed |
+| `TB_JOBS=2 make tb-short` | 46, 33, 34, 34, 33 passed, 0 failed (6 min 18 s) |
+| `make four-state` | 5 passed, 0 failed |
+| `make lint` | PASS |
+| `make synth`, `flow/pack.sh` | kept copies PASS (85 copies, the controller's now in the guard), packed |
+| Out of context, seeds 1 to 4 (MHz) | 137.9, 135.1, 132.0 (missed), 137.9 |
+| Out of context, seeds 5 to 8 (MHz) | 134.3, 142.5, 138.6, 131.1 (missed) |
+
+The out-of-context run meets 133 MHz on 6 of 8 seeds (mean 136.2 MHz,
+2,680 LUT4 and 1,342 flip-flops), against 6 of 8 and a mean of 138.8 MHz for
+the first guard. The two misses, by 0.06 and 0.11 ns, run from the
+controller's state through its column decision into the pad address enables
+and into the bulk port, and neither passes through the guard. In `short` the
+top-level reset with a row open now closes it 108.3 ns after the reset,
+against 78.3 ns before.
+
+Not checked in this change: full place and route and `make gate-smoke`, so
+the image's `clk_sdram` and the guard's initial values in the netlist are
+not known. That the copy's fan-out and the controller's
+clear settle within one cycle is the ordinary reset-copy timing, and no run
+here reports it. The two items above on reset skew and on a command torn
+inside the setup time are removed by construction, which no simulation can
+show.

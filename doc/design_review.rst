@@ -705,41 +705,53 @@ Edge 1 is the first ``clk_sdram`` edge at which the guard samples the reset.
        the initialization's PRECHARGE ALL in flight CKE can fall 10 ns after
        it, inside tRP. The controller had the torn command before the guard.
      - high
-     - Open: the controller's reset is to be asserted on a clock edge from
-       the guard's synchronized reset.
-     - Not yet in ``tb_sdram_reset``; shown by the review's bench of the
-       guard with route delays of 0.6 to 3.0 ns.
+     - The controller's reset copy is a flop in the guard, set on a clock
+       edge from the guard's synchronizer, and ``armed`` samples ``powered``
+       only while that copy is low. The controller's last command now leaves
+       at edge 3 (SDRAM chapter, Domain reset at the pins).
+     - ``tb_sdram_reset`` checks every pin command against the controller's
+       registered one or the guard's PRECHARGE ALL over 48 resets at 2.5 ns
+       steps around refreshes and precharges, and CKE against tRP. A planted
+       torn clear and ``armed`` sampling early each fail it. No RTL
+       simulation tears a command, so the present design passes with and
+       without the fix.
    * - G2
      - REF to PRECHARGE ALL is 7 cycles, which meets tRFC (66 ns) only up to
        106 MHz, and a PLL lock loss does not guarantee 100 MHz.
      - medium
-     - Open: one spare cycle, and the clock range stated in the SDRAM
-       chapter.
-     - None yet.
+     - PRECHARGE ALL comes 8 cycles after the controller's last command,
+       which holds for any period of 8.25 ns or more (121 MHz). The SDRAM
+       chapter says that above it only the re-initialization is relied on.
+     - A reset at 120 MHz with AUTO REFRESH as the last command gives 66.7 ns
+       (tRFC 66) and CKE 25.0 ns after the precharge; the old 7-cycle count
+       fails at 58.3 ns.
    * - G3
      - The sequence assumes the controller's last command comes no later
        than edge 1, which needs the two reset routes to differ by less than
        a period. No check bounds the sum.
      - medium
-     - Removed by the fix of G1.
-     - None yet.
+     - Removed with G1, since the controller's copy is set from the guard's
+       own synchronizer.
+     - Covered by the G1 sweep. The other blocks leave reset no earlier than
+       the controller's copy is set only because ``rst_sdram`` spans at least
+       two edges, which the SDRAM chapter argues and no run times.
    * - G4
      - The clocks chapter says the guard closes every bank on any reset. It
        sends nothing before the controller's first PRECHARGE ALL.
      - low
-     - Open.
+     - The clocks chapter now says "once the SDRAM is powered up".
      - Reading.
    * - G5
      - The SDRAM chapter says CKE falls at edge 1 for a reset before power-up
        ends. It falls at edge 2 when the controller's clear comes after edge 1.
      - low
-     - Open, with G1.
-     - Reading.
+     - With G1 the edge is fixed at 4, which the chapter gives.
+     - The G1 sweep's resets during initialization.
    * - G6
      - The SDRAM chapter says every refresh is preceded by PRECHARGE ALL. The
        controller skips it when no bank is open.
      - low
-     - Open.
+     - The chapter now says a refresh first closes any open bank.
      - Reading.
 
 Cases that were worked through and hold: the last command at edge 1 against

@@ -86,7 +86,7 @@ module solver_dio (
     reg  [5:0]  source [0:31];      // status, open sense, breaker
     reg  [31:0] dout_reg;
     reg  [31:0] dout_next;
-    integer o;
+    integer o, entry;
     always @(*)
         for (o = 0; o < 32; o = o + 1)
             dout_next[o] = source[o][5] ? contacts_closed[source[o][3:0]] ^ source[o][4] : dout_reg[o];
@@ -102,8 +102,8 @@ module solver_dio (
             dout      <= 32'd0;
             reg_ack   <= 1'b0;
             reg_rdata <= 32'd0;
-            for (o = 0; o < 32; o = o + 1)
-                source[o] <= 6'd0;
+            for (entry = 0; entry < 32; entry = entry + 1)
+                source[entry] <= 6'd0;
         end else begin
             if (block_hit && reg_write && word_hit && reg_addr[1:0] == 2'd1)
                 dout_reg <= reg_wdata;

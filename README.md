@@ -63,8 +63,8 @@ or working tree and the run record they come from.
 | Matrix load time | 395.6 µs at 120 nodes and 431.4 µs at 126 nodes with capture and bulk reads at full rate (limits 529 and 578 µs); 395.2 µs in the top-level full scenario with capture on (`runs/tb-full-04.md`) | `tb_sdram_subsystem` at 1e97267, `runs/tb-full-02.md` |
 | Step schedule | V bus at cycles 1,344 to 1,403, injections ready at 1,644, margin 229 cycles (12.2%) to 1,873; 169 cycles (9.0%) at 126 nodes; the reference program's END issues at cycle 1,836 (limit 1,856) and the engines finish by cycle 1,837 in the full scenario | `tb_solver_datapath` (12 lanes, 120 and 126 nodes) and `tb/run.sh full` on the working tree of the shared rounders; `runs/tb-full-02.md` for the earlier schedule |
 | Full place and route | run 13 (480ec37) routed every seed of four with unchanged settings, router2 in 75 to 156 minutes; runs 14, 15, 17 and 18 did not repeat it (below) | `runs/pnr-13-bus-and-resets.md` |
-| Unit timing out of context | lane 147.0/144.4 MHz and a group of four lanes with its two shared rounders 121.9/131.7 MHz, compensation unit 122.4/117.6 MHz, engines 116.5 and 116.3 MHz on seeds 2 and 3 after the operand-select pipelining (seeds 1 and 4 stopped unrouted under load), output stage 107.7 to 111.1 MHz and demodulator 109.5 to 112.1 MHz on three seeds each (clk_solver units, against 100 MHz), link cores 160 to 172 and 152 to 158 MHz, SDRAM domain 131.7 to 148.3 MHz on four seeds after its per-block reset copies (seed 1 below 133 by 0.07 ns) and 148.7, 146.8, 132.3 and 138.4 MHz with the row guard (seed 3 below 133 by 0.04 ns, on loader-reader and arbiter paths; `runs/sdram-reset-01.md`), host link clk_eth_tx 175.0/170.5 MHz after its reset copies, each against a clock a third faster than its own | `runs/ooc-units.md` (engines and analog I/O on the working tree of 0115f8d), SDRAM and host link figures from their out-of-context scripts on the same tree, solver and analog I/O chapters |
-| Top-level testbench, short scenarios | five scenarios, 45, 33, 34, 34 and 33 checks, all passing: `short` (every injection, node voltage and output code equal to the bit-exact model, capture records, clocks, resets of each domain alone and an access after each, link frames, host rules, the first load and flip, bank rules, the safe state, a host kept alive by either session), `first_step` (events at steps 1 and 2), `bank_overlapping_trips_short`, `line_closes_short` and `select_change` (a SELECT changed to a source already carried), each equal to the model in every compared step | `make tb-short` at 8559f62 (45, 33, 34, 34 and 33), `doc/spec/testbench.rst` |
+| Unit timing out of context | lane 147.0/144.4 MHz and a group of four lanes with its two shared rounders 121.9/131.7 MHz, compensation unit 122.4/117.6 MHz, engines 116.5 and 116.3 MHz on seeds 2 and 3 after the operand-select pipelining (seeds 1 and 4 stopped unrouted under load), output stage 107.7 to 111.1 MHz and demodulator 109.5 to 112.1 MHz on three seeds each (clk_solver units, against 100 MHz), link cores 160 to 172 and 152 to 158 MHz, SDRAM domain 131.7 to 148.3 MHz on four seeds after its per-block reset copies (seed 1 below 133 by 0.07 ns) and 137.9, 135.1, 132.0 and 137.9 MHz with the row guard set on a clock edge (seed 3 below 133, on the controller's column decision; `runs/sdram-reset-01.md`), host link clk_eth_tx 175.0/170.5 MHz after its reset copies, each against a clock a third faster than its own | `runs/ooc-units.md` (engines and analog I/O on the working tree of 0115f8d), SDRAM and host link figures from their out-of-context scripts on the same tree, solver and analog I/O chapters |
+| Top-level testbench, short scenarios | five scenarios, 46, 33, 34, 34 and 33 checks, all passing: `short` (every injection, node voltage and output code equal to the bit-exact model, capture records, clocks, resets of each domain alone and an access after each, link frames, host rules, the first load and flip, bank rules, the safe state, a host kept alive by either session), `first_step` (events at steps 1 and 2), `bank_overlapping_trips_short`, `line_closes_short` and `select_change` (a SELECT changed to a source already carried), each equal to the model in every compared step | `make tb-short` on the merged tree of the row guard's clock-edge reset (46, 33, 34, 34 and 33; CI at landing), `doc/spec/testbench.rst` |
 | Current to output latency | worst case 32.29 us for a node voltage and 32.81 us for an element current from pin to pin, 46.29 and 46.81 us with the cards' 6 and 8 us (bar 50 us), each part measured at its worst offset over 23,597 frames, with the input FIFO showing whole frames | the same figures at d7bf326 (`runs/release-checks-05.md`), `runs/tb-pins-02-whole-input-frames.md` (working tree of 22ffe37), `runs/tb-latency-01.md` for the method |
 | Loss and recovery | every output channel of both cards decoded at zero and the digital outputs at 0 within one step of the loss for each card link, the host time-out and the PHY link (analog zero by 21.38 us at worst against 25 us at d7bf326), the fault latched, and the link back and the outputs live after `REARM` without a reset or PLL re-lock | `runs/release-checks-05.md` at d7bf326, `runs/tb-loss-01.md`; a clock stop among the input FIFO writes leaves no partial frame (`runs/tb-pins-02-whole-input-frames.md`) |
 | PPS discipline | lock at +-99.97 ppm with steps of 1,873 to 1,877 cycles and 40,000 ticks in every locked second, holdover and re-lock, unscaled | `runs/pps-01.md`, again at d7bf326 (+-99.970 ppm, `runs/release-checks-05.md`) |
@@ -73,6 +73,7 @@ or working tree and the run record they come from.
 | Breaker operations and case restart | `bank_overlapping_trips`, `bank_serial_commands`, `bank_stale_standby` and `bank_trip_close_overlap` (1.1 ms operating times), two line breakers making at 50.0 and 50.2 ms (review row S3), a case ended with END and started again, and one with static sources, each equal to the model in node voltages, injections, output codes and breaker state in every compared step (421 to 2,107 steps, at d7bf326 too); after a restart 114 and 604 codes of step 0 come from values the stages held before the flip, as the solver chapter gives | `make tb-breakers` at d7bf326, where `restart` and `restart_static` failed the frame check on a host stop's ramp, which the link chapter specifies; with the check brought to it both pass 33 of 33 at b6505aa (`runs/release-checks-05.md`); `runs/tb-breakers-01.md` |
 | Digital lines | breakers tripped and closed through their inputs, with bounces shorter and longer than the debounce time, a chattering line, unmapped lines and refused commands; pulses of 249, 251 and 749 us ignored and 1,001 us taken at the reset `DEBOUNCE`; one line tripping BK1 and BK2 in one decision; an edge during the wait for the initial state taken for step 1; outputs carrying BK1's closed and open contacts 2 cycles after each tick of a move, equal to the model, and 0 with the safe state; `din` 41 of 41 over 592 steps and `din_clearing` 41 of 41 over 278 steps | `make tb-din` at 8559f62, `runs/tb-din-01.md`, `runs/tb-din-02.md`; `make unit-solver` for the output sources |
 | Capture ring | 16 records consecutive across the wrap at record 319,999 with 0xC003 and 0xC004 right after each; reads racing their overwrite return the whole old or new record (10 and 6); every tick after an SDRAM-domain reset is in the ring or counted; records compared after each domain reset in the five CI scenarios, one reset while poles arc; a SELECT written during a record shows first in the next one | `make unit-sdram` and `make tb-short` on the working tree of d9c6760, `runs/capture-01.md` |
+| SDRAM reset with a row open | a guard outside the domain reset closes an open row with PRECHARGE ALL before CKE falls (108.3 ns after the reset in the short scenario's open-row reset, which saw the row closed 203,478 ns after the reset before the fix). An independent review of the guard showed a command that the controller's asynchronous reset clear could tear (high, present before the guard too) and a tRFC margin good only to 106 MHz; the controller's reset copy is now set on a clock edge from the guard and the precharge comes 8 cycles after its last command (to 121 MHz), checked over 48 resets at 2.5 ns steps. No simulation tears a command, so the sweep passes with and without that fix. Out of context the SDRAM domain now reaches 137.9, 135.1, 132.0 and 137.9 MHz on seeds 1 to 4 (seed 3 misses 133 by 0.06 ns on the controller's column decision); not placed and routed in the image | `runs/sdram-reset-01.md`, design review, Review of the SDRAM row guard |
 | Four-state run and post-synthesis smoke test | no unknown control output after reset in Icarus (5 of 5 groups); the synthesized netlist locks its PLLs, sends link frames, answers register reads and initializes the SDRAM (7 of 7) | `make four-state` and `make gate-smoke` at d7bf326 (`runs/release-checks-05.md`) and at 8057246; `runs/release-checks-01.md` for the method |
 
 ### Open
@@ -83,11 +84,10 @@ or working tree and the run record they come from.
 | Other clocks and crossings | run 15 (ef16600) seeds 1 and 2: clk_sdram 99.79 and 92.33 MHz against 100 (missed), clk_eth_tx 119.60 and 125.49 against 125 (missed on seed 1, met on seed 2), sclk_tx 133.07/126.98, sclk_rx 111.04/116.33 and eth_rxc 160.88/180.90 (met); no hold violation reported on any routed seed of runs 13 to 15. Run 18's placement estimates are 98.31 to 102.13 MHz for clk_sdram and 114.19 to 115.13 for clk_eth_tx. The present `tools/check_crossings.py` maps all 82 crossings of run 15's netlist and finds each within its bound on seeds 1 and 2; it fails there on `link_up` and `case_running`, registered from ca91f2d on and not yet routed; no bitstream, because nextpnr stops on a failed clock | `runs/pnr-17-bus-copies.md`, `runs/pnr-15-shift-copies-and-block-resets.md`, clocks chapter |
 | Routability | run 13 routed four seeds of four; runs 14 and 15 routed two of four after 906 to 3,042 router2 iterations; runs 17 and 18, routed side by side, converged on no seed: after 831 to 1,602 and 671 to 1,005 iterations 918 to 1,777 and 1,179 to 2,051 wires stayed overused, the overuse falling to as low as 120 and rising again. The densest units are the breaker logic (51 to 67 overused wire-uses per thousand cells), whose host tables sit in LUTs and flops, and the engines' sequencer (52 to 64); the engine cores and lanes hold the most in total. The settings-independent four-seed bar is not shown | `runs/pnr-17-bus-copies.md` |
 | Size | 61,201 TRELLIS_COMB (73%), 46,178 flip-flops (55%), 152 DP16KD and 145 MULT18X18D after packing at d7bf326, against the 50,600-LUT estimate and 88 multipliers; LUT4 per unit from synthesis in `runs/unit-sizes.md` | `flow/pack.sh` in run 18, `runs/unit-sizes.md` |
-| Release checks not yet run | a bitstream and a four-seed route that meets timing; the full-length runs of `runs/release-checks-05.md` are at d7bf326, before the decision logic's reset copy, the output sources and the harness fixes, which only the CI checks and `make tb-din`, `make unit-solver` and the two restart scenarios cover | |
+| Release checks not yet run | a bitstream and a four-seed route that meets timing; the full-length runs of `runs/release-checks-05.md` are at d7bf326, before the decision logic's reset copy, the output sources, the SDRAM row guard and the harness fixes, which only the CI checks and `make tb-din`, `make unit-solver` and the two restart scenarios cover | |
 | Accuracy of the 50 Hz case | with each run deciding its own zeros the 50 Hz reference case misses the 0.5% bar (54.37% at node 85, step 3,372), because pole 1's zero lies within 0.1% of a step of a tick and the fixed and double runs decide it a step apart; with shared zeros 0.362% | `runs/release-checks-03.md` on the working tree on 6ec61b2 |
 | Element-current latency | an element current meets the 50 us bar only if its engine publishes it by step cycle 1,680, which the case compiler does not check; the reference case publishes by cycle 1,451 | analog I/O chapter, Latency budget |
 | Widths' bar at an open line end with a tail | the tail's real part now ends after one step, and at an open line end that keeps a tail the line's 2L/h turns the difference between the fixed and double runs' real currents at the zero into a voltage difference: 0.567% of nominal at L4.a of the live-end case (0.069% before) and 1.42% in `test_live_end` (0.17% before, listed miss); the reference case clears its line sides and stays at 0.339% | `runs/emt-02-real-tail.md` on the working tree on 0115f8d, network models chapter, Known limits |
-| SDRAM reset with a row open | fixed: a guard outside the domain reset closes an open row with PRECHARGE ALL before CKE falls (76.9 ns after the reset in the SDRAM bench, 78.3 ns in the short scenario's open-row reset, which saw the row closed 203,478 ns after the reset before the fix); an independent review of the guard then showed a command torn by the controller's asynchronous reset clear (high, which the controller had before the guard as well), a tRFC margin that holds only up to 106 MHz, and three wording faults; their fixes are not merged, so the review's rows stay open | `runs/sdram-reset-01.md`, design review, Review of the SDRAM row guard; `make unit-sdram` at 01b65b1 |
 | Thirteenth lane | not built or closed | |
 | Interface budgets | SDRAM and RGMII budgets rest on assumed figures, not checked against a routed, pinned design | SDRAM and host link chapters |
 

@@ -48,39 +48,62 @@ run_bench() {
 }
 
 # TESTBENCHES
-for bench in tb_sdram_ctrl tb_sdram_subsystem tb_sdram_reset; do
-    if run_bench "$bench" "$bench" "$root/rtl/sdram"; then
-        echo "sdram: $bench PASS"
-        grep "^load\|column efficiency\|^SDRAM reset" "$out/$bench.log"
+# Benches and seeded faults run SDRAM_JOBS at a time, each writing its verdict
+# to a file, and the verdicts are printed in order at the end.
+jobs=${SDRAM_JOBS:-$(nproc 2>/dev/null || echo 4)}
+[ "$jobs" -gt 8 ] && jobs=8
+running=0
+verdicts=""
+
+bench_job() {
+    if run_bench "$1" "$1" "$root/rtl/sdram"; then
+        { echo "sdram: $1 PASS"; grep "^load\|column efficiency\|^SDRAM reset" "$out/$1.log"; } > "$out/$1.verdict"
     else
-        echo "sdram: $bench FAIL, see $out/$bench.log"
-        failures=$((failures + 1))
+        echo "sdram: $1 FAIL, see $out/$1.log" > "$out/$1.verdict"
     fi
+}
+
+throttle() {
+    running=$((running + 1))
+    if [ "$running" -ge "$jobs" ]; then
+        wait
+        running=0
+    fi
+}
+
+for bench in tb_sdram_ctrl tb_sdram_subsystem tb_sdram_reset; do
+    rm -f "$out/$bench.verdict"
+    bench_job "$bench" &
+    verdicts="$verdicts $out/$bench.verdict"
+    throttle
 done
 
 # SEEDED FAULTS
 # Each line: name, file, sed expression, testbench, text the failing log must hold.
+fault_job() {
+    if run_bench "fault_$1" "$2" "$3"; then
+        echo "sdram: fault $1 FAIL, not caught"
+    elif grep -q "$4" "$out/fault_$1.log"; then
+        echo "sdram: fault $1 caught ($4)"
+    else
+        echo "sdram: fault $1 FAIL, failed for another reason, see $out/fault_$1.log"
+    fi > "$out/fault_$1.verdict"
+}
+
 while IFS='|' read -r name file expr bench expect; do
     [ -z "$name" ] && continue
     dir=$out/fault_$name
-    rm -rf "$dir"
+    rm -rf "$dir" "$out/fault_$name.verdict"
     mkdir -p "$dir"
     cp "$root"/rtl/sdram/*.v "$dir/"
     sed -i "$expr" "$dir/$file"
+    verdicts="$verdicts $out/fault_$name.verdict"
     if cmp -s "$root/rtl/sdram/$file" "$dir/$file"; then
-        echo "sdram: fault $name FAIL, the edit did not apply"
-        failures=$((failures + 1))
+        echo "sdram: fault $name FAIL, the edit did not apply" > "$out/fault_$name.verdict"
         continue
     fi
-    if run_bench "fault_$name" "$bench" "$dir"; then
-        echo "sdram: fault $name FAIL, not caught"
-        failures=$((failures + 1))
-    elif grep -q "$expect" "$out/fault_$name.log"; then
-        echo "sdram: fault $name caught ($expect)"
-    else
-        echo "sdram: fault $name FAIL, failed for another reason, see $out/fault_$name.log"
-        failures=$((failures + 1))
-    fi
+    fault_job "$name" "$bench" "$dir" "$expect" &
+    throttle
 done <<'EOF'
 trcd|sdram_ctrl.v|s/parameter T_RCD          = 2,/parameter T_RCD          = 1,/|tb_sdram_ctrl|tRCD
 refresh|sdram_ctrl.v|s/parameter REFRESH_CYCLES = 780, /parameter REFRESH_CYCLES = 1000,/|tb_sdram_ctrl|refresh rate
@@ -101,6 +124,20 @@ guard_torn|sdram_ctrl.v|s/pad_cmd        <= CMD_NOP;/pad_cmd        <= {pad_cmd[
 guard_powered|sdram_row_guard.v|s/armed      <= (powered \& ~ctrl_reset)/armed      <= (powered \& ~seen[1])/|tb_sdram_reset|CKE fell inside tRP
 guard_count|sdram_row_guard.v|s/parameter PRECHARGE_STEP = 7,/parameter PRECHARGE_STEP = 6,/|tb_sdram_reset|inside tRFC of a REFRESH
 EOF
+wait
+
+# VERDICTS
+# A job that left no verdict has failed.
+for verdict in $verdicts; do
+    if [ -s "$verdict" ]; then
+        cat "$verdict"
+    else
+        echo "sdram: FAIL, no verdict in $verdict"
+    fi
+    if [ ! -s "$verdict" ] || head -n 1 "$verdict" | grep -q "FAIL"; then
+        failures=$((failures + 1))
+    fi
+done
 
 if [ "$failures" -ne 0 ]; then
     echo "sdram: FAIL ($failures)"

@@ -80,9 +80,9 @@ or working tree and the run record they come from.
 
 | Item | State | Source |
 |---|---|---|
-| clk_solver at 75 MHz | missed: the last routed figures are run 15 (ef16600), 56.15 and 55.75 MHz on seeds 1 and 2; runs 17 (553c1ed) and 18 (d7bf326) routed no seed by the landing, and their placement estimates are 61.85 to 64.69 and 59.67 to 61.85 MHz. Run 15's worst paths, the register bus into the breaker logic's map-table enables and lane 0's write data into other lanes' RAMs, are now registered in the breaker logic and kept per lane, not yet routed. The whole solver core out of context reaches 99.03 and 90.49 MHz against 100 at a43d256 (97.77 before the decision logic's reset copy), limited by the injection assembler's unregistered RAM output and the compensation unit's multiplier placement | `runs/pnr-17-bus-copies.md`, `runs/pnr-15-shift-copies-and-block-resets.md` |
+| clk_solver at 75 MHz | missed: the last routed figures are run 15 (ef16600), 56.15 and 55.75 MHz on seeds 1 and 2; runs 17 (553c1ed) and 18 (d7bf326) routed no seed, and their placement estimates are 61.85 to 64.69 and 59.67 to 61.85 MHz. Run 15's worst paths, the register bus into the breaker logic's map-table enables and lane 0's write data into other lanes' RAMs, are now registered in the breaker logic and kept per lane, not yet routed. The whole solver core out of context reaches 99.03 and 90.49 MHz against 100 at a43d256 (97.77 before the decision logic's reset copy), limited by the injection assembler's unregistered RAM output and the compensation unit's multiplier placement | `runs/pnr-17-bus-copies.md`, `runs/pnr-15-shift-copies-and-block-resets.md` |
 | Other clocks and crossings | run 15 (ef16600) seeds 1 and 2: clk_sdram 99.79 and 92.33 MHz against 100 (missed), clk_eth_tx 119.60 and 125.49 against 125 (missed on seed 1, met on seed 2), sclk_tx 133.07/126.98, sclk_rx 111.04/116.33 and eth_rxc 160.88/180.90 (met); no hold violation reported on any routed seed of runs 13 to 15. Run 18's placement estimates are 98.31 to 102.13 MHz for clk_sdram and 114.19 to 115.13 for clk_eth_tx. The present `tools/check_crossings.py` maps all 82 crossings of run 15's netlist and finds each within its bound on seeds 1 and 2; it fails there on `link_up` and `case_running`, registered from ca91f2d on and not yet routed; no bitstream, because nextpnr stops on a failed clock | `runs/pnr-17-bus-copies.md`, `runs/pnr-15-shift-copies-and-block-resets.md`, clocks chapter |
-| Routability | run 13 routed four seeds of four; runs 14 and 15 routed two of four after 906 to 3,042 router2 iterations; runs 17 and 18, routed side by side, converged on no seed: after 831 to 1,602 and 671 to 1,005 iterations 918 to 1,777 and 1,179 to 2,051 wires stayed overused, the overuse falling to as low as 120 and rising again. The densest units are the breaker logic (51 to 67 overused wire-uses per thousand cells), whose host tables sit in LUTs and flops, and the engines' sequencer (52 to 64); the engine cores and lanes hold the most in total. The settings-independent four-seed bar is not shown | `runs/pnr-17-bus-copies.md` |
+| Routability | run 13 routed four seeds of four; runs 14 and 15 routed two of four after 906 to 3,042 router2 iterations; runs 17 and 18, routed side by side, converged on no seed and were stopped after 1,071 to 1,982 and 926 to 1,353 iterations with 636 to 2,282 wires overused, the overuse having fallen to as low as 120 and risen again. The densest units are the breaker logic (51 to 67 overused wire-uses per thousand cells), whose host tables sit in LUTs and flops, and the engines' sequencer (52 to 64); the engine cores and lanes hold the most in total. The settings-independent four-seed bar is not shown | `runs/pnr-17-bus-copies.md` |
 | Size | 61,201 TRELLIS_COMB (73%), 46,178 flip-flops (55%), 152 DP16KD and 145 MULT18X18D after packing at d7bf326, against the 50,600-LUT estimate and 88 multipliers; LUT4 per unit from synthesis in `runs/unit-sizes.md` | `flow/pack.sh` in run 18, `runs/unit-sizes.md` |
 | Release checks not yet run | a bitstream and a four-seed route that meets timing; the full-length runs of `runs/release-checks-05.md` are at d7bf326, before the decision logic's reset copy, the output sources, the SDRAM row guard and the harness fixes, which only the CI checks and `make tb-din`, `make unit-solver` and the two restart scenarios cover | |
 | Accuracy of the 50 Hz case | with each run deciding its own zeros the 50 Hz reference case misses the 0.5% bar (54.37% at node 85, step 3,372), because pole 1's zero lies within 0.1% of a step of a tick and the fixed and double runs decide it a step apart; with shared zeros 0.362% | `runs/release-checks-03.md` on the working tree on 6ec61b2 |

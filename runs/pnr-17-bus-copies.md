@@ -21,22 +21,24 @@ copies' bits merged by hand.
 
 ## Routability
 
-Neither run routed a seed by the time this record was written. Router2 does
-not converge: the overuse falls to a few hundred wires and then rises again.
+Neither run routed a seed. Router2 does not converge: the overuse falls to a
+few hundred wires and then rises again. Run 18 was stopped at 06:07 UTC and
+run 17 at 06:12 UTC, after about 5 and 4 hours of routing, so that the
+landing's checks had the machine.
 
-| Run | Seed | Iterations | Overused wires now | Lowest so far (iteration) |
+| Run | Seed | Iterations | Overused wires at the stop | Lowest (iteration) |
 |---|---|---|---|---|
-| 17 | 1 | 1,064 | 918 | 512 (1,003) |
-| 17 | 2 | 1,602 | 1,407 | 120 (932) |
-| 17 | 3 | 1,396 | 1,138 | 269 (866) |
-| 17 | 4 | 831 | 1,777 | 1,181 (495) |
-| 18 | 1 | 699 | 2,051 | 1,691 (617) |
-| 18 | 2 | 893 | 1,179 | 1,049 (875) |
-| 18 | 3 | 671 | 1,619 | 1,391 (636) |
-| 18 | 4 | 1,005 | 1,432 | 909 (689) |
+| 17 | 1 | 1,501 | 638 | 254 (1,430) |
+| 17 | 2 | 1,982 | 1,358 | 120 (932) |
+| 17 | 3 | 1,748 | 636 | 269 (866) |
+| 17 | 4 | 1,071 | 2,282 | 1,181 (495) |
+| 18 | 1 | 953 | 1,467 | 1,379 (951) |
+| 18 | 2 | 1,194 | 1,908 | 1,049 (875) |
+| 18 | 3 | 926 | 1,098 | 1,004 (923) |
+| 18 | 4 | 1,353 | 2,117 | 865 (1,132) |
 
     run 17 seed 2: Info:     iter=932 ... overused=120
-    run 17 seed 2: Info:     iter=1602 wires=1325597 overused=1407 overuse=1407 archfail=NA
+    run 17 seed 2: Info:     iter=1982 ... overused=1358
 
 Run 15 needed 1,792 and 3,042 iterations on its two routed seeds and run 14
 906 and 1,060, so routability has fallen with every run since run 13, which

@@ -2,8 +2,8 @@
 
 Scenario `tests/cases/tb/fault.txt` (the first 47 ms of the full scenario, up
 to a few milliseconds past the fault, 1,779 ticks, 211 s of wall time), with
-the case of run 01. Command: `TB_BUILD=build/lead/tbfault
-TB_CASE=build/lead/tbfull/case tb/run.sh fault`.
+the case of run 01. Command: `TB_BUILD=build/tbfault
+TB_CASE=build/tbfull/case tb/run.sh fault`.
 
 ## Cause
 

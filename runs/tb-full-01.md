@@ -1,9 +1,9 @@
 # Top-level testbench, full scenario 01
 
 Commit: a9134f4, with the case compiled by `python3 -m tools.casecomp
-tests/cases/reference/case.yaml build/lead/tbfull/case --steps 3147` (the
+tests/cases/reference/case.yaml build/tbfull/case --steps 3147` (the
 compiler refuses the full run, see the accuracy record). Command:
-`TB_BUILD=build/lead/tbfull TB_CASE=build/lead/tbfull/case tb/run.sh full`.
+`TB_BUILD=build/tbfull TB_CASE=build/tbfull/case tb/run.sh full`.
 The scenario lasts 125 ms (4,899 ticks) and ran in 557 s of wall time.
 
 The image matched the bit-exact model at every node of every step for the

@@ -253,9 +253,13 @@ chapter, "Register map"). The wait for ``BUSY`` low lasts up to the program's
 length plus its 11-stage drain, about 500 cycles with the reference program,
 whose ``END`` issues at step cycle 1,836, so such an access made while the
 engines run can end with no ack, with either decode. The access still
-completes in the engines, and a later access issued before its acknowledge
-arrives would take that acknowledge as its own. The host therefore makes
-these accesses only while ``RUN`` is clear and ``STATUS`` reads ``BUSY`` low.
+completes in the engines, and the host's next access can then meet it there
+(Contention). The host therefore makes these accesses only while no step can
+start: with the scheduler stopped (``CONTROL`` 0x0002 bit 0 clear), as in the
+case start, or from 26 us after the reply to the write that cleared the
+engines' ``RUN``, once ``STATUS`` reads ``BUSY`` low. ``RUN`` clear alone is
+not enough, because a step armed before the write still runs its program,
+and a step lasts up to 1,877 cycles (25.03 us).
 
 The order of accesses is the sequencer's, as before. It issues an access only
 after the previous one has been acknowledged or has timed out, and a write
@@ -443,3 +447,39 @@ Contention
    * - Two engines publishing element currents in the same cycle
      - Each word is queued and sent in engine order, engine 0 first.
      - engine chapter, "Element-current bus"
+   * - A register request that reaches the engines while an earlier one is
+       still pending there
+     - The engines drop it. It is neither executed nor acknowledged, and
+       the pending access completes and is acknowledged as it would alone.
+       Behind the sequencer this happens only after a time-out on an access
+       that waits for ``BUSY`` or the ``P`` queue (Register bus timing). If
+       the pending access's acknowledge reaches the sequencer within the
+       dropped access's 255 cycles, the sequencer takes it as the dropped
+       access's own: the reply carries status ok, a read returns the pending
+       access's read data (0 behind a write) and the request goes on with
+       its next word. Otherwise the request ends with no ack (status 5) at
+       that word. The host can't tell such an access from an executed one.
+     - engine chapter, "Register map"
+   * - An ``ENGINE_START`` or engine ``RUN`` write while a step is in
+       progress
+     - Both are taken at the next tick. The step in progress keeps its start
+       and runs its program once, and every step uses the values that the
+       registers hold in its tick cycle.
+     - engine chapter, "Sequencer"
+   * - A ``P`` or program write while the engines run
+     - The entry is replaced whole in the first cycle in which no instruction
+       reads it, so a step can use the old entry up to one instruction and
+       the new one after it. A program write can land ahead of an earlier
+       parked ``P`` write. ``D`` and port map writes wait for ``BUSY`` low,
+       so no step sees them change.
+     - engine chapter, "Register map"
+   * - A ``DUT_BASE`` (0x3001) write while ``RUN`` (0x0002 bit 0) is set
+     - Column ``j`` is read in step cycle ``10 j`` with ``DUT_BASE`` as it
+       stands in that cycle, so the write applies from the next column read.
+       In the step in which it lands, channel ``k`` is added at node
+       old + ``k`` if that column is read before the write and at node
+       new + ``k`` if that column is read after it, so for that step a
+       channel can reach both nodes, one of them or neither. Every later
+       step uses the new value. The host writes ``DUT_BASE`` only while
+       ``RUN`` is clear, as in the case start.
+     - solver chapter, "Injection assembler"

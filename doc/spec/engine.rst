@@ -85,6 +85,22 @@ engines. The fetch starts three cycles ahead, at step cycle
 the fetch, and the two words fetched behind it are dropped. Codes 9 to 14 act
 as ``NOP``.
 
+``RUN`` and ``ENGINE_START`` are both taken at the tick. The sequencer copies
+``ENGINE_START - 3`` at every ``step_tick`` and compares ``step_cycle`` with
+the copy, so a step starts at the value held in its tick cycle, and a write
+made during a step applies from the next tick on. A write therefore never
+skips a step's start or starts its program a second time. A value of 3
+starts the fetch in the tick cycle itself, from a flag that is set with the
+register. Its copy is then 2,047, which ``step_cycle`` never reaches, because
+a stopped scheduler holds ``step_cycle`` at 0 and a copy of 0 would restart
+the program in every cycle of the stop.
+
+A scheduler stop (``CONTROL`` 0x0002 bit 0 clear) holds ``step_cycle`` at 0
+without a tick, so the step in progress stays armed. One that had not reached
+its ``END`` is counted as an overrun at the first tick after the restart
+(``overrun`` and ``STATUS`` bit 2), whatever ``RUN`` is by then, although the
+scheduler counts none. The host clears the bit after such a restart.
+
 ``at_end`` is registered. With ``END`` at index ``i`` of the program it rises
 in step cycle ``ENGINE_START + i + 1`` and stays high through the next
 ``step_tick`` cycle (``step_cycle`` 0), so a check made in the tick cycle sees
@@ -304,7 +320,7 @@ Blocks 0x4 to 0x7 belong to engines 0 to 3. The word offset within a block is
    * - 0x001
      - ``ENGINE_START``
      - RW
-     - bits 10:0, 3 to 2,047, reset 1,356
+     - bits 10:0, 3 to 2,047, reset 1,356, taken at each tick (Sequencer)
    * - 0x002
      - ``STATUS``
      - R, W1C
@@ -353,6 +369,19 @@ is being fetched. The order against the program is the host's, so a program
 write can land ahead of a parked ``P`` write. Writes to ``D`` and all reads of ``P``, ``D`` and the
 program wait until ``BUSY`` is low, at most one program length, and until the ``P`` queue is empty. Port map
 accesses wait as well (see Port map).
+
+The array serves one request at a time. A request is pending from the cycle
+after it arrives up to the cycle in which its acknowledge is registered, so
+a one-cycle control access is pending for one cycle and a read of an idle
+array for four. A request that arrives while another is pending is dropped.
+It is neither executed nor acknowledged, and its address and data are not
+taken, so the pending request completes as it would alone and is
+acknowledged once. A request that arrives in the cycle in which the pending
+one's acknowledge is on ``reg_ack`` is served. The host link's sequencer
+issues an access only after the previous one is acknowledged or has timed
+out, so behind it requests meet only after a time-out, that is behind an
+access that waits for ``BUSY`` or the ``P`` queue. What the host then sees
+is in the interface description, "Contention".
 
 Resources
 ---------
@@ -447,23 +476,43 @@ decodes each operand's source one-hot, and the bypass word of a ``D`` write
 arrives narrowed from stage 9, so stage 2 narrows only the word read from
 ``D`` and ends in an AND-OR select. Stage 9 narrows the host's ``D`` word and
 the stored word separately and selects between them afterwards. None of
-this moves an instruction, a host access or a port slot.
+this moves an instruction, a host access or a port slot. The step start
+compares ``step_cycle`` with the copy taken at the tick in six kept slices of
+two bits, so no subtractor is left ahead of it, and the start decode maps
+into four LUT levels and the registers it feeds into five, against five and
+six with a carry chain when the compare took ``ENGINE_START - 3`` directly
+(``synth_ecp5 -nowidelut`` of the engines, working tree on 553c1ed).
 
 .. list-table::
    :header-rows: 1
 
    * - Design
-     - Routed, seeds 1 to 3
+     - Routed
      - Worst path
    * - 0115f8d, reset copies merged by synthesis
-     - 103.72, 101.33, 104.19 MHz
+     - seeds 1 to 3 103.72, 101.33, 104.19 MHz
      - ``D`` bypass select through the 72-bit bypass multiplexer and the
        narrowing of ``D[b]`` into ``opb3`` (9.60 to 9.87 ns, 1.50 to 1.71 ns logic)
    * - working tree on 0115f8d
-     - not routed (stopped after 110 minutes in the router), 116.50,
-       116.33 MHz
+     - seed 1 not routed (stopped after 110 minutes in the router), seeds 2
+       and 3 116.50, 116.33 MHz
      - stage 8 saturation into the stored word (8.58 ns), host read
        multiplexer from ``req_engine`` into ``reg_rdata`` (8.60 ns)
+   * - 553c1ed, parked ``P`` write queue
+     - seed 2 100.97 MHz, seed 3 91.35 MHz
+     - queue head through the first parked entry, its operand compare and
+       the parking decision into the queue's write enable (9.90 and
+       10.95 ns, ten levels)
+   * - working tree on 553c1ed, ``ENGINE_START`` taken at the tick
+     - seed 2 93.35 MHz, seed 3 95.10 MHz
+     - the same path (10.71 and 10.52 ns)
+
+Since the parked ``P`` write queue the engines miss 100 MHz on three of four
+routed seeds, the ``ENGINE_START`` change included, and every run ends on the
+queue's write enable (out-of-context run record, "Engines after the parked
+``P`` write queue"). Holding the queue's head entry in a register of its own
+would take the LUT RAM read and the entry select off that path, which has not
+been done.
 
 Out of context the clock is routed on fabric. On a loaded host one seed
 takes 15 minutes to well over an hour, most of it in the router. The estimate after
@@ -478,9 +527,10 @@ the Python reference interpreter (``engine_ref.py``) and runs them in the
 Icarus testbench side by side. The testbench drives the step strobes, the
 V bus, ``pole_zero`` and the register bus from the script and compares every
 element-current word, ``PINJ`` read, register read, ``at_end`` sample and
-overrun count with the reference. Every engine gets its own random ``P`` and
-``D`` contents and its own port map, so a lockstep fault shows as a mismatch
-in one engine. The reference refuses a case that reads ``V`` before its
+overrun count with the reference. It counts every acknowledge, and one that
+no access of the script waits for fails the case. Every engine gets its own
+random ``P`` and ``D`` contents and its own port map, so a lockstep fault
+shows as a mismatch in one engine. The reference refuses a case that reads ``V`` before its
 mapped node's first allowed cycle or that breaks the 10-cycle ``INJ`` rule on
 a node.
 
@@ -527,11 +577,28 @@ a node.
        fill the issue register and every stage, each followed by a read of
        every ``D`` word and every ``PINJ`` entry and by a step that publishes
        and stores ``ACC`` before writing it
+   * - ``overlap``
+     - requests that meet a pending one, each checked by its acknowledges,
+       the read data of the last and a read back: the next cycle after a
+       control write and after a ``P`` read with the array idle, the last
+       pending cycle of a ``D`` read and the acknowledge cycle of a ``D`` read
+       and of a control write, a ``P`` write, a ``RUN`` clear and an
+       ``ENGINE_START`` write while the last word of a ``D`` write waits for
+       ``END``, and an ``ENGINE_START`` write and a map read while a map write
+       waits for the reset walk; the memories are read back and steps run
+       after them
+   * - ``live_start``
+     - ``ENGINE_START`` written before a step's start to a later and to an
+       already passed cycle, after the start, in the cycles whose writes land
+       in the tick cycle and one cycle after it, and to 3; the scheduler
+       stopped in an armed step after its ``END`` with a start at 3, and
+       before its start
 
 ``at_end`` is checked in the cycle of the ``END`` issue, in the cycle after
 it, in the tick cycle and in step cycle 1 of every step, except in
-``live_writes``, whose held ``P`` write returns only after ``END``, and in
-``reset``, whose steps never reach ``END``.
+``live_writes``, whose held ``P`` write returns only after ``END``, in
+``reset``, whose steps never reach ``END``, and at the one tick of
+``live_start`` that its write from step cycle 1,874 completes after.
 
 The ``reset`` case takes an instruction as written once it has left stage 10
 before the cycle in which the reset rises. The reset clears the write strobes
@@ -552,7 +619,7 @@ step after each reset publishes and stores ``ACC`` before any instruction
 writes it. A stray word then shows as a changed ``ACC`` or as a ``D`` word
 cleared to zero.
 
-``tests/engine/run_mutants.sh`` plants 24 faults in copies of the RTL and
+``tests/engine/run_mutants.sh`` plants 31 faults in copies of the RTL and
 passes only if the tests catch each. Among them are ``neg`` ignored on
 ``LDA`` and ``ADD``, the negation without its carry, ``STZ`` ignoring its
 flag or ``k[5]``, taking its pole from the wrong bits or from ``P[a]``, the
@@ -561,6 +628,10 @@ of the ``P`` write hold, ``STZ`` without its write, ``at_end`` rising at
 the ``END`` issue or falling at the tick, a ``V`` read or an ``INJ`` that
 skips the port map, an entry of 127 that reads node 127 or keeps its
 injection, the old two-bit decode that let 0x100 to 0x102 reach the
-control registers, and a stage 1 valid bit set by the reset, which lets a
-stale instruction write ``D`` after it. A fault counts as caught only when
-a testbench case fails, and one that stops the run at lint fails the script.
+control registers, a stage 1 valid bit set by the reset, which lets a
+stale instruction write ``D`` after it, a dropped request that overwrites the
+pending one's address and data or is acknowledged, ``ENGINE_START`` compared
+as it stands instead of its copy, the copy taken one cycle after the tick,
+a start at 3 ignored in the tick cycle, and a copy of 0 for a start at 3. A
+fault counts as caught only when a testbench case fails, and one that stops
+the run at lint fails the script.

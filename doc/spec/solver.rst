@@ -303,8 +303,11 @@ node (six tails of 35 bits at most) takes 38, so the sum needs 39.
 
 The device-under-test columns ``DUT_BASE`` to ``N - 1`` are read from cycle
 ``10 * DUT_BASE`` (1,040 with 120 nodes, 1,100 with 126 nodes). The input
-demodulator must write channel ``k`` before that read. The 16 injection
-registers are cleared by reset and hold their value until written again.
+demodulator must write channel ``k`` before that read. Each column read takes
+``DUT_BASE`` as it stands in its own cycle, and no copy is held for the step,
+so the host writes ``DUT_BASE`` only while ``RUN`` is clear (interface
+description, "Contention"). The 16 injection registers are cleared by reset
+and hold their value until written again.
 
 Placed alone at 100 MHz with 126 nodes (``flow/ooc_lane.sh SEED
 solver_assembler``, working tree with the tails), the assembler reaches 104.7
@@ -1375,7 +1378,7 @@ one.
    * - 0x3001
      - ``DUT_BASE``
      - RW
-     - bits 6:0, reset ``NODES - 16``
+     - bits 6:0, reset ``NODES - 16``, written only while ``RUN`` is clear
    * - 0x3002
      - ``SHIFT_REFUSED``
      - RW1C

@@ -80,14 +80,28 @@ module engine_array (
     reg  [8:0]  fifo_count;
     wire        fifo_full = fifo_count[8];
 
+    reg  [10:0] start_cycle;        // ENGINE_START - 3 of the present step
+    reg         start_at_tick;      // ENGINE_START is 3
+
     wire [63:0] prog_q;
     wire        issue_end = issue_valid && issue_word[63:60] == OP_END;
     wire        stop      = issue_end || step_tick;
     // A step that waits for the case's initial state is never armed, so
     // RUN set before the case start takes effect at the tick of step 0.
     wire        arm_now   = step_tick ? run && !step_wait : armed;
-    wire        start     = arm_now && !walk_active &&
-                            step_cycle == engine_start - 11'd3;
+    // Each step takes ENGINE_START as it stands in its tick cycle, so a write
+    // in mid-step can neither skip the start nor fetch the program twice. The
+    // compare is kept in slices of two bits, one LUT each, so that synthesis
+    // can't deepen the start decode by sharing it with other logic.
+    (* keep *)
+    wire [5:0]  start_match = {step_cycle[10]    == start_cycle[10],
+                               step_cycle[9:8]   == start_cycle[9:8],
+                               step_cycle[7:6]   == start_cycle[7:6],
+                               step_cycle[5:4]   == start_cycle[5:4],
+                               step_cycle[3:2]   == start_cycle[3:2],
+                               step_cycle[1:0]   == start_cycle[1:0]};
+    wire        start     = !walk_active && (step_tick ? run && !step_wait && start_at_tick
+                                                       : armed && &start_match);
 
     always @(posedge clk or posedge rst_sequencer)
         if (rst_sequencer) begin
@@ -128,6 +142,10 @@ module engine_array (
     always @(posedge clk) begin
         issue_word <= prog_q[63:20];
         issue_inj  <= prog_q[63:60] == OP_INJ;
+        // A stopped scheduler holds step_cycle at 0, so a start in the tick
+        // cycle leaves a copy that no step_cycle can match.
+        if (step_tick)
+            start_cycle <= start_at_tick ? 11'h7FF : engine_start - 11'd3;
     end
 
     // Only MUL to PUB enter the datapath, so NOP, END and the unused codes do nothing.
@@ -325,6 +343,7 @@ module engine_array (
             host_map_we     <= 1'b0;
             run             <= 1'b0;
             engine_start    <= ENGINE_START_RESET;
+            start_at_tick   <= 1'b0;
             sticky_overrun  <= 1'b0;
             sticky_refused  <= 1'b0;
             sticky_overflow <= 1'b0;
@@ -341,7 +360,10 @@ module engine_array (
                 if (req_write && control_hit)
                     case (req_offset[1:0])
                         2'd0: run          <= req_wdata[0];
-                        2'd1: engine_start <= req_wdata[10:0];
+                        2'd1: begin
+                            engine_start  <= req_wdata[10:0];
+                            start_at_tick <= req_wdata[10:0] == 11'd3;
+                        end
                         2'd2: begin
                             if (req_wdata[2]) sticky_overrun  <= 1'b0;
                             if (req_wdata[3]) sticky_refused  <= 1'b0;

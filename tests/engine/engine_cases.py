@@ -66,6 +66,10 @@ class Case:
     def read(self, addr, expect):
         self.emit("r", addr, expect & 0xFFFFFFFF)
 
+    def strobe(self, write, addr, data):
+        # one request that the next lines do not wait for
+        self.emit("s", write, addr, data & 0xFFFFFFFF)
+
     # LOAD
     def load(self):
         self.write(block(0, 1), self.start)
@@ -694,6 +698,219 @@ def case_reset():
     return c
 
 
+def case_overlap():
+    """Requests that reach the array while an earlier one is pending: on the
+    next cycle with the array idle, in the last cycle before the earlier
+    acknowledge and in the acknowledge cycle itself, three while a D write
+    waits for the program to end, and two while a port map write waits for
+    the reset walk. A dropped request is neither executed nor acknowledged,
+    and the pending one completes with its own address and data."""
+    c = Case("overlap", 10)
+    prog = []
+    for k in range(100):
+        prog.append(encode("MUL", 0, k, 0, k))
+        prog.append(encode("MAC", 1, 200 + k % 40, 2, 300 + k, 1, k % 2))
+        prog.append(encode("STD", dst=k, shift=20))
+        if k % 4 == 0:
+            prog.append(encode("INJ", dst=k, shift=8))
+        if k % 5 == 0:
+            prog.append(encode("PUB", dst=k % 64, shift=30))
+    prog.append(encode("END"))
+    c.program = prog
+    end = len(prog) - 1
+    c.load()
+
+    # idle array, second request on the next cycle
+    c.strobe(1, block(0, 1), 0x555)
+    c.strobe(1, block(1, 1), 0x666)
+    c.emit("y", 0x20, 1)
+    c.read(block(2, 1), 0x555)
+
+    # a P read, then the last word of a P write to the same entry
+    re, im = c.p[1][9]
+    c.strobe(0, block(1, 0x400 + 18), 0)
+    c.strobe(1, block(1, 0x401 + 18), 0x1234)
+    c.emit("Y", 0x20, 1, re & 0xFFFFFFFF)
+    c.read(block(1, 0x401 + 18), im)
+
+    # a D read is pending for four cycles and acknowledged in the fifth
+    re, im = c.d[2][17]
+    c.strobe(0, block(2, 0x802 + 4 * 17), 0)
+    c.emit("t", 3)
+    c.strobe(1, block(0, 1), 0x444)
+    c.emit("Y", 0x20, 1, im & 0xFFFFFFFF)
+    c.read(block(0, 1), 0x555)
+    c.strobe(0, block(2, 0x802 + 4 * 17), 0)
+    c.emit("t", 4)
+    c.strobe(1, block(0, 1), 0x444)
+    c.emit("y", 0x20, 2)
+    c.read(block(0, 1), 0x444)
+
+    # a control write is acknowledged in its second cycle
+    re, im = c.d[3][40]
+    c.strobe(1, block(0, 1), 0x333)
+    c.emit("t", 1)
+    c.strobe(0, block(3, 0x803 + 4 * 40), 0)
+    c.emit("Y", 0x20, 2, (im >> 32) & 0xFFFFFFFF)
+    c.read(block(0, 1), 0x333)
+    c.write(block(0, 1), c.start)
+
+    # The last word of a D write waits for the program to end. A P write, a
+    # RUN clear and an ENGINE_START write meet it and are dropped, so the
+    # next step runs as before.
+    new_d = (0x1_2345_6789, -(3 << 32) + 12345)
+
+    def during(s):
+        if s != 1:
+            return
+        c.check_end = False
+        c.emit("c", c.start + 10)
+        c.write(block(3, 0x800 + 4 * 250), new_d[0])
+        c.write(block(3, 0x801 + 4 * 250), new_d[0] >> 32)
+        c.write(block(3, 0x802 + 4 * 250), new_d[1])
+        c.strobe(1, block(3, 0x803 + 4 * 250), new_d[1] >> 32)
+        for addr, data in ((block(2, 0x401 + 14), 0x1555), (block(0, 0), 0),
+                           (block(1, 1), 0x7FF)):
+            c.emit("t", 20)
+            c.strobe(1, addr, data)
+        c.emit("c", c.start + end)
+        c.emit("y", 0, 0)
+        c.emit("a", 0)
+        c.emit("c", c.start + end + 1)
+        c.emit("a", 1)
+        c.emit("y", 0x20, 1)
+        c.engines[3].d[250] = new_d
+
+    def before(s):
+        c.check_end = True
+
+    c.run_steps(3, before, during)
+    c.read(block(0, 1), c.start)
+    c.check_memories()
+
+    # A port map write waits for the walk after a reset, and an
+    # ENGINE_START write and a map read meet it.
+    c.emit("x")
+    for e in c.engines:
+        e.reset()
+    c.strobe(1, block(1, 0x100 + 5), 33)
+    c.emit("t", 10)
+    c.strobe(1, block(0, 1), 0x700)
+    c.emit("t", 10)
+    c.strobe(0, block(2, 0x100 + 5), 0)
+    c.emit("y", 0x100, 1)
+    c.read(block(1, 0x100 + 5), 33)
+    c.read(block(2, 0x100 + 5), NO_NODE)
+    c.read(block(0, 1), 1356)
+
+    # the maps put back, then a step from the state the host left
+    c.write(block(0, 1), c.start)
+    for e in range(4):
+        for k, node in enumerate(c.maps[e]):
+            c.write(block(e, 0x100 + k), node)
+        c.engines[e].port_map = list(c.maps[e])
+    c.run_steps(1)
+    c.check_memories()
+    return c
+
+
+def case_live_start():
+    """ENGINE_START written while the engines run: before the step's start,
+    to a later and to an already passed cycle, after the start, in the
+    cycles that end its write just before and just after a tick, and to 3,
+    which starts the fetch in the tick cycle. Every step starts at the value
+    held in its tick cycle. The scheduler then stops twice in an armed step,
+    after its END and before its start."""
+    c = Case("live_start", 11)
+    prog = []
+    for k in range(40):
+        prog.append(encode("MUL" if k % 3 == 0 else "MAC", 1, k, 2, 100 + k, k % 2))
+        if k % 4 == 3:
+            prog.append(encode("STD", dst=k, shift=18))
+            prog.append(encode("INJ", dst=k, shift=6))
+            prog.append(encode("PUB", dst=k, shift=26))
+    prog.append(encode("END"))
+    c.program = prog
+    end = len(prog) - 1
+    c.load()
+    c.write(block(0, 0), 1)
+    c.emit("L", STEP)
+
+    # step: (ENGINE_START in its tick cycle, [(request cycle, value)]). A
+    # write requested in cycle X holds its value from cycle X + 2, so one
+    # requested in cycle 1,873 is taken at the next tick and one in 1,874
+    # only at the tick after it.
+    plan = [(START, []),
+            (START, [(1300, 1360)]),
+            (1360, [(1340, 1330)]),
+            (1330, [(1340, 1500)]),
+            (1500, [(STEP - 2, 1400)]),
+            (1400, [(STEP - 1, 1450)]),
+            (1400, []),
+            (1450, [(1600, 3)]),
+            (3, []),
+            (3, [])]
+    zero = [(0, 0)] * 128
+    in_cycle_one = False
+    for s, (start, writes) in enumerate(plan):
+        if not in_cycle_one:
+            c.emit("c", 0)
+            c.emit("a", 1 if s else 0)
+        c.emit("c", 1)
+        c.emit("a", 0)
+        events = [(start, "run"), (start + end, "a", 0), (start + end + 1, "a", 1)]
+        # steps that start at 3 read the partials after their own run
+        if s:
+            events.append((300 if start == 3 else PINJ_READ, "p"))
+        for cycle, value in writes:
+            events.append((cycle, "w", block(s % 4, 1), value))
+        for cycle, *line in sorted(events, key=lambda event: event[0]):
+            c.emit("c", cycle)
+            if line[0] == "run":
+                words, _ = run_program(c.engines, c.program, zero)
+                for index, data in words:
+                    c.emit("i", index, c18(data))
+            elif line[0] == "p":
+                c.read_all_pinj()
+            else:
+                c.emit(*line)
+        in_cycle_one = any(cycle == STEP - 1 for cycle, _ in writes)
+
+    # The scheduler stops in an armed step and holds step_cycle at 0. The
+    # copy taken at a tick with ENGINE_START at 3 must not match it, or the
+    # program would restart in every cycle.
+    c.emit("c", 500)
+    c.emit("S")
+    c.emit("t", 300)
+    c.read(block(0, 2), 0)
+    c.emit("a", 1)
+    c.write(block(0, 0), 0)
+    c.emit("L", STEP)
+    c.emit("c", PINJ_READ)
+    c.read_all_pinj()
+    c.emit("q")
+    c.emit("k", 0)
+
+    # A stop before the start leaves the step armed, and the first tick
+    # after the restart counts it as an overrun although RUN is clear.
+    c.write(block(2, 1), START)
+    c.write(block(0, 0), 1)
+    c.emit("L", STEP)
+    c.emit("c", 100)
+    c.emit("S")
+    c.emit("t", 50)
+    c.read(block(0, 2), 0)
+    c.write(block(0, 0), 0)
+    c.emit("L", STEP)
+    c.emit("t", 5)
+    c.read(block(0, 2), 0b00100)
+    c.emit("k", 1)
+    c.write(block(0, 2), 0b00100)
+    c.read(block(0, 1), START)
+    c.check_memories()
+    return c
+
+
 def build(folder):
     self_check()
     folder = Path(folder)
@@ -719,6 +936,8 @@ def build(folder):
     paths.append(case_live_writes().save(folder))
     paths.append(case_control().save(folder))
     paths.append(case_reset().save(folder))
+    paths.append(case_overlap().save(folder))
+    paths.append(case_live_start().save(folder))
     return paths
 
 

@@ -92,4 +92,19 @@ plant reset_keeps_stage1 engine_core.v \
 plant armed_while_waiting engine_array.v \
     "wire        arm_now   = step_tick ? run && !step_wait : armed;" \
     "wire        arm_now   = step_tick ? run && (!step_wait || run) : armed;"
+plant overlap_takes_fields engine_array.v \
+    "        if (reg_req && !req_pending) begin" "        if (reg_req) begin"
+plant overlap_acknowledged engine_array.v \
+    "            reg_ack   <= 1'b0;" "            reg_ack   <= reg_req && req_pending;"
+plant start_read_live engine_array.v \
+    ": armed && &start_match);" \
+    ": armed && step_cycle == engine_start - 11'd3 && (&start_match || 1'b1));"
+plant start_taken_after_tick engine_array.v \
+    "        if (step_tick)
+            start_cycle" "        if (step_cycle == 11'd1)
+            start_cycle"
+plant start_at_tick_ignored engine_array.v \
+    "run && !step_wait && start_at_tick" "run && !step_wait && start_at_tick && 1'b0"
+plant stopped_scheduler_restarts engine_array.v \
+    "start_at_tick ? 11'h7FF : engine_start - 11'd3" "engine_start - 11'd3"
 exit $missed

@@ -83,6 +83,20 @@ module tb_engine;
         end
     end
 
+    // Every acknowledge is counted in the cycle it is seen, and each must be
+    // taken by an access of the script.
+    integer    acks = 0;
+    integer    acks_taken = 0;
+    reg [31:0] ack_rdata = 32'd0;
+
+    always @(posedge clk) begin
+        #1;
+        if (reg_ack === 1'b1) begin
+            acks      = acks + 1;
+            ack_rdata = reg_rdata;
+        end
+    end
+
     always @(posedge clk)
         if (!rst && (^{ibus_valid, reg_ack, overrun, at_end} === 1'bx)) begin
             $display("ERROR %0t: unknown control output", $time);
@@ -131,6 +145,31 @@ module tb_engine;
             end
             if (!reg_ack)
                 fail("register access timed out");
+            else if (acks != acks_taken + 1)
+                fail("acknowledge that no access of the script was waiting for");
+            acks_taken = acks;
+        end
+    endtask
+
+    // acknowledges seen in the next cycles, with the read data of the last
+    task count_acks;
+        input integer cycles;
+        input integer expected;
+        input         check_data;
+        input [31:0]  data;
+        begin
+            repeat (cycles) next_cycle;
+            checks = checks + 1;
+            if (acks - acks_taken != expected) begin
+                $display("ERROR %0t: %0d acknowledges, expected %0d",
+                         $time, acks - acks_taken, expected);
+                errors = errors + 1;
+            end else if (check_data && ack_rdata !== data) begin
+                $display("ERROR %0t: acknowledge with read data %h, expected %h",
+                         $time, ack_rdata, data);
+                errors = errors + 1;
+            end
+            acks_taken = acks;
         end
     endtask
 
@@ -175,11 +214,37 @@ module tb_engine;
                         errors = errors + 1;
                     end
                 end
+                "s": begin
+                    // request strobe that does not wait for its acknowledge
+                    n = $fscanf(fd, "%h %h %h", a1, a2, a3);
+                    if (n != 3) fail("bad s line");
+                    reg_req   = 1'b1;
+                    reg_write = a1[0];
+                    reg_addr  = a2[15:0];
+                    reg_wdata = a3[31:0];
+                    next_cycle;
+                end
+                "y": begin
+                    n = $fscanf(fd, "%h %h", a1, a2);
+                    if (n != 2) fail("bad y line");
+                    count_acks(a1, a2, 1'b0, 32'd0);
+                end
+                "Y": begin
+                    n = $fscanf(fd, "%h %h %h", a1, a2, a3);
+                    if (n != 3) fail("bad Y line");
+                    count_acks(a1, a2, 1'b1, a3[31:0]);
+                end
                 "L": begin
                     n = $fscanf(fd, "%h", a1);
                     if (n != 1) fail("bad L line");
                     step_length  = a1[10:0];
                     step_restart = 1'b1;
+                    next_cycle;
+                end
+                "S": begin
+                    // the scheduler stops and holds step_cycle at 0
+                    stepping   = 1'b0;
+                    step_cycle = 11'd0;
                     next_cycle;
                 end
                 "c": begin
@@ -278,6 +343,8 @@ module tb_engine;
                 "e": begin
                     if (checks == 0)
                         fail("script checked nothing");
+                    if (acks != acks_taken)
+                        fail("acknowledge that no access of the script was waiting for");
                     $display("%0s: %0d checks, %0d errors", script, checks, errors);
                     if (errors != 0)
                         $finish_and_return(1);

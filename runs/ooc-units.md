@@ -19,6 +19,8 @@ side. Figures are the routed Fmax unless marked as a placement estimate.
 | Four engines with STZ per engine and the port map | `SEEDS=1 flow/ooc_engine.sh` | 9daa612 | 100 | 103.2 (seed 1) | met, 3% margin |
 | Four engines, script as committed (reset copies merged) | `SEEDS="1 2" flow/ooc_engine.sh`, seed 3 by its nextpnr command on the same netlist | 0115f8d | 100 | 103.7, 101.3, 104.2 | met, 1.3% margin on seed 2 |
 | Four engines, operand select and host paths registered, reset copies kept | commands of `flow/ooc_engine.sh` | working tree on 0115f8d | 100 | seed 1 not routed, 116.5, 116.3 (seed 4 not routed) | met on both routed seeds, 16.3% margin |
+| Four engines with the parked `P` write queue | `SEEDS=2 flow/ooc_engine.sh`, seed 3 by its nextpnr command on the same netlist | 553c1ed | 100 | 100.97 (seed 2), 91.35 (seed 3) | missed on seed 3, 1% margin on seed 2 |
+| Four engines with the queue and `ENGINE_START` taken at the tick | same | working tree on 553c1ed | 100 | 93.35 (seed 2), 95.10 (seed 3) | missed |
 | Link transmit core | `flow/ooc_link.sh` | b834784 | 133 | 172.3, 161.6, 166.9, 160.1 | met |
 | Link receive core | `flow/ooc_link.sh` | b834784 | 133 | 156.6, 155.0, 158.0, 152.2 | met |
 | SDRAM domain | `flow/ooc_sdram.sh` | 69d180d | 133 | 136.2, 147.0, 138.6, 149.6 | met, seed 1 by 2.4% |
@@ -197,3 +199,42 @@ drain enables, not a reset path; moving the ring-address update a cycle later
 gained nothing and was left out. Out of context both units sit compact, so
 these runs cannot show the fan-out across the device that limited the full
 image; the full runs decide that.
+
+## Engines after the parked `P` write queue
+
+The engines were placed and routed again to check that taking
+`ENGINE_START` at the tick costs no headroom. 553c1ed and its working tree
+with the change ran side by side on seed 2 through `flow/ooc_engine.sh`, and
+then on seed 3 by the script's nextpnr command on the same netlists, one core
+each on a loaded host (100 to 125 minutes a seed).
+
+| Design | Seed 2 | Seed 3 |
+|---|---|---|
+| 553c1ed | 100.97 MHz | 91.35 MHz |
+| working tree on 553c1ed | 93.35 MHz | 95.10 MHz |
+
+All four runs end on the same path, which no earlier engine run shows. The parked `P` write queue, added after the last engine runs above,
+decides in one cycle whether a write parks or lands. The path runs from the
+queue head through the LUT RAM read of the first parked entry, the entry
+select (`land_next`), its compare with the issued word's operand fields, the
+landing and parking decisions and into the queue's write enable:
+
+    Info:   clk-to-q  0.46  0.46 Source park_head_TRELLIS_FF_Q_1.Q
+    Info:      setup  0.33  10.95 Source park_word.0.10$DPRAM_COMB3.WRE
+    Info: 2.66 ns logic, 8.29 ns routing    (553c1ed, seed 3)
+
+The synthesized netlists of both trees have ten levels (LUT RAM read and
+LUT4s) into that write enable, so the spread is placement, and the
+difference between the trees is within it. The `ENGINE_START` change
+itself moved the start decode from five LUT levels and a carry chain to four,
+and the registers it feeds from six to five, counted in the same netlists.
+It does not appear among the worst paths of any run.
+
+The engines therefore no longer keep a third of headroom at 553c1ed. The
+queue's head entry
+could be held in a register of its own, loaded when the head moves or a
+write enters an empty queue, which takes the LUT RAM read and the entry
+select off the path. That has not been done.
+
+Not run: seeds 1 and 4 of either tree.
+

@@ -3,20 +3,29 @@ import re
 # LANE SITES
 # Lanes 0-3 take multiplier row 10 and EBR row 22, lanes 4-7 rows 34 and 46,
 # lanes 8-11 rows 58 and 70. Each lane owns a slot of its rows, with its
-# multipliers and coefficient RAMs in the sites nearest the slot's centre.
+# coefficient RAMs in the EBR sites nearest the centre of its multipliers.
 # The sites are bound before placement, so the static placer treats them as
 # fixed and its RAM group has nothing left to spread.
 MULT_ROWS = (10, 34, 58)
 EBR_ROWS = (22, 46, 70)
 LANE_CELL = re.compile(r"(?:^|\.)array\.lane\[(\d+)\]\.lane\.")
+LANE_MULTS = 8
 
 # Lanes l and l + 2 of a group share a rounder, so they take neighbouring
 # slots (lanes 0, 2, 1, 3 from left to right) to keep the raw sums short.
-# Rows 34 and 46 have a fifth slot in the middle, kept free for the
-# thirteenth lane, which takes 8 multipliers and 6 EBRs.
-SLOTS = ((0, 2, 1, 3), (0, 2, None, 1, 3), (0, 2, 1, 3))
+# Row 10 spreads its lanes over the width, with the output stages and the
+# demodulator in the gaps. Rows 34 and 58 pack their slots from the left, so
+# that the compensation unit gets the right-hand ends of both rows as one
+# block instead of the gaps between lanes (run 17 smeared it over the whole
+# width). Row 34 keeps a slot for the thirteenth lane, which takes 8
+# multipliers and 6 EBRs, and row 58 puts each engine's four multipliers
+# beside its lane.
 SPARE_LANE = 12
 SPARE_SITES = {"MULT18X18D": 8, "DP16KD": 6}
+ROW34_ORDER = (4, 6, SPARE_LANE, 5, 7)
+ROW58_ORDER = (8, 10, 9, 11)
+ENGINE_MULTS = 4
+COMP_ROW34 = 12
 
 
 rows = {}
@@ -30,26 +39,43 @@ def row_sites(bel_type, row):
     return sorted(rows[(bel_type, row)], key=lambda bel: ctx.getBelLocation(bel).x)
 
 
-def slot_sites(sites, slot, slots, count):
-    start = int(round((slot + 0.5) * len(sites) / slots - count / 2.0))
-    return sites[start:start + count]
+def mult_slot(lane):
+    sites = row_sites("MULT18X18D", MULT_ROWS[lane // 4] if lane != SPARE_LANE else MULT_ROWS[1])
+    if lane in ROW34_ORDER:
+        start = ROW34_ORDER.index(lane) * LANE_MULTS
+    elif lane in ROW58_ORDER:
+        start = ROW58_ORDER.index(lane) * (LANE_MULTS + ENGINE_MULTS)
+    else:
+        slot = (0, 2, 1, 3).index(lane % 4)
+        start = int(round((slot + 0.5) * len(sites) / 4 - LANE_MULTS / 2.0))
+    return sites[start:start + LANE_MULTS]
+
+
+def slot_centre(lane):
+    xs = [ctx.getBelLocation(bel).x for bel in mult_slot(lane)]
+    return sum(xs) / float(len(xs))
+
+
+taken = set()
+
+
+def ebr_slot(lane, count):
+    row = EBR_ROWS[1] if lane == SPARE_LANE else EBR_ROWS[lane // 4]
+    centre = slot_centre(lane)
+    free = [bel for bel in row_sites("DP16KD", row) if bel not in taken]
+    nearest = sorted(free, key=lambda bel: abs(ctx.getBelLocation(bel).x - centre))[:count]
+    taken.update(nearest)
+    return sorted(nearest, key=lambda bel: ctx.getBelLocation(bel).x)
 
 
 def lane_sites(cell_type, lane, count):
-    group, position = divmod(lane, 4)
-    row = MULT_ROWS[group] if cell_type == "MULT18X18D" else EBR_ROWS[group]
-    order = SLOTS[group]
-    return slot_sites(row_sites(cell_type, row), order.index(position), len(order), count)
+    if cell_type == "MULT18X18D":
+        return mult_slot(lane)[:count]
+    return ebr_slot(lane, count)
 
 
 # The spare lane's sites are kept out of every other unit's reach.
-reserved = set()
-for cell_type, count in SPARE_SITES.items():
-    group = 1
-    order = SLOTS[group]
-    row = MULT_ROWS[group] if cell_type == "MULT18X18D" else EBR_ROWS[group]
-    for bel in slot_sites(row_sites(cell_type, row), order.index(None), len(order), count):
-        reserved.add(bel)
+reserved = set(mult_slot(SPARE_LANE)) | set(ebr_slot(SPARE_LANE, SPARE_SITES["DP16KD"]))
 
 
 lane_cells = {}
@@ -83,29 +109,44 @@ print("floorplan: %d lane cells bound" % bound)
 # UNIT SITES
 # Left to the placer, the engines' and other units' multipliers landed up to
 # 70 rows from their logic (run 09), which filled the vertical wires. Each
-# engine core takes the free multiplier sites of one quarter of row 58 and
+# engine core takes the four multiplier sites beside its lane in row 58 and
 # EBR sites in the same quarter of row 82, and the output stages and the
-# demodulator those of row 10 from the left, next to their links. The
-# compensation unit takes the free multiplier sites of row 34 from the right
-# and, with the spare lane's slot kept free, its last four those of row 10.
-UNIT_SITES = (
-    (r"^engines\.engine\[0\]\.", (("MULT18X18D", 58, (0,)), ("DP16KD", 82, (0,)))),
-    (r"^engines\.engine\[1\]\.", (("MULT18X18D", 58, (1,)), ("DP16KD", 82, (1,)))),
-    (r"^engines\.engine\[2\]\.", (("MULT18X18D", 58, (2,)), ("DP16KD", 82, (2,)))),
-    (r"^engines\.engine\[3\]\.", (("MULT18X18D", 58, (3,)), ("DP16KD", 82, (3,)))),
-    (r"^out_stage0\.", (("MULT18X18D", 10, (0, 1, 2, 3)),)),
-    (r"^out_stage1\.", (("MULT18X18D", 10, (0, 1, 2, 3)),)),
-    (r"^demod\.", (("MULT18X18D", 10, (0, 1, 2, 3)),)),
-    (r"^solver\.datapath\.comp\.", (("MULT18X18D", 34, (3, 2, 1, 0)), ("MULT18X18D", 10, (3, 2, 1, 0)))),
-)
+# demodulator the free sites of row 10 from the left, next to their links.
+# The compensation unit takes the right-hand end of row 34 and the last four
+# sites of row 58 below it. The four in row 58 are the lower bank's
+# imaginary products, so only the final sum of the two banks crosses between
+# the rows.
+def mult_range(row, start, count):
+    return row_sites("MULT18X18D", row)[start:start + count]
 
 
-def free_sites(bel_type, row, quarters):
+def quarter(bel_type, row, index):
     sites = row_sites(bel_type, row)
     size = len(sites) // 4
-    return [bel for quarter in quarters for bel in sites[quarter * size:(quarter + 1) * size]
-            if ctx.checkBelAvail(bel) and bel not in reserved]
+    return sites[index * size:(index + 1) * size]
 
+
+def engine_mults(index):
+    return mult_range(MULT_ROWS[2], index * (LANE_MULTS + ENGINE_MULTS) + LANE_MULTS, ENGINE_MULTS)
+
+
+row34 = row_sites("MULT18X18D", MULT_ROWS[1])
+row58 = row_sites("MULT18X18D", MULT_ROWS[2])
+row10_free = [bel for index in range(4) for bel in quarter("MULT18X18D", MULT_ROWS[0], index)]
+comp_row34 = row34[len(row34) - COMP_ROW34:]
+comp_row58 = row58[len(ROW58_ORDER) * (LANE_MULTS + ENGINE_MULTS):]
+
+UNIT_SITES = (
+    (r"^engines\.engine\[0\]\.", (engine_mults(0), quarter("DP16KD", 82, 0))),
+    (r"^engines\.engine\[1\]\.", (engine_mults(1), quarter("DP16KD", 82, 1))),
+    (r"^engines\.engine\[2\]\.", (engine_mults(2), quarter("DP16KD", 82, 2))),
+    (r"^engines\.engine\[3\]\.", (engine_mults(3), quarter("DP16KD", 82, 3))),
+    (r"^out_stage0\.", (row10_free,)),
+    (r"^out_stage1\.", (row10_free,)),
+    (r"^demod\.", (row10_free,)),
+    (r"^solver\.datapath\.comp\.low_(ri|ir)_", (comp_row58,)),
+    (r"^solver\.datapath\.comp\.", (comp_row34,)),
+)
 
 # The cell map's iterator works only in a plain for statement.
 all_cells = []
@@ -113,23 +154,29 @@ for item in ctx.cells:
     all_cells.append((item.first, item.second))
 
 unit_bound = 0
-for pattern, placements in UNIT_SITES:
+unit_left = 0
+for pattern, groups in UNIT_SITES:
     matcher = re.compile(pattern)
-    for cell_type, row, quarters in placements:
+    for group in groups:
+        cell_type = ctx.getBelType(group[0])
         cells = sorted((cell for name, cell in all_cells
                         if matcher.search(name) and cell.type == cell_type and cell.bel is None),
                        key=lambda cell: cell.name)
-        sites = free_sites(cell_type, row, quarters)
+        sites = [bel for bel in group if ctx.checkBelAvail(bel) and bel not in reserved]
         for cell in cells:
-            while sites:
+            placed = False
+            while sites and not placed:
                 bel = sites.pop(0)
                 ctx.bindBel(bel, cell, STRENGTH_USER)
-                if ctx.isBelLocationValid(bel, False):
-                    unit_bound += 1
-                    break
-                ctx.unbindBel(bel)
+                placed = ctx.isBelLocationValid(bel, False)
+                if not placed:
+                    ctx.unbindBel(bel)
+            if placed:
+                unit_bound += 1
+            else:
+                unit_left += 1
 
-print("floorplan: %d unit cells bound" % unit_bound)
+print("floorplan: %d unit cells bound, %d left to the placer" % (unit_bound, unit_left))
 
 
 # SPARE LANE

@@ -60,7 +60,7 @@ tb-short:
 	TB_BUILD=$(BUILD)/tb python3 tools/known_misses.py tests/known_misses/tb_short.txt -- tb/run.sh $(TB_SHORT)
 
 mutants:
-	python3 tools/known_misses.py tests/known_misses/mutants.txt -- python3 tools/mutate.py run --timeout 150
+	python3 tools/known_misses.py tests/known_misses/mutants.txt -- python3 tools/mutate.py run --timeout 600
 
 # OUTSIDE CI
 pnr: synth

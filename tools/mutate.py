@@ -165,7 +165,7 @@ def draw(args):
         if any(row["file"] == path and row["anchor"] == anchor and row["operator"] == operator for row in rows):
             continue
         rows.append({
-            "id": "M%03d" % (len(rows) + 1),
+            "id": "M%03d" % (max([int(row["id"][1:]) for row in rows] + [0]) + 1),
             "file": path,
             "occurrence": str(occurrence),
             "operator": operator,
@@ -227,17 +227,20 @@ def run(args):
                 result = process.wait(timeout=args.timeout)
                 caught = result != 0
             except subprocess.TimeoutExpired:
-                # A check that never finishes has not passed on the fault.
+                # A check that never finishes has decided nothing, so the
+                # fault counts as not caught.
                 os.killpg(process.pid, signal.SIGKILL)
                 process.wait()
                 result = None
-                caught = True
+                caught = False
         finally:
             shutil.rmtree(work, ignore_errors=True)
         if caught:
             killed += 1
-            how = "by time-out of" if result is None else "by"
-            print("PASS %s caught %s '%s'" % (row["id"], how, row["check"]))
+            print("PASS %s caught by '%s'" % (row["id"], row["check"]))
+        elif result is None:
+            failures += 1
+            print("FAIL %s undecided: '%s' did not finish within %d s" % (row["id"], row["check"], args.timeout))
         else:
             failures += 1
             print("FAIL %s survived: '%s' (%s:%d %s)" % (row["id"], row["check"], row["file"], index + 1,

@@ -105,9 +105,16 @@ top-level scenario loads a corrupt header; the solver core bench checks the
 fault and the SDRAM bench the refusal.
 
 Planted faults are drawn by `tools/mutate.py` into `tests/mutants/table.csv`
-before their first run and are run in CI: six rows, one in the pin table
+before their first run and are run in CI: seven rows (one equivalent and not run), one in the pin table
 and one in the pack step's device settings. M006 (a stage-1 valid register
 set by reset in the engine core) survived after the engines took a registered
 copy of their reset; the engine bench's reset case now checks ACC and D after
 each release with host accesses in flight, and catches it again. M001 left the table when the reset loop that it
 planted its fault in was taken off the output link's staging registers.
+M007 (`NODES[8:0]` in place of `NODES[7:0]` in the compensation unit's
+column count) cannot change any value, because `x_col` is eight bits wide and
+`NODES` is at most 126 in every build. It is listed as equivalent and not run.
+Before, it counted as caught only because the solver suite ran past the
+150 s limit. A check that does not finish within the limit (now 600 s) no
+longer counts as catching its fault; it fails as undecided. M008, drawn in
+its place in the supervisor's register decode, is run by the solver suite.

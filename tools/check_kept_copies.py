@@ -106,6 +106,68 @@ def check_buses(top, flops):
     return check_owned(flops, found, 50, 'bus copy') and passed
 
 
+def check_numbered(top, flops, pattern, count, label):
+    # Copies of one register per group or engine, fed by the same bus.
+    copies = sorted((name for name in top['netnames'] if re.search(pattern, name)),
+                    key=lambda name: int(re.search(pattern, name).group(1)))
+    if len(copies) != count:
+        print(f'FAIL {len(copies)} copies of the {label} in the netlist, expected {count}')
+        return False
+    # Bits tied to a constant have no flop to keep.
+    bits = {name: [bit for bit in top['netnames'][name]['bits'] if not isinstance(bit, str)] for name in copies}
+    width = len(bits[copies[0]])
+    return check_owned(flops, [(label, [(name, bits[name]) for name in copies])], width, 'copies')
+
+
+def check_groups(top, flops):
+    passed = True
+    for signal in ('inj_col', 'inj_data', 'coef_lane', 'coef_addr', 'coef_data', 'rd_lane', 'rd_pair'):
+        passed &= check_numbered(top, flops, r'(?:^|\.)array\.group_' + signal + r'\[(\d+)\]$', 3,
+                                 'group ' + signal.replace('_', ' '))
+    return passed
+
+
+def check_engines(top, flops):
+    passed = True
+    for signal in ('ir', 'v_waddr', 'v_wdata'):
+        passed &= check_numbered(top, flops, r'(?:^|\.)engines\.engine\[(\d+)\]\.core\.' + signal + '$', 4,
+                                 'engine ' + signal.replace('_', ' '))
+    return passed
+
+
+def check_stages(top, flops):
+    passed = True
+    for signal in ('element_index', 'element_value'):
+        passed &= check_numbered(top, flops, r'^out_stage(\d)\.' + signal + '$', 2, 'output stage ' + signal.replace('_', ' '))
+    return passed
+
+
+def check_counts(flops):
+    # Lanes keep the same number of flops, so a count below the others shows
+    # flops merged into another lane. The late lanes (2 and 3 of each group)
+    # have a stage of their own. Engines are not counted this way, because
+    # some of the array's flops take the name of the engine 0 net they drive.
+    passed = True
+    for label, pattern, kind in (('lane', r'^solver\.datapath\.array\.lane\[(\d+)\]\.', lambda n: n % 4 >= 2),):
+        counts = {}
+        for name in flops:
+            match = re.match(pattern, name)
+            if match:
+                counts[int(match.group(1))] = counts.get(int(match.group(1)), 0) + 1
+        if not counts:
+            print(f'FAIL no {label} flops in the netlist')
+            passed = False
+            continue
+        for group in sorted(set(map(kind, counts))):
+            members = {number: count for number, count in counts.items() if kind(number) == group}
+            if len(set(members.values())) != 1:
+                print(f'FAIL {label} flop counts differ: ' +
+                      ', '.join(f'{number}: {count}' for number, count in sorted(members.items())))
+                passed = False
+        print(f'{label} flops per copy: ' + ', '.join(f'{number}: {count}' for number, count in sorted(counts.items())))
+    return passed
+
+
 def main():
     if len(sys.argv) != 2:
         sys.exit('usage: check_kept_copies.py mirabilite.json')
@@ -117,7 +179,8 @@ def main():
     flops = flop_cells(top)
     passed = (check_resets(top, flops) & check_lanes(top, flops, 'write_addr', 'write addresses') &
               check_lanes(top, flops, 'write_data', 'write data') & check_shifts(top, flops) &
-              check_buses(top, flops))
+              check_buses(top, flops) & check_groups(top, flops) & check_engines(top, flops) &
+              check_stages(top, flops) & check_counts(flops))
     print('kept copies PASS' if passed else 'kept copies FAIL')
     return 0 if passed else 1
 

@@ -24,13 +24,20 @@ pnr_status=$?
 
 python3 tools/placement_png.py "$out/placed.svg" "$out/placed.png"
 
+# The placement's worst paths are ranked even when routing does not finish.
+paths_status=0
+for clock in clk_solver clk_sdram clk_eth_tx; do
+    echo "$clock"
+    python3 tools/placed_paths.py "$synth/mirabilite.json" "$out/placement.tsv" "^$clock\$" --count 15 || paths_status=1
+done > "$out/placed_paths.txt"
+
 python3 tools/check_timing.py flow/clocks.txt "$out/pnr.log" > "$out/clock_summary.txt"
 clock_status=$?
 python3 tools/check_crossings.py flow/clocks.txt flow/crossings.txt "$synth/mirabilite.json" "$out/report.json" \
     > "$out/crossing_summary.txt"
 crossing_status=$?
 verdict=PASS
-[ $pnr_status -eq 0 ] && [ $clock_status -eq 0 ] && [ $crossing_status -eq 0 ] || verdict=FAIL
+[ $pnr_status -eq 0 ] && [ $clock_status -eq 0 ] && [ $crossing_status -eq 0 ] && [ $paths_status -eq 0 ] || verdict=FAIL
 cat "$out/clock_summary.txt" "$out/crossing_summary.txt" > "$out/timing_summary.txt"
 echo "timing $verdict" >> "$out/timing_summary.txt"
 cat "$out/timing_summary.txt"

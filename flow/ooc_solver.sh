@@ -4,6 +4,9 @@ cd "$(dirname "$0")/.."
 out=${OUT:-build/solver/ooc/solver_core}
 mkdir -p "$out"
 
+# SYNTHESIS
+# The per-unit copies are kept apart as in flow/synth.sh, or synthesis merges
+# them and the core is timed with fan-outs that the image does not have.
 yosys -q -l "$out/synth.log" -p "
     read_verilog -DSYNTHESIS rtl/common/cdc_sync2.v rtl/common/reset_local.v rtl/solver/solver_round.v
     read_verilog -DSYNTHESIS rtl/solver/solver_lane.v rtl/solver/solver_array.v
@@ -12,6 +15,14 @@ yosys -q -l "$out/synth.log" -p "
     read_verilog -DSYNTHESIS rtl/solver/solver_breaker.v rtl/solver/solver_sched.v
     read_verilog -DSYNTHESIS rtl/solver/solver_supervisor.v rtl/solver/solver_dio.v
     read_verilog -DSYNTHESIS rtl/solver/solver_core.v
+    hierarchy -top solver_core
+    proc
+    setattr -set keep 1 *reset_local*/t:\$adff
+    setattr -set keep 1 *solver_lane*/w:write_addr %ci1 *solver_lane*/t:\$dff %i
+    setattr -set keep 1 *solver_lane*/w:write_data %ci1 *solver_lane*/t:\$dff %i
+    setattr -set keep 1 *solver_array*/w:*.shift %ci1 *solver_array*/t:\$dff %i
+    setattr -set keep 1 *solver_datapath*/w:port_shift_copy %ci1 *solver_datapath*/t:\$dff %i
+    setattr -set keep 1 *solver_core*/w:*_bus %ci1 *solver_core*/t:\$dff %i
     synth_ecp5 -nowidelut -top solver_core -json $out/solver_core.json
     tee -o $out/utilization.txt stat"
 

@@ -288,14 +288,20 @@ node (six tails of 35 bits at most) takes 38, so the sum needs 39.
    * - Cycle (register output)
      - Stage
    * - ``c``
-     - ``pinj_rd``, static source, node shift and tail table reads
+     - ``pinj_rd``, static source, node shift, device-under-test and tail
+       table reads
    * - ``c + 1``
-     - ``pinj_data`` of the four engines
+     - ``pinj_data`` of the four engines, static source EBR output,
+       device-under-test channel and range test
    * - ``c + 2``
-     - tail entry of node ``j`` (``tail_data``, 38 bits a part)
-   * - ``c + 2`` to ``c + 4``
-     - seven-term sum, 40 bits a part, the tail entry joining the static
-       source and device-under-test term at ``c + 3``
+     - engine pair sums, static source in its fabric register,
+       device-under-test term, tail entry of node ``j`` (``tail_data``, 38
+       bits a part)
+   * - ``c + 3``
+     - engine sum, and the static source, device-under-test and tail terms
+       summed by one carry-save stage and one carry chain
+   * - ``c + 4``
+     - seven-term sum, 40 bits a part
    * - ``c + 5``, ``c + 6``
      - range test and shift by ``r_j - 1``
    * - ``c + 7``
@@ -308,6 +314,18 @@ demodulator must write channel ``k`` before that read. Each column read takes
 so the host writes ``DUT_BASE`` only while ``RUN`` is clear (interface
 description, "Contention"). The 16 injection registers are cleared by reset
 and hold their value until written again.
+
+The read strobe ``col_rd`` and the column are registers of the datapath.
+They are loaded from the scheduler's ``tick_next``, which is high in the cycle
+before ``step_tick``, so column 0 is still read in the tick cycle. The tick
+itself no longer passes a column select on its way to the static source,
+node shift and tail table read ports and the device-under-test range test,
+which was the worst path of the whole core at ed2ab1f. The static source
+EBR output has a fabric register of its own, because its 5.05 ns
+clock-to-output delay left too little of the cycle for the adder behind it.
+The device-under-test channel and its written flag are still read in the
+column's own cycle, and only the range test moves a cycle later, so a write
+in the read cycle is not seen, as before.
 
 Placed alone at 100 MHz with 126 nodes (``flow/ooc_lane.sh SEED
 solver_assembler``, working tree with the tails), the assembler reaches 104.7
@@ -468,7 +486,14 @@ give ``A_k = 0``, so an empty set leaves ``V`` at the open-circuit value.
    assembler adds the entry of node ``j`` to ``I_j`` in the next step.
 
 The unit has two multiplier banks of eight MULT18X18D, each built like a
-lane's multiplier. A port product takes ``U`` (sign-extended to 35 bits) as
+lane's multiplier, except that the product register is the MULT18X18D's own
+output register (``REG_OUTPUT_CLK``). The placer puts these multipliers
+wherever the lanes leave sites free, often far from the unit's logic, and the
+output register keeps the multiplier delay and the route back to the adders
+in different cycles. The operand registers stay in the fabric beside the
+operand selects. Simulation without ``SYNTHESIS`` models the same registers,
+and the post-synthesis model of the multiplier covers the output register.
+A port product takes ``U`` (sign-extended to 35 bits) as
 ``X`` in both banks, ``Wh`` as the coefficient of the first bank and ``Wl``
 (zero-extended) as that of the second. One further stage forms
 ``W U = (Wh U) 2^17 + Wl U`` from the two 54-bit results, so a port product
@@ -489,7 +514,10 @@ own, and the three-to-one block select sits between those registers and the
 multiplier input registers, so no logic follows the EBR clock-to-output
 delay. The arcing-set scan after the tick registers its tests on each scan
 value before the block offset and member sums, and the port-read count
-(``PORTS_READY``) is decoded one count ahead.
+(``PORTS_READY``) is decoded one count ahead. Each port node is compared with
+the twelve multiples of ten as it is registered, and its lane and row are
+taken from the last multiple reached, which replaced a chain of twelve
+compares and subtractions in front of the port tables.
 
 Rotation products
 ~~~~~~~~~~~~~~~~~
@@ -1913,8 +1941,49 @@ more than 64 cycles before the flip and the load read these registers, and
 the breaker testbench asserts that they equal their live values whenever
 they are read. The next paths, the host event compare and the conduct-on
 sum, were treated the same way, and an event taken now costs two cycles.
+Two more paths of the whole core (below) were then taken apart without moving
+any result. The setting of the breaker that ``APPLY`` takes next is read a
+cycle ahead, with a host write to that entry passed through, so its input
+line select starts from a register. A zero is found in one cycle and
+recorded in ``zero_seen`` and the flag vectors in the next, which still falls
+before the flags are published.
 
 A first run of the whole core out of context at 75 MHz, before the breaker
 logic's update was split over two cycles and its map compare was given a
 register, reached 59.6 MHz with the breaker update as the critical path. The
 core has no floorplan yet.
+
+``flow/ooc_solver.sh`` places and routes the whole core at 100 MHz with the
+lanes' sites bound and every per-unit copy kept as ``flow/synth.sh`` keeps
+it. The copies were merged before, and the bus copies then shared their
+decode logic. These figures come from the working tree on ed2ab1f
+(``runs/ooc-units.md``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Seed 1 (MHz)
+     - Seed 2 (MHz)
+     - Worst path
+   * - ed2ab1f, copies merged
+     - 92.86
+     - 93.84
+     - tick through the column select into the device-under-test range test
+   * - ed2ab1f, copies kept
+     - 104.33
+     - 97.41
+     - port node to lane and row chain of the compensation unit
+   * - working tree
+     - 114.76
+     - 113.51
+     - compensation operand select, scheduler step cycle into the breaker's
+       event flags
+
+The changes are the registered column strobe and the static source register
+of the assembler (Injection assembler), the multiplier output registers and
+the port-node compare of the compensation unit (Compensation), and the two
+breaker stages above. None of them moves a result by a cycle, and the
+solver testbenches give the same logs as at ed2ab1f. Seeds 3 and 4 of the
+working tree reach 109.99 and 112.75 MHz, both limited by the step cycle
+into the breaker's event flags.

@@ -93,15 +93,19 @@ module solver_assembler #(
     end
 
     // STATIC SOURCE TABLE
+    // The block RAM output is registered in the fabric before the adders,
+    // because its clock-to-output delay alone takes half the cycle.
     reg [63:0] static_mem [0:127];
     reg [31:0] static_im_hold;
     reg [63:0] static_q;
+    reg [63:0] static_2;
     always @(posedge clk) begin
         if (block_hit && reg_write)
             static_im_hold <= reg_wdata;
         if (static_we)
             static_mem[static_addr] <= {static_re_hold, static_im_hold};
         static_q <= static_mem[col_index];
+        static_2 <= static_q;
     end
 
     // DEVICE UNDER TEST INJECTIONS
@@ -119,28 +123,43 @@ module solver_assembler #(
     end
 
     // COLUMN READ
+    // The channel and its written flag are read in the column's own cycle,
+    // and the range test is applied a cycle later.
     wire [6:0] dut_offset = col_index - dut_base;
     reg        valid_1;
     reg [6:0]  col_1;
     reg [3:0]  shift_1;
+    reg        dut_hit_1;
     reg [63:0] dut_1;
     always @(posedge clk) begin
-        valid_1 <= !rst && col_rd;
-        col_1   <= col_index;
-        shift_1 <= node_shift[col_index];
-        dut_1   <= (col_index >= dut_base && dut_offset < 7'd16 && dut_written[dut_offset[3:0]]) ?
-                   dut_mem[dut_offset[3:0]] : 64'd0;
+        valid_1   <= !rst && col_rd;
+        col_1     <= col_index;
+        shift_1   <= node_shift[col_index];
+        dut_hit_1 <= col_index >= dut_base && dut_offset < 7'd16 && dut_written[dut_offset[3:0]];
+        dut_1     <= dut_mem[dut_offset[3:0]];
     end
 
     // SEVEN-TERM SUM
     // The tail sum of a node is at most six tails of 35 bits, 38 bits a part.
+    // The static, device-under-test and tail terms meet in a carry-save
+    // stage, so their sum takes a single carry chain.
     reg        valid_2, valid_3, valid_4;
     reg [6:0]  col_2, col_3, col_4;
     reg [3:0]  shift_2, shift_3, shift_4;
+    reg [63:0] dut_2;
     reg signed [39:0] engines_a_re, engines_a_im, engines_b_re, engines_b_im;
-    reg signed [39:0] local_re, local_im;
-    reg signed [39:0] engines_re, engines_im, local_3_re, local_3_im;
+    reg signed [39:0] engines_re, engines_im, local_re, local_im;
     reg signed [39:0] total_re, total_im;
+    wire [39:0] static_re = wide(static_2[63:32]);
+    wire [39:0] static_im = wide(static_2[31:0]);
+    wire [39:0] dut_re    = wide(dut_2[63:32]);
+    wire [39:0] dut_im    = wide(dut_2[31:0]);
+    wire [39:0] tail_re   = {{2{tail_data[75]}}, tail_data[75:38]};
+    wire [39:0] tail_im   = {{2{tail_data[37]}}, tail_data[37:0]};
+    wire [39:0] save_re   = static_re ^ dut_re ^ tail_re;
+    wire [39:0] save_im   = static_im ^ dut_im ^ tail_im;
+    wire [38:0] carry_re  = majority(static_re[38:0], dut_re[38:0], tail_re[38:0]);
+    wire [38:0] carry_im  = majority(static_im[38:0], dut_im[38:0], tail_im[38:0]);
     always @(posedge clk) begin
         valid_2 <= !rst && valid_1;
         valid_3 <= !rst && valid_2;
@@ -151,22 +170,30 @@ module solver_assembler #(
         shift_2 <= shift_1;
         shift_3 <= shift_2;
         shift_4 <= shift_3;
+        dut_2   <= dut_hit_1 ? dut_1 : 64'd0;
 
         engines_a_re <= wide(pinj_data0[63:32]) + wide(pinj_data1[63:32]);
         engines_a_im <= wide(pinj_data0[31:0])  + wide(pinj_data1[31:0]);
         engines_b_re <= wide(pinj_data2[63:32]) + wide(pinj_data3[63:32]);
         engines_b_im <= wide(pinj_data2[31:0])  + wide(pinj_data3[31:0]);
-        local_re     <= wide(static_q[63:32]) + wide(dut_1[63:32]);
-        local_im     <= wide(static_q[31:0])  + wide(dut_1[31:0]);
 
         engines_re <= engines_a_re + engines_b_re;
         engines_im <= engines_a_im + engines_b_im;
-        local_3_re <= local_re + {{2{tail_data[75]}}, tail_data[75:38]};
-        local_3_im <= local_im + {{2{tail_data[37]}}, tail_data[37:0]};
+        local_re   <= save_re + {carry_re, 1'b0};
+        local_im   <= save_im + {carry_im, 1'b0};
 
-        total_re <= engines_re + local_3_re;
-        total_im <= engines_im + local_3_im;
+        total_re <= engines_re + local_re;
+        total_im <= engines_im + local_im;
     end
+
+    function [38:0] majority;
+        input [38:0] a;
+        input [38:0] b;
+        input [38:0] c;
+        begin
+            majority = (a & b) | (a & c) | (b & c);
+        end
+    endfunction
 
     function signed [39:0] wide;
         input [31:0] value;

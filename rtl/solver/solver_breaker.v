@@ -285,7 +285,7 @@ module solver_breaker #(
     wire [15:0] wanted = case_started ? target : initial_closed;
 
     reg [61:0] entry;
-    reg [12:0] setting;
+    reg [12:0] setting;             // of the breaker APPLY takes, read a cycle ahead
     reg [31:0] times;
     integer k;
 
@@ -294,6 +294,9 @@ module solver_breaker #(
     reg        zero_active;
     reg [5:0]  zero_mask, zero_negative;
     reg        zero_take, zero_sign, zero_publish;
+    reg        zero_crossed;
+    reg [2:0]  crossed_position;
+    reg [5:0]  crossed_pole;
     reg [31:0] zero_build;
     reg [5:0]  tail_build;
     reg [5:0]  zero_held;
@@ -355,9 +358,22 @@ module solver_breaker #(
     reg        check_pending;
     reg [15:0] check_timer;
 
+    // The setting of the breaker that APPLY takes next is read a cycle
+    // ahead, with a host write to that entry passed through, so the input
+    // line select starts from a register. APPLY is entered from EVENTS with
+    // index 0, and moves to the next breaker from its second cycle.
+    wire [3:0] setting_index = (state == APPLY && apply_second) ? index[3:0] + 4'd1 : index[3:0];
+    always @(posedge clk) begin
+        if (rst)
+            setting <= 13'd0;
+        else if (table_write && reg_addr[11:8] == 4'h3 && !reg_addr[0] && reg_addr[4:1] == setting_index)
+            setting <= {reg_wdata[30:28], reg_wdata[12:8], reg_wdata[4:0]};
+        else
+            setting <= breaker_config[setting_index][12:0];
+    end
+
     always @(*) begin
-        setting = breaker_config[index[3:0]][12:0];
-        times   = breaker_times[index[3:0]];
+        times = breaker_times[index[3:0]];
         trip_request  = event_trip[index[3:0]] || (setting[10] && din_taken[setting[4:0]]);
         close_request = event_close[index[3:0]] || (setting[11] && din_taken[setting[9:5]]);
 
@@ -437,6 +453,7 @@ module solver_breaker #(
             held_build    <= 48'd0;
             zero_active   <= 1'b0;
             zero_take     <= 1'b0;
+            zero_crossed  <= 1'b0;
             zero_publish  <= 1'b0;
             zero_build    <= 32'd0;
             tail_build    <= 6'd0;
@@ -464,6 +481,7 @@ module solver_breaker #(
             held_build    <= 48'd0;
             zero_active   <= 1'b0;
             zero_take     <= 1'b0;
+            zero_crossed  <= 1'b0;
             zero_publish  <= 1'b0;
             zero_build    <= 32'd0;
             tail_build    <= 6'd0;
@@ -549,15 +567,22 @@ module solver_breaker #(
                     covered[mask_pole] <= 1'b1;
             end
 
+            // A sign change of a pole held in the last step is found in one
+            // cycle and recorded in the next, which keeps the pole lookups
+            // and the flag writes apart. The last position is recorded a
+            // cycle before the flags are published.
+            zero_crossed     <= zero_take && held_last[zero_held] && zero_sign != negative_last[zero_held];
+            crossed_position <= zero_position;
+            crossed_pole     <= zero_held;
             if (zero_take) begin
-                if (held_last[zero_held] && zero_sign != negative_last[zero_held]) begin
-                    zero_seen[zero_held]      <= 1'b1;
-                    tail_build[zero_position] <= 1'b1;
-                    if (zero_held < 6'd32)
-                        zero_build[zero_held[4:0]] <= 1'b1;
-                end
                 negative_last[zero_held] <= zero_sign;
                 held_build[zero_held]    <= 1'b1;
+            end
+            if (zero_crossed) begin
+                zero_seen[crossed_pole]       <= 1'b1;
+                tail_build[crossed_position]  <= 1'b1;
+                if (crossed_pole < 6'd32)
+                    zero_build[crossed_pole[4:0]] <= 1'b1;
             end
 
             case (state)

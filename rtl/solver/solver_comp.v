@@ -174,7 +174,9 @@ module solver_comp #(
         end
     endgenerate
     // Lane and row of the twelve port nodes are worked out during the scan
-    // after the tick, so the reads themselves need no divider.
+    // after the tick, so the reads themselves need no divider. The node is
+    // compared with each multiple of ten as it is registered, and the lane
+    // follows from the last multiple that it reaches.
     wire [2:0] read_position = scan[3:1];
     wire [6:0] read_node = scan[0] ? node_q[read_position] : node_p[read_position];
     reg  [3:0] port_lane [0:11];
@@ -184,25 +186,29 @@ module solver_comp #(
     reg       return_ground [0:4];
     reg [3:0] read_lane;
     reg [3:0] read_row;
-    reg [6:0] scan_node;
+    reg [3:0] scan_low;             // node bits 3:0
+    reg [12:1] scan_tens;           // bit l: node at least 10 l
+    reg [12:0] tens_last;
     reg [3:0] scan_slot;
     reg       scan_go, scan_ground;
-    integer   l;
+    integer   l, ten;
     always @(*) begin
+        tens_last = {scan_tens, 1'b1} & ~{1'b0, scan_tens};
         read_lane = 4'd0;
-        read_row  = scan_node[3:0];
-        for (l = 1; l < 13; l = l + 1)
-            if ({25'd0, scan_node} >= 10*l) begin
-                read_lane = l[3:0];
-                read_row  = scan_node[3:0] - l[3:0] * 4'd10;
-            end
+        read_row  = 4'd0;
+        for (l = 0; l < 13; l = l + 1) begin
+            read_lane = read_lane | ({4{tens_last[l]}} & l[3:0]);
+            read_row  = read_row | ({4{tens_last[l]}} & (scan_low - l[3:0] * 4'd10));
+        end
     end
 
     always @(posedge clk) begin
         scan_go     <= !rst && scanning && scan < 6'd12;
         scan_slot   <= scan[3:0];
-        scan_node   <= read_node;
+        scan_low    <= read_node[3:0];
         scan_ground <= read_node == GROUND || !set_mask[read_position];
+        for (ten = 1; ten < 13; ten = ten + 1)
+            scan_tens[ten] <= {25'd0, read_node} >= 10 * ten;
         if (scan_go) begin
             port_lane[scan_slot]   <= read_lane;
             port_row[scan_slot]    <= read_row;
@@ -517,8 +523,6 @@ module solver_comp #(
     reg [34:0] rotation_im [0:1];   // Rs
     reg [34:0] rotation_x_re, rotation_x_im, rotation_x_reg_re, rotation_x_reg_im;
     reg [17:0] rotation_coef_re, rotation_coef_im;
-    reg signed [17:0] mul_coef_re, mul_coef_im, mul_low_re, mul_low_im;
-    reg signed [17:0] mul_xh_re, mul_xl_re, mul_xh_im, mul_xl_im;
     reg [34:0] operand_re, operand_im;
     reg [34:0] whole_re, whole_im;
     wire       pick = source_d[0][0];
@@ -591,16 +595,75 @@ module solver_comp #(
         rotation_x_reg_im <= rotation_x_im;
         rotation_coef_re  <= high_d[0] ? whole_re[34:17] : {1'b0, whole_re[16:0]};
         rotation_coef_im  <= high_d[0] ? whole_im[34:17] : {1'b0, whole_im[16:0]};
-
-        mul_coef_re <= rotation_d[1] ? rotation_coef_re : pm_word[71:54];
-        mul_coef_im <= rotation_d[1] ? rotation_coef_im : pm_word[53:36];
-        mul_low_re  <= {1'b0, pm_word[34:18]};
-        mul_low_im  <= {1'b0, pm_word[16:0]};
-        mul_xh_re   <= operand_re[34:17];
-        mul_xl_re   <= {1'b0, operand_re[16:0]};
-        mul_xh_im   <= operand_im[34:17];
-        mul_xl_im   <= {1'b0, operand_im[16:0]};
     end
+
+    // MULTIPLIER OPERANDS
+    // The coefficients are Wh (or a rotation coefficient) and Wl, and X is
+    // split as Xh * 2^17 + Xl with Xl zero-extended.
+    reg [17:0] mul_coef [0:3];      // Wh re, Wh im, Wl re, Wl im
+    reg [17:0] mul_x [0:3];         // Xh re, Xl re, Xh im, Xl im
+    always @(posedge clk) begin
+        mul_coef[0] <= rotation_d[1] ? rotation_coef_re : pm_word[71:54];
+        mul_coef[1] <= rotation_d[1] ? rotation_coef_im : pm_word[53:36];
+        mul_coef[2] <= {1'b0, pm_word[34:18]};
+        mul_coef[3] <= {1'b0, pm_word[16:0]};
+        mul_x[0]    <= operand_re[34:17];
+        mul_x[1]    <= {1'b0, operand_re[16:0]};
+        mul_x[2]    <= operand_im[34:17];
+        mul_x[3]    <= {1'b0, operand_im[16:0]};
+    end
+
+    // MULTIPLIERS
+    // Product m takes coefficient m / 4 and X part m % 4. The product
+    // register is the MULT18X18D's own output register, because these
+    // multipliers can be placed far from the unit's logic and the multiplier
+    // delay must not share a cycle with the route back to the adders.
+    wire [35:0] product [0:15];
+    genvar m;
+    generate
+        for (m = 0; m < 16; m = m + 1) begin : mult
+            wire [17:0] coef = mul_coef[m / 4];
+            wire [17:0] x = mul_x[m % 4];
+            wire [35:0] result;
+`ifdef SYNTHESIS
+            MULT18X18D #(
+                .REG_INPUTA_CLK("NONE"), .REG_INPUTB_CLK("NONE"), .REG_INPUTC_CLK("NONE"),
+                .REG_PIPELINE_CLK("NONE"),
+                .REG_OUTPUT_CLK("CLK0"), .REG_OUTPUT_CE("CE0"), .REG_OUTPUT_RST("RST0"),
+                .CLK0_DIV("ENABLED"), .SOURCEB_MODE("B_SHIFT"), .MULT_BYPASS("DISABLED"),
+                .RESETMODE("SYNC"), .GSR("DISABLED")
+            ) multiplier (
+                .A17(coef[17]), .A16(coef[16]), .A15(coef[15]), .A14(coef[14]), .A13(coef[13]), .A12(coef[12]),
+                .A11(coef[11]), .A10(coef[10]), .A9(coef[9]), .A8(coef[8]), .A7(coef[7]), .A6(coef[6]),
+                .A5(coef[5]), .A4(coef[4]), .A3(coef[3]), .A2(coef[2]), .A1(coef[1]), .A0(coef[0]),
+                .B17(x[17]), .B16(x[16]), .B15(x[15]), .B14(x[14]), .B13(x[13]), .B12(x[12]),
+                .B11(x[11]), .B10(x[10]), .B9(x[9]), .B8(x[8]), .B7(x[7]), .B6(x[6]),
+                .B5(x[5]), .B4(x[4]), .B3(x[3]), .B2(x[2]), .B1(x[1]), .B0(x[0]),
+                .C17(1'b0), .C16(1'b0), .C15(1'b0), .C14(1'b0), .C13(1'b0), .C12(1'b0),
+                .C11(1'b0), .C10(1'b0), .C9(1'b0), .C8(1'b0), .C7(1'b0), .C6(1'b0),
+                .C5(1'b0), .C4(1'b0), .C3(1'b0), .C2(1'b0), .C1(1'b0), .C0(1'b0),
+                .SIGNEDA(1'b1), .SIGNEDB(1'b1), .SOURCEA(1'b0), .SOURCEB(1'b0),
+                .CLK0(clk), .CLK1(1'b0), .CLK2(1'b0), .CLK3(1'b0),
+                .CE0(1'b1), .CE1(1'b0), .CE2(1'b0), .CE3(1'b0),
+                .RST0(1'b0), .RST1(1'b0), .RST2(1'b0), .RST3(1'b0),
+                .P35(result[35]), .P34(result[34]), .P33(result[33]), .P32(result[32]), .P31(result[31]),
+                .P30(result[30]), .P29(result[29]), .P28(result[28]), .P27(result[27]), .P26(result[26]),
+                .P25(result[25]), .P24(result[24]), .P23(result[23]), .P22(result[22]), .P21(result[21]),
+                .P20(result[20]), .P19(result[19]), .P18(result[18]), .P17(result[17]), .P16(result[16]),
+                .P15(result[15]), .P14(result[14]), .P13(result[13]), .P12(result[12]), .P11(result[11]),
+                .P10(result[10]), .P9(result[9]), .P8(result[8]), .P7(result[7]), .P6(result[6]),
+                .P5(result[5]), .P4(result[4]), .P3(result[3]), .P2(result[2]), .P1(result[1]),
+                .P0(result[0])
+            );
+`else
+            reg signed [35:0] result_reg;
+            always @(posedge clk)
+                result_reg <= $signed(coef) * $signed(x);
+            assign result = result_reg;
+`endif
+            assign product[m] = result;
+        end
+    endgenerate
 
     // COMPLEX MULTIPLIER
     // The second bank takes Wl of a port-matrix entry beside Wh in the
@@ -609,12 +672,24 @@ module solver_comp #(
     reg [2:0]  valid_m, rotation_m, high_m, first_m, last_m;
     reg [2:0]  kind_m [0:2];
     reg [2:0]  target_m [0:2];
-    reg signed [35:0] prod_rr_h, prod_rr_l, prod_ii_h, prod_ii_l;
-    reg signed [35:0] prod_ri_h, prod_ri_l, prod_ir_h, prod_ir_l;
+    wire signed [35:0] prod_rr_h = product[0];
+    wire signed [35:0] prod_rr_l = product[1];
+    wire signed [35:0] prod_ri_h = product[2];
+    wire signed [35:0] prod_ri_l = product[3];
+    wire signed [35:0] prod_ir_h = product[4];
+    wire signed [35:0] prod_ir_l = product[5];
+    wire signed [35:0] prod_ii_h = product[6];
+    wire signed [35:0] prod_ii_l = product[7];
+    wire signed [35:0] low_rr_h  = product[8];
+    wire signed [35:0] low_rr_l  = product[9];
+    wire signed [35:0] low_ri_h  = product[10];
+    wire signed [35:0] low_ri_l  = product[11];
+    wire signed [35:0] low_ir_h  = product[12];
+    wire signed [35:0] low_ir_l  = product[13];
+    wire signed [35:0] low_ii_h  = product[14];
+    wire signed [35:0] low_ii_l  = product[15];
     reg signed [36:0] part_re_h, part_re_l, part_im_h, part_im_l;
     reg signed [53:0] prod_re, prod_im;
-    reg signed [35:0] low_rr_h, low_rr_l, low_ii_h, low_ii_l;
-    reg signed [35:0] low_ri_h, low_ri_l, low_ir_h, low_ir_l;
     reg signed [36:0] low_re_h, low_re_l, low_im_h, low_im_l;
     reg signed [53:0] low_re, low_im;
     integer t;
@@ -631,15 +706,6 @@ module solver_comp #(
         for (t = 1; t < 3; t = t + 1)
             target_m[t] <= target_m[t-1];
 
-        prod_rr_h <= mul_coef_re * mul_xh_re;
-        prod_rr_l <= mul_coef_re * mul_xl_re;
-        prod_ii_h <= mul_coef_im * mul_xh_im;
-        prod_ii_l <= mul_coef_im * mul_xl_im;
-        prod_ri_h <= mul_coef_re * mul_xh_im;
-        prod_ri_l <= mul_coef_re * mul_xl_im;
-        prod_ir_h <= mul_coef_im * mul_xh_re;
-        prod_ir_l <= mul_coef_im * mul_xl_re;
-
         part_re_h <= {prod_rr_h[35], prod_rr_h} - {prod_ii_h[35], prod_ii_h};
         part_re_l <= {prod_rr_l[35], prod_rr_l} - {prod_ii_l[35], prod_ii_l};
         part_im_h <= {prod_ri_h[35], prod_ri_h} + {prod_ir_h[35], prod_ir_h};
@@ -647,15 +713,6 @@ module solver_comp #(
 
         prod_re <= {part_re_h, 17'd0} + {{17{part_re_l[36]}}, part_re_l};
         prod_im <= {part_im_h, 17'd0} + {{17{part_im_l[36]}}, part_im_l};
-
-        low_rr_h <= mul_low_re * mul_xh_re;
-        low_rr_l <= mul_low_re * mul_xl_re;
-        low_ii_h <= mul_low_im * mul_xh_im;
-        low_ii_l <= mul_low_im * mul_xl_im;
-        low_ri_h <= mul_low_re * mul_xh_im;
-        low_ri_l <= mul_low_re * mul_xl_im;
-        low_ir_h <= mul_low_im * mul_xh_re;
-        low_ir_l <= mul_low_im * mul_xl_re;
 
         low_re_h <= {low_rr_h[35], low_rr_h} - {low_ii_h[35], low_ii_h};
         low_re_l <= {low_rr_l[35], low_rr_l} - {low_ii_l[35], low_ii_l};

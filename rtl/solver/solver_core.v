@@ -120,7 +120,7 @@ module solver_core #(
     end
 
     // SCHEDULER
-    wire        sched_ack, overrun, run;
+    wire        sched_ack, overrun, run, tick_next;
     wire        initial_wait, wait_next;
     wire [31:0] sched_rdata;
     solver_sched #(
@@ -144,6 +144,7 @@ module solver_core #(
         .phase_step   (phase_step),
         .phase_sample (phase_sample),
         .step_tick    (step_tick),
+        .tick_next    (tick_next),
         .step_cycle   (step_cycle),
         .step_number  (step_number),
         .step_phase   (step_phase),
@@ -248,6 +249,7 @@ module solver_core #(
         .clk          (clk),
         .rst          (rst),
         .step_tick    (step_tick),
+        .tick_next    (tick_next),
         .step_cycle   (step_cycle),
         .phase_index  (step_phase[31:20]),
         .step_phase   (step_phase),

@@ -7,6 +7,7 @@ module solver_datapath #(
     input             rst,
 
     input             step_tick,
+    input             tick_next,
     input      [10:0] step_cycle,
     input      [11:0] phase_index,
     input      [31:0] step_phase,
@@ -84,30 +85,37 @@ module solver_datapath #(
     reset_local comp_reset (.clk(clk), .rst_in(rst), .rst_out(rst_comp));
 
     // SOLVE COLUMNS
+    // The read strobe and column are registers set from tick_next, so that
+    // column 0 is read in the tick cycle without the tick itself fanning out
+    // to the assembler's and the tail table's read ports.
     reg       solving;
-    reg [6:0] col_index;
+    reg       solve_rd;
+    reg [6:0] solve_col;
     reg [3:0] col_sub;
     always @(posedge clk) begin
         if (rst_sequence) begin
             solving   <= 1'b0;
-            col_index <= 7'd0;
+            solve_rd  <= 1'b0;
+            solve_col <= 7'd0;
             col_sub   <= 4'd0;
-        end else if (step_tick) begin
+        end else if (tick_next) begin
             solving   <= 1'b1;
-            col_index <= 7'd0;
-            col_sub   <= 4'd1;
-        end else if (solving) begin
-            col_sub <= (col_sub == 4'd9) ? 4'd0 : col_sub + 4'd1;
-            if (col_sub == 4'd9) begin
-                if (col_index == LAST_COLUMN[6:0])
-                    solving <= 1'b0;
-                else
-                    col_index <= col_index + 7'd1;
+            solve_rd  <= 1'b1;
+            solve_col <= 7'd0;
+            col_sub   <= 4'd0;
+        end else begin
+            solve_rd <= solving && col_sub == 4'd9 && solve_col != LAST_COLUMN[6:0];
+            if (solving) begin
+                col_sub <= (col_sub == 4'd9) ? 4'd0 : col_sub + 4'd1;
+                if (col_sub == 4'd9) begin
+                    if (solve_col == LAST_COLUMN[6:0])
+                        solving <= 1'b0;
+                    else
+                        solve_col <= solve_col + 7'd1;
+                end
             end
         end
     end
-    wire       solve_rd = step_tick || (solving && col_sub == 4'd0 && col_index != 7'd0);
-    wire [6:0] solve_col = step_tick ? 7'd0 : col_index;
 
     // PHASE STROBES
     reg       comp_start;

@@ -23,6 +23,7 @@ module solver_sched #(
     output reg [31:0] phase_step,
     output reg [31:0] phase_sample,
     output reg        step_tick,
+    output            tick_next,      // step_tick in the next cycle
     output reg [10:0] step_cycle,
     output reg [31:0] step_number,
     output reg [31:0] step_phase,
@@ -154,11 +155,16 @@ module solver_sched #(
 
     // A case counts its steps from the tick that flips its initial state in,
     // so every step of the wait before it, and that tick, are step 0.
-    wire start_step = run && (!running || step_cycle == step_length - 11'd1);
+    // The last cycle of a step is decoded a cycle ahead, because the tick
+    // decision also leaves the block as tick_next.
+    reg  last_cycle;
+    wire start_step = run && (!running || last_cycle);
     wire count_on   = running && !step_wait && !wait_next;
+    assign tick_next = !rst && start_step;
     always @(posedge clk) begin
         if (rst || !run) begin
             running       <= 1'b0;
+            last_cycle    <= 1'b0;
             step_tick     <= 1'b0;
             step_cycle    <= 11'd0;
             step_number   <= 32'd0;
@@ -168,7 +174,8 @@ module solver_sched #(
             freq_acc      <= 32'sd0;
             phase_pending <= 12'sd0;
         end else begin
-            step_tick <= start_step;
+            step_tick  <= start_step;
+            last_cycle <= !start_step && step_cycle == step_length - 11'd2;
             if (start_step) begin
                 running     <= 1'b1;
                 step_cycle  <= 11'd0;

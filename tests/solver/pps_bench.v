@@ -44,6 +44,7 @@ module pps_bench (
         .phase_step   (),
         .phase_sample (),
         .step_tick    (step_tick),
+        .tick_next    (),
         .step_cycle   (step_cycle),
         .step_number  (step_number),
         .step_phase   (),

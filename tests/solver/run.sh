@@ -33,7 +33,7 @@ lint() {
 lint lint_12
 lint lint_13 -GLANES=13 -GNODES=126
 
-if yosys -q -p "read_verilog -lib +/ecp5/cells_sim.v; read_verilog $(echo $rtl); hierarchy -check -top solver_core" > "$out/parse.txt" 2>&1; then
+if yosys -q -p "read_verilog -lib +/ecp5/cells_sim.v +/ecp5/cells_bb.v; read_verilog $(echo $rtl); hierarchy -check -top solver_core" > "$out/parse.txt" 2>&1; then
     pass parse
 else
     fail parse

@@ -29,6 +29,7 @@ module tb_solver_datapath;
 
     // STIMULUS SIGNALS
     reg         step_tick = 1'b0;
+    reg         tick_next = 1'b0;
     reg  [10:0] step_cycle = 11'd0;
     reg  [11:0] phase_index = 12'd0;
     reg  [31:0] step_phase = 32'd0;
@@ -70,8 +71,8 @@ module tb_solver_datapath;
     defparam dut.comp.COMMIT = COMMIT;
     solver_datapath #(.LANES(LANES), .NODES(NODES)) dut (
         .clk(clk), .rst(rst),
-        .step_tick(step_tick), .step_cycle(step_cycle), .phase_index(phase_index),
-        .step_phase(step_phase), .phase_step(phase_step), .bank_flip(bank_flip),
+        .step_tick(step_tick), .tick_next(tick_next), .step_cycle(step_cycle),
+        .phase_index(phase_index), .step_phase(step_phase), .phase_step(phase_step), .bank_flip(bank_flip),
         .pinj_rd(pinj_rd), .pinj_addr(pinj_addr),
         .pinj_data0(pinj_data[0]), .pinj_data1(pinj_data[1]),
         .pinj_data2(pinj_data[2]), .pinj_data3(pinj_data[3]),
@@ -854,7 +855,9 @@ module tb_solver_datapath;
             pairs_seen   = 0;
             poles_seen   = 0;
             columns_seen = 0;
+            tick_next  <= 1'b1;
             @(posedge clk);
+            tick_next  <= 1'b0;
             step_tick  <= 1'b1;
             bank_flip  <= flip;
             step_cycle <= 11'd0;
@@ -978,7 +981,9 @@ module tb_solver_datapath;
             first_write  = -1;
             last_write   = -1;
             last_commit  = -1;
+            tick_next  <= 1'b1;
             @(posedge clk);
+            tick_next  <= 1'b0;
             step_tick  <= 1'b1;
             step_cycle <= 11'd0;
             tail_start <= 6'd0;

@@ -63,7 +63,7 @@ or working tree and the run record they come from.
 | Matrix load time | 395.6 µs at 120 nodes and 431.4 µs at 126 nodes with capture and bulk reads at full rate (limits 529 and 578 µs); 395.2 µs in the top-level full scenario with capture on (`runs/tb-full-04.md`) | `tb_sdram_subsystem` at 1e97267, `runs/tb-full-02.md` |
 | Step schedule | V bus at cycles 1,344 to 1,403, injections ready at 1,644, margin 229 cycles (12.2%) to 1,873; 169 cycles (9.0%) at 126 nodes; the reference program's END issues at cycle 1,836 (limit 1,856) and the engines finish by cycle 1,837 in the full scenario | `tb_solver_datapath` (12 lanes, 120 and 126 nodes) and `tb/run.sh full` on the working tree of the shared rounders; `runs/tb-full-02.md` for the earlier schedule |
 | Full place and route | run 13 (480ec37) routed every seed of four with unchanged settings, router2 in 75 to 156 minutes; runs 14, 15, 17 and 18 did not repeat it (below) | `runs/pnr-13-bus-and-resets.md` |
-| Unit timing out of context | lane 147.0/144.4 MHz and a group of four lanes with its two shared rounders 121.9/131.7 MHz, compensation unit 122.4/117.6 MHz, engines 116.5 and 116.3 MHz on seeds 2 and 3 after the operand-select pipelining, before the `P` write queue (below, now missed), output stage 107.7 to 111.1 MHz and demodulator 109.5 to 112.1 MHz on three seeds each (clk_solver units, against 100 MHz), link cores 160 to 172 and 152 to 158 MHz, SDRAM domain 131.7 to 148.3 MHz on four seeds after its per-block reset copies (seed 1 below 133 by 0.07 ns) and 137.9, 135.1, 132.0 and 137.9 MHz with the row guard set on a clock edge (seed 3 below 133, on the controller's column decision; `runs/sdram-reset-01.md`), host link clk_eth_tx 175.0/170.5 MHz after its reset copies, each against a clock a third faster than its own | `runs/ooc-units.md` (engines and analog I/O on the working tree of 0115f8d), SDRAM and host link figures from their out-of-context scripts on the same tree, solver and analog I/O chapters |
+| Unit timing out of context | whole solver core 114.76/113.51 MHz on seeds 1 and 2 and 109.99/112.75 on seeds 3 and 4 with its per-unit copies kept (92.86/93.84 at ed2ab1f with them merged, 104.33/97.41 kept), lane 147.0/144.4 MHz and a group of four lanes with its two shared rounders 121.9/131.7 MHz, compensation unit 122.4/117.6 MHz, engines 116.5 and 116.3 MHz on seeds 2 and 3 after the operand-select pipelining, before the `P` write queue (below, now missed), output stage 107.7 to 111.1 MHz and demodulator 109.5 to 112.1 MHz on three seeds each (clk_solver units, against 100 MHz), link cores 160 to 172 and 152 to 158 MHz, SDRAM domain 131.7 to 148.3 MHz on four seeds after its per-block reset copies (seed 1 below 133 by 0.07 ns) and 137.9, 135.1, 132.0 and 137.9 MHz with the row guard set on a clock edge (seed 3 below 133, on the controller's column decision; `runs/sdram-reset-01.md`), host link clk_eth_tx 175.0/170.5 MHz after its reset copies, each against a clock a third faster than its own | `runs/ooc-units.md` (solver core on the working tree on ed2ab1f, engines and analog I/O on the working tree of 0115f8d), SDRAM and host link figures from their out-of-context scripts on the same tree, solver and analog I/O chapters |
 | Top-level testbench, short scenarios | five scenarios, 46, 33, 34, 34 and 33 checks, all passing: `short` (every injection, node voltage and output code equal to the bit-exact model, capture records, clocks, resets of each domain alone and an access after each, link frames, host rules, the first load and flip, bank rules, the safe state, a host kept alive by either session), `first_step` (events at steps 1 and 2), `bank_overlapping_trips_short`, `line_closes_short` and `select_change` (a SELECT changed to a source already carried), each equal to the model in every compared step | `make tb-short` on the merged tree of the row guard's clock-edge reset (46, 33, 34, 34 and 33; CI at landing), `doc/spec/testbench.rst` |
 | Current to output latency | worst case 32.29 us for a node voltage and 32.81 us for an element current from pin to pin, 46.29 and 46.81 us with the cards' 6 and 8 us (bar 50 us), each part measured at its worst offset over 23,597 frames, with the input FIFO showing whole frames | the same figures at d7bf326 (`runs/release-checks-05.md`), `runs/tb-pins-02-whole-input-frames.md` (working tree of 22ffe37), `runs/tb-latency-01.md` for the method |
 | Loss and recovery | every output channel of both cards decoded at zero and the digital outputs at 0 within one step of the loss for each card link, the host time-out and the PHY link (analog zero by 21.38 us at worst against 25 us at d7bf326), the fault latched, and the link back and the outputs live after `REARM` without a reset or PLL re-lock | `runs/release-checks-05.md` at d7bf326, `runs/tb-loss-01.md`; a clock stop among the input FIFO writes leaves no partial frame (`runs/tb-pins-02-whole-input-frames.md`) |
@@ -80,7 +80,7 @@ or working tree and the run record they come from.
 
 | Item | State | Source |
 |---|---|---|
-| clk_solver at 75 MHz | missed: the last routed figures are run 15 (ef16600), 56.15 and 55.75 MHz on seeds 1 and 2; runs 17 (553c1ed) and 18 (d7bf326) routed no seed, and their placement estimates are 61.85 to 64.69 and 59.67 to 61.85 MHz. Run 15's worst paths, the register bus into the breaker logic's map-table enables and lane 0's write data into other lanes' RAMs, are now registered in the breaker logic and kept per lane, not yet routed. The whole solver core out of context reaches 99.03 and 90.49 MHz against 100 at a43d256 (97.77 before the decision logic's reset copy), limited by the injection assembler's unregistered RAM output and the compensation unit's multiplier placement | `runs/pnr-17-bus-copies.md`, `runs/pnr-15-shift-copies-and-block-resets.md` |
+| clk_solver at 75 MHz | missed: the last routed figures are run 15 (ef16600), 56.15 and 55.75 MHz on seeds 1 and 2; runs 17 (553c1ed) and 18 (d7bf326) routed no seed, and their placement estimates are 61.85 to 64.69 and 59.67 to 61.85 MHz. Run 15's worst paths, the register bus into the breaker logic's map-table enables and lane 0's write data into other lanes' RAMs, are now registered in the breaker logic and kept per lane, not yet routed. The whole solver core out of context reaches 114.76 and 113.51 MHz against 100 on seeds 1 and 2 (109.99 and 112.75 on seeds 3 and 4) on the working tree on ed2ab1f, with the column reads registered, the compensation multipliers' output registers and two breaker stages, none of them routed in the image yet | `runs/pnr-17-bus-copies.md`, `runs/pnr-15-shift-copies-and-block-resets.md`, `runs/ooc-units.md` |
 | Other clocks and crossings | run 15 (ef16600) seeds 1 and 2: clk_sdram 99.79 and 92.33 MHz against 100 (missed), clk_eth_tx 119.60 and 125.49 against 125 (missed on seed 1, met on seed 2), sclk_tx 133.07/126.98, sclk_rx 111.04/116.33 and eth_rxc 160.88/180.90 (met); no hold violation reported on any routed seed of runs 13 to 15. Run 18's placement estimates are 98.31 to 102.13 MHz for clk_sdram and 114.19 to 115.13 for clk_eth_tx. The present `tools/check_crossings.py` maps all 82 crossings of run 15's netlist and finds each within its bound on seeds 1 and 2; it fails there on `link_up` and `case_running`, registered from ca91f2d on and not yet routed; no bitstream, because nextpnr stops on a failed clock | `runs/pnr-17-bus-copies.md`, `runs/pnr-15-shift-copies-and-block-resets.md`, clocks chapter |
 | Routability | run 13 routed four seeds of four; runs 14 and 15 routed two of four after 906 to 3,042 router2 iterations; runs 17 and 18, routed side by side, converged on no seed and were stopped after 1,071 to 1,982 and 926 to 1,353 iterations with 636 to 2,282 wires overused, the overuse having fallen to as low as 120 and risen again. The densest units are the breaker logic (51 to 67 overused wire-uses per thousand cells), whose host tables sit in LUTs and flops, and the engines' sequencer (52 to 64); the engine cores and lanes hold the most in total. The settings-independent four-seed bar is not shown | `runs/pnr-17-bus-copies.md` |
 | Size | 61,201 TRELLIS_COMB (73%), 46,178 flip-flops (55%), 152 DP16KD and 145 MULT18X18D after packing at d7bf326, against the 50,600-LUT estimate and 88 multipliers; LUT4 per unit from synthesis in `runs/unit-sizes.md` | `flow/pack.sh` in run 18, `runs/unit-sizes.md` |

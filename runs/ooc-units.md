@@ -238,3 +238,104 @@ select off the path. That has not been done.
 
 Not run: seeds 1 and 4 of either tree.
 
+
+## Whole solver core after the registered column reads
+
+`flow/ooc_solver.sh` places and routes the whole solver core at 100 MHz with
+router1, two seeds side by side, about ten minutes a pair. The figures below
+are from the working tree on ed2ab1f. The "copies kept" rows of ed2ab1f ran
+its RTL and floorplan through the script as it is now, and the first attempt
+(multiplier input registers) and the intermediate runs through the same
+commands from a copy of the script.
+
+At ed2ab1f both seeds ended on the same path. The tick left the scheduler,
+passed the column select of the datapath and the assembler's
+device-under-test subtraction and range test, and ended on the reset pin of
+`dut_1` that synthesis used for the zero term:
+
+    Info:   clk-to-q  0.46  0.46 Source sched.step_tick_TRELLIS_FF_Q.Q
+    Info:    routing  2.19  2.65 Net step_tick (72,68) -> (50,59)
+    Info:      setup  0.36  10.77 Source datapath.assembler.dut_1_TRELLIS_FF_Q_13.LSR
+    Info: 2.48 ns logic, 8.29 ns routing    (ed2ab1f, seed 1)
+
+The script also let synthesis merge the per-unit copies that `flow/synth.sh`
+keeps apart. On one intermediate seed the worst path ran from the breaker
+logic's bus copy through the decode of the scheduler's, which the image does
+not have. The script now keeps the copies (11 reset copies of two flops, and
+50 flops for each bus copy in the netlist). With that alone ed2ab1f reaches
+104.33 and 97.41 MHz, limited by the compensation unit's division of a port
+node into lane and row, a chain of twelve compares and subtractions into
+the port tables (10.27 ns on seed 2).
+
+The fixes, none of which moves a result by a cycle:
+
+- The scheduler decodes the last cycle of a step a cycle ahead and gives
+  `tick_next`, and the datapath's column strobe and column are registers
+  loaded from it, so column 0 is still read in the tick cycle.
+- The assembler takes the device-under-test channel and written flag in the
+  read cycle as before and applies the range test a cycle later. The static
+  source EBR output gets a fabric register, and the static, device-under-test
+  and tail terms meet in a carry-save stage ahead of one carry chain.
+- The compensation unit's sixteen multipliers use the MULT18X18D output
+  register as their product register. A first attempt also used the input
+  registers and took the operand registers out of the fabric, which put six
+  levels of operand select in front of a 3.9 ns route to a multiplier at the
+  device's edge (82.37 and 85.08 MHz). The fabric operand registers are back.
+- The compensation unit compares each port node with the multiples of ten as
+  it registers the node.
+- The breaker logic reads the setting of the next breaker a cycle ahead, with
+  a host write passed through, and records a zero a cycle after finding it.
+
+| Design | Seed 1 (MHz) | Seed 2 (MHz) | Worst path |
+|---|---|---|---|
+| ed2ab1f, script as committed there (copies merged) | 92.86 | 93.84 | `step_tick` into the device-under-test range test (10.77 ns) |
+| ed2ab1f, copies kept | 104.33 | 97.41 | port node to lane and row in the compensation unit (10.27 ns) |
+| multiplier input and output registers, copies merged | 82.37 | 85.08 | operand select into a multiplier input register (12.14 ns) |
+| output registers only, copies merged | 103.82 | 106.35 | breaker zero lookup into `tail_build` (9.63 ns), merged bus decode |
+| the same, copies kept | 98.25 | 106.70 | port node to lane and row (10.18 ns), breaker trip request (9.37 ns) |
+| working tree, `flow/ooc_solver.sh` | 114.76 | 113.51 | compensation operand select into `mul_x` (8.71 ns), scheduler step cycle into the breaker's event flags (8.81 ns) |
+| working tree, `SEEDS="3 4" flow/ooc_solver.sh` | 109.99 (seed 3) | 112.75 (seed 4) | scheduler step cycle into the breaker's event flags (9.09 and 8.87 ns) |
+
+    seed 1: clk 114.76 MHz PASS at 100 MHz
+    seed 2: clk 113.51 MHz PASS at 100 MHz
+    seed 3: clk 109.99 MHz PASS at 100 MHz
+    seed 4: clk 112.75 MHz PASS at 100 MHz
+
+The worst paths left are ordinary logic depth with no block RAM or
+multiplier in them. On seeds 2 to 4 the step cycle from the scheduler runs
+through the breaker logic's decision start into the clear of its event
+flags, and on seed 1 the compensation unit's operand select runs into its
+fabric operand registers:
+
+    Info:   clk-to-q  0.46  0.46 Source sched.step_cycle_TRELLIS_FF_Q_10.Q
+    Info:      setup  0.36  8.81 Source breaker.event_trip_TRELLIS_FF_Q_8.LSR
+    Info: 2.48 ns logic, 6.33 ns routing    (seed 2)
+
+`make unit-solver` passes 9 of 9. Its parse step now reads the yosys
+`cells_bb.v` beside `cells_sim.v`, which has no MULT18X18D. The logs of the
+five testbenches equal those of ed2ab1f except for the source line of
+`$finish`, so every compared value and measured cycle is unchanged. `tb_solver_datapath` drives
+`tick_next` a cycle ahead of each tick and is otherwise unchanged. Each new
+stage was seen to fail its bench in a faulty copy: the carry-save carry not
+shifted (7,622 errors), the range test dropped (1,219), the column strobe
+decoded at the wrong count (2,535), the last cycle decoded a cycle early
+(`tb_solver_core`, 1 error), the lane and row taken from every multiple of ten
+reached instead of the last (4,502), the multiplier's X part rotated by one (4,730), the breaker
+setting read without the look-ahead (20) and the zero recorded at the next
+position (1). Adding the static source before its fabric register passes,
+because the column is held for ten cycles, so that fault is equivalent.
+
+On the same tree `make tb-short` passes 46, 33, 34, 34 and 33 checks, as
+before, `tests/solver/run_pps.sh` 15 of 15 and `make lint` passes. The
+planted fault M007 in the compensation unit is still caught. `make pack` keeps every copy and
+packs 62,059 `TRELLIS_COMB`, 45,929 `TRELLIS_FF`, 152 DP16KD and 145
+MULT18X18D. The post-synthesis multiplier model now covers the output
+register on `CLK0`, and `make gate-smoke` passes 7 of 7 with it. The smoke
+test runs no step, so the registered multipliers are only parsed there. The
+model alone matched 200 random signed products one cycle late, and an
+instance with the pipeline register stopped the run with its error.
+
+Not run: the whole image with these changes, so neither the routed
+`clk_solver` figure nor the floorplan's binding of the compensation unit's
+multipliers has been checked with the output registers. The full-length
+top-level scenarios were not repeated.

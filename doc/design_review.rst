@@ -120,9 +120,9 @@ First review
      - The budget lists both kinds of output. Engines update elements next
        to the device-under-test nodes first.
      - The budget is derived in the analog I/O chapter. The latency scenario
-       measures 46.29 us for a node voltage and 46.81 us for an element
-       current with the cards (``runs/tb-pins-02-whole-input-frames.md``). An element current
-       must be published by step cycle 1,680, which the case compiler does
+       measures 46.27 us for a node voltage and 46.79 us for an element
+       current with the cards (``runs/demod-read-01.md``). An element current
+       must be published by step cycle 1,682, which the case compiler does
        not check.
    * - R11
      - A 64 KiB slot cannot hold the 126-node matrix.

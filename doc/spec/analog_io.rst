@@ -175,7 +175,9 @@ io_out_stage 1 2 3``):
 
 For the demodulator the first two rows are seed 1, 99a403d and its working
 tree. The third is 0115f8d with the three-phase sets and the window sums read
-a stage ahead of their write (``flow/ooc_io.sh io_demod 1 2 3``). As a working
+a stage ahead of their write (``flow/ooc_io.sh io_demod 1 2 3``, the same on
+seeds 1 and 2 at fbd403c). The fourth is the working tree on fbd403c with the
+registered scheduler inputs and FIFO read (``flow/ooc_io.sh io_demod 1 2``). As a working
 tree on 6ec61b2, before the reset change of ``io_phase``, it gave 109.96,
 106.48, 108.39, 108.83, 107.50 and 105.86 MHz on seeds 1 to 6, against
 100.53, 95.19, 99.02, 94.70, 90.03 and 95.94 MHz for 6ec61b2 itself:
@@ -215,6 +217,14 @@ tree on 6ec61b2, before the reset change of ``io_phase``, it gave 109.96,
      - 1
      - 11
      - 109.54, 112.10, 110.14 MHz
+   * - Registered inputs and FIFO read
+     - 1,495
+     - 426
+     - 1,468
+     - 84
+     - 1
+     - 11
+     - 108.01, 106.80 MHz
 
 The window sum was read, added to and written back in one cycle, through the
 32-entry LUT RAM read, the fresh-flag select and the 40-bit adder (10.51 ns
@@ -266,18 +276,32 @@ Input demodulator
 
 The RX link writes the 16 samples of every good frame into its FIFO, in
 channel order, as ``{k[3:0], x[15:0]}`` with ``x`` 16-bit signed. The
-demodulator reads one word a cycle whenever the FIFO is not empty and the
-phase is valid. A sample is taken in the cycle in which it is read, and it
-uses the phase of that cycle. With ``p = phi[31:20]`` its products are
+demodulator registers ``step_number``, ``step_cycle``, ``PHASE_STEP`` and
+``PHASE_SAMPLE`` as they enter, and in each cycle it registers whether the
+phase of its registered cycle is valid. That flop, gated only by the FIFO's
+empty flag, is the FIFO read, so no ``clk_solver`` path runs from the
+scheduler into the input link. The words are read one a cycle whenever the
+FIFO is not empty and the flop is set.
+
+A word read in solver cycle ``c`` is therefore the sample of cycle ``c - 2``,
+which we call its sample cycle. It takes the step number, step cycle and
+phase of that cycle, and the window rule below counts sample cycles. With
+``p = phi[31:20]`` its products are
 
 ``pr = x * C(p)`` and ``pi = -(x * S(p))`` (34 bits).
 
 Each channel has a window that closes at step cycle ``E_k = 1013 + k``. A
-sample of channel ``k`` read in step ``n`` at a cycle below ``E_k`` belongs to
-the window used by step ``n``, and one read at or after ``E_k`` belongs to step
-``n + 1``. A frame's 16 words are read on consecutive cycles, so the frame is
-in the window exactly when its channel 15 is read before cycle 1,028. The
-close is two cycles ahead of the plan's cycle 1,030.
+sample of channel ``k`` whose sample cycle lies in step ``n`` below ``E_k``
+belongs to the window used by step ``n``, and one at or after ``E_k`` belongs
+to step ``n + 1``. A frame's 16 words are read on consecutive cycles, so the
+frame is in the window exactly when its channel 15 has a sample cycle before
+1,028, which means it is read by cycle 1,029. The last read of a window is
+one cycle ahead of the plan's cycle 1,030. In the scheduler's cycles the
+window therefore takes reads up to cycle ``E_k + 1``, two cycles later than
+a window that counted read cycles, and the latency budget below gains those
+two cycles. The read-out and the injection writes keep the scheduler cycles
+of the pipeline table, because the read-out counts the registered cycle from
+1,017.
 
 The window sums ``Ar = sum pr``, ``Ai = sum pi`` (40 bits) and the count
 ``N``. The 32nd and later samples of a channel in one window are dropped and
@@ -416,20 +440,22 @@ nine spare cycles and each later channel nine more. With 119 nodes or fewer
 some device-under-test columns are read before their channel is written and
 take the injection of the step before, which the model does not follow.
 
-A window holds only samples read in its own step and the one before, in one
-unbroken run of cycles. The demodulator compares ``step_number`` and
-``step_cycle`` with their values in the cycle before. A cycle follows when
-the step number is the same and the cycle one higher, or the step number is
-one higher and the cycle 0. In any other cycle both windows of every channel
-are emptied, and neither a sample read in that cycle nor one read earlier is
-in any later window. With ``RUN`` clear the scheduler holds step 0 at cycle 0,
-and its first tick repeats that cycle, so the samples read during a stop and
-in cycle 0 of step 0 are dropped. The window of step 0 then holds the 13 or 14
-samples of cycles 1 to ``E_k - 1`` and is short, so step 0 injects zero. A
-scheduler reset and any other jump of ``step_number`` are handled alike.
+A window holds only samples of its own step and the one before, in one
+unbroken run of sample cycles. The demodulator compares its registered
+``step_number`` and ``step_cycle`` with their values in the cycle before. A
+cycle follows when the step number is the same and the cycle one higher, or
+the step number is one higher and the cycle 0. For any other cycle both
+windows of every channel are emptied, and neither the sample of that cycle
+nor an earlier one is in any later window. The windows are emptied at the end
+of the cycle that reads the sample of that cycle. With ``RUN`` clear the
+scheduler holds step 0 at cycle 0, and its first tick repeats that cycle, so
+the samples of a stop and of cycle 0 of step 0 are dropped. The window of step
+0 then holds the 13 or 14 samples of cycles 1 to ``E_k - 1`` and is short, so
+step 0 injects zero. A scheduler reset and any other jump of ``step_number``
+are handled alike.
 
-The model takes the read cycles of the samples as input, and only the samples
-that a window keeps by the rule above.
+The model takes the step number and sample cycle of each sample as input, and
+only the samples that a window keeps by the rule above.
 
 Reset
 -----
@@ -520,11 +546,11 @@ the pins to the output CRC word at the pins.
      - 25.03
      - 25.03
      - 25.03
-   * - Window close (cycle 1,013) to value on the bus
-     - 5.51 (cycle 1,426)
-     - 5.20 (cycle 1,403)
-     - 8.57 (cycle 1,656)
-     - 5.84 (cycle 1,451)
+   * - Window close (cycle 1,015, reading the sample of 1,013) to value on the bus
+     - 5.48 (cycle 1,426)
+     - 5.17 (cycle 1,403)
+     - 8.55 (cycle 1,656)
+     - 5.81 (cycle 1,451)
    * - Wait for the channel's next read
      - 1.00
      - 1.00
@@ -536,15 +562,15 @@ the pins to the output CRC word at the pins.
      - 0.88
      - 0.71
    * - Total
-     - 32.70
-     - 32.29
-     - 35.76
-     - 32.81
+     - 32.67
+     - 32.27
+     - 35.74
+     - 32.79
    * - Margin against 36 µs
-     - 3.30
-     - 3.71
-     - 0.24
-     - 3.19
+     - 3.33
+     - 3.73
+     - 0.26
+     - 3.21
 
 The budget's read-to-pins figure is the 500 ns from the request at beat 50 to
 the next frame, plus the 380 ns to the end of the CRC word at beat 37. Its
@@ -552,13 +578,13 @@ crossing figures were estimates from the cell latencies, and its computation
 figures come from the step schedule.
 
 The measured columns come from the latency scenario of the top-level
-testbench (``runs/tb-pins-02-whole-input-frames.md``, method in
-``runs/tb-latency-01.md``), which follows every input frame at the
+testbench (``runs/demod-read-01.md``, method in ``runs/tb-latency-01.md``),
+which follows every input frame at the
 pins to the first output frame that carries a value of its window. Each part
 is taken at its own worst over the run, and the window wait at a step of
 1,877 cycles, which the run does not reach (its longest steps have 1,876).
-The largest latency seen in one event is 32.12 us for a node voltage and
-32.66 us for an element current, both at the pins of the FPGA. Cycle by
+The largest latency seen in one event is 32.05 us for a node voltage and
+32.71 us for an element current, both at the pins of the FPGA. Cycle by
 cycle:
 
 * the end of the input CRC word at the pins to the FIFO write of channel 0 is
@@ -570,7 +596,7 @@ cycle:
   cycles later, and the CRC word of the frame loaded at beat 3 ends at the
   pins 38 ``sclk_tx`` cycles after that beat.
 
-The bar holds for any output whose value is on its bus by cycle 1,680 of the
+The bar holds for any output whose value is on its bus by cycle 1,682 of the
 step, because the other parts take 27.10 us of the 36. Every node meets it.
 An element current meets it only if its engine publishes it in time. The
 case compiler orders the engine program by device-under-test slots and
@@ -722,12 +748,24 @@ requests, steps of 1,873 to 1,876 cycles and card frames at three periods
 amplitude and angle, so the three-phase sets are unbalanced, and two ``SETS``
 values place phases a, b and c at channels 0, 1, 14 and 15, whose neighbours
 lie outside the card. The reference follows the register writes, the resets
-and the step rule above. Every code is compared, together with its
+and the step rule above, takes a word read in cycle ``c`` as the sample of
+cycle ``c - 2``, and drops bus cycles until the output stage's own reset copy
+is released. Every code is compared, together with its
 channel and its cycle ``s + 8 + k``, and every injection is compared with its
 value and its cycle. The step strobes stop in cycle 300 of an odd step for 600
 cycles and run again from step 0, as the scheduler does, and later skip 5
 steps at a tick. ``COUNT_0`` must then read 12 to 15 in the first step and 24
-to 26 in the next. The units are reset twice in mid-traffic, once during the
+to 26 in the next. The card starts a frame at three chosen cycles:
+
+- at the restart, so that channel 0 is the sample of the last held cycle 0,
+  which must be dropped
+- at the skip, so that channel 0 is the sample of the last cycle before the
+  jump and still in the pipeline when it comes
+- in two following steps, so that channel ``k`` is the sample of cycle
+  ``1013 + k``, the first of the next window, and of ``1012 + k``, the last of
+  its own
+
+The units are reset twice in mid-traffic, once during the
 injection writes and once during a sample set, with the checks above on every
 port.
 

@@ -249,6 +249,9 @@ phase tracker              held step number, phase and ``PHASE_STEP``,   loaded 
                            multiplier, phase outputs                     set, and the phase is used only in the cycles
                                                                          that ``cycle_valid`` announces
 output stage               sample word                                   written to the FIFO only with ``sample_we``
+demodulator                registered step and phase inputs, sample      loaded every cycle, and used in a read only
+                           bank and window-closed flags                  after the phase tracker has set ``held_ok``
+                                                                         from them
 capture record             status and voltage snapshot                   loaded at the start of every record and read
                                                                          only while it is sent
 loader reader              word group and held group, FIFO word, piece   a group is shifted in whole before it is held,

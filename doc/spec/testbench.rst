@@ -235,11 +235,12 @@ the register bus, the harness checks that:
 
 From case step 0 the design's step number is the model's. The harness hands
 the model the samples that the demodulator keeps (analog I/O chapter, Input
-demodulator), with the design's own step number and cycle. These are the
-samples read from the tick of case step 0 until the first solver-domain reset
-after it, in cycles that follow the cycle before. Samples read in the wait
-and in cycle 0 of case step 0 are dropped on both sides, and those read
-after the case ends are not compared. An output sample set begun before the
+demodulator), with the step number and sample cycle of each, taken from the
+demodulator's registered step inputs one cycle before the read. These are the
+samples whose cycles lie between the tick of case step 0 and the first
+solver-domain reset after it and follow the cycle before. Samples of the wait
+and of cycle 0 of case step 0 are dropped on both sides, and those read after
+the case ends are not compared. An output sample set begun before the
 flip tick is not compared either.
 
 The case ends at the first solver-domain reset after case step 0. The
@@ -396,8 +397,9 @@ Current to output latency
 
 For every input frame that the demodulator reads inside the measurement, the
 harness keeps the end of its CRC word at the input pins and the window that
-takes it, which is the window of step ``n`` when channel 0 is read before
-cycle 1,013 of step ``n`` and the window of step ``n + 1`` otherwise. For every
+takes it, which is the window of step ``n`` when channel 0 has a sample cycle
+before cycle 1,013 of step ``n`` and the window of step ``n + 1`` otherwise
+(analog I/O chapter, Input demodulator). For every
 output channel it finds the first frame at its card whose code was made from
 an update of the channel's source carried in step ``n``, on the V bus or the
 element-current bus, and keeps the end of that frame's CRC word at the output
@@ -416,9 +418,9 @@ parts that add up to it:
      - demodulator read of channel 0
    * - window wait
      - that read
-     - cycle 1,013 of step ``n``
+     - cycle 1,015 of step ``n``, which reads the sample of cycle 1,013
    * - computation
-     - cycle 1,013
+     - cycle 1,015
      - the bus cycle of the update
    * - set wait
      - the bus cycle
@@ -431,9 +433,9 @@ The worst case takes the input and output parts at their largest over the
 run, the window wait of a 1,877-cycle step, the latest cycle in which the run
 carried any node (or element current) on its bus, and a set wait of 75
 cycles. A check passes when every event and the worst case are within 50 µs
-with the cards. It fails as measured away from the worst offsets unless some
-frame was read in cycle 1,013 itself, just missing its window, and some update
-waited the whole 75 cycles for its read. Node voltages and element currents
+with the cards. It fails as measured away from the worst offsets unless the
+channel 0 of some frame had the sample cycle 1,013 itself, just missing its
+window, and some update waited the whole 75 cycles for its read. Node voltages and element currents
 are two checks, told apart by bit 8 of ``SELECT``. The scenarios reach both
 offsets with a PPS edge taken late in a step. The phase pull then lengthens
 every step by one cycle, so the step slides by a cycle a step against the

@@ -27,7 +27,7 @@ module io_demod #(
 );
 
     localparam [10:0] CLOSE_BASE  = 11'd1013;   // window of channel k closes at 1013 + k
-    localparam [10:0] OUTPUT_BASE = 11'd1018;   // channel k addressed at 1018 + k, written 12 later
+    localparam [10:0] OUTPUT_BASE = 11'd1017;   // channel k addressed at 1018 + k of the scheduler, written 12 later
     localparam [17:0] QUADRATURE  = 18'd75675;  // round(2^17 / sqrt(3))
 
     // REGISTERS
@@ -90,6 +90,22 @@ module io_demod #(
         end
     end
 
+    // SCHEDULER INPUTS
+    // The scheduler's outputs are registered on entry, so the unit runs one
+    // cycle behind the scheduler and no scheduler path reaches the input
+    // link's FIFO. The read-out constants above count in the registered cycle.
+    reg [31:0] step_number_in;
+    reg [10:0] step_cycle_in;
+    reg [31:0] phase_step_in;
+    reg [31:0] phase_sample_in;
+
+    always @(posedge clk) begin
+        step_number_in  <= step_number;
+        step_cycle_in   <= step_cycle;
+        phase_step_in   <= phase_step;
+        phase_sample_in <= phase_sample;
+    end
+
     // PHASE
     /* verilator lint_off UNUSEDSIGNAL */
     wire [31:0] phase;                 // table index is bits 31:20
@@ -100,10 +116,10 @@ module io_demod #(
     io_phase phase_track (
         .clk          (clk),
         .rst          (rst),
-        .step_number  (step_number),
-        .step_cycle   (step_cycle),
-        .phase_step   (phase_step),
-        .phase_sample (phase_sample),
+        .step_number  (step_number_in),
+        .step_cycle   (step_cycle_in),
+        .phase_step   (phase_step_in),
+        .phase_sample (phase_sample_in),
         .phase        (phase),
         .phase_valid  (phase_valid),
         .cycle_valid  (cycle_valid)
@@ -122,67 +138,93 @@ module io_demod #(
     // STEP CONTINUITY
     // A cycle that does not follow the one before (a scheduler stop or reset,
     // step 0 held before RUN, a jump of the step number) empties both banks and
-    // drops the samples in flight and the one read in it, so that no window
-    // keeps samples of an earlier run.
+    // drops its own sample and those in flight, so that no window keeps
+    // samples of an earlier run.
     reg [31:0] last_number;
     reg [10:0] last_cycle;
 
-    wire step_jump = !((step_number == last_number && step_cycle == last_cycle + 11'd1) ||
-                       (step_number == last_number + 32'd1 && step_cycle == 11'd0));
+    wire step_jump = !((step_number_in == last_number && step_cycle_in == last_cycle + 11'd1) ||
+                       (step_number_in == last_number + 32'd1 && step_cycle_in == 11'd0));
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             last_number <= 32'd0;
             last_cycle  <= 11'd0;
         end else begin
-            last_number <= step_number;
-            last_cycle  <= step_cycle;
+            last_number <= step_number_in;
+            last_cycle  <= step_cycle_in;
         end
     end
 
+    // READ DECISION
+    // The FIFO read of a cycle is decided in the cycle before, from that
+    // cycle's phase and step, and only the FIFO's own empty flag joins it.
+    // A word read in scheduler cycle c is therefore the sample of cycle c - 2.
+    reg        read_enable;
+    reg        take_jump;
+    reg        take_bank;
+    reg [15:0] take_closed;            // window of channel k closed, from 1013 + k
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            read_enable <= 1'b0;
+            take_jump   <= 1'b1;
+        end else begin
+            read_enable <= cycle_valid;
+            take_jump   <= step_jump;
+        end
+    end
+
+    always @(posedge clk)
+        take_bank <= step_number_in[0];
+
+    genvar close_channel;
+    generate
+        for (close_channel = 0; close_channel < 16; close_channel = close_channel + 1) begin : close
+            localparam [10:0] CLOSE = CLOSE_BASE + close_channel;
+
+            always @(posedge clk)
+                take_closed[close_channel] <= step_cycle_in >= CLOSE;
+        end
+    endgenerate
+
     // SAMPLE INTAKE
-    assign sample_read = !sample_empty && cycle_valid;
+    assign sample_read = read_enable && !sample_empty;
 
-    wire [3:0]  take_channel = sample_data[19:16];
-    wire        take_next    = step_cycle >= CLOSE_BASE + {7'd0, take_channel};
-    wire        take_bank    = step_number[0] ^ take_next;
+    wire [3:0] take_channel = sample_data[19:16];
 
-    reg               valid_1, valid_2, valid_3, valid_4, valid_5;
-    reg [4:0]         slot_1, slot_2, slot_3, slot_4, slot_5;   // {bank, channel}
-    reg signed [15:0] current_1, current_2, current_3, current_4;
+    reg               valid_1, valid_2, valid_3, valid_4;
+    reg [4:0]         slot_1, slot_2, slot_3, slot_4;   // {bank, channel}
+    reg signed [15:0] current_1, current_2, current_3;
     reg signed [33:0] product_re, product_im;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            valid_1 <= 1'b0; valid_2 <= 1'b0; valid_3 <= 1'b0;
-            valid_4 <= 1'b0; valid_5 <= 1'b0;
+            valid_1 <= 1'b0; valid_2 <= 1'b0; valid_3 <= 1'b0; valid_4 <= 1'b0;
         end else begin
-            valid_1 <= sample_read && !step_jump;
-            valid_2 <= valid_1 && !step_jump;
-            valid_3 <= valid_2 && !step_jump;
-            valid_4 <= valid_3 && !step_jump;
-            valid_5 <= valid_4 && !step_jump;
+            valid_1 <= sample_read && !take_jump;
+            valid_2 <= valid_1 && !take_jump;
+            valid_3 <= valid_2 && !take_jump;
+            valid_4 <= valid_3 && !take_jump;
         end
     end
 
     always @(posedge clk) begin
-        slot_1    <= {take_bank, take_channel};
-        current_1 <= sample_data[15:0];
-        slot_2    <= slot_1;
-        current_2 <= current_1;
-        slot_3    <= slot_2;
-        current_3 <= current_2;
-        slot_4    <= slot_3;
-        current_4 <= current_3;
-        slot_5     <= slot_4;
-        product_re <= current_4 * cosine;
-        product_im <= -(current_4 * sine);
+        slot_1     <= {take_bank ^ take_closed[take_channel], take_channel};
+        current_1  <= sample_data[15:0];
+        slot_2     <= slot_1;
+        current_2  <= current_1;
+        slot_3     <= slot_2;
+        current_3  <= current_2;
+        slot_4     <= slot_3;
+        product_re <= current_3 * cosine;
+        product_im <= -(current_3 * sine);
     end
 
     // WINDOW SUMS
-    // The slot's sum, count and fresh flag are read in stage 4 and written
-    // back in stage 5. Samples of one channel are 16 reads apart, so the
-    // write in stage 5 is never to the slot that stage 4 reads in the same
+    // The slot's sum, count and fresh flag are read in stage 3 and written
+    // back in stage 4. Samples of one channel are 16 reads apart, so the
+    // write in stage 4 is never to the slot that stage 3 reads in the same
     // cycle. The counts sit in LUT RAM without a reset, because a window is
     // read only while its fresh flag is clear, and only a count write clears it.
     reg [79:0] sums   [0:31];          // {re, im}, 40 bits each
@@ -190,35 +232,37 @@ module io_demod #(
     reg [4:0]  counts [0:31];
     reg [31:0] fresh;
 
-    reg [79:0] sum_5;
-    reg [4:0]  count_5;
-    reg        fresh_5;
+    reg [79:0] sum_4;
+    reg [4:0]  count_4;
+    reg        fresh_4;
 
     always @(posedge clk) begin
-        sum_5   <= sums[slot_4];
-        count_5 <= counts[slot_4];
-        fresh_5 <= fresh[slot_4];
+        sum_4   <= sums[slot_3];
+        count_4 <= counts[slot_3];
+        fresh_4 <= fresh[slot_3];
     end
 
-    wire        read_phase   = step_cycle >= OUTPUT_BASE && step_cycle < OUTPUT_BASE + 11'd16;
+    wire        read_phase   = step_cycle_in >= OUTPUT_BASE && step_cycle_in < OUTPUT_BASE + 11'd16;
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [10:0] read_offset  = step_cycle - OUTPUT_BASE;
+    wire [10:0] read_offset  = step_cycle_in - OUTPUT_BASE;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    wire [39:0] add_re     = fresh_5 ? 40'd0 : sum_5[79:40];
-    wire [39:0] add_im     = fresh_5 ? 40'd0 : sum_5[39:0];
-    wire        sum_full   = !fresh_5 && count_5 == 5'd31;
+    wire [39:0] add_re     = fresh_4 ? 40'd0 : sum_4[79:40];
+    wire [39:0] add_im     = fresh_4 ? 40'd0 : sum_4[39:0];
+    wire        sum_full   = !fresh_4 && count_4 == 5'd31;
 
     always @(posedge clk) begin
-        if (valid_5 && !sum_full) begin
-            sums[slot_5]   <= {add_re + {{6{product_re[33]}}, product_re},
+        if (valid_4 && !sum_full) begin
+            sums[slot_4]   <= {add_re + {{6{product_re[33]}}, product_re},
                                add_im + {{6{product_im[33]}}, product_im}};
-            counts[slot_5] <= fresh_5 ? 5'd1 : count_5 + 5'd1;
+            counts[slot_4] <= fresh_4 ? 5'd1 : count_4 + 5'd1;
         end
     end
 
-    // The readout address is registered, so channel k is read in cycle
-    // 1019 + k and its fresh flag set at the end of that cycle.
+    // The readout address is registered, so channel k is read in scheduler
+    // cycle 1019 + k and its fresh flag set at the end of that cycle. The
+    // last sample of its window, that of cycle 1012 + k, is written at the
+    // end of cycle 1018 + k.
     reg        output_phase;
     reg [3:0]  output_channel;
     reg [4:0]  output_slot;
@@ -232,7 +276,7 @@ module io_demod #(
 
     always @(posedge clk) begin
         output_channel <= read_offset[3:0];
-        output_slot    <= {step_number[0], read_offset[3:0]};
+        output_slot    <= {step_number_in[0], read_offset[3:0]};
     end
 
     always @(posedge clk or posedge rst) begin
@@ -240,15 +284,15 @@ module io_demod #(
             fresh         <= 32'hffffffff;
             overflow_seen <= 1'b0;
         end else begin
-            if (valid_5) begin
+            if (valid_4) begin
                 if (sum_full)
                     overflow_seen <= 1'b1;
                 else
-                    fresh[slot_5] <= 1'b0;
+                    fresh[slot_4] <= 1'b0;
             end
             if (output_phase)
                 fresh[output_slot] <= 1'b1;
-            if (step_jump)
+            if (take_jump)
                 fresh <= 32'hffffffff;
             if (status_clear && reg_wdata[1]) overflow_seen <= 1'b0;
         end

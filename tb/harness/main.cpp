@@ -564,8 +564,8 @@ int main(int argc, char** argv)
     const Signal ibus_data = engines.signal("ibus_data");
     const Signal demod_read = demod.signal("sample_read");
     const Signal demod_data = demod.signal("sample_data");
-    const Signal demod_cycle = demod.signal("step_cycle");
-    const Signal demod_step = demod.signal("step_number");
+    const Signal demod_cycle = demod.signal("step_cycle_in");
+    const Signal demod_step = demod.signal("step_number_in");
     const Signal x_valid = assembler.signal("x_valid");
     const Signal x_col = assembler.signal("x_col");
     const Signal x_data = assembler.signal("x_data");
@@ -668,8 +668,12 @@ int main(int argc, char** argv)
 
 #ifdef WITH_MODEL
     std::vector<mrts::InputSample> pending_input;
-    long read_step_before = -1;     // demodulator's step number and cycle one cycle back
-    int read_cycle_before = -1;
+    // The demodulator's registered step number and cycle one and two cycles
+    // back, and whether the case had reached step 0 by then. A word read in
+    // this cycle is the sample of the first.
+    long read_step_before = -1, read_step_before2 = -1;
+    int read_cycle_before = -1, read_cycle_before2 = -1;
+    bool aligned_before = false, aligned_before2 = false;
     bool case_ended = false;        // by the first solver-domain reset after case step 0
 #endif
 
@@ -2049,14 +2053,14 @@ int main(int argc, char** argv)
                 read_frame[size_t(frame_reads)] = int16_t(word & 0xFFFF);
                 frame_reads = (channel + 1) & 15;
 #ifdef WITH_MODEL
-                // The demodulator drops a sample read in a cycle that does not
+                // The demodulator drops a sample of a cycle that does not
                 // follow the one before, as in a stop or in the held cycle 0
                 // before step 0, and the model gets only samples of the case.
-                const long read_step = long(demod_step.get());
-                const int read_cycle = int(demod_cycle.get());
-                const bool follows = (read_step == read_step_before && read_cycle == read_cycle_before + 1) ||
-                                     (read_step == read_step_before + 1 && read_cycle == 0);
-                if (aligned && !case_ended && follows)
+                const long read_step = read_step_before;
+                const int read_cycle = read_cycle_before;
+                const bool follows = (read_step == read_step_before2 && read_cycle == read_cycle_before2 + 1) ||
+                                     (read_step == read_step_before2 + 1 && read_cycle == 0);
+                if (aligned_before2 && !case_ended && follows)
                     pending_input.push_back({read_step, read_cycle, channel, int32_t(int16_t(word & 0xFFFF))});
 #endif
                 if (frame_reads == 0) {
@@ -2103,8 +2107,12 @@ int main(int argc, char** argv)
             }
 #ifdef WITH_MODEL
             if (demod.present()) {
+                read_step_before2 = read_step_before;
+                read_cycle_before2 = read_cycle_before;
                 read_step_before = long(demod_step.get());
                 read_cycle_before = int(demod_cycle.get());
+                aligned_before2 = aligned_before;
+                aligned_before = aligned;
             }
             if (aligned && domain_reset[0].get())
                 case_ended = true;
@@ -2194,6 +2202,8 @@ int main(int argc, char** argv)
                        " corrupted";
     if (!demod.present())
         check_input.missing = "input demodulator not instantiated";
+    else if (!demod_step.present() || !demod_cycle.present())
+        check_input.missing = "demodulator's step_number_in or step_cycle_in not found";
     else if (!check_input.ran)
         check_input.missing = "no sample read by the demodulator";
 

@@ -27,6 +27,7 @@ using board::Time;
 
 constexpr Time kSolverPeriod = 13333333;   // fs, nominal
 constexpr int kWindowClose = 1013;         // E_0
+constexpr int kReadLag = 2;                // a word read in cycle c is the sample of cycle c - 2
 constexpr int kLongestStep = 1877;
 constexpr int kSetSpacing = 75;            // one output set a microsecond
 constexpr Time kInputCard = 6 * kUs;       // sampling to the end of its CRC word
@@ -160,6 +161,8 @@ public:
         const Unit demod = first({"sample_read", "sample_data", "step_cycle"});
         demod_read = demod.signal("sample_read");
         demod_data = demod.signal("sample_data");
+        demod_step = demod.signal("step_number_in");
+        demod_cycle = demod.signal("step_cycle_in");
         const Unit top = first({"rst_solver", "rst_sdram", "clk_solver", "reset_request"});
         host_activity = top.signal("host_activity");
         for (const char* name : {"rst_solver", "rst_sdram", "rst_sclk_tx", "rst_eth_tx", "rst_eth_rx", "rst_rx"})
@@ -173,8 +176,9 @@ public:
         rx_data = rx_core.signal("fifo_data");
         for (const Unit& core : find_units(context, {"beat", "lane0", "lane1"}))
             tx_beat.push_back(core.signal("beat"));
-        probes_found = supervisor.present() && solver.present() && demod.present() && rx_core.present() &&
-                       tx_beat.size() == 2 && host_activity.present() && sclk_rx.present();
+        probes_found = supervisor.present() && solver.present() && demod.present() && demod_step.present() &&
+                       demod_cycle.present() && rx_core.present() && tx_beat.size() == 2 &&
+                       host_activity.present() && sclk_rx.present();
     }
 
     // Earliest time at which this file must act.
@@ -275,7 +279,8 @@ public:
         const uint32_t dout = uint32_t(core_dout.get());
 
         // STEP CLOSE AND BUSES
-        if (aligned && cycle == kWindowClose) {
+        // The close is the cycle that reads the sample of cycle E_0.
+        if (aligned && cycle == kWindowClose + kReadLag) {
             close_time[step] = now;
             close_index[step] = index;
         }
@@ -292,9 +297,11 @@ public:
 
         // DEMODULATOR READS
         if (demod_read.get() && ((demod_data.get() >> 16) & 15) == 0) {
-            read0 = {now, index, step, cycle, aligned};
+            read0 = {now, index, sample_step, sample_cycle, aligned};
             read0_write = rx_writes.empty() ? 0 : rx_writes.back();
         }
+        sample_step = long(demod_step.get());
+        sample_cycle = int(demod_cycle.get());
 
         // REGISTER BUS AT THE SOLVER CORE AND HOST ACTIVITY
         const bool request = solver_req.get() != 0;
@@ -552,7 +559,7 @@ private:
                                 load_to_pin.add(o.pin - o.load);
                             if (t > total.worst)
                                 worst_text = "stage " + std::to_string(c) + " channel " + std::to_string(k) +
-                                             " (select " + hex(uint32_t(select)) + ") from the frame read at step " +
+                                             " (select " + hex(uint32_t(select)) + ") from the frame taken at step " +
                                              std::to_string(f.read_step) + " cycle " + std::to_string(f.read_cycle) +
                                              ", bus cycle " + std::to_string(o.bus_cycle);
                             total.add(t);
@@ -576,7 +583,8 @@ private:
             const int latest = kind ? latest_ibus : latest_vbus;
             const Time fixed_parts = in.worst + out.worst;
             const Time worst_case = fixed_parts + Time(kLongestStep) * kSolverPeriod +
-                                    Time(latest - kWindowClose) * kSolverPeriod + Time(kSetSpacing) * kSolverPeriod;
+                                    Time(latest - kWindowClose - kReadLag) * kSolverPeriod +
+                                    Time(kSetSpacing) * kSolverPeriod;
             const Time with_cards = worst_case + kInputCard + kOutputCard;
             check.note = std::to_string(events) + " outputs from " + std::to_string(frames) + " frames, measured " +
                          fixed(us(total.worst)) + " us pin to pin, worst case " + fixed(us(worst_case)) +
@@ -606,7 +614,7 @@ private:
 
             bool reached = true;
             if (least_offset != 0) {
-                check.fail(latency_to, std::string(what) + ": no frame was read in the close cycle, nearest " +
+                check.fail(latency_to, std::string(what) + ": no frame was taken in the close cycle, nearest " +
                                            std::to_string(least_offset) + " cycles after it");
                 reached = false;
             }
@@ -1065,7 +1073,9 @@ private:
     Check *latency_node = nullptr, *latency_element = nullptr, *host_declared = nullptr, *phy_declared = nullptr,
           *keepalive = nullptr, *pps_check = nullptr;
     Signal fault_now, fault_latched, core_dout, solver_req, solver_write, solver_addr, vbus_valid, ibus_valid;
-    Signal demod_read, demod_data, host_activity, sclk_tx, sclk_rx, rx_write, rx_data;
+    Signal demod_read, demod_data, demod_step, demod_cycle, host_activity, sclk_tx, sclk_rx, rx_write, rx_data;
+    long sample_step = -1;  // the demodulator's registered step and cycle one cycle back
+    int sample_cycle = -1;
     std::vector<Signal> resets, locks, tx_beat;
     uint8_t last_rx_clock = 0, last_tx_clock = 0;
     std::deque<Time> rx_writes;

@@ -164,14 +164,23 @@ module tb_io;
         frame_request <= requests_on && ($random % 75) == 0;
     end
 
-    // Latest value carried for every node and element since the reset.
+    // Latest value carried for every node and element since the reset. The
+    // output stage leaves reset on the second edge after rst falls, and a bus
+    // cycle before that is not taken.
     reg [35:0] node_ref [0:127];
     reg [35:0] element_ref [0:255];
     reg        node_ref_seen [0:127];
     reg        element_ref_seen [0:255];
+    reg [1:0]  stage_reset = 2'b11;
 
     always @(posedge clk or posedge rst)
-        if (rst) begin
+        if (rst)
+            stage_reset <= 2'b11;
+        else
+            stage_reset <= {stage_reset[0], 1'b0};
+
+    always @(posedge clk or posedge stage_reset[1])
+        if (stage_reset[1]) begin
             for (k = 0; k < 128; k = k + 1) node_ref_seen[k] <= 0;
             for (k = 0; k < 256; k = k + 1) element_ref_seen[k] <= 0;
         end else begin
@@ -332,6 +341,7 @@ module tb_io;
     integer     card_channel = 16;
     integer     card_time = 0;
     integer     card_value;
+    integer     card_align = 2047;    // a frame also starts after this cycle
 
     io_demod #(.BLOCK(4'hA)) demod (
         .clk(clk), .rst(rst), .step_number(step_number), .step_cycle(step_cycle),
@@ -346,7 +356,7 @@ module tb_io;
     always @(posedge clk) begin
         card_time = card_time + 1;
         if (card_read) card_channel = card_channel + 1;
-        if (card_timer == 0) begin
+        if (card_timer == 0 || step_cycle == card_align) begin
             card_timer = card_period - 1;
             card_channel = 0;
         end else
@@ -368,10 +378,10 @@ module tb_io;
     reg               bank;
     reg signed [63:0] u_re, u_im, recip;
     integer           slot, channel;
-    reg [31:0]        last_number;
-    reg [10:0]        last_cycle;
-    reg               jump;
-    integer           jumps = 0, jump_drops = 0;
+    reg [31:0]        last_number, number_1, number_2;
+    reg [10:0]        last_cycle, cycle_1, cycle_2;
+    reg               jump, jump_next;
+    integer           jumps = 0, jump_drops = 0, close_first = 0, close_last = 0;
     integer           closed_count [0:15];
     reg               demod_other_on [0:15];
     reg [17:0]        demod_other_gain [0:15];
@@ -405,28 +415,40 @@ module tb_io;
         end
     endfunction
 
-    // A cycle that does not follow the one before empties every window and
-    // drops its own sample. The window of channel k is taken as it stands at
-    // the end of cycle 1018 + k, the enable in 1019 + k, SETS in 1025 + k and
-    // the gain in 1027 + k, and the injection is written in 1030 + k.
+    // A word read in cycle c is the sample of cycle c - 2, whose step number
+    // and cycle are number_2 and cycle_2. A sample cycle that does not follow
+    // the one before empties every window and drops its own sample. The
+    // window of channel k is taken as it stands at the end of cycle 1018 + k,
+    // the enable in 1019 + k, SETS in 1025 + k and the gain in 1027 + k, and
+    // the injection is written in 1030 + k.
+    always @(posedge clk) begin
+        number_1 <= step_number;
+        cycle_1  <= step_cycle;
+        number_2 <= number_1;
+        cycle_2  <= cycle_1;
+    end
+
     always @(posedge clk) begin
         if (rst) begin
             for (n = 0; n < 32; n = n + 1) begin sum_re[n] = 0; sum_im[n] = 0; count[n] = 0; end
             last_number = 0;
             last_cycle  = 0;
         end
-        jump = !(step_number == last_number && step_cycle == last_cycle + 11'd1 ||
-                 step_number == last_number + 1 && step_cycle == 0);
+        jump      = jump_next;
+        jump_next = rst || !(number_1 == last_number && cycle_1 == last_cycle + 11'd1 ||
+                             number_1 == last_number + 1 && cycle_1 == 0);
         if (!rst && jump) begin
             for (n = 0; n < 32; n = n + 1) begin sum_re[n] = 0; sum_im[n] = 0; count[n] = 0; end
             jumps = jumps + 1;
             if (card_read) jump_drops = jump_drops + 1;
         end
-        last_number = rst ? 0 : step_number;
-        last_cycle  = rst ? 0 : step_cycle;
+        last_number = rst ? 0 : number_1;
+        last_cycle  = rst ? 0 : cycle_1;
         if (card_read && !jump) begin
-            sample_phase = phase_at(step_number, step_cycle);
-            bank = step_number[0] ^ (step_cycle >= 1013 + card_data[19:16]);
+            sample_phase = phase_at(number_2, cycle_2);
+            bank = number_2[0] ^ (cycle_2 >= 1013 + card_data[19:16]);
+            if (checking && cycle_2 == 1013 + card_data[19:16]) close_first = close_first + 1;
+            if (checking && cycle_2 == 1012 + card_data[19:16]) close_last = close_last + 1;
             slot = {bank, card_data[19:16]};
             if (count[slot] < 31) begin
                 sum_re[slot] = sum_re[slot] + $signed(card_data[15:0]) * sine_of(sample_phase[31:20] + 12'd1024);
@@ -653,6 +675,21 @@ module tb_io;
             sets_other_on[3] = 1; sets_other_phase[3] = SETS_B[7:6];
             sets_other_on[4] = 1; sets_other_phase[4] = SETS_A[9:8];
             write_at(1028, 16'hA002, SETS_B);
+        end
+    endtask
+
+    // A frame aligned after cycle 1014 gives channel k the sample of cycle
+    // 1013 + k, the first of the next window, and one aligned after 1013 the
+    // sample of 1012 + k, the last of its own.
+    task close_boundary;
+        begin
+            wait (step_cycle == 500);
+            card_align = 1014;
+            wait (step_cycle == 1100);
+            card_align = 1013;
+            @(posedge clk);
+            wait (step_cycle == 1100);
+            card_align = 2047;
         end
     endtask
 
@@ -904,14 +941,18 @@ module tb_io;
         repeat (6 * 1875) @(posedge clk);
         demod_gain_boundary;
         repeat (1875) @(posedge clk);
+        close_boundary;
+        repeat (1875) @(posedge clk);
 
         // scheduler stop in an odd step, with bank 1 holding an open window
         wait (step_number[0] && step_cycle == 300);
         run <= 0;
         repeat (600) @(posedge clk);
+        card_align = 1;                 // channel 0 sampled in the last held cycle
         run <= 1;
         @(posedge clk);
         wait (step_number == 0 && step_cycle == 2);
+        card_align = 2047;
         check_count(12, 15, "after RUN, step 0");
         wait (step_number == 1 && step_cycle == 2);
         count_boundary(3);
@@ -923,7 +964,9 @@ module tb_io;
         skip <= 1;
         wait (step_cycle == 0);
         skip <= 0;
-        @(posedge clk);
+        card_align = 0;                 // channel 0 in flight at the jump
+        repeat (3) @(posedge clk);
+        card_align = 2047;
         check_count(12, 15, "after a skip");
         repeat (2) begin
             wait (step_cycle == 2);
@@ -953,10 +996,11 @@ module tb_io;
         $display("register reads %0d, COUNT boundary reads %0d, demodulator gain injections %0d",
                  register_checks, boundary_checks, demod_gain_checks);
         $display("injections of set channels %0d, SETS boundary injections %0d", set_injections, sets_checks);
+        $display("samples of cycle 1013 + k %0d, of cycle 1012 + k %0d", close_first, close_last);
         if (codes_checked < 1000 || injections < 200 || seen_24 == 0 || seen_25 == 0 || seen_26 == 0 ||
             resets_done != 2 || jump_drops < 100 || counts_checked != 5 || directed_passed != 16 ||
             register_checks != 78 || boundary_checks != 1 || demod_gain_checks != 2 ||
-            set_injections < 200 || sets_checks != 2) begin
+            set_injections < 200 || sets_checks != 2 || close_first < 16 || close_last < 16) begin
             $display("FAIL coverage");
             errors = errors + 1;
         end

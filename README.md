@@ -63,9 +63,9 @@ or working tree and the run record they come from.
 | Matrix load time | 395.6 µs at 120 nodes and 431.4 µs at 126 nodes with capture and bulk reads at full rate (limits 529 and 578 µs); 395.2 µs in the top-level full scenario with capture on (`runs/tb-full-04.md`) | `tb_sdram_subsystem` at 1e97267, `runs/tb-full-02.md` |
 | Step schedule | V bus at cycles 1,344 to 1,403, injections ready at 1,644, margin 229 cycles (12.2%) to 1,873; 169 cycles (9.0%) at 126 nodes; the reference program's END issues at cycle 1,836 (limit 1,856) and the engines finish by cycle 1,837 in the full scenario | `tb_solver_datapath` (12 lanes, 120 and 126 nodes) and `tb/run.sh full` on the working tree of the shared rounders; `runs/tb-full-02.md` for the earlier schedule |
 | Full place and route | run 13 (480ec37) routed every seed of four with unchanged settings, router2 in 75 to 156 minutes; runs 14, 15, 17 and 18 did not repeat it (below) | `runs/pnr-13-bus-and-resets.md` |
-| Unit timing out of context | lane 147.0/144.4 MHz and a group of four lanes with its two shared rounders 121.9/131.7 MHz, compensation unit 122.4/117.6 MHz, engines 116.5 and 116.3 MHz on seeds 2 and 3 after the operand-select pipelining, before the `P` write queue (below, now missed), output stage 107.7 to 111.1 MHz and demodulator 109.5 to 112.1 MHz on three seeds each (clk_solver units, against 100 MHz), link cores 160 to 172 and 152 to 158 MHz, SDRAM domain 131.7 to 148.3 MHz on four seeds after its per-block reset copies (seed 1 below 133 by 0.07 ns) and 137.9, 135.1, 132.0 and 137.9 MHz with the row guard set on a clock edge (seed 3 below 133, on the controller's column decision; `runs/sdram-reset-01.md`), host link clk_eth_tx 175.0/170.5 MHz after its reset copies, each against a clock a third faster than its own | `runs/ooc-units.md` (engines and analog I/O on the working tree of 0115f8d), SDRAM and host link figures from their out-of-context scripts on the same tree, solver and analog I/O chapters |
+| Unit timing out of context | lane 147.0/144.4 MHz and a group of four lanes with its two shared rounders 121.9/131.7 MHz, compensation unit 122.4/117.6 MHz, engines 116.5 and 116.3 MHz on seeds 2 and 3 after the operand-select pipelining, before the `P` write queue (below, now missed), output stage 107.7 to 111.1 MHz and demodulator 109.5 to 112.1 MHz on three seeds each (clk_solver units, against 100 MHz), demodulator 108.0 and 106.8 MHz on seeds 1 and 2 with its registered FIFO read (`runs/demod-read-01.md`), link cores 160 to 172 and 152 to 158 MHz, SDRAM domain 131.7 to 148.3 MHz on four seeds after its per-block reset copies (seed 1 below 133 by 0.07 ns) and 137.9, 135.1, 132.0 and 137.9 MHz with the row guard set on a clock edge (seed 3 below 133, on the controller's column decision; `runs/sdram-reset-01.md`), host link clk_eth_tx 175.0/170.5 MHz after its reset copies, each against a clock a third faster than its own | `runs/ooc-units.md` (engines and analog I/O on the working tree of 0115f8d), SDRAM and host link figures from their out-of-context scripts on the same tree, solver and analog I/O chapters |
 | Top-level testbench, short scenarios | five scenarios, 46, 33, 34, 34 and 33 checks, all passing: `short` (every injection, node voltage and output code equal to the bit-exact model, capture records, clocks, resets of each domain alone and an access after each, link frames, host rules, the first load and flip, bank rules, the safe state, a host kept alive by either session), `first_step` (events at steps 1 and 2), `bank_overlapping_trips_short`, `line_closes_short` and `select_change` (a SELECT changed to a source already carried), each equal to the model in every compared step | `make tb-short` on the merged tree of the row guard's clock-edge reset (46, 33, 34, 34 and 33; CI at landing), `doc/spec/testbench.rst` |
-| Current to output latency | worst case 32.29 us for a node voltage and 32.81 us for an element current from pin to pin, 46.29 and 46.81 us with the cards' 6 and 8 us (bar 50 us), each part measured at its worst offset over 23,597 frames, with the input FIFO showing whole frames | the same figures at d7bf326 (`runs/release-checks-05.md`), `runs/tb-pins-02-whole-input-frames.md` (working tree of 22ffe37), `runs/tb-latency-01.md` for the method |
+| Current to output latency | worst case 32.27 us for a node voltage and 32.79 us for an element current from pin to pin, 46.27 and 46.79 us with the cards' 6 and 8 us (bar 50 us), each part measured at its worst offset over 23,597 frames, with the input FIFO showing whole frames and the demodulator's FIFO read registered; 32.29 and 32.81 us before | `runs/demod-read-01.md` (working tree on fbd403c), 32.29 and 32.81 us at d7bf326 (`runs/release-checks-05.md`), `runs/tb-latency-01.md` for the method |
 | Loss and recovery | every output channel of both cards decoded at zero and the digital outputs at 0 within one step of the loss for each card link, the host time-out and the PHY link (analog zero by 21.38 us at worst against 25 us at d7bf326), the fault latched, and the link back and the outputs live after `REARM` without a reset or PLL re-lock | `runs/release-checks-05.md` at d7bf326, `runs/tb-loss-01.md`; a clock stop among the input FIFO writes leaves no partial frame (`runs/tb-pins-02-whole-input-frames.md`) |
 | PPS discipline | lock at +-99.97 ppm with steps of 1,873 to 1,877 cycles and 40,000 ticks in every locked second, holdover and re-lock, unscaled | `runs/pps-01.md`, again at d7bf326 (+-99.970 ppm, `runs/release-checks-05.md`) |
 | Review of the register fabric and reset copies | eight findings built as top-level checks on the whole image with host requests through the Ethernet pins (`tests/top/tb_top_bus.v`); the held P write (F1) is now acknowledged and queued, F7 passes since shift writes are refused while RUN is set, F2 to F6 corrected in the specification, F8 works as specified; `make unit-top` 20 of 20 | design review, Review of the register fabric and reset copies; `make unit-top` on the working tree of ef16600 |
@@ -86,7 +86,7 @@ or working tree and the run record they come from.
 | Size | 61,201 TRELLIS_COMB (73%), 46,178 flip-flops (55%), 152 DP16KD and 145 MULT18X18D after packing at d7bf326, against the 50,600-LUT estimate and 88 multipliers; LUT4 per unit from synthesis in `runs/unit-sizes.md` | `flow/pack.sh` in run 18, `runs/unit-sizes.md` |
 | Release checks not yet run | a bitstream and a four-seed route that meets timing; the full-length runs of `runs/release-checks-05.md` are at d7bf326, before the decision logic's reset copy, the output sources, the SDRAM row guard and the harness fixes, which only the CI checks and `make tb-din`, `make unit-solver` and the two restart scenarios cover | |
 | Accuracy of the 50 Hz case | with each run deciding its own zeros the 50 Hz reference case misses the 0.5% bar (54.37% at node 85, step 3,372), because pole 1's zero lies within 0.1% of a step of a tick and the fixed and double runs decide it a step apart; with shared zeros 0.362% | `runs/release-checks-03.md` on the working tree on 6ec61b2 |
-| Element-current latency | an element current meets the 50 us bar only if its engine publishes it by step cycle 1,680, which the case compiler does not check; the reference case publishes by cycle 1,451 | analog I/O chapter, Latency budget |
+| Element-current latency | an element current meets the 50 us bar only if its engine publishes it by step cycle 1,682, which the case compiler does not check; the reference case publishes by cycle 1,451 | analog I/O chapter, Latency budget |
 | Widths' bar at an open line end with a tail | the tail's real part now ends after one step, and at an open line end that keeps a tail the line's 2L/h turns the difference between the fixed and double runs' real currents at the zero into a voltage difference: 0.567% of nominal at L4.a of the live-end case (0.069% before) and 1.42% in `test_live_end` (0.17% before, listed miss); the reference case clears its line sides and stays at 0.339% | `runs/emt-02-real-tail.md` on the working tree on 0115f8d, network models chapter, Known limits |
 | Engine headroom out of context | the engines reach 93.35 and 95.10 MHz on seeds 2 and 3 after `ENGINE_START` is taken at each tick, and 100.97 and 91.35 MHz at 553c1ed, against 100 MHz, all limited by the `P` write queue's write enable (ten logic levels); the 116.5 MHz of the table above predates the queue; holding the queue's head entry in its own register is the likely fix, not done; seeds 1 and 4 not routed | `runs/ooc-units.md` |
 | Colliding engine requests and `DUT_BASE` | a request that reaches the engines while another is pending is dropped, and the sequencer can take the pending access's acknowledge as the dropped one's, so the host sees status ok and, for a read, the other access's data; the interface chapter gives this outcome and the rule that avoids it, and `make unit-engine` checks the engines' side (`overlap`), not the host's at the top level; `DUT_BASE` written while `RUN` is set can add a test current at both nodes or neither in that step, specified with the rule to write it only while `RUN` is clear, not refused by the design | interface chapter, Contention; engine chapter |

@@ -144,7 +144,7 @@ UNIT_SITES = (
     (r"^out_stage0\.", (row10_free,)),
     (r"^out_stage1\.", (row10_free,)),
     (r"^demod\.", (row10_free,)),
-    (r"^solver\.datapath\.comp\.low_(ri|ir)_", (comp_row58,)),
+    (r"^solver\.datapath\.comp\.mult\[1[0-3]\]\.", (comp_row58,)),
     (r"^solver\.datapath\.comp\.", (comp_row34,)),
 )
 

@@ -27,7 +27,7 @@ Outside CI:
 
 | Target | What it runs |
 |---|---|
-| `make pnr` | full place and route on seeds 1 to 4 side by side, timing check per seed, bitstream |
+| `make pnr` | full place and route on seeds 1 to 4 side by side, the placement's worst paths per clock (`placed_paths.txt`), timing check per seed, bitstream |
 | `make ooc` | out-of-context place and route of a lane, the engines, the links and the analog I/O units |
 | `make model` | the two Murphi protocol models and their seeded faults (needs the rumur package) |
 | `make tb-full` | the full-length top-level testbench |
@@ -62,7 +62,7 @@ or working tree and the run record they come from.
 | Accuracy against an EMT run | every output of the reference and live-end cases within the limit at the 1 MS/s samples, fixed and double (36 of 36): 0.68 at worst (LF1.a after the fault), S1 and S2 after the zeros at 0.58 (1.40 before); the six `test_tail` circuits at 0.90 at worst (1.89 before) and `test_live_far_end_against_emt` passes; the held quadrature tail swings by up to 0.108 pu within a hold and stays within 0.75 of the limit after the filter | `make emt` at d7bf326 (36 of 36, 0.681 at worst, `runs/release-checks-05.md`), `make unit-model` and `make unit-compiler` on the working tree on 0115f8d, `runs/emt-02-real-tail.md`, analog I/O chapter |
 | Matrix load time | 395.6 µs at 120 nodes and 431.4 µs at 126 nodes with capture and bulk reads at full rate (limits 529 and 578 µs); 395.2 µs in the top-level full scenario with capture on (`runs/tb-full-04.md`) | `tb_sdram_subsystem` at 1e97267, `runs/tb-full-02.md` |
 | Step schedule | V bus at cycles 1,344 to 1,403, injections ready at 1,644, margin 229 cycles (12.2%) to 1,873; 169 cycles (9.0%) at 126 nodes; the reference program's END issues at cycle 1,836 (limit 1,856) and the engines finish by cycle 1,837 in the full scenario | `tb_solver_datapath` (12 lanes, 120 and 126 nodes) and `tb/run.sh full` on the working tree of the shared rounders; `runs/tb-full-02.md` for the earlier schedule |
-| Full place and route | run 13 (480ec37) routed every seed of four with unchanged settings, router2 in 75 to 156 minutes; runs 14, 15, 17 and 18 did not repeat it (below) | `runs/pnr-13-bus-and-resets.md` |
+| Full place and route | run 13 (480ec37) routed every seed of four with unchanged settings, router2 in 75 to 156 minutes; runs 14, 15 and 17 to 20 did not repeat it (below) | `runs/pnr-13-bus-and-resets.md` |
 | Unit timing out of context | whole solver core 114.76/113.51 MHz on seeds 1 and 2 and 109.99/112.75 on seeds 3 and 4 with its per-unit copies kept (92.86/93.84 at ed2ab1f with them merged, 104.33/97.41 kept), lane 147.0/144.4 MHz and a group of four lanes with its two shared rounders 121.9/131.7 MHz, compensation unit 122.4/117.6 MHz, engines 116.5 and 116.3 MHz on seeds 2 and 3 after the operand-select pipelining, before the `P` write queue (below, now missed), output stage 107.7 to 111.1 MHz and demodulator 109.5 to 112.1 MHz on three seeds each (clk_solver units, against 100 MHz), demodulator 108.0 and 106.8 MHz on seeds 1 and 2 with its registered FIFO read (`runs/demod-read-01.md`), link cores 160 to 172 and 152 to 158 MHz, SDRAM domain 131.7 to 148.3 MHz on four seeds after its per-block reset copies (seed 1 below 133 by 0.07 ns) and 137.9, 135.1, 132.0 and 137.9 MHz with the row guard set on a clock edge (seed 3 below 133, on the controller's column decision; `runs/sdram-reset-01.md`), host link clk_eth_tx 175.0/170.5 MHz after its reset copies, each against a clock a third faster than its own | `runs/ooc-units.md` (solver core on the working tree on ed2ab1f, engines and analog I/O on the working tree of 0115f8d), SDRAM and host link figures from their out-of-context scripts on the same tree, solver and analog I/O chapters |
 | Top-level testbench, short scenarios | five scenarios, 46, 33, 34, 34 and 33 checks, all passing: `short` (every injection, node voltage and output code equal to the bit-exact model, capture records, clocks, resets of each domain alone and an access after each, link frames, host rules, the first load and flip, bank rules, the safe state, a host kept alive by either session), `first_step` (events at steps 1 and 2), `bank_overlapping_trips_short`, `line_closes_short` and `select_change` (a SELECT changed to a source already carried), each equal to the model in every compared step | `make tb-short` on the merged tree of the row guard's clock-edge reset (46, 33, 34, 34 and 33; CI at landing), `doc/spec/testbench.rst` |
 | Current to output latency | worst case 32.27 us for a node voltage and 32.79 us for an element current from pin to pin, 46.27 and 46.79 us with the cards' 6 and 8 us (bar 50 us), each part measured at its worst offset over 23,597 frames, with the input FIFO showing whole frames and the demodulator's FIFO read registered; 32.29 and 32.81 us before | `runs/demod-read-01.md` (working tree on fbd403c), 32.29 and 32.81 us at d7bf326 (`runs/release-checks-05.md`), `runs/tb-latency-01.md` for the method |
@@ -80,11 +80,12 @@ or working tree and the run record they come from.
 
 | Item | State | Source |
 |---|---|---|
-| clk_solver at 75 MHz | missed: the last routed figures are run 15 (ef16600), 56.15 and 55.75 MHz on seeds 1 and 2; runs 17 (553c1ed) and 18 (d7bf326) routed no seed, and their placement estimates are 61.85 to 64.69 and 59.67 to 61.85 MHz. Run 15's worst paths, the register bus into the breaker logic's map-table enables and lane 0's write data into other lanes' RAMs, are now registered in the breaker logic and kept per lane, not yet routed. The whole solver core out of context reaches 114.76 and 113.51 MHz against 100 on seeds 1 and 2 (109.99 and 112.75 on seeds 3 and 4) on the working tree on ed2ab1f, with the column reads registered, the compensation multipliers' output registers and two breaker stages, none of them routed in the image yet | `runs/pnr-17-bus-copies.md`, `runs/pnr-15-shift-copies-and-block-resets.md`, `runs/ooc-units.md` |
+| clk_solver at 75 MHz | missed: the last routed figures are run 15 (ef16600), 56.15 and 55.75 MHz on seeds 1 and 2; runs 17 to 20 routed no seed. Placement estimates are 59.08 to 63.18 MHz in run 19 (add91dc) and 54.09 to 55.66 in run 20 (fbd403c). `tools/placed_paths.py` on those placements names paths that cross units through logic: the breaker logic's `flip_next` through the loader writer's `bank_flip`, `load_abort` and the load FIFO's empty flag (about 10 LUTs between units 55 columns apart), the scheduler's tick through the solve column into the assembler, the scheduler's phase through the demodulator into the input FIFO, and the register bus into the assembler's decode. The tick and demodulator paths are registered on main (1b144cf, 8066a02) and the whole solver core reaches 114.76/113.51 MHz out of context on seeds 1 and 2 (109.99/112.75 on 3 and 4) with its copies kept; the breaker-to-loader path and the assembler's bus decode are not fixed; nothing after fbd403c is placed in the image | `runs/pnr-20-kept-bus-copies.md`, `runs/pnr-19-packed-multiplier-rows.md`, `runs/ooc-units.md`, `runs/demod-read-01.md` |
 | Other clocks and crossings | run 15 (ef16600) seeds 1 and 2: clk_sdram 99.79 and 92.33 MHz against 100 (missed), clk_eth_tx 119.60 and 125.49 against 125 (missed on seed 1, met on seed 2), sclk_tx 133.07/126.98, sclk_rx 111.04/116.33 and eth_rxc 160.88/180.90 (met); no hold violation reported on any routed seed of runs 13 to 15. Run 18's placement estimates are 98.31 to 102.13 MHz for clk_sdram and 114.19 to 115.13 for clk_eth_tx. The present `tools/check_crossings.py` maps all 82 crossings of run 15's netlist and finds each within its bound on seeds 1 and 2; it fails there on `link_up` and `case_running`, registered from ca91f2d on and not yet routed; no bitstream, because nextpnr stops on a failed clock | `runs/pnr-17-bus-copies.md`, `runs/pnr-15-shift-copies-and-block-resets.md`, clocks chapter |
-| Routability | run 13 routed four seeds of four; runs 14 and 15 routed two of four after 906 to 3,042 router2 iterations; runs 17 and 18, routed side by side, converged on no seed and were stopped after 1,071 to 1,982 and 926 to 1,353 iterations with 636 to 2,282 wires overused, the overuse having fallen to as low as 120 and risen again. The densest units are the breaker logic (51 to 67 overused wire-uses per thousand cells), whose host tables sit in LUTs and flops, and the engines' sequencer (52 to 64); the engine cores and lanes hold the most in total. The settings-independent four-seed bar is not shown | `runs/pnr-17-bus-copies.md` |
-| Size | 61,201 TRELLIS_COMB (73%), 46,178 flip-flops (55%), 152 DP16KD and 145 MULT18X18D after packing at d7bf326, against the 50,600-LUT estimate and 88 multipliers; LUT4 per unit from synthesis in `runs/unit-sizes.md` | `flow/pack.sh` in run 18, `runs/unit-sizes.md` |
-| Release checks not yet run | a bitstream and a four-seed route that meets timing; the full-length runs of `runs/release-checks-05.md` are at d7bf326, before the decision logic's reset copy, the output sources, the SDRAM row guard and the harness fixes, which only the CI checks and `make tb-din`, `make unit-solver` and the two restart scenarios cover | |
+| Routability | run 13 routed four seeds of four; runs 14 and 15 routed two of four; runs 17 to 20 converged on no seed. Run 19 (add91dc) gave the compensation unit one block of multiplier sites, which took it from 22 to 3 overused wire-uses per thousand cells, and lowest overuse 579 to 2,009 wires; run 20 (fbd403c) kept the per-unit bus copies that synthesis had merged, lowest 513 and 940 on two seeds, and a HeAP placement at density 0.7 did worse (2,788). The engines now hold 42% of the overuse and their sequencer is the densest unit (45 per thousand cells), followed by the breaker logic (18). The settings-independent four-seed bar is not shown | `runs/pnr-20-kept-bus-copies.md`, `runs/pnr-19-packed-multiplier-rows.md`, `runs/pnr-17-bus-copies.md` |
+| Size | 61,991 TRELLIS_COMB (74%), 48,139 flip-flops (57%), 152 DP16KD and 145 MULT18X18D after packing at fbd403c (62,059, 45,929 and 145 on the working tree of the solver core's registers, 148 multipliers with the demodulator's registered inputs), against the 50,600-LUT estimate and 88 multipliers; LUT4 per unit from synthesis in `runs/unit-sizes.md` (6ec61b2) | `flow/pack.sh` in run 20, `runs/unit-sizes.md` |
+| Release checks not yet run | a bitstream and a four-seed route that meets timing; the full-length runs of `runs/release-checks-05.md` are at d7bf326, before the decision logic's reset copy, the output sources, the SDRAM row guard, the harness fixes, the solver core's registered column select, static RAM output, multiplier output registers and breaker read-ahead (1b144cf) and the demodulator's registered FIFO read (8066a02). CI covers all of them; `make tb-pins` ran on the demodulator change (latency 32.27/32.79 us at the pins) and `make gate-smoke` on the solver core change, whose steps it does not run, so the registered multipliers are only parsed at gate level; `make tb-full`, `make tb-breakers` and `make coverage` were not rerun | `runs/demod-read-01.md`, `runs/ooc-units.md` |
+| Weaknesses found with the last changes | two planted faults in the solver core's new pipelining are caught by one mismatch each (the scheduler's last-cycle decode and the breaker's zero record); no bench writes `PHASE_STEP` while samples flow, and forcing the demodulator's read enable high still passes `tb_io`; the output stages still take the scheduler's signals straight into their phase trackers (17 to 22 ns in the placement estimate); with a 72-cycle card period a demodulator window can hold 27 samples, outside the 24-to-26 check of `COUNT_0` that the present scenario does not reach | `runs/demod-read-01.md`, `runs/ooc-units.md` |
 | Accuracy of the 50 Hz case | with each run deciding its own zeros the 50 Hz reference case misses the 0.5% bar (54.37% at node 85, step 3,372), because pole 1's zero lies within 0.1% of a step of a tick and the fixed and double runs decide it a step apart; with shared zeros 0.362% | `runs/release-checks-03.md` on the working tree on 6ec61b2 |
 | Element-current latency | an element current meets the 50 us bar only if its engine publishes it by step cycle 1,682, which the case compiler does not check; the reference case publishes by cycle 1,451 | analog I/O chapter, Latency budget |
 | Widths' bar at an open line end with a tail | the tail's real part now ends after one step, and at an open line end that keeps a tail the line's 2L/h turns the difference between the fixed and double runs' real currents at the zero into a voltage difference: 0.567% of nominal at L4.a of the live-end case (0.069% before) and 1.42% in `test_live_end` (0.17% before, listed miss); the reference case clears its line sides and stays at 0.339% | `runs/emt-02-real-tail.md` on the working tree on 0115f8d, network models chapter, Known limits |

@@ -364,7 +364,8 @@ field equals the entry, is acknowledged at once and parked in a queue of 64
 writes without a reset. Parked writes land in order, each in the first cycle
 in which no instruction reads its entry. The program reads ``P`` for at most
 511 cycles of a step and the host link needs at least 13 cycles an access, so
-at most 40 writes can be waiting. A program write is held while the same word
+at most 40 writes can be waiting. With 64 writes parked, a further one waits
+unacknowledged until a place frees. A program write is held while the same word
 is being fetched. The order against the program is the host's, so a program
 write can land ahead of a parked ``P`` write. Writes to ``D`` and all reads of ``P``, ``D`` and the
 program wait until ``BUSY`` is low, at most one program length, and until the ``P`` queue is empty. Port map
@@ -438,17 +439,18 @@ the target or leaves no timing report.
 .. list-table::
    :header-rows: 1
 
-   * - Resource (synthesis, working tree on 0115f8d)
+   * - Resource (synthesis, working tree on ed2ab1f)
      - Four engines
      - Requirements' estimate
    * - LUT4 (CCU2C counted as two)
-     - 12,357 (10,313 + 2 x 1,022)
+     - 12,722 (10,662 + 2 x 1,030)
      - 14,000
-   * - ``TRELLIS_DPR16X4`` (port maps, six LUT sites each)
-     - 128
+   * - ``TRELLIS_DPR16X4`` (port maps and ``P`` write queue, six LUT sites
+       each)
+     - 176 (128 + 48)
      -
    * - Flip-flops
-     - 8,599
+     - 8,724
      -
    * - EBR
      - 46
@@ -457,8 +459,8 @@ the target or leaves no timing report.
      - 16
      - 24
 
-With the port maps' 768 LUT sites the engines take about 13,100 LUT sites,
-inside the estimate of 14,000.
+With the 1,056 LUT sites of the distributed RAM the engines take about
+13,800 LUT sites, inside the estimate of 14,000.
 
 The slowest paths leave an EBR, whose clock-to-output time is 5.05 ns in the
 speed 7 model, so every EBR output goes straight into a register, except the
@@ -506,13 +508,25 @@ six with a carry chain when the compare took ``ENGINE_START - 3`` directly
    * - working tree on 553c1ed, ``ENGINE_START`` taken at the tick
      - seed 2 93.35 MHz, seed 3 95.10 MHz
      - the same path (10.71 and 10.52 ns)
+   * - working tree on ed2ab1f, head of the ``P`` write queue in a register
+     - seeds 1, 3 and 4 106.46, 114.56, 115.47 MHz, seed 2 not routed
+       (router stopped after 5.6 hours)
+     - stage 9 narrowing into ``d_narrow10`` (9.39 ns), stage 8 saturation
+       into ``word_im9`` (8.73 ns), ``BUSY`` through the assembler read grant
+       and the element-current queue pop into its count (8.66 ns)
 
-Since the parked ``P`` write queue the engines miss 100 MHz on three of four
-routed seeds, the ``ENGINE_START`` change included, and every run ends on the
-queue's write enable (out-of-context run record, "Engines after the parked
-``P`` write queue"). Holding the queue's head entry in a register of its own
-would take the LUT RAM read and the entry select off that path, which has not
-been done.
+The parked writes stay in LUT RAM, and the entry at the head of the queue is
+also held in a register of its own. It takes the request when a write parks
+in an empty queue or in the cycle in which the last parked write lands, and
+the LUT RAM entry behind the head when the head lands. The head's entry and
+the request's entry are compared with the issued word's ``a`` and ``b``
+fields straight from flip-flops. Every last ``P`` word is written into the
+tail slot without waiting for the parking decision, because that slot is free
+or, with 64 writes parked, holds the head, whose copy is in the register. The
+deepest path of the queue is then six LUT levels into the tail pointer,
+against ten through the LUT RAM read into its write enable before, and no
+write lands in another cycle (out-of-context run record, "Engines with the
+head of the ``P`` write queue in a register").
 
 Out of context the clock is routed on fabric. On a loaded host one seed
 takes 15 minutes to well over an hour, most of it in the router. The estimate after
@@ -568,6 +582,16 @@ a node.
    * - ``live_writes``
      - ``P`` and program writes while the engines run, with ``STZ`` reading
        the held ``P`` entry through ``b`` only
+   * - ``park_queue``
+     - ``P`` writes of all four engines before the start, in the fetch, at
+       once in mid-run and after ``END``, a write parked in an empty queue,
+       70 writes behind an entry that the first 300 instructions hold, so
+       the queue fills and the next write waits for a place, the drain past
+       instructions that hold and free entries, a write that parks in the
+       cycle in which the only parked one lands, and ``NOP`` and code 9
+       words whose fields name a parked entry; the reference lands each
+       write by the rules of the register map, and the final ``P`` contents
+       are read back
    * - ``control``
      - overrun, a refused ``pinj_rd``, a reset in mid-run and accesses in the
        first cycle after the array leaves it, the map loaded with 127 by the
@@ -596,7 +620,8 @@ a node.
 
 ``at_end`` is checked in the cycle of the ``END`` issue, in the cycle after
 it, in the tick cycle and in step cycle 1 of every step, except in
-``live_writes``, whose held ``P`` write returns only after ``END``, in
+``live_writes``, whose held ``P`` write returns only after ``END``, in the
+first step of ``park_queue``, whose writes go on past ``END``, in
 ``reset``, whose steps never reach ``END``, and at the one tick of
 ``live_start`` that its write from step cycle 1,874 completes after.
 
@@ -619,7 +644,7 @@ step after each reset publishes and stores ``ACC`` before any instruction
 writes it. A stray word then shows as a changed ``ACC`` or as a ``D`` word
 cleared to zero.
 
-``tests/engine/run_mutants.sh`` plants 31 faults in copies of the RTL and
+``tests/engine/run_mutants.sh`` plants 35 faults in copies of the RTL and
 passes only if the tests catch each. Among them are ``neg`` ignored on
 ``LDA`` and ``ADD``, the negation without its carry, ``STZ`` ignoring its
 flag or ``k[5]``, taking its pole from the wrong bits or from ``P[a]``, the
@@ -632,6 +657,8 @@ control registers, a stage 1 valid bit set by the reset, which lets a
 stale instruction write ``D`` after it, a dropped request that overwrites the
 pending one's address and data or is acknowledged, ``ENGINE_START`` compared
 as it stands instead of its copy, the copy taken one cycle after the tick,
-a start at 3 ignored in the tick cycle, and a copy of 0 for a start at 3. A
-fault counts as caught only when a testbench case fails, and one that stops
+a start at 3 ignored in the tick cycle, a copy of 0 for a start at 3, a
+parked write that only ``b`` holds, a new write that lands ahead of parked
+ones, a write that parks as the last parked one lands but is not taken into
+the head register, and a full queue that takes another write. A fault counts as caught only when a testbench case fails, and one that stops
 the run at lint fails the script.

@@ -238,42 +238,60 @@ module engine_array (
     localparam PARK_LOG2 = 6;
 
     wire [35:0] req_p_data = {stage_word[0][17:0], req_wdata[17:0]};
+    wire [46:0] req_park   = {req_engine, p_entry, req_p_data};
 
     reg  [46:0] park_word [0:(1 << PARK_LOG2) - 1];     // engine, entry, data
     /* verilator lint_off PROCASSINIT */
-    reg  [PARK_LOG2:0] park_head = {(PARK_LOG2 + 1){1'b0}};
-    reg  [PARK_LOG2:0] park_tail = {(PARK_LOG2 + 1){1'b0}};
+    reg  [PARK_LOG2:0] park_head  = {(PARK_LOG2 + 1){1'b0}};
+    reg  [PARK_LOG2:0] park_after = {{PARK_LOG2{1'b0}}, 1'b1};    // park_head + 1
+    reg  [PARK_LOG2:0] park_tail  = {(PARK_LOG2 + 1){1'b0}};
     /* verilator lint_on PROCASSINIT */
+    reg  [46:0] park_first;             // copy of the entry at park_head
     reg  [8:0]  land_entry;
     reg  [35:0] land_data;
 
-    wire        parked     = park_head != park_tail;
-    wire        park_full  = park_tail - park_head == 7'd64;
-    wire [46:0] park_first = park_word[park_head[PARK_LOG2-1:0]];
-    wire [8:0]  land_next  = parked ? park_first[44:36] : p_entry;
+    wire        parked      = park_head != park_tail;
+    wire        park_single = park_after == park_tail;
+    wire        park_full   = park_head[PARK_LOG2] != park_tail[PARK_LOG2] &&
+                              park_head[PARK_LOG2-1:0] == park_tail[PARK_LOG2-1:0];
 
     // A write lands a cycle after its grant, when the issued word is in
     // stage 0. STZ counts too, because it reads P[b] for its pole number.
-    wire        p_collide  = issue_core && (issue_word[57:49] == land_next ||
-                                            issue_word[46:38] == land_next);
-    wire        pr_collide = fetching && pc == p_entry;
+    // The head entry sits in a register of its own, so both compares start
+    // from flip-flops.
+    wire        head_collide = issue_core && (issue_word[57:49] == park_first[44:36] ||
+                                              issue_word[46:38] == park_first[44:36]);
+    wire        req_collide  = issue_core && (issue_word[57:49] == p_entry ||
+                                              issue_word[46:38] == p_entry);
+    wire        pr_collide   = fetching && pc == p_entry;
 
+    // Short of a full queue a P write is always taken, landing or parked.
     wire        p_write_last = req_pending && req_write && req_area == AREA_P && last_word;
-    wire        land_parked  = parked && !p_collide;
-    wire        land_request = !parked && p_write_last && !p_collide;
-    wire        park_request = p_write_last && !land_request && !park_full;
-    wire        take_p_write = land_request || park_request;
+    wire        take_p_write = p_write_last && !park_full;
+    wire        land_parked  = parked && !head_collide;
+    wire        land_request = !parked && p_write_last && !req_collide;
+    wire        park_request = take_p_write && (parked || req_collide);
 
     always @(posedge clk) begin
         host_p_we <= {4{land_parked || land_request}} & (4'd1 << (parked ? park_first[46:45] : req_engine));
-        {land_entry, land_data} <= parked ? park_first[44:0] : {p_entry, req_p_data};
+        {land_entry, land_data} <= parked ? park_first[44:0] : req_park[44:0];
 
-        if (park_request) begin
-            park_word[park_tail[PARK_LOG2-1:0]] <= {req_engine, p_entry, req_p_data};
+        // The tail slot is free or, with a full queue, holds the head, whose
+        // copy is in park_first, so every last P word is written there
+        // without waiting for the parking decision.
+        if (p_write_last)
+            park_word[park_tail[PARK_LOG2-1:0]] <= req_park;
+        if (park_request)
             park_tail <= park_tail + 1'b1;
+
+        // A write that parks in the cycle in which the last parked one lands
+        // becomes the new head.
+        if (!parked || land_parked)
+            park_first <= !parked || park_single ? req_park : park_word[park_after[PARK_LOG2-1:0]];
+        if (land_parked) begin
+            park_head  <= park_after;
+            park_after <= park_after + 1'b1;
         end
-        if (land_parked)
-            park_head <= park_head + 1'b1;
     end
 
     wire        grant_pr_write = req_pending && req_write && req_area == AREA_PROGRAM &&

@@ -2,7 +2,8 @@ import random
 import sys
 from pathlib import Path
 
-from engine_ref import NO_NODE, Engine, c18, c32, encode, run_program, self_check
+from engine_ref import (NO_NODE, P_QUEUE, Engine, c18, c32, encode, holds_p, land_p_writes,
+                        run_program, self_check)
 
 STEP = 1875
 V_BUS = 1240            # first V-bus cycle of a step
@@ -32,6 +33,7 @@ class Case:
         self.d = [[self.rand_c36() for _ in range(256)] for _ in range(4)]
         self.overruns = 0
         self.zero_events = {}           # step -> [(issue index, pole_zero)]
+        self.p_writes = {}              # step -> p_writes of run_program
         self.pole_zero = 0
         self.check_end = True
         # own generator, so the maps leave the other random contents alone.
@@ -135,7 +137,8 @@ class Case:
                 e.v_ready = [self.v_bus + n // 2 + 10 - self.start for n in range(128)]
             events = self.zero_events.get(s, [])
             words, end = run_program(self.engines, self.program, v,
-                                     self.pole_zero_at(events))
+                                     self.pole_zero_at(events),
+                                     p_writes=self.p_writes.get(s, ()))
             for index, data in words:
                 self.emit("i", index, c18(data))
             self.emit("c", self.v_bus)
@@ -522,6 +525,118 @@ def case_live_writes():
 
     c.run_steps(3, before, during)
     c.p[2][7] = new_p
+    c.check_memories()
+    return c
+
+
+def case_park_queue():
+    """P writes while the engines run, landed by the parking rules: writes
+    that land at once before the start and in mid-run, a write parked in an
+    empty queue, a burst of 70 behind an entry that the first 300
+    instructions hold, so the queue fills and the next write waits, the
+    drain through instructions that hold and free entries, and a write that
+    parks in the cycle in which the only parked one lands. The fields of
+    NOP and code 9 hold nothing, those of LDA, PUB and STZ do."""
+    c = Case("park_queue", 12)
+    rng = c.rng
+    hot = 7
+    entries = [9, 11, 263, 300]           # 263 shares its low eight bits with 7
+    others = [20, 40, 100, 200, 301]
+
+    def pair(issue, hold):
+        # a product read from P and its PUB, both naming the hot entry if held
+        a = hot if hold else rng.choice(entries + others)
+        b = rng.choice(entries + [hot] + others)
+        first = rng.choice([encode("MUL", 0, a, 2, b, rng.randint(0, 1)),
+                            encode("MUL", 0, a, 0, b & 255),
+                            encode("MAC", 0, a, 2, b, 0, 1)])
+        if hold and issue % 50 == 10:
+            first = encode("STZ", a=a, b=b, dst=issue % 200)
+        second = encode("PUB", a=a if hold else rng.choice(entries + others),
+                        b=b, dst=issue % 64, shift=rng.choice([17, 18, 19]))
+        return [first, second]
+
+    prog = []
+    while len(prog) < 300:
+        prog += pair(len(prog), True)
+    # past 300 the fields name the entries at random, and some words hold none
+    while len(prog) < 440:
+        first, second = pair(len(prog), False)
+        pick = rng.random()
+        if pick < 0.15:
+            first = encode("NOP", a=hot, b=rng.choice(entries))
+        elif pick < 0.25:
+            first = encode("LDA", a=rng.choice(entries), b=rng.choice(entries), shift=3)
+        elif pick < 0.3:
+            first = (9 << 60) | (first & ((1 << 60) - 1))
+        if len(prog) == 300 and holds_p(first, hot):
+            first = encode("MUL", 0, 20, 2, 40)
+        prog += [first, second]
+    # 440 to 459 hold 9, 460 holds neither 9 nor 11, 461 holds 11 only, and
+    # 463 reads the new P[11]
+    prog += [encode("MUL", 0, 9, 2, 20), encode("PUB", b=9, dst=1, shift=18)] * 10
+    prog += [encode("MUL", 0, 20, 2, 300), encode("MUL", 0, 11, 2, 40),
+             encode("PUB", dst=2, shift=18), encode("MUL", 0, 11, 2, 11),
+             encode("PUB", dst=3, shift=18), encode("MUL", 0, 40, 2, 9),
+             encode("PUB", dst=4, shift=18)]
+    prog += [encode("NOP")] * 13
+    prog.append(encode("END"))
+    assert len(prog) == 481 and sum(w >> 60 == 7 for w in prog) <= 256
+    c.program = prog
+    start = c.start
+
+    def value():
+        return c.rand_c18()
+
+    requests = [(start - 16, 0, 9, value()),          # lands before the start
+                (start - 8, 1, 263, value())]         # decided in the fetch
+    # first of the burst decided with instruction 0 in the issue register
+    requests.append((start - 3, 1, hot, value()))
+    # the first 20 behind it are the only writes of their engine and entry,
+    # so a write lost from the queue shows in the final reads
+    for k in range(P_QUEUE + 5):
+        if k < 20:
+            requests.append((None, k // 5, others[k % 5], value()))
+        else:
+            requests.append((None, rng.randint(0, 3),
+                             hot if k % 9 == 0 else rng.choice(entries), value()))
+    # spread over the drain and the free part of the program
+    cycle = start + 330
+    while cycle < start + 420:
+        requests.append((cycle, rng.randint(0, 3), rng.choice(entries + [hot]), value()))
+        cycle += rng.randint(4, 12)
+    requests.append((start + 442, 2, 9, value()))
+    requests.append((start + 457, 3, 11, value()))
+    requests.append((start + 475, 0, 11, value()))     # lands at once
+    requests.append((start + 485, 1, hot, value()))    # after END
+    landed, seen = land_p_writes(prog, start, requests)
+    for kind in ("land idle", "land at once", "park held", "park behind",
+                 "park behind last", "land parked", "land last parked", "wait full"):
+        assert kind in seen, kind
+    assert start + 460 in seen["park behind last"]
+    assert max(w[0] for w in landed) + start < STEP
+    c.p_writes = {0: landed}
+    c.load()
+
+    def before(s):
+        c.check_end = s != 0
+
+    def during(s):
+        if s != 0:
+            return
+        # a write of the burst follows the acknowledge of the one before
+        for cycle, e, entry, (re, im) in requests:
+            if cycle is not None:
+                c.emit("c", cycle)
+            c.write(block(e, 0x400 + 2 * entry), re)
+            c.write(block(e, 0x401 + 2 * entry), im)
+
+    c.run_steps(2, before, during)
+    for e in range(4):
+        for entry in [hot] + entries + others:
+            re, im = c.engines[e].p[entry]
+            c.read(block(e, 0x400 + 2 * entry), re)
+            c.read(block(e, 0x401 + 2 * entry), im)
     c.check_memories()
     return c
 
@@ -934,6 +1049,7 @@ def build(folder):
         paths.append(c.save(folder))
     paths.append(case_port_map().save(folder))
     paths.append(case_live_writes().save(folder))
+    paths.append(case_park_queue().save(folder))
     paths.append(case_control().save(folder))
     paths.append(case_reset().save(folder))
     paths.append(case_overlap().save(folder))

@@ -3,6 +3,7 @@ OPS = {"NOP": 0, "MUL": 1, "MAC": 2, "LDA": 3, "ADD": 4, "STD": 5,
 
 D_VISIBLE = 10          # issue distance at which a D write is seen
 NO_NODE = 127           # port map entry that reads zero and drops INJ
+P_QUEUE = 64            # parked P writes
 
 
 def wrap(x, n):
@@ -101,20 +102,26 @@ class Engine:
         self.port_map = [NO_NODE] * 128
 
 
-def run_program(engines, program, v, pole_zero=lambda issue: 0, written=None):
+def run_program(engines, program, v, pole_zero=lambda issue: 0, written=None,
+                p_writes=()):
     """Run one step of the program on every engine. pole_zero(i) is the flag
     word in the issue cycle of instruction i. With written set, a reset stops
-    the step and only the first written instructions take effect. Returns the
-    element-current bus words in bus order as (index, data) pairs and the
-    index of END."""
+    the step and only the first written instructions take effect. p_writes
+    holds host P writes as (first instruction that sees it, engine, entry,
+    value). Returns the element-current bus words in bus order as (index,
+    data) pairs and the index of END."""
     published = []
     end = len(program)
     pending = []                          # (visible_at, engine, addr, value)
+    p_pending = sorted(p_writes, key=lambda w: w[0])
     last_inj = {}                         # (engine, node) -> issue
     for issue, word in enumerate(program):
         for entry in [w for w in pending if w[0] <= issue]:
             engines[entry[1]].d[entry[2]] = entry[3]
             pending.remove(entry)
+        while p_pending and p_pending[0][0] <= issue:
+            _, e, entry, value = p_pending.pop(0)
+            engines[e].p[entry] = value
         if issue == written:
             break
         i = decode(word)
@@ -165,7 +172,71 @@ def run_program(engines, program, v, pole_zero=lambda issue: 0, written=None):
         published.extend(words)
     for entry in pending:
         engines[entry[1]].d[entry[2]] = entry[3]
+    for _, e, entry, value in p_pending:
+        engines[e].p[entry] = value
     return published, end
+
+
+def holds_p(word, entry):
+    """An instruction in stage 0 holds a P write to an entry named by its a
+    or b field, whatever it reads. NOP, END and codes 9 to 14 hold none."""
+    i = decode(word)
+    return OPS["MUL"] <= i["op"] <= OPS["STZ"] and entry in (i["a"], i["b"])
+
+
+def land_p_writes(program, start, requests):
+    """Host P writes in one step, landed by the rules of the engine chapter.
+    requests holds (cycle, engine, entry, value) in host order, with the step
+    cycle of the write's first word, or None for the cycle in which the
+    previous write is acknowledged. The last word follows two cycles after
+    the first, and the array decides on it in the next cycle, while
+    instruction cycle - start is in the issue register. Returns the writes as
+    p_writes of run_program and the cycles in which each kind of decision
+    was seen."""
+    end = next(k for k, word in enumerate(program) if decode(word)["op"] == OPS["END"])
+
+    def held(cycle, entry):
+        issue = cycle - start
+        return 0 <= issue < end and holds_p(program[issue], entry)
+
+    landed, seen = [], {}
+    queue = []
+    ready = requests[0][0]
+    cycle = ready
+    index = 0
+    request = None
+    while index < len(requests) or request or queue:
+        if request is None and index < len(requests):
+            first = requests[index][0]
+            first = ready if first is None else first
+            assert first >= ready, "write %d requested before the last one ends" % index
+            if first == cycle:
+                request = requests[index][1:]
+                decide = cycle + 3
+                index += 1
+        parked = len(queue)
+        if queue and not held(cycle, queue[0][1]):
+            landed.append((cycle - start + 1,) + queue.pop(0))
+            seen.setdefault("land parked" if queue else "land last parked", []).append(cycle)
+        if request and cycle == decide:
+            if parked == P_QUEUE:
+                seen.setdefault("wait full", []).append(cycle)
+                decide += 1
+            else:
+                if not parked and not held(cycle, request[1]):
+                    landed.append((cycle - start + 1,) + request)
+                    kind = "land at once" if 0 <= cycle - start < end else "land idle"
+                elif not parked:
+                    queue.append(request)
+                    kind = "park held"
+                else:
+                    queue.append(request)
+                    kind = "park behind last" if len(queue) == 1 else "park behind"
+                seen.setdefault(kind, []).append(cycle)
+                request = None
+                ready = cycle + 1
+        cycle += 1
+    return landed, seen
 
 
 def self_check():

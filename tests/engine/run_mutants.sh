@@ -43,7 +43,8 @@ plant no_clear_bypass engine_array.v \
 plant conj_sign engine_core.v \
     "conj4 ? p_ir4 - p_ri4 : p_ir4 + p_ri4" "conj4 ? p_ri4 - p_ir4 : p_ir4 + p_ri4"
 plant no_p_hold engine_array.v \
-    "wire        p_collide  = issue_core &&" "wire        p_collide  = 1'b0 && issue_core &&"
+    "wire        head_collide = issue_core &&" "wire        head_collide = 1'b0 && issue_core &&" \
+    "wire        req_collide  = issue_core &&" "wire        req_collide  = 1'b0 && issue_core &&"
 plant load_ignores_neg engine_core.v \
     "acc_sub5   <= neg4;" "acc_sub5   <= neg4 && product4;"
 plant load_neg_no_carry engine_core.v \
@@ -64,7 +65,8 @@ plant stz_ignores_bit5 engine_core.v \
 plant stz_pole_from_a engine_core.v \
     "pole2  = pb2[23:18];" "pole2  = pa2[23:18];"
 plant stz_no_p_hold engine_array.v \
-    "wire        p_collide  = issue_core &&" "wire        p_collide  = issue_exec &&"
+    "wire        head_collide = issue_core &&" "wire        head_collide = issue_exec &&" \
+    "wire        req_collide  = issue_core &&" "wire        req_collide  = issue_exec &&"
 plant stz_no_write engine_core.v \
     "(op9 == OP_STD || op9 == OP_STZ)" "(op9 == OP_STD)"
 plant stz_keeps_word engine_core.v \
@@ -107,4 +109,13 @@ plant start_at_tick_ignored engine_array.v \
     "run && !step_wait && start_at_tick" "run && !step_wait && start_at_tick && 1'b0"
 plant stopped_scheduler_restarts engine_array.v \
     "start_at_tick ? 11'h7FF : engine_start - 11'd3" "engine_start - 11'd3"
+plant park_head_b_only engine_array.v \
+    "issue_word[57:49] == park_first[44:36] ||" "1'b0 ||"
+plant park_ahead_of_queue engine_array.v \
+    "wire        land_request = !parked && p_write_last" "wire        land_request = p_write_last"
+plant park_stale_head engine_array.v \
+    "!parked || park_single ? req_park" "!parked || (park_single && 1'b0) ? req_park"
+plant park_full_ignored engine_array.v \
+    "wire        take_p_write = p_write_last && !park_full;" \
+    "wire        take_p_write = p_write_last && (!park_full || 1'b1);"
 exit $missed

@@ -12,7 +12,7 @@ verilator --lint-only -Wall --top-module engine_array \
 
 python3 "$here/engine_ref.py"
 python3 "$here/engine_cases.py" "$out/cases" > "$out/cases.list"
-test "$(wc -l < "$out/cases.list")" -eq 14
+test "$(wc -l < "$out/cases.list")" -eq 15
 
 iverilog -g2005 -Wall -o "$out/tb_engine.vvp" -s tb_engine "$here/tb_engine.v" \
     "$root/rtl/common/reset_local.v" "$rtl/engine_ram.v" "$rtl/engine_core.v" "$rtl/engine_array.v"

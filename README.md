@@ -63,7 +63,8 @@ or working tree and the run record they come from.
 | Matrix load time | 395.6 µs at 120 nodes and 431.4 µs at 126 nodes with capture and bulk reads at full rate (limits 529 and 578 µs); 395.2 µs in the top-level full scenario with capture on (`runs/tb-full-04.md`) | `tb_sdram_subsystem` at 1e97267, `runs/tb-full-02.md` |
 | Step schedule | V bus at cycles 1,344 to 1,403, injections ready at 1,644, margin 229 cycles (12.2%) to 1,873; 169 cycles (9.0%) at 126 nodes; the reference program's END issues at cycle 1,836 (limit 1,856) and the engines finish by cycle 1,837 in the full scenario | `tb_solver_datapath` (12 lanes, 120 and 126 nodes) and `tb/run.sh full` on the working tree of the shared rounders; `runs/tb-full-02.md` for the earlier schedule |
 | Full place and route | run 13 (480ec37) routed every seed of four with unchanged settings, router2 in 75 to 156 minutes; runs 14, 15, 17 and 18 did not repeat it (below) | `runs/pnr-13-bus-and-resets.md` |
-| Unit timing out of context | lane 147.0/144.4 MHz and a group of four lanes with its two shared rounders 121.9/131.7 MHz, compensation unit 122.4/117.6 MHz, engines 116.5 and 116.3 MHz on seeds 2 and 3 after the operand-select pipelining, before the `P` write queue (below, now missed), output stage 107.7 to 111.1 MHz and demodulator 109.5 to 112.1 MHz on three seeds each (clk_solver units, against 100 MHz), link cores 160 to 172 and 152 to 158 MHz, SDRAM domain 131.7 to 148.3 MHz on four seeds after its per-block reset copies (seed 1 below 133 by 0.07 ns) and 137.9, 135.1, 132.0 and 137.9 MHz with the row guard set on a clock edge (seed 3 below 133, on the controller's column decision; `runs/sdram-reset-01.md`), host link clk_eth_tx 175.0/170.5 MHz after its reset copies, each against a clock a third faster than its own | `runs/ooc-units.md` (engines and analog I/O on the working tree of 0115f8d), SDRAM and host link figures from their out-of-context scripts on the same tree, solver and analog I/O chapters |
+| Unit timing out of context | lane 147.0/144.4 MHz and a group of four lanes with its two shared rounders 121.9/131.7 MHz, compensation unit 122.4/117.6 MHz, engines 106.46, 114.56 and 115.47 MHz on seeds 1, 3 and 4 with the head of the `P` write queue in a register (seed 2 not routed, below), output stage 107.7 to 111.1 MHz and demodulator 109.5 to 112.1 MHz on three seeds each (clk_solver units, against 100 MHz), link cores 160 to 172 and 152 to 158 MHz, SDRAM domain 131.7 to 148.3 MHz on four seeds after its per-block reset copies (seed 1 below 133 by 0.07 ns) and 137.9, 135.1, 132.0 and 137.9 MHz with the row guard set on a clock edge (seed 3 below 133, on the controller's column decision; `runs/sdram-reset-01.md`), host link clk_eth_tx 175.0/170.5 MHz after its reset copies, each against a clock a third faster than its own | `runs/ooc-units.md` (engines on the working tree of ed2ab1f, analog I/O on the working tree of 0115f8d), SDRAM and host link figures from their out-of-context scripts on the same tree, solver and analog I/O chapters |
+| Engine headroom out of context | 106.46, 114.56 and 115.47 MHz against 100 MHz on seeds 1, 3 and 4 (`flow/ooc_engine.sh`), after the head of the `P` write queue was given a register of its own, which took the queue's decision from ten logic levels to six with every write landing in the same cycle as before (93.35 and 95.10 MHz on seeds 2 and 3 before); no seed ends on the queue, the worst paths are the stage 9 narrowing, the stage 8 saturation and the element-current queue count, mostly routing; seed 2 was stopped unrouted after 5.6 hours in the router with 4,504 arcs left, so it is not a pass | `runs/ooc-units.md`, "Engines with the head of the `P` write queue in a register", working tree of ed2ab1f; `make unit-engine` 15 of 15, `run_mutants.sh` 35 of 35 |
 | Top-level testbench, short scenarios | five scenarios, 46, 33, 34, 34 and 33 checks, all passing: `short` (every injection, node voltage and output code equal to the bit-exact model, capture records, clocks, resets of each domain alone and an access after each, link frames, host rules, the first load and flip, bank rules, the safe state, a host kept alive by either session), `first_step` (events at steps 1 and 2), `bank_overlapping_trips_short`, `line_closes_short` and `select_change` (a SELECT changed to a source already carried), each equal to the model in every compared step | `make tb-short` on the merged tree of the row guard's clock-edge reset (46, 33, 34, 34 and 33; CI at landing), `doc/spec/testbench.rst` |
 | Current to output latency | worst case 32.29 us for a node voltage and 32.81 us for an element current from pin to pin, 46.29 and 46.81 us with the cards' 6 and 8 us (bar 50 us), each part measured at its worst offset over 23,597 frames, with the input FIFO showing whole frames | the same figures at d7bf326 (`runs/release-checks-05.md`), `runs/tb-pins-02-whole-input-frames.md` (working tree of 22ffe37), `runs/tb-latency-01.md` for the method |
 | Loss and recovery | every output channel of both cards decoded at zero and the digital outputs at 0 within one step of the loss for each card link, the host time-out and the PHY link (analog zero by 21.38 us at worst against 25 us at d7bf326), the fault latched, and the link back and the outputs live after `REARM` without a reset or PLL re-lock | `runs/release-checks-05.md` at d7bf326, `runs/tb-loss-01.md`; a clock stop among the input FIFO writes leaves no partial frame (`runs/tb-pins-02-whole-input-frames.md`) |
@@ -88,7 +89,6 @@ or working tree and the run record they come from.
 | Accuracy of the 50 Hz case | with each run deciding its own zeros the 50 Hz reference case misses the 0.5% bar (54.37% at node 85, step 3,372), because pole 1's zero lies within 0.1% of a step of a tick and the fixed and double runs decide it a step apart; with shared zeros 0.362% | `runs/release-checks-03.md` on the working tree on 6ec61b2 |
 | Element-current latency | an element current meets the 50 us bar only if its engine publishes it by step cycle 1,680, which the case compiler does not check; the reference case publishes by cycle 1,451 | analog I/O chapter, Latency budget |
 | Widths' bar at an open line end with a tail | the tail's real part now ends after one step, and at an open line end that keeps a tail the line's 2L/h turns the difference between the fixed and double runs' real currents at the zero into a voltage difference: 0.567% of nominal at L4.a of the live-end case (0.069% before) and 1.42% in `test_live_end` (0.17% before, listed miss); the reference case clears its line sides and stays at 0.339% | `runs/emt-02-real-tail.md` on the working tree on 0115f8d, network models chapter, Known limits |
-| Engine headroom out of context | the engines reach 93.35 and 95.10 MHz on seeds 2 and 3 after `ENGINE_START` is taken at each tick, and 100.97 and 91.35 MHz at 553c1ed, against 100 MHz, all limited by the `P` write queue's write enable (ten logic levels); the 116.5 MHz of the table above predates the queue; holding the queue's head entry in its own register is the likely fix, not done; seeds 1 and 4 not routed | `runs/ooc-units.md` |
 | Colliding engine requests and `DUT_BASE` | a request that reaches the engines while another is pending is dropped, and the sequencer can take the pending access's acknowledge as the dropped one's, so the host sees status ok and, for a read, the other access's data; the interface chapter gives this outcome and the rule that avoids it, and `make unit-engine` checks the engines' side (`overlap`), not the host's at the top level; `DUT_BASE` written while `RUN` is set can add a test current at both nodes or neither in that step, specified with the rule to write it only while `RUN` is clear, not refused by the design | interface chapter, Contention; engine chapter |
 | Thirteenth lane | not built or closed | |
 | Interface budgets | SDRAM and RGMII budgets rest on assumed figures, not checked against a routed, pinned design | SDRAM and host link chapters |

@@ -238,3 +238,75 @@ select off the path. That has not been done.
 
 Not run: seeds 1 and 4 of either tree.
 
+
+## Engines with the head of the `P` write queue in a register
+
+`flow/ooc_engine.sh` on the working tree of ed2ab1f with the change below,
+seeds 1 and 2 by `SEEDS="1 2"`, then seeds 3 and 4 each by `SEEDS=3` and
+`SEEDS=4` as seed 1 finished, so no more than two nextpnr runs shared the
+host. The four synthesized netlists are identical (same MD5).
+
+The parked writes of the queue stay in LUT RAM, and the entry at the head is
+now also held in a register of its own (`park_first`). It is loaded with the
+request when a write parks in an empty queue or in the cycle in which the
+last parked write lands, and with the LUT RAM entry behind the head when the
+head lands. The head's entry and the request's entry are each compared with
+the issued word's `a` and `b` fields straight from flip-flops, so the LUT RAM
+read and the entry select left the path. Every last `P` word is written into
+the tail slot without waiting for the parking decision, because that slot is
+either free or, with 64 writes parked, holds the head, whose copy is in the
+register. A write is taken whenever the queue is not full, so the acknowledge
+no longer waits for the compare either.
+
+No write lands in another cycle than before. The new engine bench case
+`park_queue` (87 writes, the queue full for 45 cycles) passes on both the
+old and the new array, and `run_mutants.sh` catches four new faults in the
+queue besides the two hold faults, which now act on both compares.
+
+Logic levels into the registers of the array (LUT4 and LUT RAM read, a carry
+chain counted once), from the synthesized netlists:
+
+| Endpoint | 553c1ed working tree | This change |
+|---|---|---|
+| queue write enable | 10 | 3 |
+| queue tail pointer | 10 | 6 |
+| queue head pointer | 8 | 5 |
+| head register (new) | | 5 |
+| `reg_req` capture, `reg_rdata` | 8 | 6 |
+| `reg_ack` | 7 | 5 |
+
+| Seed | 553c1ed working tree | This change | Worst path now |
+|---|---|---|---|
+| 1 | not routed | 106.46 MHz | stage 9 narrowing of the stored word into `d_narrow10` (9.39 ns) |
+| 2 | 93.35 MHz | not routed | router stopped after 5.6 hours, 4,504 arcs left |
+| 3 | 95.10 MHz | 114.56 MHz | stage 8 saturation into `word_im9` (8.73 ns) |
+| 4 | not routed | 115.47 MHz | `BUSY` through the assembler read grant and the ibus queue pop into the queue count (8.66 ns) |
+
+    Info:   clk-to-q  0.46  0.46 Source engine[2].core.word_re9_TRELLIS_FF_Q_15.Q
+    Info:      setup  0.00  9.39 Source engine[2].core.d_narrow10_TRELLIS_FF_Q_19.DI
+    Info: 1.71 ns logic, 7.68 ns routing    (seed 1)
+
+    Info:   clk-to-q  0.46  0.46 Source engine[1].core.round_im8_TRELLIS_FF_Q_38.Q
+    Info:      setup  0.00  8.73 Source engine[1].core.word_im9_TRELLIS_FF_Q_22.DI
+    Info: 1.71 ns logic, 7.02 ns routing    (seed 3)
+
+No routed seed ends on the queue. The worst paths are routing: 3.49 ns of
+seed 1's path is its first hop, from the stored word of engine 2 to
+narrowing cells that synthesis named after the host's staged `D` word. The stage 8
+and stage 9 paths are the ones that limited the engines at 116.5 MHz before
+the queue was added. The router took 4,760, 4,925 and 221 seconds on seeds 1,
+3 and 4.
+
+Seed 2 placed with an estimate of 101.28 MHz, but router1 did not finish.
+Its unrouted arcs fell from 59,190 to 5,526 in 4.4 hours and then only to
+4,504 in the next 70 minutes, so it was stopped after 415,000 iterations
+(20,195 seconds in the router). The script then printed:
+
+    seed 1: clk 106.46 MHz PASS at 100 MHz
+    seed 2: no timing report
+
+and failed, as it must. Seed 2 is therefore not a pass. The earlier runs had
+the same trouble on seed 1 (stopped after 110 minutes).
+
+Not run: seed 2 to the end, and any seed with the engines placed in the
+whole image.

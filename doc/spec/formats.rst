@@ -350,9 +350,10 @@ The units of the solver domain meet on the following buses, all on
      - loader to breaker logic; ``load_done`` is one cycle when the standby
        bank holds the whole slot
    * - bank flip
-     - ``bank_flip``
-     - breaker logic to lanes and loader, one cycle with ``step_tick``; the
-       standby bank becomes active and its tag is cleared
+     - ``bank_flip``, ``bank_flipped``
+     - breaker logic to lanes, one cycle with ``step_tick``, and to the
+       loader one cycle later; the standby bank becomes active and its tag is
+       cleared
    * - port-matrix write
      - ``pm_we``, ``pm_addr[10:0]``, ``pm_data[35:0]``
      - loader to breaker logic, standby half only

@@ -442,9 +442,11 @@ was loading cannot flip in. The breaker logic itself does not take
      - one cycle, taken only while ``load_busy`` is low, clears
        ``standby_valid`` and sets ``standby_slot``
    * - ``load_busy``
-     - high from the request to its end, and while the crossing or the SDRAM
-       domain is in reset; after a solver-domain reset also in the first two
-       cycles after ``rst_solver`` falls (below)
+     - a register, high from the cycle after the request to its end, in the
+       cycle after ``load_abort``, and from one cycle after the crossing or
+       the SDRAM domain enters reset to one cycle after it leaves; after a
+       solver-domain reset also in the first three cycles after
+       ``rst_solver`` falls (below)
    * - ``load_done``
      - one cycle when the standby bank holds the whole slot
    * - ``load_error``
@@ -452,11 +454,27 @@ was loading cannot flip in. The breaker logic itself does not take
        header, count mismatch, SDRAM-domain reset), a configuration fault of
        the supervisor
    * - ``load_abort``
-     - one cycle, cuts a load in progress and clears ``standby_valid``
-   * - ``bank_flip``
-     - one cycle, clears ``standby_valid`` and cuts a load in progress
+     - one cycle, cuts a load in progress and clears ``standby_valid`` at the
+       end of the next cycle
+   * - ``bank_flipped``
+     - one cycle, the cycle after ``bank_flip``, clears ``standby_valid`` and
+       cuts a load in progress at the end of the next cycle
    * - ``library_valid``
      - the SDRAM-domain library flag, synchronized to ``clk_solver``
+
+The breaker logic and the loader's solver side are placed far apart, so every
+signal between them is a register output. The loader takes the flip as
+``bank_flipped``, the breaker logic's registered copy of ``bank_flip``. It
+registers ``load_abort`` and ``bank_flipped`` again as they arrive and acts
+on them a cycle later, so ``standby_valid`` falls two cycles after the tick
+that flips the banks. An entry that arrives in the cycle of an abort is
+still written to the standby bank that the abort drops. The breaker logic
+never flips while a load is in progress, so a flip writes nothing.
+``load_busy`` is the register on which the breaker logic decides, and a
+request is taken exactly when it is low. Because it follows the crossing's
+and the SDRAM domain's resets one cycle late, a request can meet an
+SDRAM-domain reset in its first cycle. Such a request is taken and cut at
+once and ends with ``load_error``, as a load in progress would.
 
 The loader follows the rules decided in the protocol models chapter. A load
 cut by ``load_abort``, by a flip or by a reset of either domain resets the
@@ -471,14 +489,14 @@ taken for the next load. After an SDRAM-domain reset the library is invalid,
 a load request ends with ``load_error``.
 
 After a solver-domain reset the command crossing leaves its own reset two
-``clk_solver`` edges after ``rst_solver`` falls, and ``load_busy`` is high
-until then. A request in the first or second cycle after the reset is not
+``clk_solver`` edges after ``rst_solver`` falls, and ``load_busy`` falls one
+edge later. A request in the first three cycles after the reset is not
 taken. It starts no load, sets no tag and raises neither ``load_done`` nor
-``load_error``, and nothing of it is kept for later. From the third cycle
+``load_error``, and nothing of it is kept for later. From the fourth cycle
 ``load_busy`` is low, unless the SDRAM domain is still in reset, and a
 request is taken as at any other time. The breaker logic leaves reset with
 the loader and makes no request before its first decision, so it never meets
-these two cycles.
+these three cycles.
 
 Capture
 -------
@@ -838,9 +856,11 @@ guard is 10 LUT4 and 12 flip-flops. The pad registers pack into
        abort, a solver-domain reset and an SDRAM-domain reset in mid-load,
        resets of each domain in mid-capture, an access in the first cycle
        after the subsystem leaves each reset (the second edge after the
-       domain reset falls), load requests in the first three cycles after a
-       solver-domain reset (the first two not taken, the third taken and
-       loaded whole), the last of seven pole sets at 120 nodes, the same
+       domain reset falls), load requests in the first four cycles after a
+       solver-domain reset (the first three not taken, the fourth taken and
+       loaded whole), ``load_busy`` in the cycle after an abort of a
+       complete standby, and ``standby_valid`` in the two cycles after that
+       abort and after ``bank_flipped``, the last of seven pole sets at 120 nodes, the same
        header naming an eighth set refused for its eighth and its first set
        with nothing written and 0xC008 and 0xC009 read, refused and accepted
        library writes, the capture ring content, bulk reads of records

@@ -10,12 +10,12 @@ module loader_writer (
     input      [5:0]  load_slot,
     input      [3:0]  load_poleset,
     input             load_abort,
-    output            load_busy,
+    output reg        load_busy,
     output reg        load_done,
     output reg        load_error,
     output reg        standby_valid,
     output reg [5:0]  standby_slot,
-    input             bank_flip,
+    input             bank_flipped,
 
     // command crossing
     output            cmd_valid,
@@ -50,10 +50,9 @@ module loader_writer (
     reg  [1:0]  load_id;
     reg         start_pending;
     reg  [9:0]  start_args;
+    reg         abort_seen;
+    reg         flip_seen;
 
-    // The command crossing shows busy while either side is in reset, so a new
-    // request waits until a cut has cleared the whole crossing.
-    assign load_busy = busy || peer_reset || crossing_cut || cmd_busy;
     assign cmd_valid = start_pending;
     assign cmd_data  = {load_id, start_args};
 
@@ -74,14 +73,24 @@ module loader_writer (
     wire [1:0]  word_id    = fifo_rd_data[31:30];
     wire        word_in    = !fifo_rd_empty;
     wire        ours       = word_id == load_id;
-    wire        cut        = peer_reset || load_abort || (bank_flip && busy);
+
+    // The breaker logic sits across the device, so its abort and flip are
+    // registered again here and act one cycle later.
+    wire        cut        = peer_reset || abort_seen || (flip_seen && busy);
+    wire        take       = load_req && !load_busy;
     wire        entry_in   = word_in && busy && started && !cut && kind != KIND_CONTROL;
+    wire        control_in = word_in && busy && !cut && kind == KIND_CONTROL && ours;
+    wire        start_word = control_in && code == CTRL_START && !started;
+    wire        end_word   = control_in && !start_word;
     wire [7:0]  columns_expected = nodes + (with_poleset ? 8'd6 : 8'd0);
     wire        counts_ok  = (column == columns_expected) && (row == 8'd0)
                              && (port_count == (with_poleset ? 11'd1344 : 11'd0));
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
+            load_busy     <= 1'b1;
+            abort_seen    <= 1'b0;
+            flip_seen     <= 1'b0;
             busy          <= 1'b0;
             started       <= 1'b0;
             load_id       <= 2'd0;
@@ -113,6 +122,8 @@ module loader_writer (
             coef_we    <= 1'b0;
             pm_we      <= 1'b0;
             crossing_cut <= 1'b0;
+            abort_seen <= load_abort;
+            flip_seen  <= bank_flipped;
 
             if (cmd_valid && !cmd_busy)
                 start_pending <= 1'b0;
@@ -147,8 +158,8 @@ module loader_writer (
             end
 
             // CONTROL WORDS
-            if (word_in && busy && kind == KIND_CONTROL && ours) begin
-                if (code == CTRL_START && !started) begin
+            if (control_in) begin
+                if (start_word) begin
                     started      <= 1'b1;
                     nodes        <= fifo_rd_data[7:0];
                     with_poleset <= fifo_rd_data[12];
@@ -169,7 +180,7 @@ module loader_writer (
             end
 
             // REQUEST
-            if (load_req && !load_busy) begin
+            if (take) begin
                 busy          <= 1'b1;
                 started       <= 1'b0;
                 load_id       <= load_id + 2'd1;
@@ -181,15 +192,24 @@ module loader_writer (
 
             // FLIP, ABORT AND CUT LOAD
             // An abort or a flip in mid-load resets the whole crossing, so no
-            // word of the cut load can reach the next one.
-            if (bank_flip || cut)
+            // word of the cut load can reach the next one. A request taken as
+            // an SDRAM-domain reset arrives is cut at once and fails.
+            if (flip_seen || cut)
                 standby_valid <= 1'b0;
             if (cut) begin
                 busy          <= 1'b0;
                 start_pending <= 1'b0;
-                load_error    <= busy && !load_abort;
+                load_error    <= (busy || take) && !abort_seen;
                 crossing_cut  <= !peer_reset;
             end
+
+            // BUSY
+            // The breaker logic decides on this register, and a request is
+            // taken exactly when it was low. It rises with a request, an abort
+            // on its way and a cut, and it follows the crossing's reset and
+            // the SDRAM domain's one cycle late.
+            load_busy <= ((busy || take) && !cut && !end_word) || cut || load_abort
+                         || crossing_cut || peer_reset || cmd_busy;
         end
     end
 

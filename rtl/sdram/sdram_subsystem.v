@@ -55,7 +55,7 @@ module sdram_subsystem #(
     output        load_error,
     output        standby_valid,
     output [5:0]  standby_slot,
-    input         bank_flip,
+    input         bank_flipped,
     output        library_valid,
 
     // coefficient and port-matrix writes
@@ -142,8 +142,8 @@ module sdram_subsystem #(
     wire        case_running_sdram;
 
     cdc_sync2 library_sync (.clk(clk_solver), .rst(rst_writer), .d(library_valid_sdram), .q(library_valid));
-    // case_running is an OR of two breaker-logic flops, so it is registered
-    // here to keep a glitch out of the synchronizer.
+    // case_running is registered once more here, so the crossing starts at a
+    // register of this block and not at the breaker logic across the device.
     reg case_running_solver;
 
     always @(posedge clk_solver)
@@ -172,7 +172,7 @@ module sdram_subsystem #(
         .clk(clk_solver), .rst(rst_writer), .peer_reset(sdram_reset_solver), .crossing_cut(crossing_cut),
         .load_req(load_req), .load_slot(load_slot), .load_poleset(load_poleset), .load_abort(load_abort),
         .load_busy(load_busy), .load_done(load_done), .load_error(load_error),
-        .standby_valid(standby_valid), .standby_slot(standby_slot), .bank_flip(bank_flip),
+        .standby_valid(standby_valid), .standby_slot(standby_slot), .bank_flipped(bank_flipped),
         .cmd_valid(cmd_valid), .cmd_data(cmd_data), .cmd_busy(cmd_busy),
         .fifo_rd_en(load_rd_en), .fifo_rd_data(load_rd_data), .fifo_rd_empty(load_rd_empty),
         .coef_we(coef_we), .coef_lane(coef_lane), .coef_addr(coef_addr), .coef_data(coef_data),

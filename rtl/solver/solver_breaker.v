@@ -22,6 +22,7 @@ module solver_breaker #(
     input             standby_valid,
     input      [5:0]  standby_slot,
     output            bank_flip,
+    output reg        bank_flipped,     // bank_flip a cycle late, for the loader
 
     output reg [5:0]  arc_mask,
     output reg [83:0] pole_nodes,     // driven from the position registers
@@ -40,7 +41,7 @@ module solver_breaker #(
     output reg [5:0]  arcing_set,
     output reg [15:0] breaker_events,
     output reg [15:0] late_zero_count,
-    output            case_running,
+    output reg        case_running,
     output            initial_wait,     // START taken, initial state not yet active
     output            wait_next,        // the next tick starts a step of that wait
 
@@ -167,6 +168,11 @@ module solver_breaker #(
     reg [15:0] next_pattern;
     reg [35:0] next_poles;
     assign bank_flip = step_tick && flip_next;
+
+    // The loader takes the flip from a register, so the gate above is not
+    // pulled across the device towards it.
+    always @(posedge clk)
+        bank_flipped <= bank_flip;
 
     function useful;
         input [15:0] pattern;
@@ -312,12 +318,18 @@ module solver_breaker #(
 
     // The wanted pattern and the flip tests are registered off the contacts.
     // Contacts and commands change only in APPLY, more than 64 cycles before
-    // FLIP and LOAD read these registers.
+    // FLIP and LOAD read these registers. The loader's standby slot and the
+    // flip's age test are registered as well, so only standby_valid reaches
+    // FLIP straight from the loader. The tags change only in LOAD and the
+    // age and case_started only at ticks, none of them next to FLIP.
     reg  [15:0] wanted_q;
     reg         tag_is_wanted, active_is_wanted, flip_pattern_ok;
+    reg         standby_tagged, flip_ready;
     reg  [4:0]  parted_total;
     always @(posedge clk) begin
         wanted_q         <= wanted;
+        standby_tagged   <= standby_slot == tag_slot;
+        flip_ready       <= !case_started || (flip_pattern_ok && tag_age >= load_steps);
         parted_total     <= parted_count;
         tag_is_wanted    <= tag_pattern == wanted_q;
         active_is_wanted <= active_pattern == wanted_q;
@@ -442,6 +454,7 @@ module solver_breaker #(
             state         <= IDLE;
             case_started  <= 1'b0;
             case_loading  <= 1'b0;
+            case_running  <= 1'b0;
             faulted       <= 1'b0;
             tag_valid     <= 1'b0;
             tag_age       <= 16'd0;
@@ -471,6 +484,7 @@ module solver_breaker #(
             // initial pattern is loaded and flipped in at a tick.
             case_started  <= 1'b0;
             case_loading  <= 1'b1;
+            case_running  <= 1'b1;
             faulted       <= 1'b0;
             tag_valid     <= 1'b0;
             tag_age       <= 16'd0;
@@ -682,8 +696,7 @@ module solver_breaker #(
                         config_fault <= 1'b1;
                         state        <= IDLE;
                     end else begin
-                        if (tag_valid && standby_valid && standby_slot == tag_slot &&
-                            (!case_started || (flip_pattern_ok && tag_age >= load_steps))) begin
+                        if (tag_valid && standby_valid && standby_tagged && flip_ready) begin
                             flip_next    <= 1'b1;
                             next_pattern <= tag_pattern;
                             next_poles   <= tag_poles;
@@ -776,8 +789,9 @@ module solver_breaker #(
 
     // CAPTURE STATUS
     // Taken with each tick, so a record made at the next tick sees the step
-    // whose voltages it carries.
-    assign case_running = case_started || case_loading;
+    // whose voltages it carries. case_running always equals the OR of
+    // case_started and case_loading but has its own register, so the SDRAM
+    // side's copy leaves from a flop and shares no gate with the decision.
     assign initial_wait = case_loading;
     assign wait_next    = case_loading && !flip_next;
     always @(posedge clk) begin

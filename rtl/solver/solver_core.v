@@ -52,6 +52,7 @@ module solver_core #(
     input             standby_valid,
     input      [5:0]  standby_slot,
     output            bank_flip,
+    output            bank_flipped,
 
     output            vbus_valid,
     output     [6:0]  vbus_node,
@@ -209,6 +210,7 @@ module solver_core #(
         .standby_valid (standby_valid),
         .standby_slot  (standby_slot),
         .bank_flip     (bank_flip),
+        .bank_flipped  (bank_flipped),
         .arc_mask      (arc_mask),
         .pole_nodes    (pole_nodes),
         .pole_tails    (pole_tails),

@@ -297,7 +297,10 @@ module mirabilite_top (
     wire        load_done;
     wire        standby_valid;
     wire [5:0]  standby_slot;
-    wire        bank_flip;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire        bank_flip;              // the loader takes bank_flipped
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire        bank_flipped;
 
     wire        vbus_valid;
     wire [6:0]  vbus_node;
@@ -354,6 +357,7 @@ module mirabilite_top (
         .standby_valid (standby_valid),
         .standby_slot  (standby_slot),
         .bank_flip     (bank_flip),
+        .bank_flipped  (bank_flipped),
         .vbus_valid    (vbus_valid),
         .vbus_node     (vbus_node),
         .vbus_v0       (vbus_v0),
@@ -457,7 +461,7 @@ module mirabilite_top (
         .load_error      (load_error),
         .standby_valid   (standby_valid),
         .standby_slot    (standby_slot),
-        .bank_flip       (bank_flip),
+        .bank_flipped    (bank_flipped),
         .library_valid   (library_valid),
         .coef_we         (coef_we),
         .coef_lane       (coef_lane),

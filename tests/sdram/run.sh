@@ -111,7 +111,7 @@ turnaround|sdram_ctrl.v|s/turn_wait <= CAS_LATENCY\[3:0\] + 4'd1;/turn_wait <= C
 lane_row|loader_writer.v|s/if (lane_row == 4'd9) begin/if (lane_row == 4'd10) begin/|tb_sdram_subsystem|coefficient
 stride|loader_reader.v|s/poleset_groups  <= poleset_entries\[11:2\] +/poleset_groups  <= 10'd1 + poleset_entries[11:2] +/|tb_sdram_subsystem|port-matrix writes ([1-9]
 priority|sdram_arbiter.v|s/(select\[1\] \&\& load_valid \&\& !cap_valid)/(select[1] \&\& load_valid)/|tb_sdram_ctrl|priority
-first_cycle|loader_writer.v|s/crossing_cut .. cmd_busy;/crossing_cut;/|tb_sdram_subsystem|first cycle after the solver reset
+first_cycle|loader_writer.v|s/peer_reset .. cmd_busy;/peer_reset;/|tb_sdram_subsystem|second cycle after the solver reset
 layout|loader_reader.v|s/layout_ok <= sets_end <= SLOT_GROUPS;/layout_ok <= 1'b1;/|tb_sdram_subsystem|past the slot end not refused
 wrap_index|capture_writer.v|s/if (ring_next == RING_RECORDS - 19'd1) begin/if (ring_next == RING_RECORDS) begin/|tb_sdram_subsystem|ring wrap
 bulk_tear|sdram_bulk.v|s/6'd32 - {1'b0, address\[4:0\]}/6'd16 - {2'b0, address[3:0]}/|tb_sdram_subsystem|neither the old nor the new

@@ -38,7 +38,7 @@ module tb_sdram_reset;
     reg  [31:0] cap_reg_wdata = 32'd0;
     wire [31:0] cap_reg_rdata;
     wire        cap_reg_ack;
-    reg         load_req = 1'b0, load_abort = 1'b0, bank_flip = 1'b0;
+    reg         load_req = 1'b0, load_abort = 1'b0, bank_flipped = 1'b0;
     reg  [5:0]  load_slot = 6'd0;
     reg  [3:0]  load_poleset = 4'd0;
     wire        load_busy, load_done, load_error, standby_valid, library_valid;
@@ -81,7 +81,7 @@ module tb_sdram_reset;
         .cap_reg_wdata(cap_reg_wdata), .cap_reg_rdata(cap_reg_rdata), .cap_reg_ack(cap_reg_ack),
         .load_req(load_req), .load_slot(load_slot), .load_poleset(load_poleset), .load_abort(load_abort),
         .load_busy(load_busy), .load_done(load_done), .load_error(load_error),
-        .standby_valid(standby_valid), .standby_slot(standby_slot), .bank_flip(bank_flip),
+        .standby_valid(standby_valid), .standby_slot(standby_slot), .bank_flipped(bank_flipped),
         .library_valid(library_valid),
         .coef_we(coef_we), .coef_lane(coef_lane), .coef_addr(coef_addr), .coef_data(coef_data),
         .pm_we(pm_we), .pm_addr(pm_addr), .pm_data(pm_data),

@@ -31,7 +31,7 @@ module tb_sdram_subsystem;
     reg  [31:0] cap_reg_wdata = 32'd0;
     wire [31:0] cap_reg_rdata;
     wire        cap_reg_ack;
-    reg         load_req = 1'b0, load_abort = 1'b0, bank_flip = 1'b0;
+    reg         load_req = 1'b0, load_abort = 1'b0, bank_flipped = 1'b0;
     reg  [5:0]  load_slot = 6'd0;
     reg  [3:0]  load_poleset = 4'd0;
     wire        load_busy, load_done, load_error, standby_valid, library_valid;
@@ -76,7 +76,7 @@ module tb_sdram_subsystem;
         .cap_reg_wdata(cap_reg_wdata), .cap_reg_rdata(cap_reg_rdata), .cap_reg_ack(cap_reg_ack),
         .load_req(load_req), .load_slot(load_slot), .load_poleset(load_poleset), .load_abort(load_abort),
         .load_busy(load_busy), .load_done(load_done), .load_error(load_error),
-        .standby_valid(standby_valid), .standby_slot(standby_slot), .bank_flip(bank_flip),
+        .standby_valid(standby_valid), .standby_slot(standby_slot), .bank_flipped(bank_flipped),
         .library_valid(library_valid),
         .coef_we(coef_we), .coef_lane(coef_lane), .coef_addr(coef_addr), .coef_data(coef_data),
         .pm_we(pm_we), .pm_addr(pm_addr), .pm_data(pm_data),
@@ -654,9 +654,11 @@ module tb_sdram_subsystem;
         wait (bulk_packets >= i + 4);
         $display("bulk reads after the loads: %0d packets", bulk_packets - i);
 
-        // flip clears the tag
-        @(negedge clk_solver) bank_flip = 1'b1;
-        @(negedge clk_solver) bank_flip = 1'b0;
+        // flip clears the tag, taken a cycle after it arrives
+        @(negedge clk_solver) bank_flipped = 1'b1;
+        @(negedge clk_solver) bank_flipped = 1'b0;
+        if (!standby_valid) fail("bank flip cleared the standby tag in its own cycle");
+        @(negedge clk_solver);
         if (standby_valid) fail("bank flip left the standby tag set");
 
         // a request while busy is ignored
@@ -673,10 +675,23 @@ module tb_sdram_subsystem;
         expect_load(6'd5, 8'd126, 4'd1, 1'b1);
         request_load(6'd5, 4'd1);
         repeat (9000) @(posedge clk_solver);
+        // The abort is taken a cycle after it arrives, so an entry of its
+        // own cycle still reaches the standby bank.
         @(negedge clk_solver) load_abort = 1'b1;
         @(negedge clk_solver) load_abort = 1'b0;
+        @(negedge clk_solver);
         if (standby_valid) fail("abort left the standby tag set");
         run_load(6'd3, 8'd120, 4'd2, 1'b1, LOAD_LIMIT_120, "after an abort");
+
+        // An abort of a complete standby finds the loader idle, and
+        // load_busy must still be high in the next cycle, when the cut is
+        // only on its way.
+        @(negedge clk_solver) load_abort = 1'b1;
+        @(negedge clk_solver) load_abort = 1'b0;
+        if (!load_busy) fail("load_busy low in the cycle after an abort of a complete standby");
+        if (!standby_valid) fail("abort cleared the standby tag in its own cycle");
+        @(negedge clk_solver);
+        if (standby_valid) fail("abort left the complete standby tag set");
 
         // POLE SETS PAST THE SLOT END
         // Slot 9 holds seven pole sets at 120 nodes, the most that end before
@@ -694,8 +709,9 @@ module tb_sdram_subsystem;
 
         // SOLVER RESET IN MID-LOAD
         // The command crossing leaves its reset two edges after rst_solver
-        // falls, so a request in the first two cycles is not taken and one in
-        // the third cycle is.
+        // falls and the registered load_busy follows a cycle later, so a
+        // request in the first three cycles is not taken and one in the
+        // fourth cycle is.
         expect_load(6'd5, 8'd126, 4'd1, 1'b1);
         request_load(6'd5, 4'd1);
         repeat (12000) @(posedge clk_solver);
@@ -709,16 +725,18 @@ module tb_sdram_subsystem;
         @(negedge clk_solver);
         if (!load_busy) fail("load_busy low in the second cycle after the solver reset");
         @(negedge clk_solver);
+        if (!load_busy) fail("load_busy low in the third cycle after the solver reset");
+        @(negedge clk_solver);
         load_req = 1'b0;
-        if (load_busy) fail("load_busy high in the third cycle after the solver reset");
+        if (load_busy) fail("load_busy high in the fourth cycle after the solver reset");
         if (standby_valid) fail("solver reset left the standby tag set");
-        load_req = 1'b1; load_slot = 6'd5; load_poleset = 4'd1;     // third cycle
+        load_req = 1'b1; load_slot = 6'd5; load_poleset = 4'd1;     // fourth cycle
         load_start = $realtime;
         @(negedge clk_solver);
         load_req = 1'b0;
-        if (!load_busy) fail("request in the third cycle after the solver reset not taken");
+        if (!load_busy) fail("request in the fourth cycle after the solver reset not taken");
         finish_load(6'd5, 8'd126, LOAD_LIMIT_126, "after a solver reset in mid-load");
-        if (coef_writes != 126 * 132) fail("a request of the first two cycles after the solver reset was taken");
+        if (coef_writes != 126 * 132) fail("a request of the first three cycles after the solver reset was taken");
         solver_reg(1'b1, 16'hB001, {selected[3], selected[2], selected[1], selected[0]});
         solver_reg(1'b1, 16'hB002, {selected[7], selected[6], selected[5], selected[4]});
         solver_reg(1'b1, 16'hB000, 32'd1);

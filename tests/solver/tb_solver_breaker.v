@@ -119,6 +119,13 @@ module tb_solver_breaker;
         end
     end
 
+    // CASE_RUNNING
+    // The output has a register of its own and must equal the OR of a
+    // started and a loading case in every cycle.
+    always @(posedge clk)
+        if (!rst && case_running !== (dut.case_started || dut.case_loading))
+            check(1'b0, "case_running differs from case_started or case_loading");
+
     // POLE CURRENT SCRIPT
     // Sign of each position's current per step, + for positive, - for
     // negative and 0 for exactly zero, which counts as positive.

@@ -81,7 +81,7 @@ or working tree and the run record they come from.
 
 | Item | State | Source |
 |---|---|---|
-| clk_solver at 75 MHz | missed: the last routed figures are run 15 (ef16600), 56.15 and 55.75 MHz on seeds 1 and 2; runs 17 to 20 routed no seed. Placement estimates are 59.08 to 63.18 MHz in run 19 (add91dc) and 54.09 to 55.66 in run 20 (fbd403c). `tools/placed_paths.py` on those placements names paths that cross units through logic: the breaker logic's `flip_next` through the loader writer's `bank_flip`, `load_abort` and the load FIFO's empty flag (about 10 LUTs between units 55 columns apart), the scheduler's tick through the solve column into the assembler, the scheduler's phase through the demodulator into the input FIFO, and the register bus into the assembler's decode. The tick and demodulator paths are registered on main (1b144cf, 8066a02) and the whole solver core reaches 114.76/113.51 MHz out of context on seeds 1 and 2 (109.99/112.75 on 3 and 4) with its copies kept; the breaker-to-loader path and the assembler's bus decode are not fixed; nothing after fbd403c is placed in the image | `runs/pnr-20-kept-bus-copies.md`, `runs/pnr-19-packed-multiplier-rows.md`, `runs/ooc-units.md`, `runs/demod-read-01.md` |
+| clk_solver at 75 MHz | missed: the last routed figures are run 15 (ef16600), 56.15 and 55.75 MHz on seeds 1 and 2; runs 17 to 20 routed no seed. Placement estimates are 59.08 to 63.18 MHz in run 19 (add91dc) and 54.09 to 55.66 in run 20 (fbd403c). `tools/placed_paths.py` on those placements names paths that cross units through logic: the breaker logic's `flip_next` through the loader writer's `bank_flip`, `load_abort` and the load FIFO's empty flag (about 10 LUTs between units 55 columns apart), the scheduler's tick through the solve column into the assembler, the scheduler's phase through the demodulator into the input FIFO, and the register bus into the assembler's decode. The tick and demodulator paths are registered on main (1b144cf, 8066a02) and the whole solver core reaches 114.76/113.51 MHz out of context on seeds 1 and 2 (109.99/112.75 on 3 and 4) with its copies kept; the paths between the breaker logic and the loader now start and end at registers, and a seed 1 placement of that working tree on cba9cba estimates 75.24 MHz with no path between the two units above 12.52 ns (`runs/loader-paths-01.md`, not routed); the assembler's bus decode is not fixed | `runs/loader-paths-01.md`, `runs/pnr-20-kept-bus-copies.md`, `runs/pnr-19-packed-multiplier-rows.md`, `runs/ooc-units.md`, `runs/demod-read-01.md` |
 | Other clocks and crossings | run 15 (ef16600) seeds 1 and 2: clk_sdram 99.79 and 92.33 MHz against 100 (missed), clk_eth_tx 119.60 and 125.49 against 125 (missed on seed 1, met on seed 2), sclk_tx 133.07/126.98, sclk_rx 111.04/116.33 and eth_rxc 160.88/180.90 (met); no hold violation reported on any routed seed of runs 13 to 15. Run 18's placement estimates are 98.31 to 102.13 MHz for clk_sdram and 114.19 to 115.13 for clk_eth_tx. The present `tools/check_crossings.py` maps all 82 crossings of run 15's netlist and finds each within its bound on seeds 1 and 2; it fails there on `link_up` and `case_running`, registered from ca91f2d on and not yet routed; no bitstream, because nextpnr stops on a failed clock | `runs/pnr-17-bus-copies.md`, `runs/pnr-15-shift-copies-and-block-resets.md`, clocks chapter |
 | Routability | run 13 routed four seeds of four; runs 14 and 15 routed two of four; runs 17 to 20 converged on no seed. Run 19 (add91dc) gave the compensation unit one block of multiplier sites, which took it from 22 to 3 overused wire-uses per thousand cells, and lowest overuse 579 to 2,009 wires; run 20 (fbd403c) kept the per-unit bus copies that synthesis had merged, lowest 513 and 940 on two seeds, and a HeAP placement at density 0.7 did worse (2,788). The engines now hold 42% of the overuse and their sequencer is the densest unit (45 per thousand cells), followed by the breaker logic (18). The settings-independent four-seed bar is not shown | `runs/pnr-20-kept-bus-copies.md`, `runs/pnr-19-packed-multiplier-rows.md`, `runs/pnr-17-bus-copies.md` |
 | Size | 61,991 TRELLIS_COMB (74%), 48,139 flip-flops (57%), 152 DP16KD and 145 MULT18X18D after packing at fbd403c (62,059, 45,929 and 145 on the working tree of the solver core's registers, 148 multipliers with the demodulator's registered inputs), against the 50,600-LUT estimate and 88 multipliers; LUT4 per unit from synthesis in `runs/unit-sizes.md` (6ec61b2) | `flow/pack.sh` in run 20, `runs/unit-sizes.md` |

@@ -86,7 +86,7 @@ or working tree and the run record they come from.
 | Routability | run 13 routed four seeds of four; runs 14 and 15 routed two of four; runs 17 to 20 converged on no seed. Run 19 (add91dc) gave the compensation unit one block of multiplier sites, which took it from 22 to 3 overused wire-uses per thousand cells, and lowest overuse 579 to 2,009 wires; run 20 (fbd403c) kept the per-unit bus copies that synthesis had merged, lowest 513 and 940 on two seeds, and a HeAP placement at density 0.7 did worse (2,788). The engines now hold 42% of the overuse and their sequencer is the densest unit (45 per thousand cells), followed by the breaker logic (18). The settings-independent four-seed bar is not shown | `runs/pnr-20-kept-bus-copies.md`, `runs/pnr-19-packed-multiplier-rows.md`, `runs/pnr-17-bus-copies.md` |
 | Size | 61,991 TRELLIS_COMB (74%), 48,139 flip-flops (57%), 152 DP16KD and 145 MULT18X18D after packing at fbd403c (62,059, 45,929 and 145 on the working tree of the solver core's registers, 148 multipliers with the demodulator's registered inputs), against the 50,600-LUT estimate and 88 multipliers; LUT4 per unit from synthesis in `runs/unit-sizes.md` (6ec61b2) | `flow/pack.sh` in run 20, `runs/unit-sizes.md` |
 | Release checks not yet run | a bitstream and a four-seed route that meets timing; the full-length runs of `runs/release-checks-05.md` are at d7bf326, before the decision logic's reset copy, the output sources, the SDRAM row guard, the harness fixes, the solver core's registered column select, static RAM output, multiplier output registers and breaker read-ahead (1b144cf) and the demodulator's registered FIFO read (8066a02). CI covers all of them; `make tb-pins` ran on the demodulator change (latency 32.27/32.79 us at the pins) and `make gate-smoke` on the solver core change, whose steps it does not run, so the registered multipliers are only parsed at gate level; `make tb-full`, `make tb-breakers` and `make coverage` were not rerun | `runs/demod-read-01.md`, `runs/ooc-units.md` |
-| Weaknesses found with the last changes | two planted faults in the solver core's new pipelining are caught by one mismatch each (the scheduler's last-cycle decode and the breaker's zero record); no bench writes `PHASE_STEP` while samples flow, and forcing the demodulator's read enable high still passes `tb_io`; the output stages still take the scheduler's signals straight into their phase trackers (17 to 22 ns in the placement estimate); with a 72-cycle card period a demodulator window can hold 27 samples, outside the 24-to-26 check of `COUNT_0` that the present scenario does not reach | `runs/demod-read-01.md`, `runs/ooc-units.md` |
+| Weaknesses found with the last changes | two planted faults in the solver core's new pipelining are caught by one mismatch each (the scheduler's last-cycle decode and the breaker's zero record); no bench writes `PHASE_STEP` while samples flow, and forcing the demodulator's read enable high still passes `tb_io`; the output stages still take the scheduler's signals straight into their phase trackers (17 to 22 ns in the placement estimate); with a 72-cycle card period a demodulator window can hold 27 samples, outside the 24-to-26 check of `COUNT_0` that the present scenario does not reach; START written while the breaker logic's decision is loading can issue a load request in the cycle of the abort it causes, which the loader cuts without `load_error`, so the breaker logic holds a tag that never completes (present before the loader's registers too), and the top-level harness counts a `load_done` in an abort's cycle as a failure; placement estimates of one base swing by about 5 MHz between placements, so a single seed's estimate is weak evidence | `runs/demod-read-01.md`, `runs/ooc-units.md`, `runs/loader-paths-01.md` |
 | Accuracy of the 50 Hz case | with each run deciding its own zeros the 50 Hz reference case misses the 0.5% bar (54.37% at node 85, step 3,372), because pole 1's zero lies within 0.1% of a step of a tick and the fixed and double runs decide it a step apart; with shared zeros 0.362% | `runs/release-checks-03.md` on the working tree on 6ec61b2 |
 | Element-current latency | an element current meets the 50 us bar only if its engine publishes it by step cycle 1,682, which the case compiler does not check; the reference case publishes by cycle 1,451 | analog I/O chapter, Latency budget |
 | Widths' bar at an open line end with a tail | the tail's real part now ends after one step, and at an open line end that keeps a tail the line's 2L/h turns the difference between the fixed and double runs' real currents at the zero into a voltage difference: 0.567% of nominal at L4.a of the live-end case (0.069% before) and 1.42% in `test_live_end` (0.17% before, listed miss); the reference case clears its line sides and stays at 0.339% | `runs/emt-02-real-tail.md` on the working tree on 0115f8d, network models chapter, Known limits |

@@ -165,9 +165,13 @@ module solver_breaker #(
     reg [5:0]  tag_slot;
     reg [35:0] tag_poles;
     reg        flip_next;
+    reg [31:0] conduct_base;        // CONDUCT_ON before the decision's CHECK
+    reg [47:0] check_cut;           // poles cut by the decision's held-pole check
     reg [15:0] next_pattern;
     reg [35:0] next_poles;
-    assign bank_flip = step_tick && flip_next;
+    // A tick in the cycle that RUN falls flips nothing, since the host stop
+    // drops the flip in that cycle.
+    assign bank_flip = step_tick && flip_next && run;
 
     // The loader takes the flip from a register, so the gate above is not
     // pulled across the device towards it.
@@ -548,10 +552,25 @@ module solver_breaker #(
                 conducting[3*k +: 3] <= initial_closed[k] ? 3'b111 : 3'b000;
             end
         end else if (!run && tag_valid) begin
-            // Host stop: the load is cut and asked for again at the next
-            // decision after the case runs again.
+            // Host stop: the load is cut, and with it a flip decided for the
+            // coming tick. The decision then forms its positions, arcing set,
+            // held-pole check and conduct-on count again from MASK, for the
+            // state that stays active. A held-pole fault already raised for
+            // the dropped flip stays reported, but its poles conduct again.
             load_abort <= 1'b1;
             tag_valid  <= 1'b0;
+            if (flip_next) begin
+                flip_next    <= 1'b0;
+                next_pattern <= active_pattern;
+                next_poles   <= active_poles;
+                mask_go      <= 1'b0;
+                index        <= 6'd0;
+                state        <= MASK;
+                if (state == LOAD || state == IDLE) begin
+                    conduct_on <= conduct_base;
+                    conducting <= conducting | check_cut;
+                end
+            end
         end else begin
             if (step_tick && tag_age != 16'hFFFF)
                 tag_age <= tag_age + 16'd1;
@@ -790,7 +809,9 @@ module solver_breaker #(
                         config_fault <= 1'b1;
                         conducting   <= conducting & ~(held_next & ~covered);
                     end
-                    conduct_on <= conduct_on + {27'd0, parted_total};
+                    check_cut    <= case_started ? held_next & ~covered : 48'd0;
+                    conduct_base <= conduct_on;
+                    conduct_on   <= conduct_on + {27'd0, parted_total};
                     state <= LOAD;
                 end
 
@@ -870,7 +891,7 @@ module solver_breaker #(
             late_zero_count <= 16'd0;
         end else if (step_tick) begin
             breaker_state   <= {arcing_mask, closed_mask};
-            active_slot     <= flip_next ? tag_slot : active_number;
+            active_slot     <= (flip_next && run) ? tag_slot : active_number;
             arcing_set      <= arc_mask;
             breaker_events  <= event_count;
             late_zero_count <= conduct_on[15:0];

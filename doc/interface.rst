@@ -460,8 +460,9 @@ Contention
      - solver chapter, "Breaker model", "Case start"
    * - A host stop while a decision is under way (step cycles 1,600 to
        about 1,775)
-     - The decision runs to its end but asks for no load. The first decision
-       after ``RUN`` is set asks for it.
+     - The decision runs to its end. It asks for its load only if ``RUN`` is
+       set again before that end, and otherwise the first decision after
+       ``RUN`` is set asks for it.
      - solver chapter, "Breaker model", "Flips and loads"
    * - A ``START`` while a decision is under way
      - The decision is dropped and writes back nothing that it read before

@@ -801,8 +801,9 @@ Flips and loads
   operating instant. The new load is then requested at the next decision, one
   step later. Otherwise the standby is kept and flips in at its instant.
 * A host stop (``RUN`` clear) drops a tagged standby with ``load_abort``. A
-  decision under way runs to its end but asks for no load, and loads are
-  asked for again at the first decision after ``RUN`` is set.
+  decision under way runs to its end. It asks for its load only if ``RUN`` is
+  set again before that end, and otherwise the first decision after ``RUN``
+  is set asks for it.
 * A case start (``START``) puts every breaker in its initial state, loads the
   initial pattern and flips it in at the first decision that finds it
   complete. A decision under way when ``START`` reaches the breaker logic is

@@ -75,6 +75,7 @@ sizes:
 
 ooc:
 	flow/ooc_lane.sh
+	flow/ooc_lane.sh 1 solver_breaker
 	flow/ooc_engine.sh
 	flow/ooc_link.sh
 	flow/ooc_io.sh io_demod 1 2 3

@@ -464,6 +464,12 @@ Contention
        set again before that end, and otherwise the first decision after
        ``RUN`` is set asks for it.
      - solver chapter, "Breaker model", "Flips and loads"
+   * - A host stop from a decision that flips to its tick
+     - The flip is dropped with the standby, and the decision's arcing set
+       and conduct-on count are formed again for the active state. The first
+       tick after ``RUN`` flips nothing, the first decision after it asks for
+       the load, and the state flips in once that load is complete.
+     - solver chapter, "Breaker model", "Flips and loads"
    * - A ``START`` while a decision is under way
      - The decision is dropped and writes back nothing that it read before
        ``START``. No fault is raised, and the next decision to start asks for

@@ -1,5 +1,5 @@
 #!/bin/sh
-# Usage: flow/ooc_lane.sh [SEED] [MODULE]    (MODULE solver_lane, solver_array, solver_assembler or solver_comp)
+# Usage: flow/ooc_lane.sh [SEED] [MODULE]    (MODULE solver_lane, solver_array, solver_assembler, solver_comp or solver_breaker)
 set -e
 cd "$(dirname "$0")/.."
 seed=${1:-1}
@@ -19,6 +19,8 @@ case $module in
                       params="chparam -set NODES 126 solver_assembler" ;;
     solver_comp)      files="rtl/solver/solver_comp.v rtl/solver/solver_round.v rtl/solver/solver_sine.v"
                       params="chparam -set NODES 126 solver_comp" ;;
+    solver_breaker)   files="rtl/solver/solver_breaker.v"
+                      params="" ;;
     *)                echo "ooc_lane: unknown module $module"; exit 1 ;;
 esac
 

@@ -238,6 +238,8 @@ What the models leave out
 * Resets and stops are single atomic events with at most one per run. The
   cycle-level entry and release of the crossing reset is left to the
   testbench.
+* A flip is decided and taken in the one step-tick rule, so a stop between a
+  decision that flips and its tick is left to the solver testbench.
 * The register bus has one register and one bulk address, a fixed host
   program, two packets in flight each way and a packet lifetime of two
   numbers. Reads, the solver and SDRAM register crossings, host restarts and

@@ -800,10 +800,17 @@ Flips and loads
   when every pending command is more than ``LOAD_STEPS`` steps from its
   operating instant. The new load is then requested at the next decision, one
   step later. Otherwise the standby is kept and flips in at its instant.
-* A host stop (``RUN`` clear) drops a tagged standby with ``load_abort``. A
-  decision under way runs to its end. It asks for its load only if ``RUN`` is
-  set again before that end, and otherwise the first decision after ``RUN``
-  is set asks for it.
+* A host stop (``RUN`` clear) drops a tagged standby with ``load_abort``,
+  and with it a flip decided for the coming tick, up to the tick's own
+  cycle. The positions, arcing set, held-pole check and conduct-on count of
+  that decision are formed again for the state that stays active, about 9
+  cycles after the stop, so the first tick after ``RUN`` flips nothing and
+  the steps until the next flip are served as when a load is late. A
+  held-pole fault already raised for the dropped flip stays in
+  ``FAULT_LATCH``, and its poles conduct again.
+* A decision under way at a host stop runs to its end. It asks for its load
+  only if ``RUN`` is set again before that end, and otherwise the first
+  decision after ``RUN`` is set asks for it.
 * A case start (``START``) puts every breaker in its initial state, loads the
   initial pattern and flips it in at the first decision that finds it
   complete. A decision under way when ``START`` reaches the breaker logic is

@@ -1,0 +1,23 @@
+# Breaker logic with the host stop dropping a decided flip, placed alone
+
+Commit 4b32201 drops a flip decided for the coming tick when `RUN` falls,
+forms the decision's positions, arcing mask, held-pole check and conduct-on
+count again for the active state, and gates `bank_flip` with `RUN`.
+`flow/ooc_lane.sh SEED solver_breaker` (now part of `make ooc`, seed 1),
+`--out-of-context --freq 100`, seeds 1 and 2 side by side:
+
+    solver_breaker clk: 116.7 MHz (constraint 100.0 MHz)     seed 1
+    solver_breaker clk: 118.7 MHz (constraint 100.0 MHz)     seed 2
+    solver_breaker TRELLIS_COMB: 3782
+    solver_breaker TRELLIS_FF: 2134
+
+The same unit at de9ee30 gave 124.53 and 121.51 MHz with 3,675 and 2,054
+(`runs/breaker-map-01.md`, a different script with the same commands). The
+80 new flip-flops are the conduct-on count before `CHECK` (32) and the poles
+that `CHECK` cut (48).
+
+Worst paths: seed 1 runs from a breaker's `contact` through `closed_mask`
+into `wanted` (8.57 ns, 6.45 ns of it routing), a path present before; seed
+2 from `end_request` into the enable of `flip_next` (8.43 ns, 6.51 ns
+routing), whose logic now also takes the stop's branch. Both are inside the
+10 ns that leave a third of margin at 75 MHz.

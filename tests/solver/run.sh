@@ -90,9 +90,15 @@ bench start_at_flip -P tb_solver_restart.SCENARIO=3 rtl/solver/solver_breaker.v 
 bench start_in_case -P tb_solver_restart.SCENARIO=1 -P tb_solver_restart.LAST=1720 \
     rtl/solver/solver_breaker.v tests/solver/tb_solver_restart.v
 bench stop_in_wait -P tb_solver_restart.SCENARIO=2 rtl/solver/solver_breaker.v tests/solver/tb_solver_restart.v
+# A host stop in every cycle from a decided flip to its tick: in the wait, at
+# breaker 0's parting, and with breaker 1 parting in the same decision
+bench stop_at_flip_wait -P tb_solver_stop_flip.SCENARIO=0 rtl/solver/solver_breaker.v tests/solver/tb_solver_stop_flip.v
+bench stop_at_flip_case -P tb_solver_stop_flip.SCENARIO=1 rtl/solver/solver_breaker.v tests/solver/tb_solver_stop_flip.v
+bench stop_at_flip_pair -P tb_solver_stop_flip.SCENARIO=2 rtl/solver/solver_breaker.v tests/solver/tb_solver_stop_flip.v
 # The same at the core's register bus, and PHASE_STEP written while running
 bench core_start -P tb_solver_core_writes.SCENARIO=0 $rtl tests/solver/tb_solver_core_writes.v
 bench core_stop -P tb_solver_core_writes.SCENARIO=1 $rtl tests/solver/tb_solver_core_writes.v
+bench core_stop_at_flip -P tb_solver_core_writes.SCENARIO=3 $rtl tests/solver/tb_solver_core_writes.v
 bench core_phase -P tb_solver_core_writes.SCENARIO=2 $rtl tests/solver/tb_solver_core_writes.v
 
 if [ "$1" = "--full" ]; then

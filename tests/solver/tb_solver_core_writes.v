@@ -5,6 +5,7 @@ module tb_solver_core_writes;
     // 0: START in the wait for the initial state and in a running case
     // 1: RUN cleared in the wait, with the initial load in progress
     // 2: PHASE_STEP written while RUN is set
+    // 3: RUN cleared between a decision that flips and its tick
     parameter SCENARIO = 0;
 
     reg clk = 1'b0;
@@ -191,6 +192,49 @@ module tb_solver_core_writes;
             end
         end
 
+    // STOP MONITOR
+    // From a stop between a decision that flips and its tick until the
+    // flip after RUN: no flip while RUN is clear, none before the first
+    // decision that finds the target's load complete, and every step
+    // before the flip served by the active state with every pole closed.
+    reg        stop_watch = 1'b0, stop_seen = 1'b0, resumed = 1'b0, flip_due = 1'b0, flip_taken = 1'b0;
+    reg        tick_last = 1'b0, flip_last = 1'b0, stop_at_tick = 1'b0;
+    integer    stop_flips = 0, early_flips = 0, missed_flips = 0, mask_misses = 0, status_misses = 0;
+    integer    stop_slot_misses = 0;
+    reg [5:0]  prior_slot = 6'd0, target_slot = 6'd0, flip_set = 6'd0;
+    reg [15:0] late_expected = 16'd0;
+    always @(posedge clk)
+        if (stop_watch) begin
+            tick_last <= step_tick;
+            flip_last <= bank_flip;
+            if (!dut.run) begin
+                stop_seen    <= 1'b1;
+                stop_at_tick <= !stop_seen && step_tick;
+                if (bank_flip)
+                    stop_flips = stop_flips + 1;
+                if (stop_at_tick && active_slot !== prior_slot)
+                    stop_slot_misses = stop_slot_misses + 1;
+            end else if (stop_seen && !flip_taken) begin
+                resumed <= 1'b1;
+                if (step_cycle == 11'd1600 && first_seen && standby_valid && standby_slot === target_slot)
+                    flip_due <= 1'b1;
+                if (!flip_due && dut.arc_mask !== 6'd0)
+                    mask_misses = mask_misses + 1;
+                if (bank_flip) begin
+                    flip_taken <= 1'b1;
+                    if (!flip_due)
+                        early_flips = early_flips + 1;
+                end else if (step_tick && flip_due) begin
+                    missed_flips = missed_flips + 1;
+                end
+            end
+            if (resumed && tick_last && (!flip_taken || flip_last))
+                if (late_zero_count !== late_expected ||
+                    (flip_last ? arcing_set !== flip_set || active_slot !== target_slot
+                               : arcing_set !== 6'd0 || active_slot !== prior_slot))
+                    status_misses = status_misses + 1;
+        end
+
     // REQUESTS AT A STEP CYCLE
     // write_at puts the request on the core's bus in step cycle c and
     // returns as cycle c + 3 begins. START reaches the breaker logic and a
@@ -276,6 +320,121 @@ module tb_solver_core_writes;
             end else begin
                 $display("%0s, core cycle %0d: initial state flipped in, FAULT_LATCH %h, CASE %h", what, c,
                          latch_value, case_value);
+            end
+        end
+    endtask
+
+    // ONE STOP
+    // RUN cleared by a request in core cycle c of the step whose decision
+    // flips, and set again by a request pause cycles later. A pause of 12
+    // is the shortest that two writes of the solver sequencer allow.
+    reg [31:0] conduct_before;
+    integer    cycle_count = 0, request_cycle = 0;
+    reg        pause_wrong = 1'b0, point_failed = 1'b0;
+    reg [8*40-1:0] point_name;
+    integer    point_cycle = 0, point_pause = 0, aborts_before = 0, stop_aborts = 0;
+    always @(posedge clk)
+        cycle_count <= cycle_count + 1;
+
+    task expect_that;
+        input            condition;
+        input [8*56-1:0] what;
+        begin
+            if (!condition) begin
+                point_failed = 1'b1;
+                $display("FAIL %0s, core cycle %0d, pause %0d: %0s", point_name, point_cycle, point_pause, what);
+            end
+        end
+    endtask
+
+    task stop_point;
+        input [8*40-1:0] what;
+        input integer    c;
+        input integer    pause;
+        input [5:0]      target;
+        input [15:0]     pattern;
+        input [5:0]      arcing;
+        input integer    parted;
+        integer s;
+        begin
+            point_name  = what;
+            point_cycle = c;
+            point_pause = pause;
+            register_read(16'h1005);
+            conduct_before = read_value;
+            register_read(16'h100C);
+            prior_slot    = read_value[5:0];
+            target_slot   = target;
+            flip_set      = arcing;
+            late_expected = conduct_before + parted;
+            stop_flips = 0; early_flips = 0; missed_flips = 0; mask_misses = 0; status_misses = 0;
+            stop_slot_misses = 0;
+            stop_seen  <= 1'b0;
+            resumed    <= 1'b0;
+            flip_due   <= 1'b0;
+            flip_taken <= 1'b0;
+            stop_watch <= 1'b1;
+            mark;
+            pause_wrong  = 1'b0;
+            point_failed = 1'b0;
+            aborts_before = aborts;
+            write_at(c, 16'h0002, 32'd0);
+            request_cycle = cycle_count - 2;
+            hold_loads <= 1'b1;
+            if (pause > 100) begin
+                repeat (40) @(posedge clk);
+                register_read(16'h1004);
+                pause_wrong = read_value[5:0] !== 6'd0;
+                register_read(16'h1005);
+                pause_wrong = pause_wrong || read_value !== conduct_before + parted;
+                register_read(16'h1006);
+                pause_wrong = pause_wrong || read_value[2] !== 1'b0;
+            end
+            while (cycle_count != request_cycle + pause - 1)
+                @(posedge clk);
+            stop_aborts = aborts - aborts_before;
+            reg_req <= 1'b1; reg_write <= 1'b1; reg_addr <= 16'h0002; reg_wdata <= 32'd1;
+            counting <= 1'b1;
+            run_tick = ticks;
+            @(posedge clk);
+            reg_req <= 1'b0;
+            for (s = 0; s < 5 && !flip_taken; s = s + 1)
+                next_step;
+            at_cycle(100);
+            stop_watch <= 1'b0;
+            register_read(16'h0011);
+            latch_value = read_value;
+            register_read(16'h1006);
+            case_value = read_value;
+            expect_that(stop_flips == 0, "no flip while RUN is clear");
+            expect_that(stop_aborts == 1 && aborts == aborts_before + 1, "one load_abort, while RUN is clear");
+            expect_that(early_flips == 0, "no flip at the first tick after RUN or before the load");
+            expect_that(stop_slot_misses == 0, "active slot taken at a tick in RUN's falling cycle");
+            expect_that(missed_flips == 0 && flip_taken, "flip once the load is complete");
+            expect_that(latch_value[7] === 1'b0, "FAULT_LATCH bit 7 clear");
+            expect_that(held_requests == held_before, "no load request before the first decision");
+            expect_that(collisions == collisions_before, "no load request in the cycle of an abort");
+            expect_that(first_seen && first_tick == run_tick + 1 && first_cycle >= 1600,
+                        "load asked for by the first decision after RUN");
+            expect_that(first_slot === target, "first load asked for the target");
+            expect_that(mask_misses == 0, "arc mask of the active state from RUN");
+            expect_that(status_misses == 0, "capture status of each step to the flip");
+            expect_that(!pause_wrong, "ARCING, CONDUCT_ON and CASE in the pause");
+            expect_that(case_value[0] === 1'b1 && case_value[1] === 1'b0 && case_value[3] === 1'b0,
+                        "CASE after the flip");
+            register_read(16'h1005);
+            expect_that(read_value === conduct_before + parted, "CONDUCT_ON after the flip");
+            register_read(16'h100C);
+            expect_that(read_value[5:0] === target, "ACTIVE_SLOT after the flip");
+            register_read(16'h100A);
+            expect_that(read_value[15:0] === pattern, "active pattern after the flip");
+            points = points + 1;
+            if (point_failed) begin
+                failed_points = failed_points + 1;
+                register_write(16'h0012, 32'd1);
+            end else begin
+                $display("%0s, core cycle %0d, pause %0d: target flipped in once its load was complete",
+                         what, c, pause);
             end
         end
     endtask
@@ -424,6 +583,36 @@ module tb_solver_core_writes;
                 counting <= 1'b1;
                 run_tick = ticks;
                 judge("RUN cleared in the wait", n == 0 ? 1600 : n == 1 ? 1640 : 1673);
+            end
+        end else if (SCENARIO == 3) begin
+            // RUN CLEARED AT A FLIP
+            // In the wait with the initial load complete, and in a case
+            // whose event trips breaker 0 for step 1, so its open state is
+            // loaded and flipped in at its parting in step 1. The flip is
+            // decided at core cycle 1,668 in the wait and 1,701 in the case,
+            // a request at 1,700 clears RUN in the cycle after, and one at
+            // 1,873 clears it in the tick's own cycle.
+            register_write(16'h1400, 32'd1);
+            register_write(16'h1401, 32'h8000_0000);
+            register_write(16'h0002, 32'd1);
+            for (n = 0; n < 5; n = n + 1) begin
+                at_cycle(100);
+                register_write(16'h1007, 32'd1);
+                next_step;
+                if (n < 2) begin
+                    at_cycle(100);
+                    check(standby_valid, "initial load not complete");
+                    stop_point("RUN cleared at the initial flip", n == 0 ? 1836 : 1873, n == 0 ? 700 : 12,
+                               6'd13, 16'd3, 6'h00, 0);
+                end else begin
+                    for (k = 0; k < 4 && step_number != 32'd1; k = k + 1)
+                        next_step;
+                    at_cycle(100);
+                    check(step_number === 32'd1 && standby_valid && load_slot === 6'd12,
+                          "open state of breaker 0 not loaded in step 1");
+                    stop_point("RUN cleared at breaker 0's parting", n == 2 ? 1700 : n == 3 ? 1833 : 1873,
+                               n == 2 ? 12 : n == 3 ? 700 : 40, 6'd12, 16'd2, 6'h07, 1);
+                end
             end
         end else begin
             // PHASE_STEP WHILE RUNNING

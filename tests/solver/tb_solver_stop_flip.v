@@ -1,0 +1,626 @@
+// Self-checking testbench of host stops between a breaker decision that flips and its tick.
+`timescale 1ns / 1ps
+module tb_solver_stop_flip;
+
+    // 0: the wait for the initial state, whose load is complete at the decision
+    // 1: a running case, breaker 0's open state flipped in at its parting
+    // 2: as 1, with breaker 1 parting in the same decision
+    parameter SCENARIO = 0;
+
+    // The decision starts at step cycle 250 of a 400-cycle step and ends
+    // about 110 cycles later, which keeps each sweep short.
+    localparam DECIDE = 250;
+    localparam STEP   = 400;
+    localparam QUIET  = 20;               // no decision, no pole signs
+    localparam SIGNS  = DECIDE - 120;
+    localparam TICK   = STEP - DECIDE;
+
+    // RUN clear for 12 cycles is the shortest stop through the core: two
+    // writes of the solver sequencer are 12 cycles apart, and the fabric
+    // delays both alike. 700 cycles is more than a step.
+    localparam PAUSES = 3;
+    function integer pause_of;
+        input integer n;
+        pause_of = (n == 0) ? 12 : (n == 1) ? 40 : 700;
+    endfunction
+
+    // The state of the dropped flip, the state asked for after the stop,
+    // its arcing set at the flip, and the breakers that part without a
+    // flip.
+    localparam DROPPED_SLOT   = (SCENARIO == 0) ? 13 : 12;
+    localparam TARGET_SLOT    = (SCENARIO == 0) ? 13 : (SCENARIO == 1) ? 12 : 10;
+    localparam TARGET_PATTERN = (SCENARIO == 0) ? 3 : (SCENARIO == 1) ? 2 : 0;
+    localparam FLIP_SET       = (SCENARIO == 0) ? 6'h00 : (SCENARIO == 1) ? 6'h07 : 6'h3F;
+    localparam PARTED         = SCENARIO;
+    localparam INITIAL_SLOT   = 13;
+
+    reg clk = 1'b0;
+    always #6.667 clk = ~clk;
+    reg rst = 1'b1;
+
+    reg         run = 1'b0;
+    reg         step_tick = 1'b0;
+    reg  [10:0] step_cycle = 11'd0;
+    reg  [31:0] step_number = 32'd0;
+    reg  [31:0] din_level = 32'd0;
+    wire        load_req, load_abort, bank_flip, bank_flipped;
+    wire [5:0]  load_slot;
+    wire [3:0]  load_poleset;
+    reg         load_busy = 1'b0, load_done = 1'b0, standby_valid = 1'b0;
+    reg  [5:0]  standby_slot = 6'd0;
+    wire [5:0]  arc_mask;
+    wire [83:0] pole_nodes;
+    wire [11:0] pole_tails;
+    wire [5:0]  port_shift;
+    reg         pole_valid = 1'b0;
+    reg  [5:0]  pole_negative = 6'd0;
+    wire [31:0] pole_zero;
+    wire [5:0]  tail_start;
+    wire        tail_clear;
+    wire [31:0] breaker_state;
+    wire [5:0]  active_slot, arcing_set;
+    wire [15:0] breaker_events, late_zero_count;
+    wire        case_running, initial_wait, wait_next;
+    wire        config_fault;
+    reg         reg_req = 1'b0, reg_write = 1'b0;
+    reg  [15:0] reg_addr = 16'd0;
+    reg  [31:0] reg_wdata = 32'd0;
+    wire        reg_ack;
+    wire [31:0] reg_rdata;
+
+    solver_breaker #(.DECIDE(DECIDE)) dut (
+        .clk(clk), .rst(rst), .run(run), .step_tick(step_tick), .step_cycle(step_cycle),
+        .step_number(step_number), .din_level(din_level),
+        .load_req(load_req), .load_slot(load_slot), .load_poleset(load_poleset),
+        .load_abort(load_abort), .load_busy(load_busy), .load_done(load_done),
+        .standby_valid(standby_valid), .standby_slot(standby_slot), .bank_flip(bank_flip),
+        .bank_flipped(bank_flipped),
+        .arc_mask(arc_mask), .pole_nodes(pole_nodes), .port_shift(port_shift),
+        .pole_valid(pole_valid), .pole_negative(pole_negative), .pole_zero(pole_zero),
+        .pole_tails(pole_tails), .tail_start(tail_start), .tail_clear(tail_clear),
+        .tail_running(6'd0), .tail_ended(6'd0),
+        .breaker_state(breaker_state), .active_slot(active_slot), .arcing_set(arcing_set),
+        .breaker_events(breaker_events), .late_zero_count(late_zero_count),
+        .case_running(case_running), .initial_wait(initial_wait), .wait_next(wait_next),
+        .config_fault(config_fault),
+        .reg_req(reg_req), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
+        .reg_ack(reg_ack), .reg_rdata(reg_rdata)
+    );
+
+    integer errors = 0;
+    task check;
+        input condition;
+        input [8*72-1:0] what;
+        begin
+            if (!condition) begin
+                errors = errors + 1;
+                $display("FAIL %0s", what);
+            end
+        end
+    endtask
+
+    reg [31:0] read_value;
+    task register_write;
+        input [15:0] address;
+        input [31:0] value;
+        begin
+            @(posedge clk);
+            reg_req <= 1'b1; reg_write <= 1'b1; reg_addr <= address; reg_wdata <= value;
+            @(posedge clk);
+            reg_req <= 1'b0;
+            while (!reg_ack) @(posedge clk);
+        end
+    endtask
+    task register_read;
+        input [15:0] address;
+        begin
+            @(posedge clk);
+            reg_req <= 1'b1; reg_write <= 1'b0; reg_addr <= address;
+            @(posedge clk);
+            reg_req <= 1'b0;
+            while (!reg_ack) @(posedge clk);
+            read_value = reg_rdata;
+        end
+    endtask
+
+    // SCHEDULER STAND-IN
+    // No tick with RUN clear, the first tick in the cycle after RUN is set,
+    // and step 0 in every step of the wait and at the flip tick.
+    reg  running = 1'b0, step_wait = 1'b0;
+    wire start_step = run && (!running || step_cycle == STEP - 1);
+    always @(posedge clk) begin
+        if (rst || !run) begin
+            running     <= 1'b0;
+            step_tick   <= 1'b0;
+            step_cycle  <= 11'd0;
+            step_number <= 32'd0;
+            step_wait   <= 1'b0;
+        end else begin
+            step_tick <= start_step;
+            if (start_step) begin
+                running     <= 1'b1;
+                step_cycle  <= 11'd0;
+                step_wait   <= wait_next;
+                step_number <= (running && !step_wait && !wait_next) ? step_number + 32'd1 : 32'd0;
+            end else begin
+                step_cycle <= step_cycle + 11'd1;
+            end
+        end
+    end
+
+    // POLE SIGNS
+    // Every position changes sign in every step.
+    always @(posedge clk) begin
+        pole_valid <= run && step_cycle == SIGNS;
+        if (run && step_cycle == SIGNS)
+            pole_negative <= ~pole_negative;
+    end
+
+    // LOADER STAND-IN
+    // The matrix loader's request rules: a request is taken only while
+    // load_busy is low, load_busy is also high in the cycle after an abort,
+    // and an abort or a flip acts a cycle after it arrives. A load is
+    // complete next_delay cycles after its request.
+    integer load_timer = 0, loads = 0, aborts = 0, flips = 0, next_delay = 200;
+    integer ignored = 0, flips_incomplete = 0;
+    reg       abort_seen = 1'b0, flip_seen = 1'b0;
+    reg [5:0] flipped_slot = 6'd0;
+    always @(posedge clk) begin
+        load_done  <= 1'b0;
+        abort_seen <= load_abort;
+        flip_seen  <= bank_flipped;
+        if (abort_seen) begin
+            standby_valid <= 1'b0;
+            load_timer = 0;
+            aborts = aborts + 1;
+        end
+        if (flip_seen)
+            standby_valid <= 1'b0;
+        if (load_req && load_busy)
+            ignored = ignored + 1;
+        if (load_req && !load_busy) begin
+            standby_valid <= 1'b0;
+            standby_slot  <= load_slot;
+            load_timer = next_delay;
+            loads = loads + 1;
+        end else if (load_timer > 0) begin
+            load_timer = load_timer - 1;
+            if (load_timer == 0) begin
+                load_done     <= 1'b1;
+                standby_valid <= 1'b1;
+            end
+        end
+        load_busy <= load_abort || load_timer > 0;
+        if (bank_flip) begin
+            if (!standby_valid)
+                flips_incomplete = flips_incomplete + 1;
+            flips = flips + 1;
+            flipped_slot = standby_slot;
+        end
+    end
+
+    // CHECKS OF ONE POINT
+    localparam C_FLIP_STOPPED = 0, C_FLIP_EARLY = 1, C_FLIP_MISSING = 2, C_ABORT = 3,
+               C_HELD_REQUEST = 4, C_COLLISION = 5, C_FIRST_DECISION = 6, C_FIRST_SLOT = 7,
+               C_ARC_MASK = 8, C_ARCING_SET = 9, C_FLIP_SET = 10, C_SLOT_STOP = 11, C_SLOT_BEFORE = 12,
+               C_SLOT_AFTER = 13, C_CONDUCT = 14, C_FAULT = 15, C_PAUSE = 16, CHECKS = 17;
+    reg [CHECKS-1:0] missed = 0;
+    integer misses [0:CHECKS-1];
+
+    function [8*56-1:0] check_name;
+        input integer n;
+        case (n)
+            C_FLIP_STOPPED:   check_name = "no flip while RUN is clear";
+            C_FLIP_EARLY:     check_name = "no flip at the first tick after RUN or before the load";
+            C_FLIP_MISSING:   check_name = "flip at the tick after the load is complete";
+            C_ABORT:          check_name = "one load_abort, in the cycle after the stop";
+            C_HELD_REQUEST:   check_name = "no load request before the first decision after RUN";
+            C_COLLISION:      check_name = "no load request in an abort's cycle";
+            C_FIRST_DECISION: check_name = "load asked for by the first decision after RUN";
+            C_FIRST_SLOT:     check_name = "first load asked for the target's slot";
+            C_ARC_MASK:       check_name = "arc_mask of the active state from RUN";
+            C_ARCING_SET:     check_name = "arcing set of each step before the flip";
+            C_FLIP_SET:       check_name = "arcing set at the flip";
+            C_SLOT_STOP:      check_name = "active slot taken at a tick in RUN's falling cycle";
+            C_SLOT_BEFORE:    check_name = "active slot of each step before the flip";
+            C_SLOT_AFTER:     check_name = "target active after the flip";
+            C_CONDUCT:        check_name = "CONDUCT_ON and late_zero_count";
+            C_FAULT:          check_name = "no configuration fault";
+            C_PAUSE:          check_name = "ARCING, CONDUCT_ON and CASE in the pause";
+            default:          check_name = "unknown";
+        endcase
+    endfunction
+
+    // STOP MONITOR
+    // stopped is set from the first cycle in which RUN is clear, and
+    // resumed from the first cycle in which it is set again. A flip is
+    // due at the tick after the first decision that starts with the
+    // target's load complete. Until that decision the arc mask must be
+    // that of the active state, which holds every pole closed here.
+    reg        stopped = 1'b0, resumed = 1'b0;
+    integer    stop_age = 0, ticks_after = 0, aborts_in_stop = 0, decisions_after = 0;
+    reg        tick_last = 1'b0, flip_last = 1'b0;
+    reg        flip_due = 1'b0, flip_done = 1'b0, first_seen = 1'b0;
+    reg        hold_loads = 1'b0;
+    reg [5:0]  prior_slot = 6'd0;
+    reg [31:0] conduct_base = 32'd0, conduct_expected = 32'd0;
+    reg        stop_tick = 1'b0;                  // the stop fell in a tick's cycle
+    reg [5:0]  stop_tick_set = 6'd0;              // arcing set captured at that tick
+    always @(posedge clk)
+        if (!rst) begin
+            tick_last <= step_tick;
+            flip_last <= bank_flip;
+            if (config_fault && stopped)
+                missed[C_FAULT] <= 1'b1;
+            if (load_req && load_abort)
+                missed[C_COLLISION] <= 1'b1;
+            if (stopped && !resumed) begin
+                stop_age = stop_age + 1;
+                if (bank_flip || bank_flipped)
+                    missed[C_FLIP_STOPPED] <= 1'b1;
+                if (load_abort)
+                    aborts_in_stop = aborts_in_stop + 1;
+                if (stop_age == 1 && step_tick)
+                    stop_tick <= 1'b1;
+                if (stop_age == 2) begin
+                    if (!load_abort)
+                        missed[C_ABORT] <= 1'b1;
+                    if (stop_tick) begin
+                        stop_tick_set <= arcing_set;
+                        if (active_slot !== prior_slot)
+                            missed[C_SLOT_STOP] <= 1'b1;
+                    end
+                end
+            end
+            if (stopped && load_req && hold_loads)
+                missed[C_HELD_REQUEST] <= 1'b1;
+            if (resumed && !flip_done) begin
+                if (load_abort)
+                    missed[C_ABORT] <= 1'b1;
+                if (step_tick)
+                    ticks_after = ticks_after + 1;
+                if (running && step_cycle == DECIDE) begin
+                    decisions_after = decisions_after + 1;
+                    hold_loads <= 1'b0;
+                    if (first_seen && standby_valid && standby_slot === TARGET_SLOT)
+                        flip_due <= 1'b1;
+                end
+                if (!flip_due && arc_mask !== 6'd0)
+                    missed[C_ARC_MASK] <= 1'b1;
+                if (load_req && !first_seen) begin
+                    first_seen <= 1'b1;
+                    if (load_slot !== TARGET_SLOT)
+                        missed[C_FIRST_SLOT] <= 1'b1;
+                    if (ticks_after != 1 || decisions_after != 1)
+                        missed[C_FIRST_DECISION] <= 1'b1;
+                end
+                if (bank_flip) begin
+                    if (!flip_due)
+                        missed[C_FLIP_EARLY] <= 1'b1;
+                    flip_done <= 1'b1;
+                end else if (step_tick && flip_due) begin
+                    missed[C_FLIP_MISSING] <= 1'b1;
+                end
+            end
+
+            // Status taken at the ticks after RUN, up to the flip tick
+            if (resumed && tick_last && (!flip_done || flip_last)) begin
+                if (late_zero_count !== conduct_expected[15:0])
+                    missed[C_CONDUCT] <= 1'b1;
+                if (flip_last) begin
+                    if (arcing_set !== FLIP_SET)
+                        missed[C_FLIP_SET] <= 1'b1;
+                    if (active_slot !== TARGET_SLOT)
+                        missed[C_SLOT_AFTER] <= 1'b1;
+                end else begin
+                    if (arcing_set !== 6'd0)
+                        missed[C_ARCING_SET] <= 1'b1;
+                    if (active_slot !== prior_slot)
+                        missed[C_SLOT_BEFORE] <= 1'b1;
+                end
+            end
+        end
+
+    // next_step returns just after the edge that ends a tick's cycle, once
+    // the monitors have counted that cycle.
+    task next_step;
+        begin
+            @(posedge clk);
+            while (!step_tick) @(posedge clk);
+            #1;
+        end
+    endtask
+    // at_cycle returns at the edge that ends step cycle c, so a signal set
+    // there is seen in the next cycle.
+    task at_cycle;
+        input integer c;
+        begin
+            @(posedge clk);
+            while (step_cycle != c) @(posedge clk);
+        end
+    endtask
+
+    // A START or a trip input is given at once if the step is early enough,
+    // and otherwise at the quiet cycle of the next step.
+    task settle;
+        begin
+            if (step_cycle < QUIET || step_cycle > SIGNS - 20)
+                at_cycle(QUIET);
+        end
+    endtask
+
+    // CASE START
+    // START at a quiet cycle, so that step's decision asks for the initial
+    // load and the next one flips it in.
+    task case_start;
+        integer s;
+        integer flips_before;
+        begin
+            flips_before = flips;
+            din_level <= 32'd0;
+            settle;
+            register_write(16'h1007, 32'd1);
+            for (s = 0; s < 4 && flips == flips_before; s = s + 1)
+                next_step;
+            check(flips != flips_before && flipped_slot == INITIAL_SLOT, "initial state not flipped in");
+        end
+    endtask
+
+    // TRIPS
+    // Leaves the bench at the quiet cycle of the step whose decision parts
+    // breaker 0 and, with the load complete, flips its open state in. In
+    // the wait, START leaves it at the step whose decision flips the
+    // initial state in.
+    task prepare;
+        input integer delay;
+        begin
+            if (SCENARIO == 0) begin
+                next_delay = delay;
+                settle;
+                register_write(16'h1007, 32'd1);
+                next_step;
+                at_cycle(QUIET);
+            end else begin
+                case_start;
+                next_delay = delay;
+                settle;
+                din_level[0] <= 1'b1;
+                next_step;
+                at_cycle(QUIET);
+                if (SCENARIO == 2) begin
+                    din_level[1] <= 1'b1;
+                    next_step;
+                    at_cycle(QUIET);
+                end
+            end
+        end
+    endtask
+
+    // The flip is decided in the cycle before flip_next rises.
+    integer flip_rise = -1;
+    reg     flip_next_last = 1'b0;
+    integer faults = 0;
+    always @(posedge clk) begin
+        flip_next_last <= dut.flip_next;
+        if (dut.flip_next && !flip_next_last && flip_rise < 0)
+            flip_rise = step_cycle;
+        if (!rst && config_fault)
+            faults = faults + 1;
+    end
+
+    // REFERENCE RUNS
+    // Without a stop, first with the load complete at the parting, then
+    // with it late, so the breakers part without a flip. The first gives
+    // the decision cycle in which the flip is decided, the second the
+    // conduct-on count that the stop must leave.
+    integer flip_decided = 0, conduct_reference = 0;
+    task reference;
+        input late;
+        integer flips_before;
+        reg [31:0] before;
+        begin
+            prepare(late ? 1200 : 200);
+            register_read(16'h1005);
+            before = read_value;
+            flips_before = flips;
+            flip_rise = -1;
+            next_step;
+            check(late ? flips == flips_before : flips == flips_before + 1 && flipped_slot == DROPPED_SLOT,
+                  "reference run flips at the parting only with the load complete");
+            next_step;
+            next_step;
+            if (!late) begin
+                flip_decided = flip_rise - DECIDE - 1;
+                check(flip_rise > DECIDE, "no flip decided in the reference run");
+            end
+            at_cycle(QUIET);
+            register_read(16'h1005);
+            if (late)
+                conduct_reference = read_value - before;
+            else
+                check(read_value - before == (SCENARIO == 2 ? 1 : 0), "conduct-on count at a flip at the parting");
+            next_delay = 200;
+        end
+    endtask
+
+    // ONE POINT
+    integer points = 0, failed_points = 0, stop_ticks = 0, stop_tick_flip_sets = 0;
+    reg [31:0] case_value;
+    task point;
+        input integer d;
+        input integer pause;
+        integer s, n;
+        begin
+            prepare(200);
+            register_read(16'h1005);
+            conduct_base = read_value;
+            conduct_expected = read_value + conduct_reference;
+            register_read(16'h100C);
+            prior_slot = read_value[5:0];
+            missed     <= 0;
+            stop_age = 0;
+            ticks_after = 0;
+            aborts_in_stop = 0;
+            decisions_after = 0;
+            flip_due   <= 1'b0;
+            flip_done  <= 1'b0;
+            first_seen <= 1'b0;
+            stop_tick  <= 1'b0;
+
+            // RUN clear from decision cycle d
+            at_cycle(DECIDE + d - 1);
+            run        <= 1'b0;
+            stopped    <= 1'b1;
+            hold_loads <= 1'b1;
+            fork
+                begin
+                    repeat (pause) @(posedge clk);
+                    run     <= 1'b1;
+                    resumed <= 1'b1;
+                end
+                if (pause > 100) begin
+                    repeat (40) @(posedge clk);
+                    register_read(16'h1004);
+                    if (read_value[5:0] !== 6'd0)
+                        missed[C_PAUSE] <= 1'b1;
+                    register_read(16'h1005);
+                    if (read_value !== conduct_expected)
+                        missed[C_PAUSE] <= 1'b1;
+                    register_read(16'h1006);
+                    if (read_value[3:2] !== 2'b00 || read_value[1] !== (SCENARIO == 0))
+                        missed[C_PAUSE] <= 1'b1;
+                end
+            join
+            if (aborts_in_stop != 1)
+                missed[C_ABORT] <= 1'b1;
+
+            // The load asked for by the first decision is complete in the
+            // next step, and its decision flips it in.
+            for (s = 0; s < 5 && !flip_done; s = s + 1)
+                next_step;
+            at_cycle(QUIET);
+            register_read(16'h1005);
+            if (read_value !== conduct_expected)
+                missed[C_CONDUCT] <= 1'b1;
+            register_read(16'h100C);
+            if (read_value[5:0] !== TARGET_SLOT)
+                missed[C_SLOT_AFTER] <= 1'b1;
+            register_read(16'h100A);
+            if (read_value[15:0] !== TARGET_PATTERN)
+                missed[C_SLOT_AFTER] <= 1'b1;
+            register_read(16'h1006);
+            case_value = read_value;
+            if (case_value[0] !== 1'b1 || case_value[1] !== 1'b0 || case_value[3] !== 1'b0)
+                missed[C_SLOT_AFTER] <= 1'b1;
+            if (!flip_done)
+                missed[C_FLIP_MISSING] <= 1'b1;
+            @(posedge clk);
+
+            stopped <= 1'b0;
+            resumed <= 1'b0;
+            if (stop_tick) begin
+                stop_ticks = stop_ticks + 1;
+                if (stop_tick_set !== 6'd0)
+                    stop_tick_flip_sets = stop_tick_flip_sets + 1;
+            end
+            points = points + 1;
+            if (missed != 0) begin
+                failed_points = failed_points + 1;
+                for (n = 0; n < CHECKS; n = n + 1)
+                    if (missed[n]) begin
+                        misses[n] = misses[n] + 1;
+                        if (misses[n] <= 2)
+                            $display("FAIL decision cycle %0d, pause %0d: %0s", d, pause, check_name(n));
+                    end
+            end
+        end
+    endtask
+
+    integer k, d, p;
+    initial begin
+        for (k = 0; k < CHECKS; k = k + 1)
+            misses[k] = 0;
+        repeat (4) @(posedge clk);
+        rst <= 1'b0;
+        repeat (4) @(posedge clk);
+
+        // TABLES
+        // Breakers 0 and 1 closed at start, tripped by inputs 0 and 1, with
+        // LOAD_STEPS 1. Breaker 0 opens a step after its trip, and two
+        // steps after it when breaker 1 is to part in the same decision.
+        // Pattern e is mapped to slot 10 + e, and each slot's pole set
+        // holds the poles of its open breakers.
+        register_write(16'h1300, {4'b1101, 15'd0, 5'd0, 3'd0, 5'd0});
+        register_write(16'h1301, {16'd1, SCENARIO == 2 ? 16'd2 : 16'd1});
+        register_write(16'h1302, {4'b1101, 15'd0, 5'd1, 3'd0, 5'd1});
+        register_write(16'h1303, {16'd1, 16'd1});
+        for (k = 0; k < 4; k = k + 1) begin
+            register_write(16'h1100 + 4*k, {1'b1, 7'd0, 2'd0, k[5:0] + 6'd10, 14'd0, k[1:0]});
+            case (k)
+                0: begin
+                    register_write(16'h1101 + 4*k, {2'd0, 6'd4, 6'd3, 6'd2, 6'd1, 6'd0});
+                    register_write(16'h1102 + 4*k, {26'd0, 6'd5});
+                end
+                1: begin
+                    register_write(16'h1101 + 4*k, {2'd0, 6'd63, 6'd63, 6'd5, 6'd4, 6'd3});
+                    register_write(16'h1102 + 4*k, {26'd0, 6'd63});
+                end
+                2: begin
+                    register_write(16'h1101 + 4*k, {2'd0, 6'd63, 6'd63, 6'd2, 6'd1, 6'd0});
+                    register_write(16'h1102 + 4*k, {26'd0, 6'd63});
+                end
+                default: begin
+                    register_write(16'h1101 + 4*k, {2'd0, 6'd63, 6'd63, 6'd63, 6'd63, 6'd63});
+                    register_write(16'h1102 + 4*k, {26'd0, 6'd63});
+                end
+            endcase
+        end
+        for (k = 0; k < 6; k = k + 1)
+            register_write(16'h1200 + k, {2'b00, 7'd127, k[6:0] + 7'd1});
+        register_write(16'h1008, 32'd1);
+
+        // FIRST CASE
+        register_write(16'h1007, 32'd1);
+        @(posedge clk);
+        run <= 1'b1;
+        for (k = 0; k < 4; k = k + 1)
+            next_step;
+        check(flips == 1 && flipped_slot == INITIAL_SLOT, "first case not started");
+
+        reference(1'b0);
+        reference(1'b1);
+        $display("flip decided in decision cycle %0d, tick in cycle %0d; conduct-on count %0d without a flip",
+                 flip_decided, TICK, conduct_reference);
+        check(flip_decided > 0 && flip_decided < TICK,
+              "flip not decided between the decision's start and its tick");
+        check(conduct_reference == PARTED, "conduct-on count without a flip not one per parted breaker");
+
+        // RUN first reads clear in every decision cycle from the one in
+        // which the flip is decided to the tick's own cycle. Without a flip
+        // in the reference run only the tick's cycle is tried.
+        if (flip_decided <= 0 || flip_decided >= TICK)
+            flip_decided = TICK;
+        for (d = flip_decided; d <= TICK; d = d + 1)
+            for (p = 0; p < PAUSES; p = p + 1)
+                point(d, pause_of(p));
+
+        $display("%0d points, decision cycles %0d to %0d, pauses 12, 40 and 700 cycles, %0d failed",
+                 points, flip_decided, TICK, failed_points);
+        $display("loads %0d aborts %0d flips %0d", loads, aborts, flips);
+        for (k = 0; k < CHECKS; k = k + 1)
+            if (misses[k] != 0)
+                $display("FAIL %0s: %0d points", check_name(k), misses[k]);
+        if (stop_ticks != 0)
+            $display("RUN clear from a tick's own cycle in %0d points, arcing set taken there nonzero in %0d",
+                     stop_ticks, stop_tick_flip_sets);
+        check(faults == 0, "configuration fault");
+        check(flips_incomplete == 0, "flip without a complete standby");
+        check(failed_points == 0, "points failed");
+        if (errors == 0)
+            $display("PASS tb_solver_stop_flip scenario %0d", SCENARIO);
+        else
+            $display("FAIL tb_solver_stop_flip scenario %0d: %0d errors", SCENARIO, errors);
+        $finish;
+    end
+
+endmodule

@@ -877,7 +877,8 @@ module solver_breaker #(
 
     // CAPTURE STATUS
     // Taken with each tick, so a record made at the next tick sees the step
-    // whose voltages it carries. case_running always equals the OR of
+    // whose voltages it carries. A tick in the cycle RUN falls takes none,
+    // as it flips nothing. case_running always equals the OR of
     // case_started and case_loading but has its own register, so the SDRAM
     // side's copy leaves from a flop and shares no gate with the decision.
     assign initial_wait = case_loading;
@@ -889,9 +890,9 @@ module solver_breaker #(
             arcing_set      <= 6'd0;
             breaker_events  <= 16'd0;
             late_zero_count <= 16'd0;
-        end else if (step_tick) begin
+        end else if (step_tick && run) begin
             breaker_state   <= {arcing_mask, closed_mask};
-            active_slot     <= (flip_next && run) ? tag_slot : active_number;
+            active_slot     <= flip_next ? tag_slot : active_number;
             arcing_set      <= arc_mask;
             breaker_events  <= event_count;
             late_zero_count <= conduct_on[15:0];

@@ -804,10 +804,10 @@ Flips and loads
   and with it a flip decided for the coming tick, up to the tick's own
   cycle. The positions, arcing set, held-pole check and conduct-on count of
   that decision are formed again for the state that stays active, about 9
-  cycles after the stop, so the first tick after ``RUN`` flips nothing and
-  the steps until the next flip are served as when a load is late. A
-  held-pole fault already raised for the dropped flip stays in
-  ``FAULT_LATCH``, and its poles conduct again.
+  cycles after the stop. Neither a tick in the cycle ``RUN`` falls nor the
+  first tick after ``RUN`` flips, and the steps until the next flip are
+  served as when a load is late. A held-pole fault already raised for the
+  dropped flip stays in ``FAULT_LATCH``, and its poles conduct again.
 * A decision under way at a host stop runs to its end. It asks for its load
   only if ``RUN`` is set again before that end, and otherwise the first
   decision after ``RUN`` is set asks for it.
@@ -1002,7 +1002,8 @@ Capture status
 The breaker logic and the supervisor give the capture unit a status vector.
 Every field except ``fault_flags`` and ``case_running`` is taken at each tick
 and then describes the step that starts there. The capture record made at the
-following tick therefore holds the step whose voltages it carries.
+following tick therefore holds the step whose voltages it carries. A tick in
+the cycle ``RUN`` falls takes none of them, so they keep the step before.
 
 .. list-table::
    :header-rows: 1

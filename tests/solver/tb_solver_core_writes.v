@@ -200,8 +200,11 @@ module tb_solver_core_writes;
     reg        stop_watch = 1'b0, stop_seen = 1'b0, resumed = 1'b0, flip_due = 1'b0, flip_taken = 1'b0;
     reg        tick_last = 1'b0, flip_last = 1'b0, stop_at_tick = 1'b0;
     integer    stop_flips = 0, early_flips = 0, missed_flips = 0, mask_misses = 0, status_misses = 0;
-    integer    stop_slot_misses = 0;
+    integer    stop_slot_misses = 0, stop_status_misses = 0, stop_ticks = 0;
     reg [5:0]  prior_slot = 6'd0, target_slot = 6'd0, flip_set = 6'd0;
+    reg [31:0] held_state = 32'd0;                // capture status before a tick in RUN's falling cycle
+    reg [5:0]  held_slot = 6'd0, held_set = 6'd0;
+    reg [15:0] held_events = 16'd0, held_late = 16'd0;
     reg [15:0] late_expected = 16'd0;
     always @(posedge clk)
         if (stop_watch) begin
@@ -210,10 +213,30 @@ module tb_solver_core_writes;
             if (!dut.run) begin
                 stop_seen    <= 1'b1;
                 stop_at_tick <= !stop_seen && step_tick;
+                if (!stop_seen && step_tick) begin
+                    held_state  <= breaker_state;
+                    held_slot   <= active_slot;
+                    held_set    <= arcing_set;
+                    held_events <= breaker_events;
+                    held_late   <= late_zero_count;
+                end
                 if (bank_flip)
                     stop_flips = stop_flips + 1;
                 if (stop_at_tick && active_slot !== prior_slot)
                     stop_slot_misses = stop_slot_misses + 1;
+
+                // Every capture output as it was before that tick
+                if (stop_at_tick) begin
+                    stop_ticks = stop_ticks + 1;
+                    if (breaker_state !== held_state || active_slot !== held_slot || arcing_set !== held_set ||
+                        breaker_events !== held_events || late_zero_count !== held_late ||
+                        ^{held_state, held_slot, held_set, held_events, held_late} === 1'bx) begin
+                        stop_status_misses = stop_status_misses + 1;
+                        $display("FAIL status before/after: state %h/%h slot %0d/%0d arcing %h/%h events %0d/%0d late %0d/%0d",
+                                 held_state, breaker_state, held_slot, active_slot, held_set, arcing_set,
+                                 held_events, breaker_events, held_late, late_zero_count);
+                    end
+                end
             end else if (stop_seen && !flip_taken) begin
                 resumed <= 1'b1;
                 if (step_cycle == 11'd1600 && first_seen && standby_valid && standby_slot === target_slot)
@@ -368,7 +391,7 @@ module tb_solver_core_writes;
             flip_set      = arcing;
             late_expected = conduct_before + parted;
             stop_flips = 0; early_flips = 0; missed_flips = 0; mask_misses = 0; status_misses = 0;
-            stop_slot_misses = 0;
+            stop_slot_misses = 0; stop_status_misses = 0; stop_ticks = 0;
             stop_seen  <= 1'b0;
             resumed    <= 1'b0;
             flip_due   <= 1'b0;
@@ -410,6 +433,8 @@ module tb_solver_core_writes;
             expect_that(stop_aborts == 1 && aborts == aborts_before + 1, "one load_abort, while RUN is clear");
             expect_that(early_flips == 0, "no flip at the first tick after RUN or before the load");
             expect_that(stop_slot_misses == 0, "active slot taken at a tick in RUN's falling cycle");
+            expect_that(stop_ticks == (c == 1873), "RUN clear from the tick's own cycle only at 1,873");
+            expect_that(stop_status_misses == 0, "capture status held at a tick in RUN's falling cycle");
             expect_that(missed_flips == 0 && flip_taken, "flip once the load is complete");
             expect_that(latch_value[7] === 1'b0, "FAULT_LATCH bit 7 clear");
             expect_that(held_requests == held_before, "no load request before the first decision");

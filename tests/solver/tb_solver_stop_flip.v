@@ -203,7 +203,8 @@ module tb_solver_stop_flip;
     localparam C_FLIP_STOPPED = 0, C_FLIP_EARLY = 1, C_FLIP_MISSING = 2, C_ABORT = 3,
                C_HELD_REQUEST = 4, C_COLLISION = 5, C_FIRST_DECISION = 6, C_FIRST_SLOT = 7,
                C_ARC_MASK = 8, C_ARCING_SET = 9, C_FLIP_SET = 10, C_SLOT_STOP = 11, C_SLOT_BEFORE = 12,
-               C_SLOT_AFTER = 13, C_CONDUCT = 14, C_FAULT = 15, C_PAUSE = 16, CHECKS = 17;
+               C_SLOT_AFTER = 13, C_CONDUCT = 14, C_FAULT = 15, C_PAUSE = 16, C_STATUS_STOP = 17,
+               CHECKS = 18;
     reg [CHECKS-1:0] missed = 0;
     integer misses [0:CHECKS-1];
 
@@ -227,6 +228,7 @@ module tb_solver_stop_flip;
             C_CONDUCT:        check_name = "CONDUCT_ON and late_zero_count";
             C_FAULT:          check_name = "no configuration fault";
             C_PAUSE:          check_name = "ARCING, CONDUCT_ON and CASE in the pause";
+            C_STATUS_STOP:    check_name = "capture status held at a tick in RUN's falling cycle";
             default:          check_name = "unknown";
         endcase
     endfunction
@@ -245,7 +247,10 @@ module tb_solver_stop_flip;
     reg [5:0]  prior_slot = 6'd0;
     reg [31:0] conduct_base = 32'd0, conduct_expected = 32'd0;
     reg        stop_tick = 1'b0;                  // the stop fell in a tick's cycle
-    reg [5:0]  stop_tick_set = 6'd0;              // arcing set captured at that tick
+    reg [31:0] held_state = 32'd0;                // capture status before that tick
+    reg [5:0]  held_slot = 6'd0, held_set = 6'd0;
+    reg [15:0] held_events = 16'd0, held_late = 16'd0;
+    integer    status_reports = 0;
     always @(posedge clk)
         if (!rst) begin
             tick_last <= step_tick;
@@ -260,15 +265,33 @@ module tb_solver_stop_flip;
                     missed[C_FLIP_STOPPED] <= 1'b1;
                 if (load_abort)
                     aborts_in_stop = aborts_in_stop + 1;
-                if (stop_age == 1 && step_tick)
-                    stop_tick <= 1'b1;
+                if (stop_age == 1 && step_tick) begin
+                    stop_tick   <= 1'b1;
+                    held_state  <= breaker_state;
+                    held_slot   <= active_slot;
+                    held_set    <= arcing_set;
+                    held_events <= breaker_events;
+                    held_late   <= late_zero_count;
+                end
                 if (stop_age == 2) begin
                     if (!load_abort)
                         missed[C_ABORT] <= 1'b1;
                     if (stop_tick) begin
-                        stop_tick_set <= arcing_set;
                         if (active_slot !== prior_slot)
                             missed[C_SLOT_STOP] <= 1'b1;
+
+                        // Every capture output as it was before the tick
+                        if (breaker_state !== held_state || active_slot !== held_slot ||
+                            arcing_set !== held_set || breaker_events !== held_events ||
+                            late_zero_count !== held_late ||
+                            ^{held_state, held_slot, held_set, held_events, held_late} === 1'bx) begin
+                            missed[C_STATUS_STOP] <= 1'b1;
+                            status_reports = status_reports + 1;
+                            if (status_reports <= 2)
+                                $display("FAIL status before/after: state %h/%h slot %0d/%0d arcing %h/%h events %0d/%0d late %0d/%0d",
+                                         held_state, breaker_state, held_slot, active_slot, held_set,
+                                         arcing_set, held_events, breaker_events, held_late, late_zero_count);
+                        end
                     end
                 end
             end
@@ -444,7 +467,7 @@ module tb_solver_stop_flip;
     endtask
 
     // ONE POINT
-    integer points = 0, failed_points = 0, stop_ticks = 0, stop_tick_flip_sets = 0;
+    integer points = 0, failed_points = 0, stop_ticks = 0;
     reg [31:0] case_value;
     task point;
         input integer d;
@@ -518,11 +541,8 @@ module tb_solver_stop_flip;
 
             stopped <= 1'b0;
             resumed <= 1'b0;
-            if (stop_tick) begin
+            if (stop_tick)
                 stop_ticks = stop_ticks + 1;
-                if (stop_tick_set !== 6'd0)
-                    stop_tick_flip_sets = stop_tick_flip_sets + 1;
-            end
             points = points + 1;
             if (missed != 0) begin
                 failed_points = failed_points + 1;
@@ -610,9 +630,8 @@ module tb_solver_stop_flip;
         for (k = 0; k < CHECKS; k = k + 1)
             if (misses[k] != 0)
                 $display("FAIL %0s: %0d points", check_name(k), misses[k]);
-        if (stop_ticks != 0)
-            $display("RUN clear from a tick's own cycle in %0d points, arcing set taken there nonzero in %0d",
-                     stop_ticks, stop_tick_flip_sets);
+        $display("RUN clear from a tick's own cycle in %0d points", stop_ticks);
+        check(stop_ticks == PAUSES, "RUN not clear from a tick's own cycle at every pause");
         check(faults == 0, "configuration fault");
         check(flips_incomplete == 0, "flip without a complete standby");
         check(failed_points == 0, "points failed");

@@ -1654,14 +1654,41 @@ The testbenches in ``tests/solver`` are self-checking and run with
        set, which must ask for it. The stand-in loader follows the request
        rules of the SDRAM chapter. The decision starts at step cycle 300 of
        500-cycle steps (``DECIDE``), and cycles are given as the core's
+   * - ``tb_solver_stop_flip``
+     - a clear ``RUN`` first seen by the breaker logic in every decision
+       cycle from the one that decides a flip to the tick's own cycle, with
+       ``RUN`` set again after 12, 40 and 700 cycles: in the wait with the
+       initial load complete, at breaker 0's parting with its open state
+       loaded, and with breaker 1 parting in the same decision (549 points).
+       The decision starts at step cycle 250 of 400-cycle steps, and a run
+       without a stop gives the cycle in which the flip is decided. Each
+       point must give one ``load_abort`` in the cycle after the stop, no
+       flip while ``RUN`` is clear or at the first tick after it, no load
+       request before the first decision after ``RUN`` or in the cycle of an
+       abort, a first request from that decision for the target's slot, and
+       a flip at the tick after that load is complete. Until the flip the arc
+       mask and the arcing set of every step must be 0, as the active state
+       holds every pole closed, and the active slot must be the one before
+       the stop. At the flip the arcing set must be 0x00, 0x07 and 0x3F in
+       the three cases, with the target's slot, pattern and ``CASE``.
+       ``CONDUCT_ON`` and ``late_zero_count`` must equal those of a run
+       whose load comes too late for a flip. ``ARCING``, ``CONDUCT_ON`` and
+       ``CASE`` are read during the long pause, and no configuration fault
+       may be raised. At a tick in the cycle ``RUN`` falls, every capture
+       output must keep the value taken at the tick before
    * - ``tb_solver_core_writes``
      - the same at the core's register bus, ``START`` at core cycles 1,600,
        1,603, 1,604 and 1,636 and ``RUN`` cleared at 1,600, 1,640 and 1,673,
-       with ``FAULT_LATCH`` and ``CASE`` read after each; ``PHASE_STEP``
-       written in steps 3 and 8 of a run, with ``step_phase`` in every cycle
-       of the later steps against ``n`` times the value read back, the
-       compensation unit's ``theta_(n+1)`` against ``n + 1`` times it, and a
-       write with ``RUN`` clear
+       with ``FAULT_LATCH`` and ``CASE`` read after each; ``RUN`` cleared
+       between a decision that flips and its tick, at core cycles 1,836 and
+       1,873 in the wait with the initial load complete and at 1,700, 1,833
+       and 1,873 at breaker 0's parting, with the checks of
+       ``tb_solver_stop_flip`` at each point (only the requests at 1,873
+       clear ``RUN`` in the tick's own cycle); ``PHASE_STEP`` written in
+       steps 3 and 8 of a run, with ``step_phase`` in every cycle of the
+       later steps against ``n`` times the value read back, the compensation
+       unit's ``theta_(n+1)`` against ``n + 1`` times it, and a write with
+       ``RUN`` clear
    * - ``sine_table.py``
      - the fine table in ``solver_sine.v`` against the contract's formula
    * - ``tb_pps`` (outside CI)

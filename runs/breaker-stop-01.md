@@ -21,3 +21,19 @@ into `wanted` (8.57 ns, 6.45 ns of it routing), a path present before; seed
 2 from `end_request` into the enable of `flip_next` (8.43 ns, 6.51 ns
 routing), whose logic now also takes the stop's branch. Both are inside the
 10 ns that leave a third of margin at 75 MHz.
+
+## With the capture status held at a tick in RUN's falling cycle
+
+Commit b2a37ab adds `RUN` to the capture status's tick enable. The same
+commands, seeds 1 and 2, on e2dbebc (the same breaker logic):
+
+    solver_breaker clk: 124.9 MHz (constraint 100.0 MHz)     seed 1
+    solver_breaker clk: 126.9 MHz (constraint 100.0 MHz)     seed 2
+    solver_breaker TRELLIS_COMB: 3806
+    solver_breaker TRELLIS_FF: 2134
+
+Both worst paths now start at the walk's `index` and end at registers that
+`APPLY` loads (`held_conducting`, 8.01 ns; `setting`, 7.88 ns), mostly
+routing. The spread between these two pairs of seeds, on designs that differ
+by one enable, is about 8 MHz, the same swing as the placement estimates of
+one netlist.

@@ -467,8 +467,10 @@ Contention
    * - A host stop from a decision that flips to its tick
      - The flip is dropped with the standby, and the decision's arcing set
        and conduct-on count are formed again for the active state. The first
-       tick after ``RUN`` flips nothing, the first decision after it asks for
-       the load, and the state flips in once that load is complete.
+       tick after ``RUN`` flips nothing. The load is asked for by that
+       decision if ``RUN`` is set again before it ends, and otherwise by the
+       first decision after ``RUN``, and the state flips in once that load is
+       complete.
      - solver chapter, "Breaker model", "Flips and loads"
    * - A ``START`` while a decision is under way
      - The decision is dropped and writes back nothing that it read before

@@ -24,7 +24,8 @@ module solver_breaker #(
     output            bank_flip,
     output reg        bank_flipped,     // bank_flip a cycle late, for the loader
 
-    output reg [5:0]  arc_mask,
+    output reg [5:0]  arc_mask,       // of the next step, final by COMMIT
+    output reg [5:0]  arc_set,        // of the present step
     output reg [83:0] pole_nodes,     // driven from the position registers
     output reg [11:0] pole_tails,     // position k: tail at p in bit 2k, at q in bit 2k+1
     output     [5:0]  port_shift,
@@ -330,6 +331,9 @@ module solver_breaker #(
     wire [63:0] needed_wide = {16'd0, needed};
     reg [2:0]  mask_slot;
     reg [5:0]  mask_pole;
+    reg        stay_go;
+    reg [5:0]  stay_build;
+    reg [5:0]  arc_stay;            // arcing set of the next step if nothing flips
     wire [5:0] zero_pole = active_pole[zero_index];
     reg        parted;
     integer    u;
@@ -497,6 +501,7 @@ module solver_breaker #(
             tag_age       <= 16'd0;
             flip_next     <= 1'b0;
             arc_mask      <= 6'd0;
+            arc_stay      <= 6'd0;
             conducting    <= 48'd0;
             zero_seen     <= 48'd0;
             held_last     <= 48'd0;
@@ -508,6 +513,7 @@ module solver_breaker #(
             zero_build    <= 32'd0;
             tail_build    <= 6'd0;
             mask_go       <= 1'b0;
+            stay_go       <= 1'b0;
             search_go     <= 1'b0;
             compare_go    <= 1'b0;
             choose_go     <= 1'b0;
@@ -531,6 +537,7 @@ module solver_breaker #(
             tag_age       <= 16'd0;
             flip_next     <= 1'b0;
             arc_mask      <= 6'd0;
+            arc_stay      <= 6'd0;
             zero_seen     <= 48'd0;
             held_last     <= 48'd0;
             held_build    <= 48'd0;
@@ -541,6 +548,7 @@ module solver_breaker #(
             zero_build    <= 32'd0;
             tail_build    <= 6'd0;
             mask_go       <= 1'b0;
+            stay_go       <= 1'b0;
             search_go     <= 1'b0;
             compare_go    <= 1'b0;
             choose_go     <= 1'b0;
@@ -553,17 +561,21 @@ module solver_breaker #(
             end
         end else if (!run && tag_valid) begin
             // Host stop: the load is cut, and with it a flip decided for the
-            // coming tick. The decision then forms its positions, arcing set,
-            // held-pole check and conduct-on count again from MASK, for the
-            // state that stays active. A held-pole fault already raised for
-            // the dropped flip stays reported, but its poles conduct again.
+            // coming tick. The arcing set of the state that stays active is
+            // taken at once, because the first tick after RUN can come before
+            // MASK has run again. MASK then forms the positions, held-pole
+            // check and conduct-on count again for that state. A held-pole
+            // fault already raised for the dropped flip stays reported, but
+            // its poles conduct again.
             load_abort <= 1'b1;
             tag_valid  <= 1'b0;
             if (flip_next) begin
                 flip_next    <= 1'b0;
                 next_pattern <= active_pattern;
                 next_poles   <= active_poles;
+                arc_mask     <= arc_stay;
                 mask_go      <= 1'b0;
+                stay_go      <= 1'b0;
                 index        <= 6'd0;
                 state        <= MASK;
                 if (state == LOAD || state == IDLE) begin
@@ -591,7 +603,7 @@ module solver_breaker #(
             if (pole_valid) begin
                 zero_index    <= 3'd0;
                 zero_active   <= 1'b1;
-                zero_mask     <= arc_mask & position_arcing;
+                zero_mask     <= arc_set & position_arcing;
                 zero_negative <= pole_negative;
             end else if (zero_active) begin
                 zero_index    <= zero_index + 3'd1;
@@ -649,6 +661,17 @@ module solver_breaker #(
             mask_go   <= state == MASK && index < 6'd6;
             mask_slot <= index[2:0];
             mask_pole <= next_pole[index[2:0]];
+
+            // SEARCH forms the arcing set that the active state will have if
+            // nothing flips, through the same lookups, and takes it whole once
+            // every position is in, so a tick never sees part of it. From the
+            // tick to FLIP the next state is the active one, so next_pole and
+            // held_next already describe it.
+            stay_go <= state == SEARCH && index < 6'd6;
+            if (stay_go)
+                stay_build[mask_slot] <= case_started && mask_pole < 6'd48 && held_next[mask_pole];
+            if (state == SEARCH && index == 6'd7)
+                arc_stay <= stay_build;
             if (mask_go) begin
                 arc_mask[mask_slot]        <= case_started && mask_pole < 6'd48 && held_next[mask_pole];
                 position_arcing[mask_slot] <= arcing_mask[breaker_of(mask_pole)];
@@ -789,6 +812,7 @@ module solver_breaker #(
                         end else begin
                             next_pattern <= active_pattern;
                             next_poles   <= active_poles;
+                            arc_mask     <= arc_stay;
                         end
                         state <= MASK;
                     end
@@ -875,6 +899,16 @@ module solver_breaker #(
             tails_cut <= cut_sum[8] ? 8'hFF : cut_sum[7:0];
     end
 
+    // PRESENT ARCING SET
+    // A tick in the cycle RUN falls flips nothing, so it takes the set of the
+    // state that stays active.
+    always @(posedge clk) begin
+        if (rst)
+            arc_set <= 6'd0;
+        else if (step_tick)
+            arc_set <= (flip_next && !run) ? arc_stay : arc_mask;
+    end
+
     // CAPTURE STATUS
     // Taken with each tick, so a record made at the next tick sees the step
     // whose voltages it carries. A tick in the cycle RUN falls takes none,
@@ -920,7 +954,7 @@ module solver_breaker #(
             if (block_hit && !reg_write)
                 case (reg_addr[11:0])
                     12'h003: reg_rdata <= {26'd0, shift_reg};
-                    12'h004: reg_rdata <= {26'd0, arc_mask};
+                    12'h004: reg_rdata <= {26'd0, arc_set};
                     12'h005: reg_rdata <= conduct_on;
                     12'h006: reg_rdata <= {10'd0, tag_slot, 12'd0, faulted, tag_valid,
                                            case_loading, case_started};

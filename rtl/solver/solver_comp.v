@@ -12,7 +12,8 @@ module solver_comp #(
     input      [11:0] phase_index,
     input      [31:0] step_phase,
     input      [31:0] phase_step,
-    input      [5:0]  arc_mask,
+    input      [5:0]  arc_mask,     // of the next step
+    input      [5:0]  arc_set,      // of the present step
     input      [83:0] pole_nodes,   // position k: p in [14k+6:14k], q in [14k+13:14k+7]
     input      [11:0] pole_tails,   // position k: tail at p in bit 2k, at q in bit 2k+1
     input      [5:0]  port_shift,
@@ -78,7 +79,6 @@ module solver_comp #(
     // The block offset and the member list are worked out serially after the
     // tick, which is far ahead of the port voltages. The tests on each scan
     // value are registered before the sums.
-    reg [5:0]  set_mask;
     reg [5:0]  scan;
     reg        scanning;
     reg        scan_valid, scan_member;
@@ -90,9 +90,7 @@ module solver_comp #(
     always @(posedge clk) begin
         if (rst) begin
             scanning <= 1'b0;
-            set_mask <= 6'd0;
         end else if (step_tick) begin
-            set_mask <= arc_mask;
             scan     <= 6'd0;
             scanning <= 1'b1;
         end else if (scanning) begin
@@ -102,9 +100,9 @@ module solver_comp #(
         end
 
         scan_valid    <= !rst && !step_tick && scanning;
-        scan_member   <= scan < 6'd6 && set_mask[scan[2:0]];
+        scan_member   <= scan < 6'd6 && arc_set[scan[2:0]];
         scan_position <= scan[2:0];
-        scan_square   <= (scan != 6'd0 && scan < set_mask) ? square(ones(scan)) : 6'd0;
+        scan_square   <= (scan != 6'd0 && scan < arc_set) ? square(ones(scan)) : 6'd0;
         if (step_tick) begin
             block_offset <= 10'd0;
             members      <= 3'd0;
@@ -206,7 +204,7 @@ module solver_comp #(
         scan_go     <= !rst && scanning && scan < 6'd12;
         scan_slot   <= scan[3:0];
         scan_low    <= read_node[3:0];
-        scan_ground <= read_node == GROUND || !set_mask[read_position];
+        scan_ground <= read_node == GROUND || !arc_set[read_position];
         for (ten = 1; ten < 13; ten = ten + 1)
             scan_tens[ten] <= {25'd0, read_node} >= 10 * ten;
         if (scan_go) begin

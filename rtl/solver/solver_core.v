@@ -186,6 +186,7 @@ module solver_core #(
     // BREAKER LOGIC
     wire [31:0] din_level;
     wire [5:0]  arc_mask;
+    wire [5:0]  arc_set;
     wire [83:0] pole_nodes;
     wire [11:0] pole_tails;
     wire [5:0]  port_shift;
@@ -215,6 +216,7 @@ module solver_core #(
         .bank_flip     (bank_flip),
         .bank_flipped  (bank_flipped),
         .arc_mask      (arc_mask),
+        .arc_set       (arc_set),
         .pole_nodes    (pole_nodes),
         .pole_tails    (pole_tails),
         .port_shift    (port_shift),
@@ -277,6 +279,7 @@ module solver_core #(
         .pm_addr      (pm_addr),
         .pm_data      (pm_data),
         .arc_mask     (arc_mask),
+        .arc_set      (arc_set),
         .pole_nodes   (pole_nodes),
         .port_shift   (port_shift),
         .pole_valid   (pole_valid),

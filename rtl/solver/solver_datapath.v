@@ -35,6 +35,7 @@ module solver_datapath #(
     input      [35:0] pm_data,
 
     input      [5:0]  arc_mask,
+    input      [5:0]  arc_set,
     input      [83:0] pole_nodes,
     input      [5:0]  port_shift,
     output            pole_valid,
@@ -227,6 +228,7 @@ module solver_datapath #(
         .step_phase   (step_phase),
         .phase_step   (phase_step),
         .arc_mask     (arc_mask),
+        .arc_set      (arc_set),
         .pole_nodes   (pole_nodes),
         .pole_tails   (pole_tails),
         .port_shift   (port_shift_copy),

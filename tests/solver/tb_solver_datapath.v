@@ -53,6 +53,7 @@ module tb_solver_datapath;
     reg  [10:0] pm_addr = 11'd0;
     reg  [35:0] pm_data = 36'd0;
     reg  [5:0]  arc_mask = 6'd0;
+    reg  [5:0]  arc_set = 6'd0;     // the breaker logic takes the next set at each tick
     reg  [83:0] pole_nodes = 84'd0;
     reg  [5:0]  port_shift = 6'd0;
     wire        pole_valid;
@@ -67,6 +68,10 @@ module tb_solver_datapath;
     wire [6:0]  vbus_node;
     wire [35:0] vbus_v0, vbus_v1;
 
+    always @(posedge clk)
+        if (step_tick)
+            arc_set <= arc_mask;
+
     // Short steps move the tail table update to fit them.
     defparam dut.comp.COMMIT = COMMIT;
     solver_datapath #(.LANES(LANES), .NODES(NODES)) dut (
@@ -79,7 +84,7 @@ module tb_solver_datapath;
         .dut_we(dut_we), .dut_channel(dut_channel), .dut_current(dut_current),
         .coef_we(coef_we), .coef_lane(coef_lane), .coef_addr(coef_addr), .coef_data(coef_data),
         .pm_we(pm_we), .pm_addr(pm_addr), .pm_data(pm_data),
-        .arc_mask(arc_mask), .pole_nodes(pole_nodes), .port_shift(port_shift),
+        .arc_mask(arc_mask), .arc_set(arc_set), .pole_nodes(pole_nodes), .port_shift(port_shift),
         .pole_valid(pole_valid), .pole_negative(pole_negative), .pole_zero(pole_zero),
         .pole_tails(pole_tails), .tail_start(tail_start), .tail_clear(tail_clear),
         .tail_running(tail_running), .tail_ended(tail_ended),

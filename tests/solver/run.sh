@@ -52,14 +52,36 @@ fi
 bench() {
     name=$1
     shift
-    log="$out/$name.log"
-    rm -f "$log"
+    rm -f "$out/$name.log"
     if ! iverilog -g2005 -Wno-timescale -o "$out/$name" "$@" > "$out/$name.build.txt" 2>&1; then
         fail "$name (build)"
         head -5 "$out/$name.build.txt"
         return
     fi
-    if ! timeout 3000 vvp -n "$out/$name" > "$log" 2>&1; then
+    run_bench "$name" vvp -n "$out/$name"
+}
+
+# Verilator for a sweep too long for Icarus. The grid benches drive and
+# sample a time unit after each edge, so both simulators see the same cycles.
+vbench() {
+    name=$1
+    top=$2
+    shift 2
+    rm -f "$out/$name.log"
+    if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module "$top" \
+            -Mdir "$out/$name.obj" "$@" > "$out/$name.build.txt" 2>&1; then
+        fail "$name (build)"
+        grep '^%Error' "$out/$name.build.txt" | head -5
+        return
+    fi
+    run_bench "$name" "$out/$name.obj/V$top"
+}
+
+run_bench() {
+    name=$1
+    shift
+    log="$out/$name.log"
+    if ! timeout 3000 "$@" > "$log" 2>&1; then
         fail "$name (did not finish)"
         tail -5 "$log"
         return
@@ -100,6 +122,15 @@ bench core_start -P tb_solver_core_writes.SCENARIO=0 $rtl tests/solver/tb_solver
 bench core_stop -P tb_solver_core_writes.SCENARIO=1 $rtl tests/solver/tb_solver_core_writes.v
 bench core_stop_at_flip -P tb_solver_core_writes.SCENARIO=3 $rtl tests/solver/tb_solver_core_writes.v
 bench core_phase -P tb_solver_core_writes.SCENARIO=2 $rtl tests/solver/tb_solver_core_writes.v
+# The arcing set of every step after a stop at a flip of both breakers:
+# request cycles from the decided flip to the tick by restart delays 1 to
+# 10, and the corners of that grid in Icarus
+vbench core_stop_arcing tb_solver_core_writes -GSCENARIO=4 $rtl tests/solver/tb_solver_core_writes.v
+bench core_stop_arcing_corners -P tb_solver_core_writes.SCENARIO=4 -P tb_solver_core_writes.FIRST=1866 \
+    -P tb_solver_core_writes.STRIDE=7 -P tb_solver_core_writes.DELAY_STRIDE=9 $rtl tests/solver/tb_solver_core_writes.v
+# ARCING read in every cycle of the steps around a parting
+bench arcing_reads -P tb_solver_stop_flip.SCENARIO=3 -P tb_solver_stop_flip.STEP=1875 \
+    -P tb_solver_stop_flip.DECIDE=1600 rtl/solver/solver_breaker.v tests/solver/tb_solver_stop_flip.v
 
 if [ "$1" = "--full" ]; then
     bench datapath_12 -P tb_solver_datapath.LANES=12 -P tb_solver_datapath.NODES=120 \

@@ -6,7 +6,16 @@ module tb_solver_core_writes;
     // 1: RUN cleared in the wait, with the initial load in progress
     // 2: PHASE_STEP written while RUN is set
     // 3: RUN cleared between a decision that flips and its tick
+    // 4: as 3 with both breakers parting, over a grid of request cycles and
+    //    restart delays, with the arcing set of every step after RUN
     parameter SCENARIO = 0;
+
+    // Grid of scenario 4: the clearing request in core cycles FIRST to 1,873
+    // (FIRST 0 starts where RUN first meets the decided flip), the setting
+    // request 1 to 10 cycles after the clearing one's acknowledge.
+    parameter FIRST        = 0;
+    parameter STRIDE       = 1;
+    parameter DELAY_STRIDE = 1;
 
     reg clk = 1'b0;
     always #6.667 clk = ~clk;
@@ -534,6 +543,254 @@ module tb_solver_core_writes;
             end
         end
 
+    // ARCING SET MONITOR
+    // The compensation unit's set must equal the capture status in every
+    // cycle of a step. From a stop until the flip after RUN, the capture
+    // status of every step and each ARCING read must give that step's set,
+    // 0 before the flip and 0x3F from its tick, and 0 while RUN is clear.
+    localparam G_STOP_FLIP = 0, G_FIRST_TICK = 1, G_ABORT = 2, G_STATUS = 3, G_FLIP_STATUS = 4,
+               G_READ = 5, G_COMP = 6, G_FLIP = 7, G_SLOT = 8, G_FAULT = 9, G_CHECKS = 10;
+    wire [5:0] comp_set = dut.datapath.comp.arc_set;
+    reg  [G_CHECKS-1:0] grid_missed = 0;
+    integer grid_misses [0:G_CHECKS-1];
+    integer miss_first [0:G_CHECKS-1], miss_last [0:G_CHECKS-1];   // request cycles of the misses
+    integer miss_delay [0:G_CHECKS-1];                              // longest delay of a miss
+    reg        grid_on = 1'b0, grid_watch = 1'b0, grid_stopped = 1'b0, grid_flipped = 1'b0;
+    reg        grid_done = 1'b0;                 // the flip step has ended
+    reg        stepping = 1'b0, grid_tick_last = 1'b0, grid_flip_last = 1'b0;
+    reg        read_open = 1'b0, read_known = 1'b0, step_known = 1'b0;
+    reg [5:0]  read_expect = 6'd0, step_expect = 6'd0;
+    integer    grid_ticks = 0, grid_aborts = 0, grid_reads = 0, comp_checks = 0, comp_reports = 0;
+    integer    read_reports = 0;
+    localparam OPEN_SLOT = 10, FLIP_SET = 6'h3F;
+
+    function [8*60-1:0] grid_name;
+        input integer n;
+        case (n)
+            G_STOP_FLIP:   grid_name = "no flip while RUN is clear";
+            G_FIRST_TICK:  grid_name = "no flip at the first tick after RUN";
+            G_ABORT:       grid_name = "one load_abort, while RUN is clear";
+            G_STATUS:      grid_name = "capture arcing_set 0 in each step before the flip";
+            G_FLIP_STATUS: grid_name = "capture arcing_set 0x3F at the flip";
+            G_READ:        grid_name = "ARCING gives the present step's set";
+            G_COMP:        grid_name = "compensation set equals the capture status";
+            G_FLIP:        grid_name = "all-open state flipped in after RUN";
+            G_SLOT:        grid_name = "active slot before and at the flip";
+            G_FAULT:       grid_name = "FAULT_LATCH bit 7 clear";
+            default:       grid_name = "unknown";
+        endcase
+    endfunction
+
+    always @(posedge clk)
+        if (grid_on && !rst) begin
+            // Compensation set in every cycle of a step
+            stepping <= dut.run && (stepping || step_tick);
+            if (stepping && dut.run && !step_tick) begin
+                comp_checks = comp_checks + 1;
+                if (comp_set !== arcing_set) begin
+                    if (grid_watch)
+                        grid_missed[G_COMP] <= 1'b1;
+                    else
+                        errors = errors + 1;
+                    comp_reports = comp_reports + 1;
+                    if (comp_reports <= 4)
+                        $display("FAIL compensation set %h, capture status %h, step %0d cycle %0d", comp_set,
+                                 arcing_set, step_number, step_cycle);
+                end
+            end
+
+            // ARCING reads, judged at their acknowledge by the step they
+            // were taken in
+            if (reg_ack && read_open) begin
+                read_open <= 1'b0;
+                if (read_known) begin
+                    grid_reads = grid_reads + 1;
+                    if (reg_rdata !== {26'd0, read_expect}) begin
+                        grid_missed[G_READ] <= 1'b1;
+                        read_reports = read_reports + 1;
+                        if (read_reports <= 4)
+                            $display("FAIL ARCING read %h, expected %h, %0d ticks after RUN", reg_rdata,
+                                     read_expect, grid_ticks);
+                    end
+                end
+            end
+            if (reg_req && !reg_write && reg_addr == 16'h1004) begin
+                read_open  <= 1'b1;
+                read_known <= grid_watch && (!dut.run || (step_tick ? !grid_flipped : step_known));
+                read_expect <= (!dut.run || !step_tick) ? (dut.run ? step_expect : 6'd0) :
+                               (bank_flip ? FLIP_SET : 6'd0);
+            end
+
+            // Stop and restart
+            grid_tick_last <= step_tick;
+            grid_flip_last <= bank_flip;
+            if (grid_watch) begin
+                if (!dut.run) begin
+                    grid_stopped <= 1'b1;
+                    step_known   <= 1'b0;
+                    if (bank_flip)
+                        grid_missed[G_STOP_FLIP] <= 1'b1;
+                    if (load_abort)
+                        grid_aborts = grid_aborts + 1;
+                end else if (grid_stopped && !grid_flipped) begin
+                    if (load_abort)
+                        grid_missed[G_ABORT] <= 1'b1;
+                    if (step_tick) begin
+                        grid_ticks = grid_ticks + 1;
+                        step_known  <= 1'b1;
+                        step_expect <= bank_flip ? FLIP_SET : 6'd0;
+                        if (bank_flip) begin
+                            grid_flipped <= 1'b1;
+                            if (grid_ticks == 1)
+                                grid_missed[G_FIRST_TICK] <= 1'b1;
+                        end
+                    end
+                end else if (grid_flipped && step_tick) begin
+                    step_known <= 1'b0;
+                    grid_done  <= 1'b1;
+                end
+
+                // Capture status taken at each tick from the stop to the flip
+                if (grid_tick_last && grid_stopped && (!grid_flipped || grid_flip_last)) begin
+                    if (grid_flip_last) begin
+                        if (arcing_set !== FLIP_SET)
+                            grid_missed[G_FLIP_STATUS] <= 1'b1;
+                        if (active_slot !== OPEN_SLOT)
+                            grid_missed[G_SLOT] <= 1'b1;
+                    end else begin
+                        if (arcing_set !== 6'd0)
+                            grid_missed[G_STATUS] <= 1'b1;
+                        if (active_slot !== INITIAL_SLOT)
+                            grid_missed[G_SLOT] <= 1'b1;
+                    end
+                end
+            end
+        end
+
+    // GRID REQUESTS
+    // The grid drives and samples one time unit after each edge, so every
+    // simulator sees the same cycle. bus_request puts a request on the bus
+    // in the present cycle and returns in the cycle of its acknowledge.
+    task cycle_edge;
+        begin
+            @(posedge clk);
+            #1;
+        end
+    endtask
+    task bus_request;
+        input        write;
+        input [15:0] address;
+        input [31:0] value;
+        begin
+            reg_req = 1'b1; reg_write = write; reg_addr = address; reg_wdata = value;
+            cycle_edge;
+            reg_req = 1'b0;
+            while (!reg_ack)
+                cycle_edge;
+            read_value = reg_rdata;
+        end
+    endtask
+
+    // ONE GRID POINT
+    // A case from START: breakers 0 and 1 trip for step 3 and part in step
+    // 9, whose decision flips in the all-open state. RUN is cleared by a
+    // request in core cycle c of step 8 and set again by a request delay
+    // cycles after that one's acknowledge. ARCING is read back to back
+    // from then to the end of the flip step. With reference set, RUN stays
+    // set and the flip tick gives the cycle in which the flip is decided.
+    integer flip_decided = 0, grid_first = 0;
+    task grid_point;
+        input integer c;
+        input integer delay;
+        input         reference;
+        integer s, n;
+        begin
+            cycle_edge;
+            bus_request(1'b1, 16'h0002, 32'd0);
+            cycle_edge;
+            bus_request(1'b1, 16'h1007, 32'd1);
+            cycle_edge;
+            bus_request(1'b1, 16'h0002, 32'd1);
+            wait (step_number == 32'd8);
+            cycle_edge;
+            grid_missed  <= 0;
+            grid_stopped <= 1'b0;
+            grid_flipped <= 1'b0;
+            grid_done    <= 1'b0;
+            step_known   <= 1'b0;
+            grid_ticks  = 0;
+            grid_aborts = 0;
+            if (reference) begin
+                while (!dut.breaker.flip_next)
+                    cycle_edge;
+                flip_decided = step_cycle;
+                while (!step_tick)
+                    cycle_edge;
+                n = bank_flip;
+                cycle_edge;
+                check(n == 1 && flipped_slot == OPEN_SLOT && step_number == 32'd9,
+                      "reference run: all-open state not flipped in at step 9");
+                check(arcing_set === FLIP_SET && comp_set === FLIP_SET, "reference run: arcing set at the flip");
+                $display("reference run: flip_next from core cycle %0d, step 9 arcing set %h", flip_decided,
+                         arcing_set);
+                while (step_cycle != 100)
+                    cycle_edge;
+                bus_request(1'b0, 16'h1004, 32'd0);
+                check(read_value === {26'd0, FLIP_SET}, "reference run: ARCING in step 9");
+            end else begin
+                grid_watch <= 1'b1;
+                while (step_cycle != c)
+                    cycle_edge;
+                bus_request(1'b1, 16'h0002, 32'd0);
+
+                // ARCING in the pause where a read fits before the restart
+                cycle_edge;
+                for (n = 1; n + 3 <= delay; n = n + 3) begin
+                    bus_request(1'b0, 16'h1004, 32'd0);
+                    cycle_edge;
+                end
+                for (n = n; n < delay; n = n + 1)
+                    cycle_edge;
+                bus_request(1'b1, 16'h0002, 32'd1);
+
+                // ARCING back to back to the end of the flip step
+                s = 0;
+                while (!grid_done && s < 6 * 1875) begin
+                    cycle_edge;
+                    bus_request(1'b0, 16'h1004, 32'd0);
+                    s = s + 3;
+                end
+                grid_watch <= 1'b0;
+                if (grid_aborts != 1)
+                    grid_missed[G_ABORT] <= 1'b1;
+                if (!grid_flipped || flipped_slot != OPEN_SLOT)
+                    grid_missed[G_FLIP] <= 1'b1;
+                cycle_edge;
+                bus_request(1'b0, 16'h0011, 32'd0);
+                if (read_value[7])
+                    grid_missed[G_FAULT] <= 1'b1;
+                cycle_edge;
+                points = points + 1;
+                if (grid_missed != 0) begin
+                    failed_points = failed_points + 1;
+                    for (n = 0; n < G_CHECKS; n = n + 1)
+                        if (grid_missed[n]) begin
+                            grid_misses[n] = grid_misses[n] + 1;
+                            if (grid_misses[n] == 1)
+                                miss_first[n] = c;
+                            miss_last[n] = c;
+                            if (delay > miss_delay[n])
+                                miss_delay[n] = delay;
+                            if (grid_misses[n] <= 3)
+                                $display("FAIL core cycle %0d, delay %0d: %0s", c, delay, grid_name(n));
+                        end
+                    cycle_edge;
+                    bus_request(1'b1, 16'h0012, 32'd1);
+                end
+            end
+        end
+    endtask
+
     initial begin
         repeat (4) @(posedge clk);
         rst <= 1'b0;
@@ -639,6 +896,35 @@ module tb_solver_core_writes;
                                n == 2 ? 12 : n == 3 ? 700 : 40, 6'd12, 16'd2, 6'h07, 1);
                 end
             end
+        end else if (SCENARIO == 4) begin
+            // ARCING SET AFTER A STOP AT A FLIP
+            // Breakers 0 and 1 open 6 steps after their trips, both for
+            // step 3, with LOAD_STEPS 2.
+            for (k = 0; k < G_CHECKS; k = k + 1) begin
+                grid_misses[k] = 0;
+                miss_delay[k]  = 0;
+            end
+            register_write(16'h1301, {16'd1, 16'd6});
+            register_write(16'h1303, {16'd1, 16'd6});
+            register_write(16'h1008, 32'd2);
+            register_write(16'h1400, 32'd3);
+            register_write(16'h1401, 32'h8000_0000);
+            register_write(16'h1402, 32'd3);
+            register_write(16'h1403, 32'h8000_0001);
+            grid_on <= 1'b1;
+            grid_point(0, 0, 1'b1);
+            grid_first = FIRST > 0 ? FIRST : flip_decided - 3;
+            for (n = grid_first; n <= 1873; n = n + STRIDE)
+                for (k = 1; k <= 10; k = k + DELAY_STRIDE)
+                    grid_point(n, k, 1'b0);
+            $display("grid: core cycles %0d to 1873 in steps of %0d, delays 1 to 10 in steps of %0d", grid_first,
+                     STRIDE, DELAY_STRIDE);
+            $display("%0d ARCING reads judged, compensation set compared in %0d cycles", grid_reads, comp_checks);
+            for (k = 0; k < G_CHECKS; k = k + 1)
+                if (grid_misses[k] != 0)
+                    $display("FAIL %0s: %0d points, core cycles %0d to %0d, delays up to %0d", grid_name(k),
+                             grid_misses[k], miss_first[k], miss_last[k], miss_delay[k]);
+            check(grid_reads > 0 && comp_checks > 0, "nothing compared");
         end else begin
             // PHASE_STEP WHILE RUNNING
             // Steps count from the first tick, as without a case. The write

@@ -5,12 +5,14 @@ module tb_solver_stop_flip;
     // 0: the wait for the initial state, whose load is complete at the decision
     // 1: a running case, breaker 0's open state flipped in at its parting
     // 2: as 1, with breaker 1 parting in the same decision
+    // 3: ARCING read in every step cycle around breaker 0's parting, with
+    //    full-length steps and no stop
     parameter SCENARIO = 0;
 
     // The decision starts at step cycle 250 of a 400-cycle step and ends
     // about 110 cycles later, which keeps each sweep short.
-    localparam DECIDE = 250;
-    localparam STEP   = 400;
+    parameter DECIDE = 250;
+    parameter STEP   = 400;
     localparam QUIET  = 20;               // no decision, no pole signs
     localparam SIGNS  = DECIDE - 120;
     localparam TICK   = STEP - DECIDE;
@@ -556,6 +558,55 @@ module tb_solver_stop_flip;
         end
     endtask
 
+    // ARCING READS
+    // Each read is judged at its acknowledge against the arcing set of the
+    // step in which the core took it, a cycle before it reaches the breaker
+    // logic behind the core's bus copy. Breaker 0 parts in step 13 with its open
+    // state flipped in, its poles interrupt in step 14 and are open from
+    // step 15. Steps 12 to 14 must be read in every cycle, and step 15 up
+    // to READ_END.
+    localparam READ_FIRST = 11, READ_LAST = 15, READ_END = 300;
+    function [5:0] set_of_step;
+        input [31:0] n;
+        set_of_step = (n == 32'd13 || n == 32'd14) ? 6'h07 : 6'h00;
+    endfunction
+    reg         read_open = 1'b0, read_judged = 1'b0, reads_on = 1'b0;
+    reg  [5:0]  read_expect = 6'd0;
+    reg  [31:0] read_step = 32'd0;
+    reg  [10:0] read_cycle = 11'd0;
+    reg  [31:0] core_step = 32'd0;                // step and cycle of the core's request
+    reg  [10:0] core_cycle = 11'd0;
+    reg         core_running = 1'b0;
+    reg         read_seen [0:4*2048-1];
+    integer     arcing_reads = 0, arcing_misses = 0;
+    always @(posedge clk)
+        if (reads_on && !rst) begin
+            core_step    <= step_number;
+            core_cycle   <= step_cycle;
+            core_running <= running;
+            if (reg_ack && read_open) begin
+                read_open <= 1'b0;
+                if (read_judged) begin
+                    arcing_reads = arcing_reads + 1;
+                    if (read_step >= 32'd12)
+                        read_seen[(read_step - 12) * 2048 + read_cycle] = 1'b1;
+                    if (reg_rdata !== {26'd0, read_expect}) begin
+                        arcing_misses = arcing_misses + 1;
+                        if (arcing_misses <= 6)
+                            $display("FAIL ARCING read %h in step %0d cycle %0d, expected %h", reg_rdata,
+                                     read_step, read_cycle, read_expect);
+                    end
+                end
+            end
+            if (reg_req && !reg_write && reg_addr == 16'h1004) begin
+                read_open   <= 1'b1;
+                read_judged <= core_running && core_step >= READ_FIRST && core_step <= READ_LAST;
+                read_expect <= set_of_step(core_step);
+                read_step   <= core_step;
+                read_cycle  <= core_cycle;
+            end
+        end
+
     integer k, d, p;
     initial begin
         for (k = 0; k < CHECKS; k = k + 1)
@@ -606,6 +657,55 @@ module tb_solver_stop_flip;
         for (k = 0; k < 4; k = k + 1)
             next_step;
         check(flips == 1 && flipped_slot == INITIAL_SLOT, "first case not started");
+
+        if (SCENARIO == 3) begin
+            // ARCING AROUND A PARTING
+            // Breaker 0 tripped by an event for step 7, OPEN_STEPS 6 and
+            // LOAD_STEPS 2, so its open state is loaded well ahead and flips
+            // in at step 13. A read takes two cycles at the breaker logic's
+            // port with one request in flight, so two cases offset by a
+            // cycle cover every cycle.
+            register_write(16'h1301, {16'd1, 16'd6});
+            register_write(16'h1008, 32'd2);
+            register_write(16'h1400, 32'd7);
+            register_write(16'h1401, 32'h8000_0000);
+            for (k = 0; k < 4 * 2048; k = k + 1)
+                read_seen[k] = 1'b0;
+            reads_on <= 1'b1;
+            for (p = 0; p < 2; p = p + 1) begin
+                case_start;
+                while (!(step_tick && step_number == READ_FIRST))
+                    @(posedge clk);
+                repeat (p) @(posedge clk);
+                while (!(step_number == READ_LAST && step_cycle > READ_END)) begin
+                    reg_req <= 1'b1; reg_write <= 1'b0; reg_addr <= 16'h1004;
+                    @(posedge clk);
+                    reg_req <= 1'b0;
+                    while (!reg_ack) @(posedge clk);
+                end
+                check(flipped_slot == DROPPED_SLOT && active_slot == DROPPED_SLOT,
+                      "open state of breaker 0 not flipped in");
+            end
+            d = 0;
+            for (k = 0; k < 3 * 2048; k = k + 1)
+                if (!read_seen[k] && (k % 2048) < STEP)
+                    d = d + 1;
+            for (k = 3 * 2048; k < 3 * 2048 + READ_END; k = k + 1)
+                if (!read_seen[k])
+                    d = d + 1;
+            $display("%0d ARCING reads in steps %0d to %0d, %0d wrong", arcing_reads, READ_FIRST, READ_LAST,
+                     arcing_misses);
+            $display("%0d step cycles of steps 12 to 14 and the first %0d of step 15 not read", d, READ_END);
+            check(d == 0, "a step cycle not read");
+            check(arcing_reads > 3 * STEP, "too few ARCING reads");
+            check(arcing_misses == 0, "ARCING gives the present step's set");
+            check(faults == 0, "configuration fault");
+            if (errors == 0)
+                $display("PASS tb_solver_stop_flip scenario %0d", SCENARIO);
+            else
+                $display("FAIL tb_solver_stop_flip scenario %0d: %0d errors", SCENARIO, errors);
+            $finish;
+        end
 
         reference(1'b0);
         reference(1'b1);

@@ -37,3 +37,31 @@ Both worst paths now start at the walk's `index` and end at registers that
 routing. The spread between these two pairs of seeds, on designs that differ
 by one enable, is about 8 MHz, the same swing as the placement estimates of
 one netlist.
+
+## With the present step's arcing set
+
+Commit 07059a4 gives the breaker logic `arc_stay`, the active state's
+arcing set formed in `SEARCH` through the `MASK` lookups, and `arc_set`, the
+present step's set, which `ARCING`, the zero record and the compensation
+unit's scan now read. The same commands, seeds 1 and 2, side by side, and
+the compensation unit and the whole solver core (`flow/ooc_solver.sh`,
+seeds 1 and 2) on the same commit:
+
+    solver_breaker clk: 117.2 MHz (constraint 100.0 MHz)     seed 1
+    solver_breaker clk: 124.5 MHz (constraint 100.0 MHz)     seed 2
+    solver_breaker TRELLIS_COMB: 3830
+    solver_breaker TRELLIS_FF: 2153
+    solver_comp clk: 125.8 MHz (constraint 100.0 MHz)        seed 1
+    seed 1: clk 104.19 MHz PASS at 100 MHz                   solver core
+    seed 2: clk 109.35 MHz PASS at 100 MHz                   solver core
+
+The change costs 24 LUTs and 19 flip-flops. The breaker's worst path on
+seed 1 is again the walk's `index` through the breaker select into
+`held_conducting` (8.53 ns). Neither worst path of the solver core touches
+the new registers: seed 1 runs from a tail's age through the window-table
+address of the compensation unit (9.60 ns, 7.24 ns of it routing), seed 2
+from its item counter into the item enable (9.15 ns). Both paths are the
+compensation unit's own and were timed before at 114.76/113.51 MHz on
+another placement (`runs/ooc-units.md`), so the 5 to 10 MHz drop is not
+traced to this change. Every figure is above the 100 MHz that leaves a
+third of margin at 75 MHz.

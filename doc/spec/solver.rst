@@ -1679,7 +1679,12 @@ The testbenches in ``tests/solver`` are self-checking and run with
        whose load comes too late for a flip. ``ARCING``, ``CONDUCT_ON`` and
        ``CASE`` are read during the long pause, and no configuration fault
        may be raised. At a tick in the cycle ``RUN`` falls, every capture
-       output must keep the value taken at the tick before
+       output must keep the value taken at the tick before. A third scenario
+       at full step length (``DECIDE`` 1,600, 1,875-cycle steps) trips
+       breaker 0 so that its open state flips in at step 13 with the set
+       0x07, and reads ``ARCING`` in every cycle of steps 12 to 14 and the
+       first 300 of step 15, in two runs one cycle apart (7,801 reads). Each
+       read must give the set of the step it stands for
    * - ``tb_solver_core_writes``
      - the same at the core's register bus, ``START`` at core cycles 1,600,
        1,603, 1,604 and 1,636 and ``RUN`` cleared at 1,600, 1,640 and 1,673,
@@ -1692,7 +1697,16 @@ The testbenches in ``tests/solver`` are self-checking and run with
        steps 3 and 8 of a run, with ``step_phase`` in every cycle of the
        later steps against ``n`` times the value read back, the compensation
        unit's ``theta_(n+1)`` against ``n + 1`` times it, and a write with
-       ``RUN`` clear
+       ``RUN`` clear. A grid with breakers 0 and 1 parting in one decision
+       (set 0x3F at the flip) clears ``RUN`` by a request at every core cycle
+       from the decided flip (1,699) to the tick (1,873) and sets it again 1
+       to 10 cycles after that request's acknowledge (1,750 points, built
+       with Verilator, the four corners also with Icarus). The capture
+       arcing set of every step up to the flip must be 0 and 0x3F at it,
+       ``ARCING`` read back to back must give the set of the step it is
+       taken in, and the compensation unit's set must equal the capture
+       status in every cycle, with the flip, abort, slot and fault checks
+       of ``tb_solver_stop_flip``
    * - ``sine_table.py``
      - the fine table in ``solver_sine.v`` against the contract's formula
    * - ``tb_pps`` (outside CI)

@@ -1,5 +1,5 @@
 #!/bin/sh
-# Usage: tests/solver/run.sh [--full]
+# Usage: [SOLVER_ONLY="bench ..."] tests/solver/run.sh [--full]
 cd "$(dirname "$0")/../.."
 out=${SOLVER_BUILD:-build/solver}/tests
 mkdir -p "$out"
@@ -49,9 +49,20 @@ fi
 
 # TESTBENCHES
 # A bench passes only with a PASS line and no FAIL line in its log.
+# SOLVER_ONLY names the benches to run, for a planted fault's check.
+selected=0
+wanted() {
+    [ -z "$SOLVER_ONLY" ] && return 0
+    case " $SOLVER_ONLY " in
+        *" $1 "*) selected=$((selected + 1)); return 0 ;;
+    esac
+    return 1
+}
+
 bench() {
     name=$1
     shift
+    wanted "$name" || return
     rm -f "$out/$name.log"
     if ! iverilog -g2005 -Wno-timescale -o "$out/$name" "$@" > "$out/$name.build.txt" 2>&1; then
         fail "$name (build)"
@@ -67,6 +78,7 @@ vbench() {
     name=$1
     top=$2
     shift 2
+    wanted "$name" || return
     rm -f "$out/$name.log"
     if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module "$top" \
             -Mdir "$out/$name.obj" "$@" > "$out/$name.build.txt" 2>&1; then
@@ -143,6 +155,10 @@ if [ "$1" = "--full" ]; then
         $rtl tests/solver/tb_solver_datapath.v
     bench datapath_tails -P tb_solver_datapath.TAIL_STEP=1873 \
         $rtl tests/solver/tb_solver_datapath.v
+fi
+
+if [ -n "$SOLVER_ONLY" ] && [ "$selected" -ne "$(echo $SOLVER_ONLY | wc -w)" ]; then
+    fail "SOLVER_ONLY names $(echo $SOLVER_ONLY | wc -w) benches, $selected of them found"
 fi
 
 echo "$passed passed, $failed failed"

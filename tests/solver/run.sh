@@ -129,6 +129,11 @@ bench stop_in_wait -P tb_solver_restart.SCENARIO=2 rtl/solver/solver_breaker.v t
 bench stop_at_flip_wait -P tb_solver_stop_flip.SCENARIO=0 rtl/solver/solver_breaker.v tests/solver/tb_solver_stop_flip.v
 bench stop_at_flip_case -P tb_solver_stop_flip.SCENARIO=1 rtl/solver/solver_breaker.v tests/solver/tb_solver_stop_flip.v
 bench stop_at_flip_pair -P tb_solver_stop_flip.SCENARIO=2 rtl/solver/solver_breaker.v tests/solver/tb_solver_stop_flip.v
+# A stop in a decision that flips nothing but changes the set, with the
+# first tick after RUN around its MASK: poles leaving at their zeros, and
+# poles of a breaker that makes while its open state stays active
+bench stop_in_mask_zero -P tb_solver_stop_flip.SCENARIO=4 rtl/solver/solver_breaker.v tests/solver/tb_solver_stop_flip.v
+bench stop_in_mask_make -P tb_solver_stop_flip.SCENARIO=5 rtl/solver/solver_breaker.v tests/solver/tb_solver_stop_flip.v
 # The same at the core's register bus, and PHASE_STEP written while running
 bench core_start -P tb_solver_core_writes.SCENARIO=0 $rtl tests/solver/tb_solver_core_writes.v
 bench core_stop -P tb_solver_core_writes.SCENARIO=1 $rtl tests/solver/tb_solver_core_writes.v

@@ -548,8 +548,14 @@ module tb_solver_core_writes;
     // cycle of a step. From a stop until the flip after RUN, the capture
     // status of every step and each ARCING read must give that step's set,
     // 0 before the flip and 0x3F from its tick, and 0 while RUN is clear.
-    localparam G_STOP_FLIP = 0, G_FIRST_TICK = 1, G_ABORT = 2, G_STATUS = 3, G_FLIP_STATUS = 4,
-               G_READ = 5, G_COMP = 6, G_FLIP = 7, G_SLOT = 8, G_FAULT = 9, G_CHECKS = 10;
+    // RUN must fall with the flip decided, and the flip after RUN is due at
+    // the tick after the first decision that finds the load asked for
+    // after RUN complete and at least LOAD_STEPS ticks old.
+    localparam G_STOP_FLIP = 0, G_FIRST_TICK = 1, G_ABORT_STOP = 2, G_STATUS = 3, G_FLIP_STATUS = 4,
+               G_READ = 5, G_COMP = 6, G_FLIP = 7, G_SLOT = 8, G_FAULT = 9, G_ABORT_RUN = 10,
+               G_DECIDED = 11, G_FLIP_NEXT = 12, G_FLIP_EARLY = 13, G_FLIP_LATE = 14, G_CHECKS = 15;
+    localparam GRID_LOAD_STEPS = 2;
+    integer    flip_decided = 0;                 // core cycle of the reference run's flip decision
     wire [5:0] comp_set = dut.datapath.comp.arc_set;
     reg  [G_CHECKS-1:0] grid_missed = 0;
     integer grid_misses [0:G_CHECKS-1];
@@ -563,13 +569,20 @@ module tb_solver_core_writes;
     integer    grid_ticks = 0, grid_aborts = 0, grid_reads = 0, comp_checks = 0, comp_reports = 0;
     integer    read_reports = 0;
     localparam OPEN_SLOT = 10, FLIP_SET = 6'h3F;
+    reg        grid_requested = 1'b0, grid_flip_due = 1'b0;
+    integer    request_ticks = 0;                // ticks since the load asked for after RUN
 
     function [8*60-1:0] grid_name;
         input integer n;
         case (n)
             G_STOP_FLIP:   grid_name = "no flip while RUN is clear";
             G_FIRST_TICK:  grid_name = "no flip at the first tick after RUN";
-            G_ABORT:       grid_name = "one load_abort, while RUN is clear";
+            G_ABORT_STOP:  grid_name = "one load_abort while RUN is clear";
+            G_ABORT_RUN:   grid_name = "no load_abort from RUN to the flip";
+            G_DECIDED:     grid_name = "RUN falls between the reference flip decision and the tick";
+            G_FLIP_NEXT:   grid_name = "flip_next set in the cycle RUN falls";
+            G_FLIP_EARLY:  grid_name = "no flip before the decision that finds the load complete";
+            G_FLIP_LATE:   grid_name = "flip at the tick after that decision";
             G_STATUS:      grid_name = "capture arcing_set 0 in each step before the flip";
             G_FLIP_STATUS: grid_name = "capture arcing_set 0x3F at the flip";
             G_READ:        grid_name = "ARCING gives the present step's set";
@@ -632,9 +645,30 @@ module tb_solver_core_writes;
                         grid_missed[G_STOP_FLIP] <= 1'b1;
                     if (load_abort)
                         grid_aborts = grid_aborts + 1;
+
+                    // Where RUN falls: in step 8 from the reference run's
+                    // decision cycle, or in the cycle of step 9's tick
+                    if (!grid_stopped) begin
+                        if (step_tick ? step_number !== 32'd9
+                                      : step_number !== 32'd8 || step_cycle < flip_decided)
+                            grid_missed[G_DECIDED] <= 1'b1;
+                        if (!dut.breaker.flip_next)
+                            grid_missed[G_FLIP_NEXT] <= 1'b1;
+                    end
                 end else if (grid_stopped && !grid_flipped) begin
                     if (load_abort)
-                        grid_missed[G_ABORT] <= 1'b1;
+                        grid_missed[G_ABORT_RUN] <= 1'b1;
+                    if (step_tick && grid_requested)
+                        request_ticks = request_ticks + 1;
+                    // The decision asks a cycle before load_req, so a tick
+                    // in the cycle of load_req comes after the request.
+                    if (load_req && !grid_requested) begin
+                        grid_requested <= 1'b1;
+                        request_ticks = step_tick ? 1 : 0;
+                    end
+                    if (step_cycle == 11'd1600 && grid_requested && request_ticks >= GRID_LOAD_STEPS &&
+                        standby_valid && standby_slot === OPEN_SLOT)
+                        grid_flip_due <= 1'b1;
                     if (step_tick) begin
                         grid_ticks = grid_ticks + 1;
                         step_known  <= 1'b1;
@@ -643,6 +677,10 @@ module tb_solver_core_writes;
                             grid_flipped <= 1'b1;
                             if (grid_ticks == 1)
                                 grid_missed[G_FIRST_TICK] <= 1'b1;
+                            if (!grid_flip_due)
+                                grid_missed[G_FLIP_EARLY] <= 1'b1;
+                        end else if (grid_flip_due) begin
+                            grid_missed[G_FLIP_LATE] <= 1'b1;
                         end
                     end
                 end else if (grid_flipped && step_tick) begin
@@ -698,7 +736,7 @@ module tb_solver_core_writes;
     // cycles after that one's acknowledge. ARCING is read back to back
     // from then to the end of the flip step. With reference set, RUN stays
     // set and the flip tick gives the cycle in which the flip is decided.
-    integer flip_decided = 0, grid_first = 0;
+    integer grid_first = 0;
     task grid_point;
         input integer c;
         input integer delay;
@@ -720,16 +758,20 @@ module tb_solver_core_writes;
             step_known   <= 1'b0;
             grid_ticks  = 0;
             grid_aborts = 0;
+            grid_requested <= 1'b0;
+            grid_flip_due  <= 1'b0;
             if (reference) begin
-                while (!dut.breaker.flip_next)
+                while (!dut.breaker.flip_next && step_number < 32'd12)
                     cycle_edge;
+                check(dut.breaker.flip_next === 1'b1, "reference run: no flip decided by step 11");
                 flip_decided = step_cycle;
                 while (!step_tick)
                     cycle_edge;
                 n = bank_flip;
                 cycle_edge;
-                check(n == 1 && flipped_slot == OPEN_SLOT && step_number == 32'd9,
-                      "reference run: all-open state not flipped in at step 9");
+                check(n == 1, "reference run: no flip at the tick after flip_next");
+                check(flipped_slot == OPEN_SLOT, "reference run: flipped slot not the all-open state's");
+                check(step_number == 32'd9, "reference run: flip tick not step 9");
                 check(arcing_set === FLIP_SET && comp_set === FLIP_SET, "reference run: arcing set at the flip");
                 $display("reference run: flip_next from core cycle %0d, step 9 arcing set %h", flip_decided,
                          arcing_set);
@@ -762,7 +804,7 @@ module tb_solver_core_writes;
                 end
                 grid_watch <= 1'b0;
                 if (grid_aborts != 1)
-                    grid_missed[G_ABORT] <= 1'b1;
+                    grid_missed[G_ABORT_STOP] <= 1'b1;
                 if (!grid_flipped || flipped_slot != OPEN_SLOT)
                     grid_missed[G_FLIP] <= 1'b1;
                 cycle_edge;
@@ -913,7 +955,8 @@ module tb_solver_core_writes;
             register_write(16'h1403, 32'h8000_0001);
             grid_on <= 1'b1;
             grid_point(0, 0, 1'b1);
-            grid_first = FIRST > 0 ? FIRST : flip_decided - 3;
+            // A request in cycle c clears RUN from cycle c + 2.
+            grid_first = FIRST > 0 ? FIRST : flip_decided - 2;
             for (n = grid_first; n <= 1873; n = n + STRIDE)
                 for (k = 1; k <= 10; k = k + DELAY_STRIDE)
                     grid_point(n, k, 1'b0);

@@ -7,6 +7,10 @@ module tb_solver_stop_flip;
     // 2: as 1, with breaker 1 parting in the same decision
     // 3: ARCING read in every step cycle around breaker 0's parting, with
     //    full-length steps and no stop
+    // 4: a stop in the decision that opens breaker 0's interrupted poles,
+    //    with the first tick after RUN around its MASK
+    // 5: as 4, in the decision in which breaker 0 makes while its open
+    //    state stays active
     parameter SCENARIO = 0;
 
     // The decision starts at step cycle 250 of a 400-cycle step and ends
@@ -50,7 +54,7 @@ module tb_solver_stop_flip;
     wire [3:0]  load_poleset;
     reg         load_busy = 1'b0, load_done = 1'b0, standby_valid = 1'b0;
     reg  [5:0]  standby_slot = 6'd0;
-    wire [5:0]  arc_mask;
+    wire [5:0]  arc_mask, arc_set;
     wire [83:0] pole_nodes;
     wire [11:0] pole_tails;
     wire [5:0]  port_shift;
@@ -77,7 +81,7 @@ module tb_solver_stop_flip;
         .load_abort(load_abort), .load_busy(load_busy), .load_done(load_done),
         .standby_valid(standby_valid), .standby_slot(standby_slot), .bank_flip(bank_flip),
         .bank_flipped(bank_flipped),
-        .arc_mask(arc_mask), .pole_nodes(pole_nodes), .port_shift(port_shift),
+        .arc_mask(arc_mask), .arc_set(arc_set), .pole_nodes(pole_nodes), .port_shift(port_shift),
         .pole_valid(pole_valid), .pole_negative(pole_negative), .pole_zero(pole_zero),
         .pole_tails(pole_tails), .tail_start(tail_start), .tail_clear(tail_clear),
         .tail_running(6'd0), .tail_ended(6'd0),
@@ -607,6 +611,139 @@ module tb_solver_stop_flip;
             end
         end
 
+    // STOPS AROUND A DECISION'S MASK
+    // Breaker 0 parts in step n with its open state flipped in and its
+    // poles interrupt in step n + 1, so the decision in step n + 1 flips
+    // nothing and its set (0) differs from the present one (0x07). In
+    // scenario 5 breaker 0 is then closed, and the decision in which it
+    // makes flips nothing either, with its poles held in the open state
+    // (0x07 after 0). The closed state's load takes three steps, so the
+    // two steps after RUN have the open state active.
+    localparam SET_BEFORE = (SCENARIO == 5) ? 6'h00 : 6'h07;
+    localparam SET_AFTER  = (SCENARIO == 5) ? 6'h07 : 6'h00;
+    localparam MASK_CHECKS = 6;
+    localparam M_PLACE = 0, M_FIRST_STATUS = 1, M_FIRST_SET = 2, M_READ = 3, M_SECOND = 4, M_FLIP = 5;
+    reg [MASK_CHECKS-1:0] mask_missed = 0;
+    integer mask_misses [0:MASK_CHECKS-1];
+    integer mask_first [0:MASK_CHECKS-1], mask_last [0:MASK_CHECKS-1];   // tick cycles of the misses
+
+    function [8*64-1:0] mask_name;
+        input integer n;
+        case (n)
+            M_PLACE:        mask_name = "RUN clear within the decision, first tick at the planned cycle";
+            M_FIRST_STATUS: mask_name = "capture arcing_set of the first step after RUN";
+            M_FIRST_SET:    mask_name = "arc_set of the first step after RUN";
+            M_READ:         mask_name = "ARCING in the first step after RUN";
+            M_SECOND:       mask_name = "arc_set and arcing_set of the second step after RUN";
+            M_FLIP:         mask_name = "no flip in the two steps after RUN";
+            default:        mask_name = "unknown";
+        endcase
+    endfunction
+
+    integer cycle_count = 0;
+    always @(posedge clk)
+        cycle_count <= cycle_count + 1;
+
+    // Leaves the bench at the quiet cycle of the step whose decision is
+    // under test.
+    task mask_prepare;
+        begin
+            next_delay = 200;
+            case_start;
+            flip_rise = -1;
+            settle;
+            din_level[0] <= 1'b1;
+            next_step;
+            at_cycle(QUIET);
+            next_step;
+            next_step;
+            if (SCENARIO == 5) begin
+                at_cycle(QUIET);
+                din_level[2] <= 1'b1;
+                next_step;
+                next_delay = 1200;
+            end
+            at_cycle(QUIET);
+        end
+    endtask
+
+    // The set that the step after the decision must have, without a stop.
+    // The parting's decision gives the cycle in which a flip is decided.
+    integer mask_flip = 0;
+    task mask_reference;
+        begin
+            mask_prepare;
+            mask_flip = flip_rise - DECIDE;
+            check(arc_set === SET_BEFORE && arcing_set === SET_BEFORE, "reference run: set before the decision");
+            next_step;
+            check(arc_set === SET_AFTER && arcing_set === SET_AFTER, "reference run: set after the decision");
+            next_step;
+            check(arc_set === SET_AFTER && arcing_set === SET_AFTER, "reference run: set a step later");
+            check(active_slot === 6'd12, "reference run: open state of breaker 0 not active");
+            $display("reference run: flip decided in decision cycle %0d, sets %h then %h", mask_flip, SET_BEFORE,
+                     SET_AFTER);
+        end
+    endtask
+
+    // RUN clear in the decision for pause cycles, so the first tick after
+    // RUN comes in decision cycle t. A tick from the cycle in which the
+    // parting's flip was decided comes after this decision's flip step and
+    // takes its whole set. An earlier one keeps the present step's set.
+    integer mask_points = 0, mask_failed = 0;
+    task mask_point;
+        input integer t;
+        input integer pause;
+        integer decide_cycle, tick_cycle, flips_before, n;
+        reg [5:0] expect_first;
+        begin
+            mask_prepare;
+            mask_missed = 0;
+            expect_first = (t >= mask_flip) ? SET_AFTER : SET_BEFORE;
+            flips_before = flips;
+            at_cycle(DECIDE);
+            decide_cycle = cycle_count;
+            at_cycle(DECIDE + t - pause - 2);
+            run <= 1'b0;
+            repeat (pause) @(posedge clk);
+            run <= 1'b1;
+            next_step;
+            tick_cycle = cycle_count - 1;
+            if (tick_cycle - decide_cycle != t || t - pause - 1 < 1)
+                mask_missed[M_PLACE] = 1'b1;
+            if (arcing_set !== expect_first)
+                mask_missed[M_FIRST_STATUS] = 1'b1;
+            if (arc_set !== expect_first)
+                mask_missed[M_FIRST_SET] = 1'b1;
+            if (mask_missed[M_FIRST_STATUS] || mask_missed[M_FIRST_SET])
+                if (mask_failed < 8)
+                    $display("FAIL tick in decision cycle %0d, pause %0d: arcing_set %h, arc_set %h, expected %h",
+                             t, pause, arcing_set, arc_set, expect_first);
+            at_cycle(QUIET);
+            register_read(16'h1004);
+            if (read_value !== {26'd0, expect_first})
+                mask_missed[M_READ] = 1'b1;
+            next_step;
+            if (arc_set !== SET_AFTER || arcing_set !== SET_AFTER)
+                mask_missed[M_SECOND] = 1'b1;
+            if (flips != flips_before)
+                mask_missed[M_FLIP] = 1'b1;
+
+            mask_points = mask_points + 1;
+            if (mask_missed != 0) begin
+                mask_failed = mask_failed + 1;
+                for (n = 0; n < MASK_CHECKS; n = n + 1)
+                    if (mask_missed[n]) begin
+                        if (mask_misses[n] == 0)
+                            mask_first[n] = t;
+                        mask_last[n] = t;
+                        mask_misses[n] = mask_misses[n] + 1;
+                        if (mask_misses[n] <= 2)
+                            $display("FAIL tick in decision cycle %0d, pause %0d: %0s", t, pause, mask_name(n));
+                    end
+            end
+        end
+    endtask
+
     integer k, d, p;
     initial begin
         for (k = 0; k < CHECKS; k = k + 1)
@@ -620,8 +757,10 @@ module tb_solver_stop_flip;
         // LOAD_STEPS 1. Breaker 0 opens a step after its trip, and two
         // steps after it when breaker 1 is to part in the same decision.
         // Pattern e is mapped to slot 10 + e, and each slot's pole set
-        // holds the poles of its open breakers.
-        register_write(16'h1300, {4'b1101, 15'd0, 5'd0, 3'd0, 5'd0});
+        // holds the poles of its open breakers. In scenario 5 input 2
+        // closes breaker 0, a step after its command.
+        register_write(16'h1300, {SCENARIO == 5 ? 4'b1111 : 4'b1101, 15'd0, SCENARIO == 5 ? 5'd2 : 5'd0,
+                                  3'd0, 5'd0});
         register_write(16'h1301, {16'd1, SCENARIO == 2 ? 16'd2 : 16'd1});
         register_write(16'h1302, {4'b1101, 15'd0, 5'd1, 3'd0, 5'd1});
         register_write(16'h1303, {16'd1, 16'd1});
@@ -700,6 +839,33 @@ module tb_solver_stop_flip;
             check(arcing_reads > 3 * STEP, "too few ARCING reads");
             check(arcing_misses == 0, "ARCING gives the present step's set");
             check(faults == 0, "configuration fault");
+            if (errors == 0)
+                $display("PASS tb_solver_stop_flip scenario %0d", SCENARIO);
+            else
+                $display("FAIL tb_solver_stop_flip scenario %0d: %0d errors", SCENARIO, errors);
+            $finish;
+        end
+
+        if (SCENARIO == 4 || SCENARIO == 5) begin
+            // FIRST TICK AROUND MASK
+            // From three cycles before the flip step to three after LOAD,
+            // with RUN clear for 3, 12 and 40 cycles.
+            for (k = 0; k < MASK_CHECKS; k = k + 1)
+                mask_misses[k] = 0;
+            mask_reference;
+            check(mask_flip > 40 && mask_flip < TICK, "reference run: no flip decided in the parting's decision");
+            for (d = mask_flip - 3; d <= mask_flip + 11; d = d + 1)
+                for (p = 0; p < 3; p = p + 1)
+                    mask_point(d, p == 0 ? 3 : p == 1 ? 12 : 40);
+            $display("%0d points, first tick in decision cycles %0d to %0d, RUN clear 3, 12 and 40 cycles, %0d failed",
+                     mask_points, mask_flip - 3, mask_flip + 11, mask_failed);
+            for (k = 0; k < MASK_CHECKS; k = k + 1)
+                if (mask_misses[k] != 0)
+                    $display("FAIL %0s: %0d points, tick cycles %0d to %0d", mask_name(k), mask_misses[k],
+                             mask_first[k], mask_last[k]);
+            check(faults == 0, "configuration fault");
+            check(flips_incomplete == 0, "flip without a complete standby");
+            check(mask_failed == 0, "points failed");
             if (errors == 0)
                 $display("PASS tb_solver_stop_flip scenario %0d", SCENARIO);
             else

@@ -1684,7 +1684,16 @@ The testbenches in ``tests/solver`` are self-checking and run with
        breaker 0 so that its open state flips in at step 13 with the set
        0x07, and reads ``ARCING`` in every cycle of steps 12 to 14 and the
        first 300 of step 15, in two runs one cycle apart (7,801 reads). Each
-       read must give the set of the step it stands for
+       read must give the set of the step it stands for. Two more scenarios
+       stop a decision that flips nothing but changes the set (breaker 0's
+       poles interrupting, 0x07 to 0, and breaker 0 making with its open
+       state still active, 0 to 0x07), with ``RUN`` clear for 3, 12 or 40
+       cycles so that the first tick after ``RUN`` falls in every decision
+       cycle from before ``FLIP`` to after ``LOAD`` (45 points each). A tick
+       before the flip step must keep the present set and a later one must
+       give the decision's whole set, in the capture status, the
+       compensation unit's set and ``ARCING``, and the second step after
+       ``RUN`` the decision's set
    * - ``tb_solver_core_writes``
      - the same at the core's register bus, ``START`` at core cycles 1,600,
        1,603, 1,604 and 1,636 and ``RUN`` cleared at 1,600, 1,640 and 1,673,
@@ -1699,9 +1708,12 @@ The testbenches in ``tests/solver`` are self-checking and run with
        unit's ``theta_(n+1)`` against ``n + 1`` times it, and a write with
        ``RUN`` clear. A grid with breakers 0 and 1 parting in one decision
        (set 0x3F at the flip) clears ``RUN`` by a request at every core cycle
-       from the decided flip (1,699) to the tick (1,873) and sets it again 1
-       to 10 cycles after that request's acknowledge (1,750 points, built
-       with Verilator, the four corners also with Icarus). The capture
+       from 1,700, which clears it in the cycle the flip is decided, to the
+       tick (1,873) and sets it again 1 to 10 cycles after that request's
+       acknowledge (1,740 points, built with Verilator, the four corners
+       also with Icarus). ``RUN`` must fall with the flip decided, and the
+       flip after ``RUN`` must come at the tick after the first decision
+       that finds the load complete and ``LOAD_STEPS`` ticks old. The capture
        arcing set of every step up to the flip must be 0 and 0x3F at it,
        ``ARCING`` read back to back must give the set of the step it is
        taken in, and the compensation unit's set must equal the capture

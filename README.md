@@ -72,7 +72,7 @@ or working tree and the run record they come from.
 | Review of the register fabric and reset copies | eight findings built as top-level checks on the whole image with host requests through the Ethernet pins (`tests/top/tb_top_bus.v`); the held P write (F1) is now acknowledged and queued, F7 passes since shift writes are refused while RUN is set, F2 to F6 corrected in the specification, F8 works as specified; `make unit-top` 20 of 20 | design review, Review of the register fabric and reset copies; `make unit-top` on the working tree of ef16600 |
 | Line coverage | 90.7% of the RTL's lines (6,264 of 6,908) over the short, fault, 50 Hz fault and din scenarios (bar 90%); `din_clearing` is not among the coverage scenarios | `make coverage` at 07059a4, `runs/release-checks-08.md`; 90.7% at f373269 (`runs/release-checks-07.md`), 90.8% at cb4a501 (`runs/release-checks-06.md`), 90.7% at d7bf326 (`runs/release-checks-05.md`) |
 | Breaker operations and case restart | `bank_overlapping_trips`, `bank_serial_commands`, `bank_stale_standby` and `bank_trip_close_overlap` (1.1 ms operating times), two line breakers making at 50.0 and 50.2 ms (review row S3), a case ended with END and started again, and one with static sources, each equal to the model in node voltages, injections, output codes and breaker state in every compared step (421 to 2,107 steps, at d7bf326 too); after a restart 114 and 604 codes of step 0 come from values the stages held before the flip, as the solver chapter gives | `make tb-breakers` at 07059a4, every scenario passing with `three_breakers_a_first` 40 of 40 (`runs/release-checks-08.md`, at f373269 in `runs/release-checks-07.md` and at cb4a501 in `runs/release-checks-06.md`); at d7bf326, where `restart` and `restart_static` failed the frame check on a host stop's ramp, which the link chapter specifies; with the check brought to it both pass 33 of 33 at b6505aa (`runs/release-checks-05.md`); `runs/tb-breakers-01.md` |
-| Breaker decisions met by START, a host stop or a PHASE_STEP write | START at every step cycle of a decision (1,590 to 1,680, to 1,720 in a running case) raises no configuration fault, writes back no breaker state read before it and loads and flips the initial state; a decision under way at a host stop asks for its load only if `RUN` is set again before its end, and otherwise the first decision after `RUN` asks for it; a host stop first seen in any cycle from a decision that flips to its tick, with `RUN` set again after 12, 40 or 700 cycles, in the wait, at a parting and with two partings (549 points, and 5 through the core's bus), flips nothing until the first decision after `RUN` has asked for the load and it is complete, and the arcing set, active slot and `CONDUCT_ON` of the steps between follow the active state; with two breakers parting and `RUN` cleared through the core's bus in any cycle from the decided flip to the tick and set again 1 to 10 cycles after that write's acknowledge (1,750 points), the capture arcing set of every step up to the flip, `ARCING` read back to back and the compensation unit's set in every cycle are the active state's (0), and 0x3F from the flip; `ARCING` gives the present step's set in every cycle of the steps around a parting (7,801 reads); a tick in the cycle `RUN` falls takes no capture status; a `PHASE_STEP` write while `RUN` is set is refused (`SHIFT_REFUSED` bit 2), so `step_phase` and the compensation unit's theta_(n+1) stay n x `PHASE_STEP`; 25 of 25 solver checks; the breaker logic alone reaches 117.2/124.5 MHz out of context at 07059a4 (100 MHz target) | `make unit-solver` in CI at f42be33, `runs/arcing-set-01.md`, `runs/breaker-stop-01.md`, solver chapter, Flips and loads |
+| Breaker decisions met by START, a host stop or a PHASE_STEP write | START at every step cycle of a decision (1,590 to 1,680, to 1,720 in a running case) raises no configuration fault, writes back no breaker state read before it and loads and flips the initial state; a decision under way at a host stop asks for its load only if `RUN` is set again before its end, and otherwise the first decision after `RUN` asks for it; a host stop first seen in any cycle from a decision that flips to its tick, with `RUN` set again after 12, 40 or 700 cycles, in the wait, at a parting and with two partings (549 points, and 5 through the core's bus), flips nothing until the first decision after `RUN` has asked for the load and it is complete, and the arcing set, active slot and `CONDUCT_ON` of the steps between follow the active state; with two breakers parting and `RUN` cleared through the core's bus in any cycle from the decided flip to the tick and set again 1 to 10 cycles after that write's acknowledge (1,740 points), the capture arcing set of every step up to the flip, `ARCING` read back to back and the compensation unit's set in every cycle are the active state's (0), 0x3F from the flip, and the flip comes at the tick after the first decision that finds its load complete; `ARCING` gives the present step's set in every cycle of the steps around a parting (7,801 reads); a first tick after `RUN` anywhere from before the flip step to after the load step of a decision that flips nothing keeps the present set or gives the decision's whole one (90 points); a tick in the cycle `RUN` falls takes no capture status; a `PHASE_STEP` write while `RUN` is set is refused (`SHIFT_REFUSED` bit 2), so `step_phase` and the compensation unit's theta_(n+1) stay n x `PHASE_STEP`; 27 of 27 solver checks; the breaker logic alone reaches 117.2/124.5 MHz out of context at 07059a4 (100 MHz target) | `make unit-solver` at 357c289, `runs/arcing-set-01.md`, `runs/breaker-stop-01.md`, solver chapter, Flips and loads |
 | Interface budgets | setup and hold slack at the pins: RGMII receive 0.48/0.48 ns with each receive pin delayed (`SCLK_CENTERED`; hold -0.50 ns without), RGMII transmit 0.25/0.25, output links 0.44/0.44, input link 0.63/0.63 with `ECLKBRIDGE_CENTERED` (0.18 ns hold before), each figure marked from a data sheet or assumed, recomputed against the RTL's delay modes, clock paths and PLL phases; the SDRAM budget rests on assumed figures | `python3 tools/check_io_budgets.py` in `make unit-pins` at 6abb002, `runs/io-budgets-01.md`, host link and links chapters |
 | Digital lines | breakers tripped and closed through their inputs, with bounces shorter and longer than the debounce time, a chattering line, unmapped lines and refused commands; pulses of 249, 251 and 749 us ignored and 1,001 us taken at the reset `DEBOUNCE`; one line tripping BK1 and BK2 in one decision; an edge during the wait for the initial state taken for step 1; outputs carrying BK1's closed and open contacts 2 cycles after each tick of a move, equal to the model, and 0 with the safe state; `din` 42 of 42 over 592 steps (a load refused after the scenario's SDRAM-domain reset named, not compared) and `din_clearing` 42 of 42 over 278 steps | `make tb-din` at 07059a4 (42 of 42 each, with the configuration-fault comparison, `runs/release-checks-08.md`; at f373269 in `runs/release-checks-07.md`; at 8aa2bfd in `runs/release-checks-06.md`) and at 8559f62, `runs/tb-din-01.md`, `runs/tb-din-02.md`; `make unit-solver` for the output sources |
 | Capture ring | 16 records consecutive across the wrap at record 319,999 with 0xC003 and 0xC004 right after each; reads racing their overwrite return the whole old or new record (10 and 6); every tick after an SDRAM-domain reset is in the ring or counted; records compared after each domain reset in the five CI scenarios, one reset while poles arc; a node-select write in every cycle of a step (3,750 writes, 3,754 records at 120 nodes) leaves every entry with the select its voltage was taken with: a write before a step's V bus shows in that step's record, one during or after the bus in the next (3,035 of 30,032 entries wrong before, `tb_capture_select`) | `make unit-sdram` and `make tb-short` on the working tree of d9c6760, `runs/capture-01.md`; select pairing `make unit-sdram` at cb4a501 |
@@ -88,7 +88,7 @@ or working tree and the run record they come from.
 | Routability | run 13 routed four seeds of four; runs 14 and 15 routed two of four; runs 17 to 22 converged on no seed. Run 21 (4b32201, the first with the map choice and the host stop's mend) reached a lowest overuse of 1,031 wires on seed 1 (1,043 iterations) and 1,432 to 1,868 on four more seeds stopped after about 500 to 600 iterations; run 22 (b2a37ab) 1,642 to 2,630 after 306 to 409 iterations, alike at equal iterations. The breaker logic is now the densest unit with the engines' sequencer (48 and 56 overused wire-uses per thousand cells on run 21 seed 1 at iteration 719, 18 and 45 in run 20 at iteration 1,022), and the engines and lanes hold about half the overuse. Run 19 (add91dc) gave the compensation unit one block of multiplier sites, which took it from 22 to 3 overused wire-uses per thousand cells, and lowest overuse 579 to 2,009 wires; run 20 (fbd403c) kept the per-unit bus copies that synthesis had merged, lowest 513 and 940 on two seeds, and a HeAP placement at density 0.7 did worse (2,788). The settings-independent four-seed bar is not shown | `runs/pnr-21-host-stop-flip.md`, `runs/pnr-22-capture-status-gate.md`, `runs/pnr-20-kept-bus-copies.md`, `runs/pnr-19-packed-multiplier-rows.md`, `runs/pnr-17-bus-copies.md` |
 | Size | 62,952 TRELLIS_COMB (75%), 48,172 flip-flops (57%), 152 DP16KD and 148 MULT18X18D after packing at 7ce5398 (`make test`), with the host stop's mend (80 flip-flops in the breaker logic); 62,716, 48,092, 152 and 148 at cb4a501 with the breaker logic's map choice (464 LUTs in a synthesis of the unit alone), the capture select copies and the RGMII receive delays; 61,991, 48,139, 152 and 145 at fbd403c (62,059, 45,929 and 145 on the working tree of the solver core's registers, 148 multipliers with the demodulator's registered inputs), against the 50,600-LUT estimate and 88 multipliers; LUT4 per unit from synthesis in `runs/unit-sizes.md` (6ec61b2) | `flow/pack.sh` in `make test` at 7ce5398 and cb4a501 and in run 20, `runs/unit-sizes.md`, `runs/breaker-map-01.md` |
 | Release checks not yet run | a bitstream and a four-seed route that meets timing; `make gate-smoke` does not run the solver's steps, so the registered multipliers and the map choice are only parsed at gate level. `make tb-full`, `make tb-separate-trips`, `make tb-breakers`, `make coverage`, `make tb-din`, `make tb-pins`, `make emt`, `make model`, `make four-state` and `make gate-smoke` were run on 07059a4, the RTL of main (`runs/release-checks-08.md`); no top-level scenario stops a case between a decision and its tick | `runs/release-checks-06.md` |
-| Weaknesses found with the last changes | two planted faults in the solver core's new pipelining are caught by one mismatch each (the scheduler's last-cycle decode and the breaker's zero record); forcing the demodulator's read enable high still passes `tb_io`; the output stages still take the scheduler's signals straight into their phase trackers (17 to 22 ns in the placement estimate); with a 72-cycle card period a demodulator window can hold 27 samples, outside the 24-to-26 check of `COUNT_0` that the present scenario does not reach; the top-level harness counts a `load_done` in an abort's cycle as a failure; a tick that comes before a running decision's flip step, after a host stop shorter than the decision, keeps the step before's arcing set although that decision has already opened the poles that reached their zeros, so such a pole is compensated one step more, and no test reaches that case; `FLIP` without a flip loading the active state's set whole (so a tick inside a later `MASK` sees no mix of two sets) is caught by no check, and the arcing-set grid does not check that a flip was decided at each stop or when the flip after `RUN` comes; a held-pole fault raised for a flip that a stop then drops stays latched, and the restore of its poles is exercised by no test; input edges that a decision took just before `START` dropped it are lost; the compiler's check of the pole-set choice follows its walks with the latest zeros and every earlier-zero subset of the arcing poles, not every timing; the map choice (464 LUTs, 124.5/121.5 MHz out of context) is placed only in runs 21 and 22, which routed no seed; a capture select of 120 to 127 at 120 nodes names no node on the V bus and keeps the old voltage, and the select hold relies on `vbus_valid` having no gaps, which no assertion checks; `PHASE_SAMPLE` can still be written while running (every unit applies it directly, so it does not drift), and the address compare that refuses `PHASE_STEP` now sits before the scheduler's bus copy, not timed out of context; nextpnr 0.11.1 remaps CLK0 between two multipliers on different clocks that share a DSP tile, which the crossing check would refuse (the image's registered multipliers are all in the compensation unit on `clk_solver`); placement estimates of one base swing by about 5 MHz between placements, so a single seed's estimate is weak evidence | `runs/demod-read-01.md`, `runs/ooc-units.md`, `runs/loader-paths-01.md` |
+| Weaknesses found with the last changes | two planted faults in the solver core's new pipelining are caught by one mismatch each (the scheduler's last-cycle decode and the breaker's zero record); forcing the demodulator's read enable high still passes `tb_io`; the output stages still take the scheduler's signals straight into their phase trackers (17 to 22 ns in the placement estimate); with a 72-cycle card period a demodulator window can hold 27 samples, outside the 24-to-26 check of `COUNT_0` that the present scenario does not reach; the top-level harness counts a `load_done` in an abort's cycle as a failure; a tick that comes before a running decision's flip step, after a host stop shorter than the decision, keeps the step before's arcing set although that decision has already opened the poles that reached their zeros, so such a pole is compensated one step more, and no test reaches that case; a tick inside `MASK` of a decision that flips nothing is checked only with sets that change at positions 0 to 2, and the flip step's cycle in those benches is measured from the run's own parting decision, as the specification gives no cycle for it; a held-pole fault raised for a flip that a stop then drops stays latched, and the restore of its poles is exercised by no test; input edges that a decision took just before `START` dropped it are lost; the compiler's check of the pole-set choice follows its walks with the latest zeros and every earlier-zero subset of the arcing poles, not every timing; the map choice (464 LUTs, 124.5/121.5 MHz out of context) is placed only in runs 21 and 22, which routed no seed; a capture select of 120 to 127 at 120 nodes names no node on the V bus and keeps the old voltage, and the select hold relies on `vbus_valid` having no gaps, which no assertion checks; `PHASE_SAMPLE` can still be written while running (every unit applies it directly, so it does not drift), and the address compare that refuses `PHASE_STEP` now sits before the scheduler's bus copy, not timed out of context; nextpnr 0.11.1 remaps CLK0 between two multipliers on different clocks that share a DSP tile, which the crossing check would refuse (the image's registered multipliers are all in the compensation unit on `clk_solver`); placement estimates of one base swing by about 5 MHz between placements, so a single seed's estimate is weak evidence | `runs/demod-read-01.md`, `runs/ooc-units.md`, `runs/loader-paths-01.md` |
 | Accuracy of the 50 Hz case | with each run deciding its own zeros the 50 Hz reference case misses the 0.5% bar (54.37% at node 85, step 3,372), because pole 1's zero lies within 0.1% of a step of a tick and the fixed and double runs decide it a step apart; with shared zeros 0.362% | `runs/release-checks-03.md` on the working tree on 6ec61b2 |
 | Element-current latency | an element current meets the 50 us bar only if its engine publishes it by step cycle 1,682, which the case compiler does not check; the reference case publishes by cycle 1,451 | analog I/O chapter, Latency budget |
 | Widths' bar at an open line end with a tail | the tail's real part now ends after one step, and at an open line end that keeps a tail the line's 2L/h turns the difference between the fixed and double runs' real currents at the zero into a voltage difference: 0.567% of nominal at L4.a of the live-end case (0.069% before) and 1.42% in `test_live_end` (0.17% before, listed miss); the reference case clears its line sides and stays at 0.339% | `runs/emt-02-real-tail.md` on the working tree on 0115f8d, network models chapter, Known limits |

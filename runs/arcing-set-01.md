@@ -13,7 +13,8 @@ The checks are scenario 4 of `tb_solver_core_writes` (1,750 points through
 the core's bus, under Verilator, and its four corners under Icarus) and
 scenario 3 of `tb_solver_stop_flip` (7,801 `ARCING` reads, one per cycle of
 steps 12 to 14 and the first 300 of step 15). `make unit-solver` passes 25
-of 25 on a612d0e.
+of 25 on a612d0e. The tables below are from that version; the last section
+gives the benches and checks added at 357c289.
 
 ## Old RTL and planted faults
 
@@ -44,17 +45,47 @@ fault at the first tick after a stop) and each check of the reference run
 (no flip, a wrong slot, a parting one step late, the arcing set at the flip
 and `ARCING` in step 9).
 
+## A tick inside MASK, and the grid's premise
+
+At a612d0e the fault in the last row of the table was caught by no check,
+and scenario 4 checked neither that a flip was decided when each stop came
+nor when the flip after `RUN` came. Its first request cycle (1,699) in fact
+cleared `RUN` a cycle before the flip was decided, so those 10 points
+tested no dropped flip.
+
+Commit 357c289 adds scenarios 4 and 5 of `tb_solver_stop_flip`
+(`stop_in_mask_zero`, `stop_in_mask_make`): a decision that flips nothing
+while breaker 0's poles interrupt (set 0x07 to 0) or while it makes with its
+open state still active (0 to 0x07), with `RUN` clear for 3, 12 or 40
+cycles so that the first tick after `RUN` lands at decision cycles 99 to
+113 (45 points each). The flip step is at decision cycle 102, measured from
+the parting decision of the same run. `FLIP` without a flip leaving
+`arc_mask` to `MASK` now fails 12 of 45 points in each scenario (ticks at
+decision cycles 102 to 105, sets 0x07 and 0x06 where 0 was due, 0 and 0x01
+where 0x07 was due). Eight more planted faults are caught: the capture
+status or `arc_set` taken a step late, `ARCING` on `arc_mask`, zeros never
+applied, a flip without `standby_valid`, a wrong map slot, `standby_tagged`
+held at 0 and the held-pole check inverted.
+
+Scenario 4 of `tb_solver_core_writes` now starts at request cycle 1,700
+(1,740 points) and checks that `RUN` falls with the flip decided, with
+`flip_next` set, and that the flip after `RUN` comes at the tick after the
+first decision that finds the load complete and `LOAD_STEPS` ticks old.
+Each check was seen to fail: a scheduler fed from the bus without its copy
+(stop before the decision, at 1,699), the flip's age test made `>` or
+`+ 1 >=` (late and early flip, 4 of 4 corners), no abort at the stop, an
+abort of a wanted standby, and, in the reference run, `bank_flip` tied to
+0, a wrong slot, a parting one step late and no flip once the case runs.
+`make unit-solver` passes 27 of 27 in 8 min 38 s.
+
 ## Not checked
 
-- The fault in the last row of the table is caught by no check. It matters
-  only for a tick inside `MASK` of a decision that flips nothing and whose
-  set changes, which needs a stop during the decision and a `RUN` back
-  within a few cycles.
-- Scenario 4 does not check that a flip was decided when each stop came, or
-  that the flip after `RUN` comes at the first decision that finds the load
-  complete (`tb_solver_stop_flip` checks the latter at the breaker logic).
-  One message stands for several conditions in the abort check and in the
-  reference run's flip check.
+- The sets in the two new scenarios change at positions 0 to 2 only, so a
+  fault that mixes positions 3 to 5 within `MASK` is not exercised.
+- The flip step's cycle is measured from the run's own parting decision; the
+  specification gives no cycle for it.
+- A fault that stops the initial flip makes the core bench wait until the
+  runner's time-out (3,000 s), which reports it as not finished.
 - No coverage scenario reaches the line of the stop branch that takes
   `arc_stay`, as none stops a case between a decision that flips and its
   tick.

@@ -1404,7 +1404,8 @@ tick is step 0 (Case start).
    * - 0x1004
      - ``ARCING``
      - RO
-     - bits 5:0 arcing set of the present step
+     - bits 5:0 arcing set of the present step, which ``START`` and
+       ``END`` leave in place until the next tick
    * - 0x1005
      - ``CONDUCT_ON``
      - RO

@@ -802,11 +802,11 @@ Flips and loads
   step later. Otherwise the standby is kept and flips in at its instant.
 * A host stop (``RUN`` clear) drops a tagged standby with ``load_abort``,
   and with it a flip decided for the coming tick, up to the tick's own
-  cycle. The arcing set of the state that stays active is taken at once, so
-  the ticks before the next decision, one in the stop's own cycle among
-  them, give that set to the steps they start, however short the stop. The
-  positions, held-pole check and conduct-on count of the decision are formed
-  again for that state about 9 cycles after the stop, before the
+  cycle. The arcing set and conduct-on count of the state that stays active
+  are taken at once, so the ticks before the next decision, one in the
+  stop's own cycle among them, give them to the steps they start, however
+  short the stop. The positions and held-pole check of the decision are
+  formed again for that state about 9 cycles after the stop, before the
   compensation unit reads the positions. Neither a tick in the cycle ``RUN``
   falls nor the first tick after ``RUN`` flips, and the steps until the next
   flip are served as when a load is late. A held-pole fault already raised
@@ -814,7 +814,7 @@ Flips and loads
 * A decision under way at a host stop runs to its end. It asks for its load
   only if ``RUN`` is set again before that end, and otherwise the first
   decision after ``RUN`` is set asks for it. A tick that comes before its
-  flip step keeps the arcing set of the step before.
+  flip step keeps the arcing set and conduct-on count of the step before.
 * A case start (``START``) puts every breaker in its initial state, loads the
   initial pattern and flips it in at the first decision that finds it
   complete. A decision under way when ``START`` reaches the breaker logic is

@@ -167,6 +167,8 @@ module solver_breaker #(
     reg [35:0] tag_poles;
     reg        flip_next;
     reg [31:0] conduct_base;        // CONDUCT_ON before the decision's CHECK
+    reg [4:0]  parted_stay;         // parted breakers the active state has closed
+    reg        counted;             // the decision's conduct-on count is already in
     reg [47:0] check_cut;           // poles cut by the decision's held-pole check
     reg [15:0] next_pattern;
     reg [35:0] next_poles;
@@ -474,6 +476,15 @@ module solver_breaker #(
     end
     wire choose_holds = {3'd0, hit_count} == needed_count;
 
+    // CONDUCT-ON COUNT
+    // One adder serves the host stop, FLIP and CHECK. A stop after CHECK
+    // starts again from the count before it. CHECK counts only for a flip,
+    // and with RUN set, since a stop drops that flip and adds the active
+    // state's count itself.
+    wire [31:0] count_from = (state == LOAD || state == IDLE) ? conduct_base : conduct_on;
+    wire [4:0]  count_add  = (state == CHECK && run) ? parted_total : parted_stay;
+    wire [31:0] count_sum  = count_from + {27'd0, count_add};
+
     // DECISION RESET
     // The decision logic spreads over much of the core and folds its reset
     // into its enables, so it takes a registered copy of its own, released a
@@ -514,6 +525,7 @@ module solver_breaker #(
             tail_build    <= 6'd0;
             mask_go       <= 1'b0;
             stay_go       <= 1'b0;
+            counted       <= 1'b0;
             search_go     <= 1'b0;
             compare_go    <= 1'b0;
             choose_go     <= 1'b0;
@@ -549,6 +561,7 @@ module solver_breaker #(
             tail_build    <= 6'd0;
             mask_go       <= 1'b0;
             stay_go       <= 1'b0;
+            counted       <= 1'b0;
             search_go     <= 1'b0;
             compare_go    <= 1'b0;
             choose_go     <= 1'b0;
@@ -561,12 +574,12 @@ module solver_breaker #(
             end
         end else if (!run && tag_valid) begin
             // Host stop: the load is cut, and with it a flip decided for the
-            // coming tick. The arcing set of the state that stays active is
-            // taken at once, because the first tick after RUN can come before
-            // MASK has run again. MASK then forms the positions, held-pole
-            // check and conduct-on count again for that state. A held-pole
-            // fault already raised for the dropped flip stays reported, but
-            // its poles conduct again.
+            // coming tick. The arcing set and conduct-on count of the state
+            // that stays active are taken at once, because the first tick
+            // after RUN can come before MASK and CHECK have run again. They
+            // then form the positions and held-pole check for that state. A
+            // held-pole fault already raised for the dropped flip stays
+            // reported, but its poles conduct again.
             load_abort <= 1'b1;
             tag_valid  <= 1'b0;
             if (flip_next) begin
@@ -578,10 +591,10 @@ module solver_breaker #(
                 stay_go      <= 1'b0;
                 index        <= 6'd0;
                 state        <= MASK;
-                if (state == LOAD || state == IDLE) begin
-                    conduct_on <= conduct_base;
+                counted      <= 1'b1;
+                conduct_on   <= count_sum;
+                if (state == LOAD || state == IDLE)
                     conducting <= conducting | check_cut;
-                end
             end
         end else begin
             if (step_tick && tag_age != 16'hFFFF)
@@ -665,13 +678,15 @@ module solver_breaker #(
             // SEARCH forms the arcing set that the active state will have if
             // nothing flips, through the same lookups, and takes it whole once
             // every position is in, so a tick never sees part of it. From the
-            // tick to FLIP the next state is the active one, so next_pole and
-            // held_next already describe it.
+            // tick to FLIP the next state is the active one, so next_pole,
+            // held_next and parted_total already describe it.
             stay_go <= state == SEARCH && index < 6'd6;
             if (stay_go)
                 stay_build[mask_slot] <= case_started && mask_pole < 6'd48 && held_next[mask_pole];
-            if (state == SEARCH && index == 6'd7)
-                arc_stay <= stay_build;
+            if (state == SEARCH && index == 6'd7) begin
+                arc_stay    <= stay_build;
+                parted_stay <= parted_total;
+            end
             if (mask_go) begin
                 arc_mask[mask_slot]        <= case_started && mask_pole < 6'd48 && held_next[mask_pole];
                 position_arcing[mask_slot] <= arcing_mask[breaker_of(mask_pole)];
@@ -799,6 +814,9 @@ module solver_breaker #(
                         state <= FLIP;
                 end
 
+                // Without a flip the arcing set and conduct-on count are
+                // taken here whole, so a tick that a short host stop brings
+                // into MASK or CHECK sees both.
                 FLIP: begin
                     if (!found) begin
                         faulted      <= 1'b1;
@@ -813,6 +831,8 @@ module solver_breaker #(
                             next_pattern <= active_pattern;
                             next_poles   <= active_poles;
                             arc_mask     <= arc_stay;
+                            conduct_on   <= count_sum;
+                            counted      <= 1'b1;
                         end
                         state <= MASK;
                     end
@@ -834,8 +854,11 @@ module solver_breaker #(
                         conducting   <= conducting & ~(held_next & ~covered);
                     end
                     check_cut    <= case_started ? held_next & ~covered : 48'd0;
-                    conduct_base <= conduct_on;
-                    conduct_on   <= conduct_on + {27'd0, parted_total};
+                    if (!counted) begin
+                        conduct_base <= conduct_on;
+                        conduct_on   <= count_sum;
+                    end
+                    counted <= 1'b0;
                     state <= LOAD;
                 end
 

@@ -65,3 +65,19 @@ compensation unit's own and were timed before at 114.76/113.51 MHz on
 another placement (`runs/ooc-units.md`), so the 5 to 10 MHz drop is not
 traced to this change. Every figure is above the 100 MHz that leaves a
 third of margin at 75 MHz.
+
+## With the conduct-on count taken at once
+
+Commit 3719863 takes the active state's conduct-on count when a host stop
+drops a flip, and a non-flipping decision's at `FLIP`, so the first tick
+after a three-cycle stop captures it. The same commands, seeds 1 and 2:
+
+    solver_breaker clk: 121.7 MHz (constraint 100.0 MHz)     seed 1
+    solver_breaker clk: 117.9 MHz (constraint 100.0 MHz)     seed 2
+    solver_breaker TRELLIS_COMB: 3891
+    solver_breaker TRELLIS_FF: 2159
+
+A first version on the working tree gave each of the stop, `FLIP` and
+`CHECK` its own 32-bit adder: 3,980 LUTs and 111.7/117.2 MHz. One adder
+with a selected base and addend saves 89 LUTs, and the unit is 61 LUTs and
+6 flip-flops above 07059a4.

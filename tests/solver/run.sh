@@ -134,6 +134,16 @@ bench stop_at_flip_pair -P tb_solver_stop_flip.SCENARIO=2 rtl/solver/solver_brea
 # poles of a breaker that makes while its open state stays active
 bench stop_in_mask_zero -P tb_solver_stop_flip.SCENARIO=4 rtl/solver/solver_breaker.v tests/solver/tb_solver_stop_flip.v
 bench stop_in_mask_make -P tb_solver_stop_flip.SCENARIO=5 rtl/solver/solver_breaker.v tests/solver/tb_solver_stop_flip.v
+# The same in a decision in which breaker 1 parts without a flip, so the
+# conduct-on count rises and the set is kept
+bench stop_in_mask_part -P tb_solver_stop_flip.SCENARIO=7 rtl/solver/solver_breaker.v tests/solver/tb_solver_stop_flip.v
+# A stop at a flip decided while breaker 0's open state holds poles 1 and 2
+# arcing, so the state that stays active has a set of its own. A 3-cycle
+# stop, which the re-formed decision's load request follows, runs apart.
+bench stop_at_flip_arcing -P tb_solver_stop_flip.SCENARIO=6 -P tb_solver_stop_flip.PAUSE_FIRST=1 \
+    rtl/solver/solver_breaker.v tests/solver/tb_solver_stop_flip.v
+bench stop_at_flip_short -P tb_solver_stop_flip.SCENARIO=6 -P tb_solver_stop_flip.PAUSE_LAST=0 \
+    rtl/solver/solver_breaker.v tests/solver/tb_solver_stop_flip.v
 # The same at the core's register bus, and PHASE_STEP written while running
 bench core_start -P tb_solver_core_writes.SCENARIO=0 $rtl tests/solver/tb_solver_core_writes.v
 bench core_stop -P tb_solver_core_writes.SCENARIO=1 $rtl tests/solver/tb_solver_core_writes.v

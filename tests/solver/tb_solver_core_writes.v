@@ -550,10 +550,15 @@ module tb_solver_core_writes;
     // 0 before the flip and 0x3F from its tick, and 0 while RUN is clear.
     // RUN must fall with the flip decided, and the flip after RUN is due at
     // the tick after the first decision that finds the load asked for
-    // after RUN complete and at least LOAD_STEPS ticks old.
+    // after RUN complete and at least LOAD_STEPS ticks old. The stop leaves
+    // both breakers parted without a flip to a state with them open, so
+    // late_zero_count from the first tick after RUN to the flip, and
+    // CONDUCT_ON after it, must be two more than before the decision.
     localparam G_STOP_FLIP = 0, G_FIRST_TICK = 1, G_ABORT_STOP = 2, G_STATUS = 3, G_FLIP_STATUS = 4,
                G_READ = 5, G_COMP = 6, G_FLIP = 7, G_SLOT = 8, G_FAULT = 9, G_ABORT_RUN = 10,
-               G_DECIDED = 11, G_FLIP_NEXT = 12, G_FLIP_EARLY = 13, G_FLIP_LATE = 14, G_CHECKS = 15;
+               G_DECIDED = 11, G_FLIP_NEXT = 12, G_FLIP_EARLY = 13, G_FLIP_LATE = 14, G_CONDUCT = 15,
+               G_CONDUCT_READ = 16, G_CHECKS = 17;
+    localparam GRID_PARTED = 2;
     localparam GRID_LOAD_STEPS = 2;
     integer    flip_decided = 0;                 // core cycle of the reference run's flip decision
     wire [5:0] comp_set = dut.datapath.comp.arc_set;
@@ -564,6 +569,8 @@ module tb_solver_core_writes;
     reg        grid_on = 1'b0, grid_watch = 1'b0, grid_stopped = 1'b0, grid_flipped = 1'b0;
     reg        grid_done = 1'b0;                 // the flip step has ended
     reg        stepping = 1'b0, grid_tick_last = 1'b0, grid_flip_last = 1'b0;
+    reg        grid_run_tick = 1'b0;             // the last tick came with RUN set
+    reg [31:0] grid_conduct = 32'd0;             // CONDUCT_ON before the decision
     reg        read_open = 1'b0, read_known = 1'b0, step_known = 1'b0;
     reg [5:0]  read_expect = 6'd0, step_expect = 6'd0;
     integer    grid_ticks = 0, grid_aborts = 0, grid_reads = 0, comp_checks = 0, comp_reports = 0;
@@ -590,6 +597,8 @@ module tb_solver_core_writes;
             G_FLIP:        grid_name = "all-open state flipped in after RUN";
             G_SLOT:        grid_name = "active slot before and at the flip";
             G_FAULT:       grid_name = "FAULT_LATCH bit 7 clear";
+            G_CONDUCT:     grid_name = "late_zero_count from the first tick after RUN to the flip";
+            G_CONDUCT_READ: grid_name = "CONDUCT_ON after the flip";
             default:       grid_name = "unknown";
         endcase
     endfunction
@@ -637,6 +646,7 @@ module tb_solver_core_writes;
             // Stop and restart
             grid_tick_last <= step_tick;
             grid_flip_last <= bank_flip;
+            grid_run_tick  <= step_tick && dut.run;
             if (grid_watch) begin
                 if (!dut.run) begin
                     grid_stopped <= 1'b1;
@@ -689,6 +699,9 @@ module tb_solver_core_writes;
                 end
 
                 // Capture status taken at each tick from the stop to the flip
+                if (grid_tick_last && grid_run_tick && grid_stopped && (!grid_flipped || grid_flip_last) &&
+                    late_zero_count !== grid_conduct[15:0] + GRID_PARTED)
+                    grid_missed[G_CONDUCT] <= 1'b1;
                 if (grid_tick_last && grid_stopped && (!grid_flipped || grid_flip_last)) begin
                     if (grid_flip_last) begin
                         if (arcing_set !== FLIP_SET)
@@ -751,6 +764,9 @@ module tb_solver_core_writes;
             bus_request(1'b1, 16'h0002, 32'd1);
             wait (step_number == 32'd8);
             cycle_edge;
+            bus_request(1'b0, 16'h1005, 32'd0);
+            grid_conduct = read_value;
+            cycle_edge;
             grid_missed  <= 0;
             grid_stopped <= 1'b0;
             grid_flipped <= 1'b0;
@@ -773,12 +789,16 @@ module tb_solver_core_writes;
                 check(flipped_slot == OPEN_SLOT, "reference run: flipped slot not the all-open state's");
                 check(step_number == 32'd9, "reference run: flip tick not step 9");
                 check(arcing_set === FLIP_SET && comp_set === FLIP_SET, "reference run: arcing set at the flip");
+                check(late_zero_count === grid_conduct[15:0], "reference run: late_zero_count at the flip");
                 $display("reference run: flip_next from core cycle %0d, step 9 arcing set %h", flip_decided,
                          arcing_set);
                 while (step_cycle != 100)
                     cycle_edge;
                 bus_request(1'b0, 16'h1004, 32'd0);
                 check(read_value === {26'd0, FLIP_SET}, "reference run: ARCING in step 9");
+                cycle_edge;
+                bus_request(1'b0, 16'h1005, 32'd0);
+                check(read_value === grid_conduct, "reference run: CONDUCT_ON after a flip at the parting");
             end else begin
                 grid_watch <= 1'b1;
                 while (step_cycle != c)
@@ -811,6 +831,10 @@ module tb_solver_core_writes;
                 bus_request(1'b0, 16'h0011, 32'd0);
                 if (read_value[7])
                     grid_missed[G_FAULT] <= 1'b1;
+                cycle_edge;
+                bus_request(1'b0, 16'h1005, 32'd0);
+                if (read_value !== grid_conduct + GRID_PARTED)
+                    grid_missed[G_CONDUCT_READ] <= 1'b1;
                 cycle_edge;
                 points = points + 1;
                 if (grid_missed != 0) begin

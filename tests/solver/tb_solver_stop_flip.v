@@ -11,6 +11,12 @@ module tb_solver_stop_flip;
     //    with the first tick after RUN around its MASK
     // 5: as 4, in the decision in which breaker 0 makes while its open
     //    state stays active
+    // 6: a stop at the flip to both breakers open, decided with breaker 0's
+    //    open state active and pole 0 interrupting, so the state that stays
+    //    active keeps poles 1 and 2 arcing
+    // 7: as 4, in a decision in which breaker 1 parts without a flip while
+    //    breaker 0's poles stay arcing, so the set is kept and the
+    //    conduct-on count rises
     parameter SCENARIO = 0;
 
     // The decision starts at step cycle 250 of a 400-cycle step and ends
@@ -23,21 +29,42 @@ module tb_solver_stop_flip;
 
     // RUN clear for 12 cycles is the shortest stop through the core: two
     // writes of the solver sequencer are 12 cycles apart, and the fabric
-    // delays both alike. 700 cycles is more than a step.
-    localparam PAUSES = 3;
+    // delays both alike. 700 cycles is more than a step. Scenario 6 also
+    // takes 3 cycles, which the breaker logic alone can see.
+    localparam PAUSES = (SCENARIO == 6) ? 4 : 3;
     function integer pause_of;
         input integer n;
-        pause_of = (n == 0) ? 12 : (n == 1) ? 40 : 700;
+        if (SCENARIO == 6)
+            pause_of = (n == 0) ? 3 : (n == 1) ? 12 : (n == 2) ? 40 : 700;
+        else
+            pause_of = (n == 0) ? 12 : (n == 1) ? 40 : 700;
     endfunction
+    parameter PAUSE_FIRST = 0;
+    parameter PAUSE_LAST  = PAUSES - 1;
 
-    // The state of the dropped flip, the state asked for after the stop,
-    // its arcing set at the flip, and the breakers that part without a
-    // flip.
-    localparam DROPPED_SLOT   = (SCENARIO == 0) ? 13 : 12;
+    // A stop forms the decision again for the state that stays active, and
+    // that decision asks for the load if RUN is back before its end. The
+    // end is taken as 9 to 11 cycles after the stop: the positions and
+    // held-pole check come about 9 cycles after it, and the positions,
+    // check and load take at most 10 of a decision's last 11 cycles. RUN
+    // back within 8 cycles must give the request from that decision, by
+    // 12 cycles after the stop, and RUN back from 12 cycles on must leave
+    // it to the first decision after RUN.
+    localparam REFORMED_FIRST = 9, REFORMED_LAST = 11;
+
+    // The state of the dropped flip and its set, the state asked for after
+    // the stop, its arcing set at the flip, and the breakers that part
+    // without a flip. PRESENT_SET is the set of the step in which the
+    // stop comes, and STAY_SET that of the state kept active after it.
+    localparam DROPPED_SLOT   = (SCENARIO == 0) ? 13 : (SCENARIO == 6) ? 10 : 12;
     localparam TARGET_SLOT    = (SCENARIO == 0) ? 13 : (SCENARIO == 1) ? 12 : 10;
     localparam TARGET_PATTERN = (SCENARIO == 0) ? 3 : (SCENARIO == 1) ? 2 : 0;
-    localparam FLIP_SET       = (SCENARIO == 0) ? 6'h00 : (SCENARIO == 1) ? 6'h07 : 6'h3F;
-    localparam PARTED         = SCENARIO;
+    localparam FLIP_SET       = (SCENARIO == 0) ? 6'h00 : (SCENARIO == 1) ? 6'h07 :
+                                (SCENARIO == 6) ? 6'h3E : 6'h3F;
+    localparam DROPPED_SET    = (SCENARIO == 2) ? 6'h07 : FLIP_SET;
+    localparam PRESENT_SET    = (SCENARIO == 6) ? 6'h07 : 6'h00;
+    localparam STAY_SET       = (SCENARIO == 6) ? 6'h06 : 6'h00;
+    localparam PARTED         = (SCENARIO == 6) ? 1 : SCENARIO;
     localparam INITIAL_SLOT   = 13;
 
     reg clk = 1'b0;
@@ -155,11 +182,17 @@ module tb_solver_stop_flip;
     end
 
     // POLE SIGNS
-    // Every position changes sign in every step.
+    // Every position changes sign in every step, except in scenarios 6
+    // and 7, where a position changes sign only in a step for which
+    // sign_once names it.
+    reg [5:0] sign_turn = (SCENARIO == 6 || SCENARIO == 7) ? 6'h00 : 6'h3F;
+    reg [5:0] sign_once = 6'h00;
     always @(posedge clk) begin
         pole_valid <= run && step_cycle == SIGNS;
-        if (run && step_cycle == SIGNS)
-            pole_negative <= ~pole_negative;
+        if (run && step_cycle == SIGNS) begin
+            pole_negative <= pole_negative ^ sign_turn ^ sign_once;
+            sign_once     <= 6'h00;
+        end
     end
 
     // LOADER STAND-IN
@@ -210,9 +243,10 @@ module tb_solver_stop_flip;
                C_HELD_REQUEST = 4, C_COLLISION = 5, C_FIRST_DECISION = 6, C_FIRST_SLOT = 7,
                C_ARC_MASK = 8, C_ARCING_SET = 9, C_FLIP_SET = 10, C_SLOT_STOP = 11, C_SLOT_BEFORE = 12,
                C_SLOT_AFTER = 13, C_CONDUCT = 14, C_FAULT = 15, C_PAUSE = 16, C_STATUS_STOP = 17,
-               CHECKS = 18;
+               C_ARC_SET = 18, C_READ = 19, C_SHORT_REQUEST = 20, C_SHORT_CONDUCT = 21, CHECKS = 22;
     reg [CHECKS-1:0] missed = 0;
     integer misses [0:CHECKS-1];
+    integer miss_first [0:CHECKS-1], miss_last [0:CHECKS-1];   // decision cycles of the misses
 
     function [8*56-1:0] check_name;
         input integer n;
@@ -227,6 +261,10 @@ module tb_solver_stop_flip;
             C_FIRST_SLOT:     check_name = "first load asked for the target's slot";
             C_ARC_MASK:       check_name = "arc_mask of the active state from RUN";
             C_ARCING_SET:     check_name = "arcing set of each step before the flip";
+            C_ARC_SET:        check_name = "arc_set of each step from the stop to the flip";
+            C_READ:           check_name = "ARCING after the first tick after RUN and the flip";
+            C_SHORT_REQUEST:  check_name = "load asked for by the decision the stop forms again";
+            C_SHORT_CONDUCT:  check_name = "short stop: late_zero_count at the first tick";
             C_FLIP_SET:       check_name = "arcing set at the flip";
             C_SLOT_STOP:      check_name = "active slot taken at a tick in RUN's falling cycle";
             C_SLOT_BEFORE:    check_name = "active slot of each step before the flip";
@@ -243,16 +281,24 @@ module tb_solver_stop_flip;
     // stopped is set from the first cycle in which RUN is clear, and
     // resumed from the first cycle in which it is set again. A flip is
     // due at the tick after the first decision that starts with the
-    // target's load complete. Until that decision the arc mask must be
-    // that of the active state, which holds every pole closed here.
+    // target's load complete and a tick (LOAD_STEPS) after its request,
+    // which the initial state does not wait for. Until that decision the
+    // arc mask must be that of the active state (STAY_SET). arc_set keeps the present
+    // step's set up to the first tick, which may come in the stop's own
+    // cycle, and has STAY_SET from it until the flip.
     reg        stopped = 1'b0, resumed = 1'b0;
-    integer    stop_age = 0, ticks_after = 0, aborts_in_stop = 0, decisions_after = 0;
+    integer    stop_age = 0, ticks_after = 0, aborts_in_stop = 0, decisions_after = 0, load_ticks = 0;
+    integer    stop_span = 0;                     // cycles since the stop, RUN set again or not
     reg        tick_last = 1'b0, flip_last = 1'b0;
     reg        flip_due = 1'b0, flip_done = 1'b0, first_seen = 1'b0;
     reg        hold_loads = 1'b0;
     reg [5:0]  prior_slot = 6'd0;
     reg [31:0] conduct_base = 32'd0, conduct_expected = 32'd0;
     reg        stop_tick = 1'b0;                  // the stop fell in a tick's cycle
+    reg [5:0]  set_expect = 6'd0;                 // arc_set after the last tick
+    reg        short_stop = 1'b0;
+    reg        early_request = 1'b0;              // RUN set again before the re-formed decision's end
+    reg        late_request = 1'b0;               // RUN set again after it
     reg [31:0] held_state = 32'd0;                // capture status before that tick
     reg [5:0]  held_slot = 6'd0, held_set = 6'd0;
     reg [15:0] held_events = 16'd0, held_late = 16'd0;
@@ -265,6 +311,13 @@ module tb_solver_stop_flip;
                 missed[C_FAULT] <= 1'b1;
             if (load_req && load_abort)
                 missed[C_COLLISION] <= 1'b1;
+            if (stopped) begin
+                stop_span = stop_span + 1;
+                if (!step_tick && arc_set !== set_expect)
+                    missed[C_ARC_SET] <= 1'b1;
+                if (step_tick)
+                    set_expect <= bank_flip ? FLIP_SET : flip_done ? set_expect : STAY_SET;
+            end
             if (stopped && !resumed) begin
                 stop_age = stop_age + 1;
                 if (bank_flip || bank_flipped)
@@ -301,26 +354,35 @@ module tb_solver_stop_flip;
                     end
                 end
             end
-            if (stopped && load_req && hold_loads)
+            // The re-formed decision's request may fall after the first tick.
+            if (stopped && load_req && hold_loads && late_request)
                 missed[C_HELD_REQUEST] <= 1'b1;
+            if (stopped && load_req && hold_loads && early_request && stop_span > REFORMED_LAST + 2)
+                missed[C_SHORT_REQUEST] <= 1'b1;
             if (resumed && !flip_done) begin
                 if (load_abort)
                     missed[C_ABORT] <= 1'b1;
-                if (step_tick)
+                if (step_tick) begin
                     ticks_after = ticks_after + 1;
+                    if (first_seen)
+                        load_ticks = load_ticks + 1;
+                end
                 if (running && step_cycle == DECIDE) begin
                     decisions_after = decisions_after + 1;
                     hold_loads <= 1'b0;
-                    if (first_seen && standby_valid && standby_slot === TARGET_SLOT)
+                    if (first_seen && standby_valid && standby_slot === TARGET_SLOT &&
+                        (load_ticks >= 1 || SCENARIO == 0))
                         flip_due <= 1'b1;
                 end
-                if (!flip_due && arc_mask !== 6'd0)
+                if (!flip_due && arc_mask !== STAY_SET)
                     missed[C_ARC_MASK] <= 1'b1;
                 if (load_req && !first_seen) begin
                     first_seen <= 1'b1;
                     if (load_slot !== TARGET_SLOT)
                         missed[C_FIRST_SLOT] <= 1'b1;
-                    if (ticks_after != 1 || decisions_after != 1)
+                    if (early_request && !(decisions_after == 0 && stop_span <= REFORMED_LAST + 2))
+                        missed[C_SHORT_REQUEST] <= 1'b1;
+                    if (late_request && !(ticks_after == 1 && decisions_after == 1))
                         missed[C_FIRST_DECISION] <= 1'b1;
                 end
                 if (bank_flip) begin
@@ -335,14 +397,14 @@ module tb_solver_stop_flip;
             // Status taken at the ticks after RUN, up to the flip tick
             if (resumed && tick_last && (!flip_done || flip_last)) begin
                 if (late_zero_count !== conduct_expected[15:0])
-                    missed[C_CONDUCT] <= 1'b1;
+                    missed[short_stop && ticks_after == 1 ? C_SHORT_CONDUCT : C_CONDUCT] <= 1'b1;
                 if (flip_last) begin
                     if (arcing_set !== FLIP_SET)
                         missed[C_FLIP_SET] <= 1'b1;
                     if (active_slot !== TARGET_SLOT)
                         missed[C_SLOT_AFTER] <= 1'b1;
                 end else begin
-                    if (arcing_set !== 6'd0)
+                    if (arcing_set !== STAY_SET)
                         missed[C_ARCING_SET] <= 1'b1;
                     if (active_slot !== prior_slot)
                         missed[C_SLOT_BEFORE] <= 1'b1;
@@ -399,11 +461,30 @@ module tb_solver_stop_flip;
     // Leaves the bench at the quiet cycle of the step whose decision parts
     // breaker 0 and, with the load complete, flips its open state in. In
     // the wait, START leaves it at the step whose decision flips the
-    // initial state in.
+    // initial state in. In scenario 6 breaker 0's open state is flipped in
+    // first, with its three poles arcing, and breaker 1 is tripped in that
+    // step. The bench is left in the next step, whose decision parts
+    // breaker 1 and sees pole 0 (position 0) interrupt, so the flip to
+    // both breakers open has the set 0x3E.
     task prepare;
         input integer delay;
         begin
-            if (SCENARIO == 0) begin
+            if (SCENARIO == 6) begin
+                case_start;
+                next_delay = 200;
+                settle;
+                din_level[0] <= 1'b1;
+                next_step;
+                next_step;
+                at_cycle(QUIET);
+                check(active_slot === 6'd12 && arcing_set === 6'h07 && arc_set === 6'h07,
+                      "breaker 0's open state not active with poles 0 to 2 arcing");
+                next_delay = delay;
+                din_level[1] <= 1'b1;
+                next_step;
+                at_cycle(QUIET);
+                sign_once <= 6'h01;
+            end else if (SCENARIO == 0) begin
                 next_delay = delay;
                 settle;
                 register_write(16'h1007, 32'd1);
@@ -456,6 +537,8 @@ module tb_solver_stop_flip;
             next_step;
             check(late ? flips == flips_before : flips == flips_before + 1 && flipped_slot == DROPPED_SLOT,
                   "reference run flips at the parting only with the load complete");
+            check(arcing_set === (late ? STAY_SET : DROPPED_SET) && arc_set === (late ? STAY_SET : DROPPED_SET),
+                  "reference run: arcing set of the step after the decision");
             next_step;
             next_step;
             if (!late) begin
@@ -491,10 +574,16 @@ module tb_solver_stop_flip;
             ticks_after = 0;
             aborts_in_stop = 0;
             decisions_after = 0;
+            load_ticks = 0;
             flip_due   <= 1'b0;
             flip_done  <= 1'b0;
             first_seen <= 1'b0;
             stop_tick  <= 1'b0;
+            set_expect <= PRESENT_SET;
+            stop_span = 0;
+            short_stop    <= pause < 12;
+            early_request <= pause < REFORMED_FIRST;
+            late_request  <= pause > REFORMED_LAST;
 
             // RUN clear from decision cycle d
             at_cycle(DECIDE + d - 1);
@@ -510,7 +599,7 @@ module tb_solver_stop_flip;
                 if (pause > 100) begin
                     repeat (40) @(posedge clk);
                     register_read(16'h1004);
-                    if (read_value[5:0] !== 6'd0)
+                    if (read_value !== {26'd0, stop_tick ? STAY_SET : PRESENT_SET})
                         missed[C_PAUSE] <= 1'b1;
                     register_read(16'h1005);
                     if (read_value !== conduct_expected)
@@ -523,11 +612,21 @@ module tb_solver_stop_flip;
             if (aborts_in_stop != 1)
                 missed[C_ABORT] <= 1'b1;
 
+            // ARCING in the first step after RUN
+            next_step;
+            at_cycle(QUIET);
+            register_read(16'h1004);
+            if (read_value !== {26'd0, STAY_SET} && !flip_done)
+                missed[C_READ] <= 1'b1;
+
             // The load asked for by the first decision is complete in the
             // next step, and its decision flips it in.
             for (s = 0; s < 5 && !flip_done; s = s + 1)
                 next_step;
             at_cycle(QUIET);
+            register_read(16'h1004);
+            if (read_value !== {26'd0, FLIP_SET})
+                missed[C_READ] <= 1'b1;
             register_read(16'h1005);
             if (read_value !== conduct_expected)
                 missed[C_CONDUCT] <= 1'b1;
@@ -554,6 +653,9 @@ module tb_solver_stop_flip;
                 failed_points = failed_points + 1;
                 for (n = 0; n < CHECKS; n = n + 1)
                     if (missed[n]) begin
+                        if (misses[n] == 0)
+                            miss_first[n] = d;
+                        miss_last[n] = d;
                         misses[n] = misses[n] + 1;
                         if (misses[n] <= 2)
                             $display("FAIL decision cycle %0d, pause %0d: %0s", d, pause, check_name(n));
@@ -619,10 +721,15 @@ module tb_solver_stop_flip;
     // makes flips nothing either, with its poles held in the open state
     // (0x07 after 0). The closed state's load takes three steps, so the
     // two steps after RUN have the open state active.
+    // In scenario 7 breaker 0's poles see no zero and breaker 1 parts in
+    // the decision, with the load of both breakers open asked for only at
+    // its end, so the count rises by one and the set stays 0x07.
     localparam SET_BEFORE = (SCENARIO == 5) ? 6'h00 : 6'h07;
-    localparam SET_AFTER  = (SCENARIO == 5) ? 6'h07 : 6'h00;
-    localparam MASK_CHECKS = 6;
-    localparam M_PLACE = 0, M_FIRST_STATUS = 1, M_FIRST_SET = 2, M_READ = 3, M_SECOND = 4, M_FLIP = 5;
+    localparam SET_AFTER  = (SCENARIO == 4) ? 6'h00 : 6'h07;
+    localparam COUNT_RISE = (SCENARIO == 7) ? 1 : 0;
+    localparam MASK_CHECKS = 8;
+    localparam M_PLACE = 0, M_FIRST_STATUS = 1, M_FIRST_SET = 2, M_READ = 3, M_SECOND = 4, M_FLIP = 5,
+               M_COUNT = 6, M_COUNT_READ = 7;
     reg [MASK_CHECKS-1:0] mask_missed = 0;
     integer mask_misses [0:MASK_CHECKS-1];
     integer mask_first [0:MASK_CHECKS-1], mask_last [0:MASK_CHECKS-1];   // tick cycles of the misses
@@ -636,6 +743,8 @@ module tb_solver_stop_flip;
             M_READ:         mask_name = "ARCING in the first step after RUN";
             M_SECOND:       mask_name = "arc_set and arcing_set of the second step after RUN";
             M_FLIP:         mask_name = "no flip in the two steps after RUN";
+            M_COUNT:        mask_name = "late_zero_count of the two steps after RUN";
+            M_COUNT_READ:   mask_name = "CONDUCT_ON in the first step after RUN";
             default:        mask_name = "unknown";
         endcase
     endfunction
@@ -655,8 +764,13 @@ module tb_solver_stop_flip;
             din_level[0] <= 1'b1;
             next_step;
             at_cycle(QUIET);
+            if (SCENARIO == 7) begin
+                din_level[1] <= 1'b1;
+                next_delay = 1200;
+            end
             next_step;
-            next_step;
+            if (SCENARIO != 7)
+                next_step;
             if (SCENARIO == 5) begin
                 at_cycle(QUIET);
                 din_level[2] <= 1'b1;
@@ -670,13 +784,18 @@ module tb_solver_stop_flip;
     // The set that the step after the decision must have, without a stop.
     // The parting's decision gives the cycle in which a flip is decided.
     integer mask_flip = 0;
+    reg [31:0] count_before = 32'd0;
     task mask_reference;
         begin
             mask_prepare;
             mask_flip = flip_rise - DECIDE;
+            register_read(16'h1005);
+            count_before = read_value;
             check(arc_set === SET_BEFORE && arcing_set === SET_BEFORE, "reference run: set before the decision");
+            check(late_zero_count === count_before[15:0], "reference run: count before the decision");
             next_step;
             check(arc_set === SET_AFTER && arcing_set === SET_AFTER, "reference run: set after the decision");
+            check(late_zero_count === count_before[15:0] + COUNT_RISE, "reference run: count after the decision");
             next_step;
             check(arc_set === SET_AFTER && arcing_set === SET_AFTER, "reference run: set a step later");
             check(active_slot === 6'd12, "reference run: open state of breaker 0 not active");
@@ -695,10 +814,14 @@ module tb_solver_stop_flip;
         input integer pause;
         integer decide_cycle, tick_cycle, flips_before, n;
         reg [5:0] expect_first;
+        reg [15:0] count_first;
         begin
             mask_prepare;
+            register_read(16'h1005);
+            count_before = read_value;
             mask_missed = 0;
             expect_first = (t >= mask_flip) ? SET_AFTER : SET_BEFORE;
+            count_first  = count_before[15:0] + ((t >= mask_flip) ? COUNT_RISE : 0);
             flips_before = flips;
             at_cycle(DECIDE);
             decide_cycle = cycle_count;
@@ -714,6 +837,8 @@ module tb_solver_stop_flip;
                 mask_missed[M_FIRST_STATUS] = 1'b1;
             if (arc_set !== expect_first)
                 mask_missed[M_FIRST_SET] = 1'b1;
+            if (late_zero_count !== count_first)
+                mask_missed[M_COUNT] = 1'b1;
             if (mask_missed[M_FIRST_STATUS] || mask_missed[M_FIRST_SET])
                 if (mask_failed < 8)
                     $display("FAIL tick in decision cycle %0d, pause %0d: arcing_set %h, arc_set %h, expected %h",
@@ -722,9 +847,14 @@ module tb_solver_stop_flip;
             register_read(16'h1004);
             if (read_value !== {26'd0, expect_first})
                 mask_missed[M_READ] = 1'b1;
+            register_read(16'h1005);
+            if (read_value !== count_before + COUNT_RISE)
+                mask_missed[M_COUNT_READ] = 1'b1;
             next_step;
             if (arc_set !== SET_AFTER || arcing_set !== SET_AFTER)
                 mask_missed[M_SECOND] = 1'b1;
+            if (late_zero_count !== count_before[15:0] + COUNT_RISE)
+                mask_missed[M_COUNT] = 1'b1;
             if (flips != flips_before)
                 mask_missed[M_FLIP] = 1'b1;
 
@@ -846,7 +976,7 @@ module tb_solver_stop_flip;
             $finish;
         end
 
-        if (SCENARIO == 4 || SCENARIO == 5) begin
+        if (SCENARIO == 4 || SCENARIO == 5 || SCENARIO == 7) begin
             // FIRST TICK AROUND MASK
             // From three cycles before the flip step to three after LOAD,
             // with RUN clear for 3, 12 and 40 cycles.
@@ -887,17 +1017,18 @@ module tb_solver_stop_flip;
         if (flip_decided <= 0 || flip_decided >= TICK)
             flip_decided = TICK;
         for (d = flip_decided; d <= TICK; d = d + 1)
-            for (p = 0; p < PAUSES; p = p + 1)
+            for (p = PAUSE_FIRST; p <= PAUSE_LAST; p = p + 1)
                 point(d, pause_of(p));
 
-        $display("%0d points, decision cycles %0d to %0d, pauses 12, 40 and 700 cycles, %0d failed",
-                 points, flip_decided, TICK, failed_points);
+        $display("%0d points, decision cycles %0d to %0d, pauses %0d to %0d cycles, %0d failed",
+                 points, flip_decided, TICK, pause_of(PAUSE_FIRST), pause_of(PAUSE_LAST), failed_points);
         $display("loads %0d aborts %0d flips %0d", loads, aborts, flips);
         for (k = 0; k < CHECKS; k = k + 1)
             if (misses[k] != 0)
-                $display("FAIL %0s: %0d points", check_name(k), misses[k]);
+                $display("FAIL %0s: %0d points, decision cycles %0d to %0d", check_name(k), misses[k],
+                         miss_first[k], miss_last[k]);
         $display("RUN clear from a tick's own cycle in %0d points", stop_ticks);
-        check(stop_ticks == PAUSES, "RUN not clear from a tick's own cycle at every pause");
+        check(stop_ticks == PAUSE_LAST - PAUSE_FIRST + 1, "RUN not clear from a tick's own cycle at every pause");
         check(faults == 0, "configuration fault");
         check(flips_incomplete == 0, "flip without a complete standby");
         check(failed_points == 0, "points failed");

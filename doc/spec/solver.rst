@@ -1694,7 +1694,18 @@ The testbenches in ``tests/solver`` are self-checking and run with
        before the flip step must keep the present set and a later one must
        give the decision's whole set, in the capture status, the
        compensation unit's set and ``ARCING``, and the second step after
-       ``RUN`` the decision's set
+       ``RUN`` the decision's set. A third such scenario parts breaker 1
+       without a flip, so the conduct-on count must rise by one from the
+       flip step and not before. A last scenario stops a decided flip while
+       breaker 0's open state holds poles 1 and 2 arcing (set 0x06 for the
+       state that stays active, 0x3E for the dropped flip) in every cycle
+       from the decided flip to the tick, with ``RUN`` clear for 3, 12, 40
+       and 700 cycles (200 points). The capture status, the compensation
+       unit's set, ``ARCING`` and the conduct-on count of every step up to
+       the flip must be the active state's, and the load must be asked for
+       by the decision the stop forms again when ``RUN`` returns before its
+       end (taken as 9 to 11 cycles after the stop) and otherwise by the
+       first decision after ``RUN``
    * - ``tb_solver_core_writes``
      - the same at the core's register bus, ``START`` at core cycles 1,600,
        1,603, 1,604 and 1,636 and ``RUN`` cleared at 1,600, 1,640 and 1,673,
@@ -1714,7 +1725,10 @@ The testbenches in ``tests/solver`` are self-checking and run with
        acknowledge (1,740 points, built with Verilator, the four corners
        also with Icarus). ``RUN`` must fall with the flip decided, and the
        flip after ``RUN`` must come at the tick after the first decision
-       that finds the load complete and ``LOAD_STEPS`` ticks old. The capture
+       that finds the load complete and ``LOAD_STEPS`` ticks old.
+       ``late_zero_count`` of every step from ``RUN`` to the flip and
+       ``CONDUCT_ON`` after it must be two above their values before the
+       stop, one for each parting. The capture
        arcing set of every step up to the flip must be 0 and 0x3F at it,
        ``ARCING`` read back to back must give the set of the step it is
        taken in, and the compensation unit's set must equal the capture

@@ -72,7 +72,7 @@ or working tree and the run record they come from.
 | Review of the register fabric and reset copies | eight findings built as top-level checks on the whole image with host requests through the Ethernet pins (`tests/top/tb_top_bus.v`); the held P write (F1) is now acknowledged and queued, F7 passes since shift writes are refused while RUN is set, F2 to F6 corrected in the specification, F8 works as specified; `make unit-top` 20 of 20 | design review, Review of the register fabric and reset copies; `make unit-top` on the working tree of ef16600 |
 | Line coverage | 90.7% of the RTL's lines (6,264 of 6,908) over the short, fault, 50 Hz fault and din scenarios (bar 90%); `din_clearing` is not among the coverage scenarios | `make coverage` at 07059a4, `runs/release-checks-08.md`; 90.7% at f373269 (`runs/release-checks-07.md`), 90.8% at cb4a501 (`runs/release-checks-06.md`), 90.7% at d7bf326 (`runs/release-checks-05.md`) |
 | Breaker operations and case restart | `bank_overlapping_trips`, `bank_serial_commands`, `bank_stale_standby` and `bank_trip_close_overlap` (1.1 ms operating times), two line breakers making at 50.0 and 50.2 ms (review row S3), a case ended with END and started again, and one with static sources, each equal to the model in node voltages, injections, output codes and breaker state in every compared step (421 to 2,107 steps, at d7bf326 too); after a restart 114 and 604 codes of step 0 come from values the stages held before the flip, as the solver chapter gives | `make tb-breakers` at 07059a4, every scenario passing with `three_breakers_a_first` 40 of 40 (`runs/release-checks-08.md`, at f373269 in `runs/release-checks-07.md` and at cb4a501 in `runs/release-checks-06.md`); at d7bf326, where `restart` and `restart_static` failed the frame check on a host stop's ramp, which the link chapter specifies; with the check brought to it both pass 33 of 33 at b6505aa (`runs/release-checks-05.md`); `runs/tb-breakers-01.md` |
-| Breaker decisions met by START, a host stop or a PHASE_STEP write | START at every step cycle of a decision (1,590 to 1,680, to 1,720 in a running case) raises no configuration fault, writes back no breaker state read before it and loads and flips the initial state; a decision under way at a host stop asks for its load only if `RUN` is set again before its end, and otherwise the first decision after `RUN` asks for it; a host stop first seen in any cycle from a decision that flips to its tick, with `RUN` set again after 12, 40 or 700 cycles, in the wait, at a parting and with two partings (549 points, and 5 through the core's bus), flips nothing until the first decision after `RUN` has asked for the load and it is complete, and the arcing set, active slot and `CONDUCT_ON` of the steps between follow the active state; with two breakers parting and `RUN` cleared through the core's bus in any cycle from the decided flip to the tick and set again 1 to 10 cycles after that write's acknowledge (1,740 points), the capture arcing set of every step up to the flip, `ARCING` read back to back and the compensation unit's set in every cycle are the active state's (0), 0x3F from the flip, and the flip comes at the tick after the first decision that finds its load complete; `ARCING` gives the present step's set in every cycle of the steps around a parting (7,801 reads); a first tick after `RUN` anywhere from before the flip step to after the load step of a decision that flips nothing keeps the present set or gives the decision's whole one (90 points); a tick in the cycle `RUN` falls takes no capture status; a `PHASE_STEP` write while `RUN` is set is refused (`SHIFT_REFUSED` bit 2), so `step_phase` and the compensation unit's theta_(n+1) stay n x `PHASE_STEP`; 27 of 27 solver checks; the breaker logic alone reaches 117.2/124.5 MHz out of context at 07059a4 (100 MHz target) | `make unit-solver` at 357c289, `runs/arcing-set-01.md`, `runs/breaker-stop-01.md`, solver chapter, Flips and loads |
+| Breaker decisions met by START, a host stop or a PHASE_STEP write | START at every step cycle of a decision (1,590 to 1,680, to 1,720 in a running case) raises no configuration fault, writes back no breaker state read before it and loads and flips the initial state; a decision under way at a host stop asks for its load only if `RUN` is set again before its end, and otherwise the first decision after `RUN` asks for it; a host stop first seen in any cycle from a decision that flips to its tick, with `RUN` set again after 12, 40 or 700 cycles, in the wait, at a parting and with two partings (549 points, and 5 through the core's bus), flips nothing until the first decision after `RUN` has asked for the load and it is complete, and the arcing set, active slot and `CONDUCT_ON` of the steps between follow the active state; with two breakers parting and `RUN` cleared through the core's bus in any cycle from the decided flip to the tick and set again 1 to 10 cycles after that write's acknowledge (1,740 points), the capture arcing set of every step up to the flip, `ARCING` read back to back and the compensation unit's set in every cycle are the active state's (0), 0x3F from the flip, and the flip comes at the tick after the first decision that finds its load complete; `ARCING` gives the present step's set in every cycle of the steps around a parting (7,801 reads); a first tick after `RUN` anywhere from before the flip step to after the load step of a decision that flips nothing keeps the present set and conduct-on count or gives the decision's whole ones (135 points); a stop at a flip while the active state holds arcing poles, in every cycle from the decided flip to the tick with `RUN` clear 3 to 700 cycles (200 points), gives the active state's set (0x06) and conduct-on count to every step up to the flip, and the core-bus grid's conduct-on count rises by the two partings; a tick in the cycle `RUN` falls takes no capture status; a `PHASE_STEP` write while `RUN` is set is refused (`SHIFT_REFUSED` bit 2), so `step_phase` and the compensation unit's theta_(n+1) stay n x `PHASE_STEP`; 30 of 30 solver checks; the breaker logic alone reaches 121.7/117.9 MHz out of context at 3719863 (100 MHz target) | `make unit-solver` at cf6091b, `runs/arcing-set-01.md`, `runs/breaker-stop-01.md`, solver chapter, Flips and loads |
 | Interface budgets | setup and hold slack at the pins: RGMII receive 0.48/0.48 ns with each receive pin delayed (`SCLK_CENTERED`; hold -0.50 ns without), RGMII transmit 0.25/0.25, output links 0.44/0.44, input link 0.63/0.63 with `ECLKBRIDGE_CENTERED` (0.18 ns hold before), each figure marked from a data sheet or assumed, recomputed against the RTL's delay modes, clock paths and PLL phases; the SDRAM budget rests on assumed figures | `python3 tools/check_io_budgets.py` in `make unit-pins` at 6abb002, `runs/io-budgets-01.md`, host link and links chapters |
 | Digital lines | breakers tripped and closed through their inputs, with bounces shorter and longer than the debounce time, a chattering line, unmapped lines and refused commands; pulses of 249, 251 and 749 us ignored and 1,001 us taken at the reset `DEBOUNCE`; one line tripping BK1 and BK2 in one decision; an edge during the wait for the initial state taken for step 1; outputs carrying BK1's closed and open contacts 2 cycles after each tick of a move, equal to the model, and 0 with the safe state; `din` 42 of 42 over 592 steps (a load refused after the scenario's SDRAM-domain reset named, not compared) and `din_clearing` 42 of 42 over 278 steps | `make tb-din` at 07059a4 (42 of 42 each, with the configuration-fault comparison, `runs/release-checks-08.md`; at f373269 in `runs/release-checks-07.md`; at 8aa2bfd in `runs/release-checks-06.md`) and at 8559f62, `runs/tb-din-01.md`, `runs/tb-din-02.md`; `make unit-solver` for the output sources |
 | Capture ring | 16 records consecutive across the wrap at record 319,999 with 0xC003 and 0xC004 right after each; reads racing their overwrite return the whole old or new record (10 and 6); every tick after an SDRAM-domain reset is in the ring or counted; records compared after each domain reset in the five CI scenarios, one reset while poles arc; a node-select write in every cycle of a step (3,750 writes, 3,754 records at 120 nodes) leaves every entry with the select its voltage was taken with: a write before a step's V bus shows in that step's record, one during or after the bus in the next (3,035 of 30,032 entries wrong before, `tb_capture_select`) | `make unit-sdram` and `make tb-short` on the working tree of d9c6760, `runs/capture-01.md`; select pairing `make unit-sdram` at cb4a501 |

@@ -89,3 +89,42 @@ abort of a wanted standby, and, in the reference run, `bank_flip` tied to
 - No coverage scenario reaches the line of the stop branch that takes
   `arc_stay`, as none stops a case between a decision that flips and its
   tick.
+
+## The conduct-on count, and an active state with arcing poles
+
+Every stop-at-flip bench above had an active state with every pole closed,
+so a design that loaded 0 in place of `arc_stay` passed them. Scenario 6 of
+`tb_solver_stop_flip` stops a flip decided while breaker 0's open state
+holds poles 1 and 2 arcing (set 0x06 for the state that stays active, 0x3E
+for the dropped flip), in every cycle from the decided flip to the tick's
+own cycle, with `RUN` clear for 3 cycles (`stop_at_flip_short`, 50 points)
+or 12, 40 and 700 (`stop_at_flip_arcing`, 150 points).
+
+Its first version found that after a 3-cycle stop the first tick's
+`late_zero_count` missed breaker 1's parting at all 50 points: `CHECK`
+formed the count again about 9 cycles after the stop, after that tick.
+The same happens through the core's bus at the corners of the grid with a
+delay of 1 (2 of 4 points). Commit 3719863 takes the active state's count
+at the stop and a non-flipping decision's at `FLIP`; scenario 7
+(`stop_in_mask_part`, breaker 1 parting without a flip, 45 points) covers
+the second.
+
+| Bad input | `stop_at_flip_short` | `stop_at_flip_arcing` | `stop_in_mask_part` | core corners |
+|---|---|---|---|---|
+| breaker logic of 07059a4 | count at the first tick, 50 | passes | 24 | count, 2 of 4 |
+| stop without its count | 49 | 147, and 49 reads in the pause | passes | 4 of 4 |
+| `FLIP` without its count | 1 (a stop in the `FLIP` cycle) | passes | 24 | passes |
+| `CHECK` counting twice | 50 | reference run | 45 | 4 of 4 |
+
+The load check first failed 41 points of `stop_at_flip_short`, where the
+decision that the stop forms again asked for the load before the first
+decision after `RUN`. The interface chapter's Contention row and the
+solver chapter allow that request when `RUN` returns before that decision
+ends, so the check was corrected, and the stop without forming the
+decision again now fails it at 49 points. `make unit-solver` passes 30 of
+30 in 9 min 7 s on cf6091b.
+
+Not checked: the end of the decision that the stop forms again has no
+visible event, so the bench takes it as 9 to 11 cycles after the stop and
+classifies no `RUN` that returns in that window; the full Verilator grid
+was run on the faults at its corners only.

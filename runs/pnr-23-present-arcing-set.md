@@ -44,7 +44,7 @@ and run bit into the breaker logic's enables (21.9 to 22.9 ns on seeds 2
 and 3, the scheduler 20 to 50 rows away). New among them is the flip
 decision into `arc_mask` (19.9 ns on seeds 2 and 3), which `FLIP` now loads
 from `arc_stay` when it does not flip. The compensation unit's scan reads
-`arc_set` across units in 11.0 and 12.8 ns (seeds 1 and 3, 400th and 577th
+`arc_set` across units in 11.0 and 12.8 ns (seeds 1 and 3, about the 290th and 200th
 paths), inside the 13.3 ns period.
 
 ## Not checked

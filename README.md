@@ -55,29 +55,29 @@ or working tree and the run record they come from.
 | Item | Figure | Source |
 |---|---|---|
 | Pin and bank plan | 140 pins checked against the Trellis database, dedicated PLL input and edge-clock route confirmed | `tools/check_pins.py`, `tests/pins/check_clock_routes.sh` at f1c3faf |
-| Protocol models | bank ownership (403,401 states) and register bus (416,499 states) pass, 7 seeded faults caught | `make model` at 07059a4 (`runs/release-checks-08.md`), f373269 (`runs/release-checks-07.md`), 8aa2bfd and 62345fc, protocols chapter |
+| Protocol models | bank ownership (403,401 states) and register bus (416,499 states) pass, 7 seeded faults caught | `make model` at 3719863 (`runs/release-checks-09.md`), 07059a4 (`runs/release-checks-08.md`), f373269 (`runs/release-checks-07.md`), 8aa2bfd and 62345fc, protocols chapter |
 | Review findings in the model and compiler | 65 patterns refused (R2), 126-node slot with 6 pole sets fits and a seventh is refused (R11), SLG fault 2.7127 pu against 2.7137 pu (R6), pole sets per event (S2, and the breaker logic loads the lowest set that holds the poles still conducting, the compiler refusing a case whose walk needs another set: `pole_sets_set1` and `pole_sets_set0` in `make unit-solver`, `three_breakers_b_first` in `make tb-short` at cb4a501), pole sets from the breaker logic's rules with tail positions kept (C2), an event at step 0 refused (C5); a line opened under load with a live far end keeps tails at both ends, compiles with a 1.22 pu peak instead of ringing to 37.7 pu, and meets the EMT limit at its outputs (C1); a machine's power and speed change with a 0.25 pu device current within 0.1% of a real-valued EMT with three-phase sets, 0.50 of it before (C3) | `tests/compiler` at 1e97267, C1, C2 and C5 on working trees of 6ec61b2 (`test_live_end`, `make emt`, `test_machine`) |
 | Accuracy through the clearing | with each run deciding its own zeros all six fall in the same step, so aligned decisions give the same figures, and the error is at most 0.037% before the fault, 0.339% with it on, 0.253% through the clearing and 0.033% once settled (bar 0.5%); the narrowest decision (pole 0, 3.3% of a step past its tick) is 10 times its fixed-to-double difference; `test_tail` passes 115 of 115 | `runs/accuracy.md`, thirteenth run, working tree on 0115f8d; `make unit-model` |
-| Bit-exact comparison through the clearing | the full scenario equals the model at every node, injection and output code for 4,880 steps, through the fault, the flips and all six pole zeros, with device-under-test injections live and the case started by the image at its first flip; with BK2's trip in its own entry 6.5 ms after BK1's, 4,879 steps with 0 mismatches through both partings, all six zeros and their tails; with the tails' real part ended after one step, 4,837 steps and 4,838 steps with BK2's separate trip, 0 mismatches, again at d7bf326 | `make tb-full` at 07059a4 (4,837 steps, 0 mismatches, no configuration fault) and `make tb-separate-trips` at 07059a4 (4,838 steps, 0 mismatches), `runs/release-checks-08.md`, the same at f373269 in `runs/release-checks-07.md`, `runs/release-checks-06.md` at cb4a501 and 8aa2bfd, `runs/release-checks-05.md` at d7bf326, `runs/emt-02-real-tail.md` on the working tree on 0115f8d, `runs/tb-full-03.md` at 7a58518, `runs/tb-full-04.md` at ca4430e (4,879 steps, capture records checked), `runs/tb-separate-trips-01.md` on the working tree on 6ec61b2, `doc/spec/testbench.rst` |
-| Accuracy against an EMT run | every output of the reference and live-end cases within the limit at the 1 MS/s samples, fixed and double (36 of 36): 0.68 at worst (LF1.a after the fault), S1 and S2 after the zeros at 0.58 (1.40 before); the six `test_tail` circuits at 0.90 at worst (1.89 before) and `test_live_far_end_against_emt` passes; the held quadrature tail swings by up to 0.108 pu within a hold and stays within 0.75 of the limit after the filter | `make emt` at 07059a4 (36 of 36, `runs/release-checks-08.md`) and f373269 (`runs/release-checks-07.md`) and d7bf326 (0.681 at worst, `runs/release-checks-05.md`), `make unit-model` and `make unit-compiler` on the working tree on 0115f8d, `runs/emt-02-real-tail.md`, analog I/O chapter |
+| Bit-exact comparison through the clearing | the full scenario equals the model at every node, injection and output code for 4,880 steps, through the fault, the flips and all six pole zeros, with device-under-test injections live and the case started by the image at its first flip; with BK2's trip in its own entry 6.5 ms after BK1's, 4,879 steps with 0 mismatches through both partings, all six zeros and their tails; with the tails' real part ended after one step, 4,837 steps and 4,838 steps with BK2's separate trip, 0 mismatches, again at d7bf326 | `make tb-full` at 3719863 (4,837 steps, 0 mismatches, no configuration fault) and `make tb-separate-trips` at 3719863 (4,838 steps, 0 mismatches), `runs/release-checks-09.md`, the same at 07059a4 and f373269 in `runs/release-checks-08.md` and in `runs/release-checks-07.md`, `runs/release-checks-06.md` at cb4a501 and 8aa2bfd, `runs/release-checks-05.md` at d7bf326, `runs/emt-02-real-tail.md` on the working tree on 0115f8d, `runs/tb-full-03.md` at 7a58518, `runs/tb-full-04.md` at ca4430e (4,879 steps, capture records checked), `runs/tb-separate-trips-01.md` on the working tree on 6ec61b2, `doc/spec/testbench.rst` |
+| Accuracy against an EMT run | every output of the reference and live-end cases within the limit at the 1 MS/s samples, fixed and double (36 of 36): 0.68 at worst (LF1.a after the fault), S1 and S2 after the zeros at 0.58 (1.40 before); the six `test_tail` circuits at 0.90 at worst (1.89 before) and `test_live_far_end_against_emt` passes; the held quadrature tail swings by up to 0.108 pu within a hold and stays within 0.75 of the limit after the filter | `make emt` at 3719863 (36 of 36, `runs/release-checks-09.md`), 07059a4 (`runs/release-checks-08.md`) and f373269 (`runs/release-checks-07.md`) and d7bf326 (0.681 at worst, `runs/release-checks-05.md`), `make unit-model` and `make unit-compiler` on the working tree on 0115f8d, `runs/emt-02-real-tail.md`, analog I/O chapter |
 | Matrix load time | 395.6 µs at 120 nodes and 431.4 µs at 126 nodes with capture and bulk reads at full rate (limits 529 and 578 µs); 395.2 µs in the top-level full scenario with capture on (`runs/tb-full-04.md`) | `tb_sdram_subsystem` at 1e97267, `runs/tb-full-02.md` |
 | Step schedule | V bus at cycles 1,344 to 1,403, injections ready at 1,644, margin 229 cycles (12.2%) to 1,873; 169 cycles (9.0%) at 126 nodes; the reference program's END issues at cycle 1,836 (limit 1,856) and the engines finish by cycle 1,837 in the full scenario | `tb_solver_datapath` (12 lanes, 120 and 126 nodes) and `tb/run.sh full` on the working tree of the shared rounders; `runs/tb-full-02.md` for the earlier schedule |
 | Full place and route | run 13 (480ec37) routed every seed of four with unchanged settings, router2 in 75 to 156 minutes; runs 14, 15 and 17 to 22 did not repeat it (below). Every routed or placed figure here comes from a full `make pnr` run; no ECO, netlist patch or metal change exists | `runs/pnr-13-bus-and-resets.md` |
 | Unit timing out of context | whole solver core 114.76/113.51 MHz on seeds 1 and 2 and 109.99/112.75 on seeds 3 and 4 with its per-unit copies kept (92.86/93.84 at ed2ab1f with them merged, 104.33/97.41 kept), lane 147.0/144.4 MHz and a group of four lanes with its two shared rounders 121.9/131.7 MHz, compensation unit 122.4/117.6 MHz, breaker logic with its map choice 124.5/121.5 MHz on seeds 1 and 2 (128.6/134.2 before, `runs/breaker-map-01.md`), engines 106.46, 114.56 and 115.47 MHz on seeds 1, 3 and 4 with the head of the `P` write queue in a register (seed 2 not routed, below), output stage 107.7 to 111.1 MHz and demodulator 109.5 to 112.1 MHz on three seeds each (clk_solver units, against 100 MHz), demodulator 108.0 and 106.8 MHz on seeds 1 and 2 with its registered FIFO read (`runs/demod-read-01.md`), link cores 160 to 172 and 152 to 158 MHz, SDRAM domain 131.7 to 148.3 MHz on four seeds after its per-block reset copies (seed 1 below 133 by 0.07 ns) and 137.9, 135.1, 132.0 and 137.9 MHz with the row guard set on a clock edge (seed 3 below 133, on the controller's column decision; `runs/sdram-reset-01.md`), host link clk_eth_tx 175.0/170.5 MHz after its reset copies, each against a clock a third faster than its own | `runs/ooc-units.md` (solver core on the working tree on ed2ab1f, engines and analog I/O on the working tree of 0115f8d), SDRAM and host link figures from their out-of-context scripts on the same tree, solver and analog I/O chapters |
 | Engine headroom out of context | 106.46, 114.56 and 115.47 MHz against 100 MHz on seeds 1, 3 and 4 (`flow/ooc_engine.sh`), after the head of the `P` write queue was given a register of its own, which took the queue's decision from ten logic levels to six with every write landing in the same cycle as before (93.35 and 95.10 MHz on seeds 2 and 3 before); no seed ends on the queue, the worst paths are the stage 9 narrowing, the stage 8 saturation and the element-current queue count, mostly routing; seed 2 was stopped unrouted after 5.6 hours in the router with 4,504 arcs left, so it is not a pass | `runs/ooc-units.md`, "Engines with the head of the `P` write queue in a register", working tree of ed2ab1f; `make unit-engine` 15 of 15, `run_mutants.sh` 35 of 35 |
 | Top-level testbench, short scenarios | six scenarios, 47, 34, 35, 35, 34 and 40 checks, all passing, each now also comparing the steps with a configuration fault against the model: `short` (every injection, node voltage and output code equal to the bit-exact model, capture records, clocks, resets of each domain alone and an access after each, link frames, host rules, the first load and flip, bank rules, the safe state, a host kept alive by either session), `first_step` (events at steps 1 and 2), `bank_overlapping_trips_short`, `line_closes_short` and `select_change` (a SELECT changed to a source already carried) and `three_breakers_b_first` (a compiled three-breaker case tripped through digital inputs in the order that needs a slot's second pole set), each equal to the model in every compared step | `make test` at cb4a501, `runs/tb-three-breakers-01.md`, `doc/spec/testbench.rst` |
-| Current to output latency | worst case 32.27 us for a node voltage and 32.79 us for an element current from pin to pin, 46.27 and 46.79 us with the cards' 6 and 8 us (bar 50 us), each part measured at its worst offset over 23,597 frames, with the input FIFO showing whole frames and the demodulator's FIFO read registered; 32.29 and 32.81 us before | `runs/demod-read-01.md` (working tree on fbd403c), again at 07059a4 (`make tb-pins`, `runs/release-checks-08.md`) and f373269 (`runs/release-checks-07.md`), 32.29 and 32.81 us at d7bf326 (`runs/release-checks-05.md`), `runs/tb-latency-01.md` for the method |
+| Current to output latency | worst case 32.27 us for a node voltage and 32.79 us for an element current from pin to pin, 46.27 and 46.79 us with the cards' 6 and 8 us (bar 50 us), each part measured at its worst offset over 23,597 frames, with the input FIFO showing whole frames and the demodulator's FIFO read registered; 32.29 and 32.81 us before | `runs/demod-read-01.md` (working tree on fbd403c), again at 3719863 (`make tb-pins`, `runs/release-checks-09.md`), 07059a4 (`runs/release-checks-08.md`) and f373269 (`runs/release-checks-07.md`), 32.29 and 32.81 us at d7bf326 (`runs/release-checks-05.md`), `runs/tb-latency-01.md` for the method |
 | Loss and recovery | every output channel of both cards decoded at zero and the digital outputs at 0 within one step of the loss for each card link, the host time-out and the PHY link (analog zero by 21.38 us at worst against 25 us at d7bf326), the fault latched, and the link back and the outputs live after `REARM` without a reset or PLL re-lock | `runs/release-checks-05.md` at d7bf326, `runs/tb-loss-01.md`; a clock stop among the input FIFO writes leaves no partial frame (`runs/tb-pins-02-whole-input-frames.md`) |
 | PPS discipline | lock at +-99.97 ppm with steps of 1,873 to 1,877 cycles and 40,000 ticks in every locked second, holdover and re-lock, unscaled | `runs/pps-01.md`, again at d7bf326 (+-99.970 ppm, `runs/release-checks-05.md`) |
 | Review of the register fabric and reset copies | eight findings built as top-level checks on the whole image with host requests through the Ethernet pins (`tests/top/tb_top_bus.v`); the held P write (F1) is now acknowledged and queued, F7 passes since shift writes are refused while RUN is set, F2 to F6 corrected in the specification, F8 works as specified; `make unit-top` 20 of 20 | design review, Review of the register fabric and reset copies; `make unit-top` on the working tree of ef16600 |
-| Line coverage | 90.7% of the RTL's lines (6,264 of 6,908) over the short, fault, 50 Hz fault and din scenarios (bar 90%); `din_clearing` is not among the coverage scenarios | `make coverage` at 07059a4, `runs/release-checks-08.md`; 90.7% at f373269 (`runs/release-checks-07.md`), 90.8% at cb4a501 (`runs/release-checks-06.md`), 90.7% at d7bf326 (`runs/release-checks-05.md`) |
-| Breaker operations and case restart | `bank_overlapping_trips`, `bank_serial_commands`, `bank_stale_standby` and `bank_trip_close_overlap` (1.1 ms operating times), two line breakers making at 50.0 and 50.2 ms (review row S3), a case ended with END and started again, and one with static sources, each equal to the model in node voltages, injections, output codes and breaker state in every compared step (421 to 2,107 steps, at d7bf326 too); after a restart 114 and 604 codes of step 0 come from values the stages held before the flip, as the solver chapter gives | `make tb-breakers` at 07059a4, every scenario passing with `three_breakers_a_first` 40 of 40 (`runs/release-checks-08.md`, at f373269 in `runs/release-checks-07.md` and at cb4a501 in `runs/release-checks-06.md`); at d7bf326, where `restart` and `restart_static` failed the frame check on a host stop's ramp, which the link chapter specifies; with the check brought to it both pass 33 of 33 at b6505aa (`runs/release-checks-05.md`); `runs/tb-breakers-01.md` |
+| Line coverage | 90.7% of the RTL's lines (6,273 of 6,918) over the short, fault, 50 Hz fault and din scenarios (bar 90%); `din_clearing` is not among the coverage scenarios | `make coverage` at 3719863, `runs/release-checks-09.md`; 90.7% at 07059a4 (`runs/release-checks-08.md`), 90.7% at f373269 (`runs/release-checks-07.md`), 90.8% at cb4a501 (`runs/release-checks-06.md`), 90.7% at d7bf326 (`runs/release-checks-05.md`) |
+| Breaker operations and case restart | `bank_overlapping_trips`, `bank_serial_commands`, `bank_stale_standby` and `bank_trip_close_overlap` (1.1 ms operating times), two line breakers making at 50.0 and 50.2 ms (review row S3), a case ended with END and started again, and one with static sources, each equal to the model in node voltages, injections, output codes and breaker state in every compared step (421 to 2,107 steps, at d7bf326 too); after a restart 114 and 604 codes of step 0 come from values the stages held before the flip, as the solver chapter gives | `make tb-breakers` at 3719863, every scenario passing with `three_breakers_a_first` 40 of 40 (`runs/release-checks-09.md`, at 07059a4 in `runs/release-checks-08.md`, at f373269 in `runs/release-checks-07.md` and at cb4a501 in `runs/release-checks-06.md`); at d7bf326, where `restart` and `restart_static` failed the frame check on a host stop's ramp, which the link chapter specifies; with the check brought to it both pass 33 of 33 at b6505aa (`runs/release-checks-05.md`); `runs/tb-breakers-01.md` |
 | Breaker decisions met by START, a host stop or a PHASE_STEP write | START at every step cycle of a decision (1,590 to 1,680, to 1,720 in a running case) raises no configuration fault, writes back no breaker state read before it and loads and flips the initial state; a decision under way at a host stop asks for its load only if `RUN` is set again before its end, and otherwise the first decision after `RUN` asks for it; a host stop first seen in any cycle from a decision that flips to its tick, with `RUN` set again after 12, 40 or 700 cycles, in the wait, at a parting and with two partings (549 points, and 5 through the core's bus), flips nothing until the first decision after `RUN` has asked for the load and it is complete, and the arcing set, active slot and `CONDUCT_ON` of the steps between follow the active state; with two breakers parting and `RUN` cleared through the core's bus in any cycle from the decided flip to the tick and set again 1 to 10 cycles after that write's acknowledge (1,740 points), the capture arcing set of every step up to the flip, `ARCING` read back to back and the compensation unit's set in every cycle are the active state's (0), 0x3F from the flip, and the flip comes at the tick after the first decision that finds its load complete; `ARCING` gives the present step's set in every cycle of the steps around a parting (7,801 reads); a first tick after `RUN` anywhere from before the flip step to after the load step of a decision that flips nothing keeps the present set and conduct-on count or gives the decision's whole ones (135 points); a stop at a flip while the active state holds arcing poles, in every cycle from the decided flip to the tick with `RUN` clear 3 to 700 cycles (200 points), gives the active state's set (0x06) and conduct-on count to every step up to the flip, and the core-bus grid's conduct-on count rises by the two partings; a tick in the cycle `RUN` falls takes no capture status; a `PHASE_STEP` write while `RUN` is set is refused (`SHIFT_REFUSED` bit 2), so `step_phase` and the compensation unit's theta_(n+1) stay n x `PHASE_STEP`; 30 of 30 solver checks; the breaker logic alone reaches 121.7/117.9 MHz out of context at 3719863 (100 MHz target) | `make unit-solver` at cf6091b, `runs/arcing-set-01.md`, `runs/breaker-stop-01.md`, solver chapter, Flips and loads |
 | Interface budgets | setup and hold slack at the pins: RGMII receive 0.48/0.48 ns with each receive pin delayed (`SCLK_CENTERED`; hold -0.50 ns without), RGMII transmit 0.25/0.25, output links 0.44/0.44, input link 0.63/0.63 with `ECLKBRIDGE_CENTERED` (0.18 ns hold before), each figure marked from a data sheet or assumed, recomputed against the RTL's delay modes, clock paths and PLL phases; the SDRAM budget rests on assumed figures | `python3 tools/check_io_budgets.py` in `make unit-pins` at 6abb002, `runs/io-budgets-01.md`, host link and links chapters |
-| Digital lines | breakers tripped and closed through their inputs, with bounces shorter and longer than the debounce time, a chattering line, unmapped lines and refused commands; pulses of 249, 251 and 749 us ignored and 1,001 us taken at the reset `DEBOUNCE`; one line tripping BK1 and BK2 in one decision; an edge during the wait for the initial state taken for step 1; outputs carrying BK1's closed and open contacts 2 cycles after each tick of a move, equal to the model, and 0 with the safe state; `din` 42 of 42 over 592 steps (a load refused after the scenario's SDRAM-domain reset named, not compared) and `din_clearing` 42 of 42 over 278 steps | `make tb-din` at 07059a4 (42 of 42 each, with the configuration-fault comparison, `runs/release-checks-08.md`; at f373269 in `runs/release-checks-07.md`; at 8aa2bfd in `runs/release-checks-06.md`) and at 8559f62, `runs/tb-din-01.md`, `runs/tb-din-02.md`; `make unit-solver` for the output sources |
+| Digital lines | breakers tripped and closed through their inputs, with bounces shorter and longer than the debounce time, a chattering line, unmapped lines and refused commands; pulses of 249, 251 and 749 us ignored and 1,001 us taken at the reset `DEBOUNCE`; one line tripping BK1 and BK2 in one decision; an edge during the wait for the initial state taken for step 1; outputs carrying BK1's closed and open contacts 2 cycles after each tick of a move, equal to the model, and 0 with the safe state; `din` 42 of 42 over 592 steps (a load refused after the scenario's SDRAM-domain reset named, not compared) and `din_clearing` 42 of 42 over 278 steps | `make tb-din` at 3719863 (42 of 42 each, with the configuration-fault comparison, `runs/release-checks-09.md`; at 07059a4 in `runs/release-checks-08.md`; at f373269 in `runs/release-checks-07.md`; at 8aa2bfd in `runs/release-checks-06.md`) and at 8559f62, `runs/tb-din-01.md`, `runs/tb-din-02.md`; `make unit-solver` for the output sources |
 | Capture ring | 16 records consecutive across the wrap at record 319,999 with 0xC003 and 0xC004 right after each; reads racing their overwrite return the whole old or new record (10 and 6); every tick after an SDRAM-domain reset is in the ring or counted; records compared after each domain reset in the five CI scenarios, one reset while poles arc; a node-select write in every cycle of a step (3,750 writes, 3,754 records at 120 nodes) leaves every entry with the select its voltage was taken with: a write before a step's V bus shows in that step's record, one during or after the bus in the next (3,035 of 30,032 entries wrong before, `tb_capture_select`) | `make unit-sdram` and `make tb-short` on the working tree of d9c6760, `runs/capture-01.md`; select pairing `make unit-sdram` at cb4a501 |
 | SDRAM reset with a row open | a guard outside the domain reset closes an open row with PRECHARGE ALL before CKE falls (108.3 ns after the reset in the short scenario's open-row reset, which saw the row closed 203,478 ns after the reset before the fix). An independent review of the guard showed a command that the controller's asynchronous reset clear could tear (high, present before the guard too) and a tRFC margin good only to 106 MHz; the controller's reset copy is now set on a clock edge from the guard and the precharge comes 8 cycles after its last command (to 121 MHz), checked over 48 resets at 2.5 ns steps. No simulation tears a command, so the sweep passes with and without that fix. Out of context the SDRAM domain now reaches 137.9, 135.1, 132.0 and 137.9 MHz on seeds 1 to 4 (seed 3 misses 133 by 0.06 ns on the controller's column decision); not placed and routed in the image | `runs/sdram-reset-01.md`, design review, Review of the SDRAM row guard |
-| Four-state run and post-synthesis smoke test | no unknown control output after reset in Icarus (5 of 5 groups); the synthesized netlist locks its PLLs, sends link frames, answers register reads and initializes the SDRAM (7 of 7) | `make four-state` and `make gate-smoke` at 07059a4 (`runs/release-checks-08.md`), at f373269 (`runs/release-checks-07.md`), at 1c42884 (`runs/release-checks-06.md`), at d7bf326 (`runs/release-checks-05.md`) and at 8057246; `runs/release-checks-01.md` for the method |
+| Four-state run and post-synthesis smoke test | no unknown control output after reset in Icarus (5 of 5 groups); the synthesized netlist locks its PLLs, sends link frames, answers register reads and initializes the SDRAM (7 of 7) | `make four-state` and `make gate-smoke` at 3719863 (`runs/release-checks-09.md`), at 07059a4 (`runs/release-checks-08.md`), at f373269 (`runs/release-checks-07.md`), at 1c42884 (`runs/release-checks-06.md`), at d7bf326 (`runs/release-checks-05.md`) and at 8057246; `runs/release-checks-01.md` for the method |
 
 ### Open
 
@@ -87,7 +87,7 @@ or working tree and the run record they come from.
 | Other clocks and crossings | run 15 (ef16600) seeds 1 and 2: clk_sdram 99.79 and 92.33 MHz against 100 (missed), clk_eth_tx 119.60 and 125.49 against 125 (missed on seed 1, met on seed 2), sclk_tx 133.07/126.98, sclk_rx 111.04/116.33 and eth_rxc 160.88/180.90 (met); no hold violation reported on any routed seed of runs 13 to 15. Placement estimates of runs 21 and 22 (4b32201, b2a37ab) are 81.42 to 98.50 MHz for clk_sdram (worst path the SDRAM controller's request decode) and 125.45 to 147.73 for clk_eth_tx; run 18's were 98.31 to 102.13 and 114.19 to 115.13. `tools/check_crossings.py` mapped all 82 crossings of run 15's netlist and found each within its bound on seeds 1 and 2. From 6ad79e0 on it stopped on the compensation unit's registered multipliers, so every seed of `make pnr` failed its verdict; it now takes a multiplier with its output register, or both input registers, as a register on CLK0, as nextpnr times it, and maps 83 crossings on 331 pins of the image's netlist, every one listed and none through logic (`runs/crossings-01-registered-multipliers.md`, working tree on adace35); no routed bound is shown for that netlist, and no bitstream, because nextpnr stops on a failed clock | `runs/pnr-21-host-stop-flip.md`, `runs/pnr-22-capture-status-gate.md`, `runs/pnr-17-bus-copies.md`, `runs/pnr-15-shift-copies-and-block-resets.md`, clocks chapter |
 | Routability | run 13 routed four seeds of four; runs 14 and 15 routed two of four; runs 17 to 22 converged on no seed. Run 21 (4b32201, the first with the map choice and the host stop's mend) reached a lowest overuse of 1,031 wires on seed 1 (1,043 iterations) and 1,432 to 1,868 on four more seeds stopped after about 500 to 600 iterations; run 22 (b2a37ab) 1,642 to 2,630 after 306 to 409 iterations, alike at equal iterations. The breaker logic is now the densest unit with the engines' sequencer (48 and 56 overused wire-uses per thousand cells on run 21 seed 1 at iteration 719, 18 and 45 in run 20 at iteration 1,022), and the engines and lanes hold about half the overuse. Run 19 (add91dc) gave the compensation unit one block of multiplier sites, which took it from 22 to 3 overused wire-uses per thousand cells, and lowest overuse 579 to 2,009 wires; run 20 (fbd403c) kept the per-unit bus copies that synthesis had merged, lowest 513 and 940 on two seeds, and a HeAP placement at density 0.7 did worse (2,788). The settings-independent four-seed bar is not shown | `runs/pnr-21-host-stop-flip.md`, `runs/pnr-22-capture-status-gate.md`, `runs/pnr-20-kept-bus-copies.md`, `runs/pnr-19-packed-multiplier-rows.md`, `runs/pnr-17-bus-copies.md` |
 | Size | 62,952 TRELLIS_COMB (75%), 48,172 flip-flops (57%), 152 DP16KD and 148 MULT18X18D after packing at 7ce5398 (`make test`), with the host stop's mend (80 flip-flops in the breaker logic); 62,716, 48,092, 152 and 148 at cb4a501 with the breaker logic's map choice (464 LUTs in a synthesis of the unit alone), the capture select copies and the RGMII receive delays; 61,991, 48,139, 152 and 145 at fbd403c (62,059, 45,929 and 145 on the working tree of the solver core's registers, 148 multipliers with the demodulator's registered inputs), against the 50,600-LUT estimate and 88 multipliers; LUT4 per unit from synthesis in `runs/unit-sizes.md` (6ec61b2) | `flow/pack.sh` in `make test` at 7ce5398 and cb4a501 and in run 20, `runs/unit-sizes.md`, `runs/breaker-map-01.md` |
-| Release checks not yet run | a bitstream and a four-seed route that meets timing; `make gate-smoke` does not run the solver's steps, so the registered multipliers and the map choice are only parsed at gate level. `make tb-full`, `make tb-separate-trips`, `make tb-breakers`, `make coverage`, `make tb-din`, `make tb-pins`, `make emt`, `make model`, `make four-state` and `make gate-smoke` were run on 07059a4, the RTL of main (`runs/release-checks-08.md`); no top-level scenario stops a case between a decision and its tick | `runs/release-checks-06.md` |
+| Release checks not yet run | a bitstream and a four-seed route that meets timing; `make gate-smoke` does not run the solver's steps, so the registered multipliers and the map choice are only parsed at gate level. `make tb-full`, `make tb-separate-trips`, `make tb-breakers`, `make coverage`, `make tb-din`, `make tb-pins`, `make emt`, `make model`, `make four-state` and `make gate-smoke` were run on 3719863, the RTL of main (`runs/release-checks-09.md`); no top-level scenario stops a case between a decision and its tick | `runs/release-checks-06.md` |
 | Weaknesses found with the last changes | two planted faults in the solver core's new pipelining are caught by one mismatch each (the scheduler's last-cycle decode and the breaker's zero record); forcing the demodulator's read enable high still passes `tb_io`; the output stages still take the scheduler's signals straight into their phase trackers (17 to 22 ns in the placement estimate); with a 72-cycle card period a demodulator window can hold 27 samples, outside the 24-to-26 check of `COUNT_0` that the present scenario does not reach; the top-level harness counts a `load_done` in an abort's cycle as a failure; a tick that comes before a running decision's flip step, after a host stop shorter than the decision, keeps the step before's arcing set although that decision has already opened the poles that reached their zeros, so such a pole is compensated one step more, and no test reaches that case; a tick inside `MASK` of a decision that flips nothing is checked only with sets that change at positions 0 to 2, and the flip step's cycle in those benches is measured from the run's own parting decision, as the specification gives no cycle for it; a held-pole fault raised for a flip that a stop then drops stays latched, and the restore of its poles is exercised by no test; input edges that a decision took just before `START` dropped it are lost; the compiler's check of the pole-set choice follows its walks with the latest zeros and every earlier-zero subset of the arcing poles, not every timing; the map choice (464 LUTs, 124.5/121.5 MHz out of context) is placed only in runs 21 and 22, which routed no seed; a capture select of 120 to 127 at 120 nodes names no node on the V bus and keeps the old voltage, and the select hold relies on `vbus_valid` having no gaps, which no assertion checks; `PHASE_SAMPLE` can still be written while running (every unit applies it directly, so it does not drift), and the address compare that refuses `PHASE_STEP` now sits before the scheduler's bus copy, not timed out of context; nextpnr 0.11.1 remaps CLK0 between two multipliers on different clocks that share a DSP tile, which the crossing check would refuse (the image's registered multipliers are all in the compensation unit on `clk_solver`); placement estimates of one base swing by about 5 MHz between placements, so a single seed's estimate is weak evidence | `runs/demod-read-01.md`, `runs/ooc-units.md`, `runs/loader-paths-01.md` |
 | Accuracy of the 50 Hz case | with each run deciding its own zeros the 50 Hz reference case misses the 0.5% bar (54.37% at node 85, step 3,372), because pole 1's zero lies within 0.1% of a step of a tick and the fixed and double runs decide it a step apart; with shared zeros 0.362% | `runs/release-checks-03.md` on the working tree on 6ec61b2 |
 | Element-current latency | an element current meets the 50 us bar only if its engine publishes it by step cycle 1,682, which the case compiler does not check; the reference case publishes by cycle 1,451 | analog I/O chapter, Latency budget |

@@ -62,7 +62,7 @@ or working tree and the run record they come from.
 | Accuracy against an EMT run | every output of the reference and live-end cases within the limit at the 1 MS/s samples, fixed and double (36 of 36): 0.68 at worst (LF1.a after the fault), S1 and S2 after the zeros at 0.58 (1.40 before); the six `test_tail` circuits at 0.90 at worst (1.89 before) and `test_live_far_end_against_emt` passes; the held quadrature tail swings by up to 0.108 pu within a hold and stays within 0.75 of the limit after the filter | `make emt` at 3719863 (36 of 36, `runs/release-checks-09.md`), 07059a4 (`runs/release-checks-08.md`) and f373269 (`runs/release-checks-07.md`) and d7bf326 (0.681 at worst, `runs/release-checks-05.md`), `make unit-model` and `make unit-compiler` on the working tree on 0115f8d, `runs/emt-02-real-tail.md`, analog I/O chapter |
 | Matrix load time | 395.6 µs at 120 nodes and 431.4 µs at 126 nodes with capture and bulk reads at full rate (limits 529 and 578 µs); 395.2 µs in the top-level full scenario with capture on (`runs/tb-full-04.md`) | `tb_sdram_subsystem` at 1e97267, `runs/tb-full-02.md` |
 | Step schedule | V bus at cycles 1,344 to 1,403, injections ready at 1,644, margin 229 cycles (12.2%) to 1,873; 169 cycles (9.0%) at 126 nodes; the reference program's END issues at cycle 1,836 (limit 1,856) and the engines finish by cycle 1,837 in the full scenario | `tb_solver_datapath` (12 lanes, 120 and 126 nodes) and `tb/run.sh full` on the working tree of the shared rounders; `runs/tb-full-02.md` for the earlier schedule |
-| Full place and route | run 13 (480ec37) routed every seed of four with unchanged settings, router2 in 75 to 156 minutes; runs 14, 15 and 17 to 22 did not repeat it (below). Every routed or placed figure here comes from a full `make pnr` run; no ECO, netlist patch or metal change exists | `runs/pnr-13-bus-and-resets.md` |
+| Full place and route | run 13 (480ec37) routed every seed of four with unchanged settings, router2 in 75 to 156 minutes; runs 14, 15 and 17 to 24 did not repeat it (below). Every routed or placed figure here comes from a full `make pnr` run; no ECO, netlist patch or metal change exists | `runs/pnr-13-bus-and-resets.md` |
 | Unit timing out of context | whole solver core 114.76/113.51 MHz on seeds 1 and 2 and 109.99/112.75 on seeds 3 and 4 with its per-unit copies kept (92.86/93.84 at ed2ab1f with them merged, 104.33/97.41 kept), lane 147.0/144.4 MHz and a group of four lanes with its two shared rounders 121.9/131.7 MHz, compensation unit 122.4/117.6 MHz, breaker logic with its map choice 124.5/121.5 MHz on seeds 1 and 2 (128.6/134.2 before, `runs/breaker-map-01.md`), engines 106.46, 114.56 and 115.47 MHz on seeds 1, 3 and 4 with the head of the `P` write queue in a register (seed 2 not routed, below), output stage 107.7 to 111.1 MHz and demodulator 109.5 to 112.1 MHz on three seeds each (clk_solver units, against 100 MHz), demodulator 108.0 and 106.8 MHz on seeds 1 and 2 with its registered FIFO read (`runs/demod-read-01.md`), link cores 160 to 172 and 152 to 158 MHz, SDRAM domain 131.7 to 148.3 MHz on four seeds after its per-block reset copies (seed 1 below 133 by 0.07 ns) and 137.9, 135.1, 132.0 and 137.9 MHz with the row guard set on a clock edge (seed 3 below 133, on the controller's column decision; `runs/sdram-reset-01.md`), host link clk_eth_tx 175.0/170.5 MHz after its reset copies, each against a clock a third faster than its own | `runs/ooc-units.md` (solver core on the working tree on ed2ab1f, engines and analog I/O on the working tree of 0115f8d), SDRAM and host link figures from their out-of-context scripts on the same tree, solver and analog I/O chapters |
 | Engine headroom out of context | 106.46, 114.56 and 115.47 MHz against 100 MHz on seeds 1, 3 and 4 (`flow/ooc_engine.sh`), after the head of the `P` write queue was given a register of its own, which took the queue's decision from ten logic levels to six with every write landing in the same cycle as before (93.35 and 95.10 MHz on seeds 2 and 3 before); no seed ends on the queue, the worst paths are the stage 9 narrowing, the stage 8 saturation and the element-current queue count, mostly routing; seed 2 was stopped unrouted after 5.6 hours in the router with 4,504 arcs left, so it is not a pass | `runs/ooc-units.md`, "Engines with the head of the `P` write queue in a register", working tree of ed2ab1f; `make unit-engine` 15 of 15, `run_mutants.sh` 35 of 35 |
 | Top-level testbench, short scenarios | six scenarios, 47, 34, 35, 35, 34 and 40 checks, all passing, each now also comparing the steps with a configuration fault against the model: `short` (every injection, node voltage and output code equal to the bit-exact model, capture records, clocks, resets of each domain alone and an access after each, link frames, host rules, the first load and flip, bank rules, the safe state, a host kept alive by either session), `first_step` (events at steps 1 and 2), `bank_overlapping_trips_short`, `line_closes_short` and `select_change` (a SELECT changed to a source already carried) and `three_breakers_b_first` (a compiled three-breaker case tripped through digital inputs in the order that needs a slot's second pole set), each equal to the model in every compared step | `make test` at cb4a501, `runs/tb-three-breakers-01.md`, `doc/spec/testbench.rst` |
@@ -83,12 +83,12 @@ or working tree and the run record they come from.
 
 | Item | State | Source |
 |---|---|---|
-| clk_solver at 75 MHz | missed: the last routed figures are run 15 (ef16600), 56.15 and 55.75 MHz on seeds 1 and 2; runs 17 to 22 routed no seed. Placement estimates are 65.82 to 71.95 MHz on five seeds of run 21 (4b32201) and 65.47 to 69.34 on four seeds of run 22 (b2a37ab, the RTL of main), 59.08 to 63.18 in run 19 (add91dc) and 54.09 to 55.66 in run 20 (fbd403c). In runs 21 and 22 the worst estimated paths are the scheduler's step-cycle compare and run bit into the breaker logic's enables (19.1 to 20.7 ns, the scheduler 39 to 50 rows away), the scheduler's phase into an output stage's phase tracker, the register bus into the assembler's decode and the engines' request data through the stage-word adder (`runs/pnr-21-host-stop-flip.md`, `runs/pnr-22-capture-status-gate.md`). Before them, `tools/placed_paths.py` on runs 19 and 20 named paths that cross units through logic: the breaker logic's `flip_next` through the loader writer's `bank_flip`, `load_abort` and the load FIFO's empty flag (about 10 LUTs between units 55 columns apart), the scheduler's tick through the solve column into the assembler, the scheduler's phase through the demodulator into the input FIFO, and the register bus into the assembler's decode. The tick and demodulator paths are registered on main (1b144cf, 8066a02) and the whole solver core reaches 114.76/113.51 MHz out of context on seeds 1 and 2 (109.99/112.75 on 3 and 4) with its copies kept; the paths between the breaker logic and the loader now start and end at registers, and a seed 1 placement of that working tree on cba9cba estimates 75.24 MHz with no path between the two units above 12.52 ns (`runs/loader-paths-01.md`, not routed); the assembler's bus decode is not fixed | `runs/pnr-22-capture-status-gate.md`, `runs/pnr-21-host-stop-flip.md`, `runs/loader-paths-01.md`, `runs/pnr-20-kept-bus-copies.md`, `runs/pnr-19-packed-multiplier-rows.md`, `runs/ooc-units.md`, `runs/demod-read-01.md` |
-| Other clocks and crossings | run 15 (ef16600) seeds 1 and 2: clk_sdram 99.79 and 92.33 MHz against 100 (missed), clk_eth_tx 119.60 and 125.49 against 125 (missed on seed 1, met on seed 2), sclk_tx 133.07/126.98, sclk_rx 111.04/116.33 and eth_rxc 160.88/180.90 (met); no hold violation reported on any routed seed of runs 13 to 15. Placement estimates of runs 21 and 22 (4b32201, b2a37ab) are 81.42 to 98.50 MHz for clk_sdram (worst path the SDRAM controller's request decode) and 125.45 to 147.73 for clk_eth_tx; run 18's were 98.31 to 102.13 and 114.19 to 115.13. `tools/check_crossings.py` mapped all 82 crossings of run 15's netlist and found each within its bound on seeds 1 and 2. From 6ad79e0 on it stopped on the compensation unit's registered multipliers, so every seed of `make pnr` failed its verdict; it now takes a multiplier with its output register, or both input registers, as a register on CLK0, as nextpnr times it, and maps 83 crossings on 331 pins of the image's netlist, every one listed and none through logic (`runs/crossings-01-registered-multipliers.md`, working tree on adace35); no routed bound is shown for that netlist, and no bitstream, because nextpnr stops on a failed clock | `runs/pnr-21-host-stop-flip.md`, `runs/pnr-22-capture-status-gate.md`, `runs/pnr-17-bus-copies.md`, `runs/pnr-15-shift-copies-and-block-resets.md`, clocks chapter |
-| Routability | run 13 routed four seeds of four; runs 14 and 15 routed two of four; runs 17 to 22 converged on no seed. Run 21 (4b32201, the first with the map choice and the host stop's mend) reached a lowest overuse of 1,031 wires on seed 1 (1,043 iterations) and 1,432 to 1,868 on four more seeds stopped after about 500 to 600 iterations; run 22 (b2a37ab) 1,642 to 2,630 after 306 to 409 iterations, alike at equal iterations. The breaker logic is now the densest unit with the engines' sequencer (48 and 56 overused wire-uses per thousand cells on run 21 seed 1 at iteration 719, 18 and 45 in run 20 at iteration 1,022), and the engines and lanes hold about half the overuse. Run 19 (add91dc) gave the compensation unit one block of multiplier sites, which took it from 22 to 3 overused wire-uses per thousand cells, and lowest overuse 579 to 2,009 wires; run 20 (fbd403c) kept the per-unit bus copies that synthesis had merged, lowest 513 and 940 on two seeds, and a HeAP placement at density 0.7 did worse (2,788). The settings-independent four-seed bar is not shown | `runs/pnr-21-host-stop-flip.md`, `runs/pnr-22-capture-status-gate.md`, `runs/pnr-20-kept-bus-copies.md`, `runs/pnr-19-packed-multiplier-rows.md`, `runs/pnr-17-bus-copies.md` |
+| clk_solver at 75 MHz | missed: the last routed figures are run 15 (ef16600), 56.15 and 55.75 MHz on seeds 1 and 2; runs 17 to 24 routed no seed. Placement estimates are 59.92 to 64.29 MHz on four seeds of run 24 (3719863, the RTL of main), 62.03 to 65.79 on five seeds of run 23 (07059a4), 65.82 to 71.95 on five seeds of run 21 (4b32201) and 65.47 to 69.34 on four seeds of run 22 (b2a37ab), 59.08 to 63.18 in run 19 (add91dc) and 54.09 to 55.66 in run 20 (fbd403c). In runs 21 to 24 the worst estimated paths are the scheduler's step-cycle compare and run bit into the breaker logic's enables (19.1 to 20.7 ns in runs 21 and 22, 19.7 to 23.7 ns in runs 23 and 24, the scheduler 20 to 50 rows away), in runs 23 and 24 also the flip decision into `arc_mask` (19.9 ns) and the run bit into the conduct-on count (23.2 ns), the scheduler's phase into an output stage's phase tracker, the register bus into the assembler's decode and the engines' request data through the stage-word adder (`runs/pnr-21-host-stop-flip.md`, `runs/pnr-22-capture-status-gate.md`). Before them, `tools/placed_paths.py` on runs 19 and 20 named paths that cross units through logic: the breaker logic's `flip_next` through the loader writer's `bank_flip`, `load_abort` and the load FIFO's empty flag (about 10 LUTs between units 55 columns apart), the scheduler's tick through the solve column into the assembler, the scheduler's phase through the demodulator into the input FIFO, and the register bus into the assembler's decode. The tick and demodulator paths are registered on main (1b144cf, 8066a02) and the whole solver core reaches 114.76/113.51 MHz out of context on seeds 1 and 2 (109.99/112.75 on 3 and 4) with its copies kept; the paths between the breaker logic and the loader now start and end at registers, and a seed 1 placement of that working tree on cba9cba estimates 75.24 MHz with no path between the two units above 12.52 ns (`runs/loader-paths-01.md`, not routed); the assembler's bus decode is not fixed | `runs/pnr-24-conduct-on-count.md`, `runs/pnr-23-present-arcing-set.md`, `runs/pnr-22-capture-status-gate.md`, `runs/pnr-21-host-stop-flip.md`, `runs/loader-paths-01.md`, `runs/pnr-20-kept-bus-copies.md`, `runs/pnr-19-packed-multiplier-rows.md`, `runs/ooc-units.md`, `runs/demod-read-01.md` |
+| Other clocks and crossings | run 15 (ef16600) seeds 1 and 2: clk_sdram 99.79 and 92.33 MHz against 100 (missed), clk_eth_tx 119.60 and 125.49 against 125 (missed on seed 1, met on seed 2), sclk_tx 133.07/126.98, sclk_rx 111.04/116.33 and eth_rxc 160.88/180.90 (met); no hold violation reported on any routed seed of runs 13 to 15. Placement estimates of runs 23 and 24 (07059a4, 3719863) are 84.31 to 104.03 MHz for clk_sdram and 107.99 to 149.52 for clk_eth_tx, those of runs 21 and 22 (4b32201, b2a37ab) 81.42 to 98.50 (worst path the SDRAM controller's request decode) and 125.45 to 147.73; run 18's were 98.31 to 102.13 and 114.19 to 115.13. `tools/check_crossings.py` mapped all 82 crossings of run 15's netlist and found each within its bound on seeds 1 and 2. From 6ad79e0 on it stopped on the compensation unit's registered multipliers, so every seed of `make pnr` failed its verdict; it now takes a multiplier with its output register, or both input registers, as a register on CLK0, as nextpnr times it, and maps 83 crossings on 331 pins of the image's netlist, every one listed and none through logic (`runs/crossings-01-registered-multipliers.md`, working tree on adace35); no routed bound is shown for that netlist, and no bitstream, because nextpnr stops on a failed clock | `runs/pnr-23-present-arcing-set.md`, `runs/pnr-24-conduct-on-count.md`, `runs/pnr-21-host-stop-flip.md`, `runs/pnr-22-capture-status-gate.md`, `runs/pnr-17-bus-copies.md`, `runs/pnr-15-shift-copies-and-block-resets.md`, clocks chapter |
+| Routability | run 13 routed four seeds of four; runs 14 and 15 routed two of four; runs 17 to 24 converged on no seed. Run 23 (07059a4, the present step's arcing set) reached a lowest overuse of 1,015 wires on seed 3 (iteration 478 of 1,142, swinging between about 1,000 and 2,450 after it) and 1,426 to 3,035 on four more seeds (417 to 872 iterations); run 24 (3719863, the RTL of main) 3,337 to 5,590 after 173 to 246 iterations, somewhat worse than run 23 at equal iterations; the breaker logic stays the densest unit (82 overused wire-uses per thousand cells on run 23 seed 3 at iteration 1,141). Run 21 (4b32201, the first with the map choice and the host stop's mend) reached a lowest overuse of 1,031 wires on seed 1 (1,043 iterations) and 1,432 to 1,868 on four more seeds stopped after about 500 to 600 iterations; run 22 (b2a37ab) 1,642 to 2,630 after 306 to 409 iterations, alike at equal iterations. The breaker logic is now the densest unit with the engines' sequencer (48 and 56 overused wire-uses per thousand cells on run 21 seed 1 at iteration 719, 18 and 45 in run 20 at iteration 1,022), and the engines and lanes hold about half the overuse. Run 19 (add91dc) gave the compensation unit one block of multiplier sites, which took it from 22 to 3 overused wire-uses per thousand cells, and lowest overuse 579 to 2,009 wires; run 20 (fbd403c) kept the per-unit bus copies that synthesis had merged, lowest 513 and 940 on two seeds, and a HeAP placement at density 0.7 did worse (2,788). The settings-independent four-seed bar is not shown | `runs/pnr-23-present-arcing-set.md`, `runs/pnr-24-conduct-on-count.md`, `runs/pnr-21-host-stop-flip.md`, `runs/pnr-22-capture-status-gate.md`, `runs/pnr-20-kept-bus-copies.md`, `runs/pnr-19-packed-multiplier-rows.md`, `runs/pnr-17-bus-copies.md` |
 | Size | 63,022 TRELLIS_COMB (75%), 48,191 flip-flops (57%), 152 DP16KD and 148 MULT18X18D after packing at 3f517ad (`make test`, the RTL of 3719863), with the present step's arcing set and the conduct-on count taken at once (85 LUTs and 25 flip-flops in the breaker logic alone against b2a37ab, `runs/breaker-stop-01.md`); 62,952, 48,172, 152 and 148 at 7ce5398 with the host stop's mend (80 flip-flops in the breaker logic); 62,716, 48,092, 152 and 148 at cb4a501 with the breaker logic's map choice (464 LUTs in a synthesis of the unit alone), the capture select copies and the RGMII receive delays; 61,991, 48,139, 152 and 145 at fbd403c (62,059, 45,929 and 145 on the working tree of the solver core's registers, 148 multipliers with the demodulator's registered inputs), against the 50,600-LUT estimate and 88 multipliers; LUT4 per unit from synthesis in `runs/unit-sizes.md` (6ec61b2) | `flow/pack.sh` in `make test` at 3f517ad, 7ce5398 and cb4a501 and in run 20, `runs/unit-sizes.md`, `runs/breaker-map-01.md` |
 | Release checks not yet run | a bitstream and a four-seed route that meets timing; `make gate-smoke` does not run the solver's steps, so the registered multipliers and the map choice are only parsed at gate level. `make tb-full`, `make tb-separate-trips`, `make tb-breakers`, `make coverage`, `make tb-din`, `make tb-pins`, `make emt`, `make model`, `make four-state` and `make gate-smoke` were run on 3719863, the RTL of main (`runs/release-checks-09.md`); no top-level scenario stops a case between a decision and its tick | `runs/release-checks-06.md` |
-| Weaknesses found with the last changes | two planted faults in the solver core's new pipelining are caught by one mismatch each (the scheduler's last-cycle decode and the breaker's zero record); forcing the demodulator's read enable high still passes `tb_io`; the output stages still take the scheduler's signals straight into their phase trackers (17 to 22 ns in the placement estimate); with a 72-cycle card period a demodulator window can hold 27 samples, outside the 24-to-26 check of `COUNT_0` that the present scenario does not reach; the top-level harness counts a `load_done` in an abort's cycle as a failure; a tick that comes before a running decision's flip step, after a host stop shorter than the decision, keeps the step before's arcing set although that decision has already opened the poles that reached their zeros, so such a pole is compensated, and its zeros watched, one step more, and no test reaches that case; a tick inside `MASK` of a decision that flips nothing is checked only with sets that change at positions 0 to 2, and the flip step's cycle in those benches is measured from the run's own parting decision, as the specification gives no cycle for it; a held-pole fault raised for a flip that a stop then drops stays latched, and the restore of its poles is exercised by no test; input edges that a decision took just before `START` dropped it are lost; the compiler's check of the pole-set choice follows its walks with the latest zeros and every earlier-zero subset of the arcing poles, not every timing; the map choice (464 LUTs, 124.5/121.5 MHz out of context) is placed only in runs 21 and 22, which routed no seed; a capture select of 120 to 127 at 120 nodes names no node on the V bus and keeps the old voltage, and the select hold relies on `vbus_valid` having no gaps, which no assertion checks; `PHASE_SAMPLE` can still be written while running (every unit applies it directly, so it does not drift), and the address compare that refuses `PHASE_STEP` now sits before the scheduler's bus copy, not timed out of context; `FLIP` now loads the active state's arcing set and adds its conduct-on count when it does not flip, so the flip decision drives `arc_mask` and the count's adder (19.9 ns from `flip_ready` in run 23's placement estimate), and the clk_solver estimates fell from 65.5 to 69.3 MHz (run 22) to 62.0 to 65.8 (run 23) and 59.9 to 64.3 (run 24), within the swing of one netlist but on every seed, and taking both a cycle later from registers alone is the next step; the compensation unit's scan now reads the breaker logic's `arc_set` across units (11.0 and 12.8 ns in run 23's estimate), not timed out of context; a configuration fault at `FLIP` leaves `arc_mask` at the step before's set although that decision's `APPLY` may have opened poles, and a flip dropped in the wait before the first flip since reset copies the never-reset active positions (unknown in four-state simulation, harmless as no pole is held); nextpnr 0.11.1 remaps CLK0 between two multipliers on different clocks that share a DSP tile, which the crossing check would refuse (the image's registered multipliers are all in the compensation unit on `clk_solver`); placement estimates of one base swing by about 5 MHz between placements, so a single seed's estimate is weak evidence | `runs/demod-read-01.md`, `runs/ooc-units.md`, `runs/loader-paths-01.md` |
+| Weaknesses found with the last changes | two planted faults in the solver core's new pipelining are caught by one mismatch each (the scheduler's last-cycle decode and the breaker's zero record); forcing the demodulator's read enable high still passes `tb_io`; the output stages still take the scheduler's signals straight into their phase trackers (17 to 22 ns in the placement estimate); with a 72-cycle card period a demodulator window can hold 27 samples, outside the 24-to-26 check of `COUNT_0` that the present scenario does not reach; the top-level harness counts a `load_done` in an abort's cycle as a failure; a tick that comes before a running decision's flip step, after a host stop shorter than the decision, keeps the step before's arcing set although that decision has already opened the poles that reached their zeros, so such a pole is compensated, and its zeros watched, one step more, and no test reaches that case; a tick inside `MASK` of a decision that flips nothing is checked only with sets that change at positions 0 to 2, and the flip step's cycle in those benches is measured from the run's own parting decision, as the specification gives no cycle for it; a held-pole fault raised for a flip that a stop then drops stays latched, and the restore of its poles is exercised by no test; input edges that a decision took just before `START` dropped it are lost; the compiler's check of the pole-set choice follows its walks with the latest zeros and every earlier-zero subset of the arcing poles, not every timing; the map choice (464 LUTs, 124.5/121.5 MHz out of context) is placed only in runs 21 to 24, which routed no seed; a capture select of 120 to 127 at 120 nodes names no node on the V bus and keeps the old voltage, and the select hold relies on `vbus_valid` having no gaps, which no assertion checks; `PHASE_SAMPLE` can still be written while running (every unit applies it directly, so it does not drift), and the address compare that refuses `PHASE_STEP` now sits before the scheduler's bus copy, not timed out of context; `FLIP` now loads the active state's arcing set and adds its conduct-on count when it does not flip, so the flip decision drives `arc_mask` and the count's adder (19.9 ns from `flip_ready` in run 23's placement estimate), and the clk_solver estimates fell from 65.5 to 69.3 MHz (run 22) to 62.0 to 65.8 (run 23) and 59.9 to 64.3 (run 24), within the swing of one netlist but on every seed, and taking both a cycle later from registers alone is the next step; the compensation unit's scan now reads the breaker logic's `arc_set` across units (11.0 and 12.8 ns in run 23's estimate), not timed out of context; a configuration fault at `FLIP` leaves `arc_mask` at the step before's set although that decision's `APPLY` may have opened poles, and a flip dropped in the wait before the first flip since reset copies the never-reset active positions (unknown in four-state simulation, harmless as no pole is held); nextpnr 0.11.1 remaps CLK0 between two multipliers on different clocks that share a DSP tile, which the crossing check would refuse (the image's registered multipliers are all in the compensation unit on `clk_solver`); placement estimates of one base swing by about 5 MHz between placements, so a single seed's estimate is weak evidence | `runs/demod-read-01.md`, `runs/ooc-units.md`, `runs/loader-paths-01.md` |
 | Accuracy of the 50 Hz case | with each run deciding its own zeros the 50 Hz reference case misses the 0.5% bar (54.37% at node 85, step 3,372), because pole 1's zero lies within 0.1% of a step of a tick and the fixed and double runs decide it a step apart; with shared zeros 0.362% | `runs/release-checks-03.md` on the working tree on 6ec61b2 |
 | Element-current latency | an element current meets the 50 us bar only if its engine publishes it by step cycle 1,682, which the case compiler does not check; the reference case publishes by cycle 1,451 | analog I/O chapter, Latency budget |
 | Widths' bar at an open line end with a tail | the tail's real part now ends after one step, and at an open line end that keeps a tail the line's 2L/h turns the difference between the fixed and double runs' real currents at the zero into a voltage difference: 0.567% of nominal at L4.a of the live-end case (0.069% before) and 1.42% in `test_live_end` (0.17% before, listed miss); the reference case clears its line sides and stays at 0.339% | `runs/emt-02-real-tail.md` on the working tree on 0115f8d, network models chapter, Known limits |
